@@ -1,0 +1,44 @@
+# Lint, synthesis, packing, place and route
+
+FLOW_BUILD     := $(BUILD)/flow
+ECP5_BB        := $(shell yosys-config --datdir)/lattice/cells_bb_ecp5.v
+DEVICE_FLAGS   := --85k --package CABGA756 --speed 8
+PRIMITIVE_MODELS := $(sort $(wildcard tb/primitives/*.sv))
+LINT_WAIVERS   := flow/lint_models.vlt $(sort $(wildcard rtl/*/*.vlt))
+SEEDS          ?= 1 2 3 4
+
+.PHONY: lint synth pack pnr
+
+# Lint every RTL file under the top level, with the primitive models standing in for the device cells.
+# WAITCONST and ZERODLY come only from the timed primitive models, since the design has no waits or delays.
+lint:
+	@echo "lint: verilator -Wall on bridge_top"
+	mkdir -p $(BUILD)
+	verilator --lint-only -Wall -Wno-fatal -Wno-WAITCONST -Wno-ZERODLY --timescale 1ns/1ps --top-module bridge_top $(LINT_WAIVERS) $(PRIMITIVE_MODELS) $(RTL_SOURCES) 2>&1 | tee $(FLOW_BUILD)-lint.log
+	@! grep -E "^%(Warning|Error)" $(FLOW_BUILD)-lint.log
+
+$(FLOW_BUILD)/bridge_top.json: $(RTL_SOURCES) flow/synth.tcl
+	mkdir -p $(@D)
+	@echo "synth: yosys synth_ecp5 of bridge_top"
+	SOURCES="$(RTL_SOURCES)" ECP5_BB="$(ECP5_BB)" OUT="$@" yosys -q -l $(@D)/yosys.log -c flow/synth.tcl
+	python3 scripts/synth_summary.py $(@D)/yosys.log
+
+synth: $(FLOW_BUILD)/bridge_top.json
+
+pack: $(FLOW_BUILD)/bridge_top.json constraints/bridge_top.lpf
+	@echo "pack: nextpnr-ecp5 --pack-only"
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/bridge_top.lpf --pack-only \
+	  --log $(FLOW_BUILD)/pack.log
+	@grep -E "Info: Device utilisation|TRELLIS_COMB|TRELLIS_FF|DP16KD|EHXPLLL|CLKDIVF|ECLKSYNC" $(FLOW_BUILD)/pack.log | head -20
+
+# Full place and route on every seed, side by side
+pnr: $(FLOW_BUILD)/bridge_top.json constraints/bridge_top.lpf
+	mkdir -p $(BUILD)/pnr
+	@echo "pnr: seeds $(SEEDS)"
+	for seed in $(SEEDS); do \
+	  ( nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/bridge_top.lpf --placer static \
+	      --seed $$seed --report $(BUILD)/pnr/report-$$seed.json --textcfg $(BUILD)/pnr/bridge_top-$$seed.config \
+	      --placed-svg $(BUILD)/pnr/placed-$$seed.svg --log $(BUILD)/pnr/nextpnr-$$seed.log ; \
+	    echo $$? > $(BUILD)/pnr/status-$$seed ) & \
+	done; wait
+	python3 scripts/pnr_summary.py $(BUILD)/pnr $(SEEDS)

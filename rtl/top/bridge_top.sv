@@ -1,0 +1,295 @@
+// Fabric bridge top level
+module bridge_top (
+  input  logic        ref_clk,
+  input  logic        reset_n,
+
+  input  logic        req0_rx_clk_p,
+  input  logic [3:0]  req0_rx_data_p,
+  output logic        req0_tx_clk_p,
+  output logic [3:0]  req0_tx_data_p,
+
+  input  logic        req1_rx_clk_p,
+  input  logic [3:0]  req1_rx_data_p,
+  output logic        req1_tx_clk_p,
+  output logic [3:0]  req1_tx_data_p,
+
+  input  logic        fab0_rx_clk_p,
+  input  logic [3:0]  fab0_rx_data_p,
+  output logic        fab0_tx_clk_p,
+  output logic [3:0]  fab0_tx_data_p,
+
+  input  logic        fab1_rx_clk_p,
+  input  logic [3:0]  fab1_rx_data_p,
+  output logic        fab1_tx_clk_p,
+  output logic [3:0]  fab1_tx_data_p,
+
+  output logic [1:0]  sram_clk_out,
+  output logic [19:0] sram_addr,
+  inout  wire  [71:0] sram_dq,
+  output logic [7:0]  sram_bw_n,
+  output logic        sram_ce_n,
+  output logic        sram_we_n,
+  output logic        sram_adv_ld_n,
+  output logic        sram_oe_n,
+  output logic        sram_cke_n,
+  output logic        sram_zz,
+
+  inout  wire  [7:0]  mgmt_ad,
+  input  logic        mgmt_ale,
+  input  logic        mgmt_rd_n,
+  input  logic        mgmt_wr_n,
+  output logic        mgmt_int_n,
+
+  output logic [3:0]  led_link,
+  output logic        led_ready
+);
+
+  // Receive edge clock of each link (0 req 0, 1 req 1, 2 fab 0, 3 fab 1).
+  // A side has one CLKDIVF on ECLK0 and one on ECLK1, so the two receive
+  // links of a side must use different indices.
+  localparam bit [3:0] RX_ON_ECLK1 = 4'b1010;
+
+  // Receive data delay: about a quarter clock period at the assumed 25 ps a
+  // tap, in place of the clock shift that nextpnr cannot place.
+  localparam int RX_DELAY_TAPS = 32;
+
+  logic            core_clk;
+  logic            sram_clk;
+  logic            sram_cap_clk;
+  logic            tx_clk;
+  logic            tx_clk_left;
+  logic            mgmt_clk;
+  logic [2:0]      pll_locked;
+  logic [3:0]      rx_eclk;
+  logic [3:0]      rx_clk;
+  logic [3:0]      tx_eclk;
+
+  logic            bridge_reset;
+  logic            link_reset;
+  logic            mgmt_reset;
+  logic            core_reset;
+  logic            tx_reset;
+  logic            tx_left_reset;
+  logic            sram_reset;
+  logic            sram_cap_reset;
+  logic [3:0]      rx_reset;
+
+  logic            eclk_stop;
+  logic            ddr_reset;
+  logic            ddr_ready;
+
+  logic [3:0]      rx_clk_pad;
+  logic [3:0][3:0] rx_data_pad;
+  logic [3:0]      tx_clk_pad;
+  logic [3:0][3:0] tx_data_pad;
+
+  logic [3:0][15:0] rx_bits;
+  logic [3:0][15:0] tx_bits;
+  logic [3:0][15:0] tx_bits_pad;
+  logic [3:0]       link_up;
+
+  assign rx_clk_pad  = {fab1_rx_clk_p, fab0_rx_clk_p, req1_rx_clk_p, req0_rx_clk_p};
+  assign rx_data_pad = {fab1_rx_data_p, fab0_rx_data_p, req1_rx_data_p, req0_rx_data_p};
+  assign {fab1_tx_clk_p, fab0_tx_clk_p, req1_tx_clk_p, req0_tx_clk_p} = tx_clk_pad;
+  assign {fab1_tx_data_p, fab0_tx_data_p, req1_tx_data_p, req0_tx_data_p} = tx_data_pad;
+
+  // PLLs and edge clocks
+  bridge_clocks u_clocks (
+    .ref_clk       (ref_clk),
+    .rx_clk_pad    (rx_clk_pad),
+    .eclk_stop     (eclk_stop),
+    .divider_reset (ddr_reset),
+    .core_clk      (core_clk),
+    .sram_clk      (sram_clk),
+    .sram_cap_clk  (sram_cap_clk),
+    .tx_clk        (tx_clk),
+    .tx_clk_left   (tx_clk_left),
+    .mgmt_clk      (mgmt_clk),
+    .pll_locked    (pll_locked),
+    .rx_eclk       (rx_eclk),
+    .rx_clk        (rx_clk),
+    .tx_eclk       (tx_eclk)
+  );
+
+  // Whole-bridge reset: the reset pin or loss of lock of any PLL
+  assign bridge_reset = !reset_n || !(&pll_locked);
+
+  reset_sync u_mgmt_reset     (.clk(mgmt_clk),     .async_reset(bridge_reset), .sync_reset(mgmt_reset));
+  reset_sync u_core_reset     (.clk(core_clk),     .async_reset(bridge_reset), .sync_reset(core_reset));
+  reset_sync u_sram_reset     (.clk(sram_clk),     .async_reset(bridge_reset), .sync_reset(sram_reset));
+  reset_sync u_sram_cap_reset (.clk(sram_cap_clk), .async_reset(bridge_reset), .sync_reset(sram_cap_reset));
+
+  // start the edge clocks and DDR cells
+  ddr_start u_ddr_start (
+    .clk       (mgmt_clk),
+    .reset     (mgmt_reset),
+    .eclk_stop (eclk_stop),
+    .ddr_reset (ddr_reset),
+    .ready     (ddr_ready)
+  );
+
+  // Link domains leave reset only after the DDR cells have started
+  assign link_reset = bridge_reset || !ddr_ready;
+
+  reset_sync u_tx_reset      (.clk(tx_clk),      .async_reset(link_reset), .sync_reset(tx_reset));
+  reset_sync u_tx_left_reset (.clk(tx_clk_left), .async_reset(link_reset), .sync_reset(tx_left_reset));
+
+  // Link I/O. The generate labels name the edge clock index because
+  // nextpnr-ecp5 promotes edge clocks in instance-name order, and each
+  // receive link must land on the index of its CLKDIVF.
+  for (genvar link = 0; link < 4; link++) begin : link_io
+    reset_sync u_rx_reset (.clk(rx_clk[link]), .async_reset(link_reset), .sync_reset(rx_reset[link]));
+
+    if (RX_ON_ECLK1[link]) begin : eclk1_rx
+      link_rx_io #(
+        .DELAY_TAPS (RX_DELAY_TAPS)
+      ) u_rx (
+        .rx_eclk      (rx_eclk[link]),
+        .rx_clk       (rx_clk[link]),
+        .ddr_reset    (ddr_reset),
+        .delay_load_n (!ddr_reset),
+        .data_pad     (rx_data_pad[link]),
+        .bits         (rx_bits[link])
+      );
+    end else begin : eclk0_rx
+      link_rx_io #(
+        .DELAY_TAPS (RX_DELAY_TAPS)
+      ) u_rx (
+        .rx_eclk      (rx_eclk[link]),
+        .rx_clk       (rx_clk[link]),
+        .ddr_reset    (ddr_reset),
+        .delay_load_n (!ddr_reset),
+        .data_pad     (rx_data_pad[link]),
+        .bits         (rx_bits[link])
+      );
+    end
+
+    // Requester links cross to the left transmit PLL. Both transmit PLLs
+    // share the reference, so the buffer fill stays constant.
+    if (link < 2) begin : left_side
+      elastic_buffer u_buffer (
+        .write_clk   (tx_clk),
+        .write_reset (tx_reset),
+        .write_data  (tx_bits[link]),
+        .read_clk    (tx_clk_left),
+        .read_reset  (tx_left_reset),
+        .read_data   (tx_bits_pad[link])
+      );
+    end else begin : right_side
+      assign tx_bits_pad[link] = tx_bits[link];
+    end
+
+    if (RX_ON_ECLK1[link]) begin : eclk0_tx
+      link_tx_io u_tx (
+        .tx_eclk      (tx_eclk[link]),
+        .tx_clk       (link < 2 ? tx_clk_left : tx_clk),
+        .ddr_reset    (ddr_reset),
+        .delay_load_n (!ddr_reset),
+        .bits         (tx_bits_pad[link]),
+        .clk_pad      (tx_clk_pad[link]),
+        .data_pad     (tx_data_pad[link])
+      );
+    end else begin : eclk1_tx
+      link_tx_io u_tx (
+        .tx_eclk      (tx_eclk[link]),
+        .tx_clk       (link < 2 ? tx_clk_left : tx_clk),
+        .ddr_reset    (ddr_reset),
+        .delay_load_n (!ddr_reset),
+        .bits         (tx_bits_pad[link]),
+        .clk_pad      (tx_clk_pad[link]),
+        .data_pad     (tx_data_pad[link])
+      );
+    end
+  end
+
+  bridge_core u_core (
+    .core_clk   (core_clk),
+    .core_reset (core_reset),
+    .tx_clk     (tx_clk),
+    .tx_reset   (tx_reset),
+    .rx_clk     (rx_clk[3:0]),
+    .rx_reset   (rx_reset[3:0]),
+    .rx_bits    (rx_bits),
+    .tx_bits    (tx_bits),
+    .link_up    (link_up[3:0])
+  );
+
+  // SRAM clocks, forwarded inverted so that address and control are
+  // centered on the SRAM's rising edge
+  for (genvar part = 0; part < 2; part++) begin : sram_clock
+    ODDRX1F u_forward (
+      .SCLK (sram_clk),
+      .RST  (sram_reset),
+      .D0   (1'b0),
+      .D1   (1'b1),
+      .Q    (sram_clk_out[part])
+    );
+  end
+
+  // SRAM address and control, held at their inactive levels
+  for (genvar bit_index = 0; bit_index < 20; bit_index++) begin : sram_address
+    OFS1P3DX u_reg (.D(1'b0), .SP(1'b1), .SCLK(sram_clk), .CD(sram_reset), .Q(sram_addr[bit_index]));
+  end
+
+  for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : sram_byte_write
+    OFS1P3BX u_reg (.D(1'b1), .SP(1'b1), .SCLK(sram_clk), .PD(sram_reset), .Q(sram_bw_n[byte_index]));
+  end
+
+  OFS1P3BX u_sram_ce_n     (.D(1'b1), .SP(1'b1), .SCLK(sram_clk), .PD(sram_reset), .Q(sram_ce_n));
+  OFS1P3BX u_sram_we_n     (.D(1'b1), .SP(1'b1), .SCLK(sram_clk), .PD(sram_reset), .Q(sram_we_n));
+  OFS1P3DX u_sram_adv_ld_n (.D(1'b0), .SP(1'b1), .SCLK(sram_clk), .CD(sram_reset), .Q(sram_adv_ld_n));
+  OFS1P3BX u_sram_oe_n     (.D(1'b1), .SP(1'b1), .SCLK(sram_clk), .PD(sram_reset), .Q(sram_oe_n));
+  OFS1P3DX u_sram_cke_n    (.D(1'b0), .SP(1'b1), .SCLK(sram_clk), .CD(sram_reset), .Q(sram_cke_n));
+  OFS1P3DX u_sram_zz       (.D(1'b0), .SP(1'b1), .SCLK(sram_clk), .CD(sram_reset), .Q(sram_zz));
+
+  // SRAM data, inputs only with capture registers. The registers have no
+  // load yet and are kept so that the pins keep their I/O-cell registers.
+  for (genvar bit_index = 0; bit_index < 72; bit_index++) begin : sram_data
+    logic pad_in;
+
+    BB u_pad (.I(1'b0), .T(1'b1), .O(pad_in), .B(sram_dq[bit_index]));
+
+    (* keep *)
+    IFS1P3DX u_capture (.D(pad_in), .SP(1'b1), .SCLK(sram_cap_clk), .CD(sram_cap_reset), .Q());
+  end
+
+  // Management bus, sampled into I/O-cell registers. The strobe registers
+  // are the first stage of their synchronizers.
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : mgmt_data
+    logic pad_in;
+
+    BB u_pad (.I(1'b0), .T(1'b1), .O(pad_in), .B(mgmt_ad[bit_index]));
+
+    (* keep *)
+    IFS1P3DX u_capture (.D(pad_in), .SP(1'b1), .SCLK(mgmt_clk), .CD(mgmt_reset), .Q());
+  end
+
+  (* keep *) IFS1P3DX u_mgmt_ale  (.D(mgmt_ale),  .SP(1'b1), .SCLK(mgmt_clk), .CD(mgmt_reset), .Q());
+  (* keep *) IFS1P3BX u_mgmt_rd_n (.D(mgmt_rd_n), .SP(1'b1), .SCLK(mgmt_clk), .PD(mgmt_reset), .Q());
+  (* keep *) IFS1P3BX u_mgmt_wr_n (.D(mgmt_wr_n), .SP(1'b1), .SCLK(mgmt_clk), .PD(mgmt_reset), .Q());
+
+  OFS1P3BX u_mgmt_int_n (.D(1'b1), .SP(1'b1), .SCLK(mgmt_clk), .PD(mgmt_reset), .Q(mgmt_int_n));
+
+  // Status LEDs
+  logic [3:0] link_up_sync;
+
+  sync_bits #(
+    .WIDTH (4)
+  ) u_link_up_sync (
+    .clk   (mgmt_clk),
+    .reset (mgmt_reset),
+    .d     (link_up),
+    .q     (link_up_sync)
+  );
+
+  always_ff @(posedge mgmt_clk or posedge mgmt_reset) begin
+    if (mgmt_reset) begin
+      led_link  <= '0;
+      led_ready <= 1'b0;
+    end else begin
+      led_link  <= link_up_sync;
+      led_ready <= ddr_ready;
+    end
+  end
+
+endmodule
