@@ -1,0 +1,56 @@
+// Credit totals development test
+`timescale 1ns/1ps
+
+module tb_credit_totals;
+  `include "tb_common.svh"
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5 clk = !clk;
+
+  logic [2:0]       queue_return;
+  logic [1:0]       write_return;
+  logic             fence_return;
+  logic [8:0][11:0] grant_total;
+
+  credit_totals dut (.*);
+
+  task automatic pulse(input logic [5:0] pools, input int cycles);
+    {fence_return, write_return, queue_return} = pools;
+    repeat (cycles) @(negedge clk);
+    {fence_return, write_return, queue_return} = '0;
+  endtask
+
+  initial begin
+    {fence_return, write_return, queue_return} = '0;
+    @(negedge clk);
+    pulse(6'b111111, 3);
+    rst = 1'b0;
+
+    $display("credit_totals: pool sizes after reset");
+    `CHECK(grant_total[0] == 12'd8 && grant_total[1] == 12'd8 && grant_total[2] == 12'd8, "queue pools 8")
+    `CHECK(grant_total[5] == 12'd2048 && grant_total[6] == 12'd2048, "write pools 2,048")
+    `CHECK(grant_total[8] == 12'd16, "fence pool 16")
+    `CHECK(grant_total[3] == '0 && grant_total[4] == '0 && grant_total[7] == '0, "transmit-side pools 0")
+
+    $display("credit_totals: returns add to their own pool");
+    pulse(6'b000001, 5);
+    pulse(6'b000100, 2);
+    pulse(6'b010000, 7);
+    pulse(6'b100000, 1);
+    `CHECK(grant_total[0] == 12'd13 && grant_total[1] == 12'd8 && grant_total[2] == 12'd10, "queue pools")
+    `CHECK(grant_total[5] == 12'd2048 && grant_total[6] == 12'd2055 && grant_total[8] == 12'd17, "other pools")
+
+    $display("credit_totals: totals wrap at 4,096");
+    pulse(6'b001000, 4096 - 2048 + 3);
+    `CHECK(grant_total[5] == 12'd3, "write pool wrapped")
+
+    report_result("credit_totals");
+  end
+
+  initial begin
+    #1ms;
+    $fatal(1, "credit_totals: time-out");
+  end
+
+endmodule

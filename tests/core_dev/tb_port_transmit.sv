@@ -1,0 +1,178 @@
+// Port transmitter development test
+`timescale 1ns/1ps
+
+module tb_port_transmit;
+  import bridge_pkg::*;
+  `include "tb_common.svh"
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5 clk = !clk;
+
+  logic             fwd_valid;
+  logic             fwd_ready;
+  logic [1:0]       fwd_kind;
+  logic [5:0]       fwd_requester;
+  logic [15:0]      fwd_seq;
+  logic [39:0]      fwd_line;
+  logic [5:0]       fwd_slot;
+  logic [21:0]      fwd_tag;
+  logic [1:0]       fwd_class;
+  logic [8:0]       payload_read_address;
+  logic [1:0][31:0] payload_read_data;
+  logic             slot_free_valid;
+  logic [5:0]       slot_free_slot;
+  logic             txq_valid;
+  logic             txq_ready;
+  logic [31:0]      txq_data;
+  logic             txq_last;
+  logic [1:0]       txq_class;
+  logic [31:0]      count_reads, count_flushes, count_writes, count_released, count_stall_cycles;
+
+  port_transmit dut (.*);
+
+  tb_source #(.W(94)) fwd_source (.clk, .valid(fwd_valid), .ready(fwd_ready),
+                                  .payload({fwd_kind, fwd_requester, fwd_seq, fwd_line, fwd_slot, fwd_tag,
+                                            fwd_class}));
+  tb_sink #(.W(35)) tx_sink (.clk, .valid(txq_valid), .ready(txq_ready), .payload({txq_class, txq_last, txq_data}));
+
+  // Payload buffers of both classifiers
+  logic [31:0] buffer [2][512];
+
+  always_ff @(posedge clk) begin
+    payload_read_data[0] <= buffer[0][payload_read_address];
+    payload_read_data[1] <= buffer[1][payload_read_address];
+  end
+
+  logic [5:0] freed [$];
+
+  always @(posedge clk) if (slot_free_valid) freed.push_back(slot_free_slot);
+
+  typedef struct {
+    logic [1:0]  kind;
+    logic [5:0]  requester;
+    logic [15:0] seq;
+    logic [39:0] line;
+    logic [5:0]  slot;
+    logic [21:0] tag;
+    logic [1:0]  msg_class;
+  } descriptor_t;
+
+  descriptor_t sent [$];
+
+  task automatic forward(input descriptor_t d);
+    sent.push_back(d);
+    fwd_source.items.push_back({d.kind, d.requester, d.seq, d.line, d.slot, d.tag, d.msg_class});
+  endtask
+
+  function automatic descriptor_t random_descriptor(input int index);
+    descriptor_t d;
+    d.kind      = 2'($urandom_range(2));
+    d.requester = 6'($urandom);
+    d.seq       = 16'($urandom);
+    d.line      = {8'($urandom), 32'($urandom)};
+    d.slot      = 6'(index % 64);
+    d.tag       = 22'($urandom);
+    d.msg_class = d.kind == KIND_WRITE ? CLASS_WRITE : 2'($urandom_range(1));
+    return d;
+  endfunction
+
+  // Compare the transmit stream with the descriptors sent so far
+  task automatic check_stream(input string what);
+    int position;
+    int errors;
+    int frees;
+    position = 0;
+    errors   = 0;
+    frees    = 0;
+    foreach (sent[m]) begin
+      descriptor_t d;
+      word_queue_t words;
+      logic [3:0]  msg_type;
+      d = sent[m];
+      msg_type = d.kind == KIND_WRITE ? MSG_WRITE : d.kind == KIND_FLUSH ? MSG_FLUSH : MSG_READ;
+      words = make_message(msg_type, d.requester, d.seq, d.line, d.kind == KIND_WRITE ? d.tag : 22'd0, 0, '0);
+      if (d.kind == KIND_WRITE) begin
+        words[2][32] = 1'b0;
+        for (int w = 0; w < 16; w++) words.push_back({w == 15, buffer[d.slot[5]][{d.slot[4:0], 4'(w)}]});
+        if (frees >= freed.size() || freed[frees] != d.slot) errors++;
+        frees++;
+      end
+      foreach (words[w]) begin
+        if (position >= tx_sink.items.size() || tx_sink.items[position] != {d.msg_class, words[w]}) errors++;
+        position++;
+      end
+    end
+    `CHECK(errors == 0 && position == tx_sink.items.size() && frees == freed.size(),
+           $sformatf("%s (%0d errors, %0d of %0d words)", what, errors, position, tx_sink.items.size()))
+  endtask
+
+  initial begin
+    for (int c = 0; c < 2; c++)
+      for (int a = 0; a < 512; a++) buffer[c][a] = $urandom;
+
+    $display("port_transmit: reset holds the forward port");
+    forward(random_descriptor(0));
+    repeat (4) @(negedge clk);
+    `CHECK(fwd_ready == 1'b0 && txq_valid == 1'b0, "no handshake in reset")
+    rst = 1'b0;
+
+    $display("port_transmit: read, flush and write messages");
+    begin
+      descriptor_t d;
+      d = random_descriptor(1);
+      d.kind = KIND_WRITE;
+      d.msg_class = CLASS_WRITE;
+      d.slot = 6'd37;
+      forward(d);
+      d = random_descriptor(2);
+      d.kind = KIND_FLUSH;
+      d.msg_class = CLASS_RELEASED;
+      forward(d);
+    end
+    `WAIT_UNTIL(fwd_source.items.size() == 0, 100)
+    repeat (30) @(negedge clk);
+    check_stream("three messages");
+
+    $display("port_transmit: random messages under a stalled link");
+    tx_sink.stall_percent = 50;
+    fwd_source.gap_percent = 30;
+    for (int i = 0; i < 200; i++) forward(random_descriptor(i));
+    `WAIT_UNTIL(fwd_source.items.size() == 0, 20000)
+    repeat (100) @(negedge clk);
+    check_stream("200 messages with stalls");
+
+    $display("port_transmit: write payload streams at one word a cycle");
+    tx_sink.stall_percent = 0;
+    tx_sink.items.delete();
+    sent.delete();
+    freed.delete();
+    begin
+      descriptor_t d;
+      int cycles;
+      d = random_descriptor(5);
+      d.kind = KIND_WRITE;
+      d.msg_class = CLASS_WRITE;
+      forward(d);
+      cycles = 0;
+      `WAIT_UNTIL(txq_valid, 10)
+      while (tx_sink.items.size() < 19 && cycles < 40) begin
+        @(negedge clk);
+        cycles++;
+      end
+      `CHECK(cycles <= 20, $sformatf("19 words in %0d cycles", cycles))
+    end
+    check_stream("single write");
+
+    `CHECK(count_reads + count_flushes + count_writes == 204, "message counters")
+    `CHECK(count_stall_cycles > 0, "stall counter")
+
+    report_result("port_transmit");
+  end
+
+  initial begin
+    #2ms;
+    $fatal(1, "port_transmit: time-out");
+  end
+
+endmodule
