@@ -43,6 +43,7 @@ module classifier
 
   output logic [2:0]       credit_return,
   output logic             protocol_error,
+  output logic [1:0]       write_dropped,
 
   output logic [31:0]      count_reads,
   output logic [31:0]      count_flushes,
@@ -200,6 +201,11 @@ module classifier
   always_ff @(posedge clk)
     if (rst) protocol_error <= 1'b0;
     else     protocol_error <= |window_error;
+
+  // Return the write-entry credit of a dropped write
+  always_ff @(posedge clk)
+    if (rst) write_dropped <= '0;
+    else     write_dropped <= window_error;
 
   // Event counters
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module credit_totals (
 
   input  logic [2:0]      queue_return,
   input  logic [1:0]      write_return,
+  input  logic [1:0]      write_dropped,
   input  logic            fence_return,
 
   output logic [8:0][11:0] grant_total
@@ -22,7 +23,7 @@ module credit_totals (
       fence_total <= 12'd16;
     end else begin
       for (int i = 0; i < 3; i++) queue_total[i] <= queue_total[i] + 12'(queue_return[i]);
-      for (int i = 0; i < 2; i++) write_total[i] <= write_total[i] + 12'(write_return[i]);
+      for (int i = 0; i < 2; i++) write_total[i] <= write_total[i] + 12'(write_return[i]) + 12'(write_dropped[i]);
       fence_total <= fence_total + 12'(fence_return);
     end
   end

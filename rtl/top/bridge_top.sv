@@ -203,15 +203,17 @@ module bridge_top (
   end
 
   bridge_core u_core (
-    .core_clk   (core_clk),
-    .core_reset (core_reset),
-    .tx_clk     (tx_clk),
-    .tx_reset   (tx_reset),
-    .rx_clk     (rx_clk[3:0]),
-    .rx_reset   (rx_reset[3:0]),
-    .rx_bits    (rx_bits),
-    .tx_bits    (tx_bits),
-    .link_up    (link_up[3:0])
+    .core_clk     (core_clk),
+    .core_reset   (core_reset),
+    // The management port's core reset is not built, so a core reset is always a whole-bridge reset
+    .bridge_reset (core_reset),
+    .tx_clk       (tx_clk),
+    .tx_reset     (tx_reset),
+    .rx_clk       (rx_clk[3:0]),
+    .rx_reset     (rx_reset[3:0]),
+    .rx_bits      (rx_bits),
+    .tx_bits      (tx_bits),
+    .link_up      (link_up[3:0])
   );
 
   // SRAM clocks, forwarded inverted so that address and control are

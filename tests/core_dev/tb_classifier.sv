@@ -37,6 +37,7 @@ module tb_classifier;
   logic [15:0]      fence_seq;
   logic [2:0]       credit_return;
   logic             protocol_error;
+  logic [1:0]       write_dropped;
   logic [31:0]      count_reads, count_flushes, count_writes, count_fences, count_frontier_sets;
   logic [31:0]      count_dropped, count_window_errors, count_slot_waits;
 
@@ -67,10 +68,12 @@ module tb_classifier;
   // Pulse counts
   int credits [3];
   int interrupts;
+  int dropped_credits [2];
 
   always @(posedge clk) begin
     for (int i = 0; i < 3; i++) if (credit_return[i]) credits[i]++;
     if (protocol_error) interrupts++;
+    for (int p = 0; p < 2; p++) if (write_dropped[p]) dropped_credits[p]++;
   end
 
   task automatic send(input int queue, input word_queue_t words);
@@ -161,6 +164,7 @@ module tb_classifier;
     repeat (10) @(negedge clk);
     `CHECK(count_window_errors == 3, "three window errors counted")
     `CHECK(interrupts == 3, "three interrupt pulses")
+    `CHECK(dropped_credits[0] == 2 && dropped_credits[1] == 1, "dropped writes return their entry credits")
     `CHECK(g_port[0].sink.items.size() == 3 && g_port[1].sink.items.size() == 1, "only the last write forwarded")
     `CHECK(g_port[0].sink.items[2][61:46] == 16'd987, "last window sequence accepted")
     expected_credits[0] += 3;

@@ -10,6 +10,7 @@ module tb_credit_totals;
 
   logic [2:0]       queue_return;
   logic [1:0]       write_return;
+  logic [1:0]       write_dropped;
   logic             fence_return;
   logic [8:0][11:0] grant_total;
 
@@ -23,6 +24,7 @@ module tb_credit_totals;
 
   initial begin
     {fence_return, write_return, queue_return} = '0;
+    write_dropped = '0;
     @(negedge clk);
     pulse(6'b111111, 3);
     rst = 1'b0;
@@ -44,6 +46,12 @@ module tb_credit_totals;
     $display("credit_totals: totals wrap at 4,096");
     pulse(6'b001000, 4096 - 2048 + 3);
     `CHECK(grant_total[5] == 12'd3, "write pool wrapped")
+
+    $display("credit_totals: a dropped write and a freed entry in one cycle");
+    write_dropped = 2'b01;
+    pulse(6'b001000, 1);
+    write_dropped = '0;
+    `CHECK(grant_total[5] == 12'd5, "both write credits returned")
 
     report_result("credit_totals");
   end

@@ -1,0 +1,233 @@
+// Testbench link to the transaction model
+#include "bridge_dpi.h"
+
+#include <cstdio>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "checker.h"
+#include "fabric_node.h"
+#include "host_model.h"
+#include "scenario.h"
+
+using namespace bridge;
+
+namespace {
+
+struct Session {
+  Scenario scenario;
+  LineSets lines;
+  ErrorLog log;
+  Checker checker;
+  std::vector<std::unique_ptr<FabricNode>> fabric;
+  std::vector<std::unique_ptr<HostModel>> hosts;
+  long long now = 0;
+  bool finished = false;
+
+  explicit Session(const Scenario& chosen) : scenario(chosen), lines(make_lines(chosen)), checker(log, chosen.checker) {
+    for (unsigned port = 0; port < 2; ++port)
+      fabric.emplace_back(new FabricNode(port, scenario.fabric, mix64(scenario.seed * 16 + 5 + port), log));
+    for (unsigned link = 0; link < 2; ++link)
+      hosts.emplace_back(new HostModel(link, scenario, lines, checker, log));
+  }
+};
+
+std::unique_ptr<Session> session;
+std::string last_error_text;
+std::string first_error_text;
+
+bool valid_link(int link) { return session && (link == 0 || link == 1); }
+
+void store(const Message& message, uint32_t* header, uint32_t* data) {
+  uint32_t header_words[kHeaderWords], data_words[kDataWords];
+  message.pack(header_words, data_words);
+  for (int w = 0; w < kHeaderWords; ++w) header[w] = header_words[w];
+  if (data)
+    for (int w = 0; w < kDataWords; ++w) data[w] = message.is_long() ? data_words[w] : 0;
+}
+
+}  // namespace
+
+extern "C" {
+
+int bm_configure(const char* scenario_name, int seed) {
+  Scenario scenario;
+  if (!scenario_name || !make_scenario(scenario_name, uint64_t(unsigned(seed)), &scenario)) {
+    session.reset();
+    last_error_text = std::string("unknown scenario ") + (scenario_name ? scenario_name : "(null)");
+    return -1;
+  }
+  session.reset(new Session(scenario));
+  return 0;
+}
+
+void bm_tick(long long time_ps) {
+  if (!session) return;
+  if (time_ps < session->now) session->log.error(time_ps, "testbench: model time went backwards");
+  else session->now = time_ps;
+}
+
+int bm_host_pull(int link, uint32_t* header, uint32_t* data) {
+  if (!valid_link(link)) return 0;
+  Message message;
+  if (!session->hosts[link]->pull(&message, session->now)) return 0;
+  session->checker.host_sent(unsigned(link), message, session->now);
+  store(message, header, data);
+  return 1;
+}
+
+int bm_host_push(int link, const uint32_t* header, const uint32_t* data) {
+  if (!valid_link(link)) return 1;
+  int errors = session->log.count();
+  Message message = Message::unpack(header, data);
+  session->checker.host_received(unsigned(link), message, session->now);
+  session->hosts[link]->receive(message, session->now);
+  return session->log.count() != errors;
+}
+
+void bm_host_credit(int link, int pool, int total) {
+  if (!valid_link(link)) return;
+  session->hosts[link]->credit(unsigned(pool), unsigned(total), session->now);
+}
+
+int bm_fabric_push(int port, const uint32_t* header, const uint32_t* data) {
+  if (!valid_link(port)) return 1;
+  int errors = session->log.count();
+  Message message = Message::unpack(header, data);
+  session->checker.fabric_received(unsigned(port), message, session->now);
+  if (port_of(message.header.line) == unsigned(port)) session->fabric[port]->receive(message, session->now);
+  return session->log.count() != errors;
+}
+
+int bm_fabric_pull(int port, uint32_t* header, uint32_t* data) {
+  if (!valid_link(port)) return 0;
+  Message message;
+  if (!session->fabric[port]->pull(&message, session->now)) return 0;
+  session->checker.fabric_sent(unsigned(port), message, session->now);
+  store(message, header, data);
+  return 1;
+}
+
+void bm_fabric_credit(int port, int pool, int total) {
+  if (!valid_link(port)) return;
+  session->fabric[port]->credit(unsigned(pool), unsigned(total), session->now);
+}
+
+void bm_core_reset(void) {
+  if (!session) return;
+  session->checker.core_reset(session->now);
+  for (auto& host : session->hosts) host->core_reset(session->now);
+}
+
+int bm_done(void) {
+  if (!session) return 0;
+  for (auto& host : session->hosts)
+    if (!host->finished()) return 0;
+  for (auto& node : session->fabric)
+    if (!node->idle()) return 0;
+  return session->checker.quiescent(nullptr) ? 1 : 0;
+}
+
+int bm_errors(void) {
+  // a run that was never configured cannot pass
+  if (!session) return 1;
+  return session->log.count();
+}
+
+void bm_summary(void) {
+  if (!session) {
+    std::printf("bridge model: not configured (%s)\n", last_error_text.c_str());
+    return;
+  }
+  Session& s = *session;
+  std::printf("bridge model: scenario %s seed %llu at %.3f us\n", s.scenario.name.c_str(),
+              (unsigned long long)s.scenario.seed, double(s.now) / 1e6);
+  for (auto& host : s.hosts) std::printf("  %s", host->statistics().c_str());
+  for (auto& node : s.fabric) std::printf("  %s", node->statistics().c_str());
+  std::string statistics = s.checker.statistics();
+  size_t start = 0;
+  while (start < statistics.size()) {
+    size_t end = statistics.find('\n', start);
+    std::printf("  %s\n", statistics.substr(start, end - start).c_str());
+    start = end + 1;
+  }
+  if (!bm_done()) {
+    for (auto& host : s.hosts) std::printf("  waiting: %s", host->waiting().c_str());
+    std::vector<std::string> pending;
+    s.checker.quiescent(&pending);
+    for (const std::string& line : pending) std::printf("  pending: %s\n", line.c_str());
+  }
+  std::printf("  %d mismatches\n", s.log.count());
+  for (const std::string& line : s.log.first()) std::printf("  mismatch: %s\n", line.c_str());
+  std::fflush(stdout);
+}
+
+const char* bm_last_error(void) {
+  if (!session) return last_error_text.c_str();
+  last_error_text = session->log.last();
+  return last_error_text.c_str();
+}
+
+const char* bm_first_error(void) {
+  if (!session) return last_error_text.c_str();
+  first_error_text = session->log.first().empty() ? std::string() : session->log.first().front();
+  return first_error_text.c_str();
+}
+
+void bm_fabric_tap(int port, const uint32_t* header, const uint32_t* data, int msg_class) {
+  if (!valid_link(port)) return;
+  session->checker.fabric_tapped(unsigned(port), Message::unpack(header, data), msg_class, session->now);
+}
+
+int bm_host_grant(int link) {
+  if (!valid_link(link)) return 0;
+  return int(session->hosts[link]->grant(session->now));
+}
+
+int bm_fabric_grant(int port, int pool) {
+  if (!valid_link(port) || pool < 0 || pool > 1) return 0;
+  return int(session->fabric[port]->grant(unsigned(pool)));
+}
+
+long long bm_resend_timeout_ps(void) { return session ? session->scenario.checker.resend_timeout_ps : 0; }
+
+int bm_reset_request(void) { return session && session->hosts[0]->reset_wanted() ? 1 : 0; }
+
+void bm_set_merge_window(long long time_ps) {
+  if (session) session->checker.set_merge_window(time_ps);
+}
+
+int bm_counter_bounds(const char* name, int index, long long* low, long long* high) {
+  if (!session || !name || index < 0) return 1;
+  CounterBounds bounds = session->checker.counter(name, unsigned(index), session->now, bm_done() != 0);
+  if (!bounds.known) return 1;
+  if (low) *low = (long long)bounds.low;
+  if (high) *high = (long long)bounds.high;
+  return 0;
+}
+
+int bm_check_end(void) {
+  if (!session) return 1;
+  if (!session->finished) {
+    session->finished = true;
+    for (auto& host : session->hosts)
+      if (!host->finished()) {
+        std::string waiting = host->waiting();
+        session->log.error(session->now, "at the end: " + waiting.substr(0, waiting.size() - 1));
+      }
+    for (unsigned port = 0; port < 2; ++port)
+      if (!session->fabric[port]->idle())
+        session->log.error(session->now, "at the end: fabric node " + std::to_string(port) + " still busy");
+    session->checker.finish(session->now);
+  }
+  return session->log.count();
+}
+
+int bm_finish(void) {
+  int errors = bm_check_end();
+  bm_summary();
+  return errors;
+}
+
+}  // extern "C"

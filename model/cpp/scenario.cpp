@@ -1,0 +1,127 @@
+// Testbench scenarios
+#include "scenario.h"
+
+#include <set>
+
+namespace bridge {
+
+std::vector<std::string> scenario_names() {
+  return {"smoke", "short", "stall", "no_collide", "long", "overflow", "window", "resend", "reset"};
+}
+
+bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
+  Scenario s;
+  s.name = name;
+  s.seed = seed;
+
+  // RESEND_TIMEOUT after reset; the testbench never needs to program it
+  s.checker.resend_timeout_ps = 1000000000;
+  if (name == "smoke") {
+    s.requests_per_link = 8;
+    s.active_requesters = 2;
+    s.own_lines = 4;
+    s.cold_lines = 8;
+    s.no_collide = true;
+    s.fence_every = 4;
+    s.gap_min_ps = 50000;
+    s.gap_max_ps = 200000;
+    s.fabric.ack_delay_max_ps = 500000;
+  } else if (name == "short" || name == "no_collide" || name == "window" || name == "reset" || name == "resend") {
+    s.requests_per_link = 300;
+    s.active_requesters = 8;
+    s.hot_lines = 6;
+    s.hot_fraction = 0.3;
+    s.own_lines = 16;
+    s.cold_lines = 64;
+    s.fence_every = 8;
+    s.gap_max_ps = 100000;
+    s.wrap_sequences = true;
+    s.fabric.ack_delay_max_ps = 3000000;
+    s.fabric.duplicate_ack = 0.02;
+    s.fabric.bad_generation_ack = 0.02;
+    if (name == "no_collide") {
+      s.no_collide = true;
+      s.hot_lines = 0;
+      s.hot_fraction = 0;
+    }
+    if (name == "window") s.window_drops = 4;
+    if (name == "reset") s.core_reset_after = 150;
+    if (name == "resend") {
+      s.requests_per_link = 100;
+      s.fabric.lose_ack = 20;
+    }
+  } else if (name == "stall") {
+    s.requests_per_link = 300;
+    s.active_requesters = 8;
+    s.hot_lines = 3;
+    s.hot_fraction = 0.85;
+    s.own_lines = 4;
+    s.cold_lines = 16;
+    s.fence_every = 6;
+    s.gap_max_ps = 200000;
+    s.fabric.ack_delay_max_ps = 5000000;
+    s.fabric.duplicate_ack = 0.05;
+  } else if (name == "long") {
+    s.requests_per_link = 6000;
+    s.active_requesters = 16;
+    s.hot_lines = 8;
+    s.hot_fraction = 0.1;
+    s.own_lines = 64;
+    s.cold_lines = 1024;
+    s.fence_every = 16;
+    s.wrap_sequences = true;
+    s.fabric.service_min_ps = 5000;
+    s.fabric.service_max_ps = 20000;
+    s.fabric.ack_delay_max_ps = 2000000;
+    s.fabric.duplicate_ack = 0.01;
+    s.fabric.bad_generation_ack = 0.01;
+    s.checker.merge_window_ps = 500000000;
+  } else if (name == "overflow") {
+    s.requests_per_link = 120;
+    s.active_requesters = 4;
+    s.read_weight = 2;
+    s.write_weight = 6;
+    s.own_lines = 0;
+    s.cold_lines = 8;
+    s.bucket_lines = 12;
+    s.fence_every = 6;
+    s.fabric.ack_delay_min_ps = 5000000;
+    s.fabric.ack_delay_max_ps = 15000000;
+  } else {
+    return false;
+  }
+  *scenario = s;
+  return true;
+}
+
+uint64_t line_in_bucket(unsigned bucket, unsigned port, uint64_t upper) {
+  uint64_t line = (upper << 12) & kLineMask;
+  uint64_t rest = ((line >> 12) & 0x7FF) ^ ((line >> 23) & 0x7FF) ^ ((line >> 34) & 0x3F);
+  line |= ((uint64_t(bucket) ^ rest) & 0x7FF) << 1;
+  if (port_of(line) != port) line ^= 1;
+  return line;
+}
+
+LineSets make_lines(const Scenario& scenario) {
+  Random random(mix64(scenario.seed ^ 0x11AE5ull));
+  std::set<uint64_t> used;
+  auto fresh = [&]() {
+    uint64_t line;
+    do line = random.next() & kLineMask;
+    while (!used.insert(line).second);
+    return line;
+  };
+  LineSets lines;
+  for (unsigned i = 0; i < scenario.hot_lines; ++i) lines.hot.push_back(fresh());
+  for (unsigned link = 0; link < 2; ++link)
+    for (unsigned i = 0; i < scenario.own_lines; ++i) lines.own[link].push_back(fresh());
+  for (unsigned i = 0; i < scenario.cold_lines; ++i) lines.cold.push_back(fresh());
+  unsigned bucket = unsigned(random.below(kBuckets));
+  while (lines.bucket.size() < scenario.bucket_lines) {
+    uint64_t line = line_in_bucket(bucket, 0, random.next());
+    if (used.insert(line).second) lines.bucket.push_back(line);
+  }
+  return lines;
+}
+
+}  // namespace bridge

@@ -1,0 +1,56 @@
+// Testbench scenarios
+#pragma once
+#include <cstdint>
+#include <string>
+#include <vector>
+
+#include "checker.h"
+#include "fabric_node.h"
+
+namespace bridge {
+
+struct Scenario {
+  std::string name;
+  uint64_t seed = 1;
+
+  // traffic of each requester link
+  unsigned requests_per_link = 16;
+  unsigned active_requesters = 4;
+  unsigned read_weight = 4;
+  unsigned flush_weight = 1;
+  unsigned write_weight = 4;
+  unsigned fence_every = 8;        // writes of one requester between its fences
+  long long gap_min_ps = 0;        // idle time the host adds after each message
+  long long gap_max_ps = 0;
+
+  // line sets
+  unsigned hot_lines = 0;          // read and written by both links
+  double hot_fraction = 0;
+  unsigned own_lines = 8;          // written and read back by one link only
+  unsigned cold_lines = 32;        // never written
+  unsigned bucket_lines = 0;       // written lines sharing one bucket of port 0
+  bool no_collide = false;         // a read never meets an outstanding write of its line
+  bool wrap_sequences = false;     // some requesters start just below 0xFFFF
+
+  // special cases
+  unsigned window_drops = 0;       // writes outside the window, per link, at the end
+  unsigned core_reset_after = 0;   // messages of link 0 before a core reset is requested (0 never)
+
+  FabricOptions fabric;
+  CheckerOptions checker;
+};
+
+bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario);
+std::vector<std::string> scenario_names();
+
+// line addresses of a scenario, the same for both links
+struct LineSets {
+  std::vector<uint64_t> hot;
+  std::vector<uint64_t> own[2];
+  std::vector<uint64_t> cold;
+  std::vector<uint64_t> bucket;
+};
+LineSets make_lines(const Scenario& scenario);
+uint64_t line_in_bucket(unsigned bucket, unsigned port, uint64_t upper);
+
+}  // namespace bridge

@@ -1,0 +1,408 @@
+// Bridge core and link endpoints
+module bridge_core
+  import bridge_pkg::*;
+(
+  input  logic             core_clk,
+  input  logic             core_reset,
+  input  logic             bridge_reset,
+  input  logic             tx_clk,
+  input  logic             tx_reset,
+  input  logic [3:0]       rx_clk,
+  input  logic [3:0]       rx_reset,
+  input  logic [3:0][15:0] rx_bits,
+  output logic [3:0][15:0] tx_bits,
+  output logic [3:0]       link_up
+);
+
+  // link index: 0, 1 requester links, 2, 3 fabric links
+  logic [3:0][2:0]        rxq_valid;
+  logic [3:0][2:0]        rxq_ready;
+  logic [3:0][2:0][31:0]  rxq_data;
+  logic [3:0][2:0]        rxq_last;
+  logic [3:0]             txq_valid;
+  logic [3:0]             txq_ready;
+  logic [3:0][31:0]       txq_data;
+  logic [3:0]             txq_last;
+  logic [3:0][1:0]        txq_class;
+  logic [1:0][8:0][11:0]  grant_total;
+  logic [1:0][1:0]        rf_departed;
+
+  // Epoch
+  // The epoch survives a core reset and advances when one ends, so that
+  // acknowledgments of writes sent before it are stale. A whole-bridge reset
+  // clears it instead.
+  logic [1:0] epoch = 2'd0;
+  logic       core_reset_seen = 1'b1;
+  logic       reset_was_bridge = 1'b1;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_seen <= core_reset;
+    if (bridge_reset) begin
+      epoch            <= 2'd0;
+      reset_was_bridge <= 1'b1;
+    end else if (core_reset_seen && !core_reset) begin
+      if (!reset_was_bridge) epoch <= epoch + 2'd1;
+      reset_was_bridge <= 1'b0;
+    end
+  end
+
+  // Link endpoints
+  for (genvar link = 0; link < 4; link++) begin : g_link
+    localparam int KIND = link < 2 ? 0 : 1;
+    logic [1:0]        rf_return;
+    logic [1:0]        rf_departed_out;
+    logic [8:0][11:0]  grant;
+
+    if (link < 2) begin : g_requester
+      assign rf_return = {rf_departed[1][link], rf_departed[0][link]};
+      assign grant     = grant_total[link];
+    end else begin : g_fabric
+      assign rf_return = 2'b00;
+      assign grant     = '0;
+      assign rf_departed[link - 2] = rf_departed_out;
+    end
+
+    link_endpoint #(.KIND(KIND)) u_link (
+      .rx_clk           (rx_clk[link]),
+      .rx_reset         (rx_reset[link]),
+      .rx_bits          (rx_bits[link]),
+      .tx_clk           (tx_clk),
+      .tx_reset         (tx_reset),
+      .tx_bits          (tx_bits[link]),
+      .core_clk         (core_clk),
+      .core_reset       (core_reset),
+      .rxq_valid        (rxq_valid[link]),
+      .rxq_ready        (rxq_ready[link]),
+      .rxq_data         (rxq_data[link]),
+      .rxq_last         (rxq_last[link]),
+      .txq_valid        (txq_valid[link]),
+      .txq_ready        (txq_ready[link]),
+      .txq_data         (txq_data[link]),
+      .txq_last         (txq_last[link]),
+      .txq_class        (txq_class[link]),
+      .grant_total_core (grant),
+      .rf_return_tx     (rf_return),
+      .rf_departed_tx   (rf_departed_out),
+      .link_up          (link_up[link])
+    );
+  end
+
+  // Requests from the classifiers
+  logic [1:0][1:0]       request_valid;
+  logic [1:0][1:0]       request_ready;
+  logic [1:0][1:0][1:0]  request_kind;
+  logic [1:0][1:0][5:0]  request_requester;
+  logic [1:0][1:0][15:0] request_seq;
+  logic [1:0][1:0][39:0] request_line;
+  logic [1:0][1:0][5:0]  request_slot;
+
+  // Payload buffer reads, indexed [requester link][port]
+  logic [1:0][1:0][8:0]  payload_address;
+  logic [1:0][1:0][31:0] payload_data;
+  logic [1:0]            slot_free_valid;
+  logic [1:0][5:0]       slot_free_slot;
+  logic [1:0][8:0]       transmit_address;
+  logic [1:0][1:0][31:0] transmit_data;
+
+  // Frontier links
+  logic [1:0][4:0]       query_requester;
+  logic [1:0][15:0]      query_seq;
+  logic [1:0]            query_in_window;
+  logic [1:0]            query_set;
+  logic [1:0]            fence_valid;
+  logic [1:0]            fence_ready;
+  logic [1:0]            fence_set;
+  logic [1:0][4:0]       fence_requester;
+  logic [1:0][15:0]      fence_seq;
+  logic [1:0]            frontier_msg_valid;
+  logic [1:0]            frontier_msg_ready;
+  logic [1:0][31:0]      frontier_msg_data;
+  logic [1:0]            frontier_msg_last;
+  logic [1:0][1:0]       write_return;
+  logic [1:0]            fence_return;
+  logic [1:0][2:0]       queue_return;
+  logic [1:0]            protocol_error;
+  logic [1:0][1:0]       write_dropped;
+
+  // Freed writes, indexed by port
+  logic [1:0]            done_valid;
+  logic [1:0][1:0]       done_ready_by_link;
+  logic [1:0][5:0]       done_requester;
+  logic [1:0][15:0]      done_seq;
+
+  // Responses split by requester link, indexed [port][requester link]
+  logic [1:0][1:0]       split_valid;
+  logic [1:0][1:0]       split_ready;
+  logic [1:0][1:0][31:0] split_data;
+  logic [1:0][1:0]       split_last;
+
+  for (genvar port = 0; port < 2; port++) begin : g_transmit_read
+    assign transmit_data[port] = {payload_data[1][port], payload_data[0][port]};
+    for (genvar link = 0; link < 2; link++) begin : g_address
+      assign payload_address[link][port] = transmit_address[port];
+    end
+  end
+
+  // Requester link units
+  for (genvar link = 0; link < 2; link++) begin : g_requester
+    logic [1:0]      frontier_done_valid;
+    logic [1:0]      frontier_done_ready;
+    logic [1:0]      slot_free_valid_here;
+
+    for (genvar port = 0; port < 2; port++) begin : g_done
+      assign frontier_done_valid[port] = done_valid[port] && done_requester[port][5] == link;
+      assign done_ready_by_link[port][link] = frontier_done_ready[port];
+      assign slot_free_valid_here[port] = slot_free_valid[port] && slot_free_slot[port][5] == link;
+    end
+
+    classifier #(.LINK(1'(link))) u_classifier (
+      .clk                  (core_clk),
+      .rst                  (core_reset),
+      .rxq_valid            (rxq_valid[link]),
+      .rxq_ready            (rxq_ready[link]),
+      .rxq_data             (rxq_data[link]),
+      .rxq_last             (rxq_last[link]),
+      .request_valid        (request_valid[link]),
+      .request_ready        (request_ready[link]),
+      .request_kind         (request_kind[link]),
+      .request_requester    (request_requester[link]),
+      .request_seq          (request_seq[link]),
+      .request_line         (request_line[link]),
+      .request_slot         (request_slot[link]),
+      .payload_read_address (payload_address[link]),
+      .payload_read_data    (payload_data[link]),
+      .slot_free_valid      (slot_free_valid_here),
+      .slot_free_slot       (slot_free_slot),
+      .query_requester      (query_requester[link]),
+      .query_seq            (query_seq[link]),
+      .query_in_window      (query_in_window[link]),
+      .query_set            (query_set[link]),
+      .fence_valid          (fence_valid[link]),
+      .fence_ready          (fence_ready[link]),
+      .fence_set            (fence_set[link]),
+      .fence_requester      (fence_requester[link]),
+      .fence_seq            (fence_seq[link]),
+      .credit_return        (queue_return[link]),
+      .protocol_error       (protocol_error[link]),
+      .write_dropped        (write_dropped[link]),
+      .count_reads          (),
+      .count_flushes        (),
+      .count_writes         (),
+      .count_fences         (),
+      .count_frontier_sets  (),
+      .count_dropped        (),
+      .count_window_errors  (),
+      .count_slot_waits     ()
+    );
+
+    frontier #(.LINK(1'(link))) u_frontier (
+      .clk                 (core_clk),
+      .rst                 (core_reset),
+      .epoch               (epoch),
+      .done_valid          (frontier_done_valid),
+      .done_ready          (frontier_done_ready),
+      .done_requester      (done_requester),
+      .done_seq            (done_seq),
+      .fence_valid         (fence_valid[link]),
+      .fence_ready         (fence_ready[link]),
+      .fence_set           (fence_set[link]),
+      .fence_requester     (fence_requester[link]),
+      .fence_seq           (fence_seq[link]),
+      .query_requester     (query_requester[link]),
+      .query_seq           (query_seq[link]),
+      .query_in_window     (query_in_window[link]),
+      .query_set           (query_set[link]),
+      .msg_valid           (frontier_msg_valid[link]),
+      .msg_ready           (frontier_msg_ready[link]),
+      .msg_data            (frontier_msg_data[link]),
+      .msg_last            (frontier_msg_last[link]),
+      .write_return        (write_return[link]),
+      .fence_return        (fence_return[link]),
+      .count_dones         (),
+      .count_stale_dones   (),
+      .count_fences_done   (),
+      .count_frontier_sets ()
+    );
+
+    response_router u_response (
+      .clk            (core_clk),
+      .rst            (core_reset),
+      .src_valid      ({frontier_msg_valid[link], split_valid[1][link], split_valid[0][link]}),
+      .src_ready      ({frontier_msg_ready[link], split_ready[1][link], split_ready[0][link]}),
+      .src_data       ({frontier_msg_data[link], split_data[1][link], split_data[0][link]}),
+      .src_last       ({frontier_msg_last[link], split_last[1][link], split_last[0][link]}),
+      .txq_valid      (txq_valid[link]),
+      .txq_ready      (txq_ready[link]),
+      .txq_data       (txq_data[link]),
+      .txq_last       (txq_last[link]),
+      .count_fabric0  (),
+      .count_fabric1  (),
+      .count_frontier ()
+    );
+    assign txq_class[link] = CLASS_NEW;
+
+    credit_totals u_credits (
+      .clk          (core_clk),
+      .rst          (core_reset),
+      .queue_return (queue_return[link]),
+      .write_return  (write_return[link]),
+      .write_dropped (write_dropped[link]),
+      .fence_return (fence_return[link]),
+      .grant_total  (grant_total[link])
+    );
+  end
+
+  // Fabric port units
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    localparam int LINK = port + 2;
+    logic        req_valid;
+    logic        req_ready;
+    logic [1:0]  req_kind;
+    logic [5:0]  req_requester;
+    logic [15:0] req_seq;
+    logic [39:0] req_line;
+    logic [5:0]  req_slot;
+    logic        ack_valid;
+    logic        ack_ready;
+    logic [21:0] ack_tag;
+    logic        fwd_valid;
+    logic        fwd_ready;
+    logic [1:0]  fwd_kind;
+    logic [5:0]  fwd_requester;
+    logic [15:0] fwd_seq;
+    logic [39:0] fwd_line;
+    logic [5:0]  fwd_slot;
+    logic [21:0] fwd_tag;
+    logic [1:0]  fwd_class;
+
+    port_router u_router (
+      .clk                (core_clk),
+      .rst                (core_reset),
+      .in_valid           ({request_valid[1][port], request_valid[0][port]}),
+      .in_ready           ({request_ready[1][port], request_ready[0][port]}),
+      .in_kind            ({request_kind[1][port], request_kind[0][port]}),
+      .in_requester       ({request_requester[1][port], request_requester[0][port]}),
+      .in_seq             ({request_seq[1][port], request_seq[0][port]}),
+      .in_line            ({request_line[1][port], request_line[0][port]}),
+      .in_slot            ({request_slot[1][port], request_slot[0][port]}),
+      .req_valid          (req_valid),
+      .req_ready          (req_ready),
+      .req_kind           (req_kind),
+      .req_requester      (req_requester),
+      .req_seq            (req_seq),
+      .req_line           (req_line),
+      .req_slot           (req_slot),
+      .count_link0        (),
+      .count_link1        (),
+      .count_stall_cycles ()
+    );
+
+    ack_decoder u_acks (
+      .clk           (core_clk),
+      .rst           (core_reset),
+      .rxq_valid     (rxq_valid[LINK][0]),
+      .rxq_ready     (rxq_ready[LINK][0]),
+      .rxq_data      (rxq_data[LINK][0]),
+      .rxq_last      (rxq_last[LINK][0]),
+      .ack_valid     (ack_valid),
+      .ack_ready     (ack_ready),
+      .ack_tag       (ack_tag),
+      .count_acks    (),
+      .count_dropped ()
+    );
+
+    // The stall queue is not built, so a request that must wait holds the slice here.
+    tracker_slice #(.PORT(port)) u_slice (
+      .clk                     (core_clk),
+      .reset                   (core_reset),
+      .epoch                   (epoch),
+      .req_valid               (req_valid),
+      .req_ready               (req_ready),
+      .req_kind                (req_kind),
+      .req_requester           (req_requester),
+      .req_seq                 (req_seq),
+      .req_line                (req_line),
+      .req_slot                (req_slot),
+      .ack_valid               (ack_valid),
+      .ack_ready               (ack_ready),
+      .ack_tag                 (ack_tag),
+      .fwd_valid               (fwd_valid),
+      .fwd_ready               (fwd_ready),
+      .fwd_kind                (fwd_kind),
+      .fwd_requester           (fwd_requester),
+      .fwd_seq                 (fwd_seq),
+      .fwd_line                (fwd_line),
+      .fwd_slot                (fwd_slot),
+      .fwd_tag                 (fwd_tag),
+      .fwd_class               (fwd_class),
+      .stall_valid             (),
+      .stall_ready             (1'b0),
+      .stall_kind              (),
+      .stall_requester         (),
+      .stall_seq               (),
+      .stall_line              (),
+      .stall_slot              (),
+      .stall_tag               (),
+      .stall_node              (),
+      .done_valid              (done_valid[port]),
+      .done_ready              (done_ready_by_link[port][done_requester[port][5]]),
+      .done_requester          (done_requester[port]),
+      .done_seq                (done_seq[port]),
+      .count_lookups           (),
+      .count_inserts           (),
+      .count_deletes           (),
+      .count_stale_acks        (),
+      .count_overflow_waits    (),
+      .count_ecc_corrected     (),
+      .count_ecc_uncorrectable (),
+      .entries_in_use          ()
+    );
+
+    port_transmit u_transmit (
+      .clk                  (core_clk),
+      .rst                  (core_reset),
+      .fwd_valid            (fwd_valid),
+      .fwd_ready            (fwd_ready),
+      .fwd_kind             (fwd_kind),
+      .fwd_requester        (fwd_requester),
+      .fwd_seq              (fwd_seq),
+      .fwd_line             (fwd_line),
+      .fwd_slot             (fwd_slot),
+      .fwd_tag              (fwd_tag),
+      .fwd_class            (fwd_class),
+      .payload_read_address (transmit_address[port]),
+      .payload_read_data    (transmit_data[port]),
+      .slot_free_valid      (slot_free_valid[port]),
+      .slot_free_slot       (slot_free_slot[port]),
+      .txq_valid            (txq_valid[LINK]),
+      .txq_ready            (txq_ready[LINK]),
+      .txq_data             (txq_data[LINK]),
+      .txq_last             (txq_last[LINK]),
+      .txq_class            (txq_class[LINK]),
+      .count_reads          (),
+      .count_flushes        (),
+      .count_writes         (),
+      .count_released       (),
+      .count_stall_cycles   ()
+    );
+
+    response_split u_split (
+      .clk           (core_clk),
+      .rst           (core_reset),
+      .rxq_valid     (rxq_valid[LINK][1]),
+      .rxq_ready     (rxq_ready[LINK][1]),
+      .rxq_data      (rxq_data[LINK][1]),
+      .rxq_last      (rxq_last[LINK][1]),
+      .out_valid     (split_valid[port]),
+      .out_ready     (split_ready[port]),
+      .out_data      (split_data[port]),
+      .out_last      (split_last[port]),
+      .count_link0   (),
+      .count_link1   (),
+      .count_dropped ()
+    );
+
+    assign rxq_ready[LINK][2] = 1'b0;
+  end
+
+endmodule
