@@ -17,6 +17,8 @@ RTL_SOURCES    := $(PKG_SOURCES) $(COMMON_SOURCES) $(LINK_SOURCES) $(CORE_SOURCE
 
 all: ci
 
+ci:
+
 include $(sort $(wildcard mk/*.mk))
 
 clean:

@@ -75,8 +75,9 @@ void TrackerSlice::forward(const Request& request, int transmit_class, int entry
 
 bool TrackerSlice::request(const Request& request) {
   if (!accepts(request.message)) return false;
-  ++counters.lookups;
   const Header& header = request.message.header;
+  // A lookup is the probe of a READ or FLUSH; a WRITE counts as an insert
+  if (header.type != MSG_WRITE) ++counters.lookups;
   auto found = lines_.find(header.line);
 
   // stall or forward a read or flush

@@ -98,6 +98,7 @@ void Checker::host_sent(unsigned link, const Message& message, long long time) {
       item.order = line.next_order[link]++;
       line.unsent[link].push_back(item);
       ++state.delivered_requests;
+      if (!item.write) ++state.delivered_lookups;
       if (item.write) {
         ++state.delivered_writes;
         if (!line.in_bucket) {
@@ -281,6 +282,7 @@ bool Checker::check_read(unsigned port, const Message& message, long long time) 
     record.optional = true;
     reads_[read_key(header)].push_back(record);
     ++state.sent_requests;
+    ++state.sent_lookups;
     tapped_class(port, message, time);
     return ok;
   }
@@ -372,6 +374,7 @@ bool Checker::check_read(unsigned port, const Message& message, long long time) 
   line.watermark[link] = std::max(line.watermark[link], item.order + 1);
   reads_[read_key(header)].push_back(record);
   ++state.sent_requests;
+  ++state.sent_lookups;
   return ok;
 }
 
@@ -783,8 +786,8 @@ CounterBounds Checker::counter(const std::string& name, unsigned index, long lon
   if (index > 1) return CounterBounds();
   const PortState& state = ports_[index];
   if (name == "lookups") {
-    bounds.low = state.sent_requests;
-    bounds.high = state.delivered_requests;
+    bounds.low = state.sent_lookups;
+    bounds.high = state.delivered_lookups;
   } else if (name == "inserts") {
     bounds.low = state.first_copies;
     bounds.high = state.delivered_writes;

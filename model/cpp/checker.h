@@ -174,6 +174,7 @@ class Checker {
     std::vector<long long> stale_times;
     uint64_t delivered_requests = 0, delivered_writes = 0, optional_requests = 0;
     uint64_t sent_requests = 0, first_copies = 0, resends = 0;
+    uint64_t delivered_lookups = 0, sent_lookups = 0;
     Range stalls, overflow;
     uint64_t checked = 0;
   };

@@ -68,6 +68,7 @@ module bridge_top (
   logic            link_reset;
   logic            mgmt_reset;
   logic            core_reset;
+  logic            core_bridge_reset;
   logic            tx_reset;
   logic            tx_left_reset;
   logic            sram_reset;
@@ -116,6 +117,7 @@ module bridge_top (
 
   reset_sync u_mgmt_reset     (.clk(mgmt_clk),     .async_reset(bridge_reset), .sync_reset(mgmt_reset));
   reset_sync u_core_reset     (.clk(core_clk),     .async_reset(bridge_reset), .sync_reset(core_reset));
+  reset_sync u_core_bridge_reset (.clk(core_clk),  .async_reset(bridge_reset), .sync_reset(core_bridge_reset));
   reset_sync u_sram_reset     (.clk(sram_clk),     .async_reset(bridge_reset), .sync_reset(sram_reset));
   reset_sync u_sram_cap_reset (.clk(sram_cap_clk), .async_reset(bridge_reset), .sync_reset(sram_cap_reset));
 
@@ -205,8 +207,7 @@ module bridge_top (
   bridge_core u_core (
     .core_clk     (core_clk),
     .core_reset   (core_reset),
-    // The management port's core reset is not built, so a core reset is always a whole-bridge reset
-    .bridge_reset (core_reset),
+    .bridge_reset (core_bridge_reset),
     .tx_clk       (tx_clk),
     .tx_reset     (tx_reset),
     .rx_clk       (rx_clk[3:0]),

@@ -1,0 +1,21 @@
+# Continuous integration and release targets
+
+CI_TARGETS := lint pins docs model-test core-dev-test tracker-dev-test link-test tb synth pack mutants
+
+.PHONY: docs mutants test
+
+# Check that every document builds without a warning
+docs:
+	@for file in doc/*.rst; do \
+	  echo "docs: $$file"; \
+	  python3 -m docutils --halt=warning --report=warning $$file /dev/null || exit 1; \
+	done
+
+# Plant each fault of the committed table in a copy and expect its check to fail
+mutants:
+	python3 scripts/mutants.py run
+
+test: $(CI_TARGETS)
+
+ci: $(CI_TARGETS)
+	@echo "ci: every target passed: $(CI_TARGETS)"

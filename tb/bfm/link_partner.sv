@@ -1,0 +1,883 @@
+// Far-end link partner
+module link_partner
+  import partner_pkg::*;
+#(
+  parameter string NAME = "partner",
+  parameter int PEER = PEER_BRIDGE_REQUESTER,
+  parameter int FABRIC_GRANTS = 0
+) (
+  output logic       tx_clock_p,
+  output logic       tx_clock_n,
+  output logic [3:0] tx_lane_p,
+  output logic [3:0] tx_lane_n,
+  input  logic       rx_clock_p,
+  input  logic [3:0] rx_lane_p
+);
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  localparam real NOMINAL_HALF_PS  = 1666.6667;
+  localparam int  SAMPLE_DELAY_PS  = 833;
+  localparam real LINK_CYCLE_NS    = 6.6667;
+  localparam int  MAX_LANE_SKEW_PS = 60000;
+  localparam int  GRANT_POOLS      = FABRIC_GRANTS != 0 ? 2 : 1;
+
+  // Settings, written by the testbench before enable is set
+  bit  enable = 0;
+  real ppm_offset = 0.0;
+  real wander_ppm = 0.0;
+  real wander_period_ns = 40000.0;
+  int  jitter_ps = 0;
+  int  clock_offset_ps = 0;
+  int  lane_offset_ps[4] = '{0, 0, 0, 0};
+  int  lane_skew_bits[4] = '{0, 0, 0, 0};
+  int  grant_size[2] = '{16, 16};
+  int  credit_hold_ns = 0;
+  bit  external_grants = 0;
+  bit  credit_gate = 1;
+  bit  epoch_resets_credit = (PEER == PEER_BRIDGE_REQUESTER);
+  int  align_every = 128;
+  int  credit_refresh_columns = 512;
+  int  frame_error_every = 0;
+  int  control_error_every = 0;
+  int  rx_error_interval_ns = 0;
+  int  replay_timeout_cycles = 8192;
+  int  nak_interval_cycles = 1024;
+  int  max_queued_messages = 4;
+  bit  verbose = 0;
+  int unsigned seed = 1;
+
+  // Status for the testbench
+  bit  link_up = 0;
+  bit  tx_active = 0;
+  bit  rx_aligned = 0;
+  int  bridge_total[16];
+  bit  bridge_total_seen[16];
+  int  consumed[16];
+
+  int  count_frames_sent = 0;
+  int  count_frames_replayed = 0;
+  int  count_frames_committed = 0;
+  int  count_duplicates = 0;
+  int  count_frame_errors = 0;
+  int  count_code_errors = 0;
+  int  count_bad_controls = 0;
+  int  count_stale_acks = 0;
+  int  count_naks_sent = 0;
+  int  count_naks_received = 0;
+  int  count_acks_received = 0;
+  int  count_replay_timeouts = 0;
+  int  count_credit_words = 0;
+  int  count_misalignments = 0;
+  int  count_comma_realigns = 0;
+  int  count_credit_overruns = 0;
+  int  count_protocol_errors = 0;
+  int  count_injected_frame = 0;
+  int  count_injected_control = 0;
+  int  count_injected_rx = 0;
+  int  count_pauses = 0;
+  int  longest_align_gap = 0;
+  string first_protocol_error = "";
+
+  // Messages to send and messages received
+  header_t  send_headers[$];
+  payload_t send_payloads[$];
+  header_t  received_headers[$];
+  payload_t received_payloads[$];
+  int       credit_updates[$];
+
+  function automatic void send_message(input header_t header, input payload_t payload);
+    send_headers.push_back(header);
+    send_payloads.push_back(payload);
+  endfunction
+
+  function automatic int queued_messages();
+    return send_headers.size();
+  endfunction
+
+  function automatic bit can_queue();
+    return send_headers.size() < max_queued_messages;
+  endfunction
+
+  function automatic bit pop_message(output header_t header, output payload_t payload);
+    int pool;
+    if (received_headers.size() == 0) return 0;
+    header = received_headers.pop_front();
+    payload = received_payloads.pop_front();
+    pool = receive_pool(message_type(header));
+    if (pool >= 0 && !external_grants)
+      release_times[pool].push_back($realtime + real'(random_range(0, credit_hold_ns)) * 1000.0);
+    return 1;
+  endfunction
+
+  // Grant the running total given by the testbench instead of returning credit on each pop.
+  function automatic void set_grant(input int pool, input int total);
+    external_grants = 1;
+    if (pool < 0 || pool >= GRANT_POOLS) return;
+    if (grant_size[pool] != total % CREDIT_MODULUS) begin
+      grant_size[pool] = total % CREDIT_MODULUS;
+      if (tx_active) begin
+        granted_total[pool] = grant_size[pool];
+        credit_dirty[pool] = 1;
+      end
+    end
+  endfunction
+
+  // Each credit update is pool * 4096 + total.
+  function automatic bit pop_credit(output int pool, output int total);
+    int word;
+    if (credit_updates.size() == 0) return 0;
+    word = credit_updates.pop_front();
+    pool = word / CREDIT_MODULUS;
+    total = word % CREDIT_MODULUS;
+    return 1;
+  endfunction
+
+  function automatic int unacknowledged();
+    return sequence_distance(next_sequence, oldest_unacked);
+  endfunction
+
+  function automatic bit idle();
+    return send_headers.size() == 0 && unacknowledged() == 0 && frame_bytes.size() == 0;
+  endfunction
+
+  bit pause_request = 0;
+  int pause_ns = 0;
+
+  task automatic pause_clock(input int duration_ns);
+    pause_ns = duration_ns;
+    pause_request = 1;
+    wait (pause_request == 0);
+  endtask
+
+  // Restart the consumed counts of the bridge's grants (a core reset on a link without EPOCH).
+  function automatic void restart_credit();
+    foreach (consumed[i]) consumed[i] = 0;
+  endfunction
+
+  function automatic void protocol_error(input string text);
+    count_protocol_errors++;
+    if (first_protocol_error == "") first_protocol_error = text;
+    $display("[%0t] %s: protocol error: %s", $time, NAME, text);
+  endfunction
+
+  // xorshift generator, so that a seed gives the same run on any simulator
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int random_range(input int low, input int high);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    if (high <= low) return low;
+    return low + int'(random_state % (high - low + 1));
+  endfunction
+
+  function automatic int receive_pool(input int kind);
+    if (FABRIC_GRANTS == 0) return 0;
+    if (kind == TYPE_READ || kind == TYPE_FLUSH) return 0;
+    if (kind == TYPE_WRITE) return 1;
+    return -1;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Transmit link layer
+  // ---------------------------------------------------------------------------------------------
+
+  byte_queue_t replay_frames[REPLAY_DEPTH];
+  int  next_sequence = 0;
+  int  oldest_unacked = 0;
+  int  resend_sequence = 0;
+  real last_ack_progress = 0.0;
+
+  byte_queue_t frame_bytes;
+  int  frame_position = 0;
+  int  frame_flip_byte = -1;
+  int  frame_flip_bit = 0;
+  int  frames_until_error = 0;
+  int  controls_until_error = 0;
+
+  bit  ack_request = 0;
+  int  ack_sequence = 0;
+  bit  nak_request = 0;
+  int  nak_sequence = 0;
+
+  int  granted_total[2];
+  int  granted_committed[2];
+  bit  credit_dirty[2];
+  int  credit_round_robin = 0;
+  int  columns_since_align = 0;
+  int  columns_since_refresh = 0;
+  int  training_columns = 0;
+  real release_times[2][$];
+
+  initial begin
+    for (int p = 0; p < 2; p++) begin
+      granted_total[p] = 0;
+      granted_committed[p] = 0;
+      credit_dirty[p] = 0;
+    end
+    foreach (bridge_total[i]) begin
+      bridge_total[i] = 0;
+      bridge_total_seen[i] = 0;
+      consumed[i] = 0;
+    end
+  end
+
+  function automatic bit credit_allows(input header_t header);
+    int unsigned mask;
+    if (!credit_gate) return 1;
+    mask = pools_of(PEER, header);
+    for (int p = 0; p < 16; p++)
+      if (mask[p] && credit_available(bridge_total[p], consumed[p]) == 0) return 0;
+    return 1;
+  endfunction
+
+  function automatic void consume_credit(input header_t header);
+    int unsigned mask;
+    mask = pools_of(PEER, header);
+    for (int p = 0; p < 16; p++)
+      if (mask[p]) consumed[p] = (consumed[p] + 1) % CREDIT_MODULUS;
+  endfunction
+
+  function automatic void start_frame(input byte_queue_t frame);
+    frame_bytes = frame;
+    frame_position = 0;
+    frame_flip_byte = -1;
+    if (frame_error_every > 0) begin
+      if (frames_until_error <= 0) frames_until_error = frame_error_every;
+      frames_until_error--;
+      if (frames_until_error == 0) begin
+        frame_flip_byte = random_range(1, frame.size() - 1);
+        frame_flip_bit = random_range(0, 9);
+        count_injected_frame++;
+      end
+    end
+  endfunction
+
+  function automatic void control_column(input logic [7:0] symbol, input logic [7:0] code,
+                                         input logic [7:0] lane1, input logic [7:0] lane2,
+                                         output logic [7:0] column[4], output logic control[4],
+                                         output logic [9:0] flip[4]);
+    column[0] = symbol;
+    column[1] = lane1;
+    column[2] = lane2;
+    column[3] = control_check(code, lane1, lane2);
+    control = '{1'b1, 1'b0, 1'b0, 1'b0};
+    flip = '{default: '0};
+    if (control_error_every > 0) begin
+      if (controls_until_error <= 0) controls_until_error = control_error_every;
+      controls_until_error--;
+      if (controls_until_error == 0) begin
+        flip[random_range(0, 3)][random_range(0, 9)] = 1'b1;
+        count_injected_control++;
+      end
+    end
+  endfunction
+
+  function automatic void frame_column(output logic [7:0] column[4], output logic control[4],
+                                      output logic [9:0] flip[4]);
+    flip = '{default: '0};
+    for (int lane = 0; lane < 4; lane++) begin
+      column[lane] = frame_bytes[frame_position + lane];
+      control[lane] = (frame_position + lane == 0);
+      if (frame_position + lane == frame_flip_byte) flip[lane][frame_flip_bit] = 1'b1;
+    end
+    frame_position += 4;
+    if (frame_position >= frame_bytes.size()) frame_bytes.delete();
+  endfunction
+
+  // Choose the next column to send.
+  function automatic void next_column(output logic [7:0] column[4], output logic control[4],
+                                      output logic [9:0] flip[4]);
+    real now;
+    now = $realtime;
+    flip = '{default: '0};
+    column = '{SYM_K28_5, SYM_K28_5, SYM_K28_5, SYM_K28_5};
+    control = '{1'b1, 1'b1, 1'b1, 1'b1};
+
+    // continue a frame
+    if (frame_bytes.size() != 0) begin
+      columns_since_align++;
+      columns_since_refresh++;
+      frame_column(column, control, flip);
+      return;
+    end
+
+    // return credits whose hold time is over
+    for (int p = 0; p < GRANT_POOLS; p++)
+      while (release_times[p].size() != 0 && release_times[p][0] <= now) begin
+        void'(release_times[p].pop_front());
+        granted_total[p] = (granted_total[p] + 1) % CREDIT_MODULUS;
+        credit_dirty[p] = 1;
+      end
+
+    // replay on timeout
+    if (unacknowledged() != 0 &&
+        now - last_ack_progress > real'(replay_timeout_cycles) * LINK_CYCLE_NS * 1000.0) begin
+      resend_sequence = oldest_unacked;
+      last_ack_progress = now;
+      count_replay_timeouts++;
+      if (verbose) $display("[%0t] %s: replay timeout, resend from %0d", $time, NAME, oldest_unacked);
+    end
+
+    // train until the receive side is aligned
+    if (!tx_active) begin
+      training_columns++;
+      if (rx_aligned && training_columns >= 32) begin
+        tx_active = 1;
+        for (int p = 0; p < GRANT_POOLS; p++) begin
+          granted_total[p] = grant_size[p] % CREDIT_MODULUS;
+          credit_dirty[p] = 1;
+        end
+        $display("[%0t] %s: link active", $time, NAME);
+      end
+      columns_since_align = 0;
+      return;
+    end
+
+    if (columns_since_align >= align_every) begin
+      columns_since_align = 0;
+      return;
+    end
+    columns_since_align++;
+    columns_since_refresh++;
+
+    if (nak_request) begin
+      nak_request = 0;
+      count_naks_sent++;
+      control_column(SYM_K28_2, 8'h02, 8'(nak_sequence), 8'h00, column, control, flip);
+      return;
+    end
+
+    if (ack_request) begin
+      ack_request = 0;
+      control_column(SYM_K28_1, 8'h01, 8'(ack_sequence), 8'h00, column, control, flip);
+      return;
+    end
+
+    if (columns_since_refresh >= credit_refresh_columns) begin
+      columns_since_refresh = 0;
+      for (int p = 0; p < GRANT_POOLS; p++) credit_dirty[p] = 1;
+    end
+    for (int i = 0; i < GRANT_POOLS; i++) begin
+      int p;
+      p = (credit_round_robin + i) % GRANT_POOLS;
+      if (credit_dirty[p]) begin
+        credit_dirty[p] = 0;
+        credit_round_robin = (p + 1) % GRANT_POOLS;
+        control_column(SYM_K28_3, 8'h03, {4'(p), 4'(granted_total[p] >> 8)}, 8'(granted_total[p]),
+                       column, control, flip);
+        return;
+      end
+    end
+
+    // resend after a NAK or a timeout
+    if (resend_sequence != next_sequence) begin
+      start_frame(replay_frames[resend_sequence % REPLAY_DEPTH]);
+      resend_sequence = (resend_sequence + 1) % 256;
+      count_frames_replayed++;
+      frame_column(column, control, flip);
+      return;
+    end
+
+    // send a new frame
+    if (send_headers.size() != 0 && unacknowledged() < REPLAY_DEPTH && credit_allows(send_headers[0])) begin
+      header_t header;
+      payload_t payload;
+      header = send_headers.pop_front();
+      payload = send_payloads.pop_front();
+      consume_credit(header);
+      if (unacknowledged() == 0) last_ack_progress = now;
+      replay_frames[next_sequence % REPLAY_DEPTH] = build_frame(8'(next_sequence), header, payload);
+      start_frame(replay_frames[next_sequence % REPLAY_DEPTH]);
+      if (verbose) $display("[%0t] %s: send %s seq %0d", $time, NAME, type_name(message_type(header)),
+                            next_sequence);
+      next_sequence = (next_sequence + 1) % 256;
+      resend_sequence = next_sequence;
+      count_frames_sent++;
+      frame_column(column, control, flip);
+      return;
+    end
+
+    // idle
+    columns_since_align = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Serializer: drifting clock, edge-aligned data, lane skew
+  // ---------------------------------------------------------------------------------------------
+
+  logic [9:0] lane_symbol[4];
+  logic       lane_disparity[4];
+  logic [63:0] lane_history[4];
+
+  initial begin
+    tx_clock_p = 1'b0;
+    tx_lane_p = '0;
+    lane_disparity = '{default: 1'b0};
+    lane_history = '{default: '0};
+  end
+  assign tx_clock_n = ~tx_clock_p;
+  assign tx_lane_n = ~tx_lane_p;
+
+  initial begin : serializer
+    real edge_time;
+    real half;
+    real wander;
+    int order[5];
+    int offset[5];
+    int bit_index;
+    logic [7:0] column[4];
+    logic control[4];
+    logic [9:0] flip[4];
+    logic next_bit[4];
+
+    wait (enable);
+    random_state = seed == 0 ? 32'h1234_5678 : seed;
+
+    // sort the clock and the four lanes by their output offsets
+    offset[4] = clock_offset_ps;
+    for (int lane = 0; lane < 4; lane++) offset[lane] = lane_offset_ps[lane];
+    for (int i = 0; i < 5; i++) order[i] = i;
+    for (int i = 0; i < 5; i++)
+      for (int j = i + 1; j < 5; j++)
+        if (offset[order[j]] < offset[order[i]]) begin
+          int swap;
+          swap = order[i];
+          order[i] = order[j];
+          order[j] = swap;
+        end
+
+    edge_time = $realtime + 1000.0 + real'(offset[order[0]] < 0 ? -offset[order[0]] : 0);
+    bit_index = 0;
+    forever begin
+      // load a column every ten bits
+      if (bit_index == 0) begin
+        next_column(column, control, flip);
+        for (int lane = 0; lane < 4; lane++)
+          lane_symbol[lane] = encode_symbol(column[lane], control[lane], lane_disparity[lane]) ^ flip[lane];
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_history[lane] = {lane_history[lane][62:0], lane_symbol[lane][9 - bit_index]};
+        next_bit[lane] = lane_history[lane][lane_skew_bits[lane]];
+      end
+      bit_index = (bit_index + 1) % 10;
+
+      // hold everything for a paused clock
+      if (pause_request) begin
+        count_pauses++;
+        $display("[%0t] %s: forwarded clock paused for %0d ns", $time, NAME, pause_ns);
+        edge_time += real'(pause_ns) * 1000.0;
+        pause_request = 0;
+      end
+
+      wander = wander_ppm * $sin(6.283185307 * $realtime / (wander_period_ns * 1000.0));
+      half = NOMINAL_HALF_PS * (1.0 + (ppm_offset + wander) * 1.0e-6);
+      edge_time += half;
+
+      for (int i = 0; i < 5; i++) begin
+        longint target;
+        int jitter;
+        jitter = jitter_ps > 0 ? random_range(-jitter_ps, jitter_ps) : 0;
+        target = longint'(edge_time + real'(offset[order[i]] + jitter));
+        if (target > longint'($time)) #(target - longint'($time));
+        if (order[i] == 4) tx_clock_p = ~tx_clock_p;
+        else tx_lane_p[order[i]] = next_bit[order[i]];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Receiver: sampling, symbol lock, lane deskew
+  // ---------------------------------------------------------------------------------------------
+
+  typedef struct {
+    logic [7:0] value;
+    logic       control;
+    logic       error;
+    real        arrival;
+  } symbol_t;
+
+  logic [9:0] rx_window[4];
+  int  rx_bit_count[4];
+  bit  rx_locked[4];
+  logic rx_disparity[4];
+  symbol_t rx_symbols[4][$];
+  localparam int LANE_SEEK_RUN = 0;
+  localparam int LANE_IN_RUN   = 1;
+  localparam int LANE_READY    = 2;
+  int  lane_state[4];
+  bit  columns_aligned = 0;
+  real next_rx_error = 0.0;
+  int  rx_disturbances = 0;
+
+  initial begin
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_window[lane] = '0;
+      rx_bit_count[lane] = 0;
+      rx_locked[lane] = 0;
+      rx_disparity[lane] = 0;
+      lane_state[lane] = LANE_SEEK_RUN;
+    end
+  end
+
+  function automatic bit is_align_symbol(input symbol_t symbol);
+    return symbol.control && symbol.value == SYM_K28_5 && !symbol.error;
+  endfunction
+
+  function automatic void receive_bit(input int lane, input logic value);
+    symbol_t symbol;
+    rx_window[lane] = {rx_window[lane][8:0], value};
+    rx_bit_count[lane]++;
+    if (is_comma(rx_window[lane]) && !(rx_locked[lane] && rx_bit_count[lane] == 10)) begin
+      if (rx_locked[lane]) begin
+        count_comma_realigns++;
+        rx_disturbances++;
+      end
+      rx_locked[lane] = 1;
+      rx_bit_count[lane] = 10;
+    end
+    if (rx_bit_count[lane] == 10) begin
+      rx_bit_count[lane] = 0;
+      if (rx_locked[lane]) begin
+        decode_symbol(rx_window[lane], rx_disparity[lane], symbol.value, symbol.control, symbol.error);
+        symbol.arrival = $realtime;
+        rx_symbols[lane].push_back(symbol);
+      end
+    end
+  endfunction
+
+  function automatic void lose_alignment(input string reason);
+    if (columns_aligned) begin
+      count_misalignments++;
+      rx_disturbances++;
+      if (verbose) $display("[%0t] %s: lane alignment lost (%s)", $time, NAME, reason);
+    end
+    columns_aligned = 0;
+    rx_aligned = 0;
+    for (int lane = 0; lane < 4; lane++) lane_state[lane] = LANE_SEEK_RUN;
+    abandon_frame();
+  endfunction
+
+  // Lanes are deskewed on the first symbol after a run of alignment symbols. A lane first looks
+  // for the run, drops the rest of it and then waits for the other lanes.
+  function automatic void deskew();
+    real earliest;
+    real latest;
+    int first_lane;
+    for (int lane = 0; lane < 4; lane++)
+      while (lane_state[lane] != LANE_READY && rx_symbols[lane].size() != 0) begin
+        if (is_align_symbol(rx_symbols[lane][0])) begin
+          lane_state[lane] = LANE_IN_RUN;
+          void'(rx_symbols[lane].pop_front());
+        end else if (lane_state[lane] == LANE_IN_RUN) begin
+          lane_state[lane] = LANE_READY;
+        end else begin
+          if (rx_symbols[lane][0].error) begin
+            count_code_errors++;
+            rx_disturbances++;
+          end
+          void'(rx_symbols[lane].pop_front());
+        end
+      end
+    rx_aligned = lane_state[0] != LANE_SEEK_RUN && lane_state[1] != LANE_SEEK_RUN &&
+                 lane_state[2] != LANE_SEEK_RUN && lane_state[3] != LANE_SEEK_RUN;
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_state[lane] != LANE_READY) return;
+    earliest = rx_symbols[0][0].arrival;
+    latest = earliest;
+    first_lane = 0;
+    for (int lane = 1; lane < 4; lane++) begin
+      if (rx_symbols[lane][0].arrival < earliest) begin
+        earliest = rx_symbols[lane][0].arrival;
+        first_lane = lane;
+      end
+      if (rx_symbols[lane][0].arrival > latest) latest = rx_symbols[lane][0].arrival;
+    end
+    if (latest - earliest > real'(MAX_LANE_SKEW_PS)) begin
+      lane_state[first_lane] = LANE_SEEK_RUN;
+      return;
+    end
+    if (!columns_aligned && verbose)
+      $display("[%0t] %s: lanes aligned, skew %0.0f ps", $time, NAME, latest - earliest);
+    columns_aligned = 1;
+  endfunction
+
+  initial begin : receiver
+    logic sample[4];
+    forever begin
+      @(rx_clock_p);
+      #(SAMPLE_DELAY_PS);
+      for (int lane = 0; lane < 4; lane++) sample[lane] = rx_lane_p[lane];
+      if (rx_error_interval_ns > 0 && link_up) begin
+        if (next_rx_error == 0.0)
+          next_rx_error = $realtime + real'(random_range(0, rx_error_interval_ns)) * 1000.0;
+        else if ($realtime >= next_rx_error && rx_frame.size() != 0) begin
+          int lane;
+          lane = random_range(0, 3);
+          sample[lane] = ~sample[lane];
+          count_injected_rx++;
+          rx_disturbances++;
+          next_rx_error = $realtime + real'(random_range(rx_error_interval_ns / 2,
+                                                      rx_error_interval_ns * 3 / 2)) * 1000.0;
+        end
+      end
+      for (int lane = 0; lane < 4; lane++) receive_bit(lane, sample[lane]);
+      forever begin
+        if (!columns_aligned) deskew();
+        if (!columns_aligned || rx_symbols[0].size() == 0 || rx_symbols[1].size() == 0 ||
+            rx_symbols[2].size() == 0 || rx_symbols[3].size() == 0) break;
+        begin
+          symbol_t column[4];
+          for (int lane = 0; lane < 4; lane++) column[lane] = rx_symbols[lane].pop_front();
+          receive_column(column);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Receive framing and link layer
+  // ---------------------------------------------------------------------------------------------
+
+  byte_queue_t rx_frame;
+  bit  rx_frame_bad = 0;
+  int  rx_frame_length = 0;
+  int  expected_sequence = 0;
+  bit  nak_outstanding = 0;
+  real last_nak_time = -1.0e18;
+  int  columns_without_align = 0;
+  int  disturbances_at_commit = 0;
+
+  function automatic void abandon_frame();
+    if (rx_frame.size() != 0) begin
+      count_frame_errors++;
+      request_nak();
+    end
+    rx_frame.delete();
+  endfunction
+
+  function automatic void request_nak();
+    if (nak_outstanding &&
+        $realtime - last_nak_time < real'(nak_interval_cycles) * LINK_CYCLE_NS * 1000.0) return;
+    nak_outstanding = 1;
+    last_nak_time = $realtime;
+    nak_request = 1;
+    nak_sequence = expected_sequence;
+  endfunction
+
+  function automatic void receive_column(input symbol_t column[4]);
+    bit all_align;
+    bit any_align;
+    all_align = 1;
+    any_align = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (is_align_symbol(column[lane])) any_align = 1;
+      else all_align = 0;
+      if (column[lane].error) begin
+        count_code_errors++;
+        rx_disturbances++;
+      end
+    end
+
+    if (any_align && !all_align) begin
+      lose_alignment("partial alignment column");
+      return;
+    end
+    if (all_align) begin
+      columns_without_align = 0;
+      if (rx_frame.size() != 0) begin
+        if (verbose) $display("[%0t] %s: alignment column inside a frame", $time, NAME);
+        abandon_frame();
+      end
+      columns_aligned = 0;
+      for (int lane = 0; lane < 4; lane++) lane_state[lane] = LANE_IN_RUN;
+      return;
+    end
+
+    columns_without_align++;
+    if (columns_without_align > longest_align_gap) longest_align_gap = columns_without_align;
+    if (columns_without_align == 257)
+      protocol_error("more than 256 columns without an alignment column");
+
+    // frame in progress
+    if (rx_frame.size() != 0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        rx_frame.push_back(column[lane].value);
+        if (column[lane].control || column[lane].error) rx_frame_bad = 1;
+      end
+      if (rx_frame.size() >= rx_frame_length) finish_frame();
+      return;
+    end
+
+    // frame start
+    if (column[0].control && column[0].value == SYM_K27_7 && !column[0].error) begin
+      rx_frame_bad = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        rx_frame.push_back(column[lane].value);
+        if ((lane != 0 && column[lane].control) || column[lane].error) rx_frame_bad = 1;
+      end
+      rx_frame_length = is_long_type(int'(rx_frame[2][3:0])) ? LONG_FRAME_BYTES : SHORT_FRAME_BYTES;
+      return;
+    end
+
+    // control word
+    if (column[0].control && !column[0].error &&
+        (column[0].value == SYM_K28_1 || column[0].value == SYM_K28_2 || column[0].value == SYM_K28_3)) begin
+      receive_control(column);
+      return;
+    end
+
+    count_bad_controls++;
+    rx_disturbances++;
+    if (verbose) $display("[%0t] %s: unexpected column %02h/%0d %02h %02h %02h", $time, NAME,
+                          column[0].value, column[0].control, column[1].value, column[2].value,
+                          column[3].value);
+  endfunction
+
+  function automatic void receive_control(input symbol_t column[4]);
+    logic [7:0] code;
+    int value;
+    code = column[0].value == SYM_K28_1 ? 8'h01 : column[0].value == SYM_K28_2 ? 8'h02 : 8'h03;
+    for (int lane = 1; lane < 4; lane++)
+      if (column[lane].control || column[lane].error) begin
+        if (verbose) $display("[%0t] %s: control word with a code error", $time, NAME);
+        count_bad_controls++;
+        rx_disturbances++;
+        return;
+      end
+    if (control_check(code, column[1].value, column[2].value) != column[3].value ||
+        (code != 8'h03 && column[2].value != 8'h00)) begin
+      if (verbose) $display("[%0t] %s: bad control word %02h %02h %02h %02h", $time, NAME, column[0].value,
+                            column[1].value, column[2].value, column[3].value);
+      count_bad_controls++;
+      rx_disturbances++;
+      return;
+    end
+
+    value = int'(column[1].value);
+    case (code)
+      8'h01: begin
+        count_acks_received++;
+        if (sequence_distance(value, oldest_unacked) < unacknowledged()) begin
+          oldest_unacked = (value + 1) % 256;
+          if (sequence_distance(resend_sequence, oldest_unacked) > unacknowledged())
+            resend_sequence = oldest_unacked;
+          last_ack_progress = $realtime;
+        end else begin
+          count_stale_acks++;
+        end
+      end
+      8'h02: begin
+        count_naks_received++;
+        if (sequence_distance(value, oldest_unacked) <= unacknowledged()) begin
+          last_ack_progress = $realtime;
+          oldest_unacked = value;
+          resend_sequence = value;
+          if (verbose) $display("[%0t] %s: NAK, resend from %0d", $time, NAME, value);
+        end else begin
+          count_stale_acks++;
+        end
+      end
+      default: begin
+        int pool;
+        int total;
+        pool = int'(column[1].value[7:4]);
+        total = int'({column[1].value[3:0], column[2].value});
+        count_credit_words++;
+        if (!bridge_total_seen[pool] || bridge_total[pool] != total)
+          credit_updates.push_back(pool * CREDIT_MODULUS + total);
+        bridge_total[pool] = total;
+        bridge_total_seen[pool] = 1;
+        if (tx_active && !link_up) begin
+          link_up = 1;
+          $display("[%0t] %s: link up", $time, NAME);
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void finish_frame();
+    logic [15:0] crc;
+    int sequence_number;
+    int distance;
+    header_t header;
+    payload_t payload;
+    int kind;
+    int pool;
+
+    crc = 16'hFFFF;
+    for (int n = 1; n < rx_frame_length - 2; n++) crc = crc16_next(crc, rx_frame[n]);
+    if (rx_frame_bad || crc != {rx_frame[rx_frame_length - 2], rx_frame[rx_frame_length - 1]}) begin
+      count_frame_errors++;
+      if (verbose) $display("[%0t] %s: frame error, expected %0d", $time, NAME, expected_sequence);
+      rx_frame.delete();
+      request_nak();
+      return;
+    end
+
+    sequence_number = int'(rx_frame[1]);
+    distance = sequence_distance(sequence_number, expected_sequence);
+    if (distance != 0) begin
+      if (distance >= 256 - REPLAY_DEPTH) begin
+        count_duplicates++;
+        ack_request = 1;
+        ack_sequence = (expected_sequence + 255) % 256;
+      end else begin
+        if (!nak_outstanding && rx_disturbances == disturbances_at_commit)
+          protocol_error($sformatf("frame sequence %0d received, %0d expected", sequence_number,
+                                   expected_sequence));
+        request_nak();
+      end
+      rx_frame.delete();
+      return;
+    end
+
+    // commit
+    header = '0;
+    payload = '0;
+    for (int m = 0; m < 12; m++) header[8*m +: 8] = rx_frame[2 + m];
+    if (rx_frame_length == LONG_FRAME_BYTES)
+      for (int k = 0; k < 64; k++) payload[8*k +: 8] = rx_frame[14 + k];
+    rx_frame.delete();
+    kind = message_type(header);
+    pool = receive_pool(kind);
+    if (pool < 0) begin
+      protocol_error($sformatf("%s received on a fabric link", type_name(kind)));
+    end else begin
+      if (granted_committed[pool] == granted_total[pool])
+        begin
+          count_credit_overruns++;
+          protocol_error($sformatf("frame beyond the granted credit of pool %0d (%0d)", pool,
+                                   granted_total[pool]));
+        end
+      granted_committed[pool] = (granted_committed[pool] + 1) % CREDIT_MODULUS;
+    end
+    if (kind == TYPE_EPOCH && epoch_resets_credit) begin
+      $display("[%0t] %s: EPOCH %0d received, consumed credits restart", $time, NAME, header[33:32]);
+      foreach (consumed[i]) consumed[i] = 0;
+    end
+    received_headers.push_back(header);
+    received_payloads.push_back(payload);
+    count_frames_committed++;
+    expected_sequence = (expected_sequence + 1) % 256;
+    nak_outstanding = 0;
+    disturbances_at_commit = rx_disturbances;
+    ack_request = 1;
+    ack_sequence = sequence_number;
+    if (verbose) $display("[%0t] %s: commit %s seq %0d", $time, NAME, type_name(kind), sequence_number);
+  endfunction
+
+  function automatic void summary();
+    $display("%s: sent %0d replayed %0d committed %0d dup %0d frame-err %0d code-err %0d bad-ctl %0d",
+             NAME, count_frames_sent, count_frames_replayed, count_frames_committed, count_duplicates,
+             count_frame_errors, count_code_errors, count_bad_controls);
+    $display("%s: nak-sent %0d nak-recv %0d ack-recv %0d stale %0d timeouts %0d misalign %0d realign %0d",
+             NAME, count_naks_sent, count_naks_received, count_acks_received, count_stale_acks,
+             count_replay_timeouts, count_misalignments, count_comma_realigns);
+    $display("%s: injected frame %0d control %0d rx %0d pauses %0d, longest alignment gap %0d columns",
+             NAME, count_injected_frame, count_injected_control, count_injected_rx, count_pauses,
+             longest_align_gap);
+  endfunction
+
+endmodule

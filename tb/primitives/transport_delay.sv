@@ -1,0 +1,32 @@
+// Transport delay for primitive models
+module transport_delay (
+  input  logic a,
+  input  int   delay_ps,
+  output logic z
+);
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  longint change_times[$];
+  logic   change_values[$];
+  event   changed;
+
+  initial z = 1'b0;
+
+  always @(a) begin
+    change_times.push_back(longint'($time) + longint'(delay_ps));
+    change_values.push_back(a);
+    -> changed;
+  end
+
+  // apply the changes in order, each at its own time
+  initial forever begin
+    if (change_times.size() == 0) begin
+      @(changed);
+    end else begin
+      if (change_times[0] > longint'($time)) #(change_times[0] - longint'($time));
+      z = change_values.pop_front();
+      void'(change_times.pop_front());
+    end
+  end
+endmodule

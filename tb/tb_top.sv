@@ -1,0 +1,635 @@
+// Bridge top-level testbench
+module tb_top;
+  import partner_pkg::*;
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  // Transaction model
+  import "DPI-C" function int bm_configure(input string scenario, input int seed);
+  import "DPI-C" function void bm_tick(input longint time_ps);
+  import "DPI-C" function int bm_host_pull(input int link, output bit [95:0] header, output bit [511:0] data);
+  import "DPI-C" function int bm_host_push(input int link, input bit [95:0] header, input bit [511:0] data);
+  import "DPI-C" function void bm_host_credit(input int link, input int pool, input int total);
+  import "DPI-C" function int bm_fabric_push(input int port, input bit [95:0] header, input bit [511:0] data);
+  import "DPI-C" function int bm_fabric_pull(input int port, output bit [95:0] header, output bit [511:0] data);
+  import "DPI-C" function void bm_fabric_credit(input int port, input int pool, input int total);
+  import "DPI-C" function void bm_core_reset();
+  import "DPI-C" function int bm_done();
+  import "DPI-C" function int bm_errors();
+  import "DPI-C" function void bm_summary();
+  import "DPI-C" function string bm_last_error();
+  import "DPI-C" function void bm_fabric_tap(input int port, input bit [95:0] header, input bit [511:0] data,
+                                             input int msg_class);
+  import "DPI-C" function int bm_host_grant(input int link);
+  import "DPI-C" function int bm_fabric_grant(input int port, input int pool);
+  import "DPI-C" function int bm_reset_request();
+  import "DPI-C" function int bm_finish();
+  import "DPI-C" function int bm_counter_bounds(input string name, input int index, output longint low,
+                                                output longint high);
+
+  // ---------------------------------------------------------------------------------------------
+  // Board
+  // ---------------------------------------------------------------------------------------------
+
+  logic ref_clk = 1'b0;
+  logic reset_n = 1'b0;
+
+  // links: 0, 1 requester links, 2, 3 fabric links
+  wire       rx_clock[4];
+  wire [3:0] rx_lanes[4];
+  wire       rx_clock_n[4];
+  wire [3:0] rx_lanes_n[4];
+  wire       tx_clock[4];
+  wire [3:0] tx_lanes[4];
+
+  wire [1:0]  sram_clk_out;
+  wire [19:0] sram_addr;
+  wire [71:0] sram_dq;
+  wire [7:0]  sram_bw_n;
+  wire        sram_ce_n, sram_we_n, sram_adv_ld_n, sram_oe_n, sram_cke_n, sram_zz;
+  wire [7:0]  mgmt_ad;
+  wire        mgmt_int_n;
+  wire [3:0]  led_link;
+  wire        led_ready;
+
+  bridge_top dut (
+    .ref_clk        (ref_clk),
+    .reset_n        (reset_n),
+    .req0_rx_clk_p  (rx_clock[0]),
+    .req0_rx_data_p (rx_lanes[0]),
+    .req0_tx_clk_p  (tx_clock[0]),
+    .req0_tx_data_p (tx_lanes[0]),
+    .req1_rx_clk_p  (rx_clock[1]),
+    .req1_rx_data_p (rx_lanes[1]),
+    .req1_tx_clk_p  (tx_clock[1]),
+    .req1_tx_data_p (tx_lanes[1]),
+    .fab0_rx_clk_p  (rx_clock[2]),
+    .fab0_rx_data_p (rx_lanes[2]),
+    .fab0_tx_clk_p  (tx_clock[2]),
+    .fab0_tx_data_p (tx_lanes[2]),
+    .fab1_rx_clk_p  (rx_clock[3]),
+    .fab1_rx_data_p (rx_lanes[3]),
+    .fab1_tx_clk_p  (tx_clock[3]),
+    .fab1_tx_data_p (tx_lanes[3]),
+    .sram_clk_out   (sram_clk_out),
+    .sram_addr      (sram_addr),
+    .sram_dq        (sram_dq),
+    .sram_bw_n      (sram_bw_n),
+    .sram_ce_n      (sram_ce_n),
+    .sram_we_n      (sram_we_n),
+    .sram_adv_ld_n  (sram_adv_ld_n),
+    .sram_oe_n      (sram_oe_n),
+    .sram_cke_n     (sram_cke_n),
+    .sram_zz        (sram_zz),
+    .mgmt_ad        (mgmt_ad),
+    .mgmt_ale       (1'b0),
+    .mgmt_rd_n      (1'b1),
+    .mgmt_wr_n      (1'b1),
+    .mgmt_int_n     (mgmt_int_n),
+    .led_link       (led_link),
+    .led_ready      (led_ready)
+  );
+
+  // far ends
+  link_partner #(.NAME("host0"), .PEER(PEER_BRIDGE_REQUESTER), .FABRIC_GRANTS(0)) host0 (
+    .tx_clock_p(rx_clock[0]), .tx_clock_n(rx_clock_n[0]), .tx_lane_p(rx_lanes[0]), .tx_lane_n(rx_lanes_n[0]),
+    .rx_clock_p(tx_clock[0]), .rx_lane_p(tx_lanes[0]));
+  link_partner #(.NAME("host1"), .PEER(PEER_BRIDGE_REQUESTER), .FABRIC_GRANTS(0)) host1 (
+    .tx_clock_p(rx_clock[1]), .tx_clock_n(rx_clock_n[1]), .tx_lane_p(rx_lanes[1]), .tx_lane_n(rx_lanes_n[1]),
+    .rx_clock_p(tx_clock[1]), .rx_lane_p(tx_lanes[1]));
+  link_partner #(.NAME("fabric0"), .PEER(PEER_BRIDGE_FABRIC), .FABRIC_GRANTS(1)) fabric0 (
+    .tx_clock_p(rx_clock[2]), .tx_clock_n(rx_clock_n[2]), .tx_lane_p(rx_lanes[2]), .tx_lane_n(rx_lanes_n[2]),
+    .rx_clock_p(tx_clock[2]), .rx_lane_p(tx_lanes[2]));
+  link_partner #(.NAME("fabric1"), .PEER(PEER_BRIDGE_FABRIC), .FABRIC_GRANTS(1)) fabric1 (
+    .tx_clock_p(rx_clock[3]), .tx_clock_n(rx_clock_n[3]), .tx_lane_p(rx_lanes[3]), .tx_lane_n(rx_lanes_n[3]),
+    .rx_clock_p(tx_clock[3]), .rx_lane_p(tx_lanes[3]));
+
+  // Run the reference oscillator 20 ppm fast. The half period is below the time precision, so
+  // the edges are placed on an accumulated time.
+  initial begin
+    real edge_time;
+    edge_time = 0.0;
+    forever begin
+      edge_time += 20000.0 * (1.0 - 20.0e-6);
+      #(longint'(edge_time) - longint'($time));
+      ref_clk = ~ref_clk;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------------------------
+
+  int passed = 0;
+  int failed = 0;
+  bit pins_checked = 0;
+
+  localparam int FAILURE_LIMIT = 20;
+  localparam int STALL_LIMIT_US = 200;
+
+  function automatic void check(input bit condition, input string text);
+    if (condition) passed++;
+    else begin
+      failed++;
+      $display("[%0t] FAIL: %s", $time, text);
+    end
+  endfunction
+
+  // stop early once a run has clearly failed
+  initial forever begin
+    wait (failed >= FAILURE_LIMIT);
+    $display("[%0t] stopping after %0d failed checks", $time, failed);
+    void'(bm_finish());
+    $display("%0d passed, %0d failed", passed, failed);
+    $fatal(1, "bridge testbench failed");
+  end
+
+  for (genvar link = 0; link < 4; link++) begin : pins
+    link_pin_monitor #(.NAME($sformatf("link %0d pins", link))) monitor (
+      .enable(pins_checked), .clock_pin(tx_clock[link]), .lane_pin(tx_lanes[link]));
+  end
+
+  // SRAM write strobes only with chip enable
+  int sram_violations = 0;
+  assert property (@(posedge dut.sram_clk) disable iff (!led_ready) !sram_we_n |-> !sram_ce_n)
+  else sram_violations++;
+
+  // ready LED follows the reset pin
+  int ready_violations = 0;
+  assert property (@(posedge ref_clk) !reset_n |=> !led_ready)
+  else ready_violations++;
+
+  // No queue between the link endpoints and the core moves a frame while the core is in reset.
+  int reset_transfer_violations = 0;
+  int first_cycle_pops = 0;
+  logic core_reset_previous = 1'b1;
+
+  for (genvar link = 0; link < 4; link++) begin : queue_checks
+    for (genvar queue = 0; queue < 3; queue++) begin : queues
+      assert property (@(posedge dut.core_clk)
+                       dut.core_reset |-> !(dut.u_core.rxq_valid[link][queue] && dut.u_core.rxq_ready[link][queue]))
+      else reset_transfer_violations++;
+    end
+    assert property (@(posedge dut.core_clk)
+                     dut.core_reset |-> !(dut.u_core.txq_valid[link] && dut.u_core.txq_ready[link]))
+    else reset_transfer_violations++;
+  end
+
+  // count frames waiting at a transmit crossing in the first cycle after a transmit reset
+  int first_cycle_transmit = 0;
+  logic tx_reset_previous = 1'b1;
+  always @(posedge dut.tx_clk) begin
+    if (tx_reset_previous && !dut.tx_reset)
+      for (int link = 0; link < 4; link++)
+        case (link)
+          0: if (dut.u_core.g_link[0].u_link.cross_frames != 0) first_cycle_transmit++;
+          1: if (dut.u_core.g_link[1].u_link.cross_frames != 0) first_cycle_transmit++;
+          2: if (dut.u_core.g_link[2].u_link.cross_frames != 0) first_cycle_transmit++;
+          default: if (dut.u_core.g_link[3].u_link.cross_frames != 0) first_cycle_transmit++;
+        endcase
+    tx_reset_previous <= dut.tx_reset;
+  end
+
+  // count receive retrains of each link
+  int retrains[4] = '{0, 0, 0, 0};
+  for (genvar link = 0; link < 4; link++) begin : retrain_counts
+    always @(posedge dut.u_core.g_link[link].u_link.retrain) retrains[link]++;
+  end
+
+  // count transfers in the first core cycle after a core reset
+  always @(posedge dut.core_clk) begin
+    if (core_reset_previous && !dut.core_reset && (|dut.u_core.rxq_valid || |dut.u_core.txq_valid))
+      first_cycle_pops++;
+    core_reset_previous <= dut.core_reset;
+  end
+
+  // Compare the tracker counters with the range the model expects.
+  function automatic void check_counter(input string name, input int index, input longint value);
+    longint low;
+    longint high;
+    if (bm_counter_bounds(name, index, low, high) != 0) begin
+      $display("counter %s %0d: %0d, no expectation from the model", name, index, value);
+      return;
+    end
+    check(value >= low && value <= high, $sformatf("counter %s %0d is %0d, expected %0d to %0d", name, index,
+                                                   value, low, high));
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Domain resets
+  // ---------------------------------------------------------------------------------------------
+
+  // Each reset is forced on the synchronized reset net of its domain, asserted between clock
+  // edges and released just after a rising edge, as its synchronizer would.
+  task automatic reset_core(input int cycles);
+    $display("[%0t] core reset for %0d cycles", $time, cycles);
+    @(negedge dut.core_clk);
+    force dut.core_reset = 1'b1;
+    bm_core_reset();
+    repeat (cycles) @(posedge dut.core_clk);
+    #1;
+    release dut.core_reset;
+    $display("[%0t] core reset released", $time);
+  endtask
+
+  task automatic reset_transmit(input int cycles);
+    $display("[%0t] transmit reset for %0d cycles", $time, cycles);
+    @(negedge dut.tx_clk);
+    force dut.tx_reset = 1'b1;
+    force dut.tx_left_reset = 1'b1;
+    repeat (cycles) @(posedge dut.tx_clk);
+    #1;
+    release dut.tx_reset;
+    @(posedge dut.tx_clk_left);
+    #1;
+    release dut.tx_left_reset;
+    $display("[%0t] transmit reset released", $time);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Message exchange with the model
+  // ---------------------------------------------------------------------------------------------
+
+  int messages_to_bridge = 0;
+  int messages_from_bridge = 0;
+  int messages_tapped = 0;
+  bit traffic = 0;
+  bit model_reset_request = 0;
+
+  // The far ends grant what the model's host and fabric nodes can take.
+  function automatic void set_grants();
+    host0.set_grant(0, bm_host_grant(0));
+    host1.set_grant(0, bm_host_grant(1));
+    fabric0.set_grant(0, bm_fabric_grant(0, 0));
+    fabric0.set_grant(1, bm_fabric_grant(0, 1));
+    fabric1.set_grant(0, bm_fabric_grant(1, 0));
+    fabric1.set_grant(1, bm_fabric_grant(1, 1));
+  endfunction
+
+  function automatic void exchange();
+    bit [95:0] header;
+    bit [511:0] data;
+    header_t received_header;
+    payload_t received_payload;
+    int pool;
+    int total;
+
+    bm_tick(longint'($time));
+    set_grants();
+    if (bm_reset_request() != 0) model_reset_request = 1;
+
+    // requester links
+    while (host0.can_queue() && bm_host_pull(0, header, data) != 0) begin
+      host0.send_message(header, data);
+      messages_to_bridge++;
+    end
+    while (host1.can_queue() && bm_host_pull(1, header, data) != 0) begin
+      host1.send_message(header, data);
+      messages_to_bridge++;
+    end
+    while (host0.pop_message(received_header, received_payload)) deliver(0, 0, received_header, received_payload);
+    while (host1.pop_message(received_header, received_payload)) deliver(0, 1, received_header, received_payload);
+    while (host0.pop_credit(pool, total)) bm_host_credit(0, pool, total);
+    while (host1.pop_credit(pool, total)) bm_host_credit(1, pool, total);
+
+    // fabric links
+    while (fabric0.can_queue() && bm_fabric_pull(0, header, data) != 0) begin
+      fabric0.send_message(header, data);
+      messages_to_bridge++;
+    end
+    while (fabric1.can_queue() && bm_fabric_pull(1, header, data) != 0) begin
+      fabric1.send_message(header, data);
+      messages_to_bridge++;
+    end
+    while (fabric0.pop_message(received_header, received_payload)) deliver(1, 0, received_header, received_payload);
+    while (fabric1.pop_message(received_header, received_payload)) deliver(1, 1, received_header, received_payload);
+    while (fabric0.pop_credit(pool, total)) bm_fabric_credit(0, pool, total);
+    while (fabric1.pop_credit(pool, total)) bm_fabric_credit(1, pool, total);
+  endfunction
+
+  function automatic void deliver(input bit fabric, input int index, input header_t header, input payload_t payload);
+    int mismatch;
+    messages_from_bridge++;
+    if (fabric) mismatch = bm_fabric_push(index, header, payload);
+    else mismatch = bm_host_push(index, header, payload);
+    check(mismatch == 0, $sformatf("%s %0d: %s from the bridge: %s", fabric ? "fabric" : "host", index,
+                                   type_name(message_type(header)), mismatch == 0 ? "" : bm_last_error()));
+  endfunction
+
+  initial begin
+    wait (traffic);
+    forever begin
+      #(10000);
+      exchange();
+    end
+  end
+
+  // apply the core resets the model asks for
+  initial forever begin
+    wait (model_reset_request);
+    model_reset_request = 0;
+    reset_core(50);
+  end
+
+  // Tap each message entering a fabric link's transmit stream in the core, with its class.
+  for (genvar port = 0; port < 2; port++) begin : taps
+    logic [31:0] words[$];
+    int          word_class;
+
+    always @(posedge dut.core_clk) begin
+      if (dut.core_reset) begin
+        words.delete();
+      end else if (traffic && dut.u_core.txq_valid[2 + port] && dut.u_core.txq_ready[2 + port]) begin
+        bit [95:0] header;
+        bit [511:0] data;
+        if (words.size() == 0) word_class = int'(dut.u_core.txq_class[2 + port]);
+        words.push_back(dut.u_core.txq_data[2 + port]);
+        if (dut.u_core.txq_last[2 + port]) begin
+          header = '0;
+          data = '0;
+          for (int w = 0; w < words.size() && w < 19; w++) begin
+            if (w < 3) header[32*w +: 32] = words[w];
+            else data[32*(w - 3) +: 32] = words[w];
+          end
+          bm_tick(longint'($time));
+          bm_fabric_tap(port, header, data, word_class);
+          messages_tapped++;
+          words.delete();
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Scenario
+  // ---------------------------------------------------------------------------------------------
+
+  string scenario = "short";
+  string inject = "none";
+  int seed = 1;
+  int timeout_us = 3000;
+  int unsigned random_state;
+
+  function automatic int random_range(input int low, input int high);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return low + int'(random_state % (high - low + 1));
+  endfunction
+
+  // Give each far end its own clock error, wander, jitter and lane skew of up to two symbols.
+  task automatic set_up_partners();
+    host0.seed = seed * 7 + 1;
+    host1.seed = seed * 7 + 2;
+    fabric0.seed = seed * 7 + 3;
+    fabric1.seed = seed * 7 + 4;
+
+    host0.ppm_offset = 250.0;   host0.wander_ppm = 90.0;   host0.wander_period_ns = 31000.0;
+    host1.ppm_offset = -180.0;  host1.wander_ppm = 120.0;  host1.wander_period_ns = 47000.0;
+    fabric0.ppm_offset = 320.0; fabric0.wander_ppm = 60.0; fabric0.wander_period_ns = 23000.0;
+    fabric1.ppm_offset = -290.0; fabric1.wander_ppm = 100.0; fabric1.wander_period_ns = 37000.0;
+    host0.jitter_ps = 20;
+    host1.jitter_ps = 20;
+    fabric0.jitter_ps = 20;
+    fabric1.jitter_ps = 20;
+
+    host0.lane_skew_bits = '{0, 20, 7, 13};
+    host1.lane_skew_bits = '{11, 0, 20, 4};
+    fabric0.lane_skew_bits = '{20, 3, 0, 16};
+    fabric1.lane_skew_bits = '{5, 12, 19, 0};
+    host0.lane_offset_ps = '{-80, 40, 100, 0};
+    host1.lane_offset_ps = '{60, -100, 0, 30};
+    fabric0.lane_offset_ps = '{0, 90, -60, -20};
+    fabric1.lane_offset_ps = '{-40, 0, 70, -90};
+
+    host0.credit_hold_ns = 200;
+    host1.credit_hold_ns = 200;
+    fabric0.credit_hold_ns = 400;
+    fabric1.credit_hold_ns = 400;
+    host0.max_queued_messages = 2;
+    host1.max_queued_messages = 2;
+    fabric0.max_queued_messages = 2;
+    fabric1.max_queued_messages = 2;
+
+    if ($test$plusargs("verbose")) begin
+      host0.verbose = 1;
+      host1.verbose = 1;
+      fabric0.verbose = 1;
+      fabric1.verbose = 1;
+    end
+  endtask
+
+  task automatic inject_errors();
+    $display("[%0t] error injection on", $time);
+    host0.frame_error_every = 17;
+    fabric1.frame_error_every = 13;
+    host1.control_error_every = 11;
+    fabric0.control_error_every = 9;
+    fabric0.rx_error_interval_ns = 20000;
+    host1.rx_error_interval_ns = 25000;
+    #(40_000_000);
+    host1.pause_clock(2000);
+    #(30_000_000);
+    fabric0.pause_clock(1000);
+  endtask
+
+  task automatic stop_errors();
+    host0.frame_error_every = 0;
+    fabric1.frame_error_every = 0;
+    host1.control_error_every = 0;
+    fabric0.control_error_every = 0;
+    fabric0.rx_error_interval_ns = 0;
+    host1.rx_error_interval_ns = 0;
+    $display("[%0t] error injection off", $time);
+  endtask
+
+  // Wait until the bridge has sent a number of messages, or for a time limit.
+  task automatic wait_for_messages(input int count);
+    realtime limit;
+    limit = $realtime + 200.0e6;
+    while (messages_from_bridge < count && $realtime < limit) #(100_000);
+  endtask
+
+  // Reset one domain while traffic runs: a receive domain is retrained by stopping its forwarded
+  // clock until the bridge reports it lost. Frames keep arriving during each reset, so the first
+  // cycle after it ends finds a transfer waiting at the crossing.
+  task automatic apply_resets(input string which);
+    wait_for_messages(messages_from_bridge + 60);
+    if (which == "retrain") begin
+      $display("[%0t] retrain requester link 1", $time);
+      host1.pause_clock(1500);
+      wait_for_messages(messages_from_bridge + 60);
+      $display("[%0t] retrain fabric link 0", $time);
+      fabric0.pause_clock(1500);
+    end else if (which == "transmit") begin
+      reset_transmit(30);
+      wait_for_messages(messages_from_bridge + 60);
+      reset_transmit(5);
+    end else begin
+      reset_core(50);
+    end
+  endtask
+
+  function automatic void check_partner_clean(input string name, input int frame_errors, input int code_errors,
+                                              input int bad_controls);
+    check(frame_errors == 0 && code_errors == 0 && bad_controls == 0,
+          $sformatf("%s: bridge output clean (frame errors %0d, code errors %0d, bad control words %0d)",
+                    name, frame_errors, code_errors, bad_controls));
+  endfunction
+
+  initial begin
+    bit all_up;
+    realtime deadline;
+    realtime last_report;
+    realtime last_progress;
+    int progress_mark;
+
+    void'($value$plusargs("scenario=%s", scenario));
+    void'($value$plusargs("inject=%s", inject));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    random_state = seed * 32'h9E37_79B9 + 7;
+    $display("bridge testbench: scenario %s, injection %s, seed %0d, limit %0d us", scenario, inject, seed,
+             timeout_us);
+    if (!(inject inside {"none", "errors", "retrain", "transmit", "core"})) begin
+      $display("FAIL: unknown injection %s", inject);
+      $display("0 passed, 1 failed");
+      $fatal(1, "unknown injection");
+    end
+    if (bm_configure(scenario, seed) != 0) begin
+      $display("FAIL: the model does not know scenario %s", scenario);
+      $display("0 passed, 1 failed");
+      $fatal(1, "unknown scenario");
+    end
+    set_up_partners();
+    set_grants();
+    host0.enable = 1;
+    host1.enable = 1;
+    fabric0.enable = 1;
+    fabric1.enable = 1;
+
+    // reset and link-up
+    #(1_000_000);
+    reset_n = 1'b1;
+    $display("[%0t] reset released", $time);
+    wait (led_ready);
+    $display("[%0t] edge clocks started", $time);
+    #(100_000);
+    pins_checked = 1;
+    deadline = $realtime + 200.0e6;
+    all_up = 0;
+    while (!all_up && $realtime < deadline) begin
+      #(100_000);
+      all_up = host0.link_up && host1.link_up && fabric0.link_up && fabric1.link_up;
+    end
+    check(host0.link_up, "requester link 0 up");
+    check(host1.link_up, "requester link 1 up");
+    check(fabric0.link_up, "fabric link 0 up");
+    check(fabric1.link_up, "fabric link 1 up");
+    if (!all_up) begin
+      $display("%0d passed, %0d failed", passed, failed);
+      $fatal(1, "links did not come up within 200 us");
+    end
+    $display("[%0t] all links up", $time);
+
+    // traffic
+    traffic = 1;
+    if (inject == "errors") begin
+      inject_errors();
+    end else if (inject == "retrain" || inject == "transmit" || inject == "core") begin
+      apply_resets(inject);
+    end
+
+    deadline = real'(timeout_us) * 1.0e6;
+    last_report = $realtime;
+    last_progress = $realtime;
+    progress_mark = 0;
+    while (!(bm_done() != 0 && host0.idle() && host1.idle() && fabric0.idle() && fabric1.idle()) &&
+           $realtime < deadline) begin
+      #(1_000_000);
+      if (inject == "errors" && $realtime > 300.0e6 && host0.frame_error_every != 0) stop_errors();
+      if (messages_to_bridge + messages_from_bridge != progress_mark) begin
+        progress_mark = messages_to_bridge + messages_from_bridge;
+        last_progress = $realtime;
+      end else if ($realtime - last_progress > real'(STALL_LIMIT_US) * 1.0e6) begin
+        $display("[%0t] no message moved for %0d us", $time, STALL_LIMIT_US);
+        break;
+      end
+      if ($realtime - last_report >= 50.0e6) begin
+        last_report = $realtime;
+        $display("[%0t] %0d messages to the bridge, %0d from it, %0d model errors", $time, messages_to_bridge,
+                 messages_from_bridge, bm_errors());
+      end
+    end
+    #(5_000_000);
+    exchange();
+
+    // results
+    check(bm_done() != 0, $sformatf("scenario complete before %0d us, with messages moving at least every %0d us",
+                                    timeout_us, STALL_LIMIT_US));
+    check(bm_errors() == 0, $sformatf("model reports %0d mismatches (%s)", bm_errors(), bm_last_error()));
+    check(host0.count_protocol_errors == 0, $sformatf("host0 link protocol (%s)", host0.first_protocol_error));
+    check(host1.count_protocol_errors == 0, $sformatf("host1 link protocol (%s)", host1.first_protocol_error));
+    check(fabric0.count_protocol_errors == 0, $sformatf("fabric0 link protocol (%s)", fabric0.first_protocol_error));
+    check(fabric1.count_protocol_errors == 0, $sformatf("fabric1 link protocol (%s)", fabric1.first_protocol_error));
+    if (inject == "none") begin
+      check_partner_clean("host0", host0.count_frame_errors, host0.count_code_errors, host0.count_bad_controls);
+      check_partner_clean("host1", host1.count_frame_errors, host1.count_code_errors, host1.count_bad_controls);
+      check_partner_clean("fabric0", fabric0.count_frame_errors, fabric0.count_code_errors, fabric0.count_bad_controls);
+      check_partner_clean("fabric1", fabric1.count_frame_errors, fabric1.count_code_errors, fabric1.count_bad_controls);
+    end
+    if (inject == "errors") begin
+      check(host0.count_naks_received > 0, "bridge NAKed corrupted frames of requester link 0");
+      check(fabric1.count_naks_received > 0, "bridge NAKed corrupted frames of fabric link 1");
+      check(host0.count_frames_replayed > 0 && fabric1.count_frames_replayed > 0, "corrupted frames replayed");
+      check(fabric0.count_frame_errors > 0 && fabric0.count_naks_sent > 0,
+            "bit errors on fabric link 0 output caught and NAKed");
+      check(host1.count_pauses == 1 && fabric0.count_pauses == 1, "forwarded clocks paused");
+    end
+    for (int link = 0; link < 4; link++) begin
+      check(led_link[link], $sformatf("link %0d LED lit", link));
+    end
+    check(pins[0].monitor.clock_violations + pins[1].monitor.clock_violations + pins[2].monitor.clock_violations +
+          pins[3].monitor.clock_violations == 0, "forwarded clocks at 300 MHz");
+    check(pins[0].monitor.alignment_violations + pins[1].monitor.alignment_violations +
+          pins[2].monitor.alignment_violations + pins[3].monitor.alignment_violations == 0,
+          "transmit data edge-aligned with the forwarded clock");
+    check(host0.longest_align_gap <= 256 && host1.longest_align_gap <= 256 && fabric0.longest_align_gap <= 256 &&
+          fabric1.longest_align_gap <= 256, "alignment column at least every 256 columns");
+    check(sram_violations == 0, "SRAM write strobe only with chip enable");
+    check(reset_transfer_violations == 0, "no queue transfer while the core is in reset");
+    $display("receive retrains per link: %0d %0d %0d %0d", retrains[0], retrains[1], retrains[2], retrains[3]);
+    if (inject == "retrain") begin
+      check(retrains[1] > 0 && retrains[2] > 0, $sformatf("stopped clocks retrained links 1 and 2 (%0d, %0d)",
+                                                          retrains[1], retrains[2]));
+      check(retrains[0] == 0 && retrains[3] == 0, "the other links did not retrain");
+    end
+    if (inject == "transmit")
+      check(first_cycle_transmit > 0, $sformatf("frames waited at a transmit crossing as a transmit reset ended (%0d)",
+                                                first_cycle_transmit));
+    if (inject == "core") $display("%0d transfers offered in the first cycle after a core reset", first_cycle_pops);
+    if (inject == "none") begin
+      check_counter("lookups", 0, longint'(dut.u_core.g_port[0].u_slice.count_lookups));
+      check_counter("lookups", 1, longint'(dut.u_core.g_port[1].u_slice.count_lookups));
+      check_counter("inserts", 0, longint'(dut.u_core.g_port[0].u_slice.count_inserts));
+      check_counter("inserts", 1, longint'(dut.u_core.g_port[1].u_slice.count_inserts));
+      check_counter("deletes", 0, longint'(dut.u_core.g_port[0].u_slice.count_deletes));
+      check_counter("deletes", 1, longint'(dut.u_core.g_port[1].u_slice.count_deletes));
+      check_counter("stale_acks", 0, longint'(dut.u_core.g_port[0].u_slice.count_stale_acks));
+      check_counter("stale_acks", 1, longint'(dut.u_core.g_port[1].u_slice.count_stale_acks));
+    end
+    check(ready_violations == 0, "ready LED follows reset");
+
+    host0.summary();
+    host1.summary();
+    fabric0.summary();
+    fabric1.summary();
+    check(bm_finish() == 0, "model finds every expectation met");
+    $display("%0d messages to the bridge, %0d from it, %0d tapped in the core", messages_to_bridge,
+             messages_from_bridge, messages_tapped);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "bridge testbench failed");
+    $finish;
+  end
+
+endmodule
