@@ -31,6 +31,18 @@ COMPLEMENT = {"A": "B", "C": "D"}
 
 LOCATE_RE = re.compile(r'^LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([^"]+)"$')
 IOBUF_RE = re.compile(r'^IOBUF\s+PORT\s+"([^"]+)"((?:\s+\w+=\w+)+)$')
+# Clock frequencies of the specification, by LPF net or port name
+CLOCK_FREQUENCIES = [
+    (r"ref_clk", 25.0),
+    (r"core_clk", 90.0),
+    (r"sram_clk|sram_cap_clk", 120.0),
+    (r"tx_clk|tx_clk_left", 150.0),
+    (r"mgmt_clk", 50.0),
+    (r"u_clocks\.tx_pll_(left|right)_eclk", 300.0),
+    (r"(req|fab)[01]_rx_clk_p", 300.0),
+    (r"rx_clk\[[0-3]\]", 150.0),
+]
+
 FREQUENCY_RE = re.compile(r'^FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+([0-9.]+)\s+MHz$')
 PORT_RE = re.compile(r"^\s*(input|output|inout)\s+(?:logic|wire)\s*(\[(\d+):(\d+)\])?\s*(\w+)\s*,?\s*$")
 DOC_PIN_RE = re.compile(r"^(\w+(?:\[\d+\])?)\s+([A-Z]{1,2}\d{1,2})\s+(\S+)\s+(\d)\s+(LVDS|LVCMOS33)\s+(.+?)\s*$")
@@ -269,6 +281,12 @@ def check(args):
         if port == "ref_clk" or FORWARDED_CLOCK.match(port):
             if ("PORT", port) not in frequency:
                 fail(f"{port}: clock input without FREQUENCY")
+    for key, value in sorted(frequency.items()):
+        expected = next((mhz for pattern, mhz in CLOCK_FREQUENCIES if re.fullmatch(pattern, key[1])), None)
+        if expected is None:
+            fail(f"{key[1]}: FREQUENCY for a clock the specification does not name")
+        elif abs(value - expected) > 0.01:
+            fail(f"{key[1]}: FREQUENCY {value} MHz, the specification's clock is {expected} MHz")
 
     print("pins used per bank")
     bank_size = Counter(p["bank"] for p in pins.values())

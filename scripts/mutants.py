@@ -30,7 +30,7 @@ OPERATORS = {
     "bit_one_zero":  (r"1'b1", "1'b0"),
     "bit_zero_one":  (r"1'b0", "1'b1"),
     "invert_if":     (r"\bif \((.*)\)", r"if (!(\1))"),
-    "lpf_frequency": (r"FREQUENCY (PORT|NET) (\"[^\"]+\") ([0-9.]+) MHZ", r"FREQUENCY \1 \2 10.0 MHZ"),
+    "lpf_frequency": (r"FREQUENCY (PORT|NET) (\"[^\"]+\") ([0-9.]+) MHz", r"FREQUENCY \1 \2 10.0 MHz"),
     "lpf_site":      (r"SITE \"([A-Z]+)([0-9]+)\"", None),
     "lpf_iotype":    (r"IO_TYPE=LVDS", "IO_TYPE=LVCMOS25"),
 }
