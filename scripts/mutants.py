@@ -155,12 +155,12 @@ def plant(row, workdir):
 
 def run(args):
     rows = [row for row in read_table() if row["status"] == "active"]
-    if args.only:
-        rows = [row for row in rows if row["id"] in args.only.split(",")]
     if len(rows) < 3:
         raise SystemExit(f"mutants: only {len(rows)} active rows, at least 3 are needed")
     if not any(row["file"].startswith(("constraints/", "flow/", "mk/")) for row in rows):
         raise SystemExit("mutants: no row plants a fault in constraints or flow settings")
+    if args.only:
+        rows = [row for row in rows if row["id"] in args.only.split(",")]
     build = os.path.join(ROOT, os.environ.get("BUILD", "build"), "mutants")
     caught, missed, lost = 0, 0, 0
     for row in rows:

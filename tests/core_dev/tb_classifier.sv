@@ -68,6 +68,7 @@ module tb_classifier;
   // Pulse counts
   int credits [3];
   int interrupts;
+  logic [31:0] drops_before;
   int dropped_credits [2];
 
   always @(posedge clk) begin
@@ -203,6 +204,17 @@ module tb_classifier;
            "fence and frontier setting forwarded in order")
     expected_credits[2] += 5;
 
+    $display("classifier: overlong frame on the fence queue");
+    drops_before = count_dropped;
+    send(2, make_message(MSG_FENCE, 6'd38, 16'd610, '0, '0, 16, 16'h0BAD));
+    send(2, make_message(MSG_FENCE, 6'd38, 16'd620, '0, '0, 0, '0));
+    `WAIT_UNTIL(fence_sink.items.size() == 4, 300)
+    repeat (30) @(negedge clk);
+    `CHECK(fence_sink.items.size() == 4 && fence_sink.items[3] == {1'b0, 5'd6, 16'd620},
+           "only the well-formed fence after an overlong frame")
+    `CHECK(count_dropped == drops_before + 1, "the overlong frame dropped once")
+    expected_credits[2] += 2;
+
     $display("classifier: payload slots run out and are freed");
     model_set[10] = 1'b1;
     model_frontier[10] = 16'd0;
@@ -243,11 +255,11 @@ module tb_classifier;
     `CHECK(credits[0] == expected_credits[0] && credits[1] == expected_credits[1] &&
            credits[2] == expected_credits[2],
            $sformatf("credits returned %0d %0d %0d", credits[0], credits[1], credits[2]))
-    `CHECK(count_reads == 11 && count_flushes == 12 && count_writes == 35 && count_fences == 2 &&
+    `CHECK(count_reads == 11 && count_flushes == 12 && count_writes == 35 && count_fences == 3 &&
            count_frontier_sets == 1,
            $sformatf("accept counters %0d %0d %0d %0d %0d", count_reads, count_flushes, count_writes,
                      count_fences, count_frontier_sets))
-    `CHECK(count_dropped == 10, $sformatf("drop counter %0d", count_dropped))
+    `CHECK(count_dropped == 11, $sformatf("drop counter %0d", count_dropped))
 
     report_result("classifier");
   end

@@ -48,6 +48,11 @@ module tb_port_transmit;
 
   always @(posedge clk) if (slot_free_valid) freed.push_back(slot_free_slot);
 
+  // Count the cycles in which the link holds off a waiting word
+  int stall_cycles;
+
+  always @(posedge clk) if (!rst && txq_valid && !txq_ready) stall_cycles++;
+
   typedef struct {
     logic [1:0]  kind;
     logic [5:0]  requester;
@@ -165,7 +170,8 @@ module tb_port_transmit;
     check_stream("single write");
 
     `CHECK(count_reads + count_flushes + count_writes == 204, "message counters")
-    `CHECK(count_stall_cycles > 0, "stall counter")
+    `CHECK(count_stall_cycles > 0 && count_stall_cycles == 32'(stall_cycles),
+           $sformatf("stall counter %0d, %0d cycles seen", count_stall_cycles, stall_cycles))
 
     report_result("port_transmit");
   end
