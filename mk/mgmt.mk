@@ -1,0 +1,69 @@
+# Management port: lint, development testbench, out-of-context timing
+
+MGMT_BUILD   := $(BUILD)/mgmt
+MGMT_COMMON  := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/ram_simple_dual.sv
+MGMT_RTL     := $(MGMT_COMMON) $(sort $(wildcard rtl/mgmt/*.sv))
+MGMT_TB      := tests/mgmt_dev/tb_mgmt.sv
+MGMT_OOC     := tests/mgmt_dev/mgmt_ooc.sv
+# Functions are not split, because Verilator 5.046 lost a fork's join state
+# when it split the testbench's long initial process
+MGMT_VFLAGS  := --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0
+MGMT_UNITS   := mgmt_port config_sender config_receiver event_toggle clock_heartbeat domain_reset_control \
+                delay_stepper counter_snapshot mgmt_ooc
+NEXTPNR_MGMT := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static
+
+.PHONY: lint-mgmt mgmt-dev-test mgmt-dev-planted ooc-mgmt
+
+lint-mgmt:
+	@for unit in $(MGMT_UNITS); do \
+	  echo "lint-mgmt: $$unit"; \
+	  verilator --lint-only -Wall --top-module $$unit rtl/mgmt/lint_mgmt.vlt $(MGMT_RTL) $(MGMT_OOC) || exit 1; \
+	done
+
+$(MGMT_BUILD)/dev/tb_mgmt: $(MGMT_RTL) $(MGMT_TB)
+	@mkdir -p $(@D)
+	@echo "mgmt-dev-test: build"
+	verilator $(MGMT_VFLAGS) --top-module tb_mgmt -Mdir $(@D) -o tb_mgmt $(MGMT_RTL) $(MGMT_TB) \
+	  > $(@D)/build.log 2>&1 || { cat $(@D)/build.log; exit 1; }
+
+# The last count line must show no failure
+mgmt-dev-test: $(MGMT_BUILD)/dev/tb_mgmt
+	timeout 600 $(MGMT_BUILD)/dev/tb_mgmt +verilator+quiet +seed=$(or $(SEED),1) | tee $(MGMT_BUILD)/dev/run.log
+	grep -E '^mgmt-dev: [0-9]+ passed, [0-9]+ failed$$' $(MGMT_BUILD)/dev/run.log | tail -n 1 | \
+	  grep -Eq '^mgmt-dev: [1-9][0-9]* passed, 0 failed$$'
+
+# Plant a bug in a copy of the RTL: an event no longer wins over a clearing
+# write. The test must then fail, and the target fails if it passes.
+mgmt-dev-planted: $(MGMT_RTL) $(MGMT_TB)
+	rm -rf $(MGMT_BUILD)/planted
+	mkdir -p $(MGMT_BUILD)/planted/rtl
+	cp $(MGMT_RTL) $(MGMT_BUILD)/planted/rtl/
+	sed -i 's/int_status0 <= (int_status0 & ~(write_to(ADDR_INT_STATUS0) ? write_data : 8.h00)) | event_bits\[7:0\];/int_status0 <= (int_status0 | event_bits[7:0]) \& ~(write_to(ADDR_INT_STATUS0) ? write_data : 8'"'"'h00);/' \
+	  $(MGMT_BUILD)/planted/rtl/mgmt_port.sv
+	! cmp -s rtl/mgmt/mgmt_port.sv $(MGMT_BUILD)/planted/rtl/mgmt_port.sv
+	verilator $(MGMT_VFLAGS) --top-module tb_mgmt -Mdir $(MGMT_BUILD)/planted/obj -o tb_mgmt \
+	  $(addprefix $(MGMT_BUILD)/planted/rtl/,$(notdir $(MGMT_RTL))) $(MGMT_TB) > $(MGMT_BUILD)/planted/build.log 2>&1
+	timeout 600 $(MGMT_BUILD)/planted/obj/tb_mgmt +verilator+quiet +seed=$(or $(SEED),1) | tee $(MGMT_BUILD)/planted/run.log
+	grep -E '^mgmt-dev: [0-9]+ passed, [0-9]+ failed$$' $(MGMT_BUILD)/planted/run.log | tail -n 1 | \
+	  grep -Eq '^mgmt-dev: [0-9]+ passed, [1-9][0-9]* failed$$'
+
+# Time the port alone at 67 MHz and its core-side cells at 120 MHz
+$(MGMT_BUILD)/ooc/mgmt.json: $(MGMT_RTL) $(MGMT_OOC)
+	@mkdir -p $(@D)
+	yosys -q -l $(MGMT_BUILD)/ooc/synth.log \
+	  -p "read_slang --top mgmt_ooc $(MGMT_RTL) $(MGMT_OOC)" \
+	  -p "synth_ecp5 -nowidelut -top mgmt_ooc -json $@" \
+	  -p "tee -q -o $(MGMT_BUILD)/ooc/stat.txt stat"
+
+$(MGMT_BUILD)/ooc/route.json: $(MGMT_BUILD)/ooc/mgmt.json tests/mgmt_dev/mgmt_ooc.sdc
+	$(NEXTPNR_MGMT) --json $< --sdc tests/mgmt_dev/mgmt_ooc.sdc --report $@.tmp \
+	  --log $(MGMT_BUILD)/ooc/route.log --quiet
+	mv $@.tmp $@
+
+# Print the routed figures and fail on a missed clock or a missing figure
+ooc-mgmt: $(MGMT_BUILD)/ooc/route.json
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	  u = r["utilization"]; f = r["fmax"]; \
+	  [print(c, "%.1f MHz, target %.1f MHz" % (f[c]["achieved"], f[c]["constraint"])) for c in ("clk", "core_clk")]; \
+	  [print(k, u[k]["used"]) for k in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")]; \
+	  sys.exit(any(f[c]["achieved"] < f[c]["constraint"] for c in ("clk", "core_clk")))' $<

@@ -1,0 +1,263 @@
+// SRAM burst sequencer
+module sram_sequencer #(
+  parameter int READ_LATENCY       = 5,
+  parameter bit WRITE_TO_READ_IDLE = 1'b1,
+  parameter bit READ_TO_WRITE_IDLE = 1'b1
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        bridge_reset,
+
+  input  logic [4:0]  command_frames,
+  output logic [3:0]  command_read_addr,
+  input  logic [13:0] command_read_data,
+  output logic [4:0]  command_free_count,
+
+  input  logic [9:0]  data_frames,
+  output logic [8:0]  data_read_addr,
+  input  logic [71:0] data_read_data,
+  output logic [9:0]  data_free_count,
+
+  input  logic [9:0]  read_space,
+  input  logic        read_done,
+
+  output logic        capture_valid,
+  output logic        capture_last,
+  output logic        write_done,
+
+  output logic [19:0] sram_addr,
+  output logic [7:0]  sram_bw_n,
+  output logic        sram_ce_n,
+  output logic        sram_we_n,
+  output logic        sram_adv_ld_n,
+  output logic        sram_oe_n,
+  output logic        sram_cke_n,
+  output logic        sram_zz,
+  output logic [71:0] dq_code,
+  output logic        dq_oe
+);
+
+  // A write counts as done once the parts have sampled its last word, even with the largest
+  // board delays of the timing budget, so a reset after that point cannot cut it.
+  localparam int DONE_DELAY = 6;
+
+  // Positions in the command and write-data FIFOs. The done counts survive a domain reset,
+  // and the fetch counts restart from them, so a burst cut by the reset is issued again.
+  logic [4:0]  command_fetched, command_done;
+  logic [9:0]  data_issued, data_done;
+  logic [1:0]  completed;
+  logic [4:0]  command_done_next;
+  logic [9:0]  data_done_next;
+
+  // Next command
+  logic [1:0]  fetch_pending;
+  logic        fetch;
+  logic        next_valid;
+  logic        next_write;
+  logic        next_port;
+  logic [11:0] next_entry;
+
+  // Burst in progress
+  logic        burst_active;
+  logic [2:0]  burst_word;
+  logic        burst_write;
+  logic        burst_port;
+  logic [11:0] burst_entry;
+  logic [5:0]  burst_frame;
+  logic        last_active;
+  logic        last_write;
+  logic        data_ready;
+  logic        read_room;
+
+  logic        turnaround;
+  logic        resources;
+  logic        start;
+  logic        emit;
+  logic        emit_write;
+  logic        emit_port;
+  logic [11:0] emit_entry;
+  logic [2:0]  emit_word;
+  logic [5:0]  emit_frame;
+  logic        emit_last;
+
+  logic [1:0]              write_stage;
+  logic [DONE_DELAY-1:0]   done_stage;
+  logic [READ_LATENCY:0]   capture_stage;
+  logic [READ_LATENCY:0]   capture_last_stage;
+
+  // Fetch the next command while a burst runs. The FIFO answers two cycles after the address.
+  assign command_read_addr = command_fetched[3:0];
+  assign fetch             = !next_valid && fetch_pending == 2'b00 && command_frames != command_fetched;
+
+  // Choose this cycle's word
+  assign turnaround = last_active && next_write != last_write &&
+                      (next_write ? READ_TO_WRITE_IDLE : WRITE_TO_READ_IDLE);
+  assign resources  = next_write ? data_ready : read_room;
+  assign start      = !burst_active && next_valid && !turnaround && resources;
+  assign emit       = burst_active || start;
+  assign emit_write = burst_active ? burst_write : next_write;
+  assign emit_port  = burst_active ? burst_port  : next_port;
+  assign emit_entry = burst_active ? burst_entry : next_entry;
+  assign emit_word  = burst_active ? burst_word  : 3'd0;
+  assign emit_frame = burst_active ? burst_frame : data_issued[5:0];
+  assign emit_last  = emit && emit_word == 3'd7;
+
+  // Read the write data so that it reaches dq_code two cycles after the address register
+  assign data_read_addr = {emit_frame, emit_word};
+
+  // Count completions, never in a reset cycle
+  assign write_done         = done_stage[DONE_DELAY-1] && !reset;
+  assign completed          = 2'(write_done) + 2'(read_done && !reset);
+  assign command_done_next  = command_done + 5'(completed);
+  assign data_done_next     = data_done + 10'(write_done);
+  assign command_free_count = 5'(completed);
+  assign data_free_count    = write_done ? 10'd8 : 10'd0;
+
+  always_ff @(posedge clk or posedge bridge_reset) begin
+    if (bridge_reset) begin
+      command_done <= '0;
+      data_done    <= '0;
+    end else begin
+      command_done <= command_done_next;
+      data_done    <= data_done_next;
+    end
+  end
+
+  // Command fetch
+  always_ff @(posedge clk or posedge bridge_reset) begin
+    if (bridge_reset) begin
+      command_fetched <= '0;
+      fetch_pending   <= '0;
+      next_valid      <= 1'b0;
+      next_write      <= 1'b0;
+      next_port       <= 1'b0;
+      next_entry      <= '0;
+    end else if (reset) begin
+      command_fetched <= command_done_next;
+      fetch_pending   <= '0;
+      next_valid      <= 1'b0;
+    end else begin
+      fetch_pending <= {fetch_pending[0], fetch};
+      if (fetch) command_fetched <= command_fetched + 1'b1;
+      if (fetch_pending[1]) begin
+        next_valid <= 1'b1;
+        {next_write, next_port, next_entry} <= command_read_data;
+      end else if (start) begin
+        next_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Burst engine
+  always_ff @(posedge clk or posedge bridge_reset) begin
+    if (bridge_reset) begin
+      data_issued     <= '0;
+      burst_active    <= 1'b0;
+      burst_word      <= '0;
+      burst_write     <= 1'b0;
+      burst_port      <= 1'b0;
+      burst_entry     <= '0;
+      burst_frame     <= '0;
+      last_active     <= 1'b0;
+      last_write      <= 1'b0;
+    end else if (reset) begin
+      data_issued     <= data_done_next;
+      burst_active    <= 1'b0;
+      last_active     <= 1'b0;
+    end else begin
+      if (start) begin
+        burst_active <= 1'b1;
+        burst_word   <= 3'd1;
+        burst_write  <= next_write;
+        burst_port   <= next_port;
+        burst_entry  <= next_entry;
+        burst_frame  <= data_issued[5:0];
+        if (next_write) data_issued <= data_issued + 1'b1;
+      end else if (burst_active) begin
+        burst_word <= burst_word + 1'b1;
+        if (burst_word == 3'd7) burst_active <= 1'b0;
+      end
+
+      last_active <= emit;
+      if (emit) last_write <= emit_write;
+    end
+  end
+
+  // Resources for the next burst, registered. Bursts start at least eight cycles apart, so a flag
+  // one cycle old is safe. The data count only grows between starts, and five bursts of room
+  // cover the two that can still be in the read path, the one starting and the lag of the flag.
+  always_ff @(posedge clk or posedge bridge_reset) begin
+    if (bridge_reset) begin
+      data_ready <= 1'b0;
+      read_room  <= 1'b0;
+    end else begin
+      data_ready <= data_frames != data_issued;
+      read_room  <= read_space >= 10'd40;
+    end
+  end
+
+  // Address and control registers, idle in reset with the parts deselected
+  always_ff @(posedge clk or posedge bridge_reset) begin
+    if (bridge_reset) begin
+      sram_addr <= '0;
+      sram_ce_n <= 1'b1;
+      sram_we_n <= 1'b1;
+      sram_bw_n <= '1;
+      sram_oe_n <= 1'b1;
+    end else if (reset) begin
+      sram_addr <= '0;
+      sram_ce_n <= 1'b1;
+      sram_we_n <= 1'b1;
+      sram_bw_n <= '1;
+      sram_oe_n <= 1'b1;
+    end else begin
+      if (emit) sram_addr <= {4'd0, emit_port, emit_entry, emit_word};
+      sram_ce_n <= !emit;
+      sram_we_n <= !(emit && emit_write);
+      sram_bw_n <= {8{!(emit && emit_write)}};
+      sram_oe_n <= 1'b0;
+    end
+  end
+
+  assign sram_adv_ld_n = 1'b0;
+  assign sram_cke_n    = 1'b0;
+  assign sram_zz       = 1'b0;
+
+  // Write data and output enable, two cycles behind the address
+  always_ff @(posedge clk or posedge bridge_reset) begin
+    if (bridge_reset) begin
+      write_stage <= '0;
+      dq_oe       <= 1'b0;
+      dq_code     <= '0;
+    end else if (reset) begin
+      write_stage <= '0;
+      dq_oe       <= 1'b0;
+    end else begin
+      write_stage <= {write_stage[0], emit && emit_write};
+      dq_oe       <= write_stage[1];
+      if (write_stage[1]) dq_code <= data_read_data;
+    end
+  end
+
+  // Mark read words until they reach the rising-edge retiming register of the read path, and
+  // write bursts until they are done
+  always_ff @(posedge clk or posedge bridge_reset) begin
+    if (bridge_reset) begin
+      capture_stage      <= '0;
+      capture_last_stage <= '0;
+      done_stage         <= '0;
+    end else if (reset) begin
+      capture_stage      <= '0;
+      capture_last_stage <= '0;
+      done_stage         <= '0;
+    end else begin
+      capture_stage      <= {capture_stage[READ_LATENCY-1:0], emit && !emit_write};
+      capture_last_stage <= {capture_last_stage[READ_LATENCY-1:0], emit_last};
+      done_stage         <= {done_stage[DONE_DELAY-2:0], emit_last && emit_write};
+    end
+  end
+
+  assign capture_valid = capture_stage[READ_LATENCY];
+  assign capture_last  = capture_last_stage[READ_LATENCY];
+
+endmodule
