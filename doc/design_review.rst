@@ -1,0 +1,236 @@
+===========================
+Fabric bridge design review
+===========================
+
+Each row below is a fault shown in the bridge's architecture by working a
+concrete case through it. The fix column gives the rule that the *Fabric
+bridge specification* now states, or the reason the fault is still open. The
+last column names the test or run that covers the row, or says that none does
+yet.
+
+Severity is high for wrong data, a lost or stuck request, or a missed external
+limit, and medium for a loss of throughput or of a safety margin.
+
+Architecture
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - W1 and W2 to one line are performed in order and W2 is acknowledged
+       first. W1's acknowledgment is late, W1 alone is resent and performed
+       after W2, and the line ends with W1's data.
+     - high
+     - An acknowledgment completes its write and every older write of the
+       line. Only the youngest outstanding write of a line is resent, and the
+       line is busy until the resend is in the transmit crossing.
+     - ``make model`` (message model). Testbench case not yet covered
+       (retention not built).
+   * - 2
+     - A released write read its payload back from SRAM (150 to 250 ns), and a
+       new write to its line was forwarded ahead of it. Read-back also raised
+       the SRAM load to 720 MB/s for W W W R on one line.
+     - high
+     - A stalled write keeps its payload in the stall queue, so a release reads
+       nothing back.
+     - ``make model`` (message model). Testbench case and SRAM load figure not
+       yet covered (stall queue not built).
+   * - 3
+     - If released requests were probed again, a released read stalled behind
+       the write released with it. If not, a new write that probed between
+       the delete and the release went out ahead of the released read.
+     - high
+     - Delete, examination and release are one pipeline step with a same-line
+       bypass. Released requests skip the second probe.
+     - ``make model`` (message model, where the step is atomic). The
+       cycle-level race and a testbench case are not yet covered.
+   * - 4
+     - The receive crossing's Gray pointer jumped by a whole frame at commit,
+       so the core could read a count between two frames (a 7-column frame
+       from 12 to 16).
+     - high
+     - A Gray count of committed frames steps once per frame, and each frame's
+       length is stored with it. Credit totals cross by handshake.
+     - ``tests/link/loopback_tb.sv`` (``make link-test``, drifting
+       clocks). Routed-delay check not yet covered.
+   * - 5
+     - Thirty-two released polling reads ahead of a new read add 2.1 us, and
+       two requester links reading one port offer 30 M frames a second to a
+       link that carries 15 M.
+     - high
+     - Per-port credit pools and queues, one transmit crossing per port in
+       slice order, three transmit queues in strict priority, and read credits
+       that allow at most one new read ahead.
+     - Not yet covered (long Verilator latency run not written).
+   * - 6
+     - Twelve outstanding writes to one hot line make a 37-cycle probe for
+       every other line of its bucket, and after a retrain a chain can hold
+       4,096 entries.
+     - high
+     - One line node per line, at most 8 nodes a bucket, and a probe bound of
+       18 cycles. A new line in a full bucket goes on the overflow list.
+     - ``tests/tracker_dev/tb_tracker_dev.sv`` (``make tracker-dev-test``:
+       forty writes to one line, full bucket and probe bound).
+   * - 7
+     - Responses from both fabric links converge on one requester link at 6 M
+       a second against 3 M, fill the crossing and block acknowledgments.
+     - high
+     - Pool 7 of 8 outstanding reads a requester link, matched to its response
+       buffer, and acknowledgments in their own receive queue.
+     - Not yet covered.
+   * - 8
+     - The clock plan needed eight CLKDIVF, and the device has two a side.
+     - high
+     - The four receive domains take the four CLKDIVF. Transmit runs from one
+       PLL, with CLKOP at 300 MHz on the edge clocks and a phase-aligned
+       150 MHz output.
+     - ``make clockplan`` (placed clock and I/O design), ``make pins``.
+   * - 9
+     - A generation advanced on every resend made earlier copies'
+       acknowledgments stale, so a write whose acknowledgment takes longer
+       than the timeout was resent for ever.
+     - medium
+     - The generation advances only at allocation, any copy's acknowledgment
+       counts, a delete cancels a queued resend, and the timeout restarts when
+       a copy leaves.
+     - Not yet covered (retention not built).
+   * - 10
+     - A core reset cleared frontiers and generations. A write with sequence
+       5,000 was then held for ever outside its window, and an acknowledgment
+       from before the reset deleted a new entry.
+     - high
+     - A reset epoch in the fabric tag makes older acknowledgments stale, and
+       the host sets each frontier after EPOCH. Loss of PLL lock resets the
+       whole bridge and is reported.
+     - Not yet covered (testbench reset cases not written).
+   * - 11
+     - One bit error turns ACK 0x25 into a valid ACK 0x28. The sender frees
+       frames the far end has not committed, and a later NAK asks for frames
+       that are gone.
+     - medium
+     - A CRC-8 in every ACK, NAK and credit word, credits as running totals,
+       and out-of-range ACKs ignored and counted.
+     - ``tests/link/loopback_tb.sv`` (``make link-test``, random bit errors,
+       which also hit control words). No case aims at control words alone.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A released write sat in the released-request queue, above the queue
+       that held an older resend of its line, so it went out first and the
+       resend then overwrote it.
+     - high
+     - Every write, new, released or resent, goes in one queue in crossing
+       order. Strict priority is absolute, never skipped for a head that
+       waits for credit.
+     - ``make model`` (message model).
+   * - 13
+     - A write waiting for room in a full bucket was in no table. A later read
+       of its line went out ahead of it, and nothing woke the write when the
+       bucket freed a node.
+     - high
+     - The write is forwarded and put on a 16-line overflow list that every
+       probe searches. Reads of the line stall. The oldest overflow line of a
+       bucket is reinserted when a node of the bucket frees.
+     - ``tests/tracker_dev/tb_tracker_dev.sv`` (``make tracker-dev-test``,
+       full bucket, overflow list and reinsertion).
+   * - 14
+     - A write held in the classifier outside its window either blocked every
+       read behind it in its port queue, or, if reads could pass it, let a
+       read of its line return old data.
+     - high
+     - The classifier never holds a write. A write outside its window, or
+       from a requester whose frontier is not set, is dropped, counted and
+       raises the interrupt.
+     - ``tests/core_dev/tb_classifier.sv`` (``make core-dev-test``, writes
+       outside the window or with the frontier unset).
+   * - 15
+     - A retrain reset asserted asynchronously in the middle of a commit left
+       the crossing's write pointer and the link sequence state, which must
+       survive the retrain, inconsistent.
+     - high
+     - The retrain reset is asserted synchronously to ``rx_clk``, one cycle
+       after a registered gate has blocked commits. A lost clock holds the
+       request until the clock runs again.
+     - ``tests/link/loopback_tb.sv`` (``make link-test``, garbled lane and
+       lost forwarded clock in mid-traffic).
+   * - 16
+     - Read credits of one per requester link and port, needed for the 1 us
+       limit, allow one read per credit cycle of about 560 ns (613 ns with the
+       requester links' elastic buffer), so a port carries only about 3.5 M
+       (3.3 M) reads and flushes a second.
+     - medium
+     - Open. More credits put more reads ahead of a new one and break the
+       latency sum, and a cheaper latency path is not yet designed.
+     - Not yet covered.
+   * - 17
+     - An acknowledgment of the youngest of many writes to one line freed them
+       one by one inside the pipeline step, holding it for up to 4,096 cycles,
+       far beyond the 1 us limit.
+     - high
+     - The acknowledgment detaches its entry and all older ones in one step.
+       They are freed later, in cycles that probes do not need.
+     - ``tests/tracker_dev/tb_tracker_dev.sv`` (``make tracker-dev-test``,
+       forty writes acknowledged youngest first).
+
+Found in the specification
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - A read's frame ends 67 ns after a write's on the same requester link
+       and port. The read waits for the write's commit (127 ns) and core
+       read-out (211 ns), since both move one word a cycle and a frame crosses
+       only when committed whole. That adds about 250 ns to the latency sum,
+       which reaches about 1,120 ns against the 1 us limit.
+     - high
+     - Open. Committing and crossing headers apart from payloads, so that a
+       read's header is not queued behind a write's 16 data words, would remove
+       most of the term. The write's header must still be probed first, so
+       that the read sees it.
+     - Not yet covered.
+   * - 19
+     - A host sends FRONTIER_SET and then a write of the same requester. The
+       write is in a port queue and FRONTIER_SET in the fence queue, so the
+       write can be checked first and is dropped.
+     - medium
+     - The host sends a FENCE with the same sequence after FRONTIER_SET and
+       waits for its FENCE_DONE before writing.
+     - Not yet covered.
+   * - 20
+     - The first copy of a write is acknowledged long after its resend. The
+       resend's acknowledgment freed the entry, and a free pool that hands out
+       recently freed entries first (a free list used as a stack behind a
+       two-deep ready queue) can reallocate it every third write. After as
+       few as 770 writes, some 260 us at 3 M writes a second, the generation
+       has wrapped, the late acknowledgment matches a live write and deletes
+       it, and that write is never resent.
+     - high
+     - Open in the RTL. The specification requires a first-in, first-out free
+       pool, which stretches the wrap to 256 x 4,096 writes (about 350 ms).
+     - Not yet covered.

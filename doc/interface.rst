@@ -1,0 +1,996 @@
+=========================
+Fabric bridge interface
+=========================
+
+This document gives what you can see at the bridge's pins, its registers and
+its links: every port, register, message, frame and control word, and the
+outcome wherever two requests can meet on one address or resource. The *Pin and
+bank plan* holds the package pin, bank, I/O standard and I/O settings of every
+port.
+
+Ports
+=====
+
+The ports are those of ``bridge_top``. A link port names the true pin of an
+LVDS pair, and the complement pin goes with it.
+
+.. list-table:: Clock, reset and status
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - Port
+     - Dir
+     - Standard
+     - Function
+   * - ``ref_clk``
+     - in
+     - LVCMOS33
+     - 25 MHz reference of the three PLLs
+   * - ``reset_n``
+     - in
+     - LVCMOS33
+     - whole-bridge reset, low active, asynchronous, internal pull-up
+   * - ``led_link[3:0]``
+     - out
+     - LVCMOS33
+     - high lights, one a link (requester 0, requester 1, fabric 0, fabric 1):
+       the link's receiver is aligned
+   * - ``led_ready``
+     - out
+     - LVCMOS33
+     - high lights: the start-up sequence after the whole-bridge reset has
+       ended
+
+.. list-table:: Links (2.5 V banks, requester links left, fabric links right)
+   :header-rows: 1
+   :widths: 30 8 12 50
+
+   * - Port
+     - Dir
+     - Standard
+     - Function
+   * - ``req0_rx_clk_p``, ``req1_rx_clk_p``
+     - in
+     - LVDS
+     - forwarded 300 MHz clock from the host of requester link 0 or 1
+   * - ``req0_rx_data_p[3:0]``, ``req1_rx_data_p[3:0]``
+     - in
+     - LVDS
+     - receive lanes, 600 Mb/s
+   * - ``req0_tx_clk_p``, ``req1_tx_clk_p``
+     - out
+     - LVDS
+     - forwarded 300 MHz clock to the host, edge-aligned with the data
+   * - ``req0_tx_data_p[3:0]``, ``req1_tx_data_p[3:0]``
+     - out
+     - LVDS
+     - transmit lanes
+   * - ``fab0_rx_clk_p``, ``fab1_rx_clk_p``
+     - in
+     - LVDS
+     - forwarded clock from fabric link 0 or 1
+   * - ``fab0_rx_data_p[3:0]``, ``fab1_rx_data_p[3:0]``
+     - in
+     - LVDS
+     - receive lanes
+   * - ``fab0_tx_clk_p``, ``fab1_tx_clk_p``
+     - out
+     - LVDS
+     - forwarded clock to the fabric link
+   * - ``fab0_tx_data_p[3:0]``, ``fab1_tx_data_p[3:0]``
+     - out
+     - LVDS
+     - transmit lanes
+
+.. list-table:: SRAM (3.3 V banks, two 36-bit pipelined ZBT parts)
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - Port
+     - Dir
+     - Standard
+     - Function
+   * - ``sram_clk_out[1:0]``
+     - out
+     - LVCMOS33
+     - 120 MHz clock of part A and part B, forwarded inverted, so address and
+       control change half a period before the parts sample them
+   * - ``sram_addr[19:0]``
+     - out
+     - LVCMOS33
+     - word address, shared by both parts
+   * - ``sram_dq[71:0]``
+     - inout
+     - LVCMOS33
+     - part A carries [35:0], part B [71:36]
+   * - ``sram_bw_n[7:0]``
+     - out
+     - LVCMOS33
+     - byte writes, [3:0] part A, [7:4] part B, all asserted on every write
+   * - ``sram_ce_n``
+     - out
+     - LVCMOS33
+     - chip enable
+   * - ``sram_we_n``
+     - out
+     - LVCMOS33
+     - write enable
+   * - ``sram_adv_ld_n``
+     - out
+     - LVCMOS33
+     - low loads a new address in every cycle (bursts are issued word by word)
+   * - ``sram_oe_n``
+     - out
+     - LVCMOS33
+     - output enable
+   * - ``sram_cke_n``
+     - out
+     - LVCMOS33
+     - clock enable, held low
+   * - ``sram_zz``
+     - out
+     - LVCMOS33
+     - sleep, held low
+
+The 72-bit word is ``{check[7:0], data[63:0]}`` and goes on the pins as
+``sram_dq[31:0]`` = ``data[31:0]``, ``sram_dq[35:32]`` = ``check[3:0]``,
+``sram_dq[67:36]`` = ``data[63:32]`` and ``sram_dq[71:68]`` = ``check[7:4]``.
+The payload of entry e of port p occupies word addresses {p, e, w} (w = 0 to
+7, ``sram_addr[19:16]`` = 0), and word w holds payload bytes 8w to 8w + 7,
+byte 8w in ``data[7:0]``. The check bits are an extended Hamming (72,64) code.
+Until the SRAM controller exists the outputs rest at ``sram_ce_n`` = 1,
+``sram_we_n`` = 1, ``sram_oe_n`` = 1, ``sram_bw_n`` = all 1, ``sram_adv_ld_n``
+= 0, ``sram_cke_n`` = 0, ``sram_zz`` = 0 and address 0, and the data bus is an
+input.
+
+.. list-table:: Management bus (3.3 V bank)
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - Port
+     - Dir
+     - Standard
+     - Function
+   * - ``mgmt_ad[7:0]``
+     - inout
+     - LVCMOS33
+     - multiplexed address and data, driven by the bridge only during a read
+   * - ``mgmt_ale``
+     - in
+     - LVCMOS33
+     - address latch, high active
+   * - ``mgmt_rd_n``
+     - in
+     - LVCMOS33
+     - read strobe, low active
+   * - ``mgmt_wr_n``
+     - in
+     - LVCMOS33
+     - write strobe, low active
+   * - ``mgmt_int_n``
+     - out
+     - LVCMOS33
+     - interrupt, low while any enabled status bit is set
+
+Management bus
+==============
+
+Each access is an address phase followed by one data phase. The strobes are
+asynchronous to every bridge clock. The bridge samples every bus pin in each
+``mgmt_clk`` cycle (50 MHz, 20 ns). It takes the address from the last sample
+in which ``mgmt_ale`` was high, and the write data from the last sample in
+which ``mgmt_wr_n`` was low. It fetches read data once it has seen the end of
+the latch pulse, and drives ``mgmt_ad`` while it sees ``mgmt_rd_n`` low.
+Reads have no side effects and can be repeated. Multi-byte values are accessed
+one byte at a time.
+
+.. list-table:: Bus timing at the pins
+   :header-rows: 1
+   :widths: 52 14 34
+
+   * - Parameter
+     - Value
+     - Note
+   * - ``mgmt_ale`` high
+     - min 40 ns
+     - two samples
+   * - Address valid before ``mgmt_ale`` rises and after it falls
+     - min 5 ns each
+     - assumed I/O figure
+   * - ``mgmt_ale`` falling to ``mgmt_rd_n`` or ``mgmt_wr_n`` falling
+     - min 100 ns
+     - sync, detect and fetch
+   * - ``mgmt_rd_n`` low
+     - min 100 ns
+     -
+   * - ``mgmt_rd_n`` falling to data valid
+     - max 75 ns
+     - three cycles plus an assumed 15 ns output delay
+   * - ``mgmt_rd_n`` rising to bus released
+     - max 75 ns
+     - same
+   * - ``mgmt_wr_n`` low
+     - min 40 ns
+     - two samples
+   * - Data valid before ``mgmt_wr_n`` falls and after it rises
+     - min 5 ns each
+     - assumed I/O figure
+   * - ``mgmt_rd_n`` or ``mgmt_wr_n`` rising to the next ``mgmt_ale``
+       rising
+     - min 100 ns
+     - the bus is released and the write done
+
+A register write takes effect in ``mgmt_clk`` within four cycles of the
+``mgmt_wr_n`` rising edge, and in another domain after a further handshake of
+about four cycles of each clock. A write to a register of a domain that is in
+reset is kept and applied when the reset ends. While the management domain is
+in reset the bridge ignores the strobes and does not drive ``mgmt_ad``.
+Unused addresses read 0x00 and ignore writes.
+
+Registers
+=========
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 12 22 9 9 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ID0
+     - R
+     - 0x46
+     - identification, "F"
+   * - 0x01
+     - ID1
+     - R
+     - 0x42
+     - identification, "B"
+   * - 0x02
+     - VERSION
+     - R
+     - 0x10
+     - major version [7:4], minor [3:0]
+   * - 0x03
+     - FEATURES
+     - R
+     - image
+     - units present: [0] stall queue, [1] retention and resend, [2] SRAM
+       controller
+   * - 0x04
+     - SCRATCH
+     - RW
+     - 0x00
+     - bus test, no effect
+   * - 0x05
+     - EPOCH
+     - R
+     - 0x00
+     - [1:0] reset epoch in the fabric tags
+   * - 0x06
+     - RESET_CAUSE
+     - RW1C
+     - cause
+     - cause of the last whole-bridge reset
+   * - 0x07
+     - BRIDGE_RESET
+     - W
+     - 0x00
+     - writing 0xA5 resets the whole bridge, other values are ignored
+   * - 0x08
+     - RESET_CTRL
+     - RW
+     - 0x00
+     - per-domain reset controls
+   * - 0x09
+     - RESET_STATUS
+     - R
+     - 0x00
+     - domains in reset, core ready
+   * - 0x0A
+     - CLOCK_STATUS
+     - R
+     - 0x00
+     - lock, start-up and clock-present flags
+   * - 0x0B
+     - CORE_STATUS
+     - R
+     - 0x00
+     - stops and full resources of the core
+   * - 0x0C
+     - INT_STATUS0
+     - RW1C
+     - 0x00
+     - interrupt status, group 0
+   * - 0x0D
+     - INT_STATUS1
+     - RW1C
+     - 0x00
+     - interrupt status, group 1
+   * - 0x0E
+     - INT_MASK0
+     - RW
+     - 0x00
+     - 1 enables the matching INT_STATUS0 bit
+   * - 0x0F
+     - INT_MASK1
+     - RW
+     - 0x00
+     - 1 enables the matching INT_STATUS1 bit
+   * - 0x10
+     - RESEND_TIMEOUT_LO
+     - RW
+     - 0xE8
+     - resend timeout [7:0], staged until the high byte is written
+   * - 0x11
+     - RESEND_TIMEOUT_HI
+     - RW
+     - 0x03
+     - resend timeout [15:8], writing it applies both bytes
+   * - 0x18
+     - SNAPSHOT
+     - RW
+     - 0x00
+     - write 1 to bit 0 to capture every counter, bit 0 reads 1 while busy
+   * - 0x19
+     - COUNTER_INDEX
+     - RW
+     - 0x00
+     - counter shown in COUNTER_VALUE
+   * - 0x1A to 0x1D
+     - COUNTER_VALUE0 to 3
+     - R
+     - 0x00
+     - snapshot of the selected counter, 0x1A least significant
+   * - 0x1E
+     - SNAPSHOT_MISSING
+     - R
+     - 0x00
+     - domains that did not answer the last snapshot
+   * - 0x20 to 0x2F
+     - RX_TAP0 to 15
+     - RW
+     - 0x20
+     - DELAYF tap of each receive data lane
+   * - 0x30 to 0x33
+     - LINK_STATUS0 to 3
+     - R
+     - 0x00
+     - state of each link
+   * - 0x34
+     - LANE_ALIGNED_LO
+     - R
+     - 0x00
+     - receive lanes 0 to 7 aligned
+   * - 0x35
+     - LANE_ALIGNED_HI
+     - R
+     - 0x00
+     - receive lanes 8 to 15 aligned
+   * - 0x40 to 0x4F
+     - TX_TAP0 to 15
+     - RW
+     - 0x00
+     - DELAYF tap of each transmit data lane
+   * - 0x50 to 0x53
+     - TX_CLK_TAP0 to 3
+     - RW
+     - 0x00
+     - DELAYF tap of each link's forwarded transmit clock
+
+Links are numbered 0 requester link 0, 1 requester link 1, 2 fabric link 0
+and 3 fabric link 1, and lane n of link k is lane 4k + n. RW1C bits are cleared
+by writing 1 and unchanged by writing 0. If an event and a clearing write meet
+in one cycle, the bit stays set.
+
+.. list-table:: Register bits
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Bits
+   * - RESET_CAUSE
+     - [0] ``reset_n`` (also set at power-up), [1] core PLL lost lock, [2] left
+       transmit PLL lost lock, [3] right transmit PLL lost lock, [4]
+       BRIDGE_RESET written. The cause is held by the reset controller and set
+       as the reset ends, so it survives the reset it records.
+   * - RESET_CTRL
+     - 1 holds a domain in reset until written 0: [0] core, [1] SRAM,
+       [2] transmit, [3] receive of link 0, [4] of link 1, [5] of link 2,
+       [6] of link 3. Writing 1 to [7] resets the management domain once
+       (control registers are kept), and [7] reads 0.
+   * - RESET_STATUS
+     - [6:0] the domain of the same RESET_CTRL bit is in reset, for any cause
+       (a retrain included). [7] core ready: the core's tables are
+       initialized and EPOCH has been queued on both requester links.
+   * - CLOCK_STATUS
+     - [0] core PLL locked, [1] left transmit PLL locked, [2] right transmit
+       PLL locked, [3] start-up sequence ended, [7:4] forwarded clock present
+       on links 0 to 3 (it toggled within the last 64 ``mgmt_clk`` cycles).
+   * - CORE_STATUS
+     - [0] core ready, [1] slice 0 overflow list full, [2] slice 1 overflow
+       list full, [3] stall queue 0 full, [4] stall queue 1 full, [5] slice 0
+       has no free entry, [6] slice 1 has no free entry.
+   * - INT_STATUS0
+     - [0] protocol error on a requester link, [1] a link lost alignment or
+       its clock, [2] a link became aligned, [3] core ready (after a core or
+       whole-bridge reset), [4] uncorrectable ECC error in a slice table,
+       [5] uncorrectable ECC error in SRAM, [6] a slice stopped taking
+       requests (overflow list or stall queue full), [7] snapshot done.
+   * - INT_STATUS1
+     - [0] a write was resent, [1] a stale acknowledgment was dropped, [2] a
+       CRC error, bad control word or code error on any link, [3] a message
+       was dropped (malformed, wrong link or port, type not carried), [4] a
+       single-bit ECC error was corrected (tables or SRAM).
+   * - RESEND_TIMEOUT
+     - 16 bits in microseconds (90 ``core_clk`` cycles). 0 turns resending
+       off, and values above 32,767 act as 32,767. The reset value is
+       1,000 us.
+   * - SNAPSHOT_MISSING
+     - Same bit order as RESET_CTRL [6:0]. A set bit means that domain did not
+       answer within 1,024 ``mgmt_clk`` cycles (its clock was stopped), and
+       its counters keep their previous snapshot values.
+   * - RX_TAP, TX_TAP, TX_CLK_TAP
+     - [6:0] requested DELAYF tap, 0 to 127. [7] reads 1 while the DELAYF is
+       still being stepped to it, one tap every four ``mgmt_clk`` cycles. The
+       receive taps start at 32 (about a quarter of the 3.33 ns clock period
+       at an assumed 25 ps a tap). The delays are stepped from the management
+       domain, so a tap can be changed while its link domain is in reset or
+       has no clock.
+   * - LINK_STATUS
+     - [0] forwarded clock present, [1] all four lanes aligned and deskewed,
+       [2] receive domain in reset, [3] transmitter replaying, [4] a frame is
+       waiting for the partner's credit, [5] receiver waiting for a replay
+       after a NAK.
+
+Counters
+--------
+
+A domain copies all its counters into a shadow in one cycle when a snapshot
+asks, so the counts of one domain agree with each other, but different domains
+are captured at slightly different times. Counters wrap. Link counters are 16
+bits (COUNTER_VALUE2 and 3 read 0), the others 32 bits. Counters are cleared
+only by the whole-bridge reset, so a retrain keeps the counts that led to it.
+Indices that are not listed read 0.
+
+.. list-table:: Counter indices
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Index
+     - Counter
+   * - 0x00 + 32k
+     - receive side of link k (0 to 3): +0 frames committed, +1 CRC errors,
+       +2 NAKs requested, +3 duplicates dropped, +4 sequence gaps, +5 frames
+       refused for a full queue, +6 messages of a type this direction does not
+       carry, +7 bad control words, +8 code errors, +9 disparity errors,
+       +10 retrains, +11 receive overruns, +12 stray columns, +13 frames
+       refused while the core is in reset, +14 deskew faults
+   * - 0x10 + 32k
+     - transmit side of link k: +0 frames sent, +1 frames replayed, +2 NAKs
+       received, +3 replay timeouts, +4 stale ACKs, +5 ACKs sent, +6 NAKs
+       sent, +7 credit words sent, +8 transmit underflows, +9 lost forwarded
+       clocks
+   * - 0x1C + 32k
+     - core side of link k: +0 malformed messages, +1 frames discarded at a
+       core reset
+   * - 0x80 + 16n
+     - classifier of requester link n: +0 reads, +1 flushes, +2 writes,
+       +3 fences, +4 frontier settings, +5 messages dropped (malformed, wrong
+       link or wrong port), +6 window errors, +7 waits for a payload slot
+   * - 0xA0 + 16n
+     - frontier of requester link n: +0 writes reported done, +1 done reports
+       outside the window (dropped), +2 fences completed, +3 frontier settings
+   * - 0xC0 + 16p
+     - tracker slice of port p: +0 lookups, +1 inserts, +2 deletes, +3 stale
+       acknowledgments, +4 writes put on the overflow list, +5 ECC corrected,
+       +6 ECC uncorrectable, +7 entries in use (a level, not a count),
+       +8 requests stalled, +9 requests released, +10 resends, +11 cycles
+       stopped with the stall queue or overflow list full
+   * - 0xE0
+     - SRAM: +0 bursts written, +1 bursts read, +2 ECC corrected, +3 ECC
+       uncorrectable, +4 resends dropped for a bad payload
+   * - 0xF0
+     - management: +0 snapshots taken
+
+Messages
+========
+
+A message is a 12-byte header ``H`` (96 bits) and, for a long message, 64 data
+bytes. Message byte m holds ``H[8m+7:8m]`` for m < 12, and data byte k is
+message byte 12 + k. Reserved bits are sent as 0 and ignored on receive, and
+fields that a type does not use are sent as 0.
+
+.. list-table:: Header
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [3:0]
+     - type
+   * - [7:4]
+     - reserved
+   * - [13:8]
+     - requester, 0 to 63. Requester r belongs to requester link r[5].
+   * - [15:14]
+     - reserved
+   * - [31:16]
+     - seq: the write sequence, fence sequence, host tag of a read or flush,
+       or the frontier value of FRONTIER_SET
+   * - [71:32]
+     - line address (byte address [45:6])
+   * - [93:72]
+     - fabric tag: epoch [93:92], generation [91:84], entry index [83:72]
+   * - [95:94]
+     - reserved
+
+.. list-table:: Types
+   :header-rows: 1
+   :widths: 8 16 8 30 38
+
+   * - Type
+     - Name
+     - Long
+     - Direction
+     - Fields
+   * - 1
+     - READ
+     - no
+     - host to bridge, bridge to fabric
+     - requester, seq (host tag), line
+   * - 2
+     - FLUSH
+     - no
+     - host to bridge, bridge to fabric
+     - requester, seq (host tag), line
+   * - 3
+     - WRITE
+     - yes
+     - host to bridge, bridge to fabric
+     - requester, seq, line, data. The host sends the tag as 0 and the bridge
+       fills it in.
+   * - 4
+     - FENCE
+     - no
+     - host to bridge
+     - requester, seq s
+   * - 5
+     - FRONTIER_SET
+     - no
+     - host to bridge
+     - requester, seq (the new frontier)
+   * - 8
+     - READ_RESP
+     - yes
+     - fabric to bridge, bridge to host
+     - requester, seq and line echoed from the READ, data
+   * - 9
+     - FLUSH_DONE
+     - no
+     - fabric to bridge, bridge to host
+     - requester, seq and line echoed from the FLUSH
+   * - 10
+     - WRITE_ACK
+     - no
+     - fabric to bridge
+     - the whole WRITE header echoed, type changed to 10
+   * - 11
+     - FENCE_DONE
+     - no
+     - bridge to host
+     - requester, seq s, the requester's frontier at completion in
+       ``H[47:32]``
+   * - 12
+     - EPOCH
+     - no
+     - bridge to host, after each core reset
+     - the new epoch in ``H[33:32]``
+
+The bridge forwards READ and FLUSH to the fabric with the host's header
+(reserved bits 0). It uses only the fabric tag of a WRITE_ACK, and only the
+requester of a READ_RESP or FLUSH_DONE, which it passes to the host unchanged.
+A type that a link direction does not carry is committed at link level, then
+dropped and counted. A message on a requester link whose requester belongs to
+the other link, or whose frame length does not match its type, is dropped and
+counted.
+
+Frames
+======
+
+Every frame carries one message and starts on lane 0.
+
+.. list-table:: Frame bytes
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Byte
+     - Contents
+   * - 0
+     - start symbol K27.7
+   * - 1
+     - link sequence, 8 bits
+   * - 2 to 13
+     - header, message bytes 0 to 11
+   * - 14 to 77
+     - data of a long frame, message bytes 12 to 75
+   * - N-2, N-1
+     - CRC-16, high byte first (N = 16 short, 80 long)
+
+Byte n goes on lane n mod 4 in column n div 4, so a short frame fills 4 columns
+and a long frame 20. The CRC-16 has polynomial 0x1021, initial value 0xFFFF,
+no reflection and no final XOR (CRC-16/IBM-3740, check value 0x29B1 for ASCII
+"123456789"). It is computed most significant bit first over bytes 1 to N-3.
+
+As an example, a READ from requester 5 with host tag 0x1234 for line
+0x12_3456_789A, sent with link sequence 0x07, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+   * - 0
+     - K27.7
+     - 0x07
+     - 0x01
+     - 0x05
+   * - 1
+     - 0x34
+     - 0x12
+     - 0x9A
+     - 0x78
+   * - 2
+     - 0x56
+     - 0x34
+     - 0x12
+     - 0x00
+   * - 3
+     - 0x00
+     - 0x00
+     - 0x35
+     - 0x9F
+
+A WRITE from requester 33 with sequence 0x0042 to line 0xC1, fabric tag epoch 1,
+generation 0x3C, entry 0x2A5 (tag 0x13C2A5), data bytes 0x00 to 0x3F and link
+sequence 0x80 has header bytes ``03 21 42 00 C1 00 00 00 00 A5 C2 13`` and
+CRC-16 0xCBF4.
+
+Control words
+=============
+
+A control word is one column placed between frames, never inside one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 12 10 44
+
+   * - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+     - Word
+   * - K28.5
+     - K28.5
+     - K28.5
+     - K28.5
+     - alignment, also the idle column
+   * - K28.1
+     - acknowledged sequence
+     - 0x00
+     - CRC-8
+     - ACK: every frame up to and including this sequence is committed
+   * - K28.2
+     - expected sequence
+     - 0x00
+     - CRC-8
+     - NAK: resend from this sequence
+   * - K28.3
+     - {pool[3:0], total[11:8]}
+     - total[7:0]
+     - CRC-8
+     - running credit total of one pool
+
+The CRC-8 has polynomial 0x07, initial value 0x00, most significant bit first
+and no final XOR. It covers three bytes: a code byte (0x01 ACK, 0x02 NAK, 0x03
+credit), then lanes 1 and 2. Examples: ACK 0x25 carries 0x84 and ACK 0x28
+carries 0x6D, NAK 0x10 carries 0x81, the credit word of pool 7 with total 8
+(lane 1 0x70, lane 2 0x08) carries 0x27, and pool 5 with total 2,048 (0x58,
+0x00) carries 0x19.
+
+A control word with a bad CRC-8, a code error, or a K symbol in lane 0 other
+than those above is dropped and counted. An alignment column is sent at least
+once every 256 columns and whenever there is nothing else to send. A
+transmitter that has a frame waiting sends at most two control columns between
+two frames.
+
+Lanes
+=====
+
+Each lane is coded 8b/10b (the standard IBM code) with its own running
+disparity, bit "a" first. A lane runs at 600 Mb/s on a 300 MHz forwarded clock
+sampled on both edges. The receiver's IDDRX2F gives 4 bits a lane each 150 MHz
+``rx_clk`` cycle (Q0 earliest), so a symbol arrives every 2.5 cycles. The
+receiver finds symbol alignment on K28.5 in each lane and removes up to 2
+symbols of skew between lanes with the alignment columns. A link is aligned
+when all four lanes are, and only then are frames accepted.
+
+Link sequence and replay
+========================
+
+Each direction numbers its frames with an 8-bit link sequence and keeps at most
+32 frames unacknowledged in its replay buffer.
+
+* The receiver accepts only the expected sequence. A frame with the expected
+  sequence and a good CRC is committed if its crossing queue has room, and then
+  acknowledged. ACK is cumulative.
+* A good frame with an older sequence is a replayed duplicate. It is dropped,
+  and the last committed sequence is acknowledged again.
+* A bad CRC, a sequence gap or a full queue drops the frame and sends one NAK
+  with the expected sequence. The NAK is repeated at most once every 1,024
+  ``rx_clk`` cycles until the expected frame arrives. After a receive reset, one NAK is
+  sent when the lanes are aligned again.
+* On NAK(s) the transmitter takes every frame before s as acknowledged and
+  resends every unacknowledged frame from s (go-back-N). With frames
+  outstanding and no ACK progress for 8,192 ``tx_clk`` cycles it resends from
+  the oldest.
+* An ACK or NAK for a sequence outside the unacknowledged range is ignored and
+  counted. The repeated ACK of a duplicate falls in this class and is harmless.
+
+Sequence state, replay buffers, credit totals and crossing FIFOs survive a
+retrain and a reset of the transmit domain. They restart at 0 only with the
+whole-bridge reset.
+
+Credits
+=======
+
+Credits are 12-bit running totals (mod 4,096) of what the receiver has granted
+since the link's last whole-bridge reset or, for pools that the bridge grants a
+host, the last core reset. Right after that reset a pool's total is its size. A
+sender may send while (total - consumed) mod 4,096 is not 0. The receiver sends
+a pool's total whenever it changes and each pool's total at least once every
+1,024 columns, taking the pools in turn. A lost credit word therefore costs
+nothing but time.
+
+.. list-table:: Pools that the bridge grants the host, on each requester link
+   :header-rows: 1
+   :widths: 8 44 10 38
+
+   * - Pool
+     - Meaning
+     - Size
+     - Returned when
+   * - 0
+     - port 0 request queue, frames
+     - 8
+     - the classifier pops the frame
+   * - 1
+     - port 1 request queue, frames
+     - 8
+     - the classifier pops the frame
+   * - 2
+     - fence queue, frames
+     - 8
+     - the classifier pops the frame
+   * - 3
+     - port 0 reads and flushes in flight
+     - 1
+     - the request's frame starts on fabric link 0
+   * - 4
+     - port 1 reads and flushes in flight
+     - 1
+     - the request's frame starts on fabric link 1
+   * - 5
+     - port 0 write entries
+     - 2,048
+     - the write's table entry is freed
+   * - 6
+     - port 1 write entries
+     - 2,048
+     - the write's table entry is freed
+   * - 7
+     - reads and flushes outstanding (response buffer)
+     - 8
+     - its READ_RESP or FLUSH_DONE leaves on the requester link
+   * - 8
+     - pending fences
+     - 16
+     - its FENCE_DONE is queued
+
+.. list-table:: Credits a host message takes (p = port of its line)
+   :header-rows: 1
+
+   * - Message
+     - Pools
+   * - READ, FLUSH
+     - p, 3+p, 7
+   * - WRITE
+     - p, 5+p
+   * - FENCE
+     - 2, 8
+   * - FRONTIER_SET
+     - 2
+
+A request that the bridge drops returns every credit it took. The host grants
+the bridge pool 0 on each requester link (every frame to the host). The fabric
+grants the bridge pool 0 (READ and FLUSH frames) and pool 1 (WRITE frames) on
+each fabric link. The bridge grants the fabric pool 0 (WRITE_ACK queue, 32
+frames) and pool 1 (response queue, 24 frames), returned when the core pops the
+frame. A sender that exceeds a pool is not detected. The bridge then waits for
+the resource it lacks, and the latency bound no longer holds.
+
+Port, bucket and fabric tag
+===========================
+
+The port of a line, and so the pools a request takes, is::
+
+    port(line) = line[0] ^ line[8] ^ line[16] ^ line[24] ^ line[32]
+
+Each slice hashes a line into one of 2,048 buckets, of at most 8 line nodes::
+
+    bucket(line) = line[11:1] ^ line[22:12] ^ line[33:23] ^ {5'b0, line[39:34]}
+
+.. list-table:: Examples
+   :header-rows: 1
+
+   * - Line
+     - Port
+     - Bucket
+   * - 0x00_0000_0001
+     - 1
+     - 0x000
+   * - 0x00_0000_0101
+     - 0
+     - 0x080
+   * - 0x00_0000_00C1
+     - 1
+     - 0x060
+   * - 0x12_3456_789A
+     - 0
+     - 0x546
+   * - 0xFF_FFFF_FFFF
+     - 1
+     - 0x7C0
+
+The fabric tag is ``{epoch[1:0], generation[7:0], entry index[11:0]}``. The
+generation of an entry advances when the entry is allocated and at no other
+time, so every copy of a write carries the same tag. The epoch advances (mod 4)
+at every core reset and is 0 after a whole-bridge reset. A WRITE_ACK deletes
+its entry only if its epoch is the current one and its generation matches the
+live entry.
+
+Host procedures
+===============
+
+Each requester numbers its writes with consecutive 16-bit sequences and keeps
+them inside the window of 1,024 that starts at its frontier. A write with
+(seq - frontier) mod 65,536 of 1,024 or more is dropped, counted as a window
+error and raises the protocol-error interrupt. The host learns the frontier
+from FENCE_DONE. The bridge does not check that a sequence is used only once.
+
+A fence with sequence s completes when (frontier - s) mod 65,536 < 32,768,
+that is, when every write of the requester below s is acknowledged. The
+frontier unit scans its 16 pending fences one a cycle, so a fence completes
+within 16 core cycles of its condition holding, and a fence that is already
+satisfied completes at once. The order of FENCE_DONE messages is free among
+fences whose conditions hold at the same time, for one requester too. A fence
+from a requester whose frontier is not set waits until FRONTIER_SET sets it.
+
+After a core reset the bridge sends EPOCH on each requester link before any
+credit word of the new totals. On EPOCH the host:
+
+#. resets its consumed counts of pools 0 to 8 to 0,
+#. sends FRONTIER_SET for each of its requesters, followed by a FENCE with the
+   same sequence,
+#. waits for that FENCE_DONE before it sends writes of the requester.
+
+FRONTIER_SET and FENCE share the fence queue, while writes use the port queues,
+so a write sent right after FRONTIER_SET could be checked before the frontier
+is set. The FENCE_DONE shows that it is set. Reads and flushes need no
+frontier.
+
+Where requests meet
+===================
+
+Order on a fabric link is the order in which a memory node performs requests.
+The rules below say what you can check at the pins. Where a row says the order
+is free, a testbench must accept every order the row allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Same line, WRITE then READ or FLUSH (one requester link)
+     - The read is stalled until an acknowledgment deletes the write, and
+       leaves on the fabric link after it. It returns that write's data or a
+       later write's.
+   * - Same line, READ or FLUSH then WRITE
+     - The read leaves the fabric link before the write.
+   * - Same line, two WRITEs
+     - Both leave in arrival order. An acknowledgment of the younger completes
+       both (both freed, both reported to the frontier, both write credits
+       returned). A later acknowledgment of the older is stale, dropped and
+       counted.
+   * - Same line, READ stalled, then WRITE
+     - The write is stalled behind the read. When the read is released, the
+       write follows it in the same examination and leaves after it.
+   * - Same line, several writes stalled behind a read, then the delete
+     - The examination releases the read, then every write behind it up to the
+       next read or flush, in arrival order. That read waits for the new
+       outstanding writes.
+   * - Same line from both requester links, or two requesters
+     - The port router takes whole requests from the two classifiers in turn.
+       The order between links is free. Requests of one link keep their order.
+       The slice then treats them as arriving in the order it took them.
+   * - Same bucket, different lines
+     - Every probe sees every insert and delete of requests that entered the
+       slice before it. No outcome depends on the bucket.
+   * - New line in a full bucket
+     - The write is forwarded and kept on the overflow list. Reads and
+       flushes of the line stall until its writes are acknowledged. When a
+       node of the bucket frees, the oldest overflow line of the bucket moves
+       into it.
+   * - Overflow list full (16 lines)
+     - The slice takes no request, of any line, until a place frees. It keeps
+       taking acknowledgments. Counted.
+   * - Stall queue full (128 requests)
+     - As for a full overflow list.
+   * - No free entry
+     - The slice takes no request until an entry is freed.
+   * - Both requester links reading one port
+     - New reads and flushes leave in slice order. With pools 3 and 4, at most
+       one of another link is ahead.
+   * - Read responses from both fabric links to one requester link
+     - Whole messages. The order between fabric links is free, the order of
+       one fabric link is kept. FENCE_DONE and EPOCH are merged at message
+       boundaries in free order.
+   * - Released request against a new arrival of its line
+     - Delete, examination and release are one pipeline step. A request that
+       probes after the step sees its result (a released write is
+       outstanding). A request that probes while an examination of its line
+       is still releasing is appended behind the line's list.
+   * - Released read against a later WRITE of its line
+     - The released read is ahead in the crossing and in a higher queue, and
+       strict priority holds even while it waits for fabric credit, so the
+       read leaves first.
+   * - Resend against a new or released WRITE of its line
+     - All writes share one queue in crossing order. A write that arrives while
+       the resend waits to cross is stalled (the line is busy) and follows
+       the resend.
+   * - Acknowledgment against a resend
+     - Every copy has the same tag and any copy's acknowledgment counts. An
+       acknowledgment before the resend crosses cancels it. An acknowledgment
+       of the other copy after the entry is detached or freed is stale,
+       dropped and counted.
+   * - Acknowledgment with an old epoch, or of a reused entry
+     - Stale, dropped and counted.
+   * - FENCE against an acknowledgment that advances the frontier in the
+       same cycle
+     - The order is free. The fence completes within 16 core cycles of the
+       condition holding. FENCE_DONE carries a frontier f with
+       (f - s) mod 65,536 < 32,768, not ahead of the frontier when FENCE_DONE
+       is sent.
+   * - Several fences satisfied by one frontier advance
+     - Each completes, in free order.
+   * - WRITE against FRONTIER_SET of its requester
+     - The order is free (separate queues). Use the host procedure above.
+   * - FENCE against a WRITE of the same requester sent before it
+     - The fence completes only after that write is acknowledged.
+   * - ACK against a replay in progress
+     - ACK frees the acknowledged frames at once. Frames that are resent
+       anyway are dropped by the receiver as duplicates and ACKed again.
+   * - NAK during a replay
+     - The replay restarts from the NAK's sequence.
+   * - Register write against a domain in reset
+     - The value is kept and applied when the reset ends.
+   * - Snapshot against counting
+     - Each domain's counters are captured in one of its cycles. Domains are
+       captured at different times.
