@@ -49,6 +49,13 @@ module tb_top;
   wire        sram_ce_n, sram_we_n, sram_adv_ld_n, sram_oe_n, sram_cke_n, sram_zz;
   wire [7:0]  mgmt_ad;
   wire        mgmt_int_n;
+  logic       mgmt_ale = 1'b0;
+  logic       mgmt_rd_n = 1'b1;
+  logic       mgmt_wr_n = 1'b1;
+  logic       mgmt_drive = 1'b0;
+  logic [7:0] mgmt_value = 8'h00;
+
+  assign mgmt_ad = mgmt_drive ? mgmt_value : 8'bz;
   wire [3:0]  led_link;
   wire        led_ready;
 
@@ -82,9 +89,9 @@ module tb_top;
     .sram_cke_n     (sram_cke_n),
     .sram_zz        (sram_zz),
     .mgmt_ad        (mgmt_ad),
-    .mgmt_ale       (1'b0),
-    .mgmt_rd_n      (1'b1),
-    .mgmt_wr_n      (1'b1),
+    .mgmt_ale       (mgmt_ale),
+    .mgmt_rd_n      (mgmt_rd_n),
+    .mgmt_wr_n      (mgmt_wr_n),
     .mgmt_int_n     (mgmt_int_n),
     .led_link       (led_link),
     .led_ready      (led_ready)
@@ -214,6 +221,93 @@ module tb_top;
     check(value >= low && value <= high, $sformatf("counter %s %0d is %0d, expected %0d to %0d", name, index,
                                                    value, low, high));
   endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Management bus
+  // ---------------------------------------------------------------------------------------------
+
+  // Each access keeps about twice the minimum times of the bus table, since the strobes are
+  // asynchronous to mgmt_clk.
+  task automatic mgmt_address(input bit [7:0] address);
+    mgmt_value = address;
+    mgmt_drive = 1'b1;
+    #(10_000);
+    mgmt_ale = 1'b1;
+    #(80_000);
+    mgmt_ale = 1'b0;
+    #(10_000);
+    mgmt_drive = 1'b0;
+    #(190_000);
+  endtask
+
+  task automatic mgmt_write(input bit [7:0] address, input bit [7:0] value);
+    mgmt_address(address);
+    mgmt_value = value;
+    mgmt_drive = 1'b1;
+    #(10_000);
+    mgmt_wr_n = 1'b0;
+    #(80_000);
+    mgmt_wr_n = 1'b1;
+    #(10_000);
+    mgmt_drive = 1'b0;
+    #(200_000);
+  endtask
+
+  // Sample the data 90 ns after the read strobe falls, later than the 75 ns of the bus table
+  task automatic mgmt_read(input bit [7:0] address, output bit [7:0] value);
+    mgmt_address(address);
+    mgmt_rd_n = 1'b0;
+    #(90_000);
+    value = mgmt_ad;
+    #(110_000);
+    mgmt_rd_n = 1'b1;
+    #(200_000);
+  endtask
+
+  task automatic mgmt_check(input bit [7:0] address, input bit [7:0] expected, input string name);
+    bit [7:0] value;
+    mgmt_read(address, value);
+    check(value == expected, $sformatf("management register %s reads 0x%02h, expected 0x%02h", name, value,
+                                       expected));
+  endtask
+
+  // Identification and scratch registers, and the epoch after the whole-bridge reset
+  task automatic mgmt_register_test();
+    $display("[%0t] management bus: identification, scratch and epoch", $time);
+    mgmt_check(8'h00, 8'h46, "ID0");
+    mgmt_check(8'h01, 8'h42, "ID1");
+    mgmt_write(8'h04, 8'h5A);
+    mgmt_check(8'h04, 8'h5A, "SCRATCH");
+    mgmt_write(8'h04, 8'hA3);
+    mgmt_check(8'h04, 8'hA3, "SCRATCH");
+    mgmt_check(8'h05, 8'h00, "EPOCH");
+  endtask
+
+  // Take a counter snapshot over the bus and compare a core counter with the slice's own count
+  task automatic mgmt_counter_check(input bit [7:0] index, input longint expected, input string name);
+    bit [7:0]  value;
+    bit [31:0] count;
+    mgmt_write(8'h19, index);
+    for (int b = 0; b < 4; b++) begin
+      mgmt_read(8'h1A + 8'(b), value);
+      count[8*b +: 8] = value;
+    end
+    check(longint'(count) == expected, $sformatf("snapshot of counter 0x%02h (%s) is %0d, expected %0d", index, name,
+                                                 count, expected));
+  endtask
+
+  task automatic mgmt_snapshot_test();
+    bit [7:0] busy;
+    $display("[%0t] management bus: counter snapshot", $time);
+    mgmt_write(8'h18, 8'h01);
+    busy = 8'h01;
+    for (int poll = 0; poll < 100 && busy[0]; poll++) mgmt_read(8'h18, busy);
+    check(!busy[0], "counter snapshot done");
+    mgmt_check(8'h1E, 8'h00, "SNAPSHOT_MISSING");
+    mgmt_counter_check(8'hC0, longint'(dut.u_core.g_port[0].u_slice.count_lookups), "slice 0 lookups");
+    mgmt_counter_check(8'hD1, longint'(dut.u_core.g_port[1].u_slice.count_inserts), "slice 1 inserts");
+    mgmt_counter_check(8'h82, longint'(dut.u_core.g_requester[0].u_classifier.count_writes), "classifier 0 writes");
+  endtask
 
   // ---------------------------------------------------------------------------------------------
   // Domain resets
@@ -531,6 +625,7 @@ module tb_top;
       $fatal(1, "links did not come up within 200 us");
     end
     $display("[%0t] all links up", $time);
+    mgmt_register_test();
 
     // traffic
     traffic = 1;
@@ -609,6 +704,7 @@ module tb_top;
                                                 first_cycle_transmit));
     if (inject == "core") $display("%0d transfers offered in the first cycle after a core reset", first_cycle_pops);
     if (inject == "none") begin
+      mgmt_snapshot_test();
       check_counter("lookups", 0, longint'(dut.u_core.g_port[0].u_slice.count_lookups));
       check_counter("lookups", 1, longint'(dut.u_core.g_port[1].u_slice.count_lookups));
       check_counter("inserts", 0, longint'(dut.u_core.g_port[0].u_slice.count_inserts));

@@ -11,7 +11,23 @@ module bridge_core
   input  logic [3:0]       rx_reset,
   input  logic [3:0][15:0] rx_bits,
   output logic [3:0][15:0] tx_bits,
-  output logic [3:0]       link_up
+  output logic [3:0]       link_up,
+
+  input  logic             mgmt_clk,
+  input  logic             mgmt_reset,
+  output logic             epoch_request,
+  output logic [1:0]       epoch_data,
+  input  logic             epoch_acknowledge,
+  input  logic             timeout_request,
+  input  logic [15:0]      timeout_data,
+  output logic             timeout_acknowledge,
+  output logic [15:0]      resend_timeout,
+  output logic             protocol_error_toggle,
+  input  logic             snapshot_request,
+  output logic             snapshot_acknowledge,
+  input  logic [7:0]       counter_read_index,
+  output logic [31:0]      counter_read_data,
+  output logic             counter_read_hit
 );
 
   // link index: 0, 1 requester links, 2, 3 fabric links
@@ -45,6 +61,43 @@ module bridge_core
       reset_was_bridge <= 1'b0;
     end
   end
+
+  // Epoch and resend timeout to and from the management port. Both cells
+  // run on the whole-bridge reset alone, so a core reset keeps the timeout
+  // written before it and holds a new one until the reset ends.
+  config_sender #(
+    .WIDTH (2)
+  ) u_epoch_sender (
+    .clk         (core_clk),
+    .reset       (bridge_reset),
+    .load        (1'b1),
+    .value       (epoch),
+    .request     (epoch_request),
+    .data        (epoch_data),
+    .acknowledge (epoch_acknowledge),
+    .busy        ()
+  );
+
+  config_receiver #(
+    .WIDTH       (16),
+    .RESET_VALUE (16'd1000)
+  ) u_timeout_receiver (
+    .clk         (core_clk),
+    .reset       (bridge_reset),
+    .hold        (core_reset),
+    .request     (timeout_request),
+    .data        (timeout_data),
+    .acknowledge (timeout_acknowledge),
+    .value       (resend_timeout),
+    .update      ()
+  );
+
+  // Unit counters, indexed [requester link or port][counter]
+  logic [1:0][7:0][31:0] classifier_counters;
+  logic [1:0][3:0][31:0] frontier_counters;
+  logic [1:0][7:0][31:0] slice_counters;
+  logic [1:0][12:0]      slice_entries;
+  logic [1:0]            protocol_error;
 
   // Link endpoints
   for (genvar link = 0; link < 4; link++) begin : g_link
@@ -121,7 +174,6 @@ module bridge_core
   logic [1:0][1:0]       write_return;
   logic [1:0]            fence_return;
   logic [1:0][2:0]       queue_return;
-  logic [1:0]            protocol_error;
   logic [1:0][1:0]       write_dropped;
 
   // Freed writes, indexed by port
@@ -185,14 +237,14 @@ module bridge_core
       .credit_return        (queue_return[link]),
       .protocol_error       (protocol_error[link]),
       .write_dropped        (write_dropped[link]),
-      .count_reads          (),
-      .count_flushes        (),
-      .count_writes         (),
-      .count_fences         (),
-      .count_frontier_sets  (),
-      .count_dropped        (),
-      .count_window_errors  (),
-      .count_slot_waits     ()
+      .count_reads          (classifier_counters[link][0]),
+      .count_flushes        (classifier_counters[link][1]),
+      .count_writes         (classifier_counters[link][2]),
+      .count_fences         (classifier_counters[link][3]),
+      .count_frontier_sets  (classifier_counters[link][4]),
+      .count_dropped        (classifier_counters[link][5]),
+      .count_window_errors  (classifier_counters[link][6]),
+      .count_slot_waits     (classifier_counters[link][7])
     );
 
     frontier #(.LINK(1'(link))) u_frontier (
@@ -218,10 +270,10 @@ module bridge_core
       .msg_last            (frontier_msg_last[link]),
       .write_return        (write_return[link]),
       .fence_return        (fence_return[link]),
-      .count_dones         (),
-      .count_stale_dones   (),
-      .count_fences_done   (),
-      .count_frontier_sets ()
+      .count_dones         (frontier_counters[link][0]),
+      .count_stale_dones   (frontier_counters[link][1]),
+      .count_fences_done   (frontier_counters[link][2]),
+      .count_frontier_sets (frontier_counters[link][3])
     );
 
     response_router u_response (
@@ -348,15 +400,17 @@ module bridge_core
       .done_ready              (done_ready_by_link[port][done_requester[port][5]]),
       .done_requester          (done_requester[port]),
       .done_seq                (done_seq[port]),
-      .count_lookups           (),
-      .count_inserts           (),
-      .count_deletes           (),
-      .count_stale_acks        (),
-      .count_overflow_waits    (),
-      .count_ecc_corrected     (),
-      .count_ecc_uncorrectable (),
-      .entries_in_use          ()
+      .count_lookups           (slice_counters[port][0]),
+      .count_inserts           (slice_counters[port][1]),
+      .count_deletes           (slice_counters[port][2]),
+      .count_stale_acks        (slice_counters[port][3]),
+      .count_overflow_waits    (slice_counters[port][4]),
+      .count_ecc_corrected     (slice_counters[port][5]),
+      .count_ecc_uncorrectable (slice_counters[port][6]),
+      .entries_in_use          (slice_entries[port])
     );
+
+    assign slice_counters[port][7] = 32'(slice_entries[port]);
 
     port_transmit u_transmit (
       .clk                  (core_clk),
@@ -404,5 +458,46 @@ module bridge_core
 
     assign rxq_ready[LINK][2] = 1'b0;
   end
+
+  // Counter snapshot, read from mgmt_clk. Indices are those of the register
+  // interface: classifiers 0x80, frontiers 0xA0, tracker slices 0xC0.
+  localparam int CORE_COUNTERS = 40;
+
+  function automatic logic [8*CORE_COUNTERS-1:0] counter_indices();
+    logic [8*CORE_COUNTERS-1:0] list;
+    int                         n;
+    list = '0;
+    n    = 0;
+    for (int link = 0; link < 2; link++) for (int i = 0; i < 8; i++) begin list[8*n +: 8] = 8'(32'h80 + 16*link + i); n++; end
+    for (int link = 0; link < 2; link++) for (int i = 0; i < 4; i++) begin list[8*n +: 8] = 8'(32'hA0 + 16*link + i); n++; end
+    for (int port = 0; port < 2; port++) for (int i = 0; i < 8; i++) begin list[8*n +: 8] = 8'(32'hC0 + 16*port + i); n++; end
+    return list;
+  endfunction
+
+  counter_snapshot #(
+    .N     (CORE_COUNTERS),
+    .INDEX (counter_indices())
+  ) u_snapshot (
+    .clk                  (core_clk),
+    .reset                (bridge_reset),
+    .counters             ({slice_counters, frontier_counters, classifier_counters}),
+    .snapshot_request     (snapshot_request),
+    .snapshot_acknowledge (snapshot_acknowledge),
+    .mgmt_clk             (mgmt_clk),
+    .mgmt_reset           (mgmt_reset),
+    .read_index           (counter_read_index),
+    .read_data            (counter_read_data),
+    .read_hit             (counter_read_hit)
+  );
+
+  // Protocol errors raise the management interrupt
+  event_toggle #(
+    .N (1)
+  ) u_protocol_event (
+    .clk    (core_clk),
+    .reset  (bridge_reset),
+    .pulse  (|protocol_error),
+    .toggle (protocol_error_toggle)
+  );
 
 endmodule

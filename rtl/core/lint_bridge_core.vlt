@@ -1,7 +1,6 @@
 `verilator_config
-// Unit counters and the stall port stay open until the management port and stall queue are built
+// Counters of units not read by the management port and the stall port stay open until the stall queue is built
 lint_off -rule PINCONNECTEMPTY -file "*rtl/core/bridge_core.sv"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/core/bridge_core.sv" -match "*protocol_error*"
 // Requester links make no departure pulses
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/bridge_core.sv" -match "*rf_departed_out*"
 // The epoch keeps its power-up value through a core reset, so it has an initial value and no reset

@@ -84,6 +84,26 @@ module bridge_top (
   logic [3:0]      tx_clk_pad;
   logic [3:0][3:0] tx_data_pad;
 
+  // Management port and its domain cells
+  logic [6:0]       domain_reset_request;
+  logic [6:0]       domain_in_reset;
+  logic [3:0]       rx_heartbeat;
+  logic             epoch_request;
+  logic [1:0]       epoch_data;
+  logic             epoch_acknowledge;
+  logic             timeout_request;
+  logic [15:0]      timeout_data;
+  logic             timeout_acknowledge;
+  logic [15:0]      resend_timeout;
+  logic [16:0]      event_toggle;
+  logic [6:0]       snapshot_request;
+  logic [6:0]       snapshot_acknowledge;
+  logic [7:0]       counter_read_index;
+  logic [6:0][31:0] counter_read_data;
+  logic [6:0]       counter_read_hit;
+  logic [35:0]      delay_move;
+  logic             delay_direction;
+
   logic [3:0][15:0] rx_bits;
   logic [3:0][15:0] tx_bits;
   logic [3:0][15:0] tx_bits_pad;
@@ -115,11 +135,23 @@ module bridge_top (
   // Whole-bridge reset: the reset pin or loss of lock of any PLL
   assign bridge_reset = !reset_n || !(&pll_locked);
 
-  reset_sync u_mgmt_reset     (.clk(mgmt_clk),     .async_reset(bridge_reset), .sync_reset(mgmt_reset));
-  reset_sync u_core_reset     (.clk(core_clk),     .async_reset(bridge_reset), .sync_reset(core_reset));
-  reset_sync u_core_bridge_reset (.clk(core_clk),  .async_reset(bridge_reset), .sync_reset(core_bridge_reset));
-  reset_sync u_sram_reset     (.clk(sram_clk),     .async_reset(bridge_reset), .sync_reset(sram_reset));
-  reset_sync u_sram_cap_reset (.clk(sram_cap_clk), .async_reset(bridge_reset), .sync_reset(sram_cap_reset));
+  reset_sync u_mgmt_reset (.clk(mgmt_clk), .async_reset(bridge_reset), .sync_reset(mgmt_reset));
+
+  // Domain resets: the whole-bridge reset, or a RESET_CTRL bit of the
+  // management port asserted synchronously. The core also keeps the
+  // whole-bridge reset alone, so that only a core reset advances the epoch.
+  domain_reset_control u_core_reset (
+    .clk(core_clk), .bridge_reset_async(bridge_reset), .request(domain_reset_request[0]),
+    .bridge_reset(core_bridge_reset), .request_sync(), .domain_reset(core_reset)
+  );
+  domain_reset_control u_sram_reset (
+    .clk(sram_clk), .bridge_reset_async(bridge_reset), .request(domain_reset_request[1]),
+    .bridge_reset(), .request_sync(), .domain_reset(sram_reset)
+  );
+  domain_reset_control u_sram_cap_reset (
+    .clk(sram_cap_clk), .bridge_reset_async(bridge_reset), .request(domain_reset_request[1]),
+    .bridge_reset(), .request_sync(), .domain_reset(sram_cap_reset)
+  );
 
   // start the edge clocks and DDR cells
   ddr_start u_ddr_start (
@@ -133,8 +165,14 @@ module bridge_top (
   // Link domains leave reset only after the DDR cells have started
   assign link_reset = bridge_reset || !ddr_ready;
 
-  reset_sync u_tx_reset      (.clk(tx_clk),      .async_reset(link_reset), .sync_reset(tx_reset));
-  reset_sync u_tx_left_reset (.clk(tx_clk_left), .async_reset(link_reset), .sync_reset(tx_left_reset));
+  domain_reset_control u_tx_reset (
+    .clk(tx_clk), .bridge_reset_async(link_reset), .request(domain_reset_request[2]),
+    .bridge_reset(), .request_sync(), .domain_reset(tx_reset)
+  );
+  domain_reset_control u_tx_left_reset (
+    .clk(tx_clk_left), .bridge_reset_async(link_reset), .request(domain_reset_request[2]),
+    .bridge_reset(), .request_sync(), .domain_reset(tx_left_reset)
+  );
 
   // Link I/O. The generate labels name the edge clock index because
   // nextpnr-ecp5 promotes edge clocks in instance-name order, and each
@@ -142,27 +180,33 @@ module bridge_top (
   for (genvar link = 0; link < 4; link++) begin : link_io
     reset_sync u_rx_reset (.clk(rx_clk[link]), .async_reset(link_reset), .sync_reset(rx_reset[link]));
 
+    clock_heartbeat u_heartbeat (.clk(rx_clk[link]), .reset(rx_reset[link]), .heartbeat(rx_heartbeat[link]));
+
     if (RX_ON_ECLK1[link]) begin : eclk1_rx
       link_rx_io #(
-        .DELAY_TAPS (RX_DELAY_TAPS)
+        .DELAY_TAPS      (RX_DELAY_TAPS)
       ) u_rx (
-        .rx_eclk      (rx_eclk[link]),
-        .rx_clk       (rx_clk[link]),
-        .ddr_reset    (ddr_reset),
-        .delay_load_n (!ddr_reset),
-        .data_pad     (rx_data_pad[link]),
-        .bits         (rx_bits[link])
+        .rx_eclk         (rx_eclk[link]),
+        .rx_clk          (rx_clk[link]),
+        .ddr_reset       (ddr_reset),
+        .delay_load_n    (!ddr_reset),
+        .delay_move      (delay_move[4*link +: 4]),
+        .delay_direction (delay_direction),
+        .data_pad        (rx_data_pad[link]),
+        .bits            (rx_bits[link])
       );
     end else begin : eclk0_rx
       link_rx_io #(
-        .DELAY_TAPS (RX_DELAY_TAPS)
+        .DELAY_TAPS      (RX_DELAY_TAPS)
       ) u_rx (
-        .rx_eclk      (rx_eclk[link]),
-        .rx_clk       (rx_clk[link]),
-        .ddr_reset    (ddr_reset),
-        .delay_load_n (!ddr_reset),
-        .data_pad     (rx_data_pad[link]),
-        .bits         (rx_bits[link])
+        .rx_eclk         (rx_eclk[link]),
+        .rx_clk          (rx_clk[link]),
+        .ddr_reset       (ddr_reset),
+        .delay_load_n    (!ddr_reset),
+        .delay_move      (delay_move[4*link +: 4]),
+        .delay_direction (delay_direction),
+        .data_pad        (rx_data_pad[link]),
+        .bits            (rx_bits[link])
       );
     end
 
@@ -183,38 +227,57 @@ module bridge_top (
 
     if (RX_ON_ECLK1[link]) begin : eclk0_tx
       link_tx_io u_tx (
-        .tx_eclk      (tx_eclk[link]),
-        .tx_clk       (link < 2 ? tx_clk_left : tx_clk),
-        .ddr_reset    (ddr_reset),
-        .delay_load_n (!ddr_reset),
-        .bits         (tx_bits_pad[link]),
-        .clk_pad      (tx_clk_pad[link]),
-        .data_pad     (tx_data_pad[link])
+        .tx_eclk         (tx_eclk[link]),
+        .tx_clk          (link < 2 ? tx_clk_left : tx_clk),
+        .ddr_reset       (ddr_reset),
+        .delay_load_n    (!ddr_reset),
+        .delay_move      ({delay_move[32 + link], delay_move[16 + 4*link +: 4]}),
+        .delay_direction (delay_direction),
+        .bits            (tx_bits_pad[link]),
+        .clk_pad         (tx_clk_pad[link]),
+        .data_pad        (tx_data_pad[link])
       );
     end else begin : eclk1_tx
       link_tx_io u_tx (
-        .tx_eclk      (tx_eclk[link]),
-        .tx_clk       (link < 2 ? tx_clk_left : tx_clk),
-        .ddr_reset    (ddr_reset),
-        .delay_load_n (!ddr_reset),
-        .bits         (tx_bits_pad[link]),
-        .clk_pad      (tx_clk_pad[link]),
-        .data_pad     (tx_data_pad[link])
+        .tx_eclk         (tx_eclk[link]),
+        .tx_clk          (link < 2 ? tx_clk_left : tx_clk),
+        .ddr_reset       (ddr_reset),
+        .delay_load_n    (!ddr_reset),
+        .delay_move      ({delay_move[32 + link], delay_move[16 + 4*link +: 4]}),
+        .delay_direction (delay_direction),
+        .bits            (tx_bits_pad[link]),
+        .clk_pad         (tx_clk_pad[link]),
+        .data_pad        (tx_data_pad[link])
       );
     end
   end
 
   bridge_core u_core (
-    .core_clk     (core_clk),
-    .core_reset   (core_reset),
-    .bridge_reset (core_bridge_reset),
-    .tx_clk       (tx_clk),
-    .tx_reset     (tx_reset),
-    .rx_clk       (rx_clk[3:0]),
-    .rx_reset     (rx_reset[3:0]),
-    .rx_bits      (rx_bits),
-    .tx_bits      (tx_bits),
-    .link_up      (link_up[3:0])
+    .core_clk              (core_clk),
+    .core_reset            (core_reset),
+    .bridge_reset          (core_bridge_reset),
+    .tx_clk                (tx_clk),
+    .tx_reset              (tx_reset),
+    .rx_clk                (rx_clk[3:0]),
+    .rx_reset              (rx_reset[3:0]),
+    .rx_bits               (rx_bits),
+    .tx_bits               (tx_bits),
+    .link_up               (link_up[3:0]),
+    .mgmt_clk              (mgmt_clk),
+    .mgmt_reset            (mgmt_reset),
+    .epoch_request         (epoch_request),
+    .epoch_data            (epoch_data),
+    .epoch_acknowledge     (epoch_acknowledge),
+    .timeout_request       (timeout_request),
+    .timeout_data          (timeout_data),
+    .timeout_acknowledge   (timeout_acknowledge),
+    .resend_timeout        (resend_timeout),
+    .protocol_error_toggle (event_toggle[0]),
+    .snapshot_request      (snapshot_request[0]),
+    .snapshot_acknowledge  (snapshot_acknowledge[0]),
+    .counter_read_index    (counter_read_index),
+    .counter_read_data     (counter_read_data[0]),
+    .counter_read_hit      (counter_read_hit[0])
   );
 
   // SRAM clocks, forwarded inverted so that address and control are
@@ -256,22 +319,84 @@ module bridge_top (
     IFS1P3DX u_capture (.D(pad_in), .SP(1'b1), .SCLK(sram_cap_clk), .CD(sram_cap_reset), .Q());
   end
 
-  // Management bus, sampled into I/O-cell registers. The strobe registers
-  // are the first stage of their synchronizers.
+  // Management bus, sampled into I/O-cell registers. The sample registers
+  // are the first stage of the port's synchronizers. The port's output and
+  // drive registers go to the pads without another register, because the
+  // read timing of the bus allows only three mgmt_clk cycles.
+  logic [7:0] bus_ad_sample;
+  logic       bus_ale_sample;
+  logic       bus_rd_n_sample;
+  logic       bus_wr_n_sample;
+  logic [7:0] bus_ad_out;
+  logic       bus_ad_drive;
+  logic       bus_int_n;
+
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : mgmt_data
     logic pad_in;
 
-    BB u_pad (.I(1'b0), .T(1'b1), .O(pad_in), .B(mgmt_ad[bit_index]));
+    BB u_pad (.I(bus_ad_out[bit_index]), .T(!bus_ad_drive), .O(pad_in), .B(mgmt_ad[bit_index]));
 
-    (* keep *)
-    IFS1P3DX u_capture (.D(pad_in), .SP(1'b1), .SCLK(mgmt_clk), .CD(mgmt_reset), .Q());
+    IFS1P3DX u_capture (.D(pad_in), .SP(1'b1), .SCLK(mgmt_clk), .CD(mgmt_reset), .Q(bus_ad_sample[bit_index]));
   end
 
-  (* keep *) IFS1P3DX u_mgmt_ale  (.D(mgmt_ale),  .SP(1'b1), .SCLK(mgmt_clk), .CD(mgmt_reset), .Q());
-  (* keep *) IFS1P3BX u_mgmt_rd_n (.D(mgmt_rd_n), .SP(1'b1), .SCLK(mgmt_clk), .PD(mgmt_reset), .Q());
-  (* keep *) IFS1P3BX u_mgmt_wr_n (.D(mgmt_wr_n), .SP(1'b1), .SCLK(mgmt_clk), .PD(mgmt_reset), .Q());
+  IFS1P3DX u_mgmt_ale  (.D(mgmt_ale),  .SP(1'b1), .SCLK(mgmt_clk), .CD(mgmt_reset), .Q(bus_ale_sample));
+  IFS1P3BX u_mgmt_rd_n (.D(mgmt_rd_n), .SP(1'b1), .SCLK(mgmt_clk), .PD(mgmt_reset), .Q(bus_rd_n_sample));
+  IFS1P3BX u_mgmt_wr_n (.D(mgmt_wr_n), .SP(1'b1), .SCLK(mgmt_clk), .PD(mgmt_reset), .Q(bus_wr_n_sample));
 
-  OFS1P3BX u_mgmt_int_n (.D(1'b1), .SP(1'b1), .SCLK(mgmt_clk), .PD(mgmt_reset), .Q(mgmt_int_n));
+  OFS1P3BX u_mgmt_int_n (.D(bus_int_n), .SP(1'b1), .SCLK(mgmt_clk), .PD(mgmt_reset), .Q(mgmt_int_n));
+
+  // Management port
+  mgmt_port u_mgmt (
+    .clk                  (mgmt_clk),
+    .bridge_reset         (mgmt_reset),
+    .mgmt_reset           (),
+    .bus_ad_sample        (bus_ad_sample),
+    .bus_ale_sample       (bus_ale_sample),
+    .bus_rd_n_sample      (bus_rd_n_sample),
+    .bus_wr_n_sample      (bus_wr_n_sample),
+    .bus_ad_out           (bus_ad_out),
+    .bus_ad_drive         (bus_ad_drive),
+    .bus_int_n            (bus_int_n),
+    .reset_cause          (5'b0),
+    .reset_cause_clear    (),
+    .bridge_reset_request (),
+    .domain_reset_request (domain_reset_request),
+    .domain_in_reset      (domain_in_reset),
+    .pll_locked           (pll_locked),
+    .startup_done         (ddr_ready),
+    .rx_heartbeat         (rx_heartbeat),
+    .link_aligned         (link_up),
+    .link_replaying       (4'b0),
+    .link_credit_wait     (4'b0),
+    .link_nak_wait        (4'b0),
+    .lane_aligned         (16'b0),
+    .core_ready           (1'b0),
+    .core_flags           (6'b0),
+    .epoch_request        (epoch_request),
+    .epoch_data           (epoch_data),
+    .epoch_acknowledge    (epoch_acknowledge),
+    .timeout_request      (timeout_request),
+    .timeout_data         (timeout_data),
+    .timeout_acknowledge  (timeout_acknowledge),
+    .event_toggle         (event_toggle),
+    .snapshot_request     (snapshot_request),
+    .snapshot_acknowledge (snapshot_acknowledge),
+    .counter_read_index   (counter_read_index),
+    .counter_read_data    (counter_read_data),
+    .counter_read_hit     (counter_read_hit),
+    .delay_loaded         (ddr_ready),
+    .delay_move           (delay_move),
+    .delay_direction      (delay_direction)
+  );
+
+  assign domain_in_reset = {rx_reset, tx_reset, sram_reset, core_reset};
+
+  // Only the core has counters and events so far. The other domains answer
+  // a snapshot at once with no counters.
+  assign event_toggle[16:1]        = '0;
+  assign snapshot_acknowledge[6:1] = snapshot_request[6:1];
+  assign counter_read_data[6:1]    = '0;
+  assign counter_read_hit[6:1]     = '0;
 
   // Status LEDs
   logic [3:0] link_up_sync;

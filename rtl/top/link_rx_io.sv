@@ -6,6 +6,8 @@ module link_rx_io #(
   input  logic        rx_clk,
   input  logic        ddr_reset,
   input  logic        delay_load_n,
+  input  logic [3:0]  delay_move = '0,
+  input  logic        delay_direction = 1'b0,
   input  logic [3:0]  data_pad,
   output logic [15:0] bits
 );
@@ -13,16 +15,15 @@ module link_rx_io #(
   for (genvar lane = 0; lane < 4; lane++) begin : lane_io
     logic delayed;
 
-    // Load DEL_VALUE while delay_load_n is low. MOVE and DIRECTION stay idle
-    // until the management port steps the taps.
+    // Load DEL_VALUE while delay_load_n is low, then step from the management port
     DELAYF #(
       .DEL_MODE  ("USER_DEFINED"),
       .DEL_VALUE (DELAY_TAPS)
     ) u_delay (
       .A         (data_pad[lane]),
       .LOADN     (delay_load_n),
-      .MOVE      (1'b0),
-      .DIRECTION (1'b0),
+      .MOVE      (delay_move[lane]),
+      .DIRECTION (delay_direction),
       .Z         (delayed),
       .CFLAG     ()
     );

@@ -6,6 +6,8 @@ module link_tx_io #(
   input  logic        tx_clk,
   input  logic        ddr_reset,
   input  logic        delay_load_n,
+  input  logic [4:0]  delay_move = '0,
+  input  logic        delay_direction = 1'b0,
   input  logic [15:0] bits,
   output logic        clk_pad,
   output logic [3:0]  data_pad
@@ -41,8 +43,8 @@ module link_tx_io #(
     ) u_delay (
       .A         (serial[lane]),
       .LOADN     (delay_load_n),
-      .MOVE      (1'b0),
-      .DIRECTION (1'b0),
+      .MOVE      (delay_move[lane]),
+      .DIRECTION (delay_direction),
       .Z         (delayed[lane]),
       .CFLAG     ()
     );

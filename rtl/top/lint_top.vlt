@@ -5,3 +5,12 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/top/*.sv"
 
 // The device cells take the DDR reset asynchronously, and some of their models sample it on a clock
 lint_off -rule SYNCASYNCNET -file "*rtl/top/bridge_top.sv" -match "*ddr_reset*"
+
+// The epoch register is cleared synchronously by the core's whole-bridge reset, which also resets the core's reset cells
+lint_off -rule SYNCASYNCNET -file "*rtl/top/bridge_top.sv" -match "*core_bridge_reset*"
+
+// The link endpoint has no retrain gate input yet, so the receive bits of RESET_CTRL reach no domain
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/bridge_top.sv" -match "*domain_reset_request*"
+
+// The resend timeout has no load until the retention unit is built
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/bridge_top.sv" -match "*resend_timeout*"
