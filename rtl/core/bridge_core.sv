@@ -136,7 +136,14 @@ module bridge_core
       .grant_total_core (grant),
       .rf_return_tx     (rf_return),
       .rf_departed_tx   (rf_departed_out),
-      .link_up          (link_up[link])
+      .link_up            (link_up[link]),
+      .rx_retrain         (),
+      .rx_lanes_locked    (),
+      .rx_aligned         (),
+      .tx_queues_nonempty (),
+      .rx_counters        (),
+      .tx_counters        (),
+      .core_counters      ()
     );
   end
 

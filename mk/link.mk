@@ -1,0 +1,49 @@
+# Link endpoint: lint, loopback testbench, out-of-context timing
+
+LINK_BUILD   := $(BUILD)/link
+LINK_RTL     := $(PKG_SOURCES) $(COMMON_SOURCES) $(LINK_SOURCES)
+LINK_VFLAGS  := --binary --timing --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style
+NEXTPNR_LINK := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static
+
+.PHONY: link-lint link-test ooc-link
+
+link-lint:
+	verilator --lint-only -Wall -GKIND=0 --top-module link_endpoint rtl/link/lint.vlt $(LINK_RTL)
+	verilator --lint-only -Wall -GKIND=1 --top-module link_endpoint rtl/link/lint.vlt $(LINK_RTL)
+	yosys -q -p "read_slang -D SYNTHESIS -G KIND=0 --top link_endpoint $(LINK_RTL)"
+	yosys -q -p "read_slang -D SYNTHESIS -G KIND=1 --top link_endpoint $(LINK_RTL)"
+
+# Build the codec testbench and the loopback of two requester links and of two fabric links
+$(LINK_BUILD)/codec/codec_tb: $(LINK_RTL) tests/link/codec_tb.sv
+	mkdir -p $(LINK_BUILD)/codec
+	verilator $(LINK_VFLAGS) --top-module codec_tb -Mdir $(LINK_BUILD)/codec -o codec_tb \
+	  $(PKG_SOURCES) rtl/link/link_base_pkg.sv tests/link/codec_tb.sv
+
+$(LINK_BUILD)/loop%/loopback_tb: $(LINK_RTL) tests/link/loopback_tb.sv
+	mkdir -p $(LINK_BUILD)/loop$*
+	verilator $(LINK_VFLAGS) -GKIND=$* --top-module loopback_tb -Mdir $(LINK_BUILD)/loop$* -o loopback_tb \
+	  rtl/link/lint.vlt $(LINK_RTL) tests/link/loopback_tb.sv
+
+link-test: $(LINK_BUILD)/codec/codec_tb $(LINK_BUILD)/loop0/loopback_tb $(LINK_BUILD)/loop1/loopback_tb
+	$(LINK_BUILD)/codec/codec_tb | tee $(LINK_BUILD)/codec.log
+	$(LINK_BUILD)/loop0/loopback_tb | tee $(LINK_BUILD)/loop0.log
+	$(LINK_BUILD)/loop1/loopback_tb | tee $(LINK_BUILD)/loop1.log
+	cat $(LINK_BUILD)/codec.log $(LINK_BUILD)/loop0.log $(LINK_BUILD)/loop1.log | \
+	  awk '/^[0-9]+ passed, [0-9]+ failed$$/ { p += $$1; f += $$3; n++ } \
+	       END { print p " passed, " f " failed"; exit (n != 3 || f != 0) }'
+
+# Time each kind of endpoint alone at 200 MHz link clocks and 120 MHz core clock
+.PRECIOUS: $(LINK_BUILD)/ooc/link%.json
+$(LINK_BUILD)/ooc/link%.json: $(LINK_RTL)
+	mkdir -p $(LINK_BUILD)/ooc
+	yosys -q -l $(LINK_BUILD)/ooc/synth$*.log \
+	  -p "read_slang -D SYNTHESIS -G KIND=$* --top link_endpoint $(LINK_RTL)" \
+	  -p "synth_ecp5 -nowidelut -top link_endpoint -json $@" \
+	  -p "tee -q -o $(LINK_BUILD)/ooc/stat$*.txt stat"
+
+$(LINK_BUILD)/ooc/route%.json: $(LINK_BUILD)/ooc/link%.json rtl/link/link_ooc.sdc
+	$(NEXTPNR_LINK) --json $< --sdc rtl/link/link_ooc.sdc --report $@ \
+	  --log $(LINK_BUILD)/ooc/route$*.log
+
+ooc-link: $(LINK_BUILD)/ooc/route0.json $(LINK_BUILD)/ooc/route1.json
+	grep -h "Max frequency for clock" $(LINK_BUILD)/ooc/route0.log $(LINK_BUILD)/ooc/route1.log

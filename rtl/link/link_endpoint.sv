@@ -1,0 +1,460 @@
+// Link endpoint
+module link_endpoint
+  import bridge_pkg::*;
+  import link_base_pkg::*;
+#(
+  parameter int KIND = 0
+) (
+  input  logic                              rx_clk,
+  input  logic                              rx_reset,
+  input  logic [15:0]                       rx_bits,
+  input  logic                              tx_clk,
+  input  logic                              tx_reset,
+  output logic [15:0]                       tx_bits,
+  input  logic                              core_clk,
+  input  logic                              core_reset,
+
+  output logic [2:0]                        rxq_valid,
+  input  logic [2:0]                        rxq_ready,
+  output logic [2:0][31:0]                  rxq_data,
+  output logic [2:0]                        rxq_last,
+
+  input  logic                              txq_valid,
+  output logic                              txq_ready,
+  input  logic [31:0]                       txq_data,
+  input  logic                              txq_last,
+  input  logic [1:0]                        txq_class,
+
+  input  logic [8:0][11:0]                  grant_total_core,
+  input  logic [1:0]                        rf_return_tx,
+  output logic [1:0]                        rf_departed_tx,
+  output logic                              link_up,
+
+  output logic                              rx_retrain,
+  output logic [3:0]                        rx_lanes_locked,
+  output logic                              rx_aligned,
+  output logic [2:0]                        tx_queues_nonempty,
+  output logic [RX_COUNTERS-1:0][15:0]      rx_counters,
+  output logic [TX_COUNTERS-1:0][15:0]      tx_counters,
+  output logic [CORE_COUNTERS-1:0][15:0]    core_counters
+);
+
+  localparam int QUEUES      = (KIND == 0) ? 3 : 2;
+  localparam int GRANT_POOLS = (KIND == 0) ? 9 : 2;
+
+  // Resets: rx_reset is the whole-bridge reset, crossed into the other domains
+  logic tx_link_reset, core_link_reset, lanes_in_reset, lanes_reset, core_hold;
+
+  reset_sync tx_link_reset_sync (.clk(tx_clk), .async_reset(rx_reset), .sync_reset(tx_link_reset));
+  reset_sync core_link_reset_sync (.clk(core_clk), .async_reset(rx_reset), .sync_reset(core_link_reset));
+  reset_sync lanes_reset_sync (.clk(tx_clk), .async_reset(tx_reset), .sync_reset(lanes_in_reset));
+  reset_sync core_hold_sync (.clk(core_clk), .async_reset(core_reset), .sync_reset(core_hold));
+
+  assign lanes_reset = tx_reset || tx_link_reset;
+
+  // Receive domain
+  logic            retrain, gate, rx_up, nak_now, count_retrain, clock_lost_rx;
+  logic [3:0]      lane_valid, lane_k, lane_error, lane_code_error, lane_disparity_error;
+  logic [3:0][7:0] lane_value;
+
+  for (genvar l = 0; l < 4; l++) begin : lanes
+    link_rx_lane lane (
+      .clk(rx_clk), .reset(rx_reset), .retrain(retrain), .bits(rx_bits[4*l +: 4]),
+      .symbol_valid(lane_valid[l]), .symbol_value(lane_value[l]), .symbol_k(lane_k[l]),
+      .symbol_error(lane_error[l]), .code_error(lane_code_error[l]),
+      .disparity_error(lane_disparity_error[l]), .locked(rx_lanes_locked[l])
+    );
+  end
+
+  logic            column_valid, deskew_fault;
+  logic [3:0][7:0] column_value;
+  logic [3:0]      column_k, column_error;
+
+  link_rx_deskew deskew (
+    .clk(rx_clk), .reset(rx_reset), .retrain(retrain),
+    .lane_valid(lane_valid), .lane_value(lane_value), .lane_k(lane_k), .lane_error(lane_error),
+    .lane_locked(rx_lanes_locked),
+    .column_valid(column_valid), .column_value(column_value), .column_k(column_k),
+    .column_error(column_error), .aligned(rx_aligned), .fault(deskew_fault)
+  );
+
+  logic        frame_ready, frame_buffer, frame_port, frame_checked, frame_good, frame_take, frame_lost;
+  logic [7:0]  frame_seq;
+  logic [3:0]  frame_type;
+  logic [5:0]  buffer_read_addr;
+  logic [31:0] buffer_read_data;
+  logic        ack_event, nak_event, credit_event, bad_control, stray_column, overrun;
+  logic [7:0]  control_seq;
+  logic [3:0]  credit_pool;
+  logic [11:0] credit_total;
+
+  link_rx_framer framer (
+    .clk(rx_clk), .reset(rx_reset), .retrain(retrain),
+    .column_valid(column_valid), .column_value(column_value), .column_k(column_k),
+    .column_error(column_error),
+    .frame_ready(frame_ready), .frame_buffer(frame_buffer), .frame_seq(frame_seq),
+    .frame_type(frame_type), .frame_port(frame_port), .frame_checked(frame_checked),
+    .frame_good(frame_good), .frame_take(frame_take), .frame_lost(frame_lost),
+    .buffer_read_addr(buffer_read_addr), .buffer_read_data(buffer_read_data),
+    .ack_event(ack_event), .nak_event(nak_event), .credit_event(credit_event),
+    .control_seq(control_seq), .credit_pool(credit_pool), .credit_total(credit_total),
+    .bad_control(bad_control), .stray_column(stray_column), .overrun(overrun)
+  );
+
+  logic [QUEUES-1:0][9:0] queue_free;
+  logic [QUEUES-1:0]      queue_write;
+  logic [35:0]     queue_data;
+  logic            queue_last;
+  logic [7:0]      ack_seq, nak_seq;
+  logic [2:0]      ack_count, nak_count;
+  logic            count_committed, count_crc_error, count_nak, count_duplicate;
+  logic            count_gap, count_queue_full, count_unknown;
+
+  link_rx_commit #(.KIND(KIND), .QUEUES(QUEUES)) commit (
+    .clk(rx_clk), .reset(rx_reset), .gate(gate),
+    .frame_ready(frame_ready), .frame_buffer(frame_buffer), .frame_seq(frame_seq),
+    .frame_type(frame_type), .frame_port(frame_port), .frame_checked(frame_checked),
+    .frame_good(frame_good), .frame_take(frame_take), .frame_lost(frame_lost), .nak_now(nak_now),
+    .buffer_read_addr(buffer_read_addr), .buffer_read_data(buffer_read_data),
+    .queue_free(queue_free), .queue_write(queue_write), .queue_data(queue_data),
+    .queue_last(queue_last),
+    .ack_seq(ack_seq), .ack_count(ack_count), .nak_seq(nak_seq), .nak_count(nak_count),
+    .count_committed(count_committed), .count_crc_error(count_crc_error), .count_nak(count_nak),
+    .count_duplicate(count_duplicate), .count_gap(count_gap), .count_queue_full(count_queue_full),
+    .count_unknown(count_unknown)
+  );
+
+  link_rx_control control (
+    .clk(rx_clk), .reset(rx_reset), .aligned(rx_aligned), .clock_lost(clock_lost_rx),
+    .gate(gate), .retrain(retrain), .up(rx_up), .nak_now(nak_now), .count_retrain(count_retrain)
+  );
+
+  assign rx_retrain = retrain;
+
+  // Far-end ACK, NAK and credit totals
+  logic [7:0]       far_ack_seq, far_nak_seq;
+  logic [2:0]       far_ack_count, far_nak_count;
+  logic [1:0][11:0] far_total;
+
+  always_ff @(posedge rx_clk or posedge rx_reset) begin
+    if (rx_reset) begin
+      far_ack_seq    <= '0;
+      far_nak_seq    <= '0;
+      far_ack_count  <= '0;
+      far_nak_count  <= '0;
+      far_total      <= '0;
+    end else begin
+      if (ack_event) begin
+        far_ack_seq    <= control_seq;
+        far_ack_count  <= far_ack_count + 1'b1;
+      end
+      if (nak_event) begin
+        far_nak_seq    <= control_seq;
+        far_nak_count  <= far_nak_count + 1'b1;
+      end
+      if (credit_event && credit_pool < 4'(KIND + 1)) far_total[credit_pool[0]] <= credit_total;
+    end
+  end
+
+  // Receive state to the transmit domain
+  typedef struct packed {
+    logic [7:0]       ack_seq;
+    logic [2:0]       ack_count;
+    logic [7:0]       nak_seq;
+    logic [2:0]       nak_count;
+    logic [7:0]       far_ack_seq;
+    logic [2:0]       far_ack_count;
+    logic [7:0]       far_nak_seq;
+    logic [2:0]       far_nak_count;
+    logic [1:0][11:0] far_total;
+  } receive_state_t;
+
+  receive_state_t receive_state, receive_state_tx;
+
+  assign receive_state = '{ack_seq, ack_count, nak_seq, nak_count, far_ack_seq, far_ack_count,
+                           far_nak_seq, far_nak_count, far_total};
+
+  handshake_register #(.WIDTH($bits(receive_state_t))) receive_state_crossing (
+    .source_clk(rx_clk), .source_reset(rx_reset), .source_load(1'b1), .source_data(receive_state),
+    .source_idle(),
+    .destination_clk(tx_clk), .destination_reset(tx_link_reset),
+    .destination_data(receive_state_tx), .destination_update()
+  );
+
+  // Receive queues into the core
+  logic [QUEUES-1:0][9:0]  rxq_frames, rxq_free_count;
+  logic [QUEUES-1:0][8:0]  rxq_addr;
+  logic [QUEUES-1:0][35:0] rxq_word;
+  logic [QUEUES-1:0]       rxq_popped, rxq_core_in_reset;
+
+  for (genvar q = 0; q < QUEUES; q++) begin : receive_queues
+    async_frame_fifo #(.WIDTH(36), .ADDR_WIDTH(9)) crossing (
+      .write_clk(rx_clk), .write_reset(rx_reset), .write_domain_reset(retrain),
+      .write_valid(queue_write[q]), .write_ready(), .write_data(queue_data),
+      .write_last(queue_last), .write_abort(1'b0), .write_free(queue_free[q]),
+      .write_peer_in_reset(rxq_core_in_reset[q]),
+      .read_clk(core_clk), .read_reset(core_link_reset), .read_domain_reset(core_hold),
+      .read_frames(rxq_frames[q]), .read_addr(rxq_addr[q]), .read_data(rxq_word[q]),
+      .read_free_count(rxq_free_count[q]), .read_peer_in_reset()
+    );
+
+    link_rx_queue_reader reader (
+      .clk(core_clk), .reset(core_link_reset), .flush(core_hold),
+      .read_frames(rxq_frames[q]), .read_addr(rxq_addr[q]), .read_data(rxq_word[q]),
+      .read_free_count(rxq_free_count[q]),
+      .out_valid(rxq_valid[q]), .out_ready(rxq_ready[q]), .out_data(rxq_data[q]),
+      .out_last(rxq_last[q]), .frame_popped(rxq_popped[q])
+    );
+  end
+
+  // A fabric link has no third queue
+  if (QUEUES < 3) begin : no_third_queue
+    assign rxq_valid[2] = 1'b0;
+    assign rxq_data[2]  = '0;
+    assign rxq_last[2]  = 1'b0;
+  end
+
+  // Frames committed while the core is in reset are flushed there
+  logic core_in_reset_rx;
+  assign core_in_reset_rx = &rxq_core_in_reset;
+
+  // Receive counters
+  logic [RX_COUNTERS-1:0][2:0] rx_increment;
+
+  always_comb begin
+    rx_increment                    = '0;
+    rx_increment[RX_COMMITTED]      = 3'(count_committed);
+    rx_increment[RX_CRC_ERRORS]     = 3'(count_crc_error);
+    rx_increment[RX_NAKS_REQUESTED] = 3'(count_nak);
+    rx_increment[RX_DUPLICATES]     = 3'(count_duplicate);
+    rx_increment[RX_SEQUENCE_GAPS]  = 3'(count_gap);
+    rx_increment[RX_QUEUE_FULL]     = 3'(count_queue_full);
+    rx_increment[RX_UNKNOWN_TYPES]  = 3'(count_unknown);
+    rx_increment[RX_BAD_CONTROL]    = 3'(bad_control);
+    rx_increment[RX_CODE_ERRORS]    = 3'($countones(lane_code_error));
+    rx_increment[RX_DISPARITY_ERRS] = 3'($countones(lane_disparity_error));
+    rx_increment[RX_RETRAINS]       = 3'(count_retrain);
+    rx_increment[RX_OVERRUNS]       = 3'(overrun);
+    rx_increment[RX_STRAY_COLUMNS]  = 3'(stray_column);
+    rx_increment[RX_CORE_IN_RESET]  = 3'(count_committed && core_in_reset_rx);
+    rx_increment[RX_DESKEW_FAULTS]  = 3'(deskew_fault);
+  end
+
+  event_counters #(.COUNT(RX_COUNTERS)) receive_counters (
+    .clk(rx_clk), .reset(rx_reset), .increment(rx_increment), .counters(rx_counters)
+  );
+
+  // Transmit domain
+  logic        clock_lost_tx, count_lost_clock;
+
+  link_clock_monitor clock_monitor (
+    .rx_clk(rx_clk), .rx_reset(rx_reset), .tx_clk(tx_clk), .tx_reset(tx_link_reset),
+    .lost(clock_lost_tx), .count_lost(count_lost_clock)
+  );
+
+  sync_bits clock_lost_synchronizer (
+    .clk(rx_clk), .reset(rx_reset), .d(clock_lost_tx), .q(clock_lost_rx)
+  );
+
+  // Core to transmit crossing
+  logic        cross_write_valid, cross_write_ready, cross_write_last, cross_write_abort;
+  logic [35:0] cross_write_data;
+  logic        tx_in_reset_core, core_in_reset_tx, count_malformed;
+  logic [9:0]  cross_frames, cross_free_count;
+  logic [8:0]  cross_addr;
+  logic [35:0] cross_data;
+
+  link_tx_writer writer (
+    .clk(core_clk), .reset(core_link_reset), .domain_reset(core_hold), .peer_in_reset(tx_in_reset_core),
+    .txq_valid(txq_valid), .txq_ready(txq_ready), .txq_data(txq_data), .txq_last(txq_last),
+    .txq_class(txq_class),
+    .write_valid(cross_write_valid), .write_ready(cross_write_ready), .write_data(cross_write_data),
+    .write_last(cross_write_last), .write_abort(cross_write_abort), .count_malformed(count_malformed)
+  );
+
+  async_frame_fifo #(.WIDTH(36), .ADDR_WIDTH(9), .REGISTERED(1'b1)) transmit_crossing (
+    .write_clk(core_clk), .write_reset(core_link_reset), .write_domain_reset(core_hold),
+    .write_valid(cross_write_valid), .write_ready(cross_write_ready), .write_data(cross_write_data),
+    .write_last(cross_write_last), .write_abort(cross_write_abort), .write_free(),
+    .write_peer_in_reset(tx_in_reset_core),
+    .read_clk(tx_clk), .read_reset(tx_link_reset), .read_domain_reset(lanes_in_reset),
+    .read_frames(cross_frames), .read_addr(cross_addr), .read_data(cross_data),
+    .read_free_count(cross_free_count), .read_peer_in_reset(core_in_reset_tx)
+  );
+
+  // New-frame source: the crossing itself, or the three fabric queues
+  logic        source_ready, source_pool, source_start, source_active, source_done, source_done_long;
+  logic [4:0]  source_word;
+  logic [31:0] source_data;
+
+  if (KIND == 0) begin : requester_source
+    link_tx_fifo_source source (
+      .clk(tx_clk), .reset(tx_link_reset),
+      .read_frames(cross_frames), .read_addr(cross_addr), .read_data(cross_data),
+      .read_free_count(cross_free_count),
+      .source_ready(source_ready), .source_word(source_word), .source_data(source_data),
+      .source_done(source_done), .source_done_long(source_done_long)
+    );
+    assign source_pool        = 1'b0;
+    assign tx_queues_nonempty = {2'b00, source_ready};
+  end else begin : fabric_source
+    link_tx_sorter source (
+      .clk(tx_clk), .reset(tx_link_reset),
+      .read_frames(cross_frames), .read_addr(cross_addr), .read_data(cross_data),
+      .read_free_count(cross_free_count),
+      .source_ready(source_ready), .source_pool(source_pool), .source_start(source_start),
+      .source_active(source_active), .source_word(source_word), .source_data(source_data),
+      .source_done(source_done),
+      .queue_nonempty(tx_queues_nonempty)
+    );
+  end
+
+  // Credit totals this endpoint grants
+  logic [GRANT_POOLS-1:0][11:0] grant_core, grant_tx, grant_total;
+
+  handshake_register #(.WIDTH(GRANT_POOLS * 12)) grant_crossing (
+    .source_clk(core_clk), .source_reset(core_link_reset), .source_load(1'b1), .source_data(grant_core),
+    .source_idle(),
+    .destination_clk(tx_clk), .destination_reset(tx_link_reset),
+    .destination_data(grant_tx), .destination_update()
+  );
+
+  logic       departed, departed_requester_link;
+  logic [3:0] departed_type;
+
+  if (KIND == 0) begin : requester_grants
+    // Pools 3 and 4 come back from the fabric links, pool 7 as responses leave here
+    logic [11:0] pool3, pool4, pool7;
+    logic        grants_hold;
+
+    assign grants_hold = core_in_reset_tx;
+    assign grant_core  = grant_total_core;
+
+    always_ff @(posedge tx_clk or posedge tx_link_reset) begin
+      if (tx_link_reset) begin
+        pool3 <= 12'd1;
+        pool4 <= 12'd1;
+        pool7 <= 12'd8;
+      end else if (grants_hold) begin
+        pool3 <= 12'd1;
+        pool4 <= 12'd1;
+        pool7 <= 12'd8;
+      end else begin
+        pool3 <= pool3 + 12'(rf_return_tx[0]);
+        pool4 <= pool4 + 12'(rf_return_tx[1]);
+        pool7 <= pool7 + 12'(departed && (departed_type == MSG_READ_RESP || departed_type == MSG_FLUSH_DONE));
+      end
+    end
+
+    always_comb begin
+      grant_total    = grant_tx;
+      grant_total[3] = pool3;
+      grant_total[4] = pool4;
+      grant_total[7] = pool7;
+    end
+
+    assign rf_departed_tx = '0;
+  end else begin : fabric_grants
+    // Receive queue pools, returned as the core pops frames, flushed ones included
+    logic [1:0][11:0] popped_total;
+
+    always_ff @(posedge core_clk or posedge core_link_reset) begin
+      if (core_link_reset) begin
+        popped_total[0] <= 12'd32;
+        popped_total[1] <= 12'd24;
+      end else begin
+        popped_total[0] <= popped_total[0] + 12'(rxq_popped[0]);
+        popped_total[1] <= popped_total[1] + 12'(rxq_popped[1]);
+      end
+    end
+
+    assign grant_core  = popped_total;
+    assign grant_total = grant_tx;
+
+    always_ff @(posedge tx_clk or posedge tx_link_reset) begin
+      if (tx_link_reset) rf_departed_tx <= '0;
+      else begin
+        rf_departed_tx <= '0;
+        if (departed && (departed_type == MSG_READ || departed_type == MSG_FLUSH)) begin
+          rf_departed_tx[departed_requester_link] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Sender
+  logic            column_push;
+  logic [3:0][9:0] column_minus, column_plus;
+  logic [3:0]      column_flips;
+  logic            column_idle, column_continues;
+  logic [4:0]      column_count, busy_count;
+  logic            underflow;
+  logic            count_frame, count_replayed, count_nak_received, count_timeout, count_stale;
+  logic            count_ack_sent, count_nak_sent, count_credit_sent;
+
+  link_tx_sender #(.GRANT_POOLS(GRANT_POOLS)) sender (
+    .clk(tx_clk), .reset(tx_link_reset), .lanes_in_reset(lanes_in_reset),
+    .source_ready(source_ready), .source_pool(source_pool), .source_start(source_start),
+    .source_active(source_active), .source_word(source_word), .source_data(source_data),
+    .source_done(source_done), .source_done_long(source_done_long),
+    .ack_seq(receive_state_tx.ack_seq), .ack_count(receive_state_tx.ack_count),
+    .nak_seq(receive_state_tx.nak_seq), .nak_count(receive_state_tx.nak_count),
+    .far_ack_seq(receive_state_tx.far_ack_seq), .far_ack_count(receive_state_tx.far_ack_count),
+    .far_nak_seq(receive_state_tx.far_nak_seq), .far_nak_count(receive_state_tx.far_nak_count),
+    .far_total(receive_state_tx.far_total),
+    .grant_total(grant_total),
+    .column_count(column_count), .busy_count(busy_count), .column_push(column_push), .column_minus(column_minus),
+    .column_plus(column_plus), .column_flips(column_flips), .column_idle(column_idle),
+    .column_continues(column_continues),
+    .departed(departed), .departed_type(departed_type), .departed_requester_link(departed_requester_link),
+    .count_frame(count_frame), .count_replayed(count_replayed), .count_nak_received(count_nak_received),
+    .count_timeout(count_timeout), .count_stale(count_stale), .count_ack_sent(count_ack_sent),
+    .count_nak_sent(count_nak_sent), .count_credit_sent(count_credit_sent)
+  );
+
+  link_tx_lanes transmit_lanes (
+    .clk(tx_clk), .reset(lanes_reset),
+    .column_push(column_push && !lanes_in_reset), .column_minus(column_minus), .column_plus(column_plus),
+    .column_flips(column_flips), .column_idle(column_idle), .column_continues(column_continues),
+    .column_count(column_count), .busy_count(busy_count), .bits(tx_bits), .underflow(underflow)
+  );
+
+  // Transmit counters
+  logic [TX_COUNTERS-1:0][2:0] tx_increment;
+
+  always_comb begin
+    tx_increment                   = '0;
+    tx_increment[TX_FRAMES]        = 3'(count_frame);
+    tx_increment[TX_REPLAYED]      = 3'(count_replayed);
+    tx_increment[TX_NAKS_RECEIVED] = 3'(count_nak_received);
+    tx_increment[TX_TIMEOUTS]      = 3'(count_timeout);
+    tx_increment[TX_STALE_ACKS]    = 3'(count_stale);
+    tx_increment[TX_ACKS_SENT]     = 3'(count_ack_sent);
+    tx_increment[TX_NAKS_SENT]     = 3'(count_nak_sent);
+    tx_increment[TX_CREDITS_SENT]  = 3'(count_credit_sent);
+    tx_increment[TX_UNDERFLOWS]    = 3'(underflow && !lanes_in_reset);
+    tx_increment[TX_LOST_CLOCKS]   = 3'(count_lost_clock);
+  end
+
+  event_counters #(.COUNT(TX_COUNTERS)) transmit_counters (
+    .clk(tx_clk), .reset(tx_link_reset), .increment(tx_increment), .counters(tx_counters)
+  );
+
+  // Core domain
+  sync_bits link_up_synchronizer (
+    .clk(core_clk), .reset(core_link_reset), .d(rx_up), .q(link_up)
+  );
+
+  logic [CORE_COUNTERS-1:0][2:0] core_increment;
+
+  always_comb begin
+    core_increment                 = '0;
+    core_increment[CORE_MALFORMED] = 3'(count_malformed);
+    core_increment[CORE_FLUSHED]   = core_hold ? 3'($countones(rxq_popped)) : 3'd0;
+  end
+
+  event_counters #(.COUNT(CORE_COUNTERS)) core_event_counters (
+    .clk(core_clk), .reset(core_link_reset), .increment(core_increment), .counters(core_counters)
+  );
+
+endmodule

@@ -1,0 +1,137 @@
+// Lane deskew on alignment columns
+module link_rx_deskew (
+  input  logic            clk,
+  input  logic            reset,
+  input  logic            retrain,
+
+  input  logic [3:0]      lane_valid,
+  input  logic [3:0][7:0] lane_value,
+  input  logic [3:0]      lane_k,
+  input  logic [3:0]      lane_error,
+  input  logic [3:0]      lane_locked,
+
+  output logic            column_valid,
+  output logic [3:0][7:0] column_value,
+  output logic [3:0]      column_k,
+  output logic [3:0]      column_error,
+  output logic            aligned,
+  output logic            fault
+);
+
+  import bridge_pkg::*;
+  import link_base_pkg::*;
+
+  typedef enum logic [1:0] {IDLE, SEEK, ALIGNED} deskew_state_t;
+  deskew_state_t state;
+
+  // Per lane: eight symbols in LUT RAM behind a registered head
+  logic [10:0]     entries [4][8];
+  logic [3:0][3:0] write_pointer, read_pointer, stored_count;
+  logic [3:0]      stored, stored_full, refill;
+  logic [3:0]      head_valid, head_comma, head_k, head_error, seen_comma;
+  logic [3:0][7:0] head_value;
+  logic [3:0]      marker, pop;
+  logic            all_locked, all_markers, pop_column, misaligned, overflow, flush, failed;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      stored[l]      = stored_count[l] != '0;
+      stored_full[l] = stored_count[l][3];
+      marker[l]      = head_valid[l] && !head_comma[l] && seen_comma[l];
+    end
+  end
+
+  // The first column after an alignment column marks the same column on every lane
+  assign all_markers = marker == 4'hF;
+  assign pop_column  = state == ALIGNED && head_valid == 4'hF;
+  assign misaligned  = pop_column && head_comma != 4'h0 && head_comma != 4'hF;
+  assign overflow    = (stored_full & lane_valid) != 4'h0;
+  assign flush       = state == IDLE || !all_locked || failed;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      if (state == SEEK) pop[l] = head_valid[l] && !marker[l];
+      else               pop[l] = pop_column;
+      refill[l] = stored[l] && (!head_valid[l] || pop[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      if (lane_valid[l]) begin
+        entries[l][write_pointer[l][2:0]] <= {lane_k[l] && lane_value[l] == K28_5, lane_error[l],
+                                              lane_k[l], lane_value[l]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      state         <= IDLE;
+      all_locked    <= 1'b0;
+      failed        <= 1'b0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      stored_count  <= '0;
+      head_valid    <= '0;
+      head_comma    <= '0;
+      head_k        <= '0;
+      head_error    <= '0;
+      head_value    <= '0;
+      seen_comma    <= '0;
+      column_valid  <= 1'b0;
+      column_value  <= '0;
+      column_k      <= '0;
+      column_error  <= '0;
+      fault         <= 1'b0;
+    end else if (retrain) begin
+      state         <= IDLE;
+      all_locked    <= 1'b0;
+      failed        <= 1'b0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      stored_count  <= '0;
+      head_valid    <= '0;
+      seen_comma    <= '0;
+      column_valid  <= 1'b0;
+      fault         <= 1'b0;
+    end else begin
+      // A misaligned column or an overflow flushes every lane one cycle later; no column
+      // leaves in between
+      failed       <= !flush && (misaligned || overflow);
+      all_locked   <= lane_locked == 4'hF;
+      fault        <= state == ALIGNED && !flush && (misaligned || overflow || !all_locked);
+      column_valid <= pop_column && !flush && !misaligned && !failed;
+      if (pop_column) begin
+        column_value <= head_value;
+        column_k     <= head_k;
+        column_error <= head_error;
+      end
+
+      if (flush) begin
+        state         <= all_locked ? SEEK : IDLE;
+        write_pointer <= '0;
+        read_pointer  <= '0;
+        stored_count  <= '0;
+        head_valid    <= '0;
+        seen_comma    <= '0;
+      end else begin
+        if (state == SEEK && all_markers) state <= ALIGNED;
+        for (int l = 0; l < 4; l++) begin
+          if (lane_valid[l]) write_pointer[l] <= write_pointer[l] + 1'b1;
+          stored_count[l] <= stored_count[l] + 4'(lane_valid[l]) - 4'(refill[l]);
+          if (refill[l]) begin
+            read_pointer[l] <= read_pointer[l] + 1'b1;
+            {head_comma[l], head_error[l], head_k[l], head_value[l]} <= entries[l][read_pointer[l][2:0]];
+          end
+          if (refill[l])   head_valid[l] <= 1'b1;
+          else if (pop[l]) head_valid[l] <= 1'b0;
+          if (state == SEEK && pop[l]) seen_comma[l] <= head_comma[l];
+        end
+      end
+    end
+  end
+
+  assign aligned = state == ALIGNED;
+
+endmodule

@@ -1,0 +1,650 @@
+// Transmit scheduling, replay and framing
+module link_tx_sender #(
+  parameter int GRANT_POOLS = 9
+) (
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         lanes_in_reset,
+
+  // new frames
+  input  logic                         source_ready,
+  input  logic                         source_pool,
+  output logic                         source_start,
+  output logic                         source_active,
+  output logic [4:0]                   source_word,
+  input  logic [31:0]                  source_data,
+  output logic                         source_done,
+  output logic                         source_done_long,
+
+  // receive side state, crossed from rx_clk
+  input  logic [7:0]                   ack_seq,
+  input  logic [2:0]                   ack_count,
+  input  logic [7:0]                   nak_seq,
+  input  logic [2:0]                   nak_count,
+  input  logic [7:0]                   far_ack_seq,
+  input  logic [2:0]                   far_ack_count,
+  input  logic [7:0]                   far_nak_seq,
+  input  logic [2:0]                   far_nak_count,
+  input  logic [1:0][11:0]             far_total,
+
+  input  logic [GRANT_POOLS-1:0][11:0] grant_total,
+
+  input  logic [4:0]                   column_count,
+  input  logic [4:0]                   busy_count,
+  output logic                         column_push,
+  output logic [3:0][9:0]              column_minus,
+  output logic [3:0][9:0]              column_plus,
+  output logic [3:0]                   column_flips,
+  output logic                         column_idle,
+  output logic                         column_continues,
+
+  output logic                         departed,
+  output logic [3:0]                   departed_type,
+  output logic                         departed_requester_link,
+
+  output logic                         count_frame,
+  output logic                         count_replayed,
+  output logic                         count_nak_received,
+  output logic                         count_timeout,
+  output logic                         count_stale,
+  output logic                         count_ack_sent,
+  output logic                         count_nak_sent,
+  output logic                         count_credit_sent
+);
+
+  import bridge_pkg::*;
+  import link_base_pkg::*;
+
+  localparam int          IN_FLIGHT_LIMIT = 9;
+  localparam logic [12:0] REPLAY_TIMEOUT  = 13'd8191;
+  localparam logic [7:0]  ALIGN_INTERVAL  = 8'd224;
+  localparam int          POOL_BITS       = (GRANT_POOLS > 1) ? $clog2(GRANT_POOLS) : 1;
+
+  typedef enum logic [1:0] {KIND_ALIGN, KIND_CONTROL, KIND_FRAME} column_kind_t;
+
+  typedef struct packed {
+    logic         valid;
+    column_kind_t kind;
+    logic         idle;
+    logic [7:0]   control_k;
+    logic [7:0]   control_extra;    // code at issue, check byte from stage 2 on
+    logic [7:0]   byte1;
+    logic [7:0]   byte2;
+    logic         first;
+    logic         last;
+    logic         replay;
+    logic         has_word;
+    logic [7:0]   seq;
+    logic [4:0]   column;
+  } issue_t;
+
+  // Link sequence state
+  logic [7:0]       next_seq, unacked, send_pointer, outstanding;
+  logic [7:0]       outstanding_q;
+  logic             rewind_pending;
+  logic [12:0]      replay_timer;
+  logic [1:0][11:0] consumed;
+
+  assign outstanding = next_seq - unacked;
+
+  // Scheduler state
+  logic        busy, frame_replay, frame_long, long_known, frame_pool;
+  logic [1:0]  hold;
+  logic        new_ready_q, new_pool_checked;
+  logic [7:0]  frame_seq;
+  logic [4:0]  column;
+  logic [3:0]  in_flight;
+  logic [7:0]  align_count;
+  logic [1:0]  controls_since_frame;
+  logic [2:0]  ack_sent_count, nak_sent_count;
+  logic [3:0]  frame_type;
+  logic        frame_requester_link;
+  logic        issue;
+  issue_t      issue_now, stage1, stage2;
+  logic [31:0] replay_data, word;
+
+  // Credit state
+  logic [GRANT_POOLS-1:0][11:0] sent_total;
+  logic [GRANT_POOLS-1:0]       dirty;
+  logic [POOL_BITS-1:0]         credit_pick, refresh_pool, last_credit;
+  logic                         credit_any;
+  logic [5:0]                   refresh_count;
+  logic [1:0]                   credit_cooldown;
+  logic [1:0]                   credit_ok;
+  logic                         window_ok;
+
+  // Registered inputs of the pick. Some lag up to two cycles behind a commit, a repoint or the
+  // source's own registers, so those hold the pick for three cycles; any other change only
+  // makes a column wait. The space flags allow for a column issued in the cycle they are computed.
+  logic space, idle_space, new_ready, replay_ready, behind, align_due, credit_pending;
+  logic ack_pending, nak_pending, frame_waiting;
+  logic [1:0][11:0] available;
+  logic [POOL_BITS-1:0] credit_pick_q, credit_pool_q;
+
+  assign available[0]  = far_total[0] - consumed[0];
+  assign available[1]  = far_total[1] - consumed[1];
+  assign new_ready     = new_ready_q;
+  assign ack_pending   = ack_count != ack_sent_count;
+  assign nak_pending   = nak_count != nak_sent_count;
+  assign frame_waiting = replay_ready || new_ready;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      space          <= 1'b0;
+      idle_space     <= 1'b0;
+      credit_ok      <= '0;
+      window_ok      <= 1'b0;
+      new_ready_q    <= 1'b0;
+      new_pool_checked <= 1'b0;
+      replay_ready   <= 1'b0;
+      behind         <= 1'b0;
+      align_due      <= 1'b0;
+      credit_pending <= 1'b0;
+    end else begin
+      space          <= 5'(in_flight) + busy_count < 5'(IN_FLIGHT_LIMIT - 1) && !lanes_in_reset;
+      idle_space     <= 5'(in_flight) + column_count < 5'(IN_FLIGHT_LIMIT - 1) && !lanes_in_reset;
+      credit_ok[0]   <= available[0] != '0 && !available[0][11];
+      credit_ok[1]   <= available[1] != '0 && !available[1][11];
+      window_ok      <= outstanding < 8'(REPLAY_FRAMES);
+      new_ready_q    <= source_ready && credit_ok[source_pool] && window_ok;
+      new_pool_checked <= source_pool;
+      replay_ready   <= send_pointer != next_seq;
+      behind         <= (unacked - send_pointer) != 8'd0 && (unacked - send_pointer) <= 8'(REPLAY_FRAMES);
+      align_due      <= align_count >= ALIGN_INTERVAL;
+      credit_pending <= credit_any && credit_cooldown == '0 && dirty[credit_pick_q];
+    end
+  end
+
+  // Round-robin choice of the next pool to report
+  always_comb begin
+    credit_any  = 1'b0;
+    credit_pick = '0;
+    for (int i = GRANT_POOLS - 1; i >= 0; i--) begin
+      if (dirty[i] && POOL_BITS'(i) <= last_credit) begin
+        credit_any  = 1'b1;
+        credit_pick = POOL_BITS'(i);
+      end
+    end
+    for (int i = GRANT_POOLS - 1; i >= 0; i--) begin
+      if (dirty[i] && POOL_BITS'(i) > last_credit) begin
+        credit_any  = 1'b1;
+        credit_pick = POOL_BITS'(i);
+      end
+    end
+  end
+
+  // The pool is registered before its total is looked up; both are a cycle behind the choice
+  logic [11:0]          credit_total_q;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      credit_pick_q  <= '0;
+      credit_pool_q  <= '0;
+      credit_total_q <= '0;
+    end else begin
+      credit_pick_q  <= credit_pick;
+      credit_pool_q  <= credit_pick_q;
+      credit_total_q <= grant_total[credit_pick_q];
+    end
+  end
+
+  // Choose the next column: alignment when due, NAK, ACK and credit (at most two between
+  // frames while one waits), replayed frames, new frames, then the rest, idling on alignment.
+  // The choice is registered and carried out the next cycle, and no choice is made meanwhile.
+  typedef enum logic [3:0] {
+    PICK_NONE, PICK_REPOINT, PICK_ALIGN, PICK_NAK, PICK_ACK, PICK_CREDIT, PICK_REPLAY, PICK_NEW, PICK_IDLE
+  } pick_t;
+  pick_t pick_next, pick_q, pick;
+  logic  control_room;
+
+  assign control_room = !frame_waiting || controls_since_frame < 2'd2;
+
+  always_comb begin
+    pick_next = PICK_NONE;
+    if (pick_q == PICK_NONE && !busy && hold == '0 && space) begin
+      if (rewind_pending || behind)             pick_next = PICK_REPOINT;
+      else if (align_due)                       pick_next = PICK_ALIGN;
+      else if (nak_pending)                     pick_next = PICK_NAK;
+      else if (ack_pending && control_room)     pick_next = PICK_ACK;
+      else if (credit_pending && control_room)  pick_next = PICK_CREDIT;
+      else if (replay_ready)                    pick_next = PICK_REPLAY;
+      else if (new_ready)                       pick_next = PICK_NEW;
+      else if (idle_space)                      pick_next = PICK_IDLE;
+    end
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) pick_q <= PICK_NONE;
+    else       pick_q <= pick_next;
+  end
+
+  // A new frame goes only if the source still offers the pool whose credit was checked
+  always_comb begin
+    pick = pick_q;
+    if (pick_q == PICK_NEW && !(source_ready && source_pool == new_pool_checked)) pick = PICK_IDLE;
+  end
+
+  // Column 2 waits for the frame length, so the next column's last flag can be registered
+  logic frame_column, last_column;
+  assign frame_column = busy && space && (column < 5'd2 || long_known);
+  assign issue        = frame_column || (pick != PICK_NONE && pick != PICK_REPOINT);
+
+  always_comb begin
+    issue_now = '0;
+    issue_now.valid = issue;
+    case (pick)
+      PICK_NAK: begin
+        issue_now.kind          = KIND_CONTROL;
+        issue_now.control_k     = K28_2;
+        issue_now.control_extra = CTRL_CODE_NAK;
+        issue_now.byte1         = nak_seq;
+      end
+      PICK_ACK: begin
+        issue_now.kind          = KIND_CONTROL;
+        issue_now.control_k     = K28_1;
+        issue_now.control_extra = CTRL_CODE_ACK;
+        issue_now.byte1         = ack_seq;
+      end
+      PICK_CREDIT: begin
+        issue_now.kind          = KIND_CONTROL;
+        issue_now.control_k     = K28_3;
+        issue_now.control_extra = CTRL_CODE_CREDIT;
+        issue_now.byte1         = {4'(credit_pool_q), credit_total_q[11:8]};
+        issue_now.byte2         = credit_total_q[7:0];
+      end
+      PICK_REPLAY, PICK_NEW: begin
+        issue_now.kind     = KIND_FRAME;
+        issue_now.first    = 1'b1;
+        issue_now.replay   = pick == PICK_REPLAY;
+        issue_now.has_word = 1'b1;
+        issue_now.seq      = pick == PICK_REPLAY ? send_pointer : next_seq;
+      end
+      default: begin
+        issue_now.kind = KIND_ALIGN;
+        issue_now.idle = pick == PICK_IDLE;
+      end
+    endcase
+    if (frame_column) begin
+      issue_now.kind     = KIND_FRAME;
+      issue_now.first    = 1'b0;
+      issue_now.last     = last_column;
+      issue_now.replay   = frame_replay;
+      issue_now.has_word = !last_column;
+      issue_now.seq      = frame_seq;
+      issue_now.column   = column;
+    end
+  end
+
+  logic commit_frame;
+  assign commit_frame = frame_column && last_column;
+
+  // Word addresses come from registers only: column 0 of the next frame while idle
+  assign source_start     = pick == PICK_NEW;
+  assign source_active    = busy;
+  assign source_word      = busy ? column : 5'd0;
+  assign source_done      = commit_frame && !frame_replay;
+  assign source_done_long = frame_long;
+
+  // Far-end ACK and NAK: take one, then check it against the frames outstanding
+  logic [2:0] far_ack_seen, far_nak_seen;
+  logic       far_pending, far_is_nak;
+  logic [7:0] far_seq, far_offset;
+  logic far_compared, far_nak_in_range, far_ack_in_range, far_compared_nak;
+  logic [7:0] far_compared_seq;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      far_ack_seen <= '0;
+      far_nak_seen <= '0;
+      far_pending  <= 1'b0;
+      far_is_nak   <= 1'b0;
+      far_seq      <= '0;
+      far_offset   <= '0;
+    end else begin
+      far_pending <= 1'b0;
+      if (!far_pending && !far_compared && far_nak_count != far_nak_seen) begin
+        far_nak_seen <= far_nak_count;
+        far_pending  <= 1'b1;
+        far_is_nak   <= 1'b1;
+        far_seq      <= far_nak_seq;
+        far_offset   <= far_nak_seq - unacked;
+      end else if (!far_pending && !far_compared && far_ack_count != far_ack_seen) begin
+        far_ack_seen <= far_ack_count;
+        far_pending  <= 1'b1;
+        far_is_nak   <= 1'b0;
+        far_seq      <= far_ack_seq;
+        far_offset   <= far_ack_seq - unacked;
+      end
+    end
+  end
+
+  logic far_nak_good, far_ack_good;
+  // The count of outstanding frames may lag: a frame committed that late cannot be acknowledged
+  // yet, and only these checks move unacked, one event every third cycle
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      outstanding_q    <= '0;
+      far_compared     <= 1'b0;
+      far_compared_nak <= 1'b0;
+      far_compared_seq <= '0;
+      far_nak_in_range <= 1'b0;
+      far_ack_in_range <= 1'b0;
+    end else begin
+      outstanding_q    <= outstanding;
+      far_compared     <= far_pending;
+      far_compared_nak <= far_is_nak;
+      far_compared_seq <= far_seq;
+      far_nak_in_range <= far_offset <= outstanding_q;
+      far_ack_in_range <= far_offset < outstanding_q;
+    end
+  end
+
+  assign far_nak_good = far_compared && far_compared_nak && far_nak_in_range;
+  assign far_ack_good = far_compared && !far_compared_nak && far_ack_in_range;
+
+  // Sequence, replay and frame progress
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      next_seq             <= '0;
+      unacked              <= '0;
+      send_pointer         <= '0;
+      rewind_pending       <= 1'b0;
+      replay_timer         <= '0;
+      consumed             <= '0;
+      busy                 <= 1'b0;
+      hold                 <= '0;
+      frame_replay         <= 1'b0;
+      frame_pool           <= 1'b0;
+      frame_long           <= 1'b0;
+      long_known           <= 1'b0;
+      last_column          <= 1'b0;
+      frame_seq            <= '0;
+      column               <= '0;
+      align_count          <= '0;
+      controls_since_frame <= '0;
+      ack_sent_count       <= '0;
+      nak_sent_count       <= '0;
+      count_nak_received   <= 1'b0;
+      count_timeout        <= 1'b0;
+      count_stale          <= 1'b0;
+    end else begin
+      hold               <= (commit_frame || pick == PICK_REPOINT) ? 2'd3 : (hold != '0 ? hold - 1'b1 : hold);
+      count_nak_received <= far_nak_good;
+      count_timeout      <= 1'b0;
+      count_stale        <= far_compared && !far_nak_good && !far_ack_good;
+
+      // A NAK also acknowledges every frame before it
+      if (far_nak_good) begin
+        unacked        <= far_compared_seq;
+        rewind_pending <= 1'b1;
+      end else if (far_ack_good) begin
+        unacked <= far_compared_seq + 1'b1;
+      end
+
+      // Go back to the oldest frame after a quiet spell or a transmit reset
+      if (outstanding_q == '0 || far_nak_good || far_ack_good) begin
+        replay_timer <= '0;
+      end else if (replay_timer == REPLAY_TIMEOUT) begin
+        replay_timer   <= '0;
+        rewind_pending <= 1'b1;
+        count_timeout  <= 1'b1;
+      end else begin
+        replay_timer <= replay_timer + 1'b1;
+      end
+      if (lanes_in_reset) rewind_pending <= 1'b1;
+
+      if (pick == PICK_REPOINT) begin
+        send_pointer   <= unacked;
+        rewind_pending <= 1'b0;
+      end
+
+      // Column accounting: idle columns may be dropped on the way, so only due ones count
+      if (stage1.valid) begin
+        align_count <= (stage1.kind == KIND_ALIGN && !stage1.idle) ? '0 : align_count + 1'b1;
+      end
+      if (pick == PICK_NAK) nak_sent_count <= nak_count;
+      if (pick == PICK_ACK) ack_sent_count <= ack_count;
+      if ((pick == PICK_NAK || pick == PICK_ACK || pick == PICK_CREDIT) && controls_since_frame != 2'd3) begin
+        controls_since_frame <= controls_since_frame + 1'b1;
+      end
+
+      // Frame progress; a new frame is committed for replay when its last column issues
+      if (pick == PICK_REPLAY || pick == PICK_NEW) begin
+        busy                 <= 1'b1;
+        frame_replay         <= pick == PICK_REPLAY;
+        frame_pool           <= source_pool;
+        frame_seq            <= issue_now.seq;
+        column               <= 5'd1;
+        long_known           <= 1'b0;
+        last_column          <= 1'b0;
+        controls_since_frame <= '0;
+      end else if (frame_column) begin
+        column      <= column + 1'b1;
+        last_column <= column >= 5'd2 && (frame_long ? column == 5'(LONG_WORDS - 1) : column == 5'(SHORT_WORDS - 1));
+        if (last_column) begin
+          busy         <= 1'b0;
+          send_pointer <= send_pointer + 1'b1;
+          if (!frame_replay) begin
+            next_seq              <= next_seq + 1'b1;
+            consumed[frame_pool] <= consumed[frame_pool] + 1'b1;
+          end
+        end
+      end
+      if (stage2.valid && stage2.kind == KIND_FRAME && stage2.first) begin
+        long_known <= 1'b1;
+        frame_long <= is_long(word[3:0]);
+      end
+    end
+  end
+
+  // Credits: report each pool when it changes, and refresh one pool every 64 columns
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      sent_total      <= '0;
+      dirty           <= '1;
+      last_credit     <= '0;
+      refresh_pool    <= '0;
+      refresh_count   <= '0;
+      credit_cooldown <= '0;
+    end else begin
+      if (stage1.valid) refresh_count <= refresh_count + 1'b1;
+      if (stage1.valid && refresh_count == '1) begin
+        refresh_pool <= (refresh_pool == POOL_BITS'(GRANT_POOLS - 1)) ? '0 : refresh_pool + 1'b1;
+      end
+      credit_cooldown <= (pick == PICK_CREDIT) ? 2'd3 : (credit_cooldown != '0 ? credit_cooldown - 1'b1 : '0);
+      for (int p = 0; p < GRANT_POOLS; p++) begin
+        if (pick == PICK_CREDIT && credit_pool_q == POOL_BITS'(p)) begin
+          dirty[p]      <= 1'b0;
+          sent_total[p] <= credit_total_q;
+        end else begin
+          dirty[p] <= dirty[p] || grant_total[p] != sent_total[p] ||
+                      (stage1.valid && refresh_count == '1 && refresh_pool == POOL_BITS'(p));
+        end
+      end
+      if (pick == PICK_CREDIT) last_credit <= credit_pool_q;
+    end
+  end
+
+  // Pipeline: issue, RAM read, column build, CRC terms, CRC and trailer, 8b/10b in three steps
+  logic [15:0] previous_half;
+  logic [9:0]  replay_read_addr, replay_write_addr;
+  logic        replay_write;
+
+  assign replay_read_addr = busy ? {frame_seq[4:0], column} : {send_pointer[4:0], 5'd0};
+
+  ram_registered #(.WIDTH(32), .ADDR_WIDTH(10)) replay_buffer (
+    .write_clk(clk), .write_enable(replay_write), .write_addr(replay_write_addr), .write_data(source_data),
+    .read_clk(clk), .read_addr(replay_read_addr), .read_data(replay_data)
+  );
+
+  assign word              = stage2.replay ? replay_data : source_data;
+  assign replay_write      = stage2.valid && stage2.kind == KIND_FRAME && !stage2.replay && stage2.has_word;
+  assign replay_write_addr = {stage2.seq[4:0], stage2.column};
+
+  typedef struct packed {
+    logic            valid;
+    logic            frame;
+    logic            first;
+    logic            last;
+    logic [3:0][7:0] value;
+    logic [3:0]      k;
+  } built_t;
+
+  built_t      stage3, stage4;
+  logic        stage3_idle, stage4_idle, encode_idle, encode_continues;
+  logic [15:0] term_column, term_pair;
+  logic [15:0] crc;
+  logic [15:0] trailer;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      stage1               <= '0;
+      stage2               <= '0;
+      stage3_idle          <= 1'b0;
+      stage4_idle          <= 1'b0;
+      stage3               <= '0;
+      stage4               <= '0;
+      term_column          <= '0;
+      term_pair            <= '0;
+      crc                  <= '0;
+      previous_half        <= '0;
+      in_flight            <= '0;
+      frame_type           <= '0;
+      frame_requester_link <= 1'b0;
+    end else begin
+      stage1               <= issue_now;
+      stage2               <= stage1;
+      stage2.control_extra <= control_crc(stage1.control_extra, stage1.byte1, stage1.byte2);
+      in_flight            <= in_flight + 4'(issue) - 4'(column_push);
+
+      // Build the column
+      stage3.valid <= stage2.valid;
+      stage3_idle  <= stage2.idle;
+      stage4_idle  <= stage3_idle;
+      stage3.frame <= stage2.kind == KIND_FRAME;
+      stage3.first <= stage2.first;
+      stage3.last  <= stage2.last;
+      case (stage2.kind)
+        KIND_CONTROL: begin
+          stage3.value <= {stage2.control_extra, stage2.byte2, stage2.byte1, stage2.control_k};
+          stage3.k     <= 4'b0001;
+        end
+        KIND_FRAME: begin
+          if (stage2.first) stage3.value <= {word[15:8], word[7:0], stage2.seq, K27_7};
+          else              stage3.value <= {word[15:8], word[7:0], previous_half[15:8], previous_half[7:0]};
+          stage3.k <= {3'b000, stage2.first};
+        end
+        default: begin
+          stage3.value <= {4{K28_5}};
+          stage3.k     <= 4'b1111;
+        end
+      endcase
+      if (stage2.valid && stage2.kind == KIND_FRAME && stage2.has_word) previous_half <= word[31:16];
+      if (stage2.valid && stage2.kind == KIND_FRAME && stage2.first) begin
+        frame_type           <= word[3:0];
+        frame_requester_link <= word[13];
+      end
+
+      // CRC terms of the data, so the running CRC sees only its own state
+      stage4      <= stage3;
+      term_column <= crc16_column_data({stage3.value[0], stage3.value[1], stage3.value[2], stage3.value[3]});
+      term_pair   <= crc16_pair_data({stage3.value[0], stage3.value[1]});
+
+      if (stage4.valid && stage4.frame && !stage4.last) begin
+        crc <= (stage4.first ? crc16_column_state(CRC_COLUMN_SEED) : crc16_column_state(crc)) ^ term_column;
+      end
+    end
+  end
+
+  logic [3:0][7:0]      finished, finished_q;
+  logic [3:0]           finished_k;
+  logic                 finished_valid, finished_idle, finished_continues;
+  encode_fields_t [3:0] field_lanes;
+  logic                 field_valid, field_idle, field_continues;
+  logic                 encode_valid;
+  encode_parts_t [3:0]  encode_lanes;
+
+  assign trailer = crc16_pair_state(crc) ^ term_pair;
+
+  always_comb begin
+    finished = stage4.value;
+    if (stage4.frame && stage4.last) begin
+      finished[2] = trailer[15:8];
+      finished[3] = trailer[7:0];
+    end
+  end
+
+  // Register the finished column, then encode in three steps to both codes of every lane
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      finished_valid     <= 1'b0;
+      finished_idle      <= 1'b0;
+      finished_continues <= 1'b0;
+      finished_q         <= '0;
+      finished_k         <= '0;
+      field_lanes        <= '0;
+      field_valid        <= 1'b0;
+      field_idle         <= 1'b0;
+      field_continues    <= 1'b0;
+      encode_valid <= 1'b0;
+      encode_idle  <= 1'b0;
+      encode_continues <= 1'b0;
+      encode_lanes <= '0;
+      column_push  <= 1'b0;
+      column_idle  <= 1'b0;
+      column_continues <= 1'b0;
+      column_minus <= '0;
+      column_plus  <= '0;
+    end else begin
+      finished_valid     <= stage4.valid;
+      finished_idle      <= stage4_idle;
+      finished_continues <= stage4.frame && !stage4.last;
+      finished_q         <= finished;
+      finished_k         <= stage4.k;
+      field_valid     <= finished_valid;
+      field_idle      <= finished_idle;
+      field_continues <= finished_continues;
+      for (int l = 0; l < 4; l++) field_lanes[l] <= encode_fields(finished_q[l], finished_k[l]);
+      encode_valid <= field_valid;
+      encode_idle  <= field_idle;
+      encode_continues <= field_continues;
+      column_idle  <= encode_idle;
+      column_continues <= encode_continues;
+      for (int l = 0; l < 4; l++) encode_lanes[l] <= encode_parts_of(field_lanes[l]);
+      column_push <= encode_valid;
+      for (int l = 0; l < 4; l++) begin
+        column_minus[l] <= encode_join(encode_lanes[l], 1'b0);
+        column_plus[l]  <= encode_join(encode_lanes[l], 1'b1);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) column_flips[l] = code_unbalanced(column_minus[l]);
+  end
+
+  // Departures and counts
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      departed                <= 1'b0;
+      departed_type           <= '0;
+      departed_requester_link <= 1'b0;
+      count_frame             <= 1'b0;
+      count_replayed          <= 1'b0;
+      count_ack_sent          <= 1'b0;
+      count_nak_sent          <= 1'b0;
+      count_credit_sent       <= 1'b0;
+    end else begin
+      departed                <= commit_frame && !frame_replay;
+      departed_type           <= frame_type;
+      departed_requester_link <= frame_requester_link;
+      count_frame             <= commit_frame && !frame_replay;
+      count_replayed          <= commit_frame && frame_replay;
+      count_ack_sent          <= pick == PICK_ACK;
+      count_nak_sent          <= pick == PICK_NAK;
+      count_credit_sent       <= pick == PICK_CREDIT;
+    end
+  end
+
+endmodule

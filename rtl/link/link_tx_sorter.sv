@@ -1,0 +1,215 @@
+// Fabric transmit queues in strict priority
+module link_tx_sorter (
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic [9:0]  read_frames,
+  output logic [8:0]  read_addr,
+  input  logic [35:0] read_data,
+  output logic [9:0]  read_free_count,
+
+  output logic        source_ready,
+  output logic        source_pool,
+  input  logic        source_start,
+  input  logic        source_active,
+  input  logic [4:0]  source_word,
+  output logic [31:0] source_data,
+  input  logic        source_done,
+
+  output logic [2:0]  queue_nonempty
+);
+
+  import bridge_pkg::*;
+  import link_base_pkg::*;
+
+  // Queue 0 new reads and flushes, 1 released reads and flushes, 2 writes; 512 words in one RAM
+  localparam logic [4:0] SHORT_SLOTS = 5'd16;
+  localparam logic [4:0] LONG_SLOTS  = 5'd12;
+
+  function automatic logic [8:0] slot_addr(input logic [1:0] queue, input logic [3:0] slot,
+                                           input logic [4:0] word);
+    if (queue == 2'd2) return {slot + 4'd4, word};
+    return {2'b00, queue[0], slot, word[1:0]};
+  endfunction
+
+  logic [2:0][3:0] head, tail;
+  logic [2:0][4:0] count;
+  logic [11:0]     long_pool;
+
+  // Sorting: look at word 0, wait for room, then copy the frame
+  typedef enum logic [1:0] {IDLE, PEEK, DECIDE, COPY} sort_state_t;
+  sort_state_t state;
+  logic [8:0]  base;
+  logic [9:0]  taken;
+  logic [1:0]  peek_wait;
+  logic [4:0]  copy_index, copy_last;
+  logic [1:0]  target;
+  logic        target_pool;
+  logic        room;
+  logic [1:0]  queue_of_frame;
+
+  assign queue_of_frame = (is_long(read_data[3:0]) || read_data[35]) ? 2'd2 : {1'b0, read_data[34]};
+  assign room = target == 2'd2 ? count[2] < LONG_SLOTS : count[target] < SHORT_SLOTS;
+  assign read_addr = base + 9'(copy_index);
+
+  logic [1:0]      selected, active;
+  logic [3:0]      active_slot;
+  logic [8:0]      source_addr;
+  logic [2:0]      emptied;
+  logic [1:0]      arrive_valid, arrive_last;
+  logic [1:0][8:0] arrive_addr;
+  logic [1:0][1:0] arrive_queue;
+  logic [1:0]      arrive_pool;
+  logic [2:0]      filled;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      state       <= IDLE;
+      base        <= '0;
+      taken       <= '0;
+      peek_wait   <= '0;
+      copy_index  <= '0;
+      copy_last   <= '0;
+      target      <= '0;
+      target_pool <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          copy_index <= '0;
+          if (read_frames != taken) begin
+            state     <= PEEK;
+            peek_wait <= '0;
+          end
+        end
+        PEEK: begin
+          peek_wait <= peek_wait + 1'b1;
+          if (peek_wait == 2'd1) begin
+            state       <= DECIDE;
+            target      <= queue_of_frame;
+            target_pool <= read_data[3:0] == MSG_WRITE;
+            copy_last   <= is_long(read_data[3:0]) ? 5'(LONG_WORDS - 1) : 5'(SHORT_WORDS - 1);
+          end
+        end
+        DECIDE: begin
+          if (room) state <= COPY;
+        end
+        default: begin
+          copy_index <= copy_index + 1'b1;
+          if (copy_index == copy_last) begin
+            state      <= IDLE;
+            base       <= base + 9'(copy_last) + 1'b1;
+            taken      <= taken + 1'b1;
+            copy_index <= '0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Copied words land two cycles after their read
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      arrive_valid <= '0;
+      arrive_last  <= '0;
+      arrive_addr  <= '0;
+      arrive_queue <= '0;
+      arrive_pool  <= '0;
+    end else begin
+      arrive_valid[0] <= state == COPY;
+      arrive_last[0]  <= copy_index == copy_last;
+      arrive_addr[0]  <= slot_addr(target, tail[target], copy_index);
+      arrive_queue[0] <= target;
+      arrive_pool[0]  <= target_pool;
+      arrive_valid[1] <= arrive_valid[0];
+      arrive_last[1]  <= arrive_last[0];
+      arrive_addr[1]  <= arrive_addr[0];
+      arrive_queue[1] <= arrive_queue[0];
+      arrive_pool[1]  <= arrive_pool[0];
+    end
+  end
+
+  assign read_free_count = 10'(arrive_valid[1]);
+
+  always_comb begin
+    filled = '0;
+    if (arrive_valid[1] && arrive_last[1]) filled[arrive_queue[1]] = 1'b1;
+  end
+
+  ram_registered #(.WIDTH(32), .ADDR_WIDTH(9)) queues (
+    .write_clk(clk), .write_enable(arrive_valid[1]), .write_addr(arrive_addr[1]),
+    .write_data(read_data[31:0]),
+    .read_clk(clk), .read_addr(source_addr), .read_data(source_data)
+  );
+
+  // Sending: the highest non-empty queue goes first, and a lower one only when all above are empty
+  // The offer (ready, pool, queue, slot) is one registered snapshot. It lags the counts by a
+  // cycle, and the sender holds its pick for two cycles after each frame it takes.
+  logic [3:0] selected_head;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      selected      <= 2'd2;
+      selected_head <= '0;
+      source_ready  <= 1'b0;
+      source_pool   <= 1'b0;
+    end else begin
+      source_ready <= count != '0;
+      if (count[0] != '0) begin
+        selected      <= 2'd0;
+        selected_head <= head[0];
+        source_pool   <= 1'b0;
+      end else if (count[1] != '0) begin
+        selected      <= 2'd1;
+        selected_head <= head[1];
+        source_pool   <= 1'b0;
+      end else begin
+        selected      <= 2'd2;
+        selected_head <= head[2];
+        source_pool   <= long_pool[head[2]];
+      end
+    end
+  end
+
+  assign source_addr  = source_active ? slot_addr(active, active_slot, source_word)
+                                      : slot_addr(selected, selected_head, source_word);
+
+  // The sent frame leaves its queue a cycle after the sender is done with it
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) emptied <= '0;
+    else begin
+      emptied <= '0;
+      if (source_done) emptied[active] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      head        <= '0;
+      tail        <= '0;
+      count       <= '0;
+      long_pool   <= '0;
+      active      <= '0;
+      active_slot <= '0;
+    end else begin
+      if (source_start) begin
+        active      <= selected;
+        active_slot <= selected_head;
+      end
+      for (int q = 0; q < 3; q++) begin
+        count[q] <= count[q] + 5'(filled[q]) - 5'(emptied[q]);
+        if (filled[q]) begin
+          tail[q] <= (q == 2 && tail[q] == 4'(LONG_SLOTS - 1)) ? '0 : tail[q] + 1'b1;
+        end
+        if (emptied[q]) begin
+          head[q] <= (q == 2 && head[q] == 4'(LONG_SLOTS - 1)) ? '0 : head[q] + 1'b1;
+        end
+      end
+      if (filled[2]) long_pool[tail[2]] <= arrive_pool[1];
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 3; q++) queue_nonempty[q] = count[q] != '0;
+  end
+
+endmodule

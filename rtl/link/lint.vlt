@@ -1,0 +1,23 @@
+`verilator_config
+
+// The shared package holds constants and functions for every unit; the link uses some of them
+lint_off -rule UNUSEDPARAM -file "*rtl/pkg/bridge_pkg.sv"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/pkg/bridge_pkg.sv" -match "*'line'*"
+
+// Status outputs of generic crossing blocks that the endpoint does not need are left open
+lint_off -rule PINCONNECTEMPTY -file "*rtl/link/link_endpoint.sv"
+
+// Crossing words carry spare bits (last, long, class) that not every reader needs
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_rx_queue_reader.sv" -match "*'read_data'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_tx_fifo_source.sv" -match "*'read_data'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_tx_sorter.sv" -match "*'read_data'*"
+
+// Ports and signals that only one kind of link uses (KIND 0 requester, KIND 1 fabric)
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'source_start'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'source_active'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'source_done_long'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'departed_requester_link'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'core_in_reset_tx'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'grant_total_core'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'rf_return_tx'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'rxq_ready'*"

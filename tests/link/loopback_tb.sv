@@ -1,0 +1,529 @@
+// Link endpoint loopback testbench
+module loopback_tb;
+
+  import bridge_pkg::*;
+  import link_base_pkg::*;
+
+  parameter int KIND = 0;
+
+  // Clocks: the two transmit clocks drift against each other, the core clocks differ
+  localparam int TX_HALF_A   = 3333;
+  localparam int TX_HALF_B   = 3325;
+  localparam int CORE_HALF_A = 5556;
+  localparam int CORE_HALF_B = 4167;
+
+  logic [1:0] tx_clk, core_clk, rx_clk, forward;
+
+  initial begin
+    tx_clk   = '0;
+    core_clk = '0;
+    forward  = '1;
+  end
+
+  always #(TX_HALF_A)   tx_clk[0]   = ~tx_clk[0];
+  always #(TX_HALF_B)   tx_clk[1]   = ~tx_clk[1];
+  always #(CORE_HALF_A) core_clk[0] = ~core_clk[0];
+  always #(CORE_HALF_B) core_clk[1] = ~core_clk[1];
+
+  // The forwarded clock of side s is the far side's transmit clock, gated to model a lost clock
+  assign rx_clk[0] = tx_clk[1] & forward[1];
+  assign rx_clk[1] = tx_clk[0] & forward[0];
+
+  // Resets: whole bridge, and each domain alone
+  logic       bridge_reset;
+  logic [1:0] tx_only_reset, core_only_reset;
+  logic [1:0] rx_reset, tx_reset, core_reset;
+
+  for (genvar s = 0; s < 2; s++) begin : reset_release
+    always @(posedge rx_clk[s] or posedge bridge_reset) begin
+      if (bridge_reset) rx_reset[s] <= 1'b1;
+      else              rx_reset[s] <= 1'b0;
+    end
+    always @(posedge tx_clk[s] or posedge bridge_reset) begin
+      if (bridge_reset) tx_reset[s] <= 1'b1;
+      else              tx_reset[s] <= tx_only_reset[s];
+    end
+    always @(posedge core_clk[s] or posedge bridge_reset) begin
+      if (bridge_reset) core_reset[s] <= 1'b1;
+      else              core_reset[s] <= core_only_reset[s];
+    end
+  end
+
+  // Endpoints
+  logic [1:0][15:0]                      rx_bits, tx_bits;
+  logic [1:0][2:0]                       rxq_valid, rxq_ready, rxq_last;
+  logic [1:0][2:0][31:0]                 rxq_data;
+  logic [1:0]                            txq_valid, txq_ready, txq_last;
+  logic [1:0][31:0]                      txq_data;
+  logic [1:0][1:0]                       txq_class;
+  logic [1:0][8:0][11:0]                 grant_total_core;
+  logic [1:0][1:0]                       rf_return_tx, rf_departed_tx;
+  logic [1:0]                            link_up, rx_retrain, rx_aligned;
+  logic [1:0][3:0]                       rx_lanes_locked;
+  logic [1:0][2:0]                       tx_queues_nonempty;
+  logic [1:0][RX_COUNTERS-1:0][15:0]     rx_counters;
+  logic [1:0][TX_COUNTERS-1:0][15:0]     tx_counters;
+  logic [1:0][CORE_COUNTERS-1:0][15:0]   core_counters;
+
+  for (genvar s = 0; s < 2; s++) begin : side
+    link_endpoint #(.KIND(KIND)) endpoint (
+      .rx_clk(rx_clk[s]), .rx_reset(rx_reset[s]), .rx_bits(rx_bits[s]),
+      .tx_clk(tx_clk[s]), .tx_reset(tx_reset[s]), .tx_bits(tx_bits[s]),
+      .core_clk(core_clk[s]), .core_reset(core_reset[s]),
+      .rxq_valid(rxq_valid[s]), .rxq_ready(rxq_ready[s]), .rxq_data(rxq_data[s]), .rxq_last(rxq_last[s]),
+      .txq_valid(txq_valid[s]), .txq_ready(txq_ready[s]), .txq_data(txq_data[s]), .txq_last(txq_last[s]),
+      .txq_class(txq_class[s]),
+      .grant_total_core(grant_total_core[s]), .rf_return_tx(rf_return_tx[s]),
+      .rf_departed_tx(rf_departed_tx[s]), .link_up(link_up[s]),
+      .rx_retrain(rx_retrain[s]), .rx_lanes_locked(rx_lanes_locked[s]), .rx_aligned(rx_aligned[s]),
+      .tx_queues_nonempty(tx_queues_nonempty[s]),
+      .rx_counters(rx_counters[s]), .tx_counters(tx_counters[s]), .core_counters(core_counters[s])
+    );
+  end
+
+  // Channel of side s to side 1-s: fixed bit delay per lane (skew), bit errors on request
+  int unsigned error_ppm [2];
+  int          error_lane [2];
+  bit          garble [2];
+  int          lane_delay [4] = '{3, 11, 17, 0};
+
+  for (genvar s = 0; s < 2; s++) begin : channel
+    logic [3:0][63:0] history;
+    logic [3:0][63:0] shifted;
+
+    always_comb begin
+      for (int l = 0; l < 4; l++) begin
+        shifted[l] = {history[l][59:0], tx_bits[s][4*l], tx_bits[s][4*l+1], tx_bits[s][4*l+2], tx_bits[s][4*l+3]};
+      end
+    end
+
+    always @(posedge tx_clk[s]) begin
+      logic [15:0] out;
+      for (int l = 0; l < 4; l++) begin
+        history[l] <= shifted[l];
+        for (int b = 0; b < 4; b++) begin
+          out[4*l+b] = shifted[l][lane_delay[l] + 3 - b];
+          if (l == error_lane[s] && error_ppm[s] != 0 && $urandom_range(999999) < error_ppm[s]) out[4*l+b] = ~out[4*l+b];
+          if (l == error_lane[s] && garble[s]) out[4*l+b] = 1'($urandom_range(1));
+        end
+      end
+      rx_bits[1-s] <= out;
+    end
+  end
+
+  // Messages
+  typedef struct packed {
+    logic [18:0][31:0] words;
+    logic [4:0]        length;
+  } message_t;
+
+  // Expected messages by receiving side and queue (KIND 0) or class (KIND 1), as ring buffers
+  localparam int RING = 1024;
+  message_t expected [2][3][RING];
+  int       expected_head [2][3];
+  int       expected_tail [2][3];
+  int       lossy_limit [2][3];      // entries below this index may have been flushed by a core reset
+  int       passed, failed;
+  int       received [2];
+  int       skipped [2];
+  int       lossy [2];
+  bit       send_enable [2];
+  int       sent [2];
+  int       departures_expected [2];
+  int       departures_seen [2];
+  int unsigned next_id;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) passed++;
+    else begin
+      failed++;
+      if (failed < 30) $display("%0t ps FAIL: %s", $time, what);
+    end
+  endtask
+
+  // A fabric endpoint drops READ, FLUSH and WRITE as foreign types without returning their credit,
+  // so each side sends fewer of them than the far pools hold (32 and 24).
+  int foreign_reads [2];
+  int foreign_writes [2];
+  bit single_read [2];
+  bit burst;
+  int burst_count [2];
+
+  function automatic message_t make_message(input int s, input int kind_of_link, output int far_queue,
+                                           output int pool_class, output logic [1:0] class_out);
+    message_t    m;
+    logic [3:0]  msg_type;
+    logic [39:0] line;
+    logic [5:0]  requester;
+    int          pick;
+    logic [1:0]  cls;
+
+    line      = {$urandom, $urandom};
+    requester = 6'($urandom);
+    pick      = $urandom_range(99);
+    cls       = 2'($urandom_range(2));
+    if (single_read[s]) begin
+      msg_type = (kind_of_link == 0) ? MSG_READ : MSG_WRITE_ACK;
+      cls      = CLASS_NEW;
+      single_read[s] = 1'b0;
+    end else if (burst && kind_of_link == 0) begin
+      // One long frame then three short ones, the hardest case for the two receive buffers
+      msg_type = (burst_count[s] % 4 == 0) ? MSG_WRITE : MSG_READ;
+      burst_count[s]++;
+    end else if (kind_of_link == 0) begin
+      if (pick < 30)      msg_type = MSG_READ;
+      else if (pick < 45) msg_type = MSG_FLUSH;
+      else if (pick < 80) msg_type = MSG_WRITE;
+      else if (pick < 90) msg_type = MSG_FENCE;
+      else if (pick < 97) msg_type = MSG_FRONTIER_SET;
+      else                msg_type = 4'd7;
+    end else begin
+      if (pick < 94)                             msg_type = MSG_WRITE_ACK;
+      else if (pick < 98 && foreign_reads[s] < 16) msg_type = (pick < 96) ? MSG_READ : MSG_FLUSH;
+      else if (pick >= 98 && foreign_writes[s] < 10) msg_type = MSG_WRITE;
+      else                                       msg_type = MSG_WRITE_ACK;
+      if (msg_type == MSG_READ || msg_type == MSG_FLUSH) foreign_reads[s]++;
+      if (msg_type == MSG_WRITE) foreign_writes[s]++;
+      if (msg_type == MSG_WRITE) cls = CLASS_WRITE;
+      else if (msg_type != MSG_WRITE_ACK) cls = 2'($urandom_range(1));
+    end
+    if (kind_of_link == 1 && msg_type == MSG_WRITE_ACK) requester[1:0] = cls;
+    next_id++;
+    m.words    = '0;
+    m.words[0] = {16'(next_id), 2'b00, requester, 4'h0, msg_type};
+    m.words[1] = line[31:0];
+    m.words[2] = {2'b00, 22'($urandom), line[39:32]};
+    m.length   = is_long(msg_type) ? 5'(LONG_WORDS) : 5'(SHORT_WORDS);
+    for (int w = 3; w < 19; w++) m.words[w] = is_long(msg_type) ? $urandom : 32'h0;
+
+    far_queue  = -1;
+    pool_class = -1;
+    if (kind_of_link == 0) begin
+      if (msg_type == MSG_READ || msg_type == MSG_FLUSH || msg_type == MSG_WRITE) far_queue = int'(port_of(line));
+      else if (msg_type == MSG_FENCE || msg_type == MSG_FRONTIER_SET) far_queue = 2;
+    end else if (msg_type == MSG_WRITE_ACK) begin
+      far_queue = int'(cls);
+    end
+    if (kind_of_link == 1 && (msg_type == MSG_READ || msg_type == MSG_FLUSH)) pool_class = int'(requester[5]);
+    class_out = cls;
+    return m;
+  endfunction
+
+  // Traffic generator of side s, one message word a cycle with random gaps
+  for (genvar s = 0; s < 2; s++) begin : generator
+    message_t   current;
+    int         index;
+    bit         active;
+    int         far_queue, departure_link;
+    logic [1:0] current_class;
+    bit         after_reset;
+
+    // The first cycle after a core reset always offers a word
+    always @(posedge core_clk[s]) begin
+      if (core_reset[s]) begin
+        txq_valid[s] <= 1'b0;
+        active       <= 1'b0;
+        after_reset  <= 1'b1;
+      end else begin
+        after_reset <= 1'b0;
+        if (txq_valid[s] && txq_ready[s]) begin
+          if (index == int'(current.length) - 1) begin
+            active <= 1'b0;
+            txq_valid[s] <= 1'b0;
+            if (far_queue >= 0) push_expected(1 - s, far_queue, current);
+            if (departure_link >= 0) departures_expected[departure_link]++;
+            sent[s]++;
+          end else begin
+            index <= index + 1;
+            txq_data[s] <= current.words[index + 1];
+            txq_last[s] <= index + 1 == int'(current.length) - 1;
+            txq_valid[s] <= burst || $urandom_range(9) != 0;
+          end
+        end else if (active) begin
+          txq_valid[s] <= txq_valid[s] || burst || $urandom_range(9) != 0;
+        end
+        if (!active || (txq_valid[s] && txq_ready[s] && index == int'(current.length) - 1)) begin
+          if (single_read[s] || (send_enable[s] && (after_reset || burst || $urandom_range(3) != 0))) begin
+            current      = make_message(s, KIND, far_queue, departure_link, current_class);
+            active       <= 1'b1;
+            index        <= 0;
+            txq_data[s]  <= current.words[0];
+            txq_last[s]  <= 1'b0;
+            txq_class[s] <= current_class;
+            txq_valid[s] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Receive checker of side s
+  for (genvar s = 0; s < 2; s++) begin : receiver
+    for (genvar q = 0; q < 3; q++) begin : queue
+      logic [18:0][31:0] words;
+      int                count;
+
+      always @(posedge core_clk[s]) begin
+        rxq_ready[s][q] <= burst || $urandom_range(4) != 0;
+        if (core_reset[s]) begin
+          count = 0;
+        end else if (rxq_valid[s][q] && rxq_ready[s][q]) begin
+          words[count] = rxq_data[s][q];
+          if (rxq_last[s][q]) begin
+            check_message(s, q, words, count + 1);
+            count = 0;
+          end else begin
+            count = count + 1;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic push_expected(input int s, input int slot, input message_t m);
+    if (expected_tail[s][slot] - expected_head[s][slot] == RING) $fatal(1, "expected ring overflow");
+    expected[s][slot][expected_tail[s][slot] % RING] = m;
+    expected_tail[s][slot]++;
+  endtask
+
+  task automatic check_message(input int s, input int q, input logic [18:0][31:0] words, input int length);
+    int       slot;
+    message_t m;
+    bit       found;
+    slot = (KIND == 0) ? q : int'(words[0][9:8]);
+    received[s]++;
+    found = 1'b0;
+    while (expected_tail[s][slot] != expected_head[s][slot]) begin
+      m = expected[s][slot][expected_head[s][slot] % RING];
+      expected_head[s][slot]++;
+      if (int'(m.length) == length) begin
+        found = 1'b1;
+        for (int w = 0; w < length; w++) if (m.words[w] != words[w]) found = 1'b0;
+        if (found) break;
+      end
+      if (lossy[s] == 0 && expected_head[s][slot] > lossy_limit[s][slot]) break;
+      skipped[s]++;
+    end
+    check(found, $sformatf("side %0d queue %0d message %h (length %0d) not the next expected", s, q,
+                           words[0], length));
+    if (!found && failed < 3) begin
+      for (int w = 0; w < length; w++) $display("    word %0d received %h expected %h", w, words[w], m.words[w]);
+    end
+  endtask
+
+  // Grants: pool 0 of a requester link is one shared credit over all queues, 24 frames deep so
+  // that the credit round trip does not throttle a burst
+  for (genvar s = 0; s < 2; s++) begin : grants
+    int popped;
+    always @(posedge core_clk[s]) begin
+      if ((rxq_valid[s] & rxq_ready[s] & rxq_last[s]) != 3'b000) popped <= popped + $countones(rxq_valid[s] & rxq_ready[s] & rxq_last[s]);
+      grant_total_core[s][0] <= 12'(24 + popped + int'(core_counters[s][CORE_FLUSHED]) +
+                                    int'(rx_counters[s][RX_UNKNOWN_TYPES]));
+      for (int p = 1; p < 9; p++) grant_total_core[s][p] <= 12'(p);
+    end
+
+    always @(posedge tx_clk[s]) begin
+      rf_return_tx[s] <= 2'($urandom_range(3)) & {2{$urandom_range(255) == 0}};
+      for (int n = 0; n < 2; n++) if (rf_departed_tx[s][n]) departures_seen[n]++;
+    end
+  end
+
+  // Phases
+  task automatic wait_ns(input int ns);
+    #(ns * 1000);
+  endtask
+
+  task automatic wait_link_up(input string what);
+    int waited;
+    waited = 0;
+    while (!(link_up[0] && link_up[1]) && waited < 200000) begin
+      wait_ns(100);
+      waited += 100;
+    end
+    check(link_up[0] && link_up[1], {"link up after ", what});
+    $display("%0t ps: link up after %s (%0d ns)", $time, what, waited);
+  endtask
+
+  task automatic drain(input string what);
+    int waited;
+    int left;
+    waited = 0;
+    do begin
+      wait_ns(500);
+      waited += 500;
+      left = 0;
+      for (int s = 0; s < 2; s++) for (int q = 0; q < 3; q++) left += expected_tail[s][q] - expected_head[s][q];
+    end while (left != 0 && waited < 400000);
+    check(left == 0, $sformatf("%0d messages still expected after %s", left, what));
+    $display("%0t ps: drained after %s: sent %0d/%0d, received %0d/%0d, skipped %0d/%0d", $time, what,
+             sent[0], sent[1], received[0], received[1], skipped[0], skipped[1]);
+  endtask
+
+  task automatic report(input int s);
+    $display("  side %0d rx: committed %0d crc %0d naks %0d dup %0d gap %0d full %0d unknown %0d badctl %0d code %0d disp %0d retrain %0d overrun %0d stray %0d deskew %0d",
+             s, rx_counters[s][RX_COMMITTED], rx_counters[s][RX_CRC_ERRORS], rx_counters[s][RX_NAKS_REQUESTED],
+             rx_counters[s][RX_DUPLICATES], rx_counters[s][RX_SEQUENCE_GAPS], rx_counters[s][RX_QUEUE_FULL],
+             rx_counters[s][RX_UNKNOWN_TYPES], rx_counters[s][RX_BAD_CONTROL], rx_counters[s][RX_CODE_ERRORS],
+             rx_counters[s][RX_DISPARITY_ERRS], rx_counters[s][RX_RETRAINS], rx_counters[s][RX_OVERRUNS],
+             rx_counters[s][RX_STRAY_COLUMNS], rx_counters[s][RX_DESKEW_FAULTS]);
+    $display("  side %0d tx: frames %0d replayed %0d naks-in %0d timeouts %0d stale %0d acks %0d naks %0d credits %0d underflow %0d lostclk %0d",
+             s, tx_counters[s][TX_FRAMES], tx_counters[s][TX_REPLAYED], tx_counters[s][TX_NAKS_RECEIVED],
+             tx_counters[s][TX_TIMEOUTS], tx_counters[s][TX_STALE_ACKS], tx_counters[s][TX_ACKS_SENT],
+             tx_counters[s][TX_NAKS_SENT], tx_counters[s][TX_CREDITS_SENT], tx_counters[s][TX_UNDERFLOWS],
+             tx_counters[s][TX_LOST_CLOCKS]);
+  endtask
+
+  int baseline_retrains, baseline_lost, baseline_timeouts, baseline_committed;
+
+  // Latency of one short frame on an idle link, from side 0's core to side 1's core
+  realtime accepted_at, picked_at, started_at, ended_at, delivered_at;
+
+  always @(posedge core_clk[0]) begin
+    if (txq_valid[0] && txq_ready[0] && txq_last[0]) accepted_at = $realtime;
+  end
+  always @(posedge tx_clk[0]) begin
+    if (side[0].endpoint.sender.source_start) picked_at = $realtime;
+  end
+  always @(posedge rx_clk[1]) begin
+    if (side[1].endpoint.framer.valid && side[1].endpoint.framer.start) started_at = $realtime;
+    if (side[1].endpoint.framer.frame_end) ended_at = $realtime;
+  end
+  always @(posedge core_clk[1]) begin
+    if (rxq_valid[1] != 3'b000 && delivered_at < started_at) delivered_at = $realtime;
+  end
+
+  task automatic measure_latency();
+    delivered_at = 0;
+    started_at   = 0;
+    single_read[0] = 1'b1;
+    wait_ns(3000);
+    $display("%0t ps: latency of one short frame on an idle link (ns): crossing to pick %0.1f, pick to far start column %0.1f, frame %0.1f, end column to far core %0.1f, total %0.1f",
+             $time, (picked_at - accepted_at) / 1000.0, (started_at - picked_at) / 1000.0,
+             (ended_at - started_at) / 1000.0, (delivered_at - ended_at) / 1000.0,
+             (delivered_at - accepted_at) / 1000.0);
+    check(delivered_at > accepted_at && delivered_at - accepted_at < 1000000.0, "one short frame delivered within 1 us");
+  endtask
+
+  initial begin
+    bridge_reset    = 1'b1;
+    tx_only_reset   = '0;
+    core_only_reset = '0;
+    error_ppm       = '{0, 0};
+    error_lane      = '{2, 1};
+    garble          = '{0, 0};
+    send_enable     = '{0, 0};
+    lossy           = '{0, 0};
+    next_id         = 0;
+    $display("loopback: two endpoints of kind %0d", KIND);
+
+    wait_ns(200);
+    bridge_reset = 1'b0;
+    wait_link_up("bridge reset");
+    wait_ns(2000);
+    measure_latency();
+
+    // Clean traffic both ways
+    $display("%0t ps: phase 1, clean traffic", $time);
+    send_enable = '{1, 1};
+    wait_ns(40000);
+    check(rx_counters[1][RX_CRC_ERRORS] == 0 && rx_counters[0][RX_CRC_ERRORS] == 0, "no CRC errors on clean lanes");
+    check(rx_counters[1][RX_OVERRUNS] == 0 && rx_counters[0][RX_OVERRUNS] == 0, "no buffer overruns");
+
+    // Back-to-back long and short frames at the full line rate
+    if (KIND == 0) begin
+      $display("%0t ps: phase 1b, long and short frames back to back", $time);
+      baseline_committed = int'(rx_counters[1][RX_COMMITTED]);
+      burst = 1'b1;
+      wait_ns(20000);
+      burst = 1'b0;
+      $display("%0t ps: %0d frames committed in 20 us, line rate 150", $time,
+               int'(rx_counters[1][RX_COMMITTED]) - baseline_committed);
+      check(int'(rx_counters[1][RX_COMMITTED]) - baseline_committed > 100, "burst ran at two thirds of the line rate or more");
+      check(rx_counters[1][RX_OVERRUNS] == 0 && rx_counters[0][RX_OVERRUNS] == 0, "no buffer overruns with long and short frames back to back");
+    end
+
+    // Random bit errors on one lane each way
+    $display("%0t ps: phase 2, bit errors", $time);
+    error_ppm = '{300, 100};
+    wait_ns(60000);
+    error_ppm = '{0, 0};
+    wait_ns(20000);
+    check(rx_counters[1][RX_CRC_ERRORS] != 0, "CRC errors seen with bit errors");
+    check(tx_counters[0][TX_REPLAYED] != 0, "frames replayed after bit errors");
+
+    // A garbled lane loses lock and forces a retrain
+    $display("%0t ps: phase 3, garbled lane", $time);
+    baseline_retrains = int'(rx_counters[1][RX_RETRAINS]);
+    garble[0] = 1'b1;
+    wait_ns(3000);
+    garble[0] = 1'b0;
+    wait_link_up("garbled lane");
+    wait_ns(20000);
+    check(int'(rx_counters[1][RX_RETRAINS]) > baseline_retrains, "retrain after a garbled lane");
+
+    // The forwarded clock into side 1 stops for 2 us
+    $display("%0t ps: phase 4, lost forwarded clock", $time);
+    baseline_lost = int'(tx_counters[1][TX_LOST_CLOCKS]);
+    @(negedge tx_clk[0]);
+    forward[0] = 1'b0;
+    wait_ns(2000);
+    @(negedge tx_clk[0]);
+    forward[0] = 1'b1;
+    wait_ns(2000);
+    wait_link_up("lost clock");
+    wait_ns(20000);
+    check(int'(tx_counters[1][TX_LOST_CLOCKS]) > baseline_lost, "lost clock detected");
+
+    // Side 0's frames are all lost for 70 us, longer than the replay timeout
+    $display("%0t ps: phase 5, replay timeout", $time);
+    baseline_timeouts = int'(tx_counters[0][TX_TIMEOUTS]);
+    garble[0] = 1'b1;
+    wait_ns(70000);
+    garble[0] = 1'b0;
+    wait_link_up("long garbled lane");
+    wait_ns(20000);
+    check(int'(tx_counters[0][TX_TIMEOUTS]) > baseline_timeouts, "replay timeout while the far end receives nothing");
+
+    // Transmit domain reset of side 0 alone
+    $display("%0t ps: phase 6, transmit reset of side 0", $time);
+    tx_only_reset[0] = 1'b1;
+    wait_ns(500);
+    tx_only_reset[0] = 1'b0;
+    wait_link_up("transmit reset");
+    wait_ns(20000);
+
+    // Core reset of side 1 alone: messages to it may be lost only around the reset
+    $display("%0t ps: phase 7, core reset of side 1", $time);
+    lossy[1] = 1;
+    core_only_reset[1] = 1'b1;
+    wait_ns(1000);
+    core_only_reset[1] = 1'b0;
+    wait_ns(5000);
+    for (int q = 0; q < 3; q++) lossy_limit[1][q] = expected_tail[1][q];
+    lossy[1] = 0;
+    wait_ns(20000);
+
+    // Stop and drain
+    $display("%0t ps: draining", $time);
+    send_enable = '{0, 0};
+    drain("all phases");
+    report(0);
+    report(1);
+    check(received[0] + received[1] > 1000, "enough messages exchanged");
+    check(rx_counters[1][RX_OVERRUNS] == 0 && rx_counters[0][RX_OVERRUNS] == 0, "no buffer overruns at the end");
+    check(tx_counters[0][TX_UNDERFLOWS] == 0 && tx_counters[1][TX_UNDERFLOWS] == 0, "no frame cut by a transmit underflow");
+    check(rx_counters[0][RX_QUEUE_FULL] == 0 && rx_counters[1][RX_QUEUE_FULL] == 0, "credits kept the receive queues from filling");
+    if (KIND == 1) begin
+      for (int n = 0; n < 2; n++) begin
+        check(departures_seen[n] == departures_expected[n],
+              $sformatf("departures of requester link %0d: %0d seen, %0d sent", n, departures_seen[n],
+                        departures_expected[n]));
+      end
+    end
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "loopback testbench failed");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,106 @@
+# Link endpoint out-of-context timing
+
+The link endpoint is timed alone with `make ooc-link`. Each kind (KIND 0 requester link, KIND 1
+fabric link) is synthesized with yosys (`read_slang -D SYNTHESIS`, `synth_ecp5 -nowidelut`) and
+placed and routed with nextpnr-ecp5 0.11.1 (`--85k --package CABGA756 --speed 8 --out-of-context
+--placer static`). The clocks in `rtl/link/link_ooc.sdc` are 200 MHz for `rx_clk` and `tx_clk`
+and 120 MHz for `core_clk`, about a third above the 150 MHz link clocks and the 90 MHz core clock.
+Tools were yosys 0.69, nextpnr-ecp5 0.11.1 and Verilator 5.046.
+
+## Result
+
+The target is met by the fabric link and missed by the requester link, so `make ooc-link` stops
+with nextpnr's timing error on the requester link. With the default seed the fabric link reaches
+214 MHz on `rx_clk`, 208 MHz on `tx_clk` and 196 MHz on `core_clk`, and the requester link 176,
+192 and 178 MHz. Across four seeds the two link clocks land between 176 and 214 MHz, above the
+150 MHz they run at in every case, and `core_clk` passes its 120 MHz with a wide margin.
+
+| Kind | Seed | rx_clk (MHz) | tx_clk (MHz) | core_clk (MHz) |
+|---|---|---|---|---|
+| requester | 1 (default) | 176.3 | 191.9 | 177.7 |
+| requester | 2 | 190.5 | 197.6 | 188.8 |
+| requester | 3 | 195.9 | 207.1 | 192.3 |
+| requester | 4 | 185.7 | 191.7 | 187.4 |
+| fabric | 1 (default) | 213.8 | 207.9 | 195.7 |
+| fabric | 2 | 205.9 | 178.5 | 189.1 |
+| fabric | 3 | 206.0 | 188.5 | 196.9 |
+| fabric | 4 | 195.1 | 184.7 | 192.0 |
+
+| Kind | Logic LUT4 | Carry LUT4 | RAM LUT4 | Total LUT4 | DFF | DP16KD |
+|---|---|---|---|---|---|---|
+| requester | 4,005 | 1,116 | 294 | 5,415 | 3,999 | 9 |
+| fabric | 3,774 | 1,040 | 240 | 5,054 | 3,739 | 10 |
+
+Both kinds are larger than the 3,000 LUTs and 8 block RAMs per endpoint of the resource estimate.
+The block RAM count rose from 7 to 9 and 10 when the link-clock RAMs moved to 18-bit tiles with
+their output registers (see below). About 430 of the LUTs are the carry chains of the 27 status
+counters of 16 bits.
+
+## What limited the clock, and what was changed
+
+The first run reached 123 MHz (rx) and 88 MHz (tx) on the requester link and 99 MHz and 77 MHz on
+the fabric link. Each later run timed the critical path of every clock, traced its cells back to
+the source lines through the `src` attributes of the netlist, and moved one register boundary.
+
+| Step | Requester rx / tx / core | Fabric rx / tx / core |
+|---|---|---|
+| first RTL | 123 / 88 / 132 | 99 / 77 / 131 |
+| table 8b/10b decoder, registered inputs of the transmit pick | 129 / 118 / 126 | 121 / 127 / 138 |
+| comma search, deskew head and 8b/10b encoding pipelined | 150 / 106 / 126 | 138 / 119 / 133 |
+| registered FIFO ready, queue room flags, column classification stage | 145 / 119 / 176 | 146 / 137 / 176 |
+| Gray conversion as a tree, CRC-8 check in stages, trailer before the encoder | 152 / 137 / 178 | 171 / 151 / 170 |
+| descriptors at the last column, buffer claim at column 2, CRC as XOR masks | 156 / 134 / 175 | 182 / 159 / 191 |
+| registered NAK request and last-column flag | 174 / 176 / 156 | 183 / 169 / 172 |
+| encoder complements by x and y, comma flag stored in the deskew FIFO | 184 / 183 / 184 | 186 / 183 / 187 |
+| block RAM output registers | 179 / 187 / 176 | 180 / 190 / 195 |
+| registered gear flags and occupancy counts | 188 / 194 / 174 | 192 / 193 / 195 |
+| encoder in three steps | 188 / 202 / 191 | 193 / 178 / 197 |
+| final, ACK and NAK requests crossed as counts (a functional fix) | 176 / 192 / 178 | 214 / 208 / 196 |
+
+Some steps also fixed function: the descriptor and claim change removed buffer overruns that a
+long frame followed by three short ones caused at full line rate. Figures move by up to 10% with
+placement alone, so single rows are not strict improvements.
+
+The 8b/10b decoder written as a search over the encoder tables mapped to 12 LUT levels. It now
+uses explicit 5b/6b and 3b/4b tables and three pipeline steps, and the exhaustive codec testbench
+checks it against the encoder. The CRC-16 written as a bit loop mapped to 7 or 8 levels. It now
+uses XOR masks computed at elaboration, which yosys maps as balanced trees, and the data term of a
+column is registered before the state step.
+
+A block RAM read without the output register has a clock-to-output time of 4.26 ns at speed 8,
+which held every link-clock RAM path near 185 MHz:
+
+```
+Info:   clk-to-q  4.26  4.26 Source receive_queues[1].crossing.inferred_storage.storage.memory.0.0.DOB15
+Info:      setup  0.00  5.23 Source receive_queues[1].crossing.inferred_storage.storage.read_data_TRELLIS_FF_Q_32.M
+```
+
+yosys does not use the DP16KD output register, so the RAMs read in the link domains (frame
+buffers, replay buffer, transmit crossing, fabric queues) instantiate DP16KD in its 18-bit mode
+with `REGMODE_B="OUTREG"`, which gives 0.72 ns. The 36-bit mode was not used, because nextpnr's
+lowering of PDPW16KD and yosys's own 36-bit mapping assign the data halves differently and no
+board was available to settle which one matches the silicon. The receive queues are read at the
+core clock and keep the inferred RAM, which is the fabric link's core clock path below.
+
+The remaining paths are 7 to 9 LUTs of control logic with 1.3 to 1.7 ns of logic and 3.3 to
+4.2 ns of routing. With the default seed they are:
+
+```
+requester rx_clk    deskew head -> deskew state             5.67 ns  1.65 ns logic, 4.02 ns routing
+requester tx_clk    transmit reset flag -> lane FIFO count  5.21 ns  1.67 ns logic, 3.54 ns routing
+requester core_clk  queue reader issue -> issue enable      5.63 ns  1.48 ns logic, 4.15 ns routing
+fabric rx_clk       lane lock -> decoder stage              4.68 ns  1.29 ns logic, 3.38 ns routing
+fabric tx_clk       encoder output -> lane FIFO LUT RAM     4.81 ns  1.48 ns logic, 3.33 ns routing
+fabric core_clk     receive queue RAM -> read register      5.11 ns  4.26 ns RAM output, 0.85 ns routing
+```
+
+In earlier runs the commit stage's start of a copy and the transmit scheduler's act on its
+registered choice were at the top instead. Each of these is a single-cycle loop whose decision feeds
+its own state, so another register would halve the rate of that loop. The spread between seeds is
+as large as the remaining gap.
+
+## Not checked
+
+No netlist simulation was run, so the DP16KD instances are checked only by the place and route
+tool, not by a simulator. Hold times and the routed delays of the clock crossings were not checked
+out of context.
