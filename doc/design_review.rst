@@ -233,4 +233,18 @@ Found in the specification
      - high
      - Open in the RTL. The specification requires a first-in, first-out free
        pool, which stretches the wrap to 256 x 4,096 writes (about 350 ms).
-     - Not yet covered.
+     - ``make model-pipeline`` with the pool as built fails on the pool order
+       (trace in ``tests/cases/murphi_pipeline_entry_pool_order.txt``). The
+       committed model uses the first-in, first-out pool.
+   * - 21
+     - A read of line L stalls while the stall queue holds ``stall_ready`` low,
+       so its record waits in the slice's stall output queue. The
+       acknowledgment of L's last write reaches its delete step meanwhile,
+       finds L's list in the stall queue empty, clears the stalled flag and
+       frees the node. The read is never released.
+     - high
+     - The delete step examines the line's list and then the records of the
+       same node still in the stall output queue, in order. The stall queue
+       is not built, so the rule is in the specification only.
+     - ``make model-pipeline`` (deadlock without the rule, trace in
+       ``tests/cases/murphi_pipeline_release_bypass.txt``).

@@ -485,7 +485,9 @@ Indices that are not listed read 0.
      - frontier of requester link n: +0 writes reported done, +1 done reports
        outside the window (dropped), +2 fences completed, +3 frontier settings
    * - 0xC0 + 16p
-     - tracker slice of port p: +0 lookups, +1 inserts, +2 deletes, +3 stale
+     - tracker slice of port p: +0 lookups (READ and FLUSH probes), +1
+       inserts (WRITEs), +2 deletes (acknowledgments that match a live entry,
+       however many older writes they detach with it), +3 stale
        acknowledgments, +4 writes put on the overflow list, +5 ECC corrected,
        +6 ECC uncorrectable, +7 entries in use (a level, not a count),
        +8 requests stalled, +9 requests released, +10 resends, +11 cycles

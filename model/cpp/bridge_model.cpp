@@ -208,10 +208,10 @@ bool TrackerSlice::acknowledge(const Tag& tag) {
 
   // detach the entry and every older entry of its line in one step
   auto first = (faults_ && faults_->detach_single) ? position : record.outstanding.begin();
+  ++counters.deletes;
   for (auto it = first; it <= position; ++it) {
     entries_[*it].state = DETACHED;
     reclaim_.push_back(*it);
-    ++counters.deletes;
     if (record.resend_entry == *it) {
       record.resend_entry = -1;
       resend_queue_.erase(std::find(resend_queue_.begin(), resend_queue_.end(), line));

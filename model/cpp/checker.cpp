@@ -160,11 +160,12 @@ void Checker::fabric_sent(unsigned port, const Message& message, long long time)
         fail(time, "checker fault: acknowledged write is not live on its line");
         return;
       }
+      // one delete for each acknowledgment that matches, whatever it detaches
+      state.detach_times.push_back(time);
       for (auto it = line.live.begin(); it <= position; ++it) {
         WriteRecord& write = state.writes[*it];
         write.detached = true;
         write.detach_time = time;
-        state.detach_times.push_back(time);
         mark_done(write.message.header.requester, write.message.header.seq);
       }
       line.live.erase(line.live.begin(), position + 1);

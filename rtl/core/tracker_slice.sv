@@ -1,0 +1,1732 @@
+// Tracker slice
+module tracker_slice
+  import bridge_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic [1:0]  epoch,
+
+  input  logic        req_valid,
+  output logic        req_ready,
+  input  logic [1:0]  req_kind,
+  input  logic [5:0]  req_requester,
+  input  logic [15:0] req_seq,
+  input  logic [39:0] req_line,
+  input  logic [5:0]  req_slot,
+
+  input  logic        ack_valid,
+  output logic        ack_ready,
+  input  logic [21:0] ack_tag,
+
+  output logic        fwd_valid,
+  input  logic        fwd_ready,
+  output logic [1:0]  fwd_kind,
+  output logic [5:0]  fwd_requester,
+  output logic [15:0] fwd_seq,
+  output logic [39:0] fwd_line,
+  output logic [5:0]  fwd_slot,
+  output logic [21:0] fwd_tag,
+  output logic [1:0]  fwd_class,
+
+  output logic        stall_valid,
+  input  logic        stall_ready,
+  output logic [1:0]  stall_kind,
+  output logic [5:0]  stall_requester,
+  output logic [15:0] stall_seq,
+  output logic [39:0] stall_line,
+  output logic [5:0]  stall_slot,
+  output logic [21:0] stall_tag,
+  output logic [11:0] stall_node,
+
+  output logic        done_valid,
+  input  logic        done_ready,
+  output logic [5:0]  done_requester,
+  output logic [15:0] done_seq,
+
+  output logic [31:0] count_lookups,
+  output logic [31:0] count_inserts,
+  output logic [31:0] count_deletes,
+  output logic [31:0] count_stale_acks,
+  output logic [31:0] count_overflow_waits,
+  output logic [31:0] count_ecc_corrected,
+  output logic [31:0] count_ecc_uncorrectable,
+  output logic [12:0] entries_in_use
+);
+
+  // table words
+  typedef struct packed {
+    logic [28:0] key;
+    logic [3:0]  count;
+    logic [11:0] head;
+  } bucket_word_t;
+
+  typedef struct packed {
+    logic [28:0] key;
+    logic [11:0] next;
+  } link_word_t;
+
+  typedef struct packed {
+    logic [10:0] bucket;
+    logic        resend;
+    logic        stalled;
+    logic [12:0] live;
+    logic [11:0] head;
+    logic [11:0] tail;
+  } node_word_t;
+
+  typedef struct packed {
+    logic        listed;
+    logic [11:0] ordinal;
+    logic [11:0] link;
+    logic [11:0] node;
+    logic [15:0] seq;
+    logic [5:0]  requester;
+    logic [7:0]  generation;
+  } entry_word_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [5:0]  requester;
+    logic [15:0] seq;
+    logic [39:0] line;
+    logic [5:0]  slot;
+  } request_t;
+
+  typedef enum logic [1:0] { OP_PROBE, OP_ACK, OP_REINSERT } op_kind_t;
+
+  typedef struct packed {
+    op_kind_t    kind;
+    logic        writer;
+    logic [10:0] bucket;
+    request_t    request;
+    logic [11:0] entry;
+    logic [11:0] node;
+    logic [11:0] ordinal;
+    logic        overflow_hit;
+    logic [11:0] overflow_node;
+  } operation_t;
+
+  typedef struct packed {
+    operation_t   operation;
+    logic         line_hit;
+    logic [11:0]  node;
+    logic         found;
+    logic [11:0]  predecessor;
+    logic         predecessor_is_bucket;
+    bucket_word_t bucket_word;
+    link_word_t   own_word;
+    logic [11:0]  new_entry;
+    logic [7:0]   new_generation;
+    logic [11:0]  new_node;
+    logic [11:0]  new_base;
+    logic         overflow_add;
+    logic         node_read;
+  } commit_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [5:0]  requester;
+    logic [15:0] seq;
+    logic [39:0] line;
+    logic [5:0]  slot;
+    logic [21:0] tag;
+    logic [1:0]  class_code;
+  } forward_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [5:0]  requester;
+    logic [15:0] seq;
+    logic [39:0] line;
+    logic [5:0]  slot;
+    logic [21:0] tag;
+    logic [11:0] node;
+  } stall_t;
+
+  localparam int BUCKET_DATA = 45;
+  localparam int LINK_DATA   = 41;
+  localparam int NODE_DATA   = 50;
+  localparam int ENTRY_DATA  = 67;
+
+  localparam int FORWARD_DEPTH = 16;
+  localparam int STALL_DEPTH   = 16;
+  localparam int DONE_DEPTH    = 4;
+  localparam int SEGMENT_DEPTH = 16;
+  localparam int FREE_DEPTH    = 8;
+
+  localparam logic [1:0] MODE_KEY  = 2'd0;
+  localparam logic [1:0] MODE_NODE = 2'd1;
+  localparam logic [1:0] MODE_NONE = 2'd2;
+
+  function automatic logic [28:0] key_of(input logic [39:0] line);
+    return {line[39:12], line[0]};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Table clearing after reset
+
+  // The sweep writes every word once and stays active one more cycle, while its last
+  // write is still in the table write registers.
+  logic        init_active;
+  logic        init_writing;
+  logic [12:0] init_count;
+  logic [11:0] init_index;
+  logic [11:0] init_successor;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      init_active    <= 1'b1;
+      init_count     <= '0;
+      init_successor <= 12'd1;
+    end else if (init_active) begin
+      init_count     <= init_count + 13'd1;
+      init_successor <= init_successor + 12'd1;
+      if (init_count == 13'd4096) init_active <= 1'b0;
+    end
+  end
+
+  assign init_writing = init_active && !init_count[12];
+  assign init_index   = init_count[11:0];
+
+  // Walk context 0 owns the even cycles of the link read port, context 1 the odd ones.
+  logic parity;
+
+  always_ff @(posedge clk) begin
+    if (reset) parity <= 1'b0;
+    else       parity <= !parity;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tables. The word of a node in the link table names its successor in the chain
+  // and holds the successor's key, and the word of a free node holds the free list
+  // link and the node's next ordinal.
+
+  logic         bucket_commit_write;
+  logic [10:0]  bucket_commit_index;
+  bucket_word_t bucket_commit_word;
+  logic [10:0]  bucket_read_index;
+  bucket_word_t bucket_raw_word;
+  logic         bucket_clean;
+  bucket_word_t bucket_fixed;
+  logic         unused_bucket_corrected;
+  logic         bucket_fixed_uncorrectable;
+
+  logic         link_commit_write;
+  logic [11:0]  link_commit_index;
+  link_word_t   link_commit_word;
+  logic         link_other_write;
+  logic [11:0]  link_other_index;
+  link_word_t   link_other_word;
+  logic [11:0]  link_read_index;
+  link_word_t   link_raw_word;
+  logic         link_clean;
+  link_word_t   link_fixed;
+  logic         link_fixed_corrected;
+  logic         link_fixed_uncorrectable;
+
+  logic         node_commit_write;
+  logic [11:0]  node_commit_index;
+  node_word_t   node_commit_word;
+  logic [11:0]  node_read_index;
+  node_word_t   unused_node_raw_word;
+  logic         unused_node_clean;
+  node_word_t   node_fixed;
+  logic         node_fixed_corrected;
+  logic         node_fixed_uncorrectable;
+
+  logic         entry_commit_write;
+  logic [11:0]  entry_commit_index;
+  entry_word_t  entry_commit_word;
+  logic         entry_other_write;
+  logic [11:0]  entry_other_index;
+  entry_word_t  entry_other_word;
+  logic [11:0]  entry_read_index;
+  entry_word_t  unused_entry_raw_word;
+  logic         unused_entry_clean;
+  entry_word_t  entry_fixed;
+  logic         entry_fixed_corrected;
+  logic         entry_fixed_uncorrectable;
+
+  tracker_table #(.DATA(BUCKET_DATA), .DEPTH(2048)) u_bucket_table (
+    .clk           (clk),
+    .reset         (reset),
+    .commit_write  (bucket_commit_write),
+    .commit_index  (bucket_commit_index),
+    .commit_word   (bucket_commit_word),
+    .other_write   (init_writing),
+    .other_index   (init_index[10:0]),
+    .other_word    ('0),
+    .read_index    (bucket_read_index),
+    .raw_word      (bucket_raw_word),
+    .clean         (bucket_clean),
+    .fixed_word    (bucket_fixed),
+    .corrected     (unused_bucket_corrected),
+    .uncorrectable (bucket_fixed_uncorrectable)
+  );
+
+  tracker_table #(.DATA(LINK_DATA), .DEPTH(4096)) u_link_table (
+    .clk           (clk),
+    .reset         (reset),
+    .commit_write  (link_commit_write),
+    .commit_index  (link_commit_index),
+    .commit_word   (link_commit_word),
+    .other_write   (link_other_write),
+    .other_index   (link_other_index),
+    .other_word    (link_other_word),
+    .read_index    (link_read_index),
+    .raw_word      (link_raw_word),
+    .clean         (link_clean),
+    .fixed_word    (link_fixed),
+    .corrected     (link_fixed_corrected),
+    .uncorrectable (link_fixed_uncorrectable)
+  );
+
+  tracker_table #(.DATA(NODE_DATA), .DEPTH(4096)) u_node_table (
+    .clk           (clk),
+    .reset         (reset),
+    .commit_write  (node_commit_write),
+    .commit_index  (node_commit_index),
+    .commit_word   (node_commit_word),
+    .other_write   (init_writing),
+    .other_index   (init_index),
+    .other_word    ('0),
+    .read_index    (node_read_index),
+    .raw_word      (unused_node_raw_word),
+    .clean         (unused_node_clean),
+    .fixed_word    (node_fixed),
+    .corrected     (node_fixed_corrected),
+    .uncorrectable (node_fixed_uncorrectable)
+  );
+
+  tracker_table #(.DATA(ENTRY_DATA), .DEPTH(4096)) u_entry_table (
+    .clk           (clk),
+    .reset         (reset),
+    .commit_write  (entry_commit_write),
+    .commit_index  (entry_commit_index),
+    .commit_word   (entry_commit_word),
+    .other_write   (entry_other_write),
+    .other_index   (entry_other_index),
+    .other_word    (entry_other_word),
+    .read_index    (entry_read_index),
+    .raw_word      (unused_entry_raw_word),
+    .clean         (unused_entry_clean),
+    .fixed_word    (entry_fixed),
+    .corrected     (entry_fixed_corrected),
+    .uncorrectable (entry_fixed_uncorrectable)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Forward declarations of the commit pipeline seen by earlier stages
+
+  logic       commit_valid [1:8];
+  commit_t    commit       [1:6];
+  logic [10:0] commit_bucket_late [7:8];
+  logic        commit_writer_late [7:8];
+
+  logic       walk_busy       [2];
+  logic       walk_evaluating [2];
+  operation_t walk_operation  [2];
+  logic       forward_read_room;
+
+  // ---------------------------------------------------------------------------
+  // Overflow list
+
+  logic [39:0] overflow_search_line;
+  logic        overflow_line_hit;
+  logic [11:0] overflow_line_node;
+  logic [11:0] overflow_search_node;
+  logic        overflow_node_hit;
+  logic        overflow_verify_hit;
+  logic        overflow_add;
+  logic        overflow_remove;
+  logic        overflow_mark;
+  logic        overflow_candidate_valid;
+  logic [11:0] overflow_candidate_node;
+  logic [39:0] overflow_candidate_line;
+  logic [10:0] overflow_candidate_bucket;
+  logic        overflow_candidate_take;
+  logic [4:0]  overflow_count;
+
+  // ---------------------------------------------------------------------------
+  // Issue: a bucket word is read in one cycle (I0) for the request, acknowledgment or
+  // reinsertion chosen there, and in the next cycle (I1) the operation enters the walk
+  // context of the read's cycle parity unless an operation in flight on the same bucket
+  // forbids it. A refused operation stays held and reads its bucket word again later.
+
+  request_t    held_request;
+  logic        held_valid;
+  logic        held_pending;
+  logic        held_parity;
+  logic [10:0] held_bucket;
+
+  logic        ack_hold_valid;
+  logic        ack_hold_pending;
+  logic        ack_hold_parity;
+  logic [11:0] ack_hold_entry;
+  logic [11:0] ack_hold_node;
+  logic [11:0] ack_hold_ordinal;
+  logic [10:0] ack_hold_bucket;
+
+  logic        reinsert_valid;
+  logic        reinsert_pending;
+  logic        reinsert_parity;
+  logic [11:0] reinsert_node;
+  logic [39:0] reinsert_line;
+  logic [10:0] reinsert_bucket;
+
+  logic        turn_request;
+  logic        retry_want;
+
+  // operation checked in this cycle
+  logic        issue_pending;
+  logic        issue_parity;
+  logic [10:0] issue_bucket;
+  logic        issue_writer;
+  logic        issue_hazard;
+  logic        issue_go;
+  operation_t  issue_operation;
+  logic [1:0]  issue_mode;
+  logic [28:0] issue_key;
+  logic [11:0] issue_target;
+
+  always_comb begin
+    issue_pending = held_pending || ack_hold_pending || reinsert_pending;
+    if (held_pending) begin
+      issue_parity = held_parity;
+      issue_bucket = held_bucket;
+      issue_writer = held_request.kind == KIND_WRITE;
+    end else if (ack_hold_pending) begin
+      issue_parity = ack_hold_parity;
+      issue_bucket = ack_hold_bucket;
+      issue_writer = 1'b1;
+    end else begin
+      issue_parity = reinsert_parity;
+      issue_bucket = reinsert_bucket;
+      issue_writer = 1'b1;
+    end
+  end
+
+  // An operation waits for every older operation on its bucket when either of them
+  // changes the bucket, until the cycle after the older one's table writes. The check
+  // is made at I0, in the cycle of the bucket read, against the operations in flight,
+  // and registered. The operation checked in that same cycle is compared apart and
+  // counts at I1 only if it went, because counting it anyway lets two operations on
+  // one bucket refuse each other for ever.
+  function automatic logic conflicts(input logic [10:0] bucket, input logic writer);
+    logic found;
+    found = 1'b0;
+    for (int i = 0; i < 2; i++)
+      if (walk_busy[i] && walk_operation[i].bucket == bucket && (walk_operation[i].writer || writer)) found = 1'b1;
+    for (int s = 1; s <= 6; s++)
+      if (commit_valid[s] && commit[s].operation.bucket == bucket && (commit[s].operation.writer || writer))
+        found = 1'b1;
+    for (int s = 7; s <= 8; s++)
+      if (commit_valid[s] && commit_bucket_late[s] == bucket && (commit_writer_late[s] || writer)) found = 1'b1;
+    return found;
+  endfunction
+
+  function automatic logic meets_checked(input logic [10:0] bucket, input logic writer);
+    return issue_pending && issue_bucket == bucket && (issue_writer || writer);
+  endfunction
+
+  logic held_fresh;
+  logic new_hazard;
+  logic held_hazard;
+  logic ack_hazard;
+  logic reinsert_hazard;
+  logic new_meets;
+  logic held_meets;
+  logic ack_meets;
+  logic reinsert_meets;
+  logic last_go;
+
+  always_ff @(posedge clk) begin
+    new_hazard      <= conflicts(bucket_of(req_line), req_kind == KIND_WRITE);
+    held_hazard     <= conflicts(held_bucket, held_request.kind == KIND_WRITE);
+    ack_hazard      <= conflicts(ack_hold_bucket, 1'b1);
+    reinsert_hazard <= conflicts(reinsert_bucket, 1'b1);
+    new_meets       <= meets_checked(bucket_of(req_line), req_kind == KIND_WRITE);
+    held_meets      <= meets_checked(held_bucket, held_request.kind == KIND_WRITE);
+    ack_meets       <= meets_checked(ack_hold_bucket, 1'b1);
+    reinsert_meets  <= meets_checked(reinsert_bucket, 1'b1);
+    last_go         <= !reset && issue_go;
+  end
+
+  always_comb begin
+    if (held_pending && held_fresh) issue_hazard = new_hazard || (new_meets && last_go);
+    else if (held_pending)          issue_hazard = held_hazard || (held_meets && last_go);
+    else if (ack_hold_pending)      issue_hazard = ack_hazard || (ack_meets && last_go);
+    else                            issue_hazard = reinsert_hazard || (reinsert_meets && last_go);
+  end
+
+  assign issue_go = issue_pending && !issue_hazard;
+
+  // The overflow list is searched at I0 as well and answers at I1.
+  logic        line_on_overflow;
+  logic [11:0] line_overflow_node;
+  logic        node_on_overflow;
+
+  assign overflow_search_line = retry_want ? held_request.line : req_line;
+  assign overflow_search_node = ack_hold_node;
+  assign line_on_overflow     = overflow_line_hit;
+  assign line_overflow_node   = overflow_line_node;
+  assign node_on_overflow     = overflow_node_hit;
+
+  always_comb begin
+    issue_operation = '0;
+    issue_mode      = MODE_NONE;
+    issue_key       = key_of(held_request.line);
+    issue_target    = ack_hold_node;
+    if (held_pending) begin
+      issue_operation.kind          = OP_PROBE;
+      issue_operation.writer        = held_request.kind == KIND_WRITE;
+      issue_operation.bucket        = held_bucket;
+      issue_operation.request       = held_request;
+      issue_operation.overflow_hit  = line_on_overflow;
+      issue_operation.overflow_node = line_overflow_node;
+      issue_mode                    = line_on_overflow ? MODE_NONE : MODE_KEY;
+    end else if (ack_hold_pending) begin
+      issue_operation.kind          = OP_ACK;
+      issue_operation.writer        = 1'b1;
+      issue_operation.bucket        = ack_hold_bucket;
+      issue_operation.entry         = ack_hold_entry;
+      issue_operation.node          = ack_hold_node;
+      issue_operation.ordinal       = ack_hold_ordinal;
+      issue_operation.overflow_hit  = node_on_overflow;
+      issue_operation.overflow_node = ack_hold_node;
+      issue_mode                    = node_on_overflow ? MODE_NONE : MODE_NODE;
+    end else begin
+      issue_operation.kind         = OP_REINSERT;
+      issue_operation.writer       = 1'b1;
+      issue_operation.bucket       = reinsert_bucket;
+      issue_operation.request.line = reinsert_line;
+      issue_operation.node         = reinsert_node;
+    end
+  end
+
+  // Choose the source of this cycle's bucket read.
+  logic       context_idle;
+  logic       request_room;
+  logic       ack_want;
+  logic       reinsert_want;
+  logic       overflow_pressure;
+  logic       choose_retry;
+  logic       choose_ack;
+  logic       choose_reinsert;
+  logic       take_request;
+
+  assign context_idle  = parity ? !walk_busy[1] : !walk_busy[0];
+  assign request_room  = !held_valid || (held_pending && issue_go);
+  assign retry_want    = held_valid && !held_pending;
+  assign ack_want      = ack_hold_valid && !ack_hold_pending;
+  assign reinsert_want = reinsert_valid && !reinsert_pending;
+
+  // The source is chosen from registered state and the request valid alone, so that
+  // the hazard compare of the operation checked in this cycle stays off the address
+  // path. A request refused for want of room wastes its read.
+  logic request_wants;
+  logic choose_request;
+
+  assign request_wants   = retry_want || (req_valid && !overflow_pressure);
+  assign choose_request  = context_idle && !init_active && request_wants && (!ack_want || turn_request);
+  assign choose_retry    = choose_request && retry_want;
+  assign req_ready       = context_idle && !init_active && !retry_want && request_room && !overflow_pressure
+                           && (!ack_want || turn_request);
+  assign take_request    = req_valid && req_ready;
+  assign choose_ack      = context_idle && !init_active && ack_want && !choose_request;
+  assign choose_reinsert = context_idle && !init_active && reinsert_want && !request_wants && !ack_want;
+
+  always_comb begin
+    if (choose_ack)           bucket_read_index = ack_hold_bucket;
+    else if (choose_reinsert) bucket_read_index = reinsert_bucket;
+    else if (retry_want)      bucket_read_index = held_bucket;
+    else                      bucket_read_index = bucket_of(req_line);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid   <= 1'b0;
+      held_pending <= 1'b0;
+      turn_request <= 1'b1;
+    end else begin
+      if (take_request) begin
+        held_request <= '{kind: req_kind, requester: req_requester, seq: req_seq, line: req_line, slot: req_slot};
+        held_bucket  <= bucket_of(req_line);
+        held_valid   <= 1'b1;
+        held_pending <= 1'b1;
+        held_fresh   <= 1'b1;
+        held_parity  <= parity;
+      end else if (choose_retry) begin
+        held_pending <= 1'b1;
+        held_fresh   <= 1'b0;
+        held_parity  <= parity;
+      end else if (held_pending) begin
+        held_pending <= 1'b0;
+        if (issue_go) held_valid <= 1'b0;
+      end
+
+      if (choose_retry || take_request) turn_request <= 1'b0;
+      else if (choose_ack)              turn_request <= 1'b1;
+    end
+  end
+
+  // Reinsertion of the oldest line whose bucket lost a node.
+  assign overflow_candidate_take = !reinsert_valid && overflow_candidate_valid && !init_active;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reinsert_valid   <= 1'b0;
+      reinsert_pending <= 1'b0;
+    end else begin
+      if (overflow_candidate_take) begin
+        reinsert_valid  <= 1'b1;
+        reinsert_node   <= overflow_candidate_node;
+        reinsert_line   <= overflow_candidate_line;
+        reinsert_bucket <= overflow_candidate_bucket;
+      end
+      if (choose_reinsert) begin
+        reinsert_pending <= 1'b1;
+        reinsert_parity  <= parity;
+      end else if (reinsert_pending) begin
+        reinsert_pending <= 1'b0;
+        if (issue_go) reinsert_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Stop taking requests while the writes in flight could fill the overflow list.
+  logic [4:0] overflow_reserved;
+  logic       overflow_wait_counted;
+
+  always_comb begin
+    overflow_reserved = 5'(held_valid && held_request.kind == KIND_WRITE);
+    for (int i = 0; i < 2; i++)
+      overflow_reserved += 5'(walk_busy[i] && walk_operation[i].kind == OP_PROBE
+                              && walk_operation[i].request.kind == KIND_WRITE);
+    for (int s = 1; s <= 6; s++)
+      overflow_reserved += 5'(commit_valid[s] && commit[s].overflow_add);
+  end
+
+  // registered one cycle early, counting the write taken in this cycle
+  always_ff @(posedge clk) begin
+    if (reset) overflow_pressure <= 1'b1;
+    else       overflow_pressure <= 6'(overflow_count) + 6'(overflow_reserved)
+                                    + 6'(take_request && req_kind == KIND_WRITE) >= 6'(OVERFLOW_LINES);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Walk contexts
+
+  logic        walk_load      [2];
+  logic [11:0] walk_address   [2];
+  logic        walk_ready     [2];
+  logic        walk_done      [2];
+  logic        walk_hit       [2];
+  logic [11:0] walk_hit_node  [2];
+  logic [11:0] walk_predecessor [2];
+  logic        walk_predecessor_is_bucket [2];
+  logic [11:0] walk_head      [2];
+  logic [3:0]  walk_count     [2];
+  logic [28:0] walk_head_key  [2];
+  logic [11:0] walk_own_next  [2];
+  logic [28:0] walk_own_key   [2];
+  logic        walk_corrected [2];
+  logic        walk_uncorrectable [2];
+  logic        walk_take      [2];
+  logic        walk_older;
+
+  for (genvar i = 0; i < 2; i++) begin : g_walk
+    assign walk_load[i] = issue_go && issue_parity == 1'(i);
+
+    tracker_walk u_walk (
+      .clk                        (clk),
+      .reset                      (reset),
+      .load                       (walk_load[i]),
+      .load_mode                  (issue_mode),
+      .load_key                   (issue_key),
+      .load_target                (issue_target),
+      .bucket_head                (bucket_raw_word.head),
+      .bucket_count               (bucket_raw_word.count),
+      .bucket_key                 (bucket_raw_word.key),
+      .bucket_clean               (bucket_clean),
+      .link_next                  (link_raw_word.next),
+      .link_key                   (link_raw_word.key),
+      .link_clean                 (link_clean),
+      .fixed_bucket_head          (bucket_fixed.head),
+      .fixed_bucket_count         (bucket_fixed.count),
+      .fixed_bucket_key           (bucket_fixed.key),
+      .fixed_bucket_uncorrectable (bucket_fixed_uncorrectable),
+      .fixed_link_next            (link_fixed.next),
+      .fixed_link_key             (link_fixed.key),
+      .fixed_link_uncorrectable   (link_fixed_uncorrectable),
+      .take                       (walk_take[i]),
+      .busy                       (walk_busy[i]),
+      .evaluating                 (walk_evaluating[i]),
+      .read_address               (walk_address[i]),
+      .ready                      (walk_ready[i]),
+      .done                       (walk_done[i]),
+      .hit                        (walk_hit[i]),
+      .hit_node                   (walk_hit_node[i]),
+      .predecessor                (walk_predecessor[i]),
+      .predecessor_is_bucket      (walk_predecessor_is_bucket[i]),
+      .head                       (walk_head[i]),
+      .count                      (walk_count[i]),
+      .head_key                   (walk_head_key[i]),
+      .own_next                   (walk_own_next[i]),
+      .own_key                    (walk_own_key[i]),
+      .ecc_corrected              (walk_corrected[i]),
+      .ecc_uncorrectable          (walk_uncorrectable[i])
+    );
+
+    always_ff @(posedge clk) begin
+      if (walk_load[i]) walk_operation[i] <= issue_operation;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)             walk_older <= 1'b0;
+    else if (walk_load[0]) walk_older <= walk_busy[1] ? 1'b1 : 1'b0;
+    else if (walk_load[1]) walk_older <= walk_busy[0] ? 1'b0 : 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Link read port: the context evaluating in this cycle reads the next word of its
+  // chain, and the node pool uses the port when no context does.
+
+  logic        node_refill_busy;
+  logic        node_refill_issue;
+  logic [11:0] node_list_head;
+  logic [12:0] node_list_count;
+  logic        node_refill_stage [1:3];
+
+  always_comb begin
+    if (walk_evaluating[0])      link_read_index = walk_address[0];
+    else if (walk_evaluating[1]) link_read_index = walk_address[1];
+    else                         link_read_index = node_list_head;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Forward of a read or flush that found no node: its context hands it to the read
+  // forward queue in the cycle its walk ends. The two contexts end their walks in
+  // cycles of opposite parity, and one held back by a full queue yields to the older.
+
+  logic        read_miss      [2];
+  logic        read_push_want [2];
+  logic        read_push      [2];
+  logic        forward_now;
+  forward_t    forward_now_data;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      read_miss[i]      = walk_operation[i].kind == OP_PROBE && walk_operation[i].request.kind != KIND_WRITE
+                          && !walk_hit[i] && !walk_operation[i].overflow_hit;
+      read_push_want[i] = walk_ready[i] && read_miss[i];
+    end
+    // only one context can be ending its walk, so the other can only be waiting in DONE
+    read_push[0] = read_push_want[0] && forward_read_room && (!walk_older || !(walk_done[1] && read_miss[1]));
+    read_push[1] = read_push_want[1] && forward_read_room && (walk_older || !(walk_done[0] && read_miss[0]));
+  end
+
+  assign forward_now = read_push[0] || read_push[1];
+
+  always_comb begin
+    request_t request;
+    request          = read_push[1] ? walk_operation[1].request : walk_operation[0].request;
+    forward_now_data = '{kind: request.kind, requester: request.requester, seq: request.seq, line: request.line,
+                         slot: request.slot, tag: '0, class_code: CLASS_NEW};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Commit stage C0: take the finished walk of every other operation, from registers
+  // only, and start its read-modify-write.
+
+  logic [4:0]  forward_read_count;
+  logic [4:0]  forward_write_count;
+  logic [4:0]  stall_count;
+  logic [4:0]  segment_count;
+  logic [3:0]  free_count;
+  logic [1:0]  entry_ready_count;
+  logic [1:0]  node_ready_count;
+  logic        entry_ready_valid;
+  logic        node_ready_valid;
+  logic [19:0] entry_ready_head;
+  logic [23:0] node_ready_head;
+  logic [3:0]  forward_pending;
+  logic [3:0]  stall_pending;
+  logic [3:0]  ack_pending;
+
+  always_comb begin
+    forward_pending      = '0;
+    stall_pending        = '0;
+    ack_pending          = '0;
+    for (int s = 1; s <= 6; s++) begin
+      if (commit_valid[s]) begin
+        forward_pending      += 4'(commit[s].operation.kind == OP_PROBE
+                                   && commit[s].operation.request.kind == KIND_WRITE);
+        stall_pending        += 4'(commit[s].operation.kind == OP_PROBE);
+        ack_pending          += 4'(commit[s].operation.kind == OP_ACK);
+      end
+    end
+  end
+
+  logic forward_write_room;
+  logic stall_room;
+  logic segment_room;
+  logic free_room;
+
+  // Room in the queues is registered one cycle early. Their fill and the commits that
+  // will push into them grow by at most one a cycle, so a margin of two is enough.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      forward_read_room  <= 1'b0;
+      forward_write_room <= 1'b0;
+      stall_room    <= 1'b0;
+      segment_room  <= 1'b0;
+      free_room     <= 1'b0;
+    end else begin
+      forward_read_room  <= 6'(forward_read_count) + 6'd2 <= 6'(FORWARD_DEPTH);
+      forward_write_room <= 6'(forward_write_count) + 6'(forward_pending) + 6'd2 <= 6'(FORWARD_DEPTH);
+      stall_room    <= 6'(stall_count) + 6'(stall_pending) + 6'd2 <= 6'(STALL_DEPTH);
+      segment_room  <= 6'(segment_count) + 6'(ack_pending) + 6'd2 <= 6'(SEGMENT_DEPTH);
+      free_room     <= 6'(free_count) + 6'(ack_pending) + 6'd2 <= 6'(FREE_DEPTH);
+    end
+  end
+
+  logic       context_allowed [2];
+  logic       context_line_hit [2];
+  logic [11:0] context_node [2];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      logic probe;
+      logic write;
+      probe = walk_operation[i].kind == OP_PROBE;
+      write = probe && walk_operation[i].request.kind == KIND_WRITE;
+      context_line_hit[i] = probe && (walk_hit[i] || walk_operation[i].overflow_hit);
+      if (probe) context_node[i] = walk_operation[i].overflow_hit ? walk_operation[i].overflow_node : walk_hit_node[i];
+      else       context_node[i] = walk_operation[i].node;
+      // A write waits for a ready node even when its line has one, to keep the hit off
+      // this path. A write bound for the overflow list had its place reserved when it
+      // was taken.
+      if (write)
+        context_allowed[i] = entry_ready_valid && node_ready_valid && forward_write_room && stall_room;
+      else if (probe)
+        context_allowed[i] = stall_room;
+      else if (walk_operation[i].kind == OP_ACK)
+        context_allowed[i] = segment_room && free_room;
+      else
+        context_allowed[i] = 1'b1;
+    end
+  end
+
+  logic       commit_take;
+  logic       commit_select;
+  operation_t selected;
+  logic       selected_probe;
+  logic       selected_write;
+  logic       selected_node_read;
+  commit_t    commit_entry;
+
+  // a finished walk other than a read miss waits in DONE for the commit stage
+  logic waiting_commit [2];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (reset) waiting_commit[i] <= 1'b0;
+      else       waiting_commit[i] <= walk_ready[i] && !read_miss[i] && !walk_take[i];
+    end
+  end
+
+  always_comb begin
+    logic take0;
+    logic take1;
+    take0 = waiting_commit[0] && context_allowed[0];
+    take1 = waiting_commit[1] && context_allowed[1];
+    commit_take   = take0 || take1;
+    commit_select = walk_older ? take1 : !take0;
+  end
+
+  assign walk_take[0] = (commit_take && !commit_select) || read_push[0];
+  assign walk_take[1] = (commit_take && commit_select) || read_push[1];
+
+  assign selected           = walk_operation[commit_select];
+  assign selected_probe     = selected.kind == OP_PROBE;
+  assign selected_write     = selected_probe && selected.request.kind == KIND_WRITE;
+  assign selected_node_read = (selected_probe && context_line_hit[commit_select]) || selected.kind == OP_ACK;
+
+  always_comb begin
+    commit_entry.operation             = selected;
+    commit_entry.line_hit              = context_line_hit[commit_select];
+    commit_entry.node                  = context_node[commit_select];
+    commit_entry.found                 = walk_hit[commit_select];
+    commit_entry.predecessor           = walk_predecessor[commit_select];
+    commit_entry.predecessor_is_bucket = walk_predecessor_is_bucket[commit_select];
+    commit_entry.bucket_word           = '{key: walk_head_key[commit_select], count: walk_count[commit_select],
+                                           head: walk_head[commit_select]};
+    commit_entry.own_word              = '{key: walk_own_key[commit_select], next: walk_own_next[commit_select]};
+    commit_entry.new_entry             = entry_ready_head[19:8];
+    commit_entry.new_generation        = entry_ready_head[7:0] + 8'd1;
+    commit_entry.new_node              = node_ready_head[23:12];
+    commit_entry.new_base              = node_ready_head[11:0];
+    commit_entry.overflow_add          = selected_write && !context_line_hit[commit_select]
+                                         && walk_count[commit_select] >= 4'd8;
+    commit_entry.node_read             = selected_node_read;
+  end
+
+  logic entry_pop;
+  logic node_pop;
+
+  assign entry_pop = commit_take && selected_write;
+  assign node_pop  = commit_take && selected_write && !context_line_hit[commit_select];
+
+  // Stages C1 to C6. The node word read at C1 is corrected at C4, the new words are
+  // computed at C5 and handed to the table write registers at C6, so they reach the
+  // tables at C7. C8 only keeps the bucket in the hazard check.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int s = 1; s <= 8; s++) commit_valid[s] <= 1'b0;
+    end else begin
+      commit_valid[1] <= commit_take;
+      for (int s = 2; s <= 8; s++) commit_valid[s] <= commit_valid[s-1];
+    end
+    commit[1] <= commit_entry;
+    for (int s = 2; s <= 6; s++) commit[s] <= commit[s-1];
+    commit_bucket_late[7] <= commit[6].operation.bucket;
+    commit_writer_late[7] <= commit[6].operation.writer;
+    commit_bucket_late[8] <= commit_bucket_late[7];
+    commit_writer_late[8] <= commit_writer_late[7];
+  end
+
+  // C4: corrected node word, and the distance of the acknowledged entry from the
+  // oldest live entry of its node
+  node_word_t  node_current;
+  logic        node_current_bad;
+  logic [11:0] ack_distance;
+
+  always_ff @(posedge clk) begin
+    node_current     <= node_fixed;
+    node_current_bad <= node_fixed_uncorrectable;
+    ack_distance     <= commit[4].operation.ordinal - node_fixed.head;
+  end
+
+  // C5: new words and outputs
+  logic         result_node_write;
+  node_word_t   result_node_word;
+  logic         result_entry_write;
+  entry_word_t  result_entry_word;
+  logic         result_bucket_write;
+  bucket_word_t result_bucket_word;
+  logic         result_link_write;
+  logic [11:0]  result_link_index;
+  link_word_t   result_link_word;
+  logic         result_forward;
+  forward_t     result_forward_data;
+  logic         result_stall;
+  stall_t       result_stall_data;
+  logic         result_segment;
+  logic [12:0]  result_segment_count;
+  logic         result_free;
+  logic [11:0]  result_free_base;
+  logic         result_overflow_add;
+  logic         result_overflow_remove;
+  logic         result_overflow_mark;
+  logic         result_stale;
+  logic         result_delete;
+
+  // Live entries minus the detached ones, less one: its sign says whether the entry
+  // is still live and its value whether any live entry is left.
+  logic [13:0] ack_balance;
+  logic        ack_live;
+  logic        ack_empty;
+  logic        line_busy;
+  logic        probe_write;
+  logic [21:0] new_tag;
+
+  assign ack_balance = {1'b0, node_current.live} + ~{2'b00, ack_distance};
+  assign ack_live    = !node_current_bad && !ack_balance[13];
+  assign ack_empty   = ack_balance[12:0] == '0 && !node_current.stalled && !node_current.resend;
+  assign line_busy   = node_current_bad || node_current.stalled || node_current.resend;
+  assign probe_write = commit[5].operation.request.kind == KIND_WRITE;
+  assign new_tag     = {epoch, commit[5].new_generation, commit[5].new_entry};
+
+  // new words, chosen by the operation alone
+  always_comb begin
+    result_forward_data = '{kind: commit[5].operation.request.kind, requester: commit[5].operation.request.requester,
+                            seq: commit[5].operation.request.seq, line: commit[5].operation.request.line,
+                            slot: commit[5].operation.request.slot, tag: new_tag, class_code: CLASS_WRITE};
+    result_stall_data   = '{kind: commit[5].operation.request.kind, requester: commit[5].operation.request.requester,
+                            seq: commit[5].operation.request.seq, line: commit[5].operation.request.line,
+                            slot: commit[5].operation.request.slot, tag: probe_write ? new_tag : '0,
+                            node: commit[5].node};
+
+    result_entry_word            = '0;
+    result_entry_word.generation = commit[5].new_generation;
+    result_entry_word.requester  = commit[5].operation.request.requester;
+    result_entry_word.seq        = commit[5].operation.request.seq;
+    if (commit[5].line_hit) begin
+      result_entry_word.node    = commit[5].node;
+      result_entry_word.listed  = !line_busy;
+      result_entry_word.ordinal = node_current.head + node_current.live[11:0];
+      result_entry_word.link    = node_current.tail;
+    end else begin
+      result_entry_word.node    = commit[5].new_node;
+      result_entry_word.listed  = 1'b1;
+      result_entry_word.ordinal = commit[5].new_base;
+    end
+
+    result_node_word = node_current;
+    unique case (commit[5].operation.kind)
+      OP_PROBE: begin
+        if (!probe_write || (commit[5].line_hit && line_busy)) begin
+          result_node_word.stalled = 1'b1;
+        end else if (commit[5].line_hit) begin
+          result_node_word.tail = commit[5].new_entry;
+          result_node_word.live = node_current.live + 13'd1;
+        end else begin
+          result_node_word = '{bucket: commit[5].operation.bucket, resend: 1'b0, stalled: 1'b0, live: 13'd1,
+                               head: commit[5].new_base, tail: commit[5].new_entry};
+        end
+      end
+      default: begin
+        result_node_word.head = commit[5].operation.ordinal + 12'd1;
+        result_node_word.live = ack_balance[12:0];
+      end
+    endcase
+    result_free_base     = commit[5].operation.ordinal + 12'd1;
+    result_segment_count = {1'b0, ack_distance} + 13'd1;
+
+    // A new line goes to the head of its chain, and so does an overflow line that
+    // returns. A node that is freed leaves its bucket one node shorter, and the node's
+    // successor takes its place in the predecessor or in the bucket word.
+    result_bucket_word = commit[5].bucket_word;
+    result_link_word   = '{key: commit[5].bucket_word.key, next: commit[5].bucket_word.head};
+    result_link_index  = commit[5].operation.kind == OP_ACK ? commit[5].predecessor
+                         : commit[5].operation.kind == OP_REINSERT ? commit[5].operation.node : commit[5].new_node;
+    if (commit[5].operation.kind == OP_ACK) begin
+      result_bucket_word.count = commit[5].bucket_word.count - 4'd1;
+      result_link_word         = commit[5].own_word;
+      if (commit[5].predecessor_is_bucket) begin
+        result_bucket_word.head = commit[5].own_word.next;
+        result_bucket_word.key  = commit[5].own_word.key;
+      end
+    end else begin
+      result_bucket_word.count = commit[5].bucket_word.count + 4'd1;
+      result_bucket_word.key   = key_of(commit[5].operation.request.line);
+      result_bucket_word.head  = commit[5].operation.kind == OP_REINSERT ? commit[5].operation.node
+                                 : commit[5].new_node;
+    end
+  end
+
+  // decisions
+  logic op_probe;
+  logic op_ack;
+  logic op_reinsert;
+  logic ack_frees;
+  logic reinsert_fits;
+
+  assign op_probe      = commit_valid[5] && commit[5].operation.kind == OP_PROBE;
+  assign op_ack        = commit_valid[5] && commit[5].operation.kind == OP_ACK;
+  assign op_reinsert   = commit_valid[5] && commit[5].operation.kind == OP_REINSERT;
+  assign ack_frees     = op_ack && ack_live && ack_empty && (commit[5].operation.overflow_hit || commit[5].found);
+  assign reinsert_fits = op_reinsert && overflow_verify_hit && commit[5].bucket_word.count < 4'd8;
+
+  always_comb begin
+    result_stall           = op_probe && (!probe_write || (commit[5].line_hit && line_busy));
+    result_forward         = op_probe && probe_write && !(commit[5].line_hit && line_busy);
+    result_entry_write     = op_probe && probe_write;
+    result_node_write      = (op_probe && (!node_current_bad || !commit[5].line_hit)) || (op_ack && ack_live);
+    result_segment         = op_ack && ack_live;
+    result_delete          = op_ack && ack_live;
+    result_stale           = op_ack && !ack_live;
+    result_free            = ack_frees;
+    result_overflow_add    = op_probe && probe_write && !commit[5].line_hit && commit[5].overflow_add;
+    result_overflow_remove = (ack_frees && commit[5].operation.overflow_hit) || reinsert_fits;
+    result_overflow_mark   = ack_frees && !commit[5].operation.overflow_hit;
+    result_bucket_write    = (op_probe && probe_write && !commit[5].line_hit && !commit[5].overflow_add)
+                             || (ack_frees && !commit[5].operation.overflow_hit) || reinsert_fits;
+    result_link_write      = (op_probe && probe_write && !commit[5].line_hit && !commit[5].overflow_add)
+                             || (ack_frees && !commit[5].operation.overflow_hit && !commit[5].predecessor_is_bucket)
+                             || reinsert_fits;
+  end
+
+  // C6 registers
+  logic         store_node_write;
+  node_word_t   store_node_word;
+  logic         store_entry_write;
+  entry_word_t  store_entry_word;
+  logic         store_bucket_write;
+  bucket_word_t store_bucket_word;
+  logic         store_link_write;
+  logic [11:0]  store_link_index;
+  link_word_t   store_link_word;
+  logic         store_forward;
+  forward_t     store_forward_data;
+  logic         store_stall;
+  stall_t       store_stall_data;
+  logic         store_segment;
+  logic [12:0]  store_segment_count;
+  logic         store_free;
+  logic [11:0]  store_free_base;
+  logic         store_overflow_add;
+  logic         store_overflow_remove;
+  logic         store_overflow_mark;
+  logic         store_stale;
+  logic         store_delete;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      store_node_write      <= 1'b0;
+      store_entry_write     <= 1'b0;
+      store_bucket_write    <= 1'b0;
+      store_link_write      <= 1'b0;
+      store_forward         <= 1'b0;
+      store_stall           <= 1'b0;
+      store_segment         <= 1'b0;
+      store_free            <= 1'b0;
+      store_overflow_add    <= 1'b0;
+      store_overflow_remove <= 1'b0;
+      store_overflow_mark   <= 1'b0;
+      store_stale           <= 1'b0;
+      store_delete          <= 1'b0;
+    end else begin
+      store_node_write      <= result_node_write;
+      store_entry_write     <= result_entry_write;
+      store_bucket_write    <= result_bucket_write;
+      store_link_write      <= result_link_write;
+      store_forward         <= result_forward;
+      store_stall           <= result_stall;
+      store_segment         <= result_segment;
+      store_free            <= result_free;
+      store_overflow_add    <= result_overflow_add;
+      store_overflow_remove <= result_overflow_remove;
+      store_overflow_mark   <= result_overflow_mark;
+      store_stale           <= result_stale;
+      store_delete          <= result_delete;
+    end
+    store_node_word     <= result_node_word;
+    store_entry_word    <= result_entry_word;
+    store_bucket_word   <= result_bucket_word;
+    store_link_index    <= result_link_index;
+    store_link_word     <= result_link_word;
+    store_forward_data  <= result_forward_data;
+    store_stall_data    <= result_stall_data;
+    store_segment_count <= result_segment_count;
+    store_free_base     <= result_free_base;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Table write ports
+
+  logic        node_free_drain_list;
+  logic [23:0] node_free_head;
+  logic        reclaim_write;
+  entry_word_t reclaim_write_word;
+  logic [11:0] reclaim_entry;
+
+  // commit writes, and the other writers of the link and entry tables
+  assign bucket_commit_write = store_bucket_write;
+  assign bucket_commit_index = commit[6].operation.bucket;
+  assign bucket_commit_word  = store_bucket_word;
+
+  assign link_commit_write   = store_link_write;
+  assign link_commit_index   = store_link_index;
+  assign link_commit_word    = store_link_word;
+
+  assign node_commit_write   = store_node_write;
+  assign node_commit_index   = commit[6].operation.kind == OP_PROBE && commit[6].operation.request.kind == KIND_WRITE
+                               && !commit[6].line_hit ? commit[6].new_node : commit[6].node;
+  assign node_commit_word    = store_node_word;
+
+  assign entry_commit_write  = store_entry_write;
+  assign entry_commit_index  = commit[6].new_entry;
+  assign entry_commit_word   = store_entry_word;
+
+  always_comb begin
+    if (init_writing) begin
+      link_other_write  = 1'b1;
+      link_other_index  = init_index;
+      link_other_word   = '{key: '0, next: init_successor};
+      entry_other_write = 1'b1;
+      entry_other_index = init_index;
+      entry_other_word  = '{listed: 1'b0, ordinal: '0, link: init_successor, node: '0, seq: '0,
+                            requester: '0, generation: '0};
+    end else begin
+      link_other_write  = node_free_drain_list;
+      link_other_index  = node_free_head[23:12];
+      link_other_word   = '{key: {17'd0, node_free_head[11:0]}, next: node_list_head};
+      entry_other_write = reclaim_write;
+      entry_other_index = reclaim_entry;
+      entry_other_word  = reclaim_write_word;
+    end
+  end
+
+  // overflow list updates
+  assign overflow_add         = store_overflow_add;
+  assign overflow_remove      = store_overflow_remove;
+  assign overflow_mark        = store_overflow_mark;
+
+  tracker_overflow #(.SLOTS(OVERFLOW_LINES)) u_overflow (
+    .clk              (clk),
+    .reset            (reset),
+    .search_line      (overflow_search_line),
+    .line_hit         (overflow_line_hit),
+    .line_node        (overflow_line_node),
+    .search_node      (overflow_search_node),
+    .node_hit         (overflow_node_hit),
+    .verify_node      (commit[3].node),
+    .verify_line      (commit[3].operation.request.line),
+    .verify_hit       (overflow_verify_hit),
+    .commit_node      (commit[5].node),
+    .commit_bucket    (commit[5].operation.bucket),
+    .add              (overflow_add),
+    .add_line         (commit[6].operation.request.line),
+    .add_node         (commit[6].new_node),
+    .add_bucket       (commit[6].operation.bucket),
+    .remove           (overflow_remove),
+    .mark             (overflow_mark),
+    .candidate_valid  (overflow_candidate_valid),
+    .candidate_node   (overflow_candidate_node),
+    .candidate_line   (overflow_candidate_line),
+    .candidate_bucket (overflow_candidate_bucket),
+    .candidate_take   (overflow_candidate_take),
+    .count            (overflow_count)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Acknowledgment check: the entry and its node are read ahead of the ordered
+  // pipeline to drop stale acknowledgments and to learn the bucket of the node.
+
+  typedef enum logic [2:0] {
+    ACK_IDLE, ACK_ENTRY_READ, ACK_ENTRY_WAIT, ACK_ENTRY_CHECK, ACK_NODE_READ, ACK_NODE_WAIT, ACK_NODE_CHECK, ACK_HOLD
+  } ack_state_t;
+
+  logic        ack_entry_good;
+  logic [11:0] ack_node_head;
+  logic [12:0] ack_node_live;
+  logic [10:0] ack_node_bucket;
+  logic        ack_node_bad;
+
+  ack_state_t  ack_state;
+  logic [19:0] ack_tag_held;
+  logic        ack_stale;
+  logic        ack_entry_grant;
+  logic        ack_node_grant;
+  logic [1:0]  entry_reader [0:3];
+  logic        node_reader  [1:3];
+  logic        node_commit_reader [1:3];
+
+  localparam logic [1:0] READER_NONE    = 2'd0;
+  localparam logic [1:0] READER_REFILL  = 2'd1;
+  localparam logic [1:0] READER_RECLAIM = 2'd2;
+  localparam logic [1:0] READER_ACK     = 2'd3;
+
+  assign ack_ready      = ack_state == ACK_IDLE && !init_active;
+  assign ack_hold_valid = ack_state == ACK_HOLD;
+  assign ack_node_grant = ack_state == ACK_NODE_READ && !(commit_valid[1] && commit[1].node_read);
+
+  always_ff @(posedge clk) begin
+    ack_stale <= 1'b0;
+    if (reset) begin
+      ack_state        <= ACK_IDLE;
+      ack_hold_pending <= 1'b0;
+    end else begin
+      unique case (ack_state)
+        ACK_IDLE: begin
+          if (ack_valid && ack_ready) begin
+            ack_tag_held <= ack_tag[19:0];
+            if (ack_tag[21:20] != epoch) ack_stale <= 1'b1;
+            else                         ack_state <= ACK_ENTRY_READ;
+          end
+        end
+        ACK_ENTRY_READ: if (ack_entry_grant) ack_state <= ACK_ENTRY_WAIT;
+        ACK_ENTRY_WAIT: begin
+          if (entry_reader[3] == READER_ACK) begin
+            ack_entry_good   <= !entry_fixed_uncorrectable && entry_fixed.listed
+                                && entry_fixed.generation == ack_tag_held[19:12];
+            ack_hold_node    <= entry_fixed.node;
+            ack_hold_ordinal <= entry_fixed.ordinal;
+            ack_state        <= ACK_ENTRY_CHECK;
+          end
+        end
+        ACK_ENTRY_CHECK: begin
+          if (!ack_entry_good) begin
+            ack_stale <= 1'b1;
+            ack_state <= ACK_IDLE;
+          end else begin
+            ack_state <= ACK_NODE_READ;
+          end
+        end
+        ACK_NODE_READ: if (ack_node_grant) ack_state <= ACK_NODE_WAIT;
+        ACK_NODE_WAIT: begin
+          if (node_reader[3]) begin
+            ack_node_head   <= node_fixed.head;
+            ack_node_live   <= node_fixed.live;
+            ack_node_bucket <= node_fixed.bucket;
+            ack_node_bad    <= node_fixed_uncorrectable;
+            ack_state       <= ACK_NODE_CHECK;
+          end
+        end
+        ACK_NODE_CHECK: begin
+          if (ack_node_bad || {1'b0, ack_hold_ordinal - ack_node_head} >= ack_node_live) begin
+            ack_stale <= 1'b1;
+            ack_state <= ACK_IDLE;
+          end else begin
+            ack_hold_bucket <= ack_node_bucket;
+            ack_hold_entry  <= ack_tag_held[11:0];
+            ack_state       <= ACK_HOLD;
+          end
+        end
+        ACK_HOLD: begin
+          if (choose_ack) begin
+            ack_hold_pending <= 1'b1;
+            ack_hold_parity  <= parity;
+          end else if (ack_hold_pending) begin
+            ack_hold_pending <= 1'b0;
+            if (issue_go) ack_state <= ACK_IDLE;
+          end
+        end
+        default: ack_state <= ACK_IDLE;
+      endcase
+    end
+  end
+
+  // node read port: the commit stage first
+  always_comb begin
+    if (commit_valid[1] && commit[1].node_read) node_read_index = commit[1].node;
+    else                                        node_read_index = ack_hold_node;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int s = 1; s <= 3; s++) begin
+        node_reader[s]        <= 1'b0;
+        node_commit_reader[s] <= 1'b0;
+      end
+    end else begin
+      node_reader[1]        <= ack_node_grant;
+      node_commit_reader[1] <= commit_valid[1] && commit[1].node_read;
+      for (int s = 2; s <= 3; s++) begin
+        node_reader[s]        <= node_reader[s-1];
+        node_commit_reader[s] <= node_commit_reader[s-1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reclaim walk: frees the detached entries of each segment, the acknowledged entry
+  // first and then every older one through the entry links.
+
+  typedef enum logic [1:0] { RECLAIM_IDLE, RECLAIM_READ, RECLAIM_WAIT, RECLAIM_FREE } reclaim_state_t;
+
+  reclaim_state_t reclaim_state;
+  logic [12:0]    reclaim_remaining;
+  entry_word_t    reclaim_word;
+  logic           reclaim_bad;
+  logic           reclaim_grant;
+  logic           reclaim_free_now;
+  logic           segment_valid;
+  logic [24:0]    segment_head;
+  logic           segment_pop;
+  logic [2:0]     done_count;
+  logic           done_push;
+
+  logic        entry_refill_busy;
+  logic        entry_refill_grant;
+  logic        entry_head_written;
+  logic        node_head_written;
+  logic [11:0] entry_list_head;
+  logic [12:0] entry_list_count;
+  logic        entry_to_ready;
+  logic        entry_ready_push;
+  logic [19:0] entry_ready_data;
+
+  assign segment_pop = reclaim_state == RECLAIM_IDLE && segment_valid;
+
+  // free the entry once the write port is free and the free list is not being read
+  assign reclaim_free_now = reclaim_state == RECLAIM_FREE && !store_entry_write && !init_active && !entry_refill_busy;
+  assign reclaim_write    = reclaim_free_now;
+  assign done_push        = reclaim_free_now && !reclaim_bad;
+  assign entry_to_ready   = entry_ready_count < 2'd2;
+
+  always_comb begin
+    reclaim_write_word            = reclaim_word;
+    reclaim_write_word.listed     = 1'b0;
+    reclaim_write_word.link       = entry_list_head;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reclaim_state <= RECLAIM_IDLE;
+    end else begin
+      unique case (reclaim_state)
+        RECLAIM_IDLE: begin
+          if (segment_valid) begin
+            reclaim_entry     <= segment_head[24:13];
+            reclaim_remaining <= segment_head[12:0];
+            reclaim_state     <= RECLAIM_READ;
+          end
+        end
+        RECLAIM_READ: if (reclaim_grant) reclaim_state <= RECLAIM_WAIT;
+        RECLAIM_WAIT: begin
+          if (entry_reader[3] == READER_RECLAIM) begin
+            reclaim_word  <= entry_fixed;
+            reclaim_bad   <= entry_fixed_uncorrectable;
+            reclaim_state <= RECLAIM_FREE;
+          end
+        end
+        RECLAIM_FREE: begin
+          if (reclaim_free_now) begin
+            // a word that cannot be corrected ends the segment, its link being unknown
+            if (reclaim_remaining == 13'd1 || reclaim_bad) begin
+              reclaim_state <= RECLAIM_IDLE;
+            end else begin
+              reclaim_entry     <= reclaim_word.link;
+              reclaim_remaining <= reclaim_remaining - 13'd1;
+              reclaim_state     <= RECLAIM_READ;
+            end
+          end
+        end
+        default: reclaim_state <= RECLAIM_IDLE;
+      endcase
+    end
+  end
+
+  // entry read port: free list refill, then reclaim, then acknowledgments
+  // A refill reads the list head, so it starts only when no freed entry is being
+  // added in the same cycle and its result will find room in the ready queue.
+  assign entry_refill_grant = !init_active && !entry_refill_busy && !entry_head_written && entry_list_count != '0
+                              && 3'(entry_ready_count) + 3'(reclaim_free_now) < 3'd2;
+  assign reclaim_grant      = !entry_refill_grant && reclaim_state == RECLAIM_READ
+                              && 3'(done_count) < 3'(DONE_DEPTH) && !init_active;
+  assign ack_entry_grant    = !entry_refill_grant && !reclaim_grant && ack_state == ACK_ENTRY_READ;
+
+  always_comb begin
+    if (entry_refill_grant) entry_read_index = entry_list_head;
+    else if (reclaim_grant) entry_read_index = reclaim_entry;
+    else                    entry_read_index = ack_tag_held[11:0];
+  end
+
+  always_comb begin
+    if (entry_refill_grant)   entry_reader[0] = READER_REFILL;
+    else if (reclaim_grant)   entry_reader[0] = READER_RECLAIM;
+    else if (ack_entry_grant) entry_reader[0] = READER_ACK;
+    else                      entry_reader[0] = READER_NONE;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int s = 1; s <= 3; s++) entry_reader[s] <= READER_NONE;
+    end else begin
+      for (int s = 1; s <= 3; s++) entry_reader[s] <= entry_reader[s-1];
+    end
+  end
+
+  // A word added at the head of a free list is written one cycle later, so the list
+  // is not read in the cycle after an addition.
+  always_ff @(posedge clk) begin
+    entry_head_written <= reclaim_free_now && !entry_to_ready;
+    node_head_written  <= node_free_drain_list;
+  end
+
+  // Entry pool: freed entries go straight to the ready queue when it has room,
+  // otherwise to the head of the free list threaded through the entry table.
+  logic entry_refill_done;
+
+  assign entry_refill_done = entry_reader[3] == READER_REFILL;
+
+  always_comb begin
+    entry_ready_push = 1'b0;
+    entry_ready_data = {reclaim_entry, reclaim_word.generation};
+    if (entry_refill_done && !entry_fixed_uncorrectable) begin
+      entry_ready_push = 1'b1;
+      entry_ready_data = {entry_list_head, entry_fixed.generation};
+    end else if (reclaim_free_now && entry_to_ready) begin
+      entry_ready_push = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_list_head   <= '0;
+      entry_list_count  <= 13'd4096;
+      entry_refill_busy <= 1'b0;
+    end else begin
+      if (entry_refill_grant) entry_refill_busy <= 1'b1;
+      if (entry_refill_done) begin
+        entry_refill_busy <= 1'b0;
+        // an uncorrectable free list word loses the rest of the list
+        if (entry_fixed_uncorrectable) begin
+          entry_list_count <= '0;
+        end else begin
+          entry_list_head  <= entry_fixed.link;
+          entry_list_count <= entry_list_count - 13'd1;
+        end
+      end else if (reclaim_free_now && !entry_to_ready) begin
+        entry_list_head  <= reclaim_entry;
+        entry_list_count <= entry_list_count + 13'd1;
+      end
+    end
+  end
+
+  tracker_fifo #(.WIDTH(20), .DEPTH(2)) u_entry_ready (
+    .clk              (clk),
+    .reset            (reset),
+    .push             (entry_ready_push),
+    .push_data        (entry_ready_data),
+    .pop              (entry_pop),
+    .out_valid        (entry_ready_valid),
+    .out_data         (entry_ready_head),
+    .count            (entry_ready_count)
+  );
+
+  tracker_fifo #(.WIDTH(25), .DEPTH(SEGMENT_DEPTH)) u_segment (
+    .clk              (clk),
+    .reset            (reset),
+    .push             (store_segment),
+    .push_data        ({commit[6].operation.entry, store_segment_count}),
+    .pop              (segment_pop),
+    .out_valid        (segment_valid),
+    .out_data         (segment_head),
+    .count            (segment_count)
+  );
+
+  tracker_fifo #(.WIDTH(22), .DEPTH(DONE_DEPTH)) u_done (
+    .clk              (clk),
+    .reset            (reset),
+    .push             (done_push),
+    .push_data        ({reclaim_word.requester, reclaim_word.seq}),
+    .pop              (done_valid && done_ready),
+    .out_valid        (done_valid),
+    .out_data         ({done_requester, done_seq}),
+    .count            (done_count)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Node pool: freed nodes go to the ready queue when it has room, otherwise to the
+  // free list threaded through the link table.
+
+  logic        node_free_valid;
+  logic        node_free_pop;
+  logic        node_ready_push;
+  logic [23:0] node_ready_data;
+  logic        node_refill_done;
+
+  assign node_refill_done     = node_refill_stage[3];
+  assign node_free_pop        = node_free_valid && !node_refill_busy && !init_active
+                                && (node_ready_count < 2'd2 || !store_link_write);
+  assign node_free_drain_list = node_free_pop && node_ready_count == 2'd2;
+  assign node_refill_issue    = !init_active && !node_refill_busy && !node_free_valid && !node_head_written
+                                && node_list_count != '0
+                                && node_ready_count < 2'd2 && !walk_evaluating[0] && !walk_evaluating[1];
+
+  always_comb begin
+    node_ready_push = 1'b0;
+    node_ready_data = node_free_head;
+    if (node_refill_done && !link_fixed_uncorrectable) begin
+      node_ready_push = 1'b1;
+      node_ready_data = {node_list_head, link_fixed.key[11:0]};
+    end else if (node_free_pop && !node_free_drain_list) begin
+      node_ready_push = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      node_list_head   <= '0;
+      node_list_count  <= 13'd4096;
+      node_refill_busy <= 1'b0;
+      for (int s = 1; s <= 3; s++) node_refill_stage[s] <= 1'b0;
+    end else begin
+      node_refill_stage[1] <= node_refill_issue;
+      node_refill_stage[2] <= node_refill_stage[1];
+      node_refill_stage[3] <= node_refill_stage[2];
+      if (node_refill_issue) node_refill_busy <= 1'b1;
+      if (node_refill_done) begin
+        node_refill_busy <= 1'b0;
+        if (link_fixed_uncorrectable) begin
+          node_list_count <= '0;
+        end else begin
+          node_list_head  <= link_fixed.next;
+          node_list_count <= node_list_count - 13'd1;
+        end
+      end else if (node_free_drain_list) begin
+        node_list_head  <= node_free_head[23:12];
+        node_list_count <= node_list_count + 13'd1;
+      end
+    end
+  end
+
+  tracker_fifo #(.WIDTH(24), .DEPTH(FREE_DEPTH)) u_node_free (
+    .clk              (clk),
+    .reset            (reset),
+    .push             (store_free),
+    .push_data        ({commit[6].node, store_free_base}),
+    .pop              (node_free_pop),
+    .out_valid        (node_free_valid),
+    .out_data         (node_free_head),
+    .count            (free_count)
+  );
+
+  tracker_fifo #(.WIDTH(24), .DEPTH(2)) u_node_ready (
+    .clk              (clk),
+    .reset            (reset),
+    .push             (node_ready_push),
+    .push_data        (node_ready_data),
+    .pop              (node_pop),
+    .out_valid        (node_ready_valid),
+    .out_data         (node_ready_head),
+    .count            (node_ready_count)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Outputs: the write commits of C5 enter the forward queue ahead of a read
+  // forwarded at C0 in the same cycle.
+
+  forward_t forward_head;
+  forward_t forward_read_head;
+  forward_t forward_write_head;
+  logic     forward_read_valid;
+  logic     forward_write_valid;
+  logic     forward_pick_read;
+  stall_t   stall_head;
+
+  tracker_fifo #(.WIDTH($bits(forward_t)), .DEPTH(FORWARD_DEPTH)) u_forward_read (
+    .clk              (clk),
+    .reset            (reset),
+    .push             (forward_now),
+    .push_data        (forward_now_data),
+    .pop              (fwd_ready && forward_pick_read),
+    .out_valid        (forward_read_valid),
+    .out_data         (forward_read_head),
+    .count            (forward_read_count)
+  );
+
+  tracker_fifo #(.WIDTH($bits(forward_t)), .DEPTH(FORWARD_DEPTH)) u_forward_write (
+    .clk              (clk),
+    .reset            (reset),
+    .push             (store_forward),
+    .push_data        (store_forward_data),
+    .pop              (fwd_ready && forward_write_valid && !forward_pick_read),
+    .out_valid        (forward_write_valid),
+    .out_data         (forward_write_head),
+    .count            (forward_write_count)
+  );
+
+  // New reads go first. A write to a line is committed only after every earlier
+  // read of the line left its walk, so it can never pass such a read.
+  assign forward_pick_read = forward_read_valid;
+  assign fwd_valid         = forward_read_valid || forward_write_valid;
+  assign forward_head      = forward_pick_read ? forward_read_head : forward_write_head;
+
+  tracker_fifo #(.WIDTH($bits(stall_t)), .DEPTH(STALL_DEPTH)) u_stall (
+    .clk              (clk),
+    .reset            (reset),
+    .push             (store_stall),
+    .push_data        (store_stall_data),
+    .pop              (stall_valid && stall_ready),
+    .out_valid        (stall_valid),
+    .out_data         (stall_head),
+    .count            (stall_count)
+  );
+
+  assign fwd_kind        = forward_head.kind;
+  assign fwd_requester   = forward_head.requester;
+  assign fwd_seq         = forward_head.seq;
+  assign fwd_line        = forward_head.line;
+  assign fwd_slot        = forward_head.slot;
+  assign fwd_tag         = forward_head.tag;
+  assign fwd_class       = forward_head.class_code;
+
+  assign stall_kind      = stall_head.kind;
+  assign stall_requester = stall_head.requester;
+  assign stall_seq       = stall_head.seq;
+  assign stall_line      = stall_head.line;
+  assign stall_slot      = stall_head.slot;
+  assign stall_tag       = stall_head.tag;
+  assign stall_node      = stall_head.node;
+
+  // ---------------------------------------------------------------------------
+  // Counters
+
+  // Error events are registered one by one, then summed, then counted.
+  logic [4:0] corrected_flags;
+  logic [4:0] uncorrectable_flags;
+  logic [2:0] corrected_events;
+  logic [2:0] uncorrectable_events;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      corrected_flags      <= '0;
+      uncorrectable_flags  <= '0;
+      corrected_events     <= '0;
+      uncorrectable_events <= '0;
+    end else begin
+      corrected_flags      <= {walk_corrected[0], walk_corrected[1], node_refill_done && link_fixed_corrected,
+                               (node_reader[3] || node_commit_reader[3]) && node_fixed_corrected,
+                               entry_reader[3] != READER_NONE && entry_fixed_corrected};
+      uncorrectable_flags  <= {walk_uncorrectable[0], walk_uncorrectable[1],
+                               node_refill_done && link_fixed_uncorrectable,
+                               (node_reader[3] || node_commit_reader[3]) && node_fixed_uncorrectable,
+                               entry_reader[3] != READER_NONE && entry_fixed_uncorrectable};
+      corrected_events     <= 3'(corrected_flags[0]) + 3'(corrected_flags[1]) + 3'(corrected_flags[2])
+                              + 3'(corrected_flags[3]) + 3'(corrected_flags[4]);
+      uncorrectable_events <= 3'(uncorrectable_flags[0]) + 3'(uncorrectable_flags[1]) + 3'(uncorrectable_flags[2])
+                              + 3'(uncorrectable_flags[3]) + 3'(uncorrectable_flags[4]);
+    end
+  end
+
+  // count from registered events
+  logic lookup_event;
+  logic insert_event;
+  logic free_event;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_event <= 1'b0;
+      insert_event <= 1'b0;
+      free_event   <= 1'b0;
+    end else begin
+      lookup_event <= forward_now || (commit_valid[1] && commit[1].operation.kind == OP_PROBE
+                                      && commit[1].operation.request.kind != KIND_WRITE);
+      insert_event <= commit_valid[1] && commit[1].operation.kind == OP_PROBE
+                      && commit[1].operation.request.kind == KIND_WRITE;
+      free_event   <= reclaim_free_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_lookups           <= '0;
+      count_inserts           <= '0;
+      count_deletes           <= '0;
+      count_stale_acks        <= '0;
+      count_overflow_waits    <= '0;
+      count_ecc_corrected     <= '0;
+      count_ecc_uncorrectable <= '0;
+      entries_in_use          <= '0;
+      overflow_wait_counted   <= 1'b0;
+    end else begin
+      count_lookups           <= count_lookups + 32'(lookup_event);
+      count_inserts           <= count_inserts + 32'(insert_event);
+      count_deletes           <= count_deletes + 32'(store_delete);
+      count_stale_acks        <= count_stale_acks + 32'(ack_stale) + 32'(store_stale);
+      count_ecc_corrected     <= count_ecc_corrected + 32'(corrected_events);
+      count_ecc_uncorrectable <= count_ecc_uncorrectable + 32'(uncorrectable_events);
+      entries_in_use          <= entries_in_use + 13'(insert_event) - 13'(free_event);
+      if (take_request) begin
+        overflow_wait_counted <= 1'b0;
+      end else if (req_valid && overflow_pressure && !overflow_wait_counted) begin
+        overflow_wait_counted <= 1'b1;
+        count_overflow_waits  <= count_overflow_waits + 32'd1;
+      end
+    end
+  end
+
+  // the port router sends only lines of this port
+  always_ff @(posedge clk) begin
+    if (!reset && take_request) assert (port_of(req_line) == 1'(PORT));
+  end
+
+endmodule

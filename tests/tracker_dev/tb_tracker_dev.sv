@@ -1,0 +1,792 @@
+// Tracker slice development testbench
+module tb_tracker_dev;
+  import bridge_pkg::*;
+
+  localparam int PORT = 0;
+
+  logic        clk = 1'b0;
+  logic        reset = 1'b1;
+  logic [1:0]  epoch = 2'd1;
+
+  logic        req_valid = 1'b0;
+  logic        req_ready;
+  logic [1:0]  req_kind = '0;
+  logic [5:0]  req_requester = '0;
+  logic [15:0] req_seq = '0;
+  logic [39:0] req_line = '0;
+  logic [5:0]  req_slot = '0;
+
+  logic        ack_valid = 1'b0;
+  logic        ack_ready;
+  logic [21:0] ack_tag = '0;
+
+  logic        fwd_valid;
+  logic        fwd_ready = 1'b1;
+  logic [1:0]  fwd_kind;
+  logic [5:0]  fwd_requester;
+  logic [15:0] fwd_seq;
+  logic [39:0] fwd_line;
+  logic [5:0]  fwd_slot;
+  logic [21:0] fwd_tag;
+  logic [1:0]  fwd_class;
+
+  logic        stall_valid;
+  logic        stall_ready = 1'b1;
+  logic [1:0]  stall_kind;
+  logic [5:0]  stall_requester;
+  logic [15:0] stall_seq;
+  logic [39:0] stall_line;
+  logic [5:0]  stall_slot;
+  logic [21:0] stall_tag;
+  logic [11:0] stall_node;
+
+  logic        done_valid;
+  logic        done_ready = 1'b1;
+  logic [5:0]  done_requester;
+  logic [15:0] done_seq;
+
+  logic [31:0] count_lookups;
+  logic [31:0] count_inserts;
+  logic [31:0] count_deletes;
+  logic [31:0] count_stale_acks;
+  logic [31:0] count_overflow_waits;
+  logic [31:0] count_ecc_corrected;
+  logic [31:0] count_ecc_uncorrectable;
+  logic [12:0] entries_in_use;
+
+  always #5 clk = !clk;
+
+  tracker_slice #(.PORT(PORT)) dut (.*);
+
+  // ---------------------------------------------------------------------------
+  // Bookkeeping
+
+  int passed = 0;
+  int failed = 0;
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL at cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  // Model of the slice as seen from its ports. Every request carries a unique
+  // (requester, seq) pair that names it in the model.
+  typedef struct {
+    logic [1:0]  kind;
+    logic [39:0] line;
+    int          expect_code;   // 0 forward new, 1 stall, 2 forward write
+    longint      accept_cycle;
+  } pending_t;
+
+  typedef struct {
+    logic [21:0] key;
+    logic [21:0] tag;
+    bit          tag_known;
+  } write_t;
+
+  typedef struct {
+    write_t queue[$];
+    bit     stalled;
+    int     in_flight;
+    bit     node_known;
+    logic [11:0] node;
+  } line_state_t;
+
+  pending_t    pending   [logic [21:0]];
+  line_state_t lines     [logic [39:0]];
+  int          expected_done [logic [21:0]];
+  int          live_entry    [logic [11:0]];
+  logic [21:0] tag_owner     [logic [21:0]];
+  logic [21:0] acked_tags[$];
+  int          acks_sent = 0;
+  int          acks_base = 0;
+  int          stalled_writes = 0;
+  int          forwards_seen = 0;
+  int          stalls_seen = 0;
+  int          dones_seen = 0;
+  longint      last_latency = 0;
+  bit          stop_monitors = 0;
+  int          next_seq = 0;
+
+  function automatic logic [21:0] key_of(input logic [5:0] requester, input logic [15:0] seq);
+    return {requester, seq};
+  endfunction
+
+  function automatic logic [39:0] line_in_bucket(input logic [10:0] bucket, input logic [27:0] upper);
+    logic [39:0] line;
+    line[39:12] = upper;
+    line[11:1]  = bucket ^ line[22:12] ^ line[33:23] ^ {5'b0, line[39:34]};
+    line[0]     = 1'b0;
+    line[0]     = port_of(line) ^ 1'(PORT);
+    return line;
+  endfunction
+
+  function automatic void new_line(input logic [39:0] line);
+    line_state_t state;
+    state.stalled    = 0;
+    state.in_flight  = 0;
+    state.node_known = 0;
+    state.node       = '0;
+    lines[line]      = state;
+  endfunction
+
+  function automatic bit has_node(input logic [39:0] line);
+    if (!lines.exists(line)) return 0;
+    return lines[line].stalled || lines[line].queue.size() != 0;
+  endfunction
+
+  // Update the model for a request at the moment it enters the slice.
+  function automatic int predict(input logic [1:0] kind, input logic [39:0] line, input logic [21:0] key);
+    int code;
+    if (!lines.exists(line)) new_line(line);
+    if (kind != KIND_WRITE) begin
+      code = has_node(line) ? 1 : 0;
+      if (code == 1) lines[line].stalled = 1;
+    end else if (lines[line].stalled) begin
+      code = 1;
+      stalled_writes++;
+    end else begin
+      code = 2;
+      lines[line].queue.push_back('{key: key, tag: '0, tag_known: 0});
+    end
+    return code;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Drivers, all changing inputs at the falling edge
+
+  logic [21:0] request_queue[$];   // keys of requests to send, details in pending
+  logic [39:0] request_line [logic [21:0]];
+  logic [1:0]  request_kind [logic [21:0]];
+  logic [5:0]  request_slot [logic [21:0]];
+  logic [21:0] ack_queue[$];
+
+  task automatic queue_request(input logic [1:0] kind, input logic [39:0] line);
+    logic [21:0] key;
+    key = key_of(6'($urandom_range(0, 63)), 16'(next_seq));
+    next_seq++;
+    request_queue.push_back(key);
+    request_line[key] = line;
+    request_kind[key] = kind;
+    request_slot[key] = 6'($urandom_range(0, 63));
+    if (!lines.exists(line)) new_line(line);
+    lines[line].in_flight++;
+  endtask
+
+  initial begin : request_driver
+    forever begin
+      @(negedge clk);
+      if (request_queue.size() != 0 && !reset) begin
+        logic [21:0] key;
+        key           = request_queue[0];
+        req_valid     = 1'b1;
+        req_kind      = request_kind[key];
+        req_requester = key[21:16];
+        req_seq       = key[15:0];
+        req_line      = request_line[key];
+        req_slot      = request_slot[key];
+        #1;
+        if (req_ready) begin
+          void'(request_queue.pop_front());
+          pending[key] = '{kind: req_kind, line: req_line, expect_code: predict(req_kind, req_line, key),
+                           accept_cycle: cycle};
+        end
+      end else begin
+        req_valid = 1'b0;
+      end
+    end
+  end
+
+  // output back-pressure, changed at the falling edge like every input
+  bit random_ready = 0;
+
+  initial begin : ready_driver
+    forever begin
+      @(negedge clk);
+      fwd_ready   = !random_ready || $urandom_range(0, 3) != 0;
+      stall_ready = !random_ready || $urandom_range(0, 3) != 0;
+      done_ready  = !random_ready || $urandom_range(0, 3) != 0;
+    end
+  end
+
+  initial begin : ack_driver
+    forever begin
+      @(negedge clk);
+      if (ack_queue.size() != 0 && !reset) begin
+        ack_valid = 1'b1;
+        ack_tag   = ack_queue[0];
+        #1;
+        if (ack_ready) void'(ack_queue.pop_front());
+      end else begin
+        ack_valid = 1'b0;
+      end
+    end
+  end
+
+  // Apply an acknowledgment to the model when it is handed to the driver. The caller
+  // makes sure no request of the same line is in flight.
+  task automatic queue_ack(input logic [21:0] tag);
+    bit found;
+    found = 0;
+    if (tag[21:20] == epoch && tag_owner.exists(tag)) begin
+      foreach (lines[line]) begin
+        for (int i = 0; i < lines[line].queue.size(); i++) begin
+          if (!found && lines[line].queue[i].tag_known && lines[line].queue[i].tag == tag) begin
+            for (int j = 0; j <= i; j++) begin
+              write_t w;
+              w = lines[line].queue.pop_front();
+              expected_done[w.key] = 1;
+              live_entry.delete(w.tag[11:0]);
+            end
+            found = 1;
+          end
+        end
+      end
+    end
+    ack_queue.push_back(tag);
+    acks_sent++;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Monitors, sampling at the falling edge the transfers of the next rising edge
+
+  initial begin : monitor
+    forever begin
+      @(negedge clk);
+      #2;
+      if (fwd_valid && fwd_ready) begin
+        logic [21:0] key;
+        key = key_of(fwd_requester, fwd_seq);
+        forwards_seen++;
+        if (!pending.exists(key)) begin
+          check(0, $sformatf("forward of unknown request %h", key));
+        end else begin
+          pending_t p;
+          p = pending[key];
+          last_latency = cycle - p.accept_cycle;
+          check(p.expect_code == (fwd_kind == KIND_WRITE ? 2 : 0),
+                $sformatf("request %h forwarded, expected outcome %0d", key, p.expect_code));
+          check(fwd_line == p.line && fwd_kind == p.kind && fwd_slot == request_slot[key],
+                $sformatf("forward fields of %h", key));
+          check(fwd_class == (fwd_kind == KIND_WRITE ? CLASS_WRITE : CLASS_NEW), "forward class");
+          if (fwd_kind == KIND_WRITE) begin
+            check(fwd_tag[21:20] == epoch, "tag epoch");
+            check(!live_entry.exists(fwd_tag[11:0]), $sformatf("entry %0d given twice", fwd_tag[11:0]));
+            live_entry[fwd_tag[11:0]] = 1;
+            tag_owner[fwd_tag] = key;
+            foreach (lines[p.line].queue[i])
+              if (lines[p.line].queue[i].key == key) begin
+                lines[p.line].queue[i].tag       = fwd_tag;
+                lines[p.line].queue[i].tag_known = 1;
+              end
+          end else begin
+            check(fwd_tag == '0, "read forward carries no tag");
+          end
+          lines[p.line].in_flight--;
+          pending.delete(key);
+        end
+      end
+      if (stall_valid && stall_ready) begin
+        logic [21:0] key;
+        key = key_of(stall_requester, stall_seq);
+        stalls_seen++;
+        if (!pending.exists(key)) begin
+          check(0, $sformatf("stall of unknown request %h", key));
+        end else begin
+          pending_t p;
+          p = pending[key];
+          last_latency = cycle - p.accept_cycle;
+          check(p.expect_code == 1, $sformatf("request %h stalled, expected outcome %0d", key, p.expect_code));
+          check(stall_line == p.line && stall_kind == p.kind, $sformatf("stall fields of %h", key));
+          if (lines[p.line].node_known)
+            check(lines[p.line].node == stall_node, $sformatf("node of line %h changed", p.line));
+          lines[p.line].node_known = 1;
+          lines[p.line].node       = stall_node;
+          if (stall_kind == KIND_WRITE) begin
+            check(stall_tag[21:20] == epoch, "stalled write tag epoch");
+            check(!live_entry.exists(stall_tag[11:0]), "stalled write entry given twice");
+            live_entry[stall_tag[11:0]] = 1;
+          end
+          lines[p.line].in_flight--;
+          pending.delete(key);
+        end
+      end
+      if (done_valid && done_ready) begin
+        logic [21:0] key;
+        key = key_of(done_requester, done_seq);
+        dones_seen++;
+        check(expected_done.exists(key), $sformatf("unexpected done %h", key));
+        expected_done.delete(key);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  function automatic int acks_finished();
+    return int'(count_deletes + count_stale_acks) - acks_base;
+  endfunction
+
+  task automatic drain(input string what);
+    int limit;
+    limit = 0;
+    while ((request_queue.size() != 0 || pending.size() != 0 || ack_queue.size() != 0
+            || acks_finished() != acks_sent || expected_done.size() != 0) && limit < 200000) begin
+      @(posedge clk);
+      limit++;
+    end
+    check(limit < 200000, $sformatf("%s drains", what));
+    if (limit >= 200000)
+    begin
+      $display("  pending %0d, queued %0d, acks %0d of %0d, dones missing %0d", pending.size(),
+               request_queue.size(), acks_finished(), acks_sent, expected_done.size());
+      $display("  walk busy %b %b ready %b %b held %b/%b ack state %0d reinsert %b overflow %0d pressure %b",
+               dut.walk_busy[0], dut.walk_busy[1], dut.walk_ready[0], dut.walk_ready[1], dut.held_valid,
+               dut.held_pending, dut.ack_state, dut.reinsert_valid, dut.u_overflow.count, dut.overflow_pressure);
+      $display("  allowed %b %b entry ready %0d node ready %0d reclaim %0d segments %0d free %0d fwd %0d stall %0d",
+               dut.context_allowed[0], dut.context_allowed[1], dut.entry_ready_count, dut.node_ready_count,
+               dut.reclaim_state, dut.segment_count, dut.free_count, dut.forward_read_count + dut.forward_write_count, dut.stall_count);
+      $display("  entry list %0d refill %b node list %0d refill %b in use %0d", dut.entry_list_count,
+               dut.entry_refill_busy, dut.node_list_count, dut.node_refill_busy, entries_in_use);
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic restart();
+    reset = 1'b1;
+    wait_cycles(4);
+    reset = 1'b0;
+    pending.delete();
+    lines.delete();
+    expected_done.delete();
+    live_entry.delete();
+    tag_owner.delete();
+    request_queue.delete();
+    ack_queue.delete();
+    acks_sent      = 0;
+    acks_base      = 0;
+    stalled_writes = 0;
+    forwards_seen  = 0;
+    stalls_seen    = 0;
+    dones_seen     = 0;
+    while (!req_ready) @(posedge clk);
+  endtask
+
+  // writes of a line in the model, oldest first
+  function automatic int known_writes(input logic [39:0] line);
+    int n;
+    n = 0;
+    if (lines.exists(line)) foreach (lines[line].queue[i]) n += lines[line].queue[i].tag_known;
+    return n;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // SECDED exhaustive check at the table widths
+
+  logic [44:0] code_data_45;
+  logic [51:0] code_word_45;
+  logic [51:0] code_bad_45;
+  logic [5:0]  code_syndrome_45;
+  logic        code_parity_45;
+  logic [44:0] code_fixed_45;
+  logic        code_corrected_45;
+  logic        code_uncorrectable_45;
+
+  secded_encode   #(.DATA(45)) u_encode_45   (.data(code_data_45), .code(code_word_45));
+  secded_syndrome #(.DATA(45)) u_syndrome_45 (.code(code_bad_45), .syndrome(code_syndrome_45), .parity(code_parity_45));
+  secded_correct  #(.DATA(45)) u_correct_45  (.received(code_bad_45[44:0]), .syndrome(code_syndrome_45),
+                                              .parity(code_parity_45), .data(code_fixed_45),
+                                              .corrected(code_corrected_45), .uncorrectable(code_uncorrectable_45));
+
+  logic [66:0] code_data_67;
+  logic [74:0] code_word_67;
+  logic [74:0] code_bad_67;
+  logic [6:0]  code_syndrome_67;
+  logic        code_parity_67;
+  logic [66:0] code_fixed_67;
+  logic        code_corrected_67;
+  logic        code_uncorrectable_67;
+
+  secded_encode   #(.DATA(67)) u_encode_67   (.data(code_data_67), .code(code_word_67));
+  secded_syndrome #(.DATA(67)) u_syndrome_67 (.code(code_bad_67), .syndrome(code_syndrome_67), .parity(code_parity_67));
+  secded_correct  #(.DATA(67)) u_correct_67  (.received(code_bad_67[66:0]), .syndrome(code_syndrome_67),
+                                              .parity(code_parity_67), .data(code_fixed_67),
+                                              .corrected(code_corrected_67), .uncorrectable(code_uncorrectable_67));
+
+  task automatic test_secded();
+    int bad;
+    bad = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      code_data_45 = {13'($urandom), $urandom};
+      code_data_67 = {3'($urandom), $urandom, $urandom};
+      #1;
+      code_bad_45 = code_word_45;
+      code_bad_67 = code_word_67;
+      #1;
+      if (code_fixed_45 != code_data_45 || code_corrected_45 || code_uncorrectable_45) bad++;
+      if (code_fixed_67 != code_data_67 || code_corrected_67 || code_uncorrectable_67) bad++;
+      for (int i = 0; i < 52; i++) begin
+        code_bad_45 = code_word_45 ^ (52'd1 << i);
+        #1;
+        if (code_fixed_45 != code_data_45 || !code_corrected_45 || code_uncorrectable_45) bad++;
+        for (int j = i + 1; j < 52; j++) begin
+          code_bad_45 = code_word_45 ^ (52'd1 << i) ^ (52'd1 << j);
+          #1;
+          if (!code_uncorrectable_45 || code_corrected_45) bad++;
+        end
+      end
+      for (int i = 0; i < 75; i++) begin
+        code_bad_67 = code_word_67 ^ (75'd1 << i);
+        #1;
+        if (code_fixed_67 != code_data_67 || !code_corrected_67 || code_uncorrectable_67) bad++;
+        for (int j = i + 1; j < 75; j++) begin
+          code_bad_67 = code_word_67 ^ (75'd1 << i) ^ (75'd1 << j);
+          #1;
+          if (!code_uncorrectable_67 || code_corrected_67) bad++;
+        end
+      end
+    end
+    check(bad == 0, $sformatf("SECDED corrects every single and flags every double error (%0d misses)", bad));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed tests
+
+  task automatic test_basic();
+    logic [39:0] line;
+    logic [21:0] tag;
+    $display("test: basic read, write, stall and acknowledgment");
+    line = line_in_bucket(11'd5, 28'h0000123);
+    queue_request(KIND_READ, line);
+    drain("read of an empty table");
+    check(forwards_seen == 1 && count_lookups == 1, "read of an empty table is forwarded");
+    check(last_latency <= 6, $sformatf("read latency on an empty bucket is %0d cycles", last_latency));
+    $display("  latency of a read on an empty bucket: %0d cycles", last_latency);
+
+    queue_request(KIND_WRITE, line);
+    drain("first write");
+    check(count_inserts == 1 && entries_in_use == 1, "write takes an entry");
+    tag = lines[line].queue[0].tag;
+
+    queue_request(KIND_FLUSH, line);
+    drain("flush behind a write");
+    check(stalls_seen == 1, "flush behind an outstanding write is stalled");
+
+    queue_ack(tag);
+    drain("acknowledgment");
+    check(count_deletes == 1 && dones_seen == 1 && entries_in_use == 0, "acknowledgment frees the entry");
+
+    queue_ack(tag);
+    queue_ack({epoch + 2'd1, tag[19:0]});
+    queue_ack({epoch, 8'h55, 12'd3000});
+    drain("stale acknowledgments");
+    check(count_stale_acks == 3, $sformatf("three stale acknowledgments counted (%0d)", count_stale_acks));
+
+    // the line keeps its node while it has a stalled request, so a new write waits too
+    queue_request(KIND_WRITE, line);
+    drain("write to a stalled line");
+    check(stalls_seen == 2 && entries_in_use == 1, "write to a line with stalled requests is stalled with its entry");
+  endtask
+
+  task automatic test_forty_writes();
+    logic [39:0] line;
+    logic [21:0] tags[$];
+    int base_done;
+    int base_stale;
+    $display("test: forty writes to one line acknowledged youngest first");
+    restart();
+    line = line_in_bucket(11'd77, 28'h00ABCDE);
+    for (int i = 0; i < 40; i++) queue_request(KIND_WRITE, line);
+    drain("forty writes");
+    check(entries_in_use == 40, "forty entries in use");
+    foreach (lines[line].queue[i]) tags.push_back(lines[line].queue[i].tag);
+    base_done  = dones_seen;
+    base_stale = int'(count_stale_acks);
+    queue_ack(tags[39]);
+    drain("youngest acknowledgment");
+    check(dones_seen - base_done == 40, $sformatf("one acknowledgment completes forty writes (%0d)", dones_seen - base_done));
+    check(entries_in_use == 0, "all forty entries freed");
+    for (int i = 38; i >= 0; i--) queue_ack(tags[i]);
+    drain("older acknowledgments");
+    check(int'(count_stale_acks) - base_stale == 39, "the older thirty-nine acknowledgments are stale");
+    queue_request(KIND_READ, line);
+    drain("read after completion");
+    check(lines[line].queue.size() == 0 && stalls_seen == 0, "read after completion is forwarded");
+  endtask
+
+  task automatic test_full_bucket();
+    logic [39:0] chain[$];
+    logic [39:0] extra[$];
+    logic [39:0] probe_line;
+    longint      worst;
+    int          waits;
+    $display("test: full bucket, overflow list, reinsertion and probe bound");
+    restart();
+    for (int i = 0; i < 8; i++) chain.push_back(line_in_bucket(11'd300, 28'h1000 + 28'(i)));
+    for (int i = 0; i < 16; i++) extra.push_back(line_in_bucket(11'd300, 28'h2000 + 28'(i)));
+    foreach (chain[i]) queue_request(KIND_WRITE, chain[i]);
+    drain("eight chain writes");
+    check(dut.u_overflow.count == 0, "eight lines fill the chain without overflow");
+
+    // the probe of a new line walks all eight nodes
+    worst = 0;
+    for (int i = 0; i < 8; i++) begin
+      probe_line = line_in_bucket(11'd300, 28'h3000 + 28'(i));
+      queue_request(KIND_READ, probe_line);
+      drain("probe of a full chain");
+      if (last_latency > worst) worst = last_latency;
+    end
+    check(worst <= 18, $sformatf("probe of a chain of eight takes %0d cycles", worst));
+    $display("  probe latency at a chain of eight: %0d cycles", worst);
+
+    queue_request(KIND_WRITE, extra[0]);
+    drain("ninth line");
+    check(dut.u_overflow.count == 1, "ninth line goes to the overflow list");
+    queue_request(KIND_READ, extra[0]);
+    drain("read of an overflow line");
+    check(stalls_seen == 1, "read of an overflow line is stalled");
+
+    // freeing a chain node brings the overflow line back into the bucket
+    queue_ack(lines[chain[3]].queue[0].tag);
+    drain("acknowledgment of a chain line");
+    wait_cycles(40);
+    check(dut.u_overflow.count == 0, "overflow line reinserted after a chain node is freed");
+    queue_request(KIND_READ, extra[0]);
+    queue_request(KIND_READ, chain[3]);
+    drain("reads after reinsertion");
+    check(stalls_seen == 2, "reinserted line keeps its state, freed line is forwarded");
+
+    // fill the chain again and then the overflow list
+    queue_request(KIND_WRITE, chain[3]);
+    for (int i = 1; i < 16; i++) queue_request(KIND_WRITE, extra[i]);
+    drain("fifteen overflow writes");
+    waits = int'(count_overflow_waits);
+    queue_request(KIND_WRITE, line_in_bucket(11'd300, 28'h4000));
+    queue_request(KIND_READ, line_in_bucket(11'd301, 28'h4001));
+    wait_cycles(200);
+    check(count_overflow_waits > waits, "requests wait while the overflow list is full");
+    check(pending.size() == 0 && request_queue.size() == 2, "no request taken while the overflow list is full");
+    for (int i = 1; i < 16; i++) queue_ack(lines[extra[i]].queue[0].tag);
+    drain("overflow acknowledgments");
+    check(request_queue.size() == 0, "requests resume once the overflow list drains");
+  endtask
+
+  task automatic test_latency_and_rate();
+    longint start;
+    int      n;
+    $display("test: lookup rate on short chains");
+    restart();
+    // a few writes give short chains in some buckets
+    for (int i = 0; i < 200; i++) queue_request(KIND_WRITE, line_in_bucket(11'($urandom_range(0, 2047)), 28'($urandom)));
+    drain("writes for short chains");
+    n = 3000;
+    for (int i = 0; i < n; i++) queue_request(KIND_READ, line_in_bucket(11'($urandom_range(0, 2047)), 28'($urandom)));
+    start = cycle;
+    while (request_queue.size() != 0) @(posedge clk);
+    $display("  %0d reads taken in %0d cycles, %0.2f cycles a lookup", n, cycle - start,
+             real'(cycle - start) / real'(n));
+    check(real'(cycle - start) / real'(n) <= 3.0, "lookups on short chains take at most three cycles each");
+    drain("reads for rate");
+  endtask
+
+  task automatic test_ecc();
+    logic [39:0] line;
+    logic [39:0] chain[$];
+    logic [11:0] node;
+    logic [21:0] tag;
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    $display("test: single and double bit errors in every table");
+    restart();
+    for (int i = 0; i < 4; i++) chain.push_back(line_in_bucket(11'd900, 28'h5000 + 28'(i)));
+    foreach (chain[i]) queue_request(KIND_WRITE, chain[i]);
+    drain("chain of four");
+
+    // bucket word and a link word on the walk
+    corrected = count_ecc_corrected;
+    dut.u_bucket_table.u_ram.memory[900][7] = !dut.u_bucket_table.u_ram.memory[900][7];
+    queue_request(KIND_READ, line_in_bucket(11'd900, 28'h6000));
+    drain("probe over a bad bucket word");
+    check(count_ecc_corrected > corrected, "bucket word error corrected");
+    check(stalls_seen == 0, "probe over a corrected bucket word still misses");
+    dut.u_bucket_table.u_ram.memory[900][7] = !dut.u_bucket_table.u_ram.memory[900][7];
+
+    // the newest line heads the chain, so its link word is read by every miss
+    line = chain[3];
+    queue_request(KIND_READ, line);
+    drain("read of the chain head");
+    node = lines[line].node;
+    check(lines[line].node_known, "node of the line learnt");
+    corrected = count_ecc_corrected;
+    for (int b = 0; b < 48; b += 7) begin
+      dut.u_link_table.u_ram.memory[node][b] = !dut.u_link_table.u_ram.memory[node][b];
+      queue_request(KIND_READ, line_in_bucket(11'd900, 28'h7000 + 28'(b)));
+      drain("probe over a bad link word");
+      dut.u_link_table.u_ram.memory[node][b] = !dut.u_link_table.u_ram.memory[node][b];
+    end
+    check(count_ecc_corrected == corrected + 7, $sformatf("seven link word errors corrected (%0d)",
+                                                            count_ecc_corrected - corrected));
+    check(stalls_seen == 1, "probes over corrected link words still miss");
+
+    // node word and entry word on an acknowledgment
+    tag = lines[chain[1]].queue[0].tag;
+    corrected = count_ecc_corrected;
+    dut.u_entry_table.u_ram.memory[tag[11:0]][20] = !dut.u_entry_table.u_ram.memory[tag[11:0]][20];
+    queue_request(KIND_READ, chain[1]);
+    drain("read to learn a node");
+    dut.u_node_table.u_ram.memory[lines[chain[1]].node][3] = !dut.u_node_table.u_ram.memory[lines[chain[1]].node][3];
+    queue_ack(tag);
+    drain("acknowledgment over bad words");
+    check(count_ecc_corrected >= corrected + 2, "entry and node word errors corrected");
+    check(count_deletes >= 1, "acknowledgment over corrected words deletes");
+
+    // a double error is flagged
+    uncorrectable = count_ecc_uncorrectable;
+    dut.u_bucket_table.u_ram.memory[901][1] = !dut.u_bucket_table.u_ram.memory[901][1];
+    dut.u_bucket_table.u_ram.memory[901][9] = !dut.u_bucket_table.u_ram.memory[901][9];
+    queue_request(KIND_READ, line_in_bucket(11'd901, 28'h8000));
+    drain("probe over a double error");
+    check(count_ecc_uncorrectable == uncorrectable + 1, "double error counted as uncorrectable");
+  endtask
+
+  // Random traffic on a small set of lines with many collisions. An acknowledgment
+  // of a line is sent only when no request of the line is in flight, and a request
+  // only when no acknowledgment of the line is waiting. Lines of the two crowded
+  // buckets are never read while they have a node, so their nodes come and go, and a
+  // line elsewhere that gets stalled is replaced by a fresh one.
+  task automatic test_random(input int operations);
+    logic [39:0] pool[$];
+    bit          crowded[$];
+    logic [39:0] line_of_ack [int];
+    $display("test: random traffic, %0d operations", operations);
+    restart();
+    for (int i = 0; i < 12; i++) begin
+      pool.push_back(line_in_bucket(11'd1234, 28'h9000 + 28'(i)));
+      crowded.push_back(1);
+    end
+    for (int i = 0; i < 6; i++) begin
+      pool.push_back(line_in_bucket(11'd77, 28'hA000 + 28'(i)));
+      crowded.push_back(1);
+    end
+    for (int i = 0; i < 32; i++) begin
+      pool.push_back(line_in_bucket(11'($urandom_range(0, 2047)), 28'($urandom)));
+      crowded.push_back(0);
+    end
+    foreach (pool[i]) new_line(pool[i]);
+    random_ready = 1;
+    for (int op = 0; op < operations; op++) begin
+      logic [39:0] line;
+      int          index;
+      int          choice;
+      bit          ack_waiting;
+      index  = $urandom_range(0, pool.size() - 1);
+      line   = pool[index];
+      choice = $urandom_range(0, 99);
+      ack_waiting = 0;
+      foreach (line_of_ack[a]) if (a >= acks_finished() && line_of_ack[a] == line) ack_waiting = 1;
+      if (lines[line].stalled && lines[line].in_flight == 0 && !ack_waiting) begin
+        pool[index] = line_in_bucket(11'($urandom_range(0, 2047)), 28'($urandom));
+        new_line(pool[index]);
+      end else if (choice < 40) begin
+        if (!ack_waiting && (!lines[line].stalled || $urandom_range(0, 9) == 0)) queue_request(KIND_WRITE, line);
+      end else if (choice < 65) begin
+        if (!ack_waiting && (!has_node(line) || (!crowded[index] && $urandom_range(0, 9) == 0)))
+          queue_request($urandom_range(0, 1) ? KIND_READ : KIND_FLUSH, line);
+      end else begin
+        int n;
+        n = known_writes(line);
+        if (lines[line].in_flight == 0 && n != 0 && lines[line].queue.size() == n) begin
+          line_of_ack[acks_sent] = line;
+          queue_ack(lines[line].queue[$urandom_range(0, n - 1)].tag);
+        end else if (choice > 97) begin
+          line_of_ack[acks_sent] = line;
+          queue_ack({epoch, 8'($urandom), 12'($urandom)});
+        end
+      end
+      if ($urandom_range(0, 3) == 0) @(posedge clk);
+      while (request_queue.size() > 6 || ack_queue.size() > 3) @(posedge clk);
+      if (op % 5000 == 4999) $display("  %0d operations, %0d entries in use", op + 1, entries_in_use);
+    end
+    random_ready = 0;
+    drain("random traffic");
+    // acknowledge what is left and check that only stalled writes keep entries
+    foreach (lines[line]) begin
+      if (lines[line].queue.size() != 0) queue_ack(lines[line].queue[lines[line].queue.size() - 1].tag);
+    end
+    drain("final acknowledgments");
+    check(expected_done.size() == 0, "every completed write reported once");
+    check(int'(entries_in_use) == stalled_writes,
+          $sformatf("entries in use %0d equal the stalled writes %0d", entries_in_use, stalled_writes));
+    begin
+      int leftover;
+      leftover = 0;
+      for (int i = 0; i < int'(dut.u_overflow.count); i++) begin
+        logic [39:0] l;
+        l = dut.u_overflow.slot_line[i];
+        if (!lines.exists(l) || !lines[l].stalled) leftover++;
+      end
+      check(leftover == 0, $sformatf("overflow list keeps only stalled lines (%0d others)", leftover));
+    end
+    $display("  %0d forwards, %0d stalls, %0d dones, %0d stale, %0d deletes", forwards_seen, stalls_seen,
+             dones_seen, count_stale_acks, count_deletes);
+  endtask
+
+  // ---------------------------------------------------------------------------
+
+  bit trace = 0;
+  initial trace = $test$plusargs("trace");
+  always @(posedge clk) if (trace) begin
+    if (dut.walk_corrected[0] || dut.walk_corrected[1])
+      $display("%0d corrected walk0 %b walk1 %b", cycle, dut.walk_corrected[0], dut.walk_corrected[1]);
+    if (dut.walk_load[0] || dut.walk_load[1])
+      $display("%0d load %b%b kind %0d bucket %0d mode %0d", cycle, dut.walk_load[1], dut.walk_load[0],
+               dut.issue_operation.kind, dut.issue_bucket, dut.issue_mode);
+  end
+
+  initial begin : watchdog
+    #(100_000_000);
+    $display("FAIL: time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "time-out");
+  end
+
+  initial begin : main
+    int seed;
+    int operations;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    $display("tracker development test, seed %0d", seed);
+
+    test_secded();
+
+    wait_cycles(4);
+    reset = 1'b0;
+    while (!req_ready) @(posedge clk);
+    check(entries_in_use == 0, "no entries in use after reset");
+
+    test_basic();
+    test_forty_writes();
+    test_full_bucket();
+    test_ecc();
+    test_latency_and_rate();
+    if (!$value$plusargs("operations=%d", operations)) operations = 4000;
+    test_random(operations);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "tracker development test failed");
+    $finish;
+  end
+
+endmodule

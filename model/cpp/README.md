@@ -109,7 +109,7 @@ model, one step per line. A line that does not parse fails the test.
 
 ## Choices where the specification is open
 
-- The deletes counter counts entries detached, so it equals the inserts once every write is acknowledged.
+- The deletes counter counts acknowledgments that match a live entry, one for each such acknowledgment however many older writes it detaches, as the bridge counts them.
 - A line on the overflow list moves into its bucket in the same step that frees a node there.
 - A generation advances by exactly one at each allocation of its entry.
 - The detached entries of one acknowledgment are freed, and reported to the frontier, in the order
