@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+# Place and route figures of every seed
+"""Usage: pnr_summary.py FOLDER SEED...
+
+Reads report-SEED.json, nextpnr-SEED.log and status-SEED from FOLDER, prints
+one table of achieved clock frequencies and utilization, writes it to
+FOLDER/summary.md, and exits non-zero unless every seed routed and met every
+clock.
+"""
+import json
+import os
+import re
+import sys
+
+CELLS = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "TRELLIS_IO"]
+
+
+def clock_name(net):
+    return net.replace("$glbnet$", "")
+
+
+def main():
+    if len(sys.argv) < 3:
+        sys.exit(__doc__)
+    folder, seeds = sys.argv[1], sys.argv[2:]
+    results, problems = {}, []
+    for seed in seeds:
+        report = os.path.join(folder, f"report-{seed}.json")
+        log = os.path.join(folder, f"nextpnr-{seed}.log")
+        status_file = os.path.join(folder, f"status-{seed}")
+        if not os.path.exists(status_file):
+            problems.append(f"seed {seed}: no status file")
+            continue
+        status = open(status_file).read().strip()
+        if not os.path.exists(report):
+            problems.append(f"seed {seed}: no report (nextpnr exit {status})")
+            continue
+        data = json.load(open(report))
+        if "fmax" not in data or "utilization" not in data:
+            problems.append(f"seed {seed}: report without fmax or utilization")
+            continue
+        text = open(log).read() if os.path.exists(log) else ""
+        routed = "Program finished normally" in text or re.search(r"Routing complete", text)
+        results[seed] = {"status": status, "fmax": data["fmax"], "utilization": data["utilization"],
+                         "routed": bool(routed)}
+        if not routed:
+            problems.append(f"seed {seed}: routing did not finish (nextpnr exit {status})")
+
+    if not results:
+        sys.exit("pnr_summary: no seed produced a report\n" + "\n".join(problems))
+
+    clocks = sorted({clock for result in results.values() for clock in result["fmax"]}, key=clock_name)
+    lines = ["| Clock | Target (MHz) | " + " | ".join(f"seed {seed}" for seed in results) + " |",
+             "|---|---|" + "---|" * len(results)]
+    for clock in clocks:
+        target = next(result["fmax"][clock]["constraint"] for result in results.values() if clock in result["fmax"])
+        cells = []
+        for seed, result in results.items():
+            entry = result["fmax"].get(clock)
+            if entry is None:
+                cells.append("missing")
+                problems.append(f"seed {seed}: no figure for {clock_name(clock)}")
+                continue
+            met = entry["achieved"] >= entry["constraint"]
+            cells.append(f"{entry['achieved']:.1f}" + ("" if met else " (fail)"))
+            if not met:
+                problems.append(f"seed {seed}: {clock_name(clock)} {entry['achieved']:.1f} MHz "
+                                f"below {entry['constraint']:.1f}")
+        lines.append(f"| `{clock_name(clock)}` | {target:.1f} | " + " | ".join(cells) + " |")
+
+    lines += ["", "| Cell | Available | " + " | ".join(f"seed {seed}" for seed in results) + " |",
+              "|---|---|" + "---|" * len(results)]
+    for cell in CELLS:
+        available = next((r["utilization"][cell]["available"] for r in results.values()
+                          if cell in r["utilization"]), None)
+        if available is None:
+            continue
+        used = [str(r["utilization"].get(cell, {}).get("used", "missing")) for r in results.values()]
+        lines.append(f"| {cell} | {available} | " + " | ".join(used) + " |")
+
+    table = "\n".join(lines)
+    print(table)
+    with open(os.path.join(folder, "summary.md"), "w") as handle:
+        handle.write(table + "\n")
+    for problem in problems:
+        print(f"pnr: {problem}")
+    print(f"pnr: {len(results)} of {len(seeds)} seeds reported, {len(problems)} problem(s)")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
