@@ -1,0 +1,163 @@
+# Fabric bridge production image
+
+The bridge joins two requester links and two fabric links on an LFE5U-85F
+(speed grade 8, CABGA756). Each link direction has four LVDS lanes at
+600 Mb/s with a forwarded clock, 8b/10b coding, CRC-16 frames and go-back-N
+link replay. Requests are classified, routed to one of two fabric ports by
+line address, checked against that port's hashed table of unacknowledged
+writes, and sent on the port's fabric link. Acknowledgments return in any
+order, free their entries and advance each requester's frontier, against
+which fences complete.
+
+| Document | Contents |
+|---|---|
+| `doc/specification.rst` | function, units, clocks, resets, budgets with their arithmetic, ordering rules, model check |
+| `doc/interface.rst` | ports, management registers, messages, frames, control words, credits, outcomes where requests meet |
+| `doc/pinout.rst` | pin and bank plan, PLL and edge-clock sites |
+| `doc/design_review.rst` | review table: failing case, severity, fix, covering test |
+| `doc/sram_timing.rst` | SRAM interface timing budget |
+
+## Test command
+
+```
+make ci
+```
+
+`.ci/run` installs the packages it needs and calls this command. It lints the
+RTL, checks the pin plan and the documents, runs the transaction model's unit
+tests and the units' testbenches, runs the top-level testbench, synthesizes
+`bridge_top` with yosys `synth_ecp5`, packs it with nextpnr-ecp5, and plants
+the faults of `tests/cases/mutants.csv` in copies of the design, failing unless
+each is caught. On commit da8573e it passed in 22 minutes with an empty
+`HOME`.
+
+Runs outside CI:
+
+| Target | What it runs |
+|---|---|
+| `make model` | both Murphi models with rumur |
+| `make pnr` | place and route of `bridge_top` on four seeds |
+| `make clockplan` | the clock-plan design alone on the real pins |
+| `make tb-long` | long testbench scenarios |
+| `make ooc-tracker`, `ooc-link`, `ooc-core`, `ooc-sram`, `ooc-mgmt` | each unit placed and routed out of context |
+| `make tb-resets` | each domain reset alone in mid-traffic |
+
+## Status
+
+The figures below come from commit da8573e (place and route in
+`runs/pnr/record.md`), and from the unit runs named with each.
+
+Built and tested:
+
+| Unit | Test | Result |
+|---|---|---|
+| Link endpoint, four instances | `make link-test`, lossy and skewed loopback | 15,959 checks pass |
+| Tracker slice, two instances | `make tracker-dev-test` | 23,829 checks pass, probe of 18 cycles at a chain of eight, 2 cycles a lookup on short chains |
+| Classifier, port router, port transmit, frontier, response units | `make core-dev-test` | 7 units pass |
+| Management port, wired for its bus, identification, epoch, core, SRAM and transmit resets, DELAYF taps and core counters | `make mgmt-dev-test`, and the top-level testbench | 1,961 checks pass |
+| SRAM controller, tested alone and not wired | `make sram-dev-test` | 40 checks pass |
+| Top level with pins, PLLs, edge clocks and DDR cells | `make tb` (no colliding lines, errors and replay, retrain, transmit reset) | 4 cases pass when run on da8573e |
+| Transaction model | `make model-test` | 35 tests pass |
+| Pin plan | `make pins` | 207 of 365 I/O, every port pinned and checked |
+
+Met:
+
+- Every port is on a real pin with its I/O standard in the bank the plan
+  gives, checked against the Trellis database.
+- The clock plan was placed and routed alone before the pins were frozen
+  (`runs/clockplan/record.md`).
+- The whole top level was placed and routed on all four seeds. Every clock
+  but `core_clk` and `tx_clk` is met on every seed. The design uses 47,061
+  LUTs and 147 of 208 EBR.
+- The tracker slice pipeline model passes `make model-pipeline`
+  (`runs/model/pipeline_record.md`).
+
+Open:
+
+- `tx_clk` reaches 117.4 to 124.7 MHz against 150 MHz, on all four seeds.
+- `core_clk` reaches 79.1 to 91.3 MHz against 90 MHz, met on seeds 3 and 4
+  only. Seed 1 is the committed seed.
+- The stall queue and wake-up, and payload retention with timeout resend, are
+  not built. The SRAM controller is built and tested alone, but nothing uses
+  it yet.
+
+## Known issues
+
+Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
+
+1. The stall queue and wake-up are not built. A read or flush that hits an
+   outstanding write, or a write to a busy line, holds its tracker slice
+   (the stall port's ready is tied low), so `make tb` runs only traffic that
+   never collides on a line. The colliding scenarios of `make tb-long`
+   (short, stall, reset, overflow, long) stop on the testbench's no-progress
+   watchdog.
+2. Payload retention and timeout resend are not built. A write whose
+   acknowledgment is lost is never resent.
+3. The SRAM controller is not wired into `bridge_top`. When it is, all three
+   I/O registers of each data pin must run on `sram_cap_clk` (an ECP5 I/O
+   cell has one clock), and the capture phase must move from the placeholder
+   90 degrees to the 285 degrees that `doc/sram_timing.rst` derives. Every
+   figure of that budget is assumed, and the capture margin is under 1 ns.
+4. `tx_clk` and `core_clk` miss timing in the full design
+   (`runs/pnr/record.md`): a ready chain from the slice through the port
+   router into the classifier, and the transmit-lane reset flag of a link
+   endpoint fanning out into its scheduler.
+5. The requester link endpoint misses its 200 MHz out-of-context target
+   (176 MHz receive, 192 MHz transmit on the default seed,
+   `runs/link/record.md`), and the tracker slice misses its 120 MHz target
+   (108.5 to 118.8 MHz on three seeds, `runs/tracker/record.md`).
+6. The tracker's free-entry pool hands out a recently freed entry first
+   (row 20). The 8-bit generation can then wrap in about 770 writes, so a
+   very late acknowledgment can delete a live write. The pipeline model
+   fails on this pool as built and passes on the first-in, first-out pool
+   that the specification requires.
+7. The delete step must also examine stall records still in the slice's stall
+   output queue (row 21). This is a rule for the stall queue, which is not
+   built.
+8. A read whose frame ends just after a write's on the same link and port
+   waits for the write's commit and read-out, about 1,120 ns against the 1 us
+   limit (row 18).
+9. The read and flush credits that bound the latency limit reads and
+   flushes to about 3.3 M a second a port (row 16).
+10. A FRONTIER_SET and a following write travel in different receive queues,
+    so the host must send a FENCE after FRONTIER_SET and wait for its
+    FENCE_DONE before writing (row 19).
+11. After a core reset, credit totals can exceed their pools: frames that the
+    host sent before it saw EPOCH are popped after the reset. The testbench's
+    core-reset case (`make tb-resets`) fails on this.
+12. DLLDELD is not supported by nextpnr-ecp5, so the receive data lanes are
+    delayed by DELAYF at a fixed 32 taps instead of a tracked quarter-period
+    clock shift. The tap size is assumed (25 ps), and the delay does not
+    follow voltage and temperature.
+13. The transmit side needs two PLLs, because a PLL reaches only the edge
+    clocks of its own side. The requester links' transmit words cross to the
+    left PLL's clock through an elastic buffer. Which link of a bank gets
+    which edge clock depends on nextpnr's instance-name order, and renaming
+    the generate blocks in `rtl/top/link_rx_io.sv` and `link_tx_io.sv`
+    breaks routing.
+14. Hold is not checked, because nextpnr-ecp5 reports no hold figures. The
+    routed delays of the clock crossings are not checked, and the clock and
+    reset plan document is not written.
+15. Receive-domain reset requests of the management port do nothing, because
+    the link endpoint has no retrain-gate input. RESET_CAUSE and the
+    whole-bridge reset register have no reset controller behind them. Link
+    and SRAM counters read 0, and only the protocol-error interrupt source is
+    wired.
+16. Unit counters are cleared by a core reset, while the interface document
+    says only the whole-bridge reset clears them.
+17. Resource estimates are exceeded: each link endpoint takes about 5,400 or
+    5,050 LUTs and 9 or 10 EBR against 3,000 and 8, each tracker slice 9,479
+    LUTs and 50 EBR against 6,500 and 24, and the management port
+    with every counter attached would take about 4,100 LUTs against 2,500.
+    The design is neither padded nor cut to the estimates.
+18. A whole-bridge reset of one end of a link alone cannot resynchronize its
+    link sequence numbers, so both ends must be reset together. The bridge
+    also sends one NAK on every link when it comes up, which causes a
+    harmless replay.
+19. A write keeps its classifier payload slot while it waits in the slice,
+    so stalled writes can stop a port queue once its 32 slots are taken.
+20. The release checks are not run: nextpnr on a committed seed with every
+    clock met, the long Verilator rate runs, line coverage, the netlist smoke
+    test, the four-state Icarus run and ecppack of the whole design.
+21. `make model-pipeline` uses all 15 threads and about 8.4 GB, and took
+    about 4 minutes; on a smaller machine it can pass the five-minute limit.
