@@ -127,6 +127,8 @@ bool TrackerSlice::request(const Request& request) {
 
 void TrackerSlice::examine(uint64_t line, LineRecord& record) {
   while (!record.queue.empty()) {
+    // A resend waiting to cross keeps the line busy, and its crossing examines the queue again
+    if (record.resend_entry >= 0) break;
     Waiting head = record.queue.front();
     if (head.request.message.header.type == MSG_WRITE) {
       // planted fault: reads behind the write leave ahead of it
@@ -152,7 +154,7 @@ void TrackerSlice::examine(uint64_t line, LineRecord& record) {
       --stalled_;
       continue;
     }
-    if (!record.outstanding.empty() || record.resend_entry >= 0) break;
+    if (!record.outstanding.empty()) break;
     record.queue.pop_front();
     forward(head.request, CLASS_RELEASED, -1, false);
     releases.push_back(ReleaseRecord{line, head.request.id, head.request.message.header.type, CLASS_RELEASED});
