@@ -1,0 +1,281 @@
+#!/usr/bin/env python3
+"""Murphi model checks"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+import xml.etree.ElementTree as ET
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# Model runs, each at one size
+ORDERING = {"REQUESTS": "6", "RESETS": "0"}
+ORDERING_RESET = {"REQUESTS": "5", "RESETS": "1"}
+CHAIN = {"LINES": "2", "BUCKETS": "1", "BUCKET_NODES": "2", "NODES": "3", "REQUESTS": "5"}
+FULL_BUCKET = {"LINES": "2", "BUCKETS": "1", "BUCKET_NODES": "1", "NODES": "3", "REQUESTS": "5"}
+TWO_BUCKETS = {"LINES": "3", "BUCKETS": "2", "BUCKET_NODES": "2", "NODES": "3", "REQUESTS": "4"}
+
+RESET_COVERS = {"core reset", "response from before a core reset dropped"}
+# A bucket of two nodes never fills with two lines, or with the third line
+# of the other bucket.
+OVERFLOW_COVERS = {
+    "line found on the overflow list",
+    "new line put on the overflow list",
+    "overflow line moved into its bucket",
+    "overflow line freed",
+    "unlink walks again after its node left the overflow list",
+}
+# A one-node bucket never has another node linked ahead of the one unlinked.
+ONE_NODE_BUCKET = {"unlink walks again after an insert at the head"}
+
+RUNS = [
+    ("ordering", "ordering.m", ORDERING, [], RESET_COVERS),
+    ("ordering_reset", "ordering.m", ORDERING_RESET, [], set()),
+    ("pipeline_chain", "pipeline.m", CHAIN, [], OVERFLOW_COVERS),
+    ("pipeline_full_bucket", "pipeline.m", FULL_BUCKET, [], ONE_NODE_BUCKET),
+    ("pipeline_two_buckets", "pipeline.m", TWO_BUCKETS, [], OVERFLOW_COVERS),
+    ("ordering_liveness", "ordering.m",
+     {"REQUESTS": "4", "RESETS": "1", "CHECK_LIVENESS": "true"}, [], set()),
+    ("pipeline_liveness_chain", "pipeline.m",
+     dict(CHAIN, REQUESTS="4", CHECK_LIVENESS="true"), [], OVERFLOW_COVERS),
+    ("pipeline_liveness_full_bucket", "pipeline.m",
+     dict(FULL_BUCKET, REQUESTS="4", CHECK_LIVENESS="true"), [], ONE_NODE_BUCKET),
+]
+
+DATA_ERRORS = [
+    "older write performed after a newer one",
+    "read returned other data than the last write before it",
+    'invariant "every line ends with its last write"',
+]
+
+# Planted bugs, each with the errors that may report it
+PLANTED = [
+    ("old_rule6", "ordering.m", ORDERING,
+     [("  RELEASED_WRITE_CLASS: 2;", "  RELEASED_WRITE_CLASS: 1;")],
+     DATA_ERRORS),
+    ("resend_any_write", "ordering.m", ORDERING,
+     [("    & IsYoungest(e)\n", "\n")],
+     DATA_ERRORS + ['invariant "a queued resend names the youngest outstanding write of its line"']),
+    ("release_before_resend", "ordering.m", ORDERING,
+     [("  if isundefined(resend[l]) then\n    while HeadReleasable(l) do",
+       "  if true then\n    while HeadReleasable(l) do")],
+     DATA_ERRORS + ['invariant "a queued resend names the youngest outstanding write of its line"']),
+    ("fence_one_early", "ordering.m", ORDERING,
+     [("    if Sub(frontier[r].value, frontier[r].fence) < SEQ_MOD / 2 then",
+       "    if Sub((frontier[r].value + 1) % SEQ_MOD, frontier[r].fence) < SEQ_MOD / 2 then")],
+     ["fence completed before an earlier write was acknowledged"]),
+    ("generation_unchecked", "ordering.m", ORDERING,
+     [("  if ep = epoch & entries[e].state = OUTSTANDING & entries[e].generation = g then",
+       "  if ep = epoch & entries[e].state = OUTSTANDING then")],
+     DATA_ERRORS + ["fence completed before an earlier write was acknowledged"]),
+    ("epoch_unchecked", "ordering.m", {"REQUESTS": "4", "RESETS": "1"},
+     [("  if ep = epoch & entries[e].state = OUTSTANDING & entries[e].generation = g then",
+       "  if entries[e].state = OUTSTANDING & entries[e].generation = g then")],
+     DATA_ERRORS + ["fence completed before an earlier write was acknowledged"]),
+    ("frontier_set_race", "ordering.m", {"REQUESTS": "3", "RESETS": "1"},
+     [("      & !host[r].needs_set & !host[r].set_waiting\n",
+       "      & !host[r].needs_set\n")],
+     ["write dropped: frontier not set"]),
+    ("no_same_line_bypass", "pipeline.m", CHAIN,
+     [("  if (op.kind = PROBE | op.kind = INSERT) & bypass_valid then",
+       "  if false then")],
+     ["read forwarded before an earlier write was acknowledged",
+      "a line has one node at most and none while on the overflow list"]),
+    ("bucket_read_before_commit", "pipeline.m", CHAIN,
+     [("  op := incoming;\n", "  op := incoming;\n  ReadBucket(op);\n"),
+      ("  -- Issue, reading the bucket word as this cycle's commit left it\n  ReadBucket(op);\n",
+       "  -- Issue\n")],
+     ["read forwarded before an earlier write was acknowledged"]),
+    ("unlink_unchecked", "pipeline.m", CHAIN,
+     [("    if !holds then", "    if false then")],
+     ['invariant "a node is linked once in its line\'s bucket or free once"',
+      'invariant "bucket count matches its chain"',
+      "read forwarded before an earlier write was acknowledged"]),
+    ("detached_entry_acknowledged", "pipeline.m", CHAIN,
+     [("    if PositionSub(entry[op.entry].position, node[n].oldest_position)\n"
+       "       < PositionSub(node[n].next_position, node[n].oldest_position) then",
+       "    if true then")],
+     ["acknowledgment completed an already completed write"]),
+    ("unlink_never_commits", "pipeline.m", dict(CHAIN, REQUESTS="3", CHECK_LIVENESS="true"),
+     [("    if !holds then", "    if true then")],
+     ['liveness property "every request completes" violated']),
+    ("release_without_wake", "pipeline.m", FULL_BUCKET,
+     [("  if HeadReleasable(n) then\n    wake[n] := true;\n  end;\nend;",
+       "end;")],
+     ["deadlock"]),
+    ("empty_node_kept", "pipeline.m", CHAIN,
+     [("  if Empty(n) then\n    unlink[n] := true;\n  end;", "")],
+     ["deadlock"]),
+]
+
+
+def fail(message):
+    print(f"run_murphi: FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
+def make_copy(name, model, constants, edits, options):
+    try:
+        with open(os.path.join(options.models, model)) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"{name}: {error}")
+
+    # Set the size
+    for key, value in constants.items():
+        pattern = re.compile(rf"^  {key}: [^;]*;$", re.M)
+        if len(pattern.findall(text)) != 1:
+            fail(f"{name}: constant {key} not found once in {model}")
+        text = pattern.sub(f"  {key}: {value};", text)
+
+    # Plant the bug
+    for old, new in edits:
+        if text.count(old) != 1:
+            fail(f"{name}: planted edit does not match once in {model}: {old!r}")
+        text = text.replace(old, new)
+
+    path = os.path.join(options.build, f"{name}.m")
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path
+
+
+def run(command, log, timeout=None):
+    print("  $ " + " ".join(command), flush=True)
+    with open(log, "w") as handle:
+        try:
+            return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
+                                  timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            return None
+        except FileNotFoundError:
+            fail(f"tool not found: {command[0]}")
+
+
+def parse(name, path):
+    try:
+        root = ET.parse(path).getroot()
+    except ET.ParseError as error:
+        fail(f"{name}: checker output does not parse: {error}")
+    if root.tag != "rumur_run":
+        fail(f"{name}: unexpected checker output root {root.tag}")
+
+    result = {"covers": {}, "errors": [], "summary": None}
+    for element in root:
+        if element.tag in ("information", "progress"):
+            continue
+        if element.tag == "cover_result":
+            result["covers"][element.get("message")] = int(element.get("count"))
+        elif element.tag == "error":
+            message = element.findtext("message")
+            if message is None:
+                fail(f"{name}: error without a message")
+            trace = []
+            for step in element:
+                if step.tag == "transition":
+                    label = (step.text or "").strip()
+                    parameters = [f"{p.get('name')}={p.text}" for p in step.findall("parameter")]
+                    if parameters:
+                        label += " (" + ", ".join(parameters) + ")"
+                    trace.append(label)
+                elif step.tag not in ("message", "state"):
+                    fail(f"{name}: unexpected element {step.tag} in a trace")
+            result["errors"].append((message.strip(), trace))
+        elif element.tag == "summary":
+            result["summary"] = {key: int(element.get(key))
+                                 for key in ("states", "rules_fired", "errors", "duration_seconds")}
+        else:
+            fail(f"{name}: unexpected element {element.tag} in checker output")
+    if result["summary"] is None:
+        fail(f"{name}: checker output has no summary")
+    return result
+
+
+def check(name, model, constants, edits, options):
+    print(f"{name}: generating and compiling {model}", flush=True)
+    source = make_copy(name, model, constants, edits, options)
+    verifier = os.path.join(options.build, name)
+    if run(["rumur", "--output-format", "machine-readable", "--deadlock-detection", "stuck",
+            "--pack-state", "off", "--set-capacity", "2000000000",
+            "--output", verifier + ".c", source], verifier + ".rumur.log") != 0:
+        fail(f"{name}: rumur failed, see {verifier}.rumur.log")
+    if run(["gcc", "-std=gnu11", "-O2", "-mcx16", "-o", verifier, verifier + ".c", "-lpthread"],
+           verifier + ".gcc.log") != 0:
+        fail(f"{name}: gcc failed, see {verifier}.gcc.log")
+
+    print(f"{name}: checking, limit {options.time_limit} s", flush=True)
+    start = time.monotonic()
+    code = run([verifier], verifier + ".xml", timeout=options.time_limit)
+    elapsed = time.monotonic() - start
+    if code is None:
+        fail(f"{name}: time-out after {options.time_limit} s")
+    if code < 0:
+        fail(f"{name}: checker crashed with signal {-code}")
+    result = parse(name, verifier + ".xml")
+    if code not in (0, 1) or (code == 0) != (result["summary"]["errors"] == 0):
+        fail(f"{name}: exit code {code} does not match {result['summary']['errors']} errors")
+    result["elapsed"] = elapsed
+
+    # Keep the traces
+    for index, (message, trace) in enumerate(result["errors"]):
+        with open(f"{verifier}.trace{index}.txt", "w") as handle:
+            handle.write(f"Generated by scripts/run_murphi.py from {name}: {message}\n")
+            handle.write("\n".join(trace) + "\n")
+    return result
+
+
+def line(name, result):
+    summary = result["summary"]
+    return (f"| {name} | {summary['states']} | {summary['rules_fired']} | "
+            f"{result['elapsed']:.0f} |")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the Murphi models and the planted bugs")
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--models", default=os.path.join(ROOT, "model", "murphi"))
+    parser.add_argument("--time-limit", type=int, default=300)
+    parser.add_argument("--only", help="run only the runs whose name contains this")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.build, exist_ok=True)
+    table = ["| Run | States | Rules fired | Seconds |", "|---|---|---|---|"]
+
+    # Check the models
+    for name, model, constants, edits, unhit in RUNS:
+        if arguments.only and arguments.only not in name:
+            continue
+        result = check(name, model, constants, edits, arguments)
+        for message, trace in result["errors"]:
+            fail(f"{name}: {message} (trace in {arguments.build}/{name}.trace0.txt)")
+        never = {message for message, count in result["covers"].items() if count == 0}
+        if never != unhit:
+            fail(f"{name}: covers not hit {sorted(never)}, expected {sorted(unhit)}")
+        if result["summary"]["errors"] != len(never):
+            fail(f"{name}: {result['summary']['errors']} errors reported")
+        table.append(line(name, result))
+        print(f"{name}: pass, {result['summary']['states']} states", flush=True)
+
+    # Each planted bug must be found
+    for name, model, constants, edits, expected in PLANTED:
+        if arguments.only and arguments.only not in name:
+            continue
+        result = check(name, model, constants, edits, arguments)
+        if not result["errors"]:
+            fail(f"{name}: planted bug not found")
+        message = result["errors"][0][0]
+        if not any(e in message for e in expected):
+            fail(f"{name}: found '{message}', expected one of {expected}")
+        table.append(line(name, result))
+        print(f"{name}: planted bug found: {message}", flush=True)
+
+    with open(os.path.join(arguments.build, "summary.md"), "w") as handle:
+        handle.write("\n".join(table) + "\n")
+    print("\n".join(table))
+    print("run_murphi: PASS", flush=True)
+
+
+if __name__ == "__main__":
+    main()

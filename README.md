@@ -69,8 +69,10 @@ Met:
 - The whole top level was placed and routed on all four seeds. Every clock
   but `core_clk` and `tx_clk` is met on every seed. The design uses 47,061
   LUTs and 147 of 208 EBR.
-- The tracker slice pipeline model passes `make model-pipeline`
-  (`runs/model/pipeline_record.md`).
+- `make model` passes: the message-level ordering model, the slice pipeline
+  models and every planted fault they must find (`runs/model/record.md`,
+  `runs/model/pipeline_record.md`). Their counterexamples are step traces in
+  `tests/cases/`, replayed by the transaction model's unit tests.
 
 Open:
 
