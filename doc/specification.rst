@@ -752,10 +752,24 @@ fill, and fabric credits, which under absolute strict priority delay frames
 but never reorder them.
 
 The slice pipeline, which reads table state and writes it back cycles later,
-needs the same check cycle by cycle, with its tables and only the stalls and
-bypasses stated here. The run records of the models give their run times and
-what they found, and every counterexample becomes a testbench case listed in
-the *Fabric bridge design review*.
+is checked cycle by cycle, with its tables and only the stalls and bypasses
+stated here, in two models: ``model/murphi/pipeline.m`` in three
+configurations (chain, full bucket, two buckets) and
+``model/murphi/slice_pipeline.m``, which follows the slice's RTL stage by
+stage. Every run passes, from 2.3 M to 24.6 M states, the longest in about
+160 s of checking, and
+every planted fault is found. The run records (``runs/model/record.md`` and
+``runs/model/pipeline_record.md``) give the sizes, times and what each model
+leaves out.
+
+The checks found three faults outside the models. The slice's free-entry pool
+hands out a recently freed entry first, so the generation can wrap onto a
+live tag (design review row 20). The delete step must also examine stall
+records still waiting in the slice's stall output queue, or a read stalled
+there is never released (row 21). The transaction model released a stalled
+write while its line's resend waited to cross, and was corrected. Every
+counterexample is a step trace in ``tests/cases/murphi_*.txt`` that the
+transaction model's unit tests replay.
 
 The rules rest on the following decisions, which settle the cases of the
 design review, and the model takes each of them as given:
