@@ -221,7 +221,9 @@ Found in the specification
      - medium
      - The host sends a FENCE with the same sequence after FRONTIER_SET and
        waits for its FENCE_DONE before writing.
-     - Not yet covered.
+     - ``make model`` (the race is a planted fault the ordering model must
+       find, trace in ``tests/cases/murphi_frontier_set_race.txt``). The
+       testbench's host follows the procedure.
    * - 20
      - The first copy of a write is acknowledged long after its resend. The
        resend's acknowledgment freed the entry, and a free pool that hands out
