@@ -101,7 +101,8 @@ PLANTED = [
      ["acknowledgment completed an already completed write"]),
     ("unlink_never_commits", "pipeline.m", dict(CHAIN, REQUESTS="3", CHECK_LIVENESS="true"),
      [("    if !holds then", "    if true then")],
-     ['liveness property "every request completes" violated']),
+     ['liveness property "every request completes" violated'],
+     OVERFLOW_COVERS | {"node unlinked"}),
     ("release_without_wake", "pipeline.m", FULL_BUCKET,
      [("  if HeadReleasable(n) then\n    wake[n] := true;\n  end;\nend;",
        "end;")],
@@ -117,7 +118,7 @@ def fail(message):
     sys.exit(1)
 
 
-def make_copy(name, model, constants, edits, options):
+def make_copy(name, model, constants, edits, unreachable, options):
     try:
         with open(os.path.join(options.models, model)) as handle:
             text = handle.read()
@@ -130,6 +131,14 @@ def make_copy(name, model, constants, edits, options):
         if len(pattern.findall(text)) != 1:
             fail(f"{name}: constant {key} not found once in {model}")
         text = pattern.sub(f"  {key}: {value};", text)
+
+    # Drop the covers this size cannot reach, because the checker skips its
+    # liveness check after any cover that is not hit.
+    for message in sorted(unreachable):
+        pattern = re.compile(rf'^ *cover "{re.escape(message)}" true;\n', re.M)
+        if len(pattern.findall(text)) != 1:
+            fail(f"{name}: cover {message!r} not found once in {model}")
+        text = pattern.sub("", text)
 
     # Plant the bug
     for old, new in edits:
@@ -194,9 +203,9 @@ def parse(name, path):
     return result
 
 
-def check(name, model, constants, edits, options):
+def check(name, model, constants, edits, unreachable, options):
     print(f"{name}: generating and compiling {model}", flush=True)
-    source = make_copy(name, model, constants, edits, options)
+    source = make_copy(name, model, constants, edits, unreachable, options)
     verifier = os.path.join(options.build, name)
     if run(["rumur", "--output-format", "machine-readable", "--deadlock-detection", "stuck",
             "--pack-state", "off", "--set-capacity", "2000000000",
@@ -247,22 +256,22 @@ def main():
     for name, model, constants, edits, unhit in RUNS:
         if arguments.only and arguments.only not in name:
             continue
-        result = check(name, model, constants, edits, arguments)
+        result = check(name, model, constants, edits, unhit, arguments)
         for message, trace in result["errors"]:
             fail(f"{name}: {message} (trace in {arguments.build}/{name}.trace0.txt)")
-        never = {message for message, count in result["covers"].items() if count == 0}
-        if never != unhit:
-            fail(f"{name}: covers not hit {sorted(never)}, expected {sorted(unhit)}")
-        if result["summary"]["errors"] != len(never):
+        never = sorted(message for message, count in result["covers"].items() if count == 0)
+        if never:
+            fail(f"{name}: covers not hit {never}")
+        if result["summary"]["errors"] != 0:
             fail(f"{name}: {result['summary']['errors']} errors reported")
         table.append(line(name, result))
         print(f"{name}: pass, {result['summary']['states']} states", flush=True)
 
     # Each planted bug must be found
-    for name, model, constants, edits, expected in PLANTED:
+    for name, model, constants, edits, expected, *unreachable in PLANTED:
         if arguments.only and arguments.only not in name:
             continue
-        result = check(name, model, constants, edits, arguments)
+        result = check(name, model, constants, edits, set().union(*unreachable), arguments)
         if not result["errors"]:
             fail(f"{name}: planted bug not found")
         message = result["errors"][0][0]

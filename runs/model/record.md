@@ -1,45 +1,224 @@
-# Murphi models
+# Murphi model runs
 
-`make model` runs the Murphi models outside CI with rumur 2025.02.02 from
-Debian, each generated C file compiled with `gcc -O2 -mcx16` and run under a
-300 s limit. `scripts/run_murphi.py` runs the message-level ordering model
-(`model/murphi/ordering.m`) and the slice pipeline model
-(`model/murphi/pipeline.m`) in the configurations below, then plants each
-fault of its list in a copy and requires the check to find it.
-`mk/model_pipeline.mk` adds the cycle-by-cycle pipeline model
-`model/murphi/slice_pipeline.m` (`runs/model/pipeline_record.md`).
+Two Murphi models check the ordering protocol before the tracker, stall
+queue, retention and frontier RTL is written. The ordering model
+(`model/murphi/ordering.m`) works at the level of messages: hosts, the slice's
+table and stall queue, the retention unit's timeout and resend, the frontier,
+the three transmit queues, the fabric link and a memory node, with
+acknowledgments returned in any order. The pipeline model
+(`model/murphi/pipeline.m`) works cycle by cycle on the tracker slice: bucket,
+node and entry tables, the walk, the commit stage, the stall queue unit, the
+overflow list and lazy reclaim. Its header comment fixes the pipeline that the
+RTL and the specification follow. `mk/model_pipeline.mk` adds a third model,
+`model/murphi/slice_pipeline.m`, which follows the tracker RTL
+(`pipeline_record.md`).
 
-| Run | States | Rules fired | Seconds |
-|---|---|---|---|
-| ordering | 4,987,282 | 28,491,369 | 85 |
-| ordering_reset | 6,558,938 | 38,443,005 | 147 |
-| pipeline_chain | 5,067,823 | 18,353,101 | 86 |
-| pipeline_full_bucket | 2,337,973 | 7,953,868 | 36 |
-| pipeline_two_buckets | 2,894,003 | 8,694,263 | 30 |
+You run both with `make model`. It runs `scripts/run_murphi.py`, which for each
+run writes a copy of the model at its size, translates it with rumur, compiles
+the verifier with `gcc -std=gnu11 -O2 -mcx16` and runs it with a limit of 300 s.
+A run fails on any error, a cover that is not hit, a crash, a time-out, a missing
+tool or checker output that does not parse. The copies, C sources, XML outputs
+and traces are kept in `$(BUILD)/murphi`. The models are not part of CI.
 
-Every run passed on this machine (15 threads). The sizes and what each model
-leaves out are given in the comment at the top of each model.
+## Results
 
-| Planted fault | Found as |
-|---|---|
-| old_rule6 (released writes in the released-request queue) | older write performed after a newer one |
-| resend_any_write | a queued resend names the youngest outstanding write of its line |
-| release_before_resend | a queued resend names the youngest outstanding write of its line |
-| fence_one_early | fence completed before an earlier write was acknowledged |
-| generation_unchecked | every line ends with its last write |
-| epoch_unchecked | every line ends with its last write |
-| frontier_set_race | write dropped: frontier not set |
-| no_same_line_bypass | read forwarded before an earlier write was acknowledged |
-| bucket_read_before_commit | read forwarded before an earlier write was acknowledged |
-| unlink_unchecked | a node is linked once in its line's bucket or free once |
-| detached_entry_acknowledged | acknowledgment completed an already completed write |
-| release_without_wake | deadlock |
-| empty_node_kept | deadlock |
+The figures are from rumur v2025.02.02 with 15 threads on a machine shared with
+place-and-route jobs (load average 18 to 32), so the times vary by a factor of
+about two between runs.
 
-Each counterexample is a step trace in `tests/cases/murphi_*.txt`, which the
-transaction model's unit tests replay. The release_before_resend trace showed
-that the transaction model itself released a stalled write while the line's
-resend waited to cross. The model was fixed, and the trace now passes.
+| Run | Size | State bits | States | Rules fired | Seconds |
+|---|---|---|---|---|---|
+| ordering | 6 requests, no core reset | 526 | 4,987,282 | 28,491,369 | 115 |
+| ordering_reset | 5 requests, 1 core reset | 527 | 6,558,938 | 38,443,005 | 166 |
+| ordering_liveness | 4 requests, 1 core reset, liveness | 527 | 841,721 | 4,379,241 | 116 |
+| pipeline_chain | 2 lines, 1 bucket of 2 nodes, 3 nodes, 5 requests | 460 | 5,067,823 | 18,353,101 | 81 |
+| pipeline_full_bucket | 2 lines, 1 bucket of 1 node, 3 nodes, 5 requests | 460 | 2,337,973 | 7,953,868 | 34 |
+| pipeline_two_buckets | 3 lines, 2 buckets of 2 nodes, 3 nodes, 4 requests | 476 | 2,894,003 | 8,694,263 | 38 |
+| pipeline_liveness_chain | as pipeline_chain, 4 requests, liveness | 460 | 724,532 | 2,202,816 | 67 |
+| pipeline_liveness_full_bucket | as pipeline_full_bucket, 4 requests, liveness | 460 | 450,565 | 1,324,311 | 39 |
 
-The old rule 6 counterexample and the FRONTIER_SET race are kept as full
-traces in `old_rule6_trace.txt` and `frontier_set_race_trace.txt`.
+Every run ends with no error found and every cover hit, and the state counts
+repeat from run to run. A whole `make model` took 21 minutes of wall time on the
+loaded machine, about half of it generating and compiling the 22 verifiers.
+
+Each run is a complete search. A deadlock is a state with no rule to fire that
+is not quiescent (rumur `--deadlock-detection stuck`), and an idle rule makes
+quiescent states legal ends. Every other rule spends something bounded, so
+every path ends and the deadlock check shows that every request completes on
+every path. The liveness runs check the same in rumur's own form (a quiescent
+state is reachable from every state) at a smaller size. Note that the checker
+skips its liveness check after any cover that was not hit, so the runner drops
+the covers that a size cannot reach before it runs.
+
+## Planted bugs
+
+`make model` then plants each bug below in a copy and requires the search to
+report it. Every one is found, each in under 10 s.
+
+| Run | Bug planted | Reported as |
+|---|---|---|
+| old_rule6 | released writes in the released-request queue, as rule 6 first had them | older write performed after a newer one |
+| resend_any_write | the timeout resends any outstanding write | a queued resend names the youngest outstanding write of its line |
+| release_before_resend | the release ignores a queued resend | a queued resend names the youngest outstanding write of its line |
+| fence_one_early | a fence compared against the frontier plus one | fence completed before an earlier write was acknowledged |
+| generation_unchecked | the delete ignores generations | every line ends with its last write |
+| epoch_unchecked | the delete ignores epochs | every line ends with its last write |
+| frontier_set_race | the host writes right after sending FRONTIER_SET | write dropped: frontier not set |
+| no_same_line_bypass | no same-line bypass | read forwarded before an earlier write was acknowledged |
+| bucket_read_before_commit | the bucket read misses the commit of the same cycle | read forwarded before an earlier write was acknowledged |
+| unlink_unchecked | the unlink does not check the link ahead at commit | a node is linked once in its line's bucket or free once |
+| detached_entry_acknowledged | the delete takes a detached entry for a live one | acknowledgment completed an already completed write |
+| unlink_never_commits | the unlink walks again for ever | liveness property "every request completes" violated |
+| release_without_wake | a release leaves its line without a wake | deadlock |
+| empty_node_kept | an emptied node is never marked for its unlink | deadlock |
+
+The search runs on 15 threads, so a planted bug can be reported with a
+different trace in another run. The shortest traces seen are kept, the old rule
+6 counterexample in `old_rule6_trace.txt` and the FRONTIER_SET race in
+`frontier_set_race_trace.txt`. In the first, W1 is performed and times out,
+W2 arrives while the resend waits to cross and stalls, the resend's crossing
+releases W2 into the second queue, W2 leaves ahead of the resend, and the
+resend then writes W1's data over W2's. With every write in the third queue in
+crossing order, W2 stays behind the resend.
+
+## What the models leave out
+
+The ordering model has two requesters on one requester link, one fabric port,
+two lines, three entries, a window of two writes in a sequence space of eight,
+three generations, one core reset, one lost write or acknowledgment and one
+resend of each write, and at most six reads, writes and fences in a run. It
+leaves out flushes (ordered as reads), the full bucket and the overflow list and
+lazy reclaim (the pipeline model covers them), the port receive queue and the
+classifier (in order, so a read or write reaches the slice as it is sent), the
+transmit crossing (a FIFO in slice order sorted in order adds only delay),
+fabric credits (under absolute priority they delay and never reorder) and
+link and memory-node delay (both in order, so a frame is performed as it
+leaves). The fence receive queue is kept, because FRONTIER_SET and FENCE travel
+apart from the writes.
+
+The pipeline model has at most five reads and writes in a run (four with two
+buckets), one read or flush in the slice at a time, one overflow place, three
+generations and one duplicate acknowledgment. It leaves out resends, epochs,
+the frontier and the transmit queues (the ordering model covers them), flushes
+and SECDED. It reads node and entry words at commit, so it assumes that the
+words an operation uses there include every earlier commit. A second write to
+a line on the overflow list is not reached, because one overflow place is full
+as soon as it is taken.
+
+Both models assume that a new tag never equals a tag still in flight. The
+hardware gets this from 256 generations, the models from an assumption with
+three.
+
+## What the check found
+
+**A write overtakes its requester's FRONTIER_SET.** After a core reset the host
+sends FRONTIER_SET and then its writes. FRONTIER_SET travels in the fence
+receive queue and the writes in the port queue, so the classifier can take a
+write first, and it is dropped as a write from a requester without a frontier.
+The host has already retired it. Fix: the host sends a requester's writes only
+after the fence queue has returned the credit of its FRONTIER_SET (pool 2), and
+the frontier is set in the cycle the classifier takes that frame. The ordering
+model runs with this rule.
+
+**The transaction model released a write ahead of a queued resend.**
+`murphi_release_before_resend.txt` failed on the C++ bridge model: after W1's
+acknowledgment it forwarded the stalled W3 while the resend of W2 still waited
+to cross. The ordering model shows the consequence (W2's resend is performed
+after W3). A line stays busy, and its queue is not examined, until the resend
+has crossed, and the crossing wakes the line. The transaction model was fixed
+that way, and all 15 Murphi step traces in `tests/cases/` now replay on it.
+
+**A bucket read must see the commit of its own cycle.** An insert that gives a
+line its node commits in the cycle a probe of that line enters. The probe is
+then behind every stage the same-line bypass reaches, so its bucket read must
+return the word the commit writes (write-first, or a bypass at the read port).
+A head that an operation already holds needs no update from later commits,
+because a freed node keeps its word until a commit reuses it. The model
+updates no held head and passes.
+
+**The window must be under half the sequence space.** With a window of two in
+a space of four, the frontier could pass a fence still in the fence queue by
+half the space, and the fence never completed (found by the liveness check).
+The bridge's 1,024 in 65,536 meets this.
+
+**The overflow list has two readings.** The rules do not say whether a
+write put on the overflow list is forwarded. Holding it until a bucket place
+frees lets it wait for ever behind eight busy lines. The model forwards it at
+once and keeps its line on a node outside the bucket, as the transaction model
+does.
+
+## Choices made in the models
+
+These are the choices the ordering rules left open. The models check each at
+their sizes, and the widths and counts given for the bridge follow from its
+table sizes.
+
+- A core reset clears the tables, stall queue, frontiers, receive queues and
+  credit totals, restarts the generations at 0 and advances the epoch. Frames
+  already in the transmit crossing and queues are sent, their
+  acknowledgments are stale and their read responses are dropped by the host.
+  Until the next write of a line arrives, a read of a line that had a write in
+  the transmit queues at the reset may return the data from before or after it.
+- The resend timer of a write starts when its first copy leaves on the fabric
+  link and restarts when each copy leaves. A departure updates only the entry
+  whose epoch and generation match the copy's tag.
+- Entries detached by one acknowledgment are freed, and reported to the
+  frontier, oldest first.
+- A fence completes when the frontier minus its sequence, modulo 65,536, is
+  below 32,768.
+- An entry keeps its position in its line, and the line's node keeps the
+  oldest and next positions. An acknowledgment is live only when its epoch and
+  generation match and its position lies between the two, so a detached entry
+  that is not yet freed answers stale in constant time. A position needs 13
+  bits.
+- A node keeps its first unreclaimed entry, its youngest entry and a count of
+  detached entries, and an entry keeps a link to the next younger one. Reclaim
+  frees one entry a spare cycle, oldest first.
+- The delete releases at most one request, and the stall queue unit wakes the
+  line for each further request that can go. The line stays busy meanwhile.
+- A node that holds nothing is unlinked in a spare cycle. The unlink walks to
+  the node ahead and commits only if that link still names its node, and
+  otherwise walks again. At most one unlink is in flight.
+- A new line in a full bucket takes a node on the overflow list and its write
+  is forwarded at once. A read of that line stalls behind the line's own
+  writes and waiting requests, as in a bucket, which differs from stalling it
+  as if the line were busy only while the line holds detached entries alone.
+  The line moves into its bucket in a spare cycle once a place frees.
+- When the overflow list, the free entries or the free nodes cannot take every
+  insert in flight, the slice stops taking inserts. Probes go on, because they
+  never take a place. 4,096 nodes against 16,384 bucket places can run out only
+  with lines that hold nothing but waiting reads.
+
+## Test inputs
+
+Each counterexample is a step trace in `tests/cases/murphi_*.txt`, in the format
+that the transaction model's unit tests replay (described with the model).
+Outcomes are given as the order and class of forwarded messages, counters and
+fence completions. Pipeline cases give the cycle timing that recreates the
+hazard in a comment, for the slice testbench.
+
+| File | From | It checks that |
+|---|---|---|
+| murphi_old_rule6.txt | old_rule6 | a write released by a resend's crossing joins the write queue behind the resend |
+| murphi_resend_any_write.txt | resend_any_write | only the youngest outstanding write is resent, and its acknowledgment completes the older one |
+| murphi_release_before_resend.txt | release_before_resend | a stalled write waits until the queued resend has crossed |
+| murphi_fence_one_early.txt | fence_one_early | a fence waits for its requester's earlier write |
+| murphi_generation_unchecked.txt | generation_unchecked | an acknowledgment of an earlier generation is stale |
+| murphi_epoch_unchecked.txt | epoch_unchecked | an acknowledgment from before a core reset is stale |
+| murphi_frontier_set_race.txt | frontier_set_race | a write ahead of FRONTIER_SET is dropped and counted, and one after its credit is taken |
+| murphi_no_same_line_bypass.txt | no_same_line_bypass | a read one cycle behind a write to a new line stalls |
+| murphi_bucket_read_before_commit.txt | bucket_read_before_commit | a read entering in the cycle of that write's commit stalls |
+| murphi_unlink_unchecked.txt | unlink_unchecked | a node linked while another is unlinked stays in its bucket |
+| murphi_detached_entry_acknowledged.txt | detached_entry_acknowledged | a second acknowledgment before reclaim is stale |
+| murphi_release_without_wake.txt | release_without_wake | every request of a released run leaves |
+| murphi_empty_node_kept.txt | empty_node_kept, unlink_never_commits | emptied nodes leave their bucket |
+
+## Not run, or open
+
+The models were checked only at the sizes above. They were not compared with
+the tracker RTL, which was being written at the same time, and a second slice
+pipeline model that follows that RTL exists beside this one. An epoch of 2 bits
+lets an acknowledgment delayed across four core resets match again, and the
+models have one reset. A READ_RESP or FLUSH_DONE carries no epoch, so a host that
+reuses the tag of a read outstanding at a core reset can take the old response
+for the new one. Neither was model-checked.
