@@ -1,9 +1,15 @@
-# Tracker slice development test
+# Tracker slice lint, development test and out-of-context timing
 
 TRACKER_BUILD   := $(BUILD)/tracker
 TRACKER_SOURCES := rtl/pkg/bridge_pkg.sv $(sort $(wildcard rtl/core/secded_*.sv rtl/core/tracker_*.sv))
 
-.PHONY: tracker-dev-test
+.PHONY: lint-tracker tracker-dev-test ooc-tracker
+
+lint-tracker:
+	verilator --lint-only -Wall rtl/core/lint_tracker.vlt $(TRACKER_SOURCES) --top-module tracker_slice
+
+# Development test
+TRACKER_TEST_SEED ?= 1
 
 $(TRACKER_BUILD)/dev/tb_tracker_dev: $(TRACKER_SOURCES) tests/tracker_dev/tb_tracker_dev.sv rtl/core/lint_tracker.vlt
 	@mkdir -p $(@D)
@@ -12,15 +18,19 @@ $(TRACKER_BUILD)/dev/tb_tracker_dev: $(TRACKER_SOURCES) tests/tracker_dev/tb_tra
 	  rtl/core/lint_tracker.vlt $(TRACKER_SOURCES) tests/tracker_dev/tb_tracker_dev.sv \
 	  --top-module tb_tracker_dev -o tb_tracker_dev > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
-# The testbench ends with a count line and exits non-zero on a failed check
+# The testbench ends with a count line and exits non-zero on a failed check, a
+# time-out or a crash; the count line must show at least one check and no failure.
 tracker-dev-test: $(TRACKER_BUILD)/dev/tb_tracker_dev
-	timeout 900 $< | tee $(TRACKER_BUILD)/dev/run.log
-	@grep -Eq '^[0-9]+ passed, 0 failed$$' $(TRACKER_BUILD)/dev/run.log
+	rm -f $(TRACKER_BUILD)/dev/run.log
+	timeout 900 $< +seed=$(TRACKER_TEST_SEED) | tee $(TRACKER_BUILD)/dev/run.log
+	@grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(TRACKER_BUILD)/dev/run.log
 
-# Out-of-context timing of the slice alone, a third above its 90 MHz clock
-TRACKER_OOC_SEEDS ?= 1 2 3
-
-.PHONY: ooc-tracker
+# Out-of-context timing of the slice alone, a third above its 90 MHz clock. The
+# static placer does not converge on some netlists and seeds, so every run has a
+# time limit, and a run that hits it leaves no report and fails the summary.
+TRACKER_OOC_SEEDS ?= 1 2 3 4 5
+TRACKER_OOC_FREQ  ?= 120
+TRACKER_EBR       ?= 52
 
 $(TRACKER_BUILD)/ooc/tracker_slice.json: $(TRACKER_SOURCES)
 	@mkdir -p $(@D)
@@ -28,11 +38,15 @@ $(TRACKER_BUILD)/ooc/tracker_slice.json: $(TRACKER_SOURCES)
 	  synth_ecp5 -nowidelut -top tracker_slice -json $@; tee -o $(@D)/tracker_slice.stat stat"
 
 ooc-tracker: $(TRACKER_BUILD)/ooc/tracker_slice.json
+	grep -E "LUT4|CCU2C|DP16KD|TRELLIS_FF|TRELLIS_DPR16X4" $(TRACKER_BUILD)/ooc/tracker_slice.stat
+	@ebr=$$(awk '$$2 == "DP16KD" { print $$1; exit }' $(TRACKER_BUILD)/ooc/tracker_slice.stat); \
+	  if [ "$$ebr" != "$(TRACKER_EBR)" ]; then \
+	    echo "ooc-tracker: $${ebr:-no} DP16KD in the netlist, $(TRACKER_EBR) expected"; exit 1; fi
+	rm -f $(TRACKER_BUILD)/ooc/report-*.json $(TRACKER_BUILD)/ooc/status-*
 	for seed in $(TRACKER_OOC_SEEDS); do \
-	  ( nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $$seed \
-	      --json $< --freq 120 --report $(TRACKER_BUILD)/ooc/report-$$seed.json \
+	  ( timeout 1500 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+	      --seed $$seed --json $< --freq $(TRACKER_OOC_FREQ) --report $(TRACKER_BUILD)/ooc/report-$$seed.json \
 	      --log $(TRACKER_BUILD)/ooc/nextpnr-$$seed.log > /dev/null 2>&1; \
 	    echo $$? > $(TRACKER_BUILD)/ooc/status-$$seed ) & \
 	done; wait
-	grep -E "LUT4|CCU2C|DP16KD|TRELLIS_FF" $(TRACKER_BUILD)/ooc/tracker_slice.stat
 	python3 scripts/pnr_summary.py $(TRACKER_BUILD)/ooc $(TRACKER_OOC_SEEDS)

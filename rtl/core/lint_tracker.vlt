@@ -4,5 +4,6 @@
 lint_off -rule UNUSEDPARAM -file "*bridge_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*bridge_pkg.sv"
 
-// A line key leaves out the bits that its bucket already fixes.
-lint_off -rule UNUSEDSIGNAL -file "*tracker_slice.sv" -match "*function variable*'line'*"
+// Only the entry and node ready queues use the second entry of a tracker queue, so the
+// other queues leave that output open.
+lint_off -rule PINCONNECTEMPTY -file "*tracker_slice.sv"

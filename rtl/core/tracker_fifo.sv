@@ -11,6 +11,7 @@ module tracker_fifo #(
   input  logic             pop,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
+  output logic [WIDTH-1:0] next_data,
   output logic [POINTER:0] count
 );
 
@@ -36,5 +37,6 @@ module tracker_fifo #(
   assign count     = write_pointer - read_pointer;
   assign out_valid = write_pointer != read_pointer;
   assign out_data  = memory[read_pointer[POINTER-1:0]];
+  assign next_data = memory[read_pointer[POINTER-1:0] + POINTER'(1)];
 
 endmodule

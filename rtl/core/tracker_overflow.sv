@@ -6,17 +6,21 @@ module tracker_overflow #(
   input  logic             clk,
   input  logic             reset,
 
-  // probe of a line or of a node at issue, answered in the next cycle
+  // probes at issue, answered in the next cycle: the line of a new request, the line
+  // of a held request and a node
   input  logic [39:0]      search_line,
   output logic             line_hit,
   output logic [11:0]      line_node,
+  input  logic [39:0]      held_line,
+  output logic             held_hit,
+  output logic [11:0]      held_node,
   input  logic [11:0]      search_node,
   output logic             node_hit,
 
-  // commit stage C3: whether the node still holds the line, known at C5
-  input  logic [11:0]      verify_node,
-  input  logic [39:0]      verify_line,
-  output logic             verify_hit,
+  // whether the slot taken for reinsertion is still on the list, and the end of
+  // that reinsertion at the commit stage
+  output logic             taken_held,
+  input  logic             taken_done,
 
   // commit stage C5: the slots that a removal or mark at C6 applies to
   input  logic [11:0]      commit_node,
@@ -32,6 +36,7 @@ module tracker_overflow #(
 
   // oldest line waiting to go back into its bucket
   output logic             candidate_valid,
+  output logic             candidate_free,
   output logic [11:0]      candidate_node,
   output logic [39:0]      candidate_line,
   output logic [10:0]      candidate_bucket,
@@ -51,23 +56,23 @@ module tracker_overflow #(
 
   // searches
   logic [SLOTS-1:0] line_match;
+  logic [SLOTS-1:0] held_match;
   logic [SLOTS-1:0] node_match;
   logic [SLOTS-1:0] line_found;
+  logic [SLOTS-1:0] held_found;
   logic [SLOTS-1:0] node_found;
-  logic [SLOTS-1:0] verify_match;
   logic [SLOTS-1:0] commit_node_match;
   logic [SLOTS-1:0] commit_bucket_match;
-  logic [SLOTS-1:0] verify_slots;
   logic [SLOTS-1:0] remove_slots;
   logic [SLOTS-1:0] mark_slots;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       line_match[i]          = slot_valid[i] && slot_line[i] == search_line;
+      held_match[i]          = slot_valid[i] && slot_line[i] == held_line;
       node_match[i]          = slot_valid[i] && slot_node[i] == search_node;
       commit_node_match[i]   = slot_valid[i] && slot_node[i] == commit_node;
       commit_bucket_match[i] = slot_valid[i] && slot_bucket[i] == commit_bucket;
-      verify_match[i]        = slot_valid[i] && slot_node[i] == verify_node && slot_line[i] == verify_line;
     end
   end
 
@@ -76,24 +81,29 @@ module tracker_overflow #(
   // issue stage refuse the operation.
   always_ff @(posedge clk) begin
     line_found <= line_match;
+    held_found <= held_match;
     node_found <= node_match;
   end
 
   always_comb begin
     line_node = '0;
-    for (int i = 0; i < SLOTS; i++) if (line_found[i]) line_node |= slot_node[i];
+    held_node = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (line_found[i]) line_node |= slot_node[i];
+      if (held_found[i]) held_node |= slot_node[i];
+    end
   end
 
   assign line_hit   = line_found != '0;
+  assign held_hit   = held_found != '0;
   assign node_hit   = node_found != '0;
   // Searches for a commit are registered. Only operations on the same bucket could
   // change their result in between, and those never overlap in the pipeline.
   always_ff @(posedge clk) begin
-    verify_slots <= verify_match;
-    verify_hit   <= (verify_slots & slot_valid) != '0;
     remove_slots <= commit_node_match;
     mark_slots   <= commit_bucket_match;
   end
+
 
   // Oldest pending slot, registered because reinsertion only uses spare cycles. The
   // slot chosen is offered only while it is still waiting.
@@ -124,7 +134,33 @@ module tracker_overflow #(
     end
   end
 
-  assign candidate_valid = (oldest & waiting) != '0;
+  // The offer is registered too; a slot that stops waiting meanwhile is caught when
+  // it is taken, and its reinsertion does nothing.
+  always_ff @(posedge clk) begin
+    if (reset) candidate_valid <= 1'b0;
+    else       candidate_valid <= oldest_next != '0 && !candidate_take;
+  end
+
+  // One reinsertion at a time: the slot taken for it is followed until its commit,
+  // and a removal of that slot in between makes the reinsertion a no-op.
+  logic [SLOTS-1:0] taken_slot;
+  logic             taken_busy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken_busy <= 1'b0;
+      taken_held <= 1'b0;
+    end else if (candidate_take) begin
+      taken_slot <= oldest;
+      taken_busy <= 1'b1;
+      taken_held <= (oldest & waiting & ~(remove ? remove_slots : '0)) != '0;
+    end else begin
+      if (remove && (remove_slots & taken_slot) != '0) taken_held <= 1'b0;
+      if (taken_done)                                  taken_busy <= 1'b0;
+    end
+  end
+
+  assign candidate_free = !taken_busy;
 
   // lowest free slot for an addition
   logic [SLOTS-1:0] free_slot;

@@ -115,6 +115,7 @@ module tracker_slice
     logic         found;
     logic [11:0]  predecessor;
     logic         predecessor_is_bucket;
+    logic         found_last;
     bucket_word_t bucket_word;
     link_word_t   own_word;
     logic [11:0]  new_entry;
@@ -155,13 +156,15 @@ module tracker_slice
   localparam int DONE_DEPTH    = 4;
   localparam int SEGMENT_DEPTH = 16;
   localparam int FREE_DEPTH    = 8;
+  localparam int READY_DEPTH   = 4;
 
   localparam logic [1:0] MODE_KEY  = 2'd0;
   localparam logic [1:0] MODE_NODE = 2'd1;
   localparam logic [1:0] MODE_NONE = 2'd2;
 
-  function automatic logic [28:0] key_of(input logic [39:0] line);
-    return {line[39:12], line[0]};
+  // A line key leaves out the bits that its bucket already fixes.
+  function automatic logic [28:0] key_of(input logic [27:0] upper, input logic low);
+    return {upper, low};
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -320,15 +323,28 @@ module tracker_slice
   // ---------------------------------------------------------------------------
   // Forward declarations of the commit pipeline seen by earlier stages
 
-  logic       commit_valid [1:8];
-  commit_t    commit       [1:6];
-  logic [10:0] commit_bucket_late [7:8];
-  logic        commit_writer_late [7:8];
+  logic        commit_valid [1:7];
+  commit_t     [6:1] commit;
+  logic [10:0] commit_bucket_late;
+  logic        commit_writer_late;
 
   logic       walk_busy       [2];
   logic       walk_evaluating [2];
-  operation_t walk_operation  [2];
-  logic       forward_read_room;
+  operation_t [1:0] walk_operation;
+
+  // result registers of the walk contexts, waiting for the commit stage
+  logic         finished_valid [2];
+  operation_t   [1:0] finished_operation;
+  logic         finished_hit [2];
+  logic [11:0]  finished_hit_node [2];
+  logic [11:0]  finished_predecessor [2];
+  logic         finished_predecessor_is_bucket [2];
+  logic         finished_found_last [2];
+  bucket_word_t [1:0] finished_bucket_word;
+  link_word_t   [1:0] finished_own_word;
+  logic         finished_older;
+  logic [3:0]   finished_class [2];
+  logic       read_reserve;
 
   // ---------------------------------------------------------------------------
   // Overflow list
@@ -336,6 +352,8 @@ module tracker_slice
   logic [39:0] overflow_search_line;
   logic        overflow_line_hit;
   logic [11:0] overflow_line_node;
+  logic        overflow_held_hit;
+  logic [11:0] overflow_held_node;
   logic [11:0] overflow_search_node;
   logic        overflow_node_hit;
   logic        overflow_verify_hit;
@@ -347,6 +365,7 @@ module tracker_slice
   logic [39:0] overflow_candidate_line;
   logic [10:0] overflow_candidate_bucket;
   logic        overflow_candidate_take;
+  logic        overflow_candidate_free;
   logic [4:0]  overflow_count;
 
   // ---------------------------------------------------------------------------
@@ -390,6 +409,7 @@ module tracker_slice
   logic [1:0]  issue_mode;
   logic [28:0] issue_key;
   logic [11:0] issue_target;
+  logic        issue_ends_on_miss;
 
   always_comb begin
     issue_pending = held_pending || ack_hold_pending || reinsert_pending;
@@ -417,13 +437,15 @@ module tracker_slice
   function automatic logic conflicts(input logic [10:0] bucket, input logic writer);
     logic found;
     found = 1'b0;
-    for (int i = 0; i < 2; i++)
+    for (int i = 0; i < 2; i++) begin
       if (walk_busy[i] && walk_operation[i].bucket == bucket && (walk_operation[i].writer || writer)) found = 1'b1;
+      if (finished_valid[i] && finished_operation[i].bucket == bucket && (finished_operation[i].writer || writer))
+        found = 1'b1;
+    end
     for (int s = 1; s <= 6; s++)
       if (commit_valid[s] && commit[s].operation.bucket == bucket && (commit[s].operation.writer || writer))
         found = 1'b1;
-    for (int s = 7; s <= 8; s++)
-      if (commit_valid[s] && commit_bucket_late[s] == bucket && (commit_writer_late[s] || writer)) found = 1'b1;
+    if (commit_valid[7] && commit_bucket_late == bucket && (commit_writer_late || writer)) found = 1'b1;
     return found;
   endfunction
 
@@ -454,11 +476,18 @@ module tracker_slice
     last_go         <= !reset && issue_go;
   end
 
+  // The held request's own decision is kept apart, because the request port's ready
+  // depends on it.
+  logic held_refused;
+  logic held_go;
+
+  assign held_refused = held_fresh ? new_hazard || (new_meets && last_go) : held_hazard || (held_meets && last_go);
+  assign held_go      = held_pending && !held_refused;
+
   always_comb begin
-    if (held_pending && held_fresh) issue_hazard = new_hazard || (new_meets && last_go);
-    else if (held_pending)          issue_hazard = held_hazard || (held_meets && last_go);
-    else if (ack_hold_pending)      issue_hazard = ack_hazard || (ack_meets && last_go);
-    else                            issue_hazard = reinsert_hazard || (reinsert_meets && last_go);
+    if (held_pending)          issue_hazard = held_refused;
+    else if (ack_hold_pending) issue_hazard = ack_hazard || (ack_meets && last_go);
+    else                       issue_hazard = reinsert_hazard || (reinsert_meets && last_go);
   end
 
   assign issue_go = issue_pending && !issue_hazard;
@@ -468,17 +497,18 @@ module tracker_slice
   logic [11:0] line_overflow_node;
   logic        node_on_overflow;
 
-  assign overflow_search_line = retry_want ? held_request.line : req_line;
+  assign overflow_search_line = req_line;
   assign overflow_search_node = ack_hold_node;
-  assign line_on_overflow     = overflow_line_hit;
-  assign line_overflow_node   = overflow_line_node;
+  assign line_on_overflow     = held_fresh ? overflow_line_hit : overflow_held_hit;
+  assign line_overflow_node   = held_fresh ? overflow_line_node : overflow_held_node;
   assign node_on_overflow     = overflow_node_hit;
 
   always_comb begin
     issue_operation = '0;
     issue_mode      = MODE_NONE;
-    issue_key       = key_of(held_request.line);
-    issue_target    = ack_hold_node;
+    issue_key       = key_of(held_request.line[39:12], held_request.line[0]);
+    issue_target       = ack_hold_node;
+    issue_ends_on_miss = held_pending && held_request.kind != KIND_WRITE && !line_on_overflow;
     if (held_pending) begin
       issue_operation.kind          = OP_PROBE;
       issue_operation.writer        = held_request.kind == KIND_WRITE;
@@ -518,7 +548,7 @@ module tracker_slice
   logic       take_request;
 
   assign context_idle  = parity ? !walk_busy[1] : !walk_busy[0];
-  assign request_room  = !held_valid || (held_pending && issue_go);
+  assign request_room  = !held_valid || held_go;
   assign retry_want    = held_valid && !held_pending;
   assign ack_want      = ack_hold_valid && !ack_hold_pending;
   assign reinsert_want = reinsert_valid && !reinsert_pending;
@@ -530,29 +560,36 @@ module tracker_slice
   logic choose_request;
 
   assign request_wants   = retry_want || (req_valid && !overflow_pressure);
-  assign choose_request  = context_idle && !init_active && request_wants && (!ack_want || turn_request);
+  assign choose_request  = context_idle && !init_active && request_wants && (!ack_want || turn_request)
+                           && read_reserve;
   assign choose_retry    = choose_request && retry_want;
   assign req_ready       = context_idle && !init_active && !retry_want && request_room && !overflow_pressure
-                           && (!ack_want || turn_request);
+                           && (!ack_want || turn_request) && read_reserve;
   assign take_request    = req_valid && req_ready;
   assign choose_ack      = context_idle && !init_active && ack_want && !choose_request;
   assign choose_reinsert = context_idle && !init_active && reinsert_want && !request_wants && !ack_want;
 
-  always_comb begin
-    if (choose_ack)           bucket_read_index = ack_hold_bucket;
-    else if (choose_reinsert) bucket_read_index = reinsert_bucket;
-    else if (retry_want)      bucket_read_index = held_bucket;
-    else                      bucket_read_index = bucket_of(req_line);
-  end
+  // The address follows the same choice, made without the context state: a read in a
+  // cycle that issues nothing is simply not used.
+  logic        read_new;
+  logic        read_ack;
+  logic [10:0] held_read_bucket;
+
+  assign read_new         = req_valid && !retry_want && !overflow_pressure && read_reserve
+                            && (!ack_want || turn_request);
+  assign read_ack         = ack_want && !(retry_want && read_reserve && turn_request);
+  assign held_read_bucket = retry_want ? held_bucket : reinsert_bucket;
+  assign bucket_read_index = read_new ? bucket_of(req_line) : read_ack ? ack_hold_bucket : held_read_bucket;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       held_valid   <= 1'b0;
       held_pending <= 1'b0;
+      held_fresh   <= 1'b0;
       turn_request <= 1'b1;
     end else begin
       if (take_request) begin
-        held_request <= '{kind: req_kind, requester: req_requester, seq: req_seq, line: req_line, slot: req_slot};
+        held_request <= {req_kind, req_requester, req_seq, req_line, req_slot};
         held_bucket  <= bucket_of(req_line);
         held_valid   <= 1'b1;
         held_pending <= 1'b1;
@@ -564,7 +601,7 @@ module tracker_slice
         held_parity  <= parity;
       end else if (held_pending) begin
         held_pending <= 1'b0;
-        if (issue_go) held_valid <= 1'b0;
+        if (held_go) held_valid <= 1'b0;
       end
 
       if (choose_retry || take_request) turn_request <= 1'b0;
@@ -573,7 +610,8 @@ module tracker_slice
   end
 
   // Reinsertion of the oldest line whose bucket lost a node.
-  assign overflow_candidate_take = !reinsert_valid && overflow_candidate_valid && !init_active;
+  assign overflow_candidate_take = !reinsert_valid && overflow_candidate_valid && overflow_candidate_free
+                                   && !init_active;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -602,27 +640,44 @@ module tracker_slice
 
   always_comb begin
     overflow_reserved = 5'(held_valid && held_request.kind == KIND_WRITE);
-    for (int i = 0; i < 2; i++)
+    for (int i = 0; i < 2; i++) begin
       overflow_reserved += 5'(walk_busy[i] && walk_operation[i].kind == OP_PROBE
                               && walk_operation[i].request.kind == KIND_WRITE);
+      overflow_reserved += 5'(finished_valid[i] && finished_operation[i].kind == OP_PROBE
+                              && finished_operation[i].request.kind == KIND_WRITE);
+    end
     for (int s = 1; s <= 6; s++)
       overflow_reserved += 5'(commit_valid[s] && commit[s].overflow_add);
   end
 
-  // registered one cycle early, counting the write taken in this cycle
+  // Places taken or reserved only grow by the write taken in a cycle, so the sum of
+  // the previous cycle and that write decide.
+  logic overflow_full;
+  logic overflow_last_place;
+  logic write_taken;
+
   always_ff @(posedge clk) begin
-    if (reset) overflow_pressure <= 1'b1;
-    else       overflow_pressure <= 6'(overflow_count) + 6'(overflow_reserved)
-                                    + 6'(take_request && req_kind == KIND_WRITE) >= 6'(OVERFLOW_LINES);
+    if (reset) begin
+      overflow_full       <= 1'b1;
+      overflow_last_place <= 1'b0;
+      write_taken         <= 1'b0;
+    end else begin
+      overflow_full       <= 6'(overflow_count) + 6'(overflow_reserved) >= 6'(OVERFLOW_LINES);
+      overflow_last_place <= 6'(overflow_count) + 6'(overflow_reserved) == 6'(OVERFLOW_LINES - 1);
+      write_taken         <= take_request && req_kind == KIND_WRITE;
+    end
   end
+
+  assign overflow_pressure = overflow_full || (overflow_last_place && write_taken);
 
   // ---------------------------------------------------------------------------
   // Walk contexts
 
   logic        walk_load      [2];
   logic [11:0] walk_address   [2];
-  logic        walk_ready     [2];
-  logic        walk_done      [2];
+  logic        walk_pushed    [2];
+  logic        walk_finished  [2];
+  logic        walk_found_last [2];
   logic        walk_hit       [2];
   logic [11:0] walk_hit_node  [2];
   logic [11:0] walk_predecessor [2];
@@ -647,6 +702,7 @@ module tracker_slice
       .load_mode                  (issue_mode),
       .load_key                   (issue_key),
       .load_target                (issue_target),
+      .load_ends_on_miss          (issue_ends_on_miss),
       .bucket_head                (bucket_raw_word.head),
       .bucket_count               (bucket_raw_word.count),
       .bucket_key                 (bucket_raw_word.key),
@@ -665,12 +721,13 @@ module tracker_slice
       .busy                       (walk_busy[i]),
       .evaluating                 (walk_evaluating[i]),
       .read_address               (walk_address[i]),
-      .ready                      (walk_ready[i]),
-      .done                       (walk_done[i]),
+      .pushed                     (walk_pushed[i]),
+      .finished                   (walk_finished[i]),
       .hit                        (walk_hit[i]),
       .hit_node                   (walk_hit_node[i]),
       .predecessor                (walk_predecessor[i]),
       .predecessor_is_bucket      (walk_predecessor_is_bucket[i]),
+      .found_last                 (walk_found_last[i]),
       .head                       (walk_head[i]),
       .count                      (walk_count[i]),
       .head_key                   (walk_head_key[i]),
@@ -681,7 +738,7 @@ module tracker_slice
     );
 
     always_ff @(posedge clk) begin
-      if (walk_load[i]) walk_operation[i] <= issue_operation;
+      if (!walk_busy[i]) walk_operation[i] <= issue_operation;
     end
   end
 
@@ -699,7 +756,10 @@ module tracker_slice
   logic        node_refill_issue;
   logic [11:0] node_list_head;
   logic [12:0] node_list_count;
-  logic        node_refill_stage [1:3];
+  logic        node_refill_stage [1:4];
+  logic [11:0] node_refill_link;
+  logic [11:0] node_refill_base;
+  logic        node_refill_bad;
 
   always_comb begin
     if (walk_evaluating[0])      link_read_index = walk_address[0];
@@ -709,33 +769,24 @@ module tracker_slice
 
   // ---------------------------------------------------------------------------
   // Forward of a read or flush that found no node: its context hands it to the read
-  // forward queue in the cycle its walk ends. The two contexts end their walks in
-  // cycles of opposite parity, and one held back by a full queue yields to the older.
+  // forward queue in the cycle its walk ends. Requests are taken only while the queue
+  // keeps a place for each context, so the push never waits, and the two contexts end
+  // their walks in cycles of opposite parity, so they never push together.
 
-  logic        read_miss      [2];
-  logic        read_push_want [2];
-  logic        read_push      [2];
+  logic        read_push [2];
   logic        forward_now;
   forward_t    forward_now_data;
 
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      read_miss[i]      = walk_operation[i].kind == OP_PROBE && walk_operation[i].request.kind != KIND_WRITE
-                          && !walk_hit[i] && !walk_operation[i].overflow_hit;
-      read_push_want[i] = walk_ready[i] && read_miss[i];
-    end
-    // only one context can be ending its walk, so the other can only be waiting in DONE
-    read_push[0] = read_push_want[0] && forward_read_room && (!walk_older || !(walk_done[1] && read_miss[1]));
-    read_push[1] = read_push_want[1] && forward_read_room && (walk_older || !(walk_done[0] && read_miss[0]));
-  end
+  assign read_push[0] = walk_pushed[0];
+  assign read_push[1] = walk_pushed[1];
 
   assign forward_now = read_push[0] || read_push[1];
 
+  // the context in its check cycle is the one whose slot is the other parity
   always_comb begin
     request_t request;
-    request          = read_push[1] ? walk_operation[1].request : walk_operation[0].request;
-    forward_now_data = '{kind: request.kind, requester: request.requester, seq: request.seq, line: request.line,
-                         slot: request.slot, tag: '0, class_code: CLASS_NEW};
+    request          = parity ? walk_operation[0].request : walk_operation[1].request;
+    forward_now_data = {request.kind, request.requester, request.seq, request.line, request.slot, 22'd0, CLASS_NEW};
   end
 
   // ---------------------------------------------------------------------------
@@ -743,115 +794,181 @@ module tracker_slice
   // only, and start its read-modify-write.
 
   logic [4:0]  forward_read_count;
-  logic [4:0]  forward_write_count;
-  logic [4:0]  stall_count;
-  logic [4:0]  segment_count;
-  logic [3:0]  free_count;
-  logic [1:0]  entry_ready_count;
-  logic [1:0]  node_ready_count;
-  logic        entry_ready_valid;
-  logic        node_ready_valid;
+  logic [2:0]  entry_ready_count;
+  logic [2:0]  node_ready_count;
+  logic        entry_ready_push;
+  logic        node_ready_push;
+  logic        unused_entry_ready_valid;
+  logic        unused_node_ready_valid;
   logic [19:0] entry_ready_head;
   logic [23:0] node_ready_head;
-  logic [3:0]  forward_pending;
-  logic [3:0]  stall_pending;
-  logic [3:0]  ack_pending;
+  logic [19:0] entry_ready_first;
+  logic [19:0] entry_ready_second;
+  logic [23:0] node_ready_first;
+  logic [23:0] node_ready_second;
+  logic        entry_pop_late;
+  logic        node_pop_late;
 
-  always_comb begin
-    forward_pending      = '0;
-    stall_pending        = '0;
-    ack_pending          = '0;
-    for (int s = 1; s <= 6; s++) begin
-      if (commit_valid[s]) begin
-        forward_pending      += 4'(commit[s].operation.kind == OP_PROBE
-                                   && commit[s].operation.request.kind == KIND_WRITE);
-        stall_pending        += 4'(commit[s].operation.kind == OP_PROBE);
-        ack_pending          += 4'(commit[s].operation.kind == OP_ACK);
+  // Every output queue of the commit stage has a registered reservation: its entries
+  // and the operations in C2 to C6 that may push into it. An operation adds one as it
+  // enters C2 and gives it back when it leaves C6 without pushing, and a pop gives
+  // one back. The operation in C1 is added to the registered count.
+  function automatic logic is_write(input op_kind_t kind, input logic [1:0] request_kind);
+    return kind == OP_PROBE && request_kind == KIND_WRITE;
+  endfunction
+
+  logic       store_forward;
+  logic       store_stall;
+  logic       store_segment;
+  logic       store_free;
+  logic       c1_write;
+  logic       c1_probe;
+  logic       c1_ack;
+  logic       c6_write;
+  logic       c6_probe;
+  logic       c6_ack;
+  logic       forward_write_pop;
+  logic       segment_pop;
+  logic       node_free_pop;
+  logic [4:0] forward_write_reserved;
+  logic [4:0] stall_reserved;
+  logic [4:0] segment_reserved;
+  logic [3:0] free_reserved;
+
+  assign c1_write = commit_valid[1] && is_write(commit[1].operation.kind, commit[1].operation.request.kind);
+  assign c1_probe = commit_valid[1] && commit[1].operation.kind == OP_PROBE;
+  assign c1_ack   = commit_valid[1] && commit[1].operation.kind == OP_ACK;
+  assign c6_write = commit_valid[6] && is_write(commit[6].operation.kind, commit[6].operation.request.kind);
+  assign c6_probe = commit_valid[6] && commit[6].operation.kind == OP_PROBE;
+  assign c6_ack   = commit_valid[6] && commit[6].operation.kind == OP_ACK;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      forward_write_reserved <= '0;
+      stall_reserved         <= '0;
+      segment_reserved       <= '0;
+      free_reserved          <= '0;
+    end else begin
+      forward_write_reserved <= forward_write_reserved + 5'(c1_write) - 5'(c6_write && !store_forward)
+                                - 5'(forward_write_pop);
+      stall_reserved         <= stall_reserved + 5'(c1_probe) - 5'(c6_probe && !store_stall)
+                                - 5'(stall_valid && stall_ready);
+      segment_reserved       <= segment_reserved + 5'(c1_ack) - 5'(c6_ack && !store_segment) - 5'(segment_pop);
+      free_reserved          <= free_reserved + 4'(c1_ack) - 4'(c6_ack && !store_free) - 4'(node_free_pop);
+    end
+  end
+
+  logic write_room;
+  logic hit_room;
+  logic ack_room;
+
+  // Room in the queues is registered one cycle early. Their fill and the commits that
+  // will push into them grow by at most one a cycle, so a margin of two is enough.
+  // The flags are also combined for each kind of operation the commit stage takes.
+  logic forward_write_room_next;
+  logic stall_room_next;
+  logic segment_room_next;
+  logic free_room_next;
+  logic entry_available_next;
+  logic node_available_next;
+
+  // an entry and a node stay ready after the pop now due and one more taken in this cycle
+  assign forward_write_room_next = 6'(forward_write_reserved) + 6'(c1_write) + 6'd2 <= 6'(FORWARD_DEPTH);
+  assign stall_room_next         = 6'(stall_reserved) + 6'(c1_probe) + 6'd2 <= 6'(STALL_DEPTH);
+  assign segment_room_next       = 6'(segment_reserved) + 6'(c1_ack) + 6'd2 <= 6'(SEGMENT_DEPTH);
+  assign free_room_next          = 5'(free_reserved) + 5'(c1_ack) + 5'd2 <= 5'(FREE_DEPTH);
+  assign entry_available_next    = entry_ready_count + 3'(entry_ready_push) - 3'(entry_pop_late) >= 3'd2;
+  assign node_available_next     = node_ready_count + 3'(node_ready_push) - 3'(node_pop_late) >= 3'd2;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_reserve       <= 1'b0;
+      write_room         <= 1'b0;
+      hit_room           <= 1'b0;
+      ack_room           <= 1'b0;
+    end else begin
+      read_reserve       <= 6'(forward_read_count) + 6'd4 <= 6'(FORWARD_DEPTH);
+      write_room         <= entry_available_next && node_available_next && forward_write_room_next
+                            && stall_room_next;
+      hit_room           <= stall_room_next;
+      ack_room           <= segment_room_next && free_room_next;
+    end
+  end
+
+  // A finished walk other than a read miss hands its result to the context's result
+  // register as soon as that is free, and the context is free for the next operation.
+  // Results are handed over in issue order, so a walk waits while the other context
+  // holds an older operation.
+  for (genvar i = 0; i < 2; i++) begin : g_finished
+    assign walk_take[i] = walk_finished[i] && !finished_valid[i] && !(walk_busy[1-i] && walk_older == 1'(1 - i));
+
+    always_ff @(posedge clk) begin
+      if (walk_take[i]) begin
+        finished_operation[i]             <= walk_operation[i];
+        finished_hit[i]                   <= walk_hit[i];
+        finished_hit_node[i]              <= walk_hit_node[i];
+        finished_predecessor[i]           <= walk_predecessor[i];
+        finished_predecessor_is_bucket[i] <= walk_predecessor_is_bucket[i];
+        finished_found_last[i]            <= walk_found_last[i];
+        finished_bucket_word[i]           <= {walk_head_key[i], walk_count[i], walk_head[i]};
+        finished_own_word[i]              <= {walk_own_key[i], walk_own_next[i]};
+        // write, read or flush with a node, acknowledgment, reinsertion
+        finished_class[i] <= {walk_operation[i].kind == OP_REINSERT, walk_operation[i].kind == OP_ACK,
+                              walk_operation[i].kind == OP_PROBE && walk_operation[i].request.kind != KIND_WRITE,
+                              walk_operation[i].kind == OP_PROBE && walk_operation[i].request.kind == KIND_WRITE};
       end
     end
   end
 
-  logic forward_write_room;
-  logic stall_room;
-  logic segment_room;
-  logic free_room;
+  logic commit_take;
+  logic commit_select;
 
-  // Room in the queues is registered one cycle early. Their fill and the commits that
-  // will push into them grow by at most one a cycle, so a margin of two is enough.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      forward_read_room  <= 1'b0;
-      forward_write_room <= 1'b0;
-      stall_room    <= 1'b0;
-      segment_room  <= 1'b0;
-      free_room     <= 1'b0;
-    end else begin
-      forward_read_room  <= 6'(forward_read_count) + 6'd2 <= 6'(FORWARD_DEPTH);
-      forward_write_room <= 6'(forward_write_count) + 6'(forward_pending) + 6'd2 <= 6'(FORWARD_DEPTH);
-      stall_room    <= 6'(stall_count) + 6'(stall_pending) + 6'd2 <= 6'(STALL_DEPTH);
-      segment_room  <= 6'(segment_count) + 6'(ack_pending) + 6'd2 <= 6'(SEGMENT_DEPTH);
-      free_room     <= 6'(free_count) + 6'(ack_pending) + 6'd2 <= 6'(FREE_DEPTH);
+    for (int i = 0; i < 2; i++) begin
+      if (reset)                                              finished_valid[i] <= 1'b0;
+      else if (walk_take[i])                                  finished_valid[i] <= 1'b1;
+      else if (commit_take && commit_select == 1'(i))         finished_valid[i] <= 1'b0;
     end
+    if (reset)             finished_older <= 1'b0;
+    else if (walk_take[0]) finished_older <= finished_valid[1] ? 1'b1 : 1'b0;
+    else if (walk_take[1]) finished_older <= finished_valid[0] ? 1'b0 : 1'b1;
   end
 
-  logic       context_allowed [2];
-  logic       context_line_hit [2];
+  logic        context_allowed [2];
+  logic        context_line_hit [2];
   logic [11:0] context_node [2];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       logic probe;
-      logic write;
-      probe = walk_operation[i].kind == OP_PROBE;
-      write = probe && walk_operation[i].request.kind == KIND_WRITE;
-      context_line_hit[i] = probe && (walk_hit[i] || walk_operation[i].overflow_hit);
-      if (probe) context_node[i] = walk_operation[i].overflow_hit ? walk_operation[i].overflow_node : walk_hit_node[i];
-      else       context_node[i] = walk_operation[i].node;
+      probe = finished_operation[i].kind == OP_PROBE;
+      context_line_hit[i] = probe && (finished_hit[i] || finished_operation[i].overflow_hit);
+      if (probe) context_node[i] = finished_operation[i].overflow_hit ? finished_operation[i].overflow_node
+                                                                       : finished_hit_node[i];
+      else       context_node[i] = finished_operation[i].node;
       // A write waits for a ready node even when its line has one, to keep the hit off
       // this path. A write bound for the overflow list had its place reserved when it
       // was taken.
-      if (write)
-        context_allowed[i] = entry_ready_valid && node_ready_valid && forward_write_room && stall_room;
-      else if (probe)
-        context_allowed[i] = stall_room;
-      else if (walk_operation[i].kind == OP_ACK)
-        context_allowed[i] = segment_room && free_room;
-      else
-        context_allowed[i] = 1'b1;
+      context_allowed[i] = (finished_class[i] & {1'b1, ack_room, hit_room, write_room}) != '0;
     end
   end
 
-  logic       commit_take;
-  logic       commit_select;
   operation_t selected;
   logic       selected_probe;
   logic       selected_write;
   logic       selected_node_read;
   commit_t    commit_entry;
 
-  // a finished walk other than a read miss waits in DONE for the commit stage
-  logic waiting_commit [2];
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (reset) waiting_commit[i] <= 1'b0;
-      else       waiting_commit[i] <= walk_ready[i] && !read_miss[i] && !walk_take[i];
-    end
-  end
-
   always_comb begin
     logic take0;
     logic take1;
-    take0 = waiting_commit[0] && context_allowed[0];
-    take1 = waiting_commit[1] && context_allowed[1];
+    take0 = finished_valid[0] && context_allowed[0];
+    take1 = finished_valid[1] && context_allowed[1];
     commit_take   = take0 || take1;
-    commit_select = walk_older ? take1 : !take0;
+    commit_select = finished_older ? take1 : !take0;
   end
 
-  assign walk_take[0] = (commit_take && !commit_select) || read_push[0];
-  assign walk_take[1] = (commit_take && commit_select) || read_push[1];
-
-  assign selected           = walk_operation[commit_select];
+  assign selected           = finished_operation[commit_select];
   assign selected_probe     = selected.kind == OP_PROBE;
   assign selected_write     = selected_probe && selected.request.kind == KIND_WRITE;
   assign selected_node_read = (selected_probe && context_line_hit[commit_select]) || selected.kind == OP_ACK;
@@ -860,18 +977,18 @@ module tracker_slice
     commit_entry.operation             = selected;
     commit_entry.line_hit              = context_line_hit[commit_select];
     commit_entry.node                  = context_node[commit_select];
-    commit_entry.found                 = walk_hit[commit_select];
-    commit_entry.predecessor           = walk_predecessor[commit_select];
-    commit_entry.predecessor_is_bucket = walk_predecessor_is_bucket[commit_select];
-    commit_entry.bucket_word           = '{key: walk_head_key[commit_select], count: walk_count[commit_select],
-                                           head: walk_head[commit_select]};
-    commit_entry.own_word              = '{key: walk_own_key[commit_select], next: walk_own_next[commit_select]};
+    commit_entry.found                 = finished_hit[commit_select];
+    commit_entry.predecessor           = finished_predecessor[commit_select];
+    commit_entry.predecessor_is_bucket = finished_predecessor_is_bucket[commit_select];
+    commit_entry.found_last            = finished_found_last[commit_select];
+    commit_entry.bucket_word           = finished_bucket_word[commit_select];
+    commit_entry.own_word              = finished_own_word[commit_select];
     commit_entry.new_entry             = entry_ready_head[19:8];
     commit_entry.new_generation        = entry_ready_head[7:0] + 8'd1;
     commit_entry.new_node              = node_ready_head[23:12];
     commit_entry.new_base              = node_ready_head[11:0];
     commit_entry.overflow_add          = selected_write && !context_line_hit[commit_select]
-                                         && walk_count[commit_select] >= 4'd8;
+                                         && finished_bucket_word[commit_select].count >= 4'd8;
     commit_entry.node_read             = selected_node_read;
   end
 
@@ -881,22 +998,35 @@ module tracker_slice
   assign entry_pop = commit_take && selected_write;
   assign node_pop  = commit_take && selected_write && !context_line_hit[commit_select];
 
-  // Stages C1 to C6. The node word read at C1 is corrected at C4, the new words are
-  // computed at C5 and handed to the table write registers at C6, so they reach the
-  // tables at C7. C8 only keeps the bucket in the hazard check.
+  // The ready queues are popped one cycle after the take, so a take in that cycle
+  // uses the entry behind the one leaving.
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int s = 1; s <= 8; s++) commit_valid[s] <= 1'b0;
+      entry_pop_late <= 1'b0;
+      node_pop_late  <= 1'b0;
+    end else begin
+      entry_pop_late <= entry_pop;
+      node_pop_late  <= node_pop;
+    end
+  end
+
+  assign entry_ready_head = entry_pop_late ? entry_ready_second : entry_ready_first;
+  assign node_ready_head  = node_pop_late ? node_ready_second : node_ready_first;
+
+  // Stages C1 to C6. The node word read at C1 is corrected at C4, the new words are
+  // computed at C5 and handed to the table write registers at C6, so they reach the
+  // tables at the end of C7. C7 keeps only the bucket for the hazard check.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int s = 1; s <= 7; s++) commit_valid[s] <= 1'b0;
     end else begin
       commit_valid[1] <= commit_take;
-      for (int s = 2; s <= 8; s++) commit_valid[s] <= commit_valid[s-1];
+      for (int s = 2; s <= 7; s++) commit_valid[s] <= commit_valid[s-1];
     end
     commit[1] <= commit_entry;
     for (int s = 2; s <= 6; s++) commit[s] <= commit[s-1];
-    commit_bucket_late[7] <= commit[6].operation.bucket;
-    commit_writer_late[7] <= commit[6].operation.writer;
-    commit_bucket_late[8] <= commit_bucket_late[7];
-    commit_writer_late[8] <= commit_writer_late[7];
+    commit_bucket_late <= commit[6].operation.bucket;
+    commit_writer_late <= commit[6].operation.writer;
   end
 
   // C4: corrected node word, and the distance of the acknowledged entry from the
@@ -953,13 +1083,12 @@ module tracker_slice
 
   // new words, chosen by the operation alone
   always_comb begin
-    result_forward_data = '{kind: commit[5].operation.request.kind, requester: commit[5].operation.request.requester,
-                            seq: commit[5].operation.request.seq, line: commit[5].operation.request.line,
-                            slot: commit[5].operation.request.slot, tag: new_tag, class_code: CLASS_WRITE};
-    result_stall_data   = '{kind: commit[5].operation.request.kind, requester: commit[5].operation.request.requester,
-                            seq: commit[5].operation.request.seq, line: commit[5].operation.request.line,
-                            slot: commit[5].operation.request.slot, tag: probe_write ? new_tag : '0,
-                            node: commit[5].node};
+    result_forward_data = {commit[5].operation.request.kind, commit[5].operation.request.requester,
+                           commit[5].operation.request.seq, commit[5].operation.request.line,
+                           commit[5].operation.request.slot, new_tag, CLASS_WRITE};
+    result_stall_data   = {commit[5].operation.request.kind, commit[5].operation.request.requester,
+                           commit[5].operation.request.seq, commit[5].operation.request.line,
+                           commit[5].operation.request.slot, probe_write ? new_tag : 22'd0, commit[5].node};
 
     result_entry_word            = '0;
     result_entry_word.generation = commit[5].new_generation;
@@ -985,8 +1114,8 @@ module tracker_slice
           result_node_word.tail = commit[5].new_entry;
           result_node_word.live = node_current.live + 13'd1;
         end else begin
-          result_node_word = '{bucket: commit[5].operation.bucket, resend: 1'b0, stalled: 1'b0, live: 13'd1,
-                               head: commit[5].new_base, tail: commit[5].new_entry};
+          result_node_word = {commit[5].operation.bucket, 1'b0, 1'b0, 13'd1, commit[5].new_base,
+                              commit[5].new_entry};
         end
       end
       default: begin
@@ -999,21 +1128,22 @@ module tracker_slice
 
     // A new line goes to the head of its chain, and so does an overflow line that
     // returns. A node that is freed leaves its bucket one node shorter, and the node's
-    // successor takes its place in the predecessor or in the bucket word.
+    // successor takes its place in the predecessor or in the bucket word. A freed last
+    // node leaves the predecessor as the last, whose link is then never followed.
     result_bucket_word = commit[5].bucket_word;
-    result_link_word   = '{key: commit[5].bucket_word.key, next: commit[5].bucket_word.head};
+    result_link_word   = {commit[5].bucket_word.key, commit[5].bucket_word.head};
     result_link_index  = commit[5].operation.kind == OP_ACK ? commit[5].predecessor
                          : commit[5].operation.kind == OP_REINSERT ? commit[5].operation.node : commit[5].new_node;
     if (commit[5].operation.kind == OP_ACK) begin
       result_bucket_word.count = commit[5].bucket_word.count - 4'd1;
       result_link_word         = commit[5].own_word;
-      if (commit[5].predecessor_is_bucket) begin
+      if (commit[5].predecessor_is_bucket && !commit[5].found_last) begin
         result_bucket_word.head = commit[5].own_word.next;
         result_bucket_word.key  = commit[5].own_word.key;
       end
     end else begin
       result_bucket_word.count = commit[5].bucket_word.count + 4'd1;
-      result_bucket_word.key   = key_of(commit[5].operation.request.line);
+      result_bucket_word.key   = key_of(commit[5].operation.request.line[39:12], commit[5].operation.request.line[0]);
       result_bucket_word.head  = commit[5].operation.kind == OP_REINSERT ? commit[5].operation.node
                                  : commit[5].new_node;
     end
@@ -1047,7 +1177,8 @@ module tracker_slice
     result_bucket_write    = (op_probe && probe_write && !commit[5].line_hit && !commit[5].overflow_add)
                              || (ack_frees && !commit[5].operation.overflow_hit) || reinsert_fits;
     result_link_write      = (op_probe && probe_write && !commit[5].line_hit && !commit[5].overflow_add)
-                             || (ack_frees && !commit[5].operation.overflow_hit && !commit[5].predecessor_is_bucket)
+                             || (ack_frees && !commit[5].operation.overflow_hit && !commit[5].predecessor_is_bucket
+                                 && !commit[5].found_last)
                              || reinsert_fits;
   end
 
@@ -1061,13 +1192,9 @@ module tracker_slice
   logic         store_link_write;
   logic [11:0]  store_link_index;
   link_word_t   store_link_word;
-  logic         store_forward;
   forward_t     store_forward_data;
-  logic         store_stall;
   stall_t       store_stall_data;
-  logic         store_segment;
   logic [12:0]  store_segment_count;
-  logic         store_free;
   logic [11:0]  store_free_base;
   logic         store_overflow_add;
   logic         store_overflow_remove;
@@ -1147,15 +1274,14 @@ module tracker_slice
     if (init_writing) begin
       link_other_write  = 1'b1;
       link_other_index  = init_index;
-      link_other_word   = '{key: '0, next: init_successor};
+      link_other_word   = {29'd0, init_successor};
       entry_other_write = 1'b1;
       entry_other_index = init_index;
-      entry_other_word  = '{listed: 1'b0, ordinal: '0, link: init_successor, node: '0, seq: '0,
-                            requester: '0, generation: '0};
+      entry_other_word  = {1'b0, 12'd0, init_successor, 12'd0, 16'd0, 6'd0, 8'd0};
     end else begin
       link_other_write  = node_free_drain_list;
       link_other_index  = node_free_head[23:12];
-      link_other_word   = '{key: {17'd0, node_free_head[11:0]}, next: node_list_head};
+      link_other_word   = {17'd0, node_free_head[11:0], node_list_head};
       entry_other_write = reclaim_write;
       entry_other_index = reclaim_entry;
       entry_other_word  = reclaim_write_word;
@@ -1173,11 +1299,13 @@ module tracker_slice
     .search_line      (overflow_search_line),
     .line_hit         (overflow_line_hit),
     .line_node        (overflow_line_node),
+    .held_line        (held_request.line),
+    .held_hit         (overflow_held_hit),
+    .held_node        (overflow_held_node),
     .search_node      (overflow_search_node),
     .node_hit         (overflow_node_hit),
-    .verify_node      (commit[3].node),
-    .verify_line      (commit[3].operation.request.line),
-    .verify_hit       (overflow_verify_hit),
+    .taken_held       (overflow_verify_hit),
+    .taken_done       (op_reinsert),
     .commit_node      (commit[5].node),
     .commit_bucket    (commit[5].operation.bucket),
     .add              (overflow_add),
@@ -1187,6 +1315,7 @@ module tracker_slice
     .remove           (overflow_remove),
     .mark             (overflow_mark),
     .candidate_valid  (overflow_candidate_valid),
+    .candidate_free   (overflow_candidate_free),
     .candidate_node   (overflow_candidate_node),
     .candidate_line   (overflow_candidate_line),
     .candidate_bucket (overflow_candidate_bucket),
@@ -1196,13 +1325,17 @@ module tracker_slice
 
   // ---------------------------------------------------------------------------
   // Acknowledgment check: the entry and its node are read ahead of the ordered
-  // pipeline to drop stale acknowledgments and to learn the bucket of the node.
+  // pipeline to drop stale acknowledgments and to learn the bucket of the node. A
+  // checked acknowledgment waits in the hold register for issue while the next one
+  // is checked.
 
   typedef enum logic [2:0] {
-    ACK_IDLE, ACK_ENTRY_READ, ACK_ENTRY_WAIT, ACK_ENTRY_CHECK, ACK_NODE_READ, ACK_NODE_WAIT, ACK_NODE_CHECK, ACK_HOLD
+    ACK_IDLE, ACK_ENTRY_READ, ACK_ENTRY_WAIT, ACK_NODE_READ, ACK_NODE_WAIT, ACK_NODE_CHECK
   } ack_state_t;
 
   logic        ack_entry_good;
+  logic [11:0] ack_node;
+  logic [11:0] ack_ordinal;
   logic [11:0] ack_node_head;
   logic [12:0] ack_node_live;
   logic [10:0] ack_node_bucket;
@@ -1223,13 +1356,13 @@ module tracker_slice
   localparam logic [1:0] READER_ACK     = 2'd3;
 
   assign ack_ready      = ack_state == ACK_IDLE && !init_active;
-  assign ack_hold_valid = ack_state == ACK_HOLD;
-  assign ack_node_grant = ack_state == ACK_NODE_READ && !(commit_valid[1] && commit[1].node_read);
+  assign ack_node_grant = ack_state == ACK_NODE_READ && ack_entry_good && !(commit_valid[1] && commit[1].node_read);
 
   always_ff @(posedge clk) begin
     ack_stale <= 1'b0;
     if (reset) begin
       ack_state        <= ACK_IDLE;
+      ack_hold_valid   <= 1'b0;
       ack_hold_pending <= 1'b0;
     end else begin
       unique case (ack_state)
@@ -1243,22 +1376,21 @@ module tracker_slice
         ACK_ENTRY_READ: if (ack_entry_grant) ack_state <= ACK_ENTRY_WAIT;
         ACK_ENTRY_WAIT: begin
           if (entry_reader[3] == READER_ACK) begin
-            ack_entry_good   <= !entry_fixed_uncorrectable && entry_fixed.listed
-                                && entry_fixed.generation == ack_tag_held[19:12];
-            ack_hold_node    <= entry_fixed.node;
-            ack_hold_ordinal <= entry_fixed.ordinal;
-            ack_state        <= ACK_ENTRY_CHECK;
+            ack_entry_good <= !entry_fixed_uncorrectable && entry_fixed.listed
+                              && entry_fixed.generation == ack_tag_held[19:12];
+            ack_node       <= entry_fixed.node;
+            ack_ordinal    <= entry_fixed.ordinal;
+            ack_state      <= ACK_NODE_READ;
           end
         end
-        ACK_ENTRY_CHECK: begin
+        ACK_NODE_READ: begin
           if (!ack_entry_good) begin
             ack_stale <= 1'b1;
             ack_state <= ACK_IDLE;
-          end else begin
-            ack_state <= ACK_NODE_READ;
+          end else if (ack_node_grant) begin
+            ack_state <= ACK_NODE_WAIT;
           end
         end
-        ACK_NODE_READ: if (ack_node_grant) ack_state <= ACK_NODE_WAIT;
         ACK_NODE_WAIT: begin
           if (node_reader[3]) begin
             ack_node_head   <= node_fixed.head;
@@ -1269,33 +1401,36 @@ module tracker_slice
           end
         end
         ACK_NODE_CHECK: begin
-          if (ack_node_bad || {1'b0, ack_hold_ordinal - ack_node_head} >= ack_node_live) begin
+          if (ack_node_bad || {1'b0, ack_ordinal - ack_node_head} >= ack_node_live) begin
             ack_stale <= 1'b1;
             ack_state <= ACK_IDLE;
-          end else begin
-            ack_hold_bucket <= ack_node_bucket;
-            ack_hold_entry  <= ack_tag_held[11:0];
-            ack_state       <= ACK_HOLD;
-          end
-        end
-        ACK_HOLD: begin
-          if (choose_ack) begin
-            ack_hold_pending <= 1'b1;
-            ack_hold_parity  <= parity;
-          end else if (ack_hold_pending) begin
-            ack_hold_pending <= 1'b0;
-            if (issue_go) ack_state <= ACK_IDLE;
+          end else if (!ack_hold_valid) begin
+            ack_hold_valid   <= 1'b1;
+            ack_hold_node    <= ack_node;
+            ack_hold_ordinal <= ack_ordinal;
+            ack_hold_bucket  <= ack_node_bucket;
+            ack_hold_entry   <= ack_tag_held[11:0];
+            ack_state        <= ACK_IDLE;
           end
         end
         default: ack_state <= ACK_IDLE;
       endcase
+
+      // issue of the held acknowledgment
+      if (choose_ack) begin
+        ack_hold_pending <= 1'b1;
+        ack_hold_parity  <= parity;
+      end else if (ack_hold_pending) begin
+        ack_hold_pending <= 1'b0;
+        if (issue_go) ack_hold_valid <= 1'b0;
+      end
     end
   end
 
   // node read port: the commit stage first
   always_comb begin
     if (commit_valid[1] && commit[1].node_read) node_read_index = commit[1].node;
-    else                                        node_read_index = ack_hold_node;
+    else                                        node_read_index = ack_node;
   end
 
   always_ff @(posedge clk) begin
@@ -1328,7 +1463,6 @@ module tracker_slice
   logic           reclaim_free_now;
   logic           segment_valid;
   logic [24:0]    segment_head;
-  logic           segment_pop;
   logic [2:0]     done_count;
   logic           done_push;
 
@@ -1339,7 +1473,6 @@ module tracker_slice
   logic [11:0] entry_list_head;
   logic [12:0] entry_list_count;
   logic        entry_to_ready;
-  logic        entry_ready_push;
   logic [19:0] entry_ready_data;
 
   assign segment_pop = reclaim_state == RECLAIM_IDLE && segment_valid;
@@ -1348,7 +1481,7 @@ module tracker_slice
   assign reclaim_free_now = reclaim_state == RECLAIM_FREE && !store_entry_write && !init_active && !entry_refill_busy;
   assign reclaim_write    = reclaim_free_now;
   assign done_push        = reclaim_free_now && !reclaim_bad;
-  assign entry_to_ready   = entry_ready_count < 2'd2;
+  assign entry_to_ready   = entry_ready_count < 3'(READY_DEPTH);
 
   always_comb begin
     reclaim_write_word            = reclaim_word;
@@ -1397,7 +1530,7 @@ module tracker_slice
   // A refill reads the list head, so it starts only when no freed entry is being
   // added in the same cycle and its result will find room in the ready queue.
   assign entry_refill_grant = !init_active && !entry_refill_busy && !entry_head_written && entry_list_count != '0
-                              && 3'(entry_ready_count) + 3'(reclaim_free_now) < 3'd2;
+                              && entry_ready_count + 3'(reclaim_free_now) < 3'(READY_DEPTH);
   assign reclaim_grant      = !entry_refill_grant && reclaim_state == RECLAIM_READ
                               && 3'(done_count) < 3'(DONE_DEPTH) && !init_active;
   assign ack_entry_grant    = !entry_refill_grant && !reclaim_grant && ack_state == ACK_ENTRY_READ;
@@ -1431,17 +1564,27 @@ module tracker_slice
   end
 
   // Entry pool: freed entries go straight to the ready queue when it has room,
-  // otherwise to the head of the free list threaded through the entry table.
-  logic entry_refill_done;
+  // otherwise to the head of the free list threaded through the entry table. The
+  // refill result is registered once more before it is used.
+  logic        entry_refill_done;
+  logic [11:0] entry_refill_link;
+  logic [7:0]  entry_refill_generation;
+  logic        entry_refill_bad;
 
-  assign entry_refill_done = entry_reader[3] == READER_REFILL;
+  always_ff @(posedge clk) begin
+    if (reset) entry_refill_done <= 1'b0;
+    else       entry_refill_done <= entry_reader[3] == READER_REFILL;
+    entry_refill_link       <= entry_fixed.link;
+    entry_refill_generation <= entry_fixed.generation;
+    entry_refill_bad        <= entry_fixed_uncorrectable;
+  end
 
   always_comb begin
     entry_ready_push = 1'b0;
     entry_ready_data = {reclaim_entry, reclaim_word.generation};
-    if (entry_refill_done && !entry_fixed_uncorrectable) begin
+    if (entry_refill_done && !entry_refill_bad) begin
       entry_ready_push = 1'b1;
-      entry_ready_data = {entry_list_head, entry_fixed.generation};
+      entry_ready_data = {entry_list_head, entry_refill_generation};
     end else if (reclaim_free_now && entry_to_ready) begin
       entry_ready_push = 1'b1;
     end
@@ -1457,10 +1600,10 @@ module tracker_slice
       if (entry_refill_done) begin
         entry_refill_busy <= 1'b0;
         // an uncorrectable free list word loses the rest of the list
-        if (entry_fixed_uncorrectable) begin
+        if (entry_refill_bad) begin
           entry_list_count <= '0;
         end else begin
-          entry_list_head  <= entry_fixed.link;
+          entry_list_head  <= entry_refill_link;
           entry_list_count <= entry_list_count - 13'd1;
         end
       end else if (reclaim_free_now && !entry_to_ready) begin
@@ -1470,14 +1613,15 @@ module tracker_slice
     end
   end
 
-  tracker_fifo #(.WIDTH(20), .DEPTH(2)) u_entry_ready (
+  tracker_fifo #(.WIDTH(20), .DEPTH(READY_DEPTH)) u_entry_ready (
     .clk              (clk),
     .reset            (reset),
     .push             (entry_ready_push),
     .push_data        (entry_ready_data),
-    .pop              (entry_pop),
-    .out_valid        (entry_ready_valid),
-    .out_data         (entry_ready_head),
+    .pop              (entry_pop_late),
+    .out_valid        (unused_entry_ready_valid),
+    .out_data         (entry_ready_first),
+    .next_data        (entry_ready_second),
     .count            (entry_ready_count)
   );
 
@@ -1489,7 +1633,8 @@ module tracker_slice
     .pop              (segment_pop),
     .out_valid        (segment_valid),
     .out_data         (segment_head),
-    .count            (segment_count)
+    .next_data        (),
+    .count            ()
   );
 
   tracker_fifo #(.WIDTH(22), .DEPTH(DONE_DEPTH)) u_done (
@@ -1500,6 +1645,7 @@ module tracker_slice
     .pop              (done_valid && done_ready),
     .out_valid        (done_valid),
     .out_data         ({done_requester, done_seq}),
+    .next_data        (),
     .count            (done_count)
   );
 
@@ -1508,28 +1654,32 @@ module tracker_slice
   // free list threaded through the link table.
 
   logic        node_free_valid;
-  logic        node_free_pop;
-  logic        node_ready_push;
   logic [23:0] node_ready_data;
   logic        node_refill_done;
 
-  assign node_refill_done     = node_refill_stage[3];
+  assign node_refill_done     = node_refill_stage[4];
   assign node_free_pop        = node_free_valid && !node_refill_busy && !init_active
-                                && (node_ready_count < 2'd2 || !store_link_write);
-  assign node_free_drain_list = node_free_pop && node_ready_count == 2'd2;
+                                && (node_ready_count < 3'(READY_DEPTH) || !store_link_write);
+  assign node_free_drain_list = node_free_pop && node_ready_count == 3'(READY_DEPTH);
   assign node_refill_issue    = !init_active && !node_refill_busy && !node_free_valid && !node_head_written
                                 && node_list_count != '0
-                                && node_ready_count < 2'd2 && !walk_evaluating[0] && !walk_evaluating[1];
+                                && node_ready_count < 3'(READY_DEPTH) && !walk_evaluating[0] && !walk_evaluating[1];
 
   always_comb begin
     node_ready_push = 1'b0;
     node_ready_data = node_free_head;
-    if (node_refill_done && !link_fixed_uncorrectable) begin
+    if (node_refill_done && !node_refill_bad) begin
       node_ready_push = 1'b1;
-      node_ready_data = {node_list_head, link_fixed.key[11:0]};
+      node_ready_data = {node_list_head, node_refill_base};
     end else if (node_free_pop && !node_free_drain_list) begin
       node_ready_push = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    node_refill_link <= link_fixed.next;
+    node_refill_base <= link_fixed.key[11:0];
+    node_refill_bad  <= link_fixed_uncorrectable;
   end
 
   always_ff @(posedge clk) begin
@@ -1537,18 +1687,17 @@ module tracker_slice
       node_list_head   <= '0;
       node_list_count  <= 13'd4096;
       node_refill_busy <= 1'b0;
-      for (int s = 1; s <= 3; s++) node_refill_stage[s] <= 1'b0;
+      for (int s = 1; s <= 4; s++) node_refill_stage[s] <= 1'b0;
     end else begin
       node_refill_stage[1] <= node_refill_issue;
-      node_refill_stage[2] <= node_refill_stage[1];
-      node_refill_stage[3] <= node_refill_stage[2];
+      for (int s = 2; s <= 4; s++) node_refill_stage[s] <= node_refill_stage[s-1];
       if (node_refill_issue) node_refill_busy <= 1'b1;
       if (node_refill_done) begin
         node_refill_busy <= 1'b0;
-        if (link_fixed_uncorrectable) begin
+        if (node_refill_bad) begin
           node_list_count <= '0;
         end else begin
-          node_list_head  <= link_fixed.next;
+          node_list_head  <= node_refill_link;
           node_list_count <= node_list_count - 13'd1;
         end
       end else if (node_free_drain_list) begin
@@ -1566,23 +1715,24 @@ module tracker_slice
     .pop              (node_free_pop),
     .out_valid        (node_free_valid),
     .out_data         (node_free_head),
-    .count            (free_count)
+    .next_data        (),
+    .count            ()
   );
 
-  tracker_fifo #(.WIDTH(24), .DEPTH(2)) u_node_ready (
+  tracker_fifo #(.WIDTH(24), .DEPTH(READY_DEPTH)) u_node_ready (
     .clk              (clk),
     .reset            (reset),
     .push             (node_ready_push),
     .push_data        (node_ready_data),
-    .pop              (node_pop),
-    .out_valid        (node_ready_valid),
-    .out_data         (node_ready_head),
+    .pop              (node_pop_late),
+    .out_valid        (unused_node_ready_valid),
+    .out_data         (node_ready_first),
+    .next_data        (node_ready_second),
     .count            (node_ready_count)
   );
 
   // ---------------------------------------------------------------------------
-  // Outputs: the write commits of C5 enter the forward queue ahead of a read
-  // forwarded at C0 in the same cycle.
+  // Outputs
 
   forward_t forward_head;
   forward_t forward_read_head;
@@ -1600,6 +1750,7 @@ module tracker_slice
     .pop              (fwd_ready && forward_pick_read),
     .out_valid        (forward_read_valid),
     .out_data         (forward_read_head),
+    .next_data        (),
     .count            (forward_read_count)
   );
 
@@ -1608,15 +1759,17 @@ module tracker_slice
     .reset            (reset),
     .push             (store_forward),
     .push_data        (store_forward_data),
-    .pop              (fwd_ready && forward_write_valid && !forward_pick_read),
+    .pop              (forward_write_pop),
     .out_valid        (forward_write_valid),
     .out_data         (forward_write_head),
-    .count            (forward_write_count)
+    .next_data        (),
+    .count            ()
   );
 
   // New reads go first. A write to a line is committed only after every earlier
   // read of the line left its walk, so it can never pass such a read.
   assign forward_pick_read = forward_read_valid;
+  assign forward_write_pop = fwd_ready && forward_write_valid && !forward_pick_read;
   assign fwd_valid         = forward_read_valid || forward_write_valid;
   assign forward_head      = forward_pick_read ? forward_read_head : forward_write_head;
 
@@ -1628,7 +1781,8 @@ module tracker_slice
     .pop              (stall_valid && stall_ready),
     .out_valid        (stall_valid),
     .out_data         (stall_head),
-    .count            (stall_count)
+    .next_data        (),
+    .count            ()
   );
 
   assign fwd_kind        = forward_head.kind;
@@ -1663,11 +1817,11 @@ module tracker_slice
       corrected_events     <= '0;
       uncorrectable_events <= '0;
     end else begin
-      corrected_flags      <= {walk_corrected[0], walk_corrected[1], node_refill_done && link_fixed_corrected,
+      corrected_flags      <= {walk_corrected[0], walk_corrected[1], node_refill_stage[3] && link_fixed_corrected,
                                (node_reader[3] || node_commit_reader[3]) && node_fixed_corrected,
                                entry_reader[3] != READER_NONE && entry_fixed_corrected};
       uncorrectable_flags  <= {walk_uncorrectable[0], walk_uncorrectable[1],
-                               node_refill_done && link_fixed_uncorrectable,
+                               node_refill_stage[3] && link_fixed_uncorrectable,
                                (node_reader[3] || node_commit_reader[3]) && node_fixed_uncorrectable,
                                entry_reader[3] != READER_NONE && entry_fixed_uncorrectable};
       corrected_events     <= 3'(corrected_flags[0]) + 3'(corrected_flags[1]) + 3'(corrected_flags[2])
@@ -1678,18 +1832,21 @@ module tracker_slice
   end
 
   // count from registered events
-  logic lookup_event;
-  logic insert_event;
-  logic free_event;
+  logic       lookup_event;
+  logic       insert_event;
+  logic       free_event;
+  logic [1:0] read_pushed;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      read_pushed  <= '0;
       lookup_event <= 1'b0;
       insert_event <= 1'b0;
       free_event   <= 1'b0;
     end else begin
-      lookup_event <= forward_now || (commit_valid[1] && commit[1].operation.kind == OP_PROBE
-                                      && commit[1].operation.request.kind != KIND_WRITE);
+      read_pushed  <= {read_push[1], read_push[0]};
+      lookup_event <= read_pushed != '0 || (commit_valid[1] && commit[1].operation.kind == OP_PROBE
+                                           && commit[1].operation.request.kind != KIND_WRITE);
       insert_event <= commit_valid[1] && commit[1].operation.kind == OP_PROBE
                       && commit[1].operation.request.kind == KIND_WRITE;
       free_event   <= reclaim_free_now;

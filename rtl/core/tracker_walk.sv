@@ -8,6 +8,7 @@ module tracker_walk (
   input  logic [1:0]  load_mode,
   input  logic [28:0] load_key,
   input  logic [11:0] load_target,
+  input  logic        load_ends_on_miss,
 
   // raw words two cycles after their read, with their syndrome check
   input  logic [11:0] bucket_head,
@@ -32,12 +33,13 @@ module tracker_walk (
   output logic        busy,
   output logic        evaluating,
   output logic [11:0] read_address,
-  output logic        ready,
-  output logic        done,
+  output logic        pushed,
+  output logic        finished,
   output logic        hit,
   output logic [11:0] hit_node,
   output logic [11:0] predecessor,
   output logic        predecessor_is_bucket,
+  output logic        found_last,
   output logic [11:0] head,
   output logic [3:0]  count,
   output logic [28:0] head_key,
@@ -62,6 +64,7 @@ module tracker_walk (
   logic [3:0]  position;
   logic        own_phase;
   logic [11:0] current_node;
+  logic        ends_on_miss;
 
   logic [11:0] fixed_pointer;
   logic [28:0] fixed_key;
@@ -143,15 +146,21 @@ module tracker_walk (
       finish = match_q || !candidate_q || last_q;
       step   = !finish;
     end else begin
-      enter_own = match_q;
-      finish    = !match_q && (!candidate_q || last_q);
+      // the last node of a chain needs no own word, its successor being nothing
+      enter_own = match_q && !last_q;
+      finish    = (match_q && last_q) || (!match_q && (!candidate_q || last_q));
       step      = !match_q && !finish;
     end
   end
 
-  assign ready             = (state == CHECK && finish) || state == DONE;
-  assign done              = state == DONE;
-  assign hit               = clean_q && !broken && (mode == MODE_KEY ? match_q : own_phase);
+  // a walk that misses for an operation ending on a miss leaves no work for the commit stage
+  logic miss_end;
+
+  assign miss_end          = finish && ends_on_miss && !hit;
+  assign pushed            = state == CHECK && miss_end;
+  assign finished          = (state == CHECK && finish && !miss_end) || state == DONE;
+  assign hit               = clean_q && !broken && (mode == MODE_KEY ? match_q : own_phase || (match_q && last_q));
+  assign found_last        = !own_phase;
   assign hit_node          = word_pointer_q;
   assign own_next          = word_pointer_q;
   assign own_key           = word_key_q;
@@ -166,8 +175,9 @@ module tracker_walk (
         IDLE: if (load) state <= EVAL;
         EVAL: state <= CHECK;
         CHECK: begin
-          if (finish)                  state <= take ? IDLE : DONE;
-          else                         state <= EVAL;
+          if (miss_end || (finish && take)) state <= IDLE;
+          else if (finish)                  state <= DONE;
+          else                              state <= EVAL;
         end
         DONE: if (take) state <= IDLE;
         default: state <= IDLE;
@@ -175,15 +185,17 @@ module tracker_walk (
     end
   end
 
+  // the operation is captured in every idle cycle, so that only the state waits for load
   always_ff @(posedge clk) begin
-    if (state == IDLE && load) begin
-      mode      <= load_mode;
-      key       <= load_key;
-      target    <= load_target;
-      source    <= SOURCE_BUCKET;
-      position  <= '0;
-      own_phase <= 1'b0;
-      broken    <= 1'b0;
+    if (state == IDLE) begin
+      mode         <= load_mode;
+      ends_on_miss <= load_ends_on_miss;
+      key          <= load_key;
+      target       <= load_target;
+      source       <= SOURCE_BUCKET;
+      position     <= '0;
+      own_phase    <= 1'b0;
+      broken       <= 1'b0;
     end
 
     // evaluate the word of this slot
@@ -232,11 +244,14 @@ module tracker_walk (
         current_node <= word_pointer_q;
       end
 
-      if (enter_own) begin
-        source                <= SOURCE_LINK;
-        own_phase             <= 1'b1;
+      if (match_q) begin
         predecessor           <= current_node;
         predecessor_is_bucket <= position == '0;
+      end
+
+      if (enter_own) begin
+        source    <= SOURCE_LINK;
+        own_phase <= 1'b1;
       end
     end
   end

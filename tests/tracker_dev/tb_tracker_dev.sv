@@ -104,7 +104,6 @@ module tb_tracker_dev;
   int          expected_done [logic [21:0]];
   int          live_entry    [logic [11:0]];
   logic [21:0] tag_owner     [logic [21:0]];
-  logic [21:0] acked_tags[$];
   int          acks_sent = 0;
   int          acks_base = 0;
   int          stalled_writes = 0;
@@ -112,7 +111,6 @@ module tb_tracker_dev;
   int          stalls_seen = 0;
   int          dones_seen = 0;
   longint      last_latency = 0;
-  bit          stop_monitors = 0;
   int          next_seq = 0;
 
   function automatic logic [21:0] key_of(input logic [5:0] requester, input logic [15:0] seq);
@@ -304,7 +302,8 @@ module tb_tracker_dev;
           p = pending[key];
           last_latency = cycle - p.accept_cycle;
           check(p.expect_code == 1, $sformatf("request %h stalled, expected outcome %0d", key, p.expect_code));
-          check(stall_line == p.line && stall_kind == p.kind, $sformatf("stall fields of %h", key));
+          check(stall_line == p.line && stall_kind == p.kind && stall_slot == request_slot[key],
+                $sformatf("stall fields of %h", key));
           if (lines[p.line].node_known)
             check(lines[p.line].node == stall_node, $sformatf("node of line %h changed", p.line));
           lines[p.line].node_known = 1;
@@ -352,12 +351,13 @@ module tb_tracker_dev;
     begin
       $display("  pending %0d, queued %0d, acks %0d of %0d, dones missing %0d", pending.size(),
                request_queue.size(), acks_finished(), acks_sent, expected_done.size());
-      $display("  walk busy %b %b ready %b %b held %b/%b ack state %0d reinsert %b overflow %0d pressure %b",
-               dut.walk_busy[0], dut.walk_busy[1], dut.walk_ready[0], dut.walk_ready[1], dut.held_valid,
+      $display("  walk busy %b %b results %b %b held %b/%b ack state %0d reinsert %b overflow %0d pressure %b",
+               dut.walk_busy[0], dut.walk_busy[1], dut.finished_valid[0], dut.finished_valid[1], dut.held_valid,
                dut.held_pending, dut.ack_state, dut.reinsert_valid, dut.u_overflow.count, dut.overflow_pressure);
       $display("  allowed %b %b entry ready %0d node ready %0d reclaim %0d segments %0d free %0d fwd %0d stall %0d",
                dut.context_allowed[0], dut.context_allowed[1], dut.entry_ready_count, dut.node_ready_count,
-               dut.reclaim_state, dut.segment_count, dut.free_count, dut.forward_read_count + dut.forward_write_count, dut.stall_count);
+               dut.reclaim_state, dut.segment_reserved, dut.free_reserved,
+               dut.forward_read_count + dut.forward_write_reserved, dut.stall_reserved);
       $display("  entry list %0d refill %b node list %0d refill %b in use %0d", dut.entry_list_count,
                dut.entry_refill_busy, dut.node_list_count, dut.node_refill_busy, entries_in_use);
     end
@@ -391,6 +391,83 @@ module tb_tracker_dev;
     if (lines.exists(line)) foreach (lines[line].queue[i]) n += lines[line].queue[i].tag_known;
     return n;
   endfunction
+
+  // Flip one bit of a table word in its block RAM slice.
+  task automatic flip_bucket(input int address, input int b);
+    case (b / 9)
+      0: dut.u_bucket_table.u_ram.g_slice[0].memory[address][b % 9] = !dut.u_bucket_table.u_ram.g_slice[0].memory[address][b % 9];
+      1: dut.u_bucket_table.u_ram.g_slice[1].memory[address][b % 9] = !dut.u_bucket_table.u_ram.g_slice[1].memory[address][b % 9];
+      2: dut.u_bucket_table.u_ram.g_slice[2].memory[address][b % 9] = !dut.u_bucket_table.u_ram.g_slice[2].memory[address][b % 9];
+      3: dut.u_bucket_table.u_ram.g_slice[3].memory[address][b % 9] = !dut.u_bucket_table.u_ram.g_slice[3].memory[address][b % 9];
+      4: dut.u_bucket_table.u_ram.g_slice[4].memory[address][b % 9] = !dut.u_bucket_table.u_ram.g_slice[4].memory[address][b % 9];
+      5: dut.u_bucket_table.u_ram.g_slice[5].memory[address][b % 9] = !dut.u_bucket_table.u_ram.g_slice[5].memory[address][b % 9];
+      default: check(0, $sformatf("bit %0d outside the bucket word", b));
+    endcase
+  endtask
+
+  task automatic flip_link(input int address, input int b);
+    case (b / 4)
+      0: dut.u_link_table.u_ram.g_slice[0].memory[address][b % 4] = !dut.u_link_table.u_ram.g_slice[0].memory[address][b % 4];
+      1: dut.u_link_table.u_ram.g_slice[1].memory[address][b % 4] = !dut.u_link_table.u_ram.g_slice[1].memory[address][b % 4];
+      2: dut.u_link_table.u_ram.g_slice[2].memory[address][b % 4] = !dut.u_link_table.u_ram.g_slice[2].memory[address][b % 4];
+      3: dut.u_link_table.u_ram.g_slice[3].memory[address][b % 4] = !dut.u_link_table.u_ram.g_slice[3].memory[address][b % 4];
+      4: dut.u_link_table.u_ram.g_slice[4].memory[address][b % 4] = !dut.u_link_table.u_ram.g_slice[4].memory[address][b % 4];
+      5: dut.u_link_table.u_ram.g_slice[5].memory[address][b % 4] = !dut.u_link_table.u_ram.g_slice[5].memory[address][b % 4];
+      6: dut.u_link_table.u_ram.g_slice[6].memory[address][b % 4] = !dut.u_link_table.u_ram.g_slice[6].memory[address][b % 4];
+      7: dut.u_link_table.u_ram.g_slice[7].memory[address][b % 4] = !dut.u_link_table.u_ram.g_slice[7].memory[address][b % 4];
+      8: dut.u_link_table.u_ram.g_slice[8].memory[address][b % 4] = !dut.u_link_table.u_ram.g_slice[8].memory[address][b % 4];
+      9: dut.u_link_table.u_ram.g_slice[9].memory[address][b % 4] = !dut.u_link_table.u_ram.g_slice[9].memory[address][b % 4];
+      10: dut.u_link_table.u_ram.g_slice[10].memory[address][b % 4] = !dut.u_link_table.u_ram.g_slice[10].memory[address][b % 4];
+      11: dut.u_link_table.u_ram.g_slice[11].memory[address][b % 4] = !dut.u_link_table.u_ram.g_slice[11].memory[address][b % 4];
+      default: check(0, $sformatf("bit %0d outside the link word", b));
+    endcase
+  endtask
+
+  task automatic flip_node(input int address, input int b);
+    case (b / 4)
+      0: dut.u_node_table.u_ram.g_slice[0].memory[address][b % 4] = !dut.u_node_table.u_ram.g_slice[0].memory[address][b % 4];
+      1: dut.u_node_table.u_ram.g_slice[1].memory[address][b % 4] = !dut.u_node_table.u_ram.g_slice[1].memory[address][b % 4];
+      2: dut.u_node_table.u_ram.g_slice[2].memory[address][b % 4] = !dut.u_node_table.u_ram.g_slice[2].memory[address][b % 4];
+      3: dut.u_node_table.u_ram.g_slice[3].memory[address][b % 4] = !dut.u_node_table.u_ram.g_slice[3].memory[address][b % 4];
+      4: dut.u_node_table.u_ram.g_slice[4].memory[address][b % 4] = !dut.u_node_table.u_ram.g_slice[4].memory[address][b % 4];
+      5: dut.u_node_table.u_ram.g_slice[5].memory[address][b % 4] = !dut.u_node_table.u_ram.g_slice[5].memory[address][b % 4];
+      6: dut.u_node_table.u_ram.g_slice[6].memory[address][b % 4] = !dut.u_node_table.u_ram.g_slice[6].memory[address][b % 4];
+      7: dut.u_node_table.u_ram.g_slice[7].memory[address][b % 4] = !dut.u_node_table.u_ram.g_slice[7].memory[address][b % 4];
+      8: dut.u_node_table.u_ram.g_slice[8].memory[address][b % 4] = !dut.u_node_table.u_ram.g_slice[8].memory[address][b % 4];
+      9: dut.u_node_table.u_ram.g_slice[9].memory[address][b % 4] = !dut.u_node_table.u_ram.g_slice[9].memory[address][b % 4];
+      10: dut.u_node_table.u_ram.g_slice[10].memory[address][b % 4] = !dut.u_node_table.u_ram.g_slice[10].memory[address][b % 4];
+      11: dut.u_node_table.u_ram.g_slice[11].memory[address][b % 4] = !dut.u_node_table.u_ram.g_slice[11].memory[address][b % 4];
+      12: dut.u_node_table.u_ram.g_slice[12].memory[address][b % 4] = !dut.u_node_table.u_ram.g_slice[12].memory[address][b % 4];
+      13: dut.u_node_table.u_ram.g_slice[13].memory[address][b % 4] = !dut.u_node_table.u_ram.g_slice[13].memory[address][b % 4];
+      14: dut.u_node_table.u_ram.g_slice[14].memory[address][b % 4] = !dut.u_node_table.u_ram.g_slice[14].memory[address][b % 4];
+      default: check(0, $sformatf("bit %0d outside the node word", b));
+    endcase
+  endtask
+
+  task automatic flip_entry(input int address, input int b);
+    case (b / 4)
+      0: dut.u_entry_table.u_ram.g_slice[0].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[0].memory[address][b % 4];
+      1: dut.u_entry_table.u_ram.g_slice[1].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[1].memory[address][b % 4];
+      2: dut.u_entry_table.u_ram.g_slice[2].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[2].memory[address][b % 4];
+      3: dut.u_entry_table.u_ram.g_slice[3].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[3].memory[address][b % 4];
+      4: dut.u_entry_table.u_ram.g_slice[4].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[4].memory[address][b % 4];
+      5: dut.u_entry_table.u_ram.g_slice[5].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[5].memory[address][b % 4];
+      6: dut.u_entry_table.u_ram.g_slice[6].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[6].memory[address][b % 4];
+      7: dut.u_entry_table.u_ram.g_slice[7].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[7].memory[address][b % 4];
+      8: dut.u_entry_table.u_ram.g_slice[8].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[8].memory[address][b % 4];
+      9: dut.u_entry_table.u_ram.g_slice[9].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[9].memory[address][b % 4];
+      10: dut.u_entry_table.u_ram.g_slice[10].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[10].memory[address][b % 4];
+      11: dut.u_entry_table.u_ram.g_slice[11].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[11].memory[address][b % 4];
+      12: dut.u_entry_table.u_ram.g_slice[12].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[12].memory[address][b % 4];
+      13: dut.u_entry_table.u_ram.g_slice[13].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[13].memory[address][b % 4];
+      14: dut.u_entry_table.u_ram.g_slice[14].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[14].memory[address][b % 4];
+      15: dut.u_entry_table.u_ram.g_slice[15].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[15].memory[address][b % 4];
+      16: dut.u_entry_table.u_ram.g_slice[16].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[16].memory[address][b % 4];
+      17: dut.u_entry_table.u_ram.g_slice[17].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[17].memory[address][b % 4];
+      18: dut.u_entry_table.u_ram.g_slice[18].memory[address][b % 4] = !dut.u_entry_table.u_ram.g_slice[18].memory[address][b % 4];
+      default: check(0, $sformatf("bit %0d outside the entry word", b));
+    endcase
+  endtask
 
   // ---------------------------------------------------------------------------
   // SECDED exhaustive check at the table widths
@@ -551,6 +628,25 @@ module tb_tracker_dev;
     check(worst <= 18, $sformatf("probe of a chain of eight takes %0d cycles", worst));
     $display("  probe latency at a chain of eight: %0d cycles", worst);
 
+    // a read right behind a write to another line of the bucket waits for its commit
+    queue_request(KIND_WRITE, chain[0]);
+    queue_request(KIND_READ, line_in_bucket(11'd300, 28'h3200));
+    drain("read behind a write of its bucket");
+    $display("  probe latency at a chain of eight behind a write to the same bucket: %0d cycles", last_latency);
+    check(last_latency <= 48, $sformatf("read behind a write of its bucket takes %0d cycles", last_latency));
+
+    // a corrected link word on the walk costs one more slot
+    begin
+      logic [11:0] head;
+      head = {dut.u_bucket_table.u_ram.g_slice[1].memory[300][2:0], dut.u_bucket_table.u_ram.g_slice[0].memory[300]};
+      flip_link(int'(head), 5);
+      queue_request(KIND_READ, line_in_bucket(11'd300, 28'h3100));
+      drain("probe over a corrected link word");
+      flip_link(int'(head), 5);
+      check(last_latency <= 20, $sformatf("probe with one corrected word takes %0d cycles", last_latency));
+      $display("  probe latency at a chain of eight with one corrected link word: %0d cycles", last_latency);
+    end
+
     queue_request(KIND_WRITE, extra[0]);
     drain("ninth line");
     check(dut.u_overflow.count == 1, "ninth line goes to the overflow list");
@@ -601,6 +697,59 @@ module tb_tracker_dev;
     drain("reads for rate");
   endtask
 
+  // Insert, delete and mixed rates. The mixed stream keeps the proportions of the
+  // lookup, insert and delete budgets (30, 6 and 6 million a second).
+  task automatic test_rates();
+    logic [21:0] tags[$];
+    longint      start;
+    longint      cycles;
+    longint      requests_done;
+    longint      acks_done;
+    int          n;
+    $display("test: insert, delete and mixed rates");
+    requests_done = 0;
+    acks_done     = 0;
+    restart();
+    n = 1000;
+    for (int i = 0; i < n; i++) queue_request(KIND_WRITE, line_in_bucket(11'($urandom_range(0, 2047)), 28'h100000 + 28'(i)));
+    start = cycle;
+    while (request_queue.size() != 0) @(posedge clk);
+    cycles = cycle - start;
+    $display("  %0d writes to new lines taken in %0d cycles, %0.2f cycles an insert", n, cycles, real'(cycles) / real'(n));
+    check(real'(cycles) / real'(n) <= 15.0, "inserts within the budget of 15 cycles each");
+    drain("writes for rates");
+    foreach (lines[line]) if (lines[line].queue.size() != 0) tags.push_back(lines[line].queue[0].tag);
+    tags.shuffle();
+    for (int i = 0; i < 500; i++) queue_ack(tags.pop_front());
+    start = cycle;
+    while (ack_queue.size() != 0) @(posedge clk);
+    cycles = cycle - start;
+    $display("  500 acknowledgments taken in %0d cycles, %0.2f cycles a delete", cycles, real'(cycles) / 500.0);
+    check(real'(cycles) / 500.0 <= 15.0, "deletes within the budget of 15 cycles each");
+    drain("acknowledgments for rates");
+
+    // 5 lookups, 1 insert and 1 delete in each group
+    start = cycle;
+    for (int g = 0; g < 500; g++) begin
+      for (int i = 0; i < 5; i++) queue_request(KIND_READ, line_in_bucket(11'($urandom_range(0, 2047)), 28'h200000 + 28'(g * 5 + i)));
+      queue_request(KIND_WRITE, line_in_bucket(11'($urandom_range(0, 2047)), 28'h300000 + 28'(g)));
+      queue_ack(tags.pop_front());
+      while (request_queue.size() > 12) @(posedge clk);
+    end
+    while (request_queue.size() != 0 || ack_queue.size() != 0) begin
+      @(posedge clk);
+      if (request_queue.size() == 0 && requests_done == 0) requests_done = cycle - start;
+      if (ack_queue.size() == 0 && acks_done == 0) acks_done = cycle - start;
+    end
+    cycles = cycle - start;
+    $display("  requests taken after %0d cycles, acknowledgments after %0d", requests_done, acks_done);
+    $display("  mixed stream of 2500 lookups, 500 inserts and 500 deletes in %0d cycles", cycles);
+    $display("  at 90 MHz: %0.1f M lookups, %0.1f M inserts and %0.1f M deletes a second",
+             2500.0 * 90.0 / real'(cycles), 500.0 * 90.0 / real'(cycles), 500.0 * 90.0 / real'(cycles));
+    check(2500.0 * 90.0 / real'(cycles) >= 30.0, "mixed stream meets 30 M lookups a second");
+    drain("mixed stream");
+  endtask
+
   task automatic test_ecc();
     logic [39:0] line;
     logic [39:0] chain[$];
@@ -616,12 +765,12 @@ module tb_tracker_dev;
 
     // bucket word and a link word on the walk
     corrected = count_ecc_corrected;
-    dut.u_bucket_table.u_ram.memory[900][7] = !dut.u_bucket_table.u_ram.memory[900][7];
+    flip_bucket(900, 7);
     queue_request(KIND_READ, line_in_bucket(11'd900, 28'h6000));
     drain("probe over a bad bucket word");
     check(count_ecc_corrected > corrected, "bucket word error corrected");
     check(stalls_seen == 0, "probe over a corrected bucket word still misses");
-    dut.u_bucket_table.u_ram.memory[900][7] = !dut.u_bucket_table.u_ram.memory[900][7];
+    flip_bucket(900, 7);
 
     // the newest line heads the chain, so its link word is read by every miss
     line = chain[3];
@@ -631,10 +780,10 @@ module tb_tracker_dev;
     check(lines[line].node_known, "node of the line learnt");
     corrected = count_ecc_corrected;
     for (int b = 0; b < 48; b += 7) begin
-      dut.u_link_table.u_ram.memory[node][b] = !dut.u_link_table.u_ram.memory[node][b];
+      flip_link(node, b);
       queue_request(KIND_READ, line_in_bucket(11'd900, 28'h7000 + 28'(b)));
       drain("probe over a bad link word");
-      dut.u_link_table.u_ram.memory[node][b] = !dut.u_link_table.u_ram.memory[node][b];
+      flip_link(node, b);
     end
     check(count_ecc_corrected == corrected + 7, $sformatf("seven link word errors corrected (%0d)",
                                                             count_ecc_corrected - corrected));
@@ -643,10 +792,10 @@ module tb_tracker_dev;
     // node word and entry word on an acknowledgment
     tag = lines[chain[1]].queue[0].tag;
     corrected = count_ecc_corrected;
-    dut.u_entry_table.u_ram.memory[tag[11:0]][20] = !dut.u_entry_table.u_ram.memory[tag[11:0]][20];
+    flip_entry(int'(tag[11:0]), 20);
     queue_request(KIND_READ, chain[1]);
     drain("read to learn a node");
-    dut.u_node_table.u_ram.memory[lines[chain[1]].node][3] = !dut.u_node_table.u_ram.memory[lines[chain[1]].node][3];
+    flip_node(int'(lines[chain[1]].node), 3);
     queue_ack(tag);
     drain("acknowledgment over bad words");
     check(count_ecc_corrected >= corrected + 2, "entry and node word errors corrected");
@@ -654,8 +803,8 @@ module tb_tracker_dev;
 
     // a double error is flagged
     uncorrectable = count_ecc_uncorrectable;
-    dut.u_bucket_table.u_ram.memory[901][1] = !dut.u_bucket_table.u_ram.memory[901][1];
-    dut.u_bucket_table.u_ram.memory[901][9] = !dut.u_bucket_table.u_ram.memory[901][9];
+    flip_bucket(901, 1);
+    flip_bucket(901, 9);
     queue_request(KIND_READ, line_in_bucket(11'd901, 28'h8000));
     drain("probe over a double error");
     check(count_ecc_uncorrectable == uncorrectable + 1, "double error counted as uncorrectable");
@@ -732,10 +881,10 @@ module tb_tracker_dev;
     begin
       int leftover;
       leftover = 0;
-      for (int i = 0; i < int'(dut.u_overflow.count); i++) begin
+      for (int i = 0; i < 16; i++) begin
         logic [39:0] l;
         l = dut.u_overflow.slot_line[i];
-        if (!lines.exists(l) || !lines[l].stalled) leftover++;
+        if (dut.u_overflow.slot_valid[i] && (!lines.exists(l) || !lines[l].stalled)) leftover++;
       end
       check(leftover == 0, $sformatf("overflow list keeps only stalled lines (%0d others)", leftover));
     end
@@ -744,16 +893,6 @@ module tb_tracker_dev;
   endtask
 
   // ---------------------------------------------------------------------------
-
-  bit trace = 0;
-  initial trace = $test$plusargs("trace");
-  always @(posedge clk) if (trace) begin
-    if (dut.walk_corrected[0] || dut.walk_corrected[1])
-      $display("%0d corrected walk0 %b walk1 %b", cycle, dut.walk_corrected[0], dut.walk_corrected[1]);
-    if (dut.walk_load[0] || dut.walk_load[1])
-      $display("%0d load %b%b kind %0d bucket %0d mode %0d", cycle, dut.walk_load[1], dut.walk_load[0],
-               dut.issue_operation.kind, dut.issue_bucket, dut.issue_mode);
-  end
 
   initial begin : watchdog
     #(100_000_000);
@@ -781,6 +920,7 @@ module tb_tracker_dev;
     test_full_bucket();
     test_ecc();
     test_latency_and_rate();
+    test_rates();
     if (!$value$plusargs("operations=%d", operations)) operations = 4000;
     test_random(operations);
 

@@ -52,7 +52,7 @@ Built and tested:
 | Unit | Test | Result |
 |---|---|---|
 | Link endpoint, four instances | `make link-test`, lossy and skewed loopback | 15,959 checks pass |
-| Tracker slice, two instances | `make tracker-dev-test` | 23,829 checks pass, probe of 18 cycles at a chain of eight, 2 cycles a lookup on short chains |
+| Tracker slice, two instances | `make tracker-dev-test` | 42,332 checks pass, probe of 18 cycles at a chain of eight, 2 cycles a lookup on short chains, 30.8 M lookups with 6.2 M inserts and deletes a second |
 | Classifier, port router, port transmit, frontier, response units | `make core-dev-test` | 7 units pass |
 | Management port, wired for its bus, identification, epoch, core, SRAM and transmit resets, DELAYF taps and core counters | `make mgmt-dev-test`, and the top-level testbench | 1,961 checks pass |
 | SRAM controller, tested alone and not wired | `make sram-dev-test` | 40 checks pass |
@@ -106,8 +106,9 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    endpoint fanning out into its scheduler.
 5. The requester link endpoint misses its 200 MHz out-of-context target
    (176 MHz receive, 192 MHz transmit on the default seed,
-   `runs/link/record.md`), and the tracker slice misses its 120 MHz target
-   (108.5 to 118.8 MHz on three seeds, `runs/tracker/record.md`).
+   `runs/link/record.md`). The tracker slice now meets its 120 MHz target
+   alone (126.9 to 134.6 MHz on five seeds, `runs/tracker/record.md`), but the
+   full place and route in `runs/pnr/record.md` still holds the earlier slice.
 6. The tracker's free-entry pool hands out a recently freed entry first
    (row 20). The 8-bit generation can then wrap in about 770 writes, so a
    very late acknowledgment can delete a live write. The pipeline model
@@ -148,8 +149,8 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
 16. Unit counters are cleared by a core reset, while the interface document
     says only the whole-bridge reset clears them.
 17. Resource estimates are exceeded: each link endpoint takes about 5,400 or
-    5,050 LUTs and 9 or 10 EBR against 3,000 and 8, each tracker slice 9,479
-    LUTs and 50 EBR against 6,500 and 24, and the management port
+    5,050 LUTs and 9 or 10 EBR against 3,000 and 8, each tracker slice 9,411
+    LUTs and 52 EBR against 6,500 and 24, and the management port
     with every counter attached would take about 4,100 LUTs against 2,500.
     The design is neither padded nor cut to the estimates.
 18. A whole-bridge reset of one end of a link alone cannot resynchronize its
@@ -163,3 +164,8 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     test, the four-state Icarus run and ecppack of the whole design.
 21. `make model-pipeline` uses all 15 threads and about 8.4 GB, and took
     about 4 minutes; on a smaller machine it can pass the five-minute limit.
+22. A read or flush that meets an older write on its bucket waits for that
+    write's table writes. Behind a write to another line of a full bucket it
+    was measured at 44 cycles (489 ns) from acceptance to forward
+    (`runs/tracker/pipeline.md`), while the latency budget counts the 18-cycle
+    probe (200 ns). Such a read misses the 1 us limit.

@@ -1,47 +1,83 @@
 # Tracker slice out-of-context timing
 
-The tracker slice of commit da8573e was timed alone with `make ooc-tracker`:
-yosys (`read_slang -D SYNTHESIS`, `synth_ecp5 -nowidelut`) and nextpnr-ecp5
-0.11.1 (`--85k --package CABGA756 --speed 8 --out-of-context --placer static
---freq 120`) on seeds 1 to 3 side by side. The target is 120 MHz, a third
-above the 90 MHz core clock.
+The tracker slice is timed alone with `make ooc-tracker`: yosys (`read_slang -D SYNTHESIS`,
+`synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1 (`--85k --package CABGA756 --speed 8
+--out-of-context --placer static --freq 120`) on seeds 1 to 5 side by side. The target is
+120 MHz, a third above the 90 MHz core clock. The slice now meets it on all five seeds.
 
-| Seed | Fmax (MHz) | Target |
-|---|---|---|
-| 1 | 118.2 | 120 |
-| 2 | 108.5 | 120 |
-| 3 | 118.8 | 120 |
+| Version | LUT4 | CCU2C | DP16KD | Fmax (MHz) | Worst path |
+|---|---|---|---|---|---|
+| First place and route | 9,268 | 259 | 50 | 60.9 (seed 1) | overflow list removal, compaction and append in one commit cycle |
+| Commit da8573e | 8,121 | 291 | 50 | 118.2, 108.5, 118.8 (seeds 1 to 3) | held request flag into the overflow list compare |
+| Final | 8,055 | 290 | 52 | 129.8, 134.6, 129.9, 126.9, 132.4 (seeds 1 to 5) | read forward queue fill into the write queue reservation |
 
-The target is missed by 1 to 10 % on every seed. In the full design the
-slice's own paths closed at 90 MHz on seeds 3 and 4 (`runs/pnr/record.md`).
+The final netlist places as 9,411 TRELLIS_COMB (with 97 LUT RAM blocks), 6,247 TRELLIS_FF
+and 52 DP16KD. The yosys statistics give the block RAM count, and `ooc-tracker` fails unless
+it is 52.
 
-| Cell | Count |
-|---|---|
-| LUT4 | 8,121 |
-| CCU2C | 291 |
-| TRELLIS_COMB after packing | 9,479 |
-| TRELLIS_FF | 5,663 |
-| DP16KD | 50 |
-
-The slice is larger than its estimate of 6,500 LUTs and 24 block RAMs. The
-tables are 4,096 entries, 4,096 line nodes and 2,048 bucket heads, each word
-with its SECDED check bits, in registered block RAM.
-
-The worst path of seed 1 runs from the issue stage's pending flag into the
-overflow-list compare:
+First and final worst paths:
 
 ```
-Info:   clk-to-q  0.40  0.40 Source held_pending_TRELLIS_FF_Q.Q
-...                            Sink u_overflow.line_found_TRELLIS_FF_Q_8.DI
-Info: 1.65 ns logic, 6.80 ns routing
+Info:   clk-to-q  0.40  0.40 Source c5_stall_data_TRELLIS_FF_Q_26.Q
+Info:      setup  0.00  16.42 Source u_overflow.slot_bucket[9]_TRELLIS_FF_Q_9.CE
+Info: 3.74 ns logic, 12.68 ns routing
+ERROR: Max frequency for clock 'clk': 60.89 MHz (FAIL at 120.00 MHz)
+
+Info:   clk-to-q  0.40  0.40 Source u_forward_read.write_pointer_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.88 Source forward_write_reserved_TRELLIS_FF_Q_3.DI
+Info: 2.16 ns logic, 5.72 ns routing
+Info: Max frequency for clock 'clk': 126.89 MHz (PASS at 120.00 MHz)
 ```
 
-Routing is four fifths of the path, because the 16 overflow lines are
-compared in registers against the issued line in the issue cycle. Registering
-the issued line once more before the compare, which the overflow result can
-take because it is needed only at the end of the walk, would cut it. This was
-not done before the first place and route.
+## Causes and fixes
 
-The development test of the same version (`make tracker-dev-test`, 23,829
-checks) measured an 18-cycle probe at a chain of eight and 2 cycles a lookup
-on short chains.
+Routing is three quarters of every long path on this device, so a path closes at 120 MHz
+only with about six LUT levels. The chain walk itself was never the limit: each context
+uses the raw next pointer of a registered block RAM word as the next address, two LUT
+levels, and checks the word one cycle later. What failed were the decisions around it,
+taken in one cycle from many sources.
+
+The commit stage took a finished walk, checked room in five queues, chose a context and
+pushed outputs in one cycle. Reads and flushes that find no node now push their forward from
+their own context, walks hand their result to a register in issue order, and the commit
+stage takes from those registers with one registered room flag for each kind of operation.
+Room is kept in registers that count queue entries and the operations in flight that may
+push into them. The entry and node ready queues are popped one cycle after the take.
+
+The issue stage compared the bucket of the operation to issue with every operation in
+flight and then chose the bucket read and the request port's ready. The compare is now made
+one cycle early, at the bucket read, and registered, and the read source is chosen from
+registered state. An operation refused at the next cycle reads its bucket again.
+
+The overflow list compacted itself on removal and was searched in the cycle that used the
+answer. It now keeps its slots in place, orders them with an age matrix, answers searches one
+cycle after them, and follows the slot taken for a reinsertion instead of comparing lines
+again.
+
+The acknowledgment arithmetic at C5 had three carry chains in series; the distance is now
+computed at C4 and the liveness and emptiness come from one sum. The table writes had the
+source multiplexer and the SECDED encoder in front of the block RAM; each table now has two
+encoded write registers, one for the commit stage and one for the other writers.
+
+## Static placer
+
+With 4,096-word tables built from 2K×9 blocks two deep, the static placer did not converge
+on most seeds: the block RAM overlap stayed at 32% for more than 15,000 iterations. Cutting
+every 4,096-word table into 4K×4 slices, which costs two block RAMs, let every seed converge
+in about 470 iterations. `ooc-tracker` stops a placement after 1,500 s, and such a seed then
+has no report and fails the summary. The default heap placer reached only 104 to 107 MHz on
+an earlier netlist that the static placer placed at up to 127 MHz.
+
+## Size against the estimate
+
+The slice is larger than its estimate of 6,500 LUTs and 24 block RAMs. The tables hold
+4,096 entries, 4,096 line nodes and 2,048 bucket words. With SECDED their words are 75, 57
+and 48 bits (entry, node, link) and 52 bits (bucket), about 46 block RAMs of bits before they
+are cut into whole blocks. About half of the LUTs are the overflow list: two compare banks
+of 16 lines of 40 bits, three of node and bucket numbers, and the slot multiplexers.
+
+## Not checked
+
+The slice was timed alone, with its ports unconstrained. Hold was not reported by nextpnr
+for this run. The paths from and to the request port's ready and the forward port go through
+the neighbouring units in the full design and are timed only there.

@@ -1,0 +1,169 @@
+# Tracker slice pipeline
+
+The tracker slice (`rtl/core/tracker_slice.sv`) keeps the unacknowledged writes of one
+fabric port in four tables in block RAM, every word with SECDED check bits. Requests,
+acknowledgments and reinsertions of overflow lines enter one ordered pipeline: a bucket
+read, a walk of the bucket's chain in one of two walk contexts, and a commit stage that
+reads, changes and writes the tables. Two engines outside the ordered pipeline check
+acknowledgments ahead of it and free the detached entries behind it.
+
+## Tables
+
+| Table | Words | Fields of a word | Bits with check bits | Block RAMs |
+|---|---|---|---|---|
+| Bucket | 2,048 | head node 12, node count 4, key of the head node 29 | 45 + 7 | 6 |
+| Link | 4,096 | successor node 12, key of the successor 29 | 41 + 7 | 12 |
+| Node | 4,096 | tail entry 12, head ordinal 12, live writes 13, stalled, resend, bucket 11 | 50 + 7 | 15 |
+| Entry | 4,096 | generation 8, requester 6, seq 16, node 12, older entry 12, ordinal 12, listed | 67 + 8 | 19 |
+
+A key is line bits 39 to 12 and bit 0. The bucket fixes bits 11 to 1, so the key and the
+bucket name the line. The word of a node in the link table describes the node's successor
+in the chain, so the key of node k+1 comes with the read of node k and a chain of eight
+nodes needs seven link reads after the bucket read. A chain holds at most 8 nodes. A line
+with no place in a full bucket gets a node that is not chained and an entry on the 16-line
+overflow list, which every probe searches beside the chain.
+
+The outstanding writes of a line are listed under its node from the tail (youngest) back
+through each entry's older-entry link. Each entry carries the ordinal it got when it was
+listed, and the node carries the ordinal of its oldest live entry and the number of live
+entries. An entry is live when its distance from the head ordinal (modulo 4,096) is less
+than the live count. An acknowledgment detaches its entry and every older one by moving
+the head ordinal past it, which takes one node write whatever the number of entries.
+Ordinals are 12 bits. A detached entry is freed, cut entry first, before any entry detached
+after it, so the ordinals of a node in use never span more than 4,096 and the test stays
+exact. A node keeps its next ordinal when it is freed, in its free link word.
+
+When a chained node of a bucket is freed, every overflow line of that bucket is marked, and
+the oldest marked line is reinserted in a cycle with no request or acknowledgment to issue.
+One reinsertion is in flight at a time. A reinsertion that finds the bucket full again, or
+its line gone from the list, does nothing, and the line waits for the next freed node.
+
+The free entries and the free nodes are lists threaded through the entry table and the
+link table. A ready queue of four entries and one of four nodes are refilled from the list
+heads, and freed entries and nodes go straight to a ready queue when it has room. After a
+reset, a sweep writes every word of every table in 4,097 cycles, and the slice takes no
+request or acknowledgment until it ends.
+
+## Stages
+
+Every table is read on one port and written on the other, and a read returns its raw word
+two cycles later (block RAM and a fabric register). The syndrome of the raw word is
+computed in that cycle, and the corrected word is ready one cycle later.
+
+| Stage | Reads | Writes or decides |
+|---|---|---|
+| I0 | bucket word of the operation chosen for this cycle | hazard flags of that operation against every operation in flight, overflow list search for its line or node |
+| I1 | registered hazard flags | the operation enters the walk context of the parity of its I0 cycle, or stays held and reads its bucket word again later |
+| Walk, evaluate | raw bucket or link word, in the context's own cycle | key or node compare, link read of the next node from the raw pointer |
+| Walk, check | syndrome of the word evaluated one cycle earlier | continue, finish, or evaluate the corrected word in the next own cycle |
+| Result | finished walk | read or flush with no node: pushed to the read forward queue and done. Other operations: handed to the context's result register, in issue order |
+| C0 | result registers, room in the output queues | the oldest result that has room enters C1. A write takes an entry, and a node when its line has none, from the ready queues |
+| C1 | node word of the line's node (read, flush and write with a node, acknowledgment) | |
+| C2, C3 | | block RAM and raw word |
+| C4 | corrected node word | distance of the acknowledged entry from the head ordinal |
+| C5 | node word, walk result | new node, entry, bucket and link words, outputs, overflow list changes |
+| C6 | | forward of a write, stall output, detached segment, freed node, overflow list update, table words handed to the encoded write registers |
+| C7 | | table writes reach the block RAM at the end of the cycle |
+
+Walk context 0 owns the link read port in even cycles and context 1 in odd cycles, so a
+walk step takes two cycles and the two walks never meet on the port. The free node list
+reads the port in a cycle that neither context evaluates.
+
+The commit stage does this at C5:
+
+| Operation | Found | Effect |
+|---|---|---|
+| Read, flush | no node | forwarded at the end of its walk (class 0), no commit |
+| Read, flush | node | stalled with the node, node marked stalled |
+| Write | node, stalled or resend set | entry taken and kept unlisted, stalled with its tag and node |
+| Write | node, neither set | entry listed at the tail with the next ordinal, forwarded (class 2, tag of epoch, generation, entry) |
+| Write | no node, bucket below 8 nodes | new node at the head of the chain, entry listed, forwarded |
+| Write | no node, full bucket | new node on the overflow list, entry listed, forwarded |
+| Acknowledgment | entry live | head ordinal past the entry, segment of the detached entries to the reclaim walk, one delete counted |
+| Acknowledgment | entry live, node left with no write, not stalled, not resend | as above, and the node is unlinked from its chain (or removed from the overflow list) and freed |
+| Acknowledgment | entry not live | dropped, counted stale |
+| Reinsertion | slot still waiting, bucket below 8 nodes | node linked at the head of its chain, slot removed |
+
+Unlinking a node copies the node's own link word into its predecessor's (or the bucket
+word's head), and the bucket's count drops by one. The walk of an acknowledgment therefore
+reads the chain up to the node and the node's own word, except when the node is the last of
+its chain, whose successor fields are never followed.
+
+## Acknowledgment check
+
+An acknowledgment whose epoch differs from the slice's is stale at once. Otherwise its
+entry word is read: the entry must be listed and carry the tag's generation. Then its
+node word is read: the entry must be live and the node word gives the bucket. An
+acknowledgment that passes waits in a hold register for its I0, while the next one is
+checked. These reads are not ordered against the commit stage, so C5 checks liveness again
+on the node word it reads itself.
+
+## Reclaim walk
+
+A segment names its cut entry and the number of detached entries. The reclaim walk reads
+each entry (about five cycles an entry), frees it with its generation kept and `listed` cleared, sends its
+requester and seq on the done output, and follows the older-entry link. It uses the entry
+read port when no free list refill needs it and the entry write port when C6 does not.
+
+## Hazards
+
+| Case | Handling |
+|---|---|
+| Any operation after an older one on the same bucket, one of them a writer (write, acknowledgment, reinsertion) | the later one is refused at I1 while the older is in a context, a result register or C1 to C7, and reads its bucket word again. Reads and flushes share a bucket |
+| Operation checked at I0 while another is checked at I1 on the same bucket | counted only if the one at I1 went, so that two operations never refuse each other |
+| Two node read-modify-writes on one node in C1 to C7 | only reads and flushes of one line can overlap, and their only change is to set `stalled`, so no bypass is needed |
+| Stalls of one line | leave in issue order: results are handed over in issue order and the oldest takes C0 first |
+| Forward of a read and of a later write to its line | the write commits after the read left its walk, and new reads leave the slice before writes |
+| Read of a free list head written in the previous cycle | refills wait one cycle after an addition to the list |
+| Write into a full bucket with the overflow list full | a write is taken only while the places on the list, in use or reserved by writes in flight, are fewer than 16. The slice then takes no request, and each request so held is counted |
+| Read miss with a full forward queue | a request is taken only while the read forward queue keeps a place for each context |
+
+A request that meets an older operation on its bucket waits for that operation's table
+writes. A read right behind a write to another line of a full bucket was measured at 44
+cycles from its acceptance to its forward.
+
+## SECDED in the walk
+
+The walk uses the raw pointer of a word for the next link read and compares the raw key, and
+the syndrome is checked one cycle later. A corrected word is evaluated again from its
+corrected copy in the context's next own cycle, so each corrected word adds two cycles. A
+word that cannot be corrected ends the walk there as if the chain ended before it; an
+uncorrectable bucket word is taken as an empty bucket. An uncorrectable node word makes a
+probe of its line stall and an acknowledgment stale, an uncorrectable entry word makes an
+acknowledgment stale and ends its reclaim segment, and an uncorrectable free list word
+drops the rest of the list. Every such event is counted, and only a core reset restores the
+tables. Words are not scrubbed, so a word with a single error is corrected, and counted, on
+every read.
+
+## Measured budgets
+
+| Figure | Result |
+|---|---|
+| Probe of a read, chain of 8, accepted to `fwd_valid` | 18 cycles (200 ns at 90 MHz) |
+| The same with one corrected link word | 20 cycles |
+| Read of an empty bucket | 4 cycles |
+| Lookups on short chains | 2.0 cycles each |
+| Writes to new lines | 6.0 cycles each (budget 15) |
+| Acknowledgments | 10.9 cycles each (budget 15) |
+| Mixed stream, 5 lookups to 1 write to 1 acknowledgment | 30.8 M lookups, 6.2 M inserts, 6.2 M deletes a second at 90 MHz |
+
+A walk context holds an operation for four cycles when its walk reads only the bucket word,
+and two more for each link word. The two contexts therefore limit the slice to about 45
+million short operations a second, and the mixed stream above runs within 3% of that.
+
+## Stall queue hook
+
+The stall queue is not built. The slice sets `stalled` in the node word of every line it
+stalls a request for, and nothing clears it, so such a line keeps its node and every later
+request of it is stalled. `resend` is never set. To add the release path:
+
+1. Give C5 the head of the line's stall queue for an acknowledgment of a stalled node, from
+   a lookup started at C1 with the node index.
+2. Release in arrival order in the same step: a write at the head is listed under the node
+   as a write is at C5 and forwarded with class 2. A read or flush at the head is forwarded
+   with class 1 only when the node has no live write, and otherwise the examination stops.
+   Several releases need the operation to stay in C5 for one cycle each, holding its bucket.
+3. Clear `stalled` in the same node word when the queue empties, and free the node as at C5
+   if it then has no live write.
+4. Set `resend` when a resend waits to cross and clear it when it crosses, through the same
+   ordered operation, so that later probes of the line see both changes in order.
