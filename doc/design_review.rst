@@ -31,8 +31,9 @@ Architecture
      - An acknowledgment completes its write and every older write of the
        line. Only the youngest outstanding write of a line is resent, and the
        line is busy until the resend is in the transmit crossing.
-     - ``make model`` (message model). Testbench case not yet covered
-       (retention not built).
+     - ``make model`` (ordering model, with the planted faults
+       ``resend_any_write`` and ``release_before_resend``). Testbench case not
+       yet covered, because retention is not built.
    * - 2
      - A released write read its payload back from SRAM (150 to 250 ns), and a
        new write to its line was forwarded ahead of it. Read-back also raised
@@ -40,8 +41,9 @@ Architecture
      - high
      - A stalled write keeps its payload in the stall queue, so a release reads
        nothing back.
-     - ``make model`` (message model). Testbench case and SRAM load figure not
-       yet covered (stall queue not built).
+     - ``make model`` (ordering model, where a release reads nothing back).
+       Testbench case and SRAM load figure not yet covered, because the stall
+       queue is not built.
    * - 3
      - If released requests were probed again, a released read stalled behind
        the write released with it. If not, a new write that probed between
@@ -49,8 +51,10 @@ Architecture
      - high
      - Delete, examination and release are one pipeline step with a same-line
        bypass. Released requests skip the second probe.
-     - ``make model`` (message model, where the step is atomic). The
-       cycle-level race and a testbench case are not yet covered.
+     - ``make model``: the ordering model, where the step is atomic, and the
+       pipeline model ``pipeline.m`` cycle by cycle, which finds the planted
+       fault ``no_same_line_bypass``. Testbench case not yet covered, because
+       the stall queue is not built.
    * - 4
      - The receive crossing's Gray pointer jumped by a whole frame at commit,
        so the core could read a count between two frames (a 7-column frame
@@ -100,7 +104,11 @@ Architecture
      - The generation advances only at allocation, any copy's acknowledgment
        counts, a delete cancels a queued resend, and the timeout restarts when
        a copy leaves.
-     - Not yet covered (retention not built).
+     - ``make model`` (ordering model: a lost write with timeout and resend,
+       copies acknowledged in any order, the cover "queued resend cancelled",
+       the planted fault ``generation_unchecked``, and the liveness run, in
+       which every request completes). Testbench case not yet covered, because
+       retention is not built.
    * - 10
      - A core reset cleared frontiers and generations. A write with sequence
        5,000 was then held for ever outside its window, and an acknowledgment
@@ -109,7 +117,10 @@ Architecture
      - A reset epoch in the fabric tag makes older acknowledgments stale, and
        the host sets each frontier after EPOCH. Loss of PLL lock resets the
        whole bridge and is reported.
-     - Not yet covered (testbench reset cases not written).
+     - ``make model`` (ordering model with one core reset, the planted faults
+       ``epoch_unchecked`` and ``frontier_set_race``). ``make tb-resets``
+       (core reset in mid-traffic) fails on a credit total that exceeds its
+       pool after the reset, listed in the README.
    * - 11
      - One bit error turns ACK 0x25 into a valid ACK 0x28. The sender frees
        frames the far end has not committed, and a later NAK asks for frames
@@ -250,3 +261,29 @@ Found in the specification
        is not built, so the rule is in the specification only.
      - ``make model-pipeline`` (deadlock without the rule, trace in
        ``tests/cases/murphi_pipeline_release_bypass.txt``).
+
+Found in the slice's measurements
+=================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - A read of line A reaches the slice just after a write to line B of the
+       same full bucket. The read's bucket word must include the write's
+       changes, so the read waits at issue until the write's table writes are
+       done, 44 cycles (489 ns) from acceptance to forward instead of the
+       18-cycle probe. The latency sum reaches about 1,160 ns against the 1 us
+       limit.
+     - high
+     - Open. A bypass of the in-flight writes' bucket and link changes into
+       the walk of a later read would let it issue at once.
+     - ``tests/tracker_dev/tb_tracker_dev.sv`` (``make tracker-dev-test``
+       prints the figure, and its check only bounds it at 48 cycles, so the
+       18-cycle budget is not enforced there).

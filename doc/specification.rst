@@ -507,7 +507,7 @@ other credit. Released reads and writes are in lower-priority queues and can
 delay the read by at most the one frame already on the wire. A transmitter
 with a frame waiting sends at most two control columns between frames.
 
-The sum of about 870 ns meets the 900 ns target only under two conditions:
+The sum of about 870 ns meets the 900 ns target only under three conditions:
 
 * The fabric must have read credit (its pool 0) for the frames ahead. A fabric
   that withholds write credit can fill the single transmit crossing with
@@ -519,6 +519,12 @@ The sum of about 870 ns meets the 900 ns target only under two conditions:
   127 ns) and read-out (19 words at 90 MHz, 211 ns). Its own read-out then
   ends about 250 ns later than it would alone, and the sum reaches about
   1,120 ns, over the 1 us limit. This case is open in the design review.
+* No older write to the read's bucket may be in the slice. A read that meets
+  an older write on its bucket waits at issue until the write's table writes
+  are done, because the bucket word it reads must include them. Behind a
+  write to another line of a full bucket, the read was measured at 44 cycles
+  from acceptance to forward (489 ns) instead of the 18-cycle probe, so the
+  sum reaches about 1,160 ns. This case is open.
 
 Read credits and read throughput
 --------------------------------
@@ -808,6 +814,9 @@ Listed limits
   credits (open).
 * A read just behind a write in the same port queue brings the latency sum to
   about 1,120 ns, over the 1 us limit (open).
+* A read that meets an older write on its bucket in the slice waits for that
+  write's table writes, up to 44 cycles instead of 18, and the latency sum
+  reaches about 1,160 ns (open).
 * When the overflow list of a slice is full, the slice takes no requests until
   a place frees, and unrelated reads wait.
 * When a stall queue is full, its slice takes no requests until a place frees.

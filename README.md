@@ -126,8 +126,12 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     so the host must send a FENCE after FRONTIER_SET and wait for its
     FENCE_DONE before writing (row 19).
 11. After a core reset, credit totals can exceed their pools: frames that the
-    host sent before it saw EPOCH are popped after the reset. The testbench's
-    core-reset case (`make tb-resets`) fails on this.
+    host sent before it saw EPOCH are popped after the reset. The core-reset
+    case of `make tb-resets` passed on seeds 5 and 6 and stopped on seeds 7, 8
+    and 9 on commit 4010460 (host 0 held 10 of 8 port-queue credits and 2,049
+    of 2,048 write entries, and a read and a write were never sent). The case
+    list keeps seeds 5 and 7, so `make tb-resets` fails. No case offers a
+    transfer in the first cycle after a core reset ends (0 on every seed).
 12. DLLDELD is not supported by nextpnr-ecp5, so the receive data lanes are
     delayed by DELAYF at a fixed 32 taps instead of a tracked quarter-period
     clock shift. The tap size is assumed (25 ps), and the delay does not
