@@ -790,11 +790,11 @@ nothing but time.
      - the request's frame starts on fabric link 1
    * - 5
      - port 0 write entries
-     - 2,048
+     - 2,047
      - the write's table entry is freed
    * - 6
      - port 1 write entries
-     - 2,048
+     - 2,047
      - the write's table entry is freed
    * - 7
      - reads and flushes outstanding (response buffer)
@@ -804,6 +804,12 @@ nothing but time.
      - pending fences
      - 16
      - its FENCE_DONE is queued
+
+The write-entry pools of both requester links together hold 4,094 of the
+4,096 entries of a port's table, so two entries are always free. The slice
+takes a write only while two entries are ready, and a write that waited for
+the last entry would hold the pipeline ahead of the acknowledgments that free
+entries.
 
 .. list-table:: Credits a host message takes (p = port of its line)
    :header-rows: 1

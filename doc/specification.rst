@@ -395,61 +395,124 @@ Tracker slice
 
 At the requirements' load a slice sees 30 M lookups (both requester links
 sending 16-byte reads to its port, 2 x 15 M), 6 M inserts and 6 M deletes a
-second, 42 M operations against 90 M cycles. The budget is counted in RAM port
-cycles, because several operations are in flight at once and a chain step
-holds the line-node read port for one cycle.
+second, 42 M operations against 90 M cycles. Several operations are in flight
+at once, so the budget is counted in the cycles of each shared resource.
 
-A probe reads the bucket word, then walks the bucket's line nodes. Each step is
-a registered EBR read followed by SECDED correction, compare and next-pointer
-select, two cycles in all. A bucket holds at most 8 line nodes, so a probe
-takes at most 2 + 8 x 2 = 18 cycles, 200 ns at 90 MHz, whatever the hosts
-write. The 16 overflow lines are compared in registers during the walk and add
-no cycle. Two walks can interleave on the two-cycle step, so the node read
-port issues up to one read a cycle.
+The slice keeps four tables in block RAM, each read on one port and written on
+the other: bucket words (2,048), link words (4,096, the successor of each
+node and its key), line nodes (4,096) and entries (4,096). A probe reads its
+bucket word, which carries the head node's key, and then one link word for
+each further node of the chain. Two walk contexts take turns on the link read
+port, context 0 in even cycles and context 1 in odd cycles. A walk compares
+the raw word as soon as it leaves the block RAM and uses its raw pointer for
+the next read, and checks the word's SECDED syndrome one cycle later, so a
+step takes two cycles and a corrected word adds two more. An operation holds
+its context for 2w + 2 cycles, where w is the number of words it evaluates:
+w = max(k, 1) for a probe that finds no node and w = k for one that finds its
+node (k line nodes compared), and one more for an acknowledgment whose node
+has a successor. A bucket holds at most 8 line nodes, so a probe is forwarded
+at most 18 cycles (200 ns at 90 MHz) after it is taken, unless it waits for an
+older writer of its bucket. Lines on the 16-line overflow list are compared at
+issue and skip the walk.
 
-.. list-table:: RAM port cycles per operation (k = line nodes walked, at most 8)
+.. list-table:: Port use per operation, as reads and writes (k line nodes compared)
    :header-rows: 1
 
    * - Operation
-     - Bucket read
-     - Node read
-     - Entry read
-     - Writes
-   * - Lookup (READ, FLUSH)
-     - 1
-     - k
-     - 0
-     - node 1 if stalled
-   * - Insert (WRITE)
-     - 1
-     - k
-     - 0
-     - entry 1, node 1, bucket 1 for a new line
-   * - Delete (WRITE_ACK)
-     - 0
-     - 1
-     - 1
-     - entry 1, node 1, bucket 1 if the node empties
-   * - Free (later, per detached entry)
-     - 0
-     - 0
-     - 1
-     - free pool 1
+     - Bucket
+     - Link
+     - Node
+     - Entry
+     - Context cycles
+   * - Lookup (READ, FLUSH), no node
+     - 1, 0
+     - max(k,1), 0
+     - 0, 0
+     - 0, 0
+     - 2 max(k,1) + 2
+   * - Lookup, node found (stall)
+     - 1, 0
+     - k, 0
+     - 1, 1
+     - 0, 0
+     - 2k + 2
+   * - Insert (WRITE), line with a node
+     - 1, 0
+     - k, 0
+     - 1, 1
+     - 0, 1
+     - 2k + 2
+   * - Insert, new line, bucket below 8 nodes
+     - 1, 1
+     - max(k,1), 1
+     - 0, 1
+     - 0, 1
+     - 2 max(k,1) + 2
+   * - Insert, new line, full bucket (overflow list)
+     - 1, 0
+     - 8, 0
+     - 0, 1
+     - 0, 1
+     - 18
+   * - Acknowledgment check, ahead of the pipeline
+     - 0, 0
+     - 0, 0
+     - 1, 0
+     - 1, 0
+     - none
+   * - Acknowledgment (WRITE_ACK), node keeps live writes
+     - 1, 0
+     - k or k+1, 0
+     - 1, 1
+     - 0, 0
+     - 2w + 2
+   * - Acknowledgment, node empties and is unlinked
+     - 1, 1
+     - k or k+1, 1 for a middle node
+     - 1, 1
+     - 0, 0
+     - 2w + 2
+   * - Reclaim of one detached entry
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 1, 1
+     - none
+   * - Overflow reinsertion
+     - 1, 1 if it fits
+     - 1, 1 if it fits
+     - 0, 0
+     - 0, 0
+     - 4
 
-The line-node read port is the critical one. At 30 M lookups, 6 M inserts and
-6 M deletes it carries 36 M x k + 6 M reads a second, which fits in 90 M cycles
-for a mean walk k of at most 2.33. With at most 4,096 lines in 2,048 buckets a
-bucket holds 2 nodes on average even when the table is full, and a miss walks
-the whole chain, so k is at most 2. The port then carries 78 M reads a second
-(87 %), and the 12 M spare cycles serve overflow reinsertion and resend checks.
-In normal traffic the table holds only the writes of one acknowledgment round
-trip (3 M writes a second x 2 us = 6 lines a port), and k is near 0.
+The free entries and nodes come from their pools without a walk. Every insert
+takes an entry and every new line a node, and the pools refill their ready
+queues from the tables' spare read cycles.
 
-In the worst case every probe walks a full bucket (k = 8) and the slice cannot
-sustain 30 M lookups. It still keeps up with what the links deliver, because
-the read credits keep reads and flushes under 3.5 M a second a port and the
-links limit writes to 6 M: (3.5 M + 6 M) x 8 + 6 M = 82 M node reads, under
-90 M. The tracker is still built for and tested at 30 M lookups a second.
+The two walk contexts bind first. At 42 M operations a second they need
+42 M x (2w + 2) of their 2 x 90 M cycles, which holds for a mean w of at most
+1.14. Lookups of lines with no outstanding write then walk about one word
+each. In normal traffic the table holds only the writes of one acknowledgment
+round trip (6 M writes a second x 2 us = 12 lines a port), so chains are short
+and w is near 1: the slice runs at 93 % of its context cycles. The bucket port
+carries 42 M reads and the link port 42 M walk reads and the pool refills,
+about half of each. The acknowledgment check takes 10 cycles an
+acknowledgment, one at a time, which caps deletes at 9 M a second.
+
+The development testbench measures 2.0 cycles a lookup on short chains,
+6.0 cycles a write to a new line (bound by the node pool's refill), 10.9
+cycles an acknowledgment (the check), and 30.8 M lookups with 6.2 M inserts
+and 6.2 M deletes a second for a mixed stream of five lookups to one write to
+one acknowledgment (``make tracker-dev-test``). The mixed stream is within
+about 4 % of the contexts' limit of 45 M one-word operations a second.
+
+The 30 M lookups a second hold only while chains are short. With the table
+full (4,096 lines in 2,048 buckets, a mean chain of 2 and w about 2.14) the
+contexts carry about 29 M operations a second. In the worst case every probe
+walks a full bucket (k = 8, 18 context cycles) and the slice carries about
+10 M operations a second, below the 15.5 M that the links and credits can
+deliver to a port (3.5 M reads and flushes, 6 M writes and 6 M
+acknowledgments). Both are listed limits.
 
 The 30 M lookups a second and the 15 M short frames of a link
 --------------------------------------------------------------
@@ -817,6 +880,10 @@ Listed limits
 * A read that meets an older write on its bucket in the slice waits for that
   write's table writes, up to 44 cycles instead of 18, and the latency sum
   reaches about 1,160 ns (open).
+* A slice carries the 30 M lookups, 6 M inserts and 6 M deletes a second only
+  while the mean walk is at most 1.14 words. With the table full it carries
+  about 29 M operations a second, and with every probe walking a full bucket
+  about 10 M, below what the links can deliver to a port.
 * When the overflow list of a slice is full, the slice takes no requests until
   a place frees, and unrelated reads wait.
 * When a stall queue is full, its slice takes no requests until a place frees.

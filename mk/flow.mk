@@ -42,3 +42,13 @@ pnr: $(FLOW_BUILD)/bridge_top.json constraints/bridge_top.lpf
 	    echo $$? > $(BUILD)/pnr/status-$$seed ) & \
 	done; wait
 	python3 scripts/pnr_summary.py $(BUILD)/pnr $(SEEDS)
+
+# Bitstream of one routed seed
+BITSTREAM_SEED ?= 1
+
+.PHONY: bitstream
+
+bitstream:
+	@test -s $(BUILD)/pnr/bridge_top-$(BITSTREAM_SEED).config || { echo "bitstream: no routed config for seed $(BITSTREAM_SEED), run make pnr"; exit 1; }
+	ecppack --compress $(BUILD)/pnr/bridge_top-$(BITSTREAM_SEED).config $(BUILD)/pnr/bridge_top-$(BITSTREAM_SEED).bit
+	@test -s $(BUILD)/pnr/bridge_top-$(BITSTREAM_SEED).bit && echo "bitstream: $(BUILD)/pnr/bridge_top-$(BITSTREAM_SEED).bit packed"

@@ -19,7 +19,7 @@ module credit_totals (
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_total <= '{12'd8, 12'd8, 12'd8};
-      write_total <= '{12'd2048, 12'd2048};
+      write_total <= '{12'd2047, 12'd2047};
       fence_total <= 12'd16;
     end else begin
       for (int i = 0; i < 3; i++) queue_total[i] <= queue_total[i] + 12'(queue_return[i]);

@@ -31,7 +31,7 @@ module tb_credit_totals;
 
     $display("credit_totals: pool sizes after reset");
     `CHECK(grant_total[0] == 12'd8 && grant_total[1] == 12'd8 && grant_total[2] == 12'd8, "queue pools 8")
-    `CHECK(grant_total[5] == 12'd2048 && grant_total[6] == 12'd2048, "write pools 2,048")
+    `CHECK(grant_total[5] == 12'd2047 && grant_total[6] == 12'd2047, "write pools 2,047")
     `CHECK(grant_total[8] == 12'd16, "fence pool 16")
     `CHECK(grant_total[3] == '0 && grant_total[4] == '0 && grant_total[7] == '0, "transmit-side pools 0")
 
@@ -41,10 +41,10 @@ module tb_credit_totals;
     pulse(6'b010000, 7);
     pulse(6'b100000, 1);
     `CHECK(grant_total[0] == 12'd13 && grant_total[1] == 12'd8 && grant_total[2] == 12'd10, "queue pools")
-    `CHECK(grant_total[5] == 12'd2048 && grant_total[6] == 12'd2055 && grant_total[8] == 12'd17, "other pools")
+    `CHECK(grant_total[5] == 12'd2047 && grant_total[6] == 12'd2054 && grant_total[8] == 12'd17, "other pools")
 
     $display("credit_totals: totals wrap at 4,096");
-    pulse(6'b001000, 4096 - 2048 + 3);
+    pulse(6'b001000, 4096 - 2047 + 3);
     `CHECK(grant_total[5] == 12'd3, "write pool wrapped")
 
     $display("credit_totals: a dropped write and a freed entry in one cycle");

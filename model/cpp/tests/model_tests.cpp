@@ -219,7 +219,7 @@ void test_credit_arithmetic() {
   EXPECT(credit_available(5, 4090) == 11, "totals wrap modulo 4096");
   EXPECT(credit_wrap(4096 + 3) == 3 && credit_wrap(-1) == 4095, "credit_wrap keeps 12 bits");
   EXPECT(credit_available(2048, 0) == 2048, "a write pool of 2048 is representable");
-  int sizes[HOST_POOLS] = {8, 8, 8, 1, 1, 2048, 2048, 8, 16};
+  int sizes[HOST_POOLS] = {8, 8, 8, 1, 1, 2047, 2047, 8, 16};
   bool table = true;
   for (int pool = 0; pool < HOST_POOLS; ++pool) table = table && kHostPoolSize[pool] == sizes[pool];
   EXPECT(table && kFabricPoolSize[0] == 32 && kFabricPoolSize[1] == 24, "pool sizes of the credit table");
