@@ -244,11 +244,18 @@ Found in the specification
        has wrapped, the late acknowledgment matches a live write and deletes
        it, and that write is never resent.
      - high
-     - Open in the RTL. The specification requires a first-in, first-out free
-       pool, which stretches the wrap to 256 x 4,096 writes (about 350 ms).
-     - ``make model-pipeline`` with the pool as built fails on the pool order
-       (trace in ``tests/cases/murphi_pipeline_entry_pool_order.txt``). The
-       committed model uses the first-in, first-out pool.
+     - Free entries wait in a first-in, first-out queue in their own block
+       RAM, which the reset sweep fills in index order. A stale tag must then
+       be late by 256 allocations for each free entry, 256 x 4,096 writes
+       (about 350 ms) with few writes outstanding. With the table nearly full
+       only two entries are free and the wrap takes 512 writes, which stays
+       open.
+     - ``tests/tracker_dev/tb_tracker_pool.sv`` (``make tracker-pool-test``,
+       16,384 writes in random acknowledgment order, pool order, generations
+       and stale tags). It failed at allocation 308 on the earlier pool.
+       ``make model-pipeline`` follows the pool as built and fails on a
+       planted stack pool (trace of the earlier pool in
+       ``tests/cases/murphi_pipeline_entry_pool_order.txt``).
    * - 21
      - A read of line L stalls while the stall queue holds ``stall_ready`` low,
        so its record waits in the slice's stall output queue. The

@@ -894,8 +894,13 @@ Listed limits
   with it.
 * The generation is 8 bits, so an acknowledgment that is late by 256
   allocations of its entry matches a live write and deletes it. The free pool
-  must therefore hand out entries first in, first out. A stale acknowledgment
-  then needs to be late by 256 x 4,096 writes at the port, about 350 ms at 3 M
-  writes a second. A pool that reuses recently freed entries first (a stack,
-  or a short ready queue ahead of one) lets this happen after a few hundred
-  writes, well inside a resend timeout.
+  must therefore hand out entries first in, first out, an entry freed later
+  never before one freed earlier. The reset sweep frees the entries in index
+  order 0 to 4,095, and an entry counts as freed when its requester and seq
+  leave on the slice's done port. A stale acknowledgment
+  then needs to be late by 256 allocations for each free entry. With few writes
+  outstanding that is 256 x 4,096 writes at the port, about 350 ms at 3 M
+  writes a second. With the table nearly full only two entries are free, and
+  512 writes (about 170 us) are enough, well inside a resend timeout (open). A
+  pool that reuses recently freed entries first (a stack, or a short ready
+  queue ahead of one) lets this happen after a few hundred writes at any load.

@@ -1,6 +1,6 @@
 # Continuous integration and release targets
 
-CI_TARGETS := lint pins docs model-test core-dev-test tracker-dev-test link-test tb-bfm-test tb-primitives-test tb synth pack mutants
+CI_TARGETS := lint pins docs model-test core-dev-test tracker-dev-test tracker-pool-test link-test tb-bfm-test tb-primitives-test tb synth pack mutants
 
 .PHONY: docs mutants test
 

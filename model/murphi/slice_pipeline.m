@@ -62,7 +62,7 @@ type
   walk_state_t: enum { W_IDLE, W_EVAL, W_CHECK, W_DONE };
   ack_state_t: enum { ACK_IDLE, ACK_ENTRY_READ, ACK_ENTRY_WAIT, ACK_ENTRY_CHECK,
                       ACK_NODE_READ, ACK_NODE_WAIT, ACK_NODE_CHECK, ACK_HOLD };
-  reader_t: enum { READER_NONE, READER_REFILL, READER_RECLAIM, READER_ACK };
+  reader_t: enum { READER_NONE, READER_RECLAIM, READER_ACK };
   reclaim_state_t: enum { RECLAIM_IDLE, RECLAIM_READ, RECLAIM_WAIT, RECLAIM_FREE };
   ghost_t: enum { G_NONE, G_SENT, G_STALLED, G_FORWARDED, G_LEFT, G_DETACHED, G_FREED };
 
@@ -260,12 +260,20 @@ type
     reclaim_remaining: live_t;
     reclaim_word: entry_word_t;
 
-    -- entry pool
-    entry_list_head: entry_t;
-    entry_list_tail: entry_t;
-    entry_list_count: 0..ENTRIES;
-    entry_refill_busy: boolean;
-    entry_head_written: boolean;
+    -- entry pool, a queue in its own table. The RTL's head and tail pointers
+    -- carry a wrap bit. The model keeps the head, the fill (their difference)
+    -- and whether the tail moved in the previous cycle, which is where the
+    -- RTL's stored tail lags the tail.
+    pool: array [entry_t] of entry_item_t;
+    pool_store: boolean;
+    pool_store_index: entry_t;
+    pool_store_word: entry_item_t;
+    pool_head: entry_t;
+    pool_fill: 0..ENTRIES;
+    pool_appended: boolean;
+    pool_reserved: 0..READY_DEPTH;
+    pool_stage: array [1..4] of boolean;
+    pool_read_word: array [1..4] of entry_item_t;
     entry_ready_count: 0..READY_DEPTH;
     entry_ready: array [0..READY_DEPTH-1] of entry_item_t;
 
@@ -511,7 +519,8 @@ var
   n: node_word_t;
   ack_live, ack_empty, line_busy, probe_write, op_probe, op_ack, op_reinsert: boolean;
   ack_frees, reinsert_fits: boolean;
-  entry_refill_grant, reclaim_grant, ack_entry_grant, ack_node_grant, reclaim_free_now, entry_to_ready: boolean;
+  reclaim_grant, ack_entry_grant, ack_node_grant, reclaim_free_now, pool_issue: boolean;
+  pool_index: entry_t;
   reserved: 0..12;
   forward_pending, stall_pending, ack_pending: 0..12;
   released: id_list_t;
@@ -540,6 +549,7 @@ begin
   if O.entry_other_store then
     S.entry[O.entry_other_index] := O.entry_other_word;
   end;
+  if O.pool_store then S.pool[O.pool_store_index] := O.pool_store_word; end;
   for k: id_t do
     if k < O.release_store.count then
       i_id := O.release_store.ids[k];
@@ -1225,19 +1235,14 @@ begin
   S.free_room := O.node_free_count + ack_pending + ROOM_MARGIN <= FREE_DEPTH + 1;
 
   -- Acknowledgment check: read the entry and its node ahead of the pipeline.
-  entry_to_ready := O.entry_ready_count < READY_DEPTH & (!FIFO_POOL | O.entry_list_count = 0);
-  reclaim_free_now := O.reclaim_state = RECLAIM_FREE & !O.store_entry_write & !O.entry_refill_busy;
-  entry_refill_grant := !O.entry_refill_busy & !O.entry_head_written & O.entry_list_count > 0
-                        & O.entry_ready_count + (reclaim_free_now ? 1 : 0) < READY_DEPTH;
-  reclaim_grant := !entry_refill_grant & O.reclaim_state = RECLAIM_READ;
-  ack_entry_grant := !entry_refill_grant & !reclaim_grant & O.ack_state = ACK_ENTRY_READ;
+  -- The entry read port serves the reclaim walk first.
+  reclaim_free_now := O.reclaim_state = RECLAIM_FREE & !O.store_entry_write;
+  reclaim_grant := O.reclaim_state = RECLAIM_READ;
+  ack_entry_grant := !reclaim_grant & O.ack_state = ACK_ENTRY_READ;
 
   S.entry_reader[1] := READER_NONE;
   undefine S.entry_read_word[1];
-  if entry_refill_grant then
-    S.entry_reader[1] := READER_REFILL;
-    S.entry_read_word[1] := O.entry[O.entry_list_head];
-  elsif reclaim_grant then
+  if reclaim_grant then
     S.entry_reader[1] := READER_RECLAIM;
     S.entry_read_word[1] := O.entry[O.reclaim_entry];
   elsif ack_entry_grant then
@@ -1348,30 +1353,12 @@ begin
       S.entry_other_word := O.reclaim_word;
       S.entry_other_word.listed := false;
       undefine S.entry_other_word.ordinal; undefine S.entry_other_word.node; undefine S.entry_other_word.id;
-      if entry_to_ready then
-        push_entry_ready(O.reclaim_entry, O.reclaim_word.generation);
-        undefine S.entry_other_word.link;
-      elsif FIFO_POOL then
-        -- the pool as the specification requires: append at the tail
-        undefine S.entry_other_word.link;
-        if O.entry_list_count = 0 then
-          S.entry_list_head := O.reclaim_entry;
-        else
-          S.entry[O.entry_list_tail].link := O.reclaim_entry;
-        end;
-        S.entry_list_tail := O.reclaim_entry;
-        S.entry_list_count := O.entry_list_count + 1;
-      else
-        -- the pool as built: push on the head of the list
-        if O.entry_list_count = 0 then
-          undefine S.entry_other_word.link;
-          S.entry_list_tail := O.reclaim_entry;
-        else
-          S.entry_other_word.link := O.entry_list_head;
-        end;
-        S.entry_list_head := O.reclaim_entry;
-        S.entry_list_count := O.entry_list_count + 1;
-      end;
+      undefine S.entry_other_word.link;
+      -- append at the tail of the pool
+      S.pool_store := true;
+      S.pool_store_index := (O.pool_head + O.pool_fill) % ENTRIES;
+      S.pool_store_word.entry := O.reclaim_entry;
+      S.pool_store_word.generation := O.reclaim_word.generation;
       if O.reclaim_remaining = 1 then
         S.reclaim_state := RECLAIM_IDLE;
         undefine S.reclaim_entry; undefine S.reclaim_remaining;
@@ -1386,21 +1373,39 @@ begin
   if !reclaim_free_now then
     S.entry_other_store := false;
     undefine S.entry_other_index; undefine S.entry_other_word;
+    S.pool_store := false;
+    undefine S.pool_store_index; undefine S.pool_store_word;
   end;
-  S.entry_head_written := reclaim_free_now & !entry_to_ready & !FIFO_POOL;
 
-  -- entry pool refill from the list
-  if entry_refill_grant then S.entry_refill_busy := true; end;
-  if O.entry_reader[3] = READER_REFILL then
-    S.entry_refill_busy := false;
-    push_entry_ready(O.entry_list_head, O.entry_read_word[3].generation);
-    S.entry_list_count := S.entry_list_count - 1;
-    if S.entry_list_count = 0 then
-      undefine S.entry_list_head; undefine S.entry_list_tail;
-    else
-      S.entry_list_head := O.entry_read_word[3].link;
-    end;
+  -- Entry pool: refill the ready queue from the head, reading only words
+  -- appended before the previous cycle, while the ready queue keeps a place
+  -- for each refill in flight. The word reaches the ready queue four cycles
+  -- after the read.
+  if FIFO_POOL then
+    pool_issue := O.pool_fill > (O.pool_appended ? 1 : 0) & O.pool_reserved < READY_DEPTH;
+    pool_index := O.pool_head;
+  else
+    -- the planted fault: the pool is read at its tail, as a stack
+    pool_issue := O.pool_fill > 0 & !O.pool_appended & O.pool_reserved < READY_DEPTH;
+    pool_index := (O.pool_head + O.pool_fill + ENTRIES - 1) % ENTRIES;
   end;
+  S.pool_appended := reclaim_free_now;
+  S.pool_fill := O.pool_fill + (reclaim_free_now ? 1 : 0) - (pool_issue ? 1 : 0);
+  S.pool_stage[1] := pool_issue;
+  undefine S.pool_read_word[1];
+  if pool_issue then
+    S.pool_read_word[1] := O.pool[pool_index];
+    undefine S.pool[pool_index];
+    if FIFO_POOL then S.pool_head := (O.pool_head + 1) % ENTRIES; end;
+  end;
+  for s := 2 to 4 do
+    S.pool_stage[s] := O.pool_stage[s-1];
+    S.pool_read_word[s] := O.pool_read_word[s-1];
+  end;
+  if O.pool_stage[4] then
+    push_entry_ready(O.pool_read_word[4].entry, O.pool_read_word[4].generation);
+  end;
+  S.pool_reserved := O.pool_reserved + (pool_issue ? 1 : 0) - (entry_pop ? 1 : 0);
   if entry_pop then
     for k: 0..READY_DEPTH-1 do
       if k + 1 < S.entry_ready_count then S.entry_ready[k] := S.entry_ready[k+1]; end;
@@ -1481,7 +1486,7 @@ begin
        & !S.held_valid & !S.reinsert_valid
        & S.walk[0].state = W_IDLE & S.walk[1].state = W_IDLE
        & (forall s: 1..8 do !S.commit_valid[s] end)
-       & !S.entry_refill_busy & S.node_free_count = 0;
+       & (forall s: 1..4 do !S.pool_stage[s] end) & S.node_free_count = 0;
 end;
 
 -- Environment choices of one cycle: a new request offered, an acknowledgment
@@ -1533,7 +1538,8 @@ begin
   for e: entry_t do
     S.entry[e].listed := false;
     S.entry[e].generation := 0;
-    if e + 1 < ENTRIES then S.entry[e].link := e + 1; end;
+    S.pool[e].entry := e;
+    S.pool[e].generation := 0;
   end;
   S.bucket_store := false;
   S.link_store := false;
@@ -1596,11 +1602,12 @@ begin
     S.node_reader[s] := false;
   end;
   S.reclaim_state := RECLAIM_IDLE;
-  S.entry_list_head := 0;
-  S.entry_list_tail := ENTRIES - 1;
-  S.entry_list_count := ENTRIES;
-  S.entry_refill_busy := false;
-  S.entry_head_written := false;
+  S.pool_store := false;
+  S.pool_head := 0;
+  S.pool_fill := ENTRIES;
+  S.pool_appended := false;
+  S.pool_reserved := 0;
+  for s := 1 to 4 do S.pool_stage[s] := false; end;
   S.entry_ready_count := 0;
   S.node_ready_count := NODES;
   for n: node_t do S.node_ready[n].node := n; S.node_ready[n].base := 0; end;
@@ -1656,7 +1663,7 @@ invariant "every line ends with its last write"
     end;
 
 invariant "no entry or node is lost"
-  quiescent() -> (S.node_ready_count = NODES & S.entry_ready_count + S.entry_list_count = ENTRIES
+  quiescent() -> (S.node_ready_count = NODES & S.entry_ready_count + S.pool_fill = ENTRIES
                   & stall_places = 0 & S.stall_count = 0);
 
 invariant "every freed write is reported"

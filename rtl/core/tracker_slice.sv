@@ -1277,7 +1277,7 @@ module tracker_slice
       link_other_word   = {29'd0, init_successor};
       entry_other_write = 1'b1;
       entry_other_index = init_index;
-      entry_other_word  = {1'b0, 12'd0, init_successor, 12'd0, 16'd0, 6'd0, 8'd0};
+      entry_other_word  = '0;
     end else begin
       link_other_write  = node_free_drain_list;
       link_other_index  = node_free_head[23:12];
@@ -1351,9 +1351,8 @@ module tracker_slice
   logic        node_commit_reader [1:3];
 
   localparam logic [1:0] READER_NONE    = 2'd0;
-  localparam logic [1:0] READER_REFILL  = 2'd1;
-  localparam logic [1:0] READER_RECLAIM = 2'd2;
-  localparam logic [1:0] READER_ACK     = 2'd3;
+  localparam logic [1:0] READER_RECLAIM = 2'd1;
+  localparam logic [1:0] READER_ACK     = 2'd2;
 
   assign ack_ready      = ack_state == ACK_IDLE && !init_active;
   assign ack_node_grant = ack_state == ACK_NODE_READ && ack_entry_good && !(commit_valid[1] && commit[1].node_read);
@@ -1466,27 +1465,18 @@ module tracker_slice
   logic [2:0]     done_count;
   logic           done_push;
 
-  logic        entry_refill_busy;
-  logic        entry_refill_grant;
-  logic        entry_head_written;
   logic        node_head_written;
-  logic [11:0] entry_list_head;
-  logic [12:0] entry_list_count;
-  logic        entry_to_ready;
-  logic [19:0] entry_ready_data;
 
   assign segment_pop = reclaim_state == RECLAIM_IDLE && segment_valid;
 
-  // free the entry once the write port is free and the free list is not being read
-  assign reclaim_free_now = reclaim_state == RECLAIM_FREE && !store_entry_write && !init_active && !entry_refill_busy;
+  // free the entry once the write port is free
+  assign reclaim_free_now = reclaim_state == RECLAIM_FREE && !store_entry_write && !init_active;
   assign reclaim_write    = reclaim_free_now;
   assign done_push        = reclaim_free_now && !reclaim_bad;
-  assign entry_to_ready   = entry_ready_count < 3'(READY_DEPTH);
 
   always_comb begin
-    reclaim_write_word            = reclaim_word;
-    reclaim_write_word.listed     = 1'b0;
-    reclaim_write_word.link       = entry_list_head;
+    reclaim_write_word        = reclaim_word;
+    reclaim_write_word.listed = 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -1526,24 +1516,14 @@ module tracker_slice
     end
   end
 
-  // entry read port: free list refill, then reclaim, then acknowledgments
-  // A refill reads the list head, so it starts only when no freed entry is being
-  // added in the same cycle and its result will find room in the ready queue.
-  assign entry_refill_grant = !init_active && !entry_refill_busy && !entry_head_written && entry_list_count != '0
-                              && entry_ready_count + 3'(reclaim_free_now) < 3'(READY_DEPTH);
-  assign reclaim_grant      = !entry_refill_grant && reclaim_state == RECLAIM_READ
-                              && 3'(done_count) < 3'(DONE_DEPTH) && !init_active;
-  assign ack_entry_grant    = !entry_refill_grant && !reclaim_grant && ack_state == ACK_ENTRY_READ;
+  // entry read port: reclaim, then acknowledgments
+  assign reclaim_grant   = reclaim_state == RECLAIM_READ && 3'(done_count) < 3'(DONE_DEPTH) && !init_active;
+  assign ack_entry_grant = !reclaim_grant && ack_state == ACK_ENTRY_READ;
+
+  assign entry_read_index = reclaim_grant ? reclaim_entry : ack_tag_held[11:0];
 
   always_comb begin
-    if (entry_refill_grant) entry_read_index = entry_list_head;
-    else if (reclaim_grant) entry_read_index = reclaim_entry;
-    else                    entry_read_index = ack_tag_held[11:0];
-  end
-
-  always_comb begin
-    if (entry_refill_grant)   entry_reader[0] = READER_REFILL;
-    else if (reclaim_grant)   entry_reader[0] = READER_RECLAIM;
+    if (reclaim_grant)        entry_reader[0] = READER_RECLAIM;
     else if (ack_entry_grant) entry_reader[0] = READER_ACK;
     else                      entry_reader[0] = READER_NONE;
   end
@@ -1556,68 +1536,89 @@ module tracker_slice
     end
   end
 
-  // A word added at the head of a free list is written one cycle later, so the list
+  // A node added at the head of the free list is written one cycle later, so the list
   // is not read in the cycle after an addition.
-  always_ff @(posedge clk) begin
-    entry_head_written <= reclaim_free_now && !entry_to_ready;
-    node_head_written  <= node_free_drain_list;
-  end
+  always_ff @(posedge clk) node_head_written <= node_free_drain_list;
 
-  // Entry pool: freed entries go straight to the ready queue when it has room,
-  // otherwise to the head of the free list threaded through the entry table. The
-  // refill result is registered once more before it is used.
-  logic        entry_refill_done;
-  logic [11:0] entry_refill_link;
-  logic [7:0]  entry_refill_generation;
-  logic        entry_refill_bad;
+  // ---------------------------------------------------------------------------
+  // Entry pool: a first-in, first-out queue of free entries with their generations,
+  // in its own table. The sweep after reset fills it in index order, every freed
+  // entry is appended at its tail, and the ready queue is refilled from its head.
 
-  always_ff @(posedge clk) begin
-    if (reset) entry_refill_done <= 1'b0;
-    else       entry_refill_done <= entry_reader[3] == READER_REFILL;
-    entry_refill_link       <= entry_fixed.link;
-    entry_refill_generation <= entry_fixed.generation;
-    entry_refill_bad        <= entry_fixed_uncorrectable;
-  end
+  localparam int POOL_DATA = 20;
 
-  always_comb begin
-    entry_ready_push = 1'b0;
-    entry_ready_data = {reclaim_entry, reclaim_word.generation};
-    if (entry_refill_done && !entry_refill_bad) begin
-      entry_ready_push = 1'b1;
-      entry_ready_data = {entry_list_head, entry_refill_generation};
-    end else if (reclaim_free_now && entry_to_ready) begin
-      entry_ready_push = 1'b1;
-    end
-  end
+  logic [12:0] pool_tail;
+  logic [12:0] pool_stored_tail;
+  logic [12:0] pool_head;
+  logic [2:0]  pool_reserved;
+  logic        pool_write;
+  logic [19:0] pool_write_word;
+  logic        pool_issue;
+  logic        pool_stage [1:4];
+  logic [19:0] unused_pool_raw_word;
+  logic        unused_pool_clean;
+  logic [19:0] pool_fixed;
+  logic        pool_fixed_corrected;
+  logic        pool_fixed_uncorrectable;
+  logic [19:0] pool_refill_word;
+  logic        pool_refill_bad;
+
+  assign pool_write      = init_writing || reclaim_free_now;
+  assign pool_write_word = init_writing ? {init_index, 8'd0} : {reclaim_entry, reclaim_word.generation};
+
+  tracker_table #(.DATA(POOL_DATA), .DEPTH(4096)) u_pool_table (
+    .clk           (clk),
+    .reset         (reset),
+    .commit_write  (pool_write),
+    .commit_index  (pool_tail[11:0]),
+    .commit_word   (pool_write_word),
+    .other_write   (1'b0),
+    .other_index   (12'd0),
+    .other_word    (20'd0),
+    .read_index    (pool_head[11:0]),
+    .raw_word      (unused_pool_raw_word),
+    .clean         (unused_pool_clean),
+    .fixed_word    (pool_fixed),
+    .corrected     (pool_fixed_corrected),
+    .uncorrectable (pool_fixed_uncorrectable)
+  );
+
+  // An appended word reaches the table at the end of the next cycle, so the head is
+  // read only up to the tail of the previous cycle. A refill is issued only while the
+  // ready queue keeps a place for it beside the refills in flight.
+  assign pool_issue = !init_active && pool_head != pool_stored_tail && pool_reserved < 3'(READY_DEPTH);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_list_head   <= '0;
-      entry_list_count  <= 13'd4096;
-      entry_refill_busy <= 1'b0;
+      pool_tail        <= '0;
+      pool_stored_tail <= '0;
+      pool_head        <= '0;
+      pool_reserved    <= '0;
+      for (int s = 1; s <= 4; s++) pool_stage[s] <= 1'b0;
     end else begin
-      if (entry_refill_grant) entry_refill_busy <= 1'b1;
-      if (entry_refill_done) begin
-        entry_refill_busy <= 1'b0;
-        // an uncorrectable free list word loses the rest of the list
-        if (entry_refill_bad) begin
-          entry_list_count <= '0;
-        end else begin
-          entry_list_head  <= entry_refill_link;
-          entry_list_count <= entry_list_count - 13'd1;
-        end
-      end else if (reclaim_free_now && !entry_to_ready) begin
-        entry_list_head  <= reclaim_entry;
-        entry_list_count <= entry_list_count + 13'd1;
-      end
+      if (pool_write) pool_tail <= pool_tail + 13'd1;
+      pool_stored_tail <= pool_tail;
+      if (pool_issue) pool_head <= pool_head + 13'd1;
+      pool_reserved    <= pool_reserved + 3'(pool_issue) - 3'(entry_pop_late) - 3'(pool_stage[4] && pool_refill_bad);
+      pool_stage[1]    <= pool_issue;
+      for (int s = 2; s <= 4; s++) pool_stage[s] <= pool_stage[s-1];
     end
   end
+
+  // register the corrected word once more before the ready queue
+  always_ff @(posedge clk) begin
+    pool_refill_word <= pool_fixed;
+    pool_refill_bad  <= pool_fixed_uncorrectable;
+  end
+
+  // An uncorrectable pool word loses its entry until the next core reset.
+  assign entry_ready_push = pool_stage[4] && !pool_refill_bad;
 
   tracker_fifo #(.WIDTH(20), .DEPTH(READY_DEPTH)) u_entry_ready (
     .clk              (clk),
     .reset            (reset),
     .push             (entry_ready_push),
-    .push_data        (entry_ready_data),
+    .push_data        (pool_refill_word),
     .pop              (entry_pop_late),
     .out_valid        (unused_entry_ready_valid),
     .out_data         (entry_ready_first),
@@ -1805,8 +1806,8 @@ module tracker_slice
   // Counters
 
   // Error events are registered one by one, then summed, then counted.
-  logic [4:0] corrected_flags;
-  logic [4:0] uncorrectable_flags;
+  logic [5:0] corrected_flags;
+  logic [5:0] uncorrectable_flags;
   logic [2:0] corrected_events;
   logic [2:0] uncorrectable_events;
 
@@ -1819,15 +1820,18 @@ module tracker_slice
     end else begin
       corrected_flags      <= {walk_corrected[0], walk_corrected[1], node_refill_stage[3] && link_fixed_corrected,
                                (node_reader[3] || node_commit_reader[3]) && node_fixed_corrected,
-                               entry_reader[3] != READER_NONE && entry_fixed_corrected};
+                               entry_reader[3] != READER_NONE && entry_fixed_corrected,
+                               pool_stage[3] && pool_fixed_corrected};
       uncorrectable_flags  <= {walk_uncorrectable[0], walk_uncorrectable[1],
                                node_refill_stage[3] && link_fixed_uncorrectable,
                                (node_reader[3] || node_commit_reader[3]) && node_fixed_uncorrectable,
-                               entry_reader[3] != READER_NONE && entry_fixed_uncorrectable};
+                               entry_reader[3] != READER_NONE && entry_fixed_uncorrectable,
+                               pool_stage[3] && pool_fixed_uncorrectable};
       corrected_events     <= 3'(corrected_flags[0]) + 3'(corrected_flags[1]) + 3'(corrected_flags[2])
-                              + 3'(corrected_flags[3]) + 3'(corrected_flags[4]);
+                              + 3'(corrected_flags[3]) + 3'(corrected_flags[4]) + 3'(corrected_flags[5]);
       uncorrectable_events <= 3'(uncorrectable_flags[0]) + 3'(uncorrectable_flags[1]) + 3'(uncorrectable_flags[2])
-                              + 3'(uncorrectable_flags[3]) + 3'(uncorrectable_flags[4]);
+                              + 3'(uncorrectable_flags[3]) + 3'(uncorrectable_flags[4])
+                              + 3'(uncorrectable_flags[5]);
     end
   end
 

@@ -358,8 +358,8 @@ module tb_tracker_dev;
                dut.context_allowed[0], dut.context_allowed[1], dut.entry_ready_count, dut.node_ready_count,
                dut.reclaim_state, dut.segment_reserved, dut.free_reserved,
                dut.forward_read_count + dut.forward_write_reserved, dut.stall_reserved);
-      $display("  entry list %0d refill %b node list %0d refill %b in use %0d", dut.entry_list_count,
-               dut.entry_refill_busy, dut.node_list_count, dut.node_refill_busy, entries_in_use);
+      $display("  entry pool %0d reserved %0d node list %0d refill %b in use %0d", dut.pool_tail - dut.pool_head,
+               dut.pool_reserved, dut.node_list_count, dut.node_refill_busy, entries_in_use);
     end
     wait_cycles(20);
   endtask

@@ -107,13 +107,14 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
 5. The requester link endpoint misses its 200 MHz out-of-context target
    (176 MHz receive, 192 MHz transmit on the default seed,
    `runs/link/record.md`). The tracker slice now meets its 120 MHz target
-   alone (126.9 to 134.6 MHz on five seeds, `runs/tracker/record.md`), but the
+   alone (130.4 to 134.6 MHz on five seeds, `runs/tracker/record.md`), but the
    full place and route in `runs/pnr/record.md` still holds the earlier slice.
-6. The tracker's free-entry pool hands out a recently freed entry first
-   (row 20). The 8-bit generation can then wrap in about 770 writes, so a
-   very late acknowledgment can delete a live write. The pipeline model
-   fails on this pool as built and passes on the first-in, first-out pool
-   that the specification requires.
+6. The tracker's free-entry pool is first in, first out (row 20), so a
+   stale tag must be late by 256 allocations for each free entry. With the
+   table nearly full only two entries are free, and an acknowledgment late
+   by 512 writes (about 170 us) can delete a live write. An uncorrectable
+   word in the pool loses its entry until a core reset, and the slice can
+   then stall with every write credit in use.
 7. The delete step must also examine stall records still in the slice's stall
    output queue (row 21). This is a rule for the stall queue, which is not
    built.
@@ -153,8 +154,8 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
 16. Unit counters are cleared by a core reset, while the interface document
     says only the whole-bridge reset clears them.
 17. Resource estimates are exceeded: each link endpoint takes about 5,400 or
-    5,050 LUTs and 9 or 10 EBR against 3,000 and 8, each tracker slice 9,411
-    LUTs and 52 EBR against 6,500 and 24, and the management port
+    5,050 LUTs and 9 or 10 EBR against 3,000 and 8, each tracker slice 9,514
+    LUTs and 59 EBR against 6,500 and 24, and the management port
     with every counter attached would take about 4,100 LUTs against 2,500.
     The design is neither padded nor cut to the estimates.
 18. A whole-bridge reset of one end of a link alone cannot resynchronize its

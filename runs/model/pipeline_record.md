@@ -5,8 +5,9 @@ by cycle: bucket read and issue check (I0, I1), two walk contexts on
 alternating cycles (EVAL and CHECK, two cycles a chain step), commit C0 to C8
 with the node read at C1, the decision at C5, the store registers at C6 and the
 table writes landing at the end of C7, the acknowledgment check ahead of the
-pipeline, the reclaim walk of detached entries, the entry pool (ready queue
-ahead of a free list threaded through the entry table), the node pool, the
+pipeline, the reclaim walk of detached entries, the entry pool (a first-in, first-out
+queue of free entries in its own block RAM, feeding a ready queue), the node
+pool, the
 overflow list with its reinsertion, and the slice's forward, stall, segment and
 free queues. Every table word is read in the cycle the RTL reads it, so a read
 in the cycle of a write sees the old word. The stall queue, which the slice
@@ -21,7 +22,7 @@ does not build, is modelled as the specification states it.
 | Overflow list | 1 | 16 |
 | Entries, nodes | 3, 3 | 4,096, 4,096 |
 | Generation, ordinal | 1 bit, 3 bits | 8 bits, 12 bits |
-| Entry ready queue | 1 | 2 |
+| Entry ready queue | 1 | 4 |
 | Forward, stall, segment, node free queues | 2, 3, 2, 2 | 16, 16, 16, 8 |
 | Stall queue places | 3 | 128 |
 | Requests from the hosts in one run | 4 (reads and writes, any line) | unbounded |
@@ -52,8 +53,9 @@ make model-pipeline
 
 | Configuration | States | Rules fired | Verifier time | Result |
 |---|---|---|---|---|
-| as committed | 24,560,910 | 31,671,810 | 145 s (161 s on a quieter run) | no error |
-| entry pool as the RTL builds it | 602,179 | 731,967 | 4 s | free pool hands out an entry ahead of one freed earlier |
+| as committed | 24,844,873 | 32,185,975 | 120 s (176 s under load) | no error |
+| pool read from its tail like a stack (`FIFO_POOL: false`, planted, one thread) | 226 | not recorded | 0 s | free pool hands out an entry ahead of one freed earlier |
+| entry pool of the earlier RTL (free list used as a stack behind the ready queue) | 602,179 | 731,967 | 4 s | free pool hands out an entry ahead of one freed earlier |
 | same-line bypass off (planted) | 19,697 | 22,704 | 0 s | deadlock: the slice holds requests and nothing moves |
 | issue hazard check off (planted) | 1,185 | 1,346 | 0 s | read forwarded while an earlier write of its line is outstanding or queued |
 | generation not advanced at allocation (planted) | 24,560,910 | 31,671,810 | 194 s | no error, see below |
@@ -71,19 +73,21 @@ fails with one error.
 
 ## What the check found
 
-The slice's entry pool is not first in, first out. A freed entry goes to the
-ready queue when it has room and otherwise onto the head of the free list, so
-an entry freed while the ready queue is full is handed out before entries freed
-earlier. The specification's listed limits require a first-in, first-out pool,
+The slice's entry pool was not first in, first out. A freed entry went to the
+ready queue when it had room and otherwise onto the head of the free list, so
+an entry freed while the ready queue was full was handed out before entries
+freed earlier. The specification's listed limits require a first-in, first-out pool,
 because the 8-bit generation is safe only if an entry is reused about once
 every 4,096 writes. With the RTL's two-place ready queue and two writes
 outstanding, the pool cycles among four entries, and an acknowledgment that is
 late by about 1,000 writes (about 0.3 ms at 3 M writes a second) matches a live
 write and deletes it. The counterexample is
-`tests/cases/murphi_pipeline_entry_pool_order.txt`. The committed model uses a
-pool that appends a freed entry at the tail of the list and passes; the fix in
-the RTL is the same (a tail pointer, and the ready queue fed only from the head
-of the list, or directly when the list is empty).
+`tests/cases/murphi_pipeline_entry_pool_order.txt`. The RTL now appends every
+freed entry to a queue of free entries in its own block RAM and refills the
+ready queue only from its head, and the model follows it. With several
+threads the planted stack pool is reported twice, so `make
+model-pipeline-planted PIPELINE_PLANT=FIFO_POOL` fails its one-error check;
+the run above used one thread.
 
 The examination of a line at the delete step must include the stall records
 still in the slice's stall output queue. The slice pushes a stalled request

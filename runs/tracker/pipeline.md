@@ -1,11 +1,12 @@
 # Tracker slice pipeline
 
 The tracker slice (`rtl/core/tracker_slice.sv`) keeps the unacknowledged writes of one
-fabric port in four tables in block RAM, every word with SECDED check bits. Requests,
-acknowledgments and reinsertions of overflow lines enter one ordered pipeline: a bucket
-read, a walk of the bucket's chain in one of two walk contexts, and a commit stage that
-reads, changes and writes the tables. Two engines outside the ordered pipeline check
-acknowledgments ahead of it and free the detached entries behind it.
+fabric port in four tables in block RAM, and its free entries in a fifth, every word with
+SECDED check bits. Requests, acknowledgments and reinsertions of overflow lines enter one
+ordered pipeline: a bucket read, a walk of the bucket's chain in one of two walk
+contexts, and a commit stage that reads, changes and writes the tables. Two engines
+outside the ordered pipeline check acknowledgments ahead of it and free the detached
+entries behind it.
 
 ## Tables
 
@@ -15,6 +16,7 @@ acknowledgments ahead of it and free the detached entries behind it.
 | Link | 4,096 | successor node 12, key of the successor 29 | 41 + 7 | 12 |
 | Node | 4,096 | tail entry 12, head ordinal 12, live writes 13, stalled, resend, bucket 11 | 50 + 7 | 15 |
 | Entry | 4,096 | generation 8, requester 6, seq 16, node 12, older entry 12, ordinal 12, listed | 67 + 8 | 19 |
+| Entry pool | 4,096 | entry 12, generation 8 | 20 + 6 | 7 |
 
 A key is line bits 39 to 12 and bit 0. The bucket fixes bits 11 to 1, so the key and the
 bucket name the line. The word of a node in the link table describes the node's successor
@@ -38,11 +40,24 @@ the oldest marked line is reinserted in a cycle with no request or acknowledgmen
 One reinsertion is in flight at a time. A reinsertion that finds the bucket full again, or
 its line gone from the list, does nothing, and the line waits for the next freed node.
 
-The free entries and the free nodes are lists threaded through the entry table and the
-link table. A ready queue of four entries and one of four nodes are refilled from the list
-heads, and freed entries and nodes go straight to a ready queue when it has room. After a
-reset, a sweep writes every word of every table in 4,097 cycles, and the slice takes no
-request or acknowledgment until it ends.
+Free entries are handed out first in, first out. The entry pool is a queue of 4,096
+words, each holding a free entry and the generation it last carried. Every freed entry
+is appended at the tail, and the head refills a ready queue of four entries, with up to
+four pool reads in flight. A write takes the entry at the head of the ready queue with
+the next generation. An entry is handed out again only after every entry that was free
+when it was freed. A stale acknowledgment therefore matches a live write only when it is
+late by 256 reuses of its entry, each after at least as many allocations as there were
+free entries (4,096 less the writes outstanding). With few writes outstanding that is
+256 x 4,096 allocations at the port.
+
+Free nodes are a list threaded through the link table. A ready queue of four nodes is
+refilled from the list head, and a freed node goes straight to the ready queue when it
+has room. Nodes carry no generation, so their order does not matter.
+
+After a reset, a sweep writes every word of every table in 4,097 cycles, and the slice
+takes no request or acknowledgment until it ends. The sweep fills the entry pool with
+entries 0 to 4,095 in index order and generation 0, so the first write gets entry 0
+with generation 1.
 
 ## Stages
 
@@ -101,9 +116,10 @@ on the node word it reads itself.
 ## Reclaim walk
 
 A segment names its cut entry and the number of detached entries. The reclaim walk reads
-each entry (about five cycles an entry), frees it with its generation kept and `listed` cleared, sends its
-requester and seq on the done output, and follows the older-entry link. It uses the entry
-read port when no free list refill needs it and the entry write port when C6 does not.
+each entry (about five cycles an entry), writes it back with its generation kept and
+`listed` cleared, appends it with that generation to the entry pool, sends its requester
+and seq on the done output, and follows the older-entry link. It has the entry read port
+ahead of the acknowledgment check and uses the entry write port when C6 does not.
 
 ## Hazards
 
@@ -114,7 +130,9 @@ read port when no free list refill needs it and the entry write port when C6 doe
 | Two node read-modify-writes on one node in C1 to C7 | only reads and flushes of one line can overlap, and their only change is to set `stalled`, so no bypass is needed |
 | Stalls of one line | leave in issue order: results are handed over in issue order and the oldest takes C0 first |
 | Forward of a read and of a later write to its line | the write commits after the read left its walk, and new reads leave the slice before writes |
-| Read of a free list head written in the previous cycle | refills wait one cycle after an addition to the list |
+| Read of the node list head written in the previous cycle | node refills wait one cycle after an addition to the list |
+| Read of an entry pool word appended in the previous cycle | the word reaches the block RAM at the end of the next cycle, so the pool head is read only up to the tail of the cycle before |
+| Entry freed while the entry ready queue has room | appended to the pool all the same, because passing it to the ready queue would hand it out ahead of older free entries |
 | Write into a full bucket with the overflow list full | a write is taken only while the places on the list, in use or reserved by writes in flight, are fewer than 16. The slice then takes no request, and each request so held is counted |
 | Read miss with a full forward queue | a request is taken only while the read forward queue keeps a place for each context |
 
@@ -130,10 +148,10 @@ corrected copy in the context's next own cycle, so each corrected word adds two 
 word that cannot be corrected ends the walk there as if the chain ended before it; an
 uncorrectable bucket word is taken as an empty bucket. An uncorrectable node word makes a
 probe of its line stall and an acknowledgment stale, an uncorrectable entry word makes an
-acknowledgment stale and ends its reclaim segment, and an uncorrectable free list word
-drops the rest of the list. Every such event is counted, and only a core reset restores the
-tables. Words are not scrubbed, so a word with a single error is corrected, and counted, on
-every read.
+acknowledgment stale and ends its reclaim segment, an uncorrectable word of the node list
+drops the rest of the list, and an uncorrectable entry pool word loses its one entry.
+Every such event is counted, and only a core reset restores the tables. Words are not
+scrubbed, so a word with a single error is corrected, and counted, on every read.
 
 ## Measured budgets
 
@@ -145,11 +163,11 @@ every read.
 | Lookups on short chains | 2.0 cycles each |
 | Writes to new lines | 6.0 cycles each (budget 15) |
 | Acknowledgments | 10.9 cycles each (budget 15) |
-| Mixed stream, 5 lookups to 1 write to 1 acknowledgment | 30.8 M lookups, 6.2 M inserts, 6.2 M deletes a second at 90 MHz |
+| Mixed stream, 5 lookups to 1 write to 1 acknowledgment | 31.1 M lookups, 6.2 M inserts, 6.2 M deletes a second at 90 MHz |
 
 A walk context holds an operation for four cycles when its walk reads only the bucket word,
 and two more for each link word. The two contexts therefore limit the slice to about 45
-million short operations a second, and the mixed stream above runs within 3% of that.
+million short operations a second, and the mixed stream above runs within 4% of that.
 
 ## Stall queue hook
 

@@ -3,19 +3,20 @@
 The tracker slice is timed alone with `make ooc-tracker`: yosys (`read_slang -D SYNTHESIS`,
 `synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1 (`--85k --package CABGA756 --speed 8
 --out-of-context --placer static --freq 120`) on seeds 1 to 5 side by side. The target is
-120 MHz, a third above the 90 MHz core clock. The slice now meets it on all five seeds.
+120 MHz, a third above the 90 MHz core clock. The slice meets it on all five seeds.
 
 | Version | LUT4 | CCU2C | DP16KD | Fmax (MHz) | Worst path |
 |---|---|---|---|---|---|
 | First place and route | 9,268 | 259 | 50 | 60.9 (seed 1) | overflow list removal, compaction and append in one commit cycle |
 | Commit da8573e | 8,121 | 291 | 50 | 118.2, 108.5, 118.8 (seeds 1 to 3) | held request flag into the overflow list compare |
-| Final | 8,055 | 290 | 52 | 129.8, 134.6, 129.9, 126.9, 132.4 (seeds 1 to 5) | read forward queue fill into the write queue reservation |
+| Commit 4010460 | 8,055 | 290 | 52 | 129.8, 134.6, 129.9, 126.9, 132.4 (seeds 1 to 5) | read forward queue fill into the write queue reservation |
+| First-in, first-out entry pool | 8,160 | 289 | 59 | 133.5, 132.2, 130.4, 134.6, 134.0 (seeds 1 to 5) | walk finish of context 1 into its result register |
 
-The final netlist places as 9,411 TRELLIS_COMB (with 97 LUT RAM blocks), 6,247 TRELLIS_FF
-and 52 DP16KD. The yosys statistics give the block RAM count, and `ooc-tracker` fails unless
-it is 52.
+The current netlist places as 9,514 TRELLIS_COMB (with 97 LUT RAM blocks), 6,338
+TRELLIS_FF and 59 DP16KD. The yosys statistics give the block RAM count, and `ooc-tracker`
+fails unless it is 59.
 
-First and final worst paths:
+Worst paths of the first run, of commit 4010460 and of the current slice (seed 3):
 
 ```
 Info:   clk-to-q  0.40  0.40 Source c5_stall_data_TRELLIS_FF_Q_26.Q
@@ -27,6 +28,11 @@ Info:   clk-to-q  0.40  0.40 Source u_forward_read.write_pointer_TRELLIS_FF_Q.Q
 Info:      setup  0.00  7.88 Source forward_write_reserved_TRELLIS_FF_Q_3.DI
 Info: 2.16 ns logic, 5.72 ns routing
 Info: Max frequency for clock 'clk': 126.89 MHz (PASS at 120.00 MHz)
+
+Info:   clk-to-q  0.40  0.40 Source g_walk[1].u_walk.mode_TRELLIS_FF_Q_1.Q
+Info:      setup  0.29  7.67 Source finished_valid[1]_TRELLIS_FF_Q.LSR
+Info: 2.30 ns logic, 5.37 ns routing
+Info: Max frequency for clock 'clk': 130.36 MHz (PASS at 120.00 MHz)
 ```
 
 ## Causes and fixes
@@ -59,6 +65,29 @@ computed at C4 and the liveness and emptiness come from one sum. The table write
 source multiplexer and the SECDED encoder in front of the block RAM; each table now has two
 encoded write registers, one for the commit stage and one for the other writers.
 
+## Entry pool
+
+The entry pool handed out recently freed entries first: a freed entry went to the ready
+queue when it had room, and otherwise onto the head of a free list threaded through the
+entry table. It is now a queue of free entries and their generations in its own table of
+4,096 words (20 data bits, 26 with SECDED, seven 4K×4 blocks). The reclaim walk appends
+each freed entry at the tail, and the head refills the ready queue with up to four reads
+in flight. A tail pointer on the threaded list would have kept the entry order with no
+new block RAM, but every free would then have needed a second entry table write (the link
+of the old tail), and the refills would have stayed on the entry read port that the
+reclaim walk and the acknowledgment check share. With the queue, that port serves only
+those two.
+
+The queue adds 105 LUT4 and 7 DP16KD. Its read address is the head register and its write
+address the tail register, and none of its logic is on the worst path of any seed. Those
+paths are in the issue and commit decisions, as before. The slowest seed (seed 3, 130.4
+MHz) is faster than the slowest of commit 4010460 (seed 4, 126.9 MHz), but the seeds of one
+netlist already spread over 8 MHz, and the gain is not credited to the change.
+
+The development test gives 31.1 M lookups a second in the mixed stream, against 30.8 M
+before, and the entry read port no longer carries list refills, which is the likely
+cause. The other budgets did not change.
+
 ## Static placer
 
 With 4,096-word tables built from 2K×9 blocks two deep, the static placer did not converge
@@ -71,10 +100,11 @@ an earlier netlist that the static placer placed at up to 127 MHz.
 ## Size against the estimate
 
 The slice is larger than its estimate of 6,500 LUTs and 24 block RAMs. The tables hold
-4,096 entries, 4,096 line nodes and 2,048 bucket words. With SECDED their words are 75, 57
-and 48 bits (entry, node, link) and 52 bits (bucket), about 46 block RAMs of bits before they
-are cut into whole blocks. About half of the LUTs are the overflow list: two compare banks
-of 16 lines of 40 bits, three of node and bucket numbers, and the slot multiplexers.
+4,096 entries, 4,096 line nodes, 2,048 bucket words and 4,096 free entries. With SECDED
+their words are 75, 57 and 48 bits (entry, node, link), 52 bits (bucket) and 26 bits
+(entry pool), about 52 block RAMs of bits before they are cut into 59 whole blocks. About
+half of the LUTs are the overflow list: two compare banks of 16 lines of 40 bits, three of
+node and bucket numbers, and the slot multiplexers.
 
 ## Not checked
 
