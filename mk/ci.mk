@@ -1,6 +1,6 @@
 # Continuous integration and release targets
 
-CI_TARGETS := lint pins docs model-test core-dev-test tracker-dev-test tracker-pool-test link-test tb-bfm-test tb-primitives-test tb synth pack mutants
+CI_TARGETS := lint pins docs model-test core-dev-test tracker-dev-test tracker-pool-test link-test tb-bfm-test tb-primitives-test tb synth pack cdc cdc-selftest mutants
 
 .PHONY: docs mutants test
 
@@ -19,3 +19,15 @@ test: $(CI_TARGETS)
 
 ci: $(CI_TARGETS)
 	@echo "ci: every target passed: $(CI_TARGETS)"
+
+# Release checks, each run even when an earlier one fails
+RELEASE_TARGETS := pnr bitstream cdc-routed coverage tb-long tb-resets model
+
+release:
+	@failed=""; \
+	for target in $(RELEASE_TARGETS); do \
+	  echo "release: $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi; \
+	echo "release: every target passed"

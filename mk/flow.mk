@@ -37,7 +37,7 @@ pnr: $(FLOW_BUILD)/bridge_top.json constraints/bridge_top.lpf
 	@echo "pnr: seeds $(SEEDS)"
 	for seed in $(SEEDS); do \
 	  ( nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/bridge_top.lpf --placer static \
-	      --seed $$seed --report $(BUILD)/pnr/report-$$seed.json --textcfg $(BUILD)/pnr/bridge_top-$$seed.config \
+	      --seed $$seed --report $(BUILD)/pnr/report-$$seed.json --detailed-timing-report --textcfg $(BUILD)/pnr/bridge_top-$$seed.config \
 	      --placed-svg $(BUILD)/pnr/placed-$$seed.svg --log $(BUILD)/pnr/nextpnr-$$seed.log ; \
 	    echo $$? > $(BUILD)/pnr/status-$$seed ) & \
 	done; wait

@@ -1,0 +1,698 @@
+====================
+Clock and reset plan
+====================
+
+The bridge has ten clock domains with logic. Three PLLs lock to the 25 MHz
+reference. The core PLL makes ``core_clk``, ``sram_clk`` and
+``sram_cap_clk``. A PLL output reaches only the edge clocks of its side, so
+there is a transmit PLL on each side, and together they make the 300 MHz
+transmit edge clocks, ``tx_clk``, ``tx_clk_left`` and ``mgmt_clk``. Each link
+receives on the clock forwarded with its data, which an ECLKSYNCB buffers and a
+CLKDIVF divides into ``rx_clk[i]``. The receive clocks come from the far ends
+and have no fixed relation to any local clock. All crossings are therefore
+built as if their two clocks were unrelated, also where both come from one
+PLL.
+
+Link indices are 0 and 1 for the requester links and 2 and 3 for the fabric
+links. Instance paths are those of the synthesized ``bridge_top``, where
+``u_core.g_link[i].u_link`` is the endpoint of link i.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 9 15 22 18
+
+   * - Clock
+     - Source
+     - Frequency
+     - Phase
+     - Logic
+     - LPF line
+   * - ``ref_clk``
+     - board oscillator on pin B3, the dedicated input of the left transmit
+       PLL
+     - 25 MHz
+     - reference
+     - PLL inputs only
+     - ``FREQUENCY PORT "ref_clk" 25 MHz;``
+   * - ``core_clk``
+     - ``u_clocks.u_core_pll`` CLKOP (EHXPLL_LL), VCO 720 MHz / 8
+     - 90 MHz
+     - feedback output, aligned to ``ref_clk``
+     - classifiers, port routers and transmit, tracker slices, frontiers,
+       response units, core side of the link crossings
+     - ``FREQUENCY NET "core_clk" 90 MHz;``
+   * - ``sram_clk``
+     - core PLL CLKOS, VCO / 6
+     - 120 MHz
+     - CPHASE 4, no relation to ``core_clk`` is used
+     - SRAM output registers and forwarded SRAM clocks
+     - ``FREQUENCY NET "sram_clk" 120 MHz;``
+   * - ``sram_cap_clk``
+     - core PLL CLKOS2, VCO / 6
+     - 120 MHz
+     - 90 degrees after ``sram_clk`` (1.5 VCO cycles, 2.08 ns), a placeholder
+     - SRAM read-data capture registers
+     - ``FREQUENCY NET "sram_cap_clk" 120 MHz;``
+   * - left transmit edge clock
+     - ``u_clocks.u_tx_pll_left`` CLKOP (EHXPLL_UL), VCO 600 MHz / 2, through
+       ECLKSYNCB into ``tx_eclk[0]`` and ``tx_eclk[1]``
+     - 300 MHz
+     - feedback output
+     - ODDRX2F of the requester links
+     - ``FREQUENCY NET "u_clocks.tx_pll_left_eclk" 300 MHz;``
+   * - ``tx_clk_left``
+     - left transmit PLL CLKOS, VCO / 4
+     - 150 MHz
+     - CPHASE 1 like CLKOP, which the DDR cells rely on
+     - requester-link ODDRX2F, read side of the elastic buffers
+     - ``FREQUENCY NET "tx_clk_left" 150 MHz;``
+   * - ``mgmt_clk``
+     - left transmit PLL CLKOS2, VCO / 12
+     - 50 MHz
+     - CPHASE 1, no relation to the other outputs is used
+     - management port, start-up sequencer, DELAYF control, status LEDs
+     - ``FREQUENCY NET "mgmt_clk" 50 MHz;``
+   * - right transmit edge clock
+     - ``u_clocks.u_tx_pll_right`` CLKOP (EHXPLL_UR), VCO 600 MHz / 2, through
+       ECLKSYNCB into ``tx_eclk[2]`` and ``tx_eclk[3]``
+     - 300 MHz
+     - feedback output
+     - ODDRX2F of the fabric links
+     - ``FREQUENCY NET "u_clocks.tx_pll_right_eclk" 300 MHz;``
+   * - ``tx_clk``
+     - right transmit PLL CLKOS, VCO / 4
+     - 150 MHz
+     - CPHASE 1 like CLKOP, a fixed but unknown offset to ``tx_clk_left``
+     - transmit logic of all four links, fabric-link ODDRX2F, write side of
+       the elastic buffers
+     - ``FREQUENCY NET "tx_clk" 150 MHz;``
+   * - ``rx_eclk[i]``
+     - forwarded clock of link i on its PCLKT pin, through ECLKSYNCB
+     - 300 MHz
+     - set by the far end, data centered by the DELAYF taps
+     - IDDRX2F of link i
+     - ``FREQUENCY PORT "req0_rx_clk_p" 300 MHz;`` and the same for
+       ``req1``, ``fab0`` and ``fab1``
+   * - ``rx_clk[i]``
+     - CLKDIVF /2 of ``rx_eclk[i]``
+     - 150 MHz
+     - set by the divider, which restarts with the edge clock
+     - receive gearing, decode, deskew, framing and commit of link i
+     - ``FREQUENCY NET "rx_clk[0]" 150 MHz;`` and the same for 1 to 3
+
+The receive clocks run at the far ends' oscillator frequency, so 150 MHz is
+their nominal value. ``tx_clk`` and ``tx_clk_left`` have the same frequency,
+because both PLLs divide the same reference, and their phase offset stays fixed
+after lock.
+
+Synchronizers
+=============
+
+Each crossing goes through one of these cells. You can rely on the listed
+behaviour only if the routed-delay bound of the crossing holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Cell
+     - Method
+     - What the destination sees
+   * - ``sync_bits`` (``rtl/common``)
+     - two flip-flops per bit in the destination clock, no logic between
+       them
+     - each bit one to two cycles late, bits of a bus independently
+   * - ``async_frame_fifo``
+     - block RAM written in the source clock, a Gray count of committed
+       frames crossing forwards and a Gray count of freed words crossing
+       back, both through ``sync_bits``, and an in-reset flag each way
+     - the frame count as k or k+1, never a value that was not counted, and
+       a word only after the count that covers it
+   * - ``handshake_register``
+     - the word is held and a request toggle crosses, the destination takes
+       the word two edges after the toggle is first sampled and toggles its
+       acknowledge back
+     - one whole word per request, from one source cycle
+   * - ``config_sender`` and ``config_receiver`` (``rtl/mgmt``)
+     - as ``handshake_register``, with the latest value kept while one is in
+       flight and a hold input on the receiving side
+     - one whole register value per write
+   * - ``counter_snapshot``
+     - a request toggle copies all counters into shadow registers, and the
+       acknowledge toggles back, the shadow is read from ``mgmt_clk``
+       without a synchronizer
+     - counters of one ``core_clk`` cycle
+   * - ``event_toggle``
+     - each event pulse flips a level that is then held for 8 cycles
+     - one toggle per event, later events merged into the next toggle
+   * - ``reset_sync`` and ``domain_reset_control``
+     - asynchronous assertion, release after two edges of the destination
+       clock, and a synchronized request that asserts the domain reset one
+       cycle later
+     - a reset that ends on the destination clock
+   * - ``elastic_buffer`` (``rtl/top``)
+     - eight-word distributed RAM, a Gray write pointer through two
+       flip-flops, reads that start once two words are seen and then run
+       every cycle
+     - each word once and in order, four to six write cycles after it was
+       written
+   * - ``link_clock_monitor``
+     - a divider bit of ``rx_clk`` watched from ``tx_clk`` through
+       ``sync_bits``
+     - a level held for 13.3 ns
+   * - ``ddr_start`` (``rtl/top``)
+     - a ``mgmt_clk`` sequencer that stops the edge clocks, releases the
+       dividers and DDR cells while they are stopped and restarts them, 16
+       cycles per step
+     - inputs that change only while their clock is stopped
+
+Crossings
+=========
+
+The first column names the crossing's row in ``tests/cases/cdc_crossings.csv``,
+which ``make cdc`` checks the netlist against. A range such as q = 0 to 2 covers
+the receive queues of a requester link, and q = 0 to 1 those of a fabric link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 13 19 24 16 14
+
+   * - Crossing
+     - Domains
+     - Signals
+     - Synchronizer and instance
+     - Destination sees
+     - Bound
+   * - ``receive_frames``
+     - ``rx_clk[i]`` to ``core_clk``
+     - committed frame count, 10 bits
+     - ``frames_synchronizer`` of ``u_core.g_link[i].u_link.receive_queues[q].crossing``
+     - Gray count, k or k+1
+     - bit skew 6.67 ns
+   * - ``receive_freed``
+     - ``core_clk`` to ``rx_clk[i]``
+     - freed word count, 10 bits
+     - ``freed_synchronizer`` of the same FIFO
+     - Gray count, k or k+1
+     - bit skew 6.67 ns
+   * - ``receive_storage``
+     - ``rx_clk[i]`` to ``core_clk``
+     - 512 x 36 words of committed frames
+     - DP16KD in ``inferred_storage`` of the same FIFO
+     - words behind the crossed frame count
+     - through ``receive_frames``
+   * - ``transmit_frames``
+     - ``core_clk`` to ``tx_clk``
+     - committed frame count, 10 bits
+     - ``frames_synchronizer`` of ``u_core.g_link[i].u_link.transmit_crossing``
+     - Gray count, k or k+1
+     - bit skew 6.67 ns
+   * - ``transmit_freed``
+     - ``tx_clk`` to ``core_clk``
+     - freed word count, 10 bits
+     - ``freed_synchronizer`` of the same FIFO
+     - Gray count, k or k+1
+     - bit skew 6.67 ns
+   * - ``transmit_storage``
+     - ``core_clk`` to ``tx_clk``
+     - 512 x 36 words of messages
+     - two DP16KD with output register in ``registered_storage``
+     - words behind the crossed frame count
+     - through ``transmit_frames``
+   * - ``fifo_reset_flags``
+     - ``core_clk`` and ``tx_clk``, both ways
+     - in-reset flag of each side of a transmit crossing
+     - ``write_flag_synchronizer`` and ``read_flag_synchronizer``
+     - level
+     - none
+   * - ``elastic_pointer``
+     - ``tx_clk`` to ``tx_clk_left``
+     - write pointer, 4 bits
+     - ``write_gray_meta`` and ``write_gray_sync`` of
+       ``link_io[i].left_side.u_buffer``, i = 0 to 1
+     - Gray count, k or k+1
+     - bit skew 6.67 ns
+   * - ``elastic_storage``
+     - ``tx_clk`` to ``tx_clk_left``
+     - 8 x 16 transmit words
+     - four TRELLIS_DPR16X4 of the same buffer
+     - each word four to six write cycles after it is written
+     - data path 26.7 ns, pointer path 12.9 ns
+   * - ``receive_state_data``
+     - ``rx_clk[i]`` to ``tx_clk``
+     - ACK and NAK sequence and counts, far-end ACK, NAK and credit totals,
+       68 bits
+     - ``handshake_register`` ``u_core.g_link[i].u_link.receive_state_crossing``
+     - one whole word
+     - 12.3 ns
+   * - ``grant_data``
+     - ``core_clk`` to ``tx_clk``
+     - credit totals the link grants, 9 or 2 pools of 12 bits
+     - ``handshake_register`` ``u_core.g_link[i].u_link.grant_crossing``
+     - one whole word
+     - 12.3 ns
+   * - ``handshake_toggles``
+     - both ways for the two rows above
+     - request and acknowledge toggles
+     - ``request_synchronizer`` and ``acknowledge_synchronizer`` of each
+       handshake register
+     - level
+     - none
+   * - ``link_up``
+     - ``rx_clk[i]`` to ``core_clk``
+     - link-up level
+     - ``u_core.g_link[i].u_link.link_up_synchronizer``
+     - level
+     - none
+   * - ``clock_heartbeat``
+     - ``rx_clk[i]`` to ``tx_clk``
+     - divider bit of the clock monitor
+     - ``u_core.g_link[i].u_link.clock_monitor.heartbeat_synchronizer``
+     - level held 13.3 ns
+     - none
+   * - ``clock_lost``
+     - ``tx_clk`` to ``rx_clk[i]``
+     - lost-clock level
+     - ``u_core.g_link[i].u_link.clock_lost_synchronizer``
+     - level
+     - none
+   * - ``epoch_data``
+     - ``core_clk`` to ``mgmt_clk``
+     - epoch, 2 bits
+     - ``config_sender`` ``u_core.u_epoch_sender`` to ``config_receiver``
+       ``u_mgmt.epoch_receiver``
+     - one whole value
+     - 39 ns
+   * - ``epoch_toggles``
+     - both ways for the row above
+     - request and acknowledge toggles
+     - ``u_mgmt.epoch_receiver.request_synchronizer``,
+       ``u_core.u_epoch_sender.acknowledge_synchronizer``
+     - level
+     - none
+   * - ``snapshot_read``
+     - ``core_clk`` to ``mgmt_clk``
+     - 40 core counters of 32 bits, through the index multiplexer
+     - shadow registers of ``u_core.u_snapshot``, read into its
+       ``read_data``
+     - counters of one ``core_clk`` cycle
+     - 79 ns, logic included
+   * - ``snapshot_toggles``
+     - both ways for the row above
+     - request and acknowledge toggles
+     - ``u_core.u_snapshot.request_synchronizer``, bit 0 of
+       ``u_mgmt.acknowledge_synchronizer``
+     - level
+     - none
+   * - ``core_event``
+     - ``core_clk`` to ``mgmt_clk``
+     - protocol-error toggle of ``u_core.u_protocol_event``
+     - bit 0 of ``u_mgmt.event_synchronizer``
+     - level held 88.9 ns
+     - none
+   * - ``status``
+     - all domains and the PLL lock outputs to ``mgmt_clk``
+     - in-reset levels of seven domain resets, ``pll_locked``, receive
+       heartbeats, link-up levels
+     - ``u_mgmt.status_synchronizer``, and ``u_link_up_sync`` for the LEDs
+     - levels, heartbeats held 53.3 ns
+     - none
+   * - ``domain_reset_requests``
+     - ``mgmt_clk`` to ``core_clk``, ``sram_clk``, ``sram_cap_clk``,
+       ``tx_clk``, ``tx_clk_left``
+     - RESET_CTRL bits 0 to 2
+     - ``request_synchronizer`` of ``u_core_reset``, ``u_sram_reset``,
+       ``u_sram_cap_reset``, ``u_tx_reset``, ``u_tx_left_reset``
+     - level
+     - none
+   * - ``bridge_reset``
+     - ``reset_n`` and the PLL lock outputs to all domains
+     - whole-bridge reset
+     - ``u_mgmt_reset``, ``link_io[i].u_rx_reset`` and the
+       ``bridge_reset_synchronizer`` of each ``domain_reset_control``
+     - reset released on its own clock
+     - none
+   * - ``link_start_reset``
+     - ``mgmt_clk`` to ``rx_clk[i]``, ``tx_clk``, ``tx_clk_left``
+     - start-up hold (``ddr_ready`` low)
+     - ``link_io[i].u_rx_reset``, ``u_tx_reset`` and ``u_tx_left_reset``
+     - reset released on its own clock
+     - none
+   * - ``receive_reset``
+     - ``rx_clk[i]`` to ``tx_clk`` and ``core_clk``
+     - whole-bridge reset of link i
+     - ``tx_link_reset_sync`` and ``core_link_reset_sync`` of
+       ``u_core.g_link[i].u_link``
+     - reset released on its own clock
+     - none
+   * - ``mgmt_bus``
+     - pins to ``mgmt_clk``
+     - ``mgmt_ad``, ``mgmt_ale``, ``mgmt_rd_n``, ``mgmt_wr_n``
+     - I/O-cell registers ``mgmt_data[k].u_capture``, ``u_mgmt_ale``,
+       ``u_mgmt_rd_n``, ``u_mgmt_wr_n``, second stage in ``u_mgmt``
+     - levels, address and data taken with the strobe sample of the same
+       edge
+     - 5 ns between pins
+   * - ``sram_capture``
+     - ``sram_dq`` pins to ``sram_cap_clk``
+     - SRAM read data
+     - I/O-cell registers ``sram_data[k].u_capture``
+     - source-synchronous data
+     - the *SRAM interface timing*
+   * - ``receive_lanes_0`` to ``_3``
+     - data pins of link i to ``rx_eclk[i]``
+     - four lanes
+     - DELAYF and IDDRX2F in ``link_io[i]``
+     - source-synchronous data
+     - the trained DELAYF tap
+   * - ``ddr_reset``
+     - ``mgmt_clk`` to the DDR cells and dividers
+     - ``ddr_reset`` of ``u_ddr_start``
+     - RST of IDDRX2F, ODDRX2F and CLKDIVF
+     - release while the edge clock is stopped
+     - 319 ns
+   * - ``edge_clock_stop``
+     - ``mgmt_clk`` to the edge clocks
+     - ``eclk_stop`` of ``u_ddr_start``
+     - STOP of the eight ECLKSYNCB, which synchronize it
+     - clock stopped or running
+     - 320 ns between steps
+   * - ``delay_load``
+     - ``mgmt_clk`` to the DELAYF cells
+     - LOADN, the inverted ``ddr_reset``
+     - none, released once during start-up
+     - taps loaded
+     - none
+   * - ``delay_step``
+     - ``mgmt_clk`` to the DELAYF cells
+     - MOVE and DIRECTION of the tap stepper
+     - none, DIRECTION settles before MOVE
+     - one tap per MOVE pulse
+     - 19 ns
+
+Two crossings of the RTL are not in the netlist, because synthesis removes
+them. The resend timeout (``u_mgmt.timeout_sender`` to
+``u_core.u_timeout_receiver``) has no load until payload retention is built,
+and the in-reset flags of the receive queues feed only counters that nothing
+reads. ``make cdc`` will report them as unlisted once they have loads. The
+timeout then needs a row with a bound of 2 x 11.1 - 1 = 21.2 ns. The crossing
+FIFOs inside the SRAM controller appear only when it is wired into
+``bridge_top``.
+
+Synthesis merges ``u_link_up_sync`` with the link-up bits of
+``u_mgmt.status_synchronizer``, because both sample the same nets, so the
+check finds the LED synchronizer under ``status``.
+
+Bounds
+======
+
+A bound is a limit on a routed path that the synchronizer needs to behave as
+listed. Where a bound is a path delay, 1 ns of it is kept for the
+clock-to-output time of the source register (0.40 ns in nextpnr's report) and
+the setup time of the destination register.
+
+Gray counts
+-----------
+
+A Gray count can step once per source cycle. If all bits reach the first
+stage within a skew S of the others, a destination edge can see a mix of the
+old and the new value of one step, which is one of the two values. It cannot
+mix two steps while S is shorter than the source period. The check takes the
+shorter of the two periods, so that the count also lags by at most one
+destination cycle. Each Gray crossing has a 150 MHz clock on one side, which
+gives S < 6.67 ns for all of them, including 90 MHz to 150 MHz (11.1 ns and
+6.67 ns).
+
+The block RAM of a crossing FIFO needs no bound of its own. A word is written
+no later than the source edge at which the frame count that covers it steps.
+The reader sees the new count two destination edges later at the earliest,
+registers it and only then addresses the word. A word is freed, and can be
+written again, only after the freed count has crossed back.
+
+Handshake words
+---------------
+
+The source loads the word and toggles the request at the same edge. The first
+destination stage samples the toggle at some edge E, the second stage passes it
+on at E + T and the word is taken at E + 2T, where T is the destination period.
+The word must therefore settle within 2T of the toggle's arrival. Taking the
+request path as 0 ns gives a bound of 2T - 1 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Crossing
+     - Destination
+     - T
+     - Bound
+   * - ``receive_state_data``, ``grant_data``
+     - ``tx_clk``
+     - 6.67 ns
+     - 2 x 6.67 - 1 = 12.3 ns
+   * - ``epoch_data``
+     - ``mgmt_clk``
+     - 20 ns
+     - 2 x 20 - 1 = 39 ns
+   * - resend timeout (not in the netlist)
+     - ``core_clk``
+     - 11.1 ns
+     - 2 x 11.1 - 1 = 21.2 ns
+
+The counter snapshot copies the counters into the shadow registers at the same
+``core_clk`` edge at which its acknowledge toggles. In ``mgmt_clk`` the
+acknowledge passes two synchronizer stages, the snapshot state machine moves to
+its copy state, and the index register selects the first counter before
+``read_data`` takes it. That is at least four ``mgmt_clk`` edges after the first
+stage samples the acknowledge, so the path from a shadow register through the
+index multiplexer into ``read_data`` must be shorter than 4 x 20 - 1 = 79 ns.
+
+Elastic buffer
+--------------
+
+The writer stores one word per ``tx_clk`` cycle and steps its Gray pointer at
+the same edge. Reading starts once the synchronized pointer shows two words.
+If the first stage samples the pointer a time d after the write edge, with
+d between 0 and T (T = 6.67 ns), reading starts two edges later and word k is
+read at 4T + d after it was written. A first stage that resolves late adds one
+more T. A word is therefore read between four and six write cycles after it
+was written, and its slot is written again eight cycles after it was written.
+
+* The path from the write port through the RAM into ``read_data`` must be
+  shorter than 4T = 26.7 ns, so that the word is complete when it is read.
+* The pointer path adds to d. The slot is rewritten 8T after the write and read
+  at most 5T + d' later, where d' is the pointer path, so d' must be shorter
+  than 2T - 0.4 ns = 12.9 ns. The 6.67 ns skew bound of ``elastic_pointer`` is
+  the tighter one.
+
+After the start both clocks keep their phase, so the distance between reads
+and writes only moves by jitter.
+
+Start-up sequence
+-----------------
+
+``ddr_start`` releases ``ddr_reset`` 16 ``mgmt_clk`` cycles before it releases
+``eclk_stop``, and sets ``ddr_ready`` 16 cycles after that. The release of
+``ddr_reset`` must reach each IDDRX2F, ODDRX2F and CLKDIVF while its edge
+clock is still stopped, so the path must be shorter than
+16 x 20 - 1 = 319 ns. The STOP input is synchronized inside each ECLKSYNCB, so
+only the 320 ns between steps matters there.
+
+DELAYF steps
+------------
+
+The tap stepper sets DIRECTION one ``mgmt_clk`` cycle before MOVE rises, and
+MOVE falls one cycle later. Both paths must be shorter than 20 - 1 = 19 ns, so
+that DIRECTION is stable at the DELAYF before MOVE rises, and MOVE stays high
+for about 20 ns.
+
+Levels and resets
+-----------------
+
+A single-bit level needs no delay bound, because each bit is used alone.
+It must be held for longer than one destination period to be seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Level
+     - Held for
+     - Destination period
+   * - ``core_event`` toggle
+     - 8 x 11.1 = 88.9 ns
+     - 20 ns
+   * - receive heartbeat in ``status``
+     - 8 x 6.67 = 53.3 ns
+     - 20 ns
+   * - ``clock_heartbeat``
+     - 2 x 6.67 = 13.3 ns
+     - 6.67 ns
+   * - handshake, epoch and snapshot toggles
+     - until answered
+     - any
+   * - in-reset flags, link-up, lost clock, RESET_CTRL bits, ``pll_locked``
+     - many cycles
+     - any
+
+A reset synchronizer needs no bound either. Its assertion acts at once and its
+release passes two flip-flops of the destination clock.
+
+The management bus has no bound in the netlist, but its samples are one. The
+address and write data are taken in the same cycle as the strobe sample that
+enables them, and the *Fabric bridge interface* (section Management bus)
+gives 5 ns of address and data setup and hold around the strobe edges. The paths from the
+``mgmt_ad``, ``mgmt_ale`` and ``mgmt_wr_n`` pins to their I/O-cell registers
+must therefore differ by less than 5 ns. I/O-cell registers keep this
+difference near zero.
+
+Resets
+======
+
+Each domain has a reset of its own. Only the whole-bridge reset is asserted
+asynchronously, and all resets are released on the clock of their domain. The
+management port holds a domain in reset through RESET_CTRL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 19 22 24 22
+
+   * - Reset
+     - Source
+     - Synchronizer and domains
+     - What it does alone
+     - What stays
+   * - Whole bridge
+     - ``reset_n`` low or any PLL out of lock
+       (``bridge_reset = !reset_n || !(&pll_locked)``)
+     - ``u_mgmt_reset`` in ``mgmt_clk``, ``bridge_reset_synchronizer`` of
+       ``u_core_reset``, ``u_sram_reset``, ``u_sram_cap_reset``,
+       ``u_tx_reset``, ``u_tx_left_reset``, ``link_io[i].u_rx_reset``
+     - clears all domains and restarts the epoch at 0, then ``ddr_start``
+       restarts the edge clocks and DDR cells
+     - nothing
+   * - Link start
+     - ``ddr_ready`` low, 48 ``mgmt_clk`` cycles (960 ns) after the
+       management domain leaves reset
+     - the same synchronizers of ``rx_clk[i]``, ``tx_clk`` and
+       ``tx_clk_left``
+     - keeps the link domains in whole-bridge reset until the DDR cells run
+     - the core and the management port, which are already running
+   * - Core
+     - RESET_CTRL bit 0
+     - ``u_core_reset`` asserts ``core_reset`` one cycle after its
+       synchronized request, endpoints pass it through ``core_hold_sync``
+     - clears the core units, flushes frames waiting in the receive
+       crossings, holds the transmit writers, advances the epoch when it ends
+     - link state, transmit crossings, the epoch register, counter
+       snapshot, resend timeout
+   * - SRAM
+     - RESET_CTRL bit 1
+     - ``u_sram_reset`` and ``u_sram_cap_reset``
+     - resets the SRAM pin registers, whose pins are held idle anyway
+     - everything else
+   * - Transmit
+     - RESET_CTRL bit 2
+     - ``u_tx_reset`` and ``u_tx_left_reset``, endpoints pass it through
+       ``lanes_reset_sync``
+     - resets the transmit lanes of all links and both elastic buffers, and
+       each sender sees ``lanes_in_reset`` and rewinds to its oldest
+       unacknowledged frame
+     - link sequences, replay buffers, transmit crossings, credit totals
+   * - Receive, one link
+     - retrain or lost forwarded clock, from ``link_rx_control``
+     - none, asserted in ``rx_clk[i]`` one cycle after the commit gate
+     - resets lanes, deskew and framer of the link
+     - expected sequence, crossing FIFOs, credit totals, counters
+   * - Management
+     - RESET_CTRL bit 7
+     - a counter in ``u_mgmt``, 9 ``mgmt_clk`` cycles
+     - resets the bus interface, interrupts and snapshot store of the port
+     - control registers, request toggles, the I/O-cell registers and
+       ``ddr_start``
+
+Where the RTL differs from the *Fabric bridge specification* (section Resets):
+
+* The BRIDGE_RESET register has no controller behind it, and RESET_CAUSE reads
+  0, so only ``reset_n`` and loss of lock start a whole-bridge reset.
+* RESET_CTRL bits 3 to 6, the receive resets of the four links, do nothing,
+  because the link endpoint has no retrain-gate input.
+* The SRAM reset only idles the pins, because the SRAM controller is not wired
+  into ``bridge_top``.
+* A core reset clears the unit counters, which the specification lists among
+  what survives.
+* A link's transmit logic and the core side of its crossings take their
+  whole-bridge reset from ``rx_clk[i]`` through ``tx_link_reset_sync`` and
+  ``core_link_reset_sync``. They therefore leave reset only once the link's
+  forwarded clock runs. The specification does not say this.
+* The handshake registers of the endpoints carry no in-reset flag. Both of
+  their sides are reset together by the link's whole-bridge reset, so none is
+  needed as long as that holds.
+
+Checking
+========
+
+``make cdc`` reads the netlist that ``make synth`` writes
+(``build/flow/bridge_top.json``). It names each flip-flop's clock after the
+PLL output, CLKDIVF, ECLKSYNCB or pin that drives it, traces the D, CE and LSR
+inputs of each flip-flop and the inputs of each block RAM, distributed RAM,
+DDR cell, divider, edge-clock buffer and DELAYF back through LUTs, carry cells
+and multiplexers to the registers, RAMs, pins and PLL lock outputs behind
+them, and records each path whose two ends are in different domains. A RAM
+written in one domain and read in another is a crossing too. Each crossing
+must match a row of ``tests/cases/cdc_crossings.csv`` by its domains and by
+the name of its destination register, or of its source registers where
+synthesis has renamed the destination. A Gray or level crossing must reach its
+first stage with no logic in front, and the first stage may drive only the
+second stage. The check fails on an unlisted crossing, on a row that matches
+nothing, on an unknown cell type, on a clock it cannot trace and on a netlist
+it cannot read.
+
+``make cdc-routed`` compares the routed delays with the bounds in the table. It
+reads a nextpnr-ecp5 report of the same netlist (``CDC_REPORT``, by default
+``build/pnr/report-1.json``) in one of two ways.
+
+* With ``--detailed-timing-report``, the report holds the routed delay of each
+  net to each of its sinks. Each crossing without logic in front is then
+  checked alone, by the largest net delay for a delay bound and by the spread
+  over the bits of one instance for a skew bound.
+* Without it, nextpnr-ecp5 reports only the slowest path of each pair of
+  clocks. All bounded crossings of the pair are then held to that path, which
+  passes only if the slowest path of the pair is within the tightest bound of
+  its crossings. Crossings with logic in front, and those into DDR cells and
+  DELAYF, which the packer renames after their pins, are always checked this
+  way.
+
+``make pnr`` does not yet pass ``--detailed-timing-report``, so its reports give
+only the second way, which can fail on a pair whose slowest path is a crossing
+without a bound, such as a reset synchronizer. Routed delays are therefore not
+checked in the release flow yet. The check by clock pairs has been run once, on
+a seed-1 report of the whole design, and all bounds held. The closest was
+``receive_frames`` of link 0, whose pair had a slowest path of 3.81 ns against
+6.67 ns. The check by net delays has been run only on the test design of
+``make cdc-selftest``.
+
+``make cdc-selftest`` synthesizes and routes ``tests/cases/cdc_bad_crossing.sv``,
+which has a binary count taken straight into another clock, a synchronizer
+with logic in front and a bound set below any routed delay, and passes only if
+the check fails on each of them, by both routed-check methods. It then cuts the
+netlist short, renames a cell type and ties a clock to a constant, and expects
+the check to stop with an error on each.
+
+Not checked
+-----------
+
+* The elastic buffer's RAM path and the management bus pins have bounds in
+  this document but not in the check, because nextpnr-ecp5 does not time a
+  distributed RAM from its write clock to its read output, and it times pin
+  inputs only as ``<async>``.
+* The source-synchronous inputs (receive lanes and SRAM read data) and the
+  clock transfer inside the DDR cells are outside this check.
+* A handshake destination is accepted when all source registers behind it are
+  the held word of the right handshake. The check does not prove that the
+  destination register is enabled by the synchronized request.
+* The check works on the synthesized netlist. nextpnr-ecp5 can still
+  duplicate or move logic, which the routed check sees only through the report.

@@ -16,6 +16,7 @@ which fences complete.
 | `doc/pinout.rst` | pin and bank plan, PLL and edge-clock sites |
 | `doc/design_review.rst` | review table: failing case, severity, fix, covering test |
 | `doc/sram_timing.rst` | SRAM interface timing budget |
+| `doc/clock_reset_plan.rst` | clocks, every clock crossing with its synchronizer and bound, resets |
 
 ## Test command
 
@@ -143,9 +144,15 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     which edge clock depends on nextpnr's instance-name order, and renaming
     the generate blocks in `rtl/top/link_rx_io.sv` and `link_tx_io.sv`
     breaks routing.
-14. Hold is not checked, because nextpnr-ecp5 reports no hold figures. The
-    routed delays of the clock crossings are not checked, and the clock and
-    reset plan document is not written.
+14. Hold is not checked, because nextpnr-ecp5 reports no hold figures.
+    `make cdc` (in CI) finds every clock crossing of the synthesized netlist
+    and fails on one that `tests/cases/cdc_crossings.csv` does not list or
+    that has logic in front of its first synchronizer stage. The routed
+    delays of the crossings are checked against their bounds only by
+    `make cdc-routed` after `make pnr`. The elastic buffer's distributed RAM
+    path and the management bus pins have bounds in
+    `doc/clock_reset_plan.rst` but no check, because nextpnr does not time
+    them.
 15. Receive-domain reset requests of the management port do nothing, because
     the link endpoint has no retrain-gate input. RESET_CAUSE and the
     whole-bridge reset register have no reset controller behind them. Link
@@ -174,3 +181,11 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     was measured at 44 cycles (489 ns) from acceptance to forward
     (`runs/tracker/pipeline.md`), while the latency budget counts the 18-cycle
     probe (200 ns). Such a read misses the 1 us limit.
+23. A link's transmit logic and the core side of its crossings leave the
+    whole-bridge reset only once that link's forwarded clock runs, which the
+    specification does not state. The handshake registers of the crossings
+    have no in-reset flag.
+24. The four-state Icarus run, the netlist smoke test of the testbench and a
+    test of the slice at 4,094 outstanding writes do not exist. Icarus 13
+    rejects the constant functions of the link package (variable-indexed
+    assignments inside a constant function).
