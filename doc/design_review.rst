@@ -294,3 +294,17 @@ Found in the slice's measurements
      - ``tests/tracker_dev/tb_tracker_dev.sv`` (``make tracker-dev-test``
        prints the figure, and its check only bounds it at 48 cycles, so the
        18-cycle budget is not enforced there).
+   * - 23
+     - The host holds 2,048 write-entry credits a link a port, 4,096 for the
+       4,096 entries of a slice. The slice takes a write only while two
+       entries are ready. With 4,095 writes outstanding the next write waits
+       in its result register for a second entry, the acknowledgments behind
+       it wait in issue order, and no entry is freed again. A slice run with
+       4,096 writes allowed outstanding stopped after 358 deletes.
+     - high
+     - The write-entry pools grant 2,047 a link a port, 4,094 a slice, so two
+       entries are always free. An uncorrectable word in the free-entry queue
+       loses an entry until a core reset and leaves only one spare (open).
+     - ``tests/tracker_dev/tb_tracker_full.sv`` (``make tracker-full-test``:
+       12,000 writes with 4,094 outstanding, acknowledged in random order,
+       all complete; with ``TRACKER_FULL_LIMIT=4096`` it fails).

@@ -1,4 +1,4 @@
-# Tracker slice free-entry pool order test
+# Tracker slice free-entry pool order and write-credit limit tests
 
 TRACKER_POOL_BUILD := $(BUILD)/tracker/pool
 TRACKER_POOL_SEED  ?= 1
@@ -17,3 +17,21 @@ tracker-pool-test: $(TRACKER_POOL_BUILD)/tb_tracker_pool
 	rm -f $(TRACKER_POOL_BUILD)/run.log
 	timeout 900 $< +seed=$(TRACKER_POOL_SEED) | tee $(TRACKER_POOL_BUILD)/run.log
 	@grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(TRACKER_POOL_BUILD)/run.log
+
+# Slice at the write-credit limit: 4,094 writes outstanding, acknowledged in random order
+TRACKER_FULL_BUILD := $(BUILD)/tracker/full
+TRACKER_FULL_LIMIT ?= 4094
+
+.PHONY: tracker-full-test
+
+$(TRACKER_FULL_BUILD)/tb_tracker_full: $(TRACKER_SOURCES) tests/tracker_dev/tb_tracker_full.sv rtl/core/lint_tracker.vlt
+	@mkdir -p $(@D)
+	@echo "tracker-full-test: build"
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS -O2 --Mdir $(@D) \
+	  rtl/core/lint_tracker.vlt $(TRACKER_SOURCES) tests/tracker_dev/tb_tracker_full.sv \
+	  --top-module tb_tracker_full -o tb_tracker_full > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+tracker-full-test: $(TRACKER_FULL_BUILD)/tb_tracker_full
+	rm -f $(TRACKER_FULL_BUILD)/run.log
+	timeout 900 $< +limit=$(TRACKER_FULL_LIMIT) | tee $(TRACKER_FULL_BUILD)/run.log
+	@grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(TRACKER_FULL_BUILD)/run.log

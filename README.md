@@ -185,7 +185,7 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     whole-bridge reset only once that link's forwarded clock runs, which the
     specification does not state. The handshake registers of the crossings
     have no in-reset flag.
-24. The four-state Icarus run, the netlist smoke test of the testbench and a
-    test of the slice at 4,094 outstanding writes do not exist. Icarus 13
+24. The four-state Icarus run and the netlist smoke test of the testbench
+    do not exist. Icarus 13
     rejects the constant functions of the link package (variable-indexed
     assignments inside a constant function).
