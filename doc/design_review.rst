@@ -72,7 +72,11 @@ Architecture
      - Per-port credit pools and queues, one transmit crossing per port in
        slice order, three transmit queues in strict priority, and read credits
        that allow at most one new read ahead.
-     - Not yet covered (long Verilator latency run not written).
+     - ``make tb-latency`` (``read_rate``: both requester links read one
+       port, which carries 2.475 M reads a second, 99 % of reads in 571 ns).
+       The latency check fails there on the first reads, which wait for the
+       tables (row 26). Released polling reads are not covered, because the
+       stall queue is not built.
    * - 6
      - Twelve outstanding writes to one hot line make a 37-cycle probe for
        every other line of its bucket, and after a retrain a chain can hold
@@ -88,7 +92,12 @@ Architecture
      - high
      - Pool 7 of 8 outstanding reads a requester link, matched to its response
        buffer, and acknowledgments in their own receive queue.
-     - Not yet covered.
+     - ``make tb-latency`` (``response_converge``: requester link 0 reads both
+       ports and writes, 1.54 M READ_RESP a second, mean round trip 1,915 ns
+       against 2,667 ns, every WRITE_ACK in its slice within 300 ns against
+       350 ns). The read credits keep a requester link at about 1.5 M
+       responses a second, so the 6 M of the failing case cannot be offered
+       at the pins.
    * - 8
      - The clock plan needed eight CLKDIVF, and the device has two a side.
      - high
@@ -190,7 +199,9 @@ Second review
      - medium
      - Open. More credits put more reads ahead of a new one and break the
        latency sum, and a cheaper latency path is not yet designed.
-     - Not yet covered.
+     - ``make tb-latency`` (``read_rate``), which fails: 2.475 M reads a
+       second a port against the 3.0 M it checks, because the credit cycle
+       is 817 ns, not 613 ns (rows 24 and 25).
    * - 17
      - An acknowledgment of the youngest of many writes to one line freed them
        one by one inside the pipeline step, holding it for up to 4,096 cycles,
@@ -224,7 +235,8 @@ Found in the specification
        read's header is not queued behind a write's 16 data words, would remove
        most of the term. The write's header must still be probed first, so
        that the read sees it.
-     - Not yet covered.
+     - ``make tb-latency`` (``latency``), which fails: reads with a write of
+       their link and port just ahead reach 1,563 ns.
    * - 19
      - A host sends FRONTIER_SET and then a write of the same requester. The
        write is in a port queue and FRONTIER_SET in the fence queue, so the
@@ -308,3 +320,48 @@ Found in the slice's measurements
      - ``tests/tracker_dev/tb_tracker_full.sv`` (``make tracker-full-test``:
        12,000 writes with 4,094 outstanding, acknowledged in random order,
        all complete; with ``TRACKER_FULL_LIMIT=4096`` it fails).
+
+Found by the latency run
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - A read with nothing ahead of it takes at least 528.7 ns from pin to
+       pin against the 436 ns of the latency sum. The receive side takes
+       230 ns to the header read-out against 139 ns, port transmit adds
+       56 ns that the sum leaves out, and the transmit side takes 176 ns
+       against 75 ns. The read credit cycle grows with it.
+     - high
+     - Open. The steps must be traced in the RTL and either shortened or
+       counted in the sum.
+     - ``make tb-latency`` (step times of every read in the run's summary).
+   * - 25
+     - The slice forwards writes and reads of a port into one transmit
+       crossing in slice order. A read behind one or two writes in the
+       crossing reaches the transmit side only after their 19 words each,
+       and a write that comes out first is sent while the read still
+       crosses. The read then waits for two long frames, not one, and class
+       a reads with no write of their link ahead reach 1,242 ns.
+     - high
+     - Open. Reads need their own crossing, or a place in the crossing ahead
+       of the writes that does not break the order of a read behind a write
+       of its line.
+     - ``make tb-latency`` (``latency``), which fails: 776 of 3,984 reads
+       with no write of their link and port in the 400 ns before them are
+       over 1 us.
+   * - 26
+     - The bridge sends EPOCH in the first cycles after a reset, while the
+       slices still clear their tables (4,097 cycles). The hosts start at
+       EPOCH, so their first reads wait about 29 us in the classifier.
+     - medium
+     - Open. EPOCH must wait until both slices take requests.
+     - ``make tb-latency`` (the check that EPOCH follows the clearing of the
+       tables fails in every case).

@@ -567,8 +567,9 @@ Only one new read or flush can be ahead, because credit pools 3 and 4 grant one
 read or flush in flight a requester link and a port, from the host's send until
 the frame leaves on the fabric link. The other requester link holds the only
 other credit. Released reads and writes are in lower-priority queues and can
-delay the read by at most the one frame already on the wire. A transmitter
-with a frame waiting sends at most two control columns between frames.
+delay the read by at most the one frame already on the wire, once the read has
+crossed into ``tx_clk``. A transmitter with a frame waiting sends at most two
+control columns between frames.
 
 The sum of about 870 ns meets the 900 ns target only under three conditions:
 
@@ -588,6 +589,19 @@ The sum of about 870 ns meets the 900 ns target only under three conditions:
   write to another line of a full bucket, the read was measured at 44 cycles
   from acceptance to forward (489 ns) instead of the 18-cycle probe, so the
   sum reaches about 1,160 ns. This case is open.
+
+``make tb-latency`` measures every read and flush at the pins
+(``runs/latency/record.md``), and the RTL misses both the sum and the limit.
+A read with nothing ahead takes at least 528.7 ns instead of 436 ns: 230 ns
+from the pins to the header read-out (139 ns in the sum), 56 ns in port
+transmit (not in the sum) and 176 ns from the transmit crossing to the pins
+(75 ns). Writes that the slice forwarded just ahead of the read share the
+port's one transmit crossing, and their 19 words each cross before the read,
+so a read can wait for two long frames rather than one. With reads, flushes
+and writes from both requester links at the highest rate the credits allow,
+the 99th percentile of reads with no write of their link and port in the
+400 ns before them is about 1,205 ns, and reads just behind such a write reach
+1,563 ns. These cases are open in the design review.
 
 Read credits and read throughput
 --------------------------------
@@ -873,10 +887,14 @@ design review, and the model takes each of them as given:
 Listed limits
 =============
 
-* Reads and flushes are limited to about 3.3 M a second a port by the read
-  credits (open).
+* Reads and flushes are limited by the read credits to about 3.3 M a second a
+  port by the arithmetic above, and to 2.475 M as measured, because the
+  credit cycle is 817 ns rather than 613 ns (open).
 * A read just behind a write in the same port queue brings the latency sum to
   about 1,120 ns, over the 1 us limit (open).
+* Reads and flushes miss the 1 us limit at load: the path alone is at least
+  528.7 ns, and writes ahead in the port's transmit crossing add a second long
+  frame (open).
 * A read that meets an older write on its bucket in the slice waits for that
   write's table writes, up to 44 cycles instead of 18, and the latency sum
   reaches about 1,160 ns (open).

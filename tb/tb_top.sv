@@ -26,6 +26,7 @@ module tb_top;
   import "DPI-C" function int bm_finish();
   import "DPI-C" function int bm_counter_bounds(input string name, input int index, output longint low,
                                                 output longint high);
+  import "DPI-C" function int bm_measurements();
 
   // ---------------------------------------------------------------------------------------------
   // Board
@@ -222,6 +223,82 @@ module tb_top;
                                                    value, low, high));
   endfunction
 
+  // Pin measurements, which only the scenarios that ask for them check
+  latency_monitor measure ();
+
+  int measurements = 0;
+
+  function automatic void collect_stamps();
+    header_t header;
+    real time_ps;
+    int word;
+    while (host0.pop_sent_stamp(header, time_ps)) measure.request_sent(0, header, time_ps);
+    while (host1.pop_sent_stamp(header, time_ps)) measure.request_sent(1, header, time_ps);
+    while (fabric0.pop_received_stamp(header, time_ps)) measure.request_departed(0, header, time_ps);
+    while (fabric1.pop_received_stamp(header, time_ps)) measure.request_departed(1, header, time_ps);
+    while (host0.pop_received_stamp(header, time_ps)) measure.response_received(0, header, time_ps);
+    while (host1.pop_received_stamp(header, time_ps)) measure.response_received(1, header, time_ps);
+    while (fabric0.pop_sent_stamp(header, time_ps)) measure.ack_sent(0, header, time_ps);
+    while (fabric1.pop_sent_stamp(header, time_ps)) measure.ack_sent(1, header, time_ps);
+    while (host0.pop_credit_stamp(word, time_ps)) measure.credit_seen(0, word, time_ps);
+    while (host1.pop_credit_stamp(word, time_ps)) measure.credit_seen(1, word, time_ps);
+  endfunction
+
+  // Time each acknowledgment tag into its tracker slice.
+  for (genvar port = 0; port < 2; port++) begin : ack_times
+    always @(posedge dut.core_clk) begin
+      if (measurements != 0 && dut.u_core.g_port[port].ack_valid && dut.u_core.g_port[port].ack_ready) begin
+        collect_stamps();
+        measure.ack_taken(port, dut.u_core.g_port[port].ack_tag, $realtime);
+      end
+    end
+  end
+
+  // Time each read and flush through the core: its header read out of the receive queue, taken by
+  // the slice, forwarded, and whole in the transmit crossing.
+  for (genvar link = 0; link < 2; link++) begin : read_steps
+    for (genvar queue = 0; queue < 2; queue++) begin : queues
+      logic [31:0] first_word;
+      bit          in_message = 0;
+      always @(posedge dut.core_clk) begin
+        if (measurements != 0 && dut.u_core.rxq_valid[link][queue] && dut.u_core.rxq_ready[link][queue]) begin
+          if (!in_message) first_word = dut.u_core.rxq_data[link][queue];
+          in_message = !dut.u_core.rxq_last[link][queue];
+          if (!in_message && first_word[3:0] inside {4'(TYPE_READ), 4'(TYPE_FLUSH)}) begin
+            collect_stamps();
+            measure.request_step(1, first_word[13:8], first_word[31:16], $realtime);
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : slice_steps
+    logic [31:0] first_word;
+    bit          in_message = 0;
+    always @(posedge dut.core_clk) begin
+      if (measurements != 0) begin
+        if (dut.u_core.g_port[port].req_valid && dut.u_core.g_port[port].req_ready &&
+            dut.u_core.g_port[port].req_kind != 2'd2)
+          measure.request_step(2, dut.u_core.g_port[port].req_requester, dut.u_core.g_port[port].req_seq, $realtime);
+        if (dut.u_core.g_port[port].fwd_valid && dut.u_core.g_port[port].fwd_ready &&
+            dut.u_core.g_port[port].fwd_kind != 2'd2)
+          measure.request_step(3, dut.u_core.g_port[port].fwd_requester, dut.u_core.g_port[port].fwd_seq, $realtime);
+        if (dut.u_core.txq_valid[2 + port] && dut.u_core.txq_ready[2 + port]) begin
+          if (!in_message) first_word = dut.u_core.txq_data[2 + port];
+          in_message = !dut.u_core.txq_last[2 + port];
+          if (!in_message && first_word[3:0] inside {4'(TYPE_READ), 4'(TYPE_FLUSH)})
+            measure.request_step(4, first_word[13:8], first_word[31:16], $realtime);
+        end
+      end
+    end
+  end
+
+  // Keep the time of the last cycle in which a slice was still clearing its tables.
+  always @(posedge dut.core_clk)
+    if (dut.u_core.g_port[0].u_slice.init_active || dut.u_core.g_port[1].u_slice.init_active)
+      measure.tables_ready = $realtime;
+
   // ---------------------------------------------------------------------------------------------
   // Management bus
   // ---------------------------------------------------------------------------------------------
@@ -371,6 +448,7 @@ module tb_top;
     bm_tick(longint'($time));
     set_grants();
     if (bm_reset_request() != 0) model_reset_request = 1;
+    collect_stamps();
 
     // requester links
     while (host0.can_queue() && bm_host_pull(0, header, data) != 0) begin
@@ -596,6 +674,13 @@ module tb_top;
       $fatal(1, "unknown scenario");
     end
     set_up_partners();
+    measurements = bm_measurements();
+    if (measurements != 0) begin
+      host0.stamp_frames = 1;
+      host1.stamp_frames = 1;
+      fabric0.stamp_frames = 1;
+      fabric1.stamp_frames = 1;
+    end
     set_grants();
     host0.enable = 1;
     host1.enable = 1;
@@ -721,6 +806,18 @@ module tb_top;
     fabric0.summary();
     fabric1.summary();
     check(bm_finish() == 0, "model finds every expectation met");
+    if (measurements != 0) begin
+      collect_stamps();
+      check(inject == "none", "pin measurements run without injection");
+      check(host0.count_frames_replayed + host1.count_frames_replayed + fabric0.count_frames_replayed +
+            fabric1.count_frames_replayed + host0.count_duplicates + host1.count_duplicates +
+            fabric0.count_duplicates + fabric1.count_duplicates + host0.count_naks_sent + host1.count_naks_sent +
+            fabric0.count_naks_sent + fabric1.count_naks_sent == 0,
+            "no frame replayed in either direction, so every time stamp is of a first copy");
+      measure.finish(measurements[0], measurements[1] ? int'(measurements[7:4]) : -1, measurements[2]);
+      passed += measure.passed;
+      failed += measure.failed;
+    end
     $display("%0d messages to the bridge, %0d from it, %0d tapped in the core", messages_to_bridge,
              messages_from_bridge, messages_tapped);
     $display("%0d passed, %0d failed", passed, failed);

@@ -28,8 +28,12 @@ struct Session {
   explicit Session(const Scenario& chosen) : scenario(chosen), lines(make_lines(chosen)), checker(log, chosen.checker) {
     for (unsigned port = 0; port < 2; ++port)
       fabric.emplace_back(new FabricNode(port, scenario.fabric, mix64(scenario.seed * 16 + 5 + port), log));
-    for (unsigned link = 0; link < 2; ++link)
-      hosts.emplace_back(new HostModel(link, scenario, lines, checker, log));
+    for (unsigned link = 0; link < 2; ++link) {
+      // a link beyond the active ones only sets its frontiers and fences
+      Scenario link_scenario = scenario;
+      if (link >= scenario.active_links) link_scenario.requests_per_link = 0;
+      hosts.emplace_back(new HostModel(link, link_scenario, lines, checker, log));
+    }
   }
 };
 
@@ -188,6 +192,13 @@ int bm_host_grant(int link) {
 int bm_fabric_grant(int port, int pool) {
   if (!valid_link(port) || pool < 0 || pool > 1) return 0;
   return int(session->fabric[port]->grant(unsigned(pool)));
+}
+
+int bm_measurements(void) {
+  if (!session) return 0;
+  const Scenario& s = session->scenario;
+  int rate = s.rate_port >= 0 ? (1 << 1) | (s.rate_port << 4) : 0;
+  return (s.measure_latency ? 1 : 0) | rate | (s.measure_responses ? 1 << 2 : 0);
 }
 
 long long bm_resend_timeout_ps(void) { return session ? session->scenario.checker.resend_timeout_ps : 0; }

@@ -43,6 +43,8 @@ int  bm_host_grant(int link);                                        // pool 0: 
 int  bm_fabric_grant(int port, int pool);                            // pool 0: READ/FLUSH frames, 1: WRITE frames
 
 // scenario settings for the bridge side
+// pin measurements the scenario asks for: bit 0 latency, bit 1 read rate (port in bits 7:4), bit 2 responses
+int  bm_measurements(void);
 long long bm_resend_timeout_ps(void);                                // resend timeout to program, 0 for none
 int  bm_reset_request(void);                                         // 1 once when a core reset should be applied now
 void bm_set_merge_window(long long time_ps);                         // see the checker's merge window

@@ -6,7 +6,8 @@
 namespace bridge {
 
 std::vector<std::string> scenario_names() {
-  return {"smoke", "short", "stall", "no_collide", "long", "overflow", "window", "resend", "reset"};
+  return {"smoke", "short", "stall", "no_collide", "long", "overflow", "window", "resend", "reset",
+          "latency", "read_rate", "response_converge"};
 }
 
 bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
@@ -87,6 +88,37 @@ bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
     s.fence_every = 6;
     s.fabric.ack_delay_min_ps = 5000000;
     s.fabric.ack_delay_max_ps = 15000000;
+  } else if (name == "latency" || name == "read_rate" || name == "response_converge") {
+    // Hosts send without gaps, so credits alone pace them. Writes go to hot lines that no read
+    // picks (hot fraction 0), and reads and flushes to cold lines that are never written.
+    s.active_requesters = 8;
+    s.hot_lines = 128;
+    s.hot_fraction = 0;
+    s.own_lines = 0;
+    s.cold_lines = 256;
+    s.no_collide = true;
+    s.fence_every = 8;
+    s.measure_latency = true;
+    s.fabric.ack_delay_max_ps = 200000;
+    if (name == "latency") {
+      s.requests_per_link = 4500;
+    } else if (name == "read_rate") {
+      s.requests_per_link = 3000;
+      s.write_weight = 0;
+      s.cold_port = 0;
+      s.rate_port = 0;
+    } else {
+      // One requester link reads both ports and writes lines it never reads back. Acknowledgments
+      // leave the fabric in write order, so every acknowledgment frees exactly its own entry.
+      s.active_links = 1;
+      s.requests_per_link = 3000;
+      s.read_weight = 3;
+      s.flush_weight = 0;
+      s.write_weight = 1;
+      s.hot_lines = 512;
+      s.fabric.ack_delay_max_ps = 0;
+      s.measure_responses = true;
+    }
   } else {
     return false;
   }
@@ -115,7 +147,11 @@ LineSets make_lines(const Scenario& scenario) {
   for (unsigned i = 0; i < scenario.hot_lines; ++i) lines.hot.push_back(fresh());
   for (unsigned link = 0; link < 2; ++link)
     for (unsigned i = 0; i < scenario.own_lines; ++i) lines.own[link].push_back(fresh());
-  for (unsigned i = 0; i < scenario.cold_lines; ++i) lines.cold.push_back(fresh());
+  for (unsigned i = 0; i < scenario.cold_lines; ++i) {
+    uint64_t line = fresh();
+    while (scenario.cold_port >= 0 && port_of(line) != unsigned(scenario.cold_port)) line = fresh();
+    lines.cold.push_back(line);
+  }
   unsigned bucket = unsigned(random.below(kBuckets));
   while (lines.bucket.size() < scenario.bucket_lines) {
     uint64_t line = line_in_bucket(bucket, 0, random.next());

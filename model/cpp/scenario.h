@@ -31,10 +31,17 @@ struct Scenario {
   unsigned bucket_lines = 0;       // written lines sharing one bucket of port 0
   bool no_collide = false;         // a read never meets an outstanding write of its line
   bool wrap_sequences = false;     // some requesters start just below 0xFFFF
+  int cold_port = -1;              // port of every cold line, -1 for either
+  unsigned active_links = 2;       // requester links that send requests (link 0 first)
 
   // special cases
   unsigned window_drops = 0;       // writes outside the window, per link, at the end
   unsigned core_reset_after = 0;   // messages of link 0 before a core reset is requested (0 never)
+
+  // pin measurements of the testbench
+  bool measure_latency = false;    // read and flush latency, requester pins to fabric pins
+  int rate_port = -1;              // port whose read and flush departure rate is checked
+  bool measure_responses = false;  // READ_RESP rate and acknowledgment path of requester link 0
 
   FabricOptions fabric;
   CheckerOptions checker;

@@ -44,6 +44,7 @@ module link_partner
   int  replay_timeout_cycles = 8192;
   int  nak_interval_cycles = 1024;
   int  max_queued_messages = 4;
+  bit  stamp_frames = 0;
   bit  verbose = 0;
   int unsigned seed = 1;
 
@@ -85,6 +86,16 @@ module link_partner
   header_t  received_headers[$];
   payload_t received_payloads[$];
   int       credit_updates[$];
+
+  // Pin time stamps, kept while stamp_frames is set. A sent frame is stamped when the last bit of
+  // its final symbol ends on the lane that carries it last, a received frame and a credit word at
+  // the forwarded clock edge that launches the first bit of their lane 0 symbol.
+  header_t  sent_stamp_headers[$];
+  real      sent_stamp_times[$];
+  header_t  received_stamp_headers[$];
+  real      received_stamp_times[$];
+  int       credit_stamp_words[$];
+  real      credit_stamp_times[$];
 
   function automatic void send_message(input header_t header, input payload_t payload);
     send_headers.push_back(header);
@@ -130,6 +141,28 @@ module link_partner
     word = credit_updates.pop_front();
     pool = word / CREDIT_MODULUS;
     total = word % CREDIT_MODULUS;
+    return 1;
+  endfunction
+
+  function automatic bit pop_sent_stamp(output header_t header, output real time_ps);
+    if (sent_stamp_headers.size() == 0) return 0;
+    header = sent_stamp_headers.pop_front();
+    time_ps = sent_stamp_times.pop_front();
+    return 1;
+  endfunction
+
+  function automatic bit pop_received_stamp(output header_t header, output real time_ps);
+    if (received_stamp_headers.size() == 0) return 0;
+    header = received_stamp_headers.pop_front();
+    time_ps = received_stamp_times.pop_front();
+    return 1;
+  endfunction
+
+  // Each credit stamp word is pool * 4096 + total, as for pop_credit.
+  function automatic bit pop_credit_stamp(output int word, output real time_ps);
+    if (credit_stamp_words.size() == 0) return 0;
+    word = credit_stamp_words.pop_front();
+    time_ps = credit_stamp_times.pop_front();
     return 1;
   endfunction
 
@@ -190,6 +223,10 @@ module link_partner
   real last_ack_progress = 0.0;
 
   byte_queue_t frame_bytes;
+  header_t frame_header;
+  bit  frame_stamped = 0;
+  bit  column_ends_frame = 0;
+  header_t ending_headers[$];
   int  frame_position = 0;
   int  frame_flip_byte = -1;
   int  frame_flip_bit = 0;
@@ -283,7 +320,13 @@ module link_partner
       if (frame_position + lane == frame_flip_byte) flip[lane][frame_flip_bit] = 1'b1;
     end
     frame_position += 4;
-    if (frame_position >= frame_bytes.size()) frame_bytes.delete();
+    if (frame_position >= frame_bytes.size()) begin
+      frame_bytes.delete();
+      if (frame_stamped) begin
+        column_ends_frame = 1;
+        ending_headers.push_back(frame_header);
+      end
+    end
   endfunction
 
   // Choose the next column to send.
@@ -373,6 +416,7 @@ module link_partner
 
     // resend after a NAK or a timeout
     if (resend_sequence != next_sequence) begin
+      frame_stamped = 0;
       start_frame(replay_frames[resend_sequence % REPLAY_DEPTH]);
       resend_sequence = (resend_sequence + 1) % 256;
       count_frames_replayed++;
@@ -389,6 +433,8 @@ module link_partner
       consume_credit(header);
       if (unacknowledged() == 0) last_ack_progress = now;
       replay_frames[next_sequence % REPLAY_DEPTH] = build_frame(8'(next_sequence), header, payload);
+      frame_header = header;
+      frame_stamped = stamp_frames;
       start_frame(replay_frames[next_sequence % REPLAY_DEPTH]);
       if (verbose) $display("[%0t] %s: send %s seq %0d", $time, NAME, type_name(message_type(header)),
                             next_sequence);
@@ -403,6 +449,24 @@ module link_partner
     columns_since_align = 0;
   endfunction
 
+  // Stamp a frame once the bit after its last one has started on every lane.
+  function automatic void stamp_frame_end(input int lane, input logic ending);
+    if (lane_ending[lane]) begin
+      lane_ending[lane] = 0;
+      lane_ended[lane] = 1;
+      if ($realtime > frame_end_time) frame_end_time = $realtime;
+      if (lane_ended[0] && lane_ended[1] && lane_ended[2] && lane_ended[3]) begin
+        lane_ended = '{default: 1'b0};
+        if (ending_headers.size() != 0) begin
+          sent_stamp_headers.push_back(ending_headers.pop_front());
+          sent_stamp_times.push_back(frame_end_time);
+        end
+        frame_end_time = 0.0;
+      end
+    end
+    if (ending) lane_ending[lane] = 1;
+  endfunction
+
   // ---------------------------------------------------------------------------------------------
   // Serializer: drifting clock, edge-aligned data, lane skew
   // ---------------------------------------------------------------------------------------------
@@ -410,12 +474,20 @@ module link_partner
   logic [9:0] lane_symbol[4];
   logic       lane_disparity[4];
   logic [63:0] lane_history[4];
+  logic [63:0] lane_end_history[4];
+  logic       lane_ending[4];
+  logic       lane_ended[4];
+  real        frame_end_time;
 
   initial begin
     tx_clock_p = 1'b0;
     tx_lane_p = '0;
     lane_disparity = '{default: 1'b0};
     lane_history = '{default: '0};
+    lane_end_history = '{default: '0};
+    lane_ending = '{default: 1'b0};
+    lane_ended = '{default: 1'b0};
+    frame_end_time = 0.0;
   end
   assign tx_clock_n = ~tx_clock_p;
   assign tx_lane_n = ~tx_lane_p;
@@ -431,6 +503,8 @@ module link_partner
     logic control[4];
     logic [9:0] flip[4];
     logic next_bit[4];
+    logic next_end[4];
+    logic final_column;
 
     wait (enable);
     random_state = seed == 0 ? 32'h1234_5678 : seed;
@@ -453,13 +527,17 @@ module link_partner
     forever begin
       // load a column every ten bits
       if (bit_index == 0) begin
+        column_ends_frame = 0;
         next_column(column, control, flip);
+        final_column = column_ends_frame;
         for (int lane = 0; lane < 4; lane++)
           lane_symbol[lane] = encode_symbol(column[lane], control[lane], lane_disparity[lane]) ^ flip[lane];
       end
       for (int lane = 0; lane < 4; lane++) begin
         lane_history[lane] = {lane_history[lane][62:0], lane_symbol[lane][9 - bit_index]};
         next_bit[lane] = lane_history[lane][lane_skew_bits[lane]];
+        lane_end_history[lane] = {lane_end_history[lane][62:0], final_column && bit_index == 9};
+        next_end[lane] = lane_end_history[lane][lane_skew_bits[lane]];
       end
       bit_index = (bit_index + 1) % 10;
 
@@ -482,7 +560,10 @@ module link_partner
         target = longint'(edge_time + real'(offset[order[i]] + jitter));
         if (target > longint'($time)) #(target - longint'($time));
         if (order[i] == 4) tx_clock_p = ~tx_clock_p;
-        else tx_lane_p[order[i]] = next_bit[order[i]];
+        else begin
+          tx_lane_p[order[i]] = next_bit[order[i]];
+          stamp_frame_end(order[i], next_end[order[i]]);
+        end
       end
     end
   end
@@ -496,9 +577,11 @@ module link_partner
     logic       control;
     logic       error;
     real        arrival;
+    real        start;
   } symbol_t;
 
   logic [9:0] rx_window[4];
+  real rx_bit_edges[4][10];
   int  rx_bit_count[4];
   bit  rx_locked[4];
   logic rx_disparity[4];
@@ -525,8 +608,10 @@ module link_partner
     return symbol.control && symbol.value == SYM_K28_5 && !symbol.error;
   endfunction
 
-  function automatic void receive_bit(input int lane, input logic value);
+  function automatic void receive_bit(input int lane, input logic value, input real clock_edge);
     symbol_t symbol;
+    for (int k = 9; k > 0; k--) rx_bit_edges[lane][k] = rx_bit_edges[lane][k - 1];
+    rx_bit_edges[lane][0] = clock_edge;
     rx_window[lane] = {rx_window[lane][8:0], value};
     rx_bit_count[lane]++;
     if (is_comma(rx_window[lane]) && !(rx_locked[lane] && rx_bit_count[lane] == 10)) begin
@@ -542,6 +627,7 @@ module link_partner
       if (rx_locked[lane]) begin
         decode_symbol(rx_window[lane], rx_disparity[lane], symbol.value, symbol.control, symbol.error);
         symbol.arrival = $realtime;
+        symbol.start = rx_bit_edges[lane][9];
         rx_symbols[lane].push_back(symbol);
       end
     end
@@ -605,8 +691,10 @@ module link_partner
 
   initial begin : receiver
     logic sample[4];
+    real clock_edge;
     forever begin
       @(rx_clock_p);
+      clock_edge = $realtime;
       #(SAMPLE_DELAY_PS);
       for (int lane = 0; lane < 4; lane++) sample[lane] = rx_lane_p[lane];
       if (rx_error_interval_ns > 0 && link_up) begin
@@ -622,7 +710,7 @@ module link_partner
                                                       rx_error_interval_ns * 3 / 2)) * 1000.0;
         end
       end
-      for (int lane = 0; lane < 4; lane++) receive_bit(lane, sample[lane]);
+      for (int lane = 0; lane < 4; lane++) receive_bit(lane, sample[lane], clock_edge);
       forever begin
         if (!columns_aligned) deskew();
         if (!columns_aligned || rx_symbols[0].size() == 0 || rx_symbols[1].size() == 0 ||
@@ -641,6 +729,7 @@ module link_partner
   // ---------------------------------------------------------------------------------------------
 
   byte_queue_t rx_frame;
+  real rx_frame_start = 0.0;
   bit  rx_frame_bad = 0;
   int  rx_frame_length = 0;
   int  expected_sequence = 0;
@@ -713,6 +802,7 @@ module link_partner
     // frame start
     if (column[0].control && column[0].value == SYM_K27_7 && !column[0].error) begin
       rx_frame_bad = 0;
+      rx_frame_start = column[0].start;
       for (int lane = 0; lane < 4; lane++) begin
         rx_frame.push_back(column[lane].value);
         if ((lane != 0 && column[lane].control) || column[lane].error) rx_frame_bad = 1;
@@ -787,6 +877,10 @@ module link_partner
         count_credit_words++;
         if (!bridge_total_seen[pool] || bridge_total[pool] != total)
           credit_updates.push_back(pool * CREDIT_MODULUS + total);
+        if (stamp_frames) begin
+          credit_stamp_words.push_back(pool * CREDIT_MODULUS + total);
+          credit_stamp_times.push_back(column[0].start);
+        end
         bridge_total[pool] = total;
         bridge_total_seen[pool] = 1;
         if (tx_active && !link_up) begin
@@ -859,6 +953,10 @@ module link_partner
     end
     received_headers.push_back(header);
     received_payloads.push_back(payload);
+    if (stamp_frames) begin
+      received_stamp_headers.push_back(header);
+      received_stamp_times.push_back(rx_frame_start);
+    end
     count_frames_committed++;
     expected_sequence = (expected_sequence + 1) % 256;
     nak_outstanding = 0;
