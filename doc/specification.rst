@@ -521,9 +521,9 @@ The requirements ask the slice to face 30 M lookups a second, and they also fix
 the fabric link at 240 MB/s, which carries 15 M short frames a second. Both
 requester links together can offer 30 M reads to one port, but that port's
 fabric link can forward only 15 M, and the read credits that meet the latency
-limit allow only about 3.3 M. The link rate is the external figure and it
+limit allow only about 3.2 M. The link rate is the external figure and it
 governs the system: sustained reads a port are at most 15 M a second from the
-link, and about 3.3 M from the credits. The 30 M figure stays the slice's own
+link, and about 3.2 M from the credits. The 30 M figure stays the slice's own
 target and is tested on the slice alone.
 
 Latency of a read or flush
@@ -544,8 +544,8 @@ pins in under 1 us at any load. The design target is 900 ns.
      - 20
    * - Crossing into the core and read-out of 3 header words
      - 66
-   * - Classifier and port router
-     - 22
+   * - Classifier and port router (two registered stages)
+     - 33
    * - Probe, 18 cycles at 90 MHz
      - 200
    * - Crossing into ``tx_clk``
@@ -553,7 +553,7 @@ pins in under 1 us at any load. The design target is 900 ns.
    * - Transmit pipeline (queue, framing, encoding, ODDRX2F)
      - 40
    * - **Path alone**
-     - **436**
+     - **447**
    * - One long frame already on the fabric wire
      - 333
    * - One new read or flush queued ahead at the port
@@ -561,7 +561,7 @@ pins in under 1 us at any load. The design target is 900 ns.
    * - Two control columns between frames
      - 33
    * - **Sum**
-     - **869**
+     - **880**
 
 Only one new read or flush can be ahead, because credit pools 3 and 4 grant one
 read or flush in flight a requester link and a port, from the host's send until
@@ -571,7 +571,7 @@ delay the read by at most the one frame already on the wire, once the read has
 crossed into ``tx_clk``. A transmitter with a frame waiting sends at most two
 control columns between frames.
 
-The sum of about 870 ns meets the 900 ns target only under three conditions:
+The sum of about 880 ns meets the 900 ns target only under three conditions:
 
 * The fabric must have read credit (its pool 0) for the frames ahead. A fabric
   that withholds write credit can fill the single transmit crossing with
@@ -582,13 +582,13 @@ The sum of about 870 ns meets the 900 ns target only under three conditions:
   67 ns after a write's waits for the write's commit (19 words at 150 MHz,
   127 ns) and read-out (19 words at 90 MHz, 211 ns). Its own read-out then
   ends about 250 ns later than it would alone, and the sum reaches about
-  1,120 ns, over the 1 us limit. This case is open in the design review.
+  1,130 ns, over the 1 us limit. This case is open in the design review.
 * No older write to the read's bucket may be in the slice. A read that meets
   an older write on its bucket waits at issue until the write's table writes
   are done, because the bucket word it reads must include them. Behind a
   write to another line of a full bucket, the read was measured at 44 cycles
   from acceptance to forward (489 ns) instead of the 18-cycle probe, so the
-  sum reaches about 1,160 ns. This case is open.
+  sum reaches about 1,170 ns. This case is open.
 
 ``make tb-latency`` measures every read and flush at the pins
 (``runs/latency/record.md``), and the RTL misses both the sum and the limit.
@@ -610,12 +610,12 @@ A requester link holds one credit of pool 3 and one of pool 4. The credit of
 pool 3+p returns when the read's frame starts on fabric link p. The return
 pulse is in ``tx_clk`` like the requester link's credit scheduler, and the
 credit word goes out through the requester link's elastic buffer. The host then
-sends the next read. One credit cycle is the path (436 ns), the credit word's
+sends the next read. One credit cycle is the path (447 ns), the credit word's
 transmit pipeline and column (57 ns), the elastic buffer (53 ns) and the next
-read frame on the wire (67 ns), about 613 ns with no host turnaround. A
+read frame on the wire (67 ns), about 624 ns with no host turnaround. A
 requester link therefore gets at most 1.6 M reads and flushes a second to a
-port, and a port at most 3.3 M from both links. Without the elastic buffer,
-as in a single-PLL transmit plan, the cycle is 560 ns and the limit 3.5 M. This
+port, and a port at most 3.2 M from both links. Without the elastic buffer,
+as in a single-PLL transmit plan, the cycle is 571 ns and the limit 3.5 M. This
 limit is open. A stalled read also keeps its credit, so it stops further reads
 of its requester link to that port until it is released.
 
@@ -887,17 +887,17 @@ design review, and the model takes each of them as given:
 Listed limits
 =============
 
-* Reads and flushes are limited by the read credits to about 3.3 M a second a
+* Reads and flushes are limited by the read credits to about 3.2 M a second a
   port by the arithmetic above, and to 2.475 M as measured, because the
-  credit cycle is 817 ns rather than 613 ns (open).
+  credit cycle is 817 ns rather than 624 ns (open).
 * A read just behind a write in the same port queue brings the latency sum to
-  about 1,120 ns, over the 1 us limit (open).
+  about 1,130 ns, over the 1 us limit (open).
 * Reads and flushes miss the 1 us limit at load: the path alone is at least
   528.7 ns, and writes ahead in the port's transmit crossing add a second long
   frame (open).
 * A read that meets an older write on its bucket in the slice waits for that
   write's table writes, up to 44 cycles instead of 18, and the latency sum
-  reaches about 1,160 ns (open).
+  reaches about 1,170 ns (open).
 * A slice carries the 30 M lookups, 6 M inserts and 6 M deletes a second only
   while the mean walk is at most 1.14 words. With the table full it carries
   about 29 M operations a second, and with every probe walking a full bucket

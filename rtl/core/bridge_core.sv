@@ -97,6 +97,7 @@ module bridge_core
   logic [1:0][3:0][31:0] frontier_counters;
   logic [1:0][7:0][31:0] slice_counters;
   logic [1:0][12:0]      slice_entries;
+  logic [1:0]            slice_tables_ready;
   logic [1:0]            protocol_error;
 
   // Link endpoints
@@ -258,6 +259,7 @@ module bridge_core
       .clk                 (core_clk),
       .rst                 (core_reset),
       .epoch               (epoch),
+      .tables_ready        (&slice_tables_ready),
       .done_valid          (frontier_done_valid),
       .done_ready          (frontier_done_ready),
       .done_requester      (done_requester),
@@ -414,7 +416,8 @@ module bridge_core
       .count_overflow_waits    (slice_counters[port][4]),
       .count_ecc_corrected     (slice_counters[port][5]),
       .count_ecc_uncorrectable (slice_counters[port][6]),
-      .entries_in_use          (slice_entries[port])
+      .entries_in_use          (slice_entries[port]),
+      .tables_ready            (slice_tables_ready[port])
     );
 
     assign slice_counters[port][7] = 32'(slice_entries[port]);

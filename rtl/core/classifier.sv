@@ -148,7 +148,9 @@ module classifier
   logic unused_fence_bits;
   assign unused_fence_bits = ^{fence_word0[7:4], fence_word0[15:14]};
 
-  assign rxq_ready[2] = !rst && (fence_discard || fence_word_index != 2'd2 || !fence_valid || fence_ready);
+  // Take the last word only into an empty fence register, so the frontier's ready does
+  // not reach the receive queue
+  assign rxq_ready[2] = !rst && (fence_discard || fence_word_index != 2'd2 || !fence_valid);
   assign fence_pop    = rxq_valid[2] && rxq_ready[2];
 
   always_ff @(posedge clk) begin

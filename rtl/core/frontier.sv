@@ -7,6 +7,7 @@ module frontier
   input  logic             clk,
   input  logic             rst,
   input  logic [1:0]       epoch,
+  input  logic             tables_ready,
 
   // freed writes from tracker slices 0 and 1
   input  logic [1:0]       done_valid,
@@ -325,7 +326,7 @@ module frontier
           msg_word_index <= '0;
         end
       end
-    end else if (epoch_pending) begin
+    end else if (epoch_pending && tables_ready) begin
       msg_busy      <= 1'b1;
       msg_is_epoch  <= 1'b1;
       epoch_pending <= 1'b0;

@@ -106,16 +106,16 @@ module request_decoder
     else                    free_index <= {2'd3, group_index[3]};
   end
 
-  // Hold the last word of a request until the request register is free
-  logic request_free;
+  // Hold the last word of a request until the request register is empty. The register
+  // is not refilled in the cycle it is taken, so the router's ready ends at request_valid
+  // and never reaches the receive queue. A message has at least three words, so a
+  // request taken within two cycles costs no throughput.
   logic pop;
-
-  assign request_free = !request_valid || request_ready;
 
   always_comb begin
     unique case (state)
-      S_HEADER:  rxq_ready = word_index != 2'd2 || request_free;
-      S_DATA:    rxq_ready = data_index != 4'd15 || request_free;
+      S_HEADER:  rxq_ready = word_index != 2'd2 || !request_valid;
+      S_DATA:    rxq_ready = data_index != 4'd15 || !request_valid;
       S_DISCARD: rxq_ready = 1'b1;
       default:   rxq_ready = 1'b0;
     endcase

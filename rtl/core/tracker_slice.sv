@@ -52,7 +52,8 @@ module tracker_slice
   output logic [31:0] count_overflow_waits,
   output logic [31:0] count_ecc_corrected,
   output logic [31:0] count_ecc_uncorrectable,
-  output logic [12:0] entries_in_use
+  output logic [12:0] entries_in_use,
+  output logic        tables_ready
 );
 
   // table words
@@ -191,6 +192,7 @@ module tracker_slice
   end
 
   assign init_writing = init_active && !init_count[12];
+  assign tables_ready = !init_active;
   assign init_index   = init_count[11:0];
 
   // Walk context 0 owns the even cycles of the link read port, context 1 the odd ones.

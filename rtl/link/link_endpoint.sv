@@ -47,8 +47,24 @@ module link_endpoint
 
   reset_sync tx_link_reset_sync (.clk(tx_clk), .async_reset(rx_reset), .sync_reset(tx_link_reset));
   reset_sync core_link_reset_sync (.clk(core_clk), .async_reset(rx_reset), .sync_reset(core_link_reset));
-  reset_sync lanes_reset_sync (.clk(tx_clk), .async_reset(tx_reset), .sync_reset(lanes_in_reset));
-  reset_sync core_hold_sync (.clk(core_clk), .async_reset(core_reset), .sync_reset(core_hold));
+
+  // Synchronize the transmit and core resets with chains of this endpoint's own. Every
+  // endpoint gets the same tx_reset and core_reset, and synthesis would merge identical
+  // synchronizers into one flag net across the die, so keep holds them apart.
+  logic [1:0] lanes_reset_chain, core_hold_chain;
+
+  (* keep *)
+  always_ff @(posedge tx_clk or posedge tx_reset)
+    if (tx_reset) lanes_reset_chain <= '1;
+    else          lanes_reset_chain <= {lanes_reset_chain[0], 1'b0};
+
+  (* keep *)
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) core_hold_chain <= '1;
+    else            core_hold_chain <= {core_hold_chain[0], 1'b0};
+
+  assign lanes_in_reset = lanes_reset_chain[1];
+  assign core_hold      = core_hold_chain[1];
 
   assign lanes_reset = tx_reset || tx_link_reset;
 
@@ -413,8 +429,8 @@ module link_endpoint
   );
 
   link_tx_lanes transmit_lanes (
-    .clk(tx_clk), .reset(lanes_reset),
-    .column_push(column_push && !lanes_in_reset), .column_minus(column_minus), .column_plus(column_plus),
+    .clk(tx_clk), .reset(lanes_reset), .lanes_in_reset(lanes_in_reset),
+    .column_push(column_push), .column_minus(column_minus), .column_plus(column_plus),
     .column_flips(column_flips), .column_idle(column_idle), .column_continues(column_continues),
     .column_count(column_count), .busy_count(busy_count), .bits(tx_bits), .underflow(underflow)
   );
@@ -432,7 +448,7 @@ module link_endpoint
     tx_increment[TX_ACKS_SENT]     = 3'(count_ack_sent);
     tx_increment[TX_NAKS_SENT]     = 3'(count_nak_sent);
     tx_increment[TX_CREDITS_SENT]  = 3'(count_credit_sent);
-    tx_increment[TX_UNDERFLOWS]    = 3'(underflow && !lanes_in_reset);
+    tx_increment[TX_UNDERFLOWS]    = 3'(underflow);
     tx_increment[TX_LOST_CLOCKS]   = 3'(count_lost_clock);
   end
 

@@ -2,6 +2,7 @@
 module link_tx_lanes (
   input  logic            clk,
   input  logic            reset,
+  input  logic            lanes_in_reset,
 
   input  logic            column_push,
   input  logic [3:0][9:0] column_minus,
@@ -63,6 +64,14 @@ module link_tx_lanes (
     end
   end
 
+  // Keep a local copy of the lane reset flag for the underflow count
+  logic lanes_held;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge reset)
+    if (reset) lanes_held <= 1'b1;
+    else       lanes_held <= lanes_in_reset;
+
   // 10:4 gearing: a symbol joins the oldest bits whenever fewer than four are left. When no
   // column is ready, K28.5 goes out; underflow counts the ones that cut a frame.
   // append is registered: it is true when fewer than four bits will be left after this cycle
@@ -94,7 +103,7 @@ module link_tx_lanes (
     end else begin
       fill      <= append ? fill + 4'd6 : fill - 4'd4;
       append    <= (append ? fill + 4'd6 : fill - 4'd4) < 4'd4;
-      underflow <= append && !head_valid && inside_frame;
+      underflow <= append && !head_valid && inside_frame && !lanes_held;
       if (append && head_valid) inside_frame <= head_continues;
       for (int l = 0; l < 4; l++) begin
         if (append) rd[l] <= rd[l] ^ (head_valid ? head_flips[l] : 1'b1);

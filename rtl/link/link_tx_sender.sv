@@ -94,6 +94,7 @@ module link_tx_sender #(
   logic [7:0]  frame_seq;
   logic [4:0]  column;
   logic [3:0]  in_flight;
+  logic        column_sent;
   logic [7:0]  align_count;
   logic [1:0]  controls_since_frame;
   logic [2:0]  ack_sent_count, nak_sent_count;
@@ -112,6 +113,21 @@ module link_tx_sender #(
   logic [1:0]                   credit_cooldown;
   logic [1:0]                   credit_ok;
   logic                         window_ok;
+
+  // Local copies of the lane reset flag, one for the pick and one for the column push.
+  // keep stops synthesis from merging them with each other and with the copies in the
+  // other endpoints, which would bring back one flag net across the die.
+  logic lanes_in_reset_pick, lanes_in_reset_push;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge reset)
+    if (reset) lanes_in_reset_pick <= 1'b1;
+    else       lanes_in_reset_pick <= lanes_in_reset;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge reset)
+    if (reset) lanes_in_reset_push <= 1'b1;
+    else       lanes_in_reset_push <= lanes_in_reset;
 
   // Registered inputs of the pick. Some lag up to two cycles behind a commit, a repoint or the
   // source's own registers, so those hold the pick for three cycles; any other change only
@@ -141,8 +157,8 @@ module link_tx_sender #(
       align_due      <= 1'b0;
       credit_pending <= 1'b0;
     end else begin
-      space          <= 5'(in_flight) + busy_count < 5'(IN_FLIGHT_LIMIT - 1) && !lanes_in_reset;
-      idle_space     <= 5'(in_flight) + column_count < 5'(IN_FLIGHT_LIMIT - 1) && !lanes_in_reset;
+      space          <= 5'(in_flight) + busy_count < 5'(IN_FLIGHT_LIMIT - 1) && !lanes_in_reset_pick;
+      idle_space     <= 5'(in_flight) + column_count < 5'(IN_FLIGHT_LIMIT - 1) && !lanes_in_reset_pick;
       credit_ok[0]   <= available[0] != '0 && !available[0][11];
       credit_ok[1]   <= available[1] != '0 && !available[1][11];
       window_ok      <= outstanding < 8'(REPLAY_FRAMES);
@@ -213,15 +229,29 @@ module link_tx_sender #(
     end
   end
 
+  // The frame picks are also registered one-hot, because the start of a frame enables
+  // many registers and must not wait for the decode of the pick
+  logic pick_new_q, pick_replay_q, new_taken, frame_start;
+
   always_ff @(posedge clk or posedge reset) begin
-    if (reset) pick_q <= PICK_NONE;
-    else       pick_q <= pick_next;
+    if (reset) begin
+      pick_q        <= PICK_NONE;
+      pick_new_q    <= 1'b0;
+      pick_replay_q <= 1'b0;
+    end else begin
+      pick_q        <= pick_next;
+      pick_new_q    <= pick_next == PICK_NEW;
+      pick_replay_q <= pick_next == PICK_REPLAY;
+    end
   end
 
   // A new frame goes only if the source still offers the pool whose credit was checked
+  assign new_taken   = pick_new_q && source_ready && source_pool == new_pool_checked;
+  assign frame_start = new_taken || pick_replay_q;
+
   always_comb begin
     pick = pick_q;
-    if (pick_q == PICK_NEW && !(source_ready && source_pool == new_pool_checked)) pick = PICK_IDLE;
+    if (pick_q == PICK_NEW && !new_taken) pick = PICK_IDLE;
   end
 
   // Column 2 waits for the frame length, so the next column's last flag can be registered
@@ -279,7 +309,7 @@ module link_tx_sender #(
   assign commit_frame = frame_column && last_column;
 
   // Word addresses come from registers only: column 0 of the next frame while idle
-  assign source_start     = pick == PICK_NEW;
+  assign source_start     = new_taken;
   assign source_active    = busy;
   assign source_word      = busy ? column : 5'd0;
   assign source_done      = commit_frame && !frame_replay;
@@ -392,7 +422,7 @@ module link_tx_sender #(
       end else begin
         replay_timer <= replay_timer + 1'b1;
       end
-      if (lanes_in_reset) rewind_pending <= 1'b1;
+      if (lanes_in_reset_pick) rewind_pending <= 1'b1;
 
       if (pick == PICK_REPOINT) begin
         send_pointer   <= unacked;
@@ -410,9 +440,9 @@ module link_tx_sender #(
       end
 
       // Frame progress; a new frame is committed for replay when its last column issues
-      if (pick == PICK_REPLAY || pick == PICK_NEW) begin
+      if (frame_start) begin
         busy                 <= 1'b1;
-        frame_replay         <= pick == PICK_REPLAY;
+        frame_replay         <= pick_replay_q;
         frame_pool           <= source_pool;
         frame_seq            <= issue_now.seq;
         column               <= 5'd1;
@@ -516,7 +546,7 @@ module link_tx_sender #(
       stage1               <= issue_now;
       stage2               <= stage1;
       stage2.control_extra <= control_crc(stage1.control_extra, stage1.byte1, stage1.byte2);
-      in_flight            <= in_flight + 4'(issue) - 4'(column_push);
+      in_flight            <= in_flight + 4'(issue) - 4'(column_sent);
 
       // Build the column
       stage3.valid <= stage2.valid;
@@ -591,11 +621,13 @@ module link_tx_sender #(
       encode_idle  <= 1'b0;
       encode_continues <= 1'b0;
       encode_lanes <= '0;
+      column_sent  <= 1'b0;
       column_push  <= 1'b0;
       column_idle  <= 1'b0;
       column_continues <= 1'b0;
       column_minus <= '0;
       column_plus  <= '0;
+      column_flips <= '0;
     end else begin
       finished_valid     <= stage4.valid;
       finished_idle      <= stage4_idle;
@@ -612,16 +644,22 @@ module link_tx_sender #(
       column_idle  <= encode_idle;
       column_continues <= encode_continues;
       for (int l = 0; l < 4; l++) encode_lanes[l] <= encode_parts_of(field_lanes[l]);
-      column_push <= encode_valid;
+
+      // Drop columns while the lanes are in reset. in_flight counts every column that
+      // leaves, dropped ones too.
+      column_sent <= encode_valid;
+      column_push <= encode_valid && !lanes_in_reset_push;
+
+      // Register the disparity flips with the codes, to keep a count of ones off the path
+      // into the lane FIFO. A code is unbalanced when exactly one of its blocks is. The 6b
+      // block is unbalanced when mid_minus is set, the 4b block for y = 0, 4 and 7.
       for (int l = 0; l < 4; l++) begin
         column_minus[l] <= encode_join(encode_lanes[l], 1'b0);
         column_plus[l]  <= encode_join(encode_lanes[l], 1'b1);
+        column_flips[l] <= encode_lanes[l].mid_minus ^
+                           (encode_lanes[l].y == 3'd0 || encode_lanes[l].y == 3'd4 || encode_lanes[l].y == 3'd7);
       end
     end
-  end
-
-  always_comb begin
-    for (int l = 0; l < 4; l++) column_flips[l] = code_unbalanced(column_minus[l]);
   end
 
   // Departures and counts

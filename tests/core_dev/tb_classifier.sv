@@ -77,6 +77,19 @@ module tb_classifier;
     for (int p = 0; p < 2; p++) if (write_dropped[p]) dropped_credits[p]++;
   end
 
+  // Sample the queue readies after the sinks have moved, to catch a combinational path
+  // from a request or fence ready
+  int ready_changes = 0;
+
+  always @(posedge clk) begin
+    logic [2:0] settled;
+    logic       settled_in_reset;
+    #1 settled = rxq_ready;
+    settled_in_reset = rst;
+    @(negedge clk);
+    #2 if (!settled_in_reset && rxq_ready != settled) ready_changes++;
+  end
+
   task automatic send(input int queue, input word_queue_t words);
     foreach (words[i]) begin
       unique case (queue)
@@ -193,6 +206,7 @@ module tb_classifier;
     expected_credits[1] += 6;
 
     $display("classifier: fence queue");
+    fence_sink.stall_percent = 50;
     send(2, make_message(MSG_FRONTIER_SET, 6'd37, 16'd500, '0, '0, 0, '0));
     send(2, make_message(MSG_FENCE, 6'd37, 16'd600, '0, '0, 0, '0));
     send(2, make_message(MSG_READ, 6'd37, 16'd700, '0, '0, 0, '0));
@@ -251,11 +265,33 @@ module tb_classifier;
     end
     expected_credits[0] += 20;
 
+    $display("classifier: back-to-back reads at one message every three cycles");
+    g_port[0].sink.stall_percent = 0;
+    g_queue[0].source.gap_percent = 0;
+    repeat (10) @(negedge clk);
+    for (int i = 0; i < 12; i++)
+      send(0, make_message(MSG_READ, 6'd51, 16'(2000 + i), line0, '0, 0, '0));
+    begin
+      int cycles;
+      cycles = 0;
+      while (g_port[0].sink.items.size() < 35 && cycles < 200) begin
+        @(negedge clk);
+        cycles++;
+      end
+      `CHECK(g_port[0].sink.items.size() == 35 && cycles <= 3 * 12 + 4,
+             $sformatf("12 reads in %0d cycles", cycles))
+    end
+    expected_credits[0] += 12;
+
+    `CHECK(ready_changes == 0,
+           $sformatf("queue readies never follow a request or fence ready (%0d changes inside a cycle)",
+                     ready_changes))
+
     repeat (5) @(negedge clk);
     `CHECK(credits[0] == expected_credits[0] && credits[1] == expected_credits[1] &&
            credits[2] == expected_credits[2],
            $sformatf("credits returned %0d %0d %0d", credits[0], credits[1], credits[2]))
-    `CHECK(count_reads == 11 && count_flushes == 12 && count_writes == 35 && count_fences == 3 &&
+    `CHECK(count_reads == 23 && count_flushes == 12 && count_writes == 35 && count_fences == 3 &&
            count_frontier_sets == 1,
            $sformatf("accept counters %0d %0d %0d %0d %0d", count_reads, count_flushes, count_writes,
                      count_fences, count_frontier_sets))

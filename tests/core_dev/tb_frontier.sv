@@ -12,6 +12,7 @@ module tb_frontier;
   always #5 clk = !clk;
 
   logic [1:0]       epoch;
+  logic             tables_ready = 1'b0;
   logic [1:0]       done_valid;
   logic [1:0]       done_ready;
   logic [1:0][5:0]  done_requester;
@@ -128,6 +129,11 @@ module tb_frontier;
     fence_source.items.delete();
     repeat (2) @(negedge clk);
     rst = 1'b0;
+
+    $display("frontier: EPOCH waits for the tables");
+    repeat (30) @(negedge clk);
+    `CHECK(msg_sink.items.size() == 0, "no EPOCH while the slices clear their tables")
+    tables_ready = 1'b1;
 
     $display("frontier: EPOCH after reset");
     `WAIT_UNTIL(msg_sink.items.size() == 3, 20)

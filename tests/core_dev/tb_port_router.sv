@@ -39,6 +39,19 @@ module tb_port_router;
             40'(index * 977 + link), 6'(index % 64)};
   endfunction
 
+  // Sample the input readies after the sources and the sink have moved, to catch a
+  // combinational path from req_ready or from the other input
+  int ready_changes = 0;
+
+  always @(posedge clk) begin
+    logic [1:0] settled;
+    logic       settled_in_reset;
+    #1 settled = in_ready;
+    settled_in_reset = rst;
+    @(negedge clk);
+    #2 if (!settled_in_reset && in_ready != settled) ready_changes++;
+  end
+
   // Check that each link's requests arrive whole and in order
   task automatic check_order(input int count, input string what);
     int next [2];
@@ -89,6 +102,30 @@ module tb_port_router;
     `WAIT_UNTIL(sink.items.size() == 400, 5000)
     check_order(200, "order kept under stalls");
     `CHECK(count_stall_cycles > 0, "stall cycles counted")
+    `CHECK(ready_changes == 0,
+           $sformatf("input readies change only on the clock (%0d changes inside a cycle)", ready_changes))
+
+    $display("port_router: a stalled slice fills both stages and stops both inputs");
+    sink.items.delete();
+    sink.stall_percent = 100;
+    g_link[0].source.gap_percent = 0;
+    g_link[1].source.gap_percent = 0;
+    begin
+      int taken_before;
+      int taken_now;
+      taken_before = g_link[0].source.taken + g_link[1].source.taken;
+      for (int i = 0; i < 4; i++) begin
+        g_link[0].source.items.push_back(request(0, i));
+        g_link[1].source.items.push_back(request(1, i));
+      end
+      repeat (20) @(negedge clk);
+      taken_now = g_link[0].source.taken + g_link[1].source.taken - taken_before;
+      `CHECK(sink.items.size() == 0 && req_valid && in_ready == 2'b00 && taken_now == 5,
+             $sformatf("five requests held, both inputs stopped (%0d taken)", taken_now))
+    end
+    sink.stall_percent = 0;
+    `WAIT_UNTIL(sink.items.size() == 8, 100)
+    check_order(4, "order kept after the stall");
 
     $display("port_router: one input alone runs at full rate");
     sink.items.delete();
@@ -103,6 +140,22 @@ module tb_port_router;
         cycles++;
       end
       `CHECK(sink.items.size() == 20 && cycles <= 22, $sformatf("20 requests in %0d cycles", cycles))
+    end
+
+    $display("port_router: a lone request passes both stages in two cycles");
+    sink.items.delete();
+    repeat (5) @(negedge clk);
+    g_link[0].source.items.push_back(request(0, 50));
+    begin
+      int cycles;
+      cycles = 0;
+      while (sink.items.size() == 0 && cycles < 20) begin
+        @(negedge clk);
+        cycles++;
+      end
+      // One of the cycles is the source model's own, before it offers the request
+      `CHECK(sink.items.size() == 1 && cycles == 3,
+             $sformatf("taken by the sink %0d cycles after it is queued", cycles))
     end
 
     report_result("port_router");

@@ -35,6 +35,7 @@ module codec_tb;
     logic [9:0] code, code_b;
     logic       rd, rd_b;
     decoded_t   d;
+    encode_parts_t parts;
     int         comma_errors, run_errors;
     logic [15:0] crc;
     logic [7:0]  crc8;
@@ -59,6 +60,13 @@ module codec_tb;
               $sformatf("disparity of %h rd %0d", characters[i], r));
         check($countones(code) >= 4 && $countones(code) <= 6, "disparity range");
       end
+
+      // Check the disparity flip that the sender takes from the parts: the 6b block is
+      // unbalanced when mid_minus is set, the 4b block for y = 0, 4 and 7
+      parts = encode_parts(characters[i][7:0], characters[i][8]);
+      check(code_unbalanced(encode_join(parts, 1'b0)) ==
+            (parts.mid_minus ^ (parts.y == 3'd0 || parts.y == 3'd4 || parts.y == 3'd7)),
+            $sformatf("disparity flip of %h from its parts", characters[i]));
     end
 
     // Decode all 1,024 patterns against the encoded set

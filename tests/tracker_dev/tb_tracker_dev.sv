@@ -53,6 +53,7 @@ module tb_tracker_dev;
   logic [31:0] count_ecc_corrected;
   logic [31:0] count_ecc_uncorrectable;
   logic [12:0] entries_in_use;
+  logic        tables_ready;
 
   always #5 clk = !clk;
 

@@ -9,8 +9,8 @@ with `make ooc-core`, which fails when a unit misses the target.
 
 | Unit | LUTs | FFs | Distributed RAM | EBR | Fmax (MHz) |
 |---|---|---|---|---|---|
-| classifier | 1022 | 993 | 0 | 2 | 184.6 |
-| port_router | 188 | 171 | 0 | 0 | 346.7 |
+| classifier | 1013 | 995 | 0 | 2 | 188.1 |
+| port_router | 554 | 458 | 0 | 0 | 231.3 |
 | port_transmit | 400 | 321 | 8 | 0 | 291.6 |
 | ack_decoder | 88 | 93 | 0 | 0 | 354.9 |
 | frontier | 1142 | 536 | 30 | 2 | 145.8 |
@@ -21,7 +21,7 @@ with `make ooc-core`, which fails when a unit misses the target.
 LUTs are the TRELLIS_COMB cells that nextpnr reports, so carry-chain halves and the logic slots of distributed RAM
 are counted with the LUT4s. Distributed RAM is the number of TRELLIS_RAMW cells. The 32-bit event counters take a
 large share of every small unit. Each instance of the bridge core has two of every unit, which comes to about
-7,300 LUTs and 8 EBR for these units.
+8,000 LUTs and 8 EBR for these units.
 
 ## Runs that failed and their fixes
 
@@ -60,6 +60,14 @@ with the ports of the tracker slices and the link endpoints left open. That run 
 The window query from the classifier is therefore registered at the classifier side, and the answer to a pending
 fence takes one more cycle. The combined figures are indicative only, because the tracker slices and link
 endpoints, which drive and take these streams in the full design, were not present.
+
+Because the combined run left out the tracker slices, it missed the chain that failed in the first full place and
+route, from the slice's `req_ready` through the port router's grant into the request decoder. The port router now
+has an arbitration stage and an output stage, each a skid buffer with a registered ready, and the decoder and the
+fence queue refill their registers only when they are empty. The router grew from 188 LUTs and 171 FFs to 554 and
+458, and its output stage adds one cycle between a classifier and its slice. A wrapper of both classifiers, both
+routers and both slices went from 106.0, 99.0 and 96.5 MHz (seeds 1 to 3) to 126.8, 111.1 and 118.7 MHz, and its
+worst path moved from that chain into the request decoder and into the slice's use of the request line.
 
 ## Not checked
 

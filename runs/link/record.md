@@ -99,6 +99,37 @@ registered choice were at the top instead. Each of these is a single-cycle loop 
 its own state, so another register would halve the rate of that loop. The spread between seeds is
 as large as the remaining gap.
 
+## Reset flag copies and transmit changes
+
+In the first full place and route the transmit-lane reset flag failed `tx_clk`, because the
+four endpoints' identical synchronizers of `tx_reset` were merged into one register that gated
+the column push on both sides of the die. Each endpoint now synchronizes `tx_reset` and
+`core_reset` with chains of its own, marked `keep`, and the sender and the lanes keep registered
+copies of the flag next to their uses. The column push is gated in the sender's own output
+register. Two further paths were shortened in the same change: the disparity flips are registered
+with the codes and taken from the parts of the code, and the scheduler's frame picks are also
+registered one-hot. No cycle was added on the transmit path.
+
+The runs below used the same flow as the result above, on seeds 1 to 4. Figures are post-route
+`tx_clk` in MHz.
+
+| Kind | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| requester, before | 191.9 | 197.6 | 207.1 | 191.7 |
+| requester, after | 188.5 | 209.0 | 180.2 | 191.5 |
+| fabric, before | 207.9 | 178.5 | 188.5 | 184.7 |
+| fabric, after | 215.1 | 175.7 | 204.5 | 199.4 |
+
+A single endpoint never had the merged flag, so the change stays within the spread between
+seeds. Over the eight runs `rx_clk` lies between 182 and 216 MHz after the change (176 to 214
+before) and `core_clk` between 185 and 205 MHz (178 to 197 before).
+
+The reset flag is no longer on any worst path. On the requester link the worst transmit paths
+are now a frame's commit into the read pointer of the transmit source and the lane FIFO's head
+into the next pick. On the fabric link they are the pick into the fabric queues' offer and the
+offer's own choice of queue. These are the single-cycle loops described above. The endpoint
+uses 28 and 17 fewer LUT4s and 9 more registers (requester, fabric).
+
 ## Not checked
 
 No netlist simulation was run, so the DP16KD instances are checked only by the place and route

@@ -88,3 +88,161 @@ shorten it. The same endpoint reached 192 MHz transmit out of context
 
 Neither fix was made in this run. `core_clk` is met on seeds 3 and 4 and missed
 on seeds 1 and 2, and `tx_clk` is missed on all four.
+
+## Path fixes
+
+Both failing paths were cut in the RTL after this run. The full place and
+route has not been repeated, so every figure below is out of context and none
+of them is a full-design result.
+
+### `core_clk`: the request ready chain
+
+The tracker slice decides `req_ready` late in the cycle from its issue state,
+and the slice, with its 52 block RAMs, is placed far from the classifiers. The
+port router now has two stages, each a skid buffer whose ready toward its
+source is a register:
+
+| Stage | Registers | Ready toward the source |
+|---|---|---|
+| Arbitration | routed request, one spare per classifier | `in_ready` of a classifier is set while its spare is empty |
+| Output | slice request, one spare | the arbitration stage may move while the output spare is empty |
+
+The slice's ready reaches only the output stage, so that stage can be placed
+next to the slice. Neither that ready nor the other classifier's valid reaches a
+classifier. One classifier alone still gets a request through every cycle, and
+a stalled slice holds five requests before both classifiers stop. The output
+stage adds one cycle (11.1 ns at 90 MHz) to every read, flush and write between
+the classifier and the slice, so the path alone in the read latency budget of
+the specification grows from 436 to 447 ns and the sum from 869 to 880 ns,
+still under the 900 ns design target.
+
+The same pattern was checked at the other ready and valid ports of the
+classifier and the router, and two more were cut. The request decoder now
+takes the last word of a message only into an empty request register, and the
+fence queue only into an empty fence register. The router's and the
+frontier's readies therefore end at a register and no longer pass through the
+classifier into the receive queue reader of the link endpoint. A message has
+at least three words, so this costs no throughput while each request is taken
+within two cycles. The window query was already registered in both directions,
+and slot frees and payload reads have no ready.
+
+The path alone cannot be seen when a unit is placed by itself, because
+nextpnr times no path to or from a port out of context. A wrapper of the two
+classifiers, the two port routers and the two tracker slices, with all other
+ports left open, was therefore placed and routed at 120 MHz. The wrapper is not
+kept in the repository.
+
+| Request path wrapper | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|
+| before | 106.0 | 99.0 | 96.5 | slice walk state, `req_ready`, router grant, decoder enables |
+| after | 126.8 | 111.1 | 118.7 | inside the request decoder (seeds 1, 2), router request into the slice's hazard check (seed 3) |
+
+```
+before  Source g_port[1].u_slice.g_walk[1].u_walk.state_TRELLIS_FF_Q.Q
+        Sink   g_requester[0].u_classifier.g_port[1].decoder.request_seq_TRELLIS_FF_Q.CE
+        2.02 ns logic, 7.42 ns routing
+after   Source g_requester[1].u_classifier.g_port[0].decoder.word_index_TRELLIS_FF_Q_1.Q
+        Sink   g_requester[1].u_classifier.g_port[0].decoder.query_valid_TRELLIS_FF_Q.DI
+        1.84 ns logic, 6.05 ns routing
+```
+
+With `make ooc-core` the router alone goes from 188 LUTs, 171 FFs and
+346.7 MHz to 554 LUTs, 458 FFs and 231.3 MHz, and the classifier from 185.8 to
+188.1 MHz. Every other unit is unchanged.
+
+### `tx_clk`: the transmit-lane reset flag
+
+The netlist shows why the flag fans out so far. Every endpoint synchronized
+`tx_reset` with its own `reset_sync`, but all four endpoints get the same
+`tx_reset`, so synthesis merged the four synchronizers into one register. That
+one flag gated the column push of all four endpoints, on both sides of the
+die. The synchronizer of `core_reset` (`core_hold`) was merged in the same way,
+and it gates the receive queue outputs and the transmit writer's ready of all
+four endpoints at `core_clk`.
+
+The changes are:
+
+- Each endpoint synchronizes `tx_reset` and `core_reset` with chains of its
+  own, marked `keep` so that synthesis does not merge them.
+- The sender keeps two registered copies of the flag, one for the pick (space
+  flags and rewind) and one for the column push, and the lanes keep one for
+  the underflow count. All are marked `keep`.
+- The column push is gated in the sender's own output register, so the flag
+  copy only reaches the D input of that register. The endpoint no longer
+  gates the push. The sender's count of columns in flight counts every column
+  that leaves, so columns dropped during a reset still leave the count.
+- Each copy is one register behind the flag, so after a transmit reset the
+  sender starts and the lanes take columns one cycle later than before.
+
+Out of context, with the flag gone from the critical path, two more paths were
+shortened. The disparity flip of each lane is registered with the codes and
+taken from the parts of the code (the 6b block after negative disparity, and
+the unbalanced 4b blocks of y = 0, 4 and 7) instead of from a count of ones,
+and the frame picks of the scheduler are registered one-hot as well. Neither
+change adds a cycle.
+
+The effect of the merged flag shows only when the four endpoints are placed
+together. `bridge_core` was therefore also placed and routed out of context
+(all four endpoints and the core, no pins, 120 MHz core clock and 200 MHz link
+clocks). Before the fix its worst transmit path was the merged flag itself
+(seed 1):
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_link[0].u_link.lanes_in_reset_TRELLIS_FF_Q.Q
+Info:    routing  4.36  4.76 Net g_link[0].u_link.lanes_in_reset (107,67) -> (12,74)
+Info:                          Sink g_link[2].u_link.transmit_lanes.column_push_LUT4_Z.D
+```
+
+| `bridge_core` out of context | `core_clk` | `tx_clk` | `rx_clk` (worst of four) |
+|---|---|---|---|
+| seed 1, before | 107.9 | 127.6 | 161.5 |
+| seed 1, after | 109.3 | 155.6 | 153.1 |
+| seed 2, before | 103.0 | 114.4 | 148.1 |
+| seed 2, after | 117.0 | 156.2 | 162.6 |
+
+On seed 2 the worst paths before the fix are the two paths of the full design,
+the slice's `held_fresh` into the decoder's request register (1.84 ns logic,
+7.88 ns routing) and `g_link[0].u_link.lanes_in_reset` into the sender of the
+same endpoint (1.67 ns logic, 7.07 ns routing). After the fix the worst
+transmit path on both seeds is the scheduler of fabric link 2 (1.48 and 1.84
+ns logic, 4.95 and 4.57 ns routing), and no path starts at a reset flag. The
+receive side was not changed, and its figures move with placement. The worst
+`core_clk` path on both seeds is now the router's request register into the
+slice's hazard check, because the slice uses `req_line` in the cycle it is
+offered, for the bucket address, the hazard compares and the overflow search:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_port[0].u_router.req_line_TRELLIS_FF_Q_28.Q
+Info:                          Sink g_port[0].u_slice.new_hazard_TRELLIS_FF_Q.LSR
+Info: 1.94 ns logic, 7.21 ns routing
+```
+
+Post-route `tx_clk` of one endpoint with `make ooc-link` (target 200 MHz), in
+MHz:
+
+| Kind | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| requester, before | 191.9 | 197.6 | 207.1 | 191.7 |
+| requester, after | 188.5 | 209.0 | 180.2 | 191.5 |
+| fabric, before | 207.9 | 178.5 | 188.5 | 184.7 |
+| fabric, after | 215.1 | 175.7 | 204.5 | 199.4 |
+
+A single endpoint never had the merged flag, so these figures stay within
+the spread between seeds. Out of context the transmit side still misses
+200 MHz on most seeds, as before. Its worst paths are now the scheduler's
+single-cycle loops (a frame's commit into the source's read pointer, the pick
+into the fabric queues' offer, and the offer's own choice of queue), not the
+reset flag.
+
+### Not checked
+
+The full design was not placed and routed again, so neither clock is shown to
+be met on the real pins. Hold and the routed delays of the clock crossings
+were not checked. Two ready chains of the same kind remain outside the units
+that were changed: the ack decoder passes the slice's `ack_ready` to the fabric
+link's receive queue, and the frontier's `done_ready` depends on the `done_valid`
+of both slices, so one slice's done output reaches the other slice through the
+frontier. The response split's receive queue ready, which depends on the
+queue's own output word, was the worst `core_clk` path of `bridge_core` before
+the fix. The slice's wide use of `req_line` in its first cycle, the worst
+`core_clk` path after the fix, can only be shortened inside the slice.
