@@ -592,7 +592,7 @@ The sum of about 880 ns meets the 900 ns target only under three conditions:
 
 ``make tb-latency`` measures every read and flush at the pins
 (``runs/latency/record.md``), and the RTL misses both the sum and the limit.
-A read with nothing ahead takes at least 528.7 ns instead of 436 ns: 230 ns
+A read with nothing ahead takes at least 539.8 ns instead of 447 ns: 230 ns
 from the pins to the header read-out (139 ns in the sum), 56 ns in port
 transmit (not in the sum) and 176 ns from the transmit crossing to the pins
 (75 ns). Writes that the slice forwarded just ahead of the read share the
@@ -600,8 +600,9 @@ port's one transmit crossing, and their 19 words each cross before the read,
 so a read can wait for two long frames rather than one. With reads, flushes
 and writes from both requester links at the highest rate the credits allow,
 the 99th percentile of reads with no write of their link and port in the
-400 ns before them is about 1,205 ns, and reads just behind such a write reach
-1,563 ns. These cases are open in the design review.
+400 ns before them is about 1,227 ns, and reads just behind such a write reach
+1,551 ns. With reads alone, every read leaves within 612 ns. These cases are
+open in the design review.
 
 Read credits and read throughput
 --------------------------------

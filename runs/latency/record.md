@@ -165,3 +165,26 @@ reported. The read credits keep the responses of one requester link at 1.5 M a s
 review's case of 6 M responses against the link's 3 M cannot be made at the pins, and the response
 checks cover only the load the credits allow. Released reads and reads that meet an outstanding
 write were not run, because the stall queue is not built.
+
+## Run on commit a022286
+
+Commit a022286 adds a registered stage to the port router (one `core_clk`
+cycle, 11 ns) and holds EPOCH until both slices have cleared their tables.
+`make tb-latency` then gave, with the same cases and seeds:
+
+| Figure | Case | Measured |
+|---|---|---|
+| EPOCH after the tables are clear | all | passes |
+| Shortest read, pins to pins | all | 539.8 ns |
+| Class a, 99 % and maximum | latency | 1,226.7 ns and 1,304.3 ns, 861 of 3,975 over 1 us |
+| Class b, maximum | latency | 1,551.0 ns |
+| Every read, maximum | read_rate | 612.1 ns, none over 1 us |
+| Reads and flushes a second leaving fabric link 0 | read_rate | 2.447 M |
+| READ_RESP a second on requester link 0 | response_converge | 1.511 M |
+| Read round trip, mean | response_converge | 1,902.7 ns |
+| WRITE_ACK pins to its slice, maximum | response_converge | 288.4 ns |
+
+The run ends with `tb: 0 passed, 3 failed`. The latency checks fail in
+`latency` and `response_converge`, and the rate check fails in `read_rate`.
+With the EPOCH fix the first reads no longer wait for the tables, so the
+maxima are now set by the transmit crossing and the writes ahead.

@@ -1,4 +1,4 @@
-# First place and route of bridge_top
+# Place and route of bridge_top
 
 The whole top level was placed and routed once on the real pins, with the RTL
 of commit da8573e (the files under `rtl/`, `constraints/` and `flow/` are
@@ -88,6 +88,28 @@ shorten it. The same endpoint reached 192 MHz transmit out of context
 
 Neither fix was made in this run. `core_clk` is met on seeds 3 and 4 and missed
 on seeds 1 and 2, and `tx_clk` is missed on all four.
+
+## Second run, with the retimed tracker slice
+
+The same flow ran on commit 4010460, which brought the tracker slice that
+meets 120 MHz alone. Synthesis gave 46,979 TRELLIS_COMB, 31,924 TRELLIS_FF
+and 151 DP16KD. The four seeds took 61 minutes side by side. Seed 4 spent
+about 30 minutes routing its last thousand arcs.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 90 | 81.0 (fail) | 87.6 (fail) | 85.1 (fail) | 82.1 (fail) |
+| `tx_clk` | 150 | 107.1 (fail) | 131.3 (fail) | 109.0 (fail) | 125.9 (fail) |
+| `rx_clk[0]` | 150 | 162.8 | 160.6 | 172.2 | 141.1 (fail) |
+| `rx_clk[2]` | 150 | 176.5 | 167.6 | 164.2 | 144.5 (fail) |
+
+Every other clock was met on every seed. The faster slice did not help the
+full design, because the worst `core_clk` path of every seed was still the
+ready chain from a slice's walk state through the receive queue's pop and
+the port router's grant into the classifier's decoder (2.38 ns logic, 9.98 ns
+routing on seed 1), and the worst `tx_clk` path was still the transmit-lane
+reset flag of requester link 0. The two receive clocks of seed 4 missed on
+paths that wound around the congested routing of that seed.
 
 ## Path fixes
 
