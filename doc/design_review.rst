@@ -63,7 +63,9 @@ Architecture
      - A Gray count of committed frames steps once per frame, and each frame's
        length is stored with it. Credit totals cross by handshake.
      - ``tests/link/loopback_tb.sv`` (``make link-test``, drifting
-       clocks). Routed-delay check not yet covered.
+       clocks), ``make cdc`` (every Gray pointer synchronized, no logic in
+       front of the first stage) and ``make cdc-routed`` (bit skew of each
+       pointer against one destination period on the routed design).
    * - 5
      - Thirty-two released polling reads ahead of a new read add 2.1 us, and
        two requester links reading one port offer 30 M frames a second to a

@@ -45,10 +45,11 @@ module frontier
 
   localparam int FENCES = 16;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     S_IDLE,
     S_LATCH,
     S_UPDATE,
+    S_STORE,
     S_CLEAR
   } state_t;
 
@@ -127,6 +128,8 @@ module frontier
   logic        continue_run;
   logic [15:0] next_frontier;
   logic [10:0] op_next_word;
+  logic        store_frontier;
+  logic        store_continue;
 
   // Search byte groups first and then across them, to keep the logic shallow
   always_comb begin
@@ -163,7 +166,8 @@ module frontier
   // RAM ports
   logic [4:0] clear_index;
 
-  assign bitmap_read_address = state == S_UPDATE ? {op_requester, op_word + 5'd1}
+  assign bitmap_read_address = state == S_UPDATE ? {op_requester, op_word + 5'd1} :
+                               state == S_STORE  ? {op_requester, op_word}
                                                  : {pick_requester, pick_seq[9:5]};
   assign bitmap_write         = (state == S_UPDATE && op_in_window) || state == S_CLEAR;
   assign bitmap_write_address = state == S_CLEAR ? {op_requester, clear_index} : {op_requester, op_word};
@@ -201,11 +205,19 @@ module frontier
         S_LATCH: state <= S_UPDATE;
 
         S_UPDATE: begin
-          if (op_in_window && op_at_frontier) frontier_value[op_requester] <= next_frontier;
-          op_frontier <= next_frontier;
-          op_word     <= op_word + 5'd1;
-          op_is_done  <= 1'b0;
-          state       <= op_in_window && continue_run ? S_LATCH : S_IDLE;
+          store_frontier <= op_in_window && op_at_frontier;
+          store_continue <= op_in_window && continue_run;
+          op_frontier    <= next_frontier;
+          op_word        <= op_word + 5'd1;
+          op_is_done     <= 1'b0;
+          state          <= S_STORE;
+        end
+
+        // Write the new frontier a cycle after it is found, because the search and the
+        // distributed RAM are far apart. No operation reads the RAM meanwhile.
+        S_STORE: begin
+          if (store_frontier) frontier_value[op_requester] <= op_frontier;
+          state <= store_continue ? S_LATCH : S_IDLE;
         end
 
         S_CLEAR: begin
