@@ -27,39 +27,45 @@ make ci
 `.ci/run` installs the packages it needs and calls this command. It lints the
 RTL, checks the pin plan and the documents, runs the transaction model's unit
 tests and the units' testbenches, runs the top-level testbench, synthesizes
-`bridge_top` with yosys `synth_ecp5`, packs it with nextpnr-ecp5, and plants
-the faults of `tests/cases/mutants.csv` in copies of the design, failing unless
-each is caught. On commit da8573e it passed in 22 minutes with an empty
-`HOME`.
+`bridge_top` with yosys `synth_ecp5`, packs it with nextpnr-ecp5, checks every
+clock crossing of the netlist, and plants the faults of
+`tests/cases/mutants.csv` in copies of the design, failing unless each is
+caught. On commit 7d2cea6 it passed in 19 minutes with an empty `HOME`.
 
 Runs outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make model` | both Murphi models with rumur |
+| `make model` | both Murphi models with rumur, and the planted faults they must find |
 | `make pnr` | place and route of `bridge_top` on four seeds |
+| `make bitstream` | ecppack of one routed seed |
+| `make cdc-routed` | the routed delays of the clock crossings against their bounds |
+| `make coverage` | line coverage of the RTL under the `make tb` cases |
+| `make tb-latency` | read latency, read rate and responses measured at the pins |
+| `make tb-long`, `make tb-resets` | long and colliding scenarios, each domain reset alone in mid-traffic |
+| `make release` | all of the above, each run even when an earlier one fails |
 | `make clockplan` | the clock-plan design alone on the real pins |
-| `make tb-long` | long testbench scenarios |
 | `make ooc-tracker`, `ooc-link`, `ooc-core`, `ooc-sram`, `ooc-mgmt` | each unit placed and routed out of context |
-| `make tb-resets` | each domain reset alone in mid-traffic |
 
 ## Status
 
-The figures below come from commit da8573e (place and route in
-`runs/pnr/record.md`), and from the unit runs named with each.
+The figures below come from commit a022286 (place and route in
+`runs/pnr/record.md`, latency in `runs/latency/record.md`, coverage in
+`runs/coverage/record.md`), and from the unit runs named with each.
 
 Built and tested:
 
 | Unit | Test | Result |
 |---|---|---|
-| Link endpoint, four instances | `make link-test`, lossy and skewed loopback | 15,959 checks pass |
-| Tracker slice, two instances | `make tracker-dev-test` | 42,332 checks pass, probe of 18 cycles at a chain of eight, 2 cycles a lookup on short chains, 30.8 M lookups with 6.2 M inserts and deletes a second |
+| Link endpoint, four instances | `make link-test`, lossy and skewed loopback | 16,211 checks pass |
+| Tracker slice, two instances | `make tracker-dev-test`, `tracker-pool-test`, `tracker-full-test` | 42,248, 94,255 and 4 checks pass: probe of 18 cycles at a chain of eight, 31.1 M lookups with 6.2 M inserts and deletes a second, first-in, first-out entry pool, 4,094 writes outstanding |
 | Classifier, port router, port transmit, frontier, response units | `make core-dev-test` | 7 units pass |
 | Management port, wired for its bus, identification, epoch, core, SRAM and transmit resets, DELAYF taps and core counters | `make mgmt-dev-test`, and the top-level testbench | 1,961 checks pass |
 | SRAM controller, tested alone and not wired | `make sram-dev-test` | 40 checks pass |
-| Top level with pins, PLLs, edge clocks and DDR cells | `make tb` (no colliding lines, errors and replay, retrain, transmit reset) | 4 cases pass when run on da8573e |
+| Top level with pins, PLLs, edge clocks and DDR cells | `make tb` (no colliding lines, errors and replay, retrain, transmit reset) | 4 cases pass |
 | Transaction model | `make model-test` | 35 tests pass |
 | Pin plan | `make pins` | 207 of 365 I/O, every port pinned and checked |
+| Clock crossings | `make cdc`, `make cdc-selftest` | 376 crossings in the netlist, all listed |
 
 Met:
 
@@ -67,19 +73,27 @@ Met:
   gives, checked against the Trellis database.
 - The clock plan was placed and routed alone before the pins were frozen
   (`runs/clockplan/record.md`).
-- The whole top level was placed and routed on all four seeds. Every clock
-  but `core_clk` and `tx_clk` is met on every seed. The design uses 47,061
-  LUTs and 147 of 208 EBR.
 - `make model` passes: the message-level ordering model, the slice pipeline
   models and every planted fault they must find (`runs/model/record.md`,
   `runs/model/pipeline_record.md`). Their counterexamples are step traces in
   `tests/cases/`, replayed by the transaction model's unit tests.
+- Every row of the design review names the test or run that covers it.
+- The testbench covers 93.1 % of the RTL's lines (limit 90 %).
+- Every clock crossing of the synthesized netlist is listed with its
+  synchronizer and bound in `doc/clock_reset_plan.rst`.
+- The tracker slice meets 120 MHz alone on five seeds.
 
 Open:
 
-- `tx_clk` reaches 117.4 to 124.7 MHz against 150 MHz, on all four seeds.
-- `core_clk` reaches 79.1 to 91.3 MHz against 90 MHz, met on seeds 3 and 4
-  only. Seed 1 is the committed seed.
+- The whole top level was placed and routed on four seeds
+  (`runs/pnr/record.md`). `core_clk` is met on seeds 1 to 3 (93.1 to
+  106.3 MHz) and missed on seed 4 (85.1 MHz). `tx_clk` reaches 137.1 to
+  148.1 MHz against 150 MHz on every seed, and the requester links'
+  receive clocks miss on three seeds (141.5 to 148.1 MHz). The design uses
+  47,367 LUTs and 165 of 208 EBR.
+- Reads and flushes miss the 1 us limit at load (`make tb-latency` fails,
+  known issue 8), and a port carries 2.447 M reads a second against the
+  3.2 M of the specification's arithmetic.
 - The stall queue and wake-up, and payload retention with timeout resend, are
   not built. The SRAM controller is built and tested alone, but nothing uses
   it yet.
@@ -101,29 +115,40 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    cell has one clock), and the capture phase must move from the placeholder
    90 degrees to the 285 degrees that `doc/sram_timing.rst` derives. Every
    figure of that budget is assumed, and the capture margin is under 1 ns.
-4. `tx_clk` and `core_clk` miss timing in the full design
-   (`runs/pnr/record.md`): a ready chain from the slice through the port
-   router into the classifier, and the transmit-lane reset flag of a link
-   endpoint fanning out into its scheduler.
-5. The requester link endpoint misses its 200 MHz out-of-context target
-   (176 MHz receive, 192 MHz transmit on the default seed,
-   `runs/link/record.md`). The tracker slice now meets its 120 MHz target
-   alone (130.4 to 134.6 MHz on five seeds, `runs/tracker/record.md`), but the
-   full place and route in `runs/pnr/record.md` still holds the earlier slice.
+4. `tx_clk` misses in the full design on every seed, on the scheduler loop
+   of a requester link's sender and on the transmit domain reset, and the
+   requester links' receive clocks miss on three seeds in the framer
+   (`runs/pnr/record.md`). `core_clk` misses on seed 4 on the frontier's
+   write, which commit 8869ce5 registers but which was not placed and
+   routed again.
+5. The requester link endpoint misses its 200 MHz out-of-context target on
+   most seeds (180 to 209 MHz transmit, `runs/link/record.md`). Its limits
+   are the scheduler's single-cycle loops.
 6. The tracker's free-entry pool is first in, first out (row 20), so a
    stale tag must be late by 256 allocations for each free entry. With the
    table nearly full only two entries are free, and an acknowledgment late
    by 512 writes (about 170 us) can delete a live write. An uncorrectable
    word in the pool loses its entry until a core reset, and the slice can
-   then stall with every write credit in use.
+   then stall with every write credit in use (row 23).
 7. The delete step must also examine stall records still in the slice's stall
    output queue (row 21). This is a rule for the stall queue, which is not
    built.
-8. A read whose frame ends just after a write's on the same link and port
-   waits for the write's commit and read-out, about 1,120 ns against the 1 us
-   limit (row 18).
-9. The read and flush credits that bound the latency limit reads and
-   flushes to about 3.3 M a second a port (row 16).
+8. Reads and flushes miss the 1 us limit at load, and `make tb-latency`
+   fails on it (`runs/latency/record.md`). A read with nothing ahead takes
+   at least 539.8 ns against the 447 ns of the latency sum (row 24). Writes
+   forwarded just ahead of a read share the port's one transmit crossing, so
+   the read can wait for two long frames (row 25): 861 of 3,975 reads with
+   no write of their link and port just ahead took over 1 us, up to
+   1,304 ns. A read just behind a write of its link and port waits for the
+   write's commit and read-out (row 18, up to 1,551 ns), and one behind a
+   write to the same full bucket waits up to 44 cycles in the slice instead
+   of 18 (row 22).
+9. The read and flush credits that bound the latency limit reads and flushes
+   to 2.447 M a second a port as measured, against 3.2 M by the
+   specification's arithmetic, because the credit cycle follows the slow
+   path of item 8 (row 16). The same credits keep a requester link at about
+   1.5 M responses a second, so the 6 M of review row 7 cannot be offered
+   at the pins.
 10. A FRONTIER_SET and a following write travel in different receive queues,
     so the host must send a FENCE after FRONTIER_SET and wait for its
     FENCE_DONE before writing (row 19).
@@ -148,44 +173,49 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     `make cdc` (in CI) finds every clock crossing of the synthesized netlist
     and fails on one that `tests/cases/cdc_crossings.csv` does not list or
     that has logic in front of its first synchronizer stage. The routed
-    delays of the crossings are checked against their bounds only by
-    `make cdc-routed` after `make pnr`. The elastic buffer's distributed RAM
-    path and the management bus pins have bounds in
-    `doc/clock_reset_plan.rst` but no check, because nextpnr does not time
-    them.
+    delays are compared with the bounds by `make cdc-routed` after
+    `make pnr`. The elastic buffer's distributed RAM path and the management
+    bus pins have bounds in `doc/clock_reset_plan.rst` but no check, because
+    nextpnr does not time them.
 15. Receive-domain reset requests of the management port do nothing, because
     the link endpoint has no retrain-gate input. RESET_CAUSE and the
     whole-bridge reset register have no reset controller behind them. Link
-    and SRAM counters read 0, and only the protocol-error interrupt source is
-    wired.
+    and SRAM counters read 0, only the protocol-error interrupt source is
+    wired, and the management port's core-ready status bit reads 0.
 16. Unit counters are cleared by a core reset, while the interface document
-    says only the whole-bridge reset clears them.
+    says only the whole-bridge reset clears them. The slice's lookup counter
+    counts a miss and a hit finished in the same cycle as one lookup.
 17. Resource estimates are exceeded: each link endpoint takes about 5,400 or
     5,050 LUTs and 9 or 10 EBR against 3,000 and 8, each tracker slice 9,514
-    LUTs and 59 EBR against 6,500 and 24, and the management port
-    with every counter attached would take about 4,100 LUTs against 2,500.
-    The design is neither padded nor cut to the estimates.
+    LUTs and 59 EBR against 6,500 and 24, and the management port with every
+    counter attached would take about 4,100 LUTs against 2,500. The design
+    uses 165 EBR against the 116 of the estimate. It is neither padded nor
+    cut to the estimates.
 18. A whole-bridge reset of one end of a link alone cannot resynchronize its
     link sequence numbers, so both ends must be reset together. The bridge
     also sends one NAK on every link when it comes up, which causes a
     harmless replay.
 19. A write keeps its classifier payload slot while it waits in the slice,
     so stalled writes can stop a port queue once its 32 slots are taken.
-20. The release checks are not run: nextpnr on a committed seed with every
-    clock met, the long Verilator rate runs, line coverage, the netlist smoke
-    test, the four-state Icarus run and ecppack of the whole design.
+20. Release checks not met or not run: nextpnr does not meet every clock on
+    any seed (item 4), `make tb-latency` fails (items 8 and 9), the
+    colliding `make tb-long` cases stop (item 1), and the netlist smoke test
+    of the testbench and the four-state Icarus run do not exist. Icarus 13
+    rejects the constant functions of the link package (variable-indexed
+    assignments inside a constant function).
 21. `make model-pipeline` uses all 15 threads and about 8.4 GB, and took
-    about 4 minutes; on a smaller machine it can pass the five-minute limit.
-22. A read or flush that meets an older write on its bucket waits for that
-    write's table writes. Behind a write to another line of a full bucket it
-    was measured at 44 cycles (489 ns) from acceptance to forward
-    (`runs/tracker/pipeline.md`), while the latency budget counts the 18-cycle
-    probe (200 ns). Such a read misses the 1 us limit.
-23. A link's transmit logic and the core side of its crossings leave the
+    about 2 to 3 minutes; on a smaller machine it can pass the five-minute
+    limit.
+22. A link's transmit logic and the core side of its crossings leave the
     whole-bridge reset only once that link's forwarded clock runs, which the
     specification does not state. The handshake registers of the crossings
     have no in-reset flag.
-24. The four-state Icarus run and the netlist smoke test of the testbench
-    do not exist. Icarus 13
-    rejects the constant functions of the link package (variable-indexed
-    assignments inside a constant function).
+23. The slice uses the offered request's line in the cycle it is offered, for
+    the bucket address, the hazard compares and the overflow search, which is
+    the next `core_clk` limit after the router's stages. Ready chains of the
+    same kind remain in the acknowledgment decoder, the frontier's done port
+    (one slice's done output reaches the other slice) and the response split.
+24. With the overflow list saturated, the slice reinserts overflow lines only
+    in cycles with no request or acknowledgment to issue, and every write in
+    flight reserves an overflow place, so with 11 or more overflow lines even
+    reads stop until the list drains.

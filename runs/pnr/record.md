@@ -49,8 +49,9 @@ Utilization, the same on every seed:
 | ECLKSYNCB | 8 | 10 |
 | TRELLIS_IO | 167 | 365 |
 
-The placement of seed 1 is drawn in `placement-seed1.png`, shaded by the share
-of used sites in each block of the die.
+The placement of this run's seed 1 is not kept. The picture in
+`placement.png`, shaded by the share of used sites in each block of the die,
+is of a later run.
 
 Hold was not checked: nextpnr-ecp5 reports no hold figures. The routed delays
 of the clock crossings were not checked either.
@@ -110,6 +111,52 @@ the port router's grant into the classifier's decoder (2.38 ns logic, 9.98 ns
 routing on seed 1), and the worst `tx_clk` path was still the transmit-lane
 reset flag of requester link 0. The two receive clocks of seed 4 missed on
 paths that wound around the congested routing of that seed.
+
+## Third run, with the path fixes
+
+Commit a022286 adds the port router's registered stages, the endpoints' own
+reset synchronizers and the EPOCH hold. Synthesis gave 47,367 TRELLIS_COMB,
+32,722 TRELLIS_FF and 165 DP16KD (the first-in, first-out entry pools add
+seven a slice). The four seeds took 46 minutes side by side, with
+`--detailed-timing-report`.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 90 | 98.5 | 106.3 | 93.1 | 85.1 (fail) |
+| `tx_clk` | 150 | 138.4 (fail) | 148.1 (fail) | 143.4 (fail) | 137.1 (fail) |
+| `tx_clk_left` | 150 | 159.3 | 204.8 | 201.3 | 179.2 |
+| `rx_clk[0]` | 150 | 148.1 (fail) | 158.0 | 151.3 | 158.5 |
+| `rx_clk[1]` | 150 | 158.9 | 152.8 | 141.5 (fail) | 147.1 (fail) |
+| `rx_clk[2]` | 150 | 158.7 | 158.4 | 156.3 | 164.1 |
+| `rx_clk[3]` | 150 | 170.3 | 170.2 | 162.0 | 177.2 |
+| `sram_clk` | 120 | 130.4 | 123.3 | 126.1 | 125.4 |
+| `sram_cap_clk` | 120 | 151.4 | 148.5 | 147.9 | 138.2 |
+| `mgmt_clk` | 50 | 98.2 | 111.4 | 112.1 | 99.2 |
+
+`core_clk` is now met on three seeds. Its worst path on seeds 1, 3 and 4 ran
+from the frontier's masks through the run search into the write data of the
+frontier's distributed RAM, 2.38 ns of logic and up to 9.38 ns of routing,
+and commit 8869ce5 registers the new value before the write. On seed 2 it is
+the response split's buffer count (2.95 ns logic, 6.45 ns routing). No path
+starts at the slice's ready any more.
+
+`tx_clk` misses on every seed, by 1 % to 9 %. Seed 2's worst path is the
+scheduler loop of requester link 0's sender, from the registered pick
+through the column issue into the round-robin choice of the credit pool:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_core.g_link[0].u_link.sender.pick_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+Info: 1.48 ns logic, 5.28 ns routing
+```
+
+Seed 3's is the transmit domain reset, routed 5.47 ns from the top-level
+reset register into link 0's transmit lanes. The receive clocks of the two
+requester links miss on three seeds, in the framer's CRC step, its buffer
+address and a lane's symbol error flag (about 2 ns logic and 4.5 to 5 ns
+routing). The placement of seed 2 is drawn in `placement.png`.
+
+`make cdc-routed` on seed 2 checked 874 bounded crossing inputs against their
+routed delays with no fault, and `make bitstream` packed seed 2.
 
 ## Path fixes
 
