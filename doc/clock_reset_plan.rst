@@ -596,8 +596,10 @@ management port holds a domain in reset through RESET_CTRL.
      - everything else
    * - Transmit
      - RESET_CTRL bit 2
-     - ``u_tx_reset`` and ``u_tx_left_reset``, endpoints pass it through
-       ``lanes_reset_sync``
+     - ``u_tx_reset`` and ``u_tx_left_reset``. Each endpoint keeps a
+       registered copy for its lanes (``lanes_reset_copy``), which releases
+       them one cycle after the reset ends, and a two-stage chain for its
+       sender (``lanes_reset_chain``)
      - resets the transmit lanes of all links and both elastic buffers, and
        each sender sees ``lanes_in_reset`` and rewinds to its oldest
        unacknowledged frame

@@ -66,7 +66,17 @@ module link_endpoint
   assign lanes_in_reset = lanes_reset_chain[1];
   assign core_hold      = core_hold_chain[1];
 
-  assign lanes_reset = tx_reset || tx_link_reset;
+  // Keep a registered copy of tx_reset next to the lanes. The single tx_reset register at the
+  // top would otherwise reach every lane register's LSR through a LUT from across the die. The
+  // copy asserts with tx_reset and releases a cycle after it, still a cycle before lanes_in_reset.
+  logic lanes_reset_copy;
+
+  (* keep *)
+  always_ff @(posedge tx_clk or posedge tx_reset)
+    if (tx_reset) lanes_reset_copy <= 1'b1;
+    else          lanes_reset_copy <= 1'b0;
+
+  assign lanes_reset = lanes_reset_copy || tx_link_reset;
 
   // Receive domain
   logic            retrain, gate, rx_up, nak_now, count_retrain, clock_lost_rx;
@@ -299,7 +309,7 @@ module link_endpoint
   );
 
   // New-frame source: the crossing itself, or the three fabric queues
-  logic        source_ready, source_pool, source_start, source_active, source_done, source_done_long;
+  logic        source_ready, source_pool, source_active, source_done, source_done_long;
   logic [4:0]  source_word;
   logic [31:0] source_data;
 
@@ -318,7 +328,7 @@ module link_endpoint
       .clk(tx_clk), .reset(tx_link_reset),
       .read_frames(cross_frames), .read_addr(cross_addr), .read_data(cross_data),
       .read_free_count(cross_free_count),
-      .source_ready(source_ready), .source_pool(source_pool), .source_start(source_start),
+      .source_ready(source_ready), .source_pool(source_pool),
       .source_active(source_active), .source_word(source_word), .source_data(source_data),
       .source_done(source_done),
       .queue_nonempty(tx_queues_nonempty)
@@ -410,7 +420,7 @@ module link_endpoint
 
   link_tx_sender #(.GRANT_POOLS(GRANT_POOLS)) sender (
     .clk(tx_clk), .reset(tx_link_reset), .lanes_in_reset(lanes_in_reset),
-    .source_ready(source_ready), .source_pool(source_pool), .source_start(source_start),
+    .source_ready(source_ready), .source_pool(source_pool),
     .source_active(source_active), .source_word(source_word), .source_data(source_data),
     .source_done(source_done), .source_done_long(source_done_long),
     .ack_seq(receive_state_tx.ack_seq), .ack_count(receive_state_tx.ack_count),

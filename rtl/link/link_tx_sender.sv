@@ -9,7 +9,6 @@ module link_tx_sender #(
   // new frames
   input  logic                         source_ready,
   input  logic                         source_pool,
-  output logic                         source_start,
   output logic                         source_active,
   output logic [4:0]                   source_word,
   input  logic [31:0]                  source_data,
@@ -107,7 +106,7 @@ module link_tx_sender #(
   // Credit state
   logic [GRANT_POOLS-1:0][11:0] sent_total;
   logic [GRANT_POOLS-1:0]       dirty;
-  logic [POOL_BITS-1:0]         credit_pick, refresh_pool, last_credit;
+  logic [POOL_BITS-1:0]         credit_pick, refresh_pool;
   logic                         credit_any;
   logic [5:0]                   refresh_count;
   logic [1:0]                   credit_cooldown;
@@ -129,13 +128,15 @@ module link_tx_sender #(
     if (reset) lanes_in_reset_push <= 1'b1;
     else       lanes_in_reset_push <= lanes_in_reset;
 
-  // Registered inputs of the pick. Some lag up to two cycles behind a commit, a repoint or the
+  // Registered inputs of the pick. Some lag up to three cycles behind a commit, a repoint or the
   // source's own registers, so those hold the pick for three cycles; any other change only
   // makes a column wait. The space flags allow for a column issued in the cycle they are computed.
   logic space, idle_space, new_ready, replay_ready, behind, align_due, credit_pending;
   logic ack_pending, nak_pending, frame_waiting;
   logic [1:0][11:0] available;
   logic [POOL_BITS-1:0] credit_pick_q, credit_pool_q;
+  logic pick_repoint_q, pick_align_q, pick_nak_q, pick_ack_q, pick_credit_q;
+  logic pick_replay_q, pick_new_q, pick_idle_q;
 
   assign available[0]  = far_total[0] - consumed[0];
   assign available[1]  = far_total[1] - consumed[1];
@@ -167,25 +168,27 @@ module link_tx_sender #(
       replay_ready   <= send_pointer != next_seq;
       behind         <= (unacked - send_pointer) != 8'd0 && (unacked - send_pointer) <= 8'(REPLAY_FRAMES);
       align_due      <= align_count >= ALIGN_INTERVAL;
-      credit_pending <= credit_any && credit_cooldown == '0 && dirty[credit_pick_q];
+
+      // Hold off the request while a credit goes out, because the choice still names its pool
+      credit_pending <= credit_any && credit_cooldown == '0 && dirty[credit_pick_q] && !pick_credit_q;
     end
   end
 
-  // Round-robin choice of the next pool to report
+  // Round-robin choice of the next pool to report: the lowest changed pool above the last one
+  // reported, else the lowest changed pool. The pools above the last one are kept as a mask.
+  logic [GRANT_POOLS-1:0] above_last, dirty_above;
+  logic [POOL_BITS-1:0]   lowest_above, lowest_dirty;
+
+  assign dirty_above = dirty & above_last;
+  assign credit_any  = dirty != '0;
+  assign credit_pick = dirty_above != '0 ? lowest_above : lowest_dirty;
+
   always_comb begin
-    credit_any  = 1'b0;
-    credit_pick = '0;
+    lowest_above = '0;
+    lowest_dirty = '0;
     for (int i = GRANT_POOLS - 1; i >= 0; i--) begin
-      if (dirty[i] && POOL_BITS'(i) <= last_credit) begin
-        credit_any  = 1'b1;
-        credit_pick = POOL_BITS'(i);
-      end
-    end
-    for (int i = GRANT_POOLS - 1; i >= 0; i--) begin
-      if (dirty[i] && POOL_BITS'(i) > last_credit) begin
-        credit_any  = 1'b1;
-        credit_pick = POOL_BITS'(i);
-      end
+      if (dirty_above[i]) lowest_above = POOL_BITS'(i);
+      if (dirty[i])       lowest_dirty = POOL_BITS'(i);
     end
   end
 
@@ -210,14 +213,14 @@ module link_tx_sender #(
   typedef enum logic [3:0] {
     PICK_NONE, PICK_REPOINT, PICK_ALIGN, PICK_NAK, PICK_ACK, PICK_CREDIT, PICK_REPLAY, PICK_NEW, PICK_IDLE
   } pick_t;
-  pick_t pick_next, pick_q, pick;
-  logic  control_room;
+  pick_t pick_next;
+  logic  control_room, pick_pending;
 
   assign control_room = !frame_waiting || controls_since_frame < 2'd2;
 
   always_comb begin
     pick_next = PICK_NONE;
-    if (pick_q == PICK_NONE && !busy && hold == '0 && space) begin
+    if (!pick_pending && !busy && hold == '0 && space) begin
       if (rewind_pending || behind)             pick_next = PICK_REPOINT;
       else if (align_due)                       pick_next = PICK_ALIGN;
       else if (nak_pending)                     pick_next = PICK_NAK;
@@ -229,71 +232,61 @@ module link_tx_sender #(
     end
   end
 
-  // The frame picks are also registered one-hot, because the start of a frame enables
-  // many registers and must not wait for the decode of the pick
-  logic pick_new_q, pick_replay_q, new_taken, frame_start;
+  // The pick is registered one-hot, so that carrying it out never waits for its decode
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      pick_q        <= PICK_NONE;
-      pick_new_q    <= 1'b0;
-      pick_replay_q <= 1'b0;
+      pick_pending   <= 1'b0;
+      pick_repoint_q <= 1'b0;
+      pick_align_q   <= 1'b0;
+      pick_nak_q     <= 1'b0;
+      pick_ack_q     <= 1'b0;
+      pick_credit_q  <= 1'b0;
+      pick_replay_q  <= 1'b0;
+      pick_new_q     <= 1'b0;
+      pick_idle_q    <= 1'b0;
     end else begin
-      pick_q        <= pick_next;
-      pick_new_q    <= pick_next == PICK_NEW;
-      pick_replay_q <= pick_next == PICK_REPLAY;
+      pick_pending   <= pick_next != PICK_NONE;
+      pick_repoint_q <= pick_next == PICK_REPOINT;
+      pick_align_q   <= pick_next == PICK_ALIGN;
+      pick_nak_q     <= pick_next == PICK_NAK;
+      pick_ack_q     <= pick_next == PICK_ACK;
+      pick_credit_q  <= pick_next == PICK_CREDIT;
+      pick_replay_q  <= pick_next == PICK_REPLAY;
+      pick_new_q     <= pick_next == PICK_NEW;
+      pick_idle_q    <= pick_next == PICK_IDLE;
     end
   end
 
   // A new frame goes only if the source still offers the pool whose credit was checked
-  assign new_taken   = pick_new_q && source_ready && source_pool == new_pool_checked;
-  assign frame_start = new_taken || pick_replay_q;
+  logic new_taken, frame_start, pick_idle, pick_control;
 
-  always_comb begin
-    pick = pick_q;
-    if (pick_q == PICK_NEW && !new_taken) pick = PICK_IDLE;
-  end
+  assign new_taken    = pick_new_q && source_ready && source_pool == new_pool_checked;
+  assign frame_start  = new_taken || pick_replay_q;
+  assign pick_idle    = pick_idle_q || (pick_new_q && !new_taken);
+  assign pick_control = pick_nak_q || pick_ack_q || pick_credit_q;
 
   // Column 2 waits for the frame length, so the next column's last flag can be registered
   logic frame_column, last_column;
   assign frame_column = busy && space && (column < 5'd2 || long_known);
-  assign issue        = frame_column || (pick != PICK_NONE && pick != PICK_REPOINT);
+  assign issue        = frame_column || pick_align_q || pick_control || pick_replay_q || pick_new_q || pick_idle_q;
 
+  // Build the issued column from the one-hot pick with AND-OR terms
   always_comb begin
     issue_now = '0;
-    issue_now.valid = issue;
-    case (pick)
-      PICK_NAK: begin
-        issue_now.kind          = KIND_CONTROL;
-        issue_now.control_k     = K28_2;
-        issue_now.control_extra = CTRL_CODE_NAK;
-        issue_now.byte1         = nak_seq;
-      end
-      PICK_ACK: begin
-        issue_now.kind          = KIND_CONTROL;
-        issue_now.control_k     = K28_1;
-        issue_now.control_extra = CTRL_CODE_ACK;
-        issue_now.byte1         = ack_seq;
-      end
-      PICK_CREDIT: begin
-        issue_now.kind          = KIND_CONTROL;
-        issue_now.control_k     = K28_3;
-        issue_now.control_extra = CTRL_CODE_CREDIT;
-        issue_now.byte1         = {4'(credit_pool_q), credit_total_q[11:8]};
-        issue_now.byte2         = credit_total_q[7:0];
-      end
-      PICK_REPLAY, PICK_NEW: begin
-        issue_now.kind     = KIND_FRAME;
-        issue_now.first    = 1'b1;
-        issue_now.replay   = pick == PICK_REPLAY;
-        issue_now.has_word = 1'b1;
-        issue_now.seq      = pick == PICK_REPLAY ? send_pointer : next_seq;
-      end
-      default: begin
-        issue_now.kind = KIND_ALIGN;
-        issue_now.idle = pick == PICK_IDLE;
-      end
-    endcase
+    issue_now.valid         = issue;
+    issue_now.kind          = pick_control ? KIND_CONTROL : (frame_start ? KIND_FRAME : KIND_ALIGN);
+    issue_now.idle          = pick_idle;
+    issue_now.control_k     = ({8{pick_nak_q}} & K28_2) | ({8{pick_ack_q}} & K28_1) | ({8{pick_credit_q}} & K28_3);
+    issue_now.control_extra = ({8{pick_nak_q}} & CTRL_CODE_NAK) | ({8{pick_ack_q}} & CTRL_CODE_ACK) |
+                              ({8{pick_credit_q}} & CTRL_CODE_CREDIT);
+    issue_now.byte1         = ({8{pick_nak_q}} & nak_seq) | ({8{pick_ack_q}} & ack_seq) |
+                              ({8{pick_credit_q}} & {4'(credit_pool_q), credit_total_q[11:8]});
+    issue_now.byte2         = {8{pick_credit_q}} & credit_total_q[7:0];
+    issue_now.first         = frame_start;
+    issue_now.replay        = pick_replay_q;
+    issue_now.has_word      = frame_start;
+    issue_now.seq           = pick_replay_q ? send_pointer : next_seq;
     if (frame_column) begin
       issue_now.kind     = KIND_FRAME;
       issue_now.first    = 1'b0;
@@ -309,17 +302,27 @@ module link_tx_sender #(
   assign commit_frame = frame_column && last_column;
 
   // Word addresses come from registers only: column 0 of the next frame while idle
-  assign source_start     = new_taken;
   assign source_active    = busy;
   assign source_word      = busy ? column : 5'd0;
-  assign source_done      = commit_frame && !frame_replay;
-  assign source_done_long = frame_long;
+
+  // Register the commit toward the source, which frees its words a cycle later. The next new
+  // frame is picked no earlier than the fourth cycle after the commit, and the source's ready
+  // flag is by then up to date.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      source_done      <= 1'b0;
+      source_done_long <= 1'b0;
+    end else begin
+      source_done      <= commit_frame && !frame_replay;
+      source_done_long <= frame_long;
+    end
+  end
 
   // Far-end ACK and NAK: take one, then check it against the frames outstanding
   logic [2:0] far_ack_seen, far_nak_seen;
   logic       far_pending, far_is_nak;
   logic [7:0] far_seq, far_offset;
-  logic far_compared, far_nak_in_range, far_ack_in_range, far_compared_nak;
+  logic far_compared, far_nak_good, far_ack_good;
   logic [7:0] far_compared_seq;
 
   always_ff @(posedge clk or posedge reset) begin
@@ -348,7 +351,6 @@ module link_tx_sender #(
     end
   end
 
-  logic far_nak_good, far_ack_good;
   // The count of outstanding frames may lag: a frame committed that late cannot be acknowledged
   // yet, and only these checks move unacked, one event every third cycle
 
@@ -356,22 +358,17 @@ module link_tx_sender #(
     if (reset) begin
       outstanding_q    <= '0;
       far_compared     <= 1'b0;
-      far_compared_nak <= 1'b0;
       far_compared_seq <= '0;
-      far_nak_in_range <= 1'b0;
-      far_ack_in_range <= 1'b0;
+      far_nak_good     <= 1'b0;
+      far_ack_good     <= 1'b0;
     end else begin
       outstanding_q    <= outstanding;
       far_compared     <= far_pending;
-      far_compared_nak <= far_is_nak;
       far_compared_seq <= far_seq;
-      far_nak_in_range <= far_offset <= outstanding_q;
-      far_ack_in_range <= far_offset < outstanding_q;
+      far_nak_good     <= far_pending && far_is_nak && far_offset <= outstanding_q;
+      far_ack_good     <= far_pending && !far_is_nak && far_offset < outstanding_q;
     end
   end
-
-  assign far_nak_good = far_compared && far_compared_nak && far_nak_in_range;
-  assign far_ack_good = far_compared && !far_compared_nak && far_ack_in_range;
 
   // Sequence, replay and frame progress
   always_ff @(posedge clk or posedge reset) begin
@@ -399,7 +396,7 @@ module link_tx_sender #(
       count_timeout        <= 1'b0;
       count_stale          <= 1'b0;
     end else begin
-      hold               <= (commit_frame || pick == PICK_REPOINT) ? 2'd3 : (hold != '0 ? hold - 1'b1 : hold);
+      hold               <= (commit_frame || pick_repoint_q) ? 2'd3 : (hold != '0 ? hold - 1'b1 : hold);
       count_nak_received <= far_nak_good;
       count_timeout      <= 1'b0;
       count_stale        <= far_compared && !far_nak_good && !far_ack_good;
@@ -424,7 +421,7 @@ module link_tx_sender #(
       end
       if (lanes_in_reset_pick) rewind_pending <= 1'b1;
 
-      if (pick == PICK_REPOINT) begin
+      if (pick_repoint_q) begin
         send_pointer   <= unacked;
         rewind_pending <= 1'b0;
       end
@@ -433,9 +430,9 @@ module link_tx_sender #(
       if (stage1.valid) begin
         align_count <= (stage1.kind == KIND_ALIGN && !stage1.idle) ? '0 : align_count + 1'b1;
       end
-      if (pick == PICK_NAK) nak_sent_count <= nak_count;
-      if (pick == PICK_ACK) ack_sent_count <= ack_count;
-      if ((pick == PICK_NAK || pick == PICK_ACK || pick == PICK_CREDIT) && controls_since_frame != 2'd3) begin
+      if (pick_nak_q) nak_sent_count <= nak_count;
+      if (pick_ack_q) ack_sent_count <= ack_count;
+      if (pick_control && controls_since_frame != 2'd3) begin
         controls_since_frame <= controls_since_frame + 1'b1;
       end
 
@@ -444,7 +441,7 @@ module link_tx_sender #(
         busy                 <= 1'b1;
         frame_replay         <= pick_replay_q;
         frame_pool           <= source_pool;
-        frame_seq            <= issue_now.seq;
+        frame_seq            <= pick_replay_q ? send_pointer : next_seq;
         column               <= 5'd1;
         long_known           <= 1'b0;
         last_column          <= 1'b0;
@@ -455,12 +452,13 @@ module link_tx_sender #(
         if (last_column) begin
           busy         <= 1'b0;
           send_pointer <= send_pointer + 1'b1;
-          if (!frame_replay) begin
-            next_seq              <= next_seq + 1'b1;
-            consumed[frame_pool] <= consumed[frame_pool] + 1'b1;
-          end
+          if (!frame_replay) next_seq <= next_seq + 1'b1;
         end
       end
+
+      // Charge the credit a cycle after the commit, from the registered commit toward the source
+      if (source_done) consumed[frame_pool] <= consumed[frame_pool] + 1'b1;
+
       if (stage2.valid && stage2.kind == KIND_FRAME && stage2.first) begin
         long_known <= 1'b1;
         frame_long <= is_long(word[3:0]);
@@ -468,12 +466,30 @@ module link_tx_sender #(
     end
   end
 
-  // Credits: report each pool when it changes, and refresh one pool every 64 columns
+  // Credits: report each pool when it changes, and refresh one pool every 64 columns.
+  // The sent credit is booked a cycle after its pick, so that the pick and the credit state,
+  // which sits next to the grant totals, meet only at registers. The cooldown covers the lag.
+  logic                 credit_sent;
+  logic [POOL_BITS-1:0] credit_sent_pool;
+  logic [11:0]          credit_sent_total;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      credit_sent       <= 1'b0;
+      credit_sent_pool  <= '0;
+      credit_sent_total <= '0;
+    end else begin
+      credit_sent       <= pick_credit_q;
+      credit_sent_pool  <= credit_pool_q;
+      credit_sent_total <= credit_total_q;
+    end
+  end
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       sent_total      <= '0;
       dirty           <= '1;
-      last_credit     <= '0;
+      above_last      <= {{(GRANT_POOLS - 1){1'b1}}, 1'b0};
       refresh_pool    <= '0;
       refresh_count   <= '0;
       credit_cooldown <= '0;
@@ -482,17 +498,19 @@ module link_tx_sender #(
       if (stage1.valid && refresh_count == '1) begin
         refresh_pool <= (refresh_pool == POOL_BITS'(GRANT_POOLS - 1)) ? '0 : refresh_pool + 1'b1;
       end
-      credit_cooldown <= (pick == PICK_CREDIT) ? 2'd3 : (credit_cooldown != '0 ? credit_cooldown - 1'b1 : '0);
+      credit_cooldown <= pick_credit_q ? 2'd3 : (credit_cooldown != '0 ? credit_cooldown - 1'b1 : '0);
       for (int p = 0; p < GRANT_POOLS; p++) begin
-        if (pick == PICK_CREDIT && credit_pool_q == POOL_BITS'(p)) begin
+        if (credit_sent && credit_sent_pool == POOL_BITS'(p)) begin
           dirty[p]      <= 1'b0;
-          sent_total[p] <= credit_total_q;
+          sent_total[p] <= credit_sent_total;
         end else begin
           dirty[p] <= dirty[p] || grant_total[p] != sent_total[p] ||
                       (stage1.valid && refresh_count == '1 && refresh_pool == POOL_BITS'(p));
         end
       end
-      if (pick == PICK_CREDIT) last_credit <= credit_pool_q;
+      if (credit_sent) begin
+        for (int p = 0; p < GRANT_POOLS; p++) above_last[p] <= POOL_BITS'(p) > credit_sent_pool;
+      end
     end
   end
 
@@ -679,9 +697,9 @@ module link_tx_sender #(
       departed_requester_link <= frame_requester_link;
       count_frame             <= commit_frame && !frame_replay;
       count_replayed          <= commit_frame && frame_replay;
-      count_ack_sent          <= pick == PICK_ACK;
-      count_nak_sent          <= pick == PICK_NAK;
-      count_credit_sent       <= pick == PICK_CREDIT;
+      count_ack_sent          <= pick_ack_q;
+      count_nak_sent          <= pick_nak_q;
+      count_credit_sent       <= pick_credit_q;
     end
   end
 

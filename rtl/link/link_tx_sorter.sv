@@ -10,7 +10,6 @@ module link_tx_sorter (
 
   output logic        source_ready,
   output logic        source_pool,
-  input  logic        source_start,
   input  logic        source_active,
   input  logic [4:0]  source_word,
   output logic [31:0] source_data,
@@ -173,13 +172,11 @@ module link_tx_sorter (
   assign source_addr  = source_active ? slot_addr(active, active_slot, source_word)
                                       : slot_addr(selected, selected_head, source_word);
 
-  // The sent frame leaves its queue a cycle after the sender is done with it
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) emptied <= '0;
-    else begin
-      emptied <= '0;
-      if (source_done) emptied[active] <= 1'b1;
-    end
+  // Free the sent frame's slot. source_done comes from a register in the sender, so the
+  // count still changes two cycles after the last column.
+  always_comb begin
+    emptied = '0;
+    if (source_done) emptied[active] = 1'b1;
   end
 
   always_ff @(posedge clk or posedge reset) begin
@@ -191,7 +188,8 @@ module link_tx_sorter (
       active      <= '0;
       active_slot <= '0;
     end else begin
-      if (source_start) begin
+      // Follow the offer while the sender is idle, so that a frame starts on the one it took
+      if (!source_active) begin
         active      <= selected;
         active_slot <= selected_head;
       end

@@ -13,7 +13,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_tx_fifo_source.sv" -match "*'r
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_tx_sorter.sv" -match "*'read_data'*"
 
 // Ports and signals that only one kind of link uses (KIND 0 requester, KIND 1 fabric)
-lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'source_start'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'source_active'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'source_done_long'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'departed_requester_link'*"

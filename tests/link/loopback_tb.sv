@@ -382,7 +382,7 @@ module loopback_tb;
     if (txq_valid[0] && txq_ready[0] && txq_last[0]) accepted_at = $realtime;
   end
   always @(posedge tx_clk[0]) begin
-    if (side[0].endpoint.sender.source_start) picked_at = $realtime;
+    if (side[0].endpoint.sender.new_taken) picked_at = $realtime;
   end
   always @(posedge rx_clk[1]) begin
     if (side[1].endpoint.framer.valid && side[1].endpoint.framer.start) started_at = $realtime;

@@ -130,6 +130,72 @@ into the next pick. On the fabric link they are the pick into the fabric queues'
 offer's own choice of queue. These are the single-cycle loops described above. The endpoint
 uses 28 and 17 fewer LUT4s and 9 more registers (requester, fabric).
 
+## Scheduler loops and the lane reset copy
+
+In the full design `tx_clk` still failed at 150 MHz on every seed after the flag copies. The
+worst paths ran inside the sender of a requester link, from the registered pick through the
+issued column into the credit state, from the pick through the issued column back into the next
+pick, and on one seed from the single `tx_reset` register at the top into the LSR of the lane
+registers of link 0. Out of context the same cones were the worst ones: the sequence registers
+through the commit decision into the registers it enables, and the pick into the fabric queues'
+offer.
+
+Each path was cut with a register where the link rules leave room for one:
+
+| Cut | Register added | Change at the lanes |
+|---|---|---|
+| one-hot pick | the pick is held as nine one-hot flags, and the issued column is built from them with AND-OR terms | none |
+| credit booking | the sent pool and total are registered, and the pool's changed flag, sent total and round-robin mask are updated a cycle after the pick | none, the cooldown of three cycles covers the lag |
+| repeated credit | the credit request is not set again in the cycle a credit goes out | a pool is no longer reported twice in a row from a stale choice |
+| round-robin choice | the pools above the last one reported are kept as a mask, and the choice is two lowest-set-bit searches | none |
+| commit toward the source | `source_done` and `source_done_long` are registered in the sender, and the credit of the frame's pool is charged from them | none, the source's ready flag is up to date when the hold of three cycles ends |
+| fabric offer | the fabric queues follow the offer while the sender is idle instead of taking it on `source_start`, which is removed | none |
+| far-end check | the ACK and NAK range checks are registered together with their event, so a good event is a register | none |
+| lane reset | each endpoint keeps a registered copy of `tx_reset`, which asserts with it and releases a cycle later | the lanes leave a transmit reset one cycle later, still a cycle before `lanes_in_reset` falls |
+
+The fabric queues emptied a sent frame a cycle after `source_done`. That register is now in the
+sender, so the queues use `source_done` directly and their counts change in the same cycle as
+before. No cycle was added to the issue path, so a column can still be issued every cycle and
+the lanes still take one every 2.5 cycles.
+
+Post-route `tx_clk` in MHz with the flow of the result above on seeds 1 to 4 (before is the RTL
+with the flag copies):
+
+| Kind | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| requester, before | 188.5 | 209.0 | 180.2 | 191.5 |
+| requester, after | 201.9 | 219.7 | 200.9 | 198.1 |
+| fabric, before | 215.1 | 175.7 | 211.9 | 196.4 |
+| fabric, after | 207.8 | 214.4 | 218.5 | 210.2 |
+
+With nextpnr's default seed, as `make ooc-link` runs it, `tx_clk` rose from 191.0 to 225.2 MHz
+on the requester link and from 202.6 to 211.9 MHz on the fabric link. The target still stops
+with an error, because the requester link's `rx_clk` reaches 199.6 MHz on that seed.
+
+After the change `rx_clk` lies between 190 and 203 MHz and `core_clk` between 174 and 197 MHz
+over the eight runs, both within the spread of earlier runs, and neither domain was changed.
+The endpoint uses 6 and 2 more LUT4s and 25 and 13 more registers (requester, fabric).
+
+The worst transmit paths left are 1.3 to 1.5 ns of logic and 3.5 to 3.7 ns of routing, at
+4.95 to 5.05 ns. They are the pick into the first pipeline stage (requester, seed 4), the far-end check into the
+replay timer and `unacked` (seed 1), and a path inside the read side of the transmit crossing
+(seed 3).
+
+```
+requester seed 4  sender.pick_credit_q -> sender stage 1   1.48 ns logic, 3.57 ns routing
+requester seed 1  sender.far_nak_good  -> sender sequence  1.29 ns logic, 3.66 ns routing
+```
+
+`make link-test` passes. Its burst at full line rate committed 119 frames in 20 us against 121
+before, a difference that moves with traffic timing alone (a trial variant with the commit left
+unregistered committed 107), so the count does not measure the column rate. The rate follows
+from the issue path, which is unchanged: a column every cycle while a frame is sent, and five
+cycles from one frame's last column to the next frame's first.
+
+The testbench's transmit reset runs pass. Its two core reset runs (`no_collide core 5` and
+`core 7`) fail before and after the change with the same mismatches, a host credit one above
+its limit after the core reset, so that fault lies outside the transmit path.
+
 ## Not checked
 
 No netlist simulation was run, so the DP16KD instances are checked only by the place and route

@@ -315,3 +315,34 @@ frontier. The response split's receive queue ready, which depends on the
 queue's own output word, was the worst `core_clk` path of `bridge_core` before
 the fix. The slice's wide use of `req_line` in its first cycle, the worst
 `core_clk` path after the fix, can only be shortened inside the slice.
+
+### `tx_clk`: the sender's scheduler loops and the lane reset
+
+The run of the ready chain and flag fixes met `core_clk` on seeds 1 to 3 but
+missed `tx_clk` on every seed (138.4, 148.1 and 143.4 MHz). On seeds 1 and 2
+the worst path is inside a requester link's sender, through nets of the
+registered pick, the issued column and the next pick (seed 1) or the
+round-robin credit choice (seed 2). The credit logic is placed next to the grant totals, far from the
+scheduler. On seed 3 the single `tx_reset` register reaches the lanes of link
+0 from across the die:
+
+```
+seed 1  sender.pick_replay_q ... -> sender.pick_next -> sender register   2.02 ns logic, 5.21 ns routing
+seed 2  sender.pick_next ... -> sender.credit_pick -> sender register     1.48 ns logic, 5.28 ns routing
+seed 3  u_tx_reset.domain_reset -> transmit_lanes LSR                     0.86 ns logic, 6.11 ns routing
+Info:    routing  2.72  5.02 Net u_core.g_link[0].u_link.sender.credit_pick_..._C[2] (24,26) -> (75,29)
+Info:    routing  5.47  5.86 Net domain_in_reset[2] (82,71) -> (4,23)
+```
+
+The sender now holds its pick as one-hot flags, books a sent credit a cycle
+after the pick from registered pool and total, and registers its commit toward
+the source. The fabric queues follow the offer while the sender is idle, and
+each endpoint resets its lanes from a registered copy of `tx_reset`. What goes
+on the wire is unchanged, except that a pool is no longer reported twice in a
+row and the lanes leave a transmit reset one cycle later. The cuts and the
+out-of-context figures are in *Link endpoint out-of-context timing*, section
+"Scheduler loops and the lane reset copy". Out of context the worst `tx_clk`
+of the eight runs rose from 175.7 to 198.1 MHz. The paths left there are the
+pick into the first pipeline stage and the far-end check into the replay
+timer, about 5 ns each. The full design has not been placed and routed with
+these changes, so the 150 MHz result is still open.
