@@ -41,9 +41,10 @@ Architecture
      - high
      - A stalled write keeps its payload in the stall queue, so a release reads
        nothing back.
-     - ``make model`` (ordering model, where a release reads nothing back).
-       Testbench case and SRAM load figure not yet covered, because the stall
-       queue is not built.
+     - ``make model`` (ordering model, where a release reads nothing back) and
+       ``make tb-long`` (``stall`` and ``short`` cases, released writes sent
+       from the stall queue's payload slots and checked against the model).
+       The SRAM load figure is not covered, because retention is not built.
    * - 3
      - If released requests were probed again, a released read stalled behind
        the write released with it. If not, a new write that probed between
@@ -53,8 +54,9 @@ Architecture
        bypass. Released requests skip the second probe.
      - ``make model``: the ordering model, where the step is atomic, and the
        pipeline model ``pipeline.m`` cycle by cycle, which finds the planted
-       fault ``no_same_line_bypass``. Testbench case not yet covered, because
-       the stall queue is not built.
+       fault ``no_same_line_bypass``. ``make tb-long`` (``stall`` and
+       ``short`` cases, release order checked against the model) and the
+       directed release test of ``make tracker-dev-test``.
    * - 4
      - The receive crossing's Gray pointer jumped by a whole frame at commit,
        so the core could read a count between two frames (a 7-column frame
@@ -171,7 +173,9 @@ Second review
        probe searches. Reads of the line stall. The oldest overflow line of a
        bucket is reinserted when a node of the bucket frees.
      - ``tests/tracker_dev/tb_tracker_dev.sv`` (``make tracker-dev-test``,
-       full bucket, overflow list and reinsertion).
+       full bucket, overflow list and reinsertion) and ``make tb-long``
+       (``overflow`` case, 12 written lines in one bucket, checked against
+       the model).
    * - 14
      - A write held in the classifier outside its window either blocked every
        read behind it in its port queue, or, if reads could pass it, let a
@@ -276,11 +280,13 @@ Found in the specification
        finds L's list in the stall queue empty, clears the stalled flag and
        frees the node. The read is never released.
      - high
-     - The delete step examines the line's list and then the records of the
-       same node still in the stall output queue, in order. The stall queue
-       is not built, so the rule is in the specification only.
+     - The release engine waits until the stall output queue and the stall
+       queue's intake are empty before it examines the line's list, so every
+       record of the line is in the list.
      - ``make model-pipeline`` (deadlock without the rule, trace in
-       ``tests/cases/murphi_pipeline_release_bypass.txt``).
+       ``tests/cases/murphi_pipeline_release_bypass.txt``) and the row 21
+       case of ``make tracker-dev-test``, which fails on a slice whose engine
+       does not wait.
 
 Found in the slice's measurements
 =================================

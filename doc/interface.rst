@@ -950,7 +950,9 @@ is free, a testbench must accept every order the row allows.
      - The slice takes no request, of any line, until a place frees. It keeps
        taking acknowledgments. Counted.
    * - Stall queue full (128 requests)
-     - As for a full overflow list.
+     - The slice takes no request, of any line, once the free records are no
+       more than the records on their way plus three. It keeps taking
+       acknowledgments, and the release of stalled requests frees records.
    * - No free entry
      - The slice takes no request until an entry is freed.
    * - Both requester links reading one port
@@ -961,10 +963,11 @@ is free, a testbench must accept every order the row allows.
        one fabric link is kept. FENCE_DONE and EPOCH are merged at message
        boundaries in free order.
    * - Released request against a new arrival of its line
-     - Delete, examination and release are one pipeline step. A request that
-       probes after the step sees its result (a released write is
-       outstanding). A request that probes while an examination of its line
-       is still releasing is appended behind the line's list.
+     - The delete, the examination and the release of the line's list hold
+       the line's bucket until the examination ends. A request of the bucket
+       that arrives meanwhile waits at issue and then sees the result of the
+       whole examination (a released write is outstanding, and a request
+       behind a stalled one is stalled after it).
    * - Released read against a later WRITE of its line
      - The released read is ahead in the crossing and in a higher queue, and
        strict priority holds even while it waits for fabric credit, so the

@@ -700,10 +700,11 @@ Stall queue and wake-up
 
 Each slice has one stall queue that holds up to 128 stalled requests, each
 with a 16-word payload slot for a write. Stalled requests of a line form a
-circular list in arrival order, and the slice keeps the list's tail, with a
-"resend waiting" flag, per line node (9 bits for each of 4,096 nodes) and in
-registers for the 16 overflow lines. The head is the tail's successor. The
-queue uses 7 of its 8 EBR.
+circular list in arrival order. The stall queue keeps the tail of every node's
+list, with a valid bit, in a memory of 4,096 words that a sweep clears after
+reset, and the head is the tail's successor. Overflow lines have node indices
+of their own and use the same memory. The queue uses 9 EBR, because a record of
+86 bits takes three 36-bit blocks.
 
 .. list-table:: Memory
    :header-rows: 1
@@ -712,38 +713,52 @@ queue uses 7 of its 8 EBR.
      - Organization
      - EBR
    * - Stalled write payloads
-     - 128 slots x 16 words x 32 bits
+     - 2,048 x 32 bits (128 slots of 16 words)
      - 4
-   * - Request records and successor links
-     - 128 x 144 bits, two 72-bit words a record (kind, requester, seq, line,
-       slot, tag, successor)
-     - 1
-   * - Per-node tail and resend-waiting flag
-     - 4,096 x 9 bits
+   * - Request records (kind, requester, seq, line, tag)
+     - 128 x 86 bits
+     - 3
+   * - Per-node tail with valid bit
+     - 4,096 x 8 bits
      - 2
+   * - Successor links
+     - 128 x 7 bits, distributed RAM
+     - 0
 
 Interfaces (all ``core_clk``, valid/ready):
 
 * stall in from the slice: the request (kind, requester, seq, line, entry tag
-  for a write), the node index (one of 4,096 nodes or one of the 16 overflow
-  lines), and for a write its classifier slot. The stall queue copies the
-  payload out of the classifier slot (16 cycles) and then frees the slot.
-* examine in from the slice: node index and whether the line still has an
-  outstanding write after this step.
-* release out to the slice: the request and its class (1 for a read or flush, 2
-  for a write), in list order, and a last flag on the final release of one
-  examination.
-* payload read port for port transmit, by stall slot.
+  for a write), its node index, and for a write its classifier slot. The stall
+  queue copies the payload out of the classifier slot in cycles when port
+  transmit does not read the classifier's buffers, then frees the slot and
+  appends the record.
+* list head, pop, start and end from the slice's release engine: the head
+  record of a node's list, its removal, and the bounds of one examination.
+* payload read port for port transmit, by stall slot. A write's record and slot
+  are freed when port transmit has read its payload, a read's when it is
+  released.
 
-An examination releases a maximal prefix of the line's list. With no
-outstanding write it releases reads and flushes, then writes, and stops at the
-first read or flush after a write. With an outstanding write it releases only
-writes at the head. While an examination of a line is in progress the line
-stays busy, so a request of that line that probes meanwhile is appended behind
-the list. When the queue is full the slice takes no request (it still takes
-acknowledgments) until a place frees, and counts each cycle lost. Stalled
-requests wait only for writes that are outstanding or for a resend that will
-cross, so a full queue always drains.
+An acknowledgment that deletes a write of a stalled line hands its node to the
+slice's release engine. The engine holds the line's bucket, stops the commit
+stage from taking new operations, and waits until the slice's stall output
+queue and the stall queue's intake are empty, so that every stalled record of
+the line is in its list (design review row 21). It then steps through the head
+of the list, one step about every three cycles, each step passing C5 with the
+node word. A write is listed under the node and forwarded in class 2. A read or
+flush is forwarded in class 1 only while the line has no live write, and the
+examination stops at the first one that must wait. When the list is empty the
+stalled flag is cleared and the node is freed if it has no live write. The
+examination therefore releases a maximal prefix of the list in arrival order. A
+request of the line that arrives meanwhile waits at issue, and later probes of
+the line see the result of the whole examination.
+
+The slice takes a request only while the stall queue has more free records
+than the stall output queue holds, plus the probes in flight, plus three, so the
+stall queue never refuses a record and the release engine's wait always ends.
+Acknowledgments are still taken. Stalled requests wait only for writes that are
+outstanding or for a resend that will cross, so a full queue always drains.
+Released requests leave through the slice's write forward queue, so a released
+read can wait behind writes of other lines, never behind a write of its own.
 
 Payload retention and resend
 ============================

@@ -1,6 +1,6 @@
 # Continuous integration and release targets
 
-CI_TARGETS := lint pins docs model-test core-dev-test tracker-dev-test tracker-pool-test tracker-full-test link-test tb-bfm-test tb-primitives-test tb synth pack cdc cdc-selftest mutants
+CI_TARGETS := lint pins docs model-test core-dev-test tracker-dev-test tracker-pool-test tracker-full-test stall-queue-test link-test tb-bfm-test tb-primitives-test tb synth pack cdc cdc-selftest mutants
 
 .PHONY: docs mutants test
 

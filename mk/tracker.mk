@@ -50,3 +50,20 @@ ooc-tracker: $(TRACKER_BUILD)/ooc/tracker_slice.json
 	    echo $$? > $(TRACKER_BUILD)/ooc/status-$$seed ) & \
 	done; wait
 	python3 scripts/pnr_summary.py $(TRACKER_BUILD)/ooc $(TRACKER_OOC_SEEDS)
+
+# Stall queue unit test
+.PHONY: stall-queue-test
+
+STALL_QUEUE_SOURCES := rtl/pkg/bridge_pkg.sv rtl/core/stall_queue.sv
+
+$(TRACKER_BUILD)/stall/tb_stall_queue: $(STALL_QUEUE_SOURCES) tests/tracker_dev/tb_stall_queue.sv
+	@mkdir -p $(@D)
+	@echo "stall-queue-test: build"
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --Mdir $(@D) \
+	  $(STALL_QUEUE_SOURCES) tests/tracker_dev/tb_stall_queue.sv \
+	  --top-module tb_stall_queue -o tb_stall_queue > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+stall-queue-test: $(TRACKER_BUILD)/stall/tb_stall_queue
+	rm -f $(TRACKER_BUILD)/stall/run.log
+	timeout 300 $< | tee $(TRACKER_BUILD)/stall/run.log
+	@grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(TRACKER_BUILD)/stall/run.log

@@ -164,6 +164,12 @@ module bridge_core
   logic [1:0][5:0]       slot_free_slot;
   logic [1:0][8:0]       transmit_address;
   logic [1:0][1:0][31:0] transmit_data;
+  logic [1:0]            transmit_reading;
+  logic [1:0]            transmit_free_valid;
+  logic [1:0][5:0]       transmit_free_slot;
+  logic [1:0][8:0]       copy_address;
+  logic [1:0]            copy_free_valid;
+  logic [1:0][5:0]       copy_free_slot;
 
   // Frontier links
   logic [1:0][4:0]       query_requester;
@@ -199,8 +205,12 @@ module bridge_core
   for (genvar port = 0; port < 2; port++) begin : g_transmit_read
     assign transmit_data[port] = {payload_data[1][port], payload_data[0][port]};
     for (genvar link = 0; link < 2; link++) begin : g_address
-      assign payload_address[link][port] = transmit_address[port];
+      assign payload_address[link][port] = transmit_reading[port] ? transmit_address[port] : copy_address[port];
     end
+
+    // free slots of the port transmitter first, then those of the stall queue
+    assign slot_free_valid[port] = transmit_free_valid[port] || copy_free_valid[port];
+    assign slot_free_slot[port]  = transmit_free_valid[port] ? transmit_free_slot[port] : copy_free_slot[port];
   end
 
   // Requester link units
@@ -335,6 +345,36 @@ module bridge_core
     logic [5:0]  fwd_slot;
     logic [21:0] fwd_tag;
     logic [1:0]  fwd_class;
+    logic        fwd_released;
+    logic [6:0]  fwd_stall_index;
+    logic        stall_valid;
+    logic        stall_ready;
+    logic [1:0]  stall_kind;
+    logic [5:0]  stall_requester;
+    logic [15:0] stall_seq;
+    logic [39:0] stall_line;
+    logic [5:0]  stall_slot;
+    logic [21:0] stall_tag;
+    logic [11:0] stall_node;
+    logic [7:0]  stall_free_count;
+    logic        stall_idle;
+    logic        examine_start;
+    logic [11:0] examine_node;
+    logic        examine_end;
+    logic        head_ready;
+    logic        head_empty;
+    logic        head_last;
+    logic [1:0]  head_kind;
+    logic [5:0]  head_requester;
+    logic [15:0] head_seq;
+    logic [39:0] head_line;
+    logic [21:0] head_tag;
+    logic [6:0]  head_index;
+    logic        head_pop;
+    logic [10:0] stall_read_address;
+    logic [31:0] stall_read_data;
+    logic        stall_free_valid;
+    logic [6:0]  stall_free_index;
 
     port_router u_router (
       .clk                (core_clk),
@@ -372,7 +412,6 @@ module bridge_core
       .count_dropped ()
     );
 
-    // The stall queue is not built, so a request that must wait holds the slice here.
     tracker_slice #(.PORT(port)) u_slice (
       .clk                     (core_clk),
       .reset                   (core_reset),
@@ -396,15 +435,32 @@ module bridge_core
       .fwd_slot                (fwd_slot),
       .fwd_tag                 (fwd_tag),
       .fwd_class               (fwd_class),
-      .stall_valid             (),
-      .stall_ready             (1'b0),
-      .stall_kind              (),
-      .stall_requester         (),
-      .stall_seq               (),
-      .stall_line              (),
-      .stall_slot              (),
-      .stall_tag               (),
-      .stall_node              (),
+      .fwd_released            (fwd_released),
+      .fwd_stall_index         (fwd_stall_index),
+      .stall_valid             (stall_valid),
+      .stall_ready             (stall_ready),
+      .stall_kind              (stall_kind),
+      .stall_requester         (stall_requester),
+      .stall_seq               (stall_seq),
+      .stall_line              (stall_line),
+      .stall_slot              (stall_slot),
+      .stall_tag               (stall_tag),
+      .stall_node              (stall_node),
+      .stall_free_count        (stall_free_count),
+      .stall_idle              (stall_idle),
+      .examine_start           (examine_start),
+      .examine_node            (examine_node),
+      .examine_end             (examine_end),
+      .head_ready              (head_ready),
+      .head_empty              (head_empty),
+      .head_last               (head_last),
+      .head_kind               (head_kind),
+      .head_requester          (head_requester),
+      .head_seq                (head_seq),
+      .head_line               (head_line),
+      .head_tag                (head_tag),
+      .head_index              (head_index),
+      .head_pop                (head_pop),
       .done_valid              (done_valid[port]),
       .done_ready              (done_ready_by_link[port][done_requester[port][5]]),
       .done_requester          (done_requester[port]),
@@ -422,6 +478,46 @@ module bridge_core
 
     assign slice_counters[port][7] = 32'(slice_entries[port]);
 
+    stall_queue u_stall (
+      .clk                (core_clk),
+      .reset              (core_reset),
+      .record_valid       (stall_valid),
+      .record_ready       (stall_ready),
+      .record_kind        (stall_kind),
+      .record_requester   (stall_requester),
+      .record_seq         (stall_seq),
+      .record_line        (stall_line),
+      .record_slot        (stall_slot),
+      .record_tag         (stall_tag),
+      .record_node        (stall_node),
+      .idle               (stall_idle),
+      .free_count         (stall_free_count),
+      .copy_request       (),
+      .copy_address       (copy_address[port]),
+      .copy_grant         (!transmit_reading[port]),
+      .copy_data          (transmit_data[port]),
+      .copy_free_valid    (copy_free_valid[port]),
+      .copy_free_slot     (copy_free_slot[port]),
+      .copy_free_grant    (!transmit_free_valid[port]),
+      .examine_start      (examine_start),
+      .examine_node       (examine_node),
+      .examine_end        (examine_end),
+      .head_ready         (head_ready),
+      .head_empty         (head_empty),
+      .head_last          (head_last),
+      .head_kind          (head_kind),
+      .head_requester     (head_requester),
+      .head_seq           (head_seq),
+      .head_line          (head_line),
+      .head_tag           (head_tag),
+      .head_index         (head_index),
+      .head_pop           (head_pop),
+      .payload_address    (stall_read_address),
+      .payload_data       (stall_read_data),
+      .payload_free_valid (stall_free_valid),
+      .payload_free_index (stall_free_index)
+    );
+
     port_transmit u_transmit (
       .clk                  (core_clk),
       .rst                  (core_reset),
@@ -434,10 +530,17 @@ module bridge_core
       .fwd_slot             (fwd_slot),
       .fwd_tag              (fwd_tag),
       .fwd_class            (fwd_class),
+      .fwd_released         (fwd_released),
+      .fwd_stall_index      (fwd_stall_index),
       .payload_read_address (transmit_address[port]),
       .payload_read_data    (transmit_data[port]),
-      .slot_free_valid      (slot_free_valid[port]),
-      .slot_free_slot       (slot_free_slot[port]),
+      .slot_free_valid      (transmit_free_valid[port]),
+      .slot_free_slot       (transmit_free_slot[port]),
+      .payload_reading      (transmit_reading[port]),
+      .stall_read_address   (stall_read_address),
+      .stall_read_data      (stall_read_data),
+      .stall_free_valid     (stall_free_valid),
+      .stall_free_index     (stall_free_index),
       .txq_valid            (txq_valid[LINK]),
       .txq_ready            (txq_ready[LINK]),
       .txq_data             (txq_data[LINK]),

@@ -1,5 +1,5 @@
 `verilator_config
-// Counters of units not read by the management port and the stall port stay open until the stall queue is built
+// Counters of units not read by the management port stay open
 lint_off -rule PINCONNECTEMPTY -file "*rtl/core/bridge_core.sv"
 // Requester links make no departure pulses
 lint_off -rule UNUSEDSIGNAL -file "*rtl/core/bridge_core.sv" -match "*rf_departed_out*"

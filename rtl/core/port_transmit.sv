@@ -15,12 +15,21 @@ module port_transmit
   input  logic [5:0]       fwd_slot,
   input  logic [21:0]      fwd_tag,
   input  logic [1:0]       fwd_class,
+  input  logic             fwd_released,
+  input  logic [6:0]       fwd_stall_index,
 
   // payload buffers of the classifiers of requester links 0 and 1
   output logic [8:0]       payload_read_address,
   input  logic [1:0][31:0] payload_read_data,
   output logic             slot_free_valid,
   output logic [5:0]       slot_free_slot,
+  output logic             payload_reading,
+
+  // payload of released writes in the stall queue
+  output logic [10:0]      stall_read_address,
+  input  logic [31:0]      stall_read_data,
+  output logic             stall_free_valid,
+  output logic [6:0]       stall_free_index,
 
   // fabric link transmit stream
   output logic             txq_valid,
@@ -43,6 +52,8 @@ module port_transmit
   logic [4:0]  word_index;
   logic        is_write;
   logic [5:0]  slot;
+  logic        released;
+  logic [6:0]  stall_index;
   logic [1:0]  msg_class;
   logic [95:0] header;
 
@@ -63,6 +74,8 @@ module port_transmit
   logic [1:0]  stage_class;
   logic        stage_free;
   logic [5:0]  stage_slot;
+  logic        stage_released;
+  logic [6:0]  stage_stall_index;
 
   logic pop;
   logic issue;
@@ -74,25 +87,32 @@ module port_transmit
   assign fwd_ready = !rst && !busy;
 
   assign payload_read_address = {slot[4:0], 4'(word_index - 5'd3)};
+  assign stall_read_address   = {stall_index, payload_read_address[3:0]};
+
+  // The stall queue copies payloads out of the classifier slots in the cycles that this
+  // unit leaves free.
+  assign payload_reading = issue && is_write && !released && word_index >= 5'd3;
 
   // Accept a descriptor and step through its words
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
     end else if (fwd_valid && fwd_ready) begin
-      busy       <= 1'b1;
-      word_index <= '0;
-      is_write   <= fwd_kind == KIND_WRITE;
-      slot       <= fwd_slot;
-      msg_class  <= fwd_class;
-      header     <= {2'b00,
-                     fwd_kind == KIND_WRITE ? fwd_tag : 22'd0,
-                     fwd_line,
-                     fwd_seq,
-                     2'b00, fwd_requester,
-                     4'h0,
-                     fwd_kind == KIND_WRITE ? MSG_WRITE :
-                     fwd_kind == KIND_FLUSH ? MSG_FLUSH : MSG_READ};
+      busy        <= 1'b1;
+      word_index  <= '0;
+      is_write    <= fwd_kind == KIND_WRITE;
+      slot        <= fwd_slot;
+      released    <= fwd_released;
+      stall_index <= fwd_stall_index;
+      msg_class   <= fwd_class;
+      header      <= {2'b00,
+                      fwd_kind == KIND_WRITE ? fwd_tag : 22'd0,
+                      fwd_line,
+                      fwd_seq,
+                      2'b00, fwd_requester,
+                      4'h0,
+                      fwd_kind == KIND_WRITE ? MSG_WRITE :
+                      fwd_kind == KIND_FLUSH ? MSG_FLUSH : MSG_READ};
     end else if (issue) begin
       word_index <= word_index + 5'd1;
       if (last_word) busy <= 1'b0;
@@ -103,13 +123,15 @@ module port_transmit
     if (rst) begin
       stage_valid <= 1'b0;
     end else begin
-      stage_valid  <= issue;
-      stage_header <= word_index < 5'd3;
-      stage_link   <= slot[5];
-      stage_last   <= last_word;
-      stage_class  <= msg_class;
-      stage_free   <= issue && last_word && is_write;
-      stage_slot   <= slot;
+      stage_valid       <= issue;
+      stage_header      <= word_index < 5'd3;
+      stage_link        <= slot[5];
+      stage_last        <= last_word;
+      stage_class       <= msg_class;
+      stage_free        <= issue && last_word && is_write;
+      stage_slot        <= slot;
+      stage_released    <= released;
+      stage_stall_index <= stall_index;
       unique case (word_index)
         5'd0:    stage_word <= header[31:0];
         5'd1:    stage_word <= header[63:32];
@@ -119,13 +141,15 @@ module port_transmit
   end
 
   // Free the slot once its last payload word has been read
-  assign slot_free_valid = stage_free;
-  assign slot_free_slot  = stage_slot;
+  assign slot_free_valid  = stage_free && !stage_released;
+  assign slot_free_slot   = stage_slot;
+  assign stall_free_valid = stage_free && stage_released;
+  assign stall_free_index = stage_stall_index;
 
   // Queue words for the link
   logic [31:0] stage_data;
 
-  assign stage_data = stage_header ? stage_word : payload_read_data[stage_link];
+  assign stage_data = stage_header ? stage_word : stage_released ? stall_read_data : payload_read_data[stage_link];
 
   always_ff @(posedge clk) begin
     if (stage_valid) begin

@@ -29,6 +29,8 @@ module tracker_slice
   output logic [5:0]  fwd_slot,
   output logic [21:0] fwd_tag,
   output logic [1:0]  fwd_class,
+  output logic        fwd_released,
+  output logic [6:0]  fwd_stall_index,
 
   output logic        stall_valid,
   input  logic        stall_ready,
@@ -39,6 +41,22 @@ module tracker_slice
   output logic [5:0]  stall_slot,
   output logic [21:0] stall_tag,
   output logic [11:0] stall_node,
+  input  logic [7:0]  stall_free_count,
+  input  logic        stall_idle,
+
+  output logic        examine_start,
+  output logic [11:0] examine_node,
+  output logic        examine_end,
+  input  logic        head_ready,
+  input  logic        head_empty,
+  input  logic        head_last,
+  input  logic [1:0]  head_kind,
+  input  logic [5:0]  head_requester,
+  input  logic [15:0] head_seq,
+  input  logic [39:0] head_line,
+  input  logic [21:0] head_tag,
+  input  logic [6:0]  head_index,
+  output logic        head_pop,
 
   output logic        done_valid,
   input  logic        done_ready,
@@ -95,7 +113,7 @@ module tracker_slice
     logic [5:0]  slot;
   } request_t;
 
-  typedef enum logic [1:0] { OP_PROBE, OP_ACK, OP_REINSERT } op_kind_t;
+  typedef enum logic [1:0] { OP_PROBE, OP_ACK, OP_REINSERT, OP_RELEASE } op_kind_t;
 
   typedef struct packed {
     op_kind_t    kind;
@@ -125,6 +143,10 @@ module tracker_slice
     logic [11:0]  new_base;
     logic         overflow_add;
     logic         node_read;
+    logic [6:0]   stall_index;
+    logic         head_empty;
+    logic         head_last;
+    logic [1:0]   head_epoch;
   } commit_t;
 
   typedef struct packed {
@@ -135,6 +157,8 @@ module tracker_slice
     logic [5:0]  slot;
     logic [21:0] tag;
     logic [1:0]  class_code;
+    logic        released;
+    logic [6:0]  stall_index;
   } forward_t;
 
   typedef struct packed {
@@ -348,6 +372,13 @@ module tracker_slice
   logic [3:0]   finished_class [2];
   logic       read_reserve;
 
+  // release engine, which holds the bucket of the line it examines
+  logic        engine_active;
+  logic [10:0] engine_bucket;
+  commit_t     engine_commit;
+  node_word_t  engine_node;
+  logic        engine_live_zero;
+
   // ---------------------------------------------------------------------------
   // Overflow list
 
@@ -448,6 +479,7 @@ module tracker_slice
       if (commit_valid[s] && commit[s].operation.bucket == bucket && (commit[s].operation.writer || writer))
         found = 1'b1;
     if (commit_valid[7] && commit_bucket_late == bucket && (commit_writer_late || writer)) found = 1'b1;
+    if (engine_active && engine_bucket == bucket) found = 1'b1;
     return found;
   endfunction
 
@@ -544,6 +576,8 @@ module tracker_slice
   logic       ack_want;
   logic       reinsert_want;
   logic       overflow_pressure;
+  logic       take_pressure;
+  logic       stall_space;
   logic       choose_retry;
   logic       choose_ack;
   logic       choose_reinsert;
@@ -561,11 +595,11 @@ module tracker_slice
   logic request_wants;
   logic choose_request;
 
-  assign request_wants   = retry_want || (req_valid && !overflow_pressure);
+  assign request_wants   = retry_want || (req_valid && !take_pressure);
   assign choose_request  = context_idle && !init_active && request_wants && (!ack_want || turn_request)
                            && read_reserve;
   assign choose_retry    = choose_request && retry_want;
-  assign req_ready       = context_idle && !init_active && !retry_want && request_room && !overflow_pressure
+  assign req_ready       = context_idle && !init_active && !retry_want && request_room && !take_pressure
                            && (!ack_want || turn_request) && read_reserve;
   assign take_request    = req_valid && req_ready;
   assign choose_ack      = context_idle && !init_active && ack_want && !choose_request;
@@ -577,7 +611,7 @@ module tracker_slice
   logic        read_ack;
   logic [10:0] held_read_bucket;
 
-  assign read_new         = req_valid && !retry_want && !overflow_pressure && read_reserve
+  assign read_new         = req_valid && !retry_want && !take_pressure && read_reserve
                             && (!ack_want || turn_request);
   assign read_ack         = ack_want && !(retry_want && read_reserve && turn_request);
   assign held_read_bucket = retry_want ? held_bucket : reinsert_bucket;
@@ -671,6 +705,7 @@ module tracker_slice
   end
 
   assign overflow_pressure = overflow_full || (overflow_last_place && write_taken);
+
 
   // ---------------------------------------------------------------------------
   // Walk contexts
@@ -788,7 +823,8 @@ module tracker_slice
   always_comb begin
     request_t request;
     request          = parity ? walk_operation[0].request : walk_operation[1].request;
-    forward_now_data = {request.kind, request.requester, request.seq, request.line, request.slot, 22'd0, CLASS_NEW};
+    forward_now_data = {request.kind, request.requester, request.seq, request.line, request.slot, 22'd0, CLASS_NEW,
+                        1'b0, 7'd0};
   end
 
   // ---------------------------------------------------------------------------
@@ -829,6 +865,8 @@ module tracker_slice
   logic       c6_write;
   logic       c6_probe;
   logic       c6_ack;
+  logic       c6_release;
+  logic       engine_inject;
   logic       forward_write_pop;
   logic       segment_pop;
   logic       node_free_pop;
@@ -844,6 +882,8 @@ module tracker_slice
   assign c6_probe = commit_valid[6] && commit[6].operation.kind == OP_PROBE;
   assign c6_ack   = commit_valid[6] && commit[6].operation.kind == OP_ACK;
 
+  assign c6_release = commit_valid[6] && commit[6].operation.kind == OP_RELEASE;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       forward_write_reserved <= '0;
@@ -851,18 +891,39 @@ module tracker_slice
       segment_reserved       <= '0;
       free_reserved          <= '0;
     end else begin
-      forward_write_reserved <= forward_write_reserved + 5'(c1_write) - 5'(c6_write && !store_forward)
-                                - 5'(forward_write_pop);
+      forward_write_reserved <= forward_write_reserved + 5'(c1_write) + 5'(engine_inject)
+                                - 5'((c6_write || c6_release) && !store_forward) - 5'(forward_write_pop);
       stall_reserved         <= stall_reserved + 5'(c1_probe) - 5'(c6_probe && !store_stall)
                                 - 5'(stall_valid && stall_ready);
       segment_reserved       <= segment_reserved + 5'(c1_ack) - 5'(c6_ack && !store_segment) - 5'(segment_pop);
-      free_reserved          <= free_reserved + 4'(c1_ack) - 4'(c6_ack && !store_free) - 4'(node_free_pop);
+      free_reserved          <= free_reserved + 4'(c1_ack) + 4'(engine_inject)
+                                - 4'((c6_ack || c6_release) && !store_free) - 4'(node_free_pop);
     end
   end
+
+  // Stop taking requests while the probes in flight and the records on their way
+  // could fill the stall queue, so that it never holds back the stall output.
+  logic [7:0] stall_probes;
+
+  always_comb begin
+    stall_probes = 8'(held_valid) + 8'(stall_reserved) + 8'(commit_valid[1] && commit[1].operation.kind == OP_PROBE);
+    for (int i = 0; i < 2; i++) begin
+      stall_probes += 8'(walk_busy[i] && walk_operation[i].kind == OP_PROBE);
+      stall_probes += 8'(finished_valid[i] && finished_operation[i].kind == OP_PROBE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) stall_space <= 1'b0;
+    else       stall_space <= 9'(stall_free_count) >= 9'(stall_probes) + 9'd3;
+  end
+
+  assign take_pressure = overflow_pressure || !stall_space;
 
   logic write_room;
   logic hit_room;
   logic ack_room;
+  logic release_room;
 
   // Room in the queues is registered one cycle early. Their fill and the commits that
   // will push into them grow by at most one a cycle, so a margin of two is enough.
@@ -888,12 +949,14 @@ module tracker_slice
       write_room         <= 1'b0;
       hit_room           <= 1'b0;
       ack_room           <= 1'b0;
+      release_room       <= 1'b0;
     end else begin
       read_reserve       <= 6'(forward_read_count) + 6'd4 <= 6'(FORWARD_DEPTH);
       write_room         <= entry_available_next && node_available_next && forward_write_room_next
                             && stall_room_next;
       hit_room           <= stall_room_next;
       ack_room           <= segment_room_next && free_room_next;
+      release_room       <= forward_write_room_next && free_room_next;
     end
   end
 
@@ -939,6 +1002,7 @@ module tracker_slice
   logic        context_allowed [2];
   logic        context_line_hit [2];
   logic [11:0] context_node [2];
+  logic        ack_in_commit;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -951,7 +1015,7 @@ module tracker_slice
       // A write waits for a ready node even when its line has one, to keep the hit off
       // this path. A write bound for the overflow list had its place reserved when it
       // was taken.
-      context_allowed[i] = (finished_class[i] & {1'b1, ack_room, hit_room, write_room}) != '0;
+      context_allowed[i] = (finished_class[i] & {1'b1, ack_room && !ack_in_commit, hit_room, write_room}) != '0;
     end
   end
 
@@ -966,7 +1030,7 @@ module tracker_slice
     logic take1;
     take0 = finished_valid[0] && context_allowed[0];
     take1 = finished_valid[1] && context_allowed[1];
-    commit_take   = take0 || take1;
+    commit_take   = (take0 || take1) && !engine_active;
     commit_select = finished_older ? take1 : !take0;
   end
 
@@ -974,6 +1038,21 @@ module tracker_slice
   assign selected_probe     = selected.kind == OP_PROBE;
   assign selected_write     = selected_probe && selected.request.kind == KIND_WRITE;
   assign selected_node_read = (selected_probe && context_line_hit[commit_select]) || selected.kind == OP_ACK;
+
+  // Only one acknowledgment is between C1 and C5 at a time, so that the release engine
+  // is free whenever one reaches C5. The flag is registered from the take and C1 to C4.
+  logic ack_entering;
+
+  always_comb begin
+    ack_entering = commit_take && selected.kind == OP_ACK;
+    for (int s = 1; s <= 4; s++)
+      if (commit_valid[s] && commit[s].operation.kind == OP_ACK) ack_entering = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) ack_in_commit <= 1'b0;
+    else       ack_in_commit <= ack_entering;
+  end
 
   always_comb begin
     commit_entry.operation             = selected;
@@ -992,6 +1071,10 @@ module tracker_slice
     commit_entry.overflow_add          = selected_write && !context_line_hit[commit_select]
                                          && finished_bucket_word[commit_select].count >= 4'd8;
     commit_entry.node_read             = selected_node_read;
+    commit_entry.stall_index           = '0;
+    commit_entry.head_empty            = 1'b0;
+    commit_entry.head_last             = 1'b0;
+    commit_entry.head_epoch            = '0;
   end
 
   logic entry_pop;
@@ -1024,9 +1107,11 @@ module tracker_slice
     end else begin
       commit_valid[1] <= commit_take;
       for (int s = 2; s <= 7; s++) commit_valid[s] <= commit_valid[s-1];
+      if (engine_inject) commit_valid[5] <= 1'b1;
     end
     commit[1] <= commit_entry;
     for (int s = 2; s <= 6; s++) commit[s] <= commit[s-1];
+    if (engine_inject) commit[5] <= engine_commit;
     commit_bucket_late <= commit[6].operation.bucket;
     commit_writer_late <= commit[6].operation.writer;
   end
@@ -1035,11 +1120,13 @@ module tracker_slice
   // oldest live entry of its node
   node_word_t  node_current;
   logic        node_current_bad;
+  logic        node_current_empty;
   logic [11:0] ack_distance;
 
   always_ff @(posedge clk) begin
-    node_current     <= node_fixed;
-    node_current_bad <= node_fixed_uncorrectable;
+    node_current       <= engine_inject ? engine_node : node_fixed;
+    node_current_bad   <= engine_inject ? 1'b0 : node_fixed_uncorrectable;
+    node_current_empty <= engine_live_zero;
     ack_distance     <= commit[4].operation.ordinal - node_fixed.head;
   end
 
@@ -1076,6 +1163,24 @@ module tracker_slice
   logic        probe_write;
   logic [21:0] new_tag;
 
+  // A release step takes the head of the line's list: a write always, a read or flush
+  // only while the line has no outstanding write.
+  logic        op_release;
+  logic        release_write;
+  logic        release_now;
+  logic        release_emptied;
+  logic        release_continue;
+  logic [12:0] release_live;
+
+  assign op_release       = commit_valid[5] && commit[5].operation.kind == OP_RELEASE;
+  assign release_write    = commit[5].operation.request.kind == KIND_WRITE;
+  // The engine keeps a flag for a node word with no live write, to keep the compare off
+  // the commit decisions.
+  assign release_now      = op_release && !commit[5].head_empty && (release_write || node_current_empty);
+  assign release_emptied  = commit[5].head_empty || (release_now && commit[5].head_last);
+  assign release_continue = release_now && !commit[5].head_last;
+  assign release_live     = node_current.live + 13'(release_now && release_write);
+
   assign ack_balance = {1'b0, node_current.live} + ~{2'b00, ack_distance};
   assign ack_live    = !node_current_bad && !ack_balance[13];
   assign ack_empty   = ack_balance[12:0] == '0 && !node_current.stalled && !node_current.resend;
@@ -1087,7 +1192,13 @@ module tracker_slice
   always_comb begin
     result_forward_data = {commit[5].operation.request.kind, commit[5].operation.request.requester,
                            commit[5].operation.request.seq, commit[5].operation.request.line,
-                           commit[5].operation.request.slot, new_tag, CLASS_WRITE};
+                           commit[5].operation.request.slot, new_tag, CLASS_WRITE, 1'b0, 7'd0};
+    if (commit[5].operation.kind == OP_RELEASE) begin
+      result_forward_data.tag         = release_write ? {commit[5].head_epoch, new_tag[19:0]} : 22'd0;
+      result_forward_data.class_code  = release_write ? CLASS_WRITE : CLASS_RELEASED;
+      result_forward_data.released    = 1'b1;
+      result_forward_data.stall_index = commit[5].stall_index;
+    end
     result_stall_data   = {commit[5].operation.request.kind, commit[5].operation.request.requester,
                            commit[5].operation.request.seq, commit[5].operation.request.line,
                            commit[5].operation.request.slot, probe_write ? new_tag : 22'd0, commit[5].node};
@@ -1106,6 +1217,7 @@ module tracker_slice
       result_entry_word.listed  = 1'b1;
       result_entry_word.ordinal = commit[5].new_base;
     end
+    if (commit[5].operation.kind == OP_RELEASE) result_entry_word.listed = 1'b1;
 
     result_node_word = node_current;
     unique case (commit[5].operation.kind)
@@ -1120,12 +1232,18 @@ module tracker_slice
                               commit[5].new_entry};
         end
       end
+      OP_RELEASE: begin
+        result_node_word.stalled = !release_emptied;
+        result_node_word.live    = release_live;
+        if (release_now && release_write) result_node_word.tail = commit[5].new_entry;
+      end
       default: begin
         result_node_word.head = commit[5].operation.ordinal + 12'd1;
         result_node_word.live = ack_balance[12:0];
       end
     endcase
-    result_free_base     = commit[5].operation.ordinal + 12'd1;
+    result_free_base     = commit[5].operation.kind == OP_RELEASE ? node_current.head
+                           : commit[5].operation.ordinal + 12'd1;
     result_segment_count = {1'b0, ack_distance} + 13'd1;
 
     // A new line goes to the head of its chain, and so does an overflow line that
@@ -1134,9 +1252,9 @@ module tracker_slice
     // node leaves the predecessor as the last, whose link is then never followed.
     result_bucket_word = commit[5].bucket_word;
     result_link_word   = {commit[5].bucket_word.key, commit[5].bucket_word.head};
-    result_link_index  = commit[5].operation.kind == OP_ACK ? commit[5].predecessor
+    result_link_index  = commit[5].operation.kind inside {OP_ACK, OP_RELEASE} ? commit[5].predecessor
                          : commit[5].operation.kind == OP_REINSERT ? commit[5].operation.node : commit[5].new_node;
-    if (commit[5].operation.kind == OP_ACK) begin
+    if (commit[5].operation.kind inside {OP_ACK, OP_RELEASE}) begin
       result_bucket_word.count = commit[5].bucket_word.count - 4'd1;
       result_link_word         = commit[5].own_word;
       if (commit[5].predecessor_is_bucket && !commit[5].found_last) begin
@@ -1156,6 +1274,8 @@ module tracker_slice
   logic op_ack;
   logic op_reinsert;
   logic ack_frees;
+  logic release_frees;
+  logic node_frees;
   logic reinsert_fits;
 
   assign op_probe      = commit_valid[5] && commit[5].operation.kind == OP_PROBE;
@@ -1163,25 +1283,100 @@ module tracker_slice
   assign op_reinsert   = commit_valid[5] && commit[5].operation.kind == OP_REINSERT;
   assign ack_frees     = op_ack && ack_live && ack_empty && (commit[5].operation.overflow_hit || commit[5].found);
   assign reinsert_fits = op_reinsert && overflow_verify_hit && commit[5].bucket_word.count < 4'd8;
+  assign release_frees = op_release && node_current_empty
+                         && (commit[5].head_empty || (commit[5].head_last && !release_write))
+                         && (commit[5].operation.overflow_hit || commit[5].found);
+  assign node_frees    = ack_frees || release_frees;
 
   always_comb begin
     result_stall           = op_probe && (!probe_write || (commit[5].line_hit && line_busy));
-    result_forward         = op_probe && probe_write && !(commit[5].line_hit && line_busy);
-    result_entry_write     = op_probe && probe_write;
-    result_node_write      = (op_probe && (!node_current_bad || !commit[5].line_hit)) || (op_ack && ack_live);
+    result_forward         = (op_probe && probe_write && !(commit[5].line_hit && line_busy)) || release_now;
+    result_entry_write     = (op_probe && probe_write) || (release_now && release_write);
+    result_node_write      = (op_probe && (!node_current_bad || !commit[5].line_hit)) || (op_ack && ack_live)
+                             || op_release;
     result_segment         = op_ack && ack_live;
     result_delete          = op_ack && ack_live;
     result_stale           = op_ack && !ack_live;
-    result_free            = ack_frees;
+    result_free            = node_frees;
     result_overflow_add    = op_probe && probe_write && !commit[5].line_hit && commit[5].overflow_add;
-    result_overflow_remove = (ack_frees && commit[5].operation.overflow_hit) || reinsert_fits;
-    result_overflow_mark   = ack_frees && !commit[5].operation.overflow_hit;
+    result_overflow_remove = (node_frees && commit[5].operation.overflow_hit) || reinsert_fits;
+    result_overflow_mark   = node_frees && !commit[5].operation.overflow_hit;
     result_bucket_write    = (op_probe && probe_write && !commit[5].line_hit && !commit[5].overflow_add)
-                             || (ack_frees && !commit[5].operation.overflow_hit) || reinsert_fits;
+                             || (node_frees && !commit[5].operation.overflow_hit) || reinsert_fits;
     result_link_write      = (op_probe && probe_write && !commit[5].line_hit && !commit[5].overflow_add)
-                             || (ack_frees && !commit[5].operation.overflow_hit && !commit[5].predecessor_is_bucket
+                             || (node_frees && !commit[5].operation.overflow_hit && !commit[5].predecessor_is_bucket
                                  && !commit[5].found_last)
                              || reinsert_fits;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Release engine. An acknowledgment that finds its node stalled hands the node word
+  // it writes to the engine, which examines the line's list one record at a time. The
+  // engine holds the bucket from the acknowledgment's C5 to its last step, and the
+  // commit stage takes nothing meanwhile, so no record of the line can be on its way
+  // to the stall queue and each step finds C5 free for itself.
+
+  typedef enum logic [1:0] { ENGINE_IDLE, ENGINE_DRAIN, ENGINE_LOAD, ENGINE_STEP } engine_state_t;
+
+  engine_state_t engine_state;
+  commit_t       engine_record;
+  logic          engine_start;
+  logic          engine_drained;
+
+  assign engine_start   = op_ack && ack_live && node_current.stalled;
+  assign engine_active  = engine_state != ENGINE_IDLE;
+  assign engine_bucket  = engine_record.operation.bucket;
+
+  // wait for the records of earlier stalls to reach the stall queue
+  assign engine_drained = !commit_valid[1] && !commit_valid[2] && !commit_valid[3] && !commit_valid[4]
+                          && !commit_valid[5] && !store_stall && !stall_valid && stall_idle;
+
+  assign examine_start  = engine_state == ENGINE_DRAIN && engine_drained;
+  assign examine_node   = engine_record.node;
+  assign engine_inject  = engine_state == ENGINE_LOAD && head_ready && release_room;
+  assign head_pop       = release_now;
+  assign examine_end    = engine_state == ENGINE_STEP && !release_continue;
+
+  always_comb begin
+    engine_commit                   = engine_record;
+    engine_commit.line_hit          = 1'b1;
+    engine_commit.operation.request = {head_kind, head_requester, head_seq, head_line, 6'd0};
+    engine_commit.new_entry         = head_tag[11:0];
+    engine_commit.new_generation    = head_tag[19:12];
+    engine_commit.stall_index       = head_index;
+    engine_commit.head_empty        = head_empty;
+    engine_commit.head_last         = head_last;
+    engine_commit.head_epoch        = head_tag[21:20];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      engine_state <= ENGINE_IDLE;
+    end else begin
+      unique case (engine_state)
+        ENGINE_IDLE: begin
+          if (engine_start) begin
+            engine_record                <= commit[5];
+            engine_record.operation.kind <= OP_RELEASE;
+            engine_node                  <= result_node_word;
+            engine_live_zero             <= ack_balance[12:0] == '0;
+            engine_state                 <= ENGINE_DRAIN;
+          end
+        end
+        ENGINE_DRAIN: if (engine_drained) engine_state <= ENGINE_LOAD;
+        ENGINE_LOAD:  if (engine_inject) engine_state <= ENGINE_STEP;
+        ENGINE_STEP: begin
+          if (release_continue) begin
+            engine_node      <= result_node_word;
+            engine_live_zero <= node_current_empty && !release_write;
+            engine_state     <= ENGINE_LOAD;
+          end else begin
+            engine_state <= ENGINE_IDLE;
+          end
+        end
+        default: engine_state <= ENGINE_IDLE;
+      endcase
+    end
   end
 
   // C6 registers
@@ -1795,6 +1990,8 @@ module tracker_slice
   assign fwd_slot        = forward_head.slot;
   assign fwd_tag         = forward_head.tag;
   assign fwd_class       = forward_head.class_code;
+  assign fwd_released    = forward_head.released;
+  assign fwd_stall_index = forward_head.stall_index;
 
   assign stall_kind      = stall_head.kind;
   assign stall_requester = stall_head.requester;
@@ -1838,7 +2035,7 @@ module tracker_slice
   end
 
   // count from registered events
-  logic       lookup_event;
+  logic [1:0] lookup_event;
   logic       insert_event;
   logic       free_event;
   logic [1:0] read_pushed;
@@ -1846,13 +2043,14 @@ module tracker_slice
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pushed  <= '0;
-      lookup_event <= 1'b0;
+      lookup_event <= '0;
       insert_event <= 1'b0;
       free_event   <= 1'b0;
     end else begin
       read_pushed  <= {read_push[1], read_push[0]};
-      lookup_event <= read_pushed != '0 || (commit_valid[1] && commit[1].operation.kind == OP_PROBE
-                                           && commit[1].operation.request.kind != KIND_WRITE);
+      // a read miss leaving its walk and a read with a node at C1 can meet in one cycle
+      lookup_event <= 2'(read_pushed != '0) + 2'(commit_valid[1] && commit[1].operation.kind == OP_PROBE
+                                               && commit[1].operation.request.kind != KIND_WRITE);
       insert_event <= commit_valid[1] && commit[1].operation.kind == OP_PROBE
                       && commit[1].operation.request.kind == KIND_WRITE;
       free_event   <= reclaim_free_now;

@@ -18,10 +18,17 @@ module tb_port_transmit;
   logic [5:0]       fwd_slot;
   logic [21:0]      fwd_tag;
   logic [1:0]       fwd_class;
+  logic             fwd_released;
+  logic [6:0]       fwd_stall_index;
   logic [8:0]       payload_read_address;
   logic [1:0][31:0] payload_read_data;
   logic             slot_free_valid;
   logic [5:0]       slot_free_slot;
+  logic             payload_reading;
+  logic [10:0]      stall_read_address;
+  logic [31:0]      stall_read_data;
+  logic             stall_free_valid;
+  logic [6:0]       stall_free_index;
   logic             txq_valid;
   logic             txq_ready;
   logic [31:0]      txq_data;
@@ -31,22 +38,28 @@ module tb_port_transmit;
 
   port_transmit dut (.*);
 
-  tb_source #(.W(94)) fwd_source (.clk, .valid(fwd_valid), .ready(fwd_ready),
-                                  .payload({fwd_kind, fwd_requester, fwd_seq, fwd_line, fwd_slot, fwd_tag,
-                                            fwd_class}));
+  tb_source #(.W(102)) fwd_source (.clk, .valid(fwd_valid), .ready(fwd_ready),
+                                   .payload({fwd_kind, fwd_requester, fwd_seq, fwd_line, fwd_slot, fwd_tag,
+                                             fwd_class, fwd_released, fwd_stall_index}));
   tb_sink #(.W(35)) tx_sink (.clk, .valid(txq_valid), .ready(txq_ready), .payload({txq_class, txq_last, txq_data}));
 
-  // Payload buffers of both classifiers
+  // Payload buffers of both classifiers and of the stall queue
   logic [31:0] buffer [2][512];
+  logic [31:0] stall_buffer [2048];
 
   always_ff @(posedge clk) begin
     payload_read_data[0] <= buffer[0][payload_read_address];
     payload_read_data[1] <= buffer[1][payload_read_address];
+    stall_read_data      <= stall_buffer[stall_read_address];
   end
 
   logic [5:0] freed [$];
+  logic [6:0] stall_freed [$];
+  int         classifier_reads;
 
   always @(posedge clk) if (slot_free_valid) freed.push_back(slot_free_slot);
+  always @(posedge clk) if (stall_free_valid) stall_freed.push_back(stall_free_index);
+  always @(posedge clk) if (!rst && payload_reading) classifier_reads++;
 
   // Count the cycles in which the link holds off a waiting word
   int stall_cycles;
@@ -61,13 +74,16 @@ module tb_port_transmit;
     logic [5:0]  slot;
     logic [21:0] tag;
     logic [1:0]  msg_class;
+    logic        released;
+    logic [6:0]  stall_index;
   } descriptor_t;
 
   descriptor_t sent [$];
 
   task automatic forward(input descriptor_t d);
     sent.push_back(d);
-    fwd_source.items.push_back({d.kind, d.requester, d.seq, d.line, d.slot, d.tag, d.msg_class});
+    fwd_source.items.push_back({d.kind, d.requester, d.seq, d.line, d.slot, d.tag, d.msg_class, d.released,
+                                d.stall_index});
   endtask
 
   function automatic descriptor_t random_descriptor(input int index);
@@ -79,6 +95,8 @@ module tb_port_transmit;
     d.slot      = 6'(index % 64);
     d.tag       = 22'($urandom);
     d.msg_class = d.kind == KIND_WRITE ? CLASS_WRITE : 2'($urandom_range(1));
+    d.released  = d.msg_class != CLASS_NEW && $urandom_range(1) == 1;
+    d.stall_index = 7'($urandom);
     return d;
   endfunction
 
@@ -87,9 +105,13 @@ module tb_port_transmit;
     int position;
     int errors;
     int frees;
-    position = 0;
-    errors   = 0;
-    frees    = 0;
+    int stall_frees;
+    int reads;
+    position    = 0;
+    errors      = 0;
+    frees       = 0;
+    stall_frees = 0;
+    reads       = 0;
     foreach (sent[m]) begin
       descriptor_t d;
       word_queue_t words;
@@ -99,22 +121,32 @@ module tb_port_transmit;
       words = make_message(msg_type, d.requester, d.seq, d.line, d.kind == KIND_WRITE ? d.tag : 22'd0, 0, '0);
       if (d.kind == KIND_WRITE) begin
         words[2][32] = 1'b0;
-        for (int w = 0; w < 16; w++) words.push_back({w == 15, buffer[d.slot[5]][{d.slot[4:0], 4'(w)}]});
-        if (frees >= freed.size() || freed[frees] != d.slot) errors++;
-        frees++;
+        if (d.released) begin
+          for (int w = 0; w < 16; w++) words.push_back({w == 15, stall_buffer[{d.stall_index, 4'(w)}]});
+          if (stall_frees >= stall_freed.size() || stall_freed[stall_frees] != d.stall_index) errors++;
+          stall_frees++;
+        end else begin
+          for (int w = 0; w < 16; w++) words.push_back({w == 15, buffer[d.slot[5]][{d.slot[4:0], 4'(w)}]});
+          if (frees >= freed.size() || freed[frees] != d.slot) errors++;
+          frees++;
+          reads += 16;
+        end
       end
       foreach (words[w]) begin
         if (position >= tx_sink.items.size() || tx_sink.items[position] != {d.msg_class, words[w]}) errors++;
         position++;
       end
     end
-    `CHECK(errors == 0 && position == tx_sink.items.size() && frees == freed.size(),
-           $sformatf("%s (%0d errors, %0d of %0d words)", what, errors, position, tx_sink.items.size()))
+    `CHECK(errors == 0 && position == tx_sink.items.size() && frees == freed.size()
+           && stall_frees == stall_freed.size() && reads == classifier_reads,
+           $sformatf("%s (%0d errors, %0d of %0d words, %0d classifier reads of %0d)", what, errors, position,
+                     tx_sink.items.size(), classifier_reads, reads))
   endtask
 
   initial begin
     for (int c = 0; c < 2; c++)
       for (int a = 0; a < 512; a++) buffer[c][a] = $urandom;
+    for (int a = 0; a < 2048; a++) stall_buffer[a] = $urandom;
 
     $display("port_transmit: reset holds the forward port");
     forward(random_descriptor(0));
@@ -129,6 +161,12 @@ module tb_port_transmit;
       d.kind = KIND_WRITE;
       d.msg_class = CLASS_WRITE;
       d.slot = 6'd37;
+      d.released = 1'b0;
+      forward(d);
+      d = random_descriptor(3);
+      d.kind = KIND_WRITE;
+      d.msg_class = CLASS_WRITE;
+      d.released = 1'b1;
       forward(d);
       d = random_descriptor(2);
       d.kind = KIND_FLUSH;
@@ -137,7 +175,7 @@ module tb_port_transmit;
     end
     `WAIT_UNTIL(fwd_source.items.size() == 0, 100)
     repeat (30) @(negedge clk);
-    check_stream("three messages");
+    check_stream("four messages, one a released write");
 
     $display("port_transmit: random messages under a stalled link");
     tx_sink.stall_percent = 50;
@@ -152,12 +190,15 @@ module tb_port_transmit;
     tx_sink.items.delete();
     sent.delete();
     freed.delete();
+    stall_freed.delete();
+    classifier_reads = 0;
     begin
       descriptor_t d;
       int cycles;
       d = random_descriptor(5);
       d.kind = KIND_WRITE;
       d.msg_class = CLASS_WRITE;
+      d.released = 1'b0;
       forward(d);
       cycles = 0;
       `WAIT_UNTIL(txq_valid, 10)
@@ -169,7 +210,7 @@ module tb_port_transmit;
     end
     check_stream("single write");
 
-    `CHECK(count_reads + count_flushes + count_writes == 204, "message counters")
+    `CHECK(count_reads + count_flushes + count_writes == 205, "message counters")
     `CHECK(count_stall_cycles > 0 && count_stall_cycles == 32'(stall_cycles),
            $sformatf("stall counter %0d, %0d cycles seen", count_stall_cycles, stall_cycles))
 

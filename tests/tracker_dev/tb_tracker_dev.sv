@@ -39,6 +39,23 @@ module tb_tracker_dev;
   logic [5:0]  stall_slot;
   logic [21:0] stall_tag;
   logic [11:0] stall_node;
+  logic        fwd_released;
+  logic [6:0]  fwd_stall_index;
+  logic [7:0]  stall_free_count = 8'd128;
+  logic        stall_idle = 1'b1;
+  logic        examine_start;
+  logic [11:0] examine_node;
+  logic        examine_end;
+  logic        head_ready = 1'b0;
+  logic        head_empty = 1'b1;
+  logic        head_last = 1'b0;
+  logic [1:0]  head_kind = '0;
+  logic [5:0]  head_requester = '0;
+  logic [15:0] head_seq = '0;
+  logic [39:0] head_line = '0;
+  logic [21:0] head_tag = '0;
+  logic [6:0]  head_index = '0;
+  logic        head_pop;
 
   logic        done_valid;
   logic        done_ready = 1'b1;
@@ -94,6 +111,7 @@ module tb_tracker_dev;
 
   typedef struct {
     write_t queue[$];
+    logic [21:0] stall_list[$];
     bit     stalled;
     int     in_flight;
     bit     node_known;
@@ -110,6 +128,9 @@ module tb_tracker_dev;
   int          stalled_writes = 0;
   int          forwards_seen = 0;
   int          stalls_seen = 0;
+  int          releases_seen = 0;
+  int          expect_release [logic [21:0]];
+  logic [21:0] stall_tag_of   [logic [21:0]];
   int          dones_seen = 0;
   longint      last_latency = 0;
   int          next_seq = 0;
@@ -147,10 +168,14 @@ module tb_tracker_dev;
     if (!lines.exists(line)) new_line(line);
     if (kind != KIND_WRITE) begin
       code = has_node(line) ? 1 : 0;
-      if (code == 1) lines[line].stalled = 1;
+      if (code == 1) begin
+        lines[line].stalled = 1;
+        lines[line].stall_list.push_back(key);
+      end
     end else if (lines[line].stalled) begin
       code = 1;
       stalled_writes++;
+      lines[line].stall_list.push_back(key);
     end else begin
       code = 2;
       lines[line].queue.push_back('{key: key, tag: '0, tag_known: 0});
@@ -205,12 +230,13 @@ module tb_tracker_dev;
 
   // output back-pressure, changed at the falling edge like every input
   bit random_ready = 0;
+  bit hold_stall   = 0;
 
   initial begin : ready_driver
     forever begin
       @(negedge clk);
       fwd_ready   = !random_ready || $urandom_range(0, 3) != 0;
-      stall_ready = !random_ready || $urandom_range(0, 3) != 0;
+      stall_ready = !hold_stall && (!random_ready || $urandom_range(0, 3) != 0);
       done_ready  = !random_ready || $urandom_range(0, 3) != 0;
     end
   end
@@ -229,6 +255,25 @@ module tb_tracker_dev;
     end
   end
 
+  // Release the longest prefix of a line's stalled requests: writes always, reads and
+  // flushes only while the line has no outstanding write.
+  function automatic void release_line(input logic [39:0] line);
+    while (lines[line].stall_list.size() != 0) begin
+      logic [21:0] key;
+      key = lines[line].stall_list[0];
+      if (request_kind[key] == KIND_WRITE) begin
+        lines[line].queue.push_back('{key: key, tag: stall_tag_of[key], tag_known: 1});
+        tag_owner[stall_tag_of[key]] = key;
+        stalled_writes--;
+      end else if (lines[line].queue.size() != 0) begin
+        break;
+      end
+      expect_release[key] = 1;
+      void'(lines[line].stall_list.pop_front());
+    end
+    lines[line].stalled = lines[line].stall_list.size() != 0;
+  endfunction
+
   // Apply an acknowledgment to the model when it is handed to the driver. The caller
   // makes sure no request of the same line is in flight.
   task automatic queue_ack(input logic [21:0] tag);
@@ -245,6 +290,9 @@ module tb_tracker_dev;
               live_entry.delete(w.tag[11:0]);
             end
             found = 1;
+            release_line(line);
+            // a line left with nothing frees its node, and a later stall may get another
+            if (!lines[line].stalled && lines[line].queue.size() == 0) lines[line].node_known = 0;
           end
         end
       end
@@ -260,7 +308,18 @@ module tb_tracker_dev;
     forever begin
       @(negedge clk);
       #2;
-      if (fwd_valid && fwd_ready) begin
+      if (fwd_valid && fwd_ready && fwd_released) begin
+        logic [21:0] key;
+        key = key_of(fwd_requester, fwd_seq);
+        releases_seen++;
+        check(expect_release.exists(key), $sformatf("unexpected release of %h", key));
+        check(fwd_line == request_line[key] && fwd_kind == request_kind[key], $sformatf("release fields of %h", key));
+        check(fwd_class == (fwd_kind == KIND_WRITE ? CLASS_WRITE : CLASS_RELEASED), "release class");
+        if (fwd_kind == KIND_WRITE)
+          check(fwd_tag == stall_tag_of[key], $sformatf("released write %h keeps its tag", key));
+        else                        check(fwd_tag == '0, "released read carries no tag");
+        expect_release.delete(key);
+      end else if (fwd_valid && fwd_ready) begin
         logic [21:0] key;
         key = key_of(fwd_requester, fwd_seq);
         forwards_seen++;
@@ -307,9 +366,13 @@ module tb_tracker_dev;
                 $sformatf("stall fields of %h", key));
           if (lines[p.line].node_known)
             check(lines[p.line].node == stall_node, $sformatf("node of line %h changed", p.line));
-          lines[p.line].node_known = 1;
+          // a record held back until after its release leaves the line without a node
+          lines[p.line].node_known = lines[p.line].stalled;
           lines[p.line].node       = stall_node;
+          stall_records[stall_node].push_back('{kind: stall_kind, requester: stall_requester, seq: stall_seq,
+                                                line: stall_line, tag: stall_tag});
           if (stall_kind == KIND_WRITE) begin
+            stall_tag_of[key] = stall_tag;
             check(stall_tag[21:20] == epoch, "stalled write tag epoch");
             check(!live_entry.exists(stall_tag[11:0]), "stalled write entry given twice");
             live_entry[stall_tag[11:0]] = 1;
@@ -329,6 +392,58 @@ module tb_tracker_dev;
   end
 
   // ---------------------------------------------------------------------------
+  // Stand-in for the stall queue: the records of each node in arrival order, and the
+  // head of the node under examination
+
+  typedef struct {
+    logic [1:0]  kind;
+    logic [5:0]  requester;
+    logic [15:0] seq;
+    logic [39:0] line;
+    logic [21:0] tag;
+  } record_t;
+
+  record_t     stall_records [logic [11:0]][$];
+  bit          examining = 0;
+  logic [11:0] examined_node;
+  int          stall_capacity = 128;
+
+  initial begin : stall_queue_model
+    forever begin
+      @(negedge clk);
+      #3;
+      if (reset) begin
+        examining = 0;
+        stall_records.delete();
+      end else begin
+        if (examine_start) begin
+          examining     = 1;
+          examined_node = examine_node;
+        end else if (examining && head_pop) begin
+          check(stall_records.exists(examined_node) && stall_records[examined_node].size() != 0,
+                "pop of an empty list");
+          void'(stall_records[examined_node].pop_front());
+        end
+        if (examine_end) examining = 0;
+      end
+      begin
+        int held;
+        held = 0;
+        foreach (stall_records[n]) held += stall_records[n].size();
+        stall_free_count = 8'(stall_capacity - held);
+      end
+      head_ready = examining && !examine_start;
+      head_empty = !stall_records.exists(examined_node) || stall_records[examined_node].size() == 0;
+      head_last  = !head_empty && stall_records[examined_node].size() == 1;
+      if (!head_empty) begin
+        record_t r;
+        r = stall_records[examined_node][0];
+        {head_kind, head_requester, head_seq, head_line, head_tag} = {r.kind, r.requester, r.seq, r.line, r.tag};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Helpers
 
   task automatic wait_cycles(input int n);
@@ -343,7 +458,8 @@ module tb_tracker_dev;
     int limit;
     limit = 0;
     while ((request_queue.size() != 0 || pending.size() != 0 || ack_queue.size() != 0
-            || acks_finished() != acks_sent || expected_done.size() != 0) && limit < 200000) begin
+            || acks_finished() != acks_sent || expected_done.size() != 0 || expect_release.size() != 0)
+           && limit < 200000) begin
       @(posedge clk);
       limit++;
     end
@@ -381,7 +497,10 @@ module tb_tracker_dev;
     stalled_writes = 0;
     forwards_seen  = 0;
     stalls_seen    = 0;
+    releases_seen  = 0;
     dones_seen     = 0;
+    expect_release.delete();
+    stall_tag_of.delete();
     while (!req_ready) @(posedge clk);
   endtask
 
@@ -565,6 +684,7 @@ module tb_tracker_dev;
     queue_ack(tag);
     drain("acknowledgment");
     check(count_deletes == 1 && dones_seen == 1 && entries_in_use == 0, "acknowledgment frees the entry");
+    check(releases_seen == 1, "acknowledgment releases the stalled flush");
 
     queue_ack(tag);
     queue_ack({epoch + 2'd1, tag[19:0]});
@@ -572,10 +692,81 @@ module tb_tracker_dev;
     drain("stale acknowledgments");
     check(count_stale_acks == 3, $sformatf("three stale acknowledgments counted (%0d)", count_stale_acks));
 
-    // the line keeps its node while it has a stalled request, so a new write waits too
+    // the release emptied the line and freed its node, so a new write goes straight out
     queue_request(KIND_WRITE, line);
-    drain("write to a stalled line");
-    check(stalls_seen == 2 && entries_in_use == 1, "write to a line with stalled requests is stalled with its entry");
+    drain("write after the release");
+    check(stalls_seen == 1 && entries_in_use == 1, "write after the release is forwarded");
+  endtask
+
+  // A line's stalled requests leave in arrival order: writes always, reads only while
+  // the line has no outstanding write.
+  task automatic test_release();
+    logic [39:0] line;
+    logic [39:0] other;
+    $display("test: release of stalled requests in arrival order");
+    restart();
+    line  = line_in_bucket(11'd900, 28'h0000456);
+    other = line_in_bucket(11'd900, 28'h0000457);
+    queue_request(KIND_WRITE, line);
+    drain("first write");
+    queue_request(KIND_READ, line);
+    queue_request(KIND_WRITE, line);
+    queue_request(KIND_FLUSH, line);
+    queue_request(KIND_WRITE, line);
+    queue_request(KIND_WRITE, line);
+    queue_request(KIND_READ, other);
+    drain("requests behind the write");
+    check(stalls_seen == 5 && entries_in_use == 4, "read, write, flush and two writes stalled behind the write");
+
+    queue_ack(lines[line].queue[0].tag);
+    drain("first acknowledgment");
+    check(releases_seen == 2 && lines[line].stall_list.size() == 3, "read and write released, flush waits");
+
+    queue_ack(lines[line].queue[0].tag);
+    drain("second acknowledgment");
+    check(releases_seen == 5 && !lines[line].stalled, "flush and both writes released");
+
+    queue_request(KIND_READ, line);
+    drain("read behind the released writes");
+    check(stalls_seen == 6, "read behind the released writes is stalled");
+    queue_ack(lines[line].queue[1].tag);
+    drain("acknowledgment of the youngest write");
+    check(releases_seen == 6 && entries_in_use == 0, "youngest acknowledgment releases the read and frees all");
+
+    queue_request(KIND_READ, line);
+    drain("read of the emptied line");
+    check(stalls_seen == 6 && forwards_seen == 3, "read of the emptied line is forwarded");
+
+    // A stall record still in the slice's stall output queue when the acknowledgment
+    // deletes the line's last write must be released all the same.
+    queue_request(KIND_WRITE, line);
+    drain("write before a held stall");
+    hold_stall = 1;
+    queue_request(KIND_READ, line);
+    wait_cycles(40);
+    check(stall_valid && pending.size() == 1, "stall record held in the stall output queue");
+    queue_ack(lines[line].queue[0].tag);
+    wait_cycles(60);
+    check(releases_seen == 6 && dut.engine_active, "release waits for the held stall record");
+    hold_stall = 0;
+    drain("acknowledgment with a held stall record");
+    check(stalls_seen == 7 && releases_seen == 7 && entries_in_use == 0, "held stall record released");
+
+    // With few free records left the slice stops taking requests, of any line, and
+    // resumes when the release frees them.
+    stall_capacity = 12;
+    queue_request(KIND_WRITE, line);
+    drain("write before the reads");
+    for (int i = 0; i < 12; i++) queue_request(KIND_READ, line);
+    queue_request(KIND_READ, other);
+    wait_cycles(300);
+    $display("  %0d reads stalled with 12 places, %0d requests waiting", stalls_seen - 7, request_queue.size());
+    check(request_queue.size() != 0 && stalls_seen > 7, "requests wait while the stall queue is nearly full");
+    check(stall_free_count >= 8'd1 && stall_free_count <= 8'd12, "stall records stay within the stall queue's places");
+    queue_ack(lines[line].queue[0].tag);
+    drain("reads behind a nearly full stall queue");
+    check(releases_seen == stalls_seen && request_queue.size() == 0, "requests resume after the release");
+    stall_capacity = 128;
   endtask
 
   task automatic test_forty_writes();
@@ -871,11 +1062,20 @@ module tb_tracker_dev;
     end
     random_ready = 0;
     drain("random traffic");
-    // acknowledge what is left and check that only stalled writes keep entries
-    foreach (lines[line]) begin
-      if (lines[line].queue.size() != 0) queue_ack(lines[line].queue[lines[line].queue.size() - 1].tag);
+    // acknowledge what is left, again for writes that the acknowledgments release, and
+    // check that only stalled writes keep entries
+    for (int round = 0; round < 20; round++) begin
+      bit any;
+      any = 0;
+      foreach (lines[line]) begin
+        if (lines[line].queue.size() != 0) begin
+          queue_ack(lines[line].queue[lines[line].queue.size() - 1].tag);
+          any = 1;
+        end
+      end
+      if (!any) break;
+      drain("final acknowledgments");
     end
-    drain("final acknowledgments");
     check(expected_done.size() == 0, "every completed write reported once");
     check(int'(entries_in_use) == stalled_writes,
           $sformatf("entries in use %0d equal the stalled writes %0d", entries_in_use, stalled_writes));
@@ -889,8 +1089,9 @@ module tb_tracker_dev;
       end
       check(leftover == 0, $sformatf("overflow list keeps only stalled lines (%0d others)", leftover));
     end
-    $display("  %0d forwards, %0d stalls, %0d dones, %0d stale, %0d deletes", forwards_seen, stalls_seen,
-             dones_seen, count_stale_acks, count_deletes);
+    $display("  %0d forwards, %0d stalls, %0d releases, %0d dones, %0d stale, %0d deletes", forwards_seen,
+             stalls_seen, releases_seen, dones_seen, count_stale_acks, count_deletes);
+    check(releases_seen > 0, "random traffic releases stalled requests");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -917,6 +1118,7 @@ module tb_tracker_dev;
     check(entries_in_use == 0, "no entries in use after reset");
 
     test_basic();
+    test_release();
     test_forty_writes();
     test_full_bucket();
     test_ecc();

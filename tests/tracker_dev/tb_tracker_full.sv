@@ -40,6 +40,25 @@ module tb_tracker_full;
   logic [5:0]  stall_slot;
   logic [21:0] stall_tag;
   logic [11:0] stall_node;
+  logic        fwd_released;
+  logic [6:0]  fwd_stall_index;
+
+  // No write stalls in this test, so the stall queue is a stand-in that never answers.
+  logic [7:0]  stall_free_count = 8'd128;
+  logic        stall_idle = 1'b1;
+  logic        examine_start;
+  logic [11:0] examine_node;
+  logic        examine_end;
+  logic        head_ready = 1'b0;
+  logic        head_empty = 1'b1;
+  logic        head_last = 1'b0;
+  logic [1:0]  head_kind = '0;
+  logic [5:0]  head_requester = '0;
+  logic [15:0] head_seq = '0;
+  logic [39:0] head_line = '0;
+  logic [21:0] head_tag = '0;
+  logic [6:0]  head_index = '0;
+  logic        head_pop;
 
   logic        done_valid;
   logic        done_ready = 1'b1;

@@ -58,7 +58,8 @@ Built and tested:
 | Unit | Test | Result |
 |---|---|---|
 | Link endpoint, four instances | `make link-test`, lossy and skewed loopback | 16,211 checks pass |
-| Tracker slice, two instances | `make tracker-dev-test`, `tracker-pool-test`, `tracker-full-test` | 42,248, 94,255 and 4 checks pass: probe of 18 cycles at a chain of eight, 31.1 M lookups with 6.2 M inserts and deletes a second, first-in, first-out entry pool, 4,094 writes outstanding |
+| Tracker slice, two instances | `make tracker-dev-test`, `tracker-pool-test`, `tracker-full-test` | 42,950, 94,255 and 4 checks pass: probe of 18 cycles at a chain of eight, 31.1 M lookups with 6.2 M inserts and deletes a second, release of stalled requests, first-in, first-out entry pool, 4,094 writes outstanding |
+| Stall queue, two instances | `make stall-queue-test`, and the colliding cases of `make tb-long` | 40 checks pass, 7 of 9 `tb-long` cases pass |
 | Classifier, port router, port transmit, frontier, response units | `make core-dev-test` | 7 units pass |
 | Management port, wired for its bus, identification, epoch, core, SRAM and transmit resets, DELAYF taps and core counters | `make mgmt-dev-test`, and the top-level testbench | 1,961 checks pass |
 | SRAM controller, tested alone and not wired | `make sram-dev-test` | 40 checks pass |
@@ -94,20 +95,23 @@ Open:
 - Reads and flushes miss the 1 us limit at load (`make tb-latency` fails,
   known issue 8), and a port carries 2.447 M reads a second against the
   3.2 M of the specification's arithmetic.
-- The stall queue and wake-up, and payload retention with timeout resend, are
-  not built. The SRAM controller is built and tested alone, but nothing uses
-  it yet.
+- Payload retention with timeout resend is not built. The SRAM controller
+  is built and tested alone, but nothing uses it yet.
+- The core-reset cases of `make tb-long` and `make tb-resets` fail on the
+  credit totals after a core reset (known issue 11).
 
 ## Known issues
 
 Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
 
-1. The stall queue and wake-up are not built. A read or flush that hits an
-   outstanding write, or a write to a busy line, holds its tracker slice
-   (the stall port's ready is tied low), so `make tb` runs only traffic that
-   never collides on a line. The colliding scenarios of `make tb-long`
-   (short, stall, reset, overflow, long) stop on the testbench's no-progress
-   watchdog.
+1. `make tb-long` runs the colliding scenarios through the stall queue,
+   and 7 of its 9 cases pass. The two core-reset cases (reset none 14,
+   short core 17) stop after the core reset on the credit fault of item 11.
+   The stall queue's counters (requests stalled and released, cycles
+   stopped) and the CORE_STATUS full bits are not built, and an
+   examination stops the slice's commit stage for about three cycles a
+   released request, which is not measured against the specification's
+   rates. The stall queue takes 9 EBR against the 8 of the estimate.
 2. Payload retention and timeout resend are not built. A write whose
    acknowledgment is lost is never resent.
 3. The SRAM controller is not wired into `bridge_top`. When it is, all three
@@ -130,9 +134,10 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    by 512 writes (about 170 us) can delete a live write. An uncorrectable
    word in the pool loses its entry until a core reset, and the slice can
    then stall with every write credit in use (row 23).
-7. The delete step must also examine stall records still in the slice's stall
-   output queue (row 21). This is a rule for the stall queue, which is not
-   built.
+7. The release engine waits for the slice's stall output queue to drain
+   before it examines a line (row 21), and the commit stage takes nothing
+   meanwhile. The release path has not run with a resend waiting, because
+   retention is not built.
 8. Reads and flushes miss the 1 us limit at load, and `make tb-latency`
    fails on it (`runs/latency/record.md`). A read with nothing ahead takes
    at least 539.8 ns against the 447 ns of the latency sum (row 24). Writes
@@ -157,7 +162,8 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     case of `make tb-resets` passed on seeds 5 and 6 and stopped on seeds 7, 8
     and 9 on commit 4010460 (host 0 held 10 of 8 port-queue credits and 2,049
     of 2,048 write entries, and a read and a write were never sent). The case
-    list keeps seeds 5 and 7, so `make tb-resets` fails. No case offers a
+    list keeps seeds 5 and 7, so `make tb-resets` fails, and the two
+    core-reset cases of `make tb-long` stop the same way. No case offers a
     transfer in the first cycle after a core reset ends (0 on every seed).
 12. DLLDELD is not supported by nextpnr-ecp5, so the receive data lanes are
     delayed by DELAYF at a fixed 32 taps instead of a tracked quarter-period
@@ -196,7 +202,9 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     also sends one NAK on every link when it comes up, which causes a
     harmless replay.
 19. A write keeps its classifier payload slot while it waits in the slice,
-    so stalled writes can stop a port queue once its 32 slots are taken.
+    and a stalled write until the stall queue has copied its payload, so
+    writes held by a slice that takes no request can stop a port queue once
+    its 32 slots are taken.
 20. Release checks not met or not run: nextpnr does not meet every clock on
     any seed (item 4), `make tb-latency` fails (items 8 and 9), the
     colliding `make tb-long` cases stop (item 1), and the netlist smoke test

@@ -303,19 +303,6 @@ single-cycle loops (a frame's commit into the source's read pointer, the pick
 into the fabric queues' offer, and the offer's own choice of queue), not the
 reset flag.
 
-### Not checked
-
-The full design was not placed and routed again, so neither clock is shown to
-be met on the real pins. Hold and the routed delays of the clock crossings
-were not checked. Two ready chains of the same kind remain outside the units
-that were changed: the ack decoder passes the slice's `ack_ready` to the fabric
-link's receive queue, and the frontier's `done_ready` depends on the `done_valid`
-of both slices, so one slice's done output reaches the other slice through the
-frontier. The response split's receive queue ready, which depends on the
-queue's own output word, was the worst `core_clk` path of `bridge_core` before
-the fix. The slice's wide use of `req_line` in its first cycle, the worst
-`core_clk` path after the fix, can only be shortened inside the slice.
-
 ### `tx_clk`: the sender's scheduler loops and the lane reset
 
 The run of the ready chain and flag fixes met `core_clk` on seeds 1 to 3 but
@@ -346,3 +333,16 @@ of the eight runs rose from 175.7 to 198.1 MHz. The paths left there are the
 pick into the first pipeline stage and the far-end check into the replay
 timer, about 5 ns each. The full design has not been placed and routed with
 these changes, so the 150 MHz result is still open.
+
+### Not checked
+
+The full design was not placed and routed again, so neither clock is shown to
+be met on the real pins. Hold and the routed delays of the clock crossings
+were not checked. Two ready chains of the same kind remain outside the units
+that were changed: the ack decoder passes the slice's `ack_ready` to the fabric
+link's receive queue, and the frontier's `done_ready` depends on the `done_valid`
+of both slices, so one slice's done output reaches the other slice through the
+frontier. The response split's receive queue ready, which depends on the
+queue's own output word, was the worst `core_clk` path of `bridge_core` before
+the fix. The slice's wide use of `req_line` in its first cycle, the worst
+`core_clk` path after the fix, can only be shortened inside the slice.

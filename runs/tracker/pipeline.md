@@ -96,6 +96,7 @@ The commit stage does this at C5:
 | Write | no node, full bucket | new node on the overflow list, entry listed, forwarded |
 | Acknowledgment | entry live | head ordinal past the entry, segment of the detached entries to the reclaim walk, one delete counted |
 | Acknowledgment | entry live, node left with no write, not stalled, not resend | as above, and the node is unlinked from its chain (or removed from the overflow list) and freed |
+| Acknowledgment | entry live, node stalled | as above, node kept, and the release engine takes the node |
 | Acknowledgment | entry not live | dropped, counted stale |
 | Reinsertion | slot still waiting, bucket below 8 nodes | node linked at the head of its chain, slot removed |
 
@@ -135,6 +136,8 @@ ahead of the acknowledgment check and uses the entry write port when C6 does not
 | Entry freed while the entry ready queue has room | appended to the pool all the same, because passing it to the ready queue would hand it out ahead of older free entries |
 | Write into a full bucket with the overflow list full | a write is taken only while the places on the list, in use or reserved by writes in flight, are fewer than 16. The slice then takes no request, and each request so held is counted |
 | Read miss with a full forward queue | a request is taken only while the read forward queue keeps a place for each context |
+| Release engine running | the engine counts as a writer of its bucket, C0 takes nothing, and each step uses C5 when C1 to C4 are empty |
+| Stall record on its way when the line is examined | the engine waits until the stall output queue and the stall queue's intake are empty |
 
 A request that meets an older operation on its bucket waits for that operation's table
 writes. A read right behind a write to another line of a full bucket was measured at 44
@@ -169,19 +172,46 @@ A walk context holds an operation for four cycles when its walk reads only the b
 and two more for each link word. The two contexts therefore limit the slice to about 45
 million short operations a second, and the mixed stream above runs within 4% of that.
 
-## Stall queue hook
+## Release of stalled requests
 
-The stall queue is not built. The slice sets `stalled` in the node word of every line it
-stalls a request for, and nothing clears it, so such a line keeps its node and every later
-request of it is stalled. `resend` is never set. To add the release path:
+A request that must wait leaves C6 as a stall record, with its node and, for a write, its
+tag and classifier slot, through the 16-place stall output queue into the port's stall
+queue (`rtl/core/stall_queue.sv`). The stall queue keeps 128 records, a circular list of
+records for each node in arrival order (the tail of each node in a 4,096-word memory, the
+head being the tail's successor), and a 16-word payload slot for each record. It copies a
+stalled write's payload out of its classifier slot, in cycles when the port transmitter
+does not read the classifier buffers, frees the classifier slot and then appends the
+record to its node's list.
 
-1. Give C5 the head of the line's stall queue for an acknowledgment of a stalled node, from
-   a lookup started at C1 with the node index.
-2. Release in arrival order in the same step: a write at the head is listed under the node
-   as a write is at C5 and forwarded with class 2. A read or flush at the head is forwarded
-   with class 1 only when the node has no live write, and otherwise the examination stops.
-   Several releases need the operation to stay in C5 for one cycle each, holding its bucket.
-3. Clear `stalled` in the same node word when the queue empties, and free the node as at C5
-   if it then has no live write.
-4. Set `resend` when a resend waits to cross and clear it when it crosses, through the same
-   ordered operation, so that later probes of the line see both changes in order.
+An acknowledgment that reaches C5 with its entry live and its node stalled deletes as
+usual, keeps the node, and hands the node word it writes and its walk result to the
+release engine. The engine holds the acknowledgment's bucket like an operation in flight,
+and C0 takes no operation while it runs. It first waits until C1 to C5 are empty, the
+stall output queue is empty and the stall queue has appended its last record, so every
+record of the line is in the line's list (design review row 21, by waiting rather than
+by bypass). It then asks the stall queue for the list's head and steps through it. Each
+step enters C5 directly, with the engine's copy of the node word in place of the node
+read, and does one of these:
+
+| Head | Node | Effect at C5 |
+|---|---|---|
+| write | any | entry listed at the tail with the next ordinal, live count up by one, forwarded with class 2 and its stall slot, popped |
+| read or flush | no live write | forwarded with class 1, popped |
+| read or flush | live writes | nothing, the examination ends |
+| none | | the examination ends |
+
+An examination that empties the list clears `stalled`, and a node that is then left with
+no live write is freed and unlinked as an acknowledgment frees it, from the walk result of
+the acknowledgment. A step takes about three cycles. Released requests enter the write
+forward queue in list order, so a released read or flush can wait behind writes of other
+lines, but never behind a write of its own line, which would have to be outstanding. The
+port transmitter reads a released write's payload from the stall queue and frees the
+stall slot after the last word. The stall queue frees a read or flush record when it is
+popped.
+
+Only one acknowledgment is between C1 and C5 at a time, so the engine is free whenever
+an acknowledgment reaches C5. The slice takes a request only while the stall queue has
+more free records than the stall output queue holds and the probes in flight could add,
+so the stall queue never holds back a stall record and the engine's wait ends.
+
+`resend` is still never set, because retention is not built.

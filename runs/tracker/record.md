@@ -11,8 +11,10 @@ The tracker slice is timed alone with `make ooc-tracker`: yosys (`read_slang -D 
 | Commit da8573e | 8,121 | 291 | 50 | 118.2, 108.5, 118.8 (seeds 1 to 3) | held request flag into the overflow list compare |
 | Commit 4010460 | 8,055 | 290 | 52 | 129.8, 134.6, 129.9, 126.9, 132.4 (seeds 1 to 5) | read forward queue fill into the write queue reservation |
 | First-in, first-out entry pool | 8,160 | 289 | 59 | 133.5, 132.2, 130.4, 134.6, 134.0 (seeds 1 to 5) | walk finish of context 1 into its result register |
+| Release engine, first version | 8,584 | 300 | 59 | 125.0, 119.6, 124.7, 126.4, 122.4 (seeds 1 to 5) | release decision at C5 into the node free flag |
+| Release engine | 8,625 | 300 | 59 | 126.9, 122.5, 129.1, 122.8, 138.6 (seeds 1 to 5) | acknowledgment distance into the bucket write flag |
 
-The current netlist places as 9,514 TRELLIS_COMB (with 97 LUT RAM blocks), 6,338
+The current netlist places as 10,027 TRELLIS_COMB (with 100 LUT RAM blocks), 6,624
 TRELLIS_FF and 59 DP16KD. The yosys statistics give the block RAM count, and `ooc-tracker`
 fails unless it is 59.
 
@@ -87,6 +89,30 @@ netlist already spread over 8 MHz, and the gain is not credited to the change.
 The development test gives 31.1 M lookups a second in the mixed stream, against 30.8 M
 before, and the entry read port no longer carries list refills, which is the likely
 cause. The other budgets did not change.
+
+## Release engine
+
+The release engine added about 450 LUT4 and 290 flip-flops, most of them the engine's copy
+of a commit record. Its first version missed 120 MHz on seed 2 (119.6 MHz): a release step
+decided at C5 whether the node was left empty from its live count plus the released write,
+an adder and a 13-bit compare in front of the node free flag and every table write flag.
+The engine now keeps a registered flag for a node word with no live write, and the
+emptiness follows from that flag, the head's kind and its last flag. A second path ran
+from the count of acknowledgments in C1 to C5 through the commit stage's choice into the
+C1 registers, and that count is now registered from the take and C1 to C4. The worst paths
+are back in the acknowledgment arithmetic and the issue hazard flags, as before the engine.
+
+```
+Info:   clk-to-q  0.40  0.40 Source commit_TRELLIS_FF_Q_1448.Q
+Info:                          Sink store_free_TRELLIS_FF_Q.DI
+Info: 2.60 ns logic, 5.77 ns routing
+(first version, seed 2: 119.6 MHz)
+
+Info:   clk-to-q  0.40  0.40 Source reinsert_bucket_TRELLIS_FF_Q_2.Q
+Info:                          Sink reinsert_hazard_TRELLIS_FF_Q.LSR
+Info: 2.12 ns logic, 6.04 ns routing
+(current, seed 2: 122.5 MHz)
+```
 
 ## Static placer
 
