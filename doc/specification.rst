@@ -538,8 +538,8 @@ pins in under 1 us at any load. The design target is 900 ns.
 
    * - Step
      - ns
-   * - Receive pipeline (gearing, decode, deskew, framing)
-     - 53
+   * - Receive pipeline (gearing, two-step decode, deskew, framing)
+     - 60
    * - CRC check and release from the ping-pong buffer
      - 20
    * - Crossing into the core and read-out of 3 header words
@@ -553,7 +553,7 @@ pins in under 1 us at any load. The design target is 900 ns.
    * - Transmit pipeline (queue, framing, encoding, ODDRX2F)
      - 40
    * - **Path alone**
-     - **447**
+     - **454**
    * - One long frame already on the fabric wire
      - 333
    * - One new read or flush queued ahead at the port
@@ -561,7 +561,7 @@ pins in under 1 us at any load. The design target is 900 ns.
    * - Two control columns between frames
      - 33
    * - **Sum**
-     - **880**
+     - **887**
 
 Only one new read or flush can be ahead, because credit pools 3 and 4 grant one
 read or flush in flight a requester link and a port, from the host's send until
@@ -571,7 +571,7 @@ delay the read by at most the one frame already on the wire, once the read has
 crossed into ``tx_clk``. A transmitter with a frame waiting sends at most two
 control columns between frames.
 
-The sum of about 880 ns meets the 900 ns target only under three conditions:
+The sum of about 887 ns meets the 900 ns target only under three conditions:
 
 * The fabric must have read credit (its pool 0) for the frames ahead. A fabric
   that withholds write credit can fill the single transmit crossing with
@@ -592,7 +592,8 @@ The sum of about 880 ns meets the 900 ns target only under three conditions:
 
 ``make tb-latency`` measures every read and flush at the pins
 (``runs/latency/record.md``), and the RTL misses both the sum and the limit.
-A read with nothing ahead takes at least 539.8 ns instead of 447 ns: 230 ns
+On commit a022286, before the receive decode gained its second step, a read
+with nothing ahead took at least 539.8 ns instead of 447 ns: 230 ns
 from the pins to the header read-out (139 ns in the sum), 56 ns in port
 transmit (not in the sum) and 176 ns from the transmit crossing to the pins
 (75 ns). Writes that the slice forwarded just ahead of the read share the
@@ -611,12 +612,12 @@ A requester link holds one credit of pool 3 and one of pool 4. The credit of
 pool 3+p returns when the read's frame starts on fabric link p. The return
 pulse is in ``tx_clk`` like the requester link's credit scheduler, and the
 credit word goes out through the requester link's elastic buffer. The host then
-sends the next read. One credit cycle is the path (447 ns), the credit word's
+sends the next read. One credit cycle is the path (454 ns), the credit word's
 transmit pipeline and column (57 ns), the elastic buffer (53 ns) and the next
-read frame on the wire (67 ns), about 624 ns with no host turnaround. A
+read frame on the wire (67 ns), about 631 ns with no host turnaround. A
 requester link therefore gets at most 1.6 M reads and flushes a second to a
 port, and a port at most 3.2 M from both links. Without the elastic buffer,
-as in a single-PLL transmit plan, the cycle is 571 ns and the limit 3.5 M. This
+as in a single-PLL transmit plan, the cycle is 578 ns and the limit 3.5 M. This
 limit is open. A stalled read also keeps its credit, so it stops further reads
 of its requester link to that port until it is released.
 
@@ -905,7 +906,7 @@ Listed limits
 
 * Reads and flushes are limited by the read credits to about 3.2 M a second a
   port by the arithmetic above, and to 2.475 M as measured, because the
-  credit cycle is 817 ns rather than 624 ns (open).
+  credit cycle is 817 ns rather than 631 ns (open).
 * A read just behind a write in the same port queue brings the latency sum to
   about 1,130 ns, over the 1 us limit (open).
 * Reads and flushes miss the 1 us limit at load: the path alone is at least

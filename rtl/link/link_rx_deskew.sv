@@ -33,9 +33,11 @@ module link_rx_deskew (
   logic [3:0]      marker, pop;
   logic            all_locked, all_markers, pop_column, misaligned, overflow, flush, failed;
 
+  // Take the occupancy from the pointers, so no count register waits on the pop decision
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      stored[l]      = stored_count[l] != '0;
+      stored_count[l] = write_pointer[l] - read_pointer[l];
+      stored[l]      = write_pointer[l] != read_pointer[l];
       stored_full[l] = stored_count[l][3];
       marker[l]      = head_valid[l] && !head_comma[l] && seen_comma[l];
     end
@@ -65,6 +67,23 @@ module link_rx_deskew (
     end
   end
 
+  // Load the head on every refill, flush and retrain included. The load then waits on refill
+  // alone, and a head loaded then is never used because head_valid is cleared with it.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      head_comma <= '0;
+      head_k     <= '0;
+      head_error <= '0;
+      head_value <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (refill[l]) begin
+          {head_comma[l], head_error[l], head_k[l], head_value[l]} <= entries[l][read_pointer[l][2:0]];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       state         <= IDLE;
@@ -72,12 +91,7 @@ module link_rx_deskew (
       failed        <= 1'b0;
       write_pointer <= '0;
       read_pointer  <= '0;
-      stored_count  <= '0;
       head_valid    <= '0;
-      head_comma    <= '0;
-      head_k        <= '0;
-      head_error    <= '0;
-      head_value    <= '0;
       seen_comma    <= '0;
       column_valid  <= 1'b0;
       column_value  <= '0;
@@ -90,7 +104,6 @@ module link_rx_deskew (
       failed        <= 1'b0;
       write_pointer <= '0;
       read_pointer  <= '0;
-      stored_count  <= '0;
       head_valid    <= '0;
       seen_comma    <= '0;
       column_valid  <= 1'b0;
@@ -102,28 +115,24 @@ module link_rx_deskew (
       all_locked   <= lane_locked == 4'hF;
       fault        <= state == ALIGNED && !flush && (misaligned || overflow || !all_locked);
       column_valid <= pop_column && !flush && !misaligned && !failed;
-      if (pop_column) begin
-        column_value <= head_value;
-        column_k     <= head_k;
-        column_error <= head_error;
-      end
+
+      // Copy the heads every cycle to spare the wide enable. The framer reads a column only
+      // with column_valid.
+      column_value <= head_value;
+      column_k     <= head_k;
+      column_error <= head_error;
 
       if (flush) begin
         state         <= all_locked ? SEEK : IDLE;
         write_pointer <= '0;
         read_pointer  <= '0;
-        stored_count  <= '0;
         head_valid    <= '0;
         seen_comma    <= '0;
       end else begin
         if (state == SEEK && all_markers) state <= ALIGNED;
         for (int l = 0; l < 4; l++) begin
           if (lane_valid[l]) write_pointer[l] <= write_pointer[l] + 1'b1;
-          stored_count[l] <= stored_count[l] + 4'(lane_valid[l]) - 4'(refill[l]);
-          if (refill[l]) begin
-            read_pointer[l] <= read_pointer[l] + 1'b1;
-            {head_comma[l], head_error[l], head_k[l], head_value[l]} <= entries[l][read_pointer[l][2:0]];
-          end
+          if (refill[l]) read_pointer[l] <= read_pointer[l] + 1'b1;
           if (refill[l])   head_valid[l] <= 1'b1;
           else if (pop[l]) head_valid[l] <= 1'b0;
           if (state == SEEK && pop[l]) seen_comma[l] <= head_comma[l];

@@ -91,28 +91,43 @@ module link_rx_lane (
     end
   end
 
-  // Decode in three steps: table lookups, legality, then the running disparity
-  code_parts_t parts;
-  logic        parts_valid;
+  // Decode in four steps: disparity flags, table lookups, legality, then the running disparity
+  localparam code_parts_t TABLE_FIELDS = '{found6: 1'b1, x: '1, found4: 1'b1, primary7: 1'b1,
+                                           alternate7: 1'b1, y: '1, default: '0};
+
+  code_parts_t flags, lookups, parts;
+  logic [9:0]  normal_symbol;
+  logic        flags_valid, parts_valid;
   decoded_t    decoded;
   logic        decoded_valid;
   logic        rd;
 
+  assign lookups = split10(normal_symbol);
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      parts_valid   <= 1'b0;
-      parts         <= '0;
-      decoded_valid <= 1'b0;
-      decoded       <= '0;
-    end else if (retrain) begin
+      flags_valid   <= 1'b0;
+      flags         <= '0;
+      normal_symbol <= '0;
       parts_valid   <= 1'b0;
       parts         <= '0;
       decoded_valid <= 1'b0;
       decoded       <= '0;
     end else begin
-      parts_valid   <= raw_valid;
-      decoded_valid <= parts_valid;
-      if (raw_valid)   parts   <= split10(raw_symbol);
+      // Clear only the valid flags on retrain, so the table lookups see no retrain term
+      flags_valid   <= raw_valid && !retrain;
+      parts_valid   <= flags_valid && !retrain;
+      decoded_valid <= parts_valid && !retrain;
+
+      // Store a K28 code whose 6b part is 110000 as 001111 with its 4b part complemented.
+      // Both give the same x and y, and the table step then needs no complement.
+      if (raw_valid) begin
+        flags         <= split10(raw_symbol);
+        normal_symbol <= raw_symbol[9:4] == 6'b110000 ? {6'b001111, ~raw_symbol[3:0]} : raw_symbol;
+      end
+
+      // Take the tables from the stored code and the disparity flags from the first step
+      if (flags_valid) parts   <= (lookups & TABLE_FIELDS) | (flags & ~TABLE_FIELDS);
       if (parts_valid) decoded <= join10(parts);
     end
   end

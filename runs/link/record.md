@@ -196,6 +196,38 @@ The testbench's transmit reset runs pass. Its two core reset runs (`no_collide c
 `core 7`) fail before and after the change with the same mismatches, a host credit one above
 its limit after the core reset, so that fault lies outside the transmit path.
 
+## Receive deskew and lane decode
+
+In the third full place and route the requester links' receive clocks missed
+150 MHz on three seeds. The names in the reports start at framer registers,
+but those are only yosys's naming anchors. Read against the RTL, five of the
+six paths run inside `link_rx_deskew.sv`, from the head registers through the
+marker, pop and refill logic into the stored count (9 LUT levels), and one
+from a lane's gear registers into its decode step (8 levels).
+
+| Cut | Cycle cost |
+|---|---|
+| The deskew's stored count is the difference of its pointers, not a register of its own | none |
+| The deskew's head registers load on refill alone, so flush is not in their enable | none |
+| The deskew's column outputs are copied every cycle, which removes a 44-flip-flop enable | none |
+| Each lane decodes in two register steps: disparity flags and a normalized code first, then the table fields | one `rx_clk` cycle (6.7 ns) on every lane |
+
+All 1,024 ten-bit codes were checked against the earlier split and decode
+with a throwaway script, with no mismatch. The deepest receive cone of the
+full synthesis falls from 9 to 7 LUT levels. Out of context, on seeds 1 to 4
+with the flow of `make ooc-link`:
+
+| Kind | rx before (MHz) | rx after (MHz) |
+|---|---|---|
+| requester | 181.9, 182.4, 185.0, 191.8 | 185.2, 201.3, 184.1, 190.8 |
+| fabric | 201.9, 216.1, 205.2, 192.1 | 216.8, 210.8, 203.1, 208.8 |
+
+The fabric kind now meets 200 MHz on every seed, and the requester kind still
+misses on three. Its remaining limits are the deskew's refill enable into the
+read pointer, the commit's enable into its copy index and the lane's legality
+step. The extra decode cycle adds 6.7 ns to the latency of every frame, which
+the latency run of `runs/latency/record.md` predates.
+
 ## Not checked
 
 No netlist simulation was run, so the DP16KD instances are checked only by the place and route
