@@ -77,8 +77,8 @@ Architecture
        slice order, three transmit queues in strict priority, and read credits
        that allow at most one new read ahead.
      - ``make tb-latency`` (``read_rate``: both requester links read one
-       port, which carries 2.447 M reads a second, every read within
-       612 ns). Released polling reads are not covered, because the stall
+       port, which carries 2.419 M reads a second, every read within
+       636 ns). Released polling reads are not covered, because the stall
        queue is not built.
    * - 6
      - Twelve outstanding writes to one hot line make a 37-cycle probe for
@@ -96,8 +96,8 @@ Architecture
      - Pool 7 of 8 outstanding reads a requester link, matched to its response
        buffer, and acknowledgments in their own receive queue.
      - ``make tb-latency`` (``response_converge``: requester link 0 reads both
-       ports and writes, 1.51 M READ_RESP a second, mean round trip 1,903 ns
-       against 2,667 ns, every WRITE_ACK in its slice within 289 ns against
+       ports and writes, 1.57 M READ_RESP a second, mean round trip 1,910 ns
+       against 2,667 ns, every WRITE_ACK in its slice within 297 ns against
        350 ns). The read credits keep a requester link at about 1.5 M
        responses a second, so the 6 M of the failing case cannot be offered
        at the pins.
@@ -204,7 +204,7 @@ Second review
      - medium
      - Open. More credits put more reads ahead of a new one and break the
        latency sum, and a cheaper latency path is not yet designed.
-     - ``make tb-latency`` (``read_rate``), which fails: 2.447 M reads a
+     - ``make tb-latency`` (``read_rate``), which fails: 2.419 M reads a
        second a port against the 3.0 M it checks, because the credit cycle
        is about 817 ns, not 613 ns (row 24).
    * - 17
@@ -241,7 +241,7 @@ Found in the specification
        most of the term. The write's header must still be probed first, so
        that the read sees it.
      - ``make tb-latency`` (``latency``), which fails: reads with a write of
-       their link and port just ahead reach 1,551 ns.
+       their link and port just ahead reach 1,530 ns.
    * - 19
      - A host sends FRONTIER_SET and then a write of the same requester. The
        write is in a port queue and FRONTIER_SET in the fence queue, so the
@@ -342,8 +342,9 @@ Found by the latency run
      - Covered by
    * - 24
      - A read with nothing ahead of it takes at least 528.7 ns from pin to
-       pin against the 436 ns of the latency sum (539.8 ns against 447 ns
-       once the port router has its second stage). The receive side takes
+       pin against the 436 ns of the latency sum (547.7 ns against 454 ns
+       once the port router and the receive decode have their second
+       stages). The receive side takes
        230 ns to the header read-out against 139 ns, port transmit adds
        56 ns that the sum leaves out, and the transmit side takes 176 ns
        against 75 ns. The read credit cycle grows with it.
@@ -358,12 +359,12 @@ Found by the latency run
        and a write that comes out first is sent while the read still
        crosses. The read then waits for two long frames, not one, and class
        a reads with no write of their link and port just ahead reach
-       1,304 ns.
+       1,300 ns.
      - high
      - Open. Reads need their own crossing, or a place in the crossing ahead
        of the writes that does not break the order of a read behind a write
        of its line.
-     - ``make tb-latency`` (``latency``), which fails: 861 of 3,975 reads
+     - ``make tb-latency`` (``latency``), which fails: 861 of 3,967 reads
        with no write of their link and port in the 400 ns before them are
        over 1 us.
    * - 26

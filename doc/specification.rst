@@ -592,17 +592,16 @@ The sum of about 887 ns meets the 900 ns target only under three conditions:
 
 ``make tb-latency`` measures every read and flush at the pins
 (``runs/latency/record.md``), and the RTL misses both the sum and the limit.
-On commit a022286, before the receive decode gained its second step, a read
-with nothing ahead took at least 539.8 ns instead of 447 ns: 230 ns
-from the pins to the header read-out (139 ns in the sum), 56 ns in port
-transmit (not in the sum) and 176 ns from the transmit crossing to the pins
+A read with nothing ahead takes at least 547.7 ns instead of 454 ns: 237 ns
+from the pins to the header read-out (146 ns in the sum), 56 ns in port
+transmit (not in the sum) and 178 ns from the transmit crossing to the pins
 (75 ns). Writes that the slice forwarded just ahead of the read share the
 port's one transmit crossing, and their 19 words each cross before the read,
 so a read can wait for two long frames rather than one. With reads, flushes
 and writes from both requester links at the highest rate the credits allow,
 the 99th percentile of reads with no write of their link and port in the
-400 ns before them is about 1,227 ns, and reads just behind such a write reach
-1,551 ns. With reads alone, every read leaves within 612 ns. These cases are
+400 ns before them is about 1,216 ns, and reads just behind such a write reach
+1,530 ns. With reads alone, every read leaves within 636 ns. These cases are
 open in the design review.
 
 Read credits and read throughput
@@ -905,12 +904,12 @@ Listed limits
 =============
 
 * Reads and flushes are limited by the read credits to about 3.2 M a second a
-  port by the arithmetic above, and to 2.475 M as measured, because the
+  port by the arithmetic above, and to 2.419 M as measured, because the
   credit cycle is 817 ns rather than 631 ns (open).
 * A read just behind a write in the same port queue brings the latency sum to
   about 1,130 ns, over the 1 us limit (open).
 * Reads and flushes miss the 1 us limit at load: the path alone is at least
-  528.7 ns, and writes ahead in the port's transmit crossing add a second long
+  547.7 ns, and writes ahead in the port's transmit crossing add a second long
   frame (open).
 * A read that meets an older write on its bucket in the slice waits for that
   write's table writes, up to 44 cycles instead of 18, and the latency sum

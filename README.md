@@ -93,7 +93,7 @@ Open:
   receive clocks miss on three seeds (141.5 to 148.1 MHz). The design uses
   47,367 LUTs and 165 of 208 EBR.
 - Reads and flushes miss the 1 us limit at load (`make tb-latency` fails,
-  known issue 8), and a port carries 2.447 M reads a second against the
+  known issue 8), and a port carries 2.419 M reads a second against the
   3.2 M of the specification's arithmetic.
 - Payload retention with timeout resend is not built. The SRAM controller
   is built and tested alone, but nothing uses it yet.
@@ -140,16 +140,16 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    retention is not built.
 8. Reads and flushes miss the 1 us limit at load, and `make tb-latency`
    fails on it (`runs/latency/record.md`). A read with nothing ahead takes
-   at least 539.8 ns against the 447 ns of the latency sum (row 24). Writes
+   at least 547.7 ns against the 454 ns of the latency sum (row 24). Writes
    forwarded just ahead of a read share the port's one transmit crossing, so
-   the read can wait for two long frames (row 25): 861 of 3,975 reads with
+   the read can wait for two long frames (row 25): 861 of 3,967 reads with
    no write of their link and port just ahead took over 1 us, up to
-   1,304 ns. A read just behind a write of its link and port waits for the
-   write's commit and read-out (row 18, up to 1,551 ns), and one behind a
+   1,300 ns. A read just behind a write of its link and port waits for the
+   write's commit and read-out (row 18, up to 1,530 ns), and one behind a
    write to the same full bucket waits up to 44 cycles in the slice instead
    of 18 (row 22).
 9. The read and flush credits that bound the latency limit reads and flushes
-   to 2.447 M a second a port as measured, against 3.2 M by the
+   to 2.419 M a second a port as measured, against 3.2 M by the
    specification's arithmetic, because the credit cycle follows the slow
    path of item 8 (row 16). The same credits keep a requester link at about
    1.5 M responses a second, so the 6 M of review row 7 cannot be offered

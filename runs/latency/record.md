@@ -188,3 +188,24 @@ The run ends with `tb: 0 passed, 3 failed`. The latency checks fail in
 `latency` and `response_converge`, and the rate check fails in `read_rate`.
 With the EPOCH fix the first reads no longer wait for the tables, so the
 maxima are now set by the transmit crossing and the writes ahead.
+
+## Run on commit c15b0cd
+
+Commit c15b0cd adds the stall queue, the sender's registered pick and a second
+decode step in each receive lane (one `rx_clk` cycle). The same cases and seeds
+gave:
+
+| Figure | Case | Measured |
+|---|---|---|
+| EPOCH after the tables are clear | all | passes |
+| Shortest read, pins to pins | all | 547.7 ns |
+| Class a, 99 % and maximum | latency | 1,215.8 ns and 1,300.0 ns, 861 of 3,967 over 1 us |
+| Class b, maximum | latency | 1,530.4 ns |
+| Every read, maximum | read_rate | 635.6 ns, none over 1 us |
+| Reads and flushes a second leaving fabric link 0 | read_rate | 2.419 M |
+| READ_RESP a second on requester link 0 | response_converge | 1.568 M |
+| Read round trip, mean | response_converge | 1,910.1 ns |
+| WRITE_ACK pins to its slice, maximum | response_converge | 296.6 ns |
+
+The run again ends with `tb: 0 passed, 3 failed`, on the same checks as on
+a022286.
