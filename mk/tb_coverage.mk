@@ -3,7 +3,7 @@
 COVERAGE_BUILD := $(BUILD)/coverage
 COVERAGE_TOP   := $(COVERAGE_BUILD)/top/Vtb_top
 COVERAGE_LIMIT ?= 90
-COVERAGE_CASES ?= tests/cases/tb_short.txt
+COVERAGE_CASES ?= tests/cases/tb_short.txt tests/cases/tb_coverage.txt
 
 .PHONY: coverage
 

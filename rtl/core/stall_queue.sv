@@ -117,20 +117,50 @@ module stall_queue
     end
   end
 
-  // Lowest free record
+  // Lowest free record, searched in groups of eight and registered. The index is used
+  // only in the idle intake state, at least two cycles after the previous take, so the
+  // registered search always includes that take; frees only add to it.
   logic       free_found;
   logic [6:0] free_index;
+  logic [15:0]     group_free;
+  logic [15:0][2:0] group_first;
+  logic [3:0]      quad_free;
+  logic [3:0][1:0] quad_first;
+  logic [1:0]      quad_pick;
+  logic [3:0]      group_pick;
 
   always_comb begin
-    free_found = 1'b0;
-    free_index = '0;
-    for (int i = RECORDS - 1; i >= 0; i--) begin
-      if (!in_use[i]) begin
-        free_found = 1'b1;
-        free_index = 7'(i);
-      end
+    for (int g = 0; g < 16; g++) begin
+      group_free[g]  = !(&in_use[8*g +: 8]);
+      group_first[g] = '0;
+      for (int i = 7; i >= 0; i--)
+        if (!in_use[8*g + i]) group_first[g] = 3'(i);
     end
+
+    for (int q = 0; q < 4; q++) begin
+      quad_free[q]  = |group_free[4*q +: 4];
+      quad_first[q] = '0;
+      for (int i = 3; i >= 0; i--)
+        if (group_free[4*q + i]) quad_first[q] = 2'(i);
+    end
+
+    quad_pick = '0;
+    for (int q = 3; q >= 0; q--)
+      if (quad_free[q]) quad_pick = 2'(q);
+    group_pick = {quad_pick, quad_first[quad_pick]};
   end
+
+  always_ff @(posedge clk) begin
+    free_found <= |quad_free;
+    free_index <= {group_pick, group_first[group_pick]};
+  end
+
+`ifndef SYNTHESIS
+  // Check that the registered index never names a record in use
+  always_ff @(posedge clk)
+    if (!reset && record_valid && record_ready && in_use[free_index])
+      $fatal(1, "stall queue: record %0d taken while in use", free_index);
+`endif
 
   // ---------------------------------------------------------------------------
   // Intake: a record is stored, a write's payload is copied and its classifier slot

@@ -158,6 +158,62 @@ routing). The placement of seed 2 is drawn in `placement.png`.
 `make cdc-routed` on seed 2 checked 874 bounded crossing inputs against their
 routed delays with no fault, and `make bitstream` packed seed 2.
 
+## Fourth run, with the sender and frontier fixes
+
+Commit efb0c9f adds the frontier's registered write and the sender's
+registered pick, credit booking and lane reset copy. Seeds 1 to 3 routed in
+about 45 minutes. Seed 4 was still routing its last arcs after 30 minutes
+and was stopped, so it has no figures.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| `core_clk` | 90 | 109.9 | 100.5 | 100.9 |
+| `tx_clk` | 150 | 141.3 (fail) | 164.9 | 147.1 (fail) |
+| `tx_clk_left` | 150 | 173.7 | 178.7 | 174.2 |
+| `rx_clk[0]` | 150 | 167.9 | 153.6 | 155.5 |
+| `rx_clk[1]` | 150 | 179.5 | 173.8 | 151.6 |
+| `rx_clk[2]` | 150 | 165.2 | 177.3 | 164.0 |
+| `rx_clk[3]` | 150 | 175.3 | 146.0 (fail) | 167.5 |
+| `sram_clk` | 120 | 121.9 | 135.5 | 119.8 (fail) |
+| `sram_cap_clk` | 120 | 136.4 | 157.9 | 134.1 |
+| `mgmt_clk` | 50 | 104.2 | 93.7 | 99.8 |
+
+`core_clk` is met on every routed seed, with 11 % to 22 % to spare.
+`tx_clk` is met on seed 2 and missed by 2 % and 6 % on seeds 1 and 3, on a
+path through requester link 0's transmit crossing flags into the sender's
+credit choice (1.48 ns logic, 5.3 to 5.6 ns routing). Seed 2 misses only
+`rx_clk[3]`, and seed 3 misses `sram_clk` by 0.2 MHz, so no seed meets every
+clock.
+
+## Fifth run, with the stall queue and the receive cuts
+
+Commit c15b0cd adds the stall queue, the release engine and the receive
+deskew and decode cuts (183 DP16KD). Seeds 1, 2 and 4 routed; seed 3 was
+stopped once the cause below was clear.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 4 |
+|---|---|---|---|---|
+| `core_clk` | 90 | 38.9 (fail) | 36.8 (fail) | 40.0 (fail) |
+| `tx_clk` | 150 | 167.7 | 166.0 | 157.8 |
+| `tx_clk_left` | 150 | 223.4 | 232.0 | 248.9 |
+| `rx_clk[0]` | 150 | 182.1 | 152.2 | 158.4 |
+| `rx_clk[1]` | 150 | 182.7 | 187.6 | 183.2 |
+| `rx_clk[2]` | 150 | 170.7 | 169.8 | 184.1 |
+| `rx_clk[3]` | 150 | 199.5 | 182.5 | 169.6 |
+| `sram_clk` | 120 | 136.7 | 149.1 | 146.9 |
+| `sram_cap_clk` | 120 | 154.6 | 136.3 | 166.9 |
+| `mgmt_clk` | 50 | 75.6 | 81.6 | 75.6 |
+
+Every clock but `core_clk` is met on all three seeds. `core_clk` failed on
+one path in every seed: the stall queue's search for its lowest free record,
+a 128-way priority chain from the in-use flags to the record memory's write
+address, 41 logic levels with 7.80 ns of logic and 17.92 ns of routing. The
+search now runs in groups of eight and is registered, which is safe because
+the index is used only in the idle intake state, at least two cycles after
+the previous take. A simulation check in `rtl/core/stall_queue.sv` stops the
+run if a taken record is still in use, and it fired on a copy whose index was
+held at 0.
+
 ## Path fixes
 
 Both failing paths were cut in the RTL after this run. The full place and
