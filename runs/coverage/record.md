@@ -1,8 +1,8 @@
 # Line coverage of the RTL
 
 `make coverage` builds the top-level testbench with Verilator 5.046
-`--coverage-line`, runs the four cases of `make tb` (no colliding lines, with
-errors and replay, retrain and transmit reset), and merges their points with
+`--coverage-line`, runs the cases of `tests/cases/tb_short.txt` and
+`tests/cases/tb_coverage.txt`, and merges their points with
 `scripts/coverage_summary.py`. Each line and branch point is expanded to the
 source lines it stands for, and a line of a file in `rtl/` counts as covered
 when any point for it was hit in any instance. Lines without a point
@@ -10,30 +10,35 @@ when any point for it was hit in any instance. Lines without a point
 below 90 %, on a run that fails, on a run that writes no coverage file and on
 a coverage line that does not parse.
 
-On commit a022286 the runs covered 2,997 of 3,220 lines, 93.1 %. The files
-below 85 % are:
+On commit e353edc the runs covered 3,255 of 3,439 lines, 94.6 %. They are
+the four cases of `make tb` and the short, stall and overflow cases of
+`tests/cases/tb_coverage.txt`, which collide on lines and exercise the stall
+queue. The files below 85 % are:
 
 | File | Lines | Covered | % |
 |---|---|---|---|
-| `rtl/core/bridge_core.sv` | 20 | 11 | 55.0 |
+| `rtl/core/bridge_core.sv` | 23 | 14 | 60.9 |
 | `rtl/core/request_decoder.sv` | 109 | 85 | 78.0 |
 | `rtl/core/secded_correct.sv` | 8 | 0 | 0.0 |
 | `rtl/core/secded_encode.sv` | 12 | 0 | 0.0 |
 | `rtl/core/secded_syndrome.sv` | 12 | 0 | 0.0 |
-| `rtl/core/tracker_overflow.sv` | 74 | 59 | 79.7 |
-| `rtl/core/tracker_walk.sv` | 101 | 66 | 65.3 |
+| `rtl/core/tracker_walk.sv` | 101 | 80 | 79.2 |
 | `rtl/link/link_base_pkg.sv` | 1 | 0 | 0.0 |
 | `rtl/link/link_tx_writer.sv` | 45 | 27 | 60.0 |
 | `rtl/mgmt/counter_snapshot.sv` | 23 | 18 | 78.3 |
 | `rtl/mgmt/delay_stepper.sv` | 38 | 21 | 55.3 |
 | `rtl/mgmt/event_toggle.sv` | 14 | 8 | 57.1 |
+| all | 3439 | 3255 | 94.6 |
+
+On commit a022286, with the four `make tb` cases alone, the runs covered
+2,997 of 3,220 lines, 93.1 %.
 
 The points of the SECDED modules and of the link package lie in constant
 functions, which run only at elaboration, so they count as not covered. The
-walk's correction paths and the overflow list need table errors and full
-buckets, which only the slice's own testbenches make. The colliding cases of
-`make tb-long` are not in the runs, because they stop without the stall
-queue, and a run that fails writes no coverage file.
+walk's correction paths need table errors, which only the slice's own
+testbenches make. The core-reset cases of
+`make tb-long` are not in the runs, because they fail, and a run that fails
+writes no coverage file.
 
 The check was seen to fail with a limit of 95 % on one run (89.5 %) and on a
 coverage file whose first line does not parse.
