@@ -284,8 +284,10 @@ module stall_queue
     end
   end
 
-  // The head record is read again every cycle, so its word stays on the outputs.
-  assign record_read_index = examine_state == EX_TAIL ? successor[tail_read_data.index] : examine_head;
+  // The head record is read again every cycle, so its word stays on the outputs. It is
+  // read only from the registered head, because the tail word, the successor lookup and
+  // the record address in one cycle did not meet core_clk; EX_RECORD reads it in time.
+  assign record_read_index = examine_head;
 
   assign head_ready     = examine_state == EX_READY;
   assign head_empty     = examine_empty;

@@ -214,6 +214,31 @@ the previous take. A simulation check in `rtl/core/stall_queue.sv` stops the
 run if a taken record is still in use, and it fired on a copy whose index was
 held at 0.
 
+## Sixth run, with the registered free-record search
+
+Commit e353edc routed all four seeds in 19 minutes on a quieter machine,
+with 51,124 TRELLIS_COMB, 34,272 TRELLIS_FF and 183 DP16KD.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 90 | 87.1 (fail) | 81.0 (fail) | 82.6 (fail) | 86.6 (fail) |
+| `tx_clk` | 150 | 154.6 | 150.3 | 149.5 (fail) | 158.3 |
+| `tx_clk_left` | 150 | 164.9 | 210.9 | 192.6 | 216.9 |
+| `rx_clk[0]` | 150 | 150.7 | 125.2 (fail) | 177.3 | 162.8 |
+| `rx_clk[1]` | 150 | 153.4 | 181.9 | 172.0 | 191.6 |
+| `rx_clk[2]` | 150 | 179.4 | 175.3 | 189.3 | 186.9 |
+| `rx_clk[3]` | 150 | 185.6 | 183.4 | 184.2 | 196.2 |
+| `sram_clk` | 120 | 136.3 | 129.6 | 125.7 | 124.4 |
+| `sram_cap_clk` | 120 | 148.8 | 143.3 | 149.1 | 143.3 |
+| `mgmt_clk` | 50 | 109.2 | 107.9 | 107.3 | 112.9 |
+
+Seed 1 misses only `core_clk`. On every seed its worst path is again in a
+stall queue: the tail word leaves its block RAM, the successor of the tail is
+looked up in distributed RAM, and the result addresses the record memory in
+the same cycle (5.2 to 5.3 ns of logic, 6.2 to 7.0 ns of routing). The head
+record is now read only from the registered head, which the examination
+already re-read one cycle later, so no cycle is added.
+
 ## Path fixes
 
 Both failing paths were cut in the RTL after this run. The full place and
