@@ -30,7 +30,7 @@ tests and the units' testbenches, runs the top-level testbench, synthesizes
 `bridge_top` with yosys `synth_ecp5`, packs it with nextpnr-ecp5, checks every
 clock crossing of the netlist, and plants the faults of
 `tests/cases/mutants.csv` in copies of the design, failing unless each is
-caught. On commit 7d2cea6 it passed in 19 minutes with an empty `HOME`.
+caught. On commit e353edc it passed in 15 minutes with an empty `HOME`.
 
 Runs outside CI:
 
@@ -49,21 +49,23 @@ Runs outside CI:
 
 ## Status
 
-The figures below come from commit a022286 (place and route in
-`runs/pnr/record.md`, latency in `runs/latency/record.md`, coverage in
-`runs/coverage/record.md`), and from the unit runs named with each.
+The figures below come from commit b2f6cc4 for place and route
+(`runs/pnr/record.md`), c15b0cd for latency (`runs/latency/record.md`) and
+e353edc for coverage (`runs/coverage/record.md`), and from the unit runs
+named with each. The three commits differ only in the stall queue's
+free-record search and head read.
 
 Built and tested:
 
 | Unit | Test | Result |
 |---|---|---|
-| Link endpoint, four instances | `make link-test`, lossy and skewed loopback | 16,211 checks pass |
+| Link endpoint, four instances | `make link-test`, lossy and skewed loopback | 16,127 checks pass |
 | Tracker slice, two instances | `make tracker-dev-test`, `tracker-pool-test`, `tracker-full-test` | 42,950, 94,255 and 4 checks pass: probe of 18 cycles at a chain of eight, 31.1 M lookups with 6.2 M inserts and deletes a second, release of stalled requests, first-in, first-out entry pool, 4,094 writes outstanding |
 | Stall queue, two instances | `make stall-queue-test`, and the colliding cases of `make tb-long` | 40 checks pass, 7 of 9 `tb-long` cases pass |
 | Classifier, port router, port transmit, frontier, response units | `make core-dev-test` | 7 units pass |
 | Management port, wired for its bus, identification, epoch, core, SRAM and transmit resets, DELAYF taps and core counters | `make mgmt-dev-test`, and the top-level testbench | 1,961 checks pass |
 | SRAM controller, tested alone and not wired | `make sram-dev-test` | 40 checks pass |
-| Top level with pins, PLLs, edge clocks and DDR cells | `make tb` (no colliding lines, errors and replay, retrain, transmit reset) | 4 cases pass |
+| Top level with pins, PLLs, edge clocks and DDR cells | `make tb` (no colliding lines, errors and replay, retrain, transmit reset), `make tb-long` (colliding lines, stalls, overflow, long run) | 4 cases pass, 7 of 9 pass |
 | Transaction model | `make model-test` | 35 tests pass |
 | Pin plan | `make pins` | 207 of 365 I/O, every port pinned and checked |
 | Clock crossings | `make cdc`, `make cdc-selftest` | 376 crossings in the netlist, all listed |
@@ -79,19 +81,21 @@ Met:
   `runs/model/pipeline_record.md`). Their counterexamples are step traces in
   `tests/cases/`, replayed by the transaction model's unit tests.
 - Every row of the design review names the test or run that covers it.
-- The testbench covers 93.1 % of the RTL's lines (limit 90 %).
+- The testbench covers 94.6 % of the RTL's lines (limit 90 %).
 - Every clock crossing of the synthesized netlist is listed with its
   synchronizer and bound in `doc/clock_reset_plan.rst`.
 - The tracker slice meets 120 MHz alone on five seeds.
+- The whole top level meets every clock on seed 1, the committed seed, and
+  on seed 4 (`runs/pnr/record.md`). It uses 51,077 LUTs, 34,272 flip-flops
+  and 183 of 208 EBR. The routed delays of every bounded clock crossing
+  are within their bounds on seed 1 (`make cdc-routed`), and seed 1 packs
+  into a bitstream.
 
 Open:
 
-- The whole top level was placed and routed on four seeds
-  (`runs/pnr/record.md`). `core_clk` is met on seeds 1 to 3 (93.1 to
-  106.3 MHz) and missed on seed 4 (85.1 MHz). `tx_clk` reaches 137.1 to
-  148.1 MHz against 150 MHz on every seed, and the requester links'
-  receive clocks miss on three seeds (141.5 to 148.1 MHz). The design uses
-  47,367 LUTs and 165 of 208 EBR.
+- Hold is not checked, because nextpnr-ecp5 reports no hold figures, and
+  the setup margins of the seeds that meet every clock are thin (known
+  issue 4).
 - Reads and flushes miss the 1 us limit at load (`make tb-latency` fails,
   known issue 8), and a port carries 2.419 M reads a second against the
   3.2 M of the specification's arithmetic.
@@ -119,15 +123,15 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    cell has one clock), and the capture phase must move from the placeholder
    90 degrees to the 285 degrees that `doc/sram_timing.rst` derives. Every
    figure of that budget is assumed, and the capture margin is under 1 ns.
-4. `tx_clk` misses in the full design on every seed, on the scheduler loop
-   of a requester link's sender and on the transmit domain reset, and the
-   requester links' receive clocks miss on three seeds in the framer
-   (`runs/pnr/record.md`). `core_clk` misses on seed 4 on the frontier's
-   write, which commit 8869ce5 registers but which was not placed and
-   routed again.
+4. Seeds 1 and 4 meet every clock with thin margins (`core_clk` 93.6 and
+   93.3 MHz against 90, `tx_clk` 152.1 MHz on seed 1 against 150), and seed
+   3 misses `core_clk` at 83.9 MHz on a path from the slice's commit stage
+   into its stall queue, which are placed far apart (`runs/pnr/record.md`).
+   Seed 2 was stopped while routing its last arcs. Hold is not checked.
 5. The requester link endpoint misses its 200 MHz out-of-context target on
-   most seeds (180 to 209 MHz transmit, `runs/link/record.md`). Its limits
-   are the scheduler's single-cycle loops.
+   some seeds (receive 184 to 201 MHz, transmit 198 to 220 MHz,
+   `runs/link/record.md`). Its limits are the deskew's refill enable, the
+   commit's copy index and the scheduler's remaining single-cycle loops.
 6. The tracker's free-entry pool is first in, first out (row 20), so a
    stale tag must be late by 256 allocations for each free entry. With the
    table nearly full only two entries are free, and an acknowledgment late
@@ -192,11 +196,13 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     says only the whole-bridge reset clears them. The slice's lookup counter
     counts a miss and a hit finished in the same cycle as one lookup.
 17. Resource estimates are exceeded: each link endpoint takes about 5,400 or
-    5,050 LUTs and 9 or 10 EBR against 3,000 and 8, each tracker slice 9,514
-    LUTs and 59 EBR against 6,500 and 24, and the management port with every
-    counter attached would take about 4,100 LUTs against 2,500. The design
-    uses 165 EBR against the 116 of the estimate. It is neither padded nor
-    cut to the estimates.
+    5,050 LUTs and 9 or 10 EBR against 3,000 and 8, each tracker slice 8,625
+    LUT4 in synthesis and 59 EBR against 6,500 and 24, each stall queue 9 EBR
+    against 8, and the management port with every counter attached would
+    take about 4,100 LUTs against 2,500. The design uses 51,124 LUTs and
+    183 of 208 EBR against the estimate's 46,700 and 116, before retention
+    and the wired SRAM controller. It is neither padded nor cut to the
+    estimates.
 18. A whole-bridge reset of one end of a link alone cannot resynchronize its
     link sequence numbers, so both ends must be reset together. The bridge
     also sends one NAK on every link when it comes up, which causes a
@@ -205,12 +211,12 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     and a stalled write until the stall queue has copied its payload, so
     writes held by a slice that takes no request can stop a port queue once
     its 32 slots are taken.
-20. Release checks not met or not run: nextpnr does not meet every clock on
-    any seed (item 4), `make tb-latency` fails (items 8 and 9), the
-    colliding `make tb-long` cases stop (item 1), and the netlist smoke test
-    of the testbench and the four-state Icarus run do not exist. Icarus 13
-    rejects the constant functions of the link package (variable-indexed
-    assignments inside a constant function).
+20. Release checks not met or not run: hold is not checked (item 4),
+    `make tb-latency` fails (items 8 and 9), the core-reset cases of
+    `make tb-long` and `make tb-resets` fail (item 11), and the netlist
+    smoke test of the testbench and the four-state Icarus run do not exist.
+    Icarus 13 rejects the constant functions of the link package
+    (variable-indexed assignments inside a constant function).
 21. `make model-pipeline` uses all 15 threads and about 8.4 GB, and took
     about 2 to 3 minutes; on a smaller machine it can pass the five-minute
     limit.

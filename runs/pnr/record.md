@@ -1,8 +1,11 @@
 # Place and route of bridge_top
 
-The whole top level was placed and routed once on the real pins, with the RTL
-of commit da8573e (the files under `rtl/`, `constraints/` and `flow/` are
-identical to the ones the run used). The design then held the four link
+Seven runs of `make pnr` are recorded here, oldest first, with the causes
+and fixes between them. The latest, on commit b2f6cc4, meets every clock on
+seed 1, the committed seed, and on seed 4 (Seventh run).
+
+The first run placed and routed the whole top level on the real pins, with
+the RTL of commit da8573e. The design then held the four link
 endpoints, both tracker slices, the classifiers, port routers, port transmit
 units, frontiers, response units, the management port and the top-level
 clocks and I/O. The stall queue and the retention unit are not built, and the
@@ -239,6 +242,34 @@ the same cycle (5.2 to 5.3 ns of logic, 6.2 to 7.0 ns of routing). The head
 record is now read only from the registered head, which the examination
 already re-read one cycle later, so no cycle is added.
 
+## Seventh run: every clock met on seeds 1 and 4
+
+Commit b2f6cc4 (51,077 TRELLIS_COMB, 34,272 TRELLIS_FF, 183 DP16KD) meets
+every clock on seed 1, the committed seed, and on seed 4.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 90 | 93.6 | stopped | 83.9 (fail) | 93.3 |
+| `tx_clk` | 150 | 152.1 | stopped | 169.7 | 154.6 |
+| `tx_clk_left` | 150 | 172.5 | stopped | 201.0 | 202.2 |
+| `rx_clk[0]` | 150 | 160.5 | stopped | 166.5 | 177.8 |
+| `rx_clk[1]` | 150 | 167.3 | stopped | 176.9 | 165.7 |
+| `rx_clk[2]` | 150 | 187.7 | stopped | 170.9 | 190.5 |
+| `rx_clk[3]` | 150 | 174.3 | stopped | 184.3 | 166.3 |
+| `sram_clk` | 120 | 122.7 | stopped | 137.5 | 135.6 |
+| `sram_cap_clk` | 120 | 129.0 | stopped | 147.0 | 132.5 |
+| `mgmt_clk` | 50 | 115.8 | stopped | 113.7 | 100.5 |
+
+Seed 2 was still routing its last 524 arcs after 30 minutes and was stopped,
+so it has no figures. The margins are thin: `core_clk` has 4 % on seeds 1
+and 4, `tx_clk` 1 % on seed 1 and `sram_clk` 2 % on seed 1. Seed 3 misses
+`core_clk` on a path from the slice's commit stage into the stall queue's
+successor write (2.46 ns logic, 9.46 ns routing), because the slice and its
+stall queue are placed far apart. Hold was not checked, because nextpnr-ecp5
+reports no hold figures. `make cdc-routed` on seed 1 checked 874 bounded
+crossing inputs with no fault, `make bitstream` packed seed 1, and
+`placement.png` is seed 1.
+
 ## Path fixes
 
 Both failing paths were cut in the RTL after this run. The full place and
@@ -412,14 +443,14 @@ out-of-context figures are in *Link endpoint out-of-context timing*, section
 "Scheduler loops and the lane reset copy". Out of context the worst `tx_clk`
 of the eight runs rose from 175.7 to 198.1 MHz. The paths left there are the
 pick into the first pipeline stage and the far-end check into the replay
-timer, about 5 ns each. The full design has not been placed and routed with
-these changes, so the 150 MHz result is still open.
+timer, about 5 ns each. The fourth and later runs above include these
+changes.
 
 ### Not checked
 
-The full design was not placed and routed again, so neither clock is shown to
-be met on the real pins. Hold and the routed delays of the clock crossings
-were not checked. Two ready chains of the same kind remain outside the units
+The path fixes were each timed out of context first, and the full design
+figures after them are in the runs above. Hold was not checked in any run.
+Two ready chains of the same kind remain outside the units
 that were changed: the ack decoder passes the slice's `ack_ready` to the fabric
 link's receive queue, and the frontier's `done_ready` depends on the `done_valid`
 of both slices, so one slice's done output reaches the other slice through the
