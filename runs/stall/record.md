@@ -138,7 +138,9 @@ The slice meets 120 MHz on all five seeds again (`ooc-tracker` reports 0 problem
 
 ## Open
 
-- The whole design was synthesized but not placed and routed (`make pnr` was not run).
+- The whole design with the stall queue was placed and routed later
+  (`runs/pnr/record.md`, fifth to seventh runs). Its free-record search and
+  its head read each limited `core_clk` once and were registered.
 - The counters of requests stalled, requests released and cycles stopped with the stall
   queue full, and the stall queue full bits of CORE_STATUS, are not built.
 - The stall queue takes 9 block RAMs against the estimate's 8, because its 86-bit
