@@ -11,10 +11,10 @@ lint-tracker:
 # Development test
 TRACKER_TEST_SEED ?= 1
 
-$(TRACKER_BUILD)/dev/tb_tracker_dev: $(TRACKER_SOURCES) tests/tracker_dev/tb_tracker_dev.sv rtl/core/lint_tracker.vlt
+$(TRACKER_BUILD)/dev/tb_tracker_dev: $(TRACKER_SOURCES) tests/tracker_dev/tb_tracker_dev.sv tests/tracker_dev/tracker_slice_harness.svh rtl/core/lint_tracker.vlt
 	@mkdir -p $(@D)
 	@echo "tracker-dev-test: build"
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS -O2 --Mdir $(@D) \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS -O2 -Itests/tracker_dev --Mdir $(@D) \
 	  rtl/core/lint_tracker.vlt $(TRACKER_SOURCES) tests/tracker_dev/tb_tracker_dev.sv \
 	  --top-module tb_tracker_dev -o tb_tracker_dev > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 

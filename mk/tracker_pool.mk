@@ -5,10 +5,10 @@ TRACKER_POOL_SEED  ?= 1
 
 .PHONY: tracker-pool-test
 
-$(TRACKER_POOL_BUILD)/tb_tracker_pool: $(TRACKER_SOURCES) tests/tracker_dev/tb_tracker_pool.sv rtl/core/lint_tracker.vlt
+$(TRACKER_POOL_BUILD)/tb_tracker_pool: $(TRACKER_SOURCES) tests/tracker_dev/tb_tracker_pool.sv tests/tracker_dev/tracker_slice_harness.svh rtl/core/lint_tracker.vlt
 	@mkdir -p $(@D)
 	@echo "tracker-pool-test: build"
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS -O2 --Mdir $(@D) \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS -O2 -Itests/tracker_dev --Mdir $(@D) \
 	  rtl/core/lint_tracker.vlt $(TRACKER_SOURCES) tests/tracker_dev/tb_tracker_pool.sv \
 	  --top-module tb_tracker_pool -o tb_tracker_pool > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
@@ -24,10 +24,10 @@ TRACKER_FULL_LIMIT ?= 4094
 
 .PHONY: tracker-full-test
 
-$(TRACKER_FULL_BUILD)/tb_tracker_full: $(TRACKER_SOURCES) tests/tracker_dev/tb_tracker_full.sv rtl/core/lint_tracker.vlt
+$(TRACKER_FULL_BUILD)/tb_tracker_full: $(TRACKER_SOURCES) tests/tracker_dev/tb_tracker_full.sv tests/tracker_dev/tracker_slice_harness.svh rtl/core/lint_tracker.vlt
 	@mkdir -p $(@D)
 	@echo "tracker-full-test: build"
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS -O2 --Mdir $(@D) \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS -O2 -Itests/tracker_dev --Mdir $(@D) \
 	  rtl/core/lint_tracker.vlt $(TRACKER_SOURCES) tests/tracker_dev/tb_tracker_full.sv \
 	  --top-module tb_tracker_full -o tb_tracker_full > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 

@@ -5,79 +5,9 @@ module tb_tracker_full;
   localparam int PORT    = 0;
   localparam int BUCKETS = 2048;
 
-  logic        clk = 1'b0;
-  logic        reset = 1'b1;
-  logic [1:0]  epoch = 2'd2;
+  localparam logic [1:0] TEST_EPOCH = 2'd2;
 
-  logic        req_valid = 1'b0;
-  logic        req_ready;
-  logic [1:0]  req_kind = KIND_WRITE;
-  logic [5:0]  req_requester = '0;
-  logic [15:0] req_seq = '0;
-  logic [39:0] req_line = '0;
-  logic [5:0]  req_slot = '0;
-
-  logic        ack_valid = 1'b0;
-  logic        ack_ready;
-  logic [21:0] ack_tag = '0;
-
-  logic        fwd_valid;
-  logic        fwd_ready = 1'b1;
-  logic [1:0]  fwd_kind;
-  logic [5:0]  fwd_requester;
-  logic [15:0] fwd_seq;
-  logic [39:0] fwd_line;
-  logic [5:0]  fwd_slot;
-  logic [21:0] fwd_tag;
-  logic [1:0]  fwd_class;
-
-  logic        stall_valid;
-  logic        stall_ready = 1'b1;
-  logic [1:0]  stall_kind;
-  logic [5:0]  stall_requester;
-  logic [15:0] stall_seq;
-  logic [39:0] stall_line;
-  logic [5:0]  stall_slot;
-  logic [21:0] stall_tag;
-  logic [11:0] stall_node;
-  logic        fwd_released;
-  logic [6:0]  fwd_stall_index;
-
-  // No write stalls in this test, so the stall queue is a stand-in that never answers.
-  logic [7:0]  stall_free_count = 8'd128;
-  logic        stall_idle = 1'b1;
-  logic        examine_start;
-  logic [11:0] examine_node;
-  logic        examine_end;
-  logic        head_ready = 1'b0;
-  logic        head_empty = 1'b1;
-  logic        head_last = 1'b0;
-  logic [1:0]  head_kind = '0;
-  logic [5:0]  head_requester = '0;
-  logic [15:0] head_seq = '0;
-  logic [39:0] head_line = '0;
-  logic [21:0] head_tag = '0;
-  logic [6:0]  head_index = '0;
-  logic        head_pop;
-
-  logic        done_valid;
-  logic        done_ready = 1'b1;
-  logic [5:0]  done_requester;
-  logic [15:0] done_seq;
-
-  logic [31:0] count_lookups;
-  logic [31:0] count_inserts;
-  logic [31:0] count_deletes;
-  logic [31:0] count_stale_acks;
-  logic [31:0] count_overflow_waits;
-  logic [31:0] count_ecc_corrected;
-  logic [31:0] count_ecc_uncorrectable;
-  logic [12:0] entries_in_use;
-  logic        tables_ready;
-
-  always #5 clk = !clk;
-
-  tracker_slice #(.PORT(PORT)) dut (.*);
+  `include "tracker_slice_harness.svh"
 
   // Results
   int passed = 0;
