@@ -6,10 +6,10 @@ module EHXPLLL #(
   parameter integer CLKOS_DIV = 8,
   parameter integer CLKOS2_DIV = 8,
   parameter integer CLKOS3_DIV = 8,
-  parameter string CLKOP_ENABLE = "ENABLED",
-  parameter string CLKOS_ENABLE = "DISABLED",
-  parameter string CLKOS2_ENABLE = "DISABLED",
-  parameter string CLKOS3_ENABLE = "DISABLED",
+  parameter CLKOP_ENABLE = "ENABLED",
+  parameter CLKOS_ENABLE = "DISABLED",
+  parameter CLKOS2_ENABLE = "DISABLED",
+  parameter CLKOS3_ENABLE = "DISABLED",
   parameter integer CLKOP_CPHASE = 0,
   parameter integer CLKOS_CPHASE = 0,
   parameter integer CLKOS2_CPHASE = 0,
@@ -18,24 +18,24 @@ module EHXPLLL #(
   parameter integer CLKOS_FPHASE = 0,
   parameter integer CLKOS2_FPHASE = 0,
   parameter integer CLKOS3_FPHASE = 0,
-  parameter string FEEDBK_PATH = "CLKOP",
-  parameter string CLKOP_TRIM_POL = "RISING",
+  parameter FEEDBK_PATH = "CLKOP",
+  parameter CLKOP_TRIM_POL = "RISING",
   parameter integer CLKOP_TRIM_DELAY = 0,
-  parameter string CLKOS_TRIM_POL = "RISING",
+  parameter CLKOS_TRIM_POL = "RISING",
   parameter integer CLKOS_TRIM_DELAY = 0,
-  parameter string OUTDIVIDER_MUXA = "DIVA",
-  parameter string OUTDIVIDER_MUXB = "DIVB",
-  parameter string OUTDIVIDER_MUXC = "DIVC",
-  parameter string OUTDIVIDER_MUXD = "DIVD",
+  parameter OUTDIVIDER_MUXA = "DIVA",
+  parameter OUTDIVIDER_MUXB = "DIVB",
+  parameter OUTDIVIDER_MUXC = "DIVC",
+  parameter OUTDIVIDER_MUXD = "DIVD",
   parameter integer PLL_LOCK_MODE = 0,
   parameter integer PLL_LOCK_DELAY = 200,
-  parameter string STDBY_ENABLE = "DISABLED",
-  parameter string REFIN_RESET = "DISABLED",
-  parameter string SYNC_ENABLE = "DISABLED",
-  parameter string INT_LOCK_STICKY = "ENABLED",
-  parameter string DPHASE_SOURCE = "DISABLED",
-  parameter string PLLRST_ENA = "DISABLED",
-  parameter string INTFB_WAKE = "DISABLED"
+  parameter STDBY_ENABLE = "DISABLED",
+  parameter REFIN_RESET = "DISABLED",
+  parameter SYNC_ENABLE = "DISABLED",
+  parameter INT_LOCK_STICKY = "ENABLED",
+  parameter DPHASE_SOURCE = "DISABLED",
+  parameter PLLRST_ENA = "DISABLED",
+  parameter INTFB_WAKE = "DISABLED"
 ) (
   input  logic CLKI,
   input  logic CLKFB,
@@ -66,16 +66,34 @@ module EHXPLLL #(
   string instance_name;
   initial instance_name = $sformatf("%m");
 
-  localparam int DIVIDER[4] = '{CLKOP_DIV, CLKOS_DIV, CLKOS2_DIV, CLKOS3_DIV};
-  localparam int ENABLED[4] = '{CLKOP_ENABLE == "ENABLED" ? 1 : 0, CLKOS_ENABLE == "ENABLED" ? 1 : 0,
-                                CLKOS2_ENABLE == "ENABLED" ? 1 : 0, CLKOS3_ENABLE == "ENABLED" ? 1 : 0};
+  function automatic int divider(input int k);
+    case (k)
+      0: return CLKOP_DIV;
+      1: return CLKOS_DIV;
+      2: return CLKOS2_DIV;
+      default: return CLKOS3_DIV;
+    endcase
+  endfunction
+
+  function automatic int enabled(input int k);
+    case (k)
+      0: return CLKOP_ENABLE == "ENABLED" ? 1 : 0;
+      1: return CLKOS_ENABLE == "ENABLED" ? 1 : 0;
+      2: return CLKOS2_ENABLE == "ENABLED" ? 1 : 0;
+      default: return CLKOS3_ENABLE == "ENABLED" ? 1 : 0;
+    endcase
+  endfunction
 
   // A CPHASE of DIV - 1 with FPHASE 0 is zero phase, as the vendor tools set it. The offset
   // is kept in eighths of a VCO period.
-  localparam int PHASE_EIGHTHS[4] = '{(CLKOP_CPHASE - CLKOP_DIV + 1) * 8 + CLKOP_FPHASE,
-                                      (CLKOS_CPHASE - CLKOS_DIV + 1) * 8 + CLKOS_FPHASE,
-                                      (CLKOS2_CPHASE - CLKOS2_DIV + 1) * 8 + CLKOS2_FPHASE,
-                                      (CLKOS3_CPHASE - CLKOS3_DIV + 1) * 8 + CLKOS3_FPHASE};
+  function automatic int phase_eighths(input int k);
+    case (k)
+      0: return (CLKOP_CPHASE - CLKOP_DIV + 1) * 8 + CLKOP_FPHASE;
+      1: return (CLKOS_CPHASE - CLKOS_DIV + 1) * 8 + CLKOS_FPHASE;
+      2: return (CLKOS2_CPHASE - CLKOS2_DIV + 1) * 8 + CLKOS2_FPHASE;
+      default: return (CLKOS3_CPHASE - CLKOS3_DIV + 1) * 8 + CLKOS3_FPHASE;
+    endcase
+  endfunction
 
   localparam int FEEDBACK_OUTPUT = (FEEDBK_PATH == "CLKOS"  || FEEDBK_PATH == "INT_OS")  ? 1 :
                                    (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2") ? 2 :
@@ -112,7 +130,7 @@ module EHXPLLL #(
       if (RST || STDBY) continue;
       reference_ps = ($realtime - start) / 8.0;
       vco_fs = longint'(reference_ps * 1000.0 * real'(CLKI_DIV) /
-                        real'(CLKFB_DIV * DIVIDER[FEEDBACK_OUTPUT]) + 0.5);
+                        real'(CLKFB_DIV * divider(FEEDBACK_OUTPUT)) + 0.5);
       vco_mhz = 1.0e9 / real'(vco_fs);
       if (vco_mhz < 400.0 || vco_mhz > 800.0)
         $error("%s: VCO at %0.2f MHz is outside 400 to 800 MHz", instance_name, vco_mhz);
@@ -123,9 +141,9 @@ module EHXPLLL #(
       running = 1;
       if (run == 1)
         for (int k = 0; k < 4; k++)
-          if (ENABLED[k] != 0)
+          if (enabled(k) != 0)
             $display("%s: output %0d at %0.3f MHz, phase %0.1f degrees", instance_name, k,
-                     vco_mhz / real'(DIVIDER[k]), 360.0 * real'(PHASE_EIGHTHS[k]) / real'(8 * DIVIDER[k]));
+                     vco_mhz / real'(divider(k)), 360.0 * real'(phase_eighths(k)) / real'(8 * divider(k)));
       repeat (lock_cycles) @(posedge CLKI);
       if (!(RST || STDBY)) begin
         LOCK = 1'b1;
@@ -160,12 +178,12 @@ module EHXPLLL #(
         wait (running);
         my_run = run;
         count = 0;
-        half_eighths = longint'(DIVIDER[k]) * 4;
-        while (running && run == my_run && ENABLED[k] != 0) begin
+        half_eighths = longint'(divider(k)) * 4;
+        while (running && run == my_run && enabled(k) != 0) begin
           longint offset;
           longint edge_fs;
           longint edge_ps;
-          offset = longint'(PHASE_EIGHTHS[k]) + longint'(dynamic_eighths[k]);
+          offset = longint'(phase_eighths(k)) + longint'(dynamic_eighths[k]);
           while (offset < 0) offset += 2 * half_eighths;
           edge_fs = start_fs + ((offset + count * half_eighths) * vco_fs) / 8;
           edge_ps = (edge_fs + 500) / 1000;
