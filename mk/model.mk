@@ -1,10 +1,15 @@
 # Murphi models of the ordering protocol and the slice pipeline, run outside CI
 
-MURPHI_BUILD := $(BUILD)/murphi
+MURPHI_BUILD   := $(BUILD)/murphi
+MURPHI_THREADS ?= 0
 
-.PHONY: model-murphi
+.PHONY: model-murphi model-ordering
 model: model-murphi
 
 # Check every model run, then require each planted bug to be found
 model-murphi:
-	python3 scripts/run_murphi.py --build $(MURPHI_BUILD)
+	python3 scripts/run_murphi.py --build $(MURPHI_BUILD) --threads $(MURPHI_THREADS)
+
+# Only the message-level ordering model and its planted bugs
+model-ordering:
+	python3 scripts/run_murphi.py --build $(MURPHI_BUILD) --threads $(MURPHI_THREADS) --model ordering.m

@@ -14,6 +14,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # Model runs, each at one size
 ORDERING = {"REQUESTS": "6", "RESETS": "0"}
 ORDERING_RESET = {"REQUESTS": "5", "RESETS": "1"}
+ORDERING_LAZY_FREE = {"REQUESTS": "4", "RESETS": "0", "LAZY_FREE": "true"}
 CHAIN = {"LINES": "2", "BUCKETS": "1", "BUCKET_NODES": "2", "NODES": "3", "REQUESTS": "5"}
 FULL_BUCKET = {"LINES": "2", "BUCKETS": "1", "BUCKET_NODES": "1", "NODES": "3", "REQUESTS": "5"}
 TWO_BUCKETS = {"LINES": "3", "BUCKETS": "2", "BUCKET_NODES": "2", "NODES": "3", "REQUESTS": "4"}
@@ -28,17 +29,22 @@ OVERFLOW_COVERS = {
     "overflow line freed",
     "unlink walks again after its node left the overflow list",
 }
+# Only a lazy free leaves a resend waiting when its entry is deleted, and then the
+# delete, never the later free, cancels it.
+LAZY_FREE_COVERS = {"resend cancelled by a delete"}
+FREE_COVERS = {"resend cancelled by a free"}
 # A one-node bucket never has another node linked ahead of the one unlinked.
 ONE_NODE_BUCKET = {"unlink walks again after an insert at the head"}
 
 RUNS = [
-    ("ordering", "ordering.m", ORDERING, [], RESET_COVERS),
-    ("ordering_reset", "ordering.m", ORDERING_RESET, [], set()),
+    ("ordering", "ordering.m", ORDERING, [], RESET_COVERS | LAZY_FREE_COVERS),
+    ("ordering_reset", "ordering.m", ORDERING_RESET, [], LAZY_FREE_COVERS),
+    ("ordering_lazy_free", "ordering.m", ORDERING_LAZY_FREE, [], RESET_COVERS | FREE_COVERS),
     ("pipeline_chain", "pipeline.m", CHAIN, [], OVERFLOW_COVERS),
     ("pipeline_full_bucket", "pipeline.m", FULL_BUCKET, [], ONE_NODE_BUCKET),
     ("pipeline_two_buckets", "pipeline.m", TWO_BUCKETS, [], OVERFLOW_COVERS),
     ("ordering_liveness", "ordering.m",
-     {"REQUESTS": "4", "RESETS": "1", "CHECK_LIVENESS": "true"}, [], set()),
+     {"REQUESTS": "4", "RESETS": "1", "CHECK_LIVENESS": "true"}, [], LAZY_FREE_COVERS),
     ("pipeline_liveness_chain", "pipeline.m",
      dict(CHAIN, REQUESTS="4", CHECK_LIVENESS="true"), [], OVERFLOW_COVERS),
     ("pipeline_liveness_full_bucket", "pipeline.m",
@@ -57,12 +63,17 @@ PLANTED = [
      [("  RELEASED_WRITE_CLASS: 2;", "  RELEASED_WRITE_CLASS: 1;")],
      DATA_ERRORS),
     ("resend_any_write", "ordering.m", ORDERING,
-     [("    & IsYoungest(e)\n", "\n")],
-     DATA_ERRORS + ['invariant "a queued resend names the youngest outstanding write of its line"']),
-    ("release_before_resend", "ordering.m", ORDERING,
-     [("  if isundefined(resend[l]) then\n    while HeadReleasable(l) do",
-       "  if true then\n    while HeadReleasable(l) do")],
-     DATA_ERRORS + ['invariant "a queued resend names the youngest outstanding write of its line"']),
+     [("    & !entries[e].superseded\n", "\n"),
+      ("  return Retained(e) & !entries[e].superseded;", "  return Retained(e);")],
+     DATA_ERRORS),
+    ("resend_superseded", "ordering.m", ORDERING,
+     [("  return Retained(e) & !entries[e].superseded;", "  return Retained(e);")],
+     DATA_ERRORS),
+    ("resend_after_acknowledgment", "ordering.m", ORDERING_LAZY_FREE,
+     [("  return entries[e].state = OUTSTANDING;\n", "  return entries[e].state = OUTSTANDING | entries[e].state = DETACHED;\n"),
+      ("              undefine resend;\n              cover \"resend cancelled by a delete\" true;\n",
+       "              cover \"resend cancelled by a delete\" true;\n")],
+     DATA_ERRORS),
     ("fence_one_early", "ordering.m", ORDERING,
      [("    if Sub(frontier[r].value, frontier[r].fence) < SEQ_MOD / 2 then",
        "    if Sub((frontier[r].value + 1) % SEQ_MOD, frontier[r].fence) < SEQ_MOD / 2 then")],
@@ -208,7 +219,7 @@ def check(name, model, constants, edits, unreachable, options):
     source = make_copy(name, model, constants, edits, unreachable, options)
     verifier = os.path.join(options.build, name)
     if run(["rumur", "--output-format", "machine-readable", "--deadlock-detection", "stuck",
-            "--pack-state", "off", "--set-capacity", "2000000000",
+            "--pack-state", "off", "--set-capacity", "2000000000", "--threads", str(options.threads),
             "--output", verifier + ".c", source], verifier + ".rumur.log") != 0:
         fail(f"{name}: rumur failed, see {verifier}.rumur.log")
     if run(["gcc", "-std=gnu11", "-O2", "-mcx16", "-o", verifier, verifier + ".c", "-lpthread"],
@@ -248,13 +259,16 @@ def main():
     parser.add_argument("--models", default=os.path.join(ROOT, "model", "murphi"))
     parser.add_argument("--time-limit", type=int, default=300)
     parser.add_argument("--only", help="run only the runs whose name contains this")
+    parser.add_argument("--model", help="run only the runs of this model file")
+    parser.add_argument("--threads", type=int, default=0,
+                        help="verifier threads, 0 for every hardware thread")
     arguments = parser.parse_args()
     os.makedirs(arguments.build, exist_ok=True)
     table = ["| Run | States | Rules fired | Seconds |", "|---|---|---|---|"]
 
     # Check the models
     for name, model, constants, edits, unhit in RUNS:
-        if arguments.only and arguments.only not in name:
+        if (arguments.only and arguments.only not in name) or (arguments.model and arguments.model != model):
             continue
         result = check(name, model, constants, edits, unhit, arguments)
         for message, trace in result["errors"]:
@@ -269,7 +283,7 @@ def main():
 
     # Each planted bug must be found
     for name, model, constants, edits, expected, *unreachable in PLANTED:
-        if arguments.only and arguments.only not in name:
+        if (arguments.only and arguments.only not in name) or (arguments.model and arguments.model != model):
             continue
         result = check(name, model, constants, edits, set().union(*unreachable), arguments)
         if not result["errors"]:
@@ -280,6 +294,8 @@ def main():
         table.append(line(name, result))
         print(f"{name}: planted bug found: {message}", flush=True)
 
+    if len(table) == 2:
+        fail("no run matches the selection")
     with open(os.path.join(arguments.build, "summary.md"), "w") as handle:
         handle.write("\n".join(table) + "\n")
     print("\n".join(table))

@@ -113,6 +113,13 @@ int bm_fabric_pull(int port, uint32_t* header, uint32_t* data) {
   return 1;
 }
 
+void bm_resend_started(int port, int entry) {
+  if (!valid_link(port)) return;
+  session->fabric[port]->resend_started(unsigned(entry) & 0xFFFu, session->now);
+}
+
+int bm_resends(int port) { return valid_link(port) ? int(session->checker.resends(unsigned(port))) : 0; }
+
 void bm_fabric_credit(int port, int pool, int total) {
   if (!valid_link(port)) return;
   session->fabric[port]->credit(unsigned(pool), unsigned(total), session->now);
@@ -227,9 +234,21 @@ int bm_check_end(void) {
         std::string waiting = host->waiting();
         session->log.error(session->now, "at the end: " + waiting.substr(0, waiting.size() - 1));
       }
-    for (unsigned port = 0; port < 2; ++port)
+    for (unsigned port = 0; port < 2; ++port) {
       if (!session->fabric[port]->idle())
         session->log.error(session->now, "at the end: fabric node " + std::to_string(port) + " still busy");
+      std::string why;
+      if (!session->fabric[port]->resends_seen(&why)) session->log.error(session->now, "at the end: " + why);
+    }
+    const Scenario& s = session->scenario;
+    unsigned copies = session->checker.resends(0) + session->checker.resends(1);
+    unsigned starts = unsigned(session->fabric[0]->resend_starts() + session->fabric[1]->resend_starts());
+    if (copies < s.min_resends)
+      session->log.error(session->now, "at the end: " + std::to_string(copies) + " resend copies on the fabric "
+                         "links, the scenario needs at least " + std::to_string(s.min_resends));
+    if (starts < s.min_resend_starts)
+      session->log.error(session->now, "at the end: " + std::to_string(starts) + " race acknowledgments released "
+                         "by a resend read-back, the scenario needs at least " + std::to_string(s.min_resend_starts));
     session->checker.finish(session->now);
   }
   return session->log.count();

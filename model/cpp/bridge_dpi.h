@@ -42,6 +42,10 @@ void bm_fabric_tap(int port, const uint32_t* header, const uint32_t* data, int m
 int  bm_host_grant(int link);                                        // pool 0: frames to the host
 int  bm_fabric_grant(int port, int pool);                            // pool 0: READ/FLUSH frames, 1: WRITE frames
 
+// a resend of an entry of fabric port `port` has started (its payload is being read back)
+void bm_resend_started(int port, int entry);
+int  bm_resends(int port);                                           // resend copies seen on fabric link `port`
+
 // scenario settings for the bridge side
 // pin measurements the scenario asks for: bit 0 latency, bit 1 read rate (port in bits 7:4), bit 2 responses
 int  bm_measurements(void);

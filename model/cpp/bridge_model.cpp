@@ -23,7 +23,9 @@ void TrackerSlice::reset(unsigned epoch) {
   bucket_count_.assign(kBuckets, 0);
   overflow_.clear();
   stalled_ = 0;
-  resend_queue_.clear();
+  newest_write_.clear();
+  exempt_.assign(kEntries, false);
+  resend_entry_ = -1;
   forwards.clear();
   done.clear();
 }
@@ -71,6 +73,38 @@ void TrackerSlice::forward(const Request& request, int transmit_class, int entry
   out.request_id = request.id;
   out.resend = resend;
   forwards.push_back(out);
+
+  // a new or released write supersedes every older write of its line, and cancels a resend of one
+  if (request.message.header.type == MSG_WRITE && !resend) {
+    uint64_t line = request.message.header.line;
+    // the slice names only a live write in its supersede field, never a detached one
+    for (int index = 0; index < kEntries; ++index)
+      if (entries_[index].state == DETACHED && entries_[index].request.message.header.line == line &&
+          !superseded(unsigned(index)))
+        exempt_[index] = true;
+    entries_[entry].crossing = next_crossing_++;
+    exempt_[entry] = false;
+    newest_write_[line] = entries_[entry].crossing;
+    bool cancel = resend_entry_ >= 0 && resend_entry_ != entry && !exempt_[resend_entry_] &&
+                  entries_[resend_entry_].request.message.header.line == line;
+    if (cancel && !(faults_ && faults_->resend_superseded)) {
+      resend_entry_ = -1;
+      ++counters.resends_cancelled;
+    }
+  }
+}
+
+// Live as the retention unit sees it: a delete ends the entry there at once, long before the slice frees it
+bool TrackerSlice::retained(unsigned entry) const {
+  const EntryState state = entries_[entry].state;
+  return state == OUTSTANDING || (state == DETACHED && faults_ && faults_->resend_after_acknowledgment);
+}
+
+bool TrackerSlice::superseded(unsigned entry) const {
+  const Entry& record = entries_[entry];
+  if (exempt_[entry]) return false;
+  auto found = newest_write_.find(record.request.message.header.line);
+  return found == newest_write_.end() || found->second != record.crossing;
 }
 
 bool TrackerSlice::request(const Request& request) {
@@ -84,7 +118,7 @@ bool TrackerSlice::request(const Request& request) {
   if (header.type != MSG_WRITE) {
     if (found != lines_.end()) {
       LineRecord& record = found->second;
-      bool blocked = !record.queue.empty() || record.resend_entry >= 0;
+      bool blocked = !record.queue.empty();
       if (!record.outstanding.empty() && !(faults_ && faults_->ignore_outstanding)) blocked = true;
       if (blocked) {
         stall(record, Waiting{request, -1});
@@ -127,8 +161,6 @@ bool TrackerSlice::request(const Request& request) {
 
 void TrackerSlice::examine(uint64_t line, LineRecord& record) {
   while (!record.queue.empty()) {
-    // A resend waiting to cross keeps the line busy, and its crossing examines the queue again
-    if (record.resend_entry >= 0) break;
     Waiting head = record.queue.front();
     if (head.request.message.header.type == MSG_WRITE) {
       // planted fault: reads behind the write leave ahead of it
@@ -167,7 +199,7 @@ void TrackerSlice::drop_if_idle(uint64_t line) {
   auto found = lines_.find(line);
   if (found == lines_.end()) return;
   LineRecord& record = found->second;
-  if (record.outstanding.empty() && record.queue.empty() && record.resend_entry < 0) free_node(line);
+  if (record.outstanding.empty() && record.queue.empty()) free_node(line);
 }
 
 void TrackerSlice::free_node(uint64_t line) {
@@ -214,10 +246,12 @@ bool TrackerSlice::acknowledge(const Tag& tag) {
   for (auto it = first; it <= position; ++it) {
     entries_[*it].state = DETACHED;
     reclaim_.push_back(*it);
-    if (record.resend_entry == *it) {
-      record.resend_entry = -1;
-      resend_queue_.erase(std::find(resend_queue_.begin(), resend_queue_.end(), line));
-    }
+  }
+
+  // the delete reaches the retention unit, which ends a resend of the entry in progress
+  if (resend_entry_ == int(tag.index) && !(faults_ && faults_->resend_after_acknowledgment)) {
+    resend_entry_ = -1;
+    ++counters.resends_cancelled;
   }
   record.outstanding.erase(first, position + 1);
 
@@ -226,28 +260,33 @@ bool TrackerSlice::acknowledge(const Tag& tag) {
   return true;
 }
 
+Timeout TrackerSlice::timeout(const Tag& tag) {
+  if (tag.epoch != epoch_ || tag.index >= unsigned(kEntries)) return Timeout::Refused;
+  const Entry& entry = entries_[tag.index];
+  if (!retained(tag.index) || entry.generation != tag.generation) return Timeout::Refused;
+  if (superseded(tag.index) && !(faults_ && faults_->resend_superseded)) return Timeout::Refused;
+  if (resend_entry_ >= 0) return Timeout::Busy;
+  resend_entry_ = int(tag.index);
+  return Timeout::Queued;
+}
+
 bool TrackerSlice::resend_due(uint64_t line) {
-  auto found = lines_.find(line);
-  if (found == lines_.end()) return false;
-  LineRecord& record = found->second;
-  if (record.outstanding.empty() || record.resend_entry >= 0) return false;
-  record.resend_entry = (faults_ && faults_->resend_oldest) ? record.outstanding.front() : record.outstanding.back();
-  resend_queue_.push_back(line);
-  return true;
+  Tag tag;
+  return youngest(line, &tag) && timeout(tag) == Timeout::Queued;
 }
 
 bool TrackerSlice::cross_resend() {
-  if (resend_queue_.empty()) return false;
-  uint64_t line = resend_queue_.front();
-  resend_queue_.pop_front();
-  LineRecord& record = lines_[line];
-  int entry = record.resend_entry;
-  record.resend_entry = -1;
+  if (resend_entry_ < 0) return false;
+  int entry = resend_entry_;
+  resend_entry_ = -1;
+
+  // admit the copy only while its entry is held and no newer write of its line has crossed
+  if (!retained(unsigned(entry)) || (superseded(unsigned(entry)) && !(faults_ && faults_->resend_superseded))) {
+    ++counters.resends_cancelled;
+    return false;
+  }
   forward(entries_[entry].request, CLASS_WRITE, entry, true);
   ++counters.resends;
-
-  // wake the line: writes queued behind the resend now follow it
-  examine(line, record);
   return true;
 }
 
@@ -258,6 +297,10 @@ size_t TrackerSlice::reclaim(size_t limit) {
     reclaim_.pop_front();
     const Header& header = entries_[index].request.message.header;
     done.push_back(DonePair{header.requester, header.seq, entries_[index].request.link});
+    if (resend_entry_ == index) {
+      resend_entry_ = -1;
+      ++counters.resends_cancelled;
+    }
     entries_[index].state = FREE;
     free_.push_back(index);
     ++count;
@@ -278,8 +321,7 @@ size_t TrackerSlice::queued(uint64_t line) const {
 bool TrackerSlice::busy(uint64_t line) const {
   auto found = lines_.find(line);
   if (found == lines_.end()) return false;
-  const LineRecord& record = found->second;
-  return !record.queue.empty() || record.resend_entry >= 0;
+  return !found->second.queue.empty();
 }
 
 bool TrackerSlice::on_overflow(uint64_t line) const {

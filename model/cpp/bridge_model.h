@@ -47,17 +47,21 @@ struct SliceCounters {
   uint64_t stalls = 0;
   uint64_t released = 0;
   uint64_t resends = 0;
+  uint64_t resends_cancelled = 0;  // resends in progress dropped by a free or a newer write of the line
   uint64_t overflow_waits = 0;  // writes put on the overflow list
   uint64_t overflow_full = 0;   // times the overflow list filled
 };
 
 enum class Allocation { Fifo, Lifo, Random };
 
+enum class Timeout { Queued, Busy, Refused };
+
 // Deliberate faults, used only to show that the checker catches them.
 struct ModelFaults {
   bool detach_single = false;       // an acknowledgment detaches only its own entry
   bool ignore_outstanding = false;  // reads are forwarded even when a write is outstanding
-  bool resend_oldest = false;       // the oldest outstanding write is resent
+  bool resend_superseded = false;   // a resend is timed and admitted without the supersede check
+  bool resend_after_acknowledgment = false;  // retention keeps a detached entry live until it is freed
   bool skip_generation = false;     // the generation is not advanced at allocation
   bool release_reads_first = false; // released reads overtake a released write ahead of them
 };
@@ -73,8 +77,11 @@ class TrackerSlice {
   bool accepts(const Message& request) const;
   bool request(const Request& request);
   bool acknowledge(const Tag& tag);
-  bool resend_due(uint64_t line);     // queue a resend of the line's youngest write
-  bool cross_resend();                // oldest queued resend enters the crossing
+  // Retention: the resend timer of an entry has run out. A resend is queued only for an entry that is
+  // in the crossing, not yet freed and not superseded, and only while no other resend is in progress.
+  Timeout timeout(const Tag& tag);
+  bool resend_due(uint64_t line);     // timeout of the line's youngest outstanding write
+  bool cross_resend();                // the resend in progress enters the crossing
   size_t reclaim(size_t limit);       // free detached entries
 
   std::deque<Forward> forwards;
@@ -93,9 +100,12 @@ class TrackerSlice {
   size_t bucket_nodes(unsigned bucket) const;
   size_t overflow_lines() const { return overflow_.size(); }
   size_t pending_reclaim() const { return reclaim_.size(); }
-  size_t pending_resends() const { return resend_queue_.size(); }
+  size_t pending_resends() const { return resend_entry_ >= 0 ? 1 : 0; }
+  int resend_entry() const { return resend_entry_; }
   std::vector<uint64_t> lines_with_outstanding() const;
   bool youngest(uint64_t line, Tag* tag) const;
+  bool superseded(unsigned entry) const;
+  bool retained(unsigned entry) const;
 
  private:
   enum EntryState { FREE, QUEUED, OUTSTANDING, DETACHED };
@@ -103,6 +113,7 @@ class TrackerSlice {
     EntryState state = FREE;
     Request request;
     unsigned generation = 0;
+    uint64_t crossing = 0;  // serial of its first copy in the transmit crossing
   };
   struct Waiting {
     Request request;
@@ -111,7 +122,6 @@ class TrackerSlice {
   struct LineRecord {
     std::vector<int> outstanding;  // oldest first
     std::deque<Waiting> queue;
-    int resend_entry = -1;
     bool overflow = false;  // the line's node sits on the overflow list
     bool node = false;      // the line's node sits in its bucket
   };
@@ -137,7 +147,11 @@ class TrackerSlice {
   std::map<uint64_t, LineRecord> lines_;
   std::vector<unsigned> bucket_count_;
   std::list<uint64_t> overflow_;  // lines, oldest overflow write first
-  std::deque<uint64_t> resend_queue_;
+  // serial of the newest write of each line that entered the crossing; an older entry is superseded
+  std::unordered_map<uint64_t, uint64_t> newest_write_;
+  std::vector<bool> exempt_;  // detached entries, which a newer write of their line does not supersede
+  uint64_t next_crossing_ = 1;
+  int resend_entry_ = -1;
   size_t stalled_ = 0;
 };
 

@@ -208,11 +208,12 @@ void Checker::fabric_tapped(unsigned port, const Message& message, int transmit_
   ports_[port].taps[transmit_class].push_back(Tap{message, time});
 }
 
-int Checker::tapped_class(unsigned port, const Message& message, long long time) {
+int Checker::tapped_class(unsigned port, const Message& message, long long time, long long* entered) {
   if (!tapping_[port]) return -1;
   auto& taps = ports_[port].taps;
   for (int c = 0; c < 3; ++c) {
     if (!taps[c].empty() && taps[c].front().message.same_bits(message)) {
+      if (entered) *entered = taps[c].front().time;
       taps[c].pop_front();
       return c;
     }
@@ -222,6 +223,7 @@ int Checker::tapped_class(unsigned port, const Message& message, long long time)
       if (it->message.same_bits(message)) {
         fail(time, text("fabric %u: message left ahead of an earlier one of transmit class %d, which is late or lost: ", port, c) +
                        message.describe());
+        if (entered) *entered = it->time;
         taps[c].erase(it);
         return c;
       }
@@ -420,23 +422,30 @@ bool Checker::check_write(unsigned port, const Message& message, long long time)
   unsigned link = header.link();
   bool ok = true;
 
-  // another copy of a known write is a resend
+  // Another copy of a known write is a resend. Its entry must still be held and no newer write of its line
+  // may have entered the crossing ahead of it. Writes leave in crossing order, so on the link that means it
+  // is still the youngest write of its line. The timer runs from crossing entry, which the tap gives.
+  // Without the tap the departure times stand in, which holds while no copy waits for fabric credit
+  // longer than the timeout.
   auto known = state.tag_to_write.find(header.tag.packed());
   if (known != state.tag_to_write.end() && state.writes[known->second].message.same_bits(message)) {
     int index = known->second;
     WriteRecord& write = state.writes[index];
+    long long entered = time;
+    int transmit_class = tapped_class(port, message, time, &entered);
     if (options_.resend_timeout_ps <= 0) {
       fail(time, text("fabric %u: WRITE sent again with no resend timeout set: ", port) + message.describe());
       ok = false;
     } else {
       if (line.last_write != index) {
-        fail(time, text("fabric %u: resent WRITE is not the youngest write of its line: ", port) + message.describe());
+        fail(time, text("fabric %u: resent WRITE was superseded by a newer write of its line: ", port) +
+                       message.describe());
         ok = false;
       }
-      long long since = time - write.copies.back();
+      long long since = entered - write.entered;
       if (since + options_.resend_slack_ps < options_.resend_timeout_ps) {
-        fail(time, text("fabric %u: WRITE resent %.3f us after its last copy: ", port, double(since) / 1e6) +
-                       message.describe());
+        fail(time, text("fabric %u: WRITE resent %.3f us after its last copy entered the crossing: ", port,
+                        double(since) / 1e6) + message.describe());
         ok = false;
       }
       if (write.detached && write.detach_time + window() < time) {
@@ -444,11 +453,11 @@ bool Checker::check_write(unsigned port, const Message& message, long long time)
                         double(time - write.detach_time) / 1e6) + message.describe());
         ok = false;
       }
+      if (write.detached) ++state.late_resends;
     }
     write.copies.push_back(time);
-    if (line.last_write == index) line.segment_may_stall = true;
+    write.entered = entered;
     ++state.resends;
-    int transmit_class = tapped_class(port, message, time);
     if (transmit_class >= 0 && transmit_class != CLASS_WRITE)
       fail(time, text("fabric %u: resent WRITE in class %d: ", port, transmit_class) + message.describe());
     return ok;
@@ -537,6 +546,12 @@ bool Checker::check_write(unsigned port, const Message& message, long long time)
     }
   }
 
+  // a write that passes a due resend of its line supersedes it
+  if (current && line.last_write >= 0 && options_.resend_timeout_ps > 0) {
+    const WriteRecord& previous = state.writes[line.last_write];
+    if (!previous.detached && previous.entered + options_.resend_timeout_ps <= time) ++state.superseding_writes;
+  }
+
   int index = int(state.writes.size());
   WriteRecord write;
   write.message = message;
@@ -544,6 +559,7 @@ bool Checker::check_write(unsigned port, const Message& message, long long time)
   write.line = header.line;
   write.delivered = item.delivered;
   write.copies.push_back(time);
+  write.entered = time;
   write.regular = regular;
   if (regular) {
     write.possibly_stalled = line.segment_may_stall;
@@ -569,7 +585,9 @@ bool Checker::check_write(unsigned port, const Message& message, long long time)
   ++state.first_copies;
   ++state.sent_requests;
 
-  int transmit_class = tapped_class(port, message, time);
+  long long entered = time;
+  int transmit_class = tapped_class(port, message, time, &entered);
+  if (transmit_class >= 0) state.writes[index].entered = entered;
   if (transmit_class >= 0 && transmit_class != CLASS_WRITE)
     fail(time, text("fabric %u: WRITE in class %d: ", port, transmit_class) + message.describe());
   return ok;
@@ -818,9 +836,11 @@ std::string Checker::statistics() const {
   std::string result;
   for (unsigned port = 0; port < 2; ++port) {
     const PortState& state = ports_[port];
-    result += text("fabric %u: %llu checked, %llu first writes, %llu resends, %zu deletes, %zu stale acks%s\n", port,
+    result += text("fabric %u: %llu checked, %llu first writes, %llu resends (%llu after the acknowledgment), "
+                   "%llu writes past a due resend, %zu deletes, %zu stale acks%s\n", port,
                    (unsigned long long)state.checked, (unsigned long long)state.first_copies,
-                   (unsigned long long)state.resends, state.detach_times.size(), state.stale_times.size(),
+                   (unsigned long long)state.resends, (unsigned long long)state.late_resends,
+                   (unsigned long long)state.superseding_writes, state.detach_times.size(), state.stale_times.size(),
                    tapping_[port] ? ", classes checked" : ", classes not tapped");
   }
   for (unsigned link = 0; link < 2; ++link)

@@ -49,7 +49,7 @@ struct CounterBounds {
 // Per line, the order on the fabric link fixes the tracker's order of that line's reads and writes: writes
 // leave in tracker order, and a read leaves after every write ahead of it and before every write behind it.
 // A fabric message therefore passes when (a) it is a delivered request not yet sent, bit-exact, or a copy
-// of the youngest write of its line, (b) the line's reads and writes so far form a merge of the two links'
+// of the youngest write of its line that entered the crossing a timeout after the last copy, (b) the line's reads and writes so far form a merge of the two links'
 // delivery orders, (c) a read that follows a write of its line leaves only after that write's
 // acknowledgment has been sent by the fabric, and (d) requests delivered more than the merge window apart
 // on different links keep their order. Order between lines on a fabric link, and between fabric ports and
@@ -84,6 +84,7 @@ class Checker {
   // quiet: the run is complete, so every write has been freed and every request processed
   CounterBounds counter(const std::string& name, unsigned index, long long now, bool quiet) const;
   std::string statistics() const;
+  uint64_t resends(unsigned port) const { return ports_[port & 1u].resends; }
   void set_merge_window(long long time_ps) { options_.merge_window_ps = time_ps; }
 
   // time within which an idle bridge processes what it has received
@@ -106,6 +107,7 @@ class Checker {
     uint64_t line = 0;
     long long delivered = 0;
     std::vector<long long> copies;
+    long long entered = 0;  // when its last copy entered the crossing, or the earliest it can have
     bool detached = false;
     long long detach_time = 0;
     bool possibly_stalled = false;
@@ -173,7 +175,7 @@ class Checker {
     std::vector<long long> detach_times;
     std::vector<long long> stale_times;
     uint64_t delivered_requests = 0, delivered_writes = 0, optional_requests = 0;
-    uint64_t sent_requests = 0, first_copies = 0, resends = 0;
+    uint64_t sent_requests = 0, first_copies = 0, resends = 0, late_resends = 0, superseding_writes = 0;
     uint64_t delivered_lookups = 0, sent_lookups = 0;
     Range stalls, overflow;
     uint64_t checked = 0;
@@ -186,7 +188,7 @@ class Checker {
   LineState& line_state(unsigned port, uint64_t line);
   bool check_read(unsigned port, const Message& message, long long time);
   bool check_write(unsigned port, const Message& message, long long time);
-  int tapped_class(unsigned port, const Message& message, long long time);
+  int tapped_class(unsigned port, const Message& message, long long time, long long* entered = nullptr);
   void mark_done(unsigned requester, unsigned seq);
   void bound_overflow(unsigned port, uint64_t line, const Item& item, long long time);
   long long window() const { return options_.merge_window_ps > 0 ? options_.merge_window_ps : (1LL << 60); }

@@ -1,6 +1,7 @@
 // Fabric memory node model
 #include "fabric_node.h"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace bridge {
@@ -26,6 +27,39 @@ void FabricNode::receive(const Message& message, long long now) {
   requests_.push_back(Pending{message, now, service});
 }
 
+FabricNode::Behaviour FabricNode::behaviour(long long number) const {
+  auto listed = [number](const std::vector<long long>& numbers) {
+    return std::find(numbers.begin(), numbers.end(), number) != numbers.end();
+  };
+  if (listed(options_.lose_acks)) return LOSE;
+  if (listed(options_.late_acks)) return LATE;
+  if (listed(options_.resend_acks)) return RESEND_ONLY;
+  if (listed(options_.race_acks)) return RACE;
+  return NORMAL;
+}
+
+long long FabricNode::ack_delay() {
+  return static_cast<long long>(random_.range(uint64_t(options_.ack_delay_min_ps), uint64_t(options_.ack_delay_max_ps)));
+}
+
+void FabricNode::resend_started(unsigned entry, long long now) {
+  // Stop performing for a while, so that the resend and the writes behind it wait in the bridge.
+  if (options_.resend_pause_ps > 0) {
+    perform(now);
+    busy_until_ = std::max(busy_until_, now + options_.resend_pause_ps);
+    ++pauses_;
+  }
+  for (auto& item : chosen_)
+    if (Tag::unpack(item.first).index == entry) item.second.started = true;
+  for (HeldAck& held : acks_) {
+    if (held.held == RACE && held.message.header.tag.index == entry) {
+      held.held = NORMAL;
+      held.release = now;
+      ++raced_in_time_;
+    }
+  }
+}
+
 void FabricNode::perform(long long now) {
   while (!requests_.empty()) {
     Pending& head = requests_.front();
@@ -47,22 +81,68 @@ void FabricNode::perform(long long now) {
       stored->second = request.data;
       reply.header.type = MSG_WRITE_ACK;
       reply.header.tag = request.header.tag;
-      long long number = ack_number_++;
-      if (number == options_.lose_ack) {
-        ++lost_;
+      uint32_t tag = request.header.tag.packed();
+
+      // A copy of the line's last write is a resend. It releases a late ack of the first copy. A newer
+      // write supersedes the last one instead, which then needs no resend, so a held ack of it goes.
+      auto last = last_write_.find(line);
+      bool copy = last != last_write_.end() && last->second.same_bits(request);
+      if (!copy && last != last_write_.end()) {
+        uint32_t older = last->second.header.tag.packed();
+        auto chosen = chosen_.find(older);
+        if (chosen != chosen_.end() && !chosen->second.copied &&
+            !(chosen->second.behaviour == RACE && chosen->second.started))
+          chosen->second.superseded = true;
+        for (HeldAck& held : acks_) {
+          if (held.held != NORMAL && held.message.header.tag.packed() == older) {
+            held.held = NORMAL;
+            held.release = finish + ack_delay();
+          }
+        }
+      }
+      last_write_[line] = request;
+      Behaviour kind = NORMAL;
+      if (copy) {
+        ++copies_;
+        auto chosen = chosen_.find(tag);
+        if (chosen != chosen_.end()) {
+          chosen->second.copied = true;
+          if (chosen->second.behaviour == RESEND_ONLY) kind = RESEND_ONLY;
+        }
+        for (HeldAck& held : acks_) {
+          if (held.held == LATE && held.message.header.tag.packed() == tag) {
+            held.held = NORMAL;
+            held.release = finish + ack_delay();
+          }
+        }
       } else {
-        long long release = finish + static_cast<long long>(random_.range(uint64_t(options_.ack_delay_min_ps),
-                                                                          uint64_t(options_.ack_delay_max_ps)));
+        long long number = write_number_++;
+        kind = behaviour(number);
+        if (kind != NORMAL) chosen_[tag] = Chosen{kind, number, false, false, false};
+      }
+
+      long long release = finish + ack_delay();
+      if (!copy && (kind == LOSE || kind == RESEND_ONLY)) {
+        ++lost_;
+      } else if (copy && kind == RESEND_ONLY) {
+        acks_.push_back(HeldAck{reply, finish, NORMAL});
+      } else if (!copy && kind == LATE) {
+        ++late_;
+        acks_.push_back(HeldAck{reply, LLONG_MAX, LATE});
+      } else if (!copy && kind == RACE) {
+        ++raced_;
+        acks_.push_back(HeldAck{reply, finish + options_.race_hold_ps, RACE});
+      } else {
         if (random_.chance(options_.bad_generation_ack)) {
           Message wrong = reply;
           wrong.header.tag.generation ^= 0x80u;
-          acks_.push_back(HeldAck{wrong, release});
+          acks_.push_back(HeldAck{wrong, release, NORMAL});
           ++extra_acks_;
         }
-        acks_.push_back(HeldAck{reply, release});
+        acks_.push_back(HeldAck{reply, release, NORMAL});
         if (random_.chance(options_.duplicate_ack)) {
           long long later = static_cast<long long>(random_.range(0, uint64_t(options_.ack_delay_max_ps)));
-          acks_.push_back(HeldAck{reply, release + later});
+          acks_.push_back(HeldAck{reply, release + later, NORMAL});
           ++extra_acks_;
         }
       }
@@ -132,14 +212,31 @@ unsigned FabricNode::grant(unsigned pool) {
   return 0;
 }
 
+bool FabricNode::resends_seen(std::string* why) const {
+  static const char* const names[] = {"", "lost", "late", "resend-only", "race"};
+  for (const auto& item : chosen_) {
+    const Chosen& chosen = item.second;
+    bool seen = chosen.behaviour == RACE ? chosen.started : chosen.copied;
+    if (seen || chosen.superseded) continue;
+    char text[200];
+    std::snprintf(text, sizeof text, "fabric node %u: WRITE number %lld (%s acknowledgment) was never %s", port_,
+                  chosen.number, names[chosen.behaviour], chosen.behaviour == RACE ? "read back for a resend" : "resent");
+    *why = text;
+    return false;
+  }
+  return true;
+}
+
 bool FabricNode::idle() const { return requests_.empty() && responses_.empty() && acks_.empty(); }
 
 std::string FabricNode::statistics() const {
-  char text[200];
-  std::snprintf(text, sizeof text, "fabric node %u: %llu reads/flushes, %llu writes, %llu acks (%llu extra, %zu lost), "
-                "%llu responses\n", port_, (unsigned long long)performed_[0], (unsigned long long)performed_[1],
-                (unsigned long long)sent_acks_, (unsigned long long)extra_acks_, lost_,
-                (unsigned long long)sent_responses_);
+  char text[320];
+  std::snprintf(text, sizeof text, "fabric node %u: %llu reads/flushes, %llu writes (%zu resend copies), %llu acks "
+                "(%llu extra, %zu lost, %zu held for a resend copy, %zu held for a resend start, %zu of them released "
+                "by it), %llu responses, %zu pauses\n", port_, (unsigned long long)performed_[0],
+                (unsigned long long)performed_[1], copies_, (unsigned long long)sent_acks_,
+                (unsigned long long)extra_acks_, lost_, late_, raced_, raced_in_time_,
+                (unsigned long long)sent_responses_, pauses_);
   return text;
 }
 

@@ -6,8 +6,10 @@
 namespace bridge {
 
 std::vector<std::string> scenario_names() {
-  return {"smoke", "short", "stall", "no_collide", "long", "overflow", "window", "resend", "reset",
-          "latency", "read_rate", "response_converge"};
+  return {"smoke",         "short",     "stall",           "no_collide",       "long",
+          "overflow",      "window",    "resend",          "resend_late",      "resend_race",
+          "resend_supersede", "lost_link", "reset",        "latency",          "read_rate",
+          "response_converge"};
 }
 
 bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
@@ -15,8 +17,14 @@ bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
   s.name = name;
   s.seed = seed;
 
-  // RESEND_TIMEOUT after reset; the testbench never needs to program it
+  // RESEND_TIMEOUT after reset, and a short one that the testbench programs for the resend cases. The
+  // retention scan adds up to 92 us, so a race ack is held longer than that before it goes anyway.
   s.checker.resend_timeout_ps = 1000000000;
+  bool resends = name.rfind("resend", 0) == 0 || name == "lost_link";
+  if (resends) {
+    s.checker.resend_timeout_ps = 20000000;
+    s.fabric.race_hold_ps = 150000000;
+  }
   if (name == "smoke") {
     s.requests_per_link = 8;
     s.active_requesters = 2;
@@ -27,7 +35,7 @@ bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
     s.gap_min_ps = 50000;
     s.gap_max_ps = 200000;
     s.fabric.ack_delay_max_ps = 500000;
-  } else if (name == "short" || name == "no_collide" || name == "window" || name == "reset" || name == "resend") {
+  } else if (name == "short" || name == "no_collide" || name == "window" || name == "reset" || resends) {
     s.requests_per_link = 300;
     s.active_requesters = 8;
     s.hot_lines = 6;
@@ -47,9 +55,38 @@ bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
     }
     if (name == "window") s.window_drops = 4;
     if (name == "reset") s.core_reset_after = 150;
+    // A chosen write whose line is written again before its timeout needs no resend, so each
+    // scenario chooses several and asks for a few resends in all.
+    s.min_resends = resends && name != "resend_race" ? 2 : 0;
     if (name == "resend") {
       s.requests_per_link = 100;
-      s.fabric.lose_ack = 20;
+      s.fabric.lose_acks = {5, 15, 25, 35};
+    } else if (name == "resend_late") {
+      s.requests_per_link = 150;
+      s.fabric.late_acks = {10, 30, 50};
+      s.fabric.resend_acks = {20, 40};
+    } else if (name == "resend_race") {
+      s.requests_per_link = 150;
+      s.fabric.race_acks = {5, 15, 25, 35, 45};
+      s.min_resend_starts = 2;
+    } else if (name == "resend_supersede") {
+      // Each hot line is written about once a timeout, so a write whose acknowledgment is lost is often
+      // resent, and the next write or read of its line often comes while the resend waits. When a
+      // resend starts the node stops for a while, so the resend waits behind withheld write credit.
+      s.requests_per_link = 300;
+      s.hot_lines = 10;
+      s.hot_fraction = 0.8;
+      s.own_lines = 4;
+      s.cold_lines = 16;
+      s.gap_min_ps = 1000000;
+      s.gap_max_ps = 2000000;
+      for (long long number = 2; number < 120; number += 3) s.fabric.lose_acks.push_back(number);
+      s.fabric.resend_pause_ps = 10000000;
+    } else if (name == "lost_link") {
+      // The testbench stops the forwarded clock of each link in turn, then retrains each; these
+      // writes are resent after that.
+      s.fabric.lose_acks = {40, 60, 80, 100};
+      s.fabric.late_acks = {50, 70};
     }
   } else if (name == "stall") {
     s.requests_per_link = 300;

@@ -37,6 +37,8 @@ struct Scenario {
   // special cases
   unsigned window_drops = 0;       // writes outside the window, per link, at the end
   unsigned core_reset_after = 0;   // messages of link 0 before a core reset is requested (0 never)
+  unsigned min_resends = 0;        // resend copies the fabric links must carry in all
+  unsigned min_resend_starts = 0;  // race acknowledgments that a resend read-back must release
 
   // pin measurements of the testbench
   bool measure_latency = false;    // read and flush latency, requester pins to fabric pins

@@ -6,11 +6,13 @@
 -- table entries, two writes in each requester's window, at most REQUESTS
 -- reads, writes and fences in a run, RESETS core resets, one lost write or
 -- acknowledgment and one resend of each write. Flushes are ordered exactly as
--- reads and are not modelled apart. Left out, with the reason:
+-- reads and are not modelled apart. With LAZY_FREE an acknowledged entry is
+-- detached first and freed by a later step, as the slice reclaims it. Left
+-- out, with the reason:
 --   full bucket and overflow list: a bucket of eight nodes never fills with
 --     two lines (the slice pipeline model covers them)
---   lazy reclaim: an acknowledged entry is freed in the step that detaches
---     it (the slice pipeline model covers the detached state)
+--   resend timer and scan: a live entry that is not superseded may time out
+--     at any step after its copy entered the crossing
 --   port receive queue and classifier: they keep a link's reads and writes in
 --     order, so a read or write reaches the slice when the host sends it
 --   transmit crossing: a FIFO written in slice order and sorted in order adds
@@ -32,6 +34,7 @@ const
   RESETS: 1;
   LOSSES: 1;
   CHECK_LIVENESS: false;
+  LAZY_FREE: false;
   FENCE_DEPTH: 1;
   STALL_DEPTH: 4;
   READ_QUEUE_DEPTH: 1;
@@ -56,7 +59,7 @@ type
   class_t: 0..2;
 
   request_kind_t: enum { READ, WRITE, FENCE, FRONTIER_SET };
-  entry_state_t: enum { FREE, STALLED, OUTSTANDING };
+  entry_state_t: enum { FREE, STALLED, OUTSTANDING, DETACHED };
 
   -- Fence queue item
   request_t: record
@@ -96,7 +99,7 @@ type
     requester: requester_t;
     seq: seq_t;
     generation: generation_t;
-    sent: boolean;
+    superseded: boolean;
     resent: boolean;
   end;
 
@@ -149,7 +152,9 @@ var
   slot: array[entry_t] of version_t;
   chain: array[line_t] of chain_t;
   stall: array[line_t] of stall_queue_t;
-  resend: array[line_t] of entry_t;
+
+  -- Retention: the one resend in progress of the port
+  resend: entry_t;
 
   -- Frontier
   frontier: array[requester_t] of frontier_t;
@@ -307,9 +312,28 @@ begin
   end;
 end;
 
+function InChain(e: entry_t): boolean;
+begin
+  return entries[e].state = STALLED | entries[e].state = OUTSTANDING;
+end;
+
+-- Live as the retention unit sees an entry: in the crossing and not yet
+-- deleted. The slice reports every delete to it at once, so a detached entry
+-- is never resent.
+function Retained(e: entry_t): boolean;
+begin
+  return entries[e].state = OUTSTANDING;
+end;
+
 function Busy(l: line_t): boolean;
 begin
-  return stall[l].count > 0 | !isundefined(resend[l]);
+  return stall[l].count > 0;
+end;
+
+-- A copy may enter the crossing only while no newer write of its line has.
+function ResendAdmissible(e: entry_t): boolean;
+begin
+  return Retained(e) & !entries[e].superseded;
 end;
 
 function IsYoungest(e: entry_t): boolean;
@@ -615,6 +639,49 @@ begin
   CheckFence(r);
 end;
 
+-- Transmit crossing of a new or released write
+
+-- Every older live write of the line is superseded, because a copy of any of
+-- them would now be performed after this write. The slice names only live
+-- writes, never detached ones.
+procedure Supersede(e: entry_t);
+var l: line_t;
+begin
+  l := entries[e].line;
+  for d: entry_t do
+    if d != e & entries[d].state = OUTSTANDING then
+      if entries[d].line = l then
+        entries[d].superseded := true;
+      end;
+    end;
+  end;
+end;
+
+-- Free an entry: the frontier learns its sequence, and a resend of it in
+-- progress is cancelled.
+procedure Free(d: entry_t);
+var
+  r: requester_t;
+  s: seq_t;
+begin
+  if !isundefined(resend) then
+    if resend = d then
+      undefine resend;
+      cover "resend cancelled by a free" true;
+    end;
+  end;
+  r := entries[d].requester;
+  s := entries[d].seq;
+  undefine entries[d].line;
+  undefine entries[d].requester;
+  undefine entries[d].seq;
+  undefine entries[d].superseded;
+  undefine entries[d].resent;
+  entries[d].state := FREE;
+  undefine slot[d];
+  Done(r, s);
+end;
+
 -- Stall queue release
 
 procedure Release(l: line_t);
@@ -622,31 +689,29 @@ var
   item: stall_item_t;
   f: frame_t;
 begin
-  if isundefined(resend[l]) then
-    while HeadReleasable(l) do
-      item := stall[l].item[0];
-      PopStall(l);
-      if item.kind = WRITE then
-        if entries[item.entry].state != STALLED then
-          error "released write does not own a stalled entry";
-        end;
-        if slot[item.entry] != item.data then
-          error "stalled payload differs from its SRAM slot";
-        end;
-        entries[item.entry].state := OUTSTANDING;
-        entries[item.entry].sent := false;
-        entries[item.entry].resent := false;
-
-        Forward(WriteFrame(item.entry, item.data), RELEASED_WRITE_CLASS);
-        cover "stalled write released" true;
-      else
-        f := ReadFrame(l, item.requester);
-        if !isundefined(item.expect) then
-          f.expect := item.expect;
-        end;
-        Forward(f, RELEASED_READ_CLASS);
-        cover "stalled read released" true;
+  while HeadReleasable(l) do
+    item := stall[l].item[0];
+    PopStall(l);
+    if item.kind = WRITE then
+      if entries[item.entry].state != STALLED then
+        error "released write does not own a stalled entry";
       end;
+      if slot[item.entry] != item.data then
+        error "stalled payload differs from its SRAM slot";
+      end;
+      entries[item.entry].state := OUTSTANDING;
+      entries[item.entry].superseded := false;
+      entries[item.entry].resent := false;
+      Supersede(item.entry);
+      Forward(WriteFrame(item.entry, item.data), RELEASED_WRITE_CLASS);
+      cover "stalled write released" true;
+    else
+      f := ReadFrame(l, item.requester);
+      if !isundefined(item.expect) then
+        f.expect := item.expect;
+      end;
+      Forward(f, RELEASED_READ_CLASS);
+      cover "stalled read released" true;
     end;
   end;
 end;
@@ -658,8 +723,6 @@ var
   l: line_t;
   n: 0..ENTRIES;
   d: entry_t;
-  r: requester_t;
-  s: seq_t;
 begin
   if ep = epoch & entries[e].state = OUTSTANDING & entries[e].generation = g then
     l := entries[e].line;
@@ -671,29 +734,25 @@ begin
     end;
     n := n + 1;
 
-    -- Detach and free it and every older entry, oldest first
+    -- Detach it and every older entry, and free them oldest first unless
+    -- the slice reclaims them later
     for i := 0 to ENTRIES - 1 do
       if i < n then
         d := chain[l].entry[i];
         if entries[d].state != OUTSTANDING then
           error "detached a write that is not outstanding";
         end;
-        if !isundefined(resend[l]) then
-          if resend[l] = d then
-            undefine resend[l];
-            cover "queued resend cancelled" true;
+        if LAZY_FREE then
+          entries[d].state := DETACHED;
+          if !isundefined(resend) then
+            if resend = d then
+              undefine resend;
+              cover "resend cancelled by a delete" true;
+            end;
           end;
+        else
+          Free(d);
         end;
-        r := entries[d].requester;
-        s := entries[d].seq;
-        undefine entries[d].line;
-        undefine entries[d].requester;
-        undefine entries[d].seq;
-        undefine entries[d].sent;
-        undefine entries[d].resent;
-        entries[d].state := FREE;
-        undefine slot[d];
-        Done(r, s);
       end;
     end;
     for i := 0 to ENTRIES - 1 do
@@ -713,16 +772,6 @@ begin
     error "acknowledgment of a write that was never sent";
   else
     cover "stale acknowledgment dropped" true;
-  end;
-end;
-
--- Copy leaves on the fabric link
-
-procedure Departure(t: tag_t);
-begin
-  if t.epoch = epoch & entries[t.entry].state = OUTSTANDING
-     & entries[t.entry].generation = t.generation then
-    entries[t.entry].sent := true;
   end;
 end;
 
@@ -760,11 +809,12 @@ begin
     chain[l].count := 0;
     undefine stall[l];
     stall[l].count := 0;
-    undefine resend[l];
     memory[l] := 0;
     last_write[l] := 0;
     known[l] := true;
   end;
+
+  undefine resend;
 
   for c: class_t do
     undefine txq[c];
@@ -863,8 +913,9 @@ ruleset r: requester_t; l: line_t do
         cover "write stalled" true;
       else
         entries[e].state := OUTSTANDING;
-        entries[e].sent := false;
+        entries[e].superseded := false;
         entries[e].resent := false;
+        Supersede(e);
         Forward(WriteFrame(e, v), WRITE_CLASS);
       end;
       Canonicalize();
@@ -943,17 +994,56 @@ end;
 
 ruleset e: entry_t do
 
-  -- A write is resent at most once, which bounds the copies and still lets
-  -- an acknowledgment arrive late or be lost.
-  rule "timeout of outstanding write"
-    entries[e].state = OUTSTANDING & entries[e].sent & !entries[e].resent
-    & IsYoungest(e)
-    & isundefined(resend[entries[e].line])
+  -- The timer starts when a copy enters the crossing, so a timeout can come
+  -- at any step after that. A write is resent at most once, which bounds the
+  -- copies and still lets an acknowledgment arrive late or be lost.
+  rule "timeout of retained write"
+    Retained(e) & !entries[e].resent
+    & !entries[e].superseded
+    & isundefined(resend)
   ==>
   begin
-    resend[entries[e].line] := e;
-    entries[e].sent := false;
+    resend := e;
     entries[e].resent := true;
+    Canonicalize();
+  end;
+
+end;
+
+rule "resend enters crossing"
+  !isundefined(resend) & Room(WRITE_CLASS)
+  & ResendAdmissible(resend)
+==>
+var e: entry_t;
+begin
+  e := resend;
+  Forward(WriteFrame(e, slot[e]), WRITE_CLASS);
+  undefine resend;
+  cover "resend crossed" true;
+  Canonicalize();
+end;
+
+-- The retention unit cancels a resend as the newer write crosses. Dropping
+-- it here instead leaves the same outcomes, because this rule can fire at
+-- once.
+rule "superseded resend dropped"
+  !isundefined(resend)
+  & !ResendAdmissible(resend)
+==>
+begin
+  undefine resend;
+  cover "superseded resend dropped" true;
+  Canonicalize();
+end;
+
+-- The slice reclaims detached entries one at a time, in any order.
+ruleset e: entry_t do
+
+  rule "slice frees detached entry"
+    entries[e].state = DETACHED
+  ==>
+  begin
+    Free(e);
     Canonicalize();
   end;
 
@@ -961,24 +1051,8 @@ end;
 
 ruleset l: line_t do
 
-  rule "resend enters crossing"
-    !isundefined(resend[l]) & Room(WRITE_CLASS)
-  ==>
-  var e: entry_t;
-  begin
-    e := resend[l];
-    if entries[e].state != OUTSTANDING | entries[e].line != l then
-      error "resend of an entry that is not outstanding";
-    end;
-    Forward(WriteFrame(e, slot[e]), WRITE_CLASS);
-    undefine resend[l];
-    cover "resend crossed" true;
-    Release(l);
-    Canonicalize();
-  end;
-
   rule "release continues"
-    isundefined(resend[l]) & HeadReleasable(l)
+    HeadReleasable(l)
   ==>
   begin
     Release(l);
@@ -1040,7 +1114,6 @@ ruleset lose: boolean do
     f := txq[c].frame[0];
     PopTx(c);
     if f.kind = WRITE then
-      Departure(f.tag);
       if lose then
         losses := losses + 1;
         cover "write lost" true;
@@ -1096,8 +1169,8 @@ begin
     chain[l].count := 0;
     undefine stall[l];
     stall[l].count := 0;
-    undefine resend[l];
   end;
+  undefine resend;
   undefine fence_queue;
   fence_queue.count := 0;
   for r: requester_t do
@@ -1152,7 +1225,8 @@ begin
   return fence_queue.count = 0
        & (forall c: class_t do txq[c].count = 0 end)
        & (forall e: entry_t do entries[e].state = FREE end)
-       & (forall l: line_t do stall[l].count = 0 & isundefined(resend[l]) end)
+       & (forall l: line_t do stall[l].count = 0 end)
+       & isundefined(resend)
        & (forall ep: epoch_t do forall g: generation_t do forall e: entry_t do
             acks[ep][g][e] = 0
           end end end)
@@ -1165,11 +1239,11 @@ invariant "every line ends with its last write"
   Quiescent() ->
     forall l: line_t do known[l] -> memory[l] = last_write[l] end;
 
-invariant "a live entry is in its own line exactly once"
+invariant "a stalled or outstanding entry is in its own line exactly once"
   forall e: entry_t do
     forall l: line_t do
       (exists i: 0..ENTRIES-1 do i < chain[l].count & chain[l].entry[i] = e end)
-      = (Live(e) & entries[e].line = l)
+      = (InChain(e) & entries[e].line = l)
     end
     & forall l: line_t do forall i: 0..ENTRIES-1 do forall j: 0..ENTRIES-1 do
         (i < chain[l].count & j < chain[l].count & i != j)
@@ -1201,10 +1275,12 @@ invariant "a stalled write is owned by exactly one stall queue place"
         end)
   end;
 
-invariant "a queued resend names the youngest outstanding write of its line"
-  forall l: line_t do
-    !isundefined(resend[l]) ->
-      (entries[resend[l]].state = OUTSTANDING & entries[resend[l]].line = l & IsYoungest(resend[l]))
+invariant "a resend in progress names a retained write"
+  !isundefined(resend) -> Retained(resend);
+
+invariant "an outstanding write is superseded exactly when a younger one of its line is outstanding"
+  forall e: entry_t do
+    entries[e].state = OUTSTANDING -> (entries[e].superseded = !IsYoungest(e))
   end;
 
 invariant "the frontier never passes an unacknowledged write"

@@ -6,6 +6,7 @@
 #include <map>
 
 #include "../bridge_dpi.h"
+#include "../scenario.h"
 
 namespace bridge {
 
@@ -63,6 +64,8 @@ EmulatorResult run_emulator(const std::string& scenario, int seed, const Emulato
   BridgeModel model(model_options);
   Random random(mix64(uint64_t(seed) ^ 0xE3u));
   long long timeout = bm_resend_timeout_ps();
+  Scenario chosen;
+  make_scenario(scenario, uint64_t(unsigned(seed)), &chosen);
 
   std::vector<Wire> to_bridge, to_far_end;
   for (int i = 0; i < 4; ++i) {
@@ -90,6 +93,7 @@ EmulatorResult run_emulator(const std::string& scenario, int seed, const Emulato
 
   long long now = 0;
   long long next_credit = 0, next_resend_scan = 0;
+  long long resend_ready[2] = {0, 0};
   for (; now < options.time_limit_ps; now += options.step_ps) {
     bm_tick(now);
 
@@ -181,9 +185,8 @@ EmulatorResult run_emulator(const std::string& scenario, int seed, const Emulato
         Forward forward = stream.front();
         stream.pop_front();
 
-        // the resend timer of a new write starts when its first copy leaves
-        if (forward.message.header.type == MSG_WRITE && !forward.resend)
-          last_copy[port].erase(forward.message.header.tag.packed());
+        // the resend timer restarts whenever a copy enters the crossing
+        if (forward.message.header.type == MSG_WRITE) last_copy[port][forward.message.header.tag.packed()] = now;
         if (options.tap) {
           pack(forward.message, header, data);
           bm_fabric_tap(int(port), header, data, forward.transmit_class);
@@ -192,22 +195,30 @@ EmulatorResult run_emulator(const std::string& scenario, int seed, const Emulato
       }
     }
 
-    // resend timer: the youngest write of a line, once its last copy is older than the timeout
+    // Resend scan: an entry whose last copy entered the crossing a timeout ago. The slice refuses one that
+    // is freed or superseded, and the payload read-back then takes a while, so that acknowledgments and
+    // newer writes of the line can meet the waiting resend.
     if (timeout > 0 && now >= next_resend_scan) {
       next_resend_scan = now + 1000000;
       for (unsigned port = 0; port < 2; ++port) {
-        TrackerSlice& slice = model.slice(port);
-        for (uint64_t line : slice.lines_with_outstanding()) {
-          Tag tag;
-          if (!slice.youngest(line, &tag)) continue;
-          auto copy = last_copy[port].find(tag.packed());
-          if (copy != last_copy[port].end() && now - copy->second >= timeout && slice.resend_due(line))
-            copy->second = now;
+        for (auto copy = last_copy[port].begin(); copy != last_copy[port].end();) {
+          if (now - copy->second < timeout) {
+            ++copy;
+            continue;
+          }
+          Timeout result = model.slice(port).timeout(Tag::unpack(copy->first));
+          if (result == Timeout::Queued) {
+            bm_resend_started(int(port), int(copy->first & 0xFFFu));
+            resend_ready[port] = now + chosen.fabric.resend_pause_ps + 200000 +
+                                 static_cast<long long>(random.below(4800000));
+          }
+          if (result == Timeout::Refused) copy = last_copy[port].erase(copy);
+          else ++copy;
         }
       }
     }
     for (unsigned port = 0; port < 2; ++port)
-      if (model.slice(port).pending_resends() && random.chance(0.5)) model.slice(port).cross_resend();
+      if (model.slice(port).pending_resends() && now >= resend_ready[port]) model.slice(port).cross_resend();
 
     // fabric link transmitters: strict priority, credit by frame type
     for (unsigned port = 0; port < 2; ++port) {
@@ -228,7 +239,6 @@ EmulatorResult run_emulator(const std::string& scenario, int seed, const Emulato
       fabric_spent[port][pool] = credit_wrap(fabric_spent[port][pool] + 1);
       bridge_fabric_free[port] = now + frame_ps(message);
       if (message.header.type != MSG_WRITE) model.read_departed(port, message.header.link());
-      else last_copy[port][message.header.tag.packed()] = now;
 
       int number = fabric_sent_count++;
       if (message.header.type == MSG_WRITE && write_count++ == options.wire.corrupt_write) message.data[17] ^= 0x08;

@@ -1,4 +1,5 @@
 // Transaction model unit tests
+#include <algorithm>
 #include <cstdio>
 #include <cstring>
 #include <functional>
@@ -499,19 +500,42 @@ void test_resend_youngest_only() {
   Forward older = take(model, 0);
   model.host_message(0, write(0, 1, line, 2));
   Forward younger = take(model, 0);
-  EXPECT(model.slice(0).resend_due(line), "a line with outstanding writes can be resent");
-  EXPECT(!model.slice(0).resend_due(line), "one resend at a time per line");
-  model.host_message(0, write(0, 2, line, 3));
-  EXPECT(model.fabric_stream(0).empty(), "a write behind a waiting resend stalls");
-  model.slice(0).cross_resend();
-  Forward copy = take(model, 0), next = take(model, 0);
-  EXPECT(copy.resend && copy.message.same_bits(younger.message), "only the youngest write is resent, same tag");
-  EXPECT(next.message.header.seq == 2, "the stalled write follows the resend");
+  EXPECT(model.slice(0).timeout(older.message.header.tag) == Timeout::Refused,
+         "a write superseded by a newer write of its line is never resent");
+  EXPECT(model.slice(0).timeout(younger.message.header.tag) == Timeout::Queued, "the youngest write can be resent");
+  EXPECT(model.slice(0).timeout(younger.message.header.tag) == Timeout::Busy, "one resend at a time per port");
+  model.host_message(0, read(1, 1, line));
+  EXPECT(model.fabric_stream(0).empty(), "a read behind the outstanding write stalls as usual");
+  EXPECT(model.slice(0).cross_resend(), "the resend crosses");
+  Forward copy = take(model, 0);
+  EXPECT(copy.resend && copy.message.same_bits(younger.message) && model.fabric_stream(0).empty(),
+         "the copy has the same tag and wakes nothing");
   model.fabric_message(0, ack_of(copy.message));
-  EXPECT(model.slice(0).outstanding(line) == 1 && model.slice(0).counters.stale_acks == 0,
-         "the copy's acknowledgment detaches the older writes too");
+  Forward released = take(model, 0);
+  EXPECT(released.message.header.type == MSG_READ && released.transmit_class == CLASS_RELEASED &&
+             model.slice(0).outstanding(line) == 0 && model.slice(0).counters.stale_acks == 0,
+         "the copy's acknowledgment completes both writes and releases the read");
   model.fabric_message(0, ack_of(older.message));
   EXPECT(model.slice(0).counters.stale_acks == 1, "the older write's acknowledgment is then stale");
+}
+
+void test_resend_superseded_while_waiting() {
+  BridgeModel model = ready_model();
+  uint64_t line = line_on(0, 42);
+  model.host_message(0, write(0, 0, line, 1));
+  Forward first = take(model, 0);
+  EXPECT(model.slice(0).timeout(first.message.header.tag) == Timeout::Queued, "the write times out");
+  EXPECT(!model.slice(0).busy(line), "a waiting resend does not make the line busy");
+  model.host_message(0, write(0, 1, line, 2));
+  Forward newer = take(model, 0);
+  EXPECT(newer.message.header.seq == 1 && newer.transmit_class == CLASS_WRITE && !newer.resend,
+         "a write that arrives meanwhile is forwarded at once");
+  EXPECT(model.slice(0).pending_resends() == 0 && model.slice(0).counters.resends_cancelled == 1 &&
+             !model.slice(0).cross_resend() && model.fabric_stream(0).empty(),
+         "and its crossing cancels the resend of the older write");
+  model.fabric_message(0, ack_of(newer.message));
+  EXPECT(model.slice(0).outstanding(line) == 0 && model.slice(0).counters.deletes == 1,
+         "the newer write's acknowledgment completes both");
 }
 
 void test_resend_cancelled_by_delete() {
@@ -522,9 +546,24 @@ void test_resend_cancelled_by_delete() {
   model.slice(0).resend_due(line);
   model.host_message(0, read(1, 0, line));
   model.fabric_message(0, ack_of(sent.message));
-  EXPECT(model.slice(0).pending_resends() == 0 && !model.slice(0).cross_resend(), "a delete cancels a queued resend");
+  EXPECT(model.slice(0).pending_resends() == 0 && !model.slice(0).cross_resend() &&
+             model.slice(0).counters.resends_cancelled == 1, "the free cancels a queued resend");
   Forward read_out = take(model, 0);
   EXPECT(read_out.message.header.type == MSG_READ && model.fabric_stream(0).empty(), "and releases the line");
+
+  // with late reclaim the detached entry is still held, so its resend may cross until the free
+  ModelOptions options;
+  options.immediate_reclaim = false;
+  BridgeModel lazy(options);
+  lazy.host_message(0, control(MSG_FRONTIER_SET, 0, 0));
+  lazy.host_message(0, write(0, 0, line, 1));
+  Forward lazy_sent = take(lazy, 0);
+  lazy.slice(0).resend_due(line);
+  lazy.fabric_message(0, ack_of(lazy_sent.message));
+  lazy.host_message(0, write(0, 1, line, 2));
+  Forward newer = take(lazy, 0);
+  EXPECT(newer.message.header.seq == 1 && !lazy.slice(0).cross_resend() && lazy.fabric_stream(0).empty(),
+         "a newer write supersedes a detached write that is not yet freed");
 }
 
 void test_overflow_list() {
@@ -737,6 +776,60 @@ void test_checker_resend_rules() {
     bench.to_fabric(w2);
     EXPECT(bench.log.count() == 3, "resend long after the acknowledgment fails");
   }
+
+  // with the transmit stream tapped, the timer runs from crossing entry
+  CheckerOptions options;
+  options.resend_timeout_ps = 10000000;
+  options.resend_slack_ps = 1000000;
+  {
+    Bench bench(options);
+    auto enter = [&](const Message& message) { bench.checker.fabric_tapped(0, message, CLASS_WRITE, bench.now += 1000); };
+    bench.host(write(0, 0, line, 1));
+    enter(w1);
+    bench.now += 12000000;
+    enter(w1);
+    bench.to_fabric(w1);
+    bench.to_fabric(w1);
+    EXPECT(bench.log.count() == 0, "a copy that entered the crossing a timeout after the first passes, "
+                                   "however close behind it it leaves");
+    bench.now += 2000000;
+    enter(w1);
+    bench.to_fabric(w1);
+    EXPECT(bench.log.count() == 1, "a copy that entered the crossing too early fails");
+  }
+  {
+    Bench bench(options);
+    auto enter = [&](const Message& message) { bench.checker.fabric_tapped(0, message, CLASS_WRITE, bench.now += 1000); };
+    bench.host(write(0, 0, line, 1));
+    bench.host(write(0, 1, line, 2));
+    enter(w1);
+    bench.to_fabric(w1);
+    bench.now += 20000000;
+    enter(w2);
+    enter(w1);
+    bench.to_fabric(w2);
+    bench.to_fabric(w1);
+    EXPECT(bench.log.count() == 1, "a copy that entered the crossing after a newer write of its line fails");
+  }
+  {
+    Bench bench(options);
+    auto enter = [&](const Message& message) { bench.checker.fabric_tapped(0, message, CLASS_WRITE, bench.now += 1000); };
+    bench.host(write(0, 0, line, 1));
+    enter(w1);
+    bench.to_fabric(w1);
+    bench.now += 20000000;
+    bench.from_fabric(ack_of(w1));
+    enter(w1);
+    bench.to_fabric(w1);
+    EXPECT(bench.log.count() == 0, "a copy that crossed just after the acknowledgment passes");
+    bench.host(write(0, 1, line, 2));
+    enter(w2);
+    bench.to_fabric(w2);
+    bench.now += 20000000;
+    enter(w1);
+    bench.to_fabric(w1);
+    EXPECT(bench.log.count() == 1, "a copy of an acknowledged write after a newer write of its line fails");
+  }
 }
 
 void test_checker_host_side() {
@@ -895,6 +988,8 @@ void test_planted_faults() {
     o.model.allocation = Allocation::Lifo;
   });
   add("acknowledgment detaches one write", "stall", [](EmulatorOptions& o) { o.model.faults.detach_single = true; });
+  add("resend admitted without the supersede check", "resend_supersede",
+      [](EmulatorOptions& o) { o.model.faults.resend_superseded = true; });
   for (const Fault& fault : faults) {
     EmulatorResult result = run_emulator(fault.scenario, 1, fault.options);
     bool caught = result.errors > 0 || !result.done || result.counter_misses > 0;
@@ -904,9 +999,9 @@ void test_planted_faults() {
          std::to_string(result.counter_misses) + " counters outside bounds; " + first.substr(0, 110));
   }
 
-  // the oldest write resent: the model with the fault, traced through the checker
+  // a superseded write resent: the model with the fault, traced through the checker
   ModelOptions options;
-  options.faults.resend_oldest = true;
+  options.faults.resend_superseded = true;
   BridgeModel model(options);
   model.host_message(0, control(MSG_FRONTIER_SET, 0, 0));
   ErrorLog log;
@@ -916,16 +1011,19 @@ void test_planted_faults() {
   checker.host_sent(0, control(MSG_FRONTIER_SET, 0, 0), 0);
   uint64_t line = line_on(0, 3);
   long long now = 0;
+  Tag first;
   for (unsigned i = 0; i < 2; ++i) {
     Message message = write(0, i, line, uint8_t(i));
     checker.host_sent(0, message, now += 10);
     model.host_message(0, message);
-    checker.fabric_received(0, take(model, 0).message, now += 10);
+    Forward forward = take(model, 0);
+    if (i == 0) first = forward.message.header.tag;
+    checker.fabric_received(0, forward.message, now += 10);
   }
-  model.slice(0).resend_due(line);
+  model.slice(0).timeout(first);
   model.slice(0).cross_resend();
   checker.fabric_received(0, take(model, 0).message, now += 100000);
-  EXPECT(log.count() > 0, "planted fault not caught: the oldest write resent");
+  EXPECT(log.count() > 0, "planted fault not caught: a superseded write resent");
 }
 
 void test_step_traces() {
@@ -944,16 +1042,41 @@ void test_step_traces() {
   }
   note("    " + std::to_string(cases.size()) + " step traces replayed, " + std::to_string(murphi) +
        " of them Murphi counterexamples");
+
+  // each resend counterexample fails on a model with its fault planted
+  struct Planted {
+    const char* file;
+    ModelFaults faults;
+  };
+  ModelFaults admission, detached;
+  admission.resend_superseded = true;
+  detached.resend_after_acknowledgment = true;
+  for (const Planted& planted : {Planted{"murphi_resend_superseded.txt", admission},
+                                 Planted{"murphi_resend_after_acknowledgment.txt", detached}}) {
+    auto trace = std::find_if(cases.begin(), cases.end(), [&](const StepTrace& candidate) {
+      return candidate.file.size() >= std::strlen(planted.file) &&
+             candidate.file.compare(candidate.file.size() - std::strlen(planted.file), std::string::npos,
+                                    planted.file) == 0;
+    });
+    std::string failure;
+    EXPECT(trace != cases.end() && !replay_step_trace(*trace, &failure, &planted.faults),
+           std::string(planted.file) + " passes on a model with its fault planted");
+    note("    " + std::string(planted.file) + " with its fault planted: " + failure);
+  }
   EXPECT(cases.size() >= 3, "the model's own step traces are missing from tests/cases");
 
   // a trace with a wrong expectation, and one with an unknown step, must fail
   StepTrace wrong{"wrong", {"host 0 FRONTIER_SET 0 0 0", "host 0 WRITE 0 2 0", "expect_forward 0 WRITE 1 0 2 0"}};
   StepTrace unknown{"unknown", {"host 0 READ 0 2 0", "fly 0"}};
   StepTrace extra{"extra", {"host 0 READ 0 2 0 9"}};
+  StepTrace superseded{"superseded", {"host 0 FRONTIER_SET 0 0 0", "host 0 WRITE 0 2 0", "host 0 WRITE 0 2 1",
+                                      "timeout 0 0"}};
   std::string why;
   EXPECT(!replay_step_trace(wrong, &why), "a wrong expectation passes");
   EXPECT(!replay_step_trace(unknown, &why) && why.find("cannot parse") != std::string::npos, "an unknown step passes");
   EXPECT(!replay_step_trace(extra, &why), "a step with extra words passes");
+  EXPECT(!replay_step_trace(superseded, &why) && why.find("queues no resend") != std::string::npos,
+         "a timeout of a superseded write queues a resend");
 }
 
 }  // namespace
@@ -979,8 +1102,9 @@ int main(int argc, char** argv) {
       {"rule 10: fence completion", test_fence_completion},
       {"rule 5: release order of stalled requests", test_release_order},
       {"rule 4: write to a busy line", test_write_to_busy_line},
-      {"rule 8: resend of the youngest write only", test_resend_youngest_only},
-      {"rule 8: delete cancels a queued resend", test_resend_cancelled_by_delete},
+      {"rule 8: only a write that is not superseded is resent", test_resend_youngest_only},
+      {"rule 8: a newer write cancels a waiting resend", test_resend_superseded_while_waiting},
+      {"rule 8: a free cancels a waiting resend", test_resend_cancelled_by_delete},
       {"full bucket: overflow list", test_overflow_list},
       {"full bucket: overflow list full stops the slice", test_overflow_full_stops},
       {"stall queue full stops the slice", test_stall_queue_full},

@@ -33,9 +33,18 @@ uint64_t counter_value(const SliceCounters& counters, const std::string& name, b
   if (name == "stalls") return counters.stalls;
   if (name == "released") return counters.released;
   if (name == "resends") return counters.resends;
+  if (name == "resends_cancelled") return counters.resends_cancelled;
   if (name == "overflow_waits") return counters.overflow_waits;
   *known = false;
   return 0;
+}
+
+// The first word of a step, or "" for a line without one
+std::string first_word(const std::string& line) {
+  std::istringstream words(line.substr(0, line.find('#')));
+  std::string word;
+  words >> word;
+  return word;
 }
 
 }  // namespace
@@ -70,8 +79,16 @@ bool load_step_traces(const std::string& folder, std::vector<StepTrace>* cases, 
   return true;
 }
 
-bool replay_step_trace(const StepTrace& trace, std::string* why) {
+bool replay_step_trace(const StepTrace& trace, std::string* why, const ModelFaults* faults) {
+  // A trace that begins with defer_reclaim keeps detached entries until its reclaim steps free them.
   ModelOptions options;
+  if (faults) options.faults = *faults;
+  for (const std::string& line : trace.lines) {
+    std::string word = first_word(line);
+    if (word.empty()) continue;
+    options.immediate_reclaim = word != "defer_reclaim";
+    break;
+  }
   BridgeModel model(options);
   std::vector<Forward> forwarded[2];
   size_t checked[2] = {0, 0};
@@ -129,10 +146,10 @@ bool replay_step_trace(const StepTrace& trace, std::string* why) {
         }
         model.host_message(link, message);
       }
-    } else if (step == "ack" || step == "ack_generation") {
+    } else if (step == "ack" || step == "ack_generation" || step == "timeout") {
       unsigned port, index;
       int delta = 0;
-      parsed = bool(words >> port >> index) && port < 2 && (step == "ack" || bool(words >> delta));
+      parsed = bool(words >> port >> index) && port < 2 && (step != "ack_generation" || bool(words >> delta));
       if (parsed) {
         drain();
         std::vector<const Forward*> writes;
@@ -145,14 +162,19 @@ bool replay_step_trace(const StepTrace& trace, std::string* why) {
         Message ack = writes[index]->message;
         ack.header.type = MSG_WRITE_ACK;
         ack.header.tag.generation = (ack.header.tag.generation + unsigned(delta)) & 0xFFu;
-        model.fabric_message(port, ack);
+        if (step != "timeout") {
+          model.fabric_message(port, ack);
+        } else if (model.slice(port).timeout(ack.header.tag) != Timeout::Queued) {
+          *why = where + "the timeout of WRITE number " + std::to_string(index) + " queues no resend";
+          return false;
+        }
       }
     } else if (step == "resend") {
       unsigned port;
       uint64_t line;
       parsed = bool(words >> port >> line) && port < 2;
       if (parsed && !model.slice(port).resend_due(line)) {
-        *why = where + "no outstanding write to resend";
+        *why = where + "no write of the line to resend";
         return false;
       }
     } else if (step == "cross") {
@@ -162,6 +184,16 @@ bool replay_step_trace(const StepTrace& trace, std::string* why) {
         *why = where + "no resend waiting";
         return false;
       }
+    } else if (step == "defer_reclaim") {
+      parsed = steps == 1;
+    } else if (step == "reclaim") {
+      unsigned port;
+      parsed = bool(words >> port) && port < 2 && !options.immediate_reclaim;
+      if (parsed && model.slice(port).pending_reclaim() == 0) {
+        *why = where + "no detached entry to free";
+        return false;
+      }
+      if (parsed) model.reclaim(port, 1);
     } else if (step == "reset") {
       model.core_reset();
       host_checked[0] = host_checked[1] = 0;

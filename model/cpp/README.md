@@ -26,6 +26,8 @@ DPI-C imports. Call `bm_configure` once, then `bm_tick` with the simulation time
 | `bm_fabric_pull(port, …)`, `bm_fabric_push(port, …)`, `bm_fabric_credit(port, pool, total)` | the same on a fabric link |
 | `bm_core_reset()` | a core reset is applied |
 | `bm_fabric_tap(port, …, class)` | optional: a message enters a fabric link endpoint's transmit stream (core side) |
+| `bm_resend_started(port, entry)` | the payload of an entry is read back for a resend (the testbench sees it at the SRAM pins) |
+| `bm_resend_timeout_ps()`, `bm_resends(port)` | the RESEND_TIMEOUT to program, and the resend copies seen on a fabric link |
 | `bm_done()`, `bm_errors()`, `bm_first_error()`, `bm_last_error()` | to decide the end of a run |
 | `bm_check_end()`, `bm_finish()` | at the end: every unmet expectation becomes a mismatch |
 | `bm_counter_bounds(name, index, …)` | to compare a bridge counter with the range the outputs allow |
@@ -49,8 +51,18 @@ credit word only when its total changes.
 | `long` | 6,000 requests, 16 requesters | rates at the link limits |
 | `overflow` | 120 requests, 12 lines of one bucket | full bucket and overflow list |
 | `window` | as `short`, then 4 writes far outside the window | window drops and their protocol errors |
-| `resend` | 100 requests, one acknowledgment lost | timeout resend after 1,000 µs, the reset value of RESEND_TIMEOUT (`bm_resend_timeout_ps()`) |
+| `resend` | 100 requests, four acknowledgments lost on each port | timeout resend |
+| `resend_late` | 150 requests | first-copy acknowledgments held until the resend copy is performed, or sent only for the resend copy |
+| `resend_race` | 150 requests | first-copy acknowledgments released when the bridge starts the resend, so they meet the waiting resend |
+| `resend_supersede` | 300 requests, 10 hot lines, every third acknowledgment lost | reads and writes of a line while its resend waits, which the fabric node prolongs by stopping 10 µs at each resend |
+| `lost_link` | as `short`, six acknowledgments lost or late on each port | with injection `links`, a lost forwarded clock and then a retrain of each link in turn, and resends after them |
 | `reset` | as `short` | `bm_reset_request()` asks for one core reset in mid-traffic |
+
+The resend scenarios and `lost_link` expect RESEND_TIMEOUT at 20 µs, which the testbench programs over the
+management port. Every other scenario keeps the reset value of 1,000 µs. At the end of a run each chosen write
+must have been resent, or its resend read-back started for a race, unless a newer write of its line reached the
+node first. Because a chosen write is often superseded that way, each of these scenarios also needs at least two
+resend copies in all (two resend read-backs for `resend_race`).
 
 A scenario and seed always give the same stimulus. What the hosts send next still depends on the credits
 and responses that come back, so a run repeats exactly only against the same bridge.
@@ -64,8 +76,11 @@ writes leave in tracker order, and a read or flush leaves after every write ahea
 write behind it. A fabric message passes when all of the following hold.
 
 - It is a delivered request not yet sent, with every header bit and data bit equal, or another copy of the
-  youngest sent write of its line (a resend, no earlier than the timeout after the last copy, and not
-  more than the merge window after its acknowledgment).
+  youngest sent write of its line (a resend). A copy entered the crossing no earlier than the timeout after
+  the last copy entered it, and not more than the merge window after its acknowledgment. Writes leave in
+  crossing order, so a copy behind a newer write of its line is one that entered the crossing after that
+  write had superseded it. Crossing entry is the tap time when the stream is tapped, and otherwise the
+  departure time, which is exact while no copy waits for fabric credit longer than the timeout.
 - The line's reads and writes so far form a merge of the two requester links' delivery orders.
 - A read or flush that follows a write of its line leaves only after the fabric has sent that write's
   acknowledgment.
@@ -100,7 +115,9 @@ model, one step per line. A line that does not parse fails the test.
 | `host LINK TYPE REQUESTER LINE SEQ` | the classifier pops a READ, FLUSH, WRITE, FENCE or FRONTIER_SET |
 | `ack PORT N` | the fabric acknowledges the Nth WRITE forwarded on that port (from 0) |
 | `ack_generation PORT N DELTA` | the same, with DELTA added to the generation |
-| `resend PORT LINE`, `cross PORT` | the timeout fires on a line, and the resend enters the crossing |
+| `timeout PORT N` | the resend timer of the Nth WRITE forwarded on that port runs out, and its resend must be queued |
+| `resend PORT LINE` | the same for the youngest outstanding write of a line |
+| `cross PORT` | the resend in progress enters the crossing |
 | `reset` | core reset |
 | `expect_forward PORT TYPE CLASS REQUESTER LINE SEQ` | the next forwarded message on that port |
 | `expect_idle PORT` | nothing else forwarded |
@@ -114,8 +131,11 @@ model, one step per line. A line that does not parse fails the test.
 - A generation advances by exactly one at each allocation of its entry.
 - The detached entries of one acknowledgment are freed, and reported to the frontier, in the order
   oldest first.
-- The resend timer of a write starts when its first copy leaves on the fabric link, and restarts when
-  each copy leaves.
+- The resend timer of a write starts when its first copy enters the transmit crossing, and restarts when
+  each copy enters it.
+- A port has one resend in progress. A newer write of the line entering the crossing cancels it, and so
+  does the free of its entry. A detached entry that is not yet freed can still be resent, and a newer write
+  of its line supersedes it like any other.
 - The model counts a full overflow list once each time it fills, where the bridge counts stopped cycles.
 
 ## Running the tests

@@ -13,7 +13,9 @@ RTL and the specification follow. `mk/model_pipeline.mk` adds a third model,
 `model/murphi/slice_pipeline.m`, which follows the tracker RTL
 (`pipeline_record.md`).
 
-You run both with `make model`. It runs `scripts/run_murphi.py`, which for each
+You run both with `make model`, or the ordering model alone with
+`make model-ordering`, and `MURPHI_THREADS` sets the verifier threads (0, the
+default, for every hardware thread). Both run `scripts/run_murphi.py`, which for each
 run writes a copy of the model at its size, translates it with rumur, compiles
 the verifier with `gcc -std=gnu11 -O2 -mcx16` and runs it with a limit of 300 s.
 A run fails on any error, a cover that is not hit, a crash, a time-out, a missing
@@ -24,7 +26,8 @@ and traces are kept in `$(BUILD)/murphi`. The models are not part of CI.
 
 The figures are from rumur v2025.02.02 with 15 threads on a machine shared with
 place-and-route jobs (load average 18 to 32), so the times vary by a factor of
-about two between runs.
+about two between runs. The ordering rows are from the first resend rule. The
+runs of the present rule are in *Resend rule* below.
 
 | Run | Size | State bits | States | Rules fired | Seconds |
 |---|---|---|---|---|---|
@@ -53,13 +56,17 @@ the covers that a size cannot reach before it runs.
 ## Planted bugs
 
 `make model` then plants each bug below in a copy and requires the search to
-report it. Every one is found, each in under 10 s.
+report it. Every one is found, each in under 10 s on 15 threads and 20 s on
+3. The rows of the ordering model are those of the present resend rule, with
+release_before_resend left out because the rule it broke (a waiting resend
+keeps its line busy) is gone.
 
 | Run | Bug planted | Reported as |
 |---|---|---|
 | old_rule6 | released writes in the released-request queue, as rule 6 first had them | older write performed after a newer one |
-| resend_any_write | the timeout resends any outstanding write | a queued resend names the youngest outstanding write of its line |
-| release_before_resend | the release ignores a queued resend | a queued resend names the youngest outstanding write of its line |
+| resend_any_write | the timeout and the crossing ignore the supersede | older write performed after a newer one |
+| resend_superseded | the crossing admits a resend without the supersede check | older write performed after a newer one |
+| resend_after_acknowledgment | the retention unit keeps a detached entry live until it is freed | older write performed after a newer one |
 | fence_one_early | a fence compared against the frontier plus one | fence completed before an earlier write was acknowledged |
 | generation_unchecked | the delete ignores generations | every line ends with its last write |
 | epoch_unchecked | the delete ignores epochs | every line ends with its last write |
@@ -87,8 +94,9 @@ The ordering model has two requesters on one requester link, one fabric port,
 two lines, three entries, a window of two writes in a sequence space of eight,
 three generations, one core reset, one lost write or acknowledgment and one
 resend of each write, and at most six reads, writes and fences in a run. It
-leaves out flushes (ordered as reads), the full bucket and the overflow list and
-lazy reclaim (the pipeline model covers them), the port receive queue and the
+leaves out flushes (ordered as reads), the full bucket and the overflow list
+(the pipeline model covers them), lazy reclaim except in ordering_lazy_free,
+the resend scan (a timeout may come at any step), the port receive queue and the
 classifier (in order, so a read or write reaches the slice as it is sent), the
 transmit crossing (a FIFO in slice order sorted in order adds only delay),
 fabric credits (under absolute priority they delay and never reorder) and
@@ -159,9 +167,9 @@ table sizes.
   acknowledgments are stale and their read responses are dropped by the host.
   Until the next write of a line arrives, a read of a line that had a write in
   the transmit queues at the reset may return the data from before or after it.
-- The resend timer of a write starts when its first copy leaves on the fabric
-  link and restarts when each copy leaves. A departure updates only the entry
-  whose epoch and generation match the copy's tag.
+- The resend timer of a write starts when its first copy enters the transmit
+  crossing and restarts when each copy enters it (the resend rule below). It
+  first ran from departure on the fabric link.
 - Entries detached by one acknowledgment are freed, and reported to the
   frontier, oldest first.
 - A fence completes when the frontier minus its sequence, modulo 65,536, is
@@ -199,9 +207,11 @@ hazard in a comment, for the slice testbench.
 
 | File | From | It checks that |
 |---|---|---|
-| murphi_old_rule6.txt | old_rule6 | a write released by a resend's crossing joins the write queue behind the resend |
+| murphi_old_rule6.txt | old_rule6 | a write that arrives while the resend of its line waits is forwarded and cancels the resend |
 | murphi_resend_any_write.txt | resend_any_write | only the youngest outstanding write is resent, and its acknowledgment completes the older one |
-| murphi_release_before_resend.txt | release_before_resend | a stalled write waits until the queued resend has crossed |
+| murphi_release_before_resend.txt | release_before_resend | a write that arrives while the resend of a younger write waits is forwarded and cancels it |
+| murphi_resend_superseded.txt | resend_superseded | a write that crosses while an older write's resend is read back cancels the resend |
+| murphi_resend_after_acknowledgment.txt | resend_after_acknowledgment | the delete of a write whose resend is read back cancels it |
 | murphi_fence_one_early.txt | fence_one_early | a fence waits for its requester's earlier write |
 | murphi_generation_unchecked.txt | generation_unchecked | an acknowledgment of an earlier generation is stale |
 | murphi_epoch_unchecked.txt | epoch_unchecked | an acknowledgment from before a core reset is stale |
@@ -212,6 +222,105 @@ hazard in a comment, for the slice testbench.
 | murphi_detached_entry_acknowledged.txt | detached_entry_acknowledged | a second acknowledgment before reclaim is stale |
 | murphi_release_without_wake.txt | release_without_wake | every request of a released run leaves |
 | murphi_empty_node_kept.txt | empty_node_kept, unlink_never_commits | emptied nodes leave their bucket |
+
+## Resend rule: supersede at the transmit crossing
+
+The resend rule changed. A waiting resend no longer makes its line busy. A
+retained entry that is not superseded may time out at any step after its copy
+entered the transmit crossing, the port has one resend in progress, and a new
+or released write of the line that enters the crossing supersedes every older
+write of the line that is not yet freed. The copy is admitted only while its
+entry is held and not superseded, and a free cancels it. The model drops a
+superseded resend when it would cross, which leaves the same outcomes as
+cancelling it at the supersede, because that step can follow at once (it saved
+5 % of the states when tried). The line-busy flag, the departure flag and the
+release's wait for a resend are gone. A `LAZY_FREE` constant keeps acknowledged
+entries detached until a later step frees them.
+
+The runs below used 3 threads with the time limit raised to 900 s (`--threads
+3 --time-limit 900`), because the machine was shared with other jobs. The
+ordering model has 527 state bits in every run.
+
+| Run | Size | States before | States | Rules fired | Seconds, 3 threads |
+|---|---|---|---|---|---|
+| ordering | 6 requests, no core reset | 4,987,282 | 7,254,314 | 41,759,182 | 491 |
+| ordering_reset | 5 requests, 1 core reset | 6,558,938 | 10,062,807 | 59,558,996 | 686 |
+| ordering_lazy_free | 4 requests, detached entries, no core reset | | 903,299 | 4,842,028 | 48 |
+| ordering_liveness | 4 requests, 1 core reset, liveness | 841,721 | 1,245,006 | 6,537,987 | 212 |
+
+The state counts grew by about half, because a timeout can now come before the
+first copy has left and traffic no longer waits for a resend. Scaled by state
+count from the 15-thread figures above, ordering and ordering_reset should take
+about 170 s and 255 s on 15 threads, but that was not run, and ordering_reset
+is then close to the 300 s limit on a loaded machine. If it times out, the size
+to cut to is 4 requests with the core reset. `ordering_lazy_free` at 5 requests
+passed 5 M states in 300 s on 3 threads without finishing and was cut to 4.
+
+| Planted | States | Seconds, 3 threads | Reported as |
+|---|---|---|---|
+| old_rule6 | 164,276 | 6 | older write performed after a newer one |
+| resend_any_write | 10,561 | 0 | older write performed after a newer one |
+| resend_superseded | 21,504 | 1 | older write performed after a newer one |
+| resend_after_acknowledgment (first version, supersede_skips_detached) | 5,498 | 0 | older write performed after a newer one |
+| fence_one_early | 90 | 0 | fence completed before an earlier write was acknowledged |
+| generation_unchecked | 41,582 | 1 | older write performed after a newer one |
+| epoch_unchecked | 349,907 | 19 | older write performed after a newer one |
+| frontier_set_race | 170 | 0 | write dropped: frontier not set |
+
+**A copy admitted without the supersede check.** W1 times out and its payload
+is read back, W2 of the line crosses, and the copy of W1 crosses behind it, so
+W1's data overwrites W2's (`tests/cases/murphi_resend_superseded.txt`):
+
+```
+Rule "slice takes write" (e=entry_t_2, r=requester_t_1, l=line_t_1)
+Rule "timeout of retained write" (e=entry_t_2)
+Rule "slice takes write" (e=entry_t_1, r=requester_t_0, l=line_t_1)
+Rule "resend enters crossing"
+```
+
+**A resend of an acknowledged entry.** The tracker slice's supersede port
+names the youngest live write of the line before the new one only if that
+write is not detached. With `LAZY_FREE`, W1 times out, its acknowledgment
+detaches it while the payload is read back, W2 crosses without superseding W1,
+and the copy of W1 is admitted behind W2. The first version of this run found
+it with a retention unit that cleared an entry only when the slice freed it.
+The rule was then changed: the slice reports every delete to the retention
+unit, which ends the entry and its resend in the same step, so a detached
+entry is never resent. The planted fault `resend_after_acknowledgment` keeps
+the detached entry live and is found
+(`tests/cases/murphi_resend_after_acknowledgment.txt`).
+
+**Released writes still share the resend's queue.** old_rule6 is still found.
+A copy of D crosses while D is outstanding, D's first acknowledgment then frees
+D and releases a write of its line, and from the released queue that write
+leaves ahead of D's copy.
+
+The two traces that showed the old rule's faults (`murphi_old_rule6.txt` and
+`murphi_release_before_resend.txt`) now check the new outcome, in which the
+write that arrives while the resend waits is forwarded and cancels it. The two
+new traces replay on the transaction model, and each fails there with its fault
+planted. The liveness run and every run above were checked only at these
+sizes.
+
+## Delete ends the entry in the retention unit
+
+The slice now reports every delete to the retention unit, and a detached
+entry is never resent. `Retained` is an outstanding entry, the supersede
+loop names live writes only, as the slice's supersede field does, and with
+`LAZY_FREE` the acknowledgment cancels a resend of a detached entry in the
+same step. `make model-ordering` with 8 threads on a machine shared with other
+jobs:
+
+| Run | States | Rules fired | Seconds, 8 threads |
+|---|---|---|---|
+| ordering | 7,254,314 | 41,759,182 | 194 |
+| ordering_reset | 10,062,807 | 59,558,996 | 267 |
+| ordering_lazy_free | 1,151,632 | 6,077,277 | 25 |
+| ordering_liveness | 1,245,006 | 6,537,987 | 168 |
+
+Every planted fault is found, resend_after_acknowledgment in 14,092 states.
+An earlier run with 6 threads stopped ordering_reset at the 300 s limit, so on
+a loaded machine that run must be given more threads or cut to 4 requests.
 
 ## Not run, or open
 
