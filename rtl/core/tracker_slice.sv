@@ -2,7 +2,8 @@
 module tracker_slice
   import bridge_pkg::*;
 #(
-  parameter int PORT = 0
+  parameter int PORT            = 0,
+  parameter int QUARANTINE_TICK = 5760
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -31,6 +32,8 @@ module tracker_slice
   output logic [1:0]  fwd_class,
   output logic        fwd_released,
   output logic [6:0]  fwd_stall_index,
+  output logic        fwd_supersede_valid,
+  output logic [11:0] fwd_supersede_entry,
 
   output logic        stall_valid,
   input  logic        stall_ready,
@@ -62,6 +65,10 @@ module tracker_slice
   input  logic        done_ready,
   output logic [5:0]  done_requester,
   output logic [15:0] done_seq,
+  output logic [11:0] done_entry,
+
+  output logic        delete_valid,
+  output logic [11:0] delete_entry,
 
   output logic [31:0] count_lookups,
   output logic [31:0] count_inserts,
@@ -95,7 +102,9 @@ module tracker_slice
     logic [11:0] tail;
   } node_word_t;
 
+  // A free entry keeps its place in the entry pool in ordinal and link[0].
   typedef struct packed {
+    logic        free;
     logic        listed;
     logic [11:0] ordinal;
     logic [11:0] link;
@@ -159,6 +168,8 @@ module tracker_slice
     logic [1:0]  class_code;
     logic        released;
     logic [6:0]  stall_index;
+    logic        supersede_valid;
+    logic [11:0] supersede_entry;
   } forward_t;
 
   typedef struct packed {
@@ -174,7 +185,7 @@ module tracker_slice
   localparam int BUCKET_DATA = 45;
   localparam int LINK_DATA   = 41;
   localparam int NODE_DATA   = 50;
-  localparam int ENTRY_DATA  = 67;
+  localparam int ENTRY_DATA  = 68;
 
   localparam int FORWARD_DEPTH = 16;
   localparam int STALL_DEPTH   = 16;
@@ -182,6 +193,8 @@ module tracker_slice
   localparam int SEGMENT_DEPTH = 16;
   localparam int FREE_DEPTH    = 8;
   localparam int READY_DEPTH   = 4;
+
+  localparam int REINSERT_PATIENCE = 32;
 
   localparam logic [1:0] MODE_KEY  = 2'd0;
   localparam logic [1:0] MODE_NODE = 2'd1;
@@ -577,6 +590,8 @@ module tracker_slice
   logic       reinsert_want;
   logic       overflow_pressure;
   logic       take_pressure;
+  logic       entry_pressure;
+  logic       request_held_back;
   logic       stall_space;
   logic       choose_retry;
   logic       choose_ack;
@@ -595,15 +610,20 @@ module tracker_slice
   logic request_wants;
   logic choose_request;
 
-  assign request_wants   = retry_want || (req_valid && !take_pressure);
+  logic reinsert_urgent;
+
+  assign request_held_back = take_pressure || (req_kind == KIND_WRITE && entry_pressure);
+
+  assign request_wants   = !reinsert_urgent && (retry_want || (req_valid && !request_held_back));
   assign choose_request  = context_idle && !init_active && request_wants && (!ack_want || turn_request)
                            && read_reserve;
   assign choose_retry    = choose_request && retry_want;
-  assign req_ready       = context_idle && !init_active && !retry_want && request_room && !take_pressure
-                           && (!ack_want || turn_request) && read_reserve;
+  assign req_ready       = context_idle && !init_active && !retry_want && request_room && !request_held_back
+                           && (!ack_want || turn_request) && read_reserve && !reinsert_urgent;
   assign take_request    = req_valid && req_ready;
-  assign choose_ack      = context_idle && !init_active && ack_want && !choose_request;
-  assign choose_reinsert = context_idle && !init_active && reinsert_want && !request_wants && !ack_want;
+  assign choose_ack      = context_idle && !init_active && ack_want && !choose_request && !reinsert_urgent;
+  assign choose_reinsert = context_idle && !init_active && reinsert_want
+                           && (reinsert_urgent || (!request_wants && !ack_want));
 
   // The address follows the same choice, made without the context state: a read in a
   // cycle that issues nothing is simply not used.
@@ -611,10 +631,10 @@ module tracker_slice
   logic        read_ack;
   logic [10:0] held_read_bucket;
 
-  assign read_new         = req_valid && !retry_want && !take_pressure && read_reserve
-                            && (!ack_want || turn_request);
-  assign read_ack         = ack_want && !(retry_want && read_reserve && turn_request);
-  assign held_read_bucket = retry_want ? held_bucket : reinsert_bucket;
+  assign read_new         = req_valid && !retry_want && !request_held_back && read_reserve
+                            && (!ack_want || turn_request) && !reinsert_urgent;
+  assign read_ack         = ack_want && !(retry_want && read_reserve && turn_request) && !reinsert_urgent;
+  assign held_read_bucket = retry_want && !reinsert_urgent ? held_bucket : reinsert_bucket;
   assign bucket_read_index = read_new ? bucket_of(req_line) : read_ack ? ack_hold_bucket : held_read_bucket;
 
   always_ff @(posedge clk) begin
@@ -670,20 +690,38 @@ module tracker_slice
     end
   end
 
-  // Stop taking requests while the writes in flight could fill the overflow list.
+  // A reinsertion normally takes a cycle that no request or acknowledgment wants. Once it
+  // has waited REINSERT_PATIENCE cycles it takes the next issue slot of its parity, so
+  // that an overflow line returns to its bucket under any load.
+  logic [5:0] reinsert_waited;
+
+  always_ff @(posedge clk) begin
+    if (reset || !reinsert_valid || (reinsert_pending && issue_go)) begin
+      reinsert_waited <= '0;
+      reinsert_urgent <= 1'b0;
+    end else if (!reinsert_urgent) begin
+      reinsert_waited <= reinsert_waited + 6'd1;
+      if (reinsert_waited == 6'(REINSERT_PATIENCE - 1)) reinsert_urgent <= 1'b1;
+    end
+  end
+
+  // Stop taking requests while the writes in flight could fill the overflow list. A
+  // write reserves a place from its take until C1 shows that it needs none, or until
+  // its place is on the list after C6. The count keeps the write in C1 one cycle too
+  // long, which only holds requests back a cycle early.
   logic [4:0] overflow_reserved;
   logic       overflow_wait_counted;
+  logic       overflow_release_c1;
+  logic       overflow_release_c6;
 
-  always_comb begin
-    overflow_reserved = 5'(held_valid && held_request.kind == KIND_WRITE);
-    for (int i = 0; i < 2; i++) begin
-      overflow_reserved += 5'(walk_busy[i] && walk_operation[i].kind == OP_PROBE
-                              && walk_operation[i].request.kind == KIND_WRITE);
-      overflow_reserved += 5'(finished_valid[i] && finished_operation[i].kind == OP_PROBE
-                              && finished_operation[i].request.kind == KIND_WRITE);
-    end
-    for (int s = 1; s <= 6; s++)
-      overflow_reserved += 5'(commit_valid[s] && commit[s].overflow_add);
+  assign overflow_release_c1 = commit_valid[1] && commit[1].operation.kind == OP_PROBE
+                               && commit[1].operation.request.kind == KIND_WRITE && !commit[1].overflow_add;
+  assign overflow_release_c6 = commit_valid[6] && commit[6].overflow_add;
+
+  always_ff @(posedge clk) begin
+    if (reset) overflow_reserved <= '0;
+    else       overflow_reserved <= overflow_reserved + 5'(take_request && req_kind == KIND_WRITE)
+                                    - 5'(overflow_release_c1) - 5'(overflow_release_c6);
   end
 
   // Places taken or reserved only grow by the write taken in a cycle, so the sum of
@@ -824,7 +862,7 @@ module tracker_slice
     request_t request;
     request          = parity ? walk_operation[0].request : walk_operation[1].request;
     forward_now_data = {request.kind, request.requester, request.seq, request.line, request.slot, 22'd0, CLASS_NEW,
-                        1'b0, 7'd0};
+                        1'b0, 7'd0, 1'b0, 12'd0};
   end
 
   // ---------------------------------------------------------------------------
@@ -1121,13 +1159,17 @@ module tracker_slice
   node_word_t  node_current;
   logic        node_current_bad;
   logic        node_current_empty;
+  logic        node_current_writes;
+  logic [12:0] node_current_last;
   logic [11:0] ack_distance;
 
   always_ff @(posedge clk) begin
-    node_current       <= engine_inject ? engine_node : node_fixed;
-    node_current_bad   <= engine_inject ? 1'b0 : node_fixed_uncorrectable;
-    node_current_empty <= engine_live_zero;
-    ack_distance     <= commit[4].operation.ordinal - node_fixed.head;
+    node_current        <= engine_inject ? engine_node : node_fixed;
+    node_current_bad    <= engine_inject ? 1'b0 : node_fixed_uncorrectable;
+    node_current_empty  <= engine_live_zero;
+    node_current_writes <= engine_inject ? engine_node.live != '0 : node_fixed.live != '0;
+    node_current_last   <= (engine_inject ? engine_node.live : node_fixed.live) - 13'd1;
+    ack_distance        <= commit[4].operation.ordinal - node_fixed.head;
   end
 
   // C5: new words and outputs
@@ -1183,7 +1225,9 @@ module tracker_slice
 
   assign ack_balance = {1'b0, node_current.live} + ~{2'b00, ack_distance};
   assign ack_live    = !node_current_bad && !ack_balance[13];
-  assign ack_empty   = ack_balance[12:0] == '0 && !node_current.stalled && !node_current.resend;
+  // An acknowledgment of the youngest live entry empties the node. The compare with the
+  // live count less one, taken at C4, keeps the sum off the node free flag.
+  assign ack_empty   = {1'b0, ack_distance} == node_current_last && !node_current.stalled && !node_current.resend;
   assign line_busy   = node_current_bad || node_current.stalled || node_current.resend;
   assign probe_write = commit[5].operation.request.kind == KIND_WRITE;
   assign new_tag     = {epoch, commit[5].new_generation, commit[5].new_entry};
@@ -1192,7 +1236,13 @@ module tracker_slice
   always_comb begin
     result_forward_data = {commit[5].operation.request.kind, commit[5].operation.request.requester,
                            commit[5].operation.request.seq, commit[5].operation.request.line,
-                           commit[5].operation.request.slot, new_tag, CLASS_WRITE, 1'b0, 7'd0};
+                           commit[5].operation.request.slot, new_tag, CLASS_WRITE, 1'b0, 7'd0, 1'b0, 12'd0};
+
+    // A forwarded write names the youngest live write of its line, which it supersedes.
+    if (probe_write && commit[5].line_hit && node_current_writes) begin
+      result_forward_data.supersede_valid = 1'b1;
+      result_forward_data.supersede_entry = node_current.tail;
+    end
     if (commit[5].operation.kind == OP_RELEASE) begin
       result_forward_data.tag         = release_write ? {commit[5].head_epoch, new_tag[19:0]} : 22'd0;
       result_forward_data.class_code  = release_write ? CLASS_WRITE : CLASS_RELEASED;
@@ -1398,6 +1448,7 @@ module tracker_slice
   logic         store_overflow_mark;
   logic         store_stale;
   logic         store_delete;
+  logic [11:0]  store_delete_entry;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1437,6 +1488,7 @@ module tracker_slice
     store_forward_data  <= result_forward_data;
     store_stall_data    <= result_stall_data;
     store_segment_count <= result_segment_count;
+    store_delete_entry  <= commit[5].operation.entry;
     store_free_base     <= result_free_base;
   end
 
@@ -1448,6 +1500,14 @@ module tracker_slice
   logic        reclaim_write;
   entry_word_t reclaim_write_word;
   logic [11:0] reclaim_entry;
+  logic [12:0] pool_tail;
+  logic        recover_now;
+  logic [11:0] recover_entry;
+  logic [7:0]  recover_generation;
+  logic        scrub_active;
+  logic        scrub_found;
+  logic        scrub_grant;
+  logic [11:0] scrub_read_index;
 
   // commit writes, and the other writers of the link and entry tables
   assign bucket_commit_write = store_bucket_write;
@@ -1468,20 +1528,29 @@ module tracker_slice
   assign entry_commit_word   = store_entry_word;
 
   always_comb begin
+    entry_other_word = '0;
     if (init_writing) begin
-      link_other_write  = 1'b1;
-      link_other_index  = init_index;
-      link_other_word   = {29'd0, init_successor};
-      entry_other_write = 1'b1;
-      entry_other_index = init_index;
-      entry_other_word  = '0;
+      link_other_write         = 1'b1;
+      link_other_index         = init_index;
+      link_other_word          = {29'd0, init_successor};
+      entry_other_write        = 1'b1;
+      entry_other_index        = init_index;
+      entry_other_word.free    = 1'b1;
+      entry_other_word.ordinal = init_index;
     end else begin
       link_other_write  = node_free_drain_list;
       link_other_index  = node_free_head[23:12];
       link_other_word   = {17'd0, node_free_head[11:0], node_list_head};
-      entry_other_write = reclaim_write;
-      entry_other_index = reclaim_entry;
-      entry_other_word  = reclaim_write_word;
+      entry_other_write = reclaim_write || recover_now;
+      entry_other_index = reclaim_write ? reclaim_entry : recover_entry;
+      if (reclaim_write) begin
+        entry_other_word = reclaim_write_word;
+      end else begin
+        entry_other_word.free       = 1'b1;
+        entry_other_word.ordinal    = pool_tail[11:0];
+        entry_other_word.link       = {11'd0, pool_tail[12]};
+        entry_other_word.generation = recover_generation;
+      end
     end
   end
 
@@ -1550,6 +1619,7 @@ module tracker_slice
   localparam logic [1:0] READER_NONE    = 2'd0;
   localparam logic [1:0] READER_RECLAIM = 2'd1;
   localparam logic [1:0] READER_ACK     = 2'd2;
+  localparam logic [1:0] READER_SCRUB   = 2'd3;
 
   assign ack_ready      = ack_state == ACK_IDLE && !init_active;
   assign ack_node_grant = ack_state == ACK_NODE_READ && ack_entry_good && !(commit_valid[1] && commit[1].node_read);
@@ -1672,8 +1742,11 @@ module tracker_slice
   assign done_push        = reclaim_free_now && !reclaim_bad;
 
   always_comb begin
-    reclaim_write_word        = reclaim_word;
-    reclaim_write_word.listed = 1'b0;
+    reclaim_write_word         = reclaim_word;
+    reclaim_write_word.listed  = 1'b0;
+    reclaim_write_word.free    = 1'b1;
+    reclaim_write_word.ordinal = pool_tail[11:0];
+    reclaim_write_word.link    = {11'd0, pool_tail[12]};
   end
 
   always_ff @(posedge clk) begin
@@ -1717,11 +1790,14 @@ module tracker_slice
   assign reclaim_grant   = reclaim_state == RECLAIM_READ && 3'(done_count) < 3'(DONE_DEPTH) && !init_active;
   assign ack_entry_grant = !reclaim_grant && ack_state == ACK_ENTRY_READ;
 
-  assign entry_read_index = reclaim_grant ? reclaim_entry : ack_tag_held[11:0];
+  assign scrub_grant     = !reclaim_grant && !ack_entry_grant && scrub_active && !scrub_found && !init_active;
+
+  assign entry_read_index = reclaim_grant ? reclaim_entry : ack_entry_grant ? ack_tag_held[11:0] : scrub_read_index;
 
   always_comb begin
     if (reclaim_grant)        entry_reader[0] = READER_RECLAIM;
     else if (ack_entry_grant) entry_reader[0] = READER_ACK;
+    else if (scrub_grant)     entry_reader[0] = READER_SCRUB;
     else                      entry_reader[0] = READER_NONE;
   end
 
@@ -1744,7 +1820,6 @@ module tracker_slice
 
   localparam int POOL_DATA = 20;
 
-  logic [12:0] pool_tail;
   logic [12:0] pool_stored_tail;
   logic [12:0] pool_head;
   logic [2:0]  pool_reserved;
@@ -1759,9 +1834,13 @@ module tracker_slice
   logic        pool_fixed_uncorrectable;
   logic [19:0] pool_refill_word;
   logic        pool_refill_bad;
+  logic [12:0] pool_position [1:4];
+  logic [12:0] pool_limit;
 
-  assign pool_write      = init_writing || reclaim_free_now;
-  assign pool_write_word = init_writing ? {init_index, 8'd0} : {reclaim_entry, reclaim_word.generation};
+  assign pool_write      = init_writing || reclaim_free_now || recover_now;
+  assign pool_write_word = init_writing     ? {init_index, 8'd0}
+                         : reclaim_free_now ? {reclaim_entry, reclaim_word.generation}
+                         :                    {recover_entry, recover_generation};
 
   tracker_table #(.DATA(POOL_DATA), .DEPTH(4096)) u_pool_table (
     .clk           (clk),
@@ -1783,7 +1862,78 @@ module tracker_slice
   // An appended word reaches the table at the end of the next cycle, so the head is
   // read only up to the tail of the previous cycle. A refill is issued only while the
   // ready queue keeps a place for it beside the refills in flight.
-  assign pool_issue = !init_active && pool_head != pool_stored_tail && pool_reserved < 3'(READY_DEPTH);
+  assign pool_issue = !init_active && pool_head != pool_stored_tail && pool_head != pool_limit
+                      && pool_reserved < 3'(READY_DEPTH);
+
+  // Hold every freed entry in the pool for at least QUARANTINE_TICKS ticks. The tail is
+  // sampled at each tick and the head stops at the sample taken that many ticks
+  // earlier. The sweep's entries are free at once, because the samples start at the
+  // end of the sweep.
+  localparam int QUARANTINE_TICKS = 8;
+  localparam int TICK_BITS        = $clog2(QUARANTINE_TICK);
+
+  logic [TICK_BITS-1:0] tick_count;
+  logic                 tick;
+  logic [12:0]          tail_sample [QUARANTINE_TICKS + 1];
+
+  always_ff @(posedge clk) begin
+    if (reset || init_active) begin
+      tick_count <= '0;
+      tick       <= 1'b0;
+      for (int i = 0; i <= QUARANTINE_TICKS; i++) tail_sample[i] <= 13'd4096;
+    end else begin
+      tick_count <= tick ? '0 : tick_count + TICK_BITS'(1);
+      tick       <= tick_count == TICK_BITS'(QUARANTINE_TICK - 2);
+      if (tick) begin
+        tail_sample[0] <= pool_tail;
+        for (int i = 1; i <= QUARANTINE_TICKS; i++) tail_sample[i] <= tail_sample[i-1];
+      end
+    end
+  end
+
+  assign pool_limit = tail_sample[QUARANTINE_TICKS];
+
+  // Hold a write back at the request port while the entries out of quarantine, less
+  // those promised to the writes in flight, could fall below the two that a write
+  // needs. A write that waited for an entry in the commit stage would hold up the
+  // acknowledgments behind it, and with them the frees that end its wait.
+  logic [2:0]  writes_pending;
+  logic [12:0] pool_aged_next;
+  logic [3:0]  pool_aged;
+  logic [4:0]  entry_supply;
+  logic        entry_short;
+  logic        entry_last;
+
+  // Count the words out of quarantine in the pool, up to 15. The count is a cycle old,
+  // so the refill issued in the last cycle is taken off again.
+  assign pool_aged_next = pool_limit - pool_head;
+
+  always_ff @(posedge clk) begin
+    if (reset) pool_aged <= '0;
+    else       pool_aged <= pool_aged_next > 13'd15 ? 4'd15 : pool_aged_next[3:0];
+  end
+
+  // writes taken that have not yet left the entry ready queue, which leaves it one cycle
+  // after the take at C0 as the pool's reservation drops
+  always_ff @(posedge clk) begin
+    if (reset) writes_pending <= '0;
+    else       writes_pending <= writes_pending + 3'(take_request && req_kind == KIND_WRITE) - 3'(entry_pop_late);
+  end
+
+  assign entry_supply = 5'(pool_aged) + 5'(pool_reserved) - 5'(pool_stage[1]);
+
+  // as for the overflow list, the write taken in the last cycle is not yet counted
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_short <= 1'b1;
+      entry_last  <= 1'b0;
+    end else begin
+      entry_short <= entry_supply < 5'(writes_pending) + 5'd2;
+      entry_last  <= entry_supply == 5'(writes_pending) + 5'd2;
+    end
+  end
+
+  assign entry_pressure = entry_short || (entry_last && write_taken);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1800,6 +1950,8 @@ module tracker_slice
       pool_stage[1]    <= pool_issue;
       for (int s = 2; s <= 4; s++) pool_stage[s] <= pool_stage[s-1];
     end
+    pool_position[1] <= pool_head;
+    for (int s = 2; s <= 4; s++) pool_position[s] <= pool_position[s-1];
   end
 
   // register the corrected word once more before the ready queue
@@ -1808,8 +1960,65 @@ module tracker_slice
     pool_refill_bad  <= pool_fixed_uncorrectable;
   end
 
-  // An uncorrectable pool word loses its entry until the next core reset.
   assign entry_ready_push = pool_stage[4] && !pool_refill_bad;
+
+  // Recovery of an entry whose pool word cannot be corrected. A free entry's word in the
+  // entry table names its place in the pool, so a scrub of the entry table in spare read
+  // cycles finds the entry of the lost place and appends it to the pool again. One place
+  // is recovered at a time, and the entry of a second bad word meanwhile stays lost
+  // until the next core reset.
+  logic [12:0] lost_position;
+  logic [12:0] scrub_returned;
+  logic [11:0] scrub_index [1:3];
+  logic        scrub_check;
+  logic        scrub_free;
+  logic [12:0] scrub_place;
+  logic [7:0]  scrub_generation;
+  logic [11:0] scrub_entry;
+
+  // register each word read before the compare with the lost place
+  always_ff @(posedge clk) begin
+    scrub_check      <= !reset && entry_reader[3] == READER_SCRUB;
+    scrub_free       <= entry_fixed.free && !entry_fixed_uncorrectable;
+    scrub_place      <= {entry_fixed.link[0], entry_fixed.ordinal};
+    scrub_generation <= entry_fixed.generation;
+    scrub_entry      <= scrub_index[3];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scrub_active     <= 1'b0;
+      scrub_found      <= 1'b0;
+      scrub_read_index <= '0;
+    end else begin
+      if (!scrub_active && pool_stage[4] && pool_refill_bad) begin
+        scrub_active     <= 1'b1;
+        lost_position    <= pool_position[4];
+        scrub_read_index <= '0;
+        scrub_returned   <= '0;
+      end else if (scrub_active && !scrub_found) begin
+        if (scrub_grant) scrub_read_index <= scrub_read_index + 12'd1;
+        if (scrub_check) begin
+          scrub_returned <= scrub_returned + 13'd1;
+          if (scrub_free && scrub_place == lost_position) begin
+            scrub_found        <= 1'b1;
+            recover_entry      <= scrub_entry;
+            recover_generation <= scrub_generation;
+          end else if (scrub_returned == 13'd4095) begin
+            scrub_active <= 1'b0;
+          end
+        end
+      end else if (recover_now) begin
+        scrub_active <= 1'b0;
+        scrub_found  <= 1'b0;
+      end
+    end
+    scrub_index[1] <= scrub_read_index;
+    for (int s = 2; s <= 3; s++) scrub_index[s] <= scrub_index[s-1];
+  end
+
+  // append in a cycle that the reclaim walk leaves free
+  assign recover_now = scrub_found && !reclaim_free_now && !store_entry_write && !init_active;
 
   tracker_fifo #(.WIDTH(20), .DEPTH(READY_DEPTH)) u_entry_ready (
     .clk              (clk),
@@ -1835,14 +2044,14 @@ module tracker_slice
     .count            ()
   );
 
-  tracker_fifo #(.WIDTH(22), .DEPTH(DONE_DEPTH)) u_done (
+  tracker_fifo #(.WIDTH(34), .DEPTH(DONE_DEPTH)) u_done (
     .clk              (clk),
     .reset            (reset),
     .push             (done_push),
-    .push_data        ({reclaim_word.requester, reclaim_word.seq}),
+    .push_data        ({reclaim_word.requester, reclaim_word.seq, reclaim_entry}),
     .pop              (done_valid && done_ready),
     .out_valid        (done_valid),
-    .out_data         ({done_requester, done_seq}),
+    .out_data         ({done_requester, done_seq, done_entry}),
     .next_data        (),
     .count            (done_count)
   );
@@ -1993,6 +2202,9 @@ module tracker_slice
   assign fwd_released    = forward_head.released;
   assign fwd_stall_index = forward_head.stall_index;
 
+  assign fwd_supersede_valid = forward_head.supersede_valid;
+  assign fwd_supersede_entry = forward_head.supersede_entry;
+
   assign stall_kind      = stall_head.kind;
   assign stall_requester = stall_head.requester;
   assign stall_seq       = stall_head.seq;
@@ -2089,5 +2301,9 @@ module tracker_slice
   always_ff @(posedge clk) begin
     if (!reset && take_request) assert (port_of(req_line) == 1'(PORT));
   end
+
+  // Report each delete to the retention unit, which ends the entry there at once
+  assign delete_valid = store_delete;
+  assign delete_entry = store_delete_entry;
 
 endmodule

@@ -5,6 +5,7 @@ module tb_tracker_dev;
   localparam int PORT = 0;
 
   localparam logic [1:0] TEST_EPOCH = 2'd1;
+  localparam int QUARANTINE_TICK = 5760;
 
   `include "tracker_slice_harness.svh"
 
@@ -57,6 +58,8 @@ module tb_tracker_dev;
   logic [21:0] tag_owner     [logic [21:0]];
   int          acks_sent = 0;
   int          acks_base = 0;
+  int          deletes_expected = 0;
+  int          last_delete_of [logic [39:0]];
   int          stalled_writes = 0;
   int          forwards_seen = 0;
   int          stalls_seen = 0;
@@ -64,6 +67,8 @@ module tb_tracker_dev;
   int          expect_release [logic [21:0]];
   logic [21:0] stall_tag_of   [logic [21:0]];
   int          dones_seen = 0;
+  int          supersedes_checked = 0;
+  int          supersedes_named = 0;
   longint      last_latency = 0;
   int          next_seq = 0;
 
@@ -88,6 +93,28 @@ module tb_tracker_dev;
     state.node       = '0;
     lines[line]      = state;
   endfunction
+
+  // The write that a forwarded write supersedes is the one ahead of it in its line's
+  // queue, which holds only live writes.
+  task automatic check_supersede(input logic [39:0] line, input logic [21:0] key);
+    int position;
+    position = -1;
+    foreach (lines[line].queue[i]) if (lines[line].queue[i].key == key) position = i;
+    if (position < 0) begin
+      check(0, $sformatf("forwarded write %h not in its line's queue", key));
+    end else if (position == 0) begin
+      check(!fwd_supersede_valid && fwd_supersede_entry == '0,
+            $sformatf("write %h to a line with no live write supersedes nothing", key));
+    end else begin
+      write_t older;
+      older = lines[line].queue[position - 1];
+      check(older.tag_known && fwd_supersede_valid && fwd_supersede_entry == older.tag[11:0],
+            $sformatf("write %h supersedes entry %0d (valid %b, entry %0d)", key, older.tag[11:0],
+                      fwd_supersede_valid, fwd_supersede_entry));
+    end
+    supersedes_checked++;
+    if (fwd_supersede_valid) supersedes_named++;
+  endtask
 
   function automatic bit has_node(input logic [39:0] line);
     if (!lines.exists(line)) return 0;
@@ -218,10 +245,12 @@ module tb_tracker_dev;
             for (int j = 0; j <= i; j++) begin
               write_t w;
               w = lines[line].queue.pop_front();
-              expected_done[w.key] = 1;
+              expected_done[w.key] = int'(w.tag[11:0]);
               live_entry.delete(w.tag[11:0]);
             end
             found = 1;
+            last_delete_of[line] = deletes_expected;
+            deletes_expected++;
             release_line(line);
             // a line left with nothing frees its node, and a later stall may get another
             if (!lines[line].stalled && lines[line].queue.size() == 0) lines[line].node_known = 0;
@@ -247,9 +276,13 @@ module tb_tracker_dev;
         check(expect_release.exists(key), $sformatf("unexpected release of %h", key));
         check(fwd_line == request_line[key] && fwd_kind == request_kind[key], $sformatf("release fields of %h", key));
         check(fwd_class == (fwd_kind == KIND_WRITE ? CLASS_WRITE : CLASS_RELEASED), "release class");
-        if (fwd_kind == KIND_WRITE)
+        if (fwd_kind == KIND_WRITE) begin
           check(fwd_tag == stall_tag_of[key], $sformatf("released write %h keeps its tag", key));
-        else                        check(fwd_tag == '0, "released read carries no tag");
+          check_supersede(fwd_line, key);
+        end else begin
+          check(fwd_tag == '0, "released read carries no tag");
+          check(!fwd_supersede_valid && fwd_supersede_entry == '0, "released read supersedes nothing");
+        end
         expect_release.delete(key);
       end else if (fwd_valid && fwd_ready) begin
         logic [21:0] key;
@@ -276,8 +309,10 @@ module tb_tracker_dev;
                 lines[p.line].queue[i].tag       = fwd_tag;
                 lines[p.line].queue[i].tag_known = 1;
               end
+            check_supersede(p.line, key);
           end else begin
             check(fwd_tag == '0, "read forward carries no tag");
+            check(!fwd_supersede_valid && fwd_supersede_entry == '0, "read forward supersedes nothing");
           end
           lines[p.line].in_flight--;
           pending.delete(key);
@@ -317,8 +352,35 @@ module tb_tracker_dev;
         logic [21:0] key;
         key = key_of(done_requester, done_seq);
         dones_seen++;
-        check(expected_done.exists(key), $sformatf("unexpected done %h", key));
-        expected_done.delete(key);
+        if (!expected_done.exists(key)) begin
+          check(0, $sformatf("unexpected done %h", key));
+        end else begin
+          check(int'(done_entry) == expected_done[key],
+                $sformatf("done %h frees entry %0d, expected %0d", key, done_entry, expected_done[key]));
+          expected_done.delete(key);
+        end
+      end
+    end
+  end
+
+  // The slice counts the writes that still need an entry from the ready queue. They
+  // are the held request, the walks and results of writes (operation kind 0, a probe),
+  // and the write at C1.
+  int pending_mismatches = 0;
+
+  always @(negedge clk) begin
+    if (!reset) begin
+      int expected;
+      expected = (dut.held_valid && dut.held_request.kind == KIND_WRITE) + dut.c1_write;
+      for (int i = 0; i < 2; i++) begin
+        expected += dut.walk_busy[i] && dut.walk_operation[i].kind == 0 && dut.walk_operation[i].request.kind == KIND_WRITE;
+        expected += dut.finished_valid[i] && dut.finished_operation[i].kind == 0
+                    && dut.finished_operation[i].request.kind == KIND_WRITE;
+      end
+      if (int'(dut.writes_pending) != expected) begin
+        if (pending_mismatches < 5)
+          $display("FAIL at cycle %0d: %0d writes counted as pending, %0d in flight", cycle, dut.writes_pending, expected);
+        pending_mismatches++;
       end
     end
   end
@@ -426,6 +488,8 @@ module tb_tracker_dev;
     ack_queue.delete();
     acks_sent      = 0;
     acks_base      = 0;
+    deletes_expected = 0;
+    last_delete_of.delete();
     stalled_writes = 0;
     forwards_seen  = 0;
     stalls_seen    = 0;
@@ -942,7 +1006,6 @@ module tb_tracker_dev;
   task automatic test_random(input int operations);
     logic [39:0] pool[$];
     bit          crowded[$];
-    logic [39:0] line_of_ack [int];
     $display("test: random traffic, %0d operations", operations);
     restart();
     for (int i = 0; i < 12; i++) begin
@@ -968,7 +1031,9 @@ module tb_tracker_dev;
       line   = pool[index];
       choice = $urandom_range(0, 99);
       ack_waiting = 0;
-      foreach (line_of_ack[a]) if (a >= acks_finished() && line_of_ack[a] == line) ack_waiting = 1;
+      // Deletes are counted in acknowledgment order, but a stale acknowledgment can be
+      // counted ahead of a checked one that still waits for issue.
+      if (last_delete_of.exists(line) && int'(count_deletes) <= last_delete_of[line]) ack_waiting = 1;
       if (lines[line].stalled && lines[line].in_flight == 0 && !ack_waiting) begin
         pool[index] = line_in_bucket(11'($urandom_range(0, 2047)), 28'($urandom));
         new_line(pool[index]);
@@ -981,10 +1046,8 @@ module tb_tracker_dev;
         int n;
         n = known_writes(line);
         if (lines[line].in_flight == 0 && n != 0 && lines[line].queue.size() == n) begin
-          line_of_ack[acks_sent] = line;
           queue_ack(lines[line].queue[$urandom_range(0, n - 1)].tag);
         end else if (choice > 97) begin
-          line_of_ack[acks_sent] = line;
           queue_ack({epoch, 8'($urandom), 12'($urandom)});
         end
       end
@@ -1058,6 +1121,13 @@ module tb_tracker_dev;
     test_rates();
     if (!$value$plusargs("operations=%d", operations)) operations = 4000;
     test_random(operations);
+
+    check(pending_mismatches == 0, $sformatf("count of writes waiting for an entry right in every cycle (%0d misses)",
+                                             pending_mismatches));
+    $display("supersede fields of %0d forwarded writes checked, %0d naming an older write", supersedes_checked,
+             supersedes_named);
+    check(supersedes_named > 0 && supersedes_named < supersedes_checked,
+          "forwarded writes with and without an older live write seen");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tracker development test failed");

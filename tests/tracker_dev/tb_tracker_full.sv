@@ -1,6 +1,10 @@
 // Tracker slice at the write-credit limit
-module tb_tracker_full;
+module tb_tracker_full
   import bridge_pkg::*;
+#(
+  // A short quarantine lets the table refill at its limit within the run.
+  parameter int QUARANTINE_TICK = 64
+);
 
   localparam int PORT    = 0;
   localparam int BUCKETS = 2048;
@@ -87,10 +91,15 @@ module tb_tracker_full;
     end
   end
 
-  // Acknowledge a random forwarded write, once the table has filled to the limit
+  // Acknowledge a random forwarded write while the table is at the limit, or with
+  // +free_acks at any time once it has reached the limit.
+  bit free_acks = 0;
+  bit filled = 0;
+
   always @(negedge clk) begin
+    if (!reset && issued - dones >= limit) filled = 1;
     if (!reset && (!ack_valid || acks_taken == acks_sent)) begin
-      if (unacknowledged.size() != 0 && (issued - dones >= limit || issued == total)
+      if (unacknowledged.size() != 0 && (issued - dones >= limit || issued == total || (free_acks && filled))
           && $urandom_range(0, 3) == 0) begin
         int pick;
         int w;
@@ -152,6 +161,8 @@ module tb_tracker_full;
     void'($value$plusargs("limit=%d", limit));
     void'($value$plusargs("writes=%d", total));
     void'($value$plusargs("per_bucket=%d", per_bucket));
+    void'($value$plusargs("watchdog=%d", watchdog));
+    free_acks = $test$plusargs("free_acks");
     line_of      = new[total];
     bucket_of    = new[total];
     tag_of       = new[total];
@@ -159,8 +170,8 @@ module tb_tracker_full;
     acknowledged = new[total];
     completed    = new[total];
     foreach (bucket_count[b]) bucket_count[b] = 0;
-    $display("tracker full-table test: %0d writes, at most %0d outstanding, %0d lines a bucket",
-             total, limit, per_bucket);
+    $display("tracker full-table test: %0d writes, at most %0d outstanding, %0d lines a bucket, quarantine tick %0d",
+             total, limit, per_bucket, QUARANTINE_TICK);
 
     // Reset and sweep
     repeat (4) @(posedge clk);

@@ -7,6 +7,8 @@ module tb_tracker_pool;
   localparam int BUCKETS = 2048;
 
   localparam logic [1:0] TEST_EPOCH = 2'd1;
+  // A short quarantine keeps the pool order test from waiting on it.
+  localparam int QUARANTINE_TICK = 64;
 
   `include "tracker_slice_harness.svh"
 

@@ -36,6 +36,8 @@
   logic [11:0] stall_node;
   logic        fwd_released;
   logic [6:0]  fwd_stall_index;
+  logic        fwd_supersede_valid;
+  logic [11:0] fwd_supersede_entry;
 
   // Stall queue stand-in: idle and empty unless a test drives it
   logic [7:0]  stall_free_count = 8'd128;
@@ -58,6 +60,9 @@
   logic        done_ready = 1'b1;
   logic [5:0]  done_requester;
   logic [15:0] done_seq;
+  logic [11:0] done_entry;
+  logic        delete_valid;
+  logic [11:0] delete_entry;
 
   logic [31:0] count_lookups;
   logic [31:0] count_inserts;
@@ -71,4 +76,4 @@
 
   always #5 clk = !clk;
 
-  tracker_slice #(.PORT(PORT)) dut (.*);
+  tracker_slice #(.PORT(PORT), .QUARANTINE_TICK(QUARANTINE_TICK)) dut (.*);

@@ -15,7 +15,7 @@ entries behind it.
 | Bucket | 2,048 | head node 12, node count 4, key of the head node 29 | 45 + 7 | 6 |
 | Link | 4,096 | successor node 12, key of the successor 29 | 41 + 7 | 12 |
 | Node | 4,096 | tail entry 12, head ordinal 12, live writes 13, stalled, resend, bucket 11 | 50 + 7 | 15 |
-| Entry | 4,096 | generation 8, requester 6, seq 16, node 12, older entry 12, ordinal 12, listed | 67 + 8 | 19 |
+| Entry | 4,096 | generation 8, requester 6, seq 16, node 12, older entry 12, ordinal 12, listed, free | 68 + 8 | 19 |
 | Entry pool | 4,096 | entry 12, generation 8 | 20 + 6 | 7 |
 
 A key is line bits 39 to 12 and bit 0. The bucket fixes bits 11 to 1, so the key and the
@@ -37,7 +37,9 @@ exact. A node keeps its next ordinal when it is freed, in its free link word.
 
 When a chained node of a bucket is freed, every overflow line of that bucket is marked, and
 the oldest marked line is reinserted in a cycle with no request or acknowledgment to issue.
-One reinsertion is in flight at a time. A reinsertion that finds the bucket full again, or
+A reinsertion that has waited 32 cycles for such a cycle takes the next issue cycle of its
+parity, and requests and acknowledgments wait meanwhile. One reinsertion is in flight at a
+time. A reinsertion that finds the bucket full again, or
 its line gone from the list, does nothing, and the line waits for the next freed node.
 
 Free entries are handed out first in, first out. The entry pool is a queue of 4,096
@@ -49,6 +51,20 @@ when it was freed. A stale acknowledgment therefore matches a live write only wh
 late by 256 reuses of its entry, each after at least as many allocations as there were
 free entries (4,096 less the writes outstanding). With few writes outstanding that is
 256 x 4,096 allocations at the port.
+
+A freed entry is also held back for a quarantine of eight ticks of 5,760 cycles (512 us at
+90 MHz). The pool tail is sampled at every tick into a shift register of nine samples, and
+the head is read only up to the oldest, so an entry waits 512 to 576 us. A tag therefore
+returns at the earliest 256 x 512 us = 131 ms after the free of its entry, whatever the
+load. The sweep's entries are free at once, because the samples start at the end of the
+sweep.
+
+A free entry's word in the entry table holds its place in the pool (13 bits, in the
+ordinal and bit 0 of the older-entry link) and a `free` flag, written by the sweep, the
+reclaim walk and a recovery. An uncorrectable pool word starts a scrub, which reads the
+entry table in cycles that the reclaim walk and the acknowledgment check leave free,
+finds the free entry whose place is the lost one, and appends it to the pool again with
+the generation of its word. Only one place is scrubbed at a time.
 
 Free nodes are a list threaded through the link table. A ready queue of four nodes is
 refilled from the list head, and a freed node goes straight to the ready queue when it
@@ -91,7 +107,7 @@ The commit stage does this at C5:
 | Read, flush | no node | forwarded at the end of its walk (class 0), no commit |
 | Read, flush | node | stalled with the node, node marked stalled |
 | Write | node, stalled or resend set | entry taken and kept unlisted, stalled with its tag and node |
-| Write | node, neither set | entry listed at the tail with the next ordinal, forwarded (class 2, tag of epoch, generation, entry) |
+| Write | node, neither set | entry listed at the tail with the next ordinal, forwarded (class 2, tag of epoch, generation, entry, and the node's tail as the write it supersedes when the node has a live write) |
 | Write | no node, bucket below 8 nodes | new node at the head of the chain, entry listed, forwarded |
 | Write | no node, full bucket | new node on the overflow list, entry listed, forwarded |
 | Acknowledgment | entry live | head ordinal past the entry, segment of the detached entries to the reclaim walk, one delete counted |
@@ -117,9 +133,10 @@ on the node word it reads itself.
 ## Reclaim walk
 
 A segment names its cut entry and the number of detached entries. The reclaim walk reads
-each entry (about five cycles an entry), writes it back with its generation kept and
-`listed` cleared, appends it with that generation to the entry pool, sends its requester
-and seq on the done output, and follows the older-entry link. It has the entry read port
+each entry (about five cycles an entry), writes it back with its generation kept,
+`listed` cleared, `free` set and its place in the pool, appends it with that generation to
+the entry pool, sends its requester, seq and entry on the done output, and follows the
+older-entry link. It has the entry read port
 ahead of the acknowledgment check and uses the entry write port when C6 does not.
 
 ## Hazards
@@ -136,6 +153,8 @@ ahead of the acknowledgment check and uses the entry write port when C6 does not
 | Entry freed while the entry ready queue has room | appended to the pool all the same, because passing it to the ready queue would hand it out ahead of older free entries |
 | Write into a full bucket with the overflow list full | a write is taken only while the places on the list, in use or reserved by writes in flight, are fewer than 16. The slice then takes no request, and each request so held is counted |
 | Read miss with a full forward queue | a request is taken only while the read forward queue keeps a place for each context |
+| Write while fewer than two entries out of quarantine are left beyond those promised to the writes in flight | the write is not taken at the request port, and acknowledgments still issue, because a write waiting at C0 would hold them behind it in issue order |
+| Overflow reinsertion that finds no spare issue cycle | after 32 cycles it takes the next issue cycle of its parity, and requests and acknowledgments wait |
 | Release engine running | the engine counts as a writer of its bucket, C0 takes nothing, and each step uses C5 when C1 to C4 are empty |
 | Stall record on its way when the line is examined | the engine waits until the stall output queue and the stall queue's intake are empty |
 
@@ -152,8 +171,8 @@ word that cannot be corrected ends the walk there as if the chain ended before i
 uncorrectable bucket word is taken as an empty bucket. An uncorrectable node word makes a
 probe of its line stall and an acknowledgment stale, an uncorrectable entry word makes an
 acknowledgment stale and ends its reclaim segment, an uncorrectable word of the node list
-drops the rest of the list, and an uncorrectable entry pool word loses its one entry.
-Every such event is counted, and only a core reset restores the tables. Words are not
+drops the rest of the list, and an uncorrectable entry pool word starts the scrub that
+recovers its entry. Every such event is counted, and only a core reset restores the tables. Words are not
 scrubbed, so a word with a single error is corrected, and counted, on every read.
 
 ## Measured budgets
@@ -195,7 +214,7 @@ read, and does one of these:
 
 | Head | Node | Effect at C5 |
 |---|---|---|
-| write | any | entry listed at the tail with the next ordinal, live count up by one, forwarded with class 2 and its stall slot, popped |
+| write | any | entry listed at the tail with the next ordinal, live count up by one, forwarded with class 2, its stall slot and the write it supersedes, popped |
 | read or flush | no live write | forwarded with class 1, popped |
 | read or flush | live writes | nothing, the examination ends |
 | none | | the examination ends |

@@ -3,7 +3,8 @@
 The tracker slice is timed alone with `make ooc-tracker`: yosys (`read_slang -D SYNTHESIS`,
 `synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1 (`--85k --package CABGA756 --speed 8
 --out-of-context --placer static --freq 120`) on seeds 1 to 5 side by side. The target is
-120 MHz, a third above the 90 MHz core clock. The slice meets it on all five seeds.
+120 MHz, a third above the 90 MHz core clock. The release engine version met it on all
+five seeds, and the current slice meets it on seeds 1 to 4, the only ones run.
 
 | Version | LUT4 | CCU2C | DP16KD | Fmax (MHz) | Worst path |
 |---|---|---|---|---|---|
@@ -13,8 +14,9 @@ The tracker slice is timed alone with `make ooc-tracker`: yosys (`read_slang -D 
 | First-in, first-out entry pool | 8,160 | 289 | 59 | 133.5, 132.2, 130.4, 134.6, 134.0 (seeds 1 to 5) | walk finish of context 1 into its result register |
 | Release engine, first version | 8,584 | 300 | 59 | 125.0, 119.6, 124.7, 126.4, 122.4 (seeds 1 to 5) | release decision at C5 into the node free flag |
 | Release engine | 8,625 | 300 | 59 | 126.9, 122.5, 129.1, 122.8, 138.6 (seeds 1 to 5) | acknowledgment distance into the bucket write flag |
+| Supersede and done entry ports, entry quarantine, pool recovery, write hold, reinsertion patience | 8,742 | 350 | 59 | 135.8, 134.4, 132.9, 130.4 (seeds 1 to 4) | read forward queue fill into the write queue reservation, acknowledgment check |
 
-The current netlist places as 10,027 TRELLIS_COMB (with 100 LUT RAM blocks), 6,624
+The current netlist places as 10,324 TRELLIS_COMB (with 106 LUT RAM blocks), 6,965
 TRELLIS_FF and 59 DP16KD. The yosys statistics give the block RAM count, and `ooc-tracker`
 fails unless it is 59.
 
@@ -114,7 +116,66 @@ Info: 2.12 ns logic, 6.04 ns routing
 (current, seed 2: 122.5 MHz)
 ```
 
-## Static placer
+## Entry quarantine, pool recovery and reinsertion patience
+
+The slice gained the supersede fields of its forward port and the entry of its done port,
+a quarantine of freed entries in the entry pool (a tick counter and nine 13-bit tail
+samples), a scrub that recovers the entry of an uncorrectable pool word (a free flag in the
+entry word, a third reader of the entry table and a compare with the lost place), a hold of
+writes at the request port while too few entries are out of quarantine, and a wait counter
+that gives an overflow reinsertion the issue stage after 32 cycles. No block RAM was added,
+because the entry word of 68 data bits still fits 19 slices with its 8 check bits.
+
+The first netlist, without the hold, met 120 MHz on seeds 1 to 4 (131.6, 123.7, 123.4 and
+127.3 MHz). The hold came from `make tracker-full-quarantine-test`, the full-table test at
+the real quarantine of 46,080 cycles with acknowledgments sent at any time once the table
+has reached 4,094 writes. A write that found no entry out of quarantine waited at C0, the
+acknowledgments behind it waited in issue order, and every freed entry was taken at once by
+the next write, so the run completed 1,561 of 12,000 writes in 19.9 M cycles, about 7,000
+writes a second at 90 MHz. With the write held at the request port it completes in 174,099
+cycles.
+
+The first version of the hold summed the writes in flight from the issue, walk and result
+registers and the words out of quarantine from the pool pointers in one cycle. It missed
+120 MHz on both seeds (118.5 and 119.6 MHz), on its own compare and on the overflow list
+reservation, which had a sum of the same form. The writes in flight and the overflow
+reservation are now counters, and the count of words out of quarantine is registered and
+saturated at 15. The scrub compare then led both seeds (126.1 and 118.4 MHz), from the
+entry table's correction through the 13-bit place compare to the recovery registers, and the
+scrub now registers each word it reads before the compare. The worst paths are back in
+logic that these changes did not touch.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_entry_table.late_syndrome_TRELLIS_FF_Q.Q
+Info:                          Sink recover_generation_TRELLIS_FF_Q.CE
+Info: 2.30 ns logic, 6.14 ns routing
+ERROR: Max frequency for clock 'clk': 118.43 MHz (FAIL at 120.00 MHz)
+(scrub compare in one cycle, seed 2)
+
+Info:   clk-to-q  0.40  0.40 Source u_forward_read.write_pointer_TRELLIS_FF_Q.Q
+Info:                          Sink forward_write_reserved_TRELLIS_FF_Q_3.DI
+Info: 2.21 ns logic, 5.15 ns routing
+Info: Max frequency for clock 'clk': 135.81 MHz (PASS at 120.00 MHz)
+(current, seed 1)
+
+Info:   clk-to-q  0.40  0.40 Source ack_node_head_TRELLIS_FF_Q_1.Q
+Info:                          Sink ack_state_TRELLIS_FF_Q.DI
+Info: 2.53 ns logic, 4.92 ns routing
+Info: Max frequency for clock 'clk': 134.39 MHz (PASS at 120.00 MHz)
+(current, seed 2)
+```
+
+| Netlist | LUT4 | CCU2C | TRELLIS_FF | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|
+| Release engine | 8,625 | 300 | 6,624 | 126.9 | 122.5 |
+| Additions without the hold | 8,693 | 324 | 6,903 | 131.6 | 123.7 |
+| Hold, sums in one cycle | 8,725 | 348 | 6,925 | 118.5 | 119.6 |
+| Hold and reservation counted, scrub compare in one cycle | 8,718 | 353 | 6,930 | 126.1 | 118.4 |
+| Current | 8,742 | 350 | 6,965 | 135.8 | 134.4 |
+
+Seeds 3 and 4 of the current netlist give 132.9 and 130.4 MHz. Seed 5 was not run.
+
+## Static placer## Static placer
 
 With 4,096-word tables built from 2K×9 blocks two deep, the static placer did not converge
 on most seeds: the block RAM overlap stayed at 32% for more than 15,000 iterations. Cutting
