@@ -11,8 +11,10 @@ COMMON_SOURCES := $(sort $(wildcard rtl/common/*.sv))
 LINK_SOURCES   := $(sort $(wildcard rtl/link/*.sv))
 CORE_SOURCES   := $(sort $(wildcard rtl/core/*.sv))
 MGMT_SOURCES   := $(sort $(wildcard rtl/mgmt/*.sv))
+SRAM_SOURCES   := $(sort $(wildcard rtl/sram/*.sv))
 TOP_SOURCES    := $(sort $(wildcard rtl/top/*.sv))
-RTL_SOURCES    := $(PKG_SOURCES) $(COMMON_SOURCES) $(LINK_SOURCES) $(CORE_SOURCES) $(MGMT_SOURCES) $(TOP_SOURCES)
+RTL_SOURCES    := $(PKG_SOURCES) $(COMMON_SOURCES) $(LINK_SOURCES) $(CORE_SOURCES) $(MGMT_SOURCES) $(SRAM_SOURCES) \
+                  $(TOP_SOURCES)
 
 .PHONY: all ci test model release clean
 

@@ -258,78 +258,78 @@ IOBUF PORT "sram_adv_ld_n" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
 IOBUF PORT "sram_oe_n" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
 IOBUF PORT "sram_cke_n" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
 IOBUF PORT "sram_zz" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_dq[0]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[1]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[2]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[3]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[4]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[5]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[6]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[7]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[8]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[9]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[10]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[11]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[12]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[13]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[14]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[15]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[16]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[17]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[18]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[19]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[20]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[21]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[22]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[23]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[24]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[25]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[26]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[27]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[28]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[29]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[30]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[31]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[32]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[33]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[34]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[35]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[36]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[37]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[38]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[39]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[40]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[41]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[42]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[43]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[44]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[45]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[46]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[47]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[48]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[49]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[50]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[51]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[52]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[53]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[54]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[55]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[56]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[57]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[58]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[59]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[60]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[61]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[62]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[63]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[64]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[65]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[66]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[67]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[68]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[69]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[70]" IO_TYPE=LVCMOS33;
-IOBUF PORT "sram_dq[71]" IO_TYPE=LVCMOS33;
+IOBUF PORT "sram_dq[0]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[1]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[2]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[3]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[4]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[5]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[6]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[7]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[8]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[9]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[10]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[11]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[12]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[13]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[14]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[15]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[16]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[17]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[18]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[19]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[20]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[21]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[22]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[23]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[24]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[25]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[26]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[27]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[28]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[29]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[30]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[31]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[32]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[33]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[34]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[35]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[36]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[37]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[38]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[39]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[40]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[41]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[42]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[43]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[44]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[45]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[46]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[47]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[48]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[49]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[50]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[51]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[52]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[53]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[54]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[55]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[56]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[57]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[58]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[59]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[60]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[61]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[62]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[63]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[64]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[65]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[66]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[67]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[68]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[69]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[70]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_dq[71]" IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
 
 # Management port, bank 4
 LOCATE COMP "mgmt_ad[0]" SITE "AK31";

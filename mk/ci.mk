@@ -1,6 +1,6 @@
 # Continuous integration and release targets
 
-CI_TARGETS := lint pins docs model-test core-dev-test tracker-dev-test tracker-pool-test tracker-full-test stall-queue-test link-test tb-bfm-test tb-primitives-test tb synth pack cdc cdc-selftest mutants
+CI_TARGETS := lint pins docs model-test core-dev-test tracker-dev-test tracker-pool-test tracker-full-test tracker-limits-test tracker-full-quarantine-test tracker-supersede-test stall-queue-test retention-test sram-dev-test link-test tb-bfm-test tb-primitives-test tb tb-resend synth pack cdc cdc-selftest mutants
 
 .PHONY: docs mutants test
 
@@ -21,7 +21,7 @@ ci: $(CI_TARGETS)
 	@echo "ci: every target passed: $(CI_TARGETS)"
 
 # Release checks, each run even when an earlier one fails
-RELEASE_TARGETS := pnr bitstream cdc-routed coverage tb-long tb-resets tb-latency model four-state
+RELEASE_TARGETS := pnr bitstream cdc-routed coverage tb-long tb-resets tb-latency tb-partner-reset model four-state netlist-smoke
 
 release:
 	@failed=""; \

@@ -2,7 +2,7 @@
 
 CORE_BUILD := $(BUILD)/core
 CORE_UNITS := classifier port_router port_transmit ack_decoder frontier response_split response_router \
-              credit_totals
+              credit_totals payload_retention sram_port_arbiter
 CORE_TESTS := classifier port_router port_transmit ack_decoder frontier response credit_totals
 
 VERILATOR ?= verilator
@@ -12,6 +12,7 @@ NEXTPNR   ?= nextpnr-ecp5
 # Sources of each unit, package first
 core_sources_classifier     := rtl/core/request_decoder.sv rtl/core/classifier.sv
 core_sources_response_split := rtl/core/stream_fifo.sv rtl/core/response_split.sv
+core_sources_payload_retention := rtl/common/ecp5_block_ram.sv rtl/common/ram_registered.sv rtl/core/payload_retention.sv
 core_sources = $(PKG_SOURCES) $(or $(core_sources_$(1)),rtl/core/$(1).sv)
 
 # The response test runs both demultiplexers and both routers together

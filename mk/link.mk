@@ -47,3 +47,8 @@ $(LINK_BUILD)/ooc/route%.json: $(LINK_BUILD)/ooc/link%.json rtl/link/link_ooc.sd
 
 ooc-link: $(LINK_BUILD)/ooc/route0.json $(LINK_BUILD)/ooc/route1.json
 	grep -h "Max frequency for clock" $(LINK_BUILD)/ooc/route0.log $(LINK_BUILD)/ooc/route1.log
+
+# Top level: the partner of fabric link 0 restarts its link alone while writes are outstanding
+.PHONY: tb-partner-reset
+tb-partner-reset: $(BUILD)/tb/top/Vtb_top
+	$(call run_tb,$(BUILD)/tb/top/Vtb_top,tests/cases/tb_partner_reset.txt)

@@ -5,11 +5,11 @@ SRAM_RTL     := rtl/common/sync_bits.sv rtl/common/ram_simple_dual.sv rtl/common
                 rtl/common/event_counters.sv rtl/core/secded_encode.sv rtl/core/secded_syndrome.sv \
                 rtl/core/secded_correct.sv rtl/sram/sram_sequencer.sv rtl/sram/sram_read_path.sv \
                 rtl/sram/sram_response_reader.sv rtl/sram/sram_controller.sv
-SRAM_TB      := tests/sram_dev/zbt_part.sv tests/sram_dev/sram_board.sv tests/sram_dev/tb_sram_dev.sv
+SRAM_TB      := tb/sram_part.sv tests/sram_dev/sram_board.sv tests/sram_dev/tb_sram_dev.sv
 SRAM_VFLAGS  := --binary --timing -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
                 -CFLAGS -O2 -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: lint-sram sram-dev-test sram-dev-planted ooc-sram
+.PHONY: lint-sram sram-dev-test sram-dev-planted sram-dev-phase sram-load ooc-sram
 
 lint-sram:
 	@echo "lint-sram: verilator -Wall on sram_controller"
@@ -43,6 +43,28 @@ sram-dev-test: lint-sram $(SRAM_BUILD)/dev/idle1/tb $(SRAM_BUILD)/dev/idle0/tb
 	  END { print "sram-dev-test: " p " passed, " f " failed"; exit (n != 4 || f != 0) }' \
 	  $(SRAM_BUILD)/dev/idle1-typical.log $(SRAM_BUILD)/dev/idle1-fast.log \
 	  $(SRAM_BUILD)/dev/idle1-slow.log $(SRAM_BUILD)/dev/idle0-typical.log
+
+# Load at 6 M lines a second and with a full command queue, measured at the pins
+sram-load: $(SRAM_BUILD)/dev/idle1/tb
+	@echo "sram-load: run $(SRAM_BUILD)/dev/idle1 with +load on the typical board"
+	timeout 600 $(SRAM_BUILD)/dev/idle1/tb +corner=typical +load < /dev/null | tee $(SRAM_BUILD)/dev/load.log
+	@grep -Eq '^sram-dev: [1-9][0-9]* passed, 0 failed$$' $(SRAM_BUILD)/dev/load.log || \
+	  { echo "sram-load: the load run did not pass"; exit 1; }
+
+# Move sram_cap_clk a quarter period late and early. The first breaks the read capture, the second
+# the hold time of the write data at the parts, and each run must fail.
+sram-dev-phase: $(SRAM_BUILD)/dev/idle1/tb
+	@for shift in 8680 4514; do \
+	  echo "sram-dev-phase: sram_cap_clk at $$shift ps instead of 6597 ps"; \
+	  if timeout 600 $(SRAM_BUILD)/dev/idle1/tb +corner=typical +cap_shift_ps=$$shift < /dev/null \
+	       > $(SRAM_BUILD)/dev/phase-$$shift.log 2>&1; then \
+	    echo "sram-dev-phase: the run at $$shift ps passed"; exit 1; \
+	  fi; \
+	  grep -E "^sram-dev: .*(FAILED|passed)" $(SRAM_BUILD)/dev/phase-$$shift.log | tail -3; \
+	  grep -qE "^sram-dev: [0-9]+ passed, [1-9][0-9]* failed$$" $(SRAM_BUILD)/dev/phase-$$shift.log || \
+	    { echo "sram-dev-phase: the run at $$shift ps did not finish with a failure count"; exit 1; }; \
+	done
+	@echo "sram-dev-phase: both shifted phases were caught"
 
 # Planted fault: after an SRAM reset the sequencer restarts from the commands it had fetched
 # instead of those it had finished, so a burst cut by the reset is lost. The testbench must fail.

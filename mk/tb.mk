@@ -10,7 +10,7 @@ TB_VERILATOR  := verilator --binary --timing -O3 --timescale 1ps/1ps -Wall -Wno-
                  -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-BLKSEQ -Wno-PROCASSINIT --no-sched-zero-delay \
                  -CFLAGS -O2 -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" -j $(TB_JOBS)
 
-.PHONY: tb tb-resets tb-long tb-latency tb-bfm-test tb-primitives-test tb-planted tb-run
+.PHONY: tb tb-resets tb-long tb-latency tb-resend tb-bfm-test tb-primitives-test tb-planted tb-run
 
 # Link partner loopback
 $(TB_BUILD)/loopback/Vbfm_loopback_tb: $(TB_PARTNER) tb/bfm_loopback_tb.sv mk/tb.mk
@@ -33,7 +33,7 @@ tb-primitives-test: $(TB_BUILD)/primitives/Vprimitives_tb
 	$(TB_BUILD)/primitives/Vprimitives_tb
 
 # Top-level testbench against the transaction model
-TB_TOP_SOURCES := $(TB_PRIMITIVES) $(TB_PARTNER) tb/link_pin_monitor.sv tb/latency_monitor.sv tb/tb_top.sv
+TB_TOP_SOURCES := $(TB_PRIMITIVES) $(TB_PARTNER) tb/link_pin_monitor.sv tb/latency_monitor.sv tb/sram_part.sv tb/tb_top.sv
 TB_TOP         := $(TB_BUILD)/top/Vtb_top
 
 # build_tb(folder, RTL sources)
@@ -82,6 +82,9 @@ tb-long: $(TB_TOP)
 
 tb-latency: $(TB_TOP)
 	$(call run_tb,$(TB_TOP),tests/cases/tb_latency.txt)
+
+tb-resend: $(TB_TOP)
+	$(call run_tb,$(TB_TOP),tests/cases/tb_resend.txt)
 
 # Planted fault: one change in a copy of one RTL file, which the testbench must catch
 TB_PLANT_FILE ?= rtl/core/port_transmit.sv

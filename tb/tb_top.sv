@@ -27,6 +27,9 @@ module tb_top;
   import "DPI-C" function int bm_counter_bounds(input string name, input int index, output longint low,
                                                 output longint high);
   import "DPI-C" function int bm_measurements();
+  import "DPI-C" function longint bm_resend_timeout_ps();
+  import "DPI-C" function void bm_resend_started(input int port, input int entry);
+  import "DPI-C" function int bm_resends(input int port);
 
   // ---------------------------------------------------------------------------------------------
   // Board
@@ -157,6 +160,55 @@ module tb_top;
       .enable(pins_checked), .clock_pin(tx_clock[link]), .lane_pin(tx_lanes[link]));
   end
 
+  // SRAM board: traces with the typical delays of the SRAM timing budget, and two parts. The
+  // FPGA's I/O-cell models switch at the clock edge, so each trace from the FPGA adds its clock
+  // to pin time.
+  localparam int SRAM_OUTPUT_PS = 3000;
+  localparam int SRAM_FLIGHT_PS = 750;
+
+  logic [1:0]  sram_part_clk;
+  logic [33:0] sram_part_control;
+  logic [19:0] sram_part_addr;
+  logic [7:0]  sram_part_bw_n;
+  logic        sram_part_ce_n, sram_part_we_n, sram_part_adv_ld_n, sram_part_oe_n, sram_part_cke_n, sram_part_zz;
+  logic [73:0] sram_fpga_at_part;
+  logic [1:0]  sram_fpga_drive_part;
+  logic [71:0] sram_fpga_value_part;
+  logic [1:0]  sram_part_drive;
+  logic [71:0] sram_part_value;
+  logic [73:0] sram_part_at_fpga;
+  logic [71:0] sram_bus_part;
+
+  transport_delay #(.WIDTH(2)) sram_clock_trace (
+    .a(sram_clk_out), .delay_ps(SRAM_OUTPUT_PS + SRAM_FLIGHT_PS), .z(sram_part_clk));
+  transport_delay #(.WIDTH(34)) sram_control_trace (
+    .a({sram_addr, sram_bw_n, sram_ce_n, sram_we_n, sram_adv_ld_n, sram_oe_n, sram_cke_n, sram_zz}),
+    .delay_ps(SRAM_OUTPUT_PS + SRAM_FLIGHT_PS), .z(sram_part_control));
+  transport_delay #(.WIDTH(74)) sram_data_trace (
+    .a({|(~dut.sram_dq_off[71:36]), |(~dut.sram_dq_off[35:0]), dut.sram_dq_drive}),
+    .delay_ps(SRAM_OUTPUT_PS + SRAM_FLIGHT_PS), .z(sram_fpga_at_part));
+  transport_delay #(.WIDTH(74)) sram_return_trace (
+    .a({sram_part_drive, sram_part_value}), .delay_ps(SRAM_FLIGHT_PS), .z(sram_part_at_fpga));
+
+  assign {sram_part_addr, sram_part_bw_n, sram_part_ce_n, sram_part_we_n, sram_part_adv_ld_n, sram_part_oe_n,
+          sram_part_cke_n, sram_part_zz} = sram_part_control;
+  assign {sram_fpga_drive_part, sram_fpga_value_part} = sram_fpga_at_part;
+  assign sram_bus_part[35:0]  = sram_fpga_drive_part[0] ? sram_fpga_value_part[35:0] : sram_part_value[35:0];
+  assign sram_bus_part[71:36] = sram_fpga_drive_part[1] ? sram_fpga_value_part[71:36] : sram_part_value[71:36];
+  assign sram_dq[35:0]  = sram_part_at_fpga[72] ? sram_part_at_fpga[35:0] : 36'bz;
+  assign sram_dq[71:36] = sram_part_at_fpga[73] ? sram_part_at_fpga[71:36] : 36'bz;
+
+  sram_part #(.NAME("A")) sram_part_a (
+    .clk(sram_part_clk[0]), .addr(sram_part_addr), .ce_n(sram_part_ce_n), .we_n(sram_part_we_n),
+    .adv_ld_n(sram_part_adv_ld_n), .oe_n(sram_part_oe_n), .cke_n(sram_part_cke_n), .zz(sram_part_zz),
+    .bw_n(sram_part_bw_n[3:0]), .dq_in(sram_bus_part[35:0]), .fpga_drive(sram_fpga_drive_part[0]),
+    .dq_out(sram_part_value[35:0]), .dq_drive(sram_part_drive[0]));
+  sram_part #(.NAME("B")) sram_part_b (
+    .clk(sram_part_clk[1]), .addr(sram_part_addr), .ce_n(sram_part_ce_n), .we_n(sram_part_we_n),
+    .adv_ld_n(sram_part_adv_ld_n), .oe_n(sram_part_oe_n), .cke_n(sram_part_cke_n), .zz(sram_part_zz),
+    .bw_n(sram_part_bw_n[7:4]), .dq_in(sram_bus_part[71:36]), .fpga_drive(sram_fpga_drive_part[1]),
+    .dq_out(sram_part_value[71:36]), .dq_drive(sram_part_drive[1]));
+
   // SRAM write strobes only with chip enable
   int sram_violations = 0;
   assert property (@(posedge dut.sram_clk) disable iff (!led_ready) !sram_we_n |-> !sram_ce_n)
@@ -172,6 +224,7 @@ module tb_top;
   int first_cycle_pops = 0;
   logic core_reset_previous = 1'b1;
 
+`ifndef NETLIST
   for (genvar link = 0; link < 4; link++) begin : queue_checks
     for (genvar queue = 0; queue < 3; queue++) begin : queues
       assert property (@(posedge dut.core_clk)
@@ -182,10 +235,12 @@ module tb_top;
                      dut.core_reset |-> !(dut.u_core.txq_valid[link] && dut.u_core.txq_ready[link]))
     else reset_transfer_violations++;
   end
+`endif
 
   // count frames waiting at a transmit crossing in the first cycle after a transmit reset
   int first_cycle_transmit = 0;
   logic tx_reset_previous = 1'b1;
+`ifndef NETLIST
   always @(posedge dut.tx_clk) begin
     if (tx_reset_previous && !dut.tx_reset)
       for (int link = 0; link < 4; link++)
@@ -197,19 +252,28 @@ module tb_top;
         endcase
     tx_reset_previous <= dut.tx_reset;
   end
+`endif
 
   // count receive retrains of each link
   int retrains[4] = '{0, 0, 0, 0};
+`ifndef NETLIST
   for (genvar link = 0; link < 4; link++) begin : retrain_counts
     always @(posedge dut.u_core.g_link[link].u_link.retrain) retrains[link]++;
   end
+`endif
 
-  // count transfers in the first core cycle after a core reset
+  // count transfers offered and taken in the first core cycle after a core reset
+  int first_cycle_taken = 0;
+
+`ifndef NETLIST
   always @(posedge dut.core_clk) begin
-    if (core_reset_previous && !dut.core_reset && (|dut.u_core.rxq_valid || |dut.u_core.txq_valid))
-      first_cycle_pops++;
+    if (core_reset_previous && !dut.core_reset) begin
+      if (|dut.u_core.rxq_valid || |dut.u_core.txq_valid) first_cycle_pops++;
+      if (|(dut.u_core.rxq_valid & dut.u_core.rxq_ready)) first_cycle_taken++;
+    end
     core_reset_previous <= dut.core_reset;
   end
+`endif
 
   // Compare the tracker counters with the range the model expects.
   function automatic void check_counter(input string name, input int index, input longint value);
@@ -244,6 +308,7 @@ module tb_top;
     while (host1.pop_credit_stamp(word, time_ps)) measure.credit_seen(1, word, time_ps);
   endfunction
 
+`ifndef NETLIST
   // Time each acknowledgment tag into its tracker slice.
   for (genvar port = 0; port < 2; port++) begin : ack_times
     always @(posedge dut.core_clk) begin
@@ -298,6 +363,7 @@ module tb_top;
   always @(posedge dut.core_clk)
     if (dut.u_core.g_port[0].u_slice.init_active || dut.u_core.g_port[1].u_slice.init_active)
       measure.tables_ready = $realtime;
+`endif
 
   // ---------------------------------------------------------------------------------------------
   // Management bus
@@ -360,6 +426,20 @@ module tb_top;
     mgmt_check(8'h05, 8'h00, "EPOCH");
   endtask
 
+  // Program the resend timeout the scenario asks for, when it is not the reset value
+  localparam int RESEND_TIMEOUT_RESET_US = 1000;
+
+  task automatic mgmt_resend_timeout();
+    int timeout;
+    timeout = int'(bm_resend_timeout_ps() / 64'd1_000_000);
+    if (timeout == RESEND_TIMEOUT_RESET_US) return;
+    $display("[%0t] management bus: resend timeout %0d us", $time, timeout);
+    mgmt_write(8'h10, timeout[7:0]);
+    mgmt_write(8'h11, timeout[15:8]);
+    mgmt_check(8'h10, timeout[7:0], "RESEND_TIMEOUT_LO");
+    mgmt_check(8'h11, timeout[15:8], "RESEND_TIMEOUT_HI");
+  endtask
+
   // Take a counter snapshot over the bus and compare a core counter with the slice's own count
   task automatic mgmt_counter_check(input bit [7:0] index, input longint expected, input string name);
     bit [7:0]  value;
@@ -381,9 +461,11 @@ module tb_top;
     for (int poll = 0; poll < 100 && busy[0]; poll++) mgmt_read(8'h18, busy);
     check(!busy[0], "counter snapshot done");
     mgmt_check(8'h1E, 8'h00, "SNAPSHOT_MISSING");
+`ifndef NETLIST
     mgmt_counter_check(8'hC0, longint'(dut.u_core.g_port[0].u_slice.count_lookups), "slice 0 lookups");
     mgmt_counter_check(8'hD1, longint'(dut.u_core.g_port[1].u_slice.count_inserts), "slice 1 inserts");
     mgmt_counter_check(8'h82, longint'(dut.u_core.g_requester[0].u_classifier.count_writes), "classifier 0 writes");
+`endif
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -392,15 +474,25 @@ module tb_top;
 
   // Each reset is forced on the synchronized reset net of its domain, asserted between clock
   // edges and released just after a rising edge, as its synchronizer would.
+  // The core reset lasts until a frame waits at a receive queue, or 2,000 cycles more, so that
+  // its first cycle after the reset has a transfer to take.
   task automatic reset_core(input int cycles);
-    $display("[%0t] core reset for %0d cycles", $time, cycles);
+    int extra;
+    $display("[%0t] core reset for %0d cycles or more", $time, cycles);
     @(negedge dut.core_clk);
     force dut.core_reset = 1'b1;
     bm_core_reset();
     repeat (cycles) @(posedge dut.core_clk);
+    extra = 0;
+`ifndef NETLIST
+    while (!(|dut.u_core.rxq_valid) && extra < 2000) begin
+      @(posedge dut.core_clk);
+      extra++;
+    end
+`endif
     #1;
     release dut.core_reset;
-    $display("[%0t] core reset released", $time);
+    $display("[%0t] core reset released after %0d more cycles", $time, extra);
   endtask
 
   task automatic reset_transmit(input int cycles);
@@ -503,6 +595,7 @@ module tb_top;
     reset_core(50);
   end
 
+`ifndef NETLIST
   // Tap each message entering a fabric link's transmit stream in the core, with its class.
   for (genvar port = 0; port < 2; port++) begin : taps
     logic [31:0] words[$];
@@ -529,6 +622,18 @@ module tb_top;
           words.delete();
         end
       end
+    end
+  end
+`endif
+
+  // Report each resend read-back to the fabric model. Only a resend reads the SRAM, and its burst
+  // starts at word 0 of the entry's slot, address {port, entry, word}.
+  int resend_reads = 0;
+  always @(posedge sram_clk_out[0]) begin
+    if (traffic && led_ready && !sram_ce_n && sram_we_n && !sram_adv_ld_n && sram_addr[3:0] == 4'd0) begin
+      bm_tick(longint'($time));
+      bm_resend_started(int'(sram_addr[16]), int'(sram_addr[15:4]));
+      resend_reads++;
     end
   end
 
@@ -637,9 +742,47 @@ module tb_top;
       reset_transmit(30);
       wait_for_messages(messages_from_bridge + 60);
       reset_transmit(5);
+    end else if (which == "partner") begin
+      // The far end of fabric link 0 alone, while the bridge has writes outstanding on it
+`ifndef NETLIST
+      wait (dut.u_core.slice_entries[0] != 0);
+      $display("[%0t] link reset of the fabric 0 partner alone, %0d entries in use", $time,
+               dut.u_core.slice_entries[0]);
+`endif
+      fabric0.reset_link();
     end else begin
       reset_core(50);
     end
+  endtask
+
+  // Stop the forwarded clock of each link in turn until the bridge reports it lost, then retrain
+  // each link by moving one lane's bit stream by a symbol, which the deskew sees as a misaligned
+  // alignment column. Writes stay outstanding across every event.
+  int resends_before_links = 0;
+
+  task automatic apply_link_losses();
+    for (int link = 0; link < 4; link++) begin
+      wait_for_messages(messages_from_bridge + 40);
+      $display("[%0t] lost forwarded clock of link %0d", $time, link);
+      case (link)
+        0: host0.pause_clock(1500);
+        1: host1.pause_clock(1500);
+        2: fabric0.pause_clock(1500);
+        default: fabric1.pause_clock(1500);
+      endcase
+    end
+    for (int link = 0; link < 4; link++) begin
+      wait_for_messages(messages_from_bridge + 40);
+      $display("[%0t] retrain of link %0d: one lane moved by a symbol", $time, link);
+      case (link)
+        0: host0.lane_skew_bits[2] += 10;
+        1: host1.lane_skew_bits[3] += 10;
+        2: fabric0.lane_skew_bits[1] += 10;
+        default: fabric1.lane_skew_bits[0] += 10;
+      endcase
+    end
+    resends_before_links = bm_resends(0) + bm_resends(1);
+    $display("[%0t] link events done, %0d resends so far", $time, resends_before_links);
   endtask
 
   function automatic void check_partner_clean(input string name, input int frame_errors, input int code_errors,
@@ -663,7 +806,7 @@ module tb_top;
     random_state = seed * 32'h9E37_79B9 + 7;
     $display("bridge testbench: scenario %s, injection %s, seed %0d, limit %0d us", scenario, inject, seed,
              timeout_us);
-    if (!(inject inside {"none", "errors", "retrain", "transmit", "core"})) begin
+    if (!(inject inside {"none", "errors", "retrain", "transmit", "core", "links", "partner"})) begin
       $display("FAIL: unknown injection %s", inject);
       $display("0 passed, 1 failed");
       $fatal(1, "unknown injection");
@@ -711,13 +854,16 @@ module tb_top;
     end
     $display("[%0t] all links up", $time);
     mgmt_register_test();
+    mgmt_resend_timeout();
 
     // traffic
     traffic = 1;
     if (inject == "errors") begin
       inject_errors();
-    end else if (inject == "retrain" || inject == "transmit" || inject == "core") begin
+    end else if (inject inside {"retrain", "transmit", "core", "partner"}) begin
       apply_resets(inject);
+    end else if (inject == "links") begin
+      apply_link_losses();
     end
 
     deadline = real'(timeout_us) * 1.0e6;
@@ -777,6 +923,11 @@ module tb_top;
     check(host0.longest_align_gap <= 256 && host1.longest_align_gap <= 256 && fabric0.longest_align_gap <= 256 &&
           fabric1.longest_align_gap <= 256, "alignment column at least every 256 columns");
     check(sram_violations == 0, "SRAM write strobe only with chip enable");
+    check(sram_part_a.edges > 1000 && sram_part_b.edges > 1000,
+          $sformatf("SRAM parts clocked (%0d and %0d edges)", sram_part_a.edges, sram_part_b.edges));
+    check(sram_part_a.errors + sram_part_b.errors == 0,
+          $sformatf("SRAM pins: %0d setup, hold, protocol or contention errors, %0d bursts written, %0d read",
+                    sram_part_a.errors + sram_part_b.errors, sram_part_a.writes / 10, sram_part_a.reads / 10));
     check(reset_transfer_violations == 0, "no queue transfer while the core is in reset");
     $display("receive retrains per link: %0d %0d %0d %0d", retrains[0], retrains[1], retrains[2], retrains[3]);
     if (inject == "retrain") begin
@@ -787,9 +938,42 @@ module tb_top;
     if (inject == "transmit")
       check(first_cycle_transmit > 0, $sformatf("frames waited at a transmit crossing as a transmit reset ended (%0d)",
                                                 first_cycle_transmit));
-    if (inject == "core") $display("%0d transfers offered in the first cycle after a core reset", first_cycle_pops);
+    if (inject == "links") begin
+      for (int link = 0; link < 4; link++)
+        check(retrains[link] >= 2, $sformatf("link %0d retrained after its lost clock and its lane move (%0d)", link,
+                                             retrains[link]));
+      check(host0.count_pauses == 1 && host1.count_pauses == 1 && fabric0.count_pauses == 1 &&
+            fabric1.count_pauses == 1, "every forwarded clock paused once");
+      check(bm_resends(0) + bm_resends(1) > resends_before_links,
+            $sformatf("writes resent after the link events (%0d before, %0d at the end)", resends_before_links,
+                      bm_resends(0) + bm_resends(1)));
+    end
+    if (bm_resend_timeout_ps() / 64'd1_000_000 != 64'(RESEND_TIMEOUT_RESET_US))
+      $display("resend copies on the fabric links: %0d %0d, resend read-backs at the SRAM pins: %0d", bm_resends(0),
+               bm_resends(1), resend_reads);
+    // Every pool of frames and write entries is back to its size, also after a core reset,
+    // because a request of the old epoch returns no credit
+    for (int pool = 0; pool < 9; pool++) begin
+      int size;
+      int available [2];
+      if (pool inside {3, 4, 7}) continue;
+      size = pool == 8 ? 16 : (pool inside {5, 6} ? 2047 : 8);
+      available[0] = (host0.bridge_total[pool] - host0.consumed[pool] + 4096) % 4096;
+      available[1] = (host1.bridge_total[pool] - host1.consumed[pool] + 4096) % 4096;
+      check(available[0] == size && available[1] == size,
+            $sformatf("host pool %0d back to its size %0d at the end (%0d and %0d)", pool, size, available[0],
+                      available[1]));
+    end
+    if (inject == "partner")
+      check(fabric0.count_restarts == 1 && fabric0.link_up && fabric0.count_syncs_received > 0,
+            $sformatf("fabric 0 partner restarted its link once and is in step again (%0d SYNC words)",
+                      fabric0.count_syncs_received));
+    if (inject == "core")
+      check(first_cycle_taken > 0, $sformatf("a transfer offered in the first cycle after a core reset is taken (%0d offered, %0d taken)",
+                                              first_cycle_pops, first_cycle_taken));
     if (inject == "none") begin
       mgmt_snapshot_test();
+`ifndef NETLIST
       check_counter("lookups", 0, longint'(dut.u_core.g_port[0].u_slice.count_lookups));
       check_counter("lookups", 1, longint'(dut.u_core.g_port[1].u_slice.count_lookups));
       check_counter("inserts", 0, longint'(dut.u_core.g_port[0].u_slice.count_inserts));
@@ -798,6 +982,7 @@ module tb_top;
       check_counter("deletes", 1, longint'(dut.u_core.g_port[1].u_slice.count_deletes));
       check_counter("stale_acks", 0, longint'(dut.u_core.g_port[0].u_slice.count_stale_acks));
       check_counter("stale_acks", 1, longint'(dut.u_core.g_port[1].u_slice.count_stale_acks));
+`endif
     end
     check(ready_violations == 0, "ready LED follows reset");
 

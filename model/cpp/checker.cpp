@@ -704,10 +704,14 @@ bool Checker::acknowledged_below(unsigned requester, unsigned seq) const {
 
 // core reset
 
-void Checker::core_reset(long long) {
+void Checker::core_reset(long long time) {
   ++era_;
   epoch_ = (epoch_ + 1) & 3u;
   for (PortState& state : ports_) {
+    // An acknowledgment that the fabric sent shortly before the reset may reach the slice after it,
+    // where its epoch is old, so it counts as a delete or as a stale acknowledgment.
+    for (long long sent : state.detach_times)
+      if (sent + window() >= time) ++state.reset_ambiguous;
     for (auto& item : state.lines) {
       LineState& line = item.second;
       for (unsigned link = 0; link < 2; ++link) {
@@ -812,10 +816,11 @@ CounterBounds Checker::counter(const std::string& name, unsigned index, long lon
     bounds.high = state.delivered_writes;
   } else if (name == "deletes") {
     bounds.low = quiet ? state.detach_times.size() : settled(state.detach_times);
+    bounds.low -= std::min<uint64_t>(bounds.low, state.reset_ambiguous);
     bounds.high = state.detach_times.size();
   } else if (name == "stale_acks") {
     bounds.low = settled(state.stale_times);
-    bounds.high = state.stale_times.size();
+    bounds.high = state.stale_times.size() + state.reset_ambiguous;
   } else if (name == "stalls") {
     bounds.low = state.stalls.low;
     bounds.high = state.stalls.high;

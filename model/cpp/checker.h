@@ -174,6 +174,7 @@ class Checker {
     std::deque<Tap> taps[3];
     std::vector<long long> detach_times;
     std::vector<long long> stale_times;
+    uint64_t reset_ambiguous = 0;  // acknowledgments in flight at a core reset: deletes or stale
     uint64_t delivered_requests = 0, delivered_writes = 0, optional_requests = 0;
     uint64_t sent_requests = 0, first_copies = 0, resends = 0, late_resends = 0, superseding_writes = 0;
     uint64_t delivered_lookups = 0, sent_lookups = 0;

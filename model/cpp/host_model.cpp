@@ -228,6 +228,7 @@ bool HostModel::pull(Message* message, long long now) {
     default:
       return false;
   }
+  message->header.reserved = epoch_;
   ++sent_;
   if (scenario_.gap_max_ps > 0)
     next_time_ = now + static_cast<long long>(random_.range(uint64_t(scenario_.gap_min_ps), uint64_t(scenario_.gap_max_ps)));
@@ -299,12 +300,15 @@ void HostModel::receive(const Message& message, long long now) {
       break;
     }
     case MSG_EPOCH:
-      // Totals held now may predate the reset. One no larger than its pool can only be a restarted
-      // total (or equal to one), so it is kept, because a testbench may pass on changed totals only.
+      // The bridge restarts its totals as the reset starts, long before EPOCH, so the last total of
+      // a pool is normally the restarted one. It is kept, because a testbench may pass on changed
+      // totals only. A total above what the pool can hold after a reset predates the reset.
+      epoch_ = header.epoch_value();
       if (phase_ == Phase::WaitEpoch) {
         for (unsigned pool = 0; pool < HOST_POOLS; ++pool) {
           consumed_[pool] = 0;
-          if (total_[pool] > unsigned(kHostPoolSize[pool])) total_[pool] = 0;
+          if (total_[pool] > kHostPoolSize[pool] + tolerance_[pool]) total_[pool] = 0;
+          restarted_[pool] = true;
         }
         frontier_sets_ = 0;
         phase_ = Phase::Start;
@@ -332,7 +336,12 @@ void HostModel::credit(unsigned pool, unsigned total, long long now) {
   unsigned available = credit_available(total, consumed_[pool]);
   unsigned before = credit_available(total_[pool], consumed_[pool]);
   char text[160];
-  if (available > unsigned(kHostPoolSize[pool]) + tolerance_[pool]) {
+  if (restarted_[pool]) {
+    // The first total after EPOCH may still be one sent before the reset, which is skipped, or the
+    // restarted total, which can be below the one kept at EPOCH.
+    if (available > unsigned(kHostPoolSize[pool]) + tolerance_[pool]) return;
+    restarted_[pool] = false;
+  } else if (available > unsigned(kHostPoolSize[pool]) + tolerance_[pool]) {
     std::snprintf(text, sizeof text, "pool %u total %u grants %u with %u consumed, pool holds %d", pool, total, available,
                   consumed_[pool], kHostPoolSize[pool]);
     fail(now, text);
@@ -382,7 +391,9 @@ void HostModel::core_reset(long long now) {
   }
   unfenced_.clear();
 
-  // frames queued before the reset may still return credit after it
+  // Reads forwarded before the reset still return read and response credit after it. A bridge
+  // that dropped no request of the old epoch would also return the credit of frames sent before
+  // EPOCH, and the emulated bridge of the unit tests does, so every pool keeps this margin.
   for (unsigned pool = 0; pool < HOST_POOLS; ++pool) tolerance_[pool] = unsigned(kHostPoolSize[pool]);
   phase_ = Phase::WaitEpoch;
 }

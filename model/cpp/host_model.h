@@ -82,6 +82,7 @@ class HostModel {
   unsigned total_[HOST_POOLS] = {};
   unsigned consumed_[HOST_POOLS] = {};
   unsigned tolerance_[HOST_POOLS] = {};
+  bool restarted_[HOST_POOLS] = {};  // no total taken since EPOCH
   std::map<std::pair<unsigned, unsigned>, Outstanding> reads_;
   std::set<std::pair<unsigned, unsigned>> orphan_reads_;
   std::set<std::pair<unsigned, unsigned>> orphan_fences_;
@@ -89,6 +90,7 @@ class HostModel {
   std::deque<long long> buffer_;
   uint64_t received_ = 0, released_ = 0, sent_ = 0;
   uint64_t sent_reads_ = 0, sent_writes_ = 0, sent_fences_ = 0, responses_ = 0, fence_done_ = 0;
+  unsigned epoch_ = 0;  // of the last EPOCH, marked in H[5:4] of every request
   bool reset_requested_ = false;
   bool grants_used_ = false;
   long long last_now_ = 0;

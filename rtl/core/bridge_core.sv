@@ -27,7 +27,22 @@ module bridge_core
   output logic             snapshot_acknowledge,
   input  logic [7:0]       counter_read_index,
   output logic [31:0]      counter_read_data,
-  output logic             counter_read_hit
+  output logic             counter_read_hit,
+
+  output logic             sram_command_valid,
+  input  logic             sram_command_ready,
+  output logic             sram_command_write,
+  output logic             sram_command_port,
+  output logic [11:0]      sram_command_entry,
+  output logic [7:0]       sram_command_tag,
+  output logic [63:0]      sram_command_data,
+  input  logic             sram_response_valid,
+  output logic             sram_response_ready,
+  input  logic [7:0]       sram_response_tag,
+  input  logic [63:0]      sram_response_data,
+  input  logic             sram_response_last,
+  input  logic             sram_response_bad,
+  input  logic             sram_in_reset
 );
 
   // link index: 0, 1 requester links, 2, 3 fabric links
@@ -97,6 +112,8 @@ module bridge_core
   logic [1:0][3:0][31:0] frontier_counters;
   logic [1:0][7:0][31:0] slice_counters;
   logic [1:0][12:0]      slice_entries;
+  logic [1:0][3:0][31:0] retention_counters;
+  logic [1:0][31:0]      retention_bad_payload;
   logic [1:0]            slice_tables_ready;
   logic [1:0]            protocol_error;
 
@@ -196,6 +213,15 @@ module bridge_core
   logic [1:0][5:0]       done_requester;
   logic [1:0][15:0]      done_seq;
 
+  // Retention units to the SRAM port arbiter, indexed by port
+  logic [1:0]            retain_command_valid;
+  logic [1:0]            retain_command_ready;
+  logic [1:0]            retain_command_write;
+  logic [1:0][11:0]      retain_command_entry;
+  logic [1:0][63:0]      retain_command_data;
+  logic [1:0]            retain_response_valid;
+  logic [1:0]            retain_response_ready;
+
   // Responses split by requester link, indexed [port][requester link]
   logic [1:0][1:0]       split_valid;
   logic [1:0][1:0]       split_ready;
@@ -228,6 +254,8 @@ module bridge_core
     classifier #(.LINK(1'(link))) u_classifier (
       .clk                  (core_clk),
       .rst                  (core_reset),
+      .counter_reset        (bridge_reset),
+      .epoch                (epoch),
       .rxq_valid            (rxq_valid[link]),
       .rxq_ready            (rxq_ready[link]),
       .rxq_data             (rxq_data[link]),
@@ -268,6 +296,7 @@ module bridge_core
     frontier #(.LINK(1'(link))) u_frontier (
       .clk                 (core_clk),
       .rst                 (core_reset),
+      .counter_reset       (bridge_reset),
       .epoch               (epoch),
       .tables_ready        (&slice_tables_ready),
       .done_valid          (frontier_done_valid),
@@ -347,6 +376,17 @@ module bridge_core
     logic [1:0]  fwd_class;
     logic        fwd_released;
     logic [6:0]  fwd_stall_index;
+    logic        fwd_supersede_valid;
+    logic [11:0] fwd_supersede_entry;
+    logic        delete_valid;
+    logic [11:0] delete_entry;
+    logic        send_valid;
+    logic        send_ready;
+    logic [31:0] send_data;
+    logic        send_last;
+    logic [1:0]  send_class;
+    logic        send_supersede_valid;
+    logic [11:0] send_supersede_entry;
     logic        stall_valid;
     logic        stall_ready;
     logic [1:0]  stall_kind;
@@ -415,6 +455,7 @@ module bridge_core
     tracker_slice #(.PORT(port)) u_slice (
       .clk                     (core_clk),
       .reset                   (core_reset),
+      .counter_reset           (bridge_reset),
       .epoch                   (epoch),
       .req_valid               (req_valid),
       .req_ready               (req_ready),
@@ -437,6 +478,8 @@ module bridge_core
       .fwd_class               (fwd_class),
       .fwd_released            (fwd_released),
       .fwd_stall_index         (fwd_stall_index),
+      .fwd_supersede_valid     (fwd_supersede_valid),
+      .fwd_supersede_entry     (fwd_supersede_entry),
       .stall_valid             (stall_valid),
       .stall_ready             (stall_ready),
       .stall_kind              (stall_kind),
@@ -465,6 +508,9 @@ module bridge_core
       .done_ready              (done_ready_by_link[port][done_requester[port][5]]),
       .done_requester          (done_requester[port]),
       .done_seq                (done_seq[port]),
+      .done_entry              (),
+      .delete_valid            (delete_valid),
+      .delete_entry            (delete_entry),
       .count_lookups           (slice_counters[port][0]),
       .count_inserts           (slice_counters[port][1]),
       .count_deletes           (slice_counters[port][2]),
@@ -532,6 +578,8 @@ module bridge_core
       .fwd_class            (fwd_class),
       .fwd_released         (fwd_released),
       .fwd_stall_index      (fwd_stall_index),
+      .fwd_supersede_valid  (fwd_supersede_valid),
+      .fwd_supersede_entry  (fwd_supersede_entry),
       .payload_read_address (transmit_address[port]),
       .payload_read_data    (transmit_data[port]),
       .slot_free_valid      (transmit_free_valid[port]),
@@ -541,16 +589,56 @@ module bridge_core
       .stall_read_data      (stall_read_data),
       .stall_free_valid     (stall_free_valid),
       .stall_free_index     (stall_free_index),
-      .txq_valid            (txq_valid[LINK]),
-      .txq_ready            (txq_ready[LINK]),
-      .txq_data             (txq_data[LINK]),
-      .txq_last             (txq_last[LINK]),
-      .txq_class            (txq_class[LINK]),
+      .txq_valid            (send_valid),
+      .txq_ready            (send_ready),
+      .txq_data             (send_data),
+      .txq_last             (send_last),
+      .txq_class            (send_class),
+      .txq_supersede_valid  (send_supersede_valid),
+      .txq_supersede_entry  (send_supersede_entry),
       .count_reads          (),
       .count_flushes        (),
       .count_writes         (),
       .count_released       (),
       .count_stall_cycles   ()
+    );
+
+    // Retain write payloads inline on the fabric link's transmit stream. An entry ends at the
+    // slice's delete, which reaches the unit before any write that the slice forwards after it.
+    payload_retention #(.PORT(port)) u_retention (
+      .clk                 (core_clk),
+      .reset               (core_reset),
+      .counter_reset       (bridge_reset),
+      .resend_timeout      (resend_timeout),
+      .in_valid            (send_valid),
+      .in_ready            (send_ready),
+      .in_data             (send_data),
+      .in_last             (send_last),
+      .in_class            (send_class),
+      .in_supersede_valid  (send_supersede_valid),
+      .in_supersede_entry  (send_supersede_entry),
+      .out_valid           (txq_valid[LINK]),
+      .out_ready           (txq_ready[LINK]),
+      .out_data            (txq_data[LINK]),
+      .out_last            (txq_last[LINK]),
+      .out_class           (txq_class[LINK]),
+      .free_valid          (delete_valid),
+      .free_entry          (delete_entry),
+      .sram_command_valid  (retain_command_valid[port]),
+      .sram_command_ready  (retain_command_ready[port]),
+      .sram_command_write  (retain_command_write[port]),
+      .sram_command_entry  (retain_command_entry[port]),
+      .sram_command_data   (retain_command_data[port]),
+      .sram_response_valid (retain_response_valid[port]),
+      .sram_response_ready (retain_response_ready[port]),
+      .sram_response_data  (sram_response_data),
+      .sram_response_last  (sram_response_last),
+      .sram_response_bad   (sram_response_bad),
+      .count_retained      (retention_counters[port][0]),
+      .count_resends       (retention_counters[port][1]),
+      .count_timeouts      (retention_counters[port][2]),
+      .count_cancelled     (retention_counters[port][3]),
+      .count_bad_payload   (retention_bad_payload[port])
     );
 
     response_split u_split (
@@ -572,9 +660,40 @@ module bridge_core
     assign rxq_ready[LINK][2] = 1'b0;
   end
 
+  // Share the SRAM controller's command port between the two retention units
+  sram_port_arbiter #(
+    .BURST (10)
+  ) u_sram_arbiter (
+    .clk                 (core_clk),
+    .reset               (core_reset),
+    .port_command_valid  (retain_command_valid),
+    .port_command_ready  (retain_command_ready),
+    .port_command_write  (retain_command_write),
+    .port_command_entry  (retain_command_entry),
+    .port_command_data   (retain_command_data),
+    .port_response_valid (retain_response_valid),
+    .port_response_ready (retain_response_ready),
+    .sram_command_valid  (sram_command_valid),
+    .sram_command_ready  (sram_command_ready),
+    .sram_command_write  (sram_command_write),
+    .sram_command_port   (sram_command_port),
+    .sram_command_entry  (sram_command_entry),
+    .sram_command_tag    (sram_command_tag),
+    .sram_command_data   (sram_command_data),
+    .sram_response_valid (sram_response_valid),
+    .sram_response_ready (sram_response_ready),
+    .sram_response_tag   (sram_response_tag)
+  );
+
+  // The controller already holds its command port while the SRAM domain is in reset
+  logic unused_sram_in_reset;
+  assign unused_sram_in_reset = sram_in_reset;
+
   // Counter snapshot, read from mgmt_clk. Indices are those of the register
-  // interface: classifiers 0x80, frontiers 0xA0, tracker slices 0xC0.
-  localparam int CORE_COUNTERS = 40;
+  // interface: classifiers 0x80, frontiers 0xA0, tracker slices 0xC0, resends
+  // dropped for a bad payload 0xE4 and retention 0xE8. The SRAM domain answers
+  // 0xE0 to 0xE3 itself.
+  localparam int CORE_COUNTERS = 50;
 
   function automatic logic [8*CORE_COUNTERS-1:0] counter_indices();
     logic [8*CORE_COUNTERS-1:0] list;
@@ -584,6 +703,8 @@ module bridge_core
     for (int link = 0; link < 2; link++) for (int i = 0; i < 8; i++) begin list[8*n +: 8] = 8'(32'h80 + 16*link + i); n++; end
     for (int link = 0; link < 2; link++) for (int i = 0; i < 4; i++) begin list[8*n +: 8] = 8'(32'hA0 + 16*link + i); n++; end
     for (int port = 0; port < 2; port++) for (int i = 0; i < 8; i++) begin list[8*n +: 8] = 8'(32'hC0 + 16*port + i); n++; end
+    for (int port = 0; port < 2; port++) begin list[8*n +: 8] = 8'(32'hE4 + port); n++; end
+    for (int port = 0; port < 2; port++) for (int i = 0; i < 4; i++) begin list[8*n +: 8] = 8'(32'hE8 + 4*port + i); n++; end
     return list;
   endfunction
 
@@ -593,7 +714,8 @@ module bridge_core
   ) u_snapshot (
     .clk                  (core_clk),
     .reset                (bridge_reset),
-    .counters             ({slice_counters, frontier_counters, classifier_counters}),
+    .counters             ({retention_counters, retention_bad_payload, slice_counters,
+                            frontier_counters, classifier_counters}),
     .snapshot_request     (snapshot_request),
     .snapshot_acknowledge (snapshot_acknowledge),
     .mgmt_clk             (mgmt_clk),

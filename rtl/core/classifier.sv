@@ -6,6 +6,8 @@ module classifier
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             counter_reset,
+  input  logic [1:0]       epoch,
 
   // receive queues of the requester link
   input  logic [2:0]       rxq_valid,
@@ -72,6 +74,7 @@ module classifier
     request_decoder #(.LINK(LINK), .PORT(1'(p))) decoder (
       .clk,
       .rst,
+      .epoch,
       .rxq_valid            (rxq_valid[p]),
       .rxq_ready            (rxq_ready[p]),
       .rxq_data             (rxq_data[p]),
@@ -138,31 +141,39 @@ module classifier
   logic        fence_accepted;
   logic        set_accepted;
   logic        fence_dropped;
+  logic        fence_stale;
 
   logic [3:0]  fence_type;
   logic [5:0]  fence_head_requester;
 
   assign fence_type           = fence_word0[3:0];
   assign fence_head_requester = fence_word0[13:8];
+  assign fence_stale          = fence_word0[5:4] != epoch;
 
   logic unused_fence_bits;
-  assign unused_fence_bits = ^{fence_word0[7:4], fence_word0[15:14]};
+  assign unused_fence_bits = ^{fence_word0[7:6], fence_word0[15:14]};
 
   // Take the last word only into an empty fence register, so the frontier's ready does
   // not reach the receive queue
   assign rxq_ready[2] = !rst && (fence_discard || fence_word_index != 2'd2 || !fence_valid);
   assign fence_pop    = rxq_valid[2] && rxq_ready[2];
 
+  // Return no credit for a frame of an old epoch, the same as in the port queues
+  logic fence_discard_stale;
+
   always_ff @(posedge clk) begin
-    fence_popped   <= fence_pop && rxq_last[2];
+    fence_popped   <= fence_pop && rxq_last[2] &&
+                      !(fence_word_index == 2'd2 && !fence_discard && fence_stale) &&
+                      !(fence_discard && fence_discard_stale);
     fence_accepted <= 1'b0;
     set_accepted   <= 1'b0;
     fence_dropped  <= 1'b0;
 
     if (rst) begin
-      fence_word_index <= '0;
-      fence_discard    <= 1'b0;
-      fence_valid      <= 1'b0;
+      fence_word_index    <= '0;
+      fence_discard       <= 1'b0;
+      fence_discard_stale <= 1'b0;
+      fence_valid         <= 1'b0;
     end else begin
       if (fence_valid && fence_ready) fence_valid <= 1'b0;
 
@@ -180,7 +191,11 @@ module classifier
           end
         end else begin
           fence_word_index <= '0;
-          if (rxq_last[2] && fence_head_requester[5] == LINK &&
+          if (fence_stale) begin
+            fence_dropped       <= 1'b1;
+            fence_discard       <= !rxq_last[2];
+            fence_discard_stale <= 1'b1;
+          end else if (rxq_last[2] && fence_head_requester[5] == LINK &&
               (fence_type == MSG_FENCE || fence_type == MSG_FRONTIER_SET)) begin
             fence_valid     <= 1'b1;
             fence_set       <= fence_type == MSG_FRONTIER_SET;
@@ -189,8 +204,9 @@ module classifier
             fence_accepted  <= fence_type == MSG_FENCE;
             set_accepted    <= fence_type == MSG_FRONTIER_SET;
           end else begin
-            fence_dropped <= 1'b1;
-            fence_discard <= !rxq_last[2];
+            fence_dropped       <= 1'b1;
+            fence_discard       <= !rxq_last[2];
+            fence_discard_stale <= 1'b0;
           end
         end
       end
@@ -209,9 +225,9 @@ module classifier
     if (rst) write_dropped <= '0;
     else     write_dropped <= window_error;
 
-  // Event counters
+  // Event counters, cleared by the whole-bridge reset only
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (counter_reset) begin
       count_reads         <= '0;
       count_flushes       <= '0;
       count_writes        <= '0;
@@ -220,7 +236,7 @@ module classifier
       count_dropped       <= '0;
       count_window_errors <= '0;
       count_slot_waits    <= '0;
-    end else begin
+    end else if (!rst) begin
       count_reads         <= count_reads + 32'(read_accepted[0]) + 32'(read_accepted[1]);
       count_flushes       <= count_flushes + 32'(flush_accepted[0]) + 32'(flush_accepted[1]);
       count_writes        <= count_writes + 32'(write_accepted[0]) + 32'(write_accepted[1]);

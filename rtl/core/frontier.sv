@@ -6,6 +6,7 @@ module frontier
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             counter_reset,
   input  logic [1:0]       epoch,
   input  logic             tables_ready,
 
@@ -371,12 +372,12 @@ module frontier
     event_fence_done <= complete;
     event_set        <= take_set;
 
-    if (rst) begin
+    if (counter_reset) begin
       count_dones         <= '0;
       count_stale_dones   <= '0;
       count_fences_done   <= '0;
       count_frontier_sets <= '0;
-    end else begin
+    end else if (!rst) begin
       count_dones         <= count_dones + 32'(event_done);
       count_stale_dones   <= count_stale_dones + 32'(event_stale);
       count_fences_done   <= count_fences_done + 32'(event_fence_done);

@@ -17,6 +17,8 @@ module port_transmit
   input  logic [1:0]       fwd_class,
   input  logic             fwd_released,
   input  logic [6:0]       fwd_stall_index,
+  input  logic             fwd_supersede_valid,
+  input  logic [11:0]      fwd_supersede_entry,
 
   // payload buffers of the classifiers of requester links 0 and 1
   output logic [8:0]       payload_read_address,
@@ -37,6 +39,8 @@ module port_transmit
   output logic [31:0]      txq_data,
   output logic             txq_last,
   output logic [1:0]       txq_class,
+  output logic             txq_supersede_valid,
+  output logic [11:0]      txq_supersede_entry,
 
   output logic [31:0]      count_reads,
   output logic [31:0]      count_flushes,
@@ -45,7 +49,7 @@ module port_transmit
   output logic [31:0]      count_stall_cycles
 );
 
-  localparam int DEPTH = 2;
+  localparam int DEPTH = 4;
 
   // Descriptor of the message being issued
   logic        busy;
@@ -56,14 +60,18 @@ module port_transmit
   logic [6:0]  stall_index;
   logic [1:0]  msg_class;
   logic [95:0] header;
+  logic [12:0] supersede;
 
-  // Output queue, two words deep so that a payload read in flight always has room
-  logic [31:0] queue_data  [DEPTH];
-  logic        queue_last  [DEPTH];
-  logic [1:0]  queue_class [DEPTH];
-  logic        queue_write_ptr;
-  logic        queue_read_ptr;
-  logic [1:0]  queue_count;
+  // Output queue. Its room is judged without the pop of the same cycle, which keeps the
+  // transmit stream's ready out of the issue logic, so four words keep the stream at full rate
+  // with two stages in front.
+  logic [31:0] queue_data      [DEPTH];
+  logic        queue_last      [DEPTH];
+  logic [1:0]  queue_class     [DEPTH];
+  logic [12:0] queue_supersede [DEPTH];
+  logic [1:0]  queue_write_ptr;
+  logic [1:0]  queue_read_ptr;
+  logic [2:0]  queue_count;
 
   // Issue stage result, one cycle behind the payload read address
   logic        stage_valid;
@@ -72,6 +80,7 @@ module port_transmit
   logic [31:0] stage_word;
   logic        stage_last;
   logic [1:0]  stage_class;
+  logic [12:0] stage_supersede;
   logic        stage_free;
   logic [5:0]  stage_slot;
   logic        stage_released;
@@ -81,9 +90,16 @@ module port_transmit
   logic issue;
   logic last_word;
 
+  // Output register between the issue stage and the queue
+  logic        output_valid;
+  logic [31:0] output_data;
+  logic        output_last;
+  logic [1:0]  output_class;
+  logic [12:0] output_supersede;
+
   assign pop       = txq_valid && txq_ready;
   assign last_word = word_index == (is_write ? 5'd18 : 5'd2);
-  assign issue     = busy && (2'(queue_count) + 2'(stage_valid) - 2'(pop) < 2'(DEPTH));
+  assign issue     = busy && (queue_count + 3'(stage_valid) + 3'(output_valid) < 3'(DEPTH));
   assign fwd_ready = !rst && !busy;
 
   assign payload_read_address = {slot[4:0], 4'(word_index - 5'd3)};
@@ -105,6 +121,7 @@ module port_transmit
       released    <= fwd_released;
       stall_index <= fwd_stall_index;
       msg_class   <= fwd_class;
+      supersede   <= fwd_kind == KIND_WRITE ? {fwd_supersede_valid, fwd_supersede_entry} : 13'd0;
       header      <= {2'b00,
                       fwd_kind == KIND_WRITE ? fwd_tag : 22'd0,
                       fwd_line,
@@ -128,6 +145,7 @@ module port_transmit
       stage_link        <= slot[5];
       stage_last        <= last_word;
       stage_class       <= msg_class;
+      stage_supersede   <= supersede;
       stage_free        <= issue && last_word && is_write;
       stage_slot        <= slot;
       stage_released    <= released;
@@ -146,35 +164,51 @@ module port_transmit
   assign stall_free_valid = stage_free && stage_released;
   assign stall_free_index = stage_stall_index;
 
-  // Queue words for the link
+  // Register the word next to the payload block RAMs, whose outputs are unregistered and
+  // far from the transmit stream
   logic [31:0] stage_data;
 
   assign stage_data = stage_header ? stage_word : stage_released ? stall_read_data : payload_read_data[stage_link];
 
   always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      queue_data[queue_write_ptr]  <= stage_data;
-      queue_last[queue_write_ptr]  <= stage_last;
-      queue_class[queue_write_ptr] <= stage_class;
+    if (rst) output_valid <= 1'b0;
+    else     output_valid <= stage_valid;
+    output_data      <= stage_data;
+    output_last      <= stage_last;
+    output_class     <= stage_class;
+    output_supersede <= stage_supersede;
+  end
+
+  // Queue words for the link
+  always_ff @(posedge clk) begin
+    if (output_valid) begin
+      queue_data[queue_write_ptr]      <= output_data;
+      queue_last[queue_write_ptr]      <= output_last;
+      queue_class[queue_write_ptr]     <= output_class;
+      queue_supersede[queue_write_ptr] <= output_supersede;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_write_ptr <= 1'b0;
-      queue_read_ptr  <= 1'b0;
+      queue_write_ptr <= '0;
+      queue_read_ptr  <= '0;
       queue_count     <= '0;
     end else begin
-      if (stage_valid) queue_write_ptr <= !queue_write_ptr;
-      if (pop) queue_read_ptr <= !queue_read_ptr;
-      queue_count <= queue_count + 2'(stage_valid) - 2'(pop);
+      if (output_valid) queue_write_ptr <= queue_write_ptr + 2'd1;
+      if (pop) queue_read_ptr <= queue_read_ptr + 2'd1;
+      queue_count <= queue_count + 3'(output_valid) - 3'(pop);
     end
   end
 
-  assign txq_valid = queue_count != 2'd0;
+  assign txq_valid = queue_count != 3'd0;
   assign txq_data  = queue_data[queue_read_ptr];
   assign txq_last  = queue_last[queue_read_ptr];
   assign txq_class = queue_class[queue_read_ptr];
+
+  // The supersede fields stay constant for every word of their message
+  assign txq_supersede_valid = queue_supersede[queue_read_ptr][12];
+  assign txq_supersede_entry = queue_supersede[queue_read_ptr][11:0];
 
   // Counters, one cycle behind their events
   logic accept;

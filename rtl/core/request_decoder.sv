@@ -7,6 +7,7 @@ module request_decoder
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic [1:0]  epoch,
 
   input  logic        rxq_valid,
   output logic        rxq_ready,
@@ -79,8 +80,13 @@ module request_decoder
   assign head_line      = {rxq_data[7:0], header_word1};
   assign head_owned     = head_requester[5] == LINK && port_of(head_line) == PORT;
 
+  // A request sent before the host saw the last EPOCH carries the old epoch in H[5:4]. Its
+  // credits belong to the counts the host discarded at EPOCH, so it is dropped and returns none.
+  logic head_stale;
+  assign head_stale = header_word0[5:4] != epoch;
+
   logic unused_reserved;
-  assign unused_reserved = ^{header_word0[7:4], header_word0[15:14]};
+  assign unused_reserved = ^{header_word0[7:6], header_word0[15:14]};
 
   // Pick the lowest free payload slot a cycle ahead. Two slots are never taken in
   // consecutive cycles, so the registered choice is still free when it is used.
@@ -143,8 +149,14 @@ module request_decoder
   assign release_slot = state == S_DATA && pop && (rxq_last != (data_index == 4'd15));
 
   // Parse frames
+  logic discard_stale;
+  logic pop_stale;
+
+  assign pop_stale = (state == S_HEADER && word_index == 2'd2 && head_stale) ||
+                     (state == S_DISCARD && discard_stale);
+
   always_ff @(posedge clk) begin
-    frame_popped    <= pop && rxq_last;
+    frame_popped    <= pop && rxq_last && !pop_stale;
     read_accepted   <= 1'b0;
     flush_accepted  <= 1'b0;
     write_accepted  <= 1'b0;
@@ -157,6 +169,7 @@ module request_decoder
       word_index    <= '0;
       data_index    <= '0;
       request_valid <= 1'b0;
+      discard_stale <= 1'b0;
     end else begin
       if (request_valid && request_ready) request_valid <= 1'b0;
 
@@ -174,7 +187,11 @@ module request_decoder
             requester  <= head_requester;
             seq        <= head_seq;
             line       <= head_line;
-            if (rxq_last) begin
+            if (head_stale) begin
+              message_dropped <= 1'b1;
+              discard_stale   <= !rxq_last;
+              if (!rxq_last) state <= S_DISCARD;
+            end else if (rxq_last) begin
               if ((head_type == MSG_READ || head_type == MSG_FLUSH) && head_owned) begin
                 request_valid     <= 1'b1;
                 request_kind      <= head_type == MSG_READ ? KIND_READ : KIND_FLUSH;
@@ -237,7 +254,10 @@ module request_decoder
           end
         end
 
-        S_DISCARD: if (pop && rxq_last) state <= S_HEADER;
+        S_DISCARD: if (pop && rxq_last) begin
+          state         <= S_HEADER;
+          discard_stale <= 1'b0;
+        end
 
         default: state <= S_HEADER;
       endcase

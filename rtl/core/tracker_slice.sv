@@ -7,6 +7,7 @@ module tracker_slice
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        counter_reset,
   input  logic [1:0]  epoch,
 
   input  logic        req_valid,
@@ -2269,8 +2270,9 @@ module tracker_slice
     end
   end
 
+  // Only the whole-bridge reset clears the counters, so a core reset keeps the counts
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (counter_reset) begin
       count_lookups           <= '0;
       count_inserts           <= '0;
       count_deletes           <= '0;
@@ -2278,22 +2280,28 @@ module tracker_slice
       count_overflow_waits    <= '0;
       count_ecc_corrected     <= '0;
       count_ecc_uncorrectable <= '0;
-      entries_in_use          <= '0;
-      overflow_wait_counted   <= 1'b0;
-    end else begin
+    end else if (!reset) begin
       count_lookups           <= count_lookups + 32'(lookup_event);
       count_inserts           <= count_inserts + 32'(insert_event);
       count_deletes           <= count_deletes + 32'(store_delete);
       count_stale_acks        <= count_stale_acks + 32'(ack_stale) + 32'(store_stale);
       count_ecc_corrected     <= count_ecc_corrected + 32'(corrected_events);
       count_ecc_uncorrectable <= count_ecc_uncorrectable + 32'(uncorrectable_events);
-      entries_in_use          <= entries_in_use + 13'(insert_event) - 13'(free_event);
-      if (take_request) begin
+      if (!take_request && req_valid && overflow_pressure && !overflow_wait_counted)
+        count_overflow_waits <= count_overflow_waits + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entries_in_use        <= '0;
+      overflow_wait_counted <= 1'b0;
+    end else begin
+      entries_in_use <= entries_in_use + 13'(insert_event) - 13'(free_event);
+      if (take_request)
         overflow_wait_counted <= 1'b0;
-      end else if (req_valid && overflow_pressure && !overflow_wait_counted) begin
+      else if (req_valid && overflow_pressure && !overflow_wait_counted)
         overflow_wait_counted <= 1'b1;
-        count_overflow_waits  <= count_overflow_waits + 32'd1;
-      end
     end
   end
 

@@ -423,11 +423,18 @@ package link_base_pkg;
   // 0xFFFF after it, so every column of a frame takes the same four-byte step.
   localparam logic [15:0] CRC_COLUMN_SEED = crc16_unbyte(16'hFFFF, K27_7);
 
+  // SYNC word of a link restart, and the flags in its lane 2
+  localparam logic [7:0] K28_4          = 8'h9C;
+  localparam logic [7:0] CTRL_CODE_SYNC = 8'h04;
+  localparam int         SYNC_RESTART   = 0;
+  localparam int         SYNC_ANSWER    = 1;
+
   // Lane 1, 2, 3 of a control word (lane 0 is the K symbol)
   function automatic logic [7:0] control_code(input logic [7:0] k_value);
     case (k_value)
       K28_1:   return CTRL_CODE_ACK;
       K28_2:   return CTRL_CODE_NAK;
+      K28_4:   return CTRL_CODE_SYNC;
       default: return CTRL_CODE_CREDIT;
     endcase
   endfunction

@@ -109,7 +109,8 @@ module link_endpoint
   logic [3:0]  frame_type;
   logic [5:0]  buffer_read_addr;
   logic [31:0] buffer_read_data;
-  logic        ack_event, nak_event, credit_event, bad_control, stray_column, overrun;
+  logic        ack_event, nak_event, credit_event, sync_event, bad_control, stray_column, overrun;
+  logic [1:0]  sync_flags;
   logic [7:0]  control_seq;
   logic [3:0]  credit_pool;
   logic [11:0] credit_total;
@@ -123,6 +124,7 @@ module link_endpoint
     .frame_good(frame_good), .frame_take(frame_take), .frame_lost(frame_lost),
     .buffer_read_addr(buffer_read_addr), .buffer_read_data(buffer_read_data),
     .ack_event(ack_event), .nak_event(nak_event), .credit_event(credit_event),
+    .sync_event(sync_event), .sync_flags(sync_flags),
     .control_seq(control_seq), .credit_pool(credit_pool), .credit_total(credit_total),
     .bad_control(bad_control), .stray_column(stray_column), .overrun(overrun)
   );
@@ -135,9 +137,15 @@ module link_endpoint
   logic [2:0]      ack_count, nak_count;
   logic            count_committed, count_crc_error, count_nak, count_duplicate;
   logic            count_gap, count_queue_full, count_unknown;
+  logic            synced, resync, copy_start, copy_port;
+  logic [3:0]      copy_type;
+
+  // A SYNC word moves the expected sequence: RESTART always, ANSWER only while this end restarts
+  assign resync = sync_event && (sync_flags[SYNC_RESTART] || (sync_flags[SYNC_ANSWER] && !synced));
 
   link_rx_commit #(.KIND(KIND), .QUEUES(QUEUES)) commit (
     .clk(rx_clk), .reset(rx_reset), .gate(gate),
+    .hold_frames(!synced), .resync(resync), .resync_seq(control_seq),
     .frame_ready(frame_ready), .frame_buffer(frame_buffer), .frame_seq(frame_seq),
     .frame_type(frame_type), .frame_port(frame_port), .frame_checked(frame_checked),
     .frame_good(frame_good), .frame_take(frame_take), .frame_lost(frame_lost), .nak_now(nak_now),
@@ -145,13 +153,14 @@ module link_endpoint
     .queue_free(queue_free), .queue_write(queue_write), .queue_data(queue_data),
     .queue_last(queue_last),
     .ack_seq(ack_seq), .ack_count(ack_count), .nak_seq(nak_seq), .nak_count(nak_count),
+    .copy_start(copy_start), .copy_type(copy_type), .copy_port(copy_port),
     .count_committed(count_committed), .count_crc_error(count_crc_error), .count_nak(count_nak),
     .count_duplicate(count_duplicate), .count_gap(count_gap), .count_queue_full(count_queue_full),
     .count_unknown(count_unknown)
   );
 
   link_rx_control control (
-    .clk(rx_clk), .reset(rx_reset), .aligned(rx_aligned), .clock_lost(clock_lost_rx),
+    .clk(rx_clk), .reset(rx_reset), .aligned(rx_aligned), .clock_lost(clock_lost_rx), .synced(synced),
     .gate(gate), .retrain(retrain), .up(rx_up), .nak_now(nak_now), .count_retrain(count_retrain)
   );
 
@@ -179,6 +188,94 @@ module link_endpoint
         far_nak_count  <= far_nak_count + 1'b1;
       end
       if (credit_event && credit_pool < 4'(KIND + 1)) far_total[credit_pool[0]] <= credit_total;
+
+      // Totals that arrive before the answer to a restart predate it
+      if (sync_event && sync_flags[SYNC_ANSWER] && !synced) far_total <= '0;
+    end
+  end
+
+  // Link restart. Credit taken by the far end is counted by pool as frames are committed. When
+  // the far end restarts, its consumed counts start again from 0, so the totals granted to it
+  // are lowered by that count. The count is taken 64 cycles after the RESTART, once the far
+  // end's earlier frames are all committed, and only then is the restart passed on to the
+  // transmitter, which answers it. The far end repeats RESTART until it has the answer, so a
+  // RESTART that comes before any frame, ACK or NAK of the far end's new start is a repeat. A
+  // repeat is only answered again, because lowering the totals twice would lose credit.
+  logic [GRANT_POOLS-1:0][11:0] committed_credit, credit_offset;
+  logic [GRANT_POOLS-1:0]       copy_pools, copy_pools_q;
+  logic                         copy_q, restart_waiting;
+  logic [5:0]                   restart_delay;
+  logic [2:0]                   far_restart_count, far_repeat_count;
+  logic                         answer_given;
+
+  logic [8:0] pools;
+  logic       unused_pools;
+
+  assign unused_pools = ^pools;
+
+  always_comb begin
+    pools = '0;
+    if (KIND == 0) begin
+      case (copy_type)
+        MSG_READ, MSG_FLUSH: begin
+          pools[{3'b000, copy_port}]        = 1'b1;
+          pools[4'd3 + {3'b000, copy_port}] = 1'b1;
+          pools[7]                          = 1'b1;
+        end
+        MSG_WRITE: begin
+          pools[{3'b000, copy_port}]        = 1'b1;
+          pools[4'd5 + {3'b000, copy_port}] = 1'b1;
+        end
+        MSG_FENCE: begin
+          pools[2] = 1'b1;
+          pools[8] = 1'b1;
+        end
+        MSG_FRONTIER_SET: pools[2] = 1'b1;
+        default: ;
+      endcase
+    end else begin
+      pools[0] = copy_type == MSG_WRITE_ACK;
+      pools[1] = copy_type == MSG_READ_RESP || copy_type == MSG_FLUSH_DONE;
+    end
+    copy_pools = pools[GRANT_POOLS-1:0];
+  end
+
+  always_ff @(posedge rx_clk or posedge rx_reset) begin
+    if (rx_reset) begin
+      synced            <= 1'b0;
+      copy_q            <= 1'b0;
+      copy_pools_q      <= '0;
+      committed_credit  <= '0;
+      credit_offset     <= '0;
+      restart_waiting   <= 1'b0;
+      restart_delay     <= '0;
+      far_restart_count <= '0;
+      far_repeat_count  <= '0;
+      answer_given      <= 1'b0;
+    end else begin
+      copy_q       <= copy_start;
+      copy_pools_q <= copy_pools;
+      if (copy_q)
+        for (int p = 0; p < GRANT_POOLS; p++) committed_credit[p] <= committed_credit[p] + 12'(copy_pools_q[p]);
+
+      if (sync_event && sync_flags[SYNC_ANSWER]) synced <= 1'b1;
+
+      if ((ack_event || nak_event || copy_q) && !restart_waiting) answer_given <= 1'b0;
+
+      if (sync_event && sync_flags[SYNC_RESTART] && answer_given) begin
+        far_repeat_count <= far_repeat_count + 1'b1;
+      end else if (sync_event && sync_flags[SYNC_RESTART]) begin
+        answer_given    <= 1'b1;
+        restart_waiting <= 1'b1;
+        restart_delay   <= '1;
+      end else if (restart_waiting) begin
+        restart_delay <= restart_delay - 1'b1;
+        if (restart_delay == '0) begin
+          restart_waiting   <= 1'b0;
+          credit_offset     <= committed_credit;
+          far_restart_count <= far_restart_count + 1'b1;
+        end
+      end
     end
   end
 
@@ -193,12 +290,17 @@ module link_endpoint
     logic [7:0]       far_nak_seq;
     logic [2:0]       far_nak_count;
     logic [1:0][11:0] far_total;
+    logic             synced;
+    logic [2:0]       far_restart_count;
+    logic [2:0]       far_repeat_count;
+    logic [GRANT_POOLS-1:0][11:0] credit_offset;
   } receive_state_t;
 
   receive_state_t receive_state, receive_state_tx;
 
   assign receive_state = '{ack_seq, ack_count, nak_seq, nak_count, far_ack_seq, far_ack_count,
-                           far_nak_seq, far_nak_count, far_total};
+                           far_nak_seq, far_nak_count, far_total, synced, far_restart_count,
+                           far_repeat_count, credit_offset};
 
   handshake_register #(.WIDTH($bits(receive_state_t))) receive_state_crossing (
     .source_clk(rx_clk), .source_reset(rx_reset), .source_load(1'b1), .source_data(receive_state),
@@ -211,7 +313,7 @@ module link_endpoint
   logic [QUEUES-1:0][9:0]  rxq_frames, rxq_free_count;
   logic [QUEUES-1:0][8:0]  rxq_addr;
   logic [QUEUES-1:0][35:0] rxq_word;
-  logic [QUEUES-1:0]       rxq_popped, rxq_core_in_reset;
+  logic [QUEUES-1:0]       rxq_popped, rxq_dropped, rxq_core_in_reset;
 
   for (genvar q = 0; q < QUEUES; q++) begin : receive_queues
     async_frame_fifo #(.WIDTH(36), .ADDR_WIDTH(9)) crossing (
@@ -229,7 +331,7 @@ module link_endpoint
       .read_frames(rxq_frames[q]), .read_addr(rxq_addr[q]), .read_data(rxq_word[q]),
       .read_free_count(rxq_free_count[q]),
       .out_valid(rxq_valid[q]), .out_ready(rxq_ready[q]), .out_data(rxq_data[q]),
-      .out_last(rxq_last[q]), .frame_popped(rxq_popped[q])
+      .out_last(rxq_last[q]), .frame_popped(rxq_popped[q]), .frame_dropped(rxq_dropped[q])
     );
   end
 
@@ -240,7 +342,7 @@ module link_endpoint
     assign rxq_last[2]  = 1'b0;
   end
 
-  // Frames committed while the core is in reset are flushed there
+  // Frames committed while the core is in reset wait for it in the queue
   logic core_in_reset_rx;
   assign core_in_reset_rx = &rxq_core_in_reset;
 
@@ -380,6 +482,10 @@ module link_endpoint
     end
 
     assign rf_departed_tx = '0;
+
+    // The classifier returns the queue credits of a requester link
+    logic unused_popped;
+    assign unused_popped = ^rxq_popped;
   end else begin : fabric_grants
     // Receive queue pools, returned as the core pops frames, flushed ones included
     logic [1:0][11:0] popped_total;
@@ -408,6 +514,14 @@ module link_endpoint
     end
   end
 
+  // Totals as granted to the far end since its last restart
+  logic [GRANT_POOLS-1:0][11:0] grant_sent;
+
+  always_ff @(posedge tx_clk or posedge tx_link_reset) begin
+    if (tx_link_reset) grant_sent <= '0;
+    else for (int p = 0; p < GRANT_POOLS; p++) grant_sent[p] <= grant_total[p] - receive_state_tx.credit_offset[p];
+  end
+
   // Sender
   logic            column_push;
   logic [3:0][9:0] column_minus, column_plus;
@@ -428,7 +542,9 @@ module link_endpoint
     .far_ack_seq(receive_state_tx.far_ack_seq), .far_ack_count(receive_state_tx.far_ack_count),
     .far_nak_seq(receive_state_tx.far_nak_seq), .far_nak_count(receive_state_tx.far_nak_count),
     .far_total(receive_state_tx.far_total),
-    .grant_total(grant_total),
+    .synced(receive_state_tx.synced), .far_restart_count(receive_state_tx.far_restart_count),
+    .far_repeat_count(receive_state_tx.far_repeat_count),
+    .grant_total(grant_sent),
     .column_count(column_count), .busy_count(busy_count), .column_push(column_push), .column_minus(column_minus),
     .column_plus(column_plus), .column_flips(column_flips), .column_idle(column_idle),
     .column_continues(column_continues),
@@ -476,7 +592,7 @@ module link_endpoint
   always_comb begin
     core_increment                 = '0;
     core_increment[CORE_MALFORMED] = 3'(count_malformed);
-    core_increment[CORE_FLUSHED]   = core_hold ? 3'($countones(rxq_popped)) : 3'd0;
+    core_increment[CORE_FLUSHED]   = 3'($countones(rxq_dropped));
   end
 
   event_counters #(.COUNT(CORE_COUNTERS)) core_event_counters (

@@ -7,6 +7,12 @@ module link_rx_commit #(
   input  logic             reset,
   input  logic             gate,
 
+  // link restart: frames are dropped unanswered until the far end answers, and a SYNC word
+  // sets the expected sequence
+  input  logic             hold_frames,
+  input  logic             resync,
+  input  logic [7:0]       resync_seq,
+
   input  logic             frame_ready,
   input  logic             frame_buffer,
   input  logic [7:0]       frame_seq,
@@ -31,6 +37,10 @@ module link_rx_commit #(
   output logic [7:0]       nak_seq,
   output logic [2:0]       nak_count,
 
+  output logic             copy_start,
+  output logic [3:0]       copy_type,
+  output logic             copy_port,
+
   output logic             count_committed,
   output logic             count_crc_error,
   output logic             count_nak,
@@ -45,7 +55,7 @@ module link_rx_commit #(
 
   localparam int QUEUE_BITS = $clog2(QUEUES);
 
-  typedef enum logic [2:0] {COPY, DROP_UNKNOWN, DUPLICATE, BAD, GAP, FULL} action_t;
+  typedef enum logic [2:0] {COPY, DROP_UNKNOWN, DUPLICATE, BAD, GAP, FULL, QUIET} action_t;
 
   logic [7:0] expected;
   logic [7:0] last_committed;
@@ -112,7 +122,7 @@ module link_rx_commit #(
   logic       act;
 
   assign act        = decided_q && recent == '0 && !copying && !gate && frame_ready && frame_checked;
-  assign action     = frame_good ? action_q : BAD;
+  assign action     = hold_frames ? QUIET : (frame_good ? action_q : BAD);
   assign frame_take = act;
 
   logic [1:0] pipe_valid, pipe_last, pipe_write, pipe_long;
@@ -173,7 +183,13 @@ module link_rx_commit #(
     end else begin
       recent <= act ? 2'd2 : (recent != '0 ? recent - 1'b1 : recent);
 
-      if (act && (action == COPY || action == DROP_UNKNOWN)) expected <= expected + 1'b1;
+      // A new expected sequence holds the next action until the decision registers have seen it
+      if (resync) begin
+        expected <= resync_seq;
+        recent   <= 2'd3;
+      end else if (act && (action == COPY || action == DROP_UNKNOWN)) begin
+        expected <= expected + 1'b1;
+      end
 
       if (act && action == COPY) begin
         copying     <= 1'b1;
@@ -215,7 +231,11 @@ module link_rx_commit #(
   assign queue_last   = pipe_last[1];
   assign commit_event = pipe_valid[1] && pipe_last[1];
   assign reack        = act && action == DUPLICATE;
-  assign nak_request  = (act && (action == BAD || action == GAP || action == FULL)) || frame_lost || nak_now;
+  assign nak_request  = ((act && (action == BAD || action == GAP || action == FULL)) || frame_lost || nak_now) &&
+                        !hold_frames;
+  assign copy_start   = act && action == COPY;
+  assign copy_type    = frame_type;
+  assign copy_port    = frame_port;
 
   // ACK the last committed frame; NAK once, then at most every 1,024 cycles until it arrives.
   // Each request advances a count of three bits, which the transmit side compares with the count
@@ -241,7 +261,9 @@ module link_rx_commit #(
     end else begin
       nak_request_q <= nak_request;
       advanced_q    <= act && (action == COPY || action == DROP_UNKNOWN);
-      if (commit_event) begin
+      if (resync) begin
+        last_committed <= resync_seq - 8'd1;
+      end else if (commit_event) begin
         last_committed <= pipe_seq[1];
         ack_seq        <= pipe_seq[1];
       end else if (reack) begin

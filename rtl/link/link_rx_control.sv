@@ -4,6 +4,7 @@ module link_rx_control (
   input  logic reset,
   input  logic aligned,
   input  logic clock_lost,
+  input  logic synced,
 
   output logic gate,
   output logic retrain,
@@ -35,7 +36,7 @@ module link_rx_control (
       case (state)
         RUN: begin
           up      <= aligned;
-          nak_now <= aligned && !up;
+          nak_now <= aligned && !up && synced;
           if (request) begin
             gate  <= 1'b1;
             state <= GATED;

@@ -27,6 +27,8 @@ module link_rx_framer (
   output logic            ack_event,
   output logic            nak_event,
   output logic            credit_event,
+  output logic            sync_event,
+  output logic [1:0]      sync_flags,
   output logic [7:0]      control_seq,
   output logic [3:0]      credit_pool,
   output logic [11:0]     credit_total,
@@ -62,7 +64,7 @@ module link_rx_framer (
       start     <= column_k[0] && column_value[0] == K27_7;
       alignment <= column_k == 4'hF && column_value == {4{K28_5}};
       control   <= column_k[0] && (column_value[0] == K28_1 || column_value[0] == K28_2 ||
-                                   column_value[0] == K28_3);
+                                   column_value[0] == K28_3 || column_value[0] == K28_4);
       any_k     <= column_k != 4'h0;
       any_error <= column_error != 4'h0;
       lanes_k   <= column_k[3:1] != 3'b000;
@@ -361,6 +363,8 @@ module link_rx_framer (
       ack_event       <= 1'b0;
       nak_event       <= 1'b0;
       credit_event    <= 1'b0;
+      sync_event      <= 1'b0;
+      sync_flags      <= '0;
       control_seq     <= '0;
       credit_pool     <= '0;
       credit_total    <= '0;
@@ -373,6 +377,7 @@ module link_rx_framer (
       ack_event    <= 1'b0;
       nak_event    <= 1'b0;
       credit_event <= 1'b0;
+      sync_event   <= 1'b0;
       bad_control  <= 1'b0;
       stray_column <= 1'b0;
     end else begin
@@ -394,6 +399,7 @@ module link_rx_framer (
       ack_event    <= 1'b0;
       nak_event    <= 1'b0;
       credit_event <= 1'b0;
+      sync_event   <= 1'b0;
       bad_control  <= valid && !continuing && !start && !alignment && !control && value_k0;
       matched_q       <= checked_q;
       match_ok_q      <= checked_ok_q && checked_crc_q == checked_lane3_q;
@@ -405,6 +411,8 @@ module link_rx_framer (
           ack_event    <= matched_code_q == CTRL_CODE_ACK;
           nak_event    <= matched_code_q == CTRL_CODE_NAK;
           credit_event <= matched_code_q == CTRL_CODE_CREDIT;
+          sync_event   <= matched_code_q == CTRL_CODE_SYNC;
+          sync_flags   <= matched_lane2_q[1:0];
           control_seq  <= matched_lane1_q;
           credit_pool  <= matched_lane1_q[7:4];
           credit_total <= {matched_lane1_q[3:0], matched_lane2_q};

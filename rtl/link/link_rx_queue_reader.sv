@@ -13,7 +13,8 @@ module link_rx_queue_reader (
   input  logic        out_ready,
   output logic [31:0] out_data,
   output logic        out_last,
-  output logic        frame_popped
+  output logic        frame_popped,
+  output logic        frame_dropped
 );
 
   import link_base_pkg::*;
@@ -72,10 +73,13 @@ module link_rx_queue_reader (
     end
   end
 
-  // Output buffer; while flushing, and to the end of a frame cut by the flush, words are dropped
-  logic mid_frame, dropping, discard;
+  // Output buffer. Whole frames wait through a core reset and are offered in its first cycle
+  // after, where the classifier drops requests of the old epoch and the slices drop
+  // acknowledgments of it as stale. Only the rest of a frame cut by the reset is dropped,
+  // because the core has lost its first words.
+  logic mid_frame, dropping, discard, flush_seen;
 
-  assign discard         = flush || (dropping && mid_frame);
+  assign discard         = dropping && mid_frame;
   assign out_valid       = buffer_count != '0 && !discard;
   assign pop             = buffer_count != '0 && (out_ready || discard);
   assign out_data        = buffer[buffer_read[1:0]][31:0];
@@ -90,15 +94,20 @@ module link_rx_queue_reader (
     if (reset) begin
       buffer_write <= '0;
       buffer_read  <= '0;
-      frame_popped <= 1'b0;
+      frame_popped  <= 1'b0;
+      frame_dropped <= 1'b0;
       mid_frame    <= 1'b0;
       dropping     <= 1'b0;
+      flush_seen   <= 1'b0;
     end else begin
       if (arrive) buffer_write <= buffer_write + 1'b1;
       if (pop)    buffer_read  <= buffer_read + 1'b1;
       if (pop)    mid_frame    <= !out_last;
-      frame_popped <= pop && out_last;
-      dropping     <= flush || (dropping && mid_frame && !(pop && out_last));
+      frame_popped  <= pop && out_last;
+      frame_dropped <= pop && out_last && discard;
+      flush_seen   <= flush;
+      dropping     <= (flush && !flush_seen && (pop ? !out_last : mid_frame)) ||
+                      (dropping && mid_frame && !(pop && out_last));
     end
   end
 

@@ -25,6 +25,9 @@ module link_tx_sender #(
   input  logic [7:0]                   far_nak_seq,
   input  logic [2:0]                   far_nak_count,
   input  logic [1:0][11:0]             far_total,
+  input  logic                         synced,
+  input  logic [2:0]                   far_restart_count,
+  input  logic [2:0]                   far_repeat_count,
 
   input  logic [GRANT_POOLS-1:0][11:0] grant_total,
 
@@ -57,6 +60,7 @@ module link_tx_sender #(
   localparam int          IN_FLIGHT_LIMIT = 9;
   localparam logic [12:0] REPLAY_TIMEOUT  = 13'd8191;
   localparam logic [7:0]  ALIGN_INTERVAL  = 8'd224;
+  localparam logic [5:0]  RESTART_INTERVAL = 6'd63;
   localparam int          POOL_BITS       = (GRANT_POOLS > 1) ? $clog2(GRANT_POOLS) : 1;
 
   typedef enum logic [1:0] {KIND_ALIGN, KIND_CONTROL, KIND_FRAME} column_kind_t;
@@ -132,10 +136,11 @@ module link_tx_sender #(
   // source's own registers, so those hold the pick for three cycles; any other change only
   // makes a column wait. The space flags allow for a column issued in the cycle they are computed.
   logic space, idle_space, new_ready, replay_ready, behind, align_due, credit_pending;
+  logic restarting, sync_pending, restart_pending;
   logic ack_pending, nak_pending, frame_waiting;
   logic [1:0][11:0] available;
   logic [POOL_BITS-1:0] credit_pick_q, credit_pool_q;
-  logic pick_repoint_q, pick_align_q, pick_nak_q, pick_ack_q, pick_credit_q;
+  logic pick_repoint_q, pick_align_q, pick_sync_q, pick_nak_q, pick_ack_q, pick_credit_q;
   logic pick_replay_q, pick_new_q, pick_idle_q;
 
   assign available[0]  = far_total[0] - consumed[0];
@@ -157,13 +162,15 @@ module link_tx_sender #(
       behind         <= 1'b0;
       align_due      <= 1'b0;
       credit_pending <= 1'b0;
+      restarting     <= 1'b1;
     end else begin
       space          <= 5'(in_flight) + busy_count < 5'(IN_FLIGHT_LIMIT - 1) && !lanes_in_reset_pick;
       idle_space     <= 5'(in_flight) + column_count < 5'(IN_FLIGHT_LIMIT - 1) && !lanes_in_reset_pick;
       credit_ok[0]   <= available[0] != '0 && !available[0][11];
       credit_ok[1]   <= available[1] != '0 && !available[1][11];
       window_ok      <= outstanding < 8'(REPLAY_FRAMES);
-      new_ready_q    <= source_ready && credit_ok[source_pool] && window_ok;
+      new_ready_q    <= source_ready && credit_ok[source_pool] && window_ok && !restarting;
+      restarting     <= !synced;
       new_pool_checked <= source_pool;
       replay_ready   <= send_pointer != next_seq;
       behind         <= (unacked - send_pointer) != 8'd0 && (unacked - send_pointer) <= 8'(REPLAY_FRAMES);
@@ -211,7 +218,8 @@ module link_tx_sender #(
   // frames while one waits), replayed frames, new frames, then the rest, idling on alignment.
   // The choice is registered and carried out the next cycle, and no choice is made meanwhile.
   typedef enum logic [3:0] {
-    PICK_NONE, PICK_REPOINT, PICK_ALIGN, PICK_NAK, PICK_ACK, PICK_CREDIT, PICK_REPLAY, PICK_NEW, PICK_IDLE
+    PICK_NONE, PICK_REPOINT, PICK_ALIGN, PICK_SYNC, PICK_NAK, PICK_ACK, PICK_CREDIT, PICK_REPLAY, PICK_NEW,
+    PICK_IDLE
   } pick_t;
   pick_t pick_next;
   logic  control_room, pick_pending;
@@ -223,11 +231,12 @@ module link_tx_sender #(
     if (!pick_pending && !busy && hold == '0 && space) begin
       if (rewind_pending || behind)             pick_next = PICK_REPOINT;
       else if (align_due)                       pick_next = PICK_ALIGN;
+      else if (sync_pending)                    pick_next = PICK_SYNC;
       else if (nak_pending)                     pick_next = PICK_NAK;
       else if (ack_pending && control_room)     pick_next = PICK_ACK;
       else if (credit_pending && control_room)  pick_next = PICK_CREDIT;
-      else if (replay_ready)                    pick_next = PICK_REPLAY;
-      else if (new_ready)                       pick_next = PICK_NEW;
+      else if (replay_ready && !restart_pending) pick_next = PICK_REPLAY;
+      else if (new_ready && !restart_pending)    pick_next = PICK_NEW;
       else if (idle_space)                      pick_next = PICK_IDLE;
     end
   end
@@ -239,6 +248,7 @@ module link_tx_sender #(
       pick_pending   <= 1'b0;
       pick_repoint_q <= 1'b0;
       pick_align_q   <= 1'b0;
+      pick_sync_q    <= 1'b0;
       pick_nak_q     <= 1'b0;
       pick_ack_q     <= 1'b0;
       pick_credit_q  <= 1'b0;
@@ -249,6 +259,7 @@ module link_tx_sender #(
       pick_pending   <= pick_next != PICK_NONE;
       pick_repoint_q <= pick_next == PICK_REPOINT;
       pick_align_q   <= pick_next == PICK_ALIGN;
+      pick_sync_q    <= pick_next == PICK_SYNC;
       pick_nak_q     <= pick_next == PICK_NAK;
       pick_ack_q     <= pick_next == PICK_ACK;
       pick_credit_q  <= pick_next == PICK_CREDIT;
@@ -258,13 +269,58 @@ module link_tx_sender #(
     end
   end
 
+  // Link restart: RESTART every 64 columns while this end restarts, one ANSWER after each
+  // restart of the far end and each repeat. The answer waits three cycles for the lowered grant
+  // totals, so that every credit word after it carries them.
+  logic [2:0] far_restart_seen, far_repeat_seen;
+  logic       restart_event, repeat_event, answer_pending;
+  logic [1:0] answer_wait;
+  logic [5:0] restart_timer;
+  logic [7:0] sync_seq_q;
+  logic [1:0] sync_flags_q;
+
+  assign restart_pending = far_restart_count != far_restart_seen;
+  assign repeat_event    = far_repeat_count != far_repeat_seen;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      far_restart_seen <= '0;
+      far_repeat_seen  <= '0;
+      answer_pending   <= 1'b0;
+      answer_wait      <= '0;
+      restart_timer    <= '0;
+      sync_pending     <= 1'b0;
+      sync_seq_q       <= '0;
+      sync_flags_q     <= '0;
+    end else begin
+      if (restart_event || repeat_event) begin
+        if (restart_event) far_restart_seen <= far_restart_count;
+        far_repeat_seen  <= far_repeat_count;
+        answer_pending   <= 1'b1;
+        answer_wait      <= 2'd3;
+      end else begin
+        if (pick_sync_q) answer_pending <= 1'b0;
+        if (answer_wait != '0) answer_wait <= answer_wait - 1'b1;
+      end
+
+      if (pick_sync_q)                        restart_timer <= RESTART_INTERVAL;
+      else if (issue && restart_timer != '0) restart_timer <= restart_timer - 1'b1;
+
+      // No pick follows a pick at once, so clearing the flag after the pick is soon enough
+      sync_pending <= ((answer_pending && answer_wait == '0) || (restarting && restart_timer == '0)) &&
+                      !pick_sync_q;
+      sync_seq_q   <= unacked;
+      sync_flags_q <= {answer_pending, restarting};
+    end
+  end
+
   // A new frame goes only if the source still offers the pool whose credit was checked
   logic new_taken, frame_start, pick_idle, pick_control;
 
   assign new_taken    = pick_new_q && source_ready && source_pool == new_pool_checked;
   assign frame_start  = new_taken || pick_replay_q;
   assign pick_idle    = pick_idle_q || (pick_new_q && !new_taken);
-  assign pick_control = pick_nak_q || pick_ack_q || pick_credit_q;
+  assign pick_control = pick_sync_q || pick_nak_q || pick_ack_q || pick_credit_q;
 
   // Column 2 waits for the frame length, so the next column's last flag can be registered
   logic frame_column, last_column;
@@ -277,12 +333,14 @@ module link_tx_sender #(
     issue_now.valid         = issue;
     issue_now.kind          = pick_control ? KIND_CONTROL : (frame_start ? KIND_FRAME : KIND_ALIGN);
     issue_now.idle          = pick_idle;
-    issue_now.control_k     = ({8{pick_nak_q}} & K28_2) | ({8{pick_ack_q}} & K28_1) | ({8{pick_credit_q}} & K28_3);
+    issue_now.control_k     = ({8{pick_nak_q}} & K28_2) | ({8{pick_ack_q}} & K28_1) | ({8{pick_credit_q}} & K28_3) |
+                              ({8{pick_sync_q}} & K28_4);
     issue_now.control_extra = ({8{pick_nak_q}} & CTRL_CODE_NAK) | ({8{pick_ack_q}} & CTRL_CODE_ACK) |
-                              ({8{pick_credit_q}} & CTRL_CODE_CREDIT);
+                              ({8{pick_credit_q}} & CTRL_CODE_CREDIT) | ({8{pick_sync_q}} & CTRL_CODE_SYNC);
     issue_now.byte1         = ({8{pick_nak_q}} & nak_seq) | ({8{pick_ack_q}} & ack_seq) |
-                              ({8{pick_credit_q}} & {4'(credit_pool_q), credit_total_q[11:8]});
-    issue_now.byte2         = {8{pick_credit_q}} & credit_total_q[7:0];
+                              ({8{pick_credit_q}} & {4'(credit_pool_q), credit_total_q[11:8]}) |
+                              ({8{pick_sync_q}} & sync_seq_q);
+    issue_now.byte2         = ({8{pick_credit_q}} & credit_total_q[7:0]) | ({8{pick_sync_q}} & {6'd0, sync_flags_q});
     issue_now.first         = frame_start;
     issue_now.replay        = pick_replay_q;
     issue_now.has_word      = frame_start;
@@ -370,6 +428,48 @@ module link_tx_sender #(
     end
   end
 
+  // After a far-end restart every frame still in the replay buffer is charged again when it is
+  // resent, once, to the pool it was sent on. The slots of those frames are found from registered
+  // sequence state, two cycles old, so the restart is taken only after two cycles without a
+  // commit, a charge or an ACK, and not in a cycle whose charge it would wipe out. No frame
+  // starts while it waits.
+  logic [31:0] charge_mask, slot_pool, restart_range;
+  logic        charge_done, charge_pool;
+  logic        changeless;
+  logic [1:0]  changeless_history;
+  logic [4:0]  unacked_slot;
+
+  assign changeless    = !commit_frame && !source_done && !charge_done && !far_ack_good && !far_nak_good;
+  assign restart_event = restart_pending && !source_done && !charge_done && &changeless_history;
+
+  // Take the slot distance modulo 32 before the compare, so that slots past the wrap count
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      changeless_history <= '0;
+      unacked_slot       <= '0;
+      restart_range      <= '0;
+    end else begin
+      changeless_history <= {changeless_history[0], changeless};
+      unacked_slot       <= unacked[4:0];
+      for (int i = 0; i < 32; i++) restart_range[i] <= {1'b0, 5'(5'(i) - unacked_slot)} < 6'(outstanding_q);
+    end
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      charge_mask <= '0;
+      slot_pool   <= '0;
+      charge_done <= 1'b0;
+      charge_pool <= 1'b0;
+    end else begin
+      charge_done <= commit_frame && frame_replay && charge_mask[frame_seq[4:0]];
+      charge_pool <= slot_pool[frame_seq[4:0]];
+      if (commit_frame) charge_mask[frame_seq[4:0]] <= 1'b0;
+      if (commit_frame && !frame_replay) slot_pool[frame_seq[4:0]] <= frame_pool;
+      if (restart_event) charge_mask <= restart_range;
+    end
+  end
+
   // Sequence, replay and frame progress
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -419,7 +519,7 @@ module link_tx_sender #(
       end else begin
         replay_timer <= replay_timer + 1'b1;
       end
-      if (lanes_in_reset_pick) rewind_pending <= 1'b1;
+      if (lanes_in_reset_pick || restart_event || repeat_event) rewind_pending <= 1'b1;
 
       if (pick_repoint_q) begin
         send_pointer   <= unacked;
@@ -456,8 +556,11 @@ module link_tx_sender #(
         end
       end
 
-      // Charge the credit a cycle after the commit, from the registered commit toward the source
-      if (source_done) consumed[frame_pool] <= consumed[frame_pool] + 1'b1;
+      // Charge the credit a cycle after the commit, from the registered commit toward the source.
+      // A far-end restart starts the far end's pools again from 0.
+      if (restart_event)    consumed <= '0;
+      else if (source_done) consumed[frame_pool] <= consumed[frame_pool] + 1'b1;
+      else if (charge_done) consumed[charge_pool] <= consumed[charge_pool] + 1'b1;
 
       if (stage2.valid && stage2.kind == KIND_FRAME && stage2.first) begin
         long_known <= 1'b1;

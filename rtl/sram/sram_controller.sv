@@ -1,5 +1,6 @@
 // SRAM controller
 module sram_controller #(
+  parameter int BURST              = 10,
   parameter int TAG_WIDTH          = 8,
   parameter int READS              = 16,
   parameter int READ_LATENCY       = 5,
@@ -48,10 +49,11 @@ module sram_controller #(
   output logic                 uncorrectable_event
 );
 
-  localparam int TAG_INDEX = $clog2(READS);
+  localparam int TAG_INDEX  = $clog2(READS);
+  localparam int WORD_WIDTH = $clog2(BURST);
 
   // Command beats
-  logic [2:0]  beat;
+  logic [WORD_WIDTH-1:0] beat;
   logic        beat_write;
   logic        held_port;
   logic [11:0] held_entry;
@@ -106,13 +108,13 @@ module sram_controller #(
   logic [71:0] dq_code_out;
   logic [71:0] dq_code_in;
 
-  // Accept a read as one beat, and a write as eight consecutive beats whose command fields
+  // Accept a read as one beat, and a write as BURST consecutive beats whose command fields
   // are taken from the first
-  assign beat_write    = beat != 3'd0 || command_write;
+  assign beat_write    = beat != '0 || command_write;
   assign command_ready = !core_reset && !sram_in_reset && command_fifo_ready && data_fifo_ready &&
                          tags_used != (TAG_INDEX + 1)'(READS);
   assign accept        = command_valid && command_ready;
-  assign command_push  = accept && (!beat_write || beat == 3'd7);
+  assign command_push  = accept && (!beat_write || beat == WORD_WIDTH'(BURST - 1));
   assign command_word  = beat_write ? {1'b1, held_port, held_entry} : {1'b0, command_port, command_entry};
   assign tag_push      = accept && !beat_write;
 
@@ -124,8 +126,8 @@ module sram_controller #(
     end else if (core_reset) begin
       beat <= '0;
     end else if (accept && beat_write) begin
-      beat <= beat + 1'b1;
-      if (beat == 3'd0) begin
+      beat <= (beat == WORD_WIDTH'(BURST - 1)) ? '0 : beat + 1'b1;
+      if (beat == '0) begin
         held_port  <= command_port;
         held_entry <= command_entry;
       end
@@ -193,7 +195,7 @@ module sram_controller #(
     .write_valid         (accept && beat_write),
     .write_ready         (data_fifo_ready),
     .write_data          (code),
-    .write_last          (beat == 3'd7),
+    .write_last          (beat == WORD_WIDTH'(BURST - 1)),
     .write_abort         (core_reset),
     .write_free          (data_fifo_free),
     .write_peer_in_reset (data_fifo_sram_in_reset),
@@ -233,6 +235,7 @@ module sram_controller #(
   );
 
   sram_response_reader #(
+    .BURST     (BURST),
     .TAG_INDEX (TAG_INDEX)
   ) u_reader (
     .clk            (core_clk),
@@ -252,6 +255,7 @@ module sram_controller #(
   );
 
   sram_sequencer #(
+    .BURST              (BURST),
     .READ_LATENCY       (READ_LATENCY),
     .WRITE_TO_READ_IDLE (WRITE_TO_READ_IDLE),
     .READ_TO_WRITE_IDLE (READ_TO_WRITE_IDLE)
@@ -306,13 +310,18 @@ module sram_controller #(
 
   // Bursts written, bursts read, words corrected, words uncorrectable. Only the whole-bridge
   // reset clears them.
+  // Register the events first, because the counters are placed by their snapshot logic
+  logic [3:0] counted_events;
+
+  always_ff @(posedge sram_clk) counted_events <= {uncorrectable_event, corrected_event, read_done, write_done};
+
   event_counters #(
     .COUNT (4),
     .WIDTH (32)
   ) u_counters (
     .clk       (sram_clk),
     .reset     (sram_bridge_reset),
-    .increment ({3'(uncorrectable_event), 3'(corrected_event), 3'(read_done), 3'(write_done)}),
+    .increment ({3'(counted_events[3]), 3'(counted_events[2]), 3'(counted_events[1]), 3'(counted_events[0])}),
     .counters  (counters)
   );
 

@@ -1,5 +1,6 @@
 // SRAM response reader
 module sram_response_reader #(
+  parameter int BURST     = 10,
   parameter int TAG_INDEX = 4
 ) (
   input  logic               clk,
@@ -21,15 +22,18 @@ module sram_response_reader #(
   output logic               response_bad
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH      = 4;
+  localparam int STEP_WIDTH = $clog2(BURST + 1);
 
-  // Bursts answered or dropped, and bursts still owed to reads accepted before the last core
-  // reset. Both survive a core reset, like the FIFO pointers.
+  // Bursts answered or dropped, with the word where the next one starts, and bursts still owed to
+  // reads accepted before the last core reset. They survive a core reset, like the FIFO pointers.
   logic [9:0]         frames_freed;
+  logic [8:0]         freed_word;
   logic [TAG_INDEX:0] stale;
 
   logic [9:0]  frames_fetched;
-  logic [3:0]  step;
+  logic [8:0]  fetched_word;
+  logic [STEP_WIDTH-1:0] step;
   logic [1:0]  pending;
   logic [1:0]  pending_flag;
   logic [1:0]  pending_last;
@@ -49,10 +53,10 @@ module sram_response_reader #(
   logic        pop;
   logic        delivered;
 
-  // Read the burst's last word first for its error flag, then words 0 to 7
+  // Read the burst's last word first for its error flag, then every word in order
   assign in_flight = 3'(pending[0]) + 3'(pending[1]);
   assign issue     = !reset && stale == '0 && frames != frames_fetched && buffer_count + in_flight < 3'(DEPTH);
-  assign read_addr = {frames_fetched[5:0], step == 4'd0 ? 3'd7 : 3'(step - 4'd1)};
+  assign read_addr = fetched_word + (step == '0 ? 9'(BURST - 1) : 9'(step - 1'b1));
 
   // Drop bursts of reads that were accepted before a core reset
   assign discard = !reset && stale != '0 && frames != frames_freed;
@@ -62,23 +66,28 @@ module sram_response_reader #(
   assign delivered = pop && buffer_last[buffer_head];
 
   assign frame_done = delivered || discard;
-  assign free_count = frame_done ? 10'd8 : 10'd0;
+  assign free_count = frame_done ? 10'(BURST) : 10'd0;
 
   always_ff @(posedge clk or posedge bridge_reset) begin
     if (bridge_reset) begin
       frames_freed <= '0;
+      freed_word   <= '0;
       stale        <= '0;
     end else if (reset) begin
       stale <= outstanding;
     end else begin
-      if (frame_done) frames_freed <= frames_freed + 1'b1;
-      if (discard)    stale        <= stale - 1'b1;
+      if (frame_done) begin
+        frames_freed <= frames_freed + 1'b1;
+        freed_word   <= freed_word + 9'(BURST);
+      end
+      if (discard) stale <= stale - 1'b1;
     end
   end
 
   always_ff @(posedge clk or posedge bridge_reset) begin
     if (bridge_reset) begin
       frames_fetched <= '0;
+      fetched_word   <= '0;
       step           <= '0;
       pending        <= '0;
       pending_flag   <= '0;
@@ -86,20 +95,23 @@ module sram_response_reader #(
       burst_bad      <= 1'b0;
     end else if (reset) begin
       frames_fetched <= frames_freed;
+      fetched_word   <= freed_word;
       step           <= '0;
       pending        <= '0;
       burst_bad      <= 1'b0;
     end else begin
       pending      <= {pending[0], issue};
-      pending_flag <= {pending_flag[0], step == 4'd0};
-      pending_last <= {pending_last[0], step == 4'd8};
+      pending_flag <= {pending_flag[0], step == '0};
+      pending_last <= {pending_last[0], step == STEP_WIDTH'(BURST)};
 
       if (discard) begin
         frames_fetched <= frames_fetched + 1'b1;
+        fetched_word   <= fetched_word + 9'(BURST);
       end else if (issue) begin
-        if (step == 4'd8) begin
+        if (step == STEP_WIDTH'(BURST)) begin
           step           <= '0;
           frames_fetched <= frames_fetched + 1'b1;
+          fetched_word   <= fetched_word + 9'(BURST);
         end else begin
           step <= step + 1'b1;
         end

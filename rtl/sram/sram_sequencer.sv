@@ -1,5 +1,6 @@
 // SRAM burst sequencer
 module sram_sequencer #(
+  parameter int BURST              = 10,
   parameter int READ_LATENCY       = 5,
   parameter bit WRITE_TO_READ_IDLE = 1'b1,
   parameter bit READ_TO_WRITE_IDLE = 1'b1
@@ -37,17 +38,22 @@ module sram_sequencer #(
   output logic        dq_oe
 );
 
+  localparam int WORD_WIDTH = $clog2(BURST);
+
   // A write counts as done once the parts have sampled its last word, even with the largest
   // board delays of the timing budget, so a reset after that point cannot cut it.
   localparam int DONE_DELAY = 6;
 
-  // Positions in the command and write-data FIFOs. The done counts survive a domain reset,
-  // and the fetch counts restart from them, so a burst cut by the reset is issued again.
+  // Positions in the command and write-data FIFOs, in bursts and, for the data, in words. The
+  // done counts survive a domain reset, and the fetch counts restart from them, so a burst cut
+  // by the reset is issued again.
   logic [4:0]  command_fetched, command_done;
   logic [9:0]  data_issued, data_done;
+  logic [8:0]  data_issued_word, data_done_word;
   logic [1:0]  completed;
   logic [4:0]  command_done_next;
   logic [9:0]  data_done_next;
+  logic [8:0]  data_done_word_next;
 
   // Next command
   logic [1:0]  fetch_pending;
@@ -58,12 +64,12 @@ module sram_sequencer #(
   logic [11:0] next_entry;
 
   // Burst in progress
-  logic        burst_active;
-  logic [2:0]  burst_word;
-  logic        burst_write;
-  logic        burst_port;
-  logic [11:0] burst_entry;
-  logic [5:0]  burst_frame;
+  logic                  burst_active;
+  logic [WORD_WIDTH-1:0] burst_word;
+  logic                  burst_write;
+  logic                  burst_port;
+  logic [11:0]           burst_entry;
+  logic [8:0]            burst_base;
   logic        last_active;
   logic        last_write;
   logic        data_ready;
@@ -76,8 +82,8 @@ module sram_sequencer #(
   logic        emit_write;
   logic        emit_port;
   logic [11:0] emit_entry;
-  logic [2:0]  emit_word;
-  logic [5:0]  emit_frame;
+  logic [WORD_WIDTH-1:0] emit_word;
+  logic [8:0]  emit_base;
   logic        emit_last;
 
   logic [1:0]              write_stage;
@@ -98,28 +104,32 @@ module sram_sequencer #(
   assign emit_write = burst_active ? burst_write : next_write;
   assign emit_port  = burst_active ? burst_port  : next_port;
   assign emit_entry = burst_active ? burst_entry : next_entry;
-  assign emit_word  = burst_active ? burst_word  : 3'd0;
-  assign emit_frame = burst_active ? burst_frame : data_issued[5:0];
-  assign emit_last  = emit && emit_word == 3'd7;
+  assign emit_word  = burst_active ? burst_word  : '0;
+  assign emit_base  = burst_active ? burst_base  : data_issued_word;
+  assign emit_last  = emit && emit_word == WORD_WIDTH'(BURST - 1);
 
-  // Read the write data so that it reaches dq_code two cycles after the address register
-  assign data_read_addr = {emit_frame, emit_word};
+  // Read the write data so that it reaches dq_code two cycles after the address register. Bursts
+  // lie back to back in the FIFO, so a burst's words start anywhere in the 512 words.
+  assign data_read_addr = emit_base + 9'(emit_word);
 
   // Count completions, never in a reset cycle
   assign write_done         = done_stage[DONE_DELAY-1] && !reset;
   assign completed          = 2'(write_done) + 2'(read_done && !reset);
   assign command_done_next  = command_done + 5'(completed);
-  assign data_done_next     = data_done + 10'(write_done);
-  assign command_free_count = 5'(completed);
-  assign data_free_count    = write_done ? 10'd8 : 10'd0;
+  assign data_done_next      = data_done + 10'(write_done);
+  assign data_done_word_next = data_done_word + (write_done ? 9'(BURST) : 9'd0);
+  assign command_free_count  = 5'(completed);
+  assign data_free_count     = write_done ? 10'(BURST) : 10'd0;
 
   always_ff @(posedge clk or posedge bridge_reset) begin
     if (bridge_reset) begin
-      command_done <= '0;
-      data_done    <= '0;
+      command_done   <= '0;
+      data_done      <= '0;
+      data_done_word <= '0;
     end else begin
-      command_done <= command_done_next;
-      data_done    <= data_done_next;
+      command_done   <= command_done_next;
+      data_done      <= data_done_next;
+      data_done_word <= data_done_word_next;
     end
   end
 
@@ -151,31 +161,36 @@ module sram_sequencer #(
   // Burst engine
   always_ff @(posedge clk or posedge bridge_reset) begin
     if (bridge_reset) begin
-      data_issued     <= '0;
-      burst_active    <= 1'b0;
-      burst_word      <= '0;
-      burst_write     <= 1'b0;
-      burst_port      <= 1'b0;
-      burst_entry     <= '0;
-      burst_frame     <= '0;
-      last_active     <= 1'b0;
-      last_write      <= 1'b0;
+      data_issued      <= '0;
+      data_issued_word <= '0;
+      burst_active     <= 1'b0;
+      burst_word       <= '0;
+      burst_write      <= 1'b0;
+      burst_port       <= 1'b0;
+      burst_entry      <= '0;
+      burst_base       <= '0;
+      last_active      <= 1'b0;
+      last_write       <= 1'b0;
     end else if (reset) begin
-      data_issued     <= data_done_next;
-      burst_active    <= 1'b0;
-      last_active     <= 1'b0;
+      data_issued      <= data_done_next;
+      data_issued_word <= data_done_word_next;
+      burst_active     <= 1'b0;
+      last_active      <= 1'b0;
     end else begin
       if (start) begin
         burst_active <= 1'b1;
-        burst_word   <= 3'd1;
+        burst_word   <= WORD_WIDTH'(1);
         burst_write  <= next_write;
         burst_port   <= next_port;
         burst_entry  <= next_entry;
-        burst_frame  <= data_issued[5:0];
-        if (next_write) data_issued <= data_issued + 1'b1;
+        burst_base   <= data_issued_word;
+        if (next_write) begin
+          data_issued      <= data_issued + 1'b1;
+          data_issued_word <= data_issued_word + 9'(BURST);
+        end
       end else if (burst_active) begin
         burst_word <= burst_word + 1'b1;
-        if (burst_word == 3'd7) burst_active <= 1'b0;
+        if (burst_word == WORD_WIDTH'(BURST - 1)) burst_active <= 1'b0;
       end
 
       last_active <= emit;
@@ -183,7 +198,7 @@ module sram_sequencer #(
     end
   end
 
-  // Resources for the next burst, registered. Bursts start at least eight cycles apart, so a flag
+  // Resources for the next burst, registered. Bursts start at least BURST cycles apart, so a flag
   // one cycle old is safe. The data count only grows between starts, and five bursts of room
   // cover the two that can still be in the read path, the one starting and the lag of the flag.
   always_ff @(posedge clk or posedge bridge_reset) begin
@@ -192,7 +207,7 @@ module sram_sequencer #(
       read_room  <= 1'b0;
     end else begin
       data_ready <= data_frames != data_issued;
-      read_room  <= read_space >= 10'd40;
+      read_room  <= read_space >= 10'(5 * BURST);
     end
   end
 
@@ -211,7 +226,7 @@ module sram_sequencer #(
       sram_bw_n <= '1;
       sram_oe_n <= 1'b1;
     end else begin
-      if (emit) sram_addr <= {4'd0, emit_port, emit_entry, emit_word};
+      if (emit) sram_addr <= 20'({emit_port, emit_entry, emit_word});
       sram_ce_n <= !emit;
       sram_we_n <= !(emit && emit_write);
       sram_bw_n <= {8{!(emit && emit_write)}};

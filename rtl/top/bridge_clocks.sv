@@ -21,7 +21,7 @@ module bridge_clocks (
   logic tx_pll_left_eclk;
   logic tx_pll_right_eclk;
 
-  // Core PLL: VCO 720 MHz, 90, 120 and 120 MHz shifted by 90 degrees. The
+  // Core PLL: VCO 720 MHz, 90, 120 and 120 MHz 285 degrees behind. The
   // loop filter attributes are the values ecppll writes, because nextpnr
   // writes zero for any that is missing. The sites are fixed, because nextpnr
   // otherwise gives the reference pin's dedicated PLL to the first PLL by name.
@@ -41,8 +41,8 @@ module bridge_clocks (
     .CLKOS_FPHASE  (0),
     .CLKOS2_ENABLE ("ENABLED"),
     .CLKOS2_DIV    (6),
-    .CLKOS2_CPHASE (5),
-    .CLKOS2_FPHASE (4)
+    .CLKOS2_CPHASE (8),
+    .CLKOS2_FPHASE (6)
   ) u_core_pll (
     .CLKI         (ref_clk),
     .CLKFB        (core_clk),

@@ -72,6 +72,7 @@ module bridge_top (
   logic            tx_reset;
   logic            tx_left_reset;
   logic            sram_reset;
+  logic            sram_bridge_reset;
   logic            sram_cap_reset;
   logic [3:0]      rx_reset;
 
@@ -140,14 +141,29 @@ module bridge_top (
   // Domain resets: the whole-bridge reset, or a RESET_CTRL bit of the
   // management port asserted synchronously. The core also keeps the
   // whole-bridge reset alone, so that only a core reset advances the epoch.
+  logic core_reset_synchronized;
+  logic sram_reset_synchronized;
+
   domain_reset_control u_core_reset (
     .clk(core_clk), .bridge_reset_async(bridge_reset), .request(domain_reset_request[0]),
-    .bridge_reset(core_bridge_reset), .request_sync(), .domain_reset(core_reset)
+    .bridge_reset(core_bridge_reset), .request_sync(), .domain_reset(core_reset_synchronized)
   );
   domain_reset_control u_sram_reset (
     .clk(sram_clk), .bridge_reset_async(bridge_reset), .request(domain_reset_request[1]),
-    .bridge_reset(), .request_sync(), .domain_reset(sram_reset)
+    .bridge_reset(sram_bridge_reset), .request_sync(), .domain_reset(sram_reset_synchronized)
   );
+
+  // Copy the core and SRAM resets once more. The synchronizers sit with the management logic in
+  // a corner of the die, and the copies can be placed among their loads.
+  always_ff @(posedge core_clk or posedge core_bridge_reset) begin
+    if (core_bridge_reset) core_reset <= 1'b1;
+    else                   core_reset <= core_reset_synchronized;
+  end
+
+  always_ff @(posedge sram_clk or posedge sram_bridge_reset) begin
+    if (sram_bridge_reset) sram_reset <= 1'b1;
+    else                   sram_reset <= sram_reset_synchronized;
+  end
   domain_reset_control u_sram_cap_reset (
     .clk(sram_cap_clk), .bridge_reset_async(bridge_reset), .request(domain_reset_request[1]),
     .bridge_reset(), .request_sync(), .domain_reset(sram_cap_reset)
@@ -252,6 +268,37 @@ module bridge_top (
     end
   end
 
+  // SRAM controller, core side and pin side
+  logic             sram_command_valid;
+  logic             sram_command_ready;
+  logic             sram_command_write;
+  logic             sram_command_port;
+  logic [11:0]      sram_command_entry;
+  logic [7:0]       sram_command_tag;
+  logic [63:0]      sram_command_data;
+  logic             sram_response_valid;
+  logic             sram_response_ready;
+  logic [7:0]       sram_response_tag;
+  logic [63:0]      sram_response_data;
+  logic             sram_response_last;
+  logic             sram_response_bad;
+  logic             sram_in_reset;
+  logic [3:0][31:0] sram_counters;
+  logic             sram_corrected;
+  logic             sram_uncorrectable;
+
+  logic [19:0]      controller_addr;
+  logic [7:0]       controller_bw_n;
+  logic             controller_ce_n;
+  logic             controller_we_n;
+  logic             controller_adv_ld_n;
+  logic             controller_oe_n;
+  logic             controller_cke_n;
+  logic             controller_zz;
+  logic [71:0]      controller_dq_out;
+  logic             controller_dq_oe;
+  logic [71:0]      controller_dq_in;
+
   bridge_core u_core (
     .core_clk              (core_clk),
     .core_reset            (core_reset),
@@ -277,7 +324,61 @@ module bridge_top (
     .snapshot_acknowledge  (snapshot_acknowledge[0]),
     .counter_read_index    (counter_read_index),
     .counter_read_data     (counter_read_data[0]),
-    .counter_read_hit      (counter_read_hit[0])
+    .counter_read_hit      (counter_read_hit[0]),
+    .sram_command_valid    (sram_command_valid),
+    .sram_command_ready    (sram_command_ready),
+    .sram_command_write    (sram_command_write),
+    .sram_command_port     (sram_command_port),
+    .sram_command_entry    (sram_command_entry),
+    .sram_command_tag      (sram_command_tag),
+    .sram_command_data     (sram_command_data),
+    .sram_response_valid   (sram_response_valid),
+    .sram_response_ready   (sram_response_ready),
+    .sram_response_tag     (sram_response_tag),
+    .sram_response_data    (sram_response_data),
+    .sram_response_last    (sram_response_last),
+    .sram_response_bad     (sram_response_bad),
+    .sram_in_reset         (sram_in_reset)
+  );
+
+  // SRAM controller
+  sram_controller #(
+    .BURST (10)
+  ) u_sram (
+    .core_clk            (core_clk),
+    .core_reset          (core_reset),
+    .core_bridge_reset   (core_bridge_reset),
+    .command_valid       (sram_command_valid),
+    .command_ready       (sram_command_ready),
+    .command_write       (sram_command_write),
+    .command_port        (sram_command_port),
+    .command_entry       (sram_command_entry),
+    .command_tag         (sram_command_tag),
+    .command_data        (sram_command_data),
+    .response_valid      (sram_response_valid),
+    .response_ready      (sram_response_ready),
+    .response_tag        (sram_response_tag),
+    .response_data       (sram_response_data),
+    .response_last       (sram_response_last),
+    .response_bad        (sram_response_bad),
+    .sram_in_reset       (sram_in_reset),
+    .sram_clk            (sram_clk),
+    .sram_reset          (sram_reset),
+    .sram_bridge_reset   (sram_bridge_reset),
+    .sram_addr           (controller_addr),
+    .sram_bw_n           (controller_bw_n),
+    .sram_ce_n           (controller_ce_n),
+    .sram_we_n           (controller_we_n),
+    .sram_adv_ld_n       (controller_adv_ld_n),
+    .sram_oe_n           (controller_oe_n),
+    .sram_cke_n          (controller_cke_n),
+    .sram_zz             (controller_zz),
+    .sram_dq_out         (controller_dq_out),
+    .sram_dq_oe          (controller_dq_oe),
+    .sram_dq_in          (controller_dq_in),
+    .counters            (sram_counters),
+    .corrected_event     (sram_corrected),
+    .uncorrectable_event (sram_uncorrectable)
   );
 
   // SRAM clocks, forwarded inverted so that address and control are
@@ -292,31 +393,45 @@ module bridge_top (
     );
   end
 
-  // SRAM address and control, held at their inactive levels
+  // SRAM address, byte writes and control in I/O-cell registers on sram_clk
   for (genvar bit_index = 0; bit_index < 20; bit_index++) begin : sram_address
-    OFS1P3DX u_reg (.D(1'b0), .SP(1'b1), .SCLK(sram_clk), .CD(sram_reset), .Q(sram_addr[bit_index]));
+    OFS1P3DX u_reg (.D(controller_addr[bit_index]), .SP(1'b1), .SCLK(sram_clk), .CD(sram_reset),
+                    .Q(sram_addr[bit_index]));
   end
 
   for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : sram_byte_write
-    OFS1P3BX u_reg (.D(1'b1), .SP(1'b1), .SCLK(sram_clk), .PD(sram_reset), .Q(sram_bw_n[byte_index]));
+    OFS1P3BX u_reg (.D(controller_bw_n[byte_index]), .SP(1'b1), .SCLK(sram_clk), .PD(sram_reset),
+                    .Q(sram_bw_n[byte_index]));
   end
 
-  OFS1P3BX u_sram_ce_n     (.D(1'b1), .SP(1'b1), .SCLK(sram_clk), .PD(sram_reset), .Q(sram_ce_n));
-  OFS1P3BX u_sram_we_n     (.D(1'b1), .SP(1'b1), .SCLK(sram_clk), .PD(sram_reset), .Q(sram_we_n));
-  OFS1P3DX u_sram_adv_ld_n (.D(1'b0), .SP(1'b1), .SCLK(sram_clk), .CD(sram_reset), .Q(sram_adv_ld_n));
-  OFS1P3BX u_sram_oe_n     (.D(1'b1), .SP(1'b1), .SCLK(sram_clk), .PD(sram_reset), .Q(sram_oe_n));
-  OFS1P3DX u_sram_cke_n    (.D(1'b0), .SP(1'b1), .SCLK(sram_clk), .CD(sram_reset), .Q(sram_cke_n));
-  OFS1P3DX u_sram_zz       (.D(1'b0), .SP(1'b1), .SCLK(sram_clk), .CD(sram_reset), .Q(sram_zz));
+  OFS1P3BX u_sram_ce_n     (.D(controller_ce_n),     .SP(1'b1), .SCLK(sram_clk), .PD(sram_reset), .Q(sram_ce_n));
+  OFS1P3BX u_sram_we_n     (.D(controller_we_n),     .SP(1'b1), .SCLK(sram_clk), .PD(sram_reset), .Q(sram_we_n));
+  OFS1P3DX u_sram_adv_ld_n (.D(controller_adv_ld_n), .SP(1'b1), .SCLK(sram_clk), .CD(sram_reset), .Q(sram_adv_ld_n));
+  OFS1P3BX u_sram_oe_n     (.D(controller_oe_n),     .SP(1'b1), .SCLK(sram_clk), .PD(sram_reset), .Q(sram_oe_n));
+  OFS1P3DX u_sram_cke_n    (.D(controller_cke_n),    .SP(1'b1), .SCLK(sram_clk), .CD(sram_reset), .Q(sram_cke_n));
+  OFS1P3DX u_sram_zz       (.D(controller_zz),       .SP(1'b1), .SCLK(sram_clk), .CD(sram_reset), .Q(sram_zz));
 
-  // SRAM data, inputs only with capture registers. The registers have no
-  // load yet and are kept so that the pins keep their I/O-cell registers.
+  // SRAM data. The output, tristate and capture registers of a pin share
+  // one I/O cell and therefore one clock, so all three run on sram_cap_clk.
+  // The controller's write data reaches them from sram_clk 6.6 ns before
+  // they sample it, and it takes their capture on the falling edge of
+  // sram_clk, as the SRAM interface timing derives.
+  logic [71:0] sram_dq_drive;
+  logic [71:0] sram_dq_off;
+
   for (genvar bit_index = 0; bit_index < 72; bit_index++) begin : sram_data
     logic pad_in;
 
-    BB u_pad (.I(1'b0), .T(1'b1), .O(pad_in), .B(sram_dq[bit_index]));
+    BB u_pad (.I(sram_dq_drive[bit_index]), .T(sram_dq_off[bit_index]), .O(pad_in), .B(sram_dq[bit_index]));
 
-    (* keep *)
-    IFS1P3DX u_capture (.D(pad_in), .SP(1'b1), .SCLK(sram_cap_clk), .CD(sram_cap_reset), .Q());
+    OFS1P3DX u_drive (.D(controller_dq_out[bit_index]), .SP(1'b1), .SCLK(sram_cap_clk), .CD(sram_cap_reset),
+                      .Q(sram_dq_drive[bit_index]));
+
+    OFS1P3BX u_tristate (.D(!controller_dq_oe), .SP(1'b1), .SCLK(sram_cap_clk), .PD(sram_cap_reset),
+                         .Q(sram_dq_off[bit_index]));
+
+    IFS1P3DX u_capture (.D(pad_in), .SP(1'b1), .SCLK(sram_cap_clk), .CD(sram_cap_reset),
+                        .Q(controller_dq_in[bit_index]));
   end
 
   // Management bus, sampled into I/O-cell registers. The sample registers
@@ -391,12 +506,43 @@ module bridge_top (
 
   assign domain_in_reset = {rx_reset, tx_reset, sram_reset, core_reset};
 
-  // Only the core has counters and events so far. The other domains answer
-  // a snapshot at once with no counters.
-  assign event_toggle[16:1]        = '0;
-  assign snapshot_acknowledge[6:1] = snapshot_request[6:1];
-  assign counter_read_data[6:1]    = '0;
-  assign counter_read_hit[6:1]     = '0;
+  // SRAM counters (0xE0 to 0xE3) and ECC events for the management port
+  logic [1:0] sram_event_toggle;
+
+  counter_snapshot #(
+    .N     (4),
+    .INDEX ({8'hE3, 8'hE2, 8'hE1, 8'hE0})
+  ) u_sram_snapshot (
+    .clk                  (sram_clk),
+    .reset                (sram_bridge_reset),
+    .counters             (sram_counters),
+    .snapshot_request     (snapshot_request[1]),
+    .snapshot_acknowledge (snapshot_acknowledge[1]),
+    .mgmt_clk             (mgmt_clk),
+    .mgmt_reset           (mgmt_reset),
+    .read_index           (counter_read_index),
+    .read_data            (counter_read_data[1]),
+    .read_hit             (counter_read_hit[1])
+  );
+
+  event_toggle #(
+    .N (2)
+  ) u_sram_events (
+    .clk    (sram_clk),
+    .reset  (sram_bridge_reset),
+    .pulse  ({sram_corrected, sram_uncorrectable}),
+    .toggle (sram_event_toggle)
+  );
+
+  // Only the core and the SRAM have counters and events so far. The other
+  // domains answer a snapshot at once with no counters.
+  assign event_toggle[16]          = sram_event_toggle[1];
+  assign event_toggle[15:3]        = '0;
+  assign event_toggle[2]           = sram_event_toggle[0];
+  assign event_toggle[1]           = 1'b0;
+  assign snapshot_acknowledge[6:2] = snapshot_request[6:2];
+  assign counter_read_data[6:2]    = '0;
+  assign counter_read_hit[6:2]     = '0;
 
   // Status LEDs
   logic [3:0] link_up_sync;

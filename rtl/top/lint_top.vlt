@@ -1,6 +1,6 @@
 `verilator_config
 
-// Unused outputs of device cells, and capture registers that have no load yet
+// Unused outputs of device cells
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/*.sv"
 
 // The device cells take the DDR reset asynchronously, and some of their models sample it on a clock

@@ -77,6 +77,8 @@ module link_partner
   int  count_injected_control = 0;
   int  count_injected_rx = 0;
   int  count_pauses = 0;
+  int  count_restarts = 0;
+  int  count_syncs_received = 0;
   int  longest_align_gap = 0;
   string first_protocol_error = "";
 
@@ -116,6 +118,7 @@ module link_partner
     header = received_headers.pop_front();
     payload = received_payloads.pop_front();
     pool = receive_pool(message_type(header));
+    if (pool >= 0) popped[pool]++;
     if (pool >= 0 && !external_grants)
       release_times[pool].push_back($realtime + real'(random_range(0, credit_hold_ns)) * 1000.0);
     return 1;
@@ -188,6 +191,45 @@ module link_partner
     foreach (consumed[i]) consumed[i] = 0;
   endfunction
 
+  // Reset this end of the link alone, as its own reset would. Its link sequences, replay buffer,
+  // frames not yet handed on and messages not yet sent are lost, and a SYNC handshake brings the
+  // bridge back into step. The grants restart at what the upper layer can still take.
+  function automatic void reset_link();
+    $display("[%0t] %s: link state reset", $time, NAME);
+    count_restarts++;
+    next_sequence = 0;
+    oldest_unacked = 0;
+    resend_sequence = 0;
+    expected_sequence = 0;
+    nak_outstanding = 0;
+    ack_request = 0;
+    nak_request = 0;
+    frame_bytes.delete();
+    frame_stamped = 0;
+    ending_headers.delete();
+    rx_frame.delete();
+    send_headers.delete();
+    send_payloads.delete();
+    received_headers.delete();
+    received_payloads.delete();
+    for (int p = 0; p < 2; p++) begin
+      granted_committed[p] = popped[p];
+      grant_offset[p] = popped[p];
+      credit_dirty[p] = 1;
+    end
+    foreach (consumed[i]) consumed[i] = 0;
+    foreach (bridge_total[i]) begin
+      bridge_total[i] = 0;
+      bridge_total_seen[i] = 0;
+    end
+    foreach (recharge[i]) recharge[i] = 0;
+    restarting = 1;
+    restart_columns = 0;
+    sync_answer = 0;
+    answer_given = 0;
+    link_up = 0;
+  endfunction
+
   function automatic void protocol_error(input string text);
     count_protocol_errors++;
     if (first_protocol_error == "") first_protocol_error = text;
@@ -240,6 +282,15 @@ module link_partner
 
   int  granted_total[2];
   int  granted_committed[2];
+  int  grant_offset[2];
+  int  popped[2];
+
+  // Link restart: RESTART words until the bridge answers, an ANSWER after each of its RESTARTs
+  bit  restarting = 1;
+  int  restart_columns = 0;
+  bit  sync_answer = 0;
+  bit  answer_given = 0;
+  bit  recharge[REPLAY_DEPTH];
   bit  credit_dirty[2];
   int  credit_round_robin = 0;
   int  columns_since_align = 0;
@@ -251,6 +302,8 @@ module link_partner
     for (int p = 0; p < 2; p++) begin
       granted_total[p] = 0;
       granted_committed[p] = 0;
+      grant_offset[p] = 0;
+      popped[p] = 0;
       credit_dirty[p] = 0;
     end
     foreach (bridge_total[i]) begin
@@ -385,6 +438,16 @@ module link_partner
     columns_since_align++;
     columns_since_refresh++;
 
+    if (restarting && restart_columns > 0) restart_columns--;
+    if (sync_answer || (restarting && restart_columns == 0)) begin
+      control_column(SYM_K28_4, 8'h04, 8'(oldest_unacked), {6'd0, sync_answer, restarting}, column, control, flip);
+      if (verbose) $display("[%0t] %s: SYNC%s%s from %0d", $time, NAME, restarting ? " RESTART" : "",
+                            sync_answer ? " ANSWER" : "", oldest_unacked);
+      sync_answer = 0;
+      restart_columns = 64;
+      return;
+    end
+
     if (nak_request) begin
       nak_request = 0;
       count_naks_sent++;
@@ -408,8 +471,8 @@ module link_partner
       if (credit_dirty[p]) begin
         credit_dirty[p] = 0;
         credit_round_robin = (p + 1) % GRANT_POOLS;
-        control_column(SYM_K28_3, 8'h03, {4'(p), 4'(granted_total[p] >> 8)}, 8'(granted_total[p]),
-                       column, control, flip);
+        control_column(SYM_K28_3, 8'h03, {4'(p), 4'((granted_total[p] - grant_offset[p]) >> 8)},
+                       8'(granted_total[p] - grant_offset[p]), column, control, flip);
         return;
       end
     end
@@ -417,6 +480,12 @@ module link_partner
     // resend after a NAK or a timeout
     if (resend_sequence != next_sequence) begin
       frame_stamped = 0;
+      if (recharge[resend_sequence % REPLAY_DEPTH]) begin
+        header_t replayed;
+        for (int m = 0; m < 12; m++) replayed[8*m +: 8] = replay_frames[resend_sequence % REPLAY_DEPTH][2 + m];
+        consume_credit(replayed);
+        recharge[resend_sequence % REPLAY_DEPTH] = 0;
+      end
       start_frame(replay_frames[resend_sequence % REPLAY_DEPTH]);
       resend_sequence = (resend_sequence + 1) % 256;
       count_frames_replayed++;
@@ -425,7 +494,7 @@ module link_partner
     end
 
     // send a new frame
-    if (send_headers.size() != 0 && unacknowledged() < REPLAY_DEPTH && credit_allows(send_headers[0])) begin
+    if (!restarting && send_headers.size() != 0 && unacknowledged() < REPLAY_DEPTH && credit_allows(send_headers[0])) begin
       header_t header;
       payload_t payload;
       header = send_headers.pop_front();
@@ -433,6 +502,7 @@ module link_partner
       consume_credit(header);
       if (unacknowledged() == 0) last_ack_progress = now;
       replay_frames[next_sequence % REPLAY_DEPTH] = build_frame(8'(next_sequence), header, payload);
+      recharge[next_sequence % REPLAY_DEPTH] = 0;
       frame_header = header;
       frame_stamped = stamp_frames;
       start_frame(replay_frames[next_sequence % REPLAY_DEPTH]);
@@ -747,6 +817,7 @@ module link_partner
   endfunction
 
   function automatic void request_nak();
+    if (restarting) return;
     if (nak_outstanding &&
         $realtime - last_nak_time < real'(nak_interval_cycles) * LINK_CYCLE_NS * 1000.0) return;
     nak_outstanding = 1;
@@ -813,7 +884,8 @@ module link_partner
 
     // control word
     if (column[0].control && !column[0].error &&
-        (column[0].value == SYM_K28_1 || column[0].value == SYM_K28_2 || column[0].value == SYM_K28_3)) begin
+        (column[0].value == SYM_K28_1 || column[0].value == SYM_K28_2 || column[0].value == SYM_K28_3 ||
+         column[0].value == SYM_K28_4)) begin
       receive_control(column);
       return;
     end
@@ -828,7 +900,8 @@ module link_partner
   function automatic void receive_control(input symbol_t column[4]);
     logic [7:0] code;
     int value;
-    code = column[0].value == SYM_K28_1 ? 8'h01 : column[0].value == SYM_K28_2 ? 8'h02 : 8'h03;
+    code = column[0].value == SYM_K28_1 ? 8'h01 : column[0].value == SYM_K28_2 ? 8'h02 :
+           column[0].value == SYM_K28_4 ? 8'h04 : 8'h03;
     for (int lane = 1; lane < 4; lane++)
       if (column[lane].control || column[lane].error) begin
         if (verbose) $display("[%0t] %s: control word with a code error", $time, NAME);
@@ -837,7 +910,8 @@ module link_partner
         return;
       end
     if (control_check(code, column[1].value, column[2].value) != column[3].value ||
-        (code != 8'h03 && column[2].value != 8'h00)) begin
+        (code inside {8'h01, 8'h02} && column[2].value != 8'h00) ||
+        (code == 8'h04 && column[2].value[7:2] != 6'd0)) begin
       if (verbose) $display("[%0t] %s: bad control word %02h %02h %02h %02h", $time, NAME, column[0].value,
                             column[1].value, column[2].value, column[3].value);
       count_bad_controls++;
@@ -846,6 +920,7 @@ module link_partner
     end
 
     value = int'(column[1].value);
+    if (code inside {8'h01, 8'h02}) answer_given = 0;
     case (code)
       8'h01: begin
         count_acks_received++;
@@ -869,6 +944,38 @@ module link_partner
           count_stale_acks++;
         end
       end
+      8'h04: begin
+        count_syncs_received++;
+        if (verbose) $display("[%0t] %s: SYNC flags %0d sequence %0d", $time, NAME, column[2].value, value);
+        // RESTART: expect its sequence, resend the replay buffer and lower the grants. A repeat,
+        // before any frame, ACK or NAK of the bridge's new start, is only answered again.
+        if (column[2].value[0]) begin
+          expected_sequence = value;
+          nak_outstanding = 0;
+          resend_sequence = oldest_unacked;
+          last_ack_progress = $realtime;
+          if (!answer_given) begin
+            foreach (consumed[i]) consumed[i] = 0;
+            for (int k = 0; k < unacknowledged(); k++) recharge[(oldest_unacked + k) % REPLAY_DEPTH] = 1;
+            for (int p = 0; p < 2; p++) begin
+              grant_offset[p] = granted_committed[p];
+              credit_dirty[p] = 1;
+            end
+          end
+          answer_given = 1;
+          sync_answer = 1;
+        end
+        // ANSWER to this end's restart
+        if (column[2].value[1] && restarting) begin
+          expected_sequence = value;
+          restarting = 0;
+          foreach (bridge_total[i]) begin
+            bridge_total[i] = 0;
+            bridge_total_seen[i] = 0;
+          end
+          $display("[%0t] %s: link restart answered, expecting %0d", $time, NAME, value);
+        end
+      end
       default: begin
         int pool;
         int total;
@@ -883,7 +990,7 @@ module link_partner
         end
         bridge_total[pool] = total;
         bridge_total_seen[pool] = 1;
-        if (tx_active && !link_up) begin
+        if (tx_active && !restarting && !link_up) begin
           link_up = 1;
           $display("[%0t] %s: link up", $time, NAME);
         end
@@ -907,6 +1014,12 @@ module link_partner
       if (verbose) $display("[%0t] %s: frame error, expected %0d", $time, NAME, expected_sequence);
       rx_frame.delete();
       request_nak();
+      return;
+    end
+
+    // frames before the answer to a restart are dropped unanswered
+    if (restarting) begin
+      rx_frame.delete();
       return;
     end
 
@@ -958,6 +1071,7 @@ module link_partner
       received_stamp_times.push_back(rx_frame_start);
     end
     count_frames_committed++;
+    answer_given = 0;
     expected_sequence = (expected_sequence + 1) % 256;
     nak_outstanding = 0;
     disturbances_at_commit = rx_disturbances;

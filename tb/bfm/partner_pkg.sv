@@ -5,6 +5,7 @@ package partner_pkg;
   localparam logic [7:0] SYM_K28_1 = 8'h3C;
   localparam logic [7:0] SYM_K28_2 = 8'h5C;
   localparam logic [7:0] SYM_K28_3 = 8'h7C;
+  localparam logic [7:0] SYM_K28_4 = 8'h9C;
   localparam logic [7:0] SYM_K28_5 = 8'hBC;
   localparam logic [7:0] SYM_K27_7 = 8'hFB;
 

@@ -1,17 +1,19 @@
 // Transport delay for primitive models
-module transport_delay (
-  input  logic a,
-  input  int   delay_ps,
-  output logic z
+module transport_delay #(
+  parameter int WIDTH = 1
+) (
+  input  logic [WIDTH-1:0] a,
+  input  int               delay_ps,
+  output logic [WIDTH-1:0] z
 );
   timeunit 1ps;
   timeprecision 1ps;
 
-  longint change_times[$];
-  logic   change_values[$];
-  event   changed;
+  longint           change_times[$];
+  logic [WIDTH-1:0] change_values[$];
+  event             changed;
 
-  initial z = 1'b0;
+  initial z = '0;
 
   always @(a) begin
     change_times.push_back(longint'($time) + longint'(delay_ps));

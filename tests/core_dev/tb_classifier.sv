@@ -9,6 +9,7 @@ module tb_classifier;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  wire  counter_reset = rst;
   always #5 clk = !clk;
 
   logic [2:0]       rxq_valid;
@@ -40,6 +41,7 @@ module tb_classifier;
   logic [1:0]       write_dropped;
   logic [31:0]      count_reads, count_flushes, count_writes, count_fences, count_frontier_sets;
   logic [31:0]      count_dropped, count_window_errors, count_slot_waits;
+  logic [1:0]       epoch = 2'd0;
 
   classifier #(.LINK(LINK)) dut (.*);
 
@@ -124,6 +126,14 @@ module tb_classifier;
     @(negedge clk);
     slot_free_valid[port] = 1'b0;
   endtask
+
+  // Put the epoch that the host last saw into H[5:4]
+  function automatic word_queue_t mark_epoch(input word_queue_t words, input logic [1:0] value);
+    word_queue_t result;
+    result = words;
+    result[0][5:4] = value;
+    return result;
+  endfunction
 
   logic [69:0] got;
   logic [39:0] line0;
@@ -283,6 +293,25 @@ module tb_classifier;
     end
     expected_credits[0] += 12;
 
+    $display("classifier: requests of an old epoch");
+    epoch = 2'd2;
+    drops_before = count_dropped;
+    send(0, make_message(MSG_READ, 6'd52, 16'd3000, line0, '0, 0, '0));
+    send(0, mark_epoch(make_message(MSG_WRITE, 6'd35, 16'd101, line0, '0, 16, 16'h0C0C), 2'd1));
+    send(2, mark_epoch(make_message(MSG_FENCE, 6'd37, 16'd630, '0, '0, 0, '0), 2'd3));
+    send(0, mark_epoch(make_message(MSG_READ, 6'd52, 16'd3001, line0, '0, 0, '0), 2'd2));
+    send(2, mark_epoch(make_message(MSG_FENCE, 6'd37, 16'd640, '0, '0, 0, '0), 2'd2));
+    `WAIT_UNTIL(g_port[0].sink.items.size() == 36 && fence_sink.items.size() == 5, 300)
+    repeat (10) @(negedge clk);
+    `CHECK(g_port[0].sink.items.size() == 36 && g_port[0].sink.items[35][61:46] == 16'd3001,
+           "only the read of the current epoch forwarded")
+    `CHECK(fence_sink.items.size() == 5 && fence_sink.items[4] == {1'b0, 5'd5, 16'd640},
+           "only the fence of the current epoch forwarded")
+    `CHECK(count_dropped == drops_before + 3, "requests of an old epoch counted as dropped")
+    `CHECK(dropped_credits[0] == 2, "a write of an old epoch returns no entry credit")
+    expected_credits[0] += 1;
+    expected_credits[2] += 1;
+
     `CHECK(ready_changes == 0,
            $sformatf("queue readies never follow a request or fence ready (%0d changes inside a cycle)",
                      ready_changes))
@@ -291,11 +320,11 @@ module tb_classifier;
     `CHECK(credits[0] == expected_credits[0] && credits[1] == expected_credits[1] &&
            credits[2] == expected_credits[2],
            $sformatf("credits returned %0d %0d %0d", credits[0], credits[1], credits[2]))
-    `CHECK(count_reads == 23 && count_flushes == 12 && count_writes == 35 && count_fences == 3 &&
+    `CHECK(count_reads == 24 && count_flushes == 12 && count_writes == 35 && count_fences == 4 &&
            count_frontier_sets == 1,
            $sformatf("accept counters %0d %0d %0d %0d %0d", count_reads, count_flushes, count_writes,
                      count_fences, count_frontier_sets))
-    `CHECK(count_dropped == 11, $sformatf("drop counter %0d", count_dropped))
+    `CHECK(count_dropped == 14, $sformatf("drop counter %0d", count_dropped))
 
     report_result("classifier");
   end

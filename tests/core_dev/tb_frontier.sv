@@ -9,6 +9,7 @@ module tb_frontier;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  wire  counter_reset = rst;
   always #5 clk = !clk;
 
   logic [1:0]       epoch;

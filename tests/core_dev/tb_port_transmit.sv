@@ -20,6 +20,8 @@ module tb_port_transmit;
   logic [1:0]       fwd_class;
   logic             fwd_released;
   logic [6:0]       fwd_stall_index;
+  logic             fwd_supersede_valid;
+  logic [11:0]      fwd_supersede_entry;
   logic [8:0]       payload_read_address;
   logic [1:0][31:0] payload_read_data;
   logic             slot_free_valid;
@@ -34,14 +36,18 @@ module tb_port_transmit;
   logic [31:0]      txq_data;
   logic             txq_last;
   logic [1:0]       txq_class;
+  logic             txq_supersede_valid;
+  logic [11:0]      txq_supersede_entry;
   logic [31:0]      count_reads, count_flushes, count_writes, count_released, count_stall_cycles;
 
   port_transmit dut (.*);
 
-  tb_source #(.W(102)) fwd_source (.clk, .valid(fwd_valid), .ready(fwd_ready),
+  tb_source #(.W(115)) fwd_source (.clk, .valid(fwd_valid), .ready(fwd_ready),
                                    .payload({fwd_kind, fwd_requester, fwd_seq, fwd_line, fwd_slot, fwd_tag,
-                                             fwd_class, fwd_released, fwd_stall_index}));
-  tb_sink #(.W(35)) tx_sink (.clk, .valid(txq_valid), .ready(txq_ready), .payload({txq_class, txq_last, txq_data}));
+                                             fwd_class, fwd_released, fwd_stall_index, fwd_supersede_valid,
+                                             fwd_supersede_entry}));
+  tb_sink #(.W(48)) tx_sink (.clk, .valid(txq_valid), .ready(txq_ready),
+                             .payload({txq_supersede_valid, txq_supersede_entry, txq_class, txq_last, txq_data}));
 
   // Payload buffers of both classifiers and of the stall queue
   logic [31:0] buffer [2][512];
@@ -76,6 +82,8 @@ module tb_port_transmit;
     logic [1:0]  msg_class;
     logic        released;
     logic [6:0]  stall_index;
+    logic        supersede_valid;
+    logic [11:0] supersede_entry;
   } descriptor_t;
 
   descriptor_t sent [$];
@@ -83,7 +91,7 @@ module tb_port_transmit;
   task automatic forward(input descriptor_t d);
     sent.push_back(d);
     fwd_source.items.push_back({d.kind, d.requester, d.seq, d.line, d.slot, d.tag, d.msg_class, d.released,
-                                d.stall_index});
+                                d.stall_index, d.supersede_valid, d.supersede_entry});
   endtask
 
   function automatic descriptor_t random_descriptor(input int index);
@@ -97,6 +105,8 @@ module tb_port_transmit;
     d.msg_class = d.kind == KIND_WRITE ? CLASS_WRITE : 2'($urandom_range(1));
     d.released  = d.msg_class != CLASS_NEW && $urandom_range(1) == 1;
     d.stall_index = 7'($urandom);
+    d.supersede_valid = $urandom_range(1) == 1;
+    d.supersede_entry = 12'($urandom);
     return d;
   endfunction
 
@@ -116,7 +126,9 @@ module tb_port_transmit;
       descriptor_t d;
       word_queue_t words;
       logic [3:0]  msg_type;
+      logic [12:0] expected_supersede;
       d = sent[m];
+      expected_supersede = d.kind == KIND_WRITE ? {d.supersede_valid, d.supersede_entry} : 13'd0;
       msg_type = d.kind == KIND_WRITE ? MSG_WRITE : d.kind == KIND_FLUSH ? MSG_FLUSH : MSG_READ;
       words = make_message(msg_type, d.requester, d.seq, d.line, d.kind == KIND_WRITE ? d.tag : 22'd0, 0, '0);
       if (d.kind == KIND_WRITE) begin
@@ -133,7 +145,8 @@ module tb_port_transmit;
         end
       end
       foreach (words[w]) begin
-        if (position >= tx_sink.items.size() || tx_sink.items[position] != {d.msg_class, words[w]}) errors++;
+        if (position >= tx_sink.items.size()
+            || tx_sink.items[position] != {expected_supersede, d.msg_class, words[w]}) errors++;
         position++;
       end
     end
@@ -185,6 +198,28 @@ module tb_port_transmit;
     repeat (100) @(negedge clk);
     check_stream("200 messages with stalls");
 
+    $display("port_transmit: supersede fields of a write and of a read behind it");
+    begin
+      descriptor_t d;
+      d = random_descriptor(7);
+      d.kind            = KIND_WRITE;
+      d.msg_class       = CLASS_WRITE;
+      d.released        = 1'b0;
+      d.supersede_valid = 1'b1;
+      d.supersede_entry = 12'hA5C;
+      forward(d);
+      d = random_descriptor(8);
+      d.kind            = KIND_READ;
+      d.msg_class       = CLASS_NEW;
+      d.released        = 1'b0;
+      d.supersede_valid = 1'b1;
+      d.supersede_entry = 12'h3C3;
+      forward(d);
+    end
+    `WAIT_UNTIL(fwd_source.items.size() == 0, 400)
+    repeat (60) @(negedge clk);
+    check_stream("supersede held for the write, zero for the read");
+
     $display("port_transmit: write payload streams at one word a cycle");
     tx_sink.stall_percent = 0;
     tx_sink.items.delete();
@@ -210,7 +245,7 @@ module tb_port_transmit;
     end
     check_stream("single write");
 
-    `CHECK(count_reads + count_flushes + count_writes == 205, "message counters")
+    `CHECK(count_reads + count_flushes + count_writes == 207, "message counters")
     `CHECK(count_stall_cycles > 0 && count_stall_cycles == 32'(stall_cycles),
            $sformatf("stall counter %0d, %0d cycles seen", count_stall_cycles, stall_cycles))
 

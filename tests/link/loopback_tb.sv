@@ -29,23 +29,24 @@ module loopback_tb;
   assign rx_clk[0] = tx_clk[1] & forward[1];
   assign rx_clk[1] = tx_clk[0] & forward[0];
 
-  // Resets: whole bridge, and each domain alone
+  // Resets: both ends together, one end alone, and each domain alone
   logic       bridge_reset;
-  logic [1:0] tx_only_reset, core_only_reset;
+  logic [1:0] side_reset, tx_only_reset, core_only_reset;
   logic [1:0] rx_reset, tx_reset, core_reset;
+  wire  [1:0] whole_reset = {2{bridge_reset}} | side_reset;
 
   for (genvar s = 0; s < 2; s++) begin : reset_release
-    always @(posedge rx_clk[s] or posedge bridge_reset) begin
-      if (bridge_reset) rx_reset[s] <= 1'b1;
-      else              rx_reset[s] <= 1'b0;
+    always @(posedge rx_clk[s] or posedge whole_reset[s]) begin
+      if (whole_reset[s]) rx_reset[s] <= 1'b1;
+      else                rx_reset[s] <= 1'b0;
     end
-    always @(posedge tx_clk[s] or posedge bridge_reset) begin
-      if (bridge_reset) tx_reset[s] <= 1'b1;
-      else              tx_reset[s] <= tx_only_reset[s];
+    always @(posedge tx_clk[s] or posedge whole_reset[s]) begin
+      if (whole_reset[s]) tx_reset[s] <= 1'b1;
+      else                tx_reset[s] <= tx_only_reset[s];
     end
-    always @(posedge core_clk[s] or posedge bridge_reset) begin
-      if (bridge_reset) core_reset[s] <= 1'b1;
-      else              core_reset[s] <= core_only_reset[s];
+    always @(posedge core_clk[s] or posedge whole_reset[s]) begin
+      if (whole_reset[s]) core_reset[s] <= 1'b1;
+      else                core_reset[s] <= core_only_reset[s];
     end
   end
 
@@ -122,15 +123,17 @@ module loopback_tb;
   message_t expected [2][3][RING];
   int       expected_head [2][3];
   int       expected_tail [2][3];
-  int       lossy_limit [2][3];      // entries below this index may have been flushed by a core reset
+  int       lossy_limit [2][3];      // entries below this index may have been lost by a reset
+  bit       rewind_allowed [2][3];   // after a reset of this side, the far end may resend taken entries
+  int       rewinds [2];
   int       passed, failed;
   int       received [2];
   int       skipped [2];
   int       lossy [2];
   bit       send_enable [2];
   int       sent [2];
-  int       departures_expected [2];
-  int       departures_seen [2];
+  int       departures_expected [2][2];   // by sending side and requester link
+  int       departures_seen [2][2];
   int unsigned next_id;
 
   task automatic check(input bit condition, input string what);
@@ -231,7 +234,7 @@ module loopback_tb;
             active <= 1'b0;
             txq_valid[s] <= 1'b0;
             if (far_queue >= 0) push_expected(1 - s, far_queue, current);
-            if (departure_link >= 0) departures_expected[departure_link]++;
+            if (departure_link >= 0) departures_expected[s][departure_link]++;
             sent[s]++;
           end else begin
             index <= index + 1;
@@ -262,9 +265,13 @@ module loopback_tb;
     for (genvar q = 0; q < 3; q++) begin : queue
       logic [18:0][31:0] words;
       int                count;
+      logic              ready_draw;
+
+      // No word is taken while the core is in reset
+      assign rxq_ready[s][q] = ready_draw && !core_reset[s];
 
       always @(posedge core_clk[s]) begin
-        rxq_ready[s][q] <= burst || $urandom_range(4) != 0;
+        ready_draw <= burst || $urandom_range(4) != 0;
         if (core_reset[s]) begin
           count = 0;
         end else if (rxq_valid[s][q] && rxq_ready[s][q]) begin
@@ -293,6 +300,23 @@ module loopback_tb;
     slot = (KIND == 0) ? q : int'(words[0][9:8]);
     received[s]++;
     found = 1'b0;
+
+    // The first message after a reset of this side may be one it had taken, whose ACK was lost
+    if (rewind_allowed[s][slot]) begin
+      rewind_allowed[s][slot] = 1'b0;
+      for (int back = 1; back <= 64 && back <= expected_head[s][slot]; back++) begin
+        bit same;
+        m = expected[s][slot][(expected_head[s][slot] - back) % RING];
+        same = int'(m.length) == length;
+        for (int w = 0; w < length; w++) if (m.words[w] != words[w]) same = 1'b0;
+        if (same) begin
+          expected_head[s][slot] -= back;
+          rewinds[s]++;
+          break;
+        end
+      end
+    end
+
     while (expected_tail[s][slot] != expected_head[s][slot]) begin
       m = expected[s][slot][expected_head[s][slot] % RING];
       expected_head[s][slot]++;
@@ -312,19 +336,47 @@ module loopback_tb;
   endtask
 
   // Grants: pool 0 of a requester link is one shared credit over all queues, 24 frames deep so
-  // that the credit round trip does not throttle a burst
+  // that the credit round trip does not throttle a burst. After a far-end restart the endpoint
+  // lowers pool 0 by the port 0 requests it has committed, as a host's pool 0 counts them, so
+  // the other frames are taken off here, where pool 0 counts every frame.
   for (genvar s = 0; s < 2; s++) begin : grants
     int popped;
+    int frames_taken;
+    int restart_fix;
+
+    always @(posedge rx_clk[s]) begin
+      if (rx_reset[s]) begin
+        frames_taken = 0;
+        restart_fix  = 0;
+      end else begin
+        if (side[s].endpoint.restart_waiting && side[s].endpoint.restart_delay == '0)
+          restart_fix = int'(side[s].endpoint.committed_credit[0]) - frames_taken;
+        if (side[s].endpoint.copy_q || side[s].endpoint.count_unknown) frames_taken++;
+      end
+    end
+
     always @(posedge core_clk[s]) begin
-      if ((rxq_valid[s] & rxq_ready[s] & rxq_last[s]) != 3'b000) popped <= popped + $countones(rxq_valid[s] & rxq_ready[s] & rxq_last[s]);
+      if (core_reset[s] && rx_reset[s]) popped <= 0;
+      else if ((rxq_valid[s] & rxq_ready[s] & rxq_last[s]) != 3'b000) popped <= popped + $countones(rxq_valid[s] & rxq_ready[s] & rxq_last[s]);
       grant_total_core[s][0] <= 12'(24 + popped + int'(core_counters[s][CORE_FLUSHED]) +
-                                    int'(rx_counters[s][RX_UNKNOWN_TYPES]));
+                                    int'(rx_counters[s][RX_UNKNOWN_TYPES]) + (KIND == 0 ? restart_fix : 0));
       for (int p = 1; p < 9; p++) grant_total_core[s][p] <= 12'(p);
     end
 
     always @(posedge tx_clk[s]) begin
       rf_return_tx[s] <= 2'($urandom_range(3)) & {2{$urandom_range(255) == 0}};
-      for (int n = 0; n < 2; n++) if (rf_departed_tx[s][n]) departures_seen[n]++;
+      for (int n = 0; n < 2; n++) if (rf_departed_tx[s][n]) departures_seen[s][n]++;
+    end
+  end
+
+  // Frames committed into each side's receive queues and not yet read out
+  int waiting_frames [2][3];
+
+  for (genvar s = 0; s < 2; s++) begin : waiting
+    for (genvar q = 0; q < (KIND == 0 ? 3 : 2); q++) begin : queue
+      always @(posedge core_clk[s])
+        waiting_frames[s][q] = int'(10'(side[s].endpoint.receive_queues[q].crossing.frames -
+                                        side[s].endpoint.receive_queues[q].reader.taken));
     end
   end
 
@@ -406,6 +458,7 @@ module loopback_tb;
 
   initial begin
     bridge_reset    = 1'b1;
+    side_reset      = '0;
     tx_only_reset   = '0;
     core_only_reset = '0;
     error_ppm       = '{0, 0};
@@ -503,6 +556,47 @@ module loopback_tb;
     lossy[1] = 0;
     wait_ns(20000);
 
+    // Each side alone gets its whole reset in mid-traffic. What the far side had committed from
+    // it stays in order with nothing twice, and only messages still on their way from the reset
+    // side may be lost. The reset side may be sent again frames it had taken before its reset.
+    for (int r = 1; r >= 0; r--) begin
+      int received_before [2];
+      int skipped_before;
+      int lost_limit;
+      int replayed_before;
+      int outstanding;
+      $display("%0t ps: phase %0d, reset of side %0d alone", $time, 9 - r, r);
+      received_before = received;
+      skipped_before  = skipped[r];
+      replayed_before = int'(tx_counters[1 - r][TX_REPLAYED]);
+      lossy = '{1, 1};
+      for (int q = 0; q < 3; q++) rewind_allowed[r][q] = 1'b1;
+      @(posedge core_clk[r]);
+      lost_limit  = waiting_frames[r][0] + waiting_frames[r][1] + waiting_frames[r][2] + 3;
+      outstanding = r == 1 ? int'(side[0].endpoint.sender.outstanding) : int'(side[1].endpoint.sender.outstanding);
+      side_reset[r] = 1'b1;
+      wait_ns(500);
+      for (int n = 0; n < 2; n++) departures_expected[r][n] = departures_seen[r][n];
+      side_reset[r] = 1'b0;
+      wait_link_up($sformatf("reset of side %0d", r));
+      wait_ns(10000);
+      for (int s = 0; s < 2; s++) for (int q = 0; q < 3; q++) lossy_limit[s][q] = expected_tail[s][q];
+      lossy = '{0, 0};
+      wait_ns(20000);
+      check(side[0].endpoint.synced && side[1].endpoint.synced, $sformatf("both ends in step after the reset of side %0d", r));
+      check(skipped[r] - skipped_before <= lost_limit,
+            $sformatf("side %0d lost %0d messages, no more than it had committed and not read out (%0d)", r,
+                      skipped[r] - skipped_before, lost_limit));
+      check(outstanding == 0 || int'(tx_counters[1 - r][TX_REPLAYED]) > replayed_before,
+            $sformatf("side %0d resent its %0d unacknowledged frames", 1 - r, outstanding));
+      $display("%0t ps: side %0d lost %0d of at most %0d, side %0d had %0d frames unacknowledged", $time, r,
+               skipped[r] - skipped_before, lost_limit, 1 - r, outstanding);
+      check(received[0] > received_before[0] + 50 && received[1] > received_before[1] + 50,
+            $sformatf("traffic both ways after the reset of side %0d (%0d and %0d messages)", r,
+                      received[0] - received_before[0], received[1] - received_before[1]));
+    end
+    $display("%0t ps: %0d and %0d messages taken again by the reset sides", $time, rewinds[0], rewinds[1]);
+
     // Stop and drain
     $display("%0t ps: draining", $time);
     send_enable = '{0, 0};
@@ -513,11 +607,18 @@ module loopback_tb;
     check(rx_counters[1][RX_OVERRUNS] == 0 && rx_counters[0][RX_OVERRUNS] == 0, "no buffer overruns at the end");
     check(tx_counters[0][TX_UNDERFLOWS] == 0 && tx_counters[1][TX_UNDERFLOWS] == 0, "no frame cut by a transmit underflow");
     check(rx_counters[0][RX_QUEUE_FULL] == 0 && rx_counters[1][RX_QUEUE_FULL] == 0, "credits kept the receive queues from filling");
+    if (KIND == 0) begin
+      wait_ns(20000);
+      check(side[0].endpoint.sender.available[0] == 12'd24 && side[1].endpoint.sender.available[0] == 12'd24,
+            $sformatf("every credit back after the restarts (%0d and %0d of 24)", side[0].endpoint.sender.available[0],
+                      side[1].endpoint.sender.available[0]));
+    end
     if (KIND == 1) begin
       for (int n = 0; n < 2; n++) begin
-        check(departures_seen[n] == departures_expected[n],
-              $sformatf("departures of requester link %0d: %0d seen, %0d sent", n, departures_seen[n],
-                        departures_expected[n]));
+        check(departures_seen[0][n] + departures_seen[1][n] == departures_expected[0][n] + departures_expected[1][n],
+              $sformatf("departures of requester link %0d: %0d seen, %0d sent", n,
+                        departures_seen[0][n] + departures_seen[1][n],
+                        departures_expected[0][n] + departures_expected[1][n]));
       end
     end
 

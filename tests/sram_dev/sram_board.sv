@@ -1,8 +1,8 @@
 // SRAM board: I/O-cell registers, traces and two ZBT parts
 `timescale 1ps/1ps
 
-// One point of the data bus. Two drivers at once give a random value and count as contention,
-// and a bus that nobody drives keeps its last value.
+// One point of the data bus. Two drivers at once give a random value, and a bus that nobody
+// drives keeps its last value. The parts measure the contention.
 module bus_point #(
   parameter int WIDTH = 36
 ) (
@@ -13,38 +13,13 @@ module bus_point #(
   output logic [WIDTH-1:0] bus
 );
 
-  longint overlap_start;
-  longint overlap_total;
-  longint overlap_max;
-  int     overlaps;
-  logic   both;
-
-  initial begin
-    bus           = '0;
-    both          = 1'b0;
-    overlap_total = 0;
-    overlap_max   = 0;
-    overlaps      = 0;
-  end
+  initial bus = '0;
 
   initial forever begin
     @(drive_a or value_a or drive_b or value_b);
-    if (drive_a && drive_b) begin
-      bus = WIDTH'({$urandom, $urandom});
-      if (!both) begin
-        both          = 1'b1;
-        overlap_start = $time;
-        overlaps++;
-      end
-    end else begin
-      if (both) begin
-        both = 1'b0;
-        overlap_total += $time - overlap_start;
-        if ($time - overlap_start > overlap_max) overlap_max = $time - overlap_start;
-      end
-      if (drive_a) bus = value_a;
-      else if (drive_b) bus = value_b;
-    end
+    if (drive_a && drive_b) bus = WIDTH'({$urandom, $urandom});
+    else if (drive_a)       bus = value_a;
+    else if (drive_b)       bus = value_b;
   end
 
 endmodule
@@ -193,37 +168,39 @@ module sram_board (
   end
 
   // Part A carries [35:0], part B [71:36]
-  zbt_part #(.NAME("A")) part_a (
-    .clk      (part_clk),
-    .addr     (addr_part),
-    .ce_n     (ce_n_part),
-    .we_n     (we_n_part),
-    .adv_ld_n (adv_ld_n_part),
-    .oe_n     (oe_n_part),
-    .cke_n    (cke_n_part),
-    .zz       (zz_part),
-    .bw_n     (bw_n_part[3:0]),
-    .dq_in    (bus_part[35:0]),
-    .dq_out   (part_value[35:0]),
-    .dq_drive (part_drive[0])
+  sram_part #(.NAME("A")) part_a (
+    .clk        (part_clk),
+    .addr       (addr_part),
+    .ce_n       (ce_n_part),
+    .we_n       (we_n_part),
+    .adv_ld_n   (adv_ld_n_part),
+    .oe_n       (oe_n_part),
+    .cke_n      (cke_n_part),
+    .zz         (zz_part),
+    .bw_n       (bw_n_part[3:0]),
+    .dq_in      (bus_part[35:0]),
+    .fpga_drive (fpga_drive_part),
+    .dq_out     (part_value[35:0]),
+    .dq_drive   (part_drive[0])
   );
 
-  zbt_part #(.NAME("B")) part_b (
-    .clk      (part_clk),
-    .addr     (addr_part),
-    .ce_n     (ce_n_part),
-    .we_n     (we_n_part),
-    .adv_ld_n (adv_ld_n_part),
-    .oe_n     (oe_n_part),
-    .cke_n    (cke_n_part),
-    .zz       (zz_part),
-    .bw_n     (bw_n_part[7:4]),
-    .dq_in    (bus_part[71:36]),
-    .dq_out   (part_value[71:36]),
-    .dq_drive (part_drive[1])
+  sram_part #(.NAME("B")) part_b (
+    .clk        (part_clk),
+    .addr       (addr_part),
+    .ce_n       (ce_n_part),
+    .we_n       (we_n_part),
+    .adv_ld_n   (adv_ld_n_part),
+    .oe_n       (oe_n_part),
+    .cke_n      (cke_n_part),
+    .zz         (zz_part),
+    .bw_n       (bw_n_part[7:4]),
+    .dq_in      (bus_part[71:36]),
+    .fpga_drive (fpga_drive_part),
+    .dq_out     (part_value[71:36]),
+    .dq_drive   (part_drive[1])
   );
 
-  // Bus at the part pins, where contention is measured, and at the FPGA pins
+  // Bus at the part pins and at the FPGA pins
   bus_point #(.WIDTH(36)) at_part_a (
     .drive_a (fpga_drive_part), .value_a (fpga_value_part[35:0]),
     .drive_b (part_drive[0]),   .value_b (part_value[35:0]),
@@ -259,11 +236,17 @@ module sram_board (
   endfunction
 
   function automatic longint overlap_max();
-    return at_part_a.overlap_max > at_part_b.overlap_max ? at_part_a.overlap_max : at_part_b.overlap_max;
+    return part_a.overlap_max > part_b.overlap_max ? part_a.overlap_max : part_b.overlap_max;
   endfunction
 
   function automatic int overlaps();
-    return at_part_a.overlaps + at_part_b.overlaps;
+    return part_a.overlaps + part_b.overlaps;
   endfunction
+
+  // Measure contention without failing, for a board without turnaround cycles
+  task automatic allow_contention();
+    part_a.contention_allowed = 1'b1;
+    part_b.contention_allowed = 1'b1;
+  endtask
 
 endmodule

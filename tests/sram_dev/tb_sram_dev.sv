@@ -2,29 +2,32 @@
 `timescale 1ps/1ps
 
 module tb_sram_dev #(
-  parameter bit IDLE = 1'b1
+  parameter bit IDLE  = 1'b1,
+  parameter int BURST = 10
 );
 
-  localparam int TAG_WIDTH = 8;
+  localparam int TAG_WIDTH  = 8;
+  localparam int WORD_WIDTH = $clog2(BURST);
 
-  // 120 MHz, and sram_cap_clk 285 degrees behind sram_clk
+  // 120 MHz, and sram_cap_clk 285 degrees behind sram_clk unless +cap_shift_ps moves it
   localparam int SRAM_HALF = 4167;
-  localparam int CAP_SHIFT = 6597;
+
+  int cap_shift = 6597;
 
   // A command waiting this long before the previous burst ended must follow it without dead cycles
   localparam longint WAITING = 200000;
 
   typedef struct packed {
-    logic             write;
-    logic             port;
-    logic [11:0]      entry;
-    logic [7:0][63:0] data;
+    logic                   write;
+    logic                   port;
+    logic [11:0]            entry;
+    logic [BURST-1:0][63:0] data;
   } command_t;
 
   typedef struct packed {
-    logic [TAG_WIDTH-1:0] tag;
-    logic [7:0][63:0]     data;
-    logic                 bad;
+    logic [TAG_WIDTH-1:0]   tag;
+    logic [BURST-1:0][63:0] data;
+    logic                   bad;
   } response_t;
 
   // Clocks. The core clock wanders against the SRAM clock.
@@ -35,7 +38,8 @@ module tb_sram_dev #(
   initial forever #(SRAM_HALF) sram_clk = !sram_clk;
 
   initial begin
-    #(CAP_SHIFT);
+    void'($value$plusargs("cap_shift_ps=%d", cap_shift));
+    #(cap_shift);
     forever #(SRAM_HALF) sram_cap_clk = !sram_cap_clk;
   end
 
@@ -81,6 +85,7 @@ module tb_sram_dev #(
   logic                 uncorrectable_event;
 
   sram_controller #(
+    .BURST              (BURST),
     .TAG_WIDTH          (TAG_WIDTH),
     .WRITE_TO_READ_IDLE (IDLE),
     .READ_TO_WRITE_IDLE (IDLE)
@@ -113,7 +118,7 @@ module tb_sram_dev #(
   endtask
 
   // Scoreboard
-  logic [7:0][63:0] reference [int];
+  logic [BURST-1:0][63:0] reference [int];
   bit               poisoned [int];
   command_t         pending [$];
   response_t        expected [$];
@@ -159,7 +164,7 @@ module tb_sram_dev #(
     // Transfers at the rising edge just passed
     if (command_fire) begin
       if (current.write) begin
-        if (beat == 7) begin
+        if (beat == BURST - 1) begin
           reference[key(current.port, current.entry)] = current.data;
           poisoned.delete(key(current.port, current.entry));
           writes_accepted++;
@@ -195,10 +200,10 @@ module tb_sram_dev #(
         if (!found.bad && sample_data != found.data[response_beat])
           fail($sformatf("response tag %0d word %0d: %h, expected %h", sample_tag, response_beat,
                          sample_data, found.data[response_beat]));
-        if (sample_last != (response_beat == 7))
+        if (sample_last != (response_beat == BURST - 1))
           fail($sformatf("response tag %0d: last flag on word %0d", sample_tag, response_beat));
         response_beat++;
-        if (response_beat == 8) begin
+        if (response_beat == BURST) begin
           response_beat = 0;
           void'(expected.pop_front());
           responses++;
@@ -263,6 +268,14 @@ module tb_sram_dev #(
     sample_bad    = response_bad;
   end
 
+  // Load measurement at the pins, in sram_clk cycles
+  bit     measuring     = 0;
+  longint load_cycles   = 0;
+  longint load_busy     = 0;
+  longint load_writes   = 0;
+  longint load_reads    = 0;
+  longint load_switches = 0;
+
   // SRAM pin monitor: whole bursts, and no dead cycles before a waiting command
   int     sram_cycle     = 0;
   bit     in_burst       = 0;
@@ -282,17 +295,26 @@ module tb_sram_dev #(
     int     wanted;
 
     sram_cycle++;
+    if (measuring && !sram_reset) begin
+      load_cycles++;
+      if (!sram_ce_n) load_busy++;
+    end
     if (sram_reset) begin
       in_burst  = 0;
       have_last = 0;
     end else if (!sram_ce_n) begin
-      if (sram_addr[19:16] != 4'd0) fail("address above the retained lines");
-      if (sram_addr[2:0] == 3'd0) begin
+      if (sram_addr[19:13 + WORD_WIDTH] != '0) fail("address above the retained lines");
+      if (sram_addr[WORD_WIDTH-1:0] == '0) begin
         if (in_burst) fail("burst cut short");
         in_burst    = 1;
         burst_write = !sram_we_n;
-        burst_line  = sram_addr[19:3];
+        burst_line  = 17'(sram_addr[19:WORD_WIDTH]);
         burst_word  = 0;
+        if (measuring) begin
+          if (burst_write) load_writes++;
+          else             load_reads++;
+          if (have_last && burst_write != last_write) load_switches++;
+        end
         if (monitor_on && push_times.size() != 0) begin
           pushed = push_times.pop_front();
           if (have_last && pushed + WAITING < last_end_time) begin
@@ -307,12 +329,13 @@ module tb_sram_dev #(
         end
       end else begin
         burst_word++;
-        if (!in_burst || sram_addr[2:0] != 3'(burst_word) || sram_addr[19:3] != burst_line ||
+        if (!in_burst || sram_addr[WORD_WIDTH-1:0] != WORD_WIDTH'(burst_word) ||
+            17'(sram_addr[19:WORD_WIDTH]) != burst_line ||
             burst_write != !sram_we_n)
           fail("burst words out of order");
       end
       if (burst_write && sram_bw_n != 8'h00) fail("write without every byte");
-      if (sram_addr[2:0] == 3'd7) begin
+      if (sram_addr[WORD_WIDTH-1:0] == WORD_WIDTH'(BURST - 1)) begin
         in_burst      = 0;
         have_last     = 1;
         last_write    = burst_write;
@@ -328,9 +351,9 @@ module tb_sram_dev #(
   // Traffic
   int lines [$];
 
-  function automatic logic [7:0][63:0] random_line();
-    logic [7:0][63:0] data;
-    for (int w = 0; w < 8; w++) data[w] = {$urandom, $urandom};
+  function automatic logic [BURST-1:0][63:0] random_line();
+    logic [BURST-1:0][63:0] data;
+    for (int w = 0; w < BURST; w++) data[w] = {$urandom, $urandom};
     return data;
   endfunction
 
@@ -387,7 +410,7 @@ module tb_sram_dev #(
   // n - 36 of part B above.
   task automatic inject(input int line, input int word, input int pin_a, input int pin_b);
     logic [19:0] address;
-    address = {4'd0, line[12:0], 3'(word)};
+    address = 20'({line[12:0], WORD_WIDTH'(word)});
     for (int pin = 0; pin < 72; pin++) begin
       if (pin == pin_a || pin == pin_b) begin
         if (pin < 36) board.part_a.flip(address, 36'd1 << pin);
@@ -408,6 +431,106 @@ module tb_sram_dev #(
       failed++;
       $display("sram-dev: %s: FAILED (%0d errors)", name, errors - errors_before);
     end
+  endtask
+
+  // Offered load: a new command with this chance in each core_clk cycle, and a resend read with
+  // the chance read_percent, else a write of a random line
+  int     arrival_per_million = 0;
+  int     read_percent        = 0;
+  int     queued_max          = 0;
+  longint offered             = 0;
+
+  always @(posedge core_clk) begin
+    if (arrival_per_million != 0 && $urandom_range(999_999) < arrival_per_million) begin
+      if ($urandom_range(99) < read_percent) push_read(lines[$urandom_range(lines.size() - 1)]);
+      else                                   push_write($urandom_range(8191, 0));
+      offered++;
+      if (pending.size() > queued_max) queued_max = pending.size();
+    end
+  end
+
+  function automatic void clear_load();
+    load_cycles   = 0;
+    load_busy     = 0;
+    load_writes   = 0;
+    load_reads    = 0;
+    load_switches = 0;
+    offered       = 0;
+    queued_max    = 0;
+  endfunction
+
+  // Print the figures of one measured phase, and return the share of busy cycles
+  function automatic real report_load(input string name);
+    real seconds;
+    real lines_per_second;
+    real busy;
+
+    seconds          = real'(load_cycles) * 2.0e-12 * real'(SRAM_HALF);
+    lines_per_second = real'(load_writes + load_reads) / seconds;
+    busy             = real'(load_busy) / real'(load_cycles);
+    $display("sram-dev: %s: %0d cycles, %0d write and %0d read bursts, %0d changes of direction", name,
+             load_cycles, load_writes, load_reads, load_switches);
+    $display("sram-dev: %s: %0.2f M lines/s, %0.1f MB/s of payload, %0.1f MB/s on the bus, busy %0.1f %%", name,
+             lines_per_second / 1.0e6, lines_per_second * 64.0 / 1.0e6,
+             real'(load_busy) * 8.0 / seconds / 1.0e6, 100.0 * busy);
+    return busy;
+  endfunction
+
+  // Offer commands at a rate for a time and check that the controller carries them
+  task automatic rated_load(input int per_million, input int reads, input int micros);
+    int  start_errors;
+    real offered_rate;
+    real carried_rate;
+    real busy;
+    string name;
+
+    start_errors = errors;
+    name         = $sformatf("%0d %% resend reads at %0.2f M lines/s offered", reads,
+                             real'(per_million) * 90.0 / 1.0e6);
+    gap_percent  = 0;
+    stall_percent = 0;
+    clear_load();
+    read_percent        = reads;
+    arrival_per_million = per_million;
+    measuring           = 1;
+    #(longint'(micros) * 1_000_000);
+    measuring           = 0;
+    arrival_per_million = 0;
+    offered_rate = real'(offered) / (real'(micros) * 1.0e-6);
+    carried_rate = real'(load_writes + load_reads) / (real'(load_cycles) * 2.0e-12 * real'(SRAM_HALF));
+    busy = report_load(name);
+    $display("sram-dev: %s: %0d commands offered (%0.2f M/s), at most %0d waiting", name, offered,
+             offered_rate / 1.0e6, queued_max);
+    wait_idle(name);
+    if (carried_rate < 0.98 * offered_rate)
+      fail($sformatf("%0.2f M lines/s carried of %0.2f M offered", carried_rate / 1.0e6, offered_rate / 1.0e6));
+    finish_phase($sformatf("%s carried, busy %0.1f %%", name, 100.0 * busy), start_errors);
+  endtask
+
+  // Keep the command queue full and measure the share of busy cycles, which must reach 70 %
+  task automatic saturated_load(input int reads, input bit alternate, input int commands);
+    int    start_errors;
+    real   busy;
+    string name;
+
+    start_errors = errors;
+    name = alternate ? "writes and resend reads alternating, queue full" :
+                       $sformatf("%0d %% resend reads, queue full", reads);
+    gap_percent   = 0;
+    stall_percent = 0;
+    clear_load();
+    for (int i = 0; i < commands; i++) begin
+      if (alternate ? (i % 2 == 1) : ($urandom_range(99) < reads)) push_read(lines[$urandom_range(lines.size() - 1)]);
+      else                                                          push_write($urandom_range(8191, 0));
+    end
+    repeat (200) @(posedge sram_clk);
+    measuring = 1;
+    wait (pending.size() < 50);
+    measuring = 0;
+    busy = report_load(name);
+    wait_idle(name);
+    if (busy < 0.70) fail($sformatf("busy %0.1f %% of the cycles, below 70 %%", 100.0 * busy));
+    finish_phase($sformatf("%s, busy %0.1f %%", name, 100.0 * busy), start_errors);
   endtask
 
   int unsigned corner_delay  = 3000;
@@ -431,6 +554,7 @@ module tb_sram_dev #(
       $finish;
     end
     board.set_delays(corner_delay, corner_flight);
+    if (!IDLE) board.allow_contention();
     $display("sram-dev: turnaround idle %0d, %s board (output %0d ps, flight %0d ps)", IDLE, corner,
              corner_delay, corner_flight);
 
@@ -443,6 +567,39 @@ module tb_sram_dev #(
     core_bridge_reset = 1'b0;
     core_reset        = 1'b0;
     repeat (20) @(posedge core_clk);
+
+    // Load measurement instead of the functional phases: 6 M lines a second, the two fabric links'
+    // long frames, as writes with a share of resend reads, then a full queue. +offered_percent
+    // and +saturated_reads change the load, to show that the checks fail.
+    if ($test$plusargs("load")) begin
+      int offered_percent = 100;
+      int saturated_reads = 20;
+
+      void'($value$plusargs("offered_percent=%d", offered_percent));
+      void'($value$plusargs("saturated_reads=%d", saturated_reads));
+      start_errors = errors;
+      while (lines.size() < 1024) begin
+        line = $urandom_range(8191, 0);
+        if (!reference.exists(line)) begin
+          push_write(line);
+          reference[line] = '0;
+          lines.push_back(line);
+        end
+      end
+      wait_idle("lines written");
+      finish_phase("1024 lines written for the resend reads", start_errors);
+      rated_load(66_667 * offered_percent / 100, 20, 2000);
+      rated_load(66_667 * offered_percent / 100, 50, 2000);
+      saturated_load(saturated_reads, 1'b0, 4000);
+      saturated_load(50, 1'b1, 4000);
+      start_errors = errors;
+      if (board.errors() != 0) fail($sformatf("%0d setup, hold or protocol errors at the parts", board.errors()));
+      if (board.overlaps() != 0) fail("bus contention");
+      finish_phase("setup and hold at the parts, bus contention", start_errors);
+      $display("sram-dev: %0d passed, %0d failed", passed, failed);
+      if (failed != 0) $fatal(1, "sram-dev: failed");
+      $finish;
+    end
 
     // Many lines written, then read in another order
     start_errors = errors;
@@ -498,7 +655,7 @@ module tb_sram_dev #(
     start_errors = errors;
     inject(lines[0], 0, 5, -1);
     inject(lines[1], 3, 56, -1);
-    inject(lines[2], 7, 33, -1);
+    inject(lines[2], BURST - 1, 33, -1);
     inject(lines[3], 4, 70, -1);
     for (int i = 0; i < 4; i++) push_read(lines[i]);
     wait_idle("single errors");
@@ -509,7 +666,7 @@ module tb_sram_dev #(
 
     // Double-bit errors flag the burst, and a new write clears them
     start_errors = errors;
-    inject(lines[4], 7, 1, 2);
+    inject(lines[4], BURST - 1, 1, 2);
     inject(lines[5], 0, 7, 45);
     poisoned[lines[4]] = 1;
     poisoned[lines[5]] = 1;

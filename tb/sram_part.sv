@@ -1,7 +1,7 @@
 // Pipelined ZBT SRAM part, 1M x 36
 `timescale 1ps/1ps
 
-module zbt_part #(
+module sram_part #(
   parameter string NAME = "A"
 ) (
   input  logic        clk,
@@ -14,6 +14,7 @@ module zbt_part #(
   input  logic        zz,
   input  logic [3:0]  bw_n,
   input  logic [35:0] dq_in,
+  input  logic        fpga_drive,
   output logic [35:0] dq_out,
   output logic        dq_drive
 );
@@ -26,7 +27,7 @@ module zbt_part #(
   int unsigned t_s    = 1400;
   int unsigned t_h    = 400;
 
-  logic [35:0] memory [int unsigned];
+  logic [35:0] memory [bit [19:0]];
 
   typedef struct packed {
     logic        valid;
@@ -44,9 +45,18 @@ module zbt_part #(
   longint      data_change;
   longint      data_sample_time;
 
+  int unsigned edges;
   int unsigned writes;
   int unsigned reads;
   int unsigned errors;
+
+  // Both drivers on at once, measured at the part's pins. The testbench may set the flag at
+  // time 0, so it is not set again in an initial block.
+  bit          contention_allowed = 1'b0;
+  bit          overlapping;
+  longint      overlap_start;
+  longint      overlap_max;
+  int unsigned overlaps;
 
   initial begin
     loaded           = '0;
@@ -58,9 +68,15 @@ module zbt_part #(
     control_change   = -1000000;
     data_change      = -1000000;
     data_sample_time = -1000000;
+    edges            = 0;
     writes           = 0;
     reads            = 0;
     errors           = 0;
+
+    overlapping        = 1'b0;
+    overlap_start      = 0;
+    overlap_max        = 0;
+    overlaps           = 0;
   end
 
   function automatic logic [35:0] garbage();
@@ -88,20 +104,21 @@ module zbt_part #(
 
   task automatic fail(input string message);
     errors++;
-    if (errors <= 10) $display("zbt %s: %0t ps: %s", NAME, $time, message);
+    if (errors <= 10) $display("sram part %s: %0t ps: %s", NAME, $time, message);
   endtask
 
-  // Hold checks on every input change
+  // Hold checks on every input change. A change in the same time step as the clock edge fails
+  // one of the two checks whichever runs first.
   initial forever begin
     @(addr or ce_n or we_n or adv_ld_n or bw_n or cke_n or zz);
     control_change = $time;
-    if ($time - edge_time < longint'(t_h) && $time != edge_time) fail("address or control hold violated");
+    if ($time - edge_time < longint'(t_h)) fail("address or control hold violated");
   end
 
   initial forever begin
     @(dq_in);
     data_change = $time;
-    if ($time - data_sample_time < longint'(t_h) && $time != data_sample_time) fail("write data hold violated");
+    if ($time - data_sample_time < longint'(t_h)) fail("write data hold violated");
   end
 
   always @(posedge clk) begin
@@ -109,6 +126,7 @@ module zbt_part #(
     operation_t  next;
 
     edge_time = $time;
+    edges++;
     if ($time - control_change < longint'(t_s)) fail("address or control setup violated");
     if (cke_n !== 1'b0) fail("clock enable not asserted");
     if (zz !== 1'b0) fail("sleep asserted");
@@ -156,6 +174,21 @@ module zbt_part #(
 
   // The output enable pin acts at once
   assign dq_drive = drive && !oe_n;
+
+  // Count every overlap of the two drivers. Each one is an error unless the testbench measures
+  // a board without turnaround cycles on purpose.
+  initial forever begin
+    @(dq_drive or fpga_drive);
+    if (dq_drive && fpga_drive && !overlapping) begin
+      overlapping   = 1'b1;
+      overlap_start = $time;
+      overlaps++;
+      if (!contention_allowed) fail("bus contention, the FPGA and the part both drive");
+    end else if (!(dq_drive && fpga_drive) && overlapping) begin
+      overlapping = 1'b0;
+      if ($time - overlap_start > overlap_max) overlap_max = $time - overlap_start;
+    end
+  end
 
   // Flip bits of a stored word
   task automatic flip(input logic [19:0] address, input logic [35:0] mask);
