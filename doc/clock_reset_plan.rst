@@ -48,13 +48,15 @@ Clocks
      - core PLL CLKOS, VCO / 6
      - 120 MHz
      - CPHASE 4, no relation to ``core_clk`` is used
-     - SRAM output registers and forwarded SRAM clocks
+     - SRAM controller, address, byte-write and control I/O registers,
+       forwarded SRAM clocks
      - ``FREQUENCY NET "sram_clk" 120 MHz;``
    * - ``sram_cap_clk``
      - core PLL CLKOS2, VCO / 6
      - 120 MHz
-     - 90 degrees after ``sram_clk`` (1.5 VCO cycles, 2.08 ns), a placeholder
-     - SRAM read-data capture registers
+     - 285 degrees after ``sram_clk`` (CPHASE 8 and FPHASE 6, 4.75 VCO
+       cycles, 6.597 ns), from the SRAM interface timing
+     - input, output and tristate I/O registers of the SRAM data pins
      - ``FREQUENCY NET "sram_cap_clk" 120 MHz;``
    * - left transmit edge clock
      - ``u_clocks.u_tx_pll_left`` CLKOP (EHXPLL_UL), VCO 600 MHz / 2, through
@@ -293,6 +295,20 @@ the receive queues of a requester link, and q = 0 to 1 those of a fabric link.
        ``u_core.u_epoch_sender.acknowledge_synchronizer``
      - level
      - none
+   * - ``timeout_data``
+     - ``mgmt_clk`` to ``core_clk``
+     - resend timeout, 16 bits
+     - ``config_sender`` ``u_mgmt.timeout_sender`` to ``config_receiver``
+       ``u_core.u_timeout_receiver``
+     - one whole value
+     - 21.2 ns
+   * - ``timeout_toggles``
+     - both ways for the row above
+     - request and acknowledge toggles
+     - ``u_core.u_timeout_receiver.request_synchronizer``,
+       ``u_mgmt.timeout_sender.acknowledge_synchronizer``
+     - level
+     - none
    * - ``snapshot_read``
      - ``core_clk`` to ``mgmt_clk``
      - 40 core counters of 32 bits, through the index multiplexer
@@ -356,12 +372,71 @@ the receive queues of a requester link, and q = 0 to 1 those of a fabric link.
      - levels, address and data taken with the strobe sample of the same
        edge
      - 5 ns between pins
+   * - ``sram_frames``
+     - ``core_clk`` to ``sram_clk`` and back
+     - committed frame count, 5 or 10 bits
+     - ``frames_synchronizer`` of ``u_sram.u_command_fifo``,
+       ``u_sram.u_write_fifo`` and ``u_sram.u_read_fifo``
+     - Gray count, k or k+1
+     - bit skew 8.33 ns
+   * - ``sram_freed``
+     - ``sram_clk`` to ``core_clk`` and back
+     - freed word count, 5 or 10 bits
+     - ``freed_synchronizer`` of the same FIFOs
+     - Gray count, k or k+1
+     - bit skew 8.33 ns
+   * - ``sram_storage``
+     - ``core_clk`` to ``sram_clk`` and back
+     - 16 x 14 commands, 512 x 72 write words, 512 x 65 read words
+     - distributed RAM and DP16KD in ``inferred_storage`` of the same FIFOs
+     - words behind the crossed frame count
+     - through ``sram_frames``
+   * - ``sram_fifo_reset_flags``
+     - ``sram_clk`` to ``core_clk``
+     - in-reset flag of the SRAM domain (``sram_in_reset``)
+     - ``read_flag_synchronizer`` of ``u_sram.u_command_fifo``, the other
+       flags of the three FIFOs have no load and are removed
+     - level
+     - none
    * - ``sram_capture``
      - ``sram_dq`` pins to ``sram_cap_clk``
      - SRAM read data
      - I/O-cell registers ``sram_data[k].u_capture``
      - source-synchronous data
      - the *SRAM interface timing*
+   * - ``sram_read_retime``
+     - ``sram_cap_clk`` to ``sram_clk``
+     - captured read word, 72 bits
+     - ``u_sram.u_read_path.dq_fall``, on the falling edge of ``sram_clk``
+     - the word of the capture edge 285 degrees earlier
+     - 5.5 ns
+   * - ``sram_write_retime``
+     - ``sram_clk`` to ``sram_cap_clk``
+     - write word and output enable
+     - I/O-cell registers ``sram_data[k].u_drive`` and
+       ``sram_data[k].u_tristate``
+     - the word of the ``sram_clk`` edge 6.6 ns earlier
+     - 6.2 ns
+   * - ``sram_snapshot_read``
+     - ``sram_clk`` to ``mgmt_clk``
+     - 4 SRAM counters of 32 bits, through the index multiplexer
+     - shadow registers of ``u_sram_snapshot``, read into
+       ``u_mgmt``'s ``read_data``
+     - counters of one ``sram_clk`` cycle
+     - 79 ns, logic included
+   * - ``sram_snapshot_toggles``
+     - both ways for the row above
+     - request and acknowledge toggles
+     - ``u_sram_snapshot.request_synchronizer``, bit 1 of
+       ``u_mgmt.acknowledge_synchronizer``
+     - level
+     - none
+   * - ``sram_event``
+     - ``sram_clk`` to ``mgmt_clk``
+     - ECC corrected and uncorrectable toggles of ``u_sram_events``
+     - bits 16 and 2 of ``u_mgmt.event_synchronizer``
+     - level held 66.7 ns
+     - none
    * - ``receive_lanes_0`` to ``_3``
      - data pins of link i to ``rx_eclk[i]``
      - four lanes
@@ -393,14 +468,9 @@ the receive queues of a requester link, and q = 0 to 1 those of a fabric link.
      - one tap per MOVE pulse
      - 19 ns
 
-Two crossings of the RTL are not in the netlist, because synthesis removes
-them. The resend timeout (``u_mgmt.timeout_sender`` to
-``u_core.u_timeout_receiver``) has no load until payload retention is built,
-and the in-reset flags of the receive queues feed only counters that nothing
-reads. ``make cdc`` will report them as unlisted once they have loads. The
-timeout then needs a row with a bound of 2 x 11.1 - 1 = 21.2 ns. The crossing
-FIFOs inside the SRAM controller appear only when it is wired into
-``bridge_top``.
+One crossing of the RTL is not in the netlist, because synthesis removes it.
+The in-reset flags of the receive queues feed only counters that nothing
+reads, and ``make cdc`` will report them as unlisted once they have loads.
 
 Synthesis merges ``u_link_up_sync`` with the link-up bits of
 ``u_mgmt.status_synchronizer``, because both sample the same nets, so the
@@ -422,9 +492,10 @@ stage within a skew S of the others, a destination edge can see a mix of the
 old and the new value of one step, which is one of the two values. It cannot
 mix two steps while S is shorter than the source period. The check takes the
 shorter of the two periods, so that the count also lags by at most one
-destination cycle. Each Gray crossing has a 150 MHz clock on one side, which
-gives S < 6.67 ns for all of them, including 90 MHz to 150 MHz (11.1 ns and
-6.67 ns).
+destination cycle. Each link Gray crossing has a 150 MHz clock on one side,
+which gives S < 6.67 ns for all of them, including 90 MHz to 150 MHz (11.1 ns
+and 6.67 ns). The SRAM controller's FIFOs cross between 90 and 120 MHz, which
+gives S < 8.33 ns.
 
 The block RAM of a crossing FIFO needs no bound of its own. A word is written
 no later than the source edge at which the frame count that covers it steps.
@@ -457,7 +528,7 @@ request path as 0 ns gives a bound of 2T - 1 ns.
      - ``mgmt_clk``
      - 20 ns
      - 2 x 20 - 1 = 39 ns
-   * - resend timeout (not in the netlist)
+   * - ``timeout_data``
      - ``core_clk``
      - 11.1 ns
      - 2 x 11.1 - 1 = 21.2 ns
@@ -469,6 +540,36 @@ its copy state, and the index register selects the first counter before
 ``read_data`` takes it. That is at least four ``mgmt_clk`` edges after the first
 stage samples the acknowledge, so the path from a shadow register through the
 index multiplexer into ``read_data`` must be shorter than 4 x 20 - 1 = 79 ns.
+The SRAM counters (``u_sram_snapshot`` in ``sram_clk``) follow the same steps
+and have the same bound.
+
+SRAM clocks
+-----------
+
+``sram_cap_clk`` runs at the frequency of ``sram_clk`` and 285 degrees behind
+it. The *SRAM interface timing* (section Paths between sram_clk and
+sram_cap_clk) derives the allowance of each path between them from the phase.
+nextpnr-ecp5 times them as if both clocks rose together, so each path also
+needs a bound on its routed delay, the allowance less 0.4 ns of clock skew and
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Allowance
+     - Bound
+     - Timed by nextpnr-ecp5 as
+   * - capture register to ``dq_fall`` (``sram_read_retime``)
+     - 5.903 ns
+     - 5.5 ns
+     - 4.167 ns, safe
+   * - controller data and output enable to the data I/O registers
+       (``sram_write_retime``)
+     - 6.597 ns
+     - 6.2 ns
+     - 8.333 ns, so the bound must be checked
 
 Elastic buffer
 --------------
@@ -524,6 +625,9 @@ It must be held for longer than one destination period to be seen.
      - Destination period
    * - ``core_event`` toggle
      - 8 x 11.1 = 88.9 ns
+     - 20 ns
+   * - ``sram_event`` toggles
+     - 8 x 8.33 = 66.7 ns
      - 20 ns
    * - receive heartbeat in ``status``
      - 8 x 6.67 = 53.3 ns
@@ -592,8 +696,12 @@ management port holds a domain in reset through RESET_CTRL.
    * - SRAM
      - RESET_CTRL bit 1
      - ``u_sram_reset`` and ``u_sram_cap_reset``
-     - resets the SRAM pin registers, whose pins are held idle anyway
-     - everything else
+     - resets the controller's sequencer and read path and the SRAM pin
+       registers. The forwarded clocks stop, chip enable is deasserted and
+       the data pins are not driven. The command FIFO refuses commands
+       (``sram_in_reset``)
+     - the command and write-data FIFOs with their contents, so a burst
+       cut by the reset is performed again, the SRAM contents, the counters
    * - Transmit
      - RESET_CTRL bit 2
      - ``u_tx_reset`` and ``u_tx_left_reset``. Each endpoint keeps a
@@ -622,8 +730,8 @@ Where the RTL differs from the *Fabric bridge specification* (section Resets):
   0, so only ``reset_n`` and loss of lock start a whole-bridge reset.
 * RESET_CTRL bits 3 to 6, the receive resets of the four links, do nothing,
   because the link endpoint has no retrain-gate input.
-* The SRAM reset only idles the pins, because the SRAM controller is not wired
-  into ``bridge_top``.
+* Nothing sends the SRAM controller commands yet, so its reset has nothing to
+  cut.
 * A core reset clears the unit counters, which the specification lists among
   what survives.
 * A link's transmit logic and the core side of its crossings take their

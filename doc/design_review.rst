@@ -29,11 +29,15 @@ Architecture
        after W2, and the line ends with W1's data.
      - high
      - An acknowledgment completes its write and every older write of the
-       line. Only the youngest outstanding write of a line is resent, and the
-       line is busy until the resend is in the transmit crossing.
+       line. A copy of a write enters the port's one write crossing only
+       while no newer write of its line has entered it (the newer write
+       supersedes it), and the slice reports every delete to the retention
+       unit, which then ends the entry.
      - ``make model`` (ordering model, with the planted faults
-       ``resend_any_write`` and ``release_before_resend``). Testbench case not
-       yet covered, because retention is not built.
+       ``resend_any_write``, ``resend_superseded`` and
+       ``resend_after_acknowledgment``), ``make retention-test``
+       (supersede, cancel and re-allocation cases), ``make tb-resend``
+       (lost, late and racing acknowledgments at the pins).
    * - 2
      - A released write read its payload back from SRAM (150 to 250 ns), and a
        new write to its line was forwarded ahead of it. Read-back also raised
@@ -114,13 +118,13 @@ Architecture
        than the timeout was resent for ever.
      - medium
      - The generation advances only at allocation, any copy's acknowledgment
-       counts, a delete cancels a queued resend, and the timeout restarts when
-       a copy leaves.
+       counts, a delete ends the entry's resends, and the timeout restarts when
+       a copy enters the transmit crossing.
      - ``make model`` (ordering model: a lost write with timeout and resend,
        copies acknowledged in any order, the cover "queued resend cancelled",
        the planted fault ``generation_unchecked``, and the liveness run, in
-       which every request completes). Testbench case not yet covered, because
-       retention is not built.
+       which every request completes), ``make tb-resend`` (``resend_late``:
+       an acknowledgment that arrives after the resend).
    * - 10
      - A core reset cleared frontiers and generations. A write with sequence
        5,000 was then held for ever outside its window, and an acknowledgment
@@ -171,11 +175,18 @@ Second review
      - high
      - The write is forwarded and put on a 16-line overflow list that every
        probe searches. Reads of the line stall. The oldest overflow line of a
-       bucket is reinserted when a node of the bucket frees.
+       bucket is reinserted when a node of the bucket frees, within 100
+       cycles even under load, because a reinsertion that has waited 32
+       cycles for a spare issue cycle takes the next one ahead of requests
+       and acknowledgments. Without that rule a read in every cycle kept the
+       line on the list for as long as the reads came.
      - ``tests/tracker_dev/tb_tracker_dev.sv`` (``make tracker-dev-test``,
-       full bucket, overflow list and reinsertion) and ``make tb-long``
+       full bucket, overflow list and reinsertion), ``make tb-long``
        (``overflow`` case, 12 written lines in one bucket, checked against
-       the model).
+       the model) and ``tests/tracker_dev/tb_tracker_limits.sv`` (``make
+       tracker-limits-test``: a read in every cycle, reinsertion 75 cycles
+       after the acknowledgment; without the rule it waited 20,036 cycles,
+       until the reads stopped).
    * - 14
      - A write held in the classifier outside its window either blocked every
        read behind it in its port queue, or, if reads could pass it, let a
@@ -262,16 +273,31 @@ Found in the specification
        it, and that write is never resent.
      - high
      - Free entries wait in a first-in, first-out queue in their own block
-       RAM, which the reset sweep fills in index order. A stale tag must then
-       be late by 256 allocations for each free entry, 256 x 4,096 writes
-       (about 350 ms) with few writes outstanding. With the table nearly full
-       only two entries are free and the wrap takes 512 writes, which stays
-       open.
+       RAM, which the reset sweep fills in index order, and a freed entry is
+       not handed out again for 512 us. A tag then returns no sooner than
+       256 x 512 us = 131 ms after its entry was freed, four times the
+       longest resend timeout, at any load. A write waits for an entry only
+       with more than 638 writes outstanding at the port (listed), and it
+       waits at the request port, because in the commit stage it would hold
+       up the acknowledgments whose frees end the wait.
      - ``tests/tracker_dev/tb_tracker_pool.sv`` (``make tracker-pool-test``,
        16,384 writes in random acknowledgment order, pool order, generations
        and stale tags). It failed at allocation 308 on the earlier pool.
-       ``make model-pipeline`` follows the pool as built and fails on a
-       planted stack pool (trace of the earlier pool in
+       ``tests/tracker_dev/tb_tracker_limits.sv`` (``make
+       tracker-limits-test``) scales the quarantine to 128 cycles and the
+       bound to 32,768 cycles, cycles three free entries with 4,093 writes
+       outstanding, and checks that an acknowledgment 32,740 cycles after its
+       free is stale and that the tag returns only after 67,576 cycles.
+       Without the quarantine the tag was live again after 30,692 cycles and
+       the acknowledgment deleted that write. The same test checks that an
+       acknowledgment completes while a write waits for an entry, which
+       failed with the write waiting in the commit stage. ``make
+       tracker-full-quarantine-test`` runs 12,000 writes at the limit of
+       4,094 with the real quarantine and completes in 174,099 cycles. With
+       the write waiting in the commit stage it completed 1,561 writes in
+       19.9 M cycles.
+       ``make model-pipeline`` follows the pool order, without the
+       quarantine, and fails on a planted stack pool (trace of the earlier pool in
        ``tests/cases/murphi_pipeline_entry_pool_order.txt``).
    * - 21
      - A read of line L stalls while the stall queue holds ``stall_ready`` low,
@@ -323,10 +349,16 @@ Found in the slice's measurements
      - high
      - The write-entry pools grant 2,047 a link a port, 4,094 a slice, so two
        entries are always free. An uncorrectable word in the free-entry queue
-       loses an entry until a core reset and leaves only one spare (open).
+       no longer loses its entry: the free entry's word in the entry table
+       names its place in the queue, and a scrub of the entry table finds it
+       and appends it again. A second such word during a recovery still loses
+       an entry until a core reset (listed).
      - ``tests/tracker_dev/tb_tracker_full.sv`` (``make tracker-full-test``:
        12,000 writes with 4,094 outstanding, acknowledged in random order,
        all complete; with ``TRACKER_FULL_LIMIT=4096`` it fails).
+       ``make tracker-limits-test`` puts a double error in a queued pool word
+       and then takes 4,095 writes at once, which needs the recovered entry.
+       Without the scrub the 4,095th write is never forwarded.
 
 Found by the latency run
 ========================
@@ -377,3 +409,438 @@ Found by the latency run
      - ``make tb-latency`` (EPOCH follows the clearing of the tables in
        every case) and ``tests/core_dev/tb_frontier.sv`` (no EPOCH while the
        tables are cleared).
+
+Review of the read path
+=======================
+
+These rows come from a review of the read path that the specification
+describes under Latency of a read or flush, Read credits and read throughput,
+and Responses, before that path is built. Low marks a fault in a check, a
+document or a stated figure that changes no behaviour of the bridge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - A write's header was committed before its payload copy ended, and a
+       read behind it was committed and acknowledged. A retrain at word 9 of
+       the copy lost words 9 to 15, the ACK had covered the write, and port
+       transmit waited for its slot for ever. A core reset in mid-copy shifted
+       every later payload of the queue by 11 words.
+     - high
+     - A write is published, lane entry, expected sequence and ACK together,
+       only after its last payload word is in the queue. The copy moves 64
+       bits a cycle into a 72-bit queue (8 cycles), so a short frame behind
+       it never waits. Requests with an old epoch mark are dropped with their
+       payload.
+     - Link unit test (``make link-test``) with a retrain and a lost clock in
+       the middle of a copy, and a ``make tb-resets`` case with a core reset
+       during a copy. Not yet built.
+   * - 28
+     - The count of reads pushed lived in the slice and the freed count in the
+       read crossing. A core reset cleared one and not the other, so the
+       writer's hold was either off for good (a write passed a read of its
+       line) or never released (every write of the port held for ever).
+     - high
+     - The decided count lives beside the read crossing's write pointer, and
+       only the whole-bridge reset clears it. At the end of a core reset it is
+       loaded from the crossing's write count, and the writer's snapshot and
+       flag are cleared.
+     - Ordering model (``make model``) with both crossings, the counts and a
+       core reset, and the pin assertion of the order between the crossings.
+       Not yet built.
+   * - 29
+     - After a core reset the read forward queue filled. A read of line L that
+       had found no node could not be pushed, a write of L behind it was
+       forwarded, its snapshot missed the read, and the read returned the
+       write's data.
+     - high
+     - A read is counted when its walk decides, before it is pushed.
+     - Ordering model with a full read forward queue, and the pin assertion.
+       Not yet built.
+   * - 30
+     - The received counts of pools 3 and 4 were not in the retrain's list of
+       surviving state, so a retrain could stop a link's reads for ever. After
+       a core reset, reads sent before EPOCH were counted against the new
+       grants, and grants stopped or the host held four credits, lifting the
+       sum to about 1,021 ns.
+     - high
+     - The received counts survive receive and transmit resets with the last
+       committed sequence. They restart at the core reset, and afterwards only
+       frames with the current epoch mark (H[5:4]) count.
+     - Link unit test with a retrain while reads are in flight, and a
+       ``make tb-resets`` case with a core reset while reads are in flight,
+       checking that no pool ever has more than two credits unreceived. Not
+       yet built.
+   * - 31
+     - The control column limit applied to frames waiting for credit. A
+       response waiting for the host's pool 0 and a read waiting for pool 7
+       left both ends unable to send the credit word or response that would
+       free the other.
+     - high
+     - The limit applies only while the head frame has its credit and room in
+       the replay buffer, and only to the bridge's transmitters. Hosts and the
+       fabric keep the interface rule.
+     - Link unit test with both ends waiting for credit. Not yet built.
+   * - 32
+     - The fabric withheld write credit, link 1's payload slots filled, and 7
+       reads of link 1 gathered behind a write in its port queue. When the
+       write left they reached the slice together, and a read of link 0 behind
+       them took about 1,044 ns.
+     - high
+     - A pacer in the port router gives each link two tokens and one more
+       every 322 ns, so at most two reads of the other link are ahead.
+     - ``make tb-latency`` case with a port queue blocked and then freed, the
+       other link's reads timed. Not yet built.
+   * - 33
+     - Twelve parked reads of line L were examined for 400 ns. A read of L
+       waited at issue, and a read of another line behind it waited too, for
+       about 1,054 ns in all.
+     - high
+     - A request that must wait at issue moves into a side queue of 4 entries,
+       in order with the other requests of its line, and the requests behind it
+       issue.
+     - Pipeline model (``make model-pipeline``) with the side queue, and a
+       ``make tb-latency`` polling case with a read of another line behind a
+       read of the examined line. Not yet built.
+   * - 34
+     - Under the relaxed issue rule, the release engine's unlink of node A and
+       an insert of a new line into A's bucket overlapped. The bucket ended
+       with a freed node in its chain or without the new node, and a later
+       read missed an outstanding write. An overflow move could overlap an
+       insert and leave 9 nodes.
+     - high
+     - Only reads and flushes issue past older operations of their bucket.
+       Every writer of a bucket or link word, the engine's unlink included,
+       waits for older writers of its bucket. The engine's unlink is an
+       operation of the non-read context.
+     - Pipeline model with the engine's unlink, an insert and an overflow move
+       in one bucket, and a planted fault that relaxes the rule for writers.
+       Not yet built.
+   * - 35
+     - An acknowledgment walked a full bucket in the non-read context. A write
+       behind it waited at issue, and a read behind the write waited 122 ns
+       more than the sum, up to 1,104 ns at k = 6.
+     - medium
+     - A write that waits for the context moves into the side queue, and the
+       read issues.
+     - Pipeline model and a tracker unit test (``make tracker-dev-test``)
+       timing a read behind a write that waits for the context. Not yet
+       built.
+   * - 36
+     - The release engine waited for an empty stall output queue while the
+       commit stage kept running. With every write of both links stalling, the
+       queue never emptied and the examination never started.
+     - medium
+     - The engine takes a snapshot of the stall output queue's write count and
+       waits only for the records before it. Requests of its line wait in the
+       side queue.
+     - Pipeline model liveness with other lines stalling in every cycle, and a
+       tracker unit test. Not yet built.
+   * - 37
+     - The write forward queue had no stated depth. With port transmit stopped
+       by an SRAM reset, a 16-entry queue filled after 2.7 us, a write held the
+       non-read context, and reads stopped long before the payload slots ran
+       out.
+     - low
+     - The queue holds 512 entries in 3 EBR a slice, more than the 216 that can
+       be in it, so a write never waits at the slice's output.
+     - Tracker unit test with port transmit stopped, counting the writes taken
+       before reads stop, and the SRAM reset case of ``make tb-resets``. Not
+       yet built.
+   * - 38
+     - A released read of L waited in the write crossing behind writes of other
+       lines, and a new read of L left first. The data was right, but the pin
+       assertion of slice order failed.
+     - low
+     - The assertion covers new reads and flushes, and checks a released one
+       only against the writes of its line. The order between a released and a
+       later new read of one line is free.
+     - Pin assertion of the order between the crossings, with a directed case
+       of this kind. Not yet built.
+   * - 39
+     - The interface document still gave the earlier pools, the earlier control
+       column rule and the earlier ordering rows, and other sections of the
+       specification gave the earlier rates and limits.
+     - low
+     - The specification marks the read path as not built and lists every
+       section and interface row that changes with it.
+     - No test. The changes are made when the read path is built.
+   * - 40
+     - The requester endpoint's LUT figure (+1,000) was low, since its six
+       header lanes alone take 900 LUTs, and the EBR left after retention and
+       the SRAM controller was not stated.
+     - low
+     - The figures are derived from the widths (+4,180 LUTs, +8 EBR, about 5
+       EBR left) and marked as estimates.
+     - Synthesis of the whole design in CI. Not yet built.
+   * - 41
+     - The header lanes, read crossings, freed counts, received counts and the
+       epoch value cross clock domains, and none was in the crossing list.
+     - low
+     - Each is listed with its synchronizer and routed-delay bound, and the
+       freed count is 7 bits wide.
+     - ``make cdc`` and ``make cdc-routed`` with the new entries. Not yet
+       built.
+   * - 42
+     - The limit was timed from the last symbol in to the first symbol out
+       without saying so. Timed to the last symbol out the worst case is
+       953 ns, and from the first symbol in to the last symbol out 1,019 ns.
+     - low
+     - The specification states the reading as that of a store-and-forward
+       device (RFC 1242, section 3.8) and gives the other two figures.
+     - ``make tb-latency``, whose stamps follow that reading. Not yet built.
+   * - 43
+     - Figures of the sum and the loops were taken without derivation: means
+       used as worst cases, stages left out of the header lane and crossing
+       rows, the credit loop's host and receive terms, queue depths, the
+       engine's step and the reuse delay against the longest walk.
+     - medium
+     - Each figure is derived or marked as estimated or assumed. The path
+       becomes 403 ns and the sum 886 ns, the target holds only while the
+       read's bucket has one node, and the read rate with the testbench host
+       is 2.76 M a second.
+     - ``make tb-latency`` step times once the read path is built. Not yet
+       built.
+
+Review of payload retention
+===========================
+
+The first two rows come from the work on the retention unit itself, and the
+others from a review of payload retention and resend against the requirements
+and the documents. Where the built design already handled a case that the
+documents left out, the row is low and its fix names the rule that the
+specification now states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 44
+     - A retention unit that ended an entry only at the slice's free (the
+       done handshake) resent a write that was acknowledged and detached but
+       not yet freed, after a newer write of its line that did not name it in
+       its supersede field. The line ended with the older data. The ordering
+       model found it in its run ``ordering_lazy_free``.
+     - high
+     - The slice reports every delete (``delete_valid``, ``delete_entry``),
+       and the unit ends the entry and any resend of it at once.
+     - ``make model`` (planted fault ``resend_after_acknowledgment``),
+       ``make tb-resend``.
+   * - 45
+     - The slice returns a freed entry to its pool before the done
+       handshake, so a free that reached the unit late could clear the state
+       of the entry's next write, which would then never be resent.
+     - high
+     - The same delete event ends the entry, and the unit no longer uses the
+       free.
+     - ``make retention-test`` (re-allocation case), ``make tb-resend``.
+   * - 46
+     - As documented, only a delete before a resend's first word withdrew the
+       message. A delete in the cycle in which that word was taken missed the
+       departure event registered in the same cycle, which then set the entry
+       live again. Nothing deleted it later, and after the timeout it was
+       resent behind a newer write of its line that could not name it.
+     - low
+     - None in the RTL. A delete up to and including the cycle in which the
+       first word would be taken withdraws the message, and a delete in any
+       later cycle removes the departure event or clears the word that it
+       wrote. The specification states the rule.
+     - Not covered. ``make retention-test`` deletes an entry only before and
+       during its read-back, and a case that moves the delete across the
+       first word is still to be added.
+   * - 47
+     - As documented, the scan dropped a result only for an event written or
+       queued between its read and its decision. A supersede queued before
+       the read and written after the decision let a superseded write start a
+       resend that nothing cancelled, and the copy followed the newer write.
+     - low
+     - None in the RTL. A result is dropped when its entry is written in any
+       cycle from the read to the decision or has an event registered or
+       queued at the decision, and an event in the decision cycle cancels the
+       resend before its read is queued. Stated. The ordering model leaves
+       the event queue and this window out.
+     - ``make retention-test`` (supersede during the read-back, back-pressure
+       with random supersedes and deletes). No case aims at an event queued
+       before the read.
+   * - 48
+     - The documents did not say what a core reset does to a message or a
+       burst that it cuts. Read as written, half a WRITE stayed in the
+       transmit crossing, which survives the reset, and every later frame of
+       the port was misframed, and beats left in the SRAM write-data FIFO
+       shifted every later burst.
+     - low
+     - None in the RTL. The transmit crossing publishes a frame only with its
+       last word and drops an unfinished one when the core reset starts. The
+       controller pushes a write's command with its tenth beat, when the
+       write-data FIFO publishes the burst, and drops an unfinished burst at
+       the core reset. Stated under Payload retention and SRAM controller.
+     - ``make link-test`` (core reset of one side in mid-traffic, every
+       received message checked), ``make sram-dev-test`` (core resets in
+       mid-traffic that cut writes). No test places the reset at every word
+       of a WRITE.
+   * - 49
+     - The documents gave SRAM answers no tag of their read. Read as written,
+       a read cut by an SRAM reset after half its words were delivered, a
+       dropped resend or a core reset left the words of one read to be taken
+       as the answer to the next, so a line was resent with misplaced words
+       or never resent.
+     - low
+     - None in the RTL. Read data is published a whole burst at a time, so an
+       SRAM reset drops the words of a cut read and the read is performed
+       again whole. A unit has one read in flight and takes every word of its
+       answer, cancelled or not. After a core reset the response reader drops
+       as many whole bursts as reads were accepted before it. Stated under
+       SRAM controller.
+     - ``make sram-dev-test`` (SRAM and core resets in mid-traffic, every
+       answer checked against its data), ``make retention-test`` (core reset
+       with a resend read in flight).
+   * - 50
+     - A resend's first word was taken one cycle before a read of another
+       line reached the retention unit. The read waited 19 cycles (211 ns)
+       for the resend, then for a long frame on the wire and a read of the
+       other link, 1,098 ns in all.
+     - high
+     - Open in the RTL and listed. The read path under Latency of a read or
+       flush takes new reads and flushes into a read crossing of their own,
+       past port transmit and retention, which removes the wait.
+     - Not covered. The cases of ``make tb-latency`` run with the default
+       timeout and a fabric that answers, so no resend meets a read.
+   * - 51
+     - The release engine waited for room in the slice's 16-entry write
+       forward queue with the commit stage stopped. While the fabric withheld
+       write credit, no acknowledgment was processed and no read was probed,
+       and a fabric that returns write credit only once its acknowledgments
+       are taken deadlocks the port.
+     - high
+     - Open in the RTL and listed, with the fabric's credit rule that the
+       bridge needs. The release engine of the read path takes the commit
+       stage one step at a time, and its write forward queue of 512 entries
+       never refuses (rows 36 and 37).
+     - Not covered. The ordering model leaves fabric credits out, and no
+       testbench ties the fabric's write credit to its acknowledgments.
+   * - 52
+     - The listed wrap of the 8-bit generation, 512 writes (about 170 us)
+       with two free entries, was wrong, because an entry must itself be
+       freed and reused 256 times. The hazard of a late acknowledgment that
+       matches a new life of its entry remained.
+     - medium
+     - Fixed by row 20. A freed entry waits 512 us before it is handed out
+       again, so its tag returns no sooner than 131 ms after the free, and
+       the listed limit gives that figure.
+     - ``make tracker-pool-test``, ``make tracker-limits-test`` and ``make
+       tracker-full-quarantine-test`` (row 20).
+   * - 53
+     - A WRITE waited in the fabric transmit queue through four core resets,
+       which brought the 2-bit epoch back. The generations restart at a core
+       reset, so its acknowledgment matched the live write of the same entry
+       and deleted it before it was performed.
+     - medium
+     - Open and listed. Keeping the generations across a core reset, or a
+       wider epoch, needs an RTL change.
+     - Not covered. The ordering model holds one core reset (planted fault
+       ``epoch_unchecked``).
+   * - 54
+     - A resend waited 70 ms for room in a full crossing with the scan
+       stopped. The 16-bit departure time wrapped, and an entry that had
+       departed 66 ms earlier read an age of 464 us, so its resend came about
+       65 ms late. The stated bound on a resend's start allowed for one long
+       message of wait only.
+     - medium
+     - The bound now holds while no other resend is in progress, and a
+       resend in progress adds its wait for crossing room. The wrap is open
+       and listed (a stop longer than 65,536 - RESEND_TIMEOUT - 92 us).
+     - Not covered. No test holds a resend for 64 ms.
+   * - 55
+     - The slice names only the youngest live write in the supersede field,
+       while the ordering model supersedes every older live write. A write
+       released behind another in the same examination that named nothing
+       would leave the older one live, to be resent after the acknowledgment
+       of the newer one.
+     - low
+     - None in the RTL. The release engine carries the node word from one
+       released request to the next, so each write names the one before it,
+       and a write that a newer acknowledgment detaches has then been
+       superseded already. Overflow lines and their reinsertion keep the
+       names. Stated under Payload retention.
+     - ``make tracker-supersede-test`` (chains, two writes released in one
+       examination, an overflow line and its reinsertion, random traffic),
+       ``make retention-test`` (supersede case). The ordering model still
+       supersedes by line, not by the slice's names.
+   * - 56
+     - The first copy of a write was lost and its SRAM slot held a double-bit
+       error. Every pass dropped the resend as a bad payload, the write was
+       never acknowledged, the reads and flushes of its line stalled with
+       their read credits, and the fences of its requester stopped.
+     - medium
+     - Open and listed, with its recovery by a core reset. A status register
+       that names the entry needs an RTL change.
+     - ``make retention-test`` (bad payload case: the resend is withheld and
+       counted, and the entry stays live). The consequences at the ports are
+       not covered.
+   * - 57
+     - During an SRAM reset each unit's command queue filled within two
+       WRITEs, and every read and flush behind a WRITE in the port's stream
+       waited for the rest of the reset, although the specification said
+       that reads never wait for the SRAM.
+     - medium
+     - The text is corrected, and the 1 us limit during an SRAM reset is
+       listed as open. Outside a reset a WRITE waits for SRAM room only while
+       both ports send WRITEs back to back.
+     - Not covered. ``make tb-resets`` resets the receive, transmit and core
+       domains, not the SRAM.
+   * - 58
+     - The interface said that a resend is cancelled if the acknowledgment
+       reaches the slice before the resend's first word enters the crossing.
+       The delete reaches the retention unit at least 16 cycles later, and a
+       copy taken in that window left after its acknowledgment and after a
+       read that the acknowledgment released.
+     - low
+     - The interface row gives the window and says that the order between
+       such a copy and the acknowledgment, or a released read of its line, is
+       free. Ordering rule 8 says that the copy is still sent.
+     - ``make tb-resend`` (``resend_race``, acknowledgments that race a
+       resend).
+   * - 59
+     - The SRAM controller section gave 8-word bursts, 64 bursts a data FIFO
+       and 8 busy cycles in 9, against the 10-word retained WRITE.
+     - medium
+     - Corrected to 10 words, 51 bursts (511 words) and 10 busy cycles in
+       11, as built (``BURST`` = 10).
+     - ``make sram-dev-test`` (10-word bursts and turnarounds at three board
+       corners).
+   * - 60
+     - The depths that bound how long a first copy waits after its departure
+       time were not given, and RESEND_TIMEOUT = 1 resent writes before their
+       acknowledgment could arrive.
+     - low
+     - The specification gives the wait (26 long messages in the crossing,
+       12 in the write queue, 13 us at the link rate, no bound without
+       credit), the duplicates after a credit stall, and the smallest useful
+       timeout of about 150 us, below which writes that were not lost are
+       resent.
+     - Not covered. The figures are derived from the depths in the RTL.
+   * - 61
+     - The identity of the retention counters (+2 equals +1, +3 and the bad
+       payloads) failed after a core reset with a resend in progress, for a
+       resend dropped for a missing word, for a scan result dropped after its
+       decision, and for counters captured in different domains.
+     - low
+     - None in the RTL. A core reset clears the retention counters and the
+       port's bad-payload counter together, +2 counts only a timeout that
+       starts a resend, a bad payload includes an answer of the wrong length,
+       and all five count in ``core_clk`` in one snapshot. The interface rows
+       state this.
+     - ``make retention-test`` (the identity is checked at the end of every
+       case, and the counters after the core reset).

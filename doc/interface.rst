@@ -135,13 +135,17 @@ LVDS pair, and the complement pin goes with it.
 The 72-bit word is ``{check[7:0], data[63:0]}`` and goes on the pins as
 ``sram_dq[31:0]`` = ``data[31:0]``, ``sram_dq[35:32]`` = ``check[3:0]``,
 ``sram_dq[67:36]`` = ``data[63:32]`` and ``sram_dq[71:68]`` = ``check[7:4]``.
-The payload of entry e of port p occupies word addresses {p, e, w} (w = 0 to
-7, ``sram_addr[19:16]`` = 0), and word w holds payload bytes 8w to 8w + 7,
-byte 8w in ``data[7:0]``. The check bits are an extended Hamming (72,64) code.
-Until the SRAM controller exists the outputs rest at ``sram_ce_n`` = 1,
-``sram_we_n`` = 1, ``sram_oe_n`` = 1, ``sram_bw_n`` = all 1, ``sram_adv_ld_n``
-= 0, ``sram_cke_n`` = 0, ``sram_zz`` = 0 and address 0, and the data bus is an
-input.
+A retained WRITE of entry e of port p occupies word addresses
+``sram_addr`` = {3'b000, p, e, w} for w = 0 to 9. Word 0 holds H[63:0], word 1
+{32'h0, H[95:64]}, and word 2 + k holds payload bytes 8k to 8k + 7, byte 8k in
+``data[7:0]``. The check bits are an extended Hamming (72,64) code. Every
+burst is the ten words w = 0 to 9 of one entry, a write or a read, and a read
+of an entry follows the last write burst of that entry on the pins. A burst
+that an SRAM reset cuts is performed again whole, except a write whose last
+word the parts have already sampled. While the SRAM domain is in reset the
+outputs rest at ``sram_ce_n`` = 1, ``sram_we_n`` = 1, ``sram_oe_n`` = 1,
+``sram_bw_n`` = all 1, ``sram_adv_ld_n`` = 0, ``sram_cke_n`` = 0, ``sram_zz``
+= 0 and address 0, and the data bus is an input.
 
 .. list-table:: Management bus (3.3 V bank)
    :header-rows: 1
@@ -475,12 +479,13 @@ Indices that are not listed read 0.
        sent, +7 credit words sent, +8 transmit underflows, +9 lost forwarded
        clocks
    * - 0x1C + 32k
-     - core side of link k: +0 malformed messages, +1 frames discarded at a
-       core reset
+     - core side of link k: +0 malformed messages, +1 frames cut by a core
+       reset (their words after the reset are dropped)
    * - 0x80 + 16n
      - classifier of requester link n: +0 reads, +1 flushes, +2 writes,
        +3 fences, +4 frontier settings, +5 messages dropped (malformed, wrong
-       link or wrong port), +6 window errors, +7 waits for a payload slot
+       link, wrong port or an old epoch mark), +6 window errors, +7 waits for a
+       payload slot
    * - 0xA0 + 16n
      - frontier of requester link n: +0 writes reported done, +1 done reports
        outside the window (dropped), +2 fences completed, +3 frontier settings
@@ -490,11 +495,26 @@ Indices that are not listed read 0.
        however many older writes they detach with it), +3 stale
        acknowledgments, +4 writes put on the overflow list, +5 ECC corrected,
        +6 ECC uncorrectable, +7 entries in use (a level, not a count),
-       +8 requests stalled, +9 requests released, +10 resends, +11 cycles
-       stopped with the stall queue or overflow list full
+       +8 requests stalled, +9 requests released, +11 cycles stopped with
+       the stall queue or overflow list full
    * - 0xE0
      - SRAM: +0 bursts written, +1 bursts read, +2 ECC corrected, +3 ECC
-       uncorrectable, +4 resends dropped for a bad payload
+       uncorrectable, +4 and +5 resends of port 0 and port 1 dropped for a
+       bad payload (an uncorrectable word, a header that does not match, or
+       an answer that does not end at its tenth word). +0 to +3 count in
+       ``sram_clk`` and are cleared only by the whole-bridge reset. +4 and +5
+       count in ``core_clk`` with the retention counters, and a core reset
+       clears them as well.
+   * - 0xE8 + 4p
+     - retention of port p: +0 WRITEs retained (first copies whose 10 words
+       were queued for the SRAM), +1 resends sent (first word in the
+       crossing), +2 timeouts that started a resend, +3 resends cancelled
+       (deleted, superseded or reallocated before their first word entered
+       the crossing). An entry that the scan finds while a resend is in
+       progress is counted in +2 only when a later read of it starts a resend.
+       A core reset clears these counters as well. In every snapshot +2
+       equals the sum of +1, +3 and the port's bad payloads (0xE4 + p), or
+       exceeds it by one while a resend is in progress.
    * - 0xF0
      - management: +0 snapshots taken
 
@@ -514,7 +534,11 @@ fields that a type does not use are sent as 0.
      - Field
    * - [3:0]
      - type
-   * - [7:4]
+   * - [5:4]
+     - host epoch mark: in a request from a host, the epoch of the last EPOCH
+       message the host has received (0 after a whole-bridge reset).
+       Reserved in every other message.
+   * - [7:6]
      - reserved
    * - [13:8]
      - requester, 0 to 63. Requester r belongs to requester link r[5].
@@ -592,8 +616,8 @@ fields that a type does not use are sent as 0.
      - bridge to host, after each core reset
      - the new epoch in ``H[33:32]``
 
-The bridge forwards READ and FLUSH to the fabric with the host's header
-(reserved bits 0). It uses only the fabric tag of a WRITE_ACK, and only the
+The bridge forwards READ and FLUSH to the fabric with the host's header,
+with ``H[7:4]`` set to 0. It uses only the fabric tag of a WRITE_ACK, and only the
 requester of a READ_RESP or FLUSH_DONE, which it passes to the host unchanged.
 A type that a link direction does not carry is committed at link level, then
 dropped and counted. A message on a requester link whose requester belongs to
@@ -698,13 +722,19 @@ A control word is one column placed between frames, never inside one.
      - total[7:0]
      - CRC-8
      - running credit total of one pool
+   * - K28.4
+     - next sequence
+     - flags
+     - CRC-8
+     - SYNC: link restart and its answer (see Restart of one end)
 
 The CRC-8 has polynomial 0x07, initial value 0x00, most significant bit first
 and no final XOR. It covers three bytes: a code byte (0x01 ACK, 0x02 NAK, 0x03
-credit), then lanes 1 and 2. Examples: ACK 0x25 carries 0x84 and ACK 0x28
-carries 0x6D, NAK 0x10 carries 0x81, the credit word of pool 7 with total 8
-(lane 1 0x70, lane 2 0x08) carries 0x27, and pool 5 with total 2,048 (0x58,
-0x00) carries 0x19.
+credit, 0x04 SYNC), then lanes 1 and 2. Examples: ACK 0x25 carries 0x84 and
+ACK 0x28 carries 0x6D, NAK 0x10 carries 0x81, the credit word of pool 7 with
+total 8 (lane 1 0x70, lane 2 0x08) carries 0x27, pool 5 with total 2,048
+(0x58, 0x00) carries 0x19, and SYNC with RESTART and next sequence 0 (0x00,
+0x01) carries 0xAC.
 
 A control word with a bad CRC-8, a code error, or a K symbol in lane 0 other
 than those above is dropped and counted. An alignment column is sent at least
@@ -749,12 +779,79 @@ Sequence state, replay buffers, credit totals and crossing FIFOs survive a
 retrain and a reset of the transmit domain. They restart at 0 only with the
 whole-bridge reset.
 
+Restart of one end
+------------------
+
+Either end of a link can be reset alone, and its partner keeps running. The
+end that comes out of its reset (the restarting end) has lost its link
+sequences, replay buffer and credit totals, and the SYNC control word brings
+the two ends back into step. Lane 1 of SYNC carries the link sequence of the
+next frame that its sender will send or resend, which is where the receiver
+of the word must continue. Lane 2 carries two flags, and its other bits are
+sent as 0.
+
+.. list-table:: SYNC flags (lane 2)
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - RESTART
+     - The sender has restarted its link state and asks for an answer.
+   * - 1
+     - ANSWER
+     - The sender has taken a RESTART and resends from lane 1.
+
+The restarting end starts with link sequence 0, an empty replay buffer, the
+totals it grants at the pool sizes, its consumed counts at 0 and no credit
+from its partner. It sends SYNC with RESTART and sequence 0 at once and
+again every 64 columns until an ANSWER arrives. It sends no frame and no NAK
+before that, and drops every frame it receives.
+
+An end that receives RESTART with sequence s:
+
+#. expects s next, and takes s - 1 as its last committed frame,
+#. resends every frame of its replay buffer from its oldest unacknowledged
+   frame u, charging each resent frame again to the far end's pools, whose
+   consumed counts restart at 0,
+#. lowers every total it grants by the credit that the far end had taken up
+   to then (the frames it has committed, counted by pool as in the table of
+   credits a host message takes), because the far end's consumed counts
+   restart at 0, and sends each pool's total,
+#. answers with SYNC, ANSWER and sequence u.
+
+The bridge takes the count of committed frames 64 ``rx_clk`` cycles after the
+RESTART, once the far end's earlier frames have all been committed, and sends
+the ANSWER only after it has lowered its totals, so every credit word after
+the ANSWER carries them.
+
+A RESTART that arrives before any frame, ACK or NAK of the far end's new start
+is a repeat of one already taken. A repeat is answered again and the replay
+buffer is rewound again, but the totals are not lowered a second time and the
+consumed counts are kept, because the frames sent since the first RESTART are
+already charged. On ANSWER the restarting end expects u next, clears the
+credit totals received before the answer and starts to send. If both ends
+restart together, as after power-up, each sends RESTART and answers the
+other's.
+
+Frames that the restarting end had not committed are resent to it from the
+partner's replay buffer. Frames that it had committed, or had not yet sent or
+resent, are lost with its reset. The partner touches no queue, table or
+retention state of its core. A write lost on the way to a fabric node, or
+whose acknowledgment is lost, is resent by the retention unit after the resend
+timeout. A retrain and a receive-domain reset keep the link state and use a NAK
+instead (see above).
+
 Credits
 =======
 
 Credits are 12-bit running totals (mod 4,096) of what the receiver has granted
 since the link's last whole-bridge reset or, for pools that the bridge grants a
-host, the last core reset. Right after that reset a pool's total is its size. A
+host, the last core reset. Right after that reset a pool's total is its size.
+A restart of one end of the link lowers the totals that its partner grants it,
+as described under Restart of one end. A
 sender may send while (total - consumed) mod 4,096 is not 0. The receiver sends
 a pool's total whenever it changes and each pool's total at least once every
 1,024 columns, taking the pools in turn. A lost credit word therefore costs
@@ -825,8 +922,12 @@ entries.
    * - FRONTIER_SET
      - 2
 
-A request that the bridge drops returns every credit it took. The host grants
-the bridge pool 0 on each requester link (every frame to the host). The fabric
+A request that the bridge drops returns every credit it took, except a
+request whose epoch mark is not the current epoch. Such a request was sent
+before the host saw EPOCH, its credits belong to the counts that the host
+discarded at EPOCH, so the classifier drops it and returns no credit.
+
+The host grants the bridge pool 0 on each requester link (every frame to the host). The fabric
 grants the bridge pool 0 (READ and FLUSH frames) and pool 1 (WRITE frames) on
 each fabric link. The bridge grants the fabric pool 0 (WRITE_ACK queue, 32
 frames) and pool 1 (response queue, 24 frames), returned when the core pops the
@@ -890,9 +991,16 @@ satisfied completes at once. The order of FENCE_DONE messages is free among
 fences whose conditions hold at the same time, for one requester too. A fence
 from a requester whose frontier is not set waits until FRONTIER_SET sets it.
 
-After a core reset the bridge sends EPOCH on each requester link before any
-credit word of the new totals. On EPOCH the host:
+Every request a host sends (READ, FLUSH, WRITE, FENCE and FRONTIER_SET)
+carries in ``H[5:4]`` the epoch of the last EPOCH message the host has
+received, 0 after a whole-bridge reset. A core reset restarts the totals
+that the bridge grants at the pool sizes as the reset starts, and the changed
+totals are sent at once. EPOCH follows on each requester link once the tables
+are initialized, so the last total you received for a pool before EPOCH is
+its restarted total. Reads and flushes that left before the reset can still
+raise pools 3, 4 and 7 above their sizes for a while. On EPOCH the host:
 
+#. marks every later request with the new epoch,
 #. resets its consumed counts of pools 0 to 8 to 0,
 #. sends FRONTIER_SET for each of its requesters, followed by a FENCE with the
    same sequence,
@@ -973,14 +1081,27 @@ is free, a testbench must accept every order the row allows.
        strict priority holds even while it waits for fabric credit, so the
        read leaves first.
    * - Resend against a new or released WRITE of its line
-     - All writes share one queue in crossing order. A write that arrives while
-       the resend waits to cross is stalled (the line is busy) and follows
-       the resend.
+     - All writes share one queue in crossing order, and a resend does not
+       make its line busy. A newer WRITE of the line is forwarded as usual.
+       When it enters the crossing it supersedes the older write, and a
+       resend of that write that has not yet entered is cancelled and never
+       follows it. A resend that entered first stays ahead of it. The two
+       share the port's stream, so they never enter in the same cycle.
    * - Acknowledgment against a resend
      - Every copy has the same tag and any copy's acknowledgment counts. An
-       acknowledgment before the resend crosses cancels it. An acknowledgment
-       of the other copy after the entry is detached or freed is stale,
-       dropped and counted.
+       acknowledgment that arrives after the entry is detached or freed is
+       stale, dropped and counted. An acknowledgment that matches the entry
+       ends its resends once the slice's delete reaches the retention unit, at
+       least 16 core cycles (178 ns) after the slice takes the acknowledgment
+       from its queue (the 10-cycle check, a walk of at least 4 cycles and the
+       2-cycle report), and later while acknowledgments queue. A resend whose
+       first word enters the crossing before then is still sent. The order at
+       the fabric pins between such a copy and the acknowledgment is free, and
+       the copy can also leave after a read or flush of its line that the
+       acknowledgment released. It carries the data that the line already
+       holds, and its own acknowledgment is stale. A resend can also enter the
+       crossing while the first copy still waits for fabric write credit, and
+       the youngest write of the line then reaches the fabric twice.
    * - Acknowledgment with an old epoch, or of a reused entry
      - Stale, dropped and counted.
    * - FENCE against an acknowledgment that advances the frontier in the

@@ -45,7 +45,7 @@ PLL                 Site               Reference       VCO     Outputs
 ==================  =================  ==============  ======  ====================================================
 core PLL            X2/Y94/EHXPLL_LL   fabric          720     CLKOP 90 ``core_clk`` (feedback),
                                                                 CLKOS 120 ``sram_clk``,
-                                                                CLKOS2 120 at 90 degrees ``sram_cap_clk``
+                                                                CLKOS2 120 at 285 degrees ``sram_cap_clk``
 left transmit PLL   X1/Y4/EHXPLL_UL    B3, dedicated   600     CLKOP 300 to the bank 7 and 6 edge clocks (feedback),
                                                                 CLKOS 150 ``tx_clk_left``, CLKOS2 50 ``mgmt_clk``
 right transmit PLL  X125/Y4/EHXPLL_UR  fabric          600     CLKOP 300 to the bank 2 and 3 edge clocks (feedback),
@@ -55,8 +55,9 @@ right transmit PLL  X125/Y4/EHXPLL_UR  fabric          600     CLKOP 300 to the 
 All frequencies are in MHz. The reference divider is 5 and the feedback divider
 18 in the core PLL, and 1 and 12 in the transmit PLLs. In each transmit PLL,
 CLKOS has the same phase setting as CLKOP, so the 150 MHz clock rises with
-every second edge of the 300 MHz edge clock. The 90 degree phase of
-``sram_cap_clk`` is provisional until the SRAM timing budget sets it.
+every second edge of the 300 MHz edge clock. ``sram_cap_clk`` follows
+``sram_clk`` by 285 degrees (CLKOS2_CPHASE 8 and CLKOS2_FPHASE 6 against
+CLKOS_CPHASE 4), the capture phase that the SRAM interface timing derives.
 
 A PLL output reaches only the edge clocks of its own side of the device, so
 each side has its own transmit PLL. ``tx_clk`` from the right PLL clocks the
@@ -185,10 +186,13 @@ SRAM pins
 
 The two 36-bit synchronous SRAM parts are used side by side as one 72-bit
 port. They share the address and control pins and have a clock each. Every
-SRAM pin has its register in the I/O cell. The clocks are forwarded inverted
-through ODDRX1F, so that address and control change half a period before the
-SRAM samples them. Until the SRAM controller exists, the outputs are held at
-the levels below and the data bus is an input only.
+SRAM pin has its register in the I/O cell. Address, byte writes and control
+are registered on ``sram_clk``. The input, output and tristate registers of
+every data pin share one I/O cell and run on ``sram_cap_clk``. The clocks are
+forwarded inverted through ODDRX1F, so that address and control change half a
+period before the SRAM samples them. While the SRAM domain is in reset, the
+forwarded clocks stop, the data pins are not driven and the outputs are held at
+the levels below.
 
 =================  ======  ==========================================
 Output             Level   Effect
@@ -203,7 +207,7 @@ Output             Level   Effect
 ``sram_addr``      0
 =================  ======  ==========================================
 
-The outputs use ``SLEWRATE=FAST`` and ``DRIVE=8``.
+The outputs and the data pins use ``SLEWRATE=FAST`` and ``DRIVE=8``.
 
 ===============  ====  ====  ====  ========  =============
 Port             Pin   Pair  Bank  IO_TYPE   Pin function

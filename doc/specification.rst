@@ -138,10 +138,9 @@ plan's rules with the changes that were settled after its review.
 #. A write is given a table entry on arrival, and the entry's generation
    advances at that allocation only. Its payload goes to the SRAM slot of the
    entry.
-#. A line is busy while it has stalled requests or a resend waiting to cross
-   into the transmit domain. A read or flush is stalled if its line has an
-   outstanding write, is busy, or is on the overflow list. Otherwise it is
-   forwarded at once.
+#. A line is busy while it has stalled requests. A read or flush is stalled
+   if its line has an outstanding write, is busy, or is on the overflow list.
+   Otherwise it is forwarded at once.
 #. A write to a busy line is stalled behind the waiting requests. It keeps its
    entry, and its payload moves into the stall queue so that a release reads
    nothing back. A write whose line has only outstanding writes is forwarded at
@@ -167,12 +166,18 @@ plan's rules with the changes that were settled after its review.
    free entry, of a detached entry that is not yet freed, or with another epoch
    or generation is stale. It is dropped and counted. Every copy of a write
    carries the same tag, so the acknowledgment of any copy counts.
-#. When the youngest outstanding write of a line has been on the link longer
-   than the resend timeout, it alone is resent, because its acknowledgment
-   completes every older write of the line. The line is busy until the resend
-   is in the transmit crossing, and crossing wakes the line's queue. The
-   timeout restarts when the copy leaves on the link. A delete cancels a queued
-   resend.
+#. A live write whose last copy entered the transmit crossing longer than the
+   resend timeout ago is resent, unless a newer write of its line has entered
+   the crossing since. That newer write supersedes it, because its
+   acknowledgment completes every older write of the line. A copy is admitted
+   into the crossing only while its entry is live and not superseded, so a copy
+   never follows a newer write of its line. The resend does not make the line
+   busy, and a write that arrives meanwhile is forwarded and cancels it. A
+   delete ends the entry in the retention unit at once, with any resend of it.
+   A copy that enters the crossing after the acknowledgment but before the
+   delete reaches the retention unit is still sent, and it carries the data
+   that the line already holds. The timeout restarts when the copy enters the
+   crossing.
 #. A write whose sequence is outside its requester's window of 1,024, or from
    a requester whose frontier has not been set since the last core reset, is
    dropped, counted as a protocol error and raises the management interrupt.
@@ -296,18 +301,21 @@ is released. The access in that first cycle must succeed.
        clocks, releases the CLKDIVF and DDR cells while they are stopped and
        restarts them, so every gearbox starts on the same edge. The link
        domains leave reset only after that sequence.
-     - Nothing. The link partners must restart their own link state with the
-       bridge, because the bridge's link sequences restart at 0.
+     - Nothing. The bridge's link sequences restart at 0, and each link is
+       brought back into step with its partner by the SYNC handshake of the
+       interface document (section Restart of one end).
    * - Core
      - Classifiers, routers, slices, stall queues, frontiers, retention and
-       port transmit. Frames waiting in the receive crossings are discarded.
-       Outstanding writes and pending fences are lost and every frontier is
-       unset. The epoch advances by one (mod 4). The core holds its ports
-       closed until its tables are initialized (at most 4,096 core cycles,
-       45.5 us), then each requester link sends EPOCH ahead of any credit word
-       of the new totals.
-     - Link state of all four links, frames already in the transmit crossings
-       and queues (they are still sent), the SRAM contents, counters.
+       port transmit. A frame that the core had partly read from a receive
+       crossing is dropped. Outstanding writes and pending fences are lost and
+       every frontier is unset. The epoch advances by one (mod 4). The credit
+       totals that the bridge grants the hosts restart at the pool sizes as
+       the reset starts. The slices and frontiers initialize their tables (at
+       most 4,096 core cycles, 45.5 us), then each requester link sends EPOCH.
+     - Link state of all four links, whole frames waiting in the receive
+       crossings (they are offered to the core in the first cycle after the
+       reset), frames already in the transmit crossings and queues (they are
+       still sent), the SRAM contents, counters.
    * - SRAM
      - The controller's state machine and pins (outputs go idle, with chip
        enable deasserted). A command is popped from its FIFO only after its last
@@ -346,16 +354,49 @@ effect. Only the whole-bridge reset is asserted asynchronously. Loss of lock
 of a local PLL is a board fault, and the guarantee that no table state is lost
 covers a lost forwarded clock and a retrain only.
 
+Either end of a link can be reset alone. The end that comes out of reset sends
+SYNC with RESTART, and its partner answers after it has moved its expected
+sequence to the restarted one, rewound its replay buffer to the oldest
+unacknowledged frame and lowered the credit totals it grants by the credit
+that the far end had taken. Neither end touches a queue, table or retention
+state of its core. The partner's frames that the reset end had not committed
+are replayed to it, and the frames it had committed are lost with its reset.
+Writes among the frames lost toward a fabric node, and writes whose
+acknowledgments are lost, are resent after the resend timeout. Because the
+bridge comes out of its whole-bridge reset through the same handshake, it
+sends no NAK when a link first comes up.
+
+The partner tells a repeated RESTART from a new one only by the traffic
+between them, so an end that is reset again before it has sent any frame,
+ACK or NAK since its last restart is taken as repeating its RESTART. The
+partner then still counts the frames that the reset end had committed in that
+short time as consumed, and sends that many fewer frames than the reset end's
+totals allow until the next restart of either end.
+
 After a core reset the host must reset its consumed credit counts to 0 on
 EPOCH and send FRONTIER_SET for each of its requesters before their writes.
-Frames that the host sent before it saw EPOCH and that arrive after the reset
-are processed in the new epoch. They can exceed a pool by at most the host's
-32-frame replay window. The request queues then refuse frames at link level (a
-full queue is NAKed) and a slice with no free entry waits, so nothing is lost,
-but the latency bound holds again only once those frames have drained.
-Responses to reads sent before the reset still return pool 7 credit, so the
-host may briefly hold up to 16 responses' worth of credit. The requester
-link's transmit crossing holds 26 long messages, so they still fit.
+Frames that the host sent before it saw EPOCH can still arrive after the
+reset, from its transmit queue, its replay buffer, the wire or the receive
+crossing, where frames wait through the reset. Their credits belong to the
+counts that the host discarded, so they must not return credit into the new
+totals. The host therefore marks every request with the epoch of the last
+EPOCH it received (``H[5:4]``), and the classifier drops a request whose mark
+is not the current epoch, returns no credit for it and counts it as a dropped
+message. The pools of frames and write entries (0, 1, 2, 5, 6
+and 8) then never exceed their sizes after a core reset. The mark has two
+bits, so an old request would be taken only after four core resets with no
+EPOCH sent between them, that is, core resets less than 45.5 us apart.
+
+Write acknowledgments that wait in a fabric link's receive crossing carry
+the old epoch and are dropped by the slice as stale. Read responses and flush
+completions that wait there are passed to the host like those that arrive
+later, and a host that has seen EPOCH discards those it no longer expects.
+
+Reads and flushes that left on a fabric link before the reset still return
+pool 3 or 4 credit as they leave and pool 7 credit as their responses leave,
+so the host may briefly hold one read credit of each port and up to 8
+responses' worth above those pools. The requester link's transmit crossing
+holds 26 long messages, so those responses still fit.
 
 Budgets
 =======
@@ -489,6 +530,58 @@ The free entries and nodes come from their pools without a walk. Every insert
 takes an entry and every new line a node, and the pools refill their ready
 queues from the tables' spare read cycles.
 
+Every forwarded write, new or released, names in ``fwd_supersede_valid`` and
+``fwd_supersede_entry`` the youngest live write of its line that is not
+detached (the node's tail while its live count is not zero), overflow lines
+included, and both fields are 0 for a read, a flush or a write to a line with
+no live write. Every done report carries the entry it frees in
+``done_entry``.
+
+A freed entry is appended to the tail of the free-entry pool, which hands out
+entries first in, first out, and it is not handed out again for at least
+512 us. The pool samples its tail every 64 us (5,760 core cycles,
+parameter ``QUARANTINE_TICK``) and keeps the last eight samples, and its head
+stops at the oldest one, so an entry waits between 512 and 576 us. The 8-bit
+generation of an entry advances only at allocation, so a tag returns only
+after 256 allocations of its entry, which take at least 256 x 512 us = 131 ms
+from the free. An acknowledgment that arrives less than 131 ms after its
+entry was freed, and so less than 131 ms after the last copy of its write
+left, can therefore never match a live write other than its own. That is four
+times the longest resend timeout of 32,767 us. A core reset restarts the
+generations and the quarantine, and the epoch in the tag keeps older
+acknowledgments stale unless four core resets come within that time.
+
+The quarantine makes a write wait for an entry only when the writes that were
+outstanding at the port 576 us earlier, plus the writes taken since, exceed
+4,094, because every entry freed before that time is available again and a
+write is taken only while two entries are ready. The two requester links
+deliver at most 6 M writes a second to a port (3 M long frames a second each),
+or 3,456 in 576 us, so a write can wait only when more than 638 writes were
+outstanding 576 us before. At the full write rate that needs an acknowledgment
+latency above 106 us, against about 2 us in normal traffic. Such a write is
+held at the request port until two entries are out of quarantine and not
+promised to the writes in flight, for at most 576 us, and the reads and
+flushes behind it wait with it. Acknowledgments go on meanwhile. A write that
+waited for its entry in the commit stage would hold up, in issue order, the
+acknowledgments whose frees end its wait.
+
+The entry table word of a free entry holds the entry's place in the pool. When
+a pool word cannot be corrected, the slice reads the entry table in the cycles
+that the reclaim walk and the acknowledgment check leave free, finds the free
+entry whose word names that place, and appends it to the pool again. The scrub
+reads at most 4,096 words, about 46 us at 90 MHz when the port is idle. One
+place is recovered at a time, and a second uncorrectable pool word during a
+recovery, or an uncorrectable word of the lost entry itself, loses that entry
+until the next core reset. Every uncorrectable word is counted in
+``count_ecc_uncorrectable``.
+
+An overflow reinsertion uses an issue cycle that no request or acknowledgment
+wants. Once it has waited 32 cycles it takes the next issue cycle of its
+parity ahead of both, so the oldest overflow line of a bucket is back in the
+bucket within 100 cycles of the acknowledgment that frees a node of that
+bucket, unless a release examination holds the bucket. With a read arriving in
+every cycle ``make tracker-limits-test`` measures 75 cycles.
+
 The two walk contexts bind first. At 42 M operations a second they need
 42 M x (2w + 2) of their 2 x 90 M cycles, which holds for a mean w of at most
 1.14. Lookups of lines with no outstanding write then walk about one word
@@ -529,109 +622,732 @@ target and is tested on the slice alone.
 Latency of a read or flush
 --------------------------
 
+The RTL still follows the earlier read path, not the one that this section
+describes, and the README lists the figures measured on it.
+
 A read or flush that hits no outstanding write must go from the last symbol of
 its frame at the requester pins to the first symbol of its frame at the fabric
-pins in under 1 us at any load. The design target is 900 ns.
+pins in under 1 us at any load, and the design target is 900 ns. The limit
+applies to the worst read of every run, never to a percentile.
 
-.. list-table::
+The two measurement points are this specification's reading of "within 1 µs of
+arriving". The bridge stores a whole frame before it forwards it, so it is
+timed as RFC 1242 (section 3.8, Latency) times a store-and-forward device, from
+the last bit in to the first bit out. The worst case below is 886 ns. Measured
+to the last symbol out it would be 953 ns, and measured from the first symbol
+in to the last symbol out 1,019 ns, which misses the limit.
+
+A read hits an outstanding write when, at the moment the slice takes it, a
+write of its line is live, its line has stalled requests, or its line is on the
+overflow list. Rule 3 stalls such a read or orders it behind the requests of its
+line, and the limit does not cover it.
+
+The current RTL misses the limit (``runs/latency/record.md``, run on c15b0cd).
+A read with nothing ahead takes 547.7 ns, and the worst reads of the
+``latency`` case take up to 1,530 ns. Four causes are known. The receive queue
+hands the core one word a cycle after the whole frame is committed, so a read
+waits for the commit and read-out of a write ahead of it. Reads share port
+transmit and the port's one transmit crossing with writes, and a read can wait
+there for two long frames. A read waits at issue for every older write to its
+bucket. The per-request read credit returns only when the read leaves on the
+fabric link, and its loop through the slow path sets the read rate. The read
+path below removes each of them. Its figures are estimated from the register
+stages of the RTL and from the measured figures of that run, and they must be
+measured again once it is built.
+
+The read path
+~~~~~~~~~~~~~
+
+The framer keeps the 12 header bytes of each of its two frame buffers in
+registers as the columns arrive. Each port queue of a requester link gets a
+header lane, a 16-entry asynchronous FIFO in distributed RAM with a Gray count
+of entries, and the fence queue becomes a header lane alone. A host that keeps
+its pool p (pool 2 for the fence lane) has at most 8 frames in a lane, half its
+depth, and a frame that finds its lane full is refused with a NAK. When the
+commit takes a request frame, it writes the whole header with the frame length
+into its lane through a registered 2:1 multiplexer. A write's 16 payload words
+go to a payload queue in block RAM that is 72 bits wide (two EBR a queue). The
+copy reads the frame buffer as two 32-bit halves and moves 64 bits a cycle, so
+it takes 8 ``rx_clk`` cycles (53 ns).
+
+A frame is published in one step: its lane entry becomes visible, the expected
+sequence advances and the ACK may cover it. A short frame is published at its
+commit, and a write only when its last payload word is in the payload queue,
+9 cycles after its commit. A frame behind a write ends on the wire at least one
+short frame (10 cycles) later, so it never waits for the copy. A retrain or a
+lost forwarded clock that cuts a copy leaves nothing visible. The payload
+queue's write pointer that survives the receive reset is the published one, the
+expected sequence still names the write, and the NAK after the retrain makes the
+host resend it.
+
+The core reads a lane entry through a LUT RAM read and its register, two cycles
+after it sees the synchronized count. Each lane has its own request decoder,
+which takes one header a cycle, so a read waits only for headers of its own
+lane, and those ended on the wire at least 67 ns before it. Every header then
+passes the decoder, the window check and the port router in three registered
+stages, one header a cycle in lane order. The decoder sends the frontier its
+window query, and the answer comes back two cycles later at the router's input,
+so a read and a write take the same stages. A read behind a write therefore
+waits neither for the write's payload nor for its window check.
+
+The classifier passes a write's header to the port router once its window check
+is done and it has a payload slot. A payload copier moves the 8 payload words
+from the payload queue into the slot (16 words of 32 bits, 16 core cycles) and
+sets the slot's filled flag. Port transmit and the stall queue read a slot only
+when it is filled. The copier takes payloads in the order of the write headers
+of its lane, so it needs no tag, and it skips the payload of every write that
+the classifier drops. Every request whose epoch mark (H[5:4]) is not the current
+epoch is dropped this way, so after a core reset the frames still in the receive
+queues leave them as pairs of header and payload, and no pointer jumps. The
+length, type and owner checks move to the commit.
+
+The port router paces the reads and flushes of each requester link. It keeps two
+tokens a link, adds one every 29 core cycles (322 ns), and passes a read or
+flush only with a token. A read or flush without a token waits at the router,
+which meanwhile takes the other link's requests. A host that obeys pool 3+p is
+never held by the pacer, because its tokens come one core cycle sooner than the
+grants of pool 3+p (333 ns), and the receive crossing moves a frame by at most
+one cycle. After a link's port queue has been blocked by a write that waits for
+a payload slot, its reads reach the slice at most two at once and then one every
+322 ns.
+
+Only reads and flushes issue past older operations of their bucket. A read or
+flush waits at issue only for an older operation that changes its own line, and
+it walks the bucket and link words while nodes of other lines are inserted or
+unlinked. It finds the same answer for its own line, because an insert writes
+its link word no later than the word that points to it, and a freed node is
+reused only after 64 cycles. The longest read walk takes 34 cycles (8 words,
+each with a correction), and no walk stalls in the middle, because each context
+owns its cycles of the link read port.
+
+Every operation that can write a bucket or link word still waits for the older
+such operations of its bucket to finish their table writes. These are every
+write, because whether it inserts a new line is known only after its walk, every
+acknowledgment, the release engine's unlink and an overflow reinsertion. Two
+writers of one bucket therefore never overlap, a bucket never holds more than 8
+nodes, and only read walks need the reuse delay. Only one of the two walk
+contexts may hold an operation other than a read or flush, so a read never waits
+behind two long walks. The writers then carry at most 22.5 M operations a second
+at w = 1 and 5 M at w = 8.
+
+A request that must wait at issue does not hold up the requests behind it. It
+moves into a side queue of 4 entries, and the next request issues. A request
+waits there while its line is being examined, while it is a writer whose bucket
+has an older writer in flight, or while it needs the non-read context and that
+context is held. A later request joins the side queue when its line matches an
+entry, or when it is a writer and its bucket matches a writer there, so the
+requests of one line and the writers of one bucket keep their order. An entry
+issues in a cycle in which no new request issues, once its own condition has
+cleared and no older entry that it matches still waits. The slice stops taking
+requests only while the side queue is full. Acknowledgments come from their own
+queue and wait there. The line and bucket compares are made against the router's
+output register a cycle early, so they stay off the issue path.
+
+The release engine holds the examined line, not its bucket, and takes the commit
+stage one step at a time between other operations instead of stopping it. It
+starts once no older operation of its line is in a walk context, takes a
+snapshot of the stall output queue's write count, and waits only until the
+stall queue has appended every record before it. The held line gains no record
+after the snapshot, because its requests wait in the side queue, so the wait
+ends even while other lines keep stalling. The engine then takes one record
+about every three cycles (the head record's read, the decision at C5 and the
+pop). This is the figure that the pipeline model and the RTL must meet, and only
+requests of the examined line wait for it. When the list is empty and the node
+has no live write, the engine frees the node with an unlink operation of its
+own. It is issued in the non-read context and uses the ports of an
+acknowledgment whose node empties (bucket read and write, k or k + 1 link reads
+and one link write for a middle node, node read and write, 2w + 2 context
+cycles).
+
+Reads and flushes that find no node do not use the commit stage. The slice's
+read forward queue (16 entries) is popped straight into a read crossing of its
+own, 16 entries of 96 bits in distributed RAM with a Gray count of entries.
+Together they hold 32 reads, more than the 24 that pool 7 allows at a port, so a
+read never waits for room while the hosts keep their credits.
+
+The write forward queue, which carries writes and released requests to port
+transmit, holds 512 entries of 108 bits in 3 EBR. At most 216 are ever in it:
+64 new writes, which hold one of the port's classifier payload slots until port
+transmit has read the payload, 128 released writes, which keep their stall
+record until then, and 24 released reads, bounded by pool 7 of both links. It
+therefore never refuses an entry, and a write never holds a context because it
+cannot leave. An SRAM reset, or a retention unit that waits for SRAM room,
+stops port transmit. Reads then stop only once every payload slot of the port is
+in use, after 32 writes of a link (10.7 us at 3 M writes a second), because a
+write that waits for a slot holds up its port queue.
+
+On the transmit side the sender takes new frames from the read crossing first,
+in place, as a requester link takes frames from its crossing, and from the
+sorter's released and write queues only when the read crossing is empty. Port
+transmit, retention and the write crossing carry only writes, resends and
+released reads, and the sorter's queue of new reads goes away.
+
+The bridge's transmitters limit their control columns only while the frame at
+the head can be sent, that is, while it has its credit and the replay buffer has
+room. A frame that waits for credit or room limits nothing, so ACKs, credit
+words and alignment columns keep flowing, and two ends that both wait for credit
+cannot block each other. While a frame can be sent, a requester link's
+transmitter sends at most one control column for every 8 frame columns since its
+last control column, and at most two in a row, alignment included. A fabric
+link's transmitter does the same, except that while a new read or flush can be
+sent it sends a control column only after 16 frame columns since the last one,
+and one at a time. The control columns that this leaves are derived under
+Responses. Hosts and the fabric keep the interface document's rule, and the
+latency sum does not depend on it.
+
+These rules change the slice pipeline and the ordering between the crossings,
+so ``make model-pipeline`` and ``make model`` must pass with them before the
+RTL follows.
+
+The latency sum
+~~~~~~~~~~~~~~~
+
+.. list-table:: Worst case with the read path above (k line nodes in the read's bucket)
    :header-rows: 1
+   :widths: 40 8 52
 
    * - Step
      - ns
-   * - Receive pipeline (gearing, two-step decode, deskew, framing)
-     - 60
-   * - CRC check and release from the ping-pong buffer
-     - 20
-   * - Crossing into the core and read-out of 3 header words
-     - 66
-   * - Classifier and port router (two registered stages)
-     - 33
-   * - Probe, 18 cycles at 90 MHz
-     - 200
-   * - Crossing into ``tx_clk``
-     - 35
-   * - Transmit pipeline (queue, framing, encoding, ODDRX2F)
-     - 40
+     - Source
+   * - Receive pipeline, CRC release, header lane and its crossing
+     - 173
+     - 244 at the 99th percentile of ``read_rate`` on the earlier path, less
+       4 ``rx_clk`` cycles (the old copy took 6 from the commit to the count
+       step, the lane write takes 2) and 4 ``core_clk`` cycles (the old
+       read-out took 6 to the third header word, the lane read takes 2)
+   * - Request decoder, window check and port router
+     - 44
+     - three registered stages, and one cycle for a request of the other link
+       that the router takes first
+   * - Slice, take to forward, k at most 1
+     - 56
+     - 4 cycles measured, and one cycle for the context parity
+   * - Read crossing to the fabric pins
+     - 130
+     - 176.4 at the minimum of ``read_rate``, less the sorter's 9 ``tx_clk``
+       cycles, plus the register after the LUT RAM read and one ``tx_clk``
+       cycle of synchronizer phase
    * - **Path alone**
-     - **454**
-   * - One long frame already on the fabric wire
+     - **403**
+     -
+   * - Long frame picked just before the read
      - 333
-   * - One new read or flush queued ahead at the port
-     - 67
-   * - Two control columns between frames
-     - 33
+     -
+   * - One control column after it
+     - 17
+     - 20 frame columns since the last one
+   * - Two reads or flushes of the other requester link
+     - 133
+     - the router's pacer
    * - **Sum**
-     - **887**
+     - **886**
+     -
 
-Only one new read or flush can be ahead, because credit pools 3 and 4 grant one
-read or flush in flight a requester link and a port, from the host's send until
-the frame leaves on the fabric link. The other requester link holds the only
-other credit. Released reads and writes are in lower-priority queues and can
-delay the read by at most the one frame already on the wire, once the read has
-crossed into ``tx_clk``. A transmitter with a frame waiting sends at most two
-control columns between frames.
+No control column follows the two reads, because only 8 frame columns have
+passed since the last one. Reads of the read's own link that are ahead of it add
+nothing, because each ended at the requester pins at least one short frame
+earlier, and a short frame takes the same 66.7 ns on either link. Released
+reads, writes and resends are in lower queues, and only the frame already picked
+can delay the read on the transmit side. Absolute strict priority keeps it so
+while the read waits for fabric credit.
 
-The sum of about 887 ns meets the 900 ns target only under three conditions:
+.. list-table:: Cases
+   :header-rows: 1
+   :widths: 50 50
 
-* The fabric must have read credit (its pool 0) for the frames ahead. A fabric
-  that withholds write credit can fill the single transmit crossing with
-  writes, and the classifier's payload slots with them, so reads wait behind.
-* No write may be just ahead of the read in the same port queue. The receive
-  crossing commits one word a cycle and the core reads one word a cycle, and
-  a frame crosses only once it is committed whole. A read whose frame ends
-  67 ns after a write's waits for the write's commit (19 words at 150 MHz,
-  127 ns) and read-out (19 words at 90 MHz, 211 ns). Its own read-out then
-  ends about 250 ns later than it would alone, and the sum reaches about
-  1,130 ns, over the 1 us limit. This case is open in the design review.
-* No older write to the read's bucket may be in the slice. A read that meets
-  an older write on its bucket waits at issue until the write's table writes
-  are done, because the bucket word it reads must include them. Behind a
-  write to another line of a full bucket, the read was measured at 44 cycles
-  from acceptance to forward (489 ns) instead of the 18-cycle probe, so the
-  sum reaches about 1,170 ns. This case is open.
+   * - Case
+     - Worst case
+   * - Nothing ahead
+     - 420 ns, the path and an idle or control column in progress
+   * - A long frame picked just before the read
+     - 753 ns
+   * - Both requester links reading the port, a long frame just picked
+     - 886 ns
+   * - A WRITE of the read's own link and port ending 67 ns before it
+       (design review row 18)
+     - 886 ns. The write is published 3 cycles before the read, and its
+       window check runs in the pipeline ahead of the read's.
+   * - Writes forwarded by the slice just ahead of the read (row 25)
+     - 886 ns. They use the write crossing, so only the frame already picked
+       is ahead.
+   * - An older write to another line of the read's bucket in the slice
+       (row 22)
+     - 886 ns. A read waits only for operations of its own line.
+   * - A write that waits for the non-read context while an acknowledgment
+       walks a full bucket
+     - 886 ns. The write waits in the side queue.
+   * - A polling burst of released reads, or the examination of a long list
+       (row 5)
+     - 886 ns. Released reads wait below new reads, and requests of the
+       examined line wait in the side queue.
+   * - A burst of the other link's reads after its port queue was blocked
+     - 886 ns. The pacer lets two of them through at once.
+   * - Responses of both fabric links converging on the read's link (row 7)
+     - 886 ns. Nothing on the read path is shared with them.
+   * - The read's bucket holds k line nodes
+     - 886 + 22.2 (k - 1) ns for k of 2 or more: 908 ns at k = 2, 997 ns at
+       k = 6, 1,042 ns at k = 8
+   * - The reads ahead walk buckets of k line nodes
+     - 22 ns more for each such read at k = 3, 44 ns at k = 4, 133 ns at
+       k = 8, because one context then serves reads more slowly than the link
+   * - A SECDED correction in the read's own walk
+     - 22 ns more for each corrected word
+   * - A read that waited for fabric read credit
+     - 17 ns after the credit arrives, the column then in progress
 
-``make tb-latency`` measures every read and flush at the pins
-(``runs/latency/record.md``), and the RTL misses both the sum and the limit.
-A read with nothing ahead takes at least 547.7 ns instead of 454 ns: 237 ns
-from the pins to the header read-out (146 ns in the sum), 56 ns in port
-transmit (not in the sum) and 178 ns from the transmit crossing to the pins
-(75 ns). Writes that the slice forwarded just ahead of the read share the
-port's one transmit crossing, and their 19 words each cross before the read,
-so a read can wait for two long frames rather than one. With reads, flushes
-and writes from both requester links at the highest rate the credits allow,
-the 99th percentile of reads with no write of their link and port in the
-400 ns before them is about 1,216 ns, and reads just behind such a write reach
-1,530 ns. With reads alone, every read leaves within 636 ns. These cases are
-open in the design review.
+The target of 900 ns therefore holds only while the read's bucket holds at most
+one line node and the buckets of the two reads ahead of it at most two. The 1
+us limit holds while the read's bucket holds at most six and those ahead at most
+two. With an acknowledgment round trip of 2 us, which is an assumed fabric
+figure, the table holds the writes of about 12 lines a port in normal traffic
+(6 M writes a second x 2 us). A given bucket then holds two of them with a
+probability of about 1.6 x 10^-5 and three with about 2.6 x 10^-8. The bucket
+of about one read in 64,000 holds two, and such a read misses the target, by up
+to 8 ns, only when the frames ahead also fall worst. A table that a fabric has
+filled by not acknowledging (a mean of two nodes a bucket) has two or more nodes
+in 59 % of its buckets, three or more in a third and seven or more in 0.45 %, so
+reads can then exceed both figures. This is a listed limit, and the slice counts
+probes longer than 15 cycles.
+
+The sum assumes links without errors and a fabric that never holds a read for
+credit. A CRC error on the fabric link puts up to 32 frames (10.7 us) of replay
+ahead of the read. A read keeps its link's pool 7 credit from the host until its
+response leaves, so at most 24 reads and flushes of a port lie between the
+fabric transmitter and the departure of their responses. A fabric that grants
+each fabric link 24 frames of read credit (its pool 0), and returns each credit
+no later than it sends the response, therefore never holds a read. The bound
+also needs the writes offered to a port to fit its fabric link. When both
+requester links write one port faster than its link can send, the classifier's
+payload slots of that port fill, and reads behind a write in its port queue
+wait. A write-rate grant like that of pools 3 and 4 would remove this, and it is
+not designed.
+
+Order between the two crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read or flush of line L that the slice forwards before a WRITE of L (new,
+released or resent) must start on the fabric link before that WRITE. The fabric
+link endpoint keeps, in ``core_clk`` beside the read crossing's write pointer,
+a 7-bit count of the reads and flushes that the slice has decided to forward.
+The slice sends a pulse in the cycle in which a walk decides, before the read is
+pushed into the read forward queue. Every message needs at least four cycles
+from its own forward decision to the crossing writer (the write forward queue,
+port transmit and retention), so the count that a message takes includes every
+read forwarded before it.
+
+The crossing writer takes the count when the first word of a message reaches it
+and holds the message until the read crossing's freed count has reached the
+count it took. The freed count crosses back from ``tx_clk`` as a 7-bit Gray
+count. A read entry is freed only when its frame is committed for replay, so
+every read that the slice forwarded before the message is ahead of it on the
+wire. At most 34 reads lie between the two counts (2 in the contexts' forward
+stages, 16 in the read forward queue and 16 in the crossing), fewer than the 64
+that a 7-bit comparison resolves. The writer keeps a flag once the count is
+reached, so a message that then waits for room cannot be held by a count that
+has moved on.
+
+Only the whole-bridge reset clears the two counts. A core reset empties the
+read forward queue and the walk contexts, and the reads that they held are
+never pushed. When the core reset ends, the decided count is loaded from the
+read crossing's write count, and the writer's snapshot and flag are cleared. The
+reads already in the crossing are still sent and freed as before.
+
+A released read or flush is forwarded only while its line has no live write, so
+every older write of its line has been performed and acknowledged. It travels
+in the write crossing behind every message that the slice forwarded before it.
+The only write of its line it can pass on the transmit side is a resend copy of
+an entry that was acknowledged after the copy entered the crossing, and that
+copy carries the data that the line already holds. A new read of the same line
+that arrives after the release finds no live write either, so it can leave
+before the released one, and the order between them is free.
+
+The ordering model must hold a read crossing and a write crossing for each port,
+the two counts and a core reset, and check data as before. At the fabric
+transmit pins the testbench asserts, for every line, that new READ and FLUSH
+frames and first copies of WRITE frames leave in the order in which the slice
+forwarded them. It asserts that a released READ or FLUSH leaves after the first
+copy of every WRITE of its line that the slice forwarded before it, and before
+every WRITE of its line that the slice forwarded after it.
+
+The hold delays a write by at most the time that the reads forwarded before it
+need to reach the wire. It costs no write throughput while another write waits
+on the transmit side.
 
 Read credits and read throughput
 --------------------------------
 
-A requester link holds one credit of pool 3 and one of pool 4. The credit of
-pool 3+p returns when the read's frame starts on fabric link p. The return
-pulse is in ``tx_clk`` like the requester link's credit scheduler, and the
-credit word goes out through the requester link's elastic buffer. The host then
-sends the next read. One credit cycle is the path (454 ns), the credit word's
-transmit pipeline and column (57 ns), the elastic buffer (53 ns) and the next
-read frame on the wire (67 ns), about 631 ns with no host turnaround. A
-requester link therefore gets at most 1.6 M reads and flushes a second to a
-port, and a port at most 3.2 M from both links. Without the elastic buffer,
-as in a single-PLL transmit plan, the cycle is 578 ns and the limit 3.5 M. This
-limit is open. A stalled read also keeps its credit, so it stops further reads
-of its requester link to that port until it is released.
+Each requester link must carry at least 2.7 M read responses a second, 90 % of
+its 3 M long frames, with its reads to one port or to both and the other link
+loaded the same way. The reads of one port come back on that port's fabric
+link, which also carries at most 3 M long frames a second. Two requester links
+that both read one port therefore share its 2.73 M responses a second (see
+Responses), and each link gets 2.7 M when the two links read different ports or
+both read both ports. The link rate is the external figure, and this split is
+the requirement as the design meets it.
+
+Pools 3 and 4 no longer count reads in flight through the bridge. They limit
+the rate and burst of the reads and flushes that a requester link sends to each
+port. The requester link's transmit side grants one credit of pool 3+p every 50
+``tx_clk`` cycles (333 ns) while fewer than two of its granted credits have not
+been received. In any time t a link therefore sends a port at most 2 + t / 333
+ns reads and flushes, at most 3 M a second. The credit scheduler reports a
+changed pool 3 or 4 ahead of every other pool.
+
+A READ or FLUSH is received when it is published with the current epoch mark.
+The receive side keeps the received count of each of the two pools beside the
+last committed sequence, and like it the count survives a retrain and a lost
+clock. It crosses into ``tx_clk`` as a 4-bit Gray count, and the grant logic
+there keeps its state through a transmit reset, as the credit totals do. A core
+reset restarts the granted totals at 0. The received counts are held at 0 while
+the core's synchronized reset flag is asserted, and afterwards a frame counts
+only if its epoch mark (H[5:4]) equals the current epoch. The epoch crosses into
+``rx_clk`` as a static value, because it changes only at the start of a core
+reset, and no frame with the new mark can arrive before EPOCH, which the core
+sends only after its tables are initialized (4,096 core cycles). A frame
+that the host sent before it saw EPOCH carries the old mark, so it is not
+counted, returns no credit and is dropped by the classifier. Granted and
+received counts therefore start together after every reset, and at most two
+granted credits of a pool are ever not received.
+
+.. list-table:: Loop of one read credit at the full rate of a port
+   :header-rows: 1
+   :widths: 40 8 52
+
+   * - Step
+     - ns
+     - Source
+   * - Wait for the end of a response on the requester link
+     - 333
+     - a long frame that has just started
+   * - Credit word to the requester pins
+     - 120
+     - transmit pipeline 40, its column 17, elastic buffer 53, grant and
+       scheduler registers 10, estimated (the earlier path measured a mean
+       of 119)
+   * - Host, from the credit word at its pins to the first symbol of its next
+       READ
+     - 74
+     - the testbench host, measured mean
+   * - READ frame
+     - 67
+     -
+   * - Receive pipeline to the commit
+     - 104
+     - 244 on the earlier path, less its copy (40), crossing (33) and read-out
+       (67), estimated
+   * - Received count into ``tx_clk`` and the grant
+     - 27
+     - three ``tx_clk`` cycles of synchronizer and one of grant register
+   * - **Loop**
+     - **725**
+     -
+
+Every credit word is taken to wait for a whole response, because at this rate
+the link carries responses about 90 % of the time and both transmit clocks
+follow one reference, so a poor phase can last. Two credits a loop give 2.76 M
+reads a second on one port with the testbench host. A host must answer a credit
+word of pool 3 or 4 within 89 ns for 2.7 M. With reads spread over both ports,
+each pool needs only half the rate.
+
+Flushes share pools 3+p and 7 with reads, so a link sends at most 3 M reads and
+flushes a second to each port, 6 M a second to both. A FLUSH_DONE is a short
+frame, and nothing else bounds flushes below that figure. The pool 7 loop of a
+flush is about 1.8 us: the measured mean read round trip (1,910 ns), less the
+difference between a long and a short frame on each of the two links (2 x 266
+ns) and about 150 ns for the shorter path, plus the credit word (453 ns at
+most), the host (74 ns) and the next frame (67 ns). Pool 7 therefore allows
+about 6.5 M flushes a second a link. A port that takes flushes from both links
+at 6 M a second uses 40 % of its fabric link's columns for them and about 5 %
+for control columns, which leaves the rest for writes. The bridge takes at most
+12 M flushes a second.
+
+A read or flush parked in the stall queue has returned pool p, when the
+classifier took its header, and pool 3+p, when its frame was published. It holds
+no flow-control credit of its port. It keeps its pool 7 credit, because once
+released its response needs a place in the fabric link's response queue, which
+is sized for exactly the pool 7 credits of both links. A link with all 12 of its
+pool 7 credits parked sends no further reads until one is answered.
+
+.. list-table:: Pools that the bridge grants the host on each requester link with the read path (changed rows marked)
+   :header-rows: 1
+   :widths: 8 40 10 42
+
+   * - Pool
+     - Meaning
+     - Size
+     - Returned when
+   * - 0
+     - port 0 request queue, frames
+     - 8
+     - the classifier takes the header of a READ or FLUSH, or the payload of a
+       WRITE (changed)
+   * - 1
+     - port 1 request queue, frames
+     - 8
+     - as pool 0 (changed)
+   * - 2
+     - fence queue, frames
+     - 8
+     - the classifier pops the frame
+   * - 3
+     - port 0 read and flush rate (changed)
+     - 2
+     - granted one every 333 ns while fewer than 2 granted credits are not yet
+       received, a frame being received when it is published with the current
+       epoch mark (changed)
+   * - 4
+     - port 1 read and flush rate (changed)
+     - 2
+     - as pool 3 (changed)
+   * - 5
+     - port 0 write entries
+     - 2,047
+     - the write's table entry is freed
+   * - 6
+     - port 1 write entries
+     - 2,047
+     - the write's table entry is freed
+   * - 7
+     - reads and flushes outstanding (response buffer)
+     - 12 (changed)
+     - its READ_RESP or FLUSH_DONE leaves on the requester link
+   * - 8
+     - pending fences
+     - 16
+     - its FENCE_DONE is queued
+
+A request dropped for an old epoch mark returns no credit of any pool. The
+credits each host message takes are unchanged, and so are the pools that the
+host and the fabric grant the bridge and that the bridge grants the fabric. Two
+conditions are added. A host must answer a credit word of pool 3 or 4 within
+89 ns to get 2.7 M reads a second on one port, and the fabric must grant each
+fabric link at least 24 frames of read credit and return each no later than it
+sends the response.
 
 Responses
 ---------
 
-A requester link carries 3 M READ_RESP frames a second (80 bytes each). Both
-fabric links can return responses to one requester link, up to 6 M a second,
-but pool 7 lets a requester link have only 8 reads and flushes outstanding, so
-at most 8 responses a requester link, and 16 a fabric link, are ever in the
-bridge. The fabric's response queue (pool 1, 24 frames of 19 words) holds them
-in one 512-word EBR. With 8 outstanding, a requester link reaches 3 M
-responses a second when the fabric round trip is under 8 / 3 M = 2.67 us.
-Write acknowledgments cross in their own queue (32 frames), so responses never
-block them.
+Under its control column limit a requester link sends one long frame and at
+most two control columns in every 22 columns (367 ns), so it carries 2.73 M
+READ_RESP frames a second even while credit words and ACKs fill every gap, 1 %
+above the 2.7 M required. The fabric's transmitter, under the interface rule of
+at most two control columns between frames, returns responses at the same
+2.73 M a second a fabric link.
+
+At 2.73 M responses a second the two columns of each gap carry about 5.5 M
+control words a second. With reads alone, the first column carries the pool 3
+or 4 word that the next read needs. The second carries the ACK, pool p and
+pool 7 in turn, and the other pools join the turn when they change. Each of the
+three then goes out at least every 1.1 us. The host sends at most 27 frames
+before an ACK reaches it (1.1 us and its 683 ns round trip), within its replay
+window of 32. Pool p returns its credits within about 1.6 us, and its 8 credits
+last 2.9 us at that rate. On a fabric link a read that can be sent leaves one
+control column in 16 frame columns, at least one every 267 ns even when reads
+fill the link. The ACK and the credit words of the fabric's pools 0 and 1 then
+go out in turn at least every 800 ns. The fabric sends at most 22 short frames
+before an ACK reaches it, within its replay window of 32, and the bridge's
+grants to it of 32 and 24 frames cover the same time.
+
+Each fabric link's response queue is split by requester link into two halves of
+256 words in its one block RAM, the half chosen at the commit from
+requester[5]. A half holds 13 long frames (19 words each). A requester link can
+have at most its 12 pool 7 credits of responses in the bridge, over both fabric
+links, so its half never fills, and the responses of the other link never wait
+behind its own. The bridge grants the fabric 24 frames of response credit (pool
+1) on each fabric link, the 12 of each requester link, so a memory node never
+waits to send a response and keeps accepting reads.
+
+When both fabric links answer reads of requester link 0 at their full rate, at
+most 12 responses for link 0 are in the bridge, in the link 0 halves of the two
+fabric links. The response router of link 0 takes whole messages from the two
+halves in turn and drains them at 2.73 M a second. The reads of link 1 pass
+its receive queues, its classifier, the slice and the read crossing, none of
+which carries a response, and the fabric transmit side sends only the control
+columns that the latency sum counts. The convergence therefore adds nothing to
+the latency of link 1's reads.
+
+Twelve outstanding carry 2.7 M responses a second while the mean loop from the
+host's read to the return of its pool 7 credit is below 4.44 us. By Little's law
+the mean is the figure that sets the rate. The ``response_converge`` case
+measured a mean read round trip of 1,910 ns between the requester pins on
+c15b0cd, with a fabric that answers in 10 to 40 ns. With the read path about
+150 ns shorter, the pool 7 word (a mean of about 670 ns in the turn above), the
+host (74 ns) and the next READ frame (67 ns), the loop is about 2.6 us, which
+leaves about 1.8 us of mean round trip for the memory nodes.
+
+Clock crossings of the read path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read path adds these crossings. They join the list in the clock and reset
+plan, and ``make cdc`` and ``make cdc-routed`` check them once they are built.
+Each distributed RAM is written at least one cycle of its writing clock before
+its count steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 26 20
+
+   * - Crossing
+     - From
+     - To
+     - Synchronizer
+     - Bound on the routed design
+   * - Header lanes, three a requester link
+     - ``rx_clk[i]``
+     - ``core_clk``
+     - 5-bit Gray count of entries, two flops. Data in distributed RAM
+     - count skew and RAM data path each under one ``core_clk`` period
+   * - Payload queues, two a requester link
+     - ``rx_clk[i]``
+     - ``core_clk``
+     - data in block RAM, guarded by its lane's count. 10-bit Gray read
+       pointer back for room, two flops
+     - read pointer skew under one ``rx_clk`` period
+   * - Read crossing of each fabric link
+     - ``core_clk``
+     - ``tx_clk``
+     - 5-bit Gray count of entries, two flops. Data in distributed RAM
+     - count skew and RAM data path each under one ``tx_clk`` period
+   * - Freed count of each read crossing
+     - ``tx_clk``
+     - ``core_clk``
+     - 7-bit Gray count, two flops
+     - skew under one ``core_clk`` period
+   * - Received counts of pools 3 and 4
+     - ``rx_clk[i]``
+     - ``tx_clk``
+     - 4-bit Gray count a pool, two flops
+     - skew under one ``tx_clk`` period
+   * - Current epoch, each requester link
+     - ``core_clk``
+     - ``rx_clk[i]``
+     - two flops a bit. The value is static while the core's reset flag is
+       released
+     - under one ``rx_clk`` period
+   * - Response queue halves, two a fabric link
+     - ``rx_clk[j]``
+     - ``core_clk``
+     - a Gray count of frames a half, as the queue's count now
+     - as the queue's count now
+
+RTL changes of the read path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The design used 51,124 LUTs and 183 of 208 EBR before retention and the SRAM
+controller. Retention keeps 4,096 x 18 bits of state a port (4 EBR each), and
+the SRAM controller has two data FIFOs of one EBR pair each, so the two take
+about 12 EBR. The read path adds 8 EBR: 4 for the wider payload queues and 6 for
+the write forward queues, less 2 for the fence queues that become header lanes.
+That leaves about 5 of 208 free. The LUT figures are estimates from the widths
+above. The six header lanes alone take 150 DPR16X4 of 6 LUT sites each, 900
+LUTs.
+
+.. list-table:: Changes by unit (LUTs and EBR for all instances, estimated)
+   :header-rows: 1
+   :widths: 20 44 10 8 18
+
+   * - Unit
+     - Change
+     - LUTs
+     - EBR
+     - Clocks
+   * - Requester link endpoint (2)
+     - header registers in the framer, header lanes for both port queues and
+       the fence queue (which drops its block RAM), 64-bit payload copy into
+       72-bit payload queues, publication after the copy, length and owner
+       checks at the commit, rate grants of pools 3 and 4 with received counts
+       and the epoch mark, pools 3 and 4 reported first, control column limit
+     - +1,500
+     - +2
+     - ``rx_clk``: a registered 2:1 multiplexer of 100 bits in front of the
+       lane write. ``core_clk``: a LUT RAM read behind the synchronized count
+   * - Fabric link endpoint (2)
+     - read crossing and its source in the sender, ahead of the sorter, the
+       sorter's new-read queue removed, the decided count and the writer's
+       hold, response queue in two halves, control column limit
+     - +700
+     - 0
+     - ``tx_clk``: one more input to the sender's word multiplexer, taken
+       from a register after the LUT RAM read
+   * - Classifier (2)
+     - one decoder a lane, window check in a three-stage pipeline, payload
+       copier, slot filled flags, epoch mark check, pools 0 and 1 returned as
+       above
+     - +500
+     - 0
+     - none
+   * - Port router (2)
+     - read and flush pacer for each requester link
+     - +60
+     - 0
+     - none
+   * - Port transmit (2)
+     - writes and released reads only, waits for a filled slot
+     - +20
+     - 0
+     - none
+   * - Tracker slice (2)
+     - decide pulse, read forward queue to the read crossing, line and bucket
+       compares, side queue, writers ordered by bucket, 64-cycle delay before a
+       freed node is reused, one context for writers, release engine holding
+       its line with a snapshot and its own unlink, write forward queue of 512
+       entries, counter of probes over 15 cycles
+     - +1,340
+     - +6
+     - ``core_clk``: the compares are made against the router's output
+       register a cycle early, so they stay off the issue path
+   * - Response router (2)
+     - takes whole messages from the two halves
+     - +60
+     - 0
+     - none
+   * - **Total**
+     -
+     - **+4,180**
+     - **+8**
+     -
+
+The acknowledgment queue of each fabric link carries only short frames and can
+become a header lane of 32 entries as well. By estimate that saves one EBR a
+link and about 90 ns of the acknowledgment's path for about 230 LUTs a link.
+The read path does not depend on it.
+
+Other sections and the interface document
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rest of this specification and the *Fabric bridge interface* describe the
+bridge as built. When the read path is built, they change with it:
+
+* Ordering rules: rule 6 loses the sorter's queue of new reads, because new
+  reads and flushes take the read crossing, which the sender serves first.
+  Rule 12 gives pool 7 as 12 a link.
+* Resets: the frames still in the receive queues after a core reset are dropped
+  by their epoch mark. The host may hold up to 24 responses' worth of pool 7
+  credit after it (12 a link), which still fits the 26 long messages of the
+  requester link's transmit crossing. In the SRAM row, forwarding of writes
+  waits, and reads wait only once the port's payload slots are used up.
+* Tracker slice: the port-use table gains the release engine's unlink, and the
+  links and credits deliver 18 M operations a second to a port (6 M reads and
+  flushes, 6 M writes and 6 M acknowledgments).
+* The 30 M lookups section: the credits allow 3 M reads and flushes a second a
+  link and port, 6 M a port, and the responses hold sustained reads to about
+  2.73 M a port.
+* Stall queue and wake-up: the engine holds its line with the snapshot above,
+  and requests of the line wait in the side queue. The units table keeps the
+  requirements' estimate of 8 EBR for the stall queue, which uses 9.
+* Listed limits: the items on 3.2 M and 2.419 M reads, 1,130 ns, 547.7 ns and
+  1,170 ns give way to the figures of this section (886 ns, the target at k of
+  1, the limit at k of 6 or less, 2.76 M reads a second, the measurement
+  points). The item on full payload slots also applies when the writes offered
+  to a port exceed its fabric link.
+* Interface document: the pools as in the table above, with the host's 89 ns
+  answer, the epoch mark and the fabric's 24 frames of read credit. The control
+  column rule applies only while the waiting frame can be sent. The ordering
+  rows say that at most two reads of the other link are ahead, that the release
+  holds its line and lets requests of other lines pass, that writers of one
+  bucket are performed in order while reads see only the result for their own
+  line, and that the order between a released read or flush and a later new
+  one of its line is free.
 
 Replay
 ------
@@ -682,13 +1398,15 @@ SRAM
 
 Two 36-bit parts side by side give a 72-bit word, 64 data bits and 8 check
 bits, at 120 MHz: 960 MB/s peak, 672 MB/s at 70 % efficiency. A write's payload
-is eight words and is written when the write is forwarded. A resend reads eight
-words. Released writes read nothing back. Writes and resends share the fabric
-links' write bandwidth, at most 3 M long frames a second a link, so together
-they are at most 6 M lines a second, 384 MB/s (48 M words, 40 % of the word
-rate). That is inside the requirements' 480 MB/s and well under 672 MB/s. The
-retained lines need 2 ports x 4,096 entries x 64 bytes = 512 KB, 65,536 words
-of the parts' 1 M.
+and its header take ten words, written when the write enters the transmit
+crossing. A resend reads the same ten words. Released writes read nothing
+back. Writes and resends share the fabric links' write bandwidth, at most 3 M
+long frames a second a link, so together they are at most 6 M lines a second:
+384 MB/s of payload and 480 MB/s with the headers (60 M words, 50 % of the
+word rate). That is within the requirements' 480 MB/s and well under
+672 MB/s. On the core side the arbiter moves one beat a ``core_clk`` cycle,
+90 M words a second, so the 60 M words fit there as well. The retained lines need 2 ports x 4,096 entries x 16 words = 131,072
+word addresses of the parts' 1 M, of which 10 words an entry are used.
 
 Device
 ------
@@ -763,24 +1481,184 @@ read can wait behind writes of other lines, never behind a write of its own.
 Payload retention and resend
 ============================
 
-Each port's retention unit keeps, per entry, a 16-bit departure time in
-microseconds (90 core cycles), a live flag and a resend-queued flag, 4,096 x
-18 bits in 4 EBR. It writes each forwarded write's eight payload words to the
-entry's SRAM slot, word address {port, entry index, word}. The fabric link's
-transmitter reports the entry index of each WRITE as it starts on the wire, and
-retention sets the departure time then.
+Each port has one retention unit, placed in the port's transmit stream between
+port transmit and the fabric link endpoint. Words pass through it without a
+register, so a read or flush gains no cycle on its way to the crossing. The
+unit copies every WRITE that port transmit sends (new or released, class 2) to
+the entry's SRAM slot as the message passes, keeps a departure time for every
+entry, and resends a write whose acknowledgment is overdue.
 
-A scan reads one entry every two core cycles and visits every entry in
-8,192 cycles (91 us). A live entry whose age, (now - departure) mod 65,536, is
-at least RESEND_TIMEOUT is passed to the slice. The slice resends it only if it
-is the youngest outstanding write of its line. It then marks the line busy
-(resend waiting), and retention reads the payload from SRAM and writes the
-WRITE, with the entry's unchanged tag, into the port's transmit stream as class
-2. When it is in the crossing the slice clears the flag and examines the line's
-queue. An acknowledgment that deletes the entry first cancels the resend, and
-payload read back for a cancelled resend is discarded. A write is therefore
-resent between RESEND_TIMEOUT and RESEND_TIMEOUT + 92 us after its last copy
-left. RESEND_TIMEOUT is 1 to 32,767 us, and 0 turns resending off.
+.. list-table:: Retention state of one entry (4,096 x 18 bits, 4 EBR)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Written
+   * - [17:2]
+     - departure time
+     - microseconds (90 ``core_clk`` cycles) when the last copy entered the
+       transmit crossing
+   * - [1]
+     - live
+     - set by a first copy and by a resend, cleared by a delete
+   * - [0]
+     - superseded
+     - set when a newer WRITE of the line enters the crossing, cleared by a
+       first copy. The word is written without a read, so this also clears
+       live and the departure time, which a superseded entry no longer needs.
+
+A first copy is written to SRAM as 10 words of 64 bits at word address
+{port, entry index, word}, and a resend reads the same 10 words back and
+rebuilds the message bit for bit.
+
+.. list-table:: SRAM words of a retained WRITE
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Word
+     - Contents
+   * - 0
+     - H[63:0]
+   * - 1
+     - {32'h0, H[95:64]}
+   * - 2 + k (k = 0 to 7)
+     - message data word 2k in [31:0], data word 2k + 1 in [63:32]
+
+The beats go through a command queue of 16, in order with the resend reads,
+so a resend read never passes the write of its slot. A resend read enters the
+queue only between messages. A WRITE waits (its ``in_ready`` low) while the
+queue is full, so no first copy reaches the link without its SRAM write. A read or flush needs no SRAM room of its own, but one
+that follows a waiting WRITE in the stream waits with it. That happens for the
+whole of an SRAM reset, and otherwise only while both ports send WRITEs back to
+back, because the arbiter moves one beat a cycle and the two units then offer
+20 beats in 19 cycles. The two units share the controller's command port
+through an arbiter that takes whole bursts from the ports in turn and returns
+each read's words by the port in its tag. A unit offers a burst to the arbiter
+only once all 10 beats are queued, so a WRITE that waits for its fabric link in
+mid-message never holds the other port's SRAM traffic.
+
+The unit follows the slice through three events, all in ``core_clk``:
+
+* A first copy enters the crossing. Its entry index is in header word 2
+  (H[83:72]). The departure time is set, live is set and superseded is
+  cleared.
+* A WRITE enters the crossing with ``in_supersede_valid``. The slice names
+  the youngest live write of the line before it, and that entry is marked
+  superseded when the new write's first word enters.
+* The slice deletes an entry (an acknowledgment that matches it), and its
+  state is cleared. The slice reports the delete two cycles after its commit
+  stage, and a WRITE that it forwards after the delete passes the forward
+  queue and port transmit before it reaches the unit, at least four cycles
+  after the delete. A detached entry is therefore never resent, although the
+  slice names only live writes in its supersede field. The free of a detached
+  entry comes later and does not concern the unit, so an entry that is reused
+  before its free leaves the done port keeps its new state.
+
+Naming only the youngest live write ends every older one. A write names the
+write before it in slice order whenever that write is live, and the release
+engine carries the node word from one released request to the next, so a write
+released behind another in the same examination names it. Slice order is
+crossing order, so the named write entered the crossing first, and an
+acknowledgment of a newer write arrives only after that newer write has entered
+the crossing. Each write that the acknowledgment detaches is then either the
+acknowledged one, which is deleted, or already superseded by the write after
+it, which is the rule that the ordering model checks. A named entry is not
+handed out again before the naming write enters the crossing, because the
+entry's next write follows that write in slice order.
+
+The departure time is taken when a copy enters the crossing, not when it
+starts on the wire. The crossing order is the order that decides which write a
+memory node keeps, and it needs no report back from ``tx_clk``. The cost is
+that a write whose first copy waits longer than the timeout for fabric write
+credit is resent while the first copy still waits, which gives a harmless
+duplicate of the youngest write of its line. A copy can wait behind the 26 long
+messages of the crossing, the 12 of the transmit side's write queue and the one
+on the wire, 13 us at the link rate, and without limit while the fabric
+withholds write credit. After a credit stall longer than the timeout, the
+youngest write of every line still queued can gain a duplicate, which lengthens
+the drain by up to as many long frames.
+
+The state table has one write port. A delete takes it at once, and the other
+events are registered and then wait in a queue of four. A delete also removes
+every registered or queued event of its entry, because it is the later event.
+A delete that reaches the unit in any cycle up to and including the one in
+which a resend's first word would be taken withdraws the message, and that
+word is not taken. A delete in any later cycle removes the resend's departure
+event or clears the word that it wrote, so the entry ends in every case. The
+unit takes no word while it is in reset. After a core reset a sweep clears all
+4,096 words in 4,096 cycles, and WRITE messages wait until it ends.
+
+A core reset can fall anywhere in a message or a burst, and nothing partial is
+left behind it. The transmit crossing makes a frame visible to ``tx_clk`` only
+with its last word, and it drops the words of an unfinished frame when the
+core reset starts. The frames already published are still sent, and the first
+message after the reset starts a new frame. The unit's command queue is
+cleared, and the controller keeps only bursts whose tenth beat it has taken
+(SRAM controller).
+
+Resend
+------
+
+A scan reads one entry every two cycles, so it visits all 4,096 in 8,192
+cycles (91.0 us). An entry is resent when it is live, not superseded, and its
+age (now - departure) mod 65,536 is at least RESEND_TIMEOUT. The decision is
+made three cycles after the read. A result is dropped when its entry is written
+in any cycle from the read to the decision, or has an event registered or
+queued at the decision, because every such event either restarts the age or
+makes the entry ineligible. An event of the entry that enters the crossing in
+the decision cycle itself cancels the resend in the next cycle, before its read
+is queued. One resend is in progress at a time. The scan stops while it lasts,
+and an eligible entry found in the meantime is read again afterwards.
+
+A resend reads the 10 words from SRAM into a buffer and checks them. A word
+marked uncorrectable, an answer that does not end at its tenth word, or a
+header that is not a WRITE of this entry on this port drops the resend and
+counts it as a bad payload. The entry stays live and is tried again on the next
+pass, so a write whose slot cannot be read is never resent (listed). A good
+message is inserted at the next message boundary as class 2, ahead of the next
+message of the stream, and gives way to nothing once it has started. Its first
+word entering the crossing sets the departure time again.
+
+A resend in progress is cancelled by a delete of its entry, by a WRITE that
+supersedes it, or by a new first copy of the entry after reallocation. The unit
+still takes every word of a cancelled resend's answer and then discards it, so
+the answer to its next read starts at that read's first word. A delete
+withdraws the message up to its first word, as stated above.
+
+The resend keeps the ordering rules without marking the line busy. Every WRITE
+(new, released and resent) enters the port's one write crossing in a single
+order, which is the order in which a memory node performs them. A resend copy
+of entry E enters only while E is live and not superseded, so no newer write of
+its line is ahead of it in the crossing, and a copy never overwrites a newer
+write. A read of the line that arrives while the resend waits stalls on the
+outstanding write as usual, and a new write of the line is forwarded and
+cancels the resend when it enters the crossing.
+
+The departure time is counted in whole microseconds, and the scan takes up to
+91.0 us to come back to an entry. While no other resend is in progress, the
+SRAM read of a resend therefore starts between RESEND_TIMEOUT - 1 us and
+RESEND_TIMEOUT + 92 us after the previous copy entered the crossing. A resend
+in progress ahead of it adds its SRAM read and the time that its message waits
+for room in the crossing, which has no bound while the fabric withholds write
+credit or an SRAM reset holds the read. RESEND_TIMEOUT is 1 to 32,767 us,
+values above 32,767 act as 32,767 so that an age is read before it wraps, and
+0 turns resending off. A scan that is stopped for longer than
+65,536 - RESEND_TIMEOUT - 92 us, or resending that is off for longer than
+65.5 ms, lets the ages of other entries wrap (listed).
+
+The smallest useful RESEND_TIMEOUT is about 150 us. A first copy can wait
+13 us at the link rate before it reaches the wire, the WRITE and its WRITE_ACK can each take a
+replay timeout and a replay of 32 long frames (54.6 us and 10.7 us), the
+acknowledgment round trip is about 2 us (assumed), and the age is counted in
+whole microseconds. A smaller value resends writes that were not lost. The
+duplicates are harmless, but each one takes a long frame of the link and an
+SRAM read.
+
+A resend holds the port's transmit stream for its 19 words, so a read or flush
+behind it waits up to 19 cycles (211 ns), which the latency sum leaves out
+(listed). The unit uses 4 EBR for its state and distributed RAM for the 10-word
+resend buffer.
 
 SRAM controller
 ===============
@@ -795,16 +1673,30 @@ error marks the burst bad, is counted and raises the interrupt. A resend with
 a bad payload is not sent.
 
 Commands (read or write, port, entry), write data and read data cross from
-and to ``core_clk`` by asynchronous FIFOs, the data FIFOs one EBR pair each
-(512 words, 64 bursts). The two retention units share the command FIFO in
-turn, and commands are performed in FIFO order, so a resend read never passes
-the write of the same slot. A burst is eight words back to back. An idle cycle
-is placed at each change of direction to avoid bus contention, as the SRAM
-timing budget sets, so even alternating reads and writes keep 8 of every 9
-cycles busy, above the 70 % assumed. A core reset discards the answers of
-reads issued before it. An SRAM reset restarts from the commands not yet
-finished and discards read data not yet delivered, so those reads are
-performed again.
+and to ``core_clk`` by asynchronous FIFOs. The data FIFOs take one EBR pair
+each and hold 511 words (51 bursts), the command FIFO holds 15 commands and
+the queue of read tags 16 reads. The two retention units share the command
+FIFO in turn, and commands are performed in FIFO order, so a resend read never
+passes the write of the same slot. A burst is ten words back to back. An idle
+cycle is placed at each change of direction to avoid bus contention, as the
+SRAM timing budget sets, so even alternating reads and writes keep 10 of every
+11 cycles busy, above the 70 % assumed.
+
+Every crossing of the controller publishes whole bursts. A write's command is
+pushed with its tenth beat, when the write-data FIFO also publishes the burst,
+and a core reset drops the beats of an unfinished burst. Read data is published
+only once the tenth word of its burst is in the read-data FIFO, so the core
+never sees part of a burst, and every answer is exactly ten words with the last
+one marked. An SRAM reset drops the words of a read that it cuts and restarts
+from the commands not yet finished, so that read is performed again whole. A
+write is performed again too, unless the parts had already sampled its last
+word. The FIFO pointers and the tag queue survive a core reset. The response
+reader counts the reads accepted before the reset and drops that many whole
+bursts as they arrive, before it delivers the answer to any later read.
+
+Answers therefore stay aligned with their reads without a sequence number. A
+retention unit has one read in flight and takes every word of its answer, and
+the arbiter returns each word to the port named in its tag.
 
 Management port
 ===============
@@ -842,13 +1734,22 @@ The message-level model (``model/murphi/ordering.m``) holds two requesters on
 one requester link, one fabric port, two lines, three table entries, two
 writes in each requester's window and one core reset, with the classifier,
 the slice, the stall queue, the three transmit queues, a memory node that
-acknowledges in any order, and resends. A message that a state does not expect
-is an error. It checks data (every read returns the last write before it, and
-every line ends with its last write), ownership of entries and stall places,
-order, the frontier and deadlock. It leaves out flushes, which are ordered
-exactly as reads, the full bucket and overflow list, which two lines cannot
-fill, and fabric credits, which under absolute strict priority delay frames
-but never reorder them.
+acknowledges in any order, and the retention unit's resend. A message that a
+state does not expect is an error. It checks data (every read returns the
+last write before it, and every line ends with its last write), ownership of
+entries and stall places, order, the frontier and deadlock. It leaves out
+flushes, which are ordered exactly as reads, the full bucket and overflow
+list, which two lines cannot fill, and fabric credits, which under absolute
+strict priority delay frames but never reorder them.
+
+The resend follows the retention unit. A live entry that is not superseded
+can time out at any step after its copy entered the crossing, and the port has
+one resend in progress. A new or released write that enters the crossing
+supersedes every older live write of its line. The copy is admitted into the
+crossing only while its entry is live and not superseded, and the delete of
+its entry cancels it in the same step. One run keeps acknowledged entries
+detached until a later step frees them, as the slice's reclaim does, so that a
+resend can meet an entry that is detached but not yet freed.
 
 The slice pipeline, which reads table state and writes it back cycles later,
 is checked cycle by cycle, with its tables and only the stalls and bypasses
@@ -866,9 +1767,19 @@ hands out a recently freed entry first, so the generation can wrap onto a
 live tag (design review row 20). The delete step must also examine stall
 records still waiting in the slice's stall output queue, or a read stalled
 there is never released (row 21). The transaction model released a stalled
-write while its line's resend waited to cross, and was corrected. Every
-counterexample is a step trace in ``tests/cases/murphi_*.txt`` that the
-transaction model's unit tests replay.
+write while its line's resend waited to cross, and was corrected, a case that
+the supersede rule has since removed. Every counterexample is a step trace in
+``tests/cases/murphi_*.txt`` that the transaction model's unit tests replay.
+
+Two resend faults are planted in the model and found. A copy admitted without
+the supersede check crosses behind a newer write of its line, and the line
+ends with the older data (``murphi_resend_superseded.txt``). The slice names
+only live writes in its supersede field, so a retention unit that kept a
+detached entry live until its free would let the copy of a write that was
+acknowledged but not yet freed follow a newer write of its line, with the same
+result (``murphi_resend_after_acknowledgment.txt``). The slice therefore
+reports every delete to the retention unit, which ends the entry and any
+resend of it at once.
 
 The rules rest on the following decisions, which settle the cases of the
 design review, and the model takes each of them as given:
@@ -890,8 +1801,11 @@ design review, and the model takes each of them as given:
 * A retrain reset is asserted synchronously after a gate has stopped commits,
   because an asynchronous reset in mid-commit could corrupt the crossing
   pointers and sequence state that must survive it.
-* A resend waiting to cross keeps its line busy, and its crossing wakes the
-  line's queue, so a write that arrived meanwhile follows the resend.
+* A resend does not make its line busy. Its copy enters the crossing only while
+  its entry is held and no newer write of its line has entered it, so a copy is
+  never performed after a newer write. A write that arrives while the resend
+  waits is forwarded, cancels the resend, and its acknowledgment completes the
+  older write.
 * A tag must not be reused while a copy or acknowledgment that carries it is
   in flight. The hardware relies on the 8-bit generation and a first-in,
   first-out free pool for this (see the listed limits), and the message model
@@ -924,17 +1838,50 @@ Listed limits
 * When a classifier's 32 payload slots of a port are in use, the port queue
   waits, with any reads behind the write. Slots free as writes are forwarded or
   stalled, so this happens only when the fabric withholds write credit.
-* A whole-bridge reset needs the link partners to restart their link state
-  with it.
-* The generation is 8 bits, so an acknowledgment that is late by 256
-  allocations of its entry matches a live write and deletes it. The free pool
-  must therefore hand out entries first in, first out, an entry freed later
-  never before one freed earlier. The reset sweep frees the entries in index
-  order 0 to 4,095, and an entry counts as freed when its requester and seq
-  leave on the slice's done port. A stale acknowledgment
-  then needs to be late by 256 allocations for each free entry. With few writes
-  outstanding that is 256 x 4,096 writes at the port, about 350 ms at 3 M
-  writes a second. With the table nearly full only two entries are free, and
-  512 writes (about 170 us) are enough, well inside a resend timeout (open). A
-  pool that reuses recently freed entries first (a stack, or a short ready
-  queue ahead of one) lets this happen after a few hundred writes at any load.
+* After one end of a link restarts, frames that it had committed and then lost
+  with its reset are lost. The writes among them are resent after the timeout,
+  but a lost READ_RESP or FLUSH_DONE is never recovered, so the host's read
+  waits for ever (``make tb-partner-reset`` fails on it).
+* The generation is 8 bits and a freed entry is held for 512 us, so an
+  acknowledgment that arrives 131 ms or more after its entry was freed can
+  match a later write of that entry and delete it (Tracker slice).
+* With more than 638 writes outstanding at a port, a write can wait up to
+  576 us at the slice's request port for an entry to leave its quarantine,
+  and the reads and flushes behind it wait with it.
+* An uncorrectable free-entry pool word that comes while another is being
+  recovered, or whose entry word is also uncorrectable, loses its entry until
+  the next core reset.
+* A resend holds the port's transmit stream for 19 cycles, so a read or flush
+  behind it waits up to 211 ns more than the latency sum. The read path under
+  Latency of a read or flush takes new reads and flushes past port transmit
+  and retention, which removes the wait (open).
+* During an SRAM reset no WRITE passes the retention unit, so every read and
+  flush behind a WRITE in the port's stream waits until the reset ends, and
+  RESET_CTRL[1] can hold it for as long as management wants. The 1 us limit
+  does not hold during an SRAM reset (open).
+* While the release engine waits for room in the slice's write forward queue
+  (16 entries), the commit stage takes neither acknowledgments nor requests,
+  and that room depends on fabric write credit. A fabric that returns write
+  credit only once the bridge has taken its acknowledgments can therefore
+  deadlock the port, and reads that hit no outstanding write wait meanwhile.
+  The bridge needs a fabric that returns write credit whether or not its
+  acknowledgments are taken. The release engine and the write forward queue
+  of 512 entries of the read path remove the wait (open).
+* The epoch is 2 bits and a core reset restarts the generations, while the
+  WRITEs already in the transmit crossings and queues survive the reset and
+  are still sent. When a port stays stuck through four core resets (at least
+  182 us), the acknowledgment of such a WRITE can match the live write that
+  holds the same entry and generation. That write is then deleted before it is
+  performed, is never resent, and reads of its line stop waiting for it
+  (open).
+* A resend that waits for room in the crossing or for its SRAM read stops the
+  scan. When it waits longer than 65,536 - RESEND_TIMEOUT - 92 us (64,444 us
+  at the default of 1,000 us), or resending is off for longer than 65.5 ms,
+  the ages of other entries wrap and their resends can come up to 65.5 ms late
+  (open).
+* A write whose first copy is lost and whose SRAM slot holds an uncorrectable
+  word is never resent. Every pass drops its resend as a bad payload and the
+  entry stays live, so the reads and flushes of its line stall and keep their
+  read credits, and the frontier and fences of its requester stop, until a
+  core reset. The ECC interrupt is raised, but no register names the entry
+  (open).

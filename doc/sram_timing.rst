@@ -199,11 +199,10 @@ end, and 0.4 ns of clock skew and uncertainty on each side.
      - 0.97
      -
 
-The present placeholder of 90 degrees (2.083 ns) falls between two words and
-must be changed. In the core PLL (VCO 720 MHz, one VCO cycle is 60 degrees of
-120 MHz) 285 degrees is 4.75 VCO cycles after CLKOS. With CLKOS at
-CLKOS_CPHASE = 4 and CLKOS_FPHASE = 0, set CLKOS2_CPHASE = 8 and
-CLKOS2_FPHASE = 6.
+In the core PLL (VCO 720 MHz, one VCO cycle is 60 degrees of 120 MHz) 285
+degrees is 4.75 VCO cycles after CLKOS. CLKOS runs at CLKOS_CPHASE = 4 and
+CLKOS_FPHASE = 0, so CLKOS2 is set to CLKOS2_CPHASE = 8 and CLKOS2_FPHASE = 6.
+A phase of 90 degrees (2.083 ns) would fall between two words.
 
 Paths between sram_clk and sram_cap_clk
 =======================================
@@ -276,18 +275,21 @@ only when the budget of the chosen part and board shows no overlap.
 Load
 ====
 
-Each word carries 8 payload bytes, so 120 MHz gives 960 MB/s at most. The
-requirements ask for 480 MB/s of payload writes and resend reads, with
-672 MB/s available at 70 % efficiency. The writes of both ports come to
-6 M lines a second at the most (the fabric links' 3 M long frames a second
-each), 384 MB/s or 48 M words, and resend reads share that figure.
+A burst is 10 words, the two header words and the eight data words of a
+retained WRITE message, at the word address {port, entry index, word}. Each
+word carries 8 bytes, so 120 MHz gives 960 MB/s at most. The requirements ask
+for 480 MB/s of payload writes and resend reads, with 672 MB/s available at
+70 % efficiency. The writes of both ports come to 6 M lines a second at the
+most (the fabric links' 3 M long frames a second each), and resend reads take
+a share of that figure. 6 M bursts a second are 60 M words, which is 480 MB/s
+on the bus, of which 384 MB/s is payload.
 
-Eight-word bursts lose one cycle only when the direction changes. Even if every
-burst changed direction, 8 of 9 cycles would carry a word, which is 853 MB/s.
-The required 480 MB/s (60 M words a second) then takes 56 % of the cycles.
+Ten-word bursts lose one cycle only when the direction changes. Even if every
+burst changed direction, 10 of 11 cycles would carry a word, which is 873 MB/s
+on the bus. The 60 M words a second then take 55 % of the cycles.
 
 The core side accepts one write word a ``core_clk`` cycle (720 MB/s at 90 MHz)
-and returns 8 read words in 9 cycles (640 MB/s), both above the load.
+and returns 10 read words in 11 cycles (655 MB/s), both above the load.
 
 What was checked
 ================
@@ -295,12 +297,26 @@ What was checked
 The controller's testbench drives a board model with these figures: I/O-cell
 registers as described above, the forwarded clocks, flight times and two part
 models that check tS and tH at their pins, drive read words between tKQLZ,
-tKQX, tKQ and tKQHZ with random values outside the valid window, and measure
+tKQX, tKQ and tKQHZ with random values outside the valid window, and fail on
 any time that both drivers are on. It runs at three board corners, FPGA
 clock-to-pin and flight of 2.0 and 0.5 ns, 3.0 and 0.75 ns, and 4.0 and
 1.0 ns, with the idle cycles, and with no idle cycles on the typical board.
 With the idle cycles no setup, hold or contention error appears. With no idle
-cycles the model measures an overlap of 1.13 ns, the typical figure above.
+cycles the parts measure an overlap of 1.13 ns, the typical figure above, and
+that run alone allows it. With ``sram_cap_clk`` moved a quarter period late
+(8.680 ns) every read word is captured one word late, and moved a quarter period
+early (4.514 ns) the parts report write data hold violations
+(``make sram-dev-phase``).
+
+The top-level testbench places the same part model on the pins of
+``bridge_top``, with the typical clock-to-pin and flight times. Until payload
+retention sends commands the bus stays idle there.
+
+At 6 M lines a second, with 20 % or 50 % of them resend reads, the controller
+kept 50 % of the cycles busy and never had more than eight commands waiting.
+With its command queue kept full it kept 91.6 % of the cycles busy with 20 %
+reads, and 90.9 % with reads and writes alternating, against the 70 % assumed
+(``make sram-load``, figures in the SRAM run record).
 
 The related paths were routed out of context, with registers in place of the
 I/O cells, and came to well under their bounds (see the SRAM run record).

@@ -21,6 +21,31 @@ percentile 1,221.6 ns in `latency`, class b maximum 1,544.2 ns, and the same
 528.7 ns shortest read and EPOCH failures. The tables below are from the first
 run.
 
+## Run with retention, the SRAM controller and the link restart
+
+The three cases were run again on the integrated tree that adds the retention
+units, the wired SRAM controller, the link restart, the output register of
+port transmit and the counters that only the whole-bridge reset clears. The
+reset copies and the checker's bound on acknowledgments in flight at a core
+reset came after it and do not touch the traffic path. `tb: 0 passed, 3
+failed`, as before.
+
+| Figure | Before (c15b0cd) | This run |
+|---|---|---|
+| Shortest read or flush | 547.7 ns | 558.7 ns |
+| Class a, worst | 1,300 ns | 1,333.6 ns |
+| Every read and flush, worst | 1,530 ns | 1,601.6 ns |
+| Class a over 1 us | 861 of 3,967 | 894 of 4,022 |
+| Reads alone (`read_rate`), worst | 636 ns | 644.6 ns |
+| `read_rate`, reads and flushes at fabric link 0 | 2.419 M/s | 2.373 M/s |
+| `response_converge`, READ_RESP at requester link 0 | 1.568 M/s | 1.532 M/s |
+
+The output register between port transmit's issue stage and its queue adds
+one cycle (11.1 ns) to every message, and the retention unit inserts a resend
+at a message boundary, so a read can wait behind one resend of 19 words. Both
+stay until reads get the crossing of their own that the specification
+describes.
+
 ## Time stamps
 
 The link partners stamp the pins they drive and sample.
