@@ -117,14 +117,55 @@ module payload_retention
   logic        pending_room;
 
   // ---------------------------------------------------------------------------
+  // Input register. Words pass through while it is empty, and the ready that port transmit sees
+  // comes from registers, so it carries no path from the fabric link or the SRAM side.
+  logic        stream_valid;
+  logic        stream_ready;
+  logic [31:0] stream_data;
+  logic        stream_last;
+  logic [1:0]  stream_class;
+  logic        stream_supersede_valid;
+  logic [11:0] stream_supersede_entry;
+  logic        skid_valid;
+  logic        reset_held;
+  logic [31:0] skid_data;
+  logic        skid_last;
+  logic [1:0]  skid_class;
+  logic        skid_supersede_valid;
+  logic [11:0] skid_supersede_entry;
+
+  assign in_ready               = !skid_valid && !reset_held;
+  assign stream_valid           = skid_valid || in_valid;
+  assign stream_data            = skid_valid ? skid_data : in_data;
+  assign stream_last            = skid_valid ? skid_last : in_last;
+  assign stream_class           = skid_valid ? skid_class : in_class;
+  assign stream_supersede_valid = skid_valid ? skid_supersede_valid : in_supersede_valid;
+  assign stream_supersede_entry = skid_valid ? skid_supersede_entry : in_supersede_entry;
+
+  always_ff @(posedge clk) begin
+    reset_held <= reset;
+    if (reset) begin
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      if (stream_ready) skid_valid <= 1'b0;
+    end else if (in_valid && in_ready && !stream_ready) begin
+      skid_valid           <= 1'b1;
+      skid_data            <= in_data;
+      skid_last            <= in_last;
+      skid_class           <= in_class;
+      skid_supersede_valid <= in_supersede_valid;
+      skid_supersede_entry <= in_supersede_entry;
+    end
+  end
+
   // Transmit stream
 
-  assign in_write  = in_class == CLASS_WRITE;
-  assign in_accept = in_valid && in_ready;
+  assign in_write  = stream_class == CLASS_WRITE;
+  assign in_accept = stream_valid && stream_ready;
 
   // Words of a first copy that complete an SRAM beat or make a state-table event
   assign beat_word  = in_write && (in_word == 5'd2 || in_word == 5'd3 || (in_word >= 5'd4 && !in_word[0]));
-  assign event_word = in_write && ((in_word == 5'd0 && in_supersede_valid) || in_word == 5'd2);
+  assign event_word = in_write && ((in_word == 5'd0 && stream_supersede_valid) || in_word == 5'd2);
 
   // Hold a new message at its first word while a resend waits for the boundary
   assign gate = !reset && resend_state != RESEND_SENDING
@@ -133,15 +174,15 @@ module payload_retention
                 && (!in_write || !sweeping)
                 && (in_open || resend_state != RESEND_ARMED);
 
-  assign in_ready = out_ready && gate;
+  assign stream_ready = out_ready && gate;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       in_word <= '0;
       in_open <= 1'b0;
     end else if (in_accept) begin
-      in_word <= in_last ? 5'd0 : in_word + 5'd1;
-      in_open <= !in_last;
+      in_word <= stream_last ? 5'd0 : in_word + 5'd1;
+      in_open <= !stream_last;
     end
   end
 
@@ -157,17 +198,17 @@ module payload_retention
   assign resend_valid = resend_state == RESEND_SENDING && !resend_abort
                         && (resend_index != 5'd0 || pending_room);
 
-  assign out_valid = resend_state == RESEND_SENDING ? resend_valid : in_valid && gate;
-  assign out_data  = resend_state == RESEND_SENDING ? resend_word : in_data;
-  assign out_last  = resend_state == RESEND_SENDING ? resend_index == 5'(MESSAGE_WORDS - 1) : in_last;
-  assign out_class = resend_state == RESEND_SENDING ? CLASS_WRITE : in_class;
+  assign out_valid = resend_state == RESEND_SENDING ? resend_valid : stream_valid && gate;
+  assign out_data  = resend_state == RESEND_SENDING ? resend_word : stream_data;
+  assign out_last  = resend_state == RESEND_SENDING ? resend_index == 5'(MESSAGE_WORDS - 1) : stream_last;
+  assign out_class = resend_state == RESEND_SENDING ? CLASS_WRITE : stream_class;
 
   assign resend_accept = resend_state == RESEND_SENDING && resend_valid && out_ready;
 
   // Events of a first copy entering the crossing. The entry index is in header word 2.
-  assign supersede_event  = in_accept && in_write && in_word == 5'd0 && in_supersede_valid;
+  assign supersede_event  = in_accept && in_write && in_word == 5'd0 && stream_supersede_valid;
   assign first_copy_event = in_accept && in_write && in_word == 5'd2;
-  assign first_copy_entry = in_data[19:8];
+  assign first_copy_entry = stream_data[19:8];
 
   // ---------------------------------------------------------------------------
   // SRAM beats of a first copy: H[63:0], H[95:64], then the data words in pairs
@@ -182,14 +223,14 @@ module payload_retention
     unique case (in_word)
       5'd2:    beat_data = {hold_high, hold_low};
       5'd3:    beat_data = {32'h0, hold_low};
-      default: beat_data = {in_data, hold_low};
+      default: beat_data = {stream_data, hold_low};
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (in_accept && in_write) begin
-      if (in_word == 5'd1) hold_high <= in_data;
-      else if (in_word == 5'd0 || in_word == 5'd2 || in_word[0]) hold_low <= in_data;
+      if (in_word == 5'd1) hold_high <= stream_data;
+      else if (in_word == 5'd0 || in_word == 5'd2 || in_word[0]) hold_low <= stream_data;
       if (in_word == 5'd2) burst_entry <= first_copy_entry;
     end
   end
@@ -281,11 +322,11 @@ module payload_retention
       event_held.valid <= 1'b0;
     end else begin
       event_held.valid <= (supersede_event || first_copy_event || resend_departs)
-                          && !(free_valid && free_entry == (supersede_event ? in_supersede_entry :
+                          && !(free_valid && free_entry == (supersede_event ? stream_supersede_entry :
                                                              first_copy_event ? first_copy_entry : resend_entry));
     end
     event_held.superseded <= supersede_event;
-    event_held.entry      <= supersede_event ? in_supersede_entry : first_copy_event ? first_copy_entry : resend_entry;
+    event_held.entry      <= supersede_event ? stream_supersede_entry : first_copy_event ? first_copy_entry : resend_entry;
     event_held.departure  <= now;
     event_from_stream     <= supersede_event || first_copy_event;
   end

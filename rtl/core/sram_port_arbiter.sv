@@ -41,17 +41,55 @@ module sram_port_arbiter #(
     else                                       select = last_served;
   end
 
-  assign sram_command_valid = port_command_valid[select];
-  assign sram_command_write = port_command_write[select];
-  assign sram_command_port  = select;
-  assign sram_command_entry = port_command_entry[select];
-  assign sram_command_tag   = {7'b0, select};
-  assign sram_command_data  = port_command_data[select];
+  // Register the chosen command before the controller, which is placed by the SRAM banks. The
+  // skid register keeps the rate while the controller stalls, and the ports see a registered ready.
+  typedef struct packed {
+    logic        write;
+    logic        port;
+    logic [11:0] entry;
+    logic [63:0] data;
+  } command_t;
 
-  assign port_command_ready[0] = sram_command_ready && !select;
-  assign port_command_ready[1] = sram_command_ready && select;
+  command_t chosen, held, skid;
+  logic     held_valid;
+  logic     skid_valid;
+  logic     take;
 
-  assign accept = sram_command_valid && sram_command_ready;
+  assign chosen = '{write: port_command_write[select], port: select, entry: port_command_entry[select],
+                    data: port_command_data[select]};
+  assign take   = port_command_valid[select] && !skid_valid;
+
+  assign port_command_ready[0] = !skid_valid && !select;
+  assign port_command_ready[1] = !skid_valid && select;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (held_valid && !sram_command_ready) begin
+      if (take) begin
+        skid       <= chosen;
+        skid_valid <= 1'b1;
+      end
+    end else if (skid_valid) begin
+      held       <= skid;
+      held_valid <= 1'b1;
+      skid_valid <= 1'b0;
+    end else begin
+      held       <= chosen;
+      held_valid <= take;
+    end
+  end
+
+  assign sram_command_valid = held_valid;
+  assign sram_command_write = held.write;
+  assign sram_command_port  = held.port;
+  assign sram_command_entry = held.entry;
+  assign sram_command_tag   = {7'b0, held.port};
+  assign sram_command_data  = held.data;
+
+  // Count the beats of a write burst as the ports hand them over
+  assign accept = take;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -60,7 +98,7 @@ module sram_port_arbiter #(
       last_served <= 1'b1;
       beat        <= '0;
     end else if (accept) begin
-      if (sram_command_write && beat != ($clog2(BURST))'(BURST - 1)) begin
+      if (chosen.write && beat != ($clog2(BURST))'(BURST - 1)) begin
         in_burst <= 1'b1;
         owner    <= select;
         beat     <= beat + 1'b1;

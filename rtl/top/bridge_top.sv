@@ -141,29 +141,15 @@ module bridge_top (
   // Domain resets: the whole-bridge reset, or a RESET_CTRL bit of the
   // management port asserted synchronously. The core also keeps the
   // whole-bridge reset alone, so that only a core reset advances the epoch.
-  logic core_reset_synchronized;
-  logic sram_reset_synchronized;
-
   domain_reset_control u_core_reset (
     .clk(core_clk), .bridge_reset_async(bridge_reset), .request(domain_reset_request[0]),
-    .bridge_reset(core_bridge_reset), .request_sync(), .domain_reset(core_reset_synchronized)
+    .bridge_reset(core_bridge_reset), .request_sync(), .domain_reset(core_reset)
   );
   domain_reset_control u_sram_reset (
     .clk(sram_clk), .bridge_reset_async(bridge_reset), .request(domain_reset_request[1]),
-    .bridge_reset(sram_bridge_reset), .request_sync(), .domain_reset(sram_reset_synchronized)
+    .bridge_reset(sram_bridge_reset), .request_sync(), .domain_reset(sram_reset)
   );
 
-  // Copy the core and SRAM resets once more. The synchronizers sit with the management logic in
-  // a corner of the die, and the copies can be placed among their loads.
-  always_ff @(posedge core_clk or posedge core_bridge_reset) begin
-    if (core_bridge_reset) core_reset <= 1'b1;
-    else                   core_reset <= core_reset_synchronized;
-  end
-
-  always_ff @(posedge sram_clk or posedge sram_bridge_reset) begin
-    if (sram_bridge_reset) sram_reset <= 1'b1;
-    else                   sram_reset <= sram_reset_synchronized;
-  end
   domain_reset_control u_sram_cap_reset (
     .clk(sram_cap_clk), .bridge_reset_async(bridge_reset), .request(domain_reset_request[1]),
     .bridge_reset(), .request_sync(), .domain_reset(sram_cap_reset)
