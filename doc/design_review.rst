@@ -81,8 +81,8 @@ Architecture
        slice order, three transmit queues in strict priority, and read credits
        that allow at most one new read ahead.
      - ``make tb-latency`` (``read_rate``: both requester links read one
-       port, which carries 2.419 M reads a second, every read within
-       636 ns). Released polling reads are not covered, because the stall
+       port, which carries 2.373 M reads a second, every read within
+       644.6 ns on the tree of be6e143). Released polling reads are not covered, because the stall
        queue is not built.
    * - 6
      - Twelve outstanding writes to one hot line make a 37-cycle probe for
@@ -215,9 +215,9 @@ Second review
      - medium
      - Open. More credits put more reads ahead of a new one and break the
        latency sum, and a cheaper latency path is not yet designed.
-     - ``make tb-latency`` (``read_rate``), which fails: 2.419 M reads a
-       second a port against the 3.0 M it checks, because the credit cycle
-       is about 817 ns, not 613 ns (row 24).
+     - ``make tb-latency`` (``read_rate``), which fails: 2.373 M reads a
+       second a port on the tree of be6e143 against the 3.0 M it checks,
+       because the credit cycle is far longer than 613 ns (row 24).
    * - 17
      - An acknowledgment of the youngest of many writes to one line freed them
        one by one inside the pipeline step, holding it for up to 4,096 cycles,
@@ -252,7 +252,8 @@ Found in the specification
        most of the term. The write's header must still be probed first, so
        that the read sees it.
      - ``make tb-latency`` (``latency``), which fails: reads with a write of
-       their link and port just ahead reach 1,530 ns.
+       their link and port just ahead reach 1,601.6 ns on the tree of
+       be6e143.
    * - 19
      - A host sends FRONTIER_SET and then a write of the same requester. The
        write is in a port queue and FRONTIER_SET in the fence queue, so the
@@ -376,7 +377,7 @@ Found by the latency run
      - A read with nothing ahead of it takes at least 528.7 ns from pin to
        pin against the 436 ns of the latency sum (547.7 ns against 454 ns
        once the port router and the receive decode have their second
-       stages). The receive side takes
+       stages, and 558.7 ns on the tree of be6e143). The receive side takes
        230 ns to the header read-out against 139 ns, port transmit adds
        56 ns that the sum leaves out, and the transmit side takes 176 ns
        against 75 ns. The read credit cycle grows with it.
@@ -391,7 +392,7 @@ Found by the latency run
        and a write that comes out first is sent while the read still
        crosses. The read then waits for two long frames, not one, and class
        a reads with no write of their link and port just ahead reach
-       1,300 ns.
+       1,333.6 ns on the tree of be6e143.
      - high
      - Open. Reads need their own crossing, or a place in the crossing ahead
        of the writes that does not break the order of a read behind a write

@@ -642,9 +642,9 @@ write of its line is live, its line has stalled requests, or its line is on the
 overflow list. Rule 3 stalls such a read or orders it behind the requests of its
 line, and the limit does not cover it.
 
-The current RTL misses the limit (``runs/latency/record.md``, run on c15b0cd).
-A read with nothing ahead takes 547.7 ns, and the worst reads of the
-``latency`` case take up to 1,530 ns. Four causes are known. The receive queue
+The current RTL misses the limit (``runs/latency/record.md``, last run on the
+tree of be6e143). A read with nothing ahead takes 558.7 ns, and the worst
+reads of the ``latency`` case take up to 1,601.6 ns. Four causes are known. The receive queue
 hands the core one word a cycle after the whole frame is committed, so a read
 waits for the commit and read-out of a write ahead of it. Reads share port
 transmit and the port's one transmit crossing with writes, and a read can wait
@@ -1818,12 +1818,12 @@ Listed limits
 =============
 
 * Reads and flushes are limited by the read credits to about 3.2 M a second a
-  port by the arithmetic above, and to 2.419 M as measured, because the
-  credit cycle is 817 ns rather than 631 ns (open).
+  port by the arithmetic above, and to 2.373 M as measured on the tree of
+  be6e143, because the credit cycle is longer than 631 ns (open).
 * A read just behind a write in the same port queue brings the latency sum to
   about 1,130 ns, over the 1 us limit (open).
 * Reads and flushes miss the 1 us limit at load: the path alone is at least
-  547.7 ns, and writes ahead in the port's transmit crossing add a second long
+  558.7 ns, and writes ahead in the port's transmit crossing add a second long
   frame (open).
 * A read that meets an older write on its bucket in the slice waits for that
   write's table writes, up to 44 cycles instead of 18, and the latency sum

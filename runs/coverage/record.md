@@ -42,3 +42,23 @@ writes no coverage file.
 
 The check was seen to fail with a limit of 95 % on one run (89.5 %) and on a
 coverage file whose first line does not parse.
+
+## Run with retention, the SRAM controller and the link restart
+
+`make coverage` on the tree of the retention and link-restart commits, with
+two resend cases added to `tests/cases/tb_coverage.txt` (`resend none 41`
+and `resend_race none 43`), covered 3,939 of 4,174 lines, 94.4 % (limit
+90 %), in 6 minutes. The new units:
+
+| File | Lines | Covered | % |
+|---|---|---|---|
+| `rtl/core/payload_retention.sv` | 223 | 216 | 96.9 |
+| `rtl/core/sram_port_arbiter.sv` | 34 | 26 | 76.5 |
+| `rtl/sram/sram_controller.sv` | 25 | 25 | 100.0 |
+| `rtl/sram/sram_sequencer.sv` | 120 | 120 | 100.0 |
+| `rtl/sram/sram_read_path.sv` | 36 | 36 | 100.0 |
+| `rtl/sram/sram_response_reader.sv` | 63 | 60 | 95.2 |
+
+The arbiter's skid register is reached only when the controller stalls a
+command, which no top-level case makes happen.
+

@@ -458,3 +458,73 @@ frontier. The response split's receive queue ready, which depends on the
 queue's own output word, was the worst `core_clk` path of `bridge_core` before
 the fix. The slice's wide use of `req_line` in its first cycle, the worst
 `core_clk` path after the fix, can only be shortened inside the slice.
+
+## Retention, the SRAM controller on its pins and the link restart
+
+Commit be6e143 adds the two retention units, the SRAM controller on the
+real pins with 216 data-pin registers on `sram_cap_clk`, the SRAM port
+arbiter and the link restart. Synthesis gives 44,827 LUT4 and 3,985 CCU2C
+(52,797 LUTs estimated), 40,445 flip-flops and 195 DP16KD. Packed, that is
+60,558 TRELLIS_COMB of 83,640 (72 %), 40,439 TRELLIS_FF and 195 of 208
+DP16KD. The four seeds ran side by side with `--placer static` and took
+about 55 minutes each, most of it in routing.
+
+Three runs were made on the way. The first, on the integrated tree before any
+fix, missed `core_clk` on a chain from a retention unit's command count
+through its ready into port transmit's issue and the stall queue's copy, and
+`sram_clk` on the reset and the controller's counters, which the placer put
+by the management logic across the die. Port transmit then stopped using its
+stream's ready to decide an issue and registered its payload word, and the
+SRAM counters took registered events. A second attempt added register copies
+of the core and SRAM resets, which the placer put next to the synchronizers,
+so they gained nothing and were removed. The last run adds a register stage in
+the arbiter and an input register in each retention unit.
+
+Achieved frequency after routing, in MHz:
+
+| Clock | Target | First run, seeds 1 to 4 | After the first fixes | be6e143, seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|---|
+| `core_clk` | 90 | 86.9, 82.3, 77.4, 82.9 | 89.1, 88.2, 83.3, 84.2 | 84.3 | 86.0 | 77.9 | 89.0 |
+| `sram_clk` | 120 | 90.6, 101.2, 89.9, 79.5 | 112.1, 111.7, 118.3, 100.8 | 113.8 | 116.4 | 102.1 | 108.2 |
+| `sram_cap_clk` | 120 | 134.8, 135.3, 142.9, 126.8 | 126.2, 126.1, 122.1, 132.9 | 128.0 | 128.0 | 126.1 | 124.4 |
+| `tx_clk` | 150 | 163.3, 154.7, 149.5, 143.9 | 145.6, 143.1, 151.9, 154.9 | 147.8 | 158.2 | 145.3 | 152.5 |
+| `rx_clk[0]` | 150 | 149.9, 168.2, 166.6, 176.0 | 167.4, 144.6, 177.6, 154.0 | 145.9 | 148.7 | 167.8 | 117.9 |
+| `rx_clk[1]` | 150 | 179.5, 154.5, 166.9, 176.0 | 153.2, 171.1, 160.7, 166.8 | 165.5 | 140.4 | 168.1 | 157.7 |
+| `rx_clk[2]`, `rx_clk[3]` | 150 | all above 168 | all above 141 | 192.5, 193.9 | 177.2, 183.7 | 176.6, 189.5 | 180.5, 178.0 |
+| `tx_clk_left` | 150 | all above 163 | all above 174 | 185.8 | 177.6 | 193.5 | 179.6 |
+| `mgmt_clk` | 50 | all above 100 | all above 102 | 105.3 | 114.3 | 112.4 | 110.9 |
+
+No seed meets every clock. `sram_clk` has missed on every seed of all three
+runs. Its worst paths run inside the controller between the sequencer, which
+sits by the data pins on the top banks, and the read path and write FIFO,
+which the placer spreads toward the middle of the die because the address
+pins are on bank 4 at the bottom:
+
+```
+seed 1  u_sram_reset.domain_reset -> u_sram.read_done                 1.67 ns logic, 7.11 ns routing
+seed 2  u_read_path.fixed_data ... -> u_sram.read_done                1.58 ns logic, 7.01 ns routing
+seed 4  u_sequencer.completed ... -> u_sequencer.write_done           1.57 ns logic, 7.68 ns routing
+```
+
+The worst `core_clk` paths are the core reset into a requester link's
+receive queue reader (seeds 1 and 3, 9.7 and 10.7 ns of routing), port
+transmit's issue (seed 2) and the slice's delete report into the retention
+unit's event kills (seed 4):
+
+```
+seed 1  u_core_reset.domain_reset -> receive_queues[0].reader.pop       2.12 ns logic, 9.74 ns routing
+seed 2  u_transmit.busy -> u_transmit.issue                             1.65 ns logic, 9.97 ns routing
+seed 4  u_slice.store_delete -> u_retention.event_from_stream ...       2.57 ns logic, 8.66 ns routing
+```
+
+Registering the SRAM sequencer's freed-place counts toward its FIFOs was
+tried in the controller's testbench and made it see bus contention after an
+SRAM domain reset, so it was not kept. The fixes not yet made are a fabric
+register stage in front of the bank-4 address pins (one more cycle of SRAM
+latency), a register on the slice's delete report, which the ordering margin
+allows, and a local copy of the core reset that the synchronizer itself
+drives from inside the core region.
+
+`make cdc-routed` on seed 1 checked 1,480 bounded crossing inputs with no
+fault (`sram_write_retime` 3.90 ns against 6.20 ns), and `make bitstream`
+packed seed 1. `placement.png` is seed 1 of this run. Hold was not checked.
