@@ -32,7 +32,6 @@ module sram_port_arbiter #(
   logic                     last_served;
   logic [$clog2(BURST)-1:0] beat;
   logic                     select;
-  logic                     accept;
 
   // Hold the port for the rest of a write burst, otherwise prefer the port not served last
   always_comb begin
@@ -89,15 +88,13 @@ module sram_port_arbiter #(
   assign sram_command_data  = held.data;
 
   // Count the beats of a write burst as the ports hand them over
-  assign accept = take;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       in_burst    <= 1'b0;
       owner       <= 1'b0;
       last_served <= 1'b1;
       beat        <= '0;
-    end else if (accept) begin
+    end else if (take) begin
       if (chosen.write && beat != ($clog2(BURST))'(BURST - 1)) begin
         in_burst <= 1'b1;
         owner    <= select;

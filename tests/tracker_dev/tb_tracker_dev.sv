@@ -76,15 +76,6 @@ module tb_tracker_dev;
     return {requester, seq};
   endfunction
 
-  function automatic logic [39:0] line_in_bucket(input logic [10:0] bucket, input logic [27:0] upper);
-    logic [39:0] line;
-    line[39:12] = upper;
-    line[11:1]  = bucket ^ line[22:12] ^ line[33:23] ^ {5'b0, line[39:34]};
-    line[0]     = 1'b0;
-    line[0]     = port_of(line) ^ 1'(PORT);
-    return line;
-  endfunction
-
   function automatic void new_line(input logic [39:0] line);
     line_state_t state;
     state.stalled    = 0;

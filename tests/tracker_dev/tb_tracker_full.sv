@@ -51,15 +51,6 @@ module tb_tracker_full
   longint last_progress = 0;
   int unacknowledged[$];
 
-  function automatic logic [39:0] line_in_bucket(input int bucket, input int upper);
-    logic [39:0] line;
-    line[39:12] = 28'(upper);
-    line[11:1]  = 11'(bucket) ^ line[22:12] ^ line[33:23] ^ {5'b0, line[39:34]};
-    line[0]     = 1'b0;
-    line[0]     = port_of(line) ^ 1'(PORT);
-    return line;
-  endfunction
-
   // Pick a bucket below the chain length of the test
   function automatic int pick_bucket();
     int bucket;

@@ -52,15 +52,6 @@ module tb_tracker_limits;
   int          stalls = 0;
   int          double_grants = 0;
 
-  function automatic logic [39:0] line_in_bucket(input logic [10:0] bucket, input logic [27:0] upper);
-    logic [39:0] line;
-    line[39:12] = upper;
-    line[11:1]  = bucket ^ line[22:12] ^ line[33:23] ^ {5'b0, line[39:34]};
-    line[0]     = 1'b0;
-    line[0]     = port_of(line) ^ 1'(PORT);
-    return line;
-  endfunction
-
   function automatic int queue_request(input logic [1:0] kind, input logic [39:0] line);
     request_queue.push_back('{kind: kind, line: line});
     next_request++;

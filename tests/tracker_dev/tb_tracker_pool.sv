@@ -61,15 +61,6 @@ module tb_tracker_pool;
     return int'(seq) * 64 + int'(requester);
   endfunction
 
-  function automatic logic [39:0] line_in_bucket(input logic [10:0] bucket, input logic [27:0] upper);
-    logic [39:0] line;
-    line[39:12] = upper;
-    line[11:1]  = bucket ^ line[22:12] ^ line[33:23] ^ {5'b0, line[39:34]};
-    line[0]     = 1'b0;
-    line[0]     = port_of(line) ^ 1'(PORT);
-    return line;
-  endfunction
-
   // Pool model. The test takes a write's entry as freed at the transfer of its done
   // report, because the slice reports every freed write there in the order it frees
   // them and the write credit returns at that point, so the done order is the order

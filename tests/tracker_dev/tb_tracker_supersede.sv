@@ -30,15 +30,6 @@ module tb_tracker_supersede;
     end
   endfunction
 
-  function automatic logic [39:0] line_in_bucket(input logic [10:0] bucket, input logic [27:0] upper);
-    logic [39:0] line;
-    line[39:12] = upper;
-    line[11:1]  = bucket ^ line[22:12] ^ line[33:23] ^ {5'b0, line[39:34]};
-    line[0]     = 1'b0;
-    line[0]     = port_of(line) ^ 1'(PORT);
-    return line;
-  endfunction
-
   // ---------------------------------------------------------------------------
   // Model. Every request is named by its (requester, seq) key. The live writes of a
   // line are kept in the order in which they were forwarded, new or released, and an

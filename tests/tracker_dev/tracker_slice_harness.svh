@@ -78,3 +78,13 @@
   always #5 clk = !clk;
 
   tracker_slice #(.PORT(PORT), .QUARANTINE_TICK(QUARANTINE_TICK)) dut (.*);
+
+  // Make a line of this port in the given bucket
+  function automatic logic [39:0] line_in_bucket(input logic [10:0] bucket, input logic [27:0] upper);
+    logic [39:0] line;
+    line[39:12] = upper;
+    line[11:1]  = bucket ^ line[22:12] ^ line[33:23] ^ {5'b0, line[39:34]};
+    line[0]     = 1'b0;
+    line[0]     = port_of(line) ^ 1'(PORT);
+    return line;
+  endfunction
