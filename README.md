@@ -236,7 +236,7 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     against 3,000 and 8, each tracker slice 8,742 LUT4 and 59 EBR against 6,500
     and 24, each stall queue 9 EBR against 8, and the management port with
     every counter attached would take about 4,100 LUTs against 2,500. The
-    design uses about 52,800 LUTs in synthesis and 195 of 208 EBR against the
+    design uses about 53,000 LUTs in synthesis and 195 of 208 EBR against the
     estimate's 46,700 and 116. It is neither padded nor cut to the estimates.
 18. After one end of a link restarts, the frames it had committed and then
     lost are lost. The writes among them are resent, but lost read responses

@@ -463,8 +463,8 @@ the fix. The slice's wide use of `req_line` in its first cycle, the worst
 
 Commit be6e143 adds the two retention units, the SRAM controller on the
 real pins with 216 data-pin registers on `sram_cap_clk`, the SRAM port
-arbiter and the link restart. Synthesis gives 44,827 LUT4 and 3,985 CCU2C
-(52,797 LUTs estimated), 40,445 flip-flops and 195 DP16KD. Packed, that is
+arbiter and the link restart. Synthesis gives 45,062 LUT4 and 3,980 CCU2C
+(53,022 LUTs estimated), 40,701 flip-flops and 195 DP16KD. Packed, that is
 60,558 TRELLIS_COMB of 83,640 (72 %), 40,439 TRELLIS_FF and 195 of 208
 DP16KD. The four seeds ran side by side with `--placer static` and took
 about 55 minutes each, most of it in routing.

@@ -42,8 +42,8 @@ write at the pins.
 
 ## Resources
 
-`make synth` of the integrated design: 44,827 LUT4 and 3,985 CCU2C (52,797
-LUTs estimated), 40,445 flip-flops and 195 of 208 DP16KD. Each retention unit
+`make synth` of commit be6e143: 45,062 LUT4 and 3,980 CCU2C (53,022 LUTs
+estimated), 40,701 flip-flops and 195 of 208 DP16KD. Each retention unit
 takes 4 DP16KD for its state, and the SRAM controller 8 for its data FIFOs.
 
 ## Not run
