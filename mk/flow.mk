@@ -52,3 +52,21 @@ bitstream:
 	@test -s $(BUILD)/pnr/bridge_top-$(BITSTREAM_SEED).config || { echo "bitstream: no routed config for seed $(BITSTREAM_SEED), run make pnr"; exit 1; }
 	ecppack --compress $(BUILD)/pnr/bridge_top-$(BITSTREAM_SEED).config $(BUILD)/pnr/bridge_top-$(BITSTREAM_SEED).bit
 	@test -s $(BUILD)/pnr/bridge_top-$(BITSTREAM_SEED).bit && echo "bitstream: $(BUILD)/pnr/bridge_top-$(BITSTREAM_SEED).bit packed"
+
+# Hold check of the summary on a design with a planted hold violation
+HOLD_TEST := $(BUILD)/hold-selftest
+
+.PHONY: hold-selftest
+
+hold-selftest:
+	mkdir -p $(HOLD_TEST)
+	@echo "hold-selftest: synthesize and route the test design"
+	yosys -q -l $(HOLD_TEST)/yosys.log -p "read_verilog -sv tests/cases/hold_violation.sv; \
+	  synth_ecp5 -top hold_violation -json $(HOLD_TEST)/design.json"
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(HOLD_TEST)/design.json --lpf tests/cases/hold_violation.lpf \
+	  --placer static --seed 1 --report $(HOLD_TEST)/report-1.json --log $(HOLD_TEST)/nextpnr-1.log \
+	  > /dev/null 2>&1; echo $$? > $(HOLD_TEST)/status-1
+	@echo "hold-selftest: the summary must report the planted violation and fail"
+	python3 scripts/pnr_summary.py $(HOLD_TEST) 1 > $(HOLD_TEST)/check.log; test $$? -eq 1
+	grep -q "seed 1: 1 hold violation(s)" $(HOLD_TEST)/check.log
+	@echo "hold-selftest: passed"

@@ -3,9 +3,9 @@
 """Usage: pnr_summary.py FOLDER SEED...
 
 Reads report-SEED.json, nextpnr-SEED.log and status-SEED from FOLDER, prints
-one table of achieved clock frequencies and utilization, writes it to
-FOLDER/summary.md, and exits non-zero unless every seed routed and met every
-clock.
+one table of achieved clock frequencies, hold violations and utilization, writes
+it to FOLDER/summary.md, and exits non-zero unless every seed routed, met every
+clock and had no hold violation.
 """
 import json
 import os
@@ -40,11 +40,19 @@ def main():
             problems.append(f"seed {seed}: report without fmax or utilization")
             continue
         text = open(log).read() if os.path.exists(log) else ""
-        routed = "Program finished normally" in text or re.search(r"Routing complete", text)
+        routed = "Routing complete" in text
+        # nextpnr prints the hold count only when it is not zero, after routing and ahead of the
+        # final clock figures, so the section after "Routing complete" must hold those figures.
+        after_route = text.split("Routing complete", 1)[1] if routed else ""
+        hold = sum(int(count) for count in re.findall(r"(\d+) Hold/min time violations", after_route))
         results[seed] = {"status": status, "fmax": data["fmax"], "utilization": data["utilization"],
-                         "routed": bool(routed)}
+                         "routed": routed, "hold": hold}
         if not routed:
             problems.append(f"seed {seed}: routing did not finish (nextpnr exit {status})")
+        elif "Max frequency for clock" not in after_route:
+            problems.append(f"seed {seed}: no timing report after routing")
+        if hold:
+            problems.append(f"seed {seed}: {hold} hold violation(s)")
 
     if not results:
         sys.exit("pnr_summary: no seed produced a report\n" + "\n".join(problems))
@@ -67,6 +75,8 @@ def main():
                 problems.append(f"seed {seed}: {clock_name(clock)} {entry['achieved']:.1f} MHz "
                                 f"below {entry['constraint']:.1f}")
         lines.append(f"| `{clock_name(clock)}` | {target:.1f} | " + " | ".join(cells) + " |")
+
+    lines.append("| hold violations | 0 | " + " | ".join(str(r["hold"]) for r in results.values()) + " |")
 
     lines += ["", "| Cell | Available | " + " | ".join(f"seed {seed}" for seed in results) + " |",
               "|---|---|" + "---|" * len(results)]

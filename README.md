@@ -116,7 +116,11 @@ Open:
   known issue 8), and a port carries fewer reads than the specification's
   arithmetic. The read path that would meet both is specified and reviewed
   but not built.
-- Hold is not checked, because nextpnr-ecp5 reports no hold figures.
+- Hold: nextpnr-ecp5 found no hold violation on any of the four seeds of
+  be6e143. Its hold analysis covers paths within a clock and between related
+  clocks, and it prints a count only when it is not zero, so the summary of
+  `make pnr` reads the section after routing and fails on a missing one
+  (`make hold-selftest` shows it failing on a planted violation).
 - `make tb-partner-reset` fails: read responses that a reset memory node lost
   are never recovered.
 
@@ -161,7 +165,7 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    on seeds 1, 2 and 4. The fixes not yet made are a fabric register stage
    for the bank-4 address pins, a register on the delete report and a reset
    copy driven from within the core region. The design before retention met
-   every clock on seeds 1 and 4 of b2f6cc4. Hold is not checked.
+   every clock on seeds 1 and 4 of b2f6cc4.
 5. The requester link endpoint misses its 200 MHz out-of-context target on
    some seeds (`runs/link/record.md`). With the restart logic it reached 192.2,
    189.3 and 194.7 MHz (receive, transmit, core) on one seed, and the fabric
@@ -216,7 +220,7 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     which edge clock depends on nextpnr's instance-name order, and renaming
     the generate blocks in `rtl/top/link_rx_io.sv` and `link_tx_io.sv`
     breaks routing.
-14. Hold is not checked, because nextpnr-ecp5 reports no hold figures.
+14. nextpnr times hold only within a clock and between related clocks.
     `make cdc` (in CI) finds every clock crossing of the synthesized netlist
     and fails on one that `tests/cases/cdc_crossings.csv` does not list or
     that has logic in front of its first synchronizer stage. The routed
@@ -248,7 +252,7 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     and a stalled write until the stall queue has copied its payload, so
     writes held by a slice that takes no request can stop a port queue once
     its 32 slots are taken.
-20. Release checks not met: hold is not checked (item 4), `make tb-latency`
+20. Release checks not met: no seed meets every clock (item 4), `make tb-latency`
     fails (items 8 and 9) and `make tb-partner-reset` fails (item 18).
     The netlist runs use the project's own DP16KD model, because the
     DP16KD of yosys has no behaviour, and it covers only what this netlist

@@ -56,8 +56,8 @@ The placement of this run's seed 1 is not kept. The picture in
 `placement.png`, shaded by the share of used sites in each block of the die,
 is of a later run.
 
-Hold was not checked: nextpnr-ecp5 reports no hold figures. The routed delays
-of the clock crossings were not checked either.
+Hold was not checked in this run, and the routed delays of the clock crossings
+were not checked either.
 
 ## Critical paths
 
@@ -265,8 +265,7 @@ so it has no figures. The margins are thin: `core_clk` has 4 % on seeds 1
 and 4, `tx_clk` 1 % on seed 1 and `sram_clk` 2 % on seed 1. Seed 3 misses
 `core_clk` on a path from the slice's commit stage into the stall queue's
 successor write (2.46 ns logic, 9.46 ns routing), because the slice and its
-stall queue are placed far apart. Hold was not checked, because nextpnr-ecp5
-reports no hold figures. `make cdc-routed` on seed 1 checked 874 bounded
+stall queue are placed far apart. Hold was not checked in this run. `make cdc-routed` on seed 1 checked 874 bounded
 crossing inputs with no fault, `make bitstream` packed seed 1, and
 `placement.png` is seed 1.
 
@@ -527,4 +526,12 @@ drives from inside the core region.
 
 `make cdc-routed` on seed 1 checked 1,480 bounded crossing inputs with no
 fault (`sram_write_retime` 3.90 ns against 6.20 ns), and `make bitstream`
-packed seed 1. `placement.png` is seed 1 of this run. Hold was not checked.
+packed seed 1. `placement.png` is seed 1 of this run.
+
+The logs of this run were read again once `scripts/pnr_summary.py` learned to
+count hold violations. nextpnr-ecp5 prints `N Hold/min time violations` after
+routing only when N is not zero, and `make hold-selftest` routes a small design
+with a clock delayed through four LUTs to show the line and the failure. None of
+the four logs has the line, and each has its timing section after routing, so
+no seed of be6e143 has a hold violation within a clock or between related
+clocks.
