@@ -3,7 +3,8 @@ module link_endpoint
   import bridge_pkg::*;
   import link_base_pkg::*;
 #(
-  parameter int KIND = 0
+  parameter int   KIND = 0,
+  parameter logic LINK = 1'b0
 ) (
   input  logic                              rx_clk,
   input  logic                              rx_reset,
@@ -18,6 +19,16 @@ module link_endpoint
   input  logic [2:0]                        rxq_ready,
   output logic [2:0][31:0]                  rxq_data,
   output logic [2:0]                        rxq_last,
+
+  output logic [2:0]                        lane_valid,
+  input  logic [2:0]                        lane_ready,
+  output logic [2:0][95:0]                  lane_header,
+  output logic [2:0]                        lane_long,
+  output logic [1:0]                        payload_valid,
+  input  logic [1:0]                        payload_ready,
+  output logic [1:0][63:0]                  payload_data,
+  output logic [1:0]                        payload_last,
+  input  logic [1:0]                        epoch,
 
   input  logic                              txq_valid,
   output logic                              txq_ready,
@@ -80,14 +91,14 @@ module link_endpoint
 
   // Receive domain
   logic            retrain, gate, rx_up, nak_now, count_retrain, clock_lost_rx;
-  logic [3:0]      lane_valid, lane_k, lane_error, lane_code_error, lane_disparity_error;
-  logic [3:0][7:0] lane_value;
+  logic [3:0]      symbol_valid, symbol_k, symbol_error, lane_code_error, lane_disparity_error;
+  logic [3:0][7:0] symbol_value;
 
   for (genvar l = 0; l < 4; l++) begin : lanes
     link_rx_lane lane (
       .clk(rx_clk), .reset(rx_reset), .retrain(retrain), .bits(rx_bits[4*l +: 4]),
-      .symbol_valid(lane_valid[l]), .symbol_value(lane_value[l]), .symbol_k(lane_k[l]),
-      .symbol_error(lane_error[l]), .code_error(lane_code_error[l]),
+      .symbol_valid(symbol_valid[l]), .symbol_value(symbol_value[l]), .symbol_k(symbol_k[l]),
+      .symbol_error(symbol_error[l]), .code_error(lane_code_error[l]),
       .disparity_error(lane_disparity_error[l]), .locked(rx_lanes_locked[l])
     );
   end
@@ -98,7 +109,7 @@ module link_endpoint
 
   link_rx_deskew deskew (
     .clk(rx_clk), .reset(rx_reset), .retrain(retrain),
-    .lane_valid(lane_valid), .lane_value(lane_value), .lane_k(lane_k), .lane_error(lane_error),
+    .lane_valid(symbol_valid), .lane_value(symbol_value), .lane_k(symbol_k), .lane_error(symbol_error),
     .lane_locked(rx_lanes_locked),
     .column_valid(column_valid), .column_value(column_value), .column_k(column_k),
     .column_error(column_error), .aligned(rx_aligned), .fault(deskew_fault)
@@ -107,8 +118,9 @@ module link_endpoint
   logic        frame_ready, frame_buffer, frame_port, frame_checked, frame_good, frame_take, frame_lost;
   logic [7:0]  frame_seq;
   logic [3:0]  frame_type;
-  logic [5:0]  buffer_read_addr;
-  logic [31:0] buffer_read_data;
+  logic [4:0]  buffer_read_addr;
+  logic [63:0] buffer_read_data;
+  logic [1:0][95:0] buffer_header;
   logic        ack_event, nak_event, credit_event, sync_event, bad_control, stray_column, overrun;
   logic [1:0]  sync_flags;
   logic [7:0]  control_seq;
@@ -123,6 +135,7 @@ module link_endpoint
     .frame_type(frame_type), .frame_port(frame_port), .frame_checked(frame_checked),
     .frame_good(frame_good), .frame_take(frame_take), .frame_lost(frame_lost),
     .buffer_read_addr(buffer_read_addr), .buffer_read_data(buffer_read_data),
+    .buffer_header(buffer_header),
     .ack_event(ack_event), .nak_event(nak_event), .credit_event(credit_event),
     .sync_event(sync_event), .sync_flags(sync_flags),
     .control_seq(control_seq), .credit_pool(credit_pool), .credit_total(credit_total),
@@ -136,27 +149,40 @@ module link_endpoint
   logic [7:0]      ack_seq, nak_seq;
   logic [2:0]      ack_count, nak_count;
   logic            count_committed, count_crc_error, count_nak, count_duplicate;
-  logic            count_gap, count_queue_full, count_unknown;
+  logic            count_gap, count_queue_full, count_unknown, count_malformed_rx;
+  logic [2:0][4:0] lane_used;
+  logic [2:0]      lane_write, lane_publish;
+  logic [96:0]     lane_data;
+  logic [1:0][9:0] payload_used;
+  logic [1:0]      payload_write, payload_publish, payload_rewind;
+  logic [64:0]     payload_word;
+  logic [1:0]      read_published;
+  logic [1:0][1:0] read_published_mark;
   logic            synced, resync, copy_start, copy_port;
   logic [3:0]      copy_type;
 
   // A SYNC word moves the expected sequence: RESTART always, ANSWER only while this end restarts
   assign resync = sync_event && (sync_flags[SYNC_RESTART] || (sync_flags[SYNC_ANSWER] && !synced));
 
-  link_rx_commit #(.KIND(KIND), .QUEUES(QUEUES)) commit (
+  link_rx_commit #(.KIND(KIND), .QUEUES(QUEUES), .LINK(LINK)) commit (
     .clk(rx_clk), .reset(rx_reset), .gate(gate),
     .hold_frames(!synced), .resync(resync), .resync_seq(control_seq),
     .frame_ready(frame_ready), .frame_buffer(frame_buffer), .frame_seq(frame_seq),
     .frame_type(frame_type), .frame_port(frame_port), .frame_checked(frame_checked),
     .frame_good(frame_good), .frame_take(frame_take), .frame_lost(frame_lost), .nak_now(nak_now),
     .buffer_read_addr(buffer_read_addr), .buffer_read_data(buffer_read_data),
+    .buffer_header(buffer_header),
     .queue_free(queue_free), .queue_write(queue_write), .queue_data(queue_data),
     .queue_last(queue_last),
+    .lane_used(lane_used), .lane_write(lane_write), .lane_data(lane_data), .lane_publish(lane_publish),
+    .payload_used(payload_used), .payload_write(payload_write), .payload_data(payload_word),
+    .payload_publish(payload_publish), .payload_rewind(payload_rewind),
+    .read_published(read_published), .read_published_mark(read_published_mark),
     .ack_seq(ack_seq), .ack_count(ack_count), .nak_seq(nak_seq), .nak_count(nak_count),
     .copy_start(copy_start), .copy_type(copy_type), .copy_port(copy_port),
     .count_committed(count_committed), .count_crc_error(count_crc_error), .count_nak(count_nak),
     .count_duplicate(count_duplicate), .count_gap(count_gap), .count_queue_full(count_queue_full),
-    .count_unknown(count_unknown)
+    .count_unknown(count_unknown), .count_malformed(count_malformed_rx)
   );
 
   link_rx_control control (
@@ -310,41 +336,148 @@ module link_endpoint
   );
 
   // Receive queues into the core
-  logic [QUEUES-1:0][9:0]  rxq_frames, rxq_free_count;
-  logic [QUEUES-1:0][8:0]  rxq_addr;
-  logic [QUEUES-1:0][35:0] rxq_word;
-  logic [QUEUES-1:0]       rxq_popped, rxq_dropped, rxq_core_in_reset;
+  logic [QUEUES-1:0] rxq_popped, rxq_dropped;
+  logic              core_in_reset_rx, count_malformed_core;
+  logic [1:0]        count_cut_core;
 
-  for (genvar q = 0; q < QUEUES; q++) begin : receive_queues
-    async_frame_fifo #(.WIDTH(36), .ADDR_WIDTH(9)) crossing (
-      .write_clk(rx_clk), .write_reset(rx_reset), .write_domain_reset(retrain),
-      .write_valid(queue_write[q]), .write_ready(), .write_data(queue_data),
-      .write_last(queue_last), .write_abort(1'b0), .write_free(queue_free[q]),
-      .write_peer_in_reset(rxq_core_in_reset[q]),
-      .read_clk(core_clk), .read_reset(core_link_reset), .read_domain_reset(core_hold),
-      .read_frames(rxq_frames[q]), .read_addr(rxq_addr[q]), .read_data(rxq_word[q]),
-      .read_free_count(rxq_free_count[q]), .read_peer_in_reset()
+  if (KIND == 0) begin : requester_lanes
+    // Header lanes of ports 0 and 1 and of fences
+    logic [2:0]       lane_loaded, lane_popped;
+    logic [2:0][96:0] lane_entry;
+
+    for (genvar q = 0; q < 3; q++) begin : lanes
+      link_rx_header_lane #(.WIDTH(97)) lane (
+        .write_clk(rx_clk), .write_reset(rx_reset), .write_enable(lane_write[q]),
+        .write_data(lane_data), .publish(lane_publish[q]), .write_used(lane_used[q]),
+        .read_clk(core_clk), .read_reset(core_link_reset), .read_hold(core_hold),
+        .out_valid(lane_valid[q]), .out_ready(lane_ready[q]), .out_data(lane_entry[q]),
+        .out_loaded(lane_loaded[q])
+      );
+
+      assign lane_header[q] = lane_entry[q][95:0];
+      assign lane_long[q]   = lane_entry[q][96];
+      assign lane_popped[q] = lane_valid[q] && lane_ready[q];
+    end
+
+    // Payload queues of ports 0 and 1
+    logic [1:0] payload_cut;
+
+    for (genvar p = 0; p < 2; p++) begin : payloads
+      link_rx_payload_queue payload (
+        .write_clk(rx_clk), .write_reset(rx_reset), .write_enable(payload_write[p]),
+        .write_data(payload_word), .publish(payload_publish[p]), .rewind(payload_rewind[p]),
+        .write_used(payload_used[p]),
+        .read_clk(core_clk), .read_reset(core_link_reset), .read_hold(core_hold),
+        .header_loaded(lane_loaded[p] && lane_long[p]), .header_popped(lane_popped[p] && lane_long[p]),
+        .out_valid(payload_valid[p]), .out_ready(payload_ready[p]), .out_data(payload_data[p]),
+        .out_last(payload_last[p]), .count_cut(payload_cut[p])
+      );
+    end
+
+    assign count_cut_core = payload_cut;
+    assign queue_free     = '0;
+
+    logic unused_queues;
+    assign unused_queues = ^{queue_write, queue_data, queue_last, lane_loaded[2], lane_popped[2]};
+    assign rxq_valid      = '0;
+    assign rxq_data       = '0;
+    assign rxq_last       = '0;
+    assign rxq_popped     = '0;
+    assign rxq_dropped    = '0;
+
+    // Count malformed frames as a Gray count that crosses into the core counter
+    logic [3:0] malformed_count, malformed_gray, malformed_gray_sync, malformed_seen;
+
+    always_ff @(posedge rx_clk or posedge rx_reset) begin
+      if (rx_reset) begin
+        malformed_count <= '0;
+        malformed_gray  <= '0;
+      end else if (count_malformed_rx) begin
+        malformed_count <= malformed_count + 1'b1;
+        malformed_gray  <= (malformed_count + 1'b1) ^ ((malformed_count + 1'b1) >> 1);
+      end
+    end
+
+    sync_bits #(.WIDTH(4)) malformed_synchronizer (
+      .clk(core_clk), .reset(core_link_reset), .d(malformed_gray), .q(malformed_gray_sync)
     );
 
-    link_rx_queue_reader reader (
-      .clk(core_clk), .reset(core_link_reset), .flush(core_hold),
-      .read_frames(rxq_frames[q]), .read_addr(rxq_addr[q]), .read_data(rxq_word[q]),
-      .read_free_count(rxq_free_count[q]),
-      .out_valid(rxq_valid[q]), .out_ready(rxq_ready[q]), .out_data(rxq_data[q]),
-      .out_last(rxq_last[q]), .frame_popped(rxq_popped[q]), .frame_dropped(rxq_dropped[q])
-    );
-  end
+    always_ff @(posedge core_clk or posedge core_link_reset) begin
+      if (core_link_reset) begin
+        malformed_seen       <= '0;
+        count_malformed_core <= 1'b0;
+      end else begin
+        count_malformed_core <= 1'b0;
+        if (malformed_seen != {malformed_gray_sync[3], ^malformed_gray_sync[3:2], ^malformed_gray_sync[3:1],
+                               ^malformed_gray_sync}) begin
+          malformed_seen       <= malformed_seen + 1'b1;
+          count_malformed_core <= 1'b1;
+        end
+      end
+    end
 
-  // A fabric link has no third queue
-  if (QUEUES < 3) begin : no_third_queue
+    // Frames published while the core is in reset wait for it in their lanes
+    logic core_in_reset;
+
+    always_ff @(posedge core_clk or posedge core_link_reset) begin
+      if (core_link_reset) core_in_reset <= 1'b1;
+      else                 core_in_reset <= core_hold;
+    end
+
+    sync_bits #(.RESET_VALUE(1'b1)) core_in_reset_synchronizer (
+      .clk(rx_clk), .reset(rx_reset), .d(core_in_reset), .q(core_in_reset_rx)
+    );
+  end else begin : fabric_queues
+    logic [QUEUES-1:0][9:0]  rxq_frames, rxq_free_count;
+    logic [QUEUES-1:0][8:0]  rxq_addr;
+    logic [QUEUES-1:0][35:0] rxq_word;
+    logic [QUEUES-1:0]       rxq_core_in_reset;
+
+    for (genvar q = 0; q < QUEUES; q++) begin : receive_queues
+      async_frame_fifo #(.WIDTH(36), .ADDR_WIDTH(9)) crossing (
+        .write_clk(rx_clk), .write_reset(rx_reset), .write_domain_reset(retrain),
+        .write_valid(queue_write[q]), .write_ready(), .write_data(queue_data),
+        .write_last(queue_last), .write_abort(1'b0), .write_free(queue_free[q]),
+        .write_peer_in_reset(rxq_core_in_reset[q]),
+        .read_clk(core_clk), .read_reset(core_link_reset), .read_domain_reset(core_hold),
+        .read_frames(rxq_frames[q]), .read_addr(rxq_addr[q]), .read_data(rxq_word[q]),
+        .read_free_count(rxq_free_count[q]), .read_peer_in_reset()
+      );
+
+      link_rx_queue_reader reader (
+        .clk(core_clk), .reset(core_link_reset), .flush(core_hold),
+        .read_frames(rxq_frames[q]), .read_addr(rxq_addr[q]), .read_data(rxq_word[q]),
+        .read_free_count(rxq_free_count[q]),
+        .out_valid(rxq_valid[q]), .out_ready(rxq_ready[q]), .out_data(rxq_data[q]),
+        .out_last(rxq_last[q]), .frame_popped(rxq_popped[q]), .frame_dropped(rxq_dropped[q])
+      );
+    end
+
+    // A fabric link has no third queue
     assign rxq_valid[2] = 1'b0;
     assign rxq_data[2]  = '0;
     assign rxq_last[2]  = 1'b0;
+
+    // Frames committed while the core is in reset wait for it in the queue
+    assign core_in_reset_rx = &rxq_core_in_reset;
+
+    assign lane_valid           = '0;
+    assign lane_header          = '0;
+    assign lane_long            = '0;
+    assign payload_valid        = '0;
+    assign payload_data         = '0;
+    assign payload_last         = '0;
+    assign lane_used            = '0;
+    assign payload_used         = '0;
+    assign count_malformed_core = 1'b0;
+    assign count_cut_core       = '0;
   end
 
-  // Frames committed while the core is in reset wait for it in the queue
-  logic core_in_reset_rx;
-  assign core_in_reset_rx = &rxq_core_in_reset;
+  // Rate grant hookup. link_read_rate_grant takes read_published and read_published_mark
+  // (rx_clk), epoch and core_hold (core_clk) here, and its rate_total_tx replaces pools 3 and
+  // 4 of the requester grants below.
+  logic unused_rate_grant;
+  assign unused_rate_grant = ^{read_published, read_published_mark, epoch};
 
   // Receive counters
   logic [RX_COUNTERS-1:0][2:0] rx_increment;
@@ -485,7 +618,7 @@ module link_endpoint
 
     // The classifier returns the queue credits of a requester link
     logic unused_popped;
-    assign unused_popped = ^rxq_popped;
+    assign unused_popped = ^{rxq_popped, lane_ready, payload_ready};
   end else begin : fabric_grants
     // Receive queue pools, returned as the core pops frames, flushed ones included
     logic [1:0][11:0] popped_total;
@@ -591,8 +724,8 @@ module link_endpoint
 
   always_comb begin
     core_increment                 = '0;
-    core_increment[CORE_MALFORMED] = 3'(count_malformed);
-    core_increment[CORE_FLUSHED]   = 3'($countones(rxq_dropped));
+    core_increment[CORE_MALFORMED] = 3'(count_malformed) + 3'(count_malformed_core);
+    core_increment[CORE_FLUSHED]   = 3'($countones(rxq_dropped)) + 3'($countones(count_cut_core));
   end
 
   event_counters #(.COUNT(CORE_COUNTERS)) core_event_counters (

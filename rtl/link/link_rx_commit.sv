@@ -1,7 +1,8 @@
-// Receive commit: sequence check, copy into the receive queues, ACK and NAK requests
+// Receive commit and publication
 module link_rx_commit #(
-  parameter int KIND   = 0,
-  parameter int QUEUES = 3
+  parameter int   KIND   = 0,
+  parameter int   QUEUES = 3,
+  parameter logic LINK   = 1'b0
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -24,13 +25,28 @@ module link_rx_commit #(
   input  logic             frame_lost,
   input  logic             nak_now,
 
-  output logic [5:0]       buffer_read_addr,
-  input  logic [31:0]      buffer_read_data,
+  output logic [4:0]       buffer_read_addr,
+  input  logic [63:0]      buffer_read_data,
+  input  logic [1:0][95:0] buffer_header,
 
+  // receive queues of a fabric link
   input  logic [QUEUES-1:0][9:0] queue_free,
   output logic [QUEUES-1:0]      queue_write,
   output logic [35:0]      queue_data,
   output logic             queue_last,
+
+  // header lanes and payload queues of a requester link
+  input  logic [2:0][4:0]  lane_used,
+  output logic [2:0]       lane_write,
+  output logic [96:0]      lane_data,
+  output logic [2:0]       lane_publish,
+  input  logic [1:0][9:0]  payload_used,
+  output logic [1:0]       payload_write,
+  output logic [64:0]      payload_data,
+  output logic [1:0]       payload_publish,
+  output logic [1:0]       payload_rewind,
+  output logic [1:0]       read_published,
+  output logic [1:0][1:0]  read_published_mark,
 
   output logic [7:0]       ack_seq,
   output logic [2:0]       ack_count,
@@ -47,7 +63,8 @@ module link_rx_commit #(
   output logic             count_duplicate,
   output logic             count_gap,
   output logic             count_queue_full,
-  output logic             count_unknown
+  output logic             count_unknown,
+  output logic             count_malformed
 );
 
   import bridge_pkg::*;
@@ -55,7 +72,7 @@ module link_rx_commit #(
 
   localparam int QUEUE_BITS = $clog2(QUEUES);
 
-  typedef enum logic [2:0] {COPY, DROP_UNKNOWN, DUPLICATE, BAD, GAP, FULL, QUIET} action_t;
+  typedef enum logic [2:0] {COPY, DROP, DUPLICATE, BAD, GAP, FULL, QUIET} action_t;
 
   logic [7:0] expected;
   logic [7:0] last_committed;
@@ -82,14 +99,18 @@ module link_rx_commit #(
     end
   end
 
+  // A requester link drops at the commit every request whose requester belongs to the other link
+  logic owned;
+  assign owned = KIND != 0 || buffer_header[frame_buffer][13] == LINK;
+
   // Decide two cycles ahead: the head frame and its distance behind the expected sequence are
-  // registered first, then the action. Each action blocks the next for two cycles, so neither
-  // register is stale when used. The CRC result arrives last and is applied as the frame is taken.
+  // registered first, then the action. Each action blocks the next until both registers have
+  // seen its effect. The CRC result arrives last and is applied as the frame is taken.
   action_t    action_q, action;
-  logic       decided_q, long_q;
+  logic       decided_q, long_q, unknown_q;
   logic [1:0] queue_q;
   logic [7:0] seq_q;
-  logic       head_valid, head_known, head_long, head_room;
+  logic       head_valid, head_known, head_owned, head_long, head_room;
   logic [1:0] head_queue;
   logic [7:0] head_seq, head_behind;
   logic       room;
@@ -98,42 +119,19 @@ module link_rx_commit #(
 
   assign room = is_long(frame_type) ? room_long[QUEUE_BITS'(queue)] : room_short[QUEUE_BITS'(queue)];
 
-  // Room in each queue, with eight words of margin for the copy still in flight
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      room_short <= '0;
-      room_long  <= '0;
-    end else begin
-      for (int q = 0; q < QUEUES; q++) begin
-        room_short[q] <= queue_free[q] >= 10'(SHORT_WORDS + 8);
-        room_long[q]  <= queue_free[q] >= 10'(LONG_WORDS + 8);
-      end
-    end
-  end
+  logic       busy, act, drop_now, abort;
+  logic [2:0] recent;
 
-  // Copy one word a cycle; the buffer read takes two cycles
-  logic       copying;
-  logic [1:0] recent;
-  logic [4:0] copy_index, copy_last;
-  logic       copy_buffer;
-  logic [1:0] copy_queue;
-  logic [7:0] copy_seq;
-  logic       copy_long;
-  logic       act;
-
-  assign act        = decided_q && recent == '0 && !copying && !gate && frame_ready && frame_checked;
+  assign act        = decided_q && recent == '0 && !busy && !gate && frame_ready && frame_checked;
   assign action     = hold_frames ? QUIET : (frame_good ? action_q : BAD);
   assign frame_take = act;
-
-  logic [1:0] pipe_valid, pipe_last, pipe_write, pipe_long;
-  logic [1:0][1:0] pipe_queue;
-  logic [1:0][7:0] pipe_seq;
-  logic       commit_event, reack, nak_request;
+  assign drop_now   = act && action == DROP;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       head_valid  <= 1'b0;
       head_known  <= 1'b0;
+      head_owned  <= 1'b0;
       head_long   <= 1'b0;
       head_room   <= 1'b0;
       head_queue  <= '0;
@@ -142,11 +140,13 @@ module link_rx_commit #(
       decided_q   <= 1'b0;
       action_q    <= BAD;
       long_q      <= 1'b0;
+      unknown_q   <= 1'b0;
       queue_q     <= '0;
       seq_q       <= '0;
     end else begin
       head_valid  <= frame_ready && !act;
       head_known  <= known;
+      head_owned  <= owned;
       head_long   <= is_long(frame_type);
       head_room   <= room;
       head_queue  <= queue;
@@ -155,97 +155,277 @@ module link_rx_commit #(
 
       decided_q <= head_valid && !act;
       long_q    <= head_long;
+      unknown_q <= !head_known;
       queue_q   <= head_queue;
       seq_q     <= head_seq;
-      if (head_behind == 8'd0)                             action_q <= !head_known ? DROP_UNKNOWN : (head_room ? COPY : FULL);
-      else if (head_behind >= 8'd1 && head_behind <= 8'd128) action_q <= DUPLICATE;
-      else                                                 action_q <= GAP;
+      if (head_behind == 8'd0)
+        action_q <= !(head_known && head_owned) ? DROP : (head_room ? COPY : FULL);
+      else if (head_behind >= 8'd1 && head_behind <= 8'd128)
+        action_q <= DUPLICATE;
+      else
+        action_q <= GAP;
     end
   end
 
+  // Expected sequence of the decisions. It moves as a frame is taken, and a cut copy moves it back.
+  logic [7:0] busy_seq;
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      expected    <= '0;
-      recent      <= '0;
-      copying     <= 1'b0;
-      copy_index  <= '0;
-      copy_last   <= '0;
-      copy_buffer <= 1'b0;
-      copy_queue  <= '0;
-      copy_seq    <= '0;
-      copy_long   <= 1'b0;
-      pipe_valid  <= '0;
-      pipe_last   <= '0;
-      pipe_write  <= '0;
-      pipe_long   <= '0;
-      pipe_queue  <= '0;
-      pipe_seq    <= '0;
+      expected <= '0;
+      recent   <= '0;
     end else begin
-      recent <= act ? 2'd2 : (recent != '0 ? recent - 1'b1 : recent);
+      recent <= recent != '0 ? recent - 1'b1 : recent;
 
       // A new expected sequence holds the next action until the decision registers have seen it
       if (resync) begin
         expected <= resync_seq;
-        recent   <= 2'd3;
-      end else if (act && (action == COPY || action == DROP_UNKNOWN)) begin
+        recent   <= 3'd3;
+      end else if (abort) begin
+        expected <= busy_seq;
+        recent   <= 3'd3;
+      end else if (act && (action == COPY || action == DROP)) begin
         expected <= expected + 1'b1;
+        recent   <= KIND == 0 ? 3'd3 : 3'd2;
+      end else if (act) begin
+        recent   <= 3'd2;
       end
-
-      if (act && action == COPY) begin
-        copying     <= 1'b1;
-        copy_index  <= '0;
-        copy_last   <= long_q ? 5'(LONG_WORDS - 1) : 5'(SHORT_WORDS - 1);
-        copy_buffer <= frame_buffer;
-        copy_queue  <= queue_q;
-        copy_seq    <= seq_q;
-        copy_long   <= long_q;
-      end else if (copying) begin
-        copy_index <= copy_index + 1'b1;
-        if (copy_index == copy_last) copying <= 1'b0;
-      end
-
-      // An unknown type goes down the same pipe without a write, so its ACK stays in order
-      pipe_valid[0] <= copying || (act && action == DROP_UNKNOWN);
-      pipe_write[0] <= copying;
-      pipe_last[0]  <= copying ? copy_index == copy_last : 1'b1;
-      pipe_long[0]  <= copy_long;
-      pipe_queue[0] <= copy_queue;
-      pipe_seq[0]   <= copying ? copy_seq : seq_q;
-      pipe_valid[1] <= pipe_valid[0];
-      pipe_write[1] <= pipe_write[0];
-      pipe_last[1]  <= pipe_last[0];
-      pipe_long[1]  <= pipe_long[0];
-      pipe_queue[1] <= pipe_queue[0];
-      pipe_seq[1]   <= pipe_seq[0];
     end
   end
 
-  assign buffer_read_addr = {copy_buffer, copy_index};
+  logic commit_event, commit_write;
+  logic [7:0] commit_seq;
 
-  always_comb begin
-    queue_write = '0;
-    if (pipe_valid[1] && pipe_write[1]) queue_write[QUEUE_BITS'(pipe_queue[1])] = 1'b1;
+  if (KIND == 0) begin : publication
+    // Room in each lane and payload queue, with the entry and payload of the frame in flight
+    logic [3:0]  busy_type;
+    logic [1:0]  busy_lane, busy_mark;
+    logic        busy_long, busy_port, busy_buffer;
+
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset) begin
+        room_short <= '0;
+        room_long  <= '0;
+      end else begin
+        for (int q = 0; q < 3; q++) begin
+          room_short[q] <= lane_used[q] + 5'(busy && busy_lane == 2'(q)) < 5'd16;
+          room_long[q]  <= lane_used[q] + 5'(busy && busy_lane == 2'(q)) < 5'd16 && q < 2 &&
+                           payload_used[q % 2] + (busy && busy_long && busy_port == 1'(q) ? 10'd8 : 10'd0) <= 10'd504;
+        end
+      end
+    end
+
+    // Write the header through the registered multiplexer, then copy a WRITE's payload as
+    // eight words of 64 bits, one a cycle; the buffer read takes two cycles
+    logic       lane_pending, copying, publish_now;
+    logic [2:0] copy_index;
+    logic [1:0] read_valid, read_last;
+
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset) begin
+        busy         <= 1'b0;
+        busy_seq     <= '0;
+        busy_type    <= '0;
+        busy_lane    <= '0;
+        busy_mark    <= '0;
+        busy_long    <= 1'b0;
+        busy_port    <= 1'b0;
+        busy_buffer  <= 1'b0;
+        lane_pending <= 1'b0;
+        lane_data    <= '0;
+        copying      <= 1'b0;
+        copy_index   <= '0;
+        read_valid   <= '0;
+        read_last    <= '0;
+        publish_now  <= 1'b0;
+      end else begin
+        lane_pending <= 1'b0;
+        if (act && action == COPY) begin
+          busy         <= 1'b1;
+          busy_seq     <= seq_q;
+          busy_type    <= frame_type;
+          busy_lane    <= queue_q;
+          busy_mark    <= buffer_header[frame_buffer][5:4];
+          busy_long    <= long_q;
+          busy_port    <= frame_port;
+          busy_buffer  <= frame_buffer;
+          lane_pending <= 1'b1;
+          lane_data    <= {long_q, buffer_header[frame_buffer]};
+          copying      <= long_q;
+          copy_index   <= '0;
+        end else if (abort || publish_now) begin
+          busy    <= 1'b0;
+          copying <= 1'b0;
+        end else if (copying) begin
+          copy_index <= copy_index + 1'b1;
+          if (copy_index == 3'd7) copying <= 1'b0;
+        end
+
+        // Drop the reads still in the buffer pipe when a copy is cut
+        read_valid <= abort ? 2'b00 : {read_valid[0], copying};
+        read_last  <= {read_last[0], copy_index == 3'd7};
+
+        // Publish a short frame a cycle after its lane write, a WRITE a cycle after its last word
+        publish_now <= !abort && ((lane_pending && !busy_long) || (read_valid[1] && read_last[1]));
+      end
+    end
+
+    assign abort            = busy && gate && !publish_now;
+    assign buffer_read_addr = {busy_buffer, 4'(copy_index) + 4'd2};
+
+    always_comb begin
+      lane_write      = '0;
+      lane_publish    = '0;
+      payload_write   = '0;
+      payload_publish = '0;
+      payload_rewind  = '0;
+      read_published  = '0;
+      if (lane_pending) lane_write[busy_lane] = 1'b1;
+      if (publish_now)  lane_publish[busy_lane] = 1'b1;
+      if (read_valid[1]) payload_write[busy_port] = 1'b1;
+      if (publish_now && busy_long) payload_publish[busy_port] = 1'b1;
+      if (abort) payload_rewind[busy_port] = 1'b1;
+      if (publish_now && (busy_type == MSG_READ || busy_type == MSG_FLUSH)) read_published[busy_port] = 1'b1;
+    end
+
+    assign payload_data        = {read_last[1], buffer_read_data};
+    assign read_published_mark = {2{busy_mark}};
+    assign commit_event        = publish_now || drop_now;
+    assign commit_write        = publish_now;
+    assign commit_seq          = publish_now ? busy_seq : seq_q;
+    assign copy_start          = publish_now || drop_now;
+    assign copy_type           = publish_now ? busy_type : frame_type;
+    assign copy_port           = publish_now ? busy_port : frame_port;
+
+    assign queue_write = '0;
+    assign queue_data  = '0;
+    assign queue_last  = 1'b0;
+
+    logic unused_queue;
+    assign unused_queue = ^{queue_free, unknown_q};
+  end else begin : receive_queues
+    // Room in each queue, with eight words of margin for the copy still in flight
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset) begin
+        room_short <= '0;
+        room_long  <= '0;
+      end else begin
+        for (int q = 0; q < QUEUES; q++) begin
+          room_short[q] <= queue_free[q] >= 10'(SHORT_WORDS + 8);
+          room_long[q]  <= queue_free[q] >= 10'(LONG_WORDS + 8);
+        end
+      end
+    end
+
+    // Copy one word a cycle; the buffer read takes two cycles and gives a pair of words
+    logic       copying;
+    logic [4:0] copy_index, copy_last;
+    logic       copy_buffer;
+    logic [1:0] copy_queue;
+    logic [7:0] copy_seq;
+    logic       copy_long;
+    logic [1:0] pipe_valid, pipe_last, pipe_write, pipe_long, pipe_odd;
+    logic [1:0][1:0] pipe_queue;
+    logic [1:0][7:0] pipe_seq;
+
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset) begin
+        copying     <= 1'b0;
+        copy_index  <= '0;
+        copy_last   <= '0;
+        copy_buffer <= 1'b0;
+        copy_queue  <= '0;
+        copy_seq    <= '0;
+        copy_long   <= 1'b0;
+        pipe_valid  <= '0;
+        pipe_last   <= '0;
+        pipe_write  <= '0;
+        pipe_long   <= '0;
+        pipe_odd    <= '0;
+        pipe_queue  <= '0;
+        pipe_seq    <= '0;
+      end else begin
+        if (act && action == COPY) begin
+          copying     <= 1'b1;
+          copy_index  <= '0;
+          copy_last   <= long_q ? 5'(LONG_WORDS - 1) : 5'(SHORT_WORDS - 1);
+          copy_buffer <= frame_buffer;
+          copy_queue  <= queue_q;
+          copy_seq    <= seq_q;
+          copy_long   <= long_q;
+        end else if (copying) begin
+          copy_index <= copy_index + 1'b1;
+          if (copy_index == copy_last) copying <= 1'b0;
+        end
+
+        // A dropped type goes down the same pipe without a write, so its ACK stays in order
+        pipe_valid[0] <= copying || drop_now;
+        pipe_write[0] <= copying;
+        pipe_last[0]  <= copying ? copy_index == copy_last : 1'b1;
+        pipe_long[0]  <= copy_long;
+        pipe_odd[0]   <= copy_index[0];
+        pipe_queue[0] <= copy_queue;
+        pipe_seq[0]   <= copying ? copy_seq : seq_q;
+        pipe_valid[1] <= pipe_valid[0];
+        pipe_write[1] <= pipe_write[0];
+        pipe_last[1]  <= pipe_last[0];
+        pipe_long[1]  <= pipe_long[0];
+        pipe_odd[1]   <= pipe_odd[0];
+        pipe_queue[1] <= pipe_queue[0];
+        pipe_seq[1]   <= pipe_seq[0];
+      end
+    end
+
+    assign buffer_read_addr = {copy_buffer, 4'((copy_index + 5'd1) >> 1)};
+
+    always_comb begin
+      queue_write = '0;
+      if (pipe_valid[1] && pipe_write[1]) queue_write[QUEUE_BITS'(pipe_queue[1])] = 1'b1;
+    end
+
+    assign queue_data   = {2'b00, pipe_long[1], pipe_last[1],
+                           pipe_odd[1] ? buffer_read_data[31:0] : buffer_read_data[63:32]};
+    assign queue_last   = pipe_last[1];
+    assign commit_event = pipe_valid[1] && pipe_last[1];
+    assign commit_write = commit_event && pipe_write[1];
+    assign commit_seq   = pipe_seq[1];
+    assign copy_start   = act && action == COPY;
+    assign copy_type    = frame_type;
+    assign copy_port    = frame_port;
+    assign busy         = 1'b0;
+    assign busy_seq     = '0;
+    assign abort        = 1'b0;
+
+    assign lane_write          = '0;
+    assign lane_data           = '0;
+    assign lane_publish        = '0;
+    assign payload_write       = '0;
+    assign payload_data        = '0;
+    assign payload_publish     = '0;
+    assign payload_rewind      = '0;
+    assign read_published      = '0;
+    assign read_published_mark = '0;
+
+    logic unused_lanes;
+    assign unused_lanes = ^{lane_used, payload_used, buffer_header, unknown_q, head_owned};
   end
 
-  assign queue_data   = {2'b00, pipe_long[1], pipe_last[1], buffer_read_data};
-  assign queue_last   = pipe_last[1];
-  assign commit_event = pipe_valid[1] && pipe_last[1];
+  logic reack, nak_request;
+
   assign reack        = act && action == DUPLICATE;
   assign nak_request  = ((act && (action == BAD || action == GAP || action == FULL)) || frame_lost || nak_now) &&
                         !hold_frames;
-  assign copy_start   = act && action == COPY;
-  assign copy_type    = frame_type;
-  assign copy_port    = frame_port;
 
   // ACK the last committed frame; NAK once, then at most every 1,024 cycles until it arrives.
   // Each request advances a count of three bits, which the transmit side compares with the count
   // it last served: a toggle would lose two requests that meet between two handshakes.
-  // The NAK is handled a cycle after its cause, with the expected sequence of that time.
+  // The NAK is handled a cycle after its cause, with the expected sequence of that time. The
+  // NAK after a retrain skips the wait, because one sent while the link was down may be lost.
   logic       nak_outstanding;
   logic [9:0] nak_timer;
-  logic       nak_send, nak_request_q, advanced_q;
+  logic       nak_send, nak_request_q, nak_now_q, advanced_q;
 
-  assign nak_send = nak_request_q && (!nak_outstanding || nak_timer == '0);
+  assign nak_send = nak_request_q && (!nak_outstanding || nak_timer == '0 || nak_now_q);
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -257,15 +437,17 @@ module link_rx_commit #(
       nak_outstanding <= 1'b0;
       nak_timer       <= '0;
       nak_request_q   <= 1'b0;
+      nak_now_q       <= 1'b0;
       advanced_q      <= 1'b0;
     end else begin
       nak_request_q <= nak_request;
-      advanced_q    <= act && (action == COPY || action == DROP_UNKNOWN);
+      nak_now_q     <= nak_now;
+      advanced_q    <= act && (action == COPY || action == DROP);
       if (resync) begin
         last_committed <= resync_seq - 8'd1;
       end else if (commit_event) begin
-        last_committed <= pipe_seq[1];
-        ack_seq        <= pipe_seq[1];
+        last_committed <= commit_seq;
+        ack_seq        <= commit_seq;
       end else if (reack) begin
         ack_seq <= last_committed;
       end
@@ -293,14 +475,16 @@ module link_rx_commit #(
       count_gap        <= 1'b0;
       count_queue_full <= 1'b0;
       count_unknown    <= 1'b0;
+      count_malformed  <= 1'b0;
     end else begin
-      count_committed  <= commit_event && pipe_write[1];
+      count_committed  <= commit_write;
       count_crc_error  <= act && action == BAD;
       count_nak        <= nak_send && !advanced_q;
       count_duplicate  <= act && action == DUPLICATE;
       count_gap        <= act && action == GAP;
       count_queue_full <= act && action == FULL;
-      count_unknown    <= act && action == DROP_UNKNOWN;
+      count_unknown    <= drop_now && unknown_q;
+      count_malformed  <= KIND == 0 && drop_now;
     end
   end
 

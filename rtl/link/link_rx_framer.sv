@@ -20,8 +20,10 @@ module link_rx_framer (
   input  logic            frame_take,
   output logic            frame_lost,
 
-  input  logic [5:0]      buffer_read_addr,
-  output logic [31:0]     buffer_read_data,
+  // buffer entry e holds message word 2e - 1 in [31:0] and word 2e in [63:32]
+  input  logic [4:0]      buffer_read_addr,
+  output logic [63:0]     buffer_read_data,
+  output logic [1:0][95:0] buffer_header,
 
   // checked control words
   output logic            ack_event,
@@ -111,10 +113,32 @@ module link_rx_framer (
     end
   end
 
-  ram_registered #(.WIDTH(32), .ADDR_WIDTH(6)) buffers (
-    .write_clk(clk), .write_enable(write_enable), .write_addr(write_addr), .write_data(write_data),
-    .read_clk(clk), .read_addr(buffer_read_addr), .read_data(buffer_read_data)
+  // Store odd and even message words in two halves, so the payload copy reads a pair of words a
+  // cycle. Word w goes to entry (w + 1) / 2, and a data pair k of a WRITE is entry k + 2.
+  logic [4:0] write_entry;
+  logic       write_odd;
+
+  assign write_entry = {write_addr[5], 4'((write_addr[4:0] + 5'd1) >> 1)};
+  assign write_odd   = write_addr[0];
+
+  ram_simple_dual #(.WIDTH(32), .ADDR_WIDTH(5)) odd_words (
+    .write_clk(clk), .write_enable(write_enable && write_odd), .write_addr(write_entry),
+    .write_data(write_data),
+    .read_clk(clk), .read_addr(buffer_read_addr), .read_data(buffer_read_data[31:0])
   );
+
+  ram_simple_dual #(.WIDTH(32), .ADDR_WIDTH(5)) even_words (
+    .write_clk(clk), .write_enable(write_enable && !write_odd), .write_addr(write_entry),
+    .write_data(write_data),
+    .read_clk(clk), .read_addr(buffer_read_addr), .read_data(buffer_read_data[63:32])
+  );
+
+  // Keep each buffer's header words in registers as well
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) buffer_header <= '0;
+    else if (write_enable && write_addr[4:0] < 5'(HEADER_WORDS))
+      buffer_header[write_addr[5]][32*write_addr[1:0] +: 32] <= write_data;
+  end
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin

@@ -20,3 +20,13 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'core_in
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'grant_total_core'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'rf_return_tx'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'rxq_ready'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'lane_ready'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'payload_ready'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'count_malformed_rx'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'lane_write'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'lane_publish'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'lane_data'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'payload_write'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'payload_publish'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'payload_rewind'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'payload_word'*"

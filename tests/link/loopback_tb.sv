@@ -65,13 +65,20 @@ module loopback_tb;
   logic [1:0][RX_COUNTERS-1:0][15:0]     rx_counters;
   logic [1:0][TX_COUNTERS-1:0][15:0]     tx_counters;
   logic [1:0][CORE_COUNTERS-1:0][15:0]   core_counters;
+  logic [1:0][2:0]                       lane_valid, lane_ready, lane_long;
+  logic [1:0][2:0][95:0]                 lane_header;
+  logic [1:0][1:0]                       payload_valid, payload_ready, payload_last;
+  logic [1:0][1:0][63:0]                 payload_data;
 
   for (genvar s = 0; s < 2; s++) begin : side
-    link_endpoint #(.KIND(KIND)) endpoint (
+    link_endpoint #(.KIND(KIND), .LINK(1'(s))) endpoint (
       .rx_clk(rx_clk[s]), .rx_reset(rx_reset[s]), .rx_bits(rx_bits[s]),
       .tx_clk(tx_clk[s]), .tx_reset(tx_reset[s]), .tx_bits(tx_bits[s]),
       .core_clk(core_clk[s]), .core_reset(core_reset[s]),
       .rxq_valid(rxq_valid[s]), .rxq_ready(rxq_ready[s]), .rxq_data(rxq_data[s]), .rxq_last(rxq_last[s]),
+      .lane_valid(lane_valid[s]), .lane_ready(lane_ready[s]), .lane_header(lane_header[s]),
+      .lane_long(lane_long[s]), .payload_valid(payload_valid[s]), .payload_ready(payload_ready[s]),
+      .payload_data(payload_data[s]), .payload_last(payload_last[s]), .epoch(2'b00),
       .txq_valid(txq_valid[s]), .txq_ready(txq_ready[s]), .txq_data(txq_data[s]), .txq_last(txq_last[s]),
       .txq_class(txq_class[s]),
       .grant_total_core(grant_total_core[s]), .rf_return_tx(rf_return_tx[s]),
@@ -135,6 +142,7 @@ module loopback_tb;
   int       departures_expected [2][2];   // by sending side and requester link
   int       departures_seen [2][2];
   int unsigned next_id;
+  int       malformed_sent [2];      // by receiving side
 
   task automatic check(input bit condition, input string what);
     if (condition) passed++;
@@ -160,6 +168,7 @@ module loopback_tb;
     logic [5:0]  requester;
     int          pick;
     logic [1:0]  cls;
+    bit          wrong_owner;
 
     line      = {$urandom, $urandom};
     requester = 6'($urandom);
@@ -191,6 +200,10 @@ module loopback_tb;
       else if (msg_type != MSG_WRITE_ACK) cls = 2'($urandom_range(1));
     end
     if (kind_of_link == 1 && msg_type == MSG_WRITE_ACK) requester[1:0] = cls;
+
+    // A requester of the far link, now and then one of this link, which the far end must drop
+    wrong_owner = kind_of_link == 0 && !burst && pick < 97 && $urandom_range(99) < 3;
+    if (kind_of_link == 0) requester[5] = wrong_owner ? 1'(s) : 1'(1 - s);
     next_id++;
     m.words    = '0;
     m.words[0] = {16'(next_id), 2'b00, requester, 4'h0, msg_type};
@@ -201,7 +214,7 @@ module loopback_tb;
 
     far_queue  = -1;
     pool_class = -1;
-    if (kind_of_link == 0) begin
+    if (kind_of_link == 0 && !wrong_owner) begin
       if (msg_type == MSG_READ || msg_type == MSG_FLUSH || msg_type == MSG_WRITE) far_queue = int'(port_of(line));
       else if (msg_type == MSG_FENCE || msg_type == MSG_FRONTIER_SET) far_queue = 2;
     end else if (msg_type == MSG_WRITE_ACK) begin
@@ -234,6 +247,7 @@ module loopback_tb;
             active <= 1'b0;
             txq_valid[s] <= 1'b0;
             if (far_queue >= 0) push_expected(1 - s, far_queue, current);
+            else if (KIND == 0) malformed_sent[1 - s]++;
             if (departure_link >= 0) departures_expected[s][departure_link]++;
             sent[s]++;
           end else begin
@@ -260,32 +274,126 @@ module loopback_tb;
     end
   end
 
-  // Receive checker of side s
-  for (genvar s = 0; s < 2; s++) begin : receiver
-    for (genvar q = 0; q < 3; q++) begin : queue
-      logic [18:0][31:0] words;
-      int                count;
-      logic              ready_draw;
+  // Receive checker of side s: the receive queues of a fabric link
+  if (KIND == 1) begin : queue_receiver
+    for (genvar s = 0; s < 2; s++) begin : receiver
+      for (genvar q = 0; q < 3; q++) begin : queue
+        logic [18:0][31:0] words;
+        int                count;
+        logic              ready_draw;
+        message_t          unused_message;
 
-      // No word is taken while the core is in reset
-      assign rxq_ready[s][q] = ready_draw && !core_reset[s];
+        // No word is taken while the core is in reset
+        assign rxq_ready[s][q] = ready_draw && !core_reset[s];
 
-      always @(posedge core_clk[s]) begin
-        ready_draw <= burst || $urandom_range(4) != 0;
-        if (core_reset[s]) begin
-          count = 0;
-        end else if (rxq_valid[s][q] && rxq_ready[s][q]) begin
-          words[count] = rxq_data[s][q];
-          if (rxq_last[s][q]) begin
-            check_message(s, q, words, count + 1);
+        always @(posedge core_clk[s]) begin
+          ready_draw <= burst || $urandom_range(4) != 0;
+          if (core_reset[s]) begin
             count = 0;
-          end else begin
-            count = count + 1;
+          end else if (rxq_valid[s][q] && rxq_ready[s][q]) begin
+            words[count] = rxq_data[s][q];
+            if (rxq_last[s][q]) begin
+              check_message(s, q, words, count + 1, unused_message);
+              count = 0;
+            end else begin
+              count = count + 1;
+            end
           end
         end
       end
     end
+    assign lane_ready    = '0;
+    assign payload_ready = '0;
   end
+
+  // Receive checker of side s: header lanes and payload queues of a requester link. A WRITE's
+  // payload words are expected in its port's payload queue from the moment its header is popped.
+  localparam int PAYLOAD_RING = 4096;
+  logic [63:0] payload_expected [2][2][PAYLOAD_RING];
+  int          payload_head [2][2];
+  int          payload_tail [2][2];
+  int          payloads_cut [2];
+  int          payload_words_checked;
+  bit          lane_blocked [2][3];
+  bit          payload_blocked [2][2];
+  logic [95:0] cut_header;
+  int          cut_header_seen;
+
+  if (KIND == 0) begin : lane_receiver
+    for (genvar s = 0; s < 2; s++) begin : receiver
+      bit in_reset;
+
+      // Drop the payloads owed to headers popped before a core reset, as the endpoint does
+      always @(posedge core_clk[s]) begin
+        in_reset <= core_reset[s];
+        if (core_reset[s] && !in_reset) begin
+          for (int p = 0; p < 2; p++) begin
+            payloads_cut[s] += (payload_tail[s][p] - payload_head[s][p] + 7) / 8;
+            payload_head[s][p] = payload_tail[s][p];
+          end
+        end
+      end
+
+      for (genvar q = 0; q < 3; q++) begin : lane
+        logic ready_draw;
+
+        assign lane_ready[s][q] = ready_draw && !core_reset[s] && !lane_blocked[s][q];
+
+        always @(posedge core_clk[s]) begin
+          ready_draw <= burst || $urandom_range(4) != 0;
+          if (!core_reset[s] && lane_valid[s][q] && lane_ready[s][q]) begin
+            logic [18:0][31:0] words;
+            words = '0;
+            for (int w = 0; w < 3; w++) words[w] = lane_header[s][q][32*w +: 32];
+            if (lane_header[s][q] == cut_header) cut_header_seen++;
+            check_header(s, q, words, lane_long[s][q]);
+          end
+        end
+      end
+
+      for (genvar p = 0; p < 2; p++) begin : payload
+        logic ready_draw;
+
+        // Pop payload only for a WRITE header already popped, as the core does
+        assign payload_ready[s][p] = ready_draw && !core_reset[s] && !payload_blocked[s][p] &&
+                                     payload_head[s][p] != payload_tail[s][p];
+
+        always @(posedge core_clk[s]) begin
+          ready_draw <= burst || $urandom_range(4) != 0;
+          if (!core_reset[s] && payload_valid[s][p] && payload_ready[s][p]) begin
+            int index;
+            index = payload_head[s][p];
+            check(payload_head[s][p] != payload_tail[s][p],
+                  $sformatf("side %0d payload queue %0d word %h with no WRITE header popped", s, p, payload_data[s][p]));
+            if (payload_head[s][p] != payload_tail[s][p]) begin
+              check(payload_data[s][p] == payload_expected[s][p][index % PAYLOAD_RING] &&
+                    payload_last[s][p] == (index % 8 == 7),
+                    $sformatf("side %0d payload queue %0d word %0d: %h last %0d, expected %h", s, p, index % 8,
+                              payload_data[s][p], payload_last[s][p], payload_expected[s][p][index % PAYLOAD_RING]));
+              payload_head[s][p]++;
+              payload_words_checked++;
+            end
+          end
+        end
+      end
+    end
+    assign rxq_ready = '0;
+  end
+
+  // Match a header popped from lane q and expect the payload of a WRITE
+  task automatic check_header(input int s, input int q, input logic [18:0][31:0] words, input logic long_frame);
+    message_t m;
+    int       index;
+    check_message(s, q, words, long_frame ? LONG_WORDS : SHORT_WORDS, m);
+    if (int'(m.length) == (long_frame ? LONG_WORDS : SHORT_WORDS) && m.words[2:0] == words[2:0] && long_frame) begin
+      check(q < 2, $sformatf("side %0d fence lane holds a long frame", s));
+      for (int k = 0; k < 8; k++) begin
+        index = payload_tail[s][q % 2];
+        payload_expected[s][q % 2][index % PAYLOAD_RING] = {m.words[4 + 2*k], m.words[3 + 2*k]};
+        payload_tail[s][q % 2]++;
+      end
+    end
+  endtask
 
   task automatic push_expected(input int s, input int slot, input message_t m);
     if (expected_tail[s][slot] - expected_head[s][slot] == RING) $fatal(1, "expected ring overflow");
@@ -293,11 +401,13 @@ module loopback_tb;
     expected_tail[s][slot]++;
   endtask
 
-  task automatic check_message(input int s, input int q, input logic [18:0][31:0] words, input int length);
+  task automatic check_message(input int s, input int q, input logic [18:0][31:0] words, input int length,
+                               output message_t m);
     int       slot;
-    message_t m;
+    int       compared;
     bit       found;
     slot = (KIND == 0) ? q : int'(words[0][9:8]);
+    compared = (KIND == 0) ? SHORT_WORDS : length;
     received[s]++;
     found = 1'b0;
 
@@ -308,7 +418,7 @@ module loopback_tb;
         bit same;
         m = expected[s][slot][(expected_head[s][slot] - back) % RING];
         same = int'(m.length) == length;
-        for (int w = 0; w < length; w++) if (m.words[w] != words[w]) same = 1'b0;
+        for (int w = 0; w < compared; w++) if (m.words[w] != words[w]) same = 1'b0;
         if (same) begin
           expected_head[s][slot] -= back;
           rewinds[s]++;
@@ -322,7 +432,7 @@ module loopback_tb;
       expected_head[s][slot]++;
       if (int'(m.length) == length) begin
         found = 1'b1;
-        for (int w = 0; w < length; w++) if (m.words[w] != words[w]) found = 1'b0;
+        for (int w = 0; w < compared; w++) if (m.words[w] != words[w]) found = 1'b0;
         if (found) break;
       end
       if (lossy[s] == 0 && expected_head[s][slot] > lossy_limit[s][slot]) break;
@@ -331,14 +441,18 @@ module loopback_tb;
     check(found, $sformatf("side %0d queue %0d message %h (length %0d) not the next expected", s, q,
                            words[0], length));
     if (!found && failed < 3) begin
-      for (int w = 0; w < length; w++) $display("    word %0d received %h expected %h", w, words[w], m.words[w]);
+      for (int w = 0; w < compared; w++) $display("    word %0d received %h expected %h", w, words[w], m.words[w]);
     end
   endtask
 
-  // Grants: pool 0 of a requester link is one shared credit over all queues, 24 frames deep so
-  // that the credit round trip does not throttle a burst. After a far-end restart the endpoint
-  // lowers pool 0 by the port 0 requests it has committed, as a host's pool 0 counts them, so
-  // the other frames are taken off here, where pool 0 counts every frame.
+  // Grants: pool 0 is one shared credit over all queues, 24 frames deep on a fabric link so that
+  // the credit round trip does not throttle a burst, and 16 on a requester link, the depth of a
+  // header lane, so that no lane fills. After a far-end restart the endpoint lowers pool 0 by the
+  // port 0 requests it has committed, as a host's pool 0 counts them, so the other frames are
+  // taken off here, where pool 0 counts every frame. A requester link returns the credit of a
+  // frame as its header is popped or as it is dropped as malformed.
+  int pool_size [2];
+
   for (genvar s = 0; s < 2; s++) begin : grants
     int popped;
     int frames_taken;
@@ -351,15 +465,19 @@ module loopback_tb;
       end else begin
         if (side[s].endpoint.restart_waiting && side[s].endpoint.restart_delay == '0)
           restart_fix = int'(side[s].endpoint.committed_credit[0]) - frames_taken;
-        if (side[s].endpoint.copy_q || side[s].endpoint.count_unknown) frames_taken++;
+        if (side[s].endpoint.copy_q || (KIND == 1 && side[s].endpoint.count_unknown)) frames_taken++;
       end
     end
 
     always @(posedge core_clk[s]) begin
       if (core_reset[s] && rx_reset[s]) popped <= 0;
-      else if ((rxq_valid[s] & rxq_ready[s] & rxq_last[s]) != 3'b000) popped <= popped + $countones(rxq_valid[s] & rxq_ready[s] & rxq_last[s]);
-      grant_total_core[s][0] <= 12'(24 + popped + int'(core_counters[s][CORE_FLUSHED]) +
-                                    int'(rx_counters[s][RX_UNKNOWN_TYPES]) + (KIND == 0 ? restart_fix : 0));
+      else if (KIND == 1) popped <= popped + $countones(rxq_valid[s] & rxq_ready[s] & rxq_last[s]);
+      else                popped <= popped + $countones(lane_valid[s] & lane_ready[s]);
+      if (KIND == 1)
+        grant_total_core[s][0] <= 12'(pool_size[s] + popped + int'(core_counters[s][CORE_FLUSHED]) +
+                                      int'(rx_counters[s][RX_UNKNOWN_TYPES]));
+      else
+        grant_total_core[s][0] <= 12'(pool_size[s] + popped + int'(core_counters[s][CORE_MALFORMED]) + restart_fix);
       for (int p = 1; p < 9; p++) grant_total_core[s][p] <= 12'(p);
     end
 
@@ -374,9 +492,16 @@ module loopback_tb;
 
   for (genvar s = 0; s < 2; s++) begin : waiting
     for (genvar q = 0; q < (KIND == 0 ? 3 : 2); q++) begin : queue
-      always @(posedge core_clk[s])
-        waiting_frames[s][q] = int'(10'(side[s].endpoint.receive_queues[q].crossing.frames -
-                                        side[s].endpoint.receive_queues[q].reader.taken));
+      if (KIND == 0) begin : lane
+        always @(posedge core_clk[s])
+          waiting_frames[s][q] = int'(5'(side[s].endpoint.requester_lanes.lanes[q].lane.published -
+                                         side[s].endpoint.requester_lanes.lanes[q].lane.taken)) +
+                                 int'(side[s].endpoint.requester_lanes.lanes[q].lane.loaded);
+      end else begin : queue
+        always @(posedge core_clk[s])
+          waiting_frames[s][q] = int'(10'(side[s].endpoint.fabric_queues.receive_queues[q].crossing.frames -
+                                          side[s].endpoint.fabric_queues.receive_queues[q].reader.taken));
+      end
     end
   end
 
@@ -394,6 +519,20 @@ module loopback_tb;
     end
     check(link_up[0] && link_up[1], {"link up after ", what});
     $display("%0t ps: link up after %s (%0d ns)", $time, what, waited);
+  endtask
+
+  // Stop sending and wait until both transmit sides are empty and every frame is acknowledged
+  task automatic wait_quiet();
+    int waited;
+    send_enable = '{0, 0};
+    waited = 0;
+    do begin
+      wait_ns(500);
+      waited += 500;
+    end while ((tx_queues_nonempty[0] != 0 || tx_queues_nonempty[1] != 0 ||
+                side[0].endpoint.sender.outstanding != 0 || side[1].endpoint.sender.outstanding != 0) && waited < 100000);
+    wait_ns(2000);
+    check(waited < 100000, "transmit sides empty after sending stopped");
   endtask
 
   task automatic drain(input string what);
@@ -426,6 +565,9 @@ module loopback_tb;
   endtask
 
   int baseline_retrains, baseline_lost, baseline_timeouts, baseline_committed;
+  int malformed_before [2];
+  int counted_before [2];
+  int flushed_before, cut_before, queue_full_clean, full_before, naks_before;
 
   // Latency of one short frame on an idle link, from side 0's core to side 1's core
   realtime accepted_at, picked_at, started_at, ended_at, delivered_at;
@@ -441,7 +583,7 @@ module loopback_tb;
     if (side[1].endpoint.framer.frame_end) ended_at = $realtime;
   end
   always @(posedge core_clk[1]) begin
-    if (rxq_valid[1] != 3'b000 && delivered_at < started_at) delivered_at = $realtime;
+    if ((rxq_valid[1] != 3'b000 || lane_valid[1] != 3'b000) && delivered_at < started_at) delivered_at = $realtime;
   end
 
   task automatic measure_latency();
@@ -456,6 +598,70 @@ module loopback_tb;
     check(delivered_at > accepted_at && delivered_at - accepted_at < 1000000.0, "one short frame delivered within 1 us");
   endtask
 
+  // A lost forwarded clock cuts a payload copy of side 1: nothing of the frame may become
+  // visible, and side 0 must send it again after the retrain
+  int lane_phase_request, lane_phase_done;
+
+  if (KIND == 0) begin : requester_phases
+    logic [2:0][4:0] lane_counts;
+    logic [1:0][9:0] payload_counts;
+
+    function automatic logic [2:0][4:0] published_entries();
+      return {side[1].endpoint.requester_lanes.lanes[2].lane.published,
+              side[1].endpoint.requester_lanes.lanes[1].lane.published,
+              side[1].endpoint.requester_lanes.lanes[0].lane.published};
+    endfunction
+
+    function automatic logic [1:0][9:0] published_words();
+      return {side[1].endpoint.requester_lanes.payloads[1].payload.published,
+              side[1].endpoint.requester_lanes.payloads[0].payload.published};
+    endfunction
+
+    function automatic logic [1:0][9:0] written_words();
+      return {side[1].endpoint.requester_lanes.payloads[1].payload.working,
+              side[1].endpoint.requester_lanes.payloads[0].payload.working};
+    endfunction
+
+    initial begin
+      int waited;
+      bit cut;
+      wait (lane_phase_request == 1);
+      $display("%0t ps: phase 10, lost forwarded clock in the middle of a payload copy", $time);
+      waited = 0;
+      cut    = 1'b0;
+      while (!cut && waited < 100000) begin
+        @(posedge rx_clk[1]);
+        waited++;
+        if (side[1].endpoint.commit.publication.copying && side[1].endpoint.commit.publication.copy_index == 3'd1) begin
+          cut_header      = side[1].endpoint.commit.lane_data[95:0];
+          cut_header_seen = 0;
+          lane_counts     = published_entries();
+          payload_counts  = published_words();
+          @(negedge tx_clk[0]);
+          forward[0] = 1'b0;
+          cut        = 1'b1;
+        end
+      end
+      check(cut, "a payload copy in progress to cut");
+      $display("%0t ps: clock stopped in the copy of %h", $time, cut_header);
+      wait_ns(2000);
+      @(negedge tx_clk[0]);
+      forward[0] = 1'b1;
+      wait (side[1].endpoint.retrain);
+      @(posedge rx_clk[1]);
+      check(published_entries() == lane_counts && published_words() == payload_counts &&
+            written_words() == payload_counts,
+            $sformatf("nothing of the cut frame visible after the retrain (lanes %h of %h, payload %h and %h of %h)",
+                      published_entries(), lane_counts, published_words(), written_words(), payload_counts));
+      wait_link_up("lost clock in a copy");
+      wait_ns(20000);
+      check(cut_header_seen == 1, $sformatf("the cut frame sent again and received once (%0d times)", cut_header_seen));
+      lane_phase_done = 1;
+    end
+  end else begin : no_requester_phases
+    initial lane_phase_done = 1;
+  end
+
   initial begin
     bridge_reset    = 1'b1;
     side_reset      = '0;
@@ -467,6 +673,8 @@ module loopback_tb;
     send_enable     = '{0, 0};
     lossy           = '{0, 0};
     next_id         = 0;
+    pool_size       = KIND == 0 ? '{16, 16} : '{24, 24};
+    cut_header      = '1;
     $display("loopback: two endpoints of kind %0d", KIND);
 
     wait_ns(200);
@@ -493,6 +701,25 @@ module loopback_tb;
                int'(rx_counters[1][RX_COMMITTED]) - baseline_committed);
       check(int'(rx_counters[1][RX_COMMITTED]) - baseline_committed > 100, "burst ran at two thirds of the line rate or more");
       check(rx_counters[1][RX_OVERRUNS] == 0 && rx_counters[0][RX_OVERRUNS] == 0, "no buffer overruns with long and short frames back to back");
+
+      // Frames of a type not carried or of a requester of the other link are committed, dropped and counted
+      $display("%0t ps: phase 1c, malformed frames", $time);
+      wait_quiet();
+      for (int s = 0; s < 2; s++) begin
+        malformed_before[s] = malformed_sent[s];
+        counted_before[s]   = int'(core_counters[s][CORE_MALFORMED]);
+      end
+      send_enable = '{1, 1};
+      wait_ns(30000);
+      wait_quiet();
+      for (int s = 0; s < 2; s++) begin
+        $display("%0t ps: side %0d: %0d malformed frames sent to it, %0d counted", $time, s,
+                 malformed_sent[s] - malformed_before[s], int'(core_counters[s][CORE_MALFORMED]) - counted_before[s]);
+        check(malformed_sent[s] > malformed_before[s] &&
+              int'(core_counters[s][CORE_MALFORMED]) - counted_before[s] == malformed_sent[s] - malformed_before[s],
+              $sformatf("side %0d counted every malformed frame", s));
+      end
+      send_enable = '{1, 1};
     end
 
     // Random bit errors on one lane each way
@@ -548,10 +775,25 @@ module loopback_tb;
     // Core reset of side 1 alone: messages to it may be lost only around the reset
     $display("%0t ps: phase 7, core reset of side 1", $time);
     lossy[1] = 1;
+    if (KIND == 0) begin
+      // Hold the payload queues so that popped WRITE headers still owe payload at the reset
+      flushed_before  = int'(core_counters[1][CORE_FLUSHED]);
+      cut_before      = payloads_cut[1];
+      payload_blocked = '{'{0, 0}, '{1, 1}};
+      wait_ns(3000);
+    end
     core_only_reset[1] = 1'b1;
     wait_ns(1000);
     core_only_reset[1] = 1'b0;
+    payload_blocked = '{'{0, 0}, '{0, 0}};
     wait_ns(5000);
+    if (KIND == 0) begin
+      $display("%0t ps: core reset cut %0d payloads, %0d counted", $time, payloads_cut[1] - cut_before,
+               int'(core_counters[1][CORE_FLUSHED]) - flushed_before);
+      check(payloads_cut[1] > cut_before &&
+            int'(core_counters[1][CORE_FLUSHED]) - flushed_before == payloads_cut[1] - cut_before,
+            "the payloads owed at a core reset dropped and counted");
+    end
     for (int q = 0; q < 3; q++) lossy_limit[1][q] = expected_tail[1][q];
     lossy[1] = 0;
     wait_ns(20000);
@@ -570,13 +812,13 @@ module loopback_tb;
       skipped_before  = skipped[r];
       replayed_before = int'(tx_counters[1 - r][TX_REPLAYED]);
       lossy = '{1, 1};
-      for (int q = 0; q < 3; q++) rewind_allowed[r][q] = 1'b1;
       @(posedge core_clk[r]);
       lost_limit  = waiting_frames[r][0] + waiting_frames[r][1] + waiting_frames[r][2] + 3;
       outstanding = r == 1 ? int'(side[0].endpoint.sender.outstanding) : int'(side[1].endpoint.sender.outstanding);
       side_reset[r] = 1'b1;
       wait_ns(500);
       for (int n = 0; n < 2; n++) departures_expected[r][n] = departures_seen[r][n];
+      for (int q = 0; q < 3; q++) rewind_allowed[r][q] = 1'b1;
       side_reset[r] = 1'b0;
       wait_link_up($sformatf("reset of side %0d", r));
       wait_ns(10000);
@@ -597,6 +839,26 @@ module loopback_tb;
     end
     $display("%0t ps: %0d and %0d messages taken again by the reset sides", $time, rewinds[0], rewinds[1]);
 
+    if (KIND == 0) begin
+      queue_full_clean = int'(rx_counters[0][RX_QUEUE_FULL]) + int'(rx_counters[1][RX_QUEUE_FULL]);
+      lane_phase_request = 1;
+      wait (lane_phase_done == 1);
+
+      // Side 0 gets more credit than lane 0 of side 1 holds while nothing is popped from it
+      $display("%0t ps: phase 11, a full header lane refuses frames", $time);
+      full_before  = int'(rx_counters[1][RX_QUEUE_FULL]);
+      naks_before  = int'(rx_counters[1][RX_NAKS_REQUESTED]);
+      lane_blocked[1][0] = 1'b1;
+      pool_size[1] = 48;
+      wait_ns(15000);
+      lane_blocked[1][0] = 1'b0;
+      wait_ns(20000);
+      $display("%0t ps: %0d frames refused for a full lane, %0d NAKs requested", $time,
+               int'(rx_counters[1][RX_QUEUE_FULL]) - full_before, int'(rx_counters[1][RX_NAKS_REQUESTED]) - naks_before);
+      check(int'(rx_counters[1][RX_QUEUE_FULL]) > full_before && int'(rx_counters[1][RX_NAKS_REQUESTED]) > naks_before,
+            "a frame for a full lane refused with a NAK");
+    end
+
     // Stop and drain
     $display("%0t ps: draining", $time);
     send_enable = '{0, 0};
@@ -606,12 +868,23 @@ module loopback_tb;
     check(received[0] + received[1] > 1000, "enough messages exchanged");
     check(rx_counters[1][RX_OVERRUNS] == 0 && rx_counters[0][RX_OVERRUNS] == 0, "no buffer overruns at the end");
     check(tx_counters[0][TX_UNDERFLOWS] == 0 && tx_counters[1][TX_UNDERFLOWS] == 0, "no frame cut by a transmit underflow");
-    check(rx_counters[0][RX_QUEUE_FULL] == 0 && rx_counters[1][RX_QUEUE_FULL] == 0, "credits kept the receive queues from filling");
+    if (KIND == 1)
+      check(rx_counters[0][RX_QUEUE_FULL] == 0 && rx_counters[1][RX_QUEUE_FULL] == 0, "credits kept the receive queues from filling");
     if (KIND == 0) begin
+      check(queue_full_clean == 0, "credits kept the header lanes from filling until the full-lane phase");
+      for (int s = 0; s < 2; s++)
+        for (int p = 0; p < 2; p++)
+          check(payload_head[s][p] == payload_tail[s][p],
+                $sformatf("side %0d payload queue %0d delivered every word owed (%0d missing)", s, p,
+                          payload_tail[s][p] - payload_head[s][p]));
+      $display("%0t ps: %0d payload words checked", $time, payload_words_checked);
+      check(payload_words_checked > 1000, "enough payload words checked");
       wait_ns(20000);
-      check(side[0].endpoint.sender.available[0] == 12'd24 && side[1].endpoint.sender.available[0] == 12'd24,
-            $sformatf("every credit back after the restarts (%0d and %0d of 24)", side[0].endpoint.sender.available[0],
-                      side[1].endpoint.sender.available[0]));
+      check(int'(side[0].endpoint.sender.available[0]) == pool_size[1] &&
+            int'(side[1].endpoint.sender.available[0]) == pool_size[0],
+            $sformatf("every credit back after the restarts (%0d of %0d and %0d of %0d)",
+                      side[0].endpoint.sender.available[0], pool_size[1],
+                      side[1].endpoint.sender.available[0], pool_size[0]));
     end
     if (KIND == 1) begin
       for (int n = 0; n < 2; n++) begin
