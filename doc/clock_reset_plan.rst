@@ -175,8 +175,9 @@ Crossings
 =========
 
 The first column names the crossing's row in ``tests/cases/cdc_crossings.csv``,
-which ``make cdc`` checks the netlist against. A range such as q = 0 to 2 covers
-the receive queues of a requester link, and q = 0 to 1 those of a fabric link.
+which ``make cdc`` checks the netlist against. Receive queues (q = 0 to 1) are
+found only on the fabric links (i = 2 to 3). A requester link (i = 0 to 1) has
+three header lanes (q = 0 to 2) and two payload queues (p = 0 to 1) instead.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +192,7 @@ the receive queues of a requester link, and q = 0 to 1 those of a fabric link.
    * - ``receive_frames``
      - ``rx_clk[i]`` to ``core_clk``
      - committed frame count, 10 bits
-     - ``frames_synchronizer`` of ``u_core.g_link[i].u_link.receive_queues[q].crossing``
+     - ``frames_synchronizer`` of ``u_core.g_link[i].u_link.fabric_queues.receive_queues[q].crossing``
      - Gray count, k or k+1
      - bit skew 6.67 ns
    * - ``receive_freed``
@@ -206,6 +207,42 @@ the receive queues of a requester link, and q = 0 to 1 those of a fabric link.
      - DP16KD in ``inferred_storage`` of the same FIFO
      - words behind the crossed frame count
      - through ``receive_frames``
+   * - ``header_lane_count``
+     - ``rx_clk[i]`` to ``core_clk``
+     - published entry count, 5 bits
+     - ``count_synchronizer`` of ``u_core.g_link[i].u_link.requester_lanes.lanes[q].lane``
+     - Gray count, k or k+1
+     - bit skew 6.67 ns
+   * - ``header_lane_freed``
+     - ``core_clk`` to ``rx_clk[i]``
+     - count of entries taken into the output register, 5 bits
+     - ``freed_synchronizer`` of the same lane
+     - Gray count, k or k+1
+     - bit skew 6.67 ns
+   * - ``header_lane_storage``
+     - ``rx_clk[i]`` to ``core_clk``
+     - 16 x 97 bits, header and long flag
+     - 25 TRELLIS_DPR16X4 in ``entries`` of the same lane
+     - entries behind the crossed count
+     - data path 11.1 ns
+   * - ``payload_freed``
+     - ``core_clk`` to ``rx_clk[i]``
+     - freed word count, 10 bits
+     - ``freed_synchronizer`` of ``u_core.g_link[i].u_link.requester_lanes.payloads[p].payload``
+     - Gray count, k or k+1
+     - bit skew 6.67 ns
+   * - ``payload_storage``
+     - ``rx_clk[i]`` to ``core_clk``
+     - 512 x 65 bits of WRITE payload
+     - two DP16KD in ``storage`` of the same payload queue
+     - words of headers already read
+     - through ``header_lane_count``
+   * - ``malformed_count``
+     - ``rx_clk[i]`` to ``core_clk``
+     - count of malformed frames, 4 bits
+     - ``malformed_synchronizer`` of ``u_core.g_link[i].u_link.requester_lanes``
+     - Gray count, k or k+1
+     - bit skew 6.67 ns
    * - ``transmit_frames``
      - ``core_clk`` to ``tx_clk``
      - committed frame count, 10 bits
@@ -468,9 +505,16 @@ the receive queues of a requester link, and q = 0 to 1 those of a fabric link.
      - one tap per MOVE pulse
      - 19 ns
 
-One crossing of the RTL is not in the netlist, because synthesis removes it.
-The in-reset flags of the receive queues feed only counters that nothing
-reads, and ``make cdc`` will report them as unlisted once they have loads.
+Two crossings of the RTL are not in the netlist, because synthesis removes
+them. The in-reset flags of the receive queues, and the core's in-reset flag
+that each requester link passes to ``rx_clk[i]`` through
+``core_in_reset_synchronizer``, feed only counters that nothing reads. ``make
+cdc`` will report them as unlisted once they have loads.
+
+The rows of the header lanes and payload queues match the netlist only once
+``bridge_core`` connects the lane and payload ports of the requester links, and
+``malformed_count`` only once the link's core counters are read. Until then
+``make cdc`` reports each of them as matching nothing.
 
 Synthesis merges ``u_link_up_sync`` with the link-up bits of
 ``u_mgmt.status_synchronizer``, because both sample the same nets, so the
@@ -496,6 +540,20 @@ destination cycle. Each link Gray crossing has a 150 MHz clock on one side,
 which gives S < 6.67 ns for all of them, including 90 MHz to 150 MHz (11.1 ns
 and 6.67 ns). The SRAM controller's FIFOs cross between 90 and 120 MHz, which
 gives S < 8.33 ns.
+
+A header lane is written from a register at an ``rx_clk`` edge W, and its count
+steps one ``rx_clk`` cycle later. The first synchronizer stage samples the new
+count at an edge E at or after W + 6.67 ns, the second stage passes it on at
+E + 11.1 ns, the lane decodes it at E + 22.2 ns and registers the entry read
+from the LUT RAM at E + 33.3 ns. The data path from the write to that register
+therefore has at least 6.67 + 33.3 - 1 = 39 ns. The listed bound of one ``core_clk`` period leaves the rest as margin. The
+address of the read comes from a ``core_clk`` register and is not a crossing.
+
+A payload queue's block RAM needs no bound of its own. The last payload word of
+a WRITE is written at least one ``rx_clk`` cycle before the count of its header
+lane steps, and the core reads the words only after the lane has registered the
+header. Words are freed, and can be written again, only after the freed count
+has crossed back.
 
 The block RAM of a crossing FIFO needs no bound of its own. A word is written
 no later than the source edge at which the frame count that covers it steps.
@@ -690,7 +748,9 @@ management port holds a domain in reset through RESET_CTRL.
      - ``u_core_reset`` asserts ``core_reset`` one cycle after its
        synchronized request, endpoints pass it through ``core_hold_sync``
      - clears the core units, flushes frames waiting in the receive
-       crossings, holds the transmit writers, advances the epoch when it ends
+       crossings of the fabric links, drops the rest of each WRITE payload
+       whose header the core had taken on a requester link, holds the
+       transmit writers, advances the epoch when it ends
      - link state, transmit crossings, the epoch register, counter
        snapshot, resend timeout
    * - SRAM
@@ -715,8 +775,11 @@ management port holds a domain in reset through RESET_CTRL.
    * - Receive, one link
      - retrain or lost forwarded clock, from ``link_rx_control``
      - none, asserted in ``rx_clk[i]`` one cycle after the commit gate
-     - resets lanes, deskew and framer of the link
-     - expected sequence, crossing FIFOs, credit totals, counters
+     - resets lanes, deskew and framer of the link. A payload copy that it
+       cuts is abandoned, and the payload queue falls back to its published
+       pointer
+     - expected sequence, crossing FIFOs, header lanes, payload queues,
+       credit totals, counters
    * - Management
      - RESET_CTRL bit 7
      - a counter in ``u_mgmt``, 9 ``mgmt_clk`` cycles
