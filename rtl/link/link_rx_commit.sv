@@ -215,11 +215,14 @@ module link_rx_commit #(
       end
     end
 
-    // Write the header through the registered multiplexer, then copy a WRITE's payload as
-    // eight words of 64 bits, one a cycle; the buffer read takes two cycles
-    logic       lane_pending, copying, publish_now;
-    logic [2:0] copy_index;
-    logic [1:0] read_valid, read_last;
+    // Write the header through the registered multiplexer. Copy a WRITE's payload as eight
+    // words of 64 bits, one a cycle from the cycle in which the frame is taken, so that its last
+    // word is written 9 cycles later; the buffer read takes one cycle.
+    logic       lane_pending, copying, publish_now, read_issue, read_valid, read_last;
+    logic [2:0] copy_index, read_index;
+
+    assign read_issue = (act && action == COPY && long_q) || copying;
+    assign read_index = copying ? copy_index : 3'd0;
 
     always_ff @(posedge clk or posedge reset) begin
       if (reset) begin
@@ -252,7 +255,7 @@ module link_rx_commit #(
           lane_pending <= 1'b1;
           lane_data    <= {long_q, buffer_header[frame_buffer]};
           copying      <= long_q;
-          copy_index   <= '0;
+          copy_index   <= 3'd1;
         end else if (abort || publish_now) begin
           busy    <= 1'b0;
           copying <= 1'b0;
@@ -261,17 +264,17 @@ module link_rx_commit #(
           if (copy_index == 3'd7) copying <= 1'b0;
         end
 
-        // Drop the reads still in the buffer pipe when a copy is cut
-        read_valid <= abort ? 2'b00 : {read_valid[0], copying};
-        read_last  <= {read_last[0], copy_index == 3'd7};
+        // Drop the read in flight when a copy is cut
+        read_valid <= read_issue && !abort;
+        read_last  <= read_index == 3'd7;
 
         // Publish a short frame a cycle after its lane write, a WRITE a cycle after its last word
-        publish_now <= !abort && ((lane_pending && !busy_long) || (read_valid[1] && read_last[1]));
+        publish_now <= !abort && ((lane_pending && !busy_long) || (read_valid && read_last));
       end
     end
 
     assign abort            = busy && gate && !publish_now;
-    assign buffer_read_addr = {busy_buffer, 4'(copy_index) + 4'd2};
+    assign buffer_read_addr = {copying ? busy_buffer : frame_buffer, 4'(read_index) + 4'd2};
 
     always_comb begin
       lane_write      = '0;
@@ -282,13 +285,13 @@ module link_rx_commit #(
       read_published  = '0;
       if (lane_pending) lane_write[busy_lane] = 1'b1;
       if (publish_now)  lane_publish[busy_lane] = 1'b1;
-      if (read_valid[1]) payload_write[busy_port] = 1'b1;
+      if (read_valid) payload_write[busy_port] = 1'b1;
       if (publish_now && busy_long) payload_publish[busy_port] = 1'b1;
       if (abort) payload_rewind[busy_port] = 1'b1;
       if (publish_now && (busy_type == MSG_READ || busy_type == MSG_FLUSH)) read_published[busy_port] = 1'b1;
     end
 
-    assign payload_data        = {read_last[1], buffer_read_data};
+    assign payload_data        = {read_last, buffer_read_data};
     assign read_published_mark = {2{busy_mark}};
     assign commit_event        = publish_now || drop_now;
     assign commit_write        = publish_now;
@@ -317,7 +320,8 @@ module link_rx_commit #(
       end
     end
 
-    // Copy one word a cycle; the buffer read takes two cycles and gives a pair of words
+    // Copy one word a cycle. The buffer read gives a pair of words a cycle later, and a register
+    // more keeps the two-cycle pipe of the receive queues.
     logic       copying;
     logic [4:0] copy_index, copy_last;
     logic       copy_buffer;
@@ -327,6 +331,9 @@ module link_rx_commit #(
     logic [1:0] pipe_valid, pipe_last, pipe_write, pipe_long, pipe_odd;
     logic [1:0][1:0] pipe_queue;
     logic [1:0][7:0] pipe_seq;
+    logic [63:0]     buffer_word;
+
+    always_ff @(posedge clk) buffer_word <= buffer_read_data;
 
     always_ff @(posedge clk or posedge reset) begin
       if (reset) begin
@@ -384,7 +391,7 @@ module link_rx_commit #(
     end
 
     assign queue_data   = {2'b00, pipe_long[1], pipe_last[1],
-                           pipe_odd[1] ? buffer_read_data[31:0] : buffer_read_data[63:32]};
+                           pipe_odd[1] ? buffer_word[31:0] : buffer_word[63:32]};
     assign queue_last   = pipe_last[1];
     assign commit_event = pipe_valid[1] && pipe_last[1];
     assign commit_write = commit_event && pipe_write[1];

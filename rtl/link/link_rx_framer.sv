@@ -20,7 +20,8 @@ module link_rx_framer (
   input  logic            frame_take,
   output logic            frame_lost,
 
-  // buffer entry e holds message word 2e - 1 in [31:0] and word 2e in [63:32]
+  // buffer entry e holds message word 2e - 1 in [31:0] and word 2e in [63:32], a cycle after
+  // its address
   input  logic [4:0]      buffer_read_addr,
   output logic [63:0]     buffer_read_data,
   output logic [1:0][95:0] buffer_header,
@@ -113,25 +114,20 @@ module link_rx_framer (
     end
   end
 
-  // Store odd and even message words in two halves, so the payload copy reads a pair of words a
-  // cycle. Word w goes to entry (w + 1) / 2, and a data pair k of a WRITE is entry k + 2.
-  logic [4:0] write_entry;
-  logic       write_odd;
+  // Store odd and even message words in two halves of distributed RAM, so the payload copy reads
+  // a pair of words a cycle. Word w goes to entry (w + 1) / 2, and data pair k of a WRITE is
+  // entry k + 2. The read is registered once, a cycle after its address.
+  logic [31:0] odd_words [32];
+  logic [31:0] even_words [32];
+  logic [4:0]  write_entry;
 
   assign write_entry = {write_addr[5], 4'((write_addr[4:0] + 5'd1) >> 1)};
-  assign write_odd   = write_addr[0];
 
-  ram_simple_dual #(.WIDTH(32), .ADDR_WIDTH(5)) odd_words (
-    .write_clk(clk), .write_enable(write_enable && write_odd), .write_addr(write_entry),
-    .write_data(write_data),
-    .read_clk(clk), .read_addr(buffer_read_addr), .read_data(buffer_read_data[31:0])
-  );
-
-  ram_simple_dual #(.WIDTH(32), .ADDR_WIDTH(5)) even_words (
-    .write_clk(clk), .write_enable(write_enable && !write_odd), .write_addr(write_entry),
-    .write_data(write_data),
-    .read_clk(clk), .read_addr(buffer_read_addr), .read_data(buffer_read_data[63:32])
-  );
+  always_ff @(posedge clk) begin
+    if (write_enable && write_addr[0])  odd_words[write_entry]  <= write_data;
+    if (write_enable && !write_addr[0]) even_words[write_entry] <= write_data;
+    buffer_read_data <= {even_words[buffer_read_addr], odd_words[buffer_read_addr]};
+  end
 
   // Keep each buffer's header words in registers as well
   always_ff @(posedge clk or posedge reset) begin
