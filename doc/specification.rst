@@ -667,8 +667,10 @@ depth, and a frame that finds its lane full is refused with a NAK. When the
 commit takes a request frame, it writes the whole header with the frame length
 into its lane through a registered 2:1 multiplexer. A write's 16 payload words
 go to a payload queue in block RAM that is 72 bits wide (two EBR a queue). The
-copy reads the frame buffer as two 32-bit halves and moves 64 bits a cycle, so
-it takes 8 ``rx_clk`` cycles (53 ns).
+frame buffers hold the odd and the even message words in two halves of
+distributed RAM, so that one entry of both halves is a data pair. The copy reads
+the frame buffer as two 32-bit halves and moves 64 bits a cycle from the cycle
+in which the commit takes the frame, so it takes 8 ``rx_clk`` cycles (53 ns).
 
 A frame is published in one step: its lane entry becomes visible, the expected
 sequence advances and the ACK may cover it. A short frame is published at its
@@ -698,8 +700,16 @@ when it is filled. The copier takes payloads in the order of the write headers
 of its lane, so it needs no tag, and it skips the payload of every write that
 the classifier drops. Every request whose epoch mark (H[5:4]) is not the current
 epoch is dropped this way, so after a core reset the frames still in the receive
-queues leave them as pairs of header and payload, and no pointer jumps. The
-length, type and owner checks move to the commit.
+queues leave them as pairs of header and payload, and no pointer jumps. A core
+reset can also cut a payload whose header the core has already popped. The
+endpoint then drops the rest of that payload and counts it as a frame cut by a
+core reset.
+
+The type and owner checks move to the commit. A frame of a type that a
+requester link does not carry, or whose requester belongs to the other link, is
+committed at link level, dropped and counted. The framer takes a frame's length
+from its type, so a frame whose length does not match its type never reaches the
+commit whole. It ends with a CRC error and is refused with a NAK.
 
 The port router paces the reads and flushes of each requester link. It keeps two
 tokens a link, adds one every 29 core cycles (322 ns), and passes a read or
@@ -1236,9 +1246,10 @@ RTL changes of the read path
 The design used 51,124 LUTs and 183 of 208 EBR before retention and the SRAM
 controller. Retention keeps 4,096 x 18 bits of state a port (4 EBR each), and
 the SRAM controller has two data FIFOs of one EBR pair each, so the two take
-about 12 EBR. The read path adds 8 EBR: 4 for the wider payload queues and 6 for
-the write forward queues, less 2 for the fence queues that become header lanes.
-That leaves about 5 of 208 free. The LUT figures are estimates from the widths
+about 12 EBR. The read path adds 4 EBR: 4 for the wider payload queues and 6 for
+the write forward queues, less 2 for the fence queues that become header lanes
+and 4 for the frame buffers, which move to distributed RAM. That leaves about 9
+of 208 free. The LUT figures are estimates from the widths
 above. The six header lanes alone take 150 DPR16X4 of 6 LUT sites each, 900
 LUTs.
 
@@ -1258,8 +1269,8 @@ LUTs.
        checks at the commit, rate grants of pools 3 and 4 with received counts
        and the epoch mark, pools 3 and 4 reported first, control column limit
      - +1,500
-     - +2
-     - ``rx_clk``: a registered 2:1 multiplexer of 100 bits in front of the
+     - -2
+     - ``rx_clk``: a registered 2:1 multiplexer of 97 bits in front of the
        lane write. ``core_clk``: a LUT RAM read behind the synchronized count
    * - Fabric link endpoint (2)
      - read crossing and its source in the sender, ahead of the sorter, the
@@ -1304,7 +1315,7 @@ LUTs.
    * - **Total**
      -
      - **+4,180**
-     - **+8**
+     - **+4**
      -
 
 The acknowledgment queue of each fabric link carries only short frames and can
@@ -1391,7 +1402,8 @@ than enough for a go-back-N window of 32. A replay sends at the link rate, so
 one CRC error costs about a round trip plus the frames resent, at most 32 long
 frames (10.7 us). A NAK is repeated at most once every 1,024 cycles (6.8 us)
 and the replay timeout is 8,192 ``tx_clk`` cycles (54.6 us), both far above the
-round trip.
+round trip. The NAK that follows a retrain is sent at once, because a NAK sent
+while the link was down may have been lost.
 
 SRAM
 ----
