@@ -739,8 +739,19 @@ total 8 (lane 1 0x70, lane 2 0x08) carries 0x27, pool 5 with total 2,048
 A control word with a bad CRC-8, a code error, or a K symbol in lane 0 other
 than those above is dropped and counted. An alignment column is sent at least
 once every 256 columns and whenever there is nothing else to send. A
-transmitter that has a frame waiting sends at most two control columns between
-two frames.
+transmitter whose waiting frame can be sent (it has its credit and the replay
+buffer has room) sends at most two control columns between two frames. A frame
+that waits for credit or room limits nothing, so two ends that both wait for
+credit keep exchanging control words.
+
+The bridge's own transmitters are stricter while the waiting frame can be sent.
+A requester link sends at most one control column for every 8 frame columns
+since its last control column, and at most two in a row, alignment included. A
+fabric link does the same, except that while a new read or flush can be sent it
+sends a control column only after 16 frame columns since the last one, and one
+at a time. A changed total of pool 3 or 4 is sent ahead of every other control
+word except a NAK, SYNC or a due alignment column. The ACK and the other pools
+then take turns.
 
 Lanes
 =====
@@ -878,13 +889,14 @@ nothing but time.
      - 8
      - the classifier pops the frame
    * - 3
-     - port 0 reads and flushes in flight
-     - 1
-     - the request's frame starts on fabric link 0
+     - port 0 read and flush rate
+     - 2
+     - granted one every 50 transmit cycles (333 ns) while fewer than 2
+       granted credits are not yet received
    * - 4
-     - port 1 reads and flushes in flight
-     - 1
-     - the request's frame starts on fabric link 1
+     - port 1 read and flush rate
+     - 2
+     - as pool 3
    * - 5
      - port 0 write entries
      - 2,047
@@ -895,12 +907,21 @@ nothing but time.
      - the write's table entry is freed
    * - 7
      - reads and flushes outstanding (response buffer)
-     - 8
+     - 12
      - its READ_RESP or FLUSH_DONE leaves on the requester link
    * - 8
      - pending fences
      - 16
      - its FENCE_DONE is queued
+
+Pools 3 and 4 limit the rate of reads and flushes to each port, so that in any
+time t a link sends a port at most 2 + t / 333 ns of them. A READ or FLUSH is
+received when the bridge publishes its frame with the current epoch mark, and
+only then counts against the two granted credits. The grants follow a core
+reset from 0, one every 333 ns. You get 2.7 M reads a second on one port only
+if your host answers a credit word of pool 3 or 4 within 89 ns, from the credit
+word at its pins to the first symbol of its next READ. With reads spread over
+both ports, each pool needs half that rate.
 
 The write-entry pools of both requester links together hold 4,094 of the
 4,096 entries of a port's table, so two entries are always free. The slice
@@ -924,8 +945,9 @@ entries.
 
 A request that the bridge drops returns every credit it took, except a
 request whose epoch mark is not the current epoch. Such a request was sent
-before the host saw EPOCH, its credits belong to the counts that the host
-discarded at EPOCH, so the classifier drops it and returns no credit.
+before the host saw EPOCH, and its credits belong to the counts that the host
+discarded at EPOCH, so the classifier drops it and returns no credit of any
+pool. It is not counted as received for pools 3 and 4 either.
 
 The host grants the bridge pool 0 on each requester link (every frame to the host). The fabric
 grants the bridge pool 0 (READ and FLUSH frames) and pool 1 (WRITE frames) on
@@ -933,6 +955,10 @@ each fabric link. The bridge grants the fabric pool 0 (WRITE_ACK queue, 32
 frames) and pool 1 (response queue, 24 frames), returned when the core pops the
 frame. A sender that exceeds a pool is not detected. The bridge then waits for
 the resource it lacks, and the latency bound no longer holds.
+
+The fabric must grant each fabric link at least 24 frames of read credit (its
+pool 0), the 12 of pool 7 of each requester link, and return each no later than
+it sends the response. The bridge then never holds a read for credit.
 
 Port, bucket and fabric tag
 ===========================
@@ -1001,6 +1027,8 @@ its restarted total. Reads and flushes that left before the reset can still
 raise pools 3, 4 and 7 above their sizes for a while. On EPOCH the host:
 
 #. marks every later request with the new epoch,
+#. drops every request that it has not yet sent and that carries the old
+   epoch mark, and returns its credits to itself,
 #. resets its consumed counts of pools 0 to 8 to 0,
 #. sends FRONTIER_SET for each of its requesters, followed by a FENCE with the
    same sequence,
@@ -1065,7 +1093,7 @@ is free, a testbench must accept every order the row allows.
      - The slice takes no request until an entry is freed.
    * - Both requester links reading one port
      - New reads and flushes leave in slice order. With pools 3 and 4, at most
-       one of another link is ahead.
+       two of another link are ahead.
    * - Read responses from both fabric links to one requester link
      - Whole messages. The order between fabric links is free, the order of
        one fabric link is kept. FENCE_DONE and EPOCH are merged at message

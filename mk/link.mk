@@ -24,13 +24,20 @@ $(LINK_BUILD)/loop%/loopback_tb: $(LINK_RTL) tests/link/loopback_tb.sv
 	verilator $(LINK_VFLAGS) -GKIND=$* --top-module loopback_tb -Mdir $(LINK_BUILD)/loop$* -o loopback_tb \
 	  rtl/link/lint.vlt $(LINK_RTL) tests/link/loopback_tb.sv
 
-link-test: $(LINK_BUILD)/codec/codec_tb $(LINK_BUILD)/loop0/loopback_tb $(LINK_BUILD)/loop1/loopback_tb
+$(LINK_BUILD)/limit/control_limit_tb: rtl/link/link_tx_control_limit.sv tests/link/control_limit_tb.sv
+	mkdir -p $(LINK_BUILD)/limit
+	verilator $(LINK_VFLAGS) --top-module control_limit_tb -Mdir $(LINK_BUILD)/limit -o control_limit_tb \
+	  rtl/link/link_tx_control_limit.sv tests/link/control_limit_tb.sv
+
+link-test: $(LINK_BUILD)/codec/codec_tb $(LINK_BUILD)/limit/control_limit_tb $(LINK_BUILD)/loop0/loopback_tb \
+           $(LINK_BUILD)/loop1/loopback_tb
 	$(LINK_BUILD)/codec/codec_tb | tee $(LINK_BUILD)/codec.log
+	$(LINK_BUILD)/limit/control_limit_tb | tee $(LINK_BUILD)/limit.log
 	$(LINK_BUILD)/loop0/loopback_tb | tee $(LINK_BUILD)/loop0.log
 	$(LINK_BUILD)/loop1/loopback_tb | tee $(LINK_BUILD)/loop1.log
-	cat $(LINK_BUILD)/codec.log $(LINK_BUILD)/loop0.log $(LINK_BUILD)/loop1.log | \
+	cat $(LINK_BUILD)/codec.log $(LINK_BUILD)/limit.log $(LINK_BUILD)/loop0.log $(LINK_BUILD)/loop1.log | \
 	  awk '/^[0-9]+ passed, [0-9]+ failed$$/ { p += $$1; f += $$3; n++ } \
-	       END { print p " passed, " f " failed"; exit (n != 3 || f != 0) }'
+	       END { print p " passed, " f " failed"; exit (n != 4 || f != 0) }'
 
 # Time each kind of endpoint alone at 200 MHz link clocks and 120 MHz core clock
 .PRECIOUS: $(LINK_BUILD)/ooc/link%.json

@@ -278,6 +278,31 @@ module bfm_loopback_tb;
     fabric.clock_offset_ps = 20;
     fabric.grant_size = '{6, 4};
     fabric.credit_hold_ns = 800;
+
+    // EPOCH drops the host's unsent requests of the old epoch, before the link runs
+    begin
+      header_t  epoch_header;
+      header_t  withdrawn;
+      payload_t payload;
+      int       kept_mark_ok;
+      payload = '0;
+      for (int i = 0; i < 4; i++) begin
+        epoch_header = {random32(), random32(), random32()};
+        epoch_header[3:0] = 4'(TYPE_READ);
+        epoch_header[5:4] = (i == 2) ? 2'd1 : 2'd0;
+        host.send_message(epoch_header, payload);
+      end
+      host.drop_old_epoch(2'd1);
+      kept_mark_ok = host.queued_messages() == 1 && host.send_headers[0][5:4] == 2'd1;
+      check(kept_mark_ok != 0, $sformatf("EPOCH 1 keeps only the unsent request marked 1 (%0d kept)",
+                                         host.queued_messages()));
+      check(host.count_epoch_drops == 3 && host.pop_withdrawn(withdrawn) && withdrawn[5:4] == 2'd0,
+            "EPOCH 1 withdraws the three requests marked 0");
+      host.send_headers.delete();
+      host.send_payloads.delete();
+      while (host.pop_withdrawn(withdrawn)) ;
+    end
+
     host.enable = 1;
     fabric.enable = 1;
 

@@ -449,6 +449,9 @@ void BridgeModel::host_message(unsigned link, const Message& message) {
     case MSG_WRITE: {
       unsigned port = port_of(header.line);
       give_credit(link, port);
+
+      // The rate grants count a read or flush when it is received with the current epoch mark
+      if (header.type != MSG_WRITE && (header.reserved & 3u) == epoch_) give_credit(link, POOL_PORT0_READS + port);
       bool window_ok = own_requester && (header.type != MSG_WRITE ||
                                          frontiers_[link].in_window(header.requester, header.seq));
       if (!window_ok) {
@@ -456,8 +459,7 @@ void BridgeModel::host_message(unsigned link, const Message& message) {
         if (own_requester) ++window_errors_[link];
         else ++dropped_[link];
         if (header.type == MSG_WRITE) give_credit(link, POOL_PORT0_WRITES + port);
-        else give_credit(link, POOL_PORT0_READS + port);
-        if (header.type != MSG_WRITE) give_credit(link, POOL_RESPONSES);
+        else give_credit(link, POOL_RESPONSES);
         return;
       }
       Request request;
@@ -550,7 +552,6 @@ void BridgeModel::core_reset() {
   }
 }
 
-void BridgeModel::read_departed(unsigned port, unsigned link) { give_credit(link, POOL_PORT0_READS + port); }
 
 void BridgeModel::response_departed(unsigned link) { give_credit(link, POOL_RESPONSES); }
 

@@ -214,7 +214,6 @@ class BridgeModel {
   void fabric_message(unsigned port, const Message& message);  // core pops it
   void reclaim(unsigned port, size_t limit = SIZE_MAX);
   void core_reset();
-  void read_departed(unsigned port, unsigned link);  // a READ or FLUSH left on the fabric link
   void response_departed(unsigned link);             // a READ_RESP or FLUSH_DONE left on the requester link
 
   // outputs

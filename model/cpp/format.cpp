@@ -5,7 +5,7 @@
 
 namespace bridge {
 
-const int kHostPoolSize[HOST_POOLS] = {8, 8, 8, 1, 1, 2047, 2047, 8, 16};
+const int kHostPoolSize[HOST_POOLS] = {8, 8, 8, 2, 2, 2047, 2047, 12, 16};
 const int kFabricPoolSize[FABRIC_POOLS] = {32, 24};
 
 void Header::pack(uint32_t words[kHeaderWords]) const {

@@ -349,6 +349,8 @@ void HostModel::credit(unsigned pool, unsigned total, long long now) {
     std::snprintf(text, sizeof text, "pool %u credit total went back from %u to %u", pool, total_[pool], total);
     fail(now, text);
   }
+  // Answer at once: a total that frees credit ends the host's wait for its next message
+  if (available > before) next_time_ = std::min(next_time_, now);
   total_[pool] = total;
   settle();
 }

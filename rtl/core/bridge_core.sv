@@ -154,6 +154,7 @@ module bridge_core
       .grant_total_core (grant),
       .rf_return_tx     (rf_return),
       .rf_departed_tx   (rf_departed_out),
+      .epoch            (epoch),
       .link_up            (link_up[link]),
       .rx_retrain         (),
       .rx_lanes_locked    (),

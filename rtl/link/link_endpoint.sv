@@ -473,12 +473,6 @@ module link_endpoint
     assign count_cut_core       = '0;
   end
 
-  // Rate grant hookup. link_read_rate_grant takes read_published and read_published_mark
-  // (rx_clk), epoch and core_hold (core_clk) here, and its rate_total_tx replaces pools 3 and
-  // 4 of the requester grants below.
-  logic unused_rate_grant;
-  assign unused_rate_grant = ^{read_published, read_published_mark, epoch};
-
   // Receive counters
   logic [RX_COUNTERS-1:0][2:0] rx_increment;
 
@@ -584,33 +578,33 @@ module link_endpoint
   logic [3:0] departed_type;
 
   if (KIND == 0) begin : requester_grants
-    // Pools 3 and 4 come back from the fabric links, pool 7 as responses leave here
-    logic [11:0] pool3, pool4, pool7;
-    logic        grants_hold;
+    // Pools 3 and 4 are granted at the read rate, pool 7 returns as responses leave here. The
+    // grants keep their state through a transmit reset, as the other totals do.
+    logic [1:0][11:0] rate_total_tx;
+    logic [11:0]      pool7;
+    logic             grants_hold;
+
+    link_read_rate_grant rate_grant (
+      .rx_clk(rx_clk), .rx_reset(rx_reset),
+      .read_published(read_published), .read_published_mark(read_published_mark),
+      .epoch(epoch), .core_in_reset(core_hold),
+      .tx_clk(tx_clk), .tx_reset(tx_link_reset),
+      .rate_total_tx(rate_total_tx)
+    );
 
     assign grants_hold = core_in_reset_tx;
     assign grant_core  = grant_total_core;
 
     always_ff @(posedge tx_clk or posedge tx_link_reset) begin
-      if (tx_link_reset) begin
-        pool3 <= 12'd1;
-        pool4 <= 12'd1;
-        pool7 <= 12'd8;
-      end else if (grants_hold) begin
-        pool3 <= 12'd1;
-        pool4 <= 12'd1;
-        pool7 <= 12'd8;
-      end else begin
-        pool3 <= pool3 + 12'(rf_return_tx[0]);
-        pool4 <= pool4 + 12'(rf_return_tx[1]);
-        pool7 <= pool7 + 12'(departed && (departed_type == MSG_READ_RESP || departed_type == MSG_FLUSH_DONE));
-      end
+      if (tx_link_reset)    pool7 <= 12'd12;
+      else if (grants_hold) pool7 <= 12'd12;
+      else pool7 <= pool7 + 12'(departed && (departed_type == MSG_READ_RESP || departed_type == MSG_FLUSH_DONE));
     end
 
     always_comb begin
       grant_total    = grant_tx;
-      grant_total[3] = pool3;
-      grant_total[4] = pool4;
+      grant_total[3] = rate_total_tx[0];
+      grant_total[4] = rate_total_tx[1];
       grant_total[7] = pool7;
     end
 
@@ -655,6 +649,12 @@ module link_endpoint
     else for (int p = 0; p < GRANT_POOLS; p++) grant_sent[p] <= grant_total[p] - receive_state_tx.credit_offset[p];
   end
 
+  // No read counts as waiting until the read crossing has its own source, so a fabric link keeps
+  // the requester link's control column limit until then
+  logic read_frame_waiting;
+
+  assign read_frame_waiting = 1'b0;
+
   // Sender
   logic            column_push;
   logic [3:0][9:0] column_minus, column_plus;
@@ -670,6 +670,7 @@ module link_endpoint
     .source_ready(source_ready), .source_pool(source_pool),
     .source_active(source_active), .source_word(source_word), .source_data(source_data),
     .source_done(source_done), .source_done_long(source_done_long),
+    .read_frame_waiting(read_frame_waiting),
     .ack_seq(receive_state_tx.ack_seq), .ack_count(receive_state_tx.ack_count),
     .nak_seq(receive_state_tx.nak_seq), .nak_count(receive_state_tx.nak_count),
     .far_ack_seq(receive_state_tx.far_ack_seq), .far_ack_count(receive_state_tx.far_ack_count),

@@ -14,6 +14,7 @@ module link_tx_sender #(
   input  logic [31:0]                  source_data,
   output logic                         source_done,
   output logic                         source_done_long,
+  input  logic                         read_frame_waiting,
 
   // receive side state, crossed from rx_clk
   input  logic [7:0]                   ack_seq,
@@ -99,8 +100,8 @@ module link_tx_sender #(
   logic [3:0]  in_flight;
   logic        column_sent;
   logic [7:0]  align_count;
-  logic [1:0]  controls_since_frame;
-  logic [2:0]  ack_sent_count, nak_sent_count;
+  logic [2:0]  ack_seen_count, nak_sent_count;
+  logic        ack_wanted;
   logic [3:0]  frame_type;
   logic        frame_requester_link;
   logic        issue;
@@ -113,7 +114,7 @@ module link_tx_sender #(
   logic [POOL_BITS-1:0]         credit_pick, refresh_pool;
   logic                         credit_any;
   logic [5:0]                   refresh_count;
-  logic [1:0]                   credit_cooldown;
+  logic [1:0]                   credit_cooldown, ack_cooldown;
   logic [1:0]                   credit_ok;
   logic                         window_ok;
 
@@ -146,7 +147,7 @@ module link_tx_sender #(
   assign available[0]  = far_total[0] - consumed[0];
   assign available[1]  = far_total[1] - consumed[1];
   assign new_ready     = new_ready_q;
-  assign ack_pending   = ack_count != ack_sent_count;
+  assign ack_pending   = ack_wanted;
   assign nak_pending   = nak_count != nak_sent_count;
   assign frame_waiting = replay_ready || new_ready;
 
@@ -174,70 +175,101 @@ module link_tx_sender #(
       new_pool_checked <= source_pool;
       replay_ready   <= send_pointer != next_seq;
       behind         <= (unacked - send_pointer) != 8'd0 && (unacked - send_pointer) <= 8'(REPLAY_FRAMES);
-      align_due      <= align_count >= ALIGN_INTERVAL;
+      align_due      <= align_count >= ALIGN_INTERVAL && !pick_align_q;
 
       // Hold off the request while a credit goes out, because the choice still names its pool
       credit_pending <= credit_any && credit_cooldown == '0 && dirty[credit_pick_q] && !pick_credit_q;
     end
   end
 
-  // Round-robin choice of the next pool to report: the lowest changed pool above the last one
-  // reported, else the lowest changed pool. The pools above the last one are kept as a mask.
-  logic [GRANT_POOLS-1:0] above_last, dirty_above;
-  logic [POOL_BITS-1:0]   lowest_above, lowest_dirty;
+  // Choice of the next pool to report: a changed pool 3 or 4 first, the two in turn. The others
+  // go round-robin, the lowest changed pool above the last one reported, else the lowest changed
+  // pool, which is a wrap of the turn. The ACK takes its turn at the wrap.
+  logic [GRANT_POOLS-1:0] above_last, dirty_above, dirty_rate, dirty_other;
+  logic [POOL_BITS-1:0]   lowest_above, lowest_dirty, rate_pick;
+  logic                   last_rate_pool, rate_dirty, credit_wrap;
 
-  assign dirty_above = dirty & above_last;
+  always_comb begin
+    dirty_rate = '0;
+    if (GRANT_POOLS > 4) begin
+      dirty_rate[3 % GRANT_POOLS] = dirty[3 % GRANT_POOLS];
+      dirty_rate[4 % GRANT_POOLS] = dirty[4 % GRANT_POOLS];
+    end
+  end
+
+  assign dirty_other = dirty & ~dirty_rate;
+  assign dirty_above = dirty_other & above_last;
+  assign rate_dirty  = dirty_rate != '0;
+  assign rate_pick   = POOL_BITS'((dirty_rate[4 % GRANT_POOLS] && (!dirty_rate[3 % GRANT_POOLS] || !last_rate_pool)) ?
+                                  4 : 3);
   assign credit_any  = dirty != '0;
-  assign credit_pick = dirty_above != '0 ? lowest_above : lowest_dirty;
+  assign credit_wrap = !rate_dirty && dirty_above == '0;
+  assign credit_pick = rate_dirty ? rate_pick : (dirty_above != '0 ? lowest_above : lowest_dirty);
 
   always_comb begin
     lowest_above = '0;
     lowest_dirty = '0;
     for (int i = GRANT_POOLS - 1; i >= 0; i--) begin
       if (dirty_above[i]) lowest_above = POOL_BITS'(i);
-      if (dirty[i])       lowest_dirty = POOL_BITS'(i);
+      if (dirty_other[i]) lowest_dirty = POOL_BITS'(i);
     end
   end
 
   // The pool is registered before its total is looked up; both are a cycle behind the choice
   logic [11:0]          credit_total_q;
+  logic                 credit_rate_q, credit_wrap_q;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       credit_pick_q  <= '0;
       credit_pool_q  <= '0;
       credit_total_q <= '0;
+      credit_rate_q  <= 1'b0;
+      credit_wrap_q  <= 1'b0;
     end else begin
       credit_pick_q  <= credit_pick;
+      credit_rate_q  <= rate_dirty;
+      credit_wrap_q  <= credit_wrap;
       credit_pool_q  <= credit_pick_q;
       credit_total_q <= grant_total[credit_pick_q];
     end
   end
 
-  // Choose the next column: alignment when due, NAK, ACK and credit (at most two between
-  // frames while one waits), replayed frames, new frames, then the rest, idling on alignment.
-  // The choice is registered and carried out the next cycle, and no choice is made meanwhile.
+  // Choose the next column: alignment when due, NAK, a changed pool 3 or 4, the ACK and the other
+  // credits in turn, replayed frames, new frames, then the rest, idling on alignment. Control
+  // columns wait for the control column limit while a frame could be sent. The choice is
+  // registered and carried out the next cycle, and no choice is made meanwhile.
   typedef enum logic [3:0] {
     PICK_NONE, PICK_REPOINT, PICK_ALIGN, PICK_SYNC, PICK_NAK, PICK_ACK, PICK_CREDIT, PICK_REPLAY, PICK_NEW,
     PICK_IDLE
   } pick_t;
   pick_t pick_next;
-  logic  control_room, pick_pending;
+  logic  pick_pending, frame_can_send, read_can_send, control_allowed, control_issued, ack_turn;
 
-  assign control_room = !frame_waiting || controls_since_frame < 2'd2;
+  assign frame_can_send = frame_waiting && !restart_pending;
+  assign read_can_send  = read_frame_waiting && new_ready && !replay_ready && !restart_pending;
+  assign ack_turn       = !credit_pending || (credit_wrap_q && !credit_rate_q && ack_cooldown == '0);
+
+  link_tx_control_limit control_limit (
+    .clk(clk), .reset(reset),
+    .frame_can_send(frame_can_send), .read_can_send(read_can_send),
+    .frame_column(issue_now.valid && issue_now.kind == KIND_FRAME), .control_column(control_issued),
+    .control_allowed(control_allowed)
+  );
 
   always_comb begin
     pick_next = PICK_NONE;
     if (!pick_pending && !busy && hold == '0 && space) begin
-      if (rewind_pending || behind)             pick_next = PICK_REPOINT;
-      else if (align_due)                       pick_next = PICK_ALIGN;
-      else if (sync_pending)                    pick_next = PICK_SYNC;
-      else if (nak_pending)                     pick_next = PICK_NAK;
-      else if (ack_pending && control_room)     pick_next = PICK_ACK;
-      else if (credit_pending && control_room)  pick_next = PICK_CREDIT;
-      else if (replay_ready && !restart_pending) pick_next = PICK_REPLAY;
-      else if (new_ready && !restart_pending)    pick_next = PICK_NEW;
-      else if (idle_space)                      pick_next = PICK_IDLE;
+      if (rewind_pending || behind)                                  pick_next = PICK_REPOINT;
+      else if (align_due && control_allowed)                         pick_next = PICK_ALIGN;
+      else if (sync_pending && control_allowed)                      pick_next = PICK_SYNC;
+      else if (nak_pending && control_allowed)                       pick_next = PICK_NAK;
+      else if (credit_pending && credit_rate_q && control_allowed)   pick_next = PICK_CREDIT;
+      else if (ack_pending && ack_turn && control_allowed)           pick_next = PICK_ACK;
+      else if (credit_pending && control_allowed)                    pick_next = PICK_CREDIT;
+      else if (replay_ready && !restart_pending)                     pick_next = PICK_REPLAY;
+      else if (new_ready && !restart_pending)                        pick_next = PICK_NEW;
+      else if (idle_space)                                           pick_next = PICK_IDLE;
     end
   end
 
@@ -321,6 +353,7 @@ module link_tx_sender #(
   assign frame_start  = new_taken || pick_replay_q;
   assign pick_idle    = pick_idle_q || (pick_new_q && !new_taken);
   assign pick_control = pick_sync_q || pick_nak_q || pick_ack_q || pick_credit_q;
+  assign control_issued = pick_control || pick_align_q;
 
   // Column 2 waits for the frame length, so the next column's last flag can be registered
   logic frame_column, last_column;
@@ -489,8 +522,8 @@ module link_tx_sender #(
       frame_seq            <= '0;
       column               <= '0;
       align_count          <= '0;
-      controls_since_frame <= '0;
-      ack_sent_count       <= '0;
+      ack_seen_count       <= '0;
+      ack_wanted           <= 1'b0;
       nak_sent_count       <= '0;
       count_nak_received   <= 1'b0;
       count_timeout        <= 1'b0;
@@ -526,15 +559,16 @@ module link_tx_sender #(
         rewind_pending <= 1'b0;
       end
 
-      // Column accounting: idle columns may be dropped on the way, so only due ones count
-      if (stage1.valid) begin
-        align_count <= (stage1.kind == KIND_ALIGN && !stage1.idle) ? '0 : align_count + 1'b1;
-      end
+      // Column accounting: idle columns may be dropped on the way, so only due ones count. Count at
+      // issue, so that the due flag falls before the next pick.
+      if (issue) align_count <= pick_align_q ? '0 : (align_count != '1 ? align_count + 1'b1 : align_count);
       if (pick_nak_q) nak_sent_count <= nak_count;
-      if (pick_ack_q) ack_sent_count <= ack_count;
-      if (pick_control && controls_since_frame != 2'd3) begin
-        controls_since_frame <= controls_since_frame + 1'b1;
-      end
+
+      // Keep the ACK request until an ACK goes. Comparing the count with the one last sent lost
+      // the request when eight commits passed between two ACKs.
+      ack_seen_count <= ack_count;
+      if (ack_count != ack_seen_count) ack_wanted <= 1'b1;
+      else if (pick_ack_q)             ack_wanted <= 1'b0;
 
       // Frame progress; a new frame is committed for replay when its last column issues
       if (frame_start) begin
@@ -545,7 +579,6 @@ module link_tx_sender #(
         column               <= 5'd1;
         long_known           <= 1'b0;
         last_column          <= 1'b0;
-        controls_since_frame <= '0;
       end else if (frame_column) begin
         column      <= column + 1'b1;
         last_column <= column >= 5'd2 && (frame_long ? column == 5'(LONG_WORDS - 1) : column == 5'(SHORT_WORDS - 1));
@@ -593,15 +626,18 @@ module link_tx_sender #(
       sent_total      <= '0;
       dirty           <= '1;
       above_last      <= {{(GRANT_POOLS - 1){1'b1}}, 1'b0};
+      last_rate_pool  <= 1'b0;
       refresh_pool    <= '0;
       refresh_count   <= '0;
       credit_cooldown <= '0;
+      ack_cooldown    <= '0;
     end else begin
       if (stage1.valid) refresh_count <= refresh_count + 1'b1;
       if (stage1.valid && refresh_count == '1) begin
         refresh_pool <= (refresh_pool == POOL_BITS'(GRANT_POOLS - 1)) ? '0 : refresh_pool + 1'b1;
       end
       credit_cooldown <= pick_credit_q ? 2'd3 : (credit_cooldown != '0 ? credit_cooldown - 1'b1 : '0);
+      ack_cooldown    <= pick_ack_q ? 2'd3 : (ack_cooldown != '0 ? ack_cooldown - 1'b1 : '0);
       for (int p = 0; p < GRANT_POOLS; p++) begin
         if (credit_sent && credit_sent_pool == POOL_BITS'(p)) begin
           dirty[p]      <= 1'b0;
@@ -611,8 +647,13 @@ module link_tx_sender #(
                       (stage1.valid && refresh_count == '1 && refresh_pool == POOL_BITS'(p));
         end
       end
-      if (credit_sent) begin
+      // A pool 3 or 4 word leaves the turn of the others where it was, and an ACK starts it again
+      if (credit_sent && GRANT_POOLS > 4 && (credit_sent_pool == POOL_BITS'(3) || credit_sent_pool == POOL_BITS'(4))) begin
+        last_rate_pool <= credit_sent_pool == POOL_BITS'(4);
+      end else if (credit_sent) begin
         for (int p = 0; p < GRANT_POOLS; p++) above_last[p] <= POOL_BITS'(p) > credit_sent_pool;
+      end else if (pick_ack_q) begin
+        above_last <= '1;
       end
     end
   end

@@ -230,6 +230,37 @@ module link_partner
     link_up = 0;
   endfunction
 
+  // Drop every request not yet sent that carries another epoch mark. The bridge would drop it
+  // without returning its credit, and it has taken none here yet. The testbench can pop the
+  // dropped headers to return their credit to the host.
+  header_t withdrawn_headers[$];
+  int      count_epoch_drops = 0;
+
+  function automatic void drop_old_epoch(input logic [1:0] epoch);
+    header_t  kept_headers[$];
+    payload_t kept_payloads[$];
+    for (int i = 0; i < send_headers.size(); i++) begin
+      if (send_headers[i][5:4] == epoch) begin
+        kept_headers.push_back(send_headers[i]);
+        kept_payloads.push_back(send_payloads[i]);
+      end else begin
+        withdrawn_headers.push_back(send_headers[i]);
+        count_epoch_drops++;
+      end
+    end
+    if (kept_headers.size() != send_headers.size())
+      $display("[%0t] %s: %0d unsent requests of an old epoch dropped", $time, NAME,
+               send_headers.size() - kept_headers.size());
+    send_headers  = kept_headers;
+    send_payloads = kept_payloads;
+  endfunction
+
+  function automatic bit pop_withdrawn(output header_t header);
+    if (withdrawn_headers.size() == 0) return 0;
+    header = withdrawn_headers.pop_front();
+    return 1;
+  endfunction
+
   function automatic void protocol_error(input string text);
     count_protocol_errors++;
     if (first_protocol_error == "") first_protocol_error = text;
@@ -1063,6 +1094,7 @@ module link_partner
     if (kind == TYPE_EPOCH && epoch_resets_credit) begin
       $display("[%0t] %s: EPOCH %0d received, consumed credits restart", $time, NAME, header[33:32]);
       foreach (consumed[i]) consumed[i] = 0;
+      drop_old_epoch(header[33:32]);
     end
     received_headers.push_back(header);
     received_payloads.push_back(payload);

@@ -59,6 +59,7 @@ module loopback_tb;
   logic [1:0][1:0]                       txq_class;
   logic [1:0][8:0][11:0]                 grant_total_core;
   logic [1:0][1:0]                       rf_return_tx, rf_departed_tx;
+  logic [1:0][1:0]                       epoch;
   logic [1:0]                            link_up, rx_retrain, rx_aligned;
   logic [1:0][3:0]                       rx_lanes_locked;
   logic [1:0][2:0]                       tx_queues_nonempty;
@@ -78,11 +79,11 @@ module loopback_tb;
       .rxq_valid(rxq_valid[s]), .rxq_ready(rxq_ready[s]), .rxq_data(rxq_data[s]), .rxq_last(rxq_last[s]),
       .lane_valid(lane_valid[s]), .lane_ready(lane_ready[s]), .lane_header(lane_header[s]),
       .lane_long(lane_long[s]), .payload_valid(payload_valid[s]), .payload_ready(payload_ready[s]),
-      .payload_data(payload_data[s]), .payload_last(payload_last[s]), .epoch(2'b00),
+      .payload_data(payload_data[s]), .payload_last(payload_last[s]),
       .txq_valid(txq_valid[s]), .txq_ready(txq_ready[s]), .txq_data(txq_data[s]), .txq_last(txq_last[s]),
       .txq_class(txq_class[s]),
       .grant_total_core(grant_total_core[s]), .rf_return_tx(rf_return_tx[s]),
-      .rf_departed_tx(rf_departed_tx[s]), .link_up(link_up[s]),
+      .rf_departed_tx(rf_departed_tx[s]), .epoch(epoch[s]), .link_up(link_up[s]),
       .rx_retrain(rx_retrain[s]), .rx_lanes_locked(rx_lanes_locked[s]), .rx_aligned(rx_aligned[s]),
       .tx_queues_nonempty(tx_queues_nonempty[s]),
       .rx_counters(rx_counters[s]), .tx_counters(tx_counters[s]), .core_counters(core_counters[s])
@@ -160,6 +161,18 @@ module loopback_tb;
   bit burst;
   int burst_count [2];
 
+  // Pools 3 and 4 as a host keeps them: side s sends a READ or FLUSH to port p only with a rate
+  // credit of the far side, while rate_gate is set, and marks it with the far side's epoch
+  bit         rate_gate;
+  bit         reads_only;
+  int         rate_total_seen [2][2];
+  int         rate_sent [2][2];
+  logic [1:0] host_mark [2];
+
+  function automatic bit rate_credit(input int s, input int port);
+    return !rate_gate || ((rate_total_seen[s][port] - rate_sent[s][port]) & 12'hFFF) inside {[1:2048]};
+  endfunction
+
   function automatic message_t make_message(input int s, input int kind_of_link, output int far_queue,
                                            output int pool_class, output logic [1:0] class_out);
     message_t    m;
@@ -178,6 +191,9 @@ module loopback_tb;
       msg_type = (kind_of_link == 0) ? MSG_READ : MSG_WRITE_ACK;
       cls      = CLASS_NEW;
       single_read[s] = 1'b0;
+    end else if (reads_only && kind_of_link == 0) begin
+      msg_type = (pick < 70) ? MSG_READ : MSG_FLUSH;
+      for (int tries = 0; tries < 16 && !rate_credit(s, int'(port_of(line))); tries++) line = {$urandom, $urandom};
     end else if (burst && kind_of_link == 0) begin
       // One long frame then three short ones, the hardest case for the two receive buffers
       msg_type = (burst_count[s] % 4 == 0) ? MSG_WRITE : MSG_READ;
@@ -204,9 +220,14 @@ module loopback_tb;
     // A requester of the far link, now and then one of this link, which the far end must drop
     wrong_owner = kind_of_link == 0 && !burst && pick < 97 && $urandom_range(99) < 3;
     if (kind_of_link == 0) requester[5] = wrong_owner ? 1'(s) : 1'(1 - s);
+    // Send a short frame of the fence queue instead of a read without rate credit
+    if (kind_of_link == 0 && (msg_type == MSG_READ || msg_type == MSG_FLUSH)) begin
+      if (rate_credit(s, int'(port_of(line)))) rate_sent[s][port_of(line)]++;
+      else msg_type = MSG_FENCE;
+    end
     next_id++;
     m.words    = '0;
-    m.words[0] = {16'(next_id), 2'b00, requester, 4'h0, msg_type};
+    m.words[0] = {16'(next_id), 2'b00, requester, 2'b00, kind_of_link == 0 ? host_mark[s] : 2'b00, msg_type};
     m.words[1] = line[31:0];
     m.words[2] = {2'b00, 22'($urandom), line[39:32]};
     m.length   = is_long(msg_type) ? 5'(LONG_WORDS) : 5'(SHORT_WORDS);
@@ -260,7 +281,8 @@ module loopback_tb;
           txq_valid[s] <= txq_valid[s] || burst || $urandom_range(9) != 0;
         end
         if (!active || (txq_valid[s] && txq_ready[s] && index == int'(current.length) - 1)) begin
-          if (single_read[s] || (send_enable[s] && (after_reset || burst || $urandom_range(3) != 0))) begin
+          if (single_read[s] || (send_enable[s] && (!reads_only || rate_credit(s, 0) || rate_credit(s, 1)) &&
+                                 (after_reset || burst || $urandom_range(3) != 0))) begin
             current      = make_message(s, KIND, far_queue, departure_link, current_class);
             active       <= 1'b1;
             index        <= 0;
@@ -500,6 +522,145 @@ module loopback_tb;
     end
   end
 
+  // Rate credits that side s receives from the far side
+  for (genvar s = 0; s < 2; s++) begin : rate_credits
+    always @(posedge rx_clk[s]) begin
+      if (side[s].endpoint.framer.credit_event && side[s].endpoint.framer.credit_pool inside {4'd3, 4'd4})
+        rate_total_seen[s][side[s].endpoint.framer.credit_pool - 4'd3] = int'(side[s].endpoint.framer.credit_total);
+    end
+  end
+
+  // Checks of the transmit side, for either kind of link
+  int rate_checks, priority_checks, control_checks, align_checks, ack_checks, ack_steps_most;
+  int epoch_counted [2][2];
+  int epoch_published [2][2];
+  int received_now [2][2];
+
+  for (genvar s = 0; s < 2; s++) begin : transmit_checks
+    // Grant spacing and granted credits not yet received (requester links)
+    if (KIND == 0) begin : rate
+      realtime grant_times [2][$];
+      logic [1:0][11:0] granted_before;
+
+      always @(posedge tx_clk[s]) begin
+        logic [1:0][11:0] granted;
+        logic [1:0][3:0]  unreceived;
+        granted    = side[s].endpoint.requester_grants.rate_grant.granted;
+        unreceived = side[s].endpoint.requester_grants.rate_grant.unreceived;
+        for (int p = 0; p < 2; p++) begin
+          if (rate_gate && unreceived[p] > 4'd2 && !unreceived[p][3])
+            check(1'b0, $sformatf("side %0d pool %0d: %0d granted credits not received", s, 3 + p, unreceived[p]));
+          if (granted[p] == granted_before[p] + 12'd1) begin
+            grant_times[p].push_back($realtime);
+            if (grant_times[p].size() > 8) void'(grant_times[p].pop_front());
+
+            // Grants in any time t are at most t over 50 cycles of this side's transmit clock
+            for (int i = 0; i + 1 < grant_times[p].size(); i++) begin
+              int  grants_in_window;
+              real window;
+              grants_in_window = grant_times[p].size() - 1 - i;
+              window = grant_times[p][grant_times[p].size() - 1] - grant_times[p][i];
+              rate_checks++;
+              check(real'(grants_in_window) <= window / (50.0 * 2.0 * real'(s == 0 ? TX_HALF_A : TX_HALF_B)) + 1.0e-6,
+                    $sformatf("side %0d pool %0d: %0d grants in %0.1f ns", s, 3 + p, grants_in_window, window / 1000.0));
+            end
+          end
+        end
+        granted_before <= granted;
+      end
+
+      // Published reads with the current epoch mark, as the rate grant should count them
+      always @(posedge rx_clk[s]) begin
+        for (int p = 0; p < 2; p++) received_now[s][p] = int'(side[s].endpoint.requester_grants.rate_grant.received[p]);
+        for (int p = 0; p < 2; p++) begin
+          if (core_reset[s]) epoch_published[s][p] = 0;
+          else if (side[s].endpoint.read_published[p] && side[s].endpoint.read_published_mark[p] == epoch[s])
+            epoch_published[s][p]++;
+        end
+      end
+    end
+
+    // Every commit that no ACK has covered keeps an ACK requested, even after eight of them
+    logic [2:0] ack_count_before;
+    int         ack_steps, ack_uncovered_cycles, since_reset;
+
+    // Start again after a reset of the sender, once its crossed count has settled
+    always @(posedge tx_clk[s]) begin
+      logic [2:0] ack_count_now;
+      ack_count_now = side[s].endpoint.sender.ack_count;
+      since_reset = side[s].endpoint.tx_link_reset ? 0 : since_reset + 1;
+      ack_steps += int'(3'(ack_count_now - ack_count_before));
+      ack_count_before = ack_count_now;
+      if (side[s].endpoint.sender.pick_ack_q || since_reset < 32) ack_steps = 0;
+      if (ack_steps > ack_steps_most) ack_steps_most = ack_steps;
+      ack_uncovered_cycles = ack_steps == 0 ? 0 : ack_uncovered_cycles + 1;
+      if (ack_uncovered_cycles >= 2) begin
+        ack_checks++;
+        check(side[s].endpoint.sender.ack_pending,
+              $sformatf("side %0d has no ACK requested after %0d commits without one", s, ack_steps));
+      end
+    end
+
+    // A changed pool 3 or 4 is reported ahead of every other pool
+    int rate_dirty_age [2];
+
+    always @(posedge tx_clk[s]) begin
+      if (KIND == 0) begin
+        for (int p = 0; p < 2; p++)
+          rate_dirty_age[p] = side[s].endpoint.sender.dirty[3 + p] ? rate_dirty_age[p] + 1 : 0;
+        if (side[s].endpoint.sender.pick_credit_q && !(side[s].endpoint.sender.credit_pool_q inside {3, 4})) begin
+          priority_checks++;
+          check(rate_dirty_age[0] <= 3 && rate_dirty_age[1] <= 3,
+                $sformatf("side %0d reported pool %0d while pool 3 or 4 waited (%0d and %0d cycles)", s,
+                          side[s].endpoint.sender.credit_pool_q, rate_dirty_age[0], rate_dirty_age[1]));
+        end
+      end
+    end
+
+    // Control columns while the waiting frame can be sent: one for every 8 frame columns since the
+    // last, at most two in a row, and one after 16 while a new read or flush can be sent
+    bit  can_send_at_pick, read_at_pick;
+    int  frame_columns, run, columns_before_run, columns_since_align;
+
+    always @(posedge tx_clk[s]) begin
+      bit control, frame;
+      if (side[s].endpoint.sender.pick_next != 0) begin
+        can_send_at_pick = side[s].endpoint.sender.frame_can_send;
+        read_at_pick     = side[s].endpoint.sender.read_can_send;
+      end
+      control = side[s].endpoint.sender.control_issued;
+      frame   = side[s].endpoint.sender.issue_now.valid && side[s].endpoint.sender.issue_now.kind == 2'd2;
+      if (control && can_send_at_pick) begin
+        control_checks++;
+        if (read_at_pick)
+          check(run == 0 && frame_columns >= 16,
+                $sformatf("side %0d control column with a read waiting after %0d frame columns, %0d in a row", s,
+                          frame_columns, run));
+        else
+          check((run == 0 && frame_columns >= 8) || (run == 1 && columns_before_run >= 16),
+                $sformatf("side %0d control column after %0d frame columns, %0d in a row", s,
+                          run == 0 ? frame_columns : columns_before_run, run));
+      end
+      if (frame) begin
+        frame_columns++;
+        run = 0;
+      end else if (control) begin
+        if (run == 0) columns_before_run = frame_columns;
+        frame_columns = 0;
+        run++;
+      end
+
+      // Alignment columns are due every 224 columns, never twice in a row
+      if (side[s].endpoint.sender.issue) columns_since_align++;
+      if (side[s].endpoint.sender.pick_align_q) begin
+        align_checks++;
+        check(columns_since_align >= 224, $sformatf("side %0d alignment column after %0d columns", s,
+                                                    columns_since_align));
+        columns_since_align = 0;
+      end
+    end
+  end
+
   // Phases
   task automatic wait_ns(input int ns);
     #(ns * 1000);
@@ -563,6 +724,21 @@ module loopback_tb;
   int malformed_before [2];
   int counted_before [2];
   int flushed_before, cut_before, queue_full_clean, full_before, naks_before;
+  int published_before [2][2];
+
+  // The rate grants count exactly the published reads and flushes that carry the current epoch
+  task automatic check_received_counts(input string what);
+    if (KIND != 0) return;
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 2; p++)
+        check(received_now[s][p] == epoch_published[s][p] % 16,
+              $sformatf("side %0d pool %0d received count %0d after %s, %0d reads of the current epoch published",
+                        s, 3 + p, received_now[s][p], what, epoch_published[s][p]));
+  endtask
+
+  function automatic int published_total(input int s, input int p);
+    return epoch_published[s][p];
+  endfunction
 
   // Latency of one short frame on an idle link, from side 0's core to side 1's core
   realtime accepted_at, picked_at, started_at, ended_at, delivered_at;
@@ -670,6 +846,10 @@ module loopback_tb;
     next_id         = 0;
     pool_size       = KIND == 0 ? '{16, 16} : '{24, 24};
     cut_header      = '1;
+    epoch           = '0;
+    host_mark       = '{2'd0, 2'd0};
+    rate_gate       = KIND == 0;
+    reads_only      = 1'b0;
     $display("loopback: two endpoints of kind %0d", KIND);
 
     wait_ns(200);
@@ -715,7 +895,31 @@ module loopback_tb;
               $sformatf("side %0d counted every malformed frame", s));
       end
       send_enable = '{1, 1};
+
+      // Reads and flushes alone, as fast as the rate grants allow, once the burst has drained
+      $display("%0t ps: phase 1d, reads and flushes at the rate grant", $time);
+      send_enable = '{0, 0};
+      wait_ns(10000);
+      send_enable = '{1, 1};
+      published_before = epoch_published;
+      burst      = 1'b1;
+      reads_only = 1'b1;
+      wait_ns(20000);
+      burst      = 1'b0;
+      reads_only = 1'b0;
+      for (int s = 0; s < 2; s++)
+        $display("%0t ps: side %0d received %0d and %0d reads in 20 us (%0.2f and %0.2f M a second, at most 3.0 each)",
+                 $time, s, epoch_published[s][0] - published_before[s][0], epoch_published[s][1] - published_before[s][1],
+                 real'(epoch_published[s][0] - published_before[s][0]) / 20.0,
+                 real'(epoch_published[s][1] - published_before[s][1]) / 20.0);
+      for (int s = 0; s < 2; s++)
+        for (int p = 0; p < 2; p++)
+          check(epoch_published[s][p] - published_before[s][p] >= 48,
+                $sformatf("side %0d pool %0d granted reads at 2.4 M a second or more", s, 3 + p));
+      check_received_counts("reads alone");
     end
+    check(tx_counters[0][TX_TIMEOUTS] == 0 && tx_counters[1][TX_TIMEOUTS] == 0,
+          "no replay timeout in clean traffic, so no ACK was lost");
 
     // Random bit errors on one lane each way
     $display("%0t ps: phase 2, bit errors", $time);
@@ -767,7 +971,15 @@ module loopback_tb;
     wait_link_up("transmit reset");
     wait_ns(20000);
 
-    // Core reset of side 1 alone: messages to it may be lost only around the reset
+    // The rate grants survived the retrains, the lost clock and the transmit reset
+    check_received_counts("retrains, a lost clock and a transmit reset");
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 2; p++)
+        check(KIND != 0 || epoch_published[s][p] > published_before[s][p] + 20,
+              $sformatf("side %0d pool %0d granted reads after the link disturbances", s, 3 + p));
+
+    // Core reset of side 1 alone: messages to it may be lost only around the reset. Its epoch
+    // advances, and side 0 keeps the old mark for 3 us more, as a host does until it sees EPOCH.
     $display("%0t ps: phase 7, core reset of side 1", $time);
     lossy[1] = 1;
     if (KIND == 0) begin
@@ -777,7 +989,9 @@ module loopback_tb;
       payload_blocked = '{'{0, 0}, '{1, 1}};
       wait_ns(3000);
     end
+    rate_gate = 1'b0;
     core_only_reset[1] = 1'b1;
+    epoch[1] = epoch[1] + 2'd1;
     wait_ns(1000);
     core_only_reset[1] = 1'b0;
     payload_blocked = '{'{0, 0}, '{0, 0}};
@@ -789,9 +1003,14 @@ module loopback_tb;
             int'(core_counters[1][CORE_FLUSHED]) - flushed_before == payloads_cut[1] - cut_before,
             "the payloads owed at a core reset dropped and counted");
     end
+    wait_ns(3000);
+    check_received_counts("a core reset, with reads of the old epoch");
+    host_mark[0] = epoch[1];
+    wait_ns(2000);
     for (int q = 0; q < 3; q++) lossy_limit[1][q] = expected_tail[1][q];
     lossy[1] = 0;
     wait_ns(20000);
+    check_received_counts("a core reset, with reads of the new epoch");
 
     // Each side alone gets its whole reset in mid-traffic. What the far side had committed from
     // it stays in order with nothing twice, and only messages still on their way from the reset
@@ -890,6 +1109,12 @@ module loopback_tb;
       end
     end
 
+    $display("%0d grant windows, %0d credit words after pools 3 and 4, %0d control columns and %0d alignment columns checked",
+             rate_checks, priority_checks, control_checks, align_checks);
+    $display("%0d cycles with an ACK owed checked, at most %0d commits between two ACKs", ack_checks, ack_steps_most);
+    check(ack_steps_most >= 8, "eight commits or more came between two ACKs at least once");
+    check(KIND != 0 || (rate_checks > 100 && priority_checks > 100), "grant and priority checks ran");
+    check(control_checks > 100 && align_checks > 10, "control column checks ran");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "loopback testbench failed");
     $finish;

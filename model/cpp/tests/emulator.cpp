@@ -238,7 +238,6 @@ EmulatorResult run_emulator(const std::string& scenario, int seed, const Emulato
       transmit[port][chosen].pop_front();
       fabric_spent[port][pool] = credit_wrap(fabric_spent[port][pool] + 1);
       bridge_fabric_free[port] = now + frame_ps(message);
-      if (message.header.type != MSG_WRITE) model.read_departed(port, message.header.link());
 
       int number = fabric_sent_count++;
       if (message.header.type == MSG_WRITE && write_count++ == options.wire.corrupt_write) message.data[17] ^= 0x08;

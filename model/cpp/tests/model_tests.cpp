@@ -3,12 +3,14 @@
 #include <cstdio>
 #include <cstring>
 #include <functional>
+#include <memory>
 #include <string>
 #include <vector>
 
 #include "../bridge_dpi.h"
 #include "../bridge_model.h"
 #include "../checker.h"
+#include "../host_model.h"
 #include "../scenario.h"
 #include "emulator.h"
 #include "step_trace.h"
@@ -220,7 +222,7 @@ void test_credit_arithmetic() {
   EXPECT(credit_available(5, 4090) == 11, "totals wrap modulo 4096");
   EXPECT(credit_wrap(4096 + 3) == 3 && credit_wrap(-1) == 4095, "credit_wrap keeps 12 bits");
   EXPECT(credit_available(2048, 0) == 2048, "a write pool of 2048 is representable");
-  int sizes[HOST_POOLS] = {8, 8, 8, 1, 1, 2047, 2047, 8, 16};
+  int sizes[HOST_POOLS] = {8, 8, 8, 2, 2, 2047, 2047, 12, 16};
   bool table = true;
   for (int pool = 0; pool < HOST_POOLS; ++pool) table = table && kHostPoolSize[pool] == sizes[pool];
   EXPECT(table && kFabricPoolSize[0] == 32 && kFabricPoolSize[1] == 24, "pool sizes of the credit table");
@@ -232,12 +234,11 @@ void test_credit_arithmetic() {
   uint64_t line = line_on(1, 1);
   model.host_message(0, read(0, 1, line));
   take(model, 1);
-  EXPECT(model.host_credit_total(0, 1) == before[1] + 1 && model.host_credit_total(0, 4) == before[4],
-         "a read returns its queue credit at pop, not its in-flight credit");
-  model.read_departed(1, 0);
+  EXPECT(model.host_credit_total(0, 1) == before[1] + 1 && model.host_credit_total(0, 4) == before[4] + 1 &&
+             model.host_credit_total(0, 7) == before[7],
+         "a read returns its queue and rate credit when received, and keeps its response credit");
   model.response_departed(0);
-  EXPECT(model.host_credit_total(0, 4) == before[4] + 1 && model.host_credit_total(0, 7) == before[7] + 1,
-         "departures return pools 4 and 7");
+  EXPECT(model.host_credit_total(0, 7) == before[7] + 1, "the response's departure returns pool 7");
   model.host_message(0, write(0, 0, line, 1));
   Forward sent = take(model, 1);
   EXPECT(sent.message.header.type == MSG_WRITE && model.host_credit_total(0, 6) == before[6],
@@ -376,6 +377,53 @@ void test_generation_mismatch() {
   model.fabric_message(0, ack_of(first.message));
   EXPECT(model.slice(0).counters.stale_acks == 2 && model.slice(0).outstanding(line) == 1,
          "the old generation's acknowledgment cannot delete the new write");
+}
+
+void test_rate_credit_epoch_mark() {
+  BridgeModel model = ready_model();
+  model.core_reset();
+  model.host_stream[0].clear();
+  model.host_stream[1].clear();
+  unsigned before = model.host_credit_total(0, POOL_PORT0_READS);
+  Message old_read = read(0, 1, line_on(0, 9));
+  old_read.header.reserved = 0;
+  model.host_message(0, old_read);
+  EXPECT(model.host_credit_total(0, POOL_PORT0_READS) == before, "a read with the old epoch mark returns no rate credit");
+  Message new_read = read(0, 2, line_on(0, 10));
+  new_read.header.reserved = 1;
+  model.host_message(0, new_read);
+  EXPECT(model.host_credit_total(0, POOL_PORT0_READS) == before + 1, "a read with the current epoch mark returns one");
+}
+
+// A host model after EPOCH 0 with every pool granted, and a gap of a second after each message
+struct HostBench {
+  ErrorLog log;
+  CheckerOptions checker_options;
+  Checker checker{log, checker_options};
+  Scenario scenario;
+  LineSets lines;
+  std::unique_ptr<HostModel> host;
+
+  HostBench() {
+    scenario.gap_min_ps = scenario.gap_max_ps = 1000000000000LL;
+    lines = make_lines(scenario);
+    host = std::make_unique<HostModel>(0, scenario, lines, checker, log);
+    for (unsigned pool = 0; pool < HOST_POOLS; ++pool) host->credit(pool, unsigned(kHostPoolSize[pool]), 0);
+    Message epoch;
+    epoch.header.type = MSG_EPOCH;
+    host->receive(epoch, 0);
+  }
+};
+
+void test_host_answers_credit_at_once() {
+  HostBench bench;
+  Message message;
+  EXPECT(bench.host->pull(&message, 1000), "the host sends its first message");
+  EXPECT(!bench.host->pull(&message, 2000), "the host then waits out its gap");
+  bench.host->credit(POOL_FENCE_QUEUE, unsigned(kHostPoolSize[POOL_FENCE_QUEUE]) + 1, 3000);
+  EXPECT(bench.host->pull(&message, 3000), "a credit word that frees credit ends the wait at once");
+  EXPECT(!bench.host->pull(&message, 4000), "without new credit the gap applies again");
+  EXPECT(bench.log.count() == 0, "no host error");
 }
 
 void test_epoch_after_core_reset() {
@@ -1098,6 +1146,8 @@ int main(int argc, char** argv) {
       {"rule 7: stale acknowledgment before late reclaim", test_stale_ack_before_reclaim},
       {"rule 7: generation mismatch", test_generation_mismatch},
       {"rule 9: epoch after a core reset", test_epoch_after_core_reset},
+      {"pools 3 and 4 count only reads with the current epoch mark", test_rate_credit_epoch_mark},
+      {"the host answers a credit word at once", test_host_answers_credit_at_once},
       {"rule 9: window drop", test_window_drop},
       {"rule 10: fence completion", test_fence_completion},
       {"rule 5: release order of stalled requests", test_release_order},
