@@ -133,6 +133,13 @@ behaviour only if the routed-delay bound of the crossing holds.
        back, both through ``sync_bits``, and an in-reset flag each way
      - the frame count as k or k+1, never a value that was not counted, and
        a word only after the count that covers it
+   * - ``link_read_crossing``
+     - distributed RAM of 16 entries written in ``core_clk``, a Gray count
+       of entries that steps one cycle after each entry is written and a
+       Gray count of freed entries crossing back, both through
+       ``sync_bits``
+     - an entry only after the count that covers it, read through the LUT
+       RAM and a register
    * - ``handshake_register``
      - the word is held and a request toggle crosses, the destination takes
        the word two edges after the toggle is first sampled and toggles its
@@ -261,6 +268,25 @@ three header lanes (q = 0 to 2) and two payload queues (p = 0 to 1) instead.
      - two DP16KD with output register in ``registered_storage``
      - words behind the crossed frame count
      - through ``transmit_frames``
+   * - ``read_entries``
+     - ``core_clk`` to ``tx_clk``
+     - entry count of a fabric link's read crossing, 5 bits
+     - ``entries_synchronizer`` of ``u_core.g_link[i].u_link.fabric_reads.read_crossing``,
+       i = 2 to 3
+     - Gray count, k or k+1
+     - bit skew 6.67 ns
+   * - ``read_freed``
+     - ``tx_clk`` to ``core_clk``
+     - freed entry count, 7 bits
+     - ``freed_synchronizer`` of the same read crossing
+     - Gray count, k or k+1
+     - bit skew 6.67 ns
+   * - ``read_storage``
+     - ``core_clk`` to ``tx_clk``
+     - 16 x 96 bits of read and flush headers
+     - TRELLIS_DPR16X4 of the same read crossing
+     - entries behind the crossed entry count
+     - RAM path 6.67 ns, not checked
    * - ``fifo_reset_flags``
      - ``core_clk`` and ``tx_clk``, both ways
      - in-reset flag of each side of a transmit crossing
@@ -561,6 +587,17 @@ The reader sees the new count two destination edges later at the earliest,
 registers it and only then addresses the word. A word is freed, and can be
 written again, only after the freed count has crossed back.
 
+The read crossing of a fabric link keeps its entries in distributed RAM, whose
+read output follows the write without a clock. An entry is written one
+``core_clk`` cycle before its count steps. The register behind the LUT RAM
+read takes the entry no earlier than six ``tx_clk`` cycles after the count's
+first stage has sampled the step (second stage, decoded count, waiting flag,
+sender's ready register, pick and word index). The specification asks only
+that the path from the RAM write to that register settles within one
+``tx_clk`` period, 6.67 ns, so the margin covers it many times over. An
+entry is freed only once its frame is committed for replay, and its slot is
+written again only after the freed count has crossed back.
+
 Handshake words
 ---------------
 
@@ -750,9 +787,12 @@ management port holds a domain in reset through RESET_CTRL.
      - clears the core units, flushes frames waiting in the receive
        crossings of the fabric links, drops the rest of each WRITE payload
        whose header the core had taken on a requester link, holds the
-       transmit writers, advances the epoch when it ends
-     - link state, transmit crossings, the epoch register, counter
-       snapshot, resend timeout
+       transmit writers and the read crossings, advances the epoch when it
+       ends. In its first cycle each fabric link's decided count is loaded
+       from the write count of its read crossing, and the writer's snapshot
+       and flag stay clear until it ends
+     - link state, transmit crossings, read crossings with their entries and
+       freed counts, the epoch register, counter snapshot, resend timeout
    * - SRAM
      - RESET_CTRL bit 1
      - ``u_sram_reset`` and ``u_sram_cap_reset``
@@ -858,8 +898,8 @@ the check to stop with an error on each.
 Not checked
 -----------
 
-* The elastic buffer's RAM path and the management bus pins have bounds in
-  this document but not in the check, because nextpnr-ecp5 does not time a
+* The RAM paths of the elastic buffer and of the read crossings, and the
+  management bus pins, have bounds in this document but not in the check, because nextpnr-ecp5 does not time a
   distributed RAM from its write clock to its read output, and it times pin
   inputs only as ``<async>``.
 * The source-synchronous inputs (receive lanes and SRAM read data) and the

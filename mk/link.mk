@@ -5,7 +5,7 @@ LINK_RTL     := $(PKG_SOURCES) $(COMMON_SOURCES) $(LINK_SOURCES)
 LINK_VFLAGS  := --binary --timing --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style
 NEXTPNR_LINK := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static
 
-.PHONY: link-lint link-test ooc-link
+.PHONY: link-lint link-test read-crossing-test ooc-link
 
 link-lint:
 	verilator --lint-only -Wall -GKIND=0 --top-module link_endpoint rtl/link/lint.vlt $(LINK_RTL)
@@ -38,6 +38,25 @@ link-test: $(LINK_BUILD)/codec/codec_tb $(LINK_BUILD)/limit/control_limit_tb $(L
 	cat $(LINK_BUILD)/codec.log $(LINK_BUILD)/limit.log $(LINK_BUILD)/loop0.log $(LINK_BUILD)/loop1.log | \
 	  awk '/^[0-9]+ passed, [0-9]+ failed$$/ { p += $$1; f += $$3; n++ } \
 	       END { print p " passed, " f " failed"; exit (n != 4 || f != 0) }'
+
+# Read crossing and write hold of a fabric link, against a requester link end, on four random clock ratios
+READ_CROSSING_SEEDS := 1 2 3 4
+
+$(LINK_BUILD)/read/read_crossing_tb: $(LINK_RTL) tests/link/read_crossing_tb.sv
+	mkdir -p $(LINK_BUILD)/read
+	verilator $(LINK_VFLAGS) --top-module read_crossing_tb -Mdir $(LINK_BUILD)/read -o read_crossing_tb \
+	  rtl/link/lint.vlt $(LINK_RTL) tests/link/read_crossing_tb.sv
+
+read-crossing-test: $(LINK_BUILD)/read/read_crossing_tb
+	rm -f $(LINK_BUILD)/read/all.log
+	for seed in $(READ_CROSSING_SEEDS); do \
+	  echo "read-crossing-test: seed $$seed"; \
+	  $(LINK_BUILD)/read/read_crossing_tb +verilator+seed+$$seed | tee $(LINK_BUILD)/read/seed$$seed.log; \
+	  cat $(LINK_BUILD)/read/seed$$seed.log >> $(LINK_BUILD)/read/all.log; \
+	done
+	awk '/^[0-9]+ passed, [0-9]+ failed$$/ { p += $$1; f += $$3; n++ } \
+	     END { print "read-crossing-test: " p " passed, " f " failed in " n " runs"; exit (n != 4 || f != 0) }' \
+	  $(LINK_BUILD)/read/all.log
 
 # Time each kind of endpoint alone at 200 MHz link clocks and 120 MHz core clock
 .PRECIOUS: $(LINK_BUILD)/ooc/link%.json

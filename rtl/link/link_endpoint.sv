@@ -36,6 +36,11 @@ module link_endpoint
   input  logic                              txq_last,
   input  logic [1:0]                        txq_class,
 
+  input  logic                              read_valid,
+  output logic                              read_ready,
+  input  logic [95:0]                       read_header,
+  input  logic                              read_decide,
+
   input  logic [8:0][11:0]                  grant_total_core,
   input  logic [1:0]                        rf_return_tx,
   output logic [1:0]                        rf_departed_tx,
@@ -519,10 +524,40 @@ module link_endpoint
   logic [8:0]  cross_addr;
   logic [35:0] cross_data;
 
-  link_tx_writer writer (
+  // Read crossing of a fabric link, and the counts that order the write crossing behind it
+  logic [6:0]  decided_count, decided_next, freed_next;
+  logic        read_waiting, read_done;
+  logic [4:0]  read_word;
+  logic [31:0] read_data;
+
+  if (KIND == 1) begin : fabric_reads
+    link_read_crossing read_crossing (
+      .core_clk(core_clk), .core_reset(core_link_reset), .core_hold(core_hold),
+      .read_valid(read_valid), .read_ready(read_ready), .read_header(read_header),
+      .read_decide(read_decide),
+      .decided_count(decided_count), .decided_next(decided_next), .freed_count(),
+      .freed_next(freed_next),
+      .tx_clk(tx_clk), .tx_reset(tx_link_reset),
+      .frame_waiting(read_waiting), .word_index(read_word), .word_data(read_data),
+      .frame_done(read_done)
+    );
+  end else begin : no_reads
+    assign read_ready    = 1'b0;
+    assign decided_count = '0;
+    assign decided_next  = '0;
+    assign freed_next    = '0;
+    assign read_waiting  = 1'b0;
+    assign read_data     = '0;
+
+    logic unused_reads;
+    assign unused_reads = ^{read_valid, read_header, read_decide, read_word, read_done};
+  end
+
+  link_tx_writer #(.HOLD(KIND == 1)) writer (
     .clk(core_clk), .reset(core_link_reset), .domain_reset(core_hold), .peer_in_reset(tx_in_reset_core),
     .txq_valid(txq_valid), .txq_ready(txq_ready), .txq_data(txq_data), .txq_last(txq_last),
     .txq_class(txq_class),
+    .decided_count(decided_count), .decided_next(decided_next), .freed_next(freed_next),
     .write_valid(cross_write_valid), .write_ready(cross_write_ready), .write_data(cross_write_data),
     .write_last(cross_write_last), .write_abort(cross_write_abort), .count_malformed(count_malformed)
   );
@@ -553,6 +588,8 @@ module link_endpoint
     assign source_pool        = 1'b0;
     assign tx_queues_nonempty = {2'b00, source_ready};
   end else begin : fabric_source
+    logic [1:0] queue_nonempty;
+
     link_tx_sorter source (
       .clk(tx_clk), .reset(tx_link_reset),
       .read_frames(cross_frames), .read_addr(cross_addr), .read_data(cross_data),
@@ -560,8 +597,9 @@ module link_endpoint
       .source_ready(source_ready), .source_pool(source_pool),
       .source_active(source_active), .source_word(source_word), .source_data(source_data),
       .source_done(source_done),
-      .queue_nonempty(tx_queues_nonempty)
+      .queue_nonempty(queue_nonempty)
     );
+    assign tx_queues_nonempty = {queue_nonempty, read_waiting};
   end
 
   // Credit totals this endpoint grants
@@ -649,12 +687,6 @@ module link_endpoint
     else for (int p = 0; p < GRANT_POOLS; p++) grant_sent[p] <= grant_total[p] - receive_state_tx.credit_offset[p];
   end
 
-  // No read counts as waiting until the read crossing has its own source, so a fabric link keeps
-  // the requester link's control column limit until then
-  logic read_frame_waiting;
-
-  assign read_frame_waiting = 1'b0;
-
   // Sender
   logic            column_push;
   logic [3:0][9:0] column_minus, column_plus;
@@ -667,10 +699,10 @@ module link_endpoint
 
   link_tx_sender #(.GRANT_POOLS(GRANT_POOLS)) sender (
     .clk(tx_clk), .reset(tx_link_reset), .lanes_in_reset(lanes_in_reset),
-    .source_ready(source_ready), .source_pool(source_pool),
-    .source_active(source_active), .source_word(source_word), .source_data(source_data),
-    .source_done(source_done), .source_done_long(source_done_long),
-    .read_frame_waiting(read_frame_waiting),
+    .queue_ready(source_ready), .queue_pool(source_pool),
+    .queue_active(source_active), .queue_word(source_word), .queue_data(source_data),
+    .queue_done(source_done), .queue_done_long(source_done_long),
+    .read_waiting(read_waiting), .read_word(read_word), .read_data(read_data), .read_done(read_done),
     .ack_seq(receive_state_tx.ack_seq), .ack_count(receive_state_tx.ack_count),
     .nak_seq(receive_state_tx.nak_seq), .nak_count(receive_state_tx.nak_count),
     .far_ack_seq(receive_state_tx.far_ack_seq), .far_ack_count(receive_state_tx.far_ack_count),

@@ -6,15 +6,18 @@ module link_tx_sender #(
   input  logic                         reset,
   input  logic                         lanes_in_reset,
 
-  // new frames
-  input  logic                         source_ready,
-  input  logic                         source_pool,
-  output logic                         source_active,
-  output logic [4:0]                   source_word,
-  input  logic [31:0]                  source_data,
-  output logic                         source_done,
-  output logic                         source_done_long,
-  input  logic                         read_frame_waiting,
+  // new frames from the queues and from the read crossing
+  input  logic                         queue_ready,
+  input  logic                         queue_pool,
+  output logic                         queue_active,
+  output logic [4:0]                   queue_word,
+  input  logic [31:0]                  queue_data,
+  output logic                         queue_done,
+  output logic                         queue_done_long,
+  input  logic                         read_waiting,
+  output logic [4:0]                   read_word,
+  input  logic [31:0]                  read_data,
+  output logic                         read_done,
 
   // receive side state, crossed from rx_clk
   input  logic [7:0]                   ack_seq,
@@ -63,6 +66,24 @@ module link_tx_sender #(
   localparam logic [7:0]  ALIGN_INTERVAL  = 8'd224;
   localparam logic [5:0]  RESTART_INTERVAL = 6'd63;
   localparam int          POOL_BITS       = (GRANT_POOLS > 1) ? $clog2(GRANT_POOLS) : 1;
+
+  // New frames: the read crossing first, then the queues
+  logic        source_ready, source_pool, source_active, source_done, source_done_long;
+  logic        read_frame_waiting;
+  logic [4:0]  source_word;
+  logic [31:0] source_data;
+
+  link_tx_source_select source_select (
+    .clk(clk), .reset(reset),
+    .source_ready(source_ready), .source_pool(source_pool), .source_active(source_active),
+    .source_word(source_word), .source_data(source_data), .source_done(source_done),
+    .source_done_long(source_done_long),
+    .read_waiting(read_waiting), .read_word(read_word), .read_data(read_data), .read_done(read_done),
+    .queue_ready(queue_ready), .queue_pool(queue_pool), .queue_active(queue_active),
+    .queue_word(queue_word), .queue_data(queue_data), .queue_done(queue_done),
+    .queue_done_long(queue_done_long),
+    .read_frame_waiting(read_frame_waiting)
+  );
 
   typedef enum logic [1:0] {KIND_ALIGN, KIND_CONTROL, KIND_FRAME} column_kind_t;
 

@@ -15,24 +15,25 @@ module link_tx_sorter (
   output logic [31:0] source_data,
   input  logic        source_done,
 
-  output logic [2:0]  queue_nonempty
+  output logic [1:0]  queue_nonempty
 );
 
   import bridge_pkg::*;
   import link_base_pkg::*;
 
-  // Queue 0 new reads and flushes, 1 released reads and flushes, 2 writes; 512 words in one RAM
+  // Queue 0 released reads and flushes, 1 writes and resends; 512 words in one RAM. New reads
+  // and flushes take the read crossing, and any that still come this way join queue 0.
   localparam logic [4:0] SHORT_SLOTS = 5'd16;
   localparam logic [4:0] LONG_SLOTS  = 5'd12;
 
-  function automatic logic [8:0] slot_addr(input logic [1:0] queue, input logic [3:0] slot,
+  function automatic logic [8:0] slot_addr(input logic queue, input logic [3:0] slot,
                                            input logic [4:0] word);
-    if (queue == 2'd2) return {slot + 4'd4, word};
-    return {2'b00, queue[0], slot, word[1:0]};
+    if (queue) return {slot + 4'd4, word};
+    return {3'b000, slot, word[1:0]};
   endfunction
 
-  logic [2:0][3:0] head, tail;
-  logic [2:0][4:0] count;
+  logic [1:0][3:0] head, tail;
+  logic [1:0][4:0] count;
   logic [11:0]     long_pool;
 
   // Sorting: look at word 0, wait for room, then copy the frame
@@ -42,24 +43,24 @@ module link_tx_sorter (
   logic [9:0]  taken;
   logic [1:0]  peek_wait;
   logic [4:0]  copy_index, copy_last;
-  logic [1:0]  target;
+  logic        target;
   logic        target_pool;
   logic        room;
-  logic [1:0]  queue_of_frame;
+  logic        queue_of_frame;
 
-  assign queue_of_frame = (is_long(read_data[3:0]) || read_data[35]) ? 2'd2 : {1'b0, read_data[34]};
-  assign room = target == 2'd2 ? count[2] < LONG_SLOTS : count[target] < SHORT_SLOTS;
+  assign queue_of_frame = is_long(read_data[3:0]) || read_data[35];
+  assign room = target ? count[1] < LONG_SLOTS : count[0] < SHORT_SLOTS;
   assign read_addr = base + 9'(copy_index);
 
-  logic [1:0]      selected, active;
+  logic            selected, active;
   logic [3:0]      active_slot;
   logic [8:0]      source_addr;
-  logic [2:0]      emptied;
+  logic [1:0]      emptied;
   logic [1:0]      arrive_valid, arrive_last;
   logic [1:0][8:0] arrive_addr;
-  logic [1:0][1:0] arrive_queue;
+  logic [1:0]      arrive_queue;
   logic [1:0]      arrive_pool;
-  logic [2:0]      filled;
+  logic [1:0]      filled;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -69,7 +70,7 @@ module link_tx_sorter (
       peek_wait   <= '0;
       copy_index  <= '0;
       copy_last   <= '0;
-      target      <= '0;
+      target      <= 1'b0;
       target_pool <= 1'b0;
     end else begin
       case (state)
@@ -140,31 +141,27 @@ module link_tx_sorter (
     .read_clk(clk), .read_addr(source_addr), .read_data(source_data)
   );
 
-  // Sending: the highest non-empty queue goes first, and a lower one only when all above are empty
+  // Sending: released reads and flushes go first, writes and resends only when none waits
   // The offer (ready, pool, queue, slot) is one registered snapshot. It lags the counts by a
   // cycle, and the sender holds its pick for two cycles after each frame it takes.
   logic [3:0] selected_head;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      selected      <= 2'd2;
+      selected      <= 1'b1;
       selected_head <= '0;
       source_ready  <= 1'b0;
       source_pool   <= 1'b0;
     end else begin
       source_ready <= count != '0;
       if (count[0] != '0) begin
-        selected      <= 2'd0;
+        selected      <= 1'b0;
         selected_head <= head[0];
         source_pool   <= 1'b0;
-      end else if (count[1] != '0) begin
-        selected      <= 2'd1;
-        selected_head <= head[1];
-        source_pool   <= 1'b0;
       end else begin
-        selected      <= 2'd2;
-        selected_head <= head[2];
-        source_pool   <= long_pool[head[2]];
+        selected      <= 1'b1;
+        selected_head <= head[1];
+        source_pool   <= long_pool[head[1]];
       end
     end
   end
@@ -193,21 +190,21 @@ module link_tx_sorter (
         active      <= selected;
         active_slot <= selected_head;
       end
-      for (int q = 0; q < 3; q++) begin
+      for (int q = 0; q < 2; q++) begin
         count[q] <= count[q] + 5'(filled[q]) - 5'(emptied[q]);
         if (filled[q]) begin
-          tail[q] <= (q == 2 && tail[q] == 4'(LONG_SLOTS - 1)) ? '0 : tail[q] + 1'b1;
+          tail[q] <= (q == 1 && tail[q] == 4'(LONG_SLOTS - 1)) ? '0 : tail[q] + 1'b1;
         end
         if (emptied[q]) begin
-          head[q] <= (q == 2 && head[q] == 4'(LONG_SLOTS - 1)) ? '0 : head[q] + 1'b1;
+          head[q] <= (q == 1 && head[q] == 4'(LONG_SLOTS - 1)) ? '0 : head[q] + 1'b1;
         end
       end
-      if (filled[2]) long_pool[tail[2]] <= arrive_pool[1];
+      if (filled[1]) long_pool[tail[1]] <= arrive_pool[1];
     end
   end
 
   always_comb begin
-    for (int q = 0; q < 3; q++) queue_nonempty[q] = count[q] != '0;
+    for (int q = 0; q < 2; q++) queue_nonempty[q] = count[q] != '0;
   end
 
 endmodule

@@ -1,5 +1,7 @@
 // Transmit crossing writer in the core domain
-module link_tx_writer (
+module link_tx_writer #(
+  parameter bit HOLD = 1'b0
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        domain_reset,
@@ -10,6 +12,10 @@ module link_tx_writer (
   input  logic [31:0] txq_data,
   input  logic        txq_last,
   input  logic [1:0]  txq_class,
+
+  input  logic [6:0]  decided_count,
+  input  logic [6:0]  decided_next,
+  input  logic [6:0]  freed_next,
 
   output logic        write_valid,
   input  logic        write_ready,
@@ -37,9 +43,12 @@ module link_tx_writer (
   assign word_last_index = word_long ? 5'(LONG_WORDS - 1) : 5'(SHORT_WORDS - 1);
   assign word_class      = index == '0 ? txq_class : frame_class;
 
-  assign txq_ready   = !domain_reset && !peer_in_reset && (state == DISCARD || (state == COPY && write_ready));
+  logic released;
+
+  assign txq_ready   = !domain_reset && !peer_in_reset && released &&
+                       (state == DISCARD || (state == COPY && write_ready));
   assign take        = txq_valid && txq_ready;
-  assign write_valid = !domain_reset && ((state == COPY && txq_valid && !peer_in_reset) || state == PAD);
+  assign write_valid = !domain_reset && ((state == COPY && txq_valid && !peer_in_reset && released) || state == PAD);
   assign write_last  = index == (state == PAD ? last_index : word_last_index);
   assign write_data  = state == PAD ? {frame_class, long_frame, write_last, 32'h0}
                                     : {word_class, word_long, write_last, txq_data};
@@ -97,6 +106,43 @@ module link_tx_writer (
         end
       endcase
     end
+  end
+
+  // Hold each message until every read decided before it is freed from the read crossing. The
+  // snapshot is the decided count when the first word arrives, and the flag keeps a message
+  // released once the freed count has reached it. The compare is made a cycle ahead on the next
+  // values of every register it reads, so txq_ready sees only two registers.
+  if (HOLD) begin : read_hold
+    logic       first_word, message_end, snapshot_valid, snapshot_valid_next, reached, flag, flag_next;
+    logic [6:0] snapshot, snapshot_next, compare_next, distance_next;
+
+    assign first_word          = txq_valid && state == COPY && index == '0;
+    assign message_end         = take && txq_last;
+    assign snapshot_valid_next = !domain_reset && !message_end && (snapshot_valid || first_word);
+    assign snapshot_next       = snapshot_valid ? snapshot : decided_count;
+    assign compare_next        = snapshot_valid_next ? snapshot_next : decided_next;
+    assign flag_next           = !domain_reset && !message_end && (flag || (reached && (snapshot_valid || first_word)));
+    assign distance_next       = freed_next - compare_next;
+    assign released            = flag || reached;
+
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset) begin
+        snapshot_valid <= 1'b0;
+        snapshot       <= '0;
+        flag           <= 1'b0;
+        reached        <= 1'b1;
+      end else begin
+        snapshot_valid <= snapshot_valid_next;
+        snapshot       <= snapshot_next;
+        flag           <= flag_next;
+        reached        <= distance_next < 7'd64;
+      end
+    end
+  end else begin : no_hold
+    assign released = 1'b1;
+
+    logic unused_counts;
+    assign unused_counts = ^{decided_count, decided_next, freed_next};
   end
 
 endmodule

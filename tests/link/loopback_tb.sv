@@ -82,6 +82,7 @@ module loopback_tb;
       .payload_data(payload_data[s]), .payload_last(payload_last[s]),
       .txq_valid(txq_valid[s]), .txq_ready(txq_ready[s]), .txq_data(txq_data[s]), .txq_last(txq_last[s]),
       .txq_class(txq_class[s]),
+      .read_valid(1'b0), .read_ready(), .read_header('0), .read_decide(1'b0),
       .grant_total_core(grant_total_core[s]), .rf_return_tx(rf_return_tx[s]),
       .rf_departed_tx(rf_departed_tx[s]), .epoch(epoch[s]), .link_up(link_up[s]),
       .rx_retrain(rx_retrain[s]), .rx_lanes_locked(rx_lanes_locked[s]), .rx_aligned(rx_aligned[s]),
