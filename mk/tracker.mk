@@ -30,7 +30,7 @@ tracker-dev-test: $(TRACKER_BUILD)/dev/tb_tracker_dev
 # time limit, and a run that hits it leaves no report and fails the summary.
 TRACKER_OOC_SEEDS ?= 1 2 3 4 5
 TRACKER_OOC_FREQ  ?= 120
-TRACKER_EBR       ?= 59
+TRACKER_EBR       ?= 62
 
 $(TRACKER_BUILD)/ooc/tracker_slice.json: $(TRACKER_SOURCES)
 	@mkdir -p $(@D)

@@ -117,20 +117,35 @@ module bridge_core
   logic [1:0]            slice_tables_ready;
   logic [1:0]            protocol_error;
 
+  // Reads and flushes that each slice forwards to the read crossing of its fabric link
+  logic [1:0]        slice_read_valid;
+  logic [1:0]        slice_read_ready;
+  logic [1:0][95:0]  slice_read_header;
+  logic [1:0]        slice_read_decide;
+
   // Link endpoints
   for (genvar link = 0; link < 4; link++) begin : g_link
     localparam int KIND = link < 2 ? 0 : 1;
     logic [1:0]        rf_return;
     logic [1:0]        rf_departed_out;
     logic [8:0][11:0]  grant;
+    logic              read_valid, read_ready, read_decide;
+    logic [95:0]       read_header;
 
     if (link < 2) begin : g_requester
-      assign rf_return = {rf_departed[1][link], rf_departed[0][link]};
-      assign grant     = grant_total[link];
+      assign rf_return   = {rf_departed[1][link], rf_departed[0][link]};
+      assign grant       = grant_total[link];
+      assign read_valid  = 1'b0;
+      assign read_header = '0;
+      assign read_decide = 1'b0;
     end else begin : g_fabric
-      assign rf_return = 2'b00;
-      assign grant     = '0;
+      assign rf_return   = 2'b00;
+      assign grant       = '0;
       assign rf_departed[link - 2] = rf_departed_out;
+      assign read_valid  = slice_read_valid[link - 2];
+      assign read_header = slice_read_header[link - 2];
+      assign read_decide = slice_read_decide[link - 2];
+      assign slice_read_ready[link - 2] = read_ready;
     end
 
     link_endpoint #(.KIND(KIND)) u_link (
@@ -151,10 +166,10 @@ module bridge_core
       .txq_data         (txq_data[link]),
       .txq_last         (txq_last[link]),
       .txq_class        (txq_class[link]),
-      .read_valid       (1'b0),
-      .read_ready       (),
-      .read_header      ('0),
-      .read_decide      (1'b0),
+      .read_valid       (read_valid),
+      .read_ready       (read_ready),
+      .read_header      (read_header),
+      .read_decide      (read_decide),
       .grant_total_core (grant),
       .rf_return_tx     (rf_return),
       .rf_departed_tx   (rf_departed_out),
@@ -383,6 +398,10 @@ module bridge_core
     logic [6:0]  fwd_stall_index;
     logic        fwd_supersede_valid;
     logic [11:0] fwd_supersede_entry;
+    logic [1:0]  rd_kind;
+    logic [5:0]  rd_requester;
+    logic [15:0] rd_seq;
+    logic [39:0] rd_line;
     logic        delete_valid;
     logic [11:0] delete_entry;
     logic        send_valid;
@@ -485,6 +504,13 @@ module bridge_core
       .fwd_stall_index         (fwd_stall_index),
       .fwd_supersede_valid     (fwd_supersede_valid),
       .fwd_supersede_entry     (fwd_supersede_entry),
+      .rd_valid                (slice_read_valid[port]),
+      .rd_ready                (slice_read_ready[port]),
+      .rd_kind                 (rd_kind),
+      .rd_requester            (rd_requester),
+      .rd_seq                  (rd_seq),
+      .rd_line                 (rd_line),
+      .rd_decide               (slice_read_decide[port]),
       .stall_valid             (stall_valid),
       .stall_ready             (stall_ready),
       .stall_kind              (stall_kind),
@@ -529,6 +555,9 @@ module bridge_core
 
     assign slice_counters[port][7] = 32'(slice_entries[port]);
 
+    assign slice_read_header[port] = {24'd0, rd_line, rd_seq, 2'b00, rd_requester, 4'd0,
+                                      rd_kind == KIND_FLUSH ? MSG_FLUSH : MSG_READ};
+
     stall_queue u_stall (
       .clk                (core_clk),
       .reset              (core_reset),
@@ -550,6 +579,7 @@ module bridge_core
       .copy_free_valid    (copy_free_valid[port]),
       .copy_free_slot     (copy_free_slot[port]),
       .copy_free_grant    (!transmit_free_valid[port]),
+      .slot_filled        ('1),
       .examine_start      (examine_start),
       .examine_node       (examine_node),
       .examine_end        (examine_end),

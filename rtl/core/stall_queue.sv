@@ -26,6 +26,7 @@ module stall_queue
   output logic             copy_free_valid,
   output logic [5:0]       copy_free_slot,
   input  logic             copy_free_grant,
+  input  logic [63:0]      slot_filled,
 
   // examination of one line's list by the slice
   input  logic             examine_start,
@@ -181,13 +182,16 @@ module stall_queue
   logic [4:0]  copy_stored;
   logic        copy_pending;
   logic        copy_issue;
+  logic        intake_filled;
 
   assign record_ready = !reset && !sweep_active && intake_state == IN_IDLE && examine_state == EX_IDLE
                         && free_found;
   assign intake_take  = record_valid && record_ready;
   assign idle         = intake_state == IN_IDLE;
 
-  assign copy_request = intake_state == IN_COPY && !copy_issued[4];
+  // A slot is read only once the classifier has written its last word, which can be
+  // after the slice has stalled the write.
+  assign copy_request = intake_state == IN_COPY && !copy_issued[4] && intake_filled;
   assign copy_address = {intake_slot[4:0], copy_issued[3:0]};
   assign copy_issue   = copy_request && copy_grant;
 
@@ -196,10 +200,12 @@ module stall_queue
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      intake_state <= IN_IDLE;
-      copy_pending <= 1'b0;
+      intake_state  <= IN_IDLE;
+      copy_pending  <= 1'b0;
+      intake_filled <= 1'b0;
     end else begin
-      copy_pending <= copy_issue;
+      copy_pending  <= copy_issue;
+      intake_filled <= intake_state == IN_COPY && slot_filled[intake_slot];
       unique case (intake_state)
         IN_IDLE: begin
           if (intake_take) begin

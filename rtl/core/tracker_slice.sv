@@ -36,6 +36,14 @@ module tracker_slice
   output logic        fwd_supersede_valid,
   output logic [11:0] fwd_supersede_entry,
 
+  output logic        rd_valid,
+  input  logic        rd_ready,
+  output logic [1:0]  rd_kind,
+  output logic [5:0]  rd_requester,
+  output logic [15:0] rd_seq,
+  output logic [39:0] rd_line,
+  output logic        rd_decide,
+
   output logic        stall_valid,
   input  logic        stall_ready,
   output logic [1:0]  stall_kind,
@@ -166,12 +174,33 @@ module tracker_slice
     logic [39:0] line;
     logic [5:0]  slot;
     logic [21:0] tag;
-    logic [1:0]  class_code;
     logic        released;
     logic [6:0]  stall_index;
     logic        supersede_valid;
     logic [11:0] supersede_entry;
   } forward_t;
+
+  // A write forward queue entry leaves out the class, which follows from the kind and
+  // the released flag, and keeps the slot of a new write or the stall record of a
+  // released request in one field.
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [5:0]  requester;
+    logic [15:0] seq;
+    logic [39:0] line;
+    logic [6:0]  source;
+    logic [21:0] tag;
+    logic        released;
+    logic        supersede_valid;
+    logic [11:0] supersede_entry;
+  } forward_store_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [5:0]  requester;
+    logic [15:0] seq;
+    logic [39:0] line;
+  } read_forward_t;
 
   typedef struct packed {
     logic [1:0]  kind;
@@ -188,7 +217,8 @@ module tracker_slice
   localparam int NODE_DATA   = 50;
   localparam int ENTRY_DATA  = 68;
 
-  localparam int FORWARD_DEPTH = 16;
+  localparam int READ_DEPTH    = 16;
+  localparam int FORWARD_DEPTH = 512;
   localparam int STALL_DEPTH   = 16;
   localparam int DONE_DEPTH    = 4;
   localparam int SEGMENT_DEPTH = 16;
@@ -850,8 +880,8 @@ module tracker_slice
   // their walks in cycles of opposite parity, so they never push together.
 
   logic        read_push [2];
-  logic        forward_now;
-  forward_t    forward_now_data;
+  logic          forward_now;
+  read_forward_t forward_now_data;
 
   assign read_push[0] = walk_pushed[0];
   assign read_push[1] = walk_pushed[1];
@@ -859,12 +889,8 @@ module tracker_slice
   assign forward_now = read_push[0] || read_push[1];
 
   // the context in its check cycle is the one whose slot is the other parity
-  always_comb begin
-    request_t request;
-    request          = parity ? walk_operation[0].request : walk_operation[1].request;
-    forward_now_data = {request.kind, request.requester, request.seq, request.line, request.slot, 22'd0, CLASS_NEW,
-                        1'b0, 7'd0, 1'b0, 12'd0};
-  end
+  assign forward_now_data = parity ? walk_operation[0].request[$bits(request_t)-1:6]
+                                    : walk_operation[1].request[$bits(request_t)-1:6];
 
   // ---------------------------------------------------------------------------
   // Commit stage C0: take the finished walk of every other operation, from registers
@@ -909,7 +935,7 @@ module tracker_slice
   logic       forward_write_pop;
   logic       segment_pop;
   logic       node_free_pop;
-  logic [4:0] forward_write_reserved;
+  logic [9:0] forward_write_reserved;
   logic [4:0] stall_reserved;
   logic [4:0] segment_reserved;
   logic [3:0] free_reserved;
@@ -930,8 +956,8 @@ module tracker_slice
       segment_reserved       <= '0;
       free_reserved          <= '0;
     end else begin
-      forward_write_reserved <= forward_write_reserved + 5'(c1_write) + 5'(engine_inject)
-                                - 5'((c6_write || c6_release) && !store_forward) - 5'(forward_write_pop);
+      forward_write_reserved <= forward_write_reserved + 10'(c1_write) + 10'(engine_inject)
+                                - 10'((c6_write || c6_release) && !store_forward) - 10'(forward_write_pop);
       stall_reserved         <= stall_reserved + 5'(c1_probe) - 5'(c6_probe && !store_stall)
                                 - 5'(stall_valid && stall_ready);
       segment_reserved       <= segment_reserved + 5'(c1_ack) - 5'(c6_ack && !store_segment) - 5'(segment_pop);
@@ -975,7 +1001,7 @@ module tracker_slice
   logic node_available_next;
 
   // an entry and a node stay ready after the pop now due and one more taken in this cycle
-  assign forward_write_room_next = 6'(forward_write_reserved) + 6'(c1_write) + 6'd2 <= 6'(FORWARD_DEPTH);
+  assign forward_write_room_next = 11'(forward_write_reserved) + 11'(c1_write) + 11'd2 <= 11'(FORWARD_DEPTH);
   assign stall_room_next         = 6'(stall_reserved) + 6'(c1_probe) + 6'd2 <= 6'(STALL_DEPTH);
   assign segment_room_next       = 6'(segment_reserved) + 6'(c1_ack) + 6'd2 <= 6'(SEGMENT_DEPTH);
   assign free_room_next          = 5'(free_reserved) + 5'(c1_ack) + 5'd2 <= 5'(FREE_DEPTH);
@@ -990,7 +1016,7 @@ module tracker_slice
       ack_room           <= 1'b0;
       release_room       <= 1'b0;
     end else begin
-      read_reserve       <= 6'(forward_read_count) + 6'd4 <= 6'(FORWARD_DEPTH);
+      read_reserve       <= 6'(forward_read_count) + 6'd4 <= 6'(READ_DEPTH);
       write_room         <= entry_available_next && node_available_next && forward_write_room_next
                             && stall_room_next;
       hit_room           <= stall_room_next;
@@ -1237,7 +1263,7 @@ module tracker_slice
   always_comb begin
     result_forward_data = {commit[5].operation.request.kind, commit[5].operation.request.requester,
                            commit[5].operation.request.seq, commit[5].operation.request.line,
-                           commit[5].operation.request.slot, new_tag, CLASS_WRITE, 1'b0, 7'd0, 1'b0, 12'd0};
+                           commit[5].operation.request.slot, new_tag, 1'b0, 7'd0, 1'b0, 12'd0};
 
     // A forwarded write names the youngest live write of its line, which it supersedes.
     if (probe_write && commit[5].line_hit && node_current_writes) begin
@@ -1246,7 +1272,6 @@ module tracker_slice
     end
     if (commit[5].operation.kind == OP_RELEASE) begin
       result_forward_data.tag         = release_write ? {commit[5].head_epoch, new_tag[19:0]} : 22'd0;
-      result_forward_data.class_code  = release_write ? CLASS_WRITE : CLASS_RELEASED;
       result_forward_data.released    = 1'b1;
       result_forward_data.stall_index = commit[5].stall_index;
     end
@@ -2142,44 +2167,57 @@ module tracker_slice
   // ---------------------------------------------------------------------------
   // Outputs
 
-  forward_t forward_head;
-  forward_t forward_read_head;
-  forward_t forward_write_head;
-  logic     forward_read_valid;
-  logic     forward_write_valid;
-  logic     forward_pick_read;
-  stall_t   stall_head;
+  read_forward_t  read_head;
+  forward_store_t forward_store;
+  forward_store_t forward_head;
+  stall_t         stall_head;
 
-  tracker_fifo #(.WIDTH($bits(forward_t)), .DEPTH(FORWARD_DEPTH)) u_forward_read (
+  // Reads and flushes that found no node leave on rd_*, and the link endpoint counts
+  // each one at its decide pulse, in the cycle of its push.
+  tracker_fifo #(.WIDTH($bits(read_forward_t)), .DEPTH(READ_DEPTH)) u_forward_read (
     .clk              (clk),
     .reset            (reset),
     .push             (forward_now),
     .push_data        (forward_now_data),
-    .pop              (fwd_ready && forward_pick_read),
-    .out_valid        (forward_read_valid),
-    .out_data         (forward_read_head),
+    .pop              (rd_valid && rd_ready),
+    .out_valid        (rd_valid),
+    .out_data         (read_head),
     .next_data        (),
     .count            (forward_read_count)
   );
 
-  tracker_fifo #(.WIDTH($bits(forward_t)), .DEPTH(FORWARD_DEPTH)) u_forward_write (
-    .clk              (clk),
-    .reset            (reset),
-    .push             (store_forward),
-    .push_data        (store_forward_data),
-    .pop              (forward_write_pop),
-    .out_valid        (forward_write_valid),
-    .out_data         (forward_write_head),
-    .next_data        (),
-    .count            ()
+  assign rd_decide    = forward_now;
+  assign rd_kind      = read_head.kind;
+  assign rd_requester = read_head.requester;
+  assign rd_seq       = read_head.seq;
+  assign rd_line      = read_head.line;
+
+  // pack writes and released requests for the block RAM queue
+  always_comb begin
+    forward_store.kind            = store_forward_data.kind;
+    forward_store.requester       = store_forward_data.requester;
+    forward_store.seq             = store_forward_data.seq;
+    forward_store.line            = store_forward_data.line;
+    forward_store.source          = store_forward_data.released ? store_forward_data.stall_index
+                                                                : {1'b0, store_forward_data.slot};
+    forward_store.tag             = store_forward_data.tag;
+    forward_store.released        = store_forward_data.released;
+    forward_store.supersede_valid = store_forward_data.supersede_valid;
+    forward_store.supersede_entry = store_forward_data.supersede_entry;
+  end
+
+  tracker_block_fifo #(.WIDTH($bits(forward_store_t)), .DEPTH(FORWARD_DEPTH)) u_forward_write (
+    .clk       (clk),
+    .reset     (reset),
+    .push      (store_forward),
+    .push_data (forward_store),
+    .pop       (forward_write_pop),
+    .out_valid (fwd_valid),
+    .out_data  (forward_head),
+    .count     ()
   );
 
-  // New reads go first. A write to a line is committed only after every earlier
-  // read of the line left its walk, so it can never pass such a read.
-  assign forward_pick_read = forward_read_valid;
-  assign forward_write_pop = fwd_ready && forward_write_valid && !forward_pick_read;
-  assign fwd_valid         = forward_read_valid || forward_write_valid;
-  assign forward_head      = forward_pick_read ? forward_read_head : forward_write_head;
+  assign forward_write_pop = fwd_valid && fwd_ready;
 
   tracker_fifo #(.WIDTH($bits(stall_t)), .DEPTH(STALL_DEPTH)) u_stall (
     .clk              (clk),
@@ -2197,11 +2235,11 @@ module tracker_slice
   assign fwd_requester   = forward_head.requester;
   assign fwd_seq         = forward_head.seq;
   assign fwd_line        = forward_head.line;
-  assign fwd_slot        = forward_head.slot;
+  assign fwd_slot        = forward_head.released ? 6'd0 : forward_head.source[5:0];
   assign fwd_tag         = forward_head.tag;
-  assign fwd_class       = forward_head.class_code;
+  assign fwd_class       = forward_head.released && forward_head.kind != KIND_WRITE ? CLASS_RELEASED : CLASS_WRITE;
   assign fwd_released    = forward_head.released;
-  assign fwd_stall_index = forward_head.stall_index;
+  assign fwd_stall_index = forward_head.released ? forward_head.source : 7'd0;
 
   assign fwd_supersede_valid = forward_head.supersede_valid;
   assign fwd_supersede_entry = forward_head.supersede_entry;

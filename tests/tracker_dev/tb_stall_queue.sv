@@ -25,6 +25,7 @@ module tb_stall_queue;
   logic             copy_free_valid;
   logic [5:0]       copy_free_slot;
   logic             copy_free_grant = 1'b1;
+  logic [63:0]      slot_filled = '1;
   logic             examine_start = 1'b0;
   logic [11:0]      examine_node = '0;
   logic             examine_end = 1'b0;
@@ -60,6 +61,7 @@ module tb_stall_queue;
   // Classifier payload slots: word w of slot s on link k holds {k, s, w} and a marker
   logic [31:0] slot_word [2][512];
   int          copy_reads;
+  int          unfilled_reads = 0;
   int          copy_frees;
   logic [5:0]  freed_slot;
 
@@ -72,6 +74,7 @@ module tb_stall_queue;
     copy_data[0] <= slot_word[0][copy_address];
     copy_data[1] <= slot_word[1][copy_address];
     if (copy_request && copy_grant) copy_reads++;
+    if (copy_request && copy_grant && !slot_filled[dut.intake_slot]) unfilled_reads++;
     if (copy_free_valid && copy_free_grant) begin
       copy_frees++;
       freed_slot <= copy_free_slot;
@@ -219,6 +222,33 @@ module tb_stall_queue;
     copy_free_grant = 1'b1;
     settle();
     check(freed_slot == 6'd9, "slot freed once allowed");
+
+    $display("test: copy waits for the classifier to fill the slot");
+    slot_filled[6'd37] = 1'b0;
+    copy_reads = 0;
+    fork
+      put(KIND_WRITE, 12'd13, 16'd21, 6'd37);
+    join_none
+    repeat (30) @(negedge clk);
+    check(copy_reads == 0 && !idle, "no copy read of a slot not yet filled");
+    slot_filled[6'd37] = 1'b1;
+    settle();
+    check(copy_reads == 16 && freed_slot == 6'd37, "copy runs once the slot is filled");
+    check(unfilled_reads == 0, $sformatf("no read of an unfilled slot (%0d reads)", unfilled_reads));
+    start(12'd13);
+    check(!head_empty && head_seq == 16'd21 && head_last, "write of the late slot listed");
+    for (int w = 0; w < 16; w++) begin
+      @(negedge clk);
+      payload_address = {head_index, 4'(w)};
+      @(negedge clk);
+      check(payload_data == slot_word[1][{5'd5, 4'(w)}], $sformatf("payload word %0d of the late slot", w));
+    end
+    pop(seq, last, index, kind);
+    finish();
+    payload_free_valid = 1'b1;
+    payload_free_index = index;
+    @(negedge clk);
+    payload_free_valid = 1'b0;
 
     $display("test: full queue refuses records");
     while (free_count != 0) put(KIND_READ, 12'd12, 16'd100, 6'd0);

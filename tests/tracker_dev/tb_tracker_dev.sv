@@ -71,6 +71,7 @@ module tb_tracker_dev;
   int          supersedes_named = 0;
   longint      last_latency = 0;
   int          next_seq = 0;
+  int          reads_forwarded = 0;
 
   function automatic logic [21:0] key_of(input logic [5:0] requester, input logic [15:0] seq);
     return {requester, seq};
@@ -181,11 +182,13 @@ module tb_tracker_dev;
   // output back-pressure, changed at the falling edge like every input
   bit random_ready = 0;
   bit hold_stall   = 0;
+  bit hold_forward = 0;
 
   initial begin : ready_driver
     forever begin
       @(negedge clk);
-      fwd_ready   = !random_ready || $urandom_range(0, 3) != 0;
+      fwd_ready   = !hold_forward && (!random_ready || $urandom_range(0, 3) != 0);
+      rd_ready    = !random_ready || $urandom_range(0, 3) != 0;
       stall_ready = !hold_stall && (!random_ready || $urandom_range(0, 3) != 0);
       done_ready  = !random_ready || $urandom_range(0, 3) != 0;
     end
@@ -279,6 +282,7 @@ module tb_tracker_dev;
         logic [21:0] key;
         key = key_of(fwd_requester, fwd_seq);
         forwards_seen++;
+        check(fwd_kind == KIND_WRITE, $sformatf("new read or flush %h leaves on the write forward port", key));
         if (!pending.exists(key)) begin
           check(0, $sformatf("forward of unknown request %h", key));
         end else begin
@@ -305,6 +309,23 @@ module tb_tracker_dev;
             check(fwd_tag == '0, "read forward carries no tag");
             check(!fwd_supersede_valid && fwd_supersede_entry == '0, "read forward supersedes nothing");
           end
+          lines[p.line].in_flight--;
+          pending.delete(key);
+        end
+      end
+      if (rd_valid && rd_ready) begin
+        logic [21:0] key;
+        key = key_of(rd_requester, rd_seq);
+        forwards_seen++;
+        reads_forwarded++;
+        if (!pending.exists(key)) begin
+          check(0, $sformatf("read forward of unknown request %h", key));
+        end else begin
+          pending_t p;
+          p = pending[key];
+          last_latency = cycle - p.accept_cycle;
+          check(p.expect_code == 0, $sformatf("read or flush %h forwarded, expected outcome %0d", key, p.expect_code));
+          check(rd_line == p.line && rd_kind == p.kind && rd_kind != KIND_WRITE, $sformatf("read forward fields of %h", key));
           lines[p.line].in_flight--;
           pending.delete(key);
         end
@@ -372,6 +393,36 @@ module tb_tracker_dev;
         if (pending_mismatches < 5)
           $display("FAIL at cycle %0d: %0d writes counted as pending, %0d in flight", cycle, dut.writes_pending, expected);
         pending_mismatches++;
+      end
+    end
+  end
+
+  // Every read pushed into the read forward queue has had its decide pulse in the
+  // same cycle or before, and at most two decided reads wait for their push.
+  longint decides_total = 0;
+  longint pushes_total  = 0;
+  int     decide_misses = 0;
+  longint decide_cycle = -1;
+  longint push_cycle = -1;
+  longint read_visible_cycle = -1;
+  bit     read_was_visible = 0;
+
+  always @(negedge clk) begin
+    if (reset) begin
+      decides_total   = 0;
+      pushes_total    = 0;
+      reads_forwarded = 0;
+    end else begin
+      decides_total += rd_decide;
+      pushes_total  += dut.u_forward_read.push;
+      if (rd_decide) decide_cycle = cycle;
+      if (dut.u_forward_read.push) push_cycle = cycle;
+      if (rd_valid && !read_was_visible) read_visible_cycle = cycle;
+      read_was_visible = rd_valid;
+      if (decides_total < pushes_total || decides_total > pushes_total + 2) begin
+        if (decide_misses < 5)
+          $display("FAIL at cycle %0d: %0d decide pulses against %0d reads pushed", cycle, decides_total, pushes_total);
+        decide_misses++;
       end
     end
   end
@@ -658,6 +709,10 @@ module tb_tracker_dev;
     check(forwards_seen == 1 && count_lookups == 1, "read of an empty table is forwarded");
     check(last_latency <= 6, $sformatf("read latency on an empty bucket is %0d cycles", last_latency));
     $display("  latency of a read on an empty bucket: %0d cycles", last_latency);
+    $display("  decide pulse in cycle %0d, push in cycle %0d, read visible on rd_* in cycle %0d", decide_cycle,
+             push_cycle, read_visible_cycle);
+    check(decide_cycle >= 0 && decide_cycle <= push_cycle && decide_cycle < read_visible_cycle,
+          "decide pulse comes no later than the push and before the read is visible");
 
     queue_request(KIND_WRITE, line);
     drain("first write");
@@ -856,6 +911,24 @@ module tb_tracker_dev;
     for (int i = 1; i < 16; i++) queue_ack(lines[extra[i]].queue[0].tag);
     drain("overflow acknowledgments");
     check(request_queue.size() == 0, "requests resume once the overflow list drains");
+  endtask
+
+  // The write forward queue holds far more than the 16 entries of the read forward
+  // queue, so writes keep being taken while port transmit takes nothing.
+  task automatic test_write_queue();
+    int inserts;
+    $display("test: write forward queue holds writes while the port is stopped");
+    restart();
+    hold_forward = 1;
+    inserts = int'(count_inserts);
+    for (int i = 0; i < 100; i++) queue_request(KIND_WRITE, line_in_bucket(11'(20 * i), 28'h0D0000 + 28'(i)));
+    wait_cycles(1500);
+    $display("  %0d writes taken with the write forward port stopped", int'(count_inserts) - inserts);
+    check(int'(count_inserts) - inserts == 100 && request_queue.size() == 0,
+          "a hundred writes taken while the write forward port is stopped");
+    hold_forward = 0;
+    drain("writes held in the write forward queue");
+    check(forwards_seen == 100, $sformatf("every held write forwarded once (%0d)", forwards_seen));
   endtask
 
   task automatic test_latency_and_rate();
@@ -1108,11 +1181,15 @@ module tb_tracker_dev;
     test_forty_writes();
     test_full_bucket();
     test_ecc();
+    test_write_queue();
     test_latency_and_rate();
     test_rates();
     if (!$value$plusargs("operations=%d", operations)) operations = 4000;
     test_random(operations);
 
+    check(decide_misses == 0 && decides_total == pushes_total && pushes_total == reads_forwarded,
+          $sformatf("one decide pulse for each read pushed, none after its push (%0d misses, %0d pulses, %0d pushes)",
+                    decide_misses, decides_total, pushes_total));
     check(pending_mismatches == 0, $sformatf("count of writes waiting for an entry right in every cycle (%0d misses)",
                                              pending_mismatches));
     $display("supersede fields of %0d forwarded writes checked, %0d naming an older write", supersedes_checked,

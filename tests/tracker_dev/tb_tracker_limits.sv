@@ -123,6 +123,12 @@ module tb_tracker_limits;
           tag_of[n] = fwd_tag;
         end
       end
+      if (rd_valid && rd_ready) begin
+        int n;
+        n = int'(rd_seq) * 64 + int'(rd_requester);
+        forwards++;
+        forward_at[n] = cycle;
+      end
       if (stall_valid && stall_ready) stalls++;
       if (done_valid && done_ready) begin
         int n;

@@ -144,6 +144,7 @@ module tb_tracker_supersede;
     forever begin
       @(negedge clk);
       fwd_ready   = !random_ready || $urandom_range(0, 3) != 0;
+      rd_ready    = !random_ready || $urandom_range(0, 3) != 0;
       stall_ready = !random_ready || $urandom_range(0, 3) != 0;
       done_ready  = !hold_done && (!random_ready || $urandom_range(0, 3) != 0);
     end
@@ -242,6 +243,12 @@ module tb_tracker_supersede;
                 $sformatf("%s read or flush %h supersedes nothing (valid %b, entry %0d)", origin, key,
                           fwd_supersede_valid, fwd_supersede_entry));
         end
+      end
+      if (!reset && rd_valid && rd_ready) begin
+        logic [21:0] key;
+        key = {rd_requester, rd_seq};
+        forward_cycle[key] = cycle;
+        unresolved--;
       end
       if (!reset && stall_valid && stall_ready) begin
         logic [21:0] key;

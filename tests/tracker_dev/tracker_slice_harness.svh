@@ -26,6 +26,14 @@
   logic [21:0] fwd_tag;
   logic [1:0]  fwd_class;
 
+  logic        rd_valid;
+  logic        rd_ready = 1'b1;
+  logic [1:0]  rd_kind;
+  logic [5:0]  rd_requester;
+  logic [15:0] rd_seq;
+  logic [39:0] rd_line;
+  logic        rd_decide;
+
   logic        stall_valid;
   logic        stall_ready = 1'b1;
   logic [1:0]  stall_kind;
