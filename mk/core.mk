@@ -10,7 +10,7 @@ YOSYS     ?= yosys
 NEXTPNR   ?= nextpnr-ecp5
 
 # Sources of each unit, package first
-core_sources_classifier     := rtl/core/request_decoder.sv rtl/core/classifier.sv
+core_sources_classifier     := rtl/core/request_decoder.sv rtl/core/payload_copier.sv rtl/core/classifier.sv
 core_sources_response_split := rtl/core/stream_fifo.sv rtl/core/response_split.sv
 core_sources_payload_retention := rtl/common/ecp5_block_ram.sv rtl/common/ram_registered.sv rtl/core/payload_retention.sv
 core_sources = $(PKG_SOURCES) $(or $(core_sources_$(1)),rtl/core/$(1).sv)

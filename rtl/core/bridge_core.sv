@@ -58,6 +58,20 @@ module bridge_core
   logic [1:0][8:0][11:0]  grant_total;
   logic [1:0][1:0]        rf_departed;
 
+  // Header lanes and payload queues of the requester links, read crossings of the fabric links
+  logic [3:0][2:0]        lane_valid;
+  logic [3:0][2:0]        lane_ready;
+  logic [3:0][2:0][95:0]  lane_header;
+  logic [3:0][2:0]        lane_long;
+  logic [3:0][1:0]        payload_queue_valid;
+  logic [3:0][1:0]        payload_queue_ready;
+  logic [3:0][1:0][63:0]  payload_queue_data;
+  logic [3:0][1:0]        payload_queue_last;
+  logic [3:0]             read_valid;
+  logic [3:0]             read_ready;
+  logic [3:0][95:0]       read_header;
+  logic [3:0]             read_decide;
+
   // Epoch
   // The epoch survives a core reset and advances when one ends, so that
   // acknowledgments of writes sent before it are stale. A whole-bridge reset
@@ -117,38 +131,38 @@ module bridge_core
   logic [1:0]            slice_tables_ready;
   logic [1:0]            protocol_error;
 
-  // Reads and flushes that each slice forwards to the read crossing of its fabric link
-  logic [1:0]        slice_read_valid;
-  logic [1:0]        slice_read_ready;
-  logic [1:0][95:0]  slice_read_header;
-  logic [1:0]        slice_read_decide;
-
   // Link endpoints
   for (genvar link = 0; link < 4; link++) begin : g_link
     localparam int KIND = link < 2 ? 0 : 1;
     logic [1:0]        rf_return;
     logic [1:0]        rf_departed_out;
     logic [8:0][11:0]  grant;
-    logic              read_valid, read_ready, read_decide;
-    logic [95:0]       read_header;
 
     if (link < 2) begin : g_requester
       assign rf_return   = {rf_departed[1][link], rf_departed[0][link]};
       assign grant       = grant_total[link];
-      assign read_valid  = 1'b0;
-      assign read_header = '0;
-      assign read_decide = 1'b0;
+      assign rxq_ready[link]   = '0;
+      assign read_valid[link]  = 1'b0;
+      assign read_header[link] = '0;
+      assign read_decide[link] = 1'b0;
+
+      // Requester links have no read crossing
+      logic unused_read_ready;
+      assign unused_read_ready = read_ready[link];
     end else begin : g_fabric
       assign rf_return   = 2'b00;
       assign grant       = '0;
       assign rf_departed[link - 2] = rf_departed_out;
-      assign read_valid  = slice_read_valid[link - 2];
-      assign read_header = slice_read_header[link - 2];
-      assign read_decide = slice_read_decide[link - 2];
-      assign slice_read_ready[link - 2] = read_ready;
+      assign lane_ready[link]          = '0;
+      assign payload_queue_ready[link] = '0;
+
+      // Fabric links have no header lanes or payload queues
+      logic unused_lanes;
+      assign unused_lanes = ^{lane_valid[link], lane_header[link], lane_long[link], payload_queue_valid[link],
+                              payload_queue_data[link], payload_queue_last[link]};
     end
 
-    link_endpoint #(.KIND(KIND)) u_link (
+    link_endpoint #(.KIND(KIND), .LINK(1'(link))) u_link (
       .rx_clk           (rx_clk[link]),
       .rx_reset         (rx_reset[link]),
       .rx_bits          (rx_bits[link]),
@@ -166,10 +180,18 @@ module bridge_core
       .txq_data         (txq_data[link]),
       .txq_last         (txq_last[link]),
       .txq_class        (txq_class[link]),
-      .read_valid       (read_valid),
-      .read_ready       (read_ready),
-      .read_header      (read_header),
-      .read_decide      (read_decide),
+      .lane_valid       (lane_valid[link]),
+      .lane_ready       (lane_ready[link]),
+      .lane_header      (lane_header[link]),
+      .lane_long        (lane_long[link]),
+      .payload_valid    (payload_queue_valid[link]),
+      .payload_ready    (payload_queue_ready[link]),
+      .payload_data     (payload_queue_data[link]),
+      .payload_last     (payload_queue_last[link]),
+      .read_valid       (read_valid[link]),
+      .read_ready       (read_ready[link]),
+      .read_header      (read_header[link]),
+      .read_decide      (read_decide[link]),
       .grant_total_core (grant),
       .rf_return_tx     (rf_return),
       .rf_departed_tx   (rf_departed_out),
@@ -199,6 +221,7 @@ module bridge_core
   logic [1:0][1:0][31:0] payload_data;
   logic [1:0]            slot_free_valid;
   logic [1:0][5:0]       slot_free_slot;
+  logic [1:0][1:0][63:0] slot_filled;
   logic [1:0][8:0]       transmit_address;
   logic [1:0][1:0][31:0] transmit_data;
   logic [1:0]            transmit_reading;
@@ -225,6 +248,7 @@ module bridge_core
   logic [1:0][1:0]       write_return;
   logic [1:0]            fence_return;
   logic [1:0][2:0]       queue_return;
+  logic [1:0][1:0]       payload_return;
   logic [1:0][1:0]       write_dropped;
 
   // Freed writes, indexed by port
@@ -276,10 +300,14 @@ module bridge_core
       .rst                  (core_reset),
       .counter_reset        (bridge_reset),
       .epoch                (epoch),
-      .rxq_valid            (rxq_valid[link]),
-      .rxq_ready            (rxq_ready[link]),
-      .rxq_data             (rxq_data[link]),
-      .rxq_last             (rxq_last[link]),
+      .lane_valid           (lane_valid[link]),
+      .lane_ready           (lane_ready[link]),
+      .lane_header          (lane_header[link]),
+      .lane_long            (lane_long[link]),
+      .payload_valid        (payload_queue_valid[link]),
+      .payload_ready        (payload_queue_ready[link]),
+      .payload_data         (payload_queue_data[link]),
+      .payload_last         (payload_queue_last[link]),
       .request_valid        (request_valid[link]),
       .request_ready        (request_ready[link]),
       .request_kind         (request_kind[link]),
@@ -291,6 +319,7 @@ module bridge_core
       .payload_read_data    (payload_data[link]),
       .slot_free_valid      (slot_free_valid_here),
       .slot_free_slot       (slot_free_slot),
+      .slot_filled          (slot_filled[link]),
       .query_requester      (query_requester[link]),
       .query_seq            (query_seq[link]),
       .query_in_window      (query_in_window[link]),
@@ -301,6 +330,7 @@ module bridge_core
       .fence_requester      (fence_requester[link]),
       .fence_seq            (fence_seq[link]),
       .credit_return        (queue_return[link]),
+      .payload_return       (payload_return[link]),
       .protocol_error       (protocol_error[link]),
       .write_dropped        (write_dropped[link]),
       .count_reads          (classifier_counters[link][0]),
@@ -365,6 +395,7 @@ module bridge_core
       .clk          (core_clk),
       .rst          (core_reset),
       .queue_return (queue_return[link]),
+      .payload_return (payload_return[link]),
       .write_return  (write_return[link]),
       .write_dropped (write_dropped[link]),
       .fence_return (fence_return[link]),
@@ -398,10 +429,6 @@ module bridge_core
     logic [6:0]  fwd_stall_index;
     logic        fwd_supersede_valid;
     logic [11:0] fwd_supersede_entry;
-    logic [1:0]  rd_kind;
-    logic [5:0]  rd_requester;
-    logic [15:0] rd_seq;
-    logic [39:0] rd_line;
     logic        delete_valid;
     logic [11:0] delete_entry;
     logic        send_valid;
@@ -439,6 +466,24 @@ module bridge_core
     logic [31:0] stall_read_data;
     logic        stall_free_valid;
     logic [6:0]  stall_free_index;
+    logic        rd_valid;
+    logic        rd_ready;
+    logic [1:0]  rd_kind;
+    logic [5:0]  rd_requester;
+    logic [15:0] rd_seq;
+    logic [39:0] rd_line;
+    logic        rd_decide;
+    logic [63:0] port_slot_filled;
+
+    // Merge the filled flags of both classifiers, whose slots carry the link in bit 5
+    assign port_slot_filled = slot_filled[0][port] | slot_filled[1][port];
+
+    // Send new reads and flushes to the fabric link's read crossing
+    assign read_valid[LINK]  = rd_valid;
+    assign read_header[LINK] = {24'd0, rd_line, rd_seq, 2'b00, rd_requester, 4'h0,
+                                rd_kind == KIND_FLUSH ? MSG_FLUSH : MSG_READ};
+    assign read_decide[LINK] = rd_decide;
+    assign rd_ready          = read_ready[LINK];
 
     port_router u_router (
       .clk                (core_clk),
@@ -504,13 +549,13 @@ module bridge_core
       .fwd_stall_index         (fwd_stall_index),
       .fwd_supersede_valid     (fwd_supersede_valid),
       .fwd_supersede_entry     (fwd_supersede_entry),
-      .rd_valid                (slice_read_valid[port]),
-      .rd_ready                (slice_read_ready[port]),
+      .rd_valid                (rd_valid),
+      .rd_ready                (rd_ready),
       .rd_kind                 (rd_kind),
       .rd_requester            (rd_requester),
       .rd_seq                  (rd_seq),
       .rd_line                 (rd_line),
-      .rd_decide               (slice_read_decide[port]),
+      .rd_decide               (rd_decide),
       .stall_valid             (stall_valid),
       .stall_ready             (stall_ready),
       .stall_kind              (stall_kind),
@@ -555,8 +600,6 @@ module bridge_core
 
     assign slice_counters[port][7] = 32'(slice_entries[port]);
 
-    assign slice_read_header[port] = {24'd0, rd_line, rd_seq, 2'b00, rd_requester, 4'd0,
-                                      rd_kind == KIND_FLUSH ? MSG_FLUSH : MSG_READ};
 
     stall_queue u_stall (
       .clk                (core_clk),
@@ -579,7 +622,7 @@ module bridge_core
       .copy_free_valid    (copy_free_valid[port]),
       .copy_free_slot     (copy_free_slot[port]),
       .copy_free_grant    (!transmit_free_valid[port]),
-      .slot_filled        ('1),
+      .slot_filled        (port_slot_filled),
       .examine_start      (examine_start),
       .examine_node       (examine_node),
       .examine_end        (examine_end),
@@ -620,6 +663,7 @@ module bridge_core
       .slot_free_valid      (transmit_free_valid[port]),
       .slot_free_slot       (transmit_free_slot[port]),
       .payload_reading      (transmit_reading[port]),
+      .slot_filled          (port_slot_filled),
       .stall_read_address   (stall_read_address),
       .stall_read_data      (stall_read_data),
       .stall_free_valid     (stall_free_valid),

@@ -9,11 +9,15 @@ module classifier
   input  logic             counter_reset,
   input  logic [1:0]       epoch,
 
-  // receive queues of the requester link
-  input  logic [2:0]       rxq_valid,
-  output logic [2:0]       rxq_ready,
-  input  logic [2:0][31:0] rxq_data,
-  input  logic [2:0]       rxq_last,
+  // header lanes and payload queues of the requester link
+  input  logic [2:0]       lane_valid,
+  output logic [2:0]       lane_ready,
+  input  logic [2:0][95:0] lane_header,
+  input  logic [2:0]       lane_long,
+  input  logic [1:0]       payload_valid,
+  output logic [1:0]       payload_ready,
+  input  logic [1:0][63:0] payload_data,
+  input  logic [1:0]       payload_last,
 
   // requests, one stream per fabric port
   output logic [1:0]       request_valid,
@@ -29,6 +33,7 @@ module classifier
   output logic [1:0][31:0] payload_read_data,
   input  logic [1:0]       slot_free_valid,
   input  logic [1:0][5:0]  slot_free_slot,
+  output logic [1:0][63:0] slot_filled,
 
   // frontier window query
   output logic [4:0]       query_requester,
@@ -44,6 +49,7 @@ module classifier
   output logic [15:0]      fence_seq,
 
   output logic [2:0]       credit_return,
+  output logic [1:0]       payload_return,
   output logic             protocol_error,
   output logic [1:0]       write_dropped,
 
@@ -57,34 +63,44 @@ module classifier
   output logic [31:0]      count_slot_waits
 );
 
-  // Port queue decoders
-  logic [1:0]       query_valid;
+  // Port lanes
+  logic [1:0]       query_want_next;
+  logic [1:0][4:0]  query_requester_next;
+  logic [1:0][15:0] query_seq_next;
+  logic [1:0]       query_grant_next;
   logic [1:0]       query_grant;
-  logic [1:0][4:0]  port_query_requester;
-  logic [1:0][15:0] port_query_seq;
-  logic [1:0]       frame_popped;
-  logic [1:0]       read_accepted;
-  logic [1:0]       flush_accepted;
-  logic [1:0]       write_accepted;
+  logic             query_window_ok;
+  logic [1:0]       job_push;
+  logic [1:0]       job_skip;
+  logic [1:0]       job_credit;
+  logic [1:0][4:0]  job_slot;
+  logic [1:0]       job_done;
+  logic [1:0]       header_return;
+  logic [1:0]       read_taken;
+  logic [1:0]       flush_taken;
+  logic [1:0]       write_taken;
   logic [1:0]       message_dropped;
   logic [1:0]       window_error;
   logic [1:0]       slot_wait;
+  logic [1:0][31:0] filled;
+
+  assign query_window_ok = query_set && query_in_window;
 
   for (genvar p = 0; p < 2; p++) begin : g_port
     request_decoder #(.LINK(LINK), .PORT(1'(p))) decoder (
       .clk,
       .rst,
       .epoch,
-      .rxq_valid            (rxq_valid[p]),
-      .rxq_ready            (rxq_ready[p]),
-      .rxq_data             (rxq_data[p]),
-      .rxq_last             (rxq_last[p]),
-      .query_valid          (query_valid[p]),
+      .lane_valid           (lane_valid[p]),
+      .lane_ready           (lane_ready[p]),
+      .lane_header          (lane_header[p]),
+      .lane_long            (lane_long[p]),
+      .query_want_next      (query_want_next[p]),
+      .query_requester_next (query_requester_next[p]),
+      .query_seq_next       (query_seq_next[p]),
+      .query_grant_next     (query_grant_next[p]),
       .query_grant          (query_grant[p]),
-      .query_requester      (port_query_requester[p]),
-      .query_seq            (port_query_seq[p]),
-      .query_in_window,
-      .query_set,
+      .query_window_ok,
       .request_valid        (request_valid[p]),
       .request_ready        (request_ready[p]),
       .request_kind         (request_kind[p]),
@@ -92,128 +108,114 @@ module classifier
       .request_seq          (request_seq[p]),
       .request_line         (request_line[p]),
       .request_slot         (request_slot[p]),
-      .payload_read_address (payload_read_address[p]),
-      .payload_read_data    (payload_read_data[p]),
       .slot_free_valid      (slot_free_valid[p]),
       .slot_free_slot       (slot_free_slot[p]),
-      .frame_popped         (frame_popped[p]),
-      .read_accepted        (read_accepted[p]),
-      .flush_accepted       (flush_accepted[p]),
-      .write_accepted       (write_accepted[p]),
+      .job_push             (job_push[p]),
+      .job_skip             (job_skip[p]),
+      .job_credit           (job_credit[p]),
+      .job_slot             (job_slot[p]),
+      .job_done             (job_done[p]),
+      .header_return        (header_return[p]),
+      .read_taken           (read_taken[p]),
+      .flush_taken          (flush_taken[p]),
+      .write_taken          (write_taken[p]),
       .message_dropped      (message_dropped[p]),
       .window_error         (window_error[p]),
       .slot_wait            (slot_wait[p])
     );
+
+    payload_copier #(.LINK(LINK)) copier (
+      .clk,
+      .rst,
+      .job_push             (job_push[p]),
+      .job_skip             (job_skip[p]),
+      .job_credit           (job_credit[p]),
+      .job_slot             (job_slot[p]),
+      .job_done             (job_done[p]),
+      .payload_valid        (payload_valid[p]),
+      .payload_ready        (payload_ready[p]),
+      .payload_data         (payload_data[p]),
+      .payload_last         (payload_last[p]),
+      .payload_read_address (payload_read_address[p]),
+      .payload_read_data    (payload_read_data[p]),
+      .slot_free_valid      (slot_free_valid[p]),
+      .slot_free_slot       (slot_free_slot[p]),
+      .slot_filled          (filled[p]),
+      .payload_return       (payload_return[p])
+    );
+
+    assign slot_filled[p] = LINK ? {filled[p], 32'd0} : {32'd0, filled[p]};
   end
 
-  // Share the query port, alternating when both decoders ask. The chosen requester and
-  // sequence are registered, so the frontier's answer arrives in the next cycle.
-  logic       query_turn;
-  logic [1:0] query_pick;
+  // Share the frontier's query port between the two lanes. The grant is decided a cycle
+  // ahead from the headers entering the decoders, and a write that loses is held for
+  // one cycle. The loser always wins the next conflict.
+  logic query_turn;
 
-  assign query_pick[0] = query_valid[0] && !query_grant[0] &&
-                         (!query_valid[1] || query_grant[1] || !query_turn);
-  assign query_pick[1] = query_valid[1] && !query_grant[1] && !query_pick[0];
+  assign query_grant_next[0] = query_want_next[0] && (!query_want_next[1] || !query_turn);
+  assign query_grant_next[1] = query_want_next[1] && !query_grant_next[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       query_turn  <= 1'b0;
       query_grant <= '0;
     end else begin
-      query_grant <= query_pick;
-      if (|query_pick) query_turn <= query_pick[0];
+      query_grant <= query_grant_next;
+      if (&query_want_next) query_turn <= !query_turn;
     end
-    if (query_pick[1]) begin
-      query_requester <= port_query_requester[1];
-      query_seq       <= port_query_seq[1];
-    end else if (query_pick[0]) begin
-      query_requester <= port_query_requester[0];
-      query_seq       <= port_query_seq[0];
+    if (query_grant_next[1]) begin
+      query_requester <= query_requester_next[1];
+      query_seq       <= query_seq_next[1];
+    end else begin
+      query_requester <= query_requester_next[0];
+      query_seq       <= query_seq_next[0];
     end
   end
 
-  // Fence queue
-  logic [1:0]  fence_word_index;
-  logic [31:0] fence_word0;
-  logic        fence_discard;
-  logic        fence_pop;
-  logic        fence_popped;
-  logic        fence_accepted;
-  logic        set_accepted;
-  logic        fence_dropped;
-  logic        fence_stale;
+  // Fence lane
+  logic fence_pop;
+  logic fence_stale;
+  logic fence_kept;
+  logic fence_return_now;
+  logic fence_accepted;
+  logic set_accepted;
+  logic fence_dropped;
 
-  logic [3:0]  fence_type;
-  logic [5:0]  fence_head_requester;
+  logic [3:0] fence_type;
 
-  assign fence_type           = fence_word0[3:0];
-  assign fence_head_requester = fence_word0[13:8];
-  assign fence_stale          = fence_word0[5:4] != epoch;
+  assign lane_ready[2] = !rst && !fence_valid;
+  assign fence_pop     = lane_valid[2] && lane_ready[2];
+  assign fence_type    = lane_header[2][3:0];
+  assign fence_stale   = lane_header[2][5:4] != epoch;
+  assign fence_kept    = !fence_stale && !lane_long[2] && lane_header[2][13] == LINK &&
+                         (fence_type == MSG_FENCE || fence_type == MSG_FRONTIER_SET);
 
   logic unused_fence_bits;
-  assign unused_fence_bits = ^{fence_word0[7:6], fence_word0[15:14]};
-
-  // Take the last word only into an empty fence register, so the frontier's ready does
-  // not reach the receive queue
-  assign rxq_ready[2] = !rst && (fence_discard || fence_word_index != 2'd2 || !fence_valid);
-  assign fence_pop    = rxq_valid[2] && rxq_ready[2];
-
-  // Return no credit for a frame of an old epoch, the same as in the port queues
-  logic fence_discard_stale;
+  assign unused_fence_bits = ^{lane_header[2][95:32], lane_header[2][15:14], lane_header[2][7:6]};
 
   always_ff @(posedge clk) begin
-    fence_popped   <= fence_pop && rxq_last[2] &&
-                      !(fence_word_index == 2'd2 && !fence_discard && fence_stale) &&
-                      !(fence_discard && fence_discard_stale);
-    fence_accepted <= 1'b0;
-    set_accepted   <= 1'b0;
-    fence_dropped  <= 1'b0;
-
     if (rst) begin
-      fence_word_index    <= '0;
-      fence_discard       <= 1'b0;
-      fence_discard_stale <= 1'b0;
-      fence_valid         <= 1'b0;
+      fence_valid      <= 1'b0;
+      fence_return_now <= 1'b0;
+      fence_accepted   <= 1'b0;
+      set_accepted     <= 1'b0;
+      fence_dropped    <= 1'b0;
     end else begin
       if (fence_valid && fence_ready) fence_valid <= 1'b0;
-
-      // Consume the rest of an overlong frame
-      if (fence_discard) begin
-        if (fence_pop && rxq_last[2]) fence_discard <= 1'b0;
-      end else if (fence_pop) begin
-        fence_word_index <= fence_word_index + 2'd1;
-        if (fence_word_index == 2'd0) fence_word0 <= rxq_data[2];
-
-        if (fence_word_index != 2'd2) begin
-          if (rxq_last[2]) begin
-            fence_word_index <= '0;
-            fence_dropped    <= 1'b1;
-          end
-        end else begin
-          fence_word_index <= '0;
-          if (fence_stale) begin
-            fence_dropped       <= 1'b1;
-            fence_discard       <= !rxq_last[2];
-            fence_discard_stale <= 1'b1;
-          end else if (rxq_last[2] && fence_head_requester[5] == LINK &&
-              (fence_type == MSG_FENCE || fence_type == MSG_FRONTIER_SET)) begin
-            fence_valid     <= 1'b1;
-            fence_set       <= fence_type == MSG_FRONTIER_SET;
-            fence_requester <= fence_head_requester[4:0];
-            fence_seq       <= fence_word0[31:16];
-            fence_accepted  <= fence_type == MSG_FENCE;
-            set_accepted    <= fence_type == MSG_FRONTIER_SET;
-          end else begin
-            fence_dropped       <= 1'b1;
-            fence_discard       <= !rxq_last[2];
-            fence_discard_stale <= 1'b0;
-          end
-        end
-      end
+      if (fence_pop && fence_kept) fence_valid <= 1'b1;
+      fence_return_now <= fence_pop && !fence_stale;
+      fence_accepted   <= fence_pop && fence_kept && fence_type == MSG_FENCE;
+      set_accepted     <= fence_pop && fence_kept && fence_type == MSG_FRONTIER_SET;
+      fence_dropped    <= fence_pop && !fence_kept;
+    end
+    if (fence_pop) begin
+      fence_set       <= fence_type == MSG_FRONTIER_SET;
+      fence_requester <= lane_header[2][12:8];
+      fence_seq       <= lane_header[2][31:16];
     end
   end
 
-  assign credit_return = {fence_popped, frame_popped};
+  assign credit_return = {fence_return_now, header_return};
 
   // Raise the interrupt for a write outside its window
   always_ff @(posedge clk)
@@ -221,9 +223,7 @@ module classifier
     else     protocol_error <= |window_error;
 
   // Return the write-entry credit of a dropped write
-  always_ff @(posedge clk)
-    if (rst) write_dropped <= '0;
-    else     write_dropped <= window_error;
+  assign write_dropped = window_error;
 
   // Event counters, cleared by the whole-bridge reset only
   always_ff @(posedge clk) begin
@@ -237,9 +237,9 @@ module classifier
       count_window_errors <= '0;
       count_slot_waits    <= '0;
     end else if (!rst) begin
-      count_reads         <= count_reads + 32'(read_accepted[0]) + 32'(read_accepted[1]);
-      count_flushes       <= count_flushes + 32'(flush_accepted[0]) + 32'(flush_accepted[1]);
-      count_writes        <= count_writes + 32'(write_accepted[0]) + 32'(write_accepted[1]);
+      count_reads         <= count_reads + 32'(read_taken[0]) + 32'(read_taken[1]);
+      count_flushes       <= count_flushes + 32'(flush_taken[0]) + 32'(flush_taken[1]);
+      count_writes        <= count_writes + 32'(write_taken[0]) + 32'(write_taken[1]);
       count_fences        <= count_fences + 32'(fence_accepted);
       count_frontier_sets <= count_frontier_sets + 32'(set_accepted);
       count_dropped       <= count_dropped + 32'(message_dropped[0]) + 32'(message_dropped[1]) +

@@ -4,6 +4,7 @@ module credit_totals (
   input  logic            rst,
 
   input  logic [2:0]      queue_return,
+  input  logic [1:0]      payload_return,
   input  logic [1:0]      write_return,
   input  logic [1:0]      write_dropped,
   input  logic            fence_return,
@@ -22,7 +23,8 @@ module credit_totals (
       write_total <= '{12'd2047, 12'd2047};
       fence_total <= 12'd16;
     end else begin
-      for (int i = 0; i < 3; i++) queue_total[i] <= queue_total[i] + 12'(queue_return[i]);
+      for (int i = 0; i < 2; i++) queue_total[i] <= queue_total[i] + 12'(queue_return[i]) + 12'(payload_return[i]);
+      queue_total[2] <= queue_total[2] + 12'(queue_return[2]);
       for (int i = 0; i < 2; i++) write_total[i] <= write_total[i] + 12'(write_return[i]) + 12'(write_dropped[i]);
       fence_total <= fence_total + 12'(fence_return);
     end

@@ -1,5 +1,10 @@
 // Port request router
-module port_router (
+module port_router
+  import bridge_pkg::*;
+#(
+  parameter int TOKENS       = 2,
+  parameter int TOKEN_PERIOD = 29
+) (
   input  logic             clk,
   input  logic             rst,
 
@@ -28,93 +33,101 @@ module port_router (
 
   localparam int REQUEST_BITS = 70;
 
-  // Arbitration stage: the routed register and one spare register per input. An input
-  // is ready when its spare is empty, and that flag is a register, so neither a ready
-  // from the slice side nor the other input's valid reaches a classifier.
+  // Input spares. An input is ready while its spare is empty, and that flag is a register,
+  // so neither the slice's ready nor the other input's valid reaches a classifier.
   logic [1:0][REQUEST_BITS-1:0] incoming;
   logic [1:0][REQUEST_BITS-1:0] spare;
+  logic [1:0][REQUEST_BITS-1:0] head;
   logic [1:0]                   spare_valid;
-  logic [1:0]                   spare_empty;
   logic [1:0]                   spare_next;
   logic [1:0]                   offered;
+  logic [1:0]                   head_valid;
+  logic [1:0]                   head_paced;
   logic [1:0]                   candidate;
   logic                         last_grant;
-  logic                         load;
   logic                         grant;
-  logic                         routed_valid;
-  logic                         routed_ready;
-  logic [REQUEST_BITS-1:0]      routed;
+  logic                         pick;
 
   for (genvar i = 0; i < 2; i++) begin : g_incoming
     assign incoming[i] = {in_kind[i], in_requester[i], in_seq[i], in_line[i], in_slot[i]};
   end
 
-  // An input offers only while its spare is empty, so its spare is always the older request
-  assign in_ready  = rst ? 2'b00 : spare_empty;
-  assign offered   = in_valid & in_ready;
-  assign candidate = spare_valid | offered;
+  assign in_ready = rst ? 2'b00 : ~spare_valid;
+  assign offered  = in_valid & in_ready;
 
-  // Alternate between the inputs when both have a request
-  assign load  = !routed_valid || routed_ready;
-  assign grant = candidate[1] && (!candidate[0] || !last_grant);
+  // Pace reads and flushes
+  logic [1:0][1:0] tokens;
+  logic [1:0][4:0] token_timer;
 
-  // Park an offered request that does not go on, release a spare that does
+  for (genvar i = 0; i < 2; i++) begin : g_head
+    assign head[i]       = spare_valid[i] ? spare[i] : incoming[i];
+    assign head_valid[i] = spare_valid[i] || offered[i];
+    assign head_paced[i] = head[i][REQUEST_BITS-1 -: 2] != KIND_WRITE && tokens[i] == 2'd0;
+    assign candidate[i]  = head_valid[i] && !head_paced[i];
+  end
+
+  // Output stage: the request register and one spare. The slice decides its ready late in
+  // the cycle, so its ready reaches only these registers and the choice is made a cycle
+  // ahead from the registered room.
+  logic                    output_spare_valid;
+  logic [REQUEST_BITS-1:0] output_spare;
+  logic                    output_load;
+  logic [REQUEST_BITS-1:0] picked;
+
+  assign output_load = !req_valid || req_ready;
+
+  // Alternate between the inputs when both have a request that may pass
+  assign grant  = candidate[1] && (!candidate[0] || !last_grant);
+  assign pick   = !output_spare_valid && |candidate;
+  assign picked = head[grant];
+
   always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      spare_next[i] = spare_valid[i];
-      if (load && grant == 1'(i)) spare_next[i] = 1'b0;
-      else if (offered[i])        spare_next[i] = 1'b1;
-    end
+    for (int i = 0; i < 2; i++)
+      spare_next[i] = head_valid[i] && !(pick && grant == 1'(i));
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++)
       if (offered[i]) spare[i] <= incoming[i];
 
+    if (output_load)
+      {req_kind, req_requester, req_seq, req_line, req_slot} <= output_spare_valid ? output_spare : picked;
+    if (pick && !output_load) output_spare <= picked;
+
     if (rst) begin
-      routed_valid <= 1'b0;
-      spare_valid  <= '0;
-      spare_empty  <= '0;
-      last_grant   <= 1'b1;
+      spare_valid        <= '0;
+      last_grant         <= 1'b1;
+      req_valid          <= 1'b0;
+      output_spare_valid <= 1'b0;
     end else begin
       spare_valid <= spare_next;
-      spare_empty <= ~spare_next;
-      if (load) begin
-        routed_valid <= |candidate;
-        if (|candidate) begin
-          last_grant <= grant;
-          routed     <= spare_valid[grant] ? spare[grant] : incoming[grant];
-        end
-      end
+      if (pick) last_grant <= grant;
+      if (output_load) req_valid <= output_spare_valid || pick;
+      output_spare_valid <= output_spare_valid ? !output_load : pick && !output_load;
     end
   end
 
-  // Output stage: a skid buffer of the request register and one spare. The slice decides
-  // its ready late in the cycle and sits far from the classifiers, so its ready may only
-  // reach these registers, which can then be placed next to it. This stage adds one cycle.
-  logic                    output_spare_valid;
-  logic                    output_spare_next;
-  logic [REQUEST_BITS-1:0] output_spare;
-  logic                    routed_taken;
-  logic                    output_load;
+  // Refill each link's tokens, one every period while the link is below the limit
+  logic [1:0] token_used;
 
-  assign routed_taken      = routed_valid && routed_ready;
-  assign output_load       = !req_valid || req_ready;
-  assign output_spare_next = output_spare_valid ? !output_load : routed_taken && !output_load;
+  for (genvar i = 0; i < 2; i++) begin : g_pacer
+    assign token_used[i] = pick && grant == 1'(i) && picked[REQUEST_BITS-1 -: 2] != KIND_WRITE;
 
-  always_ff @(posedge clk) begin
-    if (routed_taken) output_spare <= routed;
-    if (output_load)
-      {req_kind, req_requester, req_seq, req_line, req_slot} <= output_spare_valid ? output_spare : routed;
-
-    if (rst) begin
-      req_valid          <= 1'b0;
-      output_spare_valid <= 1'b0;
-      routed_ready       <= 1'b0;
-    end else begin
-      if (output_load) req_valid <= output_spare_valid || routed_taken;
-      output_spare_valid <= output_spare_next;
-      routed_ready       <= !output_spare_next;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        tokens[i]      <= 2'(TOKENS);
+        token_timer[i] <= '0;
+      end else begin
+        if (tokens[i] == 2'(TOKENS) && !token_used[i]) begin
+          token_timer[i] <= '0;
+        end else if (token_timer[i] == 5'(TOKEN_PERIOD - 1)) begin
+          token_timer[i] <= '0;
+          tokens[i]      <= tokens[i] + 2'd1 - 2'(token_used[i]);
+        end else begin
+          token_timer[i] <= token_timer[i] + 5'd1;
+          tokens[i]      <= tokens[i] - 2'(token_used[i]);
+        end
+      end
     end
   end
 

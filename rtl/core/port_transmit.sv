@@ -26,6 +26,7 @@ module port_transmit
   output logic             slot_free_valid,
   output logic [5:0]       slot_free_slot,
   output logic             payload_reading,
+  input  logic [63:0]      slot_filled,
 
   // payload of released writes in the stall queue
   output logic [10:0]      stall_read_address,
@@ -89,6 +90,8 @@ module port_transmit
   logic pop;
   logic issue;
   logic last_word;
+  logic accept;
+  logic payload_filled;
 
   // Output register between the issue stage and the queue
   logic        output_valid;
@@ -99,8 +102,15 @@ module port_transmit
 
   assign pop       = txq_valid && txq_ready;
   assign last_word = word_index == (is_write ? 5'd18 : 5'd2);
-  assign issue     = busy && (queue_count + 3'(stage_valid) + 3'(output_valid) < 3'(DEPTH));
+  assign issue     = busy && (!is_write || released || payload_filled) &&
+                     (queue_count + 3'(stage_valid) + 3'(output_valid) < 3'(DEPTH));
   assign fwd_ready = !rst && !busy;
+  assign accept    = fwd_valid && fwd_ready;
+
+  // Hold a new write until the copier has filled its slot. The flag falls only when this
+  // unit frees the slot, so it is sampled once a cycle from the slot of the next message.
+  always_ff @(posedge clk)
+    payload_filled <= slot_filled[accept ? fwd_slot : slot];
 
   assign payload_read_address = {slot[4:0], 4'(word_index - 5'd3)};
   assign stall_read_address   = {stall_index, payload_read_address[3:0]};
@@ -211,14 +221,11 @@ module port_transmit
   assign txq_supersede_entry = queue_supersede[queue_read_ptr][11:0];
 
   // Counters, one cycle behind their events
-  logic accept;
   logic event_read;
   logic event_flush;
   logic event_write;
   logic event_released;
   logic event_stall;
-
-  assign accept = fwd_valid && fwd_ready;
 
   always_ff @(posedge clk) begin
     event_read     <= accept && fwd_kind == KIND_READ;

@@ -1,4 +1,4 @@
-// Port queue request decoder
+// Header lane request decoder
 module request_decoder
   import bridge_pkg::*;
 #(
@@ -9,17 +9,18 @@ module request_decoder
   input  logic        rst,
   input  logic [1:0]  epoch,
 
-  input  logic        rxq_valid,
-  output logic        rxq_ready,
-  input  logic [31:0] rxq_data,
-  input  logic        rxq_last,
+  input  logic        lane_valid,
+  output logic        lane_ready,
+  input  logic [95:0] lane_header,
+  input  logic        lane_long,
 
-  output logic        query_valid,
+  // window query, granted a cycle ahead by the classifier
+  output logic        query_want_next,
+  output logic [4:0]  query_requester_next,
+  output logic [15:0] query_seq_next,
+  input  logic        query_grant_next,
   input  logic        query_grant,
-  output logic [4:0]  query_requester,
-  output logic [15:0] query_seq,
-  input  logic        query_in_window,
-  input  logic        query_set,
+  input  logic        query_window_ok,
 
   output logic        request_valid,
   input  logic        request_ready,
@@ -29,252 +30,258 @@ module request_decoder
   output logic [39:0] request_line,
   output logic [5:0]  request_slot,
 
-  input  logic [8:0]  payload_read_address,
-  output logic [31:0] payload_read_data,
-
   input  logic        slot_free_valid,
   input  logic [5:0]  slot_free_slot,
 
-  output logic        frame_popped,
-  output logic        read_accepted,
-  output logic        flush_accepted,
-  output logic        write_accepted,
+  // payload jobs for the copier, in lane order
+  output logic        job_push,
+  output logic        job_skip,
+  output logic        job_credit,
+  output logic [4:0]  job_slot,
+  input  logic        job_done,
+
+  output logic        header_return,
+  output logic        read_taken,
+  output logic        flush_taken,
+  output logic        write_taken,
   output logic        message_dropped,
   output logic        window_error,
   output logic        slot_wait
 );
 
-  typedef enum logic [2:0] {
-    S_HEADER,
-    S_CHECK,
-    S_JUDGE,
-    S_SLOT,
-    S_DATA,
-    S_DISCARD
-  } state_t;
+  localparam int DEPTH   = 4;
+  localparam int POINTER = $clog2(DEPTH);
+  localparam int JOBS    = 16;
 
-  state_t      state;
-  logic [1:0]  word_index;
-  logic [3:0]  data_index;
-  logic [31:0] header_word0;
-  logic [31:0] header_word1;
-  logic [5:0]  requester;
-  logic [15:0] seq;
-  logic [39:0] line;
-  logic [4:0]  slot;
-  logic [31:0] free_slots;
-  logic        window_ok;
+  typedef enum logic [1:0] {
+    ACT_FORWARD,
+    ACT_WRITE,
+    ACT_WINDOW_ERROR,
+    ACT_DROP
+  } action_t;
 
-  logic [31:0] payload [512];
+  typedef struct packed {
+    action_t     action;
+    logic        long_frame;
+    logic        credit;
+    logic [1:0]  kind;
+    logic [5:0]  requester;
+    logic [15:0] seq;
+    logic [39:0] line;
+  } entry_t;
 
-  // Decode the completed header from the third word on the bus
-  logic [3:0]  head_type;
-  logic [5:0]  head_requester;
-  logic [15:0] head_seq;
-  logic [39:0] head_line;
-  logic        head_owned;
+  // Decode stage
+  logic        decode_valid;
+  logic        decode_query;
+  logic        decode_long;
+  logic [3:0]  decode_type;
+  logic [1:0]  decode_mark;
+  logic [5:0]  decode_requester;
+  logic [15:0] decode_seq;
+  logic [39:0] decode_line;
+  logic        decode_hold;
+  logic        decode_advance;
+  logic        lane_pop;
 
-  assign head_type      = header_word0[3:0];
-  assign head_requester = header_word0[13:8];
-  assign head_seq       = header_word0[31:16];
-  assign head_line      = {rxq_data[7:0], header_word1};
-  assign head_owned     = head_requester[5] == LINK && port_of(head_line) == PORT;
+  // Window stage: the head register, which faces the router, and a queue behind it
+  entry_t             head;
+  logic               head_valid;
+  logic               head_pop;
+  entry_t             window_entry [DEPTH];
+  logic [POINTER-1:0] window_write_ptr;
+  logic [POINTER-1:0] window_read_ptr;
+  logic [POINTER:0]   window_count;
 
-  // A request sent before the host saw the last EPOCH carries the old epoch in H[5:4]. Its
-  // credits belong to the counts the host discarded at EPOCH, so it is dropped and returns none.
-  logic head_stale;
-  assign head_stale = header_word0[5:4] != epoch;
+  // Long frames taken from the lane whose payload the copier has not finished
+  logic [4:0]  jobs_open;
 
-  logic unused_reserved;
-  assign unused_reserved = ^{header_word0[7:6], header_word0[15:14]};
+  assign lane_pop       = lane_valid && lane_ready;
+  assign decode_hold    = decode_valid && decode_query && !query_grant;
+  assign decode_advance = decode_valid && !decode_hold;
 
-  // Pick the lowest free payload slot a cycle ahead. Two slots are never taken in
-  // consecutive cycles, so the registered choice is still free when it is used.
+  // Predict the decode register of the next cycle
+  logic lane_query;
+  logic decode_valid_next;
+
+  assign lane_query = lane_long && lane_header[3:0] == MSG_WRITE && lane_header[5:4] == epoch;
+
+  assign decode_valid_next    = lane_pop || decode_hold;
+  assign query_want_next      = lane_pop ? lane_query : decode_hold;
+  assign query_requester_next = lane_pop ? lane_header[12:8] : decode_requester[4:0];
+  assign query_seq_next       = lane_pop ? lane_header[31:16] : decode_seq;
+
+  // Open the lane only when the next header can never be held in the decoder and
+  // finds room in the window queue and the job queue. The ready is a register, so no
+  // handshake of this cycle reaches the lane.
+  logic             head_open;
+  logic             head_valid_next;
+  logic             window_push;
+  logic             window_take;
+  logic [POINTER:0] window_count_next;
+  logic [4:0]       jobs_open_next;
+  logic             hold_next;
+
+  assign head_open         = !head_valid || head_pop;
+  assign window_take       = head_open && window_count != '0;
+  assign window_push       = decode_advance && !(head_open && window_count == '0);
+  assign head_valid_next   = head_open ? window_count != '0 || decode_advance : 1'b1;
+  assign window_count_next = window_count + (POINTER+1)'(window_push) - (POINTER+1)'(window_take);
+  assign jobs_open_next    = jobs_open + 5'(lane_pop && lane_long) - 5'(job_done);
+  assign hold_next         = query_want_next && !query_grant_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) lane_ready <= 1'b0;
+    else     lane_ready <= !hold_next && 32'(head_valid_next) + 32'(window_count_next) + 32'(decode_valid_next) < DEPTH
+                           && 32'(jobs_open_next) < JOBS;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decode_valid <= 1'b0;
+      jobs_open    <= '0;
+    end else begin
+      decode_valid <= decode_valid_next;
+      jobs_open    <= jobs_open_next;
+    end
+    if (lane_pop) begin
+      decode_query     <= lane_query;
+      decode_long      <= lane_long;
+      decode_type      <= lane_header[3:0];
+      decode_mark      <= lane_header[5:4];
+      decode_requester <= lane_header[13:8];
+      decode_seq       <= lane_header[31:16];
+      decode_line      <= lane_header[71:32];
+    end
+  end
+
+  // Return the queue credit of a short frame as its header is taken
+  always_ff @(posedge clk)
+    if (rst) header_return <= 1'b0;
+    else     header_return <= lane_pop && !lane_long && lane_header[5:4] == epoch;
+
+  logic unused_header;
+  assign unused_header = ^{lane_header[95:72], lane_header[15:14], lane_header[7:6]};
+
+  // Judge the header and the window answer
+  entry_t decoded;
+  logic   decode_stale;
+  logic   decode_owned;
+  logic   decode_short_request;
+
+  assign decode_stale         = decode_mark != epoch;
+  assign decode_owned         = decode_requester[5] == LINK && port_of(decode_line) == PORT;
+  assign decode_short_request = !decode_long && (decode_type == MSG_READ || decode_type == MSG_FLUSH);
+
+  always_comb begin
+    decoded.long_frame = decode_long;
+    decoded.credit     = !decode_stale;
+    decoded.kind       = decode_type == MSG_WRITE ? KIND_WRITE : decode_type == MSG_FLUSH ? KIND_FLUSH : KIND_READ;
+    decoded.requester  = decode_requester;
+    decoded.seq        = decode_seq;
+    decoded.line       = decode_line;
+    if (decode_stale || !decode_owned)  decoded.action = ACT_DROP;
+    else if (decode_query)              decoded.action = query_window_ok ? ACT_WRITE : ACT_WINDOW_ERROR;
+    else if (decode_short_request)      decoded.action = ACT_FORWARD;
+    else                                decoded.action = ACT_DROP;
+  end
+
+  // Move the next header into the head register, from the queue or straight from the decoder
+  always_ff @(posedge clk)
+    if (window_push) window_entry[window_write_ptr] <= decoded;
+
+  always_ff @(posedge clk) begin
+    if (head_open) head <= window_count != '0 ? window_entry[window_read_ptr] : decoded;
+
+    if (rst) begin
+      head_valid       <= 1'b0;
+      window_write_ptr <= '0;
+      window_read_ptr  <= '0;
+      window_count     <= '0;
+    end else begin
+      head_valid <= head_valid_next;
+      if (window_push) window_write_ptr <= window_write_ptr + 1'b1;
+      if (window_take) window_read_ptr  <= window_read_ptr + 1'b1;
+      window_count <= window_count_next;
+    end
+  end
+
+  // Pass the head to the router, a write only with a payload slot
   logic       slot_available;
-  logic [4:0] free_index;
-  logic [3:0] group_free;
-  logic [2:0] group_index [4];
+  logic [4:0] slot_next;
+  logic       head_forward;
+  logic       head_taken;
+  logic       slot_take;
 
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      group_free[g]  = |free_slots[8*g +: 8];
-      group_index[g] = '0;
-      for (int i = 7; i >= 0; i--)
-        if (free_slots[8*g + i]) group_index[g] = 3'(i);
+  assign head_forward  = head_valid && (head.action == ACT_FORWARD || (head.action == ACT_WRITE && slot_available));
+  assign request_valid = head_forward;
+  assign head_taken    = head_forward && request_ready;
+  assign head_pop      = head_taken || (head_valid && (head.action == ACT_DROP || head.action == ACT_WINDOW_ERROR));
+  assign slot_take     = head_taken && head.action == ACT_WRITE;
+
+  assign request_kind      = head.kind;
+  assign request_requester = head.requester;
+  assign request_seq       = head.seq;
+  assign request_line      = head.line;
+  assign request_slot      = head.action == ACT_WRITE ? {LINK, slot_next} : 6'd0;
+
+  // Hand every long frame to the copier, as a copy or a skip
+  assign job_push   = head_pop && head.long_frame;
+  assign job_skip   = head.action != ACT_WRITE;
+  assign job_credit = head.credit;
+  assign job_slot   = slot_next;
+
+  // Event pulses
+  logic slot_wait_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_taken      <= 1'b0;
+      flush_taken     <= 1'b0;
+      write_taken     <= 1'b0;
+      message_dropped <= 1'b0;
+      window_error    <= 1'b0;
+      slot_wait       <= 1'b0;
+      slot_wait_seen  <= 1'b0;
+    end else begin
+      read_taken      <= head_taken && head.kind == KIND_READ;
+      flush_taken     <= head_taken && head.kind == KIND_FLUSH;
+      write_taken     <= slot_take;
+      message_dropped <= head_pop && head.action == ACT_DROP;
+      window_error    <= head_pop && head.action == ACT_WINDOW_ERROR;
+      slot_wait       <= head_valid && head.action == ACT_WRITE && !slot_available && !slot_wait_seen;
+      if (head_pop)
+        slot_wait_seen <= 1'b0;
+      else if (head_valid && head.action == ACT_WRITE && !slot_available)
+        slot_wait_seen <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    slot_available <= !rst && |group_free;
-    if (group_free[0])      free_index <= {2'd0, group_index[0]};
-    else if (group_free[1]) free_index <= {2'd1, group_index[1]};
-    else if (group_free[2]) free_index <= {2'd2, group_index[2]};
-    else                    free_index <= {2'd3, group_index[3]};
-  end
+  // Free payload slots: those never used since the reset, then a queue of freed ones
+  logic [4:0] free_memory [32];
+  logic [4:0] free_write_ptr;
+  logic [4:0] free_read_ptr;
+  logic [5:0] free_count;
+  logic [5:0] fresh;
+  logic       slot_freed;
 
-  // Hold the last word of a request until the request register is empty. The register
-  // is not refilled in the cycle it is taken, so the router's ready ends at request_valid
-  // and never reaches the receive queue. A message has at least three words, so a
-  // request taken within two cycles costs no throughput.
-  logic pop;
-
-  always_comb begin
-    unique case (state)
-      S_HEADER:  rxq_ready = word_index != 2'd2 || !request_valid;
-      S_DATA:    rxq_ready = data_index != 4'd15 || !request_valid;
-      S_DISCARD: rxq_ready = 1'b1;
-      default:   rxq_ready = 1'b0;
-    endcase
-    if (rst) rxq_ready = 1'b0;
-  end
-
-  assign pop = rxq_valid && rxq_ready;
-
-  assign query_valid     = state == S_CHECK;
-  assign query_requester = requester[4:0];
-  assign query_seq       = seq;
-
-  // Write payload words into the slot
-  always_ff @(posedge clk)
-    if (state == S_DATA && pop) payload[{slot, data_index}] <= rxq_data;
+  assign slot_freed     = slot_free_valid && slot_free_slot[5] == LINK;
+  assign slot_available = !fresh[5] || free_count != 6'd0;
+  assign slot_next      = fresh[5] ? free_memory[free_read_ptr] : fresh[4:0];
 
   always_ff @(posedge clk)
-    payload_read_data <= payload[payload_read_address];
-
-  // Claim a slot after the window check, give it back on a malformed payload
-  logic take_slot;
-  logic release_slot;
-
-  assign take_slot = slot_available && ((state == S_JUDGE && window_ok) || state == S_SLOT);
-  assign release_slot = state == S_DATA && pop && (rxq_last != (data_index == 4'd15));
-
-  // Parse frames
-  logic discard_stale;
-  logic pop_stale;
-
-  assign pop_stale = (state == S_HEADER && word_index == 2'd2 && head_stale) ||
-                     (state == S_DISCARD && discard_stale);
+    if (slot_freed) free_memory[free_write_ptr] <= slot_free_slot[4:0];
 
   always_ff @(posedge clk) begin
-    frame_popped    <= pop && rxq_last && !pop_stale;
-    read_accepted   <= 1'b0;
-    flush_accepted  <= 1'b0;
-    write_accepted  <= 1'b0;
-    message_dropped <= 1'b0;
-    window_error    <= 1'b0;
-    slot_wait       <= 1'b0;
-
     if (rst) begin
-      state         <= S_HEADER;
-      word_index    <= '0;
-      data_index    <= '0;
-      request_valid <= 1'b0;
-      discard_stale <= 1'b0;
+      fresh          <= '0;
+      free_write_ptr <= '0;
+      free_read_ptr  <= '0;
+      free_count     <= '0;
     end else begin
-      if (request_valid && request_ready) request_valid <= 1'b0;
-
-      unique case (state)
-        S_HEADER: if (pop) begin
-          word_index <= word_index + 2'd1;
-          if (word_index == 2'd0) header_word0 <= rxq_data;
-          if (word_index == 2'd1) header_word1 <= rxq_data;
-
-          if (rxq_last && word_index != 2'd2) begin
-            word_index      <= '0;
-            message_dropped <= 1'b1;
-          end else if (word_index == 2'd2) begin
-            word_index <= '0;
-            requester  <= head_requester;
-            seq        <= head_seq;
-            line       <= head_line;
-            if (head_stale) begin
-              message_dropped <= 1'b1;
-              discard_stale   <= !rxq_last;
-              if (!rxq_last) state <= S_DISCARD;
-            end else if (rxq_last) begin
-              if ((head_type == MSG_READ || head_type == MSG_FLUSH) && head_owned) begin
-                request_valid     <= 1'b1;
-                request_kind      <= head_type == MSG_READ ? KIND_READ : KIND_FLUSH;
-                request_requester <= head_requester;
-                request_seq       <= head_seq;
-                request_line      <= head_line;
-                request_slot      <= '0;
-                read_accepted     <= head_type == MSG_READ;
-                flush_accepted    <= head_type == MSG_FLUSH;
-              end else begin
-                message_dropped <= 1'b1;
-              end
-            end else if (head_type == MSG_WRITE && head_owned) begin
-              state <= S_CHECK;
-            end else begin
-              message_dropped <= 1'b1;
-              state           <= S_DISCARD;
-            end
-          end
-        end
-
-        // Register the frontier's answer, to keep its path inside one cycle
-        S_CHECK: if (query_grant) begin
-          window_ok <= query_set && query_in_window;
-          state     <= S_JUDGE;
-        end
-
-        S_JUDGE: begin
-          if (!window_ok) begin
-            window_error <= 1'b1;
-            state        <= S_DISCARD;
-          end else if (slot_available) begin
-            data_index <= '0;
-            state      <= S_DATA;
-          end else begin
-            slot_wait <= 1'b1;
-            state     <= S_SLOT;
-          end
-        end
-
-        S_SLOT: if (slot_available) begin
-          data_index <= '0;
-          state      <= S_DATA;
-        end
-
-        S_DATA: if (pop) begin
-          data_index <= data_index + 4'd1;
-          if (rxq_last && data_index == 4'd15) begin
-            request_valid     <= 1'b1;
-            request_kind      <= KIND_WRITE;
-            request_requester <= requester;
-            request_seq       <= seq;
-            request_line      <= line;
-            request_slot      <= {LINK, slot};
-            write_accepted    <= 1'b1;
-            state             <= S_HEADER;
-          end else if (release_slot) begin
-            message_dropped <= 1'b1;
-            state           <= rxq_last ? S_HEADER : S_DISCARD;
-          end
-        end
-
-        S_DISCARD: if (pop && rxq_last) begin
-          state         <= S_HEADER;
-          discard_stale <= 1'b0;
-        end
-
-        default: state <= S_HEADER;
-      endcase
-    end
-  end
-
-  // Track free payload slots
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      free_slots <= '1;
-    end else begin
-      if (take_slot) begin
-        free_slots[free_index] <= 1'b0;
-        slot <= free_index;
-      end
-      if (release_slot) free_slots[slot] <= 1'b1;
-      if (slot_free_valid && slot_free_slot[5] == LINK) free_slots[slot_free_slot[4:0]] <= 1'b1;
+      if (slot_freed) free_write_ptr <= free_write_ptr + 5'd1;
+      if (slot_take && !fresh[5]) fresh <= fresh + 6'd1;
+      if (slot_take && fresh[5]) free_read_ptr <= free_read_ptr + 5'd1;
+      free_count <= free_count + 6'(slot_freed) - 6'(slot_take && fresh[5]);
     end
   end
 

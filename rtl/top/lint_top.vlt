@@ -9,6 +9,9 @@ lint_off -rule SYNCASYNCNET -file "*rtl/top/bridge_top.sv" -match "*ddr_reset*"
 // The epoch register is cleared synchronously by the core's whole-bridge reset, which also resets the core's reset cells
 lint_off -rule SYNCASYNCNET -file "*rtl/top/bridge_top.sv" -match "*core_bridge_reset*"
 
+// Each endpoint's hold chain takes the core reset asynchronously, so it asserts at once; the core units take it on core_clk
+lint_off -rule SYNCASYNCNET -file "*rtl/top/bridge_top.sv" -match "*'bridge_top.core_reset'*"
+
 // The link endpoint has no retrain gate input yet, so the receive bits of RESET_CTRL reach no domain
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/bridge_top.sv" -match "*domain_reset_request*"
 

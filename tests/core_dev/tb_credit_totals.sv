@@ -9,6 +9,7 @@ module tb_credit_totals;
   always #5 clk = !clk;
 
   logic [2:0]       queue_return;
+  logic [1:0]       payload_return;
   logic [1:0]       write_return;
   logic [1:0]       write_dropped;
   logic             fence_return;
@@ -25,6 +26,7 @@ module tb_credit_totals;
   initial begin
     {fence_return, write_return, queue_return} = '0;
     write_dropped = '0;
+    payload_return = '0;
     @(negedge clk);
     pulse(6'b111111, 3);
     rst = 1'b0;
@@ -52,6 +54,15 @@ module tb_credit_totals;
     pulse(6'b001000, 1);
     write_dropped = '0;
     `CHECK(grant_total[5] == 12'd5, "both write credits returned")
+
+    $display("credit_totals: a header and a payload of one port in one cycle");
+    payload_return = 2'b11;
+    pulse(6'b000011, 3);
+    payload_return = 2'b10;
+    pulse(6'b000100, 1);
+    payload_return = '0;
+    `CHECK(grant_total[0] == 12'd19 && grant_total[1] == 12'd15 && grant_total[2] == 12'd11,
+           $sformatf("both returns counted (%0d %0d %0d)", grant_total[0], grant_total[1], grant_total[2]))
 
     report_result("credit_totals");
   end

@@ -27,6 +27,7 @@ module tb_port_transmit;
   logic             slot_free_valid;
   logic [5:0]       slot_free_slot;
   logic             payload_reading;
+  logic [63:0]      slot_filled;
   logic [10:0]      stall_read_address;
   logic [31:0]      stall_read_data;
   logic             stall_free_valid;
@@ -66,6 +67,19 @@ module tb_port_transmit;
   always @(posedge clk) if (slot_free_valid) freed.push_back(slot_free_slot);
   always @(posedge clk) if (stall_free_valid) stall_freed.push_back(stall_free_index);
   always @(posedge clk) if (!rst && payload_reading) classifier_reads++;
+
+  // Filled flags of the classifier slots: cleared by a free, set again some cycles later
+  // as a copier would
+  logic auto_fill = 1'b1;
+  int   unfilled_reads;
+
+  always @(negedge clk) begin
+    if (slot_free_valid) slot_filled[slot_free_slot] = 1'b0;
+    if (auto_fill)
+      for (int i = 0; i < 64; i++) if (!slot_filled[i] && $urandom_range(99) < 5) slot_filled[i] = 1'b1;
+  end
+
+  always @(posedge clk) if (!rst && payload_reading && !slot_filled[dut.slot]) unfilled_reads++;
 
   // Count the cycles in which the link holds off a waiting word
   int stall_cycles;
@@ -160,6 +174,7 @@ module tb_port_transmit;
     for (int c = 0; c < 2; c++)
       for (int a = 0; a < 512; a++) buffer[c][a] = $urandom;
     for (int a = 0; a < 2048; a++) stall_buffer[a] = $urandom;
+    slot_filled = '1;
 
     $display("port_transmit: reset holds the forward port");
     forward(random_descriptor(0));
@@ -221,6 +236,7 @@ module tb_port_transmit;
     check_stream("supersede held for the write, zero for the read");
 
     $display("port_transmit: write payload streams at one word a cycle");
+    slot_filled = '1;
     tx_sink.stall_percent = 0;
     tx_sink.items.delete();
     sent.delete();
@@ -245,7 +261,42 @@ module tb_port_transmit;
     end
     check_stream("single write");
 
-    `CHECK(count_reads + count_flushes + count_writes == 207, "message counters")
+    $display("port_transmit: a write waits for its slot to be filled");
+    auto_fill = 1'b0;
+    slot_filled = ~((64'(1) << 37) | (64'(1) << 9));
+    tx_sink.items.delete();
+    sent.delete();
+    freed.delete();
+    stall_freed.delete();
+    classifier_reads = 0;
+    begin
+      descriptor_t d;
+      d = random_descriptor(37);
+      d.kind      = KIND_WRITE;
+      d.msg_class = CLASS_WRITE;
+      d.released  = 1'b0;
+      forward(d);
+      repeat (40) @(negedge clk);
+      `CHECK(tx_sink.items.size() == 0 && classifier_reads == 0 && !fwd_ready,
+             "nothing of the write leaves before its slot is filled")
+      d = random_descriptor(9);
+      slot_filled[37] = 1'b1;
+      `WAIT_UNTIL(tx_sink.items.size() == 19, 40)
+      d.kind      = KIND_WRITE;
+      d.msg_class = CLASS_WRITE;
+      d.released  = 1'b1;
+      forward(d);
+      d = random_descriptor(10);
+      d.kind      = KIND_FLUSH;
+      d.msg_class = CLASS_RELEASED;
+      forward(d);
+      `WAIT_UNTIL(tx_sink.items.size() == 41, 60)
+      `CHECK(tx_sink.items.size() == 41, "released messages never wait for a filled flag")
+    end
+    check_stream("write after its flag, then released messages");
+    `CHECK(unfilled_reads == 0, $sformatf("no classifier slot read while its flag is clear (%0d)", unfilled_reads))
+
+    `CHECK(count_reads + count_flushes + count_writes == 210, "message counters")
     `CHECK(count_stall_cycles > 0 && count_stall_cycles == 32'(stall_cycles),
            $sformatf("stall counter %0d, %0d cycles seen", count_stall_cycles, stall_cycles))
 
