@@ -373,42 +373,69 @@ three header lanes (q = 0 to 2) and two payload queues (p = 0 to 1) instead.
      - level
      - none
    * - ``snapshot_read``
-     - ``core_clk`` to ``mgmt_clk``
-     - 40 core counters of 32 bits, through the index multiplexer
-     - shadow registers of ``u_core.u_snapshot``, read into its
+     - ``core_clk``, ``tx_clk`` and ``rx_clk[i]`` to ``mgmt_clk``
+     - 64 core counters, 40 transmit counters and 15 receive counters of
+       each link, through the index multiplexers
+     - shadow registers of ``u_core.u_monitor.u_snapshot``,
+       ``u_transmit_monitor.u_snapshot`` and
+       ``link_io[i].u_receive_monitor.u_snapshot``, read into their
        ``read_data``
-     - counters of one ``core_clk`` cycle
+     - counters of one cycle of their clock
      - 79 ns, logic included
    * - ``snapshot_toggles``
      - both ways for the row above
      - request and acknowledge toggles
-     - ``u_core.u_snapshot.request_synchronizer``, bit 0 of
-       ``u_mgmt.acknowledge_synchronizer``
+     - ``request_synchronizer`` of the three snapshots, bits 0 and 2 to 6
+       of ``u_mgmt.acknowledge_synchronizer``
      - level
      - none
    * - ``core_event``
-     - ``core_clk`` to ``mgmt_clk``
-     - protocol-error toggle of ``u_core.u_protocol_event``
-     - bit 0 of ``u_mgmt.event_synchronizer``
-     - level held 88.9 ns
+     - ``core_clk`` and ``rx_clk[i]`` to ``mgmt_clk``
+     - interrupt toggles of ``u_core.u_monitor.u_events`` and
+       ``link_io[i].u_receive_monitor.u_events``
+     - bits 0, 1, 3 to 15 of ``u_mgmt.event_synchronizer``
+     - level held 88.9 ns in ``core_clk``, 53.3 ns in ``rx_clk[i]``
      - none
    * - ``status``
-     - all domains and the PLL lock outputs to ``mgmt_clk``
+     - all domains, the PLL lock outputs and ``ref_clk`` to ``mgmt_clk``
      - in-reset levels of seven domain resets, ``pll_locked``, receive
-       heartbeats, link-up levels
+       heartbeats, link-up levels, RESET_CAUSE
      - ``u_mgmt.status_synchronizer``, and ``u_link_up_sync`` for the LEDs
      - levels, heartbeats held 53.3 ns
      - none
    * - ``domain_reset_requests``
      - ``mgmt_clk`` to ``core_clk``, ``sram_clk``, ``sram_cap_clk``,
-       ``tx_clk``, ``tx_clk_left``
-     - RESET_CTRL bits 0 to 2
+       ``tx_clk``, ``tx_clk_left``, ``rx_clk[i]``
+     - RESET_CTRL bits 0 to 6
      - ``request_synchronizer`` of ``u_core_reset``, ``u_sram_reset``,
-       ``u_sram_cap_reset``, ``u_tx_reset``, ``u_tx_left_reset``
+       ``u_sram_cap_reset``, ``u_tx_reset``, ``u_tx_left_reset``, and
+       ``link_io[i].u_retrain_sync``
+     - level
+     - none
+   * - ``reset_controller_inputs``
+     - ``reset_n``, the PLL lock outputs and ``mgmt_clk`` to ``ref_clk``
+     - pin and lock levels, the BRIDGE_RESET request level
+     - ``u_reset_controller.input_synchronizer`` and
+       ``u_reset_controller.request_synchronizer``
+     - levels, the request held until the reset it starts
+     - none
+   * - ``cause_clear_data``
+     - ``mgmt_clk`` to ``ref_clk``
+     - RW1C write of RESET_CAUSE, 5 bits
+     - ``config_sender`` ``u_reset_controller.clear_sender`` to
+       ``config_receiver`` ``u_reset_controller.clear_receiver``
+     - one whole value
+     - 2 x 40 - 1 = 79 ns
+   * - ``cause_clear_toggles``
+     - both ways for the row above
+     - request and acknowledge toggles
+     - ``request_synchronizer`` of ``clear_receiver``,
+       ``acknowledge_synchronizer`` of ``clear_sender``
      - level
      - none
    * - ``bridge_reset``
-     - ``reset_n`` and the PLL lock outputs to all domains
+     - ``reset_n``, the PLL lock outputs and the reset controller in
+       ``ref_clk`` to all domains
      - whole-bridge reset
      - ``u_mgmt_reset``, ``link_io[i].u_rx_reset`` and the
        ``bridge_reset_synchronizer`` of each ``domain_reset_control``
@@ -765,8 +792,10 @@ management port holds a domain in reset through RESET_CTRL.
      - What it does alone
      - What stays
    * - Whole bridge
-     - ``reset_n`` low or any PLL out of lock
-       (``bridge_reset = !reset_n || !(&pll_locked)``)
+     - ``reset_n`` low, any PLL out of lock, or BRIDGE_RESET. The reset
+       controller ``u_reset_controller`` in ``ref_clk`` holds the reset 16
+       cycles past its last cause and sets RESET_CAUSE as it ends
+       (``bridge_reset = held || !reset_n || !(&pll_locked)``)
      - ``u_mgmt_reset`` in ``mgmt_clk``, ``bridge_reset_synchronizer`` of
        ``u_core_reset``, ``u_sram_reset``, ``u_sram_cap_reset``,
        ``u_tx_reset``, ``u_tx_left_reset``, ``link_io[i].u_rx_reset``
@@ -813,8 +842,10 @@ management port holds a domain in reset through RESET_CTRL.
        unacknowledged frame
      - link sequences, replay buffers, transmit crossings, credit totals
    * - Receive, one link
-     - retrain or lost forwarded clock, from ``link_rx_control``
-     - none, asserted in ``rx_clk[i]`` one cycle after the commit gate
+     - retrain or lost forwarded clock, from ``link_rx_control``, or
+       RESET_CTRL bit 3 + i, which holds the retrain as a lost clock does
+     - ``link_io[i].u_retrain_sync`` for the request. The retrain asserts
+       in ``rx_clk[i]`` one cycle after the commit gate
      - resets lanes, deskew and framer of the link. A payload copy that it
        cuts is abandoned, and the payload queue falls back to its published
        pointer
@@ -829,14 +860,11 @@ management port holds a domain in reset through RESET_CTRL.
 
 Where the RTL differs from the *Fabric bridge specification* (section Resets):
 
-* The BRIDGE_RESET register has no controller behind it, and RESET_CAUSE reads
-  0, so only ``reset_n`` and loss of lock start a whole-bridge reset.
-* RESET_CTRL bits 3 to 6, the receive resets of the four links, do nothing,
-  because the link endpoint has no retrain-gate input.
 * Nothing sends the SRAM controller commands yet, so its reset has nothing to
   cut.
-* A core reset clears the unit counters, which the specification lists among
-  what survives.
+* A core reset clears the retention counters and the resends dropped for a
+  bad payload (0xE4 to 0xEF), as the *Fabric bridge interface* says, and no
+  other counter.
 * A link's transmit logic and the core side of its crossings take their
   whole-bridge reset from ``rx_clk[i]`` through ``tx_link_reset_sync`` and
   ``core_link_reset_sync``. They therefore leave reset only once the link's

@@ -30,13 +30,16 @@ clock that follows the falling edge of cycle n.
 
    * - Step
      - Edge
-   * - Controller register takes the address and control
+   * - Sequencer's issue register takes the address and control
+     - ``sram_clk`` n - 2
+   * - Pin stage in the fabric takes them
      - ``sram_clk`` n - 1
    * - I/O register drives them
      - ``sram_clk`` n
    * - Part loads the address
      - S(n)
    * - Write: controller data and output-enable registers take the word
+       (nine output-enable registers, one for each group of eight pins)
      - ``sram_clk`` n + 1
    * - Write: I/O registers drive the word
      - ``sram_cap_clk`` in cycle n + 1
@@ -51,8 +54,12 @@ clock that follows the falling edge of cycle n.
    * - Read: controller takes it on the rising edge
      - ``sram_clk`` n + 4
 
-The controller's READ_LATENCY parameter (5) counts the ``sram_clk`` edges from
-its address register to its rising-edge read register. It holds for any φ
+The controller's READ_LATENCY parameter (6) counts the ``sram_clk`` edges from
+the sequencer's issue register to its rising-edge read register. The pin stage
+adds one cycle to every access, because the sequencer is placed by the data
+pins on the top banks and the upper address bits are on bank 4 at the bottom.
+A write also counts as done one cycle later (seven cycles after its last
+address). It holds for any φ
 between 180 and 360 degrees whose capture edge falls in cycle n + 2, which is
 the case for the range found below.
 

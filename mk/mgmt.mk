@@ -1,15 +1,17 @@
 # Management port: lint, development testbench, out-of-context timing
 
 MGMT_BUILD   := $(BUILD)/mgmt
-MGMT_COMMON  := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/ram_simple_dual.sv
+MGMT_COMMON  := rtl/pkg/bridge_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/ram_simple_dual.sv \
+                rtl/common/event_counters.sv
 MGMT_RTL     := $(MGMT_COMMON) $(sort $(wildcard rtl/mgmt/*.sv))
-MGMT_TB      := tests/mgmt_dev/tb_mgmt.sv
+MGMT_TB      := rtl/link/link_rx_control.sv tests/mgmt_dev/tb_mgmt.sv
 MGMT_OOC     := tests/mgmt_dev/mgmt_ooc.sv
 # Functions are not split, because Verilator 5.046 lost a fork's join state
 # when it split the testbench's long initial process
 MGMT_VFLAGS  := --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0
 MGMT_UNITS   := mgmt_port config_sender config_receiver event_toggle clock_heartbeat domain_reset_control \
-                delay_stepper counter_snapshot mgmt_ooc
+                delay_stepper counter_snapshot reset_controller core_monitor receive_monitor transmit_monitor \
+                mgmt_ooc
 NEXTPNR_MGMT := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static
 
 .PHONY: lint-mgmt mgmt-dev-test mgmt-dev-planted ooc-mgmt

@@ -424,6 +424,7 @@ module tb_top;
     mgmt_write(8'h04, 8'hA3);
     mgmt_check(8'h04, 8'hA3, "SCRATCH");
     mgmt_check(8'h05, 8'h00, "EPOCH");
+    mgmt_check(8'h06, 8'h01, "RESET_CAUSE after the reset pin");
   endtask
 
   // Program the resend timeout the scenario asks for, when it is not the reset value
@@ -453,6 +454,110 @@ module tb_top;
                                                  count, expected));
   endtask
 
+`ifndef NETLIST
+  // Record what each domain's counters held in the cycle of its snapshot copy, taken from the
+  // units themselves, and the stall queue's transfers counted here
+  longint captured [int];
+  longint stall_transfers [2][3];
+
+  for (genvar port = 0; port < 2; port++) begin : stall_count
+    always @(posedge dut.core_clk) begin
+      if (dut.core_bridge_reset) begin
+        for (int i = 0; i < 3; i++) stall_transfers[port][i] = 0;
+      end else begin
+        if (dut.u_core.g_port[port].stall_valid && dut.u_core.g_port[port].stall_ready) stall_transfers[port][0]++;
+        if (dut.u_core.g_port[port].head_pop) stall_transfers[port][1]++;
+        if (dut.u_core.g_port[port].req_valid && !dut.u_core.g_port[port].req_ready &&
+            dut.u_core.g_port[port].stall_free_count < 8'd3) stall_transfers[port][2]++;
+      end
+    end
+  end
+
+  always @(posedge dut.core_clk) begin
+    if (dut.u_core.u_monitor.u_snapshot.copy) begin
+      for (int n = 0; n < 2; n++) begin
+        for (int i = 0; i < 8; i++) captured[8'h80 + 16 * n + i] = dut.u_core.classifier_counters[n][i];
+        for (int i = 0; i < 4; i++) captured[8'hA0 + 16 * n + i] = dut.u_core.frontier_counters[n][i];
+        for (int i = 0; i < 8; i++) captured[8'hC0 + 16 * n + i] = dut.u_core.slice_counters[n][i];
+        for (int i = 0; i < 4; i++) captured[8'hE8 + 4 * n + i] = dut.u_core.retention_counters[n][i];
+        captured[8'hE4 + n] = dut.u_core.retention_bad_payload[n];
+        captured[8'hC8 + 16 * n] = stall_transfers[n][0];
+        captured[8'hC9 + 16 * n] = stall_transfers[n][1];
+        captured[8'hCB + 16 * n] = stall_transfers[n][2];
+      end
+      for (int k = 0; k < 4; k++) for (int i = 0; i < 2; i++) captured[8'h1C + 32 * k + i] = dut.u_core.link_core_counters[k][i];
+    end
+  end
+
+  for (genvar link = 0; link < 4; link++) begin : receive_capture
+    always @(posedge dut.rx_clk[link]) begin
+      if (dut.link_io[link].u_receive_monitor.u_snapshot.copy)
+        for (int i = 0; i < 15; i++) captured[32 * link + i] = dut.link_rx_counters[link][i];
+    end
+  end
+
+  always @(posedge dut.tx_clk) begin
+    if (dut.u_transmit_monitor.u_snapshot.copy)
+      for (int k = 0; k < 4; k++) for (int i = 0; i < 10; i++) captured[32 * k + 16 + i] = dut.link_tx_counters[k][i];
+  end
+
+  always @(posedge dut.sram_clk) begin
+    if (dut.u_sram_snapshot.copy) for (int i = 0; i < 4; i++) captured[8'hE0 + i] = dut.sram_counters[i];
+  end
+
+  // Compare every listed counter of the snapshot with its source. Indices that are not listed
+  // must read 0.
+  task automatic mgmt_check_every_counter();
+    bit [7:0]  value;
+    bit [31:0] count;
+    int        wrong;
+    int        listed;
+    wrong  = 0;
+    listed = 0;
+    captured[8'hF0] = 1;
+    for (int index = 0; index < 256; index++) begin
+      mgmt_write(8'h19, 8'(index));
+      for (int b = 0; b < 4; b++) begin
+        mgmt_read(8'h1A + 8'(b), value);
+        count[8*b +: 8] = value;
+      end
+      if (captured.exists(index)) listed++;
+      if (longint'(count) != (captured.exists(index) ? captured[index] & 64'hFFFF_FFFF : 0)) begin
+        wrong++;
+        $display("[%0t] counter 0x%02h reads %0d, its source held %0d", $time, index, count,
+                 captured.exists(index) ? captured[index] : 0);
+      end
+    end
+    check(listed == 4 * 15 + 4 * 10 + 4 * 2 + 64 - 8 + 4 + 1 && wrong == 0,
+          $sformatf("every counter index reads its source (%0d listed, %0d wrong)", listed, wrong));
+    for (int k = 0; k < 4; k++) begin
+      check(captured[32 * k] > 0 && captured[32 * k + 16] > 0,
+            $sformatf("link %0d counts frames committed (%0d) and sent (%0d)", k, captured[32 * k], captured[32 * k + 16]));
+    end
+  endtask
+
+  // A core reset clears the retention counters and the bad payload counts, and no other counter
+  longint before_core_reset [256];
+  bit     core_reset_last = 1'b0;
+
+  always @(posedge dut.core_clk) begin
+    if (!dut.core_bridge_reset && dut.core_reset && !core_reset_last) begin
+      for (int n = 0; n < 2; n++) for (int i = 0; i < 8; i++) before_core_reset[8'h80 + 16 * n + i] = dut.u_core.classifier_counters[n][i];
+      for (int n = 0; n < 2; n++) for (int i = 0; i < 7; i++) before_core_reset[8'hC0 + 16 * n + i] = dut.u_core.slice_counters[n][i];
+    end
+    if (!dut.core_bridge_reset && !dut.core_reset && core_reset_last) begin
+      int kept;
+      kept = 0;
+      for (int n = 0; n < 2; n++) for (int i = 0; i < 8; i++) kept += dut.u_core.classifier_counters[n][i] >= before_core_reset[8'h80 + 16 * n + i];
+      for (int n = 0; n < 2; n++) for (int i = 0; i < 7; i++) kept += dut.u_core.slice_counters[n][i] >= before_core_reset[8'hC0 + 16 * n + i];
+      check(dut.u_core.retention_counters == '0 && dut.u_core.retention_bad_payload == '0,
+            "retention counters and bad payload counts cleared by the core reset");
+      check(kept == 30, $sformatf("classifier and slice counters kept through the core reset (%0d of 30)", kept));
+    end
+    core_reset_last = dut.core_reset;
+  end
+`endif
+
   task automatic mgmt_snapshot_test();
     bit [7:0] busy;
     $display("[%0t] management bus: counter snapshot", $time);
@@ -461,7 +566,10 @@ module tb_top;
     for (int poll = 0; poll < 100 && busy[0]; poll++) mgmt_read(8'h18, busy);
     check(!busy[0], "counter snapshot done");
     mgmt_check(8'h1E, 8'h00, "SNAPSHOT_MISSING");
+    mgmt_check(8'h09, 8'h80, "RESET_STATUS: core ready, no domain in reset");
+    mgmt_check(8'h0B, 8'h01, "CORE_STATUS: core ready, nothing full");
 `ifndef NETLIST
+    mgmt_check_every_counter();
     mgmt_counter_check(8'hC0, longint'(dut.u_core.g_port[0].u_slice.count_lookups), "slice 0 lookups");
     mgmt_counter_check(8'hD1, longint'(dut.u_core.g_port[1].u_slice.count_inserts), "slice 1 inserts");
     mgmt_counter_check(8'h82, longint'(dut.u_core.g_requester[0].u_classifier.count_writes), "classifier 0 writes");

@@ -9,6 +9,7 @@ module bridge_core
   input  logic             tx_reset,
   input  logic [3:0]       rx_clk,
   input  logic [3:0]       rx_reset,
+  input  logic [3:0]       rx_retrain_request,
   input  logic [3:0][15:0] rx_bits,
   output logic [3:0][15:0] tx_bits,
   output logic [3:0]       link_up,
@@ -22,7 +23,13 @@ module bridge_core
   input  logic [15:0]      timeout_data,
   output logic             timeout_acknowledge,
   output logic [15:0]      resend_timeout,
-  output logic             protocol_error_toggle,
+  output logic [6:0]       core_event_toggle,
+  output logic             core_ready,
+  output logic [5:0]       core_flags,
+  output logic [3:0]       rx_retrain,
+  output logic [3:0][3:0]  rx_lanes_locked,
+  output logic [3:0][14:0][15:0] link_rx_counters,
+  output logic [3:0][9:0][15:0]  link_tx_counters,
   input  logic             snapshot_request,
   output logic             snapshot_acknowledge,
   input  logic [7:0]       counter_read_index,
@@ -130,6 +137,12 @@ module bridge_core
   logic [1:0][31:0]      retention_bad_payload;
   logic [1:0]            slice_tables_ready;
   logic [1:0]            protocol_error;
+  logic [3:0][1:0][15:0] link_core_counters;
+  logic [1:0]            request_stalled;
+  logic [1:0]            request_released;
+  logic [1:0]            request_refused;
+  logic [1:0]            stall_full;
+  logic [1:0]            no_free_entry;
 
   // Link endpoints
   for (genvar link = 0; link < 4; link++) begin : g_link
@@ -165,6 +178,7 @@ module bridge_core
     link_endpoint #(.KIND(KIND), .LINK(1'(link))) u_link (
       .rx_clk           (rx_clk[link]),
       .rx_reset         (rx_reset[link]),
+      .rx_retrain_request (rx_retrain_request[link]),
       .rx_bits          (rx_bits[link]),
       .tx_clk           (tx_clk),
       .tx_reset         (tx_reset),
@@ -197,13 +211,13 @@ module bridge_core
       .rf_departed_tx   (rf_departed_out),
       .epoch            (epoch),
       .link_up            (link_up[link]),
-      .rx_retrain         (),
-      .rx_lanes_locked    (),
+      .rx_retrain         (rx_retrain[link]),
+      .rx_lanes_locked    (rx_lanes_locked[link]),
       .rx_aligned         (),
       .tx_queues_nonempty (),
-      .rx_counters        (),
-      .tx_counters        (),
-      .core_counters      ()
+      .rx_counters        (link_rx_counters[link]),
+      .tx_counters        (link_tx_counters[link]),
+      .core_counters      (link_core_counters[link])
     );
   end
 
@@ -600,6 +614,13 @@ module bridge_core
 
     assign slice_counters[port][7] = 32'(slice_entries[port]);
 
+    // Stall queue figures for the management counters and CORE_STATUS. The slice takes
+    // nothing while fewer than three records are free.
+    assign request_stalled[port]  = stall_valid && stall_ready;
+    assign request_released[port] = head_pop;
+    assign request_refused[port]  = req_valid && !req_ready;
+    assign stall_full[port]       = stall_free_count < 8'd3;
+    assign no_free_entry[port]    = slice_entries[port] == 13'd4096;
 
     stall_queue u_stall (
       .clk                (core_clk),
@@ -687,7 +708,7 @@ module bridge_core
     payload_retention #(.PORT(port)) u_retention (
       .clk                 (core_clk),
       .reset               (core_reset),
-      .counter_reset       (bridge_reset),
+      .counter_reset       (core_reset),
       .resend_timeout      (resend_timeout),
       .in_valid            (send_valid),
       .in_ready            (send_ready),
@@ -768,50 +789,40 @@ module bridge_core
   logic unused_sram_in_reset;
   assign unused_sram_in_reset = sram_in_reset;
 
-  // Counter snapshot, read from mgmt_clk. Indices are those of the register
-  // interface: classifiers 0x80, frontiers 0xA0, tracker slices 0xC0, resends
-  // dropped for a bad payload 0xE4 and retention 0xE8. The SRAM domain answers
-  // 0xE0 to 0xE3 itself.
-  localparam int CORE_COUNTERS = 50;
-
-  function automatic logic [8*CORE_COUNTERS-1:0] counter_indices();
-    logic [8*CORE_COUNTERS-1:0] list;
-    int                         n;
-    list = '0;
-    n    = 0;
-    for (int link = 0; link < 2; link++) for (int i = 0; i < 8; i++) begin list[8*n +: 8] = 8'(32'h80 + 16*link + i); n++; end
-    for (int link = 0; link < 2; link++) for (int i = 0; i < 4; i++) begin list[8*n +: 8] = 8'(32'hA0 + 16*link + i); n++; end
-    for (int port = 0; port < 2; port++) for (int i = 0; i < 8; i++) begin list[8*n +: 8] = 8'(32'hC0 + 16*port + i); n++; end
-    for (int port = 0; port < 2; port++) begin list[8*n +: 8] = 8'(32'hE4 + port); n++; end
-    for (int port = 0; port < 2; port++) for (int i = 0; i < 4; i++) begin list[8*n +: 8] = 8'(32'hE8 + 4*port + i); n++; end
-    return list;
-  endfunction
-
-  counter_snapshot #(
-    .N     (CORE_COUNTERS),
-    .INDEX (counter_indices())
-  ) u_snapshot (
-    .clk                  (core_clk),
-    .reset                (bridge_reset),
-    .counters             ({retention_counters, retention_bad_payload, slice_counters,
-                            frontier_counters, classifier_counters}),
-    .snapshot_request     (snapshot_request),
-    .snapshot_acknowledge (snapshot_acknowledge),
-    .mgmt_clk             (mgmt_clk),
-    .mgmt_reset           (mgmt_reset),
-    .read_index           (counter_read_index),
-    .read_data            (counter_read_data),
-    .read_hit             (counter_read_hit)
-  );
-
-  // Protocol errors raise the management interrupt
-  event_toggle #(
-    .N (1)
-  ) u_protocol_event (
-    .clk    (core_clk),
-    .reset  (bridge_reset),
-    .pulse  (|protocol_error),
-    .toggle (protocol_error_toggle)
+  // Counters, events and status for the management port. The overflow list's full flag is
+  // not an output of the slice, so CORE_STATUS bits 1 and 2 read 0.
+  core_monitor u_monitor (
+    .clk                   (core_clk),
+    .core_reset            (core_reset),
+    .bridge_reset          (bridge_reset),
+    .classifier_counters   (classifier_counters),
+    .frontier_counters     (frontier_counters),
+    .slice_counters        (slice_counters),
+    .retention_counters    (retention_counters),
+    .retention_bad_payload (retention_bad_payload),
+    .link_counters         (link_core_counters),
+    .request_stalled       (request_stalled),
+    .request_released      (request_released),
+    .request_refused       (request_refused),
+    .stall_full            (stall_full),
+    .overflow_full         (2'b00),
+    .no_free_entry         (no_free_entry),
+    .tables_ready          (slice_tables_ready),
+    .protocol_error        (protocol_error),
+    .epoch_valid           (frontier_msg_valid),
+    .epoch_ready           (frontier_msg_ready),
+    .epoch_type            ({frontier_msg_data[1][3:0], frontier_msg_data[0][3:0]}),
+    .epoch_last            (frontier_msg_last),
+    .core_ready            (core_ready),
+    .core_flags            (core_flags),
+    .event_toggle          (core_event_toggle),
+    .snapshot_request      (snapshot_request),
+    .snapshot_acknowledge  (snapshot_acknowledge),
+    .mgmt_clk              (mgmt_clk),
+    .mgmt_reset            (mgmt_reset),
+    .counter_read_index    (counter_read_index),
+    .counter_read_data     (counter_read_data),
+    .counter_read_hit      (counter_read_hit)
   );
 
 endmodule

@@ -8,6 +8,7 @@ module link_endpoint
 ) (
   input  logic                              rx_clk,
   input  logic                              rx_reset,
+  input  logic                              rx_retrain_request,
   input  logic [15:0]                       rx_bits,
   input  logic                              tx_clk,
   input  logic                              tx_reset,
@@ -190,8 +191,11 @@ module link_endpoint
     .count_unknown(count_unknown), .count_malformed(count_malformed_rx)
   );
 
+  // A management reset of the receive domain is a retrain held for as long as it is asked for,
+  // so it passes the commit gate like a lost clock and keeps the link state
   link_rx_control control (
-    .clk(rx_clk), .reset(rx_reset), .aligned(rx_aligned), .clock_lost(clock_lost_rx), .synced(synced),
+    .clk(rx_clk), .reset(rx_reset), .aligned(rx_aligned), .clock_lost(clock_lost_rx || rx_retrain_request),
+    .synced(synced),
     .gate(gate), .retrain(retrain), .up(rx_up), .nak_now(nak_now), .count_retrain(count_retrain)
   );
 

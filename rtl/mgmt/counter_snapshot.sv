@@ -38,8 +38,10 @@ module counter_snapshot #(
     end
   end
 
-  // Copy every counter in one cycle when the request toggle changes
+  // Copy every counter in one cycle when the request toggle changes. The copy enable is a
+  // register of its own, because it fans out to every shadow bit.
   logic               request_sync;
+  logic               copy;
   logic [N-1:0][31:0] shadow;
 
   sync_bits request_synchronizer (
@@ -48,11 +50,15 @@ module counter_snapshot #(
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
+      copy                 <= 1'b0;
       snapshot_acknowledge <= 1'b0;
       shadow               <= '0;
-    end else if (request_sync != snapshot_acknowledge) begin
-      snapshot_acknowledge <= request_sync;
-      shadow               <= counters;
+    end else begin
+      copy <= request_sync != snapshot_acknowledge && !copy;
+      if (copy) begin
+        snapshot_acknowledge <= request_sync;
+        shadow               <= counters;
+      end
     end
   end
 

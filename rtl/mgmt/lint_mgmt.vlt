@@ -5,3 +5,13 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/mgmt/mgmt_port.sv"
 
 // The timing wrapper leaves open the same status outputs
 lint_off -rule PINCONNECTEMPTY -file "*tests/mgmt_dev/mgmt_ooc.sv"
+
+// The reset controller leaves open the busy output of its clearing crossing
+lint_off -rule PINCONNECTEMPTY -file "*rtl/mgmt/reset_controller.sv"
+
+// The core monitor takes one message type from the shared package
+lint_off -rule UNUSEDPARAM -file "*rtl/pkg/bridge_pkg.sv"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/pkg/bridge_pkg.sv"
+
+// The reference domain has no reset but its configured initial values
+lint_off -rule PROCASSINIT -file "*rtl/mgmt/reset_controller.sv" -match "*power_up*"

@@ -168,15 +168,16 @@ module mgmt_port #(
   logic [15:0] lanes;
   logic        ready;
   logic [5:0]  flags;
+  logic [4:0]  cause;
 
   sync_bits #(
-    .WIDTH (53)
+    .WIDTH (58)
   ) status_synchronizer (
     .clk   (clk),
     .reset (bridge_reset),
-    .d     ({domain_in_reset, pll_locked, rx_heartbeat, link_aligned, link_replaying, link_credit_wait,
+    .d     ({reset_cause, domain_in_reset, pll_locked, rx_heartbeat, link_aligned, link_replaying, link_credit_wait,
              link_nak_wait, lane_aligned, core_ready, core_flags}),
-    .q     ({in_reset, locked, heartbeat, aligned, replaying, credit_wait, nak_wait, lanes, ready, flags})
+    .q     ({cause, in_reset, locked, heartbeat, aligned, replaying, credit_wait, nak_wait, lanes, ready, flags})
   );
 
   // Forwarded clock present: its heartbeat changed within the last 64 cycles
@@ -519,7 +520,7 @@ module mgmt_port #(
       ADDR_FEATURES:         read_value = FEATURES;
       ADDR_SCRATCH:          read_value = scratch;
       ADDR_EPOCH:            read_value = {6'b0, epoch};
-      ADDR_RESET_CAUSE:      read_value = {3'b0, reset_cause};
+      ADDR_RESET_CAUSE:      read_value = {3'b0, cause};
       ADDR_RESET_CTRL:       read_value = {1'b0, domain_reset_request};
       ADDR_RESET_STATUS:     read_value = reset_status;
       ADDR_CLOCK_STATUS:     read_value = clock_status;

@@ -3,7 +3,7 @@ module sram_controller #(
   parameter int BURST              = 10,
   parameter int TAG_WIDTH          = 8,
   parameter int READS              = 16,
-  parameter int READ_LATENCY       = 5,
+  parameter int READ_LATENCY       = 6,
   parameter bit WRITE_TO_READ_IDLE = 1'b1,
   parameter bit READ_TO_WRITE_IDLE = 1'b1
 ) (
@@ -41,7 +41,7 @@ module sram_controller #(
   output logic                 sram_cke_n,
   output logic                 sram_zz,
   output logic [71:0]          sram_dq_out,
-  output logic                 sram_dq_oe,
+  output logic [8:0]           sram_dq_oe,
   input  logic [71:0]          sram_dq_in,
 
   output logic [3:0][31:0]     counters,

@@ -35,14 +35,14 @@ module sram_sequencer #(
   output logic        sram_cke_n,
   output logic        sram_zz,
   output logic [71:0] dq_code,
-  output logic        dq_oe
+  output logic [8:0]  dq_oe
 );
 
   localparam int WORD_WIDTH = $clog2(BURST);
 
   // A write counts as done once the parts have sampled its last word, even with the largest
   // board delays of the timing budget, so a reset after that point cannot cut it.
-  localparam int DONE_DELAY = 6;
+  localparam int DONE_DELAY = 7;
 
   // Positions in the command and write-data FIFOs, in bursts and, for the data, in words. The
   // done counts survive a domain reset, and the fetch counts restart from them, so a burst cut
@@ -87,6 +87,13 @@ module sram_sequencer #(
   logic        emit_last;
 
   logic [1:0]              write_stage;
+  logic [19:0]             issue_addr;
+  logic [7:0]              issue_bw_n;
+  logic                    issue_ce_n;
+  logic                    issue_we_n;
+  logic                    issue_oe_n;
+  logic                    issue_dq_oe;
+  logic [71:0]             issue_dq_code;
   logic [DONE_DELAY-1:0]   done_stage;
   logic [READ_LATENCY:0]   capture_stage;
   logic [READ_LATENCY:0]   capture_last_stage;
@@ -214,6 +221,31 @@ module sram_sequencer #(
   // Address and control registers, idle in reset with the parts deselected
   always_ff @(posedge clk or posedge bridge_reset) begin
     if (bridge_reset) begin
+      issue_addr <= '0;
+      issue_ce_n <= 1'b1;
+      issue_we_n <= 1'b1;
+      issue_bw_n <= '1;
+      issue_oe_n <= 1'b1;
+    end else if (reset) begin
+      issue_addr <= '0;
+      issue_ce_n <= 1'b1;
+      issue_we_n <= 1'b1;
+      issue_bw_n <= '1;
+      issue_oe_n <= 1'b1;
+    end else begin
+      if (emit) issue_addr <= 20'({emit_port, emit_entry, emit_word});
+      issue_ce_n <= !emit;
+      issue_we_n <= !(emit && emit_write);
+      issue_bw_n <= {8{!(emit && emit_write)}};
+      issue_oe_n <= 1'b0;
+    end
+  end
+
+  // Pin stage. The sequencer is placed by the data pins on the top banks, and part of the
+  // address is on bank 4 at the bottom, so every output goes through a free register that
+  // the placer can put half way. The data and output enable are delayed with it.
+  always_ff @(posedge clk or posedge bridge_reset) begin
+    if (bridge_reset) begin
       sram_addr <= '0;
       sram_ce_n <= 1'b1;
       sram_we_n <= 1'b1;
@@ -226,11 +258,11 @@ module sram_sequencer #(
       sram_bw_n <= '1;
       sram_oe_n <= 1'b1;
     end else begin
-      if (emit) sram_addr <= 20'({emit_port, emit_entry, emit_word});
-      sram_ce_n <= !emit;
-      sram_we_n <= !(emit && emit_write);
-      sram_bw_n <= {8{!(emit && emit_write)}};
-      sram_oe_n <= 1'b0;
+      sram_addr <= issue_addr;
+      sram_ce_n <= issue_ce_n;
+      sram_we_n <= issue_we_n;
+      sram_bw_n <= issue_bw_n;
+      sram_oe_n <= issue_oe_n;
     end
   end
 
@@ -241,18 +273,32 @@ module sram_sequencer #(
   // Write data and output enable, two cycles behind the address
   always_ff @(posedge clk or posedge bridge_reset) begin
     if (bridge_reset) begin
-      write_stage <= '0;
-      dq_oe       <= 1'b0;
-      dq_code     <= '0;
+      write_stage   <= '0;
+      issue_dq_oe   <= 1'b0;
+      issue_dq_code <= '0;
     end else if (reset) begin
       write_stage <= '0;
-      dq_oe       <= 1'b0;
+      issue_dq_oe <= 1'b0;
     end else begin
       write_stage <= {write_stage[0], emit && emit_write};
-      dq_oe       <= write_stage[1];
-      if (write_stage[1]) dq_code <= data_read_data;
+      issue_dq_oe <= write_stage[1];
+      if (write_stage[1]) issue_dq_code <= data_read_data;
     end
   end
+
+  // Give each group of eight data pins its own output-enable register, so no single register
+  // drives all 72 tristate registers
+  (* keep *) logic [8:0] dq_oe_group;
+
+  always_ff @(posedge clk or posedge bridge_reset) begin
+    if (bridge_reset)  dq_oe_group <= '0;
+    else if (reset)    dq_oe_group <= '0;
+    else               dq_oe_group <= {9{issue_dq_oe}};
+  end
+
+  always_ff @(posedge clk) dq_code <= issue_dq_code;
+
+  assign dq_oe = dq_oe_group;
 
   // Mark read words until they reach the rising-edge retiming register of the read path, and
   // write bursts until they are done

@@ -70,6 +70,7 @@ module bridge_top (
   logic            core_reset;
   logic            core_bridge_reset;
   logic            tx_reset;
+  logic            tx_bridge_reset;
   logic            tx_left_reset;
   logic            sram_reset;
   logic            sram_bridge_reset;
@@ -97,6 +98,18 @@ module bridge_top (
   logic             timeout_acknowledge;
   logic [15:0]      resend_timeout;
   logic [16:0]      event_toggle;
+  logic [6:0]       core_event_toggle;
+  logic             core_ready;
+  logic [5:0]       core_flags;
+  logic [4:0]       reset_cause;
+  logic [4:0]       reset_cause_clear;
+  logic             bridge_reset_request;
+  logic [3:0]       rx_retrain_request;
+  logic [3:0]       rx_retrain;
+  logic [3:0]       rx_in_reset;
+  logic [3:0][3:0]  rx_lanes_locked;
+  logic [3:0][14:0][15:0] link_rx_counters;
+  logic [3:0][9:0][15:0]  link_tx_counters;
   logic [6:0]       snapshot_request;
   logic [6:0]       snapshot_acknowledge;
   logic [7:0]       counter_read_index;
@@ -133,8 +146,18 @@ module bridge_top (
     .tx_eclk       (tx_eclk)
   );
 
-  // Whole-bridge reset: the reset pin or loss of lock of any PLL
-  assign bridge_reset = !reset_n || !(&pll_locked);
+  // Whole-bridge reset: the reset pin, loss of lock of any PLL or a BRIDGE_RESET write
+  reset_controller u_reset_controller (
+    .ref_clk              (ref_clk),
+    .reset_n              (reset_n),
+    .pll_locked           (pll_locked),
+    .mgmt_clk             (mgmt_clk),
+    .mgmt_reset           (mgmt_reset),
+    .bridge_reset_request (bridge_reset_request),
+    .cause_clear          (reset_cause_clear),
+    .bridge_reset         (bridge_reset),
+    .reset_cause          (reset_cause)
+  );
 
   reset_sync u_mgmt_reset (.clk(mgmt_clk), .async_reset(bridge_reset), .sync_reset(mgmt_reset));
 
@@ -169,7 +192,7 @@ module bridge_top (
 
   domain_reset_control u_tx_reset (
     .clk(tx_clk), .bridge_reset_async(link_reset), .request(domain_reset_request[2]),
-    .bridge_reset(), .request_sync(), .domain_reset(tx_reset)
+    .bridge_reset(tx_bridge_reset), .request_sync(), .domain_reset(tx_reset)
   );
   domain_reset_control u_tx_left_reset (
     .clk(tx_clk_left), .bridge_reset_async(link_reset), .request(domain_reset_request[2]),
@@ -183,6 +206,37 @@ module bridge_top (
     reset_sync u_rx_reset (.clk(rx_clk[link]), .async_reset(link_reset), .sync_reset(rx_reset[link]));
 
     clock_heartbeat u_heartbeat (.clk(rx_clk[link]), .reset(rx_reset[link]), .heartbeat(rx_heartbeat[link]));
+
+    // Register the receive domain's in-reset level, so it crosses from one register
+    logic in_reset;
+
+    always_ff @(posedge rx_clk[link] or posedge rx_reset[link]) begin
+      if (rx_reset[link]) in_reset <= 1'b1;
+      else                in_reset <= rx_retrain[link];
+    end
+
+    assign rx_in_reset[link] = in_reset;
+
+    // A receive-domain request of RESET_CTRL holds the link in retrain
+    sync_bits u_retrain_sync (
+      .clk(rx_clk[link]), .reset(rx_reset[link]), .d(domain_reset_request[3 + link]), .q(rx_retrain_request[link])
+    );
+
+    receive_monitor #(
+      .LINK (link)
+    ) u_receive_monitor (
+      .clk                  (rx_clk[link]),
+      .reset                (rx_reset[link]),
+      .counters             (link_rx_counters[link]),
+      .event_toggle         ({event_toggle[10 + link], event_toggle[6 + link]}),
+      .snapshot_request     (snapshot_request[3 + link]),
+      .snapshot_acknowledge (snapshot_acknowledge[3 + link]),
+      .mgmt_clk             (mgmt_clk),
+      .mgmt_reset           (mgmt_reset),
+      .counter_read_index   (counter_read_index),
+      .counter_read_data    (counter_read_data[3 + link]),
+      .counter_read_hit     (counter_read_hit[3 + link])
+    );
 
     if (RX_ON_ECLK1[link]) begin : eclk1_rx
       link_rx_io #(
@@ -282,7 +336,7 @@ module bridge_top (
   logic             controller_cke_n;
   logic             controller_zz;
   logic [71:0]      controller_dq_out;
-  logic             controller_dq_oe;
+  logic [8:0]       controller_dq_oe;
   logic [71:0]      controller_dq_in;
 
   bridge_core u_core (
@@ -293,6 +347,7 @@ module bridge_top (
     .tx_reset              (tx_reset),
     .rx_clk                (rx_clk[3:0]),
     .rx_reset              (rx_reset[3:0]),
+    .rx_retrain_request    (rx_retrain_request),
     .rx_bits               (rx_bits),
     .tx_bits               (tx_bits),
     .link_up               (link_up[3:0]),
@@ -305,7 +360,13 @@ module bridge_top (
     .timeout_data          (timeout_data),
     .timeout_acknowledge   (timeout_acknowledge),
     .resend_timeout        (resend_timeout),
-    .protocol_error_toggle (event_toggle[0]),
+    .core_event_toggle     (core_event_toggle),
+    .core_ready            (core_ready),
+    .core_flags            (core_flags),
+    .rx_retrain            (rx_retrain),
+    .rx_lanes_locked       (rx_lanes_locked),
+    .link_rx_counters      (link_rx_counters),
+    .link_tx_counters      (link_tx_counters),
     .snapshot_request      (snapshot_request[0]),
     .snapshot_acknowledge  (snapshot_acknowledge[0]),
     .counter_read_index    (counter_read_index),
@@ -413,7 +474,7 @@ module bridge_top (
     OFS1P3DX u_drive (.D(controller_dq_out[bit_index]), .SP(1'b1), .SCLK(sram_cap_clk), .CD(sram_cap_reset),
                       .Q(sram_dq_drive[bit_index]));
 
-    OFS1P3BX u_tristate (.D(!controller_dq_oe), .SP(1'b1), .SCLK(sram_cap_clk), .PD(sram_cap_reset),
+    OFS1P3BX u_tristate (.D(!controller_dq_oe[bit_index / 8]), .SP(1'b1), .SCLK(sram_cap_clk), .PD(sram_cap_reset),
                          .Q(sram_dq_off[bit_index]));
 
     IFS1P3DX u_capture (.D(pad_in), .SP(1'b1), .SCLK(sram_cap_clk), .CD(sram_cap_reset),
@@ -458,9 +519,9 @@ module bridge_top (
     .bus_ad_out           (bus_ad_out),
     .bus_ad_drive         (bus_ad_drive),
     .bus_int_n            (bus_int_n),
-    .reset_cause          (5'b0),
-    .reset_cause_clear    (),
-    .bridge_reset_request (),
+    .reset_cause          (reset_cause),
+    .reset_cause_clear    (reset_cause_clear),
+    .bridge_reset_request (bridge_reset_request),
     .domain_reset_request (domain_reset_request),
     .domain_in_reset      (domain_in_reset),
     .pll_locked           (pll_locked),
@@ -470,9 +531,9 @@ module bridge_top (
     .link_replaying       (4'b0),
     .link_credit_wait     (4'b0),
     .link_nak_wait        (4'b0),
-    .lane_aligned         (16'b0),
-    .core_ready           (1'b0),
-    .core_flags           (6'b0),
+    .lane_aligned         (rx_lanes_locked),
+    .core_ready           (core_ready),
+    .core_flags           (core_flags),
     .epoch_request        (epoch_request),
     .epoch_data           (epoch_data),
     .epoch_acknowledge    (epoch_acknowledge),
@@ -490,7 +551,7 @@ module bridge_top (
     .delay_direction      (delay_direction)
   );
 
-  assign domain_in_reset = {rx_reset, tx_reset, sram_reset, core_reset};
+  assign domain_in_reset = {rx_in_reset, tx_reset, sram_reset, core_reset};
 
   // SRAM counters (0xE0 to 0xE3) and ECC events for the management port
   logic [1:0] sram_event_toggle;
@@ -520,15 +581,30 @@ module bridge_top (
     .toggle (sram_event_toggle)
   );
 
-  // Only the core and the SRAM have counters and events so far. The other
-  // domains answer a snapshot at once with no counters.
-  assign event_toggle[16]          = sram_event_toggle[1];
-  assign event_toggle[15:3]        = '0;
-  assign event_toggle[2]           = sram_event_toggle[0];
-  assign event_toggle[1]           = 1'b0;
-  assign snapshot_acknowledge[6:2] = snapshot_request[6:2];
-  assign counter_read_data[6:2]    = '0;
-  assign counter_read_hit[6:2]     = '0;
+  // Transmit counters of the four links
+  transmit_monitor u_transmit_monitor (
+    .clk                  (tx_clk),
+    .reset                (tx_bridge_reset),
+    .counters             (link_tx_counters),
+    .snapshot_request     (snapshot_request[2]),
+    .snapshot_acknowledge (snapshot_acknowledge[2]),
+    .mgmt_clk             (mgmt_clk),
+    .mgmt_reset           (mgmt_reset),
+    .counter_read_index   (counter_read_index),
+    .counter_read_data    (counter_read_data[2]),
+    .counter_read_hit     (counter_read_hit[2])
+  );
+
+  // Interrupt sources in the order of the port's event table
+  assign event_toggle[16] = sram_event_toggle[1];
+  assign event_toggle[15] = core_event_toggle[6];
+  assign event_toggle[14] = core_event_toggle[5];
+  assign event_toggle[5]  = core_event_toggle[4];
+  assign event_toggle[4]  = core_event_toggle[3];
+  assign event_toggle[3]  = core_event_toggle[2];
+  assign event_toggle[2]  = sram_event_toggle[0];
+  assign event_toggle[1]  = core_event_toggle[1];
+  assign event_toggle[0]  = core_event_toggle[0];
 
   // Status LEDs
   logic [3:0] link_up_sync;

@@ -12,8 +12,5 @@ lint_off -rule SYNCASYNCNET -file "*rtl/top/bridge_top.sv" -match "*core_bridge_
 // Each endpoint's hold chain takes the core reset asynchronously, so it asserts at once; the core units take it on core_clk
 lint_off -rule SYNCASYNCNET -file "*rtl/top/bridge_top.sv" -match "*'bridge_top.core_reset'*"
 
-// The link endpoint has no retrain gate input yet, so the receive bits of RESET_CTRL reach no domain
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/bridge_top.sv" -match "*domain_reset_request*"
-
 // The resend timeout has no load until the retention unit is built
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/bridge_top.sv" -match "*resend_timeout*"

@@ -21,10 +21,11 @@ module tb_mgmt;
 
   // mgmt_clk comes from a PLL, so it only jitters. The microcontroller and
   // the other domains drift on their own random walks, so they meet
-  // mgmt_clk at every phase.
-  logic mgmt_clk = 1'b0, core_clk = 1'b0, rx_clk = 1'b0, sram_clk = 1'b0, bfm_clk = 1'b0;
+  // mgmt_clk at every phase. ref_clk is the 25 MHz board oscillator.
+  logic mgmt_clk = 1'b0, core_clk = 1'b0, rx_clk = 1'b0, sram_clk = 1'b0, tx_clk = 1'b0, bfm_clk = 1'b0;
+  logic ref_clk = 1'b0;
   logic sram_running = 1'b1;
-  real  core_drift = 0.0, rx_drift = 0.0, sram_drift = 0.0, bfm_drift = 0.0;
+  real  core_drift = 0.0, rx_drift = 0.0, sram_drift = 0.0, tx_drift = 0.0, bfm_drift = 0.0;
   real  mgmt_jitter = 0.0;
 
   function automatic real walk(input real drift, input real limit);
@@ -39,6 +40,8 @@ module tb_mgmt;
     #(10.0 + mgmt_jitter) mgmt_clk = !mgmt_clk;
     mgmt_jitter = (real'($urandom_range(0, 40)) - 20.0) * 0.001;
   end
+
+  initial forever #20.0 ref_clk = !ref_clk;
 
   // Microcontroller bus clock, about 80 MHz and drifting by up to 2%
   initial forever begin
@@ -61,6 +64,11 @@ module tb_mgmt;
   end
 
   initial forever begin
+    #(3.333 + tx_drift) tx_clk = !tx_clk;
+    tx_drift = walk(tx_drift, 0.1);
+  end
+
+  initial forever begin
     #(4.167 + sram_drift);
     if (sram_running) sram_clk = !sram_clk;
     sram_drift = walk(sram_drift, 0.15);
@@ -68,14 +76,31 @@ module tb_mgmt;
 
   // ------------------------------------------------------------ resets
 
-  logic reset_pin = 1'b0;
-  logic mgmt_bridge_reset, rx_bridge_reset, sram_bridge_reset;
-  logic core_bridge_reset, core_request_sync, core_domain_reset;
-  logic mgmt_reset;
+  // The reset pin, the PLL lock flags and BRIDGE_RESET reach every domain
+  // through the reset controller, as in the top level
+  logic       reset_pin = 1'b0;
+  logic [2:0] pll_locked = 3'b111;
+  logic       bridge_reset_async;
+  logic       mgmt_bridge_reset, rx_bridge_reset;
+  logic       mgmt_reset;
+  logic [4:0] reset_cause;
+  logic [4:0] reset_cause_clear;
+  logic       bridge_reset_request;
 
-  reset_sync mgmt_reset_sync (.clk(mgmt_clk), .async_reset(reset_pin), .sync_reset(mgmt_bridge_reset));
-  reset_sync rx_reset_sync   (.clk(rx_clk),   .async_reset(reset_pin), .sync_reset(rx_bridge_reset));
-  reset_sync sram_reset_sync (.clk(sram_clk), .async_reset(reset_pin), .sync_reset(sram_bridge_reset));
+  reset_controller reset_control (
+    .ref_clk              (ref_clk),
+    .reset_n              (!reset_pin),
+    .pll_locked           (pll_locked),
+    .mgmt_clk             (mgmt_clk),
+    .mgmt_reset           (mgmt_bridge_reset),
+    .bridge_reset_request (bridge_reset_request),
+    .cause_clear          (reset_cause_clear),
+    .bridge_reset         (bridge_reset_async),
+    .reset_cause          (reset_cause)
+  );
+
+  reset_sync mgmt_reset_sync (.clk(mgmt_clk), .async_reset(bridge_reset_async), .sync_reset(mgmt_bridge_reset));
+  reset_sync rx_reset_sync   (.clk(rx_clk),   .async_reset(bridge_reset_async), .sync_reset(rx_bridge_reset));
 
   // ------------------------------------------------------------ bus pins and I/O registers
 
@@ -116,15 +141,12 @@ module tb_mgmt;
 
   // ------------------------------------------------------------ management port
 
-  logic [4:0]        reset_cause = 5'b00001;
-  logic [4:0]        reset_cause_clear;
-  logic              bridge_reset_request;
   logic [6:0]        domain_reset_request, domain_in_reset;
   logic [3:0]        rx_heartbeat;
   logic              rx_heartbeat0;
   logic [3:0]        link_aligned = 4'b0000;
   logic [15:0]       lane_aligned = 16'h0000;
-  logic [5:0]        core_flags = 6'b000000;
+  logic [5:0]        core_flags;
   logic              core_ready;
   logic              epoch_request, epoch_acknowledge;
   logic [1:0]        epoch_data;
@@ -159,7 +181,7 @@ module tb_mgmt;
     .bridge_reset_request (bridge_reset_request),
     .domain_reset_request (domain_reset_request),
     .domain_in_reset      (domain_in_reset),
-    .pll_locked           (3'b111),
+    .pll_locked           (pll_locked),
     .startup_done         (delay_loaded),
     .rx_heartbeat         (rx_heartbeat),
     .link_aligned         (link_aligned),
@@ -188,22 +210,52 @@ module tb_mgmt;
 
   // ------------------------------------------------------------ core domain
 
-  localparam int CORE_COUNTERS = 6;
-  localparam logic [CORE_COUNTERS-1:0][7:0] CORE_INDEX = {8'hC7, 8'hC0, 8'hA0, 8'h82, 8'h81, 8'h80};
+  // Every 32-bit core counter reads {index, stamp, event bit}: its own index
+  // in the top byte, the core cycle stamp of the capture, and a bit that the
+  // tests flip to raise the interrupts. Link core counters are 16 bits and
+  // read {stamp[11:0], link, counter, event bit}.
+  logic                  core_bridge_reset, core_request_sync, core_domain_reset;
+  logic [31:0]           core_cycle;
+  logic [255:0]          core_bit = '0;
+  logic [15:0]           core_timeout;
+  logic                  core_timeout_update;
+  logic [1:0]            core_epoch;
+  logic [6:0]            core_event_toggle;
+  logic [1:0][7:0][31:0] classifier_counters;
+  logic [1:0][3:0][31:0] frontier_counters;
+  logic [1:0][7:0][31:0] slice_counters;
+  logic [1:0][3:0][31:0] retention_counters;
+  logic [1:0][31:0]      retention_bad_payload;
+  logic [3:0][1:0][15:0] link_core_counters;
+  logic [1:0]            request_stalled = '0, request_released = '0, request_refused = '0;
+  logic [1:0]            stall_full = '0, overflow_full = '0, no_free_entry = '0;
+  logic [1:0]            protocol_error = '0;
+  logic [1:0]            tables_ready;
+  logic [1:0]            message_valid;
+  logic [1:0][3:0]       message_type;
+  logic [1:0]            message_last;
+  logic                  epoch_hold = 1'b0;
 
-  logic [31:0]                     core_cycle;
-  logic [CORE_COUNTERS-1:0][31:0]  core_counters;
-  logic [15:0]                     core_timeout;
-  logic                            core_timeout_update;
-  logic [1:0]                      core_epoch;
-  logic [6:0]                      core_events = '0;
-  logic [6:0]                      core_event_toggle;
-  logic [7:0]                      core_ready_count;
-  logic                            core_request_last;
+  function automatic logic [31:0] core_value(input int index);
+    return {8'(index), core_cycle[22:0], core_bit[index]};
+  endfunction
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      for (int i = 0; i < 8; i++) classifier_counters[n][i] = core_value(8'h80 + 16 * n + i);
+      for (int i = 0; i < 4; i++) frontier_counters[n][i]   = core_value(8'hA0 + 16 * n + i);
+      for (int i = 0; i < 8; i++) slice_counters[n][i]      = core_value(8'hC0 + 16 * n + i);
+      for (int i = 0; i < 4; i++) retention_counters[n][i]  = core_value(8'hE8 + 4 * n + i);
+      retention_bad_payload[n] = core_value(8'hE4 + n);
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 2; i++) link_core_counters[k][i] = {core_cycle[11:0], 2'(k), 1'(i), core_bit[8'h1C + 32 * k + i]};
+    end
+  end
 
   domain_reset_control core_reset_control (
     .clk                (core_clk),
-    .bridge_reset_async (reset_pin),
+    .bridge_reset_async (bridge_reset_async),
     .request            (domain_reset_request[0]),
     .bridge_reset       (core_bridge_reset),
     .request_sync       (core_request_sync),
@@ -237,57 +289,86 @@ module tb_mgmt;
     .busy        ()
   );
 
-  counter_snapshot #(
-    .N     (CORE_COUNTERS),
-    .INDEX (CORE_INDEX)
-  ) core_snapshot (
-    .clk                  (core_clk),
-    .reset                (core_bridge_reset),
-    .counters             (core_counters),
-    .snapshot_request     (snapshot_request[0]),
-    .snapshot_acknowledge (snapshot_acknowledge[0]),
-    .mgmt_clk             (mgmt_clk),
-    .mgmt_reset           (mgmt_bridge_reset),
-    .read_index           (counter_read_index),
-    .read_data            (counter_read_data[0]),
-    .read_hit             (counter_read_hit[0])
+  core_monitor monitor (
+    .clk                   (core_clk),
+    .core_reset            (core_domain_reset),
+    .bridge_reset          (core_bridge_reset),
+    .classifier_counters   (classifier_counters),
+    .frontier_counters     (frontier_counters),
+    .slice_counters        (slice_counters),
+    .retention_counters    (retention_counters),
+    .retention_bad_payload (retention_bad_payload),
+    .link_counters         (link_core_counters),
+    .request_stalled       (request_stalled),
+    .request_released      (request_released),
+    .request_refused       (request_refused),
+    .stall_full            (stall_full),
+    .overflow_full         (overflow_full),
+    .no_free_entry         (no_free_entry),
+    .tables_ready          (tables_ready),
+    .protocol_error        (protocol_error),
+    .epoch_valid           (message_valid),
+    .epoch_ready           (2'b11),
+    .epoch_type            (message_type),
+    .epoch_last            (message_last),
+    .core_ready            (core_ready),
+    .core_flags            (core_flags),
+    .event_toggle          (core_event_toggle),
+    .snapshot_request      (snapshot_request[0]),
+    .snapshot_acknowledge  (snapshot_acknowledge[0]),
+    .mgmt_clk              (mgmt_clk),
+    .mgmt_reset            (mgmt_bridge_reset),
+    .counter_read_index    (counter_read_index),
+    .counter_read_data     (counter_read_data[0]),
+    .counter_read_hit      (counter_read_hit[0])
   );
 
-  event_toggle #(
-    .N (7)
-  ) core_event_toggles (
-    .clk    (core_clk),
-    .reset  (core_bridge_reset),
-    .pulse  (core_events),
-    .toggle (core_event_toggle)
-  );
+  // Core model: the epoch advances at each core reset, the tables are ready
+  // 30 cycles after it ends, and then each requester link carries a
+  // FENCE_DONE and an EPOCH of three words each. The second word of the
+  // FENCE_DONE carries the EPOCH type in its low bits.
+  logic [7:0]      core_ready_count;
+  logic            core_request_last;
+  logic [1:0][2:0] message_word;
 
-  // Counters of one domain are all functions of one cycle count, so a
-  // snapshot taken in one cycle can be recognized
-  for (genvar j = 0; j < CORE_COUNTERS; j++) begin : core_counter
-    assign core_counters[j] = core_cycle * 32'(j + 1) + 32'(j * 1000);
-  end
-
-  // Core model: epoch advances at each core reset, ready some cycles after it ends
   always_ff @(posedge core_clk or posedge core_bridge_reset) begin
     if (core_bridge_reset) begin
       core_cycle        <= '0;
       core_epoch        <= '0;
       core_ready_count  <= '0;
-      core_ready        <= 1'b0;
       core_request_last <= 1'b0;
+      message_word      <= '0;
     end else begin
       core_cycle        <= core_cycle + 1'b1;
       core_request_last <= core_request_sync;
       if (core_request_sync && !core_request_last) core_epoch <= core_epoch + 1'b1;
       if (core_domain_reset) begin
         core_ready_count <= '0;
-        core_ready       <= 1'b0;
+        message_word     <= '0;
       end else if (core_ready_count != 8'd30) begin
         core_ready_count <= core_ready_count + 1'b1;
       end else begin
-        core_ready <= 1'b1;
+        for (int link = 0; link < 2; link++) begin
+          if (message_word[link] < 3'd3 || (message_word[link] < 3'd6 && !epoch_hold)) begin
+            message_word[link] <= message_word[link] + 1'b1;
+          end
+        end
       end
+    end
+  end
+
+  assign tables_ready = {2{core_ready_count == 8'd30}};
+
+  always_comb begin
+    for (int link = 0; link < 2; link++) begin
+      message_valid[link] = tables_ready[link] && (message_word[link] < 3'd3 || (message_word[link] < 3'd6 && !epoch_hold));
+      message_last[link]  = message_word[link] == 3'd2 || message_word[link] == 3'd5;
+      case (message_word[link])
+        3'd0:    message_type[link] = 4'd11;
+        3'd1:    message_type[link] = 4'd12;
+        3'd3:    message_type[link] = 4'd12;
+        default: message_type[link] = 4'd0;
+      endcase
     end
   end
 
@@ -309,71 +390,174 @@ module tb_mgmt;
     core_domain_reset_last = core_domain_reset;
   end
 
-  // ------------------------------------------------------------ receive domain of link 0
+  // ------------------------------------------------------------ receive domains of the four links
 
-  localparam logic [2:0][7:0] RX_INDEX = {8'h0A, 8'h01, 8'h00};
-
-  logic [31:0]       rx_cycle;
-  logic [2:0][31:0]  rx_counters;
-  logic [1:0]        rx_events = '0;
-  logic [1:0]        rx_event_toggle;
+  // Receive counter i of link k reads {stamp[5:0], k, i, low bits}. The low
+  // bits are set by the tests to raise the interrupts. Counter 0 counts the
+  // first cycles after a requested retrain, in which the link can commit a
+  // frame again.
+  logic [7:0]            rx_cycle;
+  logic [3:0][14:0][3:0] rx_low = '0;
+  logic [3:0][14:0][15:0] rx_counters;
+  logic [3:0][1:0]       rx_event_toggle;
+  logic [3:0]            retrain_request, retrain, commit_gate;
+  logic [3:0]            retrain_last, retrain_asked;
+  logic [3:0][15:0]      rx_first_count;
+  int                    retrain_without_gate = 0;
 
   clock_heartbeat rx_clock_heartbeat (.clk(rx_clk), .reset(rx_bridge_reset), .heartbeat(rx_heartbeat0));
-
-  for (genvar j = 0; j < 3; j++) begin : rx_counter
-    assign rx_counters[j] = rx_cycle * 32'(j + 1) + 32'(j * 1000);
-  end
 
   always_ff @(posedge rx_clk or posedge rx_bridge_reset) begin
     if (rx_bridge_reset) rx_cycle <= '0;
     else                 rx_cycle <= rx_cycle + 1'b1;
   end
 
-  counter_snapshot #(
-    .N     (3),
-    .INDEX (RX_INDEX)
-  ) rx_snapshot (
-    .clk                  (rx_clk),
-    .reset                (rx_bridge_reset),
-    .counters             (rx_counters),
-    .snapshot_request     (snapshot_request[3]),
-    .snapshot_acknowledge (snapshot_acknowledge[3]),
-    .mgmt_clk             (mgmt_clk),
-    .mgmt_reset           (mgmt_bridge_reset),
-    .read_index           (counter_read_index),
-    .read_data            (counter_read_data[3]),
-    .read_hit             (counter_read_hit[3])
+  for (genvar k = 0; k < 4; k++) begin : rx_link
+    for (genvar i = 0; i < 15; i++) begin : rx_counter
+      if (i == 0) begin : first_cycles
+        assign rx_counters[k][i] = rx_first_count[k];
+      end else begin : pattern
+        assign rx_counters[k][i] = {rx_cycle[5:0], 2'(k), 4'(i), rx_low[k][i]};
+      end
+    end
+
+    // The request path of the top level: a synchronizer and the retrain control
+    sync_bits retrain_sync (
+      .clk(rx_clk), .reset(rx_bridge_reset), .d(domain_reset_request[3 + k]), .q(retrain_request[k])
+    );
+
+    link_rx_control control (
+      .clk(rx_clk), .reset(rx_bridge_reset), .aligned(1'b1), .clock_lost(retrain_request[k]), .synced(1'b1),
+      .gate(commit_gate[k]), .retrain(retrain[k]), .up(), .nak_now(), .count_retrain()
+    );
+
+    always_ff @(posedge rx_clk or posedge rx_bridge_reset) begin
+      if (rx_bridge_reset) begin
+        retrain_last[k]   <= 1'b0;
+        retrain_asked[k]  <= 1'b0;
+        rx_first_count[k] <= '0;
+      end else begin
+        retrain_last[k] <= retrain[k];
+        if (retrain_request[k]) retrain_asked[k] <= 1'b1;
+        if (retrain_last[k] && !retrain[k] && retrain_asked[k]) begin
+          rx_first_count[k] <= rx_first_count[k] + 1'b1;
+          retrain_asked[k]  <= 1'b0;
+        end
+      end
+    end
+
+    always @(posedge retrain[k]) begin
+      if (!commit_gate[k]) retrain_without_gate++;
+    end
+
+    receive_monitor #(
+      .LINK (k)
+    ) monitor (
+      .clk                  (rx_clk),
+      .reset                (rx_bridge_reset),
+      .counters             (rx_counters[k]),
+      .event_toggle         (rx_event_toggle[k]),
+      .snapshot_request     (snapshot_request[3 + k]),
+      .snapshot_acknowledge (snapshot_acknowledge[3 + k]),
+      .mgmt_clk             (mgmt_clk),
+      .mgmt_reset           (mgmt_bridge_reset),
+      .counter_read_index   (counter_read_index),
+      .counter_read_data    (counter_read_data[3 + k]),
+      .counter_read_hit     (counter_read_hit[3 + k])
+    );
+  end
+
+  // ------------------------------------------------------------ transmit domain
+
+  // Transmit counter i of link k reads {stamp[5:0], k, i, 0000}. Counter 0 of
+  // link 0 counts the first cycles after a requested transmit reset.
+  logic                  tx_bridge_reset, tx_domain_reset, tx_reset_last, tx_request_sync, tx_asked;
+  logic [7:0]            tx_cycle;
+  logic [15:0]           tx_first_count;
+  logic [3:0][9:0][15:0] tx_counters;
+
+  domain_reset_control tx_reset_control (
+    .clk(tx_clk), .bridge_reset_async(bridge_reset_async), .request(domain_reset_request[2]),
+    .bridge_reset(tx_bridge_reset), .request_sync(tx_request_sync), .domain_reset(tx_domain_reset)
   );
 
-  event_toggle #(
-    .N (2)
-  ) rx_event_toggles (
-    .clk    (rx_clk),
-    .reset  (rx_bridge_reset),
-    .pulse  (rx_events),
-    .toggle (rx_event_toggle)
+  always_ff @(posedge tx_clk or posedge tx_bridge_reset) begin
+    if (tx_bridge_reset) begin
+      tx_cycle       <= '0;
+      tx_reset_last  <= 1'b1;
+      tx_asked       <= 1'b0;
+      tx_first_count <= '0;
+    end else begin
+      tx_cycle      <= tx_cycle + 1'b1;
+      tx_reset_last <= tx_domain_reset;
+      if (tx_request_sync) tx_asked <= 1'b1;
+      if (tx_reset_last && !tx_domain_reset && tx_asked) begin
+        tx_first_count <= tx_first_count + 1'b1;
+        tx_asked       <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) for (int i = 0; i < 10; i++) tx_counters[k][i] = {tx_cycle[5:0], 2'(k), 4'(i), 4'b0000};
+    tx_counters[0][0] = tx_first_count;
+  end
+
+  transmit_monitor tx_monitor (
+    .clk                  (tx_clk),
+    .reset                (tx_bridge_reset),
+    .counters             (tx_counters),
+    .snapshot_request     (snapshot_request[2]),
+    .snapshot_acknowledge (snapshot_acknowledge[2]),
+    .mgmt_clk             (mgmt_clk),
+    .mgmt_reset           (mgmt_bridge_reset),
+    .counter_read_index   (counter_read_index),
+    .counter_read_data    (counter_read_data[2]),
+    .counter_read_hit     (counter_read_hit[2])
   );
 
   // ------------------------------------------------------------ SRAM domain, whose clock can stop
 
-  localparam logic [1:0][7:0] SRAM_INDEX = {8'hE1, 8'hE0};
+  // SRAM counters 0xE0 to 0xE2 read {index, stamp}, and 0xE3 counts the first
+  // cycles after a requested SRAM reset
+  localparam logic [3:0][7:0] SRAM_INDEX = {8'hE3, 8'hE2, 8'hE1, 8'hE0};
 
+  logic              sram_bridge_reset, sram_domain_reset, sram_reset_last, sram_request_sync, sram_asked;
   logic [31:0]       sram_cycle;
-  logic [1:0][31:0]  sram_counters;
+  logic [31:0]       sram_first_count;
+  logic [3:0][31:0]  sram_counters;
   logic [1:0]        sram_events = '0;
   logic [1:0]        sram_event_toggle;
 
-  for (genvar j = 0; j < 2; j++) begin : sram_counter
-    assign sram_counters[j] = sram_cycle * 32'(j + 1) + 32'(j * 1000);
+  domain_reset_control sram_reset_control (
+    .clk(sram_clk), .bridge_reset_async(bridge_reset_async), .request(domain_reset_request[1]),
+    .bridge_reset(sram_bridge_reset), .request_sync(sram_request_sync), .domain_reset(sram_domain_reset)
+  );
+
+  for (genvar j = 0; j < 3; j++) begin : sram_counter
+    assign sram_counters[j] = {SRAM_INDEX[j], sram_cycle[23:0]};
   end
+  assign sram_counters[3] = sram_first_count;
 
   always_ff @(posedge sram_clk or posedge sram_bridge_reset) begin
-    if (sram_bridge_reset) sram_cycle <= '0;
-    else                   sram_cycle <= sram_cycle + 1'b1;
+    if (sram_bridge_reset) begin
+      sram_cycle       <= '0;
+      sram_reset_last  <= 1'b1;
+      sram_asked       <= 1'b0;
+      sram_first_count <= '0;
+    end else begin
+      sram_cycle      <= sram_cycle + 1'b1;
+      sram_reset_last <= sram_domain_reset;
+      if (sram_request_sync) sram_asked <= 1'b1;
+      if (sram_reset_last && !sram_domain_reset && sram_asked) begin
+        sram_first_count <= sram_first_count + 1'b1;
+        sram_asked       <= 1'b0;
+      end
+    end
   end
 
   counter_snapshot #(
-    .N     (2),
+    .N     (4),
     .INDEX (SRAM_INDEX)
   ) sram_snapshot (
     .clk                  (sram_clk),
@@ -410,28 +594,44 @@ module tb_mgmt;
     .toggle (sram_event_toggle)
   );
 
-  // Domains without counters in this bench answer at once
-  for (genvar d = 0; d < 7; d++) begin : absent_domain
-    if (d == 2 || d > 3) begin : absent
-      assign snapshot_acknowledge[d] = snapshot_request[d];
-      assign counter_read_data[d]    = '0;
-      assign counter_read_hit[d]     = 1'b0;
+  // Interrupt sources in the order of the port's event table, as in the top level
+  always_comb begin
+    event_toggle     = '0;
+    event_toggle[0]  = core_event_toggle[0];
+    event_toggle[1]  = core_event_toggle[1];
+    event_toggle[2]  = sram_event_toggle[0];
+    event_toggle[3]  = core_event_toggle[2];
+    event_toggle[4]  = core_event_toggle[3];
+    event_toggle[5]  = core_event_toggle[4];
+    event_toggle[14] = core_event_toggle[5];
+    event_toggle[15] = core_event_toggle[6];
+    event_toggle[16] = sram_event_toggle[1];
+    for (int k = 0; k < 4; k++) begin
+      event_toggle[6 + k]  = rx_event_toggle[k][0];
+      event_toggle[10 + k] = rx_event_toggle[k][1];
     end
   end
 
-  // Interrupt sources in the order of the port's default EVENT_BIT
-  assign event_toggle = {sram_event_toggle[1], core_event_toggle[6], 3'b000, rx_event_toggle[1],
-                         core_event_toggle[5], 3'b000, rx_event_toggle[0], core_event_toggle[4],
-                         core_event_toggle[3], core_event_toggle[2], sram_event_toggle[0],
-                         core_event_toggle[1], core_event_toggle[0]};
+  assign domain_in_reset = {{rx_bridge_reset, rx_bridge_reset, rx_bridge_reset, rx_bridge_reset} | retrain,
+                            tx_domain_reset, sram_domain_reset, core_domain_reset};
 
-  assign domain_in_reset = {6'b000000, core_domain_reset};
-
+  // Raise a core interrupt source through the monitor's inputs: 0 protocol
+  // error, 1 slice ECC uncorrectable, 2 slice stopped, 3 resend, 4 stale
+  // acknowledgment, 5 dropped message, 6 ECC corrected
   task automatic pulse_core_event(input int source);
     @(posedge core_clk);
-    core_events[source] <= 1'b1;
+    case (source)
+      0: protocol_error[0] <= 1'b1;
+      1: core_bit[8'hC6] <= !core_bit[8'hC6];
+      2: stall_full[0] <= 1'b1;
+      3: core_bit[8'hE9] <= !core_bit[8'hE9];
+      4: core_bit[8'hC3] <= !core_bit[8'hC3];
+      5: core_bit[8'h85] <= !core_bit[8'h85];
+      default: core_bit[8'hC5] <= !core_bit[8'hC5];
+    endcase
     @(posedge core_clk);
-    core_events[source] <= 1'b0;
+    protocol_error <= '0;
+    stall_full     <= '0;
   endtask
 
   // ------------------------------------------------------------ DELAYF model
@@ -447,7 +647,7 @@ module tb_mgmt;
     for (int i = 0; i < 36; i++) tap_model[i] = tap_default(i);
   end
 
-  always @(posedge reset_pin) begin
+  always @(posedge mgmt_bridge_reset) begin
     for (int i = 0; i < 36; i++) tap_model[i] = tap_default(i);
   end
 
@@ -472,13 +672,11 @@ module tb_mgmt;
 
   int drive_in_reset = 0;
   int bridge_reset_pulses = 0;
-  logic [4:0] cause_cleared = '0;
 
   // Sample on the falling edge, between the register updates
   always @(negedge mgmt_clk) begin
     if (mgmt_reset && bus_ad_drive) drive_in_reset++;
     if (bridge_reset_request) bridge_reset_pulses++;
-    cause_cleared = cause_cleared | reset_cause_clear;
   end
 
   // Watch for an event meeting a clearing write of INT_STATUS0 bit 0 in one cycle
@@ -598,33 +796,107 @@ module tb_mgmt;
     `CHECK(!busy[0], "snapshot finishes")
   endtask
 
-  // Check that one domain's counters were taken in one cycle inside the window
-  task automatic check_domain_snapshot(input string name, input int count, input logic [7:0][7:0] index_list,
-                                       input logic [31:0] cycle_low, input logic [31:0] cycle_high,
-                                       output logic [31:0] cycle);
-    logic [31:0] value;
-    read_counter(index_list[0], cycle);
-    `CHECK(cycle >= cycle_low && cycle <= cycle_high,
-           $sformatf("%s snapshot cycle %0d within %0d to %0d", name, cycle, cycle_low, cycle_high))
-    for (int j = 1; j < count; j++) begin
-      read_counter(index_list[j], value);
-      `CHECK(value == cycle * 32'(j + 1) + 32'(j * 1000),
-             $sformatf("%s counter 0x%02h taken in the same cycle", name, index_list[j]))
+  // Read one counter and split it by the pattern of its domain. The stamp is
+  // the part that must be the same for every counter of one capture.
+  typedef enum {PATTERN_CORE, PATTERN_LINK_CORE, PATTERN_RX, PATTERN_TX, PATTERN_SRAM, PATTERN_COUNT, PATTERN_NONE} pattern_t;
+
+  function automatic pattern_t pattern_of(input int index);
+    int k;
+    int i;
+    k = index / 32;
+    i = index % 32;
+    if (index >= 8'h80 && index < 8'hF0) begin
+      if (index >= 8'hE0 && index <= 8'hE2) return PATTERN_SRAM;
+      if (index == 8'hE3) return PATTERN_COUNT;
+      if (index == 8'hE6 || index == 8'hE7) return PATTERN_NONE;
+      if (index >= 8'hE4) return PATTERN_CORE;
+      if ((index & 8'h0F) <= 7 && ((index & 8'hF0) == 8'h80 || (index & 8'hF0) == 8'h90)) return PATTERN_CORE;
+      if ((index & 8'h0F) <= 3 && ((index & 8'hF0) == 8'hA0 || (index & 8'hF0) == 8'hB0)) return PATTERN_CORE;
+      if ((index & 8'hF0) == 8'hC0 || (index & 8'hF0) == 8'hD0) begin
+        if ((index & 8'h0F) <= 7) return PATTERN_CORE;
+        if ((index & 8'h0F) == 8 || (index & 8'h0F) == 9 || (index & 8'h0F) == 11) return PATTERN_COUNT;
+      end
+      return PATTERN_NONE;
+    end
+    if (index >= 8'hF0) return index == 8'hF0 ? PATTERN_COUNT : PATTERN_NONE;
+    if (i == 0) return PATTERN_COUNT;
+    if (i <= 14) return PATTERN_RX;
+    if (i >= 16 && i <= 25) return (index == 16) ? PATTERN_COUNT : PATTERN_TX;
+    if (i == 28 || i == 29) return PATTERN_LINK_CORE;
+    return PATTERN_NONE;
+  endfunction
+
+  // Expected counts of the counters that count, by index
+  int expected_count [256];
+
+  // Stamps of the last snapshot by domain: 0 core, 1 SRAM, 2 transmit, 3 to 6 receive
+  longint stamp_seen [7];
+  int     mismatches;
+
+  task automatic note_stamp(input int domain, input longint stamp, input string what);
+    if (stamp_seen[domain] < 0) stamp_seen[domain] = stamp;
+    else if (stamp_seen[domain] != stamp) begin
+      mismatches++;
+      if (mismatches < 6) $display("  counter %s taken in another cycle (%0d against %0d)", what, stamp, stamp_seen[domain]);
     end
   endtask
 
-  // ------------------------------------------------------------ test sequence
-
-  logic [7:0]  data;
-  logic [7:0]  scratch_model, mask0_model, mask1_model, index_model;
-  logic [6:0]  rx_tap_model [16];
-  logic [31:0] value, core_low, core_high, rx_low, rx_high, sram_low, sram_high;
-  logic [31:0] core_seen, rx_seen, sram_seen, sram_before;
-  localparam logic [7:0][7:0] CORE_LIST = 64'(CORE_INDEX);
-  localparam logic [7:0][7:0] RX_LIST   = 64'(RX_INDEX);
-  localparam logic [7:0][7:0] SRAM_LIST = 64'(SRAM_INDEX);
-  int          polls, seed;
-  int          settle;
+  // Read every index and check each counter against its pattern, its own
+  // index and the other counters of its domain
+  task automatic check_all_counters(input string when);
+    logic [31:0] value;
+    int          bad_index, bad_zero, bad_count;
+    for (int d = 0; d < 7; d++) stamp_seen[d] = -1;
+    mismatches = 0;
+    bad_index  = 0;
+    bad_zero   = 0;
+    bad_count  = 0;
+    for (int index = 0; index < 256; index++) begin
+      int k;
+      int i;
+      k = index / 32;
+      i = index % 32;
+      read_counter(8'(index), value);
+      case (pattern_of(index))
+        PATTERN_CORE: begin
+          if (value[31:24] != 8'(index) || value[0] != core_bit[index]) bad_index++;
+          note_stamp(0, longint'(value[23:1]) & 64'hFFF, $sformatf("0x%02h", index));
+        end
+        PATTERN_LINK_CORE: begin
+          if (value[31:16] != 16'h0 || value[3:1] != {2'(k), 1'(i - 28)} || value[0] != core_bit[index]) bad_index++;
+          note_stamp(0, longint'(value[15:4]), $sformatf("0x%02h", index));
+        end
+        PATTERN_RX: begin
+          if (value[31:16] != 16'h0 || value[9:4] != {2'(k), 4'(i)} || value[3:0] != rx_low[k][i]) bad_index++;
+          note_stamp(3 + k, longint'(value[15:10]), $sformatf("0x%02h", index));
+        end
+        PATTERN_TX: begin
+          if (value[31:16] != 16'h0 || value[9:0] != {2'(k), 4'(i - 16), 4'b0000}) bad_index++;
+          note_stamp(2, longint'(value[15:10]), $sformatf("0x%02h", index));
+        end
+        PATTERN_SRAM: begin
+          if (value[31:24] != 8'(index)) bad_index++;
+          note_stamp(1, longint'(value[23:0]), $sformatf("0x%02h", index));
+        end
+        PATTERN_COUNT: begin
+          if (value != 32'(expected_count[index])) begin
+            bad_count++;
+            $display("  counter 0x%02h reads %0d, expected %0d", index, value, expected_count[index]);
+          end
+        end
+        default: begin
+          if (value != '0) begin
+            bad_zero++;
+            $display("  unlisted counter 0x%02h reads 0x%08h", index, value);
+          end
+        end
+      endcase
+    end
+    `CHECK(bad_index == 0, $sformatf("%s: every counter under its own index (%0d wrong)", when, bad_index))
+    `CHECK(mismatches == 0, $sformatf("%s: each domain's counters taken in one cycle (%0d not)", when, mismatches))
+    `CHECK(bad_zero == 0, $sformatf("%s: unlisted indices read 0 (%0d do not)", when, bad_zero))
+    `CHECK(bad_count == 0, $sformatf("%s: counted events match (%0d do not)", when, bad_count))
+  endtask
 
   task automatic start_bridge();
     #1.0;
@@ -636,14 +908,182 @@ module tb_mgmt;
     wait_mgmt(10);
   endtask
 
-  task automatic take_snapshot_window();
-    core_low = core_cycle;
-    rx_low   = rx_cycle;
-    sram_low = sram_cycle;
+  task automatic take_snapshot();
     snapshot_and_wait(polls);
-    core_high = core_cycle;
-    rx_high   = rx_cycle;
-    sram_high = sram_cycle;
+    expected_count[8'hF0]++;
+  endtask
+
+  // Wait for the whole-bridge reset to end and the delays to load
+  task automatic wait_bridge_start();
+    wait (mgmt_bridge_reset);
+    wait (!mgmt_bridge_reset);
+    wait (delay_loaded);
+    wait_mgmt(10);
+  endtask
+
+  // Every count restarts at a whole-bridge reset
+  task automatic clear_expected_counts();
+    for (int i = 0; i < 256; i++) expected_count[i] = 0;
+  endtask
+
+  // ------------------------------------------------------------ test sequence
+
+  logic [7:0]  data;
+  logic [7:0]  scratch_model, mask0_model, mask1_model, index_model;
+  logic [6:0]  rx_tap_model [16];
+  logic [31:0] value;
+  int          polls, seed;
+  int          settle;
+
+  // Status registers
+  task automatic test_status();
+    $display("mgmt-dev: status registers");
+    link_aligned = 4'b0001;
+    lane_aligned = 16'hA50F;
+    wait_mgmt(8);
+    check_read(8'h0A, 8'h1F, "CLOCK_STATUS: PLLs locked, start-up ended, link 0 clock present");
+    check_read(8'h30, 8'h03, "LINK_STATUS0");
+    check_read(8'h31, 8'h08, "LINK_STATUS1");
+    check_read(8'h32, 8'h10, "LINK_STATUS2");
+    check_read(8'h33, 8'h20, "LINK_STATUS3");
+    check_read(8'h34, 8'h0F, "LANE_ALIGNED_LO");
+    check_read(8'h35, 8'hA5, "LANE_ALIGNED_HI");
+    check_read(8'h0B, 8'h01, "CORE_STATUS: core ready, nothing full");
+    check_read(8'h09, 8'h80, "RESET_STATUS: core ready, no domain in reset");
+  endtask
+
+  // Full flags of CORE_STATUS, one at a time, through the core monitor
+  task automatic test_core_status();
+    $display("mgmt-dev: CORE_STATUS full flags");
+    for (int bit_index = 1; bit_index <= 6; bit_index++) begin
+      @(posedge core_clk);
+      case (bit_index)
+        1: overflow_full[0] <= 1'b1;
+        2: overflow_full[1] <= 1'b1;
+        3: stall_full[0]    <= 1'b1;
+        4: stall_full[1]    <= 1'b1;
+        5: no_free_entry[0] <= 1'b1;
+        default: no_free_entry[1] <= 1'b1;
+      endcase
+      wait_mgmt(6);
+      check_read(8'h0B, 8'(1 << bit_index) | 8'h01, $sformatf("CORE_STATUS bit %0d", bit_index));
+      @(posedge core_clk);
+      overflow_full <= '0;
+      stall_full    <= '0;
+      no_free_entry <= '0;
+    end
+    wait_mgmt(6);
+    check_read(8'h0B, 8'h01, "CORE_STATUS flags clear again");
+    bus_write(8'h0C, 8'hFF);
+  endtask
+
+  // Core ready waits for the tables and for EPOCH on both requester links
+  task automatic test_core_ready();
+    $display("mgmt-dev: core ready after a core reset");
+    epoch_hold = 1'b1;
+    bus_write(8'h0C, 8'hFF);
+    bus_write(8'h08, 8'h01);
+    check_read(8'h0B, 8'h00, "CORE_STATUS: core not ready in reset");
+    bus_write(8'h08, 8'h00);
+    wait (tables_ready == 2'b11 && message_word == {3'd3, 3'd3});
+    wait_mgmt(10);
+    check_read(8'h0B, 8'h00, "CORE_STATUS: not ready before EPOCH is queued, though the tables are");
+    check_read(8'h09, 8'h00, "RESET_STATUS: not ready before EPOCH is queued");
+    check_read(8'h0C, 8'h00, "INT_STATUS0: no core-ready event before EPOCH");
+    epoch_hold = 1'b0;
+    wait_mgmt(10);
+    check_read(8'h0B, 8'h01, "CORE_STATUS: ready once EPOCH is queued on both links");
+    check_read(8'h09, 8'h80, "RESET_STATUS: ready once EPOCH is queued");
+    check_read(8'h0C, 8'h08, "INT_STATUS0: core ready event");
+    bus_write(8'h0C, 8'hFF);
+  endtask
+
+  // Every interrupt source, one at a time, with the bit it must set
+  task automatic expect_interrupt(input logic [7:0] status0, input logic [7:0] status1, input string name);
+    wait_mgmt(8);
+    check_read(8'h0C, status0, $sformatf("INT_STATUS0 after %s", name));
+    check_read(8'h0D, status1, $sformatf("INT_STATUS1 after %s", name));
+    bus_write(8'h0C, 8'hFF);
+    bus_write(8'h0D, 8'hFF);
+  endtask
+
+  task automatic flip_core(input int index);
+    @(posedge core_clk);
+    core_bit[index] <= !core_bit[index];
+  endtask
+
+  task automatic add_rx(input int link, input int counter, input int amount);
+    @(posedge rx_clk);
+    rx_low[link][counter] <= rx_low[link][counter] + 4'(amount);
+  endtask
+
+  task automatic test_interrupt_sources();
+    $display("mgmt-dev: every interrupt source");
+    bus_write(8'h0C, 8'hFF);
+    bus_write(8'h0D, 8'hFF);
+    for (int port = 0; port < 2; port++) begin
+      @(posedge core_clk) protocol_error[port] <= 1'b1;
+      @(posedge core_clk) protocol_error[port] <= 1'b0;
+      expect_interrupt(8'h01, 8'h00, $sformatf("a protocol error on link %0d", port));
+      flip_core(8'hC6 + 16 * port);
+      expect_interrupt(8'h10, 8'h00, $sformatf("an uncorrectable word in slice %0d", port));
+      @(posedge core_clk) stall_full[port] <= 1'b1;
+      expect_interrupt(8'h40, 8'h00, $sformatf("stall queue %0d full", port));
+      @(posedge core_clk) stall_full[port] <= 1'b0;
+      @(posedge core_clk) overflow_full[port] <= 1'b1;
+      expect_interrupt(8'h40, 8'h00, $sformatf("overflow list %0d full", port));
+      @(posedge core_clk) overflow_full[port] <= 1'b0;
+      flip_core(8'hE9 + 4 * port);
+      expect_interrupt(8'h00, 8'h01, $sformatf("a resend of port %0d", port));
+      flip_core(8'hC3 + 16 * port);
+      expect_interrupt(8'h00, 8'h02, $sformatf("a stale acknowledgment in slice %0d", port));
+      flip_core(8'h85 + 16 * port);
+      expect_interrupt(8'h00, 8'h08, $sformatf("a message dropped by classifier %0d", port));
+      flip_core(8'hC5 + 16 * port);
+      expect_interrupt(8'h00, 8'h10, $sformatf("a corrected word in slice %0d", port));
+    end
+    for (int link = 0; link < 4; link++) begin
+      add_rx(link, 1, 1);
+      expect_interrupt(8'h00, 8'h04, $sformatf("a CRC error on link %0d", link));
+      add_rx(link, 7, 1);
+      expect_interrupt(8'h00, 8'h04, $sformatf("a bad control word on link %0d", link));
+      add_rx(link, 8, 4);
+      expect_interrupt(8'h00, 8'h04, $sformatf("four code errors in one cycle on link %0d", link));
+      add_rx(link, 6, 1);
+      expect_interrupt(8'h00, 8'h08, $sformatf("a type link %0d does not carry", link));
+      flip_core(8'h1C + 32 * link);
+      expect_interrupt(8'h00, 8'h08, $sformatf("a malformed message at the core side of link %0d", link));
+    end
+    @(posedge sram_clk) sram_events <= 2'b01;
+    @(posedge sram_clk) sram_events <= 2'b00;
+    expect_interrupt(8'h20, 8'h00, "an uncorrectable SRAM word");
+    @(posedge sram_clk) sram_events <= 2'b10;
+    @(posedge sram_clk) sram_events <= 2'b00;
+    expect_interrupt(8'h00, 8'h10, "a corrected SRAM word");
+
+    // Counters that raise no interrupt
+    flip_core(8'h80);
+    flip_core(8'hC0);
+    flip_core(8'hE8);
+    flip_core(8'h1D);
+    add_rx(0, 3, 1);
+    add_rx(2, 13, 1);
+    expect_interrupt(8'h00, 8'h00, "changes of counters that raise no interrupt");
+
+    // A retention counter cleared by a core reset raises nothing
+    @(posedge core_clk) core_bit[8'hE9] <= 1'b1;
+    wait_mgmt(8);
+    bus_write(8'h0D, 8'hFF);
+    fork
+      bus_write(8'h08, 8'h01);
+      begin
+        wait (core_domain_reset);
+        @(posedge core_clk) core_bit[8'hE9] <= 1'b0;
+      end
+    join
+    bus_write(8'h08, 8'h00);
+    wait (core_ready);
+    expect_interrupt(8'h08, 8'h00, "a retention counter cleared in a core reset");
   endtask
 
   // Identification and fixed registers
@@ -671,29 +1111,6 @@ module tb_mgmt;
     check_read(8'h04, scratch_model, "SCRATCH after a write to an unused address");
   endtask
 
-  // Status registers
-  task automatic test_status();
-    $display("mgmt-dev: status registers");
-    link_aligned = 4'b0001;
-    lane_aligned = 16'hA50F;
-    core_flags   = 6'b100101;
-    wait_mgmt(8);
-    check_read(8'h0A, 8'h1F, "CLOCK_STATUS: PLLs locked, start-up ended, link 0 clock present");
-    check_read(8'h30, 8'h03, "LINK_STATUS0");
-    check_read(8'h31, 8'h08, "LINK_STATUS1");
-    check_read(8'h32, 8'h10, "LINK_STATUS2");
-    check_read(8'h33, 8'h20, "LINK_STATUS3");
-    check_read(8'h34, 8'h0F, "LANE_ALIGNED_LO");
-    check_read(8'h35, 8'hA5, "LANE_ALIGNED_HI");
-    check_read(8'h0B, 8'h4B, "CORE_STATUS");
-    check_read(8'h09, 8'h80, "RESET_STATUS: core ready, no domain in reset");
-    check_read(8'h06, 8'h01, "RESET_CAUSE");
-    bus_write(8'h06, 8'h00);
-    `CHECK(cause_cleared == 5'b00000, "RESET_CAUSE write of 0 clears nothing")
-    bus_write(8'h06, 8'h01);
-    `CHECK(cause_cleared == 5'b00001, "RESET_CAUSE write of 1 clears bit 0")
-  endtask
-
   // Resend timeout reaching the core domain
   task automatic test_timeout();
     $display("mgmt-dev: resend timeout into the core domain");
@@ -713,44 +1130,11 @@ module tb_mgmt;
     check_read(8'h11, 8'h80, "RESEND_TIMEOUT_HI reads the written byte");
   endtask
 
-  // Per-domain reset requests and a write into a domain held in reset
-  task automatic test_domain_reset();
-    $display("mgmt-dev: per-domain reset requests");
-    bus_write(8'h08, 8'h7E);
-    `CHECK(domain_reset_request == 7'h7E, "reset requests follow RESET_CTRL")
-    check_read(8'h08, 8'h7E, "RESET_CTRL");
-    bus_write(8'h08, 8'h00);
-    `CHECK(domain_reset_request == 7'h00, "reset requests released")
-    bus_write(8'h0C, 8'hFF);
-    bus_write(8'h0D, 8'hFF);
-    bus_write(8'h08, 8'h01);
-    #100;
-    `CHECK(core_domain_reset, "core domain held in reset")
-    check_read(8'h09, 8'h01, "RESET_STATUS: core in reset and not ready");
-    check_read(8'h0B, 8'h4A, "CORE_STATUS: core not ready");
-    bus_write(8'h10, 8'h21);
-    bus_write(8'h11, 8'h03);
-    bus_write(8'h10, 8'h56);
-    bus_write(8'h11, 8'h04);
-    #1000;
-    `CHECK(core_timeout == 16'h7FFF, "write to a domain in reset is not taken during the reset")
-    core_update_delay = -1;
-    core_release_cycle = -1;
-    bus_write(8'h08, 8'h00);
-    #200;
-    `CHECK(core_timeout == 16'h0456, "last write to a domain in reset applied when the reset ends")
-    `CHECK(core_update_delay == 1, $sformatf("write applied in the first core cycle after the reset (%0d)",
-                                             core_update_delay))
-    #600;
-    check_read(8'h05, 8'h01, "EPOCH advanced by the core reset");
-    check_read(8'h09, 8'h80, "RESET_STATUS: core ready again");
-    check_read(8'h0C, 8'h08, "INT_STATUS0: core ready after the core reset");
-  endtask
-
   // Interrupt set, clear and mask
   task automatic test_interrupts();
-    $display("mgmt-dev: interrupts");
+    $display("mgmt-dev: interrupt clear and mask");
     bus_write(8'h0C, 8'hFF);
+    bus_write(8'h0D, 8'hFF);
     check_read(8'h0C, 8'h00, "INT_STATUS0 cleared");
     pulse_core_event(0);
     wait_mgmt(6);
@@ -766,11 +1150,10 @@ module tb_mgmt;
     check_read(8'h0C, 8'h00, "writing 1 clears the bit");
     `CHECK(bus_int_n, "interrupt high after the clear")
     pulse_core_event(3);
-    @(posedge rx_clk) rx_events <= 2'b01;
-    @(posedge rx_clk) rx_events <= 2'b00;
+    add_rx(0, 1, 1);
     @(posedge sram_clk) sram_events <= 2'b01;
     @(posedge sram_clk) sram_events <= 2'b00;
-    wait_mgmt(6);
+    wait_mgmt(8);
     check_read(8'h0D, 8'h05, "resend and link error set INT_STATUS1");
     check_read(8'h0C, 8'h20, "SRAM uncorrectable error sets INT_STATUS0 bit 5");
     `CHECK(bus_int_n, "other sources stay masked")
@@ -792,9 +1175,8 @@ module tb_mgmt;
     // Two events in consecutive core cycles must not cancel in the crossing
     settle = 0;
     for (int trial = 0; trial < 12; trial++) begin
-      @(posedge core_clk) core_events[1] <= 1'b1;
-      @(posedge core_clk);
-      @(posedge core_clk) core_events[1] <= 1'b0;
+      @(posedge core_clk) core_bit[8'hD6] <= !core_bit[8'hD6];
+      @(posedge core_clk) core_bit[8'hD6] <= !core_bit[8'hD6];
       wait_mgmt(8);
       bus_read(8'h0C, data);
       if (!data[4]) settle++;
@@ -808,8 +1190,8 @@ module tb_mgmt;
       begin
         events_running = 1'b1;
         while (events_running) begin
-          @(posedge core_clk) core_events[0] <= 1'b1;
-          @(posedge core_clk) core_events[0] <= 1'b0;
+          @(posedge core_clk) protocol_error[0] <= 1'b1;
+          @(posedge core_clk) protocol_error[0] <= 1'b0;
         end
       end
       begin
@@ -827,41 +1209,81 @@ module tb_mgmt;
     bus_write(8'h0F, 8'h00);
   endtask
 
-  // Counter snapshot from three domains on three clocks
-  task automatic test_snapshot();
-    $display("mgmt-dev: counter snapshot");
-    take_snapshot_window();
+  // Stall queue counters, counted by the core monitor itself
+  task automatic count_stall_events(input int port, input int stalled, input int released, input int stopped,
+                                    input int refused_alone, input int full_alone);
+    for (int n = 0; n < stalled; n++) begin
+      @(posedge core_clk) request_stalled[port] <= 1'b1;
+      @(posedge core_clk) request_stalled[port] <= 1'b0;
+    end
+    @(posedge core_clk) request_released[port] <= 1'b1;
+    repeat (released - 1) @(posedge core_clk);
+    @(posedge core_clk) request_released[port] <= 1'b0;
+    @(posedge core_clk) begin
+      request_refused[port] <= 1'b1;
+      stall_full[port]      <= port == 0;
+      overflow_full[port]   <= port == 1;
+    end
+    repeat (stopped - 1) @(posedge core_clk);
+    @(posedge core_clk) begin
+      stall_full[port]    <= 1'b0;
+      overflow_full[port] <= 1'b0;
+    end
+    repeat (refused_alone - 1) @(posedge core_clk);
+    @(posedge core_clk) begin
+      request_refused[port] <= 1'b0;
+      stall_full[port]      <= 1'b1;
+    end
+    repeat (full_alone) @(posedge core_clk);
+    @(posedge core_clk) stall_full[port] <= 1'b0;
+    expected_count[8'hC8 + 16 * port] += stalled;
+    expected_count[8'hC9 + 16 * port] += released;
+    expected_count[8'hCB + 16 * port] += stopped;
+  endtask
+
+  // Every counter index from a snapshot, and the clear rules
+  task automatic test_counters();
+    $display("mgmt-dev: every counter index");
+    count_stall_events(0, 5, 7, 9, 4, 6);
+    count_stall_events(1, 3, 2, 11, 5, 3);
+    bus_write(8'h0C, 8'hFF);
+    take_snapshot();
     check_read(8'h1E, 8'h00, "SNAPSHOT_MISSING after a full snapshot");
     check_read(8'h0C, 8'h80, "snapshot done sets INT_STATUS0 bit 7");
-    check_domain_snapshot("core", 6, CORE_LIST, core_low, core_high, core_seen);
-    check_domain_snapshot("rx", 3, RX_LIST, rx_low, rx_high, rx_seen);
-    check_domain_snapshot("sram", 2, SRAM_LIST, sram_low, sram_high, sram_seen);
-    read_counter(8'hF0, value);
-    `CHECK(value == 32'd1, "management counter: one snapshot taken")
-    read_counter(8'h02, value);
-    `CHECK(value == 32'd0, "unlisted index reads 0")
-    #2000;
-    read_counter(8'h80, value);
-    `CHECK(value == core_seen, "counter values hold until the next snapshot")
+    check_all_counters("first snapshot");
+
+    // A core reset clears no counter of the core domain
+    $display("mgmt-dev: counters through a core reset");
+    bus_write(8'h08, 8'h01);
+    wait_mgmt(20);
+    bus_write(8'h08, 8'h00);
+    wait (core_ready);
+    count_stall_events(0, 2, 1, 3, 1, 1);
+    take_snapshot();
+    check_all_counters("after a core reset");
   endtask
 
   // A domain whose clock has stopped misses the snapshot
   task automatic test_snapshot_missing();
+    logic [31:0] sram_before;
+    logic [31:0] sram_after;
     $display("mgmt-dev: snapshot with the SRAM clock stopped");
     bus_write(8'h0C, 8'hFF);
+    read_counter(8'hE0, sram_before);
     sram_running = 1'b0;
-    sram_before  = sram_seen;
-    take_snapshot_window();
+    take_snapshot();
     check_read(8'h1E, 8'h02, "SNAPSHOT_MISSING names the SRAM domain");
     read_counter(8'hE0, value);
     `CHECK(value == sram_before, "stopped domain keeps its previous values")
-    check_domain_snapshot("core", 6, CORE_LIST, core_low, core_high, core_seen);
+    read_counter(8'hF0, value);
+    `CHECK(value == 32'(expected_count[8'hF0]), "management counter taken while the SRAM clock is stopped")
+
     // Start another snapshot while the SRAM domain still owes the last
     // answer, and let its clock run again inside the wait. The old answer
     // must be followed by a fresh capture.
     sram_captures = 0;
     fork
-      snapshot_and_wait(polls);
+      take_snapshot();
       begin
         wait_mgmt(100);
         sram_running = 1'b1;
@@ -869,15 +1291,79 @@ module tb_mgmt;
     join
     `CHECK(sram_captures == 2, $sformatf("late domain answered and was asked again (%0d captures)", sram_captures))
     check_read(8'h1E, 8'h00, "SNAPSHOT_MISSING clear once the clock runs");
-    read_counter(8'hE0, value);
-    `CHECK(value == sram_last_capture, "snapshot holds the fresh SRAM capture")
-    #500;
-    take_snapshot_window();
-    check_read(8'h1E, 8'h00, "SNAPSHOT_MISSING clear after a full snapshot");
-    check_domain_snapshot("sram", 2, SRAM_LIST, sram_low, sram_high, sram_seen);
-    `CHECK(sram_seen != sram_before, "SRAM counters taken again")
-    read_counter(8'hF0, value);
-    `CHECK(value == 32'd4, "management counter: four snapshots taken")
+    read_counter(8'hE0, sram_after);
+    `CHECK(sram_after == sram_last_capture, "snapshot holds the fresh SRAM capture")
+    `CHECK(sram_after != sram_before, "SRAM counters taken again")
+  endtask
+
+  // Each domain reset requested through RESET_CTRL, and the first cycle after it
+  task automatic test_domain_requests();
+    $display("mgmt-dev: reset requests of the SRAM, transmit and receive domains");
+    for (int d = 1; d <= 6; d++) begin
+      bus_write(8'h08, 8'(1 << d));
+      check_read(8'h08, 8'(1 << d), $sformatf("RESET_CTRL holds bit %0d", d));
+      wait_mgmt(10);
+      check_read(8'h09, 8'h80 | 8'(1 << d), $sformatf("RESET_STATUS shows domain %0d in reset", d));
+      if (d >= 3) begin
+        check_read(8'(8'h30 + d - 3), (d == 3 ? 8'h03 : (8'h04 << (d - 3))) | 8'h04,
+                   $sformatf("LINK_STATUS%0d shows the receive domain in reset", d - 3));
+        // The retrain outlasts its own hold while the request stays
+        wait_mgmt(40);
+        `CHECK(retrain[d - 3], $sformatf("link %0d held in retrain while the request stays", d - 3))
+      end
+      bus_write(8'h08, 8'h00);
+      wait_mgmt(20);
+      check_read(8'h09, 8'h80, $sformatf("RESET_STATUS clear after domain %0d", d));
+      case (d)
+        1: expected_count[8'hE3]++;
+        2: expected_count[8'h10]++;
+        default: expected_count[32 * (d - 3)]++;
+      endcase
+    end
+    `CHECK(retrain_without_gate == 0, "every retrain starts behind a closed commit gate")
+    take_snapshot();
+    check_all_counters("after the domain resets");
+  endtask
+
+  // Causes of the whole-bridge reset, each kept through the reset it records
+  task automatic test_reset_cause();
+    $display("mgmt-dev: RESET_CAUSE");
+    check_read(8'h06, 8'h01, "RESET_CAUSE after the reset pin");
+    bus_write(8'h06, 8'h00);
+    check_read(8'h06, 8'h01, "RESET_CAUSE write of 0 clears nothing");
+    bus_write(8'h06, 8'h01);
+    check_read(8'h06, 8'h00, "RESET_CAUSE write of 1 clears bit 0");
+    for (int pll = 0; pll < 3; pll++) begin
+      bus_write(8'h04, 8'h77);
+      #(spread(50.0, 100.0));
+      pll_locked[pll] = 1'b0;
+      #(spread(300.0, 300.0));
+      pll_locked[pll] = 1'b1;
+      wait_bridge_start();
+      clear_expected_counts();
+      check_read(8'h06, 8'(2 << pll), $sformatf("RESET_CAUSE after PLL %0d lost lock", pll));
+      check_read(8'h04, 8'h00, $sformatf("SCRATCH cleared by the reset of PLL %0d", pll));
+      bus_write(8'h06, 8'(2 << pll));
+      check_read(8'h06, 8'h00, $sformatf("RESET_CAUSE cleared after PLL %0d", pll));
+    end
+    bus_write(8'h04, 8'h77);
+    bus_write(8'h07, 8'h12);
+    `CHECK(bridge_reset_pulses == 0, "BRIDGE_RESET ignores other values")
+    wait_mgmt(100);
+    check_read(8'h04, 8'h77, "no reset from another value of BRIDGE_RESET");
+    check_read(8'h06, 8'h00, "RESET_CAUSE unchanged by another value");
+    fork
+      bus_write(8'h07, 8'hA5);
+      first_cycle_read_after_bridge_reset();
+    join
+    `CHECK(bridge_reset_pulses == 1, "BRIDGE_RESET 0xA5 requests the whole-bridge reset")
+    wait (delay_loaded);
+    wait_mgmt(10);
+    clear_expected_counts();
+    check_read(8'h06, 8'h10, "RESET_CAUSE after BRIDGE_RESET");
+    check_read(8'h04, 8'h00, "SCRATCH cleared by BRIDGE_RESET");
+    bus_write(8'h06, 8'hFF);
+    check_read(8'h06, 8'h00, "RESET_CAUSE cleared after BRIDGE_RESET");
   endtask
 
   // DELAYF taps
@@ -905,15 +1391,6 @@ module tb_mgmt;
       if (i != 5 && i != 19 && i != 34 && tap_model[i] != tap_default(i)) settle++;
     end
     `CHECK(settle == 0, "no other lane moved")
-  endtask
-
-  // Whole-bridge reset key
-  task automatic test_bridge_reset_key();
-    $display("mgmt-dev: bridge reset key");
-    bus_write(8'h07, 8'h12);
-    `CHECK(bridge_reset_pulses == 0, "BRIDGE_RESET ignores other values")
-    bus_write(8'h07, 8'hA5);
-    `CHECK(bridge_reset_pulses == 1, "BRIDGE_RESET 0xA5 requests the whole-bridge reset")
   endtask
 
   // Random traffic against a register model
@@ -958,11 +1435,10 @@ module tb_mgmt;
       if (tap_model[i] != int'(rx_tap_model[i])) settle++;
     end
     `CHECK(settle == 0, "every receive delay at its requested tap")
-
-    // Management reset in mid-traffic: a snapshot running and accesses
   endtask
 
-  // whose address phase falls inside the reset
+  // Management reset in mid-traffic: a snapshot running and accesses whose
+  // address phase falls inside the reset
   task automatic test_mgmt_reset();
     $display("mgmt-dev: management reset in mid-traffic");
     bus_write(8'h04, 8'h5A);
@@ -972,6 +1448,7 @@ module tb_mgmt;
     wait_mgmt(6);
     `CHECK(!bus_int_n, "interrupt asserted before the management reset")
     bus_write(8'h18, 8'h01);
+    expected_count[8'hF0]++;
     fork
       begin
         bus_write(8'h08, 8'h80);
@@ -1006,20 +1483,56 @@ module tb_mgmt;
     `CHECK(core_timeout == 16'h0456, "core resend timeout kept")
   endtask
 
+  // Per-domain reset requests and a write into a domain held in reset
+  task automatic test_domain_reset();
+    $display("mgmt-dev: core reset request");
+    bus_write(8'h08, 8'h7E);
+    `CHECK(domain_reset_request == 7'h7E, "reset requests follow RESET_CTRL")
+    check_read(8'h08, 8'h7E, "RESET_CTRL");
+    bus_write(8'h08, 8'h00);
+    `CHECK(domain_reset_request == 7'h00, "reset requests released")
+    wait_mgmt(60);
+    expected_count[8'hE3]++;
+    expected_count[8'h10]++;
+    for (int k = 0; k < 4; k++) expected_count[32 * k]++;
+    bus_write(8'h0C, 8'hFF);
+    bus_write(8'h0D, 8'hFF);
+    bus_write(8'h08, 8'h01);
+    #100;
+    `CHECK(core_domain_reset, "core domain held in reset")
+    check_read(8'h09, 8'h01, "RESET_STATUS: core in reset and not ready");
+    check_read(8'h0B, 8'h00, "CORE_STATUS: core not ready");
+    bus_write(8'h10, 8'h21);
+    bus_write(8'h11, 8'h03);
+    bus_write(8'h10, 8'h56);
+    bus_write(8'h11, 8'h04);
+    #1000;
+    `CHECK(core_timeout == 16'h7FFF, "write to a domain in reset is not taken during the reset")
+    core_update_delay = -1;
+    core_release_cycle = -1;
+    bus_write(8'h08, 8'h00);
+    #200;
+    `CHECK(core_timeout == 16'h0456, "last write to a domain in reset applied when the reset ends")
+    `CHECK(core_update_delay == 1, $sformatf("write applied in the first core cycle after the reset (%0d)",
+                                             core_update_delay))
+    #900;
+    check_read(8'h05, 8'h01, "EPOCH advanced by the core reset");
+    check_read(8'h09, 8'h80, "RESET_STATUS: core ready again");
+    check_read(8'h0C, 8'h08, "INT_STATUS0: core ready after the core reset");
+    bus_write(8'h0C, 8'hFF);
+  endtask
+
   // Access in the first cycle after the management reset ends
   task automatic test_first_cycle();
     $display("mgmt-dev: access in the first cycle after a management reset");
     first_cycle_access(1'b0);
     first_cycle_access(1'b1);
-    take_snapshot_window();
+    take_snapshot();
     check_read(8'h1E, 8'h00, "snapshot after the management reset complete");
-    check_domain_snapshot("core", 6, CORE_LIST, core_low, core_high, core_seen);
-    check_domain_snapshot("rx", 3, RX_LIST, rx_low, rx_high, rx_seen);
-    read_counter(8'hF0, value);
-    `CHECK(value == 32'd6, $sformatf("management counter kept through management resets (%0d)", value))
+    check_all_counters("after management resets");
   endtask
 
-  // Whole-bridge reset in the middle of a write
+  // Whole-bridge reset from the pin in the middle of a write
   task automatic test_bridge_reset();
     $display("mgmt-dev: whole-bridge reset in mid-traffic");
     bus_write(8'h04, 8'h3C);
@@ -1035,9 +1548,11 @@ module tb_mgmt;
       end
     join
     wait (!mgmt_reset);
+    clear_expected_counts();
     check_read(8'h04, 8'h00, "SCRATCH after the whole-bridge reset");
     check_read(8'h0E, 8'h00, "INT_MASK0 after the whole-bridge reset");
     check_read(8'h25, 8'h20, "RX_TAP5 after the whole-bridge reset");
+    check_read(8'h06, 8'h01, "RESET_CAUSE after the reset pin");
     `CHECK(core_timeout == 16'd1000, "core resend timeout back to 1,000")
     `CHECK(drive_in_reset == 0, "bus not driven during the whole-bridge reset")
     reset_pin = 1'b1;
@@ -1047,10 +1562,8 @@ module tb_mgmt;
     wait (delay_loaded);
     wait_mgmt(4);
     `CHECK(tap_moves_while_loading == 0, "no DELAYF move while the delays load")
-    take_snapshot_window();
-    read_counter(8'hF0, value);
-    `CHECK(value == 32'd1, "management counter restarts after the whole-bridge reset")
-    check_domain_snapshot("core", 6, CORE_LIST, core_low, core_high, core_seen);
+    take_snapshot();
+    check_all_counters("after the whole-bridge reset");
   endtask
 
   initial begin
@@ -1058,21 +1571,26 @@ module tb_mgmt;
     void'($urandom(seed));
     $display("mgmt-dev: seed %0d", seed);
 
+    clear_expected_counts();
     start_bridge();
 
     test_identification();
     test_scratch();
     test_status();
+    test_core_status();
     test_timeout();
     test_domain_reset();
+    test_core_ready();
     test_interrupts();
-    test_snapshot();
+    test_interrupt_sources();
+    test_counters();
     test_snapshot_missing();
+    test_domain_requests();
     test_taps();
-    test_bridge_reset_key();
     test_random_traffic();
     test_mgmt_reset();
     test_first_cycle();
+    test_reset_cause();
     test_bridge_reset();
 
     `CHECK(contention == 0, "no bus contention")
@@ -1162,4 +1680,3 @@ module tb_mgmt;
   end
 
 endmodule
-

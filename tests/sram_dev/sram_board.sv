@@ -39,13 +39,16 @@ module sram_board (
   input  logic        sram_cke_n,
   input  logic        sram_zz,
   input  logic [71:0] sram_dq_out,
-  input  logic        sram_dq_oe,
+  input  logic [8:0]  sram_dq_oe,
   output logic [71:0] sram_dq_in
 );
 
   // FPGA output register to pin, and trace flight, in ps
   int unsigned t_out    = 3000;
   int unsigned t_flight = 750;
+
+  // Output-enable groups that disagree in one cycle
+  int oe_split = 0;
 
   logic        part_clk;
   logic [33:0] control_part;
@@ -155,8 +158,9 @@ module sram_board (
       data_at_part_after(t_out + t_flight, 1'b0, '0);
       sram_dq_in <= '0;
     end else begin
-      data_at_pin_after(t_out, sram_dq_oe, sram_dq_out);
-      data_at_part_after(t_out + t_flight, sram_dq_oe, sram_dq_out);
+      if (sram_dq_oe != '0 && sram_dq_oe != '1) oe_split++;
+      data_at_pin_after(t_out, sram_dq_oe[0], sram_dq_out);
+      data_at_part_after(t_out + t_flight, sram_dq_oe[0], sram_dq_out);
       sram_dq_in <= bus_fpga;
     end
   end
@@ -232,7 +236,7 @@ module sram_board (
   endtask
 
   function automatic int errors();
-    return part_a.errors + part_b.errors;
+    return part_a.errors + part_b.errors + oe_split;
   endfunction
 
   function automatic longint overlap_max();

@@ -30,7 +30,7 @@ module sram_ooc_top (
   output logic [7:0]       pin_bw_n,
   output logic [5:0]       pin_control,
   output logic [71:0]      pin_dq_out,
-  output logic             pin_dq_oe,
+  output logic [8:0]       pin_dq_oe,
   input  logic [71:0]      pin_dq_in,
 
   output logic [3:0][31:0] counters,
@@ -47,7 +47,7 @@ module sram_ooc_top (
   logic        sram_cke_n;
   logic        sram_zz;
   logic [71:0] sram_dq_out;
-  logic        sram_dq_oe;
+  logic [8:0]  sram_dq_oe;
   logic [71:0] sram_dq_in;
 
   sram_controller u_controller (.*);

@@ -78,7 +78,7 @@ module tb_sram_dev #(
   logic                 sram_cke_n;
   logic                 sram_zz;
   logic [71:0]          sram_dq_out;
-  logic                 sram_dq_oe;
+  logic [8:0]           sram_dq_oe;
   logic [71:0]          sram_dq_in;
   logic [3:0][31:0]     counters;
   logic                 corrected_event;

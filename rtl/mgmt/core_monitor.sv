@@ -1,0 +1,172 @@
+// Core counters, events and status
+module core_monitor
+  import bridge_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  core_reset,
+  input  logic                  bridge_reset,
+
+  input  logic [1:0][7:0][31:0] classifier_counters,
+  input  logic [1:0][3:0][31:0] frontier_counters,
+  input  logic [1:0][7:0][31:0] slice_counters,
+  input  logic [1:0][3:0][31:0] retention_counters,
+  input  logic [1:0][31:0]      retention_bad_payload,
+  input  logic [3:0][1:0][15:0] link_counters,
+
+  input  logic [1:0]            request_stalled,
+  input  logic [1:0]            request_released,
+  input  logic [1:0]            request_refused,
+  input  logic [1:0]            stall_full,
+  input  logic [1:0]            overflow_full,
+  input  logic [1:0]            no_free_entry,
+  input  logic [1:0]            tables_ready,
+  input  logic [1:0]            protocol_error,
+
+  input  logic [1:0]            epoch_valid,
+  input  logic [1:0]            epoch_ready,
+  input  logic [1:0][3:0]       epoch_type,
+  input  logic [1:0]            epoch_last,
+
+  output logic                  core_ready,
+  output logic [5:0]            core_flags,
+  output logic [6:0]            event_toggle,
+
+  input  logic                  snapshot_request,
+  output logic                  snapshot_acknowledge,
+  input  logic                  mgmt_clk,
+  input  logic                  mgmt_reset,
+  input  logic [7:0]            counter_read_index,
+  output logic [31:0]           counter_read_data,
+  output logic                  counter_read_hit
+);
+
+  logic [6:0] pulse;
+
+  // Stall queue counters: requests stalled, released, and cycles stopped while full
+  logic [1:0][2:0][31:0] stall_counters;
+  logic [1:0]            stopped;
+
+  for (genvar port = 0; port < 2; port++) begin : g_stall
+    assign stopped[port] = request_refused[port] && (stall_full[port] || overflow_full[port]);
+
+    event_counters #(
+      .COUNT (3),
+      .WIDTH (32)
+    ) u_counters (
+      .clk       (clk),
+      .reset     (bridge_reset),
+      .increment ({3'(stopped[port]), 3'(request_released[port]), 3'(request_stalled[port])}),
+      .counters  (stall_counters[port])
+    );
+  end
+
+  // Ready once the tables are initialized and EPOCH has been queued on both requester links
+  logic [1:0] first_word, epoch_queued;
+  logic       tables_done;
+  logic       core_running;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      core_running <= 1'b0;
+      first_word   <= '1;
+      epoch_queued <= '0;
+      tables_done  <= 1'b0;
+      core_ready   <= 1'b0;
+      core_flags   <= '0;
+    end else begin
+      core_running <= 1'b1;
+      for (int link = 0; link < 2; link++) begin
+        if (epoch_valid[link] && epoch_ready[link]) begin
+          first_word[link] <= epoch_last[link];
+          if (first_word[link] && epoch_type[link] == MSG_EPOCH) epoch_queued[link] <= 1'b1;
+        end
+      end
+      tables_done <= &tables_ready;
+      core_ready  <= tables_done && &epoch_queued;
+      core_flags  <= {no_free_entry, stall_full, overflow_full};
+    end
+  end
+
+  // Watch the lowest bit of each counter that raises an interrupt. Each of them steps by
+  // at most one a cycle, so that bit changes with every count. A core reset clears the
+  // retention counters, so no event is taken while it lasts.
+  logic [13:0] watched, watched_last, changed;
+  logic [1:0]  stop_level, stop_last;
+
+  assign stop_level = stall_full | overflow_full;
+  assign watched    = {slice_counters[1][5][0], slice_counters[0][5][0],
+                       link_counters[3][0][0], link_counters[2][0][0], link_counters[1][0][0],
+                       link_counters[0][0][0], classifier_counters[1][5][0], classifier_counters[0][5][0],
+                       slice_counters[1][3][0], slice_counters[0][3][0],
+                       retention_counters[1][1][0], retention_counters[0][1][0],
+                       slice_counters[1][6][0], slice_counters[0][6][0]};
+  assign changed    = watched ^ watched_last;
+
+  always_ff @(posedge clk or posedge bridge_reset) begin
+    if (bridge_reset) begin
+      watched_last <= '0;
+      stop_last    <= '0;
+      pulse        <= '0;
+    end else begin
+      watched_last <= watched;
+      stop_last    <= stop_level;
+      pulse        <= !core_running ? '0 : {|changed[13:12], |changed[11:6], |changed[5:4], |changed[3:2],
+                                         |(stop_level & ~stop_last), |changed[1:0], |protocol_error};
+    end
+  end
+
+  event_toggle #(
+    .N (7)
+  ) u_events (
+    .clk    (clk),
+    .reset  (bridge_reset),
+    .pulse  (pulse),
+    .toggle (event_toggle)
+  );
+
+  // Snapshot of every core counter under its register index
+  localparam int COUNTERS = 64;
+
+  function automatic logic [8*COUNTERS-1:0] counter_indices();
+    logic [8*COUNTERS-1:0] list;
+    int                    n;
+    list = '0;
+    n    = 0;
+    for (int link = 0; link < 2; link++) for (int i = 0; i < 8; i++) begin list[8*n +: 8] = 8'(32'h80 + 16*link + i); n++; end
+    for (int link = 0; link < 2; link++) for (int i = 0; i < 4; i++) begin list[8*n +: 8] = 8'(32'hA0 + 16*link + i); n++; end
+    for (int port = 0; port < 2; port++) for (int i = 0; i < 8; i++) begin list[8*n +: 8] = 8'(32'hC0 + 16*port + i); n++; end
+    for (int port = 0; port < 2; port++) begin list[8*n +: 8] = 8'(32'hE4 + port); n++; end
+    for (int port = 0; port < 2; port++) for (int i = 0; i < 4; i++) begin list[8*n +: 8] = 8'(32'hE8 + 4*port + i); n++; end
+    for (int link = 0; link < 4; link++) for (int i = 0; i < 2; i++) begin list[8*n +: 8] = 8'(32'h1C + 32*link + i); n++; end
+    for (int port = 0; port < 2; port++) begin
+      list[8*n +: 8] = 8'(32'hC8 + 16*port); n++;
+      list[8*n +: 8] = 8'(32'hC9 + 16*port); n++;
+      list[8*n +: 8] = 8'(32'hCB + 16*port); n++;
+    end
+    return list;
+  endfunction
+
+  logic [3:0][1:0][31:0] link_wide;
+
+  always_comb begin
+    for (int link = 0; link < 4; link++) for (int i = 0; i < 2; i++) link_wide[link][i] = 32'(link_counters[link][i]);
+  end
+
+  counter_snapshot #(
+    .N     (COUNTERS),
+    .INDEX (counter_indices())
+  ) u_snapshot (
+    .clk                  (clk),
+    .reset                (bridge_reset),
+    .counters             ({stall_counters, link_wide, retention_counters, retention_bad_payload, slice_counters,
+                            frontier_counters, classifier_counters}),
+    .snapshot_request     (snapshot_request),
+    .snapshot_acknowledge (snapshot_acknowledge),
+    .mgmt_clk             (mgmt_clk),
+    .mgmt_reset           (mgmt_reset),
+    .read_index           (counter_read_index),
+    .read_data            (counter_read_data),
+    .read_hit             (counter_read_hit)
+  );
+
+endmodule
