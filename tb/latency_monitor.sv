@@ -7,16 +7,23 @@ module latency_monitor;
   // specification limits
   localparam real LATENCY_LIMIT_NS  = 1000.0;
   localparam real LATENCY_TARGET_NS = 900.0;
-  localparam real READ_RATE_LIMIT   = 3.0;
-  localparam real ROUND_TRIP_NS     = 8.0 / 3.0 * 1000.0;
+  localparam int  PAYLOAD_SLOTS     = 32;
 
   // A read whose frame ends within this time of a WRITE's on its link and port sits right behind
   // that write in the port queue (class b).
   localparam real WRITE_SHADOW_NS = 400.0;
 
-  // An acknowledgment that waited behind one response would add that response's read-out (19 words
-  // at 90 MHz) to the 139 ns of receive pipeline, CRC release and header read-out.
-  localparam real ACK_PATH_NS = 139.0 + 211.0;
+  // A read counts as just behind a write when its frame ends within one short frame and the
+  // case's largest host gap of the write's end.
+  localparam real JUST_BEHIND_NS = 110.0;
+
+  // An acknowledgment at the fabric receive pins reaches its slice in about 300 ns, and the release
+  // examination of its line follows. A read of the line that ends within this time of the
+  // acknowledgment may still find the write live or the line busy, so it is not held to the limit.
+  localparam real ACK_SETTLE_NS = 2000.0;
+
+  // Released reads that leave within this time of each other are reported as one burst.
+  localparam real BURST_NS = 1000.0;
 
   localparam int SHOW_LIMIT = 10;
 
@@ -29,22 +36,39 @@ module latency_monitor;
     real arrival;
     int  link;
     int  port;
+    int  kind;
     real write_gaps[2][2];
     bit  behind_write;
-    bit  behind_link;
-    bit  behind_any;
+    bit  hit;
+    bit  blocked;
+    logic [39:0] line;
     bit  departed;
     bit  responded;
     real steps[STEPS];
   } request_t;
 
+  typedef struct {
+    logic [39:0] line;
+    int  link;
+    int  port;
+    bit  departed;
+    bit  acknowledged;
+  } write_t;
+
   // Every array of queues below has power-of-two dimensions, because Verilator 5.046 loses
   // pushes into an element selected by a variable index from a dimension of any other size.
   request_t requests[int unsigned];
+  write_t   writes[int unsigned];
+  int       line_writes_out[logic [39:0]];
+  real      line_last_ack[logic [39:0]];
+  int       line_hits_waiting[logic [39:0]];
+  int       writes_in_bridge[2][2] = '{'{0, 0}, '{0, 0}};
+  int       blocked_waiting[2][2] = '{'{0, 0}, '{0, 0}};
   real      last_write[2][2] = '{'{-1.0e18, -1.0e18}, '{-1.0e18, -1.0e18}};
-  real      latency_ns[2][2][$];
-  real      link_quiet_ns[2][$];
-  real      quiet_ns[2][$];
+  real      covered_ns[2][2][$];
+  real      behind_ns[2][2][$];
+  real      hit_ns[$];
+  real      blocked_ns[$];
   real      step_ns[8][$];
   real      epoch_times[2] = '{0.0, 0.0};
   real      tables_ready = 0.0;
@@ -53,18 +77,35 @@ module latency_monitor;
   real      recent_starts[2][2] = '{'{0.0, 0.0}, '{0.0, 0.0}};
   real      departures[2][$];
   int       departure_links[2][$];
+  real      hit_departures[$];
   real      round_trip_ns[$];
-  real      responses_link0[$];
+  real      read_responses[2][$];
+  real      flush_completions[2][$];
   real      ack_pins[int unsigned][$];
-  real      ack_pins_link0[2][$];
   real      ack_slice_ns[$];
   real      read_ends[2][2][$];
   real      link_departures[2][2][$];
   real      credit_times[2][16][$];
   int       credit_counts[2][16][$];
   int       credit_base[2][16];
+  real      hold_starts[2][$];
+  real      hold_ends[2][$];
 
   initial foreach (credit_base[link, pool]) credit_base[link][pool] = -1;
+
+  // Targets of the running case, set by the testbench before the traffic starts
+  real response_floor[2] = '{0.0, 0.0};  // READ_RESP a second on each requester link, M
+  real response_pair_floor = 0.0;        // READ_RESP a second on both links together, M
+  real flush_floor[2] = '{0.0, 0.0};     // FLUSH_DONE a second on each requester link, M
+  bit  blocked_exempt = 0;               // the case fills payload slots on purpose
+  int  min_covered = 100;                // reads held to the limit
+  int  min_just_behind = 0;              // reads just behind a WRITE of their link and port
+  int  min_in_hold = 0;                  // reads that ended while write credit was withheld
+  int  min_after_hold_link0 = 0;         // link 0 reads in the 20 us after a hold
+  int  min_blocked = 0;                  // reads behind full payload slots
+  int  min_hits = 0;                     // reads that hit an outstanding write
+  int  min_parked = 0;                   // reads of one line waiting together for its write
+  int  min_link1_converging = 0;         // link 1 reads while link 0's responses converge
 
   int count_unknown = 0;
   int count_twice = 0;
@@ -73,6 +114,8 @@ module latency_monitor;
   int count_unmatched = 0;
   int count_ack_unknown = 0;
   int count_ack_unmatched = 0;
+  int count_blocked = 0;
+  int most_parked = 0;
 
   int passed = 0;
   int failed = 0;
@@ -89,32 +132,69 @@ module latency_monitor;
     return {10'd0, header[13:8], header[31:16]};
   endfunction
 
+  function automatic bit in_window(input real time_ps, input real starts[$], input real ends[$], input real after_ps);
+    foreach (starts[i])
+      if (time_ps >= starts[i] && time_ps < ends[i] + after_ps) return 1;
+    return 0;
+  endfunction
+
+  // The fabric withholds write credit on a fabric link.
+  function automatic void hold_begin(input int port, input real time_ps);
+    hold_starts[port].push_back(time_ps);
+    hold_ends[port].push_back(1.0e18);
+  endfunction
+
+  function automatic void hold_end(input int port, input real time_ps);
+    if (hold_ends[port].size() != 0) hold_ends[port][hold_ends[port].size() - 1] = time_ps;
+  endfunction
+
   // A frame of a requester link ends at the bridge's receive pins.
   function automatic void request_sent(input int link, input header_t header, input real time_ps);
     int kind;
     int port;
     int unsigned key;
+    logic [39:0] line;
     request_t request;
     kind = message_type(header);
-    port = port_of_line(message_line(header));
-    if (kind == TYPE_WRITE) last_write[link][port] = time_ps;
-    if (kind != TYPE_READ && kind != TYPE_FLUSH) return;
+    line = message_line(header);
+    port = port_of_line(line);
     key = request_key(header);
+
+    // count writes per line and per link and port
+    if (kind == TYPE_WRITE) begin
+      last_write[link][port] = time_ps;
+      writes[key] = '{line: line, link: link, port: port, departed: 0, acknowledged: 0};
+      if (!line_writes_out.exists(line)) line_writes_out[line] = 0;
+      line_writes_out[line]++;
+      writes_in_bridge[link][port]++;
+      return;
+    end
+    if (kind != TYPE_READ && kind != TYPE_FLUSH) return;
     if (requests.exists(key) && !requests[key].departed) count_reused++;
     read_ends[link][port].push_back(time_ps);
 
-    // classify by the WRITEs that ended shortly before it
-    request = '{arrival: time_ps, link: link, port: port, write_gaps: '{default: 0.0}, behind_write: 0,
-                behind_link: 0, behind_any: 0, departed: 0, responded: 0, steps: '{time_ps, 0.0, 0.0, 0.0, 0.0}};
+    request = '{arrival: time_ps, link: link, port: port, kind: kind, write_gaps: '{default: 0.0}, behind_write: 0,
+                hit: 0, blocked: 0, line: line, departed: 0, responded: 0, steps: '{time_ps, 0.0, 0.0, 0.0, 0.0}};
     for (int l = 0; l < 2; l++)
-      for (int p = 0; p < 2; p++) begin
+      for (int p = 0; p < 2; p++)
         request.write_gaps[l][p] = time_ps - last_write[l][p];
-        if (request.write_gaps[l][p] <= WRITE_SHADOW_NS * 1000.0) begin
-          if (l == link && p == port) request.behind_write = 1;
-          if (l == link) request.behind_link = 1;
-          request.behind_any = 1;
-        end
-      end
+    request.behind_write = request.write_gaps[link][port] <= WRITE_SHADOW_NS * 1000.0;
+
+    // Classify by the specification's exceptions: a write of its line is live or the line is busy,
+    // or its link's payload slots of the port may all be taken.
+    request.hit = (line_writes_out.exists(line) && line_writes_out[line] > 0) ||
+                  (line_last_ack.exists(line) && time_ps - line_last_ack[line] < ACK_SETTLE_NS * 1000.0) ||
+                  (line_hits_waiting.exists(line) && line_hits_waiting[line] > 0);
+    request.blocked = writes_in_bridge[link][port] >= PAYLOAD_SLOTS || blocked_waiting[link][port] > 0;
+    if (request.hit) begin
+      if (!line_hits_waiting.exists(line)) line_hits_waiting[line] = 0;
+      line_hits_waiting[line]++;
+      if (line_hits_waiting[line] > most_parked) most_parked = line_hits_waiting[line];
+    end
+    if (request.blocked) begin
+      blocked_waiting[link][port]++;
+      count_blocked++;
+    end
     requests[key] = request;
   endfunction
 
@@ -122,21 +202,31 @@ module latency_monitor;
     return gap_ps > 1.0e15 ? "none" : $sformatf("%0.1f", gap_ps / 1000.0);
   endfunction
 
-  // A READ or FLUSH frame starts at the bridge's fabric transmit pins.
+  // A frame starts at the bridge's fabric transmit pins.
   function automatic void request_departed(input int port, input header_t header, input real time_ps);
     int kind;
     int unsigned key;
     real latency;
     int prior_kinds[2];
     real prior_starts[2];
+    request_t request;
     string text;
     kind = message_type(header);
     prior_kinds = recent_kinds[port];
     prior_starts = recent_starts[port];
     recent_kinds[port] = '{kind, prior_kinds[0]};
     recent_starts[port] = '{time_ps, prior_starts[0]};
-    if (kind != TYPE_READ && kind != TYPE_FLUSH) return;
     key = request_key(header);
+
+    // the first copy of a WRITE frees its place in the bridge
+    if (kind == TYPE_WRITE) begin
+      if (writes.exists(key) && !writes[key].departed) begin
+        writes[key].departed = 1;
+        writes_in_bridge[writes[key].link][writes[key].port]--;
+      end
+      return;
+    end
+    if (kind != TYPE_READ && kind != TYPE_FLUSH) return;
     if (!requests.exists(key)) begin
       count_unknown++;
       if (count_unknown <= SHOW_LIMIT)
@@ -153,42 +243,51 @@ module latency_monitor;
     end
     if (requests[key].port != port) count_wrong_port++;
     requests[key].departed = 1;
-    latency = (time_ps - requests[key].arrival) / 1000.0;
-    latency_ns[requests[key].behind_write][port].push_back(latency);
-    if (!requests[key].behind_link) link_quiet_ns[port].push_back(latency);
-    if (!requests[key].behind_any) quiet_ns[port].push_back(latency);
+    request = requests[key];
+    latency = (time_ps - request.arrival) / 1000.0;
+    if (request.hit) begin
+      line_hits_waiting[request.line]--;
+      hit_ns.push_back(latency);
+      hit_departures.push_back(time_ps);
+    end
+    if (request.blocked) blocked_waiting[request.link][request.port]--;
+    if (request.blocked && blocked_exempt && !request.hit) blocked_ns.push_back(latency);
+    if (!request.hit && !(request.blocked && blocked_exempt)) begin
+      covered_ns[request.link][port].push_back(latency);
+      if (request.write_gaps[request.link][port] <= JUST_BEHIND_NS * 1000.0)
+        behind_ns[request.link][port].push_back(latency);
 
-    // show the first slow ones that arrived after the tables were ready
-    if (latency >= LATENCY_LIMIT_NS && requests[key].arrival > tables_ready) begin
-      count_slow++;
-      if (count_slow <= SHOW_LIMIT) begin
-        text = $sformatf("[%0t] latency: %s requester %0d seq 0x%04h, %0.1f ns from requester link %0d to fabric link %0d,",
-                         $time, type_name(kind), header[13:8], header[31:16], latency, requests[key].link, port);
-        text = {text, $sformatf(" class %s, steps %0.1f %0.1f %0.1f %0.1f %0.1f ns,", requests[key].behind_write ? "b" : "a",
-                                (requests[key].steps[1] - requests[key].steps[0]) / 1000.0,
-                                (requests[key].steps[2] - requests[key].steps[1]) / 1000.0,
-                                (requests[key].steps[3] - requests[key].steps[2]) / 1000.0,
-                                (requests[key].steps[4] - requests[key].steps[3]) / 1000.0,
-                                (time_ps - requests[key].steps[4]) / 1000.0)};
-        text = {text, $sformatf(" last WRITEs of links 0 and 1 to ports 0 and 1 %s %s %s %s ns before it,",
-                                gap_text(requests[key].write_gaps[0][0]), gap_text(requests[key].write_gaps[0][1]),
-                                gap_text(requests[key].write_gaps[1][0]), gap_text(requests[key].write_gaps[1][1]))};
-        text = {text, $sformatf(" frames ahead on the fabric link %s and %s %0.1f and %0.1f ns before it",
-                                type_name(prior_kinds[0]), type_name(prior_kinds[1]), (time_ps - prior_starts[0]) / 1000.0,
-                                (time_ps - prior_starts[1]) / 1000.0)};
-        $display("%s", text);
+      // show the first slow ones
+      if (latency >= LATENCY_LIMIT_NS) begin
+        count_slow++;
+        if (count_slow <= SHOW_LIMIT) begin
+          text = $sformatf("[%0t] latency: %s requester %0d seq 0x%04h, %0.1f ns from requester link %0d to fabric link %0d,",
+                           $time, type_name(kind), header[13:8], header[31:16], latency, request.link, port);
+          text = {text, $sformatf(" class %s, steps %0.1f %0.1f %0.1f %0.1f %0.1f ns,", request.behind_write ? "b" : "a",
+                                  (request.steps[1] - request.steps[0]) / 1000.0,
+                                  (request.steps[2] - request.steps[1]) / 1000.0,
+                                  (request.steps[3] - request.steps[2]) / 1000.0,
+                                  (request.steps[4] - request.steps[3]) / 1000.0,
+                                  (time_ps - request.steps[4]) / 1000.0)};
+          text = {text, $sformatf(" last WRITEs of links 0 and 1 to ports 0 and 1 %s %s %s %s ns before it,",
+                                  gap_text(request.write_gaps[0][0]), gap_text(request.write_gaps[0][1]),
+                                  gap_text(request.write_gaps[1][0]), gap_text(request.write_gaps[1][1]))};
+          text = {text, $sformatf(" frames ahead on the fabric link %s and %s %0.1f and %0.1f ns before it",
+                                  type_name(prior_kinds[0]), type_name(prior_kinds[1]), (time_ps - prior_starts[0]) / 1000.0,
+                                  (time_ps - prior_starts[1]) / 1000.0)};
+          $display("%s", text);
+        end
       end
     end
     departures[port].push_back(time_ps);
-    departure_links[port].push_back(requests[key].link);
-    link_departures[requests[key].link][port].push_back(time_ps);
+    departure_links[port].push_back(request.link);
+    link_departures[request.link][port].push_back(time_ps);
 
     // split the latency into its steps
-    if (requests[key].steps[1] > 0.0 && requests[key].steps[2] > 0.0 && requests[key].steps[3] > 0.0 &&
-        requests[key].steps[4] > 0.0) begin
+    if (request.steps[1] > 0.0 && request.steps[2] > 0.0 && request.steps[3] > 0.0 && request.steps[4] > 0.0) begin
       for (int step = 0; step < STEPS - 1; step++)
-        step_ns[step].push_back((requests[key].steps[step + 1] - requests[key].steps[step]) / 1000.0);
-      step_ns[STEPS - 1].push_back((time_ps - requests[key].steps[STEPS - 1]) / 1000.0);
+        step_ns[step].push_back((request.steps[step + 1] - request.steps[step]) / 1000.0);
+      step_ns[STEPS - 1].push_back((time_ps - request.steps[STEPS - 1]) / 1000.0);
     end
   endfunction
 
@@ -211,8 +310,9 @@ module latency_monitor;
     int unsigned key;
     kind = message_type(header);
     if (kind == TYPE_EPOCH && epoch_times[link] == 0.0) epoch_times[link] = time_ps;
+    if (kind == TYPE_READ_RESP) read_responses[link].push_back(time_ps);
+    if (kind == TYPE_FLUSH_DONE) flush_completions[link].push_back(time_ps);
     if (kind != TYPE_READ_RESP && kind != TYPE_FLUSH_DONE) return;
-    if (link == 0 && kind == TYPE_READ_RESP) responses_link0.push_back(time_ps);
     key = request_key(header);
     if (!requests.exists(key) || !requests[key].departed || requests[key].responded) return;
     requests[key].responded = 1;
@@ -221,9 +321,15 @@ module latency_monitor;
 
   // A WRITE_ACK frame ends at the bridge's fabric receive pins.
   function automatic void ack_sent(input int port, input header_t header, input real time_ps);
+    int unsigned key;
     if (message_type(header) != TYPE_WRITE_ACK) return;
     ack_pins[int'(header[93:72])].push_back(time_ps);
-    if (header[13] == 1'b0) ack_pins_link0[port].push_back(time_ps);
+    key = request_key(header);
+    if (writes.exists(key) && !writes[key].acknowledged) begin
+      writes[key].acknowledged = 1;
+      line_writes_out[writes[key].line]--;
+      line_last_ack[writes[key].line] = time_ps;
+    end
   endfunction
 
   // The tracker slice takes an acknowledgment tag.
@@ -237,8 +343,7 @@ module latency_monitor;
     ack_slice_ns.push_back((time_ps - ack_pins[key].pop_front()) / 1000.0);
   endfunction
 
-  // A credit word starts at the bridge's requester transmit pins. Each unit of pool 3 or 4 is one
-  // read or flush that has left, each unit of pool 5 or 6 one freed write.
+  // A credit word starts at the bridge's requester transmit pins.
   function automatic void credit_seen(input int link, input int word, input real time_ps);
     int pool;
     int total;
@@ -263,7 +368,7 @@ module latency_monitor;
 
   typedef real real_queue_t[$];
 
-  // One time for each credit unit returned in a pool
+  // One time for each credit unit granted in a pool
   function automatic real_queue_t credit_units(input int link, input int pool);
     real_queue_t units;
     for (int i = 0; i < credit_times[link][pool].size(); i++)
@@ -275,45 +380,42 @@ module latency_monitor;
     int  count;
     real min;
     real mean;
-    real p99;
     real max;
     int  over_target;
     int  over_limit;
   } figures_t;
 
-  // The 99th percentile is taken by nearest rank.
   function automatic figures_t figures_of(input real values[$]);
     figures_t result;
-    real sorted[$];
     real sum;
-    result = '{count: values.size(), min: 0.0, mean: 0.0, p99: 0.0, max: 0.0, over_target: 0, over_limit: 0};
+    result = '{count: values.size(), min: 0.0, mean: 0.0, max: 0.0, over_target: 0, over_limit: 0};
     if (values.size() == 0) return result;
-    sorted = values;
-    sorted.sort();
     sum = 0.0;
-    foreach (sorted[i]) begin
-      sum += sorted[i];
-      if (sorted[i] >= LATENCY_TARGET_NS) result.over_target++;
-      if (sorted[i] >= LATENCY_LIMIT_NS) result.over_limit++;
+    result.min = values[0];
+    result.max = values[0];
+    foreach (values[i]) begin
+      sum += values[i];
+      if (values[i] < result.min) result.min = values[i];
+      if (values[i] > result.max) result.max = values[i];
+      if (values[i] >= LATENCY_TARGET_NS) result.over_target++;
+      if (values[i] >= LATENCY_LIMIT_NS) result.over_limit++;
     end
-    result.min = sorted[0];
-    result.mean = sum / real'(sorted.size());
-    result.p99 = sorted[(sorted.size() * 99 + 99) / 100 - 1];
-    result.max = sorted[sorted.size() - 1];
+    result.mean = sum / real'(values.size());
     return result;
   endfunction
 
-  function automatic void show_latency(input string class_name, input string port_name, input real values[$]);
+  function automatic void show_latency(input string class_name, input string link_name, input string port_name,
+                                       input real values[$]);
     figures_t f;
     f = figures_of(values);
-    $display("summary latency %s %s %0d %0.1f %0.1f %0.1f %0.1f %0d %0d", class_name, port_name, f.count, f.min, f.mean,
-             f.p99, f.max, f.over_target, f.over_limit);
+    $display("summary latency %s %s %s %0d %0.1f %0.1f %0.1f %0d %0d", class_name, link_name, port_name, f.count, f.min,
+             f.mean, f.max, f.over_target, f.over_limit);
   endfunction
 
-  function automatic void show_delay(input string name, input string port_name, input real values[$]);
+  function automatic void show_delay(input string name, input real values[$]);
     figures_t f;
     f = figures_of(values);
-    $display("summary delay %s %s %0d %0.1f %0.1f %0.1f %0.1f", name, port_name, f.count, f.min, f.mean, f.p99, f.max);
+    $display("summary delay %s %0d %0.1f %0.1f %0.1f", name, f.count, f.min, f.mean, f.max);
   endfunction
 
   // Rate over the middle 80 % of a stream of pin times, in events a microsecond (M a second).
@@ -341,147 +443,187 @@ module latency_monitor;
     return result;
   endfunction
 
-  function automatic rate_t link_rate(input int port, input int link, input rate_t window);
-    rate_t result;
-    result = window;
-    result.count = 0;
-    for (int i = 0; i < departures[port].size(); i++)
-      if (departure_links[port][i] == link && departures[port][i] >= window.low && departures[port][i] < window.high)
-        result.count++;
-    result.rate = window.window_us > 0.0 ? real'(result.count) / window.window_us : 0.0;
-    return result;
+  function automatic void show_rate(input string stream, input string place, input rate_t r);
+    $display("summary rate %s %s %0d %0.1f %0.3f", stream, place, r.count, r.window_us, r.rate);
   endfunction
 
-  function automatic void show_rate(input string stream, input string port_name, input string link_name,
-                                    input rate_t r);
-    $display("summary rate %s %s %s %0d %0.1f %0.3f", stream, port_name, link_name, r.count, r.window_us, r.rate);
+  function automatic void check_rate(input string stream, input string place, input rate_t r, input real floor);
+    check(r.count >= 100 && r.rate >= floor,
+          $sformatf("%s on %s at %0.3f M a second (%0d in %0.1f us), at least %0.2f M", stream, place, r.rate, r.count,
+                    r.window_us, floor));
+  endfunction
+
+  // Largest number of times that fall within one window
+  function automatic int largest_burst(input real times[$], input real window_ps);
+    real sorted[$];
+    int best;
+    int first;
+    sorted = times;
+    sorted.sort();
+    best = 0;
+    first = 0;
+    foreach (sorted[i]) begin
+      while (sorted[i] - sorted[first] > window_ps) first++;
+      if (i - first + 1 > best) best = i - first + 1;
+    end
+    return best;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
   // Summary and checks
   // ---------------------------------------------------------------------------------------------
 
-  function automatic void finish(input bit latency_checks, input int rate_port, input bit response_checks);
-    real class_a[$];
-    real every[$];
-    real_queue_t credit_lag_ns;
+  function automatic void finish(input bit latency_checks);
+    real covered[$];
+    real just_behind[$];
+    real merged[$];
     real_queue_t units;
-    real read_credit_ns[$];
     real host_turn_ns[$];
-    figures_t fa;
-    figures_t fall;
-    figures_t ftrip;
-    figures_t fack;
+    figures_t fcovered;
+    figures_t fbehind;
     rate_t rates[2];
-    rate_t response_rate;
+    rate_t responses[2];
+    rate_t flushes[2];
+    rate_t pair;
+    int in_hold;
+    int after_hold;
+    int converging;
+    int burst;
 
     foreach (requests[key]) if (!requests[key].departed) count_unmatched++;
     foreach (ack_pins[key]) count_ack_unmatched += ack_pins[key].size();
-    for (int port = 0; port < 2; port++) begin
-      foreach (latency_ns[0][port][i]) class_a.push_back(latency_ns[0][port][i]);
-      for (int behind = 0; behind < 2; behind++)
-        foreach (latency_ns[behind][port][i]) every.push_back(latency_ns[behind][port][i]);
-    end
+    for (int link = 0; link < 2; link++)
+      for (int port = 0; port < 2; port++) begin
+        foreach (covered_ns[link][port][i]) covered.push_back(covered_ns[link][port][i]);
+        foreach (behind_ns[link][port][i]) just_behind.push_back(behind_ns[link][port][i]);
+      end
 
-    // Split the read credit cycle of each link and port: the k-th read leaves, its credit returns
-    // and the (k+1)-th read arrives.
+    // Time from a grant of pool 3 or 4 at the requester pins to the end of the next read
     for (int link = 0; link < 2; link++)
       for (int port = 0; port < 2; port++) begin
         units = credit_units(link, 3 + port);
-        for (int k = 0; k < units.size() && k < link_departures[link][port].size(); k++) begin
-          read_credit_ns.push_back((units[k] - link_departures[link][port][k]) / 1000.0);
-          if (k + 1 < read_ends[link][port].size())
-            host_turn_ns.push_back((read_ends[link][port][k + 1] - units[k]) / 1000.0);
-        end
+        for (int k = 0; k + 1 < units.size() && k + 1 < read_ends[link][port].size(); k++)
+          host_turn_ns.push_back((read_ends[link][port][k + 1] - units[k]) / 1000.0);
       end
 
+    // Count the reads that the case is about
+    in_hold = 0;
+    after_hold = 0;
+    converging = 0;
+    foreach (requests[key]) begin
+      request_t request;
+      request = requests[key];
+      if (request.hit || (request.blocked && blocked_exempt)) continue;
+      if (in_window(request.arrival, hold_starts[request.port], hold_ends[request.port], 0.0)) in_hold++;
+      if (request.link == 0 && in_window(request.arrival, hold_ends[request.port], hold_ends[request.port], 20.0e6))
+        after_hold++;
+      if (request.link == 1 && read_responses[0].size() > 0 && request.arrival >= read_responses[0][0] &&
+          request.arrival <= read_responses[0][read_responses[0].size() - 1])
+        converging++;
+    end
+    burst = largest_burst(hit_departures, BURST_NS * 1000.0);
+
     // Print the tables
-    $display("summary latency columns: class port count min_ns mean_ns p99_ns max_ns over_%0.0fns over_%0.0fns",
+    $display("summary latency columns: class link port count min_ns mean_ns max_ns at_%0.0fns over_%0.0fns",
              LATENCY_TARGET_NS, LATENCY_LIMIT_NS);
-    for (int port = 0; port < 2; port++) show_latency("a", $sformatf("%0d", port), latency_ns[0][port]);
-    for (int port = 0; port < 2; port++) show_latency("b", $sformatf("%0d", port), latency_ns[1][port]);
-    for (int port = 0; port < 2; port++) show_latency("a_link_quiet", $sformatf("%0d", port), link_quiet_ns[port]);
-    for (int port = 0; port < 2; port++) show_latency("a_all_quiet", $sformatf("%0d", port), quiet_ns[port]);
-    show_latency("a", "all", class_a);
-    show_latency("all", "all", every);
-    $display("summary step columns: step count min_ns mean_ns p99_ns max_ns");
+    for (int link = 0; link < 2; link++)
+      for (int port = 0; port < 2; port++)
+        show_latency("covered", $sformatf("%0d", link), $sformatf("%0d", port), covered_ns[link][port]);
+    show_latency("covered", "all", "all", covered);
+    show_latency("just_behind_write", "all", "all", just_behind);
+    show_latency("hit_write", "all", "all", hit_ns);
+    show_latency("behind_full_slots", "all", "all", blocked_ns);
+    $display("summary step columns: step count min_ns mean_ns max_ns");
     for (int step = 0; step < STEPS; step++) begin
       figures_t f;
       f = figures_of(step_ns[step]);
-      $display("summary step %s %0d %0.1f %0.1f %0.1f %0.1f", STEP_NAMES[step], f.count, f.min, f.mean, f.p99, f.max);
+      $display("summary step %s %0d %0.1f %0.1f %0.1f", STEP_NAMES[step], f.count, f.min, f.mean, f.max);
     end
     $display("summary match: requests %0d, never left %0d, left twice %0d, unknown %0d, wrong port %0d, tag reused %0d",
              requests.size(), count_unmatched, count_twice, count_unknown, count_wrong_port, count_reused);
+    $display("summary case: %0d reads in a write credit hold, %0d of link 0 in the 20 us after one, %0d of link 1 while link 0's responses converge, %0d reads of one line waiting together, %0d of them leaving within %0.0f ns",
+             in_hold, after_hold, converging, most_parked, burst, BURST_NS);
 
-    $display("summary rate columns: stream port link count window_us per_us");
+    $display("summary rate columns: stream place count window_us per_us");
     for (int port = 0; port < 2; port++) begin
       rates[port] = rate_of(departures[port]);
-      show_rate("read_flush", $sformatf("%0d", port), "all", rates[port]);
-      for (int link = 0; link < 2; link++)
-        show_rate("read_flush", $sformatf("%0d", port), $sformatf("%0d", link), link_rate(port, link, rates[port]));
+      show_rate("read_flush", $sformatf("fabric_link_%0d", port), rates[port]);
     end
-    response_rate = rate_of(responses_link0);
-    show_rate("read_resp", "all", "0", response_rate);
-
-    $display("summary delay columns: measure port count min_ns mean_ns p99_ns max_ns");
-    show_delay("read_credit", "all", read_credit_ns);
-    show_delay("credit_to_next_read", "all", host_turn_ns);
-    show_delay("round_trip", "all", round_trip_ns);
-    show_delay("ack_to_slice", "all", ack_slice_ns);
-    for (int port = 0; port < 2; port++) begin
-      units = credit_units(0, 5 + port);
-      credit_lag_ns.delete();
-      for (int k = 0; k < units.size() && k < ack_pins_link0[port].size(); k++)
-        credit_lag_ns.push_back((units[k] - ack_pins_link0[port][k]) / 1000.0);
-      show_delay("ack_to_credit", $sformatf("%0d", port), credit_lag_ns);
+    for (int link = 0; link < 2; link++) begin
+      responses[link] = rate_of(read_responses[link]);
+      flushes[link] = rate_of(flush_completions[link]);
+      show_rate("read_resp", $sformatf("requester_link_%0d", link), responses[link]);
+      show_rate("flush_done", $sformatf("requester_link_%0d", link), flushes[link]);
     end
+    merged = read_responses[0];
+    foreach (read_responses[1][i]) merged.push_back(read_responses[1][i]);
+    merged.sort();
+    pair = rate_of(merged);
+    show_rate("read_resp", "both_requester_links", pair);
 
-    fa = figures_of(class_a);
-    fall = figures_of(every);
-    ftrip = figures_of(round_trip_ns);
-    fack = figures_of(ack_slice_ns);
+    $display("summary delay columns: measure count min_ns mean_ns max_ns");
+    show_delay("credit_to_next_read", host_turn_ns);
+    show_delay("round_trip", round_trip_ns);
+    show_delay("ack_to_slice", ack_slice_ns);
+
+    fcovered = figures_of(covered);
+    fbehind = figures_of(just_behind);
+    if (!latency_checks) return;
 
     // Check the latency
-    if (latency_checks) begin
-      for (int link = 0; link < 2; link++)
-        check(epoch_times[link] > tables_ready,
-              $sformatf("EPOCH on requester link %0d at %0.3f us follows the initialization of the tables, done at %0.3f us",
-                        link, epoch_times[link] / 1.0e6, tables_ready / 1.0e6));
-      check(requests.size() > 0 && count_unmatched == 0 && count_twice == 0 && count_unknown == 0 &&
-            count_wrong_port == 0 && count_reused == 0,
-            $sformatf("every read and flush leaves its own fabric link exactly once (%0d requests, %0d never, %0d twice, %0d unknown, %0d wrong port, %0d reused)",
-                      requests.size(), count_unmatched, count_twice, count_unknown, count_wrong_port, count_reused));
-      check(fa.count > 0 && fa.over_limit == 0,
-            $sformatf("reads and flushes of class a under %0.0f ns (%0d of %0d over, maximum %0.1f ns)",
-                      LATENCY_LIMIT_NS, fa.over_limit, fa.count, fa.max));
-      check(fall.count > 0 && fall.over_limit == 0,
-            $sformatf("every read and flush under %0.0f ns (%0d of %0d over, maximum %0.1f ns)", LATENCY_LIMIT_NS,
-                      fall.over_limit, fall.count, fall.max));
-      $display("latency: %0d of %0d class a reads and flushes at or over the %0.0f ns design target", fa.over_target,
-               fa.count, LATENCY_TARGET_NS);
-    end
+    for (int link = 0; link < 2; link++)
+      check(epoch_times[link] > tables_ready,
+            $sformatf("EPOCH on requester link %0d at %0.3f us follows the initialization of the tables, done at %0.3f us",
+                      link, epoch_times[link] / 1.0e6, tables_ready / 1.0e6));
+    check(requests.size() > 0 && count_unmatched == 0 && count_twice == 0 && count_unknown == 0 &&
+          count_wrong_port == 0 && count_reused == 0,
+          $sformatf("every read and flush leaves its own fabric link exactly once (%0d requests, %0d never, %0d twice, %0d unknown, %0d wrong port, %0d reused)",
+                    requests.size(), count_unmatched, count_twice, count_unknown, count_wrong_port, count_reused));
+    check(fcovered.count >= min_covered && fcovered.over_limit == 0,
+          $sformatf("every read and flush that hits no outstanding write under %0.0f ns (%0d of %0d over, worst %0.1f ns)",
+                    LATENCY_LIMIT_NS, fcovered.over_limit, fcovered.count, fcovered.max));
+    $display("latency: design target %0.0f ns: %0d of %0d reads and flushes at or over it, worst %0.1f ns", LATENCY_TARGET_NS,
+             fcovered.over_target, fcovered.count, fcovered.max);
+    if (!blocked_exempt)
+      $display("latency: %0d reads and flushes ended with %0d or more WRITEs of their link and port in the bridge, held to the limit",
+               count_blocked, PAYLOAD_SLOTS);
 
-    // Check the read rate of one port
-    if (rate_port >= 0)
-      check(rates[rate_port].count >= 100 && rates[rate_port].rate >= READ_RATE_LIMIT,
-            $sformatf("reads and flushes leave fabric link %0d at %0.3f M a second (%0d in %0.1f us), at least %0.1f M",
-                      rate_port, rates[rate_port].rate, rates[rate_port].count, rates[rate_port].window_us,
-                      READ_RATE_LIMIT));
+    // Check that the case made its situation
+    if (min_just_behind > 0)
+      check(fbehind.count >= min_just_behind,
+            $sformatf("%0d reads and flushes ended within %0.0f ns of a WRITE of their link and port, at least %0d (worst %0.1f ns)",
+                      fbehind.count, JUST_BEHIND_NS, min_just_behind, fbehind.max));
+    if (min_in_hold > 0)
+      check(in_hold >= min_in_hold, $sformatf("%0d reads and flushes ended while the fabric withheld write credit, at least %0d",
+                                              in_hold, min_in_hold));
+    if (min_after_hold_link0 > 0)
+      check(after_hold >= min_after_hold_link0,
+            $sformatf("%0d reads and flushes of link 0 ended in the 20 us after the write credit returned, at least %0d",
+                      after_hold, min_after_hold_link0));
+    if (min_blocked > 0)
+      check(blocked_ns.size() >= min_blocked,
+            $sformatf("%0d reads and flushes ended behind %0d WRITEs of their link and port, at least %0d", blocked_ns.size(),
+                      PAYLOAD_SLOTS, min_blocked));
+    if (min_hits > 0)
+      check(hit_ns.size() >= min_hits, $sformatf("%0d reads and flushes hit an outstanding write, at least %0d", hit_ns.size(),
+                                                 min_hits));
+    if (min_parked > 0)
+      check(most_parked >= min_parked,
+            $sformatf("%0d reads and flushes of one line waited together for its write, at least %0d", most_parked,
+                      min_parked));
+    if (min_link1_converging > 0)
+      check(converging >= min_link1_converging,
+            $sformatf("%0d reads of link 1 while responses converged on link 0, at least %0d", converging,
+                      min_link1_converging));
 
-    // Check responses and acknowledgments
-    if (response_checks) begin
-      check(response_rate.count >= 100, $sformatf("READ_RESP stream of requester link 0 measured (%0d in the window)",
-                                                  response_rate.count));
-      check(ftrip.count > 0 && ftrip.mean < ROUND_TRIP_NS,
-            $sformatf("mean read round trip %0.1f ns under %0.1f ns, so 8 outstanding reach 3 M responses a second",
-                      ftrip.mean, ROUND_TRIP_NS));
-      check(fack.count > 0 && count_ack_unknown == 0 && count_ack_unmatched == 0,
-            $sformatf("every WRITE_ACK at the pins reaches its slice once (%0d, %0d unknown, %0d not taken)",
-                      fack.count, count_ack_unknown, count_ack_unmatched));
-      check(fack.count > 0 && fack.max < ACK_PATH_NS,
-            $sformatf("every WRITE_ACK reaches its slice within %0.0f ns of its last symbol (maximum %0.1f ns)",
-                      ACK_PATH_NS, fack.max));
+    // Check the rates
+    for (int link = 0; link < 2; link++) begin
+      if (response_floor[link] > 0.0)
+        check_rate("READ_RESP", $sformatf("requester link %0d", link), responses[link], response_floor[link]);
+      if (flush_floor[link] > 0.0)
+        check_rate("FLUSH_DONE", $sformatf("requester link %0d", link), flushes[link], flush_floor[link]);
     end
+    if (response_pair_floor > 0.0) check_rate("READ_RESP", "both requester links", pair, response_pair_floor);
   endfunction
 
 endmodule

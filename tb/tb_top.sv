@@ -290,6 +290,55 @@ module tb_top;
   // Pin measurements, which only the scenarios that ask for them check
   latency_monitor measure ();
 
+`ifndef NETLIST
+  // Order of each port's frames at the fabric transmit pins against the slice's forward order.
+  // SLICE_READ_FORWARD is defined when the slice has its read forward output (rd_*), which the
+  // build finds in the slice's source. Without it every forwarded message comes from fwd_*.
+  for (genvar port = 0; port < 2; port++) begin : order
+    logic        rd_decide;
+    logic        rd_valid;
+    logic        rd_ready;
+    logic [1:0]  rd_kind;
+    logic [5:0]  rd_requester;
+    logic [15:0] rd_seq;
+    logic [39:0] rd_line;
+    logic        read_forward;
+`ifdef SLICE_READ_FORWARD
+    assign rd_decide    = dut.u_core.g_port[port].u_slice.rd_decide;
+    assign rd_valid     = dut.u_core.g_port[port].u_slice.rd_valid;
+    assign rd_ready     = dut.u_core.g_port[port].u_slice.rd_ready;
+    assign rd_kind      = dut.u_core.g_port[port].u_slice.rd_kind;
+    assign rd_requester = dut.u_core.g_port[port].u_slice.rd_requester;
+    assign rd_seq       = dut.u_core.g_port[port].u_slice.rd_seq;
+    assign rd_line      = dut.u_core.g_port[port].u_slice.rd_line;
+    assign read_forward = 1'b1;
+`else
+    assign {rd_decide, rd_valid, rd_ready, rd_kind, rd_requester, rd_seq, rd_line} = '0;
+    assign read_forward = 1'b0;
+`endif
+    order_monitor #(.PORT(port)) monitor (
+      .clk           (dut.core_clk),
+      .reset         (dut.core_reset),
+      .enable        (1'b1),
+      .fwd_valid     (dut.u_core.g_port[port].u_slice.fwd_valid),
+      .fwd_ready     (dut.u_core.g_port[port].u_slice.fwd_ready),
+      .fwd_kind      (dut.u_core.g_port[port].u_slice.fwd_kind),
+      .fwd_requester (dut.u_core.g_port[port].u_slice.fwd_requester),
+      .fwd_seq       (dut.u_core.g_port[port].u_slice.fwd_seq),
+      .fwd_line      (dut.u_core.g_port[port].u_slice.fwd_line),
+      .fwd_released  (dut.u_core.g_port[port].u_slice.fwd_released),
+      .rd_decide     (rd_decide),
+      .rd_valid      (rd_valid),
+      .rd_ready      (rd_ready),
+      .rd_kind       (rd_kind),
+      .rd_requester  (rd_requester),
+      .rd_seq        (rd_seq),
+      .rd_line       (rd_line),
+      .read_forward  (read_forward)
+    );
+  end
+`endif
+
   int measurements = 0;
 
   function automatic void collect_stamps();
@@ -298,8 +347,18 @@ module tb_top;
     int word;
     while (host0.pop_sent_stamp(header, time_ps)) measure.request_sent(0, header, time_ps);
     while (host1.pop_sent_stamp(header, time_ps)) measure.request_sent(1, header, time_ps);
-    while (fabric0.pop_received_stamp(header, time_ps)) measure.request_departed(0, header, time_ps);
-    while (fabric1.pop_received_stamp(header, time_ps)) measure.request_departed(1, header, time_ps);
+    while (fabric0.pop_received_stamp(header, time_ps)) begin
+      if (measurements != 0) measure.request_departed(0, header, time_ps);
+`ifndef NETLIST
+      order[0].monitor.departed(header);
+`endif
+    end
+    while (fabric1.pop_received_stamp(header, time_ps)) begin
+      if (measurements != 0) measure.request_departed(1, header, time_ps);
+`ifndef NETLIST
+      order[1].monitor.departed(header);
+`endif
+    end
     while (host0.pop_received_stamp(header, time_ps)) measure.response_received(0, header, time_ps);
     while (host1.pop_received_stamp(header, time_ps)) measure.response_received(1, header, time_ps);
     while (fabric0.pop_sent_stamp(header, time_ps)) measure.ack_sent(0, header, time_ps);
@@ -349,6 +408,10 @@ module tb_top;
         if (dut.u_core.g_port[port].fwd_valid && dut.u_core.g_port[port].fwd_ready &&
             dut.u_core.g_port[port].fwd_kind != 2'd2)
           measure.request_step(3, dut.u_core.g_port[port].fwd_requester, dut.u_core.g_port[port].fwd_seq, $realtime);
+`ifdef SLICE_READ_FORWARD
+        if (order[port].rd_valid && order[port].rd_ready)
+          measure.request_step(3, order[port].rd_requester, order[port].rd_seq, $realtime);
+`endif
         if (dut.u_core.txq_valid[2 + port] && dut.u_core.txq_ready[2 + port]) begin
           if (!in_message) first_word = dut.u_core.txq_data[2 + port];
           in_message = !dut.u_core.txq_last[2 + port];
@@ -626,13 +689,16 @@ module tb_top;
   int messages_tapped = 0;
   bit traffic = 0;
   bit model_reset_request = 0;
+  bit write_credit_held = 0;
+  real pull_spacing_ns[2] = '{0.0, 0.0};
+  real next_pull[2] = '{0.0, 0.0};
 
   // The far ends grant what the model's host and fabric nodes can take.
   function automatic void set_grants();
     host0.set_grant(0, bm_host_grant(0));
     host1.set_grant(0, bm_host_grant(1));
     fabric0.set_grant(0, bm_fabric_grant(0, 0));
-    fabric0.set_grant(1, bm_fabric_grant(0, 1));
+    if (!write_credit_held) fabric0.set_grant(1, bm_fabric_grant(0, 1));
     fabric1.set_grant(0, bm_fabric_grant(1, 0));
     fabric1.set_grant(1, bm_fabric_grant(1, 1));
   endfunction
@@ -650,14 +716,16 @@ module tb_top;
     if (bm_reset_request() != 0) model_reset_request = 1;
     collect_stamps();
 
-    // requester links
-    while (host0.can_queue() && bm_host_pull(0, header, data) != 0) begin
+    // requester links, each at most one request a pull spacing
+    while (host0.can_queue() && $realtime >= next_pull[0] && bm_host_pull(0, header, data) != 0) begin
       host0.send_message(header, data);
       messages_to_bridge++;
+      next_pull[0] = $realtime + pull_spacing_ns[0] * 1000.0;
     end
-    while (host1.can_queue() && bm_host_pull(1, header, data) != 0) begin
+    while (host1.can_queue() && $realtime >= next_pull[1] && bm_host_pull(1, header, data) != 0) begin
       host1.send_message(header, data);
       messages_to_bridge++;
+      next_pull[1] = $realtime + pull_spacing_ns[1] * 1000.0;
     end
     while (host0.pop_message(received_header, received_payload)) deliver(0, 0, received_header, received_payload);
     while (host1.pop_message(received_header, received_payload)) deliver(0, 1, received_header, received_payload);
@@ -804,6 +872,73 @@ module tb_top;
     end
   endtask
 
+  // Cases of make tb-latency: what each must show at the pins, and the fabric's write credit hold or
+  // the pacing of requester link 1 that makes its situation
+  localparam real RESPONSE_RATE = 2.7;   // READ_RESP a second a requester link, M
+  localparam real FLUSH_RATE    = 6.0;   // FLUSH_DONE a second a requester link, M, from pools 3 and 4
+
+  real hold_first_us = 0.0;
+  real hold_length_us = 0.0;
+  real hold_period_us = 0.0;
+
+  function automatic void set_up_case();
+    case (scenario)
+      "read_behind_write", "bucket_neighbour": measure.min_just_behind = 100;
+      "write_credit_held": begin
+        hold_first_us = 10.0;
+        hold_length_us = 5.0;
+        hold_period_us = 40.0;
+        measure.min_in_hold = 100;
+      end
+      "payload_slots_held": begin
+        hold_first_us = 20.0;
+        hold_length_us = 100.0;
+        measure.blocked_exempt = 1;
+        measure.min_blocked = 1;
+        measure.min_after_hold_link0 = 10;
+      end
+      "read_rate": begin
+        // Two links reading one port share its fabric link's responses.
+        measure.response_pair_floor = RESPONSE_RATE;
+        measure.response_floor = '{RESPONSE_RATE / 2.0, RESPONSE_RATE / 2.0};
+      end
+      "reads_both_ports": measure.response_floor = '{RESPONSE_RATE, RESPONSE_RATE};
+      "response_converge": begin
+        pull_spacing_ns[1] = 1000.0;
+        measure.response_floor[0] = RESPONSE_RATE;
+        measure.min_link1_converging = 300;
+      end
+      "polling_burst": begin
+        measure.min_hits = 100;
+        measure.min_parked = 8;
+      end
+      // The grants allow 3 M flushes a second a port. The floor leaves 1 % for the ends of the
+      // measuring window.
+      "flush_rate": measure.flush_floor = '{FLUSH_RATE * 0.99, FLUSH_RATE * 0.99};
+      default: ;
+    endcase
+  endfunction
+
+  // Withhold the write credit of fabric link 0 as the case asks, and mark each hold for the monitor.
+  initial begin
+    wait (traffic);
+    if (hold_length_us > 0.0) begin
+      #(hold_first_us * 1.0e6);
+      forever begin
+        write_credit_held = 1;
+        measure.hold_begin(0, $realtime);
+        $display("[%0t] fabric link 0 withholds write credit for %0.0f us", $time, hold_length_us);
+        #(hold_length_us * 1.0e6);
+        write_credit_held = 0;
+        measure.hold_end(0, $realtime);
+        $display("[%0t] fabric link 0 returns write credit", $time);
+        if (hold_period_us == 0.0 || bm_done() != 0) break;
+        #((hold_period_us - hold_length_us) * 1.0e6);
+        if (bm_done() != 0) break;
+      end
+    end
+  end
+
   task automatic inject_errors();
     $display("[%0t] error injection on", $time);
     host0.frame_error_every = 17;
@@ -926,11 +1061,12 @@ module tb_top;
     end
     set_up_partners();
     measurements = bm_measurements();
+    fabric0.stamp_frames = 1;
+    fabric1.stamp_frames = 1;
     if (measurements != 0) begin
       host0.stamp_frames = 1;
       host1.stamp_frames = 1;
-      fabric0.stamp_frames = 1;
-      fabric1.stamp_frames = 1;
+      set_up_case();
     end
     set_grants();
     host0.enable = 1;
@@ -1107,10 +1243,19 @@ module tb_top;
             fabric0.count_duplicates + fabric1.count_duplicates + host0.count_naks_sent + host1.count_naks_sent +
             fabric0.count_naks_sent + fabric1.count_naks_sent == 0,
             "no frame replayed in either direction, so every time stamp is of a first copy");
-      measure.finish(measurements[0], measurements[1] ? int'(measurements[7:4]) : -1, measurements[2]);
+      measure.finish(measurements[0]);
       passed += measure.passed;
       failed += measure.failed;
     end
+`ifndef NETLIST
+    collect_stamps();
+    order[0].monitor.summary();
+    order[1].monitor.summary();
+    check(order[0].monitor.count_violations + order[1].monitor.count_violations == 0,
+          "every line's frames leave the fabric transmit pins in the slice's forward order");
+    check(order[0].monitor.count_departed + order[1].monitor.count_departed > 0,
+          "forwarded frames checked for order at the fabric transmit pins");
+`endif
     $display("%0d messages to the bridge, %0d from it, %0d tapped in the core", messages_to_bridge,
              messages_from_bridge, messages_tapped);
     $display("%0d passed, %0d failed", passed, failed);

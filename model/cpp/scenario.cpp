@@ -9,7 +9,8 @@ std::vector<std::string> scenario_names() {
   return {"smoke",         "short",     "stall",           "no_collide",       "long",
           "overflow",      "window",    "resend",          "resend_late",      "resend_race",
           "resend_supersede", "lost_link", "reset",        "latency",          "read_rate",
-          "response_converge"};
+          "response_converge", "nothing_ahead", "read_behind_write", "bucket_neighbour", "write_credit_held",
+          "payload_slots_held", "reads_both_ports", "polling_burst", "flush_rate"};
 }
 
 bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
@@ -125,9 +126,14 @@ bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
     s.fence_every = 6;
     s.fabric.ack_delay_min_ps = 5000000;
     s.fabric.ack_delay_max_ps = 15000000;
-  } else if (name == "latency" || name == "read_rate" || name == "response_converge") {
-    // Hosts send without gaps, so credits alone pace them. Writes go to hot lines that no read
-    // picks (hot fraction 0), and reads and flushes to cold lines that are never written.
+  } else if (name == "latency" || name == "read_rate" || name == "response_converge" || name == "nothing_ahead" ||
+             name == "read_behind_write" || name == "bucket_neighbour" || name == "write_credit_held" ||
+             name == "payload_slots_held" || name == "reads_both_ports" || name == "polling_burst" ||
+             name == "flush_rate") {
+    // Hosts send without gaps unless a case says otherwise, so credits alone pace them. Writes go
+    // to hot lines that no read picks (hot fraction 0), and reads and flushes to cold lines that are
+    // never written, so no read hits an outstanding write. The fabric grants each fabric link 24
+    // frames of read credit and returns each when it performs the read, before its response.
     s.active_requesters = 8;
     s.hot_lines = 128;
     s.hot_fraction = 0;
@@ -137,24 +143,89 @@ bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
     s.fence_every = 8;
     s.measure_latency = true;
     s.fabric.ack_delay_max_ps = 200000;
+    s.fabric.read_queue = 24;
+    s.requests_per_link = 2000;
+    s.read_weight = 1;
+    s.flush_weight = 0;
+    s.write_weight = 0;
     if (name == "latency") {
-      s.requests_per_link = 4500;
-    } else if (name == "read_rate") {
+      // Both links at full offered rate. Responses hold reads near 2.7 M a second a link, so two
+      // writes in seven requests put about half a fabric link's time into writes.
       s.requests_per_link = 3000;
-      s.write_weight = 0;
+      s.read_weight = 4;
+      s.flush_weight = 1;
+      s.write_weight = 2;
+    } else if (name == "read_rate") {
       s.cold_port = 0;
-      s.rate_port = 0;
-    } else {
-      // One requester link reads both ports and writes lines it never reads back. Acknowledgments
-      // leave the fabric in write order, so every acknowledgment frees exactly its own entry.
+    } else if (name == "reads_both_ports") {
+      s.requests_per_link = 2500;
+    } else if (name == "response_converge") {
+      // The testbench paces link 1 to one request a microsecond, so link 0 alone runs at full rate.
+      s.requests_per_link = 1500;
+    } else if (name == "flush_rate") {
+      s.requests_per_link = 3000;
+      s.read_weight = 0;
+      s.flush_weight = 1;
+    } else if (name == "nothing_ahead") {
+      s.active_links = 1;
+      s.requests_per_link = 200;
+      s.read_weight = 4;
+      s.flush_weight = 1;
+      s.gap_min_ps = 2000000;
+      s.gap_max_ps = 3000000;
+    } else if (name == "read_behind_write" || name == "bucket_neighbour") {
+      // One link, reads and writes to port 0, so the fabric link carries what the requester link
+      // carries. The short gaps keep the writes within the fabric link.
       s.active_links = 1;
       s.requests_per_link = 3000;
-      s.read_weight = 3;
-      s.flush_weight = 0;
       s.write_weight = 1;
-      s.hot_lines = 512;
-      s.fabric.ack_delay_max_ps = 0;
-      s.measure_responses = true;
+      s.cold_port = 0;
+      s.hot_port = 0;
+      s.gap_max_ps = 40000;
+      if (name == "bucket_neighbour") {
+        s.one_bucket = true;
+        s.hot_lines = 2;
+        s.cold_lines = 32;
+      }
+    } else if (name == "write_credit_held") {
+      // The testbench withholds the write credit of fabric link 0 for 5 us in every 40 us.
+      s.requests_per_link = 1500;
+      s.read_weight = 2;
+      s.flush_weight = 1;
+      s.write_weight = 1;
+      s.cold_port = 0;
+      s.hot_port = 0;
+      s.gap_min_ps = 150000;
+      s.gap_max_ps = 250000;
+    } else if (name == "payload_slots_held") {
+      // Link 1 writes port 0 and link 0 writes port 1, and both read port 0. The testbench
+      // withholds the write credit of fabric link 0 for 100 us, long enough for link 1's writes to
+      // take every payload slot of port 0.
+      s.requests_per_link = 1500;
+      s.read_weight = 2;
+      s.write_weight = 1;
+      s.hot_lines = 0;
+      s.own_lines = 16;
+      s.own_port[0] = 1;
+      s.own_port[1] = 0;
+      s.cold_port = 0;
+      s.gap_min_ps = 100000;
+      s.gap_max_ps = 200000;
+    } else {
+      // Polling: most reads go to one hot line of port 0, whose writes are acknowledged after 3 to
+      // 5 us. They stall and leave in bursts of about ten when the acknowledgment releases them,
+      // while the other reads go to cold lines of port 0.
+      s.requests_per_link = 1500;
+      s.read_weight = 16;
+      s.flush_weight = 2;
+      s.write_weight = 1;
+      s.hot_lines = 1;
+      s.hot_fraction = 0.7;
+      s.hot_port = 0;
+      s.cold_port = 0;
+      s.no_collide = false;
+      s.fabric.ack_delay_min_ps = 3000000;
+      s.fabric.ack_delay_max_ps = 5000000;
     }
   } else {
     return false;
@@ -180,15 +251,31 @@ LineSets make_lines(const Scenario& scenario) {
     while (!used.insert(line).second);
     return line;
   };
-  LineSets lines;
-  for (unsigned i = 0; i < scenario.hot_lines; ++i) lines.hot.push_back(fresh());
-  for (unsigned link = 0; link < 2; ++link)
-    for (unsigned i = 0; i < scenario.own_lines; ++i) lines.own[link].push_back(fresh());
-  for (unsigned i = 0; i < scenario.cold_lines; ++i) {
+  auto on_port = [&](int port) {
     uint64_t line = fresh();
-    while (scenario.cold_port >= 0 && port_of(line) != unsigned(scenario.cold_port)) line = fresh();
-    lines.cold.push_back(line);
+    while (port >= 0 && port_of(line) != unsigned(port)) line = fresh();
+    return line;
+  };
+  LineSets lines;
+
+  // place hot and cold lines in one bucket of port 0
+  if (scenario.one_bucket) {
+    unsigned shared = unsigned(random.below(kBuckets));
+    auto in_bucket = [&]() {
+      uint64_t line;
+      do line = line_in_bucket(shared, 0, random.next());
+      while (!used.insert(line).second);
+      return line;
+    };
+    for (unsigned i = 0; i < scenario.hot_lines; ++i) lines.hot.push_back(in_bucket());
+    for (unsigned i = 0; i < scenario.cold_lines; ++i) lines.cold.push_back(in_bucket());
+    return lines;
   }
+
+  for (unsigned i = 0; i < scenario.hot_lines; ++i) lines.hot.push_back(on_port(scenario.hot_port));
+  for (unsigned link = 0; link < 2; ++link)
+    for (unsigned i = 0; i < scenario.own_lines; ++i) lines.own[link].push_back(on_port(scenario.own_port[link]));
+  for (unsigned i = 0; i < scenario.cold_lines; ++i) lines.cold.push_back(on_port(scenario.cold_port));
   unsigned bucket = unsigned(random.below(kBuckets));
   while (lines.bucket.size() < scenario.bucket_lines) {
     uint64_t line = line_in_bucket(bucket, 0, random.next());

@@ -32,6 +32,9 @@ struct Scenario {
   bool no_collide = false;         // a read never meets an outstanding write of its line
   bool wrap_sequences = false;     // some requesters start just below 0xFFFF
   int cold_port = -1;              // port of every cold line, -1 for either
+  int hot_port = -1;               // port of every hot line, -1 for either
+  int own_port[2] = {-1, -1};      // port of each link's own lines, -1 for either
+  bool one_bucket = false;         // hot and cold lines share one bucket of port 0
   unsigned active_links = 2;       // requester links that send requests (link 0 first)
 
   // special cases
