@@ -1246,12 +1246,18 @@ RTL changes of the read path
 The design used 51,124 LUTs and 183 of 208 EBR before retention and the SRAM
 controller. Retention keeps 4,096 x 18 bits of state a port (4 EBR each), and
 the SRAM controller has two data FIFOs of one EBR pair each, so the two take
-about 12 EBR. The read path adds 4 EBR: 4 for the wider payload queues and 6 for
-the write forward queues, less 2 for the fence queues that become header lanes
-and 4 for the frame buffers, which move to distributed RAM. That leaves about 9
-of 208 free. The LUT figures are estimates from the widths
+about 12 EBR. The read path adds 4 EBR for the wider payload queues and 6 for
+the write forward queues. It saves 2 for the fence queues that become header
+lanes and 8 for the frame buffers of all four link endpoints, which move to
+distributed RAM (32 DPR16X4 a link endpoint). That leaves about 13 of 208 free. The LUT figures are estimates from the widths
 above. The six header lanes alone take 150 DPR16X4 of 6 LUT sites each, 900
 LUTs.
+
+The receive side is built. Synthesized alone (``synth_ecp5 -nowidelut`` as in
+``make ooc-link``, tree of 6fe0802), a requester link endpoint uses 4,591 LUT4,
+163 DPR16X4, 5,368 flip-flops and 8 EBR, against 4,284, 49, 4,831 and 9 on
+fed09d2. A fabric link endpoint uses 4,167 LUT4, 72 DPR16X4, 4,255 flip-flops
+and 8 EBR, against 4,063, 40, 4,121 and 10.
 
 .. list-table:: Changes by unit (LUTs and EBR for all instances, estimated)
    :header-rows: 1
@@ -1277,7 +1283,7 @@ LUTs.
        sorter's new-read queue removed, the decided count and the writer's
        hold, response queue in two halves, control column limit
      - +700
-     - 0
+     - -4
      - ``tx_clk``: one more input to the sender's word multiplexer, taken
        from a register after the LUT RAM read
    * - Classifier (2)
@@ -1315,7 +1321,7 @@ LUTs.
    * - **Total**
      -
      - **+4,180**
-     - **+4**
+     - **0**
      -
 
 The acknowledgment queue of each fabric link carries only short frames and can

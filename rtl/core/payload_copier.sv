@@ -39,7 +39,7 @@ module payload_copier #(
   always_ff @(posedge clk)
     if (job_push) job_memory[job_write_ptr] <= {job_skip, job_credit, job_slot};
 
-  // Current job, on the queue side
+  // Current job
   logic       active;
   logic       skip;
   logic       credit;

@@ -15,8 +15,8 @@ module link_read_rate_grant (
 
   localparam logic [5:0] GRANT_INTERVAL = 6'd49;
 
-  // Epoch and core reset flag into rx_clk. The epoch only changes at the start of a core reset,
-  // so two flops a bit are enough while the flag is released.
+  // Epoch and core reset flag into rx_clk. The epoch only changes while the core is in reset, so
+  // two flops a bit are enough once the flag is released.
   logic [1:0] epoch_rx;
   logic       core_in_reset_rx;
 

@@ -242,6 +242,8 @@ module tb_classifier;
     `CHECK(got[69:6] == expect_request(KIND_WRITE, 6'd35, 16'd100, line0, '0)[69:6] && got[5] == LINK,
            "write request fields")
     `CHECK(!slot_filled[0][got[5:0]], "the write header is taken before its slot is filled")
+    `CHECK(take_cycles[0][1] - pop_cycles[0][1] == 2,
+           $sformatf("a write takes the same two cycles with its window check (%0d)", take_cycles[0][1] - pop_cycles[0][1]))
     check_payload(0, got[4:0], 16'hA5A5, "write");
     `CHECK(slot_filled[0] == 64'(1) << got[5:0] && slot_filled[1] == '0, "only the written slot is filled")
     expected_credits[0] += 0;

@@ -341,10 +341,24 @@ module loopback_tb;
   bit          payload_blocked [2][2];
   logic [95:0] cut_header;
   int          cut_header_seen;
+  int          reads_popped [2][2];
+  int          marks_popped [2][2];
+  int          reads_published [2][2];
+  int          marks_published [2][2];
 
   if (KIND == 0) begin : lane_receiver
     for (genvar s = 0; s < 2; s++) begin : receiver
       bit in_reset;
+
+      // Count the publications of reads and flushes and their epoch marks for the rate grants
+      always @(posedge rx_clk[s]) begin
+        for (int p = 0; p < 2; p++) begin
+          if (side[s].endpoint.read_published[p]) begin
+            reads_published[s][p]++;
+            marks_published[s][p] += int'(side[s].endpoint.read_published_mark[p]);
+          end
+        end
+      end
 
       // Drop the payloads owed to headers popped before a core reset, as the endpoint does
       always @(posedge core_clk[s]) begin
@@ -370,6 +384,10 @@ module loopback_tb;
             for (int w = 0; w < 3; w++) words[w] = lane_header[s][q][32*w +: 32];
             if (lane_header[s][q] == cut_header) cut_header_seen++;
             check_header(s, q, words, lane_long[s][q]);
+            if (q < 2 && (lane_header[s][q][3:0] == MSG_READ || lane_header[s][q][3:0] == MSG_FLUSH)) begin
+              reads_popped[s][q]++;
+              marks_popped[s][q] += int'(lane_header[s][q][5:4]);
+            end
           end
         end
       end
@@ -532,7 +550,7 @@ module loopback_tb;
   end
 
   // Checks of the transmit side, for either kind of link
-  int rate_checks, priority_checks, control_checks, align_checks, ack_checks, ack_steps_most;
+  int rate_checks, priority_checks, control_checks, control_read_checks, align_checks, ack_checks, ack_steps_most;
   int epoch_counted [2][2];
   int epoch_published [2][2];
   int received_now [2][2];
@@ -633,6 +651,7 @@ module loopback_tb;
       frame   = side[s].endpoint.sender.issue_now.valid && side[s].endpoint.sender.issue_now.kind == 2'd2;
       if (control && can_send_at_pick) begin
         control_checks++;
+        if (read_at_pick) control_read_checks++;
         if (read_at_pick)
           check(run == 0 && frame_columns >= 16,
                 $sformatf("side %0d control column with a read waiting after %0d frame columns, %0d in a row", s,
@@ -815,19 +834,25 @@ module loopback_tb;
         end
       end
       check(cut, "a payload copy in progress to cut");
-      $display("%0t ps: clock stopped in the copy of %h", $time, cut_header);
-      wait_ns(2000);
-      @(negedge tx_clk[0]);
-      forward[0] = 1'b1;
-      wait (side[1].endpoint.retrain);
-      @(posedge rx_clk[1]);
-      check(published_entries() == lane_counts && published_words() == payload_counts &&
-            written_words() == payload_counts,
-            $sformatf("nothing of the cut frame visible after the retrain (lanes %h of %h, payload %h and %h of %h)",
-                      published_entries(), lane_counts, published_words(), written_words(), payload_counts));
-      wait_link_up("lost clock in a copy");
-      wait_ns(20000);
-      check(cut_header_seen == 1, $sformatf("the cut frame sent again and received once (%0d times)", cut_header_seen));
+      if (cut) begin
+        $display("%0t ps: clock stopped in the copy of %h", $time, cut_header);
+        wait_ns(2000);
+        @(negedge tx_clk[0]);
+        forward[0] = 1'b1;
+        waited = 0;
+        while (!side[1].endpoint.retrain && waited < 1000) begin
+          @(posedge rx_clk[1]);
+          waited++;
+        end
+        @(posedge rx_clk[1]);
+        check(published_entries() == lane_counts && published_words() == payload_counts &&
+              written_words() == payload_counts,
+              $sformatf("nothing of the cut frame visible after the retrain (lanes %h of %h, payload %h and %h of %h)",
+                        published_entries(), lane_counts, published_words(), written_words(), payload_counts));
+        wait_link_up("lost clock in a copy");
+        wait_ns(20000);
+        check(cut_header_seen == 1, $sformatf("the cut frame sent again and received once (%0d times)", cut_header_seen));
+      end
       lane_phase_done = 1;
     end
   end else begin : no_requester_phases
@@ -885,6 +910,10 @@ module loopback_tb;
         malformed_before[s] = malformed_sent[s];
         counted_before[s]   = int'(core_counters[s][CORE_MALFORMED]);
       end
+      reads_popped    = '{'{0, 0}, '{0, 0}};
+      marks_popped    = '{'{0, 0}, '{0, 0}};
+      reads_published = '{'{0, 0}, '{0, 0}};
+      marks_published = '{'{0, 0}, '{0, 0}};
       send_enable = '{1, 1};
       wait_ns(30000);
       wait_quiet();
@@ -894,6 +923,13 @@ module loopback_tb;
         check(malformed_sent[s] > malformed_before[s] &&
               int'(core_counters[s][CORE_MALFORMED]) - counted_before[s] == malformed_sent[s] - malformed_before[s],
               $sformatf("side %0d counted every malformed frame", s));
+        for (int p = 0; p < 2; p++) begin
+          $display("%0t ps: side %0d port %0d: %0d reads and flushes published (marks %0d), %0d popped (marks %0d)",
+                   $time, s, p, reads_published[s][p], marks_published[s][p], reads_popped[s][p], marks_popped[s][p]);
+          check(reads_published[s][p] > 0 && reads_published[s][p] == reads_popped[s][p] &&
+                marks_published[s][p] == marks_popped[s][p],
+                $sformatf("side %0d signalled every read and flush published to port %0d with its mark", s, p));
+        end
       end
       send_enable = '{1, 1};
 
@@ -1033,6 +1069,8 @@ module loopback_tb;
       side_reset[r] = 1'b1;
       wait_ns(500);
       for (int n = 0; n < 2; n++) departures_expected[r][n] = departures_seen[r][n];
+
+      // Allow the rewind only now, so that a message the core took as the reset began cannot use it
       for (int q = 0; q < 3; q++) rewind_allowed[r][q] = 1'b1;
       side_reset[r] = 1'b0;
       wait_link_up($sformatf("reset of side %0d", r));
@@ -1066,6 +1104,8 @@ module loopback_tb;
       lane_blocked[1][0] = 1'b1;
       pool_size[1] = 48;
       wait_ns(15000);
+      check(side[1].endpoint.lane_used[0] == 5'd16,
+            $sformatf("lane 0 of side 1 filled to its 16 entries (%0d)", side[1].endpoint.lane_used[0]));
       lane_blocked[1][0] = 1'b0;
       wait_ns(20000);
       $display("%0t ps: %0d frames refused for a full lane, %0d NAKs requested", $time,
@@ -1110,12 +1150,13 @@ module loopback_tb;
       end
     end
 
-    $display("%0d grant windows, %0d credit words after pools 3 and 4, %0d control columns and %0d alignment columns checked",
-             rate_checks, priority_checks, control_checks, align_checks);
+    $display("%0d grant windows, %0d credit words after pools 3 and 4, %0d control columns (%0d with a read waiting) and %0d alignment columns checked",
+             rate_checks, priority_checks, control_checks, control_read_checks, align_checks);
     $display("%0d cycles with an ACK owed checked, at most %0d commits between two ACKs", ack_checks, ack_steps_most);
     check(ack_steps_most >= 8, "eight commits or more came between two ACKs at least once");
     check(KIND != 0 || (rate_checks > 100 && priority_checks > 100), "grant and priority checks ran");
     check(control_checks > 100 && align_checks > 10, "control column checks ran");
+    check(KIND == 0 || control_read_checks > 100, "control column checks with a read waiting ran");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "loopback testbench failed");
     $finish;

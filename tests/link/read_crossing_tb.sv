@@ -132,7 +132,7 @@ module read_crossing_tb;
   endfunction
 
   // Slice model: decides one message at a time, at a rate given in percent of the cycles of a
-  // 90 MHz core clock whatever the clock of the run. After half of the core resets it decides two
+  // 90 MHz core clock whatever the clock of the run. After every other core reset it decides two
   // reads at once, while the endpoint still holds its synchronized reset. A read enters the read forward queue (16
   // entries) in the cycle after its decide pulse. Writes and released reads reach the writer
   // 4 to 12 cycles after their decide, through a queue of their own.
@@ -150,6 +150,7 @@ module read_crossing_tb;
   bit       holding;
   int       quiet_after_reset;
   int       reads_after_reset;
+  int       reads_at_release;
   int       read_stall_percent;
   int       read_stall;
   int       word_index;
@@ -184,8 +185,8 @@ module read_crossing_tb;
       holding           = 1'b0;
       read_valid        <= 1'b0;
       txq_valid         <= 1'b0;
-      quiet_after_reset = $urandom_range(1) * 4;
-      reads_after_reset = quiet_after_reset == 0 ? 2 : 0;
+      reads_after_reset = reads_at_release;
+      quiet_after_reset = reads_at_release != 0 ? 0 : 4;
     end else begin
       // Read forward queue into the read crossing, with random gaps before each offer and now
       // and then a long stall, which lets the writes catch up with the reads decided before them
@@ -511,7 +512,8 @@ module read_crossing_tb;
     for (int r = 0; r < 4; r++) begin
       wait_ns($urandom_range(12000, 4000));
       @(posedge core_clk);
-      core_only_reset = 1'b1;
+      reads_at_release = r % 2 == 0 ? 2 : 0;
+      core_only_reset  = 1'b1;
       repeat ($urandom_range(40, 3)) @(posedge core_clk);
       core_only_reset = 1'b0;
       progress($sformatf("core reset %0d", r + 1));

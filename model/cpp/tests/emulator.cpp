@@ -91,6 +91,12 @@ EmulatorResult run_emulator(const std::string& scenario, int seed, const Emulato
   int fabric_sent_count = 0, write_count = 0, host_sent_count = 0, response_count = 0, fence_count = 0;
   uint32_t header[kHeaderWords], data[kDataWords];
 
+  // Rate grants of pools 3 and 4: one credit every interval while fewer than two granted credits
+  // are received, from 0 after every core reset
+  unsigned rate_granted[2][2] = {};
+  long long rate_last_grant[2][2] = {};
+  std::deque<long long> rate_sends[2][2], rate_recent[2][2];
+
   long long now = 0;
   long long next_credit = 0, next_resend_scan = 0;
   long long resend_ready[2] = {0, 0};
@@ -107,13 +113,55 @@ EmulatorResult run_emulator(const std::string& scenario, int seed, const Emulato
       for (auto& queues : request_queue)
         for (auto& queue : queues) queue.clear();
       bm_core_reset();
+      for (unsigned link = 0; link < 2; ++link)
+        for (unsigned port = 0; port < 2; ++port) {
+          rate_granted[link][port] = 0;
+          rate_sends[link][port].clear();
+          rate_recent[link][port].clear();
+        }
     }
+
+    // grant pools 3 and 4, a host's READ and FLUSH counting once received with the current mark
+    for (unsigned link = 0; link < 2; ++link)
+      for (unsigned port = 0; port < 2; ++port) {
+        unsigned pool = POOL_PORT0_READS + port;
+        unsigned received = credit_wrap(model.host_credit_total(link, pool) - unsigned(kHostPoolSize[pool]));
+        if (now - rate_last_grant[link][port] >= 333333 &&
+            credit_wrap(rate_granted[link][port] - received) < options.wire.rate_outstanding) {
+          rate_granted[link][port] = credit_wrap(rate_granted[link][port] + 1);
+          rate_last_grant[link][port] = now;
+        }
+      }
 
     // far ends send
     for (unsigned link = 0; link < 2; ++link) {
       if (host_free[link] <= now && bm_host_pull(int(link), header, data)) {
         Message message = unpack(header, data);
         host_free[link] = now + frame_ps(message);
+
+        // In any time t a host sends a port at most 2 + t / 333 ns reads and flushes
+        if (message.header.type == MSG_READ || message.header.type == MSG_FLUSH) {
+          unsigned port = port_of(message.header.line);
+          std::deque<long long>& sends = rate_sends[link][port];
+          sends.push_back(now);
+          if (sends.size() > 16) sends.pop_front();
+          for (size_t i = 0; i + 1 < sends.size(); ++i) {
+            double count = double(sends.size() - i), window = double(now - sends[i]);
+            if (count > 2.0 + window / 333333.0) {
+              if (result.rate_misses++ == 0) {
+                char text[160];
+                std::snprintf(text, sizeof text, "link %u port %u: %.0f reads in %.1f ns at %.3f us", link, port,
+                              count, window / 1000.0, double(now) / 1e6);
+                result.rate_report = text;
+              }
+              break;
+            }
+          }
+          std::deque<long long>& recent = rate_recent[link][port];
+          recent.push_back(now);
+          while (now - recent.front() >= 10000000) recent.pop_front();
+          result.rate_reads_peak = std::max(result.rate_reads_peak, int(recent.size()));
+        }
         host_flight[link].push_back(Timed{to_bridge[link].arrival(now, frame_ps(message)), message, 0});
       }
     }
@@ -292,6 +340,7 @@ EmulatorResult run_emulator(const std::string& scenario, int seed, const Emulato
       for (unsigned link = 0; link < 2; ++link) {
         for (unsigned pool = 0; pool < HOST_POOLS; ++pool) {
           unsigned total = model.host_credit_total(link, pool);
+          if (pool == POOL_PORT0_READS || pool == POOL_PORT1_READS) total = rate_granted[link][pool - POOL_PORT0_READS];
           if (options.wire.overgrant && pool == POOL_PORT0_QUEUE) total = credit_wrap(total + 1);
           credit_to_host[link].push_back(CreditWord{now + 200000, pool, total});
         }

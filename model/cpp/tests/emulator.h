@@ -18,6 +18,7 @@ struct WireFaults {
   int early_fence = -1;        // send this FENCE_DONE as soon as the fence is popped
   bool overgrant = false;      // grant a host one frame more than pool 0 holds
   bool ignore_priority = false;  // serve the write queue first on the fabric links
+  unsigned rate_outstanding = 2;  // granted credits of pool 3 or 4 that may be not yet received
 };
 
 struct EmulatorOptions {
@@ -41,6 +42,9 @@ struct EmulatorResult {
   SliceCounters counters[2];
   long long stall_high[2] = {0, 0};
   long long overflow_high[2] = {0, 0};
+  int rate_misses = 0;         // windows in which a host sent a port more than 2 + t / 333 ns reads
+  std::string rate_report;
+  int rate_reads_peak = 0;     // most reads of one link to one port in any 10 us
 };
 
 EmulatorResult run_emulator(const std::string& scenario, int seed, const EmulatorOptions& options);

@@ -426,6 +426,27 @@ void test_host_answers_credit_at_once() {
   EXPECT(bench.log.count() == 0, "no host error");
 }
 
+// Reads at the rate grant, and a grant planted with three credits not yet received
+void test_rate_grant_bound() {
+  for (unsigned outstanding : {2u, 3u}) {
+    EmulatorOptions options;
+    options.wire.rate_outstanding = outstanding;
+    EmulatorResult result = run_emulator("read_rate", 3, options);
+    char text[240];
+    std::snprintf(text, sizeof text, "    %u credits outstanding: %d reads of one link to one port in 10 us at most, "
+                  "%d windows over 2 + t / 333 ns%s%s", outstanding, result.rate_reads_peak, result.rate_misses,
+                  result.rate_misses ? ", first " : "", result.rate_report.c_str());
+    note(text);
+    if (outstanding == 2) {
+      EXPECT(result.rate_misses == 0, "hosts keep to 2 + t / 333 ns reads a port: " + result.rate_report);
+      EXPECT(result.errors == 0 && result.done, "the read_rate scenario passes with rate grants: " + result.first_error);
+      EXPECT(result.rate_reads_peak >= 20, "the rate grants let a host read a port at 2 M a second or more");
+    } else {
+      EXPECT(result.rate_misses > 0, "three credits outstanding break the bound");
+    }
+  }
+}
+
 void test_epoch_after_core_reset() {
   BridgeModel model = ready_model();
   uint64_t line = line_on(0, 3);
@@ -1148,6 +1169,7 @@ int main(int argc, char** argv) {
       {"rule 9: epoch after a core reset", test_epoch_after_core_reset},
       {"pools 3 and 4 count only reads with the current epoch mark", test_rate_credit_epoch_mark},
       {"the host answers a credit word at once", test_host_answers_credit_at_once},
+      {"pools 3 and 4 hold hosts to 2 + t / 333 ns reads a port", test_rate_grant_bound},
       {"rule 9: window drop", test_window_drop},
       {"rule 10: fence completion", test_fence_completion},
       {"rule 5: release order of stalled requests", test_release_order},
