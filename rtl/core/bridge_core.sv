@@ -608,6 +608,7 @@ module bridge_core
       .count_overflow_waits    (slice_counters[port][4]),
       .count_ecc_corrected     (slice_counters[port][5]),
       .count_ecc_uncorrectable (slice_counters[port][6]),
+      .count_long_probes       (),
       .entries_in_use          (slice_entries[port]),
       .tables_ready            (slice_tables_ready[port])
     );

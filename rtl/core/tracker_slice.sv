@@ -86,6 +86,7 @@ module tracker_slice
   output logic [31:0] count_overflow_waits,
   output logic [31:0] count_ecc_corrected,
   output logic [31:0] count_ecc_uncorrectable,
+  output logic [31:0] count_long_probes,
   output logic [12:0] entries_in_use,
   output logic        tables_ready
 );
@@ -222,7 +223,7 @@ module tracker_slice
   localparam int STALL_DEPTH   = 16;
   localparam int DONE_DEPTH    = 4;
   localparam int SEGMENT_DEPTH = 16;
-  localparam int FREE_DEPTH    = 8;
+  localparam int FREE_DEPTH    = 16;
   localparam int READY_DEPTH   = 4;
 
   localparam int REINSERT_PATIENCE = 32;
@@ -397,6 +398,8 @@ module tracker_slice
   commit_t     [6:1] commit;
   logic [10:0] commit_bucket_late;
   logic        commit_writer_late;
+  logic [28:0] commit_key_late;
+  logic        commit_known_late;
 
   logic       walk_busy       [2];
   logic       walk_evaluating [2];
@@ -446,16 +449,21 @@ module tracker_slice
   logic [4:0]  overflow_count;
 
   // ---------------------------------------------------------------------------
-  // Issue: a bucket word is read in one cycle (I0) for the request, acknowledgment or
-  // reinsertion chosen there, and in the next cycle (I1) the operation enters the walk
-  // context of the read's cycle parity unless an operation in flight on the same bucket
-  // forbids it. A refused operation stays held and reads its bucket word again later.
+  // Issue: a bucket word is read in one cycle (I0) for the request, side queue entry,
+  // acknowledgment or reinsertion chosen there, and in the next cycle (I1) the
+  // operation enters the walk context of the read's cycle parity unless an operation in
+  // flight forbids it. A refused request moves into the side queue, and a refused
+  // acknowledgment or reinsertion stays in its register; either reads its bucket word
+  // again later.
+
+  localparam int SIDE_DEPTH = 4;
 
   request_t    held_request;
-  logic        held_valid;
   logic        held_pending;
+  logic        held_fresh;
   logic        held_parity;
   logic [10:0] held_bucket;
+  logic [1:0]  held_side;
 
   logic        ack_hold_valid;
   logic        ack_hold_pending;
@@ -473,12 +481,20 @@ module tracker_slice
   logic [10:0] reinsert_bucket;
 
   logic        turn_request;
-  logic        retry_want;
+
+  // side queue of requests that wait at issue, with the age of every pair of slots
+  logic [SIDE_DEPTH-1:0] side_valid;
+  request_t              side_request [SIDE_DEPTH];
+  logic [10:0]           side_bucket  [SIDE_DEPTH];
+  logic [SIDE_DEPTH-1:0] side_behind  [SIDE_DEPTH];
+  logic [SIDE_DEPTH-1:0] side_older   [SIDE_DEPTH];
+  logic [2:0]            side_count;
+  logic                  side_pick_valid;
+  logic [1:0]            side_pick;
 
   // operation checked in this cycle
   logic        issue_pending;
   logic        issue_parity;
-  logic [10:0] issue_bucket;
   logic        issue_writer;
   logic        issue_hazard;
   logic        issue_go;
@@ -492,74 +508,170 @@ module tracker_slice
     issue_pending = held_pending || ack_hold_pending || reinsert_pending;
     if (held_pending) begin
       issue_parity = held_parity;
-      issue_bucket = held_bucket;
       issue_writer = held_request.kind == KIND_WRITE;
     end else if (ack_hold_pending) begin
       issue_parity = ack_hold_parity;
-      issue_bucket = ack_hold_bucket;
       issue_writer = 1'b1;
     end else begin
       issue_parity = reinsert_parity;
-      issue_bucket = reinsert_bucket;
       issue_writer = 1'b1;
     end
   end
 
-  // An operation waits for every older operation on its bucket when either of them
-  // changes the bucket, until the cycle after the older one's table writes. The check
-  // is made at I0, in the cycle of the bucket read, against the operations in flight,
-  // and registered. The operation checked in that same cycle is compared apart and
-  // counts at I1 only if it went, because counting it anyway lets two operations on
-  // one bucket refuse each other for ever.
-  function automatic logic conflicts(input logic [10:0] bucket, input logic writer);
+  // Writers are the operations that can write a bucket or link word: writes, since only
+  // their walk tells whether they insert a line, acknowledgments and reinsertions. A
+  // writer waits for every older writer of its bucket until the cycle after the older
+  // one's table writes. A read or flush waits only for an older operation that changes
+  // its own line, and an acknowledgment counts as one on every line of its bucket,
+  // because its line is known only after its walk. A writer likewise waits for an older
+  // read or flush of its line, whose node word write it would otherwise miss.
+  function automatic logic blocks(input logic [10:0] older_bucket, input logic [28:0] older_key,
+                                  input logic older_known, input logic older_writer, input logic [10:0] bucket,
+                                  input logic [28:0] key, input logic known, input logic writer);
+    logic same_line;
+    same_line = !older_known || !known || older_key == key;
+    return older_bucket == bucket && ((older_writer && writer) || ((older_writer || writer) && same_line));
+  endfunction
+
+  // operations in flight: the walk contexts, their results, C1 to C6 and C7
+  localparam int FLIGHT = 11;
+
+  logic [FLIGHT-1:0] flight_valid;
+  logic [10:0]       flight_bucket [FLIGHT];
+  logic [28:0]       flight_key    [FLIGHT];
+  logic [FLIGHT-1:0] flight_known;
+  logic [FLIGHT-1:0] flight_writer;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      flight_bucket[i]     = walk_operation[i].bucket;
+      flight_key[i]        = key_of(walk_operation[i].request.line[39:12], walk_operation[i].request.line[0]);
+      flight_known[i]      = walk_operation[i].kind != OP_ACK;
+      flight_writer[i]     = walk_operation[i].writer;
+      flight_bucket[i + 2] = finished_operation[i].bucket;
+      flight_key[i + 2]    = key_of(finished_operation[i].request.line[39:12], finished_operation[i].request.line[0]);
+      flight_known[i + 2]  = finished_operation[i].kind != OP_ACK;
+      flight_writer[i + 2] = finished_operation[i].writer;
+    end
+    for (int s = 1; s <= 6; s++) begin
+      flight_bucket[s + 3] = commit[s].operation.bucket;
+      flight_key[s + 3]    = key_of(commit[s].operation.request.line[39:12], commit[s].operation.request.line[0]);
+      flight_known[s + 3]  = commit[s].operation.kind != OP_ACK;
+      flight_writer[s + 3] = commit[s].operation.writer;
+    end
+    flight_bucket[10] = commit_bucket_late;
+    flight_key[10]    = commit_key_late;
+    flight_known[10]  = commit_known_late;
+    flight_writer[10] = commit_writer_late;
+    flight_valid      = {commit_valid[7], commit_valid[6], commit_valid[5], commit_valid[4], commit_valid[3],
+                         commit_valid[2], commit_valid[1], finished_valid[1], finished_valid[0], walk_busy[1],
+                         walk_busy[0]};
+  end
+
+  // The check is made at I0, in the cycle of the bucket read, against the operations in
+  // flight, and registered. A bucket word written in the cycle of its read is never
+  // relied upon, so every operation on the bucket of a writer at C7 waits.
+  function automatic logic table_conflicts(input logic [10:0] bucket, input logic [28:0] key, input logic known,
+                                           input logic writer);
     logic found;
     found = 1'b0;
-    for (int i = 0; i < 2; i++) begin
-      if (walk_busy[i] && walk_operation[i].bucket == bucket && (walk_operation[i].writer || writer)) found = 1'b1;
-      if (finished_valid[i] && finished_operation[i].bucket == bucket && (finished_operation[i].writer || writer))
+    for (int k = 0; k < FLIGHT; k++)
+      if (flight_valid[k] && blocks(flight_bucket[k], flight_key[k], flight_known[k], flight_writer[k], bucket, key,
+                                    known, writer))
         found = 1'b1;
-    end
-    for (int s = 1; s <= 6; s++)
-      if (commit_valid[s] && commit[s].operation.bucket == bucket && (commit[s].operation.writer || writer))
-        found = 1'b1;
-    if (commit_valid[7] && commit_bucket_late == bucket && (commit_writer_late || writer)) found = 1'b1;
+    if (flight_valid[10] && flight_writer[10] && flight_bucket[10] == bucket) found = 1'b1;
     if (engine_active && engine_bucket == bucket) found = 1'b1;
     return found;
   endfunction
 
-  function automatic logic meets_checked(input logic [10:0] bucket, input logic writer);
-    return issue_pending && issue_bucket == bucket && (issue_writer || writer);
+  // Only one walk context may hold a writer, so that a read never waits behind two long
+  // walks.
+  logic writer_walking;
+
+  assign writer_walking = (walk_busy[0] && walk_operation[0].writer) || (walk_busy[1] && walk_operation[1].writer);
+
+  function automatic logic conflicts(input logic [10:0] bucket, input logic [28:0] key, input logic known,
+                                     input logic writer);
+    return table_conflicts(bucket, key, known, writer) || (writer && writer_walking);
   endfunction
 
-  logic held_fresh;
-  logic new_hazard;
-  logic held_hazard;
-  logic ack_hazard;
-  logic reinsert_hazard;
-  logic new_meets;
-  logic held_meets;
-  logic ack_meets;
-  logic reinsert_meets;
-  logic last_go;
+  // The operation checked in the same cycle is compared apart and counts at I1 only if it
+  // went, because counting it anyway lets two operations refuse each other for ever.
+  logic [28:0] issue_line_key;
+
+  assign issue_line_key = key_of(issue_operation.request.line[39:12], issue_operation.request.line[0]);
+
+  function automatic logic meets_checked(input logic [10:0] bucket, input logic [28:0] key, input logic known,
+                                         input logic writer);
+    return issue_pending && (blocks(issue_operation.bucket, issue_line_key, issue_operation.kind != OP_ACK,
+                                    issue_operation.writer, bucket, key, known, writer)
+                             || (issue_writer && writer));
+  endfunction
+
+  // A new request joins the side queue behind an entry of its line, and a write behind
+  // a write of its bucket, so that both keep their order.
+  function automatic logic joins(input logic [39:0] entry_line, input logic [1:0] entry_kind,
+                                 input logic [10:0] entry_bucket, input logic [39:0] line, input logic [10:0] bucket,
+                                 input logic writer);
+    return entry_line == line || (writer && entry_kind == KIND_WRITE && entry_bucket == bucket);
+  endfunction
+
+  logic [SIDE_DEPTH-1:0] side_conflict;
+  request_t              side_chosen;
+  logic [10:0]           side_chosen_bucket;
+  logic                  new_hazard;
+  logic                  new_meets;
+  logic                  new_joins;
+  logic                  new_meets_side;
+  logic                  held_meets;
+  logic                  ack_hazard;
+  logic                  reinsert_hazard;
+  logic                  ack_meets;
+  logic                  reinsert_meets;
+  logic                  last_go;
+  logic                  last_waits;
+  logic                  side_writer_waits;
+
+  logic [28:0] new_key;
+  logic [28:0] reinsert_key;
+  logic [28:0] side_key [SIDE_DEPTH];
+
+  assign side_chosen        = side_request[side_pick];
+  assign side_chosen_bucket = side_bucket[side_pick];
+  assign new_key            = key_of(req_line[39:12], req_line[0]);
+  assign reinsert_key       = key_of(reinsert_line[39:12], reinsert_line[0]);
+
+  always_comb
+    for (int i = 0; i < SIDE_DEPTH; i++) side_key[i] = key_of(side_request[i].line[39:12], side_request[i].line[0]);
 
   always_ff @(posedge clk) begin
-    new_hazard      <= conflicts(bucket_of(req_line), req_kind == KIND_WRITE);
-    held_hazard     <= conflicts(held_bucket, held_request.kind == KIND_WRITE);
-    ack_hazard      <= conflicts(ack_hold_bucket, 1'b1);
-    reinsert_hazard <= conflicts(reinsert_bucket, 1'b1);
-    new_meets       <= meets_checked(bucket_of(req_line), req_kind == KIND_WRITE);
-    held_meets      <= meets_checked(held_bucket, held_request.kind == KIND_WRITE);
-    ack_meets       <= meets_checked(ack_hold_bucket, 1'b1);
-    reinsert_meets  <= meets_checked(reinsert_bucket, 1'b1);
+    new_hazard      <= conflicts(bucket_of(req_line), new_key, 1'b1, req_kind == KIND_WRITE);
+    ack_hazard      <= conflicts(ack_hold_bucket, 29'd0, 1'b0, 1'b1);
+    reinsert_hazard <= conflicts(reinsert_bucket, reinsert_key, 1'b1, 1'b1);
+    for (int i = 0; i < SIDE_DEPTH; i++)
+      side_conflict[i] <= table_conflicts(side_bucket[i], side_key[i], 1'b1, side_request[i].kind == KIND_WRITE);
+    side_writer_waits <= side_chosen.kind == KIND_WRITE && writer_walking;
+    new_meets       <= meets_checked(bucket_of(req_line), new_key, 1'b1, req_kind == KIND_WRITE);
+    held_meets      <= meets_checked(side_chosen_bucket, side_key[side_pick], 1'b1, side_chosen.kind == KIND_WRITE);
+    ack_meets       <= meets_checked(ack_hold_bucket, 29'd0, 1'b0, 1'b1);
+    reinsert_meets  <= meets_checked(reinsert_bucket, reinsert_key, 1'b1, 1'b1);
+    new_joins       <= 1'b0;
+    for (int i = 0; i < SIDE_DEPTH; i++)
+      if (side_valid[i] && joins(side_request[i].line, side_request[i].kind, side_bucket[i], req_line,
+                                 bucket_of(req_line), req_kind == KIND_WRITE))
+        new_joins <= 1'b1;
+    new_meets_side  <= held_pending && joins(held_request.line, held_request.kind, held_bucket, req_line,
+                                             bucket_of(req_line), req_kind == KIND_WRITE);
     last_go         <= !reset && issue_go;
+    last_waits      <= !reset && held_pending && !held_go;
   end
 
-  // The held request's own decision is kept apart, because the request port's ready
-  // depends on it.
+  // decision at I1
   logic held_refused;
   logic held_go;
 
-  assign held_refused = held_fresh ? new_hazard || (new_meets && last_go) : held_hazard || (held_meets && last_go);
+  assign held_refused = held_fresh ? new_hazard || (new_meets && last_go) || new_joins || (new_meets_side && last_waits)
+                                   : side_conflict[held_side] || side_writer_waits || (held_meets && last_go);
   assign held_go      = held_pending && !held_refused;
 
   always_comb begin
@@ -616,7 +728,6 @@ module tracker_slice
 
   // Choose the source of this cycle's bucket read.
   logic       context_idle;
-  logic       request_room;
   logic       ack_want;
   logic       reinsert_want;
   logic       overflow_pressure;
@@ -624,53 +735,65 @@ module tracker_slice
   logic       entry_pressure;
   logic       request_held_back;
   logic       stall_space;
+  logic       side_room;
   logic       choose_retry;
   logic       choose_ack;
   logic       choose_reinsert;
   logic       take_request;
 
+  // An acknowledgment or reinsertion is not chosen while the other context holds a
+  // writer, because it would only be refused.
+  logic other_writer;
+
   assign context_idle  = parity ? !walk_busy[1] : !walk_busy[0];
-  assign request_room  = !held_valid || held_go;
-  assign retry_want    = held_valid && !held_pending;
-  assign ack_want      = ack_hold_valid && !ack_hold_pending;
-  assign reinsert_want = reinsert_valid && !reinsert_pending;
+  assign other_writer  = parity ? walk_busy[0] && walk_operation[0].writer : walk_busy[1] && walk_operation[1].writer;
+  assign ack_want      = ack_hold_valid && !ack_hold_pending && !other_writer;
+  assign reinsert_want = reinsert_valid && !reinsert_pending && (!other_writer || reinsert_urgent);
+
+  // Take a request only while the side queue keeps a slot for it beside the request at
+  // I1, which may join the queue at the end of this cycle.
+  assign side_room = 3'(side_count) + 3'(held_pending && held_fresh) < 3'(SIDE_DEPTH);
 
   // The source is chosen from registered state and the request valid alone, so that
   // the hazard compare of the operation checked in this cycle stays off the address
-  // path. A request refused for want of room wastes its read.
-  logic request_wants;
-  logic choose_request;
-
+  // path. A new request goes ahead of the side queue, whose entries take the cycles that
+  // no new request wants. The address follows the same choice, made without the context
+  // state: a read in a cycle that issues nothing is simply not used.
   logic reinsert_urgent;
+  logic request_turn;
+  logic new_wanted;
+  logic read_new;
+  logic read_side;
+  logic side_first_pick;
+  logic side_can_go;
+  logic side_pick_writer;
+
+  assign side_pick_writer = side_chosen.kind == KIND_WRITE;
+  logic read_ack;
 
   assign request_held_back = take_pressure || (req_kind == KIND_WRITE && entry_pressure);
 
-  assign request_wants   = !reinsert_urgent && (retry_want || (req_valid && !request_held_back));
-  assign choose_request  = context_idle && !init_active && request_wants && (!ack_want || turn_request)
-                           && read_reserve;
-  assign choose_retry    = choose_request && retry_want;
-  assign req_ready       = context_idle && !init_active && !retry_want && request_room && !request_held_back
-                           && (!ack_want || turn_request) && read_reserve && !reinsert_urgent;
+  assign request_turn    = (!ack_want || turn_request) && !reinsert_urgent && read_reserve;
+  assign new_wanted      = req_valid && !request_held_back && side_room;
+  assign side_can_go     = side_pick_valid && !(side_pick_writer && other_writer);
+  assign read_new        = new_wanted && request_turn && !side_first_pick;
+  assign read_side       = (!new_wanted || side_first_pick) && side_can_go && request_turn;
+  assign read_ack        = ack_want && !read_new && !read_side && !reinsert_urgent;
+
+  assign side_first_pick = side_can_go && side_pick_writer;
+  assign req_ready       = context_idle && !init_active && !request_held_back && side_room && request_turn
+                           && !side_first_pick;
   assign take_request    = req_valid && req_ready;
-  assign choose_ack      = context_idle && !init_active && ack_want && !choose_request && !reinsert_urgent;
+  assign choose_retry    = context_idle && !init_active && read_side;
+  assign choose_ack      = context_idle && !init_active && read_ack;
   assign choose_reinsert = context_idle && !init_active && reinsert_want
-                           && (reinsert_urgent || (!request_wants && !ack_want));
+                           && (reinsert_urgent || (!new_wanted && !side_can_go && !ack_want));
 
-  // The address follows the same choice, made without the context state: a read in a
-  // cycle that issues nothing is simply not used.
-  logic        read_new;
-  logic        read_ack;
-  logic [10:0] held_read_bucket;
-
-  assign read_new         = req_valid && !retry_want && !request_held_back && read_reserve
-                            && (!ack_want || turn_request) && !reinsert_urgent;
-  assign read_ack         = ack_want && !(retry_want && read_reserve && turn_request) && !reinsert_urgent;
-  assign held_read_bucket = retry_want && !reinsert_urgent ? held_bucket : reinsert_bucket;
-  assign bucket_read_index = read_new ? bucket_of(req_line) : read_ack ? ack_hold_bucket : held_read_bucket;
+  assign bucket_read_index = read_new ? bucket_of(req_line) : read_side ? side_chosen_bucket
+                           : read_ack ? ack_hold_bucket : reinsert_bucket;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      held_valid   <= 1'b0;
       held_pending <= 1'b0;
       held_fresh   <= 1'b0;
       turn_request <= 1'b1;
@@ -678,21 +801,91 @@ module tracker_slice
       if (take_request) begin
         held_request <= {req_kind, req_requester, req_seq, req_line, req_slot};
         held_bucket  <= bucket_of(req_line);
-        held_valid   <= 1'b1;
         held_pending <= 1'b1;
         held_fresh   <= 1'b1;
         held_parity  <= parity;
       end else if (choose_retry) begin
+        held_request <= side_chosen;
+        held_bucket  <= side_chosen_bucket;
+        held_side    <= side_pick;
         held_pending <= 1'b1;
         held_fresh   <= 1'b0;
         held_parity  <= parity;
-      end else if (held_pending) begin
+      end else begin
         held_pending <= 1'b0;
-        if (held_go) held_valid <= 1'b0;
       end
 
       if (choose_retry || take_request) turn_request <= 1'b0;
       else if (choose_ack)              turn_request <= 1'b1;
+    end
+  end
+
+  // Side queue: a refused new request takes the lowest free slot and waits behind every
+  // entry that it joined, and an entry that goes leaves its slot.
+  logic       side_enter;
+  logic       side_leave;
+  logic [1:0] side_free_slot;
+
+  assign side_enter = held_pending && held_fresh && !held_go;
+  assign side_leave = held_pending && !held_fresh && held_go;
+
+  always_comb begin
+    side_free_slot = '0;
+    for (int i = SIDE_DEPTH - 1; i >= 0; i--)
+      if (!side_valid[i]) side_free_slot = 2'(i);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      side_valid <= '0;
+      side_count <= '0;
+    end else begin
+      side_count <= side_count + 3'(side_enter) - 3'(side_leave);
+      if (side_enter) begin
+        side_valid[side_free_slot]   <= 1'b1;
+        side_request[side_free_slot] <= held_request;
+        side_bucket[side_free_slot]  <= held_bucket;
+        for (int j = 0; j < SIDE_DEPTH; j++) begin
+          side_behind[side_free_slot][j] <= side_valid[j]
+                                            && joins(side_request[j].line, side_request[j].kind, side_bucket[j],
+                                                     held_request.line, held_bucket, held_request.kind == KIND_WRITE);
+          side_older[j][side_free_slot]  <= side_valid[j];
+          side_older[side_free_slot][j]  <= 1'b0;
+        end
+      end
+      if (side_leave) begin
+        side_valid[held_side] <= 1'b0;
+        for (int i = 0; i < SIDE_DEPTH; i++) side_behind[i][held_side] <= 1'b0;
+      end
+    end
+  end
+
+  // Pick for the next cycle the oldest entry that no older entry holds back and whose
+  // last check found nothing in flight to wait for. The entry at I1 and the one chosen
+  // in this cycle are left out.
+  logic [SIDE_DEPTH-1:0] side_ready;
+  logic [SIDE_DEPTH-1:0] side_first;
+
+  always_comb begin
+    for (int i = 0; i < SIDE_DEPTH; i++)
+      side_ready[i] = side_valid[i] && !side_conflict[i] && side_behind[i] == '0
+                      && !(held_pending && !held_fresh && held_side == 2'(i))
+                      && !(choose_retry && side_pick == 2'(i));
+    for (int i = 0; i < SIDE_DEPTH; i++) begin
+      side_first[i] = side_ready[i];
+      for (int j = 0; j < SIDE_DEPTH; j++)
+        if (side_ready[j] && side_older[j][i]) side_first[i] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      side_pick_valid <= 1'b0;
+      side_pick       <= '0;
+    end else begin
+      side_pick_valid <= side_ready != '0;
+      for (int i = 0; i < SIDE_DEPTH; i++)
+        if (side_first[i]) side_pick <= 2'(i);
     end
   end
 
@@ -938,7 +1131,7 @@ module tracker_slice
   logic [9:0] forward_write_reserved;
   logic [4:0] stall_reserved;
   logic [4:0] segment_reserved;
-  logic [3:0] free_reserved;
+  logic [4:0] free_reserved;
 
   assign c1_write = commit_valid[1] && is_write(commit[1].operation.kind, commit[1].operation.request.kind);
   assign c1_probe = commit_valid[1] && commit[1].operation.kind == OP_PROBE;
@@ -961,8 +1154,8 @@ module tracker_slice
       stall_reserved         <= stall_reserved + 5'(c1_probe) - 5'(c6_probe && !store_stall)
                                 - 5'(stall_valid && stall_ready);
       segment_reserved       <= segment_reserved + 5'(c1_ack) - 5'(c6_ack && !store_segment) - 5'(segment_pop);
-      free_reserved          <= free_reserved + 4'(c1_ack) + 4'(engine_inject)
-                                - 4'((c6_ack || c6_release) && !store_free) - 4'(node_free_pop);
+      free_reserved          <= free_reserved + 5'(c1_ack) + 5'(engine_inject)
+                                - 5'((c6_ack || c6_release) && !store_free) - 5'(node_free_pop);
     end
   end
 
@@ -971,7 +1164,7 @@ module tracker_slice
   logic [7:0] stall_probes;
 
   always_comb begin
-    stall_probes = 8'(held_valid) + 8'(stall_reserved) + 8'(commit_valid[1] && commit[1].operation.kind == OP_PROBE);
+    stall_probes = 8'(side_count) + 8'(held_pending && held_fresh) + 8'(stall_reserved) + 8'(commit_valid[1] && commit[1].operation.kind == OP_PROBE);
     for (int i = 0; i < 2; i++) begin
       stall_probes += 8'(walk_busy[i] && walk_operation[i].kind == OP_PROBE);
       stall_probes += 8'(finished_valid[i] && finished_operation[i].kind == OP_PROBE);
@@ -1004,7 +1197,7 @@ module tracker_slice
   assign forward_write_room_next = 11'(forward_write_reserved) + 11'(c1_write) + 11'd2 <= 11'(FORWARD_DEPTH);
   assign stall_room_next         = 6'(stall_reserved) + 6'(c1_probe) + 6'd2 <= 6'(STALL_DEPTH);
   assign segment_room_next       = 6'(segment_reserved) + 6'(c1_ack) + 6'd2 <= 6'(SEGMENT_DEPTH);
-  assign free_room_next          = 5'(free_reserved) + 5'(c1_ack) + 5'd2 <= 5'(FREE_DEPTH);
+  assign free_room_next          = 6'(free_reserved) + 6'(c1_ack) + 6'd2 <= 6'(FREE_DEPTH);
   assign entry_available_next    = entry_ready_count + 3'(entry_ready_push) - 3'(entry_pop_late) >= 3'd2;
   assign node_available_next     = node_ready_count + 3'(node_ready_push) - 3'(node_pop_late) >= 3'd2;
 
@@ -1179,6 +1372,8 @@ module tracker_slice
     if (engine_inject) commit[5] <= engine_commit;
     commit_bucket_late <= commit[6].operation.bucket;
     commit_writer_late <= commit[6].operation.writer;
+    commit_key_late    <= key_of(commit[6].operation.request.line[39:12], commit[6].operation.request.line[0]);
+    commit_known_late  <= commit[6].operation.kind != OP_ACK;
   end
 
   // C4: corrected node word, and the distance of the acknowledged entry from the
@@ -1591,7 +1786,7 @@ module tracker_slice
     .search_line      (overflow_search_line),
     .line_hit         (overflow_line_hit),
     .line_node        (overflow_line_node),
-    .held_line        (held_request.line),
+    .held_line        (side_chosen.line),
     .held_hit         (overflow_held_hit),
     .held_node        (overflow_held_node),
     .search_node      (overflow_search_node),
@@ -2086,15 +2281,30 @@ module tracker_slice
   // Node pool: freed nodes go to the ready queue when it has room, otherwise to the
   // free list threaded through the link table.
 
+  // Reads walk past nodes that an older operation unlinks, so a freed node keeps its
+  // link word for REUSE_DELAY cycles, well beyond the longest read walk of 34 cycles,
+  // before the free list or an insert may write it. The age is taken modulo 256, which
+  // can only make a node wait longer.
+  localparam int REUSE_DELAY = 64;
+
   logic        node_free_valid;
+  logic        node_free_aged;
+  logic [7:0]  node_free_stamp;
+  logic [7:0]  node_clock;
   logic [23:0] node_ready_data;
   logic        node_refill_done;
 
+  always_ff @(posedge clk) begin
+    if (reset) node_clock <= '0;
+    else       node_clock <= node_clock + 8'd1;
+  end
+
+  assign node_free_aged       = node_free_valid && node_clock - node_free_stamp >= 8'(REUSE_DELAY);
   assign node_refill_done     = node_refill_stage[4];
-  assign node_free_pop        = node_free_valid && !node_refill_busy && !init_active
+  assign node_free_pop        = node_free_aged && !node_refill_busy && !init_active
                                 && (node_ready_count < 3'(READY_DEPTH) || !store_link_write);
   assign node_free_drain_list = node_free_pop && node_ready_count == 3'(READY_DEPTH);
-  assign node_refill_issue    = !init_active && !node_refill_busy && !node_free_valid && !node_head_written
+  assign node_refill_issue    = !init_active && !node_refill_busy && !node_free_aged && !node_head_written
                                 && node_list_count != '0
                                 && node_ready_count < 3'(READY_DEPTH) && !walk_evaluating[0] && !walk_evaluating[1];
 
@@ -2140,14 +2350,14 @@ module tracker_slice
     end
   end
 
-  tracker_fifo #(.WIDTH(24), .DEPTH(FREE_DEPTH)) u_node_free (
+  tracker_fifo #(.WIDTH(32), .DEPTH(FREE_DEPTH)) u_node_free (
     .clk              (clk),
     .reset            (reset),
     .push             (store_free),
-    .push_data        ({commit[6].node, store_free_base}),
+    .push_data        ({node_clock, commit[6].node, store_free_base}),
     .pop              (node_free_pop),
     .out_valid        (node_free_valid),
-    .out_data         (node_free_head),
+    .out_data         ({node_free_stamp, node_free_head}),
     .next_data        (),
     .count            ()
   );
@@ -2285,6 +2495,41 @@ module tracker_slice
     end
   end
 
+  // Time every read and flush walk from its load to its end, saturating at 31 cycles.
+  // The count leaves out the bucket read and the issue cycle, so a probe of k nodes
+  // counts 2k cycles against the 2k + 2 of its context time.
+  localparam int LONG_PROBE = 15;
+
+  logic [4:0] walk_cycles [2];
+  logic       walk_ended_before [2];
+  logic [1:0] long_probe_flags;
+  logic [1:0] long_probe_event;
+
+  for (genvar i = 0; i < 2; i++) begin : g_probe_time
+    logic ended;
+
+    assign ended = walk_pushed[i] || (walk_finished[i] && !walk_ended_before[i]);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        walk_cycles[i]       <= '0;
+        walk_ended_before[i] <= 1'b0;
+        long_probe_flags[i]  <= 1'b0;
+      end else begin
+        if (walk_load[i])                           walk_cycles[i] <= 5'd1;
+        else if (walk_busy[i] && walk_cycles[i] != '1) walk_cycles[i] <= walk_cycles[i] + 5'd1;
+        walk_ended_before[i] <= walk_finished[i] && !walk_take[i];
+        long_probe_flags[i]  <= ended && 6'(walk_cycles[i]) + 6'd2 > 6'(LONG_PROBE) && walk_operation[i].kind == OP_PROBE
+                                && walk_operation[i].request.kind != KIND_WRITE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) long_probe_event <= '0;
+    else       long_probe_event <= 2'(long_probe_flags[0]) + 2'(long_probe_flags[1]);
+  end
+
   // count from registered events
   logic [1:0] lookup_event;
   logic       insert_event;
@@ -2318,6 +2563,7 @@ module tracker_slice
       count_overflow_waits    <= '0;
       count_ecc_corrected     <= '0;
       count_ecc_uncorrectable <= '0;
+      count_long_probes       <= '0;
     end else if (!reset) begin
       count_lookups           <= count_lookups + 32'(lookup_event);
       count_inserts           <= count_inserts + 32'(insert_event);
@@ -2325,6 +2571,7 @@ module tracker_slice
       count_stale_acks        <= count_stale_acks + 32'(ack_stale) + 32'(store_stale);
       count_ecc_corrected     <= count_ecc_corrected + 32'(corrected_events);
       count_ecc_uncorrectable <= count_ecc_uncorrectable + 32'(uncorrectable_events);
+      count_long_probes       <= count_long_probes + 32'(long_probe_event);
       if (!take_request && req_valid && overflow_pressure && !overflow_wait_counted)
         count_overflow_waits <= count_overflow_waits + 32'd1;
     end

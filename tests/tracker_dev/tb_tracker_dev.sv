@@ -143,9 +143,14 @@ module tb_tracker_dev;
   logic [5:0]  request_slot [logic [21:0]];
   logic [21:0] ack_queue[$];
 
+  logic [21:0] last_key;
+  longint      forward_cycle [logic [21:0]];
+  longint      stall_cycle   [logic [21:0]];
+
   task automatic queue_request(input logic [1:0] kind, input logic [39:0] line);
     logic [21:0] key;
     key = key_of(6'($urandom_range(0, 63)), 16'(next_seq));
+    last_key = key;
     next_seq++;
     request_queue.push_back(key);
     request_line[key] = line;
@@ -267,6 +272,7 @@ module tb_tracker_dev;
         logic [21:0] key;
         key = key_of(fwd_requester, fwd_seq);
         releases_seen++;
+        forward_cycle[key] = cycle;
         check(expect_release.exists(key), $sformatf("unexpected release of %h", key));
         check(fwd_line == request_line[key] && fwd_kind == request_kind[key], $sformatf("release fields of %h", key));
         check(fwd_class == (fwd_kind == KIND_WRITE ? CLASS_WRITE : CLASS_RELEASED), "release class");
@@ -282,6 +288,7 @@ module tb_tracker_dev;
         logic [21:0] key;
         key = key_of(fwd_requester, fwd_seq);
         forwards_seen++;
+        forward_cycle[key] = cycle;
         check(fwd_kind == KIND_WRITE, $sformatf("new read or flush %h leaves on the write forward port", key));
         if (!pending.exists(key)) begin
           check(0, $sformatf("forward of unknown request %h", key));
@@ -318,6 +325,7 @@ module tb_tracker_dev;
         key = key_of(rd_requester, rd_seq);
         forwards_seen++;
         reads_forwarded++;
+        forward_cycle[key] = cycle;
         if (!pending.exists(key)) begin
           check(0, $sformatf("read forward of unknown request %h", key));
         end else begin
@@ -334,6 +342,7 @@ module tb_tracker_dev;
         logic [21:0] key;
         key = key_of(stall_requester, stall_seq);
         stalls_seen++;
+        stall_cycle[key] = cycle;
         if (!pending.exists(key)) begin
           check(0, $sformatf("stall of unknown request %h", key));
         end else begin
@@ -376,14 +385,15 @@ module tb_tracker_dev;
   end
 
   // The slice counts the writes that still need an entry from the ready queue. They
-  // are the held request, the walks and results of writes (operation kind 0, a probe),
+  // are the request at issue, the side queue, the walks and results of writes (operation kind 0, a probe),
   // and the write at C1.
   int pending_mismatches = 0;
 
   always @(negedge clk) begin
     if (!reset) begin
       int expected;
-      expected = (dut.held_valid && dut.held_request.kind == KIND_WRITE) + dut.c1_write;
+      expected = (dut.held_pending && dut.held_fresh && dut.held_request.kind == KIND_WRITE) + dut.c1_write;
+      for (int i = 0; i < 4; i++) expected += dut.side_valid[i] && dut.side_request[i].kind == KIND_WRITE;
       for (int i = 0; i < 2; i++) begin
         expected += dut.walk_busy[i] && dut.walk_operation[i].kind == 0 && dut.walk_operation[i].request.kind == KIND_WRITE;
         expected += dut.finished_valid[i] && dut.finished_operation[i].kind == 0
@@ -424,6 +434,33 @@ module tb_tracker_dev;
           $display("FAIL at cycle %0d: %0d decide pulses against %0d reads pushed", cycle, decides_total, pushes_total);
         decide_misses++;
       end
+    end
+  end
+
+  // A freed node leaves the slice's free queue for reuse no sooner than 64 cycles after
+  // it entered it, and the side queue is watched for its fill.
+  longint node_freed_at [logic [11:0]];
+  int     node_reuses = 0;
+  int     early_reuses = 0;
+  int     side_full_refusals = 0;
+  int     side_peak = 0;
+
+  always @(negedge clk) begin
+    if (!reset) begin
+      if (dut.u_node_free.push) node_freed_at[dut.u_node_free.push_data[23:12]] = cycle;
+      if (dut.u_node_free.pop) begin
+        logic [11:0] node;
+        node = dut.node_free_head[23:12];
+        node_reuses++;
+        if (!node_freed_at.exists(node) || cycle - node_freed_at[node] < 64) begin
+          if (early_reuses < 5)
+            $display("FAIL at cycle %0d: node %0d released for reuse %0d cycles after its free", cycle, node,
+                     node_freed_at.exists(node) ? cycle - node_freed_at[node] : -1);
+          early_reuses++;
+        end
+      end
+      if (int'(dut.side_count) > side_peak) side_peak = int'(dut.side_count);
+      if (req_valid && !req_ready && dut.side_count == 3'd4) side_full_refusals++;
     end
   end
 
@@ -504,8 +541,8 @@ module tb_tracker_dev;
     begin
       $display("  pending %0d, queued %0d, acks %0d of %0d, dones missing %0d", pending.size(),
                request_queue.size(), acks_finished(), acks_sent, expected_done.size());
-      $display("  walk busy %b %b results %b %b held %b/%b ack state %0d reinsert %b overflow %0d pressure %b",
-               dut.walk_busy[0], dut.walk_busy[1], dut.finished_valid[0], dut.finished_valid[1], dut.held_valid,
+      $display("  walk busy %b %b results %b %b side %0d held %b ack state %0d reinsert %b overflow %0d pressure %b",
+               dut.walk_busy[0], dut.walk_busy[1], dut.finished_valid[0], dut.finished_valid[1], dut.side_count,
                dut.held_pending, dut.ack_state, dut.reinsert_valid, dut.u_overflow.count, dut.overflow_pressure);
       $display("  allowed %b %b entry ready %0d node ready %0d reclaim %0d segments %0d free %0d fwd %0d stall %0d",
                dut.context_allowed[0], dut.context_allowed[1], dut.entry_ready_count, dut.node_ready_count,
@@ -843,6 +880,7 @@ module tb_tracker_dev;
     logic [39:0] probe_line;
     longint      worst;
     int          waits;
+    int          long_probes;
     $display("test: full bucket, overflow list, reinsertion and probe bound");
     restart();
     for (int i = 0; i < 8; i++) chain.push_back(line_in_bucket(11'd300, 28'h1000 + 28'(i)));
@@ -853,6 +891,7 @@ module tb_tracker_dev;
 
     // the probe of a new line walks all eight nodes
     worst = 0;
+    long_probes = int'(count_long_probes);
     for (int i = 0; i < 8; i++) begin
       probe_line = line_in_bucket(11'd300, 28'h3000 + 28'(i));
       queue_request(KIND_READ, probe_line);
@@ -861,13 +900,28 @@ module tb_tracker_dev;
     end
     check(worst <= 18, $sformatf("probe of a chain of eight takes %0d cycles", worst));
     $display("  probe latency at a chain of eight: %0d cycles", worst);
+    check(int'(count_long_probes) - long_probes == 8,
+          $sformatf("eight probes of a chain of eight counted as long (%0d)", int'(count_long_probes) - long_probes));
+    long_probes = int'(count_long_probes);
+    queue_request(KIND_READ, line_in_bucket(11'd299, 28'h3100));
+    drain("probe of an empty bucket");
+    check(count_long_probes == 32'(long_probes), "probe of an empty bucket not counted as long");
 
-    // a read right behind a write to another line of the bucket waits for its commit
-    queue_request(KIND_WRITE, chain[0]);
-    queue_request(KIND_READ, line_in_bucket(11'd300, 28'h3200));
-    drain("read behind a write of its bucket");
-    $display("  probe latency at a chain of eight behind a write to the same bucket: %0d cycles", last_latency);
-    check(last_latency <= 48, $sformatf("read behind a write of its bucket takes %0d cycles", last_latency));
+    // a read right behind a write to another line of its bucket overtakes it
+    begin
+      logic [21:0] write_key;
+      logic [21:0] read_key;
+      queue_request(KIND_WRITE, chain[0]);
+      write_key = last_key;
+      queue_request(KIND_READ, line_in_bucket(11'd300, 28'h3200));
+      read_key = last_key;
+      drain("read behind a write of its bucket");
+      $display("  read behind a write to another line of its bucket forwarded %0d cycles before the write",
+               forward_cycle[write_key] - forward_cycle[read_key]);
+      check(forward_cycle.exists(read_key) && forward_cycle.exists(write_key)
+            && forward_cycle[read_key] < forward_cycle[write_key],
+            "read overtakes an older write to another line of its bucket");
+    end
 
     // a corrected link word on the walk costs one more slot
     begin
@@ -929,6 +983,90 @@ module tb_tracker_dev;
     hold_forward = 0;
     drain("writes held in the write forward queue");
     check(forwards_seen == 100, $sformatf("every held write forwarded once (%0d)", forwards_seen));
+  endtask
+
+  // Issue rules: reads wait only for their own line, writers of one bucket keep their
+  // order, the side queue takes what must wait and fills, and freed nodes wait 64 cycles.
+  task automatic test_issue_rules();
+    logic [39:0] line;
+    logic [39:0] other;
+    logic [21:0] keys[$];
+    logic [21:0] read_key;
+    int          reuses;
+    int          stalls;
+    $display("test: issue rules, side queue and node reuse delay");
+    restart();
+
+    // a read right behind a write of its own line stalls behind it
+    for (int i = 0; i < 6; i++) queue_request(KIND_WRITE, line_in_bucket(11'd402, 28'hE000 + 28'(i)));
+    drain("six lines of bucket 402");
+    line = line_in_bucket(11'd402, 28'hE100);
+    queue_request(KIND_WRITE, line);
+    keys.push_back(last_key);
+    queue_request(KIND_READ, line);
+    read_key = last_key;
+    drain("read behind a write of its own line");
+    check(stall_cycle.exists(read_key) && !forward_cycle.exists(read_key), "read behind a write of its line stalls");
+    check(forward_cycle.exists(keys[0]) && stall_cycle.exists(read_key) && stall_cycle[read_key] > forward_cycle[keys[0]] - 4,
+          "read stalls after the write of its line is committed");
+    queue_ack(lines[line].queue[0].tag);
+    drain("acknowledgment releases the read");
+    check(forward_cycle.exists(read_key), "read of the line released by the acknowledgment");
+
+    // two new lines written back to back into one bucket both get their nodes
+    keys.delete();
+    line  = line_in_bucket(11'd403, 28'hE200);
+    other = line_in_bucket(11'd403, 28'hE201);
+    queue_request(KIND_WRITE, line);
+    keys.push_back(last_key);
+    queue_request(KIND_WRITE, other);
+    keys.push_back(last_key);
+    drain("two writers of one bucket");
+    check(forward_cycle.exists(keys[0]) && forward_cycle.exists(keys[1]) && forward_cycle[keys[0]] < forward_cycle[keys[1]],
+          "writes of one bucket forwarded in arrival order");
+    stalls = stalls_seen;
+    queue_request(KIND_READ, line);
+    queue_request(KIND_READ, other);
+    drain("reads of the two new lines");
+    check(stalls_seen == stalls + 2, $sformatf("both new lines keep their nodes (%0d of 2 reads stalled)",
+                                               stalls_seen - stalls));
+
+    // writers of one bucket fill the side queue, which then holds the requests behind
+    keys.delete();
+    side_peak          = 0;
+    side_full_refusals = 0;
+    for (int i = 0; i < 7; i++) begin
+      queue_request(KIND_WRITE, line_in_bucket(11'd404, 28'hE300 + 28'(i)));
+      keys.push_back(last_key);
+    end
+    queue_request(KIND_READ, line_in_bucket(11'd405, 28'hE400));
+    read_key = last_key;
+    drain("seven writers of one bucket");
+    $display("  side queue peak %0d, %0d cycles refused while it was full", side_peak, side_full_refusals);
+    check(side_peak == 4 && side_full_refusals > 0, "side queue fills to four and the slice then stops taking requests");
+    for (int i = 1; i < 7; i++)
+      check(forward_cycle[keys[i - 1]] < forward_cycle[keys[i]], $sformatf("write %0d of the bucket in order", i));
+
+    // with room in the side queue a read of another bucket passes the waiting writers
+    keys.delete();
+    for (int i = 0; i < 3; i++) begin
+      queue_request(KIND_WRITE, line_in_bucket(11'd406, 28'hE500 + 28'(i)));
+      keys.push_back(last_key);
+    end
+    queue_request(KIND_READ, line_in_bucket(11'd407, 28'hE600));
+    read_key = last_key;
+    drain("read behind waiting writers");
+    check(forward_cycle[read_key] < forward_cycle[keys[2]], "read passes writers that wait in the side queue");
+
+    // nodes freed by acknowledgments and taken again at once by new lines
+    reuses = node_reuses;
+    foreach (lines[l]) if (lines[l].queue.size() != 0) queue_ack(lines[l].queue[lines[l].queue.size() - 1].tag);
+    drain("acknowledgments of every line");
+    for (int i = 0; i < 40; i++) queue_request(KIND_WRITE, line_in_bucket(11'(500 + i), 28'hE700 + 28'(i)));
+    drain("new lines after the frees");
+    $display("  %0d freed nodes released for reuse", node_reuses - reuses);
+    check(node_reuses > reuses && early_reuses == 0,
+          $sformatf("freed nodes reused only after 64 cycles (%0d early)", early_reuses));
   endtask
 
   task automatic test_latency_and_rate();
@@ -1182,6 +1320,7 @@ module tb_tracker_dev;
     test_full_bucket();
     test_ecc();
     test_write_queue();
+    test_issue_rules();
     test_latency_and_rate();
     test_rates();
     if (!$value$plusargs("operations=%d", operations)) operations = 4000;

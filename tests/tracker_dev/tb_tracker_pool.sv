@@ -78,6 +78,8 @@ module tb_tracker_pool;
   int allocations = 0;
   int frees = 0;
   int forwards_seen = 0;
+  int passed_writes = 0;
+  int last_of_bucket [logic [10:0]];
   int stalls_seen = 0;
   int order_failures = 0;
   int first_order_failure = -1;
@@ -228,7 +230,12 @@ module tb_tracker_pool;
           check(0, $sformatf("forward of kind %0d, requester %0d, seq %0d that is not an accepted write",
                              fwd_kind, fwd_requester, fwd_seq));
         end else begin
-          check(w == forwards_seen, $sformatf("write %0d forwarded where write %0d was next", w, forwards_seen));
+          // A write that waits at issue can be passed by writes of other buckets, never by
+          // a later write of its own bucket.
+          check(!last_of_bucket.exists(writes[w].bucket) || last_of_bucket[writes[w].bucket] < w,
+                $sformatf("write %0d forwarded after a later write of its bucket", w));
+          last_of_bucket[writes[w].bucket] = w;
+          if (w != forwards_seen) passed_writes++;
           check(fwd_line == writes[w].line && fwd_slot == 6'(w * 7) && fwd_class == CLASS_WRITE,
                 $sformatf("forward fields of write %0d", w));
           check(fwd_tag[21:20] == epoch, $sformatf("write %0d tag epoch %0d", w, fwd_tag[21:20]));
@@ -440,6 +447,7 @@ module tb_tracker_pool;
              allocations, stale_sent, epoch_tests, reuse_tests, repeat_tests);
 
     // final counts
+    $display("  %0d writes forwarded out of arrival order, behind writes of other buckets", passed_writes);
     check(allocations == total_writes && forwards_seen == total_writes,
           $sformatf("%0d allocations and %0d forwards for %0d writes", allocations, forwards_seen, total_writes));
     check(stalls_seen == 0, "no write stalled");

@@ -80,6 +80,7 @@
   logic [31:0] count_overflow_waits;
   logic [31:0] count_ecc_corrected;
   logic [31:0] count_ecc_uncorrectable;
+  logic [31:0] count_long_probes;
   logic [12:0] entries_in_use;
   logic        tables_ready;
 
