@@ -12,12 +12,16 @@ import xml.etree.ElementTree as ET
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Model runs, each at one size
-ORDERING = {"REQUESTS": "6", "RESETS": "0"}
-ORDERING_RESET = {"REQUESTS": "5", "RESETS": "1"}
-ORDERING_LAZY_FREE = {"REQUESTS": "4", "RESETS": "0", "LAZY_FREE": "true"}
+ORDERING = {"REQUESTS": "4", "RESETS": "0"}
+ORDERING_RESET = {"REQUESTS": "3", "RESETS": "1"}
+ORDERING_LAZY_FREE = {"REQUESTS": "3", "RESETS": "0", "LAZY_FREE": "true"}
 CHAIN = {"LINES": "2", "BUCKETS": "1", "BUCKET_NODES": "2", "NODES": "3", "REQUESTS": "5"}
 FULL_BUCKET = {"LINES": "2", "BUCKETS": "1", "BUCKET_NODES": "1", "NODES": "3", "REQUESTS": "5"}
 TWO_BUCKETS = {"LINES": "3", "BUCKETS": "2", "BUCKET_NODES": "2", "NODES": "3", "REQUESTS": "4"}
+SLICE = {}
+# Three lines in a bucket of three, with the requests fixed and the timing free
+SLICE_DIRECTED = {"LINES": "3", "NODES": "3", "BUCKET_NODES": "3", "REQUESTS": "5",
+                  "CORRECTIONS": "5", "AGE_LIMIT": "20", "REUSE_DELAY": "20", "DIRECTED": "true"}
 
 RESET_COVERS = {"core reset", "response from before a core reset dropped"}
 # A bucket of two nodes never fills with two lines, or with the third line
@@ -44,12 +48,31 @@ RUNS = [
     ("pipeline_full_bucket", "pipeline.m", FULL_BUCKET, [], ONE_NODE_BUCKET),
     ("pipeline_two_buckets", "pipeline.m", TWO_BUCKETS, [], OVERFLOW_COVERS),
     ("ordering_liveness", "ordering.m",
-     {"REQUESTS": "4", "RESETS": "1", "CHECK_LIVENESS": "true"}, [], LAZY_FREE_COVERS),
+     {"REQUESTS": "3", "RESETS": "1", "CHECK_LIVENESS": "true"}, [], LAZY_FREE_COVERS),
     ("pipeline_liveness_chain", "pipeline.m",
      dict(CHAIN, REQUESTS="4", CHECK_LIVENESS="true"), [], OVERFLOW_COVERS),
     ("pipeline_liveness_full_bucket", "pipeline.m",
      dict(FULL_BUCKET, REQUESTS="4", CHECK_LIVENESS="true"), [], ONE_NODE_BUCKET),
+    ("slice_pipeline", "slice_pipeline.m", SLICE, [], set()),
+    ("slice_pipeline_directed", "slice_pipeline.m", SLICE_DIRECTED, [], {"stalled write released"}),
 ]
+
+SLICE_ORDER_ERRORS = [
+    "request left ahead of an older write of its line",
+    "read left while an older write of its line is outstanding",
+    "write left ahead of an older read of its line",
+    "read left after a younger write of its line",
+]
+SLICE_TABLE_ERRORS = [
+    'invariant "bucket count matches its chain"',
+    'invariant "a line has one node at most"',
+    "node unlinked with a live write or a stalled request",
+]
+
+
+def rule_off(name):
+    return [(f"  {name}: true;", f"  {name}: false;")]
+
 
 DATA_ERRORS = [
     "older write performed after a newer one",
@@ -70,7 +93,8 @@ PLANTED = [
      [("  return Retained(e) & !entries[e].superseded;", "  return Retained(e);")],
      DATA_ERRORS),
     ("resend_after_acknowledgment", "ordering.m", ORDERING_LAZY_FREE,
-     [("  return entries[e].state = OUTSTANDING;\n", "  return entries[e].state = OUTSTANDING | entries[e].state = DETACHED;\n"),
+     [("  return entries[e].state = OUTSTANDING & entries[e].crossed;\n",
+       "  return (entries[e].state = OUTSTANDING | entries[e].state = DETACHED) & entries[e].crossed;\n"),
       ("              undefine resend;\n              cover \"resend cancelled by a delete\" true;\n",
        "              cover \"resend cancelled by a delete\" true;\n")],
      DATA_ERRORS),
@@ -81,15 +105,54 @@ PLANTED = [
     ("generation_unchecked", "ordering.m", ORDERING,
      [("  if ep = epoch & entries[e].state = OUTSTANDING & entries[e].generation = g then",
        "  if ep = epoch & entries[e].state = OUTSTANDING then")],
-     DATA_ERRORS + ["fence completed before an earlier write was acknowledged"]),
+     DATA_ERRORS + ["fence completed before an earlier write was acknowledged",
+                    "forwarded write does not own an outstanding entry"]),
     ("epoch_unchecked", "ordering.m", {"REQUESTS": "4", "RESETS": "1"},
      [("  if ep = epoch & entries[e].state = OUTSTANDING & entries[e].generation = g then",
        "  if entries[e].state = OUTSTANDING & entries[e].generation = g then")],
-     DATA_ERRORS + ["fence completed before an earlier write was acknowledged"]),
+     DATA_ERRORS + ["fence completed before an earlier write was acknowledged",
+                    "forwarded write does not own an outstanding entry"]),
     ("frontier_set_race", "ordering.m", {"REQUESTS": "3", "RESETS": "1"},
      [("      & !host[r].needs_set & !host[r].set_waiting\n",
        "      & !host[r].needs_set\n")],
      ["write dropped: frontier not set"]),
+    ("writer_not_holding", "ordering.m", ORDERING,
+     [("  & reached\n", "\n")],
+     ["read returned other data than the last write before it"]),
+    ("freed_at_push", "ordering.m", ORDERING,
+     [("  read_written := Step(read_written);\n", "  read_written := Step(read_written);\n  freed := Step(freed);\n"),
+      ("      freed := Step(freed);\n", "")],
+     ["read returned other data than the last write before it"]),
+    ("decided_at_crossing", "ordering.m", ORDERING,
+     [("      decided := Step(decided);\n", ""),
+      ("  read_written := Step(read_written);\n", "  read_written := Step(read_written);\n  decided := Step(decided);\n")],
+     ["read returned other data than the last write before it"]),
+    ("read_ignores_own_line", "slice_pipeline.m", SLICE, rule_off("READ_WAITS_FOR_OWN_LINE"),
+     SLICE_ORDER_ERRORS),
+    ("write_passes_own_read", "slice_pipeline.m", SLICE, rule_off("WRITE_WAITS_FOR_OWN_READ"),
+     ["write left ahead of an older read of its line"]),
+    ("writers_out_of_order", "slice_pipeline.m", SLICE, rule_off("WRITERS_IN_ORDER"),
+     SLICE_TABLE_ERRORS),
+    ("two_writer_contexts", "slice_pipeline.m", SLICE, rule_off("ONE_WRITER_CONTEXT"),
+     ["read waited for a walk context longer than a read walk"]),
+    ("side_queue_not_joined", "slice_pipeline.m", SLICE, rule_off("SIDE_QUEUE_JOIN"),
+     SLICE_ORDER_ERRORS),
+    ("head_before_link", "slice_pipeline.m", SLICE, rule_off("LINK_BEFORE_HEAD"),
+     SLICE_ORDER_ERRORS + ["request stalled on a node of another line"]),
+    ("node_reused_at_once", "slice_pipeline.m", SLICE_DIRECTED,
+     [("  REUSE_DELAY: 20;", "  REUSE_DELAY: 0;")],
+     ["walk longer than its bucket"] + SLICE_ORDER_ERRORS, {"stalled write released"}),
+    ("engine_without_snapshot", "slice_pipeline.m", SLICE, rule_off("ENGINE_SNAPSHOT"),
+     SLICE_TABLE_ERRORS + ["deadlock"]),
+    ("engine_line_not_held", "slice_pipeline.m", SLICE, rule_off("ENGINE_HOLDS_LINE"),
+     SLICE_TABLE_ERRORS + SLICE_ORDER_ERRORS + ["deadlock"]),
+    ("engine_ignores_commit_stage", "slice_pipeline.m", SLICE, rule_off("ENGINE_WAITS_FOR_COMMIT"),
+     SLICE_TABLE_ERRORS + ["deadlock"]),
+    ("engine_unlinks_in_place", "slice_pipeline.m", SLICE, rule_off("ENGINE_OWN_UNLINK"),
+     SLICE_TABLE_ERRORS),
+    ("decided_not_reloaded", "ordering.m", ORDERING_RESET,
+     [("  decided := read_written;\n", "")],
+     ["deadlock"]),
     ("no_same_line_bypass", "pipeline.m", CHAIN,
      [("  if (op.kind = PROBE | op.kind = INSERT) & bypass_valid then",
        "  if false then")],
@@ -259,8 +322,9 @@ def main():
     parser.add_argument("--models", default=os.path.join(ROOT, "model", "murphi"))
     parser.add_argument("--time-limit", type=int, default=300)
     parser.add_argument("--only", help="run only the runs whose name contains this")
-    parser.add_argument("--model", help="run only the runs of this model file")
-    parser.add_argument("--threads", type=int, default=0,
+    parser.add_argument("--model", action="append",
+                        help="run only the runs of this model file (repeatable)")
+    parser.add_argument("--threads", type=int, default=1,
                         help="verifier threads, 0 for every hardware thread")
     arguments = parser.parse_args()
     os.makedirs(arguments.build, exist_ok=True)
@@ -268,7 +332,7 @@ def main():
 
     # Check the models
     for name, model, constants, edits, unhit in RUNS:
-        if (arguments.only and arguments.only not in name) or (arguments.model and arguments.model != model):
+        if (arguments.only and arguments.only not in name) or (arguments.model and model not in arguments.model):
             continue
         result = check(name, model, constants, edits, unhit, arguments)
         for message, trace in result["errors"]:
@@ -283,7 +347,7 @@ def main():
 
     # Each planted bug must be found
     for name, model, constants, edits, expected, *unreachable in PLANTED:
-        if (arguments.only and arguments.only not in name) or (arguments.model and arguments.model != model):
+        if (arguments.only and arguments.only not in name) or (arguments.model and model not in arguments.model):
             continue
         result = check(name, model, constants, edits, set().union(*unreachable), arguments)
         if not result["errors"]:

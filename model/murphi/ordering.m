@@ -5,18 +5,23 @@
 -- Two requesters on one requester link, one fabric port, two lines, three
 -- table entries, two writes in each requester's window, at most REQUESTS
 -- reads, writes and fences in a run, RESETS core resets, one lost write or
--- acknowledgment and one resend of each write. Flushes are ordered exactly as
--- reads and are not modelled apart. With LAZY_FREE an acknowledged entry is
--- detached first and freed by a later step, as the slice reclaims it. Left
--- out, with the reason:
+-- acknowledgment and one resend of each write. The port has the read path's
+-- two crossings: new reads go through the read forward queue and the read
+-- crossing, and writes, resends and released requests through the write
+-- forward queue, the crossing writer and the write crossing. Flushes are
+-- ordered exactly as reads and are not modelled apart. With LAZY_FREE an
+-- acknowledged entry is detached first and freed by a later step, as the
+-- slice reclaims it. Left out, with the reason:
 --   full bucket and overflow list: a bucket of eight nodes never fills with
 --     two lines (the slice pipeline model covers them)
 --   resend timer and scan: a live entry that is not superseded may time out
 --     at any step after its copy entered the crossing
 --   port receive queue and classifier: they keep a link's reads and writes in
 --     order, so a read or write reaches the slice when the host sends it
---   transmit crossing: a FIFO written in slice order and sorted in order adds
---     only delay, so a forwarded frame enters its transmit queue at once
+--   port transmit and retention: in order between the write forward queue and
+--     the crossing writer, so they add only delay
+--   the transmit sorter: it takes the write crossing in order, so the sender
+--     may take any frame that has crossed, released reads and flushes first
 --   fabric credits: under absolute strict priority they delay, never reorder
 --   link and memory node: both in order, so a frame is performed as it leaves
 
@@ -37,13 +42,21 @@ const
   LAZY_FREE: false;
   FENCE_DEPTH: 1;
   STALL_DEPTH: 4;
-  READ_QUEUE_DEPTH: 1;
-  WRITE_QUEUE_DEPTH: 2;
   VERSIONS: 8;
   ACK_MAX: 2;
 
-  -- Transmit queues in priority order
-  NEW_READ_CLASS: 0;
+  -- Queues of the port's two crossings
+  READ_FORWARD_DEPTH: 1;
+  READ_CROSSING_DEPTH: 1;
+  WRITE_FORWARD_DEPTH: 2;
+  WRITE_CROSSING_DEPTH: 2;
+  MAX_DEPTH: 2;
+
+  -- Decided and freed counts, compared as in the endpoint, which resolves
+  -- half the count's range
+  COUNT_MOD: 8;
+
+  -- Write crossing classes in priority order
   RELEASED_READ_CLASS: 1;
   WRITE_CLASS: 2;
   RELEASED_WRITE_CLASS: 2;
@@ -56,10 +69,13 @@ type
   version_t: 0..VERSIONS-1;
   generation_t: 0..GENERATIONS-1;
   epoch_t: 0..EPOCHS-1;
-  class_t: 0..2;
+  class_t: 1..2;
+  count_t: 0..COUNT_MOD-1;
+  depth_t: 0..MAX_DEPTH;
 
   request_kind_t: enum { READ, WRITE, FENCE, FRONTIER_SET };
   entry_state_t: enum { FREE, STALLED, OUTSTANDING, DETACHED };
+  stage_t: enum { READ_FORWARD, READ_CROSSING, WRITE_FORWARD, WRITER, WRITE_CROSSING };
 
   -- Fence queue item
   request_t: record
@@ -83,6 +99,7 @@ type
     data: version_t;
     expect: version_t;
     stale: boolean;
+    sort_class: class_t;
   end;
 
   stall_item_t: record
@@ -100,6 +117,7 @@ type
     seq: seq_t;
     generation: generation_t;
     superseded: boolean;
+    crossed: boolean;
     resent: boolean;
   end;
 
@@ -118,9 +136,9 @@ type
     item: array[0..STALL_DEPTH-1] of stall_item_t;
   end;
 
-  tx_queue_t: record
-    count: 0..WRITE_QUEUE_DEPTH;
-    frame: array[0..WRITE_QUEUE_DEPTH-1] of frame_t;
+  queue_t: record
+    count: depth_t;
+    frame: array[0..MAX_DEPTH-1] of frame_t;
   end;
 
   host_t: record
@@ -159,8 +177,17 @@ var
   -- Frontier
   frontier: array[requester_t] of frontier_t;
 
-  -- Transmit queues, written through the crossing in slice order
-  txq: array[class_t] of tx_queue_t;
+  -- Forward queues, crossing writer and crossings of the port
+  queue: array[stage_t] of queue_t;
+  read_visible: depth_t;
+
+  -- Decided count and read crossing write count in core_clk, freed count,
+  -- and the writer's snapshot and flag
+  decided: count_t;
+  read_written: count_t;
+  freed: count_t;
+  snapshot: count_t;
+  reached: boolean;
 
   -- Acknowledgments in flight, any order
   acks: array[epoch_t] of array[generation_t] of array[entry_t] of 0..ACK_MAX;
@@ -231,36 +258,55 @@ begin
   stall[l].count := stall[l].count - 1;
 end;
 
-function Depth(c: class_t): 0..WRITE_QUEUE_DEPTH;
+function Depth(s: stage_t): depth_t;
 begin
-  if c = WRITE_CLASS then
-    return WRITE_QUEUE_DEPTH;
+  switch s
+  case READ_FORWARD: return READ_FORWARD_DEPTH;
+  case READ_CROSSING: return READ_CROSSING_DEPTH;
+  case WRITE_FORWARD: return WRITE_FORWARD_DEPTH;
+  case WRITER: return 1;
+  else return WRITE_CROSSING_DEPTH;
   end;
-  return READ_QUEUE_DEPTH;
 end;
 
-function Room(c: class_t): boolean;
+function Room(s: stage_t): boolean;
 begin
-  return txq[c].count < Depth(c);
+  return queue[s].count < Depth(s);
 end;
 
-procedure Forward(f: frame_t; c: class_t);
+procedure Push(s: stage_t; f: frame_t);
 begin
-  assert Room(c) "transmit queue overflow";
-  txq[c].frame[txq[c].count] := f;
-  txq[c].count := txq[c].count + 1;
+  assert Room(s) "forward queue or crossing overflow";
+  queue[s].frame[queue[s].count] := f;
+  queue[s].count := queue[s].count + 1;
 end;
 
-procedure PopTx(c: class_t);
-var i: 0..WRITE_QUEUE_DEPTH;
+procedure Remove(s: stage_t; n: depth_t);
+var i: depth_t;
 begin
-  i := 0;
-  while i + 1 < WRITE_QUEUE_DEPTH do
-    txq[c].frame[i] := txq[c].frame[i + 1];
+  i := n;
+  while i + 1 < MAX_DEPTH do
+    queue[s].frame[i] := queue[s].frame[i + 1];
     i := i + 1;
   end;
-  undefine txq[c].frame[WRITE_QUEUE_DEPTH - 1];
-  txq[c].count := txq[c].count - 1;
+  undefine queue[s].frame[MAX_DEPTH - 1];
+  queue[s].count := queue[s].count - 1;
+end;
+
+function Held(s: stage_t; i: depth_t): boolean;
+begin
+  return i < queue[s].count;
+end;
+
+-- Counts compare as the endpoint compares them, over half their range.
+function Reached(c: count_t): boolean;
+begin
+  return (freed + COUNT_MOD - c) % COUNT_MOD < COUNT_MOD / 2;
+end;
+
+function Step(c: count_t): count_t;
+begin
+  return (c + 1) % COUNT_MOD;
 end;
 
 -- Frames
@@ -317,12 +363,12 @@ begin
   return entries[e].state = STALLED | entries[e].state = OUTSTANDING;
 end;
 
--- Live as the retention unit sees an entry: in the crossing and not yet
--- deleted. The slice reports every delete to it at once, so a detached entry
--- is never resent.
+-- Live as the retention unit sees an entry: past the crossing writer and not
+-- yet deleted. The slice reports every delete to it at once, so a detached
+-- entry is never resent.
 function Retained(e: entry_t): boolean;
 begin
-  return entries[e].state = OUTSTANDING;
+  return entries[e].state = OUTSTANDING & entries[e].crossed;
 end;
 
 function Busy(l: line_t): boolean;
@@ -336,13 +382,15 @@ begin
   return Retained(e) & !entries[e].superseded;
 end;
 
+-- No younger write of the line has passed the crossing writer.
 function IsYoungest(e: entry_t): boolean;
 var l: line_t;
 begin
   l := entries[e].line;
   for i := 0 to ENTRIES - 1 do
     if i < chain[l].count then
-      if entries[chain[l].entry[i]].state = OUTSTANDING & chain[l].entry[i] != e then
+      if entries[chain[l].entry[i]].state = OUTSTANDING & entries[chain[l].entry[i]].crossed
+         & chain[l].entry[i] != e then
         if exists j: 0..ENTRIES-1 do j < i & chain[l].entry[j] = e end then
           return false;
         end;
@@ -354,13 +402,10 @@ end;
 
 function HeadReleasable(l: line_t): boolean;
 begin
-  if stall[l].count = 0 then
+  if stall[l].count = 0 | !Room(WRITE_FORWARD) then
     return false;
   end;
-  if stall[l].item[0].kind = WRITE then
-    return Room(RELEASED_WRITE_CLASS);
-  end;
-  return !Outstanding(l) & Room(RELEASED_READ_CLASS);
+  return stall[l].item[0].kind = WRITE | !Outstanding(l);
 end;
 
 -- An allocation must not reuse the tag of a copy or acknowledgment still in
@@ -370,10 +415,10 @@ var g: generation_t;
 begin
   g := NextGeneration(entries[e].generation);
   return acks[epoch][g][e] = 0
-       & !(exists c: class_t do exists i: 0..WRITE_QUEUE_DEPTH-1 do
-             i < txq[c].count & txq[c].frame[i].kind = WRITE
-             & txq[c].frame[i].tag.entry = e & txq[c].frame[i].tag.generation = g
-             & txq[c].frame[i].tag.epoch = epoch
+       & !(exists s: stage_t do exists i: 0..MAX_DEPTH-1 do
+             Held(s, i) & queue[s].frame[i].kind = WRITE
+             & queue[s].frame[i].tag.entry = e & queue[s].frame[i].tag.generation = g
+             & queue[s].frame[i].tag.epoch = epoch
            end end);
 end;
 
@@ -393,11 +438,11 @@ begin
       end;
     end;
   end;
-  for c: class_t do
-    for i := 0 to WRITE_QUEUE_DEPTH - 1 do
-      if i < txq[c].count then
-        if txq[c].frame[i].kind = WRITE & txq[c].frame[i].line = l & txq[c].frame[i].data > v then
-          v := txq[c].frame[i].data;
+  for s: stage_t do
+    for i := 0 to MAX_DEPTH - 1 do
+      if Held(s, i) then
+        if queue[s].frame[i].kind = WRITE & queue[s].frame[i].line = l & queue[s].frame[i].data > v then
+          v := queue[s].frame[i].data;
         end;
       end;
     end;
@@ -437,14 +482,14 @@ begin
         end;
       end;
     end;
-    for c: class_t do
-      for i := 0 to WRITE_QUEUE_DEPTH - 1 do
-        if i < txq[c].count then
-          if txq[c].frame[i].line = l then
-            if txq[c].frame[i].kind = WRITE then
-              used[txq[c].frame[i].data] := true;
-            elsif !isundefined(txq[c].frame[i].expect) then
-              used[txq[c].frame[i].expect] := true;
+    for s: stage_t do
+      for i := 0 to MAX_DEPTH - 1 do
+        if Held(s, i) then
+          if queue[s].frame[i].line = l then
+            if queue[s].frame[i].kind = WRITE then
+              used[queue[s].frame[i].data] := true;
+            elsif !isundefined(queue[s].frame[i].expect) then
+              used[queue[s].frame[i].expect] := true;
             end;
           end;
         end;
@@ -484,14 +529,14 @@ begin
           end;
         end;
       end;
-      for c: class_t do
-        for i := 0 to WRITE_QUEUE_DEPTH - 1 do
-          if i < txq[c].count then
-            if txq[c].frame[i].line = l then
-              if txq[c].frame[i].kind = WRITE then
-                txq[c].frame[i].data := rank[txq[c].frame[i].data];
-              elsif !isundefined(txq[c].frame[i].expect) then
-                txq[c].frame[i].expect := rank[txq[c].frame[i].expect];
+      for s: stage_t do
+        for i := 0 to MAX_DEPTH - 1 do
+          if Held(s, i) then
+            if queue[s].frame[i].line = l then
+              if queue[s].frame[i].kind = WRITE then
+                queue[s].frame[i].data := rank[queue[s].frame[i].data];
+              elsif !isundefined(queue[s].frame[i].expect) then
+                queue[s].frame[i].expect := rank[queue[s].frame[i].expect];
               end;
             end;
           end;
@@ -553,13 +598,13 @@ begin
           acks[ep][g][e] := moved[ep][g];
         end;
       end;
-      for c: class_t do
-        for i := 0 to WRITE_QUEUE_DEPTH - 1 do
-          if i < txq[c].count then
-            if txq[c].frame[i].kind = WRITE then
-              if txq[c].frame[i].tag.entry = e then
-                txq[c].frame[i].tag.generation :=
-                  (txq[c].frame[i].tag.generation + GENERATIONS - base) % GENERATIONS;
+      for s: stage_t do
+        for i := 0 to MAX_DEPTH - 1 do
+          if Held(s, i) then
+            if queue[s].frame[i].kind = WRITE then
+              if queue[s].frame[i].tag.entry = e then
+                queue[s].frame[i].tag.generation :=
+                  (queue[s].frame[i].tag.generation + GENERATIONS - base) % GENERATIONS;
               end;
             end;
           end;
@@ -570,11 +615,37 @@ begin
   end;
 end;
 
+-- Only differences of the counts matter, so they are renumbered from the
+-- freed count. The writer keeps a flag once its snapshot
+-- is reached and drops the snapshot.
+procedure RebaseCounts();
+var base: count_t;
+begin
+  if queue[WRITER].count > 0 then
+    if !reached then
+      if Reached(snapshot) then
+        reached := true;
+        undefine snapshot;
+      end;
+    end;
+  end;
+  base := freed;
+  if base != 0 then
+    decided := (decided + COUNT_MOD - base) % COUNT_MOD;
+    read_written := (read_written + COUNT_MOD - base) % COUNT_MOD;
+    if !isundefined(snapshot) then
+      snapshot := (snapshot + COUNT_MOD - base) % COUNT_MOD;
+    end;
+    freed := 0;
+  end;
+end;
+
 procedure Canonicalize();
 begin
   CompactVersions();
   RebaseSequences();
   RebaseGenerations();
+  RebaseCounts();
 end;
 
 -- Frontier
@@ -639,17 +710,19 @@ begin
   CheckFence(r);
 end;
 
--- Transmit crossing of a new or released write
+-- Crossing writer takes a new or released write
 
 -- Every older live write of the line is superseded, because a copy of any of
 -- them would now be performed after this write. The slice names only live
--- writes, never detached ones.
+-- writes, never detached ones. Writes pass the writer in slice order, so
+-- every write that passed it before is older.
 procedure Supersede(e: entry_t);
 var l: line_t;
 begin
   l := entries[e].line;
+  entries[e].crossed := true;
   for d: entry_t do
-    if d != e & entries[d].state = OUTSTANDING then
+    if d != e & entries[d].state = OUTSTANDING & entries[d].crossed then
       if entries[d].line = l then
         entries[d].superseded := true;
       end;
@@ -676,6 +749,7 @@ begin
   undefine entries[d].requester;
   undefine entries[d].seq;
   undefine entries[d].superseded;
+  undefine entries[d].crossed;
   undefine entries[d].resent;
   entries[d].state := FREE;
   undefine slot[d];
@@ -701,16 +775,19 @@ begin
       end;
       entries[item.entry].state := OUTSTANDING;
       entries[item.entry].superseded := false;
+      entries[item.entry].crossed := false;
       entries[item.entry].resent := false;
-      Supersede(item.entry);
-      Forward(WriteFrame(item.entry, item.data), RELEASED_WRITE_CLASS);
+      f := WriteFrame(item.entry, item.data);
+      f.sort_class := RELEASED_WRITE_CLASS;
+      Push(WRITE_FORWARD, f);
       cover "stalled write released" true;
     else
       f := ReadFrame(l, item.requester);
       if !isundefined(item.expect) then
         f.expect := item.expect;
       end;
-      Forward(f, RELEASED_READ_CLASS);
+      f.sort_class := RELEASED_READ_CLASS;
+      Push(WRITE_FORWARD, f);
       cover "stalled read released" true;
     end;
   end;
@@ -816,10 +893,17 @@ begin
 
   undefine resend;
 
-  for c: class_t do
-    undefine txq[c];
-    txq[c].count := 0;
+  for s: stage_t do
+    undefine queue[s];
+    queue[s].count := 0;
   end;
+  read_visible := 0;
+  decided := 0;
+  read_written := 0;
+  freed := 0;
+  undefine snapshot;
+  undefine reached;
+
   for ep: epoch_t do
     for g: generation_t do
       for e: entry_t do
@@ -841,7 +925,7 @@ ruleset r: requester_t; l: line_t do
   -- and its departure on the fabric link.
   rule "slice takes read"
     issued < REQUESTS
-    & (forall k: requester_t do !host[k].reading end) & Room(NEW_READ_CLASS)
+    & (forall k: requester_t do !host[k].reading end) & Room(READ_FORWARD)
   ==>
   var
     s: stall_item_t;
@@ -859,7 +943,8 @@ ruleset r: requester_t; l: line_t do
     else
       f := ReadFrame(l, r);
       SetExpected(f.expect, l);
-      Forward(f, NEW_READ_CLASS);
+      decided := Step(decided);
+      Push(READ_FORWARD, f);
     end;
     Canonicalize();
   end;
@@ -870,10 +955,11 @@ ruleset r: requester_t; l: line_t do
       issued < REQUESTS
       & Sub(host[r].next, host[r].known) < WINDOW
       & !host[r].needs_set & !host[r].set_waiting
-      & entries[e].state = FREE & AllocationClear(e) & Room(WRITE_CLASS)
+      & entries[e].state = FREE & AllocationClear(e) & Room(WRITE_FORWARD)
     ==>
     var
       s: stall_item_t;
+      f: frame_t;
       v: 0..VERSIONS;
     begin
       issued := issued + 1;
@@ -914,9 +1000,11 @@ ruleset r: requester_t; l: line_t do
       else
         entries[e].state := OUTSTANDING;
         entries[e].superseded := false;
+        entries[e].crossed := false;
         entries[e].resent := false;
-        Supersede(e);
-        Forward(WriteFrame(e, v), WRITE_CLASS);
+        f := WriteFrame(e, v);
+        f.sort_class := WRITE_CLASS;
+        Push(WRITE_FORWARD, f);
       end;
       Canonicalize();
     end;
@@ -1010,14 +1098,20 @@ ruleset e: entry_t do
 
 end;
 
-rule "resend enters crossing"
-  !isundefined(resend) & Room(WRITE_CLASS)
+rule "resend enters crossing writer"
+  !isundefined(resend) & Room(WRITER)
   & ResendAdmissible(resend)
 ==>
-var e: entry_t;
+var
+  e: entry_t;
+  f: frame_t;
 begin
   e := resend;
-  Forward(WriteFrame(e, slot[e]), WRITE_CLASS);
+  f := WriteFrame(e, slot[e]);
+  f.sort_class := WRITE_CLASS;
+  Push(WRITER, f);
+  snapshot := decided;
+  reached := false;
   undefine resend;
   cover "resend crossed" true;
   Canonicalize();
@@ -1081,38 +1175,117 @@ ruleset ep: epoch_t; g: generation_t; e: entry_t; lose: boolean do
 
 end;
 
+-- Read path to the read crossing
+
+rule "read forward queue pops into read crossing"
+  queue[READ_FORWARD].count > 0 & Room(READ_CROSSING)
+==>
+begin
+  Push(READ_CROSSING, queue[READ_FORWARD].frame[0]);
+  Remove(READ_FORWARD, 0);
+  read_written := Step(read_written);
+  Canonicalize();
+end;
+
+-- Crossing writer
+
+-- The writer takes the decided count with the first word of the message.
+rule "message reaches crossing writer"
+  queue[WRITE_FORWARD].count > 0 & Room(WRITER)
+==>
+var f: frame_t;
+begin
+  f := queue[WRITE_FORWARD].frame[0];
+  Remove(WRITE_FORWARD, 0);
+  if f.kind = WRITE then
+    if entries[f.tag.entry].state != OUTSTANDING then
+      error "forwarded write does not own an outstanding entry";
+    end;
+    Supersede(f.tag.entry);
+  end;
+  Push(WRITER, f);
+  snapshot := decided;
+  reached := false;
+  Canonicalize();
+end;
+
+-- The writer holds its message until every read decided before it is freed.
+rule "crossing writer pushes into write crossing"
+  queue[WRITER].count > 0 & Room(WRITE_CROSSING)
+  & reached
+==>
+begin
+  Push(WRITE_CROSSING, queue[WRITER].frame[0]);
+  Remove(WRITER, 0);
+  undefine snapshot;
+  undefine reached;
+  Canonicalize();
+end;
+
+-- Clock crossings
+
+-- The read crossing's Gray count steps one entry at a time, some time after
+-- the write. The write crossing's count and the freed count only delay writes,
+-- so the model lets them cross at once.
+rule "read crossing count crosses"
+  read_visible < queue[READ_CROSSING].count
+==>
+begin
+  read_visible := read_visible + 1;
+  Canonicalize();
+end;
+
 -- Transmit side
 
-function TxClass(): class_t;
+-- The sorter takes the write crossing in order, so its frames can leave in
+-- class order, released reads and flushes first.
+function WritePick(): depth_t;
 begin
   for c: class_t do
-    if txq[c].count > 0 then
-      return c;
+    for i := 0 to MAX_DEPTH - 1 do
+      if i < queue[WRITE_CROSSING].count then
+        if queue[WRITE_CROSSING].frame[i].sort_class = c then
+          return i;
+        end;
+      end;
     end;
   end;
-  error "no frame to send";
+  return MAX_DEPTH;
 end;
 
-function TxReady(): boolean;
+function NextFrame(): frame_t;
 begin
-  return exists c: class_t do txq[c].count > 0 end;
+  if read_visible > 0 then
+    return queue[READ_CROSSING].frame[0];
+  end;
+  return queue[WRITE_CROSSING].frame[WritePick()];
 end;
 
--- Strict priority is absolute, so only the head of the highest non-empty
--- queue can leave.
+function NextIsWrite(): boolean;
+var f: frame_t;
+begin
+  f := NextFrame();
+  return f.kind = WRITE;
+end;
+
+-- Strict priority is absolute. The read crossing goes first, and only the
+-- head of the highest non-empty class of the write crossing can follow it.
 ruleset lose: boolean do
 
   rule "fabric link sends frame"
-    TxReady()
-    & (!lose | (losses < LOSSES & txq[TxClass()].frame[0].kind = WRITE))
+    (read_visible > 0 | queue[WRITE_CROSSING].count > 0)
+    & (!lose | (losses < LOSSES & NextIsWrite()))
   ==>
-  var
-    c: class_t;
-    f: frame_t;
+  var f: frame_t;
   begin
-    c := TxClass();
-    f := txq[c].frame[0];
-    PopTx(c);
+    f := NextFrame();
+    if read_visible > 0 then
+      Remove(READ_CROSSING, 0);
+      read_visible := read_visible - 1;
+      freed := Step(freed);
+    else
+      Remove(WRITE_CROSSING, WritePick());
+    end;
     if f.kind = WRITE then
       if lose then
         losses := losses + 1;
@@ -1182,12 +1355,26 @@ begin
     undefine frontier[r].fence;
   end;
 
+  -- Empty the forward queues and the crossing writer
+  for s: stage_t do
+    if s = READ_FORWARD | s = WRITE_FORWARD | s = WRITER then
+      undefine queue[s];
+      queue[s].count := 0;
+    end;
+  end;
+  undefine snapshot;
+  undefine reached;
+
+  -- Reload the decided count, because the reads it counted in the read
+  -- forward queue are never pushed
+  decided := read_written;
+
   -- Mark responses to earlier reads stale
-  for c: class_t do
-    for i := 0 to WRITE_QUEUE_DEPTH - 1 do
-      if i < txq[c].count then
-        if txq[c].frame[i].kind = READ then
-          txq[c].frame[i].stale := true;
+  for s: stage_t do
+    for i := 0 to MAX_DEPTH - 1 do
+      if Held(s, i) then
+        if queue[s].frame[i].kind = READ then
+          queue[s].frame[i].stale := true;
         end;
       end;
     end;
@@ -1201,13 +1388,13 @@ begin
     host[r].set_waiting := false;
   end;
 
-  -- Writes still in the transmit queues may or may not be performed
+  -- Writes still in the write crossing may or may not be performed
   for l: line_t do
     last_write[l] := memory[l];
-    for c: class_t do
-      for i := 0 to WRITE_QUEUE_DEPTH - 1 do
-        if i < txq[c].count then
-          if txq[c].frame[i].kind = WRITE & txq[c].frame[i].line = l then
+    for s: stage_t do
+      for i := 0 to MAX_DEPTH - 1 do
+        if Held(s, i) then
+          if queue[s].frame[i].kind = WRITE & queue[s].frame[i].line = l then
             known[l] := false;
           end;
         end;
@@ -1223,7 +1410,8 @@ end;
 function Quiescent(): boolean;
 begin
   return fence_queue.count = 0
-       & (forall c: class_t do txq[c].count = 0 end)
+       & (forall s: stage_t do queue[s].count = 0 end)
+
        & (forall e: entry_t do entries[e].state = FREE end)
        & (forall l: line_t do stall[l].count = 0 end)
        & isundefined(resend)
@@ -1275,10 +1463,13 @@ invariant "a stalled write is owned by exactly one stall queue place"
         end)
   end;
 
+invariant "the decided count leads the freed count by less than half its range"
+  (decided + COUNT_MOD - freed) % COUNT_MOD < COUNT_MOD / 2;
+
 invariant "a resend in progress names a retained write"
   !isundefined(resend) -> Retained(resend);
 
-invariant "an outstanding write is superseded exactly when a younger one of its line is outstanding"
+invariant "an outstanding write is superseded exactly when a younger one of its line has passed the crossing writer"
   forall e: entry_t do
     entries[e].state = OUTSTANDING -> (entries[e].superseded = !IsYoungest(e))
   end;
