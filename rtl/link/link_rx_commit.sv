@@ -399,7 +399,9 @@ module link_rx_commit #(
     assign copy_start   = act && action == COPY;
     assign copy_type    = frame_type;
     assign copy_port    = frame_port;
-    assign busy         = 1'b0;
+
+    // Take no frame while one is copied, because a new copy restarts the word index
+    assign busy         = copying;
     assign busy_seq     = '0;
     assign abort        = 1'b0;
 
