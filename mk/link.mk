@@ -58,6 +58,16 @@ read-crossing-test: $(LINK_BUILD)/read/read_crossing_tb
 	     END { print "read-crossing-test: " p " passed, " f " failed in " n " runs"; exit (n != 4 || f != 0) }' \
 	  $(LINK_BUILD)/read/all.log
 
+# Receive commit of a fabric link: long and short frames back to back at the line rate
+.PHONY: fabric-commit-test
+$(LINK_BUILD)/commit/fabric_commit_tb: $(LINK_RTL) tests/link/fabric_commit_tb.sv
+	mkdir -p $(LINK_BUILD)/commit
+	verilator $(LINK_VFLAGS) --top-module fabric_commit_tb -Mdir $(LINK_BUILD)/commit -o fabric_commit_tb \
+	  $(PKG_SOURCES) rtl/link/link_base_pkg.sv rtl/link/link_rx_commit.sv tests/link/fabric_commit_tb.sv
+
+fabric-commit-test: $(LINK_BUILD)/commit/fabric_commit_tb
+	$(LINK_BUILD)/commit/fabric_commit_tb
+
 # Time each kind of endpoint alone at 200 MHz link clocks and 120 MHz core clock
 .PRECIOUS: $(LINK_BUILD)/ooc/link%.json
 $(LINK_BUILD)/ooc/link%.json: $(LINK_RTL)
