@@ -235,6 +235,17 @@ module tb_top;
                      dut.core_reset |-> !(dut.u_core.txq_valid[link] && dut.u_core.txq_ready[link]))
     else reset_transfer_violations++;
   end
+
+  // Requester links hand the core header lanes and payload queues instead
+  for (genvar link = 0; link < 2; link++) begin : lane_checks
+    assert property (@(posedge dut.core_clk)
+                     dut.core_reset |-> !(|(dut.u_core.lane_valid[link] & dut.u_core.lane_ready[link])))
+    else reset_transfer_violations++;
+    assert property (@(posedge dut.core_clk)
+                     dut.core_reset |-> !(|(dut.u_core.payload_queue_valid[link] &
+                                            dut.u_core.payload_queue_ready[link])))
+    else reset_transfer_violations++;
+  end
 `endif
 
   // count frames waiting at a transmit crossing in the first cycle after a transmit reset
@@ -268,8 +279,12 @@ module tb_top;
 `ifndef NETLIST
   always @(posedge dut.core_clk) begin
     if (core_reset_previous && !dut.core_reset) begin
-      if (|dut.u_core.rxq_valid || |dut.u_core.txq_valid) first_cycle_pops++;
-      if (|(dut.u_core.rxq_valid & dut.u_core.rxq_ready)) first_cycle_taken++;
+      if (|dut.u_core.rxq_valid || |dut.u_core.lane_valid || |dut.u_core.payload_queue_valid ||
+          |dut.u_core.txq_valid)
+        first_cycle_pops++;
+      if (|(dut.u_core.rxq_valid & dut.u_core.rxq_ready) || |(dut.u_core.lane_valid & dut.u_core.lane_ready) ||
+          |(dut.u_core.payload_queue_valid & dut.u_core.payload_queue_ready))
+        first_cycle_taken++;
     end
     core_reset_previous <= dut.core_reset;
   end
@@ -643,6 +658,20 @@ module tb_top;
   // Domain resets
   // ---------------------------------------------------------------------------------------------
 
+  // Report whether a header lane of a requester link holds an entry for the core
+  function automatic bit lane_loaded();
+`ifndef NETLIST
+    return dut.u_core.g_link[0].u_link.requester_lanes.lanes[0].lane.loaded ||
+           dut.u_core.g_link[0].u_link.requester_lanes.lanes[1].lane.loaded ||
+           dut.u_core.g_link[0].u_link.requester_lanes.lanes[2].lane.loaded ||
+           dut.u_core.g_link[1].u_link.requester_lanes.lanes[0].lane.loaded ||
+           dut.u_core.g_link[1].u_link.requester_lanes.lanes[1].lane.loaded ||
+           dut.u_core.g_link[1].u_link.requester_lanes.lanes[2].lane.loaded;
+`else
+    return 1'b0;
+`endif
+  endfunction
+
   // Each reset is forced on the synchronized reset net of its domain, asserted between clock
   // edges and released just after a rising edge, as its synchronizer would.
   // The core reset lasts until a frame waits at a receive queue, or 2,000 cycles more, so that
@@ -656,7 +685,7 @@ module tb_top;
     repeat (cycles) @(posedge dut.core_clk);
     extra = 0;
 `ifndef NETLIST
-    while (!(|dut.u_core.rxq_valid) && extra < 2000) begin
+    while (!(|dut.u_core.rxq_valid) && !lane_loaded() && extra < 2000) begin
       @(posedge dut.core_clk);
       extra++;
     end
@@ -797,6 +826,16 @@ module tb_top;
           messages_tapped++;
           words.delete();
         end
+      end
+    end
+
+    // New reads and flushes enter the fabric link's read crossing instead, and every entry taken
+    // there leaves, a core reset or not
+    always @(posedge dut.core_clk) begin
+      if (traffic && dut.u_core.read_valid[2 + port] && dut.u_core.read_ready[2 + port]) begin
+        bm_tick(longint'($time));
+        bm_fabric_tap(port, dut.u_core.read_header[2 + port], '0, int'(bridge_pkg::CLASS_NEW));
+        messages_tapped++;
       end
     end
   end
