@@ -916,8 +916,9 @@ nothing but time.
 
 Pools 3 and 4 limit the rate of reads and flushes to each port, so that in any
 time t a link sends a port at most 2 + t / 333 ns of them. A READ or FLUSH is
-received when the bridge publishes its frame with the current epoch mark, and
-only then counts against the two granted credits. The grants follow a core
+received when the bridge publishes its frame with the current epoch mark, or
+drops it with that mark because its requester belongs to the other link, and
+only then stops counting against the two granted credits. The grants follow a core
 reset from 0, one every 333 ns. You get 2.7 M reads a second on one port only
 if your host answers a credit word of pool 3 or 4 within 89 ns, from the credit
 word at its pins to the first symbol of its next READ. With reads spread over

@@ -1003,7 +1003,9 @@ been received. In any time t a link therefore sends a port at most 2 + t / 333
 ns reads and flushes, at most 3 M a second. The credit scheduler reports a
 changed pool 3 or 4 ahead of every other pool.
 
-A READ or FLUSH is received when it is published with the current epoch mark.
+A READ or FLUSH is received when it is published with the current epoch mark,
+or when the commit drops it with that mark because its requester belongs to the
+other link. A dropped request returns every credit it took, pool 3+p included.
 The receive side keeps the received count of each of the two pools beside the
 last committed sequence, and like it the count survives a retrain and a lost
 clock. It crosses into ``tx_clk`` as a 4-bit Gray count, and the grant logic

@@ -162,8 +162,9 @@ module link_endpoint
   logic [1:0][9:0] payload_used;
   logic [1:0]      payload_write, payload_publish, payload_rewind;
   logic [64:0]     payload_word;
-  logic [1:0]      read_published;
+  logic [1:0]      read_published, read_dropped;
   logic [1:0][1:0] read_published_mark;
+  logic [1:0]      read_dropped_mark;
   logic            synced, resync, copy_start, copy_port;
   logic [3:0]      copy_type;
 
@@ -184,6 +185,7 @@ module link_endpoint
     .payload_used(payload_used), .payload_write(payload_write), .payload_data(payload_word),
     .payload_publish(payload_publish), .payload_rewind(payload_rewind),
     .read_published(read_published), .read_published_mark(read_published_mark),
+    .read_dropped(read_dropped), .read_dropped_mark(read_dropped_mark),
     .ack_seq(ack_seq), .ack_count(ack_count), .nak_seq(nak_seq), .nak_count(nak_count),
     .copy_start(copy_start), .copy_type(copy_type), .copy_port(copy_port),
     .count_committed(count_committed), .count_crc_error(count_crc_error), .count_nak(count_nak),
@@ -625,10 +627,21 @@ module link_endpoint
     logic [1:0][11:0] rate_total_tx;
     logic [11:0]      pool7;
     logic             grants_hold;
+    logic [1:0]       read_received;
+    logic [1:0][1:0]  read_received_mark;
+
+    // Count dropped reads with the published ones. The commit takes one frame at a time, so the
+    // two pulses never meet.
+    always_comb begin
+      for (int p = 0; p < 2; p++) begin
+        read_received[p]      = read_published[p] || read_dropped[p];
+        read_received_mark[p] = read_published[p] ? read_published_mark[p] : read_dropped_mark;
+      end
+    end
 
     link_read_rate_grant rate_grant (
       .rx_clk(rx_clk), .rx_reset(rx_reset),
-      .read_published(read_published), .read_published_mark(read_published_mark),
+      .read_published(read_received), .read_published_mark(read_received_mark),
       .epoch(epoch), .core_in_reset(core_hold),
       .tx_clk(tx_clk), .tx_reset(tx_link_reset),
       .rate_total_tx(rate_total_tx)
@@ -671,6 +684,10 @@ module link_endpoint
 
     assign grant_core  = popped_total;
     assign grant_total = grant_tx;
+
+    // A fabric link grants no read rate
+    logic unused_reads_received;
+    assign unused_reads_received = ^{read_published, read_published_mark, read_dropped, read_dropped_mark};
 
     always_ff @(posedge tx_clk or posedge tx_link_reset) begin
       if (tx_link_reset) rf_departed_tx <= '0;

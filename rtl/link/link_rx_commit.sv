@@ -47,6 +47,8 @@ module link_rx_commit #(
   output logic [1:0]       payload_rewind,
   output logic [1:0]       read_published,
   output logic [1:0][1:0]  read_published_mark,
+  output logic [1:0]       read_dropped,
+  output logic [1:0]       read_dropped_mark,
 
   output logic [7:0]       ack_seq,
   output logic [2:0]       ack_count,
@@ -291,6 +293,19 @@ module link_rx_commit #(
       if (publish_now && (busy_type == MSG_READ || busy_type == MSG_FLUSH)) read_published[busy_port] = 1'b1;
     end
 
+    // Mark a read or flush of the other link's requester as dropped, because a dropped request
+    // returns its rate credit as well. Its mark is still checked against the epoch.
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset) begin
+        read_dropped      <= '0;
+        read_dropped_mark <= '0;
+      end else begin
+        read_dropped <= '0;
+        if (drop_now && (frame_type == MSG_READ || frame_type == MSG_FLUSH)) read_dropped[frame_port] <= 1'b1;
+        read_dropped_mark <= buffer_header[frame_buffer][5:4];
+      end
+    end
+
     assign payload_data        = {read_last, buffer_read_data};
     assign read_published_mark = {2{busy_mark}};
     assign commit_event        = publish_now || drop_now;
@@ -414,6 +429,8 @@ module link_rx_commit #(
     assign payload_rewind      = '0;
     assign read_published      = '0;
     assign read_published_mark = '0;
+    assign read_dropped        = '0;
+    assign read_dropped_mark   = '0;
 
     logic unused_lanes;
     assign unused_lanes = ^{lane_used, payload_used, buffer_header, unknown_q, head_owned};

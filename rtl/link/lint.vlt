@@ -20,7 +20,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'core_in
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'grant_total_core'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'rf_return_tx'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'epoch'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'read_published*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'rxq_ready'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'lane_ready'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'payload_ready'*"

@@ -553,6 +553,7 @@ module loopback_tb;
   int rate_checks, priority_checks, control_checks, control_read_checks, align_checks, ack_checks, ack_steps_most;
   int epoch_counted [2][2];
   int epoch_published [2][2];
+  int epoch_dropped [2][2];
   int received_now [2][2];
 
   for (genvar s = 0; s < 2; s++) begin : transmit_checks
@@ -588,13 +589,24 @@ module loopback_tb;
         granted_before <= granted;
       end
 
-      // Published reads with the current epoch mark, as the rate grant should count them
+      // Published reads with the current epoch mark, and reads of the other link's requesters
+      // dropped at the commit, as the rate grant should count them. A drop is counted a cycle
+      // late, when its pulse reaches the grant.
+      logic [1:0] dropped_late;
+
       always @(posedge rx_clk[s]) begin
+        logic [95:0] header;
+        header = side[s].endpoint.commit.buffer_header[side[s].endpoint.commit.frame_buffer];
         for (int p = 0; p < 2; p++) received_now[s][p] = int'(side[s].endpoint.requester_grants.rate_grant.received[p]);
         for (int p = 0; p < 2; p++) begin
           if (core_reset[s]) epoch_published[s][p] = 0;
           else if (side[s].endpoint.read_published[p] && side[s].endpoint.read_published_mark[p] == epoch[s])
             epoch_published[s][p]++;
+          else if (dropped_late[p])
+            epoch_published[s][p]++;
+          dropped_late[p] = side[s].endpoint.commit.drop_now && header[3:0] inside {MSG_READ, MSG_FLUSH} &&
+                            header[13] != 1'(s) && int'(port_of(header[71:32])) == p && header[5:4] == epoch[s];
+          if (dropped_late[p]) epoch_dropped[s][p]++;
         end
       end
     end
@@ -752,7 +764,7 @@ module loopback_tb;
     for (int s = 0; s < 2; s++)
       for (int p = 0; p < 2; p++)
         check(received_now[s][p] == epoch_published[s][p] % 16,
-              $sformatf("side %0d pool %0d received count %0d after %s, %0d reads of the current epoch published",
+              $sformatf("side %0d pool %0d received count %0d after %s, %0d reads of the current epoch published or dropped",
                         s, 3 + p, received_now[s][p], what, epoch_published[s][p]));
   endtask
 
@@ -931,6 +943,11 @@ module loopback_tb;
                 $sformatf("side %0d signalled every read and flush published to port %0d with its mark", s, p));
         end
       end
+      $display("%0t ps: reads and flushes of the other link's requesters dropped: %0d and %0d on side 0, %0d and %0d on side 1",
+               $time, epoch_dropped[0][0], epoch_dropped[0][1], epoch_dropped[1][0], epoch_dropped[1][1]);
+      check(epoch_dropped[0][0] + epoch_dropped[0][1] + epoch_dropped[1][0] + epoch_dropped[1][1] > 0,
+            "reads of the other link's requesters dropped");
+      check_received_counts("malformed frames");
       send_enable = '{1, 1};
 
       // Reads and flushes alone, as fast as the rate grants allow, once the burst has drained
