@@ -732,6 +732,9 @@ module loopback_tb;
       waited += 500;
       left = 0;
       for (int s = 0; s < 2; s++) for (int q = 0; q < 3; q++) left += expected_tail[s][q] - expected_head[s][q];
+
+      // Wait for the payload of the last WRITE headers too
+      for (int s = 0; s < 2; s++) for (int p = 0; p < 2; p++) left += payload_tail[s][p] != payload_head[s][p];
     end while (left != 0 && waited < 400000);
     check(left == 0, $sformatf("%0d messages still expected after %s", left, what));
     $display("%0t ps: drained after %s: sent %0d/%0d, received %0d/%0d, skipped %0d/%0d", $time, what,
