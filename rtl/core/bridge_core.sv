@@ -63,7 +63,6 @@ module bridge_core
   logic [3:0]             txq_last;
   logic [3:0][1:0]        txq_class;
   logic [1:0][8:0][11:0]  grant_total;
-  logic [1:0][1:0]        rf_departed;
 
   // Header lanes and payload queues of the requester links, read crossings of the fabric links
   logic [3:0][2:0]        lane_valid;
@@ -147,12 +146,9 @@ module bridge_core
   // Link endpoints
   for (genvar link = 0; link < 4; link++) begin : g_link
     localparam int KIND = link < 2 ? 0 : 1;
-    logic [1:0]        rf_return;
-    logic [1:0]        rf_departed_out;
     logic [8:0][11:0]  grant;
 
     if (link < 2) begin : g_requester
-      assign rf_return   = {rf_departed[1][link], rf_departed[0][link]};
       assign grant       = grant_total[link];
       assign rxq_ready[link]   = '0;
       assign read_valid[link]  = 1'b0;
@@ -163,9 +159,7 @@ module bridge_core
       logic unused_read_ready;
       assign unused_read_ready = read_ready[link];
     end else begin : g_fabric
-      assign rf_return   = 2'b00;
       assign grant       = '0;
-      assign rf_departed[link - 2] = rf_departed_out;
       assign lane_ready[link]          = '0;
       assign payload_queue_ready[link] = '0;
 
@@ -207,8 +201,6 @@ module bridge_core
       .read_header      (read_header[link]),
       .read_decide      (read_decide[link]),
       .grant_total_core (grant),
-      .rf_return_tx     (rf_return),
-      .rf_departed_tx   (rf_departed_out),
       .epoch            (epoch),
       .link_up            (link_up[link]),
       .rx_retrain         (rx_retrain[link]),

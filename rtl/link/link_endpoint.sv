@@ -43,8 +43,6 @@ module link_endpoint
   input  logic                              read_decide,
 
   input  logic [8:0][11:0]                  grant_total_core,
-  input  logic [1:0]                        rf_return_tx,
-  output logic [1:0]                        rf_departed_tx,
   output logic                              link_up,
 
   output logic                              rx_retrain,
@@ -618,7 +616,7 @@ module link_endpoint
     .destination_data(grant_tx), .destination_update()
   );
 
-  logic       departed, departed_requester_link;
+  logic       departed;
   logic [3:0] departed_type;
 
   if (KIND == 0) begin : requester_grants
@@ -663,8 +661,6 @@ module link_endpoint
       grant_total[7] = pool7;
     end
 
-    assign rf_departed_tx = '0;
-
     // The classifier returns the queue credits of a requester link
     logic unused_popped;
     assign unused_popped = ^{rxq_popped, lane_ready, payload_ready};
@@ -685,19 +681,10 @@ module link_endpoint
     assign grant_core  = popped_total;
     assign grant_total = grant_tx;
 
-    // A fabric link grants no read rate
+    // A fabric link grants no read rate and returns no credit as frames leave
     logic unused_reads_received;
-    assign unused_reads_received = ^{read_published, read_published_mark, read_dropped, read_dropped_mark};
-
-    always_ff @(posedge tx_clk or posedge tx_link_reset) begin
-      if (tx_link_reset) rf_departed_tx <= '0;
-      else begin
-        rf_departed_tx <= '0;
-        if (departed && (departed_type == MSG_READ || departed_type == MSG_FLUSH)) begin
-          rf_departed_tx[departed_requester_link] <= 1'b1;
-        end
-      end
-    end
+    assign unused_reads_received = ^{read_published, read_published_mark, read_dropped, read_dropped_mark,
+                                     departed, departed_type};
   end
 
   // Totals as granted to the far end since its last restart
@@ -735,7 +722,7 @@ module link_endpoint
     .column_count(column_count), .busy_count(busy_count), .column_push(column_push), .column_minus(column_minus),
     .column_plus(column_plus), .column_flips(column_flips), .column_idle(column_idle),
     .column_continues(column_continues),
-    .departed(departed), .departed_type(departed_type), .departed_requester_link(departed_requester_link),
+    .departed(departed), .departed_type(departed_type),
     .count_frame(count_frame), .count_replayed(count_replayed), .count_nak_received(count_nak_received),
     .count_timeout(count_timeout), .count_stale(count_stale), .count_ack_sent(count_ack_sent),
     .count_nak_sent(count_nak_sent), .count_credit_sent(count_credit_sent)

@@ -46,7 +46,6 @@ module link_tx_sender #(
 
   output logic                         departed,
   output logic [3:0]                   departed_type,
-  output logic                         departed_requester_link,
 
   output logic                         count_frame,
   output logic                         count_replayed,
@@ -124,7 +123,6 @@ module link_tx_sender #(
   logic [2:0]  ack_seen_count, nak_sent_count;
   logic        ack_wanted;
   logic [3:0]  frame_type;
-  logic        frame_requester_link;
   logic        issue;
   issue_t      issue_now, stage1, stage2;
   logic [31:0] replay_data, word;
@@ -724,7 +722,6 @@ module link_tx_sender #(
       previous_half        <= '0;
       in_flight            <= '0;
       frame_type           <= '0;
-      frame_requester_link <= 1'b0;
     end else begin
       stage1               <= issue_now;
       stage2               <= stage1;
@@ -754,10 +751,7 @@ module link_tx_sender #(
         end
       endcase
       if (stage2.valid && stage2.kind == KIND_FRAME && stage2.has_word) previous_half <= word[31:16];
-      if (stage2.valid && stage2.kind == KIND_FRAME && stage2.first) begin
-        frame_type           <= word[3:0];
-        frame_requester_link <= word[13];
-      end
+      if (stage2.valid && stage2.kind == KIND_FRAME && stage2.first) frame_type <= word[3:0];
 
       // CRC terms of the data, so the running CRC sees only its own state
       stage4      <= stage3;
@@ -850,7 +844,6 @@ module link_tx_sender #(
     if (reset) begin
       departed                <= 1'b0;
       departed_type           <= '0;
-      departed_requester_link <= 1'b0;
       count_frame             <= 1'b0;
       count_replayed          <= 1'b0;
       count_ack_sent          <= 1'b0;
@@ -859,7 +852,6 @@ module link_tx_sender #(
     end else begin
       departed                <= commit_frame && !frame_replay;
       departed_type           <= frame_type;
-      departed_requester_link <= frame_requester_link;
       count_frame             <= commit_frame && !frame_replay;
       count_replayed          <= commit_frame && frame_replay;
       count_ack_sent          <= pick_ack_q;

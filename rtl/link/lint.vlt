@@ -15,10 +15,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_tx_sorter.sv" -match "*'read_d
 // Ports and signals that only one kind of link uses (KIND 0 requester, KIND 1 fabric)
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'source_active'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'source_done_long'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'departed_requester_link'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'core_in_reset_tx'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'grant_total_core'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'rf_return_tx'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'epoch'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'rxq_ready'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_endpoint.sv" -match "*'lane_ready'*"

@@ -58,7 +58,6 @@ module loopback_tb;
   logic [1:0][31:0]                      txq_data;
   logic [1:0][1:0]                       txq_class;
   logic [1:0][8:0][11:0]                 grant_total_core;
-  logic [1:0][1:0]                       rf_return_tx, rf_departed_tx;
   logic [1:0][1:0]                       epoch;
   logic [1:0]                            link_up, rx_retrain, rx_aligned;
   logic [1:0][3:0]                       rx_lanes_locked;
@@ -83,8 +82,7 @@ module loopback_tb;
       .txq_valid(txq_valid[s]), .txq_ready(txq_ready[s]), .txq_data(txq_data[s]), .txq_last(txq_last[s]),
       .txq_class(txq_class[s]),
       .read_valid(1'b0), .read_ready(), .read_header('0), .read_decide(1'b0),
-      .grant_total_core(grant_total_core[s]), .rf_return_tx(rf_return_tx[s]),
-      .rf_departed_tx(rf_departed_tx[s]), .epoch(epoch[s]), .link_up(link_up[s]),
+      .grant_total_core(grant_total_core[s]), .epoch(epoch[s]), .link_up(link_up[s]),
       .rx_retrain(rx_retrain[s]), .rx_lanes_locked(rx_lanes_locked[s]), .rx_aligned(rx_aligned[s]),
       .tx_queues_nonempty(tx_queues_nonempty[s]),
       .rx_counters(rx_counters[s]), .tx_counters(tx_counters[s]), .core_counters(core_counters[s])
@@ -141,8 +139,6 @@ module loopback_tb;
   int       lossy [2];
   bit       send_enable [2];
   int       sent [2];
-  int       departures_expected [2][2];   // by sending side and requester link
-  int       departures_seen [2][2];
   int unsigned next_id;
   int       malformed_sent [2];      // by receiving side
 
@@ -175,7 +171,7 @@ module loopback_tb;
   endfunction
 
   function automatic message_t make_message(input int s, input int kind_of_link, output int far_queue,
-                                           output int pool_class, output logic [1:0] class_out);
+                                           output logic [1:0] class_out);
     message_t    m;
     logic [3:0]  msg_type;
     logic [39:0] line;
@@ -235,14 +231,12 @@ module loopback_tb;
     for (int w = 3; w < 19; w++) m.words[w] = is_long(msg_type) ? $urandom : 32'h0;
 
     far_queue  = -1;
-    pool_class = -1;
     if (kind_of_link == 0 && !wrong_owner) begin
       if (msg_type == MSG_READ || msg_type == MSG_FLUSH || msg_type == MSG_WRITE) far_queue = int'(port_of(line));
       else if (msg_type == MSG_FENCE || msg_type == MSG_FRONTIER_SET) far_queue = 2;
     end else if (msg_type == MSG_WRITE_ACK) begin
       far_queue = int'(cls);
     end
-    if (kind_of_link == 1 && (msg_type == MSG_READ || msg_type == MSG_FLUSH)) pool_class = int'(requester[5]);
     class_out = cls;
     return m;
   endfunction
@@ -252,7 +246,7 @@ module loopback_tb;
     message_t   current;
     int         index;
     bit         active;
-    int         far_queue, departure_link;
+    int         far_queue;
     logic [1:0] current_class;
     bit         after_reset;
 
@@ -270,7 +264,6 @@ module loopback_tb;
             txq_valid[s] <= 1'b0;
             if (far_queue >= 0) push_expected(1 - s, far_queue, current);
             else if (KIND == 0) malformed_sent[1 - s]++;
-            if (departure_link >= 0) departures_expected[s][departure_link]++;
             sent[s]++;
           end else begin
             index <= index + 1;
@@ -284,7 +277,7 @@ module loopback_tb;
         if (!active || (txq_valid[s] && txq_ready[s] && index == int'(current.length) - 1)) begin
           if (single_read[s] || (send_enable[s] && (!reads_only || rate_credit(s, 0) || rate_credit(s, 1)) &&
                                  (after_reset || burst || $urandom_range(3) != 0))) begin
-            current      = make_message(s, KIND, far_queue, departure_link, current_class);
+            current      = make_message(s, KIND, far_queue, current_class);
             active       <= 1'b1;
             index        <= 0;
             txq_data[s]  <= current.words[0];
@@ -515,11 +508,6 @@ module loopback_tb;
       else
         grant_total_core[s][0] <= 12'(pool_size[s] + popped + int'(core_counters[s][CORE_MALFORMED]) + restart_fix);
       for (int p = 1; p < 9; p++) grant_total_core[s][p] <= 12'(p);
-    end
-
-    always @(posedge tx_clk[s]) begin
-      rf_return_tx[s] <= 2'($urandom_range(3)) & {2{$urandom_range(255) == 0}};
-      for (int n = 0; n < 2; n++) if (rf_departed_tx[s][n]) departures_seen[s][n]++;
     end
   end
 
@@ -1088,7 +1076,6 @@ module loopback_tb;
       outstanding = r == 1 ? int'(side[0].endpoint.sender.outstanding) : int'(side[1].endpoint.sender.outstanding);
       side_reset[r] = 1'b1;
       wait_ns(500);
-      for (int n = 0; n < 2; n++) departures_expected[r][n] = departures_seen[r][n];
 
       // Allow the rewind only now, so that a message the core took as the reset began cannot use it
       for (int q = 0; q < 3; q++) rewind_allowed[r][q] = 1'b1;
@@ -1160,14 +1147,6 @@ module loopback_tb;
             $sformatf("every credit back after the restarts (%0d of %0d and %0d of %0d)",
                       side[0].endpoint.sender.available[0], pool_size[1],
                       side[1].endpoint.sender.available[0], pool_size[0]));
-    end
-    if (KIND == 1) begin
-      for (int n = 0; n < 2; n++) begin
-        check(departures_seen[0][n] + departures_seen[1][n] == departures_expected[0][n] + departures_expected[1][n],
-              $sformatf("departures of requester link %0d: %0d seen, %0d sent", n,
-                        departures_seen[0][n] + departures_seen[1][n],
-                        departures_expected[0][n] + departures_expected[1][n]));
-      end
     end
 
     $display("%0d grant windows, %0d credit words after pools 3 and 4, %0d control columns (%0d with a read waiting) and %0d alignment columns checked",

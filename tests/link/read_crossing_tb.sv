@@ -69,7 +69,7 @@ module read_crossing_tb;
     .txq_class(txq_class),
     .read_valid(read_valid), .read_ready(read_ready), .read_header(read_header),
     .read_decide(read_decide),
-    .grant_total_core('0), .rf_return_tx(2'b00), .rf_departed_tx(), .link_up(link_up),
+    .grant_total_core('0), .link_up(link_up),
     .rx_retrain(), .rx_lanes_locked(), .rx_aligned(), .tx_queues_nonempty(),
     .rx_counters(), .tx_counters(), .core_counters()
   );
@@ -81,7 +81,7 @@ module read_crossing_tb;
     .rxq_valid(partner_rxq_valid), .rxq_ready(partner_rxq_ready), .rxq_data(), .rxq_last(),
     .txq_valid(1'b0), .txq_ready(), .txq_data('0), .txq_last(1'b0), .txq_class(2'b00),
     .read_valid(1'b0), .read_ready(), .read_header('0), .read_decide(1'b0),
-    .grant_total_core(partner_grant), .rf_return_tx(2'b00), .rf_departed_tx(), .link_up(partner_link_up),
+    .grant_total_core(partner_grant), .link_up(partner_link_up),
     .rx_retrain(), .rx_lanes_locked(), .rx_aligned(), .tx_queues_nonempty(),
     .rx_counters(), .tx_counters(), .core_counters()
   );
