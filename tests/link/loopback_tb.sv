@@ -69,6 +69,8 @@ module loopback_tb;
   logic [1:0][2:0][95:0]                 lane_header;
   logic [1:0][1:0]                       payload_valid, payload_ready, payload_last;
   logic [1:0][1:0][63:0]                 payload_data;
+  logic [1:0]                            read_valid, read_ready, read_decide;
+  logic [1:0][95:0]                      read_header;
 
   for (genvar s = 0; s < 2; s++) begin : side
     link_endpoint #(.KIND(KIND), .LINK(1'(s))) endpoint (
@@ -81,7 +83,8 @@ module loopback_tb;
       .payload_data(payload_data[s]), .payload_last(payload_last[s]),
       .txq_valid(txq_valid[s]), .txq_ready(txq_ready[s]), .txq_data(txq_data[s]), .txq_last(txq_last[s]),
       .txq_class(txq_class[s]),
-      .read_valid(1'b0), .read_ready(), .read_header('0), .read_decide(1'b0),
+      .read_valid(read_valid[s]), .read_ready(read_ready[s]), .read_header(read_header[s]),
+      .read_decide(read_decide[s]),
       .grant_total_core(grant_total_core[s]), .epoch(epoch[s]), .link_up(link_up[s]),
       .rx_retrain(rx_retrain[s]), .rx_lanes_locked(rx_lanes_locked[s]), .rx_aligned(rx_aligned[s]),
       .tx_queues_nonempty(tx_queues_nonempty[s]),
@@ -150,12 +153,12 @@ module loopback_tb;
     end
   endtask
 
-  // A fabric endpoint drops READ, FLUSH and WRITE as foreign types without returning their credit,
-  // so each side sends fewer of them than the far pools hold (32 and 24).
-  int foreign_reads [2];
+  // A fabric endpoint drops READ, FLUSH and WRITE as foreign types. The testbench returns the
+  // credit of a dropped READ or FLUSH, and each side sends fewer WRITEs than the far pool holds (24).
   int foreign_writes [2];
   bit single_read [2];
   bit burst;
+  bit malformed_phase;
   int burst_count [2];
 
   // Pools 3 and 4 as a host keeps them: side s sends a READ or FLUSH to port p only with a rate
@@ -203,19 +206,19 @@ module loopback_tb;
       else if (pick < 97) msg_type = MSG_FRONTIER_SET;
       else                msg_type = 4'd7;
     end else begin
-      if (pick < 94)                             msg_type = MSG_WRITE_ACK;
-      else if (pick < 98 && foreign_reads[s] < 16) msg_type = (pick < 96) ? MSG_READ : MSG_FLUSH;
-      else if (pick >= 98 && foreign_writes[s] < 10) msg_type = MSG_WRITE;
-      else                                       msg_type = MSG_WRITE_ACK;
-      if (msg_type == MSG_READ || msg_type == MSG_FLUSH) foreign_reads[s]++;
+      // New reads and flushes take the read crossing, released ones this queue
+      if (pick < 94)                               msg_type = MSG_WRITE_ACK;
+      else if (pick < 98)                          msg_type = (pick < 96) ? MSG_READ : MSG_FLUSH;
+      else if (foreign_writes[s] < 10)             msg_type = MSG_WRITE;
+      else                                         msg_type = MSG_WRITE_ACK;
       if (msg_type == MSG_WRITE) foreign_writes[s]++;
       if (msg_type == MSG_WRITE) cls = CLASS_WRITE;
-      else if (msg_type != MSG_WRITE_ACK) cls = 2'($urandom_range(1));
+      else if (msg_type != MSG_WRITE_ACK) cls = CLASS_RELEASED;
     end
     if (kind_of_link == 1 && msg_type == MSG_WRITE_ACK) requester[1:0] = cls;
 
     // A requester of the far link, now and then one of this link, which the far end must drop
-    wrong_owner = kind_of_link == 0 && !burst && pick < 97 && $urandom_range(99) < 3;
+    wrong_owner = kind_of_link == 0 && !burst && pick < 97 && $urandom_range(99) < (malformed_phase ? 10 : 3);
     if (kind_of_link == 0) requester[5] = wrong_owner ? 1'(s) : 1'(1 - s);
     // Send a short frame of the fence queue instead of a read without rate credit
     if (kind_of_link == 0 && (msg_type == MSG_READ || msg_type == MSG_FLUSH)) begin
@@ -241,21 +244,52 @@ module loopback_tb;
     return m;
   endfunction
 
+  // New reads and flushes of a fabric link by sending side: decide order, each read's number in it,
+  // and the reads decided before each message of the write crossing, all by message number
+  int reads_decided [2];
+  int reads_left [2];
+  int read_order [2][$];
+  int read_number [2][int];
+  int reads_before [2][int];
+  int read_order_checks, hold_checks;
+
+  task automatic forget_read(input int s, input int id);
+    int index [$];
+    index = read_order[s].find_first_index(x) with (x == id);
+    if (index.size() != 0) read_order[s].delete(index[0]);
+    read_number[s].delete(id);
+  endtask
+
   // Traffic generator of side s, one message word a cycle with random gaps
   for (genvar s = 0; s < 2; s++) begin : generator
-    message_t   current;
-    int         index;
-    bit         active;
-    int         far_queue;
-    logic [1:0] current_class;
-    bit         after_reset;
+    message_t    current;
+    int          index;
+    bit          active;
+    int          far_queue;
+    logic [1:0]  current_class;
+    bit          after_reset;
+    int          forward_ids [$];
+    logic [95:0] forward_headers [$];
+    int          read_burst, read_stall;
 
-    // The first cycle after a core reset always offers a word
+    // The first cycle after a core reset always offers a word. A core reset drops the reads that
+    // the slice decided and had not yet pushed into the read crossing, and a whole reset the
+    // crossing as well.
     always @(posedge core_clk[s]) begin
       if (core_reset[s]) begin
         txq_valid[s] <= 1'b0;
         active       <= 1'b0;
         after_reset  <= 1'b1;
+        read_valid[s]  <= 1'b0;
+        read_decide[s] <= 1'b0;
+        foreach (forward_ids[i]) forget_read(s, forward_ids[i]);
+        forward_ids.delete();
+        forward_headers.delete();
+        if (whole_reset[s]) begin
+          read_order[s].delete();
+          read_number[s].delete();
+          reads_before[s].delete();
+        end
       end else begin
         after_reset <= 1'b0;
         if (txq_valid[s] && txq_ready[s]) begin
@@ -284,7 +318,99 @@ module loopback_tb;
             txq_last[s]  <= 1'b0;
             txq_class[s] <= current_class;
             txq_valid[s] <= 1'b1;
+            reads_before[s][int'(current.words[0][31:16])] = reads_decided[s];
           end
+        end
+
+        // Push the head of the slice's forward queue into the read crossing, with random gaps and
+        // now and then a long stall, which lets messages of the write crossing catch up with the
+        // reads decided before them
+        read_decide[s] <= 1'b0;
+        if (read_valid[s] && read_ready[s]) begin
+          void'(forward_ids.pop_front());
+          void'(forward_headers.pop_front());
+        end
+        if (read_stall > 0) read_stall--;
+        else if (KIND == 1 && $urandom_range(3999) == 0) read_stall = $urandom_range(1500, 300);
+        if (!read_valid[s] || read_ready[s]) begin
+          read_valid[s] <= forward_ids.size() != 0 && read_stall == 0 && (KIND == 0 || $urandom_range(3) != 0);
+          if (forward_ids.size() != 0) read_header[s] <= forward_headers[0];
+        end
+
+        // Decide a read or flush now and then, sometimes several in a row, after the message above
+        if (KIND == 1 && send_enable[s] && forward_ids.size() < 16 && (read_burst > 0 || $urandom_range(99) < 3)) begin
+          logic [95:0] header;
+          if (read_burst > 0) read_burst--;
+          else if ($urandom_range(9) == 0) read_burst = $urandom_range(8, 2);
+          next_id++;
+          header         = '0;
+          header[3:0]    = $urandom_range(2) == 0 ? MSG_FLUSH : MSG_READ;
+          header[13:8]   = 6'($urandom);
+          header[31:16]  = 16'(next_id);
+          header[71:32]  = {$urandom, $urandom};
+          read_decide[s] <= 1'b1;
+          forward_ids.push_back(int'(header[31:16]));
+          forward_headers.push_back(header);
+          read_number[s][int'(header[31:16])] = reads_decided[s];
+          read_order[s].push_back(int'(header[31:16]));
+          reads_decided[s]++;
+        end
+      end
+    end
+
+    // New frames at the sender: reads leave in decide order, and a message of the write crossing
+    // only after every read decided before it reached the crossing writer
+    always @(posedge tx_clk[s]) begin
+      if (KIND == 1 && !tx_reset[s] && side[s].endpoint.sender.stage2.valid && side[s].endpoint.sender.stage2.kind == 2'd2 &&
+          side[s].endpoint.sender.stage2.first && !side[s].endpoint.sender.stage2.replay) begin
+        int id;
+        id = int'(side[s].endpoint.sender.word[31:16]);
+        if (read_number[s].exists(id)) begin
+          read_order_checks++;
+          check(read_order[s].size() != 0 && read_order[s][0] == id,
+                $sformatf("side %0d read %0d leaves in decide order (oldest waiting %0d)", s, id,
+                          read_order[s].size() != 0 ? read_order[s][0] : -1));
+          forget_read(s, id);
+          reads_left[s]++;
+        end else if (reads_before[s].exists(id)) begin
+          hold_checks++;
+          check(read_order[s].size() == 0 || read_number[s][read_order[s][0]] >= reads_before[s][id],
+                $sformatf("side %0d message %0d leaves before read %0d, which was decided before it", s, id,
+                          read_order[s].size() != 0 ? read_order[s][0] : -1));
+          reads_before[s].delete(id);
+        end
+      end
+    end
+  end
+
+  // The far end of a fabric link is a memory node, which returns the credit of every READ and
+  // FLUSH. The far fabric endpoint here drops them as foreign types, so the testbench adds each
+  // one to its committed and popped counts of pool 0, as a WRITE_ACK would be.
+  if (KIND == 1) begin : read_credit_return
+    for (genvar f = 0; f < 2; f++) begin : far
+      int dropped_reads, popped_reads;
+      bit drop_seen;
+
+      always @(posedge rx_clk[f]) begin
+        drop_seen = side[f].endpoint.commit.drop_now && side[f].endpoint.commit.frame_type inside {MSG_READ, MSG_FLUSH};
+      end
+
+      always @(negedge rx_clk[f] or posedge whole_reset[f]) begin
+        if (whole_reset[f]) begin
+          dropped_reads = 0;
+        end else if (drop_seen) begin
+          side[f].endpoint.committed_credit[0] = side[f].endpoint.committed_credit[0] + 12'd1;
+          dropped_reads++;
+          drop_seen = 1'b0;
+        end
+      end
+
+      always @(negedge core_clk[f] or posedge whole_reset[f]) begin
+        if (whole_reset[f]) begin
+          popped_reads = 0;
+        end else if (popped_reads != dropped_reads && !side[f].endpoint.core_link_reset) begin
+          side[f].endpoint.fabric_grants.popped_total[0] = side[f].endpoint.fabric_grants.popped_total[0] + 12'd1;
+          popped_reads++;
         end
       end
     end
@@ -723,6 +849,9 @@ module loopback_tb;
 
       // Wait for the payload of the last WRITE headers too
       for (int s = 0; s < 2; s++) for (int p = 0; p < 2; p++) left += payload_tail[s][p] != payload_head[s][p];
+
+      // and for every read of the read crossings to leave
+      for (int s = 0; s < 2; s++) left += read_order[s].size();
     end while (left != 0 && waited < 400000);
     check(left == 0, $sformatf("%0d messages still expected after %s", left, what));
     $display("%0t ps: drained after %s: sent %0d/%0d, received %0d/%0d, skipped %0d/%0d", $time, what,
@@ -875,6 +1004,7 @@ module loopback_tb;
     next_id         = 0;
     pool_size       = KIND == 0 ? '{16, 16} : '{24, 24};
     cut_header      = '1;
+    read_header     = '0;
     epoch           = '0;
     host_mark       = '{2'd0, 2'd0};
     rate_gate       = KIND == 0;
@@ -917,8 +1047,10 @@ module loopback_tb;
       marks_popped    = '{'{0, 0}, '{0, 0}};
       reads_published = '{'{0, 0}, '{0, 0}};
       marks_published = '{'{0, 0}, '{0, 0}};
-      send_enable = '{1, 1};
+      send_enable     = '{1, 1};
+      malformed_phase = 1'b1;
       wait_ns(30000);
+      malformed_phase = 1'b0;
       wait_quiet();
       for (int s = 0; s < 2; s++) begin
         $display("%0t ps: side %0d: %0d malformed frames sent to it, %0d counted", $time, s,
@@ -1156,6 +1288,11 @@ module loopback_tb;
     check(KIND != 0 || (rate_checks > 100 && priority_checks > 100), "grant and priority checks ran");
     check(control_checks > 100 && align_checks > 10, "control column checks ran");
     check(KIND == 0 || control_read_checks > 100, "control column checks with a read waiting ran");
+    if (KIND == 1) begin
+      $display("%0d and %0d reads and flushes left through the read crossings, %0d in order and %0d messages of the write crossings after them checked",
+               reads_left[0], reads_left[1], read_order_checks, hold_checks);
+      check(reads_left[0] > 200 && reads_left[1] > 200 && hold_checks > 1000, "read order checks ran");
+    end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "loopback testbench failed");
     $finish;
