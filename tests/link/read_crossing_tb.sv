@@ -57,7 +57,10 @@ module read_crossing_tb;
   logic               read_valid, read_ready, read_decide;
   logic [95:0]        read_header;
   logic               link_up, partner_link_up;
-  logic [2:0]         partner_rxq_valid, partner_rxq_ready;
+  logic [2:0]         partner_lane_valid, partner_lane_ready, partner_lane_long;
+  logic [2:0][95:0]   partner_lane_header;
+  logic [1:0]         partner_payload_valid, partner_payload_ready, partner_payload_last;
+  logic [1:0][63:0]   partner_payload_data;
   logic [8:0][11:0]   partner_grant;
 
   link_endpoint #(.KIND(1)) dut (
@@ -78,7 +81,10 @@ module read_crossing_tb;
     .rx_clk(tx_clk), .rx_reset(partner_rx_reset), .rx_bits(partner_rx_bits),
     .tx_clk(partner_tx_clk), .tx_reset(partner_tx_reset), .tx_bits(partner_tx_bits),
     .core_clk(partner_core_clk), .core_reset(partner_core_reset),
-    .rxq_valid(partner_rxq_valid), .rxq_ready(partner_rxq_ready), .rxq_data(), .rxq_last(),
+    .rxq_valid(), .rxq_ready(3'b000), .rxq_data(), .rxq_last(),
+    .lane_valid(partner_lane_valid), .lane_ready(partner_lane_ready), .lane_header(partner_lane_header),
+    .lane_long(partner_lane_long), .payload_valid(partner_payload_valid), .payload_ready(partner_payload_ready),
+    .payload_data(partner_payload_data), .payload_last(partner_payload_last), .epoch(2'b00),
     .txq_valid(1'b0), .txq_ready(), .txq_data('0), .txq_last(1'b0), .txq_class(2'b00),
     .read_valid(1'b0), .read_ready(), .read_header('0), .read_decide(1'b0),
     .grant_total_core(partner_grant), .link_up(partner_link_up),
@@ -124,7 +130,7 @@ module read_crossing_tb;
     m.length = kind == WRITE ? LONG_WORDS : SHORT_WORDS;
     line     = {8'($urandom), 32'(id)};
     m.words  = '0;
-    m.words[0] = {16'(id), 2'b00, 6'($urandom), 4'h0, msg_type};
+    m.words[0] = {16'(id), 3'b000, 5'($urandom), 4'h0, msg_type};
     m.words[1] = line[31:0];
     m.words[2] = {kind == NEW_READ ? 24'h0 : {2'b00, 22'($urandom)}, line[39:32]};
     for (int w = 3; w < m.length; w++) m.words[w] = $urandom;
@@ -281,7 +287,8 @@ module read_crossing_tb;
       if (12'(target - partner_grant[p]) != '0 && 12'(target - partner_grant[p]) < 12'd2048) partner_grant[p] <= target;
     end
     for (int p = 2; p < 9; p++) partner_grant[p] <= 12'(p);
-    partner_rxq_ready <= {$urandom_range(4) != 0, $urandom_range(4) != 0, $urandom_range(4) != 0};
+    partner_lane_ready <= {$urandom_range(4) != 0, $urandom_range(4) != 0, $urandom_range(4) != 0};
+    payload_draw       <= {$urandom_range(4) != 0, $urandom_range(4) != 0};
   end
 
   // Sender output: every new frame in the order in which it starts on the wire
@@ -339,7 +346,50 @@ module read_crossing_tb;
       end
     end
     messages.delete(id);
+
+    // Expect the frame at the far end, in the lane of its port
+    arriving[port_of({frame[2][7:0], frame[1]})].push_back(frame);
   endtask
+
+  // Far end: every frame that left reaches the header lane of its port once and in order, and a
+  // WRITE's payload follows it in the payload queue. Payload is popped only once its header is.
+  logic [18:0][31:0] arriving [2][$];
+  logic [63:0]       payload_owed [2][$];
+  int                payload_owed_count [2];
+  logic [1:0]        payload_draw;
+  int                arrived, payload_checked;
+
+  for (genvar p = 0; p < 2; p++) begin : partner_payload
+    assign partner_payload_ready[p] = payload_draw[p] && payload_owed_count[p] != 0;
+  end
+
+  always @(posedge partner_core_clk) begin
+    check(!partner_lane_valid[2], "nothing reaches the fence lane");
+    for (int q = 0; q < 2; q++) begin
+      if (partner_lane_valid[q] && partner_lane_ready[q]) begin
+        logic [18:0][31:0] expected;
+        expected = '1;
+        if (arriving[q].size() != 0) expected = arriving[q].pop_front();
+        check(partner_lane_header[q] == expected[2:0] && partner_lane_long[q] == is_long(expected[0][3:0]),
+              $sformatf("far end lane %0d header %h long %0d, expected %h", q, partner_lane_header[q],
+                        partner_lane_long[q], expected[2:0]));
+        if (partner_lane_long[q]) begin
+          for (int k = 0; k < 8; k++) payload_owed[q].push_back({expected[4 + 2*k], expected[3 + 2*k]});
+          payload_owed_count[q] += 8;
+        end
+        arrived++;
+      end
+      if (partner_payload_valid[q] && partner_payload_ready[q]) begin
+        logic [63:0] word;
+        word = payload_owed[q].pop_front();
+        payload_owed_count[q]--;
+        check(partner_payload_data[q] == word && partner_payload_last[q] == (payload_owed_count[q] % 8 == 0),
+              $sformatf("far end payload queue %0d word %h last %0d, expected %h", q, partner_payload_data[q],
+                        partner_payload_last[q], word));
+        payload_checked++;
+      end
+    end
+  end
 
   // Internal rules, checked every cycle and counted once at the end
   int  equivalence_faults, gray_faults, early_count_faults, distance_faults, reload_faults;
@@ -447,11 +497,15 @@ module read_crossing_tb;
   task automatic drain(input string what);
     int waited;
     waited = 0;
-    while (messages.num() != 0 && waited < 200000) begin
+    while ((messages.num() != 0 || arriving[0].size() != 0 || arriving[1].size() != 0 || payload_owed_count[0] != 0 ||
+            payload_owed_count[1] != 0) && waited < 200000) begin
       wait_ns(500);
       waited += 500;
     end
     check(messages.num() == 0, $sformatf("%0d messages still expected after %s", messages.num(), what));
+    check(arriving[0].size() + arriving[1].size() == 0 && payload_owed_count[0] + payload_owed_count[1] == 0,
+          $sformatf("%0d frames and %0d payload words still expected at the far end after %s",
+                    arriving[0].size() + arriving[1].size(), payload_owed_count[0] + payload_owed_count[1], what));
     progress({"drained after ", what});
   endtask
 
@@ -532,6 +586,8 @@ module read_crossing_tb;
           $sformatf("traffic of every kind left (%0d reads, %0d writes, %0d released reads)", left_reads, left_writes,
                     left_released));
     check(order_faults == 0, $sformatf("no message of the write crossing left before an earlier read (%0d did)", order_faults));
+    $display("%0d frames and %0d payload words checked at the far end", arrived, payload_checked);
+    check(arrived > 300 && payload_checked > 800, "the far end received enough frames and payload");
     check(equivalence_faults == 0, $sformatf("release a cycle ahead equals the compare on the counts (%0d cycles differ)",
                                              equivalence_faults));
     check(distance_faults == 0, $sformatf("at most 34 reads between the decided and the freed count (%0d cycles over)",
