@@ -16,6 +16,7 @@ module tracker_overflow #(
   output logic [11:0]      held_node,
   input  logic [11:0]      search_node,
   output logic             node_hit,
+  output logic [39:0]      node_line,
 
   // whether the slot taken for reinsertion is still on the list, and the end of
   // that reinsertion at the commit stage
@@ -88,9 +89,11 @@ module tracker_overflow #(
   always_comb begin
     line_node = '0;
     held_node = '0;
+    node_line = '0;
     for (int i = 0; i < SLOTS; i++) begin
       if (line_found[i]) line_node |= slot_node[i];
       if (held_found[i]) held_node |= slot_node[i];
+      if (node_found[i]) node_line |= slot_line[i];
     end
   end
 

@@ -136,6 +136,7 @@ module tracker_slice
 
   typedef struct packed {
     op_kind_t    kind;
+    logic        unlink;
     logic        writer;
     logic [10:0] bucket;
     request_t    request;
@@ -235,6 +236,15 @@ module tracker_slice
   // A line key leaves out the bits that its bucket already fixes.
   function automatic logic [28:0] key_of(input logic [27:0] upper, input logic low);
     return {upper, low};
+  endfunction
+
+  // The line of a key in its bucket, the inverse of the bucket hash
+  function automatic logic [39:0] line_of_key(input logic [28:0] key, input logic [10:0] bucket);
+    logic [39:0] line;
+    line[39:12] = key[28:1];
+    line[0]     = key[0];
+    line[11:1]  = bucket ^ line[22:12] ^ line[33:23] ^ {5'b0, line[39:34]};
+    return line;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -419,9 +429,12 @@ module tracker_slice
   logic [3:0]   finished_class [2];
   logic       read_reserve;
 
-  // release engine, which holds the bucket of the line it examines
+  // release engine, which holds the line it examines
   logic        engine_active;
   logic [10:0] engine_bucket;
+  logic [39:0] engine_line;
+  logic [28:0] engine_key;
+  logic        engine_urgent;
   commit_t     engine_commit;
   node_word_t  engine_node;
   logic        engine_live_zero;
@@ -436,6 +449,7 @@ module tracker_slice
   logic [11:0] overflow_held_node;
   logic [11:0] overflow_search_node;
   logic        overflow_node_hit;
+  logic [39:0] overflow_node_line;
   logic        overflow_verify_hit;
   logic        overflow_add;
   logic        overflow_remove;
@@ -482,6 +496,11 @@ module tracker_slice
 
   logic        turn_request;
 
+  // unlink of a node that the release engine emptied
+  logic        unlink_valid;
+  logic        unlink_pending;
+  logic        unlink_parity;
+
   // side queue of requests that wait at issue, with the age of every pair of slots
   logic [SIDE_DEPTH-1:0] side_valid;
   request_t              side_request [SIDE_DEPTH];
@@ -505,12 +524,15 @@ module tracker_slice
   logic        issue_ends_on_miss;
 
   always_comb begin
-    issue_pending = held_pending || ack_hold_pending || reinsert_pending;
+    issue_pending = held_pending || ack_hold_pending || unlink_pending || reinsert_pending;
     if (held_pending) begin
       issue_parity = held_parity;
       issue_writer = held_request.kind == KIND_WRITE;
     end else if (ack_hold_pending) begin
       issue_parity = ack_hold_parity;
+      issue_writer = 1'b1;
+    end else if (unlink_pending) begin
+      issue_parity = unlink_parity;
       issue_writer = 1'b1;
     end else begin
       issue_parity = reinsert_parity;
@@ -571,8 +593,8 @@ module tracker_slice
   // The check is made at I0, in the cycle of the bucket read, against the operations in
   // flight, and registered. A bucket word written in the cycle of its read is never
   // relied upon, so every operation on the bucket of a writer at C7 waits.
-  function automatic logic table_conflicts(input logic [10:0] bucket, input logic [28:0] key, input logic known,
-                                           input logic writer);
+  function automatic logic flight_conflicts(input logic [10:0] bucket, input logic [28:0] key, input logic known,
+                                            input logic writer);
     logic found;
     found = 1'b0;
     for (int k = 0; k < FLIGHT; k++)
@@ -580,8 +602,15 @@ module tracker_slice
                                     known, writer))
         found = 1'b1;
     if (flight_valid[10] && flight_writer[10] && flight_bucket[10] == bucket) found = 1'b1;
-    if (engine_active && engine_bucket == bucket) found = 1'b1;
     return found;
+  endfunction
+
+  // The release engine holds the line that it examines, and an acknowledgment, whose
+  // line is not known at issue, its whole bucket.
+  function automatic logic table_conflicts(input logic [10:0] bucket, input logic [28:0] key, input logic known,
+                                           input logic writer);
+    return flight_conflicts(bucket, key, known, writer)
+           || (engine_active && engine_bucket == bucket && (!known || key == engine_key));
   endfunction
 
   // Only one walk context may hold a writer, so that a read never waits behind two long
@@ -631,6 +660,8 @@ module tracker_slice
   logic                  last_go;
   logic                  last_waits;
   logic                  side_writer_waits;
+  logic                  unlink_hazard;
+  logic                  unlink_meets;
 
   logic [28:0] new_key;
   logic [28:0] reinsert_key;
@@ -648,6 +679,8 @@ module tracker_slice
     new_hazard      <= conflicts(bucket_of(req_line), new_key, 1'b1, req_kind == KIND_WRITE);
     ack_hazard      <= conflicts(ack_hold_bucket, 29'd0, 1'b0, 1'b1);
     reinsert_hazard <= conflicts(reinsert_bucket, reinsert_key, 1'b1, 1'b1);
+    unlink_hazard   <= flight_conflicts(engine_bucket, 29'd0, 1'b0, 1'b1) || writer_walking;
+    unlink_meets    <= meets_checked(engine_bucket, 29'd0, 1'b0, 1'b1);
     for (int i = 0; i < SIDE_DEPTH; i++)
       side_conflict[i] <= table_conflicts(side_bucket[i], side_key[i], 1'b1, side_request[i].kind == KIND_WRITE);
     side_writer_waits <= side_chosen.kind == KIND_WRITE && writer_walking;
@@ -677,6 +710,7 @@ module tracker_slice
   always_comb begin
     if (held_pending)          issue_hazard = held_refused;
     else if (ack_hold_pending) issue_hazard = ack_hazard || (ack_meets && last_go);
+    else if (unlink_pending)   issue_hazard = unlink_hazard || (unlink_meets && last_go);
     else                       issue_hazard = reinsert_hazard || (reinsert_meets && last_go);
   end
 
@@ -688,7 +722,7 @@ module tracker_slice
   logic        node_on_overflow;
 
   assign overflow_search_line = req_line;
-  assign overflow_search_node = ack_hold_node;
+  assign overflow_search_node = unlink_valid ? engine_record.node : ack_hold_node;
   assign line_on_overflow     = held_fresh ? overflow_line_hit : overflow_held_hit;
   assign line_overflow_node   = held_fresh ? overflow_line_node : overflow_held_node;
   assign node_on_overflow     = overflow_node_hit;
@@ -697,7 +731,7 @@ module tracker_slice
     issue_operation = '0;
     issue_mode      = MODE_NONE;
     issue_key       = key_of(held_request.line[39:12], held_request.line[0]);
-    issue_target       = ack_hold_node;
+    issue_target       = unlink_pending ? engine_record.node : ack_hold_node;
     issue_ends_on_miss = held_pending && held_request.kind != KIND_WRITE && !line_on_overflow;
     if (held_pending) begin
       issue_operation.kind          = OP_PROBE;
@@ -716,6 +750,17 @@ module tracker_slice
       issue_operation.ordinal       = ack_hold_ordinal;
       issue_operation.overflow_hit  = node_on_overflow;
       issue_operation.overflow_node = ack_hold_node;
+      issue_operation.request.line  = overflow_node_line;
+      issue_mode                    = node_on_overflow ? MODE_NONE : MODE_NODE;
+    end else if (unlink_pending) begin
+      issue_operation.kind          = OP_ACK;
+      issue_operation.unlink        = 1'b1;
+      issue_operation.writer        = 1'b1;
+      issue_operation.bucket        = engine_bucket;
+      issue_operation.node          = engine_record.node;
+      issue_operation.overflow_hit  = node_on_overflow;
+      issue_operation.overflow_node = engine_record.node;
+      issue_operation.request.line  = engine_line;
       issue_mode                    = node_on_overflow ? MODE_NONE : MODE_NODE;
     end else begin
       issue_operation.kind         = OP_REINSERT;
@@ -742,12 +787,19 @@ module tracker_slice
   logic       take_request;
 
   // An acknowledgment or reinsertion is not chosen while the other context holds a
-  // writer, because it would only be refused.
+  // writer, because it would only be refused. An acknowledgment also waits while another
+  // is on its way to C5 or the release engine is busy, so that every acknowledgment that
+  // finds its node stalled finds the engine free. The engine's unlink takes the
+  // acknowledgments' turn.
   logic other_writer;
+  logic ack_flying;
+  logic unlink_want;
 
   assign context_idle  = parity ? !walk_busy[1] : !walk_busy[0];
   assign other_writer  = parity ? walk_busy[0] && walk_operation[0].writer : walk_busy[1] && walk_operation[1].writer;
-  assign ack_want      = ack_hold_valid && !ack_hold_pending && !other_writer;
+  assign unlink_want   = unlink_valid && !unlink_pending && !other_writer;
+  assign ack_want      = (ack_hold_valid && !ack_hold_pending && !other_writer && !ack_flying && !engine_active)
+                         || unlink_want;
   assign reinsert_want = reinsert_valid && !reinsert_pending && (!other_writer || reinsert_urgent);
 
   // Take a request only while the side queue keeps a slot for it beside the request at
@@ -768,8 +820,9 @@ module tracker_slice
   logic side_can_go;
   logic side_pick_writer;
 
-  assign side_pick_writer = side_chosen.kind == KIND_WRITE;
   logic read_ack;
+
+  assign side_pick_writer = side_chosen.kind == KIND_WRITE;
 
   assign request_held_back = take_pressure || (req_kind == KIND_WRITE && entry_pressure);
 
@@ -790,7 +843,7 @@ module tracker_slice
                            && (reinsert_urgent || (!new_wanted && !side_can_go && !ack_want));
 
   assign bucket_read_index = read_new ? bucket_of(req_line) : read_side ? side_chosen_bucket
-                           : read_ack ? ack_hold_bucket : reinsert_bucket;
+                           : read_ack ? (unlink_want ? engine_bucket : ack_hold_bucket) : reinsert_bucket;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -979,6 +1032,7 @@ module tracker_slice
   logic        walk_found_last [2];
   logic        walk_hit       [2];
   logic [11:0] walk_hit_node  [2];
+  logic [28:0] walk_hit_key   [2];
   logic [11:0] walk_predecessor [2];
   logic        walk_predecessor_is_bucket [2];
   logic [11:0] walk_head      [2];
@@ -1024,6 +1078,7 @@ module tracker_slice
       .finished                   (walk_finished[i]),
       .hit                        (walk_hit[i]),
       .hit_node                   (walk_hit_node[i]),
+      .hit_key                    (walk_hit_key[i]),
       .predecessor                (walk_predecessor[i]),
       .predecessor_is_bucket      (walk_predecessor_is_bucket[i]),
       .found_last                 (walk_found_last[i]),
@@ -1228,6 +1283,9 @@ module tracker_slice
     always_ff @(posedge clk) begin
       if (walk_take[i]) begin
         finished_operation[i]             <= walk_operation[i];
+        // an acknowledgment learns its line from the word that points to its node
+        if (walk_operation[i].kind == OP_ACK && !walk_operation[i].overflow_hit)
+          finished_operation[i].request.line <= line_of_key(walk_hit_key[i], walk_operation[i].bucket);
         finished_hit[i]                   <= walk_hit[i];
         finished_hit_node[i]              <= walk_hit_node[i];
         finished_predecessor[i]           <= walk_predecessor[i];
@@ -1288,7 +1346,7 @@ module tracker_slice
     logic take1;
     take0 = finished_valid[0] && context_allowed[0];
     take1 = finished_valid[1] && context_allowed[1];
-    commit_take   = (take0 || take1) && !engine_active;
+    commit_take   = (take0 || take1) && !engine_urgent;
     commit_select = finished_older ? take1 : !take0;
   end
 
@@ -1305,6 +1363,21 @@ module tracker_slice
     ack_entering = commit_take && selected.kind == OP_ACK;
     for (int s = 1; s <= 4; s++)
       if (commit_valid[s] && commit[s].operation.kind == OP_ACK) ack_entering = 1'b1;
+  end
+
+  // acknowledgments and unlinks from I1 to C5
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ack_flying <= 1'b0;
+    end else begin
+      ack_flying <= ack_hold_pending || unlink_pending;
+      for (int i = 0; i < 2; i++) begin
+        if (walk_busy[i] && walk_operation[i].kind == OP_ACK) ack_flying <= 1'b1;
+        if (finished_valid[i] && finished_operation[i].kind == OP_ACK) ack_flying <= 1'b1;
+      end
+      for (int s = 1; s <= 5; s++)
+        if (commit_valid[s] && commit[s].operation.kind == OP_ACK) ack_flying <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1513,7 +1586,7 @@ module tracker_slice
         result_node_word.live = ack_balance[12:0];
       end
     endcase
-    result_free_base     = commit[5].operation.kind == OP_RELEASE ? node_current.head
+    result_free_base     = commit[5].operation.kind == OP_RELEASE || commit[5].operation.unlink ? node_current.head
                            : commit[5].operation.ordinal + 12'd1;
     result_segment_count = {1'b0, ack_distance} + 13'd1;
 
@@ -1543,21 +1616,26 @@ module tracker_slice
   // decisions
   logic op_probe;
   logic op_ack;
+  logic op_unlink;
   logic op_reinsert;
   logic ack_frees;
-  logic release_frees;
+  logic unlink_frees;
+  logic release_empties;
   logic node_frees;
   logic reinsert_fits;
 
-  assign op_probe      = commit_valid[5] && commit[5].operation.kind == OP_PROBE;
-  assign op_ack        = commit_valid[5] && commit[5].operation.kind == OP_ACK;
-  assign op_reinsert   = commit_valid[5] && commit[5].operation.kind == OP_REINSERT;
-  assign ack_frees     = op_ack && ack_live && ack_empty && (commit[5].operation.overflow_hit || commit[5].found);
-  assign reinsert_fits = op_reinsert && overflow_verify_hit && commit[5].bucket_word.count < 4'd8;
-  assign release_frees = op_release && node_current_empty
-                         && (commit[5].head_empty || (commit[5].head_last && !release_write))
-                         && (commit[5].operation.overflow_hit || commit[5].found);
-  assign node_frees    = ack_frees || release_frees;
+  // The engine's unlink frees its node only if the node is still found empty and idle.
+  assign op_probe        = commit_valid[5] && commit[5].operation.kind == OP_PROBE;
+  assign op_ack          = commit_valid[5] && commit[5].operation.kind == OP_ACK && !commit[5].operation.unlink;
+  assign op_unlink       = commit_valid[5] && commit[5].operation.kind == OP_ACK && commit[5].operation.unlink;
+  assign op_reinsert     = commit_valid[5] && commit[5].operation.kind == OP_REINSERT;
+  assign ack_frees       = op_ack && ack_live && ack_empty && (commit[5].operation.overflow_hit || commit[5].found);
+  assign unlink_frees    = op_unlink && !node_current_bad && !node_current_writes && !node_current.stalled
+                           && !node_current.resend && (commit[5].operation.overflow_hit || commit[5].found);
+  assign reinsert_fits   = op_reinsert && overflow_verify_hit && commit[5].bucket_word.count < 4'd8;
+  assign release_empties = op_release && node_current_empty
+                           && (commit[5].head_empty || (commit[5].head_last && !release_write));
+  assign node_frees      = ack_frees || unlink_frees;
 
   always_comb begin
     result_stall           = op_probe && (!probe_write || (commit[5].line_hit && line_busy));
@@ -1583,28 +1661,57 @@ module tracker_slice
   // ---------------------------------------------------------------------------
   // Release engine. An acknowledgment that finds its node stalled hands the node word
   // it writes to the engine, which examines the line's list one record at a time. The
-  // engine holds the bucket from the acknowledgment's C5 to its last step, and the
-  // commit stage takes nothing meanwhile, so no record of the line can be on its way
-  // to the stall queue and each step finds C5 free for itself.
+  // engine holds the line from the acknowledgment's C5 until its examination ends or
+  // its unlink issues, so no request of the line is taken meanwhile. It waits only for
+  // the records that were on their way to the stall queue when it started, holding
+  // back later ones, and injects each step into C5 in a cycle that C4 leaves free.
 
-  typedef enum logic [1:0] { ENGINE_IDLE, ENGINE_DRAIN, ENGINE_LOAD, ENGINE_STEP } engine_state_t;
+  typedef enum logic [2:0] { ENGINE_IDLE, ENGINE_DRAIN, ENGINE_LOAD, ENGINE_STEP, ENGINE_UNLINK } engine_state_t;
 
   engine_state_t engine_state;
   commit_t       engine_record;
   logic          engine_start;
   logic          engine_drained;
+  logic [4:0]    stall_pushed;
+  logic [4:0]    stall_popped;
+  logic [4:0]    engine_snapshot;
+  logic          stall_hold;
 
   assign engine_start   = op_ack && ack_live && node_current.stalled;
   assign engine_active  = engine_state != ENGINE_IDLE;
   assign engine_bucket  = engine_record.operation.bucket;
+  assign engine_line    = engine_record.operation.request.line;
+  assign engine_key     = key_of(engine_line[39:12], engine_line[0]);
 
-  // wait for the records of earlier stalls to reach the stall queue
-  assign engine_drained = !commit_valid[1] && !commit_valid[2] && !commit_valid[3] && !commit_valid[4]
-                          && !commit_valid[5] && !store_stall && !stall_valid && stall_idle;
+  // count the records pushed into the stall output queue and those the stall queue took
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stall_pushed <= '0;
+      stall_popped <= '0;
+    end else begin
+      stall_pushed <= stall_pushed + 5'(store_stall);
+      stall_popped <= stall_popped + 5'(stall_valid && stall_ready);
+    end
+  end
 
+  // Records after the snapshot stay in the stall output queue until the engine is done,
+  // and the examination starts once the stall queue has appended the last one before it.
+  assign stall_hold     = engine_active && stall_popped == engine_snapshot;
+  assign engine_drained = stall_popped == engine_snapshot && stall_idle;
+
+  // A step that has waited eight cycles for C4 to be free stops the commit stage from
+  // taking new operations until it is in.
+  logic [2:0] engine_waited;
+
+  always_ff @(posedge clk) begin
+    if (reset || engine_state != ENGINE_LOAD || engine_inject) engine_waited <= '0;
+    else if (head_ready && release_room && !engine_urgent)    engine_waited <= engine_waited + 3'd1;
+  end
+
+  assign engine_urgent  = engine_waited == '1;
   assign examine_start  = engine_state == ENGINE_DRAIN && engine_drained;
   assign examine_node   = engine_record.node;
-  assign engine_inject  = engine_state == ENGINE_LOAD && head_ready && release_room;
+  assign engine_inject  = engine_state == ENGINE_LOAD && head_ready && release_room && !commit_valid[4];
   assign head_pop       = release_now;
   assign examine_end    = engine_state == ENGINE_STEP && !release_continue;
 
@@ -1622,7 +1729,9 @@ module tracker_slice
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      engine_state <= ENGINE_IDLE;
+      engine_state   <= ENGINE_IDLE;
+      unlink_valid   <= 1'b0;
+      unlink_pending <= 1'b0;
     end else begin
       unique case (engine_state)
         ENGINE_IDLE: begin
@@ -1631,6 +1740,7 @@ module tracker_slice
             engine_record.operation.kind <= OP_RELEASE;
             engine_node                  <= result_node_word;
             engine_live_zero             <= ack_balance[12:0] == '0;
+            engine_snapshot              <= stall_pushed + 5'(store_stall);
             engine_state                 <= ENGINE_DRAIN;
           end
         end
@@ -1641,12 +1751,29 @@ module tracker_slice
             engine_node      <= result_node_word;
             engine_live_zero <= node_current_empty && !release_write;
             engine_state     <= ENGINE_LOAD;
+          end else if (release_empties) begin
+            unlink_valid <= 1'b1;
+            engine_state <= ENGINE_UNLINK;
           end else begin
+            engine_state <= ENGINE_IDLE;
+          end
+        end
+        ENGINE_UNLINK: begin
+          if (unlink_pending && issue_go) begin
+            unlink_valid <= 1'b0;
             engine_state <= ENGINE_IDLE;
           end
         end
         default: engine_state <= ENGINE_IDLE;
       endcase
+
+      // issue of the unlink in the acknowledgments' turn
+      if (choose_ack && unlink_want) begin
+        unlink_pending <= 1'b1;
+        unlink_parity  <= parity;
+      end else begin
+        unlink_pending <= 1'b0;
+      end
     end
   end
 
@@ -1791,6 +1918,7 @@ module tracker_slice
     .held_node        (overflow_held_node),
     .search_node      (overflow_search_node),
     .node_hit         (overflow_node_hit),
+    .node_line        (overflow_node_line),
     .taken_held       (overflow_verify_hit),
     .taken_done       (op_reinsert),
     .commit_node      (commit[5].node),
@@ -1904,7 +2032,7 @@ module tracker_slice
       endcase
 
       // issue of the held acknowledgment
-      if (choose_ack) begin
+      if (choose_ack && !unlink_want) begin
         ack_hold_pending <= 1'b1;
         ack_hold_parity  <= parity;
       end else if (ack_hold_pending) begin
@@ -2429,13 +2557,17 @@ module tracker_slice
 
   assign forward_write_pop = fwd_valid && fwd_ready;
 
+  logic stall_queued;
+
+  assign stall_valid = stall_queued && !stall_hold;
+
   tracker_fifo #(.WIDTH($bits(stall_t)), .DEPTH(STALL_DEPTH)) u_stall (
     .clk              (clk),
     .reset            (reset),
     .push             (store_stall),
     .push_data        (store_stall_data),
     .pop              (stall_valid && stall_ready),
-    .out_valid        (stall_valid),
+    .out_valid        (stall_queued),
     .out_data         (stall_head),
     .next_data        (),
     .count            ()

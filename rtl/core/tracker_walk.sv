@@ -37,6 +37,7 @@ module tracker_walk (
   output logic        finished,
   output logic        hit,
   output logic [11:0] hit_node,
+  output logic [28:0] hit_key,
   output logic [11:0] predecessor,
   output logic        predecessor_is_bucket,
   output logic        found_last,
@@ -79,6 +80,7 @@ module tracker_walk (
   logic        candidate_q;
   logic [11:0] word_pointer_q;
   logic [28:0] word_key_q;
+  logic [28:0] matched_key;
 
   // word under evaluation
   logic [11:0] word_pointer;
@@ -162,6 +164,7 @@ module tracker_walk (
   assign hit               = clean_q && !broken && (mode == MODE_KEY ? match_q : own_phase || (match_q && last_q));
   assign found_last        = !own_phase;
   assign hit_node          = word_pointer_q;
+  assign hit_key           = own_phase ? matched_key : word_key_q;
   assign own_next          = word_pointer_q;
   assign own_key           = word_key_q;
   assign ecc_corrected     = state == CHECK && !clean_q && !fault_uncorrectable;
@@ -247,6 +250,7 @@ module tracker_walk (
       if (match_q) begin
         predecessor           <= current_node;
         predecessor_is_bucket <= position == '0;
+        matched_key           <= word_key_q;
       end
 
       if (enter_own) begin

@@ -199,6 +199,8 @@ module tb_tracker_dev;
     end
   end
 
+  longint ack_taken_cycle = 0;
+
   initial begin : ack_driver
     forever begin
       @(negedge clk);
@@ -206,7 +208,10 @@ module tb_tracker_dev;
         ack_valid = 1'b1;
         ack_tag   = ack_queue[0];
         #1;
-        if (ack_ready) void'(ack_queue.pop_front());
+        if (ack_ready) begin
+          void'(ack_queue.pop_front());
+          ack_taken_cycle = cycle;
+        end
       end else begin
         ack_valid = 1'b0;
       end
@@ -1069,6 +1074,66 @@ module tb_tracker_dev;
           $sformatf("freed nodes reused only after 64 cycles (%0d early)", early_reuses));
   endtask
 
+  // The release engine examines a line while other lines keep stalling, and steps
+  // through a long list at about one record every three cycles.
+  task automatic test_release_engine();
+    logic [39:0] line;
+    logic [39:0] other;
+    logic [21:0] read_key;
+    logic [21:0] keys[$];
+    longint      start;
+    int          other_stalls;
+    $display("test: release engine snapshot and step rate");
+    restart();
+    line  = line_in_bucket(11'd600, 28'hF000);
+    other = line_in_bucket(11'd601, 28'hF001);
+    queue_request(KIND_WRITE, line);
+    queue_request(KIND_WRITE, other);
+    drain("writes of two lines");
+    queue_request(KIND_READ, line);
+    read_key = last_key;
+    drain("read stalled behind its write");
+
+    // Reads of the other line stall throughout the examination. The stall queue takes
+    // nothing for a while, so that eight of their records are still on their way when
+    // the engine starts and more follow them.
+    hold_stall = 1;
+    for (int i = 0; i < 8; i++) queue_request(KIND_READ, other);
+    while (request_queue.size() != 0) @(posedge clk);
+    queue_ack(lines[line].queue[0].tag);
+    for (int i = 0; i < 20; i++) queue_request(KIND_READ, other);
+    while (ack_queue.size() != 0) @(posedge clk);
+    wait_cycles(30);
+    hold_stall = 0;
+    start = cycle;
+    while (!forward_cycle.exists(read_key) && cycle - start < 2000) @(posedge clk);
+    other_stalls = 0;
+    foreach (stall_cycle[k]) if (stall_cycle[k] > start && stall_cycle[k] < forward_cycle[read_key]) other_stalls++;
+    $display("  read released %0d cycles after the stall queue resumed, %0d stalls of another line meanwhile",
+             forward_cycle[read_key] - start, other_stalls);
+    check(forward_cycle.exists(read_key) && forward_cycle[read_key] - start <= 60 && other_stalls > 0,
+          "examination ends while another line keeps stalling");
+    drain("reads of the other line");
+
+    // a list of twelve reads released one after another
+    queue_ack(lines[other].queue[0].tag);
+    drain("release of the other line");
+    line = line_in_bucket(11'd602, 28'hF002);
+    queue_request(KIND_WRITE, line);
+    drain("write of a third line");
+    for (int i = 0; i < 12; i++) begin
+      queue_request(KIND_READ, line);
+      keys.push_back(last_key);
+    end
+    drain("twelve reads stalled");
+    queue_ack(lines[line].queue[0].tag);
+    drain("release of twelve reads");
+    start = forward_cycle[keys[0]];
+    $display("  twelve released reads in %0d cycles after the first", forward_cycle[keys[11]] - start);
+    check(forward_cycle[keys[11]] - start <= 11 * 3 + 3, "released reads follow at about one every three cycles");
+    for (int i = 1; i < 12; i++) check(forward_cycle[keys[i - 1]] < forward_cycle[keys[i]], "releases in arrival order");
+  endtask
+
   task automatic test_latency_and_rate();
     longint start;
     int      n;
@@ -1321,6 +1386,7 @@ module tb_tracker_dev;
     test_ecc();
     test_write_queue();
     test_issue_rules();
+    test_release_engine();
     test_latency_and_rate();
     test_rates();
     if (!$value$plusargs("operations=%d", operations)) operations = 4000;
