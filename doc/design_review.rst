@@ -297,9 +297,10 @@ Found in the specification
        4,094 with the real quarantine and completes in 174,099 cycles. With
        the write waiting in the commit stage it completed 1,561 writes in
        19.9 M cycles.
-       ``make model-pipeline`` follows the pool order, without the
-       quarantine, and fails on a planted stack pool (trace of the earlier pool in
-       ``tests/cases/murphi_pipeline_entry_pool_order.txt``).
+       The slice pipeline model that followed the earlier RTL failed on a
+       planted stack pool (trace of the earlier pool in
+       ``tests/cases/murphi_pipeline_entry_pool_order.txt``). The present
+       model of the read path's issue rules leaves the entry pool out.
    * - 21
      - A read of line L stalls while the stall queue holds ``stall_ready`` low,
        so its record waits in the slice's stall output queue. The
@@ -310,7 +311,8 @@ Found in the specification
      - The release engine waits until the stall output queue and the stall
        queue's intake are empty before it examines the line's list, so every
        record of the line is in the list.
-     - ``make model-pipeline`` (deadlock without the rule, trace in
+     - ``make model-pipeline`` (planted fault ``engine_without_snapshot``,
+       trace of the earlier pipeline in
        ``tests/cases/murphi_pipeline_release_bypass.txt``) and the row 21
        case of ``make tracker-dev-test``, which fails on a slice whose engine
        does not wait.
@@ -454,8 +456,9 @@ document or a stated figure that changes no behaviour of the bridge.
        loaded from the crossing's write count, and the writer's snapshot and
        flag are cleared.
      - Ordering model (``make model``) with both crossings, the counts and a
-       core reset, and the pin assertion of the order between the crossings.
-       Not yet built.
+       core reset, with the planted faults ``writer_not_holding``,
+       ``freed_at_push`` and ``decided_not_reloaded``. The pin assertion of
+       the order between the crossings is not yet built.
    * - 29
      - After a core reset the read forward queue filled. A read of line L that
        had found no node could not be pushed, a write of L behind it was
@@ -463,8 +466,10 @@ document or a stated figure that changes no behaviour of the bridge.
        write's data.
      - high
      - A read is counted when its walk decides, before it is pushed.
-     - Ordering model with a full read forward queue, and the pin assertion.
-       Not yet built.
+     - Ordering model, planted fault ``decided_at_crossing`` (a read counted
+       only when it leaves the read forward queue). The model decides a read
+       only when the queue has room, so a full queue itself is not covered.
+       The pin assertion is not yet built.
    * - 30
      - The received counts of pools 3 and 4 were not in the retrain's list of
        surviving state, so a retrain could stop a link's reads for ever. After
@@ -507,9 +512,10 @@ document or a stated figure that changes no behaviour of the bridge.
      - A request that must wait at issue moves into a side queue of 4 entries,
        in order with the other requests of its line, and the requests behind it
        issue.
-     - Pipeline model (``make model-pipeline``) with the side queue, and a
+     - Pipeline model (``make model-pipeline``) with the side queue, planted
+       faults ``side_queue_not_joined`` and ``engine_line_not_held``. The
        ``make tb-latency`` polling case with a read of another line behind a
-       read of the examined line. Not yet built.
+       read of the examined line is not yet built.
    * - 34
      - Under the relaxed issue rule, the release engine's unlink of node A and
        an insert of a new line into A's bucket overlapped. The bucket ended
@@ -521,9 +527,9 @@ document or a stated figure that changes no behaviour of the bridge.
        Every writer of a bucket or link word, the engine's unlink included,
        waits for older writers of its bucket. The engine's unlink is an
        operation of the non-read context.
-     - Pipeline model with the engine's unlink, an insert and an overflow move
-       in one bucket, and a planted fault that relaxes the rule for writers.
-       Not yet built.
+     - Pipeline model with the engine's unlink and inserts in one bucket,
+       planted faults ``writers_out_of_order`` and ``engine_unlinks_in_place``.
+       The overflow move is not in the model.
    * - 35
      - An acknowledgment walked a full bucket in the non-read context. A write
        behind it waited at issue, and a read behind the write waited 122 ns
@@ -531,9 +537,10 @@ document or a stated figure that changes no behaviour of the bridge.
      - medium
      - A write that waits for the context moves into the side queue, and the
        read issues.
-     - Pipeline model and a tracker unit test (``make tracker-dev-test``)
-       timing a read behind a write that waits for the context. Not yet
-       built.
+     - Pipeline model, planted fault ``two_writer_contexts`` (a read waits
+       longer than a read walk). The tracker unit test (``make
+       tracker-dev-test``) timing a read behind a write that waits for the
+       context is not yet built.
    * - 36
      - The release engine waited for an empty stall output queue while the
        commit stage kept running. With every write of both links stalling, the
@@ -542,8 +549,10 @@ document or a stated figure that changes no behaviour of the bridge.
      - The engine takes a snapshot of the stall output queue's write count and
        waits only for the records before it. Requests of its line wait in the
        side queue.
-     - Pipeline model liveness with other lines stalling in every cycle, and a
-       tracker unit test. Not yet built.
+     - Pipeline model, planted fault ``engine_without_snapshot``, with its
+       check that the slice moves within 32 cycles while the hosts and the
+       fabric wait. Other lines stalling in every cycle are beyond its four
+       requests, and the tracker unit test is not yet built.
    * - 37
      - The write forward queue had no stated depth. With port transmit stopped
        by an SRAM reset, a 16-entry queue filled after 2.7 us, a write held the
@@ -845,3 +854,60 @@ specification now states.
        state this.
      - ``make retention-test`` (the identity is checked at the end of every
        case, and the counters after the core reset).
+
+Found by the model check of the read path
+=========================================
+
+These rows come from the ordering model with both crossings of a port and from
+the slice pipeline model with the issue rules of the read path. The rules were
+model-checked before the read path's RTL, and the specification now carries
+each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 62
+     - A read of line B issued, and a write of B issued one cycle later in the
+       non-read context. The read's walk evaluated corrected words, so the
+       write reached its forward decision first and the read decided after
+       it. The crossing writer held the write only for reads decided before
+       it, the write was performed first, and the read returned its data. At
+       full size this takes three corrected words in the read's walk.
+     - high
+     - A write waits at issue, in the side queue, while a read or flush of its
+       line is in a walk context. Reads and flushes are not delayed.
+     - ``make model-pipeline`` (planted fault ``write_passes_own_read``) and
+       ``tests/cases/murphi_write_passes_own_read.txt``. A slice testbench
+       case with injected single-bit errors is not yet built.
+   * - 63
+     - R of line A was stalled behind W1, and W2 of A waited in the side queue
+       for R's walk. W1's acknowledgment woke the line, W2 issued in the cycle
+       before the release engine took it, and the engine started as soon as
+       W2 had left its walk context. Its snapshot came before W2's stall
+       record, it released R, found the list empty and unlinked the node. W2's
+       record reached a freed node and W2 was never released.
+     - high
+     - The engine starts only once no older operation of its line is in a
+       walk context or in the commit stage.
+     - ``make model-pipeline`` (planted fault
+       ``engine_ignores_commit_stage``) and
+       ``tests/cases/murphi_engine_ignores_commit_stage.txt``. A slice
+       testbench case with the stall queue holding off the record is not yet
+       built.
+   * - 64
+     - The specification did not say what a core reset does to the write
+       forward queue and to a message held in the crossing writer, whose
+       snapshot and flag the reset clears.
+     - low
+     - The core reset empties the write forward queue, port transmit and the
+       crossing writer, so the writer never holds a message across it. The
+       ordering model does the same.
+     - ``make model`` (runs ``ordering_reset`` and ``decided_not_reloaded``).
+       A ``make tb-resets`` case with a write held at the core reset is not
+       yet built.

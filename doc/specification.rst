@@ -735,7 +735,11 @@ such operations of its bucket to finish their table writes. These are every
 write, because whether it inserts a new line is known only after its walk, every
 acknowledgment, the release engine's unlink and an overflow reinsertion. Two
 writers of one bucket therefore never overlap, a bucket never holds more than 8
-nodes, and only read walks need the reuse delay. Only one of the two walk
+nodes, and only read walks need the reuse delay. A write also waits while a read
+or flush of its own line is in a walk context. Without this, a read whose walk
+evaluates corrected words reaches its forward decision after the younger write's
+(three corrected words outweigh the commit stage), the crossing writer does not
+hold the write for it, and the read returns the write's data. Only one of the two walk
 contexts may hold an operation other than a read or flush, so a read never waits
 behind two long walks. The writers then carry at most 22.5 M operations a second
 at w = 1 and 5 M at w = 8.
@@ -743,7 +747,8 @@ at w = 1 and 5 M at w = 8.
 A request that must wait at issue does not hold up the requests behind it. It
 moves into a side queue of 4 entries, and the next request issues. A request
 waits there while its line is being examined, while it is a writer whose bucket
-has an older writer in flight, or while it needs the non-read context and that
+has an older writer in flight, while it is a write and a read or flush of its
+line is in a walk context, or while it needs the non-read context and that
 context is held. A later request joins the side queue when its line matches an
 entry, or when it is a writer and its bucket matches a writer there, so the
 requests of one line and the writers of one bucket keep their order. An entry
@@ -755,9 +760,12 @@ output register a cycle early, so they stay off the issue path.
 
 The release engine holds the examined line, not its bucket, and takes the commit
 stage one step at a time between other operations instead of stopping it. It
-starts once no older operation of its line is in a walk context, takes a
-snapshot of the stall output queue's write count, and waits only until the
-stall queue has appended every record before it. The held line gains no record
+starts once no older operation of its line is in a walk context or in the
+commit stage, takes a snapshot of the stall output queue's write count, and
+waits only until the stall queue has appended every record before it. A write
+of the line can issue in the cycle before the engine takes the line, and until
+it has passed its decision at C5 its stall record may still follow the
+snapshot. The held line gains no record
 after the snapshot, because its requests wait in the side queue, so the wait
 ends even while other lines keep stalling. The engine then takes one record
 about every three cycles (the head record's read, the decision at C5 and the
@@ -960,7 +968,12 @@ Only the whole-bridge reset clears the two counts. A core reset empties the
 read forward queue and the walk contexts, and the reads that they held are
 never pushed. When the core reset ends, the decided count is loaded from the
 read crossing's write count, and the writer's snapshot and flag are cleared. The
-reads already in the crossing are still sent and freed as before.
+reads already in the crossing are still sent and freed as before. A decided
+count that kept the reads lost with the read forward queue would stay ahead of
+the freed count for ever, and the writer would hold the first message after the
+reset without end. The core reset also empties the write forward queue, port
+transmit and the message in the crossing writer, so the writer never holds a
+message across it.
 
 A released read or flush is forwarded only while its line has no live write, so
 every older write of its line has been performed and acknowledged. It travels
@@ -971,8 +984,8 @@ copy carries the data that the line already holds. A new read of the same line
 that arrives after the release finds no live write either, so it can leave
 before the released one, and the order between them is free.
 
-The ordering model must hold a read crossing and a write crossing for each port,
-the two counts and a core reset, and check data as before. At the fabric
+The ordering model holds a read crossing and a write crossing for its port, the
+two counts, the writer's hold and a core reset, and checks data as before. At the fabric
 transmit pins the testbench asserts, for every line, that new READ and FLUSH
 frames and first copies of WRITE frames leave in the order in which the slice
 forwarded them. It asserts that a released READ or FLUSH leaves after the first
@@ -1753,19 +1766,29 @@ models outside CI.
 The message-level model (``model/murphi/ordering.m``) holds two requesters on
 one requester link, one fabric port, two lines, three table entries, two
 writes in each requester's window and one core reset, with the classifier,
-the slice, the stall queue, the three transmit queues, a memory node that
-acknowledges in any order, and the retention unit's resend. A message that a
-state does not expect is an error. It checks data (every read returns the
-last write before it, and every line ends with its last write), ownership of
-entries and stall places, order, the frontier and deadlock. It leaves out
-flushes, which are ordered exactly as reads, the full bucket and overflow
-list, which two lines cannot fill, and fabric credits, which under absolute
-strict priority delay frames but never reorder them.
+the slice, the stall queue, a memory node that acknowledges in any order, and
+the retention unit's resend. The port has both crossings of the read path. New
+reads go through the read forward queue and the read crossing, whose count
+reaches ``tx_clk`` some time after each push. Writes, resends and released
+requests go through the write forward queue and the crossing writer into the
+write crossing, and the sender takes the read crossing first and then the
+write crossing's frames in class order. The decided count steps when the slice
+decides a read, the freed count when a read's frame leaves, the writer holds
+each message until the freed count reaches the count it took, and a core
+reset empties the forward queues and the writer and reloads the decided count.
+A message that a state does not expect is an error. It checks data (every read
+returns the last write before it, and every line ends with its last write),
+ownership of entries and stall places, order, the frontier and deadlock. It
+leaves out flushes, which are ordered exactly as reads, the full bucket and
+overflow list, which two lines cannot fill, fabric credits, which under
+absolute strict priority delay frames but never reorder them, and the delay of
+the write crossing's count and of the freed count, which only hold writes
+longer.
 
 The resend follows the retention unit. A live entry that is not superseded
-can time out at any step after its copy entered the crossing, and the port has
-one resend in progress. A new or released write that enters the crossing
-supersedes every older live write of its line. The copy is admitted into the
+can time out at any step after its copy passed the crossing writer, and the
+port has one resend in progress. A new or released write that reaches the
+crossing writer supersedes every older live write of its line. The copy is admitted into the
 crossing only while its entry is live and not superseded, and the delete of
 its entry cancels it in the same step. One run keeps acknowledged entries
 detached until a later step frees them, as the slice's reclaim does, so that a
@@ -1773,14 +1796,32 @@ resend can meet an entry that is detached but not yet freed.
 
 The slice pipeline, which reads table state and writes it back cycles later,
 is checked cycle by cycle, with its tables and only the stalls and bypasses
-stated here, in two models: ``model/murphi/pipeline.m`` in three
-configurations (chain, full bucket, two buckets) and
-``model/murphi/slice_pipeline.m``, which follows the slice's RTL stage by
-stage. Every run passes, from 2.3 M to 24.6 M states, the longest in about
-160 s of checking, and
-every planted fault is found. The run records (``runs/model/record.md`` and
-``runs/model/pipeline_record.md``) give the sizes, times and what each model
-leaves out.
+stated here, in two models. ``model/murphi/pipeline.m`` checks the delete,
+examination and release step, the overflow list and lazy reclaim in three
+configurations (chain, full bucket, two buckets). ``model/murphi/slice_pipeline.m``
+checks the issue rules of the read path: the side queue and its join and issue
+rules, reads that walk while writers of other lines insert and unlink, writers
+of a bucket in order, one context for operations other than reads, the node
+reuse delay, and the release engine with its held line, snapshot and own
+unlink. It has one bucket of two nodes, two lines, four requests, a side queue
+of two, a commit stage of two cycles, one corrected link word, and writes to
+other buckets that only hold a context. A directed run fixes five requests to
+three lines in a bucket of three and searches every timing with up to five
+corrected words, which is the smallest case in which a reused node lengthens a
+read's walk. The reuse delay and the engine's step are scaled to these walks.
+The model checks that the requests of a line leave in arrival order, that a
+read leaves only after every older write of its line is acknowledged and
+before every younger one leaves, that a read stalls only on its own line's
+node, that a walk never evaluates more words than its bucket holds, that a
+read that may issue finds a context within one read walk, the bucket count and
+chain, and that the slice keeps moving while the hosts and the fabric wait. It
+leaves out the entry table and pools, other buckets' tables, the overflow list,
+flushes, core resets and the forward queues, which the other two models cover.
+
+Every run of ``make model`` uses one verifier thread and finishes within the
+limit of 300 s, and every planted fault is found. The run record
+(``runs/model/record.md``) gives the sizes, states and times of each run and
+what each model leaves out.
 
 The checks found three faults outside the models. The slice's free-entry pool
 hands out a recently freed entry first, so the generation can wrap onto a
@@ -1791,6 +1832,16 @@ write while its line's resend waited to cross, and was corrected, a case that
 the supersede rule has since removed. Every counterexample is a step trace in
 ``tests/cases/murphi_*.txt`` that the transaction model's unit tests replay.
 
+The slice pipeline model found two faults in the issue rules of the read path
+as first written. A write could overtake an older read of its line whose walk
+evaluated corrected words, so a write now waits while a read or flush of its
+line is in a walk context (row 62). The release engine could start while a
+write of its line was in the commit stage and unlink the node before the
+write's stall record arrived, so it now waits for the commit stage as well
+(row 63). The ordering model found the rules between the two crossings sound
+at its size, and it makes the core reset empty the write forward queue and the
+crossing writer, which the specification did not state (row 64).
+
 Two resend faults are planted in the model and found. A copy admitted without
 the supersede check crosses behind a newer write of its line, and the line
 ends with the older data (``murphi_resend_superseded.txt``). The slice names
@@ -1800,6 +1851,18 @@ acknowledged but not yet freed follow a newer write of its line, with the same
 result (``murphi_resend_after_acknowledgment.txt``). The slice therefore
 reports every delete to the retention unit, which ends the entry and any
 resend of it at once.
+
+Four faults of the crossings are planted in the ordering model and found. A
+writer that does not hold, a freed count that steps when a read is pushed into
+the read crossing, and a decided count that steps only when a read leaves the
+read forward queue each let a write be performed before a read of its line
+that the slice forwarded first, so the read returns the write's data. A decided
+count that is not reloaded at a core reset stays ahead of the freed count for
+ever, and the writer holds the first write after the reset without end (the
+model reports a deadlock). The traces are ``murphi_writer_not_holding.txt``,
+``murphi_freed_at_push.txt``, ``murphi_decided_at_crossing.txt`` and
+``murphi_decided_not_reloaded.txt``. Each rule of the slice's issue pipeline is
+turned off by one planted fault, and each is found.
 
 The rules rest on the following decisions, which settle the cases of the
 design review, and the model takes each of them as given:
@@ -1833,6 +1896,13 @@ design review, and the model takes each of them as given:
 * After a core reset, a read of a line whose writes were lost with the reset
   can return the data of any of them or of an earlier write, so the model leaves
   its expected data open.
+* Writes, resends and released requests pass the crossing writer in the order
+  of the write forward queue, and the supersede and the resend's admission are
+  decided as a message reaches the writer, so a copy never follows a newer
+  write of its line into the write crossing.
+* The writer's hold applies to every message of the write crossing, resends
+  and released reads included, because each takes the decided count as it
+  reaches the writer.
 
 Listed limits
 =============

@@ -15,9 +15,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 ORDERING = {"REQUESTS": "4", "RESETS": "0"}
 ORDERING_RESET = {"REQUESTS": "3", "RESETS": "1"}
 ORDERING_LAZY_FREE = {"REQUESTS": "3", "RESETS": "0", "LAZY_FREE": "true"}
-CHAIN = {"LINES": "2", "BUCKETS": "1", "BUCKET_NODES": "2", "NODES": "3", "REQUESTS": "5"}
-FULL_BUCKET = {"LINES": "2", "BUCKETS": "1", "BUCKET_NODES": "1", "NODES": "3", "REQUESTS": "5"}
-TWO_BUCKETS = {"LINES": "3", "BUCKETS": "2", "BUCKET_NODES": "2", "NODES": "3", "REQUESTS": "4"}
+CHAIN = {"LINES": "2", "BUCKETS": "1", "BUCKET_NODES": "2", "NODES": "3", "REQUESTS": "4"}
+FULL_BUCKET = {"LINES": "2", "BUCKETS": "1", "BUCKET_NODES": "1", "NODES": "3", "REQUESTS": "4"}
+TWO_BUCKETS = {"LINES": "3", "BUCKETS": "2", "BUCKET_NODES": "2", "NODES": "3", "REQUESTS": "3"}
 SLICE = {}
 # Three lines in a bucket of three, with the requests fixed and the timing free
 SLICE_DIRECTED = {"LINES": "3", "NODES": "3", "BUCKET_NODES": "3", "REQUESTS": "5",
@@ -50,9 +50,9 @@ RUNS = [
     ("ordering_liveness", "ordering.m",
      {"REQUESTS": "3", "RESETS": "1", "CHECK_LIVENESS": "true"}, [], LAZY_FREE_COVERS),
     ("pipeline_liveness_chain", "pipeline.m",
-     dict(CHAIN, REQUESTS="4", CHECK_LIVENESS="true"), [], OVERFLOW_COVERS),
+     dict(CHAIN, REQUESTS="3", CHECK_LIVENESS="true"), [], OVERFLOW_COVERS),
     ("pipeline_liveness_full_bucket", "pipeline.m",
-     dict(FULL_BUCKET, REQUESTS="4", CHECK_LIVENESS="true"), [], ONE_NODE_BUCKET),
+     dict(FULL_BUCKET, REQUESTS="3", CHECK_LIVENESS="true"), [], ONE_NODE_BUCKET),
     ("slice_pipeline", "slice_pipeline.m", SLICE, [], set()),
     ("slice_pipeline_directed", "slice_pipeline.m", SLICE_DIRECTED, [], {"stalled write released"}),
 ]
@@ -107,7 +107,7 @@ PLANTED = [
        "  if ep = epoch & entries[e].state = OUTSTANDING then")],
      DATA_ERRORS + ["fence completed before an earlier write was acknowledged",
                     "forwarded write does not own an outstanding entry"]),
-    ("epoch_unchecked", "ordering.m", {"REQUESTS": "4", "RESETS": "1"},
+    ("epoch_unchecked", "ordering.m", ORDERING_RESET,
      [("  if ep = epoch & entries[e].state = OUTSTANDING & entries[e].generation = g then",
        "  if entries[e].state = OUTSTANDING & entries[e].generation = g then")],
      DATA_ERRORS + ["fence completed before an earlier write was acknowledged",

@@ -1,137 +1,135 @@
 # Tracker slice pipeline model: run record
 
-The model (`model/murphi/slice_pipeline.m`) follows the tracker slice RTL cycle
-by cycle: bucket read and issue check (I0, I1), two walk contexts on
-alternating cycles (EVAL and CHECK, two cycles a chain step), commit C0 to C8
-with the node read at C1, the decision at C5, the store registers at C6 and the
-table writes landing at the end of C7, the acknowledgment check ahead of the
-pipeline, the reclaim walk of detached entries, the entry pool (a first-in, first-out
-queue of free entries in its own block RAM, feeding a ready queue), the node
-pool, the
-overflow list with its reinsertion, and the slice's forward, stall, segment and
-free queues. Every table word is read in the cycle the RTL reads it, so a read
-in the cycle of a write sees the old word. The stall queue, which the slice
-does not build, is modelled as the specification states it.
+The model (`model/murphi/slice_pipeline.m`) checks the issue rules of the read
+path cycle by cycle, before the slice's RTL follows them. Requests come from
+the router's output register one at a time. A request that must wait moves
+into the side queue, and acknowledgments wait in their own queue. Two walk
+contexts own alternate cycles of the link read port and read the bucket and
+link words in the cycle they are used, so a walk sees every table write that
+has landed and none that has not. Writers pass a commit stage whose table
+writes land at its end, and the release engine holds its line, takes its
+snapshot of the stall output queue, releases one record every three cycles
+and frees the node with an unlink of its own. The stall queue takes a record
+from the stall output queue in any cycle it chooses, and the engine may be busy
+elsewhere when a node wakes.
+
+You run it with `make model-pipeline`, which calls `scripts/run_murphi.py`
+with `--model slice_pipeline.m`. `PIPELINE_THREADS` sets the verifier threads
+(1, the default).
 
 ## Size
 
 | Item | Model | Design |
 |---|---|---|
-| Buckets, line nodes a bucket | 1, 2 | 2,048, 8 |
-| Lines (all in the one bucket) | 3 | 2^40 |
-| Overflow list | 1 | 16 |
-| Entries, nodes | 3, 3 | 4,096, 4,096 |
-| Generation, ordinal | 1 bit, 3 bits | 8 bits, 12 bits |
-| Entry ready queue | 1 | 4 |
-| Forward, stall, segment, node free queues | 2, 3, 2, 2 | 16, 16, 16, 8 |
-| Stall queue places | 3 | 128 |
-| Requests from the hosts in one run | 4 (reads and writes, any line) | unbounded |
+| Buckets, line nodes a bucket | 1, 2 (directed run 1, 3) | 2,048, 8 |
+| Lines in the bucket, nodes | 2, 2 (directed run 3, 3) | 2^40, 4,096 |
+| Requests from the hosts in one run | 4 (directed run 5, fixed) | unbounded |
+| Side queue | 2 | 4 |
+| Commit stage, cycles to the table writes | 2 | C0 to C7 |
+| Corrected link words in a run | 1 (directed run 5) | any |
+| Reuse delay of a freed node, cycles | 8 (directed run 20) | 64 |
+| Release engine, cycles a record | 3 | about 3 |
+| Writes to other buckets | hold a context for 6 words | up to 8 words and corrections |
 
-The fabric performs each forwarded request as it leaves the slice, returns one
-acknowledgment per write in any order, and holds any acknowledgment as long as
-it likes. The stall queue takes a request from the slice in any cycle it
-chooses.
+The reuse delay is scaled to the longest read walk of each size: two words
+and one correction in 8 cycles, and three words and five corrections in 20.
+In the design the longest read walk is 34 cycles against 64.
 
 ## Checks
 
 | Check | Where |
 |---|---|
-| A read is forwarded (new or released) only when no earlier write of its line is outstanding or stalled | at the forward decision and again as it leaves |
-| Requests of one line leave in arrival order | as each request leaves |
-| An acknowledgment deletes only an outstanding write, detaches exactly its entry and the older outstanding entries of its line, and is dropped only when stale | at the C5 delete and at each drop |
-| A node is allocated only when free and is never in two places; an entry is owned by one write | at allocation, and invariants |
-| An entry is freed only once detached, and every freed write is reported once | reclaim |
-| The free pool hands out entries first in, first out, and a new tag is carried by no acknowledgment in flight | every allocation |
-| Every line ends with its last write, no entry, node or stall place is lost, every write reported | at quiescence |
-| Deadlock: the slice must move within 64 cycles whenever the hosts and the fabric wait on it | every cycle |
+| The requests of a line leave in arrival order, a write never ahead of an older read or write of its line | as each request leaves |
+| A read leaves only after every older write of its line is acknowledged, and before every younger write of its line leaves | as each read leaves, forwarded or released |
+| A read or write stalls only on the node of its own line | at the stall |
+| A walk evaluates no more words than its bucket holds | every link word read |
+| A read that may issue finds a walk context within 8 cycles | every cycle it waits |
+| The bucket count equals its chain, every node in use is in the chain, and a line has one node | invariants |
+| A node is unlinked only with no live write and no stalled request | at the unlink |
+| The slice moves within 32 cycles while the hosts and the fabric wait on it | every cycle |
 
-## Run
+## Runs
 
-```
-make model-pipeline
-```
+Figures from rumur v2025.02.02, one verifier thread, on a machine shared with
+other jobs (`make model-pipeline`).
 
-| Configuration | States | Rules fired | Verifier time | Result |
+| Run | Size | States | Rules fired | Seconds |
 |---|---|---|---|---|
-| as committed | 24,844,873 | 32,185,975 | 120 s (176 s under load) | no error |
-| pool read from its tail like a stack (`FIFO_POOL: false`, planted, one thread) | 226 | not recorded | 0 s | free pool hands out an entry ahead of one freed earlier |
-| entry pool of the earlier RTL (free list used as a stack behind the ready queue) | 602,179 | 731,967 | 4 s | free pool hands out an entry ahead of one freed earlier |
-| same-line bypass off (planted) | 19,697 | 22,704 | 0 s | deadlock: the slice holds requests and nothing moves |
-| issue hazard check off (planted) | 1,185 | 1,346 | 0 s | read forwarded while an earlier write of its line is outstanding or queued |
-| generation not advanced at allocation (planted) | 24,560,910 | 31,671,810 | 194 s | no error, see below |
+| slice_pipeline | 2 lines, 4 requests, any order | 1,175,260 | 1,789,317 | 16 |
+| slice_pipeline_directed | 3 lines, 5 requests fixed, timing free | 3,078,933 | 5,323,973 | 66 |
 
-Copies with one extra assertion each showed that the run reaches an overflow
-add, a reinsertion, a stale acknowledgment caught at C5 after passing the
-early check, a released write, and quiescence. A log with one extra line
-(`Segmentation fault`) fails the log check of `make model-pipeline`, and a run
-past the time limit fails through `timeout`.
+Each rule below is turned off in a copy, and the search must report it.
 
-The verifier runs on every hardware thread (15 here) and needs about 8.4 GB.
-rumur generation and gcc -O2 -mcx16 take about 50 s more. `make
-model-pipeline-planted` repeats the bypass run and passes only if the verifier
-fails with one error.
+| Planted fault | Rule turned off | States | Seconds | Reported as |
+|---|---|---|---|---|
+| read_ignores_own_line | a read waits for an older writer of its line | 201 | 0 | request left ahead of an older write of its line |
+| write_passes_own_read | a write waits for a read of its line in a walk | 78,990 | 1 | write left ahead of an older read of its line |
+| writers_out_of_order | writers of a bucket wait for older writers | 1,425 | 0 | a line has one node at most |
+| two_writer_contexts | one context for operations other than reads | 173,860 | 2 | read waited for a walk context longer than a read walk |
+| side_queue_not_joined | a later request of the line joins the side queue | 2,378 | 0 | request left ahead of an older write of its line |
+| head_before_link | an insert writes its link word no later than the bucket word | 4,219 | 0 | request stalled on a node of another line |
+| node_reused_at_once | the reuse delay (directed run) | 1,096,634 | 20 | walk longer than its bucket |
+| engine_without_snapshot | the engine waits for the records before its snapshot | 274,371 | 3 | node unlinked with a live write or a stalled request |
+| engine_line_not_held | requests of the examined line wait in the side queue | 462,083 | 5 | node unlinked with a live write or a stalled request |
+| engine_ignores_commit_stage | the engine waits for the commit stage | 451,940 | 5 | node unlinked with a live write or a stalled request |
+| engine_unlinks_in_place | the engine frees the node with its own unlink operation | 786,497 | 10 | bucket count matches its chain |
+
+The reuse delay is found only in the directed run. With two lines a reused
+node is linked at the head and points to the rest of the chain, so a read that
+meets it still finds its own line's node in no more words. With three lines in
+a bucket of three, a read that holds a pointer to node X while it waits on
+corrected words meets X again after X was unlinked and reused at the head of
+the bucket, walks the chain from the head a second time and evaluates more
+words than the bucket holds. In the design such a read walks past the bucket's
+bound of 8 words.
 
 ## What the check found
 
-The slice's entry pool was not first in, first out. A freed entry went to the
-ready queue when it had room and otherwise onto the head of the free list, so
-an entry freed while the ready queue was full was handed out before entries
-freed earlier. The specification's listed limits require a first-in, first-out pool,
-because the 8-bit generation is safe only if an entry is reused about once
-every 4,096 writes. With the RTL's two-place ready queue and two writes
-outstanding, the pool cycles among four entries, and an acknowledgment that is
-late by about 1,000 writes (about 0.3 ms at 3 M writes a second) matches a live
-write and deletes it. The counterexample is
-`tests/cases/murphi_pipeline_entry_pool_order.txt`. The RTL now appends every
-freed entry to a queue of free entries in its own block RAM and refills the
-ready queue only from its head, and the model follows it. With several
-threads the planted stack pool is reported twice, so `make
-model-pipeline-planted PIPELINE_PLANT=FIFO_POOL` fails its one-error check;
-the run above used one thread.
+**A write overtook an older read of its line.** The rules as first written let
+a write wait only for older writers of its bucket. The read of B issued, the
+write of B issued one cycle later in the non-read context, and the read's walk
+evaluated a corrected word, so the write reached its forward decision first.
+The crossing writer holds a write only for reads decided before it, so the
+write could be performed first and the read would return its data. In the model
+the commit stage is two cycles and one correction is enough. In the design the
+commit stage adds five cycles to the write's path, so the read needs three
+corrected words. A write now waits in the side queue while a read or flush of
+its line is in a walk context (design review row 62,
+`tests/cases/murphi_write_passes_own_read.txt`).
 
-The examination of a line at the delete step must include the stall records
-still in the slice's stall output queue. The slice pushes a stalled request
-into a 16-place queue towards the stall queue, and the stall queue can hold it
-off while it copies a write payload (16 cycles a write). An acknowledgment of
-the line can reach its delete step meanwhile, because the issue check keeps
-operations on a bucket apart only until the table writes. If the step examines
-only the stall queue's list, it finds it empty, clears the stalled flag and
-frees the node, and the read that was on its way is never released. The model
-examines the line's list followed by its records in the stall output queue in
-order (the same-line bypass), and the counterexample without it is
-`tests/cases/murphi_pipeline_release_bypass.txt`. Waiting at the delete step
-until the stall output queue holds no record of the node would serve as well.
-
-With the generation not advanced at allocation, no error is found at this
-size: reusing an entry that a stale acknowledgment still names needs five
-writes with the committed pool, and the run stops at four requests. The
-generation check is shown instead by the pool order check above.
+**The release engine started under a commit.** The engine started once no older
+operation of its line was in a walk context. R was stalled behind W1, and W2
+waited in the side queue for R's walk. W1's acknowledgment woke the line, W2
+issued in the cycle before the engine took the line, and the engine started as
+soon as W2 had left its walk context. The snapshot came before W2's stall
+record, so the engine released R, found the list empty and unlinked the node
+while W2's record was on its way (design review row 63,
+`tests/cases/murphi_engine_ignores_commit_stage.txt`). The engine now waits for
+the commit stage as well. The trace needed no other line, because the engine
+takes a woken line one cycle after the acknowledgment's commit.
 
 ## Decisions
 
-- The delete, the examination and the release are one step at C5 of the
-  acknowledgment: the released writes are added to the node (ordinal, older
-  link and listed flag of their entries rewritten), released reads and writes
-  enter the forward queues at C6, and the node is freed in that step when no
-  outstanding write and no stalled request is left. The RTL has no examine or
-  release port yet, and it gives a stalled write an ordinal at the time it
-  stalls and leaves it unlisted, so that ordinal must be rewritten at release.
-- Released requests enter the slice's forward queues in list order, more than
-  one in a cycle. The stall queue's own release timing is not modelled.
-- A freed node keeps its word with the next ordinal as its head, and the next
-  line to use it continues from that ordinal, as the RTL does, so a stale
-  acknowledgment never falls inside the live range of a reused node.
-- Deadlock is checked with a counter of cycles without progress while the
-  hosts and fabric have nothing left to do, because a liveness property over
-  24 M states did not finish in the time limit.
+- A read decides at the end of its walk, forwarding or stalling in that cycle.
+  A write decides at the end of the commit stage.
+- A new request takes the issue slot ahead of the side queue, and the engine's
+  unlink and acknowledgments take it ahead of both. A request that may issue
+  but finds no free context stays in the router's output register.
+- A freed node is reused by the most recently freed node that has waited out
+  the delay, the worst order for a walk that still holds it.
+- An acknowledgment completes every write of its line that had left when the
+  fabric sent it, and a line has one acknowledgment in flight.
 
 ## Left out
 
-SECDED and error injection, buckets other than the shared one, the node free
-list threaded through the link table (freed nodes reach the ready queue through
-the free queue in order), resends and the resend-waiting flag, core resets and
-epochs, flushes (ordered as reads), back-pressure on the forward and done
-outputs, counters and the clearing sweep after reset. With four requests the
-full bucket, the overflow list and reinsertion are reached only with the third
-line of the bucket while two others hold nodes, and no ordinal or generation
-wraps in the committed configuration.
+The entry table, the entry pool and its quarantine, generations and reclaim
+(the earlier version of this model, which followed the slice's RTL before the
+read path, checked the pool order and the delete step's stall output queue, and
+the traces it found are kept in `tests/cases/murphi_pipeline_*.txt`). Also left
+out are the tables of other buckets, the full bucket and overflow list, flushes,
+core resets and epochs, the read and write forward queues and the crossings (the
+ordering model covers them), counters and SECDED itself beyond the extra cycles
+of a corrected word. The side queue has two entries instead of four, and a
+full side queue is reached only with the requests the model sends. With four
+requests, other lines stalling in every cycle while the engine waits for its
+snapshot is not reached.

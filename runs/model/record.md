@@ -4,18 +4,20 @@ Two Murphi models check the ordering protocol before the tracker, stall
 queue, retention and frontier RTL is written. The ordering model
 (`model/murphi/ordering.m`) works at the level of messages: hosts, the slice's
 table and stall queue, the retention unit's timeout and resend, the frontier,
-the three transmit queues, the fabric link and a memory node, with
-acknowledgments returned in any order. The pipeline model
+the read and write crossings of the port, the fabric link and a memory node,
+with acknowledgments returned in any order. The pipeline model
 (`model/murphi/pipeline.m`) works cycle by cycle on the tracker slice: bucket,
 node and entry tables, the walk, the commit stage, the stall queue unit, the
 overflow list and lazy reclaim. Its header comment fixes the pipeline that the
 RTL and the specification follow. `mk/model_pipeline.mk` adds a third model,
-`model/murphi/slice_pipeline.m`, which follows the tracker RTL
-(`pipeline_record.md`).
+`model/murphi/slice_pipeline.m`, which checks the slice's issue rules of the
+read path cycle by cycle (`pipeline_record.md`).
 
-You run both with `make model`, or the ordering model alone with
-`make model-ordering`, and `MURPHI_THREADS` sets the verifier threads (0, the
-default, for every hardware thread). Both run `scripts/run_murphi.py`, which for each
+You run all three with `make model`, the ordering model alone with
+`make model-ordering` and the slice pipeline model alone with
+`make model-pipeline`. `MURPHI_THREADS` and `PIPELINE_THREADS` set the
+verifier threads (1, the default, and 0 for every hardware thread). Every run
+must finish within 300 s on one thread. All of them run `scripts/run_murphi.py`, which for each
 run writes a copy of the model at its size, translates it with rumur, compiles
 the verifier with `gcc -std=gnu11 -O2 -mcx16` and runs it with a limit of 300 s.
 A run fails on any error, a cover that is not hit, a crash, a time-out, a missing
@@ -27,7 +29,8 @@ and traces are kept in `$(BUILD)/murphi`. The models are not part of CI.
 The figures are from rumur v2025.02.02 with 15 threads on a machine shared with
 place-and-route jobs (load average 18 to 32), so the times vary by a factor of
 about two between runs. The ordering rows are from the first resend rule. The
-runs of the present rule are in *Resend rule* below.
+runs of the present rule are in *Resend rule* below, and the runs of the
+present sizes, on one thread, in *Both crossings of a port* at the end.
 
 | Run | Size | State bits | States | Rules fired | Seconds |
 |---|---|---|---|---|---|
