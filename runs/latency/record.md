@@ -1,5 +1,211 @@
 # Read latency and rate at the pins
 
+`make tb-latency` runs the cases of `tests/cases/tb_latency.txt` on the
+top-level testbench. The cases follow the specification's read path (Latency
+of a read or flush, Read credits and read throughput, Responses, and Order
+between the two crossings), not the RTL as built, so they fail on the present
+RTL and are meant to pass once the read path lands. Each case is one seed
+without error injection.
+
+## Cases
+
+| Case | Traffic | What it must show besides the limit |
+|---|---|---|
+| `nothing_ahead` | link 0 alone, reads and flushes of both ports, 2 to 3 us apart | at least 100 reads timed |
+| `read_behind_write` | link 0 alone, reads and writes of port 0, host gaps of at most 40 ns | at least 100 reads ending within 110 ns of a WRITE of their link and port |
+| `bucket_neighbour` | as `read_behind_write`, with 2 written lines and 32 read lines all in one bucket of port 0 | as `read_behind_write` |
+| `write_credit_held` | both links, reads, flushes and writes of port 0, gaps of 150 to 250 ns, fabric link 0 withholding write credit for 5 us in every 40 us | at least 100 reads ending during a hold |
+| `payload_slots_held` | link 1 writes port 0, link 0 writes port 1, both read port 0, fabric link 0 withholding write credit for 100 us | reads behind full payload slots, and at least 10 reads of link 0 in the 20 us after the hold |
+| `read_rate` | both links, reads only, all to port 0, no gaps | READ_RESP of both links together at least 2.7 M a second, each at least 1.35 M |
+| `reads_both_ports` | both links, reads only, both ports, no gaps | READ_RESP at least 2.7 M a second on each link |
+| `latency` | both links at full offered rate, 4 reads, 1 flush and 2 writes in 7, both ports | none |
+| `response_converge` | link 0 reads both ports at full rate, link 1 is paced to one read a microsecond | READ_RESP at least 2.7 M a second on link 0, at least 300 reads of link 1 timed meanwhile |
+| `polling_burst` | both links, 7 in 10 reads to one hot line of port 0 whose writes are acknowledged after 3 to 5 us | at least 100 reads that hit the write, at least 8 of one line waiting together |
+| `flush_rate` | both links, flushes only, both ports, no gaps | FLUSH_DONE at least 5.94 M a second on each link |
+
+In every case the fabric grants each fabric link 24 frames of read credit and
+returns a read's credit when it performs the read, before it sends the
+response. The hosts keep every credit. Writes go to lines that the reads of
+the case never pick, except in `polling_burst`, and the writes offered to a
+port stay within its fabric link: one link writing one port with short host
+gaps, both links with gaps of 100 ns or more, or at full rate only 2 writes in
+7 requests, which responses hold to about 1.4 M writes a second a link. The
+earlier `latency` case (4 writes in 9 requests on both links at full rate)
+offered about 2.7 M writes a second to each port, more than its fabric link
+carries, and its fabric granted 16 frames of read credit. Both broke the
+specification's preconditions.
+
+## How a read is judged
+
+Every read and flush is timed from the last symbol of its frame at the
+requester receive pins to the first symbol of its frame at the fabric transmit
+pins (the stamps are described under Time stamps below). The worst read of the
+run must be under 1,000 ns. The 900 ns design target is reported on its own
+line (`latency: design target 900 ns`) and is not a pass condition.
+
+Two kinds of read are kept out of the limit, as the specification keeps them
+out, and are reported apart:
+
+| Class | Rule at the pins | Summary row |
+|---|---|---|
+| Hits an outstanding write | a WRITE of its line has ended at the requester pins and its WRITE_ACK has not ended at the fabric receive pins, or did so less than 2 us earlier, or an earlier read of the line of this class has not left yet | `hit_write` |
+| Behind full payload slots (only in `payload_slots_held`) | 32 or more WRITEs of its link and port have entered the bridge and not yet left on the fabric link, or an earlier read of its link and port of this class has not left yet | `behind_full_slots` |
+
+Both rules take more reads out than the specification's definitions, never
+fewer, because a write that has left its payload slot is still counted until
+it reaches the fabric pins. In the other cases a read behind 32 such writes is
+held to the limit, and the count is reported.
+
+Rates are counted over the middle 80 % of each stream of frames at the
+requester transmit pins. The flush floor is the specification's 3 M flushes a
+second a port from the grants of pools 3 and 4, both ports of a link, less 1 %
+for the ends of the window.
+
+## Order at the fabric transmit pins
+
+`tb/order_monitor.sv` numbers every message that a slice forwards and checks
+each READ, FLUSH and first WRITE copy that the fabric link partner commits
+against the other messages of its line. A new READ or FLUSH or a first WRITE
+copy must not leave while a new READ, FLUSH or WRITE of its line that the slice
+forwarded earlier is still in the bridge. A released READ or FLUSH must not
+leave ahead of an earlier WRITE of its line, and a WRITE must not leave ahead
+of an earlier released READ or FLUSH of its line. A later copy of a WRITE that
+has left is a resend and is not checked. The monitor runs in every testbench
+case, and after a core reset it stops counting messages that were forwarded
+before the reset.
+
+Writes and released requests are numbered when they leave the slice on
+`fwd_*`. When the slice has its read forward output, the build finds
+`rd_decide` in `rtl/core/tracker_slice.sv` and defines `SLICE_READ_FORWARD`. A
+new read then takes its number at its `rd_decide` pulse and is matched to it
+when `rd_valid` and `rd_ready` pop it, because the read forward queue can hold
+it while writes of other lines leave the write forward queue. Without the
+define, as on the present RTL, every message comes from `fwd_*` and
+`fwd_released` tells a released read from a new one.
+
+## Run on commit 9ac3323
+
+`make tb-latency` on commit 9ac3323 (the present RTL, without the read path)
+ends with `tb: 1 passed, 10 failed`, as expected until the read path lands. It
+took about 32 minutes in Verilator 5.046. Every case passed every other check
+of the testbench: the model comparison, link protocol, counters, clean
+outputs, the match of every read to exactly one fabric frame, EPOCH after the
+tables are clear, and the order check at the fabric pins (0 violations in
+every case).
+
+| Case | Result | Worst read (ns) | Over 1,000 ns | At or over 900 ns | Rates (M a second) and other misses |
+|---|---|---|---|---|---|
+| `nothing_ahead` | passes | 588.0 | 0 of 200 | 0 | |
+| `read_behind_write` | fails | 1,292.0 | 476 of 1,526 | 535 | 148 reads just behind a write |
+| `bucket_neighbour` | fails | 1,722.9 | 513 of 1,463 | 546 | 135 reads just behind a write |
+| `write_credit_held` | fails | 1,473.6 | 388 of 2,255 | 486 | 289 reads during the holds |
+| `payload_slots_held` | fails | 21,563.0 | 278 of 2,017 | 354 | no read behind full slots (needs 1) |
+| `read_rate` | fails | 644.6 | 0 of 4,000 | 0 | READ_RESP 1.189 and 1.189, 2.378 together (needs 1.35 each, 2.7 together) |
+| `reads_both_ports` | fails | 674.7 | 0 of 5,000 | 0 | READ_RESP 1.881 and 1.888 (needs 2.7 each) |
+| `latency` | fails | 1,540.0 | 734 of 4,312 | 958 | |
+| `response_converge` | fails | 660.6 | 0 of 3,000 | 0 | READ_RESP 1.778 on link 0 (needs 2.7), 793 reads of link 1 timed |
+| `polling_burst` | fails | 1,192.0 | 45 of 2,131 | 53 | 687 reads hit the write, at most 2 of the line waited together (needs 8) |
+| `flush_rate` | fails | 634.0 | 0 of 6,000 | 0 | FLUSH_DONE 2.205 and 2.209 (needs 5.94 each) |
+
+The latency misses have the causes that the specification lists for the
+present RTL. A read waits for a write ahead of it in its receive queue and
+shares the port's one transmit crossing with writes, so every case with
+writes on the read's port fails, by up to 723 ns in `bucket_neighbour`, where
+a read also waits at issue for the older write of its bucket. In
+`payload_slots_held` reads of port 0 waited behind the withheld writes in the
+shared crossing for up to 21.6 us. The shortest read takes 558.6 ns
+against the 403 ns of the new path. A typical slow read, with the write just
+ahead of it:
+
+```
+latency: READ requester 5 seq 0x908f, 1242.7 ns from requester link 0 to fabric link 0, class b,
+steps 520.8 33.3 44.4 66.7 577.5 ns, ... frames ahead on the fabric link WRITE and WRITE
+```
+
+The rate misses follow from the present credits. Pools 3 and 4 hold one read a
+port until it leaves on the fabric link, so a link reaches 1.9 M responses a
+second over both ports and 1.2 M on one port, and 2.2 M flushes a second. The
+same credit is why two coverage checks miss here. In `polling_burst` a parked
+read keeps its pool 3 credit, so at most one read of a link and port can wait
+for the hot line. In `payload_slots_held` a read of link 1 that waits in the
+shared crossing holds that credit, and link 1 then stopped before it had 32
+writes in the bridge (inferred from the counts, not traced). With the read path the parked reads keep only pool 7
+(12 a link) and reads of link 1 pass the withheld writes, so both situations
+can arise.
+
+On the same commit `make tb` (4 passed), `make tb-resend` (5 passed) and
+`make tb-resets` (9 passed) pass, with the order check in every case.
+
+## Checks seen to fail
+
+The order check was run on a planted fault with `make tb-planted
+TB_PLANT_FILE=rtl/link/link_tx_sorter.sv TB_PLANT_FROM="if (count[0] != '0)
+begin" TB_PLANT_TO="if (count[0] != '0 && count[2] == '0) begin"
+TB_PLANT_CASE="stall none 12 6000"`, which lets the transmit sorter send writes
+ahead of new reads. It reported the misorder 0.7 us before the model did:
+
+```
+FAIL: order at fabric link 1: first copy of a WRITE requester 36 seq 0x0103 of line 0x06e3f2f12d
+left ahead of the new read or flush requester 1 seq 0x7843 that the slice forwarded before it
+```
+
+A first attempt planted the same kind of change between the released-read and
+write queues and ran `polling_burst`. No released read met a write of its line
+in the sorter, the order check stayed at 0, and `tb-planted` reported the fault
+as caught only because the latency check fails on the present RTL. The latency
+limit, the rate floors and the coverage checks fail in the real runs above,
+and `nothing_ahead` shows that the limit check can pass.
+
+The rd_* branch of the order check was compiled with `SLICE_READ_FORWARD`
+against a tree whose slice has the read forward output (its commit 242399f
+with these testbench files). That tree has no read crossing yet, so its reads
+never leave, and the branch has not been run with reads reaching the pins.
+
+## Not checked
+
+- One seed a case. No case runs with errors, resets or resends, so reads that
+  meet a replay or a resend are not timed.
+- A read's bucket with two or more line nodes appears only in
+  `bucket_neighbour` (2 nodes at most), and the overflow list is not used. The
+  hit rule does not know the overflow list.
+- The testbench host model gives both links the same traffic, so the cases
+  differ between links only by their line sets (`payload_slots_held`) and by
+  the testbench's pacing of link 1 (`response_converge`).
+- The step times inside the core use the receive queues and the transmit
+  crossing of the present RTL. With the read path they will be missing for
+  new reads, and only the pin-to-pin figures remain.
+- The read round trip and the acknowledgment's way to its slice are reported
+  but no longer checked. The earlier bounds came from the earlier latency sum.
+- The transaction model's checker reports a released FLUSH that leaves after a
+  new read of its line, an order that the specification calls free (design
+  review row 38). It did not fire on the present RTL and may fire once the
+  read path lands.
+
+## Time stamps
+
+The link partners stamp the pins they drive and sample.
+
+| Stamp | Pins | Edge |
+|---|---|---|
+| Request arrives | requester receive pins | the end of the last bit of the frame's final symbol (CRC low byte), on whichever lane finishes last, taken at the serializer edge that starts the next bit on that lane |
+| Request leaves | fabric transmit pins | the forwarded clock edge that launches bit "a" of the start symbol K27.7 on lane 0 |
+| WRITE_ACK arrives | fabric receive pins | as for a request that arrives |
+| Response or credit word leaves | requester transmit pins | the forwarded clock edge that launches bit "a" of the lane 0 symbol (K27.7, K28.3) |
+
+A request is matched to its fabric frame by requester and host tag. A run with
+pin measurements checks that no frame was replayed in either direction, so every
+stamp is of a first copy, and that every read and flush left its own fabric link
+exactly once. The slow reads that a run prints are marked class b when a WRITE
+of their own requester link to their own port ended at the pins within the
+400 ns before them, and class a otherwise. Inside the core the testbench also
+records when a read's header is read out of its receive queue, when the slice
+takes and forwards it, and when its last word enters the transmit crossing.
+
+## Earlier case list
+
+The runs below used the earlier three cases and the earlier checks, which
+timed reads in classes a and b and checked the read rate at the fabric pins.
+
 `make tb-latency` runs the three cases of `tests/cases/tb_latency.txt` on the top-level testbench in
 Verilator 5.046, from commit 4010460 with the testbench changes of this run. Each case is one seed
 without error injection. The run takes about 5 minutes and ends with `tb: 0 passed, 3 failed`.
@@ -21,7 +227,7 @@ percentile 1,221.6 ns in `latency`, class b maximum 1,544.2 ns, and the same
 528.7 ns shortest read and EPOCH failures. The tables below are from the first
 run.
 
-## Run with retention, the SRAM controller and the link restart
+### Run with retention, the SRAM controller and the link restart
 
 The three cases were run again on the integrated tree that adds the retention
 units, the wired SRAM controller, the link restart, the output register of
@@ -46,25 +252,7 @@ at a message boundary, so a read can wait behind one resend of 19 words. Both
 stay until reads get the crossing of their own that the specification
 describes.
 
-## Time stamps
-
-The link partners stamp the pins they drive and sample.
-
-| Stamp | Pins | Edge |
-|---|---|---|
-| Request arrives | requester receive pins | the end of the last bit of the frame's final symbol (CRC low byte), on whichever lane finishes last, taken at the serializer edge that starts the next bit on that lane |
-| Request leaves | fabric transmit pins | the forwarded clock edge that launches bit "a" of the start symbol K27.7 on lane 0 |
-| WRITE_ACK arrives | fabric receive pins | as for a request that arrives |
-| Response or credit word leaves | requester transmit pins | the forwarded clock edge that launches bit "a" of the lane 0 symbol (K27.7, K28.3) |
-
-A request is matched to its fabric frame by requester and host tag. No frame was replayed in either
-direction, so every stamp is of a first copy, and every read and flush left its own fabric link
-exactly once. A read is class b when a WRITE of its own requester link to its own port ended at the
-pins within the 400 ns before it, and class a otherwise. Inside the core the testbench also records
-when a read's header is read out of its receive queue, when the slice takes and forwards it, and
-when its last word enters the transmit crossing.
-
-## Latency
+### Latency
 
 | Case | Class | Port | Count | Min (ns) | Mean (ns) | 99 % (ns) | Max (ns) | At or over 900 ns | Over 1,000 ns |
 |---|---|---|---|---|---|---|---|---|---|
@@ -97,7 +285,7 @@ percentile in ns:
 
 The means of the classifier row include the first reads, which waited there for the tables.
 
-## Rates and responses
+### Rates and responses
 
 | Figure | Case | Measured | Specification |
 |---|---|---|---|
@@ -116,7 +304,7 @@ outstanding reads to carry 3 M responses a second. Both response checks pass. Ac
 are matched to acknowledgments by count, because every acknowledgment frees exactly its own entry in
 this case.
 
-## Failures and causes
+### Failures and causes
 
 The bridge sends EPOCH before its tables are clear. EPOCH reached the host pins at 3.080 us on
 requester link 0 and 11.580 us on link 1, and the slices finished clearing their tables at 47.168
@@ -163,7 +351,7 @@ would be 743 ns, 2.69 M a second a port, still under 3.0 M. The credit return it
 is close to its 110 ns, and the shortfall is the 121 ns by which the path exceeds its budget. The
 specification's 3.3 M therefore rests on a path that the RTL does not reach.
 
-## Checks seen to fail
+### Checks seen to fail
 
 Every new check was seen to fail on a bad input, with planted copies of `tb/latency_monitor.sv`
 built into separate binaries and not committed. One copy dropped the stamp of the 501st departure
@@ -176,7 +364,7 @@ injection and no replayed frame. The latency, EPOCH and rate checks fail in the 
 copy, with limits of 30,000 ns and 2.0 M a second and the EPOCH compared with time 0, passed all of
 them on `read_rate`, which shows that they are not stuck.
 
-## Not checked
+### Not checked
 
 The case list runs one seed a case. A second seed of each case (31, 32 and 33), run by hand with the
 same binary, failed the same checks with close figures: a class a 99th percentile of 1,212.8 ns in
@@ -191,7 +379,7 @@ review's case of 6 M responses against the link's 3 M cannot be made at the pins
 checks cover only the load the credits allow. Released reads and reads that meet an outstanding
 write were not run, because the stall queue is not built.
 
-## Run on commit a022286
+### Run on commit a022286
 
 Commit a022286 adds a registered stage to the port router (one `core_clk`
 cycle, 11 ns) and holds EPOCH until both slices have cleared their tables.
@@ -214,7 +402,7 @@ The run ends with `tb: 0 passed, 3 failed`. The latency checks fail in
 With the EPOCH fix the first reads no longer wait for the tables, so the
 maxima are now set by the transmit crossing and the writes ahead.
 
-## Run on commit c15b0cd
+### Run on commit c15b0cd
 
 Commit c15b0cd adds the stall queue, the sender's registered pick and a second
 decode step in each receive lane (one `rx_clk` cycle). The same cases and seeds
