@@ -87,7 +87,7 @@ define, as on the present RTL, every message comes from `fwd_*` and
 
 `make tb-latency` on commit 9ac3323 (the present RTL, without the read path)
 ends with `tb: 1 passed, 10 failed`, as expected until the read path lands. It
-took about 32 minutes in Verilator 5.046. Every case passed every other check
+took about 25 minutes in Verilator 5.046. Every case passed every other check
 of the testbench: the model comparison, link protocol, counters, clean
 outputs, the match of every read to exactly one fabric frame, EPOCH after the
 tables are clear, and the order check at the fabric pins (0 violations in
@@ -159,7 +159,11 @@ and `nothing_ahead` shows that the limit check can pass.
 The rd_* branch of the order check was compiled with `SLICE_READ_FORWARD`
 against a tree whose slice has the read forward output (its commit 242399f
 with these testbench files). That tree has no read crossing yet, so its reads
-never leave, and the branch has not been run with reads reaching the pins.
+never leave, and the branch has not been run with reads reaching the pins. A
+standalone run of the monitor with hand-made events (not committed) flagged a
+read decided before a write of its line and popped after it that left after
+the write, and a released read that left ahead of an older write of its line,
+and passed the same read leaving first.
 
 ## Not checked
 
