@@ -76,7 +76,6 @@ module latency_monitor;
   int       recent_kinds[2][2] = '{'{0, 0}, '{0, 0}};
   real      recent_starts[2][2] = '{'{0.0, 0.0}, '{0.0, 0.0}};
   real      departures[2][$];
-  int       departure_links[2][$];
   real      hit_departures[$];
   real      round_trip_ns[$];
   real      read_responses[2][$];
@@ -84,7 +83,6 @@ module latency_monitor;
   real      ack_pins[int unsigned][$];
   real      ack_slice_ns[$];
   real      read_ends[2][2][$];
-  real      link_departures[2][2][$];
   real      credit_times[2][16][$];
   int       credit_counts[2][16][$];
   int       credit_base[2][16];
@@ -280,8 +278,6 @@ module latency_monitor;
       end
     end
     departures[port].push_back(time_ps);
-    departure_links[port].push_back(request.link);
-    link_departures[request.link][port].push_back(time_ps);
 
     // split the latency into its steps
     if (request.steps[1] > 0.0 && request.steps[2] > 0.0 && request.steps[3] > 0.0 && request.steps[4] > 0.0) begin
@@ -539,8 +535,9 @@ module latency_monitor;
       f = figures_of(step_ns[step]);
       $display("summary step %s %0d %0.1f %0.1f %0.1f", STEP_NAMES[step], f.count, f.min, f.mean, f.max);
     end
-    $display("summary match: requests %0d, never left %0d, left twice %0d, unknown %0d, wrong port %0d, tag reused %0d",
-             requests.size(), count_unmatched, count_twice, count_unknown, count_wrong_port, count_reused);
+    $display("summary match: requests %0d, never left %0d, left twice %0d, unknown %0d, wrong port %0d, tag reused %0d, acknowledgments never taken %0d, taken unknown %0d",
+             requests.size(), count_unmatched, count_twice, count_unknown, count_wrong_port, count_reused,
+             count_ack_unmatched, count_ack_unknown);
     $display("summary case: %0d reads in a write credit hold, %0d of link 0 in the 20 us after one, %0d of link 1 while link 0's responses converge, %0d reads of one line waiting together, %0d of them leaving within %0.0f ns",
              in_hold, after_hold, converging, most_parked, burst, BURST_NS);
 
