@@ -30,10 +30,13 @@ the case never pick, except in `polling_burst`, and the writes offered to a
 port stay within its fabric link: one link writing one port with short host
 gaps, both links with gaps of 100 ns or more, or at full rate only 2 writes in
 7 requests, which responses hold to about 1.4 M writes a second a link. The
+hold of `payload_slots_held` exceeds the fabric link on purpose, and its reads
+behind full payload slots are kept out of the limit (below). The
 earlier `latency` case (4 writes in 9 requests on both links at full rate)
-offered about 2.7 M writes a second to each port, more than its fabric link
-carries, and its fabric granted 16 frames of read credit. Both broke the
-specification's preconditions.
+would offer each port about 2.4 M writes a second once the links run at full
+rate, which with the reads ahead of them fill its fabric link, and its fabric
+granted 16 frames of read credit. Both break the specification's
+preconditions.
 
 ## How a read is judged
 
