@@ -1326,15 +1326,19 @@ end;
 rule "core reset"
   resets < RESETS
 ==>
+var g: generation_t;
 begin
   resets := resets + 1;
   epoch := (epoch + 1) % EPOCHS;
 
-  -- Clear the tables, queues and frontiers
+  -- Clear the tables, queues and frontiers. The generations restart, so the
+  -- next allocation of an entry repeats the tag of its last one before the
+  -- reset, and only the epoch tells the two apart.
   for e: entry_t do
+    g := (entries[e].generation + GENERATIONS - 1) % GENERATIONS;
     undefine entries[e];
     entries[e].state := FREE;
-    entries[e].generation := 0;
+    entries[e].generation := g;
     undefine slot[e];
   end;
   for l: line_t do
