@@ -51,12 +51,13 @@ In the design the longest read walk is 34 cycles against 64.
 ## Runs
 
 Figures from rumur v2025.02.02, one verifier thread, on a machine shared with
-other jobs (`make model-pipeline`).
+other jobs (`make -j2 model` on the tree of 2b65227, whose pipeline model is
+that of d8972a3).
 
 | Run | Size | States | Rules fired | Seconds |
 |---|---|---|---|---|
 | slice_pipeline | 2 lines, 4 requests, any order | 1,175,260 | 1,789,317 | 16 |
-| slice_pipeline_directed | 3 lines, 5 requests fixed, timing free | 3,078,933 | 5,323,973 | 66 |
+| slice_pipeline_directed | 3 lines, 5 requests fixed, timing free | 3,078,933 | 5,323,973 | 67 |
 
 Each rule below is turned off in a copy, and the search must report it.
 

@@ -328,9 +328,96 @@ a loaded machine that run must be given more threads or cut to 4 requests.
 ## Not run, or open
 
 The models were checked only at the sizes above. They were not compared with
-the tracker RTL, which was being written at the same time, and a second slice
-pipeline model that follows that RTL exists beside this one. An epoch of 2 bits
+the tracker RTL, which was being written at the same time. An epoch of 2 bits
 lets an acknowledgment delayed across four core resets match again, and the
 models have one reset. A READ_RESP or FLUSH_DONE carries no epoch, so a host that
 reuses the tag of a read outstanding at a core reset can take the old response
 for the new one. Neither was model-checked.
+
+## Both crossings of a port
+
+The read path gives each fabric port two crossings. New reads and flushes go
+from the slice's read forward queue into a read crossing of their own, and
+writes, resends and released requests go through the write forward queue,
+port transmit and retention into the write crossing, whose writer holds each
+message until the reads decided before it are freed. The ordering model now
+has a read forward queue and a read crossing of one place each, the read
+crossing's count reaching `tx_clk` at any later step, a write forward queue of
+two, the crossing writer with its snapshot and flag, and a write crossing of
+two whose frames the sender takes in class order after the read crossing. The
+decided count steps when the slice decides a read, the freed count when the
+read's frame leaves, and a core reset empties the forward queues and the writer
+and reloads the decided count from the read crossing's write count. The
+supersede and the resend's admission now happen as a message reaches the
+crossing writer, and a write can time out only after that.
+
+The crossings made the model slower, about 6,000 states a second on one thread,
+and every run must now finish within 300 s on one thread. A trial of 4 requests
+with a core reset took 697 s (3,793,314 states), so the runs were cut:
+
+| Run | Size before | Size now | States before | States now | Seconds now, 1 thread |
+|---|---|---|---|---|---|
+| ordering | 6 requests | 4 requests | 7,254,314 | 674,182 | 111 |
+| ordering_reset | 5 requests, 1 core reset | 3 requests, 1 core reset | 10,062,807 | 273,882 | 44 |
+| ordering_lazy_free | 4 requests, detached entries | 3 requests, detached entries | 1,151,632 | 132,543 | 18 |
+| ordering_liveness | 4 requests, 1 core reset, liveness | 3 requests, 1 core reset, liveness | 1,245,006 | 273,882 | 82 |
+
+Every size still holds the collisions that the planted faults need: a read and
+a write of one line decided in either order, two writes of a line with a resend
+between them, and a write on either side of a core reset. It no longer holds
+runs of five or six requests, such as two stalled writes behind a stalled read
+with a resend in progress, or a read and two writes of one line around a core
+reset. The spec-level pipeline model was cut the same way, from 5 requests to
+4 (3 with two buckets and in the liveness runs).
+
+The model's core reset first left each entry's generation in effect. After the
+renumbering that keeps the state space small, a new tag then never equalled a
+tag from before the reset, and the epoch check was exercised only through a
+generation wrap, which needs four requests. The generations now restart at the
+reset, so the first allocation of an entry repeats its last tag, and
+`epoch_unchecked` is found at three requests.
+
+`make -j2 model` on the tree of 2b65227 passed in 20 min 48 s of wall time, the
+longest run (ordering) taking 111 s. The new planted faults, and the two older
+ones whose message changed, each found:
+
+| Planted | Bug | States | Seconds | Reported as |
+|---|---|---|---|---|
+| writer_not_holding | the crossing writer does not hold | 8,141 | 1 | read returned other data than the last write before it |
+| freed_at_push | the freed count steps when a read enters the read crossing | 6,810 | 1 | read returned other data than the last write before it |
+| decided_at_crossing | the decided count steps when a read leaves the read forward queue | 8,285 | 1 | read returned other data than the last write before it |
+| decided_not_reloaded | the decided count is kept at a core reset | 18,039 | 3 | deadlock |
+| epoch_unchecked | the delete ignores epochs (3 requests, 1 core reset) | 15,012 | 2 | forwarded write does not own an outstanding entry |
+| generation_unchecked | the delete ignores generations | 64,449 | 8 | forwarded write does not own an outstanding entry |
+
+A stale acknowledgment that matches now frees the entry of a write that is
+still in the write forward queue, and the crossing writer reports it before the
+write is performed. The other eleven planted faults of the ordering and
+spec-level pipeline models are found as before, each in under 40 s.
+
+In the first four, the read of line A is decided first and the write of A is
+forwarded after it. Without the hold, with the freed count stepped at the push,
+or with the decide pulse sent only when the read leaves the read forward queue,
+the write reaches the sender while the read crossing's count has not yet
+crossed, so the write is performed first and the read returns its data. With
+the decided count kept at a core reset, a read that the reset dropped from the
+read forward queue is never freed, and the writer holds the first write after
+the reset for ever. The step traces are `murphi_writer_not_holding.txt`,
+`murphi_freed_at_push.txt`, `murphi_decided_at_crossing.txt` and
+`murphi_decided_not_reloaded.txt`. They replay on the transaction model, which
+checks only the slice's order, so the crossing timing is given in each comment
+for the testbench's pin assertion.
+
+The rules between the two crossings held at these sizes, and the model found no
+fault in them. It had to decide what a core reset does to the write forward
+queue and the crossing writer, which the specification did not state, and the
+specification now says that the reset empties both (design review row 64).
+The slice pipeline model and its two findings are in `pipeline_record.md`.
+
+Left unchecked: the freed count's and the write crossing's delay into the
+other domain (they only hold writes longer), more than one read in flight at a
+time (the model keeps the one read of its earlier credit rule, while the read
+path's credits allow up to 24 a port), the 7-bit width of the counts (the
+model resolves 4 of 8 and has at most 4 reads), the full read forward queue
+and a message that waits for room in the write crossing after its count was
+reached.
