@@ -590,6 +590,8 @@ module tb_top;
     bit [31:0] count;
     int        wrong;
     int        listed;
+    int        frames_to_bridge [4];
+    int        frames_from_bridge [4];
     wrong  = 0;
     listed = 0;
     captured[8'hF0] = 1;
@@ -608,9 +610,14 @@ module tb_top;
     end
     check(listed == 4 * 15 + 4 * 10 + 4 * 2 + 64 - 8 + 4 + 1 && wrong == 0,
           $sformatf("every counter index reads its source (%0d listed, %0d wrong)", listed, wrong));
+    // Expect counts on each link that carried frames both ways in this run
+    frames_to_bridge   = '{host0.count_frames_sent, host1.count_frames_sent, fabric0.count_frames_sent, fabric1.count_frames_sent};
+    frames_from_bridge = '{host0.count_frames_committed, host1.count_frames_committed, fabric0.count_frames_committed,
+                           fabric1.count_frames_committed};
     for (int k = 0; k < 4; k++) begin
-      check(captured[32 * k] > 0 && captured[32 * k + 16] > 0,
-            $sformatf("link %0d counts frames committed (%0d) and sent (%0d)", k, captured[32 * k], captured[32 * k + 16]));
+      check((captured[32 * k] > 0) == (frames_to_bridge[k] > 0) && (captured[32 * k + 16] > 0) == (frames_from_bridge[k] > 0),
+            $sformatf("link %0d counts frames committed (%0d) and sent (%0d), %0d and %0d at its partner", k,
+                      captured[32 * k], captured[32 * k + 16], frames_to_bridge[k], frames_from_bridge[k]));
     end
   endtask
 
