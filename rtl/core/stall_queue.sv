@@ -244,8 +244,8 @@ module stall_queue
 
   // ---------------------------------------------------------------------------
   // Examination: the head of the node's list is presented, and each pop moves to its
-  // successor. The slice holds the line's bucket and takes no request meanwhile, so
-  // the list changes only by these pops.
+  // successor. The slice holds the line and offers no record meanwhile, and the intake
+  // takes none, so the list changes only by these pops.
 
   logic [11:0] examine_held_node;
   logic [6:0]  examine_tail;

@@ -238,6 +238,13 @@ module tracker_slice
     return {upper, low};
   endfunction
 
+  // Lines of one bucket are compared at issue by a 10-bit fold of their keys. A false
+  // match only makes an operation wait for another line, and it keeps the many compares
+  // of the issue check small.
+  function automatic logic [9:0] tag_of(input logic [28:0] key);
+    return key[9:0] ^ key[19:10] ^ {1'b0, key[28:20]};
+  endfunction
+
   // The line of a key in its bucket, the inverse of the bucket hash
   function automatic logic [39:0] line_of_key(input logic [28:0] key, input logic [10:0] bucket);
     logic [39:0] line;
@@ -408,7 +415,7 @@ module tracker_slice
   commit_t     [6:1] commit;
   logic [10:0] commit_bucket_late;
   logic        commit_writer_late;
-  logic [28:0] commit_key_late;
+  logic [9:0]  commit_key_late;
   logic        commit_known_late;
 
   logic       walk_busy       [2];
@@ -433,8 +440,10 @@ module tracker_slice
   logic        engine_active;
   logic [10:0] engine_bucket;
   logic [39:0] engine_line;
-  logic [28:0] engine_key;
+  logic [9:0]  engine_key;
   logic        engine_urgent;
+  logic        engine_start;
+  commit_t     engine_record;
   commit_t     engine_commit;
   node_word_t  engine_node;
   logic        engine_live_zero;
@@ -478,6 +487,8 @@ module tracker_slice
   logic        held_parity;
   logic [10:0] held_bucket;
   logic [1:0]  held_side;
+  logic        held_refused;
+  logic        held_go;
 
   logic        ack_hold_valid;
   logic        ack_hold_pending;
@@ -495,6 +506,7 @@ module tracker_slice
   logic [10:0] reinsert_bucket;
 
   logic        turn_request;
+  logic        reinsert_urgent;
 
   // unlink of a node that the release engine emptied
   logic        unlink_valid;
@@ -547,9 +559,9 @@ module tracker_slice
   // its own line, and an acknowledgment counts as one on every line of its bucket,
   // because its line is known only after its walk. A writer likewise waits for an older
   // read or flush of its line, whose node word write it would otherwise miss.
-  function automatic logic blocks(input logic [10:0] older_bucket, input logic [28:0] older_key,
+  function automatic logic blocks(input logic [10:0] older_bucket, input logic [9:0] older_key,
                                   input logic older_known, input logic older_writer, input logic [10:0] bucket,
-                                  input logic [28:0] key, input logic known, input logic writer);
+                                  input logic [9:0] key, input logic known, input logic writer);
     logic same_line;
     same_line = !older_known || !known || older_key == key;
     return older_bucket == bucket && ((older_writer && writer) || ((older_writer || writer) && same_line));
@@ -560,24 +572,25 @@ module tracker_slice
 
   logic [FLIGHT-1:0] flight_valid;
   logic [10:0]       flight_bucket [FLIGHT];
-  logic [28:0]       flight_key    [FLIGHT];
+  logic [9:0]        flight_key    [FLIGHT];
   logic [FLIGHT-1:0] flight_known;
   logic [FLIGHT-1:0] flight_writer;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       flight_bucket[i]     = walk_operation[i].bucket;
-      flight_key[i]        = key_of(walk_operation[i].request.line[39:12], walk_operation[i].request.line[0]);
+      flight_key[i]        = tag_of(key_of(walk_operation[i].request.line[39:12], walk_operation[i].request.line[0]));
       flight_known[i]      = walk_operation[i].kind != OP_ACK;
       flight_writer[i]     = walk_operation[i].writer;
       flight_bucket[i + 2] = finished_operation[i].bucket;
-      flight_key[i + 2]    = key_of(finished_operation[i].request.line[39:12], finished_operation[i].request.line[0]);
+      flight_key[i + 2]    = tag_of(key_of(finished_operation[i].request.line[39:12],
+                                           finished_operation[i].request.line[0]));
       flight_known[i + 2]  = finished_operation[i].kind != OP_ACK;
       flight_writer[i + 2] = finished_operation[i].writer;
     end
     for (int s = 1; s <= 6; s++) begin
       flight_bucket[s + 3] = commit[s].operation.bucket;
-      flight_key[s + 3]    = key_of(commit[s].operation.request.line[39:12], commit[s].operation.request.line[0]);
+      flight_key[s + 3]    = tag_of(key_of(commit[s].operation.request.line[39:12], commit[s].operation.request.line[0]));
       flight_known[s + 3]  = commit[s].operation.kind != OP_ACK;
       flight_writer[s + 3] = commit[s].operation.writer;
     end
@@ -593,7 +606,7 @@ module tracker_slice
   // The check is made at I0, in the cycle of the bucket read, against the operations in
   // flight, and registered. A bucket word written in the cycle of its read is never
   // relied upon, so every operation on the bucket of a writer at C7 waits.
-  function automatic logic flight_conflicts(input logic [10:0] bucket, input logic [28:0] key, input logic known,
+  function automatic logic flight_conflicts(input logic [10:0] bucket, input logic [9:0] key, input logic known,
                                             input logic writer);
     logic found;
     found = 1'b0;
@@ -607,7 +620,7 @@ module tracker_slice
 
   // The release engine holds the line that it examines, and an acknowledgment, whose
   // line is not known at issue, its whole bucket.
-  function automatic logic table_conflicts(input logic [10:0] bucket, input logic [28:0] key, input logic known,
+  function automatic logic table_conflicts(input logic [10:0] bucket, input logic [9:0] key, input logic known,
                                            input logic writer);
     return flight_conflicts(bucket, key, known, writer)
            || (engine_active && engine_bucket == bucket && (!known || key == engine_key));
@@ -619,18 +632,21 @@ module tracker_slice
 
   assign writer_walking = (walk_busy[0] && walk_operation[0].writer) || (walk_busy[1] && walk_operation[1].writer);
 
-  function automatic logic conflicts(input logic [10:0] bucket, input logic [28:0] key, input logic known,
+  function automatic logic conflicts(input logic [10:0] bucket, input logic [9:0] key, input logic known,
                                      input logic writer);
     return table_conflicts(bucket, key, known, writer) || (writer && writer_walking);
   endfunction
 
   // The operation checked in the same cycle is compared apart and counts at I1 only if it
   // went, because counting it anyway lets two operations refuse each other for ever.
-  logic [28:0] issue_line_key;
+  logic [9:0] issue_line_key;
+  logic [9:0] reinsert_key;
 
-  assign issue_line_key = key_of(issue_operation.request.line[39:12], issue_operation.request.line[0]);
+  // an acknowledgment's key is not compared, so only registered lines feed this
+  assign issue_line_key = held_pending ? tag_of(key_of(held_request.line[39:12], held_request.line[0]))
+                        : unlink_pending ? engine_key : reinsert_key;
 
-  function automatic logic meets_checked(input logic [10:0] bucket, input logic [28:0] key, input logic known,
+  function automatic logic meets_checked(input logic [10:0] bucket, input logic [9:0] key, input logic known,
                                          input logic writer);
     return issue_pending && (blocks(issue_operation.bucket, issue_line_key, issue_operation.kind != OP_ACK,
                                     issue_operation.writer, bucket, key, known, writer)
@@ -663,30 +679,30 @@ module tracker_slice
   logic                  unlink_hazard;
   logic                  unlink_meets;
 
-  logic [28:0] new_key;
-  logic [28:0] reinsert_key;
-  logic [28:0] side_key [SIDE_DEPTH];
+  logic [9:0]  new_key;
+  logic [9:0]  side_key [SIDE_DEPTH];
 
   assign side_chosen        = side_request[side_pick];
   assign side_chosen_bucket = side_bucket[side_pick];
-  assign new_key            = key_of(req_line[39:12], req_line[0]);
-  assign reinsert_key       = key_of(reinsert_line[39:12], reinsert_line[0]);
+  assign new_key            = tag_of(key_of(req_line[39:12], req_line[0]));
+  assign reinsert_key       = tag_of(key_of(reinsert_line[39:12], reinsert_line[0]));
 
   always_comb
-    for (int i = 0; i < SIDE_DEPTH; i++) side_key[i] = key_of(side_request[i].line[39:12], side_request[i].line[0]);
+    for (int i = 0; i < SIDE_DEPTH; i++)
+      side_key[i] = tag_of(key_of(side_request[i].line[39:12], side_request[i].line[0]));
 
   always_ff @(posedge clk) begin
     new_hazard      <= conflicts(bucket_of(req_line), new_key, 1'b1, req_kind == KIND_WRITE);
-    ack_hazard      <= conflicts(ack_hold_bucket, 29'd0, 1'b0, 1'b1);
+    ack_hazard      <= conflicts(ack_hold_bucket, 10'd0, 1'b0, 1'b1);
     reinsert_hazard <= conflicts(reinsert_bucket, reinsert_key, 1'b1, 1'b1);
-    unlink_hazard   <= flight_conflicts(engine_bucket, 29'd0, 1'b0, 1'b1) || writer_walking;
-    unlink_meets    <= meets_checked(engine_bucket, 29'd0, 1'b0, 1'b1);
+    unlink_hazard   <= flight_conflicts(engine_bucket, 10'd0, 1'b0, 1'b1) || writer_walking;
+    unlink_meets    <= meets_checked(engine_bucket, 10'd0, 1'b0, 1'b1);
     for (int i = 0; i < SIDE_DEPTH; i++)
       side_conflict[i] <= table_conflicts(side_bucket[i], side_key[i], 1'b1, side_request[i].kind == KIND_WRITE);
     side_writer_waits <= side_chosen.kind == KIND_WRITE && writer_walking;
     new_meets       <= meets_checked(bucket_of(req_line), new_key, 1'b1, req_kind == KIND_WRITE);
     held_meets      <= meets_checked(side_chosen_bucket, side_key[side_pick], 1'b1, side_chosen.kind == KIND_WRITE);
-    ack_meets       <= meets_checked(ack_hold_bucket, 29'd0, 1'b0, 1'b1);
+    ack_meets       <= meets_checked(ack_hold_bucket, 10'd0, 1'b0, 1'b1);
     reinsert_meets  <= meets_checked(reinsert_bucket, reinsert_key, 1'b1, 1'b1);
     new_joins       <= 1'b0;
     for (int i = 0; i < SIDE_DEPTH; i++)
@@ -700,8 +716,6 @@ module tracker_slice
   end
 
   // decision at I1
-  logic held_refused;
-  logic held_go;
 
   assign held_refused = held_fresh ? new_hazard || (new_meets && last_go) || new_joins || (new_meets_side && last_waits)
                                    : side_conflict[held_side] || side_writer_waits || (held_meets && last_go);
@@ -791,27 +805,47 @@ module tracker_slice
   // is on its way to C5 or the release engine is busy, so that every acknowledgment that
   // finds its node stalled finds the engine free. The engine's unlink takes the
   // acknowledgments' turn.
+  // The candidates are registered from the previous cycle, which can only delay them.
   logic other_writer;
   logic ack_flying;
   logic unlink_want;
+  logic ack_candidate;
+  logic unlink_candidate;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ack_candidate    <= 1'b0;
+      unlink_candidate <= 1'b0;
+    end else begin
+      ack_candidate    <= ack_hold_valid && !ack_hold_pending && !(choose_ack && !unlink_want) && !ack_flying
+                          && !engine_active && !engine_start;
+      unlink_candidate <= unlink_valid && !unlink_pending && !(choose_ack && unlink_want);
+    end
+  end
 
   assign context_idle  = parity ? !walk_busy[1] : !walk_busy[0];
   assign other_writer  = parity ? walk_busy[0] && walk_operation[0].writer : walk_busy[1] && walk_operation[1].writer;
-  assign unlink_want   = unlink_valid && !unlink_pending && !other_writer;
-  assign ack_want      = (ack_hold_valid && !ack_hold_pending && !other_writer && !ack_flying && !engine_active)
-                         || unlink_want;
+  assign unlink_want   = unlink_candidate && !other_writer;
+  assign ack_want      = (ack_candidate && !other_writer) || unlink_want;
   assign reinsert_want = reinsert_valid && !reinsert_pending && (!other_writer || reinsert_urgent);
 
   // Take a request only while the side queue keeps a slot for it beside the request at
-  // I1, which may join the queue at the end of this cycle.
-  assign side_room = 3'(side_count) + 3'(held_pending && held_fresh) < 3'(SIDE_DEPTH);
+  // I1, which may join the queue at the end of this cycle. The room is registered from
+  // the previous cycle's count, its request at I1 and its take, which can only
+  // overstate the fill.
+  always_ff @(posedge clk) begin
+    if (reset) side_room <= 1'b0;
+    else       side_room <= 3'(side_count) + 3'(held_pending && held_fresh) + 3'(take_request) < 3'(SIDE_DEPTH);
+  end
 
   // The source is chosen from registered state and the request valid alone, so that
   // the hazard compare of the operation checked in this cycle stays off the address
   // path. A new request goes ahead of the side queue, whose entries take the cycles that
-  // no new request wants. The address follows the same choice, made without the context
-  // state: a read in a cycle that issues nothing is simply not used.
-  logic reinsert_urgent;
+  // no new request wants, except that a waiting write goes first while the writer
+  // context is free; without that exception writes queued behind a stream of reads, and
+  // the mixed stream fell 3 % below its 30 M lookups a second. The address follows the
+  // same choice, made without the context state: a read in a cycle that issues nothing
+  // is simply not used.
   logic request_turn;
   logic new_wanted;
   logic read_new;
@@ -822,7 +856,6 @@ module tracker_slice
 
   logic read_ack;
 
-  assign side_pick_writer = side_chosen.kind == KIND_WRITE;
 
   assign request_held_back = take_pressure || (req_kind == KIND_WRITE && entry_pressure);
 
@@ -842,8 +875,14 @@ module tracker_slice
   assign choose_reinsert = context_idle && !init_active && reinsert_want
                            && (reinsert_urgent || (!new_wanted && !side_can_go && !ack_want));
 
-  assign bucket_read_index = read_new ? bucket_of(req_line) : read_side ? side_chosen_bucket
-                           : read_ack ? (unlink_want ? engine_bucket : ack_hold_bucket) : reinsert_bucket;
+  // The other sources' address is chosen beside the new request's, so that only the
+  // new request's choice reaches the block RAM address last.
+  logic [10:0] other_read_bucket;
+
+  assign other_read_bucket = side_can_go && request_turn ? side_chosen_bucket
+                           : ack_want && !reinsert_urgent ? (unlink_want ? engine_bucket : ack_hold_bucket)
+                           : reinsert_bucket;
+  assign bucket_read_index = read_new ? bucket_of(req_line) : other_read_bucket;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -933,12 +972,16 @@ module tracker_slice
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      side_pick_valid <= 1'b0;
-      side_pick       <= '0;
+      side_pick_valid  <= 1'b0;
+      side_pick        <= '0;
+      side_pick_writer <= 1'b0;
     end else begin
       side_pick_valid <= side_ready != '0;
       for (int i = 0; i < SIDE_DEPTH; i++)
-        if (side_first[i]) side_pick <= 2'(i);
+        if (side_first[i]) begin
+          side_pick        <= 2'(i);
+          side_pick_writer <= side_request[i].kind == KIND_WRITE;
+        end
     end
   end
 
@@ -1445,7 +1488,7 @@ module tracker_slice
     if (engine_inject) commit[5] <= engine_commit;
     commit_bucket_late <= commit[6].operation.bucket;
     commit_writer_late <= commit[6].operation.writer;
-    commit_key_late    <= key_of(commit[6].operation.request.line[39:12], commit[6].operation.request.line[0]);
+    commit_key_late    <= tag_of(key_of(commit[6].operation.request.line[39:12], commit[6].operation.request.line[0]));
     commit_known_late  <= commit[6].operation.kind != OP_ACK;
   end
 
@@ -1669,8 +1712,6 @@ module tracker_slice
   typedef enum logic [2:0] { ENGINE_IDLE, ENGINE_DRAIN, ENGINE_LOAD, ENGINE_STEP, ENGINE_UNLINK } engine_state_t;
 
   engine_state_t engine_state;
-  commit_t       engine_record;
-  logic          engine_start;
   logic          engine_drained;
   logic [4:0]    stall_pushed;
   logic [4:0]    stall_popped;
@@ -1681,7 +1722,7 @@ module tracker_slice
   assign engine_active  = engine_state != ENGINE_IDLE;
   assign engine_bucket  = engine_record.operation.bucket;
   assign engine_line    = engine_record.operation.request.line;
-  assign engine_key     = key_of(engine_line[39:12], engine_line[0]);
+  assign engine_key     = tag_of(key_of(engine_line[39:12], engine_line[0]));
 
   // count the records pushed into the stall output queue and those the stall queue took
   always_ff @(posedge clk) begin

@@ -1361,6 +1361,18 @@ module tb_tracker_dev;
   initial begin : watchdog
     #(100_000_000);
     $display("FAIL: time-out");
+    $display("  walk busy %b %b results %b %b side %0d/%b pick %b held %b ack %0d hold %b/%b flying %b engine %0d unlink %b/%b",
+             dut.walk_busy[0], dut.walk_busy[1], dut.finished_valid[0], dut.finished_valid[1], dut.side_count,
+             dut.side_valid, dut.side_pick_valid, dut.held_pending, dut.ack_state, dut.ack_hold_valid,
+             dut.ack_hold_pending, dut.ack_flying, dut.engine_state, dut.unlink_valid, dut.unlink_pending);
+    $display("  side conflicts %b behind %b %b %b %b, commit %b%b%b%b%b%b%b, stall pushed %0d popped %0d snapshot %0d",
+             dut.side_conflict, dut.side_behind[0], dut.side_behind[1], dut.side_behind[2], dut.side_behind[3],
+             dut.commit_valid[1], dut.commit_valid[2], dut.commit_valid[3], dut.commit_valid[4], dut.commit_valid[5],
+             dut.commit_valid[6], dut.commit_valid[7], dut.stall_pushed, dut.stall_popped, dut.engine_snapshot);
+    $display("  allowed %b %b classes %b %b, room write %b hit %b ack %b release %b, pressure %b %b, req_valid %b",
+             dut.context_allowed[0], dut.context_allowed[1], dut.finished_class[0], dut.finished_class[1],
+             dut.write_room, dut.hit_room, dut.ack_room, dut.release_room, dut.take_pressure, dut.entry_pressure,
+             req_valid);
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "time-out");
   end
