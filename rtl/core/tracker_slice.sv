@@ -682,8 +682,6 @@ module tracker_slice
   logic [9:0]  new_key;
   logic [9:0]  side_key [SIDE_DEPTH];
 
-  assign side_chosen        = side_request[side_pick];
-  assign side_chosen_bucket = side_bucket[side_pick];
   assign new_key            = tag_of(key_of(req_line[39:12], req_line[0]));
   assign reinsert_key       = tag_of(key_of(reinsert_line[39:12], reinsert_line[0]));
 
@@ -701,7 +699,8 @@ module tracker_slice
       side_conflict[i] <= table_conflicts(side_bucket[i], side_key[i], 1'b1, side_request[i].kind == KIND_WRITE);
     side_writer_waits <= side_chosen.kind == KIND_WRITE && writer_walking;
     new_meets       <= meets_checked(bucket_of(req_line), new_key, 1'b1, req_kind == KIND_WRITE);
-    held_meets      <= meets_checked(side_chosen_bucket, side_key[side_pick], 1'b1, side_chosen.kind == KIND_WRITE);
+    held_meets      <= meets_checked(side_chosen_bucket, tag_of(key_of(side_chosen.line[39:12], side_chosen.line[0])),
+                                     1'b1, side_chosen.kind == KIND_WRITE);
     ack_meets       <= meets_checked(ack_hold_bucket, 10'd0, 1'b0, 1'b1);
     reinsert_meets  <= meets_checked(reinsert_bucket, reinsert_key, 1'b1, 1'b1);
     new_joins       <= 1'b0;
@@ -861,7 +860,8 @@ module tracker_slice
 
   assign request_turn    = (!ack_want || turn_request) && !reinsert_urgent && read_reserve;
   assign new_wanted      = req_valid && !request_held_back && side_room;
-  assign side_can_go     = side_pick_valid && !(side_pick_writer && other_writer);
+  assign side_can_go     = side_pick_valid && !(side_pick_writer && other_writer)
+                           && !(held_pending && !held_fresh && held_side == side_pick);
   assign read_new        = new_wanted && request_turn && !side_first_pick;
   assign read_side       = (!new_wanted || side_first_pick) && side_can_go && request_turn;
   assign read_ack        = ack_want && !read_new && !read_side && !reinsert_urgent;
@@ -953,16 +953,16 @@ module tracker_slice
   end
 
   // Pick for the next cycle the oldest entry that no older entry holds back and whose
-  // last check found nothing in flight to wait for. The entry at I1 and the one chosen
-  // in this cycle are left out.
+  // last check found nothing in flight to wait for. The entry at I1 is left out, and the
+  // one chosen in this cycle is refused at its use in the next, when it is at I1. The
+  // pick keeps a copy of its entry, whose slot cannot be written while the entry waits.
   logic [SIDE_DEPTH-1:0] side_ready;
   logic [SIDE_DEPTH-1:0] side_first;
 
   always_comb begin
     for (int i = 0; i < SIDE_DEPTH; i++)
       side_ready[i] = side_valid[i] && !side_conflict[i] && side_behind[i] == '0
-                      && !(held_pending && !held_fresh && held_side == 2'(i))
-                      && !(choose_retry && side_pick == 2'(i));
+                      && !(held_pending && !held_fresh && held_side == 2'(i));
     for (int i = 0; i < SIDE_DEPTH; i++) begin
       side_first[i] = side_ready[i];
       for (int j = 0; j < SIDE_DEPTH; j++)
@@ -979,8 +979,10 @@ module tracker_slice
       side_pick_valid <= side_ready != '0;
       for (int i = 0; i < SIDE_DEPTH; i++)
         if (side_first[i]) begin
-          side_pick        <= 2'(i);
-          side_pick_writer <= side_request[i].kind == KIND_WRITE;
+          side_pick          <= 2'(i);
+          side_pick_writer   <= side_request[i].kind == KIND_WRITE;
+          side_chosen        <= side_request[i];
+          side_chosen_bucket <= side_bucket[i];
         end
     end
   end
@@ -2452,12 +2454,14 @@ module tracker_slice
 
   // Reads walk past nodes that an older operation unlinks, so a freed node keeps its
   // link word for REUSE_DELAY cycles, well beyond the longest read walk of 34 cycles,
-  // before the free list or an insert may write it. The age is taken modulo 256, which
-  // can only make a node wait longer.
+  // before the free list or an insert may write it. The age is taken modulo 256 and
+  // registered, and it is taken again after every pop; each can only make a node wait
+  // longer.
   localparam int REUSE_DELAY = 64;
 
   logic        node_free_valid;
   logic        node_free_aged;
+  logic        node_free_old;
   logic [7:0]  node_free_stamp;
   logic [7:0]  node_clock;
   logic [23:0] node_ready_data;
@@ -2468,7 +2472,12 @@ module tracker_slice
     else       node_clock <= node_clock + 8'd1;
   end
 
-  assign node_free_aged       = node_free_valid && node_clock - node_free_stamp >= 8'(REUSE_DELAY);
+  always_ff @(posedge clk) begin
+    if (reset) node_free_old <= 1'b0;
+    else       node_free_old <= node_free_valid && node_clock - node_free_stamp >= 8'(REUSE_DELAY) && !node_free_pop;
+  end
+
+  assign node_free_aged       = node_free_valid && node_free_old;
   assign node_refill_done     = node_refill_stage[4];
   assign node_free_pop        = node_free_aged && !node_refill_busy && !init_active
                                 && (node_ready_count < 3'(READY_DEPTH) || !store_link_write);
