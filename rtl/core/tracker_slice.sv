@@ -852,6 +852,7 @@ module tracker_slice
   logic side_first_pick;
   logic side_can_go;
   logic side_pick_writer;
+  logic side_pick_stale;
 
   logic read_ack;
 
@@ -860,8 +861,7 @@ module tracker_slice
 
   assign request_turn    = (!ack_want || turn_request) && !reinsert_urgent && read_reserve;
   assign new_wanted      = req_valid && !request_held_back && side_room;
-  assign side_can_go     = side_pick_valid && !(side_pick_writer && other_writer)
-                           && !(held_pending && !held_fresh && held_side == side_pick);
+  assign side_can_go     = side_pick_valid && !side_pick_stale && !(side_pick_writer && other_writer);
   assign read_new        = new_wanted && request_turn && !side_first_pick;
   assign read_side       = (!new_wanted || side_first_pick) && side_can_go && request_turn;
   assign read_ack        = ack_want && !read_new && !read_side && !reinsert_urgent;
@@ -954,7 +954,7 @@ module tracker_slice
 
   // Pick for the next cycle the oldest entry that no older entry holds back and whose
   // last check found nothing in flight to wait for. The entry at I1 is left out, and the
-  // one chosen in this cycle is refused at its use in the next, when it is at I1. The
+  // one chosen in this cycle is marked stale for the next, when it is at I1. The
   // pick keeps a copy of its entry, whose slot cannot be written while the entry waits.
   logic [SIDE_DEPTH-1:0] side_ready;
   logic [SIDE_DEPTH-1:0] side_first;
@@ -975,8 +975,10 @@ module tracker_slice
       side_pick_valid  <= 1'b0;
       side_pick        <= '0;
       side_pick_writer <= 1'b0;
+      side_pick_stale  <= 1'b0;
     end else begin
       side_pick_valid <= side_ready != '0;
+      side_pick_stale <= choose_retry && side_first[side_pick];
       for (int i = 0; i < SIDE_DEPTH; i++)
         if (side_first[i]) begin
           side_pick          <= 2'(i);
