@@ -279,14 +279,25 @@ module tb_top;
 `ifndef NETLIST
   always @(posedge dut.core_clk) begin
     if (core_reset_previous && !dut.core_reset) begin
-      if (|dut.u_core.rxq_valid || |dut.u_core.lane_valid || |dut.u_core.payload_queue_valid ||
-          |dut.u_core.txq_valid)
-        first_cycle_pops++;
-      if (|(dut.u_core.rxq_valid & dut.u_core.rxq_ready) || |(dut.u_core.lane_valid & dut.u_core.lane_ready) ||
-          |(dut.u_core.payload_queue_valid & dut.u_core.payload_queue_ready))
-        first_cycle_taken++;
+      if (|dut.u_core.rxq_valid || |dut.u_core.txq_valid) first_cycle_pops++;
+      if (|(dut.u_core.rxq_valid & dut.u_core.rxq_ready)) first_cycle_taken++;
     end
     core_reset_previous <= dut.core_reset;
+  end
+
+  // A requester link endpoint holds its lanes and payload queues for two cycles more, on its own
+  // copy of the core reset, so their first cycle is the one after that copy ends.
+  for (genvar link = 0; link < 2; link++) begin : lane_first_cycle
+    logic hold_previous = 1'b1;
+    always @(posedge dut.core_clk) begin
+      if (hold_previous && !dut.u_core.g_link[link].u_link.core_hold) begin
+        if (|dut.u_core.lane_valid[link] || |dut.u_core.payload_queue_valid[link]) first_cycle_pops++;
+        if (|(dut.u_core.lane_valid[link] & dut.u_core.lane_ready[link]) ||
+            |(dut.u_core.payload_queue_valid[link] & dut.u_core.payload_queue_ready[link]))
+          first_cycle_taken++;
+      end
+      hold_previous <= dut.u_core.g_link[link].u_link.core_hold;
+    end
   end
 `endif
 
