@@ -250,6 +250,31 @@ three header lanes (q = 0 to 2) and two payload queues (p = 0 to 1) instead.
      - ``malformed_synchronizer`` of ``u_core.g_link[i].u_link.requester_lanes``
      - Gray count, k or k+1
      - bit skew 6.67 ns
+   * - ``lane_core_reset``
+     - ``core_clk`` to ``rx_clk[i]``
+     - in-reset level of the core
+     - ``core_in_reset_synchronizer`` of ``u_core.g_link[i].u_link.requester_lanes``
+     - level
+     - none
+   * - ``rate_grant_received``
+     - ``rx_clk[i]`` to ``tx_clk``
+     - received counts of pools 3 and 4, 4 bits each
+     - ``received_synchronizer`` of ``u_core.g_link[i].u_link.requester_grants.rate_grant``
+     - Gray count, k or k+1
+     - bit skew 6.67 ns
+   * - ``rate_grant_epoch``
+     - ``core_clk`` to ``rx_clk[i]``
+     - current epoch, 2 bits
+     - ``epoch_synchronizer`` of the same rate grant
+     - value static while the core's reset flag is released
+     - 6.67 ns
+   * - ``rate_grant_core_reset``
+     - ``core_clk`` to ``rx_clk[i]`` and ``tx_clk``
+     - in-reset level of the core
+     - ``core_reset_rx_synchronizer`` (three stages) and ``core_reset_tx_synchronizer`` of the
+       same rate grant
+     - level
+     - none
    * - ``transmit_frames``
      - ``core_clk`` to ``tx_clk``
      - committed frame count, 10 bits
