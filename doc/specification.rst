@@ -964,13 +964,17 @@ that a 7-bit comparison resolves. The writer keeps a flag once the count is
 reached, so a message that then waits for room cannot be held by a count that
 has moved on.
 
-Only the whole-bridge reset clears the two counts. A core reset empties the
-read forward queue and the walk contexts, and the reads that they held are
-never pushed. When the core reset ends, the decided count is loaded from the
-read crossing's write count, and the writer's snapshot and flag are cleared. The
-reads already in the crossing are still sent and freed as before. A decided
-count that kept the reads lost with the read forward queue would stay ahead of
-the freed count for ever, and the writer would hold the first message after the
+The decided count is the read crossing's write count plus a count of the
+reads decided and not yet pushed. Only the whole-bridge reset clears the write
+count and the freed count. A core reset empties the read forward queue and the
+walk contexts, and the reads that they held are never pushed, so the core's own
+reset clears the count of unpushed reads and the writer's snapshot and flag. That
+count runs whenever the core runs, also while the link's whole-bridge reset,
+which is released with the link's receive clock, still holds the crossing. A
+decide pulse lost there would let every later write pass one read. The reads
+already in the crossing are still sent and freed as before. A decided count
+that kept the reads lost with the read forward queue would stay ahead of the
+freed count for ever, and the writer would hold the first message after the
 reset without end. The core reset also empties the write forward queue, port
 transmit and the message in the crossing writer, so the writer never holds a
 message across it.

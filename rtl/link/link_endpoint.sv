@@ -537,6 +537,7 @@ module link_endpoint
   if (KIND == 1) begin : fabric_reads
     link_read_crossing read_crossing (
       .core_clk(core_clk), .core_reset(core_link_reset), .core_hold(core_hold),
+      .core_domain_reset(core_reset),
       .read_valid(read_valid), .read_ready(read_ready), .read_header(read_header),
       .read_decide(read_decide),
       .decided_count(decided_count), .decided_next(decided_next), .freed_count(),

@@ -3,6 +3,7 @@ module link_read_crossing (
   input  logic        core_clk,
   input  logic        core_reset,
   input  logic        core_hold,
+  input  logic        core_domain_reset,
 
   input  logic        read_valid,
   output logic        read_ready,
@@ -70,22 +71,21 @@ module link_read_crossing (
     end
   end
 
-  // Count the reads that the slice decides. A core reset drops those not yet pushed, so the
-  // count is loaded from the write count in the first cycle of the reset, when no more entries
-  // can come. A load at the end would lose the pulses of a slice that leaves its reset first.
-  logic hold_seen;
+  // Count the reads that the slice has decided and not yet pushed, beside the write count. They
+  // live in the slice, so the core's own reset clears them, as it drops them. The count keeps
+  // running while the link's whole reset still holds the crossing after the slice has left it,
+  // because a pulse lost there would let a later write pass its read for good.
+  logic [6:0] unpushed, unpushed_next;
 
-  assign decided_next = (core_hold && !hold_seen ? write_count : decided_count) + 7'(read_decide);
+  assign unpushed_next = unpushed + 7'(read_decide) - 7'(push);
 
-  always_ff @(posedge core_clk or posedge core_reset) begin
-    if (core_reset) begin
-      decided_count <= '0;
-      hold_seen     <= 1'b1;
-    end else begin
-      decided_count <= decided_next;
-      hold_seen     <= core_hold;
-    end
+  always_ff @(posedge core_clk or posedge core_domain_reset) begin
+    if (core_domain_reset) unpushed <= '0;
+    else                   unpushed <= unpushed_next;
   end
+
+  assign decided_count = write_count + unpushed;
+  assign decided_next  = decided_count + 7'(read_decide);
 
   // Bring the freed count back, decoded and then registered once more, so that the writer's
   // compare a cycle ahead starts from a register

@@ -417,12 +417,13 @@ module read_crossing_tb;
     logic       direct;
     check_edge++;
     if (!dut.core_link_reset) begin
-      // The registered release equals the compare made on the current counts
+      // The registered release equals the compare made on the current counts. A core reset clears
+      // the count of unpushed reads at once, and the writer takes nothing until its hold ends.
       compare  = dut.writer.read_hold.snapshot_valid ? dut.writer.read_hold.snapshot
                                                      : dut.fabric_reads.read_crossing.decided_count;
       distance = dut.fabric_reads.read_crossing.freed_count - compare;
       direct   = dut.writer.read_hold.flag || distance < 7'd64;
-      if (direct != dut.writer.released) begin
+      if (direct != dut.writer.released && !dut.core_hold) begin
         equivalence_faults++;
         if (equivalence_faults < 5)
           $display("%0t ps FAIL: writer released %0d, compare on the counts gives %0d", $time,
@@ -454,11 +455,12 @@ module read_crossing_tb;
       if (txq_valid && !dut.writer.released && dut.writer.state == 0 && dut.writer.write_ready) held_cycles++;
 
       // At the end of a core reset the decided count is the write count and the reads decided
-      // while the endpoint still held its reset, and the writer is clear
+      // while the endpoint still held its reset, and the writer is clear. A read decided as the
+      // reset begins is dropped with the slice's forward queue.
       if (dut.core_hold) begin
         if (!hold_seen) decided_in_hold = 0;
         hold_seen = reload_watch;
-        if (read_decide) begin
+        if (read_decide && !core_reset) begin
           decided_in_hold++;
           reads_in_hold++;
         end
