@@ -399,13 +399,21 @@ in one cycle, the bit stays set.
    * - RESET_CAUSE
      - [0] ``reset_n`` (also set at power-up), [1] core PLL lost lock, [2] left
        transmit PLL lost lock, [3] right transmit PLL lost lock, [4]
-       BRIDGE_RESET written. The cause is held by the reset controller and set
-       as the reset ends, so it survives the reset it records.
+       BRIDGE_RESET written. The cause is held by the reset controller on
+       ``ref_clk`` and set as the reset ends, so it survives the reset it
+       records. Causes that meet in one reset are all set. A PLL that has not
+       yet locked since power-up sets no bit. The whole-bridge reset lasts
+       until 16 ``ref_clk`` cycles (640 ns) after its last cause has gone.
    * - RESET_CTRL
      - 1 holds a domain in reset until written 0: [0] core, [1] SRAM,
        [2] transmit, [3] receive of link 0, [4] of link 1, [5] of link 2,
-       [6] of link 3. Writing 1 to [7] resets the management domain once
-       (control registers are kept), and [7] reads 0.
+       [6] of link 3. A receive bit holds its link in retrain, as a lost
+       forwarded clock does: the commit gate closes a cycle before the
+       retrain starts, and the link keeps its sequence numbers, replay buffer,
+       credit totals and queues. The retrain ends about 34 ``rx_clk`` cycles
+       after the bit reaches the link as 0, the two synchronizer cycles and
+       the retrain's own hold. Writing 1 to [7] resets the management domain
+       once (control registers are kept), and [7] reads 0.
    * - RESET_STATUS
      - [6:0] the domain of the same RESET_CTRL bit is in reset, for any cause
        (a retrain included). [7] core ready: the core's tables are
@@ -417,7 +425,9 @@ in one cycle, the bit stays set.
    * - CORE_STATUS
      - [0] core ready, [1] slice 0 overflow list full, [2] slice 1 overflow
        list full, [3] stall queue 0 full, [4] stall queue 1 full, [5] slice 0
-       has no free entry, [6] slice 1 has no free entry.
+       has no free entry, [6] slice 1 has no free entry. A stall queue counts
+       as full with fewer than three free records, because its slice then
+       takes no request. A slice has no free entry when all 4,096 are in use.
    * - INT_STATUS0
      - [0] protocol error on a requester link, [1] a link lost alignment or
        its clock, [2] a link became aligned, [3] core ready (after a core or
@@ -428,7 +438,11 @@ in one cycle, the bit stays set.
      - [0] a write was resent, [1] a stale acknowledgment was dropped, [2] a
        CRC error, bad control word or code error on any link, [3] a message
        was dropped (malformed, wrong link or port, type not carried), [4] a
-       single-bit ECC error was corrected (tables or SRAM).
+       single-bit ECC error was corrected (tables or SRAM). Each source is
+       the counter of the same event (INT_STATUS1 [2] from the receive
+       counters +1, +7 and +8 of every link, [3] from the receive counter +6,
+       the core-side counter +0 and the classifier counter +5), so events of
+       one source in neighbouring cycles can set the bit once.
    * - RESEND_TIMEOUT
      - 16 bits in microseconds (90 ``core_clk`` cycles). 0 turns resending
        off, and values above 32,767 act as 32,767. The reset value is
@@ -456,7 +470,8 @@ Counters
 A domain copies all its counters into a shadow in one cycle when a snapshot
 asks, so the counts of one domain agree with each other, but different domains
 are captured at slightly different times. Counters wrap. Link counters are 16
-bits (COUNTER_VALUE2 and 3 read 0), the others 32 bits. Counters are cleared
+bits (COUNTER_VALUE2 and 3 read 0), the others 32 bits. A count includes
+the events of its domain up to two cycles before the copy. Counters are cleared
 only by the whole-bridge reset, so a retrain keeps the counts that led to it.
 Indices that are not listed read 0.
 
@@ -496,7 +511,10 @@ Indices that are not listed read 0.
        acknowledgments, +4 writes put on the overflow list, +5 ECC corrected,
        +6 ECC uncorrectable, +7 entries in use (a level, not a count),
        +8 requests stalled, +9 requests released, +11 cycles stopped with
-       the stall queue or overflow list full
+       the stall queue or overflow list full. +8 counts the records that the
+       slice puts into its stall queue, +9 the records that leave it, and +11
+       the cycles in which the slice refuses an offered request while its
+       stall queue or overflow list is full.
    * - 0xE0
      - SRAM: +0 bursts written, +1 bursts read, +2 ECC corrected, +3 ECC
        uncorrectable, +4 and +5 resends of port 0 and port 1 dropped for a

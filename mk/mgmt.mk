@@ -34,22 +34,13 @@ mgmt-dev-test: $(MGMT_BUILD)/dev/tb_mgmt
 	grep -E '^mgmt-dev: [0-9]+ passed, [0-9]+ failed$$' $(MGMT_BUILD)/dev/run.log | tail -n 1 | \
 	  grep -Eq '^mgmt-dev: [1-9][0-9]* passed, 0 failed$$'
 
-# Plant a bug in a copy of the RTL: an event no longer wins over a clearing
-# write. The test must then fail, and the target fails if it passes.
-mgmt-dev-planted: $(MGMT_RTL) $(MGMT_TB)
-	rm -rf $(MGMT_BUILD)/planted
-	mkdir -p $(MGMT_BUILD)/planted/rtl
-	cp $(MGMT_RTL) $(MGMT_BUILD)/planted/rtl/
-	sed -i 's/int_status0 <= (int_status0 & ~(write_to(ADDR_INT_STATUS0) ? write_data : 8.h00)) | event_bits\[7:0\];/int_status0 <= (int_status0 | event_bits[7:0]) \& ~(write_to(ADDR_INT_STATUS0) ? write_data : 8'"'"'h00);/' \
-	  $(MGMT_BUILD)/planted/rtl/mgmt_port.sv
-	! cmp -s rtl/mgmt/mgmt_port.sv $(MGMT_BUILD)/planted/rtl/mgmt_port.sv
-	verilator $(MGMT_VFLAGS) --top-module tb_mgmt -Mdir $(MGMT_BUILD)/planted/obj -o tb_mgmt \
-	  $(addprefix $(MGMT_BUILD)/planted/rtl/,$(notdir $(MGMT_RTL))) $(MGMT_TB) > $(MGMT_BUILD)/planted/build.log 2>&1
-	timeout 600 $(MGMT_BUILD)/planted/obj/tb_mgmt +verilator+quiet +seed=$(or $(SEED),1) | tee $(MGMT_BUILD)/planted/run.log
-	grep -E '^mgmt-dev: [0-9]+ passed, [0-9]+ failed$$' $(MGMT_BUILD)/planted/run.log | tail -n 1 | \
-	  grep -Eq '^mgmt-dev: [0-9]+ passed, [1-9][0-9]* failed$$'
+# Plant each fault of the table in a copy of the RTL, two at a time. The
+# target fails unless the testbench fails on every one of them.
+mgmt-dev-planted: $(MGMT_RTL) $(MGMT_TB) tests/cases/mgmt_planted_faults.csv
+	python3 tests/mgmt_dev/run_planted.py tests/cases/mgmt_planted_faults.csv $(MGMT_BUILD)/planted \
+	  "$(MGMT_VFLAGS)" $(MGMT_RTL) $(MGMT_TB)
 
-# Time the port alone at 67 MHz and its core-side cells at 120 MHz
+# Time the port alone at 67 MHz, its core-side cells at 120 MHz and the reset controller at 33 MHz
 $(MGMT_BUILD)/ooc/mgmt.json: $(MGMT_RTL) $(MGMT_OOC)
 	@mkdir -p $(@D)
 	yosys -q -l $(MGMT_BUILD)/ooc/synth.log \
@@ -66,6 +57,6 @@ $(MGMT_BUILD)/ooc/route.json: $(MGMT_BUILD)/ooc/mgmt.json tests/mgmt_dev/mgmt_oo
 ooc-mgmt: $(MGMT_BUILD)/ooc/route.json
 	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
 	  u = r["utilization"]; f = r["fmax"]; \
-	  [print(c, "%.1f MHz, target %.1f MHz" % (f[c]["achieved"], f[c]["constraint"])) for c in ("clk", "core_clk")]; \
+	  [print(c, "%.1f MHz, target %.1f MHz" % (f[c]["achieved"], f[c]["constraint"])) for c in ("clk", "core_clk", "ref_clk")]; \
 	  [print(k, u[k]["used"]) for k in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")]; \
-	  sys.exit(any(f[c]["achieved"] < f[c]["constraint"] for c in ("clk", "core_clk")))' $<
+	  sys.exit(any(f[c]["achieved"] < f[c]["constraint"] for c in ("clk", "core_clk", "ref_clk")))' $<

@@ -2,7 +2,8 @@
 module mgmt_ooc (
   input  logic               clk,
   input  logic               core_clk,
-  input  logic               reset,
+  input  logic               ref_clk,
+  input  logic               reset_n,
 
   input  logic [7:0]         bus_ad_sample,
   input  logic               bus_ale_sample,
@@ -12,9 +13,7 @@ module mgmt_ooc (
   output logic               bus_ad_drive,
   output logic               bus_int_n,
 
-  input  logic [4:0]         reset_cause,
-  output logic [4:0]         reset_cause_clear,
-  output logic               bridge_reset_request,
+  output logic [4:0]         reset_cause,
   output logic [6:1]         domain_reset_request,
   input  logic [6:1]         domain_in_reset,
   input  logic [2:0]         pll_locked,
@@ -25,8 +24,6 @@ module mgmt_ooc (
   input  logic [3:0]         link_credit_wait,
   input  logic [3:0]         link_nak_wait,
   input  logic [15:0]        lane_aligned,
-  input  logic               core_ready,
-  input  logic [5:0]         core_flags,
   input  logic [9:0]         other_event_toggle,
   output logic [6:1]         snapshot_request,
   input  logic [6:1]         snapshot_acknowledge,
@@ -37,28 +34,30 @@ module mgmt_ooc (
   output logic [35:0]        delay_move,
   output logic               delay_direction,
 
-  input  logic [55:0][31:0]  core_counters,
+  input  logic [1:0][7:0][31:0] classifier_counters,
+  input  logic [1:0][3:0][31:0] frontier_counters,
+  input  logic [1:0][7:0][31:0] slice_counters,
+  input  logic [1:0][3:0][31:0] retention_counters,
+  input  logic [1:0][31:0]      retention_bad_payload,
+  input  logic [3:0][1:0][15:0] link_counters,
+  input  logic [1:0]         request_stalled,
+  input  logic [1:0]         request_released,
+  input  logic [1:0]         request_refused,
+  input  logic [1:0]         stall_full,
+  input  logic [1:0]         overflow_full,
+  input  logic [1:0]         no_free_entry,
+  input  logic [1:0]         tables_ready,
+  input  logic [1:0]         protocol_error,
+  input  logic [1:0]         message_valid,
+  input  logic [1:0]         message_ready,
+  input  logic [1:0][3:0]    message_type,
+  input  logic [1:0]         message_last,
   input  logic [1:0]         core_epoch,
-  input  logic [6:0]         core_events,
   output logic [15:0]        core_timeout,
   output logic               core_timeout_update,
   output logic               core_domain_reset,
   output logic               core_request_sync
 );
-
-  // Core counters: link core sides, classifiers, frontiers and tracker slices
-  function automatic logic [447:0] core_index();
-    logic [447:0] list;
-    int               n;
-    n = 0;
-    for (int k = 0; k < 4; k++) for (int i = 0; i < 2; i++) begin list[8*n +: 8] = 8'(32'h1C + 32 * k + i); n++; end
-    for (int c = 0; c < 2; c++) for (int i = 0; i < 8; i++) begin list[8*n +: 8] = 8'(32'h80 + 16 * c + i); n++; end
-    for (int c = 0; c < 2; c++) for (int i = 0; i < 4; i++) begin list[8*n +: 8] = 8'(32'hA0 + 16 * c + i); n++; end
-    for (int p = 0; p < 2; p++) for (int i = 0; i < 12; i++) begin list[8*n +: 8] = 8'(32'hC0 + 16 * p + i); n++; end
-    return list;
-  endfunction
-
-  localparam logic [447:0] CORE_INDEX = core_index();
 
   logic        mgmt_bridge_reset;
   logic        core_bridge_reset;
@@ -67,9 +66,26 @@ module mgmt_ooc (
   logic        timeout_request, timeout_acknowledge;
   logic [15:0] timeout_data;
   logic [6:0]  core_event_toggle;
+  logic        reset;
+  logic        core_ready;
+  logic [5:0]  core_flags;
+  logic [4:0]  reset_cause_clear;
+  logic        bridge_reset_request;
   logic [6:0]  domain_reset_all, domain_in_reset_all, snapshot_request_all, snapshot_acknowledge_all;
   logic [6:0]  counter_read_hit_all;
   logic [6:0][31:0] counter_read_data_all;
+
+  reset_controller reset_control (
+    .ref_clk              (ref_clk),
+    .reset_n              (reset_n),
+    .pll_locked           (pll_locked),
+    .mgmt_clk             (clk),
+    .mgmt_reset           (mgmt_bridge_reset),
+    .bridge_reset_request (bridge_reset_request),
+    .cause_clear          (reset_cause_clear),
+    .bridge_reset         (reset),
+    .reset_cause          (reset_cause)
+  );
 
   reset_sync mgmt_reset_sync (.clk(clk), .async_reset(reset), .sync_reset(mgmt_bridge_reset));
 
@@ -112,9 +128,8 @@ module mgmt_ooc (
     .timeout_request      (timeout_request),
     .timeout_data         (timeout_data),
     .timeout_acknowledge  (timeout_acknowledge),
-    .event_toggle         ({core_event_toggle[6:5], other_event_toggle[9:6], core_event_toggle[4],
-                            other_event_toggle[5:2], core_event_toggle[3:2], core_event_toggle[1],
-                            other_event_toggle[1:0], core_event_toggle[0]}),
+    .event_toggle         ({other_event_toggle[9], core_event_toggle[6:5], other_event_toggle[8:1],
+                            core_event_toggle[4:2], other_event_toggle[0], core_event_toggle[1:0]}),
     .snapshot_request     (snapshot_request_all),
     .snapshot_acknowledge (snapshot_acknowledge_all),
     .counter_read_index   (counter_read_index),
@@ -162,29 +177,38 @@ module mgmt_ooc (
     .busy        ()
   );
 
-  counter_snapshot #(
-    .N     (56),
-    .INDEX (CORE_INDEX)
-  ) core_snapshot (
-    .clk                  (core_clk),
-    .reset                (core_bridge_reset),
-    .counters             (core_counters),
-    .snapshot_request     (snapshot_request_all[0]),
-    .snapshot_acknowledge (snapshot_acknowledge_all[0]),
-    .mgmt_clk             (clk),
-    .mgmt_reset           (mgmt_bridge_reset),
-    .read_index           (counter_read_index),
-    .read_data            (counter_read_data_all[0]),
-    .read_hit             (counter_read_hit_all[0])
-  );
-
-  event_toggle #(
-    .N (7)
-  ) core_event_toggles (
-    .clk    (core_clk),
-    .reset  (core_bridge_reset),
-    .pulse  (core_events),
-    .toggle (core_event_toggle)
+  core_monitor monitor (
+    .clk                   (core_clk),
+    .core_reset            (core_domain_reset),
+    .bridge_reset          (core_bridge_reset),
+    .classifier_counters   (classifier_counters),
+    .frontier_counters     (frontier_counters),
+    .slice_counters        (slice_counters),
+    .retention_counters    (retention_counters),
+    .retention_bad_payload (retention_bad_payload),
+    .link_counters         (link_counters),
+    .request_stalled       (request_stalled),
+    .request_released      (request_released),
+    .request_refused       (request_refused),
+    .stall_full            (stall_full),
+    .overflow_full         (overflow_full),
+    .no_free_entry         (no_free_entry),
+    .tables_ready          (tables_ready),
+    .protocol_error        (protocol_error),
+    .epoch_valid           (message_valid),
+    .epoch_ready           (message_ready),
+    .epoch_type            (message_type),
+    .epoch_last            (message_last),
+    .core_ready            (core_ready),
+    .core_flags            (core_flags),
+    .event_toggle          (core_event_toggle),
+    .snapshot_request      (snapshot_request_all[0]),
+    .snapshot_acknowledge  (snapshot_acknowledge_all[0]),
+    .mgmt_clk              (clk),
+    .mgmt_reset            (mgmt_bridge_reset),
+    .counter_read_index    (counter_read_index),
+    .counter_read_data     (counter_read_data_all[0]),
+    .counter_read_hit      (counter_read_hit_all[0])
   );
 
 endmodule

@@ -94,3 +94,34 @@ The timed design has the core-side cells only, so the receive, transmit and SRAM
 context, nextpnr reports but does not constrain the paths between the two clocks. The routed-delay bounds of the
 crossings must be checked in the full design. The four-state check was a short Icarus run of the timing wrapper,
 which showed every output known after reset. No netlist simulation was run.
+
+## Every register, the reset controller and the core monitor
+
+The port now has every register of the *Fabric bridge interface* behind it except three LINK_STATUS bits and the
+overflow-list bits of CORE_STATUS (see Not checked). New cells: `core_monitor` (core counters, stall queue counters,
+CORE_STATUS, core ready and the core interrupt sources), `receive_monitor` and `transmit_monitor` (link counters and
+link interrupt sources) and `reset_controller` on `ref_clk`. Counter increments and the snapshot copy enable are now
+registers of their own.
+
+`make ooc-mgmt` times `mgmt_port` with the core monitor and the reset controller. On the tree of the commit that
+adds this section:
+
+| Figure | Value |
+|---|---|
+| LUTs (TRELLIS_COMB) | 3,368 |
+| Flip-flops | 3,120 |
+| Distributed RAM (TRELLIS_RAMW) | 18 |
+| EBR | 1 |
+| Fmax `mgmt_clk` | 107.5 MHz (target 67 MHz) |
+| Fmax `core_clk` | 348.3 MHz (target 120 MHz) |
+| Fmax `ref_clk` | 273.6 MHz (target 33.3 MHz) |
+
+`make mgmt-dev-test` now drives the real monitors and the reset controller from model counters. Each model counter
+carries its own index and a cycle stamp, so a full read of all 256 indices shows whether every counter sits under
+its index, whether the counters of one domain were taken in one cycle, and whether unlisted indices read 0. Seed 1
+passed 17,430 checks. The testbench raises each interrupt source alone, each CORE_STATUS flag alone, every
+RESET_CTRL request with a count taken in the first cycle after the reset ends, each PLL's loss of lock, the reset pin
+and BRIDGE_RESET, with a read in the first cycle after the whole-bridge reset.
+
+`make mgmt-dev-planted` plants each fault of `tests/cases/mgmt_planted_faults.csv` in a copy and fails unless the
+testbench fails on every one.

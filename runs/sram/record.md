@@ -214,3 +214,35 @@ kept as an interlock in case that latency changes, and no test can make it bind.
 
 Hold time was not reported, only the default seed was run, and the paths between the SRAM clocks were routed between
 fabric registers, not I/O cells. They must be checked again in the whole design against the bounds above.
+
+## Pin stage and output-enable groups
+
+On the integrated tree of be6e143 `sram_clk` missed 120 MHz on every seed of three place-and-route runs (102.1 to
+116.4 MHz). The sequencer is placed by the data pins on the top banks, and address bits 12 to 19 are on bank 4 at the
+bottom, so the path from the sequencer's address register to those I/O-cell registers crossed the die. Every
+address, byte-write and control output now passes one more register in the fabric (the pin stage), which the placer
+can put half way. The write data and the output enable are delayed with it, so the word stays two cycles behind its
+address at the pins. READ_LATENCY went from 5 to 6, and a write counts as done seven cycles after its last address
+instead of six. The single output-enable register, which fed all 72 tristate registers, became nine registers of
+eight pins each, kept apart in synthesis.
+
+`make sram-dev-test` passed its 40 checks on the four boards, and `make sram-load` passed its 6 checks with 90.9 % of
+the cycles busy with a full queue, as before the change.
+`make ooc-sram` on commit 76e65a2:
+
+| LUTs | FFs | Distributed RAM | EBR |
+|---|---|---|---|
+| 1425 | 1486 | 22 | 4 |
+
+| Clock | Target (MHz) | Fmax (MHz) |
+|---|---|---|
+| sram_clk | 160 | 196.2 |
+| core_clk | 120 | 173.7 |
+
+| Path | Routed delay (ns) | Bound (ns) |
+|---|---|---|
+| posedge sram_cap_clk -> negedge sram_clk | 1.13 | 5.5 |
+| posedge sram_clk -> posedge sram_cap_clk | 1.40 | 6.2 |
+
+Out of context the pins have no places, so this run cannot show the gain on the bank-4 path. Only a full place and
+route can, and none was run with the change.
