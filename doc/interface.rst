@@ -511,7 +511,11 @@ Indices that are not listed read 0.
        acknowledgments, +4 writes put on the overflow list, +5 ECC corrected,
        +6 ECC uncorrectable, +7 entries in use (a level, not a count),
        +8 requests stalled, +9 requests released, +11 cycles stopped with
-       the stall queue or overflow list full. +8 counts the records that the
+       the stall queue or overflow list full. Port transmit of port p adds
+       +10 cycles in which its next word waited for the retention unit,
+       +12 reads forwarded, +13 flushes forwarded, +14 writes forwarded
+       and +15 released requests forwarded (each also counted in +12 to
+       +14). A core reset clears these five as well. +8 counts the records that the
        slice puts into its stall queue, +9 the records that leave it, and +11
        the cycles in which the slice refuses an offered request while its
        stall queue or overflow list is full.

@@ -573,6 +573,8 @@ module tb_top;
         captured[8'hC8 + 16 * n] = stall_transfers[n][0];
         captured[8'hC9 + 16 * n] = stall_transfers[n][1];
         captured[8'hCB + 16 * n] = stall_transfers[n][2];
+        for (int i = 0; i < 4; i++) captured[8'hCC + 16 * n + i] = dut.u_core.transmit_counters[n][i];
+        captured[8'hCA + 16 * n] = dut.u_core.transmit_counters[n][4];
       end
       for (int k = 0; k < 4; k++) for (int i = 0; i < 2; i++) captured[8'h1C + 32 * k + i] = dut.u_core.link_core_counters[k][i];
     end
@@ -619,7 +621,9 @@ module tb_top;
                  captured.exists(index) ? captured[index] : 0);
       end
     end
-    check(listed == 4 * 15 + 4 * 10 + 4 * 2 + 64 - 8 + 4 + 1 && wrong == 0,
+    $display("[%0t] snapshot: %0d frames committed on link 0, classifier 0 %0d reads and %0d writes, %0d and %0d WRITEs retained",
+             $time, captured[8'h00], captured[8'h80], captured[8'h82], captured[8'hE8], captured[8'hEC]);
+    check(listed == 4 * 15 + 4 * 10 + 4 * 2 + 74 - 8 + 4 + 1 && wrong == 0,
           $sformatf("every counter index reads its source (%0d listed, %0d wrong)", listed, wrong));
     // Expect counts on each link that carried frames both ways in this run
     frames_to_bridge   = '{host0.count_frames_sent, host1.count_frames_sent, fabric0.count_frames_sent, fabric1.count_frames_sent};
@@ -638,6 +642,9 @@ module tb_top;
 
   always @(posedge dut.core_clk) begin
     if (!dut.core_bridge_reset && dut.core_reset && !core_reset_last) begin
+      $display("[%0t] core reset started: %0d and %0d WRITEs retained, %0d and %0d WRITEs classified", $time,
+               dut.u_core.retention_counters[0][0], dut.u_core.retention_counters[1][0],
+               dut.u_core.classifier_counters[0][2], dut.u_core.classifier_counters[1][2]);
       for (int n = 0; n < 2; n++) for (int i = 0; i < 8; i++) before_core_reset[8'h80 + 16 * n + i] = dut.u_core.classifier_counters[n][i];
       for (int n = 0; n < 2; n++) for (int i = 0; i < 7; i++) before_core_reset[8'hC0 + 16 * n + i] = dut.u_core.slice_counters[n][i];
     end
@@ -646,8 +653,12 @@ module tb_top;
       kept = 0;
       for (int n = 0; n < 2; n++) for (int i = 0; i < 8; i++) kept += dut.u_core.classifier_counters[n][i] >= before_core_reset[8'h80 + 16 * n + i];
       for (int n = 0; n < 2; n++) for (int i = 0; i < 7; i++) kept += dut.u_core.slice_counters[n][i] >= before_core_reset[8'hC0 + 16 * n + i];
-      check(dut.u_core.retention_counters == '0 && dut.u_core.retention_bad_payload == '0,
-            "retention counters and bad payload counts cleared by the core reset");
+      $display("[%0t] core reset ended: retention counters of port 0 at %0d, %0d, %0d and %0d, %0d of 30 unit counters kept",
+               $time, dut.u_core.retention_counters[0][0], dut.u_core.retention_counters[0][1],
+               dut.u_core.retention_counters[0][2], dut.u_core.retention_counters[0][3], kept);
+      check(dut.u_core.retention_counters == '0 && dut.u_core.retention_bad_payload == '0 &&
+            dut.u_core.transmit_counters == '0,
+            "retention, bad payload and port transmit counters cleared by the core reset");
       check(kept == 30, $sformatf("classifier and slice counters kept through the core reset (%0d of 30)", kept));
     end
     core_reset_last = dut.core_reset;
@@ -669,8 +680,43 @@ module tb_top;
     mgmt_counter_check(8'hC0, longint'(dut.u_core.g_port[0].u_slice.count_lookups), "slice 0 lookups");
     mgmt_counter_check(8'hD1, longint'(dut.u_core.g_port[1].u_slice.count_inserts), "slice 1 inserts");
     mgmt_counter_check(8'h82, longint'(dut.u_core.g_requester[0].u_classifier.count_writes), "classifier 0 writes");
+    mgmt_receive_reset_test();
 `endif
   endtask
+
+`ifndef NETLIST
+  // Hold the receive domain of link 0 in reset through RESET_CTRL once the traffic is over. The
+  // link retrains for as long as the bit is set, comes up again and keeps its counters.
+  task automatic mgmt_receive_reset_test();
+    bit [7:0] busy;
+    bit [7:0] value;
+    bit [31:0] count;
+    longint   deadline;
+    longint   retrains_before;
+    retrains_before = captured[8'h0A];
+    $display("[%0t] management bus: receive reset of link 0", $time);
+    mgmt_write(8'h08, 8'h08);
+    mgmt_check(8'h09, 8'h88, "RESET_STATUS: receive domain of link 0 in reset");
+    check(dut.u_core.g_link[0].u_link.rx_retrain, "link 0 retrains while RESET_CTRL bit 3 is set");
+    #(2_000_000);
+    check(dut.u_core.g_link[0].u_link.rx_retrain && !dut.link_up[0], "link 0 still retraining 2 us later");
+    mgmt_write(8'h08, 8'h00);
+    deadline = $realtime + 100.0e6;
+    while (!dut.link_up[0] && $realtime < deadline) #(100_000);
+    check(dut.link_up[0], "link 0 up again after its receive reset");
+    mgmt_check(8'h09, 8'h80, "RESET_STATUS: no domain in reset after the receive reset");
+    mgmt_write(8'h18, 8'h01);
+    busy = 8'h01;
+    for (int poll = 0; poll < 100 && busy[0]; poll++) mgmt_read(8'h18, busy);
+    mgmt_write(8'h19, 8'h0A);
+    for (int b = 0; b < 4; b++) begin
+      mgmt_read(8'h1A + 8'(b), value);
+      count[8*b +: 8] = value;
+    end
+    check(longint'(count) == retrains_before + 1 && longint'(count) == captured[8'h0A],
+          $sformatf("the receive reset counted as one retrain of link 0 (%0d, %0d before)", count, retrains_before));
+  endtask
+`endif
 
   // ---------------------------------------------------------------------------------------------
   // Domain resets

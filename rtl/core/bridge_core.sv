@@ -137,6 +137,7 @@ module bridge_core
   logic [1:0]            slice_tables_ready;
   logic [1:0]            protocol_error;
   logic [3:0][1:0][15:0] link_core_counters;
+  logic [1:0][4:0][31:0] transmit_counters;
   logic [1:0]            request_stalled;
   logic [1:0]            request_released;
   logic [1:0]            request_refused;
@@ -689,11 +690,11 @@ module bridge_core
       .txq_class            (send_class),
       .txq_supersede_valid  (send_supersede_valid),
       .txq_supersede_entry  (send_supersede_entry),
-      .count_reads          (),
-      .count_flushes        (),
-      .count_writes         (),
-      .count_released       (),
-      .count_stall_cycles   ()
+      .count_reads          (transmit_counters[port][0]),
+      .count_flushes        (transmit_counters[port][1]),
+      .count_writes         (transmit_counters[port][2]),
+      .count_released       (transmit_counters[port][3]),
+      .count_stall_cycles   (transmit_counters[port][4])
     );
 
     // Retain write payloads inline on the fabric link's transmit stream. An entry ends at the
@@ -794,6 +795,7 @@ module bridge_core
     .retention_counters    (retention_counters),
     .retention_bad_payload (retention_bad_payload),
     .link_counters         (link_core_counters),
+    .transmit_counters     (transmit_counters),
     .request_stalled       (request_stalled),
     .request_released      (request_released),
     .request_refused       (request_refused),

@@ -12,6 +12,7 @@ module core_monitor
   input  logic [1:0][3:0][31:0] retention_counters,
   input  logic [1:0][31:0]      retention_bad_payload,
   input  logic [3:0][1:0][15:0] link_counters,
+  input  logic [1:0][4:0][31:0] transmit_counters,
 
   input  logic [1:0]            request_stalled,
   input  logic [1:0]            request_released,
@@ -125,7 +126,7 @@ module core_monitor
   );
 
   // Snapshot of every core counter under its register index
-  localparam int COUNTERS = 64;
+  localparam int COUNTERS = 74;
 
   function automatic logic [8*COUNTERS-1:0] counter_indices();
     logic [8*COUNTERS-1:0] list;
@@ -143,6 +144,10 @@ module core_monitor
       list[8*n +: 8] = 8'(32'hC9 + 16*port); n++;
       list[8*n +: 8] = 8'(32'hCB + 16*port); n++;
     end
+    for (int port = 0; port < 2; port++) begin
+      for (int i = 0; i < 4; i++) begin list[8*n +: 8] = 8'(32'hCC + 16*port + i); n++; end
+      list[8*n +: 8] = 8'(32'hCA + 16*port); n++;
+    end
     return list;
   endfunction
 
@@ -158,7 +163,7 @@ module core_monitor
   ) u_snapshot (
     .clk                  (clk),
     .reset                (bridge_reset),
-    .counters             ({stall_counters, link_wide, retention_counters, retention_bad_payload, slice_counters,
+    .counters             ({transmit_counters, stall_counters, link_wide, retention_counters, retention_bad_payload, slice_counters,
                             frontier_counters, classifier_counters}),
     .snapshot_request     (snapshot_request),
     .snapshot_acknowledge (snapshot_acknowledge),

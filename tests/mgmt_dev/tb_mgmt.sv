@@ -227,6 +227,7 @@ module tb_mgmt;
   logic [1:0][3:0][31:0] retention_counters;
   logic [1:0][31:0]      retention_bad_payload;
   logic [3:0][1:0][15:0] link_core_counters;
+  logic [1:0][4:0][31:0] transmit_counters;
   logic [1:0]            request_stalled = '0, request_released = '0, request_refused = '0;
   logic [1:0]            stall_full = '0, overflow_full = '0, no_free_entry = '0;
   logic [1:0]            protocol_error = '0;
@@ -247,6 +248,8 @@ module tb_mgmt;
       for (int i = 0; i < 8; i++) slice_counters[n][i]      = core_value(8'hC0 + 16 * n + i);
       for (int i = 0; i < 4; i++) retention_counters[n][i]  = core_value(8'hE8 + 4 * n + i);
       retention_bad_payload[n] = core_value(8'hE4 + n);
+      for (int i = 0; i < 4; i++) transmit_counters[n][i] = core_value(8'hCC + 16 * n + i);
+      transmit_counters[n][4] = core_value(8'hCA + 16 * n);
     end
     for (int k = 0; k < 4; k++) begin
       for (int i = 0; i < 2; i++) link_core_counters[k][i] = {core_cycle[11:0], 2'(k), 1'(i), core_bit[8'h1C + 32 * k + i]};
@@ -299,6 +302,7 @@ module tb_mgmt;
     .retention_counters    (retention_counters),
     .retention_bad_payload (retention_bad_payload),
     .link_counters         (link_core_counters),
+    .transmit_counters     (transmit_counters),
     .request_stalled       (request_stalled),
     .request_released      (request_released),
     .request_refused       (request_refused),
@@ -813,7 +817,7 @@ module tb_mgmt;
       if ((index & 8'h0F) <= 7 && ((index & 8'hF0) == 8'h80 || (index & 8'hF0) == 8'h90)) return PATTERN_CORE;
       if ((index & 8'h0F) <= 3 && ((index & 8'hF0) == 8'hA0 || (index & 8'hF0) == 8'hB0)) return PATTERN_CORE;
       if ((index & 8'hF0) == 8'hC0 || (index & 8'hF0) == 8'hD0) begin
-        if ((index & 8'h0F) <= 7) return PATTERN_CORE;
+        if ((index & 8'h0F) <= 7 || (index & 8'h0F) == 10 || (index & 8'h0F) >= 12) return PATTERN_CORE;
         if ((index & 8'h0F) == 8 || (index & 8'h0F) == 9 || (index & 8'h0F) == 11) return PATTERN_COUNT;
       end
       return PATTERN_NONE;
