@@ -74,7 +74,7 @@ module loopback_tb;
 
   for (genvar s = 0; s < 2; s++) begin : side
     link_endpoint #(.KIND(KIND), .LINK(1'(s))) endpoint (
-      .rx_clk(rx_clk[s]), .rx_reset(rx_reset[s]), .rx_bits(rx_bits[s]),
+      .rx_clk(rx_clk[s]), .rx_reset(rx_reset[s]), .rx_retrain_request(1'b0), .rx_bits(rx_bits[s]),
       .tx_clk(tx_clk[s]), .tx_reset(tx_reset[s]), .tx_bits(tx_bits[s]),
       .core_clk(core_clk[s]), .core_reset(core_reset[s]),
       .rxq_valid(rxq_valid[s]), .rxq_ready(rxq_ready[s]), .rxq_data(rxq_data[s]), .rxq_last(rxq_last[s]),
