@@ -103,18 +103,21 @@ CORE_STATUS, core ready and the core interrupt sources), `receive_monitor` and `
 link interrupt sources) and `reset_controller` on `ref_clk`. Counter increments and the snapshot copy enable are now
 registers of their own.
 
-`make ooc-mgmt` times `mgmt_port` with the core monitor and the reset controller. On the tree of the commit that
-adds this section:
+`make ooc-mgmt` times `mgmt_port` with the core monitor and the reset controller. On commit de60296:
 
 | Figure | Value |
 |---|---|
-| LUTs (TRELLIS_COMB) | 3,368 |
-| Flip-flops | 3,120 |
+| LUTs (TRELLIS_COMB) | 3,680 |
+| Flip-flops | 3,441 |
 | Distributed RAM (TRELLIS_RAMW) | 18 |
 | EBR | 1 |
-| Fmax `mgmt_clk` | 107.5 MHz (target 67 MHz) |
-| Fmax `core_clk` | 348.3 MHz (target 120 MHz) |
-| Fmax `ref_clk` | 273.6 MHz (target 33.3 MHz) |
+| Fmax `mgmt_clk` | 111.6 MHz (target 67 MHz) |
+| Fmax `core_clk` | 354.9 MHz (target 120 MHz) |
+| Fmax `ref_clk` | 255.2 MHz (target 33.3 MHz) |
+
+With 10 fewer core counters (commit 6857662) the run gave 107.5, 348.3 and 273.6 MHz and 3,368 LUTs. The whole
+design grew from 60,558 (be6e143) to 65,072 TRELLIS_COMB in `make pack` (commit 32cbd3f), mostly because the link counters
+that nothing read before were removed by synthesis and are now kept.
 
 `make mgmt-dev-test` now drives the real monitors and the reset controller from model counters. Each model counter
 carries its own index and a cycle stamp, so a full read of all 256 indices shows whether every counter sits under
@@ -124,4 +127,25 @@ RESET_CTRL request with a count taken in the first cycle after the reset ends, e
 and BRIDGE_RESET, with a read in the first cycle after the whole-bridge reset.
 
 `make mgmt-dev-planted` plants each fault of `tests/cases/mgmt_planted_faults.csv` in a copy and fails unless the
-testbench fails on every one.
+testbench fails on every one. On commit 6857662 all 20 were caught. The first failure of each:
+
+| Fault | First failing check |
+|---|---|
+| clearing write wins over an event | event and clearing write in one cycle leave the bit set |
+| RESET_CAUSE bits read out of order | RESET_CAUSE after the reset pin |
+| EPOCH taken from any word, or not waited for | CORE_STATUS: not ready before EPOCH is queued |
+| stopped cycles counted without a refusal | counted events match |
+| a counter index moved (stall, link core, receive, transmit) | unlisted indices read 0, or every counter under its own index |
+| CORE_STATUS flags swapped | CORE_STATUS bit 1 |
+| resend and stale interrupts swapped | resend and link error set INT_STATUS1 |
+| events taken during a core reset | INT_STATUS1 after a retention counter cleared in a core reset |
+| slice 1 corrections not watched | INT_STATUS1 after a corrected word in slice 1 |
+| code errors watched on one bit | INT_STATUS1 after four code errors in one cycle |
+| cause published at the start, lost lock on one bit, request as the pin, clear ignored | the RESET_CAUSE checks |
+| BRIDGE_RESET request ignored | the testbench's time-out, because the reset it waits for never comes |
+| retrain ends while the request stays | counted events match (the first-cycle counts of the receive domains) |
+
+In the top-level testbench, `make tb-planted` caught a core that never reports ready, RESET_CAUSE tied to 0, the
+receive counters of the links swapped and the link endpoint's retrain input left unused. Moving the retention
+counters back to the whole-bridge reset was not caught, because in every core-reset case of the lists the core
+reset comes before the first WRITE (the testbench now prints the counts at each core reset).

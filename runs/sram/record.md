@@ -246,3 +246,8 @@ the cycles busy with a full queue, as before the change.
 
 Out of context the pins have no places, so this run cannot show the gain on the bank-4 path. Only a full place and
 route can, and none was run with the change.
+
+Planted in copies and run on the typical board: READ_LATENCY left at 5 (10 of 10 phases failed), the write data
+without its pin-stage register (9 of 10), and one output-enable group a cycle early (9 of 10). A write counted done
+after six cycles instead of seven was not caught, because no phase resets the SRAM domain in exactly that cycle.
+The value of seven rests on the timing table above.
