@@ -19,9 +19,11 @@ module bridge_core
   output logic             epoch_request,
   output logic [1:0]       epoch_data,
   input  logic             epoch_acknowledge,
+  input  logic             epoch_receiver_in_reset,
   input  logic             timeout_request,
   input  logic [15:0]      timeout_data,
   output logic             timeout_acknowledge,
+  output logic             timeout_in_reset,
   output logic [15:0]      resend_timeout,
   output logic [6:0]       core_event_toggle,
   output logic             core_ready,
@@ -103,14 +105,16 @@ module bridge_core
   config_sender #(
     .WIDTH (2)
   ) u_epoch_sender (
-    .clk         (core_clk),
-    .reset       (bridge_reset),
-    .load        (1'b1),
-    .value       (epoch),
-    .request     (epoch_request),
-    .data        (epoch_data),
-    .acknowledge (epoch_acknowledge),
-    .busy        ()
+    .clk               (core_clk),
+    .reset             (bridge_reset),
+    .hold              (core_reset),
+    .load              (1'b1),
+    .value             (epoch),
+    .request           (epoch_request),
+    .data              (epoch_data),
+    .acknowledge       (epoch_acknowledge),
+    .receiver_in_reset (epoch_receiver_in_reset),
+    .busy              ()
   );
 
   config_receiver #(
@@ -123,6 +127,7 @@ module bridge_core
     .request     (timeout_request),
     .data        (timeout_data),
     .acknowledge (timeout_acknowledge),
+    .in_reset    (timeout_in_reset),
     .value       (resend_timeout),
     .update      ()
   );

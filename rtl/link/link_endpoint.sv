@@ -338,9 +338,9 @@ module link_endpoint
                            far_repeat_count, credit_offset};
 
   handshake_register #(.WIDTH($bits(receive_state_t))) receive_state_crossing (
-    .source_clk(rx_clk), .source_reset(rx_reset), .source_load(1'b1), .source_data(receive_state),
-    .source_idle(),
-    .destination_clk(tx_clk), .destination_reset(tx_link_reset),
+    .source_clk(rx_clk), .source_reset(rx_reset), .source_domain_reset(retrain), .source_load(1'b1),
+    .source_data(receive_state), .source_idle(), .source_peer_in_reset(),
+    .destination_clk(tx_clk), .destination_reset(tx_link_reset), .destination_domain_reset(lanes_in_reset),
     .destination_data(receive_state_tx), .destination_update()
   );
 
@@ -610,10 +610,11 @@ module link_endpoint
   // Credit totals this endpoint grants
   logic [GRANT_POOLS-1:0][11:0] grant_core, grant_tx, grant_total;
 
+  // Let the totals cross during a core reset, because they restart at the pool sizes as it starts
   handshake_register #(.WIDTH(GRANT_POOLS * 12)) grant_crossing (
-    .source_clk(core_clk), .source_reset(core_link_reset), .source_load(1'b1), .source_data(grant_core),
-    .source_idle(),
-    .destination_clk(tx_clk), .destination_reset(tx_link_reset),
+    .source_clk(core_clk), .source_reset(core_link_reset), .source_domain_reset(1'b0), .source_load(1'b1),
+    .source_data(grant_core), .source_idle(), .source_peer_in_reset(),
+    .destination_clk(tx_clk), .destination_reset(tx_link_reset), .destination_domain_reset(lanes_in_reset),
     .destination_data(grant_tx), .destination_update()
   );
 

@@ -9,6 +9,7 @@ module config_receiver #(
   input  logic             request,
   input  logic [WIDTH-1:0] data,
   output logic             acknowledge,
+  output logic             in_reset,
   output logic [WIDTH-1:0] value,
   output logic             update
 );
@@ -35,6 +36,12 @@ module config_receiver #(
         update      <= 1'b1;
       end
     end
+  end
+
+  // Register the in-reset flag for the sender
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) in_reset <= 1'b1;
+    else       in_reset <= hold;
   end
 
 endmodule

@@ -5,33 +5,40 @@ module config_sender #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             hold,
   input  logic             load,
   input  logic [WIDTH-1:0] value,
   output logic             request,
   output logic [WIDTH-1:0] data,
   input  logic             acknowledge,
+  input  logic             receiver_in_reset,
   output logic             busy
 );
 
-  logic             acknowledge_sync, pending, idle;
+  logic             acknowledge_sync, peer_in_reset, pending, idle, start;
   logic [WIDTH-1:0] staged;
 
   sync_bits acknowledge_synchronizer (
     .clk(clk), .reset(reset), .d(acknowledge), .q(acknowledge_sync)
   );
 
-  assign idle = request == acknowledge_sync;
-  assign busy = pending || !idle;
+  sync_bits #(.RESET_VALUE(1'b1)) in_reset_synchronizer (
+    .clk(clk), .reset(reset), .d(receiver_in_reset), .q(peer_in_reset)
+  );
 
-  // Keep the latest value and send it once the last one is acknowledged.
-  // data changes only while idle, so the receiver can take it without a synchronizer.
+  assign idle  = request == acknowledge_sync;
+  assign busy  = pending || !idle;
+  assign start = idle && !hold && !peer_in_reset;
+
+  // Keep the latest value and send it once the last one is acknowledged and neither side is in
+  // reset. data changes only while idle, so the receiver can take it without a synchronizer.
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       request <= 1'b0;
       data    <= RESET_VALUE;
       staged  <= RESET_VALUE;
       pending <= 1'b0;
-    end else if (idle && (load || pending)) begin
+    end else if (start && (load || pending)) begin
       request <= !request;
       data    <= load ? value : staged;
       pending <= 1'b0;

@@ -40,10 +40,12 @@ module mgmt_port #(
   input  logic                     epoch_request,
   input  logic [1:0]               epoch_data,
   output logic                     epoch_acknowledge,
+  output logic                     epoch_in_reset,
 
   output logic                     timeout_request,
   output logic [15:0]              timeout_data,
   input  logic                     timeout_acknowledge,
+  input  logic                     timeout_receiver_in_reset,
 
   input  logic [EVENTS-1:0]        event_toggle,
 
@@ -95,17 +97,21 @@ module mgmt_port #(
 
   // Hold the domain in reset for a few cycles after RESET_CTRL bit 7 is written.
   // The count runs on the whole-bridge reset alone, so the reset it starts cannot cut it short.
+  // A copy of the reset holds the crossings, which must not use the reset net as a level.
   logic [3:0] self_reset_count;
   logic       self_reset_start;
+  logic       mgmt_in_reset;
 
   always_ff @(posedge clk or posedge bridge_reset) begin
     if (bridge_reset) begin
       self_reset_count <= '0;
       mgmt_reset       <= 1'b1;
+      mgmt_in_reset    <= 1'b1;
     end else begin
       if (self_reset_start)            self_reset_count <= SELF_RESET_CYCLES;
       else if (self_reset_count != '0) self_reset_count <= self_reset_count - 1'b1;
-      mgmt_reset <= self_reset_start || self_reset_count != '0;
+      mgmt_reset    <= self_reset_start || self_reset_count != '0;
+      mgmt_in_reset <= self_reset_start || self_reset_count != '0;
     end
   end
 
@@ -212,10 +218,11 @@ module mgmt_port #(
   ) epoch_receiver (
     .clk         (clk),
     .reset       (bridge_reset),
-    .hold        (1'b0),
+    .hold        (mgmt_in_reset),
     .request     (epoch_request),
     .data        (epoch_data),
     .acknowledge (epoch_acknowledge),
+    .in_reset    (epoch_in_reset),
     .value       (epoch),
     .update      ()
   );
@@ -281,14 +288,16 @@ module mgmt_port #(
     .WIDTH       (16),
     .RESET_VALUE (16'd1000)
   ) timeout_sender (
-    .clk         (clk),
-    .reset       (bridge_reset),
-    .load        (timeout_load),
-    .value       (timeout_written[15] ? 16'h7FFF : timeout_written),
-    .request     (timeout_request),
-    .data        (timeout_data),
-    .acknowledge (timeout_acknowledge),
-    .busy        ()
+    .clk               (clk),
+    .reset             (bridge_reset),
+    .hold              (mgmt_in_reset),
+    .load              (timeout_load),
+    .value             (timeout_written[15] ? 16'h7FFF : timeout_written),
+    .request           (timeout_request),
+    .data              (timeout_data),
+    .acknowledge       (timeout_acknowledge),
+    .receiver_in_reset (timeout_receiver_in_reset),
+    .busy              ()
   );
 
   // DELAYF taps, stepped from this domain so a lane can move while its link has no clock

@@ -51,20 +51,22 @@ module reset_controller #(
   );
 
   // Clearing writes of RESET_CAUSE
-  logic       clear_request, clear_acknowledge, clear_update;
+  logic       clear_request, clear_acknowledge, clear_in_reset, clear_update;
   logic [4:0] clear_data, clear_value;
 
   config_sender #(
     .WIDTH (5)
   ) clear_sender (
-    .clk         (mgmt_clk),
-    .reset       (mgmt_reset),
-    .load        (cause_clear != '0),
-    .value       (cause_clear),
-    .request     (clear_request),
-    .data        (clear_data),
-    .acknowledge (clear_acknowledge),
-    .busy        ()
+    .clk               (mgmt_clk),
+    .reset             (mgmt_reset),
+    .hold              (1'b0),
+    .load              (cause_clear != '0),
+    .value             (cause_clear),
+    .request           (clear_request),
+    .data              (clear_data),
+    .acknowledge       (clear_acknowledge),
+    .receiver_in_reset (clear_in_reset),
+    .busy              ()
   );
 
   config_receiver #(
@@ -76,6 +78,7 @@ module reset_controller #(
     .request     (clear_request),
     .data        (clear_data),
     .acknowledge (clear_acknowledge),
+    .in_reset    (clear_in_reset),
     .value       (clear_value),
     .update      (clear_update)
   );

@@ -93,9 +93,11 @@ module bridge_top (
   logic             epoch_request;
   logic [1:0]       epoch_data;
   logic             epoch_acknowledge;
+  logic             epoch_in_reset;
   logic             timeout_request;
   logic [15:0]      timeout_data;
   logic             timeout_acknowledge;
+  logic             timeout_in_reset;
   logic [15:0]      resend_timeout;
   logic [16:0]      event_toggle;
   logic [6:0]       core_event_toggle;
@@ -356,9 +358,11 @@ module bridge_top (
     .epoch_request         (epoch_request),
     .epoch_data            (epoch_data),
     .epoch_acknowledge     (epoch_acknowledge),
+    .epoch_receiver_in_reset (epoch_in_reset),
     .timeout_request       (timeout_request),
     .timeout_data          (timeout_data),
     .timeout_acknowledge   (timeout_acknowledge),
+    .timeout_in_reset      (timeout_in_reset),
     .resend_timeout        (resend_timeout),
     .core_event_toggle     (core_event_toggle),
     .core_ready            (core_ready),
@@ -537,9 +541,11 @@ module bridge_top (
     .epoch_request        (epoch_request),
     .epoch_data           (epoch_data),
     .epoch_acknowledge    (epoch_acknowledge),
+    .epoch_in_reset       (epoch_in_reset),
     .timeout_request      (timeout_request),
     .timeout_data         (timeout_data),
     .timeout_acknowledge  (timeout_acknowledge),
+    .timeout_receiver_in_reset (timeout_in_reset),
     .event_toggle         (event_toggle),
     .snapshot_request     (snapshot_request),
     .snapshot_acknowledge (snapshot_acknowledge),

@@ -62,9 +62,9 @@ module mgmt_ooc (
 
   logic        mgmt_bridge_reset;
   logic        core_bridge_reset;
-  logic        epoch_request, epoch_acknowledge;
+  logic        epoch_request, epoch_acknowledge, epoch_in_reset;
   logic [1:0]  epoch_data;
-  logic        timeout_request, timeout_acknowledge;
+  logic        timeout_request, timeout_acknowledge, timeout_in_reset;
   logic [15:0] timeout_data;
   logic [6:0]  core_event_toggle;
   logic        reset;
@@ -126,9 +126,11 @@ module mgmt_ooc (
     .epoch_request        (epoch_request),
     .epoch_data           (epoch_data),
     .epoch_acknowledge    (epoch_acknowledge),
+    .epoch_in_reset       (epoch_in_reset),
     .timeout_request      (timeout_request),
     .timeout_data         (timeout_data),
     .timeout_acknowledge  (timeout_acknowledge),
+    .timeout_receiver_in_reset (timeout_in_reset),
     .event_toggle         ({other_event_toggle[9], core_event_toggle[6:5], other_event_toggle[8:1],
                             core_event_toggle[4:2], other_event_toggle[0], core_event_toggle[1:0]}),
     .snapshot_request     (snapshot_request_all),
@@ -161,6 +163,7 @@ module mgmt_ooc (
     .request     (timeout_request),
     .data        (timeout_data),
     .acknowledge (timeout_acknowledge),
+    .in_reset    (timeout_in_reset),
     .value       (core_timeout),
     .update      (core_timeout_update)
   );
@@ -170,11 +173,13 @@ module mgmt_ooc (
   ) epoch_sender (
     .clk         (core_clk),
     .reset       (core_bridge_reset),
+    .hold        (core_domain_reset),
     .load        (1'b1),
     .value       (core_epoch),
     .request     (epoch_request),
     .data        (epoch_data),
     .acknowledge (epoch_acknowledge),
+    .receiver_in_reset (epoch_in_reset),
     .busy        ()
   );
 

@@ -148,9 +148,9 @@ module tb_mgmt;
   logic [15:0]       lane_aligned = 16'h0000;
   logic [5:0]        core_flags;
   logic              core_ready;
-  logic              epoch_request, epoch_acknowledge;
+  logic              epoch_request, epoch_acknowledge, epoch_in_reset;
   logic [1:0]        epoch_data;
-  logic              timeout_request, timeout_acknowledge;
+  logic              timeout_request, timeout_acknowledge, timeout_in_reset;
   logic [15:0]       timeout_data;
   logic [16:0]       event_toggle;
   logic [6:0]        snapshot_request, snapshot_acknowledge;
@@ -194,9 +194,11 @@ module tb_mgmt;
     .epoch_request        (epoch_request),
     .epoch_data           (epoch_data),
     .epoch_acknowledge    (epoch_acknowledge),
+    .epoch_in_reset       (epoch_in_reset),
     .timeout_request      (timeout_request),
     .timeout_data         (timeout_data),
     .timeout_acknowledge  (timeout_acknowledge),
+    .timeout_receiver_in_reset (timeout_in_reset),
     .event_toggle         (event_toggle),
     .snapshot_request     (snapshot_request),
     .snapshot_acknowledge (snapshot_acknowledge),
@@ -275,6 +277,7 @@ module tb_mgmt;
     .request     (timeout_request),
     .data        (timeout_data),
     .acknowledge (timeout_acknowledge),
+    .in_reset    (timeout_in_reset),
     .value       (core_timeout),
     .update      (core_timeout_update)
   );
@@ -284,11 +287,13 @@ module tb_mgmt;
   ) core_epoch_sender (
     .clk         (core_clk),
     .reset       (core_bridge_reset),
+    .hold        (core_domain_reset),
     .load        (1'b1),
     .value       (core_epoch),
     .request     (epoch_request),
     .data        (epoch_data),
     .acknowledge (epoch_acknowledge),
+    .receiver_in_reset (epoch_in_reset),
     .busy        ()
   );
 
@@ -1517,8 +1522,10 @@ module tb_mgmt;
     bus_write(8'h08, 8'h00);
     #200;
     `CHECK(core_timeout == 16'h0456, "last write to a domain in reset applied when the reset ends")
-    `CHECK(core_update_delay == 1, $sformatf("write applied in the first core cycle after the reset (%0d)",
-                                             core_update_delay))
+    // The port starts the write once the core's in-reset flag has crossed back, so it lands a
+    // flag crossing and a request crossing after the reset, 12 core cycles at most.
+    `CHECK(core_update_delay >= 1 && core_update_delay <= 12,
+           $sformatf("write applied within 12 core cycles after the reset (%0d)", core_update_delay))
     #900;
     check_read(8'h05, 8'h01, "EPOCH advanced by the core reset");
     check_read(8'h09, 8'h80, "RESET_STATUS: core ready again");
