@@ -781,6 +781,7 @@ module tb_top;
   int messages_from_bridge = 0;
   int messages_tapped = 0;
   bit traffic = 0;
+  bit exchange_paused = 0;
   bit model_reset_request = 0;
   bit write_credit_held = 0;
   real pull_spacing_ns[2] = '{0.0, 0.0};
@@ -853,7 +854,7 @@ module tb_top;
     wait (traffic);
     forever begin
       #(10000);
-      exchange();
+      if (!exchange_paused) exchange();
     end
   end
 
@@ -1131,6 +1132,385 @@ module tb_top;
     $display("[%0t] link events done, %0d resends so far", $time, resends_before_links);
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // Ports of a domain in reset
+  // ---------------------------------------------------------------------------------------------
+
+  // No port takes a transfer, and no crossing starts or answers a handshake, while the logic
+  // behind it is in reset. Each assertion samples the domain's own reset on its own clock.
+  int core_port_violations = 0;
+  int transmit_port_violations = 0;
+  int receive_port_violations = 0;
+  int mgmt_port_violations = 0;
+  int sram_port_violations = 0;
+
+  function automatic void port_in_reset(inout int count, input string what);
+    count++;
+    if (count <= 5) $display("[%0t] port in reset: %s", $time, what);
+  endfunction
+
+`ifndef NETLIST
+  for (genvar link = 0; link < 4; link++) begin : reset_ports
+    assert property (@(posedge dut.core_clk)
+                     dut.core_reset |-> !(|(dut.u_core.lane_valid[link] & dut.u_core.lane_ready[link])))
+    else port_in_reset(core_port_violations, $sformatf("core: header lane popped, link %0d", link));
+    assert property (@(posedge dut.core_clk)
+                     dut.core_reset |-> !(|(dut.u_core.payload_queue_valid[link] &
+                                           dut.u_core.payload_queue_ready[link])))
+    else port_in_reset(core_port_violations, $sformatf("core: payload word popped, link %0d", link));
+    assert property (@(posedge dut.core_clk)
+                     dut.core_reset |-> !(dut.u_core.read_valid[link] && dut.u_core.read_ready[link]))
+    else port_in_reset(core_port_violations, $sformatf("core: read crossing written, link %0d", link));
+
+    assert property (@(posedge dut.tx_clk)
+                     dut.tx_reset |=> $stable(dut.u_core.g_link[link].u_link.grant_crossing.acknowledge))
+    else port_in_reset(transmit_port_violations, $sformatf("transmit: credit totals answered, link %0d", link));
+    assert property (@(posedge dut.tx_clk)
+                     dut.tx_reset |=> $stable(dut.u_core.g_link[link].u_link.receive_state_crossing.acknowledge))
+    else port_in_reset(transmit_port_violations, $sformatf("transmit: receive state answered, link %0d", link));
+
+    assert property (@(posedge dut.rx_clk[link])
+                     dut.u_core.g_link[link].u_link.retrain |->
+                     !(|dut.u_core.g_link[link].u_link.lane_publish) &&
+                     !(|dut.u_core.g_link[link].u_link.payload_publish))
+    else port_in_reset(receive_port_violations, $sformatf("receive: lane entry published, link %0d", link));
+    assert property (@(posedge dut.rx_clk[link])
+                     dut.u_core.g_link[link].u_link.retrain |=>
+                     $stable(dut.u_core.g_link[link].u_link.receive_state_crossing.request))
+    else port_in_reset(receive_port_violations, $sformatf("receive: receive state request started, link %0d", link));
+  end
+
+  assert property (@(posedge dut.core_clk) dut.core_reset |-> !(dut.sram_command_valid && dut.sram_command_ready))
+  else port_in_reset(core_port_violations, "core: SRAM command taken");
+  assert property (@(posedge dut.core_clk) dut.core_reset |=> $stable(dut.u_core.u_timeout_receiver.acknowledge))
+  else port_in_reset(core_port_violations, "core: resend timeout answered");
+  assert property (@(posedge dut.core_clk) dut.core_reset |=> $stable(dut.u_core.u_epoch_sender.request))
+  else port_in_reset(core_port_violations, "core: epoch request started");
+
+  assert property (@(posedge dut.mgmt_clk) dut.u_mgmt.mgmt_reset |-> !dut.u_mgmt.bus_ad_drive)
+  else port_in_reset(mgmt_port_violations, "management: AD pins driven");
+  assert property (@(posedge dut.mgmt_clk) dut.u_mgmt.mgmt_reset |=> $stable(dut.u_mgmt.epoch_receiver.acknowledge))
+  else port_in_reset(mgmt_port_violations, "management: epoch answered");
+  assert property (@(posedge dut.mgmt_clk) dut.u_mgmt.mgmt_reset |=> $stable(dut.u_mgmt.timeout_sender.request))
+  else port_in_reset(mgmt_port_violations, "management: resend timeout request started");
+
+  assert property (@(posedge dut.sram_clk) dut.sram_reset |-> dut.u_sram.command_free_count == '0 && dut.sram_ce_n)
+  else port_in_reset(sram_port_violations, "SRAM: command completed or chip enabled");
+`endif
+
+  // ---------------------------------------------------------------------------------------------
+  // Whole-bridge, SRAM, management and receive resets
+  // ---------------------------------------------------------------------------------------------
+
+  localparam bit [7:0] ADDR_RESET_CAUSE = 8'h06;
+  localparam bit [7:0] ADDR_BRIDGE_RESET = 8'h07;
+  localparam bit [7:0] ADDR_RESET_CTRL = 8'h08;
+
+  // Accesses offered and taken in the first cycle after each reset ends
+  int bridge_first_strobes = 0;
+  int mgmt_first_strobes = 0;
+  int sram_first_offered = 0;
+  int sram_first_taken = 0;
+  int sram_first_fetches = 0;
+  int receive_first_frames = 0;
+  int receive_resets = 0;
+  int receive_naks[4] = '{0, 0, 0, 0};
+  int bridge_resets = 0;
+  int mgmt_resets = 0;
+  int sram_resets = 0;
+
+  // Note whether the management bus strobe is sampled in the first cycle after a reset. The
+  // I/O-cell samples leave the whole-bridge reset first, the port's own registers a cycle later.
+  logic mgmt_reset_last = 1'b1;
+  logic port_reset_last = 1'b1;
+
+  always @(posedge dut.mgmt_clk) begin
+    if (bridge_resets != 0 && mgmt_reset_last && !dut.mgmt_reset && mgmt_ale) bridge_first_strobes++;
+    if (mgmt_resets != 0 && port_reset_last && !dut.u_mgmt.mgmt_reset && dut.bus_ale_sample) mgmt_first_strobes++;
+    mgmt_reset_last <= dut.mgmt_reset;
+    port_reset_last <= dut.u_mgmt.mgmt_reset;
+  end
+
+`ifndef NETLIST
+  // Count SRAM commands offered and taken by the core in the first cycle after the SRAM domain's
+  // flag clears, and commands fetched by the sequencer in its first cycle after its reset
+  logic sram_flag_last = 1'b1;
+  logic sram_reset_last = 1'b1;
+
+  always @(posedge dut.core_clk) begin
+    if (sram_resets != 0 && sram_flag_last && !dut.sram_in_reset) begin
+      if (dut.sram_command_valid) sram_first_offered++;
+      if (dut.sram_command_valid && dut.sram_command_ready) sram_first_taken++;
+    end
+    sram_flag_last <= dut.sram_in_reset;
+  end
+
+  always @(posedge dut.sram_clk) begin
+    if (sram_resets != 0 && sram_reset_last && !dut.sram_reset && dut.u_sram.u_sequencer.fetch) sram_first_fetches++;
+    sram_reset_last <= dut.sram_reset;
+  end
+`endif
+
+  // Start a frame of the far end in its first column after a receive reset ends
+  bit receive_watch[4] = '{0, 0, 0, 0};
+
+  function automatic int partner_frames_started(input int link);
+    case (link)
+      0: return host0.count_frames_sent + host0.count_frames_replayed;
+      1: return host1.count_frames_sent + host1.count_frames_replayed;
+      2: return fabric0.count_frames_sent + fabric0.count_frames_replayed;
+      default: return fabric1.count_frames_sent + fabric1.count_frames_replayed;
+    endcase
+  endfunction
+
+  function automatic int partner_naks_received(input int link);
+    case (link)
+      0: return host0.count_naks_received;
+      1: return host1.count_naks_received;
+      2: return fabric0.count_naks_received;
+      default: return fabric1.count_naks_received;
+    endcase
+  endfunction
+
+  function automatic void hold_partner_frames(input int link, input bit hold);
+    case (link)
+      0: host0.hold_frames = hold;
+      1: host1.hold_frames = hold;
+      2: fabric0.hold_frames = hold;
+      default: fabric1.hold_frames = hold;
+    endcase
+  endfunction
+
+  // A column of 10-bit symbols takes 16.7 ns, and an ACK or credit word that waits goes ahead of
+  // a frame, so the frame is looked for within two columns.
+  task automatic release_partner_frames(input int link);
+    int started;
+    started = partner_frames_started(link);
+    hold_partner_frames(link, 0);
+    #(34_000);
+    if (partner_frames_started(link) != started) receive_first_frames++;
+    $display("[%0t] receive reset of link %0d ended, far end %s", $time, link,
+             partner_frames_started(link) != started ? "started a frame within two columns" : "started no frame");
+  endtask
+
+`ifndef NETLIST
+  for (genvar link = 0; link < 4; link++) begin : receive_release
+    always @(negedge dut.u_core.g_link[link].u_link.retrain) begin
+      if (receive_watch[link]) begin
+        receive_watch[link] = 0;
+        fork
+          release_partner_frames(link);
+        join_none
+      end
+    end
+  end
+`endif
+
+  function automatic bit retraining(input int link);
+`ifndef NETLIST
+    case (link)
+      0: return dut.u_core.g_link[0].u_link.retrain;
+      1: return dut.u_core.g_link[1].u_link.retrain;
+      2: return dut.u_core.g_link[2].u_link.retrain;
+      default: return dut.u_core.g_link[3].u_link.retrain;
+    endcase
+`else
+    return 1'b1;
+`endif
+  endfunction
+
+  // Hold each receive domain in reset through RESET_CTRL in turn. Its far end holds its frames in
+  // the last microsecond, so a frame starts as the reset ends.
+  task automatic reset_receive_domains();
+    for (int link = 0; link < 4; link++) begin
+      realtime limit;
+      wait_for_messages(messages_from_bridge + 40);
+      $display("[%0t] receive reset of link %0d through RESET_CTRL", $time, link);
+      receive_naks[link] = partner_naks_received(link);
+      mgmt_write(ADDR_RESET_CTRL, 8'(1 << (3 + link)));
+      limit = $realtime + 10.0e6;
+      while (!retraining(link) && $realtime < limit) #(10_000);
+      check(retraining(link), $sformatf("RESET_CTRL bit %0d holds link %0d in retrain", 3 + link, link));
+      #(2_000_000);
+      hold_partner_frames(link, 1);
+      #(1_000_000);
+      receive_watch[link] = 1;
+      mgmt_write(ADDR_RESET_CTRL, 8'h00);
+      receive_resets++;
+      limit = $realtime + 50.0e6;
+      while (receive_watch[link] && $realtime < limit) #(10_000);
+      check(!receive_watch[link], $sformatf("receive reset of link %0d ended", link));
+      #(20_000);
+      hold_partner_frames(link, 0);
+    end
+  endtask
+
+  // Hold the SRAM domain in reset through RESET_CTRL for at least 2 us, and until the core offers
+  // a command, so that one waits for the first cycle after the reset
+  task automatic reset_sram();
+    realtime limit;
+    $display("[%0t] SRAM reset through RESET_CTRL", $time);
+    mgmt_write(ADDR_RESET_CTRL, 8'h02);
+    wait (dut.sram_reset);
+    sram_resets++;
+    #(2_000_000);
+    limit = $realtime + 200.0e6;
+`ifndef NETLIST
+    while (!dut.sram_command_valid && $realtime < limit) #(10_000);
+`endif
+    mgmt_write(ADDR_RESET_CTRL, 8'h00);
+    wait (!dut.sram_reset);
+    $display("[%0t] SRAM reset released", $time);
+  endtask
+
+  // Start a read of SCRATCH while the management domain is in reset, with the latch pulse held
+  // across its end, so the strobe is sampled in its first cycle
+  task automatic read_across_reset(input bit [7:0] address, input bit whole_bridge, output bit [7:0] value);
+    mgmt_value = address;
+    mgmt_drive = 1'b1;
+    #(10_000);
+    mgmt_ale = 1'b1;
+    if (whole_bridge) wait (!dut.mgmt_reset);
+    else wait (!dut.u_mgmt.mgmt_reset);
+    #(80_000);
+    mgmt_ale = 1'b0;
+    #(10_000);
+    mgmt_drive = 1'b0;
+    #(190_000);
+    mgmt_rd_n = 1'b0;
+    #(90_000);
+    value = mgmt_ad;
+    #(110_000);
+    mgmt_rd_n = 1'b1;
+    #(200_000);
+  endtask
+
+  // Reset the management domain with RESET_CTRL bit 7 while traffic runs. Its control registers
+  // keep their values.
+  task automatic reset_management();
+    bit [7:0] value;
+    $display("[%0t] management reset through RESET_CTRL bit 7", $time);
+    mgmt_write(8'h04, 8'h3C);
+    mgmt_address(ADDR_RESET_CTRL);
+    mgmt_value = 8'h80;
+    mgmt_drive = 1'b1;
+    #(10_000);
+    mgmt_wr_n = 1'b0;
+    #(80_000);
+    mgmt_wr_n = 1'b1;
+    #(10_000);
+    mgmt_drive = 1'b0;
+    wait (dut.u_mgmt.mgmt_reset);
+    mgmt_resets++;
+    read_across_reset(8'h04, 0, value);
+    check(value == 8'h3C, $sformatf("SCRATCH read in the first cycle after a management reset is 0x%02h, kept",
+                                    value));
+    mgmt_check(ADDR_RESET_CTRL, 8'h00, "RESET_CTRL after a management reset");
+    mgmt_check(8'h05, 8'h00, "EPOCH after a management reset");
+  endtask
+
+  // Reset the whole bridge with BRIDGE_RESET while traffic runs. Nothing survives it, so the far
+  // ends restart their links with it and the model starts again with new traffic, in which a
+  // message from before the reset would be a mismatch.
+  task automatic reset_whole_bridge();
+    bit [7:0] value;
+    realtime  deadline;
+    $display("[%0t] whole-bridge reset through BRIDGE_RESET", $time);
+    mgmt_write(8'h04, 8'h5C);
+    exchange_paused = 1;
+    fork
+      mgmt_write(ADDR_BRIDGE_RESET, 8'hA5);
+      wait (dut.bridge_reset);
+    join_any
+    wait (dut.bridge_reset);
+    bridge_resets++;
+    pins_checked = 0;
+    host0.reset_link();
+    host1.reset_link();
+    fabric0.reset_link();
+    fabric1.reset_link();
+
+    // Start the partners' grant counts again with the new model's, as at power-up
+    host0.popped = '{0, 0};
+    host1.popped = '{0, 0};
+    fabric0.popped = '{0, 0};
+    fabric1.popped = '{0, 0};
+    host0.granted_committed = '{0, 0};
+    host1.granted_committed = '{0, 0};
+    fabric0.granted_committed = '{0, 0};
+    fabric1.granted_committed = '{0, 0};
+    host0.grant_offset = '{0, 0};
+    host1.grant_offset = '{0, 0};
+    fabric0.grant_offset = '{0, 0};
+    fabric1.grant_offset = '{0, 0};
+    void'(bm_configure(scenario, seed + 1000));
+    set_grants();
+    wait fork;
+    wait (dut.mgmt_reset);
+    read_across_reset(8'h00, 1, value);
+    check(value == 8'h46, $sformatf("ID0 read in the first cycle after a whole-bridge reset is 0x%02h", value));
+    mgmt_check(ADDR_RESET_CAUSE, 8'h10, "RESET_CAUSE after BRIDGE_RESET");
+    mgmt_check(8'h04, 8'h00, "SCRATCH cleared by the whole-bridge reset");
+    wait (led_ready);
+    #(100_000);
+    pins_checked = 1;
+    deadline = $realtime + 200.0e6;
+    while (!(host0.link_up && host1.link_up && fabric0.link_up && fabric1.link_up) && $realtime < deadline)
+      #(100_000);
+    check(host0.link_up && host1.link_up && fabric0.link_up && fabric1.link_up,
+          "every link up again after the whole-bridge reset");
+    $display("[%0t] links up after the whole-bridge reset, traffic starts again", $time);
+    mgmt_check(8'h05, 8'h00, "EPOCH after the whole-bridge reset");
+    mgmt_resend_timeout();
+    exchange_paused = 0;
+  endtask
+
+  task automatic apply_domain_reset(input string which);
+    wait_for_messages(messages_from_bridge + 60);
+    case (which)
+      "bridge": reset_whole_bridge();
+      "sram": reset_sram();
+      "mgmt": reset_management();
+      default: reset_receive_domains();
+    endcase
+  endtask
+
+  // Outcomes of the domain resets, checked at the end of a run
+  task automatic check_domain_resets();
+    check(core_port_violations + transmit_port_violations + receive_port_violations + mgmt_port_violations +
+          sram_port_violations == 0,
+          $sformatf("no port takes a transfer or answers while its domain is in reset (core %0d, transmit %0d, %s",
+                    core_port_violations, transmit_port_violations,
+                    $sformatf("receive %0d, management %0d, SRAM %0d)", receive_port_violations,
+                              mgmt_port_violations, sram_port_violations)));
+    if (inject == "bridge") begin
+      check(bridge_resets == 1, "one whole-bridge reset");
+      check(bridge_first_strobes > 0, "management strobe sampled in the first cycle after the whole-bridge reset");
+    end
+    if (inject == "mgmt") begin
+      check(mgmt_resets == 1 && mgmt_first_strobes > 0,
+            $sformatf("management strobe taken in the first cycle after a management reset (%0d)",
+                      mgmt_first_strobes));
+    end
+    if (inject == "sram") begin
+      check(sram_resets == 1 && sram_first_taken > 0,
+            $sformatf("SRAM command offered and taken in the first core cycle after the SRAM reset (%0d, %0d)",
+                      sram_first_offered, sram_first_taken));
+      $display("SRAM commands fetched in the first SRAM cycle after its reset: %0d", sram_first_fetches);
+    end
+    if (inject == "receive") begin
+      check(receive_resets == 4, $sformatf("every receive domain reset once (%0d)", receive_resets));
+      check(receive_first_frames == 4,
+            $sformatf("a far end started a frame within two columns after each receive reset (%0d of 4)",
+                      receive_first_frames));
+      check(retrains[0] > 0 && retrains[1] > 0 && retrains[2] > 0 && retrains[3] > 0,
+            "every receive domain retrained");
+      check(host0.count_naks_received > receive_naks[0] && host1.count_naks_received > receive_naks[1] &&
+            fabric0.count_naks_received > receive_naks[2] && fabric1.count_naks_received > receive_naks[3],
+            "every far end got a NAK after its link's receive reset");
+    end
+  endtask
+
   function automatic void check_partner_clean(input string name, input int frame_errors, input int code_errors,
                                               input int bad_controls);
     check(frame_errors == 0 && code_errors == 0 && bad_controls == 0,
@@ -1152,7 +1532,8 @@ module tb_top;
     random_state = seed * 32'h9E37_79B9 + 7;
     $display("bridge testbench: scenario %s, injection %s, seed %0d, limit %0d us", scenario, inject, seed,
              timeout_us);
-    if (!(inject inside {"none", "errors", "retrain", "transmit", "core", "links", "partner"})) begin
+    if (!(inject inside {"none", "errors", "retrain", "transmit", "core", "links", "partner", "bridge", "sram", "mgmt",
+                         "receive"})) begin
       $display("FAIL: unknown injection %s", inject);
       $display("0 passed, 1 failed");
       $fatal(1, "unknown injection");
@@ -1209,6 +1590,8 @@ module tb_top;
       inject_errors();
     end else if (inject inside {"retrain", "transmit", "core", "partner"}) begin
       apply_resets(inject);
+    end else if (inject inside {"bridge", "sram", "mgmt", "receive"}) begin
+      apply_domain_reset(inject);
     end else if (inject == "links") begin
       apply_link_losses();
     end
@@ -1315,6 +1698,7 @@ module tb_top;
       check(fabric0.count_restarts == 1 && fabric0.link_up && fabric0.count_syncs_received > 0,
             $sformatf("fabric 0 partner restarted its link once and is in step again (%0d SYNC words)",
                       fabric0.count_syncs_received));
+    check_domain_resets();
     if (inject == "core")
       check(first_cycle_taken > 0, $sformatf("a transfer offered in the first cycle after a core reset is taken (%0d offered, %0d taken)",
                                               first_cycle_pops, first_cycle_taken));

@@ -45,6 +45,7 @@ module link_partner
   int  nak_interval_cycles = 1024;
   int  max_queued_messages = 4;
   bit  stamp_frames = 0;
+  bit  hold_frames = 0;             // start no frame, new or replayed, while set
   bit  verbose = 0;
   int unsigned seed = 1;
 
@@ -506,6 +507,12 @@ module link_partner
                        8'(granted_total[p] - grant_offset[p]), column, control, flip);
         return;
       end
+    end
+
+    // hold frames back, so that the testbench can start one at a column of its choice
+    if (hold_frames) begin
+      columns_since_align = 0;
+      return;
     end
 
     // resend after a NAK or a timeout
