@@ -143,11 +143,14 @@ behaviour only if the routed-delay bound of the crossing holds.
    * - ``handshake_register``
      - the word is held and a request toggle crosses, the destination takes
        the word two edges after the toggle is first sampled and toggles its
-       acknowledge back
-     - one whole word per request, from one source cycle
+       acknowledge back. The destination's in-reset flag crosses back, and
+       no request starts while it or the source's own reset is set
+     - one whole word per request, from one source cycle, never taken in a
+       cycle of the destination's reset
    * - ``config_sender`` and ``config_receiver`` (``rtl/mgmt``)
      - as ``handshake_register``, with the latest value kept while one is in
-       flight and a hold input on the receiving side
+       flight, a hold input on each side and the receiver's in-reset flag
+       crossing back to the sender
      - one whole register value per write
    * - ``counter_snapshot``
      - a request toggle copies all counters into shadow registers, and the
@@ -313,8 +316,9 @@ three header lanes (q = 0 to 2) and two payload queues (p = 0 to 1) instead.
      - entries behind the crossed entry count
      - RAM path 6.67 ns, not checked
    * - ``fifo_reset_flags``
-     - ``core_clk`` and ``tx_clk``, both ways
-     - in-reset flag of each side of a transmit crossing
+     - ``core_clk`` and ``tx_clk``, both ways, ``core_clk`` to ``rx_clk[i]``
+     - in-reset flag of each side of a transmit crossing, and of the core
+       side of a fabric link's receive queues
      - ``write_flag_synchronizer`` and ``read_flag_synchronizer``
      - level
      - none
@@ -349,6 +353,12 @@ three header lanes (q = 0 to 2) and two payload queues (p = 0 to 1) instead.
      - request and acknowledge toggles
      - ``request_synchronizer`` and ``acknowledge_synchronizer`` of each
        handshake register
+     - level
+     - none
+   * - ``handshake_reset_flags``
+     - ``tx_clk`` to ``rx_clk[i]`` and ``core_clk``
+     - in-reset flag of the transmit domain for the two rows above
+     - ``in_reset_synchronizer`` of each handshake register
      - level
      - none
    * - ``link_up``
@@ -395,6 +405,14 @@ three header lanes (q = 0 to 2) and two payload queues (p = 0 to 1) instead.
      - request and acknowledge toggles
      - ``u_core.u_timeout_receiver.request_synchronizer``,
        ``u_mgmt.timeout_sender.acknowledge_synchronizer``
+     - level
+     - none
+   * - ``config_reset_flags``
+     - ``core_clk`` to ``mgmt_clk`` and back, ``ref_clk`` to ``mgmt_clk``
+     - in-reset flag of the receiving side of the epoch, timeout and
+       RESET_CAUSE clearing crossings
+     - ``in_reset_synchronizer`` of ``u_core.u_epoch_sender``,
+       ``u_mgmt.timeout_sender`` and ``u_reset_controller.clear_sender``
      - level
      - none
    * - ``snapshot_read``
@@ -583,11 +601,11 @@ three header lanes (q = 0 to 2) and two payload queues (p = 0 to 1) instead.
      - one tap per MOVE pulse
      - 19 ns
 
-Two crossings of the RTL are not in the netlist, because synthesis removes
-them. The in-reset flags of the receive queues, and the core's in-reset flag
-that each requester link passes to ``rx_clk[i]`` through
-``core_in_reset_synchronizer``, feed only counters that nothing reads. ``make
-cdc`` will report them as unlisted once they have loads.
+Synthesis merges flag synchronizers that sample the same register on the
+same clock. The ``core_clk`` stages of the credit totals' handshake flag are
+therefore found under the transmit crossing's ``read_flag_synchronizer``
+(``fifo_reset_flags``), and the flag of a fabric link's receive queue 1 under
+that of queue 0.
 
 The rows of the header lanes and payload queues match the netlist only once
 ``bridge_core`` connects the lane and payload ports of the requester links, and
@@ -894,9 +912,88 @@ Where the RTL differs from the *Fabric bridge specification* (section Resets):
   whole-bridge reset from ``rx_clk[i]`` through ``tx_link_reset_sync`` and
   ``core_link_reset_sync``. They therefore leave reset only once the link's
   forwarded clock runs. The specification does not say this.
-* The handshake registers of the endpoints carry no in-reset flag. Both of
-  their sides are reset together by the link's whole-bridge reset, so none is
-  needed as long as that holds.
+* The credit totals of a link cross from ``core_clk`` to ``tx_clk`` also
+  while the core is in reset, because they restart at the pool sizes as the
+  reset starts. Every other handshake source waits while its own domain is in
+  reset.
+* A value that the management port writes for a domain in reset leaves only
+  once that domain's in-reset flag has crossed back, so the core takes a new
+  resend timeout up to 12 ``core_clk`` cycles after its reset ends, not in the
+  first cycle. A request that was already on its way when the reset began is
+  answered in the first cycle.
+* The counter snapshots and interrupt toggles have no in-reset flag. A
+  snapshot taken while a domain is in reset copies the counters that the
+  reset keeps.
+
+Reset tests
+-----------
+
+``make tb-resets`` resets each domain alone while traffic runs, through the
+RESET_CTRL or BRIDGE_RESET register where the testbench can reach it, and
+offers an access on the port behind the domain as the reset ends. In every
+top-level run, assertions on each domain's own clock check that no header
+lane, payload queue, read crossing or SRAM command port takes a transfer in a
+cycle of the core reset, that no handshake or register crossing starts or
+answers a request in a cycle of the reset of its own side, that no lane entry
+is published during a receive reset, that the management port drives no AD
+pin during its reset and that the SRAM completes no command and enables no
+part during its reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 28 32
+
+   * - Reset
+     - How the testbench applies it
+     - Access as the reset ends
+     - Outcome checked
+   * - Whole bridge
+     - BRIDGE_RESET in mid-traffic. The far ends restart their links with it
+       and the model starts again with new traffic
+     - a read of ID0 whose latch pulse is sampled in the first ``mgmt_clk``
+       cycle after the reset
+     - ID0, RESET_CAUSE 0x10, SCRATCH and EPOCH cleared, every link up again
+       through SYNC, and the new traffic passes the model, to which any
+       message from before the reset is unknown
+   * - Core
+     - the core reset net held for 50 cycles and then until a frame waits at
+       a receive queue
+     - the waiting frame, taken in the first ``core_clk`` cycle
+     - requests of the old epoch dropped without credit, every pool back at
+       its size, the counters kept
+   * - SRAM
+     - RESET_CTRL bit 1 for 2 us and then until the core offers a command,
+       in a scenario with lost acknowledgments
+     - the command, taken in the first ``core_clk`` cycle in which
+       ``sram_in_reset`` is clear
+     - every write kept, and every resend reads its payload back through the
+       pins
+   * - Management
+     - RESET_CTRL bit 7
+     - a read of SCRATCH whose latch pulse spans the end of the reset,
+       sampled in the port's first cycle
+     - SCRATCH, RESET_CTRL and EPOCH kept, the traffic undisturbed
+   * - Transmit
+     - the transmit reset nets held for 30 and then 5 cycles
+     - frames waiting at a transmit crossing in the first ``tx_clk`` cycle
+     - every link resends from its oldest unacknowledged frame, and the
+       model sees each message once
+   * - Receive of link i
+     - RESET_CTRL bit 3 + i for 3 us, each link in turn. The far end holds
+       its frames in the last microsecond
+     - a frame that the far end starts within two columns (33 ns) of the
+       reset's end
+     - the link retrains, its far end gets a NAK and resends, and the model
+       sees each message once
+   * - Receive, lost clock
+     - the forwarded clocks of links 1 and 2 stopped for 1.5 us
+     - frames that arrive as the clock returns
+     - only those two links retrain, and the model sees each message once
+
+A symbol that arrives in the first cycles after a receive reset is never
+decoded, because the lanes must first lock to alignment columns. The frame it
+belongs to is therefore lost, and the NAK that follows the alignment brings it
+back.
 
 Checking
 ========

@@ -286,6 +286,15 @@ signal, a crossing FIFO's "not full", a credit or a bus strobe is withheld for
 the whole reset and asserted no earlier than the first cycle after the reset
 is released. The access in that first cycle must succeed.
 
+A register or handshake crossing starts no request while its own domain or
+the domain it writes to is in reset, and a domain in reset answers none. A
+request that was already on its way when the reset began waits, and is
+answered in the first cycle after the reset. A value written during the reset
+leaves once the flag of the reset domain has cleared at the sender. The
+credit totals of a link are the one exception. They cross to the transmit
+domain also during a core reset, because they restart at the pool sizes as
+the reset starts.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 42 42
@@ -324,11 +333,12 @@ is released. The access in that first cycle must succeed.
        contents. Reads in progress are performed again, so nothing is lost. While it lasts, port transmit cannot hand payloads to
        retention, so forwarding of every request of both ports waits.
    * - Management
-     - Bus interface, strobe synchronizers, handshakes to other domains,
-       interrupt status and the snapshot store. The AD pins are not driven and
-       strobes are ignored. Writing 1 to RESET_CTRL bit 7 starts it.
+     - Bus interface, strobe synchronizers, interrupt status and the snapshot
+       store. The AD pins are not driven and strobes are ignored. Writing 1 to
+       RESET_CTRL bit 7 starts it.
      - Every control register (reset controls, taps, timeout, masks), so the
-       bridge keeps running as configured.
+       bridge keeps running as configured, and the crossings to other
+       domains, which start and answer no request during the reset.
    * - Transmit
      - Framer, 8b/10b encoders, gearing and the control-word scheduler of all
        four links. Lanes send alignment columns and the forwarded clocks keep
