@@ -979,10 +979,10 @@ part during its reset.
      - every link resends from its oldest unacknowledged frame, and the
        model sees each message once
    * - Receive of link i
-     - RESET_CTRL bit 3 + i for 3 us, each link in turn. The far end holds
-       its frames in the last microsecond
-     - a frame that the far end starts within two columns (33 ns) of the
-       reset's end
+     - RESET_CTRL bit 3 + i for 3 us, each link in turn. The far end starts
+       no new frame during the reset
+     - a frame that the far end starts in its first column after the
+       reset, ahead of any waiting control word
      - the link retrains, its far end gets a NAK and resends, and the model
        sees each message once
    * - Receive, lost clock

@@ -1251,7 +1251,26 @@ module tb_top;
   end
 `endif
 
-  // Start a frame of the far end in its first column after a receive reset ends
+`ifndef NETLIST
+  // Note in which cycle after each core reset a header lane first offers an entry, 1 being the
+  // first cycle
+  int lane_offer_cycle = -1;
+
+  always @(posedge dut.core_clk) begin
+    if (dut.core_reset) begin
+      lane_offer_cycle = 0;
+    end else if (lane_offer_cycle >= 0) begin
+      lane_offer_cycle++;
+      if (|dut.u_core.lane_valid) begin
+        $display("[%0t] first header lane entry after the core reset offered in cycle %0d", $time,
+                 lane_offer_cycle);
+        lane_offer_cycle = -1;
+      end
+    end
+  end
+`endif
+
+  // Let the far end start a frame as a receive reset ends
   bit receive_watch[4] = '{0, 0, 0, 0};
 
   function automatic int partner_frames_started(input int link);
@@ -1272,25 +1291,25 @@ module tb_top;
     endcase
   endfunction
 
+  // A release also asks for a frame in the next column, ahead of any waiting ACK or credit word
   function automatic void hold_partner_frames(input int link, input bit hold);
     case (link)
-      0: host0.hold_frames = hold;
-      1: host1.hold_frames = hold;
-      2: fabric0.hold_frames = hold;
-      default: fabric1.hold_frames = hold;
+      0: begin host0.hold_frames = hold; host0.frame_next = !hold; end
+      1: begin host1.hold_frames = hold; host1.frame_next = !hold; end
+      2: begin fabric0.hold_frames = hold; fabric0.frame_next = !hold; end
+      default: begin fabric1.hold_frames = hold; fabric1.frame_next = !hold; end
     endcase
   endfunction
 
-  // A column of 10-bit symbols takes 16.7 ns, and an ACK or credit word that waits goes ahead of
-  // a frame, so the frame is looked for within two columns.
+  // Look for the frame within one column of 10-bit symbols, 16.7 ns at the far end's clock
   task automatic release_partner_frames(input int link);
     int started;
     started = partner_frames_started(link);
     hold_partner_frames(link, 0);
-    #(34_000);
+    #(17_000);
     if (partner_frames_started(link) != started) receive_first_frames++;
     $display("[%0t] receive reset of link %0d ended, far end %s", $time, link,
-             partner_frames_started(link) != started ? "started a frame within two columns" : "started no frame");
+             partner_frames_started(link) != started ? "started a frame in its first column" : "started no frame");
   endtask
 
 `ifndef NETLIST
@@ -1319,8 +1338,8 @@ module tb_top;
 `endif
   endfunction
 
-  // Hold each receive domain in reset through RESET_CTRL in turn. Its far end holds its frames in
-  // the last microsecond, so a frame starts as the reset ends.
+  // Hold each receive domain in reset through RESET_CTRL in turn. Its far end starts no frame
+  // during the reset, which would only spend its credit, and starts one as the reset ends.
   task automatic reset_receive_domains();
     for (int link = 0; link < 4; link++) begin
       realtime limit;
@@ -1331,17 +1350,19 @@ module tb_top;
       limit = $realtime + 10.0e6;
       while (!retraining(link) && $realtime < limit) #(10_000);
       check(retraining(link), $sformatf("RESET_CTRL bit %0d holds link %0d in retrain", 3 + link, link));
-      #(2_000_000);
       hold_partner_frames(link, 1);
-      #(1_000_000);
+      #(3_000_000);
       receive_watch[link] = 1;
       mgmt_write(ADDR_RESET_CTRL, 8'h00);
       receive_resets++;
       limit = $realtime + 50.0e6;
       while (receive_watch[link] && $realtime < limit) #(10_000);
       check(!receive_watch[link], $sformatf("receive reset of link %0d ended", link));
+      if (receive_watch[link]) begin
+        receive_watch[link] = 0;
+        hold_partner_frames(link, 0);
+      end
       #(20_000);
-      hold_partner_frames(link, 0);
     end
   endtask
 
@@ -1501,7 +1522,7 @@ module tb_top;
     if (inject == "receive") begin
       check(receive_resets == 4, $sformatf("every receive domain reset once (%0d)", receive_resets));
       check(receive_first_frames == 4,
-            $sformatf("a far end started a frame within two columns after each receive reset (%0d of 4)",
+            $sformatf("a far end started a frame in its first column after each receive reset (%0d of 4)",
                       receive_first_frames));
       check(retrains[0] > 0 && retrains[1] > 0 && retrains[2] > 0 && retrains[3] > 0,
             "every receive domain retrained");

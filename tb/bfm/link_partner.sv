@@ -46,6 +46,7 @@ module link_partner
   int  max_queued_messages = 4;
   bit  stamp_frames = 0;
   bit  hold_frames = 0;             // start no frame, new or replayed, while set
+  bit  frame_next = 0;              // start a frame in the next column, ahead of control words
   bit  verbose = 0;
   int unsigned seed = 1;
 
@@ -415,6 +416,47 @@ module link_partner
   endfunction
 
   // Choose the next column to send.
+  // Start a replayed frame, or else a new one that has its credit
+  function automatic bit start_next_frame(input real now);
+    // resend after a NAK or a timeout
+    if (resend_sequence != next_sequence) begin
+      frame_stamped = 0;
+      if (recharge[resend_sequence % REPLAY_DEPTH]) begin
+        header_t replayed;
+        for (int m = 0; m < 12; m++) replayed[8*m +: 8] = replay_frames[resend_sequence % REPLAY_DEPTH][2 + m];
+        consume_credit(replayed);
+        recharge[resend_sequence % REPLAY_DEPTH] = 0;
+      end
+      start_frame(replay_frames[resend_sequence % REPLAY_DEPTH]);
+      resend_sequence = (resend_sequence + 1) % 256;
+      count_frames_replayed++;
+      return 1;
+    end
+
+    // send a new frame
+    if (!restarting && send_headers.size() != 0 && unacknowledged() < REPLAY_DEPTH && credit_allows(send_headers[0])) begin
+      header_t header;
+      payload_t payload;
+      header = send_headers.pop_front();
+      payload = send_payloads.pop_front();
+      consume_credit(header);
+      if (unacknowledged() == 0) last_ack_progress = now;
+      replay_frames[next_sequence % REPLAY_DEPTH] = build_frame(8'(next_sequence), header, payload);
+      recharge[next_sequence % REPLAY_DEPTH] = 0;
+      frame_header = header;
+      frame_stamped = stamp_frames;
+      start_frame(replay_frames[next_sequence % REPLAY_DEPTH]);
+      if (verbose) $display("[%0t] %s: send %s seq %0d", $time, NAME, type_name(message_type(header)),
+                            next_sequence);
+      next_sequence = (next_sequence + 1) % 256;
+      resend_sequence = next_sequence;
+      count_frames_sent++;
+      return 1;
+    end
+
+    return 0;
+  endfunction
+
   function automatic void next_column(output logic [7:0] column[4], output logic control[4],
                                       output logic [9:0] flip[4]);
     real now;
@@ -429,6 +471,17 @@ module link_partner
       columns_since_refresh++;
       frame_column(column, control, flip);
       return;
+    end
+
+    // start a frame at once when the testbench asks for one
+    if (frame_next && !hold_frames && tx_active) begin
+      frame_next = 0;
+      if (start_next_frame(now)) begin
+        columns_since_align++;
+        columns_since_refresh++;
+        frame_column(column, control, flip);
+        return;
+      end
     end
 
     // return credits whose hold time is over
@@ -515,40 +568,7 @@ module link_partner
       return;
     end
 
-    // resend after a NAK or a timeout
-    if (resend_sequence != next_sequence) begin
-      frame_stamped = 0;
-      if (recharge[resend_sequence % REPLAY_DEPTH]) begin
-        header_t replayed;
-        for (int m = 0; m < 12; m++) replayed[8*m +: 8] = replay_frames[resend_sequence % REPLAY_DEPTH][2 + m];
-        consume_credit(replayed);
-        recharge[resend_sequence % REPLAY_DEPTH] = 0;
-      end
-      start_frame(replay_frames[resend_sequence % REPLAY_DEPTH]);
-      resend_sequence = (resend_sequence + 1) % 256;
-      count_frames_replayed++;
-      frame_column(column, control, flip);
-      return;
-    end
-
-    // send a new frame
-    if (!restarting && send_headers.size() != 0 && unacknowledged() < REPLAY_DEPTH && credit_allows(send_headers[0])) begin
-      header_t header;
-      payload_t payload;
-      header = send_headers.pop_front();
-      payload = send_payloads.pop_front();
-      consume_credit(header);
-      if (unacknowledged() == 0) last_ack_progress = now;
-      replay_frames[next_sequence % REPLAY_DEPTH] = build_frame(8'(next_sequence), header, payload);
-      recharge[next_sequence % REPLAY_DEPTH] = 0;
-      frame_header = header;
-      frame_stamped = stamp_frames;
-      start_frame(replay_frames[next_sequence % REPLAY_DEPTH]);
-      if (verbose) $display("[%0t] %s: send %s seq %0d", $time, NAME, type_name(message_type(header)),
-                            next_sequence);
-      next_sequence = (next_sequence + 1) % 256;
-      resend_sequence = next_sequence;
-      count_frames_sent++;
+    if (start_next_frame(now)) begin
       frame_column(column, control, flip);
       return;
     end
