@@ -1093,6 +1093,8 @@ module loopback_tb;
         for (int p = 0; p < 2; p++)
           check(epoch_published[s][p] - published_before[s][p] >= 48,
                 $sformatf("side %0d pool %0d granted reads at 2.4 M a second or more", s, 3 + p));
+      // Let the last published read reach the grant's count, which steps a cycle after the pulse
+      wait_ns(1000);
       check_received_counts("reads alone");
     end
     check(tx_counters[0][TX_TIMEOUTS] == 0 && tx_counters[1][TX_TIMEOUTS] == 0,
