@@ -1,0 +1,107 @@
+# Domain resets and the in-reset flags of the crossings
+
+Every clock domain is now reset alone in mid-traffic by `make tb-resets`, and
+an access waits on the port behind it as the reset ends. The handshake
+register and the register crossing pair gained the in-reset flag of their
+destination, so a source starts no request toward a domain in reset and a
+domain in reset answers none.
+
+## Flags of the handshake crossings
+
+The receive-state and credit-total handshakes of each link endpoint, the
+epoch and resend-timeout crossings and the RESET_CAUSE clearing crossing used
+to toggle their requests into a domain in reset and rely on the destination
+holding them. Each destination now registers its in-reset level, which
+crosses back through two flip-flops, and the source waits while it or its own
+reset is set. The credit totals still cross during a core reset, because they
+restart at the pool sizes as the reset starts.
+
+`make crossing-reset-test` drives a handshake register and a sender and
+receiver pair on random clocks, with resets of either side, of both, and a
+write made while the destination is in reset:
+
+| Run (commit 96e078d) | Result |
+|---|---|
+| `make crossing-reset-test`, 6 seeds | 11,884 checks pass, under 10 s |
+| `make crossing-reset-planted`, destination answers in reset | caught, 128 to 167 checks fail |
+| `make crossing-reset-planted`, sender ignores the receiver's flag | caught, 75 checks fail |
+
+A write to the resend timeout during a core reset used to land in the first
+core cycle after the reset. It now leaves the management port once the
+core's flag has crossed back, and lands 9 core cycles after the reset, so
+`make mgmt-dev-test` now allows up to 12 (17,430 checks pass). A request that
+was already on its way when the reset began is still answered in the first
+cycle, which the unit test checks at every reset.
+
+`make cdc` on a synthesized netlist of this tree lists 733 of 733 crossings.
+It needed two new rows for the flag synchronizers and one for the core's
+in-reset flag of the requester links, which the link counters now read and
+which was unlisted before. Without the two new rows it reports 7 unlisted
+crossings. Synthesis of the integrated tree fails on two declarations of
+`tracker_slice.sv` that follow their first use, so the netlist was made
+from a copy with those two lines moved up.
+
+## Top-level cases
+
+Each case of `tests/cases/tb_resets.txt` was run with the binary of
+`make tb-resets` on commit 96e078d, three at a time. The assertions that no
+port moves a transfer or handshake while its domain is in reset held in
+every run.
+
+| Case | Access as the reset ends | Checks | Result |
+|---|---|---|---|
+| `no_collide bridge 13` | ID0 read, latch pulse sampled in the first `mgmt_clk` cycle | 1,154 | pass |
+| `resend sram 14` | SRAM command taken in the first core cycle with the flag clear | 442 | pass |
+| `no_collide mgmt 15` | SCRATCH read, strobe sampled in the port's first cycle | 1,092 | pass |
+| `no_collide receive 16` | a frame in the far end's first column, on each of the four links | 1,101 | pass |
+| `no_collide retrain 3` | frames as the stopped clocks return | 1,073 | pass |
+| `no_collide transmit 4` | frames waiting at the transmit crossings | 1,086 | pass |
+| `no_collide core 5, 7 to 11` | nothing offered in the first core cycle | 1,121 to 1,147 | fail, 1 check each |
+| `no_collide core 12` | nothing offered, and writes never forwarded | 1,126 | fail, 4 checks |
+
+`make tb` (4 of 4) and `make tb-resend` (5 of 5) pass on the same commit.
+`make link-test` passes with 401,409 checks once the requester loopback waits
+1 us before it compares the rate grant's received counts with the reads it
+saw published. It compared them in the cycle after the last read, before the
+count had stepped, and failed on 81 reads against a count of 0 (mod 16) when
+the start-up timing of the handshakes moved.
+
+After the whole-bridge reset RESET_CAUSE reads 0x10, SCRATCH and EPOCH read
+0, every link comes back through SYNC within 3 us, EPOCH 0 reaches the hosts
+47 us after the reset, and the new traffic passes a model that knows nothing
+from before the reset. In the SRAM case, reset from 59.2 to 62.4 us, four
+acknowledgments were lost and four writes were read back through the pins
+and resent, each with its payload checked by the model.
+
+## Misses
+
+Every core case fails "a transfer offered in the first cycle after a core
+reset is taken (0 offered, 0 taken)", on the integrated tree without these
+changes too. Requester frames now wait in the header lanes, whose output is
+withheld by the endpoint's two-stage copy of the core reset (`core_hold`),
+and the run reports the first lane entry in cycle 3 after the reset. The
+fabric links' receive queues are flushed by the reset, so no frame waits
+there. A copy of the core reset that releases in the same cycle, taken from
+the request one cycle ahead, would meet the rule. It was not made.
+
+`no_collide core 12` also stops with 10 writes of fabric port 1 never
+forwarded and 7 fences never completed, and hosts 0 and 1 short of 1 and 9
+write entries (pool 6) and 1 and 6 fences (pool 8). The integrated tree without these changes passes
+this seed, and seeds 13 to 17 give the same outcome on both trees (only the
+first-cycle check fails). The reset starts a cycle apart on the two trees, one
+forwarded write earlier on fabric port 0, so the shifted start-up timing of
+the handshakes seems to expose it. It looks like known issue 1 of the README,
+whose cause was not found, but that was not shown.
+
+## Not run or not checked
+
+- The far ends restart their links with the whole-bridge reset. The
+  specification's case, in which they keep their state and replay frames
+  that the bridge had not committed, is not run. In that case an old
+  WRITE_ACK can reach the bridge after the reset, and the restarted epoch and
+  generations may let it match a new write.
+- A receive-domain frame is started in the far end's first column after the
+  reset, which reaches the pins 17 ns or less after it, not in a chosen
+  `rx_clk` cycle.
+- The counter snapshots and interrupt toggles have no in-reset flag.
+- `make cdc-routed` and place and route were not run.
