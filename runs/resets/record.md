@@ -34,10 +34,8 @@ was already on its way when the reset began is still answered in the first
 cycle, which the unit test checks at every reset.
 
 `make cdc` on a synthesized netlist of this tree lists 733 of 733 crossings.
-It needed two new rows for the flag synchronizers and one for the core's
-in-reset flag of the requester links, which the link counters now read and
-which was unlisted before. Without the two new rows it reports 7 unlisted
-crossings. Synthesis of the integrated tree fails on two declarations of
+It needed two new rows for the flag synchronizers, and without them it
+reports 7 unlisted crossings. Synthesis of the integrated tree fails on two declarations of
 `tracker_slice.sv` that follow their first use, so the netlist was made
 from a copy with those two lines moved up.
 
