@@ -1366,15 +1366,16 @@ module tb_top;
     end
   endtask
 
-  // Hold the SRAM domain in reset through RESET_CTRL for at least 2 us, and until the core offers
-  // a command, so that one waits for the first cycle after the reset
-  task automatic reset_sram();
+  // Hold the SRAM domain in reset through RESET_CTRL for at least the time given, and until the
+  // core offers a command, so that one waits for the first cycle after the reset. A long reset
+  // outlasts the resend timeout of the resend scenarios.
+  task automatic reset_sram(input int minimum_us);
     realtime limit;
-    $display("[%0t] SRAM reset through RESET_CTRL", $time);
+    $display("[%0t] SRAM reset through RESET_CTRL for %0d us or more", $time, minimum_us);
     mgmt_write(ADDR_RESET_CTRL, 8'h02);
     wait (dut.sram_reset);
     sram_resets++;
-    #(2_000_000);
+    #(longint'(minimum_us) * 1_000_000);
     limit = $realtime + 200.0e6;
 `ifndef NETLIST
     while (!dut.sram_command_valid && $realtime < limit) #(10_000);
@@ -1490,7 +1491,8 @@ module tb_top;
     wait_for_messages(messages_from_bridge + 60);
     case (which)
       "bridge": reset_whole_bridge();
-      "sram": reset_sram();
+      "sram": reset_sram(2);
+      "sram_long": reset_sram(100);
       "mgmt": reset_management();
       default: reset_receive_domains();
     endcase
@@ -1513,7 +1515,7 @@ module tb_top;
             $sformatf("management strobe taken in the first cycle after a management reset (%0d)",
                       mgmt_first_strobes));
     end
-    if (inject == "sram") begin
+    if (inject inside {"sram", "sram_long"}) begin
       check(sram_resets == 1 && sram_first_taken > 0,
             $sformatf("SRAM command offered and taken in the first core cycle after the SRAM reset (%0d, %0d)",
                       sram_first_offered, sram_first_taken));
@@ -1553,8 +1555,8 @@ module tb_top;
     random_state = seed * 32'h9E37_79B9 + 7;
     $display("bridge testbench: scenario %s, injection %s, seed %0d, limit %0d us", scenario, inject, seed,
              timeout_us);
-    if (!(inject inside {"none", "errors", "retrain", "transmit", "core", "links", "partner", "bridge", "sram", "mgmt",
-                         "receive"})) begin
+    if (!(inject inside {"none", "errors", "retrain", "transmit", "core", "links", "partner", "bridge", "sram",
+                         "sram_long", "mgmt", "receive"})) begin
       $display("FAIL: unknown injection %s", inject);
       $display("0 passed, 1 failed");
       $fatal(1, "unknown injection");
@@ -1611,7 +1613,7 @@ module tb_top;
       inject_errors();
     end else if (inject inside {"retrain", "transmit", "core", "partner"}) begin
       apply_resets(inject);
-    end else if (inject inside {"bridge", "sram", "mgmt", "receive"}) begin
+    end else if (inject inside {"bridge", "sram", "sram_long", "mgmt", "receive"}) begin
       apply_domain_reset(inject);
     end else if (inject == "links") begin
       apply_link_losses();
