@@ -128,13 +128,15 @@ module loopback_tb;
     logic [4:0]        length;
   } message_t;
 
-  // Expected messages by receiving side and queue (KIND 0) or class (KIND 1), as ring buffers
-  localparam int RING = 1024;
-  message_t expected [2][3][RING];
-  int       expected_head [2][3];
-  int       expected_tail [2][3];
-  int       lossy_limit [2][3];      // entries below this index may have been lost by a reset
-  bit       rewind_allowed [2][3];   // after a reset of this side, the far end may resend taken entries
+  // Expected messages by receiving side and queue (KIND 0) or by class of WRITE_ACK and then
+  // READ_RESP (KIND 1), as ring buffers
+  localparam int RING  = 1024;
+  localparam int SLOTS = 4;
+  message_t expected [2][SLOTS][RING];
+  int       expected_head [2][SLOTS];
+  int       expected_tail [2][SLOTS];
+  int       lossy_limit [2][SLOTS];      // entries below this index may have been lost by a reset
+  bit       rewind_allowed [2][SLOTS];   // after a reset of this side, the far end may resend taken entries
   int       rewinds [2];
   int       passed, failed;
   int       received [2];
@@ -155,7 +157,10 @@ module loopback_tb;
 
   // A fabric endpoint drops READ, FLUSH and WRITE as foreign types. The testbench returns the
   // credit of a dropped READ or FLUSH, and each side sends fewer WRITEs than the far pool holds (24).
+  // A READ_RESP leaves on pool 0 and returns pool 1, so each side sends at most 12 of them.
   int foreign_writes [2];
+  int responses [2];
+  int responses_received;
   bit single_read [2];
   bit burst;
   bit malformed_phase;
@@ -209,13 +214,16 @@ module loopback_tb;
       // New reads and flushes take the read crossing, released ones this queue
       if (pick < 94)                               msg_type = MSG_WRITE_ACK;
       else if (pick < 98)                          msg_type = (pick < 96) ? MSG_READ : MSG_FLUSH;
+      else if (pick == 98 && responses[s] < 12)    msg_type = MSG_READ_RESP;
       else if (foreign_writes[s] < 10)             msg_type = MSG_WRITE;
       else                                         msg_type = MSG_WRITE_ACK;
       if (msg_type == MSG_WRITE) foreign_writes[s]++;
-      if (msg_type == MSG_WRITE) cls = CLASS_WRITE;
+      if (msg_type == MSG_READ_RESP) responses[s]++;
+      if (msg_type == MSG_WRITE || msg_type == MSG_READ_RESP) cls = CLASS_WRITE;
       else if (msg_type != MSG_WRITE_ACK) cls = CLASS_RELEASED;
     end
     if (kind_of_link == 1 && msg_type == MSG_WRITE_ACK) requester[1:0] = cls;
+    if (kind_of_link == 1 && msg_type == MSG_READ_RESP) requester[1:0] = 2'd3;
 
     // A requester of the far link, now and then one of this link, which the far end must drop
     wrong_owner = kind_of_link == 0 && !burst && pick < 97 && $urandom_range(99) < (malformed_phase ? 10 : 3);
@@ -237,6 +245,8 @@ module loopback_tb;
     if (kind_of_link == 0 && !wrong_owner) begin
       if (msg_type == MSG_READ || msg_type == MSG_FLUSH || msg_type == MSG_WRITE) far_queue = int'(port_of(line));
       else if (msg_type == MSG_FENCE || msg_type == MSG_FRONTIER_SET) far_queue = 2;
+    end else if (msg_type == MSG_READ_RESP) begin
+      far_queue = 3;
     end else if (msg_type == MSG_WRITE_ACK) begin
       far_queue = int'(cls);
     end
@@ -435,6 +445,7 @@ module loopback_tb;
           end else if (rxq_valid[s][q] && rxq_ready[s][q]) begin
             words[count] = rxq_data[s][q];
             if (rxq_last[s][q]) begin
+              if (q == 1) responses_received++;
               check_message(s, q, words, count + 1, unused_message);
               count = 0;
             end else begin
@@ -845,7 +856,7 @@ module loopback_tb;
       wait_ns(500);
       waited += 500;
       left = 0;
-      for (int s = 0; s < 2; s++) for (int q = 0; q < 3; q++) left += expected_tail[s][q] - expected_head[s][q];
+      for (int s = 0; s < 2; s++) for (int q = 0; q < SLOTS; q++) left += expected_tail[s][q] - expected_head[s][q];
 
       // Wait for the payload of the last WRITE headers too
       for (int s = 0; s < 2; s++) for (int p = 0; p < 2; p++) left += payload_tail[s][p] != payload_head[s][p];
@@ -1186,7 +1197,7 @@ module loopback_tb;
     check_received_counts("a core reset, with reads of the old epoch");
     host_mark[0] = epoch[1];
     wait_ns(2000);
-    for (int q = 0; q < 3; q++) lossy_limit[1][q] = expected_tail[1][q];
+    for (int q = 0; q < SLOTS; q++) lossy_limit[1][q] = expected_tail[1][q];
     lossy[1] = 0;
     wait_ns(20000);
     check_received_counts("a core reset, with reads of the new epoch");
@@ -1212,11 +1223,11 @@ module loopback_tb;
       wait_ns(500);
 
       // Allow the rewind only now, so that a message the core took as the reset began cannot use it
-      for (int q = 0; q < 3; q++) rewind_allowed[r][q] = 1'b1;
+      for (int q = 0; q < SLOTS; q++) rewind_allowed[r][q] = 1'b1;
       side_reset[r] = 1'b0;
       wait_link_up($sformatf("reset of side %0d", r));
       wait_ns(10000);
-      for (int s = 0; s < 2; s++) for (int q = 0; q < 3; q++) lossy_limit[s][q] = expected_tail[s][q];
+      for (int s = 0; s < 2; s++) for (int q = 0; q < SLOTS; q++) lossy_limit[s][q] = expected_tail[s][q];
       lossy = '{0, 0};
       wait_ns(20000);
       check(side[0].endpoint.synced && side[1].endpoint.synced, $sformatf("both ends in step after the reset of side %0d", r));
@@ -1291,6 +1302,8 @@ module loopback_tb;
     check(control_checks > 100 && align_checks > 10, "control column checks ran");
     check(KIND == 0 || control_read_checks > 100, "control column checks with a read waiting ran");
     if (KIND == 1) begin
+      $display("%0d READ_RESP frames sent, %0d received", responses[0] + responses[1], responses_received);
+      check(responses_received > 12, "long frames received on a fabric link");
       $display("%0d and %0d reads and flushes left through the read crossings, %0d in order and %0d messages of the write crossings after them checked",
                reads_left[0], reads_left[1], read_order_checks, hold_checks);
       check(reads_left[0] > 200 && reads_left[1] > 200 && hold_checks > 1000, "read order checks ran");
