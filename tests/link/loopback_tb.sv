@@ -199,6 +199,10 @@ module loopback_tb;
     end else if (reads_only && kind_of_link == 0) begin
       msg_type = (pick < 70) ? MSG_READ : MSG_FLUSH;
       for (int tries = 0; tries < 16 && !rate_credit(s, int'(port_of(line))); tries++) line = {$urandom, $urandom};
+    end else if (burst && kind_of_link == 1) begin
+      // A READ_RESP then three WRITE_ACKs, within the READ_RESP budget
+      msg_type = (burst_count[s] % 4 == 0 && responses[s] < 12) ? MSG_READ_RESP : MSG_WRITE_ACK;
+      burst_count[s]++;
     end else if (burst && kind_of_link == 0) begin
       // One long frame then three short ones, the hardest case for the two receive buffers
       msg_type = (burst_count[s] % 4 == 0) ? MSG_WRITE : MSG_READ;
@@ -218,6 +222,8 @@ module loopback_tb;
       else if (foreign_writes[s] < 10)             msg_type = MSG_WRITE;
       else                                         msg_type = MSG_WRITE_ACK;
       if (msg_type == MSG_WRITE) foreign_writes[s]++;
+    end
+    if (kind_of_link == 1) begin
       if (msg_type == MSG_READ_RESP) responses[s]++;
       if (msg_type == MSG_WRITE || msg_type == MSG_READ_RESP) cls = CLASS_WRITE;
       else if (msg_type != MSG_WRITE_ACK) cls = CLASS_RELEASED;
@@ -1034,6 +1040,21 @@ module loopback_tb;
     wait_ns(40000);
     check(rx_counters[1][RX_CRC_ERRORS] == 0 && rx_counters[0][RX_CRC_ERRORS] == 0, "no CRC errors on clean lanes");
     check(rx_counters[1][RX_OVERRUNS] == 0 && rx_counters[0][RX_OVERRUNS] == 0, "no buffer overruns");
+
+    // A fabric link's commit copies a READ_RESP for 19 cycles while short frames queue behind it
+    if (KIND == 1) begin
+      $display("%0t ps: phase 1b, READ_RESP and short frames back to back", $time);
+      baseline_committed = int'(rx_counters[1][RX_COMMITTED]);
+      burst = 1'b1;
+      wait_ns(6000);
+      burst = 1'b0;
+      $display("%0t ps: %0d frames committed in 6 us, %0d READ_RESP frames sent so far", $time,
+               int'(rx_counters[1][RX_COMMITTED]) - baseline_committed, responses[0] + responses[1]);
+      // A READ_RESP and three short frames take 32 columns, 533 ns, so 6 us carry 45 frames
+      check(int'(rx_counters[1][RX_COMMITTED]) - baseline_committed > 30, "burst ran at two thirds of the line rate or more");
+      check(rx_counters[1][RX_OVERRUNS] == 0 && rx_counters[0][RX_OVERRUNS] == 0,
+            "no buffer overruns with READ_RESP and short frames back to back");
+    end
 
     // Back-to-back long and short frames at the full line rate
     if (KIND == 0) begin
