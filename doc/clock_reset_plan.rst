@@ -962,8 +962,9 @@ part during its reset.
      - requests of the old epoch dropped without credit, every pool back at
        its size, the counters kept
    * - SRAM
-     - RESET_CTRL bit 1 for 2 us and then until the core offers a command,
-       in a scenario with lost acknowledgments
+     - RESET_CTRL bit 1 for 2 us, and in a second case for 100 us, longer
+       than the resend timeout, and then until the core offers a command, in
+       a scenario with lost acknowledgments
      - the command, taken in the first ``core_clk`` cycle in which
        ``sram_in_reset`` is clear
      - every write kept, and every resend reads its payload back through the

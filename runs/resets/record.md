@@ -56,6 +56,7 @@ every run.
 | `no_collide transmit 4` | frames waiting at the transmit crossings | 1,086 | pass |
 | `no_collide core 5, 7 to 11` | nothing offered in the first core cycle | 1,121 to 1,147 | fail, 1 check each |
 | `no_collide core 12` | nothing offered, and writes never forwarded | 1,126 | fail, 4 checks |
+| `resend sram_long 17` (commit 76c0758) | SRAM command taken in the first core cycle with the flag clear | 437 | fail, 4 checks |
 
 `make tb` (4 of 4) and `make tb-resend` (5 of 5) pass on the same commit.
 `make link-test` passes with 401,409 checks once the requester loopback waits
@@ -90,6 +91,30 @@ first-cycle check fails). The reset starts a cycle apart on the two trees, one
 forwarded write earlier on fabric port 0, so the shifted start-up timing of
 the handshakes seems to expose it. It looks like known issue 1 of the README,
 whose cause was not found, but that was not shown.
+
+An SRAM reset longer than the resend timeout (`resend sram_long 17`, 101 us
+against 20 us) makes one write of each port leave twice:
+
+```
+162.713 us: fabric 0: WRITE resent 1.156 us after its last copy entered the crossing
+162.833 us: fabric 1: WRITE resent 1.133 us after its last copy entered the crossing
+```
+
+Retention records a write's departure time when word 2 of its header enters
+the unit (`first_copy_event`), and during an SRAM reset the write then waits
+at its payload words, so its age has passed the timeout before its first copy
+reaches the crossing. This was read from the RTL, not traced. Taking the
+time as the last word leaves, or holding the header until the SRAM is out of
+reset, would fix it. It was first seen when the testbench, with a planted
+fault in its own release condition, held the SRAM reset for 203 us.
+
+The first-cycle checks of the new cases were each seen to fail on a bad
+input: a latch pulse raised 100 ns after the reset ends fails the
+management and whole-bridge checks, and the receive check failed (3 of 4)
+in an earlier version of the case, whose far end had spent its credit before
+the reset ended. The SRAM first-cycle check was not seen to fail: releasing
+the reset while no command waited still found one offered in the first
+cycle.
 
 ## Not run or not checked
 
