@@ -1,8 +1,6 @@
 // Crossing in-reset flag testbench
 module crossing_reset_tb;
 
-  localparam int RUN_TRANSFERS = 400;
-
   // Clocks: a random period for each side, so either side can be the faster one
   int   source_half, destination_half;
   logic source_clk, destination_clk;
