@@ -41,29 +41,30 @@ from a copy with those two lines moved up.
 
 ## Top-level cases
 
-Each case of `tests/cases/tb_resets.txt` was run with the binary of
-`make tb-resets` on commit 96e078d, three at a time. The assertions that no
-port moves a transfer or handshake while its domain is in reset held in
-every run.
+Each case of `tests/cases/tb_resets.txt`, `tb_short.txt` and `tb_resend.txt`
+was run with the binary of `make tb` on commit 76c0758, four at a time. The
+assertions that no port moves a transfer or handshake while its domain is in
+reset held in every run.
 
 | Case | Access as the reset ends | Checks | Result |
 |---|---|---|---|
-| `no_collide bridge 13` | ID0 read, latch pulse sampled in the first `mgmt_clk` cycle | 1,154 | pass |
+| `no_collide bridge 13` | ID0 read, latch pulse sampled in the first `mgmt_clk` cycle | 1,163 | pass |
 | `resend sram 14` | SRAM command taken in the first core cycle with the flag clear | 442 | pass |
-| `no_collide mgmt 15` | SCRATCH read, strobe sampled in the port's first cycle | 1,092 | pass |
+| `no_collide mgmt 15` | SCRATCH read, strobe sampled in the port's first cycle | 1,098 | pass |
 | `no_collide receive 16` | a frame in the far end's first column, on each of the four links | 1,101 | pass |
-| `no_collide retrain 3` | frames as the stopped clocks return | 1,073 | pass |
-| `no_collide transmit 4` | frames waiting at the transmit crossings | 1,086 | pass |
-| `no_collide core 5, 7 to 11` | nothing offered in the first core cycle | 1,121 to 1,147 | fail, 1 check each |
-| `no_collide core 12` | nothing offered, and writes never forwarded | 1,126 | fail, 4 checks |
-| `resend sram_long 17` (commit 76c0758) | SRAM command taken in the first core cycle with the flag clear | 437 | fail, 4 checks |
+| `no_collide retrain 3` | frames as the stopped clocks return | 1,072 | pass |
+| `no_collide transmit 4` | frames waiting at the transmit crossings | 1,087 | pass |
+| `no_collide core 5, 7 to 12` | a lane entry taken in the first cycle after the endpoint's copy of the reset | 1,119 to 1,150 | pass |
+| `resend sram_long 17` | SRAM command taken in the first core cycle with the flag clear | 437 | fail, 4 checks |
 
-`make tb` (4 of 4) and `make tb-resend` (5 of 5) pass on the same commit.
+`make tb-resets` therefore passes 13 of its 14 cases, and the cases of
+`make tb` (4 of 4) and `make tb-resend` (5 of 5) pass on the same binary.
 `make link-test` passes with 401,409 checks once the requester loopback waits
 1 us before it compares the rate grant's received counts with the reads it
 saw published. It compared them in the cycle after the last read, before the
 count had stepped, and failed on 81 reads against a count of 0 (mod 16) when
-the start-up timing of the handshakes moved.
+the start-up timing of the handshakes moved. `make mgmt-dev-test` passes with
+17,430 checks.
 
 After the whole-bridge reset RESET_CAUSE reads 0x10, SCRATCH and EPOCH read
 0, every link comes back through SYNC within 3 us, EPOCH 0 reaches the hosts
@@ -74,23 +75,18 @@ and resent, each with its payload checked by the model.
 
 ## Misses
 
-Every core case fails "a transfer offered in the first cycle after a core
-reset is taken (0 offered, 0 taken)", on the integrated tree without these
-changes too. Requester frames now wait in the header lanes, whose output is
-withheld by the endpoint's two-stage copy of the core reset (`core_hold`),
-and the run reports the first lane entry in cycle 3 after the reset. The
-fabric links' receive queues are flushed by the reset, so no frame waits
-there. A copy of the core reset that releases in the same cycle, taken from
-the request one cycle ahead, would meet the rule. It was not made.
+A requester link's header lanes open in the third core cycle after the core
+reset ends, behind the endpoint's two-stage copy of the reset
+(`core_hold`), so the first-cycle check of the core cases looks at the first
+cycle after that copy ends. Before the integrated tree moved the check there,
+every core case failed it with nothing offered. The fabric links' receive
+queues are flushed by the reset, so no frame waits there.
 
-`no_collide core 12` also stops with 10 writes of fabric port 1 never
-forwarded and 7 fences never completed, and hosts 0 and 1 short of 1 and 9
-write entries (pool 6) and 1 and 6 fences (pool 8). The integrated tree without these changes passes
-this seed, and seeds 13 to 17 give the same outcome on both trees (only the
-first-cycle check fails). The reset starts a cycle apart on the two trees, one
-forwarded write earlier on fabric port 0, so the shifted start-up timing of
-the handshakes seems to expose it. It looks like known issue 1 of the README,
-whose cause was not found, but that was not shown.
+On commit 96e078d, before the last integration, `no_collide core 12` stopped
+with 10 writes of fabric port 1 never forwarded and 7 fences never completed,
+while the tree without these changes passed it. It passes on 76c0758, after
+the integrated tree changed the read crossing's decided count at a core
+reset. The cause was not found.
 
 An SRAM reset longer than the resend timeout (`resend sram_long 17`, 101 us
 against 20 us) makes one write of each port leave twice:
