@@ -69,7 +69,7 @@ Built and tested:
 | SRAM controller on the real pins, with a checking part model | `make sram-dev-test`, `make sram-load`, and every top-level case | 40 checks pass, 90.9 % of cycles busy with a full queue |
 | Classifier, port router, port transmit, frontier, response units | `make core-dev-test` | 7 units pass |
 | Management port, wired for its bus, identification, epoch, resend timeout, core, SRAM and transmit resets, DELAYF taps, core and SRAM counters | `make mgmt-dev-test` (on b2f6cc4), and the top-level testbench | 1,961 checks pass |
-| Top level with pins, PLLs, edge clocks and DDR cells | `make tb`, `make tb-resend`, `make tb-resets`, `make tb-long` | 4 of 4, 5 of 5, 6 of 14 and 14 of 14 cases pass |
+| Top level with pins, PLLs, edge clocks and DDR cells | `make tb`, `make tb-resend`, `make tb-resets`, `make tb-long` | 4 of 4, 5 of 5, 13 of 14 and 14 of 14 cases pass |
 | Synthesized netlist | `make netlist-smoke`, `make four-state` | 1 case passes (136 checks), and all 137 output and bidirectional pins are known in 18,000 samples after reset |
 | Transaction model | `make model-test` | 36 tests pass |
 | Pin plan | `make pins` | 207 of 365 I/O, every port pinned and checked |
@@ -265,11 +265,9 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     6 and on 2 on a loaded machine).
 22. A link's transmit logic and the core side of its crossings leave the
     whole-bridge reset only once that link's forwarded clock runs, which the
-    specification does not state. The header lanes open two core cycles
-    after a core reset ends, behind the endpoint's copy of the reset, so
-    every core case of `make tb-resets` misses its first-cycle access, and
-    seed 12 also leaves writes of fabric port 1 unforwarded after the core
-    reset (`runs/resets/record.md`). An SRAM reset longer than the resend
+    specification does not state. The header lanes open in the third core
+    cycle after a core reset ends, behind the endpoint's copy of the reset
+    (`runs/resets/record.md`). An SRAM reset longer than the resend
     timeout makes retention resend a write about 1 us after its first copy,
     because its departure time is taken before the reset releases its
     payload. The counter snapshots and interrupt toggles have no in-reset
