@@ -111,6 +111,8 @@ module payload_retention
 
   logic        supersede_event;
   logic        first_copy_event;
+  logic [11:0] header_entry;
+  logic [11:0] burst_entry;
   logic [11:0] first_copy_entry;
 
   logic        pending_push;
@@ -165,7 +167,7 @@ module payload_retention
 
   // Words of a first copy that complete an SRAM beat or make a state-table event
   assign beat_word  = in_write && (in_word == 5'd2 || in_word == 5'd3 || (in_word >= 5'd4 && !in_word[0]));
-  assign event_word = in_write && ((in_word == 5'd0 && stream_supersede_valid) || in_word == 5'd2);
+  assign event_word = in_write && ((in_word == 5'd0 && stream_supersede_valid) || stream_last);
 
   // Hold a new message at its first word while a resend waits for the boundary
   assign gate = !reset && resend_state != RESEND_SENDING
@@ -205,17 +207,19 @@ module payload_retention
 
   assign resend_accept = resend_state == RESEND_SENDING && resend_valid && out_ready;
 
-  // Events of a first copy entering the crossing. The entry index is in header word 2.
+  // Events of a first copy entering the crossing. The entry index comes in header word 2, and
+  // the departure is taken at the last word, because a copy held at its payload (an SRAM reset
+  // closes the gate) would otherwise be timed from before the wait.
   assign supersede_event  = in_accept && in_write && in_word == 5'd0 && stream_supersede_valid;
-  assign first_copy_event = in_accept && in_write && in_word == 5'd2;
-  assign first_copy_entry = stream_data[19:8];
+  assign first_copy_event = in_accept && in_write && stream_last;
+  assign header_entry     = stream_data[19:8];
+  assign first_copy_entry = burst_entry;
 
   // ---------------------------------------------------------------------------
   // SRAM beats of a first copy: H[63:0], H[95:64], then the data words in pairs
 
   logic [31:0] hold_low;
   logic [31:0] hold_high;
-  logic [11:0] burst_entry;
 
   assign beat_push = in_accept && beat_word;
 
@@ -231,7 +235,7 @@ module payload_retention
     if (in_accept && in_write) begin
       if (in_word == 5'd1) hold_high <= stream_data;
       else if (in_word == 5'd0 || in_word == 5'd2 || in_word[0]) hold_low <= stream_data;
-      if (in_word == 5'd2) burst_entry <= first_copy_entry;
+      if (in_word == 5'd2) burst_entry <= header_entry;
     end
   end
 
@@ -264,7 +268,7 @@ module payload_retention
   assign command_pop  = sram_command_valid && sram_command_ready;
   assign command_ends = command_push && (read_push || in_word == 5'(MESSAGE_WORDS - 1));
   assign command_word = beat_push ? {in_word == 5'(MESSAGE_WORDS - 1), 1'b1,
-                                     in_word == 5'd2 ? first_copy_entry : burst_entry, beat_data}
+                                     in_word == 5'd2 ? header_entry : burst_entry, beat_data}
                                   : {1'b1, 1'b0, resend_entry, 64'd0};
 
   always_ff @(posedge clk) begin
