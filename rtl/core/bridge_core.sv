@@ -443,6 +443,8 @@ module bridge_core
     logic [11:0] fwd_supersede_entry;
     logic        delete_valid;
     logic [11:0] delete_entry;
+    logic        free_valid;
+    logic [11:0] free_entry;
     logic        send_valid;
     logic        send_ready;
     logic [31:0] send_data;
@@ -704,6 +706,13 @@ module bridge_core
 
     // Retain write payloads inline on the fabric link's transmit stream. An entry ends at the
     // slice's delete, which reaches the unit before any write that the slice forwards after it.
+    // Register the slice's delete report before it crosses the die to retention. A free one cycle
+    // later acts as an acknowledgment that arrived a cycle later.
+    always_ff @(posedge core_clk) begin
+      free_valid <= !core_reset && delete_valid;
+      free_entry <= delete_entry;
+    end
+
     payload_retention #(.PORT(port)) u_retention (
       .clk                 (core_clk),
       .reset               (core_reset),
@@ -721,8 +730,8 @@ module bridge_core
       .out_data            (txq_data[LINK]),
       .out_last            (txq_last[LINK]),
       .out_class           (txq_class[LINK]),
-      .free_valid          (delete_valid),
-      .free_entry          (delete_entry),
+      .free_valid          (free_valid),
+      .free_entry          (free_entry),
       .sram_command_valid  (retain_command_valid[port]),
       .sram_command_ready  (retain_command_ready[port]),
       .sram_command_write  (retain_command_write[port]),
