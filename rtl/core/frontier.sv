@@ -93,16 +93,41 @@ module frontier
   assign idle     = !rst && state == S_IDLE;
   assign take_set = idle && fence_valid && fence_set;
 
-  assign done_owned[0] = done_valid[0] && done_requester[0][5] == LINK;
-  assign done_owned[1] = done_valid[1] && done_requester[1][5] == LINK;
+  // Hold one freed write of each slice, so that the slice's done queue and the choice
+  // below never meet in one cycle across the die. The ready depends only on the held flag
+  // and the link bit, which bridge_core already decodes beside the slice. An operation
+  // takes at least four cycles, so the register is refilled before the next take.
+  logic [1:0]       held_valid;
+  logic [1:0][5:0]  held_requester;
+  logic [1:0][15:0] held_seq;
+  logic [1:0]       held_take;
+
+  for (genvar p = 0; p < 2; p++) begin : g_held
+    assign done_ready[p] = !rst && !held_valid[p] && done_requester[p][5] == LINK;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rst)                                 held_valid[p] <= 1'b0;
+      else if (done_valid[p] && done_ready[p]) held_valid[p] <= 1'b1;
+      else if (held_take[p])                   held_valid[p] <= 1'b0;
+      if (done_ready[p]) begin
+        held_requester[p] <= done_requester[p];
+        held_seq[p]       <= done_seq[p];
+      end
+    end
+  end
+
+  assign done_owned[0] = held_valid[0];
+  assign done_owned[1] = held_valid[1];
   assign done_pick     = done_owned[1] && (!done_owned[0] || done_turn);
   assign take_done     = idle && !take_set && |done_owned;
 
-  assign done_ready[0] = take_done && !done_pick;
-  assign done_ready[1] = take_done && done_pick;
+  assign held_take[0] = take_done && !done_pick;
+  assign held_take[1] = take_done && done_pick;
 
-  assign pick_requester = done_requester[done_pick][4:0];
-  assign pick_seq       = done_seq[done_pick];
+  assign pick_requester = held_requester[done_pick][4:0];
+  assign pick_seq       = held_seq[done_pick];
   assign pick_frontier  = frontier_value[pick_requester];
 
   // Operation registers
@@ -193,7 +218,7 @@ module frontier
             state        <= S_CLEAR;
           end else if (take_done) begin
             done_turn    <= !done_pick;
-            write_return <= done_ready;
+            write_return <= held_take;
             op_requester <= pick_requester;
             op_word      <= pick_seq[9:5];
             op_seq       <= pick_seq;
