@@ -535,3 +535,136 @@ with a clock delayed through four LUTs to show the line and the failure. None of
 the four logs has the line, and each has its timing section after routing, so
 no seed of be6e143 has a hold violation within a clock or between related
 clocks.
+
+## The read path and the management registers
+
+Commit 1295026 brings the read path (header lanes, payload queues, rate
+grants, read crossings and the writer's hold, the classifier's lane pipeline,
+the payload copier, the pacer, the slice's read forward queue and the
+512-entry write forward queue) and every management register. Synthesis gives
+49,008 LUT4 and 5,003 CCU2C (59,014 LUTs estimated), 1,019 distributed RAM
+cells, 47,651 flip-flops and 195 DP16KD. Packed, that is 68,922 TRELLIS_COMB
+of 83,640 (82 %, against 72 % on be6e143), 47,389 TRELLIS_FF, 1,019
+TRELLIS_RAMW and 195 of 208 DP16KD.
+
+```
+make synth
+make pnr SEEDS="1 2"        # --placer static, router1, both seeds side by side
+```
+
+Most of the growth is in the management registers, not in the read path.
+LUTs estimated from the synthesized netlist, grouped by instance:
+
+| Units | be6e143 | 1295026 | Change |
+|---|---|---|---|
+| Management port, snapshots and monitors | 1,086 | 4,496 | +3,410 |
+| Four link endpoints | 20,726 | 23,521 | +2,795 |
+| Two tracker slices | 18,181 | 18,477 | +296 |
+| Two port transmit units | 827 | 1,108 | +281 |
+| Two stall queues | 1,963 | 2,143 | +180 |
+| Two classifiers | 2,267 | 2,408 | +141 |
+| Two frontiers | 1,659 | 1,793 | +134 |
+
+Seed 2 finished 78 minutes after it started. Seed 1 had routed for 28
+minutes and still had 243,000 arcs left to route, a figure that had not fallen
+for twelve minutes, so it was stopped. Both seeds were then placed again and
+routed with `--router router2`, to see whether the other router gets through
+the congestion. It did not: the overused wires fell to 8,015 (seed 1) and
+12,041 (seed 2) within about ten iterations and then rose again on every
+iteration until both runs were stopped at iterations 26 and 18. The flow
+therefore keeps router1, and seed 1 has no figures.
+
+Achieved frequency of seed 2 after routing, in MHz:
+
+| Clock | Target | be6e143, seeds 1 to 4 | 1295026, seed 2 |
+|---|---|---|---|
+| `core_clk` | 90 | 84.3, 86.0, 77.9, 89.0 | 72.7 (fail) |
+| `tx_clk` | 150 | 147.8, 158.2, 145.3, 152.5 | 130.5 (fail) |
+| `tx_clk_left` | 150 | 185.8, 177.6, 193.5, 179.6 | 180.3 |
+| `rx_clk[0]` | 150 | 145.9, 148.7, 167.8, 117.9 | 126.4 (fail) |
+| `rx_clk[1]` | 150 | 165.5, 140.4, 168.1, 157.7 | 128.2 (fail) |
+| `rx_clk[2]` | 150 | 192.5, 177.2, 176.6, 180.5 | 157.3 |
+| `rx_clk[3]` | 150 | 193.9, 183.7, 189.5, 178.0 | 153.2 |
+| `sram_clk` | 120 | 113.8, 116.4, 102.1, 108.2 | 122.2 |
+| `sram_cap_clk` | 120 | 128.0, 128.0, 126.1, 124.4 | 144.9 |
+| `mgmt_clk` | 50 | 105.3, 114.3, 112.4, 110.9 | 104.7 |
+
+nextpnr reported no hold violation on seed 2. `sram_clk` is met for the first
+time, with 2 % to spare.
+
+### Critical paths
+
+The worst `core_clk` path runs from a slice's delete report through the
+retention unit's event logic into the hold check of fabric link 1's crossing
+writer, which compares the decided and freed read counts in the cycle in which
+the first word of a message arrives. Four fifths of it is routing, and the
+delete report alone crosses the die:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_core.g_port[1].u_slice.store_delete_TRELLIS_FF_Q.Q
+Info:    routing  4.25  4.64 Net u_core.g_port[1].delete_valid (56,75) -> (89,18)
+Info:    routing  2.46 11.56 Net u_core.g_link[3].u_link.transmit_crossing...write_enable... (85,31) -> (85,71)
+Info:                          Sink u_core.g_link[3].u_link.writer.read_hold.flag_next_..._TRELLIS_FF_Q_1.DI
+Info: 3.17 ns logic, 10.58 ns routing
+```
+
+The worst `tx_clk` path is the state loop of fabric link 1's transmit
+source, whose state register was placed 30 columns away from its next-state
+logic (1.65 ns logic, 6.01 ns routing, 2.88 ns on the one net from (59,49) to
+(89,76)). Both requester links miss `rx_clk` in the framer, from the buffer
+flag through the entry count's carry chain into the enables of the header
+byte registers, which the read path added (11 levels, 2.21 ns logic, 5.70 ns
+routing on link 0). The fabric links, whose framers carry no header lanes, meet
+`rx_clk`.
+
+Every path above is in a unit that this run could not change. The fixes that
+would cut them are:
+
+| Clock | Path | Fix |
+|---|---|---|
+| `core_clk` | slice delete report, retention events, crossing writer's hold | register the delete report (the ordering margin allows it), register the retention unit's stream valid, and take the hold count a cycle after the first word |
+| `tx_clk` | fabric transmit source state loop | decide the next state from registered flags only, so the loop stays within one slice |
+| `rx_clk` | framer entry count into the header byte enables | register a one-hot header byte enable from the column count a cycle ahead |
+
+### Out of context
+
+`make ooc-core`, `make ooc-link` and `make ooc-tracker` (seeds 1 and 2, one at
+a time) on 1295026:
+
+| Unit | Target | Achieved | Worst path |
+|---|---|---|---|
+| classifier | 120 | 175.8 | payload slot count into the lane ready |
+| port_router | 120 | 178.8 | input spare flag into the pacer |
+| port_transmit | 120 | 195.9 | busy flag into the filled flag's slot choice |
+| frontier | 120 | 159.0 | run search into the next frontier |
+| response_split, response_router | 120 | 179.2, 156.8 | buffer count into its write enable, and a counter reset |
+| payload_retention | 120 | 119.6 (fail) | command queue read into the whole-command register (2.75 ns logic, 5.61 ns routing) |
+| tracker_slice, seeds 1 and 2 | 120 | 121.2, 135.8 | walk phase into the finished flags |
+| requester endpoint (`tx_clk`, `rx_clk`, `core_clk`) | 200, 200, 120 | 190.8, 134.1 (fail), 163.3 | framer entry count into the header byte enables |
+| fabric endpoint (`tx_clk`, `rx_clk`, `core_clk`) | 200, 200, 120 | 179.9, 165.5, 165.8 | read crossing's frame flag into the sender |
+
+Every core unit but retention keeps its third of margin, so `core_clk` is lost
+between units. The requester endpoint's receive side misses even 150 MHz alone.
+
+### Change made
+
+Commit 6c694d6 holds each slice's freed write in a register at the frontier.
+Before, the slice's done queue offered its head through a LUT RAM read, the
+frontier chose between the two slices, read its frontier RAM and returned the
+ready, and the slice popped in the same cycle, so the path crossed the die
+twice. The frontier's ready now depends only on its held flag and the link bit,
+which bridge_core already decodes beside the slice. Each freed write reaches the
+frontier one core cycle later and its write credit returns one cycle later,
+which no latency figure of the specification counts. An update takes at least
+four cycles, so the register costs no throughput. `make core-dev-test` passes,
+and the frontier alone goes from 159.0 to 165.2 MHz out of context with 44 more
+flip-flops. This change has not been placed and routed in the full design.
+
+### Not checked
+
+Seed 1 and every seed after the change have no figures. `make cdc-routed` and
+`make bitstream` were not run. `make tb` fails on 1295026 with and without the
+change, with the same 80 failures (reads and flushes on the fabric link that
+the monitor never saw enter the transmit stream, and read responses with wrong
+data). At 82 % TRELLIS_COMB the routing of seed 1 did not converge, so the
+image may not route on the committed seed until the logic shrinks.
