@@ -445,6 +445,11 @@ pick into the first pipeline stage and the far-end check into the replay
 timer, about 5 ns each. The fourth and later runs above include these
 changes.
 
+Synthesis cannot win back the room. On 6c694d6, `synth_ecp5` with wide LUT
+multiplexers packs into 69,103 TRELLIS_COMB against 68,850 with
+`-nowidelut`, and `-abc9` is already the default mapping. The logic that was
+added must shrink, the management counters first.
+
 ### Not checked
 
 The path fixes were each timed out of context first, and the full design
@@ -659,6 +664,16 @@ which no latency figure of the specification counts. An update takes at least
 four cycles, so the register costs no throughput. `make core-dev-test` passes,
 and the frontier alone goes from 159.0 to 165.2 MHz out of context with 44 more
 flip-flops. This change has not been placed and routed in the full design.
+
+A registered copy of the filled flags in port transmit, which would keep the
+copiers' flags out of the slot choice, was tried and not kept. Its testbench
+clears the flag of a slot that was never freed and expects the next write to
+wait, and the copy, one cycle late, let the write through.
+
+Synthesis cannot win back the room. On 6c694d6, `synth_ecp5` with wide LUT
+multiplexers packs into 69,103 TRELLIS_COMB against 68,850 with
+`-nowidelut`, and `-abc9` is already the default mapping. The logic that was
+added must shrink, the management counters first.
 
 ### Not checked
 
