@@ -201,29 +201,35 @@ module link_tx_sender #(
     end
   end
 
-  // Choice of the next pool to report: a changed pool 3 or 4 first, the two in turn. The others
-  // go round-robin, the lowest changed pool above the last one reported, else the lowest changed
-  // pool, which is a wrap of the turn. The ACK takes its turn at the wrap.
-  logic [GRANT_POOLS-1:0] above_last, dirty_above, dirty_rate, dirty_other;
+  // Choice of the next pool to report: a changed pool 3 or 4 first, the two in turn. Pool 7
+  // alternates with the rest, which are the ACK and the other pools round-robin: the lowest changed
+  // pool above the last one reported, else the lowest changed pool, which is a wrap of the turn.
+  // The ACK takes its turn at the wrap.
+  logic [GRANT_POOLS-1:0] above_last, dirty_above, dirty_rate, dirty_response, dirty_other;
   logic [POOL_BITS-1:0]   lowest_above, lowest_dirty, rate_pick;
-  logic                   last_rate_pool, rate_dirty, credit_wrap;
+  logic                   last_rate_pool, rate_dirty, credit_wrap, response_turn, response_first;
 
   always_comb begin
-    dirty_rate = '0;
-    if (GRANT_POOLS > 4) begin
-      dirty_rate[3 % GRANT_POOLS] = dirty[3 % GRANT_POOLS];
-      dirty_rate[4 % GRANT_POOLS] = dirty[4 % GRANT_POOLS];
+    dirty_rate     = '0;
+    dirty_response = '0;
+    if (GRANT_POOLS > 7) begin
+      dirty_rate[3 % GRANT_POOLS]     = dirty[3 % GRANT_POOLS];
+      dirty_rate[4 % GRANT_POOLS]     = dirty[4 % GRANT_POOLS];
+      dirty_response[7 % GRANT_POOLS] = dirty[7 % GRANT_POOLS];
     end
   end
 
-  assign dirty_other = dirty & ~dirty_rate;
-  assign dirty_above = dirty_other & above_last;
-  assign rate_dirty  = dirty_rate != '0;
-  assign rate_pick   = POOL_BITS'((dirty_rate[4 % GRANT_POOLS] && (!dirty_rate[3 % GRANT_POOLS] || !last_rate_pool)) ?
-                                  4 : 3);
-  assign credit_any  = dirty != '0;
-  assign credit_wrap = !rate_dirty && dirty_above == '0;
-  assign credit_pick = rate_dirty ? rate_pick : (dirty_above != '0 ? lowest_above : lowest_dirty);
+  assign dirty_other    = dirty & ~dirty_rate & ~dirty_response;
+  assign dirty_above    = dirty_other & above_last;
+  assign rate_dirty     = dirty_rate != '0;
+  assign response_first = dirty_response != '0 && (response_turn || (dirty_other == '0 && !ack_wanted));
+  assign rate_pick      = POOL_BITS'((dirty_rate[4 % GRANT_POOLS] && (!dirty_rate[3 % GRANT_POOLS] || !last_rate_pool)) ?
+                                     4 : 3);
+  assign credit_any     = dirty != '0;
+  assign credit_wrap    = !rate_dirty && !response_first && dirty_above == '0;
+  assign credit_pick    = rate_dirty ? rate_pick :
+                          response_first ? POOL_BITS'(7 % GRANT_POOLS) :
+                          (dirty_above != '0 ? lowest_above : lowest_dirty);
 
   always_comb begin
     lowest_above = '0;
@@ -247,17 +253,17 @@ module link_tx_sender #(
       credit_wrap_q  <= 1'b0;
     end else begin
       credit_pick_q  <= credit_pick;
-      credit_rate_q  <= rate_dirty;
+      credit_rate_q  <= rate_dirty || response_first;
       credit_wrap_q  <= credit_wrap;
       credit_pool_q  <= credit_pick_q;
       credit_total_q <= grant_total[credit_pick_q];
     end
   end
 
-  // Choose the next column: alignment when due, NAK, a changed pool 3 or 4, the ACK and the other
-  // credits in turn, replayed frames, new frames, then the rest, idling on alignment. Control
-  // columns wait for the control column limit while a frame could be sent. The choice is
-  // registered and carried out the next cycle, and no choice is made meanwhile.
+  // Choose the next column: alignment when due, NAK, a changed pool 3 or 4, pool 7 in its turn,
+  // the ACK and the other credits in turn, replayed frames, new frames, then the rest, idling on
+  // alignment. Control columns wait for the control column limit while a frame could be sent. The
+  // choice is registered and carried out the next cycle, and no choice is made meanwhile.
   typedef enum logic [3:0] {
     PICK_NONE, PICK_REPOINT, PICK_ALIGN, PICK_SYNC, PICK_NAK, PICK_ACK, PICK_CREDIT, PICK_REPLAY, PICK_NEW,
     PICK_IDLE
@@ -646,6 +652,7 @@ module link_tx_sender #(
       dirty           <= '1;
       above_last      <= {{(GRANT_POOLS - 1){1'b1}}, 1'b0};
       last_rate_pool  <= 1'b0;
+      response_turn   <= 1'b1;
       refresh_pool    <= '0;
       refresh_count   <= '0;
       credit_cooldown <= '0;
@@ -666,13 +673,17 @@ module link_tx_sender #(
                       (stage1.valid && refresh_count == '1 && refresh_pool == POOL_BITS'(p));
         end
       end
-      // A pool 3 or 4 word leaves the turn of the others where it was, and an ACK starts it again
-      if (credit_sent && GRANT_POOLS > 4 && (credit_sent_pool == POOL_BITS'(3) || credit_sent_pool == POOL_BITS'(4))) begin
+      // A pool 3, 4 or 7 word leaves the turn of the others where it was, and an ACK starts it again
+      if (credit_sent && GRANT_POOLS > 7 && (credit_sent_pool == POOL_BITS'(3) || credit_sent_pool == POOL_BITS'(4))) begin
         last_rate_pool <= credit_sent_pool == POOL_BITS'(4);
+      end else if (credit_sent && GRANT_POOLS > 7 && credit_sent_pool == POOL_BITS'(7 % GRANT_POOLS)) begin
+        response_turn <= 1'b0;
       end else if (credit_sent) begin
         for (int p = 0; p < GRANT_POOLS; p++) above_last[p] <= POOL_BITS'(p) > credit_sent_pool;
+        response_turn <= 1'b1;
       end else if (pick_ack_q) begin
-        above_last <= '1;
+        above_last    <= '1;
+        response_turn <= 1'b1;
       end
     end
   end
