@@ -721,9 +721,10 @@ module loopback_tb;
       end
 
       // Published reads with the current epoch mark, and reads of the other link's requesters
-      // dropped at the commit, as the rate grant should count them. A drop is counted a cycle
-      // late, when its pulse reaches the grant.
-      logic [1:0] dropped_late;
+      // dropped at the commit, as the rate grant should count them. Both are counted a cycle
+      // late, so that a check between two edges never sees a publication that the sampled count
+      // has not taken yet.
+      logic [1:0] published_late, dropped_late;
 
       always @(posedge rx_clk[s]) begin
         logic [95:0] header;
@@ -731,10 +732,8 @@ module loopback_tb;
         for (int p = 0; p < 2; p++) received_now[s][p] = int'(side[s].endpoint.requester_grants.rate_grant.received[p]);
         for (int p = 0; p < 2; p++) begin
           if (core_reset[s]) epoch_published[s][p] = 0;
-          else if (side[s].endpoint.read_published[p] && side[s].endpoint.read_published_mark[p] == epoch[s])
-            epoch_published[s][p]++;
-          else if (dropped_late[p])
-            epoch_published[s][p]++;
+          else epoch_published[s][p] += int'(published_late[p]) + int'(dropped_late[p]);
+          published_late[p] = side[s].endpoint.read_published[p] && side[s].endpoint.read_published_mark[p] == epoch[s];
           dropped_late[p] = side[s].endpoint.commit.drop_now && header[3:0] inside {MSG_READ, MSG_FLUSH} &&
                             header[13] != 1'(s) && int'(port_of(header[71:32])) == p && header[5:4] == epoch[s];
           if (dropped_late[p]) epoch_dropped[s][p]++;
