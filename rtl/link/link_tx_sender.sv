@@ -270,6 +270,7 @@ module link_tx_sender #(
   } pick_t;
   pick_t pick_next;
   logic  pick_pending, frame_can_send, read_can_send, control_allowed, control_issued, ack_turn;
+  logic [2:0] credit_hold;
 
   assign frame_can_send = frame_waiting && !restart_pending;
   assign read_can_send  = read_frame_waiting && new_ready && !replay_ready && !restart_pending;
@@ -292,6 +293,7 @@ module link_tx_sender #(
       else if (credit_pending && credit_rate_q && control_allowed)   pick_next = PICK_CREDIT;
       else if (ack_pending && ack_turn && control_allowed)           pick_next = PICK_ACK;
       else if (credit_pending && control_allowed)                    pick_next = PICK_CREDIT;
+      else if (credit_hold != '0 && control_allowed)                 pick_next = PICK_NONE;
       else if (replay_ready && !restart_pending)                     pick_next = PICK_REPLAY;
       else if (new_ready && !restart_pending)                        pick_next = PICK_NEW;
       else if (idle_space)                                           pick_next = PICK_IDLE;
@@ -656,6 +658,7 @@ module link_tx_sender #(
       refresh_pool    <= '0;
       refresh_count   <= '0;
       credit_cooldown <= '0;
+      credit_hold     <= '0;
       ack_cooldown    <= '0;
     end else begin
       if (stage1.valid) refresh_count <= refresh_count + 1'b1;
@@ -663,6 +666,12 @@ module link_tx_sender #(
         refresh_pool <= (refresh_pool == POOL_BITS'(GRANT_POOLS - 1)) ? '0 : refresh_pool + 1'b1;
       end
       credit_cooldown <= pick_credit_q ? 2'd3 : (credit_cooldown != '0 ? credit_cooldown - 1'b1 : '0);
+
+      // Hold the next frame until the credit choice has caught up, while another pool waits and the
+      // control column limit allows a second column. Without this the cooldown hid the waiting pool
+      // and most gaps between long frames carried one credit word instead of two.
+      credit_hold     <= (pick_credit_q && (dirty & ~(GRANT_POOLS'(1) << credit_pool_q)) != '0) ? 3'd4 :
+                         (credit_hold != '0 ? credit_hold - 1'b1 : '0);
       ack_cooldown    <= pick_ack_q ? 2'd3 : (ack_cooldown != '0 ? ack_cooldown - 1'b1 : '0);
       for (int p = 0; p < GRANT_POOLS; p++) begin
         if (credit_sent && credit_sent_pool == POOL_BITS'(p)) begin
