@@ -1019,7 +1019,7 @@ loaded the same way. The reads of one port come back on that port's fabric
 link, which also carries at most 3 M long frames a second. Two requester links
 that both read one port therefore share its 2.73 M responses a second (see
 Responses), and each link gets 2.7 M when the two links read different ports or
-both read both ports. The link rate is the external figure, and this split is
+both read both ports evenly. The link rate is the external figure, and this split is
 the requirement as the design meets it.
 
 Pools 3 and 4 no longer count reads in flight through the bridge. They limit
@@ -1088,17 +1088,48 @@ reads a second on one port with the testbench host. A host must answer a credit
 word of pool 3 or 4 within 89 ns for 2.7 M. With reads spread over both ports,
 each pool needs only half the rate.
 
-Flushes share pools 3+p and 7 with reads, so a link sends at most 3 M reads and
-flushes a second to each port, 6 M a second to both. A FLUSH_DONE is a short
-frame, and nothing else bounds flushes below that figure. The pool 7 loop of a
-flush is about 1.8 us: the measured mean read round trip (1,910 ns), less the
-difference between a long and a short frame on each of the two links (2 x 266
-ns) and about 150 ns for the shorter path, plus the credit word (453 ns at
-most), the host (74 ns) and the next frame (67 ns). Pool 7 therefore allows
-about 6.5 M flushes a second a link. A port that takes flushes from both links
-at 6 M a second uses 40 % of its fabric link's columns for them and about 5 %
-for control columns, which leaves the rest for writes. The bridge takes at most
-12 M flushes a second.
+Flushes share pools 3+p and 7 with reads, so the grant interval lets a link
+send at most 3 M reads and flushes a second to each port, 6 M a second to both.
+Three things bound a stream of flushes below that ceiling, and the lowest sets
+the flush rate.
+
+.. list-table:: Flush rate of one requester link, flushes alone to both ports
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Bound
+     - Arithmetic
+     - Flushes a second a link
+   * - Pools 3 and 4
+     - two credits a loop of 725 ns (the table above) on each port
+     - 5.52 M
+   * - Pool 7
+     - 12 credits over a loop of 1.71 us: the mean round trip of a flush
+       between the requester pins (1,051 ns, ``flush_rate`` on 3fe2a35), its
+       FLUSH_DONE (67 ns), the credit word (453 ns at most), the host (74 ns)
+       and the next frame (67 ns)
+     - 7.0 M
+   * - Requester link
+     - a FLUSH_DONE takes 4 columns and its pool 3 or 4 word one more, and
+       the ACK, pool p and pool 7 share about one column a flush, so 6 columns
+       of the 60 M a second
+     - 10 M
+   * - Fabric links
+     - each returns a FLUSH_DONE in 4 columns with at most two control
+       columns, so 6 of its 60 M columns a second for every flush of its port
+       from either link
+     - 10 M
+
+Pools 3 and 4 bind, so each link carries 5.52 M FLUSH_DONE frames a second with
+its flushes spread over both ports, and 2.76 M with all of them to one port.
+The first step of the loop differs from a read's, because no long frame is in
+progress, but the credit word then waits behind the FLUSH_DONE frames and
+credit words that the sender has already queued for the lanes (up to 8
+columns, 133 ns). ``flush_rate`` measured a loop of about 710 ns. A port that
+takes flushes from both links at 2.76 M a second each uses 55 % of its fabric
+link's receive columns for their FLUSH_DONE frames and 37 % of its transmit
+columns for the flushes, which leaves the rest for writes. The bridge takes at
+most 12 M flushes a second.
 
 A read or flush parked in the stall queue has returned pool p, when the
 classifier took its header, and pool 3+p, when its frame was published. It holds
@@ -1175,12 +1206,26 @@ at most two control columns between frames, returns responses at the same
 
 At 2.73 M responses a second the two columns of each gap carry about 5.5 M
 control words a second. With reads alone, the first column carries the pool 3
-or 4 word that the next read needs. The second carries the ACK, pool p and
-pool 7 in turn, and the other pools join the turn when they change. Each of the
-three then goes out at least every 1.1 us. The host sends at most 27 frames
-before an ACK reaches it (1.1 us and its 683 ns round trip), within its replay
-window of 32. Pool p returns its credits within about 1.6 us, and its 8 credits
-last 2.9 us at that rate. On a fabric link a read that can be sent leaves one
+or 4 word that the next read needs. The second carries the ACK when one is
+wanted, and otherwise the next pool of the credit turn, in which pool 7 takes
+every other place and the ACK and the other changed pools share the rest. The
+credit choice is registered and names the next pool only four ``tx_clk`` cycles
+after a credit word, so the sender holds the next frame for those cycles while
+another pool has changed and the control column limit allows a second column.
+Without the hold, a gap that began with a credit word and wanted no ACK carried
+one control column, and pool 7 went out only every 1.9 us.
+
+In ``response_converge`` on 3fe2a35 (link 0 reading both ports at full rate),
+every gap between responses carried two control columns. The ACK went out every
+733 ns, pool 7 every 1.08 us, and pools 0 and 1 every 2.2 and 4.2 us. A returned
+pool 7 credit waited 638 ns on average for its word. The host sends at most 27
+frames before an ACK reaches it (1.1 us and its 683 ns round trip), within its
+replay window of 32, as long as the ACK keeps that pace. In the worst case,
+when six other pools change all the time, the ACK comes only at the wrap of the
+turn, every 14 gaps (5.1 us). A host that sends short frames at the full link
+rate meanwhile fills its replay window and waits for the ACK, and no case
+checks this. The 8 credits of pool p last 5.9 us at 1.35 M reads a second a
+port, well above the 4.2 us between its words in that run. On a fabric link a read that can be sent leaves one
 control column in 16 frame columns, at least one every 267 ns even when reads
 fill the link. The ACK and the credit words of the fabric's pools 0 and 1 then
 go out in turn at least every 800 ns. The fabric sends at most 22 short frames
@@ -1208,11 +1253,19 @@ the latency of link 1's reads.
 Twelve outstanding carry 2.7 M responses a second while the mean loop from the
 host's read to the return of its pool 7 credit is below 4.44 us. By Little's law
 the mean is the figure that sets the rate. The ``response_converge`` case
-measured a mean read round trip of 1,910 ns between the requester pins on
-c15b0cd, with a fabric that answers in 10 to 40 ns. With the read path about
-150 ns shorter, the pool 7 word (a mean of about 670 ns in the turn above), the
-host (74 ns) and the next READ frame (67 ns), the loop is about 2.6 us, which
-leaves about 1.8 us of mean round trip for the memory nodes.
+measured a mean read round trip of 2,282 ns between the requester pins on
+3fe2a35, with a fabric that answers in 10 to 40 ns and the requester link full.
+With the response itself (333 ns), the pool 7 word (638 ns) and its way to the
+pins (about 130 ns), the host (74 ns) and the next READ frame (67 ns), the loop
+is about 3.5 us. The shortest round trip of that run, 1,533 ns, gives a loop of
+about 2.8 us when nothing queues, which leaves about 1.6 us of mean round trip
+for the memory nodes.
+
+Each link gets 2.7 M when both read both ports only while the reads are spread
+evenly. A port that takes a share s above one half of the reads of both links
+sets each link to at most 2.73 M / (2 s) a second through its fabric link, so
+2.59 M at s = 52.7 %, the share of port 0 in the cold lines of
+``reads_both_ports``.
 
 Clock crossings of the read path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
