@@ -979,7 +979,7 @@ module tb_top;
   // Cases of make tb-latency: what each must show at the pins, and the fabric's write credit hold or
   // the pacing of requester link 1 that makes its situation
   localparam real RESPONSE_RATE = 2.7;   // READ_RESP a second a requester link, M
-  localparam real FLUSH_RATE    = 6.0;   // FLUSH_DONE a second a requester link, M, from pools 3 and 4
+  localparam real FLUSH_RATE    = 5.52;  // FLUSH_DONE a second a requester link, M, from pools 3 and 4
 
   real hold_first_us = 0.0;
   real hold_length_us = 0.0;
@@ -1016,9 +1016,9 @@ module tb_top;
         measure.min_hits = 100;
         measure.min_parked = 8;
       end
-      // The grants allow 3 M flushes a second a port. The floor leaves 1 % for the ends of the
-      // measuring window.
-      "flush_rate": measure.flush_floor = '{FLUSH_RATE * 0.99, FLUSH_RATE * 0.99};
+      // Two credits of pool 3 or 4 a loop of 725 ns on each port bind the flushes of a link
+      // (specification, Read credits and read throughput).
+      "flush_rate": measure.flush_floor = '{FLUSH_RATE, FLUSH_RATE};
       default: ;
     endcase
   endfunction
