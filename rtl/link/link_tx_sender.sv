@@ -667,10 +667,10 @@ module link_tx_sender #(
       end
       credit_cooldown <= pick_credit_q ? 2'd3 : (credit_cooldown != '0 ? credit_cooldown - 1'b1 : '0);
 
-      // Hold the next frame until the credit choice has caught up, while another pool waits and the
-      // control column limit allows a second column. Without this the cooldown hid the waiting pool
-      // and most gaps between long frames carried one credit word instead of two.
-      credit_hold     <= (pick_credit_q && (dirty & ~(GRANT_POOLS'(1) << credit_pool_q)) != '0) ? 3'd4 :
+      // Hold the next frame of a requester link until the credit choice has caught up, while another
+      // pool waits and the control column limit allows a second column. Without this the cooldown hid
+      // the waiting pool and most gaps between long frames carried one credit word instead of two.
+      credit_hold     <= (GRANT_POOLS > 7 && pick_credit_q && (dirty & ~(GRANT_POOLS'(1) << credit_pool_q)) != '0) ? 3'd4 :
                          (credit_hold != '0 ? credit_hold - 1'b1 : '0);
       ack_cooldown    <= pick_ack_q ? 2'd3 : (ack_cooldown != '0 ? ack_cooldown - 1'b1 : '0);
       for (int p = 0; p < GRANT_POOLS; p++) begin
