@@ -1090,7 +1090,7 @@ each pool needs only half the rate.
 
 Flushes share pools 3+p and 7 with reads, so the grant interval lets a link
 send at most 3 M reads and flushes a second to each port, 6 M a second to both.
-Three things bound a stream of flushes below that ceiling, and the lowest sets
+Four things bound a stream of flushes below that ceiling, and the lowest sets
 the flush rate.
 
 .. list-table:: Flush rate of one requester link, flushes alone to both ports
@@ -1218,16 +1218,17 @@ one control column, and pool 7 went out only every 1.9 us.
 In ``response_converge`` on 3fe2a35 (link 0 reading both ports at full rate),
 every gap between responses carried two control columns. The ACK went out every
 733 ns, pool 7 every 1.08 us, and pools 0 and 1 every 2.2 and 4.2 us. A returned
-pool 7 credit waited 638 ns on average for its word. The host sends at most 27
-frames before an ACK reaches it (1.1 us and its 683 ns round trip), within its
-replay window of 32, as long as the ACK keeps that pace. In the worst case,
+pool 7 credit waited 638 ns on average for its word. At that pace the host
+sends at most 21 short frames before an ACK reaches it (733 ns and its 683 ns
+round trip), within its replay window of 32. In the worst case,
 when six other pools change all the time, the ACK comes only at the wrap of the
 turn, every 14 gaps (5.1 us). A host that sends short frames at the full link
 rate meanwhile fills its replay window and waits for the ACK, and no case
 checks this. The 8 credits of pool p last 5.9 us at 1.35 M reads a second a
-port, well above the 4.2 us between its words in that run. On a fabric link a read that can be sent leaves one
-control column in 16 frame columns, at least one every 267 ns even when reads
-fill the link. The ACK and the credit words of the fabric's pools 0 and 1 then
+port, well above the 4.2 us between its words in that run.
+
+On a fabric link a read that can be sent leaves one control column in 16 frame
+columns, at least one every 267 ns even when reads fill the link. The ACK and the credit words of the fabric's pools 0 and 1 then
 go out in turn at least every 800 ns. The fabric sends at most 22 short frames
 before an ACK reaches it, within its replay window of 32, and the bridge's
 grants to it of 32 and 24 frames cover the same time.
