@@ -21,7 +21,7 @@ without error injection.
 | `latency` | both links at full offered rate, 4 reads, 1 flush and 2 writes in 7, both ports | none |
 | `response_converge` | link 0 reads both ports at full rate, link 1 is paced to one read a microsecond | READ_RESP at least 2.7 M a second on link 0, at least 300 reads of link 1 timed meanwhile |
 | `polling_burst` | both links, 7 in 10 reads to one hot line of port 0 whose writes are acknowledged after 3 to 5 us | at least 100 reads that hit the write, at least 8 of one line waiting together |
-| `flush_rate` | both links, flushes only, both ports, no gaps | FLUSH_DONE at least 5.94 M a second on each link |
+| `flush_rate` | both links, flushes only, both ports, no gaps | FLUSH_DONE at least 5.52 M a second on each link |
 
 In every case the fabric grants each fabric link 24 frames of read credit and
 returns a read's credit when it performs the read, before it sends the
@@ -60,9 +60,9 @@ it reaches the fabric pins. In the other cases a read behind 32 such writes is
 held to the limit, and the count is reported.
 
 Rates are counted over the middle 80 % of each stream of frames at the
-requester transmit pins. The flush floor is the specification's 3 M flushes a
-second a port from the grants of pools 3 and 4, both ports of a link, less 1 %
-for the ends of the window.
+requester transmit pins. The flush floor is the 5.52 M FLUSH_DONE frames a
+second a link that the specification derives under Read credits and read
+throughput: two credits of pool 3 or 4 a loop of 725 ns on each port.
 
 ## Order at the fabric transmit pins
 
@@ -187,6 +187,150 @@ and passed the same read leaving first.
   new read of its line, an order that the specification calls free (design
   review row 38). It did not fire on the present RTL and may fire once the
   read path lands.
+
+## Response and flush rates
+
+A requester link carried about 89 % of the 2.73 M READ_RESP frames a second
+that the specification derives under Responses, and the flushes stayed below
+the floor that the cases then set (99 % of 6 M, a figure of no section). The
+runs below are single cases of `tests/cases/tb_latency.txt`, started by hand on
+the testbench binary of `make tb-latency`, with the commits applied to ec5062b
+before they were rebased onto ac02ebb without conflicts. The columns marked
+"probe" come from a second build of the same RTL with a throwaway bind module
+that logged every transmit column and pick of the four senders, and a host
+model that counted what each of its polls waited for. Neither is committed.
+
+| Case, figure | ec5062b | 91bf3ce (probe) | 21be927 (probe) | a626be6 |
+|---|---|---|---|---|
+| `reads_both_ports`, READ_RESP on links 0 and 1 | 2.433, 2.444 | 2.544, 2.550 | 2.580, 2.590 | 2.596, 2.589 |
+| `reads_both_ports`, reads leaving fabric links 0 and 1 | 2.573, 2.300 | 2.721, 2.384 | 2.742, 2.428 | 2.765, 2.430 |
+| `response_converge`, READ_RESP on link 0 | 2.405 | 2.523 | 2.705 | 2.713 |
+| `read_rate`, READ_RESP of both links together | 2.712 | | | 2.703 |
+| `flush_rate`, FLUSH_DONE on links 0 and 1 | 5.538, 5.662 | | 5.606, 5.725 | 5.620, 5.716 |
+
+All figures are M a second. The floor of `flush_rate` is now 5.52 M (below).
+On a626be6 `response_converge` and `flush_rate` pass. `read_rate` meets its
+rate and fails only the management check that every link counts frames, because
+fabric link 1 carries none in that case. The same check fails `read_rate` and
+`read_behind_write` on ec5062b, so it predates these commits.
+`reads_both_ports` misses (below).
+
+The worst read of each case on a626be6, in ns, run case by case with the
+binary of `make tb-latency`:
+
+| Case | Worst read | Case | Worst read |
+|---|---|---|---|
+| `nothing_ahead` | 402.1 | `read_rate` | 522.3 |
+| `read_behind_write` | 762.9 | `reads_both_ports` | 532.8 |
+| `bucket_neighbour` | 1,002.0 | `latency` | 805.2 |
+| `write_credit_held` | 795.4 | `response_converge` | 465.3 |
+| `payload_slots_held` | 753.4 | `polling_burst` | 713.4 |
+| `flush_rate` | 485.6 | | |
+
+One read of `bucket_neighbour` is over the limit, against a worst of 957.8 ns
+on ec5062b with the same seed:
+
+```
+latency: READ requester 0 seq 0x2c75, 1002.0 ns from requester link 0 to fabric link 0, class b, ...
+frames ahead on the fabric link WRITE and WRITE 350.0 and 716.7 ns before it
+```
+
+It left behind two WRITEs on fabric link 0, the second of which started 652 ns
+after the read had ended at the requester pins, while the specification's sum
+lets only the frame already picked delay a read. These commits change only
+what requester links send, and so only when the hosts send. The cause on the
+fabric transmit side was not traced.
+
+### Cause
+
+The trace of requester link 0 in `reads_both_ports` (100 us from 600 us, on
+ec5062b) held 243 responses, 615 control columns and 530 idle columns. Between
+two responses that were both queued, the wire carried one or two control
+columns and no idle column, so the sender's pick after a commit, the control
+column limit, the transmit crossing and the elastic buffer cost no column. The
+idle columns came in stretches in which no response was queued at all. The host
+was then waiting for pool 7 in 63 % of its polls and for pool 3 or 4 in 34 %.
+
+Pool 7 went out only every 1.94 us, and a returned pool 7 credit waited
+1,081 ns for its word. Two faults of the credit scheduler caused this. Pool 7
+shared the one column left after the pool 3 or 4 word with the ACK and pools 0
+and 1. That column was often not used either, because the credit choice is
+registered and names the next pool only four `tx_clk` cycles after a credit
+word, while the next pick came two cycles after it. When no ACK was wanted, the
+next response started instead, and 109 of 243 gaps carried a single control
+column:
+
+```
+gap contents after each response (R pool 3 or 4, 7 pool 7, P other pool, A ACK, L alignment)
+ec5062b:  RA 61, P 55, R 37, 7 17, LR 6, LP 6 ...
+21be927:  RA 129, P7 33, 7P 29, RR 27, R7 21, LR 17 ...   (response_converge, 267 of 270 gaps CC)
+```
+
+Commit 91bf3ce gives pool 7 every other place of the credit turn (1,081 to
+584 ns of wait). Commit 21be927 holds the next frame for four cycles after a
+credit word while another pool waits and the limit allows a second column.
+Commit a626be6 keeps that hold to requester links, because on fabric links it
+only delayed frames and the link loopback's reset phase then fell one message
+short of its traffic check. Out of context (`make ooc-link`, default seed) the
+requester endpoint's `tx_clk` reached 184.77 MHz on 21be927 against 184.81 MHz
+on ec5062b. Its limit is the sender's sequence arithmetic, not the credit
+choice. The run stops, as before, on `rx_clk` (143.4 MHz against the 200 MHz
+target), so the fabric kind was not routed.
+
+With the fix `response_converge` fills every gap of link 0 with two control
+columns and reaches the 2.73 M of the Responses section within 1 %. The
+Responses arithmetic itself was right. `reads_both_ports` is now held by
+fabric link 0. Port 0 has 52.7 % of the case's cold lines, so it gets that
+share of both links' reads, and its fabric link, full at 2.74 M reads a second,
+allows each requester link 2.73 / (2 x 0.527) = 2.59 M. The specification now
+states that 2.7 M on both links needs an even spread over the ports. The case
+was left as it is and stays a miss.
+
+An even spread alone does not close it. A throwaway build whose cold lines
+alternate between the ports (128 each) gave 2.642 and 2.639 M on the two links,
+with 2.666 and 2.610 M reads on the fabric links. The host then waited for pool
+7 in 64 % of its polls. With both fabric links near full the mean round trip
+grew to 3,312 ns, and the pool 7 loop (round trip, response 333 ns, pool 7 word
+638 ns, its way to the pins and the host's next read, about 4.55 us) exceeds the
+4.44 us in which 12 credits carry 2.7 M. A shorter wait for the pool 7 word, or
+a larger pool 7 with its response queue halves, would be needed, and neither
+was tried.
+
+### Flushes
+
+In `flush_rate` the host waited for pool 3 or 4 in 95 % of its polls and never
+for pool 7, whose word followed its return after 109 ns. Two credits a loop of
+about 710 ns give 2.8 M flushes a second a port. The specification now derives
+the flush rate bound by bound (Read credits and read throughput): pools 3 and 4
+allow 5.52 M a link, pool 7 7.0 M, the requester link 10 M and each fabric link
+10 M. The floor of `flush_rate` is set to 5.52 M.
+
+### Checks seen to fail
+
+`make tb-planted TB_PLANT_FILE=rtl/link/link_read_rate_grant.sv
+TB_PLANT_FROM="6'd49" TB_PLANT_TO="6'd63" TB_PLANT_CASE="flush_rate none 31
+3000"` grants pools 3 and 4 every 64 cycles instead of 50, and the new floor
+caught it:
+
+```
+FAIL: FLUSH_DONE on requester link 0 at 4.394 M a second (2399 in 545.9 us), at least 5.52 M
+```
+
+The link loopback's check of the received counts of pools 3 and 4 failed on
+91bf3ce (count 9 against 10 published) because it compared a register sampled
+at a clock edge with a count that had already taken that edge's publication.
+Commit 1b85065 counts publications a cycle late, as drops already were.
+
+### Not checked
+
+- One seed a case. The even spread of `reads_both_ports` was run only in the
+  throwaway build above.
+- The ACK's worst case. When six other pools change all the time the ACK comes
+  every 5.1 us, and a host sending short frames at the full link rate then
+  fills its replay window. No case makes every pool change at once.
+- The testbench host answers a credit word at once. A host slower than the
+  89 ns of the specification lowers every rate here.
+- `make ooc-link` was run once, on the default seed and the requester kind.
 
 ## Time stamps
 
