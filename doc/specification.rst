@@ -1105,7 +1105,7 @@ the flush rate.
      - 5.52 M
    * - Pool 7
      - 12 credits over a loop of 1.71 us: the mean round trip of a flush
-       between the requester pins (1,051 ns, ``flush_rate`` on 21be927), its
+       between the requester pins (1,051 ns, ``flush_rate`` on 31332d8), its
        FLUSH_DONE (67 ns), the credit word (453 ns at most), the host (74 ns)
        and the next frame (67 ns)
      - 7.0 M
@@ -1215,7 +1215,7 @@ another pool has changed and the control column limit allows a second column.
 Without the hold, a gap that began with a credit word and wanted no ACK carried
 one control column, and pool 7 went out only every 1.9 us.
 
-In ``response_converge`` on 21be927 (link 0 reading both ports at full rate),
+In ``response_converge`` on 31332d8 (link 0 reading both ports at full rate),
 every gap between responses carried two control columns. The ACK went out every
 733 ns, pool 7 every 1.08 us, and pools 0 and 1 every 2.2 and 4.2 us. A returned
 pool 7 credit waited 638 ns on average for its word. At that pace the host
@@ -1255,7 +1255,7 @@ Twelve outstanding carry 2.7 M responses a second while the mean loop from the
 host's read to the return of its pool 7 credit is below 4.44 us. By Little's law
 the mean is the figure that sets the rate. The ``response_converge`` case
 measured a mean read round trip of 2,282 ns between the requester pins on
-21be927, with a fabric that answers in 10 to 40 ns and the requester link full.
+31332d8, with a fabric that answers in 10 to 40 ns and the requester link full.
 With the response itself (333 ns), the pool 7 word (638 ns) and its way to the
 pins (about 130 ns), the host (74 ns) and the next READ frame (67 ns), the loop
 is about 3.5 us. The shortest round trip of that run, 1,533 ns, gives a loop of
