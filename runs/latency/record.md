@@ -194,13 +194,13 @@ A requester link carried about 89 % of the 2.73 M READ_RESP frames a second
 that the specification derives under Responses, and the flushes stayed below
 the floor that the cases then set (99 % of 6 M, a figure of no section). The
 runs below are single cases of `tests/cases/tb_latency.txt`, started by hand on
-the testbench binary of `make tb-latency`, with the commits applied to ec5062b
-before they were rebased onto ac02ebb without conflicts. The columns marked
+the testbench binary of `make tb-latency`, with the commits applied to ec5062b,
+before their integration. The columns marked
 "probe" come from a second build of the same RTL with a throwaway bind module
 that logged every transmit column and pick of the four senders, and a host
 model that counted what each of its polls waited for. Neither is committed.
 
-| Case, figure | ec5062b | 91bf3ce (probe) | 21be927 (probe) | a626be6 |
+| Case, figure | ec5062b | 43dadaf (probe) | 31332d8 (probe) | 0ce9afc |
 |---|---|---|---|---|
 | `reads_both_ports`, READ_RESP on links 0 and 1 | 2.433, 2.444 | 2.544, 2.550 | 2.580, 2.590 | 2.596, 2.589 |
 | `reads_both_ports`, reads leaving fabric links 0 and 1 | 2.573, 2.300 | 2.721, 2.384 | 2.742, 2.428 | 2.765, 2.430 |
@@ -209,13 +209,13 @@ model that counted what each of its polls waited for. Neither is committed.
 | `flush_rate`, FLUSH_DONE on links 0 and 1 | 5.538, 5.662 | | 5.606, 5.725 | 5.620, 5.716 |
 
 All figures are M a second. The floor of `flush_rate` is now 5.52 M (below).
-On a626be6 `response_converge` and `flush_rate` pass. `read_rate` meets its
+On 0ce9afc `response_converge` and `flush_rate` pass. `read_rate` meets its
 rate and fails only the management check that every link counts frames, because
 fabric link 1 carries none in that case. The same check fails `read_rate` and
 `read_behind_write` on ec5062b, so it predates these commits.
 `reads_both_ports` misses (below).
 
-The worst read of each case on a626be6, in ns, run case by case with the
+The worst read of each case on 0ce9afc, in ns, run case by case with the
 binary of `make tb-latency`:
 
 | Case | Worst read | Case | Worst read |
@@ -263,16 +263,16 @@ column:
 ```
 gap contents after each response (R pool 3 or 4, 7 pool 7, P other pool, A ACK, L alignment)
 ec5062b:  RA 61, P 55, R 37, 7 17, LR 6, LP 6 ...
-21be927:  RA 129, P7 33, 7P 29, RR 27, R7 21, LR 17 ...   (response_converge, 267 of 270 gaps CC)
+31332d8:  RA 129, P7 33, 7P 29, RR 27, R7 21, LR 17 ...   (response_converge, 267 of 270 gaps CC)
 ```
 
-Commit 91bf3ce gives pool 7 every other place of the credit turn (1,081 to
-584 ns of wait). Commit 21be927 holds the next frame for four cycles after a
+Commit 43dadaf gives pool 7 every other place of the credit turn (1,081 to
+584 ns of wait). Commit 31332d8 holds the next frame for four cycles after a
 credit word while another pool waits and the limit allows a second column.
-Commit a626be6 keeps that hold to requester links, because on fabric links it
+Commit 0ce9afc keeps that hold to requester links, because on fabric links it
 only delayed frames and the link loopback's reset phase then fell one message
 short of its traffic check. Out of context (`make ooc-link`, default seed) the
-requester endpoint's `tx_clk` reached 184.77 MHz on 21be927 against 184.81 MHz
+requester endpoint's `tx_clk` reached 184.77 MHz on 31332d8 against 184.81 MHz
 on ec5062b. Its limit is the sender's sequence arithmetic, not the credit
 choice. The run stops, as before, on `rx_clk` (143.4 MHz against the 200 MHz
 target), so the fabric kind was not routed.
@@ -317,9 +317,9 @@ FAIL: FLUSH_DONE on requester link 0 at 4.394 M a second (2399 in 545.9 us), at 
 ```
 
 The link loopback's check of the received counts of pools 3 and 4 failed on
-91bf3ce (count 9 against 10 published) because it compared a register sampled
+43dadaf (count 9 against 10 published) because it compared a register sampled
 at a clock edge with a count that had already taken that edge's publication.
-Commit 1b85065 counts publications a cycle late, as drops already were.
+Commit d058bd3 counts publications a cycle late, as drops already were.
 
 ### Not checked
 
