@@ -419,6 +419,7 @@ module tracker_slice
   logic        commit_known_late;
 
   logic       walk_busy       [2];
+  logic       walk_busy_next  [2];
   logic       walk_evaluating [2];
   operation_t [1:0] walk_operation;
 
@@ -662,6 +663,7 @@ module tracker_slice
   endfunction
 
   logic [SIDE_DEPTH-1:0] side_conflict;
+  logic [SIDE_DEPTH-1:0] side_conflict_next;
   request_t              side_chosen;
   logic [10:0]           side_chosen_bucket;
   logic                  new_hazard;
@@ -673,11 +675,14 @@ module tracker_slice
   logic                  reinsert_hazard;
   logic                  ack_meets;
   logic                  reinsert_meets;
-  logic                  last_go;
-  logic                  last_waits;
   logic                  side_writer_waits;
   logic                  unlink_hazard;
   logic                  unlink_meets;
+  logic                  fresh_refused;
+  logic                  retry_refused;
+  logic                  ack_refused;
+  logic                  unlink_refused;
+  logic                  reinsert_refused;
 
   logic [9:0]  new_key;
   logic [9:0]  side_key [SIDE_DEPTH];
@@ -689,42 +694,53 @@ module tracker_slice
     for (int i = 0; i < SIDE_DEPTH; i++)
       side_key[i] = tag_of(key_of(side_request[i].line[39:12], side_request[i].line[0]));
 
-  always_ff @(posedge clk) begin
-    new_hazard      <= conflicts(bucket_of(req_line), new_key, 1'b1, req_kind == KIND_WRITE);
-    ack_hazard      <= conflicts(ack_hold_bucket, 10'd0, 1'b0, 1'b1);
-    reinsert_hazard <= conflicts(reinsert_bucket, reinsert_key, 1'b1, 1'b1);
-    unlink_hazard   <= flight_conflicts(engine_bucket, 10'd0, 1'b0, 1'b1) || writer_walking;
-    unlink_meets    <= meets_checked(engine_bucket, 10'd0, 1'b0, 1'b1);
+  // checks at I0 of every source
+  always_comb begin
+    new_hazard      = conflicts(bucket_of(req_line), new_key, 1'b1, req_kind == KIND_WRITE);
+    ack_hazard      = conflicts(ack_hold_bucket, 10'd0, 1'b0, 1'b1);
+    reinsert_hazard = conflicts(reinsert_bucket, reinsert_key, 1'b1, 1'b1);
+    unlink_hazard   = flight_conflicts(engine_bucket, 10'd0, 1'b0, 1'b1) || writer_walking;
+    unlink_meets    = meets_checked(engine_bucket, 10'd0, 1'b0, 1'b1);
     for (int i = 0; i < SIDE_DEPTH; i++)
-      side_conflict[i] <= table_conflicts(side_bucket[i], side_key[i], 1'b1, side_request[i].kind == KIND_WRITE);
-    side_writer_waits <= side_chosen.kind == KIND_WRITE && writer_walking;
-    new_meets       <= meets_checked(bucket_of(req_line), new_key, 1'b1, req_kind == KIND_WRITE);
-    held_meets      <= meets_checked(side_chosen_bucket, tag_of(key_of(side_chosen.line[39:12], side_chosen.line[0])),
-                                     1'b1, side_chosen.kind == KIND_WRITE);
-    ack_meets       <= meets_checked(ack_hold_bucket, 10'd0, 1'b0, 1'b1);
-    reinsert_meets  <= meets_checked(reinsert_bucket, reinsert_key, 1'b1, 1'b1);
-    new_joins       <= 1'b0;
+      side_conflict_next[i] = table_conflicts(side_bucket[i], side_key[i], 1'b1, side_request[i].kind == KIND_WRITE);
+    side_writer_waits = side_chosen.kind == KIND_WRITE && writer_walking;
+    new_meets       = meets_checked(bucket_of(req_line), new_key, 1'b1, req_kind == KIND_WRITE);
+    held_meets      = meets_checked(side_chosen_bucket, tag_of(key_of(side_chosen.line[39:12], side_chosen.line[0])),
+                                    1'b1, side_chosen.kind == KIND_WRITE);
+    ack_meets       = meets_checked(ack_hold_bucket, 10'd0, 1'b0, 1'b1);
+    reinsert_meets  = meets_checked(reinsert_bucket, reinsert_key, 1'b1, 1'b1);
+    new_joins       = 1'b0;
     for (int i = 0; i < SIDE_DEPTH; i++)
       if (side_valid[i] && joins(side_request[i].line, side_request[i].kind, side_bucket[i], req_line,
                                  bucket_of(req_line), req_kind == KIND_WRITE))
-        new_joins <= 1'b1;
-    new_meets_side  <= held_pending && joins(held_request.line, held_request.kind, held_bucket, req_line,
-                                             bucket_of(req_line), req_kind == KIND_WRITE);
-    last_go         <= !reset && issue_go;
-    last_waits      <= !reset && held_pending && !held_go;
+        new_joins = 1'b1;
+    new_meets_side  = held_pending && joins(held_request.line, held_request.kind, held_bucket, req_line,
+                                            bucket_of(req_line), req_kind == KIND_WRITE);
+  end
+
+  // Fold the checks of each source into one refusal flag at I0. An operation checked
+  // in the same cycle counts only if it goes, and a request that stays at I1 in the
+  // side queue's place holds back one of its line that follows it.
+  always_ff @(posedge clk) begin
+    side_conflict    <= side_conflict_next;
+    fresh_refused    <= new_hazard || (new_meets && issue_go) || new_joins
+                        || (new_meets_side && held_pending && !held_go);
+    retry_refused    <= side_conflict_next[side_pick] || side_writer_waits || (held_meets && issue_go);
+    ack_refused      <= ack_hazard || (ack_meets && issue_go);
+    unlink_refused   <= unlink_hazard || (unlink_meets && issue_go);
+    reinsert_refused <= reinsert_hazard || (reinsert_meets && issue_go);
   end
 
   // decision at I1
 
-  assign held_refused = held_fresh ? new_hazard || (new_meets && last_go) || new_joins || (new_meets_side && last_waits)
-                                   : side_conflict[held_side] || side_writer_waits || (held_meets && last_go);
+  assign held_refused = held_fresh ? fresh_refused : retry_refused;
   assign held_go      = held_pending && !held_refused;
 
   always_comb begin
     if (held_pending)          issue_hazard = held_refused;
-    else if (ack_hold_pending) issue_hazard = ack_hazard || (ack_meets && last_go);
-    else if (unlink_pending)   issue_hazard = unlink_hazard || (unlink_meets && last_go);
-    else                       issue_hazard = reinsert_hazard || (reinsert_meets && last_go);
+    else if (ack_hold_pending) issue_hazard = ack_refused;
+    else if (unlink_pending)   issue_hazard = unlink_refused;
+    else                       issue_hazard = reinsert_refused;
   end
 
   assign issue_go = issue_pending && !issue_hazard;
@@ -822,8 +838,30 @@ module tracker_slice
     end
   end
 
-  assign context_idle  = parity ? !walk_busy[1] : !walk_busy[0];
-  assign other_writer  = parity ? walk_busy[0] && walk_operation[0].writer : walk_busy[1] && walk_operation[1].writer;
+  // Register the state of both contexts as the next cycle sees them, to keep the walk
+  // state off the request port's ready. The context of the next cycle's parity can be
+  // loaded in this cycle, the other one cannot.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      context_idle <= 1'b1;
+      other_writer <= 1'b0;
+    end else begin
+      context_idle <= parity ? !walk_busy_next[0] : !walk_busy_next[1];
+      other_writer <= parity ? walk_busy_next[1] && walk_operation[1].writer
+                             : walk_busy_next[0] && walk_operation[0].writer;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (context_idle == (parity ? !walk_busy[1] : !walk_busy[0]));
+      assert (other_writer == (parity ? walk_busy[0] && walk_operation[0].writer
+                                      : walk_busy[1] && walk_operation[1].writer));
+    end
+  end
+`endif
+
   assign unlink_want   = unlink_candidate && !other_writer;
   assign ack_want      = (ack_candidate && !other_writer) || unlink_want;
   assign reinsert_want = reinsert_valid && !reinsert_pending && (!other_writer || reinsert_urgent);
@@ -890,26 +928,21 @@ module tracker_slice
       held_fresh   <= 1'b0;
       turn_request <= 1'b1;
     end else begin
-      if (take_request) begin
-        held_request <= {req_kind, req_requester, req_seq, req_line, req_slot};
-        held_bucket  <= bucket_of(req_line);
-        held_pending <= 1'b1;
-        held_fresh   <= 1'b1;
-        held_parity  <= parity;
-      end else if (choose_retry) begin
-        held_request <= side_chosen;
-        held_bucket  <= side_chosen_bucket;
-        held_side    <= side_pick;
-        held_pending <= 1'b1;
-        held_fresh   <= 1'b0;
-        held_parity  <= parity;
-      end else begin
-        held_pending <= 1'b0;
-      end
+      held_pending <= take_request || choose_retry;
+      held_fresh   <= !choose_retry;
 
       if (choose_retry || take_request) turn_request <= 1'b0;
       else if (choose_ack)              turn_request <= 1'b1;
     end
+  end
+
+  // Capture the request port in every cycle without a retry, so that the take fans out
+  // only to the pending flag. The held fields are used only while it is set.
+  always_ff @(posedge clk) begin
+    held_request <= choose_retry ? side_chosen : {req_kind, req_requester, req_seq, req_line, req_slot};
+    held_bucket  <= choose_retry ? side_chosen_bucket : bucket_of(req_line);
+    held_side    <= side_pick;
+    held_parity  <= parity;
   end
 
   // Side queue: a refused new request takes the lowest free slot and waits behind every
@@ -1032,9 +1065,13 @@ module tracker_slice
   // Stop taking requests while the writes in flight could fill the overflow list. A
   // write reserves a place from its take until C1 shows that it needs none, or until
   // its place is on the list after C6. The count keeps the write in C1 one cycle too
-  // long, which only holds requests back a cycle early.
+  // long, which only holds requests back a cycle early. It adds a write a cycle after
+  // its take, to keep the carry chain off the take, so the write taken in the last
+  // cycle is added to it wherever it is read.
   logic [4:0] overflow_reserved;
+  logic       write_taken;
   logic       overflow_wait_counted;
+  logic       overflow_wait_event;
   logic       overflow_release_c1;
   logic       overflow_release_c6;
 
@@ -1044,7 +1081,7 @@ module tracker_slice
 
   always_ff @(posedge clk) begin
     if (reset) overflow_reserved <= '0;
-    else       overflow_reserved <= overflow_reserved + 5'(take_request && req_kind == KIND_WRITE)
+    else       overflow_reserved <= overflow_reserved + 5'(write_taken)
                                     - 5'(overflow_release_c1) - 5'(overflow_release_c6);
   end
 
@@ -1052,7 +1089,6 @@ module tracker_slice
   // the previous cycle and that write decide.
   logic overflow_full;
   logic overflow_last_place;
-  logic write_taken;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1060,8 +1096,8 @@ module tracker_slice
       overflow_last_place <= 1'b0;
       write_taken         <= 1'b0;
     end else begin
-      overflow_full       <= 6'(overflow_count) + 6'(overflow_reserved) >= 6'(OVERFLOW_LINES);
-      overflow_last_place <= 6'(overflow_count) + 6'(overflow_reserved) == 6'(OVERFLOW_LINES - 1);
+      overflow_full       <= 6'(overflow_count) + 6'(overflow_reserved) + 6'(write_taken) >= 6'(OVERFLOW_LINES);
+      overflow_last_place <= 6'(overflow_count) + 6'(overflow_reserved) + 6'(write_taken) == 6'(OVERFLOW_LINES - 1);
       write_taken         <= take_request && req_kind == KIND_WRITE;
     end
   end
@@ -1119,6 +1155,7 @@ module tracker_slice
       .fixed_link_uncorrectable   (link_fixed_uncorrectable),
       .take                       (walk_take[i]),
       .busy                       (walk_busy[i]),
+      .busy_next                  (walk_busy_next[i]),
       .evaluating                 (walk_evaluating[i]),
       .read_address               (walk_address[i]),
       .pushed                     (walk_pushed[i]),
@@ -2308,10 +2345,11 @@ module tracker_slice
   end
 
   // writes taken that have not yet left the entry ready queue, which leaves it one cycle
-  // after the take at C0 as the pool's reservation drops
+  // after the take at C0 as the pool's reservation drops, counted from the cycle after
+  // the take like the overflow reservation
   always_ff @(posedge clk) begin
     if (reset) writes_pending <= '0;
-    else       writes_pending <= writes_pending + 3'(take_request && req_kind == KIND_WRITE) - 3'(entry_pop_late);
+    else       writes_pending <= writes_pending + 3'(write_taken) - 3'(entry_pop_late);
   end
 
   assign entry_supply = 5'(pool_aged) + 5'(pool_reserved) - 5'(pool_stage[1]);
@@ -2322,8 +2360,8 @@ module tracker_slice
       entry_short <= 1'b1;
       entry_last  <= 1'b0;
     end else begin
-      entry_short <= entry_supply < 5'(writes_pending) + 5'd2;
-      entry_last  <= entry_supply == 5'(writes_pending) + 5'd2;
+      entry_short <= entry_supply < 5'(writes_pending) + 5'(write_taken) + 5'd2;
+      entry_last  <= entry_supply == 5'(writes_pending) + 5'(write_taken) + 5'd2;
     end
   end
 
@@ -2756,8 +2794,7 @@ module tracker_slice
       count_ecc_corrected     <= count_ecc_corrected + 32'(corrected_events);
       count_ecc_uncorrectable <= count_ecc_uncorrectable + 32'(uncorrectable_events);
       count_long_probes       <= count_long_probes + 32'(long_probe_event);
-      if (!take_request && req_valid && overflow_pressure && !overflow_wait_counted)
-        count_overflow_waits <= count_overflow_waits + 32'd1;
+      count_overflow_waits    <= count_overflow_waits + 32'(overflow_wait_event);
     end
   end
 
@@ -2765,8 +2802,10 @@ module tracker_slice
     if (reset) begin
       entries_in_use        <= '0;
       overflow_wait_counted <= 1'b0;
+      overflow_wait_event   <= 1'b0;
     end else begin
-      entries_in_use <= entries_in_use + 13'(insert_event) - 13'(free_event);
+      entries_in_use      <= entries_in_use + 13'(insert_event) - 13'(free_event);
+      overflow_wait_event <= !take_request && req_valid && overflow_pressure && !overflow_wait_counted;
       if (take_request)
         overflow_wait_counted <= 1'b0;
       else if (req_valid && overflow_pressure && !overflow_wait_counted)

@@ -31,6 +31,7 @@ module tracker_walk (
   input  logic        take,
 
   output logic        busy,
+  output logic        busy_next,
   output logic        evaluating,
   output logic [11:0] read_address,
   output logic        pushed,
@@ -170,22 +171,30 @@ module tracker_walk (
   assign ecc_corrected     = state == CHECK && !clean_q && !fault_uncorrectable;
   assign ecc_uncorrectable = state == CHECK && !clean_q && fault_uncorrectable;
 
+  // The next state is also an output, so that the issue stage can register the
+  // context state that it needs in the next cycle.
+  state_t state_next;
+
+  always_comb begin
+    state_next = state;
+    unique case (state)
+      IDLE: if (load) state_next = EVAL;
+      EVAL: state_next = CHECK;
+      CHECK: begin
+        if (miss_end || (finish && take)) state_next = IDLE;
+        else if (finish)                  state_next = DONE;
+        else                              state_next = EVAL;
+      end
+      DONE: if (take) state_next = IDLE;
+      default: state_next = IDLE;
+    endcase
+  end
+
+  assign busy_next = state_next != IDLE;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      state <= IDLE;
-    end else begin
-      unique case (state)
-        IDLE: if (load) state <= EVAL;
-        EVAL: state <= CHECK;
-        CHECK: begin
-          if (miss_end || (finish && take)) state <= IDLE;
-          else if (finish)                  state <= DONE;
-          else                              state <= EVAL;
-        end
-        DONE: if (take) state <= IDLE;
-        default: state <= IDLE;
-      endcase
-    end
+    if (reset) state <= IDLE;
+    else       state <= state_next;
   end
 
   // the operation is captured in every idle cycle, so that only the state waits for load

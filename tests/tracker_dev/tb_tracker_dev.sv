@@ -391,7 +391,7 @@ module tb_tracker_dev;
 
   // The slice counts the writes that still need an entry from the ready queue. They
   // are the request at issue, the side queue, the walks and results of writes (operation kind 0, a probe),
-  // and the write at C1.
+  // and the write at C1. The count adds a write a cycle after its take.
   int pending_mismatches = 0;
 
   always @(negedge clk) begin
@@ -404,7 +404,7 @@ module tb_tracker_dev;
         expected += dut.finished_valid[i] && dut.finished_operation[i].kind == 0
                     && dut.finished_operation[i].request.kind == KIND_WRITE;
       end
-      if (int'(dut.writes_pending) != expected) begin
+      if (int'(dut.writes_pending) + int'(dut.write_taken) != expected) begin
         if (pending_mismatches < 5)
           $display("FAIL at cycle %0d: %0d writes counted as pending, %0d in flight", cycle, dut.writes_pending, expected);
         pending_mismatches++;
