@@ -882,9 +882,11 @@ each fix.
      - high
      - A write waits at issue, in the side queue, while a read or flush of its
        line is in a walk context. Reads and flushes are not delayed.
-     - ``make model-pipeline`` (planted fault ``write_passes_own_read``) and
-       ``tests/cases/murphi_write_passes_own_read.txt``. A slice testbench
-       case with injected single-bit errors is not yet built.
+     - ``make model-pipeline`` (planted fault ``write_passes_own_read``),
+       ``tests/cases/murphi_write_passes_own_read.txt`` and ``make
+       tracker-dev-test`` (a write right behind a read of its line whose walk
+       corrects four words, and a check in every cycle that no write enters a
+       walk context beside a read of its line).
    * - 63
      - R of line A was stalled behind W1, and W2 of A waited in the side queue
        for R's walk. W1's acknowledgment woke the line, W2 issued in the cycle
@@ -896,10 +898,12 @@ each fix.
      - The engine starts only once no older operation of its line is in a
        walk context or in the commit stage.
      - ``make model-pipeline`` (planted fault
-       ``engine_ignores_commit_stage``) and
-       ``tests/cases/murphi_engine_ignores_commit_stage.txt``. A slice
-       testbench case with the stall queue holding off the record is not yet
-       built.
+       ``engine_ignores_commit_stage``),
+       ``tests/cases/murphi_engine_ignores_commit_stage.txt`` and ``make
+       tracker-dev-test`` (a read and a write of the line held before the
+       stall queue when the acknowledgment starts the engine). In the slice a
+       write of the line cannot issue while the acknowledgment is in flight,
+       because writers of one bucket never overlap.
    * - 64
      - The specification did not say what a core reset does to the write
        forward queue and to a message held in the crossing writer, whose
@@ -908,6 +912,7 @@ each fix.
      - The core reset empties the write forward queue, port transmit and the
        crossing writer, so the writer never holds a message across it. The
        ordering model does the same.
-     - ``make model`` (runs ``ordering_reset`` and ``decided_not_reloaded``).
-       A ``make tb-resets`` case with a write held at the core reset is not
-       yet built.
+     - ``make model`` (runs ``ordering_reset`` and ``decided_not_reloaded``)
+       and ``make tracker-dev-test`` (a core reset with twenty writes in the
+       slice's write forward queue). Port transmit and the crossing writer
+       clear their state at the core reset, which no test covers yet.

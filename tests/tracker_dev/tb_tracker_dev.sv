@@ -391,7 +391,7 @@ module tb_tracker_dev;
 
   // The slice counts the writes that still need an entry from the ready queue. They
   // are the request at issue, the side queue, the walks and results of writes (operation kind 0, a probe),
-  // and the write at C1. The count adds a write a cycle after its take.
+  // and the write at C1.
   int pending_mismatches = 0;
 
   always @(negedge clk) begin
@@ -466,6 +466,28 @@ module tb_tracker_dev;
       end
       if (int'(dut.side_count) > side_peak) side_peak = int'(dut.side_count);
       if (req_valid && !req_ready && dut.side_count == 3'd4) side_full_refusals++;
+    end
+  end
+
+  // A write never enters a walk context while the other context holds a read or flush
+  // of its line, and every push into the write forward queue is timed.
+  int     write_beside_read = 0;
+  longint write_push_cycle [logic [21:0]];
+
+  always @(negedge clk) begin
+    if (!reset) begin
+      for (int i = 0; i < 2; i++)
+        if (dut.walk_load[i] && dut.issue_operation.kind == 2'd0 && dut.issue_operation.request.kind == KIND_WRITE
+            && dut.walk_busy[1 - i] && dut.walk_operation[1 - i].kind == 2'd0
+            && dut.walk_operation[1 - i].request.kind != KIND_WRITE
+            && dut.walk_operation[1 - i].request.line == dut.issue_operation.request.line) begin
+          if (write_beside_read < 5)
+            $display("FAIL at cycle %0d: write of line %h enters a walk beside a read of its line", cycle,
+                     dut.issue_operation.request.line);
+          write_beside_read++;
+        end
+      if (dut.u_forward_write.push)
+        write_push_cycle[key_of(dut.store_forward_data.requester, dut.store_forward_data.seq)] = cycle;
     end
   end
 
@@ -1134,6 +1156,90 @@ module tb_tracker_dev;
     for (int i = 1; i < 12; i++) check(forward_cycle[keys[i - 1]] < forward_cycle[keys[i]], "releases in arrival order");
   endtask
 
+  // Rules that the pipeline and ordering models found: a write waits while a read or
+  // flush of its line walks, the release engine waits for the stall records of its line
+  // that are still on their way, and a core reset empties the write forward queue.
+  function automatic int chain_next(input int node);
+    return {dut.u_link_table.u_ram.g_slice[2].memory[node], dut.u_link_table.u_ram.g_slice[1].memory[node],
+            dut.u_link_table.u_ram.g_slice[0].memory[node]};
+  endfunction
+
+  task automatic test_model_rules();
+    logic [39:0] line;
+    logic [21:0] read_key;
+    logic [21:0] write_key;
+    logic [21:0] second_key;
+    int          nodes[$];
+    int          limit;
+    int          inserts;
+    $display("test: rules found by the pipeline and ordering models");
+    restart();
+
+    // a write right behind a read of its line, the read's walk correcting four words
+    for (int i = 0; i < 4; i++) queue_request(KIND_WRITE, line_in_bucket(11'd710, 28'h5000 + 28'(i)));
+    drain("four lines of bucket 710");
+    nodes.push_back({dut.u_bucket_table.u_ram.g_slice[1].memory[710][2:0], dut.u_bucket_table.u_ram.g_slice[0].memory[710]});
+    for (int i = 1; i < 3; i++) nodes.push_back(chain_next(nodes[i - 1]));
+    flip_bucket(710, 20);
+    foreach (nodes[i]) flip_link(nodes[i], 20);
+    line = line_in_bucket(11'd710, 28'h5100);
+    queue_request(KIND_READ, line);
+    read_key = last_key;
+    queue_request(KIND_WRITE, line);
+    write_key = last_key;
+    drain("write right behind a read of its line");
+    flip_bucket(710, 20);
+    foreach (nodes[i]) flip_link(nodes[i], 20);
+    $display("  read decided in cycle %0d, the write of its line pushed in cycle %0d", decide_cycle,
+             write_push_cycle.exists(write_key) ? write_push_cycle[write_key] : -1);
+    check(write_beside_read == 0, $sformatf("no write walks beside a read of its line (%0d did)", write_beside_read));
+    check(forward_cycle.exists(read_key) && write_push_cycle.exists(write_key) && decide_cycle < write_push_cycle[write_key],
+          "read decided before the write of its line is pushed");
+
+    // records of the examined line held before the stall queue when the engine starts
+    line = line_in_bucket(11'd711, 28'h5200);
+    queue_request(KIND_WRITE, line);
+    drain("write of line 5200");
+    hold_stall = 1;
+    queue_request(KIND_READ, line);
+    read_key = last_key;
+    queue_request(KIND_WRITE, line);
+    second_key = last_key;
+    limit = 0;
+    while (dut.u_stall.count != 5'd2 && limit < 200) begin
+      @(posedge clk);
+      limit++;
+    end
+    check(limit < 200, "read and write of the line wait in the stall output queue");
+    queue_ack(lines[line].queue[0].tag);
+    wait_cycles(80);
+    check(dut.engine_active && !forward_cycle.exists(read_key),
+          "release engine waits for the records of its line held before the stall queue");
+    hold_stall = 0;
+    drain("release of the held records");
+    check(forward_cycle.exists(read_key) && forward_cycle.exists(second_key) && !dut.engine_active,
+          "held read and write released after the acknowledgment");
+
+    // a core reset empties the write forward queue
+    hold_forward = 1;
+    inserts = int'(count_inserts);
+    for (int i = 0; i < 20; i++) queue_request(KIND_WRITE, line_in_bucket(11'(720 + i), 28'h5300 + 28'(i)));
+    limit = 0;
+    while (int'(count_inserts) - inserts != 20 && limit < 2000) begin
+      @(posedge clk);
+      limit++;
+    end
+    wait_cycles(20);
+    check(fwd_valid && dut.u_forward_write.count == 10'd20, "twenty writes wait in the write forward queue");
+    restart();
+    hold_forward = 0;
+    wait_cycles(100);
+    check(forwards_seen == 0 && !fwd_valid, "core reset empties the write forward queue");
+    queue_request(KIND_WRITE, line_in_bucket(11'd740, 28'h5400));
+    drain("write after the reset");
+    check(forwards_seen == 1 && entries_in_use == 1, "first write after the reset forwarded");
+  endtask
+
   task automatic test_latency_and_rate();
     longint start;
     int      n;
@@ -1401,6 +1507,7 @@ module tb_tracker_dev;
     test_release_engine();
     test_latency_and_rate();
     test_rates();
+    test_model_rules();
     if (!$value$plusargs("operations=%d", operations)) operations = 4000;
     test_random(operations);
 
