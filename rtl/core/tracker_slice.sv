@@ -720,12 +720,13 @@ module tracker_slice
 
   // Fold the checks of each source into one refusal flag at I0. An operation checked
   // in the same cycle counts only if it goes, and a request that stays at I1 in the
-  // side queue's place holds back one of its line that follows it.
+  // side queue's place holds back one of its line that follows it. A retry adds the
+  // registered check of its slot at I1.
   always_ff @(posedge clk) begin
     side_conflict    <= side_conflict_next;
     fresh_refused    <= new_hazard || (new_meets && issue_go) || new_joins
                         || (new_meets_side && held_pending && !held_go);
-    retry_refused    <= side_conflict_next[side_pick] || side_writer_waits || (held_meets && issue_go);
+    retry_refused    <= side_writer_waits || (held_meets && issue_go);
     ack_refused      <= ack_hazard || (ack_meets && issue_go);
     unlink_refused   <= unlink_hazard || (unlink_meets && issue_go);
     reinsert_refused <= reinsert_hazard || (reinsert_meets && issue_go);
@@ -733,7 +734,7 @@ module tracker_slice
 
   // decision at I1
 
-  assign held_refused = held_fresh ? fresh_refused : retry_refused;
+  assign held_refused = held_fresh ? fresh_refused : side_conflict[held_side] || retry_refused;
   assign held_go      = held_pending && !held_refused;
 
   always_comb begin
@@ -808,7 +809,6 @@ module tracker_slice
   logic       take_pressure;
   logic       entry_pressure;
   logic       request_held_back;
-  logic       stall_space;
   logic       side_room;
   logic       choose_retry;
   logic       choose_ack;
@@ -991,11 +991,17 @@ module tracker_slice
   // pick keeps a copy of its entry, whose slot cannot be written while the entry waits.
   logic [SIDE_DEPTH-1:0] side_ready;
   logic [SIDE_DEPTH-1:0] side_first;
+  logic [SIDE_DEPTH-1:0] side_at_check;
+
+  // the slot of the retry at I1, registered at its choice
+  always_ff @(posedge clk) begin
+    if (reset) side_at_check <= '0;
+    else for (int i = 0; i < SIDE_DEPTH; i++) side_at_check[i] <= choose_retry && side_pick == 2'(i);
+  end
 
   always_comb begin
     for (int i = 0; i < SIDE_DEPTH; i++)
-      side_ready[i] = side_valid[i] && !side_conflict[i] && side_behind[i] == '0
-                      && !(held_pending && !held_fresh && held_side == 2'(i));
+      side_ready[i] = side_valid[i] && !side_conflict[i] && side_behind[i] == '0 && !side_at_check[i];
     for (int i = 0; i < SIDE_DEPTH; i++) begin
       side_first[i] = side_ready[i];
       for (int j = 0; j < SIDE_DEPTH; j++)
@@ -1086,23 +1092,28 @@ module tracker_slice
   end
 
   // Places taken or reserved only grow by the write taken in a cycle, so the sum of
-  // the previous cycle and that write decide.
+  // the previous cycle and that write decide. The flags of the pressure on the request
+  // port are registered with that write already in them.
   logic overflow_full;
   logic overflow_last_place;
+  logic take_write;
+  logic stall_space_next;
+
+  assign take_write          = take_request && req_kind == KIND_WRITE;
+  assign overflow_full       = 6'(overflow_count) + 6'(overflow_reserved) + 6'(write_taken) >= 6'(OVERFLOW_LINES);
+  assign overflow_last_place = 6'(overflow_count) + 6'(overflow_reserved) + 6'(write_taken) == 6'(OVERFLOW_LINES - 1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      overflow_full       <= 1'b1;
-      overflow_last_place <= 1'b0;
-      write_taken         <= 1'b0;
+      overflow_pressure <= 1'b1;
+      take_pressure     <= 1'b1;
+      write_taken       <= 1'b0;
     end else begin
-      overflow_full       <= 6'(overflow_count) + 6'(overflow_reserved) + 6'(write_taken) >= 6'(OVERFLOW_LINES);
-      overflow_last_place <= 6'(overflow_count) + 6'(overflow_reserved) + 6'(write_taken) == 6'(OVERFLOW_LINES - 1);
-      write_taken         <= take_request && req_kind == KIND_WRITE;
+      overflow_pressure <= overflow_full || (overflow_last_place && take_write);
+      take_pressure     <= overflow_full || (overflow_last_place && take_write) || !stall_space_next;
+      write_taken       <= take_write;
     end
   end
-
-  assign overflow_pressure = overflow_full || (overflow_last_place && write_taken);
 
 
   // ---------------------------------------------------------------------------
@@ -1310,12 +1321,7 @@ module tracker_slice
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) stall_space <= 1'b0;
-    else       stall_space <= 9'(stall_free_count) >= 9'(stall_probes) + 9'd3;
-  end
-
-  assign take_pressure = overflow_pressure || !stall_space;
+  assign stall_space_next = 9'(stall_free_count) >= 9'(stall_probes) + 9'd3;
 
   logic write_room;
   logic hit_room;
@@ -2355,17 +2361,13 @@ module tracker_slice
   assign entry_supply = 5'(pool_aged) + 5'(pool_reserved) - 5'(pool_stage[1]);
 
   // as for the overflow list, the write taken in the last cycle is not yet counted
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      entry_short <= 1'b1;
-      entry_last  <= 1'b0;
-    end else begin
-      entry_short <= entry_supply < 5'(writes_pending) + 5'(write_taken) + 5'd2;
-      entry_last  <= entry_supply == 5'(writes_pending) + 5'(write_taken) + 5'd2;
-    end
-  end
+  assign entry_short = entry_supply < 5'(writes_pending) + 5'(write_taken) + 5'd2;
+  assign entry_last  = entry_supply == 5'(writes_pending) + 5'(write_taken) + 5'd2;
 
-  assign entry_pressure = entry_short || (entry_last && write_taken);
+  always_ff @(posedge clk) begin
+    if (reset) entry_pressure <= 1'b1;
+    else       entry_pressure <= entry_short || (entry_last && take_write);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -2517,7 +2519,8 @@ module tracker_slice
     else       node_free_old <= node_free_valid && node_clock - node_free_stamp >= 8'(REUSE_DELAY) && !node_free_pop;
   end
 
-  assign node_free_aged       = node_free_valid && node_free_old;
+  // The age flag implies a head, since only the pop below takes one.
+  assign node_free_aged       = node_free_old;
   assign node_refill_done     = node_refill_stage[4];
   assign node_free_pop        = node_free_aged && !node_refill_busy && !init_active
                                 && (node_ready_count < 3'(READY_DEPTH) || !store_link_write);
