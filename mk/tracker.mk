@@ -67,3 +67,20 @@ stall-queue-test: $(TRACKER_BUILD)/stall/tb_stall_queue
 	rm -f $(TRACKER_BUILD)/stall/run.log
 	timeout 300 $< | tee $(TRACKER_BUILD)/stall/run.log
 	@grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(TRACKER_BUILD)/stall/run.log
+
+# Release engine step rate with the real stall queue
+.PHONY: tracker-release-test
+
+TRACKER_RELEASE_SOURCES := $(TRACKER_SOURCES) rtl/core/stall_queue.sv
+
+$(TRACKER_BUILD)/release/tb_tracker_release: $(TRACKER_RELEASE_SOURCES) tests/tracker_dev/tb_tracker_release.sv rtl/core/lint_tracker.vlt
+	@mkdir -p $(@D)
+	@echo "tracker-release-test: build"
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS -O2 --Mdir $(@D) \
+	  rtl/core/lint_tracker.vlt $(TRACKER_RELEASE_SOURCES) tests/tracker_dev/tb_tracker_release.sv \
+	  --top-module tb_tracker_release -o tb_tracker_release > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+tracker-release-test: $(TRACKER_BUILD)/release/tb_tracker_release
+	rm -f $(TRACKER_BUILD)/release/run.log
+	timeout 300 $< | tee $(TRACKER_BUILD)/release/run.log
+	@grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(TRACKER_BUILD)/release/run.log
