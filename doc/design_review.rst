@@ -916,3 +916,65 @@ each fix.
        and ``make tracker-dev-test`` (a core reset with twenty writes in the
        slice's write forward queue). Port transmit and the crossing writer
        clear their state at the core reset, which no test covers yet.
+
+Departures of the tracker slice from the read path
+==================================================
+
+These rows come from the tracker slice as built against the issue rules of the
+read path. Where the rule could not be met, the specification now states what
+the slice does and what it costs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 65
+     - A write in the side queue issued only in a cycle that no new request
+       wanted. With a request offered in every cycle it waited until the side
+       queue filled, and the mixed stream fell 3 % below 30 M lookups a
+       second.
+     - medium
+     - The write goes ahead of a new request while no walk context holds a
+       writer. A new read loses at most one issue cycle, 11 ns, which the
+       latency sum lists.
+     - ``make tracker-dev-test`` (mixed stream, and writers of one bucket in
+       the side queue).
+   * - 66
+     - A read was taken one cycle after an acknowledgment of another line of
+       its bucket. The acknowledgment's line was taken as unknown until its
+       table writes, so the read waited for its walk and its commit stage,
+       against the rule that a read waits only for its own line.
+     - medium
+     - An acknowledgment counts for its own line once its walk has found the
+       node, and from its issue when the node is on the overflow list or the
+       unlink is the release engine's. The read still waits for the walk, 4
+       cycles at one node, which the latency sum and the listed limits give.
+     - ``make tracker-dev-test`` (a read right behind an acknowledgment of
+       another line of its bucket).
+   * - 67
+     - Only one acknowledgment is between issue and C5 at a time and none
+       issues while the release engine examines a line. Deletes take 12.6
+       cycles each instead of the check's 10, and an examination of 128
+       records holds the port's acknowledgments for about 390 cycles.
+     - low
+     - Kept, so that an acknowledgment that finds its node stalled always
+       finds the engine free. The specification gives the rate, which is
+       above the 6 M deletes a second of the requirements. Reads and flushes
+       do not wait.
+     - ``make tracker-dev-test`` (delete and mixed rates), ``make
+       tracker-release-test`` (step rate with the stall queue).
+   * - 68
+     - Lines are compared at issue by a 10-bit fold of their keys. A read
+       whose line folds like that of a write of its bucket in flight waits
+       for that write's table writes, up to about 311 ns behind a write that
+       walks a full bucket, and can miss the 1 us limit.
+     - medium
+     - Open and listed. Full compares cost about 1,300 LUTs on the issue
+       path. The probability is 1/1,024 for each other line of the read's
+       bucket in flight.
+     - Not covered.

@@ -602,12 +602,21 @@ carries 42 M reads and the link port 42 M walk reads and the pool refills,
 about half of each. The acknowledgment check takes 10 cycles an
 acknowledgment, one at a time, which caps deletes at 9 M a second.
 
+Only one acknowledgment is between issue and C5 at a time, and none issues
+while the release engine examines a line, so that an acknowledgment that finds
+its node stalled always finds the engine free. This lowers the delete rate below
+the check's 9 M a second, and an examination holds the acknowledgments of the
+port for about three cycles a record, up to about 390 cycles (4.3 us) for the
+128 records of a stall queue. Reads and flushes wait for neither, so the latency
+sum does not change.
+
 The development testbench measures 2.0 cycles a lookup on short chains,
-6.0 cycles a write to a new line (bound by the node pool's refill), 10.9
-cycles an acknowledgment (the check), and 30.8 M lookups with 6.2 M inserts
-and 6.2 M deletes a second for a mixed stream of five lookups to one write to
-one acknowledgment (``make tracker-dev-test``). The mixed stream is within
-about 4 % of the contexts' limit of 45 M one-word operations a second.
+5.0 cycles a write to a new line (bound by the node pool's refill), 12.6
+cycles an acknowledgment (7.2 M deletes a second), and 30.1 M lookups with
+6.0 M inserts and 6.0 M deletes a second for a mixed stream of five lookups to
+one write to one acknowledgment (``make tracker-dev-test``). The mixed stream
+is within about 7 % of the contexts' limit of 45 M one-word operations a
+second.
 
 The 30 M lookups a second hold only while chains are short. With the table
 full (4,096 lines in 2,048 buckets, a mean chain of 2 and w about 2.14) the
@@ -740,6 +749,25 @@ reused only after 64 cycles. The longest read walk takes 34 cycles (8 words,
 each with a correction), and no walk stalls in the middle, because each context
 owns its cycles of the link read port.
 
+The slice knows the line of an operation at issue except for an
+acknowledgment, whose line comes only from the word that points to its node. A
+read or flush therefore also waits while an acknowledgment of its bucket is in
+its walk context, unless the acknowledged node is on the overflow list. Once the
+walk has found the node, the acknowledgment counts only for its own line, and
+the release engine's unlink counts only for the examined line from its issue.
+The wait is the acknowledgment's context time, 2w + 2 cycles, which is 4 cycles
+when the read's bucket holds one node. Keeping each node's key in its node word
+would remove the wait at a cost of about 7 block RAMs a slice.
+
+Lines of one bucket are compared at issue by a 10-bit fold of their keys (the
+sum modulo 2 of key bits 9 to 0, 19 to 10 and 28 to 20), because full 29-bit
+compares against every operation in flight cost about 1,300 LUTs on the issue
+path. Two lines whose folds match are treated as one line, so an operation can
+wait for an operation of another line of its bucket. For a given operation of
+another line in flight this happens with a probability of 1/1,024, and a read
+then waits up to the other operation's table writes (up to 28 cycles, 311 ns,
+behind a write that walks a full bucket).
+
 Every operation that can write a bucket or link word still waits for the older
 such operations of its bucket to finish their table writes. These are every
 write, because whether it inserts a new line is known only after its walk, every
@@ -762,10 +790,15 @@ line is in a walk context, or while it needs the non-read context and that
 context is held. A later request joins the side queue when its line matches an
 entry, or when it is a writer and its bucket matches a writer there, so the
 requests of one line and the writers of one bucket keep their order. An entry
-issues in a cycle in which no new request issues, once its own condition has
-cleared and no older entry that it matches still waits. The slice stops taking
-requests only while the side queue is full. Acknowledgments come from their own
-queue and wait there. The line and bucket compares are made against the router's
+issues once its own condition has cleared and no older entry that it matches
+still waits, in a cycle in which no new request issues. A write in the side
+queue is the exception and goes ahead of a new request while no walk context
+holds a writer. A write that took only the cycles left by new requests waited
+behind a stream of reads until the side queue filled, and the mixed stream of
+the development testbench lost 3 % of its lookups. A new read or flush loses at
+most that one issue cycle (11 ns), because the write then holds the one context
+that a writer may use. The slice stops taking requests only while the side queue
+is full. Acknowledgments come from their own queue and wait there. The line and bucket compares are made against the router's
 output register a cycle early, so they stay off the issue path.
 
 The release engine holds the examined line, not its bucket, and takes the commit
@@ -920,12 +953,22 @@ while the read waits for fabric credit.
        k = 8, because one context then serves reads more slowly than the link
    * - A SECDED correction in the read's own walk
      - 22 ns more for each corrected word
+   * - A write of the side queue takes the issue cycle that the read wanted
+     - 897 ns. The read loses that one cycle.
+   * - An acknowledgment of the read's bucket is in its walk context
+     - 930 ns when the bucket holds one node, and 2w + 2 cycles more in
+       general
+   * - Another line of the read's bucket with the same 10-bit fold is in
+       flight
+     - up to about 1,200 ns behind a write that walks a full bucket, with a
+       probability of 1/1,024 for each such line
    * - A read that waited for fabric read credit
      - 17 ns after the credit arrives, the column then in progress
 
 The target of 900 ns therefore holds only while the read's bucket holds at most
-one line node and the buckets of the two reads ahead of it at most two. The 1
-us limit holds while the read's bucket holds at most six and those ahead at most
+one line node, no acknowledgment of it walks and no other line of it with the
+same fold is in flight, and the buckets of the two reads ahead of it hold at
+most two. The 1 us limit holds while the read's bucket holds at most six and those ahead at most
 two. With an acknowledgment round trip of 2 us, which is an assumed fabric
 figure, the table holds the writes of about 12 lines a port in normal traffic
 (6 M writes a second x 2 us). A given bucket then holds two of them with a
@@ -1983,9 +2026,14 @@ Listed limits
 * Reads and flushes miss the 1 us limit at load: the path alone is at least
   558.7 ns, and writes ahead in the port's transmit crossing add a second long
   frame (open).
-* A read that meets an older write on its bucket in the slice waits for that
-  write's table writes, up to 44 cycles instead of 18, and the latency sum
-  reaches about 1,170 ns (open).
+* A read or flush waits while an acknowledgment of its bucket is in its walk
+  context, 4 cycles (44 ns) when the bucket holds one node, because the slice
+  learns an acknowledgment's line only from its walk (open).
+* Lines of one bucket are compared at issue by a 10-bit fold of their keys. A
+  read whose line folds like that of another operation of its bucket in flight
+  (a probability of 1/1,024 for each such operation) waits for that operation's
+  table writes, up to about 311 ns behind a write that walks a full bucket, and
+  can then miss the 1 us limit (open).
 * A slice carries the 30 M lookups, 6 M inserts and 6 M deletes a second only
   while the mean walk is at most 1.14 words. With the table full it carries
   about 29 M operations a second, and with every probe walking a full bucket

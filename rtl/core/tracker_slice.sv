@@ -557,9 +557,11 @@ module tracker_slice
   // their walk tells whether they insert a line, acknowledgments and reinsertions. A
   // writer waits for every older writer of its bucket until the cycle after the older
   // one's table writes. A read or flush waits only for an older operation that changes
-  // its own line, and an acknowledgment counts as one on every line of its bucket,
-  // because its line is known only after its walk. A writer likewise waits for an older
-  // read or flush of its line, whose node word write it would otherwise miss.
+  // its own line. An acknowledgment counts as one on every line of its bucket until its
+  // walk has found its node, because only the word that points to the node gives its
+  // line, unless the node is on the overflow list or the engine's unlink names it. A
+  // writer likewise waits for an older read or flush of its line, whose node word write
+  // it would otherwise miss.
   function automatic logic blocks(input logic [10:0] older_bucket, input logic [9:0] older_key,
                                   input logic older_known, input logic older_writer, input logic [10:0] bucket,
                                   input logic [9:0] key, input logic known, input logic writer);
@@ -581,18 +583,21 @@ module tracker_slice
     for (int i = 0; i < 2; i++) begin
       flight_bucket[i]     = walk_operation[i].bucket;
       flight_key[i]        = tag_of(key_of(walk_operation[i].request.line[39:12], walk_operation[i].request.line[0]));
-      flight_known[i]      = walk_operation[i].kind != OP_ACK;
+      flight_known[i]      = walk_operation[i].kind != OP_ACK || walk_operation[i].unlink
+                             || walk_operation[i].overflow_hit;
       flight_writer[i]     = walk_operation[i].writer;
       flight_bucket[i + 2] = finished_operation[i].bucket;
       flight_key[i + 2]    = tag_of(key_of(finished_operation[i].request.line[39:12],
                                            finished_operation[i].request.line[0]));
-      flight_known[i + 2]  = finished_operation[i].kind != OP_ACK;
+      flight_known[i + 2]  = finished_operation[i].kind != OP_ACK || finished_operation[i].overflow_hit
+                             || finished_hit[i];
       flight_writer[i + 2] = finished_operation[i].writer;
     end
     for (int s = 1; s <= 6; s++) begin
       flight_bucket[s + 3] = commit[s].operation.bucket;
       flight_key[s + 3]    = tag_of(key_of(commit[s].operation.request.line[39:12], commit[s].operation.request.line[0]));
-      flight_known[s + 3]  = commit[s].operation.kind != OP_ACK;
+      flight_known[s + 3]  = commit[s].operation.kind != OP_ACK || commit[s].operation.overflow_hit
+                             || commit[s].found;
       flight_writer[s + 3] = commit[s].operation.writer;
     end
     flight_bucket[10] = commit_bucket_late;
@@ -1536,7 +1541,8 @@ module tracker_slice
     commit_bucket_late <= commit[6].operation.bucket;
     commit_writer_late <= commit[6].operation.writer;
     commit_key_late    <= tag_of(key_of(commit[6].operation.request.line[39:12], commit[6].operation.request.line[0]));
-    commit_known_late  <= commit[6].operation.kind != OP_ACK;
+    commit_known_late  <= commit[6].operation.kind != OP_ACK || commit[6].operation.overflow_hit
+                          || commit[6].found;
   end
 
   // C4: corrected node word, and the distance of the acknowledged entry from the

@@ -1220,6 +1220,25 @@ module tb_tracker_dev;
     check(forward_cycle.exists(read_key) && forward_cycle.exists(second_key) && !dut.engine_active,
           "held read and write released after the acknowledgment");
 
+    // a read right behind an acknowledgment of another line of its bucket waits only
+    // for the acknowledgment's walk
+    line = line_in_bucket(11'd712, 28'h5280);
+    queue_request(KIND_WRITE, line);
+    drain("write of line 5280");
+    queue_ack(lines[line].queue[0].tag);
+    limit = 0;
+    while (!dut.ack_hold_pending && limit < 200) begin
+      @(posedge clk);
+      limit++;
+    end
+    queue_request(KIND_READ, line_in_bucket(11'd712, 28'h5281));
+    read_key = last_key;
+    drain("read behind an acknowledgment of its bucket");
+    $display("  read taken behind an acknowledgment of another line of its bucket forwarded after %0d cycles",
+             last_latency);
+    check(limit < 200 && forward_cycle.exists(read_key) && last_latency <= 9,
+          "read waits only for the walk of an acknowledgment of another line");
+
     // a core reset empties the write forward queue
     hold_forward = 1;
     inserts = int'(count_inserts);
