@@ -971,23 +971,27 @@ module tracker_slice
       side_count <= '0;
     end else begin
       side_count <= side_count + 3'(side_enter) - 3'(side_leave);
-      if (side_enter) begin
-        side_valid[side_free_slot]   <= 1'b1;
-        side_request[side_free_slot] <= held_request;
-        side_bucket[side_free_slot]  <= held_bucket;
-        for (int j = 0; j < SIDE_DEPTH; j++) begin
-          side_behind[side_free_slot][j] <= side_valid[j]
-                                            && joins(side_request[j].line, side_request[j].kind, side_bucket[j],
-                                                     held_request.line, held_bucket, held_request.kind == KIND_WRITE);
-          side_older[j][side_free_slot]  <= side_valid[j];
-          side_older[side_free_slot][j]  <= 1'b0;
-        end
-      end
-      if (side_leave) begin
-        side_valid[held_side] <= 1'b0;
-        for (int i = 0; i < SIDE_DEPTH; i++) side_behind[i][held_side] <= 1'b0;
+      if (side_enter) side_valid[side_free_slot] <= 1'b1;
+      if (side_leave) side_valid[held_side] <= 1'b0;
+    end
+  end
+
+  // Fill the lowest free slot in every cycle, so that only the valid flags wait for the
+  // decision at I1. A free slot's fields and order bits are never read.
+  always_ff @(posedge clk) begin
+    if (side_valid != '1) begin
+      side_request[side_free_slot] <= held_request;
+      side_bucket[side_free_slot]  <= held_bucket;
+      for (int j = 0; j < SIDE_DEPTH; j++) begin
+        side_behind[side_free_slot][j] <= side_valid[j]
+                                          && joins(side_request[j].line, side_request[j].kind, side_bucket[j],
+                                                   held_request.line, held_bucket, held_request.kind == KIND_WRITE);
+        side_older[j][side_free_slot]  <= side_valid[j];
+        side_older[side_free_slot][j]  <= 1'b0;
       end
     end
+    if (side_leave)
+      for (int i = 0; i < SIDE_DEPTH; i++) side_behind[i][held_side] <= 1'b0;
   end
 
   // Pick for the next cycle the oldest entry that no older entry holds back and whose
