@@ -63,7 +63,7 @@ Built and tested:
 | Unit | Test | Result |
 |---|---|---|
 | Link endpoint, four instances, with the restart of one end | `make link-test`, lossy and skewed loopback, each side reset alone in mid-traffic | 18,189 checks pass |
-| Tracker slice, two instances | `make tracker-dev-test`, `tracker-pool-test`, `tracker-full-test`, `tracker-limits-test`, `tracker-full-quarantine-test`, `tracker-supersede-test` | 51,891, 94,255, 4, 14,631, 4 and 7,721 checks pass |
+| Tracker slice, two instances | `make tracker-dev-test`, `tracker-pool-test`, `tracker-full-test`, `tracker-limits-test`, `tracker-full-quarantine-test`, `tracker-supersede-test`, `tracker-release-test` | 39,106, 94,255, 4, 14,631, 4, 7,542 and 14 checks pass |
 | Stall queue, two instances | `make stall-queue-test`, and the colliding cases of `make tb-long` | 40 checks pass |
 | Payload retention and resend, two instances | `make retention-test`, `make tb-resend` | 1,880 checks pass, 5 of 5 cases pass |
 | SRAM controller on the real pins, with a checking part model | `make sram-dev-test`, `make sram-load`, and every top-level case | 40 checks pass, 90.9 % of cycles busy with a full queue |
@@ -99,7 +99,6 @@ Met:
   the redesign of the read path has been reviewed before its RTL.
 - Every clock crossing of the synthesized netlist is listed with its
   synchronizer and bound in `doc/clock_reset_plan.rst`.
-- The tracker slice meets 120 MHz alone on four seeds.
 - The testbench covers 94.4 % of the RTL's lines (limit 90 %).
 - The routed delays of every bounded clock crossing are within their bounds
   on seed 1 (`make cdc-routed`), and seed 1 packs into a bitstream.
@@ -281,3 +280,10 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     overflow place, so with 11 or more overflow lines even reads stop until
     the list drains. A reinsertion that has waited 32 cycles takes the next
     issue slot (100 cycles from the acknowledgment at most).
+25. The tracker slice with the issue rules of the read path misses its
+    out-of-context target of 120 MHz on seeds 1 and 3 (116.8 and 119.2 MHz)
+    and meets it on seed 2 (126.0 MHz), as `runs/tracker/record.md` shows. Before the issue
+    rules it met 120 MHz on four seeds. A read also waits for the walk of an
+    acknowledgment of its bucket, and lines are compared at issue by a 10-bit
+    fold, so a read can wait for another line with the same fold (design
+    review rows 66 and 68).

@@ -175,7 +175,88 @@ Info: Max frequency for clock 'clk': 134.39 MHz (PASS at 120.00 MHz)
 
 Seeds 3 and 4 of the current netlist give 132.9 and 130.4 MHz. Seed 5 was not run.
 
-## Static placer## Static placer
+## Issue rules of the read path
+
+The issue rules of the read path (reads past other lines of their bucket, one
+writer context, the side queue) took seed 1 from 121.2 to 112.0 MHz on commit
+e27e207. Its worst path ran from a walk context's state through the ack turn and
+the side queue pick to the request port's ready, and from the take to the held
+request's enable, with 7.1 of its 8.9 ns in routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_walk[0].u_walk.state_TRELLIS_FF_Q.Q
+Info:      logic  0.18  3.83 Source req_ready_LUT4_Z.F
+Info:    routing  1.59  5.42 Net req_ready (66,55) -> (71,39)
+Info:      setup  0.00  8.93 Source held_fresh_TRELLIS_FF_Q.CE
+Info: 1.84 ns logic, 7.09 ns routing
+ERROR: Max frequency for clock 'clk': 112.04 MHz (FAIL at 120.00 MHz)
+```
+
+No register stage was added on the path from the take to the forward, so a read
+on an empty bucket still takes 4 cycles from its take to the read forward queue,
+and the latency sum is unchanged. Each fix registers a decision one cycle
+early from the values that the next cycle will see, and the development test
+gives the same counts and rates before and after each of them except the last:
+
+* The walk contexts export their next state, and the issue stage registers
+  whether the context of the next cycle's parity is idle and whether the other
+  holds a writer. A simulation assertion compares both with the walk state.
+* The held request and its bucket are captured in every cycle without a retry,
+  so the take drives only the pending flag, the turn and the room flags.
+* The overflow and entry reservations add a taken write one cycle later, and
+  the pressure flags on the request port are registered with the write of the
+  current cycle in them, which takes their carry chains off the take.
+* The checks of a new request, an acknowledgment, an unlink and a reinsertion
+  are folded into one refusal flag each at I0, with the decision of the
+  operation at I1 in them, so I1 only chooses between registers.
+* The node pool's age flag implies a head in the free queue, so the queue's
+  pointer compare left the path into the write room flag.
+* The side queue's lowest free slot is filled in every cycle, and only its
+  valid flag waits for the decision at I1. A slot is picked in its first valid
+  cycle on the check of its previous contents, as before, so this moves the
+  pick's timing and the test's counts slightly. The check at I1 is always the
+  slot's own.
+
+| Step | LUT4 | Seed 1 (MHz) | Worst path |
+|---|---|---|---|
+| Commit e27e207 | 12,124 | 112.0 | walk state to the request port's ready and the take |
+| Context state registered, held request captured in every cycle | 12,104 | 101.3 | take into the overflow reservation's carry chain |
+| Reservations count a taken write a cycle later | 12,110 | 110.3 | held request flags into the issue decision and the walk load |
+| Refusal flags folded at I0 | 12,076 | 108.8 | node free queue into the write room flag |
+| Node age flag alone | 12,084 | 108.7 | side queue check through the pick's multiplexer |
+| Retry checked on the pick's copy | 12,385 | 107.3 | taken write through the entry pressure into the take and the ack choice |
+| Pressure flags registered with the take in them | 12,426 | 116.9 | the pick's copy through twelve compares into the retry flag |
+| Retry check of the slot kept at I1 | 12,004 | 119.5 | held request into the side queue pick |
+| Acknowledgment's line known after its walk (5bd35e9) | not recorded | 100.6 | decision at I1 into the enables of the entering side queue slot |
+| Lowest free slot filled in every cycle (1dc5e9d) | 12,007 | 116.8 (seeds 2 and 3: 126.0, 119.2) | reinsertion line through the fold of the operation at I1 into the retry flag |
+
+The last netlist places as 13,581 TRELLIS_COMB and 8,069 TRELLIS_FF with 62
+DP16KD. Seed 2 of commit 1dc5e9d gives 126.0 MHz with no hold violation, its worst
+path from the held acknowledgment's issue flag into the reinsertion's refusal flag
+(5.92 of 7.94 ns routing), and seed 3 gives 119.2 MHz, its worst path from a side
+queue valid flag through the pick into the pick's copy (6.74 of 8.39 ns routing).
+Its worst path on seed 1:
+
+```
+Info:   clk-to-q  0.40  0.40 Source reinsert_line_TRELLIS_FF_Q_36.Q
+Info:      setup  0.00  8.56 Source retry_refused_TRELLIS_FF_Q.DI
+Info: 1.84 ns logic, 6.73 ns routing
+ERROR: Max frequency for clock 'clk': 116.81 MHz (FAIL at 120.00 MHz)
+```
+
+The target of 120 MHz is met on seed 2 and missed on seed 1 by 228 ps and on
+seed 3 by 59 ps, on a few endpoints, all through the issue decision and the side
+queue pick. Seeds of one netlist spread over
+9 MHz here, and small changes of one netlist moved seed 1 between 100.6 and
+119.5 MHz, so a single seed says little about a step. The next candidates are
+the key fold of the operation at I1, which could be registered at its choice
+like its refusal flag, and the enable of the walk load.
+
+Seeds 4 and 5 were not run, and nextpnr ran one seed at a time. Commit e895a94
+adds the mark of the retry's slot to the 119.5 MHz netlist and was not placed
+alone, and commit 5bd35e9 was placed on seed 1 only.
+
+## Static placer
 
 With 4,096-word tables built from 2K×9 blocks two deep, the static placer did not converge
 on most seeds: the block RAM overlap stayed at 32% for more than 15,000 iterations. Cutting
