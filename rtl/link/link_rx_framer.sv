@@ -79,6 +79,8 @@ module link_rx_framer (
   // cycle after, and every later word with its column.
   logic        in_frame, claimed, write_buffer, frame_error, port, final_column;
   logic        at_first, at_second, past_second;   // column is 1, 2, or 3 and later
+  logic        at_third;                           // column 3 of a claimed frame
+  logic [2:0]  header_enable;
   logic [4:0]  column, last_column;
   logic [7:0]  seq, byte2, byte3;
   logic [3:0]  msg_type;
@@ -129,11 +131,21 @@ module link_rx_framer (
     buffer_read_data <= {even_words[buffer_read_addr], odd_words[buffer_read_addr]};
   end
 
-  // Keep each buffer's header words in registers as well
+  // Keep each buffer's header words in registers as well. The word enables come from the
+  // column flags, registered a column ahead, and not from the write address, to keep the
+  // column count's carry chain out of the 192 enables.
+  assign header_enable[0] = claim;
+  assign header_enable[1] = second_pending;
+  assign header_enable[2] = valid && continuing && at_third && !second_pending;
+
   always_ff @(posedge clk or posedge reset) begin
-    if (reset) buffer_header <= '0;
-    else if (write_enable && write_addr[4:0] < 5'(HEADER_WORDS))
-      buffer_header[write_addr[5]][32*write_addr[1:0] +: 32] <= write_data;
+    if (reset) begin
+      buffer_header <= '0;
+    end else begin
+      if (header_enable[0]) buffer_header[write_buffer][31:0]  <= first_word;
+      if (header_enable[1]) buffer_header[write_buffer][63:32] <= second_word;
+      if (header_enable[2]) buffer_header[write_buffer][95:64] <= word;
+    end
   end
 
   always_ff @(posedge clk or posedge reset) begin
@@ -145,6 +157,7 @@ module link_rx_framer (
       at_first       <= 1'b0;
       at_second      <= 1'b0;
       past_second    <= 1'b0;
+      at_third       <= 1'b0;
       frame_error    <= 1'b0;
       port           <= 1'b0;
       column         <= '0;
@@ -194,6 +207,7 @@ module link_rx_framer (
           at_first     <= 1'b0;
           at_second    <= at_first;
           past_second  <= past_second || at_second;
+          at_third     <= at_second && target_free;
           if (final_column) begin
             in_frame <= 1'b0;
             if (claimed) write_buffer <= !write_buffer;
@@ -215,6 +229,7 @@ module link_rx_framer (
             at_first     <= 1'b1;
             at_second    <= 1'b0;
             past_second  <= 1'b0;
+            at_third     <= 1'b0;
           end
         end
       end
