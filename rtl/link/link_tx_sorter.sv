@@ -45,12 +45,35 @@ module link_tx_sorter (
   logic [4:0]  copy_index, copy_last;
   logic        target;
   logic        target_pool;
-  logic        room;
-  logic        queue_of_frame;
+  logic        room, frames_waiting, frames_parity, waiting, copy_end;
+  logic        queue_of_frame, target_next, finished;
+  logic [1:0][4:0] count_next;
+  logic [9:0]  taken_next;
 
   assign queue_of_frame = is_long(read_data[3:0]) || read_data[35];
-  assign room = target ? count[1] < LONG_SLOTS : count[0] < SHORT_SLOTS;
   assign read_addr = base + 9'(copy_index);
+
+  // Decide the next state from flags registered a cycle ahead, so the state loop stays local.
+  // The waiting flag alone sees a new frame a cycle late, which changes the order in which
+  // reads leave, so a change of the count's lowest bit covers that cycle. The count steps at
+  // most once a cycle, because a frame takes three core cycles or more to write.
+  assign finished    = state == COPY && copy_end;
+  assign taken_next  = taken + 10'(finished);
+  assign target_next = state == PEEK && peek_wait == 2'd1 ? queue_of_frame : target;
+
+  assign waiting = frames_waiting || read_frames[0] != frames_parity;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      frames_waiting <= 1'b0;
+      frames_parity  <= 1'b0;
+      room           <= 1'b0;
+    end else begin
+      frames_waiting <= read_frames != taken_next;
+      frames_parity  <= read_frames[0];
+      room           <= target_next ? count_next[1] < LONG_SLOTS : count_next[0] < SHORT_SLOTS;
+    end
+  end
 
   logic            selected, active;
   logic [3:0]      active_slot;
@@ -72,11 +95,13 @@ module link_tx_sorter (
       copy_last   <= '0;
       target      <= 1'b0;
       target_pool <= 1'b0;
+      copy_end    <= 1'b0;
     end else begin
+      copy_end <= 1'b0;
       case (state)
         IDLE: begin
           copy_index <= '0;
-          if (read_frames != taken) begin
+          if (waiting) begin
             state     <= PEEK;
             peek_wait <= '0;
           end
@@ -95,11 +120,13 @@ module link_tx_sorter (
         end
         default: begin
           copy_index <= copy_index + 1'b1;
-          if (copy_index == copy_last) begin
+          copy_end   <= copy_index + 1'b1 == copy_last;
+          if (copy_end) begin
             state      <= IDLE;
             base       <= base + 9'(copy_last) + 1'b1;
             taken      <= taken + 1'b1;
             copy_index <= '0;
+            copy_end   <= 1'b0;
           end
         end
       endcase
@@ -116,7 +143,7 @@ module link_tx_sorter (
       arrive_pool  <= '0;
     end else begin
       arrive_valid[0] <= state == COPY;
-      arrive_last[0]  <= copy_index == copy_last;
+      arrive_last[0]  <= copy_end;
       arrive_addr[0]  <= slot_addr(target, tail[target], copy_index);
       arrive_queue[0] <= target;
       arrive_pool[0]  <= target_pool;
@@ -191,7 +218,7 @@ module link_tx_sorter (
         active_slot <= selected_head;
       end
       for (int q = 0; q < 2; q++) begin
-        count[q] <= count[q] + 5'(filled[q]) - 5'(emptied[q]);
+        count[q] <= count_next[q];
         if (filled[q]) begin
           tail[q] <= (q == 1 && tail[q] == 4'(LONG_SLOTS - 1)) ? '0 : tail[q] + 1'b1;
         end
@@ -204,7 +231,10 @@ module link_tx_sorter (
   end
 
   always_comb begin
-    for (int q = 0; q < 2; q++) queue_nonempty[q] = count[q] != '0;
+    for (int q = 0; q < 2; q++) begin
+      count_next[q]     = count[q] + 5'(filled[q]) - 5'(emptied[q]);
+      queue_nonempty[q] = count[q] != '0;
+    end
   end
 
 endmodule
