@@ -84,8 +84,15 @@ module link_read_crossing (
     else                   unpushed <= unpushed_next;
   end
 
-  assign decided_count = write_count + unpushed;
-  assign decided_next  = decided_count + 7'(read_decide);
+  // Register the decided count from the next values of both counts, so the writer's compare
+  // starts from a flop. It has no reset of its own, to follow the sum through both counts'
+  // resets. An asynchronous reset leaves it high for a cycle at most, which only holds a
+  // message longer.
+  always_ff @(posedge core_clk) begin
+    decided_count <= write_count + 7'(push) + unpushed_next;
+  end
+
+  assign decided_next = decided_count + 7'(read_decide);
 
   // Bring the freed count back, decoded and then registered once more, so that the writer's
   // compare a cycle ahead starts from a register

@@ -110,20 +110,22 @@ module link_tx_writer #(
 
   // Hold each message until every read decided before it is freed from the read crossing. The
   // snapshot is the decided count when the first word arrives, and the flag keeps a message
-  // released once the freed count has reached it. The compare is made a cycle ahead on the next
-  // values of every register it reads, so txq_ready sees only two registers.
+  // released once the freed count has reached it. Both compares are made a cycle ahead from
+  // registers, so txq_ready sees only registers. Until a snapshot is taken, the freed count can
+  // only equal the decided count or trail it, so an equality test decides the first word.
   if (HOLD) begin : read_hold
-    logic       first_word, message_end, snapshot_valid, snapshot_valid_next, reached, flag, flag_next;
-    logic [6:0] snapshot, snapshot_next, compare_next, distance_next;
+    logic       first_word, message_end, snapshot_valid, snapshot_valid_next, reached, quiet, passed;
+    logic       flag, flag_next;
+    logic [6:0] snapshot, snapshot_next, distance_next;
 
     assign first_word          = txq_valid && state == COPY && index == '0;
     assign message_end         = take && txq_last;
     assign snapshot_valid_next = !domain_reset && !message_end && (snapshot_valid || first_word);
     assign snapshot_next       = snapshot_valid ? snapshot : decided_count;
-    assign compare_next        = snapshot_valid_next ? snapshot_next : decided_next;
-    assign flag_next           = !domain_reset && !message_end && (flag || (reached && (snapshot_valid || first_word)));
-    assign distance_next       = freed_next - compare_next;
-    assign released            = flag || reached;
+    assign passed              = snapshot_valid ? reached : quiet;
+    assign flag_next           = !domain_reset && !message_end && (flag || (passed && (snapshot_valid || first_word)));
+    assign distance_next       = freed_next - snapshot_next;
+    assign released            = flag || passed;
 
     always_ff @(posedge clk or posedge reset) begin
       if (reset) begin
@@ -131,11 +133,13 @@ module link_tx_writer #(
         snapshot       <= '0;
         flag           <= 1'b0;
         reached        <= 1'b1;
+        quiet          <= 1'b1;
       end else begin
         snapshot_valid <= snapshot_valid_next;
         snapshot       <= snapshot_next;
         flag           <= flag_next;
         reached        <= distance_next < 7'd64;
+        quiet          <= freed_next == decided_next;
       end
     end
   end else begin : no_hold

@@ -161,6 +161,9 @@ module read_crossing_tb;
   int       read_stall;
   int       word_index;
   message_t current;
+  int       crossing_ids [$];
+  int       decided_at_arrival;
+  int       hold_faults, first_words_taken;
 
   task automatic drop(input int id);
     int index [$];
@@ -198,7 +201,7 @@ module read_crossing_tb;
       // and then a long stall, which lets the writes catch up with the reads decided before them
       taken = read_valid && read_ready;
       if (taken) begin
-        void'(forward_ids.pop_front());
+        crossing_ids.push_back(forward_ids.pop_front());
         void'(forward_queue.pop_front());
       end
       if (read_stall > 0) read_stall--;
@@ -211,6 +214,18 @@ module read_crossing_tb;
       end
 
       // Writer side: one message word a cycle with random gaps, never before its due cycle
+      if (txq_valid && txq_ready && word_index == 0) begin
+        // Check that every read decided before the first word arrived is freed, or was dropped
+        first_words_taken++;
+        if ((forward_ids.size() != 0 && forward_ids[0] <= decided_at_arrival) ||
+            (crossing_ids.size() != 0 && crossing_ids[0] <= decided_at_arrival)) begin
+          hold_faults++;
+          if (hold_faults < 5)
+            $display("%0t ps FAIL: message %0d passes the writer before read %0d, decided before its first word",
+                     $time, holding_id, forward_ids.size() != 0 && forward_ids[0] <= decided_at_arrival ?
+                     forward_ids[0] : crossing_ids[0]);
+        end
+      end
       if (txq_valid && txq_ready) begin
         if (word_index == current.length - 1) begin
           txq_valid <= 1'b0;
@@ -234,6 +249,9 @@ module read_crossing_tb;
         txq_last   <= 1'b0;
         txq_class  <= current.kind == WRITE ? CLASS_WRITE : CLASS_RELEASED;
         txq_valid  <= 1'b1;
+        // Note the reads decided so far, because a pulse given at this edge shares its cycle
+        // with the first word
+        decided_at_arrival = decided;
       end
 
       // Decide
@@ -480,6 +498,7 @@ module read_crossing_tb;
   end
 
   always @(posedge tx_clk) begin
+    if (!tx_reset && dut.fabric_reads.read_crossing.frame_done) void'(crossing_ids.pop_front());
     if (!tx_reset && dut.fabric_reads.read_crossing.freed_gray != last_freed_gray) begin
       if (ones(dut.fabric_reads.read_crossing.freed_gray ^ last_freed_gray) != 1) gray_faults++;
     end
@@ -600,6 +619,9 @@ module read_crossing_tb;
     check(reloads == 4 && reload_faults == 0, $sformatf("the decided count is reloaded after each core reset (%0d of %0d wrong)",
                                                         reload_faults, reloads));
     check(reads_in_hold > 0, $sformatf("%0d reads were decided while the endpoint held its core reset", reads_in_hold));
+    check(hold_faults == 0 && first_words_taken > 100,
+          $sformatf("no message passed the writer before a read decided ahead of its first word (%0d of %0d did)",
+                    hold_faults, first_words_taken));
     check(held_cycles > 100, $sformatf("the hold stopped messages for %0d cycles", held_cycles));
 
     $display("%0d passed, %0d failed", passed, failed);
