@@ -1380,7 +1380,7 @@ above. The six header lanes alone take 150 DPR16X4 of 6 LUT sites each, 900
 LUTs.
 
 The receive side is built. Synthesized alone (``synth_ecp5 -nowidelut`` as in
-``make ooc-link``, tree of 6fe0802), a requester link endpoint uses 4,591 LUT4,
+``make ooc-link``, tree of 1295026), a requester link endpoint uses 4,591 LUT4,
 163 DPR16X4, 5,368 flip-flops and 8 EBR, against 4,284, 49, 4,831 and 9 on
 fed09d2. A fabric link endpoint uses 4,167 LUT4, 72 DPR16X4, 4,255 flip-flops
 and 8 EBR, against 4,063, 40, 4,121 and 10.

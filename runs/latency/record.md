@@ -86,9 +86,9 @@ it while writes of other lines leave the write forward queue. Without the
 define, as on the present RTL, every message comes from `fwd_*` and
 `fwd_released` tells a released read from a new one.
 
-## Run on commit 9ac3323
+## Run on the RTL of fed09d2
 
-`make tb-latency` on commit 9ac3323 (the present RTL, without the read path)
+`make tb-latency` with the cases of commit ad7f779 on the RTL of fed09d2 (without the read path)
 ends with `tb: 1 passed, 10 failed`, as expected until the read path lands. It
 took about 25 minutes in Verilator 5.046. Every case passed every other check
 of the testbench: the model comparison, link protocol, counters, clean
@@ -160,8 +160,8 @@ limit, the rate floors and the coverage checks fail in the real runs above,
 and `nothing_ahead` shows that the limit check can pass.
 
 The rd_* branch of the order check was compiled with `SLICE_READ_FORWARD`
-against a tree whose slice has the read forward output (its commit 242399f
-with these testbench files). That tree has no read crossing yet, so its reads
+against a tree whose slice has the read forward output (the slice of commit
+6f74703 with these testbench files). That tree has no read crossing yet, so its reads
 never leave, and the branch has not been run with reads reaching the pins. A
 standalone run of the monitor with hand-made events (not committed) flagged a
 read decided before a write of its line and popped after it that left after

@@ -103,7 +103,7 @@ CORE_STATUS, core ready and the core interrupt sources), `receive_monitor` and `
 link interrupt sources) and `reset_controller` on `ref_clk`. Counter increments and the snapshot copy enable are now
 registers of their own.
 
-`make ooc-mgmt` times `mgmt_port` with the core monitor and the reset controller. On commit de60296:
+`make ooc-mgmt` times `mgmt_port` with the core monitor and the reset controller. On commit 3af2417:
 
 | Figure | Value |
 |---|---|
@@ -116,7 +116,7 @@ registers of their own.
 | Fmax `ref_clk` | 255.2 MHz (target 33.3 MHz) |
 
 With 10 fewer core counters (commit 6857662) the run gave 107.5, 348.3 and 273.6 MHz and 3,368 LUTs. The whole
-design grew from 60,558 (be6e143) to 65,072 TRELLIS_COMB in `make pack` (commit 32cbd3f), mostly because the link counters
+design grew from 60,558 (be6e143) to 65,072 TRELLIS_COMB in `make pack` (commit 7a2797d), mostly because the link counters
 that nothing read before were removed by synthesis and are now kept.
 
 `make mgmt-dev-test` now drives the real monitors and the reset controller from model counters. Each model counter

@@ -51,8 +51,8 @@ In the design the longest read walk is 34 cycles against 64.
 ## Runs
 
 Figures from rumur v2025.02.02, one verifier thread, on a machine shared with
-other jobs (`make -j2 model` on the tree of 2b65227, whose pipeline model is
-that of d8972a3).
+other jobs (`make -j2 model` on the tree of 46ee53f, whose pipeline model is
+that of bd6c2c8).
 
 | Run | Size | States | Rules fired | Seconds |
 |---|---|---|---|---|

@@ -377,7 +377,7 @@ generation wrap, which needs four requests. The generations now restart at the
 reset, so the first allocation of an entry repeats its last tag, and
 `epoch_unchecked` is found at three requests.
 
-`make -j2 model` on the tree of 2b65227 passed in 20 min 48 s of wall time, the
+`make -j2 model` on the tree of 46ee53f passed in 20 min 48 s of wall time, the
 longest run (ordering) taking 111 s. The new planted faults, and the two older
 ones whose message changed, each found:
 

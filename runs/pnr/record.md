@@ -445,7 +445,7 @@ pick into the first pipeline stage and the far-end check into the replay
 timer, about 5 ns each. The fourth and later runs above include these
 changes.
 
-Synthesis cannot win back the room. On 6c694d6, `synth_ecp5` with wide LUT
+Synthesis cannot win back the room. On 4af61dc, `synth_ecp5` with wide LUT
 multiplexers packs into 69,103 TRELLIS_COMB against 68,850 with
 `-nowidelut`, and `-abc9` is already the default mapping. The logic that was
 added must shrink, the management counters first.
@@ -653,7 +653,7 @@ between units. The requester endpoint's receive side misses even 150 MHz alone.
 
 ### Change made
 
-Commit 6c694d6 holds each slice's freed write in a register at the frontier.
+Commit 4af61dc holds each slice's freed write in a register at the frontier.
 Before, the slice's done queue offered its head through a LUT RAM read, the
 frontier chose between the two slices, read its frontier RAM and returned the
 ready, and the slice popped in the same cycle, so the path crossed the die
@@ -670,7 +670,7 @@ copiers' flags out of the slot choice, was tried and not kept. Its testbench
 clears the flag of a slot that was never freed and expects the next write to
 wait, and the copy, one cycle late, let the write through.
 
-Synthesis cannot win back the room. On 6c694d6, `synth_ecp5` with wide LUT
+Synthesis cannot win back the room. On 4af61dc, `synth_ecp5` with wide LUT
 multiplexers packs into 69,103 TRELLIS_COMB against 68,850 with
 `-nowidelut`, and `-abc9` is already the default mapping. The logic that was
 added must shrink, the management counters first.

@@ -20,7 +20,7 @@ restart at the pool sizes as the reset starts.
 receiver pair on random clocks, with resets of either side, of both, and a
 write made while the destination is in reset:
 
-| Run (commit 96e078d) | Result |
+| Run (commit 6aede37) | Result |
 |---|---|
 | `make crossing-reset-test`, 6 seeds | 11,884 checks pass, under 10 s |
 | `make crossing-reset-planted`, destination answers in reset | caught, 128 to 167 checks fail |
@@ -33,7 +33,7 @@ core's flag has crossed back, and lands 9 core cycles after the reset, so
 was already on its way when the reset began is still answered in the first
 cycle, which the unit test checks at every reset.
 
-`make synth` and `make cdc` on commit 6e9080c list 733 of 733 crossings.
+`make synth` and `make cdc` on commit 03a169a list 733 of 733 crossings.
 The flag synchronizers needed two new rows, and without them the check
 reports 7 unlisted crossings. Synthesis gives 55,612 LUT4, 5,238 CCU2C,
 49,561 flip-flops and 195 DP16KD.
@@ -41,7 +41,7 @@ reports 7 unlisted crossings. Synthesis gives 55,612 LUT4, 5,238 CCU2C,
 ## Top-level cases
 
 Each case of `tests/cases/tb_resets.txt`, `tb_short.txt` and `tb_resend.txt`
-was run with the binary of `make tb` on commit 76c0758, four at a time. The
+was run with the binary of `make tb` on commit e28fc5c, four at a time. The
 assertions that no port moves a transfer or handshake while its domain is in
 reset held in every run.
 
@@ -81,9 +81,9 @@ cycle after that copy ends. Before the integrated tree moved the check there,
 every core case failed it with nothing offered. The fabric links' receive
 queues are flushed by the reset, so no frame waits there.
 
-On commit 96e078d, before the last integration, `no_collide core 12` stopped
+On commit 6aede37, before the last integration, `no_collide core 12` stopped
 with 10 writes of fabric port 1 never forwarded and 7 fences never completed,
-while the tree without these changes passed it. It passes on 76c0758, after
+while the tree without these changes passed it. It passes on e28fc5c, after
 the integrated tree changed the read crossing's decided count at a core
 reset. The cause was not found.
 

@@ -228,7 +228,7 @@ eight pins each, kept apart in synthesis.
 
 `make sram-dev-test` passed its 40 checks on the four boards, and `make sram-load` passed its 6 checks with 90.9 % of
 the cycles busy with a full queue, as before the change.
-`make ooc-sram` on commit 76e65a2:
+`make ooc-sram` on the SRAM controller of commit 7a2797d:
 
 | LUTs | FFs | Distributed RAM | EBR |
 |---|---|---|---|

@@ -227,11 +227,11 @@ gives the same counts and rates before and after each of them except the last:
 | Retry checked on the pick's copy | 12,385 | 107.3 | taken write through the entry pressure into the take and the ack choice |
 | Pressure flags registered with the take in them | 12,426 | 116.9 | the pick's copy through twelve compares into the retry flag |
 | Retry check of the slot kept at I1 | 12,004 | 119.5 | held request into the side queue pick |
-| Acknowledgment's line known after its walk (5bd35e9) | not recorded | 100.6 | decision at I1 into the enables of the entering side queue slot |
-| Lowest free slot filled in every cycle (1dc5e9d) | 12,007 | 116.8 (seeds 2 and 3: 126.0, 119.2) | reinsertion line through the fold of the operation at I1 into the retry flag |
+| Acknowledgment's line known after its walk (948bfb4) | not recorded | 100.6 | decision at I1 into the enables of the entering side queue slot |
+| Lowest free slot filled in every cycle (595cde0) | 12,007 | 116.8 (seeds 2 and 3: 126.0, 119.2) | reinsertion line through the fold of the operation at I1 into the retry flag |
 
 The last netlist places as 13,581 TRELLIS_COMB and 8,069 TRELLIS_FF with 62
-DP16KD. Seed 2 of commit 1dc5e9d gives 126.0 MHz with no hold violation, its worst
+DP16KD. Seed 2 of commit 595cde0 gives 126.0 MHz with no hold violation, its worst
 path from the held acknowledgment's issue flag into the reinsertion's refusal flag
 (5.92 of 7.94 ns routing), and seed 3 gives 119.2 MHz, its worst path from a side
 queue valid flag through the pick into the pick's copy (6.74 of 8.39 ns routing).
@@ -252,9 +252,9 @@ queue pick. Seeds of one netlist spread over
 the key fold of the operation at I1, which could be registered at its choice
 like its refusal flag, and the enable of the walk load.
 
-Seeds 4 and 5 were not run, and nextpnr ran one seed at a time. Commit e895a94
+Seeds 4 and 5 were not run, and nextpnr ran one seed at a time. Commit 7a404df
 adds the mark of the retry's slot to the 119.5 MHz netlist and was not placed
-alone, and commit 5bd35e9 was placed on seed 1 only.
+alone, and commit 948bfb4 was placed on seed 1 only.
 
 ## Static placer
 
