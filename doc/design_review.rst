@@ -48,7 +48,7 @@ Architecture
      - ``make model`` (ordering model, where a release reads nothing back) and
        ``make tb-long`` (``stall`` and ``short`` cases, released writes sent
        from the stall queue's payload slots and checked against the model).
-       The SRAM load figure is not covered, because retention is not built.
+       No test measures the SRAM load of W W W R on one line.
    * - 3
      - If released requests were probed again, a released read stalled behind
        the write released with it. If not, a new write that probed between
@@ -80,10 +80,12 @@ Architecture
      - Per-port credit pools and queues, one transmit crossing per port in
        slice order, three transmit queues in strict priority, and read credits
        that allow at most one new read ahead.
-     - ``make tb-latency`` (``read_rate``: both requester links read one
-       port, which carries 2.373 M reads a second, every read within
-       644.6 ns on the tree of be6e143). Released polling reads are not covered, because the stall
-       queue is not built.
+     - ``make tb-latency`` on b5701e3 (``read_rate``: both requester links
+       read one port at 2.7 M READ_RESP a second together, every read within
+       522.3 ns) and on 6f0e15c (``polling_burst``: at least 8 reads of one
+       hot line parked together, and every read that hits no outstanding
+       write within 713.4 ns). No case releases 32 polling reads at once,
+       because pool 7 allows 12 a link.
    * - 6
      - Twelve outstanding writes to one hot line make a 37-cycle probe for
        every other line of its bucket, and after a retrain a chain can hold
@@ -99,12 +101,13 @@ Architecture
      - high
      - Pool 7 of 8 outstanding reads a requester link, matched to its response
        buffer, and acknowledgments in their own receive queue.
-     - ``make tb-latency`` (``response_converge``: requester link 0 reads both
-       ports and writes, 1.57 M READ_RESP a second, mean round trip 1,910 ns
-       against 2,667 ns, every WRITE_ACK in its slice within 297 ns against
-       350 ns). The read credits keep a requester link at about 1.5 M
-       responses a second, so the 6 M of the failing case cannot be offered
-       at the pins.
+     - ``make tb-latency`` on 6f0e15c (``response_converge``: requester link
+       0 reads both ports at 2.713 M READ_RESP a second against 2.7 M, and
+       link 1's reads stay within 465.3 ns meanwhile). Pool 7 keeps a
+       requester link at about 2.7 M responses a second, so the 6 M of the
+       failing case cannot be offered at the pins. The case has no writes,
+       and the acknowledgments' way to their slice is reported but not
+       checked.
    * - 8
      - The clock plan needed eight CLKDIVF, and the device has two a side.
      - high
@@ -418,7 +421,7 @@ Review of the read path
 
 These rows come from a review of the read path that the specification
 describes under Latency of a read or flush, Read credits and read throughput,
-and Responses, before that path is built. Low marks a fault in a check, a
+and Responses, before that path was built. Low marks a fault in a check, a
 document or a stated figure that changes no behaviour of the bridge.
 
 .. list-table::
@@ -442,9 +445,11 @@ document or a stated figure that changes no behaviour of the bridge.
        bits a cycle into a 72-bit queue (8 cycles), so a short frame behind
        it never waits. Requests with an old epoch mark are dropped with their
        payload.
-     - Link unit test (``make link-test``) with a retrain and a lost clock in
-       the middle of a copy, and a ``make tb-resets`` case with a core reset
-       during a copy. Not yet built.
+     - ``make link-test`` on b5701e3, 402,154 checks pass, with a retrain and
+       a lost clock in the middle of a copy. ``make core-dev-test`` (7 units
+       pass) drops requests with an old epoch mark and makes the copier skip
+       dropped writes. ``make tb-resets`` passes 14 of 14 with core resets in
+       mid-traffic, but no case aims a core reset at a copy in progress.
    * - 28
      - The count of reads pushed lived in the slice and the freed count in the
        read crossing. A core reset cleared one and not the other, so the
@@ -457,8 +462,14 @@ document or a stated figure that changes no behaviour of the bridge.
        flag are cleared.
      - Ordering model (``make model``) with both crossings, the counts and a
        core reset, with the planted faults ``writer_not_holding``,
-       ``freed_at_push`` and ``decided_not_reloaded``. The pin assertion of
-       the order between the crossings is not yet built.
+       ``freed_at_push`` and ``decided_not_reloaded``, all found. On
+       b5701e3 ``make read-crossing-test`` passes 91,585 checks on 4 seeds,
+       with core resets and an assertion that no message leaves before every
+       read decided before its first word. The order monitor of the
+       testbench checks the order between the crossings at the fabric pins
+       in ``make tb`` (4 of 4), ``make tb-resend`` (5 of 5), ``make
+       tb-resets`` (14 of 14) and ``make tb-long`` (14 of 14 and seeds 31 to
+       35), all passing.
    * - 29
      - After a core reset the read forward queue filled. A read of line L that
        had found no node could not be pushed, a write of L behind it was
@@ -468,8 +479,11 @@ document or a stated figure that changes no behaviour of the bridge.
      - A read is counted when its walk decides, before it is pushed.
      - Ordering model, planted fault ``decided_at_crossing`` (a read counted
        only when it leaves the read forward queue). The model decides a read
-       only when the queue has room, so a full queue itself is not covered.
-       The pin assertion is not yet built.
+       only when the queue has room. ``make read-crossing-test`` (91,585
+       checks on b5701e3) and the order monitor at the fabric pins in every
+       ``make tb``, ``make tb-resend``, ``make tb-resets`` and ``make
+       tb-long`` case pass. No test fills the read forward queue after a
+       core reset, so a full queue itself is not covered.
    * - 30
      - The received counts of pools 3 and 4 were not in the retrain's list of
        surviving state, so a retrain could stop a link's reads for ever. After
@@ -480,10 +494,12 @@ document or a stated figure that changes no behaviour of the bridge.
      - The received counts survive receive and transmit resets with the last
        committed sequence. They restart at the core reset, and afterwards only
        frames with the current epoch mark (H[5:4]) count.
-     - Link unit test with a retrain while reads are in flight, and a
-       ``make tb-resets`` case with a core reset while reads are in flight,
-       checking that no pool ever has more than two credits unreceived. Not
-       yet built.
+     - ``make link-test`` (402,154 checks on b5701e3) checks the rate grants
+       and their 2 + t/333 ns bound and compares the received counts of
+       pools 3 and 4 with the reads published. ``make tb-resets`` passes 14
+       of 14 with core resets in mid-traffic. No recorded test checks that no
+       pool has more than two credits unreceived across a retrain or a core
+       reset with reads in flight.
    * - 31
      - The control column limit applied to frames waiting for credit. A
        response waiting for the host's pool 0 and a read waiting for pool 7
@@ -493,7 +509,9 @@ document or a stated figure that changes no behaviour of the bridge.
      - The limit applies only while the head frame has its credit and room in
        the replay buffer, and only to the bridge's transmitters. Hosts and the
        fabric keep the interface rule.
-     - Link unit test with both ends waiting for credit. Not yet built.
+     - ``make link-test`` (402,154 checks on b5701e3) with the control
+       column limits, with and without a read waiting. No case makes both
+       ends wait for credit at once.
    * - 32
      - The fabric withheld write credit, link 1's payload slots filled, and 7
        reads of link 1 gathered behind a write in its port queue. When the
@@ -502,8 +520,11 @@ document or a stated figure that changes no behaviour of the bridge.
      - high
      - A pacer in the port router gives each link two tokens and one more
        every 322 ns, so at most two reads of the other link are ahead.
-     - ``make tb-latency`` case with a port queue blocked and then freed, the
-       other link's reads timed. Not yet built.
+     - ``make tb-latency`` on b5701e3 (``payload_slots_held``: fabric link 0
+       withholds write credit for 100 us while link 1 writes port 0, and
+       the reads of link 0 after the hold are timed, every read within
+       761.5 ns). ``make core-dev-test`` checks the pacer, two reads and then
+       one every 29 cycles.
    * - 33
      - Twelve parked reads of line L were examined for 400 ns. A read of L
        waited at issue, and a read of another line behind it waited too, for
@@ -513,9 +534,14 @@ document or a stated figure that changes no behaviour of the bridge.
        in order with the other requests of its line, and the requests behind it
        issue.
      - Pipeline model (``make model-pipeline``) with the side queue, planted
-       faults ``side_queue_not_joined`` and ``engine_line_not_held``. The
-       ``make tb-latency`` polling case with a read of another line behind a
-       read of the examined line is not yet built.
+       faults ``side_queue_not_joined`` and ``engine_line_not_held``. ``make
+       tracker-dev-test`` (39,106 checks on b5701e3) with reads past other
+       lines of the bucket and the side queue. ``make tb-latency``
+       (``polling_burst`` on 6f0e15c: at least 8 reads of the hot line wait
+       together, and every read that hits no outstanding write is within
+       713.4 ns). No pin case
+       places a read of another line of the bucket right behind a read of
+       the examined line.
    * - 34
      - Under the relaxed issue rule, the release engine's unlink of node A and
        an insert of a new line into A's bucket overlapped. The bucket ended
@@ -538,9 +564,10 @@ document or a stated figure that changes no behaviour of the bridge.
      - A write that waits for the context moves into the side queue, and the
        read issues.
      - Pipeline model, planted fault ``two_writer_contexts`` (a read waits
-       longer than a read walk). The tracker unit test (``make
-       tracker-dev-test``) timing a read behind a write that waits for the
-       context is not yet built.
+       longer than a read walk). ``make tracker-dev-test`` (39,106 checks on
+       b5701e3) checks the side queue and the order of writers. It does not
+       time a read behind a write that waits for the context while an
+       acknowledgment walks a full bucket.
    * - 36
      - The release engine waited for an empty stall output queue while the
        commit stage kept running. With every write of both links stalling, the
@@ -551,8 +578,10 @@ document or a stated figure that changes no behaviour of the bridge.
        side queue.
      - Pipeline model, planted fault ``engine_without_snapshot``, with its
        check that the slice moves within 32 cycles while the hosts and the
-       fabric wait. Other lines stalling in every cycle are beyond its four
-       requests, and the tracker unit test is not yet built.
+       fabric wait. ``make tracker-release-test`` on b5701e3 (14 checks
+       pass) runs the release engine with the real stall queue at 3.00
+       cycles a record. No test stalls other lines in every cycle while the
+       engine examines a line.
    * - 37
      - The write forward queue had no stated depth. With port transmit stopped
        by an SRAM reset, a 16-entry queue filled after 2.7 us, a write held the
@@ -561,9 +590,11 @@ document or a stated figure that changes no behaviour of the bridge.
      - low
      - The queue holds 512 entries in 3 EBR a slice, more than the 216 that can
        be in it, so a write never waits at the slice's output.
-     - Tracker unit test with port transmit stopped, counting the writes taken
-       before reads stop, and the SRAM reset case of ``make tb-resets``. Not
-       yet built.
+     - ``make tb-resets`` (14 of 14 on b5701e3), which includes an SRAM
+       reset longer than the resend timeout. ``make tracker-dev-test``
+       resets the core with twenty writes in the write forward queue (row
+       64). No test stops port transmit and counts the writes taken before
+       reads stop.
    * - 38
      - A released read of L waited in the write crossing behind writes of other
        lines, and a new read of L left first. The data was right, but the pin
@@ -572,8 +603,11 @@ document or a stated figure that changes no behaviour of the bridge.
      - The assertion covers new reads and flushes, and checks a released one
        only against the writes of its line. The order between a released and a
        later new read of one line is free.
-     - Pin assertion of the order between the crossings, with a directed case
-       of this kind. Not yet built.
+     - The order monitor at the fabric pins, which checks a released read
+       or flush only against the writes of its line, in every ``make tb``,
+       ``make tb-resend``, ``make tb-resets`` and ``make tb-long`` case on
+       b5701e3, all passing. No directed case makes a new read of a line
+       leave ahead of a released read of that line.
    * - 39
      - The interface document still gave the earlier pools, the earlier control
        column rule and the earlier ordering rows, and other sections of the
@@ -581,7 +615,9 @@ document or a stated figure that changes no behaviour of the bridge.
      - low
      - The specification marks the read path as not built and lists every
        section and interface row that changes with it.
-     - No test. The changes are made when the read path is built.
+     - No test. The specification now states that the RTL follows the read
+       path. The sections and interface rows that it lists under Other
+       sections and the interface document still give the earlier figures.
    * - 40
      - The requester endpoint's LUT figure (+1,000) was low, since its six
        header lanes alone take 900 LUTs, and the EBR left after retention and
@@ -589,15 +625,20 @@ document or a stated figure that changes no behaviour of the bridge.
      - low
      - The figures are derived from the widths (+4,180 LUTs, +8 EBR, about 5
        EBR left) and marked as estimates.
-     - Synthesis of the whole design in CI. Not yet built.
+     - ``make synth`` on 1295026, which adds the read path and the
+       management registers: 59,014 LUTs estimated and 195 of 208 EBR, the
+       13 free that the estimate gives. ``make synth`` runs in CI, but the
+       LUTs of the read path are not separated there from those of the
+       management registers.
    * - 41
      - The header lanes, read crossings, freed counts, received counts and the
        epoch value cross clock domains, and none was in the crossing list.
      - low
      - Each is listed with its synchronizer and routed-delay bound, and the
        freed count is 7 bits wide.
-     - ``make cdc`` and ``make cdc-routed`` with the new entries. Not yet
-       built.
+     - ``make cdc`` on 03a169a lists 733 of 733 crossings, among them the
+       header lanes, the read crossings and the received counts. No ``make
+       cdc-routed`` run with the read path is recorded.
    * - 42
      - The limit was timed from the last symbol in to the first symbol out
        without saying so. Timed to the last symbol out the worst case is
@@ -605,7 +646,10 @@ document or a stated figure that changes no behaviour of the bridge.
      - low
      - The specification states the reading as that of a store-and-forward
        device (RFC 1242, section 3.8) and gives the other two figures.
-     - ``make tb-latency``, whose stamps follow that reading. Not yet built.
+     - ``make tb-latency``, whose stamps follow that reading. The worst read
+       or flush that hits no outstanding write took 895.2 ns
+       (``bucket_neighbour``) on b5701e3. The other two readings are not
+       measured.
    * - 43
      - Figures of the sum and the loops were taken without derivation: means
        used as worst cases, stages left out of the header lane and crossing
@@ -616,8 +660,14 @@ document or a stated figure that changes no behaviour of the bridge.
        becomes 403 ns and the sum 886 ns, the target holds only while the
        read's bucket has one node, and the read rate with the testbench host
        is 2.76 M a second.
-     - ``make tb-latency`` step times once the read path is built. Not yet
-       built.
+     - ``make tb-latency`` on b5701e3: 397.7 ns with nothing ahead
+       (``nothing_ahead``) against the 420 ns of that case, 895.2 ns in
+       ``bucket_neighbour`` (two nodes) against 908 ns at k = 2, and 2.7 M
+       reads a second of both links together (``read_rate``). With
+       ``reads_both_ports`` each link carries only 2.590 and 2.604 M
+       responses a second against 2.7 M, which fails. The step times inside
+       the core are not recorded for new reads, so the derived steps are
+       checked only as a sum at the pins.
 
 Review of payload retention
 ===========================

@@ -641,8 +641,7 @@ target and is tested on the slice alone.
 Latency of a read or flush
 --------------------------
 
-The RTL still follows the earlier read path, not the one that this section
-describes, and the README lists the figures measured on it.
+The RTL follows the read path of this section from commit 1295026.
 
 A read or flush that hits no outstanding write must go from the last symbol of
 its frame at the requester pins to the first symbol of its frame at the fabric
@@ -661,18 +660,67 @@ write of its line is live, its line has stalled requests, or its line is on the
 overflow list. Rule 3 stalls such a read or orders it behind the requests of its
 line, and the limit does not cover it.
 
-The current RTL misses the limit (``runs/latency/record.md``, last run on the
-tree of be6e143). A read with nothing ahead takes 558.7 ns, and the worst
-reads of the ``latency`` case take up to 1,601.6 ns. Four causes are known. The receive queue
-hands the core one word a cycle after the whole frame is committed, so a read
-waits for the commit and read-out of a write ahead of it. Reads share port
-transmit and the port's one transmit crossing with writes, and a read can wait
-there for two long frames. A read waits at issue for every older write to its
-bucket. The per-request read credit returns only when the read leaves on the
-fabric link, and its loop through the slow path sets the read rate. The read
-path below removes each of them. Its figures are estimated from the register
-stages of the RTL and from the measured figures of that run, and they must be
-measured again once it is built.
+The figures of this section are derived from the register stages of the RTL
+and are the design figures. ``make tb-latency`` times every read and flush at
+the two measurement points, and its worst read or flush that hits no
+outstanding write is given below for each case. Every case stays under the
+900 ns target.
+
+.. list-table:: Measured worst cases
+   :header-rows: 1
+   :widths: 26 16 40 18
+
+   * - Case
+     - Worst read (ns)
+     - Rate (M a second)
+     - Commit
+   * - ``nothing_ahead``
+     - 397.7
+     -
+     - b5701e3
+   * - ``read_behind_write``
+     - 761.9
+     -
+     - b5701e3
+   * - ``bucket_neighbour``
+     - 895.2
+     -
+     - b5701e3
+   * - ``write_credit_held``
+     - 794.7
+     -
+     - b5701e3
+   * - ``payload_slots_held``
+     - 761.5
+     -
+     - b5701e3
+   * - ``read_rate``
+     - 522.3
+     - 2.7 READ_RESP of both links together
+     - b5701e3
+   * - ``reads_both_ports``
+     - 520.8
+     - 2.590 and 2.604 READ_RESP a link against 2.7, which fails
+     - b5701e3
+   * - ``latency``
+     - 805.2
+     -
+     - 6f0e15c
+   * - ``response_converge``
+     - 465.3
+     - 2.713 READ_RESP on link 0
+     - 6f0e15c
+   * - ``polling_burst``
+     - 713.4
+     -
+     - 6f0e15c
+   * - ``flush_rate``
+     - 485.6
+     - 5.620 and 5.716 FLUSH_DONE against 5.52
+     - 6f0e15c
+
+The miss of ``reads_both_ports`` comes from the uneven spread of its reads over
+the ports, which Responses derives.
 
 The read path
 ~~~~~~~~~~~~~
@@ -856,9 +904,9 @@ and one at a time. The control columns that this leaves are derived under
 Responses. Hosts and the fabric keep the interface document's rule, and the
 latency sum does not depend on it.
 
-These rules change the slice pipeline and the ordering between the crossings,
-so ``make model-pipeline`` and ``make model`` must pass with them before the
-RTL follows.
+These rules change the slice pipeline and the ordering between the crossings.
+``make model-pipeline`` and ``make model`` pass with them, and the RTL follows
+them.
 
 The latency sum
 ~~~~~~~~~~~~~~~
@@ -1315,7 +1363,8 @@ Clock crossings of the read path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The read path adds these crossings. They join the list in the clock and reset
-plan, and ``make cdc`` and ``make cdc-routed`` check them once they are built.
+plan, and ``make cdc`` checks them (733 of 733 crossings listed on 03a169a).
+No ``make cdc-routed`` run with them is recorded.
 Each distributed RAM is written at least one cycle of its writing clock before
 its count steps.
 
@@ -1379,7 +1428,9 @@ distributed RAM (32 DPR16X4 a link endpoint). That leaves about 13 of 208 free. 
 above. The six header lanes alone take 150 DPR16X4 of 6 LUT sites each, 900
 LUTs.
 
-The receive side is built. Synthesized alone (``synth_ecp5 -nowidelut`` as in
+The read path is built from commit 1295026. ``make synth`` on that commit
+gives 59,014 LUTs estimated and 195 of 208 EBR for the whole design with the
+management registers. Synthesized alone (``synth_ecp5 -nowidelut`` as in
 ``make ooc-link``, tree of 1295026), a requester link endpoint uses 4,591 LUT4,
 163 DPR16X4, 5,368 flip-flops and 8 EBR, against 4,284, 49, 4,831 and 9 on
 fed09d2. A fabric link endpoint uses 4,167 LUT4, 72 DPR16X4, 4,255 flip-flops
@@ -1458,8 +1509,9 @@ The read path does not depend on it.
 Other sections and the interface document
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rest of this specification and the *Fabric bridge interface* describe the
-bridge as built. When the read path is built, they change with it:
+The RTL follows this section, but the rest of this specification and the
+*Fabric bridge interface* still give the earlier read path in the places
+below, which change with it:
 
 * Ordering rules: rule 6 loses the sorter's queue of new reads, because new
   reads and flushes take the read crossing, which the sender serves first.
@@ -1478,11 +1530,8 @@ bridge as built. When the read path is built, they change with it:
 * Stall queue and wake-up: the engine holds its line with the snapshot above,
   and requests of the line wait in the side queue. The units table keeps the
   requirements' estimate of 8 EBR for the stall queue, which uses 9.
-* Listed limits: the items on 3.2 M and 2.419 M reads, 1,130 ns, 547.7 ns and
-  1,170 ns give way to the figures of this section (886 ns, the target at k of
-  1, the limit at k of 6 or less, 2.76 M reads a second, the measurement
-  points). The item on full payload slots also applies when the writes offered
-  to a port exceed its fabric link.
+* Listed limits: the item on full payload slots also applies when the writes
+  offered to a port exceed its fabric link.
 * Interface document: the pools as in the table above, with the host's 89 ns
   answer, the epoch mark and the fabric's 24 frames of read credit. The control
   column rule applies only while the waiting frame can be sent. The ordering
@@ -2018,14 +2067,13 @@ design review, and the model takes each of them as given:
 Listed limits
 =============
 
-* Reads and flushes are limited by the read credits to about 3.2 M a second a
-  port by the arithmetic above, and to 2.373 M as measured on the tree of
-  be6e143, because the credit cycle is longer than 631 ns (open).
-* A read just behind a write in the same port queue brings the latency sum to
-  about 1,130 ns, over the 1 us limit (open).
-* Reads and flushes miss the 1 us limit at load: the path alone is at least
-  558.7 ns, and writes ahead in the port's transmit crossing add a second long
-  frame (open).
+* The responses hold sustained reads to about 2.73 M a second a port
+  (Responses). With the reads of both links spread unevenly over the ports, a
+  link carries less than 2.7 M (``make tb-latency``, ``reads_both_ports``,
+  2.590 and 2.604 M on b5701e3).
+* A read or flush meets the 900 ns target only while its bucket holds at most
+  one line node, and the 1 us limit only while it holds at most six and the
+  buckets of the two reads ahead at most two (The latency sum).
 * A read or flush waits while an acknowledgment of its bucket is in its walk
   context, 4 cycles (44 ns) when the bucket holds one node, because the slice
   learns an acknowledgment's line only from its walk (open).
