@@ -152,13 +152,16 @@ plan's rules with the changes that were settled after its review.
    forwarded only while the line has no outstanding write, and otherwise the
    examination stops. A released request goes to the transmit crossing without
    a second probe.
-#. Each fabric port has one crossing into the transmit domain, written in slice
-   order. The transmit side sorts frames into three queues, served at frame
-   boundaries in strict priority: new reads and flushes, released reads and
-   flushes, and every write (new, released and resent) in crossing order. A
-   lower queue is served only when every higher queue is empty, and never
-   because the head of a higher queue is waiting for fabric credit. A write
-   therefore never passes a waiting read of its line.
+#. Each fabric port has two crossings into the transmit domain. New reads and
+   flushes take the read crossing, and every other message the write
+   crossing, written in slice order. The transmit side takes new frames from
+   the read crossing first, and from the write crossing's two queues only when
+   it is empty, in strict priority: released reads and flushes, then every
+   write (new, released and resent) in crossing order. A lower queue is served
+   only when every higher one is empty, and never because the head of a higher
+   one is waiting for fabric credit. The crossing writer holds each message
+   until every read decided before it has been committed for replay (Order
+   between the two crossings), so a write never passes a read of its line.
 #. An acknowledgment whose epoch and generation match a live entry detaches
    that entry and every older entry of its line in one pipeline step. The
    detached entries are freed, reported to the frontiers and return their
@@ -192,7 +195,7 @@ plan's rules with the changes that were settled after its review.
    credit totals and the crossing FIFOs survive a retrain and a reset of the
    transmit domain.
 #. A requester link admits reads and flushes only up to its outstanding-read
-   credit (pool 7, 8 a link), which matches its response buffer, so responses
+   credit (pool 7, 12 a link), which matches its response buffer, so responses
    never back up into a fabric link. Write acknowledgments cross from each
    fabric link in their own queue.
 
@@ -402,11 +405,12 @@ the old epoch and are dropped by the slice as stale. Read responses and flush
 completions that wait there are passed to the host like those that arrive
 later, and a host that has seen EPOCH discards those it no longer expects.
 
-Reads and flushes that left on a fabric link before the reset still return
-pool 3 or 4 credit as they leave and pool 7 credit as their responses leave,
-so the host may briefly hold one read credit of each port and up to 8
-responses' worth above those pools. The requester link's transmit crossing
-holds 26 long messages, so those responses still fit.
+The rate grants of pools 3 and 4 restart at the reset, and only frames with
+the current epoch mark count as received afterwards. Reads and flushes that
+left on a fabric link before the reset still return pool 7 credit as their
+responses leave, so the host may briefly hold up to 24 responses' worth above
+that pool (12 a link). The requester link's transmit crossing holds 26 long
+messages, so those responses still fit.
 
 Budgets
 =======
@@ -1513,14 +1517,8 @@ The RTL follows this section, but the rest of this specification and the
 *Fabric bridge interface* still give the earlier read path in the places
 below, which change with it:
 
-* Ordering rules: rule 6 loses the sorter's queue of new reads, because new
-  reads and flushes take the read crossing, which the sender serves first.
-  Rule 12 gives pool 7 as 12 a link.
-* Resets: the frames still in the receive queues after a core reset are dropped
-  by their epoch mark. The host may hold up to 24 responses' worth of pool 7
-  credit after it (12 a link), which still fits the 26 long messages of the
-  requester link's transmit crossing. In the SRAM row, forwarding of writes
-  waits, and reads wait only once the port's payload slots are used up.
+* Resets: in the SRAM row, forwarding of writes waits, and reads wait only
+  once the port's payload slots are used up.
 * Tracker slice: the port-use table gains the release engine's unlink, and the
   links and credits deliver 18 M operations a second to a port (6 M reads and
   flushes, 6 M writes and 6 M acknowledgments).
@@ -1532,10 +1530,9 @@ below, which change with it:
   requirements' estimate of 8 EBR for the stall queue, which uses 9.
 * Listed limits: the item on full payload slots also applies when the writes
   offered to a port exceed its fabric link.
-* Interface document: the pools as in the table above, with the host's 89 ns
-  answer, the epoch mark and the fabric's 24 frames of read credit. The control
-  column rule applies only while the waiting frame can be sent. The ordering
-  rows say that at most two reads of the other link are ahead, that the release
+* Interface document: the pools, the host's 89 ns answer, the epoch mark, the
+  fabric's 24 frames of read credit and the control column rule are given
+  there. The ordering rows do not yet say that at most two reads of the other link are ahead, that the release
   holds its line and lets requests of other lines pass, that writers of one
   bucket are performed in order while reads see only the result for their own
   line, and that the order between a released read or flush and a later new
