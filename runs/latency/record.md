@@ -188,6 +188,45 @@ and passed the same read leaving first.
   review row 38). It did not fire on the present RTL and may fire once the
   read path lands.
 
+## Run with the read path built
+
+`make tb-latency` on commit b5701e3, the first tree with the whole read path
+and the slice's issue rules, ends with `tb: 10 passed, 1 failed`. The worst
+read or flush of each case, counting only those that hit no outstanding
+write, and the rates:
+
+| Case | Worst read or flush | Rate | Result |
+|---|---|---|---|
+| `nothing_ahead` | 397.7 ns | | passes |
+| `read_behind_write` | 761.9 ns | | passes |
+| `bucket_neighbour` | 895.2 ns | | passes |
+| `write_credit_held` | 794.7 ns | | passes |
+| `payload_slots_held` | 761.5 ns | | passes |
+| `read_rate` | 522.3 ns | 1.351 and 1.351 M READ_RESP a second, 2.702 M together | passes |
+| `reads_both_ports` | 520.8 ns | 2.590 and 2.604 M READ_RESP a second, at least 2.70 M each | fails on the rate |
+| `latency` | 793.5 ns | 2.187 and 2.169 M READ_RESP a second | passes |
+| `response_converge` | 463.5 ns | 2.701 M READ_RESP a second on link 0 | passes |
+| `polling_burst` | 744.7 ns | | passes |
+| `flush_rate` | | 5.613 and 5.706 M FLUSH_DONE a second, at least 5.52 M | passes |
+
+No read or flush reached the 900 ns design target in any case. The order
+check found no violation. The shortest read, with nothing ahead, fell from
+547.7 ns on c15b0cd to 364.2 ns.
+
+`reads_both_ports` misses for the reason given under Response and flush
+rates: 52.7 % of its lines map to port 0, and with an even split the pool 7
+loop of about 4.55 us still exceeds the 4.44 us in which 12 credits carry
+2.7 M. The margins of `response_converge` (2.701 M) and `read_rate`
+(2.702 M) are under 0.1 %, on one seed each.
+
+On the RTL of 6f0e15c one read of `bucket_neighbour` took 1,002.0 ns. It left
+after two WRITEs on its fabric link. The slice change that lets a read pass
+an acknowledgment of another line once its walk has found the node came
+after that run, and the cause of that read was not traced, so the 895.2 ns
+above has little margin.
+
+Not run: a second seed of any case, and cases with errors, resets or resends.
+
 ## Response and flush rates
 
 A requester link carried about 89 % of the 2.73 M READ_RESP frames a second
