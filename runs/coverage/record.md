@@ -62,3 +62,26 @@ and `resend_race none 43`), covered 3,939 of 4,174 lines, 94.4 % (limit
 The arbiter's skid register is reached only when the controller stalls a
 command, which no top-level case makes happen.
 
+
+## Run with the read path built
+
+`make coverage` on commit b5701e3 covered 96.0 % of the RTL's lines (limit
+90 %). Every new unit of the read path is covered in full or nearly so:
+
+| File | Lines | Covered | % |
+|---|---|---|---|
+| `rtl/link/link_rx_header_lane.sv` | 36 | 36 | 100.0 |
+| `rtl/link/link_rx_payload_queue.sv` | 46 | 46 | 100.0 |
+| `rtl/link/link_read_crossing.sv` | 53 | 53 | 100.0 |
+| `rtl/link/link_read_rate_grant.sv` | 30 | 30 | 100.0 |
+| `rtl/link/link_tx_source_select.sv` | 9 | 9 | 100.0 |
+| `rtl/core/payload_copier.sv` | 52 | 52 | 100.0 |
+| `rtl/core/classifier.sv` | 56 | 56 | 100.0 |
+| `rtl/core/request_decoder.sv` | 86 | 85 | 98.8 |
+| `rtl/core/port_router.sv` | 47 | 47 | 100.0 |
+| `rtl/core/tracker_slice.sv` | 966 | 941 | 97.4 |
+
+The least covered files are the three SECDED units (none of their 32 lines
+counted, the cause not looked into), the transmit monitor (2 of 6 lines), the
+delay stepper (21 of 38), the core monitor (29 of 48) and the crossing writer
+(42 of 60).
