@@ -683,3 +683,52 @@ change, with the same 80 failures (reads and flushes on the fabric link that
 the monitor never saw enter the transmit stream, and read responses with wrong
 data). At 82 % TRELLIS_COMB the routing of seed 1 did not converge, so the
 image may not route on the committed seed until the logic shrinks.
+
+## The whole read path with the issue rules
+
+Commit b5701e3 adds to 1295026 the slice's issue rules (side queue, bucket
+order for writers, release engine holding its line), the register on the
+delete report, the frontier's held freed write, the framer's registered header
+enables, the sorter's registered next state and the writer's registered hold
+compare. Synthesis gives 55,448 LUT4 and 5,234 CCU2C (65,916 LUTs estimated),
+1,023 distributed RAM cells, 49,709 flip-flops and 195 DP16KD. Packed, that is
+75,956 TRELLIS_COMB of 83,640 (90 %, against 82 % on 1295026), 49,447
+TRELLIS_FF, 1,023 TRELLIS_RAMW and 195 of 208 DP16KD.
+
+```
+make synth
+make pnr SEEDS="1 2 3 4"    # --placer static, router1, four seeds side by side
+```
+
+No seed finished routing. The four runs started together and were stopped
+after about 80 minutes, so the session could land. Router1's count of arcs
+left to route at the last report:
+
+| Seed | Routing time | Arcs left | Trend |
+|---|---|---|---|
+| 1 | 3,292 s | 131,981 | about 155,000 for 20 minutes, then falling slowly |
+| 2 | 3,258 s | 118,360 | falling by about 1,500 a minute |
+| 3 | 3,326 s | 98,263 | falling by about 1,500 a minute |
+| 4 | 3,444 s | 101,219 | falling by about 1,500 a minute |
+
+Seed 2 of 1295026 routed in 63 minutes with 66,837 arcs left at 2,084 s, so
+the eight points more of LUT use on this tree leave every seed congested. The
+estimates that nextpnr prints after placement, before routing, are far below
+every target, and the worst of them, in MHz, are:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 90 | 54.3 | 62.1 | 61.6 | 67.5 |
+| `tx_clk` | 150 | 99.0 | 94.3 | 103.2 | 93.8 |
+| `rx_clk[0]` | 150 | 102.1 | 89.1 | 105.4 | 104.1 |
+| `sram_clk` | 120 | 91.1 | 82.7 | 78.2 | 84.9 |
+
+These are placement estimates, not routed figures, and on 1295026 the routed
+figures of seed 2 came out higher than its estimates (`core_clk` 58.3 MHz
+estimated, 72.7 MHz routed). No hold, `cdc-routed` or
+bitstream result exists for this tree. `placement.png` is seed 1 of this run.
+
+The next step is area, not paths: the management registers took 3,410 more
+LUTs on 1295026, and the slice's issue rules about 3,400 more (against 1,340
+estimated). Keeping the link and stall counters in distributed RAM with one
+adder a domain, or reading fewer of them, is the largest cut available.
