@@ -30,7 +30,8 @@ tests and the units' testbenches, runs the top-level testbench with its resend
 cases, synthesizes `bridge_top` with yosys `synth_ecp5`, packs it with
 nextpnr-ecp5, checks every clock crossing of the netlist, and plants the faults
 of `tests/cases/mutants.csv` in copies of the design, failing unless each is
-caught. On commit be6e143 it passed in 22 minutes with an empty `HOME`.
+caught. On commit b5701e3 it passed in 40 minutes with an empty `HOME`, on a
+machine that was running place and route and simulations at the same time.
 
 Runs outside CI:
 
@@ -48,32 +49,41 @@ Runs outside CI:
 | `make netlist-smoke` | the top-level testbench on the synthesized netlist |
 | `make release` | all of the above, each run even when an earlier one fails |
 | `make clockplan` | the clock-plan design alone on the real pins |
+| `make tb-planted`, `mgmt-dev-planted`, `sram-dev-planted`, `crossing-reset-planted` | faults planted in copies of a unit, each of which its testbench or model must catch |
 | `make ooc-tracker`, `ooc-link`, `ooc-core`, `ooc-sram`, `ooc-mgmt` | each unit placed and routed out of context |
 
 ## Status
 
-The figures below come from commit be6e143 for place and route
-(`runs/pnr/record.md`), the testbench runs, coverage and the netlist runs,
-and from the unit runs named with each. Latency was measured on the same
-tree before its last two timing commits, which do not touch the traffic path
-(`runs/latency/record.md`).
+The figures below come from commit b5701e3, for place and route
+(`runs/pnr/record.md`), `make tb-latency`, `make tb-long`, `make tb-resets`,
+`make tb-partner-reset`, `make model` and the CI targets, and from the unit
+runs named with each. Coverage (`make coverage`, 96.0 % of the RTL's lines, limit 90 %) is also from b5701e3 (`runs/coverage/record.md`).
+
+The read path of the specification is built: header lanes and payload
+queues on the requester links, rate grants for pools 3 and 4, the slice's
+read forward queue into a read crossing on each fabric link with the
+crossing writer's hold, the classifier's lane pipeline with its payload
+copier, the router's read pacer, and the slice's issue rules with a side
+queue and a release engine that holds its line.
 
 Built and tested:
 
 | Unit | Test | Result |
 |---|---|---|
-| Link endpoint, four instances, with the restart of one end | `make link-test`, lossy and skewed loopback, each side reset alone in mid-traffic | 18,189 checks pass |
+| Link endpoint, four instances, with header lanes, payload queues, rate grants, the read crossing and the restart of one end | `make link-test`, `make read-crossing-test`, `make fabric-commit-test` | 402,154, 91,585 (4 seeds) and 3,002 checks pass |
 | Tracker slice, two instances | `make tracker-dev-test`, `tracker-pool-test`, `tracker-full-test`, `tracker-limits-test`, `tracker-full-quarantine-test`, `tracker-supersede-test`, `tracker-release-test` | 39,106, 94,255, 4, 14,631, 4, 7,542 and 14 checks pass |
-| Stall queue, two instances | `make stall-queue-test`, and the colliding cases of `make tb-long` | 40 checks pass |
-| Payload retention and resend, two instances | `make retention-test`, `make tb-resend` | 1,880 checks pass, 5 of 5 cases pass |
+| Stall queue, two instances | `make stall-queue-test`, `make tracker-release-test` (3.00 cycles a released record), the colliding cases of `make tb-long` | 61 checks pass |
+| Payload retention and resend, two instances | `make retention-test`, `make tb-resend` | 1,884 checks pass, 5 of 5 cases pass |
 | SRAM controller on the real pins, with a checking part model | `make sram-dev-test`, `make sram-load`, and every top-level case | 40 checks pass, 90.9 % of cycles busy with a full queue |
 | Classifier, port router, port transmit, frontier, response units | `make core-dev-test` | 7 units pass |
-| Management port, wired for its bus, identification, epoch, resend timeout, core, SRAM and transmit resets, DELAYF taps, core and SRAM counters | `make mgmt-dev-test` (on b2f6cc4), and the top-level testbench | 1,961 checks pass |
-| Top level with pins, PLLs, edge clocks and DDR cells | `make tb`, `make tb-resend`, `make tb-resets`, `make tb-long` | 4 of 4, 5 of 5, 13 of 14 and 14 of 14 cases pass |
-| Synthesized netlist | `make netlist-smoke`, `make four-state` | 1 case passes (136 checks), and all 137 output and bidirectional pins are known in 18,000 samples after reset |
-| Transaction model | `make model-test` | 36 tests pass |
+| Management port with every register, counter and interrupt source | `make mgmt-dev-test`, and the top-level testbench | 17,430 checks pass |
+| Handshake crossings with the in-reset flag | `make crossing-reset-test` | 11,884 checks pass in 6 runs |
+| Top level with pins, PLLs, edge clocks and DDR cells | `make tb`, `make tb-resend`, `make tb-resets`, `make tb-long`, `make tb-latency`, `make tb-partner-reset` | 4 of 4, 5 of 5, 14 of 14, 14 of 14, 10 of 11 and 0 of 1 cases pass |
+| Synthesized netlist | `make netlist-smoke`, `make four-state` | `make four-state`: all 137 output and bidirectional pins are known in 18,000 samples after reset. `make netlist-smoke` was not finished on b5701e3 (it passed 136 checks on be6e143) |
+| Transaction model | `make model-test` | 39 tests pass |
+| Murphi models | `make model` | every run passes and every planted fault is found |
 | Pin plan | `make pins` | 207 of 365 I/O, every port pinned and checked |
-| Clock crossings | `make cdc`, `make cdc-selftest` | 538 crossings in the netlist, all listed |
+| Clock crossings | `make cdc`, `make cdc-selftest` | 733 crossings in the netlist, all listed |
 
 Met:
 
@@ -81,94 +91,104 @@ Met:
   gives, checked against the Trellis database.
 - The clock plan was placed and routed alone before the pins were frozen
   (`runs/clockplan/record.md`).
+- Every read and flush that hits no outstanding write leaves on the fabric
+  transmit pins within 1 us, and within the 900 ns design target, in every
+  case of `make tb-latency` on b5701e3 (`runs/latency/record.md`): 397.7 ns
+  with nothing ahead, 761.9 ns just behind a write of its link and port,
+  895.2 ns behind an older write to another line of its bucket, 794.7 ns with
+  a fabric that withholds write credit, 761.5 ns with payload slots held,
+  793.5 ns in the mixed run with both links at full rate, 463.5 ns while both
+  fabric links' responses converge on one requester link, and 744.7 ns with a
+  polling burst released.
+- One link reading both ports while the other is paced carries 2.701 M read
+  responses a second, and both links reading one port carry 2.702 M
+  together, on b5701e3. Flushes reach 5.613 and 5.706 M a second a link
+  against the 5.52 M that the specification derives from the rate grants of
+  pools 3 and 4. A read or flush parked in the stall queue holds no
+  flow-control credit of its port.
+- The order between each port's read and write crossings is model-checked
+  (`make model`, with planted faults) and asserted at the fabric transmit
+  pins in every top-level case.
 - Every accepted write is retained in the external SRAM and resent after the
   timeout when its acknowledgment is lost, at the top level against the
   model: lost, late and racing acknowledgments, a read and a write of the
-  line while its resend waits, and every link losing its clock and
-  retraining with writes outstanding (`runs/retention/record.md`).
+  line while its resend waits, an SRAM reset longer than the timeout, and
+  every link losing its clock and retraining with writes outstanding.
 - One end of a link can be reset alone. The ends bring their sequence
   numbers, replay and credit totals back into step with a SYNC control word,
   without touching the tables.
-- The credit totals after a core reset: requests of the old epoch are
-  dropped without credit, and every host pool is back at its size at the end
-  of every top-level run.
-- `make model-ordering` passes the message-level ordering model with the
-  resend rule as built, and finds every planted fault
-  (`runs/model/record.md`).
-- Every row of the design review names the test or run that covers it, and
-  the redesign of the read path has been reviewed before its RTL.
+- Each clock domain is reset alone in mid-traffic at the top level (whole
+  bridge, core, SRAM, management, transmit and each receive domain), with an
+  access as the reset ends, and an assertion on every domain's clock that no
+  port moves a transfer or handshake while its domain is in reset
+  (`runs/resets/record.md`).
+- Every management register of the interface document is built and tested
+  over the asynchronous strobes, with the link, SRAM, retention and stall
+  queue counters, CORE_STATUS, core ready, every interrupt source, a reset
+  controller behind RESET_CAUSE and BRIDGE_RESET, and receive resets through
+  the retrain gate. Known issue 15 lists the bits still tied to 0.
 - Every clock crossing of the synthesized netlist is listed with its
   synchronizer and bound in `doc/clock_reset_plan.rst`.
-- The testbench covers 94.4 % of the RTL's lines (limit 90 %).
-- The routed delays of every bounded clock crossing are within their bounds
-  on seed 1 (`make cdc-routed`), and seed 1 packs into a bitstream.
-- The synthesized netlist passes the smoke test of the top-level testbench,
-  and shows no unknown output pin after reset in the four-state run.
 
 Open:
 
-- No seed meets every clock (`runs/pnr/record.md`). On commit be6e143
-  `core_clk` reaches 77.9 to 89.0 MHz against 90, `sram_clk` 102.1 to
-  116.4 MHz against 120, `tx_clk` 145.3 to 158.2 MHz against 150 and
-  `rx_clk[0]` 117.9 to 167.8 MHz against 150 (known issue 4).
-- Reads and flushes miss the 1 us limit at load (`make tb-latency` fails,
-  known issue 8), and a port carries fewer reads than the specification's
-  arithmetic. The read path that would meet both is specified and reviewed
-  but not built.
-- Hold: nextpnr-ecp5 found no hold violation on any of the four seeds of
-  be6e143. Its hold analysis covers paths within a clock and between related
-  clocks, and it prints a count only when it is not zero, so the summary of
-  `make pnr` reads the section after routing and fails on a missing one
-  (`make hold-selftest` shows it failing on a planted violation).
-- `make tb-partner-reset` fails: read responses that a reset memory node lost
-  are never recovered.
+- Place and route: no seed of b5701e3 finished routing in about 80 minutes
+  at 90 % of the LUTs, and the placement estimates miss every clock but
+  `mgmt_clk` (known issue 4). The last routed figures are from seed 2 of
+  1295026: `core_clk` 72.7 MHz against 90, `tx_clk` 130.5 against 150,
+  `rx_clk[0]` and `[1]` 126.4 and 128.2 against 150, `sram_clk` met at
+  122.2, no hold violation. No bitstream and no `make cdc-routed` result
+  exist for this tree.
+- Two requester links reading both ports at full rate carry 2.59 M read
+  responses a second each against 2.7 M (known issue 9).
+- `make tb-partner-reset` fails (known issue 18).
 
 ## Known issues
 
 Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
 
-1. `make tb-long` runs the colliding scenarios through the stall queue, and
-   all 14 cases of its list pass, the core-reset cases among them. Of five
-   further seeds of the core-reset case `reset none` run once (31 to 35), 34
-   and 35 fail: after the core reset, host 1 stays one credit short in its
-   port queue and write-entry pools, and a READ and a FLUSH that it sent are
-   never forwarded. The cause was not found. Five further seeds of the
-   `no_collide core` case of `make tb-resets` (36 to 40) pass. The stall queue's counters (requests stalled and released,
-   cycles stopped) and the CORE_STATUS full bits are not built, and an
-   examination stops the slice's commit stage for about three cycles a
-   released request, which is not measured against the specification's
-   rates. The stall queue takes 9 EBR against the 8 of the estimate.
+1. `make tb-long` passes all 14 cases of its list on b5701e3, the core-reset
+   cases among them, and five further seeds of the core-reset case
+   `reset none` (31 to 35) run once on the same binary pass. The stall queue
+   takes 9 EBR against the 8 of the estimate.
 2. Payload retention has these limits (specification, Listed limits). A
-   resend holds the port's transmit stream for 19 cycles, up to 211 ns ahead
-   of a read. During an SRAM reset no WRITE passes the retention unit, so the
-   reads behind one wait. A lost write whose SRAM slot holds an uncorrectable
-   word is never resent and blocks its line, and no register names its entry.
-   One resend is in progress a port at a time, and one that waits for room or
-   for its SRAM read delays the others. The departure time is 16 bits of
-   microseconds, so a resend that is held longer than about 64 ms can be late
-   by up to 65.5 ms. No committed test moves a delete across a resend's first
-   word, and none resets the core at every word of a WRITE.
+   resend holds the port's write crossing for 19 cycles. During an SRAM
+   reset no WRITE passes the retention unit, so the writes behind one wait,
+   and reads wait only once every payload slot of the port is in use. A lost
+   write whose SRAM slot holds an uncorrectable word is never resent and
+   blocks its line, and no register names its entry. One resend is in
+   progress a port at a time. The departure time is 16 bits of microseconds,
+   so a resend that is held longer than about 64 ms can be late by up to
+   65.5 ms. No committed test moves a delete across a resend's first word,
+   and none resets the core at every word of a WRITE.
 3. The SRAM interface budget (`doc/sram_timing.rst`) rests on assumed part and
-   board figures, and its capture margins are 0.86 and 0.97 ns. The SRAM load
-   was measured in the controller's own testbench, not in a long top-level
-   run. The response reader returns 10 words in 11 `core_clk` cycles, so reads
-   alone cannot use more than 68 % of the bus.
-4. No seed meets every clock on commit be6e143 (`runs/pnr/record.md`).
-   `sram_clk` (102.1 to 116.4 MHz against 120) has missed on every seed of
-   three runs: the controller's sequencer sits by the data pins on the top
-   banks, and its read path and FIFOs are spread toward the address pins on
-   bank 4 at the bottom. `core_clk` (77.9 to 89.0 MHz against 90) is limited
-   by the core reset into a requester link's receive queue reader, port
-   transmit's issue and the slice's delete report into the retention unit.
-   `tx_clk` misses on seeds 1 and 3 (147.8 and 145.3 MHz) and `rx_clk[0]`
-   on seeds 1, 2 and 4. The fixes not yet made are a fabric register stage
-   for the bank-4 address pins, a register on the delete report and a reset
-   copy driven from within the core region. The design before retention met
-   every clock on seeds 1 and 4 of b2f6cc4.
-5. The requester link endpoint misses its 200 MHz out-of-context target on
-   some seeds (`runs/link/record.md`). With the restart logic it reached 192.2,
-   189.3 and 194.7 MHz (receive, transmit, core) on one seed, and the fabric
-   endpoint 190.3, 178.9 and 194.4 MHz.
+   board figures, and its capture margins are 0.86 and 0.97 ns. The address
+   and control outputs now pass a fabric register before the pin registers,
+   which adds a cycle to every access. The SRAM load was measured in the
+   controller's own testbench, not in a long top-level run. The response
+   reader returns 10 words in 11 `core_clk` cycles, so reads alone cannot use
+   more than 68 % of the bus.
+4. No seed of b5701e3 routes within about 80 minutes (`runs/pnr/record.md`).
+   The design fills 75,956 of 83,640 TRELLIS_COMB (90 %), and router1 still
+   had 98,000 to 132,000 arcs to route on the four seeds when they were
+   stopped; seed 1 stayed near 155,000 for 20 minutes. The placement
+   estimates are `core_clk` 54.3 to 67.5 MHz, `tx_clk` 93.8 to 103.2 and
+   `sram_clk` 78.2 to 91.1. On 1295026 (82 % of the LUTs) seed 2 routed in
+   63 minutes with `core_clk` 72.7 MHz against 90, `tx_clk` 130.5 and
+   `rx_clk[0]` and `[1]` 126.4 and 128.2 against 150 and `sram_clk` 122.2
+   against 120, and seed 1 did not route. Its worst paths (the delete report
+   into retention and the writer's hold, the fabric sorter's state loop, the
+   framer's header enables) have since been registered, but not placed and
+   routed. The area must come down first: the management registers took
+   3,410 LUTs more and the slice's issue rules about 3,400 more. `core_clk`
+   has now missed 90 MHz on every run since be6e143 (77.9 to 89.0 MHz there),
+   and the design before retention met every clock on seeds 1 and 4 of
+   b2f6cc4.
+5. The link endpoints miss their 200 MHz out-of-context target
+   (`make ooc-link`, RTL of b5701e3): the requester endpoint reaches 156.4,
+   188.6 and 166.8 MHz (receive, transmit, core), limited on receive by the
+   deskew's refill logic into a clock enable, and the fabric endpoint 175.6,
+   175.3 and 178.7 MHz.
 6. The tracker's free-entry pool holds a freed entry for 512 to 576 us, so a
    stale acknowledgment must be 131 ms late to match a live write (row 20).
    With more than 638 writes outstanding at a port a write waits at the
@@ -176,39 +196,38 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    and the reads and flushes behind it wait with it. A second uncorrectable
    pool word during a recovery still loses its entry until a core reset, and
    the scrub runs only in spare cycles.
-7. The release engine waits for the slice's stall output queue to drain
-   before it examines a line (row 21), and the commit stage takes nothing
-   meanwhile. It also waits for room in the write forward queue with the
-   commit stage stopped, so a fabric that returns write credit only after it
-   sees its acknowledgments taken can deadlock a port.
-8. Reads and flushes miss the 1 us limit at load, and `make tb-latency` fails
-   (`runs/latency/record.md`). On the integrated tree the shortest read takes 558.7 ns
-   against the 454 ns of the present latency sum (row 24). Writes forwarded
-   just ahead of a read share the port's one transmit crossing, and a resend
-   can be inserted ahead of it, so reads with no write of their link and port
-   just ahead reach 1,333.6 ns (row 25), and reads just behind such a write
-   1,601.6 ns (row 18). A read behind a write to the same full bucket waits up
-   to 44 cycles in the slice instead of 18 (row 22). The redesign in the
-   specification (a header lane past the payload, a read crossing of its own,
-   a probe that waits only for its own line, rate-based read credits) gives a
-   worst case of 886 ns, but the 900 ns target then holds only while a read's
-   bucket has at most one line node, and 1 us up to six. Its review found
-   sixteen faults (rows 27 to 43), each fixed in the text. None of it is
-   built.
-9. The read and flush credits limit reads and flushes to 2.373 M a second a
-   port as measured on the tree of be6e143, against 3.2 M by the present
-   arithmetic, and keep a requester link at about 1.5 M responses a second
-   (row 16). The
-   redesign gives 2.76 M reads a second on one port with the testbench host,
-   and 2.7 M only if the host answers a credit word within 89 ns.
-10. A FRONTIER_SET and a following write travel in different receive queues,
-    so the host must send a FENCE after FRONTIER_SET and wait for its
-    FENCE_DONE before writing (row 19).
-11. After a core reset, reads that left before it can still push pools 3, 4 and
-    7 above their sizes (one read credit a port, up to 8 responses), and
-    responses that waited through the reset are passed on to the host. The
-    2-bit epoch repeats after four core resets while old WRITEs may still be
-    queued.
+7. The slice keeps one acknowledgment in flight at a time and issues none
+   while the release engine works, so deletes run at about 7.2 M a second a
+   port (row 67). A write waiting in the side queue goes ahead of a new
+   request when the writer context is free, which can cost a read one issue
+   cycle (897 ns in the latency sum, row 65).
+8. `make tb-latency` fails one case of eleven on b5701e3, `reads_both_ports`,
+   on its rate (item 9); its worst read took 520.8 ns. Every case runs one
+   seed. On the RTL of 6f0e15c one read of `bucket_neighbour` took 1,002.0 ns
+   after two WRITEs on its fabric link; the slice change that lets a read
+   pass an acknowledgment of another line came after that run, and the cause
+   of that read was not traced, so the 895.2 ns of b5701e3 has little margin.
+   The figures of the latency sum for a bucket of two or more line nodes, for
+   an acknowledgment walk and for a key-fold match (item 25) are derived, not
+   measured.
+9. Two requester links that both read both ports at their full rate carry
+   2.596 and 2.589 M read responses a second each against 2.7 M
+   (`reads_both_ports`, RTL of 6f0e15c). 52.7 % of the case's lines map to
+   port 0, so fabric link 0 runs full. With the lines split evenly (a build
+   not committed) the links reached 2.642 and 2.639 M: the mean round trip
+   rose to 3.3 us, and the pool 7 loop of about 4.55 us then exceeds the
+   4.44 us in which 12 credits carry 2.7 M. A larger pool 7 or a shorter
+   wait for its credit word would be needed, and neither was tried. One link
+   reading both ports with the other paced (2.713 M) and both links reading
+   one port (2.703 M together) meet the target, with margins under 1 %.
+10. A FRONTIER_SET and a following write travel in different lanes, so the
+    host must send a FENCE after FRONTIER_SET and wait for its FENCE_DONE
+    before writing (row 19).
+11. The 2-bit epoch repeats after four core resets while old WRITEs may still
+    be queued. The rate grants restart at a core reset and count only frames
+    with the current epoch mark; the received count drops to 0 in one Gray
+    step, which is safe only while a core reset lasts more than about three
+    transmit cycles.
 12. DLLDELD is not supported by nextpnr-ecp5, so the receive data lanes are
     delayed by DELAYF at a fixed 32 taps instead of a tracked quarter-period
     clock shift. The tap size is assumed (25 ps), and the delay does not
@@ -227,63 +246,83 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     `make pnr`. The elastic buffer's distributed RAM path and the management
     bus pins have bounds in `doc/clock_reset_plan.rst` but no check, because
     nextpnr does not time them.
-15. Receive-domain reset requests of the management port do nothing, because
-    the link endpoint has no retrain-gate input. RESET_CAUSE and the
-    whole-bridge reset register have no reset controller behind them. Link
-    counters read 0, the retention interrupt sources are not wired, and the
-    management port's core-ready status bit reads 0.
+15. LINK_STATUS bits 3 to 5 (replaying, waiting for credit, waiting for a NAK)
+    and the overflow-list bits of CORE_STATUS read 0, because the link
+    endpoint and the slice do not export them, and the slice's counter of
+    probes longer than 15 cycles is not readable. "Stall queue full" means
+    fewer than three free records and "no free entry" 4,096 entries in use,
+    without the quarantined ones. Interrupts from counters are raised when a
+    counter's low bit changes, which holds only while it steps by one a
+    cycle. The counter snapshots and interrupt toggles have no in-reset flag.
+    At the top level, receive resets through RESET_CTRL are tested on link 0
+    at the end of a run; the other links are reset through the port only in
+    the unit testbench.
 16. The slice's lookup counter counts a miss and a hit finished in the same
-    cycle as one lookup. The port transmit unit's counters are not connected.
-17. Resource estimates are exceeded: each link endpoint takes about 5,400 or
-    5,050 LUTs before the restart logic (about 800 more each) and 9 or 10 EBR
-    against 3,000 and 8, each tracker slice 8,742 LUT4 and 59 EBR against 6,500
-    and 24, each stall queue 9 EBR against 8, and the management port with
-    every counter attached would take about 4,100 LUTs against 2,500. The
-    design uses about 53,000 LUTs in synthesis and 195 of 208 EBR against the
-    estimate's 46,700 and 116. It is neither padded nor cut to the estimates.
-18. After one end of a link restarts, the frames it had committed and then
-    lost are lost. The writes among them are resent, but lost read responses
-    are not, so `make tb-partner-reset` fails. An end that is reset twice
-    before it sends a frame, ACK or NAK leaves its partner short of the
-    credit committed in between until the next restart, and the partner
-    model drops its unsent messages at its own reset.
-19. A write keeps its classifier payload slot while it waits in the slice,
-    and a stalled write until the stall queue has copied its payload, so
-    writes held by a slice that takes no request can stop a port queue once
-    its 32 slots are taken.
-20. Release checks not met: no seed meets every clock (item 4), `make tb-latency`
-    fails (items 8 and 9) and `make tb-partner-reset` fails (item 18).
-    The netlist runs use the project's own DP16KD model, because the
-    DP16KD of yosys has no behaviour, and it covers only what this netlist
-    uses (the same width on both ports, no initial values, chip select 0).
-21. `make model-pipeline` uses all 15 threads and about 8.4 GB. The pipeline
-    models do not have the quarantine, the pool scrub, the bounded
-    reinsertion or the delete report, and were not run on this design.
-    `make model-ordering` passes within its 300 s limit only with enough
-    threads (ordering_reset took 267 s on 8 threads, and ran out of time on
-    6 and on 2 on a loaded machine).
+    cycle as one lookup. The port transmit unit's read and flush counts stay
+    at 0, because new reads no longer pass it.
+17. Resource estimates are exceeded: synthesis of b5701e3 gives 55,448 LUT4
+    and 5,234 CCU2C (about 65,900 LUTs by the summary's estimate), 1,023
+    distributed RAMs, 49,709 flip-flops and 195 of 208 EBR, against the
+    estimate's 46,700 LUTs and 116 EBR. The management registers with every
+    counter read take about 3,400 LUTs more than before, each link endpoint
+    about 700 more for the read path, and the tracker slice about 3,400 more
+    for the issue rules against 1,340 estimated. It is neither padded nor cut
+    to the estimates.
+18. `make tb-partner-reset` fails. A memory node that restarts had committed
+    a FLUSH and a READ to its model without acknowledging them, the bridge
+    resends both, and the node performs them twice, so the host gets a
+    response with no outstanding request. The interface document says that
+    frames the restarting end had committed are lost, which does not hold for
+    committed frames that were not yet acknowledged. Either the fabric must
+    drop repeats by requester and sequence or the restarting end must discard
+    what it committed without acknowledging. Read responses that a restarting
+    node lost are not recovered. An end that is reset twice before it sends a
+    frame, ACK or NAK leaves its partner short of the credit committed in
+    between until the next restart.
+19. A write keeps its classifier payload slot while it waits in the slice, so
+    writes held by a slice that takes no request can stop a port's lane once
+    its 32 slots are taken; the reads behind such a write then wait.
+20. Release checks not met: no seed routes (item 4), so there is no hold, `cdc-routed` or bitstream result for b5701e3; `make tb-latency` fails `reads_both_ports` (item 9); `make tb-partner-reset` fails (item 18); `make netlist-smoke` was not finished on b5701e3. The netlist runs use the project's own
+    DP16KD model, because the DP16KD of yosys has no behaviour, and it covers
+    only what this netlist uses (the same width on both ports, no initial
+    values, chip select 0).
+21. The Murphi models run on one thread at cut sizes so that each finishes
+    within five minutes: the ordering model at four requests (three with a
+    core reset) and one read in flight, the slice pipeline model at two
+    lines, a side queue of two and one bucket. Sequences of five or six
+    requests, such as two resends or two writes around a core reset, are not
+    checked, and the read-wait bound and reuse delay are scaled to the
+    model (`runs/model/record.md`). The pipeline models do not have the
+    quarantine, the pool scrub, the bounded reinsertion or the delete report.
 22. A link's transmit logic and the core side of its crossings leave the
     whole-bridge reset only once that link's forwarded clock runs, which the
     specification does not state. The header lanes open in the third core
-    cycle after a core reset ends, behind the endpoint's copy of the reset
-    (`runs/resets/record.md`). An SRAM reset longer than the resend
-    timeout makes retention resend a write about 1 us after its first copy,
-    because its departure time is taken before the reset releases its
-    payload. The counter snapshots and interrupt toggles have no in-reset
-    flag.
+    cycle after a core reset ends, behind the endpoint's copy of the reset. A
+    value written for a domain in reset lands once its in-reset flag has
+    crossed back, 9 core cycles after the reset. The whole-bridge case resets
+    the far ends with the bridge; a whole-bridge reset while the far ends keep
+    their state is not run (`runs/resets/record.md`).
 23. The slice uses the offered request's line in the cycle it is offered, for
     the bucket address, the hazard compares and the overflow search. Ready
-    chains of the same kind remain in the acknowledgment decoder, the
-    frontier's done port (one slice's done output reaches the other slice)
-    and the response split.
+    chains of the same kind remain in the acknowledgment decoder and the
+    response split.
 24. With the overflow list saturated, every write in flight reserves an
     overflow place, so with 11 or more overflow lines even reads stop until
     the list drains. A reinsertion that has waited 32 cycles takes the next
     issue slot (100 cycles from the acknowledgment at most).
-25. The tracker slice with the issue rules of the read path misses its
-    out-of-context target of 120 MHz on seeds 1 and 3 (116.8 and 119.2 MHz)
-    and meets it on seed 2 (126.0 MHz), as `runs/tracker/record.md` shows. Before the issue
-    rules it met 120 MHz on four seeds. A read also waits for the walk of an
-    acknowledgment of its bucket, and lines are compared at issue by a 10-bit
-    fold, so a read can wait for another line with the same fold (design
-    review rows 66 and 68).
+25. The tracker slice with the issue rules misses its out-of-context target
+    of 120 MHz on seeds 1 and 3 (116.8 and 119.2 MHz) and meets it on seed 2
+    (126.0 MHz), on the RTL of 595cde0 (`runs/tracker/record.md`). A read
+    waits for the walk of an acknowledgment of its bucket (930 ns in the
+    latency sum at one node, over the 900 ns target, row 66), and lines are
+    compared at issue by a 10-bit fold of the key, so with a probability of
+    1/1,024 for each other line in flight a read can wait for a line with the
+    same fold, up to about 1,200 ns, over the 1 us limit (row 68). Both
+    figures are derived, not measured.
+26. A request that the requester link's commit drops (wrong owner, or a type
+    that the direction does not carry) returns its pool 3 or 4 credit but
+    none of pools 0, 1, 2, 5, 6, 7 or 8, which the interface document
+    promises.
+27. With six other pools changing all the time, the credit turn sends an ACK
+    only every 5.1 us, and a host sending short frames at full rate would
+    fill its replay window. No case checks this.
