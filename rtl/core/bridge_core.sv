@@ -704,8 +704,6 @@ module bridge_core
       .count_stall_cycles   (transmit_counters[port][4])
     );
 
-    // Retain write payloads inline on the fabric link's transmit stream. An entry ends at the
-    // slice's delete, which reaches the unit before any write that the slice forwards after it.
     // Register the slice's delete report before it crosses the die to retention. A free one cycle
     // later acts as an acknowledgment that arrived a cycle later.
     always_ff @(posedge core_clk) begin
@@ -713,6 +711,9 @@ module bridge_core
       free_entry <= delete_entry;
     end
 
+    // Retain write payloads inline on the fabric link's transmit stream. An entry ends at the
+    // slice's delete, which reaches the unit before any write that the slice forwards after it:
+    // the register above adds one cycle, and a forwarded write needs at least four.
     payload_retention #(.PORT(port)) u_retention (
       .clk                 (core_clk),
       .reset               (core_reset),

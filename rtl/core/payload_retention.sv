@@ -113,7 +113,6 @@ module payload_retention
   logic        first_copy_event;
   logic [11:0] header_entry;
   logic [11:0] burst_entry;
-  logic [11:0] first_copy_entry;
 
   logic        pending_push;
   logic        pending_room;
@@ -213,7 +212,6 @@ module payload_retention
   assign supersede_event  = in_accept && in_write && in_word == 5'd0 && stream_supersede_valid;
   assign first_copy_event = in_accept && in_write && stream_last;
   assign header_entry     = stream_data[19:8];
-  assign first_copy_entry = burst_entry;
 
   // ---------------------------------------------------------------------------
   // SRAM beats of a first copy: H[63:0], H[95:64], then the data words in pairs
@@ -327,10 +325,10 @@ module payload_retention
     end else begin
       event_held.valid <= (supersede_event || first_copy_event || resend_departs)
                           && !(free_valid && free_entry == (supersede_event ? stream_supersede_entry :
-                                                             first_copy_event ? first_copy_entry : resend_entry));
+                                                             first_copy_event ? burst_entry : resend_entry));
     end
     event_held.superseded <= supersede_event;
-    event_held.entry      <= supersede_event ? stream_supersede_entry : first_copy_event ? first_copy_entry : resend_entry;
+    event_held.entry      <= supersede_event ? stream_supersede_entry : first_copy_event ? burst_entry : resend_entry;
     event_held.departure  <= now;
     event_from_stream     <= supersede_event || first_copy_event;
   end
