@@ -37,7 +37,6 @@ TB_TOP_SOURCES := $(TB_PRIMITIVES) $(TB_PARTNER) tb/link_pin_monitor.sv tb/laten
                   tb/sram_part.sv tb/tb_top.sv
 
 # The order check takes new reads from the slice's read forward output once the slice has one.
-TB_READ_FORWARD := $(if $(shell grep -l 'rd_decide' rtl/core/tracker_slice.sv 2>/dev/null),+define+SLICE_READ_FORWARD)
 TB_TOP         := $(TB_BUILD)/top/Vtb_top
 
 # build_tb(folder, RTL sources)
@@ -45,7 +44,7 @@ define build_tb
 	@test -n "$(MODEL_DPI_SOURCES)" || { echo "tb: MODEL_DPI_SOURCES is empty, the model's make fragment is missing"; exit 1; }
 	@mkdir -p $(1)
 	@echo "tb: build $(1)"
-	$(TB_VERILATOR) --top-module tb_top --Mdir $(1) -CFLAGS -I$(CURDIR)/model/cpp $(TB_READ_FORWARD) \
+	$(TB_VERILATOR) --top-module tb_top --Mdir $(1) -CFLAGS -I$(CURDIR)/model/cpp \
 	  $(2) $(TB_TOP_SOURCES) $(abspath $(MODEL_DPI_SOURCES)) > $(1)/verilator.log 2>&1 \
 	  || { tail -40 $(1)/verilator.log; exit 1; }
 endef

@@ -20,10 +20,7 @@ module order_monitor #(
   input logic [1:0]  rd_kind,
   input logic [5:0]  rd_requester,
   input logic [15:0] rd_seq,
-  input logic [39:0] rd_line,
-
-  // set when rd_* carries the new reads, so that a read on fwd_* is a released one
-  input logic        read_forward
+  input logic [39:0] rd_line
 );
   import partner_pkg::*;
   timeunit 1ps;
@@ -90,8 +87,8 @@ module order_monitor #(
       pending.delete();
       decide_orders.delete();
     end else if (enable) begin
-      if (read_forward && rd_decide) decide_orders.push_back(next_order++);
-      if (read_forward && rd_valid && rd_ready) begin
+      if (rd_decide) decide_orders.push_back(next_order++);
+      if (rd_valid && rd_ready) begin
         if (decide_orders.size() == 0) begin
           count_undecided++;
           violation($sformatf("%s requester %0d seq 0x%04h popped from the read forward queue without a decide pulse",
@@ -101,8 +98,12 @@ module order_monitor #(
           forwarded(decide_orders.pop_front(), rd_kind, rd_requester, rd_seq, rd_line, 1'b0);
         end
       end
-      if (fwd_valid && fwd_ready)
-        forwarded(next_order++, fwd_kind, fwd_requester, fwd_seq, fwd_line, read_forward || fwd_released);
+      if (fwd_valid && fwd_ready) begin
+        if (fwd_kind != KIND_WRITE && !fwd_released)
+          violation($sformatf("%s requester %0d seq 0x%04h left on the write forward queue without its released flag",
+                              type_name(fwd_kind == 2'd0 ? TYPE_READ : TYPE_FLUSH), fwd_requester, fwd_seq));
+        forwarded(next_order++, fwd_kind, fwd_requester, fwd_seq, fwd_line, 1'b1);
+      end
     end
   end
 

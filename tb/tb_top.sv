@@ -317,9 +317,7 @@ module tb_top;
   latency_monitor measure ();
 
 `ifndef NETLIST
-  // Order of each port's frames at the fabric transmit pins against the slice's forward order.
-  // SLICE_READ_FORWARD is defined when the slice has its read forward output (rd_*), which the
-  // build finds in the slice's source. Without it every forwarded message comes from fwd_*.
+  // Order of each port's frames at the fabric transmit pins against the slice's forward order
   for (genvar port = 0; port < 2; port++) begin : order
     logic        rd_decide;
     logic        rd_valid;
@@ -328,8 +326,6 @@ module tb_top;
     logic [5:0]  rd_requester;
     logic [15:0] rd_seq;
     logic [39:0] rd_line;
-    logic        read_forward;
-`ifdef SLICE_READ_FORWARD
     assign rd_decide    = dut.u_core.g_port[port].u_slice.rd_decide;
     assign rd_valid     = dut.u_core.g_port[port].u_slice.rd_valid;
     assign rd_ready     = dut.u_core.g_port[port].u_slice.rd_ready;
@@ -337,11 +333,6 @@ module tb_top;
     assign rd_requester = dut.u_core.g_port[port].u_slice.rd_requester;
     assign rd_seq       = dut.u_core.g_port[port].u_slice.rd_seq;
     assign rd_line      = dut.u_core.g_port[port].u_slice.rd_line;
-    assign read_forward = 1'b1;
-`else
-    assign {rd_decide, rd_valid, rd_ready, rd_kind, rd_requester, rd_seq, rd_line} = '0;
-    assign read_forward = 1'b0;
-`endif
     order_monitor #(.PORT(port)) monitor (
       .clk           (dut.core_clk),
       .reset         (dut.core_reset),
@@ -359,8 +350,7 @@ module tb_top;
       .rd_kind       (rd_kind),
       .rd_requester  (rd_requester),
       .rd_seq        (rd_seq),
-      .rd_line       (rd_line),
-      .read_forward  (read_forward)
+      .rd_line       (rd_line)
     );
   end
 `endif
@@ -434,10 +424,8 @@ module tb_top;
         if (dut.u_core.g_port[port].fwd_valid && dut.u_core.g_port[port].fwd_ready &&
             dut.u_core.g_port[port].fwd_kind != 2'd2)
           measure.request_step(3, dut.u_core.g_port[port].fwd_requester, dut.u_core.g_port[port].fwd_seq, $realtime);
-`ifdef SLICE_READ_FORWARD
         if (order[port].rd_valid && order[port].rd_ready)
           measure.request_step(3, order[port].rd_requester, order[port].rd_seq, $realtime);
-`endif
         if (dut.u_core.txq_valid[2 + port] && dut.u_core.txq_ready[2 + port]) begin
           if (!in_message) first_word = dut.u_core.txq_data[2 + port];
           in_message = !dut.u_core.txq_last[2 + port];
