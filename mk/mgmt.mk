@@ -14,7 +14,7 @@ MGMT_UNITS   := mgmt_port config_sender config_receiver event_toggle clock_heart
                 mgmt_ooc
 NEXTPNR_MGMT := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static
 
-.PHONY: lint-mgmt mgmt-dev-test mgmt-dev-planted ooc-mgmt
+.PHONY: lint-mgmt mgmt-dev-test mgmt-dev-planted ooc-mgmt counter-bank-test
 
 lint-mgmt:
 	@for unit in $(MGMT_UNITS); do \
@@ -33,6 +33,19 @@ mgmt-dev-test: $(MGMT_BUILD)/dev/tb_mgmt
 	timeout 600 $(MGMT_BUILD)/dev/tb_mgmt +verilator+quiet +seed=$(or $(SEED),1) | tee $(MGMT_BUILD)/dev/run.log
 	grep -E '^mgmt-dev: [0-9]+ passed, [0-9]+ failed$$' $(MGMT_BUILD)/dev/run.log | tail -n 1 | \
 	  grep -Eq '^mgmt-dev: [1-9][0-9]* passed, 0 failed$$'
+
+# Counter bank alone: random events at the worst rate and snapshots at random times
+$(MGMT_BUILD)/bank/tb_counter_bank: rtl/common/sync_bits.sv rtl/mgmt/counter_bank.sv tests/mgmt_dev/tb_counter_bank.sv
+	@mkdir -p $(@D)
+	@echo "counter-bank-test: build"
+	verilator $(MGMT_VFLAGS) --assert --top-module tb_counter_bank -Mdir $(@D) -o tb_counter_bank $^ \
+	  > $(@D)/build.log 2>&1 || { cat $(@D)/build.log; exit 1; }
+
+counter-bank-test: $(MGMT_BUILD)/bank/tb_counter_bank
+	timeout 600 $< +verilator+quiet +seed=$(or $(SEED),1) | tee $(MGMT_BUILD)/bank/run.log
+	! grep -q "%Error" $(MGMT_BUILD)/bank/run.log
+	grep -E '^counter-bank: [0-9]+ passed, [0-9]+ failed$$' $(MGMT_BUILD)/bank/run.log | tail -n 1 | \
+	  grep -Eq '^counter-bank: [1-9][0-9]* passed, 0 failed$$'
 
 # Plant each fault of the table in a copy of the RTL, two at a time. The
 # target fails unless the testbench fails on every one of them.

@@ -1,0 +1,287 @@
+// Counter bank of one clock domain
+module counter_bank #(
+  parameter int             N       = 4,
+  parameter logic [8*N-1:0] INDEX   = '0,
+  parameter int             WIDTH   = 32,
+  parameter int             RATE    = 1,
+  parameter int             TAIL    = 5,
+  parameter logic [N-1:0]   SHORT   = '0,
+  parameter logic [N-1:0]   LEVEL   = '0,
+  parameter logic [N-1:0]   CLEARED = '0
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   clear,
+  input  logic [N-1:0][TAIL-1:0] tails,
+  input  logic                   snapshot_request,
+  output logic                   snapshot_acknowledge,
+
+  input  logic                   mgmt_clk,
+  input  logic                   mgmt_reset,
+  input  logic [7:0]             read_index,
+  output logic [31:0]            read_data,
+  output logic                   read_hit
+);
+
+  localparam int PW = $clog2(N);
+  localparam int TW = PW + 1;
+  localparam int CW = $clog2(N + 1);
+
+  // Map every counter index to {hit, position} at elaboration. INDEX[8p+7:8p]
+  // is the index of counter p.
+  function automatic logic [256*TW-1:0] build_table();
+    logic [256*TW-1:0] table_value;
+    table_value = '0;
+    for (int p = 0; p < N; p++) table_value[TW*INDEX[8*p +: 8] +: TW] = {1'b1, PW'(p)};
+    return table_value;
+  endfunction
+
+  localparam logic [256*TW-1:0] TABLE = build_table();
+
+  for (genvar p = 0; p < N; p++) begin : index_check
+    for (genvar q = 0; q < p; q++) begin : pair
+      if (INDEX[8*p +: 8] == INDEX[8*q +: 8]) begin : duplicate
+        $error("counter_bank: index %0d listed twice", INDEX[8*p +: 8]);
+      end
+    end
+  end
+
+  // A counter waits at most 2N + 2 cycles between two folds, a sweep included
+  if (RATE * (2 * N + 2) >= 2 ** (TAIL - (LEVEL != '0 ? 1 : 0))) begin : tail_check
+    $error("counter_bank: %0d tail bits cannot hold %0d events", TAIL, RATE * (2 * N + 2));
+  end
+
+  if (N < 3) begin : depth_check
+    $error("counter_bank: at least three counters are needed to space the writes of one counter");
+  end
+
+  // Start a snapshot when the request toggle changes. The copy cycle loads the frozen tails and
+  // folds nothing, so two visits of one counter are always two cycles apart.
+  logic          request_sync;
+  logic          copy;
+  logic          busy;
+  logic          acknowledge_now;
+  logic [CW-1:0] sweep_left;
+  logic          sweep_visit;
+
+  sync_bits request_synchronizer (
+    .clk(clk), .reset(reset), .d(snapshot_request), .q(request_sync)
+  );
+
+  assign sweep_visit = sweep_left != '0;
+
+  // Visit one counter a cycle, in a ring that restarts at 0 with each sweep
+  logic [PW-1:0] pointer;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      copy       <= 1'b0;
+      busy       <= 1'b0;
+      sweep_left <= '0;
+      pointer    <= '0;
+    end else begin
+      copy <= request_sync != snapshot_acknowledge && !busy && !copy;
+      if (copy) begin
+        busy       <= 1'b1;
+        sweep_left <= CW'(N);
+        pointer    <= '0;
+      end else begin
+        if (sweep_visit) sweep_left <= sweep_left - 1'b1;
+        pointer <= pointer == PW'(N - 1) ? '0 : pointer + 1'b1;
+      end
+      if (acknowledge_now) busy <= 1'b0;
+    end
+  end
+
+  // Freeze every tail at the copy, then shift one out per sweep visit
+  logic [N-1:0][TAIL-1:0] frozen;
+
+  always_ff @(posedge clk) begin
+    if (copy)             frozen <= tails;
+    else if (sweep_visit) frozen <= {TAIL'(0), frozen[N-1:1]};
+  end
+
+  // Restart marks and counts from 0 for one full ring after a reset, and for the cleared
+  // counters after a clear. The sources restart from 0 at the same time. A clear is taken
+  // one cycle late, because the sources hold their old count in the first cycle of it.
+  logic          clear_seen;
+  logic [CW-1:0] fresh_left, cleared_left;
+  logic          cleared_sweep;
+  logic          zero;
+
+  always_comb begin
+    zero = fresh_left != '0;
+    if (CLEARED[pointer]) zero = zero || (sweep_visit ? cleared_sweep : clear_seen || cleared_left != '0);
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      clear_seen    <= 1'b0;
+      fresh_left    <= CW'(N);
+      cleared_left  <= '0;
+      cleared_sweep <= 1'b0;
+    end else begin
+      clear_seen <= clear;
+      if (copy) begin
+        if (fresh_left != '0) fresh_left <= CW'(N);
+        cleared_sweep <= clear_seen || cleared_left != '0;
+      end else if (fresh_left != '0) begin
+        fresh_left <= fresh_left - 1'b1;
+      end
+      if (clear_seen) cleared_left <= CW'(N);
+      else if (copy && cleared_left != '0) cleared_left <= CW'(N);
+      else if (!copy && cleared_left != '0 && !(sweep_visit && !cleared_sweep)) cleared_left <= cleared_left - 1'b1;
+    end
+  end
+
+  // Stage 0: take the tail, or the frozen one in a sweep, less the mark of the last fold
+  logic [TAIL-1:0] marks [N];
+  logic [TAIL-1:0] sampled;
+  logic [TAIL-1:0] mark;
+
+  assign sampled = sweep_visit ? frozen[0] : tails[pointer];
+  assign mark    = zero ? '0 : marks[pointer];
+
+  always_ff @(posedge clk) begin
+    if (!copy) marks[pointer] <= sampled;
+  end
+
+  logic             fold_valid, fold_sweep, fold_fresh, fold_zero, fold_short, fold_level, fold_last;
+  logic [PW-1:0]    fold_address;
+  logic [TAIL-1:0]  fold_step;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      fold_valid   <= 1'b0;
+      fold_sweep   <= 1'b0;
+      fold_fresh   <= 1'b0;
+      fold_zero    <= 1'b0;
+      fold_short   <= 1'b0;
+      fold_level   <= 1'b0;
+      fold_last    <= 1'b0;
+      fold_address <= '0;
+      fold_step    <= '0;
+    end else begin
+      fold_valid   <= !copy;
+      fold_sweep   <= sweep_visit;
+      fold_fresh   <= fresh_left != '0;
+      fold_zero    <= zero;
+      fold_short   <= SHORT[pointer];
+      fold_level   <= LEVEL[pointer];
+      fold_last    <= sweep_left == CW'(1);
+      fold_address <= pointer;
+      fold_step    <= sampled - mark;
+    end
+  end
+
+  // Stage 1: add the step to the count, the only adder of the bank
+  logic [WIDTH-1:0] counts [N];
+  logic [WIDTH-1:0] base;
+  logic [WIDTH-1:0] step;
+  logic [WIDTH-1:0] sum;
+
+  assign base = fold_zero ? '0 : counts[fold_address];
+  assign step = fold_level ? WIDTH'($signed(fold_step)) : WIDTH'(fold_step);
+
+  always_comb begin
+    sum = base + step;
+    if (WIDTH > 16 && fold_short) sum = WIDTH'(sum[15:0]);
+  end
+
+  logic             write_valid, write_snapshot, write_last;
+  logic [PW-1:0]    write_address;
+  logic [WIDTH-1:0] write_count, write_copy;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      write_valid    <= 1'b0;
+      write_snapshot <= 1'b0;
+      write_last     <= 1'b0;
+      write_address  <= '0;
+      write_count    <= '0;
+      write_copy     <= '0;
+    end else begin
+      write_valid    <= fold_valid;
+      write_snapshot <= fold_valid && (fold_sweep || fold_fresh);
+      write_last     <= fold_valid && fold_last;
+      write_address  <= fold_address;
+      write_count    <= sum;
+      write_copy     <= fold_sweep ? sum : '0;
+    end
+  end
+
+  // Stage 2: write the count, and the snapshot in a sweep. The snapshot is cleared by the
+  // first ring after a reset, so it reads 0 until the first sweep.
+  logic [WIDTH-1:0] snapshot [N];
+
+  always_ff @(posedge clk) begin
+    if (write_valid) counts[write_address] <= write_count;
+    if (write_snapshot) snapshot[write_address] <= write_copy;
+  end
+
+  assign acknowledge_now = write_last;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)                snapshot_acknowledge <= 1'b0;
+    else if (acknowledge_now) snapshot_acknowledge <= request_sync;
+  end
+
+  // Read the snapshot from mgmt_clk. It holds still from the acknowledge until the next
+  // request, which the management side sends only after it has seen the acknowledge, so
+  // this path needs no synchronizer.
+  logic [PW-1:0] position;
+  logic          hit;
+
+  always_ff @(posedge mgmt_clk or posedge mgmt_reset) begin
+    if (mgmt_reset) begin
+      position  <= '0;
+      hit       <= 1'b0;
+      read_data <= '0;
+      read_hit  <= 1'b0;
+    end else begin
+      {hit, position} <= TABLE[TW*read_index +: TW];
+      read_hit        <= hit;
+      read_data       <= hit ? 32'(snapshot[position]) : '0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check that no counter gains RATE or more events in a cycle, and that none holds more
+  // unfolded events than its tail can tell apart
+  logic [N-1:0][TAIL-1:0] tails_last;
+  longint                 total [N];
+  longint                 anchor [N];
+  longint                 total_at_copy [N];
+
+  always @(posedge clk) begin
+    if (reset) begin
+      for (int i = 0; i < N; i++) begin
+        total[i]  = 0;
+        anchor[i] = 0;
+      end
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        logic [TAIL-1:0] change;
+        longint          amount;
+        change = tails[i] - tails_last[i];
+        amount = LEVEL[i] ? longint'($signed(change)) : longint'(change);
+        if (CLEARED[i] && (clear || clear_seen)) begin
+          total[i]  = 0;
+          anchor[i] = 0;
+        end else begin
+          assert (amount <= RATE && amount >= -RATE)
+            else $error("counter_bank: counter %0d stepped by %0d in one cycle", i, amount);
+          total[i] += amount;
+          assert (LEVEL[i] ? (total[i] - anchor[i] < 2 ** (TAIL - 1) && anchor[i] - total[i] < 2 ** (TAIL - 1))
+                           : total[i] - anchor[i] < 2 ** TAIL)
+            else $error("counter_bank: counter %0d holds %0d unfolded events", i, total[i] - anchor[i]);
+        end
+      end
+      if (copy) for (int i = 0; i < N; i++) total_at_copy[i] = total[i];
+      if (!copy) anchor[pointer] = sweep_visit ? total_at_copy[pointer] : total[pointer];
+    end
+    tails_last <= tails;
+  end
+`endif
+
+endmodule
