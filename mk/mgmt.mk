@@ -10,7 +10,7 @@ MGMT_OOC     := tests/mgmt_dev/mgmt_ooc.sv
 # when it split the testbench's long initial process
 MGMT_VFLAGS  := --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0
 MGMT_UNITS   := mgmt_port config_sender config_receiver event_toggle clock_heartbeat domain_reset_control \
-                delay_stepper counter_snapshot reset_controller core_monitor receive_monitor transmit_monitor \
+                delay_stepper counter_bank reset_controller core_monitor receive_monitor transmit_monitor \
                 mgmt_ooc
 NEXTPNR_MGMT := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static
 

@@ -43,16 +43,20 @@ module core_monitor
 
   logic [6:0] pulse;
 
-  // Stall queue counters: requests stalled, released, and cycles stopped while full
-  logic [1:0][2:0][31:0] stall_counters;
-  logic [1:0]            stopped;
+  // Counter bank: at most six events a cycle (ECC words of one slice) over 2 * 74 + 2 cycles
+  localparam int TAIL = 10;
+
+  // Stall queue counters: requests stalled, released, and cycles stopped while full. Only
+  // their tails are kept here, the bank holds the counts.
+  logic [1:0][2:0][TAIL-1:0] stall_counters;
+  logic [1:0]                stopped;
 
   for (genvar port = 0; port < 2; port++) begin : g_stall
     assign stopped[port] = request_refused[port] && (stall_full[port] || overflow_full[port]);
 
     event_counters #(
       .COUNT (3),
-      .WIDTH (32)
+      .WIDTH (TAIL)
     ) u_counters (
       .clk       (clk),
       .reset     (bridge_reset),
@@ -151,20 +155,43 @@ module core_monitor
     return list;
   endfunction
 
-  logic [3:0][1:0][31:0] link_wide;
+  // Counters 24 + 8p + 7 are the entries in use, a level that steps either way. The core
+  // reset clears the entries in use, the bad payloads, the retention counters and port
+  // transmit's counters, so the bank clears them too.
+  localparam logic [COUNTERS-1:0] SHORT   = {16'h0, 8'hFF, 50'h0};
+  localparam logic [COUNTERS-1:0] LEVEL   = {34'h0, 8'h80, 32'h8000_0000};
+  localparam logic [COUNTERS-1:0] CLEARED = {10'h3FF, 14'h0, 10'h3FF, 8'h80, 32'h8000_0000};
+
+  logic [COUNTERS-1:0][31:0]     counts;
+  logic [COUNTERS-1:0][TAIL-1:0] tails;
+  logic [COUNTERS-1:0][31:0]     unused_high;
 
   always_comb begin
-    for (int link = 0; link < 4; link++) for (int i = 0; i < 2; i++) link_wide[link][i] = 32'(link_counters[link][i]);
+    counts = {transmit_counters, 192'(0), 256'(0), retention_counters, retention_bad_payload, slice_counters,
+              frontier_counters, classifier_counters};
+    for (int link = 0; link < 4; link++) for (int i = 0; i < 2; i++) counts[50 + 2*link + i] = 32'(link_counters[link][i]);
+    for (int i = 0; i < COUNTERS; i++) tails[i] = counts[i][TAIL-1:0];
+    for (int port = 0; port < 2; port++) for (int i = 0; i < 3; i++) tails[58 + 3*port + i] = stall_counters[port][i];
+    for (int i = 0; i < COUNTERS; i++) unused_high[i] = {counts[i][31:TAIL], TAIL'(0)};
   end
 
-  counter_snapshot #(
-    .N     (COUNTERS),
-    .INDEX (counter_indices())
+  logic unused_counts;
+  assign unused_counts = ^unused_high;
+
+  counter_bank #(
+    .N       (COUNTERS),
+    .INDEX   (counter_indices()),
+    .WIDTH   (32),
+    .RATE    (6),
+    .TAIL    (TAIL),
+    .SHORT   (SHORT),
+    .LEVEL   (LEVEL),
+    .CLEARED (CLEARED)
   ) u_snapshot (
     .clk                  (clk),
     .reset                (bridge_reset),
-    .counters             ({transmit_counters, stall_counters, link_wide, retention_counters, retention_bad_payload, slice_counters,
-                            frontier_counters, classifier_counters}),
+    .clear                (core_reset),
+    .tails                (tails),
     .snapshot_request     (snapshot_request),
     .snapshot_acknowledge (snapshot_acknowledge),
     .mgmt_clk             (mgmt_clk),

@@ -1,7 +1,7 @@
 // Counter bank of one clock domain
 module counter_bank #(
-  parameter int             N       = 4,
-  parameter logic [8*N-1:0] INDEX   = '0,
+  parameter int             N       = 3,
+  parameter logic [8*N-1:0] INDEX   = 24'h02_01_00,
   parameter int             WIDTH   = 32,
   parameter int             RATE    = 1,
   parameter int             TAIL    = 5,
@@ -46,8 +46,9 @@ module counter_bank #(
     end
   end
 
-  // A counter waits at most 2N + 2 cycles between two folds, a sweep included
-  if (RATE * (2 * N + 2) >= 2 ** (TAIL - (LEVEL != '0 ? 1 : 0))) begin : tail_check
+  // A counter waits at most 2N + 2 cycles between two folds, a sweep included. A level steps
+  // by one at most, either way.
+  if (RATE * (2 * N + 2) >= 2 ** TAIL || (LEVEL != '0 && 2 * N + 2 >= 2 ** (TAIL - 1))) begin : tail_check
     $error("counter_bank: %0d tail bits cannot hold %0d events", TAIL, RATE * (2 * N + 2));
   end
 
@@ -246,41 +247,41 @@ module counter_bank #(
   end
 
 `ifndef SYNTHESIS
-  // Check that no counter gains RATE or more events in a cycle, and that none holds more
+  // Check that no counter steps by more than RATE in a cycle, and that none holds more
   // unfolded events than its tail can tell apart
-  logic [N-1:0][TAIL-1:0] tails_last;
-  longint                 total [N];
-  longint                 anchor [N];
-  longint                 total_at_copy [N];
+  for (genvar i = 0; i < N; i++) begin : g_check
+    logic [TAIL-1:0] tail_last, change;
+    longint          amount, total, total_next, anchor, total_at_copy, pending;
+    logic            restart;
 
-  always @(posedge clk) begin
-    if (reset) begin
-      for (int i = 0; i < N; i++) begin
-        total[i]  = 0;
-        anchor[i] = 0;
-      end
-    end else begin
-      for (int i = 0; i < N; i++) begin
-        logic [TAIL-1:0] change;
-        longint          amount;
-        change = tails[i] - tails_last[i];
-        amount = LEVEL[i] ? longint'($signed(change)) : longint'(change);
-        if (CLEARED[i] && (clear || clear_seen)) begin
-          total[i]  = 0;
-          anchor[i] = 0;
+    assign change     = tails[i] - tail_last;
+    assign amount     = LEVEL[i] ? longint'($signed(change)) : longint'(change);
+    assign total_next = total + amount;
+    assign pending    = total_next - anchor;
+    assign restart    = CLEARED[i] && (clear || clear_seen);
+
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset) begin
+        tail_last     <= '0;
+        total         <= 0;
+        anchor        <= 0;
+        total_at_copy <= 0;
+      end else begin
+        tail_last <= tails[i];
+        if (restart) begin
+          total  <= 0;
+          anchor <= 0;
         end else begin
-          assert (amount <= RATE && amount >= -RATE)
+          assert (LEVEL[i] ? amount <= 1 && amount >= -1 : amount <= longint'(RATE))
             else $error("counter_bank: counter %0d stepped by %0d in one cycle", i, amount);
-          total[i] += amount;
-          assert (LEVEL[i] ? (total[i] - anchor[i] < 2 ** (TAIL - 1) && anchor[i] - total[i] < 2 ** (TAIL - 1))
-                           : total[i] - anchor[i] < 2 ** TAIL)
-            else $error("counter_bank: counter %0d holds %0d unfolded events", i, total[i] - anchor[i]);
+          assert (LEVEL[i] ? pending < 2 ** (TAIL - 1) && pending > -(2 ** (TAIL - 1)) : pending < 2 ** TAIL)
+            else $error("counter_bank: counter %0d holds %0d unfolded events", i, pending);
+          total <= total_next;
+          if (copy) total_at_copy <= total_next;
+          if (!copy && pointer == PW'(i)) anchor <= sweep_visit ? total_at_copy : total_next;
         end
       end
-      if (copy) for (int i = 0; i < N; i++) total_at_copy[i] = total[i];
-      if (!copy) anchor[pointer] = sweep_visit ? total_at_copy[pointer] : total[pointer];
     end
-    tails_last <= tails;
   end
 `endif
 

@@ -53,19 +53,31 @@ module receive_monitor #(
     return list;
   endfunction
 
-  logic [14:0][31:0] wide;
+  // Counter bank: at most four code errors a cycle over 2 * 15 + 2 cycles
+  localparam int TAIL = 8;
+
+  logic [14:0][TAIL-1:0] tails;
+  logic [14:0][15:0]     unused_high;
 
   always_comb begin
-    for (int i = 0; i < 15; i++) wide[i] = 32'(counters[i]);
+    for (int i = 0; i < 15; i++) tails[i] = counters[i][TAIL-1:0];
+    for (int i = 0; i < 15; i++) unused_high[i] = {counters[i][15:TAIL], TAIL'(0)};
   end
 
-  counter_snapshot #(
+  logic unused_counters;
+  assign unused_counters = ^unused_high;
+
+  counter_bank #(
     .N     (15),
-    .INDEX (counter_indices())
+    .INDEX (counter_indices()),
+    .WIDTH (16),
+    .RATE  (4),
+    .TAIL  (TAIL)
   ) u_snapshot (
     .clk                  (clk),
     .reset                (reset),
-    .counters             (wide),
+    .clear                (1'b0),
+    .tails                (tails),
     .snapshot_request     (snapshot_request),
     .snapshot_acknowledge (snapshot_acknowledge),
     .mgmt_clk             (mgmt_clk),

@@ -20,19 +20,31 @@ module transmit_monitor (
     return list;
   endfunction
 
-  logic [3:0][9:0][31:0] wide;
+  // Counter bank: at most one event a cycle over 2 * 40 + 2 cycles
+  localparam int TAIL = 7;
+
+  logic [39:0][TAIL-1:0] tails;
+  logic [39:0][15:0]     unused_high;
 
   always_comb begin
-    for (int link = 0; link < 4; link++) for (int i = 0; i < 10; i++) wide[link][i] = 32'(counters[link][i]);
+    for (int link = 0; link < 4; link++) for (int i = 0; i < 10; i++) tails[10*link + i] = counters[link][i][TAIL-1:0];
+    for (int link = 0; link < 4; link++) for (int i = 0; i < 10; i++) unused_high[10*link + i] = {counters[link][i][15:TAIL], TAIL'(0)};
   end
 
-  counter_snapshot #(
+  logic unused_counters;
+  assign unused_counters = ^unused_high;
+
+  counter_bank #(
     .N     (40),
-    .INDEX (counter_indices())
+    .INDEX (counter_indices()),
+    .WIDTH (16),
+    .RATE  (1),
+    .TAIL  (TAIL)
   ) u_snapshot (
     .clk                  (clk),
     .reset                (reset),
-    .counters             (wide),
+    .clear                (1'b0),
+    .tails                (tails),
     .snapshot_request     (snapshot_request),
     .snapshot_acknowledge (snapshot_acknowledge),
     .mgmt_clk             (mgmt_clk),

@@ -562,13 +562,27 @@ module bridge_top (
   // SRAM counters (0xE0 to 0xE3) and ECC events for the management port
   logic [1:0] sram_event_toggle;
 
-  counter_snapshot #(
+  // Keep 4-bit tails, enough for one event a cycle over 2 * 4 + 2 cycles
+  logic [3:0][3:0] sram_tails;
+  logic            unused_sram_counts;
+
+  for (genvar i = 0; i < 4; i++) begin : g_sram_tail
+    assign sram_tails[i] = sram_counters[i][3:0];
+  end
+  assign unused_sram_counts = ^{sram_counters[3][31:4], sram_counters[2][31:4], sram_counters[1][31:4],
+                                sram_counters[0][31:4]};
+
+  counter_bank #(
     .N     (4),
-    .INDEX ({8'hE3, 8'hE2, 8'hE1, 8'hE0})
+    .INDEX ({8'hE3, 8'hE2, 8'hE1, 8'hE0}),
+    .WIDTH (32),
+    .RATE  (1),
+    .TAIL  (4)
   ) u_sram_snapshot (
     .clk                  (sram_clk),
     .reset                (sram_bridge_reset),
-    .counters             (sram_counters),
+    .clear                (1'b0),
+    .tails                (sram_tails),
     .snapshot_request     (snapshot_request[1]),
     .snapshot_acknowledge (snapshot_acknowledge[1]),
     .mgmt_clk             (mgmt_clk),

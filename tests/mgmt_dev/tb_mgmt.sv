@@ -212,13 +212,16 @@ module tb_mgmt;
 
   // ------------------------------------------------------------ core domain
 
-  // Every 32-bit core counter reads {index, stamp, event bit}: its own index
-  // in the top byte, the core cycle stamp of the capture, and a bit that the
-  // tests flip to raise the interrupts. Link core counters are 16 bits and
-  // read {stamp[11:0], link, counter, event bit}.
+  // Every core counter counts at a rate of its own, s / 64 a cycle with s = 64 + 5 * index
+  // mod 256, so no two read alike. The counters that raise interrupts count only the events
+  // that the tests add, and the tests add events to a few others. The rates run from the
+  // whole-bridge reset, or from the end of the last core reset for the counters that it
+  // clears. Link core counters are 16 bits.
   logic                  core_bridge_reset, core_request_sync, core_domain_reset;
-  logic [31:0]           core_cycle;
-  logic [255:0]          core_bit = '0;
+  logic [31:0]           core_cycle, core_run_cycle;
+  logic [255:0]          core_pulse = '0;
+  logic [255:0][31:0]    core_events;
+  logic [255:0][31:0]    core_source;
   logic [15:0]           core_timeout;
   logic                  core_timeout_update;
   logic [1:0]            core_epoch;
@@ -239,22 +242,57 @@ module tb_mgmt;
   logic [1:0]            message_last;
   logic                  epoch_hold = 1'b0;
 
-  function automatic logic [31:0] core_value(input int index);
-    return {8'(index), core_cycle[22:0], core_bit[index]};
+  function automatic bit core_watched(input int index);
+    return index inside {8'hC5, 8'hD5, 8'hC3, 8'hD3, 8'hC6, 8'hD6, 8'h85, 8'h95, 8'hE9, 8'hED,
+                         8'h1C, 8'h3C, 8'h5C, 8'h7C};
+  endfunction
+
+  function automatic bit core_cleared(input int index);
+    return index inside {8'hC7, 8'hD7, 8'hE4, 8'hE5, [8'hE8:8'hEF], 8'hCA, [8'hCC:8'hCF], 8'hDA, [8'hDC:8'hDF]};
+  endfunction
+
+  // Entries in use are a level, which steps by one at most
+  function automatic logic [31:0] rate_count(input logic [31:0] cycle, input int step);
+    return 32'((longint'(cycle) * longint'(step)) >> 6);
+  endfunction
+
+  function automatic int core_step(input int index);
+    if (index == 8'hC7 || index == 8'hD7) return 32 + (index >> 4);
+    return 64 + (5 * index) % 256;
   endfunction
 
   always_comb begin
+    for (int index = 0; index < 256; index++) begin
+      core_source[index] = core_events[index];
+      if (!core_watched(index))
+        core_source[index] += rate_count(core_cleared(index) ? core_run_cycle : core_cycle, core_step(index));
+    end
     for (int n = 0; n < 2; n++) begin
-      for (int i = 0; i < 8; i++) classifier_counters[n][i] = core_value(8'h80 + 16 * n + i);
-      for (int i = 0; i < 4; i++) frontier_counters[n][i]   = core_value(8'hA0 + 16 * n + i);
-      for (int i = 0; i < 8; i++) slice_counters[n][i]      = core_value(8'hC0 + 16 * n + i);
-      for (int i = 0; i < 4; i++) retention_counters[n][i]  = core_value(8'hE8 + 4 * n + i);
-      retention_bad_payload[n] = core_value(8'hE4 + n);
-      for (int i = 0; i < 4; i++) transmit_counters[n][i] = core_value(8'hCC + 16 * n + i);
-      transmit_counters[n][4] = core_value(8'hCA + 16 * n);
+      for (int i = 0; i < 8; i++) classifier_counters[n][i] = core_source[8'h80 + 16 * n + i];
+      for (int i = 0; i < 4; i++) frontier_counters[n][i]   = core_source[8'hA0 + 16 * n + i];
+      for (int i = 0; i < 8; i++) slice_counters[n][i]      = core_source[8'hC0 + 16 * n + i];
+      for (int i = 0; i < 4; i++) retention_counters[n][i]  = core_source[8'hE8 + 4 * n + i];
+      retention_bad_payload[n] = core_source[8'hE4 + n];
+      for (int i = 0; i < 4; i++) transmit_counters[n][i] = core_source[8'hCC + 16 * n + i];
+      transmit_counters[n][4] = core_source[8'hCA + 16 * n];
     end
     for (int k = 0; k < 4; k++) begin
-      for (int i = 0; i < 2; i++) link_core_counters[k][i] = {core_cycle[11:0], 2'(k), 1'(i), core_bit[8'h1C + 32 * k + i]};
+      for (int i = 0; i < 2; i++) link_core_counters[k][i] = 16'(core_source[8'h1C + 32 * k + i]);
+    end
+  end
+
+  // Count the events that the tests pulse, and clear them where the core reset clears the
+  // source
+  always_ff @(posedge core_clk or posedge core_bridge_reset) begin
+    if (core_bridge_reset) begin
+      core_events    <= '0;
+      core_run_cycle <= '0;
+    end else begin
+      core_run_cycle <= core_domain_reset ? '0 : core_run_cycle + 1'b1;
+      for (int index = 0; index < 256; index++) begin
+        if (core_domain_reset && core_cleared(index)) core_events[index] <= '0;
+        else if (core_pulse[index])                   core_events[index] <= core_events[index] + 1'b1;
+      end
     end
   end
 
@@ -401,12 +439,13 @@ module tb_mgmt;
 
   // ------------------------------------------------------------ receive domains of the four links
 
-  // Receive counter i of link k reads {stamp[5:0], k, i, low bits}. The low
-  // bits are set by the tests to raise the interrupts. Counter 0 counts the
-  // first cycles after a requested retrain, in which the link can commit a
-  // frame again.
-  logic [7:0]            rx_cycle;
-  logic [3:0][14:0][3:0] rx_low = '0;
+  // Receive counter i of link k counts at s / 64 a cycle, s = 64 + 5 * (32k + i) mod 128,
+  // and adds the events of the tests. The counters that raise interrupts count only the
+  // events. Counter 0 counts the first cycles after a requested retrain, in which the link
+  // can commit a frame again.
+  logic [31:0]            rx_cycle;
+  logic [3:0][14:0][2:0]  rx_add = '0;
+  logic [3:0][14:0][15:0] rx_events;
   logic [3:0][14:0][15:0] rx_counters;
   logic [3:0][1:0]       rx_event_toggle;
   logic [3:0]            retrain_request, retrain, commit_gate;
@@ -417,8 +456,13 @@ module tb_mgmt;
   clock_heartbeat rx_clock_heartbeat (.clk(rx_clk), .reset(rx_bridge_reset), .heartbeat(rx_heartbeat0));
 
   always_ff @(posedge rx_clk or posedge rx_bridge_reset) begin
-    if (rx_bridge_reset) rx_cycle <= '0;
-    else                 rx_cycle <= rx_cycle + 1'b1;
+    if (rx_bridge_reset) begin
+      rx_cycle  <= '0;
+      rx_events <= '0;
+    end else begin
+      rx_cycle <= rx_cycle + 1'b1;
+      for (int k = 0; k < 4; k++) for (int i = 0; i < 15; i++) rx_events[k][i] <= rx_events[k][i] + 16'(rx_add[k][i]);
+    end
   end
 
   for (genvar k = 0; k < 4; k++) begin : rx_link
@@ -426,7 +470,11 @@ module tb_mgmt;
       if (i == 0) begin : first_cycles
         assign rx_counters[k][i] = rx_first_count[k];
       end else begin : pattern
-        assign rx_counters[k][i] = {rx_cycle[5:0], 2'(k), 4'(i), rx_low[k][i]};
+        if (i inside {1, 6, 7, 8}) begin : watched
+          assign rx_counters[k][i] = rx_events[k][i];
+        end else begin : counting
+          assign rx_counters[k][i] = 16'(rate_count(rx_cycle, 64 + (5 * (32 * k + i)) % 128)) + rx_events[k][i];
+        end
       end
     end
 
@@ -478,10 +526,10 @@ module tb_mgmt;
 
   // ------------------------------------------------------------ transmit domain
 
-  // Transmit counter i of link k reads {stamp[5:0], k, i, 0000}. Counter 0 of
+  // Transmit counter i of link k counts at (24 + 10k + i) / 64 a cycle. Counter 0 of
   // link 0 counts the first cycles after a requested transmit reset.
   logic                  tx_bridge_reset, tx_domain_reset, tx_reset_last, tx_request_sync, tx_asked;
-  logic [7:0]            tx_cycle;
+  logic [31:0]           tx_cycle;
   logic [15:0]           tx_first_count;
   logic [3:0][9:0][15:0] tx_counters;
 
@@ -508,7 +556,7 @@ module tb_mgmt;
   end
 
   always_comb begin
-    for (int k = 0; k < 4; k++) for (int i = 0; i < 10; i++) tx_counters[k][i] = {tx_cycle[5:0], 2'(k), 4'(i), 4'b0000};
+    for (int k = 0; k < 4; k++) for (int i = 0; i < 10; i++) tx_counters[k][i] = 16'(rate_count(tx_cycle, 24 + 10 * k + i));
     tx_counters[0][0] = tx_first_count;
   end
 
@@ -527,8 +575,8 @@ module tb_mgmt;
 
   // ------------------------------------------------------------ SRAM domain, whose clock can stop
 
-  // SRAM counters 0xE0 to 0xE2 read {index, stamp}, and 0xE3 counts the first
-  // cycles after a requested SRAM reset
+  // SRAM counters 0xE0 to 0xE2 count at 40, 50 and 60 / 64 a cycle, and 0xE3 counts the
+  // first cycles after a requested SRAM reset
   localparam logic [3:0][7:0] SRAM_INDEX = {8'hE3, 8'hE2, 8'hE1, 8'hE0};
 
   logic              sram_bridge_reset, sram_domain_reset, sram_reset_last, sram_request_sync, sram_asked;
@@ -544,7 +592,7 @@ module tb_mgmt;
   );
 
   for (genvar j = 0; j < 3; j++) begin : sram_counter
-    assign sram_counters[j] = {SRAM_INDEX[j], sram_cycle[23:0]};
+    assign sram_counters[j] = rate_count(sram_cycle, 40 + 10 * j);
   end
   assign sram_counters[3] = sram_first_count;
 
@@ -565,13 +613,23 @@ module tb_mgmt;
     end
   end
 
-  counter_snapshot #(
+  logic [3:0][3:0] sram_tails;
+
+  for (genvar j = 0; j < 4; j++) begin : sram_tail
+    assign sram_tails[j] = sram_counters[j][3:0];
+  end
+
+  counter_bank #(
     .N     (4),
-    .INDEX (SRAM_INDEX)
+    .INDEX (SRAM_INDEX),
+    .WIDTH (32),
+    .RATE  (1),
+    .TAIL  (4)
   ) sram_snapshot (
     .clk                  (sram_clk),
     .reset                (sram_bridge_reset),
-    .counters             (sram_counters),
+    .clear                (1'b0),
+    .tails                (sram_tails),
     .snapshot_request     (snapshot_request[1]),
     .snapshot_acknowledge (snapshot_acknowledge[1]),
     .mgmt_clk             (mgmt_clk),
@@ -581,6 +639,35 @@ module tb_mgmt;
     .read_hit             (counter_read_hit[1])
   );
 
+  // Every source as it stood in the copy cycle of its domain's last snapshot
+  logic [31:0] captured [256];
+
+  initial for (int index = 0; index < 256; index++) captured[index] = '0;
+
+  always @(posedge core_clk) begin
+    if (monitor.u_snapshot.copy) begin
+      for (int index = 0; index < 256; index++) begin
+        if (pattern_of(index) == PATTERN_CORE) captured[index] = core_source[index];
+        if (pattern_of(index) == PATTERN_LINK_CORE) captured[index] = 32'(core_source[index][15:0]);
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : rx_capture
+    always @(posedge rx_clk) begin
+      if (rx_link[k].monitor.u_snapshot.copy) for (int i = 0; i < 15; i++) captured[32 * k + i] = 32'(rx_counters[k][i]);
+    end
+  end
+
+  always @(posedge tx_clk) begin
+    if (tx_monitor.u_snapshot.copy)
+      for (int k = 0; k < 4; k++) for (int i = 0; i < 10; i++) captured[32 * k + 16 + i] = 32'(tx_counters[k][i]);
+  end
+
+  always @(posedge sram_clk) begin
+    if (sram_snapshot.copy) for (int j = 0; j < 4; j++) captured[8'hE0 + j] = sram_counters[j];
+  end
+
   // Count captures and keep the first counter of the last one
   int          sram_captures = 0;
   logic [31:0] sram_last_capture;
@@ -589,7 +676,7 @@ module tb_mgmt;
   always @(negedge sram_clk) begin
     if (snapshot_acknowledge[1] != sram_acknowledge_last) begin
       sram_captures++;
-      sram_last_capture = sram_snapshot.shadow[0];
+      sram_last_capture = captured[8'hE0];
     end
     sram_acknowledge_last = snapshot_acknowledge[1];
   end
@@ -631,16 +718,17 @@ module tb_mgmt;
     @(posedge core_clk);
     case (source)
       0: protocol_error[0] <= 1'b1;
-      1: core_bit[8'hC6] <= !core_bit[8'hC6];
+      1: core_pulse[8'hC6] <= 1'b1;
       2: stall_full[0] <= 1'b1;
-      3: core_bit[8'hE9] <= !core_bit[8'hE9];
-      4: core_bit[8'hC3] <= !core_bit[8'hC3];
-      5: core_bit[8'h85] <= !core_bit[8'h85];
-      default: core_bit[8'hC5] <= !core_bit[8'hC5];
+      3: core_pulse[8'hE9] <= 1'b1;
+      4: core_pulse[8'hC3] <= 1'b1;
+      5: core_pulse[8'h85] <= 1'b1;
+      default: core_pulse[8'hC5] <= 1'b1;
     endcase
     @(posedge core_clk);
     protocol_error <= '0;
     stall_full     <= '0;
+    core_pulse     <= '0;
   endtask
 
   // ------------------------------------------------------------ DELAYF model
@@ -838,71 +926,38 @@ module tb_mgmt;
   // Expected counts of the counters that count, by index
   int expected_count [256];
 
-  // Stamps of the last snapshot by domain: 0 core, 1 SRAM, 2 transmit, 3 to 6 receive
-  longint stamp_seen [7];
-  int     mismatches;
-
-  task automatic note_stamp(input int domain, input longint stamp, input string what);
-    if (stamp_seen[domain] < 0) stamp_seen[domain] = stamp;
-    else if (stamp_seen[domain] != stamp) begin
-      mismatches++;
-      if (mismatches < 6) $display("  counter %s taken in another cycle (%0d against %0d)", what, stamp, stamp_seen[domain]);
-    end
-  endtask
-
-  // Read every index and check each counter against its pattern, its own
-  // index and the other counters of its domain
+  // Read every index and check each counter against its source in the copy cycle
   task automatic check_all_counters(input string when);
     logic [31:0] value;
-    int          bad_index, bad_zero, bad_count;
-    for (int d = 0; d < 7; d++) stamp_seen[d] = -1;
-    mismatches = 0;
-    bad_index  = 0;
+    int          bad_source, bad_zero, bad_count;
+    bad_source = 0;
     bad_zero   = 0;
     bad_count  = 0;
     for (int index = 0; index < 256; index++) begin
-      int k;
-      int i;
-      k = index / 32;
-      i = index % 32;
       read_counter(8'(index), value);
       case (pattern_of(index))
-        PATTERN_CORE: begin
-          if (value[31:24] != 8'(index) || value[0] != core_bit[index]) bad_index++;
-          note_stamp(0, longint'(value[23:1]) & 64'hFFF, $sformatf("0x%02h", index));
-        end
-        PATTERN_LINK_CORE: begin
-          if (value[31:16] != 16'h0 || value[3:1] != {2'(k), 1'(i - 28)} || value[0] != core_bit[index]) bad_index++;
-          note_stamp(0, longint'(value[15:4]), $sformatf("0x%02h", index));
-        end
-        PATTERN_RX: begin
-          if (value[31:16] != 16'h0 || value[9:4] != {2'(k), 4'(i)} || value[3:0] != rx_low[k][i]) bad_index++;
-          note_stamp(3 + k, longint'(value[15:10]), $sformatf("0x%02h", index));
-        end
-        PATTERN_TX: begin
-          if (value[31:16] != 16'h0 || value[9:0] != {2'(k), 4'(i - 16), 4'b0000}) bad_index++;
-          note_stamp(2, longint'(value[15:10]), $sformatf("0x%02h", index));
-        end
-        PATTERN_SRAM: begin
-          if (value[31:24] != 8'(index)) bad_index++;
-          note_stamp(1, longint'(value[23:0]), $sformatf("0x%02h", index));
-        end
         PATTERN_COUNT: begin
           if (value != 32'(expected_count[index])) begin
             bad_count++;
             $display("  counter 0x%02h reads %0d, expected %0d", index, value, expected_count[index]);
           end
         end
-        default: begin
+        PATTERN_NONE: begin
           if (value != '0) begin
             bad_zero++;
             $display("  unlisted counter 0x%02h reads 0x%08h", index, value);
           end
         end
+        default: begin
+          if (value != captured[index]) begin
+            bad_source++;
+            if (bad_source < 6) $display("  counter 0x%02h reads %0d, its source held %0d", index, value, captured[index]);
+          end
+        end
       endcase
     end
-    `CHECK(bad_index == 0, $sformatf("%s: every counter under its own index (%0d wrong)", when, bad_index))
-    `CHECK(mismatches == 0, $sformatf("%s: each domain's counters taken in one cycle (%0d not)", when, mismatches))
+    `CHECK(bad_source == 0, $sformatf("%s: every counter under its own index, taken in its domain's copy cycle (%0d not)",
+                                      when, bad_source))
     `CHECK(bad_zero == 0, $sformatf("%s: unlisted indices read 0 (%0d do not)", when, bad_zero))
     `CHECK(bad_count == 0, $sformatf("%s: counted events match (%0d do not)", when, bad_count))
   endtask
@@ -1017,13 +1072,13 @@ module tb_mgmt;
   endtask
 
   task automatic flip_core(input int index);
-    @(posedge core_clk);
-    core_bit[index] <= !core_bit[index];
+    @(posedge core_clk) core_pulse[index] <= 1'b1;
+    @(posedge core_clk) core_pulse[index] <= 1'b0;
   endtask
 
   task automatic add_rx(input int link, input int counter, input int amount);
-    @(posedge rx_clk);
-    rx_low[link][counter] <= rx_low[link][counter] + 4'(amount);
+    @(posedge rx_clk) rx_add[link][counter] <= 3'(amount);
+    @(posedge rx_clk) rx_add[link][counter] <= '0;
   endtask
 
   task automatic test_interrupt_sources();
@@ -1080,16 +1135,10 @@ module tb_mgmt;
     expect_interrupt(8'h00, 8'h00, "changes of counters that raise no interrupt");
 
     // A retention counter cleared by a core reset raises nothing
-    @(posedge core_clk) core_bit[8'hE9] <= 1'b1;
+    if (core_events[8'hE9][0] == 1'b0) flip_core(8'hE9);
     wait_mgmt(8);
     bus_write(8'h0D, 8'hFF);
-    fork
-      bus_write(8'h08, 8'h01);
-      begin
-        wait (core_domain_reset);
-        @(posedge core_clk) core_bit[8'hE9] <= 1'b0;
-      end
-    join
+    bus_write(8'h08, 8'h01);
     bus_write(8'h08, 8'h00);
     wait (core_ready);
     expect_interrupt(8'h08, 8'h00, "a retention counter cleared in a core reset");
@@ -1184,8 +1233,9 @@ module tb_mgmt;
     // Two events in consecutive core cycles must not cancel in the crossing
     settle = 0;
     for (int trial = 0; trial < 12; trial++) begin
-      @(posedge core_clk) core_bit[8'hD6] <= !core_bit[8'hD6];
-      @(posedge core_clk) core_bit[8'hD6] <= !core_bit[8'hD6];
+      @(posedge core_clk) core_pulse[8'hD6] <= 1'b1;
+      repeat (2) @(posedge core_clk);
+      core_pulse[8'hD6] <= 1'b0;
       wait_mgmt(8);
       bus_read(8'h0C, data);
       if (!data[4]) settle++;
