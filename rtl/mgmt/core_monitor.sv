@@ -186,7 +186,8 @@ module core_monitor
     .TAIL    (TAIL),
     .SHORT   (SHORT),
     .LEVEL   (LEVEL),
-    .CLEARED (CLEARED)
+    .CLEARED (CLEARED),
+    .BLOCK   (1'b1)
   ) u_snapshot (
     .clk                  (clk),
     .reset                (bridge_reset),

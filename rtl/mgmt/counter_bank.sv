@@ -7,7 +7,8 @@ module counter_bank #(
   parameter int             TAIL    = 5,
   parameter logic [N-1:0]   SHORT   = '0,
   parameter logic [N-1:0]   LEVEL   = '0,
-  parameter logic [N-1:0]   CLEARED = '0
+  parameter logic [N-1:0]   CLEARED = '0,
+  parameter bit             BLOCK   = 1'b0
 ) (
   input  logic                   clk,
   input  logic                   reset,
@@ -136,7 +137,7 @@ module counter_bank #(
   end
 
   // Stage 0: take the tail, or the frozen one in a sweep, less the mark of the last fold
-  logic [TAIL-1:0] marks [N];
+  (* ram_style = "distributed" *) logic [TAIL-1:0] marks [N];
   logic [TAIL-1:0] sampled;
   logic [TAIL-1:0] mark;
 
@@ -176,7 +177,7 @@ module counter_bank #(
   end
 
   // Stage 1: add the step to the count, the only adder of the bank
-  logic [WIDTH-1:0] counts [N];
+  (* ram_style = "distributed" *) logic [WIDTH-1:0] counts [N];
   logic [WIDTH-1:0] base;
   logic [WIDTH-1:0] step;
   logic [WIDTH-1:0] sum;
@@ -213,11 +214,35 @@ module counter_bank #(
 
   // Stage 2: write the count, and the snapshot in a sweep. The snapshot is cleared by the
   // first ring after a reset, so it reads 0 until the first sweep.
-  logic [WIDTH-1:0] snapshot [N];
-
   always_ff @(posedge clk) begin
     if (write_valid) counts[write_address] <= write_count;
-    if (write_snapshot) snapshot[write_address] <= write_copy;
+  end
+
+  // Read the snapshot from mgmt_clk. It holds still from the acknowledge until the next
+  // request, which the management side sends only after it has seen the acknowledge, so
+  // this path needs no synchronizer.
+  logic [PW-1:0]    lookup_position;
+  logic             lookup_hit;
+  logic [WIDTH-1:0] snapshot_out;
+
+  assign {lookup_hit, lookup_position} = TABLE[TW*read_index +: TW];
+
+  if (BLOCK) begin : g_block
+    (* ram_style = "block" *) logic [WIDTH-1:0] snapshot [N];
+
+    always_ff @(posedge clk) begin
+      if (write_snapshot) snapshot[write_address] <= write_copy;
+    end
+
+    always_ff @(posedge mgmt_clk) snapshot_out <= snapshot[lookup_position];
+  end else begin : g_distributed
+    (* ram_style = "distributed" *) logic [WIDTH-1:0] snapshot [N];
+
+    always_ff @(posedge clk) begin
+      if (write_snapshot) snapshot[write_address] <= write_copy;
+    end
+
+    always_ff @(posedge mgmt_clk) snapshot_out <= snapshot[lookup_position];
   end
 
   assign acknowledge_now = write_last;
@@ -227,22 +252,17 @@ module counter_bank #(
     else if (acknowledge_now) snapshot_acknowledge <= request_sync;
   end
 
-  // Read the snapshot from mgmt_clk. It holds still from the acknowledge until the next
-  // request, which the management side sends only after it has seen the acknowledge, so
-  // this path needs no synchronizer.
-  logic [PW-1:0] position;
-  logic          hit;
+  logic hit;
 
   always_ff @(posedge mgmt_clk or posedge mgmt_reset) begin
     if (mgmt_reset) begin
-      position  <= '0;
       hit       <= 1'b0;
       read_data <= '0;
       read_hit  <= 1'b0;
     end else begin
-      {hit, position} <= TABLE[TW*read_index +: TW];
-      read_hit        <= hit;
-      read_data       <= hit ? 32'(snapshot[position]) : '0;
+      hit       <= lookup_hit;
+      read_hit  <= hit;
+      read_data <= hit ? 32'(snapshot_out) : '0;
     end
   end
 

@@ -39,7 +39,8 @@ module transmit_monitor (
     .INDEX (counter_indices()),
     .WIDTH (16),
     .RATE  (1),
-    .TAIL  (TAIL)
+    .TAIL  (TAIL),
+    .BLOCK (1'b1)
   ) u_snapshot (
     .clk                  (clk),
     .reset                (reset),
