@@ -26,7 +26,7 @@ module counter_bank #(
 
   localparam int PW = $clog2(N);
   localparam int TW = PW + 1;
-  localparam int CW = $clog2(N + 1);
+  localparam int CW = $clog2(2 * N + 1);
 
   // Map every counter index to {hit, position} at elaboration. INDEX[8p+7:8p]
   // is the index of counter p.
@@ -58,7 +58,8 @@ module counter_bank #(
   end
 
   // Start a snapshot when the request toggle changes. The copy cycle loads the frozen tails and
-  // folds nothing, so two visits of one counter are always two cycles apart.
+  // folds nothing, so two visits of one counter are always two cycles apart. The next copy
+  // waits for one ring after the sweep, so every counter is folded once between two sweeps.
   logic          request_sync;
   logic          copy;
   logic          busy;
@@ -70,7 +71,8 @@ module counter_bank #(
     .clk(clk), .reset(reset), .d(snapshot_request), .q(request_sync)
   );
 
-  assign sweep_visit = sweep_left != '0;
+  assign busy        = sweep_left != '0;
+  assign sweep_visit = sweep_left > CW'(N);
 
   // Visit one counter a cycle, in a ring that restarts at 0 with each sweep
   logic [PW-1:0] pointer;
@@ -78,20 +80,17 @@ module counter_bank #(
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       copy       <= 1'b0;
-      busy       <= 1'b0;
       sweep_left <= '0;
       pointer    <= '0;
     end else begin
       copy <= request_sync != snapshot_acknowledge && !busy && !copy;
       if (copy) begin
-        busy       <= 1'b1;
-        sweep_left <= CW'(N);
+        sweep_left <= CW'(2 * N);
         pointer    <= '0;
       end else begin
-        if (sweep_visit) sweep_left <= sweep_left - 1'b1;
+        if (busy) sweep_left <= sweep_left - 1'b1;
         pointer <= pointer == PW'(N - 1) ? '0 : pointer + 1'b1;
       end
-      if (acknowledge_now) busy <= 1'b0;
     end
   end
 
@@ -170,7 +169,7 @@ module counter_bank #(
       fold_zero    <= zero;
       fold_short   <= SHORT[pointer];
       fold_level   <= LEVEL[pointer];
-      fold_last    <= sweep_left == CW'(1);
+      fold_last    <= sweep_left == CW'(N + 1);
       fold_address <= pointer;
       fold_step    <= sampled - mark;
     end
