@@ -152,11 +152,11 @@ behaviour only if the routed-delay bound of the crossing holds.
        flight, a hold input on each side and the receiver's in-reset flag
        crossing back to the sender
      - one whole register value per write
-   * - ``counter_snapshot``
-     - a request toggle copies all counters into shadow registers, and the
-       acknowledge toggles back, the shadow is read from ``mgmt_clk``
-       without a synchronizer
-     - counters of one ``core_clk`` cycle
+   * - ``counter_bank``
+     - a request toggle freezes the counters, a sweep writes them into a
+       snapshot RAM, and the acknowledge toggles back after the last write,
+       the RAM is read from ``mgmt_clk`` without a synchronizer
+     - counters of one cycle of the domain's clock
    * - ``event_toggle``
      - each event pulse flips a level that is then held for 8 cycles
      - one toggle per event, later events merged into the next toggle
@@ -415,16 +415,16 @@ three header lanes (q = 0 to 2) and two payload queues (p = 0 to 1) instead.
        ``u_mgmt.timeout_sender`` and ``u_reset_controller.clear_sender``
      - level
      - none
-   * - ``snapshot_read``
+   * - ``snapshot_storage``
      - ``core_clk``, ``tx_clk`` and ``rx_clk[i]`` to ``mgmt_clk``
-     - 64 core counters, 40 transmit counters and 15 receive counters of
-       each link, through the index multiplexers
-     - shadow registers of ``u_core.u_monitor.u_snapshot``,
-       ``u_transmit_monitor.u_snapshot`` and
-       ``link_io[i].u_receive_monitor.u_snapshot``, read into their
-       ``read_data``
+     - 74 core counters, 40 transmit counters and 15 receive counters of
+       each link
+     - snapshot RAM of ``u_core.u_monitor.u_snapshot`` and
+       ``u_transmit_monitor.u_snapshot`` (one DP16KD each) and of
+       ``link_io[i].u_receive_monitor.u_snapshot`` (distributed), read into
+       their ``snapshot_out``
      - counters of one cycle of their clock
-     - 79 ns, logic included
+     - 59 ns
    * - ``snapshot_toggles``
      - both ways for the row above
      - request and acknowledge toggles
@@ -550,13 +550,13 @@ three header lanes (q = 0 to 2) and two payload queues (p = 0 to 1) instead.
        ``sram_data[k].u_tristate``
      - the word of the ``sram_clk`` edge 6.6 ns earlier
      - 6.2 ns
-   * - ``sram_snapshot_read``
+   * - ``sram_snapshot_storage``
      - ``sram_clk`` to ``mgmt_clk``
-     - 4 SRAM counters of 32 bits, through the index multiplexer
-     - shadow registers of ``u_sram_snapshot``, read into
-       ``u_mgmt``'s ``read_data``
+     - 4 SRAM counters of 32 bits
+     - distributed snapshot RAM of ``u_sram_snapshot``, read into its
+       ``snapshot_out``
      - counters of one ``sram_clk`` cycle
-     - 79 ns, logic included
+     - 59 ns
    * - ``sram_snapshot_toggles``
      - both ways for the row above
      - request and acknowledge toggles
@@ -698,15 +698,16 @@ request path as 0 ns gives a bound of 2T - 1 ns.
      - 11.1 ns
      - 2 x 11.1 - 1 = 21.2 ns
 
-The counter snapshot copies the counters into the shadow registers at the same
-``core_clk`` edge at which its acknowledge toggles. In ``mgmt_clk`` the
-acknowledge passes two synchronizer stages, the snapshot state machine moves to
-its copy state, and the index register selects the first counter before
-``read_data`` takes it. That is at least four ``mgmt_clk`` edges after the first
-stage samples the acknowledge, so the path from a shadow register through the
-index multiplexer into ``read_data`` must be shorter than 4 x 20 - 1 = 79 ns.
-The SRAM counters (``u_sram_snapshot`` in ``sram_clk``) follow the same steps
-and have the same bound.
+A counter bank writes the last counter into its snapshot RAM at the same
+edge at which its acknowledge toggles. In ``mgmt_clk`` the acknowledge passes
+two synchronizer stages, the snapshot state machine moves to its copy state
+with the first index, and ``snapshot_out`` reads that index at the next edge.
+That is at least three ``mgmt_clk`` edges after the first stage samples the
+acknowledge, so the path from a RAM write into ``snapshot_out`` must be
+shorter than 3 x 20 - 1 = 59 ns. The RAM is written again only after the next
+request, which the port sends after it has read every index. The SRAM
+counters (``u_sram_snapshot`` in ``sram_clk``) follow the same steps and have
+the same bound.
 
 SRAM clocks
 -----------

@@ -467,13 +467,18 @@ in one cycle, the bit stays set.
 Counters
 --------
 
-A domain copies all its counters into a shadow in one cycle when a snapshot
-asks, so the counts of one domain agree with each other, but different domains
-are captured at slightly different times. Counters wrap. Link counters are 16
-bits (COUNTER_VALUE2 and 3 read 0), the others 32 bits. A count includes
-the events of its domain up to two cycles before the copy. Counters are cleared
-only by the whole-bridge reset, so a retrain keeps the counts that led to it.
-Indices that are not listed read 0.
+Each domain keeps its counts in RAM. When a snapshot asks, the domain takes
+the state of all its counters in one cycle (the copy) and then writes their
+counts into its snapshot RAM one counter a cycle before it answers, so the
+counts of one domain agree with each other, but different domains are
+captured at slightly different times. A domain of n counters answers n + 2
+cycles after the copy (76 ``core_clk`` cycles in the core domain), well
+within the 1,024 ``mgmt_clk`` cycles that the port waits. Counters wrap. Link counters are 16 bits (COUNTER_VALUE2 and 3
+read 0), the others 32 bits. A count includes the events of its domain up to
+two cycles before the copy. Counters are cleared only by the whole-bridge
+reset, so a retrain keeps the counts that led to it. Indices that are not
+listed read 0, and every index reads 0 from a whole-bridge reset until the
+first snapshot.
 
 .. list-table:: Counter indices
    :header-rows: 1

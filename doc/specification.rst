@@ -1913,6 +1913,59 @@ every lane is stepped from ``mgmt_clk`` through its MOVE and DIRECTION inputs,
 so a tap can be changed while a receive domain is in reset or has lost its
 clock. The register map and bus timing are in the *Fabric bridge interface*.
 
+Each domain keeps its counters in a counter bank (``counter_bank``). The
+sources keep only the low bits of each count, the tail. The bank holds every
+count in a distributed RAM and visits one counter a cycle in a ring, adding the
+tail's advance since the last visit with its one adder. At a snapshot request
+it freezes every tail in one cycle, then sweeps the ring once and writes count
+plus frozen advance into both the count RAM and the snapshot RAM, which
+``mgmt_clk`` reads. A sweep folds a counter only up to the copy, and the next
+copy waits one ring after the sweep, so a counter of a bank of n waits at most
+2n + 2 cycles between two folds. Its tail must therefore hold r(2n + 2)
+events, with r the most events it takes in one cycle, and a level (the entries
+in use) needs one more bit for its sign. Each bank asserts in simulation that
+no tail overflows.
+
+.. list-table:: Counter banks
+   :header-rows: 1
+   :widths: 22 14 10 18 12 12 12
+
+   * - Bank
+     - Clock
+     - n
+     - r
+     - r(2n + 2)
+     - Tail bits
+     - Snapshot RAM
+   * - core
+     - ``core_clk``
+     - 74
+     - 6 (ECC words of a slice)
+     - 900
+     - 10
+     - DP16KD
+   * - transmit
+     - ``tx_clk``
+     - 40
+     - 1
+     - 82
+     - 7
+     - DP16KD
+   * - receive, each link
+     - ``rx_clk[k]``
+     - 15
+     - 4 (code errors)
+     - 128
+     - 8
+     - distributed
+   * - SRAM
+     - ``sram_clk``
+     - 4
+     - 1
+     - 10
+     - 4
+     - distributed
+
 Model check
 ===========
 
