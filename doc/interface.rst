@@ -750,7 +750,7 @@ A control word is one column placed between frames, never inside one.
      - CRC-8
      - running credit total of one pool
    * - K28.4
-     - next sequence
+     - expected sequence
      - flags
      - CRC-8
      - SYNC: link restart and its answer (see Restart of one end)
@@ -760,8 +760,8 @@ and no final XOR. It covers three bytes: a code byte (0x01 ACK, 0x02 NAK, 0x03
 credit, 0x04 SYNC), then lanes 1 and 2. Examples: ACK 0x25 carries 0x84 and
 ACK 0x28 carries 0x6D, NAK 0x10 carries 0x81, the credit word of pool 7 with
 total 8 (lane 1 0x70, lane 2 0x08) carries 0x27, pool 5 with total 2,048
-(0x58, 0x00) carries 0x19, and SYNC with RESTART and next sequence 0 (0x00,
-0x01) carries 0xAC.
+(0x58, 0x00) carries 0x19, and SYNC with RESTART, CLEARED and expected
+sequence 0 (0x00, 0x05) carries 0xB0.
 
 A control word with a bad CRC-8, a code error, or a K symbol in lane 0 other
 than those above is dropped and counted. An alignment column is sent at least
@@ -820,13 +820,22 @@ whole-bridge reset.
 Restart of one end
 ------------------
 
-Either end of a link can be reset alone, and its partner keeps running. The
-end that comes out of its reset (the restarting end) has lost its link
-sequences, replay buffer and credit totals, and the SYNC control word brings
-the two ends back into step. Lane 1 of SYNC carries the link sequence of the
-next frame that its sender will send or resend, which is where the receiver
-of the word must continue. Lane 2 carries two flags, and its other bits are
-sent as 0.
+Either end of a link can be reset alone while its partner keeps running. The
+reset of a link end clears its framer, its control-word state, the credit
+totals it has received and its consumed counts. It keeps the sequence that the
+end expects next, the sequence of its next new frame, its replay buffer, the
+frames it has committed that its core has not yet taken, and the messages that
+wait to be sent. Only the whole-bridge reset, or the power-up of a far end,
+clears them. The bridge resets its link ends only with the whole-bridge reset.
+The far ends must keep this state through a reset of their link end, and
+then no frame is lost or performed twice.
+
+The SYNC control word brings the two ends back into step. Lane 1 of SYNC
+carries the sequence that its sender expects next, which is where the
+receiver of the word continues to send. A restart never moves the sequence
+that an end expects, so a frame that an end has committed is dropped as a
+duplicate if it arrives again. Lane 2 carries three flags, and its other bits
+are sent as 0.
 
 .. list-table:: SYNC flags (lane 2)
    :header-rows: 1
@@ -837,50 +846,90 @@ sent as 0.
      - Meaning
    * - 0
      - RESTART
-     - The sender has restarted its link state and asks for an answer.
+     - The sender has reset its link end and asks for an answer.
    * - 1
      - ANSWER
-     - The sender has taken a RESTART and resends from lane 1.
+     - The sender has taken a RESTART.
+   * - 2
+     - CLEARED
+     - Sent with RESTART. The sender's sequences and replay buffer were
+       cleared (whole-bridge reset or power-up).
 
-The restarting end starts with link sequence 0, an empty replay buffer, the
-totals it grants at the pool sizes, its consumed counts at 0 and no credit
-from its partner. It sends SYNC with RESTART and sequence 0 at once and
-again every 64 columns until an ANSWER arrives. It sends no frame and no NAK
-before that, and drops every frame it receives.
+The restarting end grants totals that its receive queues can still take, has
+consumed counts of 0 and no credit from its partner. It sends SYNC with
+RESTART at once and again every 64 columns until an ANSWER arrives. It sends
+no frame, ACK or NAK before that, and drops every frame it receives.
 
 An end that receives RESTART with sequence s:
 
-#. expects s next, and takes s - 1 as its last committed frame,
-#. resends every frame of its replay buffer from its oldest unacknowledged
-   frame u, charging each resent frame again to the far end's pools, whose
+#. takes every frame before s as acknowledged and resends its replay buffer
+   from s. With CLEARED it drops its replay buffer instead and numbers its
+   next new frame s,
+#. charges each frame it resends to the far end's pools again, because their
    consumed counts restart at 0,
 #. lowers every total it grants by the credit that the far end had taken up
    to then (the frames it has committed, counted by pool as in the table of
    credits a host message takes), because the far end's consumed counts
    restart at 0, and sends each pool's total,
-#. answers with SYNC, ANSWER and sequence u.
+#. answers with SYNC, ANSWER and the sequence it expects next.
 
 The bridge takes the count of committed frames 64 ``rx_clk`` cycles after the
 RESTART, once the far end's earlier frames have all been committed, and sends
 the ANSWER only after it has lowered its totals, so every credit word after
 the ANSWER carries them.
 
-A RESTART that arrives before any frame, ACK or NAK of the far end's new start
-is a repeat of one already taken. A repeat is answered again and the replay
-buffer is rewound again, but the totals are not lowered a second time and the
-consumed counts are kept, because the frames sent since the first RESTART are
-already charged. On ANSWER the restarting end expects u next, clears the
-credit totals received before the answer and starts to send. If both ends
-restart together, as after power-up, each sends RESTART and answers the
-other's.
+On ANSWER with sequence a, the restarting end takes every frame before a as
+acknowledged, clears the credit totals received before the answer, and
+resends its replay buffer from a, charging each frame to the new totals. An
+end whose sequences were cleared numbers its next new frame a instead. If
+both ends restart together, as after power-up, each sends RESTART and answers
+the other's.
 
-Frames that the restarting end had not committed are resent to it from the
-partner's replay buffer. Frames that it had committed, or had not yet sent or
-resent, are lost with its reset. The partner touches no queue, table or
-retention state of its core. A write lost on the way to a fabric node, or
-whose acknowledgment is lost, is resent by the retention unit after the resend
-timeout. A retrain and a receive-domain reset keep the link state and use a NAK
-instead (see above).
+The far end repeats RESTART until it has the answer, so a RESTART can arrive
+after the partner has answered and sent frames. A RESTART with the same
+sequence as the last one taken, arriving before any frame, ACK or NAK of the
+far end's new start, is a repeat. A repeat is answered again and the replay
+buffer is rewound to s again, but the totals are not lowered a second time
+and the consumed counts are kept, because the frames sent since the first
+RESTART are already charged. An end that is reset again after it has
+committed frames sends a later sequence, so its RESTART is taken as new even
+if no ACK left before the reset. One that is reset again before it has
+committed or sent anything is taken as repeating, which charges nothing
+twice.
+
+The outcome for each frame on a fabric link is given below. A requester link
+behaves in the same way, with the host in place of the memory node.
+
+.. list-table:: Frames across a restart of a fabric link
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Event
+     - READ, FLUSH, WRITE toward the memory node
+     - WRITE_ACK, READ_RESP, FLUSH_DONE toward the bridge
+   * - Reset of the node's link end
+     - Frames that the node had committed are performed once, the others are
+       resent from the node's sequence. Nothing is lost.
+     - The node resends from the bridge's expected sequence, and frames that
+       the bridge had committed are not sent again. Nothing is lost.
+   * - Power-up of the node (CLEARED)
+     - The node has lost what it had committed, and the bridge drops its
+       replay buffer. A WRITE lost either way is resent by the retention unit
+       after the resend timeout. A lost READ or FLUSH is not recovered.
+     - Frames that the bridge had not committed are lost. A lost WRITE_ACK is
+       recovered by the resend of its write after the resend timeout, which
+       the node acknowledges again. A lost READ_RESP or FLUSH_DONE is not
+       recovered.
+   * - Whole-bridge reset (CLEARED)
+     - Frames that the node had committed are performed. The others are lost
+       with the bridge's replay buffer, as are its tables and outstanding
+       writes.
+     - The node drops its replay buffer, and the bridge's receive queues are
+       cleared, so nothing sent before the reset reaches the core after it.
+
+The partner touches no queue, table or retention state of its core. A
+retrain and a receive-domain reset keep the link state and use a NAK instead
+(see above).
 
 Credits
 =======

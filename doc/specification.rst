@@ -367,24 +367,29 @@ effect. Only the whole-bridge reset is asserted asynchronously. Loss of lock
 of a local PLL is a board fault, and the guarantee that no table state is lost
 covers a lost forwarded clock and a retrain only.
 
-Either end of a link can be reset alone. The end that comes out of reset sends
-SYNC with RESTART, and its partner answers after it has moved its expected
-sequence to the restarted one, rewound its replay buffer to the oldest
-unacknowledged frame and lowered the credit totals it grants by the credit
-that the far end had taken. Neither end touches a queue, table or retention
-state of its core. The partner's frames that the reset end had not committed
-are replayed to it, and the frames it had committed are lost with its reset.
-Writes among the frames lost toward a fabric node, and writes whose
-acknowledgments are lost, are resent after the resend timeout. Because the
-bridge comes out of its whole-bridge reset through the same handshake, it
-sends no NAK when a link first comes up.
+Either end of a link can be reset alone. The reset of a link end keeps the
+sequence that the end expects next, its next sequence, its replay buffer and
+its queues, and clears its credit and control state. The end sends SYNC with
+RESTART and the sequence it expects, and its partner retires every frame
+before that sequence from its replay buffer, resends the rest, lowers the
+credit totals it grants by the credit that the far end had taken, and answers
+with the sequence it expects itself, from which the restarting end resends.
+Neither end moves the sequence it expects, so a frame that arrives again after
+a restart is dropped as a duplicate, and every committed frame is performed
+exactly once. Neither end touches a queue, table or retention state of its
+core. The bridge resets its link ends only with the whole-bridge reset, which
+clears the sequences, and its RESTART carries the CLEARED flag, on which the
+partner drops its replay buffer and continues at the bridge's sequence 0. A
+far end that powers up does the same. Because the bridge comes out of its
+whole-bridge reset through this handshake, it sends no NAK when a link first
+comes up.
 
-The partner tells a repeated RESTART from a new one only by the traffic
-between them, so an end that is reset again before it has sent any frame,
-ACK or NAK since its last restart is taken as repeating its RESTART. The
-partner then still counts the frames that the reset end had committed in that
-short time as consumed, and sends that many fewer frames than the reset end's
-totals allow until the next restart of either end.
+A far end repeats RESTART until it has the answer. The partner takes a
+RESTART as a repeat when it carries the sequence of the last one taken and
+no frame, ACK or NAK of the far end has arrived since, and then only answers
+it and rewinds. A far end that is reset again after it has committed frames
+reports a later sequence, so it is never taken as repeating and no credit is
+lost.
 
 After a core reset the host must reset its consumed credit counts to 0 on
 EPOCH and send FRONTIER_SET for each of its requesters before their writes.
@@ -2142,10 +2147,12 @@ Listed limits
 * When a classifier's 32 payload slots of a port are in use, the port queue
   waits, with any reads behind the write. Slots free as writes are forwarded or
   stalled, so this happens only when the fabric withholds write credit.
-* After one end of a link restarts, frames that it had committed and then lost
-  with its reset are lost. The writes among them are resent after the timeout,
-  but a lost READ_RESP or FLUSH_DONE is never recovered, so the host's read
-  waits for ever (``make tb-partner-reset`` fails on it).
+* When a memory node powers up, or loses its link state in any other way, the
+  reads and flushes that it had not answered and the READ_RESP and FLUSH_DONE
+  frames that the bridge had not committed are lost, and the host's read
+  waits for ever. The writes among them, and the writes whose WRITE_ACK is
+  lost, are resent after the timeout. A reset of the node's link end alone
+  loses nothing (interface document, Restart of one end).
 * The generation is 8 bits and a freed entry is held for 512 us, so an
   acknowledgment that arrives 131 ms or more after its entry was freed can
   match a later write of that entry and delete it (Tracker slice).
