@@ -1435,10 +1435,10 @@ module tb_top;
     wait (dut.bridge_reset);
     bridge_resets++;
     pins_checked = 0;
-    host0.reset_link();
-    host1.reset_link();
-    fabric0.reset_link();
-    fabric1.reset_link();
+    host0.reset_link(1);
+    host1.reset_link(1);
+    fabric0.reset_link(1);
+    fabric1.reset_link(1);
 
     // Start the partners' grant counts again with the new model's, as at power-up
     host0.popped = '{0, 0};

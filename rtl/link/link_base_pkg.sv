@@ -428,6 +428,7 @@ package link_base_pkg;
   localparam logic [7:0] CTRL_CODE_SYNC = 8'h04;
   localparam int         SYNC_RESTART   = 0;
   localparam int         SYNC_ANSWER    = 1;
+  localparam int         SYNC_CLEARED   = 2;
 
   // Lane 1, 2, 3 of a control word (lane 0 is the K symbol)
   function automatic logic [7:0] control_code(input logic [7:0] k_value);

@@ -163,15 +163,12 @@ module link_endpoint
   logic [1:0]      read_published, read_dropped;
   logic [1:0][1:0] read_published_mark;
   logic [1:0]      read_dropped_mark;
-  logic            synced, resync, copy_start, copy_port;
+  logic            synced, copy_start, copy_port;
   logic [3:0]      copy_type;
-
-  // A SYNC word moves the expected sequence: RESTART always, ANSWER only while this end restarts
-  assign resync = sync_event && (sync_flags[SYNC_RESTART] || (sync_flags[SYNC_ANSWER] && !synced));
 
   link_rx_commit #(.KIND(KIND), .QUEUES(QUEUES), .LINK(LINK)) commit (
     .clk(rx_clk), .reset(rx_reset), .gate(gate),
-    .hold_frames(!synced), .resync(resync), .resync_seq(control_seq),
+    .hold_frames(!synced),
     .frame_ready(frame_ready), .frame_buffer(frame_buffer), .frame_seq(frame_seq),
     .frame_type(frame_type), .frame_port(frame_port), .frame_checked(frame_checked),
     .frame_good(frame_good), .frame_take(frame_take), .frame_lost(frame_lost), .nak_now(nak_now),
@@ -234,14 +231,21 @@ module link_endpoint
   // are lowered by that count. The count is taken 64 cycles after the RESTART, once the far
   // end's earlier frames are all committed, and only then is the restart passed on to the
   // transmitter, which answers it. The far end repeats RESTART until it has the answer, so a
-  // RESTART that comes before any frame, ACK or NAK of the far end's new start is a repeat. A
-  // repeat is only answered again, because lowering the totals twice would lose credit.
+  // RESTART with the sequence of the last one taken that comes before any frame, ACK or NAK of
+  // the far end's new start is a repeat. A repeat is only answered again, because lowering the
+  // totals twice would lose credit. A far end reset again after it committed frames sends a
+  // later sequence and is taken as new.
   logic [GRANT_POOLS-1:0][11:0] committed_credit, credit_offset;
   logic [GRANT_POOLS-1:0]       copy_pools, copy_pools_q;
   logic                         copy_q, restart_waiting;
   logic [5:0]                   restart_delay;
   logic [2:0]                   far_restart_count, far_repeat_count;
-  logic                         answer_given;
+  logic                         answer_given, sync_taken, repeat_restart;
+  logic [7:0]                   far_sync_seq;
+  logic                         far_sync_cleared;
+
+  assign sync_taken     = sync_event && (sync_flags[SYNC_RESTART] || (sync_flags[SYNC_ANSWER] && !synced));
+  assign repeat_restart = answer_given && control_seq == far_sync_seq;
 
   logic [8:0] pools;
   logic       unused_pools;
@@ -287,6 +291,8 @@ module link_endpoint
       far_restart_count <= '0;
       far_repeat_count  <= '0;
       answer_given      <= 1'b0;
+      far_sync_seq      <= '0;
+      far_sync_cleared  <= 1'b0;
     end else begin
       copy_q       <= copy_start;
       copy_pools_q <= copy_pools;
@@ -295,9 +301,16 @@ module link_endpoint
 
       if (sync_event && sync_flags[SYNC_ANSWER]) synced <= 1'b1;
 
+      // Keep where the far end expects this end to continue. Lane 2 of a SYNC arrives on the low
+      // byte of credit_total.
+      if (sync_taken) begin
+        far_sync_seq     <= control_seq;
+        far_sync_cleared <= sync_flags[SYNC_RESTART] && credit_total[SYNC_CLEARED];
+      end
+
       if ((ack_event || nak_event || copy_q) && !restart_waiting) answer_given <= 1'b0;
 
-      if (sync_event && sync_flags[SYNC_RESTART] && answer_given) begin
+      if (sync_event && sync_flags[SYNC_RESTART] && repeat_restart) begin
         far_repeat_count <= far_repeat_count + 1'b1;
       end else if (sync_event && sync_flags[SYNC_RESTART]) begin
         answer_given    <= 1'b1;
@@ -328,6 +341,8 @@ module link_endpoint
     logic             synced;
     logic [2:0]       far_restart_count;
     logic [2:0]       far_repeat_count;
+    logic [7:0]       far_sync_seq;
+    logic             far_sync_cleared;
     logic [GRANT_POOLS-1:0][11:0] credit_offset;
   } receive_state_t;
 
@@ -335,7 +350,7 @@ module link_endpoint
 
   assign receive_state = '{ack_seq, ack_count, nak_seq, nak_count, far_ack_seq, far_ack_count,
                            far_nak_seq, far_nak_count, far_total, synced, far_restart_count,
-                           far_repeat_count, credit_offset};
+                           far_repeat_count, far_sync_seq, far_sync_cleared, credit_offset};
 
   handshake_register #(.WIDTH($bits(receive_state_t))) receive_state_crossing (
     .source_clk(rx_clk), .source_reset(rx_reset), .source_domain_reset(retrain), .source_load(1'b1),
@@ -719,7 +734,8 @@ module link_endpoint
     .far_nak_seq(receive_state_tx.far_nak_seq), .far_nak_count(receive_state_tx.far_nak_count),
     .far_total(receive_state_tx.far_total),
     .synced(receive_state_tx.synced), .far_restart_count(receive_state_tx.far_restart_count),
-    .far_repeat_count(receive_state_tx.far_repeat_count),
+    .far_repeat_count(receive_state_tx.far_repeat_count), .far_sync_seq(receive_state_tx.far_sync_seq),
+    .far_sync_cleared(receive_state_tx.far_sync_cleared),
     .grant_total(grant_sent),
     .column_count(column_count), .busy_count(busy_count), .column_push(column_push), .column_minus(column_minus),
     .column_plus(column_plus), .column_flips(column_flips), .column_idle(column_idle),

@@ -8,11 +8,8 @@ module link_rx_commit #(
   input  logic             reset,
   input  logic             gate,
 
-  // link restart: frames are dropped unanswered until the far end answers, and a SYNC word
-  // sets the expected sequence
+  // link restart: frames are dropped unanswered until the far end answers
   input  logic             hold_frames,
-  input  logic             resync,
-  input  logic [7:0]       resync_seq,
 
   input  logic             frame_ready,
   input  logic             frame_buffer,
@@ -77,7 +74,6 @@ module link_rx_commit #(
   typedef enum logic [2:0] {COPY, DROP, DUPLICATE, BAD, GAP, FULL, QUIET} action_t;
 
   logic [7:0] expected;
-  logic [7:0] last_committed;
 
   // Queue of a message type on this kind of link
   logic       known;
@@ -180,10 +176,7 @@ module link_rx_commit #(
       recent <= recent != '0 ? recent - 1'b1 : recent;
 
       // A new expected sequence holds the next action until the decision registers have seen it
-      if (resync) begin
-        expected <= resync_seq;
-        recent   <= 3'd3;
-      end else if (abort) begin
+      if (abort) begin
         expected <= busy_seq;
         recent   <= 3'd3;
       end else if (act && (action == COPY || action == DROP)) begin
@@ -455,7 +448,6 @@ module link_rx_commit #(
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      last_committed  <= 8'hFF;
       ack_seq         <= 8'hFF;
       ack_count       <= '0;
       nak_seq         <= '0;
@@ -469,14 +461,7 @@ module link_rx_commit #(
       nak_request_q <= nak_request;
       nak_now_q     <= nak_now;
       advanced_q    <= act && (action == COPY || action == DROP);
-      if (resync) begin
-        last_committed <= resync_seq - 8'd1;
-      end else if (commit_event) begin
-        last_committed <= commit_seq;
-        ack_seq        <= commit_seq;
-      end else if (reack) begin
-        ack_seq <= last_committed;
-      end
+      if (commit_event) ack_seq <= commit_seq;
       if (commit_event || reack) ack_count <= ack_count + 1'b1;
 
       if (nak_timer != '0) nak_timer <= nak_timer - 1'b1;

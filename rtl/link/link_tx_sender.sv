@@ -32,6 +32,8 @@ module link_tx_sender #(
   input  logic                         synced,
   input  logic [2:0]                   far_restart_count,
   input  logic [2:0]                   far_repeat_count,
+  input  logic [7:0]                   far_sync_seq,
+  input  logic                         far_sync_cleared,
 
   input  logic [GRANT_POOLS-1:0][11:0] grant_total,
 
@@ -156,7 +158,7 @@ module link_tx_sender #(
   // source's own registers, so those hold the pick for three cycles; any other change only
   // makes a column wait. The space flags allow for a column issued in the cycle they are computed.
   logic space, idle_space, new_ready, replay_ready, behind, align_due, credit_pending;
-  logic restarting, sync_pending, restart_pending;
+  logic restarting, sync_pending, restart_pending, frames_held;
   logic ack_pending, nak_pending, frame_waiting;
   logic [1:0][11:0] available;
   logic [POOL_BITS-1:0] credit_pick_q, credit_pool_q;
@@ -272,8 +274,8 @@ module link_tx_sender #(
   logic  pick_pending, frame_can_send, read_can_send, control_allowed, control_issued, ack_turn;
   logic [2:0] credit_hold;
 
-  assign frame_can_send = frame_waiting && !restart_pending;
-  assign read_can_send  = read_frame_waiting && new_ready && !replay_ready && !restart_pending;
+  assign frame_can_send = frame_waiting && !frames_held;
+  assign read_can_send  = read_frame_waiting && new_ready && !replay_ready && !frames_held;
   assign ack_turn       = !credit_pending || (credit_wrap_q && !credit_rate_q && ack_cooldown == '0);
 
   link_tx_control_limit control_limit (
@@ -294,8 +296,8 @@ module link_tx_sender #(
       else if (ack_pending && ack_turn && control_allowed)           pick_next = PICK_ACK;
       else if (credit_pending && control_allowed)                    pick_next = PICK_CREDIT;
       else if (credit_hold != '0 && control_allowed)                 pick_next = PICK_NONE;
-      else if (replay_ready && !restart_pending)                     pick_next = PICK_REPLAY;
-      else if (new_ready && !restart_pending)                        pick_next = PICK_NEW;
+      else if (replay_ready && !frames_held)                         pick_next = PICK_REPLAY;
+      else if (new_ready && !frames_held)                            pick_next = PICK_NEW;
       else if (idle_space)                                           pick_next = PICK_IDLE;
     end
   end
@@ -329,17 +331,23 @@ module link_tx_sender #(
   end
 
   // Link restart: RESTART every 64 columns while this end restarts, one ANSWER after each
-  // restart of the far end and each repeat. The answer waits three cycles for the lowered grant
-  // totals, so that every credit word after it carries them.
+  // restart of the far end and each repeat, both with the sequence expected next. This end
+  // restarts only after a whole-bridge reset, so its RESTART is always CLEARED. The answer
+  // waits three cycles for the lowered grant totals, so that every credit word after it
+  // carries them.
   logic [2:0] far_restart_seen, far_repeat_seen;
-  logic       restart_event, repeat_event, answer_pending;
+  logic       restart_event, repeat_event, answer_event, answer_pending;
   logic [1:0] answer_wait;
   logic [5:0] restart_timer;
   logic [7:0] sync_seq_q;
-  logic [1:0] sync_flags_q;
+  logic [2:0] sync_flags_q;
 
   assign restart_pending = far_restart_count != far_restart_seen;
+
+  // Hold frames until the answer has gone, because the far end drops every frame before it
+  assign frames_held     = restart_pending || answer_pending;
   assign repeat_event    = far_repeat_count != far_repeat_seen;
+  assign answer_event    = restarting && synced;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -368,8 +376,8 @@ module link_tx_sender #(
       // No pick follows a pick at once, so clearing the flag after the pick is soon enough
       sync_pending <= ((answer_pending && answer_wait == '0) || (restarting && restart_timer == '0)) &&
                       !pick_sync_q;
-      sync_seq_q   <= unacked;
-      sync_flags_q <= {answer_pending, restarting};
+      sync_seq_q   <= ack_seq + 1'b1;
+      sync_flags_q <= {restarting, answer_pending, restarting};
     end
   end
 
@@ -400,7 +408,7 @@ module link_tx_sender #(
     issue_now.byte1         = ({8{pick_nak_q}} & nak_seq) | ({8{pick_ack_q}} & ack_seq) |
                               ({8{pick_credit_q}} & {4'(credit_pool_q), credit_total_q[11:8]}) |
                               ({8{pick_sync_q}} & sync_seq_q);
-    issue_now.byte2         = ({8{pick_credit_q}} & credit_total_q[7:0]) | ({8{pick_sync_q}} & {6'd0, sync_flags_q});
+    issue_now.byte2         = ({8{pick_credit_q}} & credit_total_q[7:0]) | ({8{pick_sync_q}} & {5'd0, sync_flags_q});
     issue_now.first         = frame_start;
     issue_now.replay        = pick_replay_q;
     issue_now.has_word      = frame_start;
@@ -453,13 +461,13 @@ module link_tx_sender #(
       far_offset   <= '0;
     end else begin
       far_pending <= 1'b0;
-      if (!far_pending && !far_compared && far_nak_count != far_nak_seen) begin
+      if (!far_pending && !far_compared && !restart_pending && far_nak_count != far_nak_seen) begin
         far_nak_seen <= far_nak_count;
         far_pending  <= 1'b1;
         far_is_nak   <= 1'b1;
         far_seq      <= far_nak_seq;
         far_offset   <= far_nak_seq - unacked;
-      end else if (!far_pending && !far_compared && far_ack_count != far_ack_seen) begin
+      end else if (!far_pending && !far_compared && !restart_pending && far_ack_count != far_ack_seen) begin
         far_ack_seen <= far_ack_count;
         far_pending  <= 1'b1;
         far_is_nak   <= 1'b0;
@@ -470,7 +478,8 @@ module link_tx_sender #(
   end
 
   // The count of outstanding frames may lag: a frame committed that late cannot be acknowledged
-  // yet, and only these checks move unacked, one event every third cycle
+  // yet, and only these checks and a restart move unacked, one event every third cycle. A restart
+  // waits until no ACK or NAK is in the checks.
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -488,45 +497,36 @@ module link_tx_sender #(
     end
   end
 
-  // After a far-end restart every frame still in the replay buffer is charged again when it is
-  // resent, once, to the pool it was sent on. The slots of those frames are found from registered
-  // sequence state, two cycles old, so the restart is taken only after two cycles without a
-  // commit, a charge or an ACK, and not in a cycle whose charge it would wipe out. No frame
-  // starts while it waits.
-  logic [31:0] charge_mask, slot_pool, restart_range;
-  logic        charge_done, charge_pool;
-  logic        changeless;
-  logic [1:0]  changeless_history;
-  logic [4:0]  unacked_slot;
+  // After a far-end restart every frame that is resent from the far end's sequence up to the
+  // last one sent is charged again, once, to the pool it was sent on. Resends go in sequence
+  // order, so a pointer walks the range. The restart is taken with no frame picked or under way
+  // and no charge, ACK or NAK in progress, and no frame starts while it waits.
+  logic [31:0] slot_pool;
+  logic [7:0]  charge_next, charge_end;
+  logic        charge_done, charge_pool, charge_match;
 
-  assign changeless    = !commit_frame && !source_done && !charge_done && !far_ack_good && !far_nak_good;
-  assign restart_event = restart_pending && !source_done && !charge_done && &changeless_history;
+  assign restart_event = restart_pending && !pick_pending && !busy && !source_done && !charge_done && !far_pending &&
+                         !far_compared;
 
-  // Take the slot distance modulo 32 before the compare, so that slots past the wrap count
+  // The sequence of a frame is fixed from its start, so the match is registered
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      changeless_history <= '0;
-      unacked_slot       <= '0;
-      restart_range      <= '0;
+      slot_pool    <= '0;
+      charge_next  <= '0;
+      charge_end   <= '0;
+      charge_match <= 1'b0;
+      charge_done  <= 1'b0;
+      charge_pool  <= 1'b0;
     end else begin
-      changeless_history <= {changeless_history[0], changeless};
-      unacked_slot       <= unacked[4:0];
-      for (int i = 0; i < 32; i++) restart_range[i] <= {1'b0, 5'(5'(i) - unacked_slot)} < 6'(outstanding_q);
-    end
-  end
-
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      charge_mask <= '0;
-      slot_pool   <= '0;
-      charge_done <= 1'b0;
-      charge_pool <= 1'b0;
-    end else begin
-      charge_done <= commit_frame && frame_replay && charge_mask[frame_seq[4:0]];
-      charge_pool <= slot_pool[frame_seq[4:0]];
-      if (commit_frame) charge_mask[frame_seq[4:0]] <= 1'b0;
+      charge_match <= frame_seq == charge_next && charge_next != charge_end;
+      charge_done  <= commit_frame && frame_replay && charge_match;
+      charge_pool  <= slot_pool[frame_seq[4:0]];
+      if (commit_frame && frame_replay && charge_match) charge_next <= charge_next + 1'b1;
       if (commit_frame && !frame_replay) slot_pool[frame_seq[4:0]] <= frame_pool;
-      if (restart_event) charge_mask <= restart_range;
+      if (restart_event) begin
+        charge_next <= far_sync_seq;
+        charge_end  <= far_sync_cleared ? far_sync_seq : next_seq;
+      end
     end
   end
 
@@ -569,6 +569,11 @@ module link_tx_sender #(
         unacked <= far_compared_seq + 1'b1;
       end
 
+      // Continue from where the far end expects. It has committed every frame before that, and
+      // one whose sequences were cleared, or this end after its own restart, takes new frames
+      // from there.
+      if (restart_event || answer_event) unacked <= far_sync_seq;
+
       // Go back to the oldest frame after a quiet spell or a transmit reset
       if (outstanding_q == '0 || far_nak_good || far_ack_good) begin
         replay_timer <= '0;
@@ -579,7 +584,7 @@ module link_tx_sender #(
       end else begin
         replay_timer <= replay_timer + 1'b1;
       end
-      if (lanes_in_reset_pick || restart_event || repeat_event) rewind_pending <= 1'b1;
+      if (lanes_in_reset_pick || restart_event || repeat_event || answer_event) rewind_pending <= 1'b1;
 
       if (pick_repoint_q) begin
         send_pointer   <= unacked;
@@ -615,6 +620,7 @@ module link_tx_sender #(
           if (!frame_replay) next_seq <= next_seq + 1'b1;
         end
       end
+      if ((restart_event && far_sync_cleared) || answer_event) next_seq <= far_sync_seq;
 
       // Charge the credit a cycle after the commit, from the registered commit toward the source.
       // A far-end restart starts the far end's pools again from 0.

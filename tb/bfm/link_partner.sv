@@ -46,6 +46,8 @@ module link_partner
   int  max_queued_messages = 4;
   bit  stamp_frames = 0;
   bit  hold_frames = 0;             // start no frame, new or replayed, while set
+  bit  hold_acks = 0;               // send no ACK while set, so that committed frames stay unacknowledged
+  bit  ignore_acks = 0;             // take no ACK while set, so that sent frames stay unacknowledged
   bit  frame_next = 0;              // start a frame in the next column, ahead of control words
   bit  verbose = 0;
   int unsigned seed = 1;
@@ -193,16 +195,26 @@ module link_partner
     foreach (consumed[i]) consumed[i] = 0;
   endfunction
 
-  // Reset this end of the link alone, as its own reset would. Its link sequences, replay buffer,
-  // frames not yet handed on and messages not yet sent are lost, and a SYNC handshake brings the
-  // bridge back into step. The grants restart at what the upper layer can still take.
-  function automatic void reset_link();
-    $display("[%0t] %s: link state reset", $time, NAME);
+  // Reset this end of the link alone, as its own reset would. The expected and next sequences,
+  // the replay buffer and the queues toward and from the upper layer are kept, the credit and
+  // control state is lost, and a SYNC handshake brings the bridge back into step. With cleared
+  // set the node powers up instead: its sequences, replay buffer, frames not yet handed on and
+  // messages not yet sent are lost. The grants restart at what the upper layer can still take.
+  function automatic void reset_link(input bit cleared = 0);
     count_restarts++;
-    next_sequence = 0;
-    oldest_unacked = 0;
-    resend_sequence = 0;
-    expected_sequence = 0;
+    if (!cleared) $display("[%0t] %s: link end reset, expecting %0d", $time, NAME, expected_sequence);
+    else          $display("[%0t] %s: powered up", $time, NAME);
+    if (cleared) begin
+      next_sequence = 0;
+      oldest_unacked = 0;
+      expected_sequence = 0;
+      send_headers.delete();
+      send_payloads.delete();
+      received_headers.delete();
+      received_payloads.delete();
+      for (int p = 0; p < 2; p++) granted_committed[p] = popped[p];
+    end
+    resend_sequence = next_sequence;
     nak_outstanding = 0;
     ack_request = 0;
     nak_request = 0;
@@ -210,13 +222,8 @@ module link_partner
     frame_stamped = 0;
     ending_headers.delete();
     rx_frame.delete();
-    send_headers.delete();
-    send_payloads.delete();
-    received_headers.delete();
-    received_payloads.delete();
     for (int p = 0; p < 2; p++) begin
-      granted_committed[p] = popped[p];
-      grant_offset[p] = popped[p];
+      grant_offset[p] = granted_committed[p];
       credit_dirty[p] = 1;
     end
     foreach (consumed[i]) consumed[i] = 0;
@@ -226,6 +233,7 @@ module link_partner
     end
     foreach (recharge[i]) recharge[i] = 0;
     restarting = 1;
+    restart_cleared = cleared;
     restart_columns = 0;
     sync_answer = 0;
     answer_given = 0;
@@ -320,9 +328,11 @@ module link_partner
 
   // Link restart: RESTART words until the bridge answers, an ANSWER after each of its RESTARTs
   bit  restarting = 1;
+  bit  restart_cleared = 1;
   int  restart_columns = 0;
   bit  sync_answer = 0;
   bit  answer_given = 0;
+  int  last_sync_sequence = 0;
   bit  recharge[REPLAY_DEPTH];
   bit  credit_dirty[2];
   int  credit_round_robin = 0;
@@ -525,9 +535,10 @@ module link_partner
 
     if (restarting && restart_columns > 0) restart_columns--;
     if (sync_answer || (restarting && restart_columns == 0)) begin
-      control_column(SYM_K28_4, 8'h04, 8'(oldest_unacked), {6'd0, sync_answer, restarting}, column, control, flip);
-      if (verbose) $display("[%0t] %s: SYNC%s%s from %0d", $time, NAME, restarting ? " RESTART" : "",
-                            sync_answer ? " ANSWER" : "", oldest_unacked);
+      control_column(SYM_K28_4, 8'h04, 8'(expected_sequence),
+                     {5'd0, restarting && restart_cleared, sync_answer, restarting}, column, control, flip);
+      if (verbose) $display("[%0t] %s: SYNC%s%s expecting %0d", $time, NAME, restarting ? " RESTART" : "",
+                            sync_answer ? " ANSWER" : "", expected_sequence);
       sync_answer = 0;
       restart_columns = 64;
       return;
@@ -540,7 +551,7 @@ module link_partner
       return;
     end
 
-    if (ack_request) begin
+    if (ack_request && !hold_acks) begin
       ack_request = 0;
       control_column(SYM_K28_1, 8'h01, 8'(ack_sequence), 8'h00, column, control, flip);
       return;
@@ -955,6 +966,23 @@ module link_partner
                           column[3].value);
   endfunction
 
+  // Take every frame before the far end's expected sequence as acknowledged and resend from it,
+  // charging each resent frame again. A far end whose sequences were cleared, or an end that
+  // kept none, numbers its next new frame with that sequence instead.
+  function automatic void take_sync_sequence(input int sequence_number, input bit cleared);
+    if (cleared || sequence_distance(sequence_number, oldest_unacked) > unacknowledged()) begin
+      if (unacknowledged() != 0 && !cleared)
+        protocol_error($sformatf("SYNC sequence %0d outside the unacknowledged frames %0d to %0d", sequence_number,
+                                 oldest_unacked, next_sequence));
+      next_sequence = sequence_number;
+    end
+    oldest_unacked = sequence_number;
+    resend_sequence = sequence_number;
+    foreach (recharge[i]) recharge[i] = 0;
+    for (int k = 0; k < unacknowledged(); k++) recharge[(oldest_unacked + k) % REPLAY_DEPTH] = 1;
+    last_ack_progress = $realtime;
+  endfunction
+
   function automatic void receive_control(input symbol_t column[4]);
     logic [7:0] code;
     int value;
@@ -969,7 +997,7 @@ module link_partner
       end
     if (control_check(code, column[1].value, column[2].value) != column[3].value ||
         (code inside {8'h01, 8'h02} && column[2].value != 8'h00) ||
-        (code == 8'h04 && column[2].value[7:2] != 6'd0)) begin
+        (code == 8'h04 && column[2].value[7:3] != 5'd0)) begin
       if (verbose) $display("[%0t] %s: bad control word %02h %02h %02h %02h", $time, NAME, column[0].value,
                             column[1].value, column[2].value, column[3].value);
       count_bad_controls++;
@@ -982,7 +1010,9 @@ module link_partner
     case (code)
       8'h01: begin
         count_acks_received++;
-        if (sequence_distance(value, oldest_unacked) < unacknowledged()) begin
+        if (ignore_acks) begin
+          count_stale_acks++;
+        end else if (sequence_distance(value, oldest_unacked) < unacknowledged()) begin
           oldest_unacked = (value + 1) % 256;
           if (sequence_distance(resend_sequence, oldest_unacked) > unacknowledged())
             resend_sequence = oldest_unacked;
@@ -1005,33 +1035,35 @@ module link_partner
       8'h04: begin
         count_syncs_received++;
         if (verbose) $display("[%0t] %s: SYNC flags %0d sequence %0d", $time, NAME, column[2].value, value);
-        // RESTART: expect its sequence, resend the replay buffer and lower the grants. A repeat,
-        // before any frame, ACK or NAK of the bridge's new start, is only answered again.
+        // RESTART: continue from the sequence the bridge expects and lower the grants. A repeat,
+        // with the same sequence before any frame, ACK or NAK of the bridge's new start, is only
+        // answered again and rewound. CLEARED drops the replay buffer.
         if (column[2].value[0]) begin
-          expected_sequence = value;
-          nak_outstanding = 0;
-          resend_sequence = oldest_unacked;
-          last_ack_progress = $realtime;
-          if (!answer_given) begin
+          if (!answer_given || value != last_sync_sequence) begin
+            take_sync_sequence(value, column[2].value[2]);
             foreach (consumed[i]) consumed[i] = 0;
-            for (int k = 0; k < unacknowledged(); k++) recharge[(oldest_unacked + k) % REPLAY_DEPTH] = 1;
             for (int p = 0; p < 2; p++) begin
               grant_offset[p] = granted_committed[p];
               credit_dirty[p] = 1;
             end
           end
+          resend_sequence = oldest_unacked;
+          last_ack_progress = $realtime;
+          last_sync_sequence = value;
           answer_given = 1;
           sync_answer = 1;
         end
-        // ANSWER to this end's restart
+        // ANSWER to this end's restart: continue from the sequence the bridge expects
         if (column[2].value[1] && restarting) begin
-          expected_sequence = value;
+          take_sync_sequence(value, restart_cleared);
+          last_sync_sequence = value;
           restarting = 0;
           foreach (bridge_total[i]) begin
             bridge_total[i] = 0;
             bridge_total_seen[i] = 0;
           end
-          $display("[%0t] %s: link restart answered, expecting %0d", $time, NAME, value);
+          $display("[%0t] %s: link restart answered, sending from %0d, expecting %0d", $time, NAME, value,
+                   expected_sequence);
         end
       end
       default: begin

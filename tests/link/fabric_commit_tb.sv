@@ -145,7 +145,7 @@ module fabric_commit_tb;
 
   link_rx_commit #(.KIND(1), .QUEUES(2), .LINK(1'b0)) commit (
     .clk(clk), .reset(reset), .gate(1'b0),
-    .hold_frames(1'b0), .resync(1'b0), .resync_seq(8'd0),
+    .hold_frames(1'b0),
     .frame_ready(frame_ready), .frame_buffer(frame_buffer), .frame_seq(frame_seq),
     .frame_type(frame_type), .frame_port(frame_port), .frame_checked(frame_checked),
     .frame_good(frame_good), .frame_take(frame_take), .frame_lost(1'b0), .nak_now(1'b0),
