@@ -30,14 +30,16 @@ $(LINK_BUILD)/limit/control_limit_tb: rtl/link/link_tx_control_limit.sv tests/li
 	  rtl/link/link_tx_control_limit.sv tests/link/control_limit_tb.sv
 
 link-test: $(LINK_BUILD)/codec/codec_tb $(LINK_BUILD)/limit/control_limit_tb $(LINK_BUILD)/loop0/loopback_tb \
-           $(LINK_BUILD)/loop1/loopback_tb
+           $(LINK_BUILD)/loop1/loopback_tb $(LINK_BUILD)/restart/partner_restart_tb
 	$(LINK_BUILD)/codec/codec_tb | tee $(LINK_BUILD)/codec.log
 	$(LINK_BUILD)/limit/control_limit_tb | tee $(LINK_BUILD)/limit.log
 	$(LINK_BUILD)/loop0/loopback_tb | tee $(LINK_BUILD)/loop0.log
 	$(LINK_BUILD)/loop1/loopback_tb | tee $(LINK_BUILD)/loop1.log
-	cat $(LINK_BUILD)/codec.log $(LINK_BUILD)/limit.log $(LINK_BUILD)/loop0.log $(LINK_BUILD)/loop1.log | \
+	$(LINK_BUILD)/restart/partner_restart_tb +verilator+seed+1 | tee $(LINK_BUILD)/restart.log
+	cat $(LINK_BUILD)/codec.log $(LINK_BUILD)/limit.log $(LINK_BUILD)/loop0.log $(LINK_BUILD)/loop1.log \
+	    $(LINK_BUILD)/restart.log | \
 	  awk '/^[0-9]+ passed, [0-9]+ failed$$/ { p += $$1; f += $$3; n++ } \
-	       END { print p " passed, " f " failed"; exit (n != 4 || f != 0) }'
+	       END { print p " passed, " f " failed"; exit (n != 5 || f != 0) }'
 
 # Read crossing and write hold of a fabric link, against a requester link end, on four random clock ratios
 READ_CROSSING_SEEDS := 1 2 3 4
@@ -67,6 +69,18 @@ $(LINK_BUILD)/commit/fabric_commit_tb: $(LINK_RTL) tests/link/fabric_commit_tb.s
 
 fabric-commit-test: $(LINK_BUILD)/commit/fabric_commit_tb
 	$(LINK_BUILD)/commit/fabric_commit_tb
+
+# Restart of either end of a fabric link against the memory node model, with frames of every
+# type committed and not acknowledged
+.PHONY: partner-restart-test
+$(LINK_BUILD)/restart/partner_restart_tb: $(LINK_RTL) tb/bfm/partner_pkg.sv tb/bfm/link_partner.sv \
+                                          tests/link/partner_restart_tb.sv
+	mkdir -p $(LINK_BUILD)/restart
+	verilator $(LINK_VFLAGS) --top-module partner_restart_tb -Mdir $(LINK_BUILD)/restart -o partner_restart_tb \
+	  rtl/link/lint.vlt $(LINK_RTL) tb/bfm/partner_pkg.sv tb/bfm/link_partner.sv tests/link/partner_restart_tb.sv
+
+partner-restart-test: $(LINK_BUILD)/restart/partner_restart_tb
+	$(LINK_BUILD)/restart/partner_restart_tb +verilator+seed+1
 
 # Time each kind of endpoint alone at 200 MHz link clocks and 120 MHz core clock
 .PRECIOUS: $(LINK_BUILD)/ooc/link%.json

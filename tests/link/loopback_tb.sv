@@ -136,8 +136,6 @@ module loopback_tb;
   int       expected_head [2][SLOTS];
   int       expected_tail [2][SLOTS];
   int       lossy_limit [2][SLOTS];      // entries below this index may have been lost by a reset
-  bit       rewind_allowed [2][SLOTS];   // after a reset of this side, the far end may resend taken entries
-  int       rewinds [2];
   int       passed, failed;
   int       received [2];
   int       skipped [2];
@@ -583,22 +581,6 @@ module loopback_tb;
     received[s]++;
     found = 1'b0;
 
-    // The first message after a reset of this side may be one it had taken, whose ACK was lost
-    if (rewind_allowed[s][slot]) begin
-      rewind_allowed[s][slot] = 1'b0;
-      for (int back = 1; back <= 64 && back <= expected_head[s][slot]; back++) begin
-        bit same;
-        m = expected[s][slot][(expected_head[s][slot] - back) % RING];
-        same = int'(m.length) == length;
-        for (int w = 0; w < compared; w++) if (m.words[w] != words[w]) same = 1'b0;
-        if (same) begin
-          expected_head[s][slot] -= back;
-          rewinds[s]++;
-          break;
-        end
-      end
-    end
-
     while (expected_tail[s][slot] != expected_head[s][slot]) begin
       m = expected[s][slot][expected_head[s][slot] % RING];
       expected_head[s][slot]++;
@@ -652,6 +634,15 @@ module loopback_tb;
         grant_total_core[s][0] <= 12'(pool_size[s] + popped + int'(core_counters[s][CORE_MALFORMED]) + restart_fix);
       for (int p = 1; p < 9; p++) grant_total_core[s][p] <= 12'(p);
     end
+  end
+
+  // Frames that a side drops from its replay buffer when the far side restarts CLEARED
+  int dropped_frames [2];
+
+  for (genvar s = 0; s < 2; s++) begin : drops
+    always @(posedge tx_clk[s])
+      if (!tx_reset[s] && side[s].endpoint.sender.restart_event && side[s].endpoint.sender.far_sync_cleared)
+        dropped_frames[s] += int'(side[s].endpoint.sender.outstanding);
   end
 
   // Frames committed into each side's receive queues and not yet read out
@@ -1224,26 +1215,22 @@ module loopback_tb;
 
     // Each side alone gets its whole reset in mid-traffic. What the far side had committed from
     // it stays in order with nothing twice, and only messages still on their way from the reset
-    // side may be lost. The reset side may be sent again frames it had taken before its reset.
+    // side may be lost. The reset side restarts CLEARED, so the far side drops its unacknowledged
+    // frames, and nothing the reset side had taken before its reset reaches it again.
     for (int r = 1; r >= 0; r--) begin
       int received_before [2];
       int skipped_before;
       int lost_limit;
-      int replayed_before;
-      int outstanding;
+      int dropped_before;
       $display("%0t ps: phase %0d, reset of side %0d alone", $time, 9 - r, r);
       received_before = received;
       skipped_before  = skipped[r];
-      replayed_before = int'(tx_counters[1 - r][TX_REPLAYED]);
       lossy = '{1, 1};
       @(posedge core_clk[r]);
-      lost_limit  = waiting_frames[r][0] + waiting_frames[r][1] + waiting_frames[r][2] + 3;
-      outstanding = r == 1 ? int'(side[0].endpoint.sender.outstanding) : int'(side[1].endpoint.sender.outstanding);
+      lost_limit     = waiting_frames[r][0] + waiting_frames[r][1] + waiting_frames[r][2] + 3;
+      dropped_before = dropped_frames[1 - r];
       side_reset[r] = 1'b1;
       wait_ns(500);
-
-      // Allow the rewind only now, so that a message the core took as the reset began cannot use it
-      for (int q = 0; q < SLOTS; q++) rewind_allowed[r][q] = 1'b1;
       side_reset[r] = 1'b0;
       wait_link_up($sformatf("reset of side %0d", r));
       wait_ns(10000);
@@ -1251,18 +1238,16 @@ module loopback_tb;
       lossy = '{0, 0};
       wait_ns(20000);
       check(side[0].endpoint.synced && side[1].endpoint.synced, $sformatf("both ends in step after the reset of side %0d", r));
+      lost_limit += dropped_frames[1 - r] - dropped_before;
       check(skipped[r] - skipped_before <= lost_limit,
-            $sformatf("side %0d lost %0d messages, no more than it had committed and not read out (%0d)", r,
-                      skipped[r] - skipped_before, lost_limit));
-      check(outstanding == 0 || int'(tx_counters[1 - r][TX_REPLAYED]) > replayed_before,
-            $sformatf("side %0d resent its %0d unacknowledged frames", 1 - r, outstanding));
-      $display("%0t ps: side %0d lost %0d of at most %0d, side %0d had %0d frames unacknowledged", $time, r,
-               skipped[r] - skipped_before, lost_limit, 1 - r, outstanding);
+            $sformatf("side %0d lost %0d messages, no more than it had committed and not read out and side %0d dropped (%0d)",
+                      r, skipped[r] - skipped_before, 1 - r, lost_limit));
+      $display("%0t ps: side %0d lost %0d of at most %0d, side %0d dropped %0d frames from its replay buffer", $time, r,
+               skipped[r] - skipped_before, lost_limit, 1 - r, dropped_frames[1 - r] - dropped_before);
       check(received[0] > received_before[0] + 50 && received[1] > received_before[1] + 50,
             $sformatf("traffic both ways after the reset of side %0d (%0d and %0d messages)", r,
                       received[0] - received_before[0], received[1] - received_before[1]));
     end
-    $display("%0t ps: %0d and %0d messages taken again by the reset sides", $time, rewinds[0], rewinds[1]);
 
     if (KIND == 0) begin
       queue_full_clean = int'(rx_counters[0][RX_QUEUE_FULL]) + int'(rx_counters[1][RX_QUEUE_FULL]);
