@@ -347,10 +347,10 @@ module partner_restart_tb;
     wait_ns(10000);
     restarts_before = int'(endpoint.far_restart_count);
     repeats_before  = int'(endpoint.far_repeat_count);
-    node.reset_link(0);
-    wait (!node.restarting);
     node.hold_acks   = 1;
     node.hold_frames = 1;
+    node.reset_link(0);
+    wait (!node.restarting);
     begin
       int committed_before;
       committed_before = node.count_frames_committed;
