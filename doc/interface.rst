@@ -876,7 +876,8 @@ An end that receives RESTART with sequence s:
 The bridge takes the count of committed frames 64 ``rx_clk`` cycles after the
 RESTART, once the far end's earlier frames have all been committed, and sends
 the ANSWER only after it has lowered its totals, so every credit word after
-the ANSWER carries them.
+the ANSWER carries them. It starts no frame between the RESTART and its
+ANSWER, because the far end would drop it.
 
 On ANSWER with sequence a, the restarting end takes every frame before a as
 acknowledged, clears the credit totals received before the answer, and
