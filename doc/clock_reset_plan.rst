@@ -337,8 +337,9 @@ three header lanes (q = 0 to 2) and two payload queues (p = 0 to 1) instead.
      - data path 26.7 ns, pointer path 12.9 ns
    * - ``receive_state_data``
      - ``rx_clk[i]`` to ``tx_clk``
-     - ACK and NAK sequence and counts, far-end ACK, NAK and credit totals,
-       68 bits
+     - ACK and NAK sequence and counts, far-end ACK, NAK, credit totals,
+       restart and SYNC fields and the grant offsets, 192 bits on a requester
+       link and 108 bits on a fabric link
      - ``handshake_register`` ``u_core.g_link[i].u_link.receive_state_crossing``
      - one whole word
      - 12.3 ns
