@@ -1,7 +1,8 @@
 // Overflow list of lines from full buckets
 module tracker_overflow #(
-  parameter  int SLOTS = 16,
-  localparam int COUNT = $clog2(SLOTS + 1)
+  parameter  int SLOTS = 8,
+  localparam int COUNT = $clog2(SLOTS + 1),
+  localparam int PAIRS = SLOTS * (SLOTS - 1) / 2
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -52,71 +53,119 @@ module tracker_overflow #(
   logic [11:0]      slot_node   [SLOTS];
   logic [10:0]      slot_bucket [SLOTS];
 
-  // older[i][j] is set when slot i was filled before slot j
-  logic [SLOTS-1:0] older [SLOTS];
+  // Keep one order bit for each pair of slots i < j, set when slot i was filled
+  // first. The pair (j, i) reads the same bit inverted.
+  logic [PAIRS-1:0] order;
 
-  // searches
-  logic [SLOTS-1:0] line_match;
-  logic [SLOTS-1:0] held_match;
-  logic [SLOTS-1:0] node_match;
-  logic [SLOTS-1:0] line_found;
-  logic [SLOTS-1:0] held_found;
-  logic [SLOTS-1:0] node_found;
-  logic [SLOTS-1:0] commit_node_match;
-  logic [SLOTS-1:0] commit_bucket_match;
-  logic [SLOTS-1:0] remove_slots;
-  logic [SLOTS-1:0] mark_slots;
+  function automatic int pair(input int i, input int j);
+    return i * SLOTS - i * (i + 1) / 2 + j - i - 1;
+  endfunction
+
+  logic [SLOTS-1:0] older [SLOTS];
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      line_match[i]          = slot_valid[i] && slot_line[i] == search_line;
-      held_match[i]          = slot_valid[i] && slot_line[i] == held_line;
-      node_match[i]          = slot_valid[i] && slot_node[i] == search_node;
-      commit_node_match[i]   = slot_valid[i] && slot_node[i] == commit_node;
-      commit_bucket_match[i] = slot_valid[i] && slot_bucket[i] == commit_bucket;
+      older[i] = '0;
+      for (int j = 0; j < SLOTS; j++) begin
+        if (i < j)      older[i][j] = order[pair(i, j)];
+        else if (j < i) older[i][j] = !order[pair(j, i)];
+      end
     end
+  end
+
+  // search every slot
+  logic [SLOTS-1:0] line_match;
+  logic [SLOTS-1:0] held_match;
+  logic [SLOTS-1:0] node_match;
+  logic [SLOTS-1:0] commit_node_match;
+  logic [SLOTS-1:0] commit_bucket_match;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      line_match[i]          = slot_line[i] == search_line;
+      held_match[i]          = slot_line[i] == held_line;
+      node_match[i]          = slot_node[i] == search_node;
+      commit_node_match[i]   = slot_node[i] == commit_node;
+      commit_bucket_match[i] = slot_bucket[i] == commit_bucket;
+    end
+  end
+
+  // Register the compares and the valid slots apart and combine them after the
+  // register. Folding the valid bit into each compare more than doubles its LUTs.
+  logic [SLOTS-1:0] searched_valid;
+  logic [SLOTS-1:0] line_equal;
+  logic [SLOTS-1:0] held_equal;
+  logic [SLOTS-1:0] node_equal;
+  logic [SLOTS-1:0] commit_node_equal;
+  logic [SLOTS-1:0] commit_bucket_equal;
+
+  always_ff @(posedge clk) begin
+    searched_valid      <= slot_valid;
+    line_equal          <= line_match;
+    held_equal          <= held_match;
+    node_equal          <= node_match;
+    commit_node_equal   <= commit_node_match;
+    commit_bucket_equal <= commit_bucket_match;
   end
 
   // A search at issue is answered one cycle later. Only operations on the bucket
   // searched could change the slots of that bucket in between, and they make the
   // issue stage refuse the operation.
-  always_ff @(posedge clk) begin
-    line_found <= line_match;
-    held_found <= held_match;
-    node_found <= node_match;
-  end
+  logic [SLOTS-1:0] line_found;
+  logic [SLOTS-1:0] held_found;
+  logic [SLOTS-1:0] node_found;
 
-  always_comb begin
-    line_node = '0;
-    held_node = '0;
-    node_line = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      if (line_found[i]) line_node |= slot_node[i];
-      if (held_found[i]) held_node |= slot_node[i];
-      if (node_found[i]) node_line |= slot_line[i];
-    end
-  end
+  assign line_found = line_equal & searched_valid;
+  assign held_found = held_equal & searched_valid;
+  assign node_found = node_equal & searched_valid;
 
-  assign line_hit   = line_found != '0;
-  assign held_hit   = held_found != '0;
-  assign node_hit   = node_found != '0;
-  // Searches for a commit are registered. Only operations on the same bucket could
-  // change their result in between, and those never overlap in the pipeline.
-  always_ff @(posedge clk) begin
-    remove_slots <= commit_node_match;
-    mark_slots   <= commit_bucket_match;
-  end
+  // Read the answers from copies of the slots in distributed RAM, addressed by the
+  // slot found. A one-hot multiplexer from the flip-flops costs several times more.
+  // An answer without a hit is not used and can be any slot.
+  localparam int INDEX = $clog2(SLOTS);
 
+  function automatic logic [INDEX-1:0] index_of(input logic [SLOTS-1:0] slots);
+    logic [INDEX-1:0] index;
+    index = '0;
+    for (int i = 0; i < SLOTS; i++)
+      if (slots[i]) index |= INDEX'(i);
+    return index;
+  endfunction
 
-  // Oldest pending slot, registered because reinsertion only uses spare cycles. The
-  // slot chosen is offered only while it is still waiting.
+  logic [11:0] line_node_copy [SLOTS];
+  logic [11:0] held_node_copy [SLOTS];
+  logic [39:0] node_line_copy [SLOTS];
+
+  assign line_node = line_node_copy[index_of(line_found)];
+  assign held_node = held_node_copy[index_of(held_found)];
+  assign node_line = node_line_copy[index_of(node_found)];
+
+  assign line_hit = line_found != '0;
+  assign held_hit = held_found != '0;
+  assign node_hit = node_found != '0;
+
+  // The searches of a commit at C5 are used at C6. Only operations on the same
+  // bucket could change their result in between, and those never overlap in the
+  // pipeline.
+  logic [SLOTS-1:0] remove_slots;
+  logic [SLOTS-1:0] mark_slots;
+
+  assign remove_slots = commit_node_equal & searched_valid;
+  assign mark_slots   = commit_bucket_equal & searched_valid;
+
+  // Pick the oldest pending slot. It is registered because reinsertion only uses
+  // spare cycles, and the slot chosen is offered only while it is still waiting.
   logic [SLOTS-1:0] waiting;
   logic [SLOTS-1:0] oldest_next;
   logic [SLOTS-1:0] oldest;
 
   always_comb begin
     waiting = slot_valid & slot_pending;
-    for (int i = 0; i < SLOTS; i++) oldest_next[i] = waiting[i] && (waiting & ~older[i] & ~(SLOTS'(1) << i)) == '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      oldest_next[i] = waiting[i];
+      for (int j = 0; j < SLOTS; j++)
+        if (j != i && waiting[j] && !older[i][j]) oldest_next[i] = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -124,28 +173,25 @@ module tracker_overflow #(
     else       oldest <= oldest_next;
   end
 
-  always_comb begin
-    candidate_node   = '0;
-    candidate_line   = '0;
-    candidate_bucket = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      if (oldest[i]) begin
-        candidate_node   |= slot_node[i];
-        candidate_line   |= slot_line[i];
-        candidate_bucket |= slot_bucket[i];
-      end
-    end
-  end
+  logic [INDEX-1:0] oldest_index;
+  logic [51:0]      candidate_copy [SLOTS];
 
-  // The offer is registered too; a slot that stops waiting meanwhile is caught when
-  // it is taken, and its reinsertion does nothing.
+  always_ff @(posedge clk) oldest_index <= index_of(oldest_next);
+
+  assign {candidate_node, candidate_line} = candidate_copy[oldest_index];
+
+  // The bucket of a line is its hash, so it is not read out of the slot.
+  assign candidate_bucket = bridge_pkg::bucket_of(candidate_line);
+
+  // The offer is registered too, so a slot that stops waiting meanwhile is caught
+  // when it is taken, and its reinsertion does nothing.
   always_ff @(posedge clk) begin
     if (reset) candidate_valid <= 1'b0;
     else       candidate_valid <= oldest_next != '0 && !candidate_take;
   end
 
-  // One reinsertion at a time: the slot taken for it is followed until its commit,
-  // and a removal of that slot in between makes the reinsertion a no-op.
+  // Follow the slot taken for reinsertion until its commit. A removal of that slot
+  // in between makes the reinsertion a no-op.
   logic [SLOTS-1:0] taken_slot;
   logic             taken_busy;
 
@@ -172,13 +218,14 @@ module tracker_overflow #(
     for (int i = 0; i < SLOTS; i++) free_slot[i] = !slot_valid[i] && (slot_valid & ((SLOTS'(1) << i) - SLOTS'(1))) == ((SLOTS'(1) << i) - SLOTS'(1));
   end
 
+  // A freed node of the bucket lets every waiting line of the bucket try again,
+  // oldest first.
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_valid   <= '0;
       slot_pending <= '0;
       count        <= '0;
     end else begin
-      // a freed node of the bucket lets every waiting line of the bucket try again, oldest first
       for (int i = 0; i < SLOTS; i++) begin
         if (candidate_take && oldest[i]) slot_pending[i] <= 1'b0;
         if (mark && mark_slots[i])        slot_pending[i] <= 1'b1;
@@ -192,17 +239,40 @@ module tracker_overflow #(
     end
   end
 
+  // fill the slot and make it the newest
+  logic [INDEX-1:0] free_index;
+
+  assign free_index = index_of(free_slot);
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (add && free_slot[i]) begin
         slot_line[i]   <= add_line;
         slot_node[i]   <= add_node;
         slot_bucket[i] <= add_bucket;
-        older[i]       <= '0;
-      end else if (add) begin
-        older[i] <= older[i] | free_slot;
+      end
+      for (int j = i + 1; j < SLOTS; j++) begin
+        if (add && free_slot[i])      order[pair(i, j)] <= 1'b0;
+        else if (add && free_slot[j]) order[pair(i, j)] <= 1'b1;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (add && free_slot != '0) begin
+      line_node_copy[free_index] <= add_node;
+      held_node_copy[free_index] <= add_node;
+      node_line_copy[free_index] <= add_line;
+      candidate_copy[free_index] <= {add_node, add_line};
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The reservation keeps a place for every addition, and a candidate's bucket is
+  // taken from its line.
+  always_ff @(posedge clk)
+    if (!reset && add && (free_slot == '0 || add_bucket != bridge_pkg::bucket_of(add_line)))
+      $fatal(1, "tracker_overflow: addition to a full list or with a bucket that is not the line's");
+`endif
 
 endmodule
