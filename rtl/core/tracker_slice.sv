@@ -470,7 +470,7 @@ module tracker_slice
   logic [10:0] overflow_candidate_bucket;
   logic        overflow_candidate_take;
   logic        overflow_candidate_free;
-  logic [4:0]  overflow_count;
+  logic [$clog2(OVERFLOW_LINES + 1)-1:0] overflow_count;
 
   // ---------------------------------------------------------------------------
   // Issue: a bucket word is read in one cycle (I0) for the request, side queue entry,

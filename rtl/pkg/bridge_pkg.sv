@@ -34,7 +34,7 @@ package bridge_pkg;
   localparam int ENTRIES         = 4096;
   localparam int BUCKETS         = 2048;
   localparam int BUCKET_NODES    = 8;
-  localparam int OVERFLOW_LINES  = 16;
+  localparam int OVERFLOW_LINES  = 8;
   localparam int WINDOW          = 1024;
 
   // transmit classes on a fabric link

@@ -901,6 +901,12 @@ module tb_tracker_dev;
     check(lines[line].queue.size() == 0 && stalls_seen == 0, "read after completion is forwarded");
   endtask
 
+  function automatic bit on_overflow(input logic [39:0] line);
+    for (int i = 0; i < OVERFLOW_LINES; i++)
+      if (dut.u_overflow.slot_valid[i] && dut.u_overflow.slot_line[i] == line) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic test_full_bucket();
     logic [39:0] chain[$];
     logic [39:0] extra[$];
@@ -981,15 +987,24 @@ module tb_tracker_dev;
 
     // fill the chain again and then the overflow list
     queue_request(KIND_WRITE, chain[3]);
-    for (int i = 1; i < 16; i++) queue_request(KIND_WRITE, extra[i]);
-    drain("fifteen overflow writes");
+    for (int i = 1; i < OVERFLOW_LINES; i++) queue_request(KIND_WRITE, extra[i]);
+    drain($sformatf("%0d overflow writes", OVERFLOW_LINES));
+    check(dut.u_overflow.count == OVERFLOW_LINES, $sformatf("%0d lines fill the overflow list", OVERFLOW_LINES));
     waits = int'(count_overflow_waits);
     queue_request(KIND_WRITE, line_in_bucket(11'd300, 28'h4000));
     queue_request(KIND_READ, line_in_bucket(11'd301, 28'h4001));
     wait_cycles(200);
     check(count_overflow_waits > waits, "requests wait while the overflow list is full");
     check(pending.size() == 0 && request_queue.size() == 2, "no request taken while the overflow list is full");
-    for (int i = 1; i < 16; i++) queue_ack(lines[extra[i]].queue[0].tag);
+
+    // a freed chain node takes back the oldest overflow line, and its place takes the write
+    queue_ack(lines[chain[1]].queue[0].tag);
+    wait_cycles(200);
+    check(!on_overflow(chain[3]) && on_overflow(extra[OVERFLOW_LINES - 1]),
+          "the oldest overflow line goes back into its bucket first");
+    check(request_queue.size() == 1 && dut.u_overflow.count == OVERFLOW_LINES,
+          "the write is taken once a reinsertion frees a place, and fills the list again");
+    for (int i = 1; i < OVERFLOW_LINES; i++) queue_ack(lines[extra[i]].queue[0].tag);
     drain("overflow acknowledgments");
     check(request_queue.size() == 0, "requests resume once the overflow list drains");
   endtask

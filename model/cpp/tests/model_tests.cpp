@@ -684,18 +684,20 @@ void test_overflow_full_stops() {
     model.host_message(0, write(i % 4, i / 4, lines[i], uint8_t(i)));
     first[i] = take(model, 1);
   }
-  Message next = write(0, 6, lines[24], 1);
-  EXPECT(model.slice(1).overflow_lines() == 16 && model.slice(1).stopped() && model.slice(1).counters.overflow_full == 1,
-         "sixteen lines fill the overflow list, which stops the slice once");
+  Message next = write(0, 6, lines[8 + kOverflowLines], 1);
+  EXPECT(model.slice(1).overflow_lines() == size_t(kOverflowLines) && model.slice(1).stopped() &&
+             model.slice(1).counters.overflow_full == 1,
+         "the lines beyond eight fill the overflow list, which stops the slice once");
   EXPECT(!model.accepts(0, next) && !model.accepts(0, read(0, 9, line_on(1, 999))),
          "with the list full the slice takes no request, read or write");
   EXPECT(model.accepts(0, read(0, 9, line_on(0, 999))), "the other slice goes on");
   model.fabric_message(1, ack_of(first[0].message));
-  EXPECT(!model.slice(1).stopped() && model.slice(1).overflow_lines() == 15 && model.accepts(0, next),
+  EXPECT(!model.slice(1).stopped() && model.slice(1).overflow_lines() == size_t(kOverflowLines - 1) &&
+             model.accepts(0, next),
          "a freed bucket node takes an overflow line, and requests flow again");
   model.host_message(0, next);
   EXPECT(model.slice(1).stopped() && model.slice(1).counters.overflow_full == 2, "and the next new line fills it again");
-  model.fabric_message(1, ack_of(first[20].message));
+  model.fabric_message(1, ack_of(first[4 + kOverflowLines].message));
   EXPECT(!model.slice(1).stopped(), "an overflow line whose write is acknowledged frees its place");
 }
 
