@@ -201,7 +201,7 @@ plan's rules with the changes that were settled after its review.
 
 A bucket holds at most 8 line nodes. A write to a new line whose bucket is full
 keeps its entry, is forwarded as rule 4 allows, and is placed on the slice's
-overflow list (16 lines, compared by every probe). Further writes of that line
+overflow list (8 lines, compared by every probe). Further writes of that line
 join it there, and reads and flushes of it are stalled. When a node of the
 bucket is freed, the oldest overflow line of that bucket is inserted into the
 bucket in a spare cycle, with its entries and its stalled requests.
@@ -472,7 +472,7 @@ w = max(k, 1) for a probe that finds no node and w = k for one that finds its
 node (k line nodes compared), and one more for an acknowledgment whose node
 has a successor. A bucket holds at most 8 line nodes, so a probe is forwarded
 at most 18 cycles (200 ns at 90 MHz) after it is taken, unless it waits for an
-older writer of its bucket. Lines on the 16-line overflow list are compared at
+older writer of its bucket. Lines on the 8-line overflow list are compared at
 issue and skip the walk.
 
 .. list-table:: Port use per operation, as reads and writes (k line nodes compared)
@@ -634,6 +634,62 @@ walks a full bucket (k = 8, 18 context cycles) and the slice carries about
 10 M operations a second, below the 15.5 M that the links and credits can
 deliver to a port (3.5 M reads and flushes, 6 M writes and 6 M
 acknowledgments). Both are listed limits.
+
+Overflow list size
+------------------
+
+Each slice has 8 overflow places (``OVERFLOW_LINES``). A line goes on the list
+only when its bucket already holds 8 line nodes, so the size follows from how
+the lines of a port spread over its 2,048 buckets.
+
+In normal traffic the table holds about 12 lines a port (The latency sum), and
+a ninth line in one bucket has a probability of about 7 x 10^-25. The list
+fills only when a fabric withholds acknowledgments and the table fills. With
+4,096 lines hashed uniformly and independently, a bucket overflows with a
+probability of 2.4 x 10^-4, and 0.60 lines overflow on average. The table
+gives the probability that more than N lines overflow, as computed by
+``scripts/overflow_tail.py``. The script takes the buckets as independent,
+which slightly overstates the tail, because they share a fixed number of lines.
+
+.. list-table:: Overflow lines at a full table (4,096 lines)
+   :header-rows: 1
+
+   * - N
+     - P(more than N lines overflow)
+   * - 1
+     - 0.14
+   * - 3
+     - 1.6 x 10^-2
+   * - 5
+     - 1.4 x 10^-3
+   * - 7
+     - 1.0 x 10^-4
+   * - 8
+     - 2.7 x 10^-5
+   * - 15
+     - 1.4 x 10^-9
+
+A full table fills a list of 8 places with a probability of 1.0 x 10^-4. With
+4 places it would be 1.6 x 10^-2 and with 16 places 1.4 x 10^-9. While the
+list is full the slice takes no requests, so 8 places keep the list's share of
+a full table, which already puts reads over both latency figures, near 10^-4.
+A place costs about 120 LUT4 and 85 flip-flops, so 8 places save about
+930 LUT4 a slice against 16.
+
+Writes in flight reserve places too. A write holds one from its take until C1
+shows that its line has a node, and the slice takes no request while the lines
+on the list and the reserved places reach 8. With a few lines on the list, a
+burst of writes can therefore hold back every request, reads included, until
+one of the writes reaches C1.
+
+A host can aim lines at one bucket, because the bucket is a fixed fold of the
+line address. The ninth to sixteenth new lines of one bucket fill the list,
+and from the seventeenth the slice takes no request of any host until an
+acknowledgment frees a node of that bucket, whose oldest overflow line is then
+back within 100 cycles, or completes every write of an overflow line. The port
+then takes about one new line of that bucket for each such acknowledgment, and
+reads of other lines wait for those acknowledgments and miss the 1 us limit.
+A list of 16 places only moves this to the 25th line.
 
 The 30 M lookups a second and the 15 M short frames of a link
 --------------------------------------------------------------
@@ -2142,7 +2198,9 @@ Listed limits
   about 29 M operations a second, and with every probe walking a full bucket
   about 10 M, below what the links can deliver to a port.
 * When the overflow list of a slice is full, the slice takes no requests until
-  a place frees, and unrelated reads wait.
+  a place frees, and unrelated reads wait. A full table fills the 8 places with
+  a probability of 1.0 x 10^-4, and a host that writes 16 new lines of one
+  bucket fills them (Overflow list size).
 * When a stall queue is full, its slice takes no requests until a place frees.
 * When a classifier's 32 payload slots of a port are in use, the port queue
   waits, with any reads behind the write. Slots free as writes are forwarded or
