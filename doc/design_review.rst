@@ -176,7 +176,7 @@ Second review
        of its line went out ahead of it, and nothing woke the write when the
        bucket freed a node.
      - high
-     - The write is forwarded and put on a 16-line overflow list that every
+     - The write is forwarded and put on an 8-line overflow list that every
        probe searches. Reads of the line stall. The oldest overflow line of a
        bucket is reinserted when a node of the bucket frees, within 100
        cycles even under load, because a reinsertion that has waited 32

@@ -1160,7 +1160,7 @@ is free, a testbench must accept every order the row allows.
        flushes of the line stall until its writes are acknowledged. When a
        node of the bucket frees, the oldest overflow line of the bucket moves
        into it.
-   * - Overflow list full (16 lines)
+   * - Overflow list full (8 lines)
      - The slice takes no request, of any line, until a place frees. It keeps
        taking acknowledgments. Counted.
    * - Stall queue full (128 requests)

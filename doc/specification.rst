@@ -599,7 +599,7 @@ wants. Once it has waited 32 cycles it takes the next issue cycle of its
 parity ahead of both, so the oldest overflow line of a bucket is back in the
 bucket within 100 cycles of the acknowledgment that frees a node of that
 bucket, unless a release examination holds the bucket. With a read arriving in
-every cycle ``make tracker-limits-test`` measures 75 cycles.
+every cycle ``make tracker-limits-test`` measures 80 cycles.
 
 The two walk contexts bind first. At 42 M operations a second they need
 42 M x (2w + 2) of their 2 x 90 M cycles, which holds for a mean w of at most
