@@ -80,6 +80,7 @@ module latency_monitor;
   real      round_trip_ns[$];
   real      read_responses[2][$];
   real      flush_completions[2][$];
+  real      response_starts[2][$];
   real      ack_pins[int unsigned][$];
   real      ack_slice_ns[$];
   real      read_ends[2][2][$];
@@ -309,6 +310,7 @@ module latency_monitor;
     if (kind == TYPE_READ_RESP) read_responses[link].push_back(time_ps);
     if (kind == TYPE_FLUSH_DONE) flush_completions[link].push_back(time_ps);
     if (kind != TYPE_READ_RESP && kind != TYPE_FLUSH_DONE) return;
+    response_starts[link].push_back(time_ps);
     key = request_key(header);
     if (!requests.exists(key) || !requests[key].departed || requests[key].responded) return;
     requests[key].responded = 1;
@@ -346,7 +348,7 @@ module latency_monitor;
     int returned;
     pool = word / CREDIT_MODULUS;
     total = word % CREDIT_MODULUS;
-    if (pool < 3 || pool > 6) return;
+    if (pool < 3 || pool > 7) return;
     if (credit_base[link][pool] < 0) begin
       credit_base[link][pool] = total;
       return;
@@ -475,6 +477,7 @@ module latency_monitor;
     real merged[$];
     real_queue_t units;
     real host_turn_ns[$];
+    real response_credit_ns[$];
     figures_t fcovered;
     figures_t fbehind;
     rate_t rates[2];
@@ -501,6 +504,13 @@ module latency_monitor;
         for (int k = 0; k + 1 < units.size() && k + 1 < read_ends[link][port].size(); k++)
           host_turn_ns.push_back((read_ends[link][port][k + 1] - units[k]) / 1000.0);
       end
+
+    // Time from a response at the requester pins to the pool 7 word that returns its credit
+    for (int link = 0; link < 2; link++) begin
+      units = credit_units(link, 7);
+      for (int k = 0; k < units.size() && k < response_starts[link].size(); k++)
+        response_credit_ns.push_back((units[k] - response_starts[link][k]) / 1000.0);
+    end
 
     // Count the reads that the case is about
     in_hold = 0;
@@ -561,6 +571,7 @@ module latency_monitor;
     $display("summary delay columns: measure count min_ns mean_ns max_ns");
     show_delay("credit_to_next_read", host_turn_ns);
     show_delay("round_trip", round_trip_ns);
+    show_delay("response_to_pool_7_word", response_credit_ns);
     show_delay("ack_to_slice", ack_slice_ns);
 
     fcovered = figures_of(covered);

@@ -63,6 +63,7 @@ HostModel::Op HostModel::next_op(Requester& requester) {
     if (!lines_.bucket.empty() && random.chance(0.5)) op.line = pick(lines_.bucket, random);
     else if (!lines_.hot.empty() && random.chance(scenario_.hot_fraction)) op.line = pick(lines_.hot, random);
     else if (!own.empty() && random.chance(0.5)) op.line = pick(own, random);
+    else if (scenario_.even_ports) op.line = lines_.cold[2 * size_t(random.below(lines_.cold.size() / 2)) + (requester.read_tag & 1)];
     else op.line = pick(lines_.cold, random);
   }
   return op;

@@ -10,7 +10,7 @@ std::vector<std::string> scenario_names() {
           "overflow",      "window",    "resend",          "resend_late",      "resend_race",
           "resend_supersede", "lost_link", "reset",        "latency",          "read_rate",
           "response_converge", "nothing_ahead", "read_behind_write", "bucket_neighbour", "write_credit_held",
-          "payload_slots_held", "reads_both_ports", "polling_burst", "flush_rate"};
+          "payload_slots_held", "reads_both_ports", "reads_both_ports_even", "polling_burst", "flush_rate"};
 }
 
 bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
@@ -128,8 +128,8 @@ bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
     s.fabric.ack_delay_max_ps = 15000000;
   } else if (name == "latency" || name == "read_rate" || name == "response_converge" || name == "nothing_ahead" ||
              name == "read_behind_write" || name == "bucket_neighbour" || name == "write_credit_held" ||
-             name == "payload_slots_held" || name == "reads_both_ports" || name == "polling_burst" ||
-             name == "flush_rate") {
+             name == "payload_slots_held" || name == "reads_both_ports" || name == "reads_both_ports_even" ||
+             name == "polling_burst" || name == "flush_rate") {
     // Hosts send without gaps unless a case says otherwise, so credits alone pace them. Writes go
     // to hot lines that no read picks (hot fraction 0), and reads and flushes to cold lines that are
     // never written, so no read hits an outstanding write. The fabric grants each fabric link 24
@@ -159,6 +159,9 @@ bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
       s.cold_port = 0;
     } else if (name == "reads_both_ports") {
       s.requests_per_link = 2500;
+    } else if (name == "reads_both_ports_even") {
+      s.requests_per_link = 2500;
+      s.even_ports = true;
     } else if (name == "response_converge") {
       // The testbench paces link 1 to one request a microsecond, so link 0 alone runs at full rate.
       s.requests_per_link = 1500;
@@ -275,7 +278,8 @@ LineSets make_lines(const Scenario& scenario) {
   for (unsigned i = 0; i < scenario.hot_lines; ++i) lines.hot.push_back(on_port(scenario.hot_port));
   for (unsigned link = 0; link < 2; ++link)
     for (unsigned i = 0; i < scenario.own_lines; ++i) lines.own[link].push_back(on_port(scenario.own_port[link]));
-  for (unsigned i = 0; i < scenario.cold_lines; ++i) lines.cold.push_back(on_port(scenario.cold_port));
+  for (unsigned i = 0; i < scenario.cold_lines; ++i)
+    lines.cold.push_back(on_port(scenario.even_ports ? int(i & 1) : scenario.cold_port));
   unsigned bucket = unsigned(random.below(kBuckets));
   while (lines.bucket.size() < scenario.bucket_lines) {
     uint64_t line = line_in_bucket(bucket, 0, random.next());

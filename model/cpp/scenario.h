@@ -35,6 +35,7 @@ struct Scenario {
   int hot_port = -1;               // port of every hot line, -1 for either
   int own_port[2] = {-1, -1};      // port of each link's own lines, -1 for either
   bool one_bucket = false;         // hot and cold lines share one bucket of port 0
+  bool even_ports = false;         // cold lines alternate between the ports, and so do each requester's reads
   unsigned active_links = 2;       // requester links that send requests (link 0 first)
 
   // special cases
