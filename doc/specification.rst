@@ -767,6 +767,10 @@ outstanding write is given below for each case. Every case stays under the
      - 520.8
      - 2.590 and 2.604 READ_RESP a link against 2.7, which fails
      - b5701e3
+   * - ``reads_both_ports_even``
+     - 515.9
+     - 2.705 and 2.707 READ_RESP a link
+     - 5577715
    * - ``latency``
      - 805.2
      -
@@ -1418,11 +1422,81 @@ is about 3.5 us. The shortest round trip of that run, 1,533 ns, gives a loop of
 about 2.8 us when nothing queues, which leaves about 1.6 us of mean round trip
 for the memory nodes.
 
-Each link gets 2.7 M when both read both ports only while the reads are spread
-evenly. A port that takes a share s above one half of the reads of both links
-sets each link to at most 2.73 M / (2 s) a second through its fabric link, so
-2.59 M at s = 52.7 %, the share of port 0 in the cold lines of
-``reads_both_ports``.
+With both links reading both ports the loop is longer.
+
+.. list-table:: Loop of one pool 7 credit in ``reads_both_ports_even`` on 5577715, at the requester pins
+   :header-rows: 1
+   :widths: 60 14
+
+   * - Step
+     - ns
+   * - Read round trip, the end of the READ to the start of its response
+     - 3,101
+   * - Response and its pool 7 word, the start of the response to the word
+     - 837
+   * - Next READ frame
+     - 67
+   * - Credit held by the host, the rest of the loop
+     - 430
+   * - **Loop**, 12 credits over 2.706 M, the mean of the two links
+     - **4,435**
+
+The round trip is long because both fabric links run within 1 % of their
+2.73 M responses a second, so reads queue at the memory nodes and responses in
+the bridge. The loop comes within 8 ns of the 4.44 us, so the case passes with
+0.2 % to spare on seed 32 (2.711 and 2.700 M on seed 33).
+
+A pool 7 credit that returns sooner does not widen that margin where it
+matters. A build that was not committed put pool 7 ahead of the ACK and of a
+second pool 3 or 4 word in its place of the credit turn. Its word then came
+547 ns after the start of the response instead of 837 ns. The rates with that
+build, against 5577715, are below. The random spread is a case of a further
+build, not committed, with seed 27.
+
+.. list-table:: READ_RESP a second on requester links 0 and 1, M
+   :header-rows: 1
+
+   * - Spread of the reads
+     - 5577715
+     - Pool 7 ahead
+   * - ``reads_both_ports_even``, each requester alternating ports
+     - 2.705, 2.707
+     - 2.723, 2.727
+   * - Cold lines alternating between the ports, picked at random
+     - 2.653, 2.669
+     - 2.596, 2.588
+   * - ``reads_both_ports``, 52.7 % to port 0
+     - 2.590, 2.604
+     - 2.561, 2.575
+   * - ``response_converge``, link 0 alone at full rate
+     - 2.701
+     - 2.713
+
+With any spread but an exact one, the reads left both fabric links more slowly
+and the mean round trip grew by 200 ns. The build also doubled the time between
+the words of pools 0 and 1, to 6.1 us for pool 1 in ``response_converge``,
+about as long as its 8 credits last at 1.35 M reads a second, and it raised the
+ACK's worst wait from 700 to 1,047 ns. It was therefore not kept. The change
+also delays the second pool 3 or 4 word of a gap, which a run of reads to one
+port needs. This is the likely cause of the lower rates, but it was not traced.
+The response split held back no response in either build (counted in a further
+build, not committed). A larger pool 7 puts more responses into the same queue,
+and the fabric would then have to grant each fabric link read credit for the
+pool 7 of both links, so it was not tried.
+
+When both links read both ports, the port that takes the larger share s of the
+reads of both links sets the rate of each link through its fabric link::
+
+    r(s) = 2.73 M / (2 max(s, 1 - s))
+
+The requester link's own 2.73 M bounds it too, so r reaches 2.7 M only for s
+up to 50.5 %. ``reads_both_ports_even`` tests the target. Each requester
+alternates its reads between the ports, so s stays within eight reads of one
+half, and each link must carry 2.7 M. ``reads_both_ports`` picks its cold lines
+at random, and 52.7 % of them map to port 0, so r = 2.59 M. It stays in the
+case list as a miss. A spread that is even on average but random from read to
+read reached only 2.62 to 2.67 M on two seeds, so r(s) of the mean share is an
+upper bound, not a figure that the bridge reaches.
 
 Clock crossings of the read path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2181,7 +2255,14 @@ Listed limits
 * The responses hold sustained reads to about 2.73 M a second a port
   (Responses). With the reads of both links spread unevenly over the ports, a
   link carries less than 2.7 M (``make tb-latency``, ``reads_both_ports``,
-  2.590 and 2.604 M on b5701e3).
+  2.590 and 2.604 M on b5701e3). Only an exact even spread reaches 2.7 M
+  (``reads_both_ports_even``, 2.705 and 2.707 M on 5577715), with 0.2 % to
+  spare. Reads spread evenly on average but at random reached 2.62 to 2.67 M.
+* No case has each link read its own port at full rate, which the target
+  includes. A build not committed, with link 0 reading port 0 and link 1
+  port 1, gave 2.41 and 2.36 M on 0d61d85. The testbench host sent its next
+  read 253 ns after a pool 3 or 4 word on average, against the 141 ns that the
+  credit loop allows, and the cause was not traced.
 * A read or flush meets the 900 ns target only while its bucket holds at most
   one line node, and the 1 us limit only while it holds at most six and the
   buckets of the two reads ahead at most two (The latency sum).

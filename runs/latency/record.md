@@ -18,6 +18,7 @@ without error injection.
 | `payload_slots_held` | link 1 writes port 0, link 0 writes port 1, both read port 0, fabric link 0 withholding write credit for 100 us | reads behind full payload slots, and at least 10 reads of link 0 in the 20 us after the hold |
 | `read_rate` | both links, reads only, all to port 0, no gaps | READ_RESP of both links together at least 2.7 M a second, each at least 1.35 M |
 | `reads_both_ports` | both links, reads only, both ports, no gaps | READ_RESP at least 2.7 M a second on each link |
+| `reads_both_ports_even` | as `reads_both_ports`, with each requester alternating its reads between the ports | READ_RESP at least 2.7 M a second on each link |
 | `latency` | both links at full offered rate, 4 reads, 1 flush and 2 writes in 7, both ports | none |
 | `response_converge` | link 0 reads both ports at full rate, link 1 is paced to one read a microsecond | READ_RESP at least 2.7 M a second on link 0, at least 300 reads of link 1 timed meanwhile |
 | `polling_burst` | both links, 7 in 10 reads to one hot line of port 0 whose writes are acknowledged after 3 to 5 us | at least 100 reads that hit the write, at least 8 of one line waiting together |
@@ -370,6 +371,83 @@ Commit d058bd3 counts publications a cycle late, as drops already were.
 - The testbench host answers a credit word at once. A host slower than the
   89 ns of the specification lowers every rate here.
 - `make ooc-link` was run once, on the default seed and the requester kind.
+
+## Reads over both ports, spread evenly
+
+`reads_both_ports_even` has each requester alternate its reads between two sets
+of 128 cold lines, one of each port, so each port takes half of each link's
+reads within eight reads. The testbench now also reports the time from each
+response at the requester pins to the pool 7 word that returns its credit
+(`summary delay response_to_pool_7_word`). `make tb-latency` on 5577715 (the
+RTL of 0d61d85) ends with `tb: 11 passed, 1 failed`, `reads_both_ports` failing
+on its rate as before. The worst read or flush that hits no outstanding write
+stays under 900 ns in every case:
+
+| Case | Worst read or flush (ns) | Hit a write, worst (ns) | Behind full slots, worst (ns) | Rate (M a second) |
+|---|---|---|---|---|
+| `nothing_ahead` | 397.7 | | | |
+| `read_behind_write` | 761.9 | | | |
+| `bucket_neighbour` | 895.2 | | | |
+| `write_credit_held` | 794.7 | | | |
+| `payload_slots_held` | 761.5 | | 752.2 | |
+| `read_rate` | 522.3 | | | 1.351 and 1.351 READ_RESP |
+| `reads_both_ports` | 520.8 | | | 2.590 and 2.604 READ_RESP, fails |
+| `reads_both_ports_even` | 515.9 | | | 2.705 and 2.707 READ_RESP |
+| `latency` | 793.5 | | | 2.187 and 2.169 READ_RESP |
+| `response_converge` | 463.5 | | | 2.701 READ_RESP on link 0 |
+| `polling_burst` | 744.7 | 41,937.8 | | |
+| `flush_rate` | 496.0 | | | 5.613 and 5.706 FLUSH_DONE |
+
+The even case passes with 0.2 % to spare, and 2.711 and 2.700 M on seed 33.
+Its mean round trip was 3,101 ns and the pool 7 word came 837 ns after the
+start of its response, so a credit went round in 4.44 us, the loop in which
+12 credits carry 2.7 M. The earlier figure of 2.642 M with an even split came
+from a build whose cold lines alternated between the ports but were picked at
+random. A build of that kind, not committed, gave 2.653 and 2.669 M on seed 27.
+
+A build that put pool 7 ahead of the ACK and of a second pool 3 or 4 word in
+its place of the credit turn (not kept) cut the wait for the pool 7 word to
+547 ns after the start of the response. `make tb-latency` with it ended with
+`tb: 11 passed, 1 failed`, every worst read within 900 ns (873.1 ns in
+`bucket_neighbour`), and `make link-test` passed once its priority check
+allowed the new order. The rates moved as follows:
+
+| Case | 5577715 | Pool 7 ahead |
+|---|---|---|
+| `reads_both_ports_even` | 2.705, 2.707 | 2.723, 2.727 |
+| Alternating cold lines picked at random (seed 27) | 2.653, 2.669 | 2.596, 2.588 |
+| `reads_both_ports` | 2.590, 2.604 | 2.561, 2.575 |
+| `response_converge` | 2.701 | 2.713 |
+| `read_rate` | 1.351, 1.351 | 1.350, 1.350 |
+
+A throwaway logging module on the sender gave the pace of the control words
+of requester link 0 over the middle 80 % of each run:
+
+| Case, build | ACK every (ns) | Pool 0 | Pool 1 | Pool 7 | ACK wait, mean and worst (ns) |
+|---|---|---|---|---|---|
+| `reads_both_ports_even`, 5577715 | 804 | 1,878 | 3,414 | 969 | 293 and 673 |
+| `reads_both_ports_even`, pool 7 ahead | 978 | 3,694 | 5,875 | 690 | 593 and 1,040 |
+| `response_converge`, 5577715 | 724 | 2,000 | 3,737 | 1,022 | 292 and 700 |
+| `response_converge`, pool 7 ahead | 875 | 3,603 | 6,135 | 710 | 601 and 1,047 |
+
+The build helped only the exact spread, slowed the ACK and the words of pools
+0 and 1, and lowered every other spread, so it was not kept. A probe counter on
+the response split showed no response held back in either build, so the
+shared fabric response queue was not the cause. The delay of the second pool 3
+or 4 word of a gap is the likely cause, which was not traced.
+
+A planted fault in the new case, the host picking cold lines at random instead
+of alternating, was built by hand and run on `reads_both_ports_even` seed 32:
+
+```
+FAIL: READ_RESP on requester link 0 at 2.617 M a second (1999 in 763.7 us), at least 2.70 M
+FAIL: READ_RESP on requester link 1 at 2.635 M a second (1999 in 758.7 us), at least 2.70 M
+tb: 0 passed, 1 failed
+```
+
+Not checked: one seed for every case but the even one (two), no case with each
+link reading its own port (a build not committed gave 2.41 and 2.36 M on
+0d61d85), and no larger pool 7.
 
 ## Time stamps
 
