@@ -1480,9 +1480,14 @@ ACK's worst wait from 700 to 1,047 ns. It was therefore not kept. The change
 also delays the second pool 3 or 4 word of a gap, which a run of reads to one
 port needs. This is the likely cause of the lower rates, but it was not traced.
 The response split held back no response in either build (counted in a further
-build, not committed). A larger pool 7 puts more responses into the same queue,
-and the fabric would then have to grant each fabric link read credit for the
-pool 7 of both links, so it was not tried.
+build, not committed). A larger pool 7 did not help either. A further build, not
+committed, granted 13 credits of pool 7 a link, which 26 long frames in the
+512-word response queue of a fabric link still hold, with 26 frames of read and
+response credit between the bridge and each memory node. The exact spread rose
+only to 2.711 and 2.709 M and the random spread stayed at 2.657 and 2.651 M,
+because the mean round trip grew by about 260 ns and took up the extra credit.
+A spread that is random from read to read is therefore held by the fabric
+links and the queues in front of them, not by pool 7.
 
 When both links read both ports, the port that takes the larger share s of the
 reads of both links sets the rate of each link through its fabric link::

@@ -445,9 +445,17 @@ FAIL: READ_RESP on requester link 1 at 2.635 M a second (1999 in 758.7 us), at l
 tb: 0 passed, 1 failed
 ```
 
-Not checked: one seed for every case but the even one (two), no case with each
-link reading its own port (a build not committed gave 2.41 and 2.36 M on
-0d61d85), and no larger pool 7.
+A further build, not committed, granted 13 credits of pool 7 a link (26 long
+frames fit the 512-word response queue of a fabric link), with 26 frames of
+read and response credit between the bridge and each memory node. It gave
+2.711 and 2.709 M in `reads_both_ports_even` and 2.657 and 2.651 M with the
+random spread of seed 27, while the mean round trip grew from 3,101 to 3,365 ns
+and from 3,349 to 3,601 ns. The extra credit waited in the queues, so a larger
+pool 7 does not lift a random spread either.
+
+Not checked: one seed for every case but the even one (two), and no case with
+each link reading its own port (a build not committed gave 2.41 and 2.36 M on
+0d61d85).
 
 ## Time stamps
 
