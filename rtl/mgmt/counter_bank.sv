@@ -135,7 +135,7 @@ module counter_bank #(
     end
   end
 
-  // Stage 0: take the tail, or the frozen one in a sweep, less the mark of the last fold
+  // Stage 0: take the tail, or the frozen one in a sweep, and the mark of the last fold
   (* ram_style = "distributed" *) logic [TAIL-1:0] marks [N];
   logic [TAIL-1:0] sampled;
   logic [TAIL-1:0] mark;
@@ -147,6 +147,39 @@ module counter_bank #(
     if (!copy) marks[pointer] <= sampled;
   end
 
+  // Register the selection apart from the subtraction, because the tail multiplexer and the
+  // mark read are already as deep as a transmit or receive cycle allows
+  logic             take_valid, take_sweep, take_fresh, take_zero, take_short, take_level, take_last;
+  logic [PW-1:0]    take_address;
+  logic [TAIL-1:0]  take_sample, take_mark;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      take_valid   <= 1'b0;
+      take_sweep   <= 1'b0;
+      take_fresh   <= 1'b0;
+      take_zero    <= 1'b0;
+      take_short   <= 1'b0;
+      take_level   <= 1'b0;
+      take_last    <= 1'b0;
+      take_address <= '0;
+      take_sample  <= '0;
+      take_mark    <= '0;
+    end else begin
+      take_valid   <= !copy;
+      take_sweep   <= sweep_visit;
+      take_fresh   <= fresh_left != '0;
+      take_zero    <= zero;
+      take_short   <= SHORT[pointer];
+      take_level   <= LEVEL[pointer];
+      take_last    <= sweep_left == CW'(N + 1);
+      take_address <= pointer;
+      take_sample  <= sampled;
+      take_mark    <= mark;
+    end
+  end
+
+  // Subtract the mark
   logic             fold_valid, fold_sweep, fold_fresh, fold_zero, fold_short, fold_level, fold_last;
   logic [PW-1:0]    fold_address;
   logic [TAIL-1:0]  fold_step;
@@ -163,15 +196,15 @@ module counter_bank #(
       fold_address <= '0;
       fold_step    <= '0;
     end else begin
-      fold_valid   <= !copy;
-      fold_sweep   <= sweep_visit;
-      fold_fresh   <= fresh_left != '0;
-      fold_zero    <= zero;
-      fold_short   <= SHORT[pointer];
-      fold_level   <= LEVEL[pointer];
-      fold_last    <= sweep_left == CW'(N + 1);
-      fold_address <= pointer;
-      fold_step    <= sampled - mark;
+      fold_valid   <= take_valid;
+      fold_sweep   <= take_sweep;
+      fold_fresh   <= take_fresh;
+      fold_zero    <= take_zero;
+      fold_short   <= take_short;
+      fold_level   <= take_level;
+      fold_last    <= take_last;
+      fold_address <= take_address;
+      fold_step    <= take_sample - take_mark;
     end
   end
 
