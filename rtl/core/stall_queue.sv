@@ -169,7 +169,7 @@ module stall_queue
 
   typedef enum logic [2:0] { IN_IDLE, IN_COPY, IN_FREE, IN_TAIL, IN_LINK, IN_CLOSE } intake_state_t;
 
-  typedef enum logic [2:0] { EX_IDLE, EX_TAIL, EX_RECORD, EX_READY } examine_state_t;
+  typedef enum logic [2:0] { EX_IDLE, EX_TAIL, EX_HEAD, EX_RECORD, EX_READY } examine_state_t;
 
   intake_state_t  intake_state;
   examine_state_t examine_state;
@@ -270,9 +270,12 @@ module stall_queue
         end
         EX_TAIL: begin
           examine_tail  <= tail_read_data.index;
-          examine_head  <= successor[tail_read_data.index];
           examine_empty <= !tail_read_data.valid;
-          examine_state <= tail_read_data.valid ? EX_RECORD : EX_READY;
+          examine_state <= tail_read_data.valid ? EX_HEAD : EX_READY;
+        end
+        EX_HEAD: begin
+          examine_head  <= successor[examine_tail];
+          examine_state <= EX_RECORD;
         end
         EX_RECORD: examine_state <= EX_READY;
         EX_READY: begin
@@ -291,8 +294,9 @@ module stall_queue
   end
 
   // The head record is read again every cycle, so its word stays on the outputs. It is
-  // read only from the registered head, because the tail word, the successor lookup and
-  // the record address in one cycle did not meet core_clk; EX_RECORD reads it in time.
+  // read only from the registered head, and the head only from the registered tail,
+  // because the block RAM's tail word and the successor lookup in one cycle did not meet
+  // core_clk in the full device; EX_RECORD reads the record in time.
   assign record_read_index = examine_head;
 
   assign head_ready     = examine_state == EX_READY;
