@@ -40,9 +40,18 @@ module elastic_buffer #(
     storage[write_pointer[ADDR_WIDTH-1:0]] <= write_data;
   end
 
-  // synchronize the write pointer
+  // Copy the read reset beside the buffer. The domain's reset register drives both
+  // buffers and the placer can put it far from the left banks.
+  (* keep *) logic read_reset_local;
+
   always_ff @(posedge read_clk or posedge read_reset) begin
-    if (read_reset) begin
+    if (read_reset) read_reset_local <= 1'b1;
+    else            read_reset_local <= 1'b0;
+  end
+
+  // synchronize the write pointer
+  always_ff @(posedge read_clk or posedge read_reset_local) begin
+    if (read_reset_local) begin
       write_gray_meta <= '0;
       write_gray_sync <= '0;
     end else begin
@@ -61,8 +70,8 @@ module elastic_buffer #(
 
   // Start reading once START_FILL words are seen, then read every cycle.
   // Both PLLs share the reference, so the fill only wanders by jitter.
-  always_ff @(posedge read_clk or posedge read_reset) begin
-    if (read_reset) begin
+  always_ff @(posedge read_clk or posedge read_reset_local) begin
+    if (read_reset_local) begin
       reading      <= 1'b0;
       read_pointer <= '0;
       read_data    <= '0;
