@@ -17,10 +17,12 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal -Wno-WAITCONST -Wno-ZERODLY --timescale 1ns/1ps --top-module bridge_top $(LINT_WAIVERS) $(PRIMITIVE_MODELS) $(RTL_SOURCES) 2>&1 | tee $(FLOW_BUILD)-lint.log
 	@! grep -E "^%(Warning|Error)" $(FLOW_BUILD)-lint.log
 
+# Yosys runs on one thread. The parallel opt_clean of yosys 0.69 failed an assertion in a worker
+# thread on this design and crashed with a stack overflow, and on one thread it passes.
 $(FLOW_BUILD)/bridge_top.json: $(RTL_SOURCES) flow/synth.tcl
 	mkdir -p $(@D)
 	@echo "synth: yosys synth_ecp5 of bridge_top"
-	SOURCES="$(RTL_SOURCES)" ECP5_BB="$(ECP5_BB)" OUT="$@" yosys -q -l $(@D)/yosys.log -c flow/synth.tcl
+	SOURCES="$(RTL_SOURCES)" ECP5_BB="$(ECP5_BB)" OUT="$@" YOSYS_MAX_THREADS=1 yosys -q -l $(@D)/yosys.log -c flow/synth.tcl
 	python3 scripts/synth_summary.py $(@D)/yosys.log
 
 synth: $(FLOW_BUILD)/bridge_top.json
