@@ -558,6 +558,7 @@ module tb_top;
         for (int i = 0; i < 8; i++) captured[8'hC0 + 16 * n + i] = dut.u_core.slice_counters[n][i];
         for (int i = 0; i < 4; i++) captured[8'hE8 + 4 * n + i] = dut.u_core.retention_counters[n][i];
         captured[8'hE4 + n] = dut.u_core.retention_bad_payload[n];
+        captured[8'hE6 + n] = dut.u_core.slice_long_probes[n];
         captured[8'hC8 + 16 * n] = stall_transfers[n][0];
         captured[8'hC9 + 16 * n] = stall_transfers[n][1];
         captured[8'hCB + 16 * n] = stall_transfers[n][2];
@@ -611,7 +612,7 @@ module tb_top;
     end
     $display("[%0t] snapshot: %0d frames committed on link 0, classifier 0 %0d reads and %0d writes, %0d and %0d WRITEs retained",
              $time, captured[8'h00], captured[8'h80], captured[8'h82], captured[8'hE8], captured[8'hEC]);
-    check(listed == 4 * 15 + 4 * 10 + 4 * 2 + 74 - 8 + 4 + 1 && wrong == 0,
+    check(listed == 4 * 15 + 4 * 10 + 4 * 2 + 76 - 8 + 4 + 1 && wrong == 0,
           $sformatf("every counter index reads its source (%0d listed, %0d wrong)", listed, wrong));
     // Expect counts on each link that carried frames both ways in this run
     frames_to_bridge   = '{host0.count_frames_sent, host1.count_frames_sent, fabric0.count_frames_sent, fabric1.count_frames_sent};

@@ -147,7 +147,9 @@ module bridge_core
   logic [1:0]            request_released;
   logic [1:0]            request_refused;
   logic [1:0]            stall_full;
+  logic [1:0]            overflow_full;
   logic [1:0]            no_free_entry;
+  logic [1:0][31:0]      slice_long_probes;
 
   // Link endpoints
   for (genvar link = 0; link < 4; link++) begin : g_link
@@ -608,7 +610,8 @@ module bridge_core
       .count_overflow_waits    (slice_counters[port][4]),
       .count_ecc_corrected     (slice_counters[port][5]),
       .count_ecc_uncorrectable (slice_counters[port][6]),
-      .count_long_probes       (),
+      .count_long_probes       (slice_long_probes[port]),
+      .overflow_list_full      (overflow_full[port]),
       .entries_in_use          (slice_entries[port]),
       .tables_ready            (slice_tables_ready[port])
     );
@@ -798,8 +801,7 @@ module bridge_core
   logic unused_sram_in_reset;
   assign unused_sram_in_reset = sram_in_reset;
 
-  // Counters, events and status for the management port. The overflow list's full flag is
-  // not an output of the slice, so CORE_STATUS bits 1 and 2 read 0.
+  // Counters, events and status for the management port
   core_monitor u_monitor (
     .clk                   (core_clk),
     .core_reset            (core_reset),
@@ -807,6 +809,7 @@ module bridge_core
     .classifier_counters   (classifier_counters),
     .frontier_counters     (frontier_counters),
     .slice_counters        (slice_counters),
+    .slice_long_probes     (slice_long_probes),
     .retention_counters    (retention_counters),
     .retention_bad_payload (retention_bad_payload),
     .link_counters         (link_core_counters),
@@ -815,7 +818,7 @@ module bridge_core
     .request_released      (request_released),
     .request_refused       (request_refused),
     .stall_full            (stall_full),
-    .overflow_full         (2'b00),
+    .overflow_full         (overflow_full),
     .no_free_entry         (no_free_entry),
     .tables_ready          (slice_tables_ready),
     .protocol_error        (protocol_error),

@@ -88,6 +88,7 @@ module tracker_slice
   output logic [31:0] count_ecc_uncorrectable,
   output logic [31:0] count_long_probes,
   output logic [12:0] entries_in_use,
+  output logic        overflow_list_full,
   output logic        tables_ready
 );
 
@@ -1123,6 +1124,9 @@ module tracker_slice
       write_taken       <= take_write;
     end
   end
+
+  // Report the list as full while it takes no request, with the places that writes in flight hold
+  assign overflow_list_full = overflow_pressure;
 
 
   // ---------------------------------------------------------------------------

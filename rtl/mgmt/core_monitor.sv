@@ -9,6 +9,7 @@ module core_monitor
   input  logic [1:0][7:0][31:0] classifier_counters,
   input  logic [1:0][3:0][31:0] frontier_counters,
   input  logic [1:0][7:0][31:0] slice_counters,
+  input  logic [1:0][31:0]      slice_long_probes,
   input  logic [1:0][3:0][31:0] retention_counters,
   input  logic [1:0][31:0]      retention_bad_payload,
   input  logic [3:0][1:0][15:0] link_counters,
@@ -43,7 +44,7 @@ module core_monitor
 
   logic [6:0] pulse;
 
-  // Counter bank: at most six events a cycle (ECC words of one slice) over 2 * 74 + 2 cycles
+  // Counter bank: at most six events a cycle (ECC words of one slice) over 2 * 76 + 2 cycles
   localparam int TAIL = 10;
 
   // Stall queue counters: requests stalled, released, and cycles stopped while full. Only
@@ -92,28 +93,35 @@ module core_monitor
     end
   end
 
-  // Watch the lowest bit of each counter that raises an interrupt. Each of them steps by
-  // at most one a cycle, so that bit changes with every count. A core reset clears the
-  // retention counters, so no event is taken while it lasts.
-  logic [13:0] watched, watched_last, changed;
+  // Counters that raise an interrupt, by their place in the bank. The bank flags every change of
+  // them. A core reset clears the retention counters, so no event is taken while it lasts.
+  localparam int WATCHED [14] = '{30, 38, 43, 47, 27, 35, 5, 13, 50, 52, 54, 56, 29, 37};
+
+  function automatic logic [75:0] watch_mask();
+    logic [75:0] mask;
+    mask = '0;
+    for (int i = 0; i < 14; i++) mask[WATCHED[i]] = 1'b1;
+    return mask;
+  endfunction
+
+  logic [75:0] bank_changed;
+  logic [13:0] changed;
   logic [1:0]  stop_level, stop_last;
 
+  always_comb begin
+    for (int i = 0; i < 14; i++) changed[i] = bank_changed[WATCHED[i]];
+  end
+
   assign stop_level = stall_full | overflow_full;
-  assign watched    = {slice_counters[1][5][0], slice_counters[0][5][0],
-                       link_counters[3][0][0], link_counters[2][0][0], link_counters[1][0][0],
-                       link_counters[0][0][0], classifier_counters[1][5][0], classifier_counters[0][5][0],
-                       slice_counters[1][3][0], slice_counters[0][3][0],
-                       retention_counters[1][1][0], retention_counters[0][1][0],
-                       slice_counters[1][6][0], slice_counters[0][6][0]};
-  assign changed    = watched ^ watched_last;
+
+  logic unused_changed;
+  assign unused_changed = ^(bank_changed & ~watch_mask());
 
   always_ff @(posedge clk or posedge bridge_reset) begin
     if (bridge_reset) begin
-      watched_last <= '0;
       stop_last    <= '0;
       pulse        <= '0;
     end else begin
-      watched_last <= watched;
       stop_last    <= stop_level;
       pulse        <= !core_running ? '0 : {|changed[13:12], |changed[11:6], |changed[5:4], |changed[3:2],
                                          |(stop_level & ~stop_last), |changed[1:0], |protocol_error};
@@ -130,7 +138,7 @@ module core_monitor
   );
 
   // Snapshot of every core counter under its register index
-  localparam int COUNTERS = 74;
+  localparam int COUNTERS = 76;
 
   function automatic logic [8*COUNTERS-1:0] counter_indices();
     logic [8*COUNTERS-1:0] list;
@@ -152,23 +160,24 @@ module core_monitor
       for (int i = 0; i < 4; i++) begin list[8*n +: 8] = 8'(32'hCC + 16*port + i); n++; end
       list[8*n +: 8] = 8'(32'hCA + 16*port); n++;
     end
+    for (int port = 0; port < 2; port++) begin list[8*n +: 8] = 8'(32'hE6 + port); n++; end
     return list;
   endfunction
 
   // Counters 24 + 8p + 7 are the entries in use, a level that steps either way. The core
   // reset clears the entries in use, the bad payloads, the retention counters and port
   // transmit's counters, so the bank clears them too.
-  localparam logic [COUNTERS-1:0] SHORT   = {16'h0, 8'hFF, 50'h0};
-  localparam logic [COUNTERS-1:0] LEVEL   = {34'h0, 8'h80, 32'h8000_0000};
-  localparam logic [COUNTERS-1:0] CLEARED = {10'h3FF, 14'h0, 10'h3FF, 8'h80, 32'h8000_0000};
+  localparam logic [COUNTERS-1:0] SHORT   = {18'h0, 8'hFF, 50'h0};
+  localparam logic [COUNTERS-1:0] LEVEL   = {36'h0, 8'h80, 32'h8000_0000};
+  localparam logic [COUNTERS-1:0] CLEARED = {2'h0, 10'h3FF, 14'h0, 10'h3FF, 8'h80, 32'h8000_0000};
 
   logic [COUNTERS-1:0][31:0]     counts;
   logic [COUNTERS-1:0][TAIL-1:0] tails;
   logic [COUNTERS-1:0][31:0]     unused_high;
 
   always_comb begin
-    counts = {transmit_counters, 192'(0), 256'(0), retention_counters, retention_bad_payload, slice_counters,
-              frontier_counters, classifier_counters};
+    counts = {slice_long_probes, transmit_counters, 192'(0), 256'(0), retention_counters, retention_bad_payload,
+              slice_counters, frontier_counters, classifier_counters};
     for (int link = 0; link < 4; link++) for (int i = 0; i < 2; i++) counts[50 + 2*link + i] = 32'(link_counters[link][i]);
     for (int i = 0; i < COUNTERS; i++) tails[i] = counts[i][TAIL-1:0];
     for (int port = 0; port < 2; port++) for (int i = 0; i < 3; i++) tails[58 + 3*port + i] = stall_counters[port][i];
@@ -187,6 +196,7 @@ module core_monitor
     .SHORT   (SHORT),
     .LEVEL   (LEVEL),
     .CLEARED (CLEARED),
+    .WATCH   (watch_mask()),
     .BLOCK   (1'b1)
   ) u_snapshot (
     .clk                  (clk),
@@ -195,6 +205,7 @@ module core_monitor
     .tails                (tails),
     .snapshot_request     (snapshot_request),
     .snapshot_acknowledge (snapshot_acknowledge),
+    .changed              (bank_changed),
     .mgmt_clk             (mgmt_clk),
     .mgmt_reset           (mgmt_reset),
     .read_index           (counter_read_index),

@@ -8,6 +8,7 @@ module counter_bank #(
   parameter logic [N-1:0]   SHORT   = '0,
   parameter logic [N-1:0]   LEVEL   = '0,
   parameter logic [N-1:0]   CLEARED = '0,
+  parameter logic [N-1:0]   WATCH   = '0,
   parameter bit             BLOCK   = 1'b0
 ) (
   input  logic                   clk,
@@ -16,6 +17,7 @@ module counter_bank #(
   input  logic [N-1:0][TAIL-1:0] tails,
   input  logic                   snapshot_request,
   output logic                   snapshot_acknowledge,
+  output logic [N-1:0]           changed,
 
   input  logic                   mgmt_clk,
   input  logic                   mgmt_reset,
@@ -51,6 +53,10 @@ module counter_bank #(
   // by one at most, either way.
   if (RATE * (2 * N + 2) >= 2 ** TAIL || (LEVEL != '0 && 2 * N + 2 >= 2 ** (TAIL - 1))) begin : tail_check
     $error("counter_bank: %0d tail bits cannot hold %0d events", TAIL, RATE * (2 * N + 2));
+  end
+
+  if (|(WATCH & LEVEL)) begin : watch_check
+    $error("counter_bank: a level cannot be watched for events");
   end
 
   if (N < 3) begin : depth_check
@@ -248,6 +254,27 @@ module counter_bank #(
   // first ring after a reset, so it reads 0 until the first sweep.
   always_ff @(posedge clk) begin
     if (write_valid) counts[write_address] <= write_count;
+  end
+
+  // Flag every change of a watched counter a cycle after it. A counter steps by RATE at most, so its
+  // low bits up to RATE change with every step, where the lowest bit alone would miss an even one.
+  // A clear can jump by any amount and is not always flagged, so the user takes no event during it.
+  localparam int WB = RATE > 1 ? $clog2(RATE + 1) : 1;
+
+  logic [N-1:0][WB-1:0] watched, watched_last;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) watched[i] = WATCH[i] ? tails[i][WB-1:0] : '0;
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      watched_last <= '0;
+      changed      <= '0;
+    end else begin
+      watched_last <= watched;
+      for (int i = 0; i < N; i++) changed[i] <= watched[i] != watched_last[i];
+    end
   end
 
   // Read the snapshot from mgmt_clk. It holds still from the acknowledge until the next

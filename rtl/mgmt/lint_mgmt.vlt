@@ -15,3 +15,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/pkg/bridge_pkg.sv"
 
 // The reference domain has no reset but its configured initial values
 lint_off -rule PROCASSINIT -file "*rtl/mgmt/reset_controller.sv" -match "*power_up*"
+
+// Only the core's counters raise interrupts through their bank's change flags
+lint_off -rule PINCONNECTEMPTY -file "*rtl/mgmt/receive_monitor.sv" -match "*'changed'*"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/mgmt/transmit_monitor.sv" -match "*'changed'*"

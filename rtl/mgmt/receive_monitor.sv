@@ -80,6 +80,7 @@ module receive_monitor #(
     .tails                (tails),
     .snapshot_request     (snapshot_request),
     .snapshot_acknowledge (snapshot_acknowledge),
+    .changed              (),
     .mgmt_clk             (mgmt_clk),
     .mgmt_reset           (mgmt_reset),
     .read_index           (counter_read_index),

@@ -585,6 +585,7 @@ module bridge_top (
     .tails                (sram_tails),
     .snapshot_request     (snapshot_request[1]),
     .snapshot_acknowledge (snapshot_acknowledge[1]),
+    .changed              (),
     .mgmt_clk             (mgmt_clk),
     .mgmt_reset           (mgmt_reset),
     .read_index           (counter_read_index),

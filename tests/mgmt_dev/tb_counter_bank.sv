@@ -10,6 +10,7 @@ module tb_counter_bank;
   localparam logic [N-1:0]   SHORT   = 11'b000_0000_0110;
   localparam logic [N-1:0]   LEVEL   = 11'b000_0000_1000;
   localparam logic [N-1:0]   CLEARED = 11'b000_1101_1000;
+  localparam logic [N-1:0]   WATCH   = 11'b110_0001_0101;
   localparam logic [8*N-1:0] INDEX   = {8'hF3, 8'h90, 8'h81, 8'h80, 8'h41, 8'h40, 8'h22, 8'h21, 8'h20, 8'h01, 8'h00};
 
   int failed = 0;
@@ -51,6 +52,7 @@ module tb_counter_bank;
 
   logic       snapshot_request = 1'b0;
   logic       snapshot_acknowledge;
+  logic [N-1:0] changed;
   logic [7:0] read_index = '0;
   logic [31:0] read_data;
   logic       read_hit;
@@ -63,7 +65,8 @@ module tb_counter_bank;
     .TAIL    (TAIL),
     .SHORT   (SHORT),
     .LEVEL   (LEVEL),
-    .CLEARED (CLEARED)
+    .CLEARED (CLEARED),
+    .WATCH   (WATCH)
   ) dut (
     .clk                  (clk),
     .reset                (reset),
@@ -71,6 +74,7 @@ module tb_counter_bank;
     .tails                (tails),
     .snapshot_request     (snapshot_request),
     .snapshot_acknowledge (snapshot_acknowledge),
+    .changed              (changed),
     .mgmt_clk             (mgmt_clk),
     .mgmt_reset           (mgmt_reset),
     .read_index           (read_index),
@@ -86,6 +90,37 @@ module tb_counter_bank;
     if (dut.copy) begin
       captured = source;
       copies++;
+    end
+  end
+
+  // Every step of a watched source, by one to RATE, must be flagged in the cycle after it, and no
+  // other counter flagged. The sources are compared as they stood one and two cycles back. A clear
+  // jumps by any amount, so it is not checked.
+  logic [N-1:0][31:0] source_back1, source_back2;
+  int                 changes_seen = 0;
+  int                 even_steps_seen = 0;
+  int                 flags_wrong = 0;
+
+  always @(negedge clk) begin
+    if (reset) begin
+      source_back1 = '0;
+      source_back2 = '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        logic expected;
+        expected = WATCH[i] && source_back1[i] != source_back2[i];
+        if (CLEARED[i] && source_back1[i] == '0) continue;
+        if (changed[i] != expected) begin
+          flags_wrong++;
+          if (flags_wrong < 5)
+            $display("  counter %0d: change flag %0d, source went from %0d to %0d (time %0t)", i, changed[i],
+                     source_back2[i], source_back1[i], $time);
+        end
+        if (expected) changes_seen++;
+        if (expected && source_back1[i][0] == source_back2[i][0]) even_steps_seen++;
+      end
+      source_back2 = source_back1;
+      source_back1 = source;
     end
   end
 
@@ -227,6 +262,10 @@ module tb_counter_bank;
     read_all("after a long clear", 1'b0);
 
     check(copies == rounds + 22, $sformatf("one copy per snapshot (%0d)", copies));
+    $display("counter-bank: %0d changes of watched counters, %0d of them by an even step", changes_seen,
+             even_steps_seen);
+    check(changes_seen > 1000 && even_steps_seen > 100 && flags_wrong == 0,
+          $sformatf("every change of a watched counter flagged, and nothing else (%0d flags wrong)", flags_wrong));
     $display("counter-bank: %0d passed, %0d failed", passed, failed);
     $finish;
   end

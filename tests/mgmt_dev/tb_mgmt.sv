@@ -145,6 +145,7 @@ module tb_mgmt;
   logic [3:0]        rx_heartbeat;
   logic              rx_heartbeat0;
   logic [3:0]        link_aligned = 4'b0000;
+  logic [3:0]        link_replaying = 4'b0010, link_credit_wait = 4'b0100, link_nak_wait = 4'b1000;
   logic [15:0]       lane_aligned = 16'h0000;
   logic [5:0]        core_flags;
   logic              core_ready;
@@ -185,9 +186,9 @@ module tb_mgmt;
     .startup_done         (delay_loaded),
     .rx_heartbeat         (rx_heartbeat),
     .link_aligned         (link_aligned),
-    .link_replaying       (4'b0010),
-    .link_credit_wait     (4'b0100),
-    .link_nak_wait        (4'b1000),
+    .link_replaying       (link_replaying),
+    .link_credit_wait     (link_credit_wait),
+    .link_nak_wait        (link_nak_wait),
     .lane_aligned         (lane_aligned),
     .core_ready           (core_ready),
     .core_flags           (core_flags),
@@ -220,6 +221,7 @@ module tb_mgmt;
   logic                  core_bridge_reset, core_request_sync, core_domain_reset;
   logic [31:0]           core_cycle, core_run_cycle;
   logic [255:0]          core_pulse = '0;
+  logic [255:0][2:0]     core_add = '0;
   logic [255:0][31:0]    core_events;
   logic [255:0][31:0]    core_source;
   logic [15:0]           core_timeout;
@@ -229,6 +231,7 @@ module tb_mgmt;
   logic [1:0][7:0][31:0] classifier_counters;
   logic [1:0][3:0][31:0] frontier_counters;
   logic [1:0][7:0][31:0] slice_counters;
+  logic [1:0][31:0]      slice_long_probes;
   logic [1:0][3:0][31:0] retention_counters;
   logic [1:0][31:0]      retention_bad_payload;
   logic [3:0][1:0][15:0] link_core_counters;
@@ -273,6 +276,7 @@ module tb_mgmt;
       for (int i = 0; i < 8; i++) slice_counters[n][i]      = core_source[8'hC0 + 16 * n + i];
       for (int i = 0; i < 4; i++) retention_counters[n][i]  = core_source[8'hE8 + 4 * n + i];
       retention_bad_payload[n] = core_source[8'hE4 + n];
+      slice_long_probes[n]     = core_source[8'hE6 + n];
       for (int i = 0; i < 4; i++) transmit_counters[n][i] = core_source[8'hCC + 16 * n + i];
       transmit_counters[n][4] = core_source[8'hCA + 16 * n];
     end
@@ -291,7 +295,7 @@ module tb_mgmt;
       core_run_cycle <= core_domain_reset ? '0 : core_run_cycle + 1'b1;
       for (int index = 0; index < 256; index++) begin
         if (core_domain_reset && core_cleared(index)) core_events[index] <= '0;
-        else if (core_pulse[index])                   core_events[index] <= core_events[index] + 1'b1;
+        else core_events[index] <= core_events[index] + 32'(core_pulse[index]) + 32'(core_add[index]);
       end
     end
   end
@@ -342,6 +346,7 @@ module tb_mgmt;
     .classifier_counters   (classifier_counters),
     .frontier_counters     (frontier_counters),
     .slice_counters        (slice_counters),
+    .slice_long_probes     (slice_long_probes),
     .retention_counters    (retention_counters),
     .retention_bad_payload (retention_bad_payload),
     .link_counters         (link_core_counters),
@@ -905,7 +910,6 @@ module tb_mgmt;
     if (index >= 8'h80 && index < 8'hF0) begin
       if (index >= 8'hE0 && index <= 8'hE2) return PATTERN_SRAM;
       if (index == 8'hE3) return PATTERN_COUNT;
-      if (index == 8'hE6 || index == 8'hE7) return PATTERN_NONE;
       if (index >= 8'hE4) return PATTERN_CORE;
       if ((index & 8'h0F) <= 7 && ((index & 8'hF0) == 8'h80 || (index & 8'hF0) == 8'h90)) return PATTERN_CORE;
       if ((index & 8'h0F) <= 3 && ((index & 8'hF0) == 8'hA0 || (index & 8'hF0) == 8'hB0)) return PATTERN_CORE;
@@ -1016,6 +1020,36 @@ module tb_mgmt;
     check_read(8'h09, 8'h80, "RESET_STATUS: core ready, no domain in reset");
   endtask
 
+  // Replay, credit and NAK waits of each link, one bit at a time, in its LINK_STATUS
+  task automatic test_link_status();
+    logic [3:0] replaying_before, credit_before, nak_before;
+    $display("mgmt-dev: LINK_STATUS replay, credit and NAK waits");
+    replaying_before = link_replaying;
+    credit_before    = link_credit_wait;
+    nak_before       = link_nak_wait;
+    for (int link = 0; link < 4; link++) begin
+      for (int bit_index = 3; bit_index <= 5; bit_index++) begin
+        link_replaying   = bit_index == 3 ? 4'(1 << link) : 4'b0000;
+        link_credit_wait = bit_index == 4 ? 4'(1 << link) : 4'b0000;
+        link_nak_wait    = bit_index == 5 ? 4'(1 << link) : 4'b0000;
+        wait_mgmt(6);
+        for (int k = 0; k < 4; k++)
+          check_read(8'(8'h30 + k), (k == 0 ? 8'h03 : 8'h00) | (k == link ? 8'(1 << bit_index) : 8'h00),
+                     $sformatf("LINK_STATUS%0d with bit %0d of link %0d set", k, bit_index, link));
+      end
+    end
+    link_replaying   = '0;
+    link_credit_wait = '0;
+    link_nak_wait    = '0;
+    wait_mgmt(6);
+    for (int k = 0; k < 4; k++)
+      check_read(8'(8'h30 + k), k == 0 ? 8'h03 : 8'h00, $sformatf("LINK_STATUS%0d with no wait", k));
+    link_replaying   = replaying_before;
+    link_credit_wait = credit_before;
+    link_nak_wait    = nak_before;
+    wait_mgmt(6);
+  endtask
+
   // Full flags of CORE_STATUS, one at a time, through the core monitor
   task automatic test_core_status();
     $display("mgmt-dev: CORE_STATUS full flags");
@@ -1079,6 +1113,37 @@ module tb_mgmt;
   task automatic add_rx(input int link, input int counter, input int amount);
     @(posedge rx_clk) rx_add[link][counter] <= 3'(amount);
     @(posedge rx_clk) rx_add[link][counter] <= '0;
+  endtask
+
+  task automatic add_core(input int index, input int amount);
+    @(posedge core_clk) core_add[index] <= 3'(amount);
+    @(posedge core_clk) core_add[index] <= '0;
+  endtask
+
+  // A counter that takes several events in one cycle raises its interrupt whatever the step
+  task automatic test_counter_steps();
+    $display("mgmt-dev: interrupts from counters that step by more than one");
+    bus_write(8'h0C, 8'hFF);
+    bus_write(8'h0D, 8'hFF);
+    for (int port = 0; port < 2; port++) begin
+      for (int amount = 2; amount <= 6; amount += 2) begin
+        add_core(8'hC5 + 16 * port, amount);
+        expect_interrupt(8'h00, 8'h10, $sformatf("%0d corrected words of slice %0d in one cycle", amount, port));
+        add_core(8'hC6 + 16 * port, amount);
+        expect_interrupt(8'h10, 8'h00, $sformatf("%0d uncorrectable words of slice %0d in one cycle", amount, port));
+      end
+      add_core(8'hC3 + 16 * port, 2);
+      expect_interrupt(8'h00, 8'h02, $sformatf("two stale acknowledgments of slice %0d in one cycle", port));
+      add_core(8'h85 + 16 * port, 2);
+      expect_interrupt(8'h00, 8'h08, $sformatf("two messages dropped by classifier %0d in one cycle", port));
+      add_core(8'hE9 + 4 * port, 2);
+      expect_interrupt(8'h00, 8'h01, $sformatf("two resends of port %0d counted in one cycle", port));
+    end
+    for (int link = 0; link < 4; link++) begin
+      add_core(8'h1C + 32 * link, 2);
+      expect_interrupt(8'h00, 8'h08, $sformatf("two malformed messages at the core side of link %0d in one cycle",
+                                               link));
+    end
   endtask
 
   task automatic test_interrupt_sources();
@@ -1638,12 +1703,14 @@ module tb_mgmt;
     test_identification();
     test_scratch();
     test_status();
+    test_link_status();
     test_core_status();
     test_timeout();
     test_domain_reset();
     test_core_ready();
     test_interrupts();
     test_interrupt_sources();
+    test_counter_steps();
     test_counters();
     test_snapshot_missing();
     test_domain_requests();

@@ -921,6 +921,7 @@ module tb_tracker_dev;
     foreach (chain[i]) queue_request(KIND_WRITE, chain[i]);
     drain("eight chain writes");
     check(dut.u_overflow.count == 0, "eight lines fill the chain without overflow");
+    check(!overflow_list_full, "overflow list not reported full while empty");
 
     // the probe of a new line walks all eight nodes
     worst = 0;
@@ -971,6 +972,7 @@ module tb_tracker_dev;
     queue_request(KIND_WRITE, extra[0]);
     drain("ninth line");
     check(dut.u_overflow.count == 1, "ninth line goes to the overflow list");
+    check(!overflow_list_full, "overflow list of one line not reported full");
     queue_request(KIND_READ, extra[0]);
     drain("read of an overflow line");
     check(stalls_seen == 1, "read of an overflow line is stalled");
@@ -996,6 +998,7 @@ module tb_tracker_dev;
     wait_cycles(200);
     check(count_overflow_waits > waits, "requests wait while the overflow list is full");
     check(pending.size() == 0 && request_queue.size() == 2, "no request taken while the overflow list is full");
+    check(overflow_list_full, "overflow list reported full while it takes no request");
 
     // a freed chain node takes back the oldest overflow line, and its place takes the write
     queue_ack(lines[chain[1]].queue[0].tag);
@@ -1007,6 +1010,7 @@ module tb_tracker_dev;
     for (int i = 1; i < OVERFLOW_LINES; i++) queue_ack(lines[extra[i]].queue[0].tag);
     drain("overflow acknowledgments");
     check(request_queue.size() == 0, "requests resume once the overflow list drains");
+    check(!overflow_list_full, "overflow list no longer reported full once it drains");
   endtask
 
   // The write forward queue holds far more than the 16 entries of the read forward

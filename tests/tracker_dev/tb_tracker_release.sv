@@ -102,7 +102,7 @@ module tb_tracker_release;
     .delete_valid, .delete_entry,
     .count_lookups(counts[0]), .count_inserts(counts[1]), .count_deletes(counts[2]), .count_stale_acks(counts[3]),
     .count_overflow_waits(counts[4]), .count_ecc_corrected(counts[5]), .count_ecc_uncorrectable(counts[6]),
-    .count_long_probes(counts[7]), .entries_in_use, .tables_ready
+    .count_long_probes(counts[7]), .entries_in_use, .overflow_list_full(), .tables_ready
   );
 
   stall_queue u_stall_queue (

@@ -82,6 +82,7 @@
   logic [31:0] count_ecc_uncorrectable;
   logic [31:0] count_long_probes;
   logic [12:0] entries_in_use;
+  logic        overflow_list_full;
   logic        tables_ready;
 
   always #5 clk = !clk;
