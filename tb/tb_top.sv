@@ -10,6 +10,7 @@ module tb_top;
   import "DPI-C" function int bm_host_pull(input int link, output bit [95:0] header, output bit [511:0] data);
   import "DPI-C" function int bm_host_push(input int link, input bit [95:0] header, input bit [511:0] data);
   import "DPI-C" function void bm_host_credit(input int link, input int pool, input int total);
+  import "DPI-C" function void bm_host_charge(input int link, input int pool);
   import "DPI-C" function int bm_fabric_push(input int port, input bit [95:0] header, input bit [511:0] data);
   import "DPI-C" function int bm_fabric_pull(input int port, output bit [95:0] header, output bit [511:0] data);
   import "DPI-C" function void bm_fabric_credit(input int port, input int pool, input int total);
@@ -664,6 +665,8 @@ module tb_top;
     mgmt_check(8'h1E, 8'h00, "SNAPSHOT_MISSING");
     mgmt_check(8'h09, 8'h80, "RESET_STATUS: core ready, no domain in reset");
     mgmt_check(8'h0B, 8'h01, "CORE_STATUS: core ready, nothing full");
+    for (int link = 0; link < 4; link++)
+      mgmt_check(8'h30 + 8'(link), 8'h03, $sformatf("LINK_STATUS%0d: clock present, aligned, no replay or wait", link));
 `ifndef NETLIST
     mgmt_check_every_counter();
     mgmt_counter_check(8'hC0, longint'(dut.u_core.g_port[0].u_slice.count_lookups), "slice 0 lookups");
@@ -704,6 +707,12 @@ module tb_top;
     end
     check(longint'(count) == retrains_before + 1 && longint'(count) == captured[8'h0A],
           $sformatf("the receive reset counted as one retrain of link 0 (%0d, %0d before)", count, retrains_before));
+
+    // The link sends a NAK after its retrain and waits for a frame, and host 0 has none to send
+    mgmt_check(8'h30, 8'h23, "LINK_STATUS0: waiting after the NAK of the retrain");
+    send_header(0, dropped_request_header(0, TYPE_FLUSH_DONE, 1, 0));
+    #(5_000_000);
+    mgmt_check(8'h30, 8'h03, "LINK_STATUS0: no wait once a frame of host 0 arrives");
   endtask
 `endif
 
@@ -773,12 +782,18 @@ module tb_top;
   bit exchange_paused = 0;
   bit model_reset_request = 0;
   bit write_credit_held = 0;
+  bit host_credit_held = 0;
   real pull_spacing_ns[2] = '{0.0, 0.0};
   real next_pull[2] = '{0.0, 0.0};
 
+  // Count core resets after the start, each of which restarts the pools that the bridge grants
+  int core_resets_seen = 0;
+
+  always @(posedge dut.core_reset) if (traffic) core_resets_seen++;
+
   // The far ends grant what the model's host and fabric nodes can take.
   function automatic void set_grants();
-    host0.set_grant(0, bm_host_grant(0));
+    if (!host_credit_held) host0.set_grant(0, bm_host_grant(0));
     host1.set_grant(0, bm_host_grant(1));
     fabric0.set_grant(0, bm_fabric_grant(0, 0));
     if (!write_credit_held) fabric0.set_grant(1, bm_fabric_grant(0, 1));
@@ -814,6 +829,7 @@ module tb_top;
     while (host1.pop_message(received_header, received_payload)) deliver(0, 1, received_header, received_payload);
     while (host0.pop_credit(pool, total)) bm_host_credit(0, pool, total);
     while (host1.pop_credit(pool, total)) bm_host_credit(1, pool, total);
+    send_own_requests();
 
     // fabric links
     while (fabric0.can_queue() && bm_fabric_pull(0, header, data) != 0) begin
@@ -905,6 +921,116 @@ module tb_top;
       resend_reads++;
     end
   end
+
+  // ---------------------------------------------------------------------------------------------
+  // Requests that a requester link drops, and the link status while errors are corrected
+  // ---------------------------------------------------------------------------------------------
+
+  // Header of a request that the bridge drops at its commit: a requester of the other link, or a
+  // type that the link does not carry, which takes no credit. The mark is the current epoch.
+  function automatic header_t dropped_request_header(input int link, input int kind, input int port, input int number);
+    header_t header;
+    header        = '0;
+    header[3:0]   = 4'(kind);
+`ifndef NETLIST
+    header[5:4]   = dut.u_core.epoch;
+`endif
+    header[13:8]  = {link == 0 ? 1'b1 : 1'b0, 5'(number)};
+    header[31:16] = 16'hD000 + 16'(number);
+    header[71:32] = {32'hD0D0_0000 + 32'(number), 8'h00};
+    if (port_of_line(header[71:32]) != port) header[32] = ~header[32];
+    return header;
+  endfunction
+
+  function automatic void send_header(input int link, input header_t header);
+    payload_t payload;
+    for (int b = 0; b < 64; b++) payload[8*b +: 8] = 8'(b + int'(header[31:16]));
+    if (link == 0) host0.send_message(header, payload);
+    else host1.send_message(header, payload);
+  endfunction
+
+  int dropped_requests_sent = 0;
+
+  // Requests of the testbench's own, by link: kind, port and number
+  int own_kinds [2][$];
+  int own_ports [2][$];
+
+  // A host sends requests only once it has EPOCH, and so do these, after its first requests
+  task automatic send_dropped_requests();
+    wait (messages_to_bridge >= 20);
+    $display("[%0t] both hosts send requests of the other link's requesters, and a type that they do not carry",
+             $time);
+    for (int link = 0; link < 2; link++) begin
+      own_kinds[link] = '{TYPE_READ, TYPE_FLUSH, TYPE_WRITE, TYPE_WRITE, TYPE_FENCE, TYPE_FRONTIER_SET, TYPE_FLUSH_DONE};
+      own_ports[link] = '{0, 1, 0, 1, 0, 1, 0};
+    end
+  endtask
+
+  // Credit of a pool that a host has left beyond what its queued messages will take
+  function automatic int spare_credit(input int link, input int pool);
+    int spare;
+    if (link == 0) begin
+      spare = credit_available(host0.bridge_total[pool], host0.consumed[pool]);
+      foreach (host0.send_headers[i]) spare -= (pools_of(PEER_BRIDGE_REQUESTER, host0.send_headers[i]) >> pool) & 1;
+    end else begin
+      spare = credit_available(host1.bridge_total[pool], host1.consumed[pool]);
+      foreach (host1.send_headers[i]) spare -= (pools_of(PEER_BRIDGE_REQUESTER, host1.send_headers[i]) >> pool) & 1;
+    end
+    return spare;
+  endfunction
+
+  // Queue the next request of each link once its host has the credit for it, and charge the
+  // model's host with it, because the model does not know it. The model has just taken the same
+  // totals, so its view of the pools agrees with the host's.
+  function automatic void send_own_requests();
+    for (int link = 0; link < 2; link++) begin
+      header_t     header;
+      int unsigned pools;
+      bit          room;
+      if (own_kinds[link].size() == 0) continue;
+      header = dropped_request_header(link, own_kinds[link][0], own_ports[link][0], 7 - own_kinds[link].size() + 1);
+      pools  = pools_of(PEER_BRIDGE_REQUESTER, header);
+      room   = 1;
+      for (int pool = 0; pool < 9; pool++) if (pools[pool] && spare_credit(link, pool) < 1) room = 0;
+      if (!room) continue;
+      send_header(link, header);
+      for (int pool = 0; pool < 9; pool++) if (pools[pool]) bm_host_charge(link, pool);
+      void'(own_kinds[link].pop_front());
+      void'(own_ports[link].pop_front());
+      dropped_requests_sent++;
+    end
+  endfunction
+
+  // Poll LINK_STATUS while errors are injected and traffic runs. Host 0 first withholds pool 0 for
+  // 30 us, so that frames wait for its credit. Fabric 0 then withholds its ACKs for 70 us, longer
+  // than the bridge's replay timeout, so that the bridge replays every frame it has outstanding, and
+  // only fabric link 0 is polled then, to see that replay.
+  bit [7:0] link_status_seen [4] = '{8'h00, 8'h00, 8'h00, 8'h00};
+  int       link_status_polls = 0;
+
+  task automatic poll_link_status(input int link);
+    bit [7:0] value;
+    mgmt_read(8'h30 + 8'(link), value);
+    link_status_seen[link] |= value;
+    link_status_polls++;
+  endtask
+
+  task automatic watch_link_status();
+    realtime phase_end;
+    wait (messages_to_bridge >= 50);
+    $display("[%0t] host 0 withholds pool 0 for 30 us", $time);
+    host_credit_held = 1;
+    phase_end = $realtime + 30.0e6;
+    while ($realtime < phase_end) for (int link = 0; link < 4; link++) poll_link_status(link);
+    host_credit_held = 0;
+    $display("[%0t] host 0 grants pool 0 again, fabric 0 withholds its ACKs for 70 us", $time);
+    fabric0.hold_acks = 1;
+    phase_end = $realtime + 70.0e6;
+    while ($realtime < phase_end) poll_link_status(2);
+    fabric0.hold_acks = 0;
+    $display("[%0t] fabric 0 acknowledges again", $time);
+    while (host0.frame_error_every != 0) for (int link = 0; link < 4; link++) poll_link_status(link);
+  endtask
 
   // ---------------------------------------------------------------------------------------------
   // Scenario
@@ -1034,6 +1160,9 @@ module tb_top;
 
   task automatic inject_errors();
     $display("[%0t] error injection on", $time);
+    fork
+      watch_link_status();
+    join_none
     host0.frame_error_every = 17;
     fabric1.frame_error_every = 13;
     host1.control_error_every = 11;
@@ -1598,6 +1727,10 @@ module tb_top;
 
     // traffic
     traffic = 1;
+    if (measurements == 0)
+      fork
+        send_dropped_requests();
+      join_none
     if (inject == "errors") begin
       inject_errors();
     end else if (inject inside {"retrain", "transmit", "core", "partner"}) begin
@@ -1705,6 +1838,26 @@ module tb_top;
       check(available[0] == size && available[1] == size,
             $sformatf("host pool %0d back to its size %0d at the end (%0d and %0d)", pool, size, available[0],
                       available[1]));
+    end
+    if (measurements == 0)
+      check(dropped_requests_sent == 14, $sformatf("14 requests sent for the bridge to drop (%0d)", dropped_requests_sent));
+    // Pool 7 returns to its size too where no core reset restarted it
+    if (core_resets_seen == 0) begin
+      int available [2];
+      available[0] = (host0.bridge_total[7] - host0.consumed[7] + 4096) % 4096;
+      available[1] = (host1.bridge_total[7] - host1.consumed[7] + 4096) % 4096;
+      check(available[0] == 12 && available[1] == 12,
+            $sformatf("host pool 7 back to its size 12 at the end, %0d requests dropped (%0d and %0d)",
+                      dropped_requests_sent, available[0], available[1]));
+    end
+    if (inject == "errors") begin
+      $display("[%0t] LINK_STATUS polled %0d times: 0x%02h 0x%02h 0x%02h 0x%02h seen", $time, link_status_polls,
+               link_status_seen[0], link_status_seen[1], link_status_seen[2], link_status_seen[3]);
+      check(link_status_seen[0][5] && link_status_seen[3][5],
+            "LINK_STATUS showed the bridge waiting after its NAKs on requester link 0 and fabric link 1");
+      check(link_status_seen[1][3] && link_status_seen[2][3],
+            "LINK_STATUS showed the bridge replaying on requester link 1 and fabric link 0");
+      check(link_status_seen[0][4], "LINK_STATUS showed a frame of requester link 0 waiting for pool 0 credit");
     end
     if (inject == "partner")
       check(fabric0.count_restarts == 1 && fabric0.link_up && fabric0.count_syncs_received > 0,

@@ -95,6 +95,11 @@ void bm_host_credit(int link, int pool, int total) {
   session->hosts[link]->credit(unsigned(pool), unsigned(total), session->now);
 }
 
+void bm_host_charge(int link, int pool) {
+  if (!valid_link(link)) return;
+  session->hosts[link]->charge(unsigned(pool), session->now);
+}
+
 int bm_fabric_push(int port, const uint32_t* header, const uint32_t* data) {
   if (!valid_link(port)) return 1;
   int errors = session->log.count();

@@ -19,6 +19,7 @@ void bm_tick(long long time_ps);
 int  bm_host_pull(int link, uint32_t* header, uint32_t* data);        // 1: a message to send now, filled in
 int  bm_host_push(int link, const uint32_t* header, const uint32_t* data); // message the bridge sent; 0 ok, 1 mismatch
 void bm_host_credit(int link, int pool, int total);                  // credit total received from the bridge
+void bm_host_charge(int link, int pool);                             // credit taken by a request sent outside the scenario
 
 // fabric side of fabric link `port` (0, 1)
 int  bm_fabric_push(int port, const uint32_t* header, const uint32_t* data); // message the bridge sent; 0 ok, 1 mismatch

@@ -356,6 +356,15 @@ void HostModel::credit(unsigned pool, unsigned total, long long now) {
   settle();
 }
 
+void HostModel::charge(unsigned pool, long long now) {
+  last_now_ = now;
+  if (pool >= HOST_POOLS) {
+    fail(now, "charge for undefined pool " + std::to_string(pool));
+    return;
+  }
+  consume(pool);
+}
+
 void HostModel::release_buffer(long long now) {
   while (!buffer_.empty() && buffer_.front() <= now) {
     buffer_.pop_front();

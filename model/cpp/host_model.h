@@ -20,6 +20,7 @@ class HostModel {
   bool pull(Message* message, long long now);
   void receive(const Message& message, long long now);
   void credit(unsigned pool, unsigned total, long long now);
+  void charge(unsigned pool, long long now);  // credit taken by a request the testbench sends on its own
   unsigned grant(long long now);  // running total of frames the host grants the bridge
   void core_reset(long long now);
   bool finished() const { return phase_ == Phase::Done; }

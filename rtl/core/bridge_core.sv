@@ -13,6 +13,9 @@ module bridge_core
   input  logic [3:0][15:0] rx_bits,
   output logic [3:0][15:0] tx_bits,
   output logic [3:0]       link_up,
+  output logic [3:0]       link_replaying,
+  output logic [3:0]       link_credit_wait,
+  output logic [3:0]       link_nak_wait,
 
   input  logic             mgmt_clk,
   input  logic             mgmt_reset,
@@ -150,6 +153,7 @@ module bridge_core
   logic [1:0]            overflow_full;
   logic [1:0]            no_free_entry;
   logic [1:0][31:0]      slice_long_probes;
+  logic [3:0][8:0]       link_return;
 
   // Link endpoints
   for (genvar link = 0; link < 4; link++) begin : g_link
@@ -174,7 +178,7 @@ module bridge_core
       // Fabric links have no header lanes or payload queues
       logic unused_lanes;
       assign unused_lanes = ^{lane_valid[link], lane_header[link], lane_long[link], payload_queue_valid[link],
-                              payload_queue_data[link], payload_queue_last[link]};
+                              payload_queue_data[link], payload_queue_last[link], link_return[link]};
     end
 
     link_endpoint #(.KIND(KIND), .LINK(1'(link))) u_link (
@@ -214,6 +218,10 @@ module bridge_core
       .rx_retrain         (rx_retrain[link]),
       .rx_lanes_locked    (rx_lanes_locked[link]),
       .rx_aligned         (),
+      .rx_nak_wait        (link_nak_wait[link]),
+      .tx_replaying       (link_replaying[link]),
+      .tx_credit_wait     (link_credit_wait[link]),
+      .credit_return      (link_return[link]),
       .tx_queues_nonempty (),
       .rx_counters        (link_rx_counters[link]),
       .tx_counters        (link_tx_counters[link]),
@@ -413,6 +421,7 @@ module bridge_core
       .write_return  (write_return[link]),
       .write_dropped (write_dropped[link]),
       .fence_return (fence_return[link]),
+      .link_return  (link_return[link]),
       .grant_total  (grant_total[link])
     );
   end

@@ -444,6 +444,30 @@ package link_base_pkg;
   localparam int SHORT_WORDS = HEADER_WORDS;
   localparam int LONG_WORDS  = HEADER_WORDS + DATA_WORDS;
 
+  // Pools of a requester link that a host request takes, by its type and port
+  function automatic logic [8:0] host_pools(input logic [3:0] kind, input logic port);
+    logic [8:0] pools;
+    pools = '0;
+    case (kind)
+      MSG_READ, MSG_FLUSH: begin
+        pools[{3'b000, port}]        = 1'b1;
+        pools[4'd3 + {3'b000, port}] = 1'b1;
+        pools[7]                     = 1'b1;
+      end
+      MSG_WRITE: begin
+        pools[{3'b000, port}]        = 1'b1;
+        pools[4'd5 + {3'b000, port}] = 1'b1;
+      end
+      MSG_FENCE: begin
+        pools[2] = 1'b1;
+        pools[8] = 1'b1;
+      end
+      MSG_FRONTIER_SET: pools[2] = 1'b1;
+      default: ;
+    endcase
+    return pools;
+  endfunction
+
   // Receive-domain counters
   localparam int RX_COMMITTED       = 0;
   localparam int RX_CRC_ERRORS      = 1;

@@ -48,6 +48,10 @@ module link_endpoint
   output logic                              rx_retrain,
   output logic [3:0]                        rx_lanes_locked,
   output logic                              rx_aligned,
+  output logic                              rx_nak_wait,
+  output logic                              tx_replaying,
+  output logic                              tx_credit_wait,
+  output logic [8:0]                        credit_return,
   output logic [2:0]                        tx_queues_nonempty,
   output logic [RX_COUNTERS-1:0][15:0]      rx_counters,
   output logic [TX_COUNTERS-1:0][15:0]      tx_counters,
@@ -163,6 +167,8 @@ module link_endpoint
   logic [1:0]      read_published, read_dropped;
   logic [1:0][1:0] read_published_mark;
   logic [1:0]      read_dropped_mark;
+  logic            request_dropped, request_dropped_port;
+  logic [3:0]      request_dropped_type;
   logic            synced, copy_start, copy_port;
   logic [3:0]      copy_type;
 
@@ -181,7 +187,10 @@ module link_endpoint
     .payload_publish(payload_publish), .payload_rewind(payload_rewind),
     .read_published(read_published), .read_published_mark(read_published_mark),
     .read_dropped(read_dropped), .read_dropped_mark(read_dropped_mark),
+    .request_dropped(request_dropped), .request_dropped_type(request_dropped_type),
+    .request_dropped_port(request_dropped_port),
     .ack_seq(ack_seq), .ack_count(ack_count), .nak_seq(nak_seq), .nak_count(nak_count),
+    .nak_waiting(rx_nak_wait),
     .copy_start(copy_start), .copy_type(copy_type), .copy_port(copy_port),
     .count_committed(count_committed), .count_crc_error(count_crc_error), .count_nak(count_nak),
     .count_duplicate(count_duplicate), .count_gap(count_gap), .count_queue_full(count_queue_full),
@@ -255,23 +264,7 @@ module link_endpoint
   always_comb begin
     pools = '0;
     if (KIND == 0) begin
-      case (copy_type)
-        MSG_READ, MSG_FLUSH: begin
-          pools[{3'b000, copy_port}]        = 1'b1;
-          pools[4'd3 + {3'b000, copy_port}] = 1'b1;
-          pools[7]                          = 1'b1;
-        end
-        MSG_WRITE: begin
-          pools[{3'b000, copy_port}]        = 1'b1;
-          pools[4'd5 + {3'b000, copy_port}] = 1'b1;
-        end
-        MSG_FENCE: begin
-          pools[2] = 1'b1;
-          pools[8] = 1'b1;
-        end
-        MSG_FRONTIER_SET: pools[2] = 1'b1;
-        default: ;
-      endcase
+      pools = host_pools(copy_type, copy_port);
     end else begin
       pools[0] = copy_type == MSG_WRITE_ACK;
       pools[1] = copy_type == MSG_READ_RESP || copy_type == MSG_FLUSH_DONE;
@@ -410,7 +403,7 @@ module link_endpoint
     assign rxq_dropped    = '0;
 
     // Count malformed frames as a Gray count that crosses into the core counter
-    logic [3:0] malformed_count, malformed_gray, malformed_gray_sync, malformed_seen;
+    logic [3:0] malformed_count, malformed_gray;
 
     always_ff @(posedge rx_clk or posedge rx_reset) begin
       if (rx_reset) begin
@@ -422,23 +415,9 @@ module link_endpoint
       end
     end
 
-    sync_bits #(.WIDTH(4)) malformed_synchronizer (
-      .clk(core_clk), .reset(core_link_reset), .d(malformed_gray), .q(malformed_gray_sync)
+    count_follower malformed_follower (
+      .clk(core_clk), .reset(core_link_reset), .hold(1'b0), .count_gray(malformed_gray), .step(count_malformed_core)
     );
-
-    always_ff @(posedge core_clk or posedge core_link_reset) begin
-      if (core_link_reset) begin
-        malformed_seen       <= '0;
-        count_malformed_core <= 1'b0;
-      end else begin
-        count_malformed_core <= 1'b0;
-        if (malformed_seen != {malformed_gray_sync[3], ^malformed_gray_sync[3:2], ^malformed_gray_sync[3:1],
-                               ^malformed_gray_sync}) begin
-          malformed_seen       <= malformed_seen + 1'b1;
-          count_malformed_core <= 1'b1;
-        end
-      end
-    end
 
     // Frames published while the core is in reset wait for it in their lanes
     logic core_in_reset;
@@ -644,6 +623,8 @@ module link_endpoint
     logic             grants_hold;
     logic [1:0]       read_received;
     logic [1:0][1:0]  read_received_mark;
+    logic [1:0]       epoch_rx;
+    logic             core_in_reset_rx_grant, pool7_return;
 
     // Count dropped reads with the published ones. The commit takes one frame at a time, so the
     // two pulses never meet.
@@ -657,9 +638,19 @@ module link_endpoint
     link_read_rate_grant rate_grant (
       .rx_clk(rx_clk), .rx_reset(rx_reset),
       .read_published(read_received), .read_published_mark(read_received_mark),
-      .epoch(epoch), .core_in_reset(core_hold),
+      .epoch(epoch), .core_in_reset(core_hold), .epoch_rx(epoch_rx), .core_in_reset_rx(core_in_reset_rx_grant),
       .tx_clk(tx_clk), .tx_reset(tx_link_reset),
       .rate_total_tx(rate_total_tx)
+    );
+
+    // A request dropped at the commit returns its other credits: pools 0, 1, 2, 5, 6 and 8 through
+    // the core's totals, pool 7 here
+    link_drop_credit drop_credit (
+      .rx_clk(rx_clk), .rx_reset(rx_reset),
+      .dropped(request_dropped), .dropped_type(request_dropped_type), .dropped_port(request_dropped_port),
+      .dropped_mark(read_dropped_mark), .epoch_rx(epoch_rx), .core_in_reset_rx(core_in_reset_rx_grant),
+      .core_clk(core_clk), .core_reset(core_link_reset), .core_hold(core_hold), .core_return(credit_return),
+      .tx_clk(tx_clk), .tx_reset(tx_link_reset), .tx_hold(core_in_reset_tx), .tx_return(pool7_return)
     );
 
     assign grants_hold = core_in_reset_tx;
@@ -668,7 +659,8 @@ module link_endpoint
     always_ff @(posedge tx_clk or posedge tx_link_reset) begin
       if (tx_link_reset)    pool7 <= 12'd12;
       else if (grants_hold) pool7 <= 12'd12;
-      else pool7 <= pool7 + 12'(departed && (departed_type == MSG_READ_RESP || departed_type == MSG_FLUSH_DONE));
+      else pool7 <= pool7 + 12'(departed && (departed_type == MSG_READ_RESP || departed_type == MSG_FLUSH_DONE))
+                    + 12'(pool7_return);
     end
 
     always_comb begin
@@ -698,10 +690,12 @@ module link_endpoint
     assign grant_core  = popped_total;
     assign grant_total = grant_tx;
 
-    // A fabric link grants no read rate and returns no credit as frames leave
+    // A fabric link grants no read rate and returns no credit as frames leave or are dropped
     logic unused_reads_received;
     assign unused_reads_received = ^{read_published, read_published_mark, read_dropped, read_dropped_mark,
-                                     departed, departed_type};
+                                     departed, departed_type, request_dropped, request_dropped_type,
+                                     request_dropped_port};
+    assign credit_return = '0;
   end
 
   // Totals as granted to the far end since its last restart
@@ -741,6 +735,7 @@ module link_endpoint
     .column_plus(column_plus), .column_flips(column_flips), .column_idle(column_idle),
     .column_continues(column_continues),
     .departed(departed), .departed_type(departed_type),
+    .replaying(tx_replaying), .credit_waiting(tx_credit_wait),
     .count_frame(count_frame), .count_replayed(count_replayed), .count_nak_received(count_nak_received),
     .count_timeout(count_timeout), .count_stale(count_stale), .count_ack_sent(count_ack_sent),
     .count_nak_sent(count_nak_sent), .count_credit_sent(count_credit_sent)

@@ -7,6 +7,8 @@ module link_read_rate_grant (
 
   input  logic [1:0]      epoch,
   input  logic            core_in_reset,
+  output logic [1:0]      epoch_rx,
+  output logic            core_in_reset_rx,
 
   input  logic            tx_clk,
   input  logic            tx_reset,
@@ -17,9 +19,6 @@ module link_read_rate_grant (
 
   // Epoch and core reset flag into rx_clk. The epoch only changes while the core is in reset, so
   // two flops a bit are enough once the flag is released.
-  logic [1:0] epoch_rx;
-  logic       core_in_reset_rx;
-
   sync_bits #(.WIDTH(2)) epoch_synchronizer (
     .clk(rx_clk), .reset(rx_reset), .d(epoch), .q(epoch_rx)
   );

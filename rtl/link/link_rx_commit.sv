@@ -46,11 +46,15 @@ module link_rx_commit #(
   output logic [1:0][1:0]  read_published_mark,
   output logic [1:0]       read_dropped,
   output logic [1:0]       read_dropped_mark,
+  output logic             request_dropped,
+  output logic [3:0]       request_dropped_type,
+  output logic             request_dropped_port,
 
   output logic [7:0]       ack_seq,
   output logic [2:0]       ack_count,
   output logic [7:0]       nak_seq,
   output logic [2:0]       nak_count,
+  output logic             nak_waiting,
 
   output logic             copy_start,
   output logic [3:0]       copy_type,
@@ -299,6 +303,20 @@ module link_rx_commit #(
       end
     end
 
+    // Report every request dropped for its requester with its type and port, so that its other
+    // credits return too. A type this direction does not carry took no credit.
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset) begin
+        request_dropped      <= 1'b0;
+        request_dropped_type <= '0;
+        request_dropped_port <= 1'b0;
+      end else begin
+        request_dropped      <= drop_now && !unknown_q;
+        request_dropped_type <= frame_type;
+        request_dropped_port <= frame_port;
+      end
+    end
+
     assign payload_data        = {read_last, buffer_read_data};
     assign read_published_mark = {2{busy_mark}};
     assign commit_event        = publish_now || drop_now;
@@ -313,7 +331,7 @@ module link_rx_commit #(
     assign queue_last  = 1'b0;
 
     logic unused_queue;
-    assign unused_queue = ^{queue_free, unknown_q};
+    assign unused_queue = ^queue_free;
   end else begin : receive_queues
     // Room in each queue, with eight words of margin for the copy still in flight
     always_ff @(posedge clk or posedge reset) begin
@@ -424,6 +442,9 @@ module link_rx_commit #(
     assign read_published_mark = '0;
     assign read_dropped        = '0;
     assign read_dropped_mark   = '0;
+    assign request_dropped      = 1'b0;
+    assign request_dropped_type = '0;
+    assign request_dropped_port = 1'b0;
 
     logic unused_lanes;
     assign unused_lanes = ^{lane_used, payload_used, buffer_header, unknown_q, head_owned};
@@ -445,6 +466,7 @@ module link_rx_commit #(
   logic       nak_send, nak_request_q, nak_now_q, advanced_q;
 
   assign nak_send = nak_request_q && (!nak_outstanding || nak_timer == '0 || nak_now_q);
+  assign nak_waiting = nak_outstanding;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin

@@ -48,6 +48,8 @@ module link_tx_sender #(
 
   output logic                         departed,
   output logic [3:0]                   departed_type,
+  output logic                         replaying,
+  output logic                         credit_waiting,
 
   output logic                         count_frame,
   output logic                         count_replayed,
@@ -171,6 +173,7 @@ module link_tx_sender #(
   assign ack_pending   = ack_wanted;
   assign nak_pending   = nak_count != nak_sent_count;
   assign frame_waiting = replay_ready || new_ready;
+  assign replaying     = replay_ready;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -185,6 +188,7 @@ module link_tx_sender #(
       align_due      <= 1'b0;
       credit_pending <= 1'b0;
       restarting     <= 1'b1;
+      credit_waiting <= 1'b0;
     end else begin
       space          <= 5'(in_flight) + busy_count < 5'(IN_FLIGHT_LIMIT - 1) && !lanes_in_reset_pick;
       idle_space     <= 5'(in_flight) + column_count < 5'(IN_FLIGHT_LIMIT - 1) && !lanes_in_reset_pick;
@@ -192,6 +196,7 @@ module link_tx_sender #(
       credit_ok[1]   <= available[1] != '0 && !available[1][11];
       window_ok      <= outstanding < 8'(REPLAY_FRAMES);
       new_ready_q    <= source_ready && credit_ok[source_pool] && window_ok && !restarting;
+      credit_waiting <= source_ready && !credit_ok[source_pool] && !restarting;
       restarting     <= !synced;
       new_pool_checked <= source_pool;
       replay_ready   <= send_pointer != next_seq;

@@ -124,6 +124,9 @@ module bridge_top (
   logic [3:0][15:0] tx_bits;
   logic [3:0][15:0] tx_bits_pad;
   logic [3:0]       link_up;
+  logic [3:0]       link_replaying;
+  logic [3:0]       link_credit_wait;
+  logic [3:0]       link_nak_wait;
 
   assign rx_clk_pad  = {fab1_rx_clk_p, fab0_rx_clk_p, req1_rx_clk_p, req0_rx_clk_p};
   assign rx_data_pad = {fab1_rx_data_p, fab0_rx_data_p, req1_rx_data_p, req0_rx_data_p};
@@ -353,6 +356,9 @@ module bridge_top (
     .rx_bits               (rx_bits),
     .tx_bits               (tx_bits),
     .link_up               (link_up[3:0]),
+    .link_replaying        (link_replaying),
+    .link_credit_wait      (link_credit_wait),
+    .link_nak_wait         (link_nak_wait),
     .mgmt_clk              (mgmt_clk),
     .mgmt_reset            (mgmt_reset),
     .epoch_request         (epoch_request),
@@ -532,9 +538,9 @@ module bridge_top (
     .startup_done         (ddr_ready),
     .rx_heartbeat         (rx_heartbeat),
     .link_aligned         (link_up),
-    .link_replaying       (4'b0),
-    .link_credit_wait     (4'b0),
-    .link_nak_wait        (4'b0),
+    .link_replaying       (link_replaying),
+    .link_credit_wait     (link_credit_wait),
+    .link_nak_wait        (link_nak_wait),
     .lane_aligned         (rx_lanes_locked),
     .core_ready           (core_ready),
     .core_flags           (core_flags),

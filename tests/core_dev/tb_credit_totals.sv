@@ -13,6 +13,7 @@ module tb_credit_totals;
   logic [1:0]       write_return;
   logic [1:0]       write_dropped;
   logic             fence_return;
+  logic [8:0]       link_return;
   logic [8:0][11:0] grant_total;
 
   credit_totals dut (.*);
@@ -27,6 +28,7 @@ module tb_credit_totals;
     {fence_return, write_return, queue_return} = '0;
     write_dropped = '0;
     payload_return = '0;
+    link_return = '0;
     @(negedge clk);
     pulse(6'b111111, 3);
     rst = 1'b0;
@@ -63,6 +65,18 @@ module tb_credit_totals;
     payload_return = '0;
     `CHECK(grant_total[0] == 12'd19 && grant_total[1] == 12'd15 && grant_total[2] == 12'd11,
            $sformatf("both returns counted (%0d %0d %0d)", grant_total[0], grant_total[1], grant_total[2]))
+
+    $display("credit_totals: requests dropped at the link return their pools");
+    link_return = 9'h1FF;
+    pulse(6'b100101, 1);
+    link_return = 9'b0_0010_0010;
+    pulse(6'b000000, 2);
+    link_return = '0;
+    `CHECK(grant_total[0] == 12'd21 && grant_total[1] == 12'd18 && grant_total[2] == 12'd13,
+           $sformatf("queue pools (%0d %0d %0d)", grant_total[0], grant_total[1], grant_total[2]))
+    `CHECK(grant_total[5] == 12'd8 && grant_total[6] == 12'd2055 && grant_total[8] == 12'd19,
+           $sformatf("entry and fence pools (%0d %0d %0d)", grant_total[5], grant_total[6], grant_total[8]))
+    `CHECK(grant_total[3] == '0 && grant_total[4] == '0 && grant_total[7] == '0, "transmit-side pools still 0")
 
     report_result("credit_totals");
   end

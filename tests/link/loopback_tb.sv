@@ -71,6 +71,8 @@ module loopback_tb;
   logic [1:0][1:0][63:0]                 payload_data;
   logic [1:0]                            read_valid, read_ready, read_decide;
   logic [1:0][95:0]                      read_header;
+  logic [1:0]                            rx_nak_wait, tx_replaying, tx_credit_wait;
+  logic [1:0][8:0]                       credit_return;
 
   for (genvar s = 0; s < 2; s++) begin : side
     link_endpoint #(.KIND(KIND), .LINK(1'(s))) endpoint (
@@ -87,6 +89,8 @@ module loopback_tb;
       .read_decide(read_decide[s]),
       .grant_total_core(grant_total_core[s]), .epoch(epoch[s]), .link_up(link_up[s]),
       .rx_retrain(rx_retrain[s]), .rx_lanes_locked(rx_lanes_locked[s]), .rx_aligned(rx_aligned[s]),
+      .rx_nak_wait(rx_nak_wait[s]), .tx_replaying(tx_replaying[s]), .tx_credit_wait(tx_credit_wait[s]),
+      .credit_return(credit_return[s]),
       .tx_queues_nonempty(tx_queues_nonempty[s]),
       .rx_counters(rx_counters[s]), .tx_counters(tx_counters[s]), .core_counters(core_counters[s])
     );
@@ -144,6 +148,7 @@ module loopback_tb;
   int       sent [2];
   int unsigned next_id;
   int       malformed_sent [2];      // by receiving side
+  int       drop_credit_sent [2][9]; // credits of requests for the other link, by receiving side and pool
 
   task automatic check(input bit condition, input string what);
     if (condition) passed++;
@@ -258,6 +263,55 @@ module loopback_tb;
     return m;
   endfunction
 
+  // Pools that a request for the other link took, as a host charges them. A type that a
+  // requester link does not carry takes none.
+  function automatic void count_drop_credit(input int side_index, input message_t m);
+    int port;
+    port = int'(port_of({m.words[2][7:0], m.words[1]}));
+    case (m.words[0][3:0])
+      MSG_READ, MSG_FLUSH: begin
+        drop_credit_sent[side_index][port]++;
+        drop_credit_sent[side_index][7]++;
+      end
+      MSG_WRITE: begin
+        drop_credit_sent[side_index][port]++;
+        drop_credit_sent[side_index][5 + port]++;
+      end
+      MSG_FENCE: begin
+        drop_credit_sent[side_index][2]++;
+        drop_credit_sent[side_index][8]++;
+      end
+      MSG_FRONTIER_SET: drop_credit_sent[side_index][2]++;
+      default: ;
+    endcase
+  endfunction
+
+  // Credits returned for dropped requests: pools 0, 1, 2, 5, 6 and 8 on the core side, pool 7 in
+  // the transmit domain
+  int drop_credit_returned [2][9];
+
+  for (genvar s = 0; s < 2; s++) begin : drop_returns
+    always @(posedge core_clk[s])
+      for (int p = 0; p < 9; p++) if (!core_reset[s] && credit_return[s][p]) drop_credit_returned[s][p]++;
+    if (KIND == 0) begin : pool7
+      always @(posedge tx_clk[s])
+        if (!tx_reset[s] && side[s].endpoint.requester_grants.pool7_return) drop_credit_returned[s][7]++;
+    end
+  end
+
+  // Cycles in which each side's status levels were seen high, by phase
+  int nak_wait_cycles [2];
+  int replaying_cycles [2];
+  int credit_wait_cycles [2];
+
+  for (genvar s = 0; s < 2; s++) begin : status_levels
+    always @(posedge rx_clk[s]) if (!rx_reset[s] && rx_nak_wait[s]) nak_wait_cycles[s]++;
+    always @(posedge tx_clk[s]) begin
+      if (!tx_reset[s] && tx_replaying[s]) replaying_cycles[s]++;
+      if (!tx_reset[s] && tx_credit_wait[s]) credit_wait_cycles[s]++;
+    end
+  end
+
   // New reads and flushes of a fabric link by sending side: decide order, each read's number in it,
   // and the reads decided before each message of the write crossing, all by message number
   int reads_decided [2];
@@ -311,7 +365,10 @@ module loopback_tb;
             active <= 1'b0;
             txq_valid[s] <= 1'b0;
             if (far_queue >= 0) push_expected(1 - s, far_queue, current);
-            else if (KIND == 0) malformed_sent[1 - s]++;
+            else if (KIND == 0) begin
+              malformed_sent[1 - s]++;
+              count_drop_credit(1 - s, current);
+            end
             sent[s]++;
           end else begin
             index <= index + 1;
@@ -884,6 +941,8 @@ module loopback_tb;
   int counted_before [2];
   int flushed_before, cut_before, queue_full_clean, full_before, naks_before;
   int published_before [2][2];
+  int drop_sent_before [2][9];
+  int drop_returned_before [2][9];
 
   // The rate grants count exactly the published reads and flushes that carry the current epoch
   task automatic check_received_counts(input string what);
@@ -1065,6 +1124,8 @@ module loopback_tb;
         malformed_before[s] = malformed_sent[s];
         counted_before[s]   = int'(core_counters[s][CORE_MALFORMED]);
       end
+      drop_sent_before     = drop_credit_sent;
+      drop_returned_before = drop_credit_returned;
       reads_popped    = '{'{0, 0}, '{0, 0}};
       marks_popped    = '{'{0, 0}, '{0, 0}};
       reads_published = '{'{0, 0}, '{0, 0}};
@@ -1093,6 +1154,25 @@ module loopback_tb;
       check(epoch_dropped[0][0] + epoch_dropped[0][1] + epoch_dropped[1][0] + epoch_dropped[1][1] > 0,
             "reads of the other link's requesters dropped");
       check_received_counts("malformed frames");
+      for (int s = 0; s < 2; s++) begin
+        int wrong;
+        wrong = 0;
+        for (int p = 0; p < 9; p++) begin
+          if (p == 3 || p == 4) continue;
+          if (drop_credit_returned[s][p] - drop_returned_before[s][p] != drop_credit_sent[s][p] - drop_sent_before[s][p]) begin
+            wrong++;
+            $display("%0t ps: side %0d pool %0d: %0d credits of dropped requests returned, %0d taken", $time, s, p,
+                     drop_credit_returned[s][p] - drop_returned_before[s][p], drop_credit_sent[s][p] - drop_sent_before[s][p]);
+          end
+        end
+        $display("%0t ps: side %0d returned %0d, %0d, %0d, %0d, %0d, %0d and %0d credits of pools 0, 1, 2, 5, 6, 7 and 8 for dropped requests",
+                 $time, s, drop_credit_returned[s][0] - drop_returned_before[s][0],
+                 drop_credit_returned[s][1] - drop_returned_before[s][1], drop_credit_returned[s][2] - drop_returned_before[s][2],
+                 drop_credit_returned[s][5] - drop_returned_before[s][5], drop_credit_returned[s][6] - drop_returned_before[s][6],
+                 drop_credit_returned[s][7] - drop_returned_before[s][7], drop_credit_returned[s][8] - drop_returned_before[s][8]);
+        check(wrong == 0 && drop_credit_sent[s][7] > drop_sent_before[s][7] && drop_credit_sent[s][8] > drop_sent_before[s][8],
+              $sformatf("side %0d returned the credit of every pool that its dropped requests took", s));
+      end
       send_enable = '{1, 1};
 
       // Reads and flushes alone, as fast as the rate grants allow, once the burst has drained
@@ -1124,12 +1204,21 @@ module loopback_tb;
 
     // Random bit errors on one lane each way
     $display("%0t ps: phase 2, bit errors", $time);
+    for (int s = 0; s < 2; s++) begin
+      check(nak_wait_cycles[s] == 0 && replaying_cycles[s] == 0,
+            $sformatf("side %0d neither replayed nor waited after a NAK in clean traffic (%0d and %0d cycles)", s,
+                      replaying_cycles[s], nak_wait_cycles[s]));
+    end
     error_ppm = '{300, 100};
     wait_ns(60000);
     error_ppm = '{0, 0};
     wait_ns(20000);
     check(rx_counters[1][RX_CRC_ERRORS] != 0, "CRC errors seen with bit errors");
     check(tx_counters[0][TX_REPLAYED] != 0, "frames replayed after bit errors");
+    $display("%0t ps: with bit errors side 0 replayed for %0d cycles and side 1 waited after a NAK for %0d", $time,
+             replaying_cycles[0], nak_wait_cycles[1]);
+    check(replaying_cycles[0] > 0 && nak_wait_cycles[1] > 0,
+          "the replay and the wait after a NAK shown while bit errors are corrected");
 
     // A garbled lane loses lock and forces a retrain
     $display("%0t ps: phase 3, garbled lane", $time);
@@ -1278,6 +1367,11 @@ module loopback_tb;
     report(0);
     report(1);
     check(received[0] + received[1] > 1000, "enough messages exchanged");
+    for (int s = 0; s < 2; s++)
+      check(!tx_replaying[s] && !tx_credit_wait[s] && !rx_nak_wait[s],
+            $sformatf("side %0d shows no replay, credit wait or NAK wait once drained", s));
+    $display("%0t ps: frames waited for credit for %0d and %0d cycles", $time, credit_wait_cycles[0], credit_wait_cycles[1]);
+    check(credit_wait_cycles[0] > 0 && credit_wait_cycles[1] > 0, "each side showed a frame waiting for credit");
     check(rx_counters[1][RX_OVERRUNS] == 0 && rx_counters[0][RX_OVERRUNS] == 0, "no buffer overruns at the end");
     check(tx_counters[0][TX_UNDERFLOWS] == 0 && tx_counters[1][TX_UNDERFLOWS] == 0, "no frame cut by a transmit underflow");
     if (KIND == 1)

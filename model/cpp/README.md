@@ -23,6 +23,7 @@ DPI-C imports. Call `bm_configure` once, then `bm_tick` with the simulation time
 | `bm_host_pull(link, …)` | the requester link partner can queue a frame; it returns 1 with the next message |
 | `bm_host_push(link, …)` | a frame from the bridge arrives at a requester link partner; 1 means a mismatch |
 | `bm_host_credit(link, pool, total)` | a credit word arrives at a requester link partner |
+| `bm_host_charge(link, pool)` | the testbench sends a request of its own, which takes credit of the pool |
 | `bm_fabric_pull(port, …)`, `bm_fabric_push(port, …)`, `bm_fabric_credit(port, pool, total)` | the same on a fabric link |
 | `bm_core_reset()` | a core reset is applied |
 | `bm_fabric_tap(port, …, class)` | optional: a message enters a fabric link endpoint's transmit stream (core side) |
