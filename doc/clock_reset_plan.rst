@@ -250,7 +250,7 @@ three header lanes (q = 0 to 2) and two payload queues (p = 0 to 1) instead.
    * - ``malformed_count``
      - ``rx_clk[i]`` to ``core_clk``
      - count of malformed frames, 4 bits
-     - ``malformed_synchronizer`` of ``u_core.g_link[i].u_link.requester_lanes``
+     - ``count_synchronizer`` of ``malformed_follower`` in ``u_core.g_link[i].u_link.requester_lanes``
      - Gray count, k or k+1
      - bit skew 6.67 ns
    * - ``lane_core_reset``
@@ -278,6 +278,19 @@ three header lanes (q = 0 to 2) and two payload queues (p = 0 to 1) instead.
        same rate grant
      - level
      - none
+   * - ``drop_credit_core``
+     - ``rx_clk[i]`` to ``core_clk``
+     - counts of the credits of dropped requests for pools 0, 1, 2, 5, 6
+       and 8, 4 bits each
+     - ``count_synchronizer`` of ``follower`` in ``u_core.g_link[i].u_link.requester_grants.drop_credit.core_pools[n].pool``
+     - Gray count, k or k+1
+     - bit skew 6.67 ns
+   * - ``drop_credit_response``
+     - ``rx_clk[i]`` to ``tx_clk``
+     - count of the pool 7 credits of dropped reads and flushes, 4 bits
+     - ``count_synchronizer`` of ``response_follower`` in the same drop credit unit
+     - Gray count, k or k+1
+     - bit skew 6.67 ns
    * - ``transmit_frames``
      - ``core_clk`` to ``tx_clk``
      - committed frame count, 10 bits
@@ -418,7 +431,7 @@ three header lanes (q = 0 to 2) and two payload queues (p = 0 to 1) instead.
      - none
    * - ``snapshot_storage``
      - ``core_clk``, ``tx_clk`` and ``rx_clk[i]`` to ``mgmt_clk``
-     - 74 core counters, 40 transmit counters and 15 receive counters of
+     - 76 core counters, 40 transmit counters and 15 receive counters of
        each link
      - snapshot RAM of ``u_core.u_monitor.u_snapshot`` and
        ``u_transmit_monitor.u_snapshot`` (one DP16KD each) and of
@@ -443,7 +456,9 @@ three header lanes (q = 0 to 2) and two payload queues (p = 0 to 1) instead.
    * - ``status``
      - all domains, the PLL lock outputs and ``ref_clk`` to ``mgmt_clk``
      - in-reset levels of seven domain resets, ``pll_locked``, receive
-       heartbeats, link-up levels, RESET_CAUSE
+       heartbeats, link-up levels, the replay and credit-wait levels of
+       each link's transmitter, the NAK-wait level of each receiver,
+       RESET_CAUSE
      - ``u_mgmt.status_synchronizer``, and ``u_link_up_sync`` for the LEDs
      - levels, heartbeats held 53.3 ns
      - none
@@ -808,6 +823,9 @@ It must be held for longer than one destination period to be seen.
    * - in-reset flags, link-up, lost clock, RESET_CTRL bits, ``pll_locked``
      - many cycles
      - any
+   * - replay, credit-wait and NAK-wait levels in ``status``
+     - as long as the state lasts, which can be a few cycles
+     - 20 ns, a shorter state may not be seen
 
 A reset synchronizer needs no bound either. Its assertion acts at once and its
 release passes two flip-flops of the destination clock.

@@ -426,8 +426,10 @@ in one cycle, the bit stays set.
      - [0] core ready, [1] slice 0 overflow list full, [2] slice 1 overflow
        list full, [3] stall queue 0 full, [4] stall queue 1 full, [5] slice 0
        has no free entry, [6] slice 1 has no free entry. A stall queue counts
-       as full with fewer than three free records, because its slice then
-       takes no request. A slice has no free entry when all 4,096 are in use.
+       as full with fewer than three free records, and an overflow list while
+       its lines and the places that writes in flight reserve reach 8,
+       because the slice then takes no request. A slice has no free entry
+       when all 4,096 are in use.
    * - INT_STATUS0
      - [0] protocol error on a requester link, [1] a link lost alignment or
        its clock, [2] a link became aligned, [3] core ready (after a core or
@@ -441,8 +443,10 @@ in one cycle, the bit stays set.
        single-bit ECC error was corrected (tables or SRAM). Each source is
        the counter of the same event (INT_STATUS1 [2] from the receive
        counters +1, +7 and +8 of every link, [3] from the receive counter +6,
-       the core-side counter +0 and the classifier counter +5), so events of
-       one source in neighbouring cycles can set the bit once.
+       the core-side counter +0 and the classifier counter +5). A bit is set
+       by every change of its counters, also when one takes several events
+       in one cycle, and events of one source in neighbouring cycles can set
+       it once.
    * - RESEND_TIMEOUT
      - 16 bits in microseconds (90 ``core_clk`` cycles). 0 turns resending
        off, and values above 32,767 act as 32,767. The reset value is
@@ -460,9 +464,14 @@ in one cycle, the bit stays set.
        has no clock.
    * - LINK_STATUS
      - [0] forwarded clock present, [1] all four lanes aligned and deskewed,
-       [2] receive domain in reset, [3] transmitter replaying, [4] a frame is
-       waiting for the partner's credit, [5] receiver waiting for a replay
-       after a NAK.
+       [2] receive domain in reset, [3] transmitter replaying (resending
+       frames after a NAK, a replay timeout or a transmit reset), [4] a new
+       frame is waiting for the partner's credit, [5] receiver waiting for a
+       replay (it has sent a NAK, and no frame has arrived in sequence
+       since). A receiver sends a NAK after every retrain, so [5] stays set
+       after a retrain until the partner's next frame arrives. Bits [3] to [5]
+       are levels of the link's clocks sampled in ``mgmt_clk``, so a state
+       shorter than two ``mgmt_clk`` cycles can be missed.
 
 Counters
 --------
@@ -472,7 +481,7 @@ the state of all its counters in one cycle (the copy) and then writes their
 counts into its snapshot RAM one counter a cycle before it answers, so the
 counts of one domain agree with each other, but different domains are
 captured at slightly different times. A domain of n counters answers n + 2
-cycles after the copy (76 ``core_clk`` cycles in the core domain), well
+cycles after the copy (78 ``core_clk`` cycles in the core domain), well
 within the 1,024 ``mgmt_clk`` cycles that the port waits. Counters wrap. Link counters are 16 bits (COUNTER_VALUE2 and 3
 read 0), the others 32 bits. A count includes the events of its domain up to
 two cycles before the copy. Counters are cleared only by the whole-bridge
@@ -532,6 +541,10 @@ first snapshot.
        ``sram_clk`` and are cleared only by the whole-bridge reset. +4 and +5
        count in ``core_clk`` with the retention counters, and a core reset
        clears them as well.
+   * - 0xE6 + p
+     - tracker slice of port p: reads and flushes whose probe took longer than
+       15 ``core_clk`` cycles (seven or more line nodes in the bucket).
+       Cleared only by the whole-bridge reset.
    * - 0xE8 + 4p
      - retention of port p: +0 WRITEs retained (first copies whose 10 words
        were queued for the SRAM), +1 resends sent (first word in the
@@ -1027,6 +1040,13 @@ before the host saw EPOCH, and its credits belong to the counts that the host
 discarded at EPOCH, so the classifier drops it and returns no credit of any
 pool. It is not counted as received for pools 3 and 4 either.
 
+A request that the requester link drops at its commit, because its requester
+belongs to the other link, returns every pool it took as well: pools 3 and 4
+through the rate grant, pool 7 from the transmit side and the others through
+the core's totals. The epoch rule above applies to it too. A message of a type
+that a requester link does not carry takes no credit of any pool, so none is
+returned for it.
+
 The host grants the bridge pool 0 on each requester link (every frame to the host). The fabric
 grants the bridge pool 0 (READ and FLUSH frames) and pool 1 (WRITE frames) on
 each fabric link. The bridge grants the fabric pool 0 (WRITE_ACK queue, 32
@@ -1116,6 +1136,11 @@ FRONTIER_SET and FENCE share the fence queue, while writes use the port queues,
 so a write sent right after FRONTIER_SET could be checked before the frontier
 is set. The FENCE_DONE shows that it is set. Reads and flushes need no
 frontier.
+
+After a whole-bridge reset the epoch stays 0, so a request sent before the
+first EPOCH would carry the current mark, and its credit would come back after
+the host has reset its counts. The host therefore sends no request until that
+EPOCH.
 
 Where requests meet
 ===================

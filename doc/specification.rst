@@ -843,7 +843,16 @@ core reset.
 
 The type and owner checks move to the commit. A frame of a type that a
 requester link does not carry, or whose requester belongs to the other link, is
-committed at link level, dropped and counted. The framer takes a frame's length
+committed at link level, dropped and counted. A request of the other link's
+requester returns every pool it took. The commit reports its type, port and
+mark, and the endpoint counts its pools in ``rx_clk`` under the epoch rule of
+the rate grants (Read credits and read throughput). Pools 0, 1, 2, 5, 6 and 8
+cross into ``core_clk`` as 4-bit Gray counts and add to the core's totals, and
+pool 7 crosses into ``tx_clk`` and adds to the returns of departing responses.
+A step that reaches either side while the core is in reset returns nothing,
+because the totals restart then. The commit takes a frame at most every third ``rx_clk`` cycle, so a count steps
+more slowly than either side samples it. A type that a requester link does not
+carry takes no pool. The framer takes a frame's length
 from its type, so a frame whose length does not match its type never reaches the
 commit whole. It ends with a CRC error and is refused with a NAK.
 
@@ -2064,7 +2073,10 @@ copy waits one ring after the sweep, so a counter of a bank of n waits at most
 2n + 2 cycles between two folds. Its tail must therefore hold r(2n + 2)
 events, with r the most events it takes in one cycle, and a level (the entries
 in use) needs one more bit for its sign. Each bank asserts in simulation that
-no tail overflows.
+no tail overflows. The core bank also flags every change of the counters that
+raise interrupts, from the low bits of their tails. Three bits hold r = 6, so
+a step of several events changes them, where the lowest bit alone misses every
+even step.
 
 .. list-table:: Counter banks
    :header-rows: 1
@@ -2079,9 +2091,9 @@ no tail overflows.
      - Snapshot RAM
    * - core
      - ``core_clk``
-     - 74
+     - 76
      - 6 (ECC words of a slice)
-     - 900
+     - 924
      - 10
      - DP16KD
    * - transmit

@@ -126,7 +126,8 @@ Met:
   over the asynchronous strobes, with the link, SRAM, retention and stall
   queue counters, CORE_STATUS, core ready, every interrupt source, a reset
   controller behind RESET_CAUSE and BRIDGE_RESET, and receive resets through
-  the retrain gate. Known issue 15 lists the bits still tied to 0.
+  the retrain gate. Every status bit is driven, and known issue 15 gives the
+  limits of their meaning and tests.
 - Every clock crossing of the synthesized netlist is listed with its
   synchronizer and bound in `doc/clock_reset_plan.rst`.
 
@@ -246,17 +247,20 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     `make pnr`. The elastic buffer's distributed RAM path and the management
     bus pins have bounds in `doc/clock_reset_plan.rst` but no check, because
     nextpnr does not time them.
-15. LINK_STATUS bits 3 to 5 (replaying, waiting for credit, waiting for a NAK)
-    and the overflow-list bits of CORE_STATUS read 0, because the link
-    endpoint and the slice do not export them, and the slice's counter of
-    probes longer than 15 cycles is not readable. "Stall queue full" means
-    fewer than three free records and "no free entry" 4,096 entries in use,
-    without the quarantined ones. Interrupts from counters are raised when a
-    counter's low bit changes, which holds only while it steps by one a
-    cycle. The counter snapshots and interrupt toggles have no in-reset flag.
-    At the top level, receive resets through RESET_CTRL are tested on link 0
-    at the end of a run; the other links are reset through the port only in
-    the unit testbench.
+15. "Stall queue full" means fewer than three free records, "overflow list
+    full" that the list's lines and the places that writes in flight reserve
+    reach 8, and "no free entry" 4,096 entries in use, without the
+    quarantined ones. LINK_STATUS bits 3 to 5 are levels sampled in
+    `mgmt_clk`, so a replay or wait shorter than 40 ns can be missed, and bit
+    5 stays set after a retrain until the partner's next frame. The top-level
+    testbench sees bits 3 to 5 by polling during the error case, which is
+    likely but not certain to catch each one. The slice counter +4 counts the
+    requests that waited for the overflow list, once each, while the
+    interface document lists it as writes put on the list. The counter
+    snapshots and interrupt toggles have no in-reset flag. At the top level,
+    receive resets through RESET_CTRL are tested on link 0 at the end of a
+    run; the other links are reset through the port only in the unit
+    testbench.
 16. The slice's lookup counter counts a miss and a hit finished in the same
     cycle as one lookup. The port transmit unit's read and flush counts stay
     at 0, because new reads no longer pass it.
@@ -319,10 +323,11 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     1/1,024 for each other line in flight a read can wait for a line with the
     same fold, up to about 1,200 ns, over the 1 us limit (row 68). Both
     figures are derived, not measured.
-26. A request that the requester link's commit drops (wrong owner, or a type
-    that the direction does not carry) returns its pool 3 or 4 credit but
-    none of pools 0, 1, 2, 5, 6, 7 or 8, which the interface document
-    promises.
-27. With six other pools changing all the time, the credit turn sends an ACK
+26. With six other pools changing all the time, the credit turn sends an ACK
     only every 5.1 us, and a host sending short frames at full rate would
     fill its replay window. No case checks this.
+27. `make synth` runs yosys on one thread (`YOSYS_MAX_THREADS=1`). With the
+    link status export and the credit return of dropped requests, the
+    parallel `opt_clean` of yosys 0.69 failed an assertion in a worker thread
+    on three runs of three and crashed (`runs/mgmt/record.md`). The
+    out-of-context targets still run on several threads.

@@ -149,3 +149,78 @@ In the top-level testbench, `make tb-planted` caught a core that never reports r
 receive counters of the links swapped and the link endpoint's retrain input left unused. Moving the retention
 counters back to the whole-bridge reset was not caught, because in every core-reset case of the lists the core
 reset comes before the first WRITE (the testbench now prints the counts at each core reset).
+
+## Status bits, long probes, change flags and the credit of dropped requests
+
+LINK_STATUS bits 3 to 5 and the overflow-list bits of CORE_STATUS read 0, the slice's count of long probes had
+no index, counter interrupts watched only the lowest bit of each counter, and a request that a requester link
+drops at its commit returned only its rate credit. The link endpoint now exports its transmitter's replay and
+credit-wait levels and its receiver's NAK wait, which reach `mgmt_clk` through the status synchronizer. The slice
+exports its overflow pressure as "overflow list full", and its long probes are counters 0xE6 and 0xE7. The
+counter bank flags every change of the counters that raise interrupts from the low three bits of their tails,
+which hold the six events a cycle of the core bank. A new unit of each requester link, `link_drop_credit`, counts
+the pools of every request dropped for its requester under the epoch rule of the rate grants, and crosses the
+counts as 4-bit Gray codes into the core's totals (pools 0, 1, 2, 5, 6 and 8) and into the transmit side's pool 7.
+
+The full synthesis then crashed in `opt_clean` on every one of three runs. A backtrace showed a failed
+assertion in a worker thread of yosys 0.69's parallel pass, which recursed through the logger until the stack
+overflowed. Either half of the change alone synthesized, and the whole design passes on one thread, so
+`make synth` now sets `YOSYS_MAX_THREADS=1`.
+
+```
+synth: LUT4 49255, CCU2C 3759 (LUT estimate 56773), distributed RAM 1211, FF 44325, DP16KD 197, MULT18X18D 0
+cdc: 766 crossings found, 766 listed, 0 unlisted, 0 other faults
+```
+
+| Figure | Before (706b4e2) | After (f400b03) |
+|---|---|---|
+| LUT4 | 48,821 | 49,255 |
+| CCU2C | 3,732 | 3,759 |
+| Flip-flops | 43,885 | 44,325 |
+| DP16KD | 197 | 197 |
+| Core counters in the snapshot | 74 | 76 |
+
+The figures before come from a synthesis of 706b4e2 on several threads, the figures after from one thread, so
+part of the difference can be the thread count.
+
+The top-level testbench first sent its dropped requests right after the links came up, before EPOCH. A host
+discards its counts at EPOCH, so the returned credit left every pool above its size, and the model, which did
+not know the requests, stopped its traffic. The interface document now states that a host sends nothing before
+the first EPOCH after a whole-bridge reset. The requests now follow the first 20 messages, each is sent only when
+its host has the credit beyond its queued messages, and the model is charged for it through `bm_host_charge`
+right after it has taken the same totals as the host.
+
+On f400b03:
+
+| Test | Result |
+|---|---|
+| `make lint` | no warning |
+| `make mgmt-dev-test` | 17,845 passed, 0 failed |
+| `make counter-bank-test` | 629 passed, 0 failed, 658,274 changes of watched counters, 16,965 of them even steps |
+| `make link-test` | 393,865 passed, 0 failed |
+| `make tracker-dev-test` | 39,055 passed, 0 failed |
+| `make core-dev-test` | 7 of 7 units pass |
+| `make tb` | 4 of 4 cases pass, 1,134, 1,100, 1,075 and 1,080 checks |
+| `make cdc` | 766 crossings, all listed |
+
+In the error case, 323 polls of LINK_STATUS saw 0x33, 0x0B, 0x3B and 0x23 on links 0 to 3. Each new check was
+seen to fail with its feature taken out of a copy of the RTL:
+
+| Feature taken out | Testbench | First failing check |
+|---|---|---|
+| LINK_STATUS bits 3 to 5 read as 0 | `mgmt-dev-planted` row `link_waits_read_0` | LINK_STATUS1: read 0x00, expected 0x08 |
+| change flag on the lowest bit only | `mgmt-dev-planted` row `change_flag_low_bit_only` | INT_STATUS1 after 2 corrected words of slice 0 in one cycle |
+| long probes under 0xF6 instead of 0xE6 | `mgmt-dev-planted` row `long_probes_unlisted` | every counter under its own index (2 not) |
+| change flag on the lowest bit only | counter bank testbench | every change flagged (16,965 flags wrong) |
+| overflow list full tied to 0 | `tracker-dev-test` | overflow list reported full while it takes no request |
+| NAK wait, replay and credit wait tied to 0, no drop counted | `link-test` loopback, kind 0 | every pool returned (both sides), replay and NAK wait shown, credit wait shown |
+| no drop counted | `make tb-planted`, `no_collide none 1` | host pools 0, 1, 2 at 6, 5 and 6 at 2,046, 8 at 15 and 7 at 10 |
+| replay tied to 0 | `make tb-planted`, `no_collide errors 2` | LINK_STATUS showed the bridge replaying on requester link 1 and fabric link 0 |
+
+The loopback plant and the top-level plant without drop counts were made before the pool table of a host
+request and the Gray count follower became shared, which changed no behaviour. The planted runs of the
+management table were made for the three new rows only, and the earlier rows were
+checked to apply to the changed files, not run. The top-level checks of LINK_STATUS bits 3 and 5 rest on
+polling, so they are likely but not certain to see short states on another seed. `make tb-resets`,
+`tb-long`, `tb-latency`, `netlist-smoke` and place and route were not run. The overflow-list bits are checked
+in the slice and management testbenches only, because no top-level case fills the list.
