@@ -141,23 +141,15 @@ module counter_bank #(
     end
   end
 
-  // Stage 0: take the tail, or the frozen one in a sweep, and the mark of the last fold
-  (* ram_style = "distributed" *) logic [TAIL-1:0] marks [N];
-  logic [TAIL-1:0] sampled;
-  logic [TAIL-1:0] mark;
-
-  assign sampled = sweep_visit ? frozen[0] : tails[pointer];
-  assign mark    = zero ? '0 : marks[pointer];
-
-  always_ff @(posedge clk) begin
-    if (!copy) marks[pointer] <= sampled;
-  end
-
-  // Register the selection apart from the subtraction, because the tail multiplexer and the
-  // mark read are already as deep as a transmit or receive cycle allows
+  // Stage 0: take the tail, or the frozen one in a sweep. The selection is registered before
+  // the mark is read, because the tail multiplexer alone spans most of a transmit cycle
+  // across the die.
+  logic [TAIL-1:0]  sampled;
   logic             take_valid, take_sweep, take_fresh, take_zero, take_short, take_level, take_last;
   logic [PW-1:0]    take_address;
-  logic [TAIL-1:0]  take_sample, take_mark;
+  logic [TAIL-1:0]  take_sample;
+
+  assign sampled = sweep_visit ? frozen[0] : tails[pointer];
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -170,7 +162,6 @@ module counter_bank #(
       take_last    <= 1'b0;
       take_address <= '0;
       take_sample  <= '0;
-      take_mark    <= '0;
     end else begin
       take_valid   <= !copy;
       take_sweep   <= sweep_visit;
@@ -181,8 +172,17 @@ module counter_bank #(
       take_last    <= sweep_left == CW'(N + 1);
       take_address <= pointer;
       take_sample  <= sampled;
-      take_mark    <= mark;
     end
+  end
+
+  // Read the mark of the last fold and store the new one
+  (* ram_style = "distributed" *) logic [TAIL-1:0] marks [N];
+  logic [TAIL-1:0] take_mark;
+
+  assign take_mark = take_zero ? '0 : marks[take_address];
+
+  always_ff @(posedge clk) begin
+    if (take_valid) marks[take_address] <= take_sample;
   end
 
   // Subtract the mark
