@@ -33,14 +33,17 @@ module port_router
 
   localparam int REQUEST_BITS = 70;
 
-  // Input spares. An input is ready while its spare is empty, and that flag is a register,
-  // so neither the slice's ready nor the other input's valid reaches a classifier.
+  // Input queues of two requests. Every request enters a register before the choice,
+  // because the classifiers lie across the die from the router, and the ready is a
+  // register, so neither the slice's ready nor the other input's valid reaches a classifier.
   logic [1:0][REQUEST_BITS-1:0] incoming;
-  logic [1:0][REQUEST_BITS-1:0] spare;
   logic [1:0][REQUEST_BITS-1:0] head;
-  logic [1:0]                   spare_valid;
-  logic [1:0]                   spare_next;
+  logic [1:0][REQUEST_BITS-1:0] second;
+  logic [1:0][1:0]              queued;
+  logic [1:0][1:0]              queued_next;
+  logic [1:0]                   room;
   logic [1:0]                   offered;
+  logic [1:0]                   taken;
   logic [1:0]                   head_valid;
   logic [1:0]                   head_paced;
   logic [1:0]                   candidate;
@@ -52,7 +55,7 @@ module port_router
     assign incoming[i] = {in_kind[i], in_requester[i], in_seq[i], in_line[i], in_slot[i]};
   end
 
-  assign in_ready = rst ? 2'b00 : ~spare_valid;
+  assign in_ready = rst ? 2'b00 : room;
   assign offered  = in_valid & in_ready;
 
   // Pace reads and flushes
@@ -60,8 +63,7 @@ module port_router
   logic [1:0][4:0] token_timer;
 
   for (genvar i = 0; i < 2; i++) begin : g_head
-    assign head[i]       = spare_valid[i] ? spare[i] : incoming[i];
-    assign head_valid[i] = spare_valid[i] || offered[i];
+    assign head_valid[i] = queued[i] != 2'd0;
     assign head_paced[i] = head[i][REQUEST_BITS-1 -: 2] != KIND_WRITE && tokens[i] == 2'd0;
     assign candidate[i]  = head_valid[i] && !head_paced[i];
   end
@@ -82,25 +84,33 @@ module port_router
   assign picked = head[grant];
 
   always_comb begin
-    for (int i = 0; i < 2; i++)
-      spare_next[i] = head_valid[i] && !(pick && grant == 1'(i));
+    for (int i = 0; i < 2; i++) begin
+      taken[i]       = pick && grant == 1'(i);
+      queued_next[i] = queued[i] + 2'(offered[i]) - 2'(taken[i]);
+    end
   end
 
+  // Move the second request up as the head leaves, and put a new one behind the last
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++)
-      if (offered[i]) spare[i] <= incoming[i];
+    for (int i = 0; i < 2; i++) begin
+      if (taken[i]) head[i] <= second[i];
+      if (offered[i] && (queued[i] == 2'd0 || (queued[i] == 2'd1 && taken[i]))) head[i] <= incoming[i];
+      if (offered[i] && (queued[i] == 2'd2 || (queued[i] == 2'd1 && !taken[i]))) second[i] <= incoming[i];
+    end
 
     if (output_load)
       {req_kind, req_requester, req_seq, req_line, req_slot} <= output_spare_valid ? output_spare : picked;
     if (pick && !output_load) output_spare <= picked;
 
     if (rst) begin
-      spare_valid        <= '0;
+      queued             <= '0;
+      room               <= 2'b11;
       last_grant         <= 1'b1;
       req_valid          <= 1'b0;
       output_spare_valid <= 1'b0;
     end else begin
-      spare_valid <= spare_next;
+      queued <= queued_next;
+      for (int i = 0; i < 2; i++) room[i] <= queued_next[i] != 2'd2;
       if (pick) last_grant <= grant;
       if (output_load) req_valid <= output_spare_valid || pick;
       output_spare_valid <= output_spare_valid ? !output_load : pick && !output_load;

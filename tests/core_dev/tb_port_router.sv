@@ -146,8 +146,8 @@ module tb_port_router;
       end
       repeat (20) @(negedge clk);
       taken_now = g_link[0].source.taken + g_link[1].source.taken - taken_before;
-      `CHECK(sink.items.size() == 0 && req_valid && in_ready == 2'b00 && taken_now == 4,
-             $sformatf("four requests held, both inputs stopped (%0d taken)", taken_now))
+      `CHECK(sink.items.size() == 0 && req_valid && in_ready == 2'b00 && taken_now == 6,
+             $sformatf("six requests held, both inputs stopped (%0d taken)", taken_now))
     end
     sink.stall_percent = 0;
     `WAIT_UNTIL(sink.items.size() == 8, 100)
@@ -172,7 +172,7 @@ module tb_port_router;
              $sformatf("20 requests in %0d cycles, %0d wrong", cycles, wrong))
     end
 
-    $display("port_router: a lone request passes in one cycle");
+    $display("port_router: a lone request passes in two cycles");
     sink.items.delete();
     repeat (5) @(negedge clk);
     g_link[0].source.items.push_back(request(0, 50));
@@ -184,7 +184,7 @@ module tb_port_router;
         cycles++;
       end
       // One of the cycles is the source model's own, before it offers the request
-      `CHECK(sink.items.size() == 1 && cycles == 2,
+      `CHECK(sink.items.size() == 1 && cycles == 3,
              $sformatf("taken by the sink %0d cycles after it is queued", cycles))
     end
 
