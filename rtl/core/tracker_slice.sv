@@ -146,6 +146,8 @@ module tracker_slice
     logic [11:0] ordinal;
     logic        overflow_hit;
     logic [11:0] overflow_node;
+    logic [9:0]  fold;
+    logic        known;
   } operation_t;
 
   typedef struct packed {
@@ -484,6 +486,7 @@ module tracker_slice
   localparam int SIDE_DEPTH = 4;
 
   request_t    held_request;
+  logic [9:0]  held_fold;
   logic        held_pending;
   logic        held_fresh;
   logic        held_parity;
@@ -518,6 +521,7 @@ module tracker_slice
   // side queue of requests that wait at issue, with the age of every pair of slots
   logic [SIDE_DEPTH-1:0] side_valid;
   request_t              side_request [SIDE_DEPTH];
+  logic [9:0]            side_fold    [SIDE_DEPTH];
   logic [10:0]           side_bucket  [SIDE_DEPTH];
   logic [SIDE_DEPTH-1:0] side_behind  [SIDE_DEPTH];
   logic [SIDE_DEPTH-1:0] side_older   [SIDE_DEPTH];
@@ -583,22 +587,18 @@ module tracker_slice
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       flight_bucket[i]     = walk_operation[i].bucket;
-      flight_key[i]        = tag_of(key_of(walk_operation[i].request.line[39:12], walk_operation[i].request.line[0]));
-      flight_known[i]      = walk_operation[i].kind != OP_ACK || walk_operation[i].unlink
-                             || walk_operation[i].overflow_hit;
+      flight_key[i]        = walk_operation[i].fold;
+      flight_known[i]      = walk_operation[i].known;
       flight_writer[i]     = walk_operation[i].writer;
       flight_bucket[i + 2] = finished_operation[i].bucket;
-      flight_key[i + 2]    = tag_of(key_of(finished_operation[i].request.line[39:12],
-                                           finished_operation[i].request.line[0]));
-      flight_known[i + 2]  = finished_operation[i].kind != OP_ACK || finished_operation[i].overflow_hit
-                             || finished_hit[i];
+      flight_key[i + 2]    = finished_operation[i].fold;
+      flight_known[i + 2]  = finished_operation[i].known;
       flight_writer[i + 2] = finished_operation[i].writer;
     end
     for (int s = 1; s <= 6; s++) begin
       flight_bucket[s + 3] = commit[s].operation.bucket;
-      flight_key[s + 3]    = tag_of(key_of(commit[s].operation.request.line[39:12], commit[s].operation.request.line[0]));
-      flight_known[s + 3]  = commit[s].operation.kind != OP_ACK || commit[s].operation.overflow_hit
-                             || commit[s].found;
+      flight_key[s + 3]    = commit[s].operation.fold;
+      flight_known[s + 3]  = commit[s].operation.known;
       flight_writer[s + 3] = commit[s].operation.writer;
     end
     flight_bucket[10] = commit_bucket_late;
@@ -650,8 +650,7 @@ module tracker_slice
   logic [9:0] reinsert_key;
 
   // an acknowledgment's key is not compared, so only registered lines feed this
-  assign issue_line_key = held_pending ? tag_of(key_of(held_request.line[39:12], held_request.line[0]))
-                        : unlink_pending ? engine_key : reinsert_key;
+  assign issue_line_key = held_pending ? held_fold : unlink_pending ? engine_key : reinsert_key;
 
   function automatic logic meets_checked(input logic [10:0] bucket, input logic [9:0] key, input logic known,
                                          input logic writer);
@@ -671,6 +670,7 @@ module tracker_slice
   logic [SIDE_DEPTH-1:0] side_conflict;
   logic [SIDE_DEPTH-1:0] side_conflict_next;
   request_t              side_chosen;
+  logic [9:0]            side_chosen_fold;
   logic [10:0]           side_chosen_bucket;
   logic                  new_hazard;
   logic                  new_meets;
@@ -691,14 +691,8 @@ module tracker_slice
   logic                  reinsert_refused;
 
   logic [9:0]  new_key;
-  logic [9:0]  side_key [SIDE_DEPTH];
 
   assign new_key            = tag_of(key_of(req_line[39:12], req_line[0]));
-  assign reinsert_key       = tag_of(key_of(reinsert_line[39:12], reinsert_line[0]));
-
-  always_comb
-    for (int i = 0; i < SIDE_DEPTH; i++)
-      side_key[i] = tag_of(key_of(side_request[i].line[39:12], side_request[i].line[0]));
 
   // checks at I0 of every source
   always_comb begin
@@ -708,10 +702,10 @@ module tracker_slice
     unlink_hazard   = flight_conflicts(engine_bucket, 10'd0, 1'b0, 1'b1) || writer_walking;
     unlink_meets    = meets_checked(engine_bucket, 10'd0, 1'b0, 1'b1);
     for (int i = 0; i < SIDE_DEPTH; i++)
-      side_conflict_next[i] = table_conflicts(side_bucket[i], side_key[i], 1'b1, side_request[i].kind == KIND_WRITE);
+      side_conflict_next[i] = table_conflicts(side_bucket[i], side_fold[i], 1'b1, side_request[i].kind == KIND_WRITE);
     side_writer_waits = side_chosen.kind == KIND_WRITE && writer_walking;
     new_meets       = meets_checked(bucket_of(req_line), new_key, 1'b1, req_kind == KIND_WRITE);
-    held_meets      = meets_checked(side_chosen_bucket, tag_of(key_of(side_chosen.line[39:12], side_chosen.line[0])),
+    held_meets      = meets_checked(side_chosen_bucket, side_chosen_fold,
                                     1'b1, side_chosen.kind == KIND_WRITE);
     ack_meets       = meets_checked(ack_hold_bucket, 10'd0, 1'b0, 1'b1);
     reinsert_meets  = meets_checked(reinsert_bucket, reinsert_key, 1'b1, 1'b1);
@@ -776,6 +770,8 @@ module tracker_slice
       issue_operation.request       = held_request;
       issue_operation.overflow_hit  = line_on_overflow;
       issue_operation.overflow_node = line_overflow_node;
+      issue_operation.fold          = held_fold;
+      issue_operation.known         = 1'b1;
       issue_mode                    = line_on_overflow ? MODE_NONE : MODE_KEY;
     end else if (ack_hold_pending) begin
       issue_operation.kind          = OP_ACK;
@@ -787,6 +783,8 @@ module tracker_slice
       issue_operation.overflow_hit  = node_on_overflow;
       issue_operation.overflow_node = ack_hold_node;
       issue_operation.request.line  = overflow_node_line;
+      issue_operation.fold          = tag_of(key_of(overflow_node_line[39:12], overflow_node_line[0]));
+      issue_operation.known         = node_on_overflow;
       issue_mode                    = node_on_overflow ? MODE_NONE : MODE_NODE;
     end else if (unlink_pending) begin
       issue_operation.kind          = OP_ACK;
@@ -797,6 +795,8 @@ module tracker_slice
       issue_operation.overflow_hit  = node_on_overflow;
       issue_operation.overflow_node = engine_record.node;
       issue_operation.request.line  = engine_line;
+      issue_operation.fold          = engine_key;
+      issue_operation.known         = 1'b1;
       issue_mode                    = node_on_overflow ? MODE_NONE : MODE_NODE;
     end else begin
       issue_operation.kind         = OP_REINSERT;
@@ -804,6 +804,8 @@ module tracker_slice
       issue_operation.bucket       = reinsert_bucket;
       issue_operation.request.line = reinsert_line;
       issue_operation.node         = reinsert_node;
+      issue_operation.fold         = reinsert_key;
+      issue_operation.known        = 1'b1;
     end
   end
 
@@ -947,6 +949,7 @@ module tracker_slice
   always_ff @(posedge clk) begin
     held_request <= choose_retry ? side_chosen : {req_kind, req_requester, req_seq, req_line, req_slot};
     held_bucket  <= choose_retry ? side_chosen_bucket : bucket_of(req_line);
+    held_fold    <= choose_retry ? side_chosen_fold : new_key;
     held_side    <= side_pick;
     held_parity  <= parity;
   end
@@ -983,6 +986,7 @@ module tracker_slice
     if (side_valid != '1) begin
       side_request[side_free_slot] <= held_request;
       side_bucket[side_free_slot]  <= held_bucket;
+      side_fold[side_free_slot]    <= held_fold;
       for (int j = 0; j < SIDE_DEPTH; j++) begin
         side_behind[side_free_slot][j] <= side_valid[j]
                                           && joins(side_request[j].line, side_request[j].kind, side_bucket[j],
@@ -1034,6 +1038,7 @@ module tracker_slice
           side_pick_writer   <= side_request[i].kind == KIND_WRITE;
           side_chosen        <= side_request[i];
           side_chosen_bucket <= side_bucket[i];
+          side_chosen_fold   <= side_fold[i];
         end
     end
   end
@@ -1052,6 +1057,7 @@ module tracker_slice
         reinsert_node   <= overflow_candidate_node;
         reinsert_line   <= overflow_candidate_line;
         reinsert_bucket <= overflow_candidate_bucket;
+        reinsert_key    <= tag_of(key_of(overflow_candidate_line[39:12], overflow_candidate_line[0]));
       end
       if (choose_reinsert) begin
         reinsert_pending <= 1'b1;
@@ -1387,8 +1393,12 @@ module tracker_slice
       if (walk_take[i]) begin
         finished_operation[i]             <= walk_operation[i];
         // an acknowledgment learns its line from the word that points to its node
-        if (walk_operation[i].kind == OP_ACK && !walk_operation[i].overflow_hit)
+        if (walk_operation[i].kind == OP_ACK && !walk_operation[i].overflow_hit) begin
           finished_operation[i].request.line <= line_of_key(walk_hit_key[i], walk_operation[i].bucket);
+          finished_operation[i].fold         <= tag_of(walk_hit_key[i]);
+        end
+        finished_operation[i].known       <= walk_operation[i].kind != OP_ACK || walk_operation[i].overflow_hit
+                                             || walk_hit[i];
         finished_hit[i]                   <= walk_hit[i];
         finished_hit_node[i]              <= walk_hit_node[i];
         finished_predecessor[i]           <= walk_predecessor[i];
@@ -1548,9 +1558,8 @@ module tracker_slice
     if (engine_inject) commit[5] <= engine_commit;
     commit_bucket_late <= commit[6].operation.bucket;
     commit_writer_late <= commit[6].operation.writer;
-    commit_key_late    <= tag_of(key_of(commit[6].operation.request.line[39:12], commit[6].operation.request.line[0]));
-    commit_known_late  <= commit[6].operation.kind != OP_ACK || commit[6].operation.overflow_hit
-                          || commit[6].found;
+    commit_key_late    <= commit[6].operation.fold;
+    commit_known_late  <= commit[6].operation.known;
   end
 
   // C4: corrected node word, and the distance of the acknowledged entry from the
@@ -1783,7 +1792,7 @@ module tracker_slice
   assign engine_active  = engine_state != ENGINE_IDLE;
   assign engine_bucket  = engine_record.operation.bucket;
   assign engine_line    = engine_record.operation.request.line;
-  assign engine_key     = tag_of(key_of(engine_line[39:12], engine_line[0]));
+  assign engine_key     = engine_record.operation.fold;
 
   // count the records pushed into the stall output queue and those the stall queue took
   always_ff @(posedge clk) begin
@@ -1840,6 +1849,7 @@ module tracker_slice
           if (engine_start) begin
             engine_record                <= commit[5];
             engine_record.operation.kind <= OP_RELEASE;
+            engine_record.operation.known <= 1'b1;
             engine_node                  <= result_node_word;
             engine_live_zero             <= ack_balance[12:0] == '0;
             engine_snapshot              <= stall_pushed + 5'(store_stall);
