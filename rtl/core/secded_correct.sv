@@ -34,8 +34,13 @@ module secded_correct #(
   // a zero or power-of-two syndrome with odd parity is an error in a check bit
   assign check_bit_error = (syndrome & (syndrome - HAMMING'(1))) == '0;
 
+  // Data bits take every other position up to the last one, so an odd-parity syndrome
+  // above it names no bit. The compare stands in for an OR of every flip, which is
+  // several LUT levels deeper.
+  localparam logic [HAMMING-1:0] LAST = HAMMING'(position(DATA - 1));
+
   assign data          = received ^ flip;
-  assign uncorrectable = syndrome != '0 && (!parity || (!check_bit_error && flip == '0));
+  assign uncorrectable = syndrome != '0 && (!parity || (!check_bit_error && syndrome > LAST));
   assign corrected     = parity && !uncorrectable;
 
 endmodule
