@@ -438,6 +438,10 @@ module tracker_slice
   link_word_t   [1:0] finished_own_word;
   logic         finished_older;
   logic [3:0]   finished_class [2];
+  logic         finished_line_hit [2];
+  logic         finished_new_line [2];
+  logic         finished_node_read [2];
+  logic         finished_overflow_add [2];
   logic       read_reserve;
 
   // release engine, which holds the line it examines
@@ -532,7 +536,6 @@ module tracker_slice
   // operation checked in this cycle
   logic        issue_pending;
   logic        issue_parity;
-  logic        issue_writer;
   logic        issue_hazard;
   logic        issue_go;
   operation_t  issue_operation;
@@ -543,19 +546,10 @@ module tracker_slice
 
   always_comb begin
     issue_pending = held_pending || ack_hold_pending || unlink_pending || reinsert_pending;
-    if (held_pending) begin
-      issue_parity = held_parity;
-      issue_writer = held_request.kind == KIND_WRITE;
-    end else if (ack_hold_pending) begin
-      issue_parity = ack_hold_parity;
-      issue_writer = 1'b1;
-    end else if (unlink_pending) begin
-      issue_parity = unlink_parity;
-      issue_writer = 1'b1;
-    end else begin
-      issue_parity = reinsert_parity;
-      issue_writer = 1'b1;
-    end
+    if (held_pending)          issue_parity = held_parity;
+    else if (ack_hold_pending) issue_parity = ack_hold_parity;
+    else if (unlink_pending)   issue_parity = unlink_parity;
+    else                       issue_parity = reinsert_parity;
   end
 
   // Writers are the operations that can write a bucket or link word: writes, since only
@@ -612,17 +606,25 @@ module tracker_slice
 
   // The check is made at I0, in the cycle of the bucket read, against the operations in
   // flight, and registered. A bucket word written in the cycle of its read is never
-  // relied upon, so every operation on the bucket of a writer at C7 waits.
+  // relied upon, so every operation on the bucket of a writer at C7 waits. The rule of
+  // blocks() is split here into a bucket match that blocks any line and a bucket and
+  // fold match that blocks the same line, so that each compare meets only flags from
+  // registers ahead of the OR of all entries.
   function automatic logic flight_conflicts(input logic [10:0] bucket, input logic [9:0] key, input logic known,
                                             input logic writer);
-    logic found;
-    found = 1'b0;
-    for (int k = 0; k < FLIGHT; k++)
-      if (flight_valid[k] && blocks(flight_bucket[k], flight_key[k], flight_known[k], flight_writer[k], bucket, key,
-                                    known, writer))
-        found = 1'b1;
-    if (flight_valid[10] && flight_writer[10] && flight_bucket[10] == bucket) found = 1'b1;
-    return found;
+    logic [FLIGHT-1:0] bucket_equal;
+    logic [FLIGHT-1:0] line_equal;
+    logic [FLIGHT-1:0] any_line;
+    logic [FLIGHT-1:0] same_line;
+    for (int k = 0; k < FLIGHT; k++) begin
+      bucket_equal[k] = flight_bucket[k] == bucket;
+      line_equal[k]   = {flight_bucket[k], flight_key[k]} == {bucket, key};
+      any_line[k]     = flight_valid[k] && ((flight_writer[k] && writer)
+                                            || ((flight_writer[k] || writer) && (!flight_known[k] || !known)));
+      same_line[k]    = flight_valid[k] && (flight_writer[k] || writer);
+    end
+    any_line[10] = any_line[10] || (flight_valid[10] && flight_writer[10]);
+    return (bucket_equal & any_line) != '0 || (line_equal & same_line) != '0;
   endfunction
 
   // The release engine holds the line that it examines, and an acknowledgment, whose
@@ -646,17 +648,19 @@ module tracker_slice
 
   // The operation checked in the same cycle is compared apart and counts at I1 only if it
   // went, because counting it anyway lets two operations refuse each other for ever.
-  logic [9:0] issue_line_key;
-  logic [9:0] reinsert_key;
-
-  // an acknowledgment's key is not compared, so only registered lines feed this
-  assign issue_line_key = held_pending ? held_fold : unlink_pending ? engine_key : reinsert_key;
+  // The bucket, fold, kind and writer flag of the operation at I1 are registered at its
+  // choice in I0, so that the compares do not wait for the choice among the sources.
+  logic [9:0]  reinsert_key;
+  logic [10:0] checked_bucket;
+  logic [9:0]  checked_fold;
+  logic        checked_known;
+  logic        checked_writer;
 
   function automatic logic meets_checked(input logic [10:0] bucket, input logic [9:0] key, input logic known,
                                          input logic writer);
-    return issue_pending && (blocks(issue_operation.bucket, issue_line_key, issue_operation.kind != OP_ACK,
-                                    issue_operation.writer, bucket, key, known, writer)
-                             || (issue_writer && writer));
+    return issue_pending && (blocks(checked_bucket, checked_fold, checked_known, checked_writer, bucket, key, known,
+                                    writer)
+                             || (checked_writer && writer));
   endfunction
 
   // A new request joins the side queue behind an entry of its line, and a write behind
@@ -685,6 +689,7 @@ module tracker_slice
   logic                  unlink_hazard;
   logic                  unlink_meets;
   logic                  fresh_refused;
+  logic                  fresh_joined;
   logic                  retry_refused;
   logic                  ack_refused;
   logic                  unlink_refused;
@@ -693,6 +698,33 @@ module tracker_slice
   logic [9:0]  new_key;
 
   assign new_key            = tag_of(key_of(req_line[39:12], req_line[0]));
+
+`ifndef SYNTHESIS
+  // the split rule against blocks() for every source
+  function automatic logic flight_conflicts_by_entry(input logic [10:0] bucket, input logic [9:0] key,
+                                                     input logic known, input logic writer);
+    logic found;
+    found = 1'b0;
+    for (int k = 0; k < FLIGHT; k++)
+      if (flight_valid[k] && blocks(flight_bucket[k], flight_key[k], flight_known[k], flight_writer[k], bucket, key,
+                                    known, writer))
+        found = 1'b1;
+    if (flight_valid[10] && flight_writer[10] && flight_bucket[10] == bucket) found = 1'b1;
+    return found;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (flight_conflicts(bucket_of(req_line), new_key, 1'b1, req_kind == KIND_WRITE)
+              == flight_conflicts_by_entry(bucket_of(req_line), new_key, 1'b1, req_kind == KIND_WRITE));
+      assert (flight_conflicts(ack_hold_bucket, 10'd0, 1'b0, 1'b1)
+              == flight_conflicts_by_entry(ack_hold_bucket, 10'd0, 1'b0, 1'b1));
+      for (int i = 0; i < SIDE_DEPTH; i++)
+        assert (flight_conflicts(side_bucket[i], side_fold[i], 1'b1, side_request[i].kind == KIND_WRITE)
+                == flight_conflicts_by_entry(side_bucket[i], side_fold[i], 1'b1, side_request[i].kind == KIND_WRITE));
+    end
+  end
+`endif
 
   // checks at I0 of every source
   always_comb begin
@@ -718,14 +750,15 @@ module tracker_slice
                                             bucket_of(req_line), req_kind == KIND_WRITE);
   end
 
-  // Fold the checks of each source into one refusal flag at I0. An operation checked
+  // Fold the checks of each source into one refusal flag at I0, and the side queue order
+  // of a new request into a second one, to keep that wide OR apart. An operation checked
   // in the same cycle counts only if it goes, and a request that stays at I1 in the
   // side queue's place holds back one of its line that follows it. A retry adds the
   // registered check of its slot at I1.
   always_ff @(posedge clk) begin
     side_conflict    <= side_conflict_next;
-    fresh_refused    <= new_hazard || (new_meets && issue_go) || new_joins
-                        || (new_meets_side && held_pending && !held_go);
+    fresh_refused    <= new_hazard || (new_meets && issue_go);
+    fresh_joined     <= new_joins || (new_meets_side && held_pending && !held_go);
     retry_refused    <= side_writer_waits || (held_meets && issue_go);
     ack_refused      <= ack_hazard || (ack_meets && issue_go);
     unlink_refused   <= unlink_hazard || (unlink_meets && issue_go);
@@ -734,7 +767,7 @@ module tracker_slice
 
   // decision at I1
 
-  assign held_refused = held_fresh ? fresh_refused : side_conflict[held_side] || retry_refused;
+  assign held_refused = held_fresh ? fresh_refused || fresh_joined : side_conflict[held_side] || retry_refused;
   assign held_go      = held_pending && !held_refused;
 
   always_comb begin
@@ -874,13 +907,17 @@ module tracker_slice
   assign ack_want      = (ack_candidate && !other_writer) || unlink_want;
   assign reinsert_want = reinsert_valid && !reinsert_pending && (!other_writer || reinsert_urgent);
 
+  logic [2:0] side_fill;
+
+  assign side_fill = 3'(side_count) + 3'(held_pending && held_fresh);
+
   // Take a request only while the side queue keeps a slot for it beside the request at
   // I1, which may join the queue at the end of this cycle. The room is registered from
   // the previous cycle's count, its request at I1 and its take, which can only
   // overstate the fill.
   always_ff @(posedge clk) begin
     if (reset) side_room <= 1'b0;
-    else       side_room <= 3'(side_count) + 3'(held_pending && held_fresh) + 3'(take_request) < 3'(SIDE_DEPTH);
+    else       side_room <= side_fill < 3'(SIDE_DEPTH - 1) || (!take_request && side_fill < 3'(SIDE_DEPTH));
   end
 
   // The source is chosen from registered state and the request valid alone, so that
@@ -929,6 +966,25 @@ module tracker_slice
                            : ack_want && !reinsert_urgent ? (unlink_want ? engine_bucket : ack_hold_bucket)
                            : reinsert_bucket;
   assign bucket_read_index = read_new ? bucket_of(req_line) : other_read_bucket;
+
+  // register what the check at I1 compares, for whichever source is chosen; an
+  // acknowledgment's line is not known, an unlink's is not compared
+  always_ff @(posedge clk) begin
+    checked_bucket <= bucket_read_index;
+    checked_fold   <= read_new ? new_key : read_side ? side_chosen_fold : reinsert_key;
+    checked_known  <= read_new || read_side || !(ack_want && !reinsert_urgent);
+    checked_writer <= read_new ? req_kind == KIND_WRITE : read_side ? side_chosen.kind == KIND_WRITE : 1'b1;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset && issue_pending) begin
+      assert (checked_bucket == issue_operation.bucket && checked_writer == issue_operation.writer
+              && checked_known == (issue_operation.kind != OP_ACK));
+      assert (!checked_known || checked_fold == (held_pending ? held_fold : reinsert_key));
+    end
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1025,22 +1081,31 @@ module tracker_slice
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      side_pick_valid  <= 1'b0;
-      side_pick        <= '0;
-      side_pick_writer <= 1'b0;
-      side_pick_stale  <= 1'b0;
+      side_pick_valid <= 1'b0;
+      side_pick_stale <= 1'b0;
     end else begin
       side_pick_valid <= side_ready != '0;
       side_pick_stale <= choose_retry && side_first[side_pick];
-      for (int i = 0; i < SIDE_DEPTH; i++)
-        if (side_first[i]) begin
-          side_pick          <= 2'(i);
-          side_pick_writer   <= side_request[i].kind == KIND_WRITE;
-          side_chosen        <= side_request[i];
-          side_chosen_bucket <= side_bucket[i];
-          side_chosen_fold   <= side_fold[i];
-        end
     end
+  end
+
+  // The copy is loaded in every cycle, empty when nothing is picked, because every use
+  // waits for the pick's valid flag. An enable would put the OR of the first flags in
+  // front of every bit.
+  always_ff @(posedge clk) begin
+    side_pick          <= '0;
+    side_pick_writer   <= 1'b0;
+    side_chosen        <= '0;
+    side_chosen_bucket <= '0;
+    side_chosen_fold   <= '0;
+    for (int i = 0; i < SIDE_DEPTH; i++)
+      if (side_first[i]) begin
+        side_pick          <= 2'(i);
+        side_pick_writer   <= side_request[i].kind == KIND_WRITE;
+        side_chosen        <= side_request[i];
+        side_chosen_bucket <= side_bucket[i];
+        side_chosen_fold   <= side_fold[i];
+      end
   end
 
   // Reinsertion of the oldest line whose bucket lost a node.
@@ -1329,18 +1394,55 @@ module tracker_slice
   end
 
   // Stop taking requests while the probes in flight and the records on their way
-  // could fill the stall queue, so that it never holds back the stall output.
+  // could fill the stall queue, so that it never holds back the stall output. A probe
+  // counts from its take until its walk pushes a read miss, it leaves C6 without a
+  // stall record or its record leaves the stall output queue. Every event reaches the
+  // count one cycle late, to keep the take, the walk check and the stall pop off its
+  // carry chain, so the count is that of the cycle before and the compare adds the
+  // events of that cycle back.
   logic [7:0] stall_probes;
+  logic       request_taken;
+  logic       read_missed;
+  logic       probe_left;
+  logic       stall_popped_late;
 
-  always_comb begin
-    stall_probes = 8'(side_count) + 8'(held_pending && held_fresh) + 8'(stall_reserved) + 8'(commit_valid[1] && commit[1].operation.kind == OP_PROBE);
-    for (int i = 0; i < 2; i++) begin
-      stall_probes += 8'(walk_busy[i] && walk_operation[i].kind == OP_PROBE);
-      stall_probes += 8'(finished_valid[i] && finished_operation[i].kind == OP_PROBE);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stall_probes      <= '0;
+      request_taken     <= 1'b0;
+      read_missed       <= 1'b0;
+      probe_left        <= 1'b0;
+      stall_popped_late <= 1'b0;
+    end else begin
+      stall_probes      <= stall_probes + 8'(request_taken) - 8'(read_missed) - 8'(probe_left)
+                           - 8'(stall_popped_late);
+      request_taken     <= take_request;
+      read_missed       <= read_push[0] || read_push[1];
+      probe_left        <= c6_probe && !store_stall;
+      stall_popped_late <= stall_valid && stall_ready;
     end
   end
 
-  assign stall_space_next = 9'(stall_free_count) >= 9'(stall_probes) + 9'd3;
+  assign stall_space_next = 9'(stall_free_count) + 9'(read_missed) + 9'(probe_left) + 9'(stall_popped_late)
+                            >= 9'(stall_probes) + 9'(request_taken) + 9'd3;
+
+`ifndef SYNTHESIS
+  // the count against the probes found in every stage
+  logic [7:0] stall_probes_found;
+
+  always_comb begin
+    stall_probes_found = 8'(side_count) + 8'(held_pending && held_fresh) + 8'(stall_reserved)
+                         + 8'(commit_valid[1] && commit[1].operation.kind == OP_PROBE);
+    for (int i = 0; i < 2; i++) begin
+      stall_probes_found += 8'(walk_busy[i] && walk_operation[i].kind == OP_PROBE);
+      stall_probes_found += 8'(finished_valid[i] && finished_operation[i].kind == OP_PROBE);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (!reset) assert (stall_probes_found == stall_probes + 8'(request_taken) - 8'(read_missed) - 8'(probe_left)
+                                              - 8'(stall_popped_late));
+`endif
 
   logic write_room;
   logic hit_room;
@@ -1389,8 +1491,16 @@ module tracker_slice
   for (genvar i = 0; i < 2; i++) begin : g_finished
     assign walk_take[i] = walk_finished[i] && !finished_valid[i] && !(walk_busy[1-i] && walk_older == 1'(1 - i));
 
+    logic line_hit;
+    logic write;
+
+    assign line_hit = walk_operation[i].kind == OP_PROBE && (walk_hit[i] || walk_operation[i].overflow_hit);
+    assign write    = walk_operation[i].kind == OP_PROBE && walk_operation[i].request.kind == KIND_WRITE;
+
+    // The result register follows its walk in every cycle while it is empty, so that the
+    // take drives only the valid flag.
     always_ff @(posedge clk) begin
-      if (walk_take[i]) begin
+      if (!finished_valid[i]) begin
         finished_operation[i]             <= walk_operation[i];
         // an acknowledgment learns its line from the word that points to its node
         if (walk_operation[i].kind == OP_ACK && !walk_operation[i].overflow_hit) begin
@@ -1410,6 +1520,11 @@ module tracker_slice
         finished_class[i] <= {walk_operation[i].kind == OP_REINSERT, walk_operation[i].kind == OP_ACK,
                               walk_operation[i].kind == OP_PROBE && walk_operation[i].request.kind != KIND_WRITE,
                               walk_operation[i].kind == OP_PROBE && walk_operation[i].request.kind == KIND_WRITE};
+        // decode what C0 needs here, to keep it off the choice between the contexts
+        finished_line_hit[i]     <= line_hit;
+        finished_new_line[i]     <= write && !line_hit;
+        finished_node_read[i]    <= line_hit || walk_operation[i].kind == OP_ACK;
+        finished_overflow_add[i] <= write && !line_hit && walk_count[i] >= 4'd8;
       end
     end
   end
@@ -1437,7 +1552,7 @@ module tracker_slice
     for (int i = 0; i < 2; i++) begin
       logic probe;
       probe = finished_operation[i].kind == OP_PROBE;
-      context_line_hit[i] = probe && (finished_hit[i] || finished_operation[i].overflow_hit);
+      context_line_hit[i] = finished_line_hit[i];
       if (probe) context_node[i] = finished_operation[i].overflow_hit ? finished_operation[i].overflow_node
                                                                        : finished_hit_node[i];
       else       context_node[i] = finished_operation[i].node;
@@ -1449,7 +1564,6 @@ module tracker_slice
   end
 
   operation_t selected;
-  logic       selected_probe;
   logic       selected_write;
   logic       selected_node_read;
   commit_t    commit_entry;
@@ -1464,16 +1578,15 @@ module tracker_slice
   end
 
   assign selected           = finished_operation[commit_select];
-  assign selected_probe     = selected.kind == OP_PROBE;
-  assign selected_write     = selected_probe && selected.request.kind == KIND_WRITE;
-  assign selected_node_read = (selected_probe && context_line_hit[commit_select]) || selected.kind == OP_ACK;
+  assign selected_write     = finished_class[commit_select][0];
+  assign selected_node_read = finished_node_read[commit_select];
 
   // Only one acknowledgment is between C1 and C5 at a time, so that the release engine
   // is free whenever one reaches C5. The flag is registered from the take and C1 to C4.
   logic ack_entering;
 
   always_comb begin
-    ack_entering = commit_take && selected.kind == OP_ACK;
+    ack_entering = commit_take && finished_class[commit_select][2];
     for (int s = 1; s <= 4; s++)
       if (commit_valid[s] && commit[s].operation.kind == OP_ACK) ack_entering = 1'b1;
   end
@@ -1512,8 +1625,7 @@ module tracker_slice
     commit_entry.new_generation        = entry_ready_head[7:0] + 8'd1;
     commit_entry.new_node              = node_ready_head[23:12];
     commit_entry.new_base              = node_ready_head[11:0];
-    commit_entry.overflow_add          = selected_write && !context_line_hit[commit_select]
-                                         && finished_bucket_word[commit_select].count >= 4'd8;
+    commit_entry.overflow_add          = finished_overflow_add[commit_select];
     commit_entry.node_read             = selected_node_read;
     commit_entry.stall_index           = '0;
     commit_entry.head_empty            = 1'b0;
@@ -1525,7 +1637,7 @@ module tracker_slice
   logic node_pop;
 
   assign entry_pop = commit_take && selected_write;
-  assign node_pop  = commit_take && selected_write && !context_line_hit[commit_select];
+  assign node_pop  = commit_take && finished_new_line[commit_select];
 
   // The ready queues are popped one cycle after the take, so a take in that cycle
   // uses the entry behind the one leaving.
@@ -1789,10 +1901,16 @@ module tracker_slice
   logic          stall_hold;
 
   assign engine_start   = op_ack && ack_live && node_current.stalled;
-  assign engine_active  = engine_state != ENGINE_IDLE;
   assign engine_bucket  = engine_record.operation.bucket;
   assign engine_line    = engine_record.operation.request.line;
   assign engine_key     = engine_record.operation.fold;
+
+  // The busy flag has a register of its own, because the hazard compares of every source
+  // wait for it.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!reset) assert (engine_active == (engine_state != ENGINE_IDLE));
+`endif
 
   // count the records pushed into the stall output queue and those the stall queue took
   always_ff @(posedge clk) begin
@@ -1841,12 +1959,14 @@ module tracker_slice
   always_ff @(posedge clk) begin
     if (reset) begin
       engine_state   <= ENGINE_IDLE;
+      engine_active  <= 1'b0;
       unlink_valid   <= 1'b0;
       unlink_pending <= 1'b0;
     end else begin
       unique case (engine_state)
         ENGINE_IDLE: begin
           if (engine_start) begin
+            engine_active                <= 1'b1;
             engine_record                <= commit[5];
             engine_record.operation.kind <= OP_RELEASE;
             engine_record.operation.known <= 1'b1;
@@ -1867,16 +1987,21 @@ module tracker_slice
             unlink_valid <= 1'b1;
             engine_state <= ENGINE_UNLINK;
           end else begin
-            engine_state <= ENGINE_IDLE;
+            engine_active <= 1'b0;
+            engine_state  <= ENGINE_IDLE;
           end
         end
         ENGINE_UNLINK: begin
           if (unlink_pending && issue_go) begin
-            unlink_valid <= 1'b0;
-            engine_state <= ENGINE_IDLE;
+            unlink_valid  <= 1'b0;
+            engine_active <= 1'b0;
+            engine_state  <= ENGINE_IDLE;
           end
         end
-        default: engine_state <= ENGINE_IDLE;
+        default: begin
+          engine_active <= 1'b0;
+          engine_state  <= ENGINE_IDLE;
+        end
       endcase
 
       // issue of the unlink in the acknowledgments' turn
@@ -1958,6 +2083,7 @@ module tracker_slice
   logic        node_free_drain_list;
   logic [23:0] node_free_head;
   logic        reclaim_write;
+  logic        reclaim_freeing;
   entry_word_t reclaim_write_word;
   logic [11:0] reclaim_entry;
   logic [12:0] pool_tail;
@@ -2002,8 +2128,8 @@ module tracker_slice
       link_other_index  = node_free_head[23:12];
       link_other_word   = {17'd0, node_free_head[11:0], node_list_head};
       entry_other_write = reclaim_write || recover_now;
-      entry_other_index = reclaim_write ? reclaim_entry : recover_entry;
-      if (reclaim_write) begin
+      entry_other_index = reclaim_freeing ? reclaim_entry : recover_entry;
+      if (reclaim_freeing) begin
         entry_other_word = reclaim_write_word;
       end else begin
         entry_other_word.free       = 1'b1;
@@ -2200,6 +2326,11 @@ module tracker_slice
   // free the entry once the write port is free
   assign reclaim_free_now = reclaim_state == RECLAIM_FREE && !store_entry_write && !init_active;
   assign reclaim_write    = reclaim_free_now;
+
+  // The write words are chosen by the reclaim state alone, without the port check. A
+  // recovery never writes while the reclaim walk waits only for the port, because the
+  // same check holds it back.
+  assign reclaim_freeing  = reclaim_state == RECLAIM_FREE;
   assign done_push        = reclaim_free_now && !reclaim_bad;
 
   always_comb begin
@@ -2299,9 +2430,9 @@ module tracker_slice
   logic [12:0] pool_limit;
 
   assign pool_write      = init_writing || reclaim_free_now || recover_now;
-  assign pool_write_word = init_writing     ? {init_index, 8'd0}
-                         : reclaim_free_now ? {reclaim_entry, reclaim_word.generation}
-                         :                    {recover_entry, recover_generation};
+  assign pool_write_word = init_writing    ? {init_index, 8'd0}
+                         : reclaim_freeing ? {reclaim_entry, reclaim_word.generation}
+                         :                   {recover_entry, recover_generation};
 
   tracker_table #(.DATA(POOL_DATA), .DEPTH(4096)) u_pool_table (
     .clk           (clk),
