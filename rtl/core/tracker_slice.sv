@@ -1841,26 +1841,58 @@ module tracker_slice
   // decisions
   logic op_probe;
   logic op_ack;
-  logic op_unlink;
   logic op_reinsert;
-  logic ack_frees;
-  logic unlink_frees;
   logic release_empties;
-  logic node_frees;
   logic reinsert_fits;
 
-  // The engine's unlink frees its node only if the node is still found empty and idle.
   assign op_probe        = commit_valid[5] && commit[5].operation.kind == OP_PROBE;
   assign op_ack          = commit_valid[5] && commit[5].operation.kind == OP_ACK && !commit[5].operation.unlink;
-  assign op_unlink       = commit_valid[5] && commit[5].operation.kind == OP_ACK && commit[5].operation.unlink;
   assign op_reinsert     = commit_valid[5] && commit[5].operation.kind == OP_REINSERT;
-  assign ack_frees       = op_ack && ack_live && ack_empty && (commit[5].operation.overflow_hit || commit[5].found);
-  assign unlink_frees    = op_unlink && !node_current_bad && !node_current_writes && !node_current.stalled
-                           && !node_current.resend && (commit[5].operation.overflow_hit || commit[5].found);
   assign reinsert_fits   = op_reinsert && overflow_verify_hit && commit[5].bucket_word.count < 4'd8;
   assign release_empties = op_release && node_current_empty
                            && (commit[5].head_empty || (commit[5].head_last && !release_write));
-  assign node_frees      = ack_frees || unlink_frees;
+
+  // Decode at C4 which table writes each outcome at C5 would make, so that only the
+  // liveness and emptiness of the node are left for C5. An injected release step finds
+  // C4 empty and every flag clear.
+  logic c5_insert;
+  logic c5_ack_chained;
+  logic c5_ack_listed;
+  logic c5_unlink_chained;
+  logic c5_unlink_listed;
+  logic c5_link_unlinks;
+  logic ack_drops;
+  logic unlink_drops;
+  logic chained_frees;
+  logic listed_frees;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      c5_insert         <= 1'b0;
+      c5_ack_chained    <= 1'b0;
+      c5_ack_listed     <= 1'b0;
+      c5_unlink_chained <= 1'b0;
+      c5_unlink_listed  <= 1'b0;
+    end else begin
+      c5_insert         <= commit_valid[4] && is_write(commit[4].operation.kind, commit[4].operation.request.kind)
+                           && !commit[4].line_hit && !commit[4].overflow_add;
+      c5_ack_chained    <= commit_valid[4] && commit[4].operation.kind == OP_ACK && !commit[4].operation.unlink
+                           && commit[4].found && !commit[4].operation.overflow_hit;
+      c5_ack_listed     <= commit_valid[4] && commit[4].operation.kind == OP_ACK && !commit[4].operation.unlink
+                           && commit[4].operation.overflow_hit;
+      c5_unlink_chained <= commit_valid[4] && commit[4].operation.kind == OP_ACK && commit[4].operation.unlink
+                           && commit[4].found && !commit[4].operation.overflow_hit;
+      c5_unlink_listed  <= commit_valid[4] && commit[4].operation.kind == OP_ACK && commit[4].operation.unlink
+                           && commit[4].operation.overflow_hit;
+    end
+    c5_link_unlinks <= !commit[4].predecessor_is_bucket && !commit[4].found_last;
+  end
+
+  // The engine's unlink frees its node only if the node is still found empty and idle.
+  assign ack_drops     = ack_live && ack_empty;
+  assign unlink_drops  = !node_current_bad && !node_current_writes && !node_current.stalled && !node_current.resend;
+  assign chained_frees = (c5_ack_chained && ack_drops) || (c5_unlink_chained && unlink_drops);
+  assign listed_frees  = (c5_ack_listed && ack_drops) || (c5_unlink_listed && unlink_drops);
 
   always_comb begin
     result_stall           = op_probe && (!probe_write || (commit[5].line_hit && line_busy));
@@ -1871,17 +1903,37 @@ module tracker_slice
     result_segment         = op_ack && ack_live;
     result_delete          = op_ack && ack_live;
     result_stale           = op_ack && !ack_live;
-    result_free            = node_frees;
+    result_free            = chained_frees || listed_frees;
     result_overflow_add    = op_probe && probe_write && !commit[5].line_hit && commit[5].overflow_add;
-    result_overflow_remove = (node_frees && commit[5].operation.overflow_hit) || reinsert_fits;
-    result_overflow_mark   = node_frees && !commit[5].operation.overflow_hit;
-    result_bucket_write    = (op_probe && probe_write && !commit[5].line_hit && !commit[5].overflow_add)
-                             || (node_frees && !commit[5].operation.overflow_hit) || reinsert_fits;
-    result_link_write      = (op_probe && probe_write && !commit[5].line_hit && !commit[5].overflow_add)
-                             || (node_frees && !commit[5].operation.overflow_hit && !commit[5].predecessor_is_bucket
-                                 && !commit[5].found_last)
-                             || reinsert_fits;
+    result_overflow_remove = listed_frees || reinsert_fits;
+    result_overflow_mark   = chained_frees;
+    result_bucket_write    = c5_insert || chained_frees || reinsert_fits;
+    result_link_write      = c5_insert || (chained_frees && c5_link_unlinks) || reinsert_fits;
   end
+
+`ifndef SYNTHESIS
+  // the flags decoded at C4 against the outcome at C5
+  logic op_unlink;
+  logic node_frees;
+
+  assign op_unlink  = commit_valid[5] && commit[5].operation.kind == OP_ACK && commit[5].operation.unlink;
+  assign node_frees = (op_ack && ack_live && ack_empty && (commit[5].operation.overflow_hit || commit[5].found))
+                      || (op_unlink && !node_current_bad && !node_current_writes && !node_current.stalled
+                          && !node_current.resend && (commit[5].operation.overflow_hit || commit[5].found));
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (node_frees == (chained_frees || listed_frees));
+      assert (result_overflow_remove == ((node_frees && commit[5].operation.overflow_hit) || reinsert_fits));
+      assert (result_bucket_write == ((op_probe && probe_write && !commit[5].line_hit && !commit[5].overflow_add)
+                                      || (node_frees && !commit[5].operation.overflow_hit) || reinsert_fits));
+      assert (result_link_write == ((op_probe && probe_write && !commit[5].line_hit && !commit[5].overflow_add)
+                                    || (node_frees && !commit[5].operation.overflow_hit
+                                        && !commit[5].predecessor_is_bucket && !commit[5].found_last)
+                                    || reinsert_fits));
+    end
+  end
+`endif
 
   // ---------------------------------------------------------------------------
   // Release engine. An acknowledgment that finds its node stalled hands the node word
