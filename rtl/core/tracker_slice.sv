@@ -1173,12 +1173,16 @@ module tracker_slice
   end
 
   // Places taken or reserved only grow by the write taken in a cycle, so the sum of
-  // the previous cycle and that write decide. The flags of the pressure on the request
-  // port are registered with that write already in them.
+  // the previous cycle and that write decide. The compares are registered apart from
+  // the write taken and combined after the registers, which keeps the take off their
+  // carry chains.
   logic overflow_full;
   logic overflow_last_place;
   logic take_write;
   logic stall_space_next;
+  logic overflow_full_now;
+  logic overflow_full_on_write;
+  logic stall_short;
 
   assign take_write          = take_request && req_kind == KIND_WRITE;
   assign overflow_full       = 6'(overflow_count) + 6'(overflow_reserved) + 6'(write_taken) >= 6'(OVERFLOW_LINES);
@@ -1186,15 +1190,20 @@ module tracker_slice
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      overflow_pressure <= 1'b1;
-      take_pressure     <= 1'b1;
-      write_taken       <= 1'b0;
+      overflow_full_now      <= 1'b1;
+      overflow_full_on_write <= 1'b1;
+      stall_short            <= 1'b1;
+      write_taken            <= 1'b0;
     end else begin
-      overflow_pressure <= overflow_full || (overflow_last_place && take_write);
-      take_pressure     <= overflow_full || (overflow_last_place && take_write) || !stall_space_next;
-      write_taken       <= take_write;
+      overflow_full_now      <= overflow_full;
+      overflow_full_on_write <= overflow_full || overflow_last_place;
+      stall_short            <= !stall_space_next;
+      write_taken            <= take_write;
     end
   end
+
+  assign overflow_pressure = write_taken ? overflow_full_on_write : overflow_full_now;
+  assign take_pressure     = overflow_pressure || stall_short;
 
   // Report the list as full while it takes no request, with the places that writes in flight hold
   assign overflow_list_full = overflow_pressure;
@@ -2571,10 +2580,20 @@ module tracker_slice
   assign entry_short = entry_supply < 5'(writes_pending) + 5'(write_taken) + 5'd2;
   assign entry_last  = entry_supply == 5'(writes_pending) + 5'(write_taken) + 5'd2;
 
+  logic entry_short_now;
+  logic entry_short_on_write;
+
   always_ff @(posedge clk) begin
-    if (reset) entry_pressure <= 1'b1;
-    else       entry_pressure <= entry_short || (entry_last && take_write);
+    if (reset) begin
+      entry_short_now      <= 1'b1;
+      entry_short_on_write <= 1'b1;
+    end else begin
+      entry_short_now      <= entry_short;
+      entry_short_on_write <= entry_short || entry_last;
+    end
   end
+
+  assign entry_pressure = write_taken ? entry_short_on_write : entry_short_now;
 
   always_ff @(posedge clk) begin
     if (reset) begin
