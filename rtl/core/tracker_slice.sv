@@ -1158,6 +1158,7 @@ module tracker_slice
   logic [4:0] overflow_reserved;
   logic       write_taken;
   logic       overflow_wait_counted;
+  logic       overflow_waited;
   logic       overflow_wait_event;
   logic       overflow_release_c1;
   logic       overflow_release_c6;
@@ -2025,16 +2026,18 @@ module tracker_slice
       unlink_pending <= 1'b0;
     end else begin
       unique case (engine_state)
+        // The idle engine follows C5 in every cycle, so that the start drives only the
+        // state. Nothing reads the copy until the engine is active.
         ENGINE_IDLE: begin
+          engine_record                 <= commit[5];
+          engine_record.operation.kind  <= OP_RELEASE;
+          engine_record.operation.known <= 1'b1;
+          engine_node                   <= result_node_word;
+          engine_live_zero              <= ack_balance[12:0] == '0;
+          engine_snapshot               <= stall_pushed + 5'(store_stall);
           if (engine_start) begin
-            engine_active                <= 1'b1;
-            engine_record                <= commit[5];
-            engine_record.operation.kind <= OP_RELEASE;
-            engine_record.operation.known <= 1'b1;
-            engine_node                  <= result_node_word;
-            engine_live_zero             <= ack_balance[12:0] == '0;
-            engine_snapshot              <= stall_pushed + 5'(store_stall);
-            engine_state                 <= ENGINE_DRAIN;
+            engine_active <= 1'b1;
+            engine_state  <= ENGINE_DRAIN;
           end
         end
         ENGINE_DRAIN: if (engine_drained) engine_state <= ENGINE_LOAD;
@@ -3027,18 +3030,20 @@ module tracker_slice
     end
   end
 
+  // A request held back by the overflow list is counted once until the next take, one
+  // cycle late, so that the take drives no set or reset of these flags.
   always_ff @(posedge clk) begin
     if (reset) begin
       entries_in_use        <= '0;
+      overflow_waited       <= 1'b0;
       overflow_wait_counted <= 1'b0;
       overflow_wait_event   <= 1'b0;
     end else begin
-      entries_in_use      <= entries_in_use + 13'(insert_event) - 13'(free_event);
-      overflow_wait_event <= !take_request && req_valid && overflow_pressure && !overflow_wait_counted;
-      if (take_request)
-        overflow_wait_counted <= 1'b0;
-      else if (req_valid && overflow_pressure && !overflow_wait_counted)
-        overflow_wait_counted <= 1'b1;
+      entries_in_use        <= entries_in_use + 13'(insert_event) - 13'(free_event);
+      overflow_waited       <= req_valid && overflow_pressure && !take_request;
+      overflow_wait_event   <= overflow_waited && !overflow_wait_counted;
+      if (request_taken)        overflow_wait_counted <= 1'b0;
+      else if (overflow_waited) overflow_wait_counted <= 1'b1;
     end
   end
 
