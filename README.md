@@ -204,13 +204,16 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    cycle (897 ns in the latency sum, row 65).
 8. `make tb-latency` fails one case of eleven on b5701e3, `reads_both_ports`,
    on its rate (item 9); its worst read took 520.8 ns. Every case runs one
-   seed. On the RTL of 6f0e15c one read of `bucket_neighbour` took 1,002.0 ns
-   after two WRITEs on its fabric link; the slice change that lets a read
-   pass an acknowledgment of another line came after that run, and the cause
-   of that read was not traced, so the 895.2 ns of b5701e3 has little margin.
-   The figures of the latency sum for a bucket of two or more line nodes, for
-   an acknowledgment walk and for a key-fold match (item 25) are derived, not
-   measured.
+   seed. On 706b4e2 and 36faf3e it fails two cases of twelve with the same
+   figures: `reads_both_ports` on its rate (2.602 and 2.596 M) and
+   `response_converge`, whose 2.697 M READ_RESP on link 0 misses the 2.7 M
+   floor by 0.1 %. The cause of the latter was not traced. On the RTL of
+   6f0e15c one read of `bucket_neighbour` took 1,002.0 ns after two WRITEs on
+   its fabric link; the slice change that lets a read pass an acknowledgment
+   of another line came after that run, and the cause of that read was not
+   traced, so the 895.2 ns of b5701e3 has little margin. The figures of the
+   latency sum for a bucket of two or more line nodes, for an acknowledgment
+   walk and for a key-fold match (item 25) are derived, not measured.
 9. Two requester links that both read both ports at their full rate carry
    2.596 and 2.589 M read responses a second each against 2.7 M
    (`reads_both_ports`, RTL of 6f0e15c). 52.7 % of the case's lines map to
@@ -314,14 +317,16 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     overflow place, so with 11 or more overflow lines even reads stop until
     the list drains. A reinsertion that has waited 32 cycles takes the next
     issue slot (100 cycles from the acknowledgment at most).
-25. The tracker slice with the issue rules misses its out-of-context target
-    of 120 MHz on seeds 1 and 3 (116.8 and 119.2 MHz) and meets it on seed 2
-    (126.0 MHz), on the RTL of 595cde0 (`runs/tracker/record.md`). A read
-    waits for the walk of an acknowledgment of its bucket (930 ns in the
-    latency sum at one node, over the 900 ns target, row 66), and lines are
-    compared at issue by a 10-bit fold of the key, so with a probability of
-    1/1,024 for each other line in flight a read can wait for a line with the
-    same fold, up to about 1,200 ns, over the 1 us limit (row 68). Both
+25. The tracker slice meets its out-of-context target of 120 MHz on seeds 1 to
+    5, at 126.3 to 137.1 MHz on the RTL of 36faf3e (`runs/tracker/record.md`),
+    but the seeds of one netlist spread over up to 21 MHz, so the margin of
+    6.3 MHz is thin. The issue choice at the request port, the acknowledgment
+    check, the hazard compares and the walk's checks remain the deepest logic.
+    A read waits for the walk of an acknowledgment of its bucket (930 ns in
+    the latency sum at one node, over the 900 ns target, row 66), and lines
+    are compared at issue by a 10-bit fold of the key, so with a probability
+    of 1/1,024 for each other line in flight a read can wait for a line with
+    the same fold, up to about 1,200 ns, over the 1 us limit (row 68). Both
     figures are derived, not measured.
 26. With six other pools changing all the time, the credit turn sends an ACK
     only every 5.1 us, and a host sending short frames at full rate would

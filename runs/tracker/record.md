@@ -3,8 +3,8 @@
 The tracker slice is timed alone with `make ooc-tracker`: yosys (`read_slang -D SYNTHESIS`,
 `synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1 (`--85k --package CABGA756 --speed 8
 --out-of-context --placer static --freq 120`) on seeds 1 to 5 side by side. The target is
-120 MHz, a third above the 90 MHz core clock. The release engine version met it on all
-five seeds, and the current slice meets it on seeds 1 to 4, the only ones run.
+120 MHz, a third above the 90 MHz core clock. The current slice (commit 36faf3e) meets it
+on all five seeds, at 126.3 to 137.1 MHz.
 
 | Version | LUT4 | CCU2C | DP16KD | Fmax (MHz) | Worst path |
 |---|---|---|---|---|---|
@@ -15,12 +15,14 @@ five seeds, and the current slice meets it on seeds 1 to 4, the only ones run.
 | Release engine, first version | 8,584 | 300 | 59 | 125.0, 119.6, 124.7, 126.4, 122.4 (seeds 1 to 5) | release decision at C5 into the node free flag |
 | Release engine | 8,625 | 300 | 59 | 126.9, 122.5, 129.1, 122.8, 138.6 (seeds 1 to 5) | acknowledgment distance into the bucket write flag |
 | Supersede and done entry ports, entry quarantine, pool recovery, write hold, reinsertion patience | 8,742 | 350 | 59 | 135.8, 134.4, 132.9, 130.4 (seeds 1 to 4) | read forward queue fill into the write queue reservation, acknowledgment check |
+| Issue rules, overflow list of 8 lines (706b4e2) | 8,850 | 408 | 62 | 118.9, 115.6, 118.2, 121.5, 115.7 (seeds 1 to 5) | take through the request port's pressure sums, side queue entry through the hazard compares |
+| Request port, issue check and commit choice cut (36faf3e) | 8,749 | 430 | 62 | 134.8, 129.6, 126.3, 137.1, 135.0 (seeds 1 to 5) | hazard compares into the refusal and conflict flags |
 
-The current netlist places as 10,324 TRELLIS_COMB (with 106 LUT RAM blocks), 6,965
-TRELLIS_FF and 59 DP16KD. The yosys statistics give the block RAM count, and `ooc-tracker`
-fails unless it is 59.
+The current netlist places as 10,563 TRELLIS_COMB (with 106 LUT RAM blocks), 7,531
+TRELLIS_FF and 62 DP16KD. The yosys statistics give the block RAM count, and `ooc-tracker`
+fails unless it is 62.
 
-Worst paths of the first run, of commit 4010460 and of the current slice (seed 3):
+Worst paths of the first run, of commit 4010460 and of the supersede version (seed 3):
 
 ```
 Info:   clk-to-q  0.40  0.40 Source c5_stall_data_TRELLIS_FF_Q_26.Q
@@ -256,6 +258,100 @@ Seeds 4 and 5 were not run, and nextpnr ran one seed at a time. Commit 7a404df
 adds the mark of the retry's slot to the 119.5 MHz netlist and was not placed
 alone, and commit 948bfb4 was placed on seed 1 only.
 
+## Request port, issue check and commit choice
+
+On 706b4e2, with the overflow list cut to 8 lines, the slice reached 118.9, 115.6, 118.2,
+121.5 and 115.7 MHz on seeds 1 to 5. Three kinds of path led. The fold of a side queue
+entry's line ran through the compares with every operation in flight into its conflict
+flag (seeds 1, 3 and 4), the take at the request port ran through the overflow and stall
+pressure sums into the pressure flags (seed 2), and the held request ran through the issue
+decision into the reset of the walk timer (seed 5). Each had eight LUT levels and 6.4 to
+6.8 ns of routing.
+
+```
+Info:   clk-to-q  0.40  0.40 Source side_request[1]_TRELLIS_FF_Q_20.Q
+Info:      setup  0.00  8.41 Source side_conflict_TRELLIS_FF_Q.DI
+Info: 1.84 ns logic, 6.58 ns routing
+ERROR: Max frequency for clock 'clk': 118.89 MHz (FAIL at 120.00 MHz)
+
+Info:   clk-to-q  0.40  0.40 Source other_writer_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.65 Source take_pressure_TRELLIS_FF_Q.DI
+Info: 1.84 ns logic, 6.81 ns routing
+ERROR: Max frequency for clock 'clk': 115.65 MHz (FAIL at 120.00 MHz)
+```
+
+No cut adds a cycle to any operation, so the latency sum of the specification does not
+change. `make tracker-dev-test` prints the same counts, latencies and rates after each slice
+commit as on 706b4e2, and the other slice tests print the same lines on 36faf3e. Each cut registers a value one stage before its use, where it is
+already known, or moves an AND or a choice behind a register where that gives the same
+function:
+
+* Every operation carries the fold of its line and a flag that its line is known in its
+  registers. They are set at issue, at the end of the walk for an acknowledgment, and in
+  the side queue, so no compare folds a 40-bit line.
+* The bucket, fold, kind and writer flag of the operation at I1 are registered at its
+  choice in I0. The rule of each in-flight compare is split into a bucket match that
+  blocks any line and a bucket and fold match that blocks the same line, each gated by
+  flags from registers. The side queue order of a new request is a refusal flag of its
+  own, and the release engine's busy flag is a register.
+* The probes that could still stall are counted in a register, each event a cycle late,
+  instead of summed over the stages. The side queue room is chosen by the take between two
+  compares. The overflow, stall and entry pressure compares are registered without the
+  write taken, which chooses between them after the registers.
+* The result registers follow their walk while empty, and the commit stage's flags are
+  decoded at the end of the walk, so the take at C0 drives only valid flags. The copy of
+  the side queue pick is loaded in every cycle.
+* At C4 the slice decodes which table writes an acknowledgment, unlink or insert would make
+  at C5, so only the node's liveness and emptiness are left for C5. The idle release engine
+  follows C5 in every cycle, so its start no longer drives the enables of 292 flip-flops.
+  The count of requests held back by the overflow list moves one cycle later.
+* The SECDED correction flags an uncorrectable word by a compare of the syndrome with the
+  last data position instead of an OR of every flip.
+
+Simulation assertions compare each registered or split value with the expression that it
+replaces, in every cycle of every slice test. Each was seen to fail on a wrong version: the
+probe count on a first version that took off one probe when a read miss and a probe leaving
+C6 met in one cycle, the others on planted changes. The new SECDED flag gives the same
+outputs as the old one for every syndrome and parity at the six widths in use.
+
+| Netlist | LUT4 | CCU2C | TRELLIS_FF | Seeds 1 to 5 (MHz) | Worst path of the slowest seed |
+|---|---|---|---|---|---|
+| 706b4e2 | 8,850 | 408 | 7,291 | 118.9, 115.6, 118.2, 121.5, 115.7 | take through the pressure sums |
+| 5f0c16b, folds in registers | 8,877 | 408 | 7,479 | 120.2, 114.1, 123.7 (seeds 1 to 3) | write room through the commit choice into the node pop |
+| 792e48c, issue check, probe count, commit flags, side queue pick | 8,609 | 428 | 7,526 | 131.4, 123.3, 110.5, 124.4, 131.6 | entry pressure through the request port's ready into its own compare |
+| 3c7d94e, table write flags at C4 | 8,705 | 427 | 7,528 | 127.8, 109.6, 122.9, 122.8, 121.6 | the same |
+| 5dd51a7, pressure compares registered apart | 8,747 | 430 | 7,530 | 131.7, 125.4, 124.4, 117.3, 122.9 | acknowledgment liveness through the engine start into its copy's enables |
+| 36faf3e, idle engine follows C5 | 8,749 | 430 | 7,531 | 134.8, 129.6, 126.3, 137.1, 135.0 | a walk's fold through the hazard compares into the reinsertion's refusal flag |
+
+Note that one seed says little about a step. Seeds of one netlist spread over up to 21 MHz,
+and a netlist that differed from 792e48c only by a signal left for an assertion and the form
+of one choice gave 132.4, 120.6, 124.6, 131.2 and 124.5 MHz. The last netlist has no hold
+violation on any seed. Its slowest seed:
+
+```
+Info:   clk-to-q  0.40  0.40 Source walk_operation_TRELLIS_FF_Q_261.Q
+Info:      setup  0.00  7.92 Source reinsert_refused_TRELLIS_FF_Q.DI
+Info: 1.65 ns logic, 6.26 ns routing
+Info: Max frequency for clock 'clk': 126.28 MHz (PASS at 120.00 MHz)
+```
+
+`make tb` passes 4 of 4 cases on 36faf3e. `make tb-latency` ends with `tb: 10 passed, 2
+failed` on 36faf3e and prints the same summary lines in every case as on 706b4e2, so the
+cuts change nothing at the pins. `reads_both_ports` fails on its rate as before (2.602 and
+2.596 M READ_RESP against 2.7 M), and `response_converge` misses its floor by 0.1 % on both
+commits:
+
+```
+[2524993262] FAIL: READ_RESP on requester link 0 at 2.697 M a second (1199 in 444.6 us), at least 2.70 M
+```
+
+The worst read or flush that hits no outstanding write is 858.8 ns, in `bucket_neighbour`,
+and every case stays under 900 ns.
+
+The issue choice at the request port and the acknowledgment check remain the deepest logic
+in the netlist of 36faf3e, at eight LUT levels, and the hazard compares and the walk's key
+and syndrome checks follow at seven.
+
 ## Static placer
 
 With 4,096-word tables built from 2K×9 blocks two deep, the static placer did not converge
@@ -276,6 +372,10 @@ node and bucket numbers, and the slot multiplexers.
 
 ## Not checked
 
-The slice was timed alone, with its ports unconstrained. Hold was not reported by nextpnr
-for this run. The paths from and to the request port's ready and the forward port go through
-the neighbouring units in the full design and are timed only there.
+The slice was timed alone, with its ports unconstrained. nextpnr reports no hold violation
+on any seed of 36faf3e. The paths from and to the request port's ready and the forward port
+go through the neighbouring units in the full design and are timed only there. The full
+design was not placed and routed with the cuts of 36faf3e, so their effect on `core_clk`,
+estimated at 64 to 71 MHz after placement, is not known. Seeds 4 and 5 of 5f0c16b were not
+run. The slice's unit tests, `make tb` and `make tb-latency` ran on 36faf3e, and no other
+top-level target did.
