@@ -716,9 +716,9 @@ applies to the worst read of every run, never to a percentile.
 The two measurement points are this specification's reading of "within 1 µs of
 arriving". The bridge stores a whole frame before it forwards it, so it is
 timed as RFC 1242 (section 3.8, Latency) times a store-and-forward device, from
-the last bit in to the first bit out. The worst case below is 886 ns. Measured
-to the last symbol out it would be 953 ns, and measured from the first symbol
-in to the last symbol out 1,019 ns, which misses the limit.
+the last bit in to the first bit out. The worst case below is 897 ns. Measured
+to the last symbol out it would be 964 ns, and measured from the first symbol
+in to the last symbol out 1,030 ns, which misses the limit.
 
 A read hits an outstanding write when, at the moment the slice takes it, a
 write of its line is live, its line has stalled requests, or its line is on the
@@ -822,8 +822,9 @@ The core reads a lane entry through a LUT RAM read and its register, two cycles
 after it sees the synchronized count. Each lane has its own request decoder,
 which takes one header a cycle, so a read waits only for headers of its own
 lane, and those ended on the wire at least 67 ns before it. Every header then
-passes the decoder, the window check and the port router in three registered
-stages, one header a cycle in lane order. The decoder sends the frontier its
+passes the decoder, the window check and the port router in four registered
+stages, one header a cycle in lane order. The router's input queue is the
+fourth, because the classifiers lie across the die from the router. The decoder sends the frontier its
 window query, and the answer comes back two cycles later at the router's input,
 so a read and a write take the same stages. A read behind a write therefore
 waits neither for the write's payload nor for its window check.
@@ -1003,8 +1004,8 @@ The latency sum
        step, the lane write takes 2) and 4 ``core_clk`` cycles (the old
        read-out took 6 to the third header word, the lane read takes 2)
    * - Request decoder, window check and port router
-     - 44
-     - three registered stages, and one cycle for a request of the other link
+     - 55
+     - four registered stages, and one cycle for a request of the other link
        that the router takes first
    * - Slice, take to forward, k at most 1
      - 56
@@ -1015,7 +1016,7 @@ The latency sum
        cycles, plus the register after the LUT RAM read and one ``tx_clk``
        cycle of synchronizer phase
    * - **Path alone**
-     - **403**
+     - **414**
      -
    * - Long frame picked just before the read
      - 333
@@ -1027,7 +1028,7 @@ The latency sum
      - 133
      - the router's pacer
    * - **Sum**
-     - **886**
+     - **897**
      -
 
 No control column follows the two reads, because only 8 frame columns have
@@ -1045,44 +1046,44 @@ while the read waits for fabric credit.
    * - Case
      - Worst case
    * - Nothing ahead
-     - 420 ns, the path and an idle or control column in progress
+     - 431 ns, the path and an idle or control column in progress
    * - A long frame picked just before the read
-     - 753 ns
+     - 764 ns
    * - Both requester links reading the port, a long frame just picked
-     - 886 ns
+     - 897 ns
    * - A WRITE of the read's own link and port ending 67 ns before it
        (design review row 18)
-     - 886 ns. The write is published 3 cycles before the read, and its
+     - 897 ns. The write is published 3 cycles before the read, and its
        window check runs in the pipeline ahead of the read's.
    * - Writes forwarded by the slice just ahead of the read (row 25)
-     - 886 ns. They use the write crossing, so only the frame already picked
+     - 897 ns. They use the write crossing, so only the frame already picked
        is ahead.
    * - An older write to another line of the read's bucket in the slice
        (row 22)
-     - 886 ns. A read waits only for operations of its own line.
+     - 897 ns. A read waits only for operations of its own line.
    * - A write that waits for the non-read context while an acknowledgment
        walks a full bucket
-     - 886 ns. The write waits in the side queue.
+     - 897 ns. The write waits in the side queue.
    * - A polling burst of released reads, or the examination of a long list
        (row 5)
-     - 886 ns. Released reads wait below new reads, and requests of the
+     - 897 ns. Released reads wait below new reads, and requests of the
        examined line wait in the side queue.
    * - A burst of the other link's reads after its port queue was blocked
-     - 886 ns. The pacer lets two of them through at once.
+     - 897 ns. The pacer lets two of them through at once.
    * - Responses of both fabric links converging on the read's link (row 7)
-     - 886 ns. Nothing on the read path is shared with them.
+     - 897 ns. Nothing on the read path is shared with them.
    * - The read's bucket holds k line nodes
-     - 886 + 22.2 (k - 1) ns for k of 2 or more: 908 ns at k = 2, 997 ns at
-       k = 6, 1,042 ns at k = 8
+     - 897 + 22.2 (k - 1) ns for k of 2 or more: 919 ns at k = 2, 1,008 ns
+       at k = 6, 1,052 ns at k = 8
    * - The reads ahead walk buckets of k line nodes
      - 22 ns more for each such read at k = 3, 44 ns at k = 4, 133 ns at
        k = 8, because one context then serves reads more slowly than the link
    * - A SECDED correction in the read's own walk
      - 22 ns more for each corrected word
    * - A write of the side queue takes the issue cycle that the read wanted
-     - 897 ns. The read loses that one cycle.
+     - 908 ns. The read loses that one cycle.
    * - An acknowledgment of the read's bucket is in its walk context
-     - 930 ns when the bucket holds one node, and 2w + 2 cycles more in
+     - 941 ns when the bucket holds one node, and 2w + 2 cycles more in
        general
    * - Another line of the read's bucket with the same 10-bit fold is in
        flight
