@@ -1121,7 +1121,8 @@ module tb_top;
         measure.response_pair_floor = RESPONSE_RATE;
         measure.response_floor = '{RESPONSE_RATE / 2.0, RESPONSE_RATE / 2.0};
       end
-      "reads_both_ports", "reads_both_ports_even": measure.response_floor = '{RESPONSE_RATE, RESPONSE_RATE};
+      "reads_both_ports", "reads_both_ports_even", "reads_own_port":
+        measure.response_floor = '{RESPONSE_RATE, RESPONSE_RATE};
       "response_converge": begin
         pull_spacing_ns[1] = 1000.0;
         measure.response_floor[0] = RESPONSE_RATE;

@@ -63,10 +63,16 @@ HostModel::Op HostModel::next_op(Requester& requester) {
     if (!lines_.bucket.empty() && random.chance(0.5)) op.line = pick(lines_.bucket, random);
     else if (!lines_.hot.empty() && random.chance(scenario_.hot_fraction)) op.line = pick(lines_.hot, random);
     else if (!own.empty() && random.chance(0.5)) op.line = pick(own, random);
-    else if (scenario_.even_ports) op.line = lines_.cold[2 * size_t(random.below(lines_.cold.size() / 2)) + (requester.read_tag & 1)];
-    else op.line = pick(lines_.cold, random);
+    else op.line = pick_cold(requester);
   }
   return op;
+}
+
+// Cold lines alternate between the ports when a case fixes the port of each read.
+uint64_t HostModel::pick_cold(Requester& requester) const {
+  if (!scenario_.link_ports && !scenario_.even_ports) return pick(lines_.cold, requester.random);
+  size_t pair = 2 * size_t(requester.random.below(lines_.cold.size() / 2));
+  return lines_.cold[pair + (scenario_.link_ports ? link_ : requester.read_tag & 1)];
 }
 
 bool HostModel::try_requester(Requester& requester, Message* message) {
@@ -99,7 +105,7 @@ bool HostModel::try_requester(Requester& requester, Message* message) {
   if (op.type != MSG_WRITE) {
     // a read must not meet an unfenced write in the no_collide scenario
     if (scenario_.no_collide && !line_clean(op.line)) {
-      op.line = pick(lines_.cold, requester.random);
+      op.line = pick_cold(requester);
       port = port_of(op.line);
     }
     if (available(port) == 0 || available(POOL_PORT0_READS + port) == 0 || available(POOL_RESPONSES) == 0)

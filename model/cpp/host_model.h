@@ -63,6 +63,7 @@ class HostModel {
   bool try_drain(Message* message);
   Op next_op(Requester& requester);
   uint64_t pick(const std::vector<uint64_t>& lines, Random& random) const;
+  uint64_t pick_cold(Requester& requester) const;
   bool line_clean(uint64_t line) const;
   void settle();
   void release_buffer(long long now);

@@ -10,7 +10,8 @@ std::vector<std::string> scenario_names() {
           "overflow",      "window",    "resend",          "resend_late",      "resend_race",
           "resend_supersede", "lost_link", "reset",        "latency",          "read_rate",
           "response_converge", "nothing_ahead", "read_behind_write", "bucket_neighbour", "write_credit_held",
-          "payload_slots_held", "reads_both_ports", "reads_both_ports_even", "polling_burst", "flush_rate"};
+          "payload_slots_held", "reads_both_ports", "reads_both_ports_even", "reads_own_port", "polling_burst",
+          "flush_rate"};
 }
 
 bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
@@ -129,7 +130,7 @@ bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
   } else if (name == "latency" || name == "read_rate" || name == "response_converge" || name == "nothing_ahead" ||
              name == "read_behind_write" || name == "bucket_neighbour" || name == "write_credit_held" ||
              name == "payload_slots_held" || name == "reads_both_ports" || name == "reads_both_ports_even" ||
-             name == "polling_burst" || name == "flush_rate") {
+             name == "reads_own_port" || name == "polling_burst" || name == "flush_rate") {
     // Hosts send without gaps unless a case says otherwise, so credits alone pace them. Writes go
     // to hot lines that no read picks (hot fraction 0), and reads and flushes to cold lines that are
     // never written, so no read hits an outstanding write. The fabric grants each fabric link 24
@@ -162,6 +163,10 @@ bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
     } else if (name == "reads_both_ports_even") {
       s.requests_per_link = 2500;
       s.even_ports = true;
+    } else if (name == "reads_own_port") {
+      // Each fabric link then carries the responses of one requester link only.
+      s.requests_per_link = 2500;
+      s.link_ports = true;
     } else if (name == "response_converge") {
       // The testbench paces link 1 to one request a microsecond, so link 0 alone runs at full rate.
       s.requests_per_link = 1500;
@@ -279,7 +284,7 @@ LineSets make_lines(const Scenario& scenario) {
   for (unsigned link = 0; link < 2; ++link)
     for (unsigned i = 0; i < scenario.own_lines; ++i) lines.own[link].push_back(on_port(scenario.own_port[link]));
   for (unsigned i = 0; i < scenario.cold_lines; ++i)
-    lines.cold.push_back(on_port(scenario.even_ports ? int(i & 1) : scenario.cold_port));
+    lines.cold.push_back(on_port(scenario.even_ports || scenario.link_ports ? int(i & 1) : scenario.cold_port));
   unsigned bucket = unsigned(random.below(kBuckets));
   while (lines.bucket.size() < scenario.bucket_lines) {
     uint64_t line = line_in_bucket(bucket, 0, random.next());

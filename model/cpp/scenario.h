@@ -36,6 +36,7 @@ struct Scenario {
   int own_port[2] = {-1, -1};      // port of each link's own lines, -1 for either
   bool one_bucket = false;         // hot and cold lines share one bucket of port 0
   bool even_ports = false;         // cold lines alternate between the ports, and so do each requester's reads
+  bool link_ports = false;         // cold lines alternate between the ports, and link n reads only those of port n
   unsigned active_links = 2;       // requester links that send requests (link 0 first)
 
   // special cases
