@@ -226,6 +226,28 @@ module link_tx_sender #(
     end
   end
 
+  // Report pool 0 or 1 right after the rate pools once half of it waits unreported. A host that
+  // reads one port at the full rate spends the 8 credits of its port in 3 us, which is less than
+  // the turn can take to come round.
+  logic [1:0][11:0] unreported;
+  logic [1:0]       port_urgent, dirty_urgent;
+  logic             urgent_dirty;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      unreported[p]   = grant_total[p % GRANT_POOLS] - sent_total[p % GRANT_POOLS];
+      dirty_urgent[p] = dirty[p % GRANT_POOLS] && port_urgent[p];
+    end
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) port_urgent <= '0;
+    else
+      for (int p = 0; p < 2; p++)
+        port_urgent[p] <= GRANT_POOLS > 7 && !unreported[p][11] && unreported[p] >= 12'd4;
+  end
+
+  assign urgent_dirty   = dirty_urgent != '0;
   assign dirty_other    = dirty & ~dirty_rate & ~dirty_response;
   assign dirty_above    = dirty_other & above_last;
   assign rate_dirty     = dirty_rate != '0;
@@ -233,8 +255,9 @@ module link_tx_sender #(
   assign rate_pick      = POOL_BITS'((dirty_rate[4 % GRANT_POOLS] && (!dirty_rate[3 % GRANT_POOLS] || !last_rate_pool)) ?
                                      4 : 3);
   assign credit_any     = dirty != '0;
-  assign credit_wrap    = !rate_dirty && !response_first && dirty_above == '0;
+  assign credit_wrap    = !rate_dirty && !urgent_dirty && !response_first && dirty_above == '0;
   assign credit_pick    = rate_dirty ? rate_pick :
+                          urgent_dirty ? POOL_BITS'(dirty_urgent[0] ? 0 : 1 % GRANT_POOLS) :
                           response_first ? POOL_BITS'(7 % GRANT_POOLS) :
                           (dirty_above != '0 ? lowest_above : lowest_dirty);
 
@@ -260,7 +283,7 @@ module link_tx_sender #(
       credit_wrap_q  <= 1'b0;
     end else begin
       credit_pick_q  <= credit_pick;
-      credit_rate_q  <= rate_dirty || response_first;
+      credit_rate_q  <= rate_dirty || urgent_dirty || response_first;
       credit_wrap_q  <= credit_wrap;
       credit_pool_q  <= credit_pick_q;
       credit_total_q <= grant_total[credit_pick_q];
@@ -281,7 +304,12 @@ module link_tx_sender #(
 
   assign frame_can_send = frame_waiting && !frames_held;
   assign read_can_send  = read_frame_waiting && new_ready && !replay_ready && !frames_held;
-  assign ack_turn       = !credit_pending || (credit_wrap_q && !credit_rate_q && ack_cooldown == '0);
+
+  // Keep the ACK out of the frame hold after a credit word. The cooldown hides the waiting pool for
+  // those cycles, and an ACK taken then filled the second column of every gap while reads kept an
+  // ACK wanted, so pools 0 and 7 waited for a gap without one.
+  assign ack_turn       = (!credit_pending && credit_hold == '0) ||
+                          (credit_pending && credit_wrap_q && !credit_rate_q && ack_cooldown == '0);
 
   link_tx_control_limit control_limit (
     .clk(clk), .reset(reset),
