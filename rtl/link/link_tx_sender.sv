@@ -307,8 +307,20 @@ module link_tx_sender #(
 
   // Keep the ACK out of the frame hold after a credit word. The cooldown hides the waiting pool for
   // those cycles, and an ACK taken then filled the second column of every gap while reads kept an
-  // ACK wanted, so pools 0 and 7 waited for a gap without one.
-  assign ack_turn       = (!credit_pending && credit_hold == '0) ||
+  // ACK wanted, so pools 0 and 7 waited for a gap without one. An ACK that has waited 512 cycles
+  // (3.4 us) on a requester link goes ahead of the turn, because reads that keep pools 0 and 7
+  // changing could otherwise hold it for 9 us, most of the host's replay window.
+  logic [9:0] ack_wait;
+  logic       ack_due;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)                         ack_wait <= '0;
+    else if (!ack_wanted || pick_ack_q) ack_wait <= '0;
+    else if (!ack_wait[9])             ack_wait <= ack_wait + 1'b1;
+  end
+
+  assign ack_due        = GRANT_POOLS > 7 && ack_wait[9];
+  assign ack_turn       = ack_due || (!credit_pending && credit_hold == '0) ||
                           (credit_pending && credit_wrap_q && !credit_rate_q && ack_cooldown == '0);
 
   link_tx_control_limit control_limit (
