@@ -790,8 +790,11 @@ since its last control column, and at most two in a row, alignment included. A
 fabric link does the same, except that while a new read or flush can be sent it
 sends a control column only after 16 frame columns since the last one, and one
 at a time. A changed total of pool 3 or 4 is sent ahead of every other control
-word except a NAK, SYNC or a due alignment column. The ACK and the other pools
-then take turns.
+word except a NAK, SYNC or a due alignment column. On a requester link a
+changed total of pool 0 or 1 that reports 4 or more new credits comes next. The
+ACK and the other pools then take turns, pool 7 in every other place, and on a
+requester link an ACK that has waited 3.4 us goes ahead of the turn, though not
+ahead of pool 7 in its place.
 
 Lanes
 =====

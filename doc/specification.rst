@@ -740,56 +740,61 @@ outstanding write is given below for each case. Every case stays under the
      - Rate (M a second)
      - Commit
    * - ``nothing_ahead``
-     - 397.7
+     - 407.1
      -
-     - b5701e3
+     - 389079c
    * - ``read_behind_write``
-     - 761.9
+     - 757.4
      -
-     - b5701e3
+     - 389079c
    * - ``bucket_neighbour``
-     - 895.2
+     - 864.4
      -
-     - b5701e3
+     - 389079c
    * - ``write_credit_held``
-     - 794.7
+     - 817.2
      -
-     - b5701e3
+     - 389079c
    * - ``payload_slots_held``
-     - 761.5
+     - 756.2
      -
-     - b5701e3
+     - 389079c
    * - ``read_rate``
      - 522.3
-     - 2.7 READ_RESP of both links together
-     - b5701e3
+     - 2.705 READ_RESP of both links together
+     - 389079c
    * - ``reads_both_ports``
-     - 520.8
-     - 2.590 and 2.604 READ_RESP a link against 2.7, which fails
-     - b5701e3
+     - 509.3
+     - 2.609 and 2.606 READ_RESP a link against 2.7, which fails
+     - 389079c
    * - ``reads_both_ports_even``
-     - 515.9
-     - 2.705 and 2.707 READ_RESP a link
-     - 5577715
+     - 515.7
+     - 2.728 and 2.728 READ_RESP a link
+     - 389079c
+   * - ``reads_own_port``
+     - 405.7
+     - 2.700 and 2.700 READ_RESP a link against 2.7, which fails by 0.004 %
+     - 389079c
    * - ``latency``
-     - 805.2
+     - 818.7
      -
-     - 6f0e15c
+     - 389079c
    * - ``response_converge``
-     - 465.3
-     - 2.713 READ_RESP on link 0
-     - 6f0e15c
+     - 465.0
+     - 2.728 READ_RESP on link 0
+     - 389079c
    * - ``polling_burst``
-     - 713.4
+     - 746.8
      -
-     - 6f0e15c
+     - 389079c
    * - ``flush_rate``
-     - 485.6
-     - 5.620 and 5.716 FLUSH_DONE against 5.52
-     - 6f0e15c
+     - 496.0
+     - 5.621 and 5.717 FLUSH_DONE against 5.52
+     - 389079c
 
 The miss of ``reads_both_ports`` comes from the uneven spread of its reads over
-the ports, which Responses derives.
+the ports, which Responses derives. ``reads_own_port`` runs on its floor, for the
+reason given under Each link reading its own port.
 
 The read path
 ~~~~~~~~~~~~~
@@ -1188,8 +1193,9 @@ its 3 M long frames, with its reads to one port or to both and the other link
 loaded the same way. The reads of one port come back on that port's fabric
 link, which also carries at most 3 M long frames a second. Two requester links
 that both read one port therefore share its 2.73 M responses a second (see
-Responses), and each link gets 2.7 M when the two links read different ports or
-both read both ports evenly. The link rate is the external figure, and this split is
+Responses), and each link gets 2.7 M when both read both ports evenly. When the
+two links read different ports, each gets one read a response slot and so runs
+on the 2.7 M floor (Each link reading its own port). The link rate is the external figure, and this split is
 the requirement as the design meets it.
 
 Pools 3 and 4 no longer count reads in flight through the bridge. They limit
@@ -1254,9 +1260,11 @@ granted credits of a pool are ever not received.
 Every credit word is taken to wait for a whole response, because at this rate
 the link carries responses about 90 % of the time and both transmit clocks
 follow one reference, so a poor phase can last. Two credits a loop give 2.76 M
-reads a second on one port with the testbench host. A host must answer a credit
-word of pool 3 or 4 within 89 ns for 2.7 M. With reads spread over both ports,
-each pool needs only half the rate.
+reads a second on one port with the testbench host. Measured in
+``reads_own_port``, the loop takes 741 ns, two response slots of the requester
+link, so two credits give one read a slot (Each link reading its own port). A
+host must answer a credit word of pool 3 or 4 within 89 ns for 2.7 M. With
+reads spread over both ports, each pool needs only half the rate.
 
 Flushes share pools 3+p and 7 with reads, so the grant interval lets a link
 send at most 3 M reads and flushes a second to each port, 6 M a second to both.
@@ -1376,26 +1384,36 @@ at most two control columns between frames, returns responses at the same
 
 At 2.73 M responses a second the two columns of each gap carry about 5.5 M
 control words a second. With reads alone, the first column carries the pool 3
-or 4 word that the next read needs. The second carries the ACK when one is
-wanted, and otherwise the next pool of the credit turn, in which pool 7 takes
-every other place and the ACK and the other changed pools share the rest. The
+or 4 word that the next read needs. The second carries pool 0 or 1 when at
+least 4 of its credits wait to be reported, and otherwise the next place of the
+credit turn, in which pool 7 takes every other place and the ACK and the other
+changed pools share the rest. An ACK that has waited 512 ``tx_clk`` cycles
+(3.4 us) goes ahead of the turn, though not ahead of pool 7 in its place. The
 credit choice is registered and names the next pool only four ``tx_clk`` cycles
 after a credit word, so the sender holds the next frame for those cycles while
 another pool has changed and the control column limit allows a second column.
-Without the hold, a gap that began with a credit word and wanted no ACK carried
-one control column, and pool 7 went out only every 1.9 us.
+No ACK is taken during that hold unless it is due. Without the hold, a gap that
+began with a credit word and wanted no ACK carried one control column, and pool
+7 went out only every 1.9 us. While the ACK could take the hold, it filled the
+second column of every gap in which the host had sent a read, and a host that
+read one port at the full rate ran out of pool 0 or 1 (Each link reading its
+own port, below).
 
 In ``response_converge`` on 31332d8 (link 0 reading both ports at full rate),
 every gap between responses carried two control columns. The ACK went out every
-733 ns, pool 7 every 1.08 us, and pools 0 and 1 every 2.2 and 4.2 us. A returned
-pool 7 credit waited 638 ns on average for its word. At that pace the host
-sends at most 21 short frames before an ACK reaches it (733 ns and its 683 ns
-round trip), within its replay window of 32. In the worst case,
-when six other pools change all the time, the ACK comes only at the wrap of the
-turn, every 14 gaps (5.1 us). A host that sends short frames at the full link
-rate meanwhile fills its replay window and waits for the ACK, and no case
-checks this. The 8 credits of pool p last 5.9 us at 1.35 M reads a second a
-port, well above the 4.2 us between its words in that run.
+733 ns, pool 7 every 1.08 us, and pools 0 and 1 every 2.2 and 4.2 us. A
+returned pool 7 credit waited 638 ns on average for its word. At that pace the
+host sends at most 21 short frames before an ACK reaches it (733 ns and its 683
+ns round trip), within its replay window of 32. Without the hold the ACK comes
+less often under reads. In ``reads_own_port`` it went out every 2.4 to 2.7 us
+on average, and the rule that lets an ACK that has waited 3.4 us go ahead of
+the turn kept it within 3.8 us (9.2 us without the rule, a build not
+committed). In the worst case, when six other pools change all the time, the
+ACK came only at the wrap of the turn, every 14 gaps (5.1 us), before that
+rule. A host that sends short frames at the full link rate fills its replay
+window within such a wait and waits for the ACK, and no case checks this. The 8
+credits of pool p last 5.9 us at 1.35 M reads a second a port, well above the
+4.2 us between its words in that run.
 
 On a fabric link a read that can be sent leaves one control column in 16 frame
 columns, at least one every 267 ns even when reads fill the link. The ACK and the credit words of the fabric's pools 0 and 1 then
@@ -1403,23 +1421,41 @@ go out in turn at least every 800 ns. The fabric sends at most 22 short frames
 before an ACK reaches it, within its replay window of 32, and the bridge's
 grants to it of 32 and 24 frames cover the same time.
 
-Each fabric link's response queue is split by requester link into two halves of
-256 words in its one block RAM, the half chosen at the commit from
-requester[5]. A half holds 13 long frames (19 words each). A requester link can
-have at most its 12 pool 7 credits of responses in the bridge, over both fabric
-links, so its half never fills, and the responses of the other link never wait
-behind its own. The bridge grants the fabric 24 frames of response credit (pool
-1) on each fabric link, the 12 of each requester link, so a memory node never
-waits to send a response and keeps accepting reads.
+Each fabric link's responses cross into ``core_clk`` in one 512-word queue of
+its link endpoint, in the order of arrival, which holds the 24 frames of
+response credit (pool 1, 456 words) that the bridge grants the fabric. The 12
+of each requester link are covered, so a memory node never waits to send a
+response and keeps accepting reads. In ``core_clk`` the response split moves
+each message, by requester[5] of its first word, into a 32-word buffer of its
+requester link, and that link's response router takes whole messages from the
+buffers of the two fabric links in turn, one word a cycle.
+
+A response therefore waits behind one for the other requester link only while
+that link's buffer is full. Its router stops only while the requester link's
+transmit crossing is full, and that crossing holds 26 long messages against at
+most 12 responses that pool 7 lets the link have in the bridge, so a slow
+requester link never holds the other link's responses. The buffer fills only
+when both fabric links send one requester link responses faster than its router
+moves them (120 M words a second against 90 M), and the wait then ends once the
+responses of that link ahead of it have passed, at most 12 messages of about 40
+``core_clk`` cycles each while the router takes its sources in turn (about
+5 us). Such a wait delays a response and the return of its pool 7 credit,
+never a read.
+
+The specification earlier split each fabric link's queue into two halves of 256
+words, one a requester link, the half chosen at the commit. That split was not
+built. It would need a Gray count and a read pointer a half in the crossing, and
+the split buffers above already keep each requester link from holding the
+other, except for the bounded wait of the converging case.
 
 When both fabric links answer reads of requester link 0 at their full rate, at
-most 12 responses for link 0 are in the bridge, in the link 0 halves of the two
-fabric links. The response router of link 0 takes whole messages from the two
-halves in turn and drains them at 2.73 M a second. The reads of link 1 pass
-its receive queues, its classifier, the slice and the read crossing, none of
-which carries a response, and the fabric transmit side sends only the control
-columns that the latency sum counts. The convergence therefore adds nothing to
-the latency of link 1's reads.
+most 12 responses for link 0 are in the bridge, in the two fabric links' queues
+and link 0's buffers. The response router of link 0 takes whole messages from
+the two buffers in turn and drains them at 2.73 M a second. The reads of link 1
+pass its receive queues, its classifier, the slice and the read crossing, none
+of which carries a response, and the fabric transmit side sends only the
+control columns that the latency sum counts. The convergence therefore adds
+nothing to the latency of link 1's reads.
 
 Twelve outstanding carry 2.7 M responses a second while the mean loop from the
 host's read to the return of its pool 7 credit is below 4.44 us. By Little's law
@@ -1454,7 +1490,9 @@ With both links reading both ports the loop is longer.
 The round trip is long because both fabric links run within 1 % of their
 2.73 M responses a second, so reads queue at the memory nodes and responses in
 the bridge. The loop comes within 8 ns of the 4.44 us, so the case passes with
-0.2 % to spare on seed 32 (2.711 and 2.700 M on seed 33).
+0.2 % to spare on seed 32 (2.711 and 2.700 M on seed 33). Since the ACK
+was kept out of the sender's hold (389079c), the case reaches 2.728 M on both
+links, the requester link's own rate.
 
 A pool 7 credit that returns sooner does not widen that margin where it
 matters. A build that was not committed put pool 7 ahead of the ACK and of a
@@ -1513,6 +1551,70 @@ case list as a miss. A spread that is even on average but random from read to
 read reached only 2.62 to 2.67 M on two seeds, so r(s) of the mean share is an
 upper bound, not a figure that the bridge reaches.
 
+Each link reading its own port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When link 0 reads only lines of port 0 and link 1 only lines of port 1
+(``reads_own_port``), each fabric link carries the responses of one requester
+link, and every read of a link takes the same three pools: p, 3+p and 7. Pool
+p then returns 2.7 M credits a second, twice its share with reads spread over
+both ports, and its 8 credits last 3.0 us.
+
+Before the ACK was kept out of the sender's hold (Responses), the second column
+of every gap carried an ACK, because the host's reads kept one wanted. Pool p
+went out only in gaps without an ACK, every 1.03 us on average and up to 3.8 us
+apart, and its words carried 2.5 credits each. The host waited for pool p alone
+in about 10 % of its polls, and the two links carried 2.41 and 2.35 M. Each fix
+alone left the host short of pool p at times (2.66 and 2.64 M with the ACK out
+of the hold, 2.46 and 2.46 M with pool p reported first once 4 credits wait).
+With both, the host waits only for pool 3+p, and its answer to a pool 3+p word
+takes 75 ns as in the other cases.
+
+The credit loop of pool 3+p then sets the rate. It was measured on link 0 of
+the case on 33f732a, at the pins and on the sender's picks, with a testbench
+that logged them (not committed).
+
+.. list-table:: Loop of one pool 3 credit in ``reads_own_port``, link 0, means
+   :header-rows: 1
+   :widths: 60 14
+
+   * - Step
+     - ns
+   * - Grant to the sender's pick of its credit word
+     - 293
+   * - Pick to the requester pins
+     - 156
+   * - Host, from the word at its pins to the READ handed to its transmitter
+     - 31
+   * - READ to its end at the requester pins, its 67 ns frame included
+     - 111
+   * - Receive pipeline to the publish
+     - 118
+   * - Received count into ``tx_clk`` and the grant
+     - 32
+   * - **Loop**
+     - **741**
+
+The part from the pick to the next grant takes 448 ns, 81 ns more than a
+response slot of 22 columns (367 ns). A grant therefore comes just after the
+sender has picked the frame that follows the next gap, and its word waits a
+whole response. One credit goes round in two slots, and the two credits carry
+one read a slot, which is exactly the requester link's own 2.73 M. Nothing is
+left to make up a slot that carries no response, after a late response or an
+alignment column, because pool 3+p lets the host no read ahead. The case
+measured 2.700 and 2.700 M on 389079c, 0.004 % under the floor. A host that
+answered up to about 250 ns later would still keep each credit within two
+slots, so the 89 ns that the interface document asks of a host is stricter than
+this loop needs.
+
+Two changes would leave a margin. A third credit of pools 3 and 4 lets the
+host keep a read ahead, but the router's pacer then holds the third of a burst
+(The read path), or passes three reads of the other link ahead of a read,
+about 953 ns in the latency sum. A loop shorter by about 100 ns would let a
+credit go round in one slot. The sender picks a column up to 8 columns ahead of
+the wire (the 156 ns above, with the elastic buffer), and the receive side
+takes 118 ns to the publish. Neither was tried.
+
 Clock crossings of the read path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1563,11 +1665,6 @@ its count steps.
      - two flops a bit. The value is static while the core's reset flag is
        released
      - under one ``rx_clk`` period
-   * - Response queue halves, two a fabric link
-     - ``rx_clk[j]``
-     - ``core_clk``
-     - a Gray count of frames a half, as the queue's count now
-     - as the queue's count now
 
 RTL changes of the read path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1612,7 +1709,8 @@ and 8 EBR, against 4,063, 40, 4,121 and 10.
    * - Fabric link endpoint (2)
      - read crossing and its source in the sender, ahead of the sorter, the
        sorter's new-read queue removed, the decided count and the writer's
-       hold, response queue in two halves, control column limit
+       hold, control column limit (the response queue halves were not built,
+       see Responses)
      - +700
      - -4
      - ``tx_clk``: one more input to the sender's word multiplexer, taken
@@ -1645,7 +1743,8 @@ and 8 EBR, against 4,063, 40, 4,121 and 10.
      - ``core_clk``: the compares are made against the router's output
        register a cycle early, so they stay off the issue path
    * - Response router (2)
-     - takes whole messages from the two halves
+     - takes whole messages from the response split of each fabric link, as
+       before (the halves were not built)
      - +60
      - 0
      - none
@@ -2273,14 +2372,17 @@ Listed limits
 * The responses hold sustained reads to about 2.73 M a second a port
   (Responses). With the reads of both links spread unevenly over the ports, a
   link carries less than 2.7 M (``make tb-latency``, ``reads_both_ports``,
-  2.590 and 2.604 M on b5701e3). Only an exact even spread reaches 2.7 M
-  (``reads_both_ports_even``, 2.705 and 2.707 M on 5577715), with 0.2 % to
-  spare. Reads spread evenly on average but at random reached 2.62 to 2.67 M.
-* No case has each link read its own port at full rate, which the target
-  includes. A build not committed, with link 0 reading port 0 and link 1
-  port 1, gave 2.41 and 2.36 M on 0d61d85. The testbench host sent its next
-  read 253 ns after a pool 3 or 4 word on average, against the 141 ns that the
-  credit loop allows, and the cause was not traced.
+  2.609 and 2.606 M on 389079c). Only an exact even spread reaches 2.7 M
+  (``reads_both_ports_even``, 2.728 and 2.728 M on 389079c). Reads spread
+  evenly on average but at random reached 2.62 to 2.67 M on earlier commits.
+* With each link reading its own port (``reads_own_port``), two credits of
+  pool 3 or 4 carry exactly one read a response slot, the requester link's own
+  2.73 M, so the case runs on its floor and misses it by 0.004 % (2.700 and
+  2.700 M on 389079c, Each link reading its own port).
+* Each fabric link's responses share one queue in arrival order. A response
+  waits behind those of the other requester link while both fabric links send
+  that link responses faster than its router moves them, for at most about
+  5 us (Responses).
 * A read or flush meets the 900 ns target only while its bucket holds at most
   one line node, and the 1 us limit only while it holds at most six and the
   buckets of the two reads ahead at most two (The latency sum).
