@@ -78,7 +78,7 @@ Built and tested:
 | Classifier, port router, port transmit, frontier, response units | `make core-dev-test` | 7 units pass |
 | Management port with every register, counter and interrupt source | `make mgmt-dev-test`, and the top-level testbench | 17,430 checks pass |
 | Handshake crossings with the in-reset flag | `make crossing-reset-test` | 11,884 checks pass in 6 runs |
-| Top level with pins, PLLs, edge clocks and DDR cells | `make tb`, `make tb-resend`, `make tb-resets`, `make tb-long`, `make tb-latency`, `make tb-partner-reset` | 4 of 4, 5 of 5, 14 of 14, 14 of 14, 10 of 11 and 0 of 1 cases pass |
+| Top level with pins, PLLs, edge clocks and DDR cells | `make tb`, `make tb-resend`, `make tb-resets`, `make tb-long`, `make tb-latency`, `make tb-partner-reset` | 4 of 4, 5 of 5, 14 of 14, 14 of 14, 11 of 13 (389079c) and 0 of 1 cases pass |
 | Synthesized netlist | `make netlist-smoke`, `make four-state` | `make four-state`: all 137 output and bidirectional pins are known in 18,000 samples after reset. `make netlist-smoke` was not finished on b5701e3 (it passed 136 checks on be6e143) |
 | Transaction model | `make model-test` | 39 tests pass |
 | Murphi models | `make model` | every run passes and every planted fault is found |
@@ -93,19 +93,20 @@ Met:
   (`runs/clockplan/record.md`).
 - Every read and flush that hits no outstanding write leaves on the fabric
   transmit pins within 1 us, and within the 900 ns design target, in every
-  case of `make tb-latency` on b5701e3 (`runs/latency/record.md`): 397.7 ns
-  with nothing ahead, 761.9 ns just behind a write of its link and port,
-  895.2 ns behind an older write to another line of its bucket, 794.7 ns with
-  a fabric that withholds write credit, 761.5 ns with payload slots held,
-  793.5 ns in the mixed run with both links at full rate, 463.5 ns while both
-  fabric links' responses converge on one requester link, and 744.7 ns with a
+  case of `make tb-latency` on 389079c (`runs/latency/record.md`): 407.1 ns
+  with nothing ahead, 757.4 ns just behind a write of its link and port,
+  864.4 ns behind an older write to another line of its bucket, 817.2 ns with
+  a fabric that withholds write credit, 756.2 ns with payload slots held,
+  818.7 ns in the mixed run with both links at full rate, 465.0 ns while both
+  fabric links' responses converge on one requester link, and 746.8 ns with a
   polling burst released.
-- One link reading both ports while the other is paced carries 2.701 M read
-  responses a second, and both links reading one port carry 2.702 M
-  together, on b5701e3. Flushes reach 5.613 and 5.706 M a second a link
-  against the 5.52 M that the specification derives from the rate grants of
-  pools 3 and 4. A read or flush parked in the stall queue holds no
-  flow-control credit of its port.
+- One link reading both ports while the other is paced carries 2.728 M read
+  responses a second, both links reading one port carry 2.705 M together,
+  and both links reading both ports evenly carry 2.728 M each, on 389079c
+  (2.701 and 2.702 M for the first two on b5701e3). Flushes reach 5.621 and
+  5.717 M a second a link against the 5.52 M that the specification derives
+  from the rate grants of pools 3 and 4. A read or flush parked in the stall
+  queue holds no flow-control credit of its port.
 - The order between each port's read and write crossings is model-checked
   (`make model`, with planted faults) and asserted at the fabric transmit
   pins in every top-level case.
@@ -140,8 +141,9 @@ Open:
   `rx_clk[0]` and `[1]` 126.4 and 128.2 against 150, `sram_clk` met at
   122.2, no hold violation. No bitstream and no `make cdc-routed` result
   exist for this tree.
-- Two requester links reading both ports at full rate carry 2.59 M read
-  responses a second each against 2.7 M (known issue 9).
+- Two requester links reading both ports at full rate carry 2.61 M read
+  responses a second each against 2.7 M, and two links reading their own
+  ports carry 2.700 M each, 0.004 % under the floor (known issue 9).
 - `make tb-partner-reset` fails (known issue 18).
 
 ## Known issues
@@ -202,28 +204,31 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    port (row 67). A write waiting in the side queue goes ahead of a new
    request when the writer context is free, which can cost a read one issue
    cycle (897 ns in the latency sum, row 65).
-8. `make tb-latency` fails one case of eleven on b5701e3, `reads_both_ports`,
-   on its rate (item 9); its worst read took 520.8 ns. Every case runs one
-   seed. On 706b4e2 and 36faf3e it fails two cases of twelve with the same
-   figures: `reads_both_ports` on its rate (2.602 and 2.596 M) and
-   `response_converge`, whose 2.697 M READ_RESP on link 0 misses the 2.7 M
-   floor by 0.1 %. The cause of the latter was not traced. On the RTL of
-   6f0e15c one read of `bucket_neighbour` took 1,002.0 ns after two WRITEs on
-   its fabric link; the slice change that lets a read pass an acknowledgment
-   of another line came after that run, and the cause of that read was not
-   traced, so the 895.2 ns of b5701e3 has little margin. The figures of the
-   latency sum for a bucket of two or more line nodes, for an acknowledgment
-   walk and for a key-fold match (item 25) are derived, not measured.
+8. `make tb-latency` fails two cases of thirteen on 389079c, `reads_both_ports`
+   and `reads_own_port`, on their rates (item 9); their worst reads took 509.3
+   and 405.7 ns. Every case runs one seed. On the RTL of 6f0e15c one read of
+   `bucket_neighbour` took 1,002.0 ns after two WRITEs on its fabric link; the
+   slice change that lets a read pass an acknowledgment of another line came
+   after that run, and the cause of that read was not traced, so the 864.4 ns
+   of 389079c (895.2 ns on b5701e3) has little margin.
+   The figures of the latency sum for a bucket of two or more line nodes, for
+   an acknowledgment walk and for a key-fold match (item 25) are derived, not
+   measured.
 9. Two requester links that both read both ports at their full rate carry
-   2.596 and 2.589 M read responses a second each against 2.7 M
-   (`reads_both_ports`, RTL of 6f0e15c). 52.7 % of the case's lines map to
-   port 0, so fabric link 0 runs full. With the lines split evenly (a build
-   not committed) the links reached 2.642 and 2.639 M: the mean round trip
-   rose to 3.3 us, and the pool 7 loop of about 4.55 us then exceeds the
-   4.44 us in which 12 credits carry 2.7 M. A larger pool 7 or a shorter
-   wait for its credit word would be needed, and neither was tried. One link
-   reading both ports with the other paced (2.713 M) and both links reading
-   one port (2.703 M together) meet the target, with margins under 1 %.
+   2.609 and 2.606 M read responses a second each against 2.7 M
+   (`reads_both_ports`, 389079c). 52.7 % of the case's lines map to port 0,
+   so fabric link 0 runs full. With the lines alternating between the ports
+   but picked at random (a build not committed, before 389079c) the links
+   reached 2.64 to 2.67 M. Two links reading their own ports
+   (`reads_own_port`) carry 2.700 and 2.700 M, 0.004 % under the floor: two
+   credits of pool 3 or 4 go round in two response slots each, so a link
+   gets exactly one read a slot, its own 2.73 M, and cannot make up a slot
+   lost to an alignment column or a late response (specification, Each link
+   reading its own port). A third credit of pools 3 and 4 would cost the
+   latency sum, and a credit loop about 100 ns shorter was not tried. An
+   exact even spread (2.728 M each), one link reading both ports with the
+   other paced (2.728 M) and both links reading one port (2.705 M together)
+   meet the target.
 10. A FRONTIER_SET and a following write travel in different lanes, so the
     host must send a FENCE after FRONTIER_SET and wait for its FENCE_DONE
     before writing (row 19).
@@ -289,7 +294,7 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
 19. A write keeps its classifier payload slot while it waits in the slice, so
     writes held by a slice that takes no request can stop a port's lane once
     its 32 slots are taken; the reads behind such a write then wait.
-20. Release checks not met: no seed routes (item 4), so there is no hold, `cdc-routed` or bitstream result for b5701e3; `make tb-latency` fails `reads_both_ports` (item 9); `make tb-partner-reset` fails (item 18); `make netlist-smoke` was not finished on b5701e3. The netlist runs use the project's own
+20. Release checks not met: no seed routes (item 4), so there is no hold, `cdc-routed` or bitstream result for b5701e3; `make tb-latency` fails `reads_both_ports` and `reads_own_port` (item 9); `make tb-partner-reset` fails (item 18); `make netlist-smoke` was not finished on b5701e3. The netlist runs use the project's own
     DP16KD model, because the DP16KD of yosys has no behaviour, and it covers
     only what this netlist uses (the same width on both ports, no initial
     values, chip select 0).
@@ -328,11 +333,21 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     of 1/1,024 for each other line in flight a read can wait for a line with
     the same fold, up to about 1,200 ns, over the 1 us limit (row 68). Both
     figures are derived, not measured.
-26. With six other pools changing all the time, the credit turn sends an ACK
-    only every 5.1 us, and a host sending short frames at full rate would
-    fill its replay window. No case checks this.
+26. An ACK on a requester link waits for its place in the credit turn, and
+    only one that has waited 3.4 us goes ahead of it. With reads to one port
+    at full rate the ACK came every 2.4 to 2.7 us on average and at most
+    3.8 us apart (`reads_own_port`, 389079c). A host sending short frames at
+    full rate would fill its replay window in such a wait. No case checks
+    this.
 27. `make synth` runs yosys on one thread (`YOSYS_MAX_THREADS=1`). With the
     link status export and the credit return of dropped requests, the
     parallel `opt_clean` of yosys 0.69 failed an assertion in a worker thread
     on three runs of three and crashed (`runs/mgmt/record.md`). The
     out-of-context targets still run on several threads.
+28. Each fabric link's responses share one crossing queue in arrival order,
+    not the two halves that the specification once gave, because the
+    response split's buffer for each requester link already keeps a slow link
+    from holding the other. A response can still wait behind those of the
+    other requester link while both fabric links send that link responses
+    faster than its router moves them, for at most about 5 us (specification,
+    Responses). No such wait was counted in `response_converge` on 389079c.

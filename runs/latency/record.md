@@ -19,6 +19,7 @@ without error injection.
 | `read_rate` | both links, reads only, all to port 0, no gaps | READ_RESP of both links together at least 2.7 M a second, each at least 1.35 M |
 | `reads_both_ports` | both links, reads only, both ports, no gaps | READ_RESP at least 2.7 M a second on each link |
 | `reads_both_ports_even` | as `reads_both_ports`, with each requester alternating its reads between the ports | READ_RESP at least 2.7 M a second on each link |
+| `reads_own_port` | both links, reads only, no gaps, link 0 reading only lines of port 0 and link 1 only lines of port 1 | READ_RESP at least 2.7 M a second on each link |
 | `latency` | both links at full offered rate, 4 reads, 1 flush and 2 writes in 7, both ports | none |
 | `response_converge` | link 0 reads both ports at full rate, link 1 is paced to one read a microsecond | READ_RESP at least 2.7 M a second on link 0, at least 300 reads of link 1 timed meanwhile |
 | `polling_burst` | both links, 7 in 10 reads to one hot line of port 0 whose writes are acknowledged after 3 to 5 us | at least 100 reads that hit the write, at least 8 of one line waiting together |
@@ -453,9 +454,137 @@ random spread of seed 27, while the mean round trip grew from 3,101 to 3,365 ns
 and from 3,349 to 3,601 ns. The extra credit waited in the queues, so a larger
 pool 7 does not lift a random spread either.
 
-Not checked: one seed for every case but the even one (two), and no case with
-each link reading its own port (a build not committed gave 2.41 and 2.36 M on
-0d61d85).
+Not checked: one seed for every case but the even one (two). Each link reading
+its own port follows below.
+
+## Each link reading its own port
+
+`reads_own_port` (seed 33) has link 0 read only cold lines of port 0 and link 1
+only cold lines of port 1, both at full offered rate, so each fabric link
+carries the responses of one requester link. It has the floor of the other
+rate cases, 2.7 M READ_RESP frames a second on each link. On 40af2fb (the RTL
+of 706b4e2) it failed:
+
+```
+FAIL: READ_RESP on requester link 0 at 2.412 M a second (1999 in 828.8 us), at least 2.70 M
+FAIL: READ_RESP on requester link 1 at 2.350 M a second (1999 in 850.6 us), at least 2.70 M
+summary delay credit_to_next_read 4998 127.5 252.3 55019.8
+```
+
+### Cause
+
+A probe build (not committed) logged the grants of pools 3 and 4 in `tx_clk`,
+each credit word and ACK that the sender picked, each READ published by the
+commit, the columns that host 0 received, and what the host model waited for
+at each poll. The credit-to-read figure of 252 ns was the host waiting for
+another pool, not a slow host. Its answer to a pool 3 word had the usual
+median (143 ns to the end of the READ, 76 ns to its first symbol), but in about
+10 % of its polls it had pool 3 and lacked pool 0. The words of pool 0 came
+every 1,030 ns on average and up to 3.8 us apart, carrying 2.5 credits each,
+while its 8 credits last 3.0 us at 2.7 M reads a second. The sender's picks
+showed why. After each pool 3 word the sender holds the next frame for four
+cycles while its credit choice catches up, and the credit is marked not
+pending during the cooldown, so the ACK took the second column. A host that
+sends a read every gap keeps an ACK wanted, so every gap carried pool 3 and an
+ACK, and pools 0 and 7 went out only in a gap that wanted none:
+
+```
+tx_clk picks and pins of requester link 0 (us), pool 0 reported first but the ACK still in the hold
+204.232 rtl K 3    204.246 rtl A    204.386 pins W 3 1    204.419 pins R
+204.599 rtl K 3    204.612 rtl A    204.752 pins W 3 1    204.786 pins R
+204.966 rtl K 3    204.979 rtl A    205.119 pins W 3 1    205.152 pins R
+```
+
+The bridge, not the testbench, set this limit. The host answered as the
+interface document expects, and the memory node model answered every read in
+10 to 40 ns.
+
+### Fix
+
+Commit 33f732a keeps the ACK out of the hold after a credit word, so the
+second column follows the credit turn (pool 7 in every other place, the ACK and
+the other pools in the rest), and reports pool 0 or 1 right after pools 3 and 4
+once 4 of its credits wait. With the ACK out of the hold, reads to one port kept
+it waiting up to 9.2 us, so 389079c lets an ACK that has waited 512 `tx_clk`
+cycles (3.4 us) go ahead of the turn. The rows marked probe are builds with one
+of the two changes and the testbench logging. The polls and the ACK figures of
+the commit rows come from the same logging on the RTL of those commits.
+
+| Build | Link 0 (M) | Link 1 (M) | Host polls lacking pool p alone | ACK apart, mean and worst (us) |
+|---|---|---|---|---|
+| 40af2fb | 2.412 | 2.350 | 10 % | |
+| pool p first, ACK still in the hold (probe) | 2.456 | 2.459 | 5 % | |
+| ACK out of the hold alone (probe) | 2.663 | 2.643 | 2 % | |
+| 33f732a | 2.699 | 2.702 | 0 | 2.9, 9.2 |
+| 389079c | 2.700 | 2.700 | 0 | 2.7, 3.8 |
+
+### Remaining limit
+
+With the fix the host waits only for pool 3 or 4, and the loop of one credit is
+741 ns on average (grant to pick 293, pick to pins 156, host 31, READ to its
+end 111, receive pipeline to the publish 118, grant 32). The part from the pick
+to the next grant, 448 ns, is 81 ns longer than a response slot of 367 ns, so
+each word waits for the gap after next and a credit goes round in two slots.
+Two credits then carry one read a slot, the requester link's own rate. On
+33f732a, 82 % of the gaps between responses at host 0 held the two control
+columns that the limit allows. The others held a third control column, often an
+alignment column, which the limit allows only while no response can be sent,
+and pool 3 lets the host no read ahead to make up for such a slot. The case
+therefore runs on its floor: 2.700 and 2.700 M on 389079c (1,999 responses in
+740.4 us on each link), 0.004 % under it, so it fails and stays in the list.
+The specification (Each link reading its own port) gives the two changes that
+would leave a margin, a third credit of pools 3 and 4 against the latency sum,
+or a loop about 100 ns shorter. Neither was tried.
+
+### Other cases
+
+The fix moved the other cases as below (`make tb-latency` on 40af2fb, 33f732a
+and 389079c, the case list split in two halves run side by side with `make
+tb-run` on the binary of `make tb-latency`). Rates are READ_RESP a second on links 0
+and 1, or FLUSH_DONE in `flush_rate`.
+
+| Case | Worst read (ns), 40af2fb | 33f732a | 389079c | Rate, 40af2fb | 33f732a | 389079c | Result on 389079c |
+|---|---|---|---|---|---|---|---|
+| `nothing_ahead` | 398.2 | 405.8 | 407.1 |  |  |  | passes |
+| `read_behind_write` | 758.8 | 765.4 | 757.4 |  |  |  | passes |
+| `bucket_neighbour` | 858.8 | 897.2 | 864.4 |  |  |  | passes |
+| `write_credit_held` | 796.3 | 817.2 | 817.2 |  |  |  | passes |
+| `payload_slots_held` | 760.9 | 756.2 | 756.2 |  |  |  | passes |
+| `read_rate` | 522.3 | 522.3 | 522.3 | 2.701 together | 2.705 together | 2.705 together | passes |
+| `reads_both_ports` | 525.7 | 516.0 | 509.3 | 2.602, 2.596 | 2.609, 2.617 | 2.609, 2.606 | fails on its rate |
+| `reads_both_ports_even` | 522.8 | 514.1 | 515.7 | 2.705, 2.705 | 2.728, 2.728 | 2.728, 2.728 | passes |
+| `reads_own_port` | 410.2 | 405.3 | 405.7 | 2.412, 2.350 | 2.699, 2.702 | 2.700, 2.700 | fails on its rate |
+| `latency` | 831.6 | 856.5 | 818.7 | 2.192, 2.182 | 2.242, 2.219 | 2.216, 2.225 | passes |
+| `response_converge` | 458.0 | 466.7 | 465.0 | 2.697 | 2.727 | 2.728 | passes |
+| `polling_burst` | 751.4 | 746.8 | 746.8 |  |  |  | passes |
+| `flush_rate` | 496.4 | 496.0 | 496.0 | 5.566, 5.644 | 5.621, 5.717 | 5.621, 5.717 | passes |
+
+On 40af2fb the list ended with `tb: 10 passed, 3 failed`. Besides
+`reads_both_ports` and `reads_own_port`, `response_converge` missed its floor
+at 2.697 M, so the tree before these commits no longer passed the 11 of 12
+recorded above. On 389079c it ends with `tb: 11 passed, 2 failed`. The even
+case and `response_converge` now reach the requester link's 2.73 M. The worst
+reads moved by up to 38 ns either way with the new timing of the hosts' reads
+(`bucket_neighbour` 858.8, 897.2 and 864.4 ns), and every one stays within
+900 ns.
+
+A probe counter on the response split (not committed) counted no cycle in
+which a fabric link's response queue waited for a requester link's buffer in
+`response_converge` on 389079c (30,799 and 26,201 cycles with a response
+offered on fabric links 0 and 1).
+
+`make tb` (4 of 4), `make link-test` (412,191 checks), `make core-dev-test` (7
+units) and `make lint` pass on 389079c. Synthesis of the requester link's
+sender alone (yosys `synth_ecp5`) grew from 1,424 to 1,456 LUT4, 951 to 963
+flip-flops and 93 to 120 CCU2C.
+
+Not run: `make tb-resets`, `make tb-long`, `make tb-resend`, `make
+tb-partner-reset`, synthesis of the whole design and place and route on these
+commits. The response queue halves that the specification described were not
+built, and the specification's Responses now describes the queue as built.
+A second seed of `reads_own_port` (34), run by hand on the binary of 389079c,
+gave 2.700 and 2.702 M, link 0 again just under the floor, with a worst read
+of 406.2 ns. The other cases ran one seed each.
 
 ## Time stamps
 
