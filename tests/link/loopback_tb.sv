@@ -1170,9 +1170,14 @@ module loopback_tb;
                  drop_credit_returned[s][1] - drop_returned_before[s][1], drop_credit_returned[s][2] - drop_returned_before[s][2],
                  drop_credit_returned[s][5] - drop_returned_before[s][5], drop_credit_returned[s][6] - drop_returned_before[s][6],
                  drop_credit_returned[s][7] - drop_returned_before[s][7], drop_credit_returned[s][8] - drop_returned_before[s][8]);
-        check(wrong == 0 && drop_credit_sent[s][7] > drop_sent_before[s][7] && drop_credit_sent[s][8] > drop_sent_before[s][8],
-              $sformatf("side %0d returned the credit of every pool that its dropped requests took", s));
+        check(wrong == 0, $sformatf("side %0d returned the credit of every pool that its dropped requests took", s));
       end
+
+      // Require dropped requests of pools 7 and 8 on either side. Which side drops a READ_RESP
+      // depends on the credit order, so one side alone can see none.
+      check(drop_credit_sent[0][7] + drop_credit_sent[1][7] > drop_sent_before[0][7] + drop_sent_before[1][7] &&
+            drop_credit_sent[0][8] + drop_credit_sent[1][8] > drop_sent_before[0][8] + drop_sent_before[1][8],
+            "dropped requests took credit of pools 7 and 8");
       send_enable = '{1, 1};
 
       // Reads and flushes alone, as fast as the rate grants allow, once the burst has drained
