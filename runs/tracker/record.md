@@ -366,9 +366,10 @@ an earlier netlist that the static placer placed at up to 127 MHz.
 The slice is larger than its estimate of 6,500 LUTs and 24 block RAMs. The tables hold
 4,096 entries, 4,096 line nodes, 2,048 bucket words and 4,096 free entries. With SECDED
 their words are 75, 57 and 48 bits (entry, node, link), 52 bits (bucket) and 26 bits
-(entry pool), about 52 block RAMs of bits before they are cut into 59 whole blocks. About
-half of the LUTs are the overflow list: two compare banks of 16 lines of 40 bits, three of
-node and bucket numbers, and the slot multiplexers.
+(entry pool), about 52 block RAMs of bits before they are cut into 59 whole blocks. With 16
+lines the overflow list took about half of the LUTs, in compare banks of 40-bit lines and
+slot multiplexers. Since 706b4e2 it holds 8 lines, answers from distributed RAM copies and
+keeps its age order in one bit a pair, and the slice takes 8,850 LUT4 (36faf3e: 8,749).
 
 ## Not checked
 
