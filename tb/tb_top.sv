@@ -546,7 +546,8 @@ module tb_top;
         if (dut.u_core.g_port[port].stall_valid && dut.u_core.g_port[port].stall_ready) stall_transfers[port][0]++;
         if (dut.u_core.g_port[port].head_pop) stall_transfers[port][1]++;
         if (dut.u_core.g_port[port].req_valid && !dut.u_core.g_port[port].req_ready &&
-            dut.u_core.g_port[port].stall_free_count < 8'd3) stall_transfers[port][2]++;
+            (dut.u_core.g_port[port].stall_free_count < 8'd3 || dut.u_core.overflow_full[port]))
+          stall_transfers[port][2]++;
       end
     end
   end
@@ -1002,9 +1003,9 @@ module tb_top;
   endfunction
 
   // Poll LINK_STATUS while errors are injected and traffic runs. Host 0 first withholds pool 0 for
-  // 30 us, so that frames wait for its credit. Fabric 0 then withholds its ACKs for 70 us, longer
-  // than the bridge's replay timeout, so that the bridge replays every frame it has outstanding, and
-  // only fabric link 0 is polled then, to see that replay.
+  // 30 us, so that frames wait for its credit. Host 1 and fabric 0 then withhold their ACKs for
+  // 70 us, longer than the bridge's replay timeout, so that the bridge replays every frame it has
+  // outstanding on requester link 1 and fabric link 0, and only those two links are polled then.
   bit [7:0] link_status_seen [4] = '{8'h00, 8'h00, 8'h00, 8'h00};
   int       link_status_polls = 0;
 
@@ -1023,12 +1024,17 @@ module tb_top;
     phase_end = $realtime + 30.0e6;
     while ($realtime < phase_end) for (int link = 0; link < 4; link++) poll_link_status(link);
     host_credit_held = 0;
-    $display("[%0t] host 0 grants pool 0 again, fabric 0 withholds its ACKs for 70 us", $time);
+    $display("[%0t] host 0 grants pool 0 again, host 1 and fabric 0 withhold their ACKs for 70 us", $time);
+    host1.hold_acks   = 1;
     fabric0.hold_acks = 1;
     phase_end = $realtime + 70.0e6;
-    while ($realtime < phase_end) poll_link_status(2);
+    while ($realtime < phase_end) begin
+      poll_link_status(1);
+      poll_link_status(2);
+    end
+    host1.hold_acks   = 0;
     fabric0.hold_acks = 0;
-    $display("[%0t] fabric 0 acknowledges again", $time);
+    $display("[%0t] host 1 and fabric 0 acknowledge again", $time);
     while (host0.frame_error_every != 0) for (int link = 0; link < 4; link++) poll_link_status(link);
   endtask
 
