@@ -294,6 +294,16 @@ package link_base_pkg;
     return p;
   endfunction
 
+  // Table fields of a code whose K28 6b part is stored as 001111, with its K28 flag found apart
+  function automatic code_parts_t table_parts(input logic [9:0] code, input logic k28);
+    code_parts_t p;
+    p = '0;
+    {p.found6, p.x} = k28 ? {1'b1, 5'd28} : decode6(code[9:4]);
+    if (k28) {p.found4, p.y} = decode4_k28(code[3:0]);
+    else     {p.found4, p.primary7, p.alternate7, p.y} = decode4(code[3:0]);
+    return p;
+  endfunction
+
   typedef struct packed {
     logic [7:0] value;
     logic       k;

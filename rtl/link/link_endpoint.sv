@@ -243,18 +243,18 @@ module link_endpoint
   // RESTART with the sequence of the last one taken that comes before any frame, ACK or NAK of
   // the far end's new start is a repeat. A repeat is only answered again, because lowering the
   // totals twice would lose credit. A far end reset again after it committed frames sends a
-  // later sequence and is taken as new.
+  // later sequence and is taken as new. The RESTART is handled a cycle after its word, with its
+  // sequence compared in that word's cycle.
   logic [GRANT_POOLS-1:0][11:0] committed_credit, credit_offset;
   logic [GRANT_POOLS-1:0]       copy_pools, copy_pools_q;
   logic                         copy_q, restart_waiting;
   logic [5:0]                   restart_delay;
   logic [2:0]                   far_restart_count, far_repeat_count;
-  logic                         answer_given, sync_taken, repeat_restart;
+  logic                         answer_given, sync_taken, restart_word, same_sync_seq;
   logic [7:0]                   far_sync_seq;
   logic                         far_sync_cleared;
 
-  assign sync_taken     = sync_event && (sync_flags[SYNC_RESTART] || (sync_flags[SYNC_ANSWER] && !synced));
-  assign repeat_restart = answer_given && control_seq == far_sync_seq;
+  assign sync_taken = sync_event && (sync_flags[SYNC_RESTART] || (sync_flags[SYNC_ANSWER] && !synced));
 
   logic [8:0] pools;
   logic       unused_pools;
@@ -286,6 +286,8 @@ module link_endpoint
       answer_given      <= 1'b0;
       far_sync_seq      <= '0;
       far_sync_cleared  <= 1'b0;
+      restart_word      <= 1'b0;
+      same_sync_seq     <= 1'b0;
     end else begin
       copy_q       <= copy_start;
       copy_pools_q <= copy_pools;
@@ -301,11 +303,14 @@ module link_endpoint
         far_sync_cleared <= sync_flags[SYNC_RESTART] && credit_total[SYNC_CLEARED];
       end
 
+      restart_word  <= sync_event && sync_flags[SYNC_RESTART];
+      same_sync_seq <= control_seq == far_sync_seq;
+
       if ((ack_event || nak_event || copy_q) && !restart_waiting) answer_given <= 1'b0;
 
-      if (sync_event && sync_flags[SYNC_RESTART] && repeat_restart) begin
+      if (restart_word && answer_given && same_sync_seq) begin
         far_repeat_count <= far_repeat_count + 1'b1;
-      end else if (sync_event && sync_flags[SYNC_RESTART]) begin
+      end else if (restart_word) begin
         answer_given    <= 1'b1;
         restart_waiting <= 1'b1;
         restart_delay   <= '1;

@@ -75,8 +75,6 @@ module link_rx_commit #(
 
   localparam int QUEUE_BITS = $clog2(QUEUES);
 
-  typedef enum logic [2:0] {COPY, DROP, DUPLICATE, BAD, GAP, FULL, QUIET} action_t;
-
   logic [7:0] expected;
 
   // Queue of a message type on this kind of link
@@ -106,10 +104,11 @@ module link_rx_commit #(
   assign owned = KIND != 0 || buffer_header[frame_buffer][13] == LINK;
 
   // Decide two cycles ahead: the head frame and its distance behind the expected sequence are
-  // registered first, then the action. Each action blocks the next until both registers have
-  // seen its effect. The CRC result arrives last and is applied as the frame is taken.
-  action_t    action_q, action;
-  logic       decided_q, long_q, unknown_q;
+  // registered first, then the action, one flag for each. Each action blocks the next until both
+  // registers have seen its effect, and that block is itself registered in ready_q. The CRC
+  // result and the restart hold are applied as the frame is taken.
+  logic       action_copy, action_drop, action_duplicate, action_gap, action_full, action_advance;
+  logic       ready_q, long_q, unknown_q;
   logic [1:0] queue_q;
   logic [7:0] seq_q;
   logic       head_valid, head_known, head_owned, head_long, head_room;
@@ -121,30 +120,42 @@ module link_rx_commit #(
 
   assign room = is_long(frame_type) ? room_long[QUEUE_BITS'(queue)] : room_short[QUEUE_BITS'(queue)];
 
-  logic       busy, act, drop_now, abort;
-  logic [2:0] recent;
+  logic       idle_next, act, live, abort;
+  logic       copy_now, drop_now, duplicate_now, bad_now, gap_now, full_now, advance_now;
+  logic [1:0] recent;
 
-  assign act        = decided_q && recent == '0 && !busy && !gate && frame_ready && frame_checked;
-  assign action     = hold_frames ? QUIET : (frame_good ? action_q : BAD);
-  assign frame_take = act;
-  assign drop_now   = act && action == DROP;
+  assign act           = ready_q && !gate && frame_ready && frame_checked;
+  assign live          = act && !hold_frames;
+  assign copy_now      = live && frame_good && action_copy;
+  assign drop_now      = live && frame_good && action_drop;
+  assign advance_now   = live && frame_good && action_advance;
+  assign duplicate_now = live && frame_good && action_duplicate;
+  assign gap_now       = live && frame_good && action_gap;
+  assign full_now      = live && frame_good && action_full;
+  assign bad_now       = live && !frame_good;
+  assign frame_take    = act;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      head_valid  <= 1'b0;
-      head_known  <= 1'b0;
-      head_owned  <= 1'b0;
-      head_long   <= 1'b0;
-      head_room   <= 1'b0;
-      head_queue  <= '0;
-      head_seq    <= '0;
-      head_behind <= '0;
-      decided_q   <= 1'b0;
-      action_q    <= BAD;
-      long_q      <= 1'b0;
-      unknown_q   <= 1'b0;
-      queue_q     <= '0;
-      seq_q       <= '0;
+      head_valid       <= 1'b0;
+      head_known       <= 1'b0;
+      head_owned       <= 1'b0;
+      head_long        <= 1'b0;
+      head_room        <= 1'b0;
+      head_queue       <= '0;
+      head_seq         <= '0;
+      head_behind      <= '0;
+      ready_q          <= 1'b0;
+      action_copy      <= 1'b0;
+      action_drop      <= 1'b0;
+      action_duplicate <= 1'b0;
+      action_gap       <= 1'b0;
+      action_full      <= 1'b0;
+      action_advance   <= 1'b0;
+      long_q           <= 1'b0;
+      unknown_q        <= 1'b0;
+      queue_q          <= '0;
+      seq_q            <= '0;
     end else begin
       head_valid  <= frame_ready && !act;
       head_known  <= known;
@@ -155,17 +166,19 @@ module link_rx_commit #(
       head_seq    <= frame_seq;
       head_behind <= expected - frame_seq;
 
-      decided_q <= head_valid && !act;
+      // Ready next cycle: decided, no recent action and no copy in flight
+      ready_q   <= head_valid && !act && !abort && !recent[1] && idle_next;
       long_q    <= head_long;
       unknown_q <= !head_known;
       queue_q   <= head_queue;
       seq_q     <= head_seq;
-      if (head_behind == 8'd0)
-        action_q <= !(head_known && head_owned) ? DROP : (head_room ? COPY : FULL);
-      else if (head_behind >= 8'd1 && head_behind <= 8'd128)
-        action_q <= DUPLICATE;
-      else
-        action_q <= GAP;
+
+      action_copy      <= head_behind == 8'd0 && head_known && head_owned && head_room;
+      action_drop      <= head_behind == 8'd0 && !(head_known && head_owned);
+      action_full      <= head_behind == 8'd0 && head_known && head_owned && !head_room;
+      action_duplicate <= head_behind >= 8'd1 && head_behind <= 8'd128;
+      action_gap       <= head_behind > 8'd128;
+      action_advance   <= head_behind == 8'd0 && !(head_known && head_owned && !head_room);
     end
   end
 
@@ -177,18 +190,13 @@ module link_rx_commit #(
       expected <= '0;
       recent   <= '0;
     end else begin
-      recent <= recent != '0 ? recent - 1'b1 : recent;
+      // A new expected sequence holds the next action until the decision registers have seen it.
+      // The advance of a copy or a drop has its own flag, decided with the action.
+      if (abort || advance_now) expected <= abort ? busy_seq : expected + 1'b1;
 
-      // A new expected sequence holds the next action until the decision registers have seen it
-      if (abort) begin
-        expected <= busy_seq;
-        recent   <= 3'd3;
-      end else if (act && (action == COPY || action == DROP)) begin
-        expected <= expected + 1'b1;
-        recent   <= KIND == 0 ? 3'd3 : 3'd2;
-      end else if (act) begin
-        recent   <= 3'd2;
-      end
+      if (abort || (KIND == 0 && advance_now)) recent <= 2'd3;
+      else if (act)                            recent <= 2'd2;
+      else if (recent != '0)                   recent <= recent - 1'b1;
     end
   end
 
@@ -197,6 +205,7 @@ module link_rx_commit #(
 
   if (KIND == 0) begin : publication
     // Room in each lane and payload queue, with the entry and payload of the frame in flight
+    logic        busy;
     logic [3:0]  busy_type;
     logic [1:0]  busy_lane, busy_mark;
     logic        busy_long, busy_port, busy_buffer;
@@ -206,21 +215,25 @@ module link_rx_commit #(
         room_short <= '0;
         room_long  <= '0;
       end else begin
+        // Select between two compares rather than add the frame in flight
         for (int q = 0; q < 3; q++) begin
-          room_short[q] <= lane_used[q] + 5'(busy && busy_lane == 2'(q)) < 5'd16;
-          room_long[q]  <= lane_used[q] + 5'(busy && busy_lane == 2'(q)) < 5'd16 && q < 2 &&
-                           payload_used[q % 2] + (busy && busy_long && busy_port == 1'(q) ? 10'd8 : 10'd0) <= 10'd504;
+          room_short[q] <= (busy && busy_lane == 2'(q)) ? lane_used[q] < 5'd15 : lane_used[q] < 5'd16;
+          room_long[q]  <= ((busy && busy_lane == 2'(q)) ? lane_used[q] < 5'd15 : lane_used[q] < 5'd16) && q < 2 &&
+                           ((busy && busy_long && busy_port == 1'(q)) ? payload_used[q % 2] <= 10'd496 :
+                                                                         payload_used[q % 2] <= 10'd504);
         end
       end
     end
 
     // Write the header through the registered multiplexer. Copy a WRITE's payload as eight
     // words of 64 bits, one a cycle from the cycle in which the frame is taken, so that its last
-    // word is written 9 cycles later; the buffer read takes one cycle.
+    // word is written 9 cycles later; the buffer read takes one cycle. The buffer entry of the
+    // next word is kept beside its index, so the read address needs no adder.
     logic       lane_pending, copying, publish_now, read_issue, read_valid, read_last;
     logic [2:0] copy_index, read_index;
+    logic [3:0] copy_entry;
 
-    assign read_issue = (act && action == COPY && long_q) || copying;
+    assign read_issue = (copy_now && long_q) || copying;
     assign read_index = copying ? copy_index : 3'd0;
 
     always_ff @(posedge clk or posedge reset) begin
@@ -237,12 +250,13 @@ module link_rx_commit #(
         lane_data    <= '0;
         copying      <= 1'b0;
         copy_index   <= '0;
+        copy_entry   <= '0;
         read_valid   <= '0;
         read_last    <= '0;
         publish_now  <= 1'b0;
       end else begin
         lane_pending <= 1'b0;
-        if (act && action == COPY) begin
+        if (copy_now) begin
           busy         <= 1'b1;
           busy_seq     <= seq_q;
           busy_type    <= frame_type;
@@ -255,11 +269,13 @@ module link_rx_commit #(
           lane_data    <= {long_q, buffer_header[frame_buffer]};
           copying      <= long_q;
           copy_index   <= 3'd1;
+          copy_entry   <= 4'd3;
         end else if (abort || publish_now) begin
           busy    <= 1'b0;
           copying <= 1'b0;
         end else if (copying) begin
           copy_index <= copy_index + 1'b1;
+          copy_entry <= copy_entry + 1'b1;
           if (copy_index == 3'd7) copying <= 1'b0;
         end
 
@@ -273,7 +289,8 @@ module link_rx_commit #(
     end
 
     assign abort            = busy && gate && !publish_now;
-    assign buffer_read_addr = {copying ? busy_buffer : frame_buffer, 4'(read_index) + 4'd2};
+    assign idle_next        = !busy || publish_now;
+    assign buffer_read_addr = copying ? {busy_buffer, copy_entry} : {frame_buffer, 4'd2};
 
     always_comb begin
       lane_write      = '0;
@@ -350,6 +367,7 @@ module link_rx_commit #(
     // more keeps the two-cycle pipe of the receive queues.
     logic       copying;
     logic [4:0] copy_index, copy_last;
+    logic [3:0] copy_entry;
     logic       copy_buffer;
     logic [1:0] copy_queue;
     logic [7:0] copy_seq;
@@ -365,6 +383,7 @@ module link_rx_commit #(
       if (reset) begin
         copying     <= 1'b0;
         copy_index  <= '0;
+        copy_entry  <= '0;
         copy_last   <= '0;
         copy_buffer <= 1'b0;
         copy_queue  <= '0;
@@ -378,9 +397,10 @@ module link_rx_commit #(
         pipe_queue  <= '0;
         pipe_seq    <= '0;
       end else begin
-        if (act && action == COPY) begin
+        if (copy_now) begin
           copying     <= 1'b1;
           copy_index  <= '0;
+          copy_entry  <= '0;
           copy_last   <= long_q ? 5'(LONG_WORDS - 1) : 5'(SHORT_WORDS - 1);
           copy_buffer <= frame_buffer;
           copy_queue  <= queue_q;
@@ -388,6 +408,7 @@ module link_rx_commit #(
           copy_long   <= long_q;
         end else if (copying) begin
           copy_index <= copy_index + 1'b1;
+          if (!copy_index[0]) copy_entry <= copy_entry + 1'b1;
           if (copy_index == copy_last) copying <= 1'b0;
         end
 
@@ -409,7 +430,8 @@ module link_rx_commit #(
       end
     end
 
-    assign buffer_read_addr = {copy_buffer, 4'((copy_index + 5'd1) >> 1)};
+    // Word w of the copy is in entry (w + 1) / 2, which steps after every even word
+    assign buffer_read_addr = {copy_buffer, copy_entry};
 
     always_comb begin
       queue_write = '0;
@@ -422,12 +444,12 @@ module link_rx_commit #(
     assign commit_event = pipe_valid[1] && pipe_last[1];
     assign commit_write = commit_event && pipe_write[1];
     assign commit_seq   = pipe_seq[1];
-    assign copy_start   = act && action == COPY;
+    assign copy_start   = copy_now;
     assign copy_type    = frame_type;
     assign copy_port    = frame_port;
 
     // Take no frame while one is copied, because a new copy restarts the word index
-    assign busy         = copying;
+    assign idle_next    = !copying || copy_index == copy_last;
     assign busy_seq     = '0;
     assign abort        = 1'b0;
 
@@ -452,9 +474,8 @@ module link_rx_commit #(
 
   logic reack, nak_request;
 
-  assign reack        = act && action == DUPLICATE;
-  assign nak_request  = ((act && (action == BAD || action == GAP || action == FULL)) || frame_lost || nak_now) &&
-                        !hold_frames;
+  assign reack        = duplicate_now;
+  assign nak_request  = bad_now || gap_now || full_now || ((frame_lost || nak_now) && !hold_frames);
 
   // ACK the last committed frame; NAK once, then at most every 1,024 cycles until it arrives.
   // Each request advances a count of three bits, which the transmit side compares with the count
@@ -463,9 +484,10 @@ module link_rx_commit #(
   // NAK after a retrain skips the wait, because one sent while the link was down may be lost.
   logic       nak_outstanding;
   logic [9:0] nak_timer;
+  logic       nak_timer_zero;
   logic       nak_send, nak_request_q, nak_now_q, advanced_q;
 
-  assign nak_send = nak_request_q && (!nak_outstanding || nak_timer == '0 || nak_now_q);
+  assign nak_send    = nak_request_q && (!nak_outstanding || nak_timer_zero || nak_now_q);
   assign nak_waiting = nak_outstanding;
 
   always_ff @(posedge clk or posedge reset) begin
@@ -476,17 +498,19 @@ module link_rx_commit #(
       nak_count       <= '0;
       nak_outstanding <= 1'b0;
       nak_timer       <= '0;
+      nak_timer_zero  <= 1'b1;
       nak_request_q   <= 1'b0;
       nak_now_q       <= 1'b0;
       advanced_q      <= 1'b0;
     end else begin
       nak_request_q <= nak_request;
       nak_now_q     <= nak_now;
-      advanced_q    <= act && (action == COPY || action == DROP);
+      advanced_q    <= advance_now;
       if (commit_event) ack_seq <= commit_seq;
       if (commit_event || reack) ack_count <= ack_count + 1'b1;
 
       if (nak_timer != '0) nak_timer <= nak_timer - 1'b1;
+      nak_timer_zero <= nak_timer <= 10'd1 && (advanced_q || !nak_send);
       if (advanced_q) begin
         nak_outstanding <= 1'b0;
       end else if (nak_send) begin
@@ -511,11 +535,11 @@ module link_rx_commit #(
       count_malformed  <= 1'b0;
     end else begin
       count_committed  <= commit_write;
-      count_crc_error  <= act && action == BAD;
+      count_crc_error  <= bad_now;
       count_nak        <= nak_send && !advanced_q;
-      count_duplicate  <= act && action == DUPLICATE;
-      count_gap        <= act && action == GAP;
-      count_queue_full <= act && action == FULL;
+      count_duplicate  <= duplicate_now;
+      count_gap        <= gap_now;
+      count_queue_full <= full_now;
       count_unknown    <= drop_now && unknown_q;
       count_malformed  <= KIND == 0 && drop_now;
     end

@@ -32,6 +32,7 @@ module link_rx_deskew (
   logic [3:0][7:0] head_value;
   logic [3:0]      marker, pop;
   logic            all_locked, all_markers, pop_column, misaligned, overflow, flush, failed;
+  logic            fault_window, misaligned_seen, overflow_seen, unlocked_seen;
 
   // Take the occupancy from the pointers, so no count register waits on the pop decision
   always_comb begin
@@ -98,6 +99,10 @@ module link_rx_deskew (
       column_k      <= '0;
       column_error  <= '0;
       fault         <= 1'b0;
+      fault_window    <= 1'b0;
+      misaligned_seen <= 1'b0;
+      overflow_seen   <= 1'b0;
+      unlocked_seen   <= 1'b0;
     end else if (retrain) begin
       state         <= IDLE;
       all_locked    <= 1'b0;
@@ -108,13 +113,23 @@ module link_rx_deskew (
       seen_comma    <= '0;
       column_valid  <= 1'b0;
       fault         <= 1'b0;
+      fault_window    <= 1'b0;
+      misaligned_seen <= 1'b0;
+      overflow_seen   <= 1'b0;
+      unlocked_seen   <= 1'b0;
     end else begin
       // A misaligned column or an overflow flushes every lane one cycle later; no column
       // leaves in between
       failed       <= !flush && (misaligned || overflow);
       all_locked   <= lane_locked == 4'hF;
-      fault        <= state == ALIGNED && !flush && (misaligned || overflow || !all_locked);
       column_valid <= pop_column && !flush && !misaligned && !failed;
+
+      // Count a fault a cycle after its causes, which are registered apart
+      fault_window    <= state == ALIGNED && !flush;
+      misaligned_seen <= misaligned;
+      overflow_seen   <= overflow;
+      unlocked_seen   <= !all_locked;
+      fault           <= fault_window && (misaligned_seen || overflow_seen || unlocked_seen);
 
       // Copy the heads every cycle to spare the wide enable. The framer reads a column only
       // with column_valid.

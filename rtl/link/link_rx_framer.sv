@@ -89,8 +89,8 @@ module link_rx_framer (
   logic        target_free, claim, second_pending;
   logic        frame_end, frame_abort;
   logic [31:0] word, first_word, second_word;
-  logic        write_enable;
-  logic [5:0]  write_addr;
+  logic        write_enable, write_odd;
+  logic [4:0]  write_entry;
   logic [31:0] write_data;
 
   assign continuing  = in_frame && !any_k;
@@ -99,35 +99,55 @@ module link_rx_framer (
   assign frame_end   = valid && continuing && final_column;
   assign frame_abort = valid && in_frame && any_k;
 
+  // Store odd and even message words in two halves of distributed RAM, so the payload copy reads
+  // a pair of words a cycle. Word w goes to entry (w + 1) / 2, and data pair k of a WRITE is
+  // entry k + 2. The read is registered once, a cycle after its address. Word w is written
+  // with column w + 1 from column 3 on, so its entry is the column halved and needs no adder.
+  // The write port is registered, so a word lands a cycle after its column. The descriptor of a
+  // frame is handed out a cycle after its last column and read two cycles later at the earliest.
+  logic [31:0] odd_words [32];
+  logic [31:0] even_words [32];
+  logic        stored_enable, stored_odd;
+  logic [4:0]  stored_entry;
+  logic [31:0] stored_data;
+
   always_comb begin
     write_enable = 1'b0;
-    write_addr   = {write_buffer, column - 5'd1};
+    write_entry  = {write_buffer, column[4:1]};
+    write_odd    = !column[0];
     write_data   = word;
     if (claim) begin
       write_enable = 1'b1;
-      write_addr   = {write_buffer, 5'd0};
+      write_entry  = {write_buffer, 4'd0};
+      write_odd    = 1'b0;
       write_data   = first_word;
     end else if (second_pending) begin
       write_enable = 1'b1;
-      write_addr   = {write_buffer, 5'd1};
+      write_entry  = {write_buffer, 4'd1};
+      write_odd    = 1'b1;
       write_data   = second_word;
     end else if (valid && continuing && past_second && claimed) begin
       write_enable = 1'b1;
     end
   end
 
-  // Store odd and even message words in two halves of distributed RAM, so the payload copy reads
-  // a pair of words a cycle. Word w goes to entry (w + 1) / 2, and data pair k of a WRITE is
-  // entry k + 2. The read is registered once, a cycle after its address.
-  logic [31:0] odd_words [32];
-  logic [31:0] even_words [32];
-  logic [4:0]  write_entry;
-
-  assign write_entry = {write_addr[5], 4'((write_addr[4:0] + 5'd1) >> 1)};
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      stored_enable <= 1'b0;
+      stored_odd    <= 1'b0;
+      stored_entry  <= '0;
+      stored_data   <= '0;
+    end else begin
+      stored_enable <= write_enable;
+      stored_odd    <= write_odd;
+      stored_entry  <= write_entry;
+      stored_data   <= write_data;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (write_enable && write_addr[0])  odd_words[write_entry]  <= write_data;
-    if (write_enable && !write_addr[0]) even_words[write_entry] <= write_data;
+    if (stored_enable && stored_odd)  odd_words[stored_entry]  <= stored_data;
+    if (stored_enable && !stored_odd) even_words[stored_entry] <= stored_data;
     buffer_read_data <= {even_words[buffer_read_addr], odd_words[buffer_read_addr]};
   end
 

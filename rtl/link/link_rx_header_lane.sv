@@ -41,16 +41,19 @@ module link_rx_header_lane #(
       published       <= '0;
       published_gray  <= '0;
       freed_at_writer <= '0;
+      write_used      <= '0;
     end else begin
       freed_at_writer <= from_gray(freed_gray_sync);
+
+      // Count the used entries against the freed count of a cycle ago, which can only overstate them
+      write_used <= published + 5'(publish) - freed_at_writer;
+
       if (publish) begin
         published      <= published + 1'b1;
         published_gray <= to_gray(published + 1'b1);
       end
     end
   end
-
-  assign write_used = published - freed_at_writer;
 
   // Cross the count of entries
   logic [4:0] published_gray_sync, visible, taken, taken_gray;

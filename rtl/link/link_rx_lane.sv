@@ -102,7 +102,8 @@ module link_rx_lane (
   logic        decoded_valid;
   logic        rd;
 
-  assign lookups = split10(normal_symbol);
+  // The K28 flag of the first step spares the tables a 6-bit compare
+  assign lookups = table_parts(normal_symbol, flags.k28);
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin

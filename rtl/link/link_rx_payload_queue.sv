@@ -50,15 +50,18 @@ module link_rx_payload_queue (
       working         <= '0;
       published       <= '0;
       freed_at_writer <= '0;
+      write_used      <= '0;
     end else begin
       freed_at_writer <= from_gray(freed_gray_sync);
+
+      // Count the used words against the freed count of a cycle ago, which can only overstate them
+      write_used <= (publish ? working : published) - freed_at_writer;
+
       if (rewind)            working   <= published;
       else if (write_enable) working   <= working + 1'b1;
       if (publish)           published <= working;
     end
   end
-
-  assign write_used = published - freed_at_writer;
 
   // Words become readable with the lane entry of their WRITE, which is published after them
   logic [9:0]  available, freed, freed_gray;
@@ -105,15 +108,16 @@ module link_rx_payload_queue (
   // A core reset loses the headers of WRITEs that the core had popped but whose payload it had
   // not finished. Drop the rest of those payloads, so that after the reset every header still
   // meets its own payload. Headers popped after the reset are not owed by the drop.
-  logic [6:0] owed, owed_next, drop_left, drop_next;
+  logic [6:0] owed, owed_next, owed_popped, drop_left, drop_next;
 
   assign discard   = drop_left != '0 && buffer_count != '0;
   assign out_valid = buffer_count != '0 && !read_hold && drop_left == '0;
   assign pop       = discard || (out_valid && out_ready);
   assign out_data  = buffer[buffer_read[1:0]][63:0];
   assign out_last  = buffer[buffer_read[1:0]][64];
-  assign owed_next = owed + 7'(header_popped) - 7'(pop && out_last);
-  assign drop_next = read_hold ? owed_next : drop_left - 7'(discard && out_last);
+  assign owed_popped = owed + 7'(header_popped);
+  assign owed_next   = (pop && out_last) ? owed_popped - 1'b1 : owed_popped;
+  assign drop_next   = read_hold ? owed_next : ((discard && out_last) ? drop_left - 1'b1 : drop_left);
 
   always_ff @(posedge read_clk or posedge read_reset) begin
     if (read_reset) begin
