@@ -102,9 +102,19 @@ module link_endpoint
   logic [3:0]      symbol_valid, symbol_k, symbol_error, lane_code_error, lane_disparity_error;
   logic [3:0][7:0] symbol_value;
 
+  // Give each lane a registered copy of retrain, because the flag clears most of a lane's
+  // registers and one net would reach all four lanes. A lane enters and leaves the retrain a
+  // cycle after the deskew, which ignores its symbols meanwhile.
   for (genvar l = 0; l < 4; l++) begin : lanes
+    logic lane_retrain;
+
+    (* keep *)
+    always_ff @(posedge rx_clk or posedge rx_reset)
+      if (rx_reset) lane_retrain <= 1'b0;
+      else          lane_retrain <= retrain;
+
     link_rx_lane lane (
-      .clk(rx_clk), .reset(rx_reset), .retrain(retrain), .bits(rx_bits[4*l +: 4]),
+      .clk(rx_clk), .reset(rx_reset), .retrain(lane_retrain), .bits(rx_bits[4*l +: 4]),
       .symbol_valid(symbol_valid[l]), .symbol_value(symbol_value[l]), .symbol_k(symbol_k[l]),
       .symbol_error(symbol_error[l]), .code_error(lane_code_error[l]),
       .disparity_error(lane_disparity_error[l]), .locked(rx_lanes_locked[l])
@@ -246,8 +256,10 @@ module link_endpoint
   // later sequence and is taken as new. The RESTART is handled a cycle after its word, with its
   // sequence compared in that word's cycle.
   logic [GRANT_POOLS-1:0][11:0] committed_credit, credit_offset;
-  logic [GRANT_POOLS-1:0]       copy_pools, copy_pools_q;
-  logic                         copy_q, restart_waiting;
+  logic [GRANT_POOLS-1:0]       copy_pools;
+  logic [3:0]                   copy_type_q;
+  logic                         copy_port_q;
+  logic                         copy_q, restart_waiting, restart_done;
   logic [5:0]                   restart_delay;
   logic [2:0]                   far_restart_count, far_repeat_count;
   logic                         answer_given, sync_taken, restart_word, same_sync_seq;
@@ -261,13 +273,14 @@ module link_endpoint
 
   assign unused_pools = ^pools;
 
+  // Find the pools of a committed frame from its registered type and port
   always_comb begin
     pools = '0;
     if (KIND == 0) begin
-      pools = host_pools(copy_type, copy_port);
+      pools = host_pools(copy_type_q, copy_port_q);
     end else begin
-      pools[0] = copy_type == MSG_WRITE_ACK;
-      pools[1] = copy_type == MSG_READ_RESP || copy_type == MSG_FLUSH_DONE;
+      pools[0] = copy_type_q == MSG_WRITE_ACK;
+      pools[1] = copy_type_q == MSG_READ_RESP || copy_type_q == MSG_FLUSH_DONE;
     end
     copy_pools = pools[GRANT_POOLS-1:0];
   end
@@ -276,10 +289,12 @@ module link_endpoint
     if (rx_reset) begin
       synced            <= 1'b0;
       copy_q            <= 1'b0;
-      copy_pools_q      <= '0;
+      copy_type_q       <= '0;
+      copy_port_q       <= 1'b0;
       committed_credit  <= '0;
       credit_offset     <= '0;
       restart_waiting   <= 1'b0;
+      restart_done      <= 1'b0;
       restart_delay     <= '0;
       far_restart_count <= '0;
       far_repeat_count  <= '0;
@@ -289,10 +304,11 @@ module link_endpoint
       restart_word      <= 1'b0;
       same_sync_seq     <= 1'b0;
     end else begin
-      copy_q       <= copy_start;
-      copy_pools_q <= copy_pools;
-      if (copy_q)
-        for (int p = 0; p < GRANT_POOLS; p++) committed_credit[p] <= committed_credit[p] + 12'(copy_pools_q[p]);
+      copy_q      <= copy_start;
+      copy_type_q <= copy_type;
+      copy_port_q <= copy_port;
+      for (int p = 0; p < GRANT_POOLS; p++)
+        if (copy_q && copy_pools[p]) committed_credit[p] <= committed_credit[p] + 1'b1;
 
       if (sync_event && sync_flags[SYNC_ANSWER]) synced <= 1'b1;
 
@@ -316,11 +332,15 @@ module link_endpoint
         restart_delay   <= '1;
       end else if (restart_waiting) begin
         restart_delay <= restart_delay - 1'b1;
-        if (restart_delay == '0) begin
-          restart_waiting   <= 1'b0;
-          credit_offset     <= committed_credit;
-          far_restart_count <= far_restart_count + 1'b1;
-        end
+        if (restart_delay == '0) restart_waiting <= 1'b0;
+      end
+
+      // Take the count a cycle after the delay ends, from a flag of its own, because its enable
+      // reaches every pool's offset
+      restart_done <= restart_waiting && restart_delay == '0 && !restart_word;
+      if (restart_done) begin
+        credit_offset     <= committed_credit;
+        far_restart_count <= far_restart_count + 1'b1;
       end
     end
   end

@@ -108,6 +108,7 @@ module link_rx_commit #(
   // registers have seen its effect, and that block is itself registered in ready_q. The CRC
   // result and the restart hold are applied as the frame is taken.
   logic       action_copy, action_drop, action_duplicate, action_gap, action_full, action_advance;
+  logic       action_copy_long;
   logic       ready_q, long_q, unknown_q;
   logic [1:0] queue_q;
   logic [7:0] seq_q;
@@ -121,7 +122,7 @@ module link_rx_commit #(
   assign room = is_long(frame_type) ? room_long[QUEUE_BITS'(queue)] : room_short[QUEUE_BITS'(queue)];
 
   logic       idle_next, act, live, abort;
-  logic       copy_now, drop_now, duplicate_now, bad_now, gap_now, full_now, advance_now;
+  logic       copy_now, drop_now, duplicate_now, bad_now, gap_now, full_now, advance_now, copy_long_now;
   logic [1:0] recent;
 
   assign act           = ready_q && !gate && frame_ready && frame_checked;
@@ -129,6 +130,7 @@ module link_rx_commit #(
   assign copy_now      = live && frame_good && action_copy;
   assign drop_now      = live && frame_good && action_drop;
   assign advance_now   = live && frame_good && action_advance;
+  assign copy_long_now = live && frame_good && action_copy_long;
   assign duplicate_now = live && frame_good && action_duplicate;
   assign gap_now       = live && frame_good && action_gap;
   assign full_now      = live && frame_good && action_full;
@@ -152,6 +154,7 @@ module link_rx_commit #(
       action_gap       <= 1'b0;
       action_full      <= 1'b0;
       action_advance   <= 1'b0;
+      action_copy_long <= 1'b0;
       long_q           <= 1'b0;
       unknown_q        <= 1'b0;
       queue_q          <= '0;
@@ -174,6 +177,7 @@ module link_rx_commit #(
       seq_q     <= head_seq;
 
       action_copy      <= head_behind == 8'd0 && head_known && head_owned && head_room;
+      action_copy_long <= head_behind == 8'd0 && head_known && head_owned && head_room && head_long;
       action_drop      <= head_behind == 8'd0 && !(head_known && head_owned);
       action_full      <= head_behind == 8'd0 && head_known && head_owned && !head_room;
       action_duplicate <= head_behind >= 8'd1 && head_behind <= 8'd128;
@@ -191,12 +195,14 @@ module link_rx_commit #(
       recent   <= '0;
     end else begin
       // A new expected sequence holds the next action until the decision registers have seen it.
-      // The advance of a copy or a drop has its own flag, decided with the action.
+      // The advance of a copy or a drop has its own flag, decided with the action. A requester
+      // link holds three cycles after every frame it takes, which costs a cycle only after a
+      // frame that is not committed.
       if (abort || advance_now) expected <= abort ? busy_seq : expected + 1'b1;
 
-      if (abort || (KIND == 0 && advance_now)) recent <= 2'd3;
-      else if (act)                            recent <= 2'd2;
-      else if (recent != '0)                   recent <= recent - 1'b1;
+      if (abort || (KIND == 0 && act)) recent <= 2'd3;
+      else if (act)                    recent <= 2'd2;
+      else if (recent != '0)           recent <= recent - 1'b1;
     end
   end
 
@@ -205,7 +211,7 @@ module link_rx_commit #(
 
   if (KIND == 0) begin : publication
     // Room in each lane and payload queue, with the entry and payload of the frame in flight
-    logic        busy;
+    logic        busy, busy_read;
     logic [3:0]  busy_type;
     logic [1:0]  busy_lane, busy_mark;
     logic        busy_long, busy_port, busy_buffer;
@@ -215,12 +221,16 @@ module link_rx_commit #(
         room_short <= '0;
         room_long  <= '0;
       end else begin
-        // Select between two compares rather than add the frame in flight
+        // Select between two compares rather than add the frame in flight. The compares with
+        // constants are written out bit by bit, which maps to plain LUTs instead of carry chains:
+        // below 16 is bit 4 clear, and at most 504 or 496 is below 512 without the top of the range.
         for (int q = 0; q < 3; q++) begin
-          room_short[q] <= (busy && busy_lane == 2'(q)) ? lane_used[q] < 5'd15 : lane_used[q] < 5'd16;
-          room_long[q]  <= ((busy && busy_lane == 2'(q)) ? lane_used[q] < 5'd15 : lane_used[q] < 5'd16) && q < 2 &&
-                           ((busy && busy_long && busy_port == 1'(q)) ? payload_used[q % 2] <= 10'd496 :
-                                                                         payload_used[q % 2] <= 10'd504);
+          room_short[q] <= !lane_used[q][4] && !(busy && busy_lane == 2'(q) && lane_used[q][3:0] == 4'hF);
+          room_long[q]  <= !lane_used[q][4] && !(busy && busy_lane == 2'(q) && lane_used[q][3:0] == 4'hF) && q < 2 &&
+                           !payload_used[q % 2][9] &&
+                           ((busy && busy_long && busy_port == 1'(q)) ?
+                              !(payload_used[q % 2][8:4] == 5'h1F && payload_used[q % 2][3:0] != '0) :
+                              !(payload_used[q % 2][8:3] == 6'h3F && payload_used[q % 2][2:0] != '0));
         end
       end
     end
@@ -233,21 +243,40 @@ module link_rx_commit #(
     logic [2:0] copy_index, read_index;
     logic [3:0] copy_entry;
 
-    assign read_issue = (copy_now && long_q) || copying;
+    assign read_issue = copy_long_now || copying;
     assign read_index = copying ? copy_index : 3'd0;
+
+    // Capture the head frame's fields in every cycle without a frame in flight, so that the
+    // commit enables only the few control registers below. A frame is taken only then, and
+    // the fields hold until its publication or abort.
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset) begin
+        busy_seq    <= '0;
+        busy_type   <= '0;
+        busy_read   <= 1'b0;
+        busy_lane   <= '0;
+        busy_mark   <= '0;
+        busy_long   <= 1'b0;
+        busy_port   <= 1'b0;
+        busy_buffer <= 1'b0;
+        lane_data   <= '0;
+      end else if (!busy) begin
+        busy_seq    <= seq_q;
+        busy_type   <= frame_type;
+        busy_read   <= frame_type == MSG_READ || frame_type == MSG_FLUSH;
+        busy_lane   <= queue_q;
+        busy_mark   <= buffer_header[frame_buffer][5:4];
+        busy_long   <= long_q;
+        busy_port   <= frame_port;
+        busy_buffer <= frame_buffer;
+        lane_data   <= {long_q, buffer_header[frame_buffer]};
+      end
+    end
 
     always_ff @(posedge clk or posedge reset) begin
       if (reset) begin
         busy         <= 1'b0;
-        busy_seq     <= '0;
-        busy_type    <= '0;
-        busy_lane    <= '0;
-        busy_mark    <= '0;
-        busy_long    <= 1'b0;
-        busy_port    <= 1'b0;
-        busy_buffer  <= 1'b0;
         lane_pending <= 1'b0;
-        lane_data    <= '0;
         copying      <= 1'b0;
         copy_index   <= '0;
         copy_entry   <= '0;
@@ -258,15 +287,7 @@ module link_rx_commit #(
         lane_pending <= 1'b0;
         if (copy_now) begin
           busy         <= 1'b1;
-          busy_seq     <= seq_q;
-          busy_type    <= frame_type;
-          busy_lane    <= queue_q;
-          busy_mark    <= buffer_header[frame_buffer][5:4];
-          busy_long    <= long_q;
-          busy_port    <= frame_port;
-          busy_buffer  <= frame_buffer;
           lane_pending <= 1'b1;
-          lane_data    <= {long_q, buffer_header[frame_buffer]};
           copying      <= long_q;
           copy_index   <= 3'd1;
           copy_entry   <= 4'd3;
@@ -304,7 +325,7 @@ module link_rx_commit #(
       if (read_valid) payload_write[busy_port] = 1'b1;
       if (publish_now && busy_long) payload_publish[busy_port] = 1'b1;
       if (abort) payload_rewind[busy_port] = 1'b1;
-      if (publish_now && (busy_type == MSG_READ || busy_type == MSG_FLUSH)) read_published[busy_port] = 1'b1;
+      if (publish_now && busy_read) read_published[busy_port] = 1'b1;
     end
 
     // Mark a read or flush of the other link's requester as dropped, because a dropped request
@@ -469,7 +490,7 @@ module link_rx_commit #(
     assign request_dropped_port = 1'b0;
 
     logic unused_lanes;
-    assign unused_lanes = ^{lane_used, payload_used, buffer_header, unknown_q, head_owned};
+    assign unused_lanes = ^{lane_used, payload_used, buffer_header, unknown_q, head_owned, copy_long_now};
   end
 
   logic reack, nak_request;

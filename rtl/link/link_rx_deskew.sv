@@ -26,36 +26,46 @@ module link_rx_deskew (
 
   // Per lane: eight symbols in LUT RAM behind a registered head
   logic [10:0]     entries [4][8];
-  logic [3:0][3:0] write_pointer, read_pointer, stored_count;
-  logic [3:0]      stored, stored_full, refill;
+  logic [3:0][3:0] write_pointer, read_pointer, read_after, stored_count;
+  logic [3:0]      stored, stored_full, refill, stored_next;
   logic [3:0]      head_valid, head_comma, head_k, head_error, seen_comma;
   logic [3:0][7:0] head_value;
   logic [3:0]      marker, pop;
   logic            all_locked, all_markers, pop_column, misaligned, overflow, flush, failed;
   logic            fault_window, misaligned_seen, overflow_seen, unlocked_seen;
+  logic [3:0]      head_valid_next;
+  logic            heads_valid;
 
-  // Take the occupancy from the pointers, so no count register waits on the pop decision
+  // Take the occupancy from the pointers, so no count register waits on the pop decision. The
+  // flag of a nonempty lane is a register of its own, which a refill clears only when a single
+  // symbol was stored and no new one arrives. A second pointer one ahead of the read pointer
+  // tells a single symbol without a subtraction.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       stored_count[l] = write_pointer[l] - read_pointer[l];
-      stored[l]      = write_pointer[l] != read_pointer[l];
-      stored_full[l] = stored_count[l][3];
-      marker[l]      = head_valid[l] && !head_comma[l] && seen_comma[l];
+      stored_full[l]  = stored_count[l][3];
+      marker[l]       = head_valid[l] && !head_comma[l] && seen_comma[l];
+      stored_next[l]  = lane_valid[l] ? (stored[l] || !refill[l]) :
+                                        (refill[l] ? write_pointer[l] != read_after[l] : stored[l]);
     end
   end
 
   // The first column after an alignment column marks the same column on every lane
   assign all_markers = marker == 4'hF;
-  assign pop_column  = state == ALIGNED && head_valid == 4'hF;
+  assign pop_column  = state == ALIGNED && heads_valid;
   assign misaligned  = pop_column && head_comma != 4'h0 && head_comma != 4'hF;
   assign overflow    = (stored_full & lane_valid) != 4'h0;
   assign flush       = state == IDLE || !all_locked || failed;
 
+  // Refill a lane whose head is empty or leaves, written out for each state so that it is two
+  // LUT levels from registers
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       if (state == SEEK) pop[l] = head_valid[l] && !marker[l];
       else               pop[l] = pop_column;
-      refill[l] = stored[l] && (!head_valid[l] || pop[l]);
+      refill[l] = stored[l] && (!head_valid[l] || (state == SEEK && (head_comma[l] || !seen_comma[l])) ||
+                                (state == ALIGNED && heads_valid));
+      head_valid_next[l] = stored[l] || (head_valid[l] && !pop[l]);
     end
   end
 
@@ -92,7 +102,10 @@ module link_rx_deskew (
       failed        <= 1'b0;
       write_pointer <= '0;
       read_pointer  <= '0;
+      read_after    <= {4{4'd1}};
       head_valid    <= '0;
+      heads_valid   <= 1'b0;
+      stored        <= '0;
       seen_comma    <= '0;
       column_valid  <= 1'b0;
       column_value  <= '0;
@@ -109,7 +122,10 @@ module link_rx_deskew (
       failed        <= 1'b0;
       write_pointer <= '0;
       read_pointer  <= '0;
+      read_after    <= {4{4'd1}};
       head_valid    <= '0;
+      heads_valid   <= 1'b0;
+      stored        <= '0;
       seen_comma    <= '0;
       column_valid  <= 1'b0;
       fault         <= 1'b0;
@@ -141,13 +157,22 @@ module link_rx_deskew (
         state         <= all_locked ? SEEK : IDLE;
         write_pointer <= '0;
         read_pointer  <= '0;
+        read_after    <= {4{4'd1}};
         head_valid    <= '0;
+        heads_valid   <= 1'b0;
+        stored        <= '0;
         seen_comma    <= '0;
       end else begin
+        // Keep the nonempty and all-heads-valid flags as registers beside the state they follow
+        stored      <= stored_next;
+        heads_valid <= head_valid_next == 4'hF;
         if (state == SEEK && all_markers) state <= ALIGNED;
         for (int l = 0; l < 4; l++) begin
           if (lane_valid[l]) write_pointer[l] <= write_pointer[l] + 1'b1;
-          if (refill[l]) read_pointer[l] <= read_pointer[l] + 1'b1;
+          if (refill[l]) begin
+            read_pointer[l] <= read_pointer[l] + 1'b1;
+            read_after[l]   <= read_after[l] + 1'b1;
+          end
           if (refill[l])   head_valid[l] <= 1'b1;
           else if (pop[l]) head_valid[l] <= 1'b0;
           if (state == SEEK && pop[l]) seen_comma[l] <= head_comma[l];

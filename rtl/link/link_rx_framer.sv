@@ -9,7 +9,7 @@ module link_rx_framer (
   input  logic [3:0]      column_k,
   input  logic [3:0]      column_error,
 
-  // oldest frame not yet taken; checked and good follow a cycle after the others
+  // oldest frame not yet taken; checked and good follow two cycles after the others
   output logic            frame_ready,
   output logic            frame_buffer,
   output logic [7:0]      frame_seq,
@@ -154,17 +154,23 @@ module link_rx_framer (
   // Keep each buffer's header words in registers as well. The word enables come from the
   // column flags, registered a column ahead, and not from the write address, to keep the
   // column count's carry chain out of the 192 enables.
+  // A header word is also the RAM's write data of its cycle, so it is taken from the registered
+  // write port, with its enables registered beside it.
+  logic [2:0] header_stored;
+
   assign header_enable[0] = claim;
   assign header_enable[1] = second_pending;
   assign header_enable[2] = valid && continuing && at_third && !second_pending;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
+      header_stored <= '0;
       buffer_header <= '0;
     end else begin
-      if (header_enable[0]) buffer_header[write_buffer][31:0]  <= first_word;
-      if (header_enable[1]) buffer_header[write_buffer][63:32] <= second_word;
-      if (header_enable[2]) buffer_header[write_buffer][95:64] <= word;
+      header_stored <= header_enable;
+      if (header_stored[0]) buffer_header[stored_entry[4]][31:0]  <= stored_data;
+      if (header_stored[1]) buffer_header[stored_entry[4]][63:32] <= stored_data;
+      if (header_stored[2]) buffer_header[stored_entry[4]][95:64] <= stored_data;
     end
   end
 
@@ -257,7 +263,7 @@ module link_rx_framer (
   end
 
   // CRC-16 over every column of the frame, trailer included, must leave zero
-  logic        crc_step, crc_first;
+  logic        crc_step, crc_first, crc_zero;
   logic [15:0] crc_data_term, crc;
 
   always_ff @(posedge clk or posedge reset) begin
@@ -266,19 +272,22 @@ module link_rx_framer (
       crc_first     <= 1'b0;
       crc_data_term <= '0;
       crc           <= '0;
+      crc_zero      <= 1'b1;
     end else begin
       crc_step      <= valid && (continuing || start);
       crc_first     <= !continuing && start;
       crc_data_term <= crc16_column_data({value[0], value[1], value[2], value[3]});
+      crc_zero      <= crc == '0;
       if (crc_step) begin
         crc <= (crc_first ? crc16_column_state(CRC_COLUMN_SEED) : crc16_column_state(crc)) ^ crc_data_term;
       end
     end
   end
 
-  // Descriptors, one per buffer: handed out the cycle after the last column, checked a cycle
-  // later. The outputs are registers holding the next head, so the commit stage sees no
-  // multiplexer.
+  // Descriptors, one per buffer: handed out the cycle after the last column, checked two cycles
+  // later, after the CRC's zero test is registered. The commit decides a head frame in two
+  // cycles, so a check that lands a cycle after the head still delays no frame. The outputs are
+  // registers holding the next head, so the commit stage sees no multiplexer.
   logic [1:0]      descriptor_valid, descriptor_checked, descriptor_port, descriptor_good;
   logic [1:0][7:0] descriptor_seq;
   logic [1:0][3:0] descriptor_type;
@@ -288,6 +297,7 @@ module link_rx_framer (
   logic            take_next;
   logic            check_q, check_buffer_q, check_error_q;
   logic            check_q2, check_buffer_q2, check_error_q2;
+  logic            check_q3, check_buffer_q3, check_error_q3;
   logic            ended_q, ended_abort_q, ended_buffer_q, ended_port_q;
   logic [7:0]      ended_seq_q;
   logic [3:0]      ended_type_q;
@@ -312,9 +322,9 @@ module link_rx_framer (
       type_next[ended_buffer_q]    = ended_type_q;
       port_next[ended_buffer_q]    = ended_port_q;
     end
-    if (check_q2) begin
-      checked_next[check_buffer_q2] = 1'b1;
-      good_next[check_buffer_q2]    = !check_error_q2 && crc == 16'h0000;
+    if (check_q3) begin
+      checked_next[check_buffer_q3] = 1'b1;
+      good_next[check_buffer_q3]    = !check_error_q3 && crc_zero;
     end
   end
 
@@ -334,6 +344,9 @@ module link_rx_framer (
       check_q2           <= 1'b0;
       check_buffer_q2    <= 1'b0;
       check_error_q2     <= 1'b0;
+      check_q3           <= 1'b0;
+      check_buffer_q3    <= 1'b0;
+      check_error_q3     <= 1'b0;
       ended_q            <= 1'b0;
       ended_abort_q      <= 1'b0;
       ended_buffer_q     <= 1'b0;
@@ -353,6 +366,7 @@ module link_rx_framer (
       frame_lost       <= 1'b0;
       check_q          <= 1'b0;
       check_q2         <= 1'b0;
+      check_q3         <= 1'b0;
       ended_q          <= 1'b0;
       frame_ready      <= 1'b0;
       frame_buffer     <= 1'b0;
@@ -364,6 +378,9 @@ module link_rx_framer (
       check_q2        <= check_q;
       check_buffer_q2 <= check_buffer_q;
       check_error_q2  <= check_error_q;
+      check_q3        <= check_q2;
+      check_buffer_q3 <= check_buffer_q2;
+      check_error_q3  <= check_error_q2;
       ended_q         <= (frame_end || frame_abort) && claimed;
       ended_abort_q   <= frame_abort;
       ended_buffer_q  <= write_buffer;
@@ -392,7 +409,7 @@ module link_rx_framer (
   // Control words: compute the CRC-8, compare it, then report, a cycle each
   logic       control_q, control_ok_q, checked_q, checked_ok_q, matched_q, match_ok_q;
   logic [7:0] matched_code_q, matched_lane1_q, matched_lane2_q;
-  logic [7:0] control_code_q, lane1_q, lane2_q, lane3_q;
+  logic [7:0] control_code_q, lane1_q, lane2_q, lane3_q, code_term_q, lane_term_q;
   logic [7:0] checked_code_q, checked_lane1_q, checked_lane2_q, checked_lane3_q, checked_crc_q;
 
   always_ff @(posedge clk or posedge reset) begin
@@ -400,6 +417,8 @@ module link_rx_framer (
       control_q       <= 1'b0;
       control_ok_q    <= 1'b0;
       control_code_q  <= '0;
+      code_term_q     <= '0;
+      lane_term_q     <= '0;
       lane1_q         <= '0;
       lane2_q         <= '0;
       lane3_q         <= '0;
@@ -439,6 +458,11 @@ module link_rx_framer (
       control_q       <= valid && !continuing && !start && control;
       control_ok_q    <= !lanes_k && !any_error;
       control_code_q  <= control_code(value[0]);
+
+      // The CRC-8 starts from zero and is linear, so the code's part and the lanes' part are
+      // formed apart and joined a cycle later
+      code_term_q     <= control_crc(control_code(value[0]), 8'h00, 8'h00);
+      lane_term_q     <= control_crc(8'h00, value[1], value[2]);
       lane1_q         <= value[1];
       lane2_q         <= value[2];
       lane3_q         <= value[3];
@@ -448,7 +472,7 @@ module link_rx_framer (
       checked_lane1_q <= lane1_q;
       checked_lane2_q <= lane2_q;
       checked_lane3_q <= lane3_q;
-      checked_crc_q   <= control_crc(control_code_q, lane1_q, lane2_q);
+      checked_crc_q   <= code_term_q ^ lane_term_q;
       stray_column    <= valid && !continuing && !start && !alignment && !control && !value_k0;
 
       ack_event    <= 1'b0;

@@ -54,8 +54,9 @@ module link_rx_payload_queue (
     end else begin
       freed_at_writer <= from_gray(freed_gray_sync);
 
-      // Count the used words against the freed count of a cycle ago, which can only overstate them
-      write_used <= (publish ? working : published) - freed_at_writer;
+      // Count the used words against the freed count of a cycle ago, which can only overstate them.
+      // Both differences are formed before publish selects one.
+      write_used <= publish ? working - freed_at_writer : published - freed_at_writer;
 
       if (rewind)            working   <= published;
       else if (write_enable) working   <= working + 1'b1;
