@@ -430,9 +430,11 @@ module loopback_tb;
     end
 
     // New frames at the sender: reads leave in decide order, and a message of the write crossing
-    // only after every read decided before it reached the crossing writer
+    // only after every read decided before it reached the crossing writer. The sender runs through
+    // a transmit reset and can start a frame before the lanes' reset flag reaches it, so only a
+    // whole reset of the side stops the check.
     always @(posedge tx_clk[s]) begin
-      if (KIND == 1 && !tx_reset[s] && side[s].endpoint.sender.stage2.valid && side[s].endpoint.sender.stage2.kind == 2'd2 &&
+      if (KIND == 1 && !whole_reset[s] && side[s].endpoint.sender.stage2.valid && side[s].endpoint.sender.stage2.kind == 2'd2 &&
           side[s].endpoint.sender.stage2.first && !side[s].endpoint.sender.stage2.replay) begin
         int id;
         id = int'(side[s].endpoint.sender.word[31:16]);
@@ -743,9 +745,13 @@ module loopback_tb;
 
       always @(posedge tx_clk[s]) begin
         logic [1:0][11:0] granted;
-        logic [1:0][3:0]  unreceived;
-        granted    = side[s].endpoint.requester_grants.rate_grant.granted;
-        unreceived = side[s].endpoint.requester_grants.rate_grant.unreceived;
+        logic [1:0][3:0]  unreceived, received_gray, received;
+        granted       = side[s].endpoint.requester_grants.rate_grant.granted;
+        received_gray = side[s].endpoint.requester_grants.rate_grant.received_gray_tx;
+        for (int p = 0; p < 2; p++) begin
+          for (int b = 0; b < 4; b++) received[p][b] = ^(received_gray[p] >> b);
+          unreceived[p] = granted[p][3:0] - received[p];
+        end
         for (int p = 0; p < 2; p++) begin
           if (rate_gate && unreceived[p] > 4'd2 && !unreceived[p][3])
             check(1'b0, $sformatf("side %0d pool %0d: %0d granted credits not received", s, 3 + p, unreceived[p]));
