@@ -294,6 +294,39 @@ package link_base_pkg;
     return p;
   endfunction
 
+  // Disparity flags of a code, looked up in tables of its 6b and 4b parts that are built from
+  // split10 at elaboration, so that no count of ones is built in logic
+  function automatic logic [63:0][4:0] flags6_table();
+    logic [63:0][4:0] flags;
+    code_parts_t      p;
+    for (int i = 0; i < 64; i++) begin
+      p        = split10({6'(i), 4'b0101});
+      flags[i] = {p.k28, p.fixed6, p.value6, p.need6_minus, p.need6_plus};
+    end
+    return flags;
+  endfunction
+
+  function automatic logic [15:0][3:0] flags4_table();
+    logic [15:0][3:0] flags;
+    code_parts_t      p;
+    for (int i = 0; i < 16; i++) begin
+      p        = split10({6'b010101, 4'(i)});
+      flags[i] = {p.fixed4, p.value4, p.need4_minus, p.need4_plus};
+    end
+    return flags;
+  endfunction
+
+  localparam logic [63:0][4:0] FLAGS6 = flags6_table();
+  localparam logic [15:0][3:0] FLAGS4 = flags4_table();
+
+  function automatic code_parts_t disparity_parts(input logic [9:0] code);
+    code_parts_t p;
+    p = '0;
+    {p.k28, p.fixed6, p.value6, p.need6_minus, p.need6_plus} = FLAGS6[code[9:4]];
+    {p.fixed4, p.value4, p.need4_minus, p.need4_plus}         = FLAGS4[code[3:0]];
+    return p;
+  endfunction
+
   // Table fields of a code whose K28 6b part is stored as 001111, with its K28 flag found apart
   function automatic code_parts_t table_parts(input logic [9:0] code, input logic k28);
     code_parts_t p;

@@ -123,7 +123,7 @@ module link_rx_lane (
       // Store a K28 code whose 6b part is 110000 as 001111 with its 4b part complemented.
       // Both give the same x and y, and the table step then needs no complement.
       if (raw_valid) begin
-        flags         <= split10(raw_symbol);
+        flags         <= disparity_parts(raw_symbol);
         normal_symbol <= raw_symbol[9:4] == 6'b110000 ? {6'b001111, ~raw_symbol[3:0]} : raw_symbol;
       end
 

@@ -4,6 +4,9 @@
 lint_off -rule UNUSEDPARAM -file "*rtl/pkg/bridge_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/pkg/bridge_pkg.sv" -match "*'line'*"
 
+// The disparity flag tables keep a few fields of each code that split10 decodes
+lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_base_pkg.sv" -match "*'p'*"
+
 // Status outputs of generic crossing blocks that the endpoint does not need are left open
 lint_off -rule PINCONNECTEMPTY -file "*rtl/link/link_endpoint.sv"
 
