@@ -4,6 +4,14 @@ module tb_top;
   timeunit 1ps;
   timeprecision 1ps;
 
+  // Name the management port's own reset. The netlist is flattened and has no such net, and the
+  // reset cases that use it are not run on the netlist.
+`ifdef NETLIST
+  `define PORT_MGMT_RESET dut.mgmt_reset
+`else
+  `define PORT_MGMT_RESET dut.u_mgmt.mgmt_reset
+`endif
+
   // Transaction model
   import "DPI-C" function int bm_configure(input string scenario, input int seed);
   import "DPI-C" function void bm_tick(input longint time_ps);
@@ -1351,9 +1359,9 @@ module tb_top;
 
   always @(posedge dut.mgmt_clk) begin
     if (bridge_resets != 0 && mgmt_reset_last && !dut.mgmt_reset && mgmt_ale) bridge_first_strobes++;
-    if (mgmt_resets != 0 && port_reset_last && !dut.u_mgmt.mgmt_reset && dut.bus_ale_sample) mgmt_first_strobes++;
+    if (mgmt_resets != 0 && port_reset_last && !`PORT_MGMT_RESET && dut.bus_ale_sample) mgmt_first_strobes++;
     mgmt_reset_last <= dut.mgmt_reset;
-    port_reset_last <= dut.u_mgmt.mgmt_reset;
+    port_reset_last <= `PORT_MGMT_RESET;
   end
 
 `ifndef NETLIST
@@ -1518,7 +1526,7 @@ module tb_top;
     #(10_000);
     mgmt_ale = 1'b1;
     if (whole_bridge) wait (!dut.mgmt_reset);
-    else wait (!dut.u_mgmt.mgmt_reset);
+    else wait (!`PORT_MGMT_RESET);
     #(80_000);
     mgmt_ale = 1'b0;
     #(10_000);
@@ -1547,7 +1555,7 @@ module tb_top;
     mgmt_wr_n = 1'b1;
     #(10_000);
     mgmt_drive = 1'b0;
-    wait (dut.u_mgmt.mgmt_reset);
+    wait (`PORT_MGMT_RESET);
     mgmt_resets++;
     read_across_reset(8'h04, 0, value);
     check(value == 8'h3C, $sformatf("SCRATCH read in the first cycle after a management reset is 0x%02h, kept",
