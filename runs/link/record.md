@@ -233,3 +233,32 @@ the latency run of `runs/latency/record.md` predates.
 No netlist simulation was run, so the DP16KD instances are checked only by the place and route
 tool, not by a simulator. Hold times and the routed delays of the clock crossings were not checked
 out of context.
+
+## Receive cuts to 200 MHz
+
+The receive side of the endpoint was cut further without adding a receive
+cycle to a frame's path. The commit takes a frame from a registered ready
+flag, handles a RESTART a cycle after its word, and captures the head's fields
+whenever it is idle. The lane tables take the K28 flag and the disparity flags
+of the 6b and 4b parts from tables built at elaboration, the framer's write
+port is registered and its entry needs no adder, the CRC-16 check and the
+control word's CRC-8 use registered terms, and the deskew keeps its nonempty
+and all-heads flags in registers. `make ooc-link` on 7928780, default seed:
+
+| Kind | `rx_clk` (MHz) | `tx_clk` (MHz) | `core_clk` (MHz) |
+|---|---|---|---|
+| requester | 207.0 | 178.6 (fail) | 147.4 |
+| fabric | 229.3 | 172.3 (fail) | 162.3 |
+
+Both receive clocks now meet 200 MHz alone. The transmit cuts that were made
+beside them (a one-hot pick written from registered flags, the credit choice
+from registered pool vectors, a registered room table in the rate grant, at
+the cost of one `tx_clk` cycle in the read credit loop) reached 200 MHz on
+the transmit clock of both kinds as well, but they were written against the
+sender before its credit order changed for `reads_own_port`, conflicted with
+it, and were not taken. The transmit clock therefore still misses by 11 to
+14 %, on the sender's pick and credit choice.
+
+`make link-test`, `make read-crossing-test`, `make fabric-commit-test` and
+`make tb` pass with the receive cuts. Seeds other than the default were not
+run on 7928780.
