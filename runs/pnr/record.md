@@ -1,8 +1,9 @@
 # Place and route of bridge_top
 
-Seven runs of `make pnr` are recorded here, oldest first, with the causes
-and fixes between them. The latest, on commit b2f6cc4, meets every clock on
-seed 1, the committed seed, and on seed 4 (Seventh run).
+The runs of `make pnr` are recorded here, oldest first, with the causes
+and fixes between them. The last run that met every clock, on seeds 1 and 4,
+was on commit b2f6cc4 (Seventh run), before retention, the read path and the
+management registers were added. No later run meets every clock on any seed.
 
 The first run placed and routed the whole top level on the real pins, with
 the RTL of commit da8573e. The design then held the four link
@@ -156,7 +157,7 @@ Seed 3's is the transmit domain reset, routed 5.47 ns from the top-level
 reset register into link 0's transmit lanes. The receive clocks of the two
 requester links miss on three seeds, in the framer's CRC step, its buffer
 address and a lane's symbol error flag (about 2 ns logic and 4.5 to 5 ns
-routing). The placement of seed 2 is drawn in `placement.png`.
+routing). Its placement picture (seed 2) has since been replaced.
 
 `make cdc-routed` on seed 2 checked 874 bounded crossing inputs against their
 routed delays with no fault, and `make bitstream` packed seed 2.
@@ -267,7 +268,7 @@ and 4, `tx_clk` 1 % on seed 1 and `sram_clk` 2 % on seed 1. Seed 3 misses
 successor write (2.46 ns logic, 9.46 ns routing), because the slice and its
 stall queue are placed far apart. Hold was not checked in this run. `make cdc-routed` on seed 1 checked 874 bounded
 crossing inputs with no fault, `make bitstream` packed seed 1, and
-`placement.png` is seed 1.
+The placement picture of this run (seed 1) has since been replaced.
 
 ## Path fixes
 
@@ -531,7 +532,7 @@ drives from inside the core region.
 
 `make cdc-routed` on seed 1 checked 1,480 bounded crossing inputs with no
 fault (`sram_write_retime` 3.90 ns against 6.20 ns), and `make bitstream`
-packed seed 1. `placement.png` is seed 1 of this run.
+packed seed 1. Its placement picture (seed 1) has since been replaced.
 
 The logs of this run were read again once `scripts/pnr_summary.py` learned to
 count hold violations. nextpnr-ecp5 prints `N Hold/min time violations` after
@@ -726,9 +727,169 @@ every target, and the worst of them, in MHz, are:
 These are placement estimates, not routed figures, and on 1295026 the routed
 figures of seed 2 came out higher than its estimates (`core_clk` 58.3 MHz
 estimated, 72.7 MHz routed). No hold, `cdc-routed` or
-bitstream result exists for this tree. `placement.png` is seed 1 of this run.
+bitstream result exists for this tree. Its placement picture (seed 1) has since been replaced.
 
 The next step is area, not paths: the management registers took 3,410 more
 LUTs on 1295026, and the slice's issue rules about 3,400 more (against 1,340
 estimated). Keeping the link and stall counters in distributed RAM with one
 adder a domain, or reading fewer of them, is the largest cut available.
+
+Router2 was tried on the same netlist and did not converge either. With the
+static placement of seed 1 its overuse fell from 106,516 in the first
+iteration to 25,360 in the tenth and rose again to 47,816 by the 22nd, after
+about 45 minutes. With the heap placer it went from 112,768 to 47,661 in five
+iterations and to 57,302 in eleven. Both runs were stopped. The heap
+placement estimated `core_clk` at 58.7 MHz, `tx_clk` at 115.3 MHz and
+`sram_clk` at 66.6 MHz.
+
+## Counter banks and the rebuilt overflow list
+
+Commit 706b4e2 keeps the counters of every domain in counter banks in RAM
+instead of shadow registers, rebuilds the slice's overflow list from RAM
+copies with 8 lines instead of 16, and restarts one link end alone with
+the SYNC rule. Synthesis gives 48,821 LUT4 and 3,732 CCU2C (56,285 LUTs
+estimated), 1,211 distributed RAM cells, 43,885 flip-flops and 197 DP16KD.
+Packed, that is 66,941 TRELLIS_COMB of 83,640 (80 %, against 90 % on
+b5701e3), 43,623 TRELLIS_FF, 1,211 TRELLIS_RAMW and 197 of 208 DP16KD.
+
+```
+make pnr SEEDS="1 2 3 4"    # --placer static, router1, four seeds side by side
+```
+
+Placement took about 6 minutes a seed with a wire length of 430,000 to
+460,000, against about 550,000 at 90 %. Seeds 2 and 3 routed in 23 and 24
+minutes of router time. Seeds 1 and 4 were stopped after 46 minutes of
+routing, with 273,617 and 93,154 arcs left and no progress for the last 20
+minutes. Their placement estimates of `core_clk` were 70.9 and 65.9 MHz.
+
+| Clock | Target | Seed 2 | Seed 3 |
+|---|---|---|---|
+| `core_clk` | 90 | 88.2 (fail) | 86.2 (fail) |
+| `tx_clk` | 150 | 121.7 (fail) | 126.6 (fail) |
+| `tx_clk_left` | 150 | 180.6 | 139.2 (fail) |
+| `rx_clk[0]` | 150 | 151.2 | 141.0 (fail) |
+| `rx_clk[1]` | 150 | 132.0 (fail) | 133.0 (fail) |
+| `rx_clk[2]` | 150 | 148.0 (fail) | 153.0 |
+| `rx_clk[3]` | 150 | 137.5 (fail) | 158.3 |
+| `sram_clk` | 120 | 126.7 | 122.9 |
+| `sram_cap_clk` | 120 | 161.3 | 139.6 |
+| `mgmt_clk` | 50 | 114.7 | 111.1 |
+
+No hold violation was reported on either seed. `make cdc-routed` on seed 2
+checked 1,489 bounded crossing inputs with no fault, and `make bitstream`
+packed seed 2.
+
+The worst paths of the routed seeds:
+
+```
+seed 2 core_clk  u_stall.tail_memory (DOB) -> u_stall.examine_head        5.34 ns logic, 5.99 ns routing
+seed 3 core_clk  u_slice.commit -> u_slice.side_conflict (13 LUTs)        2.56 ns logic, 9.04 ns routing
+seed 2 tx_clk    u_transmit_monitor.u_snapshot.pointer -> fold step       2.16 ns logic, 6.06 ns routing
+seed 3 tx_clk    link 2 transmit_lanes.head_continues -> sender.pick_sync 2.02 ns logic, 5.89 ns routing
+seed 3 tx_clk_left  u_tx_left_reset.domain_reset -> buffer reset (LSR)     0.68 ns logic, 6.50 ns routing
+seed 2 rx_clk[1] framer.write_buffer -> framer.even_words write address   2.03 ns logic, 5.54 ns routing
+seed 2 rx_clk[0,2,3]  u_receive_monitor.u_snapshot.pointer -> fold step   2.1 to 2.3 ns logic, 4.5 to 5.0 ns routing
+seed 3 rx_clk[0] far_repeat_count -> far_restart_count (enable)           0.94 ns logic, 6.16 ns routing
+```
+
+The new counter banks set the worst transmit path on seed 2 and three of the
+four receive paths, through the ring pointer, the tail multiplexer, the mark
+read and the subtraction in one cycle. The slice's path on seed 3 crosses the
+die from x = 104 to x = 22 in one net, since the slice's 59 block RAMs spread
+it over every block RAM row.
+
+### Changes made
+
+| Commit | Change | Cost |
+|---|---|---|
+| c77f9f8 | The counter bank registers the tail selection and the mark before the subtraction | one cycle of fold latency, no tail bit |
+| 1f2db86 | The stall queue reads the head from the registered tail in a state of its own | one core cycle an examination |
+| 86cf7fa | Each elastic buffer copies its read reset beside itself | one `tx_clk_left` cycle of reset release |
+
+## The first fixes: counter bank, stall queue and elastic buffers
+
+Commit 86cf7fa adds the three changes above to 706b4e2. Synthesis gives
+48,873 LUT4, 3,729 CCU2C, 44,042 flip-flops and 197 DP16KD, and 66,983
+TRELLIS_COMB (80 %) after packing. Seeds 2, 3 and 4 routed in 44, 45 and 37
+minutes of router time. Seed 1 was stopped after 64 minutes with 80,140 arcs
+left.
+
+| Clock | Target | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| `core_clk` | 90 | 79.3 (fail) | 92.7 | 87.0 (fail) |
+| `tx_clk` | 150 | 118.9 (fail) | 132.9 (fail) | 126.7 (fail) |
+| `tx_clk_left` | 150 | 179.2 | 217.3 | 204.7 |
+| `rx_clk[0]` | 150 | 142.5 (fail) | 160.9 | 150.3 |
+| `rx_clk[1]` | 150 | 151.4 | 152.5 | 142.2 (fail) |
+| `rx_clk[2]`, `rx_clk[3]` | 150 | 164.1, 160.2 | 164.4, 164.0 | 167.0, 172.9 |
+| `sram_clk` | 120 | 107.3 (fail) | 126.3 | 139.3 |
+| `sram_cap_clk` | 120 | 134.8 | 168.0 | 197.5 |
+| `mgmt_clk` | 50 | 115.2 | 108.9 | 116.1 |
+
+No hold violation was reported. Seed 3 meets every clock but `tx_clk`, whose
+worst path still ran through the counter bank, now from the ring pointer
+through the tail multiplexer into the mark RAM's write data. yosys merged the
+two elastic buffers' reset copies into one flip-flop, which still met
+`tx_clk_left` on every seed.
+
+```
+seed 2 core_clk  classifier decoder.head -> router grant, pick -> output spare   1.65 ns logic, 10.95 ns routing
+seed 4 core_clk  slice walk mode -> read_push -> link 3 read crossing count      2.90 ns logic, 8.59 ns routing
+seed 3 core_clk  u_core_reset -> router token timer (reset)                      2.12 ns logic, 8.67 ns routing
+seed 2 tx_clk    transmit counter bank pointer -> marks write data                1.65 ns logic, 6.75 ns routing
+seed 4 tx_clk    link 3 fabric source write enable -> queue of frame              1.85 ns logic, 6.04 ns routing
+seed 2 sram_clk  u_sram_reset -> sequencer command_fetched                        1.67 ns logic, 7.65 ns routing
+seed 4 sram_clk  read path check_syndrome -> uncorrectable event (15 LUTs)        2.60 ns logic, 4.59 ns routing
+seed 2 rx_clk[0] framer checked_next -> commit room                               2.41 ns logic, 4.61 ns routing
+```
+
+The classifier's path crossed half the die three times in one cycle, because
+the router chose straight from the classifier's offer. Commit 1c34c83
+registers the counter bank's tail selection before the mark read, and commit
+0743717 queues two requests at each router input so that the choice works
+from registers only. The queue adds one core cycle (11.1 ns) to every read,
+and the latency sum becomes 897 ns.
+
+## Slice cuts, status bits and the router queue
+
+Commit bd7afa0 adds to 86cf7fa the second counter bank stage, the router's
+input queue, the slice's out-of-context cuts (126.3 to 137.1 MHz alone on
+seeds 1 to 5, `runs/tracker/record.md`) and the management status bits with
+the credit return of dropped requests. Synthesis, now on one yosys thread,
+gives 48,821 LUT4, 3,796 CCU2C, 45,195 flip-flops and 197 DP16KD, and
+67,153 TRELLIS_COMB (80 %) after packing. Seeds 3 and 4 routed in 85 and 61
+minutes of router time. Seeds 1 and 2 were stopped after about 80 minutes of
+routing with 121,781 and 177,415 arcs left.
+
+| Clock | Target | Seed 3 | Seed 4 |
+|---|---|---|---|
+| `core_clk` | 90 | 92.7 | 85.4 (fail) |
+| `tx_clk` | 150 | 131.0 (fail) | 131.6 (fail) |
+| `tx_clk_left` | 150 | 167.5 | 243.4 |
+| `rx_clk[0]` | 150 | 122.9 (fail) | 127.4 (fail) |
+| `rx_clk[1]` | 150 | 138.9 (fail) | 143.0 (fail) |
+| `rx_clk[2]`, `rx_clk[3]` | 150 | 155.8, 149.1 (fail) | 157.6, 160.3 |
+| `sram_clk` | 120 | 115.0 (fail) | 144.8 |
+| `sram_cap_clk` | 120 | 139.1 | 163.1 |
+| `mgmt_clk` | 50 | 105.2 | 110.1 |
+
+No hold violation was reported. The counter banks no longer appear among the
+worst paths. The link clocks are now limited inside the endpoints, whose
+out-of-context cuts were not yet in this netlist, and by resets:
+
+```
+seed 3 core_clk  u_core_reset -> SRAM write FIFO address (block RAM)          1.32 ns logic, 9.47 ns routing
+seed 4 core_clk  classifier slot memory (DOB) -> stall queue payload memory   4.80 ns logic, 6.91 ns routing
+seed 3 tx_clk    link 3 read crossing frame_waiting -> sender replay_ready    1.48 ns logic, 6.16 ns routing
+seed 4 tx_clk    link 1 receive state crossing -> sender pick_credit          2.02 ns logic, 5.58 ns routing
+seed 3 rx_clk[0] heartbeat reset -> lane raw_valid (reset)                    0.68 ns logic, 7.45 ns routing
+seed 4 rx_clk[1..3] framer write_buffer -> framer word RAM write address      1.8 to 2.0 ns logic, 4.4 to 5.0 ns routing
+seed 3 sram_clk  u_sram_reset -> sequencer command_fetched                    1.67 ns logic, 7.02 ns routing
+```
+
+Three kinds of path remain. Resets of every domain reach distant loads in one
+net (core, SRAM and receive resets). Unregistered block RAM outputs drive
+long nets (the classifier's payload slots into the stall queue). And the link
+endpoints' transmit and receive logic.
+
+`placement.png` is seed 3 of this run.
