@@ -586,6 +586,37 @@ A second seed of `reads_own_port` (34), run by hand on the binary of 389079c,
 gave 2.700 and 2.702 M, link 0 again just under the floor, with a worst read
 of 406.2 ns. The other cases ran one seed each.
 
+## Run with the router's input queue and the timing cuts
+
+Commit 7928780 adds to 389079c the port router's input queue (one core cycle,
+11.1 ns, on every read), the slice's out-of-context cuts, the counter bank and
+stall queue stages, the link endpoints' receive cuts and the status bits. The
+case list ran in two halves side by side on one binary.
+
+| Case | Worst read (ns) | READ_RESP a second (M) | Result |
+|---|---|---|---|
+| `nothing_ahead` | 412.7 | | pass |
+| `read_behind_write` | 764.9 | | pass |
+| `bucket_neighbour` | 893.2 | | pass |
+| `write_credit_held` | 825.8 | | pass |
+| `payload_slots_held` | 764.8 | | pass |
+| `read_rate` | 522.3 | 1.352 and 1.351 | pass |
+| `reads_both_ports` | 530.4 | 2.599 and 2.616 | fails on rate |
+| `reads_both_ports_even` | 538.8 | 2.728 and 2.729 | pass |
+| `reads_own_port` | 413.2 | 2.700 and 2.700 | fails on rate |
+| `latency` | 812.5 | 2.225 and 2.219 | pass |
+| `response_converge` | 468.0 | 2.728 on link 0 | pass |
+| `polling_burst` | 722.7 | | pass |
+| `flush_rate` | 541.7 | flushes 5.598 and 5.688 | pass |
+
+The receive cuts change no figure at the pins: commit 342c4be, without them,
+gave the same worst reads and rates to the tenth of a nanosecond. The worst
+read of `bucket_neighbour` rose from 864.4 ns on 389079c to 893.2 ns, 6.8 ns
+under the 900 ns design target. The router's queue accounts for 11.1 ns of
+it, and the rest was not traced, so another cycle on the read path would
+leave almost no margin. Every case ran one
+seed.
+
 ## Time stamps
 
 The link partners stamp the pins they drive and sample.
