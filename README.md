@@ -30,8 +30,9 @@ tests and the units' testbenches, runs the top-level testbench with its resend
 cases, synthesizes `bridge_top` with yosys `synth_ecp5`, packs it with
 nextpnr-ecp5, checks every clock crossing of the netlist, and plants the faults
 of `tests/cases/mutants.csv` in copies of the design, failing unless each is
-caught. On commit b5701e3 it passed in 40 minutes with an empty `HOME`, on a
-machine that was running place and route and simulations at the same time.
+caught. On commit 7928780 it passed in 40 minutes from a clean clone with
+`HOME` unset, on a machine that was running place and route and simulations
+at the same time.
 
 Runs outside CI:
 
@@ -54,36 +55,39 @@ Runs outside CI:
 
 ## Status
 
-The figures below come from commit b5701e3, for place and route
-(`runs/pnr/record.md`), `make tb-latency`, `make tb-long`, `make tb-resets`,
-`make tb-partner-reset`, `make model` and the CI targets, and from the unit
-runs named with each. Coverage (`make coverage`, 96.0 % of the RTL's lines, limit 90 %) is also from b5701e3 (`runs/coverage/record.md`).
+The figures below come from commit 7928780 for `make tb-latency`,
+`make tb-long`, `make tb-resets`, `make tb-resend`, `make tb-partner-reset`,
+`make model`, `make four-state`, `make netlist-smoke`, `make cdc` and the CI
+targets, and from the unit runs named with each. Place and route figures name
+their commit (`runs/pnr/record.md`). Coverage (`make coverage`, 96.0 % of the
+RTL's lines, limit 90 %) is from b5701e3 and was not run again
+(`runs/coverage/record.md`).
 
 The read path of the specification is built: header lanes and payload
 queues on the requester links, rate grants for pools 3 and 4, the slice's
 read forward queue into a read crossing on each fabric link with the
 crossing writer's hold, the classifier's lane pipeline with its payload
-copier, the router's read pacer, and the slice's issue rules with a side
-queue and a release engine that holds its line.
+copier, the router's read pacer and input queue, and the slice's issue rules
+with a side queue and a release engine that holds its line.
 
 Built and tested:
 
 | Unit | Test | Result |
 |---|---|---|
-| Link endpoint, four instances, with header lanes, payload queues, rate grants, the read crossing and the restart of one end | `make link-test`, `make read-crossing-test`, `make fabric-commit-test` | 402,154, 91,585 (4 seeds) and 3,002 checks pass |
-| Tracker slice, two instances | `make tracker-dev-test`, `tracker-pool-test`, `tracker-full-test`, `tracker-limits-test`, `tracker-full-quarantine-test`, `tracker-supersede-test`, `tracker-release-test` | 39,106, 94,255, 4, 14,631, 4, 7,542 and 14 checks pass |
+| Link endpoint, four instances, with header lanes, payload queues, rate grants, the read crossing, the restart of one end and the credit return of dropped requests | `make link-test`, `make read-crossing-test`, `make fabric-commit-test` | 412,876, 94,175 (4 seeds) and 3,002 checks pass |
+| Tracker slice, two instances | `make tracker-dev-test`, `tracker-pool-test`, `tracker-full-test`, `tracker-limits-test`, `tracker-full-quarantine-test`, `tracker-supersede-test`, `tracker-release-test` | 39,055, 94,255, 4, 14,631, 4, 7,542 and 14 checks pass |
 | Stall queue, two instances | `make stall-queue-test`, `make tracker-release-test` (3.00 cycles a released record), the colliding cases of `make tb-long` | 61 checks pass |
 | Payload retention and resend, two instances | `make retention-test`, `make tb-resend` | 1,884 checks pass, 5 of 5 cases pass |
-| SRAM controller on the real pins, with a checking part model | `make sram-dev-test`, `make sram-load`, and every top-level case | 40 checks pass, 90.9 % of cycles busy with a full queue |
+| SRAM controller on the real pins, with a checking part model | `make sram-dev-test`, `make sram-load`, and every top-level case | 40 checks pass, 90.9 % of cycles busy with a full queue (`sram-load` not run on 7928780) |
 | Classifier, port router, port transmit, frontier, response units | `make core-dev-test` | 7 units pass |
-| Management port with every register, counter and interrupt source | `make mgmt-dev-test`, and the top-level testbench | 17,430 checks pass |
+| Management port with every register, counter and interrupt source | `make mgmt-dev-test`, `make counter-bank-test`, and the top-level testbench | 17,845 and 629 checks pass |
 | Handshake crossings with the in-reset flag | `make crossing-reset-test` | 11,884 checks pass in 6 runs |
-| Top level with pins, PLLs, edge clocks and DDR cells | `make tb`, `make tb-resend`, `make tb-resets`, `make tb-long`, `make tb-latency`, `make tb-partner-reset` | 4 of 4, 5 of 5, 14 of 14, 14 of 14, 11 of 13 (389079c) and 0 of 1 cases pass |
-| Synthesized netlist | `make netlist-smoke`, `make four-state` | `make four-state`: all 137 output and bidirectional pins are known in 18,000 samples after reset. `make netlist-smoke` was not finished on b5701e3 (it passed 136 checks on be6e143) |
+| Top level with pins, PLLs, edge clocks and DDR cells | `make tb`, `make tb-resend`, `make tb-resets`, `make tb-long`, `make tb-latency`, `make tb-partner-reset` | 4 of 4, 5 of 5, 14 of 14, 14 of 14, 11 of 13 and 1 of 1 cases pass |
+| Synthesized netlist | `make netlist-smoke`, `make four-state` | the smoke case passes, and all 137 output and bidirectional pins are known in 18,000 samples after reset |
 | Transaction model | `make model-test` | 39 tests pass |
 | Murphi models | `make model` | every run passes and every planted fault is found |
 | Pin plan | `make pins` | 207 of 365 I/O, every port pinned and checked |
-| Clock crossings | `make cdc`, `make cdc-selftest` | 733 crossings in the netlist, all listed |
+| Clock crossings | `make cdc`, `make cdc-selftest` | 766 crossings in the netlist, all listed |
 
 Met:
 
@@ -93,20 +97,20 @@ Met:
   (`runs/clockplan/record.md`).
 - Every read and flush that hits no outstanding write leaves on the fabric
   transmit pins within 1 us, and within the 900 ns design target, in every
-  case of `make tb-latency` on 389079c (`runs/latency/record.md`): 407.1 ns
-  with nothing ahead, 757.4 ns just behind a write of its link and port,
-  864.4 ns behind an older write to another line of its bucket, 817.2 ns with
-  a fabric that withholds write credit, 756.2 ns with payload slots held,
-  818.7 ns in the mixed run with both links at full rate, 465.0 ns while both
-  fabric links' responses converge on one requester link, and 746.8 ns with a
+  case of `make tb-latency` on 7928780 (`runs/latency/record.md`): 412.7 ns
+  with nothing ahead, 764.9 ns just behind a write of its link and port,
+  893.2 ns behind an older write to another line of its bucket, 825.8 ns with
+  a fabric that withholds write credit, 764.8 ns with payload slots held,
+  812.5 ns in the mixed run with both links at full rate, 468.0 ns while both
+  fabric links' responses converge on one requester link, and 722.7 ns with a
   polling burst released.
-- One link reading both ports while the other is paced carries 2.728 M read
-  responses a second, both links reading one port carry 2.705 M together,
-  and both links reading both ports evenly carry 2.728 M each, on 389079c
-  (2.701 and 2.702 M for the first two on b5701e3). Flushes reach 5.621 and
-  5.717 M a second a link against the 5.52 M that the specification derives
-  from the rate grants of pools 3 and 4. A read or flush parked in the stall
-  queue holds no flow-control credit of its port.
+- Link 0 reading both ports alone carries 2.728 M read responses a second
+  while both fabric links' responses converge on it, both links reading one
+  port carry 2.703 M together, and both links reading both ports evenly carry
+  2.728 and 2.729 M, on 7928780. Flushes reach 5.598 and 5.688 M a second a
+  link against the 5.52 M that the specification derives from the rate grants
+  of pools 3 and 4. A read or flush parked in the stall queue holds no
+  flow-control credit of its port.
 - The order between each port's read and write crossings is model-checked
   (`make model`, with planted faults) and asserted at the fabric transmit
   pins in every top-level case.
@@ -117,7 +121,8 @@ Met:
   every link losing its clock and retraining with writes outstanding.
 - One end of a link can be reset alone. The ends bring their sequence
   numbers, replay and credit totals back into step with a SYNC control word,
-  without touching the tables.
+  without touching the tables, and every committed frame is performed exactly
+  once (`make tb-partner-reset`, and the restart cases of `make link-test`).
 - Each clock domain is reset alone in mid-traffic at the top level (whole
   bridge, core, SRAM, management, transmit and each receive domain), with an
   access as the reset ends, and an assertion on every domain's clock that no
@@ -131,29 +136,33 @@ Met:
   limits of their meaning and tests.
 - Every clock crossing of the synthesized netlist is listed with its
   synchronizer and bound in `doc/clock_reset_plan.rst`.
+- The tracker slice meets 120 MHz out of context on seeds 1 to 5, and the
+  link endpoints' receive clocks meet 200 MHz out of context on the default
+  seed.
 
 Open:
 
-- Place and route: no seed of b5701e3 finished routing in about 80 minutes
-  at 90 % of the LUTs, and the placement estimates miss every clock but
-  `mgmt_clk` (known issue 4). The last routed figures are from seed 2 of
-  1295026: `core_clk` 72.7 MHz against 90, `tx_clk` 130.5 against 150,
-  `rx_clk[0]` and `[1]` 126.4 and 128.2 against 150, `sram_clk` met at
-  122.2, no hold violation. No bitstream and no `make cdc-routed` result
-  exist for this tree.
-- Two requester links reading both ports at full rate carry 2.61 M read
-  responses a second each against 2.7 M, and two links reading their own
-  ports carry 2.700 M each, 0.004 % under the floor (known issue 9).
-- `make tb-partner-reset` fails (known issue 18).
+- Place and route of 7928780: seed 1, the committed seed, meets `core_clk`
+  at 94.3 MHz and every clock but `tx_clk` (114.3 MHz against 150) and
+  `rx_clk[0]` (149.3 MHz), and seed 3 meets every clock but `tx_clk`
+  (141.8 MHz), with no hold violation (known issue 4).
+- Two requester links reading both ports at full rate carry 2.599 and
+  2.616 M read responses a second against 2.7 M, and two links reading their
+  own ports carry 2.700 M each, just under the floor (known issue 9).
+- The link endpoints' transmit clocks miss 200 MHz out of context (known
+  issue 5).
 
 ## Known issues
 
 Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
 
-1. `make tb-long` passes all 14 cases of its list on b5701e3, the core-reset
-   cases among them, and five further seeds of the core-reset case
-   `reset none` (31 to 35) run once on the same binary pass. The stall queue
-   takes 9 EBR against the 8 of the estimate.
+1. `make tb-long` passes all 14 cases of its list on 7928780, the core-reset
+   cases among them. Two of them failed on 342c4be until the testbench's
+   reference for the slice's stopped-cycle counter took in the overflow-list
+   bit and host 1 was made to withhold its ACKs, so that the replaying bit of
+   LINK_STATUS is seen on requester link 1. The five further seeds of the
+   core-reset case were run on b5701e3, not on 7928780. The stall queue takes
+   9 EBR against the 8 of the estimate.
 2. Payload retention has these limits (specification, Listed limits). A
    resend holds the port's write crossing for 19 cycles. During an SRAM
    reset no WRITE passes the retention unit, so the writes behind one wait,
@@ -171,27 +180,26 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    controller's own testbench, not in a long top-level run. The response
    reader returns 10 words in 11 `core_clk` cycles, so reads alone cannot use
    more than 68 % of the bus.
-4. No seed of b5701e3 routes within about 80 minutes (`runs/pnr/record.md`).
-   The design fills 75,956 of 83,640 TRELLIS_COMB (90 %), and router1 still
-   had 98,000 to 132,000 arcs to route on the four seeds when they were
-   stopped; seed 1 stayed near 155,000 for 20 minutes. The placement
-   estimates are `core_clk` 54.3 to 67.5 MHz, `tx_clk` 93.8 to 103.2 and
-   `sram_clk` 78.2 to 91.1. On 1295026 (82 % of the LUTs) seed 2 routed in
-   63 minutes with `core_clk` 72.7 MHz against 90, `tx_clk` 130.5 and
-   `rx_clk[0]` and `[1]` 126.4 and 128.2 against 150 and `sram_clk` 122.2
-   against 120, and seed 1 did not route. Its worst paths (the delete report
-   into retention and the writer's hold, the fabric sorter's state loop, the
-   framer's header enables) have since been registered, but not placed and
-   routed. The area must come down first: the management registers took
-   3,410 LUTs more and the slice's issue rules about 3,400 more. `core_clk`
-   has now missed 90 MHz on every run since be6e143 (77.9 to 89.0 MHz there),
-   and the design before retention met every clock on seeds 1 and 4 of
-   b2f6cc4.
-5. The link endpoints miss their 200 MHz out-of-context target
-   (`make ooc-link`, RTL of b5701e3): the requester endpoint reaches 156.4,
-   188.6 and 166.8 MHz (receive, transmit, core), limited on receive by the
-   deskew's refill logic into a clock enable, and the fabric endpoint 175.6,
-   175.3 and 178.7 MHz.
+4. Place and route does not meet every clock on any seed
+   (`runs/pnr/record.md`). On 7928780 seeds 1, 3 and 4 routed: `core_clk`
+   reaches 94.3, 90.6 and 83.3 MHz against 90, `tx_clk` 114.3, 141.8 and
+   127.0 against 150, `rx_clk[0]` 149.3, 166.9 and 125.5 against 150, and
+   `sram_clk` 133.5, 139.4 and 101.9 against 120, with every other clock met
+   and no hold violation. The transmit clock misses on every seed, through
+   the sender's pick and credit choice and the transmit lanes (item 5), and
+   `rx_clk[0]` on the reset of link 0's lanes. Seed 2 stalled in routing with
+   about 270,000 arcs left and was stopped after 30 minutes, as seed 1 did on
+   the three earlier netlists, so whether a seed routes depends on its
+   placement at 80 % of the LUTs. `make cdc-routed` and `make bitstream`
+   pass on seed 1.
+5. The link endpoints' transmit clocks miss their 200 MHz out-of-context
+   target: `make ooc-link` on 7928780 gives 178.6 MHz for the requester kind
+   and 172.3 MHz for the fabric kind, on the sender's pick and credit choice,
+   while both receive clocks meet it (207.0 and 229.3 MHz) and the core
+   clocks have their third of margin (147.4 and 162.3 MHz). Transmit cuts that
+   reached 200 MHz were written against the sender before its credit order
+   changed and were not taken (`runs/link/record.md`). Only the default seed
+   was run.
 6. The tracker's free-entry pool holds a freed entry for 512 to 576 us, so a
    stale acknowledgment must be 131 ms late to match a live write (row 20).
    With more than 638 writes outstanding at a port a write waits at the
@@ -203,32 +211,36 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    while the release engine works, so deletes run at about 7.2 M a second a
    port (row 67). A write waiting in the side queue goes ahead of a new
    request when the writer context is free, which can cost a read one issue
-   cycle (897 ns in the latency sum, row 65).
-8. `make tb-latency` fails two cases of thirteen on 389079c, `reads_both_ports`
-   and `reads_own_port`, on their rates (item 9); their worst reads took 509.3
-   and 405.7 ns. Every case runs one seed. On the RTL of 6f0e15c one read of
-   `bucket_neighbour` took 1,002.0 ns after two WRITEs on its fabric link; the
-   slice change that lets a read pass an acknowledgment of another line came
-   after that run, and the cause of that read was not traced, so the 864.4 ns
-   of 389079c (895.2 ns on b5701e3) has little margin.
-   The figures of the latency sum for a bucket of two or more line nodes, for
-   an acknowledgment walk and for a key-fold match (item 25) are derived, not
-   measured.
+   cycle (908 ns in the latency sum, row 65).
+8. `make tb-latency` fails two cases of thirteen on 7928780,
+   `reads_both_ports` and `reads_own_port`, on their rates (item 9); their
+   worst reads took 530.4 and 413.2 ns. Every case runs one seed. The worst
+   read of `bucket_neighbour` took 893.2 ns, 6.8 ns under the design target,
+   because the port router's input queue added one core cycle to every read
+   (the latency sum is now 897 ns). On the RTL of 6f0e15c one read of that
+   case took 1,002.0 ns after two WRITEs on its fabric link; the slice change
+   that lets a read pass an acknowledgment of another line came after that
+   run, and the cause of that read was not traced. The figures of the latency
+   sum for a bucket of two or more line nodes, for an acknowledgment walk and
+   for a key-fold match (item 25) are derived, not measured.
 9. Two requester links that both read both ports at their full rate carry
-   2.609 and 2.606 M read responses a second each against 2.7 M
-   (`reads_both_ports`, 389079c). 52.7 % of the case's lines map to port 0,
-   so fabric link 0 runs full. With the lines alternating between the ports
-   but picked at random (a build not committed, before 389079c) the links
+   2.599 and 2.616 M read responses a second each against 2.7 M
+   (`reads_both_ports`, 7928780). 52.7 % of the case's lines map to port 0,
+   so fabric link 0 runs full, and the specification derives the bound
+   2.73 M / (2 max(s, 1 - s)) for a port share s. With the lines alternating
+   between the ports but picked at random (a build not committed) the links
    reached 2.64 to 2.67 M. Two links reading their own ports
    (`reads_own_port`) carry 2.700 and 2.700 M, 0.004 % under the floor: two
    credits of pool 3 or 4 go round in two response slots each, so a link
    gets exactly one read a slot, its own 2.73 M, and cannot make up a slot
    lost to an alignment column or a late response (specification, Each link
-   reading its own port). A third credit of pools 3 and 4 would cost the
-   latency sum, and a credit loop about 100 ns shorter was not tried. An
-   exact even spread (2.728 M each), one link reading both ports with the
-   other paced (2.728 M) and both links reading one port (2.705 M together)
-   meet the target.
+   reading its own port). Three designs were tried for the read rate: pool 7
+   returned ahead of the ACK, 13 credits of pool 7, and the credit order that
+   keeps the ACK out of the frame hold (kept). A third credit of pools 3 and 4
+   would cost the latency sum, and a credit loop about 100 ns shorter was not
+   tried. An exact even spread (2.728 and 2.729 M), one link reading both
+   ports while the responses converge (2.728 M) and both links reading one
+   port (2.703 M together) meet the target.
 10. A FRONTIER_SET and a following write travel in different lanes, so the
     host must send a FENCE after FRONTIER_SET and wait for its FENCE_DONE
     before writing (row 19).
@@ -264,7 +276,8 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     testbench sees bits 3 to 5 by polling during the error case, which is
     likely but not certain to catch each one. The slice counter +4 counts the
     requests that waited for the overflow list, once each, while the
-    interface document lists it as writes put on the list. The counter
+    interface document lists it as writes put on the list, and it counts a
+    wait one cycle after it starts. The counter
     snapshots and interrupt toggles have no in-reset flag. At the top level,
     receive resets through RESET_CTRL are tested on link 0 at the end of a
     run; the other links are reset through the port only in the unit
@@ -272,32 +285,28 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
 16. The slice's lookup counter counts a miss and a hit finished in the same
     cycle as one lookup. The port transmit unit's read and flush counts stay
     at 0, because new reads no longer pass it.
-17. Resource estimates are exceeded: synthesis of b5701e3 gives 55,448 LUT4
-    and 5,234 CCU2C (about 65,900 LUTs by the summary's estimate), 1,023
-    distributed RAMs, 49,709 flip-flops and 195 of 208 EBR, against the
-    estimate's 46,700 LUTs and 116 EBR. The management registers with every
-    counter read take about 3,400 LUTs more than before, each link endpoint
-    about 700 more for the read path, and the tracker slice about 3,400 more
-    for the issue rules against 1,340 estimated. It is neither padded nor cut
-    to the estimates.
-18. `make tb-partner-reset` fails. A memory node that restarts had committed
-    a FLUSH and a READ to its model without acknowledging them, the bridge
-    resends both, and the node performs them twice, so the host gets a
-    response with no outstanding request. The interface document says that
-    frames the restarting end had committed are lost, which does not hold for
-    committed frames that were not yet acknowledged. Either the fabric must
-    drop repeats by requester and sequence or the restarting end must discard
-    what it committed without acknowledging. Read responses that a restarting
-    node lost are not recovered. An end that is reset twice before it sends a
-    frame, ACK or NAK leaves its partner short of the credit committed in
-    between until the next restart.
+17. Resource estimates are exceeded: synthesis of 7928780 gives 48,847 LUT4
+    and 3,856 CCU2C (56,559 LUTs by the summary's estimate), 1,211
+    distributed RAMs, 45,689 flip-flops and 197 of 208 EBR, against the
+    estimate's 46,700 LUTs and 116 EBR. Packed, the design fills about 80 %
+    of the TRELLIS_COMB sites (90 % on b5701e3, before the counters moved into
+    RAM banks and the overflow list was rebuilt with 8 lines). It is neither
+    padded nor cut to the estimates.
+18. `make tb-partner-reset` passes on 7928780, on its one seed, and the
+    restart cases of `make link-test` perform every committed request exactly
+    once. A memory node that powers up, or a whole-bridge reset, still loses
+    the READ and FLUSH frames and the READ_RESP and FLUSH_DONE frames that the
+    interface document lists as lost, and the host's read then waits without
+    end. The Murphi models do not cover the restart.
 19. A write keeps its classifier payload slot while it waits in the slice, so
     writes held by a slice that takes no request can stop a port's lane once
     its 32 slots are taken; the reads behind such a write then wait.
-20. Release checks not met: no seed routes (item 4), so there is no hold, `cdc-routed` or bitstream result for b5701e3; `make tb-latency` fails `reads_both_ports` and `reads_own_port` (item 9); `make tb-partner-reset` fails (item 18); `make netlist-smoke` was not finished on b5701e3. The netlist runs use the project's own
-    DP16KD model, because the DP16KD of yosys has no behaviour, and it covers
-    only what this netlist uses (the same width on both ports, no initial
-    values, chip select 0).
+20. Release checks not met: no seed meets every clock (item 4), and
+    `make tb-latency` fails `reads_both_ports` and `reads_own_port` (item 9).
+    `make coverage` was not run on 7928780, and `make sram-load` and
+    `make tb-planted` were not run either. The netlist runs use the project's own DP16KD model, because the
+    DP16KD of yosys has no behaviour, and it covers only what this netlist
+    uses (the same width on both ports, no initial values, chip select 0).
 21. The Murphi models run on one thread at cut sizes so that each finishes
     within five minutes: the ordering model at four requests (three with a
     core reset) and one read in flight, the slice pipeline model at two
@@ -318,16 +327,19 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     the bucket address, the hazard compares and the overflow search. Ready
     chains of the same kind remain in the acknowledgment decoder and the
     response split.
-24. With the overflow list saturated, every write in flight reserves an
-    overflow place, so with 11 or more overflow lines even reads stop until
-    the list drains. A reinsertion that has waited 32 cycles takes the next
-    issue slot (100 cycles from the acknowledgment at most).
+24. Every write in flight reserves an overflow place, so once the list
+    holds two lines a burst of writes can hold back every request of the port,
+    reads too, until a line is reinserted. A full table holds two or more
+    overflow lines with a probability of 0.14 and fills all 8 with
+    1.0 x 10^-4, and a host that writes 16 new lines of one bucket fills the
+    list. A reinsertion that has waited 32 cycles takes the next issue slot
+    (80 cycles measured under reads, 100 from the acknowledgment at most).
 25. The tracker slice meets its out-of-context target of 120 MHz on seeds 1 to
     5, at 126.3 to 137.1 MHz on the RTL of 36faf3e (`runs/tracker/record.md`),
     but the seeds of one netlist spread over up to 21 MHz, so the margin of
     6.3 MHz is thin. The issue choice at the request port, the acknowledgment
     check, the hazard compares and the walk's checks remain the deepest logic.
-    A read waits for the walk of an acknowledgment of its bucket (930 ns in
+    A read waits for the walk of an acknowledgment of its bucket (941 ns in
     the latency sum at one node, over the 900 ns target, row 66), and lines
     are compared at issue by a 10-bit fold of the key, so with a probability
     of 1/1,024 for each other line in flight a read can wait for a line with

@@ -892,4 +892,52 @@ net (core, SRAM and receive resets). Unregistered block RAM outputs drive
 long nets (the classifier's payload slots into the stall queue). And the link
 endpoints' transmit and receive logic.
 
-`placement.png` is seed 3 of this run.
+## Link receive cuts: the core clock met on seeds 1 and 3
+
+Commit 7928780 adds to bd7afa0 the read-rate fix of the credit order and the
+link endpoints' receive cuts (`runs/link/record.md`). Synthesis gives
+48,847 LUT4, 3,856 CCU2C, 45,689 flip-flops and 197 DP16KD, and 67,339
+TRELLIS_COMB (80 %), 45,427 TRELLIS_FF, 1,211 TRELLIS_RAMW and 197 of 208
+DP16KD after packing. Seeds 1, 3 and 4 routed in 31, 18 and 37 minutes of
+router time. Seed 2 was stopped after 30 minutes of routing with 271,820 arcs
+left, the same stall that seed 1 showed on the three earlier netlists.
+
+| Clock | Target | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| `core_clk` | 90 | 94.3 | 90.6 | 83.3 (fail) |
+| `tx_clk` | 150 | 114.3 (fail) | 141.8 (fail) | 127.0 (fail) |
+| `tx_clk_left` | 150 | 181.4 | 243.2 | 154.9 |
+| `rx_clk[0]` | 150 | 149.3 (fail) | 166.9 | 125.5 (fail) |
+| `rx_clk[1]` | 150 | 157.4 | 151.0 | 171.5 |
+| `rx_clk[2]`, `rx_clk[3]` | 150 | 191.5, 174.4 | 198.5, 195.9 | 173.1, 191.6 |
+| `sram_clk` | 120 | 133.5 | 139.4 | 101.9 (fail) |
+| `sram_cap_clk` | 120 | 277.6 | 174.7 | 126.2 |
+| `mgmt_clk` | 50 | 108.2 | 113.4 | 95.8 |
+
+No hold violation was reported. On seed 1, the committed seed, every clock
+but `tx_clk` and `rx_clk[0]` is met, `core_clk` with 4.8 % to spare, and on
+seed 3 every clock but `tx_clk`. `make cdc-routed` on seed 1 checked 1,545
+bounded crossing inputs with no fault, and `make bitstream` packed seed 1.
+
+```
+seed 1 tx_clk    link 0 transmit_lanes.underflow -> its own count (carry)        1.21 ns logic, 7.53 ns routing
+seed 3 tx_clk    link 2 sender issue_now -> pick_ack                              1.84 ns logic, 5.22 ns routing
+seed 4 tx_clk    link 2 read crossing frame_waiting -> sender credit_waiting      1.48 ns logic, 6.40 ns routing
+seed 1 rx_clk[0] heartbeat reset -> lane 3 locked (reset)                         0.68 ns logic, 6.01 ns routing
+seed 4 rx_clk[0] heartbeat reset -> lane 3 parts (reset)                          0.68 ns logic, 7.28 ns routing
+seed 1 core_clk  slice walk mode -> link 2 writer read_hold flag (13 LUTs)        2.70 ns logic, 7.91 ns routing
+seed 3 core_clk  stall queue tail_memory (DOB) -> successor RAM write enable      5.25 ns logic, 5.79 ns routing
+seed 4 core_clk  u_core_reset -> port 1 transmit payload_filled                   1.65 ns logic, 10.35 ns routing
+seed 4 sram_clk  u_sram_reset -> read FIFO used count                             1.63 ns logic, 5.86 ns routing
+```
+
+The transmit clock is now the one clock that misses on every seed. Its paths
+run through the sender's pick and credit choice and the transmit lanes,
+whose out-of-context cuts conflicted with the new credit order and were not
+taken. The receive clock of link 0 misses on the reset of its lanes, which a
+local copy of the reset beside the lanes would shorten, as it did for the
+elastic buffers. The remaining core paths are a reset, the stall queue's
+tail word into the successor write enable at an append, and the slice's
+read decision into the crossing writer's hold across the die.
+
+`placement.png` is seed 1 of this run.
