@@ -297,7 +297,11 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     once. A memory node that powers up, or a whole-bridge reset, still loses
     the READ and FLUSH frames and the READ_RESP and FLUSH_DONE frames that the
     interface document lists as lost, and the host's read then waits without
-    end. The Murphi models do not cover the restart.
+    end. The Murphi models do not cover the restart. The restart depends on
+    the timing of the ACK count's crossing: registering the ACK count and
+    sequence one cycle later made the restart cases of `make link-test`
+    report a commit that the node had not seen acknowledged, so that change
+    was not kept, and the sensitivity was not investigated further.
 19. A write keeps its classifier payload slot while it waits in the slice, so
     writes held by a slice that takes no request can stop a port's lane once
     its 32 slots are taken; the reads behind such a write then wait.
