@@ -876,15 +876,17 @@ management port holds a domain in reset through RESET_CTRL.
      - RESET_CTRL bit 0
      - ``u_core_reset`` asserts ``core_reset`` one cycle after its
        synchronized request, endpoints pass it through ``core_hold_sync``
-     - clears the core units, flushes frames waiting in the receive
-       crossings of the fabric links, drops the rest of each WRITE payload
-       whose header the core had taken on a requester link, holds the
-       transmit writers and the read crossings, advances the epoch when it
-       ends. In its first cycle each fabric link's decided count is loaded
-       from the write count of its read crossing, and the writer's snapshot
-       and flag stay clear until it ends
-     - link state, transmit crossings, read crossings with their entries and
-       freed counts, the epoch register, counter snapshot, resend timeout
+     - clears the core units, drops the rest of each frame that the core
+       had partly read from a receive crossing (on a requester link, of a
+       WRITE payload whose header it had taken) and counts it in core-side
+       +1, holds the transmit writers and the read crossings, advances the
+       epoch when it ends. In its first cycle each fabric link's decided
+       count is loaded from the write count of its read crossing, and the
+       writer's snapshot and flag stay clear until it ends
+     - link state, whole frames in the receive crossings (offered to the
+       core in its first cycle after the reset), transmit crossings, read
+       crossings with their entries and freed counts, the epoch register,
+       counter snapshot, resend timeout
    * - SRAM
      - RESET_CTRL bit 1
      - ``u_sram_reset`` and ``u_sram_cap_reset``

@@ -141,11 +141,14 @@ A retained WRITE of entry e of port p occupies word addresses
 ``data[7:0]``. The check bits are an extended Hamming (72,64) code. Every
 burst is the ten words w = 0 to 9 of one entry, a write or a read, and a read
 of an entry follows the last write burst of that entry on the pins. A burst
-that an SRAM reset cuts is performed again whole, except a write whose last
-word the parts have already sampled. While the SRAM domain is in reset the
-outputs rest at ``sram_ce_n`` = 1, ``sram_we_n`` = 1, ``sram_oe_n`` = 1,
-``sram_bw_n`` = all 1, ``sram_adv_ld_n`` = 0, ``sram_cke_n`` = 0, ``sram_zz``
-= 0 and address 0, and the data bus is an input.
+that an SRAM reset cuts is performed again whole, and so is a write whose last
+address was on the pins at most four ``sram_clk`` cycles before the outputs
+went idle. A write performed again carries the same words to the same slot
+ahead of every later command, and SRAM +0 counts it once. While the SRAM
+domain is in reset the outputs rest at ``sram_ce_n`` = 1, ``sram_we_n`` = 1,
+``sram_oe_n`` = 1, ``sram_bw_n`` = all 1, ``sram_adv_ld_n`` = 0,
+``sram_cke_n`` = 0, ``sram_zz`` = 0 and address 0, and the data bus is an
+input.
 
 .. list-table:: Management bus (3.3 V bank)
    :header-rows: 1
@@ -439,8 +442,9 @@ in one cycle, the bit stays set.
    * - INT_STATUS1
      - [0] a write was resent, [1] a stale acknowledgment was dropped, [2] a
        CRC error, bad control word or code error on any link, [3] a message
-       was dropped (malformed, wrong link or port, type not carried), [4] a
-       single-bit ECC error was corrected (tables or SRAM). Each source is
+       was dropped (malformed, of the other link's requester, wrong port, old
+       epoch mark or type not carried), [4] a single-bit ECC error was
+       corrected (tables or SRAM). Each source is
        the counter of the same event (INT_STATUS1 [2] from the receive
        counters +1, +7 and +8 of every link, [3] from the receive counter +6,
        the core-side counter +0 and the classifier counter +5). A bit is set
@@ -471,7 +475,9 @@ in one cycle, the bit stays set.
        since). A receiver sends a NAK after every retrain, so [5] stays set
        after a retrain until the partner's next frame arrives. Bits [3] to [5]
        are levels of the link's clocks sampled in ``mgmt_clk``, so a state
-       shorter than two ``mgmt_clk`` cycles can be missed.
+       shorter than two ``mgmt_clk`` cycles can be missed. While the forwarded
+       clock is stopped, [1] and ``led_link`` keep their last value until the
+       clock returns and the link retrains, and [0] shows the loss.
 
 Counters
 --------
@@ -501,20 +507,26 @@ first snapshot.
        refused for a full queue, +6 messages of a type this direction does not
        carry, +7 bad control words, +8 code errors, +9 disparity errors,
        +10 retrains, +11 receive overruns, +12 stray columns, +13 frames
-       refused while the core is in reset, +14 deskew faults
+       refused while the core is in reset, +14 deskew faults. +8 and +9 count
+       from the lane's reset or retrain, also before the lane is aligned, so a
+       start or a retrain can add errors (about one of each a lane while the
+       far end sends alignment columns) and set INT_STATUS1[2].
    * - 0x10 + 32k
      - transmit side of link k: +0 frames sent, +1 frames replayed, +2 NAKs
        received, +3 replay timeouts, +4 stale ACKs, +5 ACKs sent, +6 NAKs
        sent, +7 credit words sent, +8 transmit underflows, +9 lost forwarded
        clocks
    * - 0x1C + 32k
-     - core side of link k: +0 malformed messages, +1 frames cut by a core
-       reset (their words after the reset are dropped)
+     - core side of link k: +0 malformed messages and, on a requester link,
+       every frame that its commit drops (requests of the other link's
+       requesters, and frames of a type the link does not carry, which
+       receive +6 counts as well), +1 frames cut by a core reset (their words
+       after the reset are dropped)
    * - 0x80 + 16n
      - classifier of requester link n: +0 reads, +1 flushes, +2 writes,
        +3 fences, +4 frontier settings, +5 messages dropped (malformed, wrong
-       link, wrong port or an old epoch mark), +6 window errors, +7 waits for a
-       payload slot
+       port or an old epoch mark), +6 window errors, +7 waits for a payload
+       slot
    * - 0xA0 + 16n
      - frontier of requester link n: +0 writes reported done, +1 done reports
        outside the window (dropped), +2 fences completed, +3 frontier settings
@@ -807,6 +819,11 @@ receiver finds symbol alignment on K28.5 in each lane and removes up to 2
 symbols of skew between lanes with the alignment columns. A link is aligned
 when all four lanes are, and only then are frames accepted.
 
+A comma out of step in one lane, or an alignment column in which one lane's
+symbol does not decode as K28.5, is a deskew fault (receive +14). The link
+retrains (+10), loses any frame that it was receiving, and sends one NAK once
+it is aligned again.
+
 Link sequence and replay
 ========================
 
@@ -818,9 +835,10 @@ Each direction numbers its frames with an 8-bit link sequence and keeps at most
   acknowledged. ACK is cumulative.
 * A good frame with an older sequence is a replayed duplicate. It is dropped,
   and the last committed sequence is acknowledged again.
-* A bad CRC, a sequence gap or a full queue drops the frame and sends one NAK
-  with the expected sequence. The NAK is repeated at most once every 1,024
-  ``rx_clk`` cycles until the expected frame arrives. After a receive reset, one NAK is
+* A bad CRC, a sequence gap, a full queue or a receive overrun drops the frame
+  and sends one NAK with the expected sequence. Each further such frame repeats
+  the NAK, at most once every 1,024 ``rx_clk`` cycles. A NAK that is lost is
+  covered by the far end's replay timeout. After a receive reset, one NAK is
   sent when the lanes are aligned again.
 * On NAK(s) the transmitter takes every frame before s as acknowledged and
   resends every unacknowledged frame from s (go-back-N). With frames
@@ -943,6 +961,7 @@ behaves in the same way, with the host in place of the memory node.
        writes.
      - The node drops its replay buffer, and the bridge's receive queues are
        cleared, so nothing sent before the reset reaches the core after it.
+       The node also drops every message it has queued and not yet sent.
 
 The partner touches no queue, table or retention state of its core. A
 retrain and a receive-domain reset keep the link state and use a NAK instead
@@ -1046,9 +1065,9 @@ pool. It is not counted as received for pools 3 and 4 either.
 A request that the requester link drops at its commit, because its requester
 belongs to the other link, returns every pool it took as well: pools 3 and 4
 through the rate grant, pool 7 from the transmit side and the others through
-the core's totals. The epoch rule above applies to it too. A message of a type
-that a requester link does not carry takes no credit of any pool, so none is
-returned for it.
+the core's totals. The epoch rule above applies to it too. On either kind of
+link, a message of a type that the direction does not carry takes no credit of
+any pool, so none is returned for it.
 
 The host grants the bridge pool 0 on each requester link (every frame to the host). The fabric
 grants the bridge pool 0 (READ and FLUSH frames) and pool 1 (WRITE frames) on

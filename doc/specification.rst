@@ -1100,7 +1100,7 @@ while the read waits for fabric credit.
 The target of 900 ns therefore holds only while the read's bucket holds at most
 one line node, no acknowledgment of it walks and no other line of it with the
 same fold is in flight, and the buckets of the two reads ahead of it hold at
-most two. The 1 us limit holds while the read's bucket holds at most six and those ahead at most
+most two. The 1 us limit holds while the read's bucket holds at most five and those ahead at most
 two. With an acknowledgment round trip of 2 us, which is an assumed fabric
 figure, the table holds the writes of about 12 lines a port in normal traffic
 (6 M writes a second x 2 us). A given bucket then holds two of them with a
@@ -2128,10 +2128,11 @@ only once the tenth word of its burst is in the read-data FIFO, so the core
 never sees part of a burst, and every answer is exactly ten words with the last
 one marked. An SRAM reset drops the words of a read that it cuts and restarts
 from the commands not yet finished, so that read is performed again whole. A
-write is performed again too, unless the parts had already sampled its last
-word. The FIFO pointers and the tag queue survive a core reset. The response
-reader counts the reads accepted before the reset and drops that many whole
-bursts as they arrive, before it delivers the answer to any later read.
+write that is not yet done, seven cycles after its last address, is performed
+again too, even when the parts have sampled its last word. The FIFO pointers
+and the tag queue survive a core reset. The response reader counts the reads
+accepted before the reset and drops that many whole bursts as they arrive,
+before it delivers the answer to any later read.
 
 Answers therefore stay aligned with their reads without a sequence number. A
 retention unit has one read in flight and takes every word of its answer, and
@@ -2384,7 +2385,7 @@ Listed limits
   that link responses faster than its router moves them, for at most about
   5 us (Responses).
 * A read or flush meets the 900 ns target only while its bucket holds at most
-  one line node, and the 1 us limit only while it holds at most six and the
+  one line node, and the 1 us limit only while it holds at most five and the
   buckets of the two reads ahead at most two (The latency sum).
 * A read or flush waits while an acknowledgment of its bucket is in its walk
   context, 4 cycles (44 ns) when the bucket holds one node, because the slice
@@ -2425,8 +2426,9 @@ Listed limits
   behind it waits up to 211 ns more than the latency sum. The read path under
   Latency of a read or flush takes new reads and flushes past port transmit
   and retention, which removes the wait (open).
-* During an SRAM reset no WRITE passes the retention unit, so every read and
-  flush behind a WRITE in the port's stream waits until the reset ends, and
+* During an SRAM reset at most one WRITE a port passes the retention unit, and
+  the writes behind it wait, so every read and flush behind them in the port's
+  stream waits until the reset ends, and
   RESET_CTRL[1] can hold it for as long as management wants. The 1 us limit
   does not hold during an SRAM reset (open).
 * While the release engine waits for room in the slice's write forward queue

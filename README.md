@@ -165,11 +165,11 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    9 EBR against the 8 of the estimate.
 2. Payload retention has these limits (specification, Listed limits). A
    resend holds the port's write crossing for 19 cycles. During an SRAM
-   reset no WRITE passes the retention unit, so the writes behind one wait,
-   and reads wait only once every payload slot of the port is in use. A lost
-   write whose SRAM slot holds an uncorrectable word is never resent and
-   blocks its line, and no register names its entry. One resend is in
-   progress a port at a time. The departure time is 16 bits of microseconds,
+   reset at most one WRITE a port passes the retention unit, and the writes
+   behind it wait. Reads wait only once every payload slot of the port is in
+   use. A lost write whose SRAM slot holds an uncorrectable word is never
+   resent and blocks its line, and no register names its entry. One resend is
+   in progress a port at a time. The departure time is 16 bits of microseconds,
    so a resend that is held longer than about 64 ms can be late by up to
    65.5 ms. No committed test moves a delete across a resend's first word,
    and none resets the core at every word of a WRITE.
