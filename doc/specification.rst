@@ -598,7 +598,10 @@ An overflow reinsertion uses an issue cycle that no request or acknowledgment
 wants. Once it has waited 32 cycles it takes the next issue cycle of its
 parity ahead of both, so the oldest overflow line of a bucket is back in the
 bucket within 100 cycles of the acknowledgment that frees a node of that
-bucket, unless a release examination holds the bucket. With a read arriving in
+bucket, unless a release examination holds the bucket. The release engine's
+unlink still goes ahead of an urgent reinsertion, because the reinsertion can
+be waiting for the engine to let go of the line, and the engine lets go only
+once its unlink has issued. With a read arriving in
 every cycle ``make tracker-limits-test`` measures 80 cycles.
 
 The two walk contexts bind first. At 42 M operations a second they need
@@ -950,7 +953,10 @@ has no live write, the engine frees the node with an unlink operation of its
 own. It is issued in the non-read context and uses the ports of an
 acknowledgment whose node empties (bucket read and write, k or k + 1 link reads
 and one link write for a middle node, node read and write, 2w + 2 context
-cycles).
+cycles). Records that stalled after the snapshot wait in the slice's stall
+output queue only until the examination ends, not until the unlink issues. The
+unlink needs an idle walk context, and probes that wait for room in a held
+queue can take both contexts.
 
 Reads and flushes that find no node do not use the commit stage. The slice's
 read forward queue (16 entries) is popped straight into a read crossing of its

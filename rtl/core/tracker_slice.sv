@@ -860,7 +860,8 @@ module tracker_slice
   // writer, because it would only be refused. An acknowledgment also waits while another
   // is on its way to C5 or the release engine is busy, so that every acknowledgment that
   // finds its node stalled finds the engine free. The engine's unlink takes the
-  // acknowledgments' turn.
+  // acknowledgments' turn, also from an urgent reinsertion, which may be waiting for the
+  // engine to let go of its line.
   // The candidates are registered from the previous cycle, which can only delay them.
   logic other_writer;
   logic ack_flying;
@@ -903,9 +904,12 @@ module tracker_slice
   end
 `endif
 
-  assign unlink_want   = unlink_candidate && !other_writer;
-  assign ack_want      = (ack_candidate && !other_writer) || unlink_want;
-  assign reinsert_want = reinsert_valid && !reinsert_pending && (!other_writer || reinsert_urgent);
+  logic reinsert_first;
+
+  assign unlink_want    = unlink_candidate && !other_writer;
+  assign ack_want       = (ack_candidate && !other_writer) || unlink_want;
+  assign reinsert_want  = reinsert_valid && !reinsert_pending && (!other_writer || reinsert_urgent);
+  assign reinsert_first = reinsert_urgent && !unlink_want;
 
   logic [2:0] side_fill;
 
@@ -947,7 +951,7 @@ module tracker_slice
   assign side_can_go     = side_pick_valid && !side_pick_stale && !(side_pick_writer && other_writer);
   assign read_new        = new_wanted && request_turn && !side_first_pick;
   assign read_side       = (!new_wanted || side_first_pick) && side_can_go && request_turn;
-  assign read_ack        = ack_want && !read_new && !read_side && !reinsert_urgent;
+  assign read_ack        = ack_want && !read_new && !read_side && !reinsert_first;
 
   assign side_first_pick = side_can_go && side_pick_writer;
   assign req_ready       = context_idle && !init_active && !request_held_back && side_room && request_turn
@@ -956,14 +960,14 @@ module tracker_slice
   assign choose_retry    = context_idle && !init_active && read_side;
   assign choose_ack      = context_idle && !init_active && read_ack;
   assign choose_reinsert = context_idle && !init_active && reinsert_want
-                           && (reinsert_urgent || (!new_wanted && !side_can_go && !ack_want));
+                           && (reinsert_first || (!new_wanted && !side_can_go && !ack_want));
 
   // The other sources' address is chosen beside the new request's, so that only the
   // new request's choice reaches the block RAM address last.
   logic [10:0] other_read_bucket;
 
   assign other_read_bucket = side_can_go && request_turn ? side_chosen_bucket
-                           : ack_want && !reinsert_urgent ? (unlink_want ? engine_bucket : ack_hold_bucket)
+                           : ack_want && !reinsert_first ? (unlink_want ? engine_bucket : ack_hold_bucket)
                            : reinsert_bucket;
   assign bucket_read_index = read_new ? bucket_of(req_line) : other_read_bucket;
 
@@ -972,12 +976,13 @@ module tracker_slice
   always_ff @(posedge clk) begin
     checked_bucket <= bucket_read_index;
     checked_fold   <= read_new ? new_key : read_side ? side_chosen_fold : reinsert_key;
-    checked_known  <= read_new || read_side || !(ack_want && !reinsert_urgent);
+    checked_known  <= read_new || read_side || !(ack_want && !reinsert_first);
     checked_writer <= read_new ? req_kind == KIND_WRITE : read_side ? side_chosen.kind == KIND_WRITE : 1'b1;
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
+    if (!reset) assert ($onehot0({take_request, choose_retry, choose_ack, choose_reinsert}));
     if (!reset && issue_pending) begin
       assert (checked_bucket == issue_operation.bucket && checked_writer == issue_operation.writer
               && checked_known == (issue_operation.kind != OP_ACK));
@@ -1985,9 +1990,11 @@ module tracker_slice
     end
   end
 
-  // Records after the snapshot stay in the stall output queue until the engine is done,
-  // and the examination starts once the stall queue has appended the last one before it.
-  assign stall_hold     = engine_active && stall_popped == engine_snapshot;
+  // Records after the snapshot stay in the stall output queue until the examination
+  // ends, and the examination starts once the stall queue has appended the last one
+  // before it. The unlink lets them go, because it needs an idle walk context, and
+  // probes that wait for room in a held queue could take both.
+  assign stall_hold     = engine_active && engine_state != ENGINE_UNLINK && stall_popped == engine_snapshot;
   assign engine_drained = stall_popped == engine_snapshot && stall_idle;
 
   // A step that has waited eight cycles for C4 to be free stops the commit stage from

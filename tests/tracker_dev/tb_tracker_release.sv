@@ -136,7 +136,11 @@ module tb_tracker_release;
   longint      release_cycle [$];
   logic [15:0] release_seq [$];
   logic [21:0] write_tag;
+  logic [21:0] tag_of_seq [int];
   int          new_writes = 0;
+  int          dones = 0;
+
+  always @(posedge clk) if (!reset && done_valid) dones <= dones + 1;
 
   always @(negedge clk) begin
     if (!reset && fwd_valid) begin
@@ -148,6 +152,7 @@ module tb_tracker_release;
         payload_free_index <= fwd_stall_index;
       end else begin
         write_tag = fwd_tag;
+        tag_of_seq[int'(fwd_seq)] = fwd_tag;
         new_writes++;
         payload_free_valid <= 1'b0;
       end
@@ -156,7 +161,12 @@ module tb_tracker_release;
     end
   end
 
+  // A request or acknowledgment that the slice does not take within 5,000 cycles is
+  // withdrawn and fails.
+  localparam int TAKE_LIMIT = 5000;
+
   task automatic send(input logic [1:0] kind, input logic [39:0] line, input logic [15:0] seq);
+    int waited;
     @(negedge clk);
     req_valid     = 1'b1;
     req_kind      = kind;
@@ -165,23 +175,30 @@ module tb_tracker_release;
     req_line      = line;
     req_slot      = 6'(seq % 64);
     #1;
-    while (!req_ready) begin
+    waited = 0;
+    while (!req_ready && waited < TAKE_LIMIT) begin
       @(negedge clk);
       #1;
+      waited++;
     end
+    if (!req_ready) check(0, $sformatf("request %0d taken within %0d cycles", seq, TAKE_LIMIT));
     @(negedge clk);
     req_valid = 1'b0;
   endtask
 
   task automatic acknowledge(input logic [21:0] tag);
+    int waited;
     @(negedge clk);
     ack_valid = 1'b1;
     ack_tag   = tag;
     #1;
-    while (!ack_ready) begin
+    waited = 0;
+    while (!ack_ready && waited < TAKE_LIMIT) begin
       @(negedge clk);
       #1;
+      waited++;
     end
+    if (!ack_ready) check(0, $sformatf("acknowledgment taken within %0d cycles", TAKE_LIMIT));
     @(negedge clk);
     ack_valid = 1'b0;
   endtask
@@ -204,6 +221,65 @@ module tb_tracker_release;
     line[0]     = port_of(line);
     return line;
   endfunction
+
+  // a line of port 0 in the given bucket
+  function automatic logic [39:0] bucket_line(input logic [10:0] bucket, input logic [27:0] upper);
+    logic [39:0] line;
+    line[39:12] = upper;
+    line[11:1]  = bucket ^ line[22:12] ^ line[33:23] ^ {5'b0, line[39:34]};
+    line[0]     = 1'b0;
+    line[0]     = port_of(line);
+    return line;
+  endfunction
+
+  // Wait until the writes of the given requests have been forwarded.
+  task automatic wait_writes(input int first, input int count, input string what);
+    int waited;
+    int missing;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      missing = 0;
+      for (int i = first; i < first + count; i++) if (!tag_of_seq.exists(i)) missing++;
+    end while (missing != 0 && waited < 2000);
+    check(missing == 0, $sformatf("%s: %0d of %0d writes forwarded", what, count - missing, count));
+  endtask
+
+  // Wait until the given number of writes is done.
+  task automatic wait_dones(input int earlier, input int count, input string what);
+    int waited;
+    waited = 0;
+    while (dones - earlier < count && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(dones - earlier == count, $sformatf("%s: %0d of %0d acknowledged writes done", what, dones - earlier, count));
+  endtask
+
+  // Stall reads of a line with a live write on an empty stall queue, and clear the
+  // release log.
+  task automatic stall_reads(input logic [39:0] line, input int count, input int first, input string what);
+    for (int i = 0; i < count; i++) send(KIND_READ, line, 16'(first + i));
+    wait_quiet();
+    check(u_stall_queue.free_count == 8'(128 - count),
+          $sformatf("%0d reads of %s stalled, %0d expected", 128 - int'(u_stall_queue.free_count), what, count));
+    release_cycle.delete();
+    release_seq.delete();
+  endtask
+
+  // Wait until the engine is idle and the given number of releases has left.
+  task automatic wait_released(input int count, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while ((release_cycle.size() < count || dut.engine_active) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(release_cycle.size() == count && !dut.engine_active,
+          $sformatf("%s: %0d of %0d records released and the engine idle within %0d cycles (%0d waited)", what,
+                    release_cycle.size(), count, limit, waited));
+  endtask
 
   // Stall a read and then a list of records behind one write, acknowledge the write and
   // time the releases from the first to the last.
@@ -247,6 +323,102 @@ module tb_tracker_release;
     check(u_stall_queue.free_count == 8'd128, "every record freed after its release");
   endtask
 
+  // A full bucket has its ninth line on the overflow list with stalled reads. A chain
+  // line and the listed line are acknowledged back to back, so the listed line's
+  // examination holds it while its reinsertion waits and turns urgent, and the
+  // examination ends with the unlink of the listed node.
+  localparam int LISTED_READS = 16;
+
+  task automatic test_listed_release();
+    logic [39:0] chain [8];
+    logic [39:0] listed;
+    int          base;
+    int          done_before;
+    int          entries_before;
+    $display("test: a listed line with %0d stalled reads acknowledged while its reinsertion waits", LISTED_READS);
+    base = 300;
+    entries_before = int'(entries_in_use);
+    for (int i = 0; i < 8; i++) begin
+      chain[i] = bucket_line(11'd900, 28'h0009000 + 28'(i));
+      send(KIND_WRITE, chain[i], 16'(base + i));
+    end
+    listed = bucket_line(11'd900, 28'h0009100);
+    send(KIND_WRITE, listed, 16'(base + 8));
+    wait_writes(base, 9, "nine lines of one bucket");
+    wait_quiet();
+    check(dut.u_overflow.count == 1, "ninth line of the bucket on the overflow list");
+    stall_reads(listed, LISTED_READS, base + 10, "the listed line");
+    acknowledge(tag_of_seq[base]);
+    acknowledge(tag_of_seq[base + 8]);
+    wait_released(LISTED_READS, 2000, "listed line");
+    wait_quiet();
+    check(dut.u_overflow.count == 0, "listed node freed after its reads");
+    check(!dut.reinsert_valid, "reinsertion of the freed listed line dropped");
+
+    // the slice goes on taking requests and acknowledgments
+    send(KIND_WRITE, chain[0], 16'(base + 40));
+    send(KIND_READ, bucket_line(11'd901, 28'h0009200), 16'(base + 41));
+    wait_writes(base + 40, 1, "write of the freed chain line");
+    wait_quiet();
+    check(tag_of_seq.exists(base + 40), "write of the freed chain line forwarded after the release");
+    done_before = dones;
+    for (int i = 1; i < 8; i++) acknowledge(tag_of_seq[base + i]);
+    acknowledge(tag_of_seq[base + 40]);
+    wait_dones(done_before, 8, "later acknowledgments");
+    check(int'(entries_in_use) == entries_before, $sformatf("%0d entries in use at the end, %0d before", entries_in_use,
+                                                            entries_before));
+  endtask
+
+  // While the engine examines a long list, reads of another line with a live write
+  // stall behind it and their records wait in the held stall output queue until the
+  // walk contexts fill with probes that wait for its room. The examination then ends
+  // with an unlink, which needs an idle context.
+  localparam int LONG_READS  = 40;
+  localparam int OTHER_READS = 24;
+
+  task automatic test_unlink_with_held_records();
+    logic [39:0] line;
+    logic [39:0] other;
+    int          base;
+    int          limit;
+    int          done_before;
+    int          entries_before;
+    $display("test: %0d reads of another line stall while the engine examines %0d reads", OTHER_READS, LONG_READS);
+    base  = 400;
+    entries_before = int'(entries_in_use);
+    line  = bucket_line(11'd950, 28'h0009500);
+    other = bucket_line(11'd960, 28'h0009600);
+    send(KIND_WRITE, line, 16'(base));
+    send(KIND_WRITE, other, 16'(base + 1));
+    wait_writes(base, 2, "two lines");
+    wait_quiet();
+    stall_reads(line, LONG_READS, base + 10, "the examined line");
+    acknowledge(tag_of_seq[base]);
+    limit = 0;
+    while (!dut.engine_active && limit < 500) begin
+      @(posedge clk);
+      limit++;
+    end
+    check(dut.engine_active, "acknowledgment starts the release engine");
+    for (int i = 0; i < OTHER_READS; i++) send(KIND_READ, other, 16'(base + 60 + i));
+    wait_released(LONG_READS, 4000, "examined line");
+    wait_quiet();
+    check(u_stall_queue.free_count == 8'(128 - OTHER_READS),
+          $sformatf("%0d reads of the other line stalled, %0d expected", 128 - int'(u_stall_queue.free_count),
+                    OTHER_READS));
+
+    release_cycle.delete();
+    release_seq.delete();
+    done_before = dones;
+    acknowledge(tag_of_seq[base + 1]);
+    wait_released(OTHER_READS, 4000, "other line");
+    wait_dones(done_before, 1, "other line");
+    wait_quiet();
+    check(u_stall_queue.free_count == 8'd128, "every record freed after its release");
+    check(int'(entries_in_use) == entries_before, $sformatf("%0d entries in use at the end, %0d before", entries_in_use,
+                                                            entries_before));
+  endtask
+
   initial begin : watchdog
     #(20_000_000);
     $display("FAIL: time-out");
@@ -263,6 +435,8 @@ module tb_tracker_release;
 
     measure("read", KIND_READ, port_line(28'h123_4567), 100);
     measure("write", KIND_WRITE, port_line(28'h123_4568), 200);
+    test_listed_release();
+    test_unlink_with_held_records();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tracker release test failed");
