@@ -1162,9 +1162,6 @@ module tracker_slice
   // cycle is added to it wherever it is read.
   logic [4:0] overflow_reserved;
   logic       write_taken;
-  logic       overflow_wait_counted;
-  logic       overflow_waited;
-  logic       overflow_wait_event;
   logic       overflow_release_c1;
   logic       overflow_release_c6;
 
@@ -3033,25 +3030,13 @@ module tracker_slice
       count_ecc_corrected     <= count_ecc_corrected + 32'(corrected_events);
       count_ecc_uncorrectable <= count_ecc_uncorrectable + 32'(uncorrectable_events);
       count_long_probes       <= count_long_probes + 32'(long_probe_event);
-      count_overflow_waits    <= count_overflow_waits + 32'(overflow_wait_event);
+      count_overflow_waits    <= count_overflow_waits + 32'(store_overflow_add);
     end
   end
 
-  // A request held back by the overflow list is counted once until the next take, one
-  // cycle late, so that the take drives no set or reset of these flags.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      entries_in_use        <= '0;
-      overflow_waited       <= 1'b0;
-      overflow_wait_counted <= 1'b0;
-      overflow_wait_event   <= 1'b0;
-    end else begin
-      entries_in_use        <= entries_in_use + 13'(insert_event) - 13'(free_event);
-      overflow_waited       <= req_valid && overflow_pressure && !take_request;
-      overflow_wait_event   <= overflow_waited && !overflow_wait_counted;
-      if (request_taken)        overflow_wait_counted <= 1'b0;
-      else if (overflow_waited) overflow_wait_counted <= 1'b1;
-    end
+    if (reset) entries_in_use <= '0;
+    else       entries_in_use <= entries_in_use + 13'(insert_event) - 13'(free_event);
   end
 
   // the port router sends only lines of this port

@@ -969,9 +969,11 @@ module tb_tracker_dev;
       $display("  probe latency at a chain of eight with one corrected link word: %0d cycles", last_latency);
     end
 
+    waits = int'(count_overflow_waits);
     queue_request(KIND_WRITE, extra[0]);
     drain("ninth line");
     check(dut.u_overflow.count == 1, "ninth line goes to the overflow list");
+    check(int'(count_overflow_waits) == waits + 1, "write put on the overflow list counted once");
     check(!overflow_list_full, "overflow list of one line not reported full");
     queue_request(KIND_READ, extra[0]);
     drain("read of an overflow line");
@@ -988,15 +990,19 @@ module tb_tracker_dev;
     check(stalls_seen == 2, "reinserted line keeps its state, freed line is forwarded");
 
     // fill the chain again and then the overflow list
+    waits = int'(count_overflow_waits);
     queue_request(KIND_WRITE, chain[3]);
     for (int i = 1; i < OVERFLOW_LINES; i++) queue_request(KIND_WRITE, extra[i]);
     drain($sformatf("%0d overflow writes", OVERFLOW_LINES));
     check(dut.u_overflow.count == OVERFLOW_LINES, $sformatf("%0d lines fill the overflow list", OVERFLOW_LINES));
+    check(int'(count_overflow_waits) == waits + OVERFLOW_LINES,
+          $sformatf("%0d writes put on the overflow list counted, %0d expected", int'(count_overflow_waits) - waits,
+                    OVERFLOW_LINES));
     waits = int'(count_overflow_waits);
     queue_request(KIND_WRITE, line_in_bucket(11'd300, 28'h4000));
     queue_request(KIND_READ, line_in_bucket(11'd301, 28'h4001));
     wait_cycles(200);
-    check(count_overflow_waits > waits, "requests wait while the overflow list is full");
+    check(int'(count_overflow_waits) == waits, "write held back by the full overflow list not counted");
     check(pending.size() == 0 && request_queue.size() == 2, "no request taken while the overflow list is full");
     check(overflow_list_full, "overflow list reported full while it takes no request");
 
@@ -1007,6 +1013,7 @@ module tb_tracker_dev;
           "the oldest overflow line goes back into its bucket first");
     check(request_queue.size() == 1 && dut.u_overflow.count == OVERFLOW_LINES,
           "the write is taken once a reinsertion frees a place, and fills the list again");
+    check(int'(count_overflow_waits) == waits + 1, "write that takes the freed place counted once");
     for (int i = 1; i < OVERFLOW_LINES; i++) queue_ack(lines[extra[i]].queue[0].tag);
     drain("overflow acknowledgments");
     check(request_queue.size() == 0, "requests resume once the overflow list drains");
