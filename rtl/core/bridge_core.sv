@@ -692,6 +692,8 @@ module bridge_core
       .fwd_stall_index      (fwd_stall_index),
       .fwd_supersede_valid  (fwd_supersede_valid),
       .fwd_supersede_entry  (fwd_supersede_entry),
+      .read_sent            (rd_valid && rd_ready),
+      .read_sent_kind       (rd_kind),
       .payload_read_address (transmit_address[port]),
       .payload_read_data    (transmit_data[port]),
       .slot_free_valid      (transmit_free_valid[port]),

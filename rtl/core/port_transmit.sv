@@ -20,6 +20,10 @@ module port_transmit
   input  logic             fwd_supersede_valid,
   input  logic [11:0]      fwd_supersede_entry,
 
+  // new reads and flushes, which the slice hands straight to the read crossing
+  input  logic             read_sent,
+  input  logic [1:0]       read_sent_kind,
+
   // payload buffers of the classifiers of requester links 0 and 1
   output logic [8:0]       payload_read_address,
   input  logic [1:0][31:0] payload_read_data,
@@ -220,18 +224,19 @@ module port_transmit
   assign txq_supersede_valid = queue_supersede[queue_read_ptr][12];
   assign txq_supersede_entry = queue_supersede[queue_read_ptr][11:0];
 
-  // Counters, one cycle behind their events
-  logic event_read;
-  logic event_flush;
-  logic event_write;
-  logic event_released;
-  logic event_stall;
+  // Counters, one cycle behind their events. A released write is sent in the write
+  // class, so the released flag marks every released request.
+  logic [1:0] event_read;
+  logic [1:0] event_flush;
+  logic       event_write;
+  logic       event_released;
+  logic       event_stall;
 
   always_ff @(posedge clk) begin
-    event_read     <= accept && fwd_kind == KIND_READ;
-    event_flush    <= accept && fwd_kind == KIND_FLUSH;
+    event_read     <= 2'(accept && fwd_kind == KIND_READ) + 2'(read_sent && read_sent_kind == KIND_READ);
+    event_flush    <= 2'(accept && fwd_kind == KIND_FLUSH) + 2'(read_sent && read_sent_kind == KIND_FLUSH);
     event_write    <= accept && fwd_kind == KIND_WRITE;
-    event_released <= accept && fwd_class == CLASS_RELEASED;
+    event_released <= accept && fwd_released;
     event_stall    <= txq_valid && !txq_ready;
 
     if (rst) begin

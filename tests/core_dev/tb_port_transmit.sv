@@ -22,6 +22,8 @@ module tb_port_transmit;
   logic [6:0]       fwd_stall_index;
   logic             fwd_supersede_valid;
   logic [11:0]      fwd_supersede_entry;
+  logic             read_sent = 1'b0;
+  logic [1:0]       read_sent_kind = '0;
   logic [8:0]       payload_read_address;
   logic [1:0][31:0] payload_read_data;
   logic             slot_free_valid;
@@ -102,8 +104,18 @@ module tb_port_transmit;
 
   descriptor_t sent [$];
 
+  // counts that the counters must reach
+  int expected_reads    = 0;
+  int expected_flushes  = 0;
+  int expected_writes   = 0;
+  int expected_released = 0;
+
   task automatic forward(input descriptor_t d);
     sent.push_back(d);
+    expected_reads    += int'(d.kind == KIND_READ);
+    expected_flushes  += int'(d.kind == KIND_FLUSH);
+    expected_writes   += int'(d.kind == KIND_WRITE);
+    expected_released += int'(d.released);
     fwd_source.items.push_back({d.kind, d.requester, d.seq, d.line, d.slot, d.tag, d.msg_class, d.released,
                                 d.stall_index, d.supersede_valid, d.supersede_entry});
   endtask
@@ -170,6 +182,23 @@ module tb_port_transmit;
                      tx_sink.items.size(), classifier_reads, reads))
   endtask
 
+  // New reads and flushes that pass the slice's read crossing beside this unit, in
+  // random cycles while the test sends them
+  bit send_reads = 0;
+
+  always @(negedge clk) begin
+    read_sent      <= 1'b0;
+    read_sent_kind <= 2'($urandom_range(2));
+    if (send_reads && !rst && $urandom_range(4) == 0) begin
+      logic [1:0] kind;
+      kind           = $urandom_range(1) == 1 ? KIND_FLUSH : KIND_READ;
+      read_sent      <= 1'b1;
+      read_sent_kind <= kind;
+      expected_reads   += int'(kind == KIND_READ);
+      expected_flushes += int'(kind == KIND_FLUSH);
+    end
+  end
+
   initial begin
     for (int c = 0; c < 2; c++)
       for (int a = 0; a < 512; a++) buffer[c][a] = $urandom;
@@ -208,8 +237,10 @@ module tb_port_transmit;
     $display("port_transmit: random messages under a stalled link");
     tx_sink.stall_percent = 50;
     fwd_source.gap_percent = 30;
+    send_reads = 1;
     for (int i = 0; i < 200; i++) forward(random_descriptor(i));
     `WAIT_UNTIL(fwd_source.items.size() == 0, 20000)
+    send_reads = 0;
     repeat (100) @(negedge clk);
     check_stream("200 messages with stalls");
 
@@ -296,7 +327,11 @@ module tb_port_transmit;
     check_stream("write after its flag, then released messages");
     `CHECK(unfilled_reads == 0, $sformatf("no classifier slot read while its flag is clear (%0d)", unfilled_reads))
 
-    `CHECK(count_reads + count_flushes + count_writes == 210, "message counters")
+    `CHECK(count_reads == 32'(expected_reads) && count_flushes == 32'(expected_flushes)
+           && count_writes == 32'(expected_writes) && count_released == 32'(expected_released),
+           $sformatf("message counters %0d, %0d, %0d and %0d released, expected %0d, %0d, %0d and %0d", count_reads,
+                     count_flushes, count_writes, count_released, expected_reads, expected_flushes, expected_writes,
+                     expected_released))
     `CHECK(count_stall_cycles > 0 && count_stall_cycles == 32'(stall_cycles),
            $sformatf("stall counter %0d, %0d cycles seen", count_stall_cycles, stall_cycles))
 
