@@ -517,8 +517,8 @@ module bridge_top (
 
   OFS1P3BX u_mgmt_int_n (.D(bus_int_n), .SP(1'b1), .SCLK(mgmt_clk), .PD(mgmt_reset), .Q(mgmt_int_n));
 
-  // Management port
-  mgmt_port u_mgmt (
+  // Management port, with the stall queue, retention and resend, and the SRAM controller present
+  mgmt_port #(.FEATURES(8'h07)) u_mgmt (
     .clk                  (mgmt_clk),
     .bridge_reset         (mgmt_reset),
     .mgmt_reset           (),
