@@ -3,8 +3,9 @@
 The tracker slice is timed alone with `make ooc-tracker`: yosys (`read_slang -D SYNTHESIS`,
 `synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1 (`--85k --package CABGA756 --speed 8
 --out-of-context --placer static --freq 120`) on seeds 1 to 5 side by side. The target is
-120 MHz, a third above the 90 MHz core clock. The current slice (commit 36faf3e) meets it
-on all five seeds, at 126.3 to 137.1 MHz.
+120 MHz, a third above the 90 MHz core clock. The slice of 36faf3e met it on all five
+seeds, at 126.3 to 137.1 MHz, and the current slice (commit 44061c3) meets it on seed 1,
+the only seed run, at 130.9 MHz.
 
 | Version | LUT4 | CCU2C | DP16KD | Fmax (MHz) | Worst path |
 |---|---|---|---|---|---|
@@ -17,8 +18,9 @@ on all five seeds, at 126.3 to 137.1 MHz.
 | Supersede and done entry ports, entry quarantine, pool recovery, write hold, reinsertion patience | 8,742 | 350 | 59 | 135.8, 134.4, 132.9, 130.4 (seeds 1 to 4) | read forward queue fill into the write queue reservation, acknowledgment check |
 | Issue rules, overflow list of 8 lines (706b4e2) | 8,850 | 408 | 62 | 118.9, 115.6, 118.2, 121.5, 115.7 (seeds 1 to 5) | take through the request port's pressure sums, side queue entry through the hazard compares |
 | Request port, issue check and commit choice cut (36faf3e) | 8,749 | 430 | 62 | 134.8, 129.6, 126.3, 137.1, 135.0 (seeds 1 to 5) | hazard compares into the refusal and conflict flags |
+| Unlink ahead of an urgent reinsertion, stall output hold ended with the examination, overflow counter at C6 (44061c3) | 8,669 | 430 | 62 | 130.9 (seed 1) | acknowledgment distance into the link write flag |
 
-The current netlist places as 10,563 TRELLIS_COMB (with 106 LUT RAM blocks), 7,531
+The current netlist places as 10,483 TRELLIS_COMB (with 106 LUT RAM blocks), 7,528
 TRELLIS_FF and 62 DP16KD. The yosys statistics give the block RAM count, and `ooc-tracker`
 fails unless it is 62.
 
@@ -352,6 +354,41 @@ The issue choice at the request port and the acknowledgment check remain the dee
 in the netlist of 36faf3e, at eight LUT levels, and the hazard compares and the walk's key
 and syndrome checks follow at seven.
 
+## Unlink ahead of an urgent reinsertion
+
+At the top level the slice stopped for good when a listed line with stalled reads was
+acknowledged just after a node of its bucket freed. The reinsertion of that line waited on
+the release engine, which holds the line, and turned urgent after 32 cycles. An urgent
+reinsertion took every issue cycle of its parity, while the engine's unlink issues only in
+the acknowledgments' turn, so neither moved again. The unlink now takes that turn ahead of
+an urgent reinsertion.
+
+The engine also held the records that stalled after its snapshot in the stall output queue
+until its unlink had issued. Once that queue was full, probes waiting for its room took
+both walk contexts, and the unlink, which needs an idle context, never issued. The hold now
+ends with the examination. `make tracker-release-test` has a case for each path:
+
+| Case of `make tracker-release-test` | f8408ff | reinsertion change only | 44061c3 |
+|---|---|---|---|
+| listed line with 16 stalled reads, acknowledged right after a chain line | stops, nothing taken for 5,000 cycles | passes | passes |
+| 24 reads of another line stalling while the engine examines 40 | not reached | stops | passes |
+
+```
+FAIL at cycle 11293: listed line: 16 of 16 records released and the engine idle within 2000 cycles (2000 waited)
+FAIL at cycle 21334: request 340 taken within 5000 cycles
+(f8408ff)
+FAIL at cycle 39026: examined line: 40 of 40 records released and the engine idle within 4000 cycles (4000 waited)
+(reinsertion change only)
+33 passed, 0 failed
+(44061c3)
+```
+
+The issue choice gained one term (`reinsert_first`), and seed 1 reaches 130.9 MHz, with
+the acknowledgment arithmetic still the worst path. The other slice tests, `make
+stall-queue-test`, `make tb` (4 cases), `make tb-long` (14) and `make tb-resets` (14) pass
+on the same RTL. The new unit cases were not run at the top level, and the Murphi
+pipeline model, which has no bounded reinsertion, was not changed.
+
 ## Static placer
 
 With 4,096-word tables built from 2K×9 blocks two deep, the static placer did not converge
@@ -377,6 +414,6 @@ The slice was timed alone, with its ports unconstrained. nextpnr reports no hold
 on any seed of 36faf3e. The paths from and to the request port's ready and the forward port
 go through the neighbouring units in the full design and are timed only there. The full
 design was not placed and routed with the cuts of 36faf3e, so their effect on `core_clk`,
-estimated at 64 to 71 MHz after placement, is not known. Seeds 4 and 5 of 5f0c16b were not
-run. The slice's unit tests, `make tb` and `make tb-latency` ran on 36faf3e, and no other
+estimated at 64 to 71 MHz after placement, is not known. Seeds 4 and 5 of 5f0c16b and seeds 2
+to 5 of 44061c3 were not run. The slice's unit tests, `make tb` and `make tb-latency` ran on 36faf3e, and no other
 top-level target did.
