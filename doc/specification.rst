@@ -312,7 +312,12 @@ the reset starts.
        When it ends, a start-up sequencer in ``mgmt_clk`` stops the edge
        clocks, releases the CLKDIVF and DDR cells while they are stopped and
        restarts them, so every gearbox starts on the same edge. The link
-       domains leave reset only after that sequence.
+       domains leave reset only after that sequence. A link's transmit logic
+       and the core side of its crossings take their reset from the link's
+       receive reset, so they leave it only once that link's forwarded clock
+       runs. Until then each of the link's four data lanes is held low and
+       carries no symbol, while the link's own forwarded clock output runs
+       from the end of the start-up sequence.
      - Nothing. The bridge's link sequences restart at 0, and each link is
        brought back into step with its partner by the SYNC handshake of the
        interface document (section Restart of one end).
