@@ -808,6 +808,15 @@ ACK and the other pools then take turns, pool 7 in every other place, and on a
 requester link an ACK that has waited 3.4 us goes ahead of the turn, though not
 ahead of pool 7 in its place.
 
+Outside retrains, transmit resets and restarts, the ACK that covers a frame
+ends at the bridge's transmit pins within 2.17 us of the frame's last symbol at
+its receive pins on a fabric link, and within 4.75 us on a requester link. Each
+NAK that the bridge sends meanwhile adds up to 0.44 us. The requester link's
+figure holds while a control column after a credit word can be followed by a
+second one, as after a long frame. Behind short frames sent back to back the
+ACK can wait longer. A frame that the bridge refuses is acknowledged only after
+it is sent again.
+
 Lanes
 =====
 

@@ -1843,6 +1843,92 @@ and the replay timeout is 8,192 ``tx_clk`` cycles (54.6 us), both far above the
 round trip. The NAK that follows a retrain is sent at once, because a NAK sent
 while the link was down may have been lost.
 
+Time to an ACK
+--------------
+
+A frame is acknowledged by the first ACK column that the bridge picks after the
+frame's commit has crossed into ``tx_clk``. Outside retrains, transmit resets
+and restarts, the time from the frame's last symbol at the receive pins to the
+end of that column at the transmit pins is at most:
+
+.. list-table:: Longest time from a frame to its ACK
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Fabric link (ns)
+     - Requester link (ns)
+   * - Receive pipeline to the commit of a long frame
+     - 251
+     - 171
+   * - Commit count into ``tx_clk`` and the ACK request
+     - 80
+     - 80
+   * - Wait for the ACK's place among the control columns
+     - 1,667
+     - 4,280
+   * - Pick to the end of the ACK column at the pins
+     - 163
+     - 216
+   * - **Frame to ACK**
+     - **2,161**
+     - **4,747**
+
+The receive step is the 118 ns from a READ's end to its publish that
+``reads_own_port`` measures, plus the copy of a long frame. A fabric link
+copies a frame into its receive queue one word a cycle and commits it two
+cycles after the last word, 22 ``rx_clk`` cycles for a long frame against the
+2 of a short READ. A requester link publishes a WRITE a cycle after the last of
+its 8 payload words, 8 cycles later than a READ. A frame that arrives while the
+one ahead of it is still copied commits earlier than a long frame does.
+
+The commit count crosses in the link's receive state handshake register. A
+commit that comes just after the register has loaded waits for the round trip
+(3 ``tx_clk`` edges to take the word, the acknowledge back through two
+``rx_clk`` stages and the reload), then takes 3 ``tx_clk`` edges more, and the
+sender registers the count and raises its ACK request 2 cycles later, 12
+cycles in all.
+
+On a fabric link the sender takes the control words in turn: the credit words
+of pools 0 and 1, then the ACK at the wrap of the turn. A request that comes
+just after an ACK waits for two credit words, and an alignment column (due
+after 224 columns) can come on top. While a frame can be sent, a control
+column goes only after 8 frame columns since the last one, or 16 while a read
+can be sent, and no frame is cut. A short frame and then a long one, 24 frame
+columns, is therefore the longest run between two control columns while one
+is wanted. Four places of 25 columns give 1,667 ns.
+
+On a requester link the turn has up to nine pools, and the ACK goes ahead of
+it once it has waited 512 ``tx_clk`` cycles (3,413 ns). After that only an
+alignment column, a NAK, and the words of pools 3 and 4, of pool 7 in its
+place and of pool 0 or 1 reporting 4 credits go ahead of it. The credit choice
+is not pending in the four cycles after a credit word, so the ACK takes the
+column that follows any of these words. After a long frame a gap has room for
+two control columns, and the ACK goes in the first gap, or in the second when
+an alignment column opens the first. Two gaps at most 26 columns apart (a short
+frame, a long frame and two control columns) give the remaining 867 ns.
+
+The sender picks a column at most 8 columns (133 ns) ahead of the wire. The
+gear and the output register add two ``tx_clk`` cycles, the ACK column takes
+17 ns, and on a requester link the elastic buffer adds the 53 ns of the
+replay round trip.
+
+Each NAK that the bridge sends during the wait takes a place of its own and
+adds 417 ns on a fabric link and 433 ns on a requester link. The requester
+link's figure needs a gap of two columns after a credit word. Behind short
+frames sent back to back a gap has room for one control column, and the words
+of pools 3 and 4, each changing at most once every 50 ``tx_clk`` cycles, can
+then take several gaps in a row ahead of a due ACK. The sum does not bound
+that wait. A frame that the bridge refuses for want of room in its receive
+queue is answered with a NAK and acknowledged only after it is resent.
+
+The 800 ns of Responses holds only while reads fill a fabric link. A mix of
+reads, writes and resends spaces the places up to 25 columns apart, and a far
+end that sends short frames back to back then fills its replay window of 32
+frames (2.13 us) before the ACK reaches it and waits. No testbench case
+measures this time. The link partners' replay timeout of 54.6 us is the only
+check on it.
+
 SRAM
 ----
 
