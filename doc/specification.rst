@@ -2174,12 +2174,62 @@ cancels the resend when it enters the crossing.
 The departure time is counted in whole microseconds, and the scan takes up to
 91.0 us to come back to an entry. While no other resend is in progress, the
 SRAM read of a resend therefore starts between RESEND_TIMEOUT - 1 us and
-RESEND_TIMEOUT + 92 us after the previous copy entered the crossing. A resend
-in progress ahead of it adds its SRAM read and the time that its message waits
-for room in the crossing, which has no bound while the fabric withholds write
-credit or an SRAM reset holds the read. RESEND_TIMEOUT is 1 to 32,767 us,
-values above 32,767 act as 32,767 so that an age is read before it wraps, and
-0 turns resending off. A scan that is stopped for longer than
+RESEND_TIMEOUT + 92 us after the previous copy entered the crossing.
+
+Each resend ahead of it in the same pass stops the scan for as long as it
+lasts. While the fabric grants write credit and the link carries no reads, one
+resend lasts at most:
+
+.. list-table:: Longest time of one resend, full write crossing
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Step
+     - ns
+   * - A stream message under way, which the read request waits for: one
+       long frame on the link (22 columns) and its 19 words into the crossing
+     - 578
+   * - SRAM read of ten words, to the last word in the unit
+     - 700
+   * - A stream message that started during the read, which the resend waits
+       for at the boundary
+     - 578
+   * - The resend's own room and its 19 words
+     - 578
+   * - Scan back to the next eligible entry (8 cycles)
+     - 89
+   * - **One resend**
+     - **2,523**
+
+The crossing frees room for a message only as a long frame leaves the wire,
+once every 22 columns (367 ns) when the crossing and the transmit side's write
+queue are full, and a message then takes 19 ``core_clk`` cycles (211 ns) to
+enter. The SRAM read waits in the unit's command queue behind at most one burst
+of its own port, and at the arbiter behind one burst of the other port (20
+cycles, 222 ns). It crosses into ``sram_clk`` (4 cycles), waits for the burst
+in progress and a turnaround (12 cycles), and takes READ_LATENCY and its ten
+words (16 cycles), 267 ns in all. Its answer crosses back once whole and is
+taken in 11 ``core_clk`` cycles (about 190 ns with the crossing and the
+arbiter's registers). The controller takes bursts faster than the arbiter
+moves beats (10 words in 11 ``sram_clk`` cycles against one beat a
+``core_clk`` cycle), so no further bursts queue in it. Every read that the
+fabric link sends goes first and adds its own 4 columns (67 ns) to a step.
+
+A write with n resends ahead of it in the same pass therefore starts its SRAM
+read at most RESEND_TIMEOUT + 92 us + n x 2.52 us after its previous copy
+entered the crossing, and its own copy enters one resend time later. It then
+waits behind the messages already in the crossing and the write queue, up to
+13 us at the link rate, before it reaches the fabric pins. A write resent
+118.5 us after its copy, with a timeout of 7 us and 40 resends of its port
+ahead of it in the pass, is within the 7 + 92 + 41 x 2.52 = 202 us that this
+allows. If the scan found it together with the 40, the 41 resends took about
+2.7 us each, which needs about three reads of the link a resend on top of the
+2.52 us of a link without reads. Where the scan stood in that case was not
+measured. An SRAM reset or a fabric that withholds write credit stops a resend
+for as long as it lasts, and no figure bounds that.
+
+RESEND_TIMEOUT is 1 to 32,767 us, values above 32,767 act as 32,767 so that an
+age is read before it wraps, and 0 turns resending off. A scan that is stopped for longer than
 65,536 - RESEND_TIMEOUT - 92 us, or resending that is off for longer than
 65.5 ms, lets the ages of other entries wrap (listed).
 
