@@ -1189,7 +1189,14 @@ is free, a testbench must accept every order the row allows.
    * - Same line, WRITE then READ or FLUSH (one requester link)
      - The read is stalled until an acknowledgment deletes the write, and
        leaves on the fabric link after it. It returns that write's data or a
-       later write's.
+       later write's. A read that the slice takes after it has issued the
+       WRITE_ACK does not stall. The slice takes acknowledgments one at a
+       time, issues each at least 10 cycles after it takes it, and issues
+       none while it examines a stall list, so a WRITE_ACK issues up to
+       28.2 us after its frame ends at the fabric pins while one examination
+       of the longest list runs ahead of it, and up to 22.9 us later for each
+       further examination ahead (specification, Time to take an
+       acknowledgment).
    * - Same line, READ or FLUSH then WRITE
      - The read leaves the fabric link before the write.
    * - Same line, two WRITEs

@@ -623,9 +623,9 @@ Only one acknowledgment is between issue and C5 at a time, and none issues
 while the release engine examines a line, so that an acknowledgment that finds
 its node stalled always finds the engine free. This lowers the delete rate below
 the check's 9 M a second, and an examination holds the acknowledgments of the
-port for about three cycles a record, up to about 390 cycles (4.3 us) for the
-128 records of a stall queue. Reads and flushes wait for neither, so the latency
-sum does not change.
+port for as long as it lasts, up to 22.9 us for the longest list (Stall queue
+and wake-up). Reads and flushes wait for neither, so the latency sum does not
+change.
 
 The development testbench measures 2.0 cycles a lookup on short chains,
 5.0 cycles a write to a new line (bound by the node pool's refill), 12.6
@@ -2013,6 +2013,58 @@ Acknowledgments are still taken. Stalled requests wait only for writes that are
 outstanding or for a resend that will cross, so a full queue always drains.
 Released requests leave through the slice's write forward queue, so a released
 read can wait behind writes of other lines, never behind a write of its own.
+
+Time to take an acknowledgment
+------------------------------
+
+A WRITE_ACK deletes its write at C5, after the slice has taken it from the
+acknowledgment decoder, checked it (10 cycles) and issued it. A read or flush
+of the line that the slice takes after that issue waits at issue until the
+delete has passed C5, so it does not stall. One that the slice took before
+stalls and is released by the examination that the delete starts.
+
+The slice takes acknowledgments one at a time. It issues none while another is
+between issue and C5 or while the release engine examines a list, and it takes
+the next one only once the hold is free for the one it has checked. The time
+from a WRITE_ACK's last symbol at the fabric pins to its issue is therefore:
+
+.. list-table:: Frame to issue of a WRITE_ACK
+   :header-rows: 1
+   :widths: 58 42
+
+   * - Part
+     - Time
+   * - Receive path to the decoder, one response read out ahead
+     - 350 ns (300 ns measured at most in ``response_converge``)
+   * - Each acknowledgment ahead of it, at most 35 (31 in the receive queue
+       of pool 0, one each in the decoder, the check and the hold, and the
+       one that last issued)
+     - 12.6 cycles (140 ns), the mean of ``make tracker-dev-test``
+   * - Each examination that those acknowledgments start
+     - up to 2,059 cycles (22.9 us) for the longest list
+
+An examination first waits until the stall queue has appended the records
+that were on their way when it started. These are at most the 16 of the stall
+output queue and the one in the intake, and a write takes 23 cycles there
+(its 16-word payload copy, the free of its classifier slot, the tail update
+and the two cycles between takes), 391 cycles for 17 writes. The engine then
+steps through the list, which holds at most the 128 records of the stall
+queue. A step takes 3 cycles when the commit stage leaves C4 free, and up to
+13 while it is busy: the engine waits 7 cycles, then stops the commit stage
+from taking new operations and steps once C4 is empty. The 128 steps take
+384 to 1,664 cycles, and the unlink and the end 4 more.
+
+With a full queue of acknowledgments ahead and one examination of the longest
+list among them, a WRITE_ACK issues within 0.35 + 35 x 0.14 + 22.9 = 28.2 us
+of its frame, or 13.9 us while the commit stage leaves C4 free. Each further
+examination ahead adds up to 22.9 us. The 12.6 cycles a check is a measured
+mean, not a bound. Walks of full buckets by writes in the other context delay
+an issue further, and that was not bounded. The payload copy of a write record
+waits while port transmit reads the classifier's buffers, and a step waits
+while the slice's write forward queue is full. Neither wait is bounded here,
+because both follow the fabric link's rate. ``make tb-latency`` reports the
+time from each WRITE_ACK's frame to the slice's take as ``summary delay
+ack_to_slice``, and no case checks it against a limit.
 
 Payload retention and resend
 ============================
