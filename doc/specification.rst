@@ -1874,9 +1874,10 @@ end of that column at the transmit pins is at most:
      - **2,161**
      - **4,747**
 
-The receive step is the 118 ns from a READ's end to its publish that
-``reads_own_port`` measures, plus the copy of a long frame. A fabric link
-copies a frame into its receive queue one word a cycle and commits it two
+The receive step is the 118 ns from a READ's end to its publish, a mean that
+``reads_own_port`` measured and whose spread was not measured, plus the copy
+of a long frame. A fabric link copies a frame into its receive queue one word
+a cycle and commits it two
 cycles after the last word, 22 ``rx_clk`` cycles for a long frame against the
 2 of a short READ. A requester link publishes a WRITE a cycle after the last of
 its 8 payload words, 8 cycles later than a READ. A frame that arrives while the
@@ -1926,8 +1927,7 @@ The 800 ns of Responses holds only while reads fill a fabric link. A mix of
 reads, writes and resends spaces the places up to 25 columns apart, and a far
 end that sends short frames back to back then fills its replay window of 32
 frames (2.13 us) before the ACK reaches it and waits. No testbench case
-measures this time. The link partners' replay timeout of 54.6 us is the only
-check on it.
+measures the time from a frame to its ACK.
 
 SRAM
 ----
