@@ -1926,8 +1926,36 @@ queue is answered with a NAK and acknowledged only after it is resent.
 The 800 ns of Responses holds only while reads fill a fabric link. A mix of
 reads, writes and resends spaces the places up to 25 columns apart, and a far
 end that sends short frames back to back then fills its replay window of 32
-frames (2.13 us) before the ACK reaches it and waits. No testbench case
-measures the time from a frame to its ACK.
+frames (2.13 us) before the ACK reaches it and waits.
+
+No testbench case measures the time from a frame to its ACK. A build of the
+link partners that was not committed timed each frame from its last column to
+the decode of the first ACK that covered it, which adds the partner's own
+serializer and receiver to the time at the pins. The largest times were:
+
+.. list-table:: Frame to ACK at the link partners (build not committed)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case, seed
+     - Requester links (ns)
+     - Fabric links (ns)
+   * - ``long``, 19
+     - 4,263 and 4,450
+     - 2,026 and 1,760
+   * - ``latency``, 28
+     - 4,521 and 4,564
+     - 1,646 and 1,669
+   * - ``reads_both_ports_even``, 32
+     - 4,338 and 4,335
+     - 746 and 724
+   * - ``short``, 11
+     - 4,420 and 4,089
+     - 1,445 and 1,622
+
+Every time is within the sum. The requester links come within 190 ns of it,
+because their ACK waits for the 3,413 ns rule whenever the pools keep the turn
+busy.
 
 SRAM
 ----
