@@ -1,7 +1,9 @@
 // Testbench link to the transaction model
 #include "bridge_dpi.h"
 
+#include <algorithm>
 #include <cstdio>
+#include <map>
 #include <memory>
 #include <string>
 #include <vector>
@@ -24,6 +26,9 @@ struct Session {
   std::vector<std::unique_ptr<HostModel>> hosts;
   long long now = 0;
   bool finished = false;
+  std::map<std::pair<unsigned, unsigned>, long long> responses_sent;  // by requester and seq, fabric pull time
+  long long longest_wait[2] = {0, 0};
+  unsigned fabric_types[2][16] = {};  // messages the bridge sent each fabric link, by type
 
   explicit Session(const Scenario& chosen) : scenario(chosen), lines(make_lines(chosen)), checker(log, chosen.checker) {
     for (unsigned port = 0; port < 2; ++port)
@@ -32,6 +37,7 @@ struct Session {
       // a link beyond the active ones only sets its frontiers and fences
       Scenario link_scenario = scenario;
       if (link >= scenario.active_links) link_scenario.requests_per_link = 0;
+      if (link != 0) link_scenario.script.clear();
       hosts.emplace_back(new HostModel(link, link_scenario, lines, checker, log));
     }
   }
@@ -42,6 +48,10 @@ std::string last_error_text;
 std::string first_error_text;
 
 bool valid_link(int link) { return session && (link == 0 || link == 1); }
+
+bool is_response(const Message& message) {
+  return message.header.type == MSG_READ_RESP || message.header.type == MSG_FLUSH_DONE;
+}
 
 void store(const Message& message, uint32_t* header, uint32_t* data) {
   uint32_t header_words[kHeaderWords], data_words[kDataWords];
@@ -85,6 +95,11 @@ int bm_host_push(int link, const uint32_t* header, const uint32_t* data) {
   if (!valid_link(link)) return 1;
   int errors = session->log.count();
   Message message = Message::unpack(header, data);
+  auto sent = session->responses_sent.find({message.header.requester, message.header.seq});
+  if (is_response(message) && sent != session->responses_sent.end()) {
+    session->longest_wait[link] = std::max(session->longest_wait[link], session->now - sent->second);
+    session->responses_sent.erase(sent);
+  }
   session->checker.host_received(unsigned(link), message, session->now);
   session->hosts[link]->receive(message, session->now);
   return session->log.count() != errors;
@@ -104,6 +119,7 @@ int bm_fabric_push(int port, const uint32_t* header, const uint32_t* data) {
   if (!valid_link(port)) return 1;
   int errors = session->log.count();
   Message message = Message::unpack(header, data);
+  ++session->fabric_types[port][message.header.type & 15u];
   session->checker.fabric_received(unsigned(port), message, session->now);
   if (port_of(message.header.line) == unsigned(port)) session->fabric[port]->receive(message, session->now);
   return session->log.count() != errors;
@@ -113,6 +129,7 @@ int bm_fabric_pull(int port, uint32_t* header, uint32_t* data) {
   if (!valid_link(port)) return 0;
   Message message;
   if (!session->fabric[port]->pull(&message, session->now)) return 0;
+  if (is_response(message)) session->responses_sent[{message.header.requester, message.header.seq}] = session->now;
   session->checker.fabric_sent(unsigned(port), message, session->now);
   store(message, header, data);
   return 1;
@@ -214,6 +231,24 @@ int bm_measurements(void) {
 }
 
 long long bm_resend_timeout_ps(void) { return session ? session->scenario.checker.resend_timeout_ps : 0; }
+
+long long bm_response_wait(int link) {
+  if (!valid_link(link)) return -1;
+  long long longest = session->longest_wait[link];
+  for (const auto& item : session->responses_sent)
+    if (item.first.first / kRequestersPerLink == unsigned(link)) longest = std::max(longest, session->now - item.second);
+  return longest;
+}
+
+void bm_response_wait_restart(void) {
+  if (session) session->longest_wait[0] = session->longest_wait[1] = 0;
+}
+
+int bm_fabric_count(int port, int type) {
+  return valid_link(port) && type >= 0 && type < 16 ? int(session->fabric_types[port][type]) : -1;
+}
+
+int bm_overflow_writes(void) { return session ? int(session->scenario.overflow_writes) : -1; }
 
 int bm_reset_request(void) { return session && session->hosts[0]->reset_wanted() ? 1 : 0; }
 

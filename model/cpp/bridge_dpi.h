@@ -52,6 +52,13 @@ int  bm_resends(int port);                                           // resend c
 int  bm_measurements(void);
 long long bm_resend_timeout_ps(void);                                // resend timeout to program, 0 for none
 int  bm_reset_request(void);                                         // 1 once when a core reset should be applied now
+int  bm_fabric_count(int port, int type);                             // messages of a type sent on fabric link `port`
+int  bm_overflow_writes(void);                                       // writes the scenario puts on port 0's overflow list
+
+// time a READ_RESP or FLUSH_DONE spends between the fabric model and host `link`: the longest since the last
+// restart, or longer if one sent by the fabric is still on its way
+long long bm_response_wait(int link);
+void bm_response_wait_restart(void);
 void bm_set_merge_window(long long time_ps);                         // see the checker's merge window
 
 // expected counter range: lookups, inserts, deletes, stale_acks, stalls, released, overflow_waits (index = port),

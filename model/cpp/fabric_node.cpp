@@ -86,6 +86,7 @@ void FabricNode::perform(long long now) {
       // A copy of the line's last write is a resend. It releases a late ack of the first copy. A newer
       // write supersedes the last one instead, which then needs no resend, so a held ack of it goes.
       auto last = last_write_.find(line);
+      bool first_of_line = last == last_write_.end();
       bool copy = last != last_write_.end() && last->second.same_bits(request);
       if (!copy && last != last_write_.end()) {
         uint32_t older = last->second.header.tag.packed();
@@ -122,6 +123,10 @@ void FabricNode::perform(long long now) {
       }
 
       long long release = finish + ack_delay();
+      if (first_write_ < 0) first_write_ = finish;
+      auto timed = options_.ack_times.find(line);
+      if (!copy && first_of_line && timed != options_.ack_times.end())
+        release = std::max(finish, first_write_ + timed->second);
       if (!copy && (kind == LOSE || kind == RESEND_ONLY)) {
         ++lost_;
       } else if (copy && kind == RESEND_ONLY) {
@@ -150,7 +155,13 @@ void FabricNode::perform(long long now) {
     } else {
       reply.header.type = request.header.type == MSG_READ ? MSG_READ_RESP : MSG_FLUSH_DONE;
       if (request.header.type == MSG_READ) reply.data = stored->second;
-      responses_.push_back(reply);
+      long long release = finish;
+      if (options_.response_delay_max_ps > 0) {
+        release += static_cast<long long>(
+            random_.range(uint64_t(options_.response_delay_min_ps), uint64_t(options_.response_delay_max_ps)));
+        if (!responses_.empty()) release = std::max(release, responses_.back().release);
+      }
+      responses_.push_back(HeldResponse{reply, release});
       ++performed_[0];
     }
     requests_.pop_front();
@@ -159,8 +170,8 @@ void FabricNode::perform(long long now) {
 
 bool FabricNode::pull(Message* message, long long now) {
   perform(now);
-  bool response_ready = !responses_.empty() && credit_available(total_[POOL_FABRIC_RESPONSES],
-                                                                consumed_[POOL_FABRIC_RESPONSES]) > 0;
+  bool response_ready = !responses_.empty() && responses_.front().release <= now &&
+                        credit_available(total_[POOL_FABRIC_RESPONSES], consumed_[POOL_FABRIC_RESPONSES]) > 0;
   size_t ack = acks_.size();
   if (credit_available(total_[POOL_ACKS], consumed_[POOL_ACKS]) > 0) {
     for (size_t i = 0; i < acks_.size(); ++i)
@@ -178,7 +189,7 @@ bool FabricNode::pull(Message* message, long long now) {
     consumed_[POOL_ACKS] = credit_wrap(consumed_[POOL_ACKS] + 1);
     ++sent_acks_;
   } else {
-    *message = responses_.front();
+    *message = responses_.front().message;
     responses_.pop_front();
     consumed_[POOL_FABRIC_RESPONSES] = credit_wrap(consumed_[POOL_FABRIC_RESPONSES] + 1);
     ++sent_responses_;

@@ -3,6 +3,7 @@
 #include <climits>
 #include <cstdint>
 #include <deque>
+#include <map>
 #include <unordered_map>
 #include <vector>
 
@@ -26,6 +27,11 @@ struct FabricOptions {
   std::vector<long long> race_acks;       // the first copy's ack is held until the bridge starts its resend
   long long race_hold_ps = 400000000;     // a race ack goes anyway after this, when no resend starts
   long long resend_pause_ps = 0;          // the node stops performing for this long when a resend starts
+  // The first copy of a line's first write is acknowledged at a fixed time, counted from the node's first
+  // WRITE, and its response comes after a drawn delay, in the order the node performed the reads.
+  std::map<uint64_t, long long> ack_times;
+  long long response_delay_min_ps = 0;
+  long long response_delay_max_ps = 0;
   unsigned read_queue = 16;          // READ and FLUSH frames granted to the bridge (pool 0)
   unsigned write_queue = 16;         // WRITE frames granted to the bridge (pool 1)
 };
@@ -69,7 +75,12 @@ class FabricNode {
   std::deque<Pending> requests_;
   long long busy_until_ = 0;
   std::unordered_map<uint64_t, LineData> memory_;
-  std::deque<Message> responses_;
+  struct HeldResponse {
+    Message message;
+    long long release = 0;
+  };
+  std::deque<HeldResponse> responses_;
+  long long first_write_ = -1;
   std::vector<HeldAck> acks_;
   unsigned total_[FABRIC_POOLS] = {0, 0};
   unsigned consumed_[FABRIC_POOLS] = {0, 0};

@@ -184,6 +184,23 @@ bool HostModel::try_drain(Message* message) {
   return false;
 }
 
+// Send the script's next request once its time has come. A wanted fence of its requester goes first.
+bool HostModel::try_script(Message* message, long long now) {
+  if (script_start_ < 0) script_start_ = now;
+  if (script_next_ == scenario_.script.size()) {
+    phase_ = Phase::Drain;
+    return false;
+  }
+  const ScriptStep& step = scenario_.script[script_next_];
+  if (now < script_start_ + step.at_ps) return false;
+  Requester& requester = requesters_[step.requester % kRequestersPerLink];
+  requester.head = Op{step.type, step.line};
+  requester.has_head = true;
+  if (!try_requester(requester, message)) return false;
+  if (!requester.has_head) ++script_next_;
+  return true;
+}
+
 bool HostModel::pull(Message* message, long long now) {
   last_now_ = now;
   if (now < next_time_) return false;
@@ -214,6 +231,11 @@ bool HostModel::pull(Message* message, long long now) {
       break;
     }
     case Phase::Run: {
+      if (!scenario_.script.empty()) {
+        sent = try_script(message, now);
+        if (!sent) return false;
+        break;
+      }
       unsigned active = scenario_.active_requesters;
       bool remaining = false;
       for (unsigned i = 0; i < active && !sent; ++i) {
@@ -312,6 +334,7 @@ void HostModel::receive(const Message& message, long long now) {
       // totals only. A total above what the pool can hold after a reset predates the reset.
       epoch_ = header.epoch_value();
       if (phase_ == Phase::WaitEpoch) {
+        sent_at_epoch_ = sent_;
         for (unsigned pool = 0; pool < HOST_POOLS; ++pool) {
           consumed_[pool] = 0;
           if (total_[pool] > kHostPoolSize[pool] + tolerance_[pool]) total_[pool] = 0;
@@ -413,13 +436,15 @@ void HostModel::core_reset(long long now) {
   // that dropped no request of the old epoch would also return the credit of frames sent before
   // EPOCH, and the emulated bridge of the unit tests does, so every pool keeps this margin.
   for (unsigned pool = 0; pool < HOST_POOLS; ++pool) tolerance_[pool] = unsigned(kHostPoolSize[pool]);
+  tolerance_[POOL_RESPONSES] += scenario_.response_margin;
   phase_ = Phase::WaitEpoch;
 }
 
 bool HostModel::reset_wanted() {
-  if (reset_requested_ || scenario_.core_reset_after == 0 || link_ != 0 || sent_ < scenario_.core_reset_after)
+  if (resets_requested_ >= scenario_.core_resets || scenario_.core_reset_after == 0 || link_ != 0 ||
+      phase_ == Phase::WaitEpoch || sent_ - sent_at_epoch_ < scenario_.core_reset_after)
     return false;
-  reset_requested_ = true;
+  ++resets_requested_;
   return true;
 }
 

@@ -61,6 +61,7 @@ class HostModel {
   void consume(unsigned pool) { consumed_[pool] = credit_wrap(consumed_[pool] + 1); }
   bool try_requester(Requester& requester, Message* message);
   bool try_drain(Message* message);
+  bool try_script(Message* message, long long now);
   Op next_op(Requester& requester);
   uint64_t pick(const std::vector<uint64_t>& lines, Random& random) const;
   uint64_t pick_cold(Requester& requester) const;
@@ -93,7 +94,10 @@ class HostModel {
   uint64_t received_ = 0, released_ = 0, sent_ = 0;
   uint64_t sent_reads_ = 0, sent_writes_ = 0, sent_fences_ = 0, responses_ = 0, fence_done_ = 0;
   unsigned epoch_ = 0;  // of the last EPOCH, marked in H[5:4] of every request
-  bool reset_requested_ = false;
+  unsigned resets_requested_ = 0;
+  uint64_t sent_at_epoch_ = 0;
+  size_t script_next_ = 0;
+  long long script_start_ = -1;
   bool grants_used_ = false;
   long long last_now_ = 0;
 };

@@ -11,8 +11,118 @@ std::vector<std::string> scenario_names() {
           "resend_supersede", "lost_link", "reset",        "latency",          "read_rate",
           "response_converge", "nothing_ahead", "read_behind_write", "bucket_neighbour", "write_credit_held",
           "payload_slots_held", "reads_both_ports", "reads_both_ports_even", "reads_own_port", "polling_burst",
-          "flush_rate"};
+          "flush_rate",    "overflow_release", "core_counters", "response_excess"};
 }
+
+namespace {
+
+constexpr long long kNs = 1000;
+constexpr long long kUs = 1000000;
+
+// Fresh lines of one bucket of a port, none used before
+struct BucketLines {
+  Random random;
+  std::set<uint64_t> used;
+  std::set<unsigned> buckets;
+
+  explicit BucketLines(uint64_t seed) : random(mix64(seed ^ 0xB0C4E7ull)) {}
+
+  unsigned fresh_bucket() {
+    unsigned bucket;
+    do bucket = unsigned(random.below(kBuckets));
+    while (!buckets.insert(bucket).second);
+    return bucket;
+  }
+
+  uint64_t line(unsigned bucket, unsigned port) {
+    uint64_t line;
+    do line = line_in_bucket(bucket, port, random.next());
+    while (!used.insert(line).second);
+    return line;
+  }
+};
+
+long long draw_ns(Random& random, uint64_t low, uint64_t high) {
+  return static_cast<long long>(random.range(low, high)) * kNs;
+}
+
+void add_step(Scenario& s, long long at_ps, unsigned requester, unsigned type, uint64_t line) {
+  ScriptStep step;
+  step.at_ps = at_ps;
+  step.requester = requester;
+  step.type = type;
+  step.line = line;
+  s.script.push_back(step);
+}
+
+// Fill a bucket of port 0 with 8 line nodes whose acknowledgments are held, then write 8 to 10 further
+// new lines of it 120 ns apart, with a READ or FLUSH 60 ns after some of the first 8. The node lines are
+// then acknowledged one at a time, each followed within 1.5 us by the listed line that moves into its node.
+// A read of another bucket and a write to an empty bucket end each round.
+void overflow_release_rounds(Scenario& s, BucketLines& lines, unsigned rounds) {
+  Random& random = lines.random;
+  for (unsigned round = 0; round < rounds; ++round) {
+    long long start = round * 30 * kUs;
+    unsigned bucket = lines.fresh_bucket();
+    std::vector<uint64_t> nodes, listed;
+    for (unsigned k = 0; k < 8; ++k) nodes.push_back(lines.line(bucket, 0));
+    unsigned further = 8 + unsigned(random.below(3));
+    for (unsigned k = 0; k < further; ++k) listed.push_back(lines.line(bucket, 0));
+
+    long long at = start;
+    for (unsigned k = 0; k < 8; ++k, at += 120 * kNs) add_step(s, at, k % 4, MSG_WRITE, nodes[k]);
+    for (unsigned k = 0; k < further; ++k, at += 120 * kNs) {
+      add_step(s, at, k % 4, MSG_WRITE, listed[k]);
+      if (k < 8 && random.chance(0.5))
+        add_step(s, at + 60 * kNs, 4 + k % 4, random.chance(0.5) ? MSG_READ : MSG_FLUSH, listed[k]);
+    }
+
+    long long ack = start + 9 * kUs;
+    for (unsigned k = 0; k < 8; ++k) {
+      s.fabric.ack_times[nodes[k]] = ack;
+      s.fabric.ack_times[listed[k]] = ack + draw_ns(random, 0, 1500);
+      if (k < 7) ack += draw_ns(random, 300, 1500);
+    }
+    ack += 1500 * kNs;
+    for (unsigned k = 8; k < further; ++k) {
+      ack += draw_ns(random, 300, 1500);
+      s.fabric.ack_times[listed[k]] = ack;
+    }
+
+    unsigned other = lines.fresh_bucket();
+    add_step(s, start + 29 * kUs, 8, MSG_READ, lines.line(other, 0));
+    add_step(s, start + 29 * kUs, 8, MSG_WRITE, lines.line(lines.fresh_bucket(), 0));
+  }
+}
+
+// Counter cases: 8 held line nodes and 7 new lines of their bucket on port 0, a WRITE, READ or FLUSH and
+// WRITE of one line of each port whose first write is held, so that the acknowledgment releases a read
+// and a write, and new reads and flushes of both ports.
+void counter_steps(Scenario& s, BucketLines& lines) {
+  unsigned bucket = lines.fresh_bucket();
+  long long at = 0;
+  for (unsigned k = 0; k < 15; ++k, at += 120 * kNs) {
+    uint64_t line = lines.line(bucket, 0);
+    add_step(s, at, k % 4, MSG_WRITE, line);
+    s.fabric.ack_times[line] = k < 8 ? (12 + k) * kUs : (30 + k) * kUs;
+  }
+  s.overflow_writes = 7;
+
+  for (unsigned port = 0; port < 2; ++port) {
+    uint64_t line = lines.line(lines.fresh_bucket(), port);
+    long long first = (50 + 10 * port) * kUs;
+    add_step(s, first, 4, MSG_WRITE, line);
+    add_step(s, first + 100 * kNs, 5, port ? MSG_FLUSH : MSG_READ, line);
+    add_step(s, first + 200 * kNs, 4, MSG_WRITE, line);
+    s.fabric.ack_times[line] = first + 5 * kUs;
+  }
+
+  at = 75 * kUs;
+  for (unsigned k = 0; k < 20; ++k, at += 200 * kNs)
+    add_step(s, at, 6 + k % 2, k % 3 ? MSG_READ : MSG_FLUSH, lines.line(lines.fresh_bucket(), k % 2));
+}
+
+}  // namespace
 
 bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
   Scenario s;
@@ -235,6 +345,36 @@ bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
       s.fabric.ack_delay_min_ps = 3000000;
       s.fabric.ack_delay_max_ps = 5000000;
     }
+  } else if (name == "overflow_release" || name == "core_counters") {
+    // Link 0 sends its script alone, and link 1 only sets its frontiers.
+    s.active_links = 1;
+    s.active_requesters = 9;
+    s.requests_per_link = 0;
+    s.own_lines = 0;
+    s.cold_lines = 0;
+    s.fence_every = 0;
+    BucketLines lines(seed);
+    if (name == "overflow_release") overflow_release_rounds(s, lines, 8);
+    else counter_steps(s, lines);
+  } else if (name == "response_excess") {
+    // Both hosts read both ports without gaps, and the fabric answers 1.5 to 3 us later, so every pool 7
+    // credit is in use. Host 0 asks for four core resets, each 80 reads after the frontier settings that
+    // follow an EPOCH.
+    s.active_requesters = 8;
+    s.requests_per_link = 1200;
+    s.read_weight = 1;
+    s.flush_weight = 0;
+    s.write_weight = 0;
+    s.own_lines = 0;
+    s.cold_lines = 256;
+    s.no_collide = true;
+    s.core_reset_after = 2 * kRequestersPerLink + 80;
+    s.core_resets = 4;
+    // The testbench judges the pool 7 excess, so the hosts use what they get and the run goes on.
+    s.response_margin = 4 * kHostPoolSize[POOL_RESPONSES];
+    s.fabric.read_queue = 24;
+    s.fabric.response_delay_min_ps = 1500 * kNs;
+    s.fabric.response_delay_max_ps = 3000 * kNs;
   } else {
     return false;
   }

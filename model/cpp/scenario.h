@@ -9,6 +9,14 @@
 
 namespace bridge {
 
+// one request of a scripted link, sent once its time has come and its credits are there
+struct ScriptStep {
+  long long at_ps = 0;             // after the link's first request past the frontier settings
+  unsigned requester = 0;          // of the link, 0 to 31
+  unsigned type = 0;
+  uint64_t line = 0;
+};
+
 struct Scenario {
   std::string name;
   uint64_t seed = 1;
@@ -42,6 +50,10 @@ struct Scenario {
   // special cases
   unsigned window_drops = 0;       // writes outside the window, per link, at the end
   unsigned core_reset_after = 0;   // messages of link 0 before a core reset is requested (0 never)
+  unsigned core_resets = 1;        // core resets, each core_reset_after messages after the last EPOCH
+  std::vector<ScriptStep> script;  // requests of link 0 in place of the random ones
+  unsigned overflow_writes = 0;    // writes that the script puts on the overflow list of port 0
+  unsigned response_margin = 0;    // pool 7 credit a host takes beyond its size and the reset margin
   unsigned min_resends = 0;        // resend copies the fabric links must carry in all
   unsigned min_resend_starts = 0;  // race acknowledgments that a resend read-back must release
 

@@ -32,6 +32,8 @@ DPI-C imports. Call `bm_configure` once, then `bm_tick` with the simulation time
 | `bm_done()`, `bm_errors()`, `bm_first_error()`, `bm_last_error()` | to decide the end of a run |
 | `bm_check_end()`, `bm_finish()` | at the end: every unmet expectation becomes a mismatch |
 | `bm_counter_bounds(name, index, …)` | to compare a bridge counter with the range the outputs allow |
+| `bm_fabric_count(port, type)`, `bm_overflow_writes()` | the requests of a type sent on a fabric link, and the overflow writes that the scenario makes |
+| `bm_response_wait(link)`, `bm_response_wait_restart()` | the longest time a response spent between the fabric models and a host since the restart |
 | `bm_host_grant(link)`, `bm_fabric_grant(port, pool)` | optional: the credit totals the far ends grant the bridge; once used, the host and fabric models also check the bridge against them |
 
 Each host follows the procedure of *Fabric bridge interface*, section Host procedures. It waits for EPOCH, which the bridge sends after
@@ -58,12 +60,19 @@ credit word only when its total changes.
 | `resend_supersede` | 300 requests, 10 hot lines, every third acknowledgment lost | reads and writes of a line while its resend waits, which the fabric node prolongs by stopping 10 µs at each resend |
 | `lost_link` | as `short`, six acknowledgments lost or late on each port | with injection `links`, a lost forwarded clock and then a retrain of each link in turn, and resends after them |
 | `reset` | as `short` | `bm_reset_request()` asks for one core reset in mid-traffic |
+| `overflow_release` | link 0 only, eight rounds of 8 held line nodes of one bucket of port 0 and 8 to 10 further new lines of it, some read or flushed 60 ns after their write | acknowledgments at fixed times release listed lines with stalled reads while their reinsertion is due, and a read of another bucket and a write to an empty bucket follow each round |
+| `core_counters` | link 0 only, 7 writes to a full bucket, a WRITE, READ or FLUSH and WRITE of one line of each port, and 20 new reads and flushes | the slice counters of overflow writes and of forwarded and released requests |
+| `response_excess` | 1,200 reads, both links, both ports, responses 1.5 to 3 µs after the read | four core resets while every pool 7 credit is in use, then a slow host 0 |
 
 The resend scenarios and `lost_link` expect RESEND_TIMEOUT at 20 µs, which the testbench programs over the
 management port. Every other scenario keeps the reset value of 1,000 µs. At the end of a run each chosen write
 must have been resent, or its resend read-back started for a race, unless a newer write of its line reached the
 node first. Because a chosen write is often superseded that way, each of these scenarios also needs at least two
 resend copies in all (two resend read-backs for `resend_race`).
+
+A scripted scenario sends link 0's requests at fixed times after its first request past the frontier
+settings, and the fabric node acknowledges the first write of a listed line at a fixed time after its first
+WRITE, so the acknowledgments come in the order the case needs.
 
 A scenario and seed always give the same stimulus. What the hosts send next still depends on the credits
 and responses that come back, so a run repeats exactly only against the same bridge.
