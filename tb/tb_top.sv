@@ -39,6 +39,10 @@ module tb_top;
   import "DPI-C" function longint bm_resend_timeout_ps();
   import "DPI-C" function void bm_resend_started(input int port, input int entry);
   import "DPI-C" function int bm_resends(input int port);
+  import "DPI-C" function int bm_fabric_count(input int port, input int msg_type);
+  import "DPI-C" function int bm_overflow_writes();
+  import "DPI-C" function longint bm_response_wait(input int link);
+  import "DPI-C" function void bm_response_wait_restart();
 
   // ---------------------------------------------------------------------------------------------
   // Board
@@ -527,23 +531,31 @@ module tb_top;
     mgmt_check(8'h11, timeout[15:8], "RESEND_TIMEOUT_HI");
   endtask
 
-  // Take a counter snapshot over the bus and compare a core counter with the slice's own count
-  task automatic mgmt_counter_check(input bit [7:0] index, input longint expected, input string name);
+  // Read one counter of the last snapshot
+  task automatic mgmt_counter(input bit [7:0] index, output longint count);
     bit [7:0]  value;
-    bit [31:0] count;
+    bit [31:0] word;
     mgmt_write(8'h19, index);
     for (int b = 0; b < 4; b++) begin
       mgmt_read(8'h1A + 8'(b), value);
-      count[8*b +: 8] = value;
+      word[8*b +: 8] = value;
     end
-    check(longint'(count) == expected, $sformatf("snapshot of counter 0x%02h (%s) is %0d, expected %0d", index, name,
-                                                 count, expected));
+    count = longint'(word);
+  endtask
+
+  // Compare a core counter of the last snapshot with the slice's own count
+  task automatic mgmt_counter_check(input bit [7:0] index, input longint expected, input string name);
+    longint count;
+    mgmt_counter(index, count);
+    check(count == expected, $sformatf("snapshot of counter 0x%02h (%s) is %0d, expected %0d", index, name, count,
+                                       expected));
   endtask
 
 `ifndef NETLIST
   // Record what each domain's counters held in the cycle of its snapshot copy, taken from the
   // units themselves, and the stall queue's transfers counted here
   longint captured [int];
+  int     extra_snapshots = 0;
   longint stall_transfers [2][3];
 
   for (genvar port = 0; port < 2; port++) begin : stall_count
@@ -606,7 +618,7 @@ module tb_top;
     int        frames_from_bridge [4];
     wrong  = 0;
     listed = 0;
-    captured[8'hF0] = 1;
+    captured[8'hF0] = 1 + extra_snapshots;
     for (int index = 0; index < 256; index++) begin
       mgmt_write(8'h19, 8'(index));
       for (int b = 0; b < 4; b++) begin
@@ -1667,6 +1679,155 @@ module tb_top;
     end
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // Overflow release, core counters and the pool 7 excess after core resets
+  // ---------------------------------------------------------------------------------------------
+
+  // The specification (Resets) lets pool 7 exceed its 12 by at most 12 a link after a core reset, and
+  // its Responses section bounds a response's wait behind the other link's at about 5 us.
+  localparam int  POOL7_SIZE = 12;
+  localparam int  POOL7_EXCESS_LIMIT = 12;
+  localparam real RESPONSE_WAIT_LIMIT_US = 5.0;
+  localparam real SLOW_HOST_US = 150.0;
+
+  int      pool7_peak[2] = '{0, 0};
+  int      epochs_at_core_reset[2] = '{0, 0};
+  int      slow_host_reads = -1;
+  longint  slow_host_wait_ps = -1;
+
+  always @(posedge dut.core_reset) epochs_at_core_reset = '{host0.count_epochs, host1.count_epochs};
+
+  // Keep the largest pool 7 grant of each host between its EPOCH and the next core reset
+  task automatic watch_pool7();
+    forever begin
+      #(10_000);
+      if (host0.count_epochs > epochs_at_core_reset[0])
+        pool7_peak[0] = max_int(pool7_peak[0], credit_available(host0.bridge_total[7], host0.consumed[7]));
+      if (host1.count_epochs > epochs_at_core_reset[1])
+        pool7_peak[1] = max_int(pool7_peak[1], credit_available(host1.bridge_total[7], host1.consumed[7]));
+    end
+  endtask
+
+  function automatic int max_int(input int a, input int b);
+    return a > b ? a : b;
+  endfunction
+
+  // After the fourth core reset host 0 takes no frame for 150 us, while host 1 keeps reading.
+  task automatic hold_slow_host();
+    int epochs;
+    int sent;
+    wait (core_resets_seen == 4);
+    wait (!dut.core_reset);
+    epochs = host0.count_epochs;
+    wait (host0.count_epochs > epochs);
+    #(10_000_000);
+    $display("[%0t] host 0 takes no frame for %0.0f us, pool 7 grants %0d and %0d", $time, SLOW_HOST_US,
+             credit_available(host0.bridge_total[7], host0.consumed[7]),
+             credit_available(host1.bridge_total[7], host1.consumed[7]));
+    host_credit_held = 1;
+    sent = host0.count_frames_sent;
+    bm_response_wait_restart();
+    #(SLOW_HOST_US * 1.0e6);
+    slow_host_wait_ps = bm_response_wait(1);
+    slow_host_reads = host0.count_frames_sent - sent;
+    host_credit_held = 0;
+    $display("[%0t] host 0 takes frames again after sending %0d reads, longest host 1 response wait %0.2f us",
+             $time, slow_host_reads, real'(slow_host_wait_ps) / 1.0e6);
+  endtask
+
+  task automatic start_core_cases();
+    if (scenario == "response_excess")
+      fork
+        watch_pool7();
+        hold_slow_host();
+      join_none
+  endtask
+
+  // Take a counter snapshot
+  task automatic mgmt_snapshot();
+    bit [7:0] busy;
+    mgmt_write(8'h18, 8'h01);
+    busy = 8'h01;
+    for (int poll = 0; poll < 100 && busy[0]; poll++) mgmt_read(8'h18, busy);
+    check(!busy[0], "counter snapshot done");
+`ifndef NETLIST
+    extra_snapshots++;
+`endif
+  endtask
+
+  // Every stalled request of port 0 left its stall queue, and the slice takes requests again.
+  task automatic check_overflow_release();
+    longint stalled;
+    longint released;
+    $display("[%0t] management bus: stalled and released requests of slice 0", $time);
+    mgmt_snapshot();
+    mgmt_counter(8'hC8, stalled);
+    mgmt_counter(8'hC9, released);
+    check(stalled > 0 && released == stalled,
+          $sformatf("slice 0 released %0d of %0d stalled requests", released, stalled));
+    mgmt_check(8'h0B, 8'h01, "CORE_STATUS: core ready, overflow lists and stall queues not full");
+  endtask
+
+  // FEATURES, and the slice counters of forwarded, released and overflow requests against the
+  // requests seen at the fabric pins
+  task automatic check_core_counters();
+    longint count [16];
+    int     at_pins;
+    $display("[%0t] management bus: FEATURES and the slice counters", $time);
+    mgmt_check(8'h03, 8'h07, "FEATURES: stall queue, retention and resend, SRAM controller");
+    mgmt_snapshot();
+    for (int port = 0; port < 2; port++) begin
+      for (int i = 0; i < 16; i++) mgmt_counter(8'hC0 + 8'(16 * port + i), count[i]);
+      check(count[9] >= 2 && count[15] == count[9],
+            $sformatf("slice %0d +15 released requests forwarded is %0d, +9 released %0d", port, count[15],
+                      count[9]));
+      at_pins = bm_fabric_count(port, TYPE_READ);
+      check(count[12] == longint'(at_pins),
+            $sformatf("slice %0d +12 reads forwarded is %0d, %0d READs at the fabric pins", port, count[12], at_pins));
+      at_pins = bm_fabric_count(port, TYPE_FLUSH);
+      check(count[13] == longint'(at_pins),
+            $sformatf("slice %0d +13 flushes forwarded is %0d, %0d FLUSHes at the fabric pins", port, count[13],
+                      at_pins));
+      at_pins = bm_fabric_count(port, TYPE_WRITE);
+      check(count[14] == longint'(at_pins),
+            $sformatf("slice %0d +14 writes forwarded is %0d, %0d WRITEs at the fabric pins", port, count[14], at_pins));
+      if (port == 0)
+        check(count[4] == longint'(bm_overflow_writes()),
+              $sformatf("slice 0 +4 writes put on the overflow list is %0d, expected %0d", count[4],
+                        bm_overflow_writes()));
+    end
+  endtask
+
+  task automatic check_pool7_excess();
+    int available [2];
+    for (int link = 0; link < 2; link++)
+      $display("host %0d: largest pool 7 grant after an EPOCH %0d", link, pool7_peak[link]);
+    available[0] = credit_available(host0.bridge_total[7], host0.consumed[7]);
+    available[1] = credit_available(host1.bridge_total[7], host1.consumed[7]);
+    check(core_resets_seen == 4, $sformatf("four core resets (%0d)", core_resets_seen));
+    check(pool7_peak[0] <= POOL7_SIZE + POOL7_EXCESS_LIMIT && pool7_peak[1] <= POOL7_SIZE + POOL7_EXCESS_LIMIT,
+          $sformatf("pool 7 grants at most %0d after a core reset (%0d and %0d)", POOL7_SIZE + POOL7_EXCESS_LIMIT,
+                    pool7_peak[0], pool7_peak[1]));
+    check(available[0] <= POOL7_SIZE + POOL7_EXCESS_LIMIT && available[1] <= POOL7_SIZE + POOL7_EXCESS_LIMIT,
+          $sformatf("idle pool 7 grants at most %0d at the end (%0d and %0d)", POOL7_SIZE + POOL7_EXCESS_LIMIT,
+                    available[0], available[1]));
+    check(slow_host_reads >= 0 && slow_host_reads <= POOL7_SIZE + POOL7_EXCESS_LIMIT,
+          $sformatf("host 0 sent %0d reads while it took no frame, at most %0d allowed", slow_host_reads,
+                    POOL7_SIZE + POOL7_EXCESS_LIMIT));
+    check(slow_host_wait_ps >= 0 && real'(slow_host_wait_ps) <= RESPONSE_WAIT_LIMIT_US * 1.0e6,
+          $sformatf("host 1 responses held at most %0.2f us while host 0 took no frame, %0.1f us allowed",
+                    real'(slow_host_wait_ps) / 1.0e6, RESPONSE_WAIT_LIMIT_US));
+  endtask
+
+  task automatic check_core_cases();
+    case (scenario)
+      "overflow_release": check_overflow_release();
+      "core_counters": check_core_counters();
+      "response_excess": check_pool7_excess();
+      default: ;
+    endcase
+  endtask
+
   function automatic void check_partner_clean(input string name, input int frame_errors, input int code_errors,
                                               input int bad_controls);
     check(frame_errors == 0 && code_errors == 0 && bad_controls == 0,
@@ -1755,6 +1916,7 @@ module tb_top;
     end else if (inject == "links") begin
       apply_link_losses();
     end
+    start_core_cases();
 
     deadline = real'(timeout_us) * 1.0e6;
     last_report = $realtime;
@@ -1779,6 +1941,7 @@ module tb_top;
     end
     #(5_000_000);
     exchange();
+    check_core_cases();
 
     // results
     check(bm_done() != 0, $sformatf("scenario complete before %0d us, with messages moving at least every %0d us",

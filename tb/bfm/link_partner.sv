@@ -83,6 +83,7 @@ module link_partner
   int  count_pauses = 0;
   int  count_restarts = 0;
   int  count_syncs_received = 0;
+  int  count_epochs = 0;
   int  longest_align_gap = 0;
   string first_protocol_error = "";
 
@@ -1154,6 +1155,7 @@ module link_partner
       $display("[%0t] %s: EPOCH %0d received, consumed credits restart", $time, NAME, header[33:32]);
       foreach (consumed[i]) consumed[i] = 0;
       drop_old_epoch(header[33:32]);
+      count_epochs++;
     end
     received_headers.push_back(header);
     received_payloads.push_back(payload);
