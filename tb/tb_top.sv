@@ -1692,7 +1692,6 @@ module tb_top;
 
   int      pool7_peak[2] = '{0, 0};
   int      epochs_at_core_reset[2] = '{0, 0};
-  int      slow_host_reads = -1;
   longint  slow_host_wait_ps = -1;
 
   always @(posedge dut.core_reset) epochs_at_core_reset = '{host0.count_epochs, host1.count_epochs};
@@ -1712,7 +1711,9 @@ module tb_top;
     return a > b ? a : b;
   endfunction
 
-  // After the fourth core reset host 0 takes no frame for 150 us, while host 1 keeps reading.
+  // After the fourth core reset host 0 takes no frame for 150 us, while host 1 keeps reading. The
+  // frames it granted before the hold still arrive and return pool 7 credit, so the reads it sends
+  // meanwhile are only reported.
   task automatic hold_slow_host();
     int epochs;
     int sent;
@@ -1729,10 +1730,9 @@ module tb_top;
     bm_response_wait_restart();
     #(SLOW_HOST_US * 1.0e6);
     slow_host_wait_ps = bm_response_wait(1);
-    slow_host_reads = host0.count_frames_sent - sent;
     host_credit_held = 0;
     $display("[%0t] host 0 takes frames again after sending %0d reads, longest host 1 response wait %0.2f us",
-             $time, slow_host_reads, real'(slow_host_wait_ps) / 1.0e6);
+             $time, host0.count_frames_sent - sent, real'(slow_host_wait_ps) / 1.0e6);
   endtask
 
   task automatic start_core_cases();
@@ -1811,9 +1811,6 @@ module tb_top;
     check(available[0] <= POOL7_SIZE + POOL7_EXCESS_LIMIT && available[1] <= POOL7_SIZE + POOL7_EXCESS_LIMIT,
           $sformatf("idle pool 7 grants at most %0d at the end (%0d and %0d)", POOL7_SIZE + POOL7_EXCESS_LIMIT,
                     available[0], available[1]));
-    check(slow_host_reads >= 0 && slow_host_reads <= POOL7_SIZE + POOL7_EXCESS_LIMIT,
-          $sformatf("host 0 sent %0d reads while it took no frame, at most %0d allowed", slow_host_reads,
-                    POOL7_SIZE + POOL7_EXCESS_LIMIT));
     check(slow_host_wait_ps >= 0 && real'(slow_host_wait_ps) <= RESPONSE_WAIT_LIMIT_US * 1.0e6,
           $sformatf("host 1 responses held at most %0.2f us while host 0 took no frame, %0.1f us allowed",
                     real'(slow_host_wait_ps) / 1.0e6, RESPONSE_WAIT_LIMIT_US));

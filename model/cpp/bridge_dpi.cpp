@@ -150,6 +150,8 @@ void bm_fabric_credit(int port, int pool, int total) {
 void bm_core_reset(void) {
   if (!session) return;
   session->checker.core_reset(session->now);
+  // a response cut by the reset never reaches its host
+  session->responses_sent.clear();
   for (auto& host : session->hosts) host->core_reset(session->now);
 }
 
