@@ -444,7 +444,9 @@ bool HostModel::reset_wanted() {
   if (resets_requested_ >= scenario_.core_resets || scenario_.core_reset_after == 0 || link_ != 0 ||
       phase_ == Phase::WaitEpoch || sent_ - sent_at_epoch_ < scenario_.core_reset_after)
     return false;
+  // The testbench asks again every exchange until the reset reaches the model, so count afresh.
   ++resets_requested_;
+  sent_at_epoch_ = sent_;
   return true;
 }
 
