@@ -19,6 +19,8 @@ module tb_top;
   import "DPI-C" function int bm_host_push(input int link, input bit [95:0] header, input bit [511:0] data);
   import "DPI-C" function void bm_host_credit(input int link, input int pool, input int total);
   import "DPI-C" function void bm_host_charge(input int link, input int pool);
+  import "DPI-C" function void bm_host_restart(input int link);
+  import "DPI-C" function int bm_host_replies(input int link);
   import "DPI-C" function int bm_fabric_push(input int port, input bit [95:0] header, input bit [511:0] data);
   import "DPI-C" function int bm_fabric_pull(input int port, output bit [95:0] header, output bit [511:0] data);
   import "DPI-C" function void bm_fabric_credit(input int port, input int pool, input int total);
@@ -832,6 +834,7 @@ module tb_top;
 
     bm_tick(longint'($time));
     set_grants();
+    follow_host_restart();
     if (bm_reset_request() != 0) model_reset_request = 1;
     collect_stamps();
 
@@ -1743,6 +1746,142 @@ module tb_top;
       join_none
   endtask
 
+  // Link restarts, transmit reset lanes and link counters
+  // ---------------------------------------------------------------------------------------------
+
+  function automatic bit is_link_case(input string name);
+    return name inside {"link_restart", "link_restart_cleared", "core_then_restart", "restart_repeat",
+                        "transmit_lanes", "link_counters"};
+  endfunction
+
+  function automatic int host_pool_size(input int pool);
+    case (pool)
+      3, 4:    return 2;
+      5, 6:    return 2047;
+      7:       return 12;
+      8:       return 16;
+      default: return 8;
+    endcase
+  endfunction
+
+  // Pools 3, 4 and 7 can stay above their sizes after a core reset by the reads that left before it.
+  function automatic bit host_total_fits(input int pool, input int available);
+    if (pool inside {3, 4, 7}) return available >= host_pool_size(pool) && available <= host_pool_size(pool) + 12;
+    return available == host_pool_size(pool);
+  endfunction
+
+  // Follow a restart of host 1's link end in the model. Credit words before its ANSWER are dropped,
+  // and at the ANSWER the model host restarts its counts and is charged with the frames and
+  // messages that its link end sends again.
+  bit restart_followed = 0;
+  int answers_followed = 0;
+
+  function automatic void follow_host_restart();
+    int pool;
+    int total;
+    if (!restart_followed) return;
+    if (host1.restarting) host1.credit_updates.delete();
+    if (host1.count_answers == answers_followed) return;
+    answers_followed = host1.count_answers;
+    repeat (host1.answer_stale_updates) void'(host1.pop_credit(pool, total));
+    bm_tick(longint'($time));
+    bm_host_restart(1);
+    for (int p = 0; p < 9; p++) repeat (host1.answer_charges[p]) bm_host_charge(1, p);
+  endfunction
+
+  // Stop host 1's requests until it expects no reply and its link is idle, so that a power-up of
+  // its link end loses nothing
+  task automatic quiet_host1();
+    realtime limit;
+    next_pull[1] = 1.0e30;
+    limit = $realtime + 200.0e6;
+    while (!(host1.idle() && bm_host_replies(1) == 0 && own_kinds[1].size() == 0) && $realtime < limit) #(100_000);
+    check(host1.idle() && bm_host_replies(1) == 0, "host 1 quiet before its link end powers up");
+    #(5_000_000);
+  endtask
+
+  // Reset host 1's link end, and again after a delay when one is given, then wait for the ANSWER
+  task automatic restart_host1(input bit cleared, input int again_ns);
+    realtime limit;
+    if (cleared) quiet_host1();
+    restart_followed = 1;
+    answers_followed = host1.count_answers;
+    if (cleared) $display("[%0t] host 1 powers up its link end after %0d frames", $time, host1.count_frames_sent);
+    else         $display("[%0t] host 1 resets its link end after %0d frames", $time, host1.count_frames_sent);
+    host1.reset_link(cleared);
+    if (again_ns > 0) begin
+      #(again_ns * 1000);
+      check(host1.restarting, $sformatf("host 1 still waits for the ANSWER %0d ns after its RESTART", again_ns));
+      $display("[%0t] host 1 resets its link end again before the ANSWER", $time);
+      host1.reset_link(0);
+    end
+    limit = $realtime + 50.0e6;
+    while (host1.restarting && $realtime < limit) #(10_000);
+    check(!host1.restarting, "host 1's RESTART answered");
+    next_pull[1] = 0.0;
+  endtask
+
+  task automatic wait_host1_requests(input int count);
+    int target;
+    realtime limit;
+    target = host1.count_frames_sent + count;
+    limit = $realtime + 200.0e6;
+    $display("[%0t] host 1 sends %0d more requests", $time, count);
+    while (host1.count_frames_sent < target && $realtime < limit) #(100_000);
+    check(host1.count_frames_sent >= target, $sformatf("host 1 sent %0d more requests", count));
+  endtask
+
+  // Hold the core in reset through RESET_CTRL bit 0. The two writes put about 0.6 us between the
+  // reset's start and end, and a random wait adds up to 1.4 us.
+  bit ctrl_core_reset = 0;
+
+  always @(posedge dut.core_reset) begin
+    if (ctrl_core_reset) begin
+      bm_tick(longint'($time));
+      bm_core_reset();
+    end
+  end
+
+  task automatic reset_core_through_ctrl();
+    int wait_ns;
+    realtime limit;
+    wait_ns = random_range(0, 1400);
+    $display("[%0t] core reset through RESET_CTRL bit 0, %0d ns between the two writes", $time, wait_ns);
+    ctrl_core_reset = 1;
+    mgmt_write(ADDR_RESET_CTRL, 8'h01);
+    #(wait_ns * 1000);
+    mgmt_write(ADDR_RESET_CTRL, 8'h00);
+    limit = $realtime + 10.0e6;
+    while (dut.core_reset && $realtime < limit) #(10_000);
+    ctrl_core_reset = 0;
+    $display("[%0t] core reset through RESET_CTRL ended", $time);
+  endtask
+
+  // Check the last total of every pool that each host received before EPOCH, after a core reset
+  task automatic check_epoch_totals();
+    int      epochs [2];
+    realtime limit;
+    epochs = '{host0.count_epochs, host1.count_epochs};
+    limit = $realtime + 200.0e6;
+    while ((host0.count_epochs == epochs[0] || host1.count_epochs == epochs[1]) && $realtime < limit) #(100_000);
+    check(host0.count_epochs > epochs[0] && host1.count_epochs > epochs[1], "EPOCH on both requester links");
+    for (int link = 0; link < 2; link++) begin
+      string text;
+      bit    good;
+      good = 1;
+      text = "";
+      for (int pool = 0; pool < 9; pool++) begin
+        int  total;
+        bit  seen;
+        total = link == 0 ? host0.epoch_totals[pool] : host1.epoch_totals[pool];
+        seen  = link == 0 ? host0.epoch_totals_seen[pool] : host1.epoch_totals_seen[pool];
+        if (!seen || !host_total_fits(pool, total)) good = 0;
+        text = {text, $sformatf(" %0d", total)};
+      end
+      check(good, $sformatf("host %0d: last totals before EPOCH at the pool sizes (pools 0 to 8:%s)", link, text));
+    end
+  endtask
+
   // Take a counter snapshot
   task automatic mgmt_snapshot();
     bit [7:0] busy;
@@ -1825,6 +1964,180 @@ module tb_top;
     endcase
   endtask
 
+
+  task automatic mgmt_read_counter(input bit [7:0] index, output longint count);
+    bit [7:0] value;
+    mgmt_write(8'h19, index);
+    count = 0;
+    for (int b = 0; b < 4; b++) begin
+      mgmt_read(8'h1A + 8'(b), value);
+      count[8*b +: 8] = value;
+    end
+  endtask
+
+  // Stale ACK counts (transmit +4) of the four links and the receive +6 and core-side +0 counts of
+  // the requester links
+  task automatic read_link_counts(output longint counts [8]);
+    mgmt_snapshot();
+    for (int link = 0; link < 4; link++) mgmt_read_counter(8'(32 * link + 16 + 4), counts[link]);
+    for (int link = 0; link < 2; link++) begin
+      mgmt_read_counter(8'(32 * link + 6), counts[4 + 2 * link]);
+      mgmt_read_counter(8'(32 * link + 28), counts[5 + 2 * link]);
+    end
+  endtask
+
+  // Send ACKs of the sequence 40 frames before each partner's next expected one, which the bridge
+  // has long had acknowledged
+  function automatic void send_stale_acks(input int count);
+    host0.send_acks(host0.expected_sequence + 216, count);
+    host1.send_acks(host1.expected_sequence + 216, count);
+    fabric0.send_acks(fabric0.expected_sequence + 216, count);
+    fabric1.send_acks(fabric1.expected_sequence + 216, count);
+  endfunction
+
+  function automatic void check_stale_counts(input longint earlier [8], input longint later [8], input string how);
+    for (int link = 0; link < 4; link++)
+      check(((later[link] - earlier[link]) & 64'hFFFF) == 4,
+            $sformatf("link %0d counts 4 stale ACKs %s in transmit +4 (%0d)", link, how,
+                      (later[link] - earlier[link]) & 64'hFFFF));
+  endfunction
+
+  // On idle links, four stale ACKs in consecutive control columns and four 2 us apart on every link,
+  // and one FLUSH_DONE from each host
+  task automatic link_counter_test();
+    longint first [8];
+    longint second [8];
+    longint third [8];
+    $display("[%0t] link counters: stale ACKs and a FLUSH_DONE from each host", $time);
+    read_link_counts(first);
+    send_stale_acks(4);
+    #(2_000_000);
+    send_header(0, dropped_request_header(0, TYPE_FLUSH_DONE, 0, 30));
+    send_header(1, dropped_request_header(1, TYPE_FLUSH_DONE, 1, 31));
+    #(5_000_000);
+    read_link_counts(second);
+    check_stale_counts(first, second, "in consecutive control columns");
+    for (int link = 0; link < 2; link++) begin
+      longint received;
+      longint malformed;
+      received  = (second[4 + 2 * link] - first[4 + 2 * link]) & 64'hFFFF;
+      malformed = (second[5 + 2 * link] - first[5 + 2 * link]) & 32'hFFFF_FFFF;
+      check(received == 1 && malformed == 0,
+            $sformatf("host %0d's FLUSH_DONE counted once in receive +6 (%0d) and not in core-side +0 (%0d)", link,
+                      received, malformed));
+    end
+    for (int n = 0; n < 4; n++) begin
+      send_stale_acks(1);
+      #(2_000_000);
+    end
+    read_link_counts(third);
+    check_stale_counts(second, third, "2 us apart");
+  endtask
+
+  // Hold the transmit domain in reset through RESET_CTRL for 3 us. Every lane of every link must
+  // carry alignment columns, and every far end keep its symbol and lane alignment.
+  task automatic transmit_reset_lanes();
+    int align [2][4][4];
+    int faults [2][4];
+    int clock_edges [2][4];
+    wait_for_messages(messages_from_bridge + 60);
+    $display("[%0t] transmit reset through RESET_CTRL for 3 us", $time);
+    mgmt_write(ADDR_RESET_CTRL, 8'h04);
+    for (int phase = 0; phase < 2; phase++) begin
+      align[phase] = '{host0.count_align_symbols, host1.count_align_symbols, fabric0.count_align_symbols,
+                       fabric1.count_align_symbols};
+      faults[phase] = '{host0.count_code_errors + host0.count_misalignments + host0.count_comma_realigns,
+                        host1.count_code_errors + host1.count_misalignments + host1.count_comma_realigns,
+                        fabric0.count_code_errors + fabric0.count_misalignments + fabric0.count_comma_realigns,
+                        fabric1.count_code_errors + fabric1.count_misalignments + fabric1.count_comma_realigns};
+      clock_edges[phase] = '{pins[0].monitor.edges, pins[1].monitor.edges, pins[2].monitor.edges,
+                             pins[3].monitor.edges};
+      if (phase == 0) begin
+        mgmt_check(8'h09, 8'h84, "RESET_STATUS: transmit domain in reset");
+        #(2_400_000);
+      end
+    end
+    mgmt_write(ADDR_RESET_CTRL, 8'h00);
+    $display("[%0t] transmit reset through RESET_CTRL ended", $time);
+    for (int link = 0; link < 4; link++) begin
+      int fewest;
+      fewest = 1 << 30;
+      for (int lane = 0; lane < 4; lane++)
+        if (align[1][link][lane] - align[0][link][lane] < fewest) fewest = align[1][link][lane] - align[0][link][lane];
+      check(fewest >= 160, $sformatf("link %0d: every lane sent K28.5 through the transmit reset (%0d in 3 us on the fewest)",
+                                     link, fewest));
+      check(faults[1][link] == faults[0][link],
+            $sformatf("link %0d: far end saw no code error and kept its alignment in the transmit reset (%0d faults)",
+                      link, faults[1][link] - faults[0][link]));
+      check(clock_edges[1][link] - clock_edges[0][link] >= 1700,
+            $sformatf("link %0d: forwarded clock ran through the transmit reset (%0d edges in 3 us)", link,
+                      clock_edges[1][link] - clock_edges[0][link]));
+    end
+  endtask
+
+  task automatic apply_link_case(input string which);
+    if (which == "link_counters") return;
+    if (which == "transmit_lanes") begin
+      transmit_reset_lanes();
+      return;
+    end
+    wait_for_messages(messages_from_bridge + 60);
+    case (which)
+      "link_restart", "link_restart_cleared": begin
+        restart_host1(which == "link_restart_cleared", 0);
+        wait_host1_requests(random_range(20, 60));
+        reset_core_through_ctrl();
+        check_epoch_totals();
+      end
+      "core_then_restart": begin
+        reset_core_through_ctrl();
+        check_epoch_totals();
+        wait_host1_requests(random_range(30, 80));
+        restart_host1(0, 0);
+      end
+      default: begin
+        for (int pool = 0; pool < 9; pool++) begin
+          host0.credit_limit[pool] = host_pool_size(pool);
+          host1.credit_limit[pool] = host_pool_size(pool);
+        end
+        restart_host1(0, random_range(17, 100));
+      end
+    endcase
+  endtask
+
+  // Run each link case in its own process, during the traffic and once it is over. Verilator then
+  // keeps the main process in one C++ function, whose split loses a trigger variable of wait fork.
+  int link_case_step = 0;
+
+  initial begin
+    wait (link_case_step == 1);
+    apply_link_case(inject);
+    link_case_step = 2;
+    wait (link_case_step == 3);
+    if (inject == "link_counters") link_counter_test();
+    link_case_step = 4;
+  end
+
+  // Outcomes of the link cases, checked at the end of a run
+  function automatic void check_link_case();
+    if (!is_link_case(inject) || inject inside {"transmit_lanes", "link_counters"}) return;
+    for (int pool = 3; pool < 8; pool++) begin
+      int available [2];
+      if (pool inside {5, 6}) continue;
+      available[0] = (host0.bridge_total[pool] - host0.consumed[pool] + 4096) % 4096;
+      available[1] = (host1.bridge_total[pool] - host1.consumed[pool] + 4096) % 4096;
+      check(host_total_fits(pool, available[0]) && host_total_fits(pool, available[1]),
+            $sformatf("host pool %0d at its size %0d or up to 12 above at the end (%0d and %0d)", pool,
+                      host_pool_size(pool), available[0], available[1]));
+    end
+    check(host1.count_restarts == (inject == "restart_repeat" ? 2 : 1),
+          $sformatf("host 1 reset its link end as the case asks (%0d restarts)", host1.count_restarts));
+    if (inject == "restart_repeat")
+      check(host0.count_credit_excess + host1.count_credit_excess == 0,
+            $sformatf("every credit word after the ANSWER within the pool sizes (%0d and %0d beyond, first: %s)",
+                      host0.count_credit_excess, host1.count_credit_excess, host1.first_credit_excess));
+  endfunction
+
   function automatic void check_partner_clean(input string name, input int frame_errors, input int code_errors,
                                               input int bad_controls);
     check(frame_errors == 0 && code_errors == 0 && bad_controls == 0,
@@ -1847,7 +2160,7 @@ module tb_top;
     $display("bridge testbench: scenario %s, injection %s, seed %0d, limit %0d us", scenario, inject, seed,
              timeout_us);
     if (!(inject inside {"none", "errors", "retrain", "transmit", "core", "links", "partner", "bridge", "sram",
-                         "sram_long", "mgmt", "receive"})) begin
+                         "sram_long", "mgmt", "receive"}) && !is_link_case(inject)) begin
       $display("FAIL: unknown injection %s", inject);
       $display("0 passed, 1 failed");
       $fatal(1, "unknown injection");
@@ -1912,6 +2225,9 @@ module tb_top;
       apply_domain_reset(inject);
     end else if (inject == "links") begin
       apply_link_losses();
+    end else if (is_link_case(inject)) begin
+      link_case_step = 1;
+      wait (link_case_step == 2);
     end
     start_core_cases();
 
@@ -1939,6 +2255,10 @@ module tb_top;
     #(5_000_000);
     exchange();
     check_core_cases();
+    if (is_link_case(inject)) begin
+      link_case_step = 3;
+      wait (link_case_step == 4);
+    end
 
     // results
     check(bm_done() != 0, $sformatf("scenario complete before %0d us, with messages moving at least every %0d us",
@@ -2039,6 +2359,7 @@ module tb_top;
             $sformatf("fabric 0 partner restarted its link once and is in step again (%0d SYNC words)",
                       fabric0.count_syncs_received));
     check_domain_resets();
+    check_link_case();
     if (inject == "core")
       check(first_cycle_taken > 0, $sformatf("a transfer offered in the first cycle after a core reset is taken (%0d offered, %0d taken)",
                                               first_cycle_pops, first_cycle_taken));

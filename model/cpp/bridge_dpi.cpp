@@ -115,6 +115,13 @@ void bm_host_charge(int link, int pool) {
   session->hosts[link]->charge(unsigned(pool), session->now);
 }
 
+void bm_host_restart(int link) {
+  if (!valid_link(link)) return;
+  session->hosts[link]->link_restart(session->now);
+}
+
+int bm_host_replies(int link) { return valid_link(link) ? int(session->hosts[link]->replies_expected()) : 0; }
+
 int bm_fabric_push(int port, const uint32_t* header, const uint32_t* data) {
   if (!valid_link(port)) return 1;
   int errors = session->log.count();

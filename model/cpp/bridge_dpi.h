@@ -20,6 +20,8 @@ int  bm_host_pull(int link, uint32_t* header, uint32_t* data);        // 1: a me
 int  bm_host_push(int link, const uint32_t* header, const uint32_t* data); // message the bridge sent; 0 ok, 1 mismatch
 void bm_host_credit(int link, int pool, int total);                  // credit total received from the bridge
 void bm_host_charge(int link, int pool);                             // credit taken by a request sent outside the scenario
+void bm_host_restart(int link);                                      // the host's link end took an ANSWER
+int  bm_host_replies(int link);                                      // responses and FENCE_DONE the host still expects
 
 // fabric side of fabric link `port` (0, 1)
 int  bm_fabric_push(int port, const uint32_t* header, const uint32_t* data); // message the bridge sent; 0 ok, 1 mismatch

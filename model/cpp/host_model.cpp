@@ -440,6 +440,23 @@ void HostModel::core_reset(long long now) {
   phase_ = Phase::WaitEpoch;
 }
 
+// The link end's consumed counts restart at 0 and its totals are cleared, as at its ANSWER. The
+// testbench then charges the frames that the link end sends again.
+void HostModel::link_restart(long long now) {
+  last_now_ = now;
+  for (unsigned pool = 0; pool < HOST_POOLS; ++pool) {
+    consumed_[pool] = 0;
+    total_[pool] = 0;
+    restarted_[pool] = phase_ != Phase::WaitEpoch;
+  }
+}
+
+unsigned HostModel::replies_expected() const {
+  size_t replies = reads_.size();
+  for (const Requester& requester : requesters_) replies += requester.fences.size();
+  return unsigned(replies);
+}
+
 bool HostModel::reset_wanted() {
   if (resets_requested_ >= scenario_.core_resets || scenario_.core_reset_after == 0 || link_ != 0 ||
       phase_ == Phase::WaitEpoch || sent_ - sent_at_epoch_ < scenario_.core_reset_after)

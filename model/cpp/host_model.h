@@ -23,6 +23,8 @@ class HostModel {
   void charge(unsigned pool, long long now);  // credit taken by a request the testbench sends on its own
   unsigned grant(long long now);  // running total of frames the host grants the bridge
   void core_reset(long long now);
+  void link_restart(long long now);
+  unsigned replies_expected() const;
   bool finished() const { return phase_ == Phase::Done; }
   bool reset_wanted();
   std::string statistics() const;

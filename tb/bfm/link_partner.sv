@@ -87,6 +87,19 @@ module link_partner
   int  longest_align_gap = 0;
   string first_protocol_error = "";
 
+  // Restart answers, EPOCH totals, credit limits and injected ACKs
+  int  count_answers = 0;
+  int  answer_stale_updates = 0;
+  int  answer_charges[16];
+  int  count_epochs = 0;
+  int  epoch_totals[16];
+  bit  epoch_totals_seen[16];
+  int  credit_limit[16];
+  int  count_credit_excess = 0;
+  string first_credit_excess = "";
+  int  count_align_symbols[4] = '{0, 0, 0, 0};
+  int  injected_acks[$];
+
   // Messages to send and messages received
   header_t  send_headers[$];
   payload_t send_payloads[$];
@@ -241,6 +254,29 @@ module link_partner
     link_up = 0;
   endfunction
 
+  // Send ACKs of one sequence in consecutive control columns, ahead of every other control word.
+  function automatic void send_acks(input int sequence_number, input int count);
+    repeat (count) injected_acks.push_back(sequence_number % 256);
+  endfunction
+
+  // Count the frames that the ANSWER left to be charged to the new totals, by pool: the replayed
+  // frames and the messages still queued.
+  function automatic void count_answer_charges();
+    header_t header;
+    int unsigned mask;
+    foreach (answer_charges[i]) answer_charges[i] = 0;
+    for (int k = 0; k < unacknowledged(); k++) begin
+      if (!recharge[(oldest_unacked + k) % REPLAY_DEPTH]) continue;
+      for (int m = 0; m < 12; m++) header[8*m +: 8] = replay_frames[(oldest_unacked + k) % REPLAY_DEPTH][2 + m];
+      mask = pools_of(PEER, header);
+      for (int p = 0; p < 16; p++) answer_charges[p] += mask[p];
+    end
+    foreach (send_headers[i]) begin
+      mask = pools_of(PEER, send_headers[i]);
+      for (int p = 0; p < 16; p++) answer_charges[p] += mask[p];
+    end
+  endfunction
+
   // Drop every request not yet sent that carries another epoch mark. The bridge would drop it
   // without returning its credit, and it has taken none here yet. The testbench can pop the
   // dropped headers to return their credit to the host.
@@ -354,6 +390,10 @@ module link_partner
       bridge_total[i] = 0;
       bridge_total_seen[i] = 0;
       consumed[i] = 0;
+      answer_charges[i] = 0;
+      epoch_totals[i] = 0;
+      epoch_totals_seen[i] = 0;
+      credit_limit[i] = 0;
     end
   end
 
@@ -524,6 +564,14 @@ module link_partner
         $display("[%0t] %s: link active", $time, NAME);
       end
       columns_since_align = 0;
+      return;
+    end
+
+    // send injected ACKs back to back
+    if (injected_acks.size() != 0) begin
+      columns_since_align++;
+      columns_since_refresh++;
+      control_column(SYM_K28_1, 8'h01, 8'(injected_acks.pop_front()), 8'h00, column, control, flip);
       return;
     end
 
@@ -766,6 +814,7 @@ module link_partner
       rx_bit_count[lane] = 0;
       if (rx_locked[lane]) begin
         decode_symbol(rx_window[lane], rx_disparity[lane], symbol.value, symbol.control, symbol.error);
+        if (symbol.control && symbol.value == SYM_K28_5 && !symbol.error) count_align_symbols[lane]++;
         symbol.arrival = $realtime;
         symbol.start = rx_bit_edges[lane][9];
         rx_symbols[lane].push_back(symbol);
@@ -1063,6 +1112,9 @@ module link_partner
             bridge_total[i] = 0;
             bridge_total_seen[i] = 0;
           end
+          count_answer_charges();
+          answer_stale_updates = credit_updates.size();
+          count_answers++;
           $display("[%0t] %s: link restart answered, sending from %0d, expecting %0d", $time, NAME, value,
                    expected_sequence);
         end
@@ -1078,6 +1130,13 @@ module link_partner
         if (stamp_frames) begin
           credit_stamp_words.push_back(pool * CREDIT_MODULUS + total);
           credit_stamp_times.push_back(column[0].start);
+        end
+        if (credit_limit[pool] != 0 && !restarting && credit_available(total, consumed[pool]) > credit_limit[pool]) begin
+          count_credit_excess++;
+          if (first_credit_excess == "")
+            first_credit_excess = $sformatf("pool %0d total %0d grants %0d with %0d consumed, limit %0d", pool, total,
+                                            credit_available(total, consumed[pool]), consumed[pool],
+                                            credit_limit[pool]);
         end
         bridge_total[pool] = total;
         bridge_total_seen[pool] = 1;
@@ -1153,6 +1212,9 @@ module link_partner
     end
     if (kind == TYPE_EPOCH && epoch_resets_credit) begin
       $display("[%0t] %s: EPOCH %0d received, consumed credits restart", $time, NAME, header[33:32]);
+      epoch_totals = bridge_total;
+      epoch_totals_seen = bridge_total_seen;
+      count_epochs++;
       foreach (consumed[i]) consumed[i] = 0;
       drop_old_epoch(header[33:32]);
       count_epochs++;
