@@ -1878,6 +1878,7 @@ module tb_top;
         if (!seen || !host_total_fits(pool, total)) good = 0;
         text = {text, $sformatf(" %0d", total)};
       end
+      $display("[%0t] host %0d: last totals before EPOCH, pools 0 to 8:%s", $time, link, text);
       check(good, $sformatf("host %0d: last totals before EPOCH at the pool sizes (pools 0 to 8:%s)", link, text));
     end
   endtask
