@@ -1800,10 +1800,22 @@ module tb_top;
     #(5_000_000);
   endtask
 
+  // Check every credit word that a host receives against its pool size until the next core reset,
+  // with the margin of pools 3, 4 and 7 after an earlier core reset
+  function automatic void limit_host_credit(input bit enable);
+    for (int pool = 0; pool < 9; pool++) begin
+      int limit;
+      limit = !enable ? 0 : host_pool_size(pool) + (core_resets_seen != 0 && pool inside {3, 4, 7} ? 12 : 0);
+      host0.credit_limit[pool] = limit;
+      host1.credit_limit[pool] = limit;
+    end
+  endfunction
+
   // Reset host 1's link end, and again after a delay when one is given, then wait for the ANSWER
   task automatic restart_host1(input bit cleared, input int again_ns);
     realtime limit;
     if (cleared) quiet_host1();
+    limit_host_credit(1);
     restart_followed = 1;
     answers_followed = host1.count_answers;
     if (cleared) $display("[%0t] host 1 powers up its link end after %0d frames", $time, host1.count_frames_sent);
@@ -1847,6 +1859,7 @@ module tb_top;
     realtime limit;
     wait_ns = random_range(0, 1400);
     $display("[%0t] core reset through RESET_CTRL bit 0, %0d ns between the two writes", $time, wait_ns);
+    limit_host_credit(0);
     ctrl_core_reset = 1;
     mgmt_write(ADDR_RESET_CTRL, 8'h01);
     #(wait_ns * 1000);
@@ -2096,13 +2109,7 @@ module tb_top;
         wait_host1_requests(random_range(30, 80));
         restart_host1(0, 0);
       end
-      default: begin
-        for (int pool = 0; pool < 9; pool++) begin
-          host0.credit_limit[pool] = host_pool_size(pool);
-          host1.credit_limit[pool] = host_pool_size(pool);
-        end
-        restart_host1(0, random_range(17, 100));
-      end
+      default: restart_host1(0, random_range(17, 100));
     endcase
   endtask
 
@@ -2133,10 +2140,10 @@ module tb_top;
     end
     check(host1.count_restarts == (inject == "restart_repeat" ? 2 : 1),
           $sformatf("host 1 reset its link end as the case asks (%0d restarts)", host1.count_restarts));
-    if (inject == "restart_repeat")
-      check(host0.count_credit_excess + host1.count_credit_excess == 0,
-            $sformatf("every credit word after the ANSWER within the pool sizes (%0d and %0d beyond, first: %s)",
-                      host0.count_credit_excess, host1.count_credit_excess, host1.first_credit_excess));
+    check(host0.count_credit_excess + host1.count_credit_excess == 0,
+          $sformatf("every credit word after the ANSWER within the pool sizes (%0d and %0d beyond; host 0: %s; host 1: %s)",
+                    host0.count_credit_excess, host1.count_credit_excess, host0.first_credit_excess,
+                    host1.first_credit_excess));
   endfunction
 
   function automatic void check_partner_clean(input string name, input int frame_errors, input int code_errors,
