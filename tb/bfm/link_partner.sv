@@ -469,6 +469,10 @@ module link_partner
   // Choose the next column to send.
   // Start a replayed frame, or else a new one that has its credit
   function automatic bit start_next_frame(input real now);
+    // Start no frame until the restart is answered, not even one that a NAK or a replay timeout asks
+    // for. The ANSWER tells where to resend from.
+    if (restarting) return 0;
+
     // resend after a NAK or a timeout
     if (resend_sequence != next_sequence) begin
       frame_stamped = 0;
