@@ -24,6 +24,8 @@ DPI-C imports. Call `bm_configure` once, then `bm_tick` with the simulation time
 | `bm_host_push(link, …)` | a frame from the bridge arrives at a requester link partner; 1 means a mismatch |
 | `bm_host_credit(link, pool, total)` | a credit word arrives at a requester link partner |
 | `bm_host_charge(link, pool)` | the testbench sends a request of its own, which takes credit of the pool |
+| `bm_host_restart(link)` | the host's link end takes the ANSWER to its RESTART; its consumed counts restart at 0 and its totals are cleared, and the testbench then charges each frame and message that the link end sends again with `bm_host_charge` |
+| `bm_host_replies(link)` | before a power-up of the host's link end, which loses the frames on the link; it returns the responses and FENCE_DONE messages the host still expects |
 | `bm_fabric_pull(port, …)`, `bm_fabric_push(port, …)`, `bm_fabric_credit(port, pool, total)` | the same on a fabric link |
 | `bm_core_reset()` | a core reset is applied |
 | `bm_fabric_tap(port, …, class)` | optional: a message enters a fabric link endpoint's transmit stream (core side) |
