@@ -562,7 +562,7 @@ module link_rx_commit #(
       count_gap        <= gap_now;
       count_queue_full <= full_now;
       count_unknown    <= drop_now && unknown_q;
-      count_malformed  <= KIND == 0 && drop_now;
+      count_malformed  <= KIND == 0 && drop_now && !unknown_q;
     end
   end
 

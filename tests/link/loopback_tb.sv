@@ -148,6 +148,7 @@ module loopback_tb;
   int       sent [2];
   int unsigned next_id;
   int       malformed_sent [2];      // by receiving side
+  int       unknown_sent [2];
   int       drop_credit_sent [2][9]; // credits of requests for the other link, by receiving side and pool
 
   task automatic check(input bit condition, input string what);
@@ -365,7 +366,9 @@ module loopback_tb;
             active <= 1'b0;
             txq_valid[s] <= 1'b0;
             if (far_queue >= 0) push_expected(1 - s, far_queue, current);
-            else if (KIND == 0) begin
+            else if (KIND == 0 && host_pools(current.words[0][3:0], 1'b0) == '0) begin
+              unknown_sent[1 - s]++;
+            end else if (KIND == 0) begin
               malformed_sent[1 - s]++;
               count_drop_credit(1 - s, current);
             end
@@ -663,7 +666,8 @@ module loopback_tb;
   // header lane, so that no lane fills. After a far-end restart the endpoint lowers pool 0 by the
   // port 0 requests it has committed, as a host's pool 0 counts them, so the other frames are
   // taken off here, where pool 0 counts every frame. A requester link returns the credit of a
-  // frame as its header is popped or as it is dropped as malformed.
+  // frame as its header is popped, as it is dropped as malformed, or as it is counted as a type
+  // that the link does not carry.
   int pool_size [2];
 
   for (genvar s = 0; s < 2; s++) begin : grants
@@ -690,7 +694,8 @@ module loopback_tb;
         grant_total_core[s][0] <= 12'(pool_size[s] + popped + int'(core_counters[s][CORE_FLUSHED]) +
                                       int'(rx_counters[s][RX_UNKNOWN_TYPES]));
       else
-        grant_total_core[s][0] <= 12'(pool_size[s] + popped + int'(core_counters[s][CORE_MALFORMED]) + restart_fix);
+        grant_total_core[s][0] <= 12'(pool_size[s] + popped + int'(core_counters[s][CORE_MALFORMED]) +
+                                      int'(rx_counters[s][RX_UNKNOWN_TYPES]) + restart_fix);
       for (int p = 1; p < 9; p++) grant_total_core[s][p] <= 12'(p);
     end
   end
@@ -945,6 +950,8 @@ module loopback_tb;
   int baseline_retrains, baseline_lost, baseline_timeouts, baseline_committed;
   int malformed_before [2];
   int counted_before [2];
+  int unknown_before [2];
+  int unknown_counted_before [2];
   int flushed_before, cut_before, queue_full_clean, full_before, naks_before;
   int published_before [2][2];
   int drop_sent_before [2][9];
@@ -1129,6 +1136,8 @@ module loopback_tb;
       for (int s = 0; s < 2; s++) begin
         malformed_before[s] = malformed_sent[s];
         counted_before[s]   = int'(core_counters[s][CORE_MALFORMED]);
+        unknown_before[s]   = unknown_sent[s];
+        unknown_counted_before[s] = int'(rx_counters[s][RX_UNKNOWN_TYPES]);
       end
       drop_sent_before     = drop_credit_sent;
       drop_returned_before = drop_credit_returned;
@@ -1147,6 +1156,13 @@ module loopback_tb;
         check(malformed_sent[s] > malformed_before[s] &&
               int'(core_counters[s][CORE_MALFORMED]) - counted_before[s] == malformed_sent[s] - malformed_before[s],
               $sformatf("side %0d counted every malformed frame", s));
+        if (KIND == 0) begin
+          $display("%0t ps: side %0d: %0d frames of types not carried sent to it, %0d counted", $time, s,
+                   unknown_sent[s] - unknown_before[s], int'(rx_counters[s][RX_UNKNOWN_TYPES]) - unknown_counted_before[s]);
+          check(unknown_sent[s] > unknown_before[s] &&
+                int'(rx_counters[s][RX_UNKNOWN_TYPES]) - unknown_counted_before[s] == unknown_sent[s] - unknown_before[s],
+                $sformatf("side %0d counted every frame of a type not carried once, as a receive count", s));
+        end
         for (int p = 0; p < 2; p++) begin
           $display("%0t ps: side %0d port %0d: %0d reads and flushes published (marks %0d), %0d popped (marks %0d)",
                    $time, s, p, reads_published[s][p], marks_published[s][p], reads_popped[s][p], marks_popped[s][p]);
