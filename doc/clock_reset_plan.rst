@@ -464,10 +464,10 @@ three header lanes (q = 0 to 2) and two payload queues (p = 0 to 1) instead.
      - none
    * - ``domain_reset_requests``
      - ``mgmt_clk`` to ``core_clk``, ``sram_clk``, ``sram_cap_clk``,
-       ``tx_clk``, ``tx_clk_left``, ``rx_clk[i]``
+       ``tx_clk``, ``rx_clk[i]``
      - RESET_CTRL bits 0 to 6
      - ``request_synchronizer`` of ``u_core_reset``, ``u_sram_reset``,
-       ``u_sram_cap_reset``, ``u_tx_reset``, ``u_tx_left_reset``, and
+       ``u_sram_cap_reset``, ``u_tx_reset``, and
        ``link_io[i].u_retrain_sync``
      - level
      - none
@@ -898,13 +898,13 @@ management port holds a domain in reset through RESET_CTRL.
        cut by the reset is performed again, the SRAM contents, the counters
    * - Transmit
      - RESET_CTRL bit 2
-     - ``u_tx_reset`` and ``u_tx_left_reset``. Each endpoint keeps a
-       registered copy for its lanes (``lanes_reset_copy``), which releases
-       them one cycle after the reset ends, and a two-stage chain for its
-       sender (``lanes_reset_chain``)
-     - resets the transmit lanes of all links and both elastic buffers, and
-       each sender sees ``lanes_in_reset`` and rewinds to its oldest
-       unacknowledged frame
+     - ``u_tx_reset``. Each endpoint keeps a two-stage chain for its sender
+       and lanes (``lanes_reset_chain``)
+     - empties the column queue of every link's lanes, whose gear runs on
+       and sends alignment columns for the whole reset, and each sender sees
+       ``lanes_in_reset`` and rewinds to its oldest unacknowledged frame.
+       The elastic buffers and the ``tx_clk_left`` domain take only the
+       whole-bridge reset
      - link sequences, replay buffers, transmit crossings, credit totals
    * - Receive, one link
      - retrain or lost forwarded clock, from ``link_rx_control``, or

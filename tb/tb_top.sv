@@ -784,13 +784,9 @@ module tb_top;
     $display("[%0t] transmit reset for %0d cycles", $time, cycles);
     @(negedge dut.tx_clk);
     force dut.tx_reset = 1'b1;
-    force dut.tx_left_reset = 1'b1;
     repeat (cycles) @(posedge dut.tx_clk);
     #1;
     release dut.tx_reset;
-    @(posedge dut.tx_clk_left);
-    #1;
-    release dut.tx_left_reset;
     $display("[%0t] transmit reset released", $time);
   endtask
 

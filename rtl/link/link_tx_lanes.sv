@@ -29,6 +29,15 @@ module link_tx_lanes (
   logic [3:0][9:0]  head_minus, head_plus;
   logic [3:0]       head_flips;
 
+  // Keep a local copy of the lane reset flag. A transmit reset empties the column queue and
+  // keeps the gear running, so the lanes send alignment columns throughout.
+  logic lanes_held;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge reset)
+    if (reset) lanes_held <= 1'b1;
+    else       lanes_held <= lanes_in_reset;
+
   assign stored = stored_count != '0;
   assign refill = stored && (!head_valid || append || head_idle);
 
@@ -36,19 +45,18 @@ module link_tx_lanes (
     if (column_push) columns[write_pointer[3:0]] <= {column_continues, column_idle, column_flips, column_plus, column_minus};
   end
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      stored_count  <= '0;
-      column_count  <= '0;
-      busy_count    <= '0;
-      head_valid    <= 1'b0;
+  // Drop the queued columns while the lanes are held. They are held from every reset until a
+  // cycle after lanes_in_reset clears, so this also starts the queue empty.
+  always_ff @(posedge clk) begin
+    if (lanes_held) begin
+      write_pointer  <= '0;
+      read_pointer   <= '0;
+      stored_count   <= '0;
+      column_count   <= '0;
+      busy_count     <= '0;
+      head_valid     <= 1'b0;
       head_idle      <= 1'b0;
       head_continues <= 1'b0;
-      head_minus    <= '0;
-      head_plus     <= '0;
-      head_flips    <= '0;
     end else begin
       if (column_push) write_pointer <= write_pointer + 1'b1;
       if (refill) begin
@@ -63,14 +71,6 @@ module link_tx_lanes (
       busy_count   <= busy_count + 5'(column_push && !column_idle) - 5'(append && head_valid && !head_idle);
     end
   end
-
-  // Keep a local copy of the lane reset flag for the underflow count
-  logic lanes_held;
-
-  (* keep *)
-  always_ff @(posedge clk or posedge reset)
-    if (reset) lanes_held <= 1'b1;
-    else       lanes_held <= lanes_in_reset;
 
   // 10:4 gearing: a symbol joins the oldest bits whenever fewer than four are left. When no
   // column is ready, K28.5 goes out; underflow counts the ones that cut a frame.
@@ -104,7 +104,8 @@ module link_tx_lanes (
       fill      <= append ? fill + 4'd6 : fill - 4'd4;
       append    <= (append ? fill + 4'd6 : fill - 4'd4) < 4'd4;
       underflow <= append && !head_valid && inside_frame && !lanes_held;
-      if (append && head_valid) inside_frame <= head_continues;
+      if (lanes_held)                inside_frame <= 1'b0;
+      else if (append && head_valid) inside_frame <= head_continues;
       for (int l = 0; l < 4; l++) begin
         if (append) rd[l] <= rd[l] ^ (head_valid ? head_flips[l] : 1'b1);
         bits[4*l +: 4] <= {joined[l][10], joined[l][11], joined[l][12], joined[l][13]};

@@ -71,7 +71,7 @@ module bridge_top (
   logic            core_bridge_reset;
   logic            tx_reset;
   logic            tx_bridge_reset;
-  logic            tx_left_reset;
+  logic            tx_left_bridge_reset;
   logic            sram_reset;
   logic            sram_bridge_reset;
   logic            sram_cap_reset;
@@ -201,7 +201,7 @@ module bridge_top (
   );
   domain_reset_control u_tx_left_reset (
     .clk(tx_clk_left), .bridge_reset_async(link_reset), .request(domain_reset_request[2]),
-    .bridge_reset(), .request_sync(), .domain_reset(tx_left_reset)
+    .bridge_reset(tx_left_bridge_reset), .request_sync(), .domain_reset()
   );
 
   // Link I/O. The generate labels name the edge clock index because
@@ -272,14 +272,16 @@ module bridge_top (
     end
 
     // Requester links cross to the left transmit PLL. Both transmit PLLs
-    // share the reference, so the buffer fill stays constant.
+    // share the reference, so the buffer fill stays constant. Only the
+    // whole-bridge reset clears the buffers, because the lanes keep sending
+    // alignment columns through a transmit reset.
     if (link < 2) begin : left_side
       elastic_buffer u_buffer (
         .write_clk   (tx_clk),
-        .write_reset (tx_reset),
+        .write_reset (tx_bridge_reset),
         .write_data  (tx_bits[link]),
         .read_clk    (tx_clk_left),
-        .read_reset  (tx_left_reset),
+        .read_reset  (tx_left_bridge_reset),
         .read_data   (tx_bits_pad[link])
       );
     end else begin : right_side

@@ -947,7 +947,7 @@ module loopback_tb;
              tx_counters[s][TX_LOST_CLOCKS]);
   endtask
 
-  int baseline_retrains, baseline_lost, baseline_timeouts, baseline_committed;
+  int baseline_retrains, baseline_lost, baseline_timeouts, baseline_committed, baseline_code;
   int malformed_before [2];
   int counted_before [2];
   int unknown_before [2];
@@ -1281,11 +1281,20 @@ module loopback_tb;
     check(int'(tx_counters[0][TX_TIMEOUTS]) > baseline_timeouts, "replay timeout while the far end receives nothing");
 
     // Transmit domain reset of side 0 alone
+    // The lanes send alignment columns through the reset, so side 1 keeps its alignment
     $display("%0t ps: phase 6, transmit reset of side 0", $time);
+    baseline_retrains = int'(rx_counters[1][RX_RETRAINS]);
+    baseline_code     = int'(rx_counters[1][RX_CODE_ERRORS]) + int'(rx_counters[1][RX_DISPARITY_ERRS]);
     tx_only_reset[0] = 1'b1;
     wait_ns(500);
     tx_only_reset[0] = 1'b0;
     wait_link_up("transmit reset");
+    $display("%0t ps: side 1 counted %0d retrains and %0d code and disparity errors in side 0's transmit reset", $time,
+             int'(rx_counters[1][RX_RETRAINS]) - baseline_retrains,
+             int'(rx_counters[1][RX_CODE_ERRORS]) + int'(rx_counters[1][RX_DISPARITY_ERRS]) - baseline_code);
+    check(int'(rx_counters[1][RX_RETRAINS]) == baseline_retrains &&
+          int'(rx_counters[1][RX_CODE_ERRORS]) + int'(rx_counters[1][RX_DISPARITY_ERRS]) == baseline_code,
+          "side 1 kept its alignment and decoded every symbol through side 0's transmit reset");
     wait_ns(20000);
 
     // The rate grants survived the retrains, the lost clock and the transmit reset
