@@ -911,9 +911,11 @@ An end that receives RESTART with sequence s:
 #. charges each frame it resends to the far end's pools again, because their
    consumed counts restart at 0,
 #. lowers every total it grants by the credit that the far end had taken up
-   to then (the frames it has committed, counted by pool as in the table of
-   credits a host message takes), because the far end's consumed counts
-   restart at 0, and sends each pool's total,
+   to then against the totals now granted, because the far end's consumed
+   counts restart at 0, and sends each pool's total. That credit is the
+   frames it has committed, counted by pool as in the table of credits a host
+   message takes, since the whole-bridge reset or, on a requester link, the
+   frames with the current epoch mark committed since the last core reset,
 #. answers with SYNC, ANSWER and the sequence it expects next.
 
 The bridge takes the count of committed frames 64 ``rx_clk`` cycles after the
@@ -1029,7 +1031,8 @@ nothing but time.
    * - 7
      - reads and flushes outstanding (response buffer)
      - 12
-     - its READ_RESP or FLUSH_DONE leaves on the requester link
+     - its READ_RESP or FLUSH_DONE leaves on the requester link, except
+       between a core reset and the EPOCH that follows it
    * - 8
      - pending fences
      - 16
@@ -1153,7 +1156,8 @@ that the bridge grants at the pool sizes as the reset starts, and the changed
 totals are sent at once. EPOCH follows on each requester link once the tables
 are initialized, so the last total you received for a pool before EPOCH is
 its restarted total. Reads and flushes that left before the reset can still
-raise pools 3, 4 and 7 above their sizes for a while. On EPOCH the host:
+raise pools 3 and 4 above their sizes for a while, and pool 7 if their
+responses leave after EPOCH. On EPOCH the host:
 
 #. marks every later request with the new epoch,
 #. drops every request that it has not yet sent and that carries the old

@@ -416,11 +416,29 @@ completions that wait there are passed to the host like those that arrive
 later, and a host that has seen EPOCH discards those it no longer expects.
 
 The rate grants of pools 3 and 4 restart at the reset, and only frames with
-the current epoch mark count as received afterwards. Reads and flushes that
-left on a fabric link before the reset still return pool 7 credit as their
-responses leave, so the host may briefly hold up to 24 responses' worth above
-that pool (12 a link). The requester link's transmit crossing holds 26 long
-messages, so those responses still fit.
+the current epoch mark count as received afterwards. Pool 7 restarts at 12,
+and a response that leaves a requester link after the reset starts and before
+that link's EPOCH returns no credit. Its read was taken before the reset,
+because a host sends no read with the new mark before it has EPOCH, and its
+credit belongs to the counts that the host discards. Pool 7 therefore reads 12
+when EPOCH arrives, and only a response of an earlier read that leaves after
+EPOCH can raise it above its size.
+
+EPOCH leaves at least 4,096 core cycles (45.5 us) after the reset ends. Let m
+be the reads and flushes of a link that were outstanding at a reset and are
+answered only after its EPOCH. The excess after that reset is m. While it
+lasts the host can have at most 12 + m reads outstanding, so the excess after
+the next reset is at most 12 + m. The read round trip measured under Budgets
+is a few microseconds, so every response of an earlier read leaves long before
+EPOCH, m is 0 after every reset and pool 7 never exceeds 12. A fabric that
+holds a read longer than 45.5 us adds one credit of excess for each such read,
+at most 12 a reset plus what the previous reset left, and a reset whose
+earlier reads are all answered before its EPOCH ends the excess. The requester
+link's transmit crossing holds 26 long messages, so the responses fit while
+the excess is at most 14. The bound holds while each EPOCH leaves before the
+next core reset starts, because the first EPOCH to leave after a reset ends
+the window, and an EPOCH still queued from an earlier reset would end it
+early.
 
 Budgets
 =======

@@ -169,6 +169,7 @@ module link_endpoint
   logic [3:0]      request_dropped_type;
   logic            synced, copy_start, copy_port;
   logic [3:0]      copy_type;
+  logic [1:0]      copy_mark;
 
   link_rx_commit #(.KIND(KIND), .QUEUES(QUEUES), .LINK(LINK)) commit (
     .clk(rx_clk), .reset(rx_reset), .gate(gate),
@@ -189,7 +190,7 @@ module link_endpoint
     .request_dropped_port(request_dropped_port),
     .ack_seq(ack_seq), .ack_count(ack_count), .nak_seq(nak_seq), .nak_count(nak_count),
     .nak_waiting(rx_nak_wait),
-    .copy_start(copy_start), .copy_type(copy_type), .copy_port(copy_port),
+    .copy_start(copy_start), .copy_type(copy_type), .copy_port(copy_port), .copy_mark(copy_mark),
     .count_committed(count_committed), .count_crc_error(count_crc_error), .count_nak(count_nak),
     .count_duplicate(count_duplicate), .count_gap(count_gap), .count_queue_full(count_queue_full),
     .count_unknown(count_unknown), .count_malformed(count_malformed_rx)
@@ -240,13 +241,21 @@ module link_endpoint
   // transmitter, which answers it. The far end repeats RESTART until it has the answer, so a
   // RESTART with the sequence of the last one taken that comes before any frame, ACK or NAK of
   // the far end's new start is a repeat. A repeat is only answered again, because lowering the
-  // totals twice would lose credit. A far end reset again after it committed frames sends a
-  // later sequence and is taken as new. The RESTART is handled a cycle after its word, with its
-  // sequence compared in that word's cycle.
+  // totals twice would lose credit. A repeat during the wait gets the answer of the RESTART
+  // that it repeats. A far end reset again after it committed frames sends a later sequence
+  // and is taken as new. The RESTART is handled a cycle after its word, with its sequence
+  // compared in that word's cycle.
+  //
+  // A core reset restarts the totals that a requester link grants, and the host restarts its
+  // counts on EPOCH. The count and the offset are therefore cleared while the core is in reset,
+  // and only frames with the current epoch mark are counted, because earlier ones were charged
+  // to the counts that the host discarded.
   logic [GRANT_POOLS-1:0][11:0] committed_credit, credit_offset;
   logic [GRANT_POOLS-1:0]       copy_pools;
   logic [3:0]                   copy_type_q;
   logic                         copy_port_q;
+  logic [1:0]                   epoch_rx;
+  logic                         core_in_reset_rx_grant, copy_current, credit_restart;
   logic                         copy_q, restart_waiting, restart_done;
   logic [5:0]                   restart_delay;
   logic [2:0]                   far_restart_count, far_repeat_count;
@@ -279,6 +288,8 @@ module link_endpoint
       copy_q            <= 1'b0;
       copy_type_q       <= '0;
       copy_port_q       <= 1'b0;
+      copy_current      <= 1'b0;
+      credit_restart    <= 1'b0;
       committed_credit  <= '0;
       credit_offset     <= '0;
       restart_waiting   <= 1'b0;
@@ -295,8 +306,13 @@ module link_endpoint
       copy_q      <= copy_start;
       copy_type_q <= copy_type;
       copy_port_q <= copy_port;
+      copy_current <= KIND != 0 || copy_mark == epoch_rx;
+
+      // Keep a copy of the core's reset flag, because it clears every pool's count and offset
+      credit_restart <= core_in_reset_rx_grant;
       for (int p = 0; p < GRANT_POOLS; p++)
-        if (copy_q && copy_pools[p]) committed_credit[p] <= committed_credit[p] + 1'b1;
+        if (credit_restart)                              committed_credit[p] <= '0;
+        else if (copy_q && copy_current && copy_pools[p]) committed_credit[p] <= committed_credit[p] + 1'b1;
 
       if (sync_event && sync_flags[SYNC_ANSWER]) synced <= 1'b1;
 
@@ -313,7 +329,7 @@ module link_endpoint
       if ((ack_event || nak_event || copy_q) && !restart_waiting) answer_given <= 1'b0;
 
       if (restart_word && answer_given && same_sync_seq) begin
-        far_repeat_count <= far_repeat_count + 1'b1;
+        if (!restart_waiting && !restart_done) far_repeat_count <= far_repeat_count + 1'b1;
       end else if (restart_word) begin
         answer_given    <= 1'b1;
         restart_waiting <= 1'b1;
@@ -326,10 +342,9 @@ module link_endpoint
       // Take the count a cycle after the delay ends, from a flag of its own, because its enable
       // reaches every pool's offset
       restart_done <= restart_waiting && restart_delay == '0 && !restart_word;
-      if (restart_done) begin
-        credit_offset     <= committed_credit;
-        far_restart_count <= far_restart_count + 1'b1;
-      end
+      if (credit_restart)    credit_offset <= '0;
+      else if (restart_done) credit_offset <= committed_credit;
+      if (restart_done) far_restart_count <= far_restart_count + 1'b1;
     end
   end
 
@@ -633,11 +648,11 @@ module link_endpoint
     // grants keep their state through a transmit reset, as the other totals do.
     logic [1:0][11:0] rate_total_tx;
     logic [11:0]      pool7;
+    logic             responses_before_epoch, response_departed;
     logic             grants_hold;
     logic [1:0]       read_received;
     logic [1:0][1:0]  read_received_mark;
-    logic [1:0]       epoch_rx;
-    logic             core_in_reset_rx_grant, pool7_return;
+    logic             pool7_return;
 
     // Count dropped reads with the published ones. The commit takes one frame at a time, so the
     // two pulses never meet.
@@ -669,11 +684,22 @@ module link_endpoint
     assign grants_hold = core_in_reset_tx;
     assign grant_core  = grant_total_core;
 
+    // Return no pool 7 credit for a response that leaves between a core reset and the EPOCH
+    // that follows it. Its read was taken before the reset, because the host sends no read
+    // with the new mark before it has EPOCH, and the host discards the counts of such reads.
+    assign response_departed = departed && (departed_type == MSG_READ_RESP || departed_type == MSG_FLUSH_DONE);
+
     always_ff @(posedge tx_clk or posedge tx_link_reset) begin
-      if (tx_link_reset)    pool7 <= 12'd12;
-      else if (grants_hold) pool7 <= 12'd12;
-      else pool7 <= pool7 + 12'(departed && (departed_type == MSG_READ_RESP || departed_type == MSG_FLUSH_DONE))
-                    + 12'(pool7_return);
+      if (tx_link_reset) begin
+        pool7                  <= 12'd12;
+        responses_before_epoch <= 1'b0;
+      end else if (grants_hold) begin
+        pool7                  <= 12'd12;
+        responses_before_epoch <= 1'b1;
+      end else begin
+        pool7 <= pool7 + 12'(response_departed && !responses_before_epoch) + 12'(pool7_return);
+        if (departed && departed_type == MSG_EPOCH) responses_before_epoch <= 1'b0;
+      end
     end
 
     always_comb begin
@@ -702,6 +728,10 @@ module link_endpoint
 
     assign grant_core  = popped_total;
     assign grant_total = grant_tx;
+
+    // The totals of a fabric link restart only with the whole-bridge reset
+    assign epoch_rx               = '0;
+    assign core_in_reset_rx_grant = 1'b0;
 
     // A fabric link grants no read rate and returns no credit as frames leave or are dropped
     logic unused_reads_received;

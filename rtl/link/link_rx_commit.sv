@@ -59,6 +59,7 @@ module link_rx_commit #(
   output logic             copy_start,
   output logic [3:0]       copy_type,
   output logic             copy_port,
+  output logic [1:0]       copy_mark,
 
   output logic             count_committed,
   output logic             count_crc_error,
@@ -363,6 +364,7 @@ module link_rx_commit #(
     assign copy_start          = publish_now || drop_now;
     assign copy_type           = publish_now ? busy_type : frame_type;
     assign copy_port           = publish_now ? busy_port : frame_port;
+    assign copy_mark           = publish_now ? busy_mark : buffer_header[frame_buffer][5:4];
 
     assign queue_write = '0;
     assign queue_data  = '0;
@@ -468,6 +470,7 @@ module link_rx_commit #(
     assign copy_start   = copy_now;
     assign copy_type    = frame_type;
     assign copy_port    = frame_port;
+    assign copy_mark    = '0;
 
     // Take no frame while one is copied, because a new copy restarts the word index
     assign idle_next    = !copying || copy_index == copy_last;

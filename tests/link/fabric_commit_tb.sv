@@ -157,7 +157,7 @@ module fabric_commit_tb;
     .payload_used('0), .payload_write(), .payload_data(), .payload_publish(), .payload_rewind(),
     .read_published(), .read_published_mark(),
     .ack_seq(ack_seq), .ack_count(ack_count), .nak_seq(nak_seq), .nak_count(nak_count),
-    .copy_start(), .copy_type(), .copy_port(),
+    .copy_start(), .copy_type(), .copy_port(), .copy_mark(),
     .count_committed(count_committed), .count_crc_error(), .count_nak(), .count_duplicate(),
     .count_gap(), .count_queue_full(), .count_unknown(), .count_malformed()
   );

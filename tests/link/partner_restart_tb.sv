@@ -295,6 +295,27 @@ module partner_restart_tb;
           $sformatf("every request performed and answered exactly once after %s", what));
   endtask
 
+  // Credit that the node sees beyond the bridge's pools while credit_watch is set
+  bit credit_watch;
+  int credit_excess;
+
+  always @(posedge tx_clk) begin
+    if (credit_watch && !node.restarting)
+      for (int p = 0; p < 2; p++)
+        if (node.bridge_total_seen[p] &&
+            credit_available(node.bridge_total[p], node.consumed[p]) > (p == 0 ? 32 : 24)) begin
+          if (credit_excess == 0)
+            $display("%0t ps: the node has %0d credits of the bridge's pool %0d", $time,
+                     credit_available(node.bridge_total[p], node.consumed[p]), p);
+          credit_excess++;
+        end
+  end
+
+  // RESTART words that reach the bridge while it waits to take an earlier one
+  int repeats_in_wait;
+
+  always @(posedge rx_clk) if (endpoint.restart_word && endpoint.restart_waiting) repeats_in_wait++;
+
   int restarts_before, repeats_before, replayed_before;
 
   initial begin
@@ -369,6 +390,30 @@ module partner_restart_tb;
     drain("two resets of the node");
     check_complete("two resets of the node");
     check_credit("two resets of the node");
+
+    // The node's link end is reset again before the answer, so the second RESTART repeats the
+    // first during the bridge's wait. No credit word after the answer may grant more than the pools.
+    $display("%0t ps: phase 3b, a RESTART repeated before its answer", $time);
+    send_enable = 1;
+    wait_ns(10000);
+    restarts_before = int'(endpoint.far_restart_count);
+    credit_excess   = 0;
+    credit_watch    = 1;
+    repeats_in_wait = 0;
+    node.reset_link(0);
+    wait_ns(120);
+    node.reset_link(0);
+    wait_link_up("a repeated RESTART");
+    check(repeats_in_wait > 0, "the repeated RESTART reached the bridge during its wait");
+    wait_ns(5000);
+    credit_watch = 0;
+    check(credit_excess == 0,
+          $sformatf("every credit word after the answer to a repeated RESTART carries the lowered totals (%0d samples above)",
+                    credit_excess));
+    check(int'(3'(endpoint.far_restart_count - 3'(restarts_before))) == 1, "the bridge took the repeat as the same restart");
+    drain("a repeated RESTART");
+    check_complete("a repeated RESTART");
+    check_credit("a repeated RESTART");
 
     // The bridge end restarts with answers of every type committed and not acknowledged to the
     // node, and with requests that the node performed without acknowledging them. Nothing
