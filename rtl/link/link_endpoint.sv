@@ -206,23 +206,104 @@ module link_endpoint
 
   assign rx_retrain = retrain;
 
-  // Far-end ACK, NAK and credit totals
-  logic [7:0]       far_ack_seq, far_nak_seq;
+  // Far-end ACKs. The transmitter judges one ACK for each value that crosses, so ACKs wait in a
+  // short queue and the crossing carries one entry at a time. An entry counts a run of ACKs
+  // with the same sequence, which the transmitter judges as the first of them and counts the
+  // rest as stale. The newest entry waits in a stage of its own, where a repeat joins it, and
+  // moves into the queue when an ACK of another sequence arrives. When the queue is full the
+  // new ACK joins the stage and takes its sequence, so only a far end that sends more than
+  // six different ACKs within a few crossing intervals gets fewer stale ACKs counted than it
+  // sent. An ACK that finds nothing waiting goes straight to the crossing.
+  typedef struct packed {
+    logic [7:0] seq;
+    logic [2:0] weight;
+  } ack_entry_t;
+
+  ack_entry_t [3:0] ack_queue;
+  ack_entry_t       ack_stage, far_ack;
+  logic [1:0]       ack_write, ack_read;
+  logic [2:0]       ack_used;
+  logic [7:0]       ack_last_seq, ack_in_seq;
+  logic             ack_in, ack_in_same, ack_stage_valid, ack_join, ack_push, ack_full;
+  logic             ack_direct, ack_pop, ack_from_stage, far_ack_fresh;
+  logic             state_idle, state_peer_in_reset, state_load;
+  logic [7:0]       far_ack_seq;
+  logic [2:0]       far_ack_weight;
+
+  assign state_load = state_idle && !retrain && !state_peer_in_reset;
+
+  // Pass an entry on once the last one has crossed, the oldest first
+  assign ack_direct     = ack_event && !far_ack_fresh && ack_used == '0 && !ack_stage_valid && !ack_in;
+  assign ack_pop        = !far_ack_fresh && ack_used != '0;
+  assign ack_from_stage = !far_ack_fresh && ack_used == '0 && ack_stage_valid && !ack_in;
+
+  // Join a repeat to the stage, or move the stage into the queue
+  assign ack_join = ack_in && ack_stage_valid && ack_in_same && ack_stage.weight != '1;
+  assign ack_full = ack_used == 3'd4 && !ack_pop;
+  assign ack_push = ack_in && ack_stage_valid && !ack_join && !ack_full;
+
+  always_ff @(posedge rx_clk or posedge rx_reset) begin
+    if (rx_reset) begin
+      ack_queue       <= '0;
+      ack_stage       <= '0;
+      ack_stage_valid <= 1'b0;
+      ack_write       <= '0;
+      ack_read        <= '0;
+      ack_used        <= '0;
+      ack_last_seq    <= '0;
+      ack_in_seq      <= '0;
+      ack_in          <= 1'b0;
+      ack_in_same     <= 1'b0;
+      far_ack         <= '0;
+      far_ack_fresh   <= 1'b0;
+    end else begin
+      ack_in      <= ack_event && !ack_direct;
+      ack_in_seq  <= control_seq;
+      ack_in_same <= control_seq == ack_last_seq;
+      if (ack_event) ack_last_seq <= control_seq;
+
+      if (ack_push) begin
+        ack_queue[ack_write] <= ack_stage;
+        ack_write            <= ack_write + 1'b1;
+      end
+      if (ack_pop) ack_read <= ack_read + 1'b1;
+      ack_used <= ack_used + 3'(ack_push) - 3'(ack_pop);
+
+      if (ack_join || (ack_in && ack_stage_valid && ack_full)) begin
+        ack_stage.seq <= ack_in_seq;
+        if (ack_stage.weight != '1) ack_stage.weight <= ack_stage.weight + 1'b1;
+      end else if (ack_in) begin
+        ack_stage       <= '{ack_in_seq, 3'd1};
+        ack_stage_valid <= 1'b1;
+      end else if (ack_from_stage) begin
+        ack_stage_valid <= 1'b0;
+      end
+
+      if (ack_direct)          far_ack <= '{control_seq, 3'd1};
+      else if (ack_pop)        far_ack <= ack_queue[ack_read];
+      else if (ack_from_stage) far_ack <= ack_stage;
+
+      if (ack_direct || ack_pop || ack_from_stage) far_ack_fresh <= 1'b1;
+      else if (state_load)                         far_ack_fresh <= 1'b0;
+    end
+  end
+
+  assign far_ack_seq    = far_ack.seq;
+  assign far_ack_weight = far_ack.weight;
+
+  // Far-end NAK and credit totals
+  logic [7:0]       far_nak_seq;
   logic [2:0]       far_ack_count, far_nak_count;
   logic [1:0][11:0] far_total;
 
   always_ff @(posedge rx_clk or posedge rx_reset) begin
     if (rx_reset) begin
-      far_ack_seq    <= '0;
       far_nak_seq    <= '0;
       far_ack_count  <= '0;
       far_nak_count  <= '0;
       far_total      <= '0;
     end else begin
-      if (ack_event) begin
-        far_ack_seq    <= control_seq;
-        far_ack_count  <= far_ack_count + 1'b1;
-      end
+      if (ack_direct || ack_pop || ack_from_stage) far_ack_count <= far_ack_count + 1'b1;
       if (nak_event) begin
         far_nak_seq    <= control_seq;
         far_nak_count  <= far_nak_count + 1'b1;
@@ -356,6 +437,7 @@ module link_endpoint
     logic [2:0]       nak_count;
     logic [7:0]       far_ack_seq;
     logic [2:0]       far_ack_count;
+    logic [2:0]       far_ack_weight;
     logic [7:0]       far_nak_seq;
     logic [2:0]       far_nak_count;
     logic [1:0][11:0] far_total;
@@ -370,12 +452,12 @@ module link_endpoint
   receive_state_t receive_state, receive_state_tx;
 
   assign receive_state = '{ack_seq, ack_count, nak_seq, nak_count, far_ack_seq, far_ack_count,
-                           far_nak_seq, far_nak_count, far_total, synced, far_restart_count,
+                           far_ack_weight, far_nak_seq, far_nak_count, far_total, synced, far_restart_count,
                            far_repeat_count, far_sync_seq, far_sync_cleared, credit_offset};
 
   handshake_register #(.WIDTH($bits(receive_state_t))) receive_state_crossing (
     .source_clk(rx_clk), .source_reset(rx_reset), .source_domain_reset(retrain), .source_load(1'b1),
-    .source_data(receive_state), .source_idle(), .source_peer_in_reset(),
+    .source_data(receive_state), .source_idle(state_idle), .source_peer_in_reset(state_peer_in_reset),
     .destination_clk(tx_clk), .destination_reset(tx_link_reset), .destination_domain_reset(lanes_in_reset),
     .destination_data(receive_state_tx), .destination_update()
   );
@@ -756,7 +838,8 @@ module link_endpoint
   logic            column_idle, column_continues;
   logic [4:0]      column_count, busy_count;
   logic            underflow;
-  logic            count_frame, count_replayed, count_nak_received, count_timeout, count_stale;
+  logic            count_frame, count_replayed, count_nak_received, count_timeout;
+  logic [2:0]      count_stale;
   logic            count_ack_sent, count_nak_sent, count_credit_sent;
 
   link_tx_sender #(.GRANT_POOLS(GRANT_POOLS)) sender (
@@ -767,7 +850,8 @@ module link_endpoint
     .read_waiting(read_waiting), .read_word(read_word), .read_data(read_data), .read_done(read_done),
     .ack_seq(receive_state_tx.ack_seq), .ack_count(receive_state_tx.ack_count),
     .nak_seq(receive_state_tx.nak_seq), .nak_count(receive_state_tx.nak_count),
-    .far_ack_seq(receive_state_tx.far_ack_seq), .far_ack_count(receive_state_tx.far_ack_count),
+    .far_ack_seq(receive_state_tx.far_ack_seq), .far_ack_weight(receive_state_tx.far_ack_weight),
+    .far_ack_count(receive_state_tx.far_ack_count),
     .far_nak_seq(receive_state_tx.far_nak_seq), .far_nak_count(receive_state_tx.far_nak_count),
     .far_total(receive_state_tx.far_total),
     .synced(receive_state_tx.synced), .far_restart_count(receive_state_tx.far_restart_count),
@@ -800,7 +884,7 @@ module link_endpoint
     tx_increment[TX_REPLAYED]      = 3'(count_replayed);
     tx_increment[TX_NAKS_RECEIVED] = 3'(count_nak_received);
     tx_increment[TX_TIMEOUTS]      = 3'(count_timeout);
-    tx_increment[TX_STALE_ACKS]    = 3'(count_stale);
+    tx_increment[TX_STALE_ACKS]    = count_stale;
     tx_increment[TX_ACKS_SENT]     = 3'(count_ack_sent);
     tx_increment[TX_NAKS_SENT]     = 3'(count_nak_sent);
     tx_increment[TX_CREDITS_SENT]  = 3'(count_credit_sent);

@@ -25,6 +25,7 @@ module link_tx_sender #(
   input  logic [7:0]                   nak_seq,
   input  logic [2:0]                   nak_count,
   input  logic [7:0]                   far_ack_seq,
+  input  logic [2:0]                   far_ack_weight,
   input  logic [2:0]                   far_ack_count,
   input  logic [7:0]                   far_nak_seq,
   input  logic [2:0]                   far_nak_count,
@@ -55,7 +56,7 @@ module link_tx_sender #(
   output logic                         count_replayed,
   output logic                         count_nak_received,
   output logic                         count_timeout,
-  output logic                         count_stale,
+  output logic [2:0]                   count_stale,
   output logic                         count_ack_sent,
   output logic                         count_nak_sent,
   output logic                         count_credit_sent
@@ -493,6 +494,7 @@ module link_tx_sender #(
   logic [2:0] far_ack_seen, far_nak_seen;
   logic       far_pending, far_is_nak;
   logic [7:0] far_seq, far_offset;
+  logic [2:0] far_weight, far_repeats;
   logic far_compared, far_nak_good, far_ack_good;
   logic [7:0] far_compared_seq;
 
@@ -504,8 +506,10 @@ module link_tx_sender #(
       far_is_nak   <= 1'b0;
       far_seq      <= '0;
       far_offset   <= '0;
+      far_weight   <= '0;
     end else begin
       far_pending <= 1'b0;
+      far_weight  <= far_ack_weight;
       if (!far_pending && !far_compared && !restart_pending && far_nak_count != far_nak_seen) begin
         far_nak_seen <= far_nak_count;
         far_pending  <= 1'b1;
@@ -533,12 +537,17 @@ module link_tx_sender #(
       far_compared_seq <= '0;
       far_nak_good     <= 1'b0;
       far_ack_good     <= 1'b0;
+      far_repeats      <= '0;
     end else begin
       outstanding_q    <= outstanding;
       far_compared     <= far_pending;
       far_compared_seq <= far_seq;
       far_nak_good     <= far_pending && far_is_nak && far_offset <= outstanding_q;
       far_ack_good     <= far_pending && !far_is_nak && far_offset < outstanding_q;
+
+      // Repeats of an ACK's sequence fall outside the range that the first of them leaves. The
+      // weight is registered beside the sequence, from the same crossing value.
+      far_repeats      <= far_pending && !far_is_nak ? far_weight - 1'b1 : '0;
     end
   end
 
@@ -599,12 +608,12 @@ module link_tx_sender #(
       nak_sent_count       <= '0;
       count_nak_received   <= 1'b0;
       count_timeout        <= 1'b0;
-      count_stale          <= 1'b0;
+      count_stale          <= '0;
     end else begin
       hold               <= (commit_frame || pick_repoint_q) ? 2'd3 : (hold != '0 ? hold - 1'b1 : hold);
       count_nak_received <= far_nak_good;
       count_timeout      <= 1'b0;
-      count_stale        <= far_compared && !far_nak_good && !far_ack_good;
+      count_stale        <= far_repeats + 3'(far_compared && !far_nak_good && !far_ack_good);
 
       // A NAK also acknowledges every frame before it
       if (far_nak_good) begin

@@ -49,6 +49,8 @@ module link_partner
   bit  hold_acks = 0;               // send no ACK while set, so that committed frames stay unacknowledged
   bit  ignore_acks = 0;             // take no ACK while set, so that sent frames stay unacknowledged
   bit  frame_next = 0;              // start a frame in the next column, ahead of control words
+  int  extra_acks = 0;              // ACKs of extra_ack_sequence to send in a row, ahead of other control words
+  int  extra_ack_sequence = 0;
   bit  verbose = 0;
   int unsigned seed = 1;
 
@@ -594,6 +596,12 @@ module link_partner
                             sync_answer ? " ANSWER" : "", expected_sequence);
       sync_answer = 0;
       restart_columns = 64;
+      return;
+    end
+
+    if (extra_acks != 0) begin
+      extra_acks--;
+      control_column(SYM_K28_1, 8'h01, 8'(extra_ack_sequence), 8'h00, column, control, flip);
       return;
     end
 

@@ -316,7 +316,20 @@ module partner_restart_tb;
 
   always @(posedge rx_clk) if (endpoint.restart_word && endpoint.restart_waiting) repeats_in_wait++;
 
-  int restarts_before, repeats_before, replayed_before;
+  int restarts_before, repeats_before, replayed_before, stale_before;
+
+  // Send ACKs of a frame 40 before the node's last acknowledged one in consecutive columns
+  task automatic send_stale_acks(input string what);
+    stale_before = int'(tx_counters[TX_STALE_ACKS]);
+    node.extra_ack_sequence = (node.ack_sequence + 256 - 40) % 256;
+    node.extra_acks = 4;
+    wait (node.extra_acks == 0);
+    wait_ns(2000);
+    $display("%0t ps: four stale ACKs in a row on %s, %0d counted", $time, what,
+             int'(16'(tx_counters[TX_STALE_ACKS] - 16'(stale_before))));
+    check(int'(16'(tx_counters[TX_STALE_ACKS] - 16'(stale_before))) == 4,
+          $sformatf("every stale ACK in consecutive control columns counted on %s", what));
+  endtask
 
   initial begin
     bridge_reset = 1'b1;
@@ -414,6 +427,15 @@ module partner_restart_tb;
     drain("a repeated RESTART");
     check_complete("a repeated RESTART");
     check_credit("a repeated RESTART");
+
+    // Stale ACKs in consecutive control columns, with the link idle and with traffic
+    $display("%0t ps: phase 3c, stale ACKs", $time);
+    send_stale_acks("an idle link");
+    send_enable = 1;
+    wait_ns(5000);
+    send_stale_acks("a busy link");
+    drain("stale ACKs");
+    check_complete("stale ACKs");
 
     // The bridge end restarts with answers of every type committed and not acknowledged to the
     // node, and with requests that the node performed without acknowledging them. Nothing
