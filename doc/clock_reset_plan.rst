@@ -898,8 +898,11 @@ management port holds a domain in reset through RESET_CTRL.
        cut by the reset is performed again, the SRAM contents, the counters
    * - Transmit
      - RESET_CTRL bit 2
-     - ``u_tx_reset``. Each endpoint keeps a two-stage chain for its sender
-       and lanes (``lanes_reset_chain``)
+     - ``u_tx_reset``. Each endpoint keeps a registered copy
+       (``lanes_reset_copy``), which holds its lanes in reset only until the
+       domain first leaves reset after a whole-bridge reset
+       (``lanes_started``), and a two-stage chain for its sender and lanes
+       (``lanes_reset_chain``)
      - empties the column queue of every link's lanes, whose gear runs on
        and sends alignment columns for the whole reset, and each sender sees
        ``lanes_in_reset`` and rewinds to its oldest unacknowledged frame.

@@ -62,7 +62,7 @@ module link_endpoint
   localparam int GRANT_POOLS = (KIND == 0) ? 9 : 2;
 
   // Resets: rx_reset is the whole-bridge reset, crossed into the other domains
-  logic tx_link_reset, core_link_reset, lanes_in_reset, core_hold;
+  logic tx_link_reset, core_link_reset, lanes_in_reset, lanes_reset, core_hold;
 
   reset_sync tx_link_reset_sync (.clk(tx_clk), .async_reset(rx_reset), .sync_reset(tx_link_reset));
   reset_sync core_link_reset_sync (.clk(core_clk), .async_reset(rx_reset), .sync_reset(core_link_reset));
@@ -84,6 +84,25 @@ module link_endpoint
 
   assign lanes_in_reset = lanes_reset_chain[1];
   assign core_hold      = core_hold_chain[1];
+
+  // Hold the lanes in reset from the whole-bridge reset until the transmit domain first leaves
+  // reset, so that the far ends see their first columns when they did before. A later transmit
+  // reset leaves them running, and they send alignment columns through it. The copy of tx_reset
+  // sits next to the lanes, because the single tx_reset register at the top would otherwise
+  // reach every lane register's LSR through a LUT from across the die.
+  logic lanes_reset_copy, lanes_started;
+
+  (* keep *)
+  always_ff @(posedge tx_clk or posedge tx_reset)
+    if (tx_reset) lanes_reset_copy <= 1'b1;
+    else          lanes_reset_copy <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge tx_clk or posedge tx_link_reset)
+    if (tx_link_reset)          lanes_started <= 1'b0;
+    else if (!lanes_reset_copy) lanes_started <= 1'b1;
+
+  assign lanes_reset = tx_link_reset || (lanes_reset_copy && !lanes_started);
 
   // Receive domain
   logic            retrain, gate, rx_up, nak_now, count_retrain, clock_lost_rx;
@@ -869,7 +888,7 @@ module link_endpoint
   );
 
   link_tx_lanes transmit_lanes (
-    .clk(tx_clk), .reset(tx_link_reset), .lanes_in_reset(lanes_in_reset),
+    .clk(tx_clk), .reset(lanes_reset), .lanes_in_reset(lanes_in_reset),
     .column_push(column_push), .column_minus(column_minus), .column_plus(column_plus),
     .column_flips(column_flips), .column_idle(column_idle), .column_continues(column_continues),
     .column_count(column_count), .busy_count(busy_count), .bits(tx_bits), .underflow(underflow)
