@@ -262,3 +262,37 @@ it, and were not taken. The transmit clock therefore still misses by 11 to
 `make link-test`, `make read-crossing-test`, `make fabric-commit-test` and
 `make tb` pass with the receive cuts. Seeds other than the default were not
 run on 7928780.
+
+## Cost of the link mends out of context
+
+The mends of 5132f85 add a queue of far-end ACKs in the receive domain, an
+epoch check on the credit counts, a pool 7 window and a flush of the lanes'
+column queue. `make ooc-link` was run on f8408ff and on 5132f85, and both
+netlists were placed and routed again on seeds 2 and 3 with the same
+options:
+
+| Kind | Clock | f8408ff, seeds 1 / 2 / 3 (MHz) | 5132f85, seeds 1 / 2 / 3 (MHz) |
+|---|---|---|---|
+| requester | `rx_clk` | 207.0 / 201.3 / 210.4 | 202.4 / 207.8 / 214.6 |
+| requester | `tx_clk` | 178.6 / 176.5 / 180.9 | 185.7 / 168.8 / 170.9 |
+| requester | `core_clk` | 147.4 / 157.4 / 157.1 | 136.7 / 157.7 / 154.0 |
+| fabric | `rx_clk` | 229.3 / 217.3 / 217.5 | 205.6 / 210.7 / 212.4 |
+| fabric | `tx_clk` | 172.3 / 160.9 / 175.6 | 166.4 / 173.9 / 157.3 |
+| fabric | `core_clk` | 162.3 / 156.7 / 153.6 | 160.3 / 175.2 / 168.5 |
+
+Over the three seeds the transmit clocks lose about 2 % on average (178.7 to
+175.1 MHz and 169.6 to 165.9 MHz), and the fabric kind's receive clock about
+5 % (221.4 to 209.6 MHz), though it still meets 200 MHz on every seed. The
+worst paths of 5132f85 are the ones that limited f8408ff: the sender's pick
+behind the receive-state crossing on `tx_clk`, and the lane's legality step
+and the commit on `rx_clk`. A first version of the ACK queue, with its
+entries indexed by a computed count, put nine LUT levels on `rx_clk` and
+reached only 143 MHz on both kinds, and counting the epoch mark in the same
+cycle as the frame's pools put the requester kind at 177 MHz. The queue was
+rebuilt with a stage, pointers and a registered sequence compare, and the
+mark is compared a cycle earlier.
+
+`make link-test`, `make partner-restart-test`, `make read-crossing-test`,
+`make crossing-reset-test`, `make tb`, `make tb-resets` and
+`make tb-partner-reset` pass on 5132f85. The whole design was not placed and
+routed with the mends.
