@@ -517,11 +517,9 @@ first snapshot.
        sent, +7 credit words sent, +8 transmit underflows, +9 lost forwarded
        clocks
    * - 0x1C + 32k
-     - core side of link k: +0 malformed messages and, on a requester link,
-       every frame that its commit drops (requests of the other link's
-       requesters, and frames of a type the link does not carry, which
-       receive +6 counts as well), +1 frames cut by a core reset (their words
-       after the reset are dropped)
+     - core side of link k: +0 malformed messages and requests of the other
+       link's requesters, +1 frames cut by a core reset (their words after the
+       reset are dropped)
    * - 0x80 + 16n
      - classifier of requester link n: +0 reads, +1 flushes, +2 writes,
        +3 fences, +4 frontier settings, +5 messages dropped (malformed, wrong

@@ -858,7 +858,7 @@ module link_endpoint
   logic [4:0]      column_count, busy_count;
   logic            underflow;
   logic            count_frame, count_replayed, count_nak_received, count_timeout;
-  logic [2:0]      count_stale;
+  logic            count_stale;
   logic            count_ack_sent, count_nak_sent, count_credit_sent;
 
   link_tx_sender #(.GRANT_POOLS(GRANT_POOLS)) sender (
@@ -903,7 +903,7 @@ module link_endpoint
     tx_increment[TX_REPLAYED]      = 3'(count_replayed);
     tx_increment[TX_NAKS_RECEIVED] = 3'(count_nak_received);
     tx_increment[TX_TIMEOUTS]      = 3'(count_timeout);
-    tx_increment[TX_STALE_ACKS]    = count_stale;
+    tx_increment[TX_STALE_ACKS]    = 3'(count_stale);
     tx_increment[TX_ACKS_SENT]     = 3'(count_ack_sent);
     tx_increment[TX_NAKS_SENT]     = 3'(count_nak_sent);
     tx_increment[TX_CREDITS_SENT]  = 3'(count_credit_sent);

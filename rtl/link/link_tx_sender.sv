@@ -56,7 +56,7 @@ module link_tx_sender #(
   output logic                         count_replayed,
   output logic                         count_nak_received,
   output logic                         count_timeout,
-  output logic [2:0]                   count_stale,
+  output logic                         count_stale,
   output logic                         count_ack_sent,
   output logic                         count_nak_sent,
   output logic                         count_credit_sent
@@ -551,6 +551,26 @@ module link_tx_sender #(
     end
   end
 
+  // Hand stale ACKs to the counter one a cycle, because the counter bank takes one step a
+  // cycle and a burst of repeats can bring up to seven at once. ACKs arrive at most once a
+  // column, so the backlog drains between bursts.
+  logic [7:0] stale_backlog, stale_total;
+
+  assign stale_total = stale_backlog + 8'(far_repeats) + 8'(far_compared && !far_nak_good && !far_ack_good);
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      stale_backlog <= '0;
+      count_stale   <= 1'b0;
+    end else begin
+      stale_backlog <= stale_total - 8'(stale_total != '0);
+      count_stale   <= stale_total != '0;
+`ifndef SYNTHESIS
+      assert (stale_backlog < 8'd240) else $error("link_tx_sender: stale ACK backlog %0d", stale_backlog);
+`endif
+    end
+  end
+
   // After a far-end restart every frame that is resent from the far end's sequence up to the
   // last one sent is charged again, once, to the pool it was sent on. Resends go in sequence
   // order, so a pointer walks the range. The restart is taken with no frame picked or under way
@@ -608,12 +628,10 @@ module link_tx_sender #(
       nak_sent_count       <= '0;
       count_nak_received   <= 1'b0;
       count_timeout        <= 1'b0;
-      count_stale          <= '0;
     end else begin
       hold               <= (commit_frame || pick_repoint_q) ? 2'd3 : (hold != '0 ? hold - 1'b1 : hold);
       count_nak_received <= far_nak_good;
       count_timeout      <= 1'b0;
-      count_stale        <= far_repeats + 3'(far_compared && !far_nak_good && !far_ack_good);
 
       // A NAK also acknowledges every frame before it
       if (far_nak_good) begin
