@@ -914,7 +914,8 @@ An end that receives RESTART with sequence s:
    frames it has committed, counted by pool as in the table of credits a host
    message takes, since the whole-bridge reset or, on a requester link, the
    frames with the current epoch mark committed since the last core reset,
-#. answers with SYNC, ANSWER and the sequence it expects next.
+#. answers with SYNC, ANSWER and the sequence it expects next, and sends
+   each pool's total again after the answer.
 
 The bridge takes the count of committed frames 64 ``rx_clk`` cycles after the
 RESTART, once the far end's earlier frames have all been committed, and sends
@@ -932,10 +933,10 @@ the other's.
 The far end repeats RESTART until it has the answer, so a RESTART can arrive
 after the partner has answered and sent frames. A RESTART with the same
 sequence as the last one taken, arriving before any frame, ACK or NAK of the
-far end's new start, is a repeat. A repeat is answered again and the replay
-buffer is rewound to s again, but the totals are not lowered a second time
-and the consumed counts are kept, because the frames sent since the first
-RESTART are already charged. An end that is reset again after it has
+far end's new start, is a repeat. A repeat is answered again, and each pool's
+total follows the answer. The replay buffer is rewound to s again, but the
+totals are not lowered a second time and the consumed counts are kept,
+because the frames sent since the first RESTART are already charged. An end that is reset again after it has
 committed frames sends a later sequence, so its RESTART is taken as new even
 if no ACK left before the reset. One that is reset again before it has
 committed or sent anything is taken as repeating, which charges nothing

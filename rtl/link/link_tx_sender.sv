@@ -707,7 +707,13 @@ module link_tx_sender #(
     end
   end
 
-  // Credits: report each pool when it changes, and refresh one pool every 64 columns.
+  // Credits: report each pool when it changes, and refresh one pool every 64 columns. Every
+  // pool follows an ANSWER, also the answer to a repeat, because the far end drops the totals
+  // that it received before the answer.
+  logic answer_sent;
+
+  assign answer_sent = pick_sync_q && sync_flags_q[1];
+
   // The sent credit is booked a cycle after its pick, so that the pick and the credit state,
   // which sits next to the grant totals, meet only at registers. The cooldown covers the lag.
   logic                 credit_sent;
@@ -753,10 +759,10 @@ module link_tx_sender #(
       ack_cooldown    <= pick_ack_q ? 2'd3 : (ack_cooldown != '0 ? ack_cooldown - 1'b1 : '0);
       for (int p = 0; p < GRANT_POOLS; p++) begin
         if (credit_sent && credit_sent_pool == POOL_BITS'(p)) begin
-          dirty[p]      <= 1'b0;
+          dirty[p]      <= answer_sent;
           sent_total[p] <= credit_sent_total;
         end else begin
-          dirty[p] <= dirty[p] || grant_total[p] != sent_total[p] ||
+          dirty[p] <= dirty[p] || grant_total[p] != sent_total[p] || answer_sent ||
                       (stage1.valid && refresh_count == '1 && refresh_pool == POOL_BITS'(p));
         end
       end

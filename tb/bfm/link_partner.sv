@@ -93,7 +93,6 @@ module link_partner
   int  count_answers = 0;
   int  answer_stale_updates = 0;
   int  answer_charges[16];
-  int  count_epochs = 0;
   int  epoch_totals[16];
   bit  epoch_totals_seen[16];
   int  credit_limit[16];
@@ -1229,7 +1228,6 @@ module link_partner
       count_epochs++;
       foreach (consumed[i]) consumed[i] = 0;
       drop_old_epoch(header[33:32]);
-      count_epochs++;
     end
     received_headers.push_back(header);
     received_payloads.push_back(payload);

@@ -428,6 +428,29 @@ module partner_restart_tb;
     check_complete("a repeated RESTART");
     check_credit("a repeated RESTART");
 
+    // The node's link end is reset again right after the answer, with nothing committed or sent
+    // since, so the bridge takes the second RESTART as a repeat. Every pool's total must follow
+    // the repeated answer, well before the refresh of one pool every 64 columns would bring it.
+    $display("%0t ps: phase 3d, totals after the answer to a repeat", $time);
+    repeats_before = int'(endpoint.far_repeat_count);
+    node.reset_link(0);
+    wait (!node.restarting);
+    node.reset_link(0);
+    wait (!node.restarting);
+    begin
+      realtime answered, deadline;
+      answered = $realtime;
+      deadline = answered + 600.0e3;
+      while (!(node.bridge_total_seen[0] && node.bridge_total_seen[1]) && $realtime < deadline) wait_ns(10);
+      $display("%0t ps: pool totals %0d and %0d seen %0.0f ns after the answer to the repeat", $time,
+               node.bridge_total_seen[0], node.bridge_total_seen[1], ($realtime - answered) / 1000.0);
+      check(node.bridge_total_seen[0] && node.bridge_total_seen[1],
+            "every pool's total within 600 ns of the answer to a repeated RESTART");
+    end
+    check(int'(3'(endpoint.far_repeat_count - 3'(repeats_before))) >= 1, "the bridge took the second RESTART as a repeat");
+    wait_link_up("a repeat after the answer");
+    check_credit("a repeat after the answer");
+
     // Stale ACKs in consecutive control columns, with the link idle and with traffic
     $display("%0t ps: phase 3c, stale ACKs", $time);
     send_stale_acks("an idle link");
