@@ -150,9 +150,12 @@ module port_transmit
     end
   end
 
+  // Clear the free with the stage. A free held through a core reset would hand back a slot or
+  // stall record that the reset has already made free, and two writes would then share it.
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= 1'b0;
+      stage_free  <= 1'b0;
     end else begin
       stage_valid       <= issue;
       stage_header      <= word_index < 5'd3;

@@ -70,6 +70,12 @@ module tb_port_transmit;
   always @(posedge clk) if (stall_free_valid) stall_freed.push_back(stall_free_index);
   always @(posedge clk) if (!rst && payload_reading) classifier_reads++;
 
+  // Frees that a unit out of reset would take once a reset has started
+  bit watch_frees = 1'b0;
+  int late_frees;
+
+  always @(posedge clk) if (watch_frees && !rst && (slot_free_valid || stall_free_valid)) late_frees++;
+
   // Filled flags of the classifier slots: cleared by a free, set again some cycles later
   // as a copier would
   logic auto_fill = 1'b1;
@@ -334,6 +340,32 @@ module tb_port_transmit;
                      expected_released))
     `CHECK(count_stall_cycles > 0 && count_stall_cycles == 32'(stall_cycles),
            $sformatf("stall counter %0d, %0d cycles seen", count_stall_cycles, stall_cycles))
+
+    // The reset falls in the cycle in which the free of the write's slot or stall record is
+    // offered, and no free may follow it
+    for (int released = 0; released < 2; released++) begin
+      descriptor_t d;
+      string       kind_name;
+      kind_name = released != 0 ? "released" : "new";
+      $display("port_transmit: a reset that cuts the free of a %s write", kind_name);
+      auto_fill   = 1'b1;
+      slot_filled = '1;
+      d = random_descriptor(21);
+      d.kind      = KIND_WRITE;
+      d.msg_class = CLASS_WRITE;
+      d.released  = 1'(released);
+      forward(d);
+      `WAIT_UNTIL(dut.stage_free, 100)
+      `CHECK(dut.stage_free, "write reaches its free")
+      rst = 1'b1;
+      late_frees = 0;
+      watch_frees = 1'b1;
+      repeat (4) @(negedge clk);
+      rst = 1'b0;
+      repeat (10) @(negedge clk);
+      watch_frees = 1'b0;
+      `CHECK(late_frees == 0, $sformatf("no free after the reset (%0d)", late_frees))
+    end
 
     report_result("port_transmit");
   end
