@@ -111,6 +111,50 @@ the reset ended. The SRAM first-cycle check was not seen to fail: releasing
 the reset while no command waited still found one offered in the first
 cycle.
 
+## Slot free held through a core reset
+
+`no_collide core_then_restart 50` failed 107 us after its core reset, once
+the hosts' writes of the new epoch reached fabric port 1:
+
+```
+167.183 us: fabric 1: WRITE data differs from the host's: sent 4221180b..., expected e39ee418...
+182.113 us: fabric 1: WRITE data differs from the host's: sent 8b1f1391..., expected 4221180b...
+```
+
+Each WRITE left with the whole payload of the next WRITE of its requester
+link and port. Port transmit registers the free of a write's classifier slot,
+or of a released write's stall record, as it reads the last payload word, and
+that register (`stage_free`) had no reset. The core reset fell in the cycle
+after the last word of the write in slot 0 of requester link 0, port 1, so the
+free stayed asserted through the reset and the decoder took it in the first
+cycle after. The decoder had restarted at slot 0 with an empty free queue, so
+slot 0 was counted twice. Once the 32 fresh slots were used the free queue
+held 33 entries in 32 places, and two writes were given slot 7. The second
+payload overwrote the first before it left, and the second write then waited
+for a filled flag that the first write's free had cleared, so the port's
+writes stopped. A stall record freed the same way raises the stall queue's
+free count by one. The trace came from a copy of the RTL with `$display` in
+the payload queue, the copier and the decoder. In the same run the payload
+queue dropped the one unfinished payload of link 0, port 0 as specified.
+
+The register is now cleared with `stage_valid`, in the transmitter of each
+port. The testbench of 9d01d6b does not build (the link partner declares
+`count_epochs` twice), so both columns use the testbench of 86f21ba.
+
+| Run | 9d01d6b | 3cdd9ce |
+|---|---|---|
+| `no_collide core_then_restart 50` | fail, 11 checks, stopped at 397 us | pass, 1,143 checks |
+| `no_collide core_then_restart` 33, 51, 52, 53 | pass | pass, 1,139 to 1,158 checks |
+| `make tb-resets`, with seed 50 added | not run | 20 of 20 |
+| `make tb` | not run | 4 of 4 |
+| port transmit unit test, reset in the cycle of a free | 2 of 16 checks fail | 16 of 16 |
+| `port_transmit` out of context, seeds 1, 2 and 3 | 197.2, 192.0, 198.2 MHz | 185.2, 181.0, 196.3 MHz |
+
+The unit keeps 547 LUTs and 425 flip-flops, and its worst path is still the
+busy flag into the filled flag's slot choice. `make ooc-core` stops at
+`payload_retention`, which this change does not touch, at 109.4 MHz against
+120 MHz. The other nine core units meet the target.
+
 ## Not run or not checked
 
 - The far ends restart their links with the whole-bridge reset. The
