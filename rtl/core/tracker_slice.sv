@@ -2996,25 +2996,35 @@ module tracker_slice
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_pushed  <= '0;
-      lookup_event <= '0;
       insert_event <= 1'b0;
       free_event   <= 1'b0;
     end else begin
-      read_pushed  <= {read_push[1], read_push[0]};
-      // a read miss leaving its walk and a read with a node at C1 can meet in one cycle
-      lookup_event <= 2'(read_pushed != '0) + 2'(commit_valid[1] && commit[1].operation.kind == OP_PROBE
-                                               && commit[1].operation.request.kind != KIND_WRITE);
       insert_event <= commit_valid[1] && commit[1].operation.kind == OP_PROBE
                       && commit[1].operation.request.kind == KIND_WRITE;
       free_event   <= reclaim_free_now;
     end
   end
 
+  // Count every lookup registered before a core reset and take none during it. A read pushed
+  // just before the reset can already be in the fabric link's read crossing, which is kept and sent.
+  always_ff @(posedge clk) begin
+    if (counter_reset) begin
+      read_pushed   <= '0;
+      lookup_event  <= '0;
+      count_lookups <= '0;
+    end else begin
+      read_pushed   <= reset ? '0 : {read_push[1], read_push[0]};
+      // a read miss leaving its walk and a read with a node at C1 can meet in one cycle
+      lookup_event  <= 2'(read_pushed != '0)
+                       + 2'(!reset && commit_valid[1] && commit[1].operation.kind == OP_PROBE
+                            && commit[1].operation.request.kind != KIND_WRITE);
+      count_lookups <= count_lookups + 32'(lookup_event);
+    end
+  end
+
   // Only the whole-bridge reset clears the counters, so a core reset keeps the counts
   always_ff @(posedge clk) begin
     if (counter_reset) begin
-      count_lookups           <= '0;
       count_inserts           <= '0;
       count_deletes           <= '0;
       count_stale_acks        <= '0;
@@ -3023,7 +3033,6 @@ module tracker_slice
       count_ecc_uncorrectable <= '0;
       count_long_probes       <= '0;
     end else if (!reset) begin
-      count_lookups           <= count_lookups + 32'(lookup_event);
       count_inserts           <= count_inserts + 32'(insert_event);
       count_deletes           <= count_deletes + 32'(store_delete);
       count_stale_acks        <= count_stale_acks + 32'(ack_stale) + 32'(store_stale);

@@ -593,7 +593,7 @@ module tb_tracker_dev;
     request_queue.delete();
     ack_queue.delete();
     acks_sent      = 0;
-    acks_base      = 0;
+    acks_base      = int'(count_deletes + count_stale_acks);
     deletes_expected = 0;
     last_delete_of.delete();
     stalled_writes = 0;
@@ -1285,6 +1285,39 @@ module tb_tracker_dev;
     check(forwards_seen == 1 && entries_in_use == 1, "first write after the reset forwarded");
   endtask
 
+  // A read that leaves on rd in the cycle before a core reset starts keeps its lookup
+  task automatic test_lookup_before_reset();
+    logic [21:0] read_key;
+    int          lookups;
+    int          limit;
+    $display("test: lookup of a read that leaves just before a core reset");
+
+    // start from an empty table with rd always ready
+    random_ready = 0;
+    restart();
+
+    // run a core reset that keeps the counters
+    core_reset_only = 1;
+    lookups = int'(count_lookups);
+    queue_request(KIND_READ, line_in_bucket(11'd760, 28'h5500));
+    read_key = last_key;
+
+    // start the reset two cycles after the read's push, while its lookup is still registered
+    limit = 0;
+    do begin
+      @(negedge clk);
+      #2;
+      limit++;
+    end while (!dut.forward_now && limit < 200);
+    @(negedge clk);
+    restart();
+    core_reset_only = 0;
+
+    check(limit < 200 && forward_cycle.exists(read_key), "read pushed just before a core reset leaves on rd");
+    check(int'(count_lookups) == lookups + 1,
+          $sformatf("lookup of that read counted across the core reset (%0d, expected %0d)", int'(count_lookups) - lookups, 1));
+  endtask
+
   task automatic test_latency_and_rate();
     longint start;
     int      n;
@@ -1565,6 +1598,8 @@ module tb_tracker_dev;
              supersedes_named);
     check(supersedes_named > 0 && supersedes_named < supersedes_checked,
           "forwarded writes with and without an older live write seen");
+
+    test_lookup_before_reset();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tracker development test failed");

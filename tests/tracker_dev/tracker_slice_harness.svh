@@ -1,7 +1,8 @@
 // Tracker slice ports, clock and instance
   logic        clk = 1'b0;
   logic        reset = 1'b1;
-  wire         counter_reset = reset;
+  logic        core_reset_only = 1'b0;
+  wire         counter_reset = reset && !core_reset_only;
   logic [1:0]  epoch = TEST_EPOCH;
 
   logic        req_valid = 1'b0;

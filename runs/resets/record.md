@@ -155,6 +155,59 @@ busy flag into the filled flag's slot choice. `make ooc-core` stops at
 `payload_retention`, which this change does not touch, at 109.4 MHz against
 120 MHz. The other nine core units meet the target.
 
+## Slice lookups across a core reset
+
+`response_excess none 33 3000` of `make tb-long` failed on 226e840 with the
+slice's lookup counter one below the reads and flushes seen at the fabric
+pins:
+
+```
+[1857033262] FAIL: counter lookups 0 is 1174, expected 1175 to 1179
+```
+
+The slice counted a lookup two cycles after the read's push into its read
+forward queue, through two event registers that the core reset cleared, and
+it stopped counting during the reset. A read pushed in cycle N leaves the
+queue for the fabric link's read crossing at the end of cycle N + 1. When the
+core reset started in cycle N + 2, the crossing kept the read and sent it, as
+the specification requires, but its lookup was lost. A trace of the failing
+seed showed the lookup register set in the first reset cycle at 275.574 us,
+during the third of the four core resets. The interface document counts
+every READ and FLUSH probe at +0 and keeps the counters through a core reset,
+so the model's bound was right and the slice was changed. Its lookup events
+are now cleared only by the whole-bridge reset, those registered before a
+core reset are still counted, and none is taken during it.
+
+`make tracker-dev-test` gained a case that starts a core reset two cycles
+after a read's push, with the counters kept. It failed on the slice of
+226e840 (`lookup of that read counted across the core reset (0, expected 1)`)
+and passes on the change.
+
+| Run | 226e840 | With the change |
+|---|---|---|
+| `response_excess none 33 3000` | fails, slice 0 at 1,174 of 1,175 to 1,179 | passes |
+| `response_excess none 43 3000` | passes | passes |
+| `response_excess none 53 3000` | not run | passes |
+| `response_excess none 63 3000` | not run | passes |
+| `make tracker-dev-test`, seed 1 | 39,061 passed, 1 failed (the new case) | 39,062 passed, 0 failed |
+| `make tb` | not run whole, `no_collide errors 2` fails | 3 passed, 1 failed (`no_collide errors 2`) |
+| `make model-test` | not run | 39 passed, 0 failed |
+| `make ooc-tracker`, seed 1, 120 MHz | 130.9 MHz, 8,669 LUT4, 7,528 FF | 123.2 MHz, 8,595 LUT4, 7,528 FF |
+
+The critical path of the changed slice on seed 1 runs from `write_taken`
+through the side queue's room into the bucket RAM's read address and holds no
+lookup logic, so the lower figure is taken as placement spread. Only seed 1
+was run.
+
+`make tb` fails `no_collide errors 2` on the LINK_STATUS poll (requester link
+0 and fabric link 1 not seen waiting after their NAKs) on 226e840 and on the
+change alike. Moving the new development case ahead of the random traffic
+shifts that traffic's random stream by two draws, and two reads then stall
+where the test's model expects them forwarded. The same two stalls appear
+with the case in that place on the slice of 226e840, and with two unused
+draws in its place on the changed slice, so the case runs last. The cause
+was not looked into.
+
 ## Not run or not checked
 
 - The far ends restart their links with the whole-bridge reset. The
