@@ -192,6 +192,8 @@ and passes on the change.
 | `make tracker-dev-test`, seed 1 | 39,061 passed, 1 failed (the new case) | 39,062 passed, 0 failed |
 | `make tb` | not run whole, `no_collide errors 2` fails | 3 passed, 1 failed (`no_collide errors 2`) |
 | `make model-test` | not run | 39 passed, 0 failed |
+| core-reset cases of `make tb-long` (`short core` 17, 21, 22, 23, `reset none 14`, `core_counters none 32`) | not run | pass |
+| `make tracker-pool-test`, `tracker-limits-test`, `tracker-supersede-test`, `tracker-full-test`, `tracker-release-test` | not run | pass |
 | `make ooc-tracker`, seed 1, 120 MHz | 130.9 MHz, 8,669 LUT4, 7,528 FF | 123.2 MHz, 8,595 LUT4, 7,528 FF |
 
 The critical path of the changed slice on seed 1 runs from `write_taken`
