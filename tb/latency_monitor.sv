@@ -17,10 +17,9 @@ module latency_monitor;
   // case's largest host gap of the write's end.
   localparam real JUST_BEHIND_NS = 110.0;
 
-  // An acknowledgment at the fabric receive pins reaches its slice in about 300 ns, and the release
-  // examination of its line follows. A read of the line that ends within this time of the
-  // acknowledgment may still find the write live or the line busy, so it is not held to the limit.
-  localparam real ACK_SETTLE_NS = 2000.0;
+  // The exemption that an acknowledgment ended before its slice reported it settled, shown only
+  // for comparison with the settle report.
+  localparam real FORMER_ACK_WINDOW_NS = 2000.0;
 
   // Released reads that leave within this time of each other are reported as one burst.
   localparam real BURST_NS = 1000.0;
@@ -40,6 +39,7 @@ module latency_monitor;
     real write_gaps[2][2];
     bit  behind_write;
     bit  hit;
+    bit  hit_counted;
     bit  blocked;
     logic [39:0] line;
     bit  departed;
@@ -53,6 +53,7 @@ module latency_monitor;
     int  port;
     bit  departed;
     bit  acknowledged;
+    bit  settled;
   } write_t;
 
   // Every array of queues below has power-of-two dimensions, because Verilator 5.046 loses
@@ -60,7 +61,8 @@ module latency_monitor;
   request_t requests[int unsigned];
   write_t   writes[int unsigned];
   int       line_writes_out[logic [39:0]];
-  real      line_last_ack[logic [39:0]];
+  int       line_acks_unsettled[logic [39:0]];
+  real      line_last_settle[logic [39:0]];
   int       line_hits_waiting[logic [39:0]];
   int       writes_in_bridge[2][2] = '{'{0, 0}, '{0, 0}};
   int       blocked_waiting[2][2] = '{'{0, 0}, '{0, 0}};
@@ -83,6 +85,10 @@ module latency_monitor;
   real      response_starts[2][$];
   real      ack_pins[int unsigned][$];
   real      ack_slice_ns[$];
+  real      ack_settle_ns[$];
+  int unsigned ack_writes[int unsigned];
+  int unsigned ack_in_slice[2][$];
+  real      ack_in_slice_pins[2][$];
   real      read_ends[2][2][$];
   real      credit_times[2][16][$];
   int       credit_counts[2][16][$];
@@ -115,6 +121,15 @@ module latency_monitor;
   int count_ack_unmatched = 0;
   int count_blocked = 0;
   int most_parked = 0;
+  int count_settle_unknown = 0;
+
+  // Reads and flushes taken out of the limit by each rule, and those that the former fixed window
+  // after an acknowledgment at the pins would also have taken out
+  int exempt_unacknowledged = 0;
+  int exempt_unsettled = 0;
+  int exempt_line_waiting = 0;
+  int exempt_full_slots = 0;
+  int former_window_only = 0;
 
   int passed = 0;
   int failed = 0;
@@ -162,8 +177,9 @@ module latency_monitor;
     // count writes per line and per link and port
     if (kind == TYPE_WRITE) begin
       last_write[link][port] = time_ps;
-      writes[key] = '{line: line, link: link, port: port, departed: 0, acknowledged: 0};
+      writes[key] = '{line: line, link: link, port: port, departed: 0, acknowledged: 0, settled: 0};
       if (!line_writes_out.exists(line)) line_writes_out[line] = 0;
+      if (!line_acks_unsettled.exists(line)) line_acks_unsettled[line] = 0;
       line_writes_out[line]++;
       writes_in_bridge[link][port]++;
       return;
@@ -173,21 +189,34 @@ module latency_monitor;
     read_ends[link][port].push_back(time_ps);
 
     request = '{arrival: time_ps, link: link, port: port, kind: kind, write_gaps: '{default: 0.0}, behind_write: 0,
-                hit: 0, blocked: 0, line: line, departed: 0, responded: 0, steps: '{time_ps, 0.0, 0.0, 0.0, 0.0}};
+                hit: 0, hit_counted: 0, blocked: 0, line: line, departed: 0, responded: 0, steps: '{time_ps, 0.0, 0.0, 0.0, 0.0}};
     for (int l = 0; l < 2; l++)
       for (int p = 0; p < 2; p++)
         request.write_gaps[l][p] = time_ps - last_write[l][p];
     request.behind_write = request.write_gaps[link][port] <= WRITE_SHADOW_NS * 1000.0;
 
     // Classify by the specification's exceptions: a write of its line is live or the line is busy,
-    // or its link's payload slots of the port may all be taken.
-    request.hit = (line_writes_out.exists(line) && line_writes_out[line] > 0) ||
-                  (line_last_ack.exists(line) && time_ps - line_last_ack[line] < ACK_SETTLE_NS * 1000.0) ||
-                  (line_hits_waiting.exists(line) && line_hits_waiting[line] > 0);
+    // or its link's payload slots of the port may all be taken. A write counts as live until its
+    // slice has taken its acknowledgment and finished examining the line.
     request.blocked = writes_in_bridge[link][port] >= PAYLOAD_SLOTS || blocked_waiting[link][port] > 0;
+    if (line_writes_out.exists(line) && line_writes_out[line] > line_acks_unsettled[line]) begin
+      request.hit = 1;
+      exempt_unacknowledged++;
+    end else if (line_acks_unsettled.exists(line) && line_acks_unsettled[line] > 0) begin
+      request.hit = 1;
+      exempt_unsettled++;
+    end else if (line_hits_waiting.exists(line) && line_hits_waiting[line] > 0) begin
+      request.hit = 1;
+      exempt_line_waiting++;
+    end else if (request.blocked && blocked_exempt) begin
+      exempt_full_slots++;
+    end else if (line_last_settle.exists(line) && time_ps - line_last_settle[line] < FORMER_ACK_WINDOW_NS * 1000.0) begin
+      former_window_only++;
+    end
     if (request.hit) begin
       if (!line_hits_waiting.exists(line)) line_hits_waiting[line] = 0;
       line_hits_waiting[line]++;
+      request.hit_counted = 1;
       if (line_hits_waiting[line] > most_parked) most_parked = line_hits_waiting[line];
     end
     if (request.blocked) begin
@@ -244,8 +273,11 @@ module latency_monitor;
     requests[key].departed = 1;
     request = requests[key];
     latency = (time_ps - request.arrival) / 1000.0;
-    if (request.hit) begin
+    if (request.hit_counted) begin
       line_hits_waiting[request.line]--;
+      requests[key].hit_counted = 0;
+    end
+    if (request.hit) begin
       hit_ns.push_back(latency);
       hit_departures.push_back(time_ps);
     end
@@ -298,6 +330,12 @@ module latency_monitor;
     request = requests[key];
     if (request.departed || request.steps[step] != 0.0) return;
     request.steps[step] = time_ps;
+
+    // a read of the line leaves the stall queue once its slice forwards it
+    if (step == 3 && request.hit_counted) begin
+      line_hits_waiting[request.line]--;
+      request.hit_counted = 0;
+    end
     requests[key] = request;
   endfunction
 
@@ -320,13 +358,15 @@ module latency_monitor;
   // A WRITE_ACK frame ends at the bridge's fabric receive pins.
   function automatic void ack_sent(input int port, input header_t header, input real time_ps);
     int unsigned key;
+    int unsigned tag;
     if (message_type(header) != TYPE_WRITE_ACK) return;
-    ack_pins[int'(header[93:72])].push_back(time_ps);
+    tag = int'(header[93:72]);
+    ack_pins[tag].push_back(time_ps);
     key = request_key(header);
     if (writes.exists(key) && !writes[key].acknowledged) begin
       writes[key].acknowledged = 1;
-      line_writes_out[writes[key].line]--;
-      line_last_ack[writes[key].line] = time_ps;
+      line_acks_unsettled[writes[key].line]++;
+      ack_writes[tag] = key;
     end
   endfunction
 
@@ -338,7 +378,47 @@ module latency_monitor;
       count_ack_unknown++;
       return;
     end
+    ack_in_slice[port].push_back(key);
+    ack_in_slice_pins[port].push_back(ack_pins[key][0]);
     ack_slice_ns.push_back((time_ps - ack_pins[key].pop_front()) / 1000.0);
+  endfunction
+
+  // The slice has finished an acknowledgment of the entry: dropped it as stale, or detached the
+  // entry and ended the release examination of its line. The write of the tag is then no longer live.
+  function automatic void ack_settled(input int port, input logic [11:0] entry, input real time_ps);
+    int unsigned tag;
+    int unsigned key;
+    int found;
+    found = -1;
+    foreach (ack_in_slice[port][i])
+      if (ack_in_slice[port][i][11:0] == entry) begin
+        found = i;
+        break;
+      end
+    if (found < 0) begin
+      count_settle_unknown++;
+      return;
+    end
+    tag = ack_in_slice[port][found];
+    ack_settle_ns.push_back((time_ps - ack_in_slice_pins[port][found]) / 1000.0);
+    ack_in_slice[port].delete(found);
+    ack_in_slice_pins[port].delete(found);
+    if (!ack_writes.exists(tag)) return;
+    key = ack_writes[tag];
+    ack_writes.delete(tag);
+    if (!writes.exists(key) || writes[key].settled) return;
+    writes[key].settled = 1;
+    line_writes_out[writes[key].line]--;
+    line_acks_unsettled[writes[key].line]--;
+    line_last_settle[writes[key].line] = time_ps;
+  endfunction
+
+  // A core reset drops every acknowledgment that its slices hold.
+  function automatic void slices_reset();
+    for (int port = 0; port < 2; port++) begin
+      ack_in_slice[port].delete();
+      ack_in_slice_pins[port].delete();
+    end
   endfunction
 
   // A credit word starts at the bridge's requester transmit pins.
@@ -573,6 +653,10 @@ module latency_monitor;
     show_delay("round_trip", round_trip_ns);
     show_delay("response_to_pool_7_word", response_credit_ns);
     show_delay("ack_to_slice", ack_slice_ns);
+    show_delay("ack_to_settled", ack_settle_ns);
+    $display("summary exempt: %0d write not acknowledged at the pins, %0d acknowledgment not settled in the slice, %0d behind a parked read of the line, %0d behind full payload slots, %0d more in the former %0.0f ns window after a settled acknowledgment, %0d settle reports unmatched",
+             exempt_unacknowledged, exempt_unsettled, exempt_line_waiting, exempt_full_slots, former_window_only,
+             FORMER_ACK_WINDOW_NS, count_settle_unknown);
 
     fcovered = figures_of(covered);
     fbehind = figures_of(just_behind);
@@ -587,6 +671,9 @@ module latency_monitor;
           count_wrong_port == 0 && count_reused == 0,
           $sformatf("every read and flush leaves its own fabric link exactly once (%0d requests, %0d never, %0d twice, %0d unknown, %0d wrong port, %0d reused)",
                     requests.size(), count_unmatched, count_twice, count_unknown, count_wrong_port, count_reused));
+    check(count_settle_unknown == 0 && ack_in_slice[0].size() == 0 && ack_in_slice[1].size() == 0,
+          $sformatf("every acknowledgment that a slice took was reported settled once (%0d unmatched reports, %0d and %0d left)",
+                    count_settle_unknown, ack_in_slice[0].size(), ack_in_slice[1].size()));
     check(fcovered.count >= min_covered && fcovered.over_limit == 0,
           $sformatf("every read and flush that hits no outstanding write under %0.0f ns (%0d of %0d over, worst %0.1f ns)",
                     LATENCY_LIMIT_NS, fcovered.over_limit, fcovered.count, fcovered.max));

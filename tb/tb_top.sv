@@ -409,6 +409,34 @@ module tb_top;
     end
   end
 
+  // Report each acknowledgment that its slice has finished: dropped as stale by the entry check,
+  // or detached at C5 together with the release examination that it starts.
+  for (genvar port = 0; port < 2; port++) begin : ack_settles
+    logic        examining = 1'b0;
+    logic [11:0] examined_entry;
+    always @(posedge dut.core_clk) begin
+      if (dut.core_reset) begin
+        examining <= 1'b0;
+        measure.slices_reset();
+      end else if (measurements != 0) begin
+        if (dut.u_core.g_port[port].u_slice.ack_stale)
+          measure.ack_settled(port, dut.u_core.g_port[port].u_slice.ack_tag_held[11:0], $realtime);
+        if (dut.u_core.g_port[port].u_slice.op_ack) begin
+          if (dut.u_core.g_port[port].u_slice.engine_start) begin
+            examining <= 1'b1;
+            examined_entry <= dut.u_core.g_port[port].u_slice.commit[5].operation.entry;
+          end else begin
+            measure.ack_settled(port, dut.u_core.g_port[port].u_slice.commit[5].operation.entry, $realtime);
+          end
+        end
+        if (examining && !dut.u_core.g_port[port].u_slice.engine_active) begin
+          examining <= 1'b0;
+          measure.ack_settled(port, examined_entry, $realtime);
+        end
+      end
+    end
+  end
+
   // Time each read and flush through the core: its header read out of the receive queue, taken by
   // the slice, forwarded, and whole in the transmit crossing.
   for (genvar link = 0; link < 2; link++) begin : read_steps

@@ -51,15 +51,34 @@ line (`latency: design target 900 ns`) and is not a pass condition.
 Two kinds of read are kept out of the limit, as the specification keeps them
 out, and are reported apart:
 
-| Class | Rule at the pins | Summary row |
+| Class | Rule when the read ends at the requester pins | Summary row |
 |---|---|---|
-| Hits an outstanding write | a WRITE of its line has ended at the requester pins and its WRITE_ACK has not ended at the fabric receive pins, or did so less than 2 us earlier, or an earlier read of the line of this class has not left yet | `hit_write` |
+| Hits an outstanding write | a WRITE of its line has ended at the requester pins and its slice has not yet settled the WRITE_ACK of that write, or an earlier read of the line of this class has not yet been forwarded by its slice | `hit_write` |
 | Behind full payload slots (only in `payload_slots_held`) | 32 or more WRITEs of its link and port have entered the bridge and not yet left on the fabric link, or an earlier read of its link and port of this class has not left yet | `behind_full_slots` |
 
-Both rules take more reads out than the specification's definitions, never
-fewer, because a write that has left its payload slot is still counted until
-it reaches the fabric pins. In the other cases a read behind 32 such writes is
-held to the limit, and the count is reported.
+A slice has settled an acknowledgment when its entry check has dropped it as
+stale, or when it has detached the entry at C5 and, if that started a release
+examination of the line, the examination has ended. This is the moment from
+which the specification's definition (a write of the line is live, the line
+has stalled requests, or it is on the overflow list) no longer holds for that
+write. The testbench takes the drop from the entry check's stale flag, the
+detach from `op_ack` at C5 and the end of the examination from
+`engine_active`, and matches each to the acknowledgment that the slice took by
+its entry number. It checks that every acknowledgment taken is settled once.
+
+The rules are applied when the read ends at the requester pins, before its
+slice takes it, so a write that is settled in between still takes the read
+out, and a write that has left its payload slot is still counted until it
+reaches the fabric pins. The rules therefore take out at least the reads that
+the specification's definitions take out, except a read that a later WRITE of
+its line from the other link overtakes on the way to the slice, which is held
+to the limit. In the other cases a read behind 32 such writes is held to the
+limit, and the count is reported.
+
+The monitor prints how many reads each rule took out (`summary exempt`), and
+how many held reads the earlier rule would also have taken out. That rule kept
+every read out for 2,000 ns after the WRITE_ACK of a write of its line had
+ended at the fabric receive pins.
 
 Rates are counted over the middle 80 % of each stream of frames at the
 requester transmit pins. The flush floor is the 5.52 M FLUSH_DONE frames a
@@ -617,6 +636,55 @@ it, and the rest was not traced, so another cycle on the read path would
 leave almost no margin. Every case ran one
 seed.
 
+## Run with the acknowledgment settle rule
+
+The testbench of this run ends a hit on an acknowledged write when the slice
+has settled the acknowledgment (How a read is judged), in place of the earlier
+window of 2,000 ns after the WRITE_ACK at the pins. The RTL is that of
+7928780. The case list ran in two halves side by side on one binary.
+
+Reads taken out by each rule: a write not yet acknowledged at the pins, an
+acknowledgment not yet settled by the slice, a parked read of the line ahead,
+and full payload slots. The last rule column counts held reads that the
+earlier window would also have taken out. Settle is the time from the
+WRITE_ACK at the fabric receive pins to its settle, mean and maximum.
+
+| Case | Worst read (ns) | Reads held | Not acknowledged | Not settled | Parked read ahead | Full slots | Earlier window only | Settle (ns) | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| `nothing_ahead` | 412.7 | 200 | 0 | 0 | 0 | 0 | 0 | | pass |
+| `read_behind_write` | 764.9 | 1,526 | 0 | 0 | 0 | 0 | 0 | 518.9 / 670.7 | pass |
+| `bucket_neighbour` | 893.2 | 1,463 | 0 | 0 | 0 | 0 | 0 | 588.2 / 1,024.5 | pass |
+| `write_credit_held` | 825.8 | 2,255 | 0 | 0 | 0 | 0 | 0 | 499.4 / 598.2 | pass |
+| `payload_slots_held` | 764.8 | 1,992 | 0 | 9 | 0 | 30 | 0 | 495.1 / 607.5 | pass |
+| `read_rate` | 522.3 | 4,000 | 0 | 0 | 0 | 0 | 0 | | pass |
+| `reads_both_ports` | 530.4 | 5,000 | 0 | 0 | 0 | 0 | 0 | | fails on rate (2.599 and 2.616 M) |
+| `reads_both_ports_even` | 538.8 | 5,000 | 0 | 0 | 0 | 0 | 0 | | pass |
+| `reads_own_port` | 413.2 | 5,000 | 0 | 0 | 0 | 0 | 0 | | fails on rate (2.700 and 2.700 M) |
+| `latency` | 812.5 | 4,312 | 0 | 0 | 0 | 0 | 0 | 506.7 / 667.4 | pass |
+| `response_converge` | 468.0 | 3,000 | 0 | 0 | 0 | 0 | 0 | | pass |
+| `polling_burst` | 722.7 | 1,075 | 1,674 | 57 | 12 | 0 | 73 | 931.0 / 1,579.4 | pass |
+| `flush_rate` | 541.7 | 6,000 | 0 | 0 | 0 | 0 | 0 | | pass |
+
+Only `polling_burst` reads lines that are written, and only
+`payload_slots_held` besides it has reads of a written line at all. In
+`polling_burst` the settle rule holds 73 more reads to the limit than the
+earlier window did, and none of them was the worst read of the case, which
+stays at 722.7 ns. No read of any case reached 900 ns. The worst reads and
+rates are those of 7928780 to the tenth of a nanosecond, and the same two
+read-rate cases fail. An acknowledgment settles up to 1,579 ns after its
+WRITE_ACK at the pins, when it starts the examination of a line with parked
+reads, and 1,025 ns at most otherwise, so the earlier window of 2,000 ns
+always ended after the settle.
+
+The settle check was seen to fail. With the report at the end of a release
+examination taken out of a copy of the testbench, `polling_burst` failed with
+174 acknowledgments of port 0 left unsettled, and the rule took 327 reads out
+as behind an unsettled acknowledgment instead of 57:
+
+```
+FAIL: every acknowledgment that a slice took was reported settled once (0 unmatched reports, 174 and 0 left)
+```
+
 ## Time stamps
 
 The link partners stamp the pins they drive and sample.
@@ -635,7 +703,8 @@ exactly once. The slow reads that a run prints are marked class b when a WRITE
 of their own requester link to their own port ended at the pins within the
 400 ns before them, and class a otherwise. Inside the core the testbench also
 records when a read's header is read out of its receive queue, when the slice
-takes and forwards it, and when its last word enters the transmit crossing.
+takes and forwards it, and when its last word enters the transmit crossing,
+and for every acknowledgment when the slice takes it and when it settles it.
 
 ## Earlier case list
 
