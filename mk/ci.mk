@@ -21,7 +21,7 @@ ci: $(CI_TARGETS)
 	@echo "ci: every target passed: $(CI_TARGETS)"
 
 # Release checks, each run even when an earlier one fails
-RELEASE_TARGETS := pnr bitstream cdc-routed coverage tb-long tb-resets tb-latency tb-partner-reset model four-state netlist-smoke
+RELEASE_TARGETS := pnr bitstream cdc-routed coverage tb-long tb-resets tb-latency tb-partner-reset model four-state four-state-planted netlist-smoke
 
 release:
 	@failed=""; \

@@ -15,11 +15,22 @@ $(NETLIST_BUILD)/bridge_top.v: $(FLOW_BUILD)/bridge_top.json
 
 # Take the logic cell models from yosys at run time. Its cells_sim_ecp5.v includes the flip-flop and
 # I/O wrappers twice, which a simulator rejects, and its DP16KD has no behaviour, so only the common
-# cells and the carry chain are used, with the project's own DP16KD model.
-$(NETLIST_BUILD)/cells.v:
+# cells and the carry chain are used, with the project's own DP16KD model. The flip-flop and
+# distributed RAM models of yosys start known, so the four-state run takes its own from
+# tb/unknown_start_cells.sv.
+UNKNOWN_START_CELLS := TRELLIS_FF TRELLIS_DPR16X4 TRELLIS_RAM16X2
+
+$(NETLIST_BUILD)/cells.v: tb/unknown_start_cells.sv mk/netlist.mk
 	@mkdir -p $(@D)
 	test -s $(NETLIST_CELLS)/common_sim.vh -a -s $(NETLIST_CELLS)/ccu2c_sim.vh
-	{ echo '`include "common_sim.vh"'; echo '`include "ccu2c_sim.vh"'; } > $@
+	{ awk -v cells="$(UNKNOWN_START_CELLS)" 'BEGIN {split(cells, list, " "); for (i in list) own[list[i]] = 1} \
+	    /^module / {name = $$2; sub(/[(#].*/, "", name); skip = name in own} !skip {print} \
+	    skip && /^endmodule/ {skip = 0}' $(NETLIST_CELLS)/common_sim.vh; \
+	  echo '`include "ccu2c_sim.vh"'; } > $@
+	@for cell in $(UNKNOWN_START_CELLS); do \
+	  grep -q "^module $$cell\b" $@ && { echo "netlist: $$cell of yosys left in"; rm -f $@; exit 1; }; \
+	  grep -q "^module $$cell\b" tb/unknown_start_cells.sv || { echo "netlist: no $$cell in tb/unknown_start_cells.sv"; rm -f $@; exit 1; }; \
+	done; true
 
 # Verilator rejects the tristate test of the yosys I/O buffer model, so its runs use the same cells
 # without TRELLIS_IO and the project's own buffer model.
@@ -32,16 +43,66 @@ $(NETLIST_BUILD)/cells_two_state.v:
 
 netlist: $(NETLIST_BUILD)/bridge_top.v
 
-# Icarus run of the netlist with every output pin checked for unknown values after reset
-$(NETLIST_BUILD)/four_state.vvp: $(NETLIST_BUILD)/bridge_top.v $(NETLIST_BUILD)/cells.v $(NETLIST_PRIMITIVES) tb/four_state_tb.sv
-	@echo "four-state: iverilog of the netlist (about 15 minutes)"
-	iverilog -g2012 -o $@ -s four_state_tb -I $(NETLIST_CELLS) $(NETLIST_BUILD)/cells.v $(NETLIST_PRIMITIVES) \
-	  $(NETLIST_BUILD)/bridge_top.v tb/four_state_tb.sv > $(NETLIST_BUILD)/iverilog.log 2>&1 \
-	  || { grep -v warning $(NETLIST_BUILD)/iverilog.log | tail -20; exit 1; }
+# Record the pins of one top-level case: traffic, a whole-bridge reset in mid-traffic, and traffic
+# again. The four-state run replays its inputs into the netlist.
+FOUR_STATE_CASE ?= no_collide bridge 13 4000
+FOUR_STATE_RECORD := $(NETLIST_BUILD)/pins.txt
 
-four-state: $(NETLIST_BUILD)/four_state.vvp
-	timeout 5400 vvp -n $< $(FOUR_STATE_ARGS) | tee $(NETLIST_BUILD)/four_state.log
+# The top-level testbench of mk/tb.mk, named here because that file is read after this one
+FOUR_STATE_TB := $(BUILD)/tb/top/Vtb_top
+
+$(FOUR_STATE_RECORD): $(FOUR_STATE_TB) mk/netlist.mk
+	@mkdir -p $(@D)
+	@echo "four-state: record the pins of $(FOUR_STATE_CASE)"
+	set -- $(FOUR_STATE_CASE); timeout 3600 $(FOUR_STATE_TB) +scenario=$$1 +inject=$$2 +seed=$$3 +timeout_us=$$4 \
+	  +record_pins=$@.part < /dev/null > $(NETLIST_BUILD)/record.log 2>&1 \
+	  || { tail -20 $(NETLIST_BUILD)/record.log; rm -f $@.part; exit 1; }
+	@tail -1 $(NETLIST_BUILD)/record.log
+	mv $@.part $@
+
+# Icarus run of the netlist from unknown flip-flops and RAMs, with the pins checked for unknown
+# values through traffic and after a reset that follows it
+$(NETLIST_BUILD)/four_state.vvp: $(NETLIST_BUILD)/bridge_top.v $(NETLIST_BUILD)/cells.v tb/unknown_start_cells.sv \
+  $(NETLIST_PRIMITIVES) tb/four_state_tb.sv
+	@echo "four-state: iverilog of the netlist (about 15 minutes)"
+	iverilog -g2012 -DSTART_BIT=1\'bx -o $@ -s four_state_tb -I $(NETLIST_CELLS) $(NETLIST_BUILD)/cells.v \
+	  tb/unknown_start_cells.sv $(NETLIST_PRIMITIVES) $(NETLIST_BUILD)/bridge_top.v tb/four_state_tb.sv \
+	  > $(NETLIST_BUILD)/iverilog.log 2>&1 || { grep -v warning $(NETLIST_BUILD)/iverilog.log | tail -20; exit 1; }
+
+# The whole-bridge reset of the case comes at 59 us and the SRAM is written again from 119 us, so the
+# run ends at 122 us. Icarus takes about 1.7 us of it a minute.
+FOUR_STATE_ARGS ?= +end_ns=122000
+
+four-state: $(NETLIST_BUILD)/four_state.vvp $(FOUR_STATE_RECORD)
+	timeout 14400 vvp -n $< +record=$(FOUR_STATE_RECORD) $(FOUR_STATE_ARGS) | tee $(NETLIST_BUILD)/four_state.log
 	@grep -q "^four-state: passed" $(NETLIST_BUILD)/four_state.log
+
+# Planted fault: the reset of one register taken out in a copy of the netlist, which the four-state
+# run must report as unknown pins. The read pointer of requester link 0's elastic buffer counts from
+# its reset, so without it the pointer and the lanes that it feeds stay unknown.
+FOUR_STATE_PLANT_REGISTER ?= link_io[0].left_side.u_buffer.read_pointer_TRELLIS_FF_Q
+FOUR_STATE_PLANT_PIN      ?= req0_tx_data_p
+FOUR_STATE_PLANTED        := $(NETLIST_BUILD)/planted
+
+.PHONY: four-state-planted
+
+four-state-planted: $(NETLIST_BUILD)/bridge_top.v $(NETLIST_BUILD)/cells.v tb/unknown_start_cells.sv \
+  $(NETLIST_PRIMITIVES) tb/four_state_tb.sv $(FOUR_STATE_RECORD)
+	@mkdir -p $(FOUR_STATE_PLANTED)
+	@echo "four-state-planted: take the reset out of $(FOUR_STATE_PLANT_REGISTER)"
+	python3 scripts/unreset_register.py $(NETLIST_BUILD)/bridge_top.v "$(FOUR_STATE_PLANT_REGISTER)" \
+	  $(FOUR_STATE_PLANTED)/bridge_top.v
+	iverilog -g2012 -DSTART_BIT=1\'bx -o $(FOUR_STATE_PLANTED)/four_state.vvp -s four_state_tb -I $(NETLIST_CELLS) \
+	  $(NETLIST_BUILD)/cells.v tb/unknown_start_cells.sv $(NETLIST_PRIMITIVES) $(FOUR_STATE_PLANTED)/bridge_top.v \
+	  tb/four_state_tb.sv > $(FOUR_STATE_PLANTED)/iverilog.log 2>&1 \
+	  || { grep -v warning $(FOUR_STATE_PLANTED)/iverilog.log | tail -20; exit 1; }
+	timeout 14400 vvp -n $(FOUR_STATE_PLANTED)/four_state.vvp +record=$(FOUR_STATE_RECORD) +end_ns=20000 \
+	  | tee $(FOUR_STATE_PLANTED)/four_state.log || true
+	@if grep -q "^four-state: $(FOUR_STATE_PLANT_PIN)\[[0-9]*\] unknown in" $(FOUR_STATE_PLANTED)/four_state.log; then \
+	  echo "four-state-planted: the missing reset was caught"; \
+	else \
+	  echo "four-state-planted: the missing reset was not caught"; exit 1; \
+	fi
 
 # Top-level testbench on the netlist. The probes of the core's internal signals are left out
 # (NETLIST), and the logic cell models replace the I/O buffer and register models.

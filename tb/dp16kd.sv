@@ -115,9 +115,28 @@ module DP16KD #(
   wire [13:0] ada = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
   wire [13:0] adb = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
 
-  logic [18431:0] memory = '0;
-  logic [17:0]    latch_a = '0, latch_b = '0, out_a = '0, out_b = '0;
-  logic [35:0]    latch_wide = '0, out_wide = '0;
+  // The four-state run starts the array and registers unknown (START_BIT 1'bx).
+`ifndef START_BIT
+  `define START_BIT 1'b0
+`endif
+  logic [18431:0] memory = {18432{`START_BIT}};
+  logic [17:0]    latch_a = {18{`START_BIT}}, latch_b = {18{`START_BIT}};
+  logic [17:0]    out_a = {18{`START_BIT}}, out_b = {18{`START_BIT}};
+  logic [35:0]    latch_wide = {36{`START_BIT}}, out_wide = {36{`START_BIT}};
+
+  // Spoil the bits that a write with an unknown enable or address may have changed
+  task automatic spoil(input logic [13:0] address, input logic [35:0] data, input int width);
+    int base;
+    logic [35:0] mask;
+    if ($isunknown(address)) begin
+      memory = 'x;
+      return;
+    end
+    base = first_bit(address);
+    mask = write_mask(address);
+    for (int i = 0; i < width; i++)
+      if (mask[i] !== 1'b0 && memory[base + i] !== data[i]) memory[base + i] = 1'bx;
+  endtask
 
   // Map a port address to its first bit and the write enables to a bit mask
   function automatic int first_bit(input logic [13:0] address);
@@ -155,19 +174,26 @@ module DP16KD #(
     if (WIDTH == 36) begin
       data = {dib, dia};
       mask = write_mask(ada);
-      if (write_a)
+      if (write_a === 1'b1 && !$isunknown(ada))
         for (int i = 0; i < 36; i++) if (mask[i]) memory[base + i] <= data[i];
+      else if (write_a !== 1'b0)
+        spoil(ada, data, 36);
     end else begin
       data = 36'(dia);
       mask = write_mask(ada);
       for (int i = 0; i < 36; i++) word[i] = i < WIDTH ? memory[base + i] : 1'b0;
+      if ($isunknown(ada)) word = 'x;
       if (RSTA && RESETMODE == "SYNC")
         latch_a <= '0;
       else if (read_a)
         latch_a <= (write_a && WRITEMODE_A == "WRITETHROUGH") ? 18'((data & mask) | (36'(word) & ~mask)) :
                    (write_a && WRITEMODE_A == "NORMAL") ? latch_a : 18'(word);
-      if (write_a)
+      else if ($isunknown(read_a))
+        latch_a <= 'x;
+      if (write_a === 1'b1 && !$isunknown(ada))
         for (int i = 0; i < WIDTH; i++) if (mask[i]) memory[base + i] <= data[i];
+      else if (write_a !== 1'b0)
+        spoil(ada, data, WIDTH);
     end
   end
 
@@ -176,9 +202,11 @@ module DP16KD #(
     logic [35:0] word, mask, data;
     base = first_bit(adb);
     for (int i = 0; i < 36; i++) word[i] = i < WIDTH ? memory[base + i] : 1'b0;
+    if ($isunknown(adb)) word = 'x;
     if (WIDTH == 36) begin
       if (RSTB && RESETMODE == "SYNC") latch_wide <= '0;
       else if (read_b) latch_wide <= word;
+      else if ($isunknown(read_b)) latch_wide <= 'x;
     end else begin
       data = 36'(dib);
       mask = write_mask(adb);
@@ -187,8 +215,12 @@ module DP16KD #(
       else if (read_b)
         latch_b <= (write_b && WRITEMODE_B == "WRITETHROUGH") ? 18'((data & mask) | (word & ~mask)) :
                    (write_b && WRITEMODE_B == "NORMAL") ? latch_b : 18'(word);
-      if (write_b)
+      else if ($isunknown(read_b))
+        latch_b <= 'x;
+      if (write_b === 1'b1 && !$isunknown(adb))
         for (int i = 0; i < WIDTH; i++) if (mask[i]) memory[base + i] <= data[i];
+      else if (write_b !== 1'b0)
+        spoil(adb, data, WIDTH);
     end
   end
 

@@ -229,6 +229,46 @@ module tb_top;
   assert property (@(posedge dut.sram_clk) disable iff (!led_ready) !sram_we_n |-> !sram_ce_n)
   else sram_violations++;
 
+  // Record the pins for the four-state run of the netlist, which replays the inputs and compares
+  // the outputs. A line gives the time in ps, a group and the group's value in hex.
+  int pin_record = 0;
+
+  initial begin
+    string name;
+    if ($value$plusargs("record_pins=%s", name)) begin
+      pin_record = $fopen(name, "w");
+      if (pin_record == 0) $fatal(1, "cannot open the pin record %s", name);
+      $display("recording the pins in %s", name);
+    end
+  end
+
+  // inputs: reset and reference clock, the four receive links, the management strobes and the
+  // testbench's drive of mgmt_ad, and the drive of the SRAM parts at the FPGA's pins
+  always @(ref_clk or reset_n) if (pin_record != 0) $fwrite(pin_record, "%0d 0 %h\n", $time, {reset_n, ref_clk});
+  for (genvar link = 0; link < 4; link++) begin : record_links
+    always @(rx_clock[link] or rx_lanes[link])
+      if (pin_record != 0) $fwrite(pin_record, "%0d %0d %h\n", $time, 1 + link, {rx_clock[link], rx_lanes[link]});
+    always @(tx_clock[link] or tx_lanes[link])
+      if (pin_record != 0) $fwrite(pin_record, "%0d %0d %h\n", $time, 8 + link, {tx_clock[link], tx_lanes[link]});
+  end
+  always @(mgmt_ale or mgmt_rd_n or mgmt_wr_n or mgmt_drive or mgmt_value)
+    if (pin_record != 0)
+      $fwrite(pin_record, "%0d 5 %h\n", $time, {mgmt_ale, mgmt_rd_n, mgmt_wr_n, mgmt_drive, mgmt_value});
+  always @(sram_part_at_fpga) if (pin_record != 0) $fwrite(pin_record, "%0d 6 %h\n", $time, sram_part_at_fpga);
+
+  // outputs: SRAM address and control, the FPGA's drive of sram_dq, and the status pins
+  always @(sram_clk_out or sram_addr or sram_bw_n or sram_ce_n or sram_we_n or sram_adv_ld_n or sram_oe_n or
+           sram_cke_n or sram_zz)
+    if (pin_record != 0)
+      $fwrite(pin_record, "%0d 12 %h\n", $time, {sram_clk_out, sram_addr, sram_bw_n, sram_ce_n, sram_we_n,
+                                                  sram_adv_ld_n, sram_oe_n, sram_cke_n, sram_zz});
+  always @(dut.sram_dq_off or dut.sram_dq_drive)
+    if (pin_record != 0)
+      $fwrite(pin_record, "%0d 13 %h\n", $time, {|(~dut.sram_dq_off[71:36]), |(~dut.sram_dq_off[35:0]),
+                                                  dut.sram_dq_drive});
+  always @(mgmt_int_n or led_link or led_ready)
+    if (pin_record != 0) $fwrite(pin_record, "%0d 14 %h\n", $time, {mgmt_int_n, led_link, led_ready});
+
   // ready LED follows the reset pin
   int ready_violations = 0;
   assert property (@(posedge ref_clk) !reset_n |=> !led_ready)

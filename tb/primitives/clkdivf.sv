@@ -1,4 +1,7 @@
 // CLKDIVF behavioural model
+`ifndef START_BIT
+  `define START_BIT 1'b0
+`endif
 module CLKDIVF #(
   parameter string GSR = "DISABLED",
   parameter string DIV = "2.0"
@@ -15,7 +18,7 @@ module CLKDIVF #(
   logic align_previous = 1'b0;
 
   initial begin
-    CDIVX = 1'b0;
+    CDIVX = `START_BIT;
     if (DIV != "2.0") $error("%m: CLKDIVF DIV %s is not modelled, only 2.0", DIV);
   end
 

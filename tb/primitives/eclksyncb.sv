@@ -1,4 +1,7 @@
 // ECLKSYNCB behavioural model
+`ifndef START_BIT
+  `define START_BIT 1'b0
+`endif
 module ECLKSYNCB (
   input  logic ECLKI,
   input  logic STOP,
@@ -7,8 +10,8 @@ module ECLKSYNCB (
   timeunit 1ps;
   timeprecision 1ps;
 
-  logic stop_meta = 1'b0;
-  logic stop_sync = 1'b0;
+  logic stop_meta = `START_BIT;
+  logic stop_sync = `START_BIT;
 
   // take STOP while the clock is low, so the output never gets a short pulse
   always @(negedge ECLKI) begin

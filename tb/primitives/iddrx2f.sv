@@ -1,4 +1,7 @@
 // IDDRX2F behavioural model
+`ifndef START_BIT
+  `define START_BIT 1'b0
+`endif
 module IDDRX2F #(
   parameter string GSR = "ENABLED"
 ) (
@@ -15,11 +18,11 @@ module IDDRX2F #(
   timeunit 1ps;
   timeprecision 1ps;
 
-  logic [7:0] history = '0;
+  logic [7:0] history = {8{`START_BIT}};
   int   slip = 0;
   logic align_previous = 1'b0;
 
-  initial {Q3, Q2, Q1, Q0} = 4'b0;
+  initial {Q3, Q2, Q1, Q0} = {4{`START_BIT}};
 
   // Sample on both edges of ECLK. The word is handed over on the falling edge of ECLK in the
   // second half of the SCLK period, where SCLK is stable, so the result does not depend on the

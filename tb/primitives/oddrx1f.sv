@@ -1,4 +1,7 @@
 // ODDRX1F behavioural model
+`ifndef START_BIT
+  `define START_BIT 1'b0
+`endif
 // D0 leaves while SCLK is high and D1 while it is low, both taken at the rising edge.
 module ODDRX1F #(
   parameter string GSR = "ENABLED"
@@ -9,8 +12,8 @@ module ODDRX1F #(
   input  logic D1,
   output logic Q
 );
-  logic first = 1'b0;
-  logic second = 1'b0;
+  logic first = `START_BIT;
+  logic second = `START_BIT;
 
   always_ff @(posedge SCLK or posedge RST)
     if (RST) begin

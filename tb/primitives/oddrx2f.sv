@@ -1,4 +1,7 @@
 // ODDRX2F behavioural model
+`ifndef START_BIT
+  `define START_BIT 1'b0
+`endif
 module ODDRX2F #(
   parameter string GSR = "ENABLED"
 ) (
@@ -14,10 +17,10 @@ module ODDRX2F #(
   timeunit 1ps;
   timeprecision 1ps;
 
-  logic [3:0] word = '0;
+  logic [3:0] word = {4{`START_BIT}};
   int   position = 0;
 
-  initial Q = 1'b0;
+  initial Q = `START_BIT;
 
   // Shift one bit out on every ECLK edge, D0 first. The next word is taken on the falling
   // edge of ECLK in the second half of the SCLK period, where SCLK and D are stable, and its
