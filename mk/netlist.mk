@@ -70,7 +70,7 @@ $(NETLIST_BUILD)/four_state.vvp: $(NETLIST_BUILD)/bridge_top.v $(NETLIST_BUILD)/
 	  > $(NETLIST_BUILD)/iverilog.log 2>&1 || { grep -v warning $(NETLIST_BUILD)/iverilog.log | tail -20; exit 1; }
 
 # The whole-bridge reset of the case comes at 59 us and the SRAM is written again from 119 us, so the
-# run ends at 122 us. Icarus takes about 1.7 us of it a minute.
+# run ends at 122 us. Icarus takes about 1.5 us of it a minute.
 FOUR_STATE_ARGS ?= +end_ns=122000
 
 four-state: $(NETLIST_BUILD)/four_state.vvp $(FOUR_STATE_RECORD)
