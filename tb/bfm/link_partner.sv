@@ -790,6 +790,7 @@ module link_partner
   localparam int LANE_READY    = 2;
   int  lane_state[4];
   bit  columns_aligned = 0;
+  int  columns_without_align = 0;
   real next_rx_error = 0.0;
   int  rx_disturbances = 0;
 
@@ -886,7 +887,11 @@ module link_partner
     end
     if (!columns_aligned && verbose)
       $display("[%0t] %s: lanes aligned, skew %0.0f ps", $time, NAME, latest - earliest);
+
+    // Count the gap from the run just taken. The columns before a loss of alignment are not added
+    // to it, because the realignment itself needs an alignment column of the bridge.
     columns_aligned = 1;
+    columns_without_align = 0;
   endfunction
 
   initial begin : receiver
@@ -935,7 +940,6 @@ module link_partner
   int  expected_sequence = 0;
   bit  nak_outstanding = 0;
   real last_nak_time = -1.0e18;
-  int  columns_without_align = 0;
   int  disturbances_at_commit = 0;
 
   function automatic void abandon_frame();
