@@ -602,11 +602,12 @@ module tb_top;
   endtask
 
   // Read one counter of the last snapshot
-  task automatic mgmt_counter(input bit [7:0] index, output longint count);
+  task automatic mgmt_counter(input bit [7:0] index, output longint count, input int bytes = 4);
     bit [7:0]  value;
     bit [31:0] word;
+    word = '0;
     mgmt_write(8'h19, index);
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < bytes; b++) begin
       mgmt_read(8'h1A + 8'(b), value);
       word[8*b +: 8] = value;
     end
@@ -1090,38 +1091,127 @@ module tb_top;
   endfunction
 
   // Poll LINK_STATUS while errors are injected and traffic runs. Host 0 first withholds pool 0 for
-  // 30 us, so that frames wait for its credit. Host 1 and fabric 0 then withhold their ACKs for
-  // 70 us, longer than the bridge's replay timeout, so that the bridge replays every frame it has
+  // 30 us, so that frames wait for its credit. Host 0 and fabric 1 then hold each replay for 5 us
+  // after a NAK of the bridge, while links 0 and 3 are polled alone, so that the bridge's wait after
+  // its NAK spans several polls. Host 1 and fabric 0 then withhold their ACKs and NAKs for 70 us,
+  // longer than the bridge's replay timeout, so that the bridge replays every frame it has
   // outstanding on requester link 1 and fabric link 0, and only those two links are polled then.
+  localparam int  REPLAY_DELAY_NS      = 5000;
+  localparam real DELAY_PHASE_LIMIT_US = 40.0;
+
   bit [7:0] link_status_seen [4] = '{8'h00, 8'h00, 8'h00, 8'h00};
+  bit [7:0] link_status_phase [4];
+  bit [7:0] link_status_delayed [4] = '{8'h00, 8'h00, 8'h00, 8'h00};
   int       link_status_polls = 0;
+  int       phase_wait_polls [4];
+
+  // Link counters over a phase: receive +2 NAKs requested, transmit +6 NAKs sent and receive +1 CRC
+  // errors of links 0 and 3 while replays are held, transmit +1 frames replayed, +2 NAKs received
+  // and +3 replay timeouts of links 1 and 2 while ACKs are held. A count of -1 was never measured.
+  localparam bit [7:0] DELAY_COUNTERS [3] = '{8'h02, 8'h16, 8'h01};
+  localparam bit [7:0] HOLD_COUNTERS [3]  = '{8'h11, 8'h12, 8'h13};
+  int delay_counts [2][3] = '{'{-1, -1, -1}, '{-1, -1, -1}};
+  int hold_counts [2][3]  = '{'{-1, -1, -1}, '{-1, -1, -1}};
+  int delayed_replays [2] = '{-1, -1};
+  int delayed_wait_polls [2] = '{0, 0};
 
   task automatic poll_link_status(input int link);
     bit [7:0] value;
     mgmt_read(8'h30 + 8'(link), value);
     link_status_seen[link] |= value;
+    link_status_phase[link] |= value;
+    phase_wait_polls[link] += int'(value[5]);
     link_status_polls++;
   endtask
 
+  // Read three 16-bit counters of two links from the last snapshot
+  task automatic read_phase_counts(input int links [2], input bit [7:0] offsets [3], output int counts [2][3]);
+    for (int i = 0; i < 2; i++)
+      for (int c = 0; c < 3; c++) begin
+        longint count;
+        mgmt_counter(8'(32 * links[i]) + offsets[c], count, 2);
+        counts[i][c] = int'(count);
+      end
+  endtask
+
+  function automatic void phase_increase(input int start_counts [2][3], input int end_counts [2][3], output int counts [2][3]);
+    for (int i = 0; i < 2; i++)
+      for (int c = 0; c < 3; c++) counts[i][c] = (end_counts[i][c] - start_counts[i][c]) & 32'hFFFF;
+  endfunction
+
   task automatic watch_link_status();
     realtime phase_end;
+    int      start_counts [2][3];
+    int      end_counts [2][3];
+    int      replays_before [2];
     wait (messages_to_bridge >= 50);
     $display("[%0t] host 0 withholds pool 0 for 30 us", $time);
     host_credit_held = 1;
     phase_end = $realtime + 30.0e6;
     while ($realtime < phase_end) for (int link = 0; link < 4; link++) poll_link_status(link);
     host_credit_held = 0;
-    $display("[%0t] host 0 grants pool 0 again, host 1 and fabric 0 withhold their ACKs for 70 us", $time);
+
+    // Hold replays after a NAK on links 0 and 3
+    $display("[%0t] host 0 grants pool 0 again, host 0 and fabric 1 hold each replay for %0d ns after a NAK",
+             $time, REPLAY_DELAY_NS);
+    mgmt_snapshot();
+    read_phase_counts('{0, 3}, DELAY_COUNTERS, start_counts);
+    host0.replay_delay_ns   = REPLAY_DELAY_NS;
+    fabric1.replay_delay_ns = REPLAY_DELAY_NS;
+    replays_before = '{host0.count_delayed_replays, fabric1.count_delayed_replays};
+    link_status_phase = '{default: 8'h00};
+    phase_wait_polls  = '{default: 0};
+    phase_end = $realtime + DELAY_PHASE_LIMIT_US * 1.0e6;
+    while ($realtime < phase_end &&
+           !(host0.count_delayed_replays > replays_before[0] && fabric1.count_delayed_replays > replays_before[1] &&
+             $realtime > host0.replay_held_until && $realtime > fabric1.replay_held_until)) begin
+      poll_link_status(0);
+      poll_link_status(3);
+    end
+
+    // Stop holding replays, and poll on until the last held one has arrived
+    host0.replay_delay_ns   = 0;
+    fabric1.replay_delay_ns = 0;
+    delayed_replays = '{host0.count_delayed_replays - replays_before[0], fabric1.count_delayed_replays - replays_before[1]};
+    phase_end = (host0.replay_held_until > fabric1.replay_held_until ? host0.replay_held_until :
+                 fabric1.replay_held_until) + 1.0e6;
+    while ($realtime < phase_end) begin
+      poll_link_status(0);
+      poll_link_status(3);
+    end
+    link_status_delayed = link_status_phase;
+    delayed_wait_polls  = '{phase_wait_polls[0], phase_wait_polls[3]};
+    mgmt_snapshot();
+    read_phase_counts('{0, 3}, DELAY_COUNTERS, end_counts);
+    phase_increase(start_counts, end_counts, delay_counts);
+    $display("[%0t] replays held %0d and %0d times, LINK_STATUS 0x%02h and 0x%02h seen, [5] in %0d and %0d polls",
+             $time, delayed_replays[0], delayed_replays[1], link_status_delayed[0], link_status_delayed[3],
+             delayed_wait_polls[0], delayed_wait_polls[1]);
+    $display("[%0t] links 0 and 3: NAKs requested +%0d +%0d, NAKs sent +%0d +%0d, CRC errors +%0d +%0d", $time,
+             delay_counts[0][0], delay_counts[1][0], delay_counts[0][1], delay_counts[1][1], delay_counts[0][2],
+             delay_counts[1][2]);
+
+    // Hold every acknowledgment on links 1 and 2
+    $display("[%0t] host 1 and fabric 0 withhold their ACKs and NAKs for 70 us", $time);
     host1.hold_acks   = 1;
     fabric0.hold_acks = 1;
     phase_end = $realtime + 70.0e6;
+    #(1_000_000);
+    mgmt_snapshot();
+    read_phase_counts('{1, 2}, HOLD_COUNTERS, start_counts);
     while ($realtime < phase_end) begin
       poll_link_status(1);
       poll_link_status(2);
     end
+    mgmt_snapshot();
     host1.hold_acks   = 0;
     fabric0.hold_acks = 0;
     $display("[%0t] host 1 and fabric 0 acknowledge again", $time);
+    read_phase_counts('{1, 2}, HOLD_COUNTERS, end_counts);
+    phase_increase(start_counts, end_counts, hold_counts);
+    $display("[%0t] links 1 and 2: frames replayed +%0d +%0d, NAKs received +%0d +%0d, replay timeouts +%0d +%0d",
+             $time, hold_counts[0][0], hold_counts[1][0], hold_counts[0][1], hold_counts[1][1], hold_counts[0][2],
+             hold_counts[1][2]);
     while (host0.frame_error_every != 0) for (int link = 0; link < 4; link++) poll_link_status(link);
   endtask
 
@@ -2425,6 +2515,21 @@ module tb_top;
       check(link_status_seen[1][3] && link_status_seen[2][3],
             "LINK_STATUS showed the bridge replaying on requester link 1 and fabric link 0");
       check(link_status_seen[0][4], "LINK_STATUS showed a frame of requester link 0 waiting for pool 0 credit");
+      check(delayed_replays[0] > 0 && delayed_replays[1] > 0,
+            $sformatf("host 0 and fabric 1 held a replay after a NAK (%0d and %0d times)", delayed_replays[0],
+                      delayed_replays[1]));
+      check(link_status_delayed[0][5] && link_status_delayed[3][5] &&
+            delayed_wait_polls[0] >= 2 * delayed_replays[0] && delayed_wait_polls[1] >= 2 * delayed_replays[1],
+            $sformatf("LINK_STATUS showed the wait after a NAK on links 0 and 3 in %0d and %0d polls, at least two for each held replay",
+                      delayed_wait_polls[0], delayed_wait_polls[1]));
+      for (int i = 0; i < 2; i++)
+        check(delay_counts[i][0] >= delayed_replays[i] && delay_counts[i][1] >= delayed_replays[i] && delayed_replays[i] > 0,
+              $sformatf("link %0d counted a NAK requested (+%0d) and sent (+%0d) for each of %0d held replays", 3 * i,
+                        delay_counts[i][0], delay_counts[i][1], delayed_replays[i]));
+      for (int i = 0; i < 2; i++)
+        check(hold_counts[i][0] > 0 && hold_counts[i][1] == 0 && hold_counts[i][2] > 0,
+              $sformatf("link %0d counted frames replayed (+%0d), no NAK received (+%0d) and replay timeouts (+%0d) while ACKs were held",
+                        i + 1, hold_counts[i][0], hold_counts[i][1], hold_counts[i][2]));
     end
     if (inject == "partner")
       check(fabric0.count_restarts == 1 && fabric0.link_up && fabric0.count_syncs_received > 0,

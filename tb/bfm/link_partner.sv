@@ -46,7 +46,8 @@ module link_partner
   int  max_queued_messages = 4;
   bit  stamp_frames = 0;
   bit  hold_frames = 0;             // start no frame, new or replayed, while set
-  bit  hold_acks = 0;               // send no ACK while set, so that committed frames stay unacknowledged
+  bit  hold_acks = 0;               // send no ACK or NAK while set, so that committed frames stay unacknowledged
+  int  replay_delay_ns = 0;         // start no frame for this long after a NAK is taken
   bit  ignore_acks = 0;             // take no ACK while set, so that sent frames stay unacknowledged
   bit  frame_next = 0;              // start a frame in the next column, ahead of control words
   int  extra_acks = 0;              // ACKs of extra_ack_sequence to send in a row, ahead of other control words
@@ -74,6 +75,7 @@ module link_partner
   int  count_naks_received = 0;
   int  count_acks_received = 0;
   int  count_replay_timeouts = 0;
+  int  count_delayed_replays = 0;
   int  count_credit_words = 0;
   int  count_misalignments = 0;
   int  count_comma_realigns = 0;
@@ -233,6 +235,7 @@ module link_partner
     nak_outstanding = 0;
     ack_request = 0;
     nak_request = 0;
+    replay_held_until = 0.0;
     frame_bytes.delete();
     frame_stamped = 0;
     ending_headers.delete();
@@ -342,6 +345,7 @@ module link_partner
   int  oldest_unacked = 0;
   int  resend_sequence = 0;
   real last_ack_progress = 0.0;
+  real replay_held_until = 0.0;
 
   byte_queue_t frame_bytes;
   header_t frame_header;
@@ -472,7 +476,7 @@ module link_partner
   function automatic bit start_next_frame(input real now);
     // Start no frame until the restart is answered, not even one that a NAK or a replay timeout asks
     // for. The ANSWER tells where to resend from.
-    if (restarting) return 0;
+    if (restarting || now < replay_held_until) return 0;
 
     // resend after a NAK or a timeout
     if (resend_sequence != next_sequence) begin
@@ -604,7 +608,8 @@ module link_partner
       return;
     end
 
-    if (nak_request) begin
+    // Hold NAKs with the ACKs, because a NAK also acknowledges every frame before its sequence.
+    if (nak_request && !hold_acks) begin
       nak_request = 0;
       count_naks_sent++;
       control_column(SYM_K28_2, 8'h02, 8'(nak_sequence), 8'h00, column, control, flip);
@@ -1092,6 +1097,10 @@ module link_partner
           last_ack_progress = $realtime;
           oldest_unacked = value;
           resend_sequence = value;
+          if (replay_delay_ns > 0) begin
+            replay_held_until = $realtime + real'(replay_delay_ns) * 1000.0;
+            count_delayed_replays++;
+          end
           if (verbose) $display("[%0t] %s: NAK, resend from %0d", $time, NAME, value);
         end else begin
           count_stale_acks++;
@@ -1243,6 +1252,7 @@ module link_partner
     answer_given = 0;
     expected_sequence = (expected_sequence + 1) % 256;
     nak_outstanding = 0;
+    nak_request = 0;
     disturbances_at_commit = rx_disturbances;
     ack_request = 1;
     ack_sequence = sequence_number;

@@ -272,9 +272,14 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     reach 8, and "no free entry" 4,096 entries in use, without the
     quarantined ones. LINK_STATUS bits 3 to 5 are levels sampled in
     `mgmt_clk`, so a replay or wait shorter than 40 ns can be missed, and bit
-    5 stays set after a retrain until the partner's next frame. The top-level
-    testbench sees bits 3 to 5 by polling during the error case, which is
-    likely but not certain to catch each one. The slice counter +4 counts the
+    5 stays set after a retrain until the partner's next frame. In the error
+    case of the top-level testbench, host 0 and fabric 1 hold each replay for
+    5 us after a NAK while links 0 and 3 are polled alone, so each wait of bit
+    5 spans at least three polls. Bit 3 is polled while host 1 and fabric 0
+    hold their ACKs and NAKs, and a replay after the timeout lasts only as
+    long as its frames take to send, so that poll is likely but not certain
+    to see it. The replay timeout, frames replayed and NAK counters are
+    checked over both phases. The slice counter +4 counts the
     requests that waited for the overflow list, once each, while the
     interface document lists it as writes put on the list, and it counts a
     wait one cycle after it starts. The counter

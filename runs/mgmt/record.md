@@ -224,3 +224,40 @@ checked to apply to the changed files, not run. The top-level checks of LINK_STA
 polling, so they are likely but not certain to see short states on another seed. `make tb-resets`,
 `tb-long`, `tb-latency`, `netlist-smoke` and place and route were not run. The overflow-list bits are checked
 in the slice and management testbenches only, because no top-level case fills the list.
+
+## LINK_STATUS waits seen by design in the error case
+
+The checks that LINK_STATUS showed bit 3 on links 1 and 2 and bit 5 on links 0 and 3 passed or failed by seed.
+`short errors` 9 and 10 failed the bit 3 check on 226e840. While host 1 and fabric 0 withheld their ACKs, the
+NAKs that they sent for their injected receive errors still acknowledged the bridge's frames, so the replay
+after the timeout carried only the few frames sent since and was over between two polls. `no_collide errors 2`
+of `make tb` failed the bit 5 check, because the bridge's waits after its NAKs on link 3 lasted 0.37 to 1.29 us
+and each link was polled every 2.76 us.
+
+The partner now holds its NAKs with its ACKs. In a new phase host 0 and fabric 1 hold each replay for 5 us
+after a NAK while links 0 and 3 are polled alone, every 1.38 us each, so every wait spans at least three polls
+and the check asks for two polls with bit 5 for each held replay. Counter snapshots bracket both phases: NAKs
+requested (receive +2) and sent (transmit +6) on links 0 and 3 reach the number of held replays, and replay
+timeouts (transmit +3) and frames replayed (+1) rise on links 1 and 2 while their NAKs received (+2) stay.
+
+| Run | Before | After |
+|---|---|---|
+| `short errors` seeds 1 to 15 | 9 and 10 fail the bit 3 check, 4 fails the alignment gap (226e840) | 15 pass |
+| `no_collide errors 2 4000` | fails the bit 5 check (link 3 read 0x03) | passes |
+| `no_collide errors` seeds 5, 6, 7 | not run | pass |
+| `make tb` | `no_collide errors 2` fails | 4 of 4 cases pass, 1,127, 1,115, 1,070 and 1,082 checks |
+
+The runs after were made with the change on fc7fa7b and again on fbe5ea2, with the same figures. After the
+change, bit 5 was seen in 3 to 5 polls for each held replay. Over the ACK hold every run counted one
+replay timeout on each held link, 9 to 41 frames replayed and no NAK received.
+
+| Fault in a scratch copy | `no_collide errors 2 4000` fails |
+|---|---|
+| partner sends NAKs during the ACK hold | links 1 and 2 NAKs received +2 and +1, frames replayed +9 and +3 |
+| replay held 1 ns instead of 5 us | bit 5 seen in 0 and 2 polls for 1 and 1 held replays |
+| replay timeout never fires (RTL) | bit 3 check, and links 1 and 2 count no timeout and no replay |
+| ALIGN_INTERVAL 250 instead of 224 (RTL) | more than 256 columns without an alignment column (264, 264 and 258) |
+
+Bit 3 still rests on polling, because a replay after the timeout lasts only as long as its frames take to send.
+In `short errors 4` link 2 counted 41 frames replayed against one timeout and no NAK, more than the 32 frames of
+its replay buffer, and the cause was not traced.
