@@ -279,17 +279,18 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     hold their ACKs and NAKs, and a replay after the timeout lasts only as
     long as its frames take to send, so that poll is likely but not certain
     to see it. The replay timeout, frames replayed and NAK counters are
-    checked over both phases. The slice counter +4 counts the
-    requests that waited for the overflow list, once each, while the
-    interface document lists it as writes put on the list, and it counts a
-    wait one cycle after it starts. The counter
+    checked over both phases. The counter
     snapshots and interrupt toggles have no in-reset flag. At the top level,
     receive resets through RESET_CTRL are tested on link 0 at the end of a
     run; the other links are reset through the port only in the unit
     testbench.
-16. The slice's lookup counter counts a miss and a hit finished in the same
-    cycle as one lookup. The port transmit unit's read and flush counts stay
-    at 0, because new reads no longer pass it.
+16. Pool 7 comes back to its size after a core reset only if the fabric
+    answers every read taken before the reset within 45.5 us, because a
+    response that leaves after the EPOCH raises the total again. A slower
+    fabric can leave up to 12 more a link for each core reset, on top of what
+    the previous reset left, as the specification's Resets text states. The
+    bound also assumes that each EPOCH leaves before the next core reset
+    starts.
 17. Resource estimates are exceeded: synthesis of 7928780 gives 48,847 LUT4
     and 3,856 CCU2C (56,559 LUTs by the summary's estimate), 1,211
     distributed RAMs, 45,689 flip-flops and 197 of 208 EBR, against the
@@ -324,9 +325,7 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     checked, and the read-wait bound and reuse delay are scaled to the
     model (`runs/model/record.md`). The pipeline models do not have the
     quarantine, the pool scrub, the bounded reinsertion or the delete report.
-22. A link's transmit logic and the core side of its crossings leave the
-    whole-bridge reset only once that link's forwarded clock runs, which the
-    specification does not state. The header lanes open in the third core
+22. The header lanes open in the third core
     cycle after a core reset ends, behind the endpoint's copy of the reset. A
     value written for a domain in reset lands once its in-reset flag has
     crossed back, 9 core cycles after the reset. The whole-bridge case resets
@@ -341,8 +340,11 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     reads too, until a line is reinserted. A full table holds two or more
     overflow lines with a probability of 0.14 and fills all 8 with
     1.0 x 10^-4, and a host that writes 16 new lines of one bucket fills the
-    list. A reinsertion that has waited 32 cycles takes the next issue slot
-    (80 cycles measured under reads, 100 from the acknowledgment at most).
+    list. A reinsertion that has waited 32 cycles takes the next issue slot,
+    after the release engine's unlink (80 cycles measured under reads, 100
+    from the acknowledgment at most). The unlink itself can still wait while
+    the other walk context keeps holding writers; that delay ends, and no test
+    covers it.
 25. The tracker slice meets its out-of-context target of 120 MHz on seeds 1 to
     5, at 126.3 to 137.1 MHz on the RTL of 36faf3e (`runs/tracker/record.md`),
     but the seeds of one netlist spread over up to 21 MHz, so the margin of
@@ -372,3 +374,46 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     other requester link while both fabric links send that link responses
     faster than its router moves them, for at most about 5 us (specification,
     Responses). No such wait was counted in `response_converge` on 389079c.
+29. The time from a frame to its ACK is derived, not checked by any case:
+    2.17 us on a fabric link and 4.75 us on a requester link (specification,
+    Time to an ACK). Behind short frames sent back to back on a requester
+    link, the credit words of pools 3 and 4 can take gap after gap ahead of
+    the ACK, and that wait has no bound. The resend time of 2.52 us for each
+    resend ahead (specification, Resend) and the 28.2 us within which the
+    slice takes a WRITE_ACK behind one examination of the longest list
+    (specification, Time to take an acknowledgment) are derived as well; the
+    second rests on a measured mean of 12.6 cycles an acknowledgment, and no
+    case checks either against a limit.
+30. Transmit +4 counts every stale ACK, but stale NAKs still cross to the
+    transmitter as the latest one only, so NAKs in consecutive control
+    columns can be counted once. The crossing's ACK queue holds four entries
+    and a stage. When it is full, an ACK of a new sequence joins the stage and
+    takes its sequence, and the transmitter then counts the stage's earlier
+    ACKs as stale although they were not. This needs more than about six
+    different ACKs within a few crossing intervals, and no case sends them.
+31. `make ooc-core` stops at `payload_retention`, which reaches 109.4 MHz
+    against its 120 MHz out-of-context target on 9d01d6b (119.6 MHz on
+    1295026). The other nine core units meet the target. The drop was not
+    traced.
+32. The slice's development test draws its random traffic after its fixed
+    cases. When two more random numbers are drawn first, two reads stall
+    where the test's own model expects them to be forwarded, on the current
+    slice and on f8408ff alike. Whether the slice or the test's model is
+    wrong was not found. An insert that the slice records just before a core
+    reset can lose its count in slice +1; its write cannot reach the pins, so
+    the testbench's bounds still hold.
+33. The top-level case for a payload slot freed across a core reset
+    (`no_collide core_then_restart 50` of `make tb-resets`) hits the one-cycle
+    window only through its seed's timing. The port transmit unit test
+    resets the unit in that cycle on every run. No top-level check watches
+    for a slot that is handed out twice.
+34. The link restart cases of the top-level testbench hold the core reset
+    for 0.6 to 2 us, because two management writes take that long, and
+    repeat the RESTART 17 to 100 ns after the first; the stale-ACK case runs
+    on idle links at the end of traffic, and only the unit test
+    (`make partner-restart-test`) sends them on a busy link.
+    `response_excess` lets the model's hosts use up to 48 pool 7 credits
+    above the reset margin, so that the testbench, not the host, judges the
+    excess. Requester links now answer a host's RESTART at start-up 333 ns
+    later than on f8408ff (4.31 us), because the answer waits for the lowered
+    totals.
