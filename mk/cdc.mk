@@ -3,7 +3,7 @@
 CDC_BUILD   := $(BUILD)/cdc
 CDC_NETLIST := $(BUILD)/flow/bridge_top.json
 CDC_TABLE   := tests/cases/cdc_crossings.csv
-CDC_REPORT  ?= $(BUILD)/pnr/report-1.json
+CDC_REPORT  ?= $(BUILD)/pnr/report-$(BITSTREAM_SEED).json
 CDC_DEVICE  := --85k --package CABGA756 --speed 8
 
 .PHONY: cdc cdc-routed cdc-selftest

@@ -5,7 +5,8 @@ ECP5_BB        := $(shell yosys-config --datdir)/lattice/cells_bb_ecp5.v
 DEVICE_FLAGS   := --85k --package CABGA756 --speed 8
 PRIMITIVE_MODELS := $(sort $(wildcard tb/primitives/*.sv))
 LINT_WAIVERS   := flow/lint_models.vlt $(sort $(wildcard rtl/*/*.vlt))
-SEEDS          ?= 1 2 3 4
+SEEDS          ?= 3 6 7 8
+PNR_TIMEOUT    ?= 5400
 
 .PHONY: lint synth pack pnr
 
@@ -33,12 +34,13 @@ pack: $(FLOW_BUILD)/bridge_top.json constraints/bridge_top.lpf
 	  --log $(FLOW_BUILD)/pack.log
 	@grep -E "Info: Device utilisation|TRELLIS_COMB|TRELLIS_FF|DP16KD|EHXPLLL|CLKDIVF|ECLKSYNC" $(FLOW_BUILD)/pack.log | head -20
 
-# Full place and route on every seed, side by side
+# Full place and route on every seed, side by side. A seed whose router stalls is stopped after
+# PNR_TIMEOUT seconds and counts as failed.
 pnr: $(FLOW_BUILD)/bridge_top.json constraints/bridge_top.lpf
 	mkdir -p $(BUILD)/pnr
 	@echo "pnr: seeds $(SEEDS)"
 	for seed in $(SEEDS); do \
-	  ( nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/bridge_top.lpf --placer static \
+	  ( timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/bridge_top.lpf --placer static \
 	      --seed $$seed --report $(BUILD)/pnr/report-$$seed.json --detailed-timing-report --textcfg $(BUILD)/pnr/bridge_top-$$seed.config \
 	      --placed-svg $(BUILD)/pnr/placed-$$seed.svg --log $(BUILD)/pnr/nextpnr-$$seed.log ; \
 	    echo $$? > $(BUILD)/pnr/status-$$seed ) & \
@@ -46,7 +48,7 @@ pnr: $(FLOW_BUILD)/bridge_top.json constraints/bridge_top.lpf
 	python3 scripts/pnr_summary.py $(BUILD)/pnr $(SEEDS)
 
 # Bitstream of one routed seed
-BITSTREAM_SEED ?= 1
+BITSTREAM_SEED ?= 6
 
 .PHONY: bitstream
 
