@@ -941,3 +941,61 @@ tail word into the successor write enable at an append, and the slice's
 read decision into the crossing writer's hold across the die.
 
 `placement.png` is seed 1 of this run.
+
+## The mends of the pins' defects: `core_clk` met on seed 6
+
+Commit 709c75e adds to 7928780 the mends of the defects found at the pins:
+the slice's unlink ahead of an urgent reinsertion, the slice and port
+transmit counters, the credit totals across restarts and core resets with
+the pool 7 window, the far-end ACK queue and the stale-ACK backlog, lanes that
+keep sending through a transmit reset, every pool's total after an ANSWER,
+the slot free cleared by a core reset, and lookups counted across a core
+reset. Synthesis gives 49,780 LUT4, 3,890 CCU2C, 46,132 flip-flops, 1,211
+distributed RAMs and 197 DP16KD, and 68,380 TRELLIS_COMB (81 %) after packing.
+
+Seeds 1, 3, 5, 6 and 7 were started side by side. Seeds 3 and 6 routed in 26
+and 33 minutes of router time. Seeds 1 and 5 were stopped after 32 minutes of
+routing with 150,956 and 269,342 overused wires left, and seed 7 after it had
+stayed at 4,635 overused wires for more than 20 minutes. `make pnr` now runs
+seeds 3, 6, 7 and 8 with a limit of 90 minutes on each, so that a stalled
+seed fails instead of holding the run.
+
+| Clock | Target | Seed 3 | Seed 6 |
+|---|---|---|---|
+| `core_clk` | 90 | 86.6 (fail) | 90.4 |
+| `tx_clk` | 150 | 128.6 (fail) | 129.2 (fail) |
+| `tx_clk_left` | 150 | 221.2 | 187.2 |
+| `rx_clk[0]` | 150 | 155.8 | 149.95 (fail) |
+| `rx_clk[1]` | 150 | 131.1 (fail) | 178.4 |
+| `rx_clk[2]`, `rx_clk[3]` | 150 | 174.4, 184.6 | 198.4, 191.0 |
+| `sram_clk` | 120 | 104.4 (fail) | 127.8 |
+| `sram_cap_clk` | 120 | 145.0 | 148.8 |
+| `mgmt_clk` | 50 | 97.4 | 108.7 |
+
+No hold violation was reported. Seed 6, now the seed of `make bitstream` and
+`make cdc-routed`, meets every clock but `tx_clk` and `rx_clk[0]`, which
+misses by 0.05 MHz. `make cdc-routed` on seed 6 checked 1,557 bounded
+crossing inputs with no fault, `make bitstream` packed seed 6, and
+`make netlist-smoke` passed on this netlist.
+
+```
+seed 6 core_clk  stall queue tail_memory (DOB) -> intake_head (successor RAM)   4 LUTs, 3.94 ns on tail_read_data
+seed 3 core_clk  stall queue record_memory (DOB) -> free_count, through the
+                 slice's release step and port transmit's slot free               9 LUTs, 3.70 ns on head_kind
+seed 3 tx_clk    link 3 receive state crossing -> sender pick_sync_q             8 LUTs
+seed 6 tx_clk    link 0 sender far_nak_good -> stale ACK backlog (two adders)     20 levels with carries
+seed 6 rx_clk[0] heartbeat reset -> lane 3 locked (reset)                         5.99 ns routing
+seed 3 rx_clk[1] receive monitor snapshot fold address -> counts RAM -> copy     9 LUTs
+seed 3 sram_clk  u_sram_reset -> sequencer issue_dq_code                         5.90 ns routing
+```
+
+A place and route of 9d01d6b, before the slot free and lookup mends, routed
+only seed 5 of seeds 1, 3, 4 and 5 within 40 minutes, with `core_clk` at
+89.9 MHz on the slice's new-request hazard check into `fresh_refused`.
+
+The stall queue's frees and the stale-ACK backlog now lead two of the paths
+above. A change that lands both frees of the stall queue a cycle later passes
+`make stall-queue-test` and `make tracker-release-test`, but it came after
+this run and was not taken, so that the figures here stay those of the
+committed RTL. The stale-ACK backlog's two adders can take their input from
+a register in the same way. `placement.png` is seed 6 of this run.
