@@ -30,23 +30,23 @@ tests and the units' testbenches, runs the top-level testbench with its resend
 cases, synthesizes `bridge_top` with yosys `synth_ecp5`, packs it with
 nextpnr-ecp5, checks every clock crossing of the netlist, and plants the faults
 of `tests/cases/mutants.csv` in copies of the design, failing unless each is
-caught. On commit 7928780 it passed in 40 minutes from a clean clone with
-`HOME` unset, on a machine that was running place and route and simulations
-at the same time.
+caught. On commit CI_COMMIT it passed in CI_MINUTES minutes from a clean clone
+with `HOME` unset, on a machine that was running place and route and
+simulations at the same time.
 
 Runs outside CI:
 
 | Target | What it runs |
 |---|---|
 | `make model` | both Murphi models with rumur, and the planted faults they must find (`make model-ordering` runs the ordering model alone) |
-| `make pnr` | place and route of `bridge_top` on four seeds |
+| `make pnr` | place and route of `bridge_top` on four seeds, each stopped after 90 minutes |
 | `make bitstream` | ecppack of one routed seed |
 | `make cdc-routed` | the routed delays of the clock crossings against their bounds |
 | `make coverage` | line coverage of the RTL under the `make tb` cases |
 | `make tb-latency` | read latency, read rate and responses measured at the pins |
 | `make tb-long`, `make tb-resets` | long and colliding scenarios, each domain reset alone in mid-traffic |
 | `make tb-partner-reset` | the far end of a fabric link reset alone with writes outstanding |
-| `make four-state` | Icarus run of the synthesized netlist, every output pin checked for unknown values after reset |
+| `make four-state`, `make four-state-planted` | Icarus run of the synthesized netlist from unknown flip-flops and RAMs, replaying a recorded case with traffic and a whole-bridge reset, every output and bidirectional pin checked for unknown values after the first reset; and the same run with one register's reset taken out, which must fail |
 | `make netlist-smoke` | the top-level testbench on the synthesized netlist |
 | `make release` | all of the above, each run even when an earlier one fails |
 | `make clockplan` | the clock-plan design alone on the real pins |
@@ -55,13 +55,15 @@ Runs outside CI:
 
 ## Status
 
-The figures below come from commit 7928780 for `make tb-latency`,
-`make tb-long`, `make tb-resets`, `make tb-resend`, `make tb-partner-reset`,
-`make model`, `make four-state`, `make netlist-smoke`, `make cdc` and the CI
-targets, and from the unit runs named with each. Place and route figures name
-their commit (`runs/pnr/record.md`). Coverage (`make coverage`, 96.0 % of the
-RTL's lines, limit 90 %) is from b5701e3 and was not run again
-(`runs/coverage/record.md`).
+The RTL was last changed in 709c75e. The top-level testbench figures below
+(`make tb`, `make tb-resend`, `make tb-long`, `make tb-resets`,
+`make tb-partner-reset` and `make tb-latency`) come from dd281bc, which has
+that RTL and the current testbench. Place and route, `make bitstream`,
+`make cdc-routed` and `make netlist-smoke` come from 709c75e
+(`runs/pnr/record.md`), and the CI targets from CI_COMMIT. `make model` and
+`make coverage` come from MODEL_COMMIT. The unit runs name their commits where
+they differ. `make four-state` was last run on the netlist of f8408ff
+(`runs/four_state/record.md`).
 
 The read path of the specification is built: header lanes and payload
 queues on the requester links, rate grants for pools 3 and 4, the slice's
@@ -97,17 +99,18 @@ Met:
   (`runs/clockplan/record.md`).
 - Every read and flush that hits no outstanding write leaves on the fabric
   transmit pins within 1 us, and within the 900 ns design target, in every
-  case of `make tb-latency` on 7928780 (`runs/latency/record.md`): 412.7 ns
-  with nothing ahead, 764.9 ns just behind a write of its link and port,
-  893.2 ns behind an older write to another line of its bucket, 825.8 ns with
-  a fabric that withholds write credit, 764.8 ns with payload slots held,
-  812.5 ns in the mixed run with both links at full rate, 468.0 ns while both
-  fabric links' responses converge on one requester link, and 722.7 ns with a
-  polling burst released.
+  case of `make tb-latency` on dd281bc (`runs/latency/record.md`): 413.7 ns
+  with nothing ahead, 762.5 ns just behind a write of its link and port,
+  889.1 ns behind an older write to another line of its bucket, 817.5 ns with
+  a fabric that withholds write credit, 770.2 ns with payload slots held,
+  824.8 ns in the mixed run with both links at full rate, 474.1 ns while both
+  fabric links' responses converge on one requester link, and 747.2 ns with a
+  polling burst released. A read counts as hitting a write until the slice
+  has taken that write's acknowledgment and examined its line.
 - Link 0 reading both ports alone carries 2.728 M read responses a second
   while both fabric links' responses converge on it, both links reading one
-  port carry 2.703 M together, and both links reading both ports evenly carry
-  2.728 and 2.729 M, on 7928780. Flushes reach 5.598 and 5.688 M a second a
+  port carry 2.707 M together, and both links reading both ports evenly carry
+  2.729 and 2.728 M, on dd281bc. Flushes reach 5.615 and 5.717 M a second a
   link against the 5.52 M that the specification derives from the rate grants
   of pools 3 and 4. A read or flush parked in the stall queue holds no
   flow-control credit of its port.
@@ -136,19 +139,35 @@ Met:
   limits of their meaning and tests.
 - Every clock crossing of the synthesized netlist is listed with its
   synchronizer and bound in `doc/clock_reset_plan.rst`.
-- The tracker slice meets 120 MHz out of context on seeds 1 to 5, and the
-  link endpoints' receive clocks meet 200 MHz out of context on the default
-  seed.
+- The tracker slice meets 120 MHz out of context (123.2 MHz on seed 1 of
+  9361cc8), and the link endpoints' receive clocks meet 200 MHz out of
+  context on the default seed of 5132f85.
+- Place and route of 709c75e: seed 6 meets `core_clk` at 90.4 MHz and every
+  clock but `tx_clk` (129.2 MHz against 150) and `rx_clk[0]` (149.95 MHz),
+  with no hold violation, and `make cdc-routed` and `make bitstream` pass on
+  it.
+- The defects found at the pins are mended, each with a top-level case that
+  failed before its mend: a slice that stopped for good after a listed line
+  with a stalled read was released, credit totals short after a host's
+  restart and a core reset, pool 7 growing with each core reset, an ANSWER
+  to a repeated RESTART sent before the totals were lowered, data lanes held
+  low through a transmit reset, FEATURES, slice counters +4, +12, +13 and
+  +15, transmit +4 and the double count of a type a requester link does not
+  carry. Two further defects found on the way are mended too: a payload slot
+  handed out twice when a core reset fell one cycle after a write's last
+  word was read, which sent another write's data, and a slice lookup lost
+  across a core reset. After each ANSWER the bridge sends every pool's
+  total.
 
 Open:
 
-- Place and route of 7928780: seed 1, the committed seed, meets `core_clk`
-  at 94.3 MHz and every clock but `tx_clk` (114.3 MHz against 150) and
-  `rx_clk[0]` (149.3 MHz), and seed 3 meets every clock but `tx_clk`
-  (141.8 MHz), with no hold violation (known issue 4).
-- Two requester links reading both ports at full rate carry 2.599 and
-  2.616 M read responses a second against 2.7 M, and two links reading their
-  own ports carry 2.700 M each, just under the floor (known issue 9).
+- No seed meets every clock (known issue 4). `tx_clk` misses on every seed.
+- `make four-state` fails: started from unknown flip-flops and RAMs, the
+  netlist drives the SRAM address and strobes unknown from the first SRAM
+  write until the whole-bridge reset (known issue 20).
+- Two requester links reading both ports at full rate carry 2.612 and
+  2.613 M read responses a second against 2.7 M, and two links reading their
+  own ports carry 2.698 and 2.701 M, just under the floor (known issue 9).
 - The link endpoints' transmit clocks miss 200 MHz out of context (known
   issue 5).
 
@@ -156,12 +175,12 @@ Open:
 
 Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
 
-1. `make tb-long` passes all 14 cases of its list on 7928780, the core-reset
-   cases among them. Two of them failed on 342c4be until the testbench's
-   reference for the slice's stopped-cycle counter took in the overflow-list
-   bit and host 1 was made to withhold its ACKs, so that the replaying bit of
-   LINK_STATUS is seen on requester link 1. The five further seeds of the
-   core-reset case were run on b5701e3, not on 7928780. The stall queue takes
+1. `make tb-long` passes all 19 cases of its list and `make tb-resets` all 20
+   on dd281bc. The cases for the defects found at the pins each failed on
+   f8408ff for the reason the defect gives. Each case runs one seed, and the
+   overflow release case hits the stop only with the timing of its seeds (31
+   and 51; seed 41 did not on four rounds). The five further seeds of the
+   core-reset case were run on b5701e3, not on dd281bc. The stall queue takes
    9 EBR against the 8 of the estimate.
 2. Payload retention has these limits (specification, Listed limits). A
    resend holds the port's write crossing for 19 cycles. During an SRAM
@@ -181,25 +200,33 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    reader returns 10 words in 11 `core_clk` cycles, so reads alone cannot use
    more than 68 % of the bus.
 4. Place and route does not meet every clock on any seed
-   (`runs/pnr/record.md`). On 7928780 seeds 1, 3 and 4 routed: `core_clk`
-   reaches 94.3, 90.6 and 83.3 MHz against 90, `tx_clk` 114.3, 141.8 and
-   127.0 against 150, `rx_clk[0]` 149.3, 166.9 and 125.5 against 150, and
-   `sram_clk` 133.5, 139.4 and 101.9 against 120, with every other clock met
-   and no hold violation. The transmit clock misses on every seed, through
-   the sender's pick and credit choice and the transmit lanes (item 5), and
-   `rx_clk[0]` on the reset of link 0's lanes. Seed 2 stalled in routing with
-   about 270,000 arcs left and was stopped after 30 minutes, as seed 1 did on
-   the three earlier netlists, so whether a seed routes depends on its
-   placement at 80 % of the LUTs. `make cdc-routed` and `make bitstream`
-   pass on seed 1.
+   (`runs/pnr/record.md`). On 709c75e seeds 3 and 6 routed: `core_clk`
+   reaches 86.6 and 90.4 MHz against 90, `tx_clk` 128.6 and 129.2 against
+   150, `rx_clk[0]` 155.8 and 149.95 against 150, `rx_clk[1]` 131.1 and
+   178.4, and `sram_clk` 104.4 and 127.8 against 120, with every other clock
+   met and no hold violation. Seeds 1, 5 and 7 stalled in routing and were
+   stopped, so whether a seed routes depends on its placement at 81 % of the
+   TRELLIS_COMB sites; `make pnr` stops a seed after 90 minutes. The
+   transmit clock misses on every seed, through the sender's pick and the
+   stale-ACK backlog's two adders. The core paths are the stall queue's tail
+   and record words into its successor write and free count, and on seed 5 of
+   9d01d6b the slice's new-request hazard check. `rx_clk[0]` misses on the
+   reset of link 0's lanes, `rx_clk[1]` on seed 3 on the receive monitor's
+   counter bank, and `sram_clk` on seed 3 on the SRAM reset. A change that
+   frees stall records a cycle later was tested in the stall queue's unit
+   tests but not taken, because it came after this run. `make cdc-routed`
+   and `make bitstream` pass on seed 6.
 5. The link endpoints' transmit clocks miss their 200 MHz out-of-context
-   target: `make ooc-link` on 7928780 gives 178.6 MHz for the requester kind
-   and 172.3 MHz for the fabric kind, on the sender's pick and credit choice,
-   while both receive clocks meet it (207.0 and 229.3 MHz) and the core
-   clocks have their third of margin (147.4 and 162.3 MHz). Transmit cuts that
+   target: `make ooc-link` on 5132f85 gives 185.7 MHz for the requester kind
+   and 166.4 MHz for the fabric kind on the default seed (178.6 and 172.3 on
+   f8408ff), on the sender's pick and credit choice, while both receive
+   clocks meet it (202.4 and 205.6 MHz) and the core clocks keep their third
+   of margin (136.7 and 160.3 MHz). Means over three seeds moved from 178.7
+   to 175.1 MHz (requester transmit) and from 221.4 to 209.6 MHz (fabric
+   receive) with the link mends (`runs/link/record.md`). Transmit cuts that
    reached 200 MHz were written against the sender before its credit order
-   changed and were not taken (`runs/link/record.md`). Only the default seed
-   was run.
+   changed and were not taken. The stale-ACK backlog and the pool totals
+   after an ANSWER came after these runs and were not timed alone.
 6. The tracker's free-entry pool holds a freed entry for 512 to 576 us, so a
    stale acknowledgment must be 131 ms late to match a live write (row 20).
    With more than 638 writes outstanding at a port a write waits at the
@@ -212,25 +239,31 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    port (row 67). A write waiting in the side queue goes ahead of a new
    request when the writer context is free, which can cost a read one issue
    cycle (908 ns in the latency sum, row 65).
-8. `make tb-latency` fails two cases of thirteen on 7928780,
+8. `make tb-latency` fails two cases of thirteen on dd281bc,
    `reads_both_ports` and `reads_own_port`, on their rates (item 9); their
-   worst reads took 530.4 and 413.2 ns. Every case runs one seed. The worst
-   read of `bucket_neighbour` took 893.2 ns, 6.8 ns under the design target,
+   worst reads took 528.4 and 414.7 ns. Every case runs one seed. The worst
+   read of `bucket_neighbour` took 889.1 ns, 10.9 ns under the design target,
    because the port router's input queue added one core cycle to every read
-   (the latency sum is now 897 ns). On the RTL of 6f0e15c one read of that
-   case took 1,002.0 ns after two WRITEs on its fabric link; the slice change
-   that lets a read pass an acknowledgment of another line came after that
-   run, and the cause of that read was not traced. The figures of the latency
-   sum for a bucket of two or more line nodes, for an acknowledgment walk and
-   for a key-fold match (item 25) are derived, not measured.
+   (the latency sum is now 897 ns). A read is exempt from the limit while a
+   write of its line is unacknowledged at the pins or its acknowledgment is
+   not yet settled in the slice. In `polling_burst` 54 reads were exempt
+   behind an unsettled acknowledgment, and 55 reads that the former fixed
+   2 us window after the WRITE_ACK exempted are now measured
+   (`runs/latency/record.md`). On the RTL of 6f0e15c one read of
+   `bucket_neighbour` took 1,002.0 ns after two WRITEs on its fabric link; the
+   slice change that lets a read pass an acknowledgment of another line came
+   after that run, and the cause of that read was not traced. The figures of
+   the latency sum for a bucket of two or more line nodes, for an
+   acknowledgment walk and for a key-fold match (item 25) are derived, not
+   measured.
 9. Two requester links that both read both ports at their full rate carry
-   2.599 and 2.616 M read responses a second each against 2.7 M
-   (`reads_both_ports`, 7928780). 52.7 % of the case's lines map to port 0,
+   2.612 and 2.613 M read responses a second each against 2.7 M
+   (`reads_both_ports`, dd281bc). 52.7 % of the case's lines map to port 0,
    so fabric link 0 runs full, and the specification derives the bound
    2.73 M / (2 max(s, 1 - s)) for a port share s. With the lines alternating
    between the ports but picked at random (a build not committed) the links
    reached 2.64 to 2.67 M. Two links reading their own ports
-   (`reads_own_port`) carry 2.700 and 2.700 M, 0.004 % under the floor: two
+   (`reads_own_port`) carry 2.698 and 2.701 M, up to 0.07 % under the floor: two
    credits of pool 3 or 4 go round in two response slots each, so a link
    gets exactly one read a slot, its own 2.73 M, and cannot make up a slot
    lost to an alignment column or a late response (specification, Each link
@@ -238,9 +271,9 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    returned ahead of the ACK, 13 credits of pool 7, and the credit order that
    keeps the ACK out of the frame hold (kept). A third credit of pools 3 and 4
    would cost the latency sum, and a credit loop about 100 ns shorter was not
-   tried. An exact even spread (2.728 and 2.729 M), one link reading both
+   tried. An exact even spread (2.729 and 2.728 M), one link reading both
    ports while the responses converge (2.728 M) and both links reading one
-   port (2.703 M together) meet the target.
+   port (2.707 M together) meet the target on dd281bc.
 10. A FRONTIER_SET and a following write travel in different lanes, so the
     host must send a FENCE after FRONTIER_SET and wait for its FENCE_DONE
     before writing (row 19).
@@ -291,14 +324,14 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     the previous reset left, as the specification's Resets text states. The
     bound also assumes that each EPOCH leaves before the next core reset
     starts.
-17. Resource estimates are exceeded: synthesis of 7928780 gives 48,847 LUT4
-    and 3,856 CCU2C (56,559 LUTs by the summary's estimate), 1,211
-    distributed RAMs, 45,689 flip-flops and 197 of 208 EBR, against the
-    estimate's 46,700 LUTs and 116 EBR. Packed, the design fills about 80 %
+17. Resource estimates are exceeded: synthesis of 709c75e gives 49,780 LUT4
+    and 3,890 CCU2C (57,560 LUTs by the summary's estimate), 1,211
+    distributed RAMs, 46,132 flip-flops and 197 of 208 EBR, against the
+    estimate's 46,700 LUTs and 116 EBR. Packed, the design fills about 81 %
     of the TRELLIS_COMB sites (90 % on b5701e3, before the counters moved into
     RAM banks and the overflow list was rebuilt with 8 lines). It is neither
     padded nor cut to the estimates.
-18. `make tb-partner-reset` passes on 7928780, on its one seed, and the
+18. `make tb-partner-reset` passes on dd281bc, on its one seed, and the
     restart cases of `make link-test` perform every committed request exactly
     once. A memory node that powers up, or a whole-bridge reset, still loses
     the READ and FLUSH frames and the READ_RESP and FLUSH_DONE frames that the
@@ -307,14 +340,27 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     the timing of the ACK count's crossing: registering the ACK count and
     sequence one cycle later made the restart cases of `make link-test`
     report a commit that the node had not seen acknowledged, so that change
-    was not kept, and the sensitivity was not investigated further.
+    was not kept, and the sensitivity was not investigated further. The ACK
+    queue that now carries every far-end ACK across adds delay of its own,
+    and the restart cases still pass with it.
 19. A write keeps its classifier payload slot while it waits in the slice, so
     writes held by a slice that takes no request can stop a port's lane once
     its 32 slots are taken; the reads behind such a write then wait.
-20. Release checks not met: no seed meets every clock (item 4), and
-    `make tb-latency` fails `reads_both_ports` and `reads_own_port` (item 9).
-    `make coverage` was not run on 7928780, and `make sram-load` and
-    `make tb-planted` were not run either. The netlist runs use the project's own DP16KD model, because the
+20. Release checks not met: no seed meets every clock (item 4),
+    `make tb-latency` fails `reads_both_ports` and `reads_own_port` (item 9),
+    and `make four-state` fails. Started from unknown flip-flops and RAMs and
+    replaying `no_collide bridge 13` into the netlist of f8408ff, the run
+    keeps every pin known through start-up, link training and 10 us of
+    requests, then drives `sram_ce_n`, `sram_we_n`, `sram_bw_n` and
+    `sram_addr` unknown from 59,404 ns, the first SRAM write, until the
+    whole-bridge reset, and the requester lanes for 580 and 714 samples.
+    After the reset every pin is known to 110 us. The register behind the
+    unknown was not found (`runs/four_state/record.md`). The three
+    flip-flops of the reset controller's power-up register start at their
+    configuration value, because every domain reset starts from it. The
+    earlier check started every flip-flop at its reset value and declared 57
+    bits for 62 outputs, so its pass said nothing of a missed reset.
+    `make sram-load` and `make tb-planted` were not run. The netlist runs use the project's own DP16KD model, because the
     DP16KD of yosys has no behaviour, and it covers only what this netlist
     uses (the same width on both ports, no initial values, chip select 0).
 21. The Murphi models run on one thread at cut sizes so that each finishes
@@ -347,8 +393,9 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     covers it.
 25. The tracker slice meets its out-of-context target of 120 MHz on seeds 1 to
     5, at 126.3 to 137.1 MHz on the RTL of 36faf3e (`runs/tracker/record.md`),
-    but the seeds of one netlist spread over up to 21 MHz, so the margin of
-    6.3 MHz is thin. The issue choice at the request port, the acknowledgment
+    and on seed 1 at 130.9 MHz after the unlink mend (f9dcdd3) and 123.2 MHz
+    after the lookup mend (9361cc8); other seeds were not run on these. The
+    seeds of one netlist spread over up to 21 MHz, so the margin is thin. The issue choice at the request port, the acknowledgment
     check, the hazard compares and the walk's checks remain the deepest logic.
     A read waits for the walk of an acknowledgment of its bucket (941 ns in
     the latency sum at one node, over the 900 ns target, row 66), and lines

@@ -927,3 +927,31 @@ gave:
 
 The run again ends with `tb: 0 passed, 3 failed`, on the same checks as on
 a022286.
+
+### Run on commit dd281bc
+
+Commit dd281bc has the RTL of 709c75e (the mends of the defects found at the
+pins) and the monitor that ends a read's exemption when the slice has settled
+the acknowledgment of its line. All 13 cases ran on one binary, one seed each.
+11 pass. `reads_both_ports` and `reads_own_port` fail on their rates, as on
+7928780.
+
+| Case | Worst read or flush | Rate | Exempt: unacknowledged write, unsettled acknowledgment, parked read, full slots | Former window only |
+|---|---|---|---|---|
+| nothing_ahead | 413.7 ns | | 0, 0, 0, 0 | 0 |
+| read_behind_write | 762.5 ns | | 0, 0, 0, 0 | 0 |
+| bucket_neighbour | 889.1 ns | | 0, 0, 0, 0 | 0 |
+| write_credit_held | 817.5 ns | | 0, 0, 0, 0 | 0 |
+| payload_slots_held | 770.2 ns | | 0, 13, 0, 26 | 0 |
+| latency | 824.8 ns | | 0, 0, 0, 0 | 0 |
+| response_converge | 474.1 ns | 2.728 M READ_RESP on link 0 | 0, 0, 0, 0 | 0 |
+| polling_burst | 747.2 ns | | 1,634, 54, 8, 0 | 55 |
+| read_rate | 522.3 ns | 2.707 M reads together | 0, 0, 0, 0 | 0 |
+| reads_both_ports_even | 533.4 ns | 2.729 and 2.728 M | 0, 0, 0, 0 | 0 |
+| reads_both_ports | 528.4 ns | 2.612 and 2.613 M (fail) | 0, 0, 0, 0 | 0 |
+| reads_own_port | 414.7 ns | 2.698 and 2.701 M (fail) | 0, 0, 0, 0 | 0 |
+| flush_rate | 510.2 ns | 5.615 and 5.717 M FLUSH_DONE | 0, 0, 0, 0 | 0 |
+
+"Former window only" counts the reads that the fixed 2,000 ns window after a
+WRITE_ACK would have exempted and that are now held to the limit. No read or
+flush reached 900 ns, and no settle report went unmatched.
