@@ -1009,8 +1009,9 @@ the slice does and what it costs.
    * - 67
      - Only one acknowledgment is between issue and C5 at a time and none
        issues while the release engine examines a line. Deletes take 12.6
-       cycles each instead of the check's 10, and an examination of 128
-       records holds the port's acknowledgments for about 390 cycles.
+       cycles each instead of the check's 10, and an examination of the
+       longest list holds the port's acknowledgments for up to 2,059 cycles
+       (22.9 us, specification, Time to take an acknowledgment).
      - low
      - Kept, so that an acknowledgment that finds its node stalled always
        finds the engine free. The specification gives the rate, which is
