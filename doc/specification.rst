@@ -338,8 +338,11 @@ the reset starts.
        enable deasserted). A command is popped from its FIFO only after its last
        word is done, so a burst cut by the reset is performed again.
      - The command and write-data FIFOs and their contents, the SRAM
-       contents. Reads in progress are performed again, so nothing is lost. While it lasts, port transmit cannot hand payloads to
-       retention, so forwarding of every request of both ports waits.
+       contents. Reads in progress are performed again, so nothing is lost.
+       While it lasts, port transmit cannot hand payloads to retention, so
+       the writes and released requests of both ports wait once one WRITE a
+       port has passed. New reads and flushes go on through the read
+       crossings until every payload slot of their port is in use.
    * - Management
      - Bus interface, strobe synchronizers, interrupt status and the snapshot
        store. The AD pins are not driven and strobes are ignored. Writing 1 to
