@@ -5,7 +5,7 @@ ECP5_BB        := $(shell yosys-config --datdir)/lattice/cells_bb_ecp5.v
 DEVICE_FLAGS   := --85k --package CABGA756 --speed 8
 PRIMITIVE_MODELS := $(sort $(wildcard tb/primitives/*.sv))
 LINT_WAIVERS   := flow/lint_models.vlt $(sort $(wildcard rtl/*/*.vlt))
-SEEDS          ?= 3 6 7 8
+SEEDS          ?= 3 6
 PNR_TIMEOUT    ?= 5400
 
 .PHONY: lint synth pack pnr

@@ -39,7 +39,7 @@ Runs outside CI:
 | Target | What it runs |
 |---|---|
 | `make model` | both Murphi models with rumur, and the planted faults they must find (`make model-ordering` runs the ordering model alone) |
-| `make pnr` | place and route of `bridge_top` on four seeds, each stopped after 90 minutes |
+| `make pnr` | place and route of `bridge_top` on seeds 3 and 6, each stopped after 90 minutes |
 | `make bitstream` | ecppack of one routed seed |
 | `make cdc-routed` | the routed delays of the clock crossings against their bounds |
 | `make coverage` | line coverage of the RTL under the `make tb` cases |
@@ -204,7 +204,7 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    reaches 86.6 and 90.4 MHz against 90, `tx_clk` 128.6 and 129.2 against
    150, `rx_clk[0]` 155.8 and 149.95 against 150, `rx_clk[1]` 131.1 and
    178.4, and `sram_clk` 104.4 and 127.8 against 120, with every other clock
-   met and no hold violation. Seeds 1, 5 and 7 stalled in routing and were
+   met and no hold violation. Seeds 1, 5, 7 and 8 stalled in routing and were
    stopped, so whether a seed routes depends on its placement at 81 % of the
    TRELLIS_COMB sites; `make pnr` stops a seed after 90 minutes. The
    transmit clock misses on every seed, through the sender's pick and the

@@ -956,9 +956,11 @@ distributed RAMs and 197 DP16KD, and 68,380 TRELLIS_COMB (81 %) after packing.
 Seeds 1, 3, 5, 6 and 7 were started side by side. Seeds 3 and 6 routed in 26
 and 33 minutes of router time. Seeds 1 and 5 were stopped after 32 minutes of
 routing with 150,956 and 269,342 overused wires left, and seed 7 after it had
-stayed at 4,635 overused wires for more than 20 minutes. `make pnr` now runs
-seeds 3, 6, 7 and 8 with a limit of 90 minutes on each, so that a stalled
-seed fails instead of holding the run.
+stayed at 4,635 overused wires for more than 20 minutes. Seed 8, started
+later, had 233,486 overused wires after 26 minutes of routing and was stopped
+too. `make pnr` now runs seeds 3 and 6, the two that routed, with a limit of
+90 minutes on each, so that a seed that stalls on a later netlist fails
+instead of holding the run.
 
 | Clock | Target | Seed 3 | Seed 6 |
 |---|---|---|---|
