@@ -30,7 +30,7 @@ tests and the units' testbenches, runs the top-level testbench with its resend
 cases, synthesizes `bridge_top` with yosys `synth_ecp5`, packs it with
 nextpnr-ecp5, checks every clock crossing of the netlist, and plants the faults
 of `tests/cases/mutants.csv` in copies of the design, failing unless each is
-caught. On commit CI_COMMIT it passed in CI_MINUTES minutes from a clean clone
+caught. On commit 0b23d4a it passed in 45 minutes from a clean clone
 with `HOME` unset, on a machine that was running place and route and
 simulations at the same time.
 
@@ -60,8 +60,8 @@ The RTL was last changed in 709c75e. The top-level testbench figures below
 `make tb-partner-reset` and `make tb-latency`) come from dd281bc, which has
 that RTL and the current testbench. Place and route, `make bitstream`,
 `make cdc-routed` and `make netlist-smoke` come from 709c75e
-(`runs/pnr/record.md`), and the CI targets from CI_COMMIT. `make model` and
-`make coverage` come from MODEL_COMMIT. The unit runs name their commits where
+(`runs/pnr/record.md`), and the CI targets from 0b23d4a. `make model` and `make coverage` (96.2 %
+of the RTL's lines, limit 90 %, `runs/coverage/record.md`) come from 0b23d4a. The unit runs name their commits where
 they differ. `make four-state` was last run on the netlist of f8408ff
 (`runs/four_state/record.md`).
 
@@ -76,20 +76,20 @@ Built and tested:
 
 | Unit | Test | Result |
 |---|---|---|
-| Link endpoint, four instances, with header lanes, payload queues, rate grants, the read crossing, the restart of one end and the credit return of dropped requests | `make link-test`, `make read-crossing-test`, `make fabric-commit-test` | 412,876, 94,175 (4 seeds) and 3,002 checks pass |
-| Tracker slice, two instances | `make tracker-dev-test`, `tracker-pool-test`, `tracker-full-test`, `tracker-limits-test`, `tracker-full-quarantine-test`, `tracker-supersede-test`, `tracker-release-test` | 39,055, 94,255, 4, 14,631, 4, 7,542 and 14 checks pass |
+| Link endpoint, four instances, with header lanes, payload queues, rate grants, the read crossing, the restart of one end and the credit return of dropped requests | `make link-test`, `make read-crossing-test`, `make fabric-commit-test` | 409,688, 93,511 (4 seeds) and 3,002 checks pass |
+| Tracker slice, two instances | `make tracker-dev-test`, `tracker-pool-test`, `tracker-full-test`, `tracker-limits-test`, `tracker-full-quarantine-test`, `tracker-supersede-test`, `tracker-release-test` | 39,062, 94,255, 4, 14,631, 4, 7,542 and 33 checks pass |
 | Stall queue, two instances | `make stall-queue-test`, `make tracker-release-test` (3.00 cycles a released record), the colliding cases of `make tb-long` | 61 checks pass |
 | Payload retention and resend, two instances | `make retention-test`, `make tb-resend` | 1,884 checks pass, 5 of 5 cases pass |
-| SRAM controller on the real pins, with a checking part model | `make sram-dev-test`, `make sram-load`, and every top-level case | 40 checks pass, 90.9 % of cycles busy with a full queue (`sram-load` not run on 7928780) |
+| SRAM controller on the real pins, with a checking part model | `make sram-dev-test`, `make sram-load`, and every top-level case | 40 checks pass, 90.9 % of cycles busy with a full queue (`sram-load` not run since b5701e3) |
 | Classifier, port router, port transmit, frontier, response units | `make core-dev-test` | 7 units pass |
 | Management port with every register, counter and interrupt source | `make mgmt-dev-test`, `make counter-bank-test`, and the top-level testbench | 17,845 and 629 checks pass |
 | Handshake crossings with the in-reset flag | `make crossing-reset-test` | 11,884 checks pass in 6 runs |
-| Top level with pins, PLLs, edge clocks and DDR cells | `make tb`, `make tb-resend`, `make tb-resets`, `make tb-long`, `make tb-latency`, `make tb-partner-reset` | 4 of 4, 5 of 5, 14 of 14, 14 of 14, 11 of 13 and 1 of 1 cases pass |
-| Synthesized netlist | `make netlist-smoke`, `make four-state` | the smoke case passes, and all 137 output and bidirectional pins are known in 18,000 samples after reset |
+| Top level with pins, PLLs, edge clocks and DDR cells | `make tb`, `make tb-resend`, `make tb-resets`, `make tb-long`, `make tb-latency`, `make tb-partner-reset` | 4 of 4, 5 of 5, 20 of 20, 19 of 19, 11 of 13 and 1 of 1 cases pass |
+| Synthesized netlist | `make netlist-smoke`, `make four-state` | the smoke case passes on 709c75e; the four-state run fails, with the SRAM address and strobes unknown from the first SRAM write until the whole-bridge reset (f8408ff) |
 | Transaction model | `make model-test` | 39 tests pass |
 | Murphi models | `make model` | every run passes and every planted fault is found |
 | Pin plan | `make pins` | 207 of 365 I/O, every port pinned and checked |
-| Clock crossings | `make cdc`, `make cdc-selftest` | 766 crossings in the netlist, all listed |
+| Clock crossings | `make cdc`, `make cdc-selftest` | 765 crossings in the netlist, all listed |
 
 Met:
 

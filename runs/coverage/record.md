@@ -85,3 +85,19 @@ The least covered files are the three SECDED units (none of their 32 lines
 counted, the cause not looked into), the transmit monitor (2 of 6 lines), the
 delay stepper (21 of 38), the core monitor (29 of 48) and the crossing writer
 (42 of 60).
+
+## Run after the mends of the defects found at the pins
+
+`make coverage` on commit 0b23d4a (RTL of 709c75e) covered 96.2 % of the
+RTL's lines (limit 90 %). The files that the mends changed:
+
+| File | Lines | Covered | % |
+|---|---|---|---|
+| `rtl/core/tracker_slice.sv` | 1057 | 1031 | 97.5 |
+| `rtl/core/port_transmit.sv` | 84 | 84 | 100.0 |
+| `rtl/link/link_endpoint.sv` | 194 | 188 | 96.9 |
+| `rtl/link/link_tx_sender.sv` | 458 | 458 | 100.0 |
+| `rtl/link/link_tx_lanes.sv` | 50 | 50 | 100.0 |
+
+The three SECDED units still count none of their lines, as on b5701e3, and
+the cause was not looked into.
