@@ -108,8 +108,12 @@ four-state-planted: $(NETLIST_BUILD)/bridge_top.v $(NETLIST_BUILD)/cells.v tb/un
 # (NETLIST), and the logic cell models replace the I/O buffer and register models.
 NETLIST_TB := $(NETLIST_BUILD)/smoke/Vtb_top
 
+# Expand the partner's sources a second time, because mk/tb.mk, which names them, is read after this file
+.SECONDEXPANSION:
+
 $(NETLIST_TB): $(NETLIST_BUILD)/bridge_top.v $(NETLIST_BUILD)/cells_two_state.v tb/trellis_io.sv $(NETLIST_PRIMITIVES) \
-  $(TB_PARTNER) tb/link_pin_monitor.sv tb/latency_monitor.sv tb/sram_part.sv tb/tb_top.sv $(MODEL_DPI_SOURCES)
+  $$(TB_PARTNER) tb/link_pin_monitor.sv tb/latency_monitor.sv tb/sram_part.sv tb/tb_top.sv $$(MODEL_DPI_SOURCES)
+	@test -n "$(TB_PARTNER)" -a -n "$(MODEL_DPI_SOURCES)" || { echo "netlist-smoke: no partner or model sources"; exit 1; }
 	@mkdir -p $(@D)
 	@echo "netlist-smoke: verilator build of the testbench on the netlist"
 	$(TB_VERILATOR) -DNETLIST -Wno-lint -Wno-style -Wno-MULTIDRIVEN -I$(NETLIST_CELLS) --top-module tb_top \
