@@ -43,6 +43,15 @@ $(NETLIST_BUILD)/cells_two_state.v:
 
 netlist: $(NETLIST_BUILD)/bridge_top.v
 
+# Block RAM model on its own: a write with an unknown enable or address must spoil what it may reach
+.PHONY: four-state-models
+
+four-state-models: tb/dp16kd.sv tb/dp16kd_tb.sv
+	@mkdir -p $(NETLIST_BUILD)
+	iverilog -g2012 -DSTART_BIT=1\'bx -o $(NETLIST_BUILD)/dp16kd_tb.vvp -s dp16kd_tb tb/dp16kd.sv tb/dp16kd_tb.sv
+	vvp -n $(NETLIST_BUILD)/dp16kd_tb.vvp | tee $(NETLIST_BUILD)/dp16kd_tb.log
+	@grep -q "^dp16kd-model: passed" $(NETLIST_BUILD)/dp16kd_tb.log
+
 # Record the pins of one top-level case: traffic, a whole-bridge reset in mid-traffic, and traffic
 # again. The four-state run replays its inputs into the netlist.
 FOUR_STATE_CASE ?= no_collide bridge 13 4000

@@ -174,10 +174,11 @@ module DP16KD #(
     if (WIDTH == 36) begin
       data = {dib, dia};
       mask = write_mask(ada);
-      if (write_a === 1'b1 && !$isunknown(ada))
+      if (write_a === 1'b1 && !$isunknown(ada)) begin
         for (int i = 0; i < 36; i++) if (mask[i]) memory[base + i] <= data[i];
-      else if (write_a !== 1'b0)
+      end else if (write_a !== 1'b0) begin
         spoil(ada, data, 36);
+      end
     end else begin
       data = 36'(dia);
       mask = write_mask(ada);
@@ -190,10 +191,11 @@ module DP16KD #(
                    (write_a && WRITEMODE_A == "NORMAL") ? latch_a : 18'(word);
       else if ($isunknown(read_a))
         latch_a <= 'x;
-      if (write_a === 1'b1 && !$isunknown(ada))
+      if (write_a === 1'b1 && !$isunknown(ada)) begin
         for (int i = 0; i < WIDTH; i++) if (mask[i]) memory[base + i] <= data[i];
-      else if (write_a !== 1'b0)
+      end else if (write_a !== 1'b0) begin
         spoil(ada, data, WIDTH);
+      end
     end
   end
 
@@ -217,10 +219,11 @@ module DP16KD #(
                    (write_b && WRITEMODE_B == "NORMAL") ? latch_b : 18'(word);
       else if ($isunknown(read_b))
         latch_b <= 'x;
-      if (write_b === 1'b1 && !$isunknown(adb))
+      if (write_b === 1'b1 && !$isunknown(adb)) begin
         for (int i = 0; i < WIDTH; i++) if (mask[i]) memory[base + i] <= data[i];
-      else if (write_b !== 1'b0)
+      end else if (write_b !== 1'b0) begin
         spoil(adb, data, WIDTH);
+      end
     end
   end
 

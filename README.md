@@ -26,9 +26,10 @@ make ci
 
 `.ci/run` installs the packages it needs and calls this command. It lints the
 RTL, checks the pin plan and the documents, runs the transaction model's unit
-tests and the units' testbenches, runs the top-level testbench with its resend
-cases, synthesizes `bridge_top` with yosys `synth_ecp5`, packs it with
-nextpnr-ecp5, checks every clock crossing of the netlist, and plants the faults
+tests, the units' testbenches and the block RAM model of the four-state run,
+runs the top-level testbench with its resend cases, synthesizes `bridge_top`
+with yosys `synth_ecp5`, packs it with nextpnr-ecp5, checks every clock
+crossing of the netlist, and plants the faults
 of `tests/cases/mutants.csv` in copies of the design, failing unless each is
 caught. On commit 0b23d4a it passed in 45 minutes from a clean clone
 with `HOME` unset, on a machine that was running place and route and
