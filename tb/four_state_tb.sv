@@ -163,11 +163,31 @@ module four_state_tb;
     report();
   end
 
-  // Dump file for the first unknown pin after reset
-  string dump_file = "";
-  bit    dumped = 0;
+  // Dump of the netlist's nets up to 100 ns after the first unknown pin after reset. It starts at
+  // that pin, or at dump_from_ns when given, so that the nets can be traced back to the register
+  // that went unknown first.
+  string  dump_file = "";
+  longint dump_from_ns = -1;
+  bit     dumping = 0;
+  bit     dumped = 0;
 
-  initial void'($value$plusargs("dump=%s", dump_file));
+  initial begin
+    void'($value$plusargs("dump=%s", dump_file));
+    void'($value$plusargs("dump_from_ns=%d", dump_from_ns));
+    if (dump_file != "" && dump_from_ns >= 0) begin
+      #(dump_from_ns * 1000);
+      start_dump();
+    end
+  end
+
+  task automatic start_dump();
+    if (dumping) return;
+    dumping = 1;
+    $dumpfile(dump_file);
+    $dumpvars(1, dut);
+    $display("four-state: dumping every net of the netlist to %s from %0d ns", dump_file, $time / 1000);
+    $fflush();
+  endtask
 
   // Phases of the run, from the ready LED: 0 start-up, 1 traffic, 2 the reset that follows
   // traffic, 3 traffic after it
@@ -243,16 +263,14 @@ module four_state_tb;
     if ({mgmt_int_n, led_link, led_ready} !== expected_status) status_mismatches[phase]++;
   endtask
 
-  // Dump every net of the netlist for 100 ns from the first unknown pin after reset, so that the
-  // unknowns can be traced back to their registers
   task automatic dump_unknowns();
     if (dumped) return;
     dumped = 1;
-    $dumpfile(dump_file);
-    $dumpvars(0, dut);
+    start_dump();
     #100000;
+    $dumpflush;
     $dumpoff;
-    $display("four-state: every net dumped in %s from %0d ns", dump_file, $time / 1000 - 100);
+    $display("four-state: dump in %s ends at %0d ns", dump_file, $time / 1000);
     $fflush();
   endtask
 
@@ -266,7 +284,9 @@ module four_state_tb;
   task automatic report();
     string phase_names [4] = '{"start-up", "traffic", "reset after traffic", "traffic after the reset"};
     int bad;
+    int failures;
     bad = 0;
+    failures = 0;
     $display("four-state: %0d records replayed, %0d ns", records, $time / 1000);
     $display("four-state: phase samples sram_write_ns first_unknown_ns link_mismatch sram_mismatch data_mismatch status_mismatch");
     for (int p = 0; p < 4; p++)
@@ -293,20 +313,21 @@ module four_state_tb;
         $display("four-state: %s unknown in %0d of %0d start-up samples (not checked)", control_names[i],
                  unknown_samples[0][i], samples[0]);
 
-    // the run must have made its situation
+    // the run must have made its situation, and every failed condition is listed before the run stops
     if (!replay_done || phase != 3 || samples[1] == 0 || samples[3] == 0) begin
       $display("four-state: FAILED, the run did not reach traffic after a reset that follows traffic (phase %0d)", phase);
-      $fatal(1);
+      failures++;
     end
     if (sram_writes[1] == 0 || sram_writes[3] == 0) begin
       $display("four-state: FAILED, no SRAM write before or after the reset (%0d and %0d ns)", sram_writes[1],
                sram_writes[3]);
-      $fatal(1);
+      failures++;
     end
     if (bad != 0) begin
       $display("four-state: FAILED, %0d pins unknown after reset", bad);
-      $fatal(1);
+      failures++;
     end
+    if (failures != 0) $fatal(1);
     $display("four-state: passed, %0d pins known in all %0d samples after reset, %0d of them in traffic after a reset",
              CONTROLS + BIDIRECTIONALS, samples[1] + samples[2] + samples[3], samples[3]);
     $finish;
