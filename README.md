@@ -60,11 +60,11 @@ The RTL was last changed in 709c75e. The top-level testbench figures below
 (`make tb`, `make tb-resend`, `make tb-long`, `make tb-resets`,
 `make tb-partner-reset` and `make tb-latency`) come from dd281bc, which has
 that RTL and the current testbench. Place and route, `make bitstream`,
-`make cdc-routed` and `make netlist-smoke` come from 709c75e
-(`runs/pnr/record.md`), and the CI targets from 0b23d4a. `make model` and `make coverage` (96.2 %
-of the RTL's lines, limit 90 %, `runs/coverage/record.md`) come from 0b23d4a. The unit runs name their commits where
-they differ. `make four-state` was last run on the netlist of f8408ff
-(`runs/four_state/record.md`).
+`make cdc-routed`, `make netlist-smoke` and `make four-state` come from
+709c75e (`runs/pnr/record.md`, `runs/four_state/record.md`), and the CI
+targets, `make model` and `make coverage` (96.2 % of the RTL's lines, limit
+90 %, `runs/coverage/record.md`) from 0b23d4a. The unit runs name their
+commits where they differ.
 
 The read path of the specification is built: header lanes and payload
 queues on the requester links, rate grants for pools 3 and 4, the slice's
@@ -86,7 +86,7 @@ Built and tested:
 | Management port with every register, counter and interrupt source | `make mgmt-dev-test`, `make counter-bank-test`, and the top-level testbench | 17,845 and 629 checks pass |
 | Handshake crossings with the in-reset flag | `make crossing-reset-test` | 11,884 checks pass in 6 runs |
 | Top level with pins, PLLs, edge clocks and DDR cells | `make tb`, `make tb-resend`, `make tb-resets`, `make tb-long`, `make tb-latency`, `make tb-partner-reset` | 4 of 4, 5 of 5, 20 of 20, 19 of 19, 11 of 13 and 1 of 1 cases pass |
-| Synthesized netlist | `make netlist-smoke`, `make four-state` | the smoke case passes on 709c75e; the four-state run fails, with the SRAM address and strobes unknown from the first SRAM write until the whole-bridge reset (f8408ff) |
+| Synthesized netlist | `make netlist-smoke`, `make four-state` | the smoke case passes on 709c75e. `make four-state` on 709c75e fails: every pin is known to 120,168 ns, then the SRAM address, strobes and `sram_dq` and the transmit lanes of all four links are unknown after the SRAM writes that follow the whole-bridge reset (`runs/four_state/record.md`) |
 | Transaction model | `make model-test` | 39 tests pass |
 | Murphi models | `make model` | every run passes and every planted fault is found |
 | Pin plan | `make pins` | 207 of 365 I/O, every port pinned and checked |
@@ -164,8 +164,8 @@ Open:
 
 - No seed meets every clock (known issue 4). `tx_clk` misses on every seed.
 - `make four-state` fails: started from unknown flip-flops and RAMs, the
-  netlist drives the SRAM address and strobes unknown from the first SRAM
-  write until the whole-bridge reset (known issue 20).
+  netlist of 709c75e drives the SRAM pins and the transmit lanes unknown
+  after the SRAM writes that follow the whole-bridge reset (known issue 20).
 - Two requester links reading both ports at full rate carry 2.612 and
   2.613 M read responses a second against 2.7 M, and two links reading their
   own ports carry 2.698 and 2.701 M, just under the floor (known issue 9).
@@ -350,18 +350,21 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
 20. Release checks not met: no seed meets every clock (item 4),
     `make tb-latency` fails `reads_both_ports` and `reads_own_port` (item 9),
     and `make four-state` fails. Started from unknown flip-flops and RAMs and
-    replaying `no_collide bridge 13` into the netlist of f8408ff, the run
-    keeps every pin known through start-up, link training and 10 us of
-    requests, then drives `sram_ce_n`, `sram_we_n`, `sram_bw_n` and
-    `sram_addr` unknown from 59,404 ns, the first SRAM write, until the
-    whole-bridge reset, and the requester lanes for 580 and 714 samples.
-    After the reset every pin is known to 110 us. The register behind the
-    unknown was not found (`runs/four_state/record.md`). The three
-    flip-flops of the reset controller's power-up register start at their
-    configuration value, because every domain reset starts from it. The
-    earlier check started every flip-flop at its reset value and declared 57
-    bits for 62 outputs, so its pass said nothing of a missed reset.
-    `make sram-load` and `make tb-planted` were not run. The netlist runs use the project's own DP16KD model, because the
+    replaying `no_collide bridge 13` into the netlist, the run on f8408ff
+    drove the SRAM address and strobes unknown from the first SRAM write,
+    which was traced to port transmit's slot free, unreset on f8408ff and
+    cleared by a core reset on 709c75e. On 709c75e every pin is known to
+    120,168 ns; then the SRAM address, strobes and `sram_dq` and the transmit
+    lanes of all four links go unknown after the SRAM writes that follow the
+    whole-bridge reset, and that unknown was not traced. The netlist also
+    drifts from the recorded run before the reset and sends no SRAM write
+    then, so the check's condition that the SRAM is written before the reset
+    fails as well (`runs/four_state/record.md`). The three flip-flops of the
+    reset controller's power-up register start at their configuration value,
+    because every domain reset starts from it. The earlier check started
+    every flip-flop at its reset value and declared 57 bits for 62 outputs,
+    so its pass said nothing of a missed reset. `make sram-load` and
+    `make tb-planted` were not run. The netlist runs use the project's own DP16KD model, because the
     DP16KD of yosys has no behaviour, and it covers only what this netlist
     uses (the same width on both ports, no initial values, chip select 0).
 21. The Murphi models run on one thread at cut sizes so that each finishes
