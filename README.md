@@ -31,7 +31,7 @@ runs the top-level testbench with its resend cases, synthesizes `bridge_top`
 with yosys `synth_ecp5`, packs it with nextpnr-ecp5, checks every clock
 crossing of the netlist, and plants the faults
 of `tests/cases/mutants.csv` in copies of the design, failing unless each is
-caught. On commit 0b23d4a it passed in 45 minutes from a clean clone
+caught. On commit 668e8dd it passed in 47 minutes from a clean clone
 with `HOME` unset, on a machine that was running place and route and
 simulations at the same time.
 
@@ -61,9 +61,10 @@ The RTL was last changed in 709c75e. The top-level testbench figures below
 `make tb-partner-reset` and `make tb-latency`) come from dd281bc, which has
 that RTL and the current testbench. Place and route, `make bitstream`,
 `make cdc-routed`, `make netlist-smoke` and `make four-state` come from
-709c75e (`runs/pnr/record.md`, `runs/four_state/record.md`), and the CI
-targets, `make model` and `make coverage` (96.2 % of the RTL's lines, limit
-90 %, `runs/coverage/record.md`) from 0b23d4a. The unit runs name their
+709c75e (`runs/pnr/record.md`, `runs/four_state/record.md`), the CI targets
+from 668e8dd, and `make model` and `make coverage` (96.2 % of the RTL's
+lines, limit 90 %, `runs/coverage/record.md`) from 0b23d4a, which has the
+same RTL. The unit runs name their
 commits where they differ.
 
 The read path of the specification is built: header lanes and payload
