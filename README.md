@@ -314,7 +314,9 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     hold their ACKs and NAKs, and a replay after the timeout lasts only as
     long as its frames take to send, so that poll is likely but not certain
     to see it. The replay timeout, frames replayed and NAK counters are
-    checked over both phases. The counter
+    checked over both phases. In `short errors 4` the bridge replayed 41
+    frames on link 2 over the ACK hold with one replay timeout and no NAK,
+    more than its 32-frame window, and the cause was not traced. The counter
     snapshots and interrupt toggles have no in-reset flag. At the top level,
     receive resets through RESET_CTRL are tested on link 0 at the end of a
     run; the other links are reset through the port only in the unit
