@@ -213,6 +213,23 @@ module four_state_tb;
   int data_mismatches [4] = '{0, 0, 0, 0};
   int status_mismatches [4] = '{0, 0, 0, 0};
   int first_unknown   [4] = '{-1, -1, -1, -1};
+  longint first_mismatch [4][4];    // phase, then link, SRAM, data, status: first sample that differs
+
+  initial foreach (first_mismatch[p, g]) first_mismatch[p][g] = -1;
+
+  function automatic void note_mismatch(int group, string what);
+    if (first_mismatch[phase][group] >= 0) return;
+    first_mismatch[phase][group] = $time / 1000;
+    $display("four-state: first %s mismatch of phase %0d at %0d ns", what, phase, $time / 1000);
+  endfunction
+
+  // With +trace_status, every change of the status pins and of their recorded values is printed
+  bit trace_status = 0;
+  initial trace_status = $test$plusargs("trace_status");
+  always @({mgmt_int_n, led_link, led_ready})
+    if (trace_status) $display("four-state: %0d ns status %b", $time / 1000, {mgmt_int_n, led_link, led_ready});
+  always @(expected_status)
+    if (trace_status) $display("four-state: %0d ns recorded status %b", $time / 1000, expected_status);
 
   initial begin
     foreach (unknown_samples[p, i]) unknown_samples[p][i] = 0;
@@ -253,14 +270,25 @@ module four_state_tb;
 
     // compare with the recorded run
     for (int link = 0; link < 4; link++)
-      if (links[link] !== expected_link[link]) link_mismatches[phase]++;
+      if (links[link] !== expected_link[link]) begin
+        link_mismatches[phase]++;
+        note_mismatch(0, $sformatf("link %0d (%b, recorded %b)", link, links[link], expected_link[link]));
+      end
     if ({sram_clk_out, sram_addr, sram_bw_n, sram_ce_n, sram_we_n, sram_adv_ld_n, sram_oe_n, sram_cke_n,
-         sram_zz} !== expected_sram)
+         sram_zz} !== expected_sram) begin
       sram_mismatches[phase]++;
+      note_mismatch(1, $sformatf("SRAM pin (%h, recorded %h)", {sram_clk_out, sram_addr, sram_bw_n, sram_ce_n,
+                    sram_we_n, sram_adv_ld_n, sram_oe_n, sram_cke_n, sram_zz}, expected_sram));
+    end
     if (expected_drive[72] === 1'b1 && sram_part[72] !== 1'b1 && sram_dq[35:0] !== expected_drive[35:0] ||
-        expected_drive[73] === 1'b1 && sram_part[73] !== 1'b1 && sram_dq[71:36] !== expected_drive[71:36])
+        expected_drive[73] === 1'b1 && sram_part[73] !== 1'b1 && sram_dq[71:36] !== expected_drive[71:36]) begin
       data_mismatches[phase]++;
-    if ({mgmt_int_n, led_link, led_ready} !== expected_status) status_mismatches[phase]++;
+      note_mismatch(2, "SRAM data");
+    end
+    if ({mgmt_int_n, led_link, led_ready} !== expected_status) begin
+      status_mismatches[phase]++;
+      note_mismatch(3, $sformatf("status (%b, recorded %b)", {mgmt_int_n, led_link, led_ready}, expected_status));
+    end
   endtask
 
   task automatic dump_unknowns();

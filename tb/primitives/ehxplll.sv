@@ -144,7 +144,10 @@ module EHXPLLL #(
           if (enabled(k) != 0)
             $display("%s: output %0d at %0.3f MHz, phase %0.1f degrees", instance_name, k,
                      vco_mhz / real'(divider(k)), 360.0 * real'(phase_eighths(k)) / real'(8 * divider(k)));
+      // LOCK rises on a falling edge of the reference, away from the edge on which the design
+      // samples it, so that every simulator sees it in the same cycle.
       repeat (lock_cycles) @(posedge CLKI);
+      @(negedge CLKI);
       if (!(RST || STDBY)) begin
         LOCK = 1'b1;
         wait (RST || STDBY);
