@@ -54,7 +54,8 @@ four-state-models: tb/dp16kd.sv tb/dp16kd_tb.sv
 
 # Record the pins of one top-level case: traffic, a whole-bridge reset in mid-traffic, and traffic
 # again. The four-state run replays its inputs into the netlist.
-FOUR_STATE_CASE ?= no_collide bridge 13 4000
+# The reset waits for 150 messages from the bridge, so that the SRAM is written well before it.
+FOUR_STATE_CASE ?= no_collide bridge 13 4000 150
 FOUR_STATE_RECORD := $(NETLIST_BUILD)/pins.txt
 
 # The top-level testbench of mk/tb.mk, named here because that file is read after this one
@@ -64,6 +65,7 @@ $(FOUR_STATE_RECORD): $(FOUR_STATE_TB) mk/netlist.mk
 	@mkdir -p $(@D)
 	@echo "four-state: record the pins of $(FOUR_STATE_CASE)"
 	set -- $(FOUR_STATE_CASE); timeout 3600 $(FOUR_STATE_TB) +scenario=$$1 +inject=$$2 +seed=$$3 +timeout_us=$$4 \
+	  +reset_after_messages=$$5 \
 	  +record_pins=$@.part < /dev/null > $(NETLIST_BUILD)/record.log 2>&1 \
 	  || { tail -20 $(NETLIST_BUILD)/record.log; rm -f $@.part; exit 1; }
 	@tail -1 $(NETLIST_BUILD)/record.log

@@ -1223,6 +1223,7 @@ module tb_top;
   string inject = "none";
   int seed = 1;
   int timeout_us = 3000;
+  int reset_after_messages = 60;    // messages from the bridge before a domain reset
   int unsigned random_state;
 
   function automatic int random_range(input int low, input int high);
@@ -1790,7 +1791,7 @@ module tb_top;
   endtask
 
   task automatic apply_domain_reset(input string which);
-    wait_for_messages(messages_from_bridge + 60);
+    wait_for_messages(messages_from_bridge + reset_after_messages);
     case (which)
       "bridge": reset_whole_bridge();
       "sram": reset_sram(2);
@@ -2318,6 +2319,7 @@ module tb_top;
     void'($value$plusargs("inject=%s", inject));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("timeout_us=%d", timeout_us));
+    void'($value$plusargs("reset_after_messages=%d", reset_after_messages));
     random_state = seed * 32'h9E37_79B9 + 7;
     $display("bridge testbench: scenario %s, injection %s, seed %0d, limit %0d us", scenario, inject, seed,
              timeout_us);

@@ -98,9 +98,15 @@ module port_router
       if (offered[i] && (queued[i] == 2'd2 || (queued[i] == 2'd1 && !taken[i]))) second[i] <= incoming[i];
     end
 
-    if (output_load)
-      {req_kind, req_requester, req_seq, req_line, req_slot} <= output_spare_valid ? output_spare : picked;
     if (pick && !output_load) output_spare <= picked;
+
+    // Load the output only with a request, and clear it in reset. The slice captures these
+    // fields in every cycle, and a head that was never written would carry unknown bits
+    // into its compares.
+    if (rst)
+      {req_kind, req_requester, req_seq, req_line, req_slot} <= '0;
+    else if (output_load && (output_spare_valid || pick))
+      {req_kind, req_requester, req_seq, req_line, req_slot} <= output_spare_valid ? output_spare : picked;
 
     if (rst) begin
       queued             <= '0;
