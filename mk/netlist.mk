@@ -80,9 +80,9 @@ $(NETLIST_BUILD)/four_state.vvp: $(NETLIST_BUILD)/bridge_top.v $(NETLIST_BUILD)/
 	  tb/unknown_start_cells.sv $(NETLIST_PRIMITIVES) $(NETLIST_BUILD)/bridge_top.v tb/four_state_tb.sv \
 	  > $(NETLIST_BUILD)/iverilog.log 2>&1 || { grep -v warning $(NETLIST_BUILD)/iverilog.log | tail -20; exit 1; }
 
-# The whole-bridge reset of the case comes at 59 us and the SRAM is written again from 119 us, so the
-# run ends at 122 us. Icarus takes about 1.5 us of it a minute.
-FOUR_STATE_ARGS ?= +end_ns=122000
+# The SRAM is written from 60 us, the whole-bridge reset of the case comes at 69 us and the SRAM is
+# written again from 127.5 us, so the run ends at 140 us. Icarus takes about 1.9 us of it a minute.
+FOUR_STATE_ARGS ?= +end_ns=140000
 
 four-state: $(NETLIST_BUILD)/four_state.vvp $(FOUR_STATE_RECORD)
 	timeout 14400 vvp -n $< +record=$(FOUR_STATE_RECORD) $(FOUR_STATE_ARGS) | tee $(NETLIST_BUILD)/four_state.log
