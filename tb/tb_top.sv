@@ -1740,6 +1740,8 @@ module tb_top;
   task automatic reset_whole_bridge();
     bit [7:0] value;
     realtime  deadline;
+    int       pool;
+    int       total;
     $display("[%0t] whole-bridge reset through BRIDGE_RESET", $time);
     mgmt_write(8'h04, 8'h5C);
     exchange_paused = 1;
@@ -1787,6 +1789,13 @@ module tb_top;
     $display("[%0t] links up after the whole-bridge reset, traffic starts again", $time);
     mgmt_check(8'h05, 8'h00, "EPOCH after the whole-bridge reset");
     mgmt_resend_timeout();
+
+    // Drop the credit words that each partner took before its ANSWER. They predate the restart,
+    // and some were sent by the bridge before the reset reached it, with totals of the old model.
+    repeat (host0.answer_stale_updates) void'(host0.pop_credit(pool, total));
+    repeat (host1.answer_stale_updates) void'(host1.pop_credit(pool, total));
+    repeat (fabric0.answer_stale_updates) void'(fabric0.pop_credit(pool, total));
+    repeat (fabric1.answer_stale_updates) void'(fabric1.pop_credit(pool, total));
     exchange_paused = 0;
   endtask
 
