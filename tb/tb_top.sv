@@ -1770,6 +1770,11 @@ module tb_top;
     host1.grant_offset = '{0, 0};
     fabric0.grant_offset = '{0, 0};
     fabric1.grant_offset = '{0, 0};
+
+    // Check the model before it starts again, because the new one keeps none of its mismatches
+    if (bm_errors() != 0) bm_summary();
+    check(bm_errors() == 0, $sformatf("model reports %0d mismatches before the whole-bridge reset (%s)", bm_errors(),
+                                      bm_last_error()));
     void'(bm_configure(scenario, seed + 1000));
     set_grants();
     wait fork;
