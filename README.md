@@ -56,16 +56,16 @@ Runs outside CI:
 
 ## Status
 
-The RTL was last changed in 709c75e. The top-level testbench figures below
-(`make tb`, `make tb-resend`, `make tb-long`, `make tb-resets`,
-`make tb-partner-reset` and `make tb-latency`) come from dd281bc, which has
-that RTL and the current testbench. Place and route, `make bitstream`,
-`make cdc-routed`, `make netlist-smoke` and `make four-state` come from
-709c75e (`runs/pnr/record.md`, `runs/four_state/record.md`), the CI targets
-from 668e8dd, and `make model` and `make coverage` (96.2 % of the RTL's
-lines, limit 90 %, `runs/coverage/record.md`) from 0b23d4a, which has the
-same RTL. The unit runs name their
-commits where they differ.
+The RTL was last changed in eb8617b. The top-level testbench figures below
+(`make tb`, `make tb-resend`, `make tb-long`, `make tb-resets` and
+`make tb-latency`) come from ccca0ea, which has that RTL and the current
+testbench. Place and route, `make four-state` and `make four-state-planted`
+come from eb8617b (`runs/pnr/record.md`, `runs/four_state/record.md`).
+`make bitstream`, `make cdc-routed`, `make netlist-smoke` and
+`make tb-partner-reset` were last run on 709c75e and dd281bc, before the
+port router's change, and `make model` and `make coverage` (96.2 % of the
+RTL's lines, limit 90 %, `runs/coverage/record.md`) on 0b23d4a. The unit
+runs name their commits where they differ.
 
 The read path of the specification is built: header lanes and payload
 queues on the requester links, rate grants for pools 3 and 4, the slice's
@@ -86,8 +86,8 @@ Built and tested:
 | Classifier, port router, port transmit, frontier, response units | `make core-dev-test` | 7 units pass |
 | Management port with every register, counter and interrupt source | `make mgmt-dev-test`, `make counter-bank-test`, and the top-level testbench | 17,845 and 629 checks pass |
 | Handshake crossings with the in-reset flag | `make crossing-reset-test` | 11,884 checks pass in 6 runs |
-| Top level with pins, PLLs, edge clocks and DDR cells | `make tb`, `make tb-resend`, `make tb-resets`, `make tb-long`, `make tb-latency`, `make tb-partner-reset` | 4 of 4, 5 of 5, 20 of 20, 19 of 19, 11 of 13 and 1 of 1 cases pass |
-| Synthesized netlist | `make netlist-smoke`, `make four-state` | the smoke case passes on 709c75e. `make four-state` on 709c75e fails: every pin is known to 120,168 ns, then the SRAM address, strobes and `sram_dq` and the transmit lanes of all four links are unknown after the SRAM writes that follow the whole-bridge reset (`runs/four_state/record.md`) |
+| Top level with pins, PLLs, edge clocks and DDR cells | `make tb`, `make tb-resend`, `make tb-resets`, `make tb-long`, `make tb-latency`, `make tb-partner-reset` | 4 of 4, 5 of 5, 20 of 20, 19 of 19, 11 of 13 (ccca0ea) and 1 of 1 (dd281bc) cases pass |
+| Synthesized netlist | `make netlist-smoke`, `make four-state`, `make four-state-planted` | the smoke case passes on 709c75e. `make four-state` passes on eb8617b: from unknown flip-flops and RAMs, all 142 pins are known in all 136,597 samples after the first reset, through SRAM writes before and after a whole-bridge reset, and equal the recorded RTL run's in every sample. The planted missing reset is found (`runs/four_state/record.md`) |
 | Transaction model | `make model-test` | 39 tests pass |
 | Murphi models | `make model` | every run passes and every planted fault is found |
 | Pin plan | `make pins` | 207 of 365 I/O, every port pinned and checked |
@@ -100,19 +100,20 @@ Met:
 - The clock plan was placed and routed alone before the pins were frozen
   (`runs/clockplan/record.md`).
 - Every read and flush that hits no outstanding write leaves on the fabric
-  transmit pins within 1 us, and within the 900 ns design target, in every
-  case of `make tb-latency` on dd281bc (`runs/latency/record.md`): 413.7 ns
-  with nothing ahead, 762.5 ns just behind a write of its link and port,
-  889.1 ns behind an older write to another line of its bucket, 817.5 ns with
-  a fabric that withholds write credit, 770.2 ns with payload slots held,
-  824.8 ns in the mixed run with both links at full rate, 474.1 ns while both
-  fabric links' responses converge on one requester link, and 747.2 ns with a
-  polling burst released. A read counts as hitting a write until the slice
+  transmit pins within 1 us in every case of `make tb-latency` on ccca0ea
+  (`runs/latency/record.md`): 414.8 ns with nothing ahead, 771.3 ns just
+  behind a write of its link and port, 903.7 ns behind an older write to
+  another line of its bucket, 797.6 ns with a fabric that withholds write
+  credit, 768.5 ns with payload slots held, 819.3 ns in the mixed run with
+  both links at full rate, 471.0 ns while both fabric links' responses
+  converge on one requester link, and 752.6 ns with a polling burst released.
+  One read of 1,463 in `bucket_neighbour` is over the 900 ns design target
+  (known issue 8). A read counts as hitting a write until the slice
   has taken that write's acknowledgment and examined its line.
-- Link 0 reading both ports alone carries 2.728 M read responses a second
+- Link 0 reading both ports alone carries 2.727 M read responses a second
   while both fabric links' responses converge on it, both links reading one
   port carry 2.707 M together, and both links reading both ports evenly carry
-  2.729 and 2.728 M, on dd281bc. Flushes reach 5.615 and 5.717 M a second a
+  2.728 and 2.728 M, on ccca0ea. Flushes reach 5.566 and 5.715 M a second a
   link against the 5.52 M that the specification derives from the rate grants
   of pools 3 and 4. A read or flush parked in the stall queue holds no
   flow-control credit of its port.
@@ -144,10 +145,13 @@ Met:
 - The tracker slice meets 120 MHz out of context (123.2 MHz on seed 1 of
   9361cc8), and the link endpoints' receive clocks meet 200 MHz out of
   context on the default seed of 5132f85.
-- Place and route of 709c75e: seed 6 meets `core_clk` at 90.4 MHz and every
-  clock but `tx_clk` (129.2 MHz against 150) and `rx_clk[0]` (149.95 MHz),
-  with no hold violation, and `make cdc-routed` and `make bitstream` pass on
-  it.
+- Started from unknown flip-flops and RAMs, the synthesized netlist drives
+  no unknown pin after its first reset, through traffic with SRAM writes, a
+  whole-bridge reset and traffic after it (`make four-state` on eb8617b).
+  The unknown that the check found on 709c75e was traced to the port
+  router's output register, which loaded an empty head's never-written
+  contents into the fields that the slice captures in every cycle; it now
+  loads only requests and is cleared in core reset.
 - The defects found at the pins are mended, each with a top-level case that
   failed before its mend: a slice that stopped for good after a listed line
   with a stalled read was released, credit totals short after a host's
@@ -163,13 +167,11 @@ Met:
 
 Open:
 
-- No seed meets every clock (known issue 4). `tx_clk` misses on every seed.
-- `make four-state` fails: started from unknown flip-flops and RAMs, the
-  netlist of 709c75e drives the SRAM pins and the transmit lanes unknown
-  after the SRAM writes that follow the whole-bridge reset (known issue 20).
-- Two requester links reading both ports at full rate carry 2.612 and
-  2.613 M read responses a second against 2.7 M, and two links reading their
-  own ports carry 2.698 and 2.701 M, just under the floor (known issue 9).
+- No seed meets every clock (known issue 4). On eb8617b seed 6 misses
+  `core_clk` by 0.4 MHz (89.6) and `tx_clk` misses on every seed.
+- Two requester links reading both ports at full rate carry 2.603 and
+  2.605 M read responses a second against 2.7 M, and two links reading their
+  own ports carry 2.699 and 2.702 M, just under the floor (known issue 9).
 - The link endpoints' transmit clocks miss 200 MHz out of context (known
   issue 5).
 
@@ -178,11 +180,11 @@ Open:
 Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
 
 1. `make tb-long` passes all 19 cases of its list and `make tb-resets` all 20
-   on dd281bc. The cases for the defects found at the pins each failed on
+   on ccca0ea. The cases for the defects found at the pins each failed on
    f8408ff for the reason the defect gives. Each case runs one seed, and the
    overflow release case hits the stop only with the timing of its seeds (31
    and 51; seed 41 did not on four rounds). The five further seeds of the
-   core-reset case were run on b5701e3, not on dd281bc. The stall queue takes
+   core-reset case were run on b5701e3, not on ccca0ea. The stall queue takes
    9 EBR against the 8 of the estimate.
 2. Payload retention has these limits (specification, Listed limits). A
    resend holds the port's write crossing for 19 cycles. During an SRAM
@@ -202,22 +204,24 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    reader returns 10 words in 11 `core_clk` cycles, so reads alone cannot use
    more than 68 % of the bus.
 4. Place and route does not meet every clock on any seed
-   (`runs/pnr/record.md`). On 709c75e seeds 3 and 6 routed: `core_clk`
-   reaches 86.6 and 90.4 MHz against 90, `tx_clk` 128.6 and 129.2 against
-   150, `rx_clk[0]` 155.8 and 149.95 against 150, `rx_clk[1]` 131.1 and
-   178.4, and `sram_clk` 104.4 and 127.8 against 120, with every other clock
-   met and no hold violation. Seeds 1, 5, 7 and 8 stalled in routing and were
-   stopped, so whether a seed routes depends on its placement at 81 % of the
-   TRELLIS_COMB sites; `make pnr` stops a seed after 90 minutes. The
-   transmit clock misses on every seed, through the sender's pick and the
-   stale-ACK backlog's two adders. The core paths are the stall queue's tail
-   and record words into its successor write and free count, and on seed 5 of
-   9d01d6b the slice's new-request hazard check. `rx_clk[0]` misses on the
+   (`runs/pnr/record.md`). On eb8617b seeds 6, 2 and 4 routed: `core_clk`
+   reaches 89.6, 85.9 and 73.1 MHz against 90, `tx_clk` 123.4, 136.9 and
+   134.2 against 150, `rx_clk[0]` 152.0, 165.6 and 127.9 against 150, and
+   `sram_clk` 134.6, 110.7 and 124.0 against 120, with every other clock met
+   and no hold violation. Seed 3 was stopped at its 70-minute limit while
+   routing. On 709c75e seed 6 met `core_clk` at 90.4 MHz and seeds 1, 5, 7 and
+   8 stalled, so whether a seed routes and meets the core clock depends on
+   its placement at 81 % of the TRELLIS_COMB sites; `make pnr` stops a seed
+   after 90 minutes. The transmit clock misses on every seed, through the
+   sender's pick and the stale-ACK backlog's two adders. The core paths are
+   long wires from the slice's walk to a link's read crossing hold (seed 6)
+   and from the core reset (seed 2), and on 709c75e the stall queue's tail
+   and record words into its successor write and free count. `rx_clk[0]` misses on the
    reset of link 0's lanes, `rx_clk[1]` on seed 3 on the receive monitor's
    counter bank, and `sram_clk` on seed 3 on the SRAM reset. A change that
    frees stall records a cycle later was tested in the stall queue's unit
-   tests but not taken, because it came after this run. `make cdc-routed`
-   and `make bitstream` pass on seed 6.
+   tests but not taken. `make cdc-routed` and `make bitstream` passed on
+   seed 6 of 709c75e and were not run on eb8617b.
 5. The link endpoints' transmit clocks miss their 200 MHz out-of-context
    target: `make ooc-link` on 5132f85 gives 185.7 MHz for the requester kind
    and 166.4 MHz for the fabric kind on the default seed (178.6 and 172.3 on
@@ -241,15 +245,18 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    port (row 67). A write waiting in the side queue goes ahead of a new
    request when the writer context is free, which can cost a read one issue
    cycle (908 ns in the latency sum, row 65).
-8. `make tb-latency` fails two cases of thirteen on dd281bc,
+8. `make tb-latency` fails two cases of thirteen on ccca0ea,
    `reads_both_ports` and `reads_own_port`, on their rates (item 9); their
-   worst reads took 528.4 and 414.7 ns. Every case runs one seed. The worst
-   read of `bucket_neighbour` took 889.1 ns, 10.9 ns under the design target,
-   because the port router's input queue added one core cycle to every read
-   (the latency sum is now 897 ns). A read is exempt from the limit while a
+   worst reads took 521.7 and 412.9 ns. Every case runs one seed. The worst
+   read of `bucket_neighbour` took 903.7 ns, 3.7 ns over the 900 ns design
+   target and within the 1 us limit. It was 889.1 ns on dd281bc, and ccca0ea
+   adds the PLL model's change, which moves the whole start-up by 40 ns, and
+   the router's output change. The port router's input queue adds one core
+   cycle to every read (the latency sum is 897 ns). The read over the target
+   was not traced. A read is exempt from the limit while a
    write of its line is unacknowledged at the pins or its acknowledgment is
-   not yet settled in the slice. In `polling_burst` 54 reads were exempt
-   behind an unsettled acknowledgment, and 55 reads that the former fixed
+   not yet settled in the slice. In `polling_burst` 61 reads were exempt
+   behind an unsettled acknowledgment, and 67 reads that the former fixed
    2 us window after the WRITE_ACK exempted are now measured
    (`runs/latency/record.md`). On the RTL of 6f0e15c one read of
    `bucket_neighbour` took 1,002.0 ns after two WRITEs on its fabric link; the
@@ -259,13 +266,13 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    acknowledgment walk and for a key-fold match (item 25) are derived, not
    measured.
 9. Two requester links that both read both ports at their full rate carry
-   2.612 and 2.613 M read responses a second each against 2.7 M
-   (`reads_both_ports`, dd281bc). 52.7 % of the case's lines map to port 0,
+   2.603 and 2.605 M read responses a second each against 2.7 M
+   (`reads_both_ports`, ccca0ea). 52.7 % of the case's lines map to port 0,
    so fabric link 0 runs full, and the specification derives the bound
    2.73 M / (2 max(s, 1 - s)) for a port share s. With the lines alternating
    between the ports but picked at random (a build not committed) the links
    reached 2.64 to 2.67 M. Two links reading their own ports
-   (`reads_own_port`) carry 2.698 and 2.701 M, up to 0.07 % under the floor: two
+   (`reads_own_port`) carry 2.699 and 2.702 M, up to 0.04 % under the floor: two
    credits of pool 3 or 4 go round in two response slots each, so a link
    gets exactly one read a slot, its own 2.73 M, and cannot make up a slot
    lost to an alignment column or a late response (specification, Each link
@@ -273,9 +280,9 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    returned ahead of the ACK, 13 credits of pool 7, and the credit order that
    keeps the ACK out of the frame hold (kept). A third credit of pools 3 and 4
    would cost the latency sum, and a credit loop about 100 ns shorter was not
-   tried. An exact even spread (2.729 and 2.728 M), one link reading both
-   ports while the responses converge (2.728 M) and both links reading one
-   port (2.707 M together) meet the target on dd281bc.
+   tried. An exact even spread (2.728 and 2.728 M), one link reading both
+   ports while the responses converge (2.727 M) and both links reading one
+   port (2.707 M together) meet the target on ccca0ea.
 10. A FRONTIER_SET and a following write travel in different lanes, so the
     host must send a FENCE after FRONTIER_SET and wait for its FENCE_DONE
     before writing (row 19).
@@ -328,8 +335,8 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     the previous reset left, as the specification's Resets text states. The
     bound also assumes that each EPOCH leaves before the next core reset
     starts.
-17. Resource estimates are exceeded: synthesis of 709c75e gives 49,780 LUT4
-    and 3,890 CCU2C (57,560 LUTs by the summary's estimate), 1,211
+17. Resource estimates are exceeded: synthesis of eb8617b gives 49,636 LUT4
+    and 3,884 CCU2C (57,404 LUTs by the summary's estimate), 1,211
     distributed RAMs, 46,132 flip-flops and 197 of 208 EBR, against the
     estimate's 46,700 LUTs and 116 EBR. Packed, the design fills about 81 %
     of the TRELLIS_COMB sites (90 % on b5701e3, before the counters moved into
@@ -351,23 +358,21 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     writes held by a slice that takes no request can stop a port's lane once
     its 32 slots are taken; the reads behind such a write then wait.
 20. Release checks not met: no seed meets every clock (item 4),
-    `make tb-latency` fails `reads_both_ports` and `reads_own_port` (item 9),
-    and `make four-state` fails. Started from unknown flip-flops and RAMs and
-    replaying `no_collide bridge 13` into the netlist, the run on f8408ff
-    drove the SRAM address and strobes unknown from the first SRAM write,
-    which was traced to port transmit's slot free, unreset on f8408ff and
-    cleared by a core reset on 709c75e. On 709c75e every pin is known to
-    120,168 ns; then the SRAM address, strobes and `sram_dq` and the transmit
-    lanes of all four links go unknown after the SRAM writes that follow the
-    whole-bridge reset, and that unknown was not traced. The netlist also
-    drifts from the recorded run before the reset and sends no SRAM write
-    then, so the check's condition that the SRAM is written before the reset
-    fails as well (`runs/four_state/record.md`). The three flip-flops of the
-    reset controller's power-up register start at their configuration value,
-    because every domain reset starts from it. The earlier check started
-    every flip-flop at its reset value and declared 57 bits for 62 outputs,
-    so its pass said nothing of a missed reset. `make sram-load` and
-    `make tb-planted` were not run. The netlist runs use the project's own DP16KD model, because the
+    and `make tb-latency` fails `reads_both_ports` and `reads_own_port`
+    (item 9). `make four-state` passes on eb8617b, with these limits
+    (`runs/four_state/record.md`). The replay is open-loop, so it checks the
+    netlist only while it follows the recorded RTL run, which it does in
+    every sample of this case. Only the whole-bridge reset follows traffic;
+    the domain resets are not run from an unknown start, and no SRAM read is
+    exercised. The three flip-flops of the reset controller's power-up
+    register start at their configuration value, because every domain reset
+    starts from it. The unknown that the 709c75e netlist showed at 63,855 ns
+    with the new record was not traced; it is gone on eb8617b. The slice
+    forms its refusal flags and side queue compares from held fields whether
+    a source is pending or not, so other data registers that are never
+    written since power-up could reach its pending flags in the same way;
+    none does in this case. `make sram-load` and `make tb-planted` were not
+    run. The netlist runs use the project's own DP16KD model, because the
     DP16KD of yosys has no behaviour, and it covers only what this netlist
     uses (the same width on both ports, no initial values, chip select 0).
 21. The Murphi models run on one thread at cut sizes so that each finishes
@@ -471,3 +476,14 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     excess. Requester links now answer a host's RESTART at start-up 333 ns
     later than on f8408ff (4.31 us), because the answer waits for the lowered
     totals.
+35. The testbench's PLL model raised LOCK on the reference edge that samples
+    it, so Verilator saw lock one reference cycle before Icarus did. It now
+    rises on a falling edge, which moves the whole start-up of every
+    top-level case 40 ns later than in the figures of dd281bc and before.
+    That shift exposed a testbench fault in the whole-bridge reset case: the
+    partners kept credit words received before their ANSWER and handed a
+    total sent just before the reset to the new model, which reported a
+    total above the pool. The partners now drop them, and the old model's
+    mismatches are checked before the reset replaces it. Frames and credit
+    words that the bridge sends while the exchange is paused before a
+    whole-bridge reset reach no model, so they are not checked.

@@ -28,7 +28,7 @@ The first run on this netlist started the power-up register unknown as well.
 stayed unknown, and `mgmt_ad[4:0]` was driven unknown at 9,543 ns during a
 management read. The model was changed for it, not the RTL.
 
-The counts are those of the 709c75e netlist. The RAM models spoil the words
+The counts are those of the eb8617b netlist, the same as 709c75e's. The RAM models spoil the words
 that a write with an unknown enable or address may reach, and read unknown at
 an unknown address. A flip-flop with an unknown
 enable or reset keeps its value only where every outcome agrees.
@@ -37,25 +37,28 @@ enable or reset keeps its value only where every outcome agrees.
 
 `tb/tb_top.sv` writes every change of the bridge's input and output pins to a
 file when it is given `+record_pins`. The recorded case is `no_collide` with a
-whole-bridge reset, seed 13, on the RTL (1,146 checks pass, 0 fail). The run
-replays the inputs up to 122 us: reset_n and ref_clk, the forwarded clock and
-lanes of the four receive links, the management strobes and the host's drive
-of `mgmt_ad`, and the SRAM parts' drive of `sram_dq`. The netlist's outputs
-are compared with the recorded RTL outputs in the same samples.
+whole-bridge reset, seed 13, with the reset after 150 messages from the bridge
+(`+reset_after_messages=150`), on the RTL (1,246 checks pass, 0 fail). The
+run replays the inputs up to 140 us: reset_n and ref_clk, the forwarded clock
+and lanes of the four receive links, the management strobes and the host's
+drive of `mgmt_ad`, and the SRAM parts' drive of `sram_dq`. The netlist's
+outputs are compared with the recorded RTL outputs in the same samples, and
+the first sample of each phase in which the lanes, the SRAM pins, the SRAM
+data or the status pins differ is printed.
 
 | Time (us) | Event in the recorded case | Phase of the run |
 |---|---|---|
 | 1.0 | reset_n released | start-up |
 | 3.4 | `led_ready` high | traffic |
-| 4.6 | every link up, management identification, scratch and epoch | traffic |
+| 5.3 | every link up, management identification, scratch and epoch | traffic |
 | 48.8 | tables cleared, requests start | traffic |
-| 59.0 | first SRAM writes | traffic |
-| 59.3 | BRIDGE_RESET written | traffic |
-| 60.5 | `led_ready` low | reset after traffic |
-| 62.1 | `led_ready` high, links restart | traffic after the reset |
-| 106.9 | tables cleared again, requests start | traffic after the reset |
-| 118.9 | first SRAM write after the reset | traffic after the reset |
-| 122.0 | end of the replay | |
+| 60.1 | first SRAM writes | traffic |
+| 67.8 | BRIDGE_RESET written | traffic |
+| 69.0 | `led_ready` low | reset after traffic |
+| 70.7 | `led_ready` high, links restart | traffic after the reset |
+| 115.5 | tables cleared again, requests start | traffic after the reset |
+| 127.5 | first SRAM write after the reset | traffic after the reset |
+| 140.0 | end of the replay | |
 
 ## Pins
 
@@ -73,124 +76,113 @@ catches an unknown driven value and an unknown output enable. They may float
 case the SRAM parts never drive `sram_dq`, because no write is resent, so the
 read-data capture path is not exercised.
 
-The earlier check declared its control vector 57 bits wide for 62 outputs, so
-the four transmit clocks and `req0_tx_data_p[3]` were never sampled, and it
-reported 137 pins.
+## Replay in step with the record
 
-## Result
+The PLL model raised LOCK on the rising reference edge on which the reset
+controller's synchronizer samples it. Verilator took it in that cycle and
+Icarus one cycle later, so the netlist's start-up ran 40 ns behind the
+recorded run. The open-loop replay then drifted from the record (192,466
+differing lane samples before the reset on 709c75e), the links did not follow
+the partners' recorded answers, and the netlist sent no SRAM write before the
+reset. The model now raises LOCK on a falling reference edge. With it, the
+709c75e netlist gives the recorded lanes, SRAM pins and status pins in every
+sample of the start-up and of the first traffic, up to its first unknown pin.
 
-| Netlist | DP16KD model | Replayed to (us) | First unknown pin after reset (ns) | SRAM write samples before and after the reset | Result |
-|---|---|---|---|---|---|
-| f8408ff | former | 110 | 59,404 (`sram_ce_n`, `sram_we_n`, `sram_bw_n`, `sram_addr`, `sram_dq`, requester lanes) | 0 and 0 | fails |
-| 709c75e | former | 60.5 | none | 0 | stopped at 60.5 us |
-| 709c75e | former | 122 | 120,207 (`sram_ce_n`, `sram_we_n`, `sram_bw_n`, `sram_addr`, `sram_dq`, every transmit lane) | 0 and 583 | fails |
-| 709c75e | corrected | 122 | 120,168 (the same 115 pins) | 0 and 583 | fails |
-
-The f8408ff netlist is the one of the earlier record (48,847 LUT4, 45,689
-flip-flops). The 709c75e netlist is that of the current RTL, synthesized for
-the release, and it has the mend described below. Compilation takes under
-5 minutes and the replay about 1.8 us of simulated time a minute.
-
-On the 709c75e netlist no pin is unknown from the start through traffic, the
-whole-bridge reset and the link restart up to 120,168 ns, and the netlist
-writes the SRAM after the reset (583 samples with `sram_ce_n` and `sram_we_n`
-low). From then the SRAM address and strobes, `sram_dq` and the lanes of
-all four transmit links were unknown in 530 to 1,833 of the 1,833 samples
-left in the replay. That unknown was not traced. The former and the
-corrected DP16KD model give the same pins within 40 ns, so it does not come
-from the model change. The run also fails because the netlist sends no SRAM
-write before the reset (Not checked).
-
-```
-four-state: 1 57056 0 -1 192466 322 166 8540 (traffic)
-four-state: 2 1663 0 -1 4 0 0 0 (reset after traffic)
-four-state: 3 59879 583 120168 228780 1765 566 0 (traffic after the reset)
-four-state: sram_we_n unknown in 1765 of 59879 samples of phase 3
-four-state: fab1_tx_data_p[0] unknown in 1794 of 59879 samples of phase 3
-four-state: req0_tx_data_p[0] unknown in 1054 of 59879 samples of phase 3
-four-state: sram_dq[0] driven unknown in 1833 of 59879 samples of phase 3
-four-state: FAILED, no SRAM write before or after the reset (0 and 583 ns)
-four-state: FAILED, 115 pins unknown after reset
-```
+The earlier record had its reset 0.3 us after the first SRAM write, so the
+SRAM was written only after the reset. The reset now waits for 150 messages
+from the bridge, and the SRAM is written for 8.9 us before it.
 
 ## Trace
 
-The first run's unknown pins were traced back with two dumps of every net of
-the f8408ff netlist. One window ran from 57,647 ns to 60,000 ns and the other
-from the start to 3,268 ns. A scratch script read the netlist (99,969 cells),
-found the driver of each unknown net, listed the inputs that were unknown when
-its output changed (before the clock edge for a flip-flop), and followed them
-back in time. The chain from the SRAM strobes back to the first request that
-the slice of port 0 took is:
+A dump of every net of the 709c75e netlist from 117.5 us to 120.27 us, with
+the earlier record, was traced back from `sram_we_n` (unknown from
+120,236 ns) and from `held_pending` of port 1's slice with a scratch script.
+The script reads the netlist, finds the driver of each unknown net and follows
+its unknown inputs back in time. The chain from the slice's pending flag back
+to its source is:
 
 | Time (ns) | Net that became unknown | Cell |
 |---|---|---|
-| 59,404 | `sram_we_n`, `sram_ce_n`, `sram_addr` | sequencer pin registers |
-| 59,334 | `u_sram.u_command_fifo.frames_gray` | command FIFO frame count |
-| 59,323 | `u_sram.command_valid` | arbiter `held_valid` |
-| 59,312 | `u_core.g_port[0].u_retention.command_whole` | retention command queue |
-| 59,290 | `u_core.g_port[0].u_retention.in_word` | retention input stream |
-| 59,212 | `u_core.g_port[0].u_transmit.busy`, `issue` | port transmit |
-| 59,157 | `u_core.g_port[0].u_slice.u_forward_write.push` | slice forward queue |
-| 59,090 | `commit_valid` of the slice's commit stage | slice |
-| 59,035 | `u_core.g_port[0].u_slice.take_request` | slice, `req_valid && req_ready` |
+| 119,911 | `u_core.g_port[1].u_slice.held_pending` | slice, pending flag |
+| 119,900 | `side_pick_writer` | slice, side queue pick |
+| 119,878 | `side_conflict[0]` | slice, compare with the walks |
+| 119,867 | `walk_operation[281]` | slice, walk register |
+| 119,855 | `issue_operation[136]` from `held_bucket` | slice, operation at I1 |
+| 119,844 | `u_overflow.search_line[29]` (`req_line`) | router output register |
+| 119,833 | `u_core.g_port[1].u_router.picked[35]`, `head[35]` | router head |
+| before 117,500 | `u_core.g_port[1].u_router.second[35]` | router second slot, never written |
 
-At 59,034.563 ns the router's `req_valid` rose for the first request that
-this slice took in the run, and `req_ready` was already unknown, so the take
-was unknown. From there the unknown reached every register of the slice's
-pipeline, and through port transmit, the retention unit and the arbiter the
-SRAM pins. Port 1's slice took its first request at 59,112 ns in the same way.
+When a link's queue in the router held one request and it left, the head took
+the second slot's contents, which had never been written since power-up. The
+router loaded its output fields whenever its output was free, whether it
+picked a request or not, so a pick from the empty head put those bits into
+`req_line` and its neighbours with `req_valid` low. The slice captures the
+request port in every cycle and uses the held fields only while its pending
+flag is set, but its compares of the side queue against the walks and the
+refusal flags of every source are formed from them in any case. The unknown
+reached the pending flag, the walk state, the read crossing and the
+retention unit, and from there the SRAM pins and the transmit lanes. The same
+route showed at port 0 from 117,844 ns, where an empty head carried unknown
+line bits into a read request word of fabric link 0.
 
-`req_ready` was unknown because `request_held_back` and `take_pressure` were,
-and these because of `stall_short`, which compares the stall queue's
-`free_count` with the probes in flight. The second dump shows `free_count` of
-both stall queues unknown from 2,413.559 ns, the first `core_clk` edge after
-the core reset ended, at which it adds `stall_free_valid` from port transmit:
+The first trace, on the f8408ff netlist, had found port transmit's
+`stage_free` without a reset: it kept its power-up value through the core
+reset, the stall queues' free counts added it and stayed unknown, and the
+slices' first takes went unknown at 59,035 ns. It is cleared in core reset
+since 709c75e.
+
+On the device the second slot powers up at 0 and later holds a request that
+has left, so the bits are defined. The run cannot show that their value never
+changes a decision, and the compares that they reach feed the pending flags.
+
+## Mend
+
+`rtl/core/port_router.sv` now loads its output fields only when it passes a
+request (a pick or the spare), and clears them in core reset. The slice's
+fields therefore hold the last request, or zero, and the empty head is never
+read into them. The recorded pins of the case are the same byte for byte
+before and after the change, and the top-level and unit tests pass on it
+(README).
+
+## Result
+
+| Netlist | Record | Replayed to (us) | First unknown pin after reset (ns) | SRAM write samples before and after the reset | Lanes differing from the record before the reset | Result |
+|---|---|---|---|---|---|---|
+| f8408ff | reset at 59.3 us, former PLL model | 110 | 59,404 | 0 and 0 | not counted | fails |
+| 709c75e | reset at 59.3 us, former PLL model | 122 | 120,168 | 0 and 583 | 192,466 | fails |
+| 709c75e | reset at 67.8 us | 131 | 63,855 (every transmit lane, SRAM strobes and address) | 1,667 and 1,167 | 19,358, all of them after the first unknown pin | fails |
+| eb8617b | reset at 67.8 us | 65.5 (dump run) | none | 2,238 | 4, at the last sample | stopped at 65.5 us |
+| eb8617b | reset at 67.8 us | 140 | none | 3,666 and 3,997 | 0 | passes |
+
+The unknown of the 709c75e netlist at 63,855 ns with the new record was not
+traced. It comes in the first traffic with SRAM writes from an unknown start,
+where the router's empty heads are read as above, and it is gone on the
+eb8617b netlist.
+
+On the eb8617b netlist every one of the 142 pins is known in all 136,597
+samples from the end of the first reset, and the lanes, SRAM pins, SRAM data
+and status pins equal the recorded RTL's in every sample of every phase.
 
 ```
-u_core.g_port[0].u_transmit.stage_free   unknown from 0, known from 2,413.559 ns
-u_core.g_port[0].u_stall.free_count[0]   reset at 346.937 ns, unknown from 2,413.559 ns
-u_core.g_port[1].u_stall.free_count[3]   reset at 346.937 ns, unknown from 2,424.670 ns
+four-state: phase samples sram_write_ns first_unknown_ns link_mismatch sram_mismatch data_mismatch status_mismatch
+four-state: 0 3402 0 -1 0 0 0 0 (start-up)
+four-state: 1 65616 3666 -1 0 0 0 0 (traffic)
+four-state: 2 1663 0 -1 0 0 0 0 (reset after traffic)
+four-state: 3 69318 3997 -1 0 0 0 0 (traffic after the reset)
+four-state: passed, 142 pins known in all 136597 samples after reset, 69318 of them in traffic after a reset
 ```
-
-`stall_free_valid` is `stage_free && stage_released`. In f8408ff
-`stage_free` of `rtl/core/port_transmit.sv` had no reset. It was loaded only
-outside the reset, so synthesis gave its flip-flop an enable of not-reset and
-no LSR, and it kept its power-up value through the core reset. The count
-then added an unknown at the first edge after the reset and stayed unknown,
-since it only counts from itself, until the whole-bridge reset at 60.5 us. On
-the device the register powers up at 0, but it keeps a free raised before a
-core reset in the same way, which hands a stall record back twice.
-
-The register is reset since 709c75e (`stage_free` is cleared with
-`stage_valid` in `rtl/core/port_transmit.sv`, added for the double free of a
-payload slot), and in the 709c75e netlist its flip-flop has the core reset
-on LSR. That netlist's dump from 57,500 ns shows both stall queue counts,
-`stall_short` and `take_request` known, and `take_request` of the two slices
-rose 40 times in the window. The RTL is not changed here.
-
-## Before and after
-
-| | f8408ff netlist | 709c75e netlist |
-|---|---|---|
-| `stage_free` of port transmit | no reset, held through the core reset | cleared with the core reset |
-| Stall queue `free_count` | unknown from 2,413 ns | known |
-| First unknown pin after reset | 59,404 ns | 120,168 ns |
-| Pins unknown in traffic before the reset | 35 outputs and 72 `sram_dq` | none |
-| Pins unknown in traffic after the reset | none to 110 us (run cut there) | 43 outputs and 72 `sram_dq` from 120,168 ns |
-| SRAM write samples before and after the reset | 0 and 0 | 0 and 583 |
 
 ## Checks seen to fail
 
 `make four-state-planted` takes the reset out of the three flip-flops of the
 read pointer of requester link 0's elastic buffer in a copy of the netlist
 (`scripts/unreset_register.py`) and replays the same record to 20 us. It
-passes only if the run names that link's lanes. On the 709c75e netlist with
-the corrected DP16KD model the run lists the lanes and every failed
-condition:
+passes only if the run names that link's lanes. On the eb8617b netlist with
+the new record the run lists the lanes and every failed condition, and
+`make four-state-planted` passes:
 
 ```
-four-state: 1 16598 0 3423 56467 0 0 8540 (traffic)
+four-state: 1 16598 0 3423 16578 0 0 0 (traffic)
 four-state: req0_tx_data_p[0] unknown in 16578 of 16598 samples of phase 1
 four-state: req0_tx_data_p[1] unknown in 16578 of 16598 samples of phase 1
 four-state: req0_tx_data_p[2] unknown in 16578 of 16598 samples of phase 1
@@ -215,19 +207,15 @@ model.
 ## Not checked
 
 - The replay is open-loop. The netlist answers the recorded inputs, not the
-  link partners. Before the whole-bridge reset it does not follow the
-  recorded run (its lanes differ from the RTL's in 192,466 link samples on
-  709c75e), and it sends no SRAM write before the reset, so this record does
-  not exercise the SRAM pins through a write from an unknown start. After the
-  reset both start from the same state and the outputs agree.
-- The unknown pins from 120,168 ns were not traced. A dump from about
-  118 us with `+dump_from_ns` and the same trace would find their register.
-- Compilation takes under 5 minutes, and 122 us of replay take 60 to 70
+  link partners, so it is a check only while the netlist follows the record.
+  The lane, SRAM and status comparisons above show where it does.
+- The unknown of the 709c75e netlist with the new record (63,855 ns) was not
+  traced. The trace above is of the earlier record's unknown at 120 us.
+- Compilation takes 5 to 15 minutes, and 140 us of replay take 70 to 80
   minutes.
 - Only the whole-bridge reset is applied after traffic. The domain resets of
   `make tb-resets` (core, SRAM, management, transmit, receive) are not run
   from an unknown start.
 - No SRAM read: the parts never drive `sram_dq` in this case.
-- The trace used a scratch script on dumps of the f8408ff netlist, which is
-  not part of the project. The f8408ff netlist was not run again with the
-  corrected DP16KD model.
+- The traces used a scratch script on dumps of the netlist, which is not part
+  of the project.

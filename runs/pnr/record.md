@@ -1000,4 +1000,42 @@ above. A change that lands both frees of the stall queue a cycle later passes
 `make stall-queue-test` and `make tracker-release-test`, but it came after
 this run and was not taken, so that the figures here stay those of the
 committed RTL. The stale-ACK backlog's two adders can take their input from
-a register in the same way. `placement.png` is seed 6 of this run.
+a register in the same way.
+
+## The router's output register: no seed meets `core_clk`
+
+Commit eb8617b loads the port router's output fields only with a request and
+clears them in core reset (`runs/four_state/record.md`). Synthesis gives
+49,636 LUT4, 3,884 CCU2C, 46,132 flip-flops and 197 DP16KD. `make pnr` ran
+seeds 3, 6, 2 and 4 side by side with a limit of 70 minutes on each. Seeds
+2, 4 and 6 routed in 39 to 67 minutes, and seed 3 reached the limit while
+routing and was stopped.
+
+| Clock | Target | Seed 6 | Seed 2 | Seed 4 |
+|---|---|---|---|---|
+| `core_clk` | 90 | 89.6 (fail) | 85.9 (fail) | 73.1 (fail) |
+| `tx_clk` | 150 | 123.4 (fail) | 136.9 (fail) | 134.2 (fail) |
+| `tx_clk_left` | 150 | 265.9 | 227.2 | 166.9 |
+| `rx_clk[0]` | 150 | 152.0 | 165.6 | 127.9 (fail) |
+| `rx_clk[1]` | 150 | 169.0 | 166.9 | 159.8 |
+| `rx_clk[2]`, `rx_clk[3]` | 150 | 198.6, 184.8 | 196.0, 182.7 | 189.0, 201.8 |
+| `sram_clk` | 120 | 134.6 | 110.7 (fail) | 124.0 |
+| `sram_cap_clk` | 120 | 160.1 | 203.7 | 144.2 |
+| `mgmt_clk` | 50 | 107.0 | 97.8 | 100.2 |
+
+No hold violation was reported. Seed 6 misses `core_clk` by 0.4 MHz and
+`tx_clk`, and meets the rest. `make bitstream`, `make cdc-routed` and
+`make netlist-smoke` were not run on this netlist.
+
+```
+seed 6 core_clk  slice walk mode -> link 3 read crossing writer hold       14 cells, 2.70 ns logic, 8.47 ns routing
+seed 2 core_clk  core reset -> retention command_count                     13 cells, 2.21 ns logic, 9.43 ns routing
+seed 6 tx_clk    link 2 read crossing frame_waiting -> sender issue_now     8 cells, 6.63 ns routing
+seed 2 tx_clk    link 2 sender far_nak_good -> stale ACK backlog (adders)  23 cells with carries
+seed 2 sram_clk  u_sram_reset -> sequencer command_fetched                  9 cells, 7.36 ns routing
+```
+
+The router's change touches none of these paths. Both core paths are long
+wires across the die. Seed 6 of 709c75e met `core_clk` by 0.4 MHz, and seed 6
+of this netlist misses it by 0.4 MHz.
+`placement.png` is seed 6 of this run.
