@@ -31,7 +31,7 @@ runs the top-level testbench with its resend cases, synthesizes `bridge_top`
 with yosys `synth_ecp5`, packs it with nextpnr-ecp5, checks every clock
 crossing of the netlist, and plants the faults
 of `tests/cases/mutants.csv` in copies of the design, failing unless each is
-caught. On commit 668e8dd it passed in 47 minutes from a clean clone
+caught. On commit ccca0ea it passed in 51 minutes from a clean clone
 with `HOME` unset, on a machine that was running place and route and
 simulations at the same time.
 
@@ -63,7 +63,8 @@ testbench. Place and route, `make four-state` and `make four-state-planted`
 come from eb8617b (`runs/pnr/record.md`, `runs/four_state/record.md`).
 `make bitstream`, `make cdc-routed`, `make netlist-smoke` and
 `make tb-partner-reset` were last run on 709c75e and dd281bc, before the
-port router's change, and `make model` and `make coverage` (96.2 % of the
+port router's change. The CI targets come from ccca0ea, and `make model`
+and `make coverage` (96.2 % of the
 RTL's lines, limit 90 %, `runs/coverage/record.md`) on 0b23d4a. The unit
 runs name their commits where they differ.
 
