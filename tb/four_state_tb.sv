@@ -213,13 +213,11 @@ module four_state_tb;
   int data_mismatches [4] = '{0, 0, 0, 0};
   int status_mismatches [4] = '{0, 0, 0, 0};
   int first_unknown   [4] = '{-1, -1, -1, -1};
-  longint first_mismatch [4][4];    // phase, then link, SRAM, data, status: first sample that differs
-
-  initial foreach (first_mismatch[p, g]) first_mismatch[p][g] = -1;
+  bit mismatch_noted [4][4];    // phase, then link, SRAM, data, status
 
   function automatic void note_mismatch(int group, string what);
-    if (first_mismatch[phase][group] >= 0) return;
-    first_mismatch[phase][group] = $time / 1000;
+    if (mismatch_noted[phase][group]) return;
+    mismatch_noted[phase][group] = 1;
     $display("four-state: first %s mismatch of phase %0d at %0d ns", what, phase, $time / 1000);
   endfunction
 
@@ -246,6 +244,7 @@ module four_state_tb;
 
   task automatic sample();
     logic [4:0] links [4];
+    logic [35:0] sram_pins;
     bit unknown;
     links = '{{req0_tx_clk, req0_tx_data}, {req1_tx_clk, req1_tx_data}, {fab0_tx_clk, fab0_tx_data},
               {fab1_tx_clk, fab1_tx_data}};
@@ -274,11 +273,11 @@ module four_state_tb;
         link_mismatches[phase]++;
         note_mismatch(0, $sformatf("link %0d (%b, recorded %b)", link, links[link], expected_link[link]));
       end
-    if ({sram_clk_out, sram_addr, sram_bw_n, sram_ce_n, sram_we_n, sram_adv_ld_n, sram_oe_n, sram_cke_n,
-         sram_zz} !== expected_sram) begin
+    sram_pins = {sram_clk_out, sram_addr, sram_bw_n, sram_ce_n, sram_we_n, sram_adv_ld_n, sram_oe_n, sram_cke_n,
+                 sram_zz};
+    if (sram_pins !== expected_sram) begin
       sram_mismatches[phase]++;
-      note_mismatch(1, $sformatf("SRAM pin (%h, recorded %h)", {sram_clk_out, sram_addr, sram_bw_n, sram_ce_n,
-                    sram_we_n, sram_adv_ld_n, sram_oe_n, sram_cke_n, sram_zz}, expected_sram));
+      note_mismatch(1, $sformatf("SRAM pin (%h, recorded %h)", sram_pins, expected_sram));
     end
     if (expected_drive[72] === 1'b1 && sram_part[72] !== 1'b1 && sram_dq[35:0] !== expected_drive[35:0] ||
         expected_drive[73] === 1'b1 && sram_part[73] !== 1'b1 && sram_dq[71:36] !== expected_drive[71:36]) begin

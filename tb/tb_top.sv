@@ -1740,8 +1740,6 @@ module tb_top;
   task automatic reset_whole_bridge();
     bit [7:0] value;
     realtime  deadline;
-    int       pool;
-    int       total;
     $display("[%0t] whole-bridge reset through BRIDGE_RESET", $time);
     mgmt_write(8'h04, 8'h5C);
     exchange_paused = 1;
@@ -1797,10 +1795,10 @@ module tb_top;
 
     // Drop the credit words that each partner took before its ANSWER. They predate the restart,
     // and some were sent by the bridge before the reset reached it, with totals of the old model.
-    repeat (host0.answer_stale_updates) void'(host0.pop_credit(pool, total));
-    repeat (host1.answer_stale_updates) void'(host1.pop_credit(pool, total));
-    repeat (fabric0.answer_stale_updates) void'(fabric0.pop_credit(pool, total));
-    repeat (fabric1.answer_stale_updates) void'(fabric1.pop_credit(pool, total));
+    host0.drop_answer_stale_credits();
+    host1.drop_answer_stale_credits();
+    fabric0.drop_answer_stale_credits();
+    fabric1.drop_answer_stale_credits();
     exchange_paused = 0;
   endtask
 
@@ -1946,13 +1944,11 @@ module tb_top;
   int answers_followed = 0;
 
   function automatic void follow_host_restart();
-    int pool;
-    int total;
     if (!restart_followed) return;
     if (host1.restarting) host1.credit_updates.delete();
     if (host1.count_answers == answers_followed) return;
     answers_followed = host1.count_answers;
-    repeat (host1.answer_stale_updates) void'(host1.pop_credit(pool, total));
+    host1.drop_answer_stale_credits();
     bm_tick(longint'($time));
     bm_host_restart(1);
     for (int p = 0; p < 9; p++) repeat (host1.answer_charges[p]) bm_host_charge(1, p);

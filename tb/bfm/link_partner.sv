@@ -168,6 +168,11 @@ module link_partner
     return 1;
   endfunction
 
+  // Drop the credit words taken before the last ANSWER, which predate the restart
+  function automatic void drop_answer_stale_credits();
+    repeat (answer_stale_updates) void'(credit_updates.pop_front());
+  endfunction
+
   function automatic bit pop_sent_stamp(output header_t header, output real time_ps);
     if (sent_stamp_headers.size() == 0) return 0;
     header = sent_stamp_headers.pop_front();
