@@ -902,23 +902,36 @@ a payload slot, its reads reach the slice at most two at once and then one every
 322 ns.
 
 Only reads and flushes issue past older operations of their bucket. A read or
-flush waits at issue only for an older operation that changes its own line, and
-it walks the bucket and link words while nodes of other lines are inserted or
-unlinked. It finds the same answer for its own line, because an insert writes
-its link word no later than the word that points to it, and a freed node is
-reused only after 64 cycles. The longest read walk takes 34 cycles (8 words,
-each with a correction), and no walk stalls in the middle, because each context
-owns its cycles of the link read port.
+flush waits at issue only for an older operation that changes its own line or
+the chain it walks, and it walks the bucket and link words while nodes of other
+lines are inserted at the head or freed at the head or the tail. It finds the
+same answer for its own line, because an insert writes its link word no later
+than the word that points to it, a node freed at either end leaves every link
+word on the read's path as it was, and a freed node is reused only after 64
+cycles. The longest read walk takes 34 cycles (8 words, each with a correction),
+and no walk stalls in the middle, because each context owns its cycles of the
+link read port.
+
+A node freed between two others is different. Its predecessor's link word then
+skips it, and a read that took the bucket count before that write walks one node
+past the new end of the chain. The last node's link word still names the node
+that followed it when it was inserted, with that node's key, so the read can
+match a line whose node was freed long ago and stall on that free node for
+good. An acknowledgment or unlink that frees a node between two others
+therefore counts for every line of its bucket until its table writes.
 
 The slice knows the line of an operation at issue except for an
-acknowledgment, whose line comes only from the word that points to its node. A
-read or flush therefore also waits while an acknowledgment of its bucket is in
-its walk context, unless the acknowledged node is on the overflow list. Once the
-walk has found the node, the acknowledgment counts only for its own line, and
-the release engine's unlink counts only for the examined line from its issue.
-The wait is the acknowledgment's context time, 2w + 2 cycles, which is 4 cycles
-when the read's bucket holds one node. Keeping each node's key in its node word
-would remove the wait at a cost of about 7 block RAMs a slice.
+acknowledgment, whose line comes only from the word that points to its node, and
+it learns where a node lies in its chain, for an acknowledgment and for the
+release engine's unlink alike, only from the walk. A read or flush therefore
+also waits while an acknowledgment or unlink of its bucket is in its walk
+context, unless the node is on the overflow list. Once the walk has found a node
+at the head or the tail, the operation counts only for its own line. The wait
+is the walk context time, 2w + 2 cycles, which is 4 cycles when the read's
+bucket holds one node. Behind a node between two others (w of 2 or more) the
+read also waits for the result register and C1 to C7, at least 8 cycles more.
+Keeping each node's key in its node word would remove the first wait at a cost
+of about 7 block RAMs a slice.
 
 Lines of one bucket are compared at issue by a 10-bit fold of their keys (the
 sum modulo 2 of key bits 9 to 0, 19 to 10 and 28 to 20), because full 29-bit
@@ -1119,9 +1132,12 @@ while the read waits for fabric credit.
      - 22 ns more for each corrected word
    * - A write of the side queue takes the issue cycle that the read wanted
      - 908 ns. The read loses that one cycle.
-   * - An acknowledgment of the read's bucket is in its walk context
-     - 941 ns when the bucket holds one node, and 2w + 2 cycles more in
-       general
+   * - An acknowledgment or unlink of the read's bucket is in its walk context
+     - 941 ns when the bucket holds one node, and 897 ns plus 2w + 2 cycles
+       in general
+   * - An acknowledgment or unlink of a node between two others of the read's
+       bucket is in flight
+     - 897 + 22.2 (k - 1) + 11.1 (2w + 10) ns, 1,097 ns at k = 3 and w = 2
    * - Another line of the read's bucket with the same 10-bit fold is in
        flight
      - up to about 1,200 ns behind a write that walks a full bucket, with a
@@ -1130,10 +1146,11 @@ while the read waits for fabric credit.
      - 17 ns after the credit arrives, the column then in progress
 
 The target of 900 ns therefore holds only while the read's bucket holds at most
-one line node, no acknowledgment of it walks and no other line of it with the
-same fold is in flight, and the buckets of the two reads ahead of it hold at
-most two. The 1 us limit holds while the read's bucket holds at most five and those ahead at most
-two. With an acknowledgment round trip of 2 us, which is an assumed fabric
+one line node, no acknowledgment or unlink of it walks and no other line of it
+with the same fold is in flight, and the buckets of the two reads ahead of it
+hold at most two. The 1 us limit holds while the read's bucket holds at most
+five and those ahead at most two, and while it holds at most two when an
+acknowledgment or unlink of the bucket is in flight. With an acknowledgment round trip of 2 us, which is an assumed fabric
 figure, the table holds the writes of about 12 lines a port in normal traffic
 (6 M writes a second x 2 us). A given bucket then holds two of them with a
 probability of about 1.6 x 10^-5 and three with about 2.6 x 10^-8. The bucket

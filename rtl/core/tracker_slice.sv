@@ -556,11 +556,12 @@ module tracker_slice
   // their walk tells whether they insert a line, acknowledgments and reinsertions. A
   // writer waits for every older writer of its bucket until the cycle after the older
   // one's table writes. A read or flush waits only for an older operation that changes
-  // its own line. An acknowledgment counts as one on every line of its bucket until its
-  // walk has found its node, because only the word that points to the node gives its
-  // line, unless the node is on the overflow list or the engine's unlink names it. A
-  // writer likewise waits for an older read or flush of its line, whose node word write
-  // it would otherwise miss.
+  // its own line. An acknowledgment or the engine's unlink counts as one on every line
+  // of its bucket until its walk has found its node, unless the node is on the overflow
+  // list, because only the word that points to the node gives its line and its place in
+  // the chain. If the node has a predecessor node and a successor, it goes on counting
+  // so until its table writes. A writer likewise waits for an older read or flush of its
+  // line, whose node word write it would otherwise miss.
   function automatic logic blocks(input logic [10:0] older_bucket, input logic [9:0] older_key,
                                   input logic older_known, input logic older_writer, input logic [10:0] bucket,
                                   input logic [9:0] key, input logic known, input logic writer);
@@ -829,7 +830,7 @@ module tracker_slice
       issue_operation.overflow_node = engine_record.node;
       issue_operation.request.line  = engine_line;
       issue_operation.fold          = engine_key;
-      issue_operation.known         = 1'b1;
+      issue_operation.known         = node_on_overflow;
       issue_mode                    = node_on_overflow ? MODE_NONE : MODE_NODE;
     end else begin
       issue_operation.kind         = OP_REINSERT;
@@ -1507,6 +1508,14 @@ module tracker_slice
     logic write;
 
     assign line_hit = walk_operation[i].kind == OP_PROBE && (walk_hit[i] || walk_operation[i].overflow_hit);
+
+    // Freeing a node between two others rewrites its predecessor's link, and a read that
+    // took the bucket count before that write would walk one node past the new end and
+    // could match a stale key there. Such an acknowledgment or unlink keeps its whole
+    // bucket until its table writes.
+    logic middle;
+
+    assign middle = !walk_found_last[i] && !walk_predecessor_is_bucket[i];
     assign write    = walk_operation[i].kind == OP_PROBE && walk_operation[i].request.kind == KIND_WRITE;
 
     // The result register follows its walk in every cycle while it is empty, so that the
@@ -1520,7 +1529,7 @@ module tracker_slice
           finished_operation[i].fold         <= tag_of(walk_hit_key[i]);
         end
         finished_operation[i].known       <= walk_operation[i].kind != OP_ACK || walk_operation[i].overflow_hit
-                                             || walk_hit[i];
+                                             || (walk_hit[i] && !middle);
         finished_hit[i]                   <= walk_hit[i];
         finished_hit_node[i]              <= walk_hit_node[i];
         finished_predecessor[i]           <= walk_predecessor[i];
