@@ -1181,11 +1181,12 @@ A read or flush of line L that the slice forwards before a WRITE of L (new,
 released or resent) must start on the fabric link before that WRITE. The fabric
 link endpoint keeps, in ``core_clk`` beside the read crossing's write pointer,
 a 7-bit count of the reads and flushes that the slice has decided to forward.
-The slice sends a pulse in the cycle in which a walk decides, before the read is
-pushed into the read forward queue. Every message needs at least four cycles
-from its own forward decision to the crossing writer (the write forward queue,
-port transmit and retention), so the count that a message takes includes every
-read forwarded before it.
+The slice sends a pulse from a register in the cycle after a walk decides, which
+is the first cycle in which the read can leave the read forward queue. Every
+message needs at least four cycles from its own forward decision to the crossing
+writer (the write forward queue, port transmit and retention), and the count
+takes the pulse two cycles after the decision, so the count that a message takes
+includes every read forwarded before it.
 
 The crossing writer takes the count when the first word of a message reaches it
 and holds the message until the read crossing's freed count has reached the

@@ -2846,7 +2846,7 @@ module tracker_slice
   stall_t         stall_head;
 
   // Reads and flushes that found no node leave on rd_*, and the link endpoint counts
-  // each one at its decide pulse, in the cycle of its push.
+  // each one at its decide pulse.
   tracker_fifo #(.WIDTH($bits(read_forward_t)), .DEPTH(READ_DEPTH)) u_forward_read (
     .clk              (clk),
     .reset            (reset),
@@ -2859,7 +2859,13 @@ module tracker_slice
     .count            (forward_read_count)
   );
 
-  assign rd_decide    = forward_now;
+  // The decide pulse crosses the die to the link endpoint, so it leaves from a register,
+  // a cycle after the push. The read cannot reach the endpoint's crossing before it.
+  always_ff @(posedge clk) begin
+    if (reset) rd_decide <= 1'b0;
+    else       rd_decide <= forward_now;
+  end
+
   assign rd_kind      = read_head.kind;
   assign rd_requester = read_head.requester;
   assign rd_seq       = read_head.seq;
