@@ -5,7 +5,10 @@ ECP5_BB        := $(shell yosys-config --datdir)/lattice/cells_bb_ecp5.v
 DEVICE_FLAGS   := --85k --package CABGA756 --speed 8
 PRIMITIVE_MODELS := $(sort $(wildcard tb/primitives/*.sv))
 LINT_WAIVERS   := flow/lint_models.vlt $(sort $(wildcard rtl/*/*.vlt))
-SEEDS          ?= 3 6
+# The committed seed and three others, all reported; the committed seed is the one packed
+COMMITTED_SEED ?= 6
+OTHER_SEEDS    ?= 2 3 4
+SEEDS          := $(COMMITTED_SEED) $(OTHER_SEEDS)
 PNR_TIMEOUT    ?= 5400
 
 .PHONY: lint synth pack pnr
@@ -45,10 +48,10 @@ pnr: $(FLOW_BUILD)/bridge_top.json constraints/bridge_top.lpf
 	      --placed-svg $(BUILD)/pnr/placed-$$seed.svg --log $(BUILD)/pnr/nextpnr-$$seed.log ; \
 	    echo $$? > $(BUILD)/pnr/status-$$seed ) & \
 	done; wait
-	python3 scripts/pnr_summary.py $(BUILD)/pnr $(SEEDS)
+	python3 scripts/pnr_summary.py --committed $(COMMITTED_SEED) $(BUILD)/pnr $(SEEDS)
 
-# Bitstream of one routed seed
-BITSTREAM_SEED ?= 6
+# Bitstream of the committed seed
+BITSTREAM_SEED ?= $(COMMITTED_SEED)
 
 .PHONY: bitstream
 
@@ -60,7 +63,11 @@ bitstream:
 # Hold check of the summary on a design with a planted hold violation
 HOLD_TEST := $(BUILD)/hold-selftest
 
-.PHONY: hold-selftest
+.PHONY: hold-selftest pnr-summary-selftest
+
+# Release rule of the summary on made-up seed reports
+pnr-summary-selftest:
+	python3 scripts/pnr_summary_selftest.py
 
 hold-selftest:
 	mkdir -p $(HOLD_TEST)

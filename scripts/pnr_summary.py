@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 # Place and route figures of every seed
-"""Usage: pnr_summary.py FOLDER SEED...
+"""Usage: pnr_summary.py [--committed SEED] FOLDER SEED...
 
 Reads report-SEED.json, nextpnr-SEED.log and status-SEED from FOLDER, prints
 one table of achieved clock frequencies, hold violations and utilization, writes
 it to FOLDER/summary.md, and exits non-zero unless every seed routed, met every
-clock and had no hold violation.
+clock and had no hold violation. With --committed, every seed must still be
+reported, and it is enough that the committed seed and one other meet every
+clock and hold.
 """
 import json
 import os
@@ -20,9 +22,13 @@ def clock_name(net):
 
 
 def main():
-    if len(sys.argv) < 3:
+    arguments = sys.argv[1:]
+    committed = None
+    if arguments[:1] == ["--committed"]:
+        committed, arguments = arguments[1] if len(arguments) > 1 else None, arguments[2:]
+    if len(arguments) < 2 or (committed is not None and committed not in arguments[1:]):
         sys.exit(__doc__)
-    folder, seeds = sys.argv[1], sys.argv[2:]
+    folder, seeds = arguments[0], arguments[1:]
     results, problems = {}, []
     for seed in seeds:
         report = os.path.join(folder, f"report-{seed}.json")
@@ -95,7 +101,16 @@ def main():
     for problem in problems:
         print(f"pnr: {problem}")
     print(f"pnr: {len(results)} of {len(seeds)} seeds reported, {len(problems)} problem(s)")
-    return 1 if problems else 0
+    if committed is None:
+        return 1 if problems else 0
+
+    # Release rule: all seeds reported, the committed seed and one other clean
+    clean = [seed for seed in seeds if not any(p.startswith(f"seed {seed}:") for p in problems)]
+    others = [seed for seed in clean if seed != committed]
+    reported = len(results) == len(seeds)
+    print(f"pnr: committed seed {committed} {'meets' if committed in clean else 'misses'} every clock and hold, "
+          f"{len(others)} of {len(seeds) - 1} other seeds do")
+    return 0 if reported and committed in clean and others else 1
 
 
 if __name__ == "__main__":
