@@ -226,13 +226,24 @@ module link_endpoint
   assign rx_retrain = retrain;
 
   // Far-end ACKs. The transmitter judges one ACK for each value that crosses, so ACKs wait in a
-  // short queue and the crossing carries one entry at a time. An entry counts a run of ACKs
-  // with the same sequence, which the transmitter judges as the first of them and counts the
-  // rest as stale. The newest entry waits in a stage of its own, where a repeat joins it, and
-  // moves into the queue when an ACK of another sequence arrives. When the queue is full the
-  // new ACK joins the stage and takes its sequence, so only a far end that sends more than
-  // six different ACKs within a few crossing intervals gets fewer stale ACKs counted than it
-  // sent. An ACK that finds nothing waiting goes straight to the crossing.
+  // short queue and the crossing carries one entry at a time. An entry holds the ACK that the
+  // transmitter judges and a weight, which counts that ACK and the stale ACKs merged into the
+  // entry. The transmitter counts the weight less one as stale. The newest entry waits in a
+  // stage of its own and moves into the queue when an ACK newer than every earlier one arrives.
+  // An ACK that finds nothing waiting goes straight to the crossing.
+  //
+  // ACKs are cumulative, so only an ACK that is not newer than every earlier one is known to be
+  // stale here. Such an ACK joins the stage and adds to its weight. When the queue is full, a
+  // newer ACK replaces the stage's ACK and adds no weight, because it acknowledges what the
+  // replaced ACK did, unless the replaced ACK was itself known to be stale. An ACK is newer when
+  // it is 1 to 32 ahead of the newest one, and a SYNC resets the newest to the frame before the
+  // one that the far end expects.
+  //
+  // This assumes that every ACK names a frame that was sent. An ACK of a frame never sent becomes
+  // the newest, so in-range ACKs after it that join a stage are counted as stale. The weight
+  // saturates at seven, so a stale ACK that finds it saturated while the queue is full is not
+  // counted. That needs more than six stale ACKs within one crossing interval, or a transmit
+  // domain held in reset.
   typedef struct packed {
     logic [7:0] seq;
     logic [2:0] weight;
@@ -242,8 +253,9 @@ module link_endpoint
   ack_entry_t       ack_stage, far_ack;
   logic [1:0]       ack_write, ack_read;
   logic [2:0]       ack_used;
-  logic [7:0]       ack_last_seq, ack_in_seq;
-  logic             ack_in, ack_in_same, ack_stage_valid, ack_join, ack_push, ack_full;
+  logic [7:0]       ack_newest, ack_in_seq, ack_ahead;
+  logic             ack_newer, ack_in, ack_in_newer, ack_stage_valid, ack_stage_stale;
+  logic             ack_join, ack_replace, ack_push, ack_full, ack_saturated;
   logic             ack_direct, ack_pop, ack_from_stage, far_ack_fresh;
   logic             state_idle, state_peer_in_reset, state_load;
   logic [7:0]       far_ack_seq;
@@ -251,35 +263,43 @@ module link_endpoint
 
   assign state_load = state_idle && !retrain && !state_peer_in_reset;
 
+  // Compare with the newest ACK in the word's cycle
+  assign ack_ahead = control_seq - ack_newest;
+  assign ack_newer = ack_ahead != '0 && ack_ahead <= 8'(REPLAY_FRAMES);
+
   // Pass an entry on once the last one has crossed, the oldest first
   assign ack_direct     = ack_event && !far_ack_fresh && ack_used == '0 && !ack_stage_valid && !ack_in;
   assign ack_pop        = !far_ack_fresh && ack_used != '0;
   assign ack_from_stage = !far_ack_fresh && ack_used == '0 && ack_stage_valid && !ack_in;
 
-  // Join a repeat to the stage, or move the stage into the queue
-  assign ack_join = ack_in && ack_stage_valid && ack_in_same && ack_stage.weight != '1;
-  assign ack_full = ack_used == 3'd4 && !ack_pop;
-  assign ack_push = ack_in && ack_stage_valid && !ack_join && !ack_full;
+  // Join a stale ACK to the stage, replace the stage's ACK in a full queue, or push the stage
+  assign ack_saturated = ack_stage.weight == '1;
+  assign ack_full      = ack_used == 3'd4 && !ack_pop;
+  assign ack_join      = ack_in && ack_stage_valid && !ack_in_newer && !ack_saturated;
+  assign ack_replace   = ack_in && ack_stage_valid && ack_in_newer && ack_full;
+  assign ack_push      = ack_in && ack_stage_valid && !ack_join && !ack_full;
 
   always_ff @(posedge rx_clk or posedge rx_reset) begin
     if (rx_reset) begin
       ack_queue       <= '0;
       ack_stage       <= '0;
       ack_stage_valid <= 1'b0;
+      ack_stage_stale <= 1'b0;
       ack_write       <= '0;
       ack_read        <= '0;
       ack_used        <= '0;
-      ack_last_seq    <= '0;
+      ack_newest      <= '1;
       ack_in_seq      <= '0;
       ack_in          <= 1'b0;
-      ack_in_same     <= 1'b0;
+      ack_in_newer    <= 1'b0;
       far_ack         <= '0;
       far_ack_fresh   <= 1'b0;
     end else begin
-      ack_in      <= ack_event && !ack_direct;
-      ack_in_seq  <= control_seq;
-      ack_in_same <= control_seq == ack_last_seq;
-      if (ack_event) ack_last_seq <= control_seq;
+      ack_in       <= ack_event && !ack_direct;
+      ack_in_seq   <= control_seq;
+      ack_in_newer <= ack_newer;
+      if (ack_event && ack_newer) ack_newest <= control_seq;
+      if (sync_event)             ack_newest <= control_seq - 1'b1;
 
       if (ack_push) begin
         ack_queue[ack_write] <= ack_stage;
@@ -288,12 +308,16 @@ module link_endpoint
       if (ack_pop) ack_read <= ack_read + 1'b1;
       ack_used <= ack_used + 3'(ack_push) - 3'(ack_pop);
 
-      if (ack_join || (ack_in && ack_stage_valid && ack_full)) begin
-        ack_stage.seq <= ack_in_seq;
-        if (ack_stage.weight != '1) ack_stage.weight <= ack_stage.weight + 1'b1;
-      end else if (ack_in) begin
+      if (ack_join) begin
+        ack_stage.weight <= ack_stage.weight + 1'b1;
+      end else if (ack_replace) begin
+        ack_stage.seq   <= ack_in_seq;
+        ack_stage_stale <= 1'b0;
+        if (ack_stage_stale && !ack_saturated) ack_stage.weight <= ack_stage.weight + 1'b1;
+      end else if (ack_in && (ack_push || !ack_stage_valid)) begin
         ack_stage       <= '{ack_in_seq, 3'd1};
         ack_stage_valid <= 1'b1;
+        ack_stage_stale <= !ack_in_newer;
       end else if (ack_from_stage) begin
         ack_stage_valid <= 1'b0;
       end

@@ -331,6 +331,62 @@ module partner_restart_tb;
           $sformatf("every stale ACK in consecutive control columns counted on %s", what));
   endtask
 
+  // Cycles in which the far-end ACK queue is full
+  int ack_queue_full;
+
+  always @(posedge rx_clk) if (endpoint.ack_used == 3'd4) ack_queue_full++;
+
+  // Hold the node's ACKs while the bridge sends 22 frames or more, then acknowledge up to 24 of
+  // them, oldest first, in consecutive control columns. With extras, an ACK is sent twice every
+  // five ACKs, and every five ACKs one goes back three frames; only these are stale.
+  task automatic send_ack_run(input string what, input bit extras);
+    realtime deadline;
+    int      first, committed, acks, extra;
+
+    stale_before   = int'(tx_counters[TX_STALE_ACKS]);
+    ack_queue_full = 0;
+    node.hold_acks = 1;
+    send_enable    = 1;
+    deadline = $realtime + 100.0e6;
+    while (int'(endpoint.sender.outstanding) < 22 && $realtime < deadline) wait_ns(20);
+    send_enable = 0;
+
+    // Wait for the frames under way to commit at the node
+    deadline = $realtime + 100.0e6;
+    while (!(tx_queues_nonempty == '0 && !txq_valid && !endpoint.sender.busy &&
+             node.expected_sequence == int'(endpoint.sender.next_seq)) && $realtime < deadline)
+      wait_ns(20);
+    wait_ns(200);
+
+    first     = int'(endpoint.sender.unacked);
+    committed = sequence_distance(node.expected_sequence, first);
+    acks      = committed < 24 ? committed : 24;
+    extra     = 0;
+    for (int k = 0; k < acks; k++) begin
+      node.send_acks(first + k, 1);
+      if (extras && k % 5 == 2) begin
+        node.send_acks(first + k, 1);
+        extra++;
+      end
+      if (extras && k % 5 == 4) begin
+        node.send_acks(first + k - 3, 1);
+        extra++;
+      end
+    end
+    if (acks == committed) node.ack_request = 0;
+    wait (node.injected_acks.size() == 0);
+    node.hold_acks = 0;
+    wait_ns(3000);
+
+    $display("%0t ps: %0d of %0d held frames acknowledged in a burst with %0d stale ACKs (%s), %0d counted, queue full %0d cycles",
+             $time, acks, committed, extra, what, int'(16'(tx_counters[TX_STALE_ACKS] - 16'(stale_before))),
+             ack_queue_full);
+    check(acks >= 22, $sformatf("22 or more held frames acknowledged in a burst (%s)", what));
+    check(ack_queue_full > 0, $sformatf("the far-end ACK queue filled (%s)", what));
+    check(int'(16'(tx_counters[TX_STALE_ACKS] - 16'(stale_before))) == extra,
+          $sformatf("exactly the stale ACKs of a burst counted (%s)", what));
+  endtask
+
   initial begin
     bridge_reset = 1'b1;
     send_enable  = 0;
@@ -459,6 +515,14 @@ module partner_restart_tb;
     send_stale_acks("a busy link");
     drain("stale ACKs");
     check_complete("stale ACKs");
+
+    // A held run of ACKs sent in consecutive control columns, in range, then with stale ones
+    $display("%0t ps: phase 3e, held ACKs sent in a burst", $time);
+    send_ack_run("every ACK in range", 0);
+    drain("a burst of ACKs in range");
+    send_ack_run("repeated and backward ACKs among them", 1);
+    drain("a burst of ACKs with stale ones");
+    check_complete("bursts of ACKs");
 
     // The bridge end restarts with answers of every type committed and not acknowledged to the
     // node, and with requests that the node performed without acknowledging them. Nothing

@@ -446,11 +446,9 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     case checks either against a limit.
 30. Transmit +4 counts every stale ACK, but stale NAKs still cross to the
     transmitter as the latest one only, so NAKs in consecutive control
-    columns can be counted once. The crossing's ACK queue holds four entries
-    and a stage. When it is full, an ACK of a new sequence joins the stage and
-    takes its sequence, and the transmitter then counts the stage's earlier
-    ACKs as stale although they were not. This needs more than about six
-    different ACKs within a few crossing intervals, and no case sends them.
+    columns can be counted once. The crossing's ACK queue takes every ACK to
+    name a frame that was sent. After an ACK of a frame never sent, in-range
+    ACKs that join its stage are counted as stale.
 31. `make ooc-core` stops at `payload_retention`, which reaches 109.4 MHz
     against its 120 MHz out-of-context target on 9d01d6b (119.6 MHz on
     1295026). The other nine core units meet the target. The drop was not
