@@ -236,8 +236,8 @@ module link_endpoint
   // stale here. Such an ACK joins the stage and adds to its weight. When the queue is full, a
   // newer ACK replaces the stage's ACK and adds no weight, because it acknowledges what the
   // replaced ACK did, unless the replaced ACK was itself known to be stale. An ACK is newer when
-  // it is 1 to 32 ahead of the newest one, and a SYNC resets the newest to the frame before the
-  // one that the far end expects.
+  // it names one of the 32 frames from the one after the newest ACK on, and a SYNC sets that
+  // frame to the one the far end expects.
   //
   // This assumes that every ACK names a frame that was sent. An ACK of a frame never sent becomes
   // the newest, so in-range ACKs after it that join a stage are counted as stale. The weight
@@ -253,7 +253,7 @@ module link_endpoint
   ack_entry_t       ack_stage, far_ack;
   logic [1:0]       ack_write, ack_read;
   logic [2:0]       ack_used;
-  logic [7:0]       ack_newest, ack_in_seq, ack_ahead;
+  logic [7:0]       ack_after, ack_in_seq, ack_ahead;
   logic             ack_newer, ack_in, ack_in_newer, ack_stage_valid, ack_stage_stale;
   logic             ack_join, ack_replace, ack_push, ack_full, ack_saturated;
   logic             ack_direct, ack_pop, ack_from_stage, far_ack_fresh;
@@ -263,9 +263,9 @@ module link_endpoint
 
   assign state_load = state_idle && !retrain && !state_peer_in_reset;
 
-  // Compare with the newest ACK in the word's cycle
-  assign ack_ahead = control_seq - ack_newest;
-  assign ack_newer = ack_ahead != '0 && ack_ahead <= 8'(REPLAY_FRAMES);
+  // Compare with the frame after the newest ACK in the word's cycle
+  assign ack_ahead = control_seq - ack_after;
+  assign ack_newer = ack_ahead < 8'(REPLAY_FRAMES);
 
   // Pass an entry on once the last one has crossed, the oldest first
   assign ack_direct     = ack_event && !far_ack_fresh && ack_used == '0 && !ack_stage_valid && !ack_in;
@@ -288,7 +288,7 @@ module link_endpoint
       ack_write       <= '0;
       ack_read        <= '0;
       ack_used        <= '0;
-      ack_newest      <= '1;
+      ack_after       <= '0;
       ack_in_seq      <= '0;
       ack_in          <= 1'b0;
       ack_in_newer    <= 1'b0;
@@ -298,8 +298,8 @@ module link_endpoint
       ack_in       <= ack_event && !ack_direct;
       ack_in_seq   <= control_seq;
       ack_in_newer <= ack_newer;
-      if (ack_event && ack_newer) ack_newest <= control_seq;
-      if (sync_event)             ack_newest <= control_seq - 1'b1;
+      if (ack_event && ack_newer) ack_after <= control_seq + 1'b1;
+      if (sync_event)             ack_after <= control_seq;
 
       if (ack_push) begin
         ack_queue[ack_write] <= ack_stage;
