@@ -553,20 +553,29 @@ module link_tx_sender #(
 
   // Hand stale ACKs to the counter one a cycle, because the counter bank takes one step a
   // cycle and a burst of repeats can bring up to seven at once. ACKs arrive at most once a
-  // column, so the backlog drains between bursts.
-  logic [7:0] stale_backlog, stale_total;
+  // column, so the backlog drains between bursts. The backlog is the distance between a count
+  // of stale ACKs received and a count of those handed on, and the increment is registered
+  // first, so that no adder feeds another.
+  logic [3:0] stale_increment;
+  logic [7:0] stale_received, stale_emitted;
+  logic       stale_waiting;
 
-  assign stale_total = stale_backlog + 8'(far_repeats) + 8'(far_compared && !far_nak_good && !far_ack_good);
+  assign stale_waiting = stale_received != stale_emitted;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      stale_backlog <= '0;
-      count_stale   <= 1'b0;
+      stale_increment <= '0;
+      stale_received  <= '0;
+      stale_emitted   <= '0;
+      count_stale     <= 1'b0;
     end else begin
-      stale_backlog <= stale_total - 8'(stale_total != '0);
-      count_stale   <= stale_total != '0;
+      stale_increment <= 4'(far_repeats) + 4'(far_compared && !far_nak_good && !far_ack_good);
+      stale_received  <= stale_received + 8'(stale_increment);
+      count_stale     <= stale_waiting;
+      if (stale_waiting) stale_emitted <= stale_emitted + 1'b1;
 `ifndef SYNTHESIS
-      assert (stale_backlog < 8'd240) else $error("link_tx_sender: stale ACK backlog %0d", stale_backlog);
+      assert (8'(stale_received - stale_emitted) < 8'd240)
+        else $error("link_tx_sender: stale ACK backlog %0d", 8'(stale_received - stale_emitted));
 `endif
     end
   end
