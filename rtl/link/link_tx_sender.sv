@@ -382,7 +382,7 @@ module link_tx_sender #(
   // waits three cycles for the lowered grant totals, so that every credit word after it
   // carries them.
   logic [2:0] far_restart_seen, far_repeat_seen;
-  logic       restart_event, repeat_event, answer_event, answer_pending;
+  logic       restart_event, repeat_event, answer_event, answer_pending, restart_waiting;
   logic [1:0] answer_wait;
   logic [5:0] restart_timer;
   logic [7:0] sync_seq_q;
@@ -390,8 +390,15 @@ module link_tx_sender #(
 
   assign restart_pending = far_restart_count != far_restart_seen;
 
+  // Register the restart for the pick and for taking it, because the count comes straight from
+  // the crossing. A frame picked in the cycle of the lag is taken as under way. ACKs and NAKs
+  // still stop on the count itself.
+  always_ff @(posedge clk or posedge reset)
+    if (reset) restart_waiting <= 1'b0;
+    else       restart_waiting <= restart_pending && !restart_event;
+
   // Hold frames until the answer has gone, because the far end drops every frame before it
-  assign frames_held     = restart_pending || answer_pending;
+  assign frames_held     = restart_waiting || answer_pending;
   assign repeat_event    = far_repeat_count != far_repeat_seen;
   assign answer_event    = restarting && synced;
 
@@ -588,7 +595,7 @@ module link_tx_sender #(
   logic [7:0]  charge_next, charge_end;
   logic        charge_done, charge_pool, charge_match;
 
-  assign restart_event = restart_pending && !pick_pending && !busy && !source_done && !charge_done && !far_pending &&
+  assign restart_event = restart_waiting && !pick_pending && !busy && !source_done && !charge_done && !far_pending &&
                          !far_compared;
 
   // The sequence of a frame is fixed from its start, so the match is registered
