@@ -1918,7 +1918,8 @@ module tb_top;
 
   function automatic bit is_link_case(input string name);
     return name inside {"link_restart", "link_restart_cleared", "core_then_restart", "restart_repeat",
-                        "transmit_lanes", "link_counters"};
+                        "transmit_lanes", "link_counters", "acknowledge_run_0", "acknowledge_run_1",
+                        "acknowledge_run_2", "acknowledge_run_3"};
   endfunction
 
   function automatic int host_pool_size(input int pool);
@@ -2254,8 +2255,64 @@ module tb_top;
     end
   endtask
 
+  // Transmit +1 frames replayed, +2 NAKs received, +3 replay timeouts and +4 stale ACKs of a link
+  task automatic read_run_counts(input int link, output longint counts [4]);
+    mgmt_snapshot();
+    for (int c = 0; c < 4; c++) mgmt_counter(8'(32 * link + 16 + 1 + c), counts[c], 2);
+  endtask
+
+  // During traffic the far end of one link holds its ACKs while the bridge sends a run of 22 to 24
+  // frames, and then acknowledges each of them, oldest first, in consecutive control columns. Every
+  // ACK is in the unacknowledged range, so none is stale. No credit follows for longer than the
+  // replay timeout, so a run that the ACKs left unacknowledged would be replayed. One link runs in
+  // a case, because a link that withholds its credit soon starves the others of traffic.
+  localparam int ACK_RUN_LIMIT_NS = 30000;
+  localparam int ACK_RUN_IDLE_NS  = 70000;
+
+  task automatic acknowledge_run(input int link);
+    longint earlier [4];
+    longint later [4];
+    longint step [4];
+    int     run;
+    int     frames;
+    int     idle_commits;
+    real    held_ns;
+    int     duplicates;
+    string  name;
+    name = link < 2 ? $sformatf("requester link %0d", link) : $sformatf("fabric link %0d", link - 2);
+    run = random_range(22, 24);
+    wait_for_messages(messages_from_bridge + 100);
+    read_run_counts(link, earlier);
+    $display("[%0t] %s: far end holds its ACKs for a run of %0d frames, then sends one a frame", $time, name, run);
+
+    // hold, run and acknowledge at the far end
+    case (link)
+      0: host0.acknowledge_run(run, ACK_RUN_LIMIT_NS, ACK_RUN_IDLE_NS, frames, held_ns, idle_commits, duplicates);
+      1: host1.acknowledge_run(run, ACK_RUN_LIMIT_NS, ACK_RUN_IDLE_NS, frames, held_ns, idle_commits, duplicates);
+      2: fabric0.acknowledge_run(run, ACK_RUN_LIMIT_NS, ACK_RUN_IDLE_NS, frames, held_ns, idle_commits, duplicates);
+      default: fabric1.acknowledge_run(run, ACK_RUN_LIMIT_NS, ACK_RUN_IDLE_NS, frames, held_ns, idle_commits,
+                                       duplicates);
+    endcase
+    read_run_counts(link, later);
+
+    // check the run, the stale count and the acknowledgment
+    for (int c = 0; c < 4; c++) step[c] = (later[c] - earlier[c]) & 64'hFFFF;
+    check(frames == run && idle_commits == 0,
+          $sformatf("%s sent a run of %0d frames with ACKs held (%0d in %0.1f us) and none in the next %0d us (%0d)",
+                    name, run, frames, held_ns / 1000.0, ACK_RUN_IDLE_NS / 1000, idle_commits));
+    check(step[3] == 0, $sformatf("%s counts no stale ACK in transmit +4 for %0d ACKs in its range (+%0d)", name,
+                                  frames, step[3]));
+    check(step[0] == 0 && step[1] == 0 && step[2] == 0 && duplicates == 0,
+          $sformatf("%s took the ACKs: no frame replayed (+%0d), NAK received (+%0d), replay timeout (+%0d) or duplicate at the far end (%0d)",
+                    name, step[0], step[1], step[2], duplicates));
+  endtask
+
   task automatic apply_link_case(input string which);
     if (which == "link_counters") return;
+    if (which.substr(0, 15) == "acknowledge_run_") begin
+      acknowledge_run(which.substr(16, 16).atoi());
+      return;
+    end
     if (which == "transmit_lanes") begin
       transmit_reset_lanes();
       return;
@@ -2293,7 +2350,8 @@ module tb_top;
 
   // Outcomes of the link cases, checked at the end of a run
   function automatic void check_link_case();
-    if (!is_link_case(inject) || inject inside {"transmit_lanes", "link_counters"}) return;
+    if (!is_link_case(inject) || inject inside {"transmit_lanes", "link_counters"} ||
+        inject.substr(0, 15) == "acknowledge_run_") return;
     for (int pool = 3; pool < 8; pool++) begin
       int available [2];
       if (pool inside {5, 6}) continue;

@@ -52,6 +52,7 @@ module link_partner
   bit  frame_next = 0;              // start a frame in the next column, ahead of control words
   int  extra_acks = 0;              // ACKs of extra_ack_sequence to send in a row, ahead of other control words
   int  extra_ack_sequence = 0;
+  int  credit_cap = -1;             // grant only while unused credit and held frames stay below this, -1 for no cap
   bit  verbose = 0;
   int unsigned seed = 1;
 
@@ -102,6 +103,7 @@ module link_partner
   string first_credit_excess = "";
   int  count_align_symbols[4] = '{0, 0, 0, 0};
   int  injected_acks[$];
+  int  held_ack_first = 0;
 
   // Messages to send and messages received
   header_t  send_headers[$];
@@ -151,11 +153,12 @@ module link_partner
     if (pool < 0 || pool >= GRANT_POOLS) return;
     if (grant_size[pool] != total % CREDIT_MODULUS) begin
       grant_size[pool] = total % CREDIT_MODULUS;
-      if (tx_active) begin
+      if (tx_active && credit_cap < 0) begin
         granted_total[pool] = grant_size[pool];
         credit_dirty[pool] = 1;
       end
     end
+    if (tx_active && credit_cap >= 0) raise_grant(pool);
   endfunction
 
   // Each credit update is pool * 4096 + total.
@@ -267,6 +270,82 @@ module link_partner
   function automatic void send_acks(input int sequence_number, input int count);
     repeat (count) injected_acks.push_back(sequence_number % 256);
   endfunction
+
+  // Credit that the bridge has been granted and not yet used, over every pool
+  function automatic int unused_credit();
+    int unused;
+    unused = 0;
+    for (int p = 0; p < GRANT_POOLS; p++)
+      unused += (granted_total[p] - granted_committed[p] + CREDIT_MODULUS) % CREDIT_MODULUS;
+    return unused;
+  endfunction
+
+  function automatic int held_frames();
+    return hold_acks ? sequence_distance(expected_sequence, held_ack_first) : 0;
+  endfunction
+
+  // Raise a pool's grant toward the testbench's total only as far as the credit cap allows
+  function automatic void raise_grant(input int pool);
+    int owed;
+    int room;
+    owed = (grant_size[pool] - granted_total[pool] + CREDIT_MODULUS) % CREDIT_MODULUS;
+    room = credit_cap - unused_credit() - held_frames();
+    if (room > owed) room = owed;
+    if (room <= 0) return;
+    granted_total[pool] = (granted_total[pool] + room) % CREDIT_MODULUS;
+    credit_dirty[pool] = 1;
+  endfunction
+
+  function automatic void lift_credit_cap();
+    credit_cap = -1;
+    if (!tx_active) return;
+    for (int p = 0; p < GRANT_POOLS; p++)
+      if (granted_total[p] != grant_size[p]) begin
+        granted_total[p] = grant_size[p];
+        credit_dirty[p] = 1;
+      end
+  endfunction
+
+  // Hold ACKs while the bridge sends a run of exactly run_frames frames, which the credit cap
+  // allows and no more, then send one ACK for each of them, oldest first, in consecutive control
+  // columns. The cap first waits for the bridge to use up its credit beyond the run, and no
+  // credit is granted for idle_ns afterwards, so that only those ACKs can acknowledge the run.
+  // Frames is the run that was held, duplicates those received from the hold to the end.
+  task automatic acknowledge_run(input int run_frames, input int limit_ns, input int idle_ns, output int frames,
+                                 output real held_ns, output int idle_commits, output int duplicates);
+    realtime limit;
+    realtime start;
+    int      committed;
+    credit_cap = run_frames;
+    limit = $realtime + real'(limit_ns) * 1000.0;
+
+    // start the hold once every committed frame is acknowledged
+    while ((unused_credit() > run_frames || ack_request || nak_request) && $realtime < limit) #(1000);
+    held_ack_first = expected_sequence;
+    hold_acks = 1;
+    start = $realtime;
+    duplicates = count_duplicates;
+    $display("[%0t] %s: ACKs held for a run of %0d frames from %0d, %0d credits unused", $time, NAME, run_frames,
+             held_ack_first, unused_credit());
+
+    // send one ACK for each frame of the run
+    while (held_frames() < run_frames && $realtime < limit) #(1000);
+    held_ns = ($realtime - start) / 1000.0;
+    frames = held_frames();
+    for (int k = 0; k < frames; k++) injected_acks.push_back((held_ack_first + k) % 256);
+    ack_request = 0;
+    hold_acks = 0;
+    credit_cap = 0;
+    $display("[%0t] %s: %0d ACKs of %0d to %0d sent in order after %0.1f us", $time, NAME, frames, held_ack_first,
+             (held_ack_first + frames + 255) % 256, held_ns / 1000.0);
+
+    // grant nothing while the bridge would time the run out
+    committed = count_frames_committed;
+    #(real'(idle_ns) * 1000.0);
+    idle_commits = count_frames_committed - committed;
+    duplicates = count_duplicates - duplicates;
+    lift_credit_cap();
+  endtask
 
   // Count the frames that the ANSWER left to be charged to the new totals, by pool: the replayed
   // frames and the messages still queued.
