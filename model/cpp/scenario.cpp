@@ -11,7 +11,7 @@ std::vector<std::string> scenario_names() {
           "resend_supersede", "lost_link", "reset",        "latency",          "read_rate",
           "response_converge", "nothing_ahead", "read_behind_write", "bucket_neighbour", "write_credit_held",
           "payload_slots_held", "reads_both_ports", "reads_both_ports_even", "reads_own_port", "polling_burst",
-          "flush_rate",    "overflow_release", "core_counters", "response_excess"};
+          "flush_rate",    "overflow_release", "core_counters", "response_excess", "bucket_churn"};
 }
 
 namespace {
@@ -356,6 +356,27 @@ bool make_scenario(const std::string& name, uint64_t seed, Scenario* scenario) {
     BucketLines lines(seed);
     if (name == "overflow_release") overflow_release_rounds(s, lines, 8);
     else counter_steps(s, lines);
+  } else if (name == "bucket_churn") {
+    // Both hosts write, read and flush lines of one bucket of port 1. Both write its hot lines again and
+    // again, so their nodes are freed and taken anew while other lines of the bucket are acknowledged,
+    // and each host also writes and reads its own lines of the bucket.
+    s.active_requesters = 8;
+    s.requests_per_link = 3000;
+    s.read_weight = 3;
+    s.flush_weight = 3;
+    s.write_weight = 4;
+    s.one_bucket = true;
+    s.one_bucket_port = 1;
+    s.hot_lines = 7;
+    s.hot_fraction = 0.7;
+    s.own_lines = 6;
+    s.cold_lines = 8;
+    s.fence_every = 8;
+    s.gap_max_ps = 200 * kNs;
+    s.fabric.ack_delay_min_ps = 200 * kNs;
+    s.fabric.ack_delay_max_ps = 2 * kUs;
+    s.fabric.response_delay_min_ps = 20 * kNs;
+    s.fabric.response_delay_max_ps = 200 * kNs;
   } else if (name == "response_excess") {
     // Both hosts read both ports without gaps, and the fabric answers 1.5 to 3 us later, so every pool 7
     // credit is in use. Host 0 asks for four core resets, each 80 reads after the frontier settings that
@@ -406,17 +427,19 @@ LineSets make_lines(const Scenario& scenario) {
   };
   LineSets lines;
 
-  // place hot and cold lines in one bucket of port 0
+  // place hot, cold and own lines in one bucket
   if (scenario.one_bucket) {
     unsigned shared = unsigned(random.below(kBuckets));
     auto in_bucket = [&]() {
       uint64_t line;
-      do line = line_in_bucket(shared, 0, random.next());
+      do line = line_in_bucket(shared, scenario.one_bucket_port, random.next());
       while (!used.insert(line).second);
       return line;
     };
     for (unsigned i = 0; i < scenario.hot_lines; ++i) lines.hot.push_back(in_bucket());
     for (unsigned i = 0; i < scenario.cold_lines; ++i) lines.cold.push_back(in_bucket());
+    for (unsigned link = 0; link < 2; ++link)
+      for (unsigned i = 0; i < scenario.own_lines; ++i) lines.own[link].push_back(in_bucket());
     return lines;
   }
 

@@ -42,7 +42,8 @@ struct Scenario {
   int cold_port = -1;              // port of every cold line, -1 for either
   int hot_port = -1;               // port of every hot line, -1 for either
   int own_port[2] = {-1, -1};      // port of each link's own lines, -1 for either
-  bool one_bucket = false;         // hot and cold lines share one bucket of port 0
+  bool one_bucket = false;         // hot, own and cold lines share one bucket
+  unsigned one_bucket_port = 0;    // port of that bucket
   bool even_ports = false;         // cold lines alternate between the ports, and so do each requester's reads
   bool link_ports = false;         // cold lines alternate between the ports, and link n reads only those of port n
   unsigned active_links = 2;       // requester links that send requests (link 0 first)

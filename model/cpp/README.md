@@ -65,6 +65,7 @@ credit word only when its total changes.
 | `overflow_release` | link 0 only, eight rounds of 8 held line nodes of one bucket of port 0 and 8 to 10 further new lines of it, some read or flushed 60 ns after their write | acknowledgments at fixed times release listed lines with stalled reads while their reinsertion is due, and a read of another bucket and a write to an empty bucket follow each round |
 | `core_counters` | link 0 only, 7 writes to a full bucket, a WRITE, READ or FLUSH and WRITE of one line of each port, and 20 new reads and flushes | the slice counters of overflow writes and of forwarded and released requests |
 | `response_excess` | 1,200 reads, both links, both ports, responses 1.5 to 3 µs after the read | four core resets while every pool 7 credit is in use, then a slow host 0 |
+| `bucket_churn` | 3,000 requests, 8 requesters, both links, on 7 hot lines, 6 own lines a link and 8 cold lines of one bucket of port 1, acknowledgments 0.2 to 2 µs and responses 20 to 200 ns after the node performs the request | reads and flushes that walk the bucket while acknowledgments of other lines free its nodes, so a read or flush must not stall on a node that no longer holds its line |
 
 The resend scenarios and `lost_link` expect RESEND_TIMEOUT at 20 µs, which the testbench programs over the
 management port. Every other scenario keeps the reset value of 1,000 µs. At the end of a run each chosen write
