@@ -21,7 +21,13 @@ TWO_BUCKETS = {"LINES": "3", "BUCKETS": "2", "BUCKET_NODES": "2", "NODES": "3", 
 SLICE = {}
 # Three lines in a bucket of three, with the requests fixed and the timing free
 SLICE_DIRECTED = {"LINES": "3", "NODES": "3", "BUCKET_NODES": "3", "REQUESTS": "5",
-                  "CORRECTIONS": "5", "AGE_LIMIT": "20", "REUSE_DELAY": "20", "DIRECTED": "true"}
+                  "CORRECTIONS": "5", "AGE_LIMIT": "20", "REUSE_DELAY": "20", "SCRIPT": "1"}
+# A node between two others freed while a read of a fourth line walks
+SLICE_MIDDLE = {"LINES": "4", "NODES": "3", "BUCKET_NODES": "3", "REQUESTS": "6",
+                "CORRECTIONS": "1", "SCRIPT": "2"}
+# A head node freed and reused while a slow read holds the word that names it
+SLICE_REUSE = {"LINES": "4", "NODES": "3", "BUCKET_NODES": "3", "REQUESTS": "5",
+               "CORRECTIONS": "5", "AGE_LIMIT": "20", "REUSE_DELAY": "20", "SCRIPT": "3"}
 
 RESET_COVERS = {"core reset", "response from before a core reset dropped"}
 # A bucket of two nodes never fills with two lines, or with the third line
@@ -39,6 +45,10 @@ LAZY_FREE_COVERS = {"resend cancelled by a delete"}
 FREE_COVERS = {"resend cancelled by a free"}
 # A one-node bucket never has another node linked ahead of the one unlinked.
 ONE_NODE_BUCKET = {"unlink walks again after an insert at the head"}
+# A bucket of two nodes has no node between two others.
+TWO_NODE_CHAIN = {"node between two others unlinked"}
+# The directed scripts never stall a write.
+SCRIPTED = {"stalled write released"}
 
 RUNS = [
     ("ordering", "ordering.m", ORDERING, [], RESET_COVERS | LAZY_FREE_COVERS),
@@ -53,8 +63,10 @@ RUNS = [
      dict(CHAIN, REQUESTS="3", CHECK_LIVENESS="true"), [], OVERFLOW_COVERS),
     ("pipeline_liveness_full_bucket", "pipeline.m",
      dict(FULL_BUCKET, REQUESTS="3", CHECK_LIVENESS="true"), [], ONE_NODE_BUCKET),
-    ("slice_pipeline", "slice_pipeline.m", SLICE, [], set()),
-    ("slice_pipeline_directed", "slice_pipeline.m", SLICE_DIRECTED, [], {"stalled write released"}),
+    ("slice_pipeline", "slice_pipeline.m", SLICE, [], TWO_NODE_CHAIN),
+    ("slice_pipeline_directed", "slice_pipeline.m", SLICE_DIRECTED, [], SCRIPTED),
+    ("slice_pipeline_middle", "slice_pipeline.m", SLICE_MIDDLE, [], SCRIPTED),
+    ("slice_pipeline_reuse", "slice_pipeline.m", SLICE_REUSE, [], SCRIPTED),
 ]
 
 SLICE_ORDER_ERRORS = [
@@ -68,6 +80,8 @@ SLICE_TABLE_ERRORS = [
     'invariant "a line has one node at most"',
     "node unlinked with a live write or a stalled request",
 ]
+
+MIDDLE_ERRORS = ["request stalled on a freed node", "request stalled on a node of another line"]
 
 
 def rule_off(name):
@@ -139,9 +153,23 @@ PLANTED = [
      SLICE_ORDER_ERRORS),
     ("head_before_link", "slice_pipeline.m", SLICE, rule_off("LINK_BEFORE_HEAD"),
      SLICE_ORDER_ERRORS + ["request stalled on a node of another line"]),
-    ("node_reused_at_once", "slice_pipeline.m", SLICE_DIRECTED,
-     [("  REUSE_DELAY: 20;", "  REUSE_DELAY: 0;")],
-     ["walk longer than its bucket"] + SLICE_ORDER_ERRORS, {"stalled write released"}),
+    ("middle_free_known", "slice_pipeline.m", SLICE_MIDDLE, rule_off("MIDDLE_FREE_HOLDS_BUCKET"),
+     MIDDLE_ERRORS, SCRIPTED),
+    ("middle_ack_known", "slice_pipeline.m", SLICE_MIDDLE,
+     [("  return (commit[k].op.kind = ACK | commit[k].op.kind = UNLINK)",
+       "  return commit[k].op.kind = UNLINK")],
+     MIDDLE_ERRORS, SCRIPTED),
+    ("middle_unlink_known_in_walk", "slice_pipeline.m", SLICE_MIDDLE,
+     [("  return o.kind != ACK & (o.kind != UNLINK | !MIDDLE_FREE_HOLDS_BUCKET);",
+       "  return o.kind != ACK;")],
+     MIDDLE_ERRORS, SCRIPTED),
+    ("ack_passes_older_read", "slice_pipeline.m", SLICE_MIDDLE,
+     [("    if WRITE_WAITS_FOR_OWN_READ & o.kind != OTHER\n",
+       "    if WRITE_WAITS_FOR_OWN_READ & o.kind = WRITE\n")],
+     MIDDLE_ERRORS, SCRIPTED),
+    ("node_reused_early", "slice_pipeline.m", SLICE_REUSE,
+     [("  REUSE_DELAY: 20;", "  REUSE_DELAY: 6;")],
+     SLICE_ORDER_ERRORS, SCRIPTED),
     ("engine_without_snapshot", "slice_pipeline.m", SLICE, rule_off("ENGINE_SNAPSHOT"),
      SLICE_TABLE_ERRORS + ["deadlock"]),
     ("engine_line_not_held", "slice_pipeline.m", SLICE, rule_off("ENGINE_HOLDS_LINE"),

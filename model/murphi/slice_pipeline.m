@@ -7,17 +7,25 @@
 -- own alternate cycles of the link read port, a commit stage of
 -- COMMIT_CYCLES, at most CORRECTIONS corrected link words in a run, the
 -- stall output queue and the stall queue's lists, and the release engine,
--- which may be busy elsewhere when a node wakes. The reuse delay and the
+-- which may be busy elsewhere when a node wakes. The directed runs use a
+-- bucket of three nodes with three or four lines. As in the slice, a word
+-- names a node with that node's line, a walk takes the count with the bucket
+-- word at issue and evaluates one word in each cycle of its context, and a
+-- freed node keeps its link word until it is reused. The reuse delay and the
 -- engine's step are scaled to the model's walks. Left out, with the reason:
 --   entry table, entry pool, generations and reclaim: the issue rules do not
 --     touch them, and the earlier run of this model checked the entry pool
 --   other buckets: a write to another bucket only holds a context, because
 --     it never meets these operations at issue or in the tables
---   full bucket and overflow list: two lines never fill a bucket of two
+--   full bucket and overflow list: a bucket has as many nodes as lines,
+--     except in the second and third scripts, whose fourth line waits for
+--     another line's node to be freed
 --   the read and write forward queues and the crossings: the message model
 --     covers the order after the slice
 --   an acknowledgment names its entries: here it completes every write of
 --     its line that had left when the fabric sent it
+--   an acknowledgment waiting while the engine examines another line of its
+--     bucket: leaving the wait out only adds orders
 --   flushes: ordered exactly as reads
 --   core reset and epochs: the message model covers them
 
@@ -39,14 +47,14 @@ const
   OTHER_WORDS: 6;
   READ_ISSUE_LIMIT: 8;
 
-  -- The longest read walk here is two link words, each read in its
-  -- context's cycle and one corrected, so 8 cycles cover it. The directed
-  -- run walks three words with five corrections and uses 20.
+  -- A read walk here evaluates at most three words, one in each cycle of its
+  -- context, and with one word corrected 8 cycles cover it. The first and
+  -- third directed scripts correct up to five words and use 20.
   REUSE_DELAY: 8;
 
-  -- With DIRECTED the hosts send the requests of Script in order, and only
-  -- the timing is searched.
-  DIRECTED: false;
+  -- With SCRIPT 1, 2 or 3 the hosts send the requests of that script in
+  -- order, and only the timing is searched.
+  SCRIPT: 0;
 
   -- Rules of the read path, each turned off by one planted fault
   READ_WAITS_FOR_OWN_LINE: true;
@@ -59,6 +67,7 @@ const
   ENGINE_HOLDS_LINE: true;
   ENGINE_WAITS_FOR_COMMIT: true;
   ENGINE_OWN_UNLINK: true;
+  MIDDLE_FREE_HOLDS_BUCKET: true;
 
 type
   line_t: 0..LINES-1;
@@ -81,9 +90,10 @@ type
     acks: count_t;
   end;
 
-  link_word_t: record
+  -- A bucket or link word names a node and holds that node's line.
+  word_t: record
+    node: node_t;
     key: line_t;
-    next: pointer_t;
   end;
 
   node_word_t: record
@@ -94,10 +104,12 @@ type
   context_rec_t: record
     busy: boolean;
     op: op_t;
-    position: pointer_t;
+    word: word_t;
+    position: 0..BUCKET_NODES;
+    count: 0..BUCKET_NODES;
     predecessor: pointer_t;
+    target: pointer_t;
     age: 0..15;
-    words: 0..NODES + 1;
   end;
 
   commit_rec_t: record
@@ -105,7 +117,9 @@ type
     op: op_t;
     found: pointer_t;
     predecessor: pointer_t;
-    head: pointer_t;
+    last: boolean;
+    own: word_t;
+    head: word_t;
     count: 0..BUCKET_NODES;
     left: 0..COMMIT_CYCLES;
   end;
@@ -118,16 +132,17 @@ type
 var
   parity: context_t;
 
-  -- Tables
-  head: pointer_t;
+  -- Tables, and the line that each node was taken for
+  bucket: word_t;
   count: 0..BUCKET_NODES;
-  link: array[node_t] of link_word_t;
+  link: array[node_t] of word_t;
   node: array[node_t] of node_word_t;
   free: array[node_t] of boolean;
   age: array[node_t] of age_t;
+  owner: array[node_t] of line_t;
   late_link: boolean;
   late_link_node: node_t;
-  late_link_word: link_word_t;
+  late_link_word: word_t;
 
   -- Router output register, side queue and acknowledgment queue
   incoming: boolean;
@@ -198,31 +213,45 @@ end;
 
 -- Ownership of the table
 
-function Reachable(n: node_t): boolean;
-var p: pointer_t; steps: 0..NODES + 1;
+function InChain(n: node_t): boolean;
+var w: word_t;
 begin
-  p := head;
-  steps := 0;
-  while p != NODES & steps <= NODES do
-    if p = n then
-      return true;
+  w := bucket;
+  for i: 0..BUCKET_NODES-1 do
+    if i < count then
+      if w.node = n then
+        return true;
+      end;
+      w := link[w.node];
     end;
-    p := link[p].next;
-    steps := steps + 1;
   end;
   return false;
 end;
 
-function ChainLength(): 0..NODES + 1;
-var p: pointer_t; steps: 0..NODES + 1;
+-- The first count words name live nodes with their lines, and every live
+-- node is among them.
+function ChainSound(): boolean;
+var w: word_t; live: 0..NODES;
 begin
-  p := head;
-  steps := 0;
-  while p != NODES & steps <= NODES do
-    p := link[p].next;
-    steps := steps + 1;
+  w := bucket;
+  for i: 0..BUCKET_NODES-1 do
+    if i < count then
+      if free[w.node] | owner[w.node] != w.key then
+        return false;
+      end;
+      w := link[w.node];
+    end;
   end;
-  return steps;
+  live := 0;
+  for n: node_t do
+    if !free[n] then
+      if !InChain(n) then
+        return false;
+      end;
+      live := live + 1;
+    end;
+  end;
+  return live = count;
 end;
 
 -- Operations in flight
@@ -232,15 +261,31 @@ begin
   return o.kind != READ;
 end;
 
+-- An acknowledgment counts on every line of its bucket until its walk has
+-- found its node, and so does the engine's unlink. One that frees a node
+-- between two others goes on counting so until its table writes, because it
+-- rewrites the predecessor's link word and the count that a read walks by.
+function KnownAtIssue(o: op_t): boolean;
+begin
+  return o.kind != ACK & (o.kind != UNLINK | !MIDDLE_FREE_HOLDS_BUCKET);
+end;
+
+function FreesMiddle(k: 0..1): boolean;
+begin
+  return (commit[k].op.kind = ACK | commit[k].op.kind = UNLINK)
+         & commit[k].predecessor != NODES & !commit[k].last;
+end;
+
 -- Writers of this bucket in a context or in the commit stage
 function WriterInFlight(l: line_t; any_line: boolean): boolean;
 begin
   return (exists c: context_t do
             context[c].busy & IsWriter(context[c].op) & context[c].op.kind != OTHER
-            & (any_line | context[c].op.line = l)
+            & (any_line | context[c].op.line = l | !KnownAtIssue(context[c].op))
           end)
        | (exists k: 0..1 do
-            commit[k].busy & (any_line | commit[k].op.line = l)
+            commit[k].busy
+            & (any_line | commit[k].op.line = l | (MIDDLE_FREE_HOLDS_BUCKET & FreesMiddle(k)))
           end);
 end;
 
@@ -279,9 +324,10 @@ begin
     if ONE_WRITER_CONTEXT & context[1].busy then
       return true;
     end;
-    if WRITE_WAITS_FOR_OWN_READ & o.kind = WRITE
+    if WRITE_WAITS_FOR_OWN_READ & o.kind != OTHER
        & exists c: context_t do
-           context[c].busy & context[c].op.kind = READ & context[c].op.line = o.line
+           context[c].busy & context[c].op.kind = READ
+           & (context[c].op.line = o.line | !KnownAtIssue(o))
          end then
       return true;
     end;
@@ -315,7 +361,10 @@ end;
 
 procedure Stall(i: id_t; n: node_t);
 begin
-  if link[n].key != line[i] then
+  if free[n] then
+    error "request stalled on a freed node";
+  end;
+  if owner[n] != line[i] then
     error "request stalled on a node of another line";
   end;
   node[n].records := node[n].records + 1;
@@ -324,33 +373,44 @@ begin
   progress := true;
 end;
 
-function Predecessor(n: node_t): pointer_t;
-var p: pointer_t; steps: 0..NODES + 1;
+-- Find the place of a node in the chain as the tables hold it now
+procedure Locate(n: node_t; var predecessor: pointer_t; var last: boolean);
+var w: word_t; p: pointer_t;
 begin
-  p := head;
-  steps := 0;
-  while p != NODES & steps <= NODES do
-    if link[p].next = n then
-      return p;
+  w := bucket;
+  p := NODES;
+  predecessor := NODES;
+  last := true;
+  for i: 0..BUCKET_NODES-1 do
+    if i < count & p != n then
+      if w.node = n then
+        predecessor := p;
+        last := i + 1 >= count;
+      end;
+      p := w.node;
+      w := link[p];
     end;
-    p := link[p].next;
-    steps := steps + 1;
   end;
-  return NODES;
 end;
 
--- Unlink a node whose last write was acknowledged and whose list is empty
-procedure Unlink(n: node_t; predecessor: pointer_t);
+-- Unlink a node whose last write was acknowledged and whose list is empty.
+-- Its successor's word takes its place in the predecessor or the bucket word,
+-- a last node leaves its predecessor's link word as it was, and the freed
+-- node keeps its own link word.
+procedure Unlink(n: node_t; predecessor: pointer_t; last: boolean; own: word_t; old_count: count_t);
 begin
   if node[n].live != 0 | node[n].records != 0 then
     error "node unlinked with a live write or a stalled request";
   end;
-  if predecessor = NODES then
-    head := link[n].next;
+  if last then
+    cover "last node unlinked" true;
+  elsif predecessor = NODES then
+    bucket := own;
   else
-    link[predecessor].next := link[n].next;
+    link[predecessor] := own;
+    cover "node between two others unlinked" true;
   end;
-  count := count - 1;
+  count := old_count - 1;
   free[n] := true;
   age[n] := 0;
   cover "node unlinked" true;
@@ -361,11 +421,13 @@ end;
 startstate
 begin
   parity := 0;
-  head := NODES;
+  bucket.node := 0;
+  bucket.key := 0;
   count := 0;
   for n: node_t do
+    link[n].node := 0;
     link[n].key := 0;
-    link[n].next := NODES;
+    owner[n] := 0;
     node[n].live := 0;
     node[n].records := 0;
     free[n] := true;
@@ -453,18 +515,18 @@ begin
                 error "bucket holds more nodes than it may";
               end;
               free[n] := false;
+              owner[n] := o.line;
               node[n].live := 1;
               node[n].records := 0;
               if LINK_BEFORE_HEAD then
-                link[n].key := o.line;
-                link[n].next := commit[k].head;
+                link[n] := commit[k].head;
               else
                 late_link := true;
                 late_link_node := n;
-                late_link_word.key := o.line;
-                late_link_word.next := commit[k].head;
+                late_link_word := commit[k].head;
               end;
-              head := n;
+              bucket.node := n;
+              bucket.key := o.line;
               count := commit[k].count + 1;
               Leave(i);
               commit[k].busy := false;
@@ -489,7 +551,7 @@ begin
             if node[n].records > 0 then
               wake[n] := true;
             else
-              Unlink(n, commit[k].predecessor);
+              Unlink(n, commit[k].predecessor, commit[k].last, commit[k].own, commit[k].count);
             end;
           end;
           progress := true;
@@ -498,7 +560,7 @@ begin
           if n != engine_node then
             error "engine's unlink found another node";
           end;
-          Unlink(n, commit[k].predecessor);
+          Unlink(n, commit[k].predecessor, commit[k].last, commit[k].own, commit[k].count);
           engine := E_IDLE;
           undefine engine_line;
           undefine engine_node;
@@ -515,7 +577,7 @@ begin
   end;
 end;
 
-procedure ToCommit(c: context_t; found: pointer_t);
+procedure ToCommit(c: context_t; found: pointer_t; last: boolean; own: word_t);
 var k: 0..2;
 begin
   k := 2;
@@ -531,43 +593,61 @@ begin
   commit[k].op := context[c].op;
   commit[k].found := found;
   commit[k].predecessor := context[c].predecessor;
-  commit[k].head := head;
+  commit[k].last := last;
+  commit[k].own := own;
+  commit[k].head := bucket;
   commit[k].count := count;
   commit[k].left := COMMIT_CYCLES;
 end;
 
+-- A walk evaluates its next word in each cycle of its context, as far as the
+-- count that it took with the bucket word at issue, and reads the link word
+-- of the node that the word names in the same cycle. A read or write matches
+-- the line, an acknowledgment or unlink its node, which also gives the node's
+-- own link word unless the node is the last.
 procedure Walks(correct: boolean);
-var c: context_t; p: pointer_t; word: link_word_t; found: pointer_t; done: boolean; o: op_t;
+var c: context_t; word: word_t; own: word_t; position: 0..BUCKET_NODES; candidate: boolean;
+    match: boolean; last: boolean; found: pointer_t; done: boolean; o: op_t;
 begin
   c := parity;
   if context[c].busy then
     if context[c].age < 15 then
       context[c].age := context[c].age + 1;
     end;
-    p := context[c].position;
+    word := context[c].word;
+    position := context[c].position;
     o := context[c].op;
     done := false;
     found := NODES;
+    last := false;
+    own.node := 0;
+    own.key := 0;
     if o.kind = OTHER then
       done := context[c].age >= OTHER_WORDS;
-    elsif p = NODES then
-      done := true;
     elsif correct then
       -- A corrected word is evaluated again in the context's next cycle
       corrections := corrections + 1;
       cover "link word corrected" true;
     else
-      word := link[p];
-      context[c].words := context[c].words + 1;
-      if context[c].words > BUCKET_NODES then
-        error "walk longer than its bucket";
-      end;
-      if word.key = o.line then
-        done := true;
-        found := p;
+      candidate := position < context[c].count;
+      last := position + 1 >= context[c].count;
+      if o.kind = READ | o.kind = WRITE then
+        match := candidate & word.key = o.line;
       else
-        context[c].predecessor := p;
-        context[c].position := word.next;
+        match := candidate & word.node = context[c].target;
+      end;
+      if match then
+        done := true;
+        found := word.node;
+        if !last & o.kind != READ & o.kind != WRITE then
+          own := link[word.node];
+        end;
+      elsif !candidate | last then
+        done := true;
+      else
+        context[c].predecessor := word.node;
+        context[c].word := link[word.node];
+        context[c].position := position + 1;
       end;
     end;
 
@@ -577,13 +657,11 @@ begin
       elsif o.kind = READ then
         if found = NODES then
           Leave(o.id);
-        elsif node[found].live > 0 | node[found].records > 0 then
-          Stall(o.id, found);
         else
-          Leave(o.id);
+          Stall(o.id, found);
         end;
       else
-        ToCommit(c, found);
+        ToCommit(c, found, last, own);
       end;
       undefine context[c];
       context[c].busy := false;
@@ -600,14 +678,14 @@ begin
         wake[n] := false;
         engine := E_START;
         engine_node := n;
-        engine_line := link[n].key;
+        engine_line := owner[n];
       end;
     end;
   end;
 end;
 
 procedure EngineStep();
-var l: line_t; i: id_t;
+var l: line_t; i: id_t; predecessor: pointer_t; last: boolean;
 begin
   switch engine
   case E_START:
@@ -633,7 +711,8 @@ begin
         if node[engine_node].live = 0 & ENGINE_OWN_UNLINK then
           engine := E_UNLINK;
         elsif node[engine_node].live = 0 then
-          Unlink(engine_node, Predecessor(engine_node));
+          Locate(engine_node, predecessor, last);
+          Unlink(engine_node, predecessor, last, link[engine_node], count);
           engine := E_IDLE;
           undefine engine_line;
           undefine engine_node;
@@ -705,10 +784,21 @@ procedure Start(o: op_t; c: context_t);
 begin
   context[c].busy := true;
   context[c].op := o;
-  context[c].position := head;
+  context[c].word := bucket;
+  context[c].position := 0;
+  context[c].count := count;
   context[c].predecessor := NODES;
+  context[c].target := NODES;
+  if o.kind = UNLINK then
+    context[c].target := engine_node;
+  elsif o.kind = ACK then
+    for n: node_t do
+      if !free[n] & owner[n] = o.line then
+        context[c].target := n;
+      end;
+    end;
+  end;
   context[c].age := 0;
-  context[c].words := 0;
   if o.kind = READ | o.kind = WRITE | o.kind = OTHER then
     ghost[o.id] := G_WAITING;
   end;
@@ -890,23 +980,50 @@ end;
 
 -- Hosts and fabric
 
--- A read walks past a node that is unlinked and reused at the head of its
--- bucket while the read waits on a corrected word.
+-- In the first script a read of line 0 walks while three lines are written
+-- and corrected words delay the walks. In the second a node between two others is freed while a read
+-- of a line that has no node walks. The first node of line 3 is freed and
+-- reused for line 0, so the link word of line 2's node, the last, still
+-- names it with line 3. In the third the head node of line 1 is freed while
+-- a read of line 0 waits on corrected words with the bucket word in hand, and
+-- is reused for line 3 after line 2 was inserted, so that its link word names
+-- line 2's node. The write of the fourth line waits until the write whose
+-- node it reuses is acknowledged, because it would fill the bucket and the
+-- model has no overflow list.
 function Script(i: id_t; k: op_kind_t; l: line_t): boolean;
 begin
+  if SCRIPT = 1 then
+    switch i
+    case 0: return k = WRITE & l = 0;
+    case 1: return k = WRITE & l = 1;
+    case 2: return k = WRITE & l = 2;
+    case 3: return k = READ & l = 0;
+    else return k = WRITE & l = 1;
+    end;
+  end;
+  if SCRIPT = 3 then
+    switch i
+    case 0: return k = WRITE & l = 0;
+    case 1: return k = WRITE & l = 1;
+    case 2: return k = READ & l = 0;
+    case 3: return k = WRITE & l = 2;
+    else return k = WRITE & l = 3 & ghost[1] = G_DONE;
+    end;
+  end;
   switch i
-  case 0: return k = WRITE & l = 0;
-  case 1: return k = WRITE & l = 1;
-  case 2: return k = WRITE & l = 2;
-  case 3: return k = READ & l = 0;
-  else return k = WRITE & l = 1;
+  case 0: return k = WRITE & l = 3;
+  case 1: return k = WRITE & l = 2;
+  case 2: return k = WRITE & l = 1;
+  case 3: return k = WRITE & l = 0 & ghost[0] = G_DONE;
+  case 4: return k = READ & l = 1;
+  else return k = READ & l = 3;
   end;
 end;
 
 ruleset k: op_kind_t; l: line_t do
   rule "host sends a request"
     (k = READ | k = WRITE | (k = OTHER & l = 0)) & !incoming & sent < REQUESTS
-    & (!DIRECTED | Script(sent, k, l))
+    & (SCRIPT = 0 | Script(sent, k, l))
   ==>
   begin
     incoming := true;
@@ -949,8 +1066,8 @@ ruleset accept: boolean; correct: boolean; engine_free: boolean do
   rule "clock"
     !Quiescent()
     & (!engine_free -> (engine = E_IDLE & exists n: node_t do wake[n] end & !EnvironmentWaits()))
-    & (!correct | (corrections < CORRECTIONS & context[parity].busy
-                   & context[parity].position != NODES))
+    & (!correct | (corrections < CORRECTIONS & context[parity].busy & context[parity].op.kind != OTHER
+                   & context[parity].position < context[parity].count))
     & (!accept | output.count > 0)
     & (EnvironmentWaits() & output.count > 0 -> accept)
   ==>
@@ -968,12 +1085,11 @@ begin
 end;
 
 invariant "bucket count matches its chain"
-  late_link
-  | (count = ChainLength() & forall n: node_t do !free[n] -> Reachable(n) end);
+  late_link | ChainSound();
 
 invariant "a line has one node at most"
-  late_link | forall m: node_t do forall n: node_t do
-    (m != n & !free[m] & !free[n]) -> link[m].key != link[n].key
+  forall m: node_t do forall n: node_t do
+    (m != n & !free[m] & !free[n]) -> owner[m] != owner[n]
   end end;
 
 invariant "every line ends with its writes acknowledged and its nodes free"
