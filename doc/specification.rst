@@ -2532,20 +2532,25 @@ checks the issue rules of the read path: the side queue and its join and issue
 rules, reads that walk while writers of other lines insert and unlink, writers
 of a bucket in order, one context for operations other than reads, the node
 reuse delay, and the release engine with its held line, snapshot and own
-unlink. It has one bucket of two nodes, two lines, four requests, a side queue
-of two, a commit stage of two cycles, one corrected link word, and writes to
-other buckets that only hold a context. A directed run fixes five requests to
-three lines in a bucket of three and searches every timing with up to five
-corrected words, which is the smallest case in which a reused node lengthens a
-read's walk. The reuse delay and the engine's step are scaled to these walks.
-The model checks that the requests of a line leave in arrival order, that a
-read leaves only after every older write of its line is acknowledged and
-before every younger one leaves, that a read stalls only on its own line's
-node, that a walk never evaluates more words than its bucket holds, that a
-read that may issue finds a context within one read walk, the bucket count and
-chain, and that the slice keeps moving while the hosts and the fabric wait. It
-leaves out the entry table and pools, other buckets' tables, the overflow list,
-flushes, core resets and the forward queues, which the other two models cover.
+unlink. As in the slice, a walk takes the count with the bucket word at issue
+and reads one link word in each cycle of its context, and a freed node keeps
+its link word until it is reused. It has one bucket of two nodes, two lines,
+four requests, a side queue of two, a commit stage of two cycles, one
+corrected link word, and writes to other buckets that only hold a context.
+Three directed runs fix the requests to a bucket of three nodes and search
+every timing: five requests to three lines with up to five corrected words, six
+requests to four lines in which an acknowledgment or the engine's unlink frees
+a node between two others while a read of a line without a node walks, and five
+requests to four lines in which a head node is freed and reused while a slow
+read still holds the word that names it. The reuse delay and the engine's step
+are scaled to these walks. The model checks that the requests of a line leave
+in arrival order, that a read leaves only after every older write of its line
+is acknowledged and before every younger one leaves, that a read stalls only on
+a node of its own line that is not free, that a read that may issue finds a
+context within one read walk, the bucket count, chain and keys, and that the
+slice keeps moving while the hosts and the fabric wait. It leaves out the entry
+table and pools, other buckets' tables, the overflow list, flushes, core resets
+and the forward queues, which the other two models cover.
 
 Every run of ``make model`` uses one verifier thread and finishes within the
 limit of 300 s, and every planted fault is found. The run record

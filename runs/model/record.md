@@ -412,7 +412,7 @@ The rules between the two crossings held at these sizes, and the model found no
 fault in them. It had to decide what a core reset does to the write forward
 queue and the crossing writer, which the specification did not state, and the
 specification now says that the reset empties both (design review row 64).
-The slice pipeline model and its two findings are in `pipeline_record.md`.
+The slice pipeline model and its findings are in `pipeline_record.md`.
 
 Left unchecked: the freed count's and the write crossing's delay into the
 other domain (they only hold writes longer), more than one read in flight at a
