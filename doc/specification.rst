@@ -2056,8 +2056,8 @@ Interfaces (all ``core_clk``, valid/ready):
 * list head, pop, start and end from the slice's release engine: the head
   record of a node's list, its removal, and the bounds of one examination.
 * payload read port for port transmit, by stall slot. A write's record and slot
-  are freed when port transmit has read its payload, a read's when it is
-  released.
+  are freed in the cycle after port transmit has read its payload, a read's in
+  the cycle after it is released.
 
 An acknowledgment that deletes a write of a stalled line hands its node to the
 slice's release engine. The engine holds the line's bucket, stops the commit

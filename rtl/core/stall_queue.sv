@@ -365,17 +365,33 @@ module stall_queue
   end
 
   // Records in use. A read or flush frees its record when it is popped, a write when
-  // the port transmitter has read its payload.
+  // the port transmitter has read its payload. Register both frees before the count, which
+  // keeps the record RAM's unregistered output and the transmitter's flag off its adder. A
+  // record then stays in use one cycle longer.
+  logic       pop_free, payload_free;
+  logic [6:0] pop_free_index, payload_free_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pop_free     <= 1'b0;
+      payload_free <= 1'b0;
+    end else begin
+      pop_free     <= pop_now && record_read_data.kind != KIND_WRITE;
+      payload_free <= payload_free_valid;
+    end
+    pop_free_index    <= examine_head;
+    payload_free_slot <= payload_free_index;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       in_use     <= '0;
       free_count <= 8'(RECORDS);
     end else begin
-      if (intake_take) in_use[free_index] <= 1'b1;
-      if (pop_now && record_read_data.kind != KIND_WRITE) in_use[examine_head] <= 1'b0;
-      if (payload_free_valid) in_use[payload_free_index] <= 1'b0;
-      free_count <= free_count - 8'(intake_take) + 8'(pop_now && record_read_data.kind != KIND_WRITE)
-                    + 8'(payload_free_valid);
+      if (intake_take)  in_use[free_index] <= 1'b1;
+      if (pop_free)     in_use[pop_free_index] <= 1'b0;
+      if (payload_free) in_use[payload_free_slot] <= 1'b0;
+      free_count <= free_count - 8'(intake_take) + 8'(pop_free) + 8'(payload_free);
     end
   end
 
