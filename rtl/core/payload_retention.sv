@@ -262,7 +262,6 @@ module payload_retention
   logic [77:0] command_word;
   logic [77:0] command_head_word;
 
-  assign command_room = command_count != 5'(COMMAND_DEPTH);
   assign command_pop  = sram_command_valid && sram_command_ready;
   assign command_ends = command_push && (read_push || in_word == 5'(MESSAGE_WORDS - 1));
   assign command_word = beat_push ? {in_word == 5'(MESSAGE_WORDS - 1), 1'b1,
@@ -287,6 +286,15 @@ module payload_retention
       command_count <= command_count + 5'(command_push) - 5'(command_pop);
       command_whole <= command_whole + 5'(command_ends) - 5'(command_pop && command_head_word[77]);
     end
+  end
+
+  // Register the room from the count's change, so that the gate does not wait for a compare of
+  // the count
+  always_ff @(posedge clk) begin
+    if (reset)
+      command_room <= 1'b1;
+    else if (command_push != command_pop)
+      command_room <= command_pop || command_count != 5'(COMMAND_DEPTH - 1);
   end
 
   assign sram_command_valid = command_whole != 5'd0;
