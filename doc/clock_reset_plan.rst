@@ -874,8 +874,11 @@ management port holds a domain in reset through RESET_CTRL.
      - the core and the management port, which are already running
    * - Core
      - RESET_CTRL bit 0
-     - ``u_core_reset`` asserts ``core_reset`` one cycle after its
-       synchronized request, endpoints pass it through ``core_hold_sync``
+     - ``u_core_reset`` synchronizes the request, and twelve registers
+       (``g_core_reset_copy``) assert the reset one cycle after it, one for
+       the core's own logic (``core_reset``), one for the SRAM controller's
+       core side and one for each link endpoint, requester link, port and
+       tracker slice. Endpoints pass their copy through ``core_hold_sync``
      - clears the core units, drops the rest of each frame that the core
        had partly read from a receive crossing (on a requester link, of a
        WRITE payload whose header it had taken) and counts it in core-side
@@ -981,8 +984,8 @@ part during its reset.
        through SYNC, and the new traffic passes the model, to which any
        message from before the reset is unknown
    * - Core
-     - the core reset net held for 50 cycles and then until a frame waits at
-       a receive queue
+     - the core reset request held for 50 cycles and then until a frame
+       waits at a receive queue
      - the waiting frame, taken in the first ``core_clk`` cycle
      - requests of the old epoch dropped without credit, every pool back at
        its size, the counters kept

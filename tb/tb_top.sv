@@ -829,14 +829,18 @@ module tb_top;
   // Each reset is forced on the synchronized reset net of its domain, asserted between clock
   // edges and released just after a rising edge, as its synchronizer would.
   // The core reset lasts until a frame waits at a receive queue, or 2,000 cycles more, so that
-  // its first cycle after the reset has a transfer to take.
+  // its first cycle after the reset has a transfer to take. It is forced on the synchronized
+  // request instead, because the core's reset registers are copies that follow the request a
+  // cycle later, and the model hears of it once the copies have asserted.
   task automatic reset_core(input int cycles);
     int extra;
     $display("[%0t] core reset for %0d cycles or more", $time, cycles);
     @(negedge dut.core_clk);
-    force dut.core_reset = 1'b1;
+    force dut.core_reset_request = 1'b1;
+    @(posedge dut.core_clk);
+    #1;
     bm_core_reset();
-    repeat (cycles) @(posedge dut.core_clk);
+    repeat (cycles - 1) @(posedge dut.core_clk);
     extra = 0;
 `ifndef NETLIST
     while (!(|dut.u_core.rxq_valid) && !lane_loaded() && extra < 2000) begin
@@ -845,7 +849,7 @@ module tb_top;
     end
 `endif
     #1;
-    release dut.core_reset;
+    release dut.core_reset_request;
     $display("[%0t] core reset released after %0d more cycles", $time, extra);
   endtask
 

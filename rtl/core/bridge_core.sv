@@ -4,6 +4,10 @@ module bridge_core
 (
   input  logic             core_clk,
   input  logic             core_reset,
+  input  logic [3:0]       core_reset_link,
+  input  logic [1:0]       core_reset_requester,
+  input  logic [1:0]       core_reset_port,
+  input  logic [1:0]       core_reset_slice,
   input  logic             bridge_reset,
   input  logic             tx_clk,
   input  logic             tx_reset,
@@ -190,7 +194,7 @@ module bridge_core
       .tx_reset         (tx_reset),
       .tx_bits          (tx_bits[link]),
       .core_clk         (core_clk),
-      .core_reset       (core_reset),
+      .core_reset       (core_reset_link[link]),
       .rxq_valid        (rxq_valid[link]),
       .rxq_ready        (rxq_ready[link]),
       .rxq_data         (rxq_data[link]),
@@ -319,7 +323,7 @@ module bridge_core
 
     classifier #(.LINK(1'(link))) u_classifier (
       .clk                  (core_clk),
-      .rst                  (core_reset),
+      .rst                  (core_reset_requester[link]),
       .counter_reset        (bridge_reset),
       .epoch                (epoch),
       .lane_valid           (lane_valid[link]),
@@ -367,7 +371,7 @@ module bridge_core
 
     frontier #(.LINK(1'(link))) u_frontier (
       .clk                 (core_clk),
-      .rst                 (core_reset),
+      .rst                 (core_reset_requester[link]),
       .counter_reset       (bridge_reset),
       .epoch               (epoch),
       .tables_ready        (&slice_tables_ready),
@@ -398,7 +402,7 @@ module bridge_core
 
     response_router u_response (
       .clk            (core_clk),
-      .rst            (core_reset),
+      .rst            (core_reset_requester[link]),
       .src_valid      ({frontier_msg_valid[link], split_valid[1][link], split_valid[0][link]}),
       .src_ready      ({frontier_msg_ready[link], split_ready[1][link], split_ready[0][link]}),
       .src_data       ({frontier_msg_data[link], split_data[1][link], split_data[0][link]}),
@@ -415,7 +419,7 @@ module bridge_core
 
     credit_totals u_credits (
       .clk          (core_clk),
-      .rst          (core_reset),
+      .rst          (core_reset_requester[link]),
       .queue_return (queue_return[link]),
       .payload_return (payload_return[link]),
       .write_return  (write_return[link]),
@@ -512,7 +516,7 @@ module bridge_core
 
     port_router u_router (
       .clk                (core_clk),
-      .rst                (core_reset),
+      .rst                (core_reset_port[port]),
       .in_valid           ({request_valid[1][port], request_valid[0][port]}),
       .in_ready           ({request_ready[1][port], request_ready[0][port]}),
       .in_kind            ({request_kind[1][port], request_kind[0][port]}),
@@ -534,7 +538,7 @@ module bridge_core
 
     ack_decoder u_acks (
       .clk           (core_clk),
-      .rst           (core_reset),
+      .rst           (core_reset_port[port]),
       .rxq_valid     (rxq_valid[LINK][0]),
       .rxq_ready     (rxq_ready[LINK][0]),
       .rxq_data      (rxq_data[LINK][0]),
@@ -548,7 +552,7 @@ module bridge_core
 
     tracker_slice #(.PORT(port)) u_slice (
       .clk                     (core_clk),
-      .reset                   (core_reset),
+      .reset                   (core_reset_slice[port]),
       .counter_reset           (bridge_reset),
       .epoch                   (epoch),
       .req_valid               (req_valid),
@@ -637,7 +641,7 @@ module bridge_core
 
     stall_queue u_stall (
       .clk                (core_clk),
-      .reset              (core_reset),
+      .reset              (core_reset_port[port]),
       .record_valid       (stall_valid),
       .record_ready       (stall_ready),
       .record_kind        (stall_kind),
@@ -678,7 +682,7 @@ module bridge_core
 
     port_transmit u_transmit (
       .clk                  (core_clk),
-      .rst                  (core_reset),
+      .rst                  (core_reset_port[port]),
       .fwd_valid            (fwd_valid),
       .fwd_ready            (fwd_ready),
       .fwd_kind             (fwd_kind),
@@ -721,7 +725,7 @@ module bridge_core
     // Register the slice's delete report before it crosses the die to retention. A free one cycle
     // later acts as an acknowledgment that arrived a cycle later.
     always_ff @(posedge core_clk) begin
-      free_valid <= !core_reset && delete_valid;
+      free_valid <= !core_reset_port[port] && delete_valid;
       free_entry <= delete_entry;
     end
 
@@ -730,8 +734,8 @@ module bridge_core
     // the register above adds one cycle, and a forwarded write needs at least four.
     payload_retention #(.PORT(port)) u_retention (
       .clk                 (core_clk),
-      .reset               (core_reset),
-      .counter_reset       (core_reset),
+      .reset               (core_reset_port[port]),
+      .counter_reset       (core_reset_port[port]),
       .resend_timeout      (resend_timeout),
       .in_valid            (send_valid),
       .in_ready            (send_ready),
@@ -766,7 +770,7 @@ module bridge_core
 
     response_split u_split (
       .clk           (core_clk),
-      .rst           (core_reset),
+      .rst           (core_reset_port[port]),
       .rxq_valid     (rxq_valid[LINK][1]),
       .rxq_ready     (rxq_ready[LINK][1]),
       .rxq_data      (rxq_data[LINK][1]),

@@ -67,6 +67,7 @@ module bridge_top (
   logic            bridge_reset;
   logic            link_reset;
   logic            mgmt_reset;
+  logic            core_reset_request;
   logic            core_reset;
   logic            core_bridge_reset;
   logic            tx_reset;
@@ -171,8 +172,29 @@ module bridge_top (
   // whole-bridge reset alone, so that only a core reset advances the epoch.
   domain_reset_control u_core_reset (
     .clk(core_clk), .bridge_reset_async(bridge_reset), .request(domain_reset_request[0]),
-    .bridge_reset(core_bridge_reset), .request_sync(), .domain_reset(core_reset)
+    .bridge_reset(core_bridge_reset), .request_sync(core_reset_request), .domain_reset()
   );
+
+  // Repeat the core reset register for each group of core units, so that no unit is reached from
+  // one register across the die. Every copy follows the synchronized request as the domain
+  // register does. Copy 0 is the core's own reset, 1 the SRAM controller's, 2 to 5 the link
+  // endpoints', 6 and 7 the requester units', 8 and 9 the port units' and 10 and 11 the tracker
+  // slices'.
+  logic [11:0] core_reset_copy;
+
+  for (genvar copy = 0; copy < 12; copy++) begin : g_core_reset_copy
+    (* keep *) logic held;
+
+    (* keep *)
+    always_ff @(posedge core_clk or posedge core_bridge_reset)
+      if (core_bridge_reset) held <= 1'b1;
+      else                   held <= core_reset_request;
+
+    assign core_reset_copy[copy] = held;
+  end
+
+  assign core_reset = core_reset_copy[0];
+
   domain_reset_control u_sram_reset (
     .clk(sram_clk), .bridge_reset_async(bridge_reset), .request(domain_reset_request[1]),
     .bridge_reset(sram_bridge_reset), .request_sync(), .domain_reset(sram_reset)
@@ -349,6 +371,10 @@ module bridge_top (
   bridge_core u_core (
     .core_clk              (core_clk),
     .core_reset            (core_reset),
+    .core_reset_link       (core_reset_copy[5:2]),
+    .core_reset_requester  (core_reset_copy[7:6]),
+    .core_reset_port       (core_reset_copy[9:8]),
+    .core_reset_slice      (core_reset_copy[11:10]),
     .bridge_reset          (core_bridge_reset),
     .tx_clk                (tx_clk),
     .tx_reset              (tx_reset),
@@ -405,7 +431,7 @@ module bridge_top (
     .BURST (10)
   ) u_sram (
     .core_clk            (core_clk),
-    .core_reset          (core_reset),
+    .core_reset          (core_reset_copy[1]),
     .core_bridge_reset   (core_bridge_reset),
     .command_valid       (sram_command_valid),
     .command_ready       (sram_command_ready),
