@@ -892,7 +892,9 @@ management port holds a domain in reset through RESET_CTRL.
        counter snapshot, resend timeout
    * - SRAM
      - RESET_CTRL bit 1
-     - ``u_sram_reset`` and ``u_sram_cap_reset``
+     - ``u_sram_reset`` and ``u_sram_cap_reset``. The controller's
+       sequencer and read path each take a copy of ``sram_reset`` that
+       asserts with it and releases one cycle after it
      - resets the controller's sequencer and read path and the SRAM pin
        registers. The forwarded clocks stop, chip enable is deasserted and
        the data pins are not driven. The command FIFO refuses commands

@@ -1553,8 +1553,9 @@ module tb_top;
   end
 
   always @(posedge dut.sram_clk) begin
-    if (sram_resets != 0 && sram_reset_last && !dut.sram_reset && dut.u_sram.u_sequencer.fetch) sram_first_fetches++;
-    sram_reset_last <= dut.sram_reset;
+    if (sram_resets != 0 && sram_reset_last && !dut.u_sram.sram_reset_sequencer && dut.u_sram.u_sequencer.fetch)
+      sram_first_fetches++;
+    sram_reset_last <= dut.u_sram.sram_reset_sequencer;
   end
 `endif
 

@@ -108,6 +108,22 @@ module sram_controller #(
   logic [71:0] dq_code_out;
   logic [71:0] dq_code_in;
 
+  // Copy the SRAM reset for the sequencer and for the read path. A copy asserts with the domain
+  // reset and releases one cycle after it, so that the domain register at the top, which also
+  // drives the pin registers, reaches no counter logic here.
+  logic sram_reset_sequencer;
+  logic sram_reset_read;
+
+  (* keep *)
+  always_ff @(posedge sram_clk or posedge sram_reset)
+    if (sram_reset) sram_reset_sequencer <= 1'b1;
+    else            sram_reset_sequencer <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge sram_clk or posedge sram_reset)
+    if (sram_reset) sram_reset_read <= 1'b1;
+    else            sram_reset_read <= 1'b0;
+
   // Accept a read as one beat, and a write as BURST consecutive beats whose command fields
   // are taken from the first
   assign beat_write    = beat != '0 || command_write;
@@ -176,7 +192,7 @@ module sram_controller #(
     .write_peer_in_reset (sram_in_reset),
     .read_clk            (sram_clk),
     .read_reset          (sram_bridge_reset),
-    .read_domain_reset   (sram_reset),
+    .read_domain_reset   (sram_reset_sequencer),
     .read_frames         (command_frames),
     .read_addr           (command_read_addr),
     .read_data           (command_read_data),
@@ -201,7 +217,7 @@ module sram_controller #(
     .write_peer_in_reset (data_fifo_sram_in_reset),
     .read_clk            (sram_clk),
     .read_reset          (sram_bridge_reset),
-    .read_domain_reset   (sram_reset),
+    .read_domain_reset   (sram_reset_sequencer),
     .read_frames         (data_frames),
     .read_addr           (data_read_addr),
     .read_data           (data_read_data),
@@ -216,12 +232,12 @@ module sram_controller #(
   ) u_read_fifo (
     .write_clk           (sram_clk),
     .write_reset         (sram_bridge_reset),
-    .write_domain_reset  (sram_reset),
+    .write_domain_reset  (sram_reset_read),
     .write_valid         (read_fifo_valid),
     .write_ready         (read_fifo_ready),
     .write_data          (read_fifo_data),
     .write_last          (read_fifo_last),
-    .write_abort         (sram_reset),
+    .write_abort         (sram_reset_read),
     .write_free          (read_space),
     .write_peer_in_reset (read_fifo_core_in_reset),
     .read_clk            (core_clk),
@@ -261,7 +277,7 @@ module sram_controller #(
     .READ_TO_WRITE_IDLE (READ_TO_WRITE_IDLE)
   ) u_sequencer (
     .clk                (sram_clk),
-    .reset              (sram_reset),
+    .reset              (sram_reset_sequencer),
     .bridge_reset       (sram_bridge_reset),
     .command_frames     (command_frames),
     .command_read_addr  (command_read_addr),
@@ -295,7 +311,7 @@ module sram_controller #(
 
   sram_read_path u_read_path (
     .clk           (sram_clk),
-    .reset         (sram_reset),
+    .reset         (sram_reset_read),
     .bridge_reset  (sram_bridge_reset),
     .dq_code       (dq_code_in),
     .capture_valid (capture_valid),
