@@ -861,7 +861,9 @@ management port holds a domain in reset through RESET_CTRL.
        (``bridge_reset = held || !reset_n || !(&pll_locked)``)
      - ``u_mgmt_reset`` in ``mgmt_clk``, ``bridge_reset_synchronizer`` of
        ``u_core_reset``, ``u_sram_reset``, ``u_sram_cap_reset``,
-       ``u_tx_reset``, ``u_tx_left_reset``, ``link_io[i].u_rx_reset``
+       ``u_tx_reset``, ``u_tx_left_reset``, ``link_io[i].u_rx_reset``.
+       Each receive lane releases one cycle after ``link_io[i].u_rx_reset``
+       from a copy of its own (``lane_reset``)
      - clears all domains and restarts the epoch at 0, then ``ddr_start``
        restarts the edge clocks and DDR cells
      - nothing

@@ -17,6 +17,16 @@ module link_rx_lane (
   import bridge_pkg::*;
   import link_base_pkg::*;
 
+  // Release the lane a cycle after the link's receive reset, from a copy kept next to it,
+  // because the link's one reset register is placed far from the lane's pins. The deskew
+  // ignores the lane's symbols until the lane is locked.
+  logic lane_reset;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge reset)
+    if (reset) lane_reset <= 1'b1;
+    else       lane_reset <= 1'b0;
+
   // Bits are kept newest first: history[0] is the latest bit, and a symbol's bit a is its oldest
   logic [3:0]  bits_q;
   logic [13:0] history, history_next;
@@ -58,8 +68,8 @@ module link_rx_lane (
     else           fill_next = fill + 4'd4;
   end
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge clk or posedge lane_reset) begin
+    if (lane_reset) begin
       bits_q     <= '0;
       history    <= '0;
       comma_hit  <= '0;
@@ -105,8 +115,8 @@ module link_rx_lane (
   // The K28 flag of the first step spares the tables a 6-bit compare
   assign lookups = table_parts(normal_symbol, flags.k28);
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge clk or posedge lane_reset) begin
+    if (lane_reset) begin
       flags_valid   <= 1'b0;
       flags         <= '0;
       normal_symbol <= '0;
@@ -137,8 +147,8 @@ module link_rx_lane (
   assign not_a_code      = !decoded.valid_minus && !decoded.valid_plus;
   assign wrong_disparity = !not_a_code && (rd ? !decoded.valid_plus : !decoded.valid_minus);
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge clk or posedge lane_reset) begin
+    if (lane_reset) begin
       rd              <= 1'b0;
       symbol_valid    <= 1'b0;
       symbol_value    <= '0;
@@ -177,8 +187,8 @@ module link_rx_lane (
   logic        seen_valid, seen_error, is_comma;
 
   // The lock machine runs a cycle behind the symbols
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge clk or posedge lane_reset) begin
+    if (lane_reset) begin
       seen_valid <= 1'b0;
       seen_error <= 1'b0;
       is_comma   <= 1'b0;
@@ -189,8 +199,8 @@ module link_rx_lane (
     end
   end
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge clk or posedge lane_reset) begin
+    if (lane_reset) begin
       state       <= SEARCH;
       good_commas <= '0;
       errors      <= '0;
