@@ -219,10 +219,12 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    and from the core reset (seed 2), and on 709c75e the stall queue's tail
    and record words into its successor write and free count. `rx_clk[0]` misses on the
    reset of link 0's lanes, `rx_clk[1]` on seed 3 on the receive monitor's
-   counter bank, and `sram_clk` on seed 3 on the SRAM reset. A change that
-   frees stall records a cycle later was tested in the stall queue's unit
-   tests but not taken. `make cdc-routed` and `make bitstream` passed on
-   seed 6 of 709c75e and were not run on eb8617b.
+   counter bank, and `sram_clk` on seed 3 on the SRAM reset. The stall queue
+   now frees its records a cycle later from registers, and the core reset,
+   the SRAM sequencer and read path and each receive lane take reset copies
+   of their own. These changes have not been placed and routed.
+   `make cdc-routed` and `make bitstream` passed on seed 6 of 709c75e and
+   were not run on eb8617b.
 5. The link endpoints' transmit clocks miss their 200 MHz out-of-context
    target: `make ooc-link` on 5132f85 gives 185.7 MHz for the requester kind
    and 166.4 MHz for the fabric kind on the default seed (178.6 and 172.3 on
@@ -449,23 +451,19 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     columns can be counted once. The crossing's ACK queue takes every ACK to
     name a frame that was sent. After an ACK of a frame never sent, in-range
     ACKs that join its stage are counted as stale.
-31. `make ooc-core` stops at `payload_retention`, which reaches 109.4 MHz
-    against its 120 MHz out-of-context target on 9d01d6b (119.6 MHz on
-    1295026). The other nine core units meet the target. The drop was not
-    traced.
-32. The slice's development test draws its random traffic after its fixed
+31. The slice's development test draws its random traffic after its fixed
     cases. When two more random numbers are drawn first, two reads stall
     where the test's own model expects them to be forwarded, on the current
     slice and on f8408ff alike. Whether the slice or the test's model is
     wrong was not found. An insert that the slice records just before a core
     reset can lose its count in slice +1; its write cannot reach the pins, so
     the testbench's bounds still hold.
-33. The top-level case for a payload slot freed across a core reset
+32. The top-level case for a payload slot freed across a core reset
     (`no_collide core_then_restart 50` of `make tb-resets`) hits the one-cycle
     window only through its seed's timing. The port transmit unit test
     resets the unit in that cycle on every run. No top-level check watches
     for a slot that is handed out twice.
-34. The link restart cases of the top-level testbench hold the core reset
+33. The link restart cases of the top-level testbench hold the core reset
     for 0.6 to 2 us, because two management writes take that long, and
     repeat the RESTART 17 to 100 ns after the first; the stale-ACK case runs
     on idle links at the end of traffic, and only the unit test
@@ -475,7 +473,7 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     excess. Requester links now answer a host's RESTART at start-up 333 ns
     later than on f8408ff (4.31 us), because the answer waits for the lowered
     totals.
-35. The testbench's PLL model raised LOCK on the reference edge that samples
+34. The testbench's PLL model raised LOCK on the reference edge that samples
     it, so Verilator saw lock one reference cycle before Icarus did. It now
     rises on a falling edge, which moves the whole start-up of every
     top-level case 40 ns later than in the figures of dd281bc and before.

@@ -1039,3 +1039,62 @@ The router's change touches none of these paths. Both core paths are long
 wires across the die. Seed 6 of 709c75e met `core_clk` by 0.4 MHz, and seed 6
 of this netlist misses it by 0.4 MHz.
 `placement.png` is seed 6 of this run.
+
+## Reset copies and registered counts for the eb8617b paths
+
+The failing paths of the eb8617b layout in the core, SRAM and receive domains
+were cut in the RTL, and each unit was timed again out of context. No full
+place and route has been run on these commits.
+
+| Path (seed) | Cause | Change |
+|---|---|---|
+| core reset into the retention command count (2) | one core reset register at (89,85), 4.17 ns to a link writer at (76,7), then port transmit, `out_ready` and the command count | twelve core reset registers follow the synchronized request, one for each group of units. The retention's command room is a register |
+| stall queue record RAM into its free count (4) | unregistered DP16KD output (4.10 ns) routed 6.19 ns, then `examine_empty`, port transmit's payload free and the adder | the stall queue registers both frees before its free count |
+| SRAM reset into the sequencer's completion count (2, 4, 6) | one SRAM reset register, 2.3 to 4.1 ns to `read_done`, then `command_done_next` | the sequencer and read path each take a copy of `sram_reset` |
+| receive reset into a lane's LSR (4, 6) | `rx_reset[0]` routed 5.9 to 7.1 ns to the lanes by the pins | each lane resets from a copy of its own |
+
+The core copies assert and release in the same cycle as the single register
+did. A first version released them one cycle later, and that shift alone
+changed `no_collide errors 2` so that no replay was held after a NAK and
+`make tb` failed. The SRAM copies release the sequencer and read path one
+cycle after the pin registers, and each lane leaves reset one cycle after
+the deskew. A stall record stays in use one cycle longer than before.
+
+| Unit, out of context | Target (MHz) | 46cced6 | After |
+|---|---|---|---|
+| `payload_retention` | 120 | 109.4 (fail) | 131.9 |
+| `stall_queue` | 120 | 122.1 | 115.6 (fail) |
+| `sram_controller`, `sram_clk` and `core_clk` | 160, 120 | 195.7, 163.6 | 195.5, 169.4 |
+| `link_endpoint` kind 0, `rx_clk`, `tx_clk`, `core_clk` | 200, 200, 120 | 197.2, 167.6, 164.5 | 194.7, 161.5, 140.6 |
+| `link_endpoint` kind 1, `rx_clk`, `tx_clk`, `core_clk` | 200, 200, 120 | 212.0, 167.8, 181.9 | 196.6, 159.9, 174.8 |
+
+The out-of-context runs leave the reset inputs untimed, so they cannot show
+the reset paths. The stall queue's worst path is the tail RAM's output into
+the successor RAM's write enable in both runs, which the change does not
+touch, and the endpoint's worst paths after the change do not pass through a lane's
+reset copy.
+A chain of two registers in each lane, whose first register drives nothing
+else and could be placed half way, gave 206.0 and 205.3 MHz for `rx_clk`
+out of context. It releases the lanes two cycles after the deskew, and that
+shift made `no_collide errors 2` fail (no replay timeout measured while ACKs
+were held on links 1 and 2), so it was not taken. The single copy sits by
+its lane, and whether it shortens the 7 ns route from `rx_reset` is left to
+the next place and route.
+
+On 04c6cce the top-level testbench passes `make tb` 4 of 4, `make tb-resets`
+20 of 20 and `make tb-long` 19 of 19, and `make lint` is clean. The stall
+queue's unit test passes 61 of 61, the release engine's 33 of 33, the
+retention's 1,884 checks, `sram-dev-test` 40 of 40 and `link-test` 409,688
+checks.
+
+### Not checked
+
+The full design was not placed and routed. Seed 6's `core_clk` path (the
+tracker slice's walk into link 3's read crossing) and the `tx_clk` paths
+are not changed here. On seed 4 the stall queue's record RAM sits 6.19 ns
+from the logic that reads it, and the new register only removes the
+adder after it. `make top-test` fails on 46cced6 and on these commits, in
+the elastic buffer's test at offset 0 ("first word is 8, not 0").
+`no_collide errors 2` fails whenever the core or a lane starts one cycle
+later, in its phases that wait for a held replay or a replay timeout. Why one
+cycle at start-up removes those events was not traced.
