@@ -296,3 +296,32 @@ mark is compared a cycle earlier.
 `make crossing-reset-test`, `make tb`, `make tb-resets` and
 `make tb-partner-reset` pass on 5132f85. The whole design was not placed and
 routed with the mends.
+
+## Stale-ACK count and the second transmit cuts
+
+The ACK queue merged a new ACK into its stage when it was full, and the transmitter then
+counted the stage's earlier ACKs as stale, so a far end that held its ACKs and then sent one
+for each frame stepped transmit +4 by 5 to 7. The weight now counts only ACKs known to be
+stale whatever the transmit state: a repeat, or one that is not newer than the newest ACK.
+A newer ACK in a full queue replaces the stage's ACK without adding weight. Phase 3e of
+`make partner-restart-test` and the `acknowledge_run` cases of `make tb-long` (one a link)
+send 22 to 24 in-range ACKs in consecutive control columns.
+
+```
+[171831261] FAIL: requester link 0 counts no stale ACK in transmit +4 for 23 ACKs in its range (+6)
+(46cced6, the same on all four links)
+```
+
+The stale-ACK count's increment is now registered and the backlog is the difference of a
+received and an emitted count, the control column limit is registered from the next count,
+and the far-end restart flag is registered for the pick. `make ooc-link`, `tx_clk` in MHz:
+
+| Kind | 46cced6, default / seeds 1 / 2 / 3 | e8401e0, default / seeds 1 / 2 / 3 |
+|---|---|---|
+| requester | 167.6 / 161.9 / 164.7 / 153.7 | 186.3 / 182.4 / 188.9 / 182.7 |
+| fabric | 167.8 / 164.6 / 156.2 / 168.5 | 171.6 / 179.2 / 176.2 / 169.6 |
+
+`rx_clk` on e8401e0 is 215.4 and 200.6 MHz on the default seed, and 195.5 to 216.2 MHz on
+seeds 1 to 3. The sender's pick and issue logic is still the worst transmit path, six or
+seven LUT levels with no single cause. `make link-test` (407,050 checks), `make
+read-crossing-test`, `make fabric-commit-test` and `make tb` pass on e8401e0.

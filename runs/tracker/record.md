@@ -389,6 +389,39 @@ stall-queue-test`, `make tb` (4 cases), `make tb-long` (14) and `make tb-resets`
 on the same RTL. The new unit cases were not run at the top level, and the Murphi
 pipeline model, which has no bounded reinsertion, was not changed.
 
+## Middle-node frees
+
+At the top level a FLUSH stalled for good on a node that had been freed. Its walk took the
+bucket count before an acknowledgment of another line freed a node between two others, and
+read the links after that acknowledgment's table writes. The predecessor's link then skipped
+the freed node, so the walk went one node past the new end of the chain, where the last
+node's link word still named a node freed long before with the FLUSH's key. An
+acknowledgment had counted only for its own line once its walk found its node, and the
+release engine's unlink from its issue. Both now count for every line of their bucket
+during the walk, and after it until their table writes when the node has a predecessor node
+and a successor. The slice pipeline model was given three nodes and finds the old rule
+(`runs/model/pipeline_record.md`).
+
+The read decide pulse to the link endpoint now leaves from a register, because it was the
+worst `core_clk` path of the eb8617b layout.
+
+| Case | 46cced6 | 98b8893 |
+|---|---|---|
+| `bucket_churn none 2` (`make tb-long`) | fails: a WRITE leaves ahead of the FLUSH of its line | passes |
+| `make ooc-tracker`, seeds 1 / 2 / 3 | not run | 128.6 / 129.4 / 130.8 MHz |
+
+```
+[161023261] FAIL: fabric 1: WRITE from the bridge: 161.023 us: fabric 1: WRITE left ahead of FLUSH seq 0x53e3 of its line delivered earlier on link 1 ...
+10077 passed, 16 failed
+(46cced6)
+```
+
+The slice's unit tests pass on 98b8893 (`make tracker-dev-test` 39,260 checks, with
+30.0 M lookups a second in the mixed stream). Seeds 2 to 5 of `bucket_churn` fail on
+46cced6 and seed 1 passes. The case catches a middle node freed by an acknowledgment; a
+trial that changed only the acknowledgment also made it pass, so no top-level case shows
+the unlink's half, which only the model checks.
+
 ## Static placer
 
 With 4,096-word tables built from 2K×9 blocks two deep, the static placer did not converge
