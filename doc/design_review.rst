@@ -1000,10 +1000,12 @@ the slice does and what it costs.
        table writes, so the read waited for its walk and its commit stage,
        against the rule that a read waits only for its own line.
      - medium
-     - An acknowledgment counts for its own line once its walk has found the
-       node, and from its issue when the node is on the overflow list or the
-       unlink is the release engine's. The read still waits for the walk, 4
-       cycles at one node, which the latency sum and the listed limits give.
+     - An acknowledgment or the release engine's unlink counts for its own
+       line once its walk has found a node at the head or the tail of its
+       chain, and from its issue when the node is on the overflow list (row 69
+       gives the rule for a node between two others). The read still waits
+       for the walk, 4 cycles at one node, which the latency sum and the
+       listed limits give.
      - ``make tracker-dev-test`` (a read right behind an acknowledgment of
        another line of its bucket).
    * - 67
@@ -1029,3 +1031,30 @@ the slice does and what it costs.
        path. The probability is 1/1,024 for each other line of the read's
        bucket in flight.
      - Not covered.
+   * - 69
+     - A read or flush walked its bucket while an acknowledgment of another
+       line freed a node between two others. It took the bucket count before
+       the table writes and the links after them, went one node past the new
+       end of the chain, matched its own line in the stale link word of the
+       last node, and stalled for good on a freed node. A later WRITE of its
+       line from the same host then left ahead of it.
+     - high
+     - An acknowledgment or unlink counts for every line of its bucket during
+       its walk, and after it until its table writes when its node lies
+       between two others. A read behind such a free waits 2w + 10 cycles
+       (1,097 ns at three nodes in the latency sum, listed).
+     - ``make tb-long`` (``bucket_churn``), ``make model`` (slice pipeline
+       model with three nodes, planted old rule).
+   * - 70
+     - When the far end's ACKs filled the crossing's ACK queue, a newer ACK
+       joined the queue's stage and the transmitter counted the stage's
+       earlier ACKs as stale, although ACKs are cumulative and they were in
+       range. Transmit +4 stepped by 5 to 7 after one ACK for each of about 23
+       frames.
+     - low
+     - The stage's weight counts only ACKs known to be stale whatever the
+       transmit state (a repeat, or one not newer than the newest ACK), and a
+       newer ACK replaces the stage's ACK without weight. An ACK of a frame
+       never sent still makes later in-range ACKs look stale (listed).
+     - ``make tb-long`` (``acknowledge_run``), ``make partner-restart-test``
+       (phase 3e).

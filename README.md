@@ -380,12 +380,15 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     uses (the same width on both ports, no initial values, chip select 0).
 21. The Murphi models run on one thread at cut sizes so that each finishes
     within five minutes: the ordering model at four requests (three with a
-    core reset) and one read in flight, the slice pipeline model at two
-    lines, a side queue of two and one bucket. Sequences of five or six
-    requests, such as two resends or two writes around a core reset, are not
-    checked, and the read-wait bound and reuse delay are scaled to the
-    model (`runs/model/record.md`). The pipeline models do not have the
-    quarantine, the pool scrub, the bounded reinsertion or the delete report.
+    core reset) and one read in flight, and the slice pipeline model freely at
+    two lines, two nodes and a side queue of two in one bucket. Three nodes
+    are checked only with fixed request scripts and free timing
+    (`runs/model/pipeline_record.md`), because a free search of three nodes
+    did not finish. Sequences of five or six requests, such as two resends or
+    two writes around a core reset, are not checked, and the read-wait bound
+    and reuse delay are scaled to the model (`runs/model/record.md`). The
+    pipeline models do not have the quarantine, the pool scrub, the bounded
+    reinsertion or the delete report.
 22. The header lanes open in the third core
     cycle after a core reset ends, behind the endpoint's copy of the reset. A
     value written for a domain in reset lands once its in-reset flag has
@@ -412,11 +415,14 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     after the lookup mend (9361cc8); other seeds were not run on these. The
     seeds of one netlist spread over up to 21 MHz, so the margin is thin. The issue choice at the request port, the acknowledgment
     check, the hazard compares and the walk's checks remain the deepest logic.
-    A read waits for the walk of an acknowledgment of its bucket (941 ns in
-    the latency sum at one node, over the 900 ns target, row 66), and lines
+    The slice of 98b8893 reaches 128.6, 129.4 and 130.8 MHz on seeds 1 to 3.
+    A read waits for the walk of an acknowledgment or unlink of its bucket
+    (941 ns in the latency sum at one node, over the 900 ns target, row 66),
+    and behind one that frees a node between two others until its table
+    writes (1,097 ns at three nodes, over the 1 us limit), and lines
     are compared at issue by a 10-bit fold of the key, so with a probability
     of 1/1,024 for each other line in flight a read can wait for a line with
-    the same fold, up to about 1,200 ns, over the 1 us limit (row 68). Both
+    the same fold, up to about 1,200 ns, over the 1 us limit (row 68). These
     figures are derived, not measured.
 26. An ACK on a requester link waits for its place in the credit turn, and
     only one that has waited 3.4 us goes ahead of it. With reads to one port
