@@ -4,12 +4,14 @@ module control_limit_tb;
   logic clk = 1'b0;
   logic reset = 1'b1;
   logic frame_can_send, read_can_send, frame_column, control_column, control_allowed;
+  logic frame_can_send_next, read_can_send_next, read_ready, read_waiting;
   int   passed, failed;
 
   always #5 clk = ~clk;
 
   link_tx_control_limit limit (
-    .clk(clk), .reset(reset), .frame_can_send(frame_can_send), .read_can_send(read_can_send),
+    .clk(clk), .reset(reset), .frame_can_send_next(frame_can_send_next),
+    .read_can_send_next(read_can_send_next), .read_waiting(read_waiting),
     .frame_column(frame_column), .control_column(control_column), .control_allowed(control_allowed)
   );
 
@@ -22,20 +24,30 @@ module control_limit_tb;
     return (run == 0 && frame_columns >= 8) || (run == 1 && columns_before_run >= 16);
   endfunction
 
+  // Give the sendable flags a cycle ahead, as the sender does, and the read flag live
+  always_ff @(posedge clk) begin
+    frame_can_send <= frame_can_send_next;
+    read_ready     <= read_can_send_next;
+  end
+
+  assign read_can_send = read_waiting && read_ready;
+
   // Drive random columns; a control column goes only when allowed, as the sender sends it
   initial begin
     int allowed_seen [2];
-    frame_can_send = 1'b0;
-    read_can_send  = 1'b0;
-    frame_column   = 1'b0;
-    control_column = 1'b0;
+    frame_can_send_next = 1'b0;
+    read_can_send_next  = 1'b0;
+    read_waiting        = 1'b0;
+    frame_column        = 1'b0;
+    control_column      = 1'b0;
     repeat (3) @(posedge clk);
     reset = 1'b0;
     $display("control_limit: 200,000 random columns");
     for (int cycle = 0; cycle < 200000; cycle++) begin
       @(negedge clk);
-      frame_can_send = $urandom_range(9) != 0;
-      read_can_send  = frame_can_send && $urandom_range(1) == 1 && cycle >= 100000;
+      frame_can_send_next = $urandom_range(9) != 0;
+      read_can_send_next  = frame_can_send_next && $urandom_range(1) == 1 && cycle >= 100000;
+      read_waiting        = $urandom_range(3) != 0;
       #1;
       if (control_allowed == expected_allowed()) passed++;
       else begin
