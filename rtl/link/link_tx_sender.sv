@@ -459,8 +459,7 @@ module link_tx_sender #(
   assign issue        = frame_column || pick_issue_q;
   assign length_seen  = stage2.valid && stage2.kind == KIND_FRAME && stage2.first;
 
-  assign column_ready_next = frame_start || length_seen || long_known ||
-                             (frame_column ? column == 5'd0 : column < 5'd2);
+  assign column_ready_next = !busy || length_seen || long_known || (frame_column ? column == 5'd0 : column < 5'd2);
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) column_ready <= 1'b1;
@@ -715,9 +714,11 @@ module link_tx_sender #(
       if (ack_count != ack_seen_count) ack_wanted <= 1'b1;
       else if (pick_ack_q)             ack_wanted <= 1'b0;
 
-      // Frame progress; a new frame is committed for replay when its last column issues
-      if (frame_start) begin
-        busy                 <= 1'b1;
+      // Frame progress; a new frame is committed for replay when its last column issues. The
+      // frame's registers load in every idle cycle, so that only busy waits for the source's
+      // check; nothing reads them while idle.
+      if (frame_start) busy <= 1'b1;
+      if (!busy) begin
         frame_replay         <= pick_replay_q;
         frame_pool           <= source_pool;
         frame_seq            <= pick_replay_q ? send_pointer : next_seq;
