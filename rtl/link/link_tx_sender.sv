@@ -119,6 +119,7 @@ module link_tx_sender #(
   // Scheduler state
   logic        busy, frame_replay, frame_long, long_known, frame_pool;
   logic [1:0]  hold;
+  logic        hold_clear;
   logic        new_ready_q, new_pool_checked;
   logic [7:0]  frame_seq;
   logic [4:0]  column;
@@ -337,7 +338,7 @@ module link_tx_sender #(
 
   always_comb begin
     pick_next = PICK_NONE;
-    if (!pick_pending && !busy && hold == '0 && space) begin
+    if (!pick_pending && !busy && hold_clear && space) begin
       if (rewind_pending || behind)                                  pick_next = PICK_REPOINT;
       else if (align_due && control_allowed)                         pick_next = PICK_ALIGN;
       else if (sync_pending && control_allowed)                      pick_next = PICK_SYNC;
@@ -405,9 +406,20 @@ module link_tx_sender #(
     if (reset) restart_waiting <= 1'b0;
     else       restart_waiting <= restart_pending && !restart_event;
 
-  // Hold frames until the answer has gone, because the far end drops every frame before it
-  assign frames_held      = restart_waiting || answer_pending;
+  // Hold frames until the answer has gone, because the far end drops every frame before it. The
+  // flag is registered from the next restart and answer state.
   assign frames_held_next = restart_pending || restart_event || repeat_event || (answer_pending && !pick_sync_q);
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) frames_held <= 1'b0;
+    else begin
+      frames_held <= frames_held_next;
+`ifndef SYNTHESIS
+      assert (frames_held == (restart_waiting || answer_pending))
+        else $error("link_tx_sender: frame hold flag %0b", frames_held);
+`endif
+    end
+  end
   assign repeat_event    = far_repeat_count != far_repeat_seen;
   assign answer_event    = restarting && synced;
 
@@ -655,6 +667,7 @@ module link_tx_sender #(
       consumed             <= '0;
       busy                 <= 1'b0;
       hold                 <= '0;
+      hold_clear           <= 1'b1;
       frame_replay         <= 1'b0;
       frame_pool           <= 1'b0;
       frame_long           <= 1'b0;
@@ -670,6 +683,7 @@ module link_tx_sender #(
       count_timeout        <= 1'b0;
     end else begin
       hold               <= (commit_frame || pick_repoint_q) ? 2'd3 : (hold != '0 ? hold - 1'b1 : hold);
+      hold_clear         <= !commit_frame && !pick_repoint_q && hold <= 2'd1;
       count_nak_received <= far_nak_good;
       count_timeout      <= 1'b0;
 
