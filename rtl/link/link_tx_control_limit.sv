@@ -2,8 +2,9 @@
 module link_tx_control_limit (
   input  logic clk,
   input  logic reset,
-  input  logic frame_can_send_next,
-  input  logic read_can_send_next,
+  input  logic replay_can_send_next,
+  input  logic frames_held_next,
+  input  logic new_ready,
   input  logic read_waiting,
   input  logic frame_column,
   input  logic control_column,
@@ -46,22 +47,26 @@ module link_tx_control_limit (
     end
   end
 
-  // Apply the limits only while the waiting frame could go instead. Both outcomes are
-  // registered from the next state, so that only the live read flag chooses between them.
-  logic allowed_frame, allowed_read, read_ready;
+  // Apply the limits only while the waiting frame could go instead. The outcomes for a new frame
+  // ready or not are registered from the next state, so that only the registered ready flag and
+  // the live read flag choose between them.
+  logic allowed_replay, allowed_frame, allowed_read, read_first;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      allowed_frame <= 1'b1;
-      allowed_read  <= 1'b1;
-      read_ready    <= 1'b0;
+      allowed_replay <= 1'b1;
+      allowed_frame  <= 1'b1;
+      allowed_read   <= 1'b1;
+      read_first     <= 1'b0;
     end else begin
-      allowed_frame <= !frame_can_send_next || eight_next;
-      allowed_read  <= !frame_can_send_next || sixteen_next;
-      read_ready    <= read_can_send_next;
+      allowed_replay <= !replay_can_send_next || eight_next;
+      allowed_frame  <= frames_held_next || eight_next;
+      allowed_read   <= frames_held_next || sixteen_next;
+      read_first     <= !replay_can_send_next && !frames_held_next;
     end
   end
 
-  assign control_allowed = read_waiting && read_ready ? allowed_read : allowed_frame;
+  assign control_allowed = !new_ready ? allowed_replay :
+                           read_waiting && read_first ? allowed_read : allowed_frame;
 
 endmodule

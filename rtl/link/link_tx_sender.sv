@@ -303,12 +303,11 @@ module link_tx_sender #(
   } pick_t;
   pick_t pick_next;
   logic  pick_pending, control_allowed, control_issued, ack_turn;
-  logic  frames_held_next, frame_can_send_next, read_can_send_next;
+  logic  frames_held_next, replay_can_send_next;
   logic [2:0] credit_hold;
   logic  credit_hold_clear, ack_cooldown_clear;
 
-  assign frame_can_send_next = (replay_ready_next || new_ready_next) && !frames_held_next;
-  assign read_can_send_next  = new_ready_next && !replay_ready_next && !frames_held_next;
+  assign replay_can_send_next = replay_ready_next && !frames_held_next;
 
   // Keep the ACK out of the frame hold after a credit word. The cooldown hides the waiting pool for
   // those cycles, and an ACK taken then filled the second column of every gap while reads kept an
@@ -330,8 +329,8 @@ module link_tx_sender #(
 
   link_tx_control_limit control_limit (
     .clk(clk), .reset(reset),
-    .frame_can_send_next(frame_can_send_next), .read_can_send_next(read_can_send_next),
-    .read_waiting(read_frame_waiting),
+    .replay_can_send_next(replay_can_send_next), .frames_held_next(frames_held_next),
+    .new_ready(new_ready), .read_waiting(read_frame_waiting),
     .frame_column(issue_now.valid && issue_now.kind == KIND_FRAME), .control_column(control_issued),
     .control_allowed(control_allowed)
   );
