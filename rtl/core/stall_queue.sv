@@ -250,10 +250,13 @@ module stall_queue
   logic [11:0] examine_held_node;
   logic [6:0]  examine_tail;
   logic [6:0]  examine_head;
+  logic [6:0]  examine_next;
   logic        examine_empty;
   logic        pop_last;
+  record_t     head_record;
 
-  assign pop_last = examine_head == examine_tail;
+  assign pop_last     = examine_head == examine_tail;
+  assign examine_next = successor[examine_state == EX_HEAD ? examine_tail : examine_head];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -274,7 +277,7 @@ module stall_queue
           examine_state <= tail_read_data.valid ? EX_HEAD : EX_READY;
         end
         EX_HEAD: begin
-          examine_head  <= successor[examine_tail];
+          examine_head  <= examine_next;
           examine_state <= EX_RECORD;
         end
         EX_RECORD: examine_state <= EX_READY;
@@ -283,7 +286,7 @@ module stall_queue
             if (pop_last) begin
               examine_empty <= 1'b1;
             end else begin
-              examine_head  <= successor[examine_head];
+              examine_head  <= examine_next;
               examine_state <= EX_RECORD;
             end
           end
@@ -293,20 +296,24 @@ module stall_queue
     end
   end
 
-  // The head record is read again every cycle, so its word stays on the outputs. It is
-  // read only from the registered head, and the head only from the registered tail,
-  // because the block RAM's tail word and the successor lookup in one cycle did not meet
-  // core_clk in the full device; EX_RECORD reads the record in time.
-  assign record_read_index = examine_head;
+  // The record RAM always reads the record that follows the head, so that EX_RECORD finds
+  // the new head's record on the RAM output and copies it into a register. The slice and
+  // the record frees then see a flip-flop, not the block RAM's 4 ns clock-to-output and its
+  // long route. The successor of the head stays fixed while the head does, because a pop
+  // rewrites only the tail's link.
+  assign record_read_index = examine_next;
+
+  always_ff @(posedge clk)
+    if (examine_state == EX_RECORD) head_record <= record_read_data;
 
   assign head_ready     = examine_state == EX_READY;
   assign head_empty     = examine_empty;
   assign head_last      = pop_last;
-  assign head_kind      = record_read_data.kind;
-  assign head_requester = record_read_data.requester;
-  assign head_seq       = record_read_data.seq;
-  assign head_line      = record_read_data.line;
-  assign head_tag       = record_read_data.tag;
+  assign head_kind      = head_record.kind;
+  assign head_requester = head_record.requester;
+  assign head_seq       = head_record.seq;
+  assign head_line      = head_record.line;
+  assign head_tag       = head_record.tag;
   assign head_index     = examine_head;
 
   // ---------------------------------------------------------------------------
@@ -353,7 +360,7 @@ module stall_queue
       successor_data = intake_head;
     end else if (pop_now && !pop_last) begin
       successor_index = examine_tail;
-      successor_data  = successor[examine_head];
+      successor_data  = examine_next;
     end else begin
       successor_write = 1'b0;
     end
@@ -366,8 +373,8 @@ module stall_queue
 
   // Records in use. A read or flush frees its record when it is popped, a write when
   // the port transmitter has read its payload. Register both frees before the count, which
-  // keeps the record RAM's unregistered output and the transmitter's flag off its adder. A
-  // record then stays in use one cycle longer.
+  // keeps the slice's pop and the transmitter's flag off its adder. A record then stays in
+  // use one cycle longer.
   logic       pop_free, payload_free;
   logic [6:0] pop_free_index, payload_free_slot;
 
@@ -376,7 +383,7 @@ module stall_queue
       pop_free     <= 1'b0;
       payload_free <= 1'b0;
     end else begin
-      pop_free     <= pop_now && record_read_data.kind != KIND_WRITE;
+      pop_free     <= pop_now && head_record.kind != KIND_WRITE;
       payload_free <= payload_free_valid;
     end
     pop_free_index    <= examine_head;
