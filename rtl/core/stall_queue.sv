@@ -104,6 +104,12 @@ module stall_queue
     tail_read_data <= tail_memory[tail_read_node];
   end
 
+  // Copy the tail word into the fabric for the intake. The successor links' write enables
+  // decode the old tail, and decoded from the block RAM output they missed 120 MHz alone.
+  tail_t tail_word;
+
+  always_ff @(posedge clk) tail_word <= tail_read_data;
+
   // Clear every tail after reset
   logic        sweep_active;
   logic [12:0] sweep_count;
@@ -167,7 +173,7 @@ module stall_queue
   // Intake: a record is stored, a write's payload is copied and its classifier slot
   // freed, and the record is appended to its node's list.
 
-  typedef enum logic [2:0] { IN_IDLE, IN_COPY, IN_FREE, IN_TAIL, IN_LINK, IN_CLOSE } intake_state_t;
+  typedef enum logic [2:0] { IN_IDLE, IN_COPY, IN_FREE, IN_NODE, IN_TAIL, IN_LINK, IN_CLOSE } intake_state_t;
 
   typedef enum logic [2:0] { EX_IDLE, EX_TAIL, EX_HEAD, EX_RECORD, EX_READY } examine_state_t;
 
@@ -214,7 +220,7 @@ module stall_queue
             intake_slot  <= record_slot;
             copy_issued  <= '0;
             copy_stored  <= '0;
-            intake_state <= record_kind == KIND_WRITE ? IN_COPY : IN_TAIL;
+            intake_state <= record_kind == KIND_WRITE ? IN_COPY : IN_NODE;
           end
         end
         IN_COPY: begin
@@ -225,8 +231,9 @@ module stall_queue
           end
         end
         IN_FREE: if (copy_free_grant) intake_state <= IN_TAIL;
+        IN_NODE:  intake_state <= IN_TAIL;
         IN_TAIL:  intake_state <= IN_LINK;
-        IN_LINK:  intake_state <= tail_read_data.valid ? IN_CLOSE : IN_IDLE;
+        IN_LINK:  intake_state <= tail_word.valid ? IN_CLOSE : IN_IDLE;
         IN_CLOSE: intake_state <= IN_IDLE;
         default: intake_state <= IN_IDLE;
       endcase
@@ -317,8 +324,9 @@ module stall_queue
   assign head_index     = examine_head;
 
   // ---------------------------------------------------------------------------
-  // List updates. An append reads the tail of its node in IN_TAIL, points the old tail
-  // at the record in IN_LINK and the record at the old head in IN_CLOSE, so that the
+  // List updates. An append reads the tail of its node while a write frees its slot, or
+  // in IN_NODE for a read or flush, and registers it in IN_TAIL. It then points the old
+  // tail at the record in IN_LINK and the record at the old head in IN_CLOSE, so that the
   // successor links have one write port and fit in LUT RAM. A pop of the last record
   // clears the tail, and any other pop links the tail to the popped record's successor.
 
@@ -326,7 +334,7 @@ module stall_queue
 
   assign pop_now        = examine_state == EX_READY && head_pop && !examine_empty;
   assign tail_read_node = examine_state == EX_IDLE && examine_start ? examine_node
-                          : intake_state == IN_TAIL ? intake_node : examine_held_node;
+                          : intake_state != IN_IDLE ? intake_node : examine_held_node;
 
   always_comb begin
     tail_write      = 1'b0;
@@ -355,7 +363,7 @@ module stall_queue
     successor_index  = intake_index;
     successor_data   = intake_index;
     if (intake_state == IN_LINK) begin
-      if (tail_read_data.valid) successor_index = tail_read_data.index;
+      if (tail_word.valid) successor_index = tail_word.index;
     end else if (intake_state == IN_CLOSE) begin
       successor_data = intake_head;
     end else if (pop_now && !pop_last) begin
@@ -368,7 +376,7 @@ module stall_queue
 
   always_ff @(posedge clk) begin
     if (successor_write) successor[successor_index] <= successor_data;
-    if (intake_state == IN_LINK) intake_head <= successor[tail_read_data.index];
+    if (intake_state == IN_LINK) intake_head <= successor[tail_word.index];
   end
 
   // Records in use. A read or flush frees its record when it is popped, a write when
