@@ -144,8 +144,9 @@ Met:
 - Every clock crossing of the synthesized netlist is listed with its
   synchronizer and bound in `doc/clock_reset_plan.rst`.
 - The tracker slice meets 120 MHz out of context (123.2 MHz on seed 1 of
-  9361cc8), and the link endpoints' receive clocks meet 200 MHz out of
-  context on the default seed of 5132f85.
+  9361cc8), every unit of `make ooc-core` meets it on 1f3c0ac (the stall
+  queue at 131.8 MHz), and the link endpoints' receive clocks meet 200 MHz
+  out of context on the default seed of 5132f85.
 - Started from unknown flip-flops and RAMs, the synthesized netlist drives
   no unknown pin after its first reset, through traffic with SRAM writes, a
   whole-bridge reset and traffic after it (`make four-state` on eb8617b).
@@ -220,7 +221,9 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    and record words into its successor write and free count. `rx_clk[0]` misses on the
    reset of link 0's lanes, `rx_clk[1]` on seed 3 on the receive monitor's
    counter bank, and `sram_clk` on seed 3 on the SRAM reset. The stall queue
-   now frees its records a cycle later from registers, and the core reset,
+   now frees its records a cycle later from registers, hands the release
+   engine its head record from a register and links new records from a
+   registered tail word, and the core reset,
    the SRAM sequencer and read path and each receive lane take reset copies
    of their own. These changes have not been placed and routed.
    `make cdc-routed` and `make bitstream` passed on seed 6 of 709c75e and
