@@ -229,16 +229,14 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    `make cdc-routed` and `make bitstream` passed on seed 6 of 709c75e and
    were not run on eb8617b.
 5. The link endpoints' transmit clocks miss their 200 MHz out-of-context
-   target: `make ooc-link` on 5132f85 gives 185.7 MHz for the requester kind
-   and 166.4 MHz for the fabric kind on the default seed (178.6 and 172.3 on
-   f8408ff), on the sender's pick and credit choice, while both receive
-   clocks meet it (202.4 and 205.6 MHz) and the core clocks keep their third
-   of margin (136.7 and 160.3 MHz). Means over three seeds moved from 178.7
-   to 175.1 MHz (requester transmit) and from 221.4 to 209.6 MHz (fabric
-   receive) with the link mends (`runs/link/record.md`). Transmit cuts that
-   reached 200 MHz were written against the sender before its credit order
-   changed and were not taken. The stale-ACK backlog and the pool totals
-   after an ANSWER came after these runs and were not timed alone.
+   target. On 1fd9164 `make ooc-link` gives 186.6, 187.2 and 184.8 MHz for
+   the requester kind and 188.8, 199.9 and 193.8 MHz for the fabric kind on
+   seeds 1 to 3, against 161.9 to 168.5 MHz on 46cced6 (`runs/link/record.md`).
+   The worst paths left are the sender's pick and its credit choice, six to
+   eight LUT levels with no single cause, and a NAK count that comes straight
+   from the receive crossing. The receive clocks reach 195.5 to 216.2 MHz on
+   e8401e0, so they also miss 200 MHz on some seeds, on the receive commit
+   and the lanes, and the core clocks keep their third of margin.
 6. The tracker's free-entry pool holds a freed entry for 512 to 576 us, so a
    stale acknowledgment must be 131 ms late to match a live write (row 20).
    With more than 638 writes outstanding at a port a write waits at the
@@ -482,7 +480,23 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     excess. Requester links now answer a host's RESTART at start-up 333 ns
     later than on f8408ff (4.31 us), because the answer waits for the lowered
     totals.
-34. The testbench's PLL model raised LOCK on the reference edge that samples
+34. `make top-test`, which is not in CI, fails on 46cced6 and on the
+    current RTL at a clock offset of 0 ps with 400 ps of jitter: the elastic
+    buffer's first word out is 8, not 0. The nine other offsets and jitters
+    pass. The cause was not traced.
+35. `no_collide errors 2` of `make tb` depends on the cycle in which the core
+    and the receive lanes start. Releasing the core reset copies one cycle
+    later, or adding a register to each lane's reset, left no replay held
+    after a NAK in its 40 us phase, and the case failed on that check. Both
+    changes were dropped, and why one cycle removes those events was not
+    traced.
+36. The far-end ACK queue judges an ACK against the newest ACK only, not
+    against NAKs, so an ACK that arrives after a NAK of a later frame is not
+    known to be stale, and that count is lost if a newer ACK then replaces
+    it in a full queue. The transmitter takes a far-end restart one cycle
+    later than before, from a register; the restart then waits for a frame
+    picked in that cycle like any frame under way.
+37. The testbench's PLL model raised LOCK on the reference edge that samples
     it, so Verilator saw lock one reference cycle before Icarus did. It now
     rises on a falling edge, which moves the whole start-up of every
     top-level case 40 ns later than in the figures of dd281bc and before.

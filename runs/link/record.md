@@ -325,3 +325,19 @@ and the far-end restart flag is registered for the pick. `make ooc-link`, `tx_cl
 seeds 1 to 3. The sender's pick and issue logic is still the worst transmit path, six or
 seven LUT levels with no single cause. `make link-test` (407,050 checks), `make
 read-crossing-test`, `make fabric-commit-test` and `make tb` pass on e8401e0.
+
+The second round registered the control column limit's outcomes, the turn and issue flags,
+the frame hold and the pick's hold flag from their next values, loads the frame registers in
+every idle cycle, and compares the sorter's queue counts with the slot limits before their
+step. Each new register equals the logic it replaces in every cycle, and `make tb` prints the
+same lines on 1fd9164 as on a754bcc. `tx_clk` in MHz, seeds 1 / 2 / 3:
+
+| Kind | a754bcc | 1fd9164 |
+|---|---|---|
+| requester | 183.2 / 183.6 / 183.2 | 186.6 / 187.2 / 184.8 |
+| fabric | 185.4 / 185.1 / 168.4 | 188.8 / 199.9 / 193.8 |
+
+Registering the read crossing's waiting flag for the pick was tried and dropped, because the
+loopback's READ_RESP burst fell from 56 to 29 frames in 6 us. `make link-test`, `make
+read-crossing-test`, `make fabric-commit-test`, `make partner-restart-test` and `make tb` pass
+on 1fd9164.
