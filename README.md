@@ -144,7 +144,7 @@ Met:
 - Every clock crossing of the synthesized netlist is listed with its
   synchronizer and bound in `doc/clock_reset_plan.rst`.
 - The tracker slice meets 120 MHz out of context (123.2 MHz on seed 1 of
-  9361cc8), every unit of `make ooc-core` meets it on 1f3c0ac (the stall
+  9361cc8), every unit of `make ooc-core` meets it on fb49bf2 (the stall
   queue at 131.8 MHz), and the link endpoints' receive clocks meet 200 MHz
   out of context on the default seed of 5132f85.
 - Started from unknown flip-flops and RAMs, the synthesized netlist drives

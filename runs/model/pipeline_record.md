@@ -55,7 +55,7 @@ In the design the longest read walk is 34 cycles against 64.
 ## Runs
 
 Figures from rumur v2025.02.02, one verifier thread, on a machine shared with
-other jobs (`make model` with the model and run script of 0a2b4dd, 31 minutes
+other jobs (`make model` with the model and run script of 2d93c69, 31 minutes
 for both model files, of which the slice pipeline model's runs and planted
 faults take about 3 minutes).
 

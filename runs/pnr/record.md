@@ -1081,7 +1081,7 @@ were held on links 1 and 2), so it was not taken. The single copy sits by
 its lane, and whether it shortens the 7 ns route from `rx_reset` is left to
 the next place and route.
 
-On 04c6cce the top-level testbench passes `make tb` 4 of 4, `make tb-resets`
+On 15c8115 the top-level testbench passes `make tb` 4 of 4, `make tb-resets`
 20 of 20 and `make tb-long` 19 of 19, and `make lint` is clean. The stall
 queue's unit test passes 61 of 61, the release engine's 33 of 33, the
 retention's 1,884 checks, `sram-dev-test` 40 of 40 and `link-test` 409,688
