@@ -412,10 +412,11 @@ module tb_tracker_dev;
     end
   end
 
-  // Every read pushed into the read forward queue has had its decide pulse in the
-  // same cycle or before, and at most two decided reads wait for their push.
+  // Every read pushed into the read forward queue has its decide pulse in the next
+  // cycle, the first in which it can be visible on rd_*.
   longint decides_total = 0;
   longint pushes_total  = 0;
+  longint pushes_before = 0;
   int     decide_misses = 0;
   longint decide_cycle = -1;
   longint push_cycle = -1;
@@ -426,17 +427,20 @@ module tb_tracker_dev;
     if (reset) begin
       decides_total   = 0;
       pushes_total    = 0;
+      pushes_before   = 0;
       reads_forwarded = 0;
     end else begin
+      pushes_before  = pushes_total;
       decides_total += rd_decide;
       pushes_total  += dut.u_forward_read.push;
       if (rd_decide) decide_cycle = cycle;
       if (dut.u_forward_read.push) push_cycle = cycle;
       if (rd_valid && !read_was_visible) read_visible_cycle = cycle;
       read_was_visible = rd_valid;
-      if (decides_total < pushes_total || decides_total > pushes_total + 2) begin
+      if (decides_total != pushes_before) begin
         if (decide_misses < 5)
-          $display("FAIL at cycle %0d: %0d decide pulses against %0d reads pushed", cycle, decides_total, pushes_total);
+          $display("FAIL at cycle %0d: %0d decide pulses against %0d reads pushed before this cycle", cycle,
+                   decides_total, pushes_before);
         decide_misses++;
       end
     end
@@ -775,8 +779,8 @@ module tb_tracker_dev;
     $display("  latency of a read on an empty bucket: %0d cycles", last_latency);
     $display("  decide pulse in cycle %0d, push in cycle %0d, read visible on rd_* in cycle %0d", decide_cycle,
              push_cycle, read_visible_cycle);
-    check(decide_cycle >= 0 && decide_cycle <= push_cycle && decide_cycle < read_visible_cycle,
-          "decide pulse comes no later than the push and before the read is visible");
+    check(decide_cycle >= 0 && decide_cycle == push_cycle + 1 && decide_cycle <= read_visible_cycle,
+          "decide pulse comes in the cycle after the push and no later than the read is visible");
 
     queue_request(KIND_WRITE, line);
     drain("first write");
@@ -1590,7 +1594,7 @@ module tb_tracker_dev;
     test_random(operations);
 
     check(decide_misses == 0 && decides_total == pushes_total && pushes_total == reads_forwarded,
-          $sformatf("one decide pulse for each read pushed, none after its push (%0d misses, %0d pulses, %0d pushes)",
+          $sformatf("one decide pulse for each read pushed, in the cycle after its push (%0d misses, %0d pulses, %0d pushes)",
                     decide_misses, decides_total, pushes_total));
     check(pending_mismatches == 0, $sformatf("count of writes waiting for an entry right in every cycle (%0d misses)",
                                              pending_mismatches));
