@@ -880,9 +880,7 @@ management port holds a domain in reset through RESET_CTRL.
        (``g_core_reset_copy``) assert the reset one cycle after it, one for
        the core's own logic (``core_reset``), one for the SRAM controller's
        core side and one for each link endpoint, requester link, port and
-       tracker slice. Each endpoint delays its copy by two registers of its
-       own, and repeats the second (``g_core_hold_copy``) for each unit that
-       takes it
+       tracker slice. Endpoints pass their copy through ``core_hold_sync``
      - clears the core units, drops the rest of each frame that the core
        had partly read from a receive crossing (on a requester link, of a
        WRITE payload whose header it had taken) and counts it in core-side

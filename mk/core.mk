@@ -2,7 +2,7 @@
 
 CORE_BUILD := $(BUILD)/core
 CORE_UNITS := classifier port_router port_transmit ack_decoder frontier response_split response_router \
-              credit_totals payload_retention sram_port_arbiter stall_queue
+              credit_totals payload_retention sram_port_arbiter
 CORE_TESTS := classifier port_router port_transmit ack_decoder frontier response credit_totals
 
 VERILATOR ?= verilator

@@ -345,13 +345,13 @@ module tb_top;
   for (genvar link = 0; link < 2; link++) begin : lane_first_cycle
     logic hold_previous = 1'b1;
     always @(posedge dut.core_clk) begin
-      if (hold_previous && !dut.u_core.g_link[link].u_link.core_hold_copy[3]) begin
+      if (hold_previous && !dut.u_core.g_link[link].u_link.core_hold) begin
         if (|dut.u_core.lane_valid[link] || |dut.u_core.payload_queue_valid[link]) first_cycle_pops++;
         if (|(dut.u_core.lane_valid[link] & dut.u_core.lane_ready[link]) ||
             |(dut.u_core.payload_queue_valid[link] & dut.u_core.payload_queue_ready[link]))
           first_cycle_taken++;
       end
-      hold_previous <= dut.u_core.g_link[link].u_link.core_hold_copy[3];
+      hold_previous <= dut.u_core.g_link[link].u_link.core_hold;
     end
   end
 `endif

@@ -104,12 +104,6 @@ module stall_queue
     tail_read_data <= tail_memory[tail_read_node];
   end
 
-  // Copy the tail word into the fabric for the intake. The successor links' write enables
-  // decode the old tail, and decoded from the block RAM output they missed 120 MHz alone.
-  tail_t tail_word;
-
-  always_ff @(posedge clk) tail_word <= tail_read_data;
-
   // Clear every tail after reset
   logic        sweep_active;
   logic [12:0] sweep_count;
@@ -173,7 +167,7 @@ module stall_queue
   // Intake: a record is stored, a write's payload is copied and its classifier slot
   // freed, and the record is appended to its node's list.
 
-  typedef enum logic [2:0] { IN_IDLE, IN_COPY, IN_FREE, IN_NODE, IN_TAIL, IN_LINK, IN_CLOSE } intake_state_t;
+  typedef enum logic [2:0] { IN_IDLE, IN_COPY, IN_FREE, IN_TAIL, IN_LINK, IN_CLOSE } intake_state_t;
 
   typedef enum logic [2:0] { EX_IDLE, EX_TAIL, EX_HEAD, EX_RECORD, EX_READY } examine_state_t;
 
@@ -220,7 +214,7 @@ module stall_queue
             intake_slot  <= record_slot;
             copy_issued  <= '0;
             copy_stored  <= '0;
-            intake_state <= record_kind == KIND_WRITE ? IN_COPY : IN_NODE;
+            intake_state <= record_kind == KIND_WRITE ? IN_COPY : IN_TAIL;
           end
         end
         IN_COPY: begin
@@ -231,9 +225,8 @@ module stall_queue
           end
         end
         IN_FREE: if (copy_free_grant) intake_state <= IN_TAIL;
-        IN_NODE:  intake_state <= IN_TAIL;
         IN_TAIL:  intake_state <= IN_LINK;
-        IN_LINK:  intake_state <= tail_word.valid ? IN_CLOSE : IN_IDLE;
+        IN_LINK:  intake_state <= tail_read_data.valid ? IN_CLOSE : IN_IDLE;
         IN_CLOSE: intake_state <= IN_IDLE;
         default: intake_state <= IN_IDLE;
       endcase
@@ -257,13 +250,10 @@ module stall_queue
   logic [11:0] examine_held_node;
   logic [6:0]  examine_tail;
   logic [6:0]  examine_head;
-  logic [6:0]  examine_next;
   logic        examine_empty;
   logic        pop_last;
-  record_t     head_record;
 
-  assign pop_last     = examine_head == examine_tail;
-  assign examine_next = successor[examine_state == EX_HEAD ? examine_tail : examine_head];
+  assign pop_last = examine_head == examine_tail;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -284,7 +274,7 @@ module stall_queue
           examine_state <= tail_read_data.valid ? EX_HEAD : EX_READY;
         end
         EX_HEAD: begin
-          examine_head  <= examine_next;
+          examine_head  <= successor[examine_tail];
           examine_state <= EX_RECORD;
         end
         EX_RECORD: examine_state <= EX_READY;
@@ -293,7 +283,7 @@ module stall_queue
             if (pop_last) begin
               examine_empty <= 1'b1;
             end else begin
-              examine_head  <= examine_next;
+              examine_head  <= successor[examine_head];
               examine_state <= EX_RECORD;
             end
           end
@@ -303,30 +293,25 @@ module stall_queue
     end
   end
 
-  // The record RAM always reads the record that follows the head, so that EX_RECORD finds
-  // the new head's record on the RAM output and copies it into a register. The slice and
-  // the record frees then see a flip-flop, not the block RAM's 4 ns clock-to-output and its
-  // long route. The successor of the head stays fixed while the head does, because a pop
-  // rewrites only the tail's link.
-  assign record_read_index = examine_next;
-
-  always_ff @(posedge clk)
-    if (examine_state == EX_RECORD) head_record <= record_read_data;
+  // The head record is read again every cycle, so its word stays on the outputs. It is
+  // read only from the registered head, and the head only from the registered tail,
+  // because the block RAM's tail word and the successor lookup in one cycle did not meet
+  // core_clk in the full device; EX_RECORD reads the record in time.
+  assign record_read_index = examine_head;
 
   assign head_ready     = examine_state == EX_READY;
   assign head_empty     = examine_empty;
   assign head_last      = pop_last;
-  assign head_kind      = head_record.kind;
-  assign head_requester = head_record.requester;
-  assign head_seq       = head_record.seq;
-  assign head_line      = head_record.line;
-  assign head_tag       = head_record.tag;
+  assign head_kind      = record_read_data.kind;
+  assign head_requester = record_read_data.requester;
+  assign head_seq       = record_read_data.seq;
+  assign head_line      = record_read_data.line;
+  assign head_tag       = record_read_data.tag;
   assign head_index     = examine_head;
 
   // ---------------------------------------------------------------------------
-  // List updates. An append reads the tail of its node while a write frees its slot, or
-  // in IN_NODE for a read or flush, and registers it in IN_TAIL. It then points the old
-  // tail at the record in IN_LINK and the record at the old head in IN_CLOSE, so that the
+  // List updates. An append reads the tail of its node in IN_TAIL, points the old tail
+  // at the record in IN_LINK and the record at the old head in IN_CLOSE, so that the
   // successor links have one write port and fit in LUT RAM. A pop of the last record
   // clears the tail, and any other pop links the tail to the popped record's successor.
 
@@ -334,7 +319,7 @@ module stall_queue
 
   assign pop_now        = examine_state == EX_READY && head_pop && !examine_empty;
   assign tail_read_node = examine_state == EX_IDLE && examine_start ? examine_node
-                          : intake_state != IN_IDLE ? intake_node : examine_held_node;
+                          : intake_state == IN_TAIL ? intake_node : examine_held_node;
 
   always_comb begin
     tail_write      = 1'b0;
@@ -363,12 +348,12 @@ module stall_queue
     successor_index  = intake_index;
     successor_data   = intake_index;
     if (intake_state == IN_LINK) begin
-      if (tail_word.valid) successor_index = tail_word.index;
+      if (tail_read_data.valid) successor_index = tail_read_data.index;
     end else if (intake_state == IN_CLOSE) begin
       successor_data = intake_head;
     end else if (pop_now && !pop_last) begin
       successor_index = examine_tail;
-      successor_data  = examine_next;
+      successor_data  = successor[examine_head];
     end else begin
       successor_write = 1'b0;
     end
@@ -376,13 +361,13 @@ module stall_queue
 
   always_ff @(posedge clk) begin
     if (successor_write) successor[successor_index] <= successor_data;
-    if (intake_state == IN_LINK) intake_head <= successor[tail_word.index];
+    if (intake_state == IN_LINK) intake_head <= successor[tail_read_data.index];
   end
 
   // Records in use. A read or flush frees its record when it is popped, a write when
   // the port transmitter has read its payload. Register both frees before the count, which
-  // keeps the slice's pop and the transmitter's flag off its adder. A record then stays in
-  // use one cycle longer.
+  // keeps the record RAM's unregistered output and the transmitter's flag off its adder. A
+  // record then stays in use one cycle longer.
   logic       pop_free, payload_free;
   logic [6:0] pop_free_index, payload_free_slot;
 
@@ -391,7 +376,7 @@ module stall_queue
       pop_free     <= 1'b0;
       payload_free <= 1'b0;
     end else begin
-      pop_free     <= pop_now && head_record.kind != KIND_WRITE;
+      pop_free     <= pop_now && record_read_data.kind != KIND_WRITE;
       payload_free <= payload_free_valid;
     end
     pop_free_index    <= examine_head;

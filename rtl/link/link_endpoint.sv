@@ -62,7 +62,7 @@ module link_endpoint
   localparam int GRANT_POOLS = (KIND == 0) ? 9 : 2;
 
   // Resets: rx_reset is the whole-bridge reset, crossed into the other domains
-  logic tx_link_reset, core_link_reset, lanes_in_reset, lanes_reset;
+  logic tx_link_reset, core_link_reset, lanes_in_reset, lanes_reset, core_hold;
 
   reset_sync tx_link_reset_sync (.clk(tx_clk), .async_reset(rx_reset), .sync_reset(tx_link_reset));
   reset_sync core_link_reset_sync (.clk(core_clk), .async_reset(rx_reset), .sync_reset(core_link_reset));
@@ -70,8 +70,7 @@ module link_endpoint
   // Synchronize the transmit and core resets with chains of this endpoint's own. Every
   // endpoint gets the same tx_reset and core_reset, and synthesis would merge identical
   // synchronizers into one flag net across the die, so keep holds them apart.
-  logic [1:0] lanes_reset_chain;
-  logic       core_hold_first;
+  logic [1:0] lanes_reset_chain, core_hold_chain;
 
   (* keep *)
   always_ff @(posedge tx_clk or posedge tx_reset)
@@ -80,28 +79,11 @@ module link_endpoint
 
   (* keep *)
   always_ff @(posedge core_clk or posedge core_reset)
-    if (core_reset) core_hold_first <= 1'b1;
-    else            core_hold_first <= 1'b0;
+    if (core_reset) core_hold_chain <= '1;
+    else            core_hold_chain <= {core_hold_chain[0], 1'b0};
 
   assign lanes_in_reset = lanes_reset_chain[1];
-
-  // Repeat the second stage of the core hold for each unit that takes it, because one register
-  // reached units on both sides of the die through 3.5 ns of routing. Each copy asserts and
-  // releases as that one register did.
-  localparam int HOLD_COPIES = 7;
-
-  logic [HOLD_COPIES-1:0] core_hold_copy;
-
-  for (genvar copy = 0; copy < HOLD_COPIES; copy++) begin : g_core_hold_copy
-    (* keep *) logic held;
-
-    (* keep *)
-    always_ff @(posedge core_clk or posedge core_reset)
-      if (core_reset) held <= 1'b1;
-      else            held <= core_hold_first;
-
-    assign core_hold_copy[copy] = held;
-  end
+  assign core_hold      = core_hold_chain[1];
 
   // Hold the lanes in reset from the whole-bridge reset until the transmit domain first leaves
   // reset, so that the far ends see their first columns when they did before. A later transmit
@@ -537,7 +519,7 @@ module link_endpoint
       link_rx_header_lane #(.WIDTH(97)) lane (
         .write_clk(rx_clk), .write_reset(rx_reset), .write_enable(lane_write[q]),
         .write_data(lane_data), .publish(lane_publish[q]), .write_used(lane_used[q]),
-        .read_clk(core_clk), .read_reset(core_link_reset), .read_hold(core_hold_copy[0]),
+        .read_clk(core_clk), .read_reset(core_link_reset), .read_hold(core_hold),
         .out_valid(lane_valid[q]), .out_ready(lane_ready[q]), .out_data(lane_entry[q]),
         .out_loaded(lane_loaded[q])
       );
@@ -555,7 +537,7 @@ module link_endpoint
         .write_clk(rx_clk), .write_reset(rx_reset), .write_enable(payload_write[p]),
         .write_data(payload_word), .publish(payload_publish[p]), .rewind(payload_rewind[p]),
         .write_used(payload_used[p]),
-        .read_clk(core_clk), .read_reset(core_link_reset), .read_hold(core_hold_copy[1]),
+        .read_clk(core_clk), .read_reset(core_link_reset), .read_hold(core_hold),
         .header_loaded(lane_loaded[p] && lane_long[p]), .header_popped(lane_popped[p] && lane_long[p]),
         .out_valid(payload_valid[p]), .out_ready(payload_ready[p]), .out_data(payload_data[p]),
         .out_last(payload_last[p]), .count_cut(payload_cut[p])
@@ -595,7 +577,7 @@ module link_endpoint
 
     always_ff @(posedge core_clk or posedge core_link_reset) begin
       if (core_link_reset) core_in_reset <= 1'b1;
-      else                 core_in_reset <= core_hold_copy[2];
+      else                 core_in_reset <= core_hold;
     end
 
     sync_bits #(.RESET_VALUE(1'b1)) core_in_reset_synchronizer (
@@ -613,13 +595,13 @@ module link_endpoint
         .write_valid(queue_write[q]), .write_ready(), .write_data(queue_data),
         .write_last(queue_last), .write_abort(1'b0), .write_free(queue_free[q]),
         .write_peer_in_reset(rxq_core_in_reset[q]),
-        .read_clk(core_clk), .read_reset(core_link_reset), .read_domain_reset(core_hold_copy[0]),
+        .read_clk(core_clk), .read_reset(core_link_reset), .read_domain_reset(core_hold),
         .read_frames(rxq_frames[q]), .read_addr(rxq_addr[q]), .read_data(rxq_word[q]),
         .read_free_count(rxq_free_count[q]), .read_peer_in_reset()
       );
 
       link_rx_queue_reader reader (
-        .clk(core_clk), .reset(core_link_reset), .flush(core_hold_copy[1]),
+        .clk(core_clk), .reset(core_link_reset), .flush(core_hold),
         .read_frames(rxq_frames[q]), .read_addr(rxq_addr[q]), .read_data(rxq_word[q]),
         .read_free_count(rxq_free_count[q]),
         .out_valid(rxq_valid[q]), .out_ready(rxq_ready[q]), .out_data(rxq_data[q]),
@@ -701,7 +683,7 @@ module link_endpoint
 
   if (KIND == 1) begin : fabric_reads
     link_read_crossing read_crossing (
-      .core_clk(core_clk), .core_reset(core_link_reset), .core_hold(core_hold_copy[2]),
+      .core_clk(core_clk), .core_reset(core_link_reset), .core_hold(core_hold),
       .core_domain_reset(core_reset),
       .read_valid(read_valid), .read_ready(read_ready), .read_header(read_header),
       .read_decide(read_decide),
@@ -724,7 +706,7 @@ module link_endpoint
   end
 
   link_tx_writer #(.HOLD(KIND == 1)) writer (
-    .clk(core_clk), .reset(core_link_reset), .domain_reset(core_hold_copy[3]), .peer_in_reset(tx_in_reset_core),
+    .clk(core_clk), .reset(core_link_reset), .domain_reset(core_hold), .peer_in_reset(tx_in_reset_core),
     .txq_valid(txq_valid), .txq_ready(txq_ready), .txq_data(txq_data), .txq_last(txq_last),
     .txq_class(txq_class),
     .decided_count(decided_count), .decided_next(decided_next), .freed_next(freed_next),
@@ -733,7 +715,7 @@ module link_endpoint
   );
 
   async_frame_fifo #(.WIDTH(36), .ADDR_WIDTH(9), .REGISTERED(1'b1)) transmit_crossing (
-    .write_clk(core_clk), .write_reset(core_link_reset), .write_domain_reset(core_hold_copy[4]),
+    .write_clk(core_clk), .write_reset(core_link_reset), .write_domain_reset(core_hold),
     .write_valid(cross_write_valid), .write_ready(cross_write_ready), .write_data(cross_write_data),
     .write_last(cross_write_last), .write_abort(cross_write_abort), .write_free(),
     .write_peer_in_reset(tx_in_reset_core),
@@ -809,7 +791,7 @@ module link_endpoint
     link_read_rate_grant rate_grant (
       .rx_clk(rx_clk), .rx_reset(rx_reset),
       .read_published(read_received), .read_published_mark(read_received_mark),
-      .epoch(epoch), .core_in_reset(core_hold_copy[5]), .epoch_rx(epoch_rx), .core_in_reset_rx(core_in_reset_rx_grant),
+      .epoch(epoch), .core_in_reset(core_hold), .epoch_rx(epoch_rx), .core_in_reset_rx(core_in_reset_rx_grant),
       .tx_clk(tx_clk), .tx_reset(tx_link_reset),
       .rate_total_tx(rate_total_tx)
     );
@@ -820,7 +802,7 @@ module link_endpoint
       .rx_clk(rx_clk), .rx_reset(rx_reset),
       .dropped(request_dropped), .dropped_type(request_dropped_type), .dropped_port(request_dropped_port),
       .dropped_mark(read_dropped_mark), .epoch_rx(epoch_rx), .core_in_reset_rx(core_in_reset_rx_grant),
-      .core_clk(core_clk), .core_reset(core_link_reset), .core_hold(core_hold_copy[6]), .core_return(credit_return),
+      .core_clk(core_clk), .core_reset(core_link_reset), .core_hold(core_hold), .core_return(credit_return),
       .tx_clk(tx_clk), .tx_reset(tx_link_reset), .tx_hold(core_in_reset_tx), .tx_return(pool7_return)
     );
 
@@ -877,9 +859,6 @@ module link_endpoint
     assign core_in_reset_rx_grant = 1'b0;
 
     // A fabric link grants no read rate and returns no credit as frames leave or are dropped
-    logic unused_hold;
-    assign unused_hold = ^core_hold_copy[6:5];
-
     logic unused_reads_received;
     assign unused_reads_received = ^{read_published, read_published_mark, read_dropped, read_dropped_mark,
                                      departed, departed_type, request_dropped, request_dropped_type,

@@ -441,7 +441,7 @@ module read_crossing_tb;
                                                      : dut.fabric_reads.read_crossing.decided_count;
       distance = dut.fabric_reads.read_crossing.freed_count - compare;
       direct   = dut.writer.read_hold.flag || distance < 7'd64;
-      if (direct != dut.writer.released && !dut.core_hold_copy[2]) begin
+      if (direct != dut.writer.released && !dut.core_hold) begin
         equivalence_faults++;
         if (equivalence_faults < 5)
           $display("%0t ps FAIL: writer released %0d, compare on the counts gives %0d", $time,
@@ -475,7 +475,7 @@ module read_crossing_tb;
       // At the end of a core reset the decided count is the write count and the reads decided
       // while the endpoint still held its reset, and the writer is clear. A read decided as the
       // reset begins is dropped with the slice's forward queue.
-      if (dut.core_hold_copy[2]) begin
+      if (dut.core_hold) begin
         if (!hold_seen) decided_in_hold = 0;
         hold_seen = reload_watch;
         if (read_decide && !core_reset) begin
