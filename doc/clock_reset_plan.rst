@@ -880,7 +880,8 @@ management port holds a domain in reset through RESET_CTRL.
        (``g_core_reset_copy``) assert the reset one cycle after it, one for
        the core's own logic (``core_reset``), one for the SRAM controller's
        core side and one for each link endpoint, requester link, port and
-       tracker slice. Endpoints pass their copy through ``core_hold_sync``
+       tracker slice. Each endpoint delays its copy by a chain of two
+       registers of its own (``core_hold_chain``)
      - clears the core units, drops the rest of each frame that the core
        had partly read from a receive crossing (on a requester link, of a
        WRITE payload whose header it had taken) and counts it in core-side

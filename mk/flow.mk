@@ -6,10 +6,10 @@ DEVICE_FLAGS   := --85k --package CABGA756 --speed 8
 PRIMITIVE_MODELS := $(sort $(wildcard tb/primitives/*.sv))
 LINT_WAIVERS   := flow/lint_models.vlt $(sort $(wildcard rtl/*/*.vlt))
 # The committed seed and three others, all reported; the committed seed is the one packed
-COMMITTED_SEED ?= 6
+COMMITTED_SEED ?= 1
 OTHER_SEEDS    ?= 2 3 4
 SEEDS          := $(COMMITTED_SEED) $(OTHER_SEEDS)
-PNR_TIMEOUT    ?= 5400
+PNR_TIMEOUT    ?= 4800
 
 .PHONY: lint synth pack pnr
 

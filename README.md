@@ -31,17 +31,19 @@ runs the top-level testbench with its resend cases, synthesizes `bridge_top`
 with yosys `synth_ecp5`, packs it with nextpnr-ecp5, checks every clock
 crossing of the netlist, and plants the faults
 of `tests/cases/mutants.csv` in copies of the design, failing unless each is
-caught. On commit ccca0ea it passed in 51 minutes from a clean clone
+caught. On commit 9caab00 it passed in 52 minutes from a clean clone
 with `HOME` unset, on a machine that was running place and route and
-simulations at the same time.
+simulations at the same time. The commits after it change documents, run
+records, the seeds and time limit of `make pnr`, and a patch file outside the
+build.
 
 Runs outside CI:
 
 | Target | What it runs |
 |---|---|
 | `make model` | both Murphi models with rumur, and the planted faults they must find (`make model-ordering` runs the ordering model alone) |
-| `make pnr` | place and route of `bridge_top` on seeds 3 and 6, each stopped after 90 minutes |
-| `make bitstream` | ecppack of one routed seed |
+| `make pnr` | place and route of `bridge_top` on the committed seed and three others, each stopped after 80 minutes; it passes when the committed seed and one other meet every clock with no hold violation |
+| `make bitstream` | ecppack of the committed seed |
 | `make cdc-routed` | the routed delays of the clock crossings against their bounds |
 | `make coverage` | line coverage of the RTL under the `make tb` cases |
 | `make tb-latency` | read latency, read rate and responses measured at the pins |
@@ -56,17 +58,19 @@ Runs outside CI:
 
 ## Status
 
-The RTL was last changed in eb8617b. The top-level testbench figures below
-(`make tb`, `make tb-resend`, `make tb-long`, `make tb-resets` and
-`make tb-latency`) come from ccca0ea, which has that RTL and the current
-testbench. Place and route, `make four-state` and `make four-state-planted`
-come from eb8617b (`runs/pnr/record.md`, `runs/four_state/record.md`).
-`make bitstream`, `make cdc-routed`, `make netlist-smoke` and
-`make tb-partner-reset` were last run on 709c75e and dd281bc, before the
-port router's change. The CI targets come from ccca0ea, and `make model`
-and `make coverage` (96.2 % of the
-RTL's lines, limit 90 %, `runs/coverage/record.md`) on 0b23d4a. The unit
-runs name their commits where they differ.
+The RTL was last changed in a754bcc, and every figure below comes from
+that commit unless it names another. This covers the top-level testbench
+(`make tb`, `make tb-resend`, `make tb-long`, `make tb-resets`,
+`make tb-latency` and `make tb-partner-reset`), place and route
+(`runs/pnr/record.md`), `make bitstream`, `make cdc-routed`,
+`make netlist-smoke`, `make four-state`, `make four-state-planted` and
+`make coverage` (96.2 % of the RTL's lines, limit 90 %). `make model` ran
+on 2b40000, whose models are those of a754bcc. CI passed on 9caab00. The unit
+runs name their commits where they differ. A second round of timing cuts
+(transmit pick, stall queue head and tail, core hold copies) was laid out
+on 42b894d, missed `core_clk` on every seed that routed, and was taken back;
+`flow/patches/transmit_stall_hold_cuts.patch` holds it, and `git apply`
+takes it on 9caab00 (known issue 4).
 
 The read path of the specification is built: header lanes and payload
 queues on the requester links, rate grants for pools 3 and 4, the slice's
@@ -79,18 +83,18 @@ Built and tested:
 
 | Unit | Test | Result |
 |---|---|---|
-| Link endpoint, four instances, with header lanes, payload queues, rate grants, the read crossing, the restart of one end and the credit return of dropped requests | `make link-test`, `make read-crossing-test`, `make fabric-commit-test` | 409,688, 93,511 (4 seeds) and 3,002 checks pass |
-| Tracker slice, two instances | `make tracker-dev-test`, `tracker-pool-test`, `tracker-full-test`, `tracker-limits-test`, `tracker-full-quarantine-test`, `tracker-supersede-test`, `tracker-release-test` | 39,062, 94,255, 4, 14,631, 4, 7,542 and 33 checks pass |
+| Link endpoint, four instances, with header lanes, payload queues, rate grants, the read crossing, the restart of one end and the credit return of dropped requests | `make link-test`, `make read-crossing-test`, `make fabric-commit-test` | 407,050, 94,551 (4 seeds) and 3,002 checks pass (9caab00) |
+| Tracker slice, two instances | `make tracker-dev-test`, `tracker-pool-test`, `tracker-full-test`, `tracker-limits-test`, `tracker-full-quarantine-test`, `tracker-supersede-test`, `tracker-release-test` | 39,260, 94,255, 4, 14,631, 4, 7,542 and 33 checks pass (9caab00) |
 | Stall queue, two instances | `make stall-queue-test`, `make tracker-release-test` (3.00 cycles a released record), the colliding cases of `make tb-long` | 61 checks pass |
 | Payload retention and resend, two instances | `make retention-test`, `make tb-resend` | 1,884 checks pass, 5 of 5 cases pass |
 | SRAM controller on the real pins, with a checking part model | `make sram-dev-test`, `make sram-load`, and every top-level case | 40 checks pass, 90.9 % of cycles busy with a full queue (`sram-load` not run since b5701e3) |
 | Classifier, port router, port transmit, frontier, response units | `make core-dev-test` | 7 units pass |
 | Management port with every register, counter and interrupt source | `make mgmt-dev-test`, `make counter-bank-test`, and the top-level testbench | 17,845 and 629 checks pass |
 | Handshake crossings with the in-reset flag | `make crossing-reset-test` | 11,884 checks pass in 6 runs |
-| Top level with pins, PLLs, edge clocks and DDR cells | `make tb`, `make tb-resend`, `make tb-resets`, `make tb-long`, `make tb-latency`, `make tb-partner-reset` | 4 of 4, 5 of 5, 20 of 20, 19 of 19, 11 of 13 (ccca0ea) and 1 of 1 (dd281bc) cases pass |
-| Synthesized netlist | `make netlist-smoke`, `make four-state`, `make four-state-planted` | the smoke case passes on 709c75e. `make four-state` passes on eb8617b: from unknown flip-flops and RAMs, all 142 pins are known in all 136,597 samples after the first reset, through SRAM writes before and after a whole-bridge reset, and equal the recorded RTL run's in every sample. The planted missing reset is found (`runs/four_state/record.md`) |
+| Top level with pins, PLLs, edge clocks and DDR cells | `make tb`, `make tb-resend`, `make tb-resets`, `make tb-long`, `make tb-latency`, `make tb-partner-reset` | 4 of 4, 5 of 5, 20 of 20, 24 of 24, 11 of 13 and 1 of 1 cases pass |
+| Synthesized netlist | `make netlist-smoke`, `make four-state`, `make four-state-planted` | the smoke case passes (146 checks). `make four-state` passes: from unknown flip-flops and RAMs, all 142 pins are known in all 136,597 samples after the first reset, through SRAM writes before and after a whole-bridge reset, and equal the recorded RTL run's in every sample. The planted missing reset is found (`runs/four_state/record.md`) |
 | Transaction model | `make model-test` | 39 tests pass |
-| Murphi models | `make model` | every run passes and every planted fault is found |
+| Murphi models | `make model` | every run passes and every planted fault is found, the slice pipeline model with three nodes in fixed scripts (2b40000) |
 | Pin plan | `make pins` | 207 of 365 I/O, every port pinned and checked |
 | Clock crossings | `make cdc`, `make cdc-selftest` | 765 crossings in the netlist, all listed |
 
@@ -101,20 +105,20 @@ Met:
 - The clock plan was placed and routed alone before the pins were frozen
   (`runs/clockplan/record.md`).
 - Every read and flush that hits no outstanding write leaves on the fabric
-  transmit pins within 1 us in every case of `make tb-latency` on ccca0ea
-  (`runs/latency/record.md`): 414.8 ns with nothing ahead, 771.3 ns just
-  behind a write of its link and port, 903.7 ns behind an older write to
-  another line of its bucket, 797.6 ns with a fabric that withholds write
-  credit, 768.5 ns with payload slots held, 819.3 ns in the mixed run with
+  transmit pins within 1 us in every case of `make tb-latency`
+  (`runs/latency/record.md`): 414.8 ns with nothing ahead, 773.5 ns just
+  behind a write of its link and port, 912.8 ns behind an older write to
+  another line of its bucket, 829.5 ns with a fabric that withholds write
+  credit, 780.1 ns with payload slots held, 823.3 ns in the mixed run with
   both links at full rate, 471.0 ns while both fabric links' responses
-  converge on one requester link, and 752.6 ns with a polling burst released.
+  converge on one requester link, and 720.4 ns with a polling burst released.
   One read of 1,463 in `bucket_neighbour` is over the 900 ns design target
   (known issue 8). A read counts as hitting a write until the slice
   has taken that write's acknowledgment and examined its line.
 - Link 0 reading both ports alone carries 2.727 M read responses a second
   while both fabric links' responses converge on it, both links reading one
   port carry 2.707 M together, and both links reading both ports evenly carry
-  2.728 and 2.728 M, on ccca0ea. Flushes reach 5.566 and 5.715 M a second a
+  2.728 and 2.728 M. Flushes reach 5.566 and 5.715 M a second a
   link against the 5.52 M that the specification derives from the rate grants
   of pools 3 and 4. A read or flush parked in the stall queue holds no
   flow-control credit of its port.
@@ -143,17 +147,13 @@ Met:
   limits of their meaning and tests.
 - Every clock crossing of the synthesized netlist is listed with its
   synchronizer and bound in `doc/clock_reset_plan.rst`.
-- The tracker slice meets 120 MHz out of context (123.2 MHz on seed 1 of
-  9361cc8), every unit of `make ooc-core` meets it on fb49bf2 (the stall
-  queue at 131.8 MHz), and the link endpoints' receive clocks meet 200 MHz
-  out of context on the default seed of 5132f85.
+- The tracker slice meets 120 MHz out of context (128.6, 129.4 and
+  130.8 MHz on seeds 1 to 3 of 98b8893), payload retention now meets it
+  too (131.9 MHz on ca5b283), and the link endpoints' receive clocks meet
+  200 MHz out of context on the default seed of 5132f85.
 - Started from unknown flip-flops and RAMs, the synthesized netlist drives
   no unknown pin after its first reset, through traffic with SRAM writes, a
-  whole-bridge reset and traffic after it (`make four-state` on eb8617b).
-  The unknown that the check found on 709c75e was traced to the port
-  router's output register, which loaded an empty head's never-written
-  contents into the fields that the slice captures in every cycle; it now
-  loads only requests and is cleared in core reset.
+  whole-bridge reset and traffic after it (`make four-state`).
 - The defects found at the pins are mended, each with a top-level case that
   failed before its mend: a slice that stopped for good after a listed line
   with a stalled read was released, credit totals short after a host's
@@ -166,11 +166,22 @@ Met:
   word was read, which sent another write's data, and a slice lookup lost
   across a core reset. After each ANSWER the bridge sends every pool's
   total.
+- Two later defects are mended, each with a top-level case in
+  `make tb-long` that failed on 46cced6. A read or flush no longer stalls
+  for good on a freed node: an acknowledgment or unlink that frees a node
+  between two others now holds its whole bucket until its table writes
+  (`bucket_churn`, and the slice pipeline model with three nodes). Transmit
+  +4 no longer counts in-range ACKs that the ACK queue merged
+  (`acknowledge_run`, one case a link).
+- `core_clk` meets 90 MHz on the committed seed 1 (97.5 MHz) and on seed 3
+  (93.6 MHz) of the laid-out RTL, and every clock but `tx_clk` is met on both,
+  with no hold violation (known issue 4).
 
 Open:
 
-- No seed meets every clock (known issue 4). On eb8617b seed 6 misses
-  `core_clk` by 0.4 MHz (89.6) and `tx_clk` misses on every seed.
+- `tx_clk` misses 150 MHz on every seed: 129.7 MHz on the committed seed
+  and 131.6 MHz at best, below the 141.8 MHz that 7928780 reached
+  (known issue 4). `make pnr` therefore fails.
 - Two requester links reading both ports at full rate carry 2.603 and
   2.605 M read responses a second against 2.7 M, and two links reading their
   own ports carry 2.699 and 2.702 M, just under the floor (known issue 9).
@@ -181,13 +192,19 @@ Open:
 
 Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
 
-1. `make tb-long` passes all 19 cases of its list and `make tb-resets` all 20
-   on ccca0ea. The cases for the defects found at the pins each failed on
-   f8408ff for the reason the defect gives. Each case runs one seed, and the
+1. `make tb-long` passes all 24 cases of its list and `make tb-resets` all 20.
+   The cases for the defects found at the pins each failed before their mend
+   for the reason the defect gives. Each case runs one seed, and the
    overflow release case hits the stop only with the timing of its seeds (31
-   and 51; seed 41 did not on four rounds). The five further seeds of the
-   core-reset case were run on b5701e3, not on ccca0ea. The stall queue takes
-   9 EBR against the 8 of the estimate.
+   and 51; seed 41 did not on four rounds). `bucket_churn` fails on seeds 2
+   to 5 of 46cced6 and passes on seed 1. The freed-node stall shows there as
+   a WRITE that leaves ahead of the FLUSH of its line, which the model's end
+   check finds and `tb/order_monitor.sv` does not, and a trial that changed
+   only the acknowledgment also made it pass, so no top-level case shows the
+   unlink's half of that defect. Each `acknowledge_run` case holds one
+   link's ACKs through a run of 23 or 24 frames, never 22, and sends exactly
+   one ACK a frame. The five further seeds of the core-reset case were run
+   on b5701e3. The stall queue takes 9 EBR against the 8 of the estimate.
 2. Payload retention has these limits (specification, Listed limits). A
    resend holds the port's write crossing for 19 cycles. During an SRAM
    reset at most one WRITE a port passes the retention unit, and the writes
@@ -205,33 +222,36 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    controller's own testbench, not in a long top-level run. The response
    reader returns 10 words in 11 `core_clk` cycles, so reads alone cannot use
    more than 68 % of the bus.
-4. Place and route does not meet every clock on any seed
-   (`runs/pnr/record.md`). On eb8617b seeds 6, 2 and 4 routed: `core_clk`
-   reaches 89.6, 85.9 and 73.1 MHz against 90, `tx_clk` 123.4, 136.9 and
-   134.2 against 150, `rx_clk[0]` 152.0, 165.6 and 127.9 against 150, and
-   `sram_clk` 134.6, 110.7 and 124.0 against 120, with every other clock met
-   and no hold violation. Seed 3 was stopped at its 70-minute limit while
-   routing. On 709c75e seed 6 met `core_clk` at 90.4 MHz and seeds 1, 5, 7 and
-   8 stalled, so whether a seed routes and meets the core clock depends on
-   its placement at 81 % of the TRELLIS_COMB sites; `make pnr` stops a seed
-   after 90 minutes. The transmit clock misses on every seed, through the
-   sender's pick and the stale-ACK backlog's two adders. The core paths are
-   long wires from the slice's walk to a link's read crossing hold (seed 6)
-   and from the core reset (seed 2), and on 709c75e the stall queue's tail
-   and record words into its successor write and free count. `rx_clk[0]` misses on the
-   reset of link 0's lanes, `rx_clk[1]` on seed 3 on the receive monitor's
-   counter bank, and `sram_clk` on seed 3 on the SRAM reset. The stall queue
-   now frees its records a cycle later from registers, hands the release
-   engine its head record from a register and links new records from a
-   registered tail word, and the core reset,
-   the SRAM sequencer and read path and each receive lane take reset copies
-   of their own. These changes have not been placed and routed.
-   `make cdc-routed` and `make bitstream` passed on seed 6 of 709c75e and
-   were not run on eb8617b.
+4. `tx_clk` misses 150 MHz on every seed, so no seed meets every clock
+   (`runs/pnr/record.md`). `make pnr` of a754bcc ran seeds 1 to 8 side by
+   side. Seeds 1, 2, 3, 5, 7 and 8 routed, and seeds 4 and 6 were stopped
+   while routing, after about 50 minutes, to free the machine for the next
+   netlist; they count as failed. `core_clk` reaches 97.5 and 93.6 MHz on
+   seeds 1 and 3 and 84.4 to 89.0 MHz on the others, and seeds 1 and 3 meet
+   every other clock but `tx_clk` with no hold violation. `tx_clk` reaches
+   116.1 to 131.6 MHz, below the 141.8 MHz of 7928780. Its path starts at a
+   fabric link's read crossing flag (`frame_waiting`), which crosses up to
+   2.5 ns of routing to the sender and then passes seven or eight LUTs of the
+   pick. `rx_clk[1]` misses on seed 2 and `rx_clk[0]` on seed 7. The committed
+   seed is 1, with seeds 2, 3 and 4 as the three others.
+   A second round of cuts (the sender's pick flags registered from next
+   values, the stall queue's head and tail from registers, a copy of the
+   core hold for each endpoint unit) raised `tx_clk` out of context to
+   184.8 to 199.9 MHz and was laid out on 42b894d. There `tx_clk` reached up
+   to 145.4 MHz, but `core_clk` missed on all eleven seeds that routed (81.1
+   to 89.9 MHz on seeds 1 to 4, 6 to 11 and 14), on paths spread over the slice's
+   issue check, the slice's pop into the stall queue and port transmit into
+   the classifier. That round was taken back and is kept in
+   `flow/patches/transmit_stall_hold_cuts.patch`, which `git apply` takes
+   on 9caab00. Whether a seed meets `core_clk` depends on its placement at
+   82 % of the TRELLIS_COMB sites; the worst core paths move between the
+   slice's issue and walk, the stall queue and port transmit from seed to
+   seed.
 5. The link endpoints' transmit clocks miss their 200 MHz out-of-context
-   target. On 1fd9164 `make ooc-link` gives 186.6, 187.2 and 184.8 MHz for
-   the requester kind and 188.8, 199.9 and 193.8 MHz for the fabric kind on
-   seeds 1 to 3, against 161.9 to 168.5 MHz on 46cced6 (`runs/link/record.md`).
+   target. On a754bcc `make ooc-link` gives 183.2, 183.6 and 183.2 MHz for
+   the requester kind and 185.4, 185.1 and 168.4 MHz for the fabric kind on
+   seeds 1 to 3, against 153.7 to 168.5 MHz on 46cced6 (`runs/link/record.md`).
+   The cuts of the patch in item 4 reach 184.8 to 199.9 MHz on 1fd9164.
    The worst paths left are the sender's pick and its credit choice, six to
    eight LUT levels with no single cause, and a NAK count that comes straight
    from the receive crossing. The receive clocks reach 195.5 to 216.2 MHz on
@@ -249,26 +269,24 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    port (row 67). A write waiting in the side queue goes ahead of a new
    request when the writer context is free, which can cost a read one issue
    cycle (908 ns in the latency sum, row 65).
-8. `make tb-latency` fails two cases of thirteen on ccca0ea,
-   `reads_both_ports` and `reads_own_port`, on their rates (item 9); their
-   worst reads took 521.7 and 412.9 ns. Every case runs one seed. The worst
-   read of `bucket_neighbour` took 903.7 ns, 3.7 ns over the 900 ns design
-   target and within the 1 us limit. It was 889.1 ns on dd281bc, and ccca0ea
-   adds the PLL model's change, which moves the whole start-up by 40 ns, and
-   the router's output change. The port router's input queue adds one core
-   cycle to every read (the latency sum is 897 ns). The read over the target
-   was not traced. A read is exempt from the limit while a
-   write of its line is unacknowledged at the pins or its acknowledgment is
-   not yet settled in the slice. In `polling_burst` 61 reads were exempt
-   behind an unsettled acknowledgment, and 67 reads that the former fixed
-   2 us window after the WRITE_ACK exempted are now measured
-   (`runs/latency/record.md`). On the RTL of 6f0e15c one read of
-   `bucket_neighbour` took 1,002.0 ns after two WRITEs on its fabric link; the
-   slice change that lets a read pass an acknowledgment of another line came
-   after that run, and the cause of that read was not traced. The figures of
+8. `make tb-latency` fails two cases of thirteen, `reads_both_ports` and
+   `reads_own_port`, on their rates (item 9); their worst reads took 521.7
+   and 412.9 ns. Every case runs one seed. The worst read of
+   `bucket_neighbour` took 912.8 ns, 12.8 ns over the 900 ns design target
+   and within the 1 us limit. It was 903.7 ns on ccca0ea, and this read was
+   not traced; the slice now holds a bucket behind a middle-node free and
+   sends its decide pulse a cycle later. The port router's input queue adds
+   one core cycle to every read (the latency sum is 897 ns). A read is
+   exempt from the limit while a write of its line is unacknowledged at the
+   pins or its acknowledgment is not yet settled in the slice. In
+   `polling_burst` 47 reads were exempt behind an unsettled acknowledgment,
+   and 59 reads that the former fixed 2 us window after the WRITE_ACK
+   exempted are now measured (`runs/latency/record.md`). On the RTL of
+   6f0e15c one read of `bucket_neighbour` took 1,002.0 ns after two WRITEs on
+   its fabric link, and the cause of that read was not traced. The figures of
    the latency sum for a bucket of two or more line nodes, for an
-   acknowledgment walk and for a key-fold match (item 25) are derived, not
-   measured.
+   acknowledgment walk, for a middle-node free and for a key-fold match
+   (item 25) are derived, not measured.
 9. Two requester links that both read both ports at their full rate carry
    2.603 and 2.605 M read responses a second each against 2.7 M
    (`reads_both_ports`, ccca0ea). 52.7 % of the case's lines map to port 0,
@@ -339,14 +357,13 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     the previous reset left, as the specification's Resets text states. The
     bound also assumes that each EPOCH leaves before the next core reset
     starts.
-17. Resource estimates are exceeded: synthesis of eb8617b gives 49,636 LUT4
-    and 3,884 CCU2C (57,404 LUTs by the summary's estimate), 1,211
-    distributed RAMs, 46,132 flip-flops and 197 of 208 EBR, against the
-    estimate's 46,700 LUTs and 116 EBR. Packed, the design fills about 81 %
-    of the TRELLIS_COMB sites (90 % on b5701e3, before the counters moved into
-    RAM banks and the overflow list was rebuilt with 8 lines). It is neither
-    padded nor cut to the estimates.
-18. `make tb-partner-reset` passes on dd281bc, on its one seed, and the
+17. Resource estimates are exceeded: synthesis of a754bcc gives 49,701 LUT4
+    and 3,931 CCU2C (57,563 LUTs by the summary's estimate), 1,211
+    distributed RAMs, 46,254 flip-flops and 197 of 208 EBR, against the
+    estimate's 46,700 LUTs and 116 EBR. Packed, the design fills 68,431 of
+    83,640 TRELLIS_COMB sites (82 %). It is neither padded nor cut to the
+    estimates.
+18. `make tb-partner-reset` passes, on its one seed, and the
     restart cases of `make link-test` perform every committed request exactly
     once. A memory node that powers up, or a whole-bridge reset, still loses
     the READ and FLUSH frames and the READ_RESP and FLUSH_DONE frames that the
@@ -361,24 +378,23 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
 19. A write keeps its classifier payload slot while it waits in the slice, so
     writes held by a slice that takes no request can stop a port's lane once
     its 32 slots are taken; the reads behind such a write then wait.
-20. Release checks not met: no seed meets every clock (item 4),
-    and `make tb-latency` fails `reads_both_ports` and `reads_own_port`
-    (item 9). `make four-state` passes on eb8617b, with these limits
+20. Release checks not met: `tx_clk` misses on every seed, so `make pnr`
+    fails (item 4), and `make tb-latency` fails `reads_both_ports` and
+    `reads_own_port` (item 9). `make four-state` passes, with these limits
     (`runs/four_state/record.md`). The replay is open-loop, so it checks the
     netlist only while it follows the recorded RTL run, which it does in
     every sample of this case. Only the whole-bridge reset follows traffic;
     the domain resets are not run from an unknown start, and no SRAM read is
     exercised. The three flip-flops of the reset controller's power-up
     register start at their configuration value, because every domain reset
-    starts from it. The unknown that the 709c75e netlist showed at 63,855 ns
-    with the new record was not traced; it is gone on eb8617b. The slice
-    forms its refusal flags and side queue compares from held fields whether
-    a source is pending or not, so other data registers that are never
-    written since power-up could reach its pending flags in the same way;
-    none does in this case. `make sram-load` and `make tb-planted` were not
-    run. The netlist runs use the project's own DP16KD model, because the
-    DP16KD of yosys has no behaviour, and it covers only what this netlist
-    uses (the same width on both ports, no initial values, chip select 0).
+    starts from it. The slice forms its refusal flags and side queue compares
+    from held fields whether a source is pending or not, so other data
+    registers that are never written since power-up could reach its pending
+    flags in the same way; none does in this case. `make sram-load` and
+    `make tb-planted` were not run. The netlist runs use the project's own
+    DP16KD model, because the DP16KD of yosys has no behaviour, and it covers
+    only what this netlist uses (the same width on both ports, no initial
+    values, chip select 0).
 21. The Murphi models run on one thread at cut sizes so that each finishes
     within five minutes: the ordering model at four requests (three with a
     core reset) and one read in flight, and the slice pipeline model freely at

@@ -101,3 +101,22 @@ RTL's lines (limit 90 %). The files that the mends changed:
 
 The three SECDED units still count none of their lines, as on b5701e3, and
 the cause was not looked into.
+
+## Commit a754bcc
+
+`make coverage` covers 96.2 % of the RTL's lines on a754bcc (limit 90 %). The
+files that this round changed:
+
+| File | Lines | Covered | % |
+|---|---|---|---|
+| `rtl/core/tracker_slice.sv` | 1060 | 1034 | 97.5 |
+| `rtl/core/stall_queue.sv` | 140 | 136 | 97.1 |
+| `rtl/core/payload_retention.sv` | 228 | 221 | 96.9 |
+| `rtl/link/link_endpoint.sv` | 200 | 191 | 95.5 |
+| `rtl/link/link_tx_sender.sv` | 464 | 464 | 100.0 |
+| `rtl/link/link_tx_control_limit.sv` | 16 | 16 | 100.0 |
+| `rtl/link/link_rx_lane.sv` | 134 | 131 | 97.8 |
+| `rtl/sram/sram_sequencer.sv` | 144 | 144 | 100.0 |
+| `rtl/top/bridge_top.sv` | 14 | 14 | 100.0 |
+
+The three SECDED units still count none of their lines.

@@ -204,6 +204,25 @@ dp16kd-model: FAILED, write with an unknown address: word 17 reads 0f0f0, expect
 It passes on the corrected model. The f8408ff runs above used the former
 model.
 
+## Commit a754bcc
+
+The run was repeated on the netlist of a754bcc, which has the slice's
+middle-node rule, the registered decide pulse, the ACK queue mend, the
+transmit cuts of the first round and the reset copies. It passes, and the
+planted missing reset is still found.
+
+```
+four-state: 0 3402 0 -1 0 0 0 0 (start-up)
+four-state: 1 65616 3582 -1 0 0 0 0 (traffic)
+four-state: 2 1663 0 -1 0 0 0 0 (reset after traffic)
+four-state: 3 69318 3998 -1 0 0 0 0 (traffic after the reset)
+four-state: passed, 142 pins known in all 136597 samples after reset, 69318 of them in traffic after a reset
+four-state-planted: the missing reset was caught
+```
+
+3,582 samples before the whole-bridge reset and 3,998 after it have SRAM
+writes. Each phase matches the recorded RTL run in every sample.
+
 ## Not checked
 
 - The replay is open-loop. The netlist answers the recorded inputs, not the

@@ -955,3 +955,31 @@ the acknowledgment of its line. All 13 cases ran on one binary, one seed each.
 "Former window only" counts the reads that the fixed 2,000 ns window after a
 WRITE_ACK would have exempted and that are now held to the limit. No read or
 flush reached 900 ns, and no settle report went unmatched.
+
+## The middle-node rule and the registered decide pulse
+
+Commit a754bcc holds a read or flush behind an acknowledgment or unlink that
+frees a node between two others until its table writes, and sends the slice's
+decide pulse from a register. All 13 cases ran on one binary of that commit,
+one seed each, and 11 pass. `reads_both_ports` and `reads_own_port` fail on
+their rates, as before.
+
+| Case | Worst read or flush | Rate | Exempt: unacknowledged write, unsettled acknowledgment, parked read, full slots | Former window only |
+|---|---|---|---|---|
+| nothing_ahead | 414.8 ns | | 0, 0, 0, 0 | 0 |
+| read_behind_write | 773.5 ns | | 0, 0, 0, 0 | 0 |
+| bucket_neighbour | 912.8 ns | | 0, 0, 0, 0 | 0 |
+| write_credit_held | 829.5 ns | | 0, 0, 0, 0 | 0 |
+| payload_slots_held | 780.1 ns | | 0, 9, 0, 31 | 0 |
+| latency | 823.3 ns | | 0, 0, 0, 0 | 0 |
+| response_converge | 471.0 ns | 2.727 M READ_RESP on link 0 | 0, 0, 0, 0 | 0 |
+| polling_burst | 720.4 ns | | 1,644, 47, 6, 0 | 59 |
+| read_rate | 521.1 ns | 2.707 M reads together | 0, 0, 0, 0 | 0 |
+| reads_both_ports_even | 537.1 ns | 2.728 and 2.728 M | 0, 0, 0, 0 | 0 |
+| reads_both_ports | 521.7 ns | 2.603 and 2.605 M (fail) | 0, 0, 0, 0 | 0 |
+| reads_own_port | 412.9 ns | 2.699 and 2.702 M (fail) | 0, 0, 0, 0 | 0 |
+| flush_rate | 519.3 ns | 5.566 and 5.715 M FLUSH_DONE | 0, 0, 0, 0 | 0 |
+
+One read of 1,463 in `bucket_neighbour` reached 912.8 ns, over the 900 ns
+target and within 1 us (903.7 ns on ccca0ea). It was not traced. The same
+cases on 42b894d, the round that was taken back, gave the same worst reads.

@@ -341,3 +341,7 @@ Registering the read crossing's waiting flag for the pick was tried and dropped,
 loopback's READ_RESP burst fell from 56 to 29 frames in 6 us. `make link-test`, `make
 read-crossing-test`, `make fabric-commit-test`, `make partner-restart-test` and `make tb` pass
 on 1fd9164.
+
+The second round was laid out on 42b894d with the stall queue and core hold
+changes, and `core_clk` missed on every seed that routed (`runs/pnr/record.md`).
+It was taken back and is kept in `flow/patches/transmit_stall_hold_cuts.patch`.

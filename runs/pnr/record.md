@@ -1098,3 +1098,82 @@ the elastic buffer's test at offset 0 ("first word is 8, not 0").
 `no_collide errors 2` fails whenever the core or a lane starts one cycle
 later, in its phases that wait for a held replay or a replay timeout. Why one
 cycle at start-up removes those events was not traced.
+
+## Mends of the freed-node stall and the stale-ACK count: `core_clk` met
+
+Commit a754bcc has the slice's middle-node rule and registered decide pulse,
+the link endpoint's ACK queue mend with the first transmit cuts (stale-ACK
+count from two counters, control column limit and restart flag registered),
+and the reset copies and registered counts above. Synthesis gives 49,701 LUT4,
+3,931 CCU2C, 46,254 flip-flops and 197 DP16KD. `make pnr` ran seeds 1 to 8 side
+by side (`--placer static`, router1). Seeds 1, 2, 3, 8, 7 and 5 routed in 33 to
+52 minutes. Seeds 4 and 6 were stopped while routing after 56 minutes, to free
+the machine for the next netlist, and count as failed.
+
+| Clock | Target | Seed 1 | Seed 3 | Seed 2 | Seed 8 | Seed 5 | Seed 7 |
+|---|---|---|---|---|---|---|---|
+| `core_clk` | 90 | 97.5 | 93.6 | 89.0 (fail) | 84.4 (fail) | 86.7 (fail) | 85.5 (fail) |
+| `tx_clk` | 150 | 129.7 (fail) | 116.1 (fail) | 128.1 (fail) | 131.6 (fail) | 122.3 (fail) | 130.8 (fail) |
+| `tx_clk_left` | 150 | 217.9 | 231.0 | 203.8 | 173.6 | 236.6 | 207.0 |
+| `rx_clk[0]` | 150 | 191.0 | 182.3 | 161.3 | 164.7 | 166.8 | 144.0 (fail) |
+| `rx_clk[1]` | 150 | 176.8 | 175.8 | 141.7 (fail) | 168.4 | 167.4 | 174.3 |
+| `rx_clk[2]`, `rx_clk[3]` | 150 | 195.8, 181.5 | 196.6, 185.8 | 170.2, 192.0 | 193.8, 171.7 | 200.9, 169.5 | 197.7, 171.6 |
+| `sram_clk` | 120 | 167.6 | 162.7 | 135.8 | 144.9 | 129.4 | 141.1 |
+| `sram_cap_clk` | 120 | 203.0 | 158.5 | 132.5 | 172.6 | 153.4 | 227.2 |
+| `mgmt_clk` | 50 | 102.7 | 106.8 | 102.2 | 109.1 | 112.4 | 115.6 |
+
+No hold violation was reported. Seeds 1 and 3 meet every clock but `tx_clk`.
+The committed seed is 1, and `make pnr` runs it with seeds 2, 3 and 4.
+`placement.png` is seed 1 of this run.
+
+```
+seed 1 core_clk  stall queue tail RAM -> successor write enable             4 levels, 10.26 ns
+seed 3 core_clk  slice commit -> stall queue successor write enable        10 levels, 10.68 ns
+seed 2 core_clk  slice link table read -> walk clean flag                    7 levels, 11.24 ns, 4.61 ns on the syndrome
+seed 8 core_clk  link 0 core hold -> response router -> split buffer count  11 levels, 11.85 ns, 3.48 ns on core_hold
+seed 1 tx_clk    link 3 read crossing frame_waiting -> sender pick           8 levels, 7.71 ns, 2.31 ns on read_waiting
+seed 2 tx_clk    link 2 sender busy -> transmit FIFO source block RAM        4 levels, 7.81 ns
+```
+
+The read decide pulse and the core reset, the two long wires of eb8617b,
+are gone from the worst paths. `tx_clk` now runs from the fabric links' read
+crossing flag across the die into the sender's pick on most seeds.
+
+### Second round, taken back
+
+Commit 42b894d added the second transmit round (the pick's flags registered
+from their next values, `runs/link/record.md`), the stall queue's head record
+and tail word in registers, and a copy of the core hold for each endpoint
+unit, each aimed at a path above. Synthesis gives 49,657 LUT4, 3,940 CCU2C,
+46,502 flip-flops and 197 DP16KD. Seeds 1 to 8 ran side by side.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 6 | Seed 7 | Seed 8 |
+|---|---|---|---|---|---|---|---|---|
+| `core_clk` | 90 | 87.2 (fail) | 82.6 (fail) | 85.8 (fail) | 88.3 (fail) | 89.9 (fail) | 87.9 (fail) | 85.7 (fail) |
+| `tx_clk` | 150 | 121.4 (fail) | 126.4 (fail) | 130.3 (fail) | 134.3 (fail) | 130.7 (fail) | 135.8 (fail) | 145.4 (fail) |
+
+```
+seed 6 core_clk  router req_line -> slice fresh_refused                    11 levels, 11.13 ns
+seed 1 core_clk  slice commit -> stall queue successor write enable        10 levels, 11.47 ns
+seed 4 core_clk  port transmit payload_filled -> classifier slot memory      8 levels, 11.33 ns
+seed 7 core_clk  slice link table read -> walk match                         9 levels, 11.37 ns, 5.05 ns of routing
+seed 2 core_clk  port free entry -> link 3 transmit crossing accept         11 levels, 12.11 ns
+seed 3 tx_clk    link 3 read crossing frame_waiting -> sender pick           8 levels, 7.68 ns
+```
+
+`tx_clk` rose by up to 14 MHz, but `core_clk` missed on every seed, on paths
+that the round did not touch and that move from seed to seed. The round was
+taken back, so the laid-out RTL is that of a754bcc, and the changes are kept in
+`flow/patches/transmit_stall_hold_cuts.patch`. The read crossing flag still
+reaches the pick through eight LUTs in that round, because the flag enters
+the pick registers themselves.
+
+Seeds 9 to 14 of the same netlist were run next to see whether the misses
+were the placement's. Seeds 9, 10, 11 and 14 routed with `core_clk` at 86.9,
+89.3, 89.8 and 81.1 MHz and `tx_clk` at 111.4, 133.9, 118.2 and 120.5 MHz.
+Seeds 12 and 13 were stopped while routing after 41 minutes, and seed 5 after
+90 minutes, once the decision had been made.
+
+Not checked: seeds 4 and 6 of a754bcc and seeds 5, 12 and 13 of 42b894d have
+no figures. `make bitstream` and `make cdc-routed` (1,557 bounded crossing
+inputs, no fault) pass on seed 1 of a754bcc.
