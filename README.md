@@ -523,3 +523,7 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     mismatches are checked before the reset replaces it. Frames and credit
     words that the bridge sends while the exchange is paused before a
     whole-bridge reset reach no model, so they are not checked.
+38. Fifteen commits that older run records and this README name (36faf3e and
+    5132f85 among them) are not in the history of main, because they were
+    commits of working clones before their changes were applied to main.
+    Their figures were not run again on main's commits.
