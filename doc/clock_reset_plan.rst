@@ -328,6 +328,18 @@ three header lanes (q = 0 to 2) and two payload queues (p = 0 to 1) instead.
      - TRELLIS_DPR16X4 of the same read crossing
      - entries behind the crossed entry count
      - RAM path 6.67 ns, not checked
+   * - ``control_count``
+     - ``rx_clk[i]`` to ``tx_clk``
+     - count of far-end ACKs and NAKs, 5 bits
+     - ``entries_synchronizer`` of ``u_core.g_link[i].u_link.far_control_crossing``
+     - Gray count, k or k+1
+     - bit skew 6.67 ns
+   * - ``control_storage``
+     - ``rx_clk[i]`` to ``tx_clk``
+     - 16 x 9 bits of far-end ACKs and NAKs
+     - TRELLIS_DPR16X4 of the same crossing
+     - entries behind the crossed count
+     - RAM path 6.67 ns, not checked
    * - ``fifo_reset_flags``
      - ``core_clk`` and ``tx_clk``, both ways, ``core_clk`` to ``rx_clk[i]``
      - in-reset flag of each side of a transmit crossing, and of the core
@@ -350,9 +362,9 @@ three header lanes (q = 0 to 2) and two payload queues (p = 0 to 1) instead.
      - data path 26.7 ns, pointer path 12.9 ns
    * - ``receive_state_data``
      - ``rx_clk[i]`` to ``tx_clk``
-     - ACK and NAK sequence and counts, far-end ACK, NAK, credit totals,
-       restart and SYNC fields and the grant offsets, 192 bits on a requester
-       link and 108 bits on a fabric link
+     - ACK and NAK sequence and counts, far-end credit totals, restart and
+       SYNC fields and the grant offsets, 167 bits on a requester link and 83
+       bits on a fabric link
      - ``handshake_register`` ``u_core.g_link[i].u_link.receive_state_crossing``
      - one whole word
      - 12.3 ns

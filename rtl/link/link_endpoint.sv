@@ -225,132 +225,25 @@ module link_endpoint
 
   assign rx_retrain = retrain;
 
-  // Far-end ACKs. The transmitter judges one ACK for each value that crosses, so ACKs wait in a
-  // short queue and the crossing carries one entry at a time. An entry holds the ACK that the
-  // transmitter judges and a weight, which counts that ACK and the stale ACKs merged into the
-  // entry. The transmitter counts the weight less one as stale. The newest entry waits in a
-  // stage of its own and moves into the queue when an ACK newer than every earlier one arrives.
-  // An ACK that finds nothing waiting goes straight to the crossing.
-  //
-  // ACKs are cumulative, so only an ACK that is not newer than every earlier one is known to be
-  // stale here. Such an ACK joins the stage and adds to its weight. When the queue is full, a
-  // newer ACK replaces the stage's ACK and adds no weight, because it acknowledges what the
-  // replaced ACK did, unless the replaced ACK was itself known to be stale. An ACK is newer when
-  // it names one of the 32 frames from the one after the newest ACK on, and a SYNC sets that
-  // frame to the one the far end expects.
-  //
-  // This assumes that every ACK names a frame that was sent. An ACK of a frame never sent becomes
-  // the newest, so in-range ACKs after it that join a stage are counted as stale. The weight
-  // saturates at seven, so a stale ACK that finds it saturated while the queue is full is not
-  // counted. That needs more than six stale ACKs within one crossing interval, or a transmit
-  // domain held in reset.
-  typedef struct packed {
-    logic [7:0] seq;
-    logic [2:0] weight;
-  } ack_entry_t;
+  // Far-end ACKs and NAKs cross in arrival order, one entry each, and the transmitter judges
+  // every one against its unacknowledged range
+  logic       control_waiting, control_nak, control_take;
+  logic [7:0] control_head_seq;
 
-  ack_entry_t [3:0] ack_queue;
-  ack_entry_t       ack_stage, far_ack;
-  logic [1:0]       ack_write, ack_read;
-  logic [2:0]       ack_used;
-  logic [7:0]       ack_after, ack_in_seq, ack_ahead;
-  logic             ack_newer, ack_in, ack_in_newer, ack_stage_valid, ack_stage_stale;
-  logic             ack_join, ack_replace, ack_push, ack_full, ack_saturated;
-  logic             ack_direct, ack_pop, ack_from_stage, far_ack_fresh;
-  logic             state_idle, state_peer_in_reset, state_load;
-  logic [7:0]       far_ack_seq;
-  logic [2:0]       far_ack_weight;
+  link_control_crossing far_control_crossing (
+    .rx_clk(rx_clk), .rx_reset(rx_reset),
+    .write_valid(ack_event || nak_event), .write_nak(nak_event), .write_seq(control_seq),
+    .tx_clk(tx_clk), .tx_reset(tx_link_reset),
+    .waiting(control_waiting), .head_nak(control_nak), .head_seq(control_head_seq), .take(control_take)
+  );
 
-  assign state_load = state_idle && !retrain && !state_peer_in_reset;
-
-  // Compare with the frame after the newest ACK in the word's cycle
-  assign ack_ahead = control_seq - ack_after;
-  assign ack_newer = ack_ahead < 8'(REPLAY_FRAMES);
-
-  // Pass an entry on once the last one has crossed, the oldest first
-  assign ack_direct     = ack_event && !far_ack_fresh && ack_used == '0 && !ack_stage_valid && !ack_in;
-  assign ack_pop        = !far_ack_fresh && ack_used != '0;
-  assign ack_from_stage = !far_ack_fresh && ack_used == '0 && ack_stage_valid && !ack_in;
-
-  // Join a stale ACK to the stage, replace the stage's ACK in a full queue, or push the stage
-  assign ack_saturated = ack_stage.weight == '1;
-  assign ack_full      = ack_used == 3'd4 && !ack_pop;
-  assign ack_join      = ack_in && ack_stage_valid && !ack_in_newer && !ack_saturated;
-  assign ack_replace   = ack_in && ack_stage_valid && ack_in_newer && ack_full;
-  assign ack_push      = ack_in && ack_stage_valid && !ack_join && !ack_full;
-
-  always_ff @(posedge rx_clk or posedge rx_reset) begin
-    if (rx_reset) begin
-      ack_queue       <= '0;
-      ack_stage       <= '0;
-      ack_stage_valid <= 1'b0;
-      ack_stage_stale <= 1'b0;
-      ack_write       <= '0;
-      ack_read        <= '0;
-      ack_used        <= '0;
-      ack_after       <= '0;
-      ack_in_seq      <= '0;
-      ack_in          <= 1'b0;
-      ack_in_newer    <= 1'b0;
-      far_ack         <= '0;
-      far_ack_fresh   <= 1'b0;
-    end else begin
-      ack_in       <= ack_event && !ack_direct;
-      ack_in_seq   <= control_seq;
-      ack_in_newer <= ack_newer;
-      if (ack_event && ack_newer) ack_after <= control_seq + 1'b1;
-      if (sync_event)             ack_after <= control_seq;
-
-      if (ack_push) begin
-        ack_queue[ack_write] <= ack_stage;
-        ack_write            <= ack_write + 1'b1;
-      end
-      if (ack_pop) ack_read <= ack_read + 1'b1;
-      ack_used <= ack_used + 3'(ack_push) - 3'(ack_pop);
-
-      if (ack_join) begin
-        ack_stage.weight <= ack_stage.weight + 1'b1;
-      end else if (ack_replace) begin
-        ack_stage.seq   <= ack_in_seq;
-        ack_stage_stale <= 1'b0;
-        if (ack_stage_stale && !ack_saturated) ack_stage.weight <= ack_stage.weight + 1'b1;
-      end else if (ack_in && (ack_push || !ack_stage_valid)) begin
-        ack_stage       <= '{ack_in_seq, 3'd1};
-        ack_stage_valid <= 1'b1;
-        ack_stage_stale <= !ack_in_newer;
-      end else if (ack_from_stage) begin
-        ack_stage_valid <= 1'b0;
-      end
-
-      if (ack_direct)          far_ack <= '{control_seq, 3'd1};
-      else if (ack_pop)        far_ack <= ack_queue[ack_read];
-      else if (ack_from_stage) far_ack <= ack_stage;
-
-      if (ack_direct || ack_pop || ack_from_stage) far_ack_fresh <= 1'b1;
-      else if (state_load)                         far_ack_fresh <= 1'b0;
-    end
-  end
-
-  assign far_ack_seq    = far_ack.seq;
-  assign far_ack_weight = far_ack.weight;
-
-  // Far-end NAK and credit totals
-  logic [7:0]       far_nak_seq;
-  logic [2:0]       far_ack_count, far_nak_count;
+  // Far-end credit totals
   logic [1:0][11:0] far_total;
 
   always_ff @(posedge rx_clk or posedge rx_reset) begin
     if (rx_reset) begin
-      far_nak_seq    <= '0;
-      far_ack_count  <= '0;
-      far_nak_count  <= '0;
-      far_total      <= '0;
+      far_total <= '0;
     end else begin
-      if (ack_direct || ack_pop || ack_from_stage) far_ack_count <= far_ack_count + 1'b1;
-      if (nak_event) begin
-        far_nak_seq    <= control_seq;
-        far_nak_count  <= far_nak_count + 1'b1;
-      end
       if (credit_event && credit_pool < 4'(KIND + 1)) far_total[credit_pool[0]] <= credit_total;
 
       // Totals that arrive before the answer to a restart predate it
@@ -478,11 +371,6 @@ module link_endpoint
     logic [2:0]       ack_count;
     logic [7:0]       nak_seq;
     logic [2:0]       nak_count;
-    logic [7:0]       far_ack_seq;
-    logic [2:0]       far_ack_count;
-    logic [2:0]       far_ack_weight;
-    logic [7:0]       far_nak_seq;
-    logic [2:0]       far_nak_count;
     logic [1:0][11:0] far_total;
     logic             synced;
     logic [2:0]       far_restart_count;
@@ -494,13 +382,12 @@ module link_endpoint
 
   receive_state_t receive_state, receive_state_tx;
 
-  assign receive_state = '{ack_seq, ack_count, nak_seq, nak_count, far_ack_seq, far_ack_count,
-                           far_ack_weight, far_nak_seq, far_nak_count, far_total, synced, far_restart_count,
+  assign receive_state = '{ack_seq, ack_count, nak_seq, nak_count, far_total, synced, far_restart_count,
                            far_repeat_count, far_sync_seq, far_sync_cleared, credit_offset};
 
   handshake_register #(.WIDTH($bits(receive_state_t))) receive_state_crossing (
     .source_clk(rx_clk), .source_reset(rx_reset), .source_domain_reset(retrain), .source_load(1'b1),
-    .source_data(receive_state), .source_idle(state_idle), .source_peer_in_reset(state_peer_in_reset),
+    .source_data(receive_state), .source_idle(), .source_peer_in_reset(),
     .destination_clk(tx_clk), .destination_reset(tx_link_reset), .destination_domain_reset(lanes_in_reset),
     .destination_data(receive_state_tx), .destination_update()
   );
@@ -893,9 +780,8 @@ module link_endpoint
     .read_waiting(read_waiting), .read_word(read_word), .read_data(read_data), .read_done(read_done),
     .ack_seq(receive_state_tx.ack_seq), .ack_count(receive_state_tx.ack_count),
     .nak_seq(receive_state_tx.nak_seq), .nak_count(receive_state_tx.nak_count),
-    .far_ack_seq(receive_state_tx.far_ack_seq), .far_ack_weight(receive_state_tx.far_ack_weight),
-    .far_ack_count(receive_state_tx.far_ack_count),
-    .far_nak_seq(receive_state_tx.far_nak_seq), .far_nak_count(receive_state_tx.far_nak_count),
+    .control_waiting(control_waiting), .control_nak(control_nak), .control_seq(control_head_seq),
+    .control_take(control_take),
     .far_total(receive_state_tx.far_total),
     .synced(receive_state_tx.synced), .far_restart_count(receive_state_tx.far_restart_count),
     .far_repeat_count(receive_state_tx.far_repeat_count), .far_sync_seq(receive_state_tx.far_sync_seq),

@@ -24,11 +24,10 @@ module link_tx_sender #(
   input  logic [2:0]                   ack_count,
   input  logic [7:0]                   nak_seq,
   input  logic [2:0]                   nak_count,
-  input  logic [7:0]                   far_ack_seq,
-  input  logic [2:0]                   far_ack_weight,
-  input  logic [2:0]                   far_ack_count,
-  input  logic [7:0]                   far_nak_seq,
-  input  logic [2:0]                   far_nak_count,
+  input  logic                         control_waiting,
+  input  logic                         control_nak,
+  input  logic [7:0]                   control_seq,
+  output logic                         control_take,
   input  logic [1:0][11:0]             far_total,
   input  logic                         synced,
   input  logic [2:0]                   far_restart_count,
@@ -391,8 +390,7 @@ module link_tx_sender #(
   assign restart_pending = far_restart_count != far_restart_seen;
 
   // Register the restart for the pick and for taking it, because the count comes straight from
-  // the crossing. A frame picked in the cycle of the lag is taken as under way. ACKs and NAKs
-  // still stop on the count itself.
+  // the crossing. A frame picked in the cycle of the lag is taken as under way.
   always_ff @(posedge clk or posedge reset)
     if (reset) restart_waiting <= 1'b0;
     else       restart_waiting <= restart_pending && !restart_event;
@@ -497,93 +495,51 @@ module link_tx_sender #(
     end
   end
 
-  // Far-end ACK and NAK: take one, then check it against the frames outstanding
-  logic [2:0] far_ack_seen, far_nak_seen;
-  logic       far_pending, far_is_nak;
-  logic [7:0] far_seq, far_offset;
-  logic [2:0] far_weight, far_repeats;
-  logic far_compared, far_nak_good, far_ack_good;
-  logic [7:0] far_compared_seq;
+  // Far-end ACK and NAK: take one, then check it against the frames outstanding and move unacked.
+  // A take waits for the check before it, so that its offset starts from the unacked that the check
+  // leaves. One taken in the cycle of a restart or an answer is checked against the range before
+  // it and leaves unacked as the restart set it.
+  logic             far_pending, far_apply, far_in_range, far_nak_good, far_ack_good;
+  logic             far_is_nak;
+  logic signed [8:0] far_offset;
+  logic [7:0]        far_unacked;
 
+  assign control_take = control_waiting && !far_pending;
+
+  // A NAK names the first frame to resend, so it may also name the next new frame. Its offset is
+  // taken one lower, so that a single compare serves both.
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      far_ack_seen <= '0;
-      far_nak_seen <= '0;
-      far_pending  <= 1'b0;
-      far_is_nak   <= 1'b0;
-      far_seq      <= '0;
-      far_offset   <= '0;
-      far_weight   <= '0;
-    end else begin
       far_pending <= 1'b0;
-      far_weight  <= far_ack_weight;
-      if (!far_pending && !far_compared && !restart_pending && far_nak_count != far_nak_seen) begin
-        far_nak_seen <= far_nak_count;
-        far_pending  <= 1'b1;
-        far_is_nak   <= 1'b1;
-        far_seq      <= far_nak_seq;
-        far_offset   <= far_nak_seq - unacked;
-      end else if (!far_pending && !far_compared && !restart_pending && far_ack_count != far_ack_seen) begin
-        far_ack_seen <= far_ack_count;
-        far_pending  <= 1'b1;
-        far_is_nak   <= 1'b0;
-        far_seq      <= far_ack_seq;
-        far_offset   <= far_ack_seq - unacked;
+      far_apply   <= 1'b0;
+      far_is_nak  <= 1'b0;
+      far_offset  <= '0;
+      far_unacked <= '0;
+    end else begin
+      far_pending <= control_take;
+      far_apply   <= control_take && !restart_event && !answer_event;
+      if (control_take) begin
+        far_is_nak  <= control_nak;
+        far_offset  <= $signed({1'b0, 8'(control_seq - unacked)}) - 9'(control_nak);
+        far_unacked <= control_nak ? control_seq : control_seq + 1'b1;
       end
     end
   end
 
-  // The count of outstanding frames may lag: a frame committed that late cannot be acknowledged
-  // yet, and only these checks and a restart move unacked, one event every third cycle. A restart
-  // waits until no ACK or NAK is in the checks.
+  // The count of outstanding frames may lag: a frame committed that late cannot be acknowledged yet
+  assign far_in_range = far_offset < $signed({1'b0, outstanding_q});
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      outstanding_q    <= '0;
-      far_compared     <= 1'b0;
-      far_compared_seq <= '0;
-      far_nak_good     <= 1'b0;
-      far_ack_good     <= 1'b0;
-      far_repeats      <= '0;
+      outstanding_q <= '0;
+      far_nak_good  <= 1'b0;
+      far_ack_good  <= 1'b0;
+      count_stale   <= 1'b0;
     end else begin
-      outstanding_q    <= outstanding;
-      far_compared     <= far_pending;
-      far_compared_seq <= far_seq;
-      far_nak_good     <= far_pending && far_is_nak && far_offset <= outstanding_q;
-      far_ack_good     <= far_pending && !far_is_nak && far_offset < outstanding_q;
-
-      // Repeats of an ACK's sequence fall outside the range that the first of them leaves. The
-      // weight is registered beside the sequence, from the same crossing value.
-      far_repeats      <= far_pending && !far_is_nak ? far_weight - 1'b1 : '0;
-    end
-  end
-
-  // Hand stale ACKs to the counter one a cycle, because the counter bank takes one step a
-  // cycle and a burst of repeats can bring up to seven at once. ACKs arrive at most once a
-  // column, so the backlog drains between bursts. The backlog is the distance between a count
-  // of stale ACKs received and a count of those handed on, and the increment is registered
-  // first, so that no adder feeds another.
-  logic [3:0] stale_increment;
-  logic [7:0] stale_received, stale_emitted;
-  logic       stale_waiting;
-
-  assign stale_waiting = stale_received != stale_emitted;
-
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      stale_increment <= '0;
-      stale_received  <= '0;
-      stale_emitted   <= '0;
-      count_stale     <= 1'b0;
-    end else begin
-      stale_increment <= 4'(far_repeats) + 4'(far_compared && !far_nak_good && !far_ack_good);
-      stale_received  <= stale_received + 8'(stale_increment);
-      count_stale     <= stale_waiting;
-      if (stale_waiting) stale_emitted <= stale_emitted + 1'b1;
-`ifndef SYNTHESIS
-      assert (8'(stale_received - stale_emitted) < 8'd240)
-        else $error("link_tx_sender: stale ACK backlog %0d", 8'(stale_received - stale_emitted));
-`endif
+      outstanding_q <= outstanding;
+      far_nak_good  <= far_pending && far_is_nak && far_in_range;
+      far_ack_good  <= far_pending && !far_is_nak && far_in_range;
+      count_stale   <= far_pending && !far_in_range;
     end
   end
 
@@ -595,8 +551,7 @@ module link_tx_sender #(
   logic [7:0]  charge_next, charge_end;
   logic        charge_done, charge_pool, charge_match;
 
-  assign restart_event = restart_waiting && !pick_pending && !busy && !source_done && !charge_done && !far_pending &&
-                         !far_compared;
+  assign restart_event = restart_waiting && !pick_pending && !busy && !source_done && !charge_done && !far_pending;
 
   // The sequence of a frame is fixed from its start, so the match is registered
   always_ff @(posedge clk or posedge reset) begin
@@ -650,12 +605,8 @@ module link_tx_sender #(
       count_timeout      <= 1'b0;
 
       // A NAK also acknowledges every frame before it
-      if (far_nak_good) begin
-        unacked        <= far_compared_seq;
-        rewind_pending <= 1'b1;
-      end else if (far_ack_good) begin
-        unacked <= far_compared_seq + 1'b1;
-      end
+      if (far_apply && far_in_range) unacked <= far_unacked;
+      if (far_nak_good) rewind_pending <= 1'b1;
 
       // Continue from where the far end expects. It has committed every frame before that, and
       // one whose sequences were cleared, or this end after its own restart, takes new frames

@@ -331,20 +331,22 @@ module partner_restart_tb;
           $sformatf("every stale ACK in consecutive control columns counted on %s", what));
   endtask
 
-  // Cycles in which the far-end ACK queue is full
-  int ack_queue_full;
+  // Far-end ACKs and NAKs that the transmitter takes from the crossing
+  int control_taken;
 
-  always @(posedge rx_clk) if (endpoint.ack_used == 3'd4) ack_queue_full++;
+  always @(posedge tx_clk) if (endpoint.control_take) control_taken++;
 
   // Hold the node's ACKs while the bridge sends 22 frames or more, then acknowledge up to 24 of
-  // them, oldest first, in consecutive control columns. With extras, an ACK is sent twice every
-  // five ACKs, and every five ACKs one goes back three frames; only these are stale.
-  task automatic send_ack_run(input string what, input bit extras);
+  // them, oldest first, in consecutive control columns. With repeats, an ACK is sent twice every
+  // five ACKs, and every five ACKs one goes back three frames. With an unsent frame, the run
+  // starts with an ACK of the frame after the next new one. Only these extras are stale.
+  typedef enum {EXTRAS_NONE, EXTRAS_REPEATS, EXTRAS_UNSENT} extras_t;
+
+  task automatic send_ack_run(input string what, input extras_t extras);
     realtime deadline;
-    int      first, committed, acks, extra;
+    int      first, committed, acks, extra, taken;
 
     stale_before   = int'(tx_counters[TX_STALE_ACKS]);
-    ack_queue_full = 0;
     node.hold_acks = 1;
     send_enable    = 1;
     deadline = $realtime + 100.0e6;
@@ -358,31 +360,39 @@ module partner_restart_tb;
       wait_ns(20);
     wait_ns(200);
 
+    control_taken = 0;
     first     = int'(endpoint.sender.unacked);
     committed = sequence_distance(node.expected_sequence, first);
     acks      = committed < 24 ? committed : 24;
     extra     = 0;
+    if (extras == EXTRAS_UNSENT) begin
+      check(committed < 31, $sformatf("room for an ACK of a frame not sent within 32 frames (%0d held)", committed));
+      node.send_acks(first + committed + 1, 1);
+      extra++;
+    end
     for (int k = 0; k < acks; k++) begin
       node.send_acks(first + k, 1);
-      if (extras && k % 5 == 2) begin
+      if (extras == EXTRAS_REPEATS && k % 5 == 2) begin
         node.send_acks(first + k, 1);
         extra++;
       end
-      if (extras && k % 5 == 4) begin
+      if (extras == EXTRAS_REPEATS && k % 5 == 4) begin
         node.send_acks(first + k - 3, 1);
         extra++;
       end
     end
     if (acks == committed) node.ack_request = 0;
     wait (node.injected_acks.size() == 0);
+    wait_ns(200);
+    taken = control_taken;
     node.hold_acks = 0;
     wait_ns(3000);
 
-    $display("%0t ps: %0d of %0d held frames acknowledged in a burst with %0d stale ACKs (%s), %0d counted, queue full %0d cycles",
+    $display("%0t ps: %0d of %0d held frames acknowledged in a burst with %0d stale ACKs (%s), %0d counted, %0d taken",
              $time, acks, committed, extra, what, int'(16'(tx_counters[TX_STALE_ACKS] - 16'(stale_before))),
-             ack_queue_full);
+             taken);
     check(acks >= 22, $sformatf("22 or more held frames acknowledged in a burst (%s)", what));
-    check(ack_queue_full > 0, $sformatf("the far-end ACK queue filled (%s)", what));
+    check(taken == acks + extra, $sformatf("every ACK of a burst taken by the transmitter (%s)", what));
     check(int'(16'(tx_counters[TX_STALE_ACKS] - 16'(stale_before))) == extra,
           $sformatf("exactly the stale ACKs of a burst counted (%s)", what));
   endtask
@@ -518,10 +528,12 @@ module partner_restart_tb;
 
     // A held run of ACKs sent in consecutive control columns, in range, then with stale ones
     $display("%0t ps: phase 3e, held ACKs sent in a burst", $time);
-    send_ack_run("every ACK in range", 0);
+    send_ack_run("every ACK in range", EXTRAS_NONE);
     drain("a burst of ACKs in range");
-    send_ack_run("repeated and backward ACKs among them", 1);
+    send_ack_run("repeated and backward ACKs among them", EXTRAS_REPEATS);
     drain("a burst of ACKs with stale ones");
+    send_ack_run("an ACK of a frame not sent ahead of them", EXTRAS_UNSENT);
+    drain("a burst of ACKs behind one of a frame not sent");
     check_complete("bursts of ACKs");
 
     // The bridge end restarts with answers of every type committed and not acknowledged to the
