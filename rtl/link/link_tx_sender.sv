@@ -118,6 +118,7 @@ module link_tx_sender #(
   // Scheduler state
   logic        busy, frame_replay, frame_long, long_known, frame_pool;
   logic [1:0]  hold;
+  logic        hold_clear;
   logic        new_ready_q, new_pool_checked;
   logic [7:0]  frame_seq;
   logic [4:0]  column;
@@ -161,19 +162,20 @@ module link_tx_sender #(
   // makes a column wait. The space flags allow for a column issued in the cycle they are computed.
   logic space, idle_space, new_ready, replay_ready, behind, align_due, credit_pending;
   logic restarting, sync_pending, restart_pending, frames_held;
-  logic ack_pending, nak_pending, frame_waiting;
+  logic ack_pending, nak_pending, new_ready_next, replay_ready_next;
   logic [1:0][11:0] available;
   logic [POOL_BITS-1:0] credit_pick_q, credit_pool_q;
   logic pick_repoint_q, pick_align_q, pick_sync_q, pick_nak_q, pick_ack_q, pick_credit_q;
-  logic pick_replay_q, pick_new_q, pick_idle_q;
+  logic pick_replay_q, pick_new_q, pick_idle_q, pick_control_q, pick_issue_q;
 
-  assign available[0]  = far_total[0] - consumed[0];
-  assign available[1]  = far_total[1] - consumed[1];
-  assign new_ready     = new_ready_q;
-  assign ack_pending   = ack_wanted;
-  assign nak_pending   = nak_count != nak_sent_count;
-  assign frame_waiting = replay_ready || new_ready;
-  assign replaying     = replay_ready;
+  assign available[0]      = far_total[0] - consumed[0];
+  assign available[1]      = far_total[1] - consumed[1];
+  assign new_ready         = new_ready_q;
+  assign ack_pending       = ack_wanted;
+  assign nak_pending       = nak_count != nak_sent_count;
+  assign new_ready_next    = source_ready && credit_ok[source_pool] && window_ok && !restarting;
+  assign replay_ready_next = send_pointer != next_seq;
+  assign replaying         = replay_ready;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -195,11 +197,11 @@ module link_tx_sender #(
       credit_ok[0]   <= available[0] != '0 && !available[0][11];
       credit_ok[1]   <= available[1] != '0 && !available[1][11];
       window_ok      <= outstanding < 8'(REPLAY_FRAMES);
-      new_ready_q    <= source_ready && credit_ok[source_pool] && window_ok && !restarting;
+      new_ready_q    <= new_ready_next;
       credit_waiting <= source_ready && !credit_ok[source_pool] && !restarting;
       restarting     <= !synced;
       new_pool_checked <= source_pool;
-      replay_ready   <= send_pointer != next_seq;
+      replay_ready   <= replay_ready_next;
       behind         <= (unacked - send_pointer) != 8'd0 && (unacked - send_pointer) <= 8'(REPLAY_FRAMES);
       align_due      <= align_count >= ALIGN_INTERVAL && !pick_align_q;
 
@@ -299,11 +301,12 @@ module link_tx_sender #(
     PICK_IDLE
   } pick_t;
   pick_t pick_next;
-  logic  pick_pending, frame_can_send, read_can_send, control_allowed, control_issued, ack_turn;
+  logic  pick_pending, control_allowed, control_issued, ack_turn;
+  logic  frames_held_next, replay_can_send_next;
   logic [2:0] credit_hold;
+  logic  credit_hold_clear, ack_cooldown_clear;
 
-  assign frame_can_send = frame_waiting && !frames_held;
-  assign read_can_send  = read_frame_waiting && new_ready && !replay_ready && !frames_held;
+  assign replay_can_send_next = replay_ready_next && !frames_held_next;
 
   // Keep the ACK out of the frame hold after a credit word. The cooldown hides the waiting pool for
   // those cycles, and an ACK taken then filled the second column of every gap while reads kept an
@@ -320,19 +323,20 @@ module link_tx_sender #(
   end
 
   assign ack_due        = GRANT_POOLS > 7 && ack_wait[9];
-  assign ack_turn       = ack_due || (!credit_pending && credit_hold == '0) ||
-                          (credit_pending && credit_wrap_q && !credit_rate_q && ack_cooldown == '0);
+  assign ack_turn       = ack_due || (!credit_pending && credit_hold_clear) ||
+                          (credit_pending && credit_wrap_q && ack_cooldown_clear);
 
   link_tx_control_limit control_limit (
     .clk(clk), .reset(reset),
-    .frame_can_send(frame_can_send), .read_can_send(read_can_send),
+    .replay_can_send_next(replay_can_send_next), .frames_held_next(frames_held_next),
+    .new_ready(new_ready), .read_waiting(read_frame_waiting),
     .frame_column(issue_now.valid && issue_now.kind == KIND_FRAME), .control_column(control_issued),
     .control_allowed(control_allowed)
   );
 
   always_comb begin
     pick_next = PICK_NONE;
-    if (!pick_pending && !busy && hold == '0 && space) begin
+    if (!pick_pending && !busy && hold_clear && space) begin
       if (rewind_pending || behind)                                  pick_next = PICK_REPOINT;
       else if (align_due && control_allowed)                         pick_next = PICK_ALIGN;
       else if (sync_pending && control_allowed)                      pick_next = PICK_SYNC;
@@ -340,7 +344,7 @@ module link_tx_sender #(
       else if (credit_pending && credit_rate_q && control_allowed)   pick_next = PICK_CREDIT;
       else if (ack_pending && ack_turn && control_allowed)           pick_next = PICK_ACK;
       else if (credit_pending && control_allowed)                    pick_next = PICK_CREDIT;
-      else if (credit_hold != '0 && control_allowed)                 pick_next = PICK_NONE;
+      else if (!credit_hold_clear && control_allowed)                pick_next = PICK_NONE;
       else if (replay_ready && !frames_held)                         pick_next = PICK_REPLAY;
       else if (new_ready && !frames_held)                            pick_next = PICK_NEW;
       else if (idle_space)                                           pick_next = PICK_IDLE;
@@ -361,6 +365,8 @@ module link_tx_sender #(
       pick_replay_q  <= 1'b0;
       pick_new_q     <= 1'b0;
       pick_idle_q    <= 1'b0;
+      pick_control_q <= 1'b0;
+      pick_issue_q   <= 1'b0;
     end else begin
       pick_pending   <= pick_next != PICK_NONE;
       pick_repoint_q <= pick_next == PICK_REPOINT;
@@ -372,6 +378,8 @@ module link_tx_sender #(
       pick_replay_q  <= pick_next == PICK_REPLAY;
       pick_new_q     <= pick_next == PICK_NEW;
       pick_idle_q    <= pick_next == PICK_IDLE;
+      pick_control_q <= pick_next inside {PICK_SYNC, PICK_NAK, PICK_ACK, PICK_CREDIT};
+      pick_issue_q   <= pick_next != PICK_NONE && pick_next != PICK_REPOINT;
     end
   end
 
@@ -395,8 +403,20 @@ module link_tx_sender #(
     if (reset) restart_waiting <= 1'b0;
     else       restart_waiting <= restart_pending && !restart_event;
 
-  // Hold frames until the answer has gone, because the far end drops every frame before it
-  assign frames_held     = restart_waiting || answer_pending;
+  // Hold frames until the answer has gone, because the far end drops every frame before it. The
+  // flag is registered from the next restart and answer state.
+  assign frames_held_next = restart_pending || restart_event || repeat_event || (answer_pending && !pick_sync_q);
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) frames_held <= 1'b0;
+    else begin
+      frames_held <= frames_held_next;
+`ifndef SYNTHESIS
+      assert (frames_held == (restart_waiting || answer_pending))
+        else $error("link_tx_sender: frame hold flag %0b", frames_held);
+`endif
+    end
+  end
   assign repeat_event    = far_repeat_count != far_repeat_seen;
   assign answer_event    = restarting && synced;
 
@@ -438,13 +458,28 @@ module link_tx_sender #(
   assign new_taken    = pick_new_q && source_ready && source_pool == new_pool_checked;
   assign frame_start  = new_taken || pick_replay_q;
   assign pick_idle    = pick_idle_q || (pick_new_q && !new_taken);
-  assign pick_control = pick_sync_q || pick_nak_q || pick_ack_q || pick_credit_q;
-  assign control_issued = pick_control || pick_align_q;
+  assign pick_control   = pick_control_q;
+  assign control_issued = pick_control_q || pick_align_q;
 
-  // Column 2 waits for the frame length, so the next column's last flag can be registered
-  logic frame_column, last_column;
-  assign frame_column = busy && space && (column < 5'd2 || long_known);
-  assign issue        = frame_column || pick_align_q || pick_control || pick_replay_q || pick_new_q || pick_idle_q;
+  // Column 2 waits for the frame length, so the next column's last flag can be registered. The
+  // wait is registered from the next column and length flag.
+  logic frame_column, last_column, column_ready, column_ready_next, length_seen;
+  assign frame_column = busy && space && column_ready;
+  assign issue        = frame_column || pick_issue_q;
+  assign length_seen  = stage2.valid && stage2.kind == KIND_FRAME && stage2.first;
+
+  assign column_ready_next = !busy || length_seen || long_known || (frame_column ? column == 5'd0 : column < 5'd2);
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) column_ready <= 1'b1;
+    else begin
+      column_ready <= column_ready_next;
+`ifndef SYNTHESIS
+      assert (column_ready == (column < 5'd2 || long_known))
+        else $error("link_tx_sender: column wait flag %0b for column %0d", column_ready, column);
+`endif
+    end
+  end
 
   // Build the issued column from the one-hot pick with AND-OR terms
   always_comb begin
@@ -586,6 +621,7 @@ module link_tx_sender #(
       consumed             <= '0;
       busy                 <= 1'b0;
       hold                 <= '0;
+      hold_clear           <= 1'b1;
       frame_replay         <= 1'b0;
       frame_pool           <= 1'b0;
       frame_long           <= 1'b0;
@@ -601,6 +637,7 @@ module link_tx_sender #(
       count_timeout        <= 1'b0;
     end else begin
       hold               <= (commit_frame || pick_repoint_q) ? 2'd3 : (hold != '0 ? hold - 1'b1 : hold);
+      hold_clear         <= !commit_frame && !pick_repoint_q && hold <= 2'd1;
       count_nak_received <= far_nak_good;
       count_timeout      <= 1'b0;
 
@@ -641,9 +678,11 @@ module link_tx_sender #(
       if (ack_count != ack_seen_count) ack_wanted <= 1'b1;
       else if (pick_ack_q)             ack_wanted <= 1'b0;
 
-      // Frame progress; a new frame is committed for replay when its last column issues
-      if (frame_start) begin
-        busy                 <= 1'b1;
+      // Frame progress; a new frame is committed for replay when its last column issues. The
+      // frame's registers load in every idle cycle, so that only busy waits for the source's
+      // check; nothing reads them while idle.
+      if (frame_start) busy <= 1'b1;
+      if (!busy) begin
         frame_replay         <= pick_replay_q;
         frame_pool           <= source_pool;
         frame_seq            <= pick_replay_q ? send_pointer : next_seq;
@@ -667,7 +706,7 @@ module link_tx_sender #(
       else if (source_done) consumed[frame_pool] <= consumed[frame_pool] + 1'b1;
       else if (charge_done) consumed[charge_pool] <= consumed[charge_pool] + 1'b1;
 
-      if (stage2.valid && stage2.kind == KIND_FRAME && stage2.first) begin
+      if (length_seen) begin
         long_known <= 1'b1;
         frame_long <= is_long(word[3:0]);
       end
@@ -677,9 +716,10 @@ module link_tx_sender #(
   // Credits: report each pool when it changes, and refresh one pool every 64 columns. Every
   // pool follows an ANSWER, also the answer to a repeat, because the far end drops the totals
   // that it received before the answer.
-  logic answer_sent;
+  logic answer_sent, credit_hold_set;
 
-  assign answer_sent = pick_sync_q && sync_flags_q[1];
+  assign answer_sent     = pick_sync_q && sync_flags_q[1];
+  assign credit_hold_set = GRANT_POOLS > 7 && pick_credit_q && (dirty & ~(GRANT_POOLS'(1) << credit_pool_q)) != '0;
 
   // The sent credit is booked a cycle after its pick, so that the pick and the credit state,
   // which sits next to the grant totals, meet only at registers. The cooldown covers the lag.
@@ -711,6 +751,8 @@ module link_tx_sender #(
       credit_cooldown <= '0;
       credit_hold     <= '0;
       ack_cooldown    <= '0;
+      credit_hold_clear  <= 1'b1;
+      ack_cooldown_clear <= 1'b1;
     end else begin
       if (stage1.valid) refresh_count <= refresh_count + 1'b1;
       if (stage1.valid && refresh_count == '1) begin
@@ -721,9 +763,12 @@ module link_tx_sender #(
       // Hold the next frame of a requester link until the credit choice has caught up, while another
       // pool waits and the control column limit allows a second column. Without this the cooldown hid
       // the waiting pool and most gaps between long frames carried one credit word instead of two.
-      credit_hold     <= (GRANT_POOLS > 7 && pick_credit_q && (dirty & ~(GRANT_POOLS'(1) << credit_pool_q)) != '0) ? 3'd4 :
-                         (credit_hold != '0 ? credit_hold - 1'b1 : '0);
+      credit_hold     <= credit_hold_set ? 3'd4 : (credit_hold != '0 ? credit_hold - 1'b1 : '0);
       ack_cooldown    <= pick_ack_q ? 2'd3 : (ack_cooldown != '0 ? ack_cooldown - 1'b1 : '0);
+
+      // Register the zero flags of both from their next values, for the pick
+      credit_hold_clear  <= !credit_hold_set && credit_hold <= 3'd1;
+      ack_cooldown_clear <= !pick_ack_q && ack_cooldown <= 2'd1;
       for (int p = 0; p < GRANT_POOLS; p++) begin
         if (credit_sent && credit_sent_pool == POOL_BITS'(p)) begin
           dirty[p]      <= answer_sent;

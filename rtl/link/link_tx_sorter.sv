@@ -48,6 +48,7 @@ module link_tx_sorter (
   logic        room, frames_waiting, frames_parity, waiting, copy_end;
   logic        queue_of_frame, target_next, finished;
   logic [1:0][4:0] count_next;
+  logic [1:0]      room_next;
   logic [9:0]  taken_next;
 
   assign queue_of_frame = is_long(read_data[3:0]) || read_data[35];
@@ -71,7 +72,7 @@ module link_tx_sorter (
     end else begin
       frames_waiting <= read_frames != taken_next;
       frames_parity  <= read_frames[0];
-      room           <= target_next ? count_next[1] < LONG_SLOTS : count_next[0] < SHORT_SLOTS;
+      room           <= target_next ? room_next[1] : room_next[0];
     end
   end
 
@@ -234,6 +235,20 @@ module link_tx_sorter (
     for (int q = 0; q < 2; q++) begin
       count_next[q]     = count[q] + 5'(filled[q]) - 5'(emptied[q]);
       queue_nonempty[q] = count[q] != '0;
+    end
+  end
+
+  // Compare the count with the slot limit before the step, so that the sent frame's free
+  // reaches the room flag through a select rather than the adder
+  logic [1:0][4:0] slots;
+
+  assign slots = {LONG_SLOTS, SHORT_SLOTS};
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      if (filled[q] && !emptied[q])      room_next[q] = count[q] < slots[q] - 5'd1;
+      else if (emptied[q] && !filled[q]) room_next[q] = count[q] <= slots[q];
+      else                               room_next[q] = count[q] < slots[q];
     end
   end
 

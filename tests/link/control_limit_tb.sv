@@ -4,12 +4,14 @@ module control_limit_tb;
   logic clk = 1'b0;
   logic reset = 1'b1;
   logic frame_can_send, read_can_send, frame_column, control_column, control_allowed;
+  logic replay_ready_next, frames_held_next, replay_ready, frames_held, new_ready, read_waiting;
   int   passed, failed;
 
   always #5 clk = ~clk;
 
   link_tx_control_limit limit (
-    .clk(clk), .reset(reset), .frame_can_send(frame_can_send), .read_can_send(read_can_send),
+    .clk(clk), .reset(reset), .replay_can_send_next(replay_ready_next && !frames_held_next),
+    .frames_held_next(frames_held_next), .new_ready(new_ready), .read_waiting(read_waiting),
     .frame_column(frame_column), .control_column(control_column), .control_allowed(control_allowed)
   );
 
@@ -22,20 +24,33 @@ module control_limit_tb;
     return (run == 0 && frame_columns >= 8) || (run == 1 && columns_before_run >= 16);
   endfunction
 
+  // Give the replay and hold flags a cycle ahead, as the sender does, and the others live
+  always_ff @(posedge clk) begin
+    replay_ready <= replay_ready_next;
+    frames_held  <= frames_held_next;
+  end
+
+  assign frame_can_send = (replay_ready || new_ready) && !frames_held;
+  assign read_can_send  = read_waiting && new_ready && !replay_ready && !frames_held;
+
   // Drive random columns; a control column goes only when allowed, as the sender sends it
   initial begin
     int allowed_seen [2];
-    frame_can_send = 1'b0;
-    read_can_send  = 1'b0;
-    frame_column   = 1'b0;
-    control_column = 1'b0;
+    replay_ready_next   = 1'b0;
+    frames_held_next    = 1'b0;
+    new_ready           = 1'b0;
+    read_waiting        = 1'b0;
+    frame_column        = 1'b0;
+    control_column      = 1'b0;
     repeat (3) @(posedge clk);
     reset = 1'b0;
     $display("control_limit: 200,000 random columns");
     for (int cycle = 0; cycle < 200000; cycle++) begin
       @(negedge clk);
-      frame_can_send = $urandom_range(9) != 0;
-      read_can_send  = frame_can_send && $urandom_range(1) == 1 && cycle >= 100000;
+      replay_ready_next   = $urandom_range(2) == 0;
+      frames_held_next    = $urandom_range(9) == 0;
+      new_ready           = $urandom_range(3) != 0;
+      read_waiting        = $urandom_range(1) == 1 && cycle >= 100000;
       #1;
       if (control_allowed == expected_allowed()) passed++;
       else begin

@@ -845,8 +845,10 @@ module loopback_tb;
     always @(posedge tx_clk[s]) begin
       bit control, frame;
       if (side[s].endpoint.sender.pick_next != 0) begin
-        can_send_at_pick = side[s].endpoint.sender.frame_can_send;
-        read_at_pick     = side[s].endpoint.sender.read_can_send;
+        can_send_at_pick = (side[s].endpoint.sender.replay_ready || side[s].endpoint.sender.new_ready) &&
+                           !side[s].endpoint.sender.frames_held;
+        read_at_pick     = side[s].endpoint.sender.read_frame_waiting && side[s].endpoint.sender.new_ready &&
+                           !side[s].endpoint.sender.replay_ready && !side[s].endpoint.sender.frames_held;
       end
       control = side[s].endpoint.sender.control_issued;
       frame   = side[s].endpoint.sender.issue_now.valid && side[s].endpoint.sender.issue_now.kind == 2'd2;
