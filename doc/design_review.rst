@@ -1046,15 +1046,17 @@ the slice does and what it costs.
      - ``make tb-long`` (``bucket_churn``), ``make model`` (slice pipeline
        model with three nodes, planted old rule).
    * - 70
-     - When the far end's ACKs filled the crossing's ACK queue, a newer ACK
-       joined the queue's stage and the transmitter counted the stage's
-       earlier ACKs as stale, although ACKs are cumulative and they were in
-       range. Transmit +4 stepped by 5 to 7 after one ACK for each of about 23
-       frames.
+     - The receive side merged the far end's ACKs in a short queue and judged
+       each only against the newest ACK. When the queue filled, in-range ACKs
+       were counted as stale (transmit +4 stepped by 5 to 7 after one ACK for
+       each of about 23 frames). After an ACK of a frame never sent, every
+       in-range ACK behind it was counted and lost its acknowledgment. ACKs
+       made stale by a NAK replaced each other uncounted, and NAKs crossed as
+       the latest one only.
      - low
-     - The stage's weight counts only ACKs known to be stale whatever the
-       transmit state (a repeat, or one not newer than the newest ACK), and a
-       newer ACK replaces the stage's ACK without weight. An ACK of a frame
-       never sent still makes later in-range ACKs look stale (listed).
-     - ``make tb-long`` (``acknowledge_run``), ``make partner-restart-test``
+     - Every far-end ACK and NAK crosses to ``tx_clk`` in arrival order
+       through a 16-entry queue, and the transmitter checks each against its
+       unacknowledged range, one every two ``tx_clk`` cycles.
+     - ``make tb-long`` (``acknowledge_run``, ``acknowledge_unsent`` and
+       ``acknowledge_after_nak``), ``make partner-restart-test``
        (phase 3e).

@@ -35,9 +35,10 @@ module link_control_crossing (
   end
 
   // Step the Gray count a cycle after the RAM write, so the entry is settled before it is seen.
-  // The queue has no room check. Control words arrive at most once every two rx_clk cycles and
-  // the transmitter takes one every two tx_clk cycles, so it holds only the words of the crossing
-  // delay.
+  // The queue has no room check. Columns arrive one every 2.5 rx_clk cycles, or a few in
+  // consecutive cycles while the deskew's lane buffers drain (eight symbols a lane), and the
+  // transmitter takes a word every two tx_clk cycles, so the queue holds at most such a burst
+  // and the words of the crossing delay.
   always_ff @(posedge rx_clk or posedge rx_reset) begin
     if (rx_reset) begin
       write_count <= '0;
