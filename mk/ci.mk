@@ -1,6 +1,6 @@
 # Continuous integration and release targets
 
-CI_TARGETS := lint pins docs model-test core-dev-test tracker-dev-test tracker-pool-test tracker-full-test tracker-limits-test tracker-full-quarantine-test tracker-supersede-test tracker-release-test stall-queue-test retention-test sram-dev-test mgmt-dev-test counter-bank-test link-test fabric-commit-test read-crossing-test crossing-reset-test tb-bfm-test tb-primitives-test four-state-models tb tb-resend synth pack cdc cdc-selftest hold-selftest pnr-summary-selftest mutants
+CI_TARGETS := lint pins docs model-test core-dev-test tracker-dev-test tracker-pool-test tracker-full-test tracker-limits-test tracker-full-quarantine-test tracker-supersede-test tracker-release-test stall-queue-test retention-test sram-dev-test mgmt-dev-test counter-bank-test link-test fabric-commit-test read-crossing-test control-crossing-test control-crossing-planted crossing-reset-test tb-bfm-test tb-primitives-test four-state-models tb tb-resend synth pack cdc cdc-selftest hold-selftest pnr-summary-selftest mutants
 
 .PHONY: docs mutants test
 

@@ -5,7 +5,7 @@ LINK_RTL     := $(PKG_SOURCES) $(COMMON_SOURCES) $(LINK_SOURCES)
 LINK_VFLAGS  := --binary --timing --timescale 1ps/1ps -O2 -Wno-fatal -Wno-lint -Wno-style
 NEXTPNR_LINK := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static
 
-.PHONY: link-lint link-test read-crossing-test ooc-link
+.PHONY: link-lint link-test read-crossing-test control-crossing-test control-crossing-planted ooc-link
 
 link-lint:
 	verilator --lint-only -Wall -GKIND=0 --top-module link_endpoint rtl/link/lint.vlt $(LINK_RTL)
@@ -59,6 +59,65 @@ read-crossing-test: $(LINK_BUILD)/read/read_crossing_tb
 	awk '/^[0-9]+ passed, [0-9]+ failed$$/ { p += $$1; f += $$3; n++ } \
 	     END { print "read-crossing-test: " p " passed, " f " failed in " n " runs"; exit (n != 4 || f != 0) }' \
 	  $(LINK_BUILD)/read/all.log
+
+# Far-end ACK and NAK crossing alone, rx_clk faster and slower than tx_clk
+CONTROL_CROSSING_SEEDS := 1 2 3 4 5 6
+CONTROL_CROSSING_RTL   := rtl/common/reset_sync.sv rtl/common/sync_bits.sv rtl/link/link_control_crossing.sv
+
+$(LINK_BUILD)/control/control_crossing_tb: $(CONTROL_CROSSING_RTL) tests/link/control_crossing_tb.sv
+	mkdir -p $(LINK_BUILD)/control
+	verilator $(LINK_VFLAGS) --top-module control_crossing_tb -Mdir $(LINK_BUILD)/control -o control_crossing_tb \
+	  $(CONTROL_CROSSING_RTL) tests/link/control_crossing_tb.sv
+
+control-crossing-test: $(LINK_BUILD)/control/control_crossing_tb
+	rm -f $(LINK_BUILD)/control/all.log
+	for seed in $(CONTROL_CROSSING_SEEDS); do \
+	  echo "control-crossing-test: seed $$seed"; \
+	  timeout 300 $< +verilator+seed+$$seed | tee $(LINK_BUILD)/control/seed$$seed.log; \
+	  cat $(LINK_BUILD)/control/seed$$seed.log >> $(LINK_BUILD)/control/all.log; \
+	done
+	awk '/^largest number of entries waiting: / { if ($$NF > largest) largest = $$NF } \
+	     /^[0-9]+ passed, [0-9]+ failed$$/ { p += $$1; f += $$3; n++ } \
+	     END { print "control-crossing-test: " p + 0 " passed, " f + 0 " failed in " n + 0 " runs, at most " largest + 0 " entries waiting"; \
+	           exit (n != $(words $(CONTROL_CROSSING_SEEDS)) || f != 0) }' \
+	  $(LINK_BUILD)/control/all.log
+
+# The reader stops while the writer goes on, and both the testbench and the crossing's own
+# occupancy assertion must report it
+control-crossing-planted: $(LINK_BUILD)/control/control_crossing_tb
+	@echo "control-crossing-planted: the reader stops taking"
+	@if timeout 300 $< +verilator+seed+1 +stop_reading > $(LINK_BUILD)/control/stopped.log 2>&1; then \
+	  tail -5 $(LINK_BUILD)/control/stopped.log; echo "control-crossing-planted: the run passed"; exit 1; \
+	fi
+	@tail -8 $(LINK_BUILD)/control/stopped.log
+	@grep -q "FAIL: 17 entries waiting" $(LINK_BUILD)/control/stopped.log || \
+	  { echo "control-crossing-planted: the testbench did not report 17 entries waiting"; exit 1; }
+	@grep -q "link_control_crossing: 17 control words waiting" $(LINK_BUILD)/control/stopped.log || \
+	  { echo "control-crossing-planted: the occupancy assertion did not fire"; exit 1; }
+	@echo "control-crossing-planted: the stopped reader was caught"
+	$(call plant_control,head_ahead,entries[taken[3:0]],entries[4'(taken[3:0] + 4'd1)])
+	$(call plant_control,count_kept,write_count <= '0;,write_count <= write_count;)
+
+# plant_control(name, from, to): one change in a copy of the crossing, which the testbench's own
+# checks must catch. The crossing's assertions are let run on, so the run reaches its summary.
+define plant_control
+	@mkdir -p $(LINK_BUILD)/control/$(1)
+	@echo "control-crossing-planted: $(1): change '$(2)' to '$(3)'"
+	python3 -c "import sys; text = open(sys.argv[1]).read(); \
+	  assert text.count(sys.argv[2]) == 1, 'planted change does not apply'; \
+	  open(sys.argv[4], 'w').write(text.replace(sys.argv[2], sys.argv[3]))" \
+	  rtl/link/link_control_crossing.sv "$(2)" "$(3)" $(LINK_BUILD)/control/$(1)/link_control_crossing.sv
+	verilator $(LINK_VFLAGS) --top-module control_crossing_tb -Mdir $(LINK_BUILD)/control/$(1) -o control_crossing_tb \
+	  $(filter-out rtl/link/link_control_crossing.sv,$(CONTROL_CROSSING_RTL)) \
+	  $(LINK_BUILD)/control/$(1)/link_control_crossing.sv tests/link/control_crossing_tb.sv \
+	  > $(LINK_BUILD)/control/$(1)/build.log 2>&1 || { tail -40 $(LINK_BUILD)/control/$(1)/build.log; exit 1; }
+	timeout 300 $(LINK_BUILD)/control/$(1)/control_crossing_tb +verilator+seed+1 +verilator+error+limit+1000000 \
+	  > $(LINK_BUILD)/control/$(1)/run.log 2>&1 || true
+	@grep -m 3 FAIL $(LINK_BUILD)/control/$(1)/run.log || true
+	@grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(LINK_BUILD)/control/$(1)/run.log || \
+	  { tail -5 $(LINK_BUILD)/control/$(1)/run.log; echo "control-crossing-planted: $(1) was not caught"; exit 1; }
+	@echo "control-crossing-planted: $(1) was caught"
+endef
 
 # Receive commit of a fabric link: long and short frames back to back at the line rate
 .PHONY: fabric-commit-test
