@@ -28,7 +28,7 @@ module link_control_crossing (
 
   // Entries in distributed RAM, written in rx_clk and read in tx_clk
   logic [8:0] entries [DEPTH];
-  logic [4:0] write_count, write_gray;
+  logic [4:0] write_count, write_gray, taken;
 
   always_ff @(posedge rx_clk) begin
     if (write_valid) entries[write_count[3:0]] <= {write_nak, write_seq};
@@ -46,11 +46,16 @@ module link_control_crossing (
     end else begin
       write_count <= write_count + 5'(write_valid);
       write_gray  <= to_gray(write_count);
+`ifndef SYNTHESIS
+      // Compare with the read side's own count, so that an overrun is seen at the write
+      assert (!write_valid || 5'(write_count - taken) < 5'(DEPTH))
+        else $error("link_control_crossing: %0d control words waiting", 5'(write_count - taken) + 5'd1);
+`endif
     end
   end
 
   // See the entry count, offer the head entry, step past it when taken
-  logic [4:0] entries_gray_sync, entries_seen, taken;
+  logic [4:0] entries_gray_sync, entries_seen;
 
   sync_bits #(.WIDTH(5)) entries_synchronizer (
     .clk(tx_clk), .reset(tx_reset), .d(write_gray), .q(entries_gray_sync)
@@ -66,8 +71,6 @@ module link_control_crossing (
       taken        <= taken + 5'(take);
       waiting      <= entries_seen != taken + 5'(take);
 `ifndef SYNTHESIS
-      assert (5'(entries_seen - taken) <= 5'(DEPTH))
-        else $error("link_control_crossing: %0d control words waiting", 5'(entries_seen - taken));
       assert (!take || waiting) else $error("link_control_crossing: take with nothing waiting");
 `endif
     end
