@@ -1924,7 +1924,9 @@ module tb_top;
   function automatic bit is_link_case(input string name);
     return name inside {"link_restart", "link_restart_cleared", "core_then_restart", "restart_repeat",
                         "transmit_lanes", "link_counters", "acknowledge_run_0", "acknowledge_run_1",
-                        "acknowledge_run_2", "acknowledge_run_3"};
+                        "acknowledge_run_2", "acknowledge_run_3", "acknowledge_unsent_0", "acknowledge_unsent_1",
+                        "acknowledge_unsent_2", "acknowledge_unsent_3", "acknowledge_after_nak_0",
+                        "acknowledge_after_nak_1", "acknowledge_after_nak_2", "acknowledge_after_nak_3"};
   endfunction
 
   function automatic int host_pool_size(input int pool);
@@ -2312,10 +2314,124 @@ module tb_top;
                     name, step[0], step[1], step[2], duplicates));
   endtask
 
+  // During traffic the far end of one link holds its ACKs through a run of 19 to 21 frames. It then
+  // sends one ACK of a sequence that the bridge has not sent, within 32 of the run's first, and one
+  // ACK for each frame of the run, oldest first, in consecutive control columns. Only the first ACK
+  // is outside the unacknowledged range, and the others must acknowledge the run. A run that ends
+  // short with credit left in a pool that the bridge has nothing for still counts from 16 frames.
+  localparam int ACK_RUN_STALL_NS     = 5000;
+  localparam int ACK_RUN_SHORTEST     = 16;
+  localparam int ACK_AFTER_NAK_GAP_NS = 2000;
+
+  function automatic string link_name(input int link);
+    return link < 2 ? $sformatf("requester link %0d", link) : $sformatf("fabric link %0d", link - 2);
+  endfunction
+
+  task automatic acknowledge_unsent(input int link);
+    longint earlier [4];
+    longint later [4];
+    longint step [4];
+    int     run;
+    int     offset;
+    int     frames;
+    int     idle_commits;
+    real    held_ns;
+    int     duplicates;
+    run = random_range(19, 21);
+    offset = random_range(run, 31);
+    wait_for_messages(messages_from_bridge + 100);
+    read_run_counts(link, earlier);
+    $display("[%0t] %s: far end holds its ACKs for a run of %0d frames, then ACKs the run's first + %0d and each frame",
+             $time, link_name(link), run, offset);
+
+    // hold, run and acknowledge at the far end
+    case (link)
+      0: host0.acknowledge_unsent(run, offset, ACK_RUN_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS, frames, held_ns,
+                                  idle_commits, duplicates);
+      1: host1.acknowledge_unsent(run, offset, ACK_RUN_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS, frames, held_ns,
+                                  idle_commits, duplicates);
+      2: fabric0.acknowledge_unsent(run, offset, ACK_RUN_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS, frames, held_ns,
+                                    idle_commits, duplicates);
+      default: fabric1.acknowledge_unsent(run, offset, ACK_RUN_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS, frames,
+                                          held_ns, idle_commits, duplicates);
+    endcase
+    read_run_counts(link, later);
+
+    // check the run, the stale count and the acknowledgment
+    for (int c = 0; c < 4; c++) step[c] = (later[c] - earlier[c]) & 64'hFFFF;
+    check(frames >= ACK_RUN_SHORTEST && frames <= run && idle_commits == 0,
+          $sformatf("%s sent a run of %0d to %0d frames with ACKs held (%0d in %0.1f us) and none in the next %0d us (%0d)",
+                    link_name(link), ACK_RUN_SHORTEST, run, frames, held_ns / 1000.0, ACK_RUN_IDLE_NS / 1000,
+                    idle_commits));
+    check(step[3] == 1, $sformatf("%s counts the ACK of unsent frame first + %0d and none of the %0d ACKs in its range after it in transmit +4 (+%0d)",
+                                  link_name(link), offset, frames, step[3]));
+    check(step[0] == 0 && step[1] == 0 && step[2] == 0 && duplicates == 0,
+          $sformatf("%s took the ACKs after the unsent one: no frame replayed (+%0d), NAK received (+%0d), replay timeout (+%0d) or duplicate at the far end (%0d)",
+                    link_name(link), step[0], step[1], step[2], duplicates));
+  endtask
+
+  // During traffic the far end of one link holds its ACKs through a run of 19 to 21 frames, refuses
+  // the next frame as bad and NAKs it, which acknowledges the run, and commits the frame when it is
+  // resent. 2 us later it sends one ACK for each frame of the run, oldest first, in consecutive
+  // control columns, and then the ACK of the resent frame. The NAK made every ACK of the run stale.
+  task automatic acknowledge_after_nak(input int link);
+    longint earlier [4];
+    longint later [4];
+    longint step [4];
+    int     run;
+    int     frames;
+    int     refused;
+    int     naks_sent;
+    int     idle_commits;
+    real    held_ns;
+    int     duplicates;
+    run = random_range(19, 21);
+    wait_for_messages(messages_from_bridge + 100);
+    read_run_counts(link, earlier);
+    $display("[%0t] %s: far end holds its ACKs for a run of %0d frames, NAKs the next and then ACKs each of the run",
+             $time, link_name(link), run);
+
+    // hold, run, NAK and acknowledge at the far end
+    case (link)
+      0: host0.acknowledge_after_nak(run, ACK_AFTER_NAK_GAP_NS, ACK_RUN_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS,
+                                     frames, held_ns, refused, naks_sent, idle_commits, duplicates);
+      1: host1.acknowledge_after_nak(run, ACK_AFTER_NAK_GAP_NS, ACK_RUN_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS,
+                                     frames, held_ns, refused, naks_sent, idle_commits, duplicates);
+      2: fabric0.acknowledge_after_nak(run, ACK_AFTER_NAK_GAP_NS, ACK_RUN_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS,
+                                       frames, held_ns, refused, naks_sent, idle_commits, duplicates);
+      default: fabric1.acknowledge_after_nak(run, ACK_AFTER_NAK_GAP_NS, ACK_RUN_LIMIT_NS, ACK_RUN_STALL_NS,
+                                             ACK_RUN_IDLE_NS, frames, held_ns, refused, naks_sent, idle_commits,
+                                             duplicates);
+    endcase
+    read_run_counts(link, later);
+
+    // check the run, the NAK, the stale count and the resend
+    for (int c = 0; c < 4; c++) step[c] = (later[c] - earlier[c]) & 64'hFFFF;
+    check(frames >= ACK_RUN_SHORTEST && frames <= run && refused == 1 && naks_sent == 1 && idle_commits == 0,
+          $sformatf("%s sent a run of %0d to %0d frames with ACKs held (%0d in %0.1f us), one refused and NAKed (%0d, %0d NAKs) and none after the ACKs (%0d)",
+                    link_name(link), ACK_RUN_SHORTEST, run, frames, held_ns / 1000.0, refused, naks_sent,
+                    idle_commits));
+    check(step[3] == longint'(frames),
+          $sformatf("%s counts each of %0d ACKs before the NAK's sequence in transmit +4 (+%0d)", link_name(link),
+                    frames, step[3]));
+    check(step[1] == 1, $sformatf("%s counts one NAK received in transmit +2 (+%0d)", link_name(link), step[1]));
+    check(step[0] == 1 && step[2] == 0 && duplicates == 0,
+          $sformatf("%s resent the NAKed frame alone: one frame replayed (+%0d), no replay timeout (+%0d) and no duplicate at the far end (%0d)",
+                    link_name(link), step[0], step[2], duplicates));
+  endtask
+
   task automatic apply_link_case(input string which);
     if (which == "link_counters") return;
     if (which.substr(0, 15) == "acknowledge_run_") begin
       acknowledge_run(which.substr(16, 16).atoi());
+      return;
+    end
+    if (which.substr(0, 18) == "acknowledge_unsent_") begin
+      acknowledge_unsent(which.substr(19, 19).atoi());
+      return;
+    end
+    if (which.substr(0, 21) == "acknowledge_after_nak_") begin
+      acknowledge_after_nak(which.substr(22, 22).atoi());
       return;
     end
     if (which == "transmit_lanes") begin
@@ -2356,7 +2472,7 @@ module tb_top;
   // Outcomes of the link cases, checked at the end of a run
   function automatic void check_link_case();
     if (!is_link_case(inject) || inject inside {"transmit_lanes", "link_counters"} ||
-        inject.substr(0, 15) == "acknowledge_run_") return;
+        inject.substr(0, 11) == "acknowledge_") return;
     for (int pool = 3; pool < 8; pool++) begin
       int available [2];
       if (pool inside {5, 6}) continue;

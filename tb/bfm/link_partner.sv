@@ -53,6 +53,7 @@ module link_partner
   int  extra_acks = 0;              // ACKs of extra_ack_sequence to send in a row, ahead of other control words
   int  extra_ack_sequence = 0;
   int  credit_cap = -1;             // grant only while unused credit and held frames stay below this, -1 for no cap
+  int  refuse_sequence = -1;        // drop the good frame of this sequence once as bad and NAK it, -1 for none
   bit  verbose = 0;
   int unsigned seed = 1;
 
@@ -81,6 +82,7 @@ module link_partner
   int  count_misalignments = 0;
   int  count_comma_realigns = 0;
   int  count_credit_overruns = 0;
+  int  count_refused_frames = 0;
   int  count_protocol_errors = 0;
   int  count_injected_frame = 0;
   int  count_injected_control = 0;
@@ -345,6 +347,136 @@ module link_partner
     idle_commits = count_frames_committed - committed;
     duplicates = count_duplicates - duplicates;
     lift_credit_cap();
+  endtask
+
+  // Hold ACKs from the next frame until the bridge has sent and this end committed a run of
+  // run_frames frames. The credit cap lets the bridge send no more than the run. The run ends short
+  // when no frame arrives for stall_ns, because the cap spans the pools and the bridge can be left
+  // with credit only in a pool that it has nothing for.
+  task automatic hold_run(input int run_frames, input realtime limit, input int stall_ns, output int frames,
+                          output real held_ns);
+    realtime start;
+    realtime last_commit;
+    int      committed;
+    credit_cap = run_frames;
+    while ((unused_credit() > run_frames || ack_request || nak_request) && $realtime < limit) #(1000);
+    held_ack_first = expected_sequence;
+    hold_acks = 1;
+    start = $realtime;
+    $display("[%0t] %s: ACKs held for a run of %0d frames from %0d, %0d credits unused", $time, NAME, run_frames,
+             held_ack_first, unused_credit());
+
+    // wait for the run
+    last_commit = start;
+    committed = count_frames_committed;
+    while (held_frames() < run_frames && $realtime < limit &&
+           $realtime - last_commit < real'(stall_ns) * 1000.0) begin
+      #(1000);
+      if (count_frames_committed != committed) begin
+        committed = count_frames_committed;
+        last_commit = $realtime;
+      end
+    end
+    held_ns = ($realtime - start) / 1000.0;
+    frames = held_frames();
+    if (frames < run_frames)
+      $display("[%0t] %s: run ended after %0d of %0d frames, %0d credits unused", $time, NAME, frames, run_frames,
+               unused_credit());
+  endtask
+
+  // Grant one credit in each pool where the bridge has none left and the upper layer has room.
+  function automatic void grant_starved_pools();
+    for (int p = 0; p < GRANT_POOLS; p++)
+      if (granted_total[p] == granted_committed[p] && granted_total[p] != grant_size[p]) begin
+        granted_total[p] = (granted_total[p] + 1) % CREDIT_MODULUS;
+        credit_dirty[p] = 1;
+      end
+  endfunction
+
+  // Grant nothing for idle_ns, long enough for the bridge to time out a frame left unacknowledged,
+  // and count the frames committed meanwhile.
+  task automatic idle_run(input int idle_ns, output int idle_commits);
+    int committed;
+    credit_cap = 0;
+    committed = count_frames_committed;
+    #(real'(idle_ns) * 1000.0);
+    idle_commits = count_frames_committed - committed;
+    lift_credit_cap();
+  endtask
+
+  // Hold ACKs through a run, then send one ACK of a sequence that the bridge has not sent, unsent_offset
+  // after the run's first, and one ACK for each frame of the run, oldest first, in consecutive
+  // control columns.
+  task automatic acknowledge_unsent(input int run_frames, input int unsent_offset, input int limit_ns,
+                                    input int stall_ns, input int idle_ns, output int frames, output real held_ns,
+                                    output int idle_commits, output int duplicates);
+    duplicates = count_duplicates;
+    hold_run(run_frames, $realtime + real'(limit_ns) * 1000.0, stall_ns, frames, held_ns);
+
+    // send the unsent ACK, then the run's
+    injected_acks.push_back((held_ack_first + unsent_offset) % 256);
+    for (int k = 0; k < frames; k++) injected_acks.push_back((held_ack_first + k) % 256);
+    ack_request = 0;
+    hold_acks = 0;
+    $display("[%0t] %s: ACK of unsent %0d, then %0d ACKs of %0d to %0d sent in order after %0.1f us", $time, NAME,
+             (held_ack_first + unsent_offset) % 256, frames, held_ack_first, (held_ack_first + frames + 255) % 256,
+             held_ns / 1000.0);
+
+    idle_run(idle_ns, idle_commits);
+    duplicates = count_duplicates - duplicates;
+  endtask
+
+  // Hold ACKs through a run, refuse the next frame as bad and NAK it, which acknowledges the run.
+  // Once the resent frame is committed, wait gap_ns and send one ACK for each frame of the run,
+  // oldest first, in consecutive control columns, and then the ACK of the resent frame. Every ACK
+  // of the run is stale.
+  task automatic acknowledge_after_nak(input int run_frames, input int gap_ns, input int limit_ns, input int stall_ns,
+                                       input int idle_ns, output int frames, output real held_ns, output int refused,
+                                       output int naks_sent, output int idle_commits, output int duplicates);
+    realtime limit;
+    realtime granted;
+    int      committed;
+    limit = $realtime + real'(limit_ns) * 1000.0;
+    duplicates = count_duplicates;
+    naks_sent = count_naks_sent;
+    refused = count_refused_frames;
+    hold_run(run_frames, limit, stall_ns, frames, held_ns);
+
+    // Grant one more frame and refuse it. Should the credit go to a pool that the bridge has
+    // nothing for, each pool left without credit gets one after stall_ns.
+    refuse_sequence = expected_sequence;
+    credit_cap = frames + 1;
+    granted = $realtime;
+    while (count_refused_frames == refused && $realtime < limit) begin
+      #(1000);
+      if ($realtime - granted >= real'(stall_ns) * 1000.0) begin
+        grant_starved_pools();
+        granted = $realtime;
+      end
+    end
+    refused = count_refused_frames - refused;
+    refuse_sequence = -1;
+    committed = count_frames_committed;
+    credit_cap = 0;
+
+    // Let the NAK out alone and hold the ACKs again before the resent frame can arrive.
+    ack_request = 0;
+    hold_acks = 0;
+    while (count_naks_sent == naks_sent && $realtime < limit) #(1000);
+    hold_acks = 1;
+    $display("[%0t] %s: frame %0d refused, NAK of it sent", $time, NAME, expected_sequence);
+
+    // send the stale ACKs once the resent frame is in, then its own ACK
+    while (count_frames_committed == committed && $realtime < limit) #(1000);
+    #(real'(gap_ns) * 1000.0);
+    for (int k = 0; k < frames; k++) injected_acks.push_back((held_ack_first + k) % 256);
+    hold_acks = 0;
+    $display("[%0t] %s: %0d ACKs of %0d to %0d sent in order, all before the NAK's %0d", $time, NAME, frames,
+             held_ack_first, (held_ack_first + frames + 255) % 256, (held_ack_first + frames) % 256);
+
+    idle_run(idle_ns, idle_commits);
+    naks_sent = count_naks_sent - naks_sent;
+    duplicates = count_duplicates - duplicates;
   endtask
 
   // Count the frames that the ANSWER left to be charged to the new totals, by pool: the replayed
@@ -1295,6 +1427,16 @@ module link_partner
         request_nak();
       end
       rx_frame.delete();
+      return;
+    end
+
+    // refuse a good frame as bad
+    if (sequence_number == refuse_sequence) begin
+      refuse_sequence = -1;
+      count_refused_frames++;
+      if (verbose) $display("[%0t] %s: frame %0d refused", $time, NAME, sequence_number);
+      rx_frame.delete();
+      request_nak();
       return;
     end
 
