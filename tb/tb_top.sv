@@ -2314,19 +2314,20 @@ module tb_top;
                     name, step[0], step[1], step[2], duplicates));
   endtask
 
-  // During traffic the far end of one link holds its ACKs through a run of 19 to 21 frames. It then
-  // sends one ACK of a sequence that the bridge has not sent, within 32 of the run's first, and one
-  // ACK for each frame of the run, oldest first, in consecutive control columns. Only the first ACK
-  // is outside the unacknowledged range, and the others must acknowledge the run. A run that ends
-  // short with credit left in a pool that the bridge has nothing for still counts from 16 frames.
-  localparam int ACK_RUN_STALL_NS     = 5000;
-  localparam int ACK_RUN_SHORTEST     = 16;
+  // A fabric link can stop in a run with its credit in the other pool, so the far end grants one
+  // more in the starved pool after ACK_RUN_STALL_NS without a frame.
+  localparam int ACK_RUN_STALL_NS     = 1500;
+  localparam int ACK_STALE_LIMIT_NS   = 60000;
   localparam int ACK_AFTER_NAK_GAP_NS = 2000;
 
   function automatic string link_name(input int link);
     return link < 2 ? $sformatf("requester link %0d", link) : $sformatf("fabric link %0d", link - 2);
   endfunction
 
+  // During traffic the far end of one link holds its ACKs through a run of 19 to 21 frames. It then
+  // sends one ACK of a sequence that the bridge has not sent, 29 to 31 after the run's first, and one
+  // ACK for each frame of the run, oldest first, in consecutive control columns. Only the first ACK
+  // is outside the unacknowledged range, and the others must acknowledge the run.
   task automatic acknowledge_unsent(input int link);
     longint earlier [4];
     longint later [4];
@@ -2338,7 +2339,7 @@ module tb_top;
     real    held_ns;
     int     duplicates;
     run = random_range(19, 21);
-    offset = random_range(run, 31);
+    offset = random_range(29, 31);
     wait_for_messages(messages_from_bridge + 100);
     read_run_counts(link, earlier);
     $display("[%0t] %s: far end holds its ACKs for a run of %0d frames, then ACKs the run's first + %0d and each frame",
@@ -2346,23 +2347,22 @@ module tb_top;
 
     // hold, run and acknowledge at the far end
     case (link)
-      0: host0.acknowledge_unsent(run, offset, ACK_RUN_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS, frames, held_ns,
+      0: host0.acknowledge_unsent(run, offset, ACK_STALE_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS, frames, held_ns,
                                   idle_commits, duplicates);
-      1: host1.acknowledge_unsent(run, offset, ACK_RUN_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS, frames, held_ns,
+      1: host1.acknowledge_unsent(run, offset, ACK_STALE_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS, frames, held_ns,
                                   idle_commits, duplicates);
-      2: fabric0.acknowledge_unsent(run, offset, ACK_RUN_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS, frames, held_ns,
+      2: fabric0.acknowledge_unsent(run, offset, ACK_STALE_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS, frames, held_ns,
                                     idle_commits, duplicates);
-      default: fabric1.acknowledge_unsent(run, offset, ACK_RUN_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS, frames,
+      default: fabric1.acknowledge_unsent(run, offset, ACK_STALE_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS, frames,
                                           held_ns, idle_commits, duplicates);
     endcase
     read_run_counts(link, later);
 
     // check the run, the stale count and the acknowledgment
     for (int c = 0; c < 4; c++) step[c] = (later[c] - earlier[c]) & 64'hFFFF;
-    check(frames >= ACK_RUN_SHORTEST && frames <= run && idle_commits == 0,
-          $sformatf("%s sent a run of %0d to %0d frames with ACKs held (%0d in %0.1f us) and none in the next %0d us (%0d)",
-                    link_name(link), ACK_RUN_SHORTEST, run, frames, held_ns / 1000.0, ACK_RUN_IDLE_NS / 1000,
-                    idle_commits));
+    check(frames == run && idle_commits == 0,
+          $sformatf("%s sent a run of %0d frames with ACKs held (%0d in %0.1f us) and none in the next %0d us (%0d)",
+                    link_name(link), run, frames, held_ns / 1000.0, ACK_RUN_IDLE_NS / 1000, idle_commits));
     check(step[3] == 1, $sformatf("%s counts the ACK of unsent frame first + %0d and none of the %0d ACKs in its range after it in transmit +4 (+%0d)",
                                   link_name(link), offset, frames, step[3]));
     check(step[0] == 0 && step[1] == 0 && step[2] == 0 && duplicates == 0,
@@ -2393,13 +2393,13 @@ module tb_top;
 
     // hold, run, NAK and acknowledge at the far end
     case (link)
-      0: host0.acknowledge_after_nak(run, ACK_AFTER_NAK_GAP_NS, ACK_RUN_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS,
+      0: host0.acknowledge_after_nak(run, ACK_AFTER_NAK_GAP_NS, ACK_STALE_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS,
                                      frames, held_ns, refused, naks_sent, idle_commits, duplicates);
-      1: host1.acknowledge_after_nak(run, ACK_AFTER_NAK_GAP_NS, ACK_RUN_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS,
+      1: host1.acknowledge_after_nak(run, ACK_AFTER_NAK_GAP_NS, ACK_STALE_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS,
                                      frames, held_ns, refused, naks_sent, idle_commits, duplicates);
-      2: fabric0.acknowledge_after_nak(run, ACK_AFTER_NAK_GAP_NS, ACK_RUN_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS,
+      2: fabric0.acknowledge_after_nak(run, ACK_AFTER_NAK_GAP_NS, ACK_STALE_LIMIT_NS, ACK_RUN_STALL_NS, ACK_RUN_IDLE_NS,
                                        frames, held_ns, refused, naks_sent, idle_commits, duplicates);
-      default: fabric1.acknowledge_after_nak(run, ACK_AFTER_NAK_GAP_NS, ACK_RUN_LIMIT_NS, ACK_RUN_STALL_NS,
+      default: fabric1.acknowledge_after_nak(run, ACK_AFTER_NAK_GAP_NS, ACK_STALE_LIMIT_NS, ACK_RUN_STALL_NS,
                                              ACK_RUN_IDLE_NS, frames, held_ns, refused, naks_sent, idle_commits,
                                              duplicates);
     endcase
@@ -2407,10 +2407,9 @@ module tb_top;
 
     // check the run, the NAK, the stale count and the resend
     for (int c = 0; c < 4; c++) step[c] = (later[c] - earlier[c]) & 64'hFFFF;
-    check(frames >= ACK_RUN_SHORTEST && frames <= run && refused == 1 && naks_sent == 1 && idle_commits == 0,
-          $sformatf("%s sent a run of %0d to %0d frames with ACKs held (%0d in %0.1f us), one refused and NAKed (%0d, %0d NAKs) and none after the ACKs (%0d)",
-                    link_name(link), ACK_RUN_SHORTEST, run, frames, held_ns / 1000.0, refused, naks_sent,
-                    idle_commits));
+    check(frames == run && refused == 1 && naks_sent == 1 && idle_commits == 0,
+          $sformatf("%s sent a run of %0d frames with ACKs held (%0d in %0.1f us), one refused and NAKed (%0d, %0d NAKs) and none after the ACKs (%0d)",
+                    link_name(link), run, frames, held_ns / 1000.0, refused, naks_sent, idle_commits));
     check(step[3] == longint'(frames),
           $sformatf("%s counts each of %0d ACKs before the NAK's sequence in transmit +4 (+%0d)", link_name(link),
                     frames, step[3]));

@@ -106,6 +106,7 @@ module link_partner
   int  count_align_symbols[4] = '{0, 0, 0, 0};
   int  injected_acks[$];
   int  held_ack_first = 0;
+  int  refused_in_hold = 0;
 
   // Messages to send and messages received
   header_t  send_headers[$];
@@ -350,48 +351,51 @@ module link_partner
   endtask
 
   // Hold ACKs from the next frame until the bridge has sent and this end committed a run of
-  // run_frames frames. The credit cap lets the bridge send no more than the run. The run ends short
-  // when no frame arrives for stall_ns, because the cap spans the pools and the bridge can be left
-  // with credit only in a pool that it has nothing for.
-  task automatic hold_run(input int run_frames, input realtime limit, input int stall_ns, output int frames,
-                          output real held_ns);
+  // run_frames frames. The credit cap lets the bridge send no more than the run, and never a frame
+  // ceiling or more after the run's first.
+  task automatic hold_run(input int run_frames, input int ceiling, input int stall_ns, input realtime limit,
+                          output int frames, output real held_ns);
     realtime start;
-    realtime last_commit;
-    int      committed;
     credit_cap = run_frames;
     while ((unused_credit() > run_frames || ack_request || nak_request) && $realtime < limit) #(1000);
     held_ack_first = expected_sequence;
+    refused_in_hold = count_refused_frames;
     hold_acks = 1;
     start = $realtime;
     $display("[%0t] %s: ACKs held for a run of %0d frames from %0d, %0d credits unused", $time, NAME, run_frames,
              held_ack_first, unused_credit());
-
-    // wait for the run
-    last_commit = start;
-    committed = count_frames_committed;
-    while (held_frames() < run_frames && $realtime < limit &&
-           $realtime - last_commit < real'(stall_ns) * 1000.0) begin
-      #(1000);
-      if (count_frames_committed != committed) begin
-        committed = count_frames_committed;
-        last_commit = $realtime;
-      end
-    end
+    feed_run(run_frames, ceiling, stall_ns, limit);
     held_ns = ($realtime - start) / 1000.0;
     frames = held_frames();
-    if (frames < run_frames)
-      $display("[%0t] %s: run ended after %0d of %0d frames, %0d credits unused", $time, NAME, frames, run_frames,
-               unused_credit());
   endtask
 
-  // Grant one credit in each pool where the bridge has none left and the upper layer has room.
-  function automatic void grant_starved_pools();
-    for (int p = 0; p < GRANT_POOLS; p++)
-      if (granted_total[p] == granted_committed[p] && granted_total[p] != grant_size[p]) begin
-        granted_total[p] = (granted_total[p] + 1) % CREDIT_MODULUS;
-        credit_dirty[p] = 1;
+  // Wait until goal frames after the run's first have arrived, committed or refused. The cap spans
+  // the pools, so the bridge can stop with its credit in a pool that it has nothing for. Whenever
+  // no frame arrives for stall_ns, grant one more credit in each pool left without any, as long as
+  // the cap stays below ceiling.
+  task automatic feed_run(input int goal, input int ceiling, input int stall_ns, input realtime limit);
+    realtime last_frame;
+    int      arrived;
+    last_frame = $realtime;
+    arrived = count_frames_committed + count_refused_frames;
+    while (held_frames() + count_refused_frames - refused_in_hold < goal && $realtime < limit) begin
+      #(1000);
+      if (count_frames_committed + count_refused_frames != arrived) begin
+        arrived = count_frames_committed + count_refused_frames;
+        last_frame = $realtime;
+      end else if ($realtime - last_frame >= real'(stall_ns) * 1000.0) begin
+        for (int p = 0; p < GRANT_POOLS && credit_cap < ceiling; p++)
+          if (granted_total[p] == granted_committed[p] && granted_total[p] != grant_size[p]) begin
+            granted_total[p] = (granted_total[p] + 1) % CREDIT_MODULUS;
+            credit_dirty[p] = 1;
+            credit_cap++;
+            $display("[%0t] %s: no frame for %0.1f us after %0d, one credit granted in pool %0d", $time, NAME,
+                     stall_ns / 1000.0, held_frames(), p);
+          end
+        last_frame = $realtime;
       end
-  endfunction
+    end
+  endtask
 
   // Grant nothing for idle_ns, long enough for the bridge to time out a frame left unacknowledged,
   // and count the frames committed meanwhile.
@@ -411,7 +415,7 @@ module link_partner
                                     input int stall_ns, input int idle_ns, output int frames, output real held_ns,
                                     output int idle_commits, output int duplicates);
     duplicates = count_duplicates;
-    hold_run(run_frames, $realtime + real'(limit_ns) * 1000.0, stall_ns, frames, held_ns);
+    hold_run(run_frames, unsent_offset, stall_ns, $realtime + real'(limit_ns) * 1000.0, frames, held_ns);
 
     // send the unsent ACK, then the run's
     injected_acks.push_back((held_ack_first + unsent_offset) % 256);
@@ -434,26 +438,17 @@ module link_partner
                                        input int idle_ns, output int frames, output real held_ns, output int refused,
                                        output int naks_sent, output int idle_commits, output int duplicates);
     realtime limit;
-    realtime granted;
     int      committed;
     limit = $realtime + real'(limit_ns) * 1000.0;
     duplicates = count_duplicates;
     naks_sent = count_naks_sent;
     refused = count_refused_frames;
-    hold_run(run_frames, limit, stall_ns, frames, held_ns);
+    hold_run(run_frames, REPLAY_DEPTH - 2, stall_ns, limit, frames, held_ns);
 
-    // Grant one more frame and refuse it. Should the credit go to a pool that the bridge has
-    // nothing for, each pool left without credit gets one after stall_ns.
+    // grant one more frame and refuse it
     refuse_sequence = expected_sequence;
-    credit_cap = frames + 1;
-    granted = $realtime;
-    while (count_refused_frames == refused && $realtime < limit) begin
-      #(1000);
-      if ($realtime - granted >= real'(stall_ns) * 1000.0) begin
-        grant_starved_pools();
-        granted = $realtime;
-      end
-    end
+    credit_cap++;
+    feed_run(frames + 1, REPLAY_DEPTH - 1, stall_ns, limit);
     refused = count_refused_frames - refused;
     refuse_sequence = -1;
     committed = count_frames_committed;
