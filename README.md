@@ -83,7 +83,7 @@ Built and tested:
 
 | Unit | Test | Result |
 |---|---|---|
-| Link endpoint, four instances, with header lanes, payload queues, rate grants, the read crossing, the restart of one end and the credit return of dropped requests | `make link-test`, `make read-crossing-test`, `make fabric-commit-test` | 407,050, 94,551 (4 seeds) and 3,002 checks pass (9caab00) |
+| Link endpoint, four instances, with header lanes, payload queues, rate grants, the read crossing, the far-end ACK and NAK crossing, the restart of one end and the credit return of dropped requests | `make link-test`, `make read-crossing-test`, `make fabric-commit-test`, `make control-crossing-test`, `make control-crossing-planted` | 427,994, 94,551 (4 seeds), 3,002 and 376,374 (6 seeds) checks pass, and the planted faults of the control crossing are caught (cad049d) |
 | Tracker slice, two instances | `make tracker-dev-test`, `tracker-pool-test`, `tracker-full-test`, `tracker-limits-test`, `tracker-full-quarantine-test`, `tracker-supersede-test`, `tracker-release-test` | 39,260, 94,255, 4, 14,631, 4, 7,542 and 33 checks pass (9caab00) |
 | Stall queue, two instances | `make stall-queue-test`, `make tracker-release-test` (3.00 cycles a released record), the colliding cases of `make tb-long` | 61 checks pass |
 | Payload retention and resend, two instances | `make retention-test`, `make tb-resend` | 1,884 checks pass, 5 of 5 cases pass |
@@ -94,9 +94,9 @@ Built and tested:
 | Top level with pins, PLLs, edge clocks and DDR cells | `make tb`, `make tb-resend`, `make tb-resets`, `make tb-long`, `make tb-latency`, `make tb-partner-reset` | 4 of 4, 5 of 5, 20 of 20, 24 of 24, 11 of 13 and 1 of 1 cases pass |
 | Synthesized netlist | `make netlist-smoke`, `make four-state`, `make four-state-planted` | the smoke case passes (146 checks). `make four-state` passes: from unknown flip-flops and RAMs, all 142 pins are known in all 136,597 samples after the first reset, through SRAM writes before and after a whole-bridge reset, and equal the recorded RTL run's in every sample. The planted missing reset is found (`runs/four_state/record.md`) |
 | Transaction model | `make model-test` | 39 tests pass |
-| Murphi models | `make model` | every run passes and every planted fault is found, the slice pipeline model with three nodes in fixed scripts (2b40000) |
+| Murphi models | `make model` | every run passes and every planted fault is found, the slice pipeline model with three nodes in fixed scripts |
 | Pin plan | `make pins` | 207 of 365 I/O, every port pinned and checked |
-| Clock crossings | `make cdc`, `make cdc-selftest` | 765 crossings in the netlist, all listed |
+| Clock crossings | `make cdc`, `make cdc-selftest` | 781 crossings in the netlist, all listed |
 
 Met:
 
@@ -173,6 +173,14 @@ Met:
   (`bucket_churn`, and the slice pipeline model with three nodes). Transmit
   +4 no longer counts in-range ACKs that the ACK queue merged
   (`acknowledge_run`, one case a link).
+- Transmit +4 counts exactly the far-end ACKs and NAKs outside the
+  unacknowledged range. Every ACK and NAK crosses to the transmitter in
+  arrival order and is checked against the frames sent and not yet
+  acknowledged, NAKs included, so an ACK of a frame never sent no longer
+  makes the in-range ACKs behind it stale or drops their acknowledgment,
+  and ACKs that a NAK made stale are all counted (`acknowledge_unsent` and
+  `acknowledge_after_nak` in `make tb-long`, one case a link, each of which
+  failed on e81ec1b).
 - `core_clk` meets 90 MHz on the committed seed 1 (97.5 MHz) and on seed 3
   (93.6 MHz) of the laid-out RTL, and every clock but `tx_clk` is met on both,
   with no hold violation (known issue 4).
@@ -469,11 +477,17 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     (specification, Time to take an acknowledgment) are derived as well; the
     second rests on a measured mean of 12.6 cycles an acknowledgment, and no
     case checks either against a limit.
-30. Transmit +4 counts every stale ACK, but stale NAKs still cross to the
-    transmitter as the latest one only, so NAKs in consecutive control
-    columns can be counted once. The crossing's ACK queue takes every ACK to
-    name a frame that was sent. After an ACK of a frame never sent, in-range
-    ACKs that join its stage are counted as stale.
+30. Transmit +4 counts each far-end ACK or NAK outside the unacknowledged
+    range, and the transmitter checks every one in arrival order. The
+    crossing that carries them holds 16 entries and has no room check: it
+    relies on columns arriving one every 2.5 `rx_clk` cycles, or a few in
+    consecutive cycles while the deskew's lane buffers drain, against one
+    taken every two `tx_clk` cycles. `make control-crossing-test` saw at most
+    14 waiting with a reader that is late now and then, and 8 with the
+    sender's own pattern. An overrun would overwrite an entry unseen in the
+    hardware; simulation asserts on it at the write. A frame counts as sent
+    two `tx_clk` cycles after its last column issues, so an ACK of it in
+    those cycles would be counted as stale, which no far end can do.
 31. The slice's development test draws its random traffic after its fixed
     cases. When two more random numbers are drawn first, two reads stall
     where the test's own model expects them to be forwarded, on the current
@@ -506,12 +520,9 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     after a NAK in its 40 us phase, and the case failed on that check. Both
     changes were dropped, and why one cycle removes those events was not
     traced.
-36. The far-end ACK queue judges an ACK against the newest ACK only, not
-    against NAKs, so an ACK that arrives after a NAK of a later frame is not
-    known to be stale, and that count is lost if a newer ACK then replaces
-    it in a full queue. The transmitter takes a far-end restart one cycle
-    later than before, from a register; the restart then waits for a frame
-    picked in that cycle like any frame under way.
+36. The transmitter takes a far-end restart one cycle later than before,
+    from a register; the restart then waits for a frame picked in that cycle
+    like any frame under way.
 37. The testbench's PLL model raised LOCK on the reference edge that samples
     it, so Verilator saw lock one reference cycle before Icarus did. It now
     rises on a falling edge, which moves the whole start-up of every

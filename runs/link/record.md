@@ -345,3 +345,43 @@ on 1fd9164.
 The second round was laid out on 42b894d with the stall queue and core hold
 changes, and `core_clk` missed on every seed that routed (`runs/pnr/record.md`).
 It was taken back and is kept in `flow/patches/transmit_stall_hold_cuts.patch`.
+
+## Every far-end ACK and NAK checked against the unacknowledged range
+
+The receive side's ACK queue judged an ACK only against the newest ACK. An ACK of a frame
+never sent became the newest, so every in-range ACK behind it joined the queue's stage, was
+counted as stale and lost its acknowledgment. ACKs made stale by a NAK looked newer and
+replaced each other uncounted once the queue was full, and NAKs crossed as the latest one
+only. The queue is gone. `link_control_crossing` carries every ACK and NAK to `tx_clk` in
+arrival order through 16 entries of distributed RAM behind a Gray count, and the sender
+takes one every two cycles and checks it against `next_seq` and `unacked`, which the check
+itself moves. A NAK's offset is taken one lower, so one signed compare serves both kinds.
+
+Phase 3e of `make partner-restart-test` now also sends an ACK of a frame not sent ahead of
+a burst of in-range ACKs, and counts the words that the transmitter takes:
+
+```
+235110281 ps: 24 of 26 held frames acknowledged in a burst with 1 stale ACKs (an ACK of a frame not sent ahead of them), 1 counted, 25 taken
+```
+
+`make control-crossing-test` runs the crossing alone with `rx_clk` up to 1.2 % off
+`tx_clk`, bursts of nine writes and a reader that is late now and then (376,374 checks, at
+most 14 entries waiting). With the sender's own pattern at most 8 waited.
+
+`tx_clk` out of context, seeds 1 / 2 / 3, with the flow of `make ooc-link`:
+
+| Kind | a754bcc | 6a9a0e5, the check alone | 0c9bfd5, with the transmit cuts |
+|---|---|---|---|
+| requester | 183.2 / 183.6 / 183.2 | 179.0 / 184.0 / 176.8 | 187.4 / 182.2 / 188.9 |
+| fabric | 185.4 / 185.1 / 168.4 | 182.1 / 181.2 / 159.9 | 191.1 / 194.3 / 191.2 |
+
+A first version of the check took a word only when no restart or answer was due, and that
+term reached the crossing's read count in eight LUT levels (the worst path of requester
+seed 2, 185.6 MHz). The take now waits only for the check before it, and a word taken in the
+cycle of a restart leaves `unacked` as the restart set it. On 6a9a0e5 the worst paths are
+the sender's pick, issue and credit choice, which the check does not touch, so the transmit
+half of the second round (sorter limits, control column limit, turn, issue, frame hold and
+pick hold flags from next values) was applied again in 0c9bfd5. The requester kind's seed 2
+stays 1.4 MHz under a754bcc, on the credit choice (six LUT levels, 4.0 ns of routing).
+`rx_clk` on 0c9bfd5 reaches 201.1 to 211.2 MHz on the six runs. `make link-test` passes on
+0c9bfd5 (427,994 checks).
