@@ -28,17 +28,16 @@ module link_control_crossing (
 
   // Entries in distributed RAM, written in rx_clk and read in tx_clk
   logic [8:0] entries [DEPTH];
-  logic [4:0] write_count, write_gray, taken;
+  logic [4:0] write_count, write_gray;
 
   always_ff @(posedge rx_clk) begin
     if (write_valid) entries[write_count[3:0]] <= {write_nak, write_seq};
   end
 
   // Step the Gray count a cycle after the RAM write, so the entry is settled before it is seen.
-  // The queue has no room check. Columns arrive one every 2.5 rx_clk cycles, or a few in
-  // consecutive cycles while the deskew's lane buffers drain (eight symbols a lane), and the
-  // transmitter takes a word every two tx_clk cycles, so the queue holds at most such a burst
-  // and the words of the crossing delay.
+  // The queue has no room check. Columns arrive one every 2.5 rx_clk cycles, or up to eight in a
+  // row while the deskew's lane buffers drain, and the transmitter takes a word every two tx_clk
+  // cycles, so the queue holds at most such a burst and the words of the crossing delay.
   always_ff @(posedge rx_clk or posedge rx_reset) begin
     if (rx_reset) begin
       write_count <= '0;
@@ -46,16 +45,11 @@ module link_control_crossing (
     end else begin
       write_count <= write_count + 5'(write_valid);
       write_gray  <= to_gray(write_count);
-`ifndef SYNTHESIS
-      // Compare with the read side's own count, so that an overrun is seen at the write
-      assert (!write_valid || 5'(write_count - taken) < 5'(DEPTH))
-        else $error("link_control_crossing: %0d control words waiting", 5'(write_count - taken) + 5'd1);
-`endif
     end
   end
 
   // See the entry count, offer the head entry, step past it when taken
-  logic [4:0] entries_gray_sync, entries_seen;
+  logic [4:0] entries_gray_sync, entries_seen, taken;
 
   sync_bits #(.WIDTH(5)) entries_synchronizer (
     .clk(tx_clk), .reset(tx_reset), .d(write_gray), .q(entries_gray_sync)
@@ -71,11 +65,21 @@ module link_control_crossing (
       taken        <= taken + 5'(take);
       waiting      <= entries_seen != taken + 5'(take);
 `ifndef SYNTHESIS
+      assert (5'(entries_seen - taken) <= 5'(DEPTH))
+        else $error("link_control_crossing: %0d control words waiting", 5'(entries_seen - taken));
       assert (!take || waiting) else $error("link_control_crossing: take with nothing waiting");
 `endif
     end
   end
 
   assign {head_nak, head_seq} = entries[taken[3:0]];
+
+`ifndef SYNTHESIS
+  // Check the room after each write against the read side's own count, because the crossed
+  // count lags the writes and an overrun during a paused read would otherwise go unseen
+  always @(posedge rx_clk)
+    assert (5'(write_count - taken) <= 5'(DEPTH))
+      else $error("link_control_crossing: %0d control words waiting", 5'(write_count - taken));
+`endif
 
 endmodule

@@ -120,3 +120,16 @@ files that this round changed:
 | `rtl/top/bridge_top.sv` | 14 | 14 | 100.0 |
 
 The three SECDED units still count none of their lines.
+
+## Commit 0c9bfd5
+
+`make coverage` covers 96.4 % of the RTL's lines on 0c9bfd5 (5,158 of 5,350,
+limit 90 %). The files that the ACK and NAK check and the transmit cuts changed:
+
+| File | Lines | Covered | % |
+|---|---|---|---|
+| `rtl/link/link_control_crossing.sv` | 20 | 20 | 100.0 |
+| `rtl/link/link_endpoint.sv` | 150 | 150 | 100.0 |
+| `rtl/link/link_tx_sender.sv` | 453 | 453 | 100.0 |
+| `rtl/link/link_tx_control_limit.sv` | 37 | 37 | 100.0 |
+| `rtl/link/link_tx_sorter.sv` | 120 | 120 | 100.0 |
