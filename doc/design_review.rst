@@ -1059,4 +1059,5 @@ the slice does and what it costs.
        unacknowledged range, one every two ``tx_clk`` cycles.
      - ``make tb-long`` (``acknowledge_run``, ``acknowledge_unsent`` and
        ``acknowledge_after_nak``), ``make partner-restart-test``
-       (phase 3e).
+       (phase 3e), ``make control-crossing-test`` and
+       ``make control-crossing-planted``.

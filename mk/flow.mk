@@ -6,8 +6,8 @@ DEVICE_FLAGS   := --85k --package CABGA756 --speed 8
 PRIMITIVE_MODELS := $(sort $(wildcard tb/primitives/*.sv))
 LINT_WAIVERS   := flow/lint_models.vlt $(sort $(wildcard rtl/*/*.vlt))
 # The committed seed and three others, all reported; the committed seed is the one packed
-COMMITTED_SEED ?= 1
-OTHER_SEEDS    ?= 2 3 4
+COMMITTED_SEED ?= 6
+OTHER_SEEDS    ?= 16 17 18
 SEEDS          := $(COMMITTED_SEED) $(OTHER_SEEDS)
 PNR_TIMEOUT    ?= 4800
 

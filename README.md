@@ -58,19 +58,21 @@ Runs outside CI:
 
 ## Status
 
-The RTL was last changed in a754bcc, and every figure below comes from
-that commit unless it names another. This covers the top-level testbench
-(`make tb`, `make tb-resend`, `make tb-long`, `make tb-resets`,
-`make tb-latency` and `make tb-partner-reset`), place and route
+The synthesized RTL is that of 0c9bfd5, and every figure below comes from
+that commit unless it names another. The later commits change tests,
+documents, records, the flow's seeds and the control crossing's comments and
+simulation checks. Synthesis of 634133f gives the same netlist as 0c9bfd5
+apart from source positions. This covers place and route
 (`runs/pnr/record.md`), `make bitstream`, `make cdc-routed`,
-`make netlist-smoke`, `make four-state`, `make four-state-planted` and
-`make coverage` (96.2 % of the RTL's lines, limit 90 %). `make model` ran
-on 2b40000, whose models are those of a754bcc. CI passed on 9caab00. The unit
-runs name their commits where they differ. A second round of timing cuts
-(transmit pick, stall queue head and tail, core hold copies) was laid out
-on 42b894d, missed `core_clk` on every seed that routed, and was taken back;
-`flow/patches/transmit_stall_hold_cuts.patch` holds it, and `git apply`
-takes it on 9caab00 (known issue 4).
+`make netlist-smoke`, `make four-state`, `make four-state-planted`,
+`make model` and `make coverage` (96.4 % of the RTL's lines, limit 90 %).
+The top-level testbench (`make tb`, `make tb-resend`, `make tb-long`,
+`make tb-resets`, `make tb-latency` and `make tb-partner-reset`) ran on
+634133f. CI passed on b65ffa9. The unit runs name their commits where they
+differ. `flow/patches/transmit_stall_hold_cuts.patch` holds the second
+round of timing cuts as it was laid out on 42b894d; `git apply` takes it on
+e81ec1b. Its transmit half is in the RTL again (0c9bfd5), and its stall queue
+and core hold changes are not (known issue 4).
 
 The read path of the specification is built: header lanes and payload
 queues on the requester links, rate grants for pools 3 and 4, the slice's
@@ -83,7 +85,7 @@ Built and tested:
 
 | Unit | Test | Result |
 |---|---|---|
-| Link endpoint, four instances, with header lanes, payload queues, rate grants, the read crossing, the far-end ACK and NAK crossing, the restart of one end and the credit return of dropped requests | `make link-test`, `make read-crossing-test`, `make fabric-commit-test`, `make control-crossing-test`, `make control-crossing-planted` | 427,994, 94,551 (4 seeds), 3,002 and 376,374 (6 seeds) checks pass, and the planted faults of the control crossing are caught (cad049d) |
+| Link endpoint, four instances, with header lanes, payload queues, rate grants, the read crossing, the far-end ACK and NAK crossing, the restart of one end and the credit return of dropped requests | `make link-test`, `make read-crossing-test`, `make fabric-commit-test`, `make control-crossing-test`, `make control-crossing-planted` | 427,994, 94,551 (4 seeds) and 3,002 checks pass (cad049d), 375,695 checks pass in 6 seeds and the three planted faults of the control crossing are caught (634133f) |
 | Tracker slice, two instances | `make tracker-dev-test`, `tracker-pool-test`, `tracker-full-test`, `tracker-limits-test`, `tracker-full-quarantine-test`, `tracker-supersede-test`, `tracker-release-test` | 39,260, 94,255, 4, 14,631, 4, 7,542 and 33 checks pass (9caab00) |
 | Stall queue, two instances | `make stall-queue-test`, `make tracker-release-test` (3.00 cycles a released record), the colliding cases of `make tb-long` | 61 checks pass |
 | Payload retention and resend, two instances | `make retention-test`, `make tb-resend` | 1,884 checks pass, 5 of 5 cases pass |
@@ -91,7 +93,7 @@ Built and tested:
 | Classifier, port router, port transmit, frontier, response units | `make core-dev-test` | 7 units pass |
 | Management port with every register, counter and interrupt source | `make mgmt-dev-test`, `make counter-bank-test`, and the top-level testbench | 17,845 and 629 checks pass |
 | Handshake crossings with the in-reset flag | `make crossing-reset-test` | 11,884 checks pass in 6 runs |
-| Top level with pins, PLLs, edge clocks and DDR cells | `make tb`, `make tb-resend`, `make tb-resets`, `make tb-long`, `make tb-latency`, `make tb-partner-reset` | 4 of 4, 5 of 5, 20 of 20, 24 of 24, 11 of 13 and 1 of 1 cases pass |
+| Top level with pins, PLLs, edge clocks and DDR cells | `make tb`, `make tb-resend`, `make tb-resets`, `make tb-long`, `make tb-latency`, `make tb-partner-reset` | 4 of 4, 5 of 5, 20 of 20, 32 of 32, 11 of 13 and 1 of 1 cases pass (634133f) |
 | Synthesized netlist | `make netlist-smoke`, `make four-state`, `make four-state-planted` | the smoke case passes (146 checks). `make four-state` passes: from unknown flip-flops and RAMs, all 142 pins are known in all 136,597 samples after the first reset, through SRAM writes before and after a whole-bridge reset, and equal the recorded RTL run's in every sample. The planted missing reset is found (`runs/four_state/record.md`) |
 | Transaction model | `make model-test` | 39 tests pass |
 | Murphi models | `make model` | every run passes and every planted fault is found, the slice pipeline model with three nodes in fixed scripts |
@@ -181,15 +183,14 @@ Met:
   and ACKs that a NAK made stale are all counted (`acknowledge_unsent` and
   `acknowledge_after_nak` in `make tb-long`, one case a link, each of which
   failed on e81ec1b).
-- `core_clk` meets 90 MHz on the committed seed 1 (97.5 MHz) and on seed 3
-  (93.6 MHz) of the laid-out RTL, and every clock but `tx_clk` is met on both,
-  with no hold violation (known issue 4).
+- `core_clk` meets 90 MHz on the committed seed 6 (92.1 MHz) and on seed 18
+  (93.9 MHz) of the laid-out RTL, in one run of `make pnr`, and every clock
+  but `tx_clk` is met on both, with no hold violation (known issue 4).
 
 Open:
 
-- `tx_clk` misses 150 MHz on every seed: 129.7 MHz on the committed seed
-  and 131.6 MHz at best, below the 141.8 MHz that 7928780 reached
-  (known issue 4). `make pnr` therefore fails.
+- `tx_clk` misses 150 MHz on every seed: 127.1 MHz on the committed seed
+  and 145.7 MHz at best (known issue 4). `make pnr` therefore fails.
 - Two requester links reading both ports at full rate carry 2.603 and
   2.605 M read responses a second against 2.7 M, and two links reading their
   own ports carry 2.699 and 2.702 M, just under the floor (known issue 9).
@@ -200,7 +201,7 @@ Open:
 
 Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
 
-1. `make tb-long` passes all 24 cases of its list and `make tb-resets` all 20.
+1. `make tb-long` passes all 32 cases of its list and `make tb-resets` all 20.
    The cases for the defects found at the pins each failed before their mend
    for the reason the defect gives. Each case runs one seed, and the
    overflow release case hits the stop only with the timing of its seeds (31
@@ -211,7 +212,14 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    only the acknowledgment also made it pass, so no top-level case shows the
    unlink's half of that defect. Each `acknowledge_run` case holds one
    link's ACKs through a run of 23 or 24 frames, never 22, and sends exactly
-   one ACK a frame. The five further seeds of the core-reset case were run
+   one ACK a frame. The `acknowledge_unsent` and `acknowledge_after_nak`
+   cases hold a run of 19 to 21 frames; on e81ec1b they stepped +4 by 9 to
+   11 and by 13 to 15 where 1 and the run's length are due. Their far end
+   grants one credit to an empty fabric pool when the bridge stops short of
+   the run, and that credit could be used while the case waits and fail its
+   setup checks, which no run did. `acknowledge_run` caps both fabric pools
+   together in the same way without that grant, so another seed could end
+   its run short. The five further seeds of the core-reset case were run
    on b5701e3. The stall queue takes 9 EBR against the 8 of the estimate.
 2. Payload retention has these limits (specification, Listed limits). A
    resend holds the port's write crossing for 19 cycles. During an SRAM
@@ -231,40 +239,36 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
    reader returns 10 words in 11 `core_clk` cycles, so reads alone cannot use
    more than 68 % of the bus.
 4. `tx_clk` misses 150 MHz on every seed, so no seed meets every clock
-   (`runs/pnr/record.md`). `make pnr` of a754bcc ran seeds 1 to 8 side by
-   side. Seeds 1, 2, 3, 5, 7 and 8 routed, and seeds 4 and 6 were stopped
-   while routing, after about 50 minutes, to free the machine for the next
-   netlist; they count as failed. `core_clk` reaches 97.5 and 93.6 MHz on
-   seeds 1 and 3 and 84.4 to 89.0 MHz on the others, and seeds 1 and 3 meet
-   every other clock but `tx_clk` with no hold violation. `tx_clk` reaches
-   116.1 to 131.6 MHz, below the 141.8 MHz of 7928780. Its path starts at a
-   fabric link's read crossing flag (`frame_waiting`), which crosses up to
-   2.5 ns of routing to the sender and then passes seven or eight LUTs of the
-   pick. `rx_clk[1]` misses on seed 2 and `rx_clk[0]` on seed 7. The committed
-   seed is 1, with seeds 2, 3 and 4 as the three others.
-   A second round of cuts (the sender's pick flags registered from next
-   values, the stall queue's head and tail from registers, a copy of the
-   core hold for each endpoint unit) raised `tx_clk` out of context to
-   184.8 to 199.9 MHz and was laid out on 42b894d. There `tx_clk` reached up
-   to 145.4 MHz, but `core_clk` missed on all eleven seeds that routed (81.1
-   to 89.9 MHz on seeds 1 to 4, 6 to 11 and 14), on paths spread over the slice's
-   issue check, the slice's pop into the stall queue and port transmit into
-   the classifier. That round was taken back and is kept in
-   `flow/patches/transmit_stall_hold_cuts.patch`, which `git apply` takes
-   on 9caab00. Whether a seed meets `core_clk` depends on its placement at
-   82 % of the TRELLIS_COMB sites; the worst core paths move between the
-   slice's issue and walk, the stall queue and port transmit from seed to
-   seed.
+   (`runs/pnr/record.md`). The committed seed is 6, with seeds 16, 17 and 18
+   as the three others. In that run `core_clk` reaches 92.1 and 93.9 MHz on
+   seeds 6 and 18, which meet every other clock with no hold violation, and
+   83.9 and 84.9 MHz on seeds 16 and 17. `tx_clk` reaches 117.9 to 145.7 MHz.
+   Its path starts at a fabric link's read crossing flag (`frame_waiting`),
+   which crosses up to 3.5 ns of routing to the sender and then passes eight
+   LUTs of the pick. Four earlier runs of the same netlist placed seeds 1 to
+   15: `core_clk` met only on seeds 6 and 10 (93.0 MHz, where `rx_clk[1]`
+   missed by 0.2 MHz), and seeds 4, 5, 8, 14 and 15 were still routing at the
+   flow's 80-minute limit and count as failed. Whether a seed meets
+   `core_clk` depends on its placement at 81 % of the TRELLIS_COMB sites; the
+   worst core paths move between the stall queue, the slice's walk and issue
+   check, the frontier, the response split and the port's transmit crossing
+   from seed to seed. The second round of cuts (42b894d) registered the
+   sender's pick flags from next values, the stall queue's head and tail and
+   a copy of the core hold for each endpoint unit. With it `core_clk` missed
+   on all eleven seeds that routed (81.1 to 89.9 MHz), so it was taken back.
+   Its transmit half is in the RTL again (0c9bfd5) and the rest is kept in
+   `flow/patches/transmit_stall_hold_cuts.patch`, which `git apply` takes on
+   e81ec1b.
 5. The link endpoints' transmit clocks miss their 200 MHz out-of-context
-   target. On a754bcc `make ooc-link` gives 183.2, 183.6 and 183.2 MHz for
-   the requester kind and 185.4, 185.1 and 168.4 MHz for the fabric kind on
-   seeds 1 to 3, against 153.7 to 168.5 MHz on 46cced6 (`runs/link/record.md`).
-   The cuts of the patch in item 4 reach 184.8 to 199.9 MHz on 1fd9164.
-   The worst paths left are the sender's pick and its credit choice, six to
-   eight LUT levels with no single cause, and a NAK count that comes straight
-   from the receive crossing. The receive clocks reach 195.5 to 216.2 MHz on
-   e8401e0, so they also miss 200 MHz on some seeds, on the receive commit
-   and the lanes, and the core clocks keep their third of margin.
+   target. On 0c9bfd5 the flow of `make ooc-link` gives 187.4, 182.2 and
+   188.9 MHz for the requester kind and 191.1, 194.3 and 191.2 MHz for the
+   fabric kind on seeds 1 to 3, against 183.2, 183.6 and 183.2 and 185.4,
+   185.1 and 168.4 MHz on a754bcc (`runs/link/record.md`). The requester
+   kind's seed 2 is 1.4 MHz under a754bcc's, on the sender's credit choice
+   (six LUT levels and 4.0 ns of routing). The worst paths left are the
+   sender's pick, issue and credit choice, with no single cause. The receive
+   clocks reach 201.1 to 211.2 MHz on the same runs, and the core clocks keep
+   their third of margin.
 6. The tracker's free-entry pool holds a freed entry for 512 to 576 us, so a
    stale acknowledgment must be 131 ms late to match a live write (row 20).
    With more than 638 writes outstanding at a port a write waits at the
@@ -365,11 +369,11 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     the previous reset left, as the specification's Resets text states. The
     bound also assumes that each EPOCH leaves before the next core reset
     starts.
-17. Resource estimates are exceeded: synthesis of a754bcc gives 49,701 LUT4
-    and 3,931 CCU2C (57,563 LUTs by the summary's estimate), 1,211
-    distributed RAMs, 46,254 flip-flops and 197 of 208 EBR, against the
-    estimate's 46,700 LUTs and 116 EBR. Packed, the design fills 68,431 of
-    83,640 TRELLIS_COMB sites (82 %). It is neither padded nor cut to the
+17. Resource estimates are exceeded: synthesis of 0c9bfd5 gives 49,366 LUT4
+    and 3,906 CCU2C (57,178 LUTs by the summary's estimate), 1,223
+    distributed RAMs, 45,630 flip-flops and 197 of 208 EBR, against the
+    estimate's 46,700 LUTs and 116 EBR. Packed, the design fills 68,110 of
+    83,640 TRELLIS_COMB sites (81 %). It is neither padded nor cut to the
     estimates.
 18. `make tb-partner-reset` passes, on its one seed, and the
     restart cases of `make link-test` perform every committed request exactly
@@ -483,9 +487,9 @@ Each item gives its reason. Row numbers refer to `doc/design_review.rst`.
     relies on columns arriving one every 2.5 `rx_clk` cycles, or a few in
     consecutive cycles while the deskew's lane buffers drain, against one
     taken every two `tx_clk` cycles. `make control-crossing-test` saw at most
-    14 waiting with a reader that is late now and then, and 8 with the
-    sender's own pattern. An overrun would overwrite an entry unseen in the
-    hardware; simulation asserts on it at the write. A frame counts as sent
+    15 waiting with a reader that is late now and then, and a scratch run
+    with the sender's own pattern, not committed, saw 8. An overrun would overwrite an entry unseen in the
+    hardware; simulation checks the true count at every `rx_clk` edge. A frame counts as sent
     two `tx_clk` cycles after its last column issues, so an ACK of it in
     those cycles would be counted as stale, which no far end can do.
 31. The slice's development test draws its random traffic after its fixed

@@ -365,8 +365,12 @@ a burst of in-range ACKs, and counts the words that the transmitter takes:
 ```
 
 `make control-crossing-test` runs the crossing alone with `rx_clk` up to 1.2 % off
-`tx_clk`, bursts of nine writes and a reader that is late now and then (376,374 checks, at
-most 14 entries waiting). With the sender's own pattern at most 8 waited.
+`tx_clk`, bursts of nine writes and a reader that is late now and then (375,695 checks, at
+most 15 entries waiting, 634133f). A scratch run with the sender's own pattern, not committed,
+saw at most 8. The crossing's own room check first compared the crossed count, which lags the
+writes by three or four cycles, and a scratch run that paused the reader for 22 to 26 cycles
+overran it by one or two entries unseen. It now compares the true count at every `rx_clk`
+edge, and `make control-crossing-planted` stops the reader and must see it report 17 words.
 
 `tx_clk` out of context, seeds 1 / 2 / 3, with the flow of `make ooc-link`:
 

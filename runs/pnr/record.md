@@ -1177,3 +1177,65 @@ Seeds 12 and 13 were stopped while routing after 41 minutes, and seed 5 after
 Not checked: seeds 4 and 6 of a754bcc and seeds 5, 12 and 13 of 42b894d have
 no figures. `make bitstream` and `make cdc-routed` (1,557 bounded crossing
 inputs, no fault) pass on seed 1 of a754bcc.
+
+## Every far-end ACK and NAK checked: `core_clk` met on seeds 6 and 18
+
+Commit 0c9bfd5 replaces the link endpoint's ACK queue with the ACK and NAK
+crossing and the sender's check of each word (`runs/link/record.md`), and
+applies again the transmit half of the second round above. The stall queue
+and core hold changes of that round stay out. Synthesis gives 49,366 LUT4,
+3,906 CCU2C, 45,630 flip-flops, 1,223 distributed RAM cells and 197 DP16KD,
+68,110 of the 83,640 TRELLIS_COMB sites (81.4 %). Synthesis of 634133f gives
+the same netlist apart from source positions. Five runs of `make pnr` were
+made on this netlist side by side, each seed stopped by the flow at 80
+minutes. The run that the flow now names is the last, with seed 6 committed
+and seeds 16, 17 and 18 beside it:
+
+| Clock | Target | Seed 6 | Seed 16 | Seed 17 | Seed 18 |
+|---|---|---|---|---|---|
+| `core_clk` | 90 | 92.1 | 83.9 (fail) | 84.9 (fail) | 93.9 |
+| `tx_clk` | 150 | 127.1 (fail) | 117.9 (fail) | 123.2 (fail) | 145.7 (fail) |
+| `tx_clk_left` | 150 | 224.4 | 172.3 | 191.6 | 262.2 |
+| `rx_clk[0]`, `rx_clk[1]` | 150 | 167.8, 183.9 | 168.8, 168.4 | 170.5, 171.3 | 194.9, 175.0 |
+| `rx_clk[2]`, `rx_clk[3]` | 150 | 168.1, 191.4 | 192.1, 194.9 | 193.8, 203.5 | 200.6, 196.7 |
+| `sram_clk` | 120 | 125.2 | 168.6 | 145.6 | 155.9 |
+| `sram_cap_clk` | 120 | 136.3 | 227.5 | 159.5 | 256.9 |
+| `mgmt_clk` | 50 | 100.0 | 115.3 | 116.7 | 97.8 |
+
+No hold violation was reported. Seeds 6 and 18 meet every clock but `tx_clk`,
+and the run fails only on `tx_clk`. Seed 6 gave the same figures in all three
+runs that placed it. `placement.png` is seed 6. `make bitstream` packs it and
+`make cdc-routed` passes on it (1,477 bounded crossing inputs, no fault).
+
+The other runs, `core_clk` and `tx_clk` in MHz:
+
+| Run | Seed: `core_clk` / `tx_clk` |
+|---|---|
+| seeds 1, 2, 3, 4 | 1: 88.4 / 143.8, 2: 85.7 / 131.5, 3: 89.7 / 127.2, 4: stopped at 80 minutes |
+| seeds 5, 6, 7, 8 | 6: 92.1 / 127.1, 7: 85.2 / 124.1, 5 and 8: stopped at 80 minutes |
+| seeds 9, 10, 11, 12 | 9: 84.5 / 128.8, 10: 93.0 / 141.3, 11: 87.7 / 121.0, 12: 86.8 / 131.4 |
+| seeds 6, 13, 14, 15 | 6: 92.1 / 127.1, 13: 88.4 / 133.1, 14 and 15: stopped at 80 minutes |
+
+`rx_clk[0]` also misses on seeds 1 and 2 (142.8 and 148.4 MHz), `rx_clk[1]`
+on seed 10 (149.8 MHz) and `sram_clk` on seed 12 (114.2 MHz). Seeds that
+stopped at the limit were still routing with tens of thousands of overused
+wires. The machine ran up to eleven seeds and the simulations at once, so
+routing took 40 to 80 minutes a seed.
+
+```
+seed 6  core_clk  stall queue tail RAM -> intake head                       4 levels, 10.86 ns, 3.98 ns on tail_read_data
+seed 18 core_clk  grant crossing in-reset flag -> retention command         9 levels, 10.65 ns, 3.99 ns of one route
+seed 16 core_clk  slice link table read -> walk match                       9 levels, 11.92 ns, 6.57 ns on link_raw_word
+seed 17 core_clk  frontier bit mask -> frontier operation                  12 levels, 11.77 ns
+seed 6  tx_clk    link 3 read crossing frame_waiting -> sender pick          8 levels, 7.87 ns, 2.12 ns on read_waiting
+seed 18 tx_clk    link 3 read crossing frame_waiting -> sender pick          8 levels, 6.86 ns
+```
+
+`tx_clk` is still limited by the read crossing's flag entering the pick on
+every seed. The worst `core_clk` paths move from seed to seed, among the
+stall queue, the slice's walk and issue check, the frontier, the response
+split and the port's free entry into a fabric link's transmit crossing.
+
+The check alone, without the transmit cuts (6a9a0e5), was laid out on seeds 1
+to 4 beside it: `core_clk` 83.8, 88.0 and 89.7 MHz on seeds 1, 2 and 4, and
+seed 3 was stopped by hand once 0c9bfd5 had been chosen.
