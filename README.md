@@ -31,11 +31,9 @@ runs the top-level testbench with its resend cases, synthesizes `bridge_top`
 with yosys `synth_ecp5`, packs it with nextpnr-ecp5, checks every clock
 crossing of the netlist, and plants the faults
 of `tests/cases/mutants.csv` in copies of the design, failing unless each is
-caught. On commit 9caab00 it passed in 52 minutes from a clean clone
-with `HOME` unset, on a machine that was running place and route and
-simulations at the same time. The commits after it change documents, run
-records, the seeds and time limit of `make pnr`, and a patch file outside the
-build.
+caught. On commit 7e78de1 it passed in 50 minutes from a clean clone
+with `HOME` unset, on a machine that was running simulations at the same
+time. The commits after it change only this README.
 
 Runs outside CI:
 
@@ -68,7 +66,7 @@ apart from source positions. This covers place and route
 `make model` and `make coverage` (96.4 % of the RTL's lines, limit 90 %).
 The top-level testbench (`make tb`, `make tb-resend`, `make tb-long`,
 `make tb-resets`, `make tb-latency` and `make tb-partner-reset`) ran on
-634133f. CI passed on b65ffa9. The unit runs name their commits where they
+634133f. CI passed on 7e78de1. The unit runs name their commits where they
 differ. `flow/patches/transmit_stall_hold_cuts.patch` holds the second
 round of timing cuts as it was laid out on 42b894d; `git apply` takes it on
 e81ec1b. Its transmit half is in the RTL again (0c9bfd5), and its stall queue
