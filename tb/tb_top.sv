@@ -2286,7 +2286,7 @@ module tb_top;
     real    held_ns;
     int     duplicates;
     string  name;
-    name = link < 2 ? $sformatf("requester link %0d", link) : $sformatf("fabric link %0d", link - 2);
+    name = link_name(link);
     run = random_range(22, 24);
     wait_for_messages(messages_from_bridge + 100);
     read_run_counts(link, earlier);

@@ -318,7 +318,6 @@ module link_partner
                                  output real held_ns, output int idle_commits, output int duplicates);
     realtime limit;
     realtime start;
-    int      committed;
     credit_cap = run_frames;
     limit = $realtime + real'(limit_ns) * 1000.0;
 
@@ -338,16 +337,12 @@ module link_partner
     for (int k = 0; k < frames; k++) injected_acks.push_back((held_ack_first + k) % 256);
     ack_request = 0;
     hold_acks = 0;
-    credit_cap = 0;
     $display("[%0t] %s: %0d ACKs of %0d to %0d sent in order after %0.1f us", $time, NAME, frames, held_ack_first,
              (held_ack_first + frames + 255) % 256, held_ns / 1000.0);
 
     // grant nothing while the bridge would time the run out
-    committed = count_frames_committed;
-    #(real'(idle_ns) * 1000.0);
-    idle_commits = count_frames_committed - committed;
+    idle_run(idle_ns, idle_commits);
     duplicates = count_duplicates - duplicates;
-    lift_credit_cap();
   endtask
 
   // Hold ACKs from the next frame until the bridge has sent and this end committed a run of
