@@ -33,7 +33,9 @@ crossing of the netlist, and plants the faults
 of `tests/cases/mutants.csv` in copies of the design, failing unless each is
 caught. On commit 7e78de1 it passed in 50 minutes from a clean clone
 with `HOME` unset, on a machine that was running simulations at the same
-time. The commits after it change only this README.
+time. The commits after it change this README and make `acknowledge_run`
+call the testbench's shared link name and idle phase (4941441, run on its
+16 affected cases).
 
 Runs outside CI:
 
